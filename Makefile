@@ -1,0 +1,44 @@
+# catawba-dfc: build, test and release targets
+
+BUILD   ?= build
+PYTHON  ?= python3
+SEEDS   ?= 1 2 3 4
+export PYTHONPATH := $(CURDIR)/model
+
+TOP     := dfc_top
+RTL     := $(shell grep -v '^\s*#' flow/rtl_files.f)
+MODELS  := $(wildcard tb/models/*.v)
+LPF     := constraints/dfc_top.lpf
+DEVICE  := --85k --package CABGA381 --speed 8
+
+.PHONY: ci model-test pins lint unit sim synth pack pnr release clean
+
+# test command of the README
+ci:
+	$(PYTHON) scripts/run_checks.py \
+	    model-test "$(MAKE) --no-print-directory model-test"
+
+model-test:
+	cd model && $(PYTHON) -m pytest -q
+
+pins:
+	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --top rtl/$(TOP).sv
+	$(PYTHON) -m pytest -q scripts/tests
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(RTL) $(MODELS)
+
+# synthesis of the whole design, redone when its inputs' content changes
+synth:
+	mkdir -p $(BUILD)/synth
+	$(PYTHON) scripts/stage.py --stamp $(BUILD)/synth/stamp \
+	    --inputs $(RTL) flow/synth.ys flow/rtl_files.f 'rtl/gen/*.hex' \
+	    --outputs $(BUILD)/synth/$(TOP).json \
+	    "yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys"
+
+pack: synth
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	    --pack-only --log $(BUILD)/synth/pack.log
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim

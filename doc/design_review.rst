@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan. Each finding below came with a
+failing case, and the plan was changed as stated. A second reading of the
+plan (rows R1 to R6) came later, and each of its changes went through the same
+review. The last column names the test or run that covers the row, and says
+plainly where that test does not exist yet.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - The fine measurement summed over a whole allocation. A 0.26 µs timing
+       error with a user moved by 10 PRBs turns the channel phase by 2.94 rad
+       and reads a false 936 Hz.
+     - Serious
+     - Per-PRB sums, paired only over PRBs held in both DMRS.
+     - Model study of a moved user with a timing offset (not yet run). RTL
+       case not yet written.
+   * - O2
+     - Discriminator bias from the DMRS self terms. 3 PRBs, group 0, shift 7,
+       0.26 µs reads 1,463 Hz at a true 0 Hz.
+     - Serious
+     - Subtract the known self term per PRB before forming the ratio.
+     - Model sweep over every group, shift and timing error (not yet run).
+   * - O3
+     - Tables switched at the input boundary while the mapper runs two
+       symbols late, so symbols 12 and 13 get the next subframe's PRBs.
+     - Serious
+     - Every symbol carries a tag with its allocation slot.
+     - Top-level case ``alloc_change``, checked at symbols 12, 13 and 0 (not
+       yet run).
+   * - O4
+     - Untracked neighbours assumed at 0 Hz cost 2.9 dB when they share the
+       tracked user's Doppler.
+     - Serious
+     - Register-set offset for untracked traffic (UNTRACKED_OFFSET), and
+       scenarios with same-Doppler, 0 Hz and opposite neighbours.
+     - Model SNR table over those scenarios (not yet run).
+   * - O5
+     - A phase-continuous half-subcarrier shift puts symbols about ±193° off
+       the DMRS on the uncorrected path.
+     - Serious
+     - The half-shift ramp restarts with every body (specification, *NCO and
+       derotator*).
+     - Model and top-level case ``untracked_only`` (not yet run).
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The FFT never realigns to symbol marks, so a radio loss after body
+       sample 1,000 mixes two symbols in every later window.
+     - Serious
+     - NCO, FFT and estimator restart at every body sample 0. Cut-short
+       symbols are flagged invalid.
+     - FFT unit testbench with a symbol cut short. Top-level case with the
+       radio stopped mid-symbol (not yet written).
+   * - L2
+     - Link hand-over at relock lands inside the free-running invalid symbol.
+     - Serious
+     - Flywheel timer, and at relock radio symbols are dropped until one fits
+       at its fixed delay, with one specified irregular gap.
+     - Link unit testbench with relock at several phases (not yet run).
+   * - L3
+     - A late commit deferred to the following boundary is torn by the next
+       subframe's writes.
+     - Serious
+     - A late commit is refused whole, with status, interrupt and stale
+       flags.
+     - Register unit testbench with commits one clock before, at and after
+       the cutoff (not yet run).
+   * - L4
+     - A locked user that skips one subframe reads its 1.5 ms DMRS spacing as
+       0.5 ms and takes a 380 Hz error.
+     - Serious
+     - The real DMRS spacing is used, and a coast past the bound clears lock.
+     - Model study of coasting for one and several subframes (not yet run).
+   * - L5
+     - Toggle handshakes replay a stale transfer after a one-sided reset, and
+       an SCK-clocked reset loses the first two bits.
+     - Serious
+     - Receivers load their last-seen state from the far toggle at reset
+       release, and the SPI logic resets asynchronously.
+     - Per-domain reset cases in the unit testbenches (not yet run).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - ``CLKDIVF`` only divides, so a forwarded 122.88 MHz clock cannot make
+       the 245.76 MHz edge clock.
+     - Serious
+     - The forwarded clock enters on the upper-left PLL input pair A4/A5,
+       which doubles it.
+     - Pin check against the device database (not yet run).
+   * - B2
+     - Cleanup sized to the link rate gives at most 7 taps and loses 1.44 dB.
+     - Serious
+     - Cleanup works only near edges, in place, in its own window.
+     - Model SNR table for the opposite-offset scenario (not yet run).
+   * - B3
+     - Relock can put two symbols on the link at once.
+     - Serious
+     - As L2.
+     - As L2.
+   * - B4
+     - The block RAM tally summed to 155, not 157, and the cleanup had no
+       coefficient memory.
+     - Minor
+     - Cleanup 3 × 4 added, 167 of 208.
+     - Utilisation of the first full place and route (not yet run).
+   * - B5
+     - The FIFO crossing moves the port latency by one local clock.
+     - Minor
+     - Latency fixed in local clocks from E(s), ±1 clock at the ports.
+     - Top-level testbench assertion on both measures with a drifting radio
+       clock (not yet written).
