@@ -79,22 +79,26 @@ Clock c  Frame lane group
 2        ``1001`` on the first sample of subframe 0,
          ``0110`` on the first sample of any other subframe,
          ``0000`` otherwise
-3        ``0000``
+3        the subframe number 0 to 9 in binary on the first sample
+         of a subframe, ``0000`` otherwise
 =======  ======================================================
 
 The first sample of a subframe is the first CP sample of its symbol 0. The
 group ``1111`` gives both the bit alignment within a group and the word
-alignment within a sample time. No other legal group contains a run of four
-ones, so a group that is not one of the legal values at its position is a
-framing error.
+alignment within a sample time. Away from the subframe markers no other legal
+group contains a run of four ones. At a marker the subframe number in clock 3
+can run into the next ``1111``, but only for that one sample time, so a
+receiver that wants 64 legal sample times in a row never aligns on it. A group
+that is not legal at its position is a framing error.
 
 The receiver is in frame after it has seen 64 consecutive sample times with
-legal groups and then a subframe marker. From that marker on it counts
-subframes, symbols and CP lengths itself and checks that every later marker
-arrives exactly 30,720 sample times after the previous one. It leaves frame
-after 4 framing errors within one subframe, after a marker at the wrong place,
-or on radio loss (see *Radio loss and relock*). While out of frame it writes
-nothing into the FIFO.
+legal groups and then a subframe marker, and it takes the subframe number
+from that marker, so relock never waits for subframe 0. From that marker on it
+counts subframes, symbols and CP lengths itself and checks that every later
+marker arrives exactly 30,720 sample times after the previous one with the
+next subframe number. It leaves frame after 4 framing errors within one
+subframe, after a marker at the wrong place or with the wrong number, or on
+radio loss. While out of frame it writes nothing into the FIFO.
 
 
 Local sample stream
@@ -259,8 +263,9 @@ frames, and the pipeline must give the same bins.
 The total scaling is 1/256, so a bin equals the DFT divided by 256. We design
 for a cell at -18 dBFS RMS per part at the radio input (4,096 LSB). With the
 derotator's gain of two, a fully loaded cell then gives bins of about
-2,040 LSB RMS, and a lone one-PRB user carrying the whole power gives about
-19,000 LSB RMS per part, which still leaves 16 dB to the 18-bit limit.
+1,890 LSB RMS per part (2,048 × 2 × 4,096 / √1,200 / 256), and a lone one-PRB
+user carrying the whole power gives about 18,900 LSB RMS per part, which
+still leaves 16 dB to the 18-bit limit.
 
 Bins leave the pipeline in bit-reversed order. Bin *b* carries subcarrier
 

@@ -1,0 +1,500 @@
+Bit-exact model
+===============
+
+The model is a Python package, ``dfcmodel`` in ``model/``, built on NumPy. It
+generates uplink subframes, runs them through the fixed-point datapath unit by
+unit, and writes stimulus and expected output for the top-level testbench. The
+modules in ``dfcmodel.fixed`` are the reference for the RTL, and every RE and
+header word that the RTL puts on the baseband link must equal theirs. The
+rest of the package (scenario generator, floating-point reference, SNR
+measure) produces the inputs and the error figures.
+
+The arithmetic of the NCO and the FFT is fixed in the specification and
+implemented in ``fixed/nco.py`` and ``fixed/fft.py``. The other fixed-point
+modules follow the specification's link frames, allocation rules and the
+baseband link scheduler.
+
+=========================  =====================================================
+Module                     Content
+=========================  =====================================================
+``scenario``               case files, DMRS sequences, signal generation
+``reference``              floating-point receiver chain
+``snr``                    SNR measure
+``pipeline``               end-to-end run through the fixed-point units
+``host``                   host accesses on the SPI bus
+``vectors``                vector files for the top-level testbench
+``fixed.receiver``         frame timing, radio link lanes, CP removal
+``fixed.schedule``         host-written NCO schedule, closed-form phase
+``fixed.nco``              phase accumulator and derotator
+``fixed.fft``              2048-point FFT
+``fixed.mapper``           PRB ownership, RE selection and rounding
+``fixed.link``             header words, 12-bit groups, lanes, link scheduler
+``gen_tables.py``          ROM images in ``rtl/gen/``
+=========================  =====================================================
+
+
+Scenarios
+---------
+
+A scenario is a 20 MHz normal-CP uplink at 30.72 Msps on two antennas. Every
+user sends PUSCH with DFT-precoded QPSK or 16QAM data on 12 symbols per
+subframe and DMRS on symbols 3 and 10. Each data symbol of a user with *M*
+subcarriers is *M* random constellation points with unit mean power, taken
+through an *M*-point DFT scaled by 1/√M.
+
+**DMRS.** For 3 PRBs and more the base sequence is the Zadoff-Chu sequence of
+3GPP TS 36.211, section 5.5.1. N_ZC is the largest prime below M_sc = 12 × PRB
+count, the root is
+
+.. math::
+
+   q = \lfloor \bar q + 1/2 \rfloor + v (-1)^{\lfloor 2 \bar q \rfloor},
+   \quad \bar q = N_{ZC} (u + 1) / 31
+
+and the sequence is extended cyclically to M_sc. The model evaluates the two
+floor functions in integers, because q̄ can sit exactly on a half. For 1 and 2
+PRBs the case file gives the base sequence as phase codes *c*, each standing
+for the phase (2c - 3)π/4. The model treats these codes as opaque inputs and
+holds no table of the standard. The cyclic shift then multiplies element *n*
+by exp(j 2π n_cs n / 12). DMRS REs have unit power like data REs.
+
+**Half-subcarrier shift.** Subcarrier *k* (0 to 1,199) sits at
+(k - 600 + 1/2) × 15 kHz. Each symbol is synthesized as
+
+.. math::
+
+   x[n] = \sum_k a_k \, e^{j 2\pi (k - 600 + 1/2) n / 2048},
+   \quad n = -N_{CP} \ldots 2047
+
+with *n* = 0 at the first body sample, so the CP is the same formula for
+negative *n* and the 7.5 kHz term restarts with every body.
+
+**Channel and timing.** Every user has its own static channel per antenna.
+A flat channel is a unit gain with a random phase. A mildly selective channel
+has a few taps (3 by default) over a short spread (0.3 µs by default) with an
+exponential profile, normalised to unit power per antenna. A timing offset τ
+of up to ±0.5 µs multiplies RE *k* by exp(-j 2π f_k τ). Both act in the
+frequency domain, so they stay inside the CP.
+
+**Doppler.** A user with offset *f* and rate *r* gets the phase ramp
+exp(j 2π (f t + r t²/2)) on every time-domain sample, CP included, with
+*t* = 0 at the first sample of the case's first subframe. The ramp runs on
+across symbol and subframe boundaries.
+
+**Level and noise.** The nominal RE power is chosen so that a cell with all
+1,200 REs at that power has 4,096 LSB RMS per part at the radio input
+(-18 dBFS). A user's ``power_db`` is relative to it. Noise is white and
+complex Gaussian, and its power per RE is the nominal RE power less the
+case's ``snr_db``. The sum is rounded to the nearest integer and saturated to
+16 bits per part.
+
+As an example, a full cell at 0 dB has REs of 167 LSB magnitude in the
+synthesis scale and 4,096 LSB RMS per part in time. Its fixed-point bins are
+about 16 times the RE value (FFT gain 2,048/256, derotator gain 2), and its
+link words are half that, about 8 times.
+
+**Random streams.** Data, channel and noise each draw from their own stream,
+seeded from the case seed and the user's position in the file. A run with
+Doppler and the same run without it therefore share every data symbol,
+channel and noise sample, which the SNR comparison relies on.
+
+**Untracked users** are users on path 5. They are generated like any other
+user, with their own Doppler, and never appear in the registers.
+
+**Tail.** After the case's last subframe the stream carries three more symbols
+(6,592 samples) of the next subframe, with the last allocation continued.
+Their bodies push the last case symbol out of the FFT and keep the radio
+running while the link sends it. Their own link symbols are not listed in the
+expected output.
+
+
+Case files
+----------
+
+A case is a YAML file in ``tests/cases/``. The smoke case is a short example:
+
+.. code-block:: yaml
+
+   name: smoke
+   seed: 11
+   subframes: 2
+   snr_db: 30
+   schedule: host
+   users:
+     - name: near
+       path: 0
+       doppler_hz: 1000
+       modulation: 16qam
+       timing_us: 0.1
+       allocation:
+         first_prb: 10
+         prb_count: 10
+         dmrs: [{group: 3, shift: 2}, {group: 17, shift: 8}]
+
+Top-level keys:
+
+========================  ========  ===========================================
+Key                       Default   Meaning
+========================  ========  ===========================================
+``name``                            case name, written to the summary
+``seed``                  1         seed of every random stream
+``subframes``                       number of subframes checked
+``first_subframe``        0         subframe number of the first subframe,
+                                    nothing is received before subframe 0
+``snr_db``                none      SNR per RE against the nominal RE power,
+                                    ``null`` for no noise
+``schedule``              host      ``host`` or ``loop``
+``untracked_offset_hz``   0         value written to UNTRACKED_OFFSET
+``users``                           list of users
+``late_commits``          []        subframe indices (1 and up) whose commit is
+                                    sent after the cut-off
+``events``                []        radio events (STOP, BAD, PPM, RESET)
+``host``                  []        extra host accesses at fixed times
+``options``               {}        ``allow_overlap``, ``lead_in``
+========================  ========  ===========================================
+
+User keys:
+
+=================  ========  ==================================================
+Key                Default   Meaning
+=================  ========  ==================================================
+``name``           userN     label
+``path``           5         0 to 4 for a tracked user, 5 for an untracked one
+``doppler_hz``     0         Doppler offset at *t* = 0
+``rate_hz_per_s``  0         Doppler rate
+``timing_us``      0         timing offset, at most ±0.5 µs
+``power_db``       0         RE power against the nominal RE power
+``modulation``     qpsk      ``qpsk`` or ``16qam``
+``channel``        flat      ``flat`` or ``{type: selective, taps, spread_us}``
+``allocation``               one entry for every subframe, or a list with one
+                             entry (or ``null``) per subframe
+=================  ========  ==================================================
+
+An allocation entry has ``first_prb``, ``prb_count``, ``dmrs`` and ``new``.
+``new`` is true by default on the user's first allocated subframe and false
+after it. ``dmrs`` is one descriptor for both slots or a list of two, each
+with ``group`` (u, 0 to 29), ``number`` (v, 0 or 1, 1 only from 6 PRBs),
+``shift`` (n_cs, 0 to 11) and, for 1 and 2 PRBs, ``phases`` (12 or 24 codes
+of 0 to 3). A user without ``dmrs`` gets group 7i mod 30 and shift i mod 12,
+with i its position in the file, and seeded random phase codes for 1 and 2
+PRBs. Two users may not share a PRB unless ``options.allow_overlap`` is set.
+
+An event or fixed host access has ``at``, either a sample index of the case
+(0 is the first sample of the first subframe) or
+``{subframe, symbol, body_sample}``. Events are ``{at, stop: n}``,
+``{at, bad: n}``, ``{at, ppm: x}`` and ``{at, reset: domain}``. Host accesses
+are ``{at, write: [address, data]}``, ``{at, read: [address, expect]}`` and
+``{at, reset: domain}``.
+
+
+Fixed-point pipeline
+--------------------
+
+``pipeline.run`` takes a scenario and returns the link symbols in order. It
+builds the radio stream (lead-in, scenario samples and events) and the host
+program, finds the bodies that the receiver writes, decides the allocation
+slot of every subframe from the commits, and then for each symbol:
+
+#. looks up the NCO entry (P, F, R) of each of the six paths for the symbol
+   number, path 5 always reading zero,
+#. derotates both antennas of every path,
+#. takes the 2048-point FFT of all twelve streams and keeps the 1,200 used
+   bins,
+#. passes the bins to the loop engine, when the case uses it, and applies the
+   schedule entries that it returns,
+#. runs the inter-carrier cleanup, or leaves the bins as they are while no
+   cleanup model exists,
+#. finds the owner of each PRB from the allocation in force and builds the
+   2,400 RE words.
+
+Last, the link scheduler of the specification gives every symbol its slot,
+adds the flywheel symbols of a radio loss, and decides the valid flag. Each
+slot becomes a link symbol with its header.
+
+The NCO phase is computed in closed form rather than sample by sample. With
+F and R taken as signed values,
+
+.. math::
+
+   D_n = P \cdot 2^{16} + n F + R \, n (n - 1) / 2 \bmod 2^{48}
+
+and every term fits in a 64-bit integer, so one mask gives the wrap.
+
+**Host schedule.** For a user with offset *f* and rate *r*, the entry of a
+body whose sample 0 is absolute sample m0 is
+
+.. math::
+
+   R = \mathrm{round}(r \cdot 2^{48} / f_s^2), \quad
+   F = \mathrm{round}((f + r m_0 / f_s) \cdot 2^{48} / f_s + R/2), \quad
+   P = \mathrm{round}(\varphi(m_0) \cdot 2^{32}) \bmod 2^{32}
+
+with φ the Doppler phase in turns and f_s = 30.72 MHz. The half rate step in
+F accounts for the recursion adding R(n - 1)/2 per sample on average. The
+NCO then follows the true phase within 2 × 10⁻⁶ turn over a body. For an
+offset in whole kHz and no rate the entries repeat every subframe, since the
+phase advances by a whole number of turns in 1 ms. Such cases need no
+schedule writes after the setup. Paths without a tracked user get no writes,
+and their bins are never selected.
+
+**Allocation in force.** Commits and subframe boundaries (body sample 0 of
+symbol 0) are taken in the order of their local clocks. A commit counts
+240 local clocks after the start of its SPI frame. It is accepted when it
+names the subframe after the last boundary, or any subframe before the first
+boundary after reset, and a second accepted commit replaces the first. A
+boundary takes the pending bank only if it was committed for that subframe,
+which fills the next of the four table slots, and it clears the pending bank
+in every case. A subframe that takes nothing runs on the slot in force and is
+stale. Slot 0 holds the empty table from reset, so the first commit fills
+slot 1. The model follows the owner rule of the mapper (the lower user
+number wins an overlap, and a PRB claimed by no tracked user belongs to path
+5).
+
+**Receiver.** The receiver goes into frame at a subframe 0 marker that follows
+64 legal sample times. It leaves frame when the radio stops, at the fourth
+illegal sample time of a subframe, or at a marker in the wrong place, and the
+framing errors that it counts are the illegal sample times seen in frame.
+After a loss it can lock again only at a subframe 0 marker, so a loss case
+runs on the flywheel until the next radio frame. The local clock of every
+line follows the ``PPM`` and ``STOP`` events, and E(s) is the clock of the
+line of body sample 2,047. A symbol's bins count as complete for the valid
+flag when the next symbol's body arrives without a loss in between, because
+that body pushes them out of the FFT.
+
+**Timing that the model leaves open.** Some outcomes depend on clocks that
+the model does not fix: the FIFO crossing, loss detection (4 to 64 local
+clocks after the radio stops), the capture pipeline and the relock time. The
+model refuses a case, with an ``Ambiguous`` error, when:
+
+* a body ends 16 sample times or less before a loss,
+* a subframe 0 marker comes between 64 and 2,048 sample times after the
+  radio restarts or is lost, or the lead-in is shorter than 2,048,
+* a commit lands within 128 local clocks of a subframe boundary,
+* the link's slots change when loss detection moves across its range, E(s)
+  moves by 64 clocks, or events after a relock move by 8 clocks.
+
+The last rule catches a relock event that falls on a flywheel event. This is
+the usual outcome of a clean stop, because the radio comes back on its old
+timing and the flywheel continues that same timing. Which of the two is sent
+then turns on one clock of FIFO jitter. The ``radio_loss`` case runs the
+radio clock 100 ppm fast, which moves the relock event 110 clocks ahead of
+the flywheel over the ten subframes of the outage.
+
+**Header.** The header is built from the symbol's own subframe and symbol
+numbers, valid, stale, the late-schedule flag and the lock flags. A symbol
+sent with valid = 0 has every RE word zero and stale, late and lock flags
+zero. In host-schedule mode the late-schedule flag and the lock flags are
+zero in every header.
+
+**Loop engine interface.** With ``schedule: loop`` the pipeline loads
+``dfcmodel.fixed.loop`` and builds ``LoopEngine(case)``. It calls
+``symbol(tag, allocation, bins_real, bins_imag, entries)`` after every
+symbol's FFT, where ``tag`` holds subframe, symbol, slot, stale and the case's
+subframe index, ``allocation`` is the register view in force (five entries
+with ``tracked``, ``new``, ``first_prb``, ``prb_count`` and ``dmrs``), the
+bins are (6, 2, 1200) integer arrays by path and antenna, and ``entries`` is
+the (6, 3) array of entries that the NCO used. It returns a list of
+``(path, symbol_number, (P, F, R))`` writes, which the pipeline applies at
+once, so an entry written after symbol *s* is read at the next body start of
+that symbol number. ``lock_flags(tag)`` is called before the symbol's own
+bins are passed and gives the five lock flags that the link captures at E(s)
+of the symbol. ``reset()`` is called before the first symbol after a radio
+loss, and the live schedule is cleared with it. If the case asks for the loop and the
+module is missing, the run stops with an error.
+
+**Cleanup interface.** A cleanup model is a function ``apply(tag, allocation,
+bins_real, bins_imag)`` in ``dfcmodel.fixed.cleanup`` that returns the cleaned
+bins in the same shape. The summary lists which of the two interfaces were
+present.
+
+The pipeline does not yet model a per-domain reset and refuses a case that
+contains one.
+
+
+Floating-point reference and SNR
+--------------------------------
+
+``reference.grid`` is the same chain in floating point: ideal derotation by a
+given offset and rate, removal of the half-subcarrier term with the restart at
+every body, an exact FFT divided by 2,048, and no cleanup. Its output is in RE
+units, and a fixed-point bin is about 16 times larger
+(``FIXED_BIN_SCALE``).
+
+The SNR of a user is measured on its data REs. For every slot and antenna we
+fit one least-squares complex gain g over the user's data REs of that slot,
+
+.. math::
+
+   g = \frac{\sum y s^*}{\sum |s|^2}, \qquad
+   \mathrm{SNR} = 10 \log_{10}
+   \frac{\sum |g s|^2}{\sum |y - g s|^2}
+
+where *y* is the received RE and *s* is the user's RE after its own channel
+and timing offset, without Doppler, noise or other users. The sums of the
+last fraction run over every slot and antenna of the measurement. Because
+*s* carries the channel, a selective channel or a timing offset costs nothing
+by itself, and the measure sees noise, leakage from other users, residual
+Doppler and fixed-point error. The same function is used for a run with
+Doppler and for the same run without it.
+
+
+Host program
+------------
+
+``host`` turns the case into a list of host accesses on the SPI bus, each
+tied to a radio sample time. The register addresses are those of *Interface*.
+The setup, in the lead-in, is:
+
+#. a read of ID, expecting ``CA7ADFC0``,
+#. CONTROL with the host-schedule bit (bit 0) set, when the case uses the host
+   schedule,
+#. UNTRACKED_OFFSET,
+#. all 14 schedule entries of every path that carries a tracked user,
+#. all seven shadow words of all five users for the first subframe,
+#. COMMIT with the first subframe number.
+
+For every later subframe *j*, the shadow words that change and the commit for
+*j* are sent between body sample 0 of symbol 0 of subframe *j* - 1 and the
+same point of subframe *j*, with a guard of 256 sample times at both ends.
+Schedule words that change are sent between body sample 0 of their symbol in
+subframe *j* - 1 and in subframe *j*, with the same guard, so a write never
+lands near the body start that reads it. The registers pass an entry to the
+NCO when its word 2 is written, so a changed entry always ends with a write
+of word 2, even when only words 0 and 1 differ. A late commit is sent 256 sample
+times after the boundary of its subframe.
+
+The windows are taken on the scenario's time line, so the host keeps writing
+through a radio loss as a baseband would. Accesses are placed earliest
+deadline first, 80 sample times (2.6 µs) apart. A 48-bit write frame at
+25 MHz takes 60 sample times. The placement fails with an error if any access
+would miss its window. The lead-in is 256 sample times plus one slot per
+setup access, at least 2,048, plus a guard of 256.
+
+
+Vector files
+------------
+
+``python3 -m dfcmodel.vectors CASE OUTPUT`` writes four files into the OUTPUT
+folder. It is run from the repository root with ``PYTHONPATH=model``, for
+example::
+
+   PYTHONPATH=model python3 -m dfcmodel.vectors tests/cases/smoke.yaml build/vectors/smoke
+
+In every text file a line that starts with ``#`` is a comment. The first line
+of each file is a comment naming the generator and the case.
+
+**radio.txt** has one line per radio sample time and event lines between
+them. A sample line is ``I0 Q0 I1 Q1 M``, each word four hexadecimal digits
+of a 16-bit two's complement value, and M is 0 for a normal sample, 1 for the
+first sample of a subframe and 2 for the first sample of subframe 0. The
+testbench sends the words on the data lanes and the frame lane groups of the
+specification's radio link frame that belong to M. Sample lines are numbered
+from 0 in file order, counting neither comments nor event lines, and this
+number is the sample time used in the other files. An event line acts before
+the sample line that follows it:
+
+=============  ================================================================
+Line           Testbench action
+=============  ================================================================
+``STOP n``     the forwarded clock and all lanes stop for n nominal sample
+               times, then the stream continues with the next sample line
+``BAD n``      the next n sample times carry ``0101`` on the frame lane in
+               clock 1 instead of ``0000``, data unchanged
+``PPM x``      the forwarded clock runs x parts per million fast (negative is
+               slow) against nominal from here on
+=============  ================================================================
+
+The stream starts with the lead-in, zero samples with M = 0, and the first
+subframe begins at the line given as ``lead_in`` in the summary. A stop
+drops the scenario samples that the radio would have sent meanwhile, so the
+radio comes back on its own time line.
+
+**spi.txt** has one host access per line, in order of time:
+
+==================================  =============================================
+Line                                Access
+==================================  =============================================
+``AT t W aaaa dddddddd``            write data d to word address a
+``AT t R aaaa eeeeeeee``            read word address a and compare with e
+``AT t R aaaa -``                   read and do not compare
+``AT t RESET domain``               assert the reset of ``local``, ``radio``,
+                                    ``loop``, ``spi`` or ``external``
+==================================  =============================================
+
+*t* is the sample time at which the access starts (its CS_N falling edge).
+Addresses and data are hexadecimal. Accesses are at least 80 sample times
+apart.
+
+**expect.txt** lists every link symbol that the testbench must see, in order.
+Each symbol is a header line followed by 2,400 lines of one RE word each:
+
+.. code-block:: text
+
+   H c5008000 00000000 00000000 12559
+   00010005
+   ...
+
+The header line holds the three header words in hexadecimal and, last, the
+sample time (decimal) of the radio symbol's body sample 2,047, which is the
+sample behind E(s). A flywheel symbol has ``-`` there, since no radio sample
+stands behind it. The RE words are eight hexadecimal digits in link order,
+subcarrier 0 to 1,199 and antenna 0 then 1. The testbench checks that each
+symbol's first header group leaves at the fixed latency from that sample,
+and it ignores link symbols after the last one listed. The list ends with the
+last radio symbol of the case's own subframes.
+
+**summary.json** holds the case name, the number of symbols listed, how many
+are valid, invalid, flywheel and valid but stale, the lead-in, the number of
+sample lines, the sample time of the first symbol's E(s), the number of host
+accesses, the expected status counts (commits accepted and refused, framing
+errors counted in frame, radio losses) and the model notes (schedule source,
+cleanup).
+
+
+ROM images
+----------
+
+``model/gen_tables.py`` writes the ROM images of the RTL from
+``dfcmodel.fixed.tables`` into ``rtl/gen/``. Each file starts with two ``//``
+comment lines, which ``$readmemh`` skips in Yosys (``read_slang``), Icarus
+and Verilator.
+
+====================  =======  ==================================================
+File                  Lines    Word
+====================  =======  ==================================================
+``nco_sine.hex``      1,024    T[i], 18 bits, five hexadecimal digits
+``fft_twiddle.hex``   2,048    {w_r(e), w_i(e)}, 18 bits each in two's
+                               complement, nine hexadecimal digits
+====================  =======  ==================================================
+
+``python3 model/gen_tables.py --check`` exits with 1 if a committed image
+differs from what the generator writes.
+
+
+Tests
+-----
+
+The unit tests run with ``cd model && python3 -m pytest -q``. The bounds that
+they check are these:
+
+===========================  ===================================================
+Check                        Bound
+===========================  ===================================================
+closed-form NCO phase        equal to the sample-by-sample recursion for edge
+                             and random entries
+derotator against exact      \|y - 2x e^{-jθ}\| ≤ \|x\| (π/2048 + 3 × 10⁻⁵)
+rotation                     + 0.71 LSB, mean phase error below 10⁻⁵ rad
+host schedule entry          NCO phase within 2 × 10⁻⁶ turn of the Doppler
+                             phase over a body, anywhere in 10 ms
+FFT against exact DFT/256    at 8,192 LSB RMS per part input, error below
+                             1.5 LSB RMS and 12 LSB worst
+Zadoff-Chu                   unit magnitude, zero periodic autocorrelation at
+                             every nonzero shift, cyclic shifts orthogonal
+fixed chain against float    user SNR within 0.05 dB on the smoke case
+untracked users only         SNR of path 5 within 0.05 dB of the direct FFT,
+                             and within 0.3 dB of the case SNR at 0 Hz
+mapper, link, receiver       exact (owner rule, rounding, round trips)
+link scheduler               the clock numbers of the link specification's
+                             examples (loss, late loss report, relock
+                             accepted and dropped)
+===========================  ===================================================

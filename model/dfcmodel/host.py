@@ -1,0 +1,173 @@
+"""Host accesses on the SPI bus: register setup, allocations, commits and the host schedule."""
+
+import dataclasses
+
+from . import scenario as scen
+from .fixed import schedule
+from .fixed.receiver import BODY_START, RELOCK_READY_SAMPLES, SUBFRAME_SAMPLES, SUBFRAMES, SYMBOLS
+
+# register map
+ID_ADDRESS, ID_VALUE = 0x0000, 0xCA7ADFC0
+CONTROL = 0x0002
+CONTROL_HOST_SCHEDULE = 0x1
+COMMIT = 0x0006
+UNTRACKED_OFFSET = 0x0007
+SHADOW_BASE = 0x0100
+SCHEDULE_BASE = 0x0400
+
+# timing in sample times: a 48-bit frame at 25 MHz is 60 sample times
+ACCESS = 64
+SPACING = 80
+GUARD = 256
+SETUP_START = 256
+
+# local clocks from the start of a write frame to its effect in the local domain
+WRITE_EFFECT_CLOCKS = 240
+
+
+@dataclasses.dataclass
+class Access:
+    release: int
+    deadline: int
+    kind: str
+    address: int = 0
+    data: object = None
+    sample: int = None
+    fixed: bool = False
+    subframe_index: int = None
+
+
+def shadow_address(path, word):
+    return SHADOW_BASE + 16 * path + word
+
+
+def schedule_address(path, symbol, word):
+    return SCHEDULE_BASE + 64 * path + 4 * symbol + word
+
+
+def allocation_words(entry):
+    """Seven shadow words of one tracked path."""
+    words = [0] * 7
+    words[0] = int(entry["tracked"]) | (int(entry["new"]) << 1) | (entry["first_prb"] << 8)
+    words[0] |= entry["prb_count"] << 16
+    if entry["dmrs"] is None:
+        return words
+    for slot, dmrs in enumerate(entry["dmrs"]):
+        words[1 + slot] = dmrs.group | (dmrs.number << 5) | (dmrs.shift << 8)
+        if entry["prb_count"] <= 2 and dmrs.phases is not None:
+            codes = list(dmrs.phases) + [0] * (24 - len(dmrs.phases))
+            words[3 + 2 * slot] = sum(c << (2 * n) for n, c in enumerate(codes[:16]))
+            words[4 + 2 * slot] = sum(c << (2 * n) for n, c in enumerate(codes[16:24]))
+    return words
+
+
+def schedule_paths(case):
+    return sorted(u.path for u in case.users if u.tracked) if case.schedule == "host" else []
+
+
+def setup(case, host_table):
+    """Accesses of the lead-in, one slot each from SETUP_START."""
+    accesses = [Access(0, 0, "R", ID_ADDRESS, ID_VALUE)]
+    if case.schedule == "host":
+        accesses.append(Access(0, 0, "W", CONTROL, CONTROL_HOST_SCHEDULE))
+    accesses.append(Access(0, 0, "W", UNTRACKED_OFFSET, case.untracked_offset_hz & 0xFFFF))
+    for path in schedule_paths(case):
+        for symbol in range(SYMBOLS):
+            for word, value in enumerate(schedule.entry_words(host_table[0, path, symbol])):
+                accesses.append(Access(0, 0, "W", schedule_address(path, symbol, word), value))
+    for path, entry in enumerate(scen.register_allocation(case, 0)):
+        for word, value in enumerate(allocation_words(entry)):
+            accesses.append(Access(0, 0, "W", shadow_address(path, word), value))
+    accesses.append(Access(0, 0, "W", COMMIT, case.first_subframe, subframe_index=0))
+    for index, access in enumerate(accesses):
+        access.release = access.deadline = SETUP_START + index * SPACING
+    return accesses
+
+
+def lead_in(case, accesses):
+    needed = max(SETUP_START + len(accesses) * SPACING, RELOCK_READY_SAMPLES) + GUARD
+    return max(needed, int(case.options.get("lead_in", 0)))
+
+
+def program(case, host_table, stream):
+    """Every access after the setup, with its window in radio.txt lines."""
+    accesses = []
+
+    def line(sample):
+        return stream.line_of(sample)
+
+    def body(index, symbol):
+        return line(index * SUBFRAME_SAMPLES + int(BODY_START[symbol]))
+
+    shadow = [allocation_words(e) for e in scen.register_allocation(case, 0)]
+    for j in range(1, case.subframes):
+        number = (case.first_subframe + j) % SUBFRAMES
+        start = body(j - 1, 0) + GUARD
+        deadline = body(j, 0) - GUARD - ACCESS
+        for path, entry in enumerate(scen.register_allocation(case, j)):
+            for word, value in enumerate(allocation_words(entry)):
+                if value != shadow[path][word]:
+                    accesses.append(Access(start, deadline - 1, "W", shadow_address(path, word), value))
+                    shadow[path][word] = value
+        if j in case.late_commits:
+            late = body(j, 0) + GUARD
+            accesses.append(Access(late, late + SUBFRAME_SAMPLES // 2, "W", COMMIT, number, subframe_index=j))
+        else:
+            accesses.append(Access(start, deadline, "W", COMMIT, number, subframe_index=j))
+
+        for path in schedule_paths(case):
+            for symbol in range(SYMBOLS):
+                old = schedule.entry_words(host_table[j - 1, path, symbol])
+                new = schedule.entry_words(host_table[j, path, symbol])
+                release = body(j - 1, symbol) + GUARD
+                due = body(j, symbol) - GUARD - ACCESS
+                if old == new:
+                    continue
+                # the entry reaches the NCO when word 2 is written, so word 2 always goes last
+                for word in range(3):
+                    if old[word] != new[word] or word == 2:
+                        accesses.append(Access(release, due, "W", schedule_address(path, symbol, word), new[word]))
+
+    for entry in case.host:
+        sample = line(entry["sample"])
+        if "write" in entry:
+            address, data = entry["write"]
+            accesses.append(Access(sample, sample, "W", int(address), int(data), fixed=True))
+        elif "read" in entry:
+            address, expect = entry["read"]
+            accesses.append(Access(sample, sample, "R", int(address), expect, fixed=True))
+        elif "reset" in entry:
+            accesses.append(Access(sample, sample, "RESET", data=str(entry["reset"]), fixed=True))
+    return accesses
+
+
+def place(accesses, first):
+    """Earliest-deadline-first placement, SPACING apart, around the fixed accesses."""
+    fixed = sorted(a.release for a in accesses if a.fixed)
+    for access in accesses:
+        if access.fixed:
+            access.sample = access.release
+    pending = sorted([a for a in accesses if not a.fixed], key=lambda a: a.release)
+    ready = []
+    time = first
+    order = 0
+    while pending or ready:
+        while pending and pending[0].release <= time:
+            access = pending.pop(0)
+            ready.append((access.deadline, order, access))
+            order += 1
+        if not ready:
+            time = pending[0].release
+            continue
+        clash = [f for f in fixed if abs(f - time) < SPACING]
+        if clash:
+            time = max(clash) + SPACING
+            continue
+        ready.sort(key=lambda item: item[:2])
+        _, _, access = ready.pop(0)
+        if time > access.deadline:
+            raise RuntimeError(f"host access to {access.address:#06x} misses its deadline "
+                               f"{access.deadline} (placed at {time})")
+        access.sample = time
+        time += SPACING
+    return sorted(accesses, key=lambda a: a.sample)

@@ -1,0 +1,423 @@
+"""LTE 20 MHz uplink scenarios: SC-FDMA users with DMRS, Doppler, channel and noise."""
+
+import dataclasses
+import math
+
+import numpy as np
+import yaml
+
+from .fixed.receiver import (BODY, BODY_START, CP, DMRS_SYMBOLS, MARK_NONE, MARK_RADIO_FRAME,
+                             MARK_SUBFRAME, SAMPLE_RATE, SUBFRAME_SAMPLES, SUBFRAMES, SYMBOLS,
+                             SYMBOL_START)
+
+SUBCARRIER_SPACING = 15e3
+USED = 1200
+PRBS = 100
+PATHS = 6
+TRACKED_PATHS = 5
+UNTRACKED_PATH = 5
+NOMINAL_RMS = 4096
+NOMINAL_RE_POWER = 2 * NOMINAL_RMS ** 2 / USED
+MAX_TIMING_US = 0.5
+
+# three extra symbols are sent after the last subframe so that the FFT pushes
+# out symbol 13 and the link finishes sending it
+TAIL_SAMPLES = int(SYMBOL_START[3])
+
+SUBCARRIER_HZ = (np.arange(USED) - USED // 2 + 0.5) * SUBCARRIER_SPACING
+BIN_OF_SUBCARRIER = (np.arange(USED) - USED // 2) % BODY
+
+
+class CaseError(ValueError):
+    pass
+
+
+# DMRS sequences
+
+def is_prime(value):
+    if value < 2:
+        return False
+    return all(value % d for d in range(2, int(math.isqrt(value)) + 1))
+
+
+def zc_length(subcarriers):
+    length = subcarriers - 1
+    while not is_prime(length):
+        length -= 1
+    return length
+
+
+def zc_root(length, group, number):
+    # q from u and v with integer arithmetic, so floor() never lands on a rounding edge
+    q = (2 * length * (group + 1) + 31) // 62
+    if number:
+        q += -1 if ((2 * length * (group + 1)) // 31) % 2 else 1
+    return q
+
+
+def base_sequence(prb_count, group, number, phases=None):
+    subcarriers = 12 * prb_count
+    if prb_count >= 3:
+        length = zc_length(subcarriers)
+        q = zc_root(length, group, number)
+        m = np.arange(length, dtype=np.int64)
+        zc = np.exp(-1j * np.pi * ((q * m * (m + 1)) % (2 * length)) / length)
+        return zc[np.arange(subcarriers) % length]
+    if phases is None or len(phases) != subcarriers:
+        raise CaseError(f"{prb_count} PRB allocation needs {subcarriers} base sequence phase codes")
+    codes = np.asarray(phases, dtype=np.int64)
+    if np.any((codes < 0) | (codes > 3)):
+        raise CaseError("phase codes are 0 to 3")
+    return np.exp(1j * (2 * codes - 3) * np.pi / 4)
+
+
+def dmrs_sequence(prb_count, group, number, shift, phases=None):
+    n = np.arange(12 * prb_count)
+    return base_sequence(prb_count, group, number, phases) * np.exp(1j * 2 * np.pi * shift * n / 12)
+
+
+# case description
+
+@dataclasses.dataclass
+class Dmrs:
+    group: int
+    number: int = 0
+    shift: int = 0
+    phases: list = None
+
+
+@dataclasses.dataclass
+class Allocation:
+    first_prb: int
+    prb_count: int
+    dmrs: tuple
+    new: bool = False
+
+
+@dataclasses.dataclass
+class User:
+    name: str
+    path: int
+    doppler_hz: float
+    rate_hz_per_s: float
+    timing_us: float
+    power_db: float
+    modulation: str
+    channel: dict
+    allocations: list
+
+    @property
+    def tracked(self):
+        return self.path < TRACKED_PATHS
+
+
+@dataclasses.dataclass
+class Event:
+    sample: int
+    kind: str
+    value: object
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    seed: int
+    subframes: int
+    first_subframe: int
+    snr_db: object
+    schedule: str
+    untracked_offset_hz: int
+    users: list
+    events: list
+    late_commits: list
+    host: list
+    options: dict
+
+
+def _default_dmrs(user_index, prb_count, seed):
+    codes = None
+    if prb_count <= 2:
+        codes = [int(c) for c in _rng(seed, user_index, 2).integers(0, 4, 12 * prb_count)]
+    return {"group": (7 * user_index) % 30, "shift": user_index % 12, "phases": codes}
+
+
+def _dmrs_pair(entry, prb_count):
+    slots = entry if isinstance(entry, list) else [entry, entry]
+    if len(slots) != 2:
+        raise CaseError("DMRS descriptor is one entry or one per slot")
+    pair = []
+    for slot in slots:
+        dmrs = Dmrs(group=int(slot.get("group", 0)), number=int(slot.get("number", 0)),
+                    shift=int(slot.get("shift", 0)), phases=slot.get("phases"))
+        if not 0 <= dmrs.group < 30 or dmrs.number not in (0, 1) or not 0 <= dmrs.shift < 12:
+            raise CaseError(f"DMRS descriptor out of range: {slot}")
+        if dmrs.number and prb_count < 6:
+            raise CaseError("base sequence number 1 needs 6 PRBs or more")
+        pair.append(dmrs)
+    return tuple(pair)
+
+
+def _allocations(entry, subframes, user_index, seed):
+    items = entry if isinstance(entry, list) else [entry] * subframes
+    if len(items) != subframes:
+        raise CaseError(f"allocation list has {len(items)} entries for {subframes} subframes")
+    result = []
+    seen = False
+    for item in items:
+        if item is None or item.get("prb_count", 0) == 0:
+            result.append(None)
+            continue
+        first, count = int(item["first_prb"]), int(item["prb_count"])
+        if first < 0 or count < 1 or first + count > PRBS:
+            raise CaseError(f"PRB range {first} + {count} outside the cell")
+        new = bool(item.get("new", not seen))
+        seen = True
+        dmrs = item.get("dmrs") or _default_dmrs(user_index, count, seed)
+        result.append(Allocation(first, count, _dmrs_pair(dmrs, count), new))
+    return result
+
+
+def _event_sample(at):
+    if isinstance(at, int):
+        return at
+    subframe = int(at.get("subframe", 0))
+    symbol = int(at.get("symbol", 0))
+    offset = int(at.get("body_sample", 0))
+    return subframe * SUBFRAME_SAMPLES + int(BODY_START[symbol]) + offset
+
+
+def parse_case(text):
+    raw = yaml.safe_load(text)
+    subframes = int(raw["subframes"])
+    users = []
+    for index, entry in enumerate(raw.get("users", [])):
+        timing = float(entry.get("timing_us", 0.0))
+        if abs(timing) > MAX_TIMING_US:
+            raise CaseError(f"timing offset {timing} us beyond {MAX_TIMING_US} us")
+        modulation = entry.get("modulation", "qpsk").lower()
+        if modulation not in ("qpsk", "16qam"):
+            raise CaseError(f"modulation {modulation}")
+        path = int(entry.get("path", UNTRACKED_PATH))
+        if not 0 <= path < PATHS:
+            raise CaseError(f"path {path}")
+        channel = entry.get("channel", "flat")
+        channel = {"type": channel} if isinstance(channel, str) else dict(channel)
+        users.append(User(name=str(entry.get("name", f"user{index}")), path=path,
+                          doppler_hz=float(entry.get("doppler_hz", 0.0)),
+                          rate_hz_per_s=float(entry.get("rate_hz_per_s", 0.0)),
+                          timing_us=timing, power_db=float(entry.get("power_db", 0.0)),
+                          modulation=modulation, channel=channel,
+                          allocations=_allocations(entry.get("allocation"), subframes, index,
+                                                   int(raw.get("seed", 1)))))
+    tracked = [u.path for u in users if u.tracked]
+    if len(tracked) != len(set(tracked)):
+        raise CaseError("two tracked users on one path")
+    events = []
+    for entry in raw.get("events", []):
+        kinds = [k for k in ("stop", "bad", "ppm", "reset") if k in entry]
+        if len(kinds) != 1:
+            raise CaseError(f"event needs exactly one of stop, bad, ppm, reset: {entry}")
+        events.append(Event(_event_sample(entry["at"]), kinds[0], entry[kinds[0]]))
+    host = []
+    for entry in raw.get("host", []):
+        host.append(dict(entry, sample=_event_sample(entry["at"])))
+    case = Case(name=str(raw["name"]), seed=int(raw.get("seed", 1)), subframes=subframes,
+                first_subframe=int(raw.get("first_subframe", 0)), snr_db=raw.get("snr_db"),
+                schedule=str(raw.get("schedule", "host")),
+                untracked_offset_hz=int(raw.get("untracked_offset_hz", 0)), users=users,
+                events=sorted(events, key=lambda e: e.sample),
+                late_commits=sorted(int(j) for j in raw.get("late_commits", [])), host=host,
+                options=dict(raw.get("options", {})))
+    if case.schedule not in ("host", "loop"):
+        raise CaseError(f"schedule {case.schedule}")
+    if any(not 1 <= j < subframes for j in case.late_commits):
+        raise CaseError("late commits are for subframe indices 1 and up")
+    _check_overlap(case)
+    return case
+
+
+def load_case(path):
+    with open(path) as handle:
+        return parse_case(handle.read())
+
+
+def _check_overlap(case):
+    if case.options.get("allow_overlap"):
+        return
+    for j in range(case.subframes):
+        owner = np.full(PRBS, -1)
+        for index, user in enumerate(case.users):
+            alloc = user.allocations[j]
+            if alloc is None:
+                continue
+            span = slice(alloc.first_prb, alloc.first_prb + alloc.prb_count)
+            if np.any(owner[span] >= 0):
+                raise CaseError(f"users overlap in subframe {j}")
+            owner[span] = index
+
+
+# generation
+
+@dataclasses.dataclass
+class UserSignal:
+    user: User
+    transmitted: np.ndarray
+    received: np.ndarray
+    data_mask: np.ndarray
+    dmrs_mask: np.ndarray
+
+
+@dataclasses.dataclass
+class Scenario:
+    case: Case
+    samples: np.ndarray
+    marks: np.ndarray
+    analog: np.ndarray
+    subframe_numbers: list
+    users: list
+    doppler: bool
+
+
+def _rng(seed, *key):
+    return np.random.default_rng(np.random.SeedSequence(entropy=seed, spawn_key=key))
+
+
+def _constellation(rng, modulation, count):
+    if modulation == "qpsk":
+        levels = np.array([-1.0, 1.0]) / math.sqrt(2)
+    else:
+        levels = np.array([-3.0, -1.0, 1.0, 3.0]) / math.sqrt(10)
+    return rng.choice(levels, count) + 1j * rng.choice(levels, count)
+
+
+def channel_response(rng, channel):
+    """Per-antenna frequency response over the used subcarriers, unit power."""
+    kind = channel.get("type", "flat")
+    if kind == "flat":
+        phase = rng.uniform(0, 2 * np.pi, 2)
+        return np.exp(1j * phase)[:, None] * np.ones(USED)
+    if kind == "selective":
+        taps = int(channel.get("taps", 3))
+        spread = float(channel.get("spread_us", 0.3)) * 1e-6
+        delays = np.sort(rng.uniform(0, spread, (2, taps)), axis=1)
+        delays[:, 0] = 0.0
+        profile = np.exp(-delays / max(spread, 1e-9))
+        gains = (rng.normal(size=(2, taps)) + 1j * rng.normal(size=(2, taps))) * np.sqrt(profile / 2)
+        gains /= np.sqrt(np.sum(np.abs(gains) ** 2, axis=1, keepdims=True))
+        return np.einsum("al,alk->ak", gains,
+                         np.exp(-2j * np.pi * SUBCARRIER_HZ[None, None, :] * delays[:, :, None]))
+    raise CaseError(f"channel type {kind}")
+
+
+def _user_grid(case, user, index, subframes):
+    """Transmitted REs of one user over all subframes, DFT-precoded data and DMRS."""
+    rng = _rng(case.seed, index, 0)
+    grid = np.zeros((subframes, SYMBOLS, USED), dtype=complex)
+    data_mask = np.zeros(grid.shape, dtype=bool)
+    dmrs_mask = np.zeros(grid.shape, dtype=bool)
+    for j in range(subframes):
+        alloc = user.allocations[min(j, case.subframes - 1)]
+        if alloc is None:
+            continue
+        span = slice(12 * alloc.first_prb, 12 * (alloc.first_prb + alloc.prb_count))
+        width = 12 * alloc.prb_count
+        for symbol in range(SYMBOLS):
+            if symbol in DMRS_SYMBOLS:
+                dmrs = alloc.dmrs[DMRS_SYMBOLS.index(symbol)]
+                grid[j, symbol, span] = dmrs_sequence(alloc.prb_count, dmrs.group, dmrs.number,
+                                                      dmrs.shift, dmrs.phases)
+                dmrs_mask[j, symbol, span] = True
+            else:
+                data = _constellation(rng, user.modulation, width)
+                grid[j, symbol, span] = np.fft.fft(data) / math.sqrt(width)
+                data_mask[j, symbol, span] = True
+    return grid, data_mask, dmrs_mask
+
+
+def _sample_map():
+    symbol = np.repeat(np.arange(SYMBOLS), CP + BODY)
+    n = np.arange(SUBFRAME_SAMPLES) - BODY_START[symbol]
+    return symbol, n
+
+
+def synthesize(grid, half_shift_restart=True, first_sample=0):
+    """Time signal of REs (..., subframes, 14, 1200), CP included, t = 0 at each body start."""
+    bins = np.zeros(grid.shape[:-1] + (BODY,), dtype=complex)
+    bins[..., BIN_OF_SUBCARRIER] = grid
+    body = np.fft.ifft(bins, axis=-1) * BODY
+    symbol, n = _sample_map()
+    signal = body[..., symbol, n % BODY]
+    if half_shift_restart:
+        signal = signal * np.exp(1j * np.pi * n / BODY)
+    else:
+        subframes = grid.shape[-3]
+        absolute = first_sample + np.arange(subframes)[:, None] * SUBFRAME_SAMPLES + np.arange(SUBFRAME_SAMPLES)
+        signal = signal * np.exp(1j * np.pi * absolute / BODY)
+    return signal.reshape(grid.shape[:-3] + (-1,))
+
+
+def doppler_phase(doppler_hz, rate_hz_per_s, sample):
+    """Doppler phase in turns at an absolute sample index (t = 0 at the case's first sample)."""
+    t = np.asarray(sample, dtype=np.float64) / SAMPLE_RATE
+    return doppler_hz * t + 0.5 * rate_hz_per_s * t * t
+
+
+def generate(case, doppler=True, half_shift_restart=True):
+    subframes = case.subframes + 1
+    length = case.subframes * SUBFRAME_SAMPLES + TAIL_SAMPLES
+    absolute = np.arange(subframes * SUBFRAME_SAMPLES)
+    analog = np.zeros((2, subframes * SUBFRAME_SAMPLES), dtype=complex)
+    signals = []
+    for index, user in enumerate(case.users):
+        transmitted, data_mask, dmrs_mask = _user_grid(case, user, index, subframes)
+        response = channel_response(_rng(case.seed, index, 1), user.channel)
+        response = response * np.exp(-2j * np.pi * SUBCARRIER_HZ * user.timing_us * 1e-6)
+        amplitude = math.sqrt(NOMINAL_RE_POWER * 10 ** (user.power_db / 10))
+        received = amplitude * response[:, None, None, :] * transmitted[None]
+        time = synthesize(received, half_shift_restart)
+        if doppler and (user.doppler_hz or user.rate_hz_per_s):
+            turns = doppler_phase(user.doppler_hz, user.rate_hz_per_s, absolute)
+            time = time * np.exp(2j * np.pi * np.mod(turns, 1.0))
+        analog += time
+        signals.append(UserSignal(user, transmitted[:case.subframes], received[:, :case.subframes],
+                                  data_mask[:case.subframes], dmrs_mask[:case.subframes]))
+
+    if case.snr_db is not None:
+        rng = _rng(case.seed, 1000)
+        sigma = math.sqrt(BODY * NOMINAL_RE_POWER * 10 ** (-float(case.snr_db) / 10) / 2)
+        analog += sigma * (rng.normal(size=analog.shape) + 1j * rng.normal(size=analog.shape))
+    analog = analog[:, :length]
+
+    samples = np.empty((length, 4), dtype=np.int16)
+    for antenna in range(2):
+        samples[:, 2 * antenna] = np.clip(np.round(analog[antenna].real), -32768, 32767)
+        samples[:, 2 * antenna + 1] = np.clip(np.round(analog[antenna].imag), -32768, 32767)
+
+    numbers = [(case.first_subframe + j) % SUBFRAMES for j in range(subframes)]
+    marks = np.full(length, MARK_NONE, dtype=np.int8)
+    for j, number in enumerate(numbers):
+        if j * SUBFRAME_SAMPLES < length:
+            marks[j * SUBFRAME_SAMPLES] = MARK_RADIO_FRAME if number == 0 else MARK_SUBFRAME
+    return Scenario(case, samples, marks, analog, numbers, signals, doppler)
+
+
+# register view of the allocation
+
+def empty_allocation():
+    return [{"tracked": False, "new": False, "first_prb": 0, "prb_count": 0, "dmrs": None}
+            for _ in range(TRACKED_PATHS)]
+
+
+def register_allocation(case, index):
+    """Shadow allocation of the five tracked paths for subframe index j of the case."""
+    table = empty_allocation()
+    for user in case.users:
+        if not user.tracked:
+            continue
+        entry = table[user.path]
+        entry["tracked"] = True
+        alloc = user.allocations[index]
+        if alloc is not None:
+            entry.update(new=alloc.new, first_prb=alloc.first_prb, prb_count=alloc.prb_count,
+                         dmrs=alloc.dmrs)
+    return table

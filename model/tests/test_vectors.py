@@ -1,0 +1,134 @@
+import json
+import os
+
+import numpy as np
+import pytest
+
+from dfcmodel import host, pipeline, scenario, vectors
+from dfcmodel.fixed import link, receiver, schedule
+
+ROOT = os.path.join(os.path.dirname(__file__), "..", "..")
+SMOKE = os.path.join(ROOT, "tests", "cases", "smoke.yaml")
+
+
+def read_radio(path):
+    samples, marks, events = [], [], []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if fields[0] in ("STOP", "BAD", "PPM"):
+                events.append((len(samples), fields[0], fields[1]))
+                continue
+            assert len(fields) == 5, line
+            samples.append([int(f, 16) for f in fields[:4]])
+            marks.append(int(fields[4]))
+    samples = np.array(samples, dtype=np.int64)
+    samples = np.where(samples >= 0x8000, samples - 0x10000, samples)
+    return samples, np.array(marks), events
+
+
+def read_expect(path):
+    symbols = []
+    with open(path) as handle:
+        lines = [line.split() for line in handle if not line.startswith("#")]
+    position = 0
+    while position < len(lines):
+        head = lines[position]
+        assert head[0] == "H" and len(head) == 5
+        words = np.array([int(w[0], 16) for w in lines[position + 1:position + 1 + link.RE_WORDS]])
+        assert len(words) == link.RE_WORDS
+        symbols.append(([int(w, 16) for w in head[1:4]], int(head[4]), words))
+        position += 1 + link.RE_WORDS
+    return symbols
+
+
+@pytest.fixture(scope="module")
+def smoke(tmp_path_factory):
+    output = tmp_path_factory.mktemp("smoke")
+    summary = vectors.build(SMOKE, str(output))
+    return output, summary
+
+
+def test_radio_file_matches_scenario(smoke):
+    output, summary = smoke
+    samples, marks, _ = read_radio(output / "radio.txt")
+    case = scenario.load_case(SMOKE)
+    signal = scenario.generate(case)
+    lead = summary["lead_in"]
+    assert len(samples) == summary["radio_lines"] == lead + len(signal.samples)
+    assert np.array_equal(samples[lead:], signal.samples)
+    assert not samples[:lead].any()
+    assert np.array_equal(np.flatnonzero(marks), lead + receiver.SUBFRAME_SAMPLES * np.arange(3))
+    assert marks[lead] == receiver.MARK_RADIO_FRAME
+
+
+def test_expect_file_decodes(smoke):
+    output, summary = smoke
+    symbols = read_expect(output / "expect.txt")
+    assert len(symbols) == summary["symbols"] == 28
+    for number, (header, last_sample, words) in enumerate(symbols):
+        fields = link.parse_header(header[0])
+        assert fields["sync"] == link.SYNC
+        assert (fields["subframe"], fields["symbol"]) == divmod(number, 14)
+        assert fields["valid"] == 1 and header[1:] == [0, 0]
+        subframe, symbol = divmod(number, 14)
+        assert last_sample == summary["lead_in"] + subframe * receiver.SUBFRAME_SAMPLES \
+            + receiver.BODY_START[symbol] + 2047
+
+
+def test_spi_file_order_and_spacing(smoke):
+    output, _ = smoke
+    times = []
+    with open(output / "spi.txt") as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            assert fields[0] == "AT" and fields[2] in ("W", "R", "RESET")
+            times.append(int(fields[1]))
+    assert times == sorted(times)
+    assert min(np.diff(times)) >= host.SPACING
+
+
+def test_summary(smoke):
+    output, summary = smoke
+    assert json.load(open(output / "summary.json")) == summary
+
+
+def test_placement_refuses_a_missed_deadline():
+    accesses = [host.Access(0, 1000, "W", 0x100 + i, i) for i in range(20)]
+    with pytest.raises(RuntimeError):
+        host.place(accesses, 0)
+    placed = host.place([host.Access(0, 2000, "W", 0x100 + i, i) for i in range(20)], 0)
+    assert [a.sample for a in placed] == [host.SPACING * i for i in range(20)]
+
+
+@pytest.mark.parametrize("name", ["full_load", "alloc_change", "drift_errors"])
+def test_host_writes_give_the_schedule_in_force(name):
+    # registers pass an entry to the NCO when its word 2 is written
+    signal = scenario.generate(scenario.load_case(os.path.join(ROOT, "tests", "cases", name + ".yaml")))
+    table, stream, program = pipeline.prepare(signal)
+    records, _, _ = receiver.receive(stream)
+    writes = [(a.sample + host.ACCESS, a.address, a.data) for a in program
+              if a.kind == "W" and a.address >= host.SCHEDULE_BASE]
+    registers, nco = {}, {}
+    position = checked = 0
+    paths = host.schedule_paths(signal.case)
+    for record in records:
+        while position < len(writes) and writes[position][0] < record["first_line"]:
+            _, address, data = writes[position]
+            entry, word = (address - host.SCHEDULE_BASE) >> 2, address & 3
+            registers.setdefault(entry, [0, 0, 0])[word] = data
+            if word == 2:
+                nco[entry] = list(registers[entry])
+            position += 1
+        index = int(stream.source[record["first_line"]] // receiver.SUBFRAME_SAMPLES)
+        if index >= signal.case.subframes:
+            break
+        for path in paths:
+            entry = 16 * path + record["symbol"]
+            assert nco.get(entry) == schedule.entry_words(table[index, path, record["symbol"]])
+            checked += 1
+    assert checked == len(paths) * 14 * signal.case.subframes
