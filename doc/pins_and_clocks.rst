@@ -1,0 +1,421 @@
+Pins, banks and clocks
+======================
+
+The radio link comes in on the left edge of the LFE5U-85F-8 (bank 7), the
+baseband link leaves on the right edge (bank 2), and the slow pins (SPI,
+interrupt, reset and the 30.72 MHz reference) sit in bank 8 at the bottom.
+Two PLLs with a 491.52 MHz VCO make every clock. The radio PLL in the
+upper-left corner doubles the forwarded radio clock into the capture edge
+clock. The local PLL in the lower-right corner builds the local edge clock and
+the loop clock from the reference. The pinout is frozen once the board is
+laid out, so every pin below has been checked against the device database and
+placed and routed with the real clocking (see *Verification*).
+
+
+Pin and bank plan
+-----------------
+
+Each LVDS port is its true (P) pin. The complement (N) pin is taken by the
+I/O type and is listed so that the board and the checks see both.
+
+===============  ====  ====  ====  ===========  =========  ==========================
+Port             Pin   N     Bank  PIO (row)    I/O type   Settings
+===============  ====  ====  ====  ===========  =========  ==========================
+radio_clk        A4    A5    7     A/B (11)     LVDS       DIFFRESISTOR=100
+radio_data[0]    B5    C5    7     C/D (11)     LVDS       DIFFRESISTOR=100
+radio_data[1]    C4    B4    7     A/B (14)     LVDS       DIFFRESISTOR=100
+radio_data[2]    A3    B3    7     C/D (14)     LVDS       DIFFRESISTOR=100
+radio_data[3]    C3    D3    7     C/D (17)     LVDS       DIFFRESISTOR=100
+radio_frame      F4    E3    7     A/B (20)     LVDS       DIFFRESISTOR=100
+bb_data[0]       D18   E17   2     A/B (14)     LVDS
+bb_data[1]       F17   G18   2     A/B (17)     LVDS
+bb_clk           H18   H17   2     A/B (20)     LVDS
+bb_data[2]       K16   K17   2     A/B (29)     LVDS
+bb_frame         C20   D19   2     A/B (35)     LVDS
+ref_clk          R1          8     A (95)       LVCMOS33
+reset_n          T1          8     B (95)       LVCMOS33   PULLMODE=UP
+spi_sck          U1          8     A (95)       LVCMOS33
+spi_cs_n         U2          8     B (95)       LVCMOS33   PULLMODE=UP
+spi_mosi         V1          8     B (95)       LVCMOS33
+spi_miso         T3          8     A (95)       LVCMOS33   SLEWRATE=FAST, DRIVE=8
+irq_n            R3          8     B (95)       LVCMOS33   DRIVE=8
+===============  ====  ====  ====  ===========  =========  ==========================
+
+Banks 7 and 2 run at VCCIO 2.5 V and bank 8 at 3.3 V. Banks 0, 1, 3 and 6 carry
+no signal of ours and are left to the board. The constraints are in
+``constraints/dfc_top.lpf``.
+
+Radio link
+~~~~~~~~~~
+
+The forwarded clock must reach a PLL without passing through fabric, so it
+sits on A4/A5, the pair that the database names ``ULC_GPLL0T_IN`` and
+``ULC_GPLL0C_IN``. The routed design shows the dedicated path from the pad
+through ``REFCLK0`` and the PLL's reference select to ``CLKI``. The four data
+lanes and the frame lane take the five nearest pairs of the same DQS group
+(``LDQ17``, rows 11 to 20), so the six pairs sit in four adjacent I/O rows
+and see the same edge clock insertion. We leave the DQS pair
+E4/D5 and the pair E5/F5 of that group free.  nextpnr accepts them and writes ``PIOC.DIFFRESISTOR 100``
+for them.
+
+Baseband link
+~~~~~~~~~~~~~
+
+True LVDS drivers exist only on the A/B pairs of the side banks, so every
+baseband port sits on an A pin with its B pin as the complement. We keep the
+forwarded clock in the middle of the lanes to halve the worst lane-to-clock
+board skew. The pair C18/D17 (``URC_GPLL0T_IN``) and the clock-capable pins
+of rows 41 and 44 are left free, because we have no use for them as outputs
+and they are the only dedicated clock inputs of bank 2.
+
+Bank 8
+~~~~~~
+
+Bank 8 is shared with configuration. The configuration flash uses MCLK (a
+dedicated ball, not a user I/O), W2 (``D0/MOSI``), V2 (``D1/MISO``) and R2
+(``CSSPIN``), and we leave all of them alone. We also leave W1 and Y2
+(``D3/IO3``, ``D2/IO2``) free so that the flash can later be read four bits
+wide, and T2 (``SN/CSN``) free. The two outputs go on the pins that are
+outputs in configuration modes we do not use (``DOUT/CSON`` and ``WRITEN``),
+so that no input of ours can fight the device during configuration. This
+assignment of configuration-time behaviour is assumed from the pin names and
+still has to be confirmed against the sysCONFIG pin descriptions of the ECP5
+family data sheet.
+
+The reference enters on an ordinary pin because bank 8 has no clock input.
+It reaches the local PLL through fabric, and its added jitter is carried in
+the baseband budget below.
+
+
+Clocks
+------
+
+PLL settings
+~~~~~~~~~~~~
+
+For EHXPLLL, f_PFD = f_CLKI / CLKI_DIV, f_VCO = f_PFD x CLKFB_DIV x (divider of
+the feedback output) and each output is f_VCO / its divider. Both PLLs use
+internal feedback from CLKOP (``FEEDBK_PATH "INT_OP"``), so no fabric or
+global route carries the feedback.
+
+=============  =========  ========  =========  =======  =======  ========  =========
+PLL            Site       CLKI      CLKI_DIV   CLKFB    PFD      VCO       Outputs
+=============  =========  ========  =========  =======  =======  ========  =========
+radio_pll      ULC        122.88    1          2        122.88   491.52    CLKOP /2 = 245.76 (feedback), CLKOS /2 = 245.76 at RADIO_PHASE_STEPS
+local_pll      LRC        30.72     1          8        30.72    491.52    CLKOP /2 = 245.76, CLKOS /8 = 61.44
+=============  =========  ========  =========  =======  =======  ========  =========
+
+Frequencies are in MHz. The Trellis PLL calculator, which is what the open
+flow has for the family's PLL limits, encodes them as CLKI 8 to 400 MHz, PFD
+3.125 to 400 MHz, VCO 400 to 800 MHz and outputs 10 to 400 MHz. Both PLLs are
+inside these with room to spare, and ``ecppll -i 122.88 -o 245.76`` picks the
+same radio dividers. ``dfc_clocking`` checks the PFD, the VCO and the output
+frequencies at elaboration and stops synthesis with an error if a divider
+change breaks them.
+
+We use the LRC PLL rather than the URC PLL for the local clocks. Both reach
+the bank 2 edge clock through the PLL's dedicated edge clock connection, but
+the reference comes from the bottom edge. ``make -C tb/unit/clocking
+pll-sites`` routes the pin test design both ways (seed 1). The reference's
+fabric route to the LRC PLL has 32 wires (20 six-tile segments) against 46
+wires (35 segments) to the URC PLL, and fewer wires means less supply-coupled
+jitter on the reference.
+
+Radio capture phase
+~~~~~~~~~~~~~~~~~~~
+
+The radio sends edge-aligned data, so the edge clock must sample half a bit
+after each transition. CLKOS runs (CPHASE + FPHASE/8) VCO periods behind
+CLKOP, and one VCO period is exactly one bit (2,035 ps), so every step of
+``RADIO_PHASE_STEPS`` moves the sampling point by 254 ps (22.5 degrees of the
+edge clock). We set ``RADIO_PHASE_STEPS = 4``, which is 1,017 ps or half a bit.
+This is centre capture only if the pad-to-IDDRX2F delay of the data equals
+the pad-to-PLL delay of the clock plus the edge clock insertion, which is
+assumed. The sixteen steps cover two bits and ALIGNWD covers whole bits, so
+whatever the real offset is, a phase step plus a DELAYG trim reaches the bit
+centre.
+
+Edge clocks and start-up
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 245.76 MHz PLL output drives an ``ECLKSYNCB`` in its own bank (nextpnr
+promotes them to bank 7 ECLK0 and bank 2 ECLK0), and a ``CLKDIVF`` with
+``DIV "2.0"`` makes the 122.88 MHz word clock from it. The DDR cells need
+their word clock to start in a known phase with the edge clock, so after a
+PLL locks, a small sequencer on ``loop_clk`` runs these steps, nine loop
+clocks each (``START_STEP = 8``):
+
+1. wait with the edge clock stopped and the DDR and divider reset asserted,
+2. keep it stopped one more step,
+3. release ``radio_ddr_rst`` or ``local_ddr_rst`` while the edge clock is still stopped,
+4. release ``STOP`` so that the edge clock and the divided clock start together,
+5. mark the clock ready, which lets the domain reset go.
+
+Any loss of lock sends the sequencer back to step 1. The radio and local
+sequences are independent, so a radio loss never stops the local clocks. A
+loss of the local PLL stops ``loop_clk`` as well and resets both sequences, so
+the radio domain then goes through reset with the rest of the chip. The
+loop clock keeps running through both sequences because it comes straight
+from the local PLL and never passes an ``ECLKSYNCB``. ``radio_ddr_rst`` and
+``local_ddr_rst`` must go to the ``RST`` pins of every IDDRX2F and ODDRX2F on
+that edge clock. The sequence follows the reset synchronization that ECP5
+x2 gearing is assumed to need, and it has only been run against our own
+models.
+
+Clock domains
+~~~~~~~~~~~~~
+
+===========  ==========  =========  =============================================  ===================================
+Clock        Frequency   Domain     Source                                         Logic
+===========  ==========  =========  =============================================  ===================================
+radio_eclk   245.76 MHz  radio      radio PLL CLKOS, bank 7 ECLKSYNCB              IDDRX2F only
+radio_sclk   122.88 MHz  radio      CLKDIVF of radio_eclk                          capture, deframer, FIFO write side
+local_eclk   245.76 MHz  local      local PLL CLKOP, bank 2 ECLKSYNCB              ODDRX2F only
+local_clk    122.88 MHz  local      CLKDIVF of local_eclk                          datapath, mapper, link, registers
+loop_clk     61.44 MHz   loop       local PLL CLKOS                                loop engine, start-up sequencer
+spi_sck      25 MHz max  spi        pin U1 through a global buffer                 SPI shift register
+===========  ==========  =========  =============================================  ===================================
+
+The LPF gives ``FREQUENCY PORT`` for ``radio_clk`` (122.88 MHz), ``ref_clk``
+(30.72 MHz) and ``spi_sck`` (25 MHz). nextpnr derives the rest through the
+PLLs and dividers, and its log shows a derived constraint for every clock in
+the table. ``local_clk`` and ``loop_clk`` have no fixed phase relation because
+one comes from a ``CLKDIVF`` and the other from a PLL output, so every
+crossing between them is treated as asynchronous.
+
+
+Resets
+------
+
+Each domain has its own ``reset_sync``, three flops that assert at once and
+release on the third rising edge of their own clock. They power up asserted.
+
+===========  ==========  ==================================================================  ==============================
+Reset        Clock       Asserted by                                                         Released
+===========  ==========  ==================================================================  ==============================
+local_rst    local_clk   reset_n low, local PLL unlocked, local edge clock not ready         3 local clocks after all clear
+loop_rst     loop_clk    local_rst, loop_reset_request (one local clock pulse)               3 loop clocks after all clear
+radio_rst    radio_sclk  reset_n low, radio PLL unlocked, radio edge clock not ready,        3 radio clocks after all clear
+                         radio_reset_request (local level)
+sequencer    loop_clk    reset_n low, local PLL unlocked                                     3 loop clocks after all clear
+SPI logic    none        spi_cs_n high, reset_n low (asynchronous, in the SPI block)         with the pin
+===========  ==========  ==================================================================  ==============================
+
+The radio PLL's ``LOCK`` is exported as ``radio_pll_lock`` without a
+synchronizer, as the radio clock loss indicator. A radio loss therefore
+asserts ``radio_rst`` straight away even though ``radio_sclk`` has stopped,
+and the release waits for the clock to return, lock, run the start-up
+sequence and clock the three flops.
+
+The release order from ``make -C tb/unit/clocking clocking`` (Icarus and
+Verilator give the same times, in ns, with ``reset_n`` released at 1,000 ns
+and a model lock time of 4 us):
+
+========================  =========
+Event                     Time (ns)
+========================  =========
+radio PLL lock            4,016.2
+local PLL lock            4,052.8
+both DDR resets released  4,541.0
+radio_rst released        4,851.3
+local_rst released        4,854.3
+loop_rst released         4,899.1
+========================  =========
+
+The same run stops the radio clock and sees ``radio_pll_lock`` fall after
+39.8 ns and ``radio_ddr_rst`` rise after 76.7 ns, with the local and loop
+domains running on. After the clock restarts, lock returns after 4,018 ns and
+``radio_rst`` is released 4,788 ns after the restart. A radio reset request
+and a loop reset pulse each reset their own domain alone.
+
+
+Clock crossings
+---------------
+
+Every crossing is one register hop. The launching flop in one domain drives
+the first synchronizer flop in the other with no logic between them, so the
+routed delay of each crossing is a single net that a script can bound from
+nextpnr's report. The first flop of every synchronizer is element 0 of a
+register named ``cdc_chain``.
+
+=====================================  ===========================================  ===============================================
+Crossing                               Method                                       Cell
+=====================================  ===========================================  ===============================================
+radio to local, samples and marks      dual-clock block RAM FIFO, Gray pointers     rx_fifo, pointers through sync_level
+radio to local, status levels          two-flop synchronizer                        sync_level
+radio to local, framing errors         toggle                                       toggle_sync
+radio_pll_lock to local                two-flop synchronizer                        sync_level (radio_pll_lock_sync)
+radio and local lock to loop           two-flop synchronizer                        sync_level in dfc_clocking
+local to radio, reset request          asynchronous assert, synchronous release     reset_sync (radio_rst)
+local to radio, static settings        changed only while radio_rst is asserted     none, held static
+local to loop, reset request           asynchronous assert, synchronous release     reset_sync (loop_rst)
+local to loop, DMRS results, alloc.    mailbox with a toggle handshake              cdc_toggle_send, toggle_sync
+loop to local, NCO schedule, offsets   mailbox with a toggle handshake              cdc_toggle_send, toggle_sync
+spi to local, write word               held word with a toggle                      toggle_sync
+local to spi, read data                held through the turnaround cycles           none, see *Interface*
+sequencer to DDR cells and dividers    asynchronous STOP and RST pins               dfc_clocking
+reset_n, spi_cs_n                      asynchronous assert                          reset_sync, SPI block
+=====================================  ===========================================  ===============================================
+
+Toggle handshakes follow three rules:
+
+* The sender's toggle flop and its mailbox data are never reset, except by
+  ``reset_n``, which also holds the receiver in reset. A reset that cleared
+  the toggle would look like a transfer.
+* While the receiver is in reset, its last-seen state follows the
+  synchronized toggle. A transfer that reaches it during its reset is dropped
+  and nothing is replayed when the reset ends.
+* ``toggle_sync`` returns ``seen`` as the acknowledge, so a receiver that takes
+  the mailbox on the cycle of ``pulse`` frees the sender, and a dropped
+  transfer frees it too.
+
+For example, if the loop engine is reset while a schedule request toggle
+sits at 1, its ``seen`` follows to 1 during the reset, no ``pulse`` comes when
+the reset ends, and the sender sees ``seen`` equal to its toggle and is free
+again. ``make -C tb/unit/clocking cdc`` runs 194 transfers through resets of
+either side at several phases and checks that each one is delivered once or
+dropped across a receiver reset, never twice.
+
+
+I/O timing
+----------
+
+nextpnr does not time the DDR input and output cells against the pins, so the
+budgets below are worked by hand. Each figure is marked with its source.
+Figures marked assumed come from no datasheet table or run here and must be
+replaced once the radio unit, the baseband and the board give real ones.
+
+Radio link budget
+~~~~~~~~~~~~~~~~~
+
+One bit is 1 / 491.52 MHz = 2,035 ps, so centre capture leaves 1,017 ps on
+each side of the sampling point. Every item below is taken from each side.
+
+===============================================================  ======  ========
+Item                                                             ps      Source
+===============================================================  ======  ========
+radio transmitter skew, clock to any lane                        150     assumed
+board skew, clock to any lane after length matching              50      assumed
+DELAYG trim residual, half of a 25 ps step                       13      assumed
+PLL output jitter on CLKOS                                       100     assumed
+forwarded clock jitter that the PLL does not track               50      assumed
+edge clock duty-cycle distortion                                 50      assumed
+drift of clock path against data path over voltage, temperature  150     assumed
+IDDRX2F setup (early side) or hold (late side)                   250     assumed
+Total                                                            813
+Margin per side                                                  204
+===============================================================  ======  ========
+
+Baseband link budget
+~~~~~~~~~~~~~~~~~~~~
+
+Data and ``bb_clk`` leave from ODDRX2F cells on the same edge clock, edge
+aligned, so the baseband has to shift its own sampling point. The table gives
+the valid window per bit at our pins. Jitter common to the clock and the data
+mostly cancels at a forwarded-clock receiver, but we count it in full.
+
+=================================================================  ======  ========
+Item                                                               ps      Source
+=================================================================  ======  ========
+bit time                                                           2,035
+output skew, any lane to bb_clk within bank 2 (twice 100)          -200    assumed
+local edge clock duty-cycle distortion (twice 50)                  -100    assumed
+local PLL output jitter, peak to peak, clean reference             -100    assumed
+jitter of the fabric-routed reference passed by the PLL            -150    assumed
+Window at our pins                                                 1,485
+board skew, twice 50                                               -100    assumed
+Window at the baseband pins                                        1,385
+baseband receiver setup and hold                                   600     assumed
+Margin                                                             785
+=================================================================  ======  ========
+
+SPI budget
+~~~~~~~~~~
+
+In mode 0 the compensator launches MISO on the falling edge of ``spi_sck`` and
+the host samples it on the next rising edge, 20 ns later at 25 MHz.
+
+=============================================================  ======  =====================
+Item                                                           ns      Source
+=============================================================  ======  =====================
+spi_sck pad to the MISO flop through the global buffer         3.0     assumed
+flop clock to output                                           0.4     pin test run
+MISO flop to its pad, flop placed at the I/O cell              1.0     assumed
+LVCMOS33 output buffer, SLEWRATE=FAST, DRIVE=8                 3.0     assumed
+board, SCK out and MISO back                                   2.0     assumed
+host setup                                                     5.0     assumed
+Total                                                          14.4
+Margin at 25 MHz, 50 % duty cycle                              5.6
+Margin with a 45 % low phase                                   3.6
+=============================================================  ======  =====================
+
+The 1.0 ns from flop to pad holds only if the MISO flop is placed in or next
+to its I/O cell. In the pin test design the flop was placed far away and
+nextpnr reported 6.70 ns of routing to the pad, which would leave no margin.
+The read data themselves have the eight turnaround cycles (320 ns at 25 MHz)
+to cross from the local domain, which is ample for a toggle and a register
+read of a few local clocks.
+
+
+DELAYG trims
+------------
+
+Every radio lane (``radio_data[3:0]``, ``radio_frame``) passes a DELAYG with
+``DEL_MODE "USER_DEFINED"``. The values are parameters of ``radio_rx``
+(``DATA_DELAY`` and ``FRAME_DELAY``) rather than LPF settings, because the
+LPF reader of nextpnr has no delay setting. Until the board exists every
+value is 0.
+
+They are meant to be set from the board's routed lengths and the radio
+unit's lane skew as follows:
+
+1. Work out each lane's arrival at its pad relative to ``radio_clk``.
+2. Give the latest lane 0 and every other lane
+   round((latest arrival - its arrival) / 25 ps) steps, so that all lanes line up.
+3. Keep ``RADIO_PHASE_STEPS`` at 4, then on the first boards step it and a
+   common DELAYG offset across the eye, read the framing error counter and
+   settle on the middle of the error-free range.
+
+The 25 ps step is assumed, so the count in step 2 must be checked against the
+family data sheet before the values are frozen.
+
+
+Verification
+------------
+
+================================================  =====================================================
+Command                                           Result
+================================================  =====================================================
+make -C tb/unit/clocking models                   primitive models pass in Icarus 13 and Verilator 5.046
+make -C tb/unit/clocking clocking                 reset release order passes in both simulators
+make -C tb/unit/clocking cdc                      toggle handshake passes in both simulators
+make -C tb/unit/clocking pnr                      pin test design placed and routed, seed 1, check passes
+make -C tb/unit/clocking faults                   all five planted faults are caught
+make -C tb/unit/clocking pll-sites                reference route to LRC and to URC, as above
+python3 scripts/check_pins.py                     plan passes, 18 port bits on 29 pins
+python3 -m pytest -q scripts/tests                16 tests pass
+================================================  =====================================================
+
+The pin test design (``tb/unit/clocking/pins_top.sv``) has every port of
+``dfc_top``, the real ``dfc_clocking``, a DELAYG and IDDRX2F per radio lane
+and an ODDRX2F per baseband pair. Its check reads nextpnr's log, routed
+netlist and bitstream text and requires no warning, every clock met, both PLLs
+at their sites, ``radio_clk`` on the dedicated PLL input with no fabric wire,
+and six LVDS inputs with ``DIFFRESISTOR 100``.
+
+The check script reads the port list from ``rtl/dfc_top.sv`` and falls back
+to the port table of *Interface* until that file exists. It fails on a
+missing file, an LPF statement it does not understand, a port without pin or
+I/O type, a pin outside its planned bank, an LVDS input off the true pin, an
+LVDS output off an A pin, a radio clock off ``ULC_GPLL0T_IN``, a flash pin, a
+pin used twice (counting LVDS complements), a missing termination and a
+missing or wrong clock frequency.
+
+Not run or not covered:
+
+* No figure here comes from hardware. The capture phase, the DELAYG step, the
+  PLL jitter and lock time, and the start-up sequence are modelled or assumed.
+* The IDDRX2F model slips one bit per ALIGNWD pulse, as the receiver expects.
+  How far the silicon slips per pulse is not confirmed here.
+* The real design's place and route, its crossing delays and its MISO
+  placement are checked by the full-chip flow, not by the pin test design.
