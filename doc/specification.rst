@@ -216,8 +216,13 @@ R      16     rate, turns per sample² × 2^48, two's complement,
 
 One frequency LSB is 30.72 MHz / 2^48 = 1.09 × 10^-7 Hz and one rate LSB is
 (30.72 MHz)² / 2^48 = 3.353 Hz/s, so ±2 kHz needs 35 bits of *F* and
-5 kHz/s is 1,491 LSB of *R*. Path 5 always reads a zero entry. A symbol
-number's entry is read once, at body sample 0 of that symbol.
+5 kHz/s is 1,491 LSB of *R*. Path 5 always reads a zero entry, and writes
+to it are ignored. A symbol number's entry is read once, on the clock of body
+sample 0 of that symbol. A write on an earlier clock is used, and a write on
+that same clock is not used until the entry is next read, so a write never
+changes a symbol in progress. The whole tag is also latched at body sample 0.
+Stream 0 of a sample leaves the NCO exactly 10 clocks after the sample is
+read from the FIFO, so the last stream of a symbol leaves at E(s) + 13.
 
 The loop engine writes the entries of a user after each of that user's DMRS
 updates. The update from DMRS symbol *s* is in force from symbol *s* + 3

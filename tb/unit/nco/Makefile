@@ -1,0 +1,67 @@
+# NCO unit testbench, out-of-context synthesis and place and route
+
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/nco
+PYTHON ?= python3
+SEED   ?= 1
+export PYTHONPATH := $(ROOT)/model
+
+RTL        := $(ROOT)/rtl/nco_unit.sv $(ROOT)/rtl/nco_derotator.sv
+SIM        := $(BUILD)/obj/Vnco_tb
+VECTORS    := $(BUILD)/vectors_seed$(SEED)
+SINE_TABLE := $(ROOT)/rtl/gen/nco_sine.hex
+GENERATOR  := make_vectors.py $(ROOT)/model/dfcmodel/fixed/nco.py $(ROOT)/model/dfcmodel/fixed/tables.py
+
+.PHONY: test icarus selftest lint ooc clean
+
+test: $(SIM) $(VECTORS)/stimulus.txt
+	$(SIM) +vectors=$(VECTORS)
+
+$(VECTORS)/stimulus.txt: $(GENERATOR)
+	$(PYTHON) make_vectors.py --seed $(SEED) --out $(VECTORS)
+
+$(SIM): nco_tb.sv $(RTL) $(SINE_TABLE)
+	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL \
+	    --top-module nco_tb -GSINE_TABLE='"$(SINE_TABLE)"' \
+	    --Mdir $(BUILD)/obj -j 2 nco_tb.sv $(RTL)
+
+# the same vectors in a four-state simulator
+icarus: $(VECTORS)/stimulus.txt $(SINE_TABLE)
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s nco_tb -Pnco_tb.SINE_TABLE='"$(SINE_TABLE)"' \
+	    -o $(BUILD)/icarus/nco_tb nco_tb.sv $(RTL)
+	vvp -n $(BUILD)/icarus/nco_tb +vectors=$(VECTORS)
+
+# every planted error in the vectors must make the testbench fail
+MUTATIONS := flip_output same_clock_write_used write_reloads_symbol
+
+selftest: $(SIM)
+	@for mutation in $(MUTATIONS); do \
+	    $(PYTHON) make_vectors.py --seed $(SEED) --mutation $$mutation --out $(BUILD)/bad_$$mutation || exit 1; \
+	    if $(SIM) +vectors=$(BUILD)/bad_$$mutation > $(BUILD)/bad_$$mutation/sim.log 2>&1; then \
+	        echo "selftest: $$mutation passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 3 -E "unit [0-9]|FAIL" $(BUILD)/bad_$$mutation/sim.log; \
+	    echo "selftest: $$mutation caught"; \
+	done
+
+lint:
+	verilator --lint-only -Wall --top-module nco_unit -GSINE_TABLE='"$(SINE_TABLE)"' $(RTL)
+
+# out-of-context place and route of one unit at 163 MHz
+UNIT ?= 0
+OOC_SEED ?= 1
+OOC := $(BUILD)/ooc_unit$(UNIT)
+
+ooc: $(SINE_TABLE)
+	mkdir -p $(OOC)
+	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
+	    -p 'read_slang --top nco_unit -G UNIT=$(UNIT) $(RTL)' \
+	    -p 'synth_ecp5 -nowidelut -top nco_unit' -p 'stat -width' -p 'write_json $(OOC)/nco_unit.json'
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	    --freq 163 --seed $(OOC_SEED) --json $(OOC)/nco_unit.json \
+	    --report $(OOC)/report_seed$(OOC_SEED).json --log $(OOC)/nextpnr_seed$(OOC_SEED).log -q
+	grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" $(OOC)/nextpnr_seed$(OOC_SEED).log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,274 @@
+// Self-checking testbench of the three NCO units against the model's vectors.
+`timescale 1ns / 1ps
+
+module nco_tb;
+
+    parameter SINE_TABLE = "build/nco/quarter_sine.hex";
+
+    // clocks from smp_valid to the stream 0 output of the same sample
+    localparam int LATENCY = 10;
+    localparam int UNITS = 3;
+    localparam int MAX_CLOCKS = 1 << 20;
+    localparam int MAX_OUTPUTS = 1 << 19;
+
+    logic local_clk;
+    initial local_clk = 1'b0;
+    always #4 local_clk = ~local_clk;
+
+    // stimulus
+    logic        rst = 1'b1;
+    logic        smp_valid = 1'b0;
+    logic [63:0] smp_data = '0;
+    logic [10:0] smp_index = '0;
+    logic [3:0]  smp_symbol = '0;
+    logic [3:0]  smp_subframe = '0;
+    logic [1:0]  smp_tag_slot = '0;
+    logic        smp_tag_stale = 1'b0;
+    logic        sched_we = 1'b0;
+    logic [2:0]  sched_path = '0;
+    logic [3:0]  sched_symbol = '0;
+    logic [87:0] sched_data = '0;
+
+    logic               st_valid [UNITS];
+    logic [1:0]         st_stream [UNITS];
+    logic [10:0]        st_index [UNITS];
+    logic signed [17:0] st_re [UNITS];
+    logic signed [17:0] st_im [UNITS];
+    logic [10:0]        st_tag [UNITS];
+
+    for (genvar u = 0; u < UNITS; u++) begin : unit
+        nco_unit #(
+            .UNIT(u),
+            .SINE_TABLE(SINE_TABLE)
+        ) dut (
+            .local_clk(local_clk),
+            .rst(rst),
+            .smp_valid(smp_valid),
+            .smp_data(smp_data),
+            .smp_index(smp_index),
+            .smp_symbol(smp_symbol),
+            .smp_subframe(smp_subframe),
+            .smp_tag_slot(smp_tag_slot),
+            .smp_tag_stale(smp_tag_stale),
+            .sched_we(sched_we),
+            .sched_path(sched_path),
+            .sched_symbol(sched_symbol),
+            .sched_data(sched_data),
+            .st_valid(st_valid[u]),
+            .st_stream(st_stream[u]),
+            .st_index(st_index[u]),
+            .st_re(st_re[u]),
+            .st_im(st_im[u]),
+            .st_tag(st_tag[u])
+        );
+    end
+
+    // expected outputs of every unit
+    int expect_cycle [UNITS][MAX_OUTPUTS];
+    int expect_stream [UNITS][MAX_OUTPUTS];
+    int expect_index [UNITS][MAX_OUTPUTS];
+    int expect_tag [UNITS][MAX_OUTPUTS];
+    int expect_re [UNITS][MAX_OUTPUTS];
+    int expect_im [UNITS][MAX_OUTPUTS];
+    int expect_count [UNITS];
+    int next_output [UNITS];
+
+    // samples that follow a write to their own symbol's entry, per unit and path
+    bit [1:0] overwritten_at [UNITS][MAX_CLOCKS];
+    bit       in_progress [UNITS][2];
+    int       progress_symbol [UNITS][2];
+    bit       overwritten [UNITS][2];
+
+    int errors = 0;
+    int compared = 0;
+    int overwrite_compared = 0;
+    int dropped = 0;
+    int last_reset = -1;
+    int last_sample = -4;
+    int cycle = 0;
+    string vectors;
+
+    task automatic load_expected(input int u);
+        int fd, count, fields;
+        int c, s, n, t, re, im;
+        fd = $fopen($sformatf("%s/expect_unit%0d.txt", vectors, u), "r");
+        if (fd == 0) $fatal(1, "cannot open expected output of unit %0d", u);
+        count = 0;
+        while (!$feof(fd)) begin
+            fields = $fscanf(fd, "%d %d %d %h %d %d\n", c, s, n, t, re, im);
+            if (fields == 6) begin
+                if (count >= MAX_OUTPUTS) $fatal(1, "too many expected outputs");
+                expect_cycle[u][count] = c;
+                expect_stream[u][count] = s;
+                expect_index[u][count] = n;
+                expect_tag[u][count] = t;
+                expect_re[u][count] = re;
+                expect_im[u][count] = im;
+                count++;
+            end else if (fields != -1 && fields != 0) begin
+                $fatal(1, "unit %0d expected output line %0d unparsed", u, count + 1);
+            end
+        end
+        $fclose(fd);
+        if (count == 0) $fatal(1, "unit %0d has no expected output", u);
+        expect_count[u] = count;
+        next_output[u] = 0;
+    endtask
+
+    // compare one unit's outputs at this clock
+    task automatic check_unit(input int u);
+        int k;
+        bit due, match;
+        bit [1:0] flags;
+
+        // A reset drops every sample in flight, so its outputs are skipped.
+        while (next_output[u] < expect_count[u]
+               && expect_cycle[u][next_output[u]] + LATENCY + expect_stream[u][next_output[u]] <= cycle
+               && last_reset >= expect_cycle[u][next_output[u]]) begin
+            next_output[u]++;
+            dropped++;
+        end
+
+        k = next_output[u];
+        due = k < expect_count[u] && expect_cycle[u][k] + LATENCY + expect_stream[u][k] == cycle;
+        if (!due) begin
+            if (st_valid[u]) begin
+                $display("unit %0d cycle %0d: output with none expected", u, cycle);
+                errors++;
+            end
+            return;
+        end
+
+        next_output[u]++;
+        if (!st_valid[u]) begin
+            $display("unit %0d cycle %0d: missing output, stream %0d index %0d", u, cycle,
+                     expect_stream[u][k], expect_index[u][k]);
+            errors++;
+            return;
+        end
+
+        match = st_stream[u] == 2'(expect_stream[u][k]) && st_index[u] == 11'(expect_index[u][k])
+                && st_tag[u] == 11'(expect_tag[u][k]) && int'(st_re[u]) == expect_re[u][k]
+                && int'(st_im[u]) == expect_im[u][k];
+        compared++;
+        if (!match) begin
+            $display("unit %0d cycle %0d: got stream %0d index %0d tag %03x (%0d, %0d), expected stream %0d index %0d tag %03x (%0d, %0d)",
+                     u, cycle, st_stream[u], st_index[u], st_tag[u], st_re[u], st_im[u],
+                     expect_stream[u][k], expect_index[u][k], expect_tag[u][k], expect_re[u][k],
+                     expect_im[u][k]);
+            errors++;
+        end
+
+        flags = overwritten_at[u][expect_cycle[u][k]];
+        if (flags[expect_stream[u][k] / 2]) begin
+            overwrite_compared++;
+            overwrite_kept: assert (match)
+                else $display("unit %0d cycle %0d: schedule write changed the symbol in progress", u, cycle);
+        end
+    endtask
+
+    // follow which entries are in use, to find writes to the symbol in progress
+    task automatic track_schedule(input bit line_rst, input bit valid, input int index,
+                                  input int symbol, input bit we, input int path,
+                                  input int write_symbol, input int line);
+        for (int u = 0; u < UNITS; u++) begin
+            for (int p = 0; p < 2; p++) begin
+                if (line_rst) begin
+                    in_progress[u][p] = 1'b0;
+                    overwritten[u][p] = 1'b0;
+                end else begin
+                    if (valid && index == 0) begin
+                        in_progress[u][p] = 1'b1;
+                        progress_symbol[u][p] = symbol;
+                        overwritten[u][p] = 1'b0;
+                    end
+                    if (we && path == 2 * u + p && path != 5 && in_progress[u][p]
+                        && write_symbol == progress_symbol[u][p])
+                        overwritten[u][p] = 1'b1;
+                end
+            end
+            overwritten_at[u][line] = {overwritten[u][1], overwritten[u][0]};
+        end
+    endtask
+
+    initial begin
+        int fd, fields;
+        bit line_rst, valid, stale, we;
+        bit [10:0] index;
+        bit [3:0] symbol, subframe, path, write_symbol;
+        bit [1:0] slot;
+        bit [63:0] data;
+        bit [87:0] write_data;
+
+        if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors= folder given");
+        for (int u = 0; u < UNITS; u++) load_expected(u);
+        fd = $fopen($sformatf("%s/stimulus.txt", vectors), "r");
+        if (fd == 0) $fatal(1, "cannot open stimulus");
+
+        // one stimulus line per clock, driven on the falling edge
+        forever begin
+            @(negedge local_clk);
+            for (int u = 0; u < UNITS; u++) check_unit(u);
+
+            if ($feof(fd)) break;
+            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h\n", line_rst, valid, index,
+                             symbol, subframe, slot, stale, data, we, path, write_symbol, write_data);
+            if (fields == -1) break;
+            if (fields != 12) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
+            if (cycle >= MAX_CLOCKS) $fatal(1, "stimulus longer than %0d clocks", MAX_CLOCKS);
+
+            rst = line_rst;
+            smp_valid = valid;
+            smp_index = index;
+            smp_symbol = symbol;
+            smp_subframe = subframe;
+            smp_tag_slot = slot;
+            smp_tag_stale = stale;
+            smp_data = data;
+            sched_we = we;
+            sched_path = path[2:0];
+            sched_symbol = write_symbol;
+            sched_data = write_data;
+            if (line_rst) last_reset = cycle;
+            if (valid) begin
+                if (cycle - last_sample < 4) $fatal(1, "stimulus line %0d: samples closer than four clocks", cycle + 1);
+                last_sample = cycle;
+            end
+            track_schedule(line_rst, valid, int'(index), int'(symbol), we, int'(path),
+                           int'(write_symbol), cycle);
+            cycle++;
+        end
+        $fclose(fd);
+
+        // drain
+        smp_valid = 1'b0;
+        sched_we = 1'b0;
+        repeat (LATENCY + 8) begin
+            @(negedge local_clk);
+            for (int u = 0; u < UNITS; u++) check_unit(u);
+            cycle++;
+        end
+
+        for (int u = 0; u < UNITS; u++) begin
+            if (next_output[u] != expect_count[u]) begin
+                $display("unit %0d: %0d expected outputs never came", u, expect_count[u] - next_output[u]);
+                errors++;
+            end
+        end
+        if (overwrite_compared == 0) begin
+            $display("no output followed a write to the entry in progress");
+            errors++;
+        end
+        if (dropped == 0) begin
+            $display("no sample was dropped by a reset");
+            errors++;
+        end
+
+        $display("nco_tb: %0d clocks, %0d outputs compared, %0d after a write to their own entry, %0d dropped by reset, %0d errors",
+                 cycle, compared, overwrite_compared, dropped, errors);
+        if (errors != 0) $fatal(1, "nco_tb: FAIL");
+        $display("nco_tb: PASS");
+        $finish;
+    end
+
+endmodule
