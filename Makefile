@@ -16,13 +16,17 @@ DEVICE  := --85k --package CABGA381 --speed 8
 # test command of the README
 ci:
 	$(PYTHON) scripts/run_checks.py \
-	    model-test "$(MAKE) --no-print-directory model-test"
+	    model-test "$(MAKE) --no-print-directory model-test" \
+	    tables "$(PYTHON) model/gen_tables.py --check" \
+	    pins "$(MAKE) --no-print-directory pins" \
+	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
+	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest"
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q
 
 pins:
-	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --top rtl/$(TOP).sv
+	$(PYTHON) scripts/check_pins.py --lpf $(LPF) $(if $(wildcard rtl/$(TOP).sv),--top rtl/$(TOP).sv,--interface doc/interface.rst)
 	$(PYTHON) -m pytest -q scripts/tests
 
 lint:
