@@ -107,8 +107,10 @@ Local sample stream
 The receiver writes only body samples into a dual-clock FIFO. Each FIFO word
 holds the sample (I and Q of both antennas, 64 bits), the body sample index
 *n* (0 to 2,047), the symbol number and the subframe number. The local side
-reads at most one sample every four clocks, on a fixed four-clock cadence, and
-broadcasts it to the three NCO units.
+reads a sample as soon as the FIFO shows one, but never less than four clocks
+after the previous read, and broadcasts it to the three NCO units. A
+free-running four-clock read cadence would be simpler, but it would move
+E(s) by up to three clocks against the radio's timing.
 
 The local symbol event E(s) of symbol *s* is the clock at which its body
 sample 2,047 is read from the FIFO. Every fixed latency in this design counts
@@ -282,8 +284,11 @@ so subcarriers 0 to 599 are bins 1,448 to 2,047 and subcarriers 600 to 1,199
 are bins 0 to 599. Unused bins are dropped.
 
 The FFT advances only on valid samples. A symbol's bins leave while the next
-symbol's body enters, so the last bin of symbol *s* leaves at most
-8,832 + 128 clocks after E(s). The pipeline restarts its frame count at every
+symbol's body enters. E(s + 1) comes at most 8,834 clocks after E(s) (a
+long-CP period of 8,832 clocks stretched by 100 ppm, plus one clock of
+synchronizer jitter), so the path from the FIFO read of a sample through the
+NCO and FFT to the bin buffer write must take at most 125 clocks for the last
+bin of *s* to be written by E(s) + 8,959. The pipeline restarts its frame count at every
 symbol start, so a symbol that was cut short never shifts the next one. Its
 bins, and those of the symbol that it was pushing out, are marked invalid.
 
@@ -313,18 +318,32 @@ inputs of the output DDR cells.
 =====================================  ==========
 Event                                  Clock
 =====================================  ==========
-last bin of *s* written, at the latest 8,960
+last bin of *s* written, at the latest 8,959
 cleanup window                         8,960 to 10,879
 first header group on the link         10,944
 last RE group on the link              17,351
 =====================================  ==========
 
+The window starts one clock after the last possible bin write, so port B
+never reads a word on the clock that port A writes it.
+
 The requirements bound the time from a symbol's last input sample to its last
 output element by two symbol periods, 2 × 2,192 samples = 142.71 µs =
-17,536 clocks. The last group leaves at 17,351 plus the output cell delay of
-fewer than 8 clocks, so 177 clocks of margin remain. At the ports the figure
-moves by ±1 local clock, because the FIFO crossing takes two or three local
-clocks depending on the phase of the two clocks.
+17,536 clocks at the nominal rate, or 17,534 with the radio 100 ppm fast. In
+front of E(s) lie the input cells, the 16-bit lane word of four radio clocks,
+the deframer, the FIFO's pointer synchronizer and at most one sample of
+backlog, which we bound by 24 clocks. Behind 17,351 lie the output cells,
+fewer than 8 clocks. The total is at most 17,383 clocks, so 151 clocks
+(1.2 µs) of margin remain.
+
+The latency is fixed in local clocks from E(s). Seen at the ports it moves by
+the FIFO crossing, which takes two or three local clocks depending on the
+phase of the two clocks. With the radio 100 ppm fast, samples arrive 0.0004
+clocks early each, and the four-clock read spacing lets this build up to at
+most 0.82 clocks by the end of a body, which the CP gap clears. From a body
+sample's last bit at the radio pins to its symbol's first header bit at the
+baseband pins the delay therefore stays within a two-clock range, ±1 local
+clock about its centre.
 
 Bank use never overlaps. Symbol *s* + 1 is first written into the other bank
 about 9,344 clocks after E(s), and symbol *s* + 2, which reuses the bank of
@@ -386,11 +405,17 @@ symbol's tag.
 A commit is on time when its write reaches the local domain before the clock
 at which body sample 0 of symbol 0 of its subframe is read from the FIFO. A
 commit captured at that clock or later, or one that names any subframe other
-than the next, is refused whole. A refused commit sets LATE_COMMIT in
-IRQ_STATUS, counts in COMMIT_REFUSED and leaves the pending bank unchanged. A
-second on-time commit for the same subframe replaces the first whole.
+than the next, is refused whole. The copy at that clock, t0, takes the
+pending bank as it stood on the clock before, so a commit captured at t0 - 1
+is in it. From t0 on, the next subframe is the one after, so a commit for it
+captured at t0 is on time and waits in the pending bank. A refused commit
+sets LATE_COMMIT in IRQ_STATUS, counts in COMMIT_REFUSED and leaves the
+pending bank unchanged. A second on-time commit for the same subframe
+replaces the first whole.
 
 A subframe with no on-time commit runs on the previous slot and every one of
 its symbols is flagged stale. During a stale subframe every tracked user
-coasts: the loop engine updates nothing, and the DMRS sums of that subframe
-are never used as the reference of a later phase difference.
+coasts. The loop engine makes no loop or discriminator update, but it still
+writes every schedule entry on time, carried forward from the user's
+frequency and rate, and the DMRS sums of that subframe are never used as the
+reference of a later phase difference.
