@@ -145,3 +145,127 @@ Budgets
      - Latency fixed in local clocks from E(s), ±1 clock at the ports.
      - Top-level testbench assertion on both measures with a drifting radio
        clock (not yet written).
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The cleanup had no time in the latency budget. Spread over a symbol it
+       would end at E(s) + 24,068, past the 17,536 limit.
+     - Serious
+     - A fixed cleanup window, E(s) + 8,960 to 10,879, ahead of the link
+       start at 10,944 (specification, *Latency and link schedule*).
+     - Cleanup sizing for the worst edges in the window (not yet done).
+   * - R2
+     - CS_N high cleared the held SPI word and its toggle before the local
+       domain had taken them, so a write could arrive cleared or twice.
+     - Serious
+     - CS_N high clears only the bit counter and shift state.
+     - Register unit testbench with the shortest CS_N hold at every clock
+       phase (not yet run).
+   * - R3
+     - A refused late commit left users tracking DMRS with a wrong
+       descriptor, and the next subframe was derotated wrongly but not
+       flagged.
+     - Serious
+     - Every user coasts through a stale subframe, and its DMRS sums are
+       never used as a reference.
+     - Model test of the stale-subframe rule (not yet written).
+   * - R4
+     - The symbol at which a loop update took effect depended on clock phase
+       and load, so the output could not match the model.
+     - Serious
+     - Every update is in force at exactly s + 3, from entries tagged by
+       symbol number.
+     - NCO unit testbench for the entry rule. Loop engine timing not built.
+   * - R5
+     - The shadow bank could be overwritten between an on-time commit and
+       the copy at the boundary.
+     - Serious
+     - The commit copies the shadow into a pending bank at once, and names
+       its target subframe.
+     - Register unit testbench, commit then immediate rewrite (not yet run).
+   * - R6
+     - For slowly turning base sequences the discriminator reads about 0.8
+       times the offset, so +2 kHz locks 2 kHz off.
+     - Serious
+     - Divide by the discriminator's gain from the known reference.
+     - Model sweep with ±2 kHz offsets (not yet run).
+
+Review of the changes
+---------------------
+
+The changes above, the FFT scaling and the link rounding were reviewed in the
+same way, by a reader who had only the requirements and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Dividing by 1 - |a|² does not correct the gain for small allocations.
+       4 PRBs, group 0, shift 0, +1.75 kHz reads 0.58 kHz and takes the
+       branch 2 kHz off. The gain spans 0.33 to 1.61 over groups and shifts.
+     - Serious
+     - Per PRB, compute the discriminator's exact first-order response G_p
+       to the known reference and use the sum of D_p over the sum of G_p,
+       refusing a decision when the sum of G_p is small.
+     - Model test of this case and the sweep (not yet written).
+   * - V2
+     - A reset of the local domain alone left the SPI write toggle's edge
+       detector cleared, so the last write was replayed, and reads during
+       the reset returned stale data as valid.
+     - Serious
+     - The receiver's last-seen state follows the synchronized toggle in
+       reset, writes during reset are dropped the same way every time, and
+       reads during reset return a fixed value.
+     - Register unit testbench, local reset with the toggle at 0 and at 1
+       (not yet run).
+   * - V3
+     - A radio loss in the body of s + 1 leaves most bins of s unwritten,
+       and a relock can land inside a running slot.
+     - Serious
+     - Already handled by the link scheduler. A symbol is valid only with
+       all three FFT units done by E(s) + 8,960, a flywheel keeps the
+       cadence, and relock waits for a radio symbol that fits.
+     - Link unit testbench with loss and relock at several phases (not yet
+       run).
+   * - V4
+     - A coasting engine that writes no entries leaves the next subframe
+       derotated with entries 1 ms old, off by π at 1.5 kHz.
+     - Serious
+     - A coasting user's entries are still written on time, carried forward
+       from its frequency and rate (specification, *Allocation*).
+     - Model test of a stale subframe followed by a valid one (not yet
+       written).
+   * - V5
+     - The window and link start hold for normal CP only. With extended CP
+       the window would read bins that s has not written yet.
+     - Serious for extended CP
+     - Per-CP-mode constants (window 10,368 to 12,287, link 12,352) when
+       extended CP is added. Extended CP is not in this release, and
+       CONTROL refuses it.
+     - None in this release.
+   * - V6
+     - The last-bin bound of 8,960 did not allow for 100 ppm drift and shared
+       a clock with the window start, and the latency budget left out the
+       input side.
+     - Minor
+     - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
+       the input side bounded by 24 clocks, leaving 151 clocks.
+     - FFT unit testbench bound check. Top-level latency check (not yet
+       written).
