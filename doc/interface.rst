@@ -13,24 +13,24 @@ Ports
 The top-level module is ``dfc_top``. Each LVDS pair is a single port on its
 true (P) pin, with the complement pin implied by the I/O type.
 
-==============  =====  ==========  =========================================
-Port            Dir    I/O type    Function
-==============  =====  ==========  =========================================
-radio_clk       in     LVDS 2.5 V  forwarded radio clock, 122.88 MHz
-radio_data[3:0] in     LVDS 2.5 V  radio data lanes, 491.52 Mb/s
-radio_frame     in     LVDS 2.5 V  radio frame lane, 491.52 Mb/s
-bb_clk          out    LVDS 2.5 V  forwarded baseband link clock, 122.88 MHz
-bb_data[2:0]    out    LVDS 2.5 V  baseband data lanes, 491.52 Mb/s
-bb_frame        out    LVDS 2.5 V  baseband frame lane, 491.52 Mb/s
-ref_clk         in     LVCMOS33    30.72 MHz reference
-reset_n         in     LVCMOS33    external reset, active low
-spi_sck         in     LVCMOS33    SPI clock, up to 25 MHz
-spi_cs_n        in     LVCMOS33    SPI chip select, active low
-spi_mosi        in     LVCMOS33    SPI data in
-spi_miso        out    LVCMOS33    SPI data out, high impedance while
-                                   spi_cs_n is high
-irq_n           out    LVCMOS33    interrupt, active low
-==============  =====  ==========  =========================================
+===============  =====  ==========  =========================================
+Port             Dir    I/O type    Function
+===============  =====  ==========  =========================================
+radio_clk        in     LVDS 2.5 V  forwarded radio clock, 122.88 MHz
+radio_data[3:0]  in     LVDS 2.5 V  radio data lanes, 491.52 Mb/s
+radio_frame      in     LVDS 2.5 V  radio frame lane, 491.52 Mb/s
+bb_clk           out    LVDS 2.5 V  forwarded baseband link clock, 122.88 MHz
+bb_data[2:0]     out    LVDS 2.5 V  baseband data lanes, 491.52 Mb/s
+bb_frame         out    LVDS 2.5 V  baseband frame lane, 491.52 Mb/s
+ref_clk          in     LVCMOS33    30.72 MHz reference
+reset_n          in     LVCMOS33    external reset, active low
+spi_sck          in     LVCMOS33    SPI clock, up to 25 MHz
+spi_cs_n         in     LVCMOS33    SPI chip select, active low
+spi_mosi         in     LVCMOS33    SPI data in
+spi_miso         out    LVCMOS33    SPI data out, high impedance while
+                                    spi_cs_n is high
+irq_n            out    LVCMOS33    interrupt, active low
+===============  =====  ==========  =========================================
 
 
 SPI frame
@@ -55,6 +55,88 @@ A write takes effect once all 48 bits have been received. A frame that ends
 early has no effect. Registers are 32 bits wide, and bits not named below read
 as zero and ignore writes.
 
+The SPI slave counts rising edges of SCK from the fall of CS_N. At rising
+edge 16 it holds the address and, in a read, sends a read request to the local
+domain. At rising edge 48 of a write it holds the address and data and sends
+the write. Bits after edge 48 of a write or edge 56 of a read are ignored, and
+MISO stays low after the last data bit and in every cycle of a write.
+
+SPI timing
+~~~~~~~~~~
+
+The host must keep to these figures. They are met at 25 MHz with a 50 % duty
+cycle and the shortest CS_N hold that a host can give, which raises CS_N
+together with the last falling edge of SCK.
+
+=========  ===========================================================  =====
+Symbol     Parameter                                                    Min
+=========  ===========================================================  =====
+t_SCK      SCK period                                                   40 ns
+t_HIGH     SCK high time                                                20 ns
+t_LOW      SCK low time                                                 20 ns
+t_CSS      CS_N low, and reset_n high, to the first rising edge of SCK  20 ns
+t_CSH      last rising edge of SCK to CS_N high                         20 ns
+t_CSW      CS_N high between frames                                     40 ns
+=========  ===========================================================  =====
+
+The MISO output budget is worked in *Pins, banks and clocks*, section *SPI
+budget*.
+
+CS_N high clears the bit counter, the shift register and the MISO register at
+once. It leaves alone the held address, the held write data and the two
+request toggles, which only reset_n clears. The host may raise CS_N 20 ns
+after edge 48, before the local domain has taken the write, and a toggle
+cleared back to zero at that moment would look like a second write.
+
+Writes
+~~~~~~
+
+A write flips a toggle, which the local domain takes through a two-flop
+``toggle_sync``. The held word is captured in the clock in which the
+synchronized toggle changes, at most three local clocks (24.4 ns) after edge
+48, and the write is applied two clocks after that, at most five local clocks
+(40.7 ns) after edge 48. We call that last clock the clock in which the write
+reaches the local domain. The held word must not change before it has been
+captured, so two writes must complete at least 100 ns apart. Every frame
+sequence within the timing above meets this with room to spare, because edge 48
+of one write and edge 48 of the next are at least t_CSH + t_CSW + t_CSS + 47
+t_SCK = 1,960 ns apart. The register file relies on that spacing in three more
+places. The copy of the shadow bank at a commit is written one local clock
+after the commit. The overlap check of the shadow allocation settles four local
+clocks after a shadow write, so a commit must come later than that. The host
+schedule sequencer queues only one entry while it loads the table (see *NCO
+schedule*).
+
+The testbench sends bursts of 64 writes at 25 MHz and 24 writes at 24.9 MHz
+with the shortest CS_N timing, each frame started at a different phase of the
+local clock, and checks that every write arrives exactly once and in order. In
+``make -C tb/unit/regs`` edge 48 fell in every eighth of the local clock
+period in both bursts.
+
+Reads
+~~~~~
+
+The local domain answers a read request into a holding register,
+``read_hold``, and the SPI slave loads ``read_hold`` into its MISO shift
+register on the falling edge after rising edge 24. This crossing has no
+synchronizer and is safe by timing alone. The request passes two synchronizer
+flops, and ``read_hold`` is loaded four local clocks later, at most seven local
+clocks (57.0 ns) after edge 16. It then keeps its value until the next read
+request, which cannot come before edge 16 of the next frame. At 25 MHz the load
+edge comes 340 ns after edge 16, so ``read_hold`` has been stable for at least
+283 ns when the SPI slave samples it. The routed delay of the path from
+``read_hold`` to the MISO shift register only has to stay well below that.
+
+The testbench checks at every load edge that ``read_hold`` has not changed in
+the 200 ns before it and does not change in the 40 ns after it. In
+``make -C tb/unit/regs`` 305 loads were checked, and the least time from a
+change of ``read_hold`` to a load edge was 283 ns. The one exception to the
+rule is a local reset, which clears ``read_hold`` (see *Resets*).
+
+A read returns the register as it was in one local clock, the clock after the
+request leaves the synchronizer. All 32 bits come from that clock, so a counter
+is never torn. Reads have no side effects.
+
 
 Register map
 ------------
@@ -77,6 +159,129 @@ Word address                Access  Register
                                     schedule mode
 ==========================  ======  ==========================================
 
+Every address not in the table reads as zero and ignores writes. This holds
+for the gaps inside the shadow and schedule ranges too: words 7 to 15 of a
+user, users 5 to 15, word 3 of a schedule entry, symbols 14 and 15 and paths 5
+to 7. A write to a read-only register is ignored.
+
+=================  =========  ===========
+Register           Address    Reset value
+=================  =========  ===========
+ID                 0x0000     0xCA7ADFC0
+VERSION            0x0001     0x00010000
+CONTROL            0x0002     0x00000000
+STATUS             0x0003     0x00000400
+IRQ_STATUS         0x0004     0x00000000
+IRQ_ENABLE         0x0005     0x00000000
+COMMIT             0x0006     reads zero
+UNTRACKED_OFFSET   0x0007     0x00000000
+counters           0x0010     0x00000000
+=================  =========  ===========
+
+VERSION holds the major release number in bits 31:16 and the minor number in
+bits 15:0. STATUS resets to 0x00000400 because a subframe with no allocation
+committed for it counts as stale.
+
+CONTROL
+~~~~~~~
+
+=====  ===============  ======  ==============================================
+Bit    Name             Access  Function
+=====  ===============  ======  ==============================================
+0      HOST_SCHEDULE    RW      the host writes the NCO schedule and the loop
+                                engine's entries are dropped
+1      LOOP_RESET       W       writing 1 resets the loop engine, reads 0
+2      EXTENDED_CP      RO      reserved for extended cyclic prefix, reads 0
+                                and ignores writes in this release
+3      CLEAR_COUNTERS   W       writing 1 clears every counter, reads 0
+=====  ===============  ======  ==============================================
+
+LOOP_RESET raises ``host_loop_reset`` for four local clocks, which covers two
+loop clocks, and the loop domain's reset synchronizer asserts at once. Every
+user's loop state is cleared (*Doppler estimation and loop engine*, section
+*Reset*).
+
+STATUS
+~~~~~~
+
+=====  =================  ====================================================
+Bits   Name               Meaning
+=====  =================  ====================================================
+0      RADIO_OK           receiver in frame and radio clock running
+1      IN_FRAME           receiver in frame
+2      RADIO_PLL_LOCK     radio PLL locked
+3      COMMIT_PENDING     an accepted commit waits for its subframe
+7:4    PENDING_SUBFRAME   the subframe it waits for, 0 when none waits
+9:8    SLOT               allocation slot in force
+10     STALE              the subframe in progress has no commit of its own
+11     SCHEDULE_BUSY      the host schedule sequencer is sending entries
+15:12  SUBFRAME           subframe of the last body sample 0 of symbol 0
+20:16  LOCK               lock flags of users 4 to 0
+=====  =================  ====================================================
+
+Interrupt
+~~~~~~~~~
+
+IRQ_STATUS and IRQ_ENABLE share the bit layout below. An event sets its bit in
+IRQ_STATUS whether or not it is enabled, and writing 1 to a bit clears it.
+``irq_n`` is low while any bit is set in both registers. It comes from a
+register and follows IRQ_STATUS by one local clock.
+
+=====  ===============  ======================================================
+Bit    Name             Set by
+=====  ===============  ======================================================
+0      LATE_COMMIT      a commit refused
+1      RADIO_LOST       radio loss
+2      RADIO_READY      RADIO_OK rising
+3      FRAMING_ERROR    a framing error on the radio link
+4      LATE_SCHEDULE    a symbol derotated with an entry that the loop
+                        engine had not written in time
+5      ALLOC_ERROR      an allocation with two tracked users on one PRB came
+                        into force
+6      SUBFRAME_START   body sample 0 of symbol 0 of any subframe
+7      STALE_SUBFRAME   a subframe started without a commit of its own
+=====  ===============  ======================================================
+
+SUBFRAME_START marks the cutoff of the subframe that starts, so it tells the
+host that commits for the following subframe are now accepted.
+
+Counters
+~~~~~~~~
+
+Counters are 32 bits wide. Event counters stop at 0xFFFFFFFF, while the two
+symbol counters wrap, so that the host can take differences. Reads never clear
+a counter. CONTROL.CLEAR_COUNTERS and a local reset clear them all.
+
+=======  ==================  =========================================  ========
+Address  Name                Counts                                     At limit
+=======  ==================  =========================================  ========
+0x0010   FRAMING_ERRORS      framing errors on the radio link           stops
+0x0011   RADIO_LOSSES        radio losses                               stops
+0x0012   COMMITS_ACCEPTED    commits accepted                           stops
+0x0013   COMMITS_REFUSED     commits refused                            stops
+0x0014   LATE_SCHEDULES      symbols derotated with a late entry        stops
+0x0015   FIFO_MAX_LEVEL      highest receiver FIFO level (10 bits)      holds
+0x0016   SYMBOLS_SENT        symbol headers sent on the baseband link   wraps
+0x0017   SYMBOLS_INVALID     of those, headers with valid = 0           wraps
+0x0018   ALLOC_ERRORS        allocations with two tracked users on one  stops
+                             PRB that came into force
+0x0019   STALE_SUBFRAMES     subframes that started stale               stops
+=======  ==================  =========================================  ========
+
+A read takes all 32 bits of a counter in one local clock. An event in that
+same clock is counted but shows only in the next read. A clear in the same
+clock as an event wins, so the counter reads zero afterwards.
+
+UNTRACKED_OFFSET
+~~~~~~~~~~~~~~~~
+
+Bits 15:0 hold the Doppler offset in Hz, two's complement, that the cleanup
+assumes for traffic of untracked users. The register drives
+``untracked_offset`` to the loop engine.
+
+Shadow allocation
+~~~~~~~~~~~~~~~~~
+
 Shadow allocation words of user *u*:
 
 =====  =======  ==============================================================
@@ -98,6 +303,14 @@ The phase code *c* stands for the QPSK phase (2c - 3)π/4 of the base sequence
 of one- and two-PRB allocations. Allocations of three PRBs and more use the
 Zadoff-Chu sequence of group *u* and number *v*, and ignore words 3 to 6.
 
+The shadow allocation and the NCO schedule words are memory. They read back as
+written, with unnamed bits as zero, hold zero after configuration and are
+cleared by no reset, so the host can commit again after a reset without
+rewriting them.
+
+NCO schedule
+~~~~~~~~~~~~
+
 NCO schedule words of path *p* and symbol *t*:
 
 =====  =======  ==================================
@@ -108,3 +321,138 @@ Word   Bits     Field
 2      7:0      F bits 39:32
 2      31:16    R
 =====  =======  ==================================
+
+A host write to any schedule word stores it, whatever HOST_SCHEDULE says. The
+entry goes to the NCO units only in host mode:
+
+* Setting HOST_SCHEDULE (a write of 1 while it is 0) sends all 70 entries from
+  the stored words, path 0 to 4 and within each path symbol 0 to 13. The
+  sequencer takes five local clocks per entry, 350 clocks (2.85 µs) for the
+  whole table, and STATUS.SCHEDULE_BUSY is set meanwhile.
+* In host mode, a write of word 2 sends that one entry, built from its stored
+  words 0 to 2. So the host writes words 0 and 1 first and word 2 last. A
+  write of word 2 during a whole-table load is queued and sent after it.
+* While HOST_SCHEDULE is clear, host writes are stored only, and the loop
+  engine's entries pass to the NCO units one local clock later.
+
+While HOST_SCHEDULE is set the loop engine's entries are dropped. Clearing it
+stops the sequencer, and the entries in the NCO units stay until the loop
+engine writes them again. The NCO units take each entry at body sample 0 of its
+symbol (specification, *NCO schedule*), so an entry sent during the symbol it
+names takes effect 14 symbols later.
+
+
+Allocation timing
+-----------------
+
+The rules of *Uplink Doppler compensator specification*, section *Allocation*,
+apply with these definitions. A commit is captured in the clock in which its
+write reaches the local domain (see *Writes*). The cutoff of subframe *n* is
+the clock in which body sample 0 of symbol 0 of subframe *n* is presented on
+the sample stream (``smp_valid`` high, ``smp_index`` 0, ``smp_symbol`` 0). The
+next subframe in a given clock is the one after the subframe of the last
+cutoff, counting the cutoff in that same clock. A commit naming subframe *n*
+is accepted only if *n* is the next subframe and the commit is captured
+before the cutoff of *n*.
+
+For example, with subframe 3 running, a commit for subframe 4 captured one
+clock before the cutoff of subframe 4 is accepted and subframe 4 runs on it.
+The same commit captured at the cutoff clock or later is refused, because the
+next subframe is then 5. A commit for subframe 5 captured at the cutoff of
+subframe 4 is accepted and waits for the cutoff of subframe 5.
+
+Until the first cutoff after a local reset the next subframe is unknown, and a
+commit naming any subframe 0 to 9 is accepted. At every cutoff the pending
+bank is used if it names that subframe and dropped otherwise. A pending bank
+for another subframe occurs only after the sample stream has stopped and
+restarted, as after a radio loss, and the subframe then runs stale.
+
+The pending bank is the table slot after the one in force, so a slot that
+comes into force holds exactly the shadow bank as it was when its last
+accepted commit was captured. The tag of every symbol carries the slot and
+stale flag in ``smp_tag_slot`` and ``smp_tag_stale``. They are valid in the
+clock of body sample 0 and held until the next body sample 0, and they are
+combinational from the sample stream in that clock, so the cutoff decision
+reaches symbol 0 of its own subframe.
+
+Three lookup ports (mapper, cleanup and estimator) each take a slot number
+and give every user's fields of that slot one clock later, from a register. A
+slot that no commit has written since the last local reset reads as all
+zero, that is every user untracked. A slot that comes into force at a cutoff
+can be looked up from the clock after the cutoff.
+
+
+Requests that meet
+------------------
+
+==========================================  ====================================================
+Requests                                    Outcome
+==========================================  ====================================================
+shadow write and commit                     They reach the local domain one at a time in SPI
+                                            order. A commit copies the shadow as left by every
+                                            write before it and by none after.
+commit and cutoff in the same clock         The commit is refused for the subframe that starts
+                                            and can only be accepted for the one after it.
+two on-time commits for one subframe        The second replaces the first whole.
+accepted commit, then a refused one         The refused commit changes nothing, so the accepted
+                                            one stays pending.
+counter read and event in one clock         The read shows the count before the event.
+counter clear and event in one clock        The clear wins and the event is lost.
+IRQ_STATUS write of 1 and event, one clock  The bit stays set.
+host and loop engine schedule entries       In host mode the loop engine's entry is dropped,
+                                            otherwise the host's entry is only stored.
+host read and sequencer on the RAM          The read goes first and the sequencer waits one
+                                            clock.
+write of word 2 during a table load         The entry is sent again after the load.
+external reset during a frame               The frame is lost whatever its stage. A write whose
+                                            edge 48 came before the reset but which had not
+                                            reached the local domain is lost too.
+local reset during a frame                  See *Resets*.
+==========================================  ====================================================
+
+
+Register block ports
+--------------------
+
+The module ``regs`` holds the SPI slave, the register file and the allocation
+table. Apart from the SPI pins and ``external_reset``, every port is in the
+``local_clk`` domain. The lookup ports follow the allocation lookup of the RTL
+module boundaries, one set per consumer with the prefix ``mapper_``,
+``cleanup_`` or ``estimator_``, and only the estimator set carries the DMRS
+fields.
+
+====================================  ===  ============================================================
+Port                                  Dir  Function
+====================================  ===  ============================================================
+spi_sck, spi_cs_n, spi_mosi           in   SPI pins
+spi_miso, spi_miso_enable             out  MISO and its output enable (CS_N low)
+external_reset                        in   reset_n inverted, asynchronous
+local_clk, rst                        in   local clock and its synchronous reset
+smp_valid, smp_index                  in   sample stream
+smp_symbol, smp_subframe              in   sample stream
+smp_tag_slot, smp_tag_stale           out  tag fields, combinational, see *Allocation timing*
+radio_ok, in_frame                    in   receiver status levels
+radio_pll_lock_sync                   in   radio PLL lock, synchronized
+radio_lost_pulse                      in   one clock per radio loss
+framing_error_pulse                   in   one clock per framing error
+fifo_level[9:0]                       in   receiver FIFO level
+lock_flags[4:0]                       in   lock flags of users 4 to 0
+late_schedule_pulse                   in   one clock per symbol derotated with a late entry
+link_start, link_start_valid          in   one clock per header sent, with its valid flag
+host_schedule                         out  CONTROL.HOST_SCHEDULE
+host_loop_reset                       out  loop engine reset request, four clocks long
+untracked_offset[15:0]                out  UNTRACKED_OFFSET
+irq_n                                 out  interrupt, active low
+loop_sched_we, loop_sched_path        in   schedule entries from the loop engine
+loop_sched_symbol, loop_sched_data    in   schedule entries from the loop engine
+sched_we, sched_path                  out  schedule write port of the NCO units, registered
+sched_symbol, sched_data              out  schedule write port of the NCO units, registered
+\*_alloc_slot[1:0]                    in   slot to look up
+\*_alloc_tracked, \*_alloc_new        out  one bit per user
+\*_alloc_first_prb                    out  7 bits per user
+\*_alloc_prb_count                    out  7 bits per user
+estimator_alloc_group                 out  5 bits per user and DMRS slot
+estimator_alloc_sequence              out  1 bit per user and DMRS slot
+estimator_alloc_cyclic_shift          out  4 bits per user and DMRS slot
+estimator_alloc_phases                out  48 bits per user and DMRS slot, phase *n* in bits 2n+1:2n
+====================================  ===  ============================================================

@@ -1,0 +1,85 @@
+# Register block testbench in Verilator, with planted faults that it must catch
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/regs/tb
+CELLS := $(addprefix $(ROOT)/rtl/,toggle_sync.sv sync_level.sv reset_sync.sv)
+RTL   := $(addprefix $(ROOT)/rtl/,regs.sv spi_slave.sv alloc_table.sv regs_counter.sv) $(CELLS)
+VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+
+.PHONY: all run faults clean
+
+all: run faults
+
+run: $(BUILD)/regs_tb.log
+
+$(BUILD)/obj/regs_tb: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj --top-module regs_tb -o regs_tb regs_tb.sv $(RTL)
+
+$(BUILD)/regs_tb.log: $(BUILD)/obj/regs_tb
+	$< $(PLUSARGS) > $@.tmp || (cat $@.tmp; false)
+	grep -q '^PASS regs_tb' $@.tmp
+	mv $@.tmp $@
+
+# Each fault is planted in a copy of one file. The run must fail, with the
+# message that names the broken rule.
+faults: $(BUILD)/fault_cutoff.log $(BUILD)/fault_cs_reset.log $(BUILD)/fault_early_load.log \
+        $(BUILD)/fault_fast_sck.log $(BUILD)/fault_pair.log
+
+# a commit captured at the cutoff clock is accepted
+$(BUILD)/fault_cutoff.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_cutoff
+	sed 's/accept = commit_subframe == next_subframe;/accept = commit_subframe == held_next;/' \
+	    $(ROOT)/rtl/alloc_table.sv > $(BUILD)/fault_cutoff/alloc_table.sv
+	! cmp -s $(ROOT)/rtl/alloc_table.sv $(BUILD)/fault_cutoff/alloc_table.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_cutoff/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/alloc_table.sv,$(RTL)) $(BUILD)/fault_cutoff/alloc_table.sv
+	! $(BUILD)/fault_cutoff/obj/regs_tb > $@.tmp
+	grep -q 'LATE_COMMIT at offset 0' $@.tmp
+	mv $@.tmp $@
+
+# two user pairs share one overlap flag
+$(BUILD)/fault_pair.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_pair
+	sed 's/PAIR = 4 \* u - u \* (u - 1) \/ 2/PAIR = 4 * u - u * (u + 1) \/ 2/' \
+	    $(ROOT)/rtl/alloc_table.sv > $(BUILD)/fault_pair/alloc_table.sv
+	! cmp -s $(ROOT)/rtl/alloc_table.sv $(BUILD)/fault_pair/alloc_table.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_pair/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/alloc_table.sv,$(RTL)) $(BUILD)/fault_pair/alloc_table.sv
+	! $(BUILD)/fault_pair/obj/regs_tb > $@.tmp
+	grep -q 'ALLOC_ERRORS after users 1 and 2 overlap' $@.tmp
+	mv $@.tmp $@
+
+# CS_N high also clears the held word and the toggles
+$(BUILD)/fault_cs_reset.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_cs_reset
+	sed -e 's/always_ff @(posedge spi_sck or posedge external_reset)/always_ff @(posedge spi_sck or posedge frame_reset)/' \
+	    -e 's/if (external_reset) begin/if (frame_reset) begin/' \
+	    $(ROOT)/rtl/spi_slave.sv > $(BUILD)/fault_cs_reset/spi_slave.sv
+	! cmp -s $(ROOT)/rtl/spi_slave.sv $(BUILD)/fault_cs_reset/spi_slave.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_cs_reset/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/spi_slave.sv,$(RTL)) $(BUILD)/fault_cs_reset/spi_slave.sv
+	! $(BUILD)/fault_cs_reset/obj/regs_tb > $@.tmp
+	grep -q 'writes arrived' $@.tmp
+	mv $@.tmp $@
+
+# read data loaded in the turnaround instead of at its end
+$(BUILD)/fault_early_load.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_early_load
+	sed 's/read_frame \&\& bit_count == 6.d24/read_frame \&\& bit_count == 6'"'"'d17/' \
+	    $(ROOT)/rtl/spi_slave.sv > $(BUILD)/fault_early_load/spi_slave.sv
+	! cmp -s $(ROOT)/rtl/spi_slave.sv $(BUILD)/fault_early_load/spi_slave.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_early_load/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/spi_slave.sv,$(RTL)) $(BUILD)/fault_early_load/spi_slave.sv
+	! $(BUILD)/fault_early_load/obj/regs_tb > $@.tmp
+	grep -q 'MISO not low in SCK cycle 18' $@.tmp
+	mv $@.tmp $@
+
+# SCK at 125 MHz, far above the specified 25 MHz, breaks the read window
+$(BUILD)/fault_fast_sck.log: $(BUILD)/obj/regs_tb
+	! $< +sck_period=8000 > $@.tmp
+	grep -q 'before the SPI load edge' $@.tmp
+	mv $@.tmp $@
+
+clean:
+	rm -rf $(BUILD)
