@@ -1,0 +1,316 @@
+Baseband link scheduler
+=======================
+
+The link sends one symbol per slot. A slot is 6,408 local clocks long: 8 clocks
+of header and 6,400 clocks of REs. Every symbol gets its slot from a symbol
+event. For a radio symbol the event is E(s), the clock at the link's own
+``smp_valid`` input where ``smp_valid`` is 1 and ``smp_index`` is 2,047. When
+the radio is lost, a flywheel timer makes events of its own so that the link
+keeps its cadence. All clock numbers in this section are local clocks, and a
+group is "on the link" at the clock where it is at the data inputs of the
+output DDR cells.
+
+Normal cadence
+--------------
+
+For an event at clock E, the slot starts at clock E + 10,944 with header group
+0 and ends at E + 17,351 with the last RE group. The link reads bin buffer
+port B only for a valid symbol, on slot clocks 0 to 6,394 (see *Mapper order
+and output cells*). The cleanup window E + 8,960 to E + 10,879 belongs to the
+cleanup, and the link exports its start for every radio symbol that it gives
+a slot.
+
+As an example, take symbol 5 of subframe 2 with E(s) at clock 100,000 and
+symbol 6 at clock 108,768:
+
+=========================================  ===============================
+Event                                      Clock
+=========================================  ===============================
+E(5)                                       100,000
+E(6)                                       108,768
+``cln_start`` for symbol 5                 108,960
+header group 0 of symbol 5 on the link     110,944
+last RE group of symbol 5                  117,351
+header group 0 of symbol 6 on the link     119,712
+=========================================  ===============================
+
+Consecutive radio events are at least 8,192 clocks apart, because the FIFO is
+read at most once every four clocks, so two radio slots never overlap. Between
+symbols the data and frame lanes carry ``0000``.
+
+A radio event is taken only when ``radio_ok`` is 1 on the clock of E(s). Every
+field of the header except valid is captured on that clock:
+
+============  ============================================
+Header field  Source at E(s)
+============  ============================================
+subframe      ``smp_subframe``
+symbol        ``smp_symbol``
+stale         ``smp_tag_stale``
+late          ``late_schedule``
+lock flags    ``lock_flags[4:0]``
+============  ============================================
+
+The allocation slot ``smp_tag_slot`` is captured with them, and the tag of the
+symbol is {stale, slot, subframe, symbol} as on the bin bus.
+
+Valid flag
+----------
+
+A radio symbol is sent with valid = 1 when all of the following hold, and with
+valid = 0 otherwise:
+
+#. From each of the three FFT units, a ``bin_done`` pulse with
+   ``bin_done_ok`` = 1 and ``bin_done_tag`` equal to the symbol's tag arrived
+   on a clock from E(s) + 1 to E(s) + 8,960.
+#. ``radio_ok`` was 1 on every clock from E(s) to E(s) + 10,943.
+
+The bank that the mapper reads for unit *u* is that unit's
+``buf_bank_of_done`` on the last matching pulse. A symbol with valid = 0 is
+sent with every RE word zero, and its header has stale, late and lock flags
+zero. Every flywheel symbol has valid = 0.
+
+Rule 1 needs each FFT unit's ``bin_done`` at the link's input by E(s) + 8,960.
+The radio's clock offset moves E(s + 1) - E(s) by up to 5 clocks, so the
+FFT's own delay from E(s + 1) to ``bin_done`` must be at most 8,960 - 8,837 =
+123 clocks when symbol s + 1 has a long CP.
+
+The link relies on the FFT units never writing the bins of a symbol that was
+cut short. Such a symbol shares its bank with the symbol two before it, which
+may still be on the link.
+
+Symbol events and modes
+-----------------------
+
+The scheduler is in one of four modes. After the local reset it is idle.
+
+==========  ===================================================================
+Mode        Behaviour
+==========  ===================================================================
+idle        No reference yet. Nothing is sent. A radio event is accepted and
+            the mode becomes radio.
+radio       Every radio event is accepted and gets its slot. A fall of
+            ``radio_ok`` switches to flywheel.
+flywheel    The flywheel timer makes the events. The first radio event with
+            ``radio_ok`` = 1 is the relock event and is tested as below. The
+            mode becomes radio if the test passes and wait if it fails.
+wait        Flywheel events are counted but not sent. The next radio event
+            with ``radio_ok`` = 1 is tested and accepted if it passes. A fall
+            of ``radio_ok`` switches back to flywheel.
+==========  ===================================================================
+
+Radio events on a clock where ``radio_ok`` is 0 are ignored in every mode.
+
+Radio loss and flywheel
+-----------------------
+
+When ``radio_ok`` falls, every radio symbol whose event has occurred but whose
+slot has not started keeps its slot and is sent with valid = 0, by rule 2
+above. The symbol on the link at that moment is finished as it started.
+
+The flywheel takes the last accepted radio event, E_last of symbol s_last, as
+its reference and continues the frame timing from it. Its events are
+
+.. math::
+
+   V_1 = E_{last} + P(s_{last} + 1), \quad V_{j+1} = V_j + P(s_{last} + j + 1)
+
+where P(t) is 8,832 clocks when symbol number t mod 14 is 0 or 7 and 8,768
+clocks otherwise. Flywheel symbol *j* has symbol number s_last + j mod 14, and
+its subframe number counts on by one, mod 10, every time the symbol number
+passes 13. Each V_j gets its slot at V_j + 10,944 like a radio event.
+
+The receiver may report the loss late, after V_1. Events that are already due
+are then taken one per clock, starting on the first clock t_f where
+``radio_ok`` is 0, and an event taken on clock *c* is sent only if
+c < V_j + 10,880. The radio stops less than one symbol period after E_last,
+since otherwise another event would have come, so t_f - V_1 is at most the
+detection time plus 5 clocks. V_1 is therefore sent unless detection takes
+more than 10,875 clocks.
+
+Continuing the example, let ``radio_ok`` be 0 first at clock 112,000:
+
+=================================  =======  ========  ===========
+Symbol                             Event    Slot      Valid
+=================================  =======  ========  ===========
+5, subframe 2 (on the link)        100,000  110,944   1
+6, subframe 2 (pending)            108,768  119,712   0
+7, subframe 2 (flywheel)           117,600  128,544   0
+8, subframe 2 (flywheel)           126,368  137,312   0
+=================================  =======  ========  ===========
+
+If the loss were first reported at clock 118,000, after V_1, the table would be
+the same, since 117,600 + 10,880 is later than 118,000.
+
+Because the flywheel continues the cadence exactly, the gap from the last
+radio slot to the first flywheel slot is one symbol period, as at any other
+symbol. This gives the requirements' bound in a form that can be checked: the
+first header that starts after t_f has valid = 0, and it starts at most one
+symbol period later (8,832 clocks plus the radio event jitter of at most
+5 clocks). Two cases have no slot before them at a regular spacing, the first
+symbol after a local reset and the first symbol after a relock. If the loss
+falls between the event and the slot of such a symbol, its header starts up to
+10,944 clocks after t_f, still with valid = 0.
+
+Loop reset request
+------------------
+
+``loop_reset_request`` is 1 on every clock where ``radio_ok`` was 0, or the
+local reset was asserted, on any of the 16 clocks before. It rises on the
+clock after ``radio_ok`` is first 0 and falls 16 clocks after ``radio_ok`` is
+1 again, which holds the loop engine in reset for the whole loss and for at
+least 8 loop clocks.
+
+Relock
+------
+
+At relock the link hands over from the flywheel to the radio without ever
+carrying two symbols at once. The flywheel stops at the relock event: a
+flywheel event on that clock or later is not sent. Let V_last be the most
+recent event, radio or flywheel, that was given a slot before the relock event
+E(r). The test is
+
+.. math::
+
+   E(r) - V_{last} \ge 6{,}408
+
+so the new slot starts no earlier than the clock after the last group of the
+slot before it. If the test passes, symbol *r* is accepted at E(r) + 10,944,
+and from then on the cadence and the fixed latency are the radio's again. If
+it fails, symbol *r* is dropped and the mode is wait. The next radio event is
+at least 8,192 clocks after E(r) and therefore always passes, so at most one
+radio symbol is dropped.
+
+The hand-over leaves exactly one irregular gap, between the header of the last
+flywheel symbol and the header of the first relocked one:
+
+==============================  ======================================
+Case                            Header to header
+==============================  ======================================
+relock event accepted           6,408 to 8,832 clocks
+relock event dropped            D to D + 6,407 clocks
+==============================  ======================================
+
+Here D is the spacing of the two radio events, 8,768 or 8,832 clocks with at
+most 5 clocks of jitter, so the gap is always between 6,408 and 15,244 clocks.
+Every other gap is a radio or flywheel symbol period. The first relocked
+symbol is sent with valid = 1 when its bins are complete, and from it on
+every symbol starts exactly 10,944 clocks after its event.
+
+Two examples follow on from the flywheel table, whose events continue with
+V = 196,576 for symbol 2 (slot 207,520 to 213,927) and V = 205,344 for
+symbol 3.
+
+=====================  =====================  ========================
+                       Accepted               Dropped
+=====================  =====================  ========================
+relock event E(r)      203,500                199,000
+E(r) - V_last          6,924                  2,424, dropped
+next radio event       not needed             207,768
+E - V_last             6,924                  11,192
+first relocked slot    214,444                218,712
+header to header gap   6,924                  11,192
+idle lane clocks       516                    4,784
+=====================  =====================  ========================
+
+A second loss while waiting switches the mode back to flywheel. The flywheel
+has kept counting from V_last, so its next event is sent as usual, and events
+that fell inside the wait are not sent. Only this double fault gives a second
+irregular gap.
+
+Local reset
+-----------
+
+A local reset alone clears the scheduler to idle. Pending symbols and the
+flywheel reference are lost and never sent. If the local reset is asserted on
+clock *t*, the data and frame lanes carry ``0000`` from clock *t* + 1, and a
+symbol on the link is cut off there. A slot starts only if the local reset is
+low on the clock before its start, so a reset on clock S - 1 cancels the slot
+that would start at S, while a reset on clock S lets one header group out.
+Radio events on a reset clock are ignored. No header is sent until the first
+radio event after the reset ends, which may come on the first clock after it,
+and that slot starts at its event + 10,944. The symbol is valid only if its
+bins were complete by the valid rule, which usually fails because the FFT
+units were reset too. A cleanup start that falls before the reset is still
+sent. ``bb_clk`` keeps running through a local reset because its DDR cell is
+driven by a constant pattern and reset only by ``ddr_rst``.
+
+Ports
+-----
+
+The module ``mapper_link`` runs on ``local_clk``, with ``local_eclk`` driving
+only the output DDR cells. Packed arrays are indexed by unit (0 to 2) or user
+(0 to 4).
+
+=========================  ======  ===========================================
+Port                       Dir     Function
+=========================  ======  ===========================================
+``local_clk``              in      122.88 MHz
+``local_eclk``             in      245.76 MHz edge clock
+``rst``                    in      local reset, synchronous, active high
+``ddr_rst``                in      reset of the output DDR cells
+``smp_valid``              in      sample stream, as the NCO units see it
+``smp_index[10:0]``        in
+``smp_symbol[3:0]``        in
+``smp_subframe[3:0]``      in
+``smp_tag_slot[1:0]``      in
+``smp_tag_stale``          in
+``radio_ok``               in      receiver in frame and radio clock running
+``late_schedule``          in      late schedule flag of the symbol, at E(s)
+``lock_flags[4:0]``        in      lock flags of users 4 to 0, at E(s)
+``bin_done[2:0]``          in      per unit, bin bus
+``bin_done_ok[2:0]``       in
+``bin_done_tag[2:0]``      in      11 bits per unit
+``buf_bank_of_done[2:0]``  in
+``bufb_addr[2:0]``         out     14 bits per unit, port B word address
+``bufb_en[2:0]``           out     the link drives port B of this unit
+``bufb_rdata[2:0]``        in      36 bits per unit, two clocks after address
+``alloc_slot[1:0]``        out     allocation lookup
+``alloc_tracked[4:0]``     in
+``alloc_first_prb[4:0]``   in      7 bits per user
+``alloc_prb_count[4:0]``   in      7 bits per user
+``cln_start``              out     pulse at E(s) + 8,960 of every accepted
+                                   radio symbol
+``cln_tag[10:0]``          out     its tag
+``cln_bank[2:0]``          out     its bank per unit, 0 if no pulse arrived
+``cln_ok[2:0]``            out     per unit, an on-time ``bin_done`` with
+                                   ``bin_done_ok`` has arrived, counting a
+                                   pulse on the same clock
+``link_start``             out     pulse when header group 0 is on the link
+``link_start_valid``       out     valid flag of that header
+``loop_reset_request``     out     level, to the loop domain's reset
+``bb_data[2:0]``           out     data lanes
+``bb_frame``               out     frame lane
+``bb_clk``                 out     forwarded clock, pattern ``1100`` per
+                                   local clock
+=========================  ======  ===========================================
+
+``bufb_en`` is high exactly on the clocks where ``bufb_addr`` of that unit
+carries a read of the link, so the port B multiplexer can select on it. The
+read data is taken two clocks later, as the bin buffer gives it.
+
+Mapper order and output cells
+-----------------------------
+
+RE *i* of a slot, *i* = 0 to 2,399, is subcarrier k = i div 2 of antenna
+i mod 2, so the REs go in the order of *Baseband link frame* in the
+specification. The owner of PRB k div 12 is found from the allocation slot of
+the symbol's tag, and the word is read from unit path div 2, stream
+2 (path mod 2) + antenna, at the bank of that unit for this symbol. The
+allocation slot is presented on ``alloc_slot`` 9 clocks before the slot
+starts, so the lookup reads the table slot as it stands on that clock, and
+the link keeps the result for the whole slot.
+
+The three header words and the RE words form 801 blocks of 96 bits, each sent
+in 8 clocks. Block 0 is the header, and block *b* holds REs 3b - 3 to 3b - 1.
+The REs of block *b* are read on the first three clocks of block *b* - 1, so
+the reads of a slot run from its clock 0 to its clock 6,394. A read returns
+two clocks later, and the link registers the word, selects the owner's unit
+and rounds it on the next two clocks, which leaves it ready on the last
+clock of block *b* - 1.
+
+Each lane has one ``ODDRX2F`` on ``local_eclk`` with ``SCLK`` on
+``local_clk``. A 4-bit lane group goes to D0 to D3 with its most significant
+bit on D0, which the cell sends first. The frame lane is driven the same way,
+and ``bb_clk`` has D0 = D1 = 1 and D2 = D3 = 0, so its rising edge is aligned
+with the first bit of every group.

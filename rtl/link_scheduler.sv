@@ -1,0 +1,322 @@
+// Every radio event (body sample 2047 with radio_ok) opens an entry that ages
+// one per clock and hands its symbol to the mapper at a fixed age, so each
+// slot of the baseband link starts exactly LINK_DELAY clocks after its event.
+// When radio_ok falls, a flywheel timer keeps making events with the symbol
+// periods of the frame timing, and at relock a radio symbol is taken only if
+// its slot clears the last slot handed out. Two entries are enough because
+// events are at least 8,192 clocks apart and an entry lives LINK_DELAY clocks.
+module link_scheduler #(
+    parameter int LINK_DELAY = 10944,
+    parameter int DONE_LIMIT = 8960,
+    parameter int SEND_LIMIT = 10880,
+    parameter int SLOT_CLOCKS = 6408,
+    parameter int FETCH_LEAD = 10
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+
+    input  logic                  smp_valid,
+    input  logic [10:0]           smp_index,
+    input  logic [3:0]            smp_symbol,
+    input  logic [3:0]            smp_subframe,
+    input  logic [1:0]            smp_tag_slot,
+    input  logic                  smp_tag_stale,
+    input  logic                  radio_ok,
+    input  logic                  late_schedule,
+    input  logic [4:0]            lock_flags,
+
+    input  logic [2:0]            bin_done,
+    input  logic [2:0]            bin_done_ok,
+    input  logic [2:0][10:0]      bin_done_tag,
+    input  logic [2:0]            buf_bank_of_done,
+
+    output logic                  cln_start,
+    output logic [10:0]           cln_tag,
+    output logic [2:0]            cln_bank,
+    output logic [2:0]            cln_ok,
+
+    output logic                  fetch,
+    output logic [1:0]            fetch_slot,
+    output logic [2:0]            fetch_bank,
+
+    output logic                  load,
+    output logic                  load_valid,
+    output logic [31:0]           load_header,
+
+    output logic                  loop_reset_request
+);
+
+  localparam int FETCH_AGE = LINK_DELAY - FETCH_LEAD;
+  localparam int LOAD_AGE = LINK_DELAY - 1;
+  localparam int AGE_BITS = $clog2(LINK_DELAY + 1);
+  localparam int LEFT_BITS = 21;
+  localparam int SINCE_BITS = $clog2(SLOT_CLOCKS) + 1;
+  localparam int SINCE_TOP = (1 << SINCE_BITS) - 1;
+  localparam logic [SINCE_BITS-1:0] SINCE_MAX = '1;
+  localparam logic signed [LEFT_BITS-1:0] LEFT_MIN = {1'b1, {(LEFT_BITS - 1) {1'b0}}};
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RADIO,
+    FLYWHEEL,
+    WAIT
+  } mode_t;
+
+  function automatic logic [3:0] symbol_after(input logic [3:0] symbol);
+    return (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
+  endfunction
+
+  function automatic logic [3:0] subframe_after(input logic [3:0] symbol, input logic [3:0] subframe);
+    if (symbol != 4'd13)
+      return subframe;
+    return (subframe == 4'd9) ? 4'd0 : subframe + 4'd1;
+  endfunction
+
+  function automatic logic signed [LEFT_BITS-1:0] period(input logic [3:0] symbol);
+    return (symbol == 4'd0 || symbol == 4'd7) ? LEFT_BITS'(8832) : LEFT_BITS'(8768);
+  endfunction
+
+  // radio events and radio_ok, registered
+  // Every decision below is taken one clock after the input clock that it
+  // concerns, and the ages and distances are counted so that the slots still
+  // fall on the input clocks.
+  logic        event_q;
+  logic [10:0] event_tag;
+  logic        event_late;
+  logic [4:0]  event_lock;
+  logic [3:0]  event_next_symbol;
+  logic [3:0]  event_next_subframe;
+  logic        ok_q;
+
+  always_ff @(posedge clk) begin
+    event_q <= !rst && smp_valid && smp_index == 11'd2047 && radio_ok;
+    event_tag <= {smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
+    event_late <= late_schedule;
+    event_lock <= lock_flags;
+    event_next_symbol <= symbol_after(smp_symbol);
+    event_next_subframe <= subframe_after(smp_symbol, smp_subframe);
+    ok_q <= radio_ok;
+  end
+
+  // entries
+  logic [1:0]                busy;
+  logic [1:0]                is_radio;
+  logic [AGE_BITS-1:0]       age [2];
+  logic [10:0]               tag [2];
+  logic [1:0]                late;
+  logic [4:0]                lock [2];
+  logic [2:0]                done_ok [2];
+  logic [2:0]                bank [2];
+  logic [1:0]                radio_lost;
+
+  // flywheel: clocks from the input clock under decision to the next event
+  mode_t                     mode;
+  logic signed [LEFT_BITS-1:0] fly_left;
+  logic [3:0]                fly_symbol;
+  logic [3:0]                fly_subframe;
+  logic [SINCE_BITS-1:0]     since_last;
+
+  logic fly_due;
+  logic fly_in_time;
+  logic fly_active;
+  assign fly_due = fly_left <= 0;
+  assign fly_in_time = fly_left > -LEFT_BITS'(SEND_LIMIT);
+  assign fly_active = (mode == FLYWHEEL) || ((mode == RADIO || mode == WAIT) && !ok_q);
+
+  // relock test against the last slot handed out, kept as a flag equal to
+  // since_last > SLOT_CLOCKS
+  logic slot_clear;
+
+  logic take_radio;
+  logic drop_radio;
+  logic take_flywheel;
+  logic advance_flywheel;
+  always_comb begin
+    take_radio = 1'b0;
+    drop_radio = 1'b0;
+    take_flywheel = 1'b0;
+    advance_flywheel = 1'b0;
+    if (event_q) begin
+      case (mode)
+        IDLE, RADIO: take_radio = 1'b1;
+        default: begin
+          take_radio = slot_clear;
+          drop_radio = !slot_clear;
+          advance_flywheel = !slot_clear && fly_due;
+        end
+      endcase
+    end else if (mode != IDLE && fly_due) begin
+      advance_flywheel = fly_active || mode == WAIT;
+      take_flywheel = fly_active && fly_in_time;
+    end
+  end
+
+  logic create;
+  logic [AGE_BITS-1:0] create_age;
+  logic free_slot;
+  assign create = take_radio || take_flywheel;
+  assign create_age = event_q ? AGE_BITS'(2) : AGE_BITS'(2 - fly_left);
+  assign free_slot = busy[0];
+
+  // done pulses matched by tag inside the window
+  logic [2:0]      done_match [2];
+  logic [2:0]      done_at_create;
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++)
+      for (int unit = 0; unit < 3; unit++)
+        done_match[entry][unit] = busy[entry] && is_radio[entry] && bin_done[unit] &&
+                                  bin_done_ok[unit] && bin_done_tag[unit] == tag[entry] &&
+                                  age[entry] <= AGE_BITS'(DONE_LIMIT);
+    for (int unit = 0; unit < 3; unit++)
+      done_at_create[unit] = bin_done[unit] && bin_done_ok[unit] && bin_done_tag[unit] == event_tag;
+  end
+
+  // entry state
+  // A free entry loads the fields of a possible new symbol on every clock, so
+  // only its busy flag waits for the decision.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (busy[entry]) begin
+        age[entry] <= age[entry] + 1'b1;
+        if (!ok_q)
+          radio_lost[entry] <= 1'b1;
+        for (int unit = 0; unit < 3; unit++)
+          if (done_match[entry][unit]) begin
+            done_ok[entry][unit] <= 1'b1;
+            bank[entry][unit] <= buf_bank_of_done[unit];
+          end
+      end else begin
+        is_radio[entry] <= event_q;
+        age[entry] <= create_age;
+        radio_lost[entry] <= !ok_q;
+        late[entry] <= event_late;
+        lock[entry] <= event_lock;
+        if (event_q) begin
+          tag[entry] <= event_tag;
+          done_ok[entry] <= done_at_create;
+          for (int unit = 0; unit < 3; unit++)
+            bank[entry][unit] <= done_at_create[unit] && buf_bank_of_done[unit];
+        end else begin
+          tag[entry] <= {3'b000, fly_subframe, fly_symbol};
+          done_ok[entry] <= '0;
+          bank[entry] <= '0;
+        end
+      end
+    end
+
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++)
+        if (busy[entry] && age[entry] == AGE_BITS'(LOAD_AGE))
+          busy[entry] <= 1'b0;
+      if (create)
+        busy[free_slot] <= 1'b1;
+    end
+  end
+
+  // mode and flywheel timeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= IDLE;
+      fly_left <= '0;
+      since_last <= SINCE_MAX;
+      slot_clear <= 1'b1;
+      fly_symbol <= '0;
+      fly_subframe <= '0;
+    end else begin
+      if (fly_left != LEFT_MIN)
+        fly_left <= fly_left - 1'b1;
+      if (since_last != SINCE_MAX)
+        since_last <= since_last + 1'b1;
+      slot_clear <= since_last >= SINCE_BITS'(SLOT_CLOCKS);
+
+      if (take_radio) begin
+        mode <= RADIO;
+        fly_left <= period(event_next_symbol) - 1'b1;
+        fly_symbol <= event_next_symbol;
+        fly_subframe <= event_next_subframe;
+        since_last <= SINCE_BITS'(2);
+        slot_clear <= 1'b0;
+      end else begin
+        if (drop_radio)
+          mode <= WAIT;
+        else if (fly_active && mode != IDLE)
+          mode <= FLYWHEEL;
+        if (advance_flywheel) begin
+          fly_left <= fly_left + period(symbol_after(fly_symbol)) - 1'b1;
+          fly_symbol <= symbol_after(fly_symbol);
+          fly_subframe <= subframe_after(fly_symbol, fly_subframe);
+        end
+        if (take_flywheel) begin
+          since_last <= (fly_left <= LEFT_BITS'(2 - SINCE_TOP)) ? SINCE_MAX : SINCE_BITS'(2 - fly_left);
+          slot_clear <= fly_left < LEFT_BITS'(2 - SLOT_CLOCKS);
+        end
+      end
+    end
+  end
+
+  // age decode
+  logic [1:0] at_cleanup;
+  logic [1:0] at_fetch;
+  logic [1:0] at_prepare;
+  always_comb
+    for (int entry = 0; entry < 2; entry++) begin
+      at_cleanup[entry] = busy[entry] && is_radio[entry] && age[entry] == AGE_BITS'(DONE_LIMIT);
+      at_fetch[entry] = busy[entry] && age[entry] == AGE_BITS'(FETCH_AGE);
+      at_prepare[entry] = busy[entry] && age[entry] == AGE_BITS'(LOAD_AGE - 1);
+    end
+
+  logic cleanup_entry;
+  logic fetch_entry;
+  logic prepare_entry;
+  assign cleanup_entry = at_cleanup[1];
+  assign fetch_entry = at_fetch[1];
+  assign prepare_entry = at_prepare[1];
+
+  always_comb begin
+    cln_start = !rst && |at_cleanup;
+    cln_tag = tag[cleanup_entry];
+    cln_ok = done_ok[cleanup_entry] | done_match[cleanup_entry];
+    for (int unit = 0; unit < 3; unit++)
+      cln_bank[unit] = done_match[cleanup_entry][unit] ? buf_bank_of_done[unit] : bank[cleanup_entry][unit];
+  end
+
+  // hand-over to the mapper
+  assign fetch = |at_fetch;
+  assign fetch_slot = tag[fetch_entry][9:8];
+  assign fetch_bank = bank[fetch_entry];
+
+  // The header is prepared one clock ahead. Only radio_ok of the last two
+  // clocks before the slot is added on the load clock itself.
+  logic        load_radio;
+  logic [7:0]  load_numbers;
+  logic [6:0]  load_flags;
+  always_ff @(posedge clk) begin
+    load <= !rst && |at_prepare;
+    load_radio <= is_radio[prepare_entry] && &done_ok[prepare_entry] && !radio_lost[prepare_entry] && ok_q;
+    load_numbers <= tag[prepare_entry][7:0];
+    load_flags <= {tag[prepare_entry][10], late[prepare_entry], lock[prepare_entry]};
+  end
+
+  assign load_valid = load_radio && ok_q && radio_ok;
+  assign load_header = load_valid ? {8'hC5, load_numbers, 1'b1, load_flags, 8'h00} :
+                                    {8'hC5, load_numbers, 16'h0000};
+
+  // loop reset request, held 16 clocks past the loss
+  logic [4:0] loop_hold;
+  always_ff @(posedge clk)
+    if (rst || !radio_ok)
+      loop_hold <= 5'd16;
+    else if (loop_hold != '0)
+      loop_hold <= loop_hold - 1'b1;
+  assign loop_reset_request = loop_hold != '0;
+
+  // simulation checks
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && create && &busy)
+      $error("link_scheduler: third pending symbol");
+`endif
+
+endmodule

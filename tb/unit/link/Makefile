@@ -1,0 +1,86 @@
+# mapper_link unit testbench and out-of-context place and route
+
+ROOT    := $(abspath ../../..)
+BUILD   := $(ROOT)/build/link
+PYTHON  ?= python3
+SEED    ?= 1
+CASES   := cadence loss relock reset
+export PYTHONPATH := $(ROOT)/model:$(CURDIR)
+
+RTL     := $(ROOT)/rtl/mapper_link.sv $(ROOT)/rtl/link_scheduler.sv
+MODELS  := $(ROOT)/tb/models/ODDRX2F.v
+SIM     := $(BUILD)/obj/Vlink_tb
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-DECLFILENAME \
+                   -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -j 2
+GENERATOR := make_vectors.py link_reference.py $(ROOT)/model/dfcmodel/fixed/link.py \
+             $(ROOT)/model/dfcmodel/fixed/mapper.py
+
+.PHONY: test icarus lint faults ooc clean
+
+test: $(foreach case,$(CASES),$(BUILD)/runs/$(case).log)
+
+$(SIM): link_tb.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj --top-module link_tb -o Vlink_tb \
+	    link_tb.sv $(RTL) $(MODELS) > $(BUILD)/verilator.log 2>&1 || (cat $(BUILD)/verilator.log; false)
+
+$(BUILD)/vectors/%/slots.txt: $(GENERATOR)
+	$(PYTHON) make_vectors.py $* $(BUILD)/vectors/$* --seed $(SEED)
+
+$(BUILD)/runs/%.log: $(SIM) $(BUILD)/vectors/%/slots.txt
+	mkdir -p $(BUILD)/runs
+	$(SIM) +vectors=$(BUILD)/vectors/$* > $@.tmp 2>&1 || (tail -40 $@.tmp; false)
+	grep -q '^PASS link_tb' $@.tmp
+	mv $@.tmp $@
+	tail -1 $@ | cat
+	grep 'link_tb .*errors' $@
+
+# four-state run of the reset case in Icarus
+icarus: $(BUILD)/icarus/reset.log
+
+$(BUILD)/icarus/reset.log: link_tb.sv $(RTL) $(MODELS) $(BUILD)/vectors/reset/slots.txt
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s link_tb -o $(BUILD)/icarus/link_tb.vvp link_tb.sv $(RTL) $(MODELS)
+	vvp -n $(BUILD)/icarus/link_tb.vvp +vectors=$(BUILD)/vectors/reset > $@.tmp 2>&1 || (tail -40 $@.tmp; false)
+	grep -q '^PASS link_tb' $@.tmp
+	mv $@.tmp $@
+	grep 'link_tb .*errors' $@
+
+# every planted fault must make its case fail
+FAULTS := $(shell sed -n 's/^\([a-z_]*\) |.*/\1/p' faults.txt)
+
+faults: $(foreach fault,$(FAULTS),$(BUILD)/faults/$(fault).log)
+
+$(BUILD)/faults/%.log: link_tb.sv $(RTL) $(MODELS) plant_fault.py faults.txt \
+                       $(foreach case,$(CASES),$(BUILD)/vectors/$(case)/slots.txt)
+	mkdir -p $(BUILD)/faults/$*
+	$(PYTHON) plant_fault.py $* $(BUILD)/faults/$*/rtl > $(BUILD)/faults/$*/case
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/faults/$*/obj --top-module link_tb -o Vlink_tb \
+	    link_tb.sv $(BUILD)/faults/$*/rtl/*.sv $(MODELS) > $(BUILD)/faults/$*/verilator.log 2>&1
+	! $(BUILD)/faults/$*/obj/Vlink_tb +vectors=$(BUILD)/vectors/$$(cat $(BUILD)/faults/$*/case) > $@.tmp 2>&1
+	grep -q 'FAIL link_tb' $@.tmp
+	mv $@.tmp $@
+	echo "fault $* caught: $$(grep -c '^ERROR' $@) errors reported"
+
+# Out of context the ODDRX2F cells are removed after synthesis, because
+# nextpnr only packs them next to a top-level pad.
+OOC      := $(BUILD)/ooc
+OOC_SEED ?= 1
+CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+ooc:
+	mkdir -p $(OOC)
+	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
+	    -p 'read_slang -D SYNTHESIS --empty-blackboxes --top mapper_link $(CELLS) $(RTL)' \
+	    -p 'synth_ecp5 -nowidelut -top mapper_link' -p 'stat -width' \
+	    -p 'delete t:ODDRX2F' -p 'write_json $(OOC)/mapper_link.json'
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	    --freq 163 --seed $(OOC_SEED) --json $(OOC)/mapper_link.json \
+	    --report $(OOC)/report_seed$(OOC_SEED).json --log $(OOC)/nextpnr_seed$(OOC_SEED).log -q
+	grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" $(OOC)/nextpnr_seed$(OOC_SEED).log
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ns/1ps --top-module mapper_link $(RTL) $(MODELS)
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/vectors $(BUILD)/faults $(BUILD)/icarus

@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Stimulus and expected link output for the mapper_link unit testbench."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+import link_reference as ref
+from dfcmodel.fixed import link as link_frame
+
+CASES = ("cadence", "loss", "relock", "reset")
+
+
+class Radio:
+    """Body sample read clocks of a radio stream through the receiver FIFO."""
+
+    def __init__(self, rng, phase):
+        self.rng = rng
+        self.phase = phase
+        self.wander = rng.uniform(150e3, 400e3)
+        self.offset = rng.uniform(0, 2 * math.pi)
+
+    def ppm(self, clock):
+        return 100.0 * math.sin(2 * math.pi * clock / self.wander + self.offset)
+
+    def grid(self, clocks):
+        return clocks + (self.phase - clocks) % 4
+
+    def segment(self, start, symbol, subframe, count, stop=None, deliver_until=None):
+        """Symbols of one radio stream from the CP start of its first symbol.
+
+        stop: radio clock where the radio stops sending, deliver_until: last clock
+        at which the FIFO is still read (the receiver resets it on loss).
+        """
+        symbols = []
+        clock = float(start)
+        last_read = -10
+        for _ in range(count):
+            step = 4.0 * (1.0 + 1e-6 * self.ppm(clock))
+            cp = 160 if symbol in (0, 7) else 144
+            clock += cp * step
+            writes = clock + step * np.arange(2048)
+            clock += 2048 * step
+            ready = self.grid(np.ceil(writes).astype(np.int64) + 2)
+            index = np.arange(2048)
+            reads = np.maximum.accumulate(np.maximum(ready - 4 * index, last_read + 4)) + 4 * index
+            written = writes < stop if stop is not None else np.ones(2048, bool)
+            delivered = written.copy()
+            if deliver_until is not None:
+                delivered &= reads <= deliver_until
+            entry = {"symbol": symbol, "subframe": subframe}
+            if delivered[0]:
+                entry["index0"] = int(reads[0])
+            if delivered[1024]:
+                entry["middle"] = int(reads[1024])
+            if delivered.all():
+                entry["E"] = int(reads[2047])
+            if "index0" in entry:
+                symbols.append(entry)
+            last_read = int(reads[-1])
+            if not delivered.all():
+                break
+            symbol, subframe = ref.next_numbers(symbol, subframe)
+        return symbols
+
+    def start_for_event(self, event, symbol, subframe):
+        """Segment start at which the first body sample 2047 is read exactly at event."""
+        start = 0
+        for _ in range(6):
+            found = self.segment(start, symbol, subframe, 1)[0]["E"]
+            if found == event:
+                return start
+            start += event - found
+        raise AssertionError(f"no segment start puts an event on clock {event}")
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.symbols = []
+        self.ok_changes = [(0, 0)]
+        self.resets = [(0, 15)]
+        self.levels = []
+        self.end = 0
+
+    # scenario steps
+
+    def add(self, segment):
+        self.symbols.extend(segment)
+        return segment
+
+    def ok(self, clock, value):
+        self.ok_changes.append((clock, value))
+
+    def reset(self, first, last):
+        self.resets.append((first, last))
+
+    # derived stimulus
+
+    def build(self):
+        rng = self.rng
+        self.symbols.sort(key=lambda entry: entry["index0"])
+        self.ok_changes.sort()
+        self.resets.sort()
+        radio_ok = ref.Level(self.ok_changes)
+        events = []
+
+        def in_reset(first, last):
+            return any(low <= last and first <= high for low, high in self.resets)
+
+        # allocation slots, a new table per subframe unless the subframe is stale
+        table = self.allocation()
+        events.append((0, "ALLOC", 0, table))
+        slot, stale = 0, 0
+        table_log = [(0, 0, table)]
+        for entry in self.symbols:
+            if entry["symbol"] == 0:
+                stale = 1 if rng.random() < 0.15 else 0
+                if not stale:
+                    slot = (slot + 1) % 4
+                    table = self.allocation()
+                    events.append((entry["index0"], "ALLOC", slot, table))
+                    table_log.append((entry["index0"], slot, table))
+            entry["slot"], entry["stale"] = slot, stale
+
+        # late schedule and lock flags change at random clocks
+        late = ref.Level([(clock, rng.randint(0, 1)) for clock in
+                          sorted(rng.randrange(0, self.end) for _ in range(self.end // 5000))])
+        lock = ref.Level([(clock, rng.randrange(32)) for clock in
+                          sorted(rng.randrange(0, self.end) for _ in range(self.end // 7000))])
+        for clock, value in zip(late.clocks, late.values):
+            events.append((clock, "LATE", value))
+        for clock, value in zip(lock.clocks, lock.values):
+            events.append((clock, "LOCK", value))
+
+        # sample stream, with a mid-body sample between the two marks
+        for entry in self.symbols:
+            for key, index in (("index0", 0), ("middle", 1024), ("E", 2047)):
+                if key in entry:
+                    events.append((entry[key], "SMP", index, entry["symbol"], entry["subframe"],
+                                   entry["slot"], entry["stale"]))
+
+        # FFT units: bank by symbol count parity, bins done once the next body is in
+        count = 0
+        previous = -1
+        for entry in self.symbols:
+            if any(low <= entry["index0"] and high >= previous for low, high in self.resets):
+                count = 0
+            count += 1
+            entry["bank"] = count & 1
+            previous = entry["index0"]
+        dones = []
+        for position, entry in enumerate(self.symbols):
+            if "E" not in entry:
+                continue
+            pusher = self.symbols[position + 1] if position + 1 < len(self.symbols) else None
+            complete = (pusher is not None and "E" in pusher and pusher["index0"] > entry["E"]
+                        and pusher["index0"] - entry["E"] < 1000)
+            tag = (entry["stale"] << 10) | (entry["slot"] << 8) | (entry["subframe"] << 4) | entry["symbol"]
+            for unit in range(3):
+                if complete:
+                    clock = pusher["E"] + rng.randint(20, 118)
+                    good, done_tag = 1, tag
+                    fault = rng.random()
+                    if position % 17 == 10 and unit == 0:
+                        fault = 0.015
+                    elif position % 17 == 11 and unit == 1:
+                        fault = 0.005
+                    if fault < 0.01:
+                        clock = entry["E"] + ref.DONE_LIMIT + 1
+                    elif fault < 0.02:
+                        clock = entry["E"] + ref.DONE_LIMIT
+                    elif fault < 0.03:
+                        good = 0
+                    elif fault < 0.04:
+                        done_tag = tag ^ 0x400
+                    elif fault < 0.05:
+                        continue
+                    opened = pusher["index0"] + 8
+                else:
+                    if rng.random() < 0.5:
+                        continue
+                    clock = entry["E"] + rng.randint(500, 8900)
+                    good, done_tag = 0, tag
+                    opened = pusher["index0"] + 8 if pusher is not None and pusher["index0"] < clock else None
+                if in_reset(entry["index0"], clock):
+                    continue
+                seed = rng.getrandbits(32)
+                if opened is not None and opened < clock:
+                    events.append((opened, "WOPEN", unit, entry["bank"]))
+                dones.append((clock, unit, good, done_tag, entry["bank"], seed))
+        # one pulse per unit and clock
+        dones.sort()
+        taken = set()
+        for position, (clock, unit, good, done_tag, bank, seed) in enumerate(dones):
+            while (clock, unit) in taken:
+                clock += 1
+            taken.add((clock, unit))
+            dones[position] = (clock, unit, good, done_tag, bank, seed)
+        dones.sort()
+        for clock, unit, good, done_tag, bank, seed in dones:
+            events.append((clock, "DONE", unit, good, done_tag, bank, seed))
+
+        for clock, value in self.ok_changes:
+            events.append((clock, "OK", value))
+        for first, last in self.resets:
+            events.append((first, "RST", 1))
+            events.append((last + 1, "RST", 0))
+        events.append((self.end, "END"))
+
+        # reference
+        radio_events = []
+        for entry in self.symbols:
+            if "E" in entry:
+                radio_events.append({"E": entry["E"], "symbol": entry["symbol"], "subframe": entry["subframe"],
+                                     "slot": entry["slot"], "stale": entry["stale"],
+                                     "late": late.at(entry["E"]), "lock": lock.at(entry["E"])})
+        slots = ref.schedule(radio_events, radio_ok, self.resets, self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS)
+        done_list = [(clock, unit, good, done_tag, bank) for clock, unit, good, done_tag, bank, _ in dones]
+        cleanups = ref.resolve(slots, radio_ok, self.resets, done_list)
+        slots = ref.sent(slots)
+
+        for slot in slots:
+            slot["header"] = ref.header(slot)
+            if slot["valid"]:
+                start = slot["start"]
+                seeds = [[0, 0], [0, 0], [0, 0]]
+                for clock, unit, _, _, bank, seed in dones:
+                    if clock <= start:
+                        seeds[unit][bank] = seed
+                    elif clock <= start + ref.LAST_READ + 2 and bank == slot["banks"][unit]:
+                        raise AssertionError(f"{self.name}: bins of unit {unit} bank {bank} rewritten at {clock} during the slot at {start}")
+                table = [table for clock, number, table in table_log
+                         if number == slot["slot"] and clock <= start - ref.LOOKUP_LEAD][-1]
+                for clock, number, _ in table_log:
+                    assert not (number == slot["slot"] and start - 20 <= clock <= start + ref.SLOT_CLOCKS)
+                slot["words"] = ref.re_words(slot, table, seeds)
+
+        # framing rules that the reference itself must keep
+        for before, after in zip(slots, slots[1:]):
+            assert after["start"] >= before["start"] + before["cut"], f"{self.name}: slots overlap at {after['start']}"
+            reset_between = any(before["start"] <= first <= after["event"] for first, _ in self.resets)
+            if before["kind"] == "flywheel" and after["kind"] == "radio" and not reset_between:
+                gap = after["start"] - before["start"]
+                assert 6408 <= gap <= 15244, f"{self.name}: relock gap {gap} at {after['start']}"
+
+        # every loss is flagged on the next header
+        self.loss_delays = []
+        previous = 0
+        for clock, value in self.ok_changes:
+            if previous == 1 and value == 0:
+                following = [slot for slot in slots if slot["start"] > clock]
+                if following:
+                    assert not following[0]["valid"], f"{self.name}: valid header after the loss at {clock}"
+                    self.loss_delays.append(following[0]["start"] - clock)
+            previous = value
+
+        self.events = sorted(events, key=lambda event: (event[0], event[1] != "RST"))
+        self.dones = dones
+        self.slots = slots
+        self.cleanups = cleanups
+        self.radio_events = radio_events
+
+    def allocation(self):
+        rng = self.rng
+        tracked = [1 if rng.random() < 0.7 else 0 for _ in range(5)]
+        first, count = [], []
+        for _ in range(5):
+            start = rng.randrange(100)
+            first.append(start)
+            choice = rng.random()
+            if choice < 0.1:
+                count.append(0)
+            elif choice < 0.15:
+                count.append(rng.randint(100 - start, 100))
+            else:
+                count.append(rng.randint(1, min(30, 100 - start)))
+        return tracked, first, count
+
+    def compare_with_model(self):
+        """Slot list of dfcmodel's own link scheduler for the same events, or None.
+
+        The model has no local reset, so a case with a reset after clock 15 is
+        not compared.
+        """
+        if any(first > 15 for first, _ in self.resets):
+            return None
+        events = []
+        for event in self.radio_events:
+            tag = (event["stale"] << 10) | (event["slot"] << 8) | (event["subframe"] << 4) | event["symbol"]
+            done = [any(event["E"] + 1 <= clock <= event["E"] + ref.DONE_LIMIT and good and done_tag == tag
+                        and done_unit == unit for clock, done_unit, good, done_tag, _, _ in self.dones)
+                    for unit in range(3)]
+            events.append({"clock": event["E"], "symbol": event["symbol"], "subframe": event["subframe"],
+                           "complete": all(done)})
+        radio_ok = link_frame.RadioOk([change for change in self.ok_changes if change[0] > 0])
+        theirs = link_frame.schedule_slots(events, radio_ok, self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS)
+        ours = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]))
+                for slot in self.slots]
+        theirs = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]))
+                  for slot in theirs]
+        return ours == theirs
+
+    # files
+
+    def write(self, folder):
+        """stimulus.txt: one input change per line, "clock KIND fields", for the clock
+        that starts at that rising edge. slots.txt: "SLOT start header valid cut"
+        and, for a valid slot, its 2,400 RE words. cleanups.txt: "CLN clock tag
+        bank ok" with bank and ok as three-bit unit masks."""
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "stimulus.txt"), "w") as handle:
+            for event in self.events:
+                clock, kind = event[0], event[1]
+                if kind == "ALLOC":
+                    _, _, slot, (tracked, first, count) = event
+                    mask = sum(bit << user for user, bit in enumerate(tracked))
+                    pairs = " ".join(f"{first[user]} {count[user]}" for user in range(5))
+                    handle.write(f"{clock} ALLOC {slot} {mask} {pairs}\n")
+                elif kind == "DONE":
+                    _, _, unit, good, tag, bank, seed = event
+                    handle.write(f"{clock} DONE {unit} {good} {tag} {bank} {seed}\n")
+                else:
+                    handle.write(" ".join(str(field) for field in event[:1] + (kind,) + tuple(event[2:])) + "\n")
+        with open(os.path.join(folder, "slots.txt"), "w") as handle:
+            for slot in self.slots:
+                handle.write(f"SLOT {slot['start']} {slot['header']:08x} {int(slot['valid'])} {slot['cut']}\n")
+                if slot["valid"]:
+                    for row in range(0, 2400, 8):
+                        handle.write(" ".join(f"{int(word):08x}" for word in slot["words"][row:row + 8]) + "\n")
+            handle.write("SLOT -1 0 0 0\n")
+        with open(os.path.join(folder, "cleanups.txt"), "w") as handle:
+            for cleanup in self.cleanups:
+                bank = sum(bit << unit for unit, bit in enumerate(cleanup["bank"]))
+                good = sum(int(bit) << unit for unit, bit in enumerate(cleanup["ok"]))
+                handle.write(f"CLN {cleanup['clock']} {cleanup['tag']} {bank} {good}\n")
+            handle.write("CLN -1 0 0 0\n")
+        kinds = {}
+        for slot in self.slots:
+            key = slot["kind"] + (" valid" if slot["valid"] else " invalid") + (" cut" if slot["cut"] < ref.SLOT_CLOCKS else "")
+            kinds[key] = kinds.get(key, 0) + 1
+        dropped = sum(1 for event in self.radio_events if event.get("dropped"))
+        gaps = np.diff([slot["start"] for slot in self.slots])
+        with open(os.path.join(folder, "summary.txt"), "w") as handle:
+            handle.write(f"case {self.name} clocks {self.end}\n")
+            for key in sorted(kinds):
+                handle.write(f"slots {key}: {kinds[key]}\n")
+            handle.write(f"radio symbols dropped at relock: {dropped}\n")
+            handle.write(f"header to header gaps: {sorted(set(int(gap) for gap in gaps))}\n")
+            relocks = [event["relock"] for event in self.radio_events if "relock" in event]
+            handle.write("relock tests (E - V_last, accepted): "
+                         + " ".join(f"{distance}{'+' if accepted else '-'}" for distance, accepted in relocks) + "\n")
+            spacing = np.diff([event["E"] for event in self.radio_events])
+            spacing = spacing[spacing < 9000]
+            if len(spacing):
+                handle.write(f"radio event spacing: {int(spacing.min())} to {int(spacing.max())}\n")
+            if self.loss_delays:
+                handle.write(f"radio_ok fall to the next header: {min(self.loss_delays)} to "
+                             f"{max(self.loss_delays)} clocks over {len(self.loss_delays)} falls\n")
+            agreement = self.compare_with_model()
+            if agreement is None:
+                handle.write("dfcmodel link scheduler: not compared, the case has a local reset\n")
+            else:
+                handle.write(f"dfcmodel link scheduler: {'same slots' if agreement else 'DIFFERENT slots'}\n")
+
+
+# scenarios
+
+def cadence(seed):
+    case = Case("cadence", seed)
+    radio = Radio(case.rng, phase=1)
+    case.ok(200, 1)
+    case.add(radio.segment(600, 11, 3, 60))
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def loss(seed):
+    """Losses at several phases, each followed by a long flywheel run and a relock."""
+    case = Case("loss", seed)
+    rng = case.rng
+    radio = Radio(rng, phase=2)
+    case.ok(100, 1)
+    clock = 400
+    symbol, subframe = 0, 0
+
+    # phases of the loss relative to the stream
+    plans = [
+        ("mid body", None),
+        ("right after E", 1),
+        ("at E", 0),
+        ("late report after V1", 9500),
+        ("just before a pending slot", ref.LINK_DELAY - 1),
+        ("at a pending slot start", ref.LINK_DELAY),
+    ]
+    for name, offset in plans:
+        segment = case.add(radio.segment(clock, symbol, subframe, 200))
+        keep = rng.randint(5, 9)
+        kept = [entry for entry in segment if "E" in entry][:keep]
+        last = kept[-1]["E"]
+        if offset is None:
+            stop = last + 3000
+            fall = stop + 300
+        elif offset == 0:
+            following = [entry for entry in segment if "E" in entry][keep]
+            stop = following["E"] + 10
+            fall = following["E"]
+        else:
+            stop = last + 2
+            fall = last + offset
+        case.symbols = [entry for entry in case.symbols if entry not in segment]
+        case.add(radio.segment(clock, symbol, subframe, 200, stop=stop, deliver_until=fall))
+        case.ok(fall, 0)
+        rise = fall + rng.randint(20000, 40000)
+        case.ok(rise, 1)
+        clock = rise + rng.randint(100, 3000)
+        symbol, subframe = 0, rng.randrange(10)
+
+    case.add(radio.segment(clock, symbol, subframe, 12))
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def relock(seed):
+    """Relock events at set distances from the last flywheel event, then radio_ok glitches."""
+    case = Case("relock", seed)
+    rng = case.rng
+    radio = Radio(rng, phase=3)
+    case.ok(100, 1)
+    segment = case.add(radio.segment(400, 2, 5, 5))
+    distances = [6407, 6408, 2424, 6924, 0, 8767, 8768, 100, 7000, 8831, 8832, 6404, 4000]
+    for distance in distances:
+        last = [entry for entry in segment if "E" in entry][-1]
+        fall = last["E"] + rng.randint(800, 2000)
+        case.ok(fall, 0)
+
+        # flywheel events from the last radio event
+        fly_symbol, fly_subframe = last["symbol"], last["subframe"]
+        fly_event = last["E"]
+        for _ in range(rng.randint(3, 5)):
+            fly_symbol, fly_subframe = ref.next_numbers(fly_symbol, fly_subframe)
+            fly_event += ref.period(fly_symbol)
+        target = fly_event + distance
+        case.ok(target - rng.randint(3000, 6000), 1)
+
+        radio = Radio(rng, phase=target % 4)
+        subframe = rng.randrange(10)
+        start = radio.start_for_event(target, 0, subframe)
+        if distance == 4000:
+            # a second loss while waiting after the dropped relock event
+            second = target + 3000
+            case.add(radio.segment(start, 0, subframe, 5, stop=second - 200, deliver_until=second))
+            case.ok(second, 0)
+            case.ok(second + 25000, 1)
+            clock = second + 27000
+        else:
+            segment = case.add(radio.segment(start, 0, subframe, rng.randint(4, 7)))
+
+    # short glitches of radio_ok while the radio keeps running
+    segment = case.add(radio.segment(clock, 0, 3, 20))
+    events = [entry for entry in segment if "E" in entry]
+    case.ok(events[5]["E"] + 3000, 0)
+    case.ok(events[5]["E"] + 3003, 1)
+    case.ok(events[12]["E"] - 2, 0)
+    case.ok(events[12]["E"] + 1, 1)
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def reset(seed):
+    """Local resets mid-symbol, during the flywheel and right before an event."""
+    case = Case("reset", seed)
+    rng = case.rng
+    radio = Radio(rng, phase=0)
+    case.ok(100, 1)
+    segment = case.add(radio.segment(400, 4, 1, 70))
+    events = [entry for entry in segment if "E" in entry]
+
+    # mid-symbol with a valid symbol on the link and one pending
+    case.reset(events[6]["E"] + ref.LINK_DELAY + 3000, events[6]["E"] + ref.LINK_DELAY + 3000)
+    # long reset, released on the clock before a radio event
+    case.reset(events[14]["E"] + 5000, events[16]["E"] - 1)
+    # reset on the clock of a slot start and on the load clock before another
+    case.reset(events[22]["E"] + ref.LINK_DELAY, events[22]["E"] + ref.LINK_DELAY + 40)
+    case.reset(events[26]["E"] + ref.LINK_DELAY - 1, events[26]["E"] + ref.LINK_DELAY - 1)
+    # during the flywheel
+    fall = events[34]["E"] + 500
+    case.symbols = [entry for entry in case.symbols if entry not in segment]
+    case.add(radio.segment(400, 4, 1, 70, stop=events[34]["E"] + 10, deliver_until=fall))
+    case.ok(fall, 0)
+    case.reset(fall + 20000, fall + 20100)
+    case.ok(fall + 30000, 1)
+    case.add(radio.segment(fall + 32000, 0, 7, 25))
+    later = [entry for entry in case.symbols if "E" in entry and entry["E"] > fall + 32000]
+    # loss, then a reset while waiting after a dropped relock event is not reachable from reset alone
+    case.reset(later[10]["E"] + 100, later[10]["E"] + 104)
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", choices=CASES)
+    parser.add_argument("folder")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args(argv)
+    case = {"cadence": cadence, "loss": loss, "relock": relock, "reset": reset}[arguments.case](arguments.seed)
+    case.build()
+    case.write(arguments.folder)
+    with open(os.path.join(arguments.folder, "summary.txt")) as handle:
+        sys.stdout.write(handle.read())
+    if case.compare_with_model() is False:
+        print("the slots differ from dfcmodel.fixed.link.schedule_slots")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

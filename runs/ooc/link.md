@@ -1,0 +1,88 @@
+# Mapper and baseband link, out-of-context timing
+
+The mapper and link (`mapper_link` with `link_scheduler`) were synthesized, placed and routed on their own at 163 MHz on `local_clk`. The first version missed the target at 126 MHz. Six changes brought it to between 183 and 190 MHz on four seeds, and the unit testbench passed after each change.
+
+## Cause and fix
+
+The first version took every scheduler decision in one clock. A flywheel event was found by comparing an up-counting timer with the symbol period, the lateness of a late event by subtracting the two, and the result enabled about 60 entry registers. That chain of two carry chains and a wide clock enable was the worst path at 126 MHz. We now register the radio event and `radio_ok` on the way in and count the flywheel down to its next event, so that both tests are comparisons of one register with constants. Ages and distances are counted one clock later to match, and the slots still fall on the same input clocks. The testbench caught one fault in this rework. A limit written as an unsigned constant turned a signed comparison unsigned, so every relock event passed the overlap test. The fix uses signed integer constants.
+
+The other steps each removed the next worst path. The relock test became a registered flag, a free entry now loads the fields of a possible new symbol on every clock so that only its busy flag waits for the decision, and the header and its valid flag are prepared one clock before the load, with only `radio_ok` of the last two clocks added on the load clock. On the read side, reads are issued one clock ahead of the slot clock, which makes room for a register between the unit multiplexer and the rounding. The saturation limits of the rounding are decoded from the 18-bit input instead of from the sum, because 65535 and -65538 are the first inputs that round out of range. A sweep over all 2^18 inputs in Python gave no difference from sat16(floor((v + 1) / 2)).
+
+| Version | Seed | Fmax after routing | Worst path |
+|---|---|---|---|
+| first version | 1 | 126.41 MHz | flywheel timer, lateness, entry clock enable |
+| input register, flywheel down-counter | 1 | 133.12 MHz | read data multiplexer and rounding |
+| selection register | 1 | 137.02 MHz | relock distance compare to entry bank |
+| relock flag | 1 | 151.93 MHz | flywheel compare to entry clock enable |
+| free entries load every clock | 1 | 162.76 MHz | rounding sum and limit compare |
+| limits decoded from the input | 1, 2, 3 | 171.79, 159.69, 167.64 MHz | load compare to load valid and read issue (seed 2) |
+| header prepared a clock ahead | 1 to 4 | 176.99, 184.20, 187.55, 185.36 MHz | owner lookup of the next PRB (seed 1) |
+| entry arrays unpacked for Icarus | 1 to 4 | see below | |
+
+The earlier rows were made with the same commands on the RTL as it stood before each change. Only the last row can be repeated from the files as they are now. The last change declares the per-entry fields as unpacked arrays, because Icarus cannot index a two-dimensional packed array with a variable and then select bits of the result. It changes no logic.
+
+## Commands
+
+Tools were Yosys 0.69 and nextpnr-0.11.1. The runs were made with
+
+```
+make -C tb/unit/link ooc OOC_SEED=1
+make -C tb/unit/link ooc OOC_SEED=2
+make -C tb/unit/link ooc OOC_SEED=3
+make -C tb/unit/link ooc OOC_SEED=4
+```
+
+and the target runs these commands (seed 1 shown, `$CELLS` is `ecp5/cells_bb.v` in the Yosys data directory, read in place):
+
+```
+yosys -q -l build/link/ooc/yosys.log \
+    -p 'read_slang -D SYNTHESIS --empty-blackboxes --top mapper_link $CELLS rtl/mapper_link.sv rtl/link_scheduler.sv' \
+    -p 'synth_ecp5 -nowidelut -top mapper_link' -p 'stat -width' \
+    -p 'delete t:ODDRX2F' -p 'write_json build/link/ooc/mapper_link.json'
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --freq 163 --seed 1 --json build/link/ooc/mapper_link.json \
+    --report build/link/ooc/report_seed1.json --log build/link/ooc/nextpnr_seed1.log -q
+```
+
+The five `ODDRX2F` cells are deleted after synthesis because nextpnr packs an `ODDRX2F` only next to a top-level pad, which an out-of-context run does not have. Packing stops with "ODDRX2F 'frame_cell' Q output must be connected only to a top level output" if they are kept.
+
+## Timing
+
+Slack is the 163 MHz period minus the routed worst path.
+
+| Seed | Fmax after routing | Slack at 163 MHz | Worst path |
+|---|---|---|---|
+| 1 | 187.16 MHz | 0.79 ns | `scheduler.fly_left` to `scheduler.busy` |
+| 2 | 189.50 MHz | 0.86 ns | `next_prb` to `next_path` |
+| 3 | 184.88 MHz | 0.73 ns | `next_prb` to `next_path` |
+| 4 | 183.18 MHz | 0.68 ns | `read_clock` to `next_prb` |
+
+The worst of the four, seed 4, from `build/link/ooc/nextpnr_seed4.log`, runs from the read clock counter through the read issue decision into the clock enable of the PRB counter. Two of the others end in the owner lookup of the next PRB (five range compares and a priority choice), which changes only once per PRB and could be given a second clock if the top level needs it.
+
+```
+Info:   clk-to-q  0.40  0.40 Source read_clock_TRELLIS_FF_Q_8.Q
+Info:    routing  0.83  1.23 Net read_clock[8] (70,60) -> (70,62)
+Info:      logic  0.18  3.98 Source issue_LUT4_D.F
+Info:    routing  0.57  5.46 Net next_prb_TRELLIS_FF_Q_6_CE (66,60) -> (64,61)
+Info:      setup  0.00  5.46 Source next_prb_TRELLIS_FF_Q_6.CE
+Info: 1.85 ns logic, 3.61 ns routing
+Info: Max frequency for clock 'local_clk': 183.18 MHz (PASS at 163.00 MHz)
+```
+
+## Utilisation
+
+Figures are from the seed 1 run. The unit holds no block RAM, because the bin buffers that it reads belong to the FFT units.
+
+| Resource | Used | Requirements' estimate |
+|---|---|---|
+| LUT4 (nextpnr total, carry cells counted as two) | 1,055 | 2,500 |
+| TRELLIS_FF | 718 | |
+| DP16KD | 0 | 8 |
+| MULT18X18D | 0 | 0 |
+| ODDRX2F | 5 (in synthesis, deleted for place and route) | |
+
+Yosys reports 675 LUT4, 190 CCU2C and 718 TRELLIS_FF.
+
+## Not checked
+
+Hold time is not reported by nextpnr for these runs. The paths from the lane registers into the `ODDRX2F` cells and from the cells to the pins are not timed here, since the cells were removed, and nor are the paths from the input ports and to the combinational outputs (`cln_start`, `cln_tag`, `cln_bank`, `cln_ok`). All of these are timed only in the top-level run.
