@@ -58,9 +58,14 @@ def condition(body):
     return ""
 
 
+DECLARATION = re.compile(r"^\s*(logic|wire|reg|input|output|inout|parameter|localparam|typedef|module|genvar|integer|int|function|endfunction|import|`)\b")
+
+
 def candidates(line, path):
     body = code_part(line, path)
     found = []
+    if not path.endswith(".lpf") and DECLARATION.match(body):
+        return found
     for name, pairs in OPERATORS:
         if name.startswith("lpf_") != path.endswith(".lpf"):
             continue
