@@ -15,12 +15,14 @@ DEVICE  := --85k --package CABGA381 --speed 8
 
 # test command of the README
 ci:
-	$(PYTHON) scripts/run_checks.py \
+	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/checks \
 	    model-test "$(MAKE) --no-print-directory model-test" \
 	    tables "$(PYTHON) model/gen_tables.py --check" \
 	    pins "$(MAKE) --no-print-directory pins" \
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
-	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest"
+	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest" \
+	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
+	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link"
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q
@@ -36,9 +38,9 @@ lint:
 synth:
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) scripts/stage.py --stamp $(BUILD)/synth/stamp \
-	    --inputs $(RTL) flow/synth.ys flow/rtl_files.f 'rtl/gen/*.hex' \
+	    --inputs $(RTL) flow/synth.tcl flow/rtl_files.f 'rtl/gen/*.hex' \
 	    --outputs $(BUILD)/synth/$(TOP).json \
-	    "yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys"
+	    "yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl"
 
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \

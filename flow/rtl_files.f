@@ -1,0 +1,22 @@
+rtl/reset_sync.sv
+rtl/sync_level.sv
+rtl/toggle_sync.sv
+rtl/cdc_toggle_send.sv
+rtl/dfc_clocking.sv
+rtl/rx_deframer.sv
+rtl/rx_fifo.sv
+rtl/rx_monitor.sv
+rtl/radio_rx.sv
+rtl/spi_slave.sv
+rtl/regs_counter.sv
+rtl/alloc_table.sv
+rtl/regs.sv
+rtl/nco_derotator.sv
+rtl/nco_unit.sv
+rtl/fft_butterfly.sv
+rtl/fft_twiddle.sv
+rtl/fft_bin_buffer.sv
+rtl/fft_unit.sv
+rtl/link_scheduler.sv
+rtl/mapper_link.sv
+rtl/dfc_top.sv

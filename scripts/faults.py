@@ -162,6 +162,8 @@ def check(args):
             continue
         with tempfile.TemporaryDirectory(prefix="fault-", dir=args.workdir) as root:
             for name in tracked:
+                if not os.path.exists(name):
+                    continue
                 target = os.path.join(root, name)
                 os.makedirs(os.path.dirname(target), exist_ok=True)
                 shutil.copy2(name, target)

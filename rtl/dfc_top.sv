@@ -1,0 +1,309 @@
+// Uplink Doppler compensator, top level.
+// The radio link is captured on the left, every tracked user gets its own
+// derotated copy of the stream and its own FFT path, and the mapper sends one
+// grid out on the right. All units between the receiver FIFO and the link run
+// on local_clk; the loop engine runs on loop_clk and SPI on its own clock.
+
+module dfc_top (
+    input  logic       radio_clk,
+    input  logic [3:0] radio_data,
+    input  logic       radio_frame,
+
+    output logic       bb_clk,
+    output logic [2:0] bb_data,
+    output logic       bb_frame,
+
+    input  logic       ref_clk,
+    input  logic       reset_n,
+
+    input  logic       spi_sck,
+    input  logic       spi_cs_n,
+    input  logic       spi_mosi,
+    output logic       spi_miso,
+    output logic       irq_n
+);
+
+    // Clocks and resets
+
+    logic radio_eclk, radio_sclk, radio_pll_lock, radio_ddr_rst, radio_rst;
+    logic local_eclk, local_clk, local_pll_lock, local_ddr_rst, local_rst;
+    logic loop_clk, loop_rst;
+    logic radio_reset_request;
+    logic link_loop_reset_request, host_loop_reset;
+
+    dfc_clocking u_clocking (
+        .radio_clk           (radio_clk),
+        .ref_clk             (ref_clk),
+        .reset_n             (reset_n),
+        .radio_reset_request (radio_reset_request),
+        .loop_reset_request  (link_loop_reset_request | host_loop_reset),
+        .radio_eclk          (radio_eclk),
+        .radio_sclk          (radio_sclk),
+        .radio_pll_lock      (radio_pll_lock),
+        .radio_ddr_rst       (radio_ddr_rst),
+        .radio_rst           (radio_rst),
+        .local_eclk          (local_eclk),
+        .local_clk           (local_clk),
+        .local_pll_lock      (local_pll_lock),
+        .local_ddr_rst       (local_ddr_rst),
+        .local_rst           (local_rst),
+        .loop_clk            (loop_clk),
+        .loop_rst            (loop_rst)
+    );
+
+    // Radio link receiver
+
+    logic        smp_valid;
+    logic [63:0] smp_data;
+    logic [10:0] smp_index;
+    logic [3:0]  smp_symbol, smp_subframe;
+    logic [1:0]  smp_tag_slot;
+    logic        smp_tag_stale;
+    logic        radio_ok, radio_lost_pulse, framing_error_pulse, in_frame;
+    logic        radio_pll_lock_sync;
+    logic [9:0]  fifo_level;
+
+    radio_rx u_rx (
+        .radio_sclk          (radio_sclk),
+        .radio_eclk          (radio_eclk),
+        .radio_rst           (radio_rst),
+        .radio_ddr_rst       (radio_ddr_rst),
+        .radio_pll_lock      (radio_pll_lock),
+        .radio_data          (radio_data),
+        .radio_frame         (radio_frame),
+        .local_clk           (local_clk),
+        .local_rst           (local_rst),
+        .radio_reset_request (radio_reset_request),
+        .smp_valid           (smp_valid),
+        .smp_data            (smp_data),
+        .smp_index           (smp_index),
+        .smp_symbol          (smp_symbol),
+        .smp_subframe        (smp_subframe),
+        .radio_ok            (radio_ok),
+        .radio_lost_pulse    (radio_lost_pulse),
+        .framing_error_pulse (framing_error_pulse),
+        .in_frame            (in_frame),
+        .fifo_level          (fifo_level),
+        .radio_pll_lock_sync (radio_pll_lock_sync)
+    );
+
+    // The testbench measures the fixed latency from this event
+    logic symbol_event;
+    assign symbol_event = smp_valid && smp_index == 11'd2047;
+
+    // Registers, allocation and schedule
+
+    logic        spi_miso_out, spi_miso_enable;
+    logic        host_schedule;
+    logic [15:0] untracked_offset;
+    logic [4:0]  lock_flags;
+    logic        late_schedule, late_schedule_pulse;
+    logic        link_start, link_start_valid;
+
+    logic        loop_sched_we;
+    logic [2:0]  loop_sched_path;
+    logic [3:0]  loop_sched_symbol;
+    logic [87:0] loop_sched_data;
+    logic        sched_we;
+    logic [2:0]  sched_path;
+    logic [3:0]  sched_symbol;
+    logic [87:0] sched_data;
+
+    logic [1:0]       mapper_alloc_slot;
+    logic [4:0]       mapper_alloc_tracked, mapper_alloc_new;
+    logic [4:0][6:0]  mapper_alloc_first_prb, mapper_alloc_prb_count;
+    logic [1:0]       cleanup_alloc_slot;
+    logic [4:0]       cleanup_alloc_tracked, cleanup_alloc_new;
+    logic [4:0][6:0]  cleanup_alloc_first_prb, cleanup_alloc_prb_count;
+    logic [1:0]       estimator_alloc_slot;
+    logic [4:0]       estimator_alloc_tracked, estimator_alloc_new;
+    logic [4:0][6:0]  estimator_alloc_first_prb, estimator_alloc_prb_count;
+    logic [4:0][1:0][4:0]  estimator_alloc_group;
+    logic [4:0][1:0]       estimator_alloc_sequence;
+    logic [4:0][1:0][3:0]  estimator_alloc_cyclic_shift;
+    logic [4:0][1:0][47:0] estimator_alloc_phases;
+
+    regs u_regs (
+        .spi_sck                      (spi_sck),
+        .spi_cs_n                     (spi_cs_n),
+        .spi_mosi                     (spi_mosi),
+        .spi_miso                     (spi_miso_out),
+        .spi_miso_enable              (spi_miso_enable),
+        .external_reset               (~reset_n),
+        .local_clk                    (local_clk),
+        .rst                          (local_rst),
+        .smp_valid                    (smp_valid),
+        .smp_index                    (smp_index),
+        .smp_symbol                   (smp_symbol),
+        .smp_subframe                 (smp_subframe),
+        .smp_tag_slot                 (smp_tag_slot),
+        .smp_tag_stale                (smp_tag_stale),
+        .radio_ok                     (radio_ok),
+        .in_frame                     (in_frame),
+        .radio_pll_lock_sync          (radio_pll_lock_sync),
+        .radio_lost_pulse             (radio_lost_pulse),
+        .framing_error_pulse          (framing_error_pulse),
+        .fifo_level                   (fifo_level),
+        .lock_flags                   (lock_flags),
+        .late_schedule_pulse          (late_schedule_pulse),
+        .link_start                   (link_start),
+        .link_start_valid             (link_start_valid),
+        .host_schedule                (host_schedule),
+        .host_loop_reset              (host_loop_reset),
+        .untracked_offset             (untracked_offset),
+        .irq_n                        (irq_n),
+        .loop_sched_we                (loop_sched_we),
+        .loop_sched_path              (loop_sched_path),
+        .loop_sched_symbol            (loop_sched_symbol),
+        .loop_sched_data              (loop_sched_data),
+        .sched_we                     (sched_we),
+        .sched_path                   (sched_path),
+        .sched_symbol                 (sched_symbol),
+        .sched_data                   (sched_data),
+        .mapper_alloc_slot            (mapper_alloc_slot),
+        .mapper_alloc_tracked         (mapper_alloc_tracked),
+        .mapper_alloc_new             (mapper_alloc_new),
+        .mapper_alloc_first_prb       (mapper_alloc_first_prb),
+        .mapper_alloc_prb_count       (mapper_alloc_prb_count),
+        .cleanup_alloc_slot           (cleanup_alloc_slot),
+        .cleanup_alloc_tracked        (cleanup_alloc_tracked),
+        .cleanup_alloc_new            (cleanup_alloc_new),
+        .cleanup_alloc_first_prb      (cleanup_alloc_first_prb),
+        .cleanup_alloc_prb_count      (cleanup_alloc_prb_count),
+        .estimator_alloc_slot         (estimator_alloc_slot),
+        .estimator_alloc_tracked      (estimator_alloc_tracked),
+        .estimator_alloc_new          (estimator_alloc_new),
+        .estimator_alloc_first_prb    (estimator_alloc_first_prb),
+        .estimator_alloc_prb_count    (estimator_alloc_prb_count),
+        .estimator_alloc_group        (estimator_alloc_group),
+        .estimator_alloc_sequence     (estimator_alloc_sequence),
+        .estimator_alloc_cyclic_shift (estimator_alloc_cyclic_shift),
+        .estimator_alloc_phases       (estimator_alloc_phases)
+    );
+
+    assign spi_miso = spi_miso_enable ? spi_miso_out : 1'bz;
+
+    // Loop engine not yet in the design: no engine writes, no lock
+    assign loop_sched_we       = 1'b0;
+    assign loop_sched_path     = '0;
+    assign loop_sched_symbol   = '0;
+    assign loop_sched_data     = '0;
+    assign lock_flags          = '0;
+    assign late_schedule       = 1'b0;
+    assign late_schedule_pulse = 1'b0;
+    assign estimator_alloc_slot = '0;
+    assign cleanup_alloc_slot   = '0;
+
+    // NCO and FFT paths
+
+    logic [2:0]             st_valid;
+    logic [2:0][1:0]        st_stream;
+    logic [2:0][10:0]       st_index;
+    logic [2:0][17:0]       st_re, st_im;
+    logic [2:0][10:0]       st_tag;
+
+    logic [2:0]             bin_valid;
+    logic [2:0][1:0]        bin_stream;
+    logic [2:0][10:0]       bin_k;
+    logic [2:0][17:0]       bin_re, bin_im;
+    logic [2:0][10:0]       bin_tag;
+    logic [2:0]             bin_done, bin_done_ok, buf_bank_of_done;
+    logic [2:0][10:0]       bin_done_tag;
+
+    logic [2:0][13:0]       bufb_addr;
+    logic [2:0]             bufb_en;
+    logic [2:0][35:0]       bufb_rdata;
+
+    for (genvar unit = 0; unit < 3; unit++) begin : g_path
+        nco_unit #(.UNIT(unit)) u_nco (
+            .local_clk     (local_clk),
+            .rst           (local_rst),
+            .smp_valid     (smp_valid),
+            .smp_data      (smp_data),
+            .smp_index     (smp_index),
+            .smp_symbol    (smp_symbol),
+            .smp_subframe  (smp_subframe),
+            .smp_tag_slot  (smp_tag_slot),
+            .smp_tag_stale (smp_tag_stale),
+            .sched_we      (sched_we),
+            .sched_path    (sched_path),
+            .sched_symbol  (sched_symbol),
+            .sched_data    (sched_data),
+            .st_valid      (st_valid[unit]),
+            .st_stream     (st_stream[unit]),
+            .st_index      (st_index[unit]),
+            .st_re         (st_re[unit]),
+            .st_im         (st_im[unit]),
+            .st_tag        (st_tag[unit])
+        );
+
+        fft_unit u_fft (
+            .local_clk        (local_clk),
+            .rst              (local_rst),
+            .st_valid         (st_valid[unit]),
+            .st_stream        (st_stream[unit]),
+            .st_index         (st_index[unit]),
+            .st_re            (st_re[unit]),
+            .st_im            (st_im[unit]),
+            .st_tag           (st_tag[unit]),
+            .bin_valid        (bin_valid[unit]),
+            .bin_stream       (bin_stream[unit]),
+            .bin_k            (bin_k[unit]),
+            .bin_re           (bin_re[unit]),
+            .bin_im           (bin_im[unit]),
+            .bin_tag          (bin_tag[unit]),
+            .bin_done         (bin_done[unit]),
+            .bin_done_ok      (bin_done_ok[unit]),
+            .bin_done_tag     (bin_done_tag[unit]),
+            .buf_bank_of_done (buf_bank_of_done[unit]),
+            .bufb_addr        (bufb_addr[unit]),
+            .bufb_we          (1'b0),
+            .bufb_wdata       (36'd0),
+            .bufb_rdata       (bufb_rdata[unit])
+        );
+    end
+
+    // Mapper and baseband link
+
+    logic        cln_start;
+    logic [10:0] cln_tag;
+    logic [2:0]  cln_bank, cln_ok;
+
+    mapper_link u_link (
+        .local_clk          (local_clk),
+        .local_eclk         (local_eclk),
+        .rst                (local_rst),
+        .ddr_rst            (local_ddr_rst),
+        .smp_valid          (smp_valid),
+        .smp_index          (smp_index),
+        .smp_symbol         (smp_symbol),
+        .smp_subframe       (smp_subframe),
+        .smp_tag_slot       (smp_tag_slot),
+        .smp_tag_stale      (smp_tag_stale),
+        .radio_ok           (radio_ok),
+        .late_schedule      (late_schedule),
+        .lock_flags         (lock_flags),
+        .bin_done           (bin_done),
+        .bin_done_ok        (bin_done_ok),
+        .bin_done_tag       (bin_done_tag),
+        .buf_bank_of_done   (buf_bank_of_done),
+        .bufb_addr          (bufb_addr),
+        .bufb_en            (bufb_en),
+        .bufb_rdata         (bufb_rdata),
+        .alloc_slot         (mapper_alloc_slot),
+        .alloc_tracked      (mapper_alloc_tracked),
+        .alloc_first_prb    (mapper_alloc_first_prb),
+        .alloc_prb_count    (mapper_alloc_prb_count),
+        .cln_start          (cln_start),
+        .cln_tag            (cln_tag),
+        .cln_bank           (cln_bank),
+        .cln_ok             (cln_ok),
+        .link_start         (link_start),
+        .link_start_valid   (link_start_valid),
+        .loop_reset_request (link_loop_reset_request),
+        .bb_data            (bb_data),
+        .bb_frame           (bb_frame),
+        .bb_clk             (bb_clk)
+    );
+
+endmodule
