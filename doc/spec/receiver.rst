@@ -1,0 +1,395 @@
+Radio link receiver
+===================
+
+The receiver turns the five radio lanes into the local sample stream. Each
+lane goes through a DELAYG and an IDDRX2F on the 245.76 MHz radio edge clock,
+which gives one 4-bit group per lane and radio clock. The deframer in the
+radio domain aligns the groups, finds the sample times and subframes on the
+frame lane, drops the cyclic prefix and writes every body sample into a
+dual-clock FIFO. The local side reads the samples out as they arrive and
+drives the sample stream to the three NCO units. A monitor in the local
+domain watches the radio PLL, the radio clock and the deframer, and when the
+radio goes away it resets the radio side and empties the FIFO, then brings
+the stream back by itself once the radio returns.
+
+The frame lane, the word layout and the frame timing are those of the
+*Uplink Doppler compensator specification*, sections *Frame timing*, *Radio
+link frame* and *Local sample stream*. This document settles the rules that
+those sections leave open.
+
+==================  =================================================================
+Module              Contents
+==================  =================================================================
+``radio_rx``        DELAYG and IDDRX2F per lane, clock activity divider, top of the unit
+``rx_deframer``     bit slip, acquisition, frame tracking, CP removal (radio domain)
+``rx_fifo``         dual-clock FIFO in three DP16KD, Gray pointers, read spacing
+``rx_monitor``      radio loss detection, radio reset request, FIFO hold-off (local)
+==================  =================================================================
+
+
+Ports
+-----
+
+=========================  ===  ======  =============================================
+Port                       Dir  Domain  Function
+=========================  ===  ======  =============================================
+``radio_sclk``             in   radio   122.88 MHz, from the radio PLL through CLKDIVF
+``radio_eclk``             in   radio   245.76 MHz capture edge clock
+``radio_rst``              in   radio   radio domain reset, synchronous release
+``radio_ddr_rst``          in   radio   IDDRX2F reset from the edge clock start-up
+``radio_pll_lock``         in   none    radio PLL LOCK, asynchronous
+``radio_data[3:0]``        in   pins    data lanes, straight from the LVDS inputs
+``radio_frame``            in   pins    frame lane, straight from the LVDS input
+``local_clk``              in   local   122.88 MHz
+``local_rst``              in   local   local domain reset
+``radio_reset_request``    out  local   level, asks for a radio domain reset
+``smp_valid``              out  local   one clock per body sample, at least 4 apart
+``smp_data[63:0]``         out  local   I ant0, Q ant0, I ant1, Q ant1, I ant0 on top
+``smp_index[10:0]``        out  local   body sample index n
+``smp_symbol[3:0]``        out  local   symbol 0 to 13
+``smp_subframe[3:0]``      out  local   subframe 0 to 9
+``radio_ok``               out  local   in frame, radio clock clean and FIFO running
+``radio_lost_pulse``       out  local   one clock when ``radio_ok`` falls
+``framing_error_pulse``    out  local   one clock per framing error in frame
+``in_frame``               out  local   deframer in frame, synchronized
+``fifo_level[9:0]``        out  local   FIFO words as the read side sees them
+``radio_pll_lock_sync``    out  local   ``radio_pll_lock``, synchronized
+=========================  ===  ======  =============================================
+
+``smp_tag_slot`` and ``smp_tag_stale`` are not outputs of the receiver. The
+allocation table watches the stream and drives them itself, valid on the
+clock where ``smp_valid`` is 1 and ``smp_index`` is 0, and held for the
+symbol. The receiver's stream has no output register beyond the FIFO's own,
+so the allocation table sees a sample on the same clock as the NCO units.
+
+The DELAYG settings are the parameters ``DATA_DELAY`` (7 bits per data lane,
+lane 0 in bits 6:0) and ``FRAME_DELAY``. How they are chosen is in *Pins,
+banks and clocks*, section *DELAYG trims*.
+
+
+Capture and bit slip
+--------------------
+
+IDDRX2F output Q0 is the first bit received, so a lane group is {Q0, Q1, Q2,
+Q3} with Q0 as its MSB. The groups are registered once in the fabric. The
+data word is lane 0 to lane 3 from the top down, and four words in a row make
+a sample, I of antenna 0 first.
+
+After a reset the deframer hunts for ``1111`` on the frame lane. If none shows
+within 8 radio clocks, it pulses ALIGNWD for one clock on all five IDDRX2F
+cells together, which moves every lane's group boundary by one bit, waits 16
+clocks for the slip to settle and hunts again. Three slips at most reach any
+alignment. A ``1111`` also marks clock 0 of a sample time, so word alignment
+needs no slip of its own. In the testbench, for example, lanes that run 0, 1,
+2 and 3 bit slots behind the forwarded clock edge need 3, 2, 1 and 0 slips.
+
+The slip is held in the IDDRX2F cells, which only ``radio_ddr_rst`` clears. A
+reset of the radio domain alone leaves it, so the hunt after such a reset
+finds ``1111`` at once.
+
+
+Acquisition
+-----------
+
+From the first ``1111`` the deframer counts clocks 0 to 3 and checks every
+group against the legal values:
+
+=======  =========================================================
+Clock c  Legal groups
+=======  =========================================================
+0        ``1111``
+1        ``0000``
+2        ``0000``, ``1001``, ``0110``
+3        ``0000`` after ``0000`` or ``1001`` in clock 2,
+         ``0001`` to ``1001`` after ``0110`` in clock 2
+=======  =========================================================
+
+Any other group sends it back to the hunt, which first looks for ``1111``
+again without slipping. A subframe marker is a sample time with ``1001`` or
+``0110`` in clock 2. Once 64 sample times in a row have been legal, the next
+legal marker puts the receiver in frame, and the subframe number is taken
+from clock 3 of that marker. The marker's sample time is CP sample 0 of
+symbol 0. The 64 legal sample times must be complete before the marker's
+sample time starts. A relock therefore waits at most one subframe (1 ms)
+plus 64 sample times for its marker, whatever the subframe.
+
+A subframe number in clock 3 that runs into the next ``1111`` can make the
+hunt take a wrong bit alignment for a moment. The next group is then illegal,
+so the deframer is back in the hunt within a sample time and never in frame
+on it.
+
+
+Frame tracking
+--------------
+
+In frame the deframer counts CP and body samples, symbols and subframes
+itself, with 160 CP samples for symbols 0 and 7 and 144 for the others, and
+expects these groups:
+
+=======  ============================================  ====================
+Clock c  First sample of a subframe                    Any other sample
+=======  ============================================  ====================
+0        ``1111``                                      ``1111``
+1        ``0000``                                      ``0000``
+2        ``1001`` for subframe 0, ``0110`` otherwise   ``0000``
+3        the subframe number                           ``0000``
+=======  ============================================  ====================
+
+A group that differs from the expected one is handled in one of two ways.
+
+* A marker fault is ``0000``, ``1001`` or ``0110`` in clock 2 where the count
+  expects another of these three, or a number from 0 to 9 in clock 3 of a
+  subframe's first sample that is not the counted subframe. It takes the
+  receiver out of frame at once.
+* Every other wrong group is a framing error. A sample time with one or more
+  wrong groups counts as one framing error. The count restarts at the first
+  sample of each counted subframe, and the fourth framing error within one
+  counted subframe takes the receiver out of frame.
+
+A marker fault also counts as one framing error on ``framing_error_pulse``.
+For example, a bit error that turns the marker ``1001`` into ``1000`` is a
+framing error, while ``0110`` in the middle of a symbol, or a marker that
+reads 5 where the count says 0, is a marker fault.
+
+The deframer also leaves frame when the FIFO is full at a write (see below).
+Every body sample is written with its index *n*, symbol and subframe. A
+sample time that ends the receiver's time in frame is not written, and out of
+frame nothing is written.
+
+
+Sample FIFO
+-----------
+
+A FIFO word is 83 bits:
+
+=========  ======================================
+Bits       Field
+=========  ======================================
+82:19      sample, as ``smp_data``
+18:8       body sample index *n*
+7:4        symbol
+3:0        subframe
+=========  ======================================
+
+The FIFO is 512 words deep in three DP16KD in their 512 × 36 mode, one fewer
+than the requirements allow the unit. We derive the depth as follows. The
+writer adds one word every 4 radio clocks during a body and nothing during a
+CP, and the reader takes one word every 4 local clocks at most. With the radio
+100 ppm fast, a body of 2,048 samples brings 2,048 × 10⁻⁴ = 0.2 words more
+than the reader can take in the same time, and the next CP (at least 144
+sample times) clears them. A word is on the stream at most 4.82 local clocks
+after it was written, so the FIFO never holds more than 2 words in normal
+operation. The 83-bit word needs three DP16KD whatever the depth up to 512,
+so we take the full 512, and the margin is 510 words. The FIFO fills only if the radio runs
+more than 7 % fast, since a backlog of 2,048 δ / (1 + δ) words per body
+outgrows the 144 / (1 + δ) that a CP drains once δ exceeds 144 / 2,048.
+
+After a reset of its write side, the FIFO accepts a word only from the next
+word with *n* = 0 on, so the reader never gets the tail of a symbol. A write
+that finds the FIFO full is dropped, and the deframer leaves frame, which the
+monitor handles as a radio loss.
+
+The read side takes a word as soon as the synchronized write pointer shows
+one, but never sooner than four local clocks after the previous read.
+``smp_valid`` follows two clocks after the read. The time from the radio
+clock edge that writes a word to the clock where its ``smp_valid`` is 1 is
+3 to 4 local clocks, depending on the phase of the two clocks, plus up to
+0.82 clocks of backlog at the end of a body with the radio 100 ppm fast.
+Two consecutive symbol events E(s) and E(s + 1) are therefore within 2 clocks
+of the symbol period in local clocks (8,768 or 8,832 by the symbol number of
+s + 1).
+
+Each pointer crosses in Gray code through a two-flop ``sync_level``, driven
+straight from a flop. The read side's view of the write pointer jumps when
+the write side is reset, so the read side trusts it only after the hold-off
+below.
+
+
+Radio loss and relock
+---------------------
+
+The monitor counts the radio as lost when any of the following occurs while
+the FIFO is running (``radio_ok`` need not be 1). Each bound is from the
+named event to the local clock where ``radio_ok`` is 0.
+
+==================================  ======================================  ============
+Cause                               Counted from                            Bound
+==================================  ======================================  ============
+radio PLL lock falls                ``radio_pll_lock`` falling              5 clocks
+radio clock stops                   last rising edge of ``radio_sclk``      22 clocks
+deframer leaves frame               deframer's ``in_frame`` falling         4 clocks
+==================================  ======================================  ============
+
+The clock check watches bit 2 of a free-running 3-bit counter on
+``radio_sclk``, which toggles every 4 radio clocks. The counter has no reset,
+so it keeps running while the radio domain is held in reset. No toggle for
+16 local clocks counts as a stopped clock. Normal toggles reach the monitor at
+most 5 local clocks apart, so a running clock is never taken for a stopped
+one. The last toggle comes on the last edge at the latest, and from there the
+bound is 3 clocks of synchronizer (one more if the first flop goes
+metastable), one clock of edge detection, 16 clocks of timeout and two
+registers, 22 clocks in all. The lock and frame bounds are made up the same
+way from the synchronizer and the registers behind it.
+
+On a loss:
+
+* ``radio_ok`` falls and ``radio_lost_pulse`` is 1 for one clock.
+* ``radio_reset_request`` is 1 for 17 local clocks. The clocking logic asserts
+  the radio domain reset from it at once and releases it on ``radio_sclk``.
+* The FIFO is held. The read side stops at once, and a word already read is
+  not output, so the symbol in progress on the stream is cut short. The write
+  side is reset through a reset synchronizer into the radio domain.
+
+The FIFO stays held until the radio clock has run cleanly for more than
+1,024 local clocks in a row, which means ``radio_pll_lock_sync`` at 1 and no
+gap of 16 clocks in the toggle. Any unclean clock restarts the count. By
+then the write side has been reset and its pointer is back to zero on the
+read side, so the first read after the hold-off finds both pointers at zero.
+The hold-off starts after the reset request, so the FIFO is held for at least
+1,042 local clocks (8.5 µs) after a loss.
+
+Relock needs no host action. After the radio returns, it takes the radio
+PLL's lock time, the edge clock start-up of *Pins, banks and clocks*, the
+hold-off, at most three slips of 24 radio clocks each, 64 sample times and
+at most one subframe for the next marker. The stream then restarts at body
+sample 0 of symbol 0 of that subframe, and ``radio_ok`` rises when the
+synchronized ``in_frame`` does.
+
+
+Resets
+------
+
+==================  ===========================================================
+Reset alone         Effect in the receiver
+==================  ===========================================================
+``radio_rst``       The deframer goes back to the hunt and drops frame, so the
+                    monitor sees a loss and handles it as above. FIFO writes
+                    are blocked while it is 1. The write pointer, the error
+                    toggle and the clock divider keep their values.
+``radio_ddr_rst``   The IDDRX2F cells clear their data and their slip count.
+                    It comes with ``radio_rst`` from the edge clock start-up.
+``local_rst``       The read side, the status outputs and the monitor are
+                    reset, and the FIFO is held, which resets the write side
+                    too. No radio reset is requested and the deframer stays
+                    in frame. After the hold-off the stream restarts at the
+                    next body sample 0, and no loss is reported.
+==================  ===========================================================
+
+No port takes a transfer while the logic behind it is in reset. The FIFO write
+port takes no word while ``radio_rst`` is 1 or its write side is held, and the
+sample stream has ``smp_valid`` at 0 during ``local_rst`` and the hold-off.
+A write from the clock before ``radio_rst`` is gated as well, because the
+reset is asserted asynchronously and a stopped clock can leave the
+deframer's last ``write_valid`` set until the first edge after the restart.
+On the first local clock after ``local_rst`` ends, ``smp_valid``,
+``radio_ok``, ``radio_lost_pulse``, ``framing_error_pulse`` and
+``fifo_level`` are 0, while ``in_frame`` and ``radio_pll_lock_sync`` already
+show the synchronized radio levels, since their synchronizers have no reset.
+
+The radio error toggle and the clock divider have no reset and start from
+their configuration values. A reset that cleared the toggle would look like
+a framing error on the local side.
+
+
+Status outputs
+--------------
+
+=========================  ===============================================================
+Output                     Meaning
+=========================  ===============================================================
+``radio_ok``               1 when the FIFO is running, the radio clock is clean and the
+                           synchronized ``in_frame`` is 1
+``radio_lost_pulse``       one clock on every fall of ``radio_ok`` outside ``local_rst``
+``framing_error_pulse``    one clock per framing error or marker fault counted in frame
+``in_frame``               the deframer's ``in_frame``, through ``sync_level``
+``fifo_level``             write pointer as synchronized, minus read pointer, 0 on hold
+``radio_pll_lock_sync``    ``radio_pll_lock``, through ``sync_level``
+=========================  ===============================================================
+
+Framing error pulses come from a toggle in the radio domain, at most one per
+sample time. Two of them are at least three radio clocks apart, so the local
+``toggle_sync`` sees every one.
+
+
+Verification
+------------
+
+The testbench ``tb/unit/rx/radio_rx_tb.sv`` drives the five lane pins bit by
+bit, MSB first, edge aligned with a forwarded clock whose frequency follows a
+±100 ppm sine with a 7 ms period. The clocks come from the project's
+``dfc_clocking`` and the primitive models, with a 30.72 MHz reference for the
+local PLL. Sample values are a hash of a running sample count, so every body
+sample is distinct, and every sample on the stream is checked against what
+was sent: data, *n*, symbol and subframe, in order. A gap in the stream is
+allowed once per event, must resume at *n* = 0 of symbol 0 (of any symbol
+after a local reset), and must not pass over such a sample that was sent
+after the receiver should have been ready again.
+
+The testbench also checks the spacing of samples and of symbol events, the
+latency from a sample's last bit at the pins to its ``smp_valid`` against the
+24 clocks of the specification's latency budget, the clock rates it produced,
+no unknown status output, no FIFO write in radio reset, and both FIFO
+pointers at zero on the first read cycle after every hold-off.
+
+==============================  ================================================================
+Run                             Case
+==============================  ================================================================
+short, skews 0 to 3             lock from each lane skew, which takes 3, 2, 1 and 0 slips
+overflow                        radio 30 % fast, FIFO fills, one loss, every sample before it right
+full, skew 1                    the events below, about 10 ms of radio time
+==============================  ================================================================
+
+The full run goes through these events in order, in mid-traffic:
+
+#. a bad group during acquisition, which restarts it once,
+#. first lock at a subframe 4 marker,
+#. three framing errors in each of two subframes, with no loss,
+#. local reset alone,
+#. radio clock stopped mid-symbol for 30 µs and restarted at another frame
+   position with another lane skew,
+#. a marker at the wrong place,
+#. a marker with the wrong subframe number,
+#. the radio edge clock stopped with the PLL still locked,
+#. radio domain reset alone,
+#. four framing errors in one subframe.
+
+Each loss must give one ``radio_lost_pulse``, stay within its detection bound
+and relock at the next marker.
+
+``make -C tb/unit/rx`` runs the short, overflow and full runs in Verilator
+and takes about 80 s. ``make -C tb/unit/rx icarus`` runs the short run with
+skew 2 in Icarus, and ``make -C tb/unit/rx icarus-full`` the full run, which
+takes about 6 minutes and gives the same figures as Verilator.
+``make -C tb/unit/rx faults`` plants three faults in copies of the RTL (the CP
+length of symbol 0, the lane order in the data word, the subframe number at
+entry), and each must make the short run fail. ``make -C tb/unit/rx lint``
+runs Verilator's lint with every warning on.
+
+These figures come from ``make -C tb/unit/rx full`` (log in
+``build/rx/full.log``):
+
+====================================================  ==================
+Measure                                               Result
+====================================================  ==================
+samples checked                                       168,633
+losses, gaps, hold-off releases                       6, 8, 8
+framing error pulses                                  12
+``radio_ok`` after PLL lock fell                      3.27 clocks
+``radio_ok`` after the last radio clock edge          17.72 clocks
+``radio_ok`` after the deframer left frame            2.07 to 2.52 clocks
+last bit at the pins to ``smp_valid``                 6.38 to 8.46 clocks
+FIFO write to ``smp_valid``                           3.00 to 4.69 clocks
+largest FIFO level                                    1
+E(s + 1) - E(s) minus the symbol period               -1 to 1 clocks
+largest radio clock offset over 16,384 edges          99.9 ppm
+====================================================  ==================
+
+Line coverage from Verilator's ``--coverage-line`` over the six runs reaches
+every one of the 205 points in ``radio_rx``, ``rx_deframer``, ``rx_fifo``
+and ``rx_monitor``. That build is not a make target.
+
+Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
+capture phase, the slip of real silicon, the IDDRX2F's real latency and the
+PLL's real lock time are not tested here, and the synchronizers never go
+metastable in simulation. A subframe number that runs into the next ``1111``
+during the hunt was not produced by the testbench.

@@ -1,0 +1,118 @@
+# Radio receiver testbench, planted faults and out-of-context timing
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/rx
+
+RX_RTL := $(addprefix $(ROOT)/rtl/,radio_rx.sv rx_deframer.sv rx_fifo.sv rx_monitor.sv \
+            sync_level.sv toggle_sync.sv reset_sync.sv)
+RTL    := $(RX_RTL) $(ROOT)/rtl/dfc_clocking.sv
+MODELS := $(wildcard $(ROOT)/tb/models/*.v)
+TB     := radio_rx_tb.sv
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
+SIM             := $(BUILD)/obj/radio_rx_tb
+SKEWS           := 0 1 2 3
+FULL_SKEW       ?= 1
+
+.PHONY: test short overflow full icarus icarus-full faults lint ooc clean
+
+test: short overflow full
+
+$(SIM): $(TB) $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj --top-module radio_rx_tb -o radio_rx_tb \
+	    $(TB) $(RTL) $(MODELS)
+
+# Lock from every bit skew. Each skew must need a different number of slips.
+short: $(SIM)
+	@for skew in $(SKEWS); do \
+	    $(SIM) +skew=$$skew +short > $(BUILD)/short_skew$$skew.log 2>&1; \
+	    grep -E "^(FAIL|locked|PASS)" $(BUILD)/short_skew$$skew.log; \
+	    grep -q "^PASS radio_rx_tb" $(BUILD)/short_skew$$skew.log || exit 1; \
+	done
+	@slips=$$(sed -n 's/.* after \([0-9]*\) slips/\1/p' $(BUILD)/short_skew*.log | sort -u | wc -l); \
+	    if [ "$$slips" -ne 4 ]; then echo "FAIL the four skews did not need four slip counts"; exit 1; fi
+
+# Radio clock 30 % fast, so the FIFO fills and the receiver must drop out
+overflow: $(SIM)
+	$(SIM) +skew=0 +overflow > $(BUILD)/overflow.log 2>&1 || (tail -30 $(BUILD)/overflow.log; false)
+	grep -E "^(FAIL|overflow|PASS)" $(BUILD)/overflow.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/overflow.log
+
+# Every event of the scenario, about 10 ms of radio time
+full: $(SIM)
+	$(SIM) +skew=$(FULL_SKEW) > $(BUILD)/full.log 2>&1 || (tail -30 $(BUILD)/full.log; false)
+	grep -vE "^- " $(BUILD)/full.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/full.log
+
+# Four-state run of the start-up and first lock
+icarus: $(TB) $(RTL) $(MODELS)
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s radio_rx_tb -o $(BUILD)/icarus/radio_rx_tb.vvp $(TB) $(RTL) $(MODELS)
+	vvp -n $(BUILD)/icarus/radio_rx_tb.vvp +skew=2 +short > $(BUILD)/icarus/short.log 2>&1 || \
+	    (tail -30 $(BUILD)/icarus/short.log; false)
+	grep -E "^(FAIL|locked|PASS|sample)" $(BUILD)/icarus/short.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/short.log
+
+# The full scenario in Icarus, about 5 minutes
+icarus-full: $(TB) $(RTL) $(MODELS)
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s radio_rx_tb -o $(BUILD)/icarus/radio_rx_tb_full.vvp $(TB) $(RTL) $(MODELS)
+	vvp -n $(BUILD)/icarus/radio_rx_tb_full.vvp +skew=$(FULL_SKEW) > $(BUILD)/icarus/full.log 2>&1 || \
+	    (tail -30 $(BUILD)/icarus/full.log; false)
+	grep -vE "^hold-off" $(BUILD)/icarus/full.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/full.log
+
+# Each planted fault must make the short run fail.
+FAULT_cp_length   := s/symbol == 4'd0 || symbol == 4'd7/symbol == 4'd7/
+FAULT_lane_order  := s/lane_group\[0\], lane_group\[1\]/lane_group[1], lane_group[0]/
+FAULT_entry       := s/subframe    <= frame_group;/subframe    <= frame_group + 4'd1;/
+FAULTS            := cp_length lane_order entry
+
+faults: $(TB) $(RTL) $(MODELS)
+	@for fault in $(FAULTS); do \
+	    case $$fault in \
+	        cp_length) edit="$(FAULT_cp_length)"; file=rx_deframer.sv ;; \
+	        lane_order) edit="$(FAULT_lane_order)"; file=radio_rx.sv ;; \
+	        entry) edit="$(FAULT_entry)"; file=rx_deframer.sv ;; \
+	    esac; \
+	    dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
+	    sed "$$edit" $(ROOT)/rtl/$$file > $$dir/$$file; \
+	    if cmp -s $(ROOT)/rtl/$$file $$dir/$$file; then echo "fault $$fault: edit did not apply"; exit 1; fi; \
+	    sources="$$dir/$$file $(filter-out %/$$file,$(RTL))"; \
+	    verilator $(VERILATOR_FLAGS) --Mdir $$dir/obj --top-module radio_rx_tb -o radio_rx_tb \
+	        $(TB) $$sources $(MODELS) > $$dir/build.log 2>&1 || { echo "fault $$fault: build failed"; exit 1; }; \
+	    if $$dir/obj/radio_rx_tb +skew=0 +short > $$dir/sim.log 2>&1; then \
+	        echo "fault $$fault: testbench passed, fault missed"; exit 1; fi; \
+	    grep -q "^FAIL" $$dir/sim.log || { echo "fault $$fault: no FAIL line"; exit 1; }; \
+	    echo "fault $$fault caught: $$(grep -m 1 '^FAIL' $$dir/sim.log)"; \
+	done
+
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module radio_rx lint.vlt \
+	    $(RX_RTL) $(ROOT)/tb/models/DELAYG.v $(ROOT)/tb/models/IDDRX2F.v
+
+# Out-of-context place and route at 163 MHz on radio_sclk and local_clk. The
+# DELAYG and IDDRX2F cells must sit on pins, so they are cut out after
+# synthesis and their outputs become inputs of the block.
+OOC      := $(BUILD)/ooc
+OOC_SEED ?= 1
+YOSYS_DATDIR := $(shell yosys-config --datdir)
+
+$(OOC)/radio_rx.json: $(RX_RTL)
+	mkdir -p $(OOC)
+	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
+	    -p 'read_slang --empty-blackboxes --top radio_rx $(YOSYS_DATDIR)/ecp5/cells_bb.v $(RX_RTL)' \
+	    -p 'synth_ecp5 -nowidelut -top radio_rx' \
+	    -p 'expose -input w:lane_group' -p 'expose w:alignwd' \
+	    -p 'delete t:IDDRX2F t:DELAYG' -p 'opt_clean -purge' \
+	    -p 'stat -width' -p 'write_json $@'
+
+ooc: $(OOC)/radio_rx.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	    --freq 163 --seed $(OOC_SEED) --json $< \
+	    --report $(OOC)/report_seed$(OOC_SEED).json --log $(OOC)/nextpnr_seed$(OOC_SEED).log -q
+	grep -E "Max frequency|Max delay|Total LUT4s|Total DFFs|DP16KD:" $(OOC)/nextpnr_seed$(OOC_SEED).log
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/icarus $(BUILD)/fault_* $(BUILD)/*.log

@@ -1,0 +1,784 @@
+// Radio receiver testbench, bit-serial radio link with a drifting clock
+module radio_rx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real PI            = 3.141592653589793;
+  localparam real RADIO_PERIOD  = 1000.0 / 122.88;
+  localparam real REF_PERIOD    = 1000.0 / 30.72;
+  localparam real LOCAL_PERIOD  = 1000.0 / 122.88;
+  localparam real DRIFT_PPM     = 100.0;
+  localparam real DRIFT_CYCLE   = 7.0e6;
+
+  // Bounds checked by the scenario, in local clocks
+  localparam int  LOCK_LOSS_CLOCKS  = 5;
+  localparam int  FRAME_LOSS_CLOCKS = 4;
+  localparam int  CLOCK_LOSS_CLOCKS = 22;
+  localparam int  LATENCY_CLOCKS    = 24;
+
+  // Time from the radio being usable again to the receiver being ready for
+  // the next marker, in ns. It covers the PLL model's lock time, the start-up
+  // sequencer, the hold-off and 64 sample times of acquisition.
+  localparam real RELOCK_NS = 20000.0;
+
+  typedef struct packed {
+    longint      sent_ps;
+    logic [3:0]  subframe;
+    logic [3:0]  symbol;
+    logic [10:0] index;
+    logic [63:0] data;
+  } entry_t;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL %.3f us: %s", $realtime / 1000.0, message);
+    if (errors > 20)
+      $fatal(1, "FAIL radio_rx_tb: too many errors");
+  endtask
+
+  // Run options
+  int  skew;
+  bit  short_run;
+  bit  overflow_run;
+  real rate_scale;
+  real drift_phase;
+
+  initial begin
+    if (!$value$plusargs("skew=%d", skew))
+      skew = 0;
+    short_run = $test$plusargs("short");
+
+    // The overflow run sends 30 % fast, which the read side cannot follow.
+    overflow_run = $test$plusargs("overflow");
+    rate_scale = overflow_run ? 1.3 : 1.0;
+    drift_phase = 2.0 * PI * skew / 4.0;
+  end
+
+  // Board clocks and pins
+  logic       ref_clk     = 1'b0;
+  logic       reset_n     = 1'b0;
+  logic       radio_clk   = 1'b0;
+  logic [3:0] radio_data  = '0;
+  logic       radio_frame = 1'b0;
+
+  // Edges are placed on absolute times, because delays rounded to 1 ps
+  // would move each clock by hundreds of ppm.
+  real ref_edge = 0.0;
+
+  always begin
+    ref_edge += REF_PERIOD / 2.0;
+    #(ref_edge - $realtime);
+    ref_clk = !ref_clk;
+  end
+
+  // Clocking and resets
+  logic radio_eclk, radio_sclk, radio_pll_lock, radio_ddr_rst, radio_rst;
+  logic local_eclk, local_clk, local_pll_lock, local_ddr_rst, local_rst;
+  logic loop_clk, loop_rst;
+  logic radio_reset_request;
+  logic radio_reset_inject = 1'b0;
+  logic local_reset_inject = 1'b0;
+
+  dfc_clocking clocks (
+      .radio_clk          (radio_clk),
+      .ref_clk            (ref_clk),
+      .reset_n            (reset_n),
+      .radio_reset_request(radio_reset_request || radio_reset_inject),
+      .loop_reset_request (1'b0),
+      .radio_eclk         (radio_eclk),
+      .radio_sclk         (radio_sclk),
+      .radio_pll_lock     (radio_pll_lock),
+      .radio_ddr_rst      (radio_ddr_rst),
+      .radio_rst          (radio_rst),
+      .local_eclk         (local_eclk),
+      .local_clk          (local_clk),
+      .local_pll_lock     (local_pll_lock),
+      .local_ddr_rst      (local_ddr_rst),
+      .local_rst          (local_rst),
+      .loop_clk           (loop_clk),
+      .loop_rst           (loop_rst)
+  );
+
+  wire rx_local_rst = local_rst || local_reset_inject;
+
+  // Device under test
+  logic        smp_valid;
+  logic [63:0] smp_data;
+  logic [10:0] smp_index;
+  logic [3:0]  smp_symbol;
+  logic [3:0]  smp_subframe;
+  logic        radio_ok;
+  logic        radio_lost_pulse;
+  logic        framing_error_pulse;
+  logic        in_frame;
+  logic [9:0]  fifo_level;
+  logic        radio_pll_lock_sync;
+
+  radio_rx dut (
+      .radio_sclk         (radio_sclk),
+      .radio_eclk         (radio_eclk),
+      .radio_rst          (radio_rst),
+      .radio_ddr_rst      (radio_ddr_rst),
+      .radio_pll_lock     (radio_pll_lock),
+      .radio_data         (radio_data),
+      .radio_frame        (radio_frame),
+      .local_clk          (local_clk),
+      .local_rst          (rx_local_rst),
+      .radio_reset_request(radio_reset_request),
+      .smp_valid          (smp_valid),
+      .smp_data           (smp_data),
+      .smp_index          (smp_index),
+      .smp_symbol         (smp_symbol),
+      .smp_subframe       (smp_subframe),
+      .radio_ok           (radio_ok),
+      .radio_lost_pulse   (radio_lost_pulse),
+      .framing_error_pulse(framing_error_pulse),
+      .in_frame           (in_frame),
+      .fifo_level         (fifo_level),
+      .radio_pll_lock_sync(radio_pll_lock_sync)
+  );
+
+  // Radio source
+  int          source_subframe;
+  int          source_symbol;
+  int          source_position;
+  bit          source_body;
+  int          source_clock;
+  longint      source_serial;
+  logic [63:0] source_sample;
+  bit          source_on;
+  int          source_skew;
+  bit          stop_request;
+  bit          jump_request;
+  int          jump_subframe;
+  int          jump_symbol;
+  bit          renumber_request;
+  int          renumber_subframe;
+  int          corrupt_requests;
+  int          corruptions_sent;
+  logic [4:0]  bit_queue [$];
+  real         period;
+  real         slot_edge;
+  // Icarus has no queues of structs, so entries are queued as plain vectors.
+  logic [$bits(entry_t)-1:0] expected [$];
+
+  function automatic logic [63:0] sample_value(input longint serial);
+    logic [63:0] z;
+    z = serial * 64'h9E3779B97F4A7C15 + 64'h0123456789ABCDEF;
+    z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  task automatic source_place(input int subframe, input int symbol);
+    source_subframe = subframe;
+    source_symbol   = symbol;
+    source_position = 0;
+    source_body     = 1'b0;
+    source_clock    = 0;
+  endtask
+
+  // One radio clock of frame lane group and data word
+  task automatic source_groups(output logic [3:0] frame_group, output logic [15:0] word);
+    int cp_length;
+    bit marker;
+
+    if (source_clock == 0) begin
+      if (jump_request) begin
+        source_place(jump_subframe, jump_symbol);
+        jump_request = 1'b0;
+      end
+      if (renumber_request && !source_body && source_position == 0 && source_symbol == 0) begin
+        source_subframe  = renumber_subframe;
+        renumber_request = 1'b0;
+      end
+      source_sample = sample_value(source_serial);
+    end
+
+    marker = !source_body && source_position == 0 && source_symbol == 0;
+    case (source_clock)
+      0:       frame_group = 4'b1111;
+      2:       frame_group = !marker ? 4'b0000 : source_subframe == 0 ? 4'b1001 : 4'b0110;
+      3:       frame_group = marker ? 4'(source_subframe) : 4'b0000;
+      default: frame_group = 4'b0000;
+    endcase
+    if (source_clock == 1 && corrupt_requests > 0) begin
+      frame_group = 4'b0100;
+      corrupt_requests--;
+      corruptions_sent++;
+    end
+    word = source_sample[63 - 16 * source_clock -: 16];
+
+    if (source_clock == 3) begin
+      if (source_body)
+        expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
+                            4'(source_subframe), 4'(source_symbol), 11'(source_position),
+                            source_sample});
+
+      // Advance
+      cp_length = (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
+      source_serial++;
+      if (!source_body) begin
+        source_position++;
+        if (source_position == cp_length) begin
+          source_body     = 1'b1;
+          source_position = 0;
+        end
+      end else begin
+        source_position++;
+        if (source_position == 2048) begin
+          source_body     = 1'b0;
+          source_position = 0;
+          source_symbol++;
+          if (source_symbol == 14) begin
+            source_symbol   = 0;
+            source_subframe = (source_subframe + 1) % 10;
+          end
+        end
+      end
+    end
+    source_clock = (source_clock + 1) % 4;
+  endtask
+
+  // Serializer, MSB first, the clock's rising edge on the first bit slot. The
+  // lanes run source_skew bit slots behind the clock.
+  logic [3:0]  frame_group;
+  logic [15:0] word;
+
+  initial begin
+    forever begin
+      if (!source_on) begin
+        radio_clk   = 1'b0;
+        radio_data  = '0;
+        radio_frame = 1'b0;
+        wait (source_on);
+        slot_edge = $realtime;
+        bit_queue.delete();
+        repeat (source_skew) bit_queue.push_back(5'b0);
+      end
+
+      if (source_clock == 0 && stop_request) begin
+        source_on    = 1'b0;
+        stop_request = 1'b0;
+      end else begin
+        period = RADIO_PERIOD / rate_scale * (1.0 + DRIFT_PPM * 1.0e-6 *
+                                 $sin(2.0 * PI * $realtime / DRIFT_CYCLE + drift_phase));
+        source_groups(frame_group, word);
+        for (int b = 3; b >= 0; b--)
+          bit_queue.push_back({frame_group[b], word[b], word[4 + b], word[8 + b], word[12 + b]});
+        for (int slot = 0; slot < 4; slot++) begin
+          {radio_frame, radio_data} = bit_queue.pop_front();
+          if (slot == 0)
+            radio_clk = 1'b1;
+          if (slot == 2)
+            radio_clk = 1'b0;
+          slot_edge += period / 4.0;
+          #(slot_edge - $realtime);
+        end
+      end
+    end
+  end
+
+  task automatic wait_source(input int subframe, input int symbol, input int index);
+    wait (source_subframe == subframe && source_symbol == symbol && source_body &&
+          source_position == index);
+  endtask
+
+  // Output checker
+  bit     gap_allowed;
+  bit     resume_subframe;
+  real    ready_time;
+  int     gaps;
+  int     lost_pulses;
+  int     error_pulses;
+  int     samples_checked;
+  longint last_valid_clock;
+  longint local_clocks;
+  real    latency_min = 1.0e9;
+  real    latency_max = 0.0;
+  int     last_index;
+  int     slips;
+  longint event_clock = -1;
+  int     event_symbol;
+  longint event_spacing;
+  int     period_clocks;
+  longint spacing_min = 100;
+  longint spacing_max = -100;
+
+  task automatic check_sample();
+    entry_t entry;
+    bit     found;
+    int     skipped;
+    int     missed;
+    real    latency;
+
+    found   = 1'b0;
+    skipped = 0;
+    missed  = 0;
+    while (expected.size() > 0 && !found) begin
+      entry = entry_t'(expected.pop_front());
+      if (entry.subframe == smp_subframe && entry.symbol == smp_symbol && entry.index == smp_index) begin
+        found = 1'b1;
+      end else begin
+        skipped++;
+        if (entry.index == 0 && real'(entry.sent_ps) / 1000.0 > ready_time &&
+            (!resume_subframe || entry.symbol == 0))
+          missed++;
+      end
+    end
+
+    if (!found) begin
+      fail($sformatf("sample subframe %0d symbol %0d n %0d was never sent",
+                     smp_subframe, smp_symbol, smp_index));
+      return;
+    end
+    if (entry.data != smp_data)
+      fail($sformatf("data of subframe %0d symbol %0d n %0d is %h, sent %h",
+                     smp_subframe, smp_symbol, smp_index, smp_data, entry.data));
+
+    if (skipped > 0) begin
+      if (!gap_allowed)
+        fail($sformatf("%0d samples lost before subframe %0d symbol %0d n %0d",
+                       skipped, smp_subframe, smp_symbol, smp_index));
+      if (smp_index != 0)
+        fail($sformatf("stream resumed at n %0d", smp_index));
+      if (missed > 0)
+        fail($sformatf("%0d chances to resume were missed", missed));
+      $display("gap %0d: %0d samples dropped after n %0d, resumed at subframe %0d symbol %0d n 0",
+               gaps, skipped, last_index, smp_subframe, smp_symbol);
+      gap_allowed = 1'b0;
+      gaps++;
+    end
+
+    // From the sample's last bit at the pins to the clock with smp_valid high
+    latency = $realtime - LOCAL_PERIOD - real'(entry.sent_ps) / 1000.0;
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency > LATENCY_CLOCKS * LOCAL_PERIOD && !overflow_run)
+      fail($sformatf("sample latency %.1f ns", latency));
+
+    // Symbol events of consecutive symbols are a symbol period apart, give or
+    // take the drift and one clock of synchronizer jitter.
+    if (smp_index == 11'd2047) begin
+      if (skipped == 0 && event_clock >= 0 && smp_symbol == (event_symbol + 1) % 14) begin
+        event_spacing = local_clocks - event_clock;
+        period_clocks = (smp_symbol == 0 || smp_symbol == 7) ? 8832 : 8768;
+        if (event_spacing > period_clocks + 2 || event_spacing < period_clocks - 2)
+          fail($sformatf("symbol events %0d clocks apart", event_spacing));
+        if (event_spacing - period_clocks < spacing_min)
+          spacing_min = event_spacing - period_clocks;
+        if (event_spacing - period_clocks > spacing_max)
+          spacing_max = event_spacing - period_clocks;
+      end
+      event_clock  = local_clocks;
+      event_symbol = smp_symbol;
+    end
+    if (skipped > 0)
+      event_clock = -1;
+
+    last_index = smp_index;
+    samples_checked++;
+  endtask
+
+  bit rx_reset_last = 1'b1;
+  bit rx_reset_sampled = 1'b1;
+
+  // Icarus 13 gets $isunknown of a concatenation wrong, so the reduction is
+  // used instead.
+  wire status_unknown = (^{smp_valid, radio_ok, radio_lost_pulse, framing_error_pulse, in_frame,
+                           fifo_level, radio_pll_lock_sync, radio_reset_request}) === 1'bx;
+
+  always @(posedge local_clk) begin
+    local_clocks++;
+
+    // smp_valid seen here was registered at the previous edge
+    if (rx_reset_sampled && smp_valid)
+      fail("sample out while the local side is in reset");
+    rx_reset_sampled = rx_local_rst;
+
+    // First clock after a local reset
+    if (rx_reset_last && !rx_local_rst && reset_n) begin
+      if (status_unknown)
+        fail("unknown status right after local reset");
+      if (smp_valid || radio_ok || radio_lost_pulse || fifo_level != 0)
+        fail("status not cleared right after local reset");
+      last_valid_clock = -100;
+    end
+    rx_reset_last = rx_local_rst;
+
+    if (!rx_local_rst && status_unknown)
+      fail($sformatf("unknown status output %b %b %b %b %b %b %b %b", smp_valid, radio_ok,
+                     radio_lost_pulse, framing_error_pulse, in_frame, fifo_level,
+                     radio_pll_lock_sync, radio_reset_request));
+
+    if (radio_lost_pulse)
+      lost_pulses++;
+    if (framing_error_pulse)
+      error_pulses++;
+
+    if (smp_valid) begin
+      if (local_clocks - last_valid_clock < 4)
+        fail($sformatf("samples %0d clocks apart", local_clocks - last_valid_clock));
+      last_valid_clock = local_clocks;
+      check_sample();
+    end
+  end
+
+  always @(posedge radio_sclk)
+    if (radio_rst && dut.fifo.accept)
+      fail("FIFO write while the radio domain is in reset");
+
+  // First read cycle after the hold-off: both pointers must be back at zero.
+  bit hold_last = 1'b1;
+  int hold_releases;
+
+  always @(posedge local_clk) begin
+    if (hold_last && !dut.fifo_hold && !rx_reset_sampled) begin
+      hold_releases++;
+      $display("hold-off ended at %.3f us", $realtime / 1000.0);
+      if (dut.fifo.write_gray_sync !== '0 || dut.fifo.read_gray !== '0)
+        fail("FIFO pointers not at zero when the hold-off ends");
+    end
+    hold_last = dut.fifo_hold;
+  end
+
+  // FIFO crossing, from the write edge to smp_valid
+  real crossing_queue [$];
+  real crossing_min = 1.0e9;
+  real crossing_max = 0.0;
+  real crossing;
+
+  always @(posedge radio_sclk)
+    if (dut.fifo.write_rst)
+      crossing_queue.delete();
+    else if (dut.fifo.accept && !dut.fifo.full)
+      crossing_queue.push_back($realtime);
+
+  always @(posedge local_clk)
+    if (dut.fifo_hold) begin
+      crossing_queue.delete();
+    end else if (smp_valid) begin
+      if (crossing_queue.size() == 0) begin
+        fail("sample out with no FIFO write behind it");
+      end else begin
+        // smp_valid seen here was registered one clock earlier
+        crossing = ($realtime - crossing_queue.pop_front()) / LOCAL_PERIOD - 1.0;
+        if (crossing < crossing_min)
+          crossing_min = crossing;
+        if (crossing > crossing_max)
+          crossing_max = crossing;
+      end
+    end
+
+  // Clock rates over windows of 16,384 edges, against the nominal period
+  localparam int RATE_EDGES = 16384;
+
+  real radio_window_start;
+  real local_window_start;
+  int  radio_window_edges;
+  int  local_window_edges;
+  real radio_ppm_max;
+  real local_ppm_max;
+  int  radio_windows;
+  int  local_windows;
+  real ppm;
+
+  always @(posedge radio_sclk) begin
+    if (radio_window_edges == 0 ||
+        $realtime - radio_window_start > RATE_EDGES * RADIO_PERIOD / rate_scale * 1.01) begin
+      radio_window_start = $realtime;
+      radio_window_edges = 0;
+    end
+    radio_window_edges++;
+    if (radio_window_edges == RATE_EDGES + 1) begin
+      ppm = ($realtime - radio_window_start) * rate_scale / (RATE_EDGES * RADIO_PERIOD) * 1.0e6 - 1.0e6;
+      if ((ppm < 0.0 ? -ppm : ppm) > radio_ppm_max)
+        radio_ppm_max = ppm < 0.0 ? -ppm : ppm;
+      radio_windows++;
+      radio_window_start = $realtime;
+      radio_window_edges = 1;
+    end
+  end
+
+  always @(posedge local_clk) begin
+    if (local_window_edges == 0) begin
+      local_window_start = $realtime;
+    end
+    local_window_edges++;
+    if (local_window_edges == RATE_EDGES + 1) begin
+      ppm = ($realtime - local_window_start) / (RATE_EDGES * LOCAL_PERIOD) * 1.0e6 - 1.0e6;
+      if ((ppm < 0.0 ? -ppm : ppm) > local_ppm_max)
+        local_ppm_max = ppm < 0.0 ? -ppm : ppm;
+      local_windows++;
+      local_window_start = $realtime;
+      local_window_edges = 1;
+    end
+  end
+
+  // Event timing
+  real last_sclk_edge;
+  real lock_fall_time;
+  real frame_fall_time;
+  real ok_fall_time;
+
+  always @(posedge radio_sclk) last_sclk_edge = $realtime;
+  always @(negedge radio_pll_lock) lock_fall_time = $realtime;
+  always @(negedge dut.radio_in_frame) frame_fall_time = $realtime;
+  always @(negedge radio_ok) ok_fall_time = $realtime;
+
+  task automatic wait_radio_ok(input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while (!radio_ok && $realtime - start < limit_ns)
+      #100;
+    if (!radio_ok)
+      fail($sformatf("no relock after %s", what));
+  endtask
+
+  task automatic wait_loss(input string what);
+    real start;
+    start = $realtime;
+    while (radio_ok && $realtime - start < 5000.0)
+      #1;
+    if (radio_ok)
+      fail($sformatf("%s not detected", what));
+  endtask
+
+  task automatic check_detection(input real from, input int bound, input string cause);
+    real clocks;
+    clocks = (ok_fall_time - from) / LOCAL_PERIOD;
+    $display("%s: radio_ok fell %.2f local clocks after the cause (bound %0d)", cause, clocks, bound);
+    if (clocks > bound || clocks < 0.0)
+      fail($sformatf("%s detected after %.2f local clocks", cause, clocks));
+  endtask
+
+  task automatic expect_gap(input bit subframe_start, input real ready);
+    gap_allowed     = 1'b1;
+    resume_subframe = subframe_start;
+    ready_time      = ready;
+  endtask
+
+  // FIFO level and overflow
+  int level_max;
+  bit overflow_seen;
+
+  always @(posedge local_clk)
+    if (!rx_local_rst && fifo_level > level_max)
+      level_max = fifo_level;
+
+  always @(posedge radio_sclk)
+    if (dut.write_overflow)
+      overflow_seen = 1'b1;
+
+  // Acquisitions given up on a bad group
+  int   restarts;
+  logic tracking_last;
+
+  always @(posedge radio_sclk) begin
+    if (tracking_last && dut.deframer.state == 2'd0 && !radio_rst)
+      restarts++;
+    tracking_last = dut.deframer.state == 2'd2;
+  end
+
+  int lost_before;
+  int errors_before;
+
+  // Scenario
+  initial begin
+    source_skew = skew;
+    source_serial = 64'd1000 * skew;
+    source_place(3, 12);
+    expect_gap(1'b1, RELOCK_NS);
+    last_valid_clock = -100;
+
+    #200 reset_n = 1'b1;
+    source_on = 1'b1;
+
+    // A bad group while acquiring restarts the acquisition, which still
+    // finishes long before the first marker.
+    if (!short_run && !overflow_run) begin
+      #60000;
+      if (dut.radio_in_frame || restarts != 0)
+        fail("receiver not acquiring at 60 us");
+      corrupt_requests = 1;
+    end
+
+    // Start-up and first lock, at the subframe 4 marker
+    wait_radio_ok(1.0e6, "start-up");
+    wait (samples_checked > 0);
+    if (!(smp_subframe == 4 && smp_symbol == 0 && smp_index == 0))
+      fail("first sample is not subframe 4 symbol 0 n 0");
+    $display("locked at %.1f us with skew %0d after %0d slips", $realtime / 1000.0, skew, slips);
+
+    if (short_run) begin
+      wait_source(4, 3, 0);
+    end else if (overflow_run) begin
+      while (radio_ok && $realtime < 2.0e6)
+        #100;
+      if (!overflow_seen)
+        fail("radio_ok fell without a FIFO overflow");
+      if (lost_pulses != 1)
+        fail("overflow not reported as one radio loss");
+      $display("overflow: loss at %.1f us, largest FIFO level %0d", $realtime / 1000.0, level_max);
+      #20000;
+    end else begin
+      if (restarts != 1)
+        fail($sformatf("%0d acquisition restarts after one bad group", restarts));
+
+      // Isolated framing errors, three in each of two subframes
+      for (int subframe = 5; subframe <= 6; subframe++)
+        for (int symbol = 2; symbol <= 8; symbol += 3) begin
+          wait_source(subframe, symbol, 100);
+          corrupt_requests = 1;
+        end
+      wait_source(6, 9, 500);
+      if (error_pulses != 6 || lost_pulses != 0)
+        fail($sformatf("isolated errors gave %0d error and %0d loss pulses", error_pulses, lost_pulses));
+
+      // Local reset alone, mid-symbol
+      wait_source(6, 9, 700);
+      expect_gap(1'b0, $realtime + 10000.0);
+      @(negedge local_clk) local_reset_inject = 1'b1;
+      repeat (8) @(negedge local_clk);
+      local_reset_inject = 1'b0;
+      wait_radio_ok(20000.0, "local reset");
+      wait_source(6, 12, 0);
+      if (gap_allowed)
+        fail("stream did not resume after the local reset");
+      if (lost_pulses != 0)
+        fail("local reset counted as a radio loss");
+
+      // Radio stop mid-symbol, restart elsewhere with the next bit skew
+      wait_source(7, 4, 1000);
+      lost_before = lost_pulses;
+      stop_request = 1'b1;
+      wait (!source_on);
+      wait_loss("radio stop");
+      check_detection(lock_fall_time, LOCK_LOSS_CLOCKS, "radio PLL lock");
+      #30000;
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      source_skew = (skew + 1) % 4;
+      source_place(2, 11);
+      source_on = 1'b1;
+      wait_radio_ok(1.0e6, "radio restart");
+      wait_source(3, 2, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1)
+        fail("radio stop not handled as one loss and one gap");
+
+      // Misplaced marker: the radio jumps to the start of subframe 8
+      wait_source(3, 3, 500);
+      lost_before = lost_pulses;
+      errors_before = error_pulses;
+      jump_subframe = 8;
+      jump_symbol   = 0;
+      jump_request  = 1'b1;
+      wait_loss("misplaced marker");
+      check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "misplaced marker");
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      wait_radio_ok(2.0e6, "misplaced marker");
+      wait_source(9, 1, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 1)
+        fail("misplaced marker not handled as one loss, one error and one gap");
+
+      // Wrong subframe number: the marker after subframe 9 says 5
+      lost_before = lost_pulses;
+      errors_before = error_pulses;
+      renumber_subframe = 5;
+      renumber_request  = 1'b1;
+      wait (!renumber_request);
+      wait_loss("wrong subframe number");
+      check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "wrong subframe number");
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      wait_radio_ok(2.0e6, "wrong subframe number");
+      wait_source(6, 1, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 1)
+        fail("wrong subframe number not handled as one loss, one error and one gap");
+
+      // Edge clock stopped with the PLL still locked
+      wait_source(6, 5, 1500);
+      lost_before = lost_pulses;
+      force clocks.radio_stop = 1'b1;
+      wait_loss("edge clock stop");
+      check_detection(last_sclk_edge, CLOCK_LOSS_CLOCKS, "radio clock toggle");
+      if (!radio_pll_lock)
+        fail("radio PLL lost lock in the edge clock test");
+      #2000;
+      release clocks.radio_stop;
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      wait_radio_ok(2.0e6, "edge clock stop");
+      wait_source(7, 1, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1)
+        fail("edge clock stop not handled as one loss and one gap");
+
+      // Radio-domain reset alone, mid-symbol, with the radio running on
+      wait_source(7, 3, 800);
+      lost_before = lost_pulses;
+      @(posedge radio_sclk) radio_reset_inject = 1'b1;
+      repeat (8) @(posedge radio_sclk);
+      radio_reset_inject = 1'b0;
+      wait_loss("radio reset");
+      check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "radio reset");
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      wait_radio_ok(2.0e6, "radio reset");
+      wait_source(8, 1, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1)
+        fail("radio reset not handled as one loss and one gap");
+
+      // Four framing errors in one subframe
+      lost_before = lost_pulses;
+      errors_before = error_pulses;
+      for (int symbol = 5; symbol <= 8; symbol++) begin
+        wait_source(8, symbol, 300);
+        if (!radio_ok)
+          fail("receiver left frame before the fourth error");
+        corrupt_requests = 1;
+      end
+      wait_loss("fourth framing error");
+      check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "fourth framing error");
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      wait_radio_ok(2.0e6, "framing errors");
+      wait_source(9, 2, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 4)
+        fail("four framing errors not handled as four errors, one loss and one gap");
+    end
+
+    // Summary
+    $display("samples checked %0d, gaps %0d, loss pulses %0d, framing error pulses %0d, hold-off releases %0d",
+             samples_checked, gaps, lost_pulses, error_pulses, hold_releases);
+    $display("sample latency %.1f to %.1f ns (%.2f to %.2f local clocks)",
+             latency_min, latency_max, latency_min / LOCAL_PERIOD, latency_max / LOCAL_PERIOD);
+    $display("FIFO crossing %.2f to %.2f local clocks, largest level %0d", crossing_min, crossing_max,
+             level_max);
+    $display("symbol event spacing minus symbol period: %0d to %0d local clocks", spacing_min, spacing_max);
+    $display("largest clock error over %0d edges: radio %.1f ppm, local %.1f ppm (%0d and %0d windows)",
+             RATE_EDGES, radio_ppm_max, local_ppm_max, radio_windows, local_windows);
+    if (radio_windows == 0 || local_windows == 0)
+      fail("clock rates not measured");
+    if (radio_ppm_max > DRIFT_PPM + 1.0 || local_ppm_max > 1.0)
+      fail("clock rates outside the intended drift");
+    if (samples_checked == 0)
+      fail("no samples checked");
+    if (errors != 0)
+      $fatal(1, "FAIL radio_rx_tb: %0d errors", errors);
+    $display("PASS radio_rx_tb skew %0d", skew);
+    $finish;
+  end
+
+  // ALIGNWD pulses since the last DDR reset
+  always @(posedge radio_sclk)
+    if (radio_ddr_rst)
+      slips = 0;
+    else if (dut.alignwd)
+      slips++;
+
+  // Overall limit
+  initial begin
+    #60.0e6;
+    $fatal(1, "FAIL radio_rx_tb: simulation time limit");
+  end
+
+endmodule

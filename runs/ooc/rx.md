@@ -1,0 +1,75 @@
+# Radio link receiver, out-of-context timing
+
+The receiver (`radio_rx` with `rx_deframer`, `rx_fifo`, `rx_monitor` and the shared CDC cells) was synthesized, placed and routed on its own at 163 MHz on both `radio_sclk` and `local_clk`. It now meets 163 MHz on four seeds, with 182.75 MHz on the worst radio seed and 195.31 MHz on the worst local seed. It uses 3 of the 4 block RAMs that the requirements give the unit and about 340 of its 1,500 LUTs.
+
+## Cause and fix
+
+The first version met timing (seed 1: 189.93 MHz local, 182.28 MHz radio). It entered frame only at a subframe 0 marker and read the FIFO on a free-running four-clock cadence. The specification then put the subframe number into clock 3 of every marker and had the FIFO read as soon as a sample shows. After those changes two seeds failed. The radio path ran from the sample position counters through the expected frame group, the marker check and the framing error count into the clock enables of the position counters, and the local path ran from the clock gap counter through the PLL lock, the hold-off state and `radio_ok` into `radio_lost_pulse`.
+
+We fixed the local side first. The monitor now registers its "radio clock clean" flag, and the hold counters start at 2^10 - N so that the end of a hold is their top bit rather than an 11-bit compare. This moves each detection bound by one clock (PLL lock 5 clocks, clock stop 22 clocks from the last edge). On the radio side the position flags (first sample of a subframe, last CP sample, last body sample) are registered, since the counts only move at clock 3 of a sample time and the flags are first needed at clock 2. The counters now advance whether or not the sample time ends the frame, because their values mean nothing out of frame. That left seed 3 at 157.26 MHz. The last change registers the expected frame lane group one clock ahead, replaces the adder and compare of the fourth error by a test of the count against 3, and clears the hunt counter in every state other than the hunt. The unit testbench passed after each change.
+
+| Version | Seed | `local_clk` | `radio_sclk` |
+|---|---|---|---|
+| subframe 0 entry, read cadence | 1 | 189.93 MHz | 182.28 MHz |
+| subframe number on the marker, read as soon as a sample shows | 1 | 153.23 MHz (fail) | 140.27 MHz (fail) |
+| same | 2 | not recorded (pass) | 138.79 MHz (fail) |
+| monitor flag and top-bit counters, position flags | 1, 2, 3, 4 | 194.74, 180.70, not recorded (pass), 194.74 MHz | 174.25, 171.26, 157.26 (fail), 169.66 MHz |
+| expected group registered ahead | 1, 2, 3, 4 | see below | see below |
+
+The earlier rows were made with the same commands on the RTL as it stood at the time. Only the last row can be repeated from the files as they are now.
+
+## Commands
+
+Tools were Yosys 0.69 and nextpnr-0.11.1. The runs were made with
+
+```
+make -C tb/unit/rx ooc OOC_SEED=1
+make -C tb/unit/rx ooc OOC_SEED=2
+make -C tb/unit/rx ooc OOC_SEED=3
+make -C tb/unit/rx ooc OOC_SEED=4
+```
+
+and the target runs these commands (seed 1 shown, `$CELLS` is `ecp5/cells_bb.v` in the Yosys data directory, read in place, `$RTL` the seven receiver files):
+
+```
+yosys -q -l build/rx/ooc/yosys.log \
+    -p 'read_slang --empty-blackboxes --top radio_rx $CELLS $RTL' \
+    -p 'synth_ecp5 -nowidelut -top radio_rx' \
+    -p 'expose -input w:lane_group' -p 'expose w:alignwd' \
+    -p 'delete t:IDDRX2F t:DELAYG' -p 'opt_clean -purge' \
+    -p 'stat -width' -p 'write_json build/rx/ooc/radio_rx.json'
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --freq 163 --seed 1 --json build/rx/ooc/radio_rx.json \
+    --report build/rx/ooc/report_seed1.json --log build/rx/ooc/nextpnr_seed1.log -q
+```
+
+nextpnr packs a DELAYG only next to a top-level pad, and stops with "DELAYG 'capture[4].delay' must be connected directly to top level input or output" if the cells are kept. So after synthesis the IDDRX2F outputs (`lane_group`, 20 bits) become inputs of the block, `alignwd` becomes an output, and the five DELAYG and five IDDRX2F cells are deleted. Their timing belongs to the radio link's I/O budget in *Pins, banks and clocks* and to the top-level run.
+
+## Timing
+
+| Seed | `local_clk` | `radio_sclk` | local to radio | radio to local |
+|---|---|---|---|---|
+| 1 | 195.31 MHz | 200.16 MHz | 1.15 ns | 1.12 ns |
+| 2 | 196.97 MHz | 182.75 MHz | 1.16 ns | 1.12 ns |
+| 3 | 195.69 MHz | 197.24 MHz | 1.16 ns | 1.39 ns |
+| 4 | 196.23 MHz | 192.68 MHz | 1.17 ns | 1.20 ns |
+
+The last two columns are nextpnr's "Max delay" between the clocks, which are the one-hop crossings into the synchronizers (Gray pointers, `in_frame`, the error toggle, the clock toggle and the FIFO hold).
+
+The local worst path is the same on every seed, the DP16KD read data (about 4.1 ns of clock to output) into `read_word`, for example `fifo.memory.0.1.DOB13` to `fifo.read_word` on seed 4. The RAM's own output register would take it off the critical path if the top level needs more room. The radio worst path on seed 2 runs from `frame_group` through the group checks into the clock enable of `deframer.state` (1.48 ns logic, 4.00 ns routing).
+
+## Utilisation
+
+From `build/rx/ooc/yosys.log` and `nextpnr_seed1.log`:
+
+| Resource | Count |
+|---|---|
+| LUT4 after synthesis | 229 logic, 37 CCU2C (74 carry LUTs) |
+| TRELLIS_COMB after packing | 337 |
+| TRELLIS_FF | 378 |
+| DP16KD | 3 |
+| MULT18X18D | 0 |
+
+## Not checked
+
+The capture cells, the radio PLL and the edge clock network are not in this run. The crossings were not checked against a routed-delay script here, only read from nextpnr's "Max delay" lines. These runs say nothing about placement next to the left-side I/O in the full design.
