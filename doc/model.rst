@@ -273,12 +273,11 @@ model refuses a case, with an ``Ambiguous`` error, when:
 * the link's slots change when loss detection moves across its range, E(s)
   moves by 64 clocks, or events after a relock move by 8 clocks.
 
-The last rule catches a relock event that falls on a flywheel event. This is
-the usual outcome of a clean stop, because the radio comes back on its old
-timing and the flywheel continues that same timing. Which of the two is sent
-then turns on one clock of FIFO jitter. The ``radio_loss`` case runs the
-radio clock 100 ppm fast, which moves the relock event 110 clocks ahead of
-the flywheel over the ten subframes of the outage.
+The last rule catches a relock event within a few clocks of either relock
+boundary of the link scheduler (64 and 6,408 clocks after the last flywheel
+event). A radio that comes back on its old timing after a clean stop lands on
+a flywheel event, which the scheduler's replacement rule handles the same way
+for either order of the two, so such a case is modelled, not refused.
 
 **Header.** The header is built from the symbol's own subframe and symbol
 numbers, valid, stale, the late-schedule flag and the lock flags. A symbol

@@ -2,14 +2,16 @@
 // one per clock and hands its symbol to the mapper at a fixed age, so each
 // slot of the baseband link starts exactly LINK_DELAY clocks after its event.
 // When radio_ok falls, a flywheel timer keeps making events with the symbol
-// periods of the frame timing, and at relock a radio symbol is taken only if
-// its slot clears the last slot handed out. Two entries are enough because
-// events are at least 8,192 clocks apart and an entry lives LINK_DELAY clocks.
+// periods of the frame timing. At relock a radio symbol is taken if its slot
+// clears the last slot handed out, or in place of a flywheel symbol whose event
+// came less than REPLACE_CLOCKS earlier. Two entries are enough because events
+// are at least 8,192 clocks apart and an entry lives LINK_DELAY clocks.
 module link_scheduler #(
     parameter int LINK_DELAY = 10944,
     parameter int DONE_LIMIT = 8960,
     parameter int SEND_LIMIT = 10880,
     parameter int SLOT_CLOCKS = 6408,
+    parameter int REPLACE_CLOCKS = 64,
     parameter int FETCH_LEAD = 10
 ) (
     input  logic                  clk,
@@ -123,16 +125,21 @@ module link_scheduler #(
   assign fly_in_time = fly_left > -LEFT_BITS'(SEND_LIMIT);
   assign fly_active = (mode == FLYWHEEL) || ((mode == RADIO || mode == WAIT) && !ok_q);
 
-  // relock test against the last slot handed out, kept as a flag equal to
-  // since_last > SLOT_CLOCKS
+  // relock tests against the last slot handed out, kept as flags equal to
+  // since_last >= SLOT_CLOCKS and, for a flywheel slot, since_last < REPLACE_CLOCKS
   logic slot_clear;
+  logic replace_window;
+  logic last_flywheel;
+  logic last_entry;
 
   logic take_radio;
+  logic replace;
   logic drop_radio;
   logic take_flywheel;
   logic advance_flywheel;
   always_comb begin
     take_radio = 1'b0;
+    replace = 1'b0;
     drop_radio = 1'b0;
     take_flywheel = 1'b0;
     advance_flywheel = 1'b0;
@@ -140,9 +147,10 @@ module link_scheduler #(
       case (mode)
         IDLE, RADIO: take_radio = 1'b1;
         default: begin
-          take_radio = slot_clear;
-          drop_radio = !slot_clear;
-          advance_flywheel = !slot_clear && fly_due;
+          take_radio = slot_clear || replace_window;
+          replace = replace_window;
+          drop_radio = !slot_clear && !replace_window;
+          advance_flywheel = drop_radio && fly_due;
         end
       endcase
     end else if (mode != IDLE && fly_due) begin
@@ -154,9 +162,12 @@ module link_scheduler #(
   logic create;
   logic [AGE_BITS-1:0] create_age;
   logic free_slot;
-  assign create = take_radio || take_flywheel;
+  logic [1:0] loading;
+  assign create = (take_radio && !replace) || take_flywheel;
   assign create_age = event_q ? AGE_BITS'(2) : AGE_BITS'(2 - fly_left);
   assign free_slot = busy[0];
+  assign loading[0] = !busy[0] || (replace && !last_entry);
+  assign loading[1] = !busy[1] || (replace && last_entry);
 
   // done pulses matched by tag inside the window
   logic [2:0]      done_match [2];
@@ -173,10 +184,11 @@ module link_scheduler #(
 
   // entry state
   // A free entry loads the fields of a possible new symbol on every clock, so
-  // only its busy flag waits for the decision.
+  // only its busy flag waits for the decision. A replacing radio event loads
+  // over the flywheel symbol in place, and that entry stays busy.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
-      if (busy[entry]) begin
+      if (!loading[entry]) begin
         age[entry] <= age[entry] + 1'b1;
         if (!ok_q)
           radio_lost[entry] <= 1'b1;
@@ -213,6 +225,9 @@ module link_scheduler #(
       if (create)
         busy[free_slot] <= 1'b1;
     end
+
+    if (create)
+      last_entry <= free_slot;
   end
 
   // mode and flywheel timeline
@@ -222,6 +237,8 @@ module link_scheduler #(
       fly_left <= '0;
       since_last <= SINCE_MAX;
       slot_clear <= 1'b1;
+      replace_window <= 1'b0;
+      last_flywheel <= 1'b0;
       fly_symbol <= '0;
       fly_subframe <= '0;
     end else begin
@@ -230,6 +247,7 @@ module link_scheduler #(
       if (since_last != SINCE_MAX)
         since_last <= since_last + 1'b1;
       slot_clear <= since_last >= SINCE_BITS'(SLOT_CLOCKS);
+      replace_window <= last_flywheel && since_last < SINCE_BITS'(REPLACE_CLOCKS);
 
       if (take_radio) begin
         mode <= RADIO;
@@ -238,6 +256,8 @@ module link_scheduler #(
         fly_subframe <= event_next_subframe;
         since_last <= SINCE_BITS'(2);
         slot_clear <= 1'b0;
+        replace_window <= 1'b0;
+        last_flywheel <= 1'b0;
       end else begin
         if (drop_radio)
           mode <= WAIT;
@@ -251,6 +271,8 @@ module link_scheduler #(
         if (take_flywheel) begin
           since_last <= (fly_left <= LEFT_BITS'(2 - SINCE_TOP)) ? SINCE_MAX : SINCE_BITS'(2 - fly_left);
           slot_clear <= fly_left < LEFT_BITS'(2 - SLOT_CLOCKS);
+          replace_window <= fly_left > LEFT_BITS'(1 - REPLACE_CLOCKS);
+          last_flywheel <= 1'b1;
         end
       end
     end

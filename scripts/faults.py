@@ -153,7 +153,34 @@ def check(args):
         return 1
     checks = yaml.safe_load(open("tests/cases/planted_fault_checks.yaml"))
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    def copy_tree(root):
+        for name in tracked:
+            if not os.path.exists(name):
+                continue
+            target = os.path.join(root, name)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(name, target)
+
+    # each check must pass on the unchanged tree, or a fault it "catches"
+    # proves nothing
     survivors = 0
+    wanted = sorted({row["check"] for row in rows if not args.only or row["id"] in args.only})
+    for name in wanted:
+        with tempfile.TemporaryDirectory(prefix="baseline-", dir=args.workdir) as root:
+            copy_tree(root)
+            log = os.path.join(args.workdir, f"baseline-{name}.log")
+            with open(log, "w") as handle:
+                code = subprocess.call(checks[name], shell=True, cwd=root, stdout=handle,
+                                       stderr=subprocess.STDOUT, timeout=args.timeout)
+            if code != 0:
+                print(f"baseline: check '{name}' fails on the unchanged tree (exit {code}), see {log}")
+                survivors += 1
+            else:
+                print(f"baseline: check '{name}' passes on the unchanged tree")
+    if survivors:
+        print("planted faults: the baseline does not pass, so no fault can be judged")
+        return 1
+
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
@@ -161,12 +188,7 @@ def check(args):
             print(f"{row['id']}: listed as equivalent, {row.get('reason', 'no reason given')}")
             continue
         with tempfile.TemporaryDirectory(prefix="fault-", dir=args.workdir) as root:
-            for name in tracked:
-                if not os.path.exists(name):
-                    continue
-                target = os.path.join(root, name)
-                os.makedirs(os.path.dirname(target), exist_ok=True)
-                shutil.copy2(name, target)
+            copy_tree(root)
             problem = plant(root, row)
             if problem:
                 print(f"{row['id']}: cannot plant ({problem}) in {row['file']}: {row['line']}")

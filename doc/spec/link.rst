@@ -93,10 +93,11 @@ radio       Every radio event is accepted and gets its slot. A fall of
             ``radio_ok`` switches to flywheel.
 flywheel    The flywheel timer makes the events. The first radio event with
             ``radio_ok`` = 1 is the relock event and is tested as below. The
-            mode becomes radio if the test passes and wait if it fails.
+            mode becomes radio if it is accepted or replaces a flywheel
+            symbol, and wait if it is dropped.
 wait        Flywheel events are counted but not sent. The next radio event
-            with ``radio_ok`` = 1 is tested and accepted if it passes. A fall
-            of ``radio_ok`` switches back to flywheel.
+            with ``radio_ok`` = 1 is tested in the same way. A fall of
+            ``radio_ok`` switches back to flywheel.
 ==========  ===================================================================
 
 Radio events on a clock where ``radio_ok`` is 0 are ignored in every mode.
@@ -165,53 +166,128 @@ Relock
 ------
 
 At relock the link hands over from the flywheel to the radio without ever
-carrying two symbols at once. The flywheel stops at the relock event: a
+carrying two symbols at once. The flywheel stops at the relock event, so a
 flywheel event on that clock or later is not sent. Let V_last be the most
 recent event, radio or flywheel, that was given a slot before the relock event
-E(r). The test is
+E(r), and let d = E(r) - V_last. The relock event is then treated as follows.
+
+======================  ===========================================================
+d                       Outcome
+======================  ===========================================================
+0 to 63                 Replaced, if V_last is a flywheel event. The slot of V_last
+                        is cancelled and symbol *r* is accepted in its place.
+64 to 6,407             Dropped. The mode becomes wait.
+6,408 or more           Accepted.
+======================  ===========================================================
+
+An accepted or replacing symbol *r* gets its slot at E(r) + 10,944, and from
+then on the cadence and the fixed latency are the radio's again. Back in radio
+mode the flywheel takes no further event, so a flywheel event due just after
+E(r) never appears. The limit of 6,408 means that an accepted slot starts no
+earlier than the clock after the last group of the slot before it. A dropped
+relock event is followed by a radio event at least 8,192 clocks later, whose d
+is then at least 8,256, so at most one radio symbol is dropped. When V_last is
+a radio event, d is at least 8,192 like the spacing of any two radio events,
+so only a flywheel symbol is ever replaced.
+
+The replacement is there for the usual relock. When the radio stops cleanly
+and comes back on its old timing, its events fall on the flywheel's events
+to within the ±1 clock of the FIFO crossing. Without the replacement, a relock
+event one clock after a flywheel event would see d = 1 and be dropped, while
+one a clock earlier would be accepted, so the first valid symbol on the link
+would depend on the clock phase. With it, both orders send the same symbols
+and only the slot of the first relocked symbol moves with E(r). The usual case
+has d near 0 or near a whole symbol period, far from both limits.
+
+A replaced slot never overlaps the slot before it. The replaced slot itself
+has not started, because it would start at V_last + 10,944 and E(r) is less
+than V_last + 64. The event before V_last, V_prev, is a flywheel event or
+E_last, at least 8,768 clocks before V_last, so
 
 .. math::
 
-   E(r) - V_{last} \ge 6{,}408
+   E(r) + 10{,}944 - (V_{prev} + 17{,}351) \ge 8{,}768 + 10{,}944 - 17{,}351 = 2{,}361
 
-so the new slot starts no earlier than the clock after the last group of the
-slot before it. If the test passes, symbol *r* is accepted at E(r) + 10,944,
-and from then on the cadence and the fixed latency are the radio's again. If
-it fails, symbol *r* is dropped and the mode is wait. The next radio event is
-at least 8,192 clocks after E(r) and therefore always passes, so at most one
-radio symbol is dropped.
+and the new slot starts at least 2,361 clocks after the last group of the slot
+before it.
 
-The hand-over leaves exactly one irregular gap, between the header of the last
-flywheel symbol and the header of the first relocked one:
+The hand-over leaves exactly one irregular gap, between the header sent last
+before the relock and the header of the first relocked symbol:
 
 ==============================  ======================================
 Case                            Header to header
 ==============================  ======================================
-relock event accepted           6,408 to 8,832 clocks
-relock event dropped            D to D + 6,407 clocks
+relock event replaces V_last    P + d, 8,768 to 8,895 clocks
+relock event accepted           d, 6,408 to 8,832 clocks
+relock event dropped            D + d, D + 64 to D + 6,407 clocks
 ==============================  ======================================
 
-Here D is the spacing of the two radio events, 8,768 or 8,832 clocks with at
-most 5 clocks of jitter, so the gap is always between 6,408 and 15,244 clocks.
-Every other gap is a radio or flywheel symbol period. The first relocked
-symbol is sent with valid = 1 when its bins are complete, and from it on
-every symbol starts exactly 10,944 clocks after its event.
+Here P is the flywheel period that ended at V_last, and D is the spacing of
+the two radio events, 8,768 or 8,832 clocks with at most 5 clocks of jitter.
+The gap is therefore always between 6,408 and 15,244 clocks. Every other gap
+is a radio or flywheel symbol period. The first relocked symbol is sent with
+valid = 1 when its bins are complete, and from it on every symbol starts
+exactly 10,944 clocks after its event.
 
-Two examples follow on from the flywheel table, whose events continue with
-V = 196,576 for symbol 2 (slot 207,520 to 213,927) and V = 205,344 for
-symbol 3.
+Seen from the radio pins, d is uncertain by ±2 clocks, because E_last, from
+which the flywheel counts, and E(r) each carry the ±1 clock of the FIFO
+crossing. A relock with d from 62 to 65 or from 6,406 to 6,409 can therefore
+go either way for the same radio input, and the model refuses such a case.
 
-=====================  =====================  ========================
-                       Accepted               Dropped
-=====================  =====================  ========================
-relock event E(r)      203,500                199,000
-E(r) - V_last          6,924                  2,424, dropped
-next radio event       not needed             207,768
-E - V_last             6,924                  11,192
-first relocked slot    214,444                218,712
-header to header gap   6,924                  11,192
-idle lane clocks       516                    4,784
-=====================  =====================  ========================
+Three examples follow on from the flywheel table, whose events continue with
+V = 187,808 for symbol 1 (slot 198,752 to 205,159), V = 196,576 for symbol 2
+(slot 207,520 to 213,927) and V = 205,344 for symbol 3.
+
+=====================  ============  ============  ============
+                       Accepted      Dropped       Replaced
+=====================  ============  ============  ============
+relock event E(r)      203,500       199,000       196,600
+V_last                 196,576       196,576       196,576
+d                      6,924         2,424         24
+next radio event       not needed    207,768       not needed
+first relocked slot    214,444       218,712       207,544
+header to header gap   6,924         11,192        8,792
+idle lane clocks       516           4,784         2,384
+=====================  ============  ============  ============
+
+In the replaced example the slot of symbol 2 at 207,520 is never sent, and the
+gap is counted from the header of symbol 1.
+
+Return on the old timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Suppose the radio of the loss example comes back on its old timing at symbol 0
+of subframe 4. The flywheel has given symbol 13 of subframe 3 the event
+293,088 (slot 304,032 to 310,439), and its event for symbol 0 of subframe 4 is
+due at 301,920. The relock event lands within a clock of it:
+
+=========  ============  =======  ==========  ===============================
+E(r)       V_last        d        Outcome     Slot of radio symbol 0
+=========  ============  =======  ==========  ===============================
+301,919    293,088       8,831    accepted    312,863
+301,920    293,088       8,832    accepted    312,864
+301,921    301,920       1        replaced    312,865
+=========  ============  =======  ==========  ===============================
+
+At 301,919 the flywheel event due a clock later is never taken, at 301,920 it
+falls on the relock clock and is not sent, and at 301,921 it was taken but its
+slot is cancelled. In all three the link carries flywheel symbol 13 of
+subframe 3 and then radio symbol 0 of subframe 4, with the same headers and
+REs.
+
+The limits sit far from this case. Taking V_last = 293,088 again, the relock
+events below fall on each side of them:
+
+=========  =======  ==========  =========================================
+E(r)       d        Outcome     First relocked slot
+=========  =======  ==========  =========================================
+293,151    63       replaced    304,095, instead of the flywheel slot
+                                at 304,032
+293,152    64       dropped     10,944 after the next radio event
+299,495    6,407    dropped     10,944 after the next radio event
+299,496    6,408    accepted    310,440, the clock after the last group
+                                of the flywheel slot
+=========  =======  ==========  =========================================
 
 A second loss while waiting switches the mode back to flywheel. The flywheel
 has kept counting from V_last, so its next event is sent as usual, and events

@@ -1,4 +1,7 @@
+import pytest
+
 from dfcmodel.fixed import link
+from dfcmodel.fixed.receiver import Ambiguous
 
 END = 260_000
 
@@ -78,3 +81,55 @@ def test_second_loss_while_waiting():
     flywheel = [s["clock"] for s in slots if s["kind"] == "flywheel"]
     assert 205_344 in flywheel and all(clock != 199_000 for clock in flywheel)
     assert [s["kind"] for s in slots].count("radio") == 2
+
+
+def returning(clock, symbol=0, subframe=4, guard=link.RELOCK_GUARD):
+    # flywheel from the loss example, symbol 13 of subframe 3 at 293,088 and symbol 0 of subframe 4 at 301,920
+    events = [radio(100_000, 5), radio(108_768, 6), radio(clock, symbol, subframe),
+              radio(clock + 8_768, symbol + 1, subframe)]
+    return link.schedule_slots(events, link.RadioOk([(112_000, 0), (290_000, 1)]), 330_000, guard)
+
+
+def test_return_on_old_timing_is_independent_of_the_clock_phase():
+    sequences = []
+    for shift in (-1, 0, 1):
+        slots = returning(301_920 + shift)
+        assert [s["start"] for s in slots if s["kind"] == "radio"][2] == 312_864 + shift
+        sequences.append([(s["kind"], s["subframe"], s["symbol"], s["valid"]) for s in slots])
+    assert sequences[0] == sequences[1] == sequences[2]
+    flywheel = [s for s in returning(301_921) if s["kind"] == "flywheel"]
+    assert (flywheel[-1]["clock"], flywheel[-1]["symbol"], flywheel[-1]["subframe"]) == (293_088, 13, 3)
+
+
+def test_relock_boundaries():
+    outcomes = {}
+    for distance in (0, 1, 63, 64, 6_407, 6_408):
+        slots = returning(293_088 + distance, guard=0)
+        relocked = [s for s in slots if s["kind"] == "radio"][2]
+        flywheel = [s["clock"] for s in slots if s["kind"] == "flywheel"]
+        outcomes[distance] = (relocked["start"], 293_088 in flywheel)
+    assert outcomes[0] == (293_088 + 10_944, False)
+    assert outcomes[1] == (293_089 + 10_944, False)
+    assert outcomes[63] == (293_151 + 10_944, False)
+    assert outcomes[64] == (293_152 + 8_768 + 10_944, True)
+    assert outcomes[6_407] == (299_495 + 8_768 + 10_944, True)
+    assert outcomes[6_408] == (299_496 + 10_944, True)
+
+
+def test_replacement_never_overlaps_the_slot_before():
+    slots = returning(293_151, guard=0)
+    previous, relocked = [s for s in slots if s["clock"] in (284_320, 293_151)]
+    assert relocked["start"] - (previous["start"] + link.SLOT_CLOCKS - 1) == 2_424
+
+
+def test_relock_near_a_boundary_is_refused():
+    for distance in (62, 63, 64, 65, 6_406, 6_407, 6_408, 6_409):
+        with pytest.raises(Ambiguous):
+            returning(293_088 + distance)
+    for distance in (61, 66, 6_405, 6_410):
+        returning(293_088 + distance)
+
+
+def test_only_a_flywheel_symbol_is_replaced():
+    assert link.relock_outcome(10, "flywheel", guard=0) == "replace"
+    assert link.relock_outcome(10, "radio", guard=0) == "drop"

@@ -105,11 +105,22 @@ def test_radio_loss_flywheel_and_relock(loss):
     assert len(loss.outages) == 1 and loss.commits_refused == 8
 
 
-def test_relock_on_the_flywheel_cadence_is_refused():
+def test_relock_on_the_flywheel_cadence_replaces_the_flywheel_symbol():
     case = load("radio_loss")
     case.events = [e for e in case.events if e.kind != "ppm"]
-    with pytest.raises(receiver.Ambiguous):
-        pipeline.run(scenario.generate(case))
+    plain = pipeline.run(scenario.generate(case))
+    drifting = pipeline.run(scenario.generate(load("radio_loss")))
+
+    def first_valid_after_flywheel(result):
+        seen_flywheel = False
+        for symbol in result.symbols:
+            if not symbol.valid:
+                seen_flywheel = True
+            elif seen_flywheel:
+                return symbol.subframe, symbol.symbol
+        return None
+
+    assert first_valid_after_flywheel(plain) == first_valid_after_flywheel(drifting) == (0, 0)
 
 
 def test_loss_just_after_a_body_is_refused():

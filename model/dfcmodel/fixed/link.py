@@ -2,6 +2,8 @@
 
 import numpy as np
 
+from .receiver import Ambiguous
+
 SYNC = 0xC5
 HEADER_WORDS = 3
 RE_WORDS = 2400
@@ -71,7 +73,12 @@ def decode(groups, frame):
 
 SLOT_DELAY = 10944
 SLOT_CLOCKS = 6408
+REPLACE_CLOCKS = 64
 LATE_TAKE_LIMIT = 10880
+
+# The pipeline knows E(s) and the flywheel reference to one clock each, so a
+# relock distance within two clocks of a rule boundary is refused.
+RELOCK_GUARD = 2
 
 
 def symbol_period(symbol):
@@ -106,13 +113,25 @@ class RadioOk:
         return result
 
 
-def schedule_slots(events, radio_ok, end):
+def relock_outcome(distance, last_kind, guard=RELOCK_GUARD):
+    """replace, accept or drop for a relock event distance clocks after V_last."""
+    for boundary in (REPLACE_CLOCKS, SLOT_CLOCKS):
+        if boundary - guard <= distance < boundary + guard:
+            raise Ambiguous(f"relock event {distance} clocks after the last slot event, "
+                            f"within {guard} clocks of the {boundary} boundary")
+    if last_kind == "flywheel" and 0 <= distance < REPLACE_CLOCKS:
+        return "replace"
+    return "accept" if distance >= SLOT_CLOCKS else "drop"
+
+
+def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
     """Slots of the baseband link from radio events and radio_ok, up to clock end.
 
     events are dicts with clock (E(s)), symbol, subframe and complete (the
     symbol's bins were done and whole by E(s) + 8,960), in time order.
     Returns one dict per slot with start, kind (radio or flywheel), symbol,
-    subframe, valid and the radio event.
+    subframe, valid and the radio event. guard = 0 gives the clock-exact
+    rules without refusals.
     """
     items = [(e["clock"], 1, e) for e in events] + [(t, 0, None) for t in radio_ok.falls()]
     items.sort(key=lambda item: (item[0], item[1]))
@@ -159,9 +178,12 @@ def schedule_slots(events, radio_ok, end):
             continue
         valid = bool(event["complete"]) and radio_ok.held(clock, clock + SLOT_DELAY - 1)
         if mode in ("flywheel", "wait"):
-            if clock - last_slot_event < SLOT_CLOCKS:
+            outcome = relock_outcome(clock - last_slot_event, slots[-1]["kind"], guard)
+            if outcome == "drop":
                 mode = "wait"
                 continue
+            if outcome == "replace":
+                slots.pop()
         mode = "radio"
         send(clock, "radio", event["symbol"], event["subframe"], valid, event)
         last_slot_event = clock

@@ -4,7 +4,8 @@ ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/link
 PYTHON  ?= python3
 SEED    ?= 1
-CASES   := cadence loss relock reset
+RETURNS := return_before return_at return_after
+CASES   := cadence loss relock reset $(RETURNS)
 export PYTHONPATH := $(ROOT)/model:$(CURDIR)
 
 RTL     := $(ROOT)/rtl/mapper_link.sv $(ROOT)/rtl/link_scheduler.sv
@@ -17,7 +18,7 @@ GENERATOR := make_vectors.py link_reference.py $(ROOT)/model/dfcmodel/fixed/link
 
 .PHONY: test icarus lint faults ooc clean
 
-test: $(foreach case,$(CASES),$(BUILD)/runs/$(case).log)
+test: $(foreach case,$(CASES),$(BUILD)/runs/$(case).log) $(BUILD)/runs/return.log
 
 $(SIM): link_tb.sv $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
@@ -29,11 +30,17 @@ $(BUILD)/vectors/%/slots.txt: $(GENERATOR)
 
 $(BUILD)/runs/%.log: $(SIM) $(BUILD)/vectors/%/slots.txt
 	mkdir -p $(BUILD)/runs
-	$(SIM) +vectors=$(BUILD)/vectors/$* > $@.tmp 2>&1 || (tail -40 $@.tmp; false)
+	$(SIM) +vectors=$(BUILD)/vectors/$* +record=$(BUILD)/runs/$*.record > $@.tmp 2>&1 || (tail -40 $@.tmp; false)
 	grep -q '^PASS link_tb' $@.tmp
 	mv $@.tmp $@
 	tail -1 $@ | cat
 	grep 'link_tb .*errors' $@
+
+# the three returns on the old timing must put the same symbols on the link
+$(BUILD)/runs/return.log: compare_records.py $(foreach case,$(RETURNS),$(BUILD)/runs/$(case).log)
+	$(PYTHON) compare_records.py $(foreach case,$(RETURNS),$(BUILD)/runs/$(case).record) > $@.tmp || (cat $@.tmp; false)
+	mv $@.tmp $@
+	cat $@
 
 # four-state run of the reset case in Icarus
 icarus: $(BUILD)/icarus/reset.log

@@ -9,6 +9,7 @@ from dfcmodel.fixed import mapper
 
 LINK_DELAY = 10944
 SLOT_CLOCKS = 6408
+REPLACE_CLOCKS = 64
 DONE_LIMIT = 8960
 SEND_LIMIT = 10880
 LOOKUP_LEAD = 9
@@ -177,9 +178,13 @@ def schedule(radio_events, radio_ok, resets, horizon):
 
         if radio_clock == clock:
             accept = mode in ("idle", "radio") or clock - last_commit >= SLOT_CLOCKS
+            replace = (mode in ("flywheel", "wait") and slots[-1]["kind"] == "flywheel"
+                       and clock - last_commit < REPLACE_CLOCKS)
             if mode in ("flywheel", "wait"):
-                radio["relock"] = (clock - last_commit, accept)
-            if accept:
+                radio["relock"] = (clock - last_commit, "replaced" if replace else accept)
+            if replace:
+                slots.pop()
+            if accept or replace:
                 create(clock, "radio", radio["symbol"], radio["subframe"], clock, {
                     "slot": radio["slot"], "stale": radio["stale"], "late": radio["late"],
                     "lock": radio["lock"]})

@@ -344,6 +344,12 @@ module link_tb;
   logic [11:0] probe_group [16];
   logic [3:0]  probe_frame [16];
 
+  // optional record of the decoded symbols, one line each with its start clock
+  int fd_record = 0;
+  int records = 0;
+  int record_left = 0;
+  logic [3:0] previous_frame = '0;
+
   task automatic check_group(input int clock, input logic [11:0] data, input logic [3:0] frame);
     logic [11:0] expected_data;
     logic [3:0]  expected_frame;
@@ -364,6 +370,18 @@ module link_tb;
       expected_frame = group_index < 8 ? 4'b1111 : 4'b0000;
     end
     groups_checked++;
+    if (fd_record != 0) begin
+      if (frame == 4'b1111 && previous_frame != 4'b1111) begin
+        $fwrite(fd_record, "%s%0d ", records == 0 ? "" : "\n", clock);
+        records++;
+        record_left = SLOT_CLOCKS;
+      end
+      if (record_left > 0) begin
+        $fwrite(fd_record, "%03h", data);
+        record_left--;
+      end
+      previous_frame = frame;
+    end
     if (data !== expected_data || frame !== expected_frame)
       fail($sformatf("clock %0d: group %h frame %b, expected %h %b (slot %0d at %0d)", clock, data, frame,
                      expected_data, expected_frame, group_slot, group_slot < slot_start.size() ?
@@ -381,6 +399,7 @@ module link_tb;
   end
 
   // main loop
+  string record_name;
   logic previous_rst;
   logic previous_ok;
 
@@ -395,6 +414,10 @@ module link_tb;
     fd_stimulus = $fopen({folder, "/stimulus.txt"}, "r");
     if (fd_stimulus == 0) $fatal(1, "missing %s/stimulus.txt", folder);
     read_event();
+    if ($value$plusargs("record=%s", record_name)) begin
+      fd_record = $fopen(record_name, "w");
+      if (fd_record == 0) $fatal(1, "cannot write %s", record_name);
+    end
     for (int unit = 0; unit < 5; unit++)
       lane_bits[unit] = '0;
   end
@@ -436,6 +459,11 @@ module link_tb;
         fail($sformatf("%0d slots started, %0d expected", starts_seen, slot_start.size()));
       if (cleanup_index != cleanup_clock.size())
         fail($sformatf("%0d cleanup starts seen, %0d expected", cleanup_index, cleanup_clock.size()));
+      if (fd_record != 0) begin
+        if (records != 0)
+          $fwrite(fd_record, "\n");
+        $fclose(fd_record);
+      end
       $display("link_tb %s: %0d clocks, %0d slots, %0d groups and %0d port B reads checked, %0d errors",
                folder, cycle, starts_seen, groups_checked, reads_total, errors);
       if (errors != 0)

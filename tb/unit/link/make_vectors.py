@@ -12,7 +12,7 @@ import numpy as np
 import link_reference as ref
 from dfcmodel.fixed import link as link_frame
 
-CASES = ("cadence", "loss", "relock", "reset")
+CASES = ("cadence", "loss", "relock", "reset", "return_before", "return_at", "return_after")
 
 
 class Radio:
@@ -87,6 +87,7 @@ class Case:
         self.resets = [(0, 15)]
         self.levels = []
         self.end = 0
+        self.flags_mid_body = False
 
     # scenario steps
 
@@ -128,11 +129,18 @@ class Case:
                     table_log.append((entry["index0"], slot, table))
             entry["slot"], entry["stale"] = slot, stale
 
-        # late schedule and lock flags change at random clocks
+        # late schedule and lock flags
+        # They change at random clocks, or at mid-body samples in cases that
+        # must give the same headers when the events move by a clock.
+        if self.flags_mid_body:
+            middles = [entry["middle"] for entry in self.symbols if "middle" in entry]
+            draw = lambda: rng.choice(middles)
+        else:
+            draw = lambda: rng.randrange(0, self.end)
         late = ref.Level([(clock, rng.randint(0, 1)) for clock in
-                          sorted(rng.randrange(0, self.end) for _ in range(self.end // 5000))])
+                          sorted(draw() for _ in range(self.end // 5000))])
         lock = ref.Level([(clock, rng.randrange(32)) for clock in
-                          sorted(rng.randrange(0, self.end) for _ in range(self.end // 7000))])
+                          sorted(draw() for _ in range(self.end // 7000))])
         for clock, value in zip(late.clocks, late.values):
             events.append((clock, "LATE", value))
         for clock, value in zip(lock.clocks, lock.values):
@@ -299,7 +307,7 @@ class Case:
             events.append({"clock": event["E"], "symbol": event["symbol"], "subframe": event["subframe"],
                            "complete": all(done)})
         radio_ok = link_frame.RadioOk([change for change in self.ok_changes if change[0] > 0])
-        theirs = link_frame.schedule_slots(events, radio_ok, self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS)
+        theirs = link_frame.schedule_slots(events, radio_ok, self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS, guard=0)
         ours = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]))
                 for slot in self.slots]
         theirs = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]))
@@ -353,8 +361,9 @@ class Case:
             handle.write(f"radio symbols dropped at relock: {dropped}\n")
             handle.write(f"header to header gaps: {sorted(set(int(gap) for gap in gaps))}\n")
             relocks = [event["relock"] for event in self.radio_events if "relock" in event]
-            handle.write("relock tests (E - V_last, accepted): "
-                         + " ".join(f"{distance}{'+' if accepted else '-'}" for distance, accepted in relocks) + "\n")
+            marks = {True: "+", False: "-", "replaced": "*"}
+            handle.write("relock tests (E - V_last, + accepted, * replaced, - dropped): "
+                         + " ".join(f"{distance}{marks[outcome]}" for distance, outcome in relocks) + "\n")
             spacing = np.diff([event["E"] for event in self.radio_events])
             spacing = spacing[spacing < 9000]
             if len(spacing):
@@ -433,7 +442,7 @@ def relock(seed):
     radio = Radio(rng, phase=3)
     case.ok(100, 1)
     segment = case.add(radio.segment(400, 2, 5, 5))
-    distances = [6407, 6408, 2424, 6924, 0, 8767, 8768, 100, 7000, 8831, 8832, 6404, 4000]
+    distances = [6407, 6408, 2424, 6924, 0, 8767, 8768, 100, 7000, 8831, 8832, 6404, 63, 64, 1, 4000]
     for distance in distances:
         last = [entry for entry in segment if "E" in entry][-1]
         fall = last["E"] + rng.randint(800, 2000)
@@ -469,6 +478,35 @@ def relock(seed):
     case.ok(events[12]["E"] - 2, 0)
     case.ok(events[12]["E"] + 1, 1)
     case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def returning(seed, shift):
+    """A clean stop and a return on the old timing, the relock event shift clocks from its flywheel event."""
+    names = {-1: "return_before", 0: "return_at", 1: "return_after"}
+    case = Case(names[shift], seed)
+    case.flags_mid_body = True
+    rng = case.rng
+    radio = Radio(rng, phase=1)
+    case.ok(100, 1)
+    segment = case.add(radio.segment(400, 9, 2, 8))
+    last = [entry for entry in segment if "E" in entry][-1]
+    case.ok(last["E"] + rng.randint(800, 2000), 0)
+
+    # flywheel up to the next symbol 0 that is at least three events on
+    fly_symbol, fly_subframe = last["symbol"], last["subframe"]
+    fly_event = last["E"]
+    count = 0
+    while count < 3 or fly_symbol != 0:
+        fly_symbol, fly_subframe = ref.next_numbers(fly_symbol, fly_subframe)
+        fly_event += ref.period(fly_symbol)
+        count += 1
+    case.ok(fly_event - rng.randint(3000, 6000), 1)
+
+    target = fly_event + shift
+    radio = Radio(rng, phase=target % 4)
+    case.add(radio.segment(radio.start_for_event(target, 0, fly_subframe), 0, fly_subframe, 6))
+    case.end = fly_event + 6 * 8832 + 20000
     return case
 
 
@@ -509,7 +547,10 @@ def main(argv):
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args(argv)
-    case = {"cadence": cadence, "loss": loss, "relock": relock, "reset": reset}[arguments.case](arguments.seed)
+    makers = {"cadence": cadence, "loss": loss, "relock": relock, "reset": reset,
+              "return_before": lambda seed: returning(seed, -1), "return_at": lambda seed: returning(seed, 0),
+              "return_after": lambda seed: returning(seed, 1)}
+    case = makers[arguments.case](arguments.seed)
     case.build()
     case.write(arguments.folder)
     with open(os.path.join(arguments.folder, "summary.txt")) as handle:

@@ -21,6 +21,7 @@ $(VECTORS)/stimulus.txt: $(GENERATOR)
 	$(PYTHON) make_vectors.py --seed $(SEED) --out $(VECTORS)
 
 $(SIM): nco_tb.sv $(RTL) $(SINE_TABLE)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL \
 	    --top-module nco_tb -GSINE_TABLE='"$(SINE_TABLE)"' \
 	    --Mdir $(BUILD)/obj -j 2 nco_tb.sv $(RTL)

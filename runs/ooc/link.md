@@ -18,6 +18,7 @@ The other steps each removed the next worst path. The relock test became a regis
 | limits decoded from the input | 1, 2, 3 | 171.79, 159.69, 167.64 MHz | load compare to load valid and read issue (seed 2) |
 | header prepared a clock ahead | 1 to 4 | 176.99, 184.20, 187.55, 185.36 MHz | owner lookup of the next PRB (seed 1) |
 | entry arrays unpacked for Icarus | 1 to 4 | see below | |
+| relock replacement window | 1, 2 | 187.58, 176.55 MHz | owner lookup of the next PRB (seed 2) |
 
 The earlier rows were made with the same commands on the RTL as it stood before each change. Only the last row can be repeated from the files as they are now. The last change declares the per-entry fields as unpacked arrays, because Icarus cannot index a two-dimensional packed array with a variable and then select bits of the result. It changes no logic.
 
@@ -82,6 +83,35 @@ Figures are from the seed 1 run. The unit holds no block RAM, because the bin bu
 | ODDRX2F | 5 (in synthesis, deleted for place and route) | |
 
 Yosys reports 675 LUT4, 190 CCU2C and 718 TRELLIS_FF.
+
+## Relock replacement
+
+The relock rule gained a replacement window. A radio event less than 64 clocks after the last flywheel event now takes over that flywheel symbol's entry in place. The scheduler keeps it as a registered flag, `replace_window`, next to `slot_clear`, and remembers which entry was loaded last. That adds three flip-flops and 45 LUT4 (nextpnr count). Both seeds still pass at 163 MHz. Neither worst path goes through the new logic. Seed 2 loses 13 MHz in the owner lookup of the mapper, which the change does not touch, so we put it down to placement. The version before the change was run again with the same tools to check that the earlier figures still hold, and it gave 187.16 and 189.50 MHz as in the table above.
+
+| Seed | Before | After | Slack at 163 MHz after | Worst path after |
+|---|---|---|---|---|
+| 1 | 187.16 MHz | 187.58 MHz | 0.80 ns | `read_clock` to the `subcarrier` clock enable |
+| 2 | 189.50 MHz | 176.55 MHz | 0.47 ns | `next_prb` to `next_path` |
+
+| Resource (seed 1) | Before | After |
+|---|---|---|
+| LUT4, nextpnr total | 1,055 | 1,100 |
+| TRELLIS_FF | 718 | 721 |
+| Yosys LUT4 and CCU2C | 675 and 190 | 694 and 203 |
+
+```
+Info: Max frequency for clock 'local_clk': 187.58 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock 'local_clk': 176.55 MHz (PASS at 163.00 MHz)
+```
+
+The runs used the same target with the build folder moved, one folder per seed so that the two could run together:
+
+```
+make -C tb/unit/link ooc BUILD=$PWD/build/link2/seed1 OOC_SEED=1
+make -C tb/unit/link ooc BUILD=$PWD/build/link2/seed2 OOC_SEED=2
+```
+
+Seeds 3 and 4 were not run for this change. The utilisation and timing sections above still describe the version before it.
 
 ## Not checked
 
