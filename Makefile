@@ -11,7 +11,7 @@ MODELS  := $(wildcard tb/models/*.v)
 LPF     := constraints/dfc_top.lpf
 DEVICE  := --85k --package CABGA381 --speed 8
 
-.PHONY: ci model-test pins lint unit sim synth pack pnr release clean
+.PHONY: ci model-test pins lint unit sim synth pack pnr pnr-seeds cdc floorplan bitstream release clean
 
 # test command of the README
 ci:
@@ -22,7 +22,8 @@ ci:
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
 	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
-	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link"
+	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
+	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4"
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q
@@ -45,6 +46,38 @@ synth:
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
 	    --pack-only --log $(BUILD)/synth/pack.log
+
+# full place and route, one folder per seed; seed 1 is the committed seed
+SEED ?= 1
+PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+
+pnr: synth
+	mkdir -p $(PNR_DIR)
+	$(PYTHON) scripts/stage.py --stamp $(PNR_DIR)/stamp \
+	    --inputs $(BUILD)/synth/$(TOP).json $(LPF) \
+	    --outputs $(PNR_DIR)/report.json \
+	    "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	        --placer static --seed $(SEED) --report $(PNR_DIR)/report.json \
+	        --detailed-timing-report --write $(PNR_DIR)/routed.json \
+	        --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q \
+	        || echo 'nextpnr exited with an error, see $(PNR_DIR)/nextpnr.log'"
+	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json --summary $(PNR_DIR)/timing.txt
+
+pnr-seeds: synth
+	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+
+pnr-seed-%:
+	-$(MAKE) --no-print-directory pnr SEED=$*
+
+cdc: synth
+	$(PYTHON) scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --report $(BUILD)/synth/crossings.txt
+
+floorplan:
+	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json runs/pnr/placement.png \
+	    --title "dfc_top on LFE5U-85F-8, seed 1"
+
+bitstream:
+	ecppack --compress $(BUILD)/pnr/seed1/$(TOP).config $(BUILD)/pnr/seed1/$(TOP).bit
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim

@@ -17,6 +17,7 @@ import sys
 import tempfile
 
 import yaml
+from concurrent.futures import ThreadPoolExecutor
 
 TABLE = "tests/cases/planted_faults.yaml"
 
@@ -165,51 +166,58 @@ def check(args):
     # proves nothing
     survivors = 0
     wanted = sorted({row["check"] for row in rows if not args.only or row["id"] in args.only})
-    for name in wanted:
+
+    def baseline(name):
         with tempfile.TemporaryDirectory(prefix="baseline-", dir=args.workdir) as root:
             copy_tree(root)
             log = os.path.join(args.workdir, f"baseline-{name}.log")
             with open(log, "w") as handle:
-                code = subprocess.call(checks[name], shell=True, cwd=root, stdout=handle,
-                                       stderr=subprocess.STDOUT, timeout=args.timeout)
-            if code != 0:
-                print(f"baseline: check '{name}' fails on the unchanged tree (exit {code}), see {log}")
-                survivors += 1
-            else:
-                print(f"baseline: check '{name}' passes on the unchanged tree")
+                try:
+                    code = subprocess.call(checks[name], shell=True, cwd=root, stdout=handle,
+                                           stderr=subprocess.STDOUT, timeout=args.timeout)
+                except subprocess.TimeoutExpired:
+                    code = "time-out"
+        if code != 0:
+            print(f"baseline: check '{name}' fails on the unchanged tree ({code}), see {log}", flush=True)
+            return 1
+        print(f"baseline: check '{name}' passes on the unchanged tree", flush=True)
+        return 0
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        survivors = sum(pool.map(baseline, wanted))
     if survivors:
         print("planted faults: the baseline does not pass, so no fault can be judged")
         return 1
 
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
+    def judge(row):
         if row.get("status") == "equivalent":
-            print(f"{row['id']}: listed as equivalent, {row.get('reason', 'no reason given')}")
-            continue
+            print(f"{row['id']}: listed as equivalent, {row.get('reason', 'no reason given')}", flush=True)
+            return 0
         with tempfile.TemporaryDirectory(prefix="fault-", dir=args.workdir) as root:
             copy_tree(root)
             problem = plant(root, row)
             if problem:
-                print(f"{row['id']}: cannot plant ({problem}) in {row['file']}: {row['line']}")
-                survivors += 1
-                continue
-            command = checks[row["check"]]
+                print(f"{row['id']}: cannot plant ({problem}) in {row['file']}: {row['line']}", flush=True)
+                return 1
             log = os.path.join(args.workdir, f"{row['id']}.log")
             with open(log, "w") as handle:
                 try:
-                    code = subprocess.call(command, shell=True, cwd=root, stdout=handle,
+                    code = subprocess.call(checks[row["check"]], shell=True, cwd=root, stdout=handle,
                                            stderr=subprocess.STDOUT, timeout=args.timeout)
                 except subprocess.TimeoutExpired:
                     code = None
-            if code is None:
-                print(f"{row['id']}: check '{row['check']}' timed out, counted as not caught")
-                survivors += 1
-            elif code == 0:
-                print(f"{row['id']}: NOT CAUGHT by '{row['check']}' ({row['file']}: {row['line']})")
-                survivors += 1
-            else:
-                print(f"{row['id']}: caught by '{row['check']}' (exit {code})")
+        if code is None:
+            print(f"{row['id']}: check '{row['check']}' timed out, counted as not caught", flush=True)
+            return 1
+        if code == 0:
+            print(f"{row['id']}: NOT CAUGHT by '{row['check']}' ({row['file']}: {row['line']})", flush=True)
+            return 1
+        print(f"{row['id']}: caught by '{row['check']}' (exit {code})", flush=True)
+        return 0
+
+    selected = [row for row in rows if not args.only or row["id"] in args.only]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        survivors = sum(pool.map(judge, selected))
     print(f"planted faults: {survivors} not caught")
     return 1 if survivors else 0
 
@@ -224,6 +232,7 @@ def main():
     checking.add_argument("--workdir", default="build/faults")
     checking.add_argument("--timeout", type=int, default=1800)
     checking.add_argument("--only", nargs="*")
+    checking.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
         return draw(args)
