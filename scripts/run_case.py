@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Run one case through the model's vector writer and the top-level testbench."""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import yaml
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build")
+TESTBENCH = os.path.join(ROOT, "tb", "top", "dfc_top_tb.sv")
+LOOPBACK = os.path.join(ROOT, "tb", "top", "link_loopback.sv")
+
+# Internal signals of the latency measure, exact in local clocks
+PROBES = {
+    "DFC_LOCAL_CLK": "u_dfc.local_clk",
+    "DFC_SYMBOL_EVENT": "u_dfc.symbol_event",
+    "DFC_LINK_START": "u_dfc.link_start",
+}
+
+# A planted fault is caught when the run fails and every error it reports is
+# one that the fault explains, so a run that fails for another reason does not count.
+PLANT_SYMBOL = 5
+PLANT_RE = 1000
+PLANT_MESSAGES = {
+    ("design", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
+    ("loopback", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
+    ("design", "latency"): ("local clocks after a symbol event",),
+    ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
+}
+UNEXPLAINED_OK = ("further errors are counted",)
+
+
+def digest(paths, extra):
+    hasher = hashlib.sha256(extra.encode())
+    for path in sorted(set(paths)):
+        hasher.update(os.path.relpath(path, ROOT).encode())
+        with open(path, "rb") as handle:
+            hasher.update(handle.read())
+    return hasher.hexdigest()
+
+
+def up_to_date(stamp, value, outputs):
+    if not all(os.path.exists(p) for p in outputs) or not os.path.exists(stamp):
+        return False
+    with open(stamp) as handle:
+        return handle.read().strip() == value
+
+
+def write_stamp(stamp, value):
+    os.makedirs(os.path.dirname(stamp), exist_ok=True)
+    with open(stamp, "w") as handle:
+        handle.write(value + "\n")
+
+
+def run(command, log=None, timeout=None):
+    print("+ " + " ".join(command), flush=True)
+    if log is None:
+        return subprocess.call(command, cwd=ROOT, timeout=timeout)
+    with open(log, "w") as handle:
+        return subprocess.call(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+
+
+def model_env():
+    env = dict(os.environ)
+    env["PYTHONPATH"] = os.path.join(ROOT, "model") + os.pathsep + env.get("PYTHONPATH", "")
+    return env
+
+
+def vectors(case_path, name):
+    output = os.path.join(BUILD, "vectors", name)
+    sources = glob.glob(os.path.join(ROOT, "model", "dfcmodel", "**", "*.py"), recursive=True)
+    value = digest(sources + [case_path], "vectors")
+    stamp = os.path.join(BUILD, "tb", "stamps", f"vectors_{name}")
+    files = [os.path.join(output, f) for f in ("radio.txt", "spi.txt", "expect.txt", "summary.json")]
+    if up_to_date(stamp, value, files):
+        print(f"vectors: {os.path.relpath(output, ROOT)} up to date")
+        return output
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    command = [sys.executable, "-m", "dfcmodel.vectors", os.path.relpath(case_path, ROOT),
+               os.path.relpath(output, ROOT)]
+    print("+ PYTHONPATH=model " + " ".join(command[1:]), flush=True)
+    if subprocess.call(command, cwd=ROOT, env=model_env()) != 0:
+        raise SystemExit(f"run_case: the model could not write vectors for {name}")
+    write_stamp(stamp, value)
+    return output
+
+
+def last_listed(expect):
+    """Subframe and symbol of the last header in expect.txt."""
+    last = None
+    with open(expect) as handle:
+        for line in handle:
+            if line.startswith("H "):
+                last = line
+    if last is None:
+        raise SystemExit("run_case: expect.txt lists no symbol")
+    word = int(last.split()[1], 16)
+    return (word >> 20) & 0xF, (word >> 16) & 0xF
+
+
+def design_sources(listing):
+    top = os.path.join(ROOT, "rtl", "dfc_top.sv")
+    if not os.path.exists(top):
+        raise SystemExit("run_case: rtl/dfc_top.sv does not exist")
+    files, options = [], []
+    with open(listing) as handle:
+        for line in handle:
+            entry = line.split("//")[0].split("#")[0].strip()
+            if not entry:
+                continue
+            if entry.startswith("+incdir+"):
+                options.append(entry)
+            elif entry.endswith((".sv", ".v", ".svh", ".vh")):
+                files.append(os.path.join(ROOT, entry))
+            else:
+                raise SystemExit(f"run_case: cannot use '{entry}' of {os.path.relpath(listing, ROOT)}")
+    if top not in files:
+        raise SystemExit(f"run_case: {os.path.relpath(listing, ROOT)} does not list rtl/dfc_top.sv")
+    return files, options
+
+
+def build(simulator, dut, listing):
+    if dut == "loopback":
+        sources, options, defines = [LOOPBACK], [], dict(PROBES, DFC_DUT="link_loopback")
+    else:
+        sources, options = design_sources(listing)
+        sources = sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
+        defines = dict(PROBES)
+    sources = [TESTBENCH] + sources
+    missing = [p for p in sources if not os.path.exists(p)]
+    if missing:
+        raise SystemExit(f"run_case: missing {' '.join(missing)}")
+
+    folder = os.path.join(BUILD, "tb", f"{simulator}_{dut}")
+    if simulator == "verilator":
+        binary = os.path.join(folder, "obj", "dfc_top_tb")
+        command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+                   "-Wno-style", "-j", "0", "--Mdir", os.path.join(folder, "obj"), "--top-module", "dfc_top_tb",
+                   "-o", "dfc_top_tb"]
+        command += [f"+define+{k}={v}" for k, v in defines.items()] + options
+    else:
+        binary = os.path.join(folder, "dfc_top_tb.vvp")
+        command = ["iverilog", "-g2012", "-s", "dfc_top_tb", "-o", binary, "-DDFC_FOUR_STATE"]
+        command += [f"-D{k}={v}" for k, v in defines.items()]
+        command += ["-I" + o[len("+incdir+"):] for o in options]
+    command += [os.path.relpath(p, ROOT) for p in sources]
+
+    stamp = os.path.join(folder, "stamp")
+    value = digest(sources, " ".join(command))
+    if up_to_date(stamp, value, [binary]):
+        print(f"build: {os.path.relpath(binary, ROOT)} up to date")
+        return binary
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    os.makedirs(folder, exist_ok=True)
+    log = os.path.join(folder, "build.log")
+    if run(command, log) != 0 or not os.path.exists(binary):
+        with open(log) as handle:
+            sys.stdout.write("".join(handle.readlines()[-40:]))
+        raise SystemExit(f"run_case: the {simulator} build failed, see {os.path.relpath(log, ROOT)}")
+    write_stamp(stamp, value)
+    return binary
+
+
+def plant_expect(source, folder):
+    """Copy of expect.txt with bit 0 of one RE flipped."""
+    os.makedirs(folder, exist_ok=True)
+    target = os.path.join(folder, "expect.txt")
+    symbol = -1
+    index = None
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            if line.startswith("H "):
+                symbol += 1
+                index = 0
+            elif not line.startswith("#") and symbol >= 0:
+                if symbol == PLANT_SYMBOL and index == PLANT_RE:
+                    line = f"{int(line, 16) ^ 1:08x}\n"
+                index += 1
+            out.write(line)
+    if symbol < PLANT_SYMBOL:
+        raise SystemExit(f"run_case: the case has no symbol {PLANT_SYMBOL} to plant a wrong RE in")
+    return target
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", help="tests/cases/NAME.yaml")
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--dut", choices=("design", "loopback"), default="design",
+                        help="loopback replays the model's link encoding instead of the RTL")
+    parser.add_argument("--plant", choices=("re", "latency"),
+                        help="plant a wrong RE or a wrong latency, and pass only if the testbench fails on it")
+    parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
+    parser.add_argument("--rtl-list", default=os.path.join(ROOT, "flow", "rtl_files.f"),
+                        help="file list of the design, flow/rtl_files.f unless given")
+    args = parser.parse_args(argv)
+
+    case_path = os.path.abspath(args.case)
+    with open(case_path) as handle:
+        case = yaml.safe_load(handle)
+    name = os.path.splitext(os.path.basename(case_path))[0]
+    folder = vectors(case_path, name)
+    with open(os.path.join(folder, "summary.json")) as handle:
+        summary = json.load(handle)
+    # A list that stops early would let everything after it pass unchecked.
+    subframe, symbol = last_listed(os.path.join(folder, "expect.txt"))
+    final = (int(case.get("first_subframe", 0)) + int(case["subframes"]) - 1) % 10
+    if (subframe, symbol) != (final, 13):
+        print(f"run_case: expect.txt ends at subframe {subframe} symbol {symbol}, not at symbol 13 of the "
+              f"case's last subframe {final}")
+        print(f"run_case: {name} FAILS")
+        return 1
+    binary = build(args.simulator, args.dut, os.path.abspath(args.rtl_list))
+
+    tag = name + ("" if args.dut == "design" else "_loopback") + (f"_plant_{args.plant}" if args.plant else "")
+    runs = os.path.join(BUILD, "tb", "runs", args.simulator)
+    os.makedirs(runs, exist_ok=True)
+    log = os.path.join(runs, tag + ".log")
+    plusargs = [f"+vectors={os.path.relpath(folder, ROOT)}", f"+lead_in={summary['lead_in']}",
+                f"+first_subframe={int(case.get('first_subframe', 0))}", f"+symbols={summary['symbols']}"]
+
+    if args.dut == "loopback":
+        work = os.path.join(runs, tag)
+        if os.path.exists(work):
+            shutil.rmtree(work)
+        command = [sys.executable, os.path.join(ROOT, "tb", "top", "loopback.py"), "prepare", case_path, folder, work]
+        if args.plant:
+            command += ["--plant", args.plant]
+        if subprocess.call(command, cwd=ROOT, env=model_env()) != 0:
+            raise SystemExit("run_case: loopback files could not be prepared")
+        plusargs.append(f"+loopback={os.path.relpath(work, ROOT)}")
+    else:
+        status = summary["status"]
+        plusargs += [f"+commits_accepted={status['commits_accepted']}",
+                     f"+commits_refused={status['commits_refused']}",
+                     f"+framing_errors={status['framing_errors']}", f"+radio_losses={status['radio_losses']}",
+                     f"+radio_lines={summary['radio_lines']}"]
+    if args.dut == "design" and args.plant == "re":
+        target = plant_expect(os.path.join(folder, "expect.txt"), os.path.join(runs, tag))
+        plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")
+    if args.dut == "design" and args.plant == "latency":
+        plusargs.append("+slot_delay=10945")
+
+    command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
+    start = time.monotonic()
+    try:
+        code = run(command, log, args.timeout)
+    except subprocess.TimeoutExpired:
+        code = "timeout"
+    seconds = time.monotonic() - start
+    with open(log) as handle:
+        text = handle.read()
+    passed = code == 0 and "\nPASS dfc_top_tb" in "\n" + text
+
+    # A ROM image that fails to load is only a warning to the simulators.
+    warnings = [line for line in text.splitlines()
+                if line.startswith("%Warning") or ("readmem" in line.lower() and "warning" in line.lower())]
+    if warnings:
+        print("\n".join(warnings[:5]))
+        print(f"run_case: {len(warnings)} simulator warnings at run time")
+        passed = False
+
+    if args.dut == "loopback" and not args.plant and passed:
+        passed = subprocess.call([sys.executable, os.path.join(ROOT, "tb", "top", "loopback.py"), "check-radio",
+                                  folder, work, "--lead-in", str(summary["lead_in"]),
+                                  "--first-subframe", str(int(case.get("first_subframe", 0)))],
+                                 cwd=ROOT, env=model_env()) == 0
+
+    summary_lines = [line for line in text.splitlines()
+                     if line.startswith(("ERROR", "symbols:", "errors:", "port latency", "internal latency",
+                                         "link_start", "PASS", "FAIL", "radio:", "spi:", "status:", "reset:"))]
+    print("\n".join(summary_lines[:40]))
+    print(f"run_case: {tag} on {args.simulator}, exit {code}, {seconds:.0f} s, log {os.path.relpath(log, ROOT)}")
+
+    if args.plant:
+        wanted = PLANT_MESSAGES[(args.dut, args.plant)]
+        reported = [line for line in text.splitlines() if line.startswith("ERROR")]
+        match = all if args.plant == "re" else any
+        unexplained = [line for line in reported
+                       if not match(m in line for m in wanted) and not any(m in line for m in UNEXPLAINED_OK)]
+        for line in unexplained[:5]:
+            print(f"run_case: not explained by the planted fault: {line}")
+        counts = re.search(r"^errors: (\d+) header words, (\d+) REs, (\d+) in all", text, re.M)
+        header_errors, re_errors = (int(counts.group(1)), int(counts.group(2))) if counts else (-1, -1)
+        counted = header_errors == 0 and (re_errors == 1 if args.plant == "re" else re_errors == 0)
+        if not counted:
+            print(f"run_case: the planted fault should give no header errors and "
+                  f"{'one RE error' if args.plant == 're' else 'no RE error'}")
+        caught = not passed and bool(reported) and not unexplained and counted
+        print(f"run_case: planted {args.plant} fault {'caught' if caught else 'NOT caught'}")
+        return 0 if caught else 1
+    print(f"run_case: {tag} {'passes' if passed else 'FAILS'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

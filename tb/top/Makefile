@@ -1,0 +1,33 @@
+# Top-level testbench runs, one run_case.py call per case
+
+ROOT   := $(abspath ../..)
+PYTHON ?= python3
+RUN    := cd $(ROOT) && $(PYTHON) scripts/run_case.py
+
+SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
+         tb_latency_drift tb_stop_mid_symbol tb_relock_accepted tb_relock_dropped \
+         tb_framing_stall tb_commit_cutoff tb_reset_external tb_reset_spi \
+         tb_reset_local tb_reset_loop tb_reset_radio
+LOOPBACK := smoke drift_errors tb_latency_drift
+
+.PHONY: short selftest plants fourstate
+
+short: $(addprefix short-,$(SHORT))
+
+short-%:
+	$(RUN) tests/cases/$*.yaml
+
+# the testbench against the model's own link encoders, and its planted faults
+selftest: $(addprefix loopback-,$(LOOPBACK))
+	$(RUN) tests/cases/smoke.yaml --dut loopback --plant re
+	$(RUN) tests/cases/smoke.yaml --dut loopback --plant latency
+
+loopback-%:
+	$(RUN) tests/cases/$*.yaml --dut loopback
+
+plants:
+	$(RUN) tests/cases/smoke.yaml --plant re
+	$(RUN) tests/cases/smoke.yaml --plant latency
+
+fourstate:
+	$(RUN) tests/cases/smoke.yaml --simulator icarus

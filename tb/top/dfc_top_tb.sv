@@ -1,0 +1,792 @@
+// Top-level testbench of the compensator, driven and checked at the pins against the model's vectors
+
+`ifndef DFC_DUT
+`define DFC_DUT dfc_top
+`endif
+`ifndef DFC_LOCAL_CLK
+`define DFC_LOCAL_CLK u_dfc.local_clk
+`endif
+`ifndef DFC_SYMBOL_EVENT
+`define DFC_SYMBOL_EVENT u_dfc.symbol_event
+`endif
+`ifndef DFC_LINK_START
+`define DFC_LINK_START u_dfc.link_start
+`endif
+
+module dfc_top_tb;
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam real LOCAL_NS = 1000.0 / 122.88;
+    localparam real REF_NS = 1000.0 / 30.72;
+    localparam real SAMPLE_NS = 4.0 * LOCAL_NS;
+    localparam integer SLOT_GROUPS = 6408;
+    localparam integer HEADER_GROUPS = 8;
+    localparam integer RE_WORDS = 2400;
+    localparam integer LATENCY_BOUND = 17534;
+    localparam integer OUTPUT_DELAY_LIMIT = 8;
+    localparam integer GAP_LIMIT = 15244;
+    localparam integer SUBFRAME_SAMPLES = 30720;
+    localparam integer RING = 65536;
+    localparam integer EVENT_RING = 16;
+    localparam integer REPORT_LIMIT = 12;
+    localparam [31:0] ID_VALUE = 32'hCA7ADFC0;
+    localparam [14:0] ID_ADDRESS = 15'h0000;
+    localparam [14:0] CONTROL = 15'h0002;
+    localparam [14:0] UNTRACKED_OFFSET = 15'h0007;
+    localparam [14:0] FRAMING_ERRORS = 15'h0010;
+    localparam [14:0] RADIO_LOSSES = 15'h0011;
+    localparam [14:0] COMMITS_ACCEPTED = 15'h0012;
+    localparam [14:0] COMMITS_REFUSED = 15'h0013;
+    localparam [31:0] LOOP_RESET = 32'h2;
+    localparam real RESTART_LIMIT_NS = 40000.0;
+    localparam integer STATUS_LEAD = 400;
+    localparam real START_NS = 20000.0;
+    localparam real MONITOR_NS = 997.0;
+
+    // Pins
+
+    logic radio_clk = 1'b0;
+    logic [3:0] radio_data = 4'b0;
+    logic radio_frame = 1'b0;
+    logic ref_clk = 1'b0;
+    logic reset_n = 1'b0;
+    logic spi_sck = 1'b0;
+    logic spi_cs_n = 1'b1;
+    logic spi_mosi = 1'b0;
+    wire bb_clk;
+    wire [2:0] bb_data;
+    wire bb_frame;
+    wire spi_miso;
+    wire irq_n;
+
+    `DFC_DUT u_dfc (
+        .radio_clk(radio_clk),
+        .radio_data(radio_data),
+        .radio_frame(radio_frame),
+        .bb_clk(bb_clk),
+        .bb_data(bb_data),
+        .bb_frame(bb_frame),
+        .ref_clk(ref_clk),
+        .reset_n(reset_n),
+        .spi_sck(spi_sck),
+        .spi_cs_n(spi_cs_n),
+        .spi_mosi(spi_mosi),
+        .spi_miso(spi_miso),
+        .irq_n(irq_n)
+    );
+
+    // Settings
+
+    string vectors;
+    string radio_path;
+    string spi_path;
+    string expect_path;
+    integer lead_in;
+    integer first_subframe;
+    integer slot_delay;
+    real radio_phase_ns;
+    real reset_release_ns;
+    real reset_width_ns;
+    real ref_stop_ns;
+    logic status_check;
+    integer radio_lines;
+    integer expected_accepted;
+    integer expected_refused;
+    integer expected_framing;
+    integer expected_losses;
+    real spi_period_ns;
+    real spi_lead_ns;
+    real spi_hold_ns;
+    real spi_idle_ns;
+    real drain_ns;
+
+    integer errors = 0;
+    integer reported = 0;
+    logic started = 1'b0;
+    real last_header = -1.0;
+    logic reset_since_header = 1'b0;
+
+    // Link errors are listed up to a limit. Register, reset and end-of-run
+    // errors are few and always listed.
+    task automatic fail_always(input string text);
+        errors = errors + 1;
+        $display("ERROR %0.3f us: %0s", $realtime / 1000.0, text);
+    endtask
+
+    task automatic fail(input string text);
+        errors = errors + 1;
+        if (reported < REPORT_LIMIT)
+            $display("ERROR %0.3f us: %0s", $realtime / 1000.0, text);
+        else if (reported == REPORT_LIMIT)
+            $display("ERROR %0.3f us: further errors are counted, not listed", $realtime / 1000.0);
+        reported = reported + 1;
+    endtask
+
+    task automatic wait_until(input real when);
+        if (when > $realtime)
+            #(when - $realtime);
+    endtask
+
+    function automatic [7:0] first_char(input string text);
+        integer i;
+        first_char = 8'd0;
+        for (i = 0; i < text.len(); i = i + 1)
+            if (first_char == 8'd0 && text[i] != " " && text[i] != "\t" && text[i] != "\n")
+                first_char = text[i];
+    endfunction
+
+    // Reference clock
+
+    real ref_stop_from = -1.0;
+    real ref_stop_to = -1.0;
+
+    initial begin : reference
+        integer edge_number;
+        edge_number = 0;
+        wait (started);
+        forever begin
+            wait_until(edge_number * REF_NS);
+            if ($realtime < ref_stop_from || $realtime >= ref_stop_to) begin
+                ref_clk = 1'b1;
+                wait_until((edge_number + 0.5) * REF_NS);
+                ref_clk = 1'b0;
+            end
+            edge_number = edge_number + 1;
+        end
+    end
+
+    // Radio link
+
+    integer radio_line = -1;
+    logic radio_done = 1'b0;
+    real line_time [0:RING-1];
+    real line_last_bit [0:RING-1];
+
+    task automatic send_sample(input real start, input real period, input [63:0] words, input [15:0] frame);
+        integer c, b;
+        reg [15:0] word;
+        reg [3:0] group;
+        for (c = 0; c < 4; c = c + 1) begin
+            word = words[63 - 16 * c -: 16];
+            group = frame[15 - 4 * c -: 4];
+            for (b = 0; b < 4; b = b + 1) begin
+                wait_until(start + c * period + b * period / 4.0);
+                radio_clk = (b < 2);
+                radio_data[0] = word[15 - b];
+                radio_data[1] = word[11 - b];
+                radio_data[2] = word[7 - b];
+                radio_data[3] = word[3 - b];
+                radio_frame = group[3 - b];
+            end
+        end
+    endtask
+
+    task automatic radio_stream;
+        integer handle, count, line, mark, stopped, bad_left, value, scenario, subframe;
+        string text;
+        string keyword;
+        reg [15:0] i0, q0, i1, q1;
+        reg [3:0] group2, group3;
+        real period, now, ppm;
+
+        handle = $fopen(radio_path, "r");
+        if (handle == 0)
+            $fatal(1, "cannot open %0s", radio_path);
+        period = LOCAL_NS;
+        now = radio_phase_ns;
+        line = 0;
+        stopped = 0;
+        bad_left = 0;
+        while (!$feof(handle)) begin
+            if ($fgets(text, handle) == 0)
+                break;
+            if (first_char(text) == "#" || first_char(text) == 8'd0)
+                continue;
+
+            count = $sscanf(text, "%h %h %h %h %d", i0, q0, i1, q1, mark);
+            if (count == 5 && mark >= 0 && mark <= 2) begin
+                scenario = line - lead_in + stopped;
+                group2 = 4'b0000;
+                group3 = 4'b0000;
+                if (mark != 0) begin
+                    if (scenario < 0 || scenario % SUBFRAME_SAMPLES != 0)
+                        $fatal(1, "radio.txt line %0d: marker off the subframe grid", line);
+                    subframe = (first_subframe + scenario / SUBFRAME_SAMPLES) % 10;
+                    if ((mark == 2) != (subframe == 0))
+                        $fatal(1, "radio.txt line %0d: marker %0d at subframe %0d", line, mark, subframe);
+                    group2 = (mark == 2) ? 4'b1001 : 4'b0110;
+                    group3 = subframe[3:0];
+                end
+                wait_until(now);
+                line_time[line % RING] = now;
+                line_last_bit[line % RING] = now + 3.75 * period;
+                radio_line = line;
+                send_sample(now, period, {i0, q0, i1, q1},
+                            {4'b1111, (bad_left > 0) ? 4'b0101 : 4'b0000, group2, group3});
+                if (bad_left > 0)
+                    bad_left = bad_left - 1;
+                now = now + 4.0 * period;
+                line = line + 1;
+                continue;
+            end
+
+            void'($sscanf(text, "%s", keyword));
+            if (keyword == "STOP" && $sscanf(text, "STOP %d", value) == 1 && value > 0) begin
+                wait_until(now);
+                radio_clk = 1'b0;
+                radio_data = 4'b0;
+                radio_frame = 1'b0;
+                now = now + value * SAMPLE_NS;
+                stopped = stopped + value;
+            end else if (keyword == "BAD" && $sscanf(text, "BAD %d", value) == 1 && value > 0) begin
+                bad_left = value;
+            end else if (keyword == "PPM" && $sscanf(text, "PPM %f", ppm) == 1) begin
+                period = LOCAL_NS / (1.0 + ppm * 1.0e-6);
+            end else begin
+                $fatal(1, "radio.txt: cannot read line %0d: %0s", line, text);
+            end
+        end
+        $fclose(handle);
+
+        // The forwarded clock stops after the last line, as at a radio loss.
+        wait_until(now);
+        radio_clk = 1'b0;
+        radio_data = 4'b0;
+        radio_frame = 1'b0;
+        radio_done = 1'b1;
+        $display("radio: %0d sample lines sent, %0d sample times stopped, ends at %0.3f us", line, stopped, $realtime / 1000.0);
+    endtask
+
+    // SPI host
+
+    logic spi_done = 1'b0;
+    integer spi_accesses = 0;
+    reg [31:0] untracked_offset = 32'd0;
+    reg [31:0] control = 32'd0;
+    logic after_reset = 1'b0;
+
+    task automatic spi_bit(input logic value, output logic miso);
+        spi_mosi = value;
+        #(spi_period_ns / 2.0);
+        miso = spi_miso;
+        spi_sck = 1'b1;
+        #(spi_period_ns / 2.0);
+        spi_sck = 1'b0;
+    endtask
+
+    // Mode 0 frame at the shortest CS_N timing. With abort_after > 0 CS_N
+    // rises after that many SCK cycles, which ends the frame early. At the
+    // shortest hold CS_N rises in the same step as the last falling edge.
+    task automatic spi_frame(input logic read, input [14:0] address, input [31:0] data,
+                             input integer abort_after, output [31:0] read_data);
+        integer cycle, cycles;
+        logic miso;
+        reg [55:0] frame;
+        frame = read ? {1'b1, address, 40'd0} : {1'b0, address, data, 8'd0};
+        cycles = read ? 56 : 48;
+        read_data = 32'd0;
+        if (irq_n !== 1'b0 && irq_n !== 1'b1)
+            fail("irq_n is unknown");
+        spi_cs_n = 1'b0;
+        spi_mosi = frame[55];
+        if (spi_lead_ns > spi_period_ns / 2.0)
+            #(spi_lead_ns - spi_period_ns / 2.0);
+        for (cycle = 1; cycle <= cycles && (abort_after == 0 || cycle <= abort_after); cycle = cycle + 1) begin
+            spi_bit(frame[56 - cycle], miso);
+            if (read && cycle >= 17 && cycle <= 24 && miso !== 1'b0)
+                fail($sformatf("SPI read of %04h: MISO %b in turnaround cycle %0d", address, miso, cycle));
+            if (read && cycle >= 25)
+                read_data = {read_data[30:0], miso};
+        end
+        if (spi_hold_ns > spi_period_ns / 2.0)
+            #(spi_hold_ns - spi_period_ns / 2.0);
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+`ifdef DFC_FOUR_STATE
+        #1;
+        if (spi_miso !== 1'bz)
+            fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+        #(spi_idle_ns - 1.0);
+`else
+        #(spi_idle_ns);
+`endif
+    endtask
+
+    task automatic spi_read_check(input [14:0] address, input [31:0] expected, input logic compare,
+                                  input string what);
+        reg [31:0] value;
+        spi_frame(1'b1, address, 32'd0, 0, value);
+        if (compare && value !== expected)
+            fail_always($sformatf("%0s: read %04h gave %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    task automatic spi_program;
+        integer handle, at, count;
+        string text;
+        string kind;
+        string field;
+        reg [31:0] address, data, dummy;
+        real due;
+
+        handle = $fopen(spi_path, "r");
+        if (handle == 0)
+            $fatal(1, "cannot open %0s", spi_path);
+        while (!$feof(handle)) begin
+            if ($fgets(text, handle) == 0)
+                break;
+            if (first_char(text) == "#" || first_char(text) == 8'd0)
+                continue;
+            count = $sscanf(text, "AT %d %s %s", at, kind, field);
+            if (count != 3)
+                $fatal(1, "spi.txt: cannot read: %0s", text);
+
+            wait (radio_line >= at || radio_done);
+            if (radio_line < at)
+                $fatal(1, "spi.txt: access at sample time %0d lies past the radio stream", at);
+            due = line_time[at % RING];
+            if ($realtime > due + 0.001 && !after_reset)
+                fail($sformatf("SPI access at sample time %0d starts %0.1f ns late, after the one before",
+                               at, $realtime - due));
+
+            if (kind == "W") begin
+                if ($sscanf(text, "AT %d W %h %h", at, address, data) != 3)
+                    $fatal(1, "spi.txt: cannot read: %0s", text);
+                spi_frame(1'b0, address[14:0], data, 0, dummy);
+                if (address[14:0] == UNTRACKED_OFFSET)
+                    untracked_offset = {16'd0, data[15:0]};
+                if (address[14:0] == CONTROL)
+                    control = {31'd0, data[0]};
+            end else if (kind == "R") begin
+                if (field == "-") begin
+                    if ($sscanf(text, "AT %d R %h", at, address) != 2)
+                        $fatal(1, "spi.txt: cannot read: %0s", text);
+                    spi_read_check(address[14:0], 32'd0, 1'b0, "host read");
+                end else begin
+                    if ($sscanf(text, "AT %d R %h %h", at, address, data) != 3)
+                        $fatal(1, "spi.txt: cannot read: %0s", text);
+                    spi_read_check(address[14:0], data, 1'b1, "host read");
+                end
+            end else if (kind == "RESET") begin
+                domain_reset(field);
+            end else begin
+                $fatal(1, "spi.txt: unknown access: %0s", text);
+            end
+            after_reset = (kind == "RESET");
+            spi_accesses = spi_accesses + 1;
+        end
+        $fclose(handle);
+
+        // status counters near the end of the stream, before the radio stops
+        if (status_check) begin
+            wait (radio_line >= radio_lines - STATUS_LEAD || radio_done);
+            spi_read_check(COMMITS_ACCEPTED, expected_accepted, 1'b1, "COMMITS_ACCEPTED");
+            spi_read_check(COMMITS_REFUSED, expected_refused, 1'b1, "COMMITS_REFUSED");
+            spi_read_check(FRAMING_ERRORS, expected_framing, 1'b1, "FRAMING_ERRORS");
+            spi_read_check(RADIO_LOSSES, expected_losses, 1'b1, "RADIO_LOSSES");
+            if (radio_done)
+                fail_always("status reads ran past the end of the radio stream");
+            $display("status: counters read at %0.3f us", $realtime / 1000.0);
+        end else begin
+            $display("status: counters not checked");
+        end
+        spi_done = 1'b1;
+        $display("spi: %0d accesses", spi_accesses);
+    endtask
+
+    // Domain resets
+
+    // Reads of ID until the local domain answers. Reads return zero while it
+    // is held in reset, so zero is the only other value allowed.
+    task automatic wait_for_local(input string what);
+        reg [31:0] value;
+        real give_up;
+        give_up = $realtime + RESTART_LIMIT_NS;
+        value = 32'd0;
+        while (value != ID_VALUE && $realtime < give_up) begin
+            spi_frame(1'b1, ID_ADDRESS, 32'd0, 0, value);
+            if (value != ID_VALUE && value != 32'd0)
+                fail_always($sformatf("%0s: ID read gave %08h", what, value));
+        end
+        if (value != ID_VALUE)
+            fail_always($sformatf("%0s: ID not back after %0.1f us", what, RESTART_LIMIT_NS / 1000.0));
+        else
+            $display("reset: %0s, ID back at %0.3f us", what, $realtime / 1000.0);
+    endtask
+
+    task automatic domain_reset(input string domain);
+        reg [31:0] dummy;
+        reset_since_header = 1'b1;
+        if (domain == "external") begin
+            reset_n = 1'b0;
+            #(reset_width_ns);
+            reset_n = 1'b1;
+            untracked_offset = 32'd0;
+            control = 32'd0;
+            wait_for_local("after the external reset");
+        end else if (domain == "local") begin
+            ref_stop_from = $realtime;
+            ref_stop_to = $realtime + ref_stop_ns;
+            #(ref_stop_ns);
+            untracked_offset = 32'd0;
+            control = 32'd0;
+            wait_for_local("after the local reset");
+        end else if (domain == "loop") begin
+            spi_frame(1'b0, CONTROL, control | LOOP_RESET, 0, dummy);
+            spi_read_check(CONTROL, control, 1'b1, "first access after the loop reset");
+        end else if (domain == "spi") begin
+            spi_frame(1'b0, UNTRACKED_OFFSET, ~untracked_offset, 24, dummy);
+            spi_read_check(UNTRACKED_OFFSET, untracked_offset, 1'b1, "first access after an SPI frame reset");
+        end else begin
+            $fatal(1, "no %0s reset can be requested from spi.txt, the radio reset comes from a STOP event",
+                   domain);
+        end
+    endtask
+
+    // Internal latency, E(s) to header group 0 at the output cells
+
+    integer local_count = 0;
+    integer event_clock [0:EVENT_RING-1];
+    integer events_seen = 0;
+    integer start_event [0:EVENT_RING-1];
+    real start_time [0:EVENT_RING-1];
+    integer starts_seen = 0;
+    integer starts_taken = 0;
+
+    always @(posedge `DFC_LOCAL_CLK) begin : internal_measure
+        integer i, found;
+        local_count = local_count + 1;
+        if (`DFC_SYMBOL_EVENT === 1'b1) begin
+            event_clock[events_seen % EVENT_RING] = local_count;
+            events_seen = events_seen + 1;
+        end
+        if (`DFC_LINK_START === 1'b1) begin
+            found = -1;
+            for (i = 0; i < EVENT_RING && i < events_seen; i = i + 1)
+                if (event_clock[i] == local_count - slot_delay)
+                    found = event_clock[i];
+            start_event[starts_seen % EVENT_RING] = found;
+            start_time[starts_seen % EVENT_RING] = $realtime;
+            starts_seen = starts_seen + 1;
+        end
+    end
+
+    // Baseband link decoder
+
+    integer expect_handle = 0;
+    logic expect_open = 1'b0;
+    integer expected_symbols = 0;
+    integer decoded_symbols = 0;
+    integer ignored_symbols = 0;
+    integer header_errors = 0;
+    integer re_errors = 0;
+    integer timed_symbols = 0;
+    integer exact_symbols = 0;
+    integer listed_symbols;
+    reg [31:0] expected_header [0:2];
+    reg [31:0] expected_re [0:RE_WORDS-1];
+    integer expected_line;
+
+    logic in_symbol = 1'b0;
+    logic comparing = 1'b0;
+    integer group_index;
+    integer symbol_res_wrong;
+    reg [95:0] block;
+    real port_min = 1.0e30;
+    real port_max = -1.0e30;
+    real end_max = -1.0e30;
+    real output_min = 1.0e30;
+    real output_max = -1.0e30;
+
+    function automatic logic read_expected_symbol;
+        string text;
+        string origin;
+        integer index, value;
+        read_expected_symbol = 1'b0;
+        if (!expect_open) begin
+            expect_handle = $fopen(expect_path, "r");
+            if (expect_handle == 0)
+                $fatal(1, "cannot open %0s", expect_path);
+            expect_open = 1'b1;
+        end
+        while (!read_expected_symbol && !$feof(expect_handle)) begin
+            if ($fgets(text, expect_handle) == 0)
+                break;
+            if (first_char(text) == "#" || first_char(text) == 8'd0)
+                continue;
+            if ($sscanf(text, "H %h %h %h %s", expected_header[0], expected_header[1], expected_header[2],
+                        origin) != 4)
+                $fatal(1, "expect.txt: header line expected: %0s", text);
+            if (origin == "-")
+                expected_line = -1;
+            else if ($sscanf(origin, "%d", expected_line) != 1)
+                $fatal(1, "expect.txt: bad sample time in: %0s", text);
+            for (index = 0; index < RE_WORDS; index = index + 1) begin
+                if ($fgets(text, expect_handle) == 0 || $sscanf(text, "%h", value) != 1)
+                    $fatal(1, "expect.txt: symbol %0d is cut short at RE %0d", expected_symbols, index);
+                expected_re[index] = value;
+            end
+            read_expected_symbol = 1'b1;
+        end
+        if (read_expected_symbol)
+            expected_symbols = expected_symbols + 1;
+    endfunction
+
+    task automatic start_symbol(input real when);
+        integer slot;
+        real port, output_delay;
+        in_symbol = 1'b1;
+        group_index = 0;
+        symbol_res_wrong = 0;
+        comparing = decoded_symbols < listed_symbols && read_expected_symbol();
+        if (!comparing)
+            ignored_symbols = ignored_symbols + 1;
+
+        // pair with the link_start of the output cells
+        if (comparing && starts_taken >= starts_seen) begin
+            fail($sformatf("symbol %0d on the pins with no link_start before it", decoded_symbols));
+        end else if (comparing) begin
+            slot = starts_taken % EVENT_RING;
+            starts_taken = starts_taken + 1;
+            output_delay = when - start_time[slot];
+            if (output_delay < output_min)
+                output_min = output_delay;
+            if (output_delay > output_max)
+                output_max = output_delay;
+            if (output_delay < 0.0 || output_delay > OUTPUT_DELAY_LIMIT * LOCAL_NS)
+                fail($sformatf("symbol %0d: %0.2f ns from link_start to the pins", decoded_symbols, output_delay));
+            if (expected_line >= 0 && start_event[slot] < 0)
+                fail($sformatf("symbol %0d: header group 0 is not %0d local clocks after a symbol event",
+                               decoded_symbols, slot_delay));
+            else if (expected_line >= 0)
+                exact_symbols = exact_symbols + 1;
+        end
+
+        // header to header, at most the relock gap unless a reset came between
+        if (comparing && last_header >= 0.0 && !reset_since_header) begin
+            if (when - last_header < (SLOT_GROUPS - 0.5) * LOCAL_NS ||
+                when - last_header > (GAP_LIMIT + 0.5) * LOCAL_NS)
+                fail($sformatf("symbol %0d: %0.1f local clocks from the header before", decoded_symbols,
+                               (when - last_header) / LOCAL_NS));
+        end
+        if (comparing) begin
+            last_header = when;
+            reset_since_header = 1'b0;
+        end
+
+        // port latency from the radio sample behind E(s)
+        if (comparing && expected_line >= 0) begin
+            if (expected_line > radio_line || radio_line - expected_line >= RING)
+                $fatal(1, "symbol %0d: radio line %0d has no recorded time", decoded_symbols, expected_line);
+            port = when - line_last_bit[expected_line % RING];
+            if (port < port_min)
+                port_min = port;
+            if (port > port_max)
+                port_max = port;
+            timed_symbols = timed_symbols + 1;
+        end
+    endtask
+
+    task automatic compare_word(input integer index, input [31:0] value);
+        reg [31:0] expected;
+        if (!comparing)
+            return;
+        if (index < 3) begin
+            expected = expected_header[index];
+            if (value !== expected) begin
+                header_errors = header_errors + 1;
+                fail($sformatf("symbol %0d header word %0d: got %08h, expected %08h (subframe %0d symbol %0d)",
+                               decoded_symbols, index, value, expected, expected_header[0][23:20],
+                               expected_header[0][19:16]));
+            end
+        end else begin
+            expected = expected_re[index - 3];
+            if (value !== expected) begin
+                re_errors = re_errors + 1;
+                symbol_res_wrong = symbol_res_wrong + 1;
+                if (symbol_res_wrong <= 3)
+                    fail($sformatf("symbol %0d (subframe %0d symbol %0d) RE %0d: got %08h, expected %08h",
+                                   decoded_symbols, expected_header[0][23:20], expected_header[0][19:16],
+                                   index - 3, value, expected));
+            end
+        end
+    endtask
+
+    task automatic end_symbol(input real when);
+        real finish;
+        if (comparing) begin
+            if (symbol_res_wrong > 3)
+                fail($sformatf("symbol %0d: %0d REs wrong in all", decoded_symbols, symbol_res_wrong));
+            if (expected_line >= 0) begin
+                finish = when - line_last_bit[expected_line % RING];
+                if (finish > end_max)
+                    end_max = finish;
+                if (finish > LATENCY_BOUND * LOCAL_NS)
+                    fail($sformatf("symbol %0d: last RE group ends %0.1f ns after its last input sample, over %0.1f ns",
+                                   decoded_symbols, finish, LATENCY_BOUND * LOCAL_NS));
+            end
+            decoded_symbols = decoded_symbols + 1;
+        end
+        in_symbol = 1'b0;
+        comparing = 1'b0;
+    endtask
+
+    task automatic take_group(input real when, input [11:0] data, input [3:0] frame);
+        if ((^data) === 1'bx || (^frame) === 1'bx)
+            fail("unknown level on the baseband lanes");
+        if (!in_symbol) begin
+            if (frame == 4'b1111)
+                start_symbol(when);
+            else if (frame != 4'b0000 || data != 12'd0)
+                fail($sformatf("baseband lanes not idle between symbols: data %03h frame %b", data, frame));
+        end
+        if (in_symbol) begin
+            if (frame != ((group_index < HEADER_GROUPS) ? 4'b1111 : 4'b0000))
+                fail($sformatf("frame lane %b at group %0d of symbol %0d", frame, group_index, decoded_symbols));
+            block = {block[83:0], data};
+            if (group_index % 8 == 7) begin
+                compare_word(3 * (group_index / 8), block[95:64]);
+                compare_word(3 * (group_index / 8) + 1, block[63:32]);
+                compare_word(3 * (group_index / 8) + 2, block[31:0]);
+            end
+            group_index = group_index + 1;
+            if (group_index == SLOT_GROUPS)
+                end_symbol(when + LOCAL_NS);
+        end
+    endtask
+
+    initial begin : decoder
+        real edge_time, bit_ns;
+        reg [11:0] data;
+        reg [3:0] frame;
+        integer b;
+        bit_ns = LOCAL_NS / 4.0;
+        wait (started);
+        forever begin
+            @(posedge bb_clk);
+            edge_time = $realtime;
+            #(bit_ns / 2.0);
+            for (b = 0; b < 4; b = b + 1) begin
+                data[11 - b] = bb_data[0];
+                data[7 - b] = bb_data[1];
+                data[3 - b] = bb_data[2];
+                frame[3 - b] = bb_frame;
+                if (b < 3)
+                    #(bit_ns);
+            end
+            take_group(edge_time, data, frame);
+        end
+    end
+
+    // Outputs known once the design has started
+
+    initial begin : output_monitor
+        wait (started);
+        #(reset_release_ns + START_NS);
+        forever begin
+            if ((^{bb_clk, bb_data, bb_frame, irq_n}) === 1'bx)
+                fail($sformatf("unknown output: bb_clk %b bb_data %b bb_frame %b irq_n %b", bb_clk, bb_data,
+                               bb_frame, irq_n));
+            if (!spi_cs_n && spi_miso !== 1'b0 && spi_miso !== 1'b1)
+                fail($sformatf("spi_miso is %b while spi_cs_n is low", spi_miso));
+            #(MONITOR_NS);
+        end
+    end
+
+    // Run
+
+    initial begin : main
+        real finish_by;
+        if (!$value$plusargs("vectors=%s", vectors))
+            $fatal(1, "+vectors=DIR is required");
+        if (!$value$plusargs("lead_in=%d", lead_in))
+            $fatal(1, "+lead_in=N is required");
+        if (!$value$plusargs("first_subframe=%d", first_subframe))
+            $fatal(1, "+first_subframe=N is required");
+        if (!$value$plusargs("symbols=%d", listed_symbols))
+            $fatal(1, "+symbols=N is required");
+        radio_path = {vectors, "/radio.txt"};
+        spi_path = {vectors, "/spi.txt"};
+        if (!$value$plusargs("expect=%s", expect_path))
+            expect_path = {vectors, "/expect.txt"};
+        status_check = $value$plusargs("commits_accepted=%d", expected_accepted);
+        if (status_check && !($value$plusargs("commits_refused=%d", expected_refused) &&
+                              $value$plusargs("framing_errors=%d", expected_framing) &&
+                              $value$plusargs("radio_losses=%d", expected_losses) &&
+                              $value$plusargs("radio_lines=%d", radio_lines)))
+            $fatal(1, "+commits_accepted needs +commits_refused, +framing_errors, +radio_losses and +radio_lines");
+        if (!$value$plusargs("slot_delay=%d", slot_delay))
+            slot_delay = 10944;
+        if (!$value$plusargs("radio_phase_ns=%f", radio_phase_ns))
+            radio_phase_ns = 1.7;
+        if (!$value$plusargs("reset_release_ns=%f", reset_release_ns))
+            reset_release_ns = 1000.0;
+        if (!$value$plusargs("reset_width_ns=%f", reset_width_ns))
+            reset_width_ns = 500.0;
+        if (!$value$plusargs("ref_stop_ns=%f", ref_stop_ns))
+            ref_stop_ns = 2000.0;
+        if (!$value$plusargs("spi_period_ns=%f", spi_period_ns))
+            spi_period_ns = 40.0;
+        if (spi_period_ns < 40.0)
+            $fatal(1, "SPI clock above 25 MHz");
+        if (!$value$plusargs("spi_lead_ns=%f", spi_lead_ns))
+            spi_lead_ns = 20.0;
+        if (!$value$plusargs("spi_hold_ns=%f", spi_hold_ns))
+            spi_hold_ns = 20.0;
+        if (!$value$plusargs("spi_idle_ns=%f", spi_idle_ns))
+            spi_idle_ns = 40.0;
+        if (!$value$plusargs("drain_us=%f", drain_ns))
+            drain_ns = 200.0;
+        drain_ns = drain_ns * 1000.0;
+        if (spi_lead_ns < 20.0 || spi_lead_ns < spi_period_ns / 2.0 || spi_hold_ns < 20.0 ||
+            spi_hold_ns < spi_period_ns / 2.0 || spi_idle_ns < 40.0)
+            $fatal(1, "SPI timing below t_CSS, t_CSH or t_CSW of Interface");
+
+        started = 1'b1;
+        fork
+            begin
+                #(reset_release_ns);
+                reset_n = 1'b1;
+            end
+            radio_stream();
+            spi_program();
+        join_none
+
+        wait (radio_done);
+        finish_by = $realtime + drain_ns;
+        while ($realtime < finish_by && !(spi_done && decoded_symbols >= listed_symbols))
+            #(1000.0);
+        report();
+        if (errors != 0)
+            $fatal(1, "FAIL dfc_top_tb: %0d errors", errors);
+        $finish;
+    end
+
+    task automatic report;
+        if (!spi_done)
+            fail_always($sformatf("SPI program stopped after %0d accesses", spi_accesses));
+        if (decoded_symbols < listed_symbols)
+            fail_always($sformatf("%0d of %0d listed symbols never appeared on the link", listed_symbols - decoded_symbols,
+                           listed_symbols));
+        else if (read_expected_symbol())
+            fail_always($sformatf("expect.txt lists more than %0d symbols", listed_symbols));
+        if (timed_symbols > 0 && port_max - port_min > 2.0 * LOCAL_NS)
+            fail_always($sformatf("port latency moves by %0.2f ns, more than two local clocks", port_max - port_min));
+
+        $display("symbols: %0d of %0d compared, %0d after the list ignored", decoded_symbols, listed_symbols,
+                 ignored_symbols);
+        $display("errors: %0d header words, %0d REs, %0d in all", header_errors, re_errors, errors);
+        if (timed_symbols > 0)
+            $display("port latency over %0d radio symbols: %0.3f to %0.3f ns (%0.3f to %0.3f local clocks), last RE by %0.3f ns of %0.3f",
+                     timed_symbols, port_min, port_max, port_min / LOCAL_NS, port_max / LOCAL_NS, end_max,
+                     LATENCY_BOUND * LOCAL_NS);
+        $display("internal latency: %0d of %0d compared symbols with header group 0 at E(s) + %0d, %0d symbol events, %0d link starts",
+                 exact_symbols, decoded_symbols, slot_delay, events_seen, starts_seen);
+        if (starts_taken > 0)
+            $display("link_start to pins: %0.3f to %0.3f ns", output_min, output_max);
+        if (errors == 0)
+            $display("PASS dfc_top_tb");
+        else
+            $display("FAIL dfc_top_tb: %0d errors", errors);
+    endtask
+endmodule
