@@ -116,3 +116,5 @@ Seeds 3 and 4 were not run for this change. The utilisation and timing sections 
 ## Not checked
 
 Hold time is not reported by nextpnr for these runs. The paths from the lane registers into the `ODDRX2F` cells and from the cells to the pins are not timed here, since the cells were removed, and nor are the paths from the input ports and to the combinational outputs (`cln_start`, `cln_tag`, `cln_bank`, `cln_ok`). All of these are timed only in the top-level run.
+
+The first rows were measured on the RTL committed in 16fd26f, and the relock replacement rows on the RTL committed in 63ba60c.

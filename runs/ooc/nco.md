@@ -75,3 +75,5 @@ Units 0 and 1 are 41 and 50 LUT4s over the requirements' estimate, while they us
 - The logs contain no hold analysis, so hold is left to the top-level runs.
 - Out of context, no path from or to the unit's ports is timed. The sample fan-out from the receiver and the stream bus into the FFT are timed only at the top level.
 - Unit 0 was run on two seeds, units 1 and 2 on one seed each.
+
+The RTL measured here is the one committed in 07117c3, which also added this record.

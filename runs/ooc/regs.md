@@ -64,3 +64,5 @@ After run 5 the overlap check was found to map two user pairs onto one flag bit,
 ## Not checked
 
 The outputs `smp_tag_slot` and `smp_tag_stale` are combinational from the sample stream, and out of context nextpnr does not time paths from ports, so that path is only timed once the receiver drives it at the top level. The routed delays of the crossings were read from this report, not from the project's crossing check. No I/O timing was done here.
+
+The RTL measured here is the one committed in 4207c61, which also added this record.

@@ -73,3 +73,5 @@ From `build/rx/ooc/yosys.log` and `nextpnr_seed1.log`:
 ## Not checked
 
 The capture cells, the radio PLL and the edge clock network are not in this run. The crossings were not checked against a routed-delay script here, only read from nextpnr's "Max delay" lines. These runs say nothing about placement next to the left-side I/O in the full design.
+
+The RTL measured here is the one committed in ff3f67b, which also added this record.
