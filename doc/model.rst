@@ -148,8 +148,9 @@ Key                       Default   Meaning
 ``users``                           list of users
 ``late_commits``          []        subframe indices (1 and up) whose commit is
                                     sent after the cut-off
-``events``                []        radio events (STOP, BAD, PPM, RESET)
-``host``                  []        extra host accesses at fixed times
+``events``                []        radio events (STOP, BAD, PPM)
+``host``                  []        extra host accesses and resets at fixed
+                                    times
 ``options``               {}        ``allow_overlap``, ``lead_in``
 ========================  ========  ===========================================
 
@@ -182,9 +183,13 @@ PRBs. Two users may not share a PRB unless ``options.allow_overlap`` is set.
 An event or fixed host access has ``at``, either a sample index of the case
 (0 is the first sample of the first subframe) or
 ``{subframe, symbol, body_sample}``. Events are ``{at, stop: n}``,
-``{at, bad: n}``, ``{at, ppm: x}`` and ``{at, reset: domain}``. Host accesses
-are ``{at, write: [address, data]}``, ``{at, read: [address, expect]}`` and
-``{at, reset: domain}``.
+``{at, bad: n}`` and ``{at, ppm: x}``. A stop may add ``drop: m``, the number
+of scenario samples lost while the radio is away (n by default), so that the
+radio comes back n - m sample times late against its old time line, or early
+when m is larger. Host accesses are ``{at, write: [address, data]}``,
+``{at, read: [address, expect]}`` and ``{at, reset: domain}`` with domain
+``external``, ``local``, ``loop`` or ``spi``. A case has no reset of the radio
+domain, because a stop or a framing loss resets it.
 
 
 Fixed-point pipeline
@@ -237,12 +242,14 @@ phase advances by a whole number of turns in 1 ms. Such cases need no
 schedule writes after the setup. Paths without a tracked user get no writes,
 and their bins are never selected.
 
-**Allocation in force.** Commits and subframe boundaries (body sample 0 of
-symbol 0) are taken in the order of their local clocks. A commit counts
-240 local clocks after the start of its SPI frame. It is accepted when it
-names the subframe after the last boundary, or any subframe before the first
-boundary after reset, and a second accepted commit replaces the first. A
-boundary takes the pending bank only if it was committed for that subframe,
+**Allocation in force.** Commits, cutoffs (body sample 0 of symbol 0 written
+in frame) and resets are taken in the order of their local clocks. A commit
+counts 240 local clocks after the start of its SPI frame and copies the
+shadow allocation as the program has written it by then, so a commit placed
+by hand copies whatever the shadow holds at that time. It is accepted when it
+names the subframe after the last cutoff, or any subframe before the first
+cutoff after a reset, and a second accepted commit replaces the first. A
+cutoff takes the pending bank only if it was committed for that subframe,
 which fills the next of the four table slots, and it clears the pending bank
 in every case. A subframe that takes nothing runs on the slot in force and is
 stale. Slot 0 holds the empty table from reset, so the first commit fills
@@ -250,34 +257,27 @@ slot 1. The model follows the owner rule of the mapper (the lower user
 number wins an overlap, and a PRB claimed by no tracked user belongs to path
 5).
 
-**Receiver.** The receiver goes into frame at a subframe 0 marker that follows
-64 legal sample times. It leaves frame when the radio stops, at the fourth
-illegal sample time of a subframe, or at a marker in the wrong place, and the
-framing errors that it counts are the illegal sample times seen in frame.
-After a loss it can lock again only at a subframe 0 marker, so a loss case
-runs on the flywheel until the next radio frame. The local clock of every
-line follows the ``PPM`` and ``STOP`` events, and E(s) is the clock of the
-line of body sample 2,047. A symbol's bins count as complete for the valid
-flag when the next symbol's body arrives without a loss in between, because
-that body pushes them out of the FFT.
+**Receiver.** The frame lane carries the subframe number in clock 3 of every
+marker, and the receiver goes into frame at the first marker that follows 64
+legal sample times, whatever its subframe, taking the number from it. In
+frame it expects every marker exactly one subframe after the previous one
+with the next number. A marker that is missing, misplaced or wrongly numbered
+is a marker fault and takes it out of frame at once. Any other wrong group
+makes its sample time a framing error (``BAD`` lines are of this kind). The
+count restarts at the first sample of each counted subframe, and the fourth
+error in one subframe takes the receiver out of frame. A marker fault counts
+as a framing error too, and a stop also ends the frame. The sample time that
+ends the frame is not written, and nothing is written out of frame.
 
-**Timing that the model leaves open.** Some outcomes depend on clocks that
-the model does not fix: the FIFO crossing, loss detection (4 to 64 local
-clocks after the radio stops), the capture pipeline and the relock time. The
-model refuses a case, with an ``Ambiguous`` error, when:
-
-* a body ends 16 sample times or less before a loss,
-* a subframe 0 marker comes between 64 and 2,048 sample times after the
-  radio restarts or is lost, or the lead-in is shorter than 2,048,
-* a commit lands within 128 local clocks of a subframe boundary,
-* the link's slots change when loss detection moves across its range, E(s)
-  moves by 64 clocks, or events after a relock move by 8 clocks.
-
-The last rule catches a relock event within a few clocks of either relock
-boundary of the link scheduler (64 and 6,408 clocks after the last flywheel
-event). A radio that comes back on its old timing after a clean stop lands on
-a flywheel event, which the scheduler's replacement rule handles the same way
-for either order of the two, so such a case is modelled, not refused.
+After a stop, a loss or an external or local reset the receiver relocks at
+the first marker that it can take, so a relock takes about one subframe. For
+example, the ``radio_loss`` case stops the radio in symbol 5 of subframe 1,
+the link sends flywheel symbols 5 to 13, and symbol 0 of subframe 2 is the
+first valid symbol after the loss. The local clock of every line follows the
+``PPM`` and ``STOP`` events, and E(s) is taken as the clock of the line of
+body sample 2,047. A symbol's bins count as complete for the valid flag when
+the next symbol's body arrives without a loss in between, because that body
+pushes them out of the FFT.
 
 **Header.** The header is built from the symbol's own subframe and symbol
 numbers, valid, stale, the late-schedule flag and the lock flags. A symbol
@@ -298,7 +298,9 @@ once, so an entry written after symbol *s* is read at the next body start of
 that symbol number. ``lock_flags(tag)`` is called before the symbol's own
 bins are passed and gives the five lock flags that the link captures at E(s)
 of the symbol. ``reset()`` is called before the first symbol after a radio
-loss, and the live schedule is cleared with it. If the case asks for the loop and the
+loss or an external or local reset, and at a loop reset (see *Resets*). The
+live schedule is kept through every reset, because the NCO keeps its entries
+until the engine writes them again. If the case asks for the loop and the
 module is missing, the run stops with an error.
 
 **Cleanup interface.** A cleanup model is a function ``apply(tag, allocation,
@@ -306,8 +308,131 @@ bins_real, bins_imag)`` in ``dfcmodel.fixed.cleanup`` that returns the cleaned
 bins in the same shape. The summary lists which of the two interfaces were
 present.
 
-The pipeline does not yet model a per-domain reset and refuses a case that
-contains one.
+Resets
+~~~~~~
+
+The testbench applies a ``RESET`` line of ``spi.txt`` at the start of its
+sample time t and follows it with one access of its own. Each line holds the
+SPI bus for a fixed number of sample times, in which the host program places
+nothing else.
+
+============  =====================================  =====================  ========
+Domain        Applied by the testbench as            Access after it        Bus held
+============  =====================================  =====================  ========
+``external``  ``reset_n`` low for 500 ns             ID, read until it      1,400
+                                                     answers
+``local``     ``ref_clk`` stopped for 2 µs           ID, read until it      1,400
+                                                     answers
+``loop``      CONTROL written with LOOP_RESET        CONTROL, read back     160
+              added to the host-schedule bit         without LOOP_RESET
+``spi``       UNTRACKED_OFFSET written, with CS_N    UNTRACKED_OFFSET,      160
+              raised after 24 SCK cycles             read back unchanged
+============  =====================================  =====================  ========
+
+The testbench gives up reading ID after 40 µs, which sets the 1,400.
+
+A local reset alone cannot be reached from the pins. When ``ref_clk`` stops,
+the local PLL drops lock, and that resets the edge clock start-up sequencer,
+which restarts the radio edge clock too. The radio domain and the bit slip of
+its IDDRX2F cells are therefore reset along with the local and loop domains,
+as by the external reset, and the model gives both lines this outcome:
+
+* The receiver leaves frame at line t without counting a loss and relocks at
+  the first marker that it can take.
+* The link scheduler goes back to idle. Every slot that has not started by t
+  is lost, no flywheel symbol is sent, and the next header is the first radio
+  symbol after the relock, at its fixed latency.
+* The registers, the pending commit and the table slots are cleared. The
+  shadow allocation and the stored schedule words are kept. The counters in
+  ``summary.json`` count from the last such reset.
+* The loop engine's ``reset()`` is called before the first symbol after the
+  relock.
+
+After the bus time the host program writes CONTROL again with the
+host-schedule bit in a host-schedule case, which sends the 70 stored entries
+to the NCO, and UNTRACKED_OFFSET when the case sets it. The commit for the
+subframe at which the receiver relocks is held back until after the bus time,
+so that subframe is not stale. In ``tb_reset_external`` the reset falls at
+body sample 200 of symbol 4 of subframe 1. Symbols 0 and 1 of subframe 1 are
+already on the link, symbols 2 to 13 are lost, and the link goes on with
+symbol 0 of subframe 2.
+
+The loop reset acts when its write reaches the local domain. With the host
+schedule it changes nothing on the link, since the engine's entries are
+dropped and the lock flags are zero. With the loop schedule ``reset()`` is
+called before the first symbol whose E(s) comes after it. An SPI frame cut by
+CS_N changes nothing at all.
+
+The radio domain's own reset request comes from the receiver on every loss,
+so a stop or a ``BAD`` burst of four is the way to it.
+
+Timing that the model leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some outcomes depend on clocks that the model does not fix. The model works
+on the nominal clock of each line and allows for these ranges:
+
+=============================  ==============================================
+Quantity                       Range
+=============================  ==============================================
+E(s)                           4 to 28 clocks after the start of the line of
+                               body sample 2,047, the sample time and the
+                               specification's 24-clock front budget
+cutoff                         as E(s), from the line of body sample 0
+fall of ``radio_ok``           at most 22 clocks after the last radio clock
+                               edge, or 4 clocks after the deframer leaves
+                               frame
+E(s) after an outage           ±2 clocks against the flywheel, one FIFO
+                               crossing at each end
+commit                         235 to 239 clocks after its frame starts
+relock                         under 2,048 sample times from a restart or a
+                               loss to the first marker that can be taken
+                               (radio PLL lock, edge clock start-up, FIFO
+                               hold-off of 1,024 clocks, 64 legal sample
+                               times)
+=============================  ==============================================
+
+A case is refused with an ``Ambiguous`` error when its output would depend on
+where the RTL falls inside them:
+
+=====================  =======================================================
+Rule                   Refused when
+=====================  =======================================================
+capture                a body starts or ends 16 sample times or less before a
+                       loss
+relock                 a marker that the receiver could take comes 64 to 2,047
+                       sample times after a stop, a loss or an external or
+                       local reset, or the lead-in is shorter than 2,048
+commit                 a commit and a cutoff are less than 64 clocks apart
+loss                   the link's slots change when the fall of ``radio_ok``
+                       moves from 28 clocks before to 22 clocks after the end
+                       of the last sample time
+relock distance        d = E(r) - V_last, from the nominal clocks, is
+                       62 ≤ d < 66 or 6,406 ≤ d < 6,410, or the slots change
+                       when the events after an outage move by ±2 clocks
+reset                  an external or local reset comes within 64 clocks of a
+                       slot, from its start to its last group
+loop reset             with the loop schedule, a loop reset comes from E(s) of
+                       a DMRS symbol to 64 clocks after body sample 0 of
+                       s + 3 (E(s) + 18,112), or within 64 clocks of any E(s)
+=====================  =======================================================
+
+The relock distance rule is the one of *Baseband link scheduler*, section
+*Relock*. E_last, from which the flywheel counts, and E(r) each carry the
+±1 clock of the FIFO crossing, so a relock within 2 clocks of the 64 or
+6,408 limit can go either way. A whole d from 62 to 65 or 6,406 to 6,409 is
+refused. A radio that comes back on its old timing after a clean stop lands
+on a flywheel event, with d near 0 or near a whole symbol period, and is
+modelled. For example, ``radio_loss`` without its drift and with the radio
+back 15, 16 and 17 sample times late gives d = 60, 64 and 68. The first
+replaces the flywheel symbol, the second is refused and the third is dropped.
+
+The reset rule is there because the testbench cannot check a symbol that a
+reset cuts off. The link is idle for 2,360 clocks between slots, from
+46 sample times before the end of a body to 544 after it when the next CP is
+short. An external or local reset at body sample 200 of a symbol with a short
+CP is 344 sample times into that gap, which is where the ``tb_reset`` cases
+put theirs.
 
 
 Floating-point reference and SNR
@@ -365,9 +490,12 @@ times after the boundary of its subframe.
 The windows are taken on the scenario's time line, so the host keeps writing
 through a radio loss as a baseband would. Accesses are placed earliest
 deadline first, 80 sample times (2.6 µs) apart. A 48-bit write frame at
-25 MHz takes 60 sample times. The placement fails with an error if any access
-would miss its window. The lead-in is 256 sample times plus one slot per
-setup access, at least 2,048, plus a guard of 256.
+25 MHz takes 60 sample times. A fixed access from the case keeps its time,
+and a ``RESET`` line keeps the bus for the time given in *Resets*, after
+which an external or local reset is followed by the writes that restore the
+registers. The placement fails with an error if any access would miss its
+window. The lead-in is 256 sample times plus one slot per setup access, at
+least 2,048, plus a guard of 256.
 
 
 Vector files
@@ -385,12 +513,14 @@ of each file is a comment naming the generator and the case.
 **radio.txt** has one line per radio sample time and event lines between
 them. A sample line is ``I0 Q0 I1 Q1 M``, each word four hexadecimal digits
 of a 16-bit two's complement value, and M is 0 for a normal sample, 1 for the
-first sample of a subframe and 2 for the first sample of subframe 0. The
+first sample of a subframe and 2 for the first sample of subframe 0. A marker
+line (M of 1 or 2) has a sixth field, the subframe number 0 to 9 that clock 3
+of the frame lane carries, for example ``0000 0000 0000 0000 1 3``. The
 testbench sends the words on the data lanes and the frame lane groups of the
-specification's radio link frame that belong to M. Sample lines are numbered
-from 0 in file order, counting neither comments nor event lines, and this
-number is the sample time used in the other files. An event line acts before
-the sample line that follows it:
+specification's radio link frame that belong to M and the number. Sample
+lines are numbered from 0 in file order, counting neither comments nor event
+lines, and this number is the sample time used in the other files. An event
+line acts before the sample line that follows it:
 
 =============  ================================================================
 Line           Testbench action
@@ -406,7 +536,9 @@ Line           Testbench action
 The stream starts with the lead-in, zero samples with M = 0, and the first
 subframe begins at the line given as ``lead_in`` in the summary. A stop
 drops the scenario samples that the radio would have sent meanwhile, so the
-radio comes back on its own time line.
+radio comes back on its own time line, unless the case gives the stop a
+``drop``. The subframe number of a marker line therefore cannot be counted
+from the line number and must be taken from its sixth field.
 
 **spi.txt** has one host access per line, in order of time:
 
@@ -416,13 +548,13 @@ Line                                Access
 ``AT t W aaaa dddddddd``            write data d to word address a
 ``AT t R aaaa eeeeeeee``            read word address a and compare with e
 ``AT t R aaaa -``                   read and do not compare
-``AT t RESET domain``               assert the reset of ``local``, ``radio``,
-                                    ``loop``, ``spi`` or ``external``
+``AT t RESET domain``               reset ``external``, ``local``, ``loop`` or
+                                    ``spi`` as in *Resets*
 ==================================  =============================================
 
 *t* is the sample time at which the access starts (its CS_N falling edge).
 Addresses and data are hexadecimal. Accesses are at least 80 sample times
-apart.
+apart, and the bus is free for the time of *Resets* after a ``RESET`` line.
 
 **expect.txt** lists every link symbol that the testbench must see, in order.
 Each symbol is a header line followed by 2,400 lines of one RE word each:
@@ -446,8 +578,9 @@ last radio symbol of the case's own subframes.
 are valid, invalid, flywheel and valid but stale, the lead-in, the number of
 sample lines, the sample time of the first symbol's E(s), the number of host
 accesses, the expected status counts (commits accepted and refused, framing
-errors counted in frame, radio losses) and the model notes (schedule source,
-cleanup).
+errors counted in frame, radio losses), the resets with their sample times
+and the model notes (schedule source, cleanup). The status counts start from
+the last external or local reset, since such a reset clears the counters.
 
 
 ROM images
@@ -496,4 +629,17 @@ mapper, link, receiver       exact (owner rule, rounding, round trips)
 link scheduler               the clock numbers of the link specification's
                              examples (loss, late loss report, relock
                              accepted and dropped)
+receiver framing             in frame at the first marker of any subframe after
+                             64 legal sample times and not after 63, the error
+                             count restarting at a marker, marker faults,
+                             relock at the next marker, the relock range
+relock distance              d of 60, 68, 6,404 and 6,412 modelled with the
+                             right outcome, 64 and 6,408 refused
+resets                       after an external or local reset the link resumes
+                             at the relock with the counters restarted, a loop
+                             or SPI frame reset leaves every symbol unchanged,
+                             and a reset in a slot or a loop reset during DMRS
+                             work is refused
+commits                      every commit of the program copies the allocation
+                             of the subframe it names
 ===========================  ===================================================

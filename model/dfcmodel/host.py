@@ -24,6 +24,12 @@ SETUP_START = 256
 # local clocks from the start of a write frame to its effect in the local domain
 WRITE_EFFECT_CLOCKS = 240
 
+# Sample times that the testbench takes for a RESET line and the access after
+# it. After an external or local reset it reads ID until the local domain
+# answers, which it gives up after 40 us.
+RESET_BUSY = {"external": 1400, "local": 1400, "loop": 160, "spi": 160}
+CLEARING_RESETS = ("external", "local")
+
 
 @dataclasses.dataclass
 class Access:
@@ -35,6 +41,8 @@ class Access:
     sample: int = None
     fixed: bool = False
     subframe_index: int = None
+    busy: int = SPACING
+    allocation: list = None
 
 
 def shadow_address(path, word):
@@ -59,6 +67,43 @@ def allocation_words(entry):
             words[3 + 2 * slot] = sum(c << (2 * n) for n, c in enumerate(codes[:16]))
             words[4 + 2 * slot] = sum(c << (2 * n) for n, c in enumerate(codes[16:24]))
     return words
+
+
+def allocation_from_words(words):
+    """Register view of one path's seven shadow words, the inverse of allocation_words."""
+    count = (words[0] >> 16) & 0x7F
+    entry = {"tracked": bool(words[0] & 1), "new": bool((words[0] >> 1) & 1), "first_prb": (words[0] >> 8) & 0x7F,
+             "prb_count": count, "dmrs": None}
+    if count:
+        pair = []
+        for slot in range(2):
+            word = words[1 + slot]
+            phases = None
+            if count <= 2:
+                low, high = words[3 + 2 * slot], words[4 + 2 * slot]
+                codes = [(low >> (2 * n)) & 3 for n in range(16)] + [(high >> (2 * n)) & 3 for n in range(8)]
+                phases = codes[:12 * count]
+            pair.append(scen.Dmrs(group=word & 0x1F, number=(word >> 5) & 1, shift=(word >> 8) & 0xF, phases=phases))
+        entry["dmrs"] = tuple(pair)
+    return entry
+
+
+def committed_allocations(program):
+    """Attach to every commit the shadow allocation that it copies.
+
+    The shadow is memory that no reset clears, so it is followed through the
+    whole program in order.
+    """
+    shadow = [[0] * 7 for _ in range(scen.TRACKED_PATHS)]
+    for access in sorted(program, key=lambda a: a.sample):
+        if access.kind != "W":
+            continue
+        offset = access.address - SHADOW_BASE
+        if 0 <= offset < 16 * scen.TRACKED_PATHS and offset % 16 < 7:
+            shadow[offset // 16][offset % 16] = access.data
+        elif access.address == COMMIT:
+            access.allocation = [allocation_from_words(words) for words in shadow]
+    return program
 
 
 def schedule_paths(case):
@@ -137,13 +182,51 @@ def program(case, host_table, stream):
             address, expect = entry["read"]
             accesses.append(Access(sample, sample, "R", int(address), expect, fixed=True))
         elif "reset" in entry:
-            accesses.append(Access(sample, sample, "RESET", data=str(entry["reset"]), fixed=True))
+            domain = str(entry["reset"])
+            accesses.append(Access(sample, sample, "RESET", data=domain, fixed=True, busy=RESET_BUSY[domain]))
+            if domain in CLEARING_RESETS:
+                accesses += _restore(case, stream, accesses, sample, sample + RESET_BUSY[domain])
     return accesses
 
 
+def relock_subframe(case, stream, line):
+    """Subframe index of the first marker that the receiver can take after a reset at a line."""
+    for j in range(case.subframes + 1):
+        marker = stream.line_of(j * SUBFRAME_SAMPLES)
+        if marker - line >= RELOCK_READY_SAMPLES:
+            return j
+    return None
+
+
+def _restore(case, stream, accesses, line, free):
+    """Writes that bring the registers back after a reset that cleared them.
+
+    The shadow allocation and the stored schedule words survive, so the host
+    sets CONTROL and UNTRACKED_OFFSET again and commits the subframe at which
+    the receiver relocks. A commit for that subframe that would otherwise go
+    out before the reset is held back until after it.
+    """
+    index = relock_subframe(case, stream, line)
+    if index is None or index >= case.subframes:
+        return []
+    deadline = stream.line_of(index * SUBFRAME_SAMPLES + int(BODY_START[0])) - GUARD - ACCESS
+    restored = []
+    if case.schedule == "host":
+        restored.append(Access(free, deadline, "W", CONTROL, CONTROL_HOST_SCHEDULE))
+    if case.untracked_offset_hz:
+        restored.append(Access(free, deadline, "W", UNTRACKED_OFFSET, case.untracked_offset_hz & 0xFFFF))
+    for access in accesses:
+        if access.kind == "W" and access.address == COMMIT and access.subframe_index == index:
+            access.release = max(access.release, free)
+    return restored
+
+
 def place(accesses, first):
-    """Earliest-deadline-first placement, SPACING apart, around the fixed accesses."""
-    fixed = sorted(a.release for a in accesses if a.fixed)
+    """Earliest-deadline-first placement, SPACING apart, around the fixed accesses and their busy time."""
+    fixed = sorted((a.release, a.busy) for a in accesses if a.fixed)
+    for (start, busy), (following, _) in zip(fixed, fixed[1:]):
+        if following < start + busy:
+            raise RuntimeError(f"fixed host access at {following} falls in the busy time of the one at {start}")
     for access in accesses:
         if access.fixed:
             access.sample = access.release
@@ -159,9 +242,9 @@ def place(accesses, first):
         if not ready:
             time = pending[0].release
             continue
-        clash = [f for f in fixed if abs(f - time) < SPACING]
+        clash = [start + busy for start, busy in fixed if start - SPACING < time < start + busy]
         if clash:
-            time = max(clash) + SPACING
+            time = max(clash)
             continue
         ready.sort(key=lambda item: item[:2])
         _, _, access = ready.pop(0)

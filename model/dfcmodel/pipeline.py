@@ -13,10 +13,27 @@ from .fixed.receiver import Ambiguous, SUBFRAMES, SYMBOLS
 PATHS = 6
 SLOTS = 4
 
-# nominal local clocks from a sample line to its event at the link, and the
-# spread that the model allows for the FIFO crossing and loss detection
-EVENT_SPREAD = 64
-JITTER = 8
+# Timing that the model does not fix, in local clocks against the line clocks.
+# E(s) lies 4 to 28 clocks after the start of its sample line (the sample time
+# and the specification's 24-clock front budget) and radio_ok falls at most 22
+# clocks after the radio's last clock edge, so a fall moves by LOSS_OFFSETS
+# against the events. Events after an outage move by JITTER against the
+# flywheel, the FIFO crossing's clock at each end.
+LOSS_OFFSETS = (-28, 22)
+JITTER = 2
+
+# A commit reaches the local domain 235 to 239 clocks after its frame starts
+# and a cutoff comes 4 to 28 clocks after its sample line starts.
+COMMIT_GUARD = 64
+
+# A slot is cut when an external or local reset lands within it, and the local
+# clock stops up to 25 clocks before the reset is asserted.
+RESET_GUARD = 64
+
+# The loop engine works on a DMRS symbol from its E(s) until the entries for
+# s + 3 are read, two symbol periods and a CP later.
+LOOP_BUSY = 2 * 8768 + 576
+LOOP_GUARD = 64
 
 
 @dataclasses.dataclass
@@ -48,6 +65,13 @@ class Result:
     commits_refused: int
     framing_errors: int
     notes: list
+    resets: list = dataclasses.field(default_factory=list)
+
+    @property
+    def radio_losses(self):
+        """Losses counted since the last reset that cleared the counters."""
+        cleared = max((line for line, domain in self.resets if domain in host.CLEARING_RESETS), default=-1)
+        return sum(o["kind"] != "reset" and o["line"] > cleared for o in self.outages)
 
     @property
     def lead_in(self):
@@ -93,57 +117,76 @@ def prepare(scenario):
     table = host_table(scenario)
     setup = host.setup(case, table)
     lead = host.lead_in(case, setup)
-    events = [(e.sample, e.kind, e.value) for e in case.events if e.kind in ("stop", "bad", "ppm")]
-    stream = receiver.build_stream(scenario.samples, scenario.marks, lead, events)
+    events = []
+    for event in case.events:
+        value = (event.value, event.drop if event.drop is not None else event.value) if event.kind == "stop" \
+            else event.value
+        events.append((event.sample, event.kind, value))
+    numbers = receiver.marker_numbers(scenario.marks, case.first_subframe)
+    stream = receiver.build_stream(scenario.samples, scenario.marks, numbers, lead, events)
     program = host.place(setup + host.program(case, table, stream), host.SETUP_START)
     return table, stream, program
 
 
-def allocation_tags(case, stream, records, program):
-    """Slot, stale flag and table of every record, from commits and boundaries in clock order.
+def resets_of(program):
+    """(line, domain) of every reset in the host program."""
+    return [(access.sample, access.data) for access in program if access.kind == "RESET"]
 
-    A commit is accepted when it names the subframe after the last boundary
-    seen, or any subframe before the first boundary. A boundary takes the
-    pending bank only if it was committed for that subframe, and clears it in
-    every case.
+
+def allocation_tags(stream, reception, program):
+    """Slot, stale flag and table of every record, from commits, cutoffs and resets in clock order.
+
+    A commit is accepted when it names the subframe after the last cutoff
+    seen, or any subframe before the first cutoff after a reset. A cutoff
+    takes the pending bank only if it was committed for that subframe, and
+    clears it in every case. An external or local reset empties the tables
+    and clears the counters. Returns the tags and the commits accepted and
+    refused since the last such reset.
     """
     items = []
-    for access in program:
+    for access in host.committed_allocations(program):
         if access.kind == "W" and access.address == host.COMMIT:
-            clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
-            items.append((clock, 0, access))
-    boundaries = [r for r in records if r["symbol"] == 0]
-    for record in boundaries:
-        items.append((stream.clock[record["first_line"]], 1, record))
+            items.append((stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS, 0, access))
+        elif access.kind == "RESET" and access.data in host.CLEARING_RESETS:
+            items.append((stream.clock[access.sample], 2, access))
+    for line, subframe in reception.boundaries:
+        items.append((stream.clock[line], 1, (line, subframe)))
     items.sort(key=lambda item: item[0])
 
-    for (first, _, _), (second, _, _) in zip(items, items[1:]):
-        if second - first < 2 * EVENT_SPREAD:
-            raise Ambiguous(f"a commit and a subframe boundary are {second - first:.0f} clocks apart")
+    timed = [item for item in items if item[1] != 2]
+    for (first, _, _), (second, _, _) in zip(timed, timed[1:]):
+        if second - first < COMMIT_GUARD:
+            raise Ambiguous(f"a commit and a subframe cutoff are {second - first:.0f} clocks apart")
 
     slot, table, stale = 0, scen.empty_allocation(), True
     current = pending = None
     accepted = refused = 0
     in_force = {}
     for _, kind, item in items:
-        if kind == 0:
+        if kind == 2:
+            slot, table, stale = 0, scen.empty_allocation(), True
+            current = pending = None
+            accepted = refused = 0
+        elif kind == 0:
             if item.data <= 9 and (current is None or item.data == (current + 1) % SUBFRAMES):
-                pending = (item.data, scen.register_allocation(case, item.subframe_index))
+                pending = (item.data, item.allocation)
                 accepted += 1
             else:
                 refused += 1
-            continue
-        if pending is not None and pending[0] == item["subframe"]:
-            slot, table, stale = (slot + 1) % SLOTS, pending[1], False
         else:
-            stale = True
-        pending = None
-        current = item["subframe"]
-        in_force[item["first_line"]] = (slot, stale, table)
+            line, subframe = item
+            if pending is not None and pending[0] == subframe:
+                slot, table, stale = (slot + 1) % SLOTS, pending[1], False
+            else:
+                stale = True
+            pending = None
+            current = subframe
+            in_force[line] = (slot, stale, table)
 
+    # every relock starts at symbol 0, so a reset always comes before a cutoff
     tags = []
     state = (0, True, scen.empty_allocation())
-    for record in records:
+    for record in reception.records:
         state = in_force.get(record["first_line"], state)
         tags.append(state)
     return tags, accepted, refused
@@ -168,18 +211,24 @@ def _subframe_indices(stream, records):
         record["subframe_index"] = int(sample // receiver.SUBFRAME_SAMPLES)
 
 
-def _radio_ok(stream, outages, detect, spread):
+def _loss_clock(stream, outage):
+    """Clock at the end of the last sample time before a loss."""
+    return stream.clock[outage["line"] - 1] + receiver.LOCAL_CLOCKS_PER_SAMPLE
+
+
+def _radio_ok(stream, outages, offset):
     changes = []
     for outage in outages:
-        line = outage["line"]
-        lost = stream.clock[line - 1] + receiver.LOCAL_CLOCKS_PER_SAMPLE
-        changes.append((lost + detect - spread, 0))
+        if outage["kind"] == "reset":
+            continue
+        changes.append((_loss_clock(stream, outage) + offset, 0))
         if outage["relock"] is not None:
             changes.append((stream.clock[outage["relock"]], 1))
-    return link.RadioOk(changes)
+    return changes
 
 
-def _slots(stream, records, outages, detect, spread, jitter):
+def _slots(stream, records, outages, resets, offset, jitter, guard):
+    """Link slots for one timing, each scheduler run ending at an external or local reset."""
     events = []
     for index, record in enumerate(records):
         following = records[index + 1] if index + 1 < len(records) else None
@@ -187,26 +236,69 @@ def _slots(stream, records, outages, detect, spread, jitter):
         shift = jitter if record["span"] else 0
         events.append({"clock": stream.clock[record["last_line"]] + shift, "symbol": record["symbol"],
                        "subframe": record["subframe"], "complete": complete, "index": index})
-    end = stream.clock[-1] + receiver.LOCAL_CLOCKS_PER_SAMPLE
-    slots = link.schedule_slots(events, _radio_ok(stream, outages, detect, spread), end)
-    return [(s["kind"], s["symbol"], s["subframe"], s["valid"],
-             s["event"]["index"] if s["event"] else None) for s in slots]
+    changes = _radio_ok(stream, outages, offset)
+    bounds = [stream.clock[line] for line, domain in resets if domain in host.CLEARING_RESETS]
+    bounds.append(stream.clock[-1] + receiver.LOCAL_CLOCKS_PER_SAMPLE)
+
+    result = []
+    begin = -np.inf
+    for number, bound in enumerate(bounds):
+        part = link.schedule_slots([e for e in events if begin < e["clock"] < bound],
+                                   link.RadioOk([c for c in changes if begin < c[0] < bound]), bound, guard)
+        last = number == len(bounds) - 1
+        for slot in part:
+            if not last and slot["start"] - RESET_GUARD > bound:
+                continue
+            if not last and slot["start"] + link.SLOT_CLOCKS - 1 + RESET_GUARD >= bound:
+                raise Ambiguous(f"a reset at clock {bound:.0f} lands in or near the slot that starts at "
+                                f"{slot['start']:.0f}")
+            result.append((slot["kind"], slot["symbol"], slot["subframe"], slot["valid"],
+                           slot["event"]["index"] if slot["event"] else None))
+        begin = bound
+    return result
 
 
-def link_slots(stream, records, outages):
+def link_slots(stream, reception, resets=()):
     """Slots at nominal timing, refused when the edges of the allowed timing give other slots."""
-    for outage in outages:
-        for record in records:
-            if 0 < outage["line"] - record["last_line"] <= receiver.CAPTURE_GUARD_SAMPLES:
-                raise Ambiguous(f"symbol body ends {outage['line'] - record['last_line']} sample times "
-                                f"before the radio is lost at line {outage['line']}")
-    low, high = receiver.LOSS_DETECT_CLOCKS
-    nominal = _slots(stream, records, outages, low, 0, 0)
-    for detect, spread, jitter in ((high, 0, 0), (low, EVENT_SPREAD, 0), (high, EVENT_SPREAD, JITTER),
-                                   (low, 0, -JITTER)):
-        if _slots(stream, records, outages, detect, spread, jitter) != nominal:
-            raise Ambiguous("the link's slots depend on where loss detection and relock fall")
+    ends = [r["last_line"] for r in reception.records] + [line for line, _ in reception.boundaries]
+    for outage in reception.outages:
+        if outage["kind"] == "reset":
+            continue
+        for line in ends:
+            if 0 < outage["line"] - line <= receiver.CAPTURE_GUARD_SAMPLES:
+                raise Ambiguous(f"a symbol body starts or ends {outage['line'] - line} sample times before "
+                                f"the radio is lost at line {outage['line']}")
+    nominal = _slots(stream, reception.records, reception.outages, resets, 0, 0, link.RELOCK_GUARD)
+    for offset in (LOSS_OFFSETS[0], 0, LOSS_OFFSETS[1]):
+        for jitter in (-JITTER, 0, JITTER):
+            if _slots(stream, reception.records, reception.outages, resets, offset, jitter, 0) != nominal:
+                raise Ambiguous("the link's slots depend on where loss detection and relock fall")
     return nominal
+
+
+def loop_reset_points(stream, records, program):
+    """Index of the first record after each loop reset, refused where the engine may be mid-update.
+
+    CONTROL.LOOP_RESET acts when its write reaches the local domain. The
+    engine is busy with a DMRS symbol from its E(s) until the entries of
+    s + 3 are read, and every E(s) captures the lock flags.
+    """
+    points = []
+    for access in program:
+        if access.kind != "RESET" or access.data != "loop":
+            continue
+        clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
+        index = len(records)
+        for i, record in enumerate(records):
+            event = stream.clock[record["last_line"]]
+            busy = LOOP_BUSY if record["symbol"] in receiver.DMRS_SYMBOLS else 0
+            if event - LOOP_GUARD <= clock <= event + busy + LOOP_GUARD:
+                raise Ambiguous(f"loop reset at clock {clock:.0f} meets the loop engine's work on symbol "
+                                f"{record['symbol']} of subframe {record['subframe']}")
+            if event > clock:
+                index = min(index, i)
+        points.append(index)
+    return points
 
 
 def run(scenario, loop=None, cleanup=None):
@@ -220,8 +312,6 @@ def run(scenario, loop=None, cleanup=None):
     """
     case = scenario.case
     notes = []
-    if any(e.kind == "reset" for e in case.events) or any("reset" in entry for entry in case.host):
-        raise NotImplementedError("per-domain resets are not modelled yet")
 
     if cleanup is None:
         module = _load("cleanup")
@@ -241,10 +331,15 @@ def run(scenario, loop=None, cleanup=None):
     else:
         notes.append("schedule: host")
 
-    records, outages, framing_errors = receiver.receive(stream)
+    resets = resets_of(program)
+    reception = receiver.receive(stream, [line for line, domain in resets if domain in host.CLEARING_RESETS])
+    records = reception.records
     _subframe_indices(stream, records)
-    tags, accepted, refused = allocation_tags(case, stream, records, program)
-    slots = link_slots(stream, records, outages)
+    tags, accepted, refused = allocation_tags(stream, reception, program)
+    slots = link_slots(stream, reception, resets)
+    loop_resets = loop_reset_points(stream, records, program) if loop is not None else []
+    cleared = max((line for line, domain in resets if domain in host.CLEARING_RESETS), default=-1)
+    framing_errors = sum(line > cleared for line in reception.errors)
 
     # datapath, symbol by symbol with the loop and a subframe at a time without it
     live = np.zeros((PATHS, SYMBOLS, 3), dtype=np.int64)
@@ -258,9 +353,9 @@ def run(scenario, loop=None, cleanup=None):
                 index = min(record["subframe_index"], table.shape[0] - 1)
                 entries[i, :schedule.TRACKED_PATHS] = table[index, :, record["symbol"]]
             else:
-                if start and record["span"] != records[start - 1]["span"]:
+                # the NCO keeps its entries through a loop reset until the engine writes them again
+                if start and record["span"] != records[start - 1]["span"] or start in loop_resets:
                     loop.reset()
-                    live[:] = 0
                 entries[i] = live[:, record["symbol"]]
         bins_real, bins_imag = _datapath(group, entries)
 
@@ -297,4 +392,5 @@ def run(scenario, loop=None, cleanup=None):
         symbols.append(LinkSymbol(kind, subframe, symbol, valid, header, words if valid else zero,
                                   record["last_line"], record["subframe_index"], slot, stale, lock, entries,
                                   allocation))
-    return Result(scenario, stream, program, symbols, tags, outages, accepted, refused, framing_errors, notes)
+    return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
+                  notes, resets)

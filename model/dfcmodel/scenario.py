@@ -19,6 +19,7 @@ UNTRACKED_PATH = 5
 NOMINAL_RMS = 4096
 NOMINAL_RE_POWER = 2 * NOMINAL_RMS ** 2 / USED
 MAX_TIMING_US = 0.5
+RESET_DOMAINS = ("external", "local", "loop", "spi")
 
 # three extra symbols are sent after the last subframe so that the FFT pushes
 # out symbol 13 and the link finishes sending it
@@ -116,6 +117,7 @@ class Event:
     sample: int
     kind: str
     value: object
+    drop: int = None
 
 
 @dataclasses.dataclass
@@ -214,12 +216,21 @@ def parse_case(text):
         raise CaseError("two tracked users on one path")
     events = []
     for entry in raw.get("events", []):
-        kinds = [k for k in ("stop", "bad", "ppm", "reset") if k in entry]
+        if "reset" in entry:
+            raise CaseError("a reset is a host access, and the radio reset comes from a stop or a framing loss")
+        kinds = [k for k in ("stop", "bad", "ppm") if k in entry]
         if len(kinds) != 1:
-            raise CaseError(f"event needs exactly one of stop, bad, ppm, reset: {entry}")
-        events.append(Event(_event_sample(entry["at"]), kinds[0], entry[kinds[0]]))
+            raise CaseError(f"event needs exactly one of stop, bad, ppm: {entry}")
+        event = Event(_event_sample(entry["at"]), kinds[0], entry[kinds[0]])
+        if "drop" in entry:
+            if event.kind != "stop" or int(entry["drop"]) < 0:
+                raise CaseError(f"drop belongs to a stop and is not negative: {entry}")
+            event.drop = int(entry["drop"])
+        events.append(event)
     host = []
     for entry in raw.get("host", []):
+        if "reset" in entry and entry["reset"] not in RESET_DOMAINS:
+            raise CaseError(f"reset of {entry['reset']}: the host can reset {', '.join(RESET_DOMAINS)}")
         host.append(dict(entry, sample=_event_sample(entry["at"])))
     case = Case(name=str(raw["name"]), seed=int(raw.get("seed", 1)), subframes=subframes,
                 first_subframe=int(raw.get("first_subframe", 0)), snr_db=raw.get("snr_db"),

@@ -17,10 +17,14 @@ def write_radio(path, header, stream):
         events.setdefault(line, []).append(text)
     with open(path, "w") as handle:
         handle.write(header)
+        numbers = stream.numbers.tolist()
         for line, ((a, b, c, d), mark) in enumerate(zip(samples.tolist(), stream.marks.tolist())):
             for text in events.get(line, []):
                 handle.write(text + "\n")
-            handle.write(f"{a:04x} {b:04x} {c:04x} {d:04x} {mark}\n")
+            if mark:
+                handle.write(f"{a:04x} {b:04x} {c:04x} {d:04x} {mark} {numbers[line]}\n")
+            else:
+                handle.write(f"{a:04x} {b:04x} {c:04x} {d:04x} 0\n")
 
 
 def write_spi(path, header, program):
@@ -74,8 +78,9 @@ def build(case_path, output):
             "commits_accepted": result.commits_accepted,
             "commits_refused": result.commits_refused,
             "framing_errors": result.framing_errors,
-            "radio_losses": len(result.outages),
+            "radio_losses": result.radio_losses,
         },
+        "resets": [{"line": line, "domain": domain} for line, domain in result.resets],
         "model": result.notes,
     }
     with open(os.path.join(output, "summary.json"), "w") as handle:

@@ -3,7 +3,7 @@ import os
 import numpy as np
 import pytest
 
-from dfcmodel import pipeline, reference, scenario, snr
+from dfcmodel import host, pipeline, reference, scenario, snr
 from dfcmodel.fixed import fft, mapper, nco, receiver
 from dfcmodel.scenario import BIN_OF_SUBCARRIER
 
@@ -97,12 +97,19 @@ def test_radio_loss_flywheel_and_relock(loss):
     assert (symbols[first_flywheel].subframe, symbols[first_flywheel].symbol) == (1, 5)
     assert [s.valid for s in symbols[first_flywheel - 2:first_flywheel]] == [True, False]
     assert set(kinds[first_flywheel:relock]) == {"flywheel"}
-    assert (symbols[relock].subframe, symbols[relock].symbol, symbols[relock].valid) == (0, 0, True)
+
+    # relock at the next subframe marker, so the flywheel covers the rest of subframe 1
+    assert (symbols[relock].subframe, symbols[relock].symbol, symbols[relock].valid) == (2, 0, True)
+    assert relock - first_flywheel == 9 and len(symbols) == 42
     numbers = [(s.subframe, s.symbol) for s in symbols[first_flywheel:relock + 1]]
     for (subframe, symbol), following in zip(numbers, numbers[1:]):
         assert following == ((subframe, symbol + 1) if symbol < 13 else ((subframe + 1) % 10, 0))
     assert all(not s.valid and not s.words.any() and s.header[0] & 0xFF00 == 0 for s in symbols[first_flywheel:relock])
-    assert len(loss.outages) == 1 and loss.commits_refused == 8
+    assert all(s.valid and not s.stale for s in symbols[relock:])
+
+    # the commit for subframe 2 lands during the loss and is checked against subframe 1
+    assert len(loss.outages) == 1 and loss.radio_losses == 1
+    assert (loss.commits_accepted, loss.commits_refused) == (3, 0)
 
 
 def test_relock_on_the_flywheel_cadence_replaces_the_flywheel_symbol():
@@ -120,7 +127,7 @@ def test_relock_on_the_flywheel_cadence_replaces_the_flywheel_symbol():
                 return symbol.subframe, symbol.symbol
         return None
 
-    assert first_valid_after_flywheel(plain) == first_valid_after_flywheel(drifting) == (0, 0)
+    assert first_valid_after_flywheel(plain) == first_valid_after_flywheel(drifting) == (2, 0)
 
 
 def test_loss_just_after_a_body_is_refused():
@@ -129,3 +136,163 @@ def test_loss_just_after_a_body_is_refused():
     stop.sample -= 1000 + 144 - 8
     with pytest.raises(receiver.Ambiguous):
         pipeline.run(scenario.generate(case))
+
+
+def late_relock(late):
+    """radio_loss without drift, the radio coming back late by the given sample times."""
+    case = load("radio_loss")
+    case.events = [e for e in case.events if e.kind != "ppm"]
+    stop = next(e for e in case.events if e.kind == "stop")
+    stop.drop = stop.value - late
+    return pipeline.run(scenario.generate(case))
+
+
+def relocked(result):
+    kinds = [s.kind for s in result.case_symbols()]
+    first = kinds.index("radio", kinds.index("flywheel"))
+    return result.case_symbols()[first - 1].kind, result.case_symbols()[first].symbol
+
+
+@pytest.mark.parametrize("late, outcome", [(15, ("flywheel", 0)), (17, ("flywheel", 1)),
+                                           (1601, ("flywheel", 1)), (1603, ("flywheel", 0))])
+def test_relock_just_clear_of_a_boundary_is_modelled(late, outcome):
+    # d is four clocks per sample time late: 60 replaces the flywheel symbol, 68 and
+    # 6,404 drop the relock symbol, and 6,412 accepts it after the flywheel symbol
+    assert relocked(late_relock(late)) == outcome
+
+
+@pytest.mark.parametrize("late", [16, 1602])
+def test_relock_within_two_clocks_of_a_boundary_is_refused(late):
+    # d = 64 and 6,408
+    with pytest.raises(receiver.Ambiguous):
+        late_relock(late)
+
+
+def test_commits_copy_the_shadow_as_written():
+    for name in ("full_load", "alloc_change", "late_commit"):
+        case = load(name)
+        _, _, program = pipeline.prepare(scenario.generate(case))
+        commits = [a for a in host.committed_allocations(program) if a.kind == "W" and a.address == host.COMMIT]
+        assert len(commits) == case.subframes
+        for access in commits:
+            expected = scenario.register_allocation(case, access.subframe_index)
+            assert [host.allocation_words(e) for e in access.allocation] == \
+                [host.allocation_words(e) for e in expected]
+
+
+MID_SYMBOL_4 = scenario._event_sample({"subframe": 1, "symbol": 4, "body_sample": 200})
+
+
+def with_reset(name, domain, at=MID_SYMBOL_4):
+    case = load(name)
+    case.host = [{"at": at, "sample": at, "reset": domain}]
+    return case
+
+
+@pytest.fixture(scope="module")
+def undisturbed():
+    case = load("tb_reset_spi")
+    case.host = []
+    return pipeline.run(scenario.generate(case))
+
+
+@pytest.mark.parametrize("domain", ["loop", "spi"])
+def test_loop_and_spi_resets_leave_the_link_alone(domain, undisturbed):
+    result = pipeline.run(scenario.generate(with_reset("tb_reset_spi", domain)))
+    assert len(result.symbols) == len(undisturbed.symbols)
+    for ours, plain in zip(result.symbols, undisturbed.symbols):
+        assert ours.header == plain.header and np.array_equal(ours.words, plain.words)
+    resets = [a for a in result.program if a.kind == "RESET"]
+    assert len(resets) == 1 and resets[0].data == domain
+    assert all(not 0 < a.sample - resets[0].sample < host.RESET_BUSY[domain] for a in result.program)
+
+
+@pytest.mark.parametrize("domain", ["external", "local"])
+def test_clearing_reset_stops_the_link_until_the_relock(domain, undisturbed):
+    result = pipeline.run(scenario.generate(with_reset("tb_reset_spi", domain)))
+    reset = next(a for a in result.program if a.kind == "RESET")
+    symbols = result.case_symbols()
+    numbers = [(s.subframe, s.symbol) for s in symbols]
+
+    # symbols 0 and 1 of subframe 1 are sent before the reset, the rest of it is lost
+    assert numbers == [(0, t) for t in range(14)] + [(1, 0), (1, 1)] + [(2, t) for t in range(14)]
+    assert all(s.kind == "radio" and s.valid and not s.stale for s in symbols)
+    relock = symbols[16]
+    assert relock.last_line > reset.sample + receiver.RELOCK_READY_SAMPLES
+    plain = next(s for s in undisturbed.symbols if (s.subframe, s.symbol) == (2, 0))
+    assert relock.header == plain.header and np.array_equal(relock.words, plain.words)
+
+    # the counters restart, and the host sets its registers and commits again after the busy time
+    assert (result.commits_accepted, result.commits_refused, result.radio_losses) == (1, 0, 0)
+    after = [a for a in result.program if a.sample > reset.sample]
+    assert after[0].sample >= reset.sample + host.RESET_BUSY[domain]
+    writes = {(a.address, a.data) for a in after[:3]}
+    assert (host.CONTROL, host.CONTROL_HOST_SCHEDULE) in writes and (host.COMMIT, 2) in writes
+
+
+def test_reset_in_a_slot_is_refused():
+    case = with_reset("tb_reset_spi", "external",
+                      scenario._event_sample({"subframe": 1, "symbol": 4, "body_sample": 1000}))
+    with pytest.raises(receiver.Ambiguous):
+        pipeline.run(scenario.generate(case))
+
+
+class CountingLoop:
+    def __init__(self):
+        self.seen = []
+        self.resets = []
+
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        self.seen.append((tag["subframe"], tag["symbol"]))
+        return []
+
+    def lock_flags(self, tag):
+        return 0
+
+    def reset(self):
+        self.resets.append(len(self.seen))
+
+
+def test_loop_reset_reaches_the_engine_between_symbols():
+    case = with_reset("tb_reset_spi", "loop", scenario._event_sample({"subframe": 1, "symbol": 8,
+                                                                      "body_sample": 200}))
+    case.schedule = "loop"
+    engine = CountingLoop()
+    pipeline.run(scenario.generate(case), loop=engine)
+    assert [engine.seen[i] for i in engine.resets] == [(1, 8)]
+
+    # at body sample 200 of symbol 4 the engine is still working on DMRS symbol 3
+    case = with_reset("tb_reset_spi", "loop")
+    case.schedule = "loop"
+    with pytest.raises(receiver.Ambiguous):
+        pipeline.run(scenario.generate(case), loop=CountingLoop())
+
+
+class OneWriteLoop(CountingLoop):
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        super().symbol(tag, allocation, bins_real, bins_imag, entries)
+        if len(self.seen) == 1:
+            return [(0, t, (1 << 20, 1 << 30, 0)) for t in range(14)]
+        return []
+
+
+def test_nco_entries_survive_a_radio_loss():
+    case = load("radio_loss")
+    case.schedule = "loop"
+    engine = OneWriteLoop()
+    result = pipeline.run(scenario.generate(case), loop=engine)
+    assert len(engine.resets) == 1
+    relocked = [s for s in result.case_symbols() if s.kind == "radio" and s.subframe_index == 2]
+    assert len(relocked) == 14
+    assert all(list(s.entries[0]) == [1 << 20, 1 << 30, 0] for s in relocked)
+
+
+def test_loss_just_after_a_cutoff_is_refused():
+    # the stream may or may not have read body sample 0 of symbol 0 before it stopped
+    case = load("radio_loss")
+    stop = next(e for e in case.events if e.kind == "stop")
+    stop.sample = scenario._event_sample({"subframe": 1, "symbol": 0, "body_sample": 8})
+    with pytest.raises(receiver.Ambiguous):
+        pipeline.run(scenario.generate(case))
+    stop.sample += 100
+    pipeline.run(scenario.generate(case))

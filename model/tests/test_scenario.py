@@ -75,3 +75,17 @@ def test_case_errors():
         scenario.parse_case(LONE.replace("prb_count: 8", "prb_count: 80"))
     with pytest.raises(scenario.CaseError):
         scenario.parse_case(LONE.replace("users:", "users:\n  - {path: 0, allocation: null}"))
+
+
+def test_stop_drop_and_reset_entries():
+    base = LONE + "events:\n  - {at: 5000, stop: 700, drop: 300}\n"
+    case = scenario.parse_case(base)
+    assert (case.events[0].kind, case.events[0].value, case.events[0].drop) == ("stop", 700, 300)
+    with pytest.raises(scenario.CaseError):
+        scenario.parse_case(LONE + "events:\n  - {at: 5000, bad: 2, drop: 1}\n")
+    with pytest.raises(scenario.CaseError):
+        scenario.parse_case(LONE + "events:\n  - {at: 5000, reset: local}\n")
+    case = scenario.parse_case(LONE + "host:\n  - {at: 5000, reset: spi}\n")
+    assert case.host[0]["reset"] == "spi" and case.host[0]["sample"] == 5000
+    with pytest.raises(scenario.CaseError):
+        scenario.parse_case(LONE + "host:\n  - {at: 5000, reset: radio}\n")

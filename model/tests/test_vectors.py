@@ -12,7 +12,7 @@ SMOKE = os.path.join(ROOT, "tests", "cases", "smoke.yaml")
 
 
 def read_radio(path):
-    samples, marks, events = [], [], []
+    samples, marks, numbers, events = [], [], [], []
     with open(path) as handle:
         for line in handle:
             if line.startswith("#"):
@@ -21,12 +21,14 @@ def read_radio(path):
             if fields[0] in ("STOP", "BAD", "PPM"):
                 events.append((len(samples), fields[0], fields[1]))
                 continue
-            assert len(fields) == 5, line
+            mark = int(fields[4])
+            assert len(fields) == (6 if mark else 5), line
             samples.append([int(f, 16) for f in fields[:4]])
-            marks.append(int(fields[4]))
+            marks.append(mark)
+            numbers.append(int(fields[5]) if mark else None)
     samples = np.array(samples, dtype=np.int64)
     samples = np.where(samples >= 0x8000, samples - 0x10000, samples)
-    return samples, np.array(marks), events
+    return samples, np.array(marks), numbers, events
 
 
 def read_expect(path):
@@ -53,7 +55,7 @@ def smoke(tmp_path_factory):
 
 def test_radio_file_matches_scenario(smoke):
     output, summary = smoke
-    samples, marks, _ = read_radio(output / "radio.txt")
+    samples, marks, numbers, _ = read_radio(output / "radio.txt")
     case = scenario.load_case(SMOKE)
     signal = scenario.generate(case)
     lead = summary["lead_in"]
@@ -62,6 +64,21 @@ def test_radio_file_matches_scenario(smoke):
     assert not samples[:lead].any()
     assert np.array_equal(np.flatnonzero(marks), lead + receiver.SUBFRAME_SAMPLES * np.arange(3))
     assert marks[lead] == receiver.MARK_RADIO_FRAME
+    assert [numbers[line] for line in np.flatnonzero(marks)] == [0, 1, 2]
+
+
+def test_marker_lines_carry_the_subframe_number(tmp_path):
+    case = os.path.join(ROOT, "tests", "cases", "tb_relock_accepted.yaml")
+    summary = vectors.build(case, str(tmp_path))
+    samples, marks, numbers, events = read_radio(tmp_path / "radio.txt")
+    assert [kind for _, kind, _ in events] == ["STOP", "STOP"]
+    lines = np.flatnonzero(marks)
+    assert [numbers[line] for line in lines] == [0, 1, 2, 3, 4]
+    assert [marks[line] for line in lines] == [2, 1, 1, 1, 1]
+
+    # the radio comes back 1,700 sample times late against its old time line
+    first_stop = events[0][0]
+    assert lines[1] - first_stop == receiver.SUBFRAME_SAMPLES - (first_stop - summary["lead_in"]) - 1372
 
 
 def test_expect_file_decodes(smoke):
@@ -110,7 +127,7 @@ def test_host_writes_give_the_schedule_in_force(name):
     # registers pass an entry to the NCO when its word 2 is written
     signal = scenario.generate(scenario.load_case(os.path.join(ROOT, "tests", "cases", name + ".yaml")))
     table, stream, program = pipeline.prepare(signal)
-    records, _, _ = receiver.receive(stream)
+    records = receiver.receive(stream).records
     writes = [(a.sample + host.ACCESS, a.address, a.data) for a in program
               if a.kind == "W" and a.address >= host.SCHEDULE_BASE]
     registers, nco = {}, {}
@@ -132,3 +149,15 @@ def test_host_writes_give_the_schedule_in_force(name):
             assert nco.get(entry) == schedule.entry_words(table[index, path, record["symbol"]])
             checked += 1
     assert checked == len(paths) * 14 * signal.case.subframes
+
+
+def test_reset_line_and_counters(tmp_path):
+    case = os.path.join(ROOT, "tests", "cases", "tb_reset_external.yaml")
+    summary = vectors.build(case, str(tmp_path))
+    with open(tmp_path / "spi.txt") as handle:
+        lines = [line.split() for line in handle if not line.startswith("#")]
+    resets = [fields for fields in lines if fields[2] == "RESET"]
+    assert resets == [["AT", str(summary["resets"][0]["line"]), "RESET", "external"]]
+    assert summary["status"] == {"commits_accepted": 1, "commits_refused": 0, "framing_errors": 0,
+                                 "radio_losses": 0}
+    assert summary["symbols"] == summary["valid"] == 30

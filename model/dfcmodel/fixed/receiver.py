@@ -19,10 +19,11 @@ MARK_NONE = 0
 MARK_SUBFRAME = 1
 MARK_RADIO_FRAME = 2
 
+# frame-lane groups of clocks 0 to 2, clock 3 carries the subframe number at a marker
 FRAME_GROUPS = {
-    MARK_NONE: (0b1111, 0b0000, 0b0000, 0b0000),
-    MARK_SUBFRAME: (0b1111, 0b0000, 0b0110, 0b0000),
-    MARK_RADIO_FRAME: (0b1111, 0b0000, 0b1001, 0b0000),
+    MARK_NONE: (0b1111, 0b0000, 0b0000),
+    MARK_SUBFRAME: (0b1111, 0b0000, 0b0110),
+    MARK_RADIO_FRAME: (0b1111, 0b0000, 0b1001),
 }
 
 IN_FRAME_RUN = 64
@@ -32,22 +33,41 @@ LOSS_ERRORS = 4
 # Timing of loss and relock that the model cannot pin to a clock. A case is
 # refused when its outcome would depend on where inside these ranges the RTL
 # falls, so the expected output never rests on a guess.
-LOSS_DETECT_CLOCKS = (4, 64)
 CAPTURE_GUARD_SAMPLES = 16
 RELOCK_READY_SAMPLES = 2048
 
 
-def lane_groups(samples, marks):
+def marker_numbers(marks, first_number):
+    """Subframe number at each marker, counting on from first_number at the first one."""
+    numbers = np.zeros(len(marks), dtype=np.int8)
+    positions = np.flatnonzero(np.asarray(marks) != MARK_NONE)
+    numbers[positions] = (first_number + np.arange(len(positions))) % SUBFRAMES
+    return numbers
+
+
+def number_fits(mark, number):
+    """Clock 3 is 0000 after 0000 or 1001 in clock 2, and 1 to 9 after 0110."""
+    if mark == MARK_SUBFRAME:
+        return 1 <= number <= 9
+    return number == 0
+
+
+def lane_groups(samples, marks, numbers=None):
     """Data-lane and frame-lane groups for each radio clock.
 
-    samples is (n, 4) int16 in the order I0, Q0, I1, Q1 and marks is (n,).
+    samples is (n, 4) int16 in the order I0, Q0, I1, Q1, marks is (n,) and
+    numbers (n,) holds the subframe number at each marker (zero when omitted).
     Returns data (4 n, 4), one 4-bit group per lane, and frame (4 n,).
     """
     words = np.asarray(samples, dtype=np.int64).reshape(-1) & 0xFFFF
     data = np.stack([(words >> shift) & 0xF for shift in (12, 8, 4, 0)], axis=1)
+    marks = np.asarray(marks, dtype=np.int64)
     table = np.array([FRAME_GROUPS[m] for m in (MARK_NONE, MARK_SUBFRAME, MARK_RADIO_FRAME)])
-    frame = table[np.asarray(marks, dtype=np.int64)].reshape(-1)
-    return data, frame
+    frame = np.zeros((len(marks), 4), dtype=np.int64)
+    frame[:, :3] = table[marks]
+    if numbers is not None:
+        frame[:, 3] = np.where(marks != MARK_NONE, np.asarray(numbers, dtype=np.int64), 0)
+    return data, frame.reshape(-1)
 
 
 def words_from_groups(data):
@@ -56,13 +76,13 @@ def words_from_groups(data):
 
 
 def legal_sample_times(frame):
-    """Per sample time: True when all four frame-lane groups are legal, and its marker."""
+    """Per sample time: legal in the hunt, its marker and the number in clock 3."""
     groups = np.asarray(frame).reshape(-1, 4)
-    legal = (groups[:, 0] == 0b1111) & (groups[:, 1] == 0) & (groups[:, 3] == 0)
-    legal &= np.isin(groups[:, 2], (0b0000, 0b0110, 0b1001))
     marks = np.select([groups[:, 2] == 0b1001, groups[:, 2] == 0b0110], [MARK_RADIO_FRAME, MARK_SUBFRAME],
                       MARK_NONE)
-    return legal, np.where(legal, marks, MARK_NONE)
+    legal = (groups[:, 0] == 0b1111) & (groups[:, 1] == 0) & np.isin(groups[:, 2], (0b0000, 0b0110, 0b1001))
+    legal &= np.where(marks == MARK_SUBFRAME, (groups[:, 3] >= 1) & (groups[:, 3] <= 9), groups[:, 3] == 0)
+    return legal, np.where(legal, marks, MARK_NONE), np.where(legal, groups[:, 3], 0)
 
 
 class Ambiguous(ValueError):
@@ -73,12 +93,14 @@ class Ambiguous(ValueError):
 class RadioStream:
     """The radio.txt lines: samples, markers, frame-lane legality and timing.
 
-    source is the scenario sample of each line (negative in the lead-in),
-    clock the local clock at which the line's sample time starts, and events
-    the event lines as (line, text) in file order.
+    numbers holds the subframe number of each marker line, source the
+    scenario sample of each line (negative in the lead-in), clock the local
+    clock at which the line's sample time starts, and events the event lines
+    as (line, text) in file order.
     """
     samples: np.ndarray
     marks: np.ndarray
+    numbers: np.ndarray
     legal: np.ndarray
     source: np.ndarray
     clock: np.ndarray
@@ -89,32 +111,32 @@ class RadioStream:
         return int(np.searchsorted(self.source, sample))
 
 
-def build_stream(samples, marks, lead_in, events=()):
+def build_stream(samples, marks, numbers, lead_in, events=()):
     """Lines of the radio stream from scenario samples, a lead-in and events.
 
-    events are (scenario sample, kind, value) with kind stop, bad or ppm. A
-    stop of n sample times drops the n scenario samples that the radio sends
-    while its clock and lanes are stopped.
+    events are (scenario sample, kind, value) with kind stop, bad or ppm. The
+    value of a stop is n, or (n, drop) when the radio comes back off its old
+    time line: the clock and lanes stop for n sample times and the next line
+    carries the scenario sample drop samples on.
     """
     keep = np.ones(len(samples), dtype=bool)
     period = np.full(len(samples), float(LOCAL_CLOCKS_PER_SAMPLE))
     gap = np.zeros(len(samples))
     legal = np.ones(len(samples), dtype=bool)
-    ppm = 0.0
     lines = []
     for sample, kind, value in sorted(events, key=lambda e: e[0]):
         if kind == "stop":
-            n = int(value)
-            keep[sample:sample + n] = False
-            if sample + n < len(samples):
-                gap[sample + n] += n * LOCAL_CLOCKS_PER_SAMPLE
-            lines.append((sample + n, f"STOP {n}"))
+            n, drop = value if isinstance(value, tuple) else (value, value)
+            n, drop = int(n), int(drop)
+            keep[sample:sample + drop] = False
+            if sample + drop < len(samples):
+                gap[sample + drop] += n * LOCAL_CLOCKS_PER_SAMPLE
+            lines.append((sample + drop, f"STOP {n}"))
         elif kind == "bad":
             legal[sample:sample + int(value)] = False
             lines.append((sample, f"BAD {int(value)}"))
         elif kind == "ppm":
-            ppm = float(value)
-            period[sample:] = LOCAL_CLOCKS_PER_SAMPLE / (1 + ppm * 1e-6)
+            period[sample:] = LOCAL_CLOCKS_PER_SAMPLE / (1 + float(value) * 1e-6)
             lines.append((sample, f"PPM {value}"))
     source = np.concatenate([np.arange(-lead_in, 0), np.flatnonzero(keep)])
     period = np.concatenate([np.full(lead_in, float(LOCAL_CLOCKS_PER_SAMPLE)), period[keep]])
@@ -122,60 +144,77 @@ def build_stream(samples, marks, lead_in, events=()):
     clock = np.concatenate([[0.0], np.cumsum(period)[:-1]]) + np.cumsum(gap)
     stream = RadioStream(
         samples=np.concatenate([np.zeros((lead_in, 4), dtype=np.int16), samples[keep]]),
-        marks=np.concatenate([np.full(lead_in, MARK_NONE, dtype=np.int8), marks[keep]]),
+        marks=np.concatenate([np.full(lead_in, MARK_NONE, dtype=np.int8), np.asarray(marks)[keep]]),
+        numbers=np.concatenate([np.zeros(lead_in, dtype=np.int8), np.asarray(numbers)[keep]]),
         legal=np.concatenate([np.ones(lead_in, dtype=bool), legal[keep]]),
         source=source, clock=clock, events=[])
     stream.events = [(stream.line_of(sample), text) for sample, text in lines]
     return stream
 
 
-def receive(stream):
+@dataclasses.dataclass
+class Reception:
+    """What the receiver writes and reports for one stream.
+
+    records are the bodies written, outages dicts with the line, kind (stop,
+    framing, marker or reset) and relock line, errors the lines of every
+    framing error counted in frame, and boundaries (line, subframe) for every
+    body sample 0 of symbol 0 written.
+    """
+    records: list
+    outages: list
+    errors: list
+    boundaries: list
+
+
+def receive(stream, resets=()):
     """Bodies of every symbol that the receiver writes, with its frame rules.
 
-    The receiver goes into frame at a subframe 0 marker that follows 64 legal
-    sample times, and only once the radio has run for RELOCK_READY_SAMPLES
-    since it restarted or was lost. It leaves frame at a stop, at the fourth
-    illegal sample time of a subframe or at a misplaced marker. Returns the
-    records, the outages as dicts (line, kind, restart line, relock line) and
-    the number of framing errors counted in frame.
+    The receiver goes into frame at any subframe marker that follows 64 legal
+    sample times and takes the subframe number from it. After a stop, a loss
+    or a reset it must also have waited RELOCK_READY_SAMPLES, and a marker
+    that it could take before then is refused. In frame it leaves at once on
+    a marker fault, and at the fourth framing error within one counted
+    subframe. resets are lines at which the radio domain is reset by an
+    external or local reset.
     """
-    marks, legal = stream.marks, stream.legal
+    marks, numbers, legal = stream.marks, stream.numbers, stream.legal
     stops = {line for line, text in stream.events if text.startswith("STOP")}
+    resets = set(resets)
     body_end = {int(BODY_START[t]) + BODY - 1: t for t in range(SYMBOLS)}
-    records, outages = [], []
+    records, outages, error_lines, boundaries = [], [], [], []
     in_frame = False
-    restart = 0
-    run = 0
-    errors = framing_errors = 0
-    position = subframe = 0
-
-    def lose(line, kind, restart_line):
-        outages.append({"line": line, "kind": kind, "restart": restart_line, "relock": None})
+    restart = run = 0
+    errors = position = subframe = 0
 
     for line in range(len(marks)):
         if line in stops:
             if in_frame:
-                lose(line, "stop", line)
+                outages.append({"line": line, "kind": "stop", "relock": None})
+            in_frame = False
+            restart, run = line, 0
+        if line in resets:
+            outages.append({"line": line, "kind": "reset", "relock": None})
             in_frame = False
             restart, run = line, 0
 
         if in_frame:
             if position == 0:
                 errors = 0
+            mark, number = int(marks[line]), int(numbers[line])
             expected = MARK_NONE if position else (MARK_RADIO_FRAME if subframe == 0 else MARK_SUBFRAME)
-            if legal[line] and marks[line] != expected:
-                in_frame = False
-                lose(line, "marker", line)
-                restart, run = line, 0
-                continue
-            if not legal[line]:
+            fault = mark != expected or (expected != MARK_NONE and number != subframe)
+            if fault or not legal[line]:
+                error_lines.append(line)
                 errors += 1
-                framing_errors += 1
-                if errors == LOSS_ERRORS:
+                if fault or errors == LOSS_ERRORS:
                     in_frame = False
-                    lose(line, "framing", line)
+                    outages.append({"line": line, "kind": "marker" if fault else "framing", "relock": None})
                     restart, run = line, 0
                     continue
+
+            if position == BODY_START[0]:
+                boundaries.append((line, subframe))
             symbol = body_end.get(position)
             if symbol is not None:
                 first = line - BODY + 1
@@ -189,18 +228,20 @@ def receive(stream):
                 subframe = (subframe + 1) % SUBFRAMES
             continue
 
-        if not legal[line]:
+        # hunt
+        mark, number = int(marks[line]), int(numbers[line])
+        if not legal[line] or not number_fits(mark, number):
             run = 0
             continue
-        if marks[line] == MARK_RADIO_FRAME and run >= IN_FRAME_RUN:
+        if mark != MARK_NONE and run >= IN_FRAME_RUN:
             waited = line - restart
-            if waited >= RELOCK_READY_SAMPLES:
-                in_frame = True
-                position, subframe, errors = 1, 0, 0
-                if outages:
-                    outages[-1]["relock"] = line
-                continue
-            raise Ambiguous(f"subframe 0 marker at line {line} is {waited} sample times after the radio "
-                            f"restarted, inside the relock range {IN_FRAME_RUN} to {RELOCK_READY_SAMPLES}")
+            if waited < RELOCK_READY_SAMPLES:
+                raise Ambiguous(f"subframe marker at line {line} is {waited} sample times after the radio "
+                                f"restarted, inside the relock range {IN_FRAME_RUN} to {RELOCK_READY_SAMPLES}")
+            in_frame = True
+            position, subframe, errors = 1, number, 0
+            if outages:
+                outages[-1]["relock"] = line
+            continue
         run += 1
-    return records, outages, framing_errors
+    return Reception(records, outages, error_lines, boundaries)
