@@ -1,0 +1,656 @@
+Doppler estimation and loop engine
+==================================
+
+Each tracked user's residual Doppler is measured on the DMRS symbols (3 and
+10) of that user's own path, after its NCO has already removed the loop's
+current estimate. The DMRS estimator correlates the bins of a DMRS symbol with
+the known reference and keeps two sums per PRB and antenna: the channel
+estimate *Z* and a leakage sum *D*. The loop engine pairs the *Z* of two
+successive DMRS over the PRBs held in both, which gives a fine phase
+measurement that is ambiguous in steps of 2 kHz, and uses *D* to tell those
+branches apart. A second-order loop filter then updates the user's frequency
+and rate, and the engine writes the NCO schedule of the next seven symbols.
+
+Everything below is integer arithmetic. The model module
+``dfcmodel.fixed.estimator`` computes the estimator exactly as written here and
+``dfcmodel.fixed.loop`` the loop engine, and the RTL must give the same
+numbers. Floor division is written ⌊·⌋ and always rounds towards minus
+infinity, and *x* >> *n* is an arithmetic shift.
+
+
+DMRS reference
+--------------
+
+For a user with first PRB *p0* and *n* PRBs (*M* = 12 *n* subcarriers), the
+reference element *i* = 0 to *M* - 1 belongs to subcarrier *k* = 12 *p0* + *i*.
+Its phase is a 10-bit word φ(*i*) in units of 1/1,024 turn, built from the
+descriptor of the slot (slot 0 for symbol 3, slot 1 for symbol 10).
+
+For 3 PRBs and more the base sequence is the Zadoff-Chu sequence. N is the
+largest prime below *M*, which the RTL reads from a 98-entry table indexed by
+the PRB count. With group *u* and number *v*,
+
+.. math::
+
+   q = \lfloor (2N(u+1) + 31) / 62 \rfloor
+       + v \, (-1)^{\lfloor 2N(u+1)/31 \rfloor}
+
+   m = i \bmod N, \quad r = q \, m (m+1)/2 \bmod N, \quad
+   \varphi_b(i) = -\lfloor (2048\, r + N) / (2N) \rfloor
+
+so φ_b is the ZC phase -q m(m+1)/(2N) turn rounded to the nearest 1/1,024
+turn. The residue *r* can be stepped from one element to the next with adds
+and a compare, because m(m+1)/2 grows by m + 1, and the division by *N* needs
+only a running quotient and remainder. For 1 and 2 PRBs the descriptor's phase
+code *c_i* gives φ_b(*i*) = 128 (2 *c_i* - 3). The cyclic shift *n_cs* is then
+added:
+
+.. math::
+
+   \varphi(i) = \left(\varphi_b(i) + \lfloor (1024\,((n_{cs}\, i) \bmod 12) + 6)/12 \rfloor\right) \bmod 1024
+
+The reference element is X(*i*) = (C[φ], S[φ]) with
+C[φ] = ⌊127 cos(2πφ/1024) + 0.5⌋ and S[φ] = ⌊127 sin(2πφ/1024) + 0.5⌋, so
+both parts are 8-bit signed values. X is zero outside the allocation, and the
+estimator also forms the neighbour difference
+
+.. math::
+
+   \Delta X(i) = X(i+1) - X(i-1)
+
+which has 9-bit parts. For every bin only X and ΔX are needed, so one
+reference word of 34 bits per subcarrier holds both.
+
+
+Per-PRB sums
+------------
+
+While the FFT writes a DMRS symbol, the estimator accumulates for each PRB *j*
+of the user's allocation and each antenna, over the 12 bins *Y* (18-bit parts,
+bin bus) of that PRB:
+
+.. math::
+
+   Z_j = \sum Y \, X^*, \qquad D_j = \sum Y \, \Delta X^*
+
+*D* is the difference R- - R+ of the two leakage correlations
+R+ = Σ Y X*(i-1) and R- = Σ Y X*(i+1). The discriminator only ever uses that
+difference, so we accumulate it directly and need two complex products per
+bin instead of three. The sums are exact, so the bit-reversed order of the
+bins does not matter. The two paths of a unit never own the same subcarrier,
+so the sums can be indexed by PRB and antenna for both paths together.
+
+When the symbol is complete, each sum is rounded to an 18-bit word for the
+loop engine:
+
+.. math::
+
+   \hat Z = \lfloor (Z + 2^{11}) / 2^{12} \rfloor, \qquad
+   \hat D = \mathrm{sat}_{18} \lfloor (D + 2^{11}) / 2^{12} \rfloor
+
+Each part of *Z* is at most 12 × 2 × 131,072 × 127 = 399,507,456 in
+magnitude, so Ẑ fits 18 bits without saturation. *D* can reach twice that, but
+only with a leakage far beyond any real offset, and its saturation is
+harmless. For a full cell at the specification's design level, \|Ẑ\| is about
+1,000.
+
+
+Discriminator sums
+------------------
+
+A residual offset ε (in subcarrier spacings) leaks every RE into its
+neighbours, so *D* picks up a term proportional to ε. It also holds a term
+that is there at ε = 0, because neighbouring reference elements are
+correlated: the self term Σ X ΔX*. We subtract that term scaled by the
+channel estimate, and we weight each PRB by the gain that its own reference
+gives the discriminator, both computed from the reference alone.
+
+For PRB *j* the estimator computes, when it builds the reference,
+
+.. math::
+
+   L(i) = 6\,\Delta X(i) + 3\,(X(i+2) - X(i-2)) + 2\,(X(i+3) - X(i-3))
+
+   e_j = \sum |X|^2, \quad S_j = \sum X \, \Delta X^*, \quad
+   \Lambda_j = \mathrm{Re} \sum L \, \Delta X^*, \quad Q_j = \sum L\, X^*
+
+   G_j = e_j \Lambda_j - \mathrm{Re}(S_j Q_j)
+
+   \sigma_j = (\mathrm{Re}\,S_j \cdot 22{,}723{,}286 + 2^{29}) \gg 30, \quad
+   \gamma_j = \mathrm{sat}_{16} \left( (G_j \cdot 20{,}037 + 2^{39}) \gg 40 \right)
+
+The two constants are 2^42/E_0 and 2^52/(6 E_0²) rounded, with
+E_0 = 12 × 127² = 193,548 the nominal energy of a PRB of the reference, so
+σ_j is about 2^12 Re S_j / E_0 and γ_j about 2^12 G_j / (6 E_0²) without a
+divider. L is six times the first three terms of the ICI kernel's expansion
+(the RE at distance *d* leaks with weight 1/*d*). G_j is the response of the
+self-term-corrected numerator to a small ε on a flat channel, and γ_j is that
+gain normalised so that a random-like sequence gives about 2 × 4,096. Only
+the edge terms of S_j have a real part, so \|σ_j\| is at most 1,366. Over every
+ZC reference of 3 to 100 PRBs γ_j lies between -565 and 13,884, and the
+saturation only guards the 1- and 2-PRB phase codes, which cannot all be
+tried.
+
+After the symbol, for each PRB and antenna, with c = Re(D̂ Ẑ*) and
+m = \|Ẑ\|²:
+
+.. math::
+
+   \mathcal{N} = \sum_{j,\,a} \left(2^{12}\, c - \sigma_j\, m\right), \qquad
+   \mathcal{M} = \sum_{j,\,a} \gamma_j\, m
+
+and 𝒩/𝓜 is ε. The estimator hands the loop engine, per user and DMRS symbol,
+the PRB range, Ẑ for every PRB and antenna, 𝒩 and 𝓜.
+
+We need the gain because it varies a lot between sequences. In groups whose
+base sequence turns slowly (groups 0 and 29 on any allocation, and others on
+small ones) neighbouring elements are strongly correlated. Much of the
+leakage of such a sequence looks like its own self term and goes out with it,
+and the rest comes from far neighbours. With a fixed gain of 2, a +2 kHz
+offset on 25 PRBs of group 0 reads 750 Hz, so an unlocked user would settle
+on the branch 2 kHz away. The nearest-neighbour estimate 2(1 - \|a\|²), with
+*a* the mean of X(i) X*(i-1), reads the same offset as 2,950 Hz on 25 PRBs
+and 750 Hz on 4 PRBs. With γ the reading is 1,990 Hz and 2,060 Hz. Over
+every ZC reference of 3 to 100 PRBs, the three-term kernel predicts the true
+gain on a flat channel within 0.88 to 1.12.
+
+The error that is left comes from timing. A timing error turns the channel
+phase across a PRB, which the flat self term does not follow, and on
+chirp-like sequences the remaining slope reads as a frequency offset. The
+discriminator sweep in *Doppler performance* bounds it over every group,
+cyclic shift and timing error.
+
+
+Loop engine
+-----------
+
+The engine runs on the 61.44 MHz loop clock and processes the five users one
+after the other at every DMRS symbol (3 and 10 of every subframe), whether or
+not a user has a measurement. Its state per user is held in block RAM.
+
+==============  ======  =====================================================
+State           Bits    Meaning
+==============  ======  =====================================================
+F               40      frequency at the centre of the last DMRS, NCO units
+                        (turns per sample × 2^48)
+R               16      rate, NCO units (turns per sample² × 2^48)
+Θ               48      Doppler phase at body sample 0 of the next symbol to
+                        be scheduled, turns × 2^48
+Π               58      predicted Doppler advance since the reference DMRS,
+                        turns × 2^48, not wrapped
+Φ_next          48      NCO phase at the centre of the next DMRS symbol, as
+                        scheduled
+F_next          40      NCO frequency F_t + 1024 R_t at the centre of the
+                        next DMRS symbol, as scheduled
+Φ_ref           48      NCO phase at the centre of the reference DMRS
+gap             4       DMRS intervals since the reference DMRS, held at 15
+A               20      discriminator average, turns × 2^16 per 0.5 ms
+lock            1       locked
+count, miss     2, 3    agreement and disagreement counters
+valid flags     3       reference stored, phase record valid, A valid
+reference       --      first PRB, PRB count and Ẑ per PRB and antenna of the
+                        reference DMRS
+==============  ======  =====================================================
+
+The NCO phase at the centre of DMRS symbol *t* is taken from the entry that
+the engine wrote for *t*:
+
+.. math::
+
+   \Phi(t) = (P_t \cdot 2^{16} + 1024\, F_t + 523{,}776\, R_t) \bmod 2^{48}
+
+The centres of two successive DMRS are always 15,360 samples (0.5 ms) apart.
+Call this interval *T*.
+
+**Step 1, propagation.** At every DMRS symbol the state moves on by one
+interval, with or without a measurement:
+
+.. math::
+
+   \Pi \leftarrow \Pi + F T + R\, T (T-1)/2, \quad F \leftarrow F + R T,
+   \quad gap \leftarrow \min(gap + 1, 15)
+
+**Step 2, discriminator reading.** If the user has a measurement and 𝓜 > 0,
+the engine normalises with *s* = max(0, bitlength(𝓜) - 30),
+𝒩' = 𝒩 >> *s*, 𝓜' = 𝓜 >> *s*, and divides once:
+
+.. math::
+
+   d = \mathrm{sign}(\mathcal{N}') \min\left(\lfloor 491{,}520\, |\mathcal{N}'| / \mathcal{M}' \rfloor,\ 2^{18} - 1\right)
+
+which is the residual in turns × 2^16 per *T* (ε × 7.5 turns). Adding the
+NCO's own frequency at the centre of the symbol gives an absolute reading,
+which is averaged:
+
+.. math::
+
+   a = \lfloor ((F_t + 1024 R_t)\, T + 2^{31}) / 2^{32} \rfloor + d, \qquad
+   A \leftarrow A + \lfloor (a - A + 2)/4 \rfloor
+
+(A is set to *a* on its first reading.)
+
+**Step 3, fine measurement.** A pair is formed when a reference is stored,
+the phase record is valid, the gap is 1 (or at most 8 while locked), and the
+user holds at least one PRB in both DMRS. Over those PRBs and both antennas
+
+.. math::
+
+   C = \sum_{a} \sum_{j} \hat Z_j[n]\, \hat Z_j^*[n-1]
+
+and ψ = arg C in turns × 2^16 (CORDIC, below). The measured Doppler advance
+modulo one turn and its error against the prediction are
+
+.. math::
+
+   \mu = \Phi(t) - \Phi_{ref} + \psi \cdot 2^{32}, \qquad
+   w = \mathrm{wrap}_{48}(\mu - \Pi)
+
+where wrap_48 maps to -2^47 to 2^47 - 1. The error is e = w + b × 2^48 with
+the branch *b*:
+
+- Locked: *b* = 0, the branch nearest the loop's own prediction.
+- Unlocked: *b* brings the measured advance Π + w + b × 2^48 nearest to
+  A × 2^32 while keeping it within ±λ, λ = ⌊21 × 2^48 / 20⌋ (1.05 turn,
+  2.1 kHz). With v = Π + w,
+
+  .. math::
+
+     b = \min\left(\max\left(\lfloor (A \cdot 2^{32} - v + 2^{47}) / 2^{48} \rfloor,\
+         -\lfloor (\lambda + v)/2^{48} \rfloor\right),\
+         \lfloor (\lambda - v)/2^{48} \rfloor\right)
+
+  An unlocked user with no discriminator reading yet takes *b* = 0.
+
+A zero *C* gives no pair.
+
+**Step 4, loop filter.** With e32 = sat_36 ⌊(e + 2^15)/2^16⌋ (eight turns
+either way, far more than a real error) and gap *g*:
+
+.. math::
+
+   F \leftarrow F + \left\lfloor \left( \lfloor (e_{32} K_1 + 2^{19}) / 2^{20} \rfloor\, \rho_g + 2^{11}\right) / 2^{12} \right\rfloor
+
+   R \leftarrow R + \lfloor (e_{32} K_2 + 2^{29}) / 2^{30} \rfloor \quad \text{(locked, } g = 1 \text{ only)}
+
+=========  ==========  ================================================
+Constant   Value       Meaning
+=========  ==========  ================================================
+K_1        1,118,481   locked, α = 1/4 of the error per interval
+K_1        4,473,924   unlocked, α = 1
+K_2        9,321       locked, β = 1/32
+ρ_g        ⌊4096/g⌉    for gaps g of 1 to 8 intervals: 4,096, 2,048,
+                       1,365, 1,024, 819, 683, 585 and 512
+=========  ==========  ================================================
+
+K_1 is α × 2^20 × 64/15 and K_2 is β × 2^46 / T², which converts a phase
+error over *T* into NCO frequency and rate units. F saturates at 40 bits and
+R at 16 bits. Locked, the loop is a second-order (type 2) loop on the
+frequency. Its error recursion per interval has the matrix
+[[1 - α, 1 - α/2], [-β, 1 - β/2]], whose poles lie at 0.875 e^(±j0.134),
+which is a natural frequency of 60 Hz and a damping of 0.71. A constant rate
+leaves no steady error. Unlocked, α = 1 puts F on the measured frequency at
+once and R is left alone.
+
+After a pair, or after any measurement that could not pair, the current DMRS
+becomes the reference: its Ẑ and PRB range are stored, Φ_ref = Φ(t), Π = 0
+and gap = 0.
+
+**CORDIC.** C is first shifted by *s* = bitlength(max(\|Re C\|, \|Im C\|)) - 22,
+to the right when *s* is positive and to the left when it is negative, so the
+larger part always has 22 significant bits. If the real part is
+negative the vector is negated and z starts at 2^15 (half a turn), otherwise
+at 0. Then for *i* = 0 to 15, with δ = +1 when y ≥ 0 and -1 otherwise,
+
+.. math::
+
+   x \leftarrow x + \delta (y \gg i), \quad
+   y \leftarrow y - \delta (x \gg i), \quad
+   z \leftarrow z + \delta\, \theta_i
+
+using the old *x* and *y* on the right, θ_i = ⌊2^16 atan(2^-i)/(2π) + 0.5⌋,
+and *x* and *y* 25 bits wide. ψ = z mod 2^16. The result is within ±4 LSB
+(0.02°) of the exact angle for any input that is not all zero. Without the
+left shift a small C would lose its angle in the shifts, so the
+normalisation must work both ways.
+
+
+Lock, unlock and coasting
+-------------------------
+
+**Acquisition.** An unlocked user takes its branch from the discriminator.
+A pair agrees when its discriminator branch is 0, so the discriminator and
+the loop's prediction point at the same branch. After three agreeing pairs in
+a row the user is locked. A pair that disagrees sets the count back to 0.
+
+**Watching.** A locked user keeps reading the discriminator. A pair where
+A × g × 2^32 differs from the measured advance Π + w by more than 0.75 turn
+(3 × 2^46, 1.5 kHz over one interval) counts as a miss, and four misses in a
+row unlock the user. The threshold is wider than half a branch because a
+timing error of 0.5 µs can bias the discriminator of some sequences by more
+than half a turn, while a true wrong branch reads a whole turn off.
+
+**Coasting.** A user with no measurement at a DMRS symbol coasts. It still
+propagates and writes its schedule, because the entries carry absolute phases
+and the NCO would otherwise repeat a subframe-old phase. A user has no
+measurement when it holds no PRB in that slot, when the symbol was cut short
+(``bin_done_ok`` = 0), when its phase record is not valid, or when the
+subframe is stale. The specification's rule for stale subframes holds here:
+such a DMRS never updates F, R, A or the lock state and never becomes the
+reference.
+
+After a coast the pair spans *g* intervals and the prediction Π covers the
+whole gap, so the fine measurement stays correct as long as the prediction
+error over the gap is under half a turn. The coast bound is 8 intervals
+(4 ms), so up to seven DMRS in a row can be missed. Within the bound a locked
+user's residual error of at most 20 Hz and an unseen rate change of 5 kHz/s
+move the phase by at most 0.12 turn. As soon as the gap exceeds the bound the
+user is unlocked, and its next measurement is not paired but becomes the
+reference. An unlocked user only pairs across a gap of one interval,
+because its branch comes from the discriminator, which knows nothing finer
+than 2 kHz.
+
+**Reset.** A user is reset at symbol 3 of a subframe whose allocation marks it
+as new (not in a stale subframe), whenever it is not tracked, on radio loss
+and by the loop engine's own reset. A reset clears F, R, Π, A, the lock state,
+the counters and the stored reference. The Doppler phase Θ and the phase
+record are kept on a new-user reset, because they describe what the NCO is
+doing, not the user. Radio loss and the engine's own reset also clear the
+phase record, so the first DMRS afterwards is not used as a reference. Its
+NCO entry was not written by the engine since the reset. While the host
+schedule bit of CONTROL is set the engine's writes are dropped and its phase
+record no longer describes the NCO, so clearing the bit resets every user in
+the same way.
+
+**Lock flags.** The engine sends each user's lock state with its entries,
+and the local side puts it on ``lock_flags`` at body sample 0 of *s* + 3,
+when the first new entry is loaded. The header of symbol *t*, which captures
+``lock_flags`` at E(*t*), therefore shows the state that was written with
+the entry that *t* was derotated with.
+
+
+NCO schedule
+------------
+
+After its update at DMRS symbol *s*, the engine writes the entries for symbols
+*s* + 3 to *s* + 9 (symbol numbers modulo 14, the last ones in the next
+subframe). Let Δ_t be the number of samples from the centre of *s* (body
+sample 1,024) to body sample 0 of symbol *t*, and L_t the number from body
+sample 0 of *t* to body sample 0 of *t* + 1 (2,192, or 2,208 when *t* + 1 is
+symbol 0 or 7). Starting from the stored Θ, for each *t* in turn:
+
+.. math::
+
+   F_t = F + R\, \Delta_t, \quad P_t = \lfloor \Theta / 2^{16} \rfloor \bmod 2^{32}
+
+   \Theta \leftarrow (\Theta + F_t L_t + R\, L_t (L_t - 1)/2) \bmod 2^{48}
+
+The NCO then reaches exactly the Doppler phase of the continuous ramp at the
+start of every body, carried across the CP, apart from the 16 bits that P
+drops. Θ ends at body sample 0 of *s* + 10, which is where the next update
+starts, and the engine keeps Φ_next = Φ(*s* + 7) from the entry it has just
+written. A user that is not tracked gets zero entries.
+
+As an example, take a locked user at 1,000 Hz with no rate, so
+F = 1,000/30.72 × 10^6 × 2^48 = 9,162,596,898. At DMRS symbol 3 the entry for
+symbol 6 has Δ_6 = 13,312 - 7,760 = 5,552 samples and F_6 = F, and P_7 is
+P_6 plus F × 2,208 / 2^16 modulo 2^32, which is a phase step of 0.0719 turn
+across symbol 6 and the long CP of symbol 7.
+
+
+Deadline
+--------
+
+The entries from DMRS symbol *s* must be in the NCO schedule before body
+sample 0 of *s* + 3 is read, which is 18,112 local clocks after E(*s*). The
+budget for five users updating together, in local clocks after E(*s*), is:
+
+=============================================  ==============  ===========
+Step                                           Local clocks    Ends by
+=============================================  ==============  ===========
+last bin of *s* written (specification)        8,960           8,960
+estimator finishes its sums (at most 200       384             9,344
+PRB-antenna pairs per unit), mailbox written
+crossing to the loop clock                     8               9,352
+loop engine, five users                        8,192           17,544
+crossing back and 35 schedule writes           64              17,608
+margin for clock wander and FIFO jitter        504             18,112
+=============================================  ==============  ===========
+
+The loop engine therefore gets 4,096 loop clocks from the mailbox toggle to
+its last schedule write, for all five users. A user costs at most 512 loop
+clocks plus one clock per PRB and antenna that it pairs (the PRB count of its
+reference, times two). In the worst allocation, five users covering the
+cell's 100 PRBs, that is 5 × 512 + 200 = 2,760 clocks, inside the 4,096. The
+512 clocks cover the state read and write, the CORDIC, the division, the
+filter and the seven entries. The two paths of a unit share the 100 PRBs, so
+no estimator has more than 200 PRB-antenna sums to finish.
+
+
+Widths
+------
+
+====================================  ==========  ==============================
+Quantity                              Bits        Note
+====================================  ==========  ==============================
+reference phase φ                     10          1/1,024 turn
+X parts                               8 signed    amplitude 127
+ΔX parts                              9 signed
+L parts                               13 signed   reference build only
+e_j                                   19          reference build only
+S_j parts                             21 signed   reference build only
+Λ_j                                   26 signed   reference build only
+Q_j parts                             25 signed   reference build only
+G_j                                   45 signed   reference build only
+products for σ_j and γ_j              42, 61      signed, reference build only
+Z parts                               30 signed   exact sum of 12
+D parts                               31 signed   exact sum of 12
+Ẑ, D̂ parts                            18 signed   rounded, D̂ saturated
+σ_j                                   12 signed
+γ_j                                   16 signed   saturated
+c                                     36 signed
+m                                     35
+𝒩                                     56 signed   sum of up to 200 terms
+𝓜                                     58 signed   sum of up to 200 terms
+C parts                               43 signed   sum of up to 200 terms
+CORDIC x, y                           25 signed   after scaling to 23
+CORDIC z, ψ                           16          turns × 2^16
+d                                     19 signed   turns × 2^16 per T
+A                                     20 signed   turns × 2^16 per T
+F                                     40 signed   NCO units
+R                                     16 signed   NCO units
+Θ, Φ                                  48          turns × 2^48
+Π                                     58 signed   turns × 2^48
+e                                     58 signed   turns × 2^48
+e32                                   36 signed   turns × 2^32, saturated
+====================================  ==========  ==============================
+
+
+Loop engine interfaces and resets
+---------------------------------
+
+The engine (``loop_engine``) is a loop-domain core, ``loop_core``, between
+the three estimator mailboxes and a local-domain port, ``loop_schedule_port``,
+that feeds the NCO schedule through the register block. The core updates the
+users one after the other with one serial multiplier, one serial divider and
+one CORDIC. A user's state takes ten 36-bit words of a state RAM, the Ẑ of
+its reference DMRS sits in a reference RAM at word 200 *u* + 2 PRB +
+antenna, and a dual-clock schedule buffer carries its entries to the local
+side. Each user also has a valid bit in a register. A user whose bit is clear
+reads as the reset state, so no reset has to sweep a RAM.
+
+Ports
+~~~~~
+
+Held words come from the estimators' registers and are stable from their
+unit's toggle to the next DMRS symbol. Path 5 has no estimator words, so unit
+2 connects only its first path.
+
+==========================  ===  =====  ===============================================
+Port                        Dir  Clock  Meaning
+==========================  ===  =====  ===============================================
+``mb_toggle[2:0]``          in   local  mailbox toggle of each unit
+``mb_tag[2:0]``             in   held   {stale, slot, subframe, symbol} of the DMRS
+``mb_ok[2:0]``              in   held   the DMRS symbol was complete and referenced
+``mb_num[4:0]``             in   held   𝒩 of paths 0 to 4, 56 bits
+``mb_den[4:0]``             in   held   𝓜 of paths 0 to 4, 58 bits
+``mb_first_prb[4:0]``       in   held   first PRB of each path, 7 bits
+``mb_prb_count[4:0]``       in   held   PRB count of each path, 7 bits
+``mb_user_flags[4:0]``      in   held   {tracked, new} of each path
+``mb_rd_addr[2:0]``         out  loop   Ẑ address, 2 PRB + antenna
+``mb_rd_data[2:0]``         in   loop   Ẑ {re, im}, one loop clock after the address
+``host_schedule``           in   local  CONTROL.HOST_SCHEDULE
+``loop_reset_request``      in   local  the request that drives the loop reset
+                                        synchronizer (``host_loop_reset`` or the
+                                        link's request)
+``smp_valid``, ``smp_*``    in   local  sample stream, for body sample 0 and E(s)
+``loop_sched_we``           out  local  one schedule entry, to the register block
+``loop_sched_path[2:0]``    out  local  user 0 to 4
+``loop_sched_symbol[3:0]``  out  local  symbol number
+``loop_sched_data[87:0]``   out  local  {R, F, P}
+``lock_flags[4:0]``         out  local  lock flags of users 4 to 0
+``late_schedule``           out  local  the symbol that began at the last body
+                                        sample 0 is late
+``late_schedule_pulse``     out  local  one clock per late symbol
+==========================  ===  =====  ===============================================
+
+Rounds
+~~~~~~
+
+Each unit's toggle passes a ``toggle_sync`` on the loop clock, and on its
+pulse the engine copies that unit's held words into registers. A round starts
+when all three units have arrived since the last round with equal tags, and
+it updates users 0 to 4 in that order. A unit whose toggle was dropped in a
+reset leaves the other two waiting until the next DMRS symbol replaces them,
+so a round never mixes two symbols.
+
+A user is measured when its unit's ``mb_ok`` is 1, the tag is not stale, the
+user is tracked with at least one PRB and its phase record is valid. The core
+then sweeps the PRBs of the user's DMRS, one PRB and antenna per clock, while
+the divider works on 𝒩 and 𝓜. Each Ẑ is read from the mailbox, multiplied
+with the reference Ẑ of the same PRB and antenna where the reference holds
+that PRB, and written into the reference RAM in place of the old one. Note
+that the sweep counts the PRBs of the new DMRS rather than those of the
+reference, because it stores the new Ẑ as it goes. In the worst allocation
+both counts are 100 PRBs, so the budget of *Deadline* holds as it stands. A
+user takes at most 512 loop clocks plus one per PRB and antenna of its DMRS,
+and a round is timed from the last of the three toggles.
+
+Schedule hand-over
+~~~~~~~~~~~~~~~~~~
+
+The core writes the entries of user *u* for symbols *s* + 3 to *s* + 9 into
+the schedule buffer, three words for the *k*-th entry at address {*u*, *k*,
+word}. It then sends a transfer through ``cdc_toggle_send`` that carries the
+user, the subframe and symbol of the DMRS and the user's lock flag.
+
+====  =====  ==================
+Word  Bits   Content
+====  =====  ==================
+0     31:0   P
+1     35:0   F bits 35 to 0
+2     19:0   R, F bits 39 to 36
+====  =====  ==================
+
+The local side copies the seven entries to ``loop_sched_*`` in symbol order,
+one entry every three local clocks, and acknowledges the transfer only after
+the last one. The register block passes each entry to the NCO units one clock
+later, which the local side knows as ``PORT_DELAY`` = 1.
+
+Lock flags and late schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The local side keeps a lock bit per user and symbol number, written a clock
+after each entry. At body sample 0 of symbol *t* it puts the bits of *t* on
+``lock_flags``, which is the state written with the entry that *t* is
+derotated with.
+
+At E(*s*) of a DMRS symbol the local side expects the update from *s* for
+all five users, unless host schedule mode is set. Symbols 6 to 12 belong to
+DMRS 3 of the same subframe, symbol 13 to DMRS 10 of the same subframe, and
+symbols 0 to 5 to DMRS 10 of the subframe before. A symbol is late when the
+update of its DMRS was expected and the last entry of one of the five users
+had not reached the NCO units on a clock before its body sample 0.
+``late_schedule`` is set at body sample 0 of a late symbol and cleared at the
+next body sample 0, so the link captures it at E(*t*), and
+``late_schedule_pulse`` is high for one clock.
+
+For example, if the three mailboxes of DMRS 10 come 18,000 local clocks after
+E(10), the five users' entries reach the NCO units after body sample 0 of
+symbol 13 but well before that of symbol 0 of the next subframe. Symbol 13 is
+then late and keeps the entry and the lock flags of the subframe before, and
+symbol 0 is not late.
+
+Resets
+~~~~~~
+
+A loop reset comes alone from CONTROL.LOOP_RESET and on radio loss, and the
+local reset always takes the loop domain with it.
+
+====================  =============================================  ==========================================
+Event                 Loop domain                                    Local side
+====================  =============================================  ==========================================
+loop reset            every user's valid bit and every arrival is    a transfer that arrives while
+                      cleared, so the next round starts from the     ``loop_reset_request`` is high or within
+                      reset state without a phase record. No buffer  15 local clocks after it is dropped, a
+                      write and no transfer leave the core.          copy in progress stops, and the lock bits
+                                                                     and the expected updates are cleared
+local reset           as the loop reset                              all of the above, and ``loop_sched_we``,
+                                                                     ``lock_flags`` and ``late_schedule`` are
+                                                                     low
+host schedule mode    a round that starts while the synchronized     entries are dropped, the lock bits are
+                      bit is set returns every user to its reset     held clear, no update is expected and no
+                      state and writes nothing                       symbol is late
+====================  =============================================  ==========================================
+
+A mailbox whose synchronized toggle changes on the clock on which the loop
+reset ends is taken in the first clock out of reset. One that changes a clock
+earlier is dropped, and its round waits for the next DMRS symbol. The entries
+already in the NCO units stay until the engine writes them again. The first
+round after a reset writes every entry with P, F and R zero, because Θ, F and
+R start at zero, and measures nothing, because the phase record is cleared.
+
+Tests
+~~~~~
+
+``make -C tb/unit/loop`` runs two Verilator testbenches. The first gives the
+divider and the CORDIC 4,013 and 3,983 edge and random cases and compares
+them with ``dfcmodel.fixed.loop``. The second drives the whole engine for 48
+subframes with a loop clock that runs 2 ps per period slow against half the
+local clock, so their phase walks through every value. Its mailboxes come
+from the model's estimator on bins that the model's NCO and FFT make from
+the DMRS symbols of five users, each derotated with the entries that the
+model engine wrote. A script compares every schedule entry, lock flag and
+late flag with the model, and checks the deadline and the cycle budget.
+
+=============================================  ============================================
+Case                                           Checked
+=============================================  ============================================
+acquisition at 1,950 Hz and -5 kHz/s, and at   branch choice and lock
+-2,000 Hz and 5 kHz/s
+coasts of one, two and four subframes          pairs across the gap, unlock past the bound
+stale subframe, cut-short DMRS                 no update and no new reference
+new user, user not tracked                     reset, zero entries
+step of 2 kHz on a locked user                 misses and unlock
+user moved by one PRB and by more              partial overlap, no pair
+host schedule mode for five DMRS symbols       no entry, lock flags clear, nothing late
+radio loss with the stream stopped             reset request of 16 local clocks
+loop reset and local reset during a round      only the entries written before the reset
+loop reset ending as the mailboxes arrive      toggles changing from one clock before to
+                                               two after the end of the reset
+late mailboxes of DMRS 10                      symbol 13 late, one pulse
+five users of 20 PRBs each                     deadline and cycle budget
+=============================================  ============================================
+
+=======================================================  ===========================
+Result of ``make -C tb/unit/loop``                       Value
+=======================================================  ===========================
+schedule entries compared                                3,003
+symbols compared (lock and late flags)                   664
+longest round, last toggle to last buffer write          2,092 of 4,096 loop clocks
+longest user                                             432 loop clocks (25 PRBs)
+least time from the last entry to body sample 0 of s+3   4,509 local clocks
+mailboxes taken in the first clock after a loop reset    4
+=======================================================  ===========================
+
+``make -C tb/unit/loop selftest`` plants four errors in the expected results
+and two in the arithmetic cases, and the check fails on each.

@@ -1,0 +1,1 @@
+"""Figure scripts of the Doppler method, each writing its record under runs/model/."""

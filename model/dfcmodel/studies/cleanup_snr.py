@@ -1,0 +1,155 @@
+"""SNR loss with and without the inter-carrier cleanup, at the known offsets."""
+
+import argparse
+import itertools
+
+import numpy as np
+
+from . import common
+from .. import pipeline, scenario, snr
+from ..fixed import cleanup
+
+FULL_CELLS = ("perf_full_same", "perf_full_zero", "perf_full_opposite")
+SINGLE_CASES = ("cleanup_opposite_4prb", "cleanup_adjacent", "cleanup_five_1prb")
+OFFSETS_HZ = (-2000, -1000, 0, 1000, 2000)
+RATES_HZ_PER_S = (-5000, 0, 5000)
+SUBFRAMES = 10
+BAR_DB = 0.5
+
+
+def with_cleanup(generated, untracked_offset_hz):
+    """Cleanup callable for the pipeline, with the host schedule's entries of each symbol."""
+    table = pipeline.host_table(generated)
+
+    def apply(tag, allocation, bins_real, bins_imag):
+        entries = np.zeros((pipeline.PATHS, 3), dtype=np.int64)
+        entries[:table.shape[1]] = table[min(tag["subframe_index"], table.shape[0] - 1), :, tag["symbol"]]
+        return cleanup.clean(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz)
+    return apply
+
+
+def identity(tag, allocation, bins_real, bins_imag):
+    return bins_real, bins_imag
+
+
+def neighbour_doppler(name, offset, rate):
+    if name.endswith("same"):
+        return offset, rate
+    if name.endswith("zero"):
+        return 0.0, 0.0
+    return -offset, -rate
+
+
+def full_cell(name, offset, rate):
+    """A full-cell case on the host schedule, with UNTRACKED_OFFSET at the neighbours' mid-run offset."""
+    case = common.load(name)
+    changes = {}
+    for user in case.users:
+        f, r = (offset, rate) if user.tracked else neighbour_doppler(name, offset, rate)
+        changes[user.name] = {"doppler_hz": float(f), "rate_hz_per_s": float(r)}
+    f, r = neighbour_doppler(name, offset, rate)
+    register = int(round(f + r * SUBFRAMES * 1e-3 / 2))
+    return common.variant(case, users=changes, schedule="host", subframes=SUBFRAMES,
+                          untracked_offset_hz=register)
+
+
+def tracked_snrs(generated, apply):
+    grid = pipeline.run(generated, cleanup=apply).grid()
+    return {s.user.name: snr.user_snr(grid, s) for s in generated.users if s.user.tracked}
+
+
+def run_one(item):
+    name, offset, rate = item
+    case = full_cell(name, offset, rate) if name in FULL_CELLS or name == "perf_lone" else common.load(name)
+    if name == "perf_lone":
+        case = common.variant(case, untracked_offset_hz=0)
+    quiet = common.variant(case, untracked_offset_hz=0)
+    reference = tracked_snrs(scenario.generate(quiet, doppler=False), identity)
+    generated = scenario.generate(case)
+    without = tracked_snrs(generated, identity)
+    cleaned = tracked_snrs(generated, with_cleanup(generated, case.untracked_offset_hz))
+    return name, offset, rate, case.untracked_offset_hz, reference, without, cleaned
+
+
+def worst(reference, values):
+    losses = {user: reference[user] - value for user, value in values.items()}
+    user = max(losses, key=losses.get)
+    return user, losses[user]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--no-record", action="store_true")
+    args = parser.parse_args()
+
+    items = [(name, None, None) for name in SINGLE_CASES]
+    items += [(name, f, r) for name, f, r in itertools.product(("perf_lone",) + FULL_CELLS, OFFSETS_HZ,
+                                                               RATES_HZ_PER_S)]
+    results = common.parallel_map(run_one, items)
+
+    single, grid_rows = [], []
+    summary = {}
+    for name, offset, rate, register, reference, without, cleaned in results:
+        user_off, loss_off = worst(reference, without)
+        user_on, loss_on = worst(reference, cleaned)
+        verdict = "met" if loss_on <= BAR_DB else "missed"
+        if offset is None:
+            single.append((name, register, user_on, common.fmt(reference[user_on]), common.fmt(loss_off),
+                           common.fmt(loss_on), verdict))
+            continue
+        grid_rows.append((name, offset, rate, register, user_off, common.fmt(loss_off), user_on,
+                          common.fmt(loss_on), verdict))
+        entry = summary.setdefault(name, [0, 0, -np.inf, None, -np.inf])
+        entry[0] += verdict == "met"
+        entry[1] += 1
+        entry[4] = max(entry[4], loss_off)
+        if loss_on > entry[2]:
+            entry[2], entry[3] = loss_on, (user_on, offset, rate)
+
+    single_table = common.table(["case", "UNTRACKED_OFFSET (Hz)", "worst user", "SNR without Doppler (dB)",
+                                 "loss without cleanup (dB)", "loss with cleanup (dB)", "bar 0.5 dB"], single)
+    summary_table = common.table(
+        ["scenario", "rows met", "worst loss without cleanup (dB)", "worst loss with cleanup (dB)", "worst case"],
+        [(name, f"{met} of {count}", common.fmt(off), common.fmt(on), f"{user}, {f} Hz, {r} Hz/s")
+         for name, (met, count, on, (user, f, r), off) in summary.items()])
+    grid_table = common.table(["scenario", "offset (Hz)", "rate (Hz/s)", "UNTRACKED_OFFSET (Hz)",
+                               "worst user without", "loss without (dB)", "worst user with", "loss with (dB)",
+                               "bar 0.5 dB"], grid_rows)
+    print(single_table)
+    print()
+    print(summary_table)
+    if args.no_record:
+        return
+
+    text = f"""
+Each row runs a scene with Doppler through the fixed-point chain twice, with
+the cleanup as the identity and with the cleanup model, and compares every
+tracked user's SNR with the same scene without Doppler (same data, channel
+and noise draws, UNTRACKED_OFFSET 0, where the cleanup does nothing). The
+NCO entries are the host schedule's entries for the true offsets and rates,
+an ideal loop, so the cleanup is judged alone. The SNR is the
+specification's measure over all {SUBFRAMES} subframes at 20 dB per RE, and
+each row lists its worst tracked user. UNTRACKED_OFFSET is set to the
+untracked neighbours' offset at the middle of the run. The lone user has no
+neighbours and runs with UNTRACKED_OFFSET 0, so its edges are cleaned
+against empty PRBs at the full relative offset, which shows what an unused
+untracked region costs.
+
+Single cases:
+
+{single_table}
+
+Full cells and the lone user, worst row of each over the 15 offset and rate
+pairs:
+
+{summary_table}
+
+Every row:
+
+{grid_table}
+"""
+    common.write_record("cleanup_snr", "SNR loss with and without the cleanup", text)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,743 @@
+// Loop engine datapath, which updates the five users one after the other at each DMRS symbol.
+//
+// Each user's state is read from block RAM, propagated over the 0.5 ms
+// interval, measured when its mailbox allows it, filtered and written back,
+// and its seven schedule entries go into the schedule buffer before the
+// buffer is handed to the local side. All products go through one serial
+// multiplier, the discriminator through one serial divider and the pair angle
+// through one CORDIC, so the engine stays small and no step is long.
+module loop_core (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic               start,
+    input  logic               clear,
+    output logic               busy,
+
+    output logic [2:0]         user,
+    input  logic [3:0]         round_symbol,
+    input  logic               round_stale,
+    input  logic               user_ok,
+    input  logic               user_tracked,
+    input  logic               user_new,
+    input  logic [6:0]         user_first_prb,
+    input  logic [6:0]         user_prb_count,
+    input  logic signed [55:0] user_numerator,
+    input  logic signed [57:0] user_denominator,
+
+    output logic [7:0]         z_address,
+    input  logic [35:0]        z_data,
+
+    output logic               entry_write,
+    output logic [7:0]         entry_address,
+    output logic [35:0]        entry_data,
+    output logic               send,
+    output logic               send_lock,
+    input  logic               send_busy
+);
+
+    localparam logic signed [61:0] RANGE_LIMIT = 62'sd295548725546188;
+    localparam logic [26:0] K1 = 27'd1118481;
+    localparam logic [26:0] K2 = 27'd9321;
+    localparam logic [26:0] INTERVAL = 27'd15360;
+    localparam logic [26:0] INTERVAL_RAMP = 27'd117957120;
+    localparam logic [26:0] LONG_RAMP = 27'd2436528;
+    localparam logic [26:0] SHORT_RAMP = 27'd2401336;
+    localparam logic [26:0] CENTRE_RAMP = 27'd523776;
+    localparam logic [26:0] FIRST_OFFSET = 27'd5552;
+
+    typedef enum logic [5:0] {
+        IDLE, CLEAR, LOAD, BEGIN_USER,
+        ADVANCE_PHASE, ADVANCE_RATE, ADVANCE_FREQUENCY, ADVANCE_END,
+        PASS, DRAIN, READING, AVERAGE, PAIR_CHECK,
+        ANGLE, RESIDUAL, PREDICTION, BRANCH, BRANCH_CLAMP, GAIN,
+        FREQUENCY_GAIN, FREQUENCY_GAP, RATE_STEP, RATE_END, WATCH, LOCK,
+        REFERENCE, TABLE_LONG, TABLE_SHORT, TABLE_CENTRE, TABLE_START,
+        ENTRY_LIMIT, ENTRY_PHASE, ENTRY_THETA, ENTRY_CENTRE, ENTRY_NEXT, ENTRY_END,
+        STORE, SEND, NEXT_USER
+    } step_t;
+    step_t step;
+
+    // user state
+    logic signed [39:0] frequency;
+    logic signed [15:0] rate;
+    logic [47:0]        theta;
+    logic signed [57:0] predicted;
+    logic [47:0]        phase_next;
+    logic signed [40:0] frequency_next;
+    logic [47:0]        phase_ref;
+    logic [3:0]         gap;
+    logic signed [19:0] average;
+    logic               locked;
+    logic [1:0]         count;
+    logic [2:0]         miss;
+    logic               reference_valid;
+    logic               record_valid;
+    logic               average_valid;
+    logic [6:0]         reference_first;
+    logic [6:0]         reference_count;
+
+    logic [345:0] state_bits, state_loaded;
+
+    assign state_bits = {frequency, rate, theta, predicted, phase_next, frequency_next, phase_ref, gap,
+                         average, locked, count, miss, reference_valid, record_valid, average_valid,
+                         reference_first, reference_count};
+
+    // Users whose bit is clear read as all zero, so a reset needs no RAM sweep.
+    logic [4:0] user_valid;
+
+    // state RAM, ten words per user
+    (* ram_style = "block" *)
+    logic [35:0] state_ram [128];
+    logic [3:0]  word;
+    logic [35:0] state_read_data, state_write_data;
+
+    always_ff @(posedge clk) begin
+        if (step == STORE)
+            state_ram[{user, word}] <= state_write_data;
+        state_read_data <= state_ram[{user, word}];
+    end
+
+    // The resets act while the state is read. The engine's own reset and an
+    // untracked user clear everything, and a new user everything but the
+    // record of what the NCO does.
+    wire keep_record = user_valid[user] && user_tracked;
+    wire keep_loop = keep_record && !(round_symbol == 4'd3 && user_new && !round_stale);
+
+    logic [345:0] keep;
+    logic [35:0]  loaded_word;
+
+    assign keep = {{56{keep_loop}}, {48{keep_record}}, {58{keep_loop}}, {89{keep_record}},
+                   {79{keep_loop}}, keep_record, {15{keep_loop}}};
+
+    always_comb begin
+        state_loaded = state_bits;
+        state_write_data = state_bits[35:0];
+        loaded_word = state_read_data;
+        case (word)
+            4'd1: state_loaded[35:0] = loaded_word & keep[35:0];
+            4'd2: state_loaded[71:36] = loaded_word & keep[71:36];
+            4'd3: state_loaded[107:72] = loaded_word & keep[107:72];
+            4'd4: state_loaded[143:108] = loaded_word & keep[143:108];
+            4'd5: state_loaded[179:144] = loaded_word & keep[179:144];
+            4'd6: state_loaded[215:180] = loaded_word & keep[215:180];
+            4'd7: state_loaded[251:216] = loaded_word & keep[251:216];
+            4'd8: state_loaded[287:252] = loaded_word & keep[287:252];
+            4'd9: state_loaded[323:288] = loaded_word & keep[323:288];
+            4'd10: state_loaded[345:324] = loaded_word[21:0] & keep[345:324];
+            default: ;
+        endcase
+        case (word)
+            4'd1: state_write_data = state_bits[71:36];
+            4'd2: state_write_data = state_bits[107:72];
+            4'd3: state_write_data = state_bits[143:108];
+            4'd4: state_write_data = state_bits[179:144];
+            4'd5: state_write_data = state_bits[215:180];
+            4'd6: state_write_data = state_bits[251:216];
+            4'd7: state_write_data = state_bits[287:252];
+            4'd8: state_write_data = state_bits[323:288];
+            4'd9: state_write_data = {14'd0, state_bits[345:324]};
+            default: ;
+        endcase
+    end
+
+    // reference RAM, Z of each user's reference DMRS by absolute PRB
+    (* ram_style = "block" *)
+    logic [35:0] reference_ram [1024];
+    logic [9:0]  reference_base;
+    logic [35:0] reference_read_data;
+
+    always_comb
+        case (user)
+            3'd0: reference_base = 10'd0;
+            3'd1: reference_base = 10'd200;
+            3'd2: reference_base = 10'd400;
+            3'd3: reference_base = 10'd600;
+            default: reference_base = 10'd800;
+        endcase
+
+    // shared units
+    logic               multiply_start;
+    logic signed [63:0] multiply_addend, multiply_multiplicand;
+    logic [26:0]        multiply_multiplier;
+    logic               multiply_busy;
+    logic signed [63:0] product;
+
+    loop_multiply multiply (
+        .clk         (clk),
+        .rst         (rst),
+        .start       (multiply_start),
+        .addend      (multiply_addend),
+        .multiplicand(multiply_multiplicand),
+        .multiplier  (multiply_multiplier),
+        .busy        (multiply_busy),
+        .result      (product)
+    );
+
+    logic               divide_start, divide_busy, reading_valid;
+    logic signed [18:0] reading;
+
+    loop_divider divider (
+        .clk        (clk),
+        .rst        (rst),
+        .start      (divide_start),
+        .numerator  (user_numerator),
+        .denominator(user_denominator),
+        .busy       (divide_busy),
+        .valid      (reading_valid),
+        .reading    (reading)
+    );
+
+    logic               cordic_start, cordic_busy;
+    logic signed [43:0] pair_real, pair_imag;
+    logic [15:0]        psi;
+
+    loop_cordic cordic (
+        .clk      (clk),
+        .rst      (rst),
+        .start    (cordic_start),
+        .real_part(pair_real),
+        .imag_part(pair_imag),
+        .busy     (cordic_busy),
+        .angle    (psi)
+    );
+
+    // Saturation only has to look at the bits above the target width.
+    function automatic logic signed [39:0] saturate_40(input logic signed [63:0] value);
+        if (value[63:39] == '0 || value[63:39] == '1)
+            return value[39:0];
+        return value[63] ? 40'sh8000000000 : 40'sh7FFFFFFFFF;
+    endfunction
+
+    function automatic logic signed [35:0] saturate_36(input logic signed [45:0] value);
+        if (value[45:35] == '0 || value[45:35] == '1)
+            return value[35:0];
+        return value[45] ? 36'sh800000000 : 36'sh7FFFFFFFF;
+    endfunction
+
+    function automatic logic signed [19:0] saturate_20(input logic signed [24:0] value);
+        if (value[24:19] == '0 || value[24:19] == '1)
+            return value[19:0];
+        return value[24] ? 20'sh80000 : 20'sh7FFFF;
+    endfunction
+
+    function automatic logic signed [15:0] saturate_16(input logic signed [20:0] value);
+        if (value[20:15] == '0 || value[20:15] == '1)
+            return value[15:0];
+        return value[20] ? 16'sh8000 : 16'sh7FFF;
+    endfunction
+
+    function automatic logic [26:0] gap_reciprocal(input logic [3:0] g);
+        case (g)
+            4'd1: return 27'd4096;
+            4'd2: return 27'd2048;
+            4'd3: return 27'd1365;
+            4'd4: return 27'd1024;
+            4'd5: return 27'd819;
+            4'd6: return 27'd683;
+            4'd7: return 27'd585;
+            default: return 27'd512;
+        endcase
+    endfunction
+
+    // per-user working registers
+    logic               measure, pair_enable, overlap_seen, watch_miss;
+    logic [47:0]        phase_difference;
+    logic signed [47:0] residual;
+    logic signed [59:0] advance;
+    logic signed [13:0] nearest, low_branch, high_branch, branch;
+    logic signed [35:0] error_32;
+    logic signed [37:0] ramp_long, ramp_short;
+    logic signed [35:0] ramp_centre;
+    logic signed [40:0] ramp_frequency;
+    logic signed [39:0] entry_frequency;
+    logic [2:0]         entry;
+    logic [1:0]         entry_word;
+
+    wire [26:0] body_length = (entry == 3'd0) ? 27'd2208 : 27'd2192;
+    wire        rate_update = locked && gap == 4'd1;
+
+    // products, issued when the multiplier is free
+    always_comb begin
+        multiply_start = 1'b0;
+        multiply_addend = '0;
+        multiply_multiplicand = 64'(rate);
+        multiply_multiplier = '0;
+        case (step)
+            ADVANCE_PHASE: begin
+                multiply_start = 1'b1;
+                multiply_addend = 64'(predicted);
+                multiply_multiplicand = 64'(frequency);
+                multiply_multiplier = INTERVAL;
+            end
+            ADVANCE_RATE: begin
+                multiply_start = !multiply_busy;
+                multiply_addend = product;
+                multiply_multiplier = INTERVAL_RAMP;
+            end
+            ADVANCE_FREQUENCY: begin
+                multiply_start = !multiply_busy;
+                multiply_addend = 64'(frequency);
+                multiply_multiplier = INTERVAL;
+            end
+            READING: begin
+                multiply_start = reading_valid;
+                multiply_addend = {32'(reading), 32'h8000_0000};
+                multiply_multiplicand = 64'(frequency_next);
+                multiply_multiplier = INTERVAL;
+            end
+            FREQUENCY_GAIN: begin
+                multiply_start = 1'b1;
+                multiply_addend = 64'sd1 <<< 19;
+                multiply_multiplicand = 64'(error_32);
+                multiply_multiplier = locked ? K1 : K1 << 2;
+            end
+            FREQUENCY_GAP: begin
+                multiply_start = !multiply_busy;
+                multiply_addend = 64'sd1 <<< 11;
+                multiply_multiplicand = product >>> 20;
+                multiply_multiplier = gap_reciprocal(gap);
+            end
+            RATE_STEP: begin
+                multiply_start = !multiply_busy;
+                multiply_addend = 64'sd1 <<< 29;
+                multiply_multiplicand = 64'(error_32);
+                multiply_multiplier = rate_update ? K2 : 27'd0;
+            end
+            RATE_END: begin
+                multiply_start = !multiply_busy;
+                multiply_multiplicand = 64'(average);
+                multiply_multiplier = 27'(gap);
+            end
+            TABLE_LONG: begin
+                multiply_start = !multiply_busy;
+                multiply_multiplier = LONG_RAMP;
+            end
+            TABLE_SHORT: begin
+                multiply_start = !multiply_busy;
+                multiply_multiplier = SHORT_RAMP;
+            end
+            TABLE_CENTRE: begin
+                multiply_start = !multiply_busy;
+                multiply_multiplier = CENTRE_RAMP;
+            end
+            TABLE_START: begin
+                multiply_start = !multiply_busy;
+                multiply_addend = 64'(frequency);
+                multiply_multiplier = FIRST_OFFSET;
+            end
+            ENTRY_PHASE: begin
+                multiply_start = 1'b1;
+                multiply_addend = 64'(theta);
+                multiply_multiplicand = 64'(entry_frequency);
+                multiply_multiplier = body_length;
+            end
+            ENTRY_CENTRE: begin
+                multiply_start = entry != 3'd6;
+                multiply_addend = 64'(ramp_frequency);
+                multiply_multiplier = body_length;
+            end
+            default: ;
+        endcase
+    end
+
+    // DMRS pass pipeline
+    logic [7:0]         pass_index, pass_last;
+    logic [7:0]         pass_address;
+    logic [3:0]         pipe_valid, pipe_overlap;
+    logic [7:0]         pipe_address [2];
+    logic signed [17:0] new_real, new_imag, old_real, old_imag;
+    logic signed [35:0] product_rr, product_ii, product_ir, product_ri;
+    logic signed [36:0] term_real, term_imag;
+
+    assign pass_address = {user_first_prb, 1'b0} + pass_index;
+    assign z_address = pass_address;
+
+    wire [6:0] pass_prb = pass_address[7:1];
+    wire       pass_in_reference = pair_enable && pass_prb >= reference_first
+                                   && {1'b0, pass_prb} < {1'b0, reference_first} + {1'b0, reference_count};
+
+    always_ff @(posedge clk) begin
+        if (pipe_valid[1])
+            reference_ram[reference_base + {2'd0, pipe_address[1]}] <= {new_real, new_imag};
+        reference_read_data <= reference_ram[reference_base + {2'd0, pass_address}];
+    end
+
+    always_ff @(posedge clk) begin
+        pipe_valid <= {pipe_valid[2:0], step == PASS};
+        pipe_overlap <= {pipe_overlap[2:0], pass_in_reference};
+        pipe_address[0] <= pass_address;
+        pipe_address[1] <= pipe_address[0];
+
+        // Z of this DMRS and of the reference
+        new_real <= z_data[35:18];
+        new_imag <= z_data[17:0];
+        old_real <= reference_read_data[35:18];
+        old_imag <= reference_read_data[17:0];
+
+        // Z[n] conj(Z[n-1])
+        product_rr <= new_real * old_real;
+        product_ii <= new_imag * old_imag;
+        product_ir <= new_imag * old_real;
+        product_ri <= new_real * old_imag;
+
+        term_real <= 37'(product_rr) + 37'(product_ii);
+        term_imag <= 37'(product_ir) - 37'(product_ri);
+
+        if (step == ADVANCE_END) begin
+            pair_real <= '0;
+            pair_imag <= '0;
+            overlap_seen <= 1'b0;
+        end else if (pipe_valid[3] && pipe_overlap[3]) begin
+            pair_real <= pair_real + 44'(term_real);
+            pair_imag <= pair_imag + 44'(term_imag);
+            overlap_seen <= 1'b1;
+        end
+    end
+
+    // schedule buffer address {user, entry, word}
+    assign entry_address = {user, entry, entry_word};
+
+    // branch arithmetic
+    wire signed [61:0] advance_wide = 62'(advance);
+    wire signed [61:0] nearest_wide = ((62'(average) + 62'sd32768) <<< 32) - advance_wide;
+    wire signed [61:0] low_wide = RANGE_LIMIT + advance_wide;
+    wire signed [61:0] high_wide = RANGE_LIMIT - advance_wide;
+    wire signed [13:0] nearest_above_low = (nearest > low_branch) ? nearest : low_branch;
+
+    // A g 2^32 - (Π + w) against ±0.75 turn
+    wire signed [61:0] watch_difference = 62'(product <<< 32) - advance_wide;
+    wire watch_high = !watch_difference[61]
+                      && (watch_difference[60:48] != '0 || (&watch_difference[47:46] && watch_difference[45:0] != '0));
+    wire watch_low = watch_difference[61] && (watch_difference[60:48] != '1 || watch_difference[47:46] == 2'b00);
+
+    // e32 = sat(round(e / 2^16)) with e = w + b 2^48, whose low 48 bits are w
+    wire signed [32:0] residual_rounded = 33'((49'(residual) + 49'sd32768) >>> 16);
+    wire signed [45:0] error_wide = 46'(residual_rounded) + (46'(branch) <<< 32);
+
+    wire signed [40:0] frequency_step = 41'(frequency) + 41'(product >>> 12);
+
+    wire signed [24:0] average_step = 25'(product >>> 32) - 25'(average) + 25'sd2;
+    wire signed [24:0] average_next = 25'(average) + (average_step >>> 2);
+
+    always_ff @(posedge clk) begin
+        divide_start <= 1'b0;
+        cordic_start <= 1'b0;
+        entry_write <= 1'b0;
+        send <= 1'b0;
+
+        case (step)
+            IDLE: begin
+                user <= 3'd0;
+                word <= 4'd0;
+                if (clear)
+                    step <= CLEAR;
+                else if (start)
+                    step <= LOAD;
+            end
+
+            // every user back to its reset state
+            CLEAR: begin
+                user_valid <= '0;
+                step <= IDLE;
+            end
+
+            LOAD: begin
+                word <= word + 4'd1;
+                {frequency, rate, theta, predicted, phase_next, frequency_next, phase_ref, gap, average, locked,
+                 count, miss, reference_valid, record_valid, average_valid, reference_first,
+                 reference_count} <= state_loaded;
+                if (word == 4'd10)
+                    step <= BEGIN_USER;
+            end
+
+            BEGIN_USER: begin
+                measure <= record_valid && user_tracked && user_ok && !round_stale && user_prb_count != 7'd0;
+                step <= step_t'(user_tracked ? ADVANCE_PHASE : TABLE_LONG);
+            end
+
+            // Π += F T + R T (T - 1) / 2, F += R T
+            ADVANCE_PHASE:
+                step <= ADVANCE_RATE;
+
+            ADVANCE_RATE:
+                if (!multiply_busy)
+                    step <= ADVANCE_FREQUENCY;
+
+            ADVANCE_FREQUENCY:
+                if (!multiply_busy) begin
+                    predicted <= product[57:0];
+                    step <= ADVANCE_END;
+                end
+
+            ADVANCE_END:
+                if (!multiply_busy) begin
+                    frequency <= saturate_40(product);
+                    gap <= (gap == 4'd15) ? 4'd15 : gap + 4'd1;
+                    if (gap >= 4'd8 && locked) begin
+                        locked <= 1'b0;
+                        count <= 2'd0;
+                        miss <= 3'd0;
+                    end
+                    pair_enable <= reference_valid && gap <= 4'd7 && (locked || gap == 4'd0);
+                    pass_index <= 8'd0;
+                    pass_last <= {user_prb_count, 1'b0} - 8'd1;
+                    if (measure) begin
+                        divide_start <= 1'b1;
+                        step <= PASS;
+                    end else begin
+                        step <= TABLE_LONG;
+                    end
+                end
+
+            // pair and store every PRB and antenna of this DMRS
+            PASS: begin
+                pass_index <= pass_index + 8'd1;
+                if (pass_index == pass_last)
+                    step <= DRAIN;
+            end
+
+            DRAIN:
+                if (pipe_valid == '0 && !divide_busy && !divide_start)
+                    step <= READING;
+
+            // discriminator average, A += round((a - A) / 4)
+            READING:
+                step <= step_t'(reading_valid ? AVERAGE : PAIR_CHECK);
+
+            AVERAGE:
+                if (!multiply_busy) begin
+                    average <= average_valid ? saturate_20(average_next) : saturate_20(25'(product >>> 32));
+                    average_valid <= 1'b1;
+                    step <= PAIR_CHECK;
+                end
+
+            PAIR_CHECK:
+                if (overlap_seen && (pair_real != '0 || pair_imag != '0)) begin
+                    cordic_start <= 1'b1;
+                    step <= ANGLE;
+                end else begin
+                    step <= REFERENCE;
+                end
+
+            // w = wrap(Φ(t) - Φ_ref - Π + ψ 2^32)
+            ANGLE: begin
+                phase_difference <= phase_next - phase_ref - predicted[47:0];
+                if (!cordic_busy && !cordic_start)
+                    step <= RESIDUAL;
+            end
+
+            RESIDUAL: begin
+                residual <= {phase_difference[47:32] + psi, phase_difference[31:0]};
+                step <= PREDICTION;
+            end
+
+            PREDICTION: begin
+                advance <= 60'(predicted) + 60'(residual);
+                step <= BRANCH;
+            end
+
+            // branch nearest to the discriminator average, within ±1.05 turn
+            BRANCH: begin
+                nearest <= 14'(nearest_wide >>> 48);
+                low_branch <= -14'(low_wide >>> 48);
+                high_branch <= 14'(high_wide >>> 48);
+                step <= BRANCH_CLAMP;
+            end
+
+            BRANCH_CLAMP: begin
+                if (locked || !average_valid)
+                    branch <= '0;
+                else if (nearest_above_low > high_branch)
+                    branch <= high_branch;
+                else
+                    branch <= nearest_above_low;
+                step <= GAIN;
+            end
+
+            // F += round(round(e32 K1 / 2^20) ρ_g / 2^12), R += round(e32 K2 / 2^30)
+            GAIN: begin
+                error_32 <= saturate_36(error_wide);
+                step <= FREQUENCY_GAIN;
+            end
+
+            FREQUENCY_GAIN:
+                step <= FREQUENCY_GAP;
+
+            FREQUENCY_GAP:
+                if (!multiply_busy)
+                    step <= RATE_STEP;
+
+            RATE_STEP:
+                if (!multiply_busy) begin
+                    frequency <= saturate_40(64'(frequency_step));
+                    step <= RATE_END;
+                end
+
+            RATE_END:
+                if (!multiply_busy) begin
+                    if (rate_update)
+                        rate <= saturate_16(21'(rate) + 21'(product >>> 30));
+                    step <= WATCH;
+                end
+
+            WATCH:
+                if (!multiply_busy) begin
+                    watch_miss <= watch_high || watch_low;
+                    step <= LOCK;
+                end
+
+            LOCK: begin
+                if (locked) begin
+                    if (average_valid && watch_miss) begin
+                        if (miss == 3'd3) begin
+                            locked <= 1'b0;
+                            count <= 2'd0;
+                            miss <= 3'd0;
+                        end else begin
+                            miss <= miss + 3'd1;
+                        end
+                    end else begin
+                        miss <= 3'd0;
+                    end
+                end else if (branch != 14'sd0) begin
+                    count <= 2'd0;
+                end else if (count == 2'd2) begin
+                    count <= 2'd3;
+                    locked <= 1'b1;
+                    miss <= 3'd0;
+                end else begin
+                    count <= count + 2'd1;
+                end
+                step <= REFERENCE;
+            end
+
+            // this DMRS becomes the reference
+            REFERENCE: begin
+                reference_first <= user_first_prb;
+                reference_count <= user_prb_count;
+                reference_valid <= 1'b1;
+                phase_ref <= phase_next;
+                predicted <= '0;
+                gap <= 4'd0;
+                step <= TABLE_LONG;
+            end
+
+            // R L (L - 1) / 2 for both body lengths, R 1024 * 1023 / 2 and F + R Δ
+            TABLE_LONG:
+                if (!multiply_busy)
+                    step <= TABLE_SHORT;
+
+            TABLE_SHORT:
+                if (!multiply_busy) begin
+                    ramp_long <= 38'(product);
+                    step <= TABLE_CENTRE;
+                end
+
+            TABLE_CENTRE:
+                if (!multiply_busy) begin
+                    ramp_short <= 38'(product);
+                    step <= TABLE_START;
+                end
+
+            TABLE_START:
+                if (!multiply_busy) begin
+                    ramp_centre <= 36'(product);
+                    entry <= 3'd0;
+                    step <= ENTRY_LIMIT;
+                end
+
+            // F_t = sat(F + R Δ_t)
+            ENTRY_LIMIT:
+                if (!multiply_busy) begin
+                    ramp_frequency <= 41'(product);
+                    entry_frequency <= saturate_40(product);
+                    step <= ENTRY_PHASE;
+                end
+
+            // entry words, then Θ += F_t L_t + R L_t (L_t - 1) / 2
+            ENTRY_PHASE: begin
+                entry_write <= 1'b1;
+                entry_word <= 2'd0;
+                entry_data <= {4'd0, theta[47:16]};
+                step <= ENTRY_THETA;
+            end
+
+            ENTRY_THETA: begin
+                if (entry_word == 2'd0) begin
+                    entry_write <= 1'b1;
+                    entry_word <= 2'd1;
+                    entry_data <= 36'(entry_frequency[35:0]);
+                end else if (entry_word == 2'd1) begin
+                    entry_write <= 1'b1;
+                    entry_word <= 2'd2;
+                    entry_data <= {16'd0, rate, entry_frequency[39:36]};
+                end else if (!multiply_busy) begin
+                    step <= ENTRY_CENTRE;
+                end
+            end
+
+            // Φ_next and F_next from the entry of s + 7
+            ENTRY_CENTRE: begin
+                if (entry == 3'd4) begin
+                    phase_next <= {theta[47:16], 16'd0} + (48'(entry_frequency) <<< 10) + 48'(ramp_centre);
+                    frequency_next <= 41'(entry_frequency) + (41'(rate) <<< 10);
+                end
+                theta <= 48'(product) + 48'((entry == 3'd0) ? ramp_long : ramp_short);
+                step <= ENTRY_NEXT;
+            end
+
+            ENTRY_NEXT: begin
+                entry <= entry + 3'd1;
+                step <= step_t'((entry == 3'd6) ? ENTRY_END : ENTRY_LIMIT);
+            end
+
+            ENTRY_END: begin
+                record_valid <= 1'b1;
+                word <= 4'd0;
+                step <= STORE;
+            end
+
+            STORE: begin
+                word <= word + 4'd1;
+                if (word == 4'd9) begin
+                    user_valid[user] <= 1'b1;
+                    step <= SEND;
+                end
+            end
+
+            SEND:
+                if (!send_busy) begin
+                    send <= 1'b1;
+                    send_lock <= locked;
+                    step <= NEXT_USER;
+                end
+
+            NEXT_USER: begin
+                word <= 4'd0;
+                if (user == 3'd4) begin
+                    step <= IDLE;
+                end else begin
+                    user <= user + 3'd1;
+                    step <= LOAD;
+                end
+            end
+
+            default:
+                step <= IDLE;
+        endcase
+
+        if (rst) begin
+            step <= IDLE;
+            user <= 3'd0;
+            user_valid <= '0;
+            divide_start <= 1'b0;
+            cordic_start <= 1'b0;
+            entry_write <= 1'b0;
+            send <= 1'b0;
+        end
+    end
+
+    assign busy = step != IDLE;
+
+endmodule

@@ -1,0 +1,230 @@
+// Local side of the loop engine's schedule mailbox.
+//
+// Each transfer from the loop domain carries one user's seven entries in the
+// schedule buffer. We copy them into the NCO schedule port, keep the lock flag
+// of every user and symbol, put the column of a symbol on lock_flags at its
+// body sample 0, and flag a symbol whose entries from the last DMRS had not all
+// reached the NCO units by then.
+module loop_schedule_port #(
+    parameter int PORT_DELAY = 1
+) (
+    input  logic        local_clk,
+    input  logic        rst,
+
+    input  logic        host_schedule,
+    input  logic        loop_reset_request,
+
+    input  logic        smp_valid,
+    input  logic [10:0] smp_index,
+    input  logic [3:0]  smp_symbol,
+    input  logic [3:0]  smp_subframe,
+
+    input  logic        transfer_toggle,
+    output logic        transfer_acknowledge,
+    input  logic [2:0]  transfer_user,
+    input  logic [7:0]  transfer_tag,
+    input  logic        transfer_lock,
+
+    output logic [7:0]  buffer_address,
+    input  logic [35:0] buffer_data,
+
+    output logic        loop_sched_we,
+    output logic [2:0]  loop_sched_path,
+    output logic [3:0]  loop_sched_symbol,
+    output logic [87:0] loop_sched_data,
+
+    output logic [4:0]  lock_flags,
+    output logic        late_schedule,
+    output logic        late_schedule_pulse
+);
+
+    // A transfer still crossing when a loop reset is requested comes from
+    // the engine as it was before the reset, so it is dropped, and so is
+    // anything arriving for a few clocks after the request. The request and
+    // the reset stop the write port at once, the rest acts a clock later.
+    logic [3:0] discard_hold;
+    logic       discard, discard_late;
+
+    always_ff @(posedge local_clk) begin
+        if (rst || loop_reset_request)
+            discard_hold <= 4'd15;
+        else if (discard_hold != 4'd0)
+            discard_hold <= discard_hold - 4'd1;
+        discard_late <= rst || loop_reset_request || discard_hold != 4'd0;
+    end
+
+    assign discard = rst || loop_reset_request || discard_late;
+
+    // transfer receiver
+    logic pulse, seen;
+
+    toggle_sync transfer_sync (
+        .clk   (local_clk),
+        .rst   (discard),
+        .toggle(transfer_toggle),
+        .pulse (pulse),
+        .seen  (seen)
+    );
+
+    // entry copy, three buffer words per entry
+    logic       copying, data_valid, entry_ready, entry_last;
+    logic [2:0] held_user, entry, data_entry;
+    logic [1:0] word, data_word;
+    logic [7:0] held_tag;
+    logic       held_lock;
+    logic [31:0] phase;
+    logic [35:0] frequency_low;
+
+    assign buffer_address = {held_user, entry, word};
+
+    // The acknowledge waits for the copy, so the engine never hands over a
+    // second user while the first is still being read.
+    always_ff @(posedge local_clk)
+        if (discard || (!copying && !pulse))
+            transfer_acknowledge <= seen;
+
+    wire [3:0] dmrs_symbol = held_tag[3:0];
+    wire [3:0] first_symbol = dmrs_symbol + 4'd3;
+
+    function automatic logic [3:0] symbol_after(input logic [3:0] first, input logic [2:0] k);
+        logic [4:0] t;
+        t = {1'b0, first} + {2'd0, k};
+        return (t >= 5'd14) ? 4'(t - 5'd14) : t[3:0];
+    endfunction
+
+    always_ff @(posedge local_clk) begin
+        entry_ready <= 1'b0;
+        entry_last <= 1'b0;
+        data_valid <= copying;
+        data_entry <= entry;
+        data_word <= word;
+
+        if (pulse) begin
+            copying <= 1'b1;
+            held_user <= transfer_user;
+            held_tag <= transfer_tag;
+            held_lock <= transfer_lock;
+            entry <= 3'd0;
+            word <= 2'd0;
+        end else if (copying) begin
+            if (word == 2'd2) begin
+                word <= 2'd0;
+                entry <= entry + 3'd1;
+                if (entry == 3'd6)
+                    copying <= 1'b0;
+            end else begin
+                word <= word + 2'd1;
+            end
+        end
+
+        if (data_valid) begin
+            case (data_word)
+                2'd0: phase <= buffer_data[31:0];
+                2'd1: frequency_low <= buffer_data;
+                default: begin
+                    loop_sched_data <= {buffer_data[19:4], buffer_data[3:0], frequency_low, phase};
+                    loop_sched_path <= held_user;
+                    loop_sched_symbol <= symbol_after(first_symbol, data_entry);
+                    entry_ready <= 1'b1;
+                    entry_last <= data_entry == 3'd6;
+                end
+            endcase
+        end
+
+        if (discard) begin
+            copying <= 1'b0;
+            data_valid <= 1'b0;
+            entry_ready <= 1'b0;
+            entry_last <= 1'b0;
+        end
+    end
+
+    assign loop_sched_we = entry_ready && !host_schedule && !discard;
+
+    // lock flags of every user and symbol, written a clock after the entry
+    logic [13:0] lock_table [5];
+    logic        lock_write, lock_clear;
+    logic [2:0]  lock_path;
+    logic [3:0]  lock_symbol;
+
+    always_ff @(posedge local_clk) begin
+        lock_write <= loop_sched_we;
+        lock_path <= loop_sched_path;
+        lock_symbol <= loop_sched_symbol;
+        lock_clear <= discard || host_schedule;
+        if (lock_clear) begin
+            for (int u = 0; u < 5; u++)
+                lock_table[u] <= '0;
+        end else if (lock_write) begin
+            lock_table[lock_path][lock_symbol] <= held_lock;
+        end
+    end
+
+    // expected updates, one slot for each DMRS symbol of the subframe
+    wire body_start = smp_valid && smp_index == 11'd0;
+    wire dmrs_end = smp_valid && smp_index == 11'd2047 && (smp_symbol == 4'd3 || smp_symbol == 4'd10);
+
+    logic [1:0]       expect_valid;
+    logic [1:0][3:0]  expect_subframe;
+    logic [1:0][4:0]  delivered;
+    logic [1:0]       complete [PORT_DELAY + 1];
+
+    // A DMRS symbol that ends in host schedule mode expects no update.
+    always_ff @(posedge local_clk) begin
+        if (dmrs_end && !host_schedule) begin
+            expect_valid[smp_symbol == 4'd10] <= 1'b1;
+            expect_subframe[smp_symbol == 4'd10] <= smp_subframe;
+            delivered[smp_symbol == 4'd10] <= '0;
+        end
+        if (entry_last && !host_schedule) begin
+            if (expect_valid[0] && held_tag == {expect_subframe[0], 4'd3})
+                delivered[0][loop_sched_path] <= 1'b1;
+            if (expect_valid[1] && held_tag == {expect_subframe[1], 4'd10})
+                delivered[1][loop_sched_path] <= 1'b1;
+        end
+        if (discard) begin
+            expect_valid <= '0;
+            delivered <= '0;
+        end
+    end
+
+    // An entry written on clock k reaches the NCO units PORT_DELAY clocks
+    // later and is only used from the clock after that, so the check looks
+    // at completion PORT_DELAY clocks late.
+    always_ff @(posedge local_clk) begin
+        complete[0] <= {&delivered[1], &delivered[0]};
+        for (int d = 1; d <= PORT_DELAY; d++)
+            complete[d] <= complete[d - 1];
+    end
+
+    // late check and lock flags at body sample 0
+    logic       check_slot;
+    logic [3:0] wanted_subframe;
+
+    always_comb begin
+        check_slot = !(smp_symbol >= 4'd6 && smp_symbol <= 4'd12);
+        if (smp_symbol <= 4'd5)
+            wanted_subframe = (smp_subframe == 4'd0) ? 4'd9 : smp_subframe - 4'd1;
+        else
+            wanted_subframe = smp_subframe;
+    end
+
+    wire late = expect_valid[check_slot] && expect_subframe[check_slot] == wanted_subframe
+                && !complete[PORT_DELAY][check_slot] && !host_schedule && !discard;
+
+    always_ff @(posedge local_clk) begin
+        late_schedule_pulse <= 1'b0;
+        if (body_start) begin
+            late_schedule <= late;
+            late_schedule_pulse <= late;
+            for (int u = 0; u < 5; u++)
+                lock_flags[u] <= lock_table[u][smp_symbol];
+        end
+        if (rst) begin
+            late_schedule <= 1'b0;
+            late_schedule_pulse <= 1'b0;
+            lock_flags <= '0;
+        end
+    end
+
+endmodule

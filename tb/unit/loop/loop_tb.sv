@@ -1,0 +1,345 @@
+// Loop engine testbench, replaying model mailboxes and recording what comes out
+`timescale 1ps / 1ps
+// verilator lint_off UNUSEDSIGNAL
+
+module loop_tb;
+
+    // The loop clock runs 2 ps slow against twice the local period, so the
+    // phase between the two clocks walks through every value during the run.
+    localparam int LOCAL_HALF = 4069;
+    localparam int LOOP_HALF = 8139;
+
+    logic local_clk = 1'b0;
+    logic loop_clk = 1'b0;
+
+    always #(LOCAL_HALF) local_clk = !local_clk;
+    always #(LOOP_HALF) loop_clk = !loop_clk;
+
+    string vectors;
+    int trace;
+
+    // resets as the clocking block makes them
+    logic local_rst = 1'b1;
+    logic loop_reset_request = 1'b0;
+    logic loop_rst;
+
+    reset_sync loop_reset (
+        .clk (loop_clk),
+        .arst(local_rst || loop_reset_request),
+        .rst (loop_rst)
+    );
+
+    // estimator mailboxes
+    logic [2:0]        mb_toggle = '0;
+    logic [2:0][10:0]  mb_tag = '0;
+    logic [2:0]        mb_ok = '0;
+    logic [4:0][55:0]  mb_num = '0;
+    logic [4:0][57:0]  mb_den = '0;
+    logic [4:0][6:0]   mb_first_prb = '0;
+    logic [4:0][6:0]   mb_prb_count = '0;
+    logic [4:0][1:0]   mb_user_flags = '0;
+    logic [2:0][7:0]   mb_rd_addr;
+    logic [2:0][35:0]  mb_rd_data;
+    logic [35:0]       z_ram [3][256];
+
+    for (genvar u = 0; u < 3; u++) begin : unit_ram
+        always_ff @(posedge loop_clk)
+            mb_rd_data[u] <= z_ram[u][mb_rd_addr[u]];
+    end
+
+    // local side
+    logic        host_schedule = 1'b0;
+    logic        smp_valid = 1'b0;
+    logic [10:0] smp_index = '0;
+    logic [3:0]  smp_symbol = '0;
+    logic [3:0]  smp_subframe = '0;
+    logic        loop_sched_we;
+    logic [2:0]  loop_sched_path;
+    logic [3:0]  loop_sched_symbol;
+    logic [87:0] loop_sched_data;
+    logic [4:0]  lock_flags;
+    logic        late_schedule, late_schedule_pulse;
+
+    loop_engine dut (
+        .loop_clk           (loop_clk),
+        .loop_rst           (loop_rst),
+        .local_clk          (local_clk),
+        .local_rst          (local_rst),
+        .mb_toggle          (mb_toggle),
+        .mb_tag             (mb_tag),
+        .mb_ok              (mb_ok),
+        .mb_num             (mb_num),
+        .mb_den             (mb_den),
+        .mb_first_prb       (mb_first_prb),
+        .mb_prb_count       (mb_prb_count),
+        .mb_user_flags      (mb_user_flags),
+        .mb_rd_addr         (mb_rd_addr),
+        .mb_rd_data         (mb_rd_data),
+        .host_schedule      (host_schedule),
+        .loop_reset_request (loop_reset_request),
+        .smp_valid          (smp_valid),
+        .smp_index          (smp_index),
+        .smp_symbol         (smp_symbol),
+        .smp_subframe       (smp_subframe),
+        .loop_sched_we      (loop_sched_we),
+        .loop_sched_path    (loop_sched_path),
+        .loop_sched_symbol  (loop_sched_symbol),
+        .loop_sched_data    (loop_sched_data),
+        .lock_flags         (lock_flags),
+        .late_schedule      (late_schedule),
+        .late_schedule_pulse(late_schedule_pulse)
+    );
+
+    // the register block's one-clock stage into the NCO units
+    logic        sched_we = 1'b0;
+    logic [2:0]  sched_path;
+    logic [3:0]  sched_symbol;
+    logic [87:0] sched_data;
+
+    always_ff @(posedge local_clk) begin
+        sched_we <= loop_sched_we && !local_rst;
+        sched_path <= loop_sched_path;
+        sched_symbol <= loop_sched_symbol;
+        sched_data <= loop_sched_data;
+    end
+
+    // clock counters
+    longint local_cycle = 0;
+    longint loop_cycle = 0;
+
+    always_ff @(posedge local_clk)
+        local_cycle <= local_cycle + 1;
+
+    always_ff @(posedge loop_clk)
+        loop_cycle <= loop_cycle + 1;
+
+    // local-side recording
+    always @(posedge local_clk) begin
+        if (smp_valid && smp_index == 11'd0)
+            $fdisplay(trace, "B %0d %0d %0d", local_cycle, smp_subframe, smp_symbol);
+        if (smp_valid && smp_index == 11'd2047)
+            $fdisplay(trace, "E %0d %0d %0d %0d %0d", local_cycle, smp_subframe, smp_symbol, lock_flags,
+                      late_schedule);
+        if (late_schedule_pulse)
+            $fdisplay(trace, "P %0d", local_cycle);
+        if (sched_we)
+            $fdisplay(trace, "W %0d %0d %0d %022h", local_cycle, sched_path, sched_symbol, sched_data);
+        if (local_rst && (loop_sched_we || sched_we))
+            $fdisplay(trace, "Z %0d schedule write in local reset", local_cycle);
+    end
+
+    // loop-side recording
+    logic loop_rst_before = 1'b1;
+    logic transfer_toggle_before = 1'b0;
+
+    always @(posedge loop_clk) begin
+        loop_rst_before <= loop_rst;
+        transfer_toggle_before <= dut.transfer_toggle;
+        if (dut.round_start)
+            $fdisplay(trace, "A %0d", loop_cycle);
+        if (dut.round_clear)
+            $fdisplay(trace, "C %0d", loop_cycle);
+        if (dut.send && !loop_rst)
+            $fdisplay(trace, "U %0d %0d", loop_cycle, dut.user);
+        if (dut.entry_write && dut.entry_address == {3'd4, 3'd6, 2'd2})
+            $fdisplay(trace, "X %0d", loop_cycle);
+        if (loop_rst_before && !loop_rst)
+            $fdisplay(trace, "L %0d %0d", loop_cycle, |dut.arrival);
+        if (loop_rst_before && dut.transfer_toggle != transfer_toggle_before)
+            $fdisplay(trace, "Z %0d schedule transfer sent in loop reset", loop_cycle);
+    end
+
+    // mailbox staging from the vector file
+    logic [10:0]  stage_tag [3];
+    logic         stage_ok [3];
+    int           stage_delay [3];
+    logic [55:0]  stage_num [5];
+    logic [57:0]  stage_den [5];
+    logic [6:0]   stage_first [5];
+    logic [6:0]   stage_count [5];
+    logic [1:0]   stage_flags [5];
+    logic [35:0]  stage_z [3][256];
+
+    // Stimulus changes on the falling edge, clear of the rising edge that
+    // samples it. Offsets count from E(s), and the symbol task returns half
+    // a clock before the fourth rising edge after it.
+    task automatic deliver(input int unit);
+        repeat (stage_delay[unit] - 4) @(negedge local_clk);
+        hand_over(unit);
+    endtask
+
+    task automatic hand_over(input int unit);
+        mb_tag[unit] = stage_tag[unit];
+        mb_ok[unit] = stage_ok[unit];
+        for (int p = 2 * unit; p < 2 * unit + 2 && p < 5; p++) begin
+            mb_num[p] = stage_num[p];
+            mb_den[p] = stage_den[p];
+            mb_first_prb[p] = stage_first[p];
+            mb_prb_count[p] = stage_count[p];
+            mb_user_flags[p] = stage_flags[p];
+        end
+        for (int a = 0; a < 256; a++)
+            z_ram[unit][a] = stage_z[unit][a];
+        mb_toggle[unit] = !mb_toggle[unit];
+        $fdisplay(trace, "T %0d %0d %0d", local_cycle, loop_cycle, unit);
+    endtask
+
+    // The loop reset releases on the third loop edge after the request falls.
+    // A toggle that changes between the loop edges shift + 1 and shift + 2
+    // after the request falls leaves the synchronizer on edge shift relative
+    // to the release. The 1 ns keeps it clear of both clock edges.
+    task automatic deliver_aligned(input int unit, input int shift);
+        repeat (shift + 1) @(posedge loop_clk);
+        #1000;
+        hand_over(unit);
+    endtask
+
+    task automatic pulse_reset(input int kind, input int offset, input int duration, input int shift [3]);
+        repeat (offset - 4) @(negedge local_clk);
+        $fdisplay(trace, "R %0d %0d %0d", local_cycle, kind, duration);
+        if (kind == 1)
+            local_rst = 1'b1;
+        else
+            loop_reset_request = 1'b1;
+        repeat (duration) @(negedge local_clk);
+        if (kind == 1)
+            local_rst = 1'b0;
+        else
+            loop_reset_request = 1'b0;
+        if (kind == 2) begin
+            #1;
+            for (int u = 0; u < 3; u++)
+                fork
+                    automatic int unit_copy = u;
+                    automatic int shift_copy = shift[u];
+                    deliver_aligned(unit_copy, shift_copy);
+                join_none
+        end
+    endtask
+
+    task automatic set_host(input int level, input int offset);
+        repeat (offset - 4) @(negedge local_clk);
+        host_schedule = level[0];
+        $fdisplay(trace, "H %0d %0d", local_cycle, level);
+    endtask
+
+    // one symbol, CP gap and 2,048 body samples four clocks apart
+    task automatic run_symbol(input int subframe, input int symbol);
+        int cp;
+        cp = (symbol == 0 || symbol == 7) ? 160 : 144;
+        repeat (4 * cp) @(negedge local_clk);
+        for (int n = 0; n < 2048; n++) begin
+            smp_valid = 1'b1;
+            smp_index = 11'(n);
+            smp_symbol = 4'(symbol);
+            smp_subframe = 4'(subframe);
+            @(negedge local_clk);
+            smp_valid = 1'b0;
+            repeat (3) @(negedge local_clk);
+        end
+    endtask
+
+    initial begin
+        int file, count, subframe, symbol, unit, path, address, kind, offset, duration, flags, first;
+        int ok, delay, level, idle_symbols;
+        logic [63:0] number, denominator;
+        logic [35:0] word;
+        logic [10:0] tag;
+        int event_kind [4], event_offset [4], event_duration [4];
+        int shifts [3];
+        int events, host_level, host_offset;
+        logic dmrs, host_change;
+        string line, keyword;
+
+        if (!$value$plusargs("vectors=%s", vectors)) begin
+            $display("FAIL: no +vectors");
+            $finish;
+        end
+        file = $fopen({vectors, "/stimulus.txt"}, "r");
+        trace = $fopen({vectors, "/trace.txt"}, "w");
+        if (file == 0 || trace == 0) begin
+            $display("FAIL: cannot open the vector files in %s", vectors);
+            $finish;
+        end
+
+        repeat (20) @(negedge local_clk);
+        local_rst = 1'b0;
+        repeat (20) @(negedge local_clk);
+
+        dmrs = 1'b0;
+        events = 0;
+        host_change = 1'b0;
+        idle_symbols = 0;
+        while ($fgets(line, file) > 0) begin
+            count = $sscanf(line, "%s", keyword);
+            if (keyword == "symbol") begin
+                count = $sscanf(line, "symbol %d %d", subframe, symbol);
+            end else if (keyword == "path") begin
+                count = $sscanf(line, "path %d %h %h %d %d %d", path, number, denominator, first, duration, flags);
+                stage_num[path] = number[55:0];
+                stage_den[path] = denominator[57:0];
+                stage_first[path] = 7'(first);
+                stage_count[path] = 7'(duration);
+                stage_flags[path] = 2'(flags);
+            end else if (keyword == "mailbox") begin
+                count = $sscanf(line, "mailbox %d %d %h %d", unit, delay, tag, ok);
+                stage_tag[unit] = tag;
+                stage_ok[unit] = ok[0];
+                stage_delay[unit] = delay;
+                dmrs = 1'b1;
+            end else if (keyword == "z") begin
+                count = $sscanf(line, "z %d %d %h", unit, address, word);
+                stage_z[unit][address] = word;
+            end else if (keyword == "reset") begin
+                count = $sscanf(line, "reset %d %d %d %d %d %d", kind, offset, duration, shifts[0], shifts[1],
+                                shifts[2]);
+                event_kind[events] = kind;
+                event_offset[events] = offset;
+                event_duration[events] = duration;
+                events++;
+            end else if (keyword == "host") begin
+                count = $sscanf(line, "host %d %d", host_level, host_offset);
+                host_change = 1'b1;
+            end else if (keyword == "stop") begin
+                count = $sscanf(line, "stop %d", idle_symbols);
+            end else if (keyword == "go") begin
+                run_symbol(subframe, symbol);
+
+                // E(s) has just been presented
+                if (dmrs)
+                    for (int u = 0; u < 3; u++)
+                        if (stage_delay[u] >= 0)
+                            fork
+                                automatic int unit_copy = u;
+                                deliver(unit_copy);
+                            join_none
+                for (int e = 0; e < events; e++)
+                    fork
+                        automatic int k = event_kind[e];
+                        automatic int o = event_offset[e];
+                        automatic int d = event_duration[e];
+                        pulse_reset(k, o, d, shifts);
+                    join_none
+                if (host_change)
+                    fork
+                        set_host(host_level, host_offset);
+                    join_none
+                if (idle_symbols != 0)
+                    repeat (idle_symbols * 8768) @(negedge local_clk);
+                dmrs = 1'b0;
+                events = 0;
+                host_change = 1'b0;
+                idle_symbols = 0;
+            end else if (keyword == "end") begin
+                break;
+            end
+        end
+
+        repeat (30000) @(negedge local_clk);
+        $fdisplay(trace, "D %0d", local_cycle);
+        $fclose(trace);
+        $display("loop_tb: stimulus done at local clock %0d", local_cycle);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+"""Mailbox stimulus and expected schedule of the loop engine testbench, from the model."""
+
+import argparse
+import json
+import math
+import os
+import random
+
+import numpy as np
+
+from dfcmodel import scenario
+from dfcmodel.fixed import estimator, fft, loop, nco, schedule
+
+UNITS = 3
+USERS = 5
+SYMBOLS = 14
+DMRS = (3, 10)
+SUBFRAME = 30720
+SAMPLE_RATE = 30.72e6
+
+# mailbox toggle of unit u at E(s) + MAILBOX_DELAY + UNIT_SKEW[u], from the
+# latest clock that the deadline table allows the estimators on
+MAILBOX_DELAY = 9344
+UNIT_SKEW = (0, 3, 7)
+LATE_DELAY = 18000
+SWEEP_OFFSET = 9000
+HOST_OFFSET = 100
+
+MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget")
+
+
+class User:
+    def __init__(self, name, doppler_hz, rate_hz_per_s, timing_us, seed, jump=None):
+        rng = np.random.default_rng(seed)
+        self.name = name
+        self.doppler = doppler_hz
+        self.rate = rate_hz_per_s
+        self.jump = jump
+        phases = rng.uniform(0, 2 * np.pi, 2)
+        slope = np.exp(-2j * np.pi * scenario.SUBCARRIER_HZ * timing_us * 1e-6)
+        self.response = np.exp(1j * phases)[:, None] * slope[None, :]
+
+    def turns(self, absolute):
+        turns = scenario.doppler_phase(self.doppler, self.rate, absolute)
+        if self.jump is not None:
+            start, step_hz = self.jump
+            turns = turns + step_hz * np.maximum(absolute - start, 0) / SAMPLE_RATE
+        return turns
+
+
+def allocation(first, count, group, shift, new=False, seed=0, tracked=True):
+    phases = None
+    if count <= 2:
+        rng = random.Random(seed)
+        phases = [rng.randrange(4) for _ in range(12 * count)]
+    dmrs = (scenario.Dmrs(group, 0, shift, phases), scenario.Dmrs(group, 0, (shift + 6) % 12, phases))
+    return {"tracked": tracked, "new": new, "first_prb": first, "prb_count": count, "dmrs": dmrs}
+
+
+def idle(tracked=True):
+    return {"tracked": tracked, "new": False, "first_prb": 0, "prb_count": 0, "dmrs": None}
+
+
+class Plan:
+    """Subframe allocations and events of the testbench run."""
+
+    def __init__(self):
+        self.subframes = 48
+        self.users = [
+            User("u0", 1950.0, -5000.0, -0.26, 11),
+            User("u1", -2000.0, 5000.0, 0.2, 12),
+            User("u2", 1200.0, 0.0, 0.0, 13),
+            # a step of one whole branch, which only the discriminator can see
+            User("u3", -600.0, 3000.0, 0.1, 14, jump=(16 * SUBFRAME, 2000.0)),
+            User("u4", 300.0, -2000.0, -0.1, 15),
+        ]
+        self.tables = [self.table(j) for j in range(self.subframes)]
+        self.stale = {6}
+        self.cut_short = {(9, 10)}
+        self.host_on = (20, 5)
+        self.host_off = (22, 12)
+        self.radio_loss = (25, 5, 8)
+        self.reset_mid = (29, 3, MAILBOX_DELAY + 1500)
+        self.local_reset_mid = (31, 10, MAILBOX_DELAY + 2500)
+        self.late = (33, 10)
+        # loop edge, relative to the release of a loop reset, on which each
+        # unit's synchronized toggle changes
+        self.sweep = {35: (-1, -1, -1), 36: (0, 0, 0), 37: (-1, 0, 1), 38: (1, 1, 1), 39: (0, 1, 2),
+                      40: (2, 0, -1)}
+
+    def table(self, j):
+        if j >= 41:
+            return [allocation(20 * u, 20, 5 * u + 1, u) for u in range(USERS)]
+        row = [allocation(10, 8, 3, 2)]
+        row.append(idle() if j in (7, 11, 12, 15, 16, 17, 18) else allocation(30, 4, 7, 5))
+        if j < 8:
+            row.append(idle(tracked=False))
+        else:
+            row.append(allocation(50, 25, 11, 0, new=j == 8))
+        if j < 12 or j in (26, 27):
+            row.append(idle(tracked=False))
+        else:
+            row.append(allocation(80, 3, 17, 9, new=j in (12, 28)))
+        if j < 10:
+            row.append(allocation(90, 3, 23, 4))
+        elif j < 12:
+            row.append(allocation(91, 3, 23, 4))
+        elif j == 12:
+            row.append(allocation(95, 2, 0, 1, seed=j))
+        elif j < 16:
+            row.append(allocation(95, 2, 0, 1, seed=7))
+        elif j < 18:
+            row.append(allocation(96, 1, 0, 3, seed=8))
+        else:
+            row.append(allocation(90, 3, 23, 4))
+        return row
+
+
+def entry_word(entry):
+    phase, frequency, rate = entry
+    return (rate << 72) | (frequency << 32) | phase
+
+
+class Generator:
+    def __init__(self, plan, seed):
+        self.plan = plan
+        self.rng = np.random.default_rng(seed)
+        self.junk = random.Random(seed)
+        self.engine = loop.LoopEngine()
+        self.live = np.zeros((USERS, SYMBOLS, 3), dtype=np.int64)
+        self.lines = []
+        self.expected = {"symbols": [], "rounds": []}
+        self.late_lock = None
+        self.host = False
+        self.deferred_reset = None
+
+    # bins of one DMRS symbol on every path, through the model's NCO and FFT
+    def dmrs_results(self, j, s, table, stale):
+        absolute = j * SUBFRAME + loop.BODY_START[s] + np.arange(loop.BODY)
+        n = np.arange(loop.BODY)
+        amplitude = math.sqrt(scenario.NOMINAL_RE_POWER)
+        signal = np.zeros((2, loop.BODY), dtype=complex)
+        transmitted = self.plan.tables[j]
+        for u, user in enumerate(self.plan.users):
+            entry = transmitted[u]
+            if not entry["tracked"] or not entry["prb_count"]:
+                continue
+            dmrs = entry["dmrs"][DMRS.index(s)]
+            grid = np.zeros((2, scenario.USED), dtype=complex)
+            span = slice(12 * entry["first_prb"], 12 * (entry["first_prb"] + entry["prb_count"]))
+            grid[:, span] = amplitude * user.response[:, span] * scenario.dmrs_sequence(
+                entry["prb_count"], dmrs.group, dmrs.number, dmrs.shift, dmrs.phases)
+            bins = np.zeros((2, loop.BODY), dtype=complex)
+            bins[:, scenario.BIN_OF_SUBCARRIER] = grid
+            body = np.fft.ifft(bins, axis=-1) * loop.BODY * np.exp(1j * np.pi * n / loop.BODY)
+            turns = user.turns(absolute)
+            signal += body * np.exp(2j * np.pi * np.mod(turns, 1.0))
+        sigma = math.sqrt(loop.BODY * scenario.NOMINAL_RE_POWER * 10 ** (-20 / 10) / 2)
+        signal += sigma * (self.rng.normal(size=signal.shape) + 1j * self.rng.normal(size=signal.shape))
+        x_real = np.clip(np.round(signal.real), -32768, 32767).astype(np.int64)
+        x_imag = np.clip(np.round(signal.imag), -32768, 32767).astype(np.int64)
+
+        results = [None] * USERS
+        for u in range(USERS):
+            if stale:
+                continue
+            reference = estimator.reference_for(table[u], s)
+            if reference is None:
+                continue
+            index = schedule.phase_indices_closed(self.live[u, s])
+            y_real, y_imag = nco.derotate(x_real, x_imag, index)
+            b_real, b_imag = fft.fft2048(y_real, y_imag)
+            used = scenario.BIN_OF_SUBCARRIER
+            results[u] = estimator.estimate(b_real[:, used], b_imag[:, used], reference)
+        return results
+
+    def mailbox_lines(self, j, s, table, stale, ok, results, delay):
+        tag = (int(stale) << 10) | ((j % 10) << 4) | s
+        lines = []
+        zram = [[self.junk.getrandbits(36) for _ in range(256)] for _ in range(UNITS)]
+        for u in range(USERS):
+            entry = table[u]
+            result = results[u]
+            flags = (int(bool(entry["tracked"])) << 1) | int(bool(entry["new"]))
+            if result is not None:
+                numerator, denominator = result.numerator, result.denominator
+                for a in range(2):
+                    for k in range(result.prb_count):
+                        word = ((int(result.z_real[a, k]) & 0x3FFFF) << 18) | (int(result.z_imag[a, k]) & 0x3FFFF)
+                        zram[u // 2][2 * (result.first_prb + k) + a] = word
+            else:
+                # sums that the engine must not use
+                numerator = self.junk.randrange(-(1 << 40), 1 << 40)
+                denominator = self.junk.randrange(1, 1 << 44)
+            lines.append(f"path {u} {numerator & ((1 << 56) - 1):014x} {denominator & ((1 << 58) - 1):015x} "
+                         f"{entry['first_prb']} {entry['prb_count']} {flags}")
+        for unit in range(UNITS):
+            lines.append(f"mailbox {unit} {delay + UNIT_SKEW[unit] if delay >= 0 else -1} {tag:03x} {int(ok)}")
+            lines += [f"z {unit} {address} {zram[unit][address]:09x}" for address in range(200)]
+        return lines
+
+    def round_record(self, j, s, mode, writes, table):
+        self.expected["rounds"].append({
+            "subframe": j % 10, "index": j, "symbol": s, "mode": mode,
+            "counts": [entry["prb_count"] if entry["tracked"] else 0 for entry in table],
+            "writes": [[p, t, f"{entry_word(e):022x}"] for p, t, e in writes]})
+
+    def run(self):
+        plan = self.plan
+        for j in range(plan.subframes):
+            stale = j in plan.stale
+            table = plan.tables[j - 1] if stale else plan.tables[j]
+            for s in range(SYMBOLS):
+                if (j, s) > plan.radio_loss[:2] and j == plan.radio_loss[0]:
+                    break
+                tag = {"subframe": j % 10, "symbol": s, "slot": 0, "stale": stale, "subframe_index": j}
+
+                # A loop reset request during a round clears the lock flags
+                # from the next body sample 0 on, and a local reset at once.
+                if self.deferred_reset == (j, s, True):
+                    self.engine.reset()
+                lock = self.engine.lock_flags(tag)
+                late = 0
+                if self.late_lock is not None and self.late_lock[0] == (j, s):
+                    lock, late = self.late_lock[1], 1
+                self.lines.append(f"symbol {j % 10} {s}")
+                self.expected["symbols"].append({"index": j, "subframe": j % 10, "symbol": s, "lock": lock,
+                                                 "late": late})
+                if self.deferred_reset == (j, s, False):
+                    self.engine.reset()
+
+                if s in DMRS:
+                    self.dmrs(j, s, table, stale)
+                self.events(j, s)
+                self.lines.append("go")
+        self.lines.append("end")
+
+    def dmrs(self, j, s, table, stale):
+        plan = self.plan
+        ok = (j, s) not in plan.cut_short
+        results = self.dmrs_results(j, s, table, stale)
+        delay = LATE_DELAY if (j, s) == plan.late else MAILBOX_DELAY
+        if j in plan.sweep and s == 3:
+            delay = -1
+        self.lines += self.mailbox_lines(j, s, table, stale, ok, results, delay)
+        if not ok:
+            results = [None] * USERS
+
+        if self.host:
+            self.engine.reset()
+            self.round_record(j, s, "drop", [], table)
+            return
+
+        if j in plan.sweep and s == 3:
+            # A unit whose toggle lands in the reset is dropped, and the round
+            # then waits for all three units in vain. The clean reset of the
+            # subframe before leaves every lock flag clear.
+            self.engine.reset()
+            shifts = plan.sweep[j]
+            self.lines.append(f"reset 2 {SWEEP_OFFSET} 4 {shifts[0]} {shifts[1]} {shifts[2]}")
+            if min(shifts) >= 0:
+                self.round_record(j, s, "normal", self.engine.update(tag_of(j, s, stale), table, results), table)
+            else:
+                self.round_record(j, s, "skip", [], table)
+            return
+
+        before = self.engine.lock_record.copy()
+        writes = self.engine.update(tag_of(j, s, stale), table, results)
+        if (j, s) == plan.late:
+            self.round_record(j, s, "late", writes, table)
+            t = (s + 3) % SYMBOLS
+            lock = 0
+            for u in range(USERS):
+                if before[u, t]:
+                    lock |= 1 << u
+            self.late_lock = ((j + (s + 3) // SYMBOLS, t), lock)
+        elif (j, s) == plan.reset_mid[:2] or (j, s) == plan.local_reset_mid[:2]:
+            self.round_record(j, s, "cut", writes, table)
+        else:
+            self.round_record(j, s, "normal", writes, table)
+        for path, symbol, entry in writes:
+            self.live[path, symbol] = entry
+
+        if (j, s) == plan.reset_mid[:2]:
+            self.lines.append(f"reset 0 {plan.reset_mid[2]} 4")
+            self.deferred_reset = (j, s + 2, False)
+        if (j, s) == plan.local_reset_mid[:2]:
+            self.lines.append(f"reset 1 {plan.local_reset_mid[2]} 8")
+            self.deferred_reset = (j, s + 2, True)
+
+    def events(self, j, s):
+        plan = self.plan
+        if (j, s) == plan.host_on:
+            self.lines.append(f"host 1 {HOST_OFFSET}")
+            self.host = True
+            self.engine.reset()
+        if (j, s) == plan.host_off:
+            self.lines.append(f"host 0 {HOST_OFFSET}")
+            self.host = False
+        if (j, s) == plan.radio_loss[:2]:
+            self.lines.append(f"reset 0 {HOST_OFFSET} 16")
+            self.lines.append(f"stop {plan.radio_loss[2]}")
+            self.engine.reset()
+        if (j in plan.sweep or j + 1 in plan.sweep) and s == 5:
+            self.lines.append(f"reset 0 {HOST_OFFSET} 4")
+            self.engine.reset()
+
+
+def tag_of(j, s, stale):
+    return {"subframe": j % 10, "symbol": s, "slot": 0, "stale": stale, "subframe_index": j}
+
+
+def mutate(expected, mutation):
+    if mutation == "flip_entry":
+        for record in expected["rounds"]:
+            if record["mode"] == "normal" and record["writes"]:
+                path, symbol, word = record["writes"][12]
+                record["writes"][12] = [path, symbol, f"{int(word, 16) ^ (1 << 40):022x}"]
+                return
+    if mutation == "flip_lock":
+        for record in expected["symbols"]:
+            if record["lock"]:
+                record["lock"] ^= 1 << 2
+                return
+    if mutation == "miss_late":
+        for record in expected["symbols"]:
+            if record["late"]:
+                record["late"] = 0
+                return
+    if mutation == "tight_budget":
+        expected["budget"] = 1000
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--mutation", choices=MUTATIONS)
+    args = parser.parse_args()
+
+    generator = Generator(Plan(), args.seed)
+    generator.run()
+    expected = generator.expected
+    expected["budget"] = 4096
+    if args.mutation:
+        mutate(expected, args.mutation)
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "stimulus.txt"), "w") as handle:
+        handle.write("\n".join(generator.lines) + "\n")
+    with open(os.path.join(args.out, "expected.json"), "w") as handle:
+        json.dump(expected, handle)
+
+
+if __name__ == "__main__":
+    main()
