@@ -266,6 +266,6 @@ same way, by a reader who had only the requirements and the change.
        input side.
      - Minor
      - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
-       the input side bounded by 24 clocks, leaving 151 clocks.
+       the input side bounded by 26 clocks, leaving 149 clocks.
      - FFT unit testbench bound check. Top-level latency check (not yet
        written).

@@ -112,9 +112,12 @@ after the previous read, and broadcasts it to the three NCO units. A
 free-running four-clock read cadence would be simpler, but it would move
 E(s) by up to three clocks against the radio's timing.
 
-The local symbol event E(s) of symbol *s* is the clock at which its body
-sample 2,047 is read from the FIFO. Every fixed latency in this design counts
-from E(s).
+The receiver sits at the left edge of the die and the NCO units and the link
+are spread across it, so the stream passes two register stages after the
+FIFO read. The allocation table watches the first stage and the NCO units,
+the estimators and the link take the second. The local symbol event E(s) of
+symbol *s* is the clock at which its body sample 2,047 leaves the second
+stage. Every fixed latency in this design counts from E(s).
 
 At the first body sample of each symbol the local sequencer gives the symbol
 its tag:
@@ -331,10 +334,10 @@ The requirements bound the time from a symbol's last input sample to its last
 output element by two symbol periods, 2 × 2,192 samples = 142.71 µs =
 17,536 clocks at the nominal rate, or 17,534 with the radio 100 ppm fast. In
 front of E(s) lie the input cells, the 16-bit lane word of four radio clocks,
-the deframer, the FIFO's pointer synchronizer and at most one sample of
-backlog, which we bound by 24 clocks. Behind 17,351 lie the output cells,
-fewer than 8 clocks. The total is at most 17,383 clocks, so 151 clocks
-(1.2 µs) of margin remain.
+the deframer, the FIFO's pointer synchronizer, at most one sample of backlog and
+the two broadcast stages, which we bound by 26 clocks. Behind 17,351 lie the
+output cells, fewer than 8 clocks. The total is at most 17,385 clocks, so 149
+clocks (1.2 µs) of margin remain.
 
 The latency is fixed in local clocks from E(s). Seen at the ports it moves by
 the FIFO crossing, which takes two or three local clocks depending on the
@@ -403,7 +406,8 @@ estimators and the cleanup look their allocation up by the slot in the
 symbol's tag.
 
 A commit is on time when its write reaches the local domain before the clock
-at which body sample 0 of symbol 0 of its subframe is read from the FIFO. A
+at which body sample 0 of symbol 0 of its subframe leaves the first register
+stage after the FIFO. A
 commit captured at that clock or later, or one that names any subframe other
 than the next, is refused whole. The copy at that clock, t0, takes the
 pending bank as it stood on the clock before, so a commit captured at t0 - 1

@@ -87,9 +87,47 @@ module dfc_top (
         .radio_pll_lock_sync (radio_pll_lock_sync)
     );
 
+    // Sample stream broadcast
+    // The receiver sits on the left edge and the NCOs and link spread across
+    // the die, so the stream gets two register stages: the first feeds the
+    // allocation table, the second carries the stream with its tag to every
+    // consumer. E(s) is taken at the second stage.
+
+    logic        stage_valid, bcast_valid;
+    logic [63:0] stage_data, bcast_data;
+    logic [10:0] stage_index, bcast_index;
+    logic [3:0]  stage_symbol, stage_subframe, bcast_symbol, bcast_subframe;
+    logic [1:0]  bcast_tag_slot;
+    logic        bcast_tag_stale;
+    logic        stage_radio_ok, bcast_radio_ok;
+
+    always_ff @(posedge local_clk) begin
+        if (local_rst) begin
+            stage_valid    <= 1'b0;
+            bcast_valid    <= 1'b0;
+            stage_radio_ok <= 1'b0;
+            bcast_radio_ok <= 1'b0;
+        end else begin
+            stage_valid    <= smp_valid;
+            bcast_valid    <= stage_valid;
+            stage_radio_ok <= radio_ok;
+            bcast_radio_ok <= stage_radio_ok;
+        end
+        stage_data      <= smp_data;
+        stage_index     <= smp_index;
+        stage_symbol    <= smp_symbol;
+        stage_subframe  <= smp_subframe;
+        bcast_data      <= stage_data;
+        bcast_index     <= stage_index;
+        bcast_symbol    <= stage_symbol;
+        bcast_subframe  <= stage_subframe;
+        bcast_tag_slot  <= smp_tag_slot;
+        bcast_tag_stale <= smp_tag_stale;
+    end
+
     // The testbench measures the fixed latency from this event
     logic symbol_event;
-    assign symbol_event = smp_valid && smp_index == 11'd2047;
+    assign symbol_event = bcast_valid && bcast_index == 11'd2047;
 
     // Registers, allocation and schedule
 
@@ -132,10 +170,10 @@ module dfc_top (
         .external_reset               (~reset_n),
         .local_clk                    (local_clk),
         .rst                          (local_rst),
-        .smp_valid                    (smp_valid),
-        .smp_index                    (smp_index),
-        .smp_symbol                   (smp_symbol),
-        .smp_subframe                 (smp_subframe),
+        .smp_valid                    (stage_valid),
+        .smp_index                    (stage_index),
+        .smp_symbol                   (stage_symbol),
+        .smp_subframe                 (stage_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
         .radio_ok                     (radio_ok),
@@ -218,13 +256,13 @@ module dfc_top (
         nco_unit #(.UNIT(unit)) u_nco (
             .local_clk     (local_clk),
             .rst           (local_rst),
-            .smp_valid     (smp_valid),
-            .smp_data      (smp_data),
-            .smp_index     (smp_index),
-            .smp_symbol    (smp_symbol),
-            .smp_subframe  (smp_subframe),
-            .smp_tag_slot  (smp_tag_slot),
-            .smp_tag_stale (smp_tag_stale),
+            .smp_valid     (bcast_valid),
+            .smp_data      (bcast_data),
+            .smp_index     (bcast_index),
+            .smp_symbol    (bcast_symbol),
+            .smp_subframe  (bcast_subframe),
+            .smp_tag_slot  (bcast_tag_slot),
+            .smp_tag_stale (bcast_tag_stale),
             .sched_we      (sched_we),
             .sched_path    (sched_path),
             .sched_symbol  (sched_symbol),
@@ -274,13 +312,13 @@ module dfc_top (
         .local_eclk         (local_eclk),
         .rst                (local_rst),
         .ddr_rst            (local_ddr_rst),
-        .smp_valid          (smp_valid),
-        .smp_index          (smp_index),
-        .smp_symbol         (smp_symbol),
-        .smp_subframe       (smp_subframe),
-        .smp_tag_slot       (smp_tag_slot),
-        .smp_tag_stale      (smp_tag_stale),
-        .radio_ok           (radio_ok),
+        .smp_valid          (bcast_valid),
+        .smp_index          (bcast_index),
+        .smp_symbol         (bcast_symbol),
+        .smp_subframe       (bcast_subframe),
+        .smp_tag_slot       (bcast_tag_slot),
+        .smp_tag_stale      (bcast_tag_stale),
+        .radio_ok           (bcast_radio_ok),
         .late_schedule      (late_schedule),
         .lock_flags         (lock_flags),
         .bin_done           (bin_done),

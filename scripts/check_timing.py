@@ -53,13 +53,16 @@ def main():
             failures.append(f"clock {clock} is not in the rules")
             continue
         seen.add(name)
-        required = rules["clocks"][name]["mhz"]
+        # nextpnr derives PLL output constraints with the period rounded to
+        # picoseconds, so they come out slightly above the nominal figure
+        required = max(rules["clocks"][name]["mhz"], figures["constraint"])
         achieved = figures["achieved"]
-        if abs(figures["constraint"] - required) > 0.01:
-            failures.append(f"clock {name} constrained at {figures['constraint']:.2f} MHz, not {required}")
+        if figures["constraint"] < rules["clocks"][name]["mhz"] - 0.01:
+            failures.append(f"clock {name} constrained at {figures['constraint']:.2f} MHz, "
+                            f"below {rules['clocks'][name]['mhz']} MHz")
         result = "met" if achieved >= required else "FAILED"
         if achieved < required:
-            failures.append(f"clock {name}: {achieved:.2f} MHz < {required} MHz")
+            failures.append(f"clock {name}: {achieved:.2f} MHz < {required:.2f} MHz")
         lines.append(f"{name:12s} {required:12.2f}  {achieved:12.2f}  {result}")
     for name, spec in rules["clocks"].items():
         if name not in seen and not spec.get("io_only"):

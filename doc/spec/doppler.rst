@@ -126,10 +126,10 @@ divider. L is six times the first three terms of the ICI kernel's expansion
 (the RE at distance *d* leaks with weight 1/*d*). G_j is the response of the
 self-term-corrected numerator to a small ε on a flat channel, and γ_j is that
 gain normalised so that a random-like sequence gives about 2 × 4,096. Only
-the edge terms of S_j have a real part, so \|σ_j\| is at most 1,366. Over every
-ZC reference of 3 to 100 PRBs γ_j lies between -565 and 13,884, and the
-saturation only guards the 1- and 2-PRB phase codes, which cannot all be
-tried.
+the edge terms of S_j have a real part, so \|σ_j\| is at most 1,366. The
+discriminator sweep in *Doppler performance* finds γ_j between -565 and
+12,417 over every ZC reference of 3 to 100 PRBs, and the saturation only
+guards the 1- and 2-PRB phase codes, which cannot all be tried.
 
 After the symbol, for each PRB and antenna, with c = Re(D̂ Ẑ*) and
 m = \|Ẑ\|²:
@@ -151,8 +151,8 @@ offset on 25 PRBs of group 0 reads 750 Hz, so an unlocked user would settle
 on the branch 2 kHz away. The nearest-neighbour estimate 2(1 - \|a\|²), with
 *a* the mean of X(i) X*(i-1), reads the same offset as 2,950 Hz on 25 PRBs
 and 750 Hz on 4 PRBs. With γ the reading is 1,990 Hz and 2,060 Hz. Over
-every ZC reference of 3 to 100 PRBs, the three-term kernel predicts the true
-gain on a flat channel within 0.88 to 1.12.
+every ZC reference of 3 to 100 PRBs at zero timing, the sweep reads ±2 kHz
+as 0.81 to 1.12 times the offset.
 
 The error that is left comes from timing. A timing error turns the channel
 phase across a PRB, which the flat self term does not follow, and on

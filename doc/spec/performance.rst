@@ -164,16 +164,18 @@ subframe sooner.
 readings of every ZC reference of 3 to 100 PRBs, every cyclic shift, offsets
 of -2 to 2 kHz and timing errors from -0.5 to 0.5 µs:
 
-===========  ======================  ====================  ======================
-PRBs         Largest bias at 0 Hz    Wrong branches,       Wrong branches,
-                                     \|τ\| ≤ 0.375 µs      \|τ\| ≤ 0.5 µs
-===========  ======================  ====================  ======================
-3 to 5       871 Hz                  0                     0
-6 to 12      1,265 Hz                0                     48 of 226,800
-13 to 25     590 Hz                  0                     0
-26 to 100    113 Hz                  0                     0
-1 and 2      1,780 Hz                36 of 54,000          227 of 54,000
-===========  ======================  ====================  ======================
+===========  ==============  ============  ================  ==============
+PRBs         Gain at τ = 0   Largest bias  Wrong branches,   Wrong branches,
+                             at 0 Hz       \|τ\| ≤ 0.375 µs  \|τ\| ≤ 0.5 µs
+===========  ==============  ============  ================  ==============
+3 to 5       0.92 to 1.11    871 Hz        0                 0
+6 to 12      0.81 to 1.12    1,265 Hz      0                 48 of 226,800
+13 to 25     0.86 to 1.11    590 Hz        0                 0
+26 to 100    0.95 to 1.05    113 Hz        0                 0
+1 and 2      0.83 to 1.31    1,780 Hz      36 of 54,000      227 of 54,000
+===========  ==============  ============  ================  ==============
+
+The gain is the reading divided by the offset at ±2 kHz and zero timing.
 
 The 48 wrong branches all come from eight references on 6 PRBs with v = 1
 (group 2 with n_cs 0, 1, 6 and 7, group 27 with n_cs 0, 5, 6 and 11), at a

@@ -201,6 +201,6 @@ def test_self_term_check_fails_without_sigma():
 @pytest.mark.parametrize("prb_count,group,number,shift", [(6, 0, 0, 0), (9, 0, 0, 4), (15, 0, 1, 0), (3, 0, 0, 5),
                                                           (10, 0, 1, 7), (12, 29, 0, 3), (8, 0, 1, 10)])
 def test_gain_holds_on_slowly_turning_sequences(prb_count, group, number, shift):
-    # a nearest-neighbour gain is off by up to 1.9 times on these
+    # slowly turning references on which a nearest-neighbour gain misreads the offset
     for offset in (-2000, 2000):
         assert abs(reading_hz(prb_count, group, number, shift, offset) - offset) < 0.15 * 2000

@@ -56,7 +56,8 @@ def sweep_sequence(item):
         reading = loop.discriminator_reading(result.numerator, result.denominator)
         hz = reading / 65536 * 2000
         rows.append((offset, tau, hz - offset, branch_is_wrong(reading, offset)))
-    return prb_count, group, number, shift, rows
+    coefficients = (int(reference.gamma.min()), int(reference.gamma.max()), int(np.abs(reference.sigma).max()))
+    return prb_count, group, number, shift, rows, coefficients
 
 
 def sequences(sizes, seed):
@@ -131,9 +132,10 @@ def summarise(results):
         entries = [(r[0], r[1], r[2], r[3], *row) for r in chosen for row in r[4]]
         bias = [abs(e[6]) for e in entries if e[4] == 0]
         edge = [abs(e[6]) for e in entries if abs(e[4]) == 2000]
+        gain = [1 + e[6] / e[4] for e in entries if abs(e[4]) == 2000 and e[5] == 0]
         wrong = {limit: sum(1 for e in entries if e[7] and abs(e[5]) <= limit + 1e-9) for limit in (0.25, 0.375, 0.5)}
-        rows.append((f"{low} to {high}", len(chosen), f"{max(bias):.0f}", f"{max(edge):.0f}",
-                     wrong[0.25], wrong[0.375], wrong[0.5], len(entries)))
+        rows.append((f"{low} to {high}", len(chosen), f"{min(gain):.3f} to {max(gain):.3f}", f"{max(bias):.0f}",
+                     f"{max(edge):.0f}", wrong[0.25], wrong[0.375], wrong[0.5], len(entries)))
         worst += [e for e in entries if e[7]]
     return rows, worst
 
@@ -159,7 +161,11 @@ def main():
     slope_items = [(c, g, v, sh) for c in range(3, 26) for g in range(30) for v in ((0, 1) if c >= 6 else (0,))
                    for sh in range(12)]
     slope = min(common.parallel_map(slope_free_gain, slope_items), key=lambda x: x[4])
-    summary = common.table(["PRBs", "sequences", "max bias at 0 Hz (Hz)", "max error at ±2 kHz (Hz)",
+    zc = [r[5] for r in results if r[0] >= 3]
+    coefficient_line = (f"Over the ZC references, γ_j lies between {min(c[0] for c in zc)} and "
+                        f"{max(c[1] for c in zc)} and |σ_j| is at most {max(c[2] for c in zc)}.")
+    summary = common.table(["PRBs", "sequences", "gain at τ = 0", "max bias at 0 Hz (Hz)",
+                            "max error at ±2 kHz (Hz)",
                             "wrong, |τ| ≤ 0.25 µs", "wrong, |τ| ≤ 0.375 µs", "wrong, |τ| ≤ 0.5 µs",
                             "readings"], rows)
     print(summary)
@@ -219,6 +225,10 @@ branch is chosen with the loop engine's own rule. A wrong branch is a choice
 that is one or more turns (2 kHz) away from the true offset.
 
 {summary}
+
+The gain column is the reading divided by the offset at ±2 kHz and zero
+timing, so it shows how well γ predicts each reference's true gain.
+{coefficient_line}
 
 {outcome}
 

@@ -2,7 +2,7 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.discriminator_sweep`
 
-Revision: ad022b4 with uncommitted model or case files
+Revision: df97992 with uncommitted model or case files
 
 Every ZC reference of 3 to 100 PRBs (30 groups, both base sequence numbers
 from 6 PRBs, 12 cyclic shifts) and 600 random phase-code
@@ -15,14 +15,18 @@ only discriminator reading of an unlocked user whose NCO is at 0 Hz, and the
 branch is chosen with the loop engine's own rule. A wrong branch is a choice
 that is one or more turns (2 kHz) away from the true offset.
 
-| PRBs      | sequences | max bias at 0 Hz (Hz) | max error at ±2 kHz (Hz) | wrong, |τ| ≤ 0.25 µs | wrong, |τ| ≤ 0.375 µs | wrong, |τ| ≤ 0.5 µs | readings |
-|-----------|-----------|-----------------------|--------------------------|----------------------|-----------------------|---------------------|----------|
-| 1 to 2    | 1200      | 1780                  | 2060                     | 0                    | 36                    | 227                 | 54000    |
-| 3 to 5    | 1080      | 871                   | 952                      | 0                    | 0                     | 0                   | 48600    |
-| 6 to 12   | 5040      | 1265                  | 1389                     | 0                    | 0                     | 48                  | 226800   |
-| 13 to 25  | 9360      | 590                   | 670                      | 0                    | 0                     | 0                   | 421200   |
-| 26 to 50  | 18000     | 113                   | 278                      | 0                    | 0                     | 0                   | 810000   |
-| 51 to 100 | 36000     | 49                    | 289                      | 0                    | 0                     | 0                   | 1620000  |
+| PRBs      | sequences | gain at τ = 0  | max bias at 0 Hz (Hz) | max error at ±2 kHz (Hz) | wrong, |τ| ≤ 0.25 µs | wrong, |τ| ≤ 0.375 µs | wrong, |τ| ≤ 0.5 µs | readings |
+|-----------|-----------|----------------|-----------------------|--------------------------|----------------------|-----------------------|---------------------|----------|
+| 1 to 2    | 1200      | 0.832 to 1.311 | 1780                  | 2060                     | 0                    | 36                    | 227                 | 54000    |
+| 3 to 5    | 1080      | 0.921 to 1.106 | 871                   | 952                      | 0                    | 0                     | 0                   | 48600    |
+| 6 to 12   | 5040      | 0.814 to 1.124 | 1265                  | 1389                     | 0                    | 0                     | 48                  | 226800   |
+| 13 to 25  | 9360      | 0.863 to 1.105 | 590                   | 670                      | 0                    | 0                     | 0                   | 421200   |
+| 26 to 50  | 18000     | 0.946 to 1.049 | 113                   | 278                      | 0                    | 0                     | 0                   | 810000   |
+| 51 to 100 | 36000     | 0.955 to 1.051 | 49                    | 289                      | 0                    | 0                     | 0                   | 1620000  |
+
+The gain column is the reading divided by the offset at ±2 kHz and zero
+timing, so it shows how well γ predicts each reference's true gain.
+Over the ZC references, γ_j lies between -565 and 12417 and |σ_j| is at most 687.
 
 From 3 PRBs, 48 readings pick a wrong branch. They come from 8 references (6
 PRBs, group 2, v = 1, n_cs 0, 1, 6, 7; 6 PRBs, group 27, v = 1, n_cs 0, 5,
