@@ -11,6 +11,11 @@ from ..fixed import cleanup
 
 FULL_CELLS = ("perf_full_same", "perf_full_zero", "perf_full_opposite")
 SINGLE_CASES = ("cleanup_opposite_4prb", "cleanup_adjacent", "cleanup_five_1prb")
+
+# the two misses again, with the allocations that are not adjacent to the worst user silenced
+SILENCED = {"cleanup_five_1prb, traffic silenced": ("cleanup_five_1prb", None, ("traffic",)),
+            "perf_full_opposite at 2 kHz, far neighbours silenced": (
+                "perf_full_opposite", 2000, ("neighbour_a", "neighbour_d", "neighbour_e"))}
 OFFSETS_HZ = (-2000, -1000, 0, 1000, 2000)
 RATES_HZ_PER_S = (-5000, 0, 5000)
 SUBFRAMES = 10
@@ -58,11 +63,21 @@ def tracked_snrs(generated, apply):
     return {s.user.name: snr.user_snr(grid, s) for s in generated.users if s.user.tracked}
 
 
+def build(name, offset, rate):
+    if name in SILENCED:
+        source, offset, users = SILENCED[name]
+        case = build(source, offset, 0)
+        return common.variant(case, users={user: {"power_db": -200.0} for user in users})
+    if name == "perf_lone":
+        return common.variant(full_cell(name, offset, rate), untracked_offset_hz=0)
+    if name in FULL_CELLS:
+        return full_cell(name, offset, rate)
+    return common.load(name)
+
+
 def run_one(item):
     name, offset, rate = item
-    case = full_cell(name, offset, rate) if name in FULL_CELLS or name == "perf_lone" else common.load(name)
-    if name == "perf_lone":
-        case = common.variant(case, untracked_offset_hz=0)
+    case = build(name, offset, rate)
     quiet = common.variant(case, untracked_offset_hz=0)
     reference = tracked_snrs(scenario.generate(quiet, doppler=False), identity)
     generated = scenario.generate(case)
@@ -82,7 +97,7 @@ def main():
     parser.add_argument("--no-record", action="store_true")
     args = parser.parse_args()
 
-    items = [(name, None, None) for name in SINGLE_CASES]
+    items = [(name, None, None) for name in SINGLE_CASES + tuple(SILENCED)]
     items += [(name, f, r) for name, f, r in itertools.product(("perf_lone",) + FULL_CELLS, OFFSETS_HZ,
                                                                RATES_HZ_PER_S)]
     results = common.parallel_map(run_one, items)
@@ -138,6 +153,14 @@ untracked region costs.
 Single cases:
 
 {single_table}
+
+The two rows marked silenced repeat a miss with the untracked allocations
+that are not adjacent to its worst user turned down by 200 dB, with
+everything else unchanged. What they gain is the part of the loss that comes
+from allocations beyond the adjacent run, which the cleanup does not
+address. The rest of the loss of a narrow user between two runs at 4 kHz
+comes from each edge's taps carrying the other neighbour's leakage (run
+record *Cleanup design*).
 
 Full cells and the lone user, worst row of each over the 15 offset and rate
 pairs:
