@@ -23,6 +23,9 @@ ci:
 	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
 	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
+	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test" \
+	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx" \
+	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop" \
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4"
 
 model-test:
@@ -41,7 +44,7 @@ synth:
 	$(PYTHON) scripts/stage.py --stamp $(BUILD)/synth/stamp \
 	    --inputs $(RTL) flow/synth.tcl flow/rtl_files.f 'rtl/gen/*.hex' \
 	    --outputs $(BUILD)/synth/$(TOP).json \
-	    "yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl"
+	    --run "yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl"
 
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
@@ -56,7 +59,7 @@ pnr: synth
 	$(PYTHON) scripts/stage.py --stamp $(PNR_DIR)/stamp \
 	    --inputs $(BUILD)/synth/$(TOP).json $(LPF) \
 	    --outputs $(PNR_DIR)/report.json \
-	    "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	    --run "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
 	        --placer static --seed $(SEED) --report $(PNR_DIR)/report.json \
 	        --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	        --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q \

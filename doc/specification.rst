@@ -249,7 +249,10 @@ be *x[n]*, 18-bit complex.
 The 11 radix-2 butterfly stages *m* = 1 to 11 act on index pairs a distance
 2^(11-m) apart and form a + b and a - b. Stages 2, 4 and 6 keep the full
 values and saturate each part to 18 bits (-131,072 to 131,071). Every other
-stage halves each part with rounding, ⌊(v + 1)/2⌋, and cannot overflow.
+stage halves each part with rounding, ⌊(v + 1)/2⌋. A halving stage can give
++131,072, but only from 131,071 - (-131,072), and the pipeline carries that
+value exactly into the next stage. The bins that leave stage 11 are
+saturated to 18 bits.
 
 Stages are taken in pairs on blocks of length *L* = 2,048, 512, 128, 32 and 8.
 Before the second butterfly of a pair, every element in the last quarter of a

@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--stamp", required=True, help="digest file of this stage")
     parser.add_argument("--inputs", nargs="+", required=True, help="input files or globs")
     parser.add_argument("--outputs", nargs="*", default=[], help="files the stage must leave")
-    parser.add_argument("command")
+    parser.add_argument("--run", dest="command", required=True, help="shell command of the stage")
     args = parser.parse_args()
 
     paths = []

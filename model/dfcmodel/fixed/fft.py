@@ -97,8 +97,10 @@ def fft2048_bitreversed(x_real, x_imag):
     im = im.reshape(frames, -1, 2)
     r0, r1 = _halving(re[..., 0], re[..., 1])
     i0, i1 = _halving(im[..., 0], im[..., 1])
-    re = np.stack([r0, r1], axis=-1).reshape(frames, N)
-    im = np.stack([i0, i1], axis=-1).reshape(frames, N)
+    # a halving stage reaches +131,072 only from 131,071 - (-131,072); the
+    # pipeline carries that exactly between stages but a bin has 18 bits
+    re = sat(np.stack([r0, r1], axis=-1).reshape(frames, N), BITS)
+    im = sat(np.stack([i0, i1], axis=-1).reshape(frames, N), BITS)
     return re, im
 
 

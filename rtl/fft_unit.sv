@@ -1,0 +1,325 @@
+// 2048-point FFT of the four interleaved streams of one unit, with its bin buffer.
+//
+// Eleven radix-2 delay feedback stages, with a twiddle multiplier after every
+// second one, follow the model's order of operations, and the bins leave in
+// bit-reversed order as the next symbol's samples push them out. Every sample
+// with index 0 restarts the frame count and sends a frame mark along with the
+// data, so a symbol cut short never shifts the next one. Used bins go out on
+// the bin bus and into the ping-pong buffer. bin_done_ok is set only for a
+// symbol whose own 2,048 samples and its pusher's first 2,047 samples arrived
+// in order with no restart between them.
+module fft_unit #(
+    parameter TWIDDLE_DIR = "rtl/gen"
+) (
+    input  logic               local_clk,
+    input  logic               rst,
+
+    input  logic               st_valid,
+    input  logic [1:0]         st_stream,
+    input  logic [10:0]        st_index,
+    input  logic signed [17:0] st_re,
+    input  logic signed [17:0] st_im,
+    input  logic [10:0]        st_tag,
+
+    output logic               bin_valid,
+    output logic [1:0]         bin_stream,
+    output logic [10:0]        bin_k,
+    output logic signed [17:0] bin_re,
+    output logic signed [17:0] bin_im,
+    output logic [10:0]        bin_tag,
+    output logic               bin_done,
+    output logic               bin_done_ok,
+    output logic [10:0]        bin_done_tag,
+    output logic               buf_bank_of_done,
+
+    input  logic [13:0]        bufb_addr,
+    input  logic               bufb_we,
+    input  logic [35:0]        bufb_wdata,
+    output logic [35:0]        bufb_rdata
+);
+
+    localparam logic [12:0] LAST_POSITION = 13'd8191;
+    localparam logic [12:0] PUSH_POSITION = 13'd8187;
+
+    // input register
+    logic in_valid;
+    logic [1:0] in_stream;
+    logic [10:0] in_index, in_tag;
+    logic signed [17:0] in_re, in_im;
+
+    always_ff @(posedge local_clk) begin
+        if (rst)
+            in_valid <= 1'b0;
+        else
+            in_valid <= st_valid;
+        in_stream <= st_stream;
+        in_index <= st_index;
+        in_tag <= st_tag;
+        in_re <= st_re;
+        in_im <= st_im;
+    end
+
+    // frame count and completeness
+    logic start, match, good_now;
+    logic [12:0] word_position, last_position;
+    logic frame_good, previous_complete, next_bank;
+
+    assign start = in_valid && in_index == 11'd0 && in_stream == 2'd0;
+    assign word_position = start ? 13'd0 : last_position + 13'd1;
+    assign match = {in_index, in_stream} == word_position;
+    assign good_now = (start || frame_good) && match;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            last_position <= '0;
+            frame_good <= 1'b0;
+            previous_complete <= 1'b0;
+            next_bank <= 1'b0;
+        end else if (in_valid) begin
+            last_position <= word_position;
+            frame_good <= good_now;
+            if (start) begin
+                previous_complete <= frame_good && last_position == LAST_POSITION;
+                next_bank <= !next_bank;
+            end
+        end
+    end
+
+    // Node 0 feeds stage 1, node 3p+1 and 3p+2 follow the two butterflies of
+    // pair p, node 3p+3 its twiddle, and node 16 follows stage 11.
+    localparam int NODES = 17;
+
+    logic node_valid [NODES];
+    logic node_first [NODES];
+    logic [11:0] node_mark [NODES];
+    logic node_push [NODES];
+    logic [12:0] node_position [NODES];
+    logic signed [18:0] node_re [NODES];
+    logic signed [18:0] node_im [NODES];
+
+    logic push_now;
+
+    assign push_now = word_position == PUSH_POSITION && good_now && previous_complete;
+
+    always_ff @(posedge local_clk) begin
+        if (rst)
+            node_valid[0] <= 1'b0;
+        else
+            node_valid[0] <= in_valid;
+        node_first[0] <= start;
+        node_mark[0] <= {next_bank, in_tag};
+        node_push[0] <= in_valid && push_now;
+        node_position[0] <= word_position;
+        node_re[0] <= 19'(in_re);
+        node_im[0] <= 19'(in_im);
+    end
+
+    // butterfly and twiddle stages
+    for (genvar p = 0; p < 5; p++) begin : pair
+        localparam int LENGTH = 2048 >> (2 * p);
+
+        fft_butterfly #(
+            .DEPTH(2 * LENGTH),
+            .FULL(1'b0),
+            .TWIST(1'b0)
+        ) first_butterfly (
+            .clk(local_clk),
+            .rst(rst),
+            .in_valid(node_valid[3*p]),
+            .in_first(node_first[3*p]),
+            .in_mark(node_mark[3*p]),
+            .in_push(node_push[3*p]),
+            .in_position(node_position[3*p]),
+            .in_re(node_re[3*p]),
+            .in_im(node_im[3*p]),
+            .out_valid(node_valid[3*p+1]),
+            .out_first(node_first[3*p+1]),
+            .out_mark(node_mark[3*p+1]),
+            .out_push(node_push[3*p+1]),
+            .out_position(node_position[3*p+1]),
+            .out_re(node_re[3*p+1]),
+            .out_im(node_im[3*p+1])
+        );
+
+        // stages 2, 4 and 6 keep the full sum
+        fft_butterfly #(
+            .DEPTH(LENGTH),
+            .FULL(p < 3),
+            .TWIST(1'b1)
+        ) second_butterfly (
+            .clk(local_clk),
+            .rst(rst),
+            .in_valid(node_valid[3*p+1]),
+            .in_first(node_first[3*p+1]),
+            .in_mark(node_mark[3*p+1]),
+            .in_push(node_push[3*p+1]),
+            .in_position(node_position[3*p+1]),
+            .in_re(node_re[3*p+1]),
+            .in_im(node_im[3*p+1]),
+            .out_valid(node_valid[3*p+2]),
+            .out_first(node_first[3*p+2]),
+            .out_mark(node_mark[3*p+2]),
+            .out_push(node_push[3*p+2]),
+            .out_position(node_position[3*p+2]),
+            .out_re(node_re[3*p+2]),
+            .out_im(node_im[3*p+2])
+        );
+
+        // After a halving second butterfly (pairs 4 and 5) a part can reach +131072.
+        fft_twiddle #(
+            .LENGTH(LENGTH),
+            .IN_WIDTH(p < 3 ? 18 : 19),
+            .TABLE({TWIDDLE_DIR, "/fft_twiddle_", 8'(8'd49 + p), ".hex"})
+        ) twiddle (
+            .clk(local_clk),
+            .rst(rst),
+            .in_valid(node_valid[3*p+2]),
+            .in_first(node_first[3*p+2]),
+            .in_mark(node_mark[3*p+2]),
+            .in_push(node_push[3*p+2]),
+            .in_position(node_position[3*p+2]),
+            .in_re(node_re[3*p+2]),
+            .in_im(node_im[3*p+2]),
+            .out_valid(node_valid[3*p+3]),
+            .out_first(node_first[3*p+3]),
+            .out_mark(node_mark[3*p+3]),
+            .out_push(node_push[3*p+3]),
+            .out_position(node_position[3*p+3]),
+            .out_re(node_re[3*p+3]),
+            .out_im(node_im[3*p+3])
+        );
+    end
+
+    fft_butterfly #(
+        .DEPTH(4),
+        .FULL(1'b0),
+        .TWIST(1'b0)
+    ) last_butterfly (
+        .clk(local_clk),
+        .rst(rst),
+        .in_valid(node_valid[15]),
+        .in_first(node_first[15]),
+        .in_mark(node_mark[15]),
+        .in_push(node_push[15]),
+        .in_position(node_position[15]),
+        .in_re(node_re[15]),
+        .in_im(node_im[15]),
+        .out_valid(node_valid[16]),
+        .out_first(node_first[16]),
+        .out_mark(node_mark[16]),
+        .out_push(node_push[16]),
+        .out_position(node_position[16]),
+        .out_re(node_re[16]),
+        .out_im(node_im[16])
+    );
+
+    // bin number and subcarrier
+    logic [10:0] sample, bin;
+    logic [10:0] subcarrier;
+    logic used;
+
+    assign sample = node_position[16][12:2];
+    for (genvar i = 0; i < 11; i++) begin : reverse
+        assign bin[i] = sample[10-i];
+    end
+    assign subcarrier = bin + 11'd600;
+    assign used = bin < 11'd600 || bin >= 11'd1448;
+
+    // Bins are saturated to 18 bits because the model can give +131072 at
+    // stage 11, which the bin bus cannot carry.
+    function automatic logic signed [17:0] saturate(input logic signed [18:0] value);
+        if (!value[18] && value[17])
+            return 18'sd131071;
+        return 18'(value);
+    endfunction
+
+    // output frame
+    logic frame_active;
+    logic [11:0] frame_mark;
+    logic frame_word, last_word, cut_word;
+
+    assign frame_word = node_valid[16] && (node_first[16] || frame_active);
+    assign last_word = node_valid[16] && !node_first[16] && frame_active
+                       && node_position[16] == LAST_POSITION;
+    assign cut_word = node_valid[16] && node_first[16] && frame_active;
+
+    logic bin_valid_1, done_1, done_ok_1;
+    logic [1:0] stream_1;
+    logic [10:0] subcarrier_1;
+    logic signed [17:0] re_1, im_1;
+    logic [11:0] mark_1, done_mark_1;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            frame_active <= 1'b0;
+            bin_valid_1 <= 1'b0;
+            done_1 <= 1'b0;
+        end else begin
+            if (node_valid[16] && node_first[16])
+                frame_active <= 1'b1;
+            else if (last_word)
+                frame_active <= 1'b0;
+            bin_valid_1 <= frame_word && used;
+            done_1 <= last_word || cut_word;
+        end
+        if (node_valid[16] && node_first[16])
+            frame_mark <= node_mark[16];
+        done_ok_1 <= last_word && node_push[16];
+        done_mark_1 <= frame_mark;
+        mark_1 <= node_first[16] ? node_mark[16] : frame_mark;
+        stream_1 <= node_position[16][1:0];
+        subcarrier_1 <= subcarrier;
+        re_1 <= saturate(node_re[16]);
+        im_1 <= saturate(node_im[16]);
+    end
+
+    // bin bus and port A
+    logic write_enable;
+    logic [13:0] write_address, base_address;
+    logic done_2, done_ok_2;
+    logic [11:0] done_mark_2;
+
+    // 4800 bank + 1200 stream, with 1200 = 1024 + 128 + 32 + 16
+    logic [13:0] block;
+
+    assign block = 14'({mark_1[11], stream_1});
+    assign base_address = (block << 10) + (block << 7) + (block << 5) + (block << 4);
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            bin_valid <= 1'b0;
+            write_enable <= 1'b0;
+            done_2 <= 1'b0;
+            bin_done <= 1'b0;
+        end else begin
+            bin_valid <= bin_valid_1;
+            write_enable <= bin_valid_1;
+            done_2 <= done_1;
+            bin_done <= done_2;
+        end
+        bin_stream <= stream_1;
+        bin_k <= subcarrier_1;
+        bin_re <= re_1;
+        bin_im <= im_1;
+        bin_tag <= mark_1[10:0];
+        write_address <= base_address + 14'(subcarrier_1);
+        done_ok_2 <= done_ok_1;
+        done_mark_2 <= done_mark_1;
+        bin_done_ok <= done_ok_2;
+        bin_done_tag <= done_mark_2[10:0];
+        buf_bank_of_done <= done_mark_2[11];
+    end
+
+    fft_bin_buffer bin_buffer (
+        .clk(local_clk),
+        .rst(rst),
+        .write_enable(write_enable),
+        .write_address(write_address),
+        .write_word({bin_re, bin_im}),
+        .bufb_addr(bufb_addr),
+        .bufb_we(bufb_we),
+        .bufb_wdata(bufb_wdata),
+        .bufb_rdata(bufb_rdata)
+    );
+
+endmodule

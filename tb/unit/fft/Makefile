@@ -1,0 +1,79 @@
+# FFT unit testbench, planted-error check, Icarus run and out-of-context place and route
+
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/fft
+PYTHON ?= python3
+SEED   ?= 1
+export PYTHONPATH := $(ROOT)/model
+
+RTL := $(ROOT)/rtl/fft_unit.sv $(ROOT)/rtl/fft_butterfly.sv $(ROOT)/rtl/fft_twiddle.sv \
+       $(ROOT)/rtl/fft_bin_buffer.sv
+MODEL := make_vectors.py $(ROOT)/model/dfcmodel/fixed/fft.py $(ROOT)/model/dfcmodel/fixed/tables.py \
+         $(ROOT)/model/dfcmodel/fixed/arith.py $(ROOT)/model/dfcmodel/fixed/nco.py
+SIM := $(BUILD)/obj/Vfft_tb
+CASES := realistic fullscale tones wrap restart
+
+TABLES := $(ROOT)/rtl/gen
+TABLE_FILES := $(foreach p,1 2 3 4 5,$(TABLES)/fft_twiddle_$(p).hex)
+TABLE_CHECK := $(BUILD)/tables_checked
+
+.PHONY: test $(CASES) selftest icarus lint ooc clean
+
+test:
+	@failed=""; \
+	for case in $(CASES); do \
+	    $(MAKE) --no-print-directory $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "all cases passed"
+
+# the committed images must be current and have the properties the RTL assumes
+$(TABLE_CHECK): $(TABLE_FILES) $(MODEL) $(ROOT)/model/gen_tables.py
+	mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/model/gen_tables.py --check
+	$(PYTHON) make_vectors.py --check-tables
+	touch $@
+
+$(BUILD)/cases/%/expect.txt: $(MODEL)
+	$(PYTHON) make_vectors.py --case $* --seed $(SEED) --out $(dir $@)
+
+$(CASES): %: $(SIM) $(BUILD)/cases/%/expect.txt
+	@$(SIM) +vectors=$(BUILD)/cases/$* > $(BUILD)/cases/$*/sim.log 2>&1; status=$$?; \
+	grep -v "^- " $(BUILD)/cases/$*/sim.log; echo "$*: exit $$status"; exit $$status
+
+$(SIM): fft_tb.sv $(RTL) $(TABLE_CHECK)
+	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
+	    --top-module fft_tb -GTWIDDLE_DIR='"$(TABLES)"' \
+	    --Mdir $(BUILD)/obj -j 2 fft_tb.sv $(RTL)
+	touch $@
+
+# every planted error must make the testbench fail
+MUTATIONS := flip_bin wrong_ok wrong_bank tight_deadline
+
+selftest: $(SIM)
+	@for mutation in $(MUTATIONS); do \
+	    out=$(BUILD)/bad/$$mutation; \
+	    case=restart; [ $$mutation = tight_deadline ] && case=realistic; \
+	    $(PYTHON) make_vectors.py --case $$case --seed $(SEED) --mutation $$mutation --out $$out > /dev/null || exit 1; \
+	    if $(SIM) +vectors=$$out > $$out/sim.log 2>&1; then \
+	        echo "selftest: $$mutation passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 2 "FAIL" $$out/sim.log; \
+	    echo "selftest: $$mutation caught"; \
+	done
+
+# short case in Icarus
+icarus: $(BUILD)/cases/short/expect.txt $(TABLE_CHECK)
+	iverilog -g2012 -o $(BUILD)/fft_tb.vvp -P fft_tb.TWIDDLE_DIR='"$(TABLES)"' fft_tb.sv $(RTL)
+	cd $(BUILD) && /usr/bin/time -f "icarus run %e s" vvp -n fft_tb.vvp +vectors=$(BUILD)/cases/short
+
+lint: $(TABLE_CHECK)
+	verilator --lint-only -Wall --top-module fft_unit -GTWIDDLE_DIR='"$(TABLES)"' $(RTL)
+
+OOC_SEED ?= 1
+
+ooc: $(TABLE_CHECK)
+	cd $(ROOT) && SEED=$(OOC_SEED) OUT=build/fft/ooc/seed$(OOC_SEED) sh tb/unit/fft/ooc.sh
+
+clean:
+	rm -rf $(BUILD)
