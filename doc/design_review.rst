@@ -269,3 +269,61 @@ same way, by a reader who had only the requirements and the change.
        the input side bounded by 26 clocks, leaving 149 clocks.
      - FFT unit testbench bound check. Top-level latency check (not yet
        written).
+
+Review of the later changes
+---------------------------
+
+A second set of changes (the subframe number on the frame lane, the FIFO
+read rule, the two broadcast stages and the relock replacement) was reviewed
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - A radio event on the same clock as a flywheel event had no stated
+       outcome, and two slots could start together.
+     - Serious
+     - Already handled. The flywheel stops at the relock event, so a
+       flywheel event on that clock or later is never sent (*Baseband link
+       scheduler*, *Relock*).
+     - Link unit testbench cases with the radio returning one clock before,
+       on and after a flywheel event, all sending the same symbols
+       (``make -C tb/unit/link``).
+   * - W2
+     - A dropped relock event followed by a flywheel event and the next
+       radio event could overlap, or never relock.
+     - Serious
+     - Already handled. The flywheel stops at the first radio event after
+       frame is regained, and in wait mode its events are counted but never
+       sent.
+     - Link unit testbench relock case at d = 64 and 6,407.
+   * - W3
+     - The port latency argument added a 2 to 3 clock synchronizer, a phase
+       of up to one clock and the backlog, which gives 2.82 clocks, not 2.
+       Skew between the Gray pointer bits adds to it.
+     - Minor
+     - The crossing delay varies continuously over one clock. The Gray
+       pointer skew is bounded at 1.2 ns by the routed-delay check.
+     - Top-level testbench, range of 1.80 clocks with a drifting radio
+       clock. ``scripts/check_timing.py`` skew groups.
+   * - W4
+     - The 64-clock replacement window was justified by FIFO jitter, but
+       drift of 12.3 clocks per millisecond dominates after long outages.
+     - Minor
+     - Drift arithmetic added. A slow radio after an outage of more than
+       about 5 ms is dropped once, costing one invalid symbol.
+     - None beyond the link unit testbench.
+   * - W5
+     - A single bit error in the subframe number of a marker takes the
+       receiver out of frame for up to a subframe and resets the loops.
+     - Minor
+     - None in this release. At a bit error rate of 1e-12 this happens
+       about once in 2.5e8 s.
+     - None.

@@ -343,13 +343,16 @@ output cells, fewer than 8 clocks. The total is at most 17,385 clocks, so 149
 clocks (1.2 µs) of margin remain.
 
 The latency is fixed in local clocks from E(s). Seen at the ports it moves by
-the FIFO crossing, which takes two or three local clocks depending on the
-phase of the two clocks. With the radio 100 ppm fast, samples arrive 0.0004
-clocks early each, and the four-clock read spacing lets this build up to at
-most 0.82 clocks by the end of a body, which the CP gap clears. From a body
-sample's last bit at the radio pins to its symbol's first header bit at the
-baseband pins the delay therefore stays within a two-clock range, ±1 local
-clock about its centre.
+the FIFO crossing. A write pointer change that arrives just before a local
+clock edge is taken by that edge or by the next one, so the crossing's delay
+varies continuously over one clock, not in whole steps. With the radio
+100 ppm fast, samples arrive 0.0004 clocks early each, and the four-clock
+read spacing lets this build up to at most 0.82 clocks by the end of a body,
+which the CP gap clears. The skew between the bits of the Gray write pointer
+adds directly, and the routed-delay check bounds it at 1.2 ns (0.15 clock).
+From a body sample's last bit at the radio pins to its symbol's first header
+bit at the baseband pins the delay therefore stays within a range of
+1.97 clocks, ±1 local clock about its centre.
 
 Bank use never overlaps. Symbol *s* + 1 is first written into the other bank
 about 9,344 clocks after E(s), and symbol *s* + 2, which reuses the bank of

@@ -118,6 +118,25 @@ def main():
         elif delay > bound:
             failures.append(f"crossing {source_domain} -> {sink_domain}: {delay:.3f} ns > {bound} ns ({net} -> {cell})")
 
+    # skew within a bus whose bits cross together, such as a Gray pointer
+    for group in rules.get("skew_groups", []):
+        delays = []
+        for net in report["detailed_net_timings"]:
+            source = domain(clock_name(net.get("event")) or "")
+            if source != group["from"]:
+                continue
+            for end in net["endpoints"]:
+                if domain(clock_name(end.get("event")) or "") == group["to"] and \
+                        fnmatch.fnmatch(end["cell"], group["sinks"]):
+                    delays.append(end["delay"][1])
+        if len(delays) != group["bits"]:
+            failures.append(f"skew group {group['name']}: found {len(delays)} crossing bits, expected {group['bits']}")
+            continue
+        spread = max(delays) - min(delays)
+        lines.append(f"skew {group['name']}: {spread:.3f} ns over {len(delays)} bits, bound {group['max_ns']} ns")
+        if spread > group["max_ns"]:
+            failures.append(f"skew group {group['name']}: {spread:.3f} ns > {group['max_ns']} ns")
+
     text = "\n".join(lines)
     print(text)
     if args.summary:

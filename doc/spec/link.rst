@@ -199,6 +199,12 @@ would depend on the clock phase. With it, both orders send the same symbols
 and only the slot of the first relocked symbol moves with E(r). The usual case
 has d near 0 or near a whole symbol period, far from both limits.
 
+Drift over a long outage can move the relock event out of the replacement
+window. At 100 ppm the radio moves 12.3 clocks per millisecond against the
+flywheel, so after an outage of more than about 5 ms a slow radio's relock
+event comes more than 63 clocks after the flywheel event and is dropped. That
+costs one more invalid symbol and keeps the symbol numbering.
+
 A replaced slot never overlaps the slot before it. The replaced slot itself
 has not started, because it would start at V_last + 10,944 and E(r) is less
 than V_last + 64. The event before V_last, V_prev, is a flywheel event or
