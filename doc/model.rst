@@ -9,10 +9,11 @@ header word that the RTL puts on the baseband link must equal theirs. The
 rest of the package (scenario generator, floating-point reference, SNR
 measure) produces the inputs and the error figures.
 
-The arithmetic of the NCO and the FFT is fixed in the specification and
-implemented in ``fixed/nco.py`` and ``fixed/fft.py``. The other fixed-point
-modules follow the specification's link frames, allocation rules and the
-baseband link scheduler.
+The arithmetic of the NCO, the FFT and the inter-carrier cleanup is fixed in
+the specification and implemented in ``fixed/nco.py``, ``fixed/fft.py`` and
+``fixed/cleanup.py``. The other fixed-point modules follow the
+specification's link frames, allocation rules and the baseband link
+scheduler.
 
 =========================  =====================================================
 Module                     Content
@@ -27,6 +28,8 @@ Module                     Content
 ``fixed.schedule``         host-written NCO schedule, closed-form phase
 ``fixed.nco``              phase accumulator and derotator
 ``fixed.fft``              2048-point FFT
+``fixed.cleanup``          inter-carrier cleanup and the generator of its ROM
+                           images
 ``fixed.mapper``           PRB ownership, RE selection and rounding
 ``fixed.link``             header words, 12-bit groups, lanes, link scheduler
 ``gen_tables.py``          ROM images in ``rtl/gen/``
@@ -144,7 +147,8 @@ Key                       Default   Meaning
 ``snr_db``                none      SNR per RE against the nominal RE power,
                                     ``null`` for no noise
 ``schedule``              host      ``host`` or ``loop``
-``untracked_offset_hz``   0         value written to UNTRACKED_OFFSET
+``untracked_offset_hz``   0         UNTRACKED_OFFSET in signed Hz, written
+                                    in the setup
 ``users``                           list of users
 ``late_commits``          []        subframe indices (1 and up) whose commit is
                                     sent after the cut-off
@@ -207,8 +211,8 @@ slot of every subframe from the commits, and then for each symbol:
    bins,
 #. passes the bins to the loop engine, when the case uses it, and applies the
    schedule entries that it returns,
-#. runs the inter-carrier cleanup, or leaves the bins as they are while no
-   cleanup model exists,
+#. runs the inter-carrier cleanup on the symbol's bins, with the entries of
+   step 1 and the UNTRACKED_OFFSET value captured for the symbol,
 #. finds the owner of each PRB from the allocation in force and builds the
    2,400 RE words.
 
@@ -303,10 +307,48 @@ live schedule is kept through every reset, because the NCO keeps its entries
 until the engine writes them again. If the case asks for the loop and the
 module is missing, the run stops with an error.
 
-**Cleanup interface.** A cleanup model is a function ``apply(tag, allocation,
-bins_real, bins_imag)`` in ``dfcmodel.fixed.cleanup`` that returns the cleaned
-bins in the same shape. The summary lists which of the two interfaces were
-present.
+**Inter-carrier cleanup.** The cleanup is part of the datapath and runs on
+every symbol, whatever the case. The pipeline calls
+``dfcmodel.fixed.cleanup.clean(tag, allocation, bins_real, bins_imag,
+entries, untracked_offset_hz)`` after the loop engine has seen the symbol,
+because the estimator snoops the FFT output ahead of the cleanup. Its inputs
+are these:
+
+=============================  ==============================================
+Argument                       Value
+=============================  ==============================================
+``tag``, ``allocation``        as passed to the loop engine, the allocation
+                               of the symbol's own table slot
+``bins_real``, ``bins_imag``   FFT output (6, 2, 1200) of the symbol
+``entries``                    the (6, 3) entries (P, F, R) that the NCO
+                               loaded for the symbol, from the host schedule
+                               or the loop engine's live schedule
+``untracked_offset_hz``        UNTRACKED_OFFSET as captured for the symbol,
+                               signed Hz
+=============================  ==============================================
+
+The cleaned bins go to the mapper, and each link symbol keeps its entries and
+its UNTRACKED_OFFSET value (``entries`` and ``untracked_offset``). A case
+with ``options.cleanup`` is refused with a ``CaseError``, since no register
+turns the cleanup off. ``pipeline.run`` takes a ``cleanup`` argument with
+the same signature, which the studies use to measure the chain with the
+cleanup bypassed. The model notes then read ``cleanup: replaced by the
+caller`` instead of ``cleanup: model``, and ``dfcmodel.vectors`` never
+passes one.
+
+**UNTRACKED_OFFSET in force.** The register follows every write to it in the
+host program: the setup write of ``untracked_offset_hz``, any fixed write
+(``{at, write: [7, value]}``) in the case's ``host`` list, and the write
+that restores it after a reset. A write counts 240 local clocks after its
+frame starts, like a commit, and an external or local reset clears the
+register to zero. The cleanup captures the value for a symbol 16 local
+clocks after body sample 0 reaches it, and the model takes that capture at
+the nominal clock of body sample 0's line plus 16. A symbol uses the last
+write that counts before its capture. For example, a write at body sample
+200 of symbol 6 counts about 60 sample times later, so symbol 7 is the
+first to use it. A negative value can be given in the case file, and the
+host writes it as a 32-bit two's complement word (-1,500 goes out as
+``fffffa24``).
 
 Resets
 ~~~~~~
@@ -350,9 +392,10 @@ as by the external reset, and the model gives both lines this outcome:
 
 After the bus time the host program writes CONTROL again with the
 host-schedule bit in a host-schedule case, which sends the 70 stored entries
-to the NCO, and UNTRACKED_OFFSET when the case sets it. The commit for the
-subframe at which the receiver relocks is held back until after the bus time,
-so that subframe is not stale. In ``tb_reset_external`` the reset falls at
+to the NCO, and UNTRACKED_OFFSET with the last value written before the
+reset, unless that value is zero. The commit for the subframe at which the
+receiver relocks is held back until after the bus time, so that subframe is
+not stale. In ``tb_reset_external`` the reset falls at
 body sample 200 of symbol 4 of subframe 1. Symbols 0 and 1 of subframe 1 are
 already on the link, symbols 2 to 13 are lost, and the link goes on with
 symbol 0 of subframe 2.
@@ -385,6 +428,10 @@ fall of ``radio_ok``           at most 22 clocks after the last radio clock
 E(s) after an outage           ±2 clocks against the flywheel, one FIFO
                                crossing at each end
 commit                         235 to 239 clocks after its frame starts
+UNTRACKED_OFFSET write         as a commit
+UNTRACKED_OFFSET capture       the range of the cutoff plus 16 clocks, 20 to
+                               44 clocks after the start of the line of body
+                               sample 0
 relock                         under 2,048 sample times from a restart or a
                                loss to the first marker that can be taken
                                (radio PLL lock, edge clock start-up, FIFO
@@ -404,6 +451,8 @@ relock                 a marker that the receiver could take comes 64 to 2,047
                        sample times after a stop, a loss or an external or
                        local reset, or the lead-in is shorter than 2,048
 commit                 a commit and a cutoff are less than 64 clocks apart
+untracked offset       an UNTRACKED_OFFSET write counts less than 64 clocks
+                       from the nominal capture of any symbol
 loss                   the link's slots change when the fall of ``radio_ok``
                        moves from 28 clocks before to 22 clocks after the end
                        of the last sample time
@@ -442,7 +491,8 @@ Floating-point reference and SNR
 given offset and rate, removal of the half-subcarrier term with the restart at
 every body, an exact FFT divided by 2,048, and no cleanup. Its output is in RE
 units, and a fixed-point bin is about 16 times larger
-(``FIXED_BIN_SCALE``).
+(``FIXED_BIN_SCALE``). Because it has no cleanup, the fixed chain is
+compared with it only with the cleanup bypassed.
 
 The SNR of a user is measured on its data REs. For every slot and antenna we
 fit one least-squares complex gain g over the user's data REs of that slot,
@@ -622,7 +672,16 @@ FFT against exact DFT/256    at 8,192 LSB RMS per part input, error below
                              1.5 LSB RMS and 12 LSB worst
 Zadoff-Chu                   unit magnitude, zero periodic autocorrelation at
                              every nonzero shift, cyclic shifts orthogonal
-fixed chain against float    user SNR within 0.05 dB on the smoke case
+fixed chain against float    user SNR within 0.05 dB on the smoke case,
+                             cleanup bypassed
+cleanup in the chain         link words equal to a sample-by-sample NCO, one
+                             FFT per stream and ``clean`` with the symbol's
+                             entries, with only tracked users' REs changed
+UNTRACKED_OFFSET             used from the first symbol whose capture follows
+                             the write, a write 16 clocks from a capture
+                             refused, the last value restored after an
+                             external reset, negative values sent as 32-bit
+                             words, ``options.cleanup`` refused
 untracked users only         SNR of path 5 within 0.05 dB of the direct FFT,
                              and within 0.3 dB of the case SNR at 0 Hz
 mapper, link, receiver       exact (owner rule, rounding, round trips)

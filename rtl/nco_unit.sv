@@ -30,7 +30,9 @@ module nco_unit #(
     output logic [10:0]        st_index,
     output logic signed [17:0] st_re,
     output logic signed [17:0] st_im,
-    output logic [10:0]        st_tag
+    output logic [10:0]        st_tag,
+
+    output logic [1:0][39:0]   path_freq
 );
 
     // sample capture
@@ -68,6 +70,7 @@ module nco_unit #(
 
         if (PATH == 5) begin : uncorrected
             assign doppler_top[p] = 12'd0;
+            assign path_freq[p] = '0;
         end else begin : corrected
             // The table is in LUT RAM because a block RAM port writes at most
             // 36 bits per clock and this port writes a whole entry at once.
@@ -113,6 +116,7 @@ module nco_unit #(
             end
 
             assign doppler_top[p] = doppler[47:36];
+            assign path_freq[p] = entry[71:32];
         end
     end
 

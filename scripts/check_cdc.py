@@ -18,7 +18,7 @@ from collections import defaultdict
 
 import yaml
 
-COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "TRELLIS_SLICE"}
+COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "TRELLIS_SLICE", "DELAYG"}
 CLOCK_GENERATORS = {"EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA", "ECLKBRIDGECS", "DCSC"}
 
 # clock pin of each clocked cell type, by port name prefix
@@ -157,7 +157,9 @@ def main():
                 continue
             if rule["kind"] == "reset" and port != "LSR":
                 continue
-            if not any(fnmatch.fnmatch(sink_name, p) for p in rule["sink"]):
+            if not any(fnmatch.fnmatch(sink_name, p) for p in rule.get("sink", ["*"])):
+                continue
+            if not any(fnmatch.fnmatch(source_name, p) for p in rule.get("source", ["*"])):
                 continue
             used[rule["name"]] += 1
             break
@@ -171,7 +173,7 @@ def main():
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    for crossing in unmatched[:40]:
+    for crossing in unmatched[:int(__import__("os").environ.get("CDC_LIST", "40"))]:
         source_domain, sink_domain, source_name, sink_name, port, through_logic = crossing
         print(f"UNLISTED {source_domain} -> {sink_domain}: {source_name} -> {sink_name}.{port}"
               f"{' through logic' if through_logic else ''}")

@@ -177,7 +177,7 @@ def program(case, host_table, stream):
         sample = line(entry["sample"])
         if "write" in entry:
             address, data = entry["write"]
-            accesses.append(Access(sample, sample, "W", int(address), int(data), fixed=True))
+            accesses.append(Access(sample, sample, "W", int(address), int(data) & 0xFFFFFFFF, fixed=True))
         elif "read" in entry:
             address, expect = entry["read"]
             accesses.append(Access(sample, sample, "R", int(address), expect, fixed=True))
@@ -187,6 +187,16 @@ def program(case, host_table, stream):
             if domain in CLEARING_RESETS:
                 accesses += _restore(case, stream, accesses, sample, sample + RESET_BUSY[domain])
     return accesses
+
+
+def untracked_offset_before(case, stream, line):
+    """UNTRACKED_OFFSET word that the host last wrote before a line, from the setup or a case write."""
+    value = case.untracked_offset_hz & 0xFFFF
+    writes = [entry for entry in case.host if "write" in entry and int(entry["write"][0]) == UNTRACKED_OFFSET]
+    for entry in sorted(writes, key=lambda entry: entry["sample"]):
+        if stream.line_of(entry["sample"]) < line:
+            value = int(entry["write"][1]) & 0xFFFF
+    return value
 
 
 def relock_subframe(case, stream, line):
@@ -203,7 +213,8 @@ def _restore(case, stream, accesses, line, free):
 
     The shadow allocation and the stored schedule words survive, so the host
     sets CONTROL and UNTRACKED_OFFSET again and commits the subframe at which
-    the receiver relocks. A commit for that subframe that would otherwise go
+    the receiver relocks. UNTRACKED_OFFSET gets the last value that the host
+    wrote before the reset. A commit for that subframe that would otherwise go
     out before the reset is held back until after it.
     """
     index = relock_subframe(case, stream, line)
@@ -213,8 +224,9 @@ def _restore(case, stream, accesses, line, free):
     restored = []
     if case.schedule == "host":
         restored.append(Access(free, deadline, "W", CONTROL, CONTROL_HOST_SCHEDULE))
-    if case.untracked_offset_hz:
-        restored.append(Access(free, deadline, "W", UNTRACKED_OFFSET, case.untracked_offset_hz & 0xFFFF))
+    offset = untracked_offset_before(case, stream, line)
+    if offset:
+        restored.append(Access(free, deadline, "W", UNTRACKED_OFFSET, offset))
     for access in accesses:
         if access.kind == "W" and access.address == COMMIT and access.subframe_index == index:
             access.release = max(access.release, free)

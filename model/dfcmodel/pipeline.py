@@ -7,6 +7,7 @@ import numpy as np
 
 from . import host
 from . import scenario as scen
+from .fixed import cleanup as cleanup_model
 from .fixed import fft, link, mapper, nco, receiver, schedule
 from .fixed.receiver import Ambiguous, SUBFRAMES, SYMBOLS
 
@@ -30,6 +31,12 @@ COMMIT_GUARD = 64
 # clock stops up to 25 clocks before the reset is asserted.
 RESET_GUARD = 64
 
+# The cleanup captures UNTRACKED_OFFSET 16 clocks after body sample 0 reaches
+# it, and body sample 0 comes 4 to 28 clocks after the start of its line. A
+# write that counts within COMMIT_GUARD of a capture is refused, like a commit
+# near a cutoff.
+OFFSET_CAPTURE_CLOCKS = 16
+
 # The loop engine works on a DMRS symbol from its E(s) until the entries for
 # s + 3 are read, two symbol periods and a CP later.
 LOOP_BUSY = 2 * 8768 + 576
@@ -51,6 +58,7 @@ class LinkSymbol:
     lock: int = 0
     entries: np.ndarray = None
     allocation: list = None
+    untracked_offset: int = 0
 
 
 @dataclasses.dataclass
@@ -192,6 +200,41 @@ def allocation_tags(stream, reception, program):
     return tags, accepted, refused
 
 
+def _signed16(value):
+    value = int(value) & 0xFFFF
+    return value - ((value & 0x8000) << 1)
+
+
+def untracked_offsets(stream, records, program):
+    """UNTRACKED_OFFSET in signed Hz as the cleanup captures it for every record.
+
+    A write counts WRITE_EFFECT_CLOCKS after its frame starts, and an
+    external or local reset clears the register to zero.
+    """
+    changes = []
+    for access in program:
+        if access.kind == "W" and access.address == host.UNTRACKED_OFFSET:
+            changes.append((stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS, 0, _signed16(access.data)))
+        elif access.kind == "RESET" and access.data in host.CLEARING_RESETS:
+            changes.append((stream.clock[access.sample], 1, 0))
+    changes.sort(key=lambda change: change[:2])
+
+    values = []
+    value = 0
+    position = 0
+    for record in records:
+        capture = stream.clock[record["first_line"]] + OFFSET_CAPTURE_CLOCKS
+        for clock, kind, _ in changes:
+            if kind == 0 and abs(clock - capture) < COMMIT_GUARD:
+                raise Ambiguous(f"an UNTRACKED_OFFSET write takes effect {clock - capture:+.0f} clocks from the "
+                                f"capture of symbol {record['symbol']} of subframe {record['subframe']}")
+        while position < len(changes) and changes[position][0] < capture:
+            value = changes[position][2]
+            position += 1
+        values.append(value)
+    return values
+
+
 def _datapath(records, entries):
     """Used bins (n, 6, 2, 1200) of n symbols, entries (n, 6, 3) per symbol and path."""
     count = len(records)
@@ -307,17 +350,20 @@ def run(scenario, loop=None, cleanup=None):
     With a host schedule the NCO entries come from the case's true offsets and
     rates. With a loop schedule, loop is an object with symbol(tag, allocation,
     bins_real, bins_imag, entries) returning schedule writes, lock_flags(tag)
-    and reset(). cleanup is a callable (tag, allocation, bins_real,
-    bins_imag) returning cleaned bins, the identity when absent.
+    and reset(). The cleanup is always dfcmodel.fixed.cleanup.clean. A study
+    may pass another callable with the same arguments as cleanup, to measure
+    the chain without it, and the notes then say so.
     """
     case = scenario.case
     notes = []
 
+    if "cleanup" in case.options:
+        raise scen.CaseError("the inter-carrier cleanup is part of the datapath, and a case cannot set it")
     if cleanup is None:
-        module = _load("cleanup")
-        if module is not None and hasattr(module, "apply"):
-            cleanup = module.apply
-    notes.append("cleanup: model" if cleanup is not None else "cleanup: identity")
+        cleanup = cleanup_model.clean
+        notes.append("cleanup: model")
+    else:
+        notes.append("cleanup: replaced by the caller")
 
     table, stream, program = prepare(scenario)
     if case.schedule == "loop":
@@ -336,6 +382,7 @@ def run(scenario, loop=None, cleanup=None):
     records = reception.records
     _subframe_indices(stream, records)
     tags, accepted, refused = allocation_tags(stream, reception, program)
+    offsets = untracked_offsets(stream, records, program)
     slots = link_slots(stream, reception, resets)
     loop_resets = loop_reset_points(stream, records, program) if loop is not None else []
     cleared = max((line for line, domain in resets if domain in host.CLEARING_RESETS), default=-1)
@@ -363,19 +410,18 @@ def run(scenario, loop=None, cleanup=None):
             slot, stale, allocation = tags[start + i]
             tag = {"subframe": record["subframe"], "symbol": record["symbol"], "slot": slot, "stale": stale,
                    "subframe_index": record["subframe_index"]}
-            cleaned_real, cleaned_imag = bins_real[i], bins_imag[i]
             lock = 0
             if loop is not None:
                 lock = loop.lock_flags(tag)
                 for path, symbol, entry in loop.symbol(tag, allocation, bins_real[i], bins_imag[i], entries[i]):
                     if path < schedule.TRACKED_PATHS:
                         live[path, symbol] = entry
-            if cleanup is not None:
-                cleaned_real, cleaned_imag = cleanup(tag, allocation, cleaned_real, cleaned_imag)
+            cleaned_real, cleaned_imag = cleanup(tag, allocation, bins_real[i], bins_imag[i], entries[i],
+                                                 offsets[start + i])
             owner = mapper.owners([t["tracked"] for t in allocation], [t["first_prb"] for t in allocation],
                                   [t["prb_count"] for t in allocation])
             words = mapper.re_words(*mapper.select(cleaned_real, cleaned_imag, owner))
-            computed[start + i] = (slot, stale, lock, words, entries[i], allocation)
+            computed[start + i] = (slot, stale, lock, words, entries[i], allocation, offsets[start + i])
 
     # link symbols in slot order
     zero = np.zeros(link.RE_WORDS, dtype=np.uint32)
@@ -386,11 +432,11 @@ def run(scenario, loop=None, cleanup=None):
                                       zero))
             continue
         record = records[index]
-        slot, stale, lock, words, entries, allocation = computed[index]
+        slot, stale, lock, words, entries, allocation, offset = computed[index]
         header = link.header_words(subframe, symbol, True, stale, False, lock) if valid else \
             link.header_words(subframe, symbol, False)
         symbols.append(LinkSymbol(kind, subframe, symbol, valid, header, words if valid else zero,
                                   record["last_line"], record["subframe_index"], slot, stale, lock, entries,
-                                  allocation))
+                                  allocation, offset))
     return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
                   notes, resets)

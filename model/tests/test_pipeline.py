@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from dfcmodel import host, pipeline, reference, scenario, snr
-from dfcmodel.fixed import fft, mapper, nco, receiver
+from dfcmodel.fixed import cleanup, fft, mapper, nco, receiver
 from dfcmodel.scenario import BIN_OF_SUBCARRIER
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
@@ -20,30 +20,48 @@ def smoke():
     return signal, pipeline.run(signal)
 
 
+def bypass(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz):
+    return bins_real, bins_imag
+
+
+def loop_nco_bins(samples, item):
+    """Bins (6, 2, 1200) of one link symbol, with the sample-by-sample NCO and one FFT per stream."""
+    first = item.last_line - 2047
+    block = samples[first:item.last_line + 1].astype(np.int64)
+    real, imag = np.zeros((6, 2, 1200), dtype=np.int64), np.zeros((6, 2, 1200), dtype=np.int64)
+    for path in range(6):
+        index = nco.phase_indices(*[int(v) for v in item.entries[path]])
+        for antenna in range(2):
+            y_real, y_imag = nco.derotate(block[:, 2 * antenna], block[:, 2 * antenna + 1], index)
+            out_real, out_imag = fft.fft2048(y_real, y_imag)
+            real[path, antenna] = out_real[0, BIN_OF_SUBCARRIER]
+            imag[path, antenna] = out_imag[0, BIN_OF_SUBCARRIER]
+    return real, imag
+
+
+def owner_map(allocation):
+    return mapper.owners([t["tracked"] for t in allocation], [t["first_prb"] for t in allocation],
+                         [t["prb_count"] for t in allocation])
+
+
 def test_vectorised_chain_matches_loop_nco(smoke):
     signal, result = smoke
-    samples = result.stream.samples
     for item in (result.symbols[3], result.symbols[17]):
-        first = item.last_line - 2047
-        block = samples[first:item.last_line + 1].astype(np.int64)
-        bins = np.zeros((6, 2, 1200), dtype=np.int64), np.zeros((6, 2, 1200), dtype=np.int64)
-        for path in range(6):
-            index = nco.phase_indices(*[int(v) for v in item.entries[path]])
-            for antenna in range(2):
-                y_real, y_imag = nco.derotate(block[:, 2 * antenna], block[:, 2 * antenna + 1], index)
-                out_real, out_imag = fft.fft2048(y_real, y_imag)
-                bins[0][path, antenna] = out_real[0, BIN_OF_SUBCARRIER]
-                bins[1][path, antenna] = out_imag[0, BIN_OF_SUBCARRIER]
-        table = item.allocation
-        owner = mapper.owners([t["tracked"] for t in table], [t["first_prb"] for t in table],
-                              [t["prb_count"] for t in table])
-        words = mapper.re_words(*mapper.select(bins[0], bins[1], owner))
-        assert np.array_equal(words, item.words)
+        real, imag = loop_nco_bins(result.stream.samples, item)
+        owner = owner_map(item.allocation)
+        cleaned = cleanup.clean(None, item.allocation, real, imag, item.entries, item.untracked_offset)
+        assert np.array_equal(mapper.re_words(*mapper.select(*cleaned, owner)), item.words)
+
+        # the cleanup is in the chain and touches only tracked users' REs
+        plain = mapper.re_words(*mapper.select(real, imag, owner))
+        changed = np.flatnonzero(plain != item.words) // 2
+        assert changed.size and set(owner[changed // 12]) <= {0, 1}
 
 
 def test_fixed_chain_close_to_float(smoke):
-    signal, result = smoke
-    received = result.grid()
+    # the float chain has no cleanup, so the fixed chain runs without it here
+    signal, _ = smoke
+    received = pipeline.run(signal, cleanup=bypass).grid()
     for user in signal.users:
         fixed = snr.user_snr(received, user)
         exact = snr.user_snr(reference.user_grid(signal, user), user)
@@ -296,3 +314,58 @@ def test_loss_just_after_a_cutoff_is_refused():
         pipeline.run(scenario.generate(case))
     stop.sample += 100
     pipeline.run(scenario.generate(case))
+
+
+def test_case_cannot_turn_the_cleanup_off():
+    case = load("smoke")
+    case.options["cleanup"] = False
+    with pytest.raises(scenario.CaseError):
+        pipeline.run(scenario.generate(case))
+
+
+def opposite(offset_hz, writes=()):
+    """Three subframes of cleanup_opposite_4prb with UNTRACKED_OFFSET set and written again at fixed times."""
+    case = load("cleanup_opposite_4prb")
+    case.subframes = 3
+    case.untracked_offset_hz = offset_hz
+    for at, value in writes:
+        sample = scenario._event_sample(at)
+        case.host.append({"at": at, "sample": sample, "write": [host.UNTRACKED_OFFSET, value]})
+    return case
+
+
+def test_untracked_offset_follows_the_host_writes():
+    at = {"subframe": 1, "symbol": 6, "body_sample": 200}
+    changed = pipeline.run(scenario.generate(opposite(-2000, [(at, 0)])))
+    before = pipeline.run(scenario.generate(opposite(-2000)))
+    after = pipeline.run(scenario.generate(opposite(0)))
+
+    # the write counts near body sample 260 of symbol 6, so symbol 7 is the first to use it
+    numbers = [(s.subframe, s.symbol) for s in changed.symbols]
+    first = numbers.index((1, 7))
+    assert [s.untracked_offset for s in changed.symbols] == [-2000] * first + [0] * (len(numbers) - first)
+    for ours, old, new in zip(changed.case_symbols(), before.case_symbols(), after.case_symbols()):
+        assert ours.valid and not np.array_equal(old.words, new.words)
+        assert np.array_equal(ours.words, (old if ours.untracked_offset == -2000 else new).words)
+
+
+def test_untracked_offset_write_near_a_capture_is_refused():
+    # a write 60 sample times ahead of body sample 0 counts 16 clocks before the capture
+    at = {"subframe": 1, "symbol": 7, "body_sample": -60}
+    with pytest.raises(receiver.Ambiguous):
+        pipeline.run(scenario.generate(opposite(-2000, [(at, 0)])))
+    at["body_sample"] = -100
+    pipeline.run(scenario.generate(opposite(-2000, [(at, 0)])))
+
+
+def test_clearing_reset_restores_the_last_untracked_offset():
+    case = opposite(-2000, [({"subframe": 0, "symbol": 9, "body_sample": 200}, (-1500) & 0xFFFF)])
+    reset = scenario._event_sample({"subframe": 1, "symbol": 4, "body_sample": 200})
+    case.host.append({"at": reset, "sample": reset, "reset": "external"})
+    result = pipeline.run(scenario.generate(case))
+    restore = [a for a in result.program if a.kind == "W" and a.address == host.UNTRACKED_OFFSET
+               and a.sample > result.resets[0][0]]
+    assert [a.data for a in restore] == [(-1500) & 0xFFFF]
+    offsets = {(s.subframe, s.symbol): s.untracked_offset for s in result.case_symbols()}
+    assert offsets[(0, 9)] == -2000 and offsets[(0, 10)] == offsets[(1, 1)] == -1500
+    assert offsets[(2, 0)] == -1500

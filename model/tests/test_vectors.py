@@ -161,3 +161,19 @@ def test_reset_line_and_counters(tmp_path):
     assert summary["status"] == {"commits_accepted": 1, "commits_refused": 0, "framing_errors": 0,
                                  "radio_losses": 0}
     assert summary["symbols"] == summary["valid"] == 30
+
+
+def test_untracked_offset_goes_out_on_the_bus(tmp_path):
+    # the setup writes the case's value, and a write from the case keeps its time and its sign
+    text = open(os.path.join(ROOT, "tests", "cases", "cleanup_opposite_4prb.yaml")).read()
+    text = text.replace("subframes: 10", "subframes: 2")
+    text += "host:\n  - {at: {subframe: 1, symbol: 6, body_sample: 200}, write: [7, -1500]}\n"
+    case = tmp_path / "case.yaml"
+    case.write_text(text)
+    summary = vectors.build(str(case), str(tmp_path / "out"))
+    with open(tmp_path / "out" / "spi.txt") as handle:
+        lines = [line.split() for line in handle if not line.startswith("#")]
+    writes = [(int(f[1]), f[4]) for f in lines if f[2] == "W" and int(f[3], 16) == host.UNTRACKED_OFFSET]
+    at = summary["lead_in"] + receiver.SUBFRAME_SAMPLES + receiver.BODY_START[6] + 200
+    assert writes[0][0] < summary["lead_in"] and writes == [(writes[0][0], "0000f830"), (at, "fffffa24")]
+    assert "cleanup: model" in summary["model"]

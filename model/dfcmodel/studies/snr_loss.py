@@ -4,6 +4,8 @@ import argparse
 import itertools
 
 from . import common
+from .. import pipeline, scenario
+from ..fixed import loop
 
 SCENARIOS = ("perf_lone", "perf_full_same", "perf_full_zero", "perf_full_opposite")
 OFFSETS_HZ = (-2000, -1000, 0, 1000, 2000)
@@ -20,7 +22,16 @@ def neighbour_doppler(name, offset, rate):
     return -offset, -rate
 
 
-def scene(name, offset, rate):
+def register_hz(case, offset, rate):
+    """UNTRACKED_OFFSET for a scene, the untracked users' offset at the middle of the window."""
+    if all(user.tracked for user in case.users):
+        return 0
+    f, r = neighbour_doppler(case.name, offset, rate)
+    middle = (WINDOW.start + WINDOW.stop) / 2 * 1e-3
+    return int(round(f + r * middle))
+
+
+def scene(name, offset, rate, doppler=True):
     case = common.load(name)
     changes = {}
     for user in case.users:
@@ -29,13 +40,22 @@ def scene(name, offset, rate):
         else:
             f, r = neighbour_doppler(name, offset, rate)
             changes[user.name] = {"doppler_hz": float(f), "rate_hz_per_s": float(r)}
-    return common.variant(case, users=changes)
+
+    # without Doppler every user sits at 0 Hz, and the host would say so
+    register = register_hz(case, offset, rate) if doppler else 0
+    return common.variant(case, users=changes, untracked_offset_hz=register)
+
+
+def bypass(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz):
+    return bins_real, bins_imag
 
 
 def run_one(item):
-    name, offset, rate, doppler = item
-    case = scene(name, offset, rate)
-    result, engine, generated = common.run_case(case, doppler=doppler)
+    name, offset, rate, doppler, cleaned = item
+    case = scene(name, offset, rate, doppler)
+    generated = scenario.generate(case, doppler=doppler)
+    engine = loop.LoopEngine(case)
+    result = pipeline.run(generated, loop=engine, cleanup=None if cleaned else bypass)
     snrs = common.user_snrs(result, generated, WINDOW)
     locked = {}
     for user in case.users:
@@ -47,7 +67,13 @@ def run_one(item):
                     case, user.path, case.subframes - 1)
                 on_branch = abs(error) < 200
             locked[user.name] = all(flags.get(j) for j in WINDOW) and on_branch
-    return name, offset, rate, doppler, snrs, locked
+    return (name, offset, rate, doppler, cleaned), case.untracked_offset_hz, snrs, locked
+
+
+def worst_loss(reference, snrs):
+    losses = {user: reference[user] - value for user, value in snrs.items()}
+    user = max(losses, key=losses.get)
+    return user, losses[user]
 
 
 def main():
@@ -57,63 +83,106 @@ def main():
     args = parser.parse_args()
     names = args.scenarios.split(",")
 
-    items = [(name, 0, 0, False) for name in names]
-    items += [(name, f, r, True) for name, f, r in itertools.product(names, OFFSETS_HZ, RATES_HZ_PER_S)]
-    results = common.parallel_map(run_one, items)
-    reference = {x[0]: x[4] for x in results if not x[3]}
+    # every scene with the cleanup and with it bypassed
+    items = [(name, 0, 0, False, cleaned) for name in names for cleaned in (True, False)]
+    items += [(name, f, r, True, cleaned) for name, f, r in itertools.product(names, OFFSETS_HZ, RATES_HZ_PER_S)
+              for cleaned in (True, False)]
+    results = {key: (register, snrs, locked) for key, register, snrs, locked in common.parallel_map(run_one, items)}
 
+    # rows, judged on the run with the cleanup
     rows = []
-    for name, offset, rate, doppler, snrs, locked in results:
-        if not doppler:
-            continue
-        losses = {user: reference[name][user] - value for user, value in snrs.items()}
-        worst_user = max(losses, key=losses.get)
-        worst = losses[worst_user]
+    tally = {name: {"met": 0, "met_bypassed": 0, "worst": None, "worst_bypassed": 0.0} for name in names}
+    for name, offset, rate in itertools.product(names, OFFSETS_HZ, RATES_HZ_PER_S):
+        register, snrs, locked = results[name, offset, rate, True, True]
+        _, bypassed, locked_bypassed = results[name, offset, rate, True, False]
+        reference = results[name, 0, 0, False, True][1]
+        reference_bypassed = results[name, 0, 0, False, False][1]
+        user, loss = worst_loss(reference, snrs)
+        _, loss_bypassed = worst_loss(reference_bypassed, bypassed)
         all_locked = all(locked.values())
-        verdict = "met" if worst <= BAR_DB and all_locked else "missed"
-        rows.append((name, offset, rate, f"{reference[name][worst_user]:.2f}", f"{snrs[worst_user]:.2f}",
-                     f"{worst:.2f}", worst_user, "yes" if all_locked else "no", verdict))
-    verdicts = {}
-    for row in rows:
-        verdicts.setdefault(row[0], []).append(row)
-    lines = []
-    for name in names:
-        chosen = verdicts.get(name, [])
-        missed = [r for r in chosen if r[-1] == "missed"]
-        worst = max(chosen, key=lambda r: float(r[5]))
-        lines.append(f"- ``{name}``: {len(chosen) - len(missed)} of {len(chosen)} rows meet the bar, worst loss "
-                     f"{worst[5]} dB ({worst[6]}, {worst[1]} Hz, {worst[2]} Hz/s).")
-    outcome = "\n".join(lines)
-    summary = common.table(["scenario", "offset (Hz)", "rate (Hz/s)", "SNR without Doppler (dB)",
-                            "SNR with Doppler (dB)", "worst loss (dB)", "user", "all locked", "bar 0.5 dB"],
-                           rows)
+        verdict = "met" if loss <= BAR_DB and all_locked else "missed"
+        rows.append((name, offset, rate, register, f"{reference[user]:.2f}", f"{snrs[user]:.2f}", f"{loss:.2f}",
+                     user, f"{loss_bypassed:.2f}", "yes" if all_locked else "no", verdict))
+
+        entry = tally[name]
+        entry["met"] += verdict == "met"
+        entry["met_bypassed"] += loss_bypassed <= BAR_DB and all(locked_bypassed.values())
+        entry["worst_bypassed"] = max(entry["worst_bypassed"], loss_bypassed)
+        if entry["worst"] is None or loss > entry["worst"][0]:
+            entry["worst"] = (loss, user, offset, rate)
+
+    count = len(OFFSETS_HZ) * len(RATES_HZ_PER_S)
+    summary = common.table(
+        ["scenario", "rows met, bypassed", "rows met, with cleanup", "worst loss, bypassed (dB)",
+         "worst loss, with cleanup (dB)", "worst case with cleanup"],
+        [(name, f"{e['met_bypassed']} of {count}", f"{e['met']} of {count}", f"{e['worst_bypassed']:.2f}",
+          f"{e['worst'][0]:.2f}", f"{e['worst'][1]}, {e['worst'][2]} Hz, {e['worst'][3]} Hz/s")
+         for name, e in tally.items()])
+    every = common.table(["scenario", "offset (Hz)", "rate (Hz/s)", "UNTRACKED_OFFSET (Hz)",
+                          "SNR without Doppler (dB)", "SNR with Doppler (dB)", "worst loss (dB)", "user",
+                          "worst loss, bypassed (dB)", "all locked", "bar 0.5 dB"], rows)
+    missed = [row for row in rows if row[-1] == "missed"]
     print(summary)
+    print()
+    print(every)
     if args.no_record:
         return
 
+    listing = "\n".join(f"- ``{row[0]}`` at {row[1]} Hz and {row[2]} Hz/s: {row[6]} dB ({row[7]})"
+                        for row in missed) or "- none"
     text = f"""
-Each row runs the scene with Doppler and compares every tracked user's SNR
-with the same scene without Doppler (same data, channel and noise draws). The
-SNR is the specification's measure, one least-squares gain per slot and
-antenna over the user's data REs, taken on the mapper's output over
-subframes {WINDOW.start} to {WINDOW.stop - 1} of a 20-subframe run at 20 dB
-per RE. The worst tracked user of each row is listed. Both runs go through
-the fixed-point receiver, NCO, FFT, estimator, loop engine and mapper. The
-inter-carrier cleanup is not in the chain yet (identity), so the neighbour
-scenarios show the leakage between users that the cleanup is meant to
-remove. "All locked" means every tracked user held its lock flag through the
-window and ended within 200 Hz of its true offset.
+Each row runs the scene with Doppler through the fixed-point receiver, NCO,
+FFT, estimator, loop engine, inter-carrier cleanup and mapper, and compares
+every tracked user's SNR with the same scene without Doppler (same data,
+channel and noise draws). The SNR is the specification's measure, one
+least-squares gain per slot and antenna over the user's data REs, taken on
+the mapper's output over subframes {WINDOW.start} to {WINDOW.stop - 1} of a
+20-subframe run at 20 dB per RE. Each row lists its worst tracked user.
+"All locked" means every tracked user held its lock flag through the window
+and ended within 200 Hz of its true offset.
 
-{outcome}
+UNTRACKED_OFFSET is written in the setup and held for the whole run. We set
+it to the untracked users' offset at the middle of the window (15 ms), which
+is what the host would write for traffic on the same train, so with a rate
+of 5 kHz/s the register is off by at most 25 Hz inside the window. The run
+without Doppler writes 0, because every user of that scene is at 0 Hz.
+``perf_lone`` has no untracked users and also writes 0, so its edges are
+cleaned against empty PRBs.
 
-The lone user and the full cell with same-Doppler neighbours show what the
-loop itself leaves behind. With neighbours at 0 Hz or at the opposite offset
-the tracked users' edge REs collect the neighbours' leakage, which is
-largest for the 3-PRB user that has a neighbour on each side and grows with
-the offset between them. That loss is the inter-carrier cleanup's to remove,
-and these rows stay missed until the cleanup is in the chain.
+Every scene was also run with the cleanup bypassed, with and without
+Doppler, through a study hook of the pipeline. That column repeats the
+figures of this record from before the cleanup was in the chain.
 
 {summary}
+
+Rows that miss the 0.5 dB bar:
+
+{listing}
+
+Every miss is the 3-PRB user ``narrow`` at ±2 kHz, 4 kHz away from the
+untracked runs on both of its sides (8 PRBs below, 9 PRBs above). The loop
+adds little. Every user was locked on the right branch in every row, and
+the cleanup alone, with the host schedule at the true offsets, leaves 0.56
+to 0.78 dB on the same rows (run record *SNR loss with and without the
+cleanup*). Two limits of the cleanup account for it. Each edge is estimated
+from its own run, so the taps of one edge also carry the other neighbour's
+leakage through the narrow user, and allocations beyond the adjacent run are
+not cleaned at all. With the untracked allocations that do not touch the
+narrow user silenced, its loss at +2 kHz drops from 0.76 to 0.44 dB in that
+record. Both limits are described in *Inter-carrier cleanup*, section
+*Limits*. A joint filter over both runs would need a core per user width and
+per pair of offsets, which the cleanup's table cannot hold, so these rows
+stay missed.
+
+With the cleanup, the cell with neighbours at 0 Hz meets the bar in every
+row. The lone user, whose edges are cleaned against empty PRBs, stays within
+a few hundredths of a dB of its figure with the cleanup bypassed. The figures
+come from the model alone, with one seed per scenario and the register held
+for the whole run.
+
+Every row:
+
+{every}
 """
     common.write_record("snr_loss", "SNR loss after lock", text)
 

@@ -1,0 +1,145 @@
+// Inter-carrier cleanup beside one FFT unit.
+//
+// During a symbol's body we look its allocation up and build the edge table of
+// the unit's two paths. While the FFT writes the symbol's bins, the tap bins
+// of every edge are summed into four weighted moments, and in the cleanup
+// window the covered REs are corrected in place through port B. The edge
+// table travels with the symbol in three copies (built, summing, window), and
+// the moments are kept per bank.
+module cleanup_unit #(
+    parameter int UNIT = 0,
+    parameter TAPS_TABLE = "rtl/gen/cleanup_taps.hex",
+    parameter SPAN_TABLE = "rtl/gen/cleanup_span.hex",
+    parameter CORE_TABLE = "rtl/gen/cleanup_core.hex"
+) (
+    input  logic                local_clk,
+    input  logic                rst,
+
+    input  logic                smp_valid,
+    input  logic [10:0]         smp_index,
+    input  logic [1:0]          smp_tag_slot,
+    input  logic [4:0][39:0]    path_freq,
+    input  logic [15:0]         untracked_offset,
+
+    input  logic                bin_valid,
+    input  logic [1:0]          bin_stream,
+    input  logic [10:0]         bin_k,
+    input  logic signed [17:0]  bin_re,
+    input  logic signed [17:0]  bin_im,
+
+    output logic [1:0]          alloc_slot,
+    input  logic [4:0]          alloc_tracked,
+    input  logic [4:0][6:0]     alloc_first_prb,
+    input  logic [4:0][6:0]     alloc_prb_count,
+
+    input  logic                cln_start,
+    input  logic [10:0]         cln_tag,
+    input  logic [2:0]          cln_bank,
+    input  logic [2:0]          cln_ok,
+
+    output logic [13:0]         bufb_addr,
+    output logic                bufb_we,
+    output logic [35:0]         bufb_wdata,
+    input  logic [35:0]         bufb_rdata,
+    output logic                cln_busy
+);
+
+    import cleanup_pkg::*;
+
+    // Symbol s takes the bank that symbol_bank holds at its body sample 0,
+    // as in the FFT. Its bins arrive during the next body, when symbol_bank
+    // has come back to that value.
+    logic sample_zero, symbol_bank, clear, capture;
+    logic [4:0] capture_count;
+
+    assign sample_zero = smp_valid && smp_index == 11'd0;
+    assign capture = capture_count == 5'd1;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            symbol_bank <= 1'b0;
+            clear <= 1'b0;
+            capture_count <= '0;
+            alloc_slot <= '0;
+        end else begin
+            clear <= sample_zero;
+            if (sample_zero) begin
+                symbol_bank <= !symbol_bank;
+                alloc_slot <= smp_tag_slot;
+            end
+            if (sample_zero)
+                capture_count <= 5'd16;
+            else if (capture_count != 5'd0)
+                capture_count <= capture_count - 5'd1;
+        end
+    end
+
+    // Edge table copies. The summing copy is taken at body sample 0 of the
+    // next symbol, when its bins start, and the window copy at cln_start,
+    // which comes at least 388 clocks before the summing copy is replaced.
+    cleanup_edge_t [3:0] edge_table, summing_edges;
+
+    always_ff @(posedge local_clk)
+        if (rst)
+            summing_edges <= '0;
+        else if (clear)
+            summing_edges <= edge_table;
+
+    cleanup_edges #(
+        .UNIT(UNIT)
+    ) edges (
+        .clk(local_clk),
+        .rst(rst),
+        .capture(capture),
+        .alloc_tracked(alloc_tracked),
+        .alloc_first_prb(alloc_first_prb),
+        .alloc_prb_count(alloc_prb_count),
+        .path_freq(path_freq),
+        .untracked_offset(untracked_offset),
+        .edge_table(edge_table)
+    );
+
+    // moments
+    logic read_bank;
+    logic [3:0] read_index;
+    logic [3:0][35:0] read_moment;
+
+    cleanup_moments #(
+        .TAPS_TABLE(TAPS_TABLE)
+    ) moments (
+        .clk(local_clk),
+        .rst(rst),
+        .clear(clear),
+        .bank(symbol_bank),
+        .edges(summing_edges),
+        .bin_valid(bin_valid),
+        .bin_stream(bin_stream),
+        .bin_k(bin_k),
+        .bin_re(bin_re),
+        .bin_im(bin_im),
+        .read_bank(read_bank),
+        .read_index(read_index),
+        .read_moment(read_moment)
+    );
+
+    // window
+    cleanup_window #(
+        .SPAN_TABLE(SPAN_TABLE),
+        .CORE_TABLE(CORE_TABLE)
+    ) window (
+        .clk(local_clk),
+        .rst(rst),
+        .start(cln_start && cln_ok[UNIT]),
+        .bank(cln_bank[UNIT]),
+        .edge_table(summing_edges),
+        .read_bank(read_bank),
+        .read_index(read_index),
+        .read_moment(read_moment),
+        .bufb_addr(bufb_addr),
+        .bufb_we(bufb_we),
+        .bufb_wdata(bufb_wdata),
+        .bufb_rdata(bufb_rdata),
+        .cln_busy(cln_busy)
+    );
+
+endmodule

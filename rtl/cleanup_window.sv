@@ -1,0 +1,425 @@
+// Cleanup window of one unit: core, components and the span pass on port B.
+//
+// At cln_start we copy the bank's edge table and then run three steps on
+// four shared multipliers. The core step interpolates the 16 core words of
+// every edge in offset, the component step turns the moments into H, and the
+// span pass reads every covered RE, subtracts the leakage of each edge that
+// covers it and writes it back. The span pass works in ticks of two clocks,
+// one RE-edge pair per tick, and port B reads and writes land on alternate
+// clocks, so they never meet.
+module cleanup_window #(
+    parameter SPAN_TABLE = "rtl/gen/cleanup_span.hex",
+    parameter CORE_TABLE = "rtl/gen/cleanup_core.hex"
+) (
+    input  logic                                 clk,
+    input  logic                                 rst,
+
+    input  logic                                 start,
+    input  logic                                 bank,
+    input  cleanup_pkg::cleanup_edge_t [3:0]     edge_table,
+
+    output logic                                 read_bank,
+    output logic [3:0]                           read_index,
+    input  logic [3:0][35:0]                     read_moment,
+
+    output logic [13:0]                          bufb_addr,
+    output logic                                 bufb_we,
+    output logic [35:0]                          bufb_wdata,
+    input  logic [35:0]                          bufb_rdata,
+    output logic                                 cln_busy
+);
+
+    import cleanup_pkg::*;
+
+    typedef enum logic [2:0] {
+        IDLE, CORE, COMPONENTS, SETUP, SPAN, DRAIN
+    } step_t;
+
+    step_t step;
+    logic [6:0] count;
+    logic active;
+    cleanup_edge_t edges [4];
+    logic window_bank;
+
+    // Span pass state. The RE at k is in the lower span (lower_hit), the
+    // upper span (upper_hit) or both, and the depths follow k in both edges.
+    // The next RE is worked out on the first clock of a tick and taken on the
+    // second, so no comparison feeds the RE step directly.
+    logic [1:0] pass;
+    logic phase, second;
+    logic [10:0] k, k_next;
+    logic lower_on, upper_on, lower_hit, upper_hit;
+    logic [10:0] lower_boundary, lower_last, upper_boundary, upper_first;
+    logic [10:0] lower_depth, upper_depth, upper_top;
+    logic next_lower, next_upper, next_jump;
+    logic [13:0] base;
+
+    logic use_upper, re_done, pass_done;
+
+    assign use_upper = second || !lower_hit;
+    assign re_done = second || !(lower_hit && upper_hit);
+    assign pass_done = !next_lower && !next_jump && !next_upper;
+
+    // pipeline occupancy, for the drain and cln_busy
+    logic [6:0] core_stage, component_stage, span_stage;
+
+    // sequencer
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            step <= IDLE;
+            active <= 1'b0;
+        end else begin
+            case (step)
+                IDLE:
+                    if (start) begin
+                        step <= CORE;
+                        active <= 1'b1;
+                        count <= '0;
+                        window_bank <= bank;
+                        for (int e = 0; e < 4; e++)
+                            edges[e] <= edge_table[e];
+                    end
+
+                CORE: begin
+                    count <= count + 7'd1;
+                    if (count == 7'd63 + 7'd6) begin
+                        step <= COMPONENTS;
+                        count <= '0;
+                    end
+                end
+
+                COMPONENTS: begin
+                    count <= count + 7'd1;
+                    if (count == 7'd63 + 7'd8) begin
+                        step <= SETUP;
+                        pass <= 2'd0;
+                        phase <= 1'b0;
+                    end
+                end
+
+                SETUP: begin
+                    phase <= !phase;
+                    if (!phase) begin
+                        lower_on <= edges[{pass[1], 1'b0}].valid && edges[{pass[1], 1'b0}].span != 7'd0;
+                        upper_on <= edges[{pass[1], 1'b1}].valid && edges[{pass[1], 1'b1}].span != 7'd0;
+                        lower_boundary <= edges[{pass[1], 1'b0}].boundary;
+                        lower_last <= edges[{pass[1], 1'b0}].boundary + 11'(edges[{pass[1], 1'b0}].span) - 11'd1;
+                        upper_boundary <= edges[{pass[1], 1'b1}].boundary;
+                        upper_first <= edges[{pass[1], 1'b1}].boundary - 11'(edges[{pass[1], 1'b1}].span) + 11'd1;
+                        upper_top <= 11'(edges[{pass[1], 1'b1}].span) - 11'd1;
+                        base <= (window_bank ? 14'd4800 : 14'd0) + (14'(pass) <<< 10) + (14'(pass) <<< 7)
+                                + (14'(pass) <<< 5) + (14'(pass) <<< 4);
+                    end else begin
+                        second <= 1'b0;
+                        k <= lower_on ? lower_boundary : upper_first;
+                        lower_hit <= lower_on;
+                        upper_hit <= upper_on && (!lower_on || lower_boundary >= upper_first);
+                        lower_depth <= '0;
+                        upper_depth <= lower_on ? upper_boundary - lower_boundary : upper_top;
+                        if (lower_on || upper_on)
+                            step <= SPAN;
+                        else if (pass == 2'd3)
+                            step <= DRAIN;
+                        else
+                            pass <= pass + 2'd1;
+                    end
+                end
+
+                SPAN: begin
+                    phase <= !phase;
+                    if (!phase) begin
+                        k_next <= k + 11'd1;
+                        next_lower <= lower_on && k < lower_last;
+                        next_jump <= !(lower_on && k < lower_last) && upper_on
+                                     && {1'b0, k} + 12'd1 < {1'b0, upper_first};
+                        next_upper <= upper_on && {1'b0, k} + 12'd1 >= {1'b0, upper_first} && k < upper_boundary;
+                    end else if (re_done) begin
+                        second <= 1'b0;
+                        if (next_jump) begin
+                            k <= upper_first;
+                            lower_hit <= 1'b0;
+                            upper_hit <= 1'b1;
+                            upper_depth <= upper_top;
+                        end else begin
+                            k <= k_next;
+                            lower_hit <= next_lower;
+                            upper_hit <= next_upper;
+                            upper_depth <= upper_depth - 11'd1;
+                        end
+                        lower_depth <= lower_depth + 11'd1;
+                        if (pass_done) begin
+                            if (pass == 2'd3) begin
+                                step <= DRAIN;
+                            end else begin
+                                step <= SETUP;
+                                pass <= pass + 2'd1;
+                            end
+                        end
+                    end else begin
+                        second <= 1'b1;
+                    end
+                end
+
+                DRAIN:
+                    if (span_stage == '0) begin
+                        step <= IDLE;
+                        active <= 1'b0;
+                    end
+
+                default:
+                    step <= IDLE;
+            endcase
+        end
+    end
+
+    // tables
+    (* ram_style = "block" *)
+    logic [17:0] core_rom [2992];
+    (* ram_style = "block" *)
+    logic [17:0] span_rom [384];
+
+    initial $readmemh(CORE_TABLE, core_rom);
+    initial $readmemh(SPAN_TABLE, span_rom);
+
+    logic [11:0] core_address;
+    logic signed [17:0] core_low, core_high;
+    logic [8:0] span_address_a, span_address_b;
+    logic signed [17:0] span_a, span_b;
+
+    // Block RAM data is registered once more before the multipliers, because
+    // the read without the output register takes 4.3 ns of the 6.1 ns period.
+    logic signed [17:0] core_low_q, core_high_q, span_a_q, span_b_q;
+
+    always_ff @(posedge clk) begin
+        core_low <= core_rom[core_address];
+        core_high <= core_rom[core_address + 12'd16];
+        span_a <= span_rom[span_address_a];
+        span_b <= span_rom[span_address_b];
+        core_low_q <= core_low;
+        core_high_q <= core_high;
+        span_a_q <= span_a;
+        span_b_q <= span_b;
+    end
+
+    // issue signals of each step
+    logic core_issue, component_issue, span_issue;
+    logic [5:0] element;
+    logic [6:0] depth;
+
+    assign element = count[5:0];
+    assign core_issue = step == CORE && count < 7'd64;
+    assign component_issue = step == COMPONENTS && count < 7'd64;
+    assign span_issue = step == SPAN;
+
+    // element {edge, p, q} of the core, element {edge, antenna, p, half} of H
+    assign core_address = edges[element[5:4]].core_base + 12'(element[3:0]);
+    assign read_bank = window_bank;
+    assign read_index = {element[5:3], element[0]};
+
+    assign depth = 7'(use_upper ? upper_depth : lower_depth);
+    assign span_address_a = phase ? 9'd192 + 9'(depth) : 9'(depth);
+    assign span_address_b = phase ? 9'd288 + 9'(depth) : 9'd96 + 9'(depth);
+
+    // stage records
+    logic [5:0] core_element [1:5];
+    logic [8:0] core_fraction, core_fraction_q;
+    logic [5:0] component_element [1:6];
+    logic [3:0] span_h_index, span_h_index_q;
+    logic span_first [1:5];
+    logic span_last [1:7];
+    logic [13:0] span_address [1:7];
+    logic span_read [1:4];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            core_stage <= '0;
+            component_stage <= '0;
+            span_stage <= '0;
+            span_read[1] <= 1'b0;
+            span_read[2] <= 1'b0;
+            span_read[3] <= 1'b0;
+            span_read[4] <= 1'b0;
+        end else begin
+            core_stage <= {core_stage[5:0], core_issue};
+            component_stage <= {component_stage[5:0], component_issue};
+            span_stage <= {span_stage[5:0], span_issue};
+            span_read[1] <= span_issue && !phase && !second;
+            span_read[2] <= span_read[1];
+            span_read[3] <= span_read[2];
+            span_read[4] <= span_read[3];
+        end
+        core_element[1] <= element;
+        core_fraction <= edges[element[5:4]].fraction;
+        core_fraction_q <= core_fraction;
+        component_element[1] <= element;
+        span_h_index <= {pass[1], use_upper, pass[0], phase};
+        span_h_index_q <= span_h_index;
+        span_first[1] <= !phase && !second;
+        span_last[1] <= phase && re_done;
+        span_address[1] <= base + 14'(k);
+        for (int s = 2; s <= 5; s++)
+            core_element[s] <= core_element[s-1];
+        for (int s = 2; s <= 6; s++)
+            component_element[s] <= component_element[s-1];
+        for (int s = 2; s <= 5; s++)
+            span_first[s] <= span_first[s-1];
+        for (int s = 2; s <= 7; s++) begin
+            span_last[s] <= span_last[s-1];
+            span_address[s] <= span_address[s-1];
+        end
+    end
+
+    // core memories, one per q parity, word {edge, p, q[1]}
+    logic signed [17:0] core_even [32];
+    logic signed [17:0] core_odd [32];
+
+    // component memories, one per p parity and part, word {edge, antenna, p[1]}
+    logic signed [17:0] h_even_re [16];
+    logic signed [17:0] h_odd_re [16];
+    logic signed [17:0] h_even_im [16];
+    logic signed [17:0] h_odd_im [16];
+
+    // Saturation looks at the bits above bit 17 only, to keep comparators
+    // out of the rounding paths.
+    function automatic logic signed [17:0] saturate(input logic signed [38:0] value);
+        if (value[38:17] == '0 || value[38:17] == '1)
+            return value[17:0];
+        return value[38] ? -18'sd131072 : 18'sd131071;
+    endfunction
+
+    // moments to G
+    logic signed [17:0] moment_g [4];
+
+    always_ff @(posedge clk)
+        for (int i = 0; i < 4; i++)
+            moment_g[i] <= saturate((39'($signed(read_moment[i])) + 39'sd1024) >>> 11);
+
+    // shared multipliers
+    logic signed [17:0] operand_a [4];
+    logic signed [17:0] operand_b [4];
+    logic signed [35:0] product [4];
+    logic [4:0] core_word;
+
+    assign core_word = {component_element[2][5:4], component_element[2][2:0]};
+
+    always_ff @(posedge clk) begin
+        if (core_stage[1]) begin
+            operand_a[0] <= core_high_q;
+            operand_b[0] <= {9'd0, core_fraction_q};
+            operand_a[1] <= core_low_q;
+            operand_b[1] <= {9'd0, core_fraction_q};
+        end else if (component_stage[1]) begin
+            operand_a[0] <= core_even[core_word];
+            operand_b[0] <= moment_g[0];
+            operand_a[1] <= core_odd[core_word];
+            operand_b[1] <= moment_g[2];
+            operand_a[2] <= core_even[core_word];
+            operand_b[2] <= moment_g[1];
+            operand_a[3] <= core_odd[core_word];
+            operand_b[3] <= moment_g[3];
+        end else begin
+            operand_a[0] <= span_a_q;
+            operand_b[0] <= h_even_re[span_h_index_q];
+            operand_a[1] <= span_b_q;
+            operand_b[1] <= h_odd_re[span_h_index_q];
+            operand_a[2] <= span_a_q;
+            operand_b[2] <= h_even_im[span_h_index_q];
+            operand_a[3] <= span_b_q;
+            operand_b[3] <= h_odd_im[span_h_index_q];
+        end
+        for (int i = 0; i < 4; i++)
+            product[i] <= operand_a[i] * operand_b[i];
+    end
+
+    // core interpolation
+    logic signed [17:0] core_base_word [3:5];
+    logic signed [28:0] core_step;
+
+    always_ff @(posedge clk) begin
+        core_base_word[3] <= core_low_q;
+        core_base_word[4] <= core_base_word[3];
+        core_base_word[5] <= core_base_word[4];
+        core_step <= 29'(product[0]) - 29'(product[1]) + 29'sd128;
+        if (core_stage[4]) begin
+            if (core_element[5][0])
+                core_odd[{core_element[5][5:2], core_element[5][1]}] <= core_base_word[5] + 18'(core_step >>> 8);
+            else
+                core_even[{core_element[5][5:2], core_element[5][1]}] <= core_base_word[5] + 18'(core_step >>> 8);
+        end
+    end
+
+    // components
+    logic signed [36:0] pair_re, pair_im;
+    logic signed [37:0] held_re, held_im, total_re, total_im;
+
+    always_ff @(posedge clk) begin
+        pair_re <= 37'(product[0]) + 37'(product[1]);
+        pair_im <= 37'(product[2]) + 37'(product[3]);
+        if (component_stage[4]) begin
+            held_re <= 38'(pair_re);
+            held_im <= 38'(pair_im);
+            total_re <= held_re + 38'(pair_re);
+            total_im <= held_im + 38'(pair_im);
+        end
+        if (component_stage[5] && component_element[6][0]) begin
+            if (component_element[6][1]) begin
+                h_odd_re[{component_element[6][5:3], component_element[6][2]}]
+                    <= saturate(39'((total_re + 38'sd32768) >>> 16));
+                h_odd_im[{component_element[6][5:3], component_element[6][2]}]
+                    <= saturate(39'((total_im + 38'sd32768) >>> 16));
+            end else begin
+                h_even_re[{component_element[6][5:3], component_element[6][2]}]
+                    <= saturate(39'((total_re + 38'sd32768) >>> 16));
+                h_even_im[{component_element[6][5:3], component_element[6][2]}]
+                    <= saturate(39'((total_im + 38'sd32768) >>> 16));
+            end
+        end
+    end
+
+    // span pass: leakage, read data and write back
+    logic signed [37:0] leak_re, leak_im;
+    logic signed [20:0] loss_re, loss_im;
+    logic [35:0] read_queue [4];
+    logic [1:0] queue_write, queue_read;
+    logic signed [17:0] old_re, old_im;
+
+    assign old_re = read_queue[queue_read][35:18];
+    assign old_im = read_queue[queue_read][17:0];
+
+    always_ff @(posedge clk) begin
+        if (span_stage[4]) begin
+            leak_re <= (span_first[5] ? 38'sd0 : leak_re) + 38'(pair_re);
+            leak_im <= (span_first[5] ? 38'sd0 : leak_im) + 38'(pair_im);
+        end
+        loss_re <= 21'((39'(leak_re) + 39'sd131072) >>> 18);
+        loss_im <= 21'((39'(leak_im) + 39'sd131072) >>> 18);
+
+        if (span_read[4])
+            read_queue[queue_write] <= bufb_rdata;
+        if (rst || step == IDLE) begin
+            queue_write <= '0;
+            queue_read <= '0;
+        end else begin
+            queue_write <= queue_write + 2'(span_read[4]);
+            queue_read <= queue_read + 2'(span_stage[6] && span_last[7]);
+        end
+    end
+
+    // port B
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bufb_we <= 1'b0;
+            cln_busy <= 1'b0;
+        end else begin
+            bufb_we <= span_stage[6] && span_last[7];
+            cln_busy <= active;
+        end
+        if (span_stage[6] && span_last[7]) begin
+            bufb_addr <= span_address[7];
+            bufb_wdata <= {saturate(39'(22'(old_re) - 22'(loss_re))), saturate(39'(22'(old_im) - 22'(loss_im)))};
+        end else if (span_read[1]) begin
+            bufb_addr <= span_address[1];
+        end
+    end
+
+endmodule

@@ -1,0 +1,66 @@
+# Cleanup unit testbench, out-of-context synthesis and place and route
+
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/cleanup_rtl
+PYTHON ?= python3
+SEED   ?= 1
+export PYTHONPATH := $(ROOT)/model
+export OPENBLAS_NUM_THREADS := 1
+
+RTL       := $(addprefix $(ROOT)/rtl/,cleanup_pkg.sv cleanup_edges.sv cleanup_moments.sv cleanup_window.sv \
+                 cleanup_unit.sv)
+TABLES    := $(addprefix $(ROOT)/rtl/gen/,cleanup_taps.hex cleanup_span.hex cleanup_core.hex)
+SIM       := $(BUILD)/obj/Vcleanup_tb
+VECTORS   := $(BUILD)/vectors_seed$(SEED)
+GENERATOR := make_vectors.py $(ROOT)/model/dfcmodel/fixed/cleanup.py $(ROOT)/model/dfcmodel/fixed/fft.py $(TABLES)
+
+.PHONY: test selftest lint ooc clean
+
+test: $(SIM) $(VECTORS)/symbols.txt
+	cd $(ROOT) && $(SIM) +vectors=$(VECTORS)
+
+$(VECTORS)/symbols.txt: $(GENERATOR)
+	$(PYTHON) make_vectors.py --seed $(SEED) --out $(VECTORS)
+
+# the tables are read from rtl/gen relative to the checkout, so the simulator runs from there
+$(SIM): cleanup_tb.sv $(RTL) $(ROOT)/rtl/fft_bin_buffer.sv
+	mkdir -p $(BUILD)/obj
+	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL \
+	    --top-module cleanup_tb --Mdir $(BUILD)/obj -j 2 \
+	    $(RTL) $(ROOT)/rtl/fft_bin_buffer.sv cleanup_tb.sv
+
+# every planted error in the expected bins must make the testbench fail
+MUTATIONS := flip_word untracked_offset
+
+selftest: $(SIM)
+	@for mutation in $(MUTATIONS); do \
+	    $(PYTHON) make_vectors.py --seed $(SEED) --mutation $$mutation --out $(BUILD)/bad_$$mutation || exit 1; \
+	    if (cd $(ROOT) && $(SIM) +vectors=$(BUILD)/bad_$$mutation) > $(BUILD)/bad_$$mutation/sim.log 2>&1; then \
+	        echo "selftest: $$mutation passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 3 "FAIL" $(BUILD)/bad_$$mutation/sim.log; \
+	    echo "selftest: $$mutation caught"; \
+	done
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module cleanup_unit $(RTL)
+
+# out-of-context place and route of one unit at 163 MHz
+UNIT ?= 0
+OOC_SEED ?= 1
+PLACER ?= heap
+OOC := $(BUILD)/ooc_unit$(UNIT)
+
+ooc: $(TABLES)
+	mkdir -p $(OOC)
+	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
+	    -p 'read_slang --top cleanup_unit -G UNIT=$(UNIT) $(RTL)' \
+	    -p 'synth_ecp5 -nowidelut -top cleanup_unit' -p 'tee -o $(OOC)/utilisation.txt stat -width' \
+	    -p 'write_json $(OOC)/cleanup_unit.json'
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer $(PLACER) \
+	    --freq 163 --seed $(OOC_SEED) --json $(OOC)/cleanup_unit.json \
+	    --report $(OOC)/report_seed$(OOC_SEED).json --log $(OOC)/nextpnr_seed$(OOC_SEED).log -q
+	grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" $(OOC)/nextpnr_seed$(OOC_SEED).log
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/vectors_seed* $(BUILD)/bad_* $(BUILD)/ooc_unit*

@@ -1,0 +1,287 @@
+// Cleanup unit testbench: three units and their bin buffers against the model's cleaned bins
+module cleanup_tb;
+
+    localparam int PERIOD = 8768;
+    localparam int FIRST_ZERO = 1000;
+    localparam int BIN_DELAY = 188;
+    localparam int WINDOW_START = 8188 + 8960;
+    localparam int WINDOW_LAST = 1919;
+    localparam int CHECK_START = 8188 + 10944;
+    localparam int MAX_SYMBOLS = 16;
+    localparam int WORDS = 3 * 4 * 1200;
+
+    // clock and reset
+    logic clk = 1'b0;
+    logic rst = 1'b1;
+    int cycle = 0;
+
+    always #4 clk = !clk;
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle == 20)
+            rst <= 1'b0;
+    end
+
+    // vectors
+    string directory;
+    int symbols;
+    int slot [MAX_SYMBOLS];
+    int ok [MAX_SYMBOLS];
+    logic [15:0] untracked [MAX_SYMBOLS];
+    logic [4:0] tracked [MAX_SYMBOLS];
+    logic [4:0][6:0] first [MAX_SYMBOLS];
+    logic [4:0][6:0] count [MAX_SYMBOLS];
+    logic [4:0][39:0] frequency [MAX_SYMBOLS];
+    logic [35:0] bins_in [MAX_SYMBOLS * WORDS];
+    logic [35:0] bins_out [MAX_SYMBOLS * WORDS];
+
+    initial begin
+        int file, fields;
+        int value [23];
+        logic [39:0] wide [5];
+
+        if (!$value$plusargs("vectors=%s", directory))
+            $fatal(1, "FAIL: no +vectors=");
+        file = $fopen({directory, "/symbols.txt"}, "r");
+        if (file == 0)
+            $fatal(1, "FAIL: cannot open %s/symbols.txt", directory);
+        if ($fscanf(file, "%h", symbols) != 1 || symbols < 1 || symbols > MAX_SYMBOLS)
+            $fatal(1, "FAIL: bad symbol count");
+        for (int s = 0; s < symbols; s++) begin
+            fields = 0;
+            for (int f = 0; f < 18; f++)
+                fields += $fscanf(file, "%h", value[f]);
+            for (int p = 0; p < 5; p++)
+                fields += $fscanf(file, "%h", wide[p]);
+            if (fields != 23)
+                $fatal(1, "FAIL: symbol %0d has %0d fields", s, fields);
+            slot[s] = value[0];
+            ok[s] = value[1];
+            untracked[s] = 16'(value[2]);
+            for (int u = 0; u < 5; u++) begin
+                tracked[s][u] = value[3 + u][0];
+                first[s][u] = 7'(value[8 + u]);
+                count[s][u] = 7'(value[13 + u]);
+                frequency[s][u] = wide[u];
+            end
+        end
+        $fclose(file);
+        $readmemh({directory, "/bins_in.hex"}, bins_in, 0, symbols * WORDS - 1);
+        $readmemh({directory, "/bins_out.hex"}, bins_out, 0, symbols * WORDS - 1);
+    end
+
+    // timeline
+    int rel, symbol, offset, bin_symbol, bin_position, check_symbol, check_offset;
+    logic [10:0] sample, bin, k;
+
+    always_comb begin
+        rel = cycle - FIRST_ZERO;
+        symbol = rel >= 0 ? rel / PERIOD : -1;
+        offset = rel >= 0 ? rel % PERIOD : 0;
+        bin_symbol = rel - PERIOD - BIN_DELAY >= 0 ? (rel - PERIOD - BIN_DELAY) / PERIOD : -1;
+        bin_position = rel - PERIOD - BIN_DELAY >= 0 ? (rel - PERIOD - BIN_DELAY) % PERIOD : PERIOD;
+        sample = 11'(bin_position >> 2);
+        for (int i = 0; i < 11; i++)
+            bin[i] = sample[10 - i];
+        k = bin + 11'd600;
+    end
+
+    // sample stream
+    logic smp_valid;
+    logic [10:0] smp_index;
+    logic [1:0] smp_tag_slot;
+
+    assign smp_valid = !rst && symbol >= 0 && symbol < symbols + 2 && offset < 8192 && offset % 4 == 0;
+    assign smp_index = 11'(offset / 4);
+    assign smp_tag_slot = symbol >= 0 && symbol < symbols ? 2'(slot[symbol]) : 2'd0;
+
+    // NCO frequencies and UNTRACKED_OFFSET, loaded two clocks after body sample 0
+    logic [4:0][39:0] path_freq = '0;
+    logic [15:0] untracked_offset = '0;
+
+    always_ff @(posedge clk)
+        if (symbol >= 0 && symbol < symbols && offset == 2) begin
+            path_freq <= frequency[symbol];
+            untracked_offset <= untracked[symbol];
+        end
+
+    // Allocation table, one read port shared by the three units. Slot s mod 4
+    // is written 100 clocks before the body of symbol s.
+    logic [1:0] alloc_slot [3];
+    logic [4:0] table_tracked [4];
+    logic [4:0][6:0] table_first [4];
+    logic [4:0][6:0] table_count [4];
+    logic [4:0] alloc_tracked;
+    logic [4:0][6:0] alloc_first_prb, alloc_prb_count;
+
+    always_ff @(posedge clk) begin
+        if (symbol + 1 < symbols && offset == PERIOD - 100) begin
+            table_tracked[slot[symbol + 1]] <= tracked[symbol + 1];
+            table_first[slot[symbol + 1]] <= first[symbol + 1];
+            table_count[slot[symbol + 1]] <= count[symbol + 1];
+        end
+        if (cycle == FIRST_ZERO - 100) begin
+            table_tracked[slot[0]] <= tracked[0];
+            table_first[slot[0]] <= first[0];
+            table_count[slot[0]] <= count[0];
+        end
+        alloc_tracked <= table_tracked[alloc_slot[0]];
+        alloc_first_prb <= table_first[alloc_slot[0]];
+        alloc_prb_count <= table_count[alloc_slot[0]];
+    end
+
+    // link scheduler signals
+    logic cln_start;
+    logic [2:0] cln_bank, cln_ok;
+
+    assign cln_start = symbol >= 1 && symbol <= symbols && offset == WINDOW_START - PERIOD;
+    assign cln_bank = {3{1'(symbol - 1)}};
+    assign cln_ok = cln_start ? 3'(ok[symbol - 1]) : 3'd0;
+
+    assign check_symbol = symbol - 2;
+    assign check_offset = offset - (CHECK_START - 2 * PERIOD);
+
+    // units and buffers
+    int errors [3];
+    int window_begin [3];
+    int last_write [3];
+    int writes [3];
+    int queue_peak [3];
+
+    for (genvar u = 0; u < 3; u++) begin : unit
+        logic bin_valid;
+        logic [35:0] bin_word;
+        logic [13:0] bufb_addr, check_addr, port_addr;
+        logic bufb_we, cln_busy;
+        logic [35:0] bufb_wdata, bufb_rdata;
+        logic write_enable;
+        logic [13:0] write_address;
+
+        assign bin_valid = !rst && bin_symbol >= 0 && bin_symbol < symbols && bin_position < 8192
+                           && (bin < 11'd600 || bin >= 11'd1448);
+        assign bin_word = bin_valid ? bins_in[((bin_symbol * 3 + u) * 4 + bin_position % 4) * 1200 + int'(k)] : '0;
+        assign write_enable = bin_valid;
+        assign write_address = 14'(4800 * (bin_symbol % 2) + 1200 * (bin_position % 4) + int'(k));
+
+        cleanup_unit #(
+            .UNIT(u)
+        ) dut (
+            .local_clk(clk),
+            .rst(rst),
+            .smp_valid(smp_valid),
+            .smp_index(smp_index),
+            .smp_tag_slot(smp_tag_slot),
+            .path_freq(path_freq),
+            .untracked_offset(untracked_offset),
+            .bin_valid(bin_valid),
+            .bin_stream(2'(bin_position % 4)),
+            .bin_k(k),
+            .bin_re(bin_word[35:18]),
+            .bin_im(bin_word[17:0]),
+            .alloc_slot(alloc_slot[u]),
+            .alloc_tracked(alloc_tracked),
+            .alloc_first_prb(alloc_first_prb),
+            .alloc_prb_count(alloc_prb_count),
+            .cln_start(cln_start),
+            .cln_tag(11'd0),
+            .cln_bank(cln_bank),
+            .cln_ok(cln_ok),
+            .bufb_addr(bufb_addr),
+            .bufb_we(bufb_we),
+            .bufb_wdata(bufb_wdata),
+            .bufb_rdata(bufb_rdata),
+            .cln_busy(cln_busy)
+        );
+
+        // the testbench reads port B like the link whenever the unit does not hold it
+        assign check_addr = 14'(4800 * (check_symbol % 2) + check_offset);
+        assign port_addr = cln_busy ? bufb_addr : check_addr;
+
+        fft_bin_buffer buffer (
+            .clk(clk),
+            .rst(rst),
+            .write_enable(write_enable),
+            .write_address(write_address),
+            .write_word(bin_word),
+            .bufb_addr(port_addr),
+            .bufb_we(cln_busy && bufb_we),
+            .bufb_wdata(bufb_wdata),
+            .bufb_rdata(bufb_rdata)
+        );
+
+        // window rules
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                errors[u] <= 0;
+                queue_peak[u] <= 0;
+            end
+            if (int'(dut.moments.fill) > queue_peak[u])
+                queue_peak[u] <= int'(dut.moments.fill);
+            if (cln_start) begin
+                window_begin[u] <= cycle;
+                last_write[u] <= -1;
+                writes[u] <= 0;
+            end
+            if (bufb_we) begin
+                last_write[u] <= cycle - window_begin[u];
+                writes[u] <= writes[u] + 1;
+                if (!cln_busy) begin
+                    $display("FAIL: unit %0d writes port B at clock %0d without cln_busy", u, cycle);
+                    errors[u] <= errors[u] + 1;
+                end
+            end
+            if (cln_busy && (cycle - window_begin[u] < 1 || cycle - window_begin[u] > WINDOW_LAST)) begin
+                $display("FAIL: unit %0d holds port B at window clock %0d", u, cycle - window_begin[u]);
+                errors[u] <= errors[u] + 1;
+            end
+            if (alloc_slot[u] != alloc_slot[0]) begin
+                $display("FAIL: unit %0d presents allocation slot %0d, unit 0 presents %0d", u, alloc_slot[u],
+                         alloc_slot[0]);
+                errors[u] <= errors[u] + 1;
+            end
+        end
+
+        // buffer contents after the window, every word of the symbol's bank
+        int expected_index;
+        logic [35:0] expected;
+        logic checking_1, checking_2;
+        int index_1, index_2;
+
+        assign expected_index = (check_symbol * 3 + u) * WORDS / 3 + index_2;
+        assign expected = bins_out[expected_index];
+
+        always_ff @(posedge clk) begin
+            checking_1 <= check_symbol >= 0 && check_symbol < symbols && check_offset >= 0 && check_offset < 4800;
+            checking_2 <= checking_1;
+            index_1 <= check_offset;
+            index_2 <= index_1;
+            if (check_symbol >= 0 && check_symbol < symbols && check_offset == 0)
+                $display("symbol %0d unit %0d: %0d writes, last at window clock %0d of %0d", check_symbol, u,
+                         writes[u], last_write[u], WINDOW_LAST);
+            if (check_symbol >= 0 && check_symbol < symbols && check_offset == 0 && last_write[u] > WINDOW_LAST) begin
+                $display("FAIL: unit %0d symbol %0d last write at window clock %0d", u, check_symbol, last_write[u]);
+                errors[u] <= errors[u] + 1;
+            end
+            if (checking_2 && bufb_rdata != expected) begin
+                if (errors[u] < 20)
+                    $display("FAIL: unit %0d symbol %0d stream %0d k %0d: got %0d %0d, model %0d %0d", u,
+                             check_symbol, index_2 / 1200, index_2 % 1200,
+                             $signed(bufb_rdata[35:18]), $signed(bufb_rdata[17:0]),
+                             $signed(expected[35:18]), $signed(expected[17:0]));
+                errors[u] <= errors[u] + 1;
+            end
+        end
+    end
+
+    // end of run
+    always_ff @(posedge clk)
+        if (symbols > 0 && cycle == FIRST_ZERO + (symbols - 1) * PERIOD + CHECK_START + 4810) begin
+            if (errors[0] + errors[1] + errors[2] != 0)
+                $fatal(1, "FAIL: %0d errors", errors[0] + errors[1] + errors[2]);
+            $display("tap queue peak: %0d %0d %0d entries of 8", queue_peak[0], queue_peak[1], queue_peak[2]);
+            $display("PASS: %0d symbols, every word of three bin buffers matches the model", symbols);
+            $finish;
+        end
+
+endmodule
