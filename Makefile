@@ -57,9 +57,10 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 pnr: synth
 	mkdir -p $(PNR_DIR)
 	$(PYTHON) scripts/stage.py --stamp $(PNR_DIR)/stamp \
-	    --inputs $(BUILD)/synth/$(TOP).json $(LPF) \
+	    --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py \
 	    --outputs $(PNR_DIR)/report.json \
 	    --run "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	        --pre-place flow/floorplan.py \
 	        --placer static --seed $(SEED) --report $(PNR_DIR)/report.json \
 	        --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	        --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q \

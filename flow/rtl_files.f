@@ -17,6 +17,11 @@ rtl/fft_butterfly.sv
 rtl/fft_twiddle.sv
 rtl/fft_bin_buffer.sv
 rtl/fft_unit.sv
+rtl/cleanup_pkg.sv
+rtl/cleanup_edges.sv
+rtl/cleanup_moments.sv
+rtl/cleanup_window.sv
+rtl/cleanup_unit.sv
 rtl/link_scheduler.sv
 rtl/mapper_link.sv
 rtl/dfc_top.sv

@@ -230,7 +230,6 @@ module dfc_top (
     assign late_schedule       = 1'b0;
     assign late_schedule_pulse = 1'b0;
     assign estimator_alloc_slot = '0;
-    assign cleanup_alloc_slot   = '0;
 
     // NCO and FFT paths
 
@@ -252,6 +251,25 @@ module dfc_top (
     logic [2:0]             bufb_en;
     logic [2:0][35:0]       bufb_rdata;
 
+    logic [2:0][1:0][39:0]  nco_path_freq;
+    logic [4:0][39:0]       path_freq;
+    logic [2:0][1:0]        cleanup_slot;
+    logic [2:0][13:0]       cleanup_addr;
+    logic [2:0]             cleanup_we, cleanup_busy;
+    logic [2:0][35:0]       cleanup_wdata;
+    logic [2:0][13:0]       port_b_addr;
+    logic [2:0]             port_b_we;
+    logic [2:0][35:0]       port_b_wdata;
+
+    logic        cln_start;
+    logic [10:0] cln_tag;
+    logic [2:0]  cln_bank, cln_ok;
+
+    assign path_freq = {nco_path_freq[2][0], nco_path_freq[1], nco_path_freq[0]};
+
+    // every cleanup unit presents the same slot on the same clock
+    assign cleanup_alloc_slot = cleanup_slot[0];
+
     for (genvar unit = 0; unit < 3; unit++) begin : g_path
         nco_unit #(.UNIT(unit)) u_nco (
             .local_clk     (local_clk),
@@ -272,7 +290,8 @@ module dfc_top (
             .st_index      (st_index[unit]),
             .st_re         (st_re[unit]),
             .st_im         (st_im[unit]),
-            .st_tag        (st_tag[unit])
+            .st_tag        (st_tag[unit]),
+            .path_freq     (nco_path_freq[unit])
         );
 
         fft_unit u_fft (
@@ -294,18 +313,47 @@ module dfc_top (
             .bin_done_ok      (bin_done_ok[unit]),
             .bin_done_tag     (bin_done_tag[unit]),
             .buf_bank_of_done (buf_bank_of_done[unit]),
-            .bufb_addr        (bufb_addr[unit]),
-            .bufb_we          (1'b0),
-            .bufb_wdata       (36'd0),
+            .bufb_addr        (port_b_addr[unit]),
+            .bufb_we          (port_b_we[unit]),
+            .bufb_wdata       (port_b_wdata[unit]),
             .bufb_rdata       (bufb_rdata[unit])
         );
+
+        cleanup_unit #(.UNIT(unit)) u_cleanup (
+            .local_clk        (local_clk),
+            .rst              (local_rst),
+            .smp_valid        (bcast_valid),
+            .smp_index        (bcast_index),
+            .smp_tag_slot     (bcast_tag_slot),
+            .path_freq        (path_freq),
+            .untracked_offset (untracked_offset),
+            .bin_valid        (bin_valid[unit]),
+            .bin_stream       (bin_stream[unit]),
+            .bin_k            (bin_k[unit]),
+            .bin_re           (bin_re[unit]),
+            .bin_im           (bin_im[unit]),
+            .alloc_slot       (cleanup_slot[unit]),
+            .alloc_tracked    (cleanup_alloc_tracked),
+            .alloc_first_prb  (cleanup_alloc_first_prb),
+            .alloc_prb_count  (cleanup_alloc_prb_count),
+            .cln_start        (cln_start),
+            .cln_tag          (cln_tag),
+            .cln_bank         (cln_bank),
+            .cln_ok           (cln_ok),
+            .bufb_addr        (cleanup_addr[unit]),
+            .bufb_we          (cleanup_we[unit]),
+            .bufb_wdata       (cleanup_wdata[unit]),
+            .bufb_rdata       (bufb_rdata[unit]),
+            .cln_busy         (cleanup_busy[unit])
+        );
+
+        // port B belongs to the cleanup during its window, to the mapper after
+        assign port_b_addr[unit]  = cleanup_busy[unit] ? cleanup_addr[unit] : bufb_addr[unit];
+        assign port_b_we[unit]    = cleanup_busy[unit] && cleanup_we[unit];
+        assign port_b_wdata[unit] = cleanup_wdata[unit];
     end
 
     // Mapper and baseband link
-
-    logic        cln_start;
-    logic [10:0] cln_tag;
-    logic [2:0]  cln_bank, cln_ok;
 
     mapper_link u_link (
         .local_clk          (local_clk),
