@@ -14,25 +14,80 @@ reference for every RTL result and every error figure.
 | Document | Contents |
 |---|---|
 | doc/specification.rst | the design, link frames, arithmetic, latency, allocation |
-| doc/interface.rst | ports, SPI frame, registers |
-| doc/pins_and_clocks.rst | pin and bank plan, clocks, resets, crossings, I/O budgets |
+| doc/spec/ | receiver, link scheduler, resets, Doppler method, performance, cleanup |
+| doc/interface.rst | ports, SPI frame, registers, outcomes of colliding requests |
+| doc/pins_and_clocks.rst | pin and bank plan, PLLs, clocks, resets, crossings, I/O budgets |
 | doc/model.rst | the model, case files and vector formats |
 | doc/design_review.rst | review findings, fixes and the test that covers each |
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog of the design, top level `dfc_top` |
+| rtl/gen/ | ROM images written by `model/gen_tables.py` and `dfcmodel.fixed.cleanup` |
+| model/ | the bit-exact model (`dfcmodel`) and its tests |
+| tb/ | unit testbenches, the top-level testbench, primitive models |
+| constraints/ | pin constraints |
+| flow/ | synthesis script, floorplan, timing and crossing rules |
+| scripts/ | checks (pins, timing, crossings, planted faults), case runner |
+| tests/cases/ | scenarios, planted-fault table |
+| runs/ | records of the runs that decided something |
 
 ## Test command
 
     bash .ci/run
 
-installs what the checks use and runs `make ci`, which prints one line per
-check and a closing summary.
+installs what the checks use and runs `make ci`, which runs the model tests,
+the table and pin checks, every unit testbench and the planted-fault check,
+side by side, and prints one line per check and a closing count. Full-size
+runs are outside CI: `make pnr-seeds` places and routes the whole design on
+four seeds and checks each report with `scripts/check_timing.py`, and
+`make cdc` checks every clock crossing of the synthesized netlist.
 
 ## Status
 
 This section says what is met and what is open, each figure with the commit
 and run that made it.
 
-| Item | State |
-|---|---|
+| Item | State | Source |
+|---|---|---|
+| Pin and bank plan | frozen, checked against the device database | `make pins`, commit 524d7bd |
+| NCO, FFT, receiver, link, registers, loop engine | each bit-exact against the model in its unit testbench | `make ci` unit checks |
+| DMRS estimator RTL | being written, not in the top level | |
+| Cleanup RTL | in the top level, bit-exact in its unit testbench, 130 to 136 MHz out of context against 163 | runs/ooc/cleanup.md |
+| Top-level testbench | drives and decodes the pins against the model | tb/top |
+| Full place and route | seed 2 met every clock (local 132.66 MHz) before the cleanup joined, seed 1 failed | runs/pnr/02-broadcast-stages.md, commit c0bf94f |
+| SNR after lock, lone user and same-Doppler cell | met, worst loss 0.02 dB | runs/model/snr_loss.md |
+| SNR, neighbours at 0 Hz | met, worst 0.10 dB | runs/model/snr_loss.md |
+| SNR, neighbours at the opposite offset | missed in 6 of 15 rows, worst 0.83 dB | runs/model/snr_loss.md |
+| Lock within ten subframes, 3 PRBs and more | met, 2.4 to 2.9 subframes, except the worst discriminator reference | runs/model/lock_time.md |
 
 ## Known issues
 
+1. The 3-PRB user between two neighbours at the opposite offset loses up to
+   0.83 dB, above the 0.5 dB bar, in 6 of 15 rows of `perf_full_opposite`.
+   Each cleanup edge is estimated from its own neighbour run, so the other
+   side's leakage corrupts it, and runs beyond the adjacent one are not
+   cleaned (runs/model/cleanup_design.md). Five one-PRB users next to each
+   other lose 1.16 dB with an ideal loop.
+2. The discriminator picks a wrong 2 kHz branch for 8 references (6 PRBs,
+   groups 2 and 27, v = 1) at timing errors of ±0.5 µs, because chirp-like
+   sequences turn a timing error into a bias of about 1.25 kHz. Such a user
+   locks 2 kHz off (runs/model/discriminator_sweep.md, lock_time.md).
+3. Lock is promised from 3 PRBs. One- and two-PRB allocations use base
+   sequences from the standard's tables, which the project does not hold, so
+   they were run on random phase codes only.
+4. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
+   delays with assumed clock-to-out, skew and hold figures
+   (flow/timing.yaml).
+5. The I/O timing budgets of both LVDS links and SPI rest on assumed figures,
+   marked as such in doc/pins_and_clocks.rst.
+6. A reset of the local domain alone cannot be reached from the pins, since
+   stopping the reference also restarts the radio edge clock.
+7. Area above the requirements' estimates: loop engine 5,104 LUT4 (3,500),
+   register block 2,626 (2,000), FFT 6,371 (5,500), cleanup about 5,000
+   (2,500) and 5 block RAMs (4) per unit.
+8. Extended cyclic prefix is not in this release; CONTROL refuses it.
+9. Planted fault F01 is equivalent and stays listed
+   (tests/cases/planted_faults.yaml).
