@@ -26,6 +26,7 @@ ci:
 	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test" \
 	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx" \
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop" \
+	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest" \
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4"
 
 model-test:

@@ -3,7 +3,8 @@
 // On the capture clock we take the symbol's allocation, the F of every
 // tracked path and UNTRACKED_OFFSET. A scan over the 100 PRBs then finds the
 // owner and run of the PRB beyond each edge, and three more clocks turn runs
-// and offsets into the four table entries.
+// and offsets into the four table entries. The builder has over 8,000 clocks
+// a symbol, so every step of it is registered.
 module cleanup_edges #(
     parameter int UNIT = 0
 ) (
@@ -37,10 +38,11 @@ module cleanup_edges #(
             first <= alloc_first_prb;
             count <= alloc_prb_count;
             untracked <= untracked_offset;
-            // (F + 2^24) >> 25 taken as ((F >> 24) + 1) >> 1
+            // (F + 2^24) >> 25 taken as ((F >> 24) + 1) >> 1, with a shift in
+            // place of a part-select, which Icarus refuses under a loop index
             for (int p = 0; p < 5; p++) begin
                 limit[p] <= {1'b0, alloc_first_prb[p]} + {1'b0, alloc_prb_count[p]};
-                frequency[p] <= 16'(($signed(path_freq[p][39:24]) + 17'sd1) >>> 1);
+                frequency[p] <= 16'((($signed(path_freq[p]) >>> 24) + 40'sd1) >>> 1);
             end
         end
 
@@ -57,41 +59,51 @@ module cleanup_edges #(
         untracked_frequency <= 16'((scaled_high + scaled_low) >>> 16);
     end
 
-    // PRB scan
-    logic scanning;
-    logic [6:0] prb;
-    logic [2:0] owner_now;
+    // PRB scan, one PRB a clock through three steps: the per-user range
+    // tests, the owner and the run count
+    logic scanning, range_valid, owner_valid, scan_valid;
+    logic [6:0] prb, range_prb, owner_prb, scan_prb, scan_run;
+    logic [4:0] in_range;
+    logic [2:0] owner, owner_now, scan_owner;
 
     always_comb begin
         owner_now = 3'd5;
         for (int u = 4; u >= 0; u--)
-            if (tracked[u] && count[u] != 7'd0 && prb >= first[u] && {1'b0, prb} < limit[u])
+            if (in_range[u])
                 owner_now = 3'(u);
     end
-
-    logic scan_valid;
-    logic [6:0] scan_prb, scan_run;
-    logic [2:0] scan_owner;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             scanning <= 1'b0;
+            range_valid <= 1'b0;
+            owner_valid <= 1'b0;
             scan_valid <= 1'b0;
         end else begin
             if (capture)
                 scanning <= 1'b1;
             else if (prb == 7'd99)
                 scanning <= 1'b0;
-            scan_valid <= scanning;
+            range_valid <= scanning;
+            owner_valid <= range_valid;
+            scan_valid <= owner_valid;
         end
         if (capture)
             prb <= 7'd0;
         else if (scanning)
             prb <= prb + 7'd1;
-        if (scanning) begin
-            scan_prb <= prb;
-            scan_owner <= owner_now;
-            scan_run <= (prb == 7'd0 || owner_now != scan_owner) ? 7'd1 : scan_run + 7'd1;
+
+        for (int u = 0; u < 5; u++)
+            in_range[u] <= tracked[u] && count[u] != 7'd0 && prb >= first[u] && {1'b0, prb} < limit[u];
+        range_prb <= prb;
+
+        owner <= owner_now;
+        owner_prb <= range_prb;
+
+        if (owner_valid) begin
+            scan_prb <= owner_prb;
+            scan_owner <= owner;
+            scan_run <= (owner_prb == 7'd0 || owner != scan_owner) ? 7'd1 : scan_run + 7'd1;
         end
     end
 
@@ -102,7 +114,7 @@ module cleanup_edges #(
         if (rst)
             finish <= '0;
         else
-            finish <= {finish[2:0], scan_valid && !scanning};
+            finish <= {finish[2:0], scan_valid && !owner_valid};
 
     cleanup_edge_t built [4];
 
@@ -113,19 +125,21 @@ module cleanup_edges #(
         if (USER > 4) begin : absent
             assign built[e] = '0;
         end else begin : present
+            // Allocation end and PRBs in use, registered on every clock. They
+            // settle two clocks after the capture, long before the scan ends.
             logic [7:0] end_prb;
             logic [6:0] top, used;
             logic exists;
 
             assign end_prb = limit[USER];
-            assign top = end_prb > 8'd100 ? 7'd100 : end_prb[6:0];
-            assign used = top > first[USER] ? top - first[USER] : 7'd0;
 
-            if (UPPER) begin : upper
-                assign exists = tracked[USER] && count[USER] != 7'd0 && end_prb <= 8'd99;
-            end else begin : lower
-                assign exists = tracked[USER] && count[USER] != 7'd0 && first[USER] != 7'd0
-                                && first[USER] <= 7'd100;
+            always_ff @(posedge clk) begin
+                top <= end_prb > 8'd100 ? 7'd100 : end_prb[6:0];
+                used <= top > first[USER] ? top - first[USER] : 7'd0;
+                if (UPPER)
+                    exists <= tracked[USER] && count[USER] != 7'd0 && end_prb <= 8'd99;
+                else
+                    exists <= tracked[USER] && count[USER] != 7'd0 && first[USER] != 7'd0 && first[USER] <= 7'd100;
             end
 
             // neighbour and run

@@ -46,12 +46,30 @@ module cleanup_moments #(
 
     // tap match against the two edges of the bin's path
     cleanup_edge_t lower, upper;
-    logic hit_lower, hit_upper;
+    logic match_valid, match_bank, hit_lower, hit_upper;
+    logic [1:0] match_stream;
+    logic [7:0] m_lower, m_upper, width_lower, width_upper;
+    logic signed [17:0] match_re, match_im;
 
     assign lower = edges[{in_stream[1], 1'b0}];
     assign upper = edges[{in_stream[1], 1'b1}];
-    assign hit_lower = lower.valid && in_k >= lower.tap_low && in_k <= lower.tap_high;
-    assign hit_upper = upper.valid && in_k >= upper.tap_low && in_k <= upper.tap_high;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            match_valid <= 1'b0;
+        else
+            match_valid <= in_valid;
+        hit_lower <= lower.valid && in_k >= lower.tap_low && in_k <= lower.tap_high;
+        hit_upper <= upper.valid && in_k >= upper.tap_low && in_k <= upper.tap_high;
+        m_lower <= 8'(lower.boundary - in_k);
+        m_upper <= 8'(in_k - upper.boundary);
+        width_lower <= lower.width;
+        width_upper <= upper.width;
+        match_bank <= bank;
+        match_stream <= in_stream;
+        match_re <= in_re;
+        match_im <= in_im;
+    end
 
     // queue word: bank, edge, antenna, m, width, re, im
     localparam int ENTRY = 1 + 2 + 1 + 8 + 8 + 18 + 18;
@@ -63,10 +81,9 @@ module cleanup_moments #(
         if (rst)
             push <= 1'b0;
         else
-            push <= in_valid && (hit_lower || hit_upper);
-        push_entry <= {bank, in_stream[1], hit_upper, in_stream[0],
-                       hit_upper ? 8'(in_k - upper.boundary) : 8'(lower.boundary - in_k),
-                       hit_upper ? upper.width : lower.width, in_re, in_im};
+            push <= match_valid && (hit_lower || hit_upper);
+        push_entry <= {match_bank, match_stream[1], hit_upper, match_stream[0], hit_upper ? m_upper : m_lower,
+                       hit_upper ? width_upper : width_lower, match_re, match_im};
     end
 
     // eight-entry queue
@@ -182,7 +199,9 @@ module cleanup_moments #(
     // Memory i holds the sums of product i, with q = 2 half + i / 2. Its word
     // for a bank, edge, antenna and half is read on stage 4 and written on
     // stage 5, and a queued bin takes two clocks, so the next access to the
-    // same word always sees the write.
+    // same word always sees the write. A sum starts at 1,024, the rounding
+    // constant of G, which keeps an adder out of the window's read. An empty
+    // word reads as zero and still gives G = 0.
     logic [31:0] filled;
     logic old_filled;
     logic [35:0] old_sum [4];
@@ -200,16 +219,26 @@ module cleanup_moments #(
         old_filled <= filled[stage_index[3]];
     end
 
+    // The window's read takes two clocks. The filled bit is selected and
+    // registered first, to keep the select off the reset of 144 flip-flops.
+    logic [4:0] read_address;
+    logic read_filled;
+
+    always_ff @(posedge clk) begin
+        read_address <= {read_bank, read_index};
+        read_filled <= filled[{read_bank, read_index}];
+    end
+
     for (genvar i = 0; i < 4; i++) begin : moment
         logic [35:0] sums [32];
 
-        assign new_sum[i] = (old_filled ? old_sum[i] : 36'd0) + 36'(term[i]);
+        assign new_sum[i] = (old_filled ? old_sum[i] : 36'd1024) + 36'(term[i]);
 
         always_ff @(posedge clk) begin
             old_sum[i] <= sums[stage_index[3]];
             if (stage_valid[4])
                 sums[stage_index[4]] <= new_sum[i];
-            read_moment[i] <= filled[{read_bank, read_index}] ? sums[{read_bank, read_index}] : 36'd0;
+            read_moment[i] <= read_filled ? sums[read_address] : 36'd0;
         end
     end
 

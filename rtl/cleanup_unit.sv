@@ -4,8 +4,8 @@
 // the unit's two paths. While the FFT writes the symbol's bins, the tap bins
 // of every edge are summed into four weighted moments, and in the cleanup
 // window the covered REs are corrected in place through port B. The edge
-// table travels with the symbol in three copies (built, summing, window), and
-// the moments are kept per bank.
+// table is copied for the summing and once per bank for the window, and the
+// moments are kept per bank.
 module cleanup_unit #(
     parameter int UNIT = 0,
     parameter TAPS_TABLE = "rtl/gen/cleanup_taps.hex",
@@ -47,9 +47,8 @@ module cleanup_unit #(
     import cleanup_pkg::*;
 
     // Symbol s takes the bank that symbol_bank holds at its body sample 0,
-    // as in the FFT. Its bins arrive during the next body, when symbol_bank
-    // has come back to that value.
-    logic sample_zero, symbol_bank, clear, capture;
+    // as in the FFT, so symbol_bank is the other one during the body.
+    logic sample_zero, symbol_bank, capture;
     logic [4:0] capture_count;
 
     assign sample_zero = smp_valid && smp_index == 11'd0;
@@ -58,11 +57,9 @@ module cleanup_unit #(
     always_ff @(posedge local_clk) begin
         if (rst) begin
             symbol_bank <= 1'b0;
-            clear <= 1'b0;
             capture_count <= '0;
             alloc_slot <= '0;
         end else begin
-            clear <= sample_zero;
             if (sample_zero) begin
                 symbol_bank <= !symbol_bank;
                 alloc_slot <= smp_tag_slot;
@@ -74,16 +71,34 @@ module cleanup_unit #(
         end
     end
 
-    // Edge table copies. The summing copy is taken at body sample 0 of the
-    // next symbol, when its bins start, and the window copy at cln_start,
-    // which comes at least 388 clocks before the summing copy is replaced.
-    cleanup_edge_t [3:0] edge_table, summing_edges;
+    // A symbol's bins start with its DC bin (k = 600, stream 0), which the FFT
+    // sends with the symbol's own last samples, ahead of the next body. We
+    // switch the summing bank and copy the edge table on that bin, because a
+    // switch at the next body sample 0 would add the DC bins to the previous
+    // symbol's moments. The window takes its bank's copy at cln_start.
+    logic frame_start, clear, summing_bank;
+    cleanup_edge_t [3:0] edge_table, summing_edges, window_edges;
+    cleanup_edge_t [1:0][3:0] bank_edges;
 
-    always_ff @(posedge local_clk)
-        if (rst)
+    assign frame_start = bin_valid && bin_k == 11'd600 && bin_stream == 2'd0;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            clear <= 1'b0;
+            summing_bank <= 1'b0;
             summing_edges <= '0;
-        else if (clear)
-            summing_edges <= edge_table;
+            bank_edges <= '0;
+        end else begin
+            clear <= frame_start;
+            if (frame_start) begin
+                summing_bank <= !symbol_bank;
+                summing_edges <= edge_table;
+                bank_edges[!symbol_bank] <= edge_table;
+            end
+        end
+    end
+
+    assign window_edges = bank_edges[cln_bank[UNIT]];
 
     cleanup_edges #(
         .UNIT(UNIT)
@@ -110,7 +125,7 @@ module cleanup_unit #(
         .clk(local_clk),
         .rst(rst),
         .clear(clear),
-        .bank(symbol_bank),
+        .bank(summing_bank),
         .edges(summing_edges),
         .bin_valid(bin_valid),
         .bin_stream(bin_stream),
@@ -131,7 +146,7 @@ module cleanup_unit #(
         .rst(rst),
         .start(cln_start && cln_ok[UNIT]),
         .bank(cln_bank[UNIT]),
-        .edge_table(summing_edges),
+        .edge_table(window_edges),
         .read_bank(read_bank),
         .read_index(read_index),
         .read_moment(read_moment),

@@ -41,6 +41,10 @@ module cleanup_window #(
     cleanup_edge_t edges [4];
     logic window_bank;
 
+    // Edges are read through these selects, because Icarus cannot take a
+    // field of an array element under a variable index.
+    cleanup_edge_t lower_edge, upper_edge, core_edge;
+
     // Span pass state. The RE at k is in the lower span (lower_hit), the
     // upper span (upper_hit) or both, and the depths follow k in both edges.
     // The next RE is worked out on the first clock of a tick and taken on the
@@ -59,6 +63,8 @@ module cleanup_window #(
     assign use_upper = second || !lower_hit;
     assign re_done = second || !(lower_hit && upper_hit);
     assign pass_done = !next_lower && !next_jump && !next_upper;
+    assign lower_edge = edges[{pass[1], 1'b0}];
+    assign upper_edge = edges[{pass[1], 1'b1}];
 
     // pipeline occupancy, for the drain and cln_busy
     logic [6:0] core_stage, component_stage, span_stage;
@@ -90,7 +96,7 @@ module cleanup_window #(
 
                 COMPONENTS: begin
                     count <= count + 7'd1;
-                    if (count == 7'd63 + 7'd8) begin
+                    if (count == 7'd63 + 7'd9) begin
                         step <= SETUP;
                         pass <= 2'd0;
                         phase <= 1'b0;
@@ -100,13 +106,13 @@ module cleanup_window #(
                 SETUP: begin
                     phase <= !phase;
                     if (!phase) begin
-                        lower_on <= edges[{pass[1], 1'b0}].valid && edges[{pass[1], 1'b0}].span != 7'd0;
-                        upper_on <= edges[{pass[1], 1'b1}].valid && edges[{pass[1], 1'b1}].span != 7'd0;
-                        lower_boundary <= edges[{pass[1], 1'b0}].boundary;
-                        lower_last <= edges[{pass[1], 1'b0}].boundary + 11'(edges[{pass[1], 1'b0}].span) - 11'd1;
-                        upper_boundary <= edges[{pass[1], 1'b1}].boundary;
-                        upper_first <= edges[{pass[1], 1'b1}].boundary - 11'(edges[{pass[1], 1'b1}].span) + 11'd1;
-                        upper_top <= 11'(edges[{pass[1], 1'b1}].span) - 11'd1;
+                        lower_on <= lower_edge.valid && lower_edge.span != 7'd0;
+                        upper_on <= upper_edge.valid && upper_edge.span != 7'd0;
+                        lower_boundary <= lower_edge.boundary;
+                        lower_last <= lower_edge.boundary + 11'(lower_edge.span) - 11'd1;
+                        upper_boundary <= upper_edge.boundary;
+                        upper_first <= upper_edge.boundary - 11'(upper_edge.span) + 11'd1;
+                        upper_top <= 11'(upper_edge.span) - 11'd1;
                         base <= (window_bank ? 14'd4800 : 14'd0) + (14'(pass) <<< 10) + (14'(pass) <<< 7)
                                 + (14'(pass) <<< 5) + (14'(pass) <<< 4);
                     end else begin
@@ -172,34 +178,63 @@ module cleanup_window #(
         end
     end
 
-    // tables
-    (* ram_style = "block" *)
-    logic [17:0] core_rom [2992];
+    // span table
     (* ram_style = "block" *)
     logic [17:0] span_rom [384];
 
-    initial $readmemh(CORE_TABLE, core_rom);
     initial $readmemh(SPAN_TABLE, span_rom);
 
-    logic [11:0] core_address;
-    logic signed [17:0] core_low, core_high;
     logic [8:0] span_address_a, span_address_b;
     logic signed [17:0] span_a, span_b;
 
     // Block RAM data is registered once more before the multipliers, because
     // the read without the output register takes 4.3 ns of the 6.1 ns period.
-    logic signed [17:0] core_low_q, core_high_q, span_a_q, span_b_q;
+    logic signed [17:0] span_a_q, span_b_q;
 
     always_ff @(posedge clk) begin
-        core_low <= core_rom[core_address];
-        core_high <= core_rom[core_address + 12'd16];
         span_a <= span_rom[span_address_a];
         span_b <= span_rom[span_address_b];
-        core_low_q <= core_low;
-        core_high_q <= core_high;
         span_a_q <= span_a;
         span_b_q <= span_b;
     end
+
+    // Core table. Its 2,992 words take three block RAMs, and a select right
+    // behind their outputs does not fit the period. We give every block RAM
+    // its own memory, loaded with the whole image and read with fixed upper
+    // address bits, so its data is registered before the select. Synthesis
+    // keeps only the 1,024 words that each memory can reach.
+    logic [11:0] core_address, core_address_high;
+    logic [1:0] core_select_low, core_select_high, core_select_low_q, core_select_high_q;
+    logic signed [17:0] core_low_q, core_high_q;
+
+    assign core_address_high = core_address + 12'd16;
+
+    for (genvar b = 0; b < 3; b++) begin : core_block
+        (* ram_style = "block" *)
+        logic [17:0] core_rom [2992];
+        logic signed [17:0] low, high, low_q, high_q;
+
+        initial $readmemh(CORE_TABLE, core_rom);
+
+        always_ff @(posedge clk) begin
+            low <= core_rom[{2'(b), core_address[9:0]}];
+            high <= core_rom[{2'(b), core_address_high[9:0]}];
+            low_q <= low;
+            high_q <= high;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        core_select_low <= core_address[11:10];
+        core_select_high <= core_address_high[11:10];
+        core_select_low_q <= core_select_low;
+        core_select_high_q <= core_select_high;
+    end
+
+    assign core_low_q = core_select_low_q == 2'd0 ? core_block[0].low_q
+                      : core_select_low_q == 2'd1 ? core_block[1].low_q : core_block[2].low_q;
+    assign core_high_q = core_select_high_q == 2'd0 ? core_block[0].high_q
+                       : core_select_high_q == 2'd1 ? core_block[1].high_q : core_block[2].high_q;
 
     // issue signals of each step
     logic core_issue, component_issue, span_issue;
@@ -212,7 +247,8 @@ module cleanup_window #(
     assign span_issue = step == SPAN;
 
     // element {edge, p, q} of the core, element {edge, antenna, p, half} of H
-    assign core_address = edges[element[5:4]].core_base + 12'(element[3:0]);
+    assign core_edge = edges[element[5:4]];
+    assign core_address = core_edge.core_base + 12'(element[3:0]);
     assign read_bank = window_bank;
     assign read_index = {element[5:3], element[0]};
 
@@ -223,7 +259,7 @@ module cleanup_window #(
     // stage records
     logic [5:0] core_element [1:5];
     logic [8:0] core_fraction, core_fraction_q;
-    logic [5:0] component_element [1:6];
+    logic [5:0] component_element [1:7];
     logic [3:0] span_h_index, span_h_index_q;
     logic span_first [1:5];
     logic span_last [1:7];
@@ -249,7 +285,7 @@ module cleanup_window #(
             span_read[4] <= span_read[3];
         end
         core_element[1] <= element;
-        core_fraction <= edges[element[5:4]].fraction;
+        core_fraction <= core_edge.fraction;
         core_fraction_q <= core_fraction;
         component_element[1] <= element;
         span_h_index <= {pass[1], use_upper, pass[0], phase};
@@ -259,7 +295,7 @@ module cleanup_window #(
         span_address[1] <= base + 14'(k);
         for (int s = 2; s <= 5; s++)
             core_element[s] <= core_element[s-1];
-        for (int s = 2; s <= 6; s++)
+        for (int s = 2; s <= 7; s++)
             component_element[s] <= component_element[s-1];
         for (int s = 2; s <= 5; s++)
             span_first[s] <= span_first[s-1];
@@ -287,12 +323,12 @@ module cleanup_window #(
         return value[38] ? -18'sd131072 : 18'sd131071;
     endfunction
 
-    // moments to G
+    // Moments to G. The moment sums already hold the rounding constant.
     logic signed [17:0] moment_g [4];
 
     always_ff @(posedge clk)
         for (int i = 0; i < 4; i++)
-            moment_g[i] <= saturate((39'($signed(read_moment[i])) + 39'sd1024) >>> 11);
+            moment_g[i] <= saturate(39'($signed(read_moment[i])) >>> 11);
 
     // shared multipliers
     logic signed [17:0] operand_a [4];
@@ -300,7 +336,7 @@ module cleanup_window #(
     logic signed [35:0] product [4];
     logic [4:0] core_word;
 
-    assign core_word = {component_element[2][5:4], component_element[2][2:0]};
+    assign core_word = {component_element[3][5:4], component_element[3][2:0]};
 
     always_ff @(posedge clk) begin
         if (core_stage[1]) begin
@@ -308,7 +344,7 @@ module cleanup_window #(
             operand_b[0] <= {9'd0, core_fraction_q};
             operand_a[1] <= core_low_q;
             operand_b[1] <= {9'd0, core_fraction_q};
-        end else if (component_stage[1]) begin
+        end else if (component_stage[2]) begin
             operand_a[0] <= core_even[core_word];
             operand_b[0] <= moment_g[0];
             operand_a[1] <= core_odd[core_word];
@@ -348,30 +384,27 @@ module cleanup_window #(
         end
     end
 
-    // components
+    // Components. The rounding constant goes into the first half's sum, to
+    // keep an adder off the path into the component memories.
     logic signed [36:0] pair_re, pair_im;
     logic signed [37:0] held_re, held_im, total_re, total_im;
 
     always_ff @(posedge clk) begin
         pair_re <= 37'(product[0]) + 37'(product[1]);
         pair_im <= 37'(product[2]) + 37'(product[3]);
-        if (component_stage[4]) begin
-            held_re <= 38'(pair_re);
-            held_im <= 38'(pair_im);
+        if (component_stage[5]) begin
+            held_re <= 38'(pair_re) + 38'sd32768;
+            held_im <= 38'(pair_im) + 38'sd32768;
             total_re <= held_re + 38'(pair_re);
             total_im <= held_im + 38'(pair_im);
         end
-        if (component_stage[5] && component_element[6][0]) begin
-            if (component_element[6][1]) begin
-                h_odd_re[{component_element[6][5:3], component_element[6][2]}]
-                    <= saturate(39'((total_re + 38'sd32768) >>> 16));
-                h_odd_im[{component_element[6][5:3], component_element[6][2]}]
-                    <= saturate(39'((total_im + 38'sd32768) >>> 16));
+        if (component_stage[6] && component_element[7][0]) begin
+            if (component_element[7][1]) begin
+                h_odd_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_re >>> 16));
+                h_odd_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_im >>> 16));
             end else begin
-                h_even_re[{component_element[6][5:3], component_element[6][2]}]
-                    <= saturate(39'((total_re + 38'sd32768) >>> 16));
-                h_even_im[{component_element[6][5:3], component_element[6][2]}]
-                    <= saturate(39'((total_im + 38'sd32768) >>> 16));
+                h_even_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_re >>> 16));
+                h_even_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_im >>> 16));
             end
         end
     end

@@ -1,7 +1,7 @@
 # Cleanup unit testbench, out-of-context synthesis and place and route
 
 ROOT   := $(abspath ../../..)
-BUILD  := $(ROOT)/build/cleanup_rtl
+BUILD  := $(ROOT)/build/cleanup2
 PYTHON ?= python3
 SEED   ?= 1
 export PYTHONPATH := $(ROOT)/model
@@ -45,11 +45,11 @@ selftest: $(SIM)
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module cleanup_unit $(RTL)
 
-# out-of-context place and route of one unit at 163 MHz
+# out-of-context place and route of one unit at 163 MHz, one folder per unit and seed
 UNIT ?= 0
 OOC_SEED ?= 1
 PLACER ?= heap
-OOC := $(BUILD)/ooc_unit$(UNIT)
+OOC := $(BUILD)/ooc_unit$(UNIT)_seed$(OOC_SEED)
 
 ooc: $(TABLES)
 	mkdir -p $(OOC)

@@ -3,7 +3,7 @@ module cleanup_tb;
 
     localparam int PERIOD = 8768;
     localparam int FIRST_ZERO = 1000;
-    localparam int BIN_DELAY = 188;
+    localparam int BIN_DELAY = 192;
     localparam int WINDOW_START = 8188 + 8960;
     localparam int WINDOW_LAST = 1919;
     localparam int CHECK_START = 8188 + 10944;
@@ -71,16 +71,30 @@ module cleanup_tb;
         $readmemh({directory, "/bins_out.hex"}, bins_out, 0, symbols * WORDS - 1);
     end
 
-    // timeline
-    int rel, symbol, offset, bin_symbol, bin_position, check_symbol, check_offset;
+    // Timeline. Like the FFT, bin position p of symbol s leaves with input
+    // word 8,188 + p, so its four DC bins come before the CP gap and the rest
+    // while the next body enters. The last bin leaves one clock before the
+    // window.
+    int rel, symbol, offset, bin_symbol, bin_position, bin_time, check_symbol, check_offset;
     logic [10:0] sample, bin, k;
 
     always_comb begin
         rel = cycle - FIRST_ZERO;
         symbol = rel >= 0 ? rel / PERIOD : -1;
         offset = rel >= 0 ? rel % PERIOD : 0;
-        bin_symbol = rel - PERIOD - BIN_DELAY >= 0 ? (rel - PERIOD - BIN_DELAY) / PERIOD : -1;
-        bin_position = rel - PERIOD - BIN_DELAY >= 0 ? (rel - PERIOD - BIN_DELAY) % PERIOD : PERIOD;
+        bin_symbol = -1;
+        bin_position = PERIOD;
+        bin_time = 0;
+        if (rel - BIN_DELAY >= 0) begin
+            bin_time = (rel - BIN_DELAY) % PERIOD;
+            if (bin_time < 8188) begin
+                bin_symbol = (rel - BIN_DELAY) / PERIOD - 1;
+                bin_position = bin_time + 4;
+            end else if (bin_time < 8192) begin
+                bin_symbol = (rel - BIN_DELAY) / PERIOD;
+                bin_position = bin_time - 8188;
+            end
+        end
         sample = 11'(bin_position >> 2);
         for (int i = 0; i < 11; i++)
             bin[i] = sample[10 - i];
@@ -246,7 +260,7 @@ module cleanup_tb;
         int expected_index;
         logic [35:0] expected;
         logic checking_1, checking_2;
-        int index_1, index_2;
+        int index_1, index_2, mismatches;
 
         assign expected_index = (check_symbol * 3 + u) * WORDS / 3 + index_2;
         assign expected = bins_out[expected_index];
@@ -263,6 +277,8 @@ module cleanup_tb;
                 $display("FAIL: unit %0d symbol %0d last write at window clock %0d", u, check_symbol, last_write[u]);
                 errors[u] <= errors[u] + 1;
             end
+            if (check_offset == 0)
+                mismatches <= 0;
             if (checking_2 && bufb_rdata != expected) begin
                 if (errors[u] < 20)
                     $display("FAIL: unit %0d symbol %0d stream %0d k %0d: got %0d %0d, model %0d %0d", u,
@@ -270,7 +286,10 @@ module cleanup_tb;
                              $signed(bufb_rdata[35:18]), $signed(bufb_rdata[17:0]),
                              $signed(expected[35:18]), $signed(expected[17:0]));
                 errors[u] <= errors[u] + 1;
+                mismatches <= mismatches + 1;
             end
+            if (check_symbol >= 0 && check_symbol < symbols && check_offset == 4803 && mismatches != 0)
+                $display("FAIL: unit %0d symbol %0d: %0d words differ from the model", u, check_symbol, mismatches);
         end
     end
 

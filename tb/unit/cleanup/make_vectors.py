@@ -27,7 +27,9 @@ def case(name, users, untracked_hz, ok=0b111, raw_frequency=None, full_scale=Fal
 
 # The fifth symbol fills unit 0 with two 20-PRB users with neighbours on both
 # sides, which is the longest span pass. In wide_taps every edge of unit 0 has
-# 192 tap bins in all four streams, to load the tap queue.
+# 192 tap bins in all four streams, to load the tap queue. The last symbol has
+# the allocation of the smoke case, where the DC bin (k = 600) is a tap of the
+# upper edge of path 1.
 CASES = [
     case("opposite_4prb", {0: (48, 4, 2000, True), 2: (10, 8, 1000, True), 4: (80, 6, -1500, True)}, -2000),
     case("adjacent", {0: (40, 6, 2000, True), 1: (46, 6, -2000, True), 2: (52, 8, 500, True),
@@ -46,6 +48,7 @@ CASES = [
                        3: (96, 4, -300, True), 4: (50, 1, 0, False)}, -900),
     case("full_scale", {0: (5, 30, 2000, True), 1: (40, 2, -2000, True), 2: (60, 9, 1900, True),
                         3: (70, 1, -1900, True), 4: (90, 5, 2000, False)}, -2000, full_scale=True),
+    case("dc_tap", {0: (10, 10, 1000, True), 1: (40, 4, -2000, True)}, 0),
 ]
 
 
