@@ -290,7 +290,8 @@ so subcarriers 0 to 599 are bins 1,448 to 2,047 and subcarriers 600 to 1,199
 are bins 0 to 599. Unused bins are dropped.
 
 The FFT advances only on valid samples. A symbol's bins leave while the next
-symbol's body enters. E(s + 1) comes at most 8,834 clocks after E(s) (a
+symbol's body enters, apart from its four DC bins (bin 0, pipeline position
+0), which leave with the symbol's own last samples. E(s + 1) comes at most 8,834 clocks after E(s) (a
 long-CP period of 8,832 clocks stretched by 100 ppm, plus one clock of
 synchronizer jitter), so the path from the FIFO read of a sample through the
 NCO and FFT to the bin buffer write must take at most 125 clocks for the last

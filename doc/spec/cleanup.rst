@@ -241,7 +241,11 @@ tap ranges (they never overlap), and a tap bin adds its four products to the
 moments of its edge and antenna. The edge table of a symbol (boundaries,
 runs, classes) is built from its allocation slot during its own body, before
 its first bin arrives. Moments are kept per bank, so the next symbol's bins
-can be summed while the window of the previous one runs. Four multipliers
+can be summed while the window of the previous one runs. A symbol's first
+bins on the bus are its four DC bins (subcarrier 600, pipeline position 0),
+which leave with the symbol's own last samples, ahead of the CP gap. The
+summing bank therefore switches at the DC bin of stream 0, not at the next
+body's sample 0. Four multipliers
 handle one tap bin every two clocks. Bins come at one per clock, but the
 bit-reversed order spreads any run of subcarriers evenly over the symbol.
 With two 192-bin tap ranges in all four streams, placed anywhere in steps of
