@@ -326,13 +326,15 @@ inputs of the output DDR cells.
 Event                                  Clock
 =====================================  ==========
 last bin of *s* written, at the latest 8,959
-cleanup window                         8,960 to 10,879
+cleanup window                         8,961 to 10,879
 first header group on the link         10,944
 last RE group on the link              17,351
 =====================================  ==========
 
-The window starts one clock after the last possible bin write, so port B
-never reads a word on the clock that port A writes it.
+The link scheduler signals the window at E(s) + 8,960 and the signal crosses
+the die on a register, so the window opens at E(s) + 8,961, two clocks after
+the last possible bin write, and port B never reads a word on the clock that
+port A writes it.
 
 The requirements bound the time from a symbol's last input sample to its last
 output element by two symbol periods, 2 × 2,192 samples = 142.71 µs =

@@ -1,17 +1,12 @@
 # Floorplan for nextpnr-ecp5 (run with --pre-place): the receiver at the left
-# edge beside its pins, the link at the right edge beside its pins, and each
-# path (NCO, FFT, estimator and cleanup of one unit) in its own band of
-# columns so that its delay lines, twiddles and bin buffer stay together.
-# The bands overlap a little to leave the placer some room, and every band
-# spans the full height, so each takes its share of every block RAM and
-# multiplier row.
+# edge beside its pins and the link at the right edge beside its pins. Bands
+# of columns for the three paths were tried as well, but the static placer's
+# strict legaliser had not finished after 30 minutes with them, so the paths
+# are left to the placer.
 
 regions = {
     "receiver": (0, 0, 26, 95),
     "link": (96, 0, 125, 95),
-    "path0": (10, 0, 56, 95),
-    "path1": (44, 0, 90, 95),
-    "path2": (78, 0, 124, 95),
 }
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -19,9 +14,6 @@ for name, (x0, y0, x1, y1) in regions.items():
 prefixes = [
     ("u_rx.", "receiver"),
     ("u_link.", "link"),
-    ("g_path[0].", "path0"),
-    ("g_path[1].", "path1"),
-    ("g_path[2].", "path2"),
 ]
 counts = {name: 0 for name in regions}
 for name, cell in ctx.cells:

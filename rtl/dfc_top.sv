@@ -261,9 +261,32 @@ module dfc_top (
     logic [2:0]             port_b_we;
     logic [2:0][35:0]       port_b_wdata;
 
-    logic        cln_start;
-    logic [10:0] cln_tag;
-    logic [2:0]  cln_bank, cln_ok;
+    logic        cln_start, cleanup_start;
+    logic [10:0] cln_tag, cleanup_tag;
+    logic [2:0]  cln_bank, cln_ok, cleanup_bank, cleanup_ok;
+
+    logic [2:0]       link_done, link_done_ok, link_bank_of_done;
+    logic [2:0][10:0] link_done_tag;
+
+    // The link sits at the right edge and the paths across the middle, so
+    // the completion flags and the cleanup start each cross on a register.
+    // The window then opens at E(s) + 8,961 and the link sees each FFT done
+    // one clock late, both well inside their margins.
+    always_ff @(posedge local_clk) begin
+        if (local_rst) begin
+            cleanup_start <= 1'b0;
+            link_done     <= '0;
+        end else begin
+            cleanup_start <= cln_start;
+            link_done     <= bin_done;
+        end
+        cleanup_tag       <= cln_tag;
+        cleanup_bank      <= cln_bank;
+        cleanup_ok        <= cln_ok;
+        link_done_ok      <= bin_done_ok;
+        link_done_tag     <= bin_done_tag;
+        link_bank_of_done <= buf_bank_of_done;
+    end
 
     assign path_freq = {nco_path_freq[2][0], nco_path_freq[1], nco_path_freq[0]};
 
@@ -336,10 +359,10 @@ module dfc_top (
             .alloc_tracked    (cleanup_alloc_tracked),
             .alloc_first_prb  (cleanup_alloc_first_prb),
             .alloc_prb_count  (cleanup_alloc_prb_count),
-            .cln_start        (cln_start),
-            .cln_tag          (cln_tag),
-            .cln_bank         (cln_bank),
-            .cln_ok           (cln_ok),
+            .cln_start        (cleanup_start),
+            .cln_tag          (cleanup_tag),
+            .cln_bank         (cleanup_bank),
+            .cln_ok           (cleanup_ok),
             .bufb_addr        (cleanup_addr[unit]),
             .bufb_we          (cleanup_we[unit]),
             .bufb_wdata       (cleanup_wdata[unit]),
@@ -369,10 +392,10 @@ module dfc_top (
         .radio_ok           (bcast_radio_ok),
         .late_schedule      (late_schedule),
         .lock_flags         (lock_flags),
-        .bin_done           (bin_done),
-        .bin_done_ok        (bin_done_ok),
-        .bin_done_tag       (bin_done_tag),
-        .buf_bank_of_done   (buf_bank_of_done),
+        .bin_done           (link_done),
+        .bin_done_ok        (link_done_ok),
+        .bin_done_tag       (link_done_tag),
+        .buf_bank_of_done   (link_bank_of_done),
         .bufb_addr          (bufb_addr),
         .bufb_en            (bufb_en),
         .bufb_rdata         (bufb_rdata),

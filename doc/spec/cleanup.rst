@@ -253,9 +253,10 @@ one PRB for the first and three PRBs for the second, the queue of waiting
 tap bins never exceeds 4 in the model's test. An 8-entry queue is enough,
 and the moments are final within 32 clocks of the last bin.
 
-**Window.** Everything below is in local clocks from ``cln_start``
-(E(s) + 8,960), and the last write must be done by E(s) + 10,879, clock
-1,919 of the window. The frequencies e_p and e_5 of the symbol are held per
+**Window.** Everything below is in local clocks from ``cln_start`` as the
+unit sees it, E(s) + 8,961 after the register that carries it across the die,
+and the last write must be done by E(s) + 10,879, clock 1,918 of the
+window. The frequencies e_p and e_5 of the symbol are held per
 bank from its body sample 0.
 
 =======================================  ====================  ============
