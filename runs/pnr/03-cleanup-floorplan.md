@@ -1,6 +1,6 @@
 # Third full place and route: cleanup in the top level, floorplan
 
-The top level of commit 8a74f2e (cleanup units in the top level, before the
+The top level of commit e1c8e4e (cleanup units in the top level, before the
 fix of their DC-bin bank switch, which changes no timing path named below)
 was synthesized and placed and routed on four seeds side by side with the
 floorplan script.
