@@ -27,6 +27,7 @@ ci:
 	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx" \
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop" \
 	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest" \
+	    unit-estimator "$(MAKE) --no-print-directory -C tb/unit/estimator" \
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4"
 
 model-test:

@@ -654,3 +654,110 @@ mailboxes taken in the first clock after a loop reset    4
 
 ``make -C tb/unit/loop selftest`` plants four errors in the expected results
 and two in the arithmetic cases, and the check fails on each.
+
+
+Estimator mailbox
+-----------------
+
+Each FFT unit has one estimator, ``dmrs_estimator`` with parameter ``UNIT``,
+for paths 2 ``UNIT`` and 2 ``UNIT`` + 1. Unit 2 serves path 4 only, and its
+second set of path words reads zero. When the first bin of symbol 2 or 9
+appears on the bin bus, the estimator looks up the slot in that bin's tag and
+builds the reference of the DMRS symbol that follows, for every active user
+of the unit. A user is active when it is tracked, holds at least one PRB and
+its allocation ends at PRB 99 or below. While the DMRS symbol's bins go by,
+each bin of an active user's PRB on that user's own two streams is added into
+its PRB and antenna sums. After ``bin_done`` the sums are rounded, Ẑ is
+written to a RAM that the loop engine reads on its own clock, 𝒩 and 𝓜 are
+formed, the held words below are written, and ``mb_toggle`` flips.
+
+===========================  ===  =====  ==================================================
+Port                         Dir  Clock  Meaning
+===========================  ===  =====  ==================================================
+``alloc_slot[1:0]``          out  local  slot presented to the estimator lookup port
+``mb_toggle``                out  local  flips once per DMRS symbol that reached ``bin_done``
+``mb_tag[10:0]``             out  held   tag of that symbol, {stale, slot, subframe, symbol}
+``mb_ok``                    out  held   ``bin_done_ok`` of the symbol, and its reference
+                                         was built for exactly that tag
+``mb_num[p]``                out  held   𝒩 of path *p* = 0, 1, 56 bits signed
+``mb_den[p]``                out  held   𝓜 of path *p*, 58 bits signed
+``mb_first_prb[p]``          out  held   first PRB of the user, 7 bits
+``mb_prb_count[p]``          out  held   PRB count of the user, 7 bits
+``mb_user_flags[p]``         out  held   {tracked, new} of the user
+``mb_rd_addr[7:0]``          in   loop   2 PRB + antenna, PRB 0 to 99 absolute
+``mb_rd_data[35:0]``         out  loop   Ẑ as {re[17:0], im[17:0]}, one loop clock after
+                                         the address
+===========================  ===  =====  ==================================================
+
+The held words and the Ẑ words of a symbol's PRBs are written during its
+finish pass, at the latest one local clock before the toggle flips, and stay
+until the finish pass of the next DMRS symbol, which comes at least three
+symbols later. The toggle and the held words are never reset, so a local
+reset during a finish pass drops that mailbox and never sends a spurious one.
+The first PRB, PRB count and flags come from a lookup of the DMRS symbol's own
+slot at ``bin_done``, so they are right even when the sums are not.
+
+Every DMRS symbol that reaches ``bin_done`` gets a mailbox, in order, whatever
+its state:
+
+==========================================  ==========  ==========================================
+DMRS symbol                                 ``mb_ok``   𝒩, 𝓜 and Ẑ
+==========================================  ==========  ==========================================
+complete, reference built for its tag       1           the model's, stale symbols included
+cut short, reference built for its tag      0           sums of the bins that arrived, not to be
+                                                        used
+no reference for its tag                    0           𝒩 = 𝓜 = 0, Ẑ not written
+inactive user of the unit                   as above    𝒩 = 𝓜 = 0, Ẑ not written
+==========================================  ==========  ==========================================
+
+A DMRS symbol has no reference when the symbol before it never started on the
+bin bus, as after a stream that restarts in the middle of a subframe, or when
+a local reset came in between. The loop engine learns from ``mb_ok`` = 0 and
+the tag that the symbol passed.
+
+The build takes 4 (12 *n* + 5) clocks for a user of *n* PRBs and about 140
+more for its setup and the last PRB's coefficients. With 100 PRBs we measured
+4,958 clocks. The first bins of two successive symbols are one short-CP
+period apart, 8,768 clocks or 8,767 with the radio 100 ppm fast, so the
+reference is ready 3,804 clocks before the DMRS symbol's first bin. A trigger
+that comes while a finish pass runs waits for it, because the build rewrites
+what the pass reads. The mailbox toggles at most 244 clocks after the DMRS
+symbol's last bin (100 PRBs), inside the estimator's 384 of *Deadline*.
+
+The three estimators see the same bin bus timing, so they present the same
+slot on the same clocks and one lookup port can serve all three, driven from
+unit 0's ``alloc_slot``. Two tracked users of one unit that claim the same PRB
+are an allocation error. Path 0 then takes the bins of that PRB and the sums
+of that PRB are not the model's.
+
+The unit testbench drives the bin bus with bins that the model's NCO and FFT
+make from the scenario ``tests/cases/estimator_mix.yaml``, in the FFT unit's
+order and timing: each frame's DC bins first, next to the previous frame's
+last bins and its ``bin_done``, then the CP gap and the other positions. It
+checks every mailbox against ``dfcmodel.fixed.estimator``, read on a loop
+clock of 61.3 MHz that drifts against the local clock.
+
+=========================================  ==================================================
+Case                                       Checked
+=========================================  ==================================================
+1, 2, 3, 4, 6, 10, 25, 27, 30, 50 and      Ẑ of every PRB and antenna, 𝒩, 𝓜, flags, first
+100 PRBs, two users per unit, 25 of the    PRB, PRB count, tag and ``mb_ok``
+30 groups, both sequence numbers, cyclic
+shifts 0 to 11, untracked traffic on
+path 5
+stale subframe                             estimated from the slot in force
+DMRS symbol cut short, DMRS symbol         ``mb_ok`` = 0, flags and ranges still right
+without a reference
+local reset during a DMRS symbol and       no mailbox for the lost symbol, the next one
+during a build, next bin in the first      correct
+clock after the reset
+extreme bins of -131,072 and 131,071,      D̂ saturation at both ends and the widths of Z,
+lined up with dX on a phase-code user      D, c and m
+allocation pair that fills the bin queue   queue depth 2 of 4, no overflow
+deepest
+=========================================  ==================================================
+
+``make -C tb/unit/estimator`` runs the three units and ``make -C
+tb/unit/estimator selftest`` plants five errors in the expected mailboxes
+(one Ẑ bit, 𝒩, a user flag, a missing mailbox and a deadline of 100 clocks),
+and the check fails on each.

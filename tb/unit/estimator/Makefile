@@ -1,0 +1,62 @@
+# DMRS estimator testbench, planted-error check and out-of-context place and route
+
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/estimator
+PYTHON ?= python3
+CASE   ?= $(ROOT)/tests/cases/estimator_mix.yaml
+export PYTHONPATH := $(ROOT)/model
+
+RTL := $(ROOT)/rtl/dmrs_estimator.sv $(ROOT)/rtl/dmrs_reference.sv $(ROOT)/rtl/dmrs_reference_ram.sv \
+       $(ROOT)/rtl/dmrs_complex_multiply.sv $(ROOT)/rtl/dmrs_divider.sv $(ROOT)/rtl/dmrs_serial_multiply.sv
+MODEL := make_vectors.py $(CASE) $(wildcard $(ROOT)/model/dfcmodel/*.py $(ROOT)/model/dfcmodel/fixed/*.py)
+UNITS := 0 1 2
+
+.PHONY: test $(addprefix unit,$(UNITS)) selftest lint ooc clean
+
+test:
+	@failed=""; \
+	for unit in $(UNITS); do \
+	    $(MAKE) --no-print-directory unit$$unit || failed="$$failed $$unit"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed units:$$failed"; exit 1; fi; \
+	echo "all units passed"
+
+$(BUILD)/unit%/expect.txt: $(MODEL)
+	$(PYTHON) make_vectors.py --case $(CASE) --unit $* --out $(dir $@)
+
+$(BUILD)/obj%/Vestimator_tb: estimator_tb.sv $(RTL)
+	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
+	    --top-module estimator_tb -GUNIT=$* --Mdir $(BUILD)/obj$* -j 2 estimator_tb.sv $(RTL) > /dev/null
+	touch $@
+
+$(addprefix unit,$(UNITS)): unit%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/unit%/expect.txt
+	@$(BUILD)/obj$*/Vestimator_tb +vectors=$(BUILD)/unit$* > $(BUILD)/unit$*/sim.log 2>&1; status=$$?; \
+	grep -v "^- " $(BUILD)/unit$*/sim.log; echo "unit $*: exit $$status"; exit $$status
+
+# every planted error must make the testbench fail
+MUTATIONS := flip_z flip_numerator wrong_flags tight_deadline missing_mailbox
+
+selftest: $(BUILD)/obj0/Vestimator_tb
+	@for mutation in $(MUTATIONS); do \
+	    out=$(BUILD)/bad/$$mutation; \
+	    $(PYTHON) make_vectors.py --case $(CASE) --unit 0 --mutation $$mutation --out $$out > /dev/null || exit 1; \
+	    if $(BUILD)/obj0/Vestimator_tb +vectors=$$out > $$out/sim.log 2>&1; then \
+	        echo "selftest: $$mutation passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 2 "FAIL" $$out/sim.log; \
+	    echo "selftest: $$mutation caught"; \
+	done
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module dmrs_estimator -GUNIT=0 $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module dmrs_estimator -GUNIT=2 $(RTL)
+
+# out-of-context place and route of one unit, local_clk at 163 MHz and loop_clk at 82 MHz
+UNIT ?= 0
+OOC_SEED ?= 1
+
+ooc:
+	cd $(ROOT) && UNIT=$(UNIT) SEED=$(OOC_SEED) sh tb/unit/estimator/ooc.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,110 @@
+# DMRS estimator, out-of-context timing
+
+Each estimator unit was synthesized, placed and routed on its own with `local_clk` at 163 MHz and `loop_clk` at 82 MHz, about a third above the 122.88 and 61.44 MHz of the top level. The first version reached 105.7 MHz. After a rework of the reference builder and a series of pipelining changes, every run met the target: four seeds of unit 0 and of unit 2 and two of unit 1, between 163.4 and 174.3 MHz. The unit testbench passed after every change.
+
+## Cause and fix
+
+The first version generated one reference element every three clocks, drove its RAM addresses from combinational logic, and formed sigma and gamma with two serial dividers. Its worst path ran from the PRB count through the length table address into the block RAM. It also used nine DP16KD, because Yosys gave the reference RAM read-during-write bypass logic and spread it over four blocks. While this was being fixed, the specification replaced the two divisions by products with constants, so the builder was rewritten. It now takes four clocks per element, with every RAM port driven from a register, L formed over two clocks, one radix-4 Booth multiplier for G and a second one that scales S and G into sigma and gamma. The reference RAM is marked `no_rw_check`, because port B only reads the tables while port A writes the reference, and it now fits two DP16KD, seven in all.
+
+The paths that remained were of two kinds. The first was control logic with a wide fan-out: the builder's state decode, the frame events, the start of a build and the idle checks of the finish pass. We registered the events, the start, both idle checks and the Booth digits, gave the builder a one-hot phase ring and separate one-clock flags for the states that far-off registers act on, and moved the path choice of the builder and of the finish pass into their own states. The second was the routing into and out of the multipliers, which took up to 1.8 ns on each side of the 3.07 ns MULT18X18D. The shared complex multiplier now registers its inputs twice and its products twice (five clocks), and the two operands that feed two multipliers each are kept in separate registers. Yosys had merged them, so one register had to reach two multipliers far apart. The sources of the shared multiplier are now ORed, each holding zero when it does not issue, instead of being selected.
+
+| Version | Unit, seed | Fmax after routing | Worst path |
+|---|---|---|---|
+| first version, 9 DP16KD | 0, 1 | 105.72 MHz | PRB count to the length table address |
+| builder rewritten for the constant sigma and gamma | 0, 1 | 139.92 MHz | L adder tree |
+| L and k / 12 over two clocks | 0, 1 | 135.87 MHz | Booth digit and negation ahead of the sum |
+| negated multiplicand registered | 0, 1 | 139.72 MHz | clear enable fan-out into the sequencer |
+| reference RAM on 2 DP16KD, clear and drain check registered | 0, 1 | 138.16 MHz | builder state to the scaler grant |
+| fourteen further steps on control and multiplier paths | 0, 1 | 142.41 to 170.21 MHz | control fan-out and multiplier routing by turns |
+| operand registers kept apart, finish state flags | 0, 1 | 154.61 MHz | source select of the shared multiplier |
+| sources ORed, rounding of the finish pass over two clocks | 0, 1 to 4 | 171.12 to 174.31 MHz | multiplier routing |
+
+Only the last row can be repeated from the files as they are now. The earlier rows were made with the same commands on the RTL as it stood before each change.
+
+## Commands
+
+Tools were Yosys 0.69 and nextpnr-0.11.1. The runs were made with
+
+```
+make -C tb/unit/estimator ooc UNIT=0 OOC_SEED=1
+make -C tb/unit/estimator ooc UNIT=0 OOC_SEED=2
+make -C tb/unit/estimator ooc UNIT=1 OOC_SEED=1
+make -C tb/unit/estimator ooc UNIT=2 OOC_SEED=1
+make -C tb/unit/estimator ooc UNIT=2 OOC_SEED=2
+OUT=build/estimator/ooc_b_unit0 UNIT=0 SEED=3 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_b_unit0 UNIT=0 SEED=4 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_b_unit1 UNIT=1 SEED=2 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_b_unit2 UNIT=2 SEED=3 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_b_unit2 UNIT=2 SEED=4 sh tb/unit/estimator/ooc.sh
+```
+
+from the repository root, two at a time. The second group writes to its own folder so that two runs never share a netlist file. The script runs these commands (unit 0, seed 1 shown):
+
+```
+yosys -q -l build/estimator/ooc_unit0/yosys.log -p "
+    read_slang -G UNIT=0 --top dmrs_estimator \
+        rtl/dmrs_estimator.sv rtl/dmrs_reference.sv rtl/dmrs_reference_ram.sv \
+        rtl/dmrs_complex_multiply.sv rtl/dmrs_divider.sv rtl/dmrs_serial_multiply.sv
+    synth_ecp5 -nowidelut -top dmrs_estimator -json build/estimator/ooc_unit0/dmrs_estimator.json
+    tee -o build/estimator/ooc_unit0/utilisation.txt stat -width"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --json build/estimator/ooc_unit0/dmrs_estimator.json --pre-pack tb/unit/estimator/ooc_clocks.py --seed 1 \
+    --report build/estimator/ooc_unit0/report_seed1.json --log build/estimator/ooc_unit0/nextpnr_seed1.log -q
+```
+
+`tb/unit/estimator/ooc_clocks.py` sets the two clock targets.
+
+## Timing
+
+Slack is the 163 MHz period (6.13 ns) minus the routed worst path.
+
+| Unit | Seed | Fmax after routing | Slack at 163 MHz | Worst path |
+|---|---|---|---|---|
+| 0 | 1 | 172.00 MHz | 0.32 ns | `multiplier.left[1]` to `multiplier.product` |
+| 0 | 2 | 171.20 MHz | 0.29 ns | `multiplier.left[1]` to `multiplier.product` |
+| 0 | 3 | 171.12 MHz | 0.29 ns | `scale_high` to `product_high` |
+| 0 | 4 | 174.31 MHz | 0.40 ns | `scale_high` to `product_high` |
+| 1 | 1 | 169.43 MHz | 0.23 ns | `multiplier.left[0]` to `multiplier.product` |
+| 1 | 2 | 174.28 MHz | 0.40 ns | `builder.phase` to `builder.shift_residue` |
+| 2 | 1 | 168.32 MHz | 0.19 ns | `multiplier.left[2]` to `multiplier.product` |
+| 2 | 2 | 163.37 MHz | 0.01 ns | `scale_copy` to `product_high` |
+| 2 | 3 | 170.01 MHz | 0.25 ns | `multiplier.left[1]` to `multiplier.product` |
+| 2 | 4 | 172.15 MHz | 0.32 ns | `multiplier.left[3]` to `multiplier.product` |
+
+Seeds 3 and 4 of units 0 and 2 and seed 2 of unit 1 are in the `ooc_b_unit` folders. `loop_clk` has no interior path in any run.
+
+Nine of the ten worst paths pass through a MULT18X18D, and the tightest, unit 2 with seed 2, is one of them. From `build/estimator/ooc_unit2/nextpnr_seed2.log`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source scale_copy_TRELLIS_FF_Q_9.Q
+Info:    routing  1.05  1.44 Net scale_copy[9] (87,55) -> (87,58)
+Info:      logic  3.07  4.51 Source scale_copy_MULT18X18D_B9.P33
+Info:    routing  1.61  6.12 Net scale_copy_MULT18X18D_B9_P9[33] (87,58) -> (87,45)
+Info:      setup  0.00  6.12 Source product_high_TRELLIS_FF_Q_34.M
+Info: 3.46 ns logic, 2.66 ns routing
+Info: Max frequency for clock 'local_clk': 163.37 MHz (PASS at 163.03 MHz)
+```
+
+The multiplier takes 3.07 ns of the 6.13 ns, and the rest is routing at both ends, which depends on where the placer puts the two registers. Yosys does not use the multiplier's own registers, so this delay stays. At the top level's 8.14 ns the same path has about 2 ns of slack.
+
+## Utilisation
+
+Figures are from the nextpnr logs of the seed 1 runs.
+
+| Resource | Unit 0 | Unit 1 | Unit 2 | Requirements' estimate |
+|---|---|---|---|---|
+| LUT4, total | 4,403 | 4,413 | 4,193 | 2,800 |
+| of which logic | 2,573 | 2,583 | 2,427 | |
+| of which carry | 1,710 | 1,710 | 1,646 | |
+| of which LUT RAM and its write ports | 120 | 120 | 120 | |
+| Flip-flops | 4,755 | 4,755 | 4,614 | |
+| DP16KD | 7 | 7 | 7 | 7 |
+| MULT18X18D | 6 | 6 | 6 | 6 |
+
+The unit uses the requirements' seven block RAMs and six multipliers: two DP16KD for the reference and its tables, two each for the Z and D sums of 200 PRB-antenna entries, and one for the loop-clock Ẑ RAM, with four multipliers in the shared complex multiplier and two for sigma and gamma times the PRB power. The LUT count is about 57 % over the requirements' estimate of 2,800. Carry chains take 1,710 of it. The finish pass needs one sum per clock to meet its 384 clocks, so the rounding, the c and m sums and the wide sigma and gamma accumulators are all parallel, the accumulator read-modify-write adds 124 bits a clock, and the builder keeps two serial multipliers, a divider and six PRB accumulators. The pipelining for 163 MHz added about 800 registers. We have not tried to bring the count down, and the overrun stands as a known issue.
+
+## Not checked
+
+- The logs contain no hold analysis, so hold is left to the top-level runs.
+- Out of context no path from or to a port is timed. `loop_clk` has no interior paths, because its only logic is the read port of the Ẑ RAM, whose address and data are ports. The crossing from the held mailbox words and the toggle into the loop engine is timed only at the top level.
+- Unit 0 and unit 2 were run on four seeds, unit 1 on two.
