@@ -2,6 +2,8 @@
 """Run one case through the model's vector writer and the top-level testbench."""
 
 import argparse
+import contextlib
+import fcntl
 import glob
 import hashlib
 import json
@@ -35,6 +37,7 @@ PLANT_MESSAGES = {
     ("loopback", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
     ("design", "latency"): ("local clocks after a symbol event",),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
+    ("loopback", "unknown"): ("unknown output: ", "unknown level on the baseband lanes", f"symbol {PLANT_SYMBOL} ("),
 }
 UNEXPLAINED_OK = ("further errors are counted",)
 
@@ -61,6 +64,14 @@ def write_stamp(stamp, value):
         handle.write(value + "\n")
 
 
+@contextlib.contextmanager
+def locked(path):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        yield
+
+
 def run(command, log=None, timeout=None):
     print("+ " + " ".join(command), flush=True)
     if log is None:
@@ -81,17 +92,27 @@ def vectors(case_path, name):
     value = digest(sources + [case_path], "vectors")
     stamp = os.path.join(BUILD, "tb", "stamps", f"vectors_{name}")
     files = [os.path.join(output, f) for f in ("radio.txt", "spi.txt", "expect.txt", "summary.json")]
-    if up_to_date(stamp, value, files):
-        print(f"vectors: {os.path.relpath(output, ROOT)} up to date")
-        return output
-    if os.path.exists(stamp):
-        os.remove(stamp)
-    command = [sys.executable, "-m", "dfcmodel.vectors", os.path.relpath(case_path, ROOT),
-               os.path.relpath(output, ROOT)]
-    print("+ PYTHONPATH=model " + " ".join(command[1:]), flush=True)
-    if subprocess.call(command, cwd=ROOT, env=model_env()) != 0:
-        raise SystemExit(f"run_case: the model could not write vectors for {name}")
-    write_stamp(stamp, value)
+    with locked(stamp + ".lock"):
+        if up_to_date(stamp, value, files):
+            print(f"vectors: {os.path.relpath(output, ROOT)} up to date")
+            return output
+        if os.path.exists(stamp):
+            os.remove(stamp)
+        # Vectors are written aside and swapped in whole, so a run that has
+        # them open keeps reading the old files.
+        staging = output + ".new"
+        shutil.rmtree(staging, ignore_errors=True)
+        command = [sys.executable, "-m", "dfcmodel.vectors", os.path.relpath(case_path, ROOT),
+                   os.path.relpath(staging, ROOT)]
+        print("+ PYTHONPATH=model " + " ".join(command[1:]), flush=True)
+        if subprocess.call(command, cwd=ROOT, env=model_env()) != 0:
+            raise SystemExit(f"run_case: the model could not write vectors for {name}")
+        if os.path.exists(output):
+            shutil.rmtree(output + ".old", ignore_errors=True)
+            os.rename(output, output + ".old")
+        os.rename(staging, output)
+        shutil.rmtree(output + ".old", ignore_errors=True)
+        write_stamp(stamp, value)
     return output
 
 
@@ -141,34 +162,43 @@ def build(simulator, dut, listing):
     if missing:
         raise SystemExit(f"run_case: missing {' '.join(missing)}")
 
-    folder = os.path.join(BUILD, "tb", f"{simulator}_{dut}")
+    # Each content gets its own folder, so a run never sees its binary replaced
+    # by a build for sources that changed while it was running.
+    top = os.path.join(BUILD, "tb", f"{simulator}_{dut}")
     if simulator == "verilator":
-        binary = os.path.join(folder, "obj", "dfc_top_tb")
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "-j", "0", "--Mdir", os.path.join(folder, "obj"), "--top-module", "dfc_top_tb",
-                   "-o", "dfc_top_tb"]
+                   "-Wno-style", "-j", "6", "--Mdir", "obj", "--top-module", "dfc_top_tb", "-o", "dfc_top_tb"]
         command += [f"+define+{k}={v}" for k, v in defines.items()] + options
+        output = os.path.join("obj", "dfc_top_tb")
     else:
-        binary = os.path.join(folder, "dfc_top_tb.vvp")
-        command = ["iverilog", "-g2012", "-s", "dfc_top_tb", "-o", binary, "-DDFC_FOUR_STATE"]
+        command = ["iverilog", "-g2012", "-s", "dfc_top_tb", "-o", "dfc_top_tb.vvp", "-DDFC_FOUR_STATE"]
         command += [f"-D{k}={v}" for k, v in defines.items()]
         command += ["-I" + o[len("+incdir+"):] for o in options]
+        output = "dfc_top_tb.vvp"
     command += [os.path.relpath(p, ROOT) for p in sources]
 
-    stamp = os.path.join(folder, "stamp")
     value = digest(sources, " ".join(command))
-    if up_to_date(stamp, value, [binary]):
-        print(f"build: {os.path.relpath(binary, ROOT)} up to date")
-        return binary
-    if os.path.exists(stamp):
-        os.remove(stamp)
-    os.makedirs(folder, exist_ok=True)
-    log = os.path.join(folder, "build.log")
-    if run(command, log) != 0 or not os.path.exists(binary):
-        with open(log) as handle:
-            sys.stdout.write("".join(handle.readlines()[-40:]))
-        raise SystemExit(f"run_case: the {simulator} build failed, see {os.path.relpath(log, ROOT)}")
-    write_stamp(stamp, value)
+    folder = os.path.join(top, value[:16])
+    binary = os.path.join(folder, output)
+    stamp = os.path.join(folder, "stamp")
+    with locked(os.path.join(top, "build.lock")):
+        if up_to_date(stamp, value, [binary]):
+            print(f"build: {os.path.relpath(binary, ROOT)} up to date")
+            return binary
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        command = [os.path.join(folder, c) if c in ("obj", output) else c for c in command]
+        log = os.path.join(folder, "build.log")
+        if run(command, log) != 0 or not os.path.exists(binary):
+            with open(log) as handle:
+                sys.stdout.write("".join(handle.readlines()[-40:]))
+            raise SystemExit(f"run_case: the {simulator} build failed, see {os.path.relpath(log, ROOT)}")
+        write_stamp(stamp, value)
+
+        # keep the three newest builds, a running binary survives the removal
+        builds = sorted(glob.glob(os.path.join(top, "*", "stamp")), key=os.path.getmtime)
+        for old in builds[:-3]:
+            shutil.rmtree(os.path.dirname(old), ignore_errors=True)
     return binary
 
 
@@ -199,12 +229,17 @@ def main(argv=None):
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
-    parser.add_argument("--plant", choices=("re", "latency"),
-                        help="plant a wrong RE or a wrong latency, and pass only if the testbench fails on it")
+    parser.add_argument("--plant", choices=("re", "latency", "unknown"),
+                        help="plant a wrong RE, a wrong latency or an unknown baseband group, and pass only if "
+                             "the testbench fails on it")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra plusarg for the testbench, such as report_limit=200")
     parser.add_argument("--rtl-list", default=os.path.join(ROOT, "flow", "rtl_files.f"),
                         help="file list of the design, flow/rtl_files.f unless given")
     args = parser.parse_args(argv)
+    if args.plant == "unknown" and (args.dut, args.simulator) != ("loopback", "icarus"):
+        parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
 
     case_path = os.path.abspath(args.case)
     with open(case_path) as handle:
@@ -227,8 +262,7 @@ def main(argv=None):
     runs = os.path.join(BUILD, "tb", "runs", args.simulator)
     os.makedirs(runs, exist_ok=True)
     log = os.path.join(runs, tag + ".log")
-    plusargs = [f"+vectors={os.path.relpath(folder, ROOT)}", f"+lead_in={summary['lead_in']}",
-                f"+first_subframe={int(case.get('first_subframe', 0))}", f"+symbols={summary['symbols']}"]
+    plusargs = [f"+vectors={os.path.relpath(folder, ROOT)}", f"+symbols={summary['symbols']}"]
 
     if args.dut == "loopback":
         work = os.path.join(runs, tag)
@@ -252,6 +286,7 @@ def main(argv=None):
     if args.dut == "design" and args.plant == "latency":
         plusargs.append("+slot_delay=10945")
 
+    plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
     start = time.monotonic()
     try:
@@ -273,15 +308,16 @@ def main(argv=None):
 
     if args.dut == "loopback" and not args.plant and passed:
         passed = subprocess.call([sys.executable, os.path.join(ROOT, "tb", "top", "loopback.py"), "check-radio",
-                                  folder, work, "--lead-in", str(summary["lead_in"]),
-                                  "--first-subframe", str(int(case.get("first_subframe", 0)))],
-                                 cwd=ROOT, env=model_env()) == 0
+                                  folder, work], cwd=ROOT, env=model_env()) == 0
 
     summary_lines = [line for line in text.splitlines()
                      if line.startswith(("ERROR", "symbols:", "errors:", "port latency", "internal latency",
-                                         "link_start", "PASS", "FAIL", "radio:", "spi:", "status:", "reset:"))]
+                                         "link_start", "PASS", "FAIL", "radio:", "spi:", "status:", "reset:",
+                                         "unknown levels"))]
     print("\n".join(summary_lines[:40]))
-    print(f"run_case: {tag} on {args.simulator}, exit {code}, {seconds:.0f} s, log {os.path.relpath(log, ROOT)}")
+    build_name = os.path.relpath(binary, os.path.join(BUILD, "tb")).split(os.sep)[1]
+    print(f"run_case: {tag} on {args.simulator} build {build_name}, exit {code}, {seconds:.0f} s, "
+          f"log {os.path.relpath(log, ROOT)}")
 
     if args.plant:
         wanted = PLANT_MESSAGES[(args.dut, args.plant)]
@@ -293,11 +329,14 @@ def main(argv=None):
             print(f"run_case: not explained by the planted fault: {line}")
         counts = re.search(r"^errors: (\d+) header words, (\d+) REs, (\d+) in all", text, re.M)
         header_errors, re_errors = (int(counts.group(1)), int(counts.group(2))) if counts else (-1, -1)
-        counted = header_errors == 0 and (re_errors == 1 if args.plant == "re" else re_errors == 0)
+        wanted_re_errors = 0 if args.plant == "latency" else 1
+        counted = header_errors == 0 and re_errors == wanted_re_errors
         if not counted:
-            print(f"run_case: the planted fault should give no header errors and "
-                  f"{'one RE error' if args.plant == 're' else 'no RE error'}")
+            print(f"run_case: the planted fault should give no header errors and {wanted_re_errors} RE errors")
         caught = not passed and bool(reported) and not unexplained and counted
+        if args.plant == "unknown" and not any("unknown" in line for line in reported):
+            print("run_case: the unknown-level check did not report the planted group")
+            caught = False
         print(f"run_case: planted {args.plant} fault {'caught' if caught else 'NOT caught'}")
         return 0 if caught else 1
     print(f"run_case: {tag} {'passes' if passed else 'FAILS'}")

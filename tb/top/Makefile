@@ -10,7 +10,7 @@ SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_reset_local tb_reset_loop tb_reset_radio
 LOOPBACK := smoke drift_errors tb_latency_drift
 
-.PHONY: short selftest plants fourstate
+.PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant
 
 short: $(addprefix short-,$(SHORT))
 
@@ -29,5 +29,10 @@ plants:
 	$(RUN) tests/cases/smoke.yaml --plant re
 	$(RUN) tests/cases/smoke.yaml --plant latency
 
-fourstate:
+fourstate: fourstate-smoke fourstate-plant
+
+fourstate-smoke:
 	$(RUN) tests/cases/smoke.yaml --simulator icarus
+
+fourstate-plant:
+	$(RUN) tests/cases/smoke.yaml --dut loopback --simulator icarus --plant unknown

@@ -26,10 +26,8 @@ module dfc_top_tb;
     localparam integer LATENCY_BOUND = 17534;
     localparam integer OUTPUT_DELAY_LIMIT = 8;
     localparam integer GAP_LIMIT = 15244;
-    localparam integer SUBFRAME_SAMPLES = 30720;
     localparam integer RING = 65536;
     localparam integer EVENT_RING = 16;
-    localparam integer REPORT_LIMIT = 12;
     localparam [31:0] ID_VALUE = 32'hCA7ADFC0;
     localparam [14:0] ID_ADDRESS = 15'h0000;
     localparam [14:0] CONTROL = 15'h0002;
@@ -41,8 +39,9 @@ module dfc_top_tb;
     localparam [31:0] LOOP_RESET = 32'h2;
     localparam real RESTART_LIMIT_NS = 40000.0;
     localparam integer STATUS_LEAD = 400;
-    localparam real START_NS = 20000.0;
-    localparam real MONITOR_NS = 997.0;
+    localparam real KNOWN_AFTER_NS = 10000.0;
+    localparam real POWER_ON_NS = 10.0;
+    localparam real T_CSS_NS = 20.0;
 
     // Pins
 
@@ -50,7 +49,7 @@ module dfc_top_tb;
     logic [3:0] radio_data = 4'b0;
     logic radio_frame = 1'b0;
     logic ref_clk = 1'b0;
-    logic reset_n = 1'b0;
+    logic reset_n = 1'b1;
     logic spi_sck = 1'b0;
     logic spi_cs_n = 1'b1;
     logic spi_mosi = 1'b0;
@@ -82,9 +81,8 @@ module dfc_top_tb;
     string radio_path;
     string spi_path;
     string expect_path;
-    integer lead_in;
-    integer first_subframe;
     integer slot_delay;
+    integer report_limit;
     real radio_phase_ns;
     real reset_release_ns;
     real reset_width_ns;
@@ -107,6 +105,18 @@ module dfc_top_tb;
     real last_header = -1.0;
     logic reset_since_header = 1'b0;
 
+    // Unknown levels on the baseband pins and irq_n are checked from
+    // KNOWN_AFTER_NS after reset_n rises or ref_clk restarts, and on spi_miso
+    // from T_CSS after reset_n rises. A negative time turns the check off.
+    real known_from = -1.0;
+    real miso_known_from = -1.0;
+    integer unknown_groups = 0;
+    real last_unknown_group = -1.0;
+
+    function automatic logic after(input real from);
+        after = from >= 0.0 && $realtime >= from;
+    endfunction
+
     // Link errors are listed up to a limit. Register, reset and end-of-run
     // errors are few and always listed.
     task automatic fail_always(input string text);
@@ -116,16 +126,22 @@ module dfc_top_tb;
 
     task automatic fail(input string text);
         errors = errors + 1;
-        if (reported < REPORT_LIMIT)
+        if (reported < report_limit)
             $display("ERROR %0.3f us: %0s", $realtime / 1000.0, text);
-        else if (reported == REPORT_LIMIT)
+        else if (reported == report_limit)
             $display("ERROR %0.3f us: further errors are counted, not listed", $realtime / 1000.0);
         reported = reported + 1;
     endtask
 
+    // A wait shorter than half a picosecond is made one picosecond long. It would
+    // round to #0, after which the Verilator runtime holds a write back from the
+    // continuous assignments of the design until the next scheduled event.
     task automatic wait_until(input real when);
-        if (when > $realtime)
-            #(when - $realtime);
+        integer picoseconds;
+        if (when > $realtime) begin
+            picoseconds = $rtoi((when - $realtime) * 1000.0 + 0.5);
+            #((picoseconds > 0 ? picoseconds : 1) / 1000.0);
+        end
     endtask
 
     function automatic [7:0] first_char(input string text);
@@ -183,11 +199,12 @@ module dfc_top_tb;
     endtask
 
     task automatic radio_stream;
-        integer handle, count, line, mark, stopped, bad_left, value, scenario, subframe;
+        integer handle, count, line, mark, number, stopped, bad_left, value;
         string text;
         string keyword;
         reg [15:0] i0, q0, i1, q1;
         reg [3:0] group2, group3;
+        logic numbered;
         real period, now, ppm;
 
         handle = $fopen(radio_path, "r");
@@ -204,19 +221,22 @@ module dfc_top_tb;
             if (first_char(text) == "#" || first_char(text) == 8'd0)
                 continue;
 
+            // The subframe number takes a scan of its own, because the $sscanf of
+            // the Verilator runtime gives -1 rather than 5 when a line ends early.
             count = $sscanf(text, "%h %h %h %h %d", i0, q0, i1, q1, mark);
             if (count == 5 && mark >= 0 && mark <= 2) begin
-                scenario = line - lead_in + stopped;
+                numbered = $sscanf(text, "%h %h %h %h %d %d", i0, q0, i1, q1, mark, number) == 6;
                 group2 = 4'b0000;
                 group3 = 4'b0000;
+                if (mark == 0 && numbered)
+                    $fatal(1, "radio.txt line %0d: a subframe number on a sample that is no marker", line);
                 if (mark != 0) begin
-                    if (scenario < 0 || scenario % SUBFRAME_SAMPLES != 0)
-                        $fatal(1, "radio.txt line %0d: marker off the subframe grid", line);
-                    subframe = (first_subframe + scenario / SUBFRAME_SAMPLES) % 10;
-                    if ((mark == 2) != (subframe == 0))
-                        $fatal(1, "radio.txt line %0d: marker %0d at subframe %0d", line, mark, subframe);
+                    if (!numbered)
+                        $fatal(1, "radio.txt line %0d: marker without its subframe number", line);
+                    if (number < 0 || number > 9 || (mark == 2) != (number == 0))
+                        $fatal(1, "radio.txt line %0d: marker %0d with subframe number %0d", line, mark, number);
                     group2 = (mark == 2) ? 4'b1001 : 4'b0110;
-                    group3 = subframe[3:0];
+                    group3 = number[3:0];
                 end
                 wait_until(now);
                 line_time[line % RING] = now;
@@ -286,8 +306,6 @@ module dfc_top_tb;
         frame = read ? {1'b1, address, 40'd0} : {1'b0, address, data, 8'd0};
         cycles = read ? 56 : 48;
         read_data = 32'd0;
-        if (irq_n !== 1'b0 && irq_n !== 1'b1)
-            fail("irq_n is unknown");
         spi_cs_n = 1'b0;
         spi_mosi = frame[55];
         if (spi_lead_ns > spi_period_ns / 2.0)
@@ -418,16 +436,22 @@ module dfc_top_tb;
         reg [31:0] dummy;
         reset_since_header = 1'b1;
         if (domain == "external") begin
+            known_from = -1.0;
+            miso_known_from = -1.0;
             reset_n = 1'b0;
             #(reset_width_ns);
             reset_n = 1'b1;
+            known_from = $realtime + KNOWN_AFTER_NS;
+            miso_known_from = $realtime + T_CSS_NS;
             untracked_offset = 32'd0;
             control = 32'd0;
             wait_for_local("after the external reset");
         end else if (domain == "local") begin
             ref_stop_from = $realtime;
             ref_stop_to = $realtime + ref_stop_ns;
+            known_from = -1.0;
             #(ref_stop_ns);
+            known_from = ref_stop_to + KNOWN_AFTER_NS;
             untracked_offset = 32'd0;
             control = 32'd0;
             wait_for_local("after the local reset");
@@ -474,7 +498,6 @@ module dfc_top_tb;
     // Baseband link decoder
 
     integer expect_handle = 0;
-    logic expect_open = 1'b0;
     integer expected_symbols = 0;
     integer decoded_symbols = 0;
     integer ignored_symbols = 0;
@@ -503,12 +526,6 @@ module dfc_top_tb;
         string origin;
         integer index, value;
         read_expected_symbol = 1'b0;
-        if (!expect_open) begin
-            expect_handle = $fopen(expect_path, "r");
-            if (expect_handle == 0)
-                $fatal(1, "cannot open %0s", expect_path);
-            expect_open = 1'b1;
-        end
         while (!read_expected_symbol && !$feof(expect_handle)) begin
             if ($fgets(text, expect_handle) == 0)
                 break;
@@ -632,8 +649,13 @@ module dfc_top_tb;
     endtask
 
     task automatic take_group(input real when, input [11:0] data, input [3:0] frame);
-        if ((^data) === 1'bx || (^frame) === 1'bx)
-            fail("unknown level on the baseband lanes");
+        if ((^{data, frame}) === 1'bx && !after(known_from)) begin
+            unknown_groups = unknown_groups + 1;
+            last_unknown_group = when;
+            return;
+        end
+        if ((^{data, frame}) === 1'bx)
+            fail($sformatf("unknown level on the baseband lanes: data %b frame %b", data, frame));
         if (!in_symbol) begin
             if (frame == 4'b1111)
                 start_symbol(when);
@@ -678,18 +700,28 @@ module dfc_top_tb;
         end
     end
 
-    // Outputs known once the design has started
+    // Unknown levels
 
-    initial begin : output_monitor
-        wait (started);
-        #(reset_release_ns + START_NS);
-        forever begin
-            if ((^{bb_clk, bb_data, bb_frame, irq_n}) === 1'bx)
+    // one error for each stretch of unknown levels
+    logic outputs_unknown = 1'b0;
+    logic miso_unknown = 1'b0;
+
+    always @(bb_clk or bb_data or bb_frame or irq_n or spi_miso or spi_cs_n) begin : unknown_monitor
+        #0.001;
+        if (after(known_from) && (^{bb_clk, bb_data, bb_frame, irq_n}) === 1'bx) begin
+            if (!outputs_unknown)
                 fail($sformatf("unknown output: bb_clk %b bb_data %b bb_frame %b irq_n %b", bb_clk, bb_data,
                                bb_frame, irq_n));
-            if (!spi_cs_n && spi_miso !== 1'b0 && spi_miso !== 1'b1)
+            outputs_unknown = 1'b1;
+        end else begin
+            outputs_unknown = 1'b0;
+        end
+        if (after(miso_known_from) && !spi_cs_n && spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
+            if (!miso_unknown)
                 fail($sformatf("spi_miso is %b while spi_cs_n is low", spi_miso));
-            #(MONITOR_NS);
+            miso_unknown = 1'b1;
+        end else begin
+            miso_unknown = 1'b0;
         end
     end
 
@@ -699,28 +731,31 @@ module dfc_top_tb;
         real finish_by;
         if (!$value$plusargs("vectors=%s", vectors))
             $fatal(1, "+vectors=DIR is required");
-        if (!$value$plusargs("lead_in=%d", lead_in))
-            $fatal(1, "+lead_in=N is required");
-        if (!$value$plusargs("first_subframe=%d", first_subframe))
-            $fatal(1, "+first_subframe=N is required");
         if (!$value$plusargs("symbols=%d", listed_symbols))
             $fatal(1, "+symbols=N is required");
         radio_path = {vectors, "/radio.txt"};
         spi_path = {vectors, "/spi.txt"};
         if (!$value$plusargs("expect=%s", expect_path))
             expect_path = {vectors, "/expect.txt"};
+        expect_handle = $fopen(expect_path, "r");
+        if (expect_handle == 0)
+            $fatal(1, "cannot open %0s", expect_path);
         status_check = $value$plusargs("commits_accepted=%d", expected_accepted);
         if (status_check && !($value$plusargs("commits_refused=%d", expected_refused) &&
                               $value$plusargs("framing_errors=%d", expected_framing) &&
                               $value$plusargs("radio_losses=%d", expected_losses) &&
                               $value$plusargs("radio_lines=%d", radio_lines)))
             $fatal(1, "+commits_accepted needs +commits_refused, +framing_errors, +radio_losses and +radio_lines");
+        if (!$value$plusargs("report_limit=%d", report_limit))
+            report_limit = 12;
         if (!$value$plusargs("slot_delay=%d", slot_delay))
             slot_delay = 10944;
         if (!$value$plusargs("radio_phase_ns=%f", radio_phase_ns))
             radio_phase_ns = 1.7;
         if (!$value$plusargs("reset_release_ns=%f", reset_release_ns))
             reset_release_ns = 1000.0;
+        if (reset_release_ns <= POWER_ON_NS)
+            $fatal(1, "reset_n must be released after %0.1f ns", POWER_ON_NS);
         if (!$value$plusargs("reset_width_ns=%f", reset_width_ns))
             reset_width_ns = 500.0;
         if (!$value$plusargs("ref_stop_ns=%f", ref_stop_ns))
@@ -744,9 +779,15 @@ module dfc_top_tb;
 
         started = 1'b1;
         fork
+            // reset_n falls after time zero so that the asynchronous resets of
+            // the design see an edge in a four-state simulator.
             begin
-                #(reset_release_ns);
+                #(POWER_ON_NS);
+                reset_n = 1'b0;
+                #(reset_release_ns - POWER_ON_NS);
                 reset_n = 1'b1;
+                known_from = $realtime + KNOWN_AFTER_NS;
+                miso_known_from = $realtime + T_CSS_NS;
             end
             radio_stream();
             spi_program();
@@ -784,6 +825,11 @@ module dfc_top_tb;
                  exact_symbols, decoded_symbols, slot_delay, events_seen, starts_seen);
         if (starts_taken > 0)
             $display("link_start to pins: %0.3f to %0.3f ns", output_min, output_max);
+        if (unknown_groups > 0)
+            $display("unknown levels: %0d baseband groups outside the window, the last at %0.3f us",
+                     unknown_groups, last_unknown_group / 1000.0);
+        else
+            $display("unknown levels: none outside the window");
         if (errors == 0)
             $display("PASS dfc_top_tb");
         else

@@ -18,6 +18,8 @@ EVENT_DELAY = 3
 PLANT_SYMBOL = 5
 PLANT_RE = 1000
 PLANT_CLOCKS = 3
+# group 0 of block 334 carries bits 31 to 20 of RE 999
+PLANT_GROUP = 8 * (PLANT_RE // 3 + 1)
 
 
 def read_expect(path):
@@ -70,16 +72,20 @@ def prepare(case_path, vectors, output, radio_phase_ns, plant):
         handle.write("".join(f"{e}\n" for e in events))
     frame = link.frame_lane(link.SYMBOL_GROUPS)
     with open(os.path.join(output, "slots.txt"), "w") as handle:
-        for start, groups in starts:
+        for number, (start, groups) in enumerate(starts):
+            lines = [f"{(g << 4) | f:04x}\n" for g, f in zip(groups.tolist(), frame.tolist())]
+            # an unknown data group, which only a four-state simulator reads as such
+            if plant == "unknown" and number == PLANT_SYMBOL:
+                lines[PLANT_GROUP] = f"xxx{frame[PLANT_GROUP]:x}\n"
             handle.write(f"{start}\n")
-            handle.write("".join(f"{(g << 4) | f:04x}\n" for g, f in zip(groups.tolist(), frame.tolist())))
+            handle.write("".join(lines))
     open(os.path.join(output, "capture.txt"), "w").close()
     return len(symbols)
 
 
 def read_radio(path):
-    """Sample words, markers and BAD lengths of radio.txt, one entry per sample line."""
-    samples, marks, bad = [], [], []
+    """Sample words, markers, subframe numbers and BAD flags of radio.txt, one entry per sample line."""
+    samples, marks, numbers, bad = [], [], [], []
     pending_bad = 0
     with open(path) as handle:
         for text in handle:
@@ -91,40 +97,31 @@ def read_radio(path):
             elif fields[0] in ("STOP", "PPM"):
                 pass
             else:
+                mark = int(fields[4])
+                if len(fields) != (6 if mark else 5):
+                    raise ValueError(f"{path}: sample line {len(samples)} has {len(fields)} fields")
                 samples.append([int(f, 16) for f in fields[:4]])
-                marks.append(int(fields[4]))
+                marks.append(mark)
+                numbers.append(int(fields[5]) if mark else 0)
                 bad.append(pending_bad > 0)
                 pending_bad = max(pending_bad - 1, 0)
-    stopped = []
-    total = 0
-    with open(path) as handle:
-        for text in handle:
-            fields = text.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if fields[0] == "STOP":
-                total += int(fields[1])
-            elif fields[0] not in ("BAD", "PPM"):
-                stopped.append(total)
     words = np.array(samples, dtype=np.int64)
     signed = np.where(words >= 0x8000, words - 0x10000, words).astype(np.int16)
-    return signed, np.array(marks), np.array(bad), np.array(stopped)
+    return signed, np.array(marks), np.array(numbers), np.array(bad)
 
 
-def check_radio(vectors, output, lead_in, first_subframe):
+def check_radio(vectors, output):
     """Compare the captured lane groups with the model's encoder and the frame lane of the specification."""
-    samples, marks, bad, stopped = read_radio(os.path.join(vectors, "radio.txt"))
-    data, model_frame = receiver.lane_groups(samples, marks)
+    samples, marks, numbers, bad = read_radio(os.path.join(vectors, "radio.txt"))
+    data, model_frame = receiver.lane_groups(samples, marks, numbers)
 
     # frame lane per sample time, clock 3 carrying the subframe number at markers
-    scenario_sample = np.arange(len(samples)) - lead_in + stopped
-    subframe = (first_subframe + scenario_sample // receiver.SUBFRAME_SAMPLES) % receiver.SUBFRAMES
     frame = np.zeros((len(samples), 4), dtype=np.int64)
     frame[:, 0] = 0b1111
     frame[bad, 1] = 0b0101
     frame[marks == 1, 2] = 0b0110
     frame[marks == 2, 2] = 0b1001
-    frame[marks != 0, 3] = subframe[marks != 0]
+    frame[marks != 0, 3] = numbers[marks != 0]
     frame = frame.reshape(-1)
 
     with open(os.path.join(output, "capture.txt")) as handle:
@@ -142,11 +139,12 @@ def check_radio(vectors, output, lead_in, first_subframe):
         if not np.array_equal(receiver.words_from_groups(captured[:, :4]), samples):
             problems.append("captured data lanes do not decode to the radio.txt samples")
 
-    # where the model's frame lane differs from the specification's
+    # the model's encoder has no BAD groups, so it is compared on clean clocks only
     clean = np.repeat(~bad, 4)
     model_differs = int(np.sum((model_frame != frame) & clean))
-    print(f"radio capture: {len(captured)} clocks of {len(frame)}, {len(problems)} problems, "
-          f"model frame lane differs from the specification on {model_differs} clocks")
+    if model_differs:
+        problems.append(f"the model's frame lane differs from the specification on {model_differs} clean clocks")
+    print(f"radio capture: {len(captured)} clocks of {len(frame)}, {len(problems)} problems")
     for line in problems:
         print(f"ERROR {line}")
     return not problems
@@ -186,18 +184,16 @@ def main(argv=None):
     make.add_argument("vectors")
     make.add_argument("output")
     make.add_argument("--radio-phase-ns", type=float, default=1.7)
-    make.add_argument("--plant", choices=("re", "latency"))
+    make.add_argument("--plant", choices=("re", "latency", "unknown"))
     check = commands.add_parser("check-radio")
     check.add_argument("vectors")
     check.add_argument("output")
-    check.add_argument("--lead-in", type=int, required=True)
-    check.add_argument("--first-subframe", type=int, required=True)
     args = parser.parse_args(argv)
     if args.command == "prepare":
         count = prepare(args.case, args.vectors, args.output, args.radio_phase_ns, args.plant)
         print(f"loopback: {count} symbols prepared in {args.output}")
         return 0
-    radio_ok = check_radio(args.vectors, args.output, args.lead_in, args.first_subframe)
+    radio_ok = check_radio(args.vectors, args.output)
     spi_ok = check_spi(args.vectors, args.output)
     return 0 if radio_ok and spi_ok else 1
 

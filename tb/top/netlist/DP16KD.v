@@ -1,0 +1,247 @@
+// Simulation model of the ECP5 DP16KD for the synthesized netlist
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off MULTIDRIVEN */
+module DP16KD #(
+    parameter DATA_WIDTH_A = 18,
+    parameter DATA_WIDTH_B = 18,
+    parameter REGMODE_A = "NOREG",
+    parameter REGMODE_B = "NOREG",
+    parameter RESETMODE = "SYNC",
+    parameter ASYNC_RESET_RELEASE = "SYNC",
+    parameter CSDECODE_A = "0b000",
+    parameter CSDECODE_B = "0b000",
+    parameter WRITEMODE_A = "NORMAL",
+    parameter WRITEMODE_B = "NORMAL",
+    parameter CLKAMUX = "CLKA",
+    parameter CLKBMUX = "CLKB",
+    parameter GSR = "ENABLED",
+    parameter [319:0] INITVAL_00 = 320'h0, parameter [319:0] INITVAL_01 = 320'h0,
+    parameter [319:0] INITVAL_02 = 320'h0, parameter [319:0] INITVAL_03 = 320'h0,
+    parameter [319:0] INITVAL_04 = 320'h0, parameter [319:0] INITVAL_05 = 320'h0,
+    parameter [319:0] INITVAL_06 = 320'h0, parameter [319:0] INITVAL_07 = 320'h0,
+    parameter [319:0] INITVAL_08 = 320'h0, parameter [319:0] INITVAL_09 = 320'h0,
+    parameter [319:0] INITVAL_0A = 320'h0, parameter [319:0] INITVAL_0B = 320'h0,
+    parameter [319:0] INITVAL_0C = 320'h0, parameter [319:0] INITVAL_0D = 320'h0,
+    parameter [319:0] INITVAL_0E = 320'h0, parameter [319:0] INITVAL_0F = 320'h0,
+    parameter [319:0] INITVAL_10 = 320'h0, parameter [319:0] INITVAL_11 = 320'h0,
+    parameter [319:0] INITVAL_12 = 320'h0, parameter [319:0] INITVAL_13 = 320'h0,
+    parameter [319:0] INITVAL_14 = 320'h0, parameter [319:0] INITVAL_15 = 320'h0,
+    parameter [319:0] INITVAL_16 = 320'h0, parameter [319:0] INITVAL_17 = 320'h0,
+    parameter [319:0] INITVAL_18 = 320'h0, parameter [319:0] INITVAL_19 = 320'h0,
+    parameter [319:0] INITVAL_1A = 320'h0, parameter [319:0] INITVAL_1B = 320'h0,
+    parameter [319:0] INITVAL_1C = 320'h0, parameter [319:0] INITVAL_1D = 320'h0,
+    parameter [319:0] INITVAL_1E = 320'h0, parameter [319:0] INITVAL_1F = 320'h0,
+    parameter [319:0] INITVAL_20 = 320'h0, parameter [319:0] INITVAL_21 = 320'h0,
+    parameter [319:0] INITVAL_22 = 320'h0, parameter [319:0] INITVAL_23 = 320'h0,
+    parameter [319:0] INITVAL_24 = 320'h0, parameter [319:0] INITVAL_25 = 320'h0,
+    parameter [319:0] INITVAL_26 = 320'h0, parameter [319:0] INITVAL_27 = 320'h0,
+    parameter [319:0] INITVAL_28 = 320'h0, parameter [319:0] INITVAL_29 = 320'h0,
+    parameter [319:0] INITVAL_2A = 320'h0, parameter [319:0] INITVAL_2B = 320'h0,
+    parameter [319:0] INITVAL_2C = 320'h0, parameter [319:0] INITVAL_2D = 320'h0,
+    parameter [319:0] INITVAL_2E = 320'h0, parameter [319:0] INITVAL_2F = 320'h0,
+    parameter [319:0] INITVAL_30 = 320'h0, parameter [319:0] INITVAL_31 = 320'h0,
+    parameter [319:0] INITVAL_32 = 320'h0, parameter [319:0] INITVAL_33 = 320'h0,
+    parameter [319:0] INITVAL_34 = 320'h0, parameter [319:0] INITVAL_35 = 320'h0,
+    parameter [319:0] INITVAL_36 = 320'h0, parameter [319:0] INITVAL_37 = 320'h0,
+    parameter [319:0] INITVAL_38 = 320'h0, parameter [319:0] INITVAL_39 = 320'h0,
+    parameter [319:0] INITVAL_3A = 320'h0, parameter [319:0] INITVAL_3B = 320'h0,
+    parameter [319:0] INITVAL_3C = 320'h0, parameter [319:0] INITVAL_3D = 320'h0,
+    parameter [319:0] INITVAL_3E = 320'h0, parameter [319:0] INITVAL_3F = 320'h0
+) (
+    input DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+    input DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+    input ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+    input CEA, OCEA, CLKA, WEA, RSTA,
+    input CSA2, CSA1, CSA0,
+    output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+    output DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+
+    input DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+    input DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+    input ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+    input CEB, OCEB, CLKB, WEB, RSTB,
+    input CSB2, CSB1, CSB0,
+    output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+    output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // The array holds 1,024 words of 18 bits in INITVAL order, 20 bits a word
+    // with the top two unused. A 9-bit entry is one half of a word. Entries of
+    // 1, 2 and 4 bits fill bits 0 to 7 and then 9 to 16, leaving out the two
+    // ninth bits, which is where the Yosys mapping puts them in INITVAL. An
+    // entry of 36 bits is two words, bits 17:0 in the even one.
+    localparam [64*320-1:0] INIT = {
+        INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+        INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+        INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+        INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+        INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+        INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+        INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+        INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
+
+    localparam WIDE = DATA_WIDTH_A == 36;
+
+    reg [17:0] memory [0:1023];
+
+    wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7,
+                             ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+    wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7,
+                             ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+    wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+                          DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+    wire [17:0] data_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                          DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+    wire clock_a = (CLKAMUX == "INV") ? ~CLKA : CLKA;
+    wire clock_b = (CLKBMUX == "INV") ? ~CLKB : CLKB;
+    wire select_a = {CSA2, CSA1, CSA0} == 3'b000;
+    wire select_b = {CSB2, CSB1, CSB0} == 3'b000;
+
+    reg [17:0] out_a;
+    reg [17:0] out_b;
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+
+    function integer is_width(input integer width);
+        is_width = width == 1 || width == 2 || width == 4 || width == 9 || width == 18;
+    endfunction
+
+    // configurations outside the mapping's set stop the run
+    integer w;
+    initial begin
+        for (w = 0; w < 1024; w = w + 1)
+            memory[w] = INIT[w * 20 +: 18];
+        out_a = 18'd0;
+        out_b = 18'd0;
+        if (WIDE ? DATA_WIDTH_B != 36 : !(is_width(DATA_WIDTH_A) && is_width(DATA_WIDTH_B)))
+            $fatal(1, "DP16KD model: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
+            $fatal(1, "DP16KD model: only REGMODE NOREG is modelled");
+        if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+            $fatal(1, "DP16KD model: only CSDECODE 0b000 is modelled");
+        if (!(RESETMODE == "SYNC" || RESETMODE == "ASYNC"))
+            $fatal(1, "DP16KD model: RESETMODE %0s", RESETMODE);
+        if ((CLKAMUX != "CLKA" && CLKAMUX != "INV") || (CLKBMUX != "CLKB" && CLKBMUX != "INV"))
+            $fatal(1, "DP16KD model: clock inputs %0s and %0s", CLKAMUX, CLKBMUX);
+    end
+
+    // Entry placement
+
+    function integer entry_of(input integer width, input [13:0] address);
+        case (width)
+            1: entry_of = address;
+            2: entry_of = address >> 1;
+            4: entry_of = address >> 2;
+            9: entry_of = address >> 3;
+            default: entry_of = address >> 4;
+        endcase
+    endfunction
+
+    function integer word_of(input integer width, input integer entry);
+        word_of = (width == 18) ? entry : (width == 9) ? entry >> 1 : entry * width / 16;
+    endfunction
+
+    function integer bit_of(input integer width, input integer entry, input integer index);
+        integer position;
+        if (width >= 9) begin
+            bit_of = (width == 9 ? (entry % 2) * 9 : 0) + index;
+        end else begin
+            position = (entry * width) % 16 + index;
+            bit_of = position + (position >= 8 ? 1 : 0);
+        end
+    endfunction
+
+    function [17:0] read_entry(input integer width, input [13:0] address);
+        integer entry, word, i;
+        entry = entry_of(width, address);
+        word = word_of(width, entry);
+        read_entry = 18'd0;
+        for (i = 0; i < width; i = i + 1)
+            read_entry[i] = memory[word][bit_of(width, entry, i)];
+    endfunction
+
+    // Byte enables sit on the low address bits of an 18-bit port
+    function [17:0] written_entry(input integer width, input [13:0] address, input [17:0] data,
+                                  input [17:0] old);
+        written_entry = data & ((18'd1 << width) - 18'd1);
+        if (width == 18) begin
+            if (!address[0])
+                written_entry[8:0] = old[8:0];
+            if (!address[1])
+                written_entry[17:9] = old[17:9];
+        end
+    endfunction
+
+    task write_entry(input integer width, input [13:0] address, input [17:0] data);
+        integer entry, word, i;
+        entry = entry_of(width, address);
+        word = word_of(width, entry);
+        for (i = 0; i < width; i = i + 1)
+            if (width != 18 || address[i / 9])
+                memory[word][bit_of(width, entry, i)] <= data[i];
+    endtask
+
+    // True dual port. The output is reset alone, writes go on during a reset.
+
+    wire reset_a = RESETMODE == "ASYNC" && RSTA;
+    wire reset_b = RESETMODE == "ASYNC" && RSTB;
+
+    generate
+        if (!WIDE) begin : dual
+            always @(posedge clock_a)
+                if (CEA && select_a && WEA)
+                    write_entry(DATA_WIDTH_A, address_a, data_a);
+
+            always @(posedge clock_a or posedge reset_a)
+                if (reset_a || RSTA)
+                    out_a <= 18'd0;
+                else if (CEA && select_a && (!WEA || WRITEMODE_A == "READBEFOREWRITE"))
+                    out_a <= read_entry(DATA_WIDTH_A, address_a);
+                else if (CEA && select_a && WRITEMODE_A == "WRITETHROUGH")
+                    out_a <= written_entry(DATA_WIDTH_A, address_a, data_a,
+                                           read_entry(DATA_WIDTH_A, address_a));
+
+            always @(posedge clock_b)
+                if (CEB && select_b && WEB)
+                    write_entry(DATA_WIDTH_B, address_b, data_b);
+
+            always @(posedge clock_b or posedge reset_b)
+                if (reset_b || RSTB)
+                    out_b <= 18'd0;
+                else if (CEB && select_b && (!WEB || WRITEMODE_B == "READBEFOREWRITE"))
+                    out_b <= read_entry(DATA_WIDTH_B, address_b);
+                else if (CEB && select_b && WRITEMODE_B == "WRITETHROUGH")
+                    out_b <= written_entry(DATA_WIDTH_B, address_b, data_b,
+                                           read_entry(DATA_WIDTH_B, address_b));
+
+        // 36 bits, written on port A with four byte enables and read on port B
+        end else begin : pseudo_dual
+            always @(posedge clock_a) begin : port_write
+                integer word, i;
+                word = {address_a[13:5], 1'b0};
+                if (CEA && WEA && select_a)
+                    for (i = 0; i < 36; i = i + 1)
+                        if (address_a[i / 9])
+                            memory[word + i / 18][i % 18] <= (i < 18) ? data_a[i % 18] : data_b[i % 18];
+            end
+
+            always @(posedge clock_b or posedge reset_b) begin : port_read
+                integer word;
+                word = {address_b[13:5], 1'b0};
+                if (reset_b || RSTB) begin
+                    out_a <= 18'd0;
+                    out_b <= 18'd0;
+                end else if (CEB && select_b) begin
+                    out_a <= memory[word];
+                    out_b <= memory[word + 1];
+                end
+            end
+        end
+    endgenerate
+endmodule
+/* verilator lint_on MULTIDRIVEN */
+/* verilator lint_on UNUSEDPARAM */

@@ -14,13 +14,16 @@ Run one case with
     python3 scripts/run_case.py tests/cases/smoke.yaml
 
 which writes the vectors into `build/vectors/smoke`, builds the testbench in
-Verilator into `build/tb/verilator_design` when a source or the command has
-changed, runs it from the repository root and exits with 1 on any mismatch.
-The log goes to `build/tb/runs/verilator/smoke.log`. The design's files come
-from `flow/rtl_files.f` (`--rtl-list` names another list). A run also fails on
-any simulator warning at run time, because a ROM image that cannot be read is
-only a warning to both simulators. `make -C tb/top short` runs the short cases
-of the table below.
+Verilator into `build/tb/verilator_design/DIGEST` when a source or the command
+has changed, runs it from the repository root and exits with 1 on any
+mismatch. DIGEST is taken over the sources and the command, so a run keeps its
+own binary while another run builds changed sources, and the last line of
+every run names it. The log goes to `build/tb/runs/verilator/smoke.log`. The
+design's files come from `flow/rtl_files.f` (`--rtl-list` names another
+list). A run also fails on any simulator warning at run time, because a ROM
+image that cannot be read is only a warning to both simulators.
+`make -C tb/top short` runs the short cases of the table below, side by side
+with `-j`.
 
 ## Checks
 
@@ -34,9 +37,9 @@ of the table below.
 | latency bound | end of the last RE group at most 17,534 local clocks (142.692 µs, two symbol periods with the radio 100 ppm fast) after that last bit |
 | latency inside | `link_start` exactly 10,944 local clocks after a `symbol_event`, for every radio symbol |
 | output cells | first header group on the pins at most 8 local clocks after `link_start` |
-| SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround, high impedance while CS_N is high (Icarus only) |
+| SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround |
 | status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS and RADIO_LOSSES equal to `summary.json`, read 400 sample times before the radio stream ends |
-| unknown levels | no X or Z on the baseband lanes in any group, and none on `bb_clk`, `irq_n`, or `spi_miso` while CS_N is low, from 20 µs after `reset_n` rises |
+| unknown levels | as in *Unknown levels* below |
 
 The internal measure uses three signals inside `dfc_top`, set in
 `scripts/run_case.py`: `u_dfc.local_clk`, `u_dfc.symbol_event` (one clock at
@@ -50,14 +53,15 @@ if the design lacks them.
 The radio line of sample time *t* starts at 1.7 ns + the sum of the clock
 periods before it, with every `STOP n` adding n nominal sample times.
 The clock rises with the first bit of every group and all lanes change at the
-same instant, so there is no lane skew. Clock 3 of the frame lane carries the
-subframe number at a marker. `radio.txt` gives only the marker type, so the
-testbench counts the number from the case's `first_subframe` and the scenario
-time, which is the sample line less the lead-in plus every stopped sample
-time. A marker off the 30,720-sample grid or a subframe 0 marker of the wrong
-type stops the run.
+same instant, so there is no lane skew. At a marker line, clock 2 of the frame
+lane carries `1001` or `0110` by the line's M field and clock 3 carries the
+subframe number of its sixth field. A marker line without that field, a number
+on a line that is no marker, and a number that does not fit the marker (0 for
+M = 2, 1 to 9 for M = 1) stop the run.
 
-`reset_n` is released at 1 µs. SPI frames use the shortest timing of
+`reset_n` is high at time zero, falls at 10 ns and rises at 1 µs. The fall
+gives the asynchronous resets of the design an edge, which a four-state
+simulator needs (see *Unknown levels*). SPI frames use the shortest timing of
 *Interface*, section *SPI timing*: SCK at 40 ns, 20 ns from CS_N low to the
 first rising edge, CS_N high together with the last falling edge, and 40 ns
 high between frames. Every access starts at the beginning of its sample time.
@@ -78,25 +82,30 @@ and not by a `RESET` line.
 
 ## Short cases
 
-The model column says whether the model writes vectors for the case that
-follow the specification.
+Every case of the table runs through `scripts/run_case.py` on the design of
+`flow/rtl_files.f` with `make -C tb/top -j5 short`, which took 2 minutes
+53 seconds on a shared machine, vector writing and the build included. The
+time column is the simulation alone. The model writes vectors for every case.
 
-| Case | Covers | Model |
-|---|---|---|
-| smoke | two tracked users | yes |
-| full_load | five tracked users and untracked traffic | yes |
-| alloc_change | new allocation every subframe, symbols 12, 13 and 0 | yes |
-| untracked_only | path 5 only | yes |
-| drift_errors | drifting clock, framing errors below the loss threshold | yes |
-| late_commit | a commit after its cutoff | yes |
-| tb_latency_drift | both latency measures with the clock wandering over ±100 ppm | yes |
-| tb_stop_mid_symbol | radio stopped in a body and restarted, relock at the next subframe | model relocks only at subframe 0 |
-| tb_relock_accepted | relock events 6,800 and 7,232 clocks after the last flywheel event | model has no `drop` for a stop and relocks only at subframe 0 |
-| tb_relock_dropped | relock events 2,400 and 6,240 clocks after the last flywheel event | as above |
-| tb_framing_stall | bursts of illegal groups, one on a marker, four in one subframe | model relocks only at subframe 0 |
-| tb_commit_cutoff | commits just before, at and after the cutoff | model refuses a commit within 128 clocks of a cutoff |
-| tb_reset_external, tb_reset_local, tb_reset_loop, tb_reset_spi | each reset alone in mid-traffic | model has no resets |
-| tb_reset_radio | radio PLL unlocked for 40 sample times in mid-traffic | model relocks only at subframe 0 |
+| Case | Covers | Result | Time (s) |
+|---|---|---|---|
+| smoke | two tracked users | passes | 21 |
+| full_load | five tracked users and untracked traffic | passes | 29 |
+| alloc_change | new allocation every subframe, symbols 12, 13 and 0 | passes | 41 |
+| untracked_only | path 5 only | passes | 18 |
+| drift_errors | drifting clock, framing errors below the loss threshold | passes | 27 |
+| late_commit | a commit after its cutoff | passes | 23 |
+| tb_latency_drift | both latency measures with the clock wandering over ±100 ppm | passes | 26 |
+| tb_stop_mid_symbol | radio stopped in a body and restarted, relock at the next subframe | passes | 29 |
+| tb_relock_accepted | relock events 6,800 and 7,232 clocks after the last flywheel event | passes | 35 |
+| tb_relock_dropped | relock events 2,400 and 6,240 clocks after the last flywheel event | passes | 35 |
+| tb_framing_stall | bursts of illegal groups, one on a marker, four in one subframe | passes | 29 |
+| tb_commit_cutoff | commits just before, at and after the cutoff | passes | 38 |
+| tb_reset_external | external reset in mid-traffic | passes | 30 |
+| tb_reset_local | local reset in mid-traffic | passes | 27 |
+| tb_reset_loop | loop reset in mid-traffic | passes | 28 |
+| tb_reset_spi | SPI frame cut by CS_N in mid-traffic | passes | 28 |
+| tb_reset_radio | radio PLL unlocked for 40 sample times in mid-traffic | passes | 25 |
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
@@ -107,22 +116,78 @@ pins it cannot hit one exact clock. The cases one clock before, at and after
 the cutoff need a testbench that sees both the capture clock and the cutoff
 clock, which is the register block's unit testbench.
 
+## Unknown levels
+
+The requirement is that a short four-state run shows no unknown control output
+after reset. We check every output of `dfc_top`, data lanes included, in the
+windows below. A check is made 1 ps after every change of a checked output or
+of CS_N, and the decoder checks every baseband group as well. An unknown level
+is X or Z, and each stretch of them counts as one error.
+
+| Output | Rule | Checked from |
+|---|---|---|
+| `bb_clk`, `bb_data[2:0]`, `bb_frame`, `irq_n` | never unknown | 10 µs after `reset_n` rises, and 10 µs after `ref_clk` restarts after a local reset |
+| `spi_miso` while CS_N is low | 0 or 1 | t_CSS (20 ns) after `reset_n` rises |
+| `spi_miso` while CS_N is high | high impedance, 1 ns after CS_N rises | the start of the run, Icarus only |
+
+The baseband window is shut while `reset_n` is low or `ref_clk` is stopped.
+In the models the local domain leaves reset 3.9 µs after `reset_n` rises
+(*Pins, banks and clocks*, section *Resets*), and after `ref_clk` restarts the
+local PLL model needs 4 µs to lock, so 10 µs leaves room for both. The SPI
+slave is not behind the local reset, and *Resets* has it accept a frame t_CSS
+after `reset_n` rises. A baseband group with an unknown level before its window
+is not an error, and the run reports how many there were and when the last one
+came. Verilator is a two-state simulator, so these checks only act in Icarus.
+
+`make -C tb/top fourstate` runs smoke in Icarus, which takes about 24
+minutes, and plants an unknown group in the loopback playback (see below),
+which must be caught.
+
+On the current design the smoke run fails with 10 errors, all in the first SPI
+frame after power-up, while every header and RE equals the model and the
+status counters match. `spi_miso` is X from 8.335 µs, in every turnaround
+cycle of that first ID read, and the read returns `xx000000`. The frame state
+of `spi_slave` (bit counter, shift registers, read flag) is reset by
+`spi_cs_n | external_reset`, which is high from time zero because CS_N idles
+high. It sees no edge before the first frame ends, and the flops have no
+power-up value in the RTL, so the first frame runs on unknown state. This
+stays a failure of the four-state run until the RTL gives those flops a
+defined start.
+
+One baseband group is unknown at 4.677 µs, before the window. The output
+cells leave their reset and load the link's shift register on the same local
+clock edge that first applies the synchronous local reset to it, so the first
+group they send has no value. This is during the local reset, and the lanes
+carry `0000` from the next clock.
+
 ## Own checks and other simulators
 
 `--dut loopback` replaces the design with `link_loopback.sv`, which records
 the radio lanes and the SPI frames and plays back a baseband link made by the
 model's link encoder, with its own symbol events and link starts. `loopback.py`
 prepares the playback and compares the recording with the model's lane
-encoder, with the frame lane of the specification and with `spi.txt`.
-`make -C tb/top selftest` runs it and shows the testbench failing on a flipped
-RE bit and on a symbol sent three clocks late (`--plant re`, `--plant
-latency`). On the design, `--plant re` flips one bit of RE 1,000 of symbol 5
-in a copy of `expect.txt`, and `--plant latency` expects 10,945 clocks
-instead of 10,944. A planted run passes only if the testbench fails and every
-error that it reports is one the fault explains (one RE error for `re`, only
-latency errors for `latency`), so a design that fails for some other reason
-never counts as a caught fault.
+encoder, given the subframe number of every marker, with the frame lane of the
+specification and with `spi.txt`. `make -C tb/top selftest` runs it and shows
+the testbench failing on a flipped RE bit and on a symbol sent three clocks
+late (`--plant re`, `--plant latency`). On the design, `--plant re` flips one
+bit of RE 1,000 of symbol 5 in a copy of `expect.txt`, and `--plant latency`
+expects 10,945 clocks instead of 10,944 (`make -C tb/top plants`). A planted
+run passes only if the testbench fails and every error that it reports is one
+the fault explains, so a design that fails for some other reason never counts
+as a caught fault. `--plant unknown` sends the first group of RE 999 of
+symbol 5 as X in the loopback under Icarus.
 
 `--simulator icarus` builds the same sources with `iverilog -g2012` and the
 define `DFC_FOUR_STATE`, which adds the MISO high-impedance check, and runs
-them with `vvp`. `make -C tb/top fourstate` runs the smoke case that way.
+them with `vvp`.
+
+Two simulator limits shape the testbench. Verilator 5.046 holds back a write
+made after a zero delay from the continuous assignments of the design until
+the next scheduled event, so a lane bit set after a wait that rounded to 0 ps
+reached the capture cells one edge clock late. Every wait of the testbench is
+therefore at least 1 ps. Icarus 13 can give `$isunknown` of a concatenation
+as 1 when every bit is known, so the unknown checks use a reduction XOR
+compared with X. Icarus also reports that constant selects in `always_*`
+processes are not fully supported, for `rtl/regs.sv` lines 454 and 455. It
+then makes that `always_comb` sensitive to every bit of `read_address_q`,
+which the `case` statement reads anyway, so the message changes no result.
