@@ -22,6 +22,18 @@ rtl/cleanup_edges.sv
 rtl/cleanup_moments.sv
 rtl/cleanup_window.sv
 rtl/cleanup_unit.sv
+rtl/dmrs_complex_multiply.sv
+rtl/dmrs_serial_multiply.sv
+rtl/dmrs_divider.sv
+rtl/dmrs_reference_ram.sv
+rtl/dmrs_reference.sv
+rtl/dmrs_estimator.sv
+rtl/loop_multiply.sv
+rtl/loop_divider.sv
+rtl/loop_cordic.sv
+rtl/loop_core.sv
+rtl/loop_schedule_port.sv
+rtl/loop_engine.sv
 rtl/link_scheduler.sv
 rtl/mapper_link.sv
 rtl/dfc_top.sv

@@ -221,16 +221,6 @@ module dfc_top (
 
     assign spi_miso = spi_miso_enable ? spi_miso_out : 1'bz;
 
-    // Loop engine not yet in the design: no engine writes, no lock
-    assign loop_sched_we       = 1'b0;
-    assign loop_sched_path     = '0;
-    assign loop_sched_symbol   = '0;
-    assign loop_sched_data     = '0;
-    assign lock_flags          = '0;
-    assign late_schedule       = 1'b0;
-    assign late_schedule_pulse = 1'b0;
-    assign estimator_alloc_slot = '0;
-
     // NCO and FFT paths
 
     logic [2:0]             st_valid;
@@ -290,8 +280,20 @@ module dfc_top (
 
     assign path_freq = {nco_path_freq[2][0], nco_path_freq[1], nco_path_freq[0]};
 
-    // every cleanup unit presents the same slot on the same clock
+    logic [2:0][1:0]        estimator_slot;
+    logic [2:0][7:0]        mb_rd_addr;
+    logic [2:0][35:0]       mb_rd_data;
+    logic [2:0][1:0][55:0]  unit_num;
+    logic [2:0][1:0][57:0]  unit_den;
+    logic [2:0][1:0][6:0]   unit_first_prb, unit_prb_count;
+    logic [2:0][1:0][1:0]   unit_user_flags;
+    logic [2:0][10:0]       mb_tag;
+    logic [2:0]             mb_ok, mb_toggle;
+
+    // every cleanup unit presents the same slot on the same clock, and so
+    // does every estimator
     assign cleanup_alloc_slot = cleanup_slot[0];
+    assign estimator_alloc_slot = estimator_slot[0];
 
     for (genvar unit = 0; unit < 3; unit++) begin : g_path
         nco_unit #(.UNIT(unit)) u_nco (
@@ -370,11 +372,77 @@ module dfc_top (
             .cln_busy         (cleanup_busy[unit])
         );
 
+        dmrs_estimator #(.UNIT(unit)) u_estimator (
+            .local_clk          (local_clk),
+            .rst                (local_rst),
+            .bin_valid          (bin_valid[unit]),
+            .bin_stream         (bin_stream[unit]),
+            .bin_k              (bin_k[unit]),
+            .bin_re             (bin_re[unit]),
+            .bin_im             (bin_im[unit]),
+            .bin_tag            (bin_tag[unit]),
+            .bin_done           (bin_done[unit]),
+            .bin_done_ok        (bin_done_ok[unit]),
+            .bin_done_tag       (bin_done_tag[unit]),
+            .alloc_slot         (estimator_slot[unit]),
+            .alloc_tracked      (estimator_alloc_tracked),
+            .alloc_new          (estimator_alloc_new),
+            .alloc_first_prb    (estimator_alloc_first_prb),
+            .alloc_prb_count    (estimator_alloc_prb_count),
+            .alloc_group        (estimator_alloc_group),
+            .alloc_sequence     (estimator_alloc_sequence),
+            .alloc_cyclic_shift (estimator_alloc_cyclic_shift),
+            .alloc_phases       (estimator_alloc_phases),
+            .loop_clk           (loop_clk),
+            .mb_rd_addr         (mb_rd_addr[unit]),
+            .mb_rd_data         (mb_rd_data[unit]),
+            .mb_num             (unit_num[unit]),
+            .mb_den             (unit_den[unit]),
+            .mb_first_prb       (unit_first_prb[unit]),
+            .mb_prb_count       (unit_prb_count[unit]),
+            .mb_user_flags      (unit_user_flags[unit]),
+            .mb_tag             (mb_tag[unit]),
+            .mb_ok              (mb_ok[unit]),
+            .mb_toggle          (mb_toggle[unit])
+        );
+
         // port B belongs to the cleanup during its window, to the mapper after
         assign port_b_addr[unit]  = cleanup_busy[unit] ? cleanup_addr[unit] : bufb_addr[unit];
         assign port_b_we[unit]    = cleanup_busy[unit] && cleanup_we[unit];
         assign port_b_wdata[unit] = cleanup_wdata[unit];
     end
+
+    // Loop engine
+
+    loop_engine u_loop (
+        .loop_clk            (loop_clk),
+        .loop_rst            (loop_rst),
+        .local_clk           (local_clk),
+        .local_rst           (local_rst),
+        .mb_toggle           (mb_toggle),
+        .mb_tag              (mb_tag),
+        .mb_ok               (mb_ok),
+        .mb_num              ({unit_num[2][0], unit_num[1], unit_num[0]}),
+        .mb_den              ({unit_den[2][0], unit_den[1], unit_den[0]}),
+        .mb_first_prb        ({unit_first_prb[2][0], unit_first_prb[1], unit_first_prb[0]}),
+        .mb_prb_count        ({unit_prb_count[2][0], unit_prb_count[1], unit_prb_count[0]}),
+        .mb_user_flags       ({unit_user_flags[2][0], unit_user_flags[1], unit_user_flags[0]}),
+        .mb_rd_addr          (mb_rd_addr),
+        .mb_rd_data          (mb_rd_data),
+        .host_schedule       (host_schedule),
+        .loop_reset_request  (link_loop_reset_request | host_loop_reset),
+        .smp_valid           (bcast_valid),
+        .smp_index           (bcast_index),
+        .smp_symbol          (bcast_symbol),
+        .smp_subframe        (bcast_subframe),
+        .loop_sched_we       (loop_sched_we),
+        .loop_sched_path     (loop_sched_path),
+        .loop_sched_symbol   (loop_sched_symbol),
+        .loop_sched_data     (loop_sched_data),
+        .lock_flags          (lock_flags),
+        .late_schedule       (late_schedule),
+        .late_schedule_pulse (late_schedule_pulse)
+    );
 
     // Mapper and baseband link
 
