@@ -28,7 +28,11 @@ ci:
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop" \
 	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest" \
 	    unit-estimator "$(MAKE) --no-print-directory -C tb/unit/estimator" \
-	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4"
+	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4" \
+	    top-short "$(MAKE) --no-print-directory -C tb/top -k -j4 short" \
+	    top-selftest "$(MAKE) --no-print-directory -C tb/top -k selftest plants" \
+	    lint "$(MAKE) --no-print-directory lint" \
+	    synth-pack "$(MAKE) --no-print-directory pack"
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q
@@ -37,8 +41,11 @@ pins:
 	$(PYTHON) scripts/check_pins.py --lpf $(LPF) $(if $(wildcard rtl/$(TOP).sv),--top rtl/$(TOP).sv,--interface doc/interface.rst)
 	$(PYTHON) -m pytest -q scripts/tests
 
+# errors fail the lint, warnings are reported
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(RTL) $(MODELS)
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module $(TOP) $(RTL) $(MODELS) \
+	    2> $(BUILD)/lint.log; status=$$?; grep -c '%Warning' $(BUILD)/lint.log | sed 's/^/warnings: /'; \
+	    grep '%Error' $(BUILD)/lint.log; exit $$status
 
 # synthesis of the whole design, redone when its inputs' content changes
 synth:

@@ -24,11 +24,14 @@ module spi_slave (
     // keep their values, because the host may raise CS_N before the local
     // domain has taken the last write, and a toggle reset to zero would look
     // like a new transfer.
+    // The frame flops sit in reset whenever CS_N is high, which a simulator
+    // only sees as an edge at the end of the first frame, so they also get
+    // the power-up value that the device gives them.
     logic        frame_reset;
-    logic [5:0]  bit_count;
-    logic [30:0] shift;
-    logic        read_frame;
-    logic [31:0] read_shift;
+    logic [5:0]  bit_count = '0;
+    logic [30:0] shift = '0;
+    logic        read_frame = 1'b0;
+    logic [31:0] read_shift = '0;
 
     assign frame_reset = spi_cs_n | external_reset;
 
