@@ -25,6 +25,7 @@ $(BUILD)/unit%/expect.txt: $(MODEL)
 	$(PYTHON) make_vectors.py --case $(CASE) --unit $* --out $(dir $@)
 
 $(BUILD)/obj%/Vestimator_tb: estimator_tb.sv $(RTL)
+	mkdir -p $(BUILD)/obj$*
 	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
 	    --top-module estimator_tb -GUNIT=$* --Mdir $(BUILD)/obj$* -j 2 estimator_tb.sv $(RTL) > /dev/null
 	touch $@
