@@ -91,7 +91,8 @@ module dfc_top (
     // The receiver sits on the left edge and the NCOs and link spread across
     // the die, so the stream gets two register stages: the first feeds the
     // allocation table, the second carries the stream with its tag to every
-    // consumer. E(s) is taken at the second stage.
+    // consumer. E(s) is taken at the second stage, and radio_ok travels with
+    // the link's copy of it.
 
     logic        stage_valid, bcast_valid;
     logic [63:0] stage_data, bcast_data;
@@ -99,19 +100,17 @@ module dfc_top (
     logic [3:0]  stage_symbol, stage_subframe, bcast_symbol, bcast_subframe;
     logic [1:0]  bcast_tag_slot;
     logic        bcast_tag_stale;
-    logic        stage_radio_ok, bcast_radio_ok;
+    logic        stage_radio_ok;
 
     always_ff @(posedge local_clk) begin
         if (local_rst) begin
             stage_valid    <= 1'b0;
             bcast_valid    <= 1'b0;
             stage_radio_ok <= 1'b0;
-            bcast_radio_ok <= 1'b0;
         end else begin
             stage_valid    <= smp_valid;
             bcast_valid    <= stage_valid;
             stage_radio_ok <= radio_ok;
-            bcast_radio_ok <= stage_radio_ok;
         end
         stage_data      <= smp_data;
         stage_index     <= smp_index;
@@ -123,6 +122,30 @@ module dfc_top (
         bcast_subframe  <= stage_subframe;
         bcast_tag_slot  <= smp_tag_slot;
         bcast_tag_stale <= smp_tag_stale;
+    end
+
+    // The link gets its own copy of the second stage, which the floorplan
+    // keeps in the link's region at the right edge. A shared stage sits
+    // near the NCOs in the middle and leaves 3.7 ns of routing to the link.
+    logic        link_stage_valid, link_stage_radio_ok;
+    logic [10:0] link_stage_index;
+    logic [3:0]  link_stage_symbol, link_stage_subframe;
+    logic [1:0]  link_stage_tag_slot;
+    logic        link_stage_tag_stale;
+
+    always_ff @(posedge local_clk) begin
+        if (local_rst) begin
+            link_stage_valid    <= 1'b0;
+            link_stage_radio_ok <= 1'b0;
+        end else begin
+            link_stage_valid    <= stage_valid;
+            link_stage_radio_ok <= stage_radio_ok;
+        end
+        link_stage_index     <= stage_index;
+        link_stage_symbol    <= stage_symbol;
+        link_stage_subframe  <= stage_subframe;
+        link_stage_tag_slot  <= smp_tag_slot;
+        link_stage_tag_stale <= smp_tag_stale;
     end
 
     // The testbench measures the fixed latency from this event
@@ -451,13 +474,13 @@ module dfc_top (
         .local_eclk         (local_eclk),
         .rst                (local_rst),
         .ddr_rst            (local_ddr_rst),
-        .smp_valid          (bcast_valid),
-        .smp_index          (bcast_index),
-        .smp_symbol         (bcast_symbol),
-        .smp_subframe       (bcast_subframe),
-        .smp_tag_slot       (bcast_tag_slot),
-        .smp_tag_stale      (bcast_tag_stale),
-        .radio_ok           (bcast_radio_ok),
+        .smp_valid          (link_stage_valid),
+        .smp_index          (link_stage_index),
+        .smp_symbol         (link_stage_symbol),
+        .smp_subframe       (link_stage_subframe),
+        .smp_tag_slot       (link_stage_tag_slot),
+        .smp_tag_stale      (link_stage_tag_stale),
+        .radio_ok           (link_stage_radio_ok),
         .late_schedule      (late_schedule),
         .lock_flags         (lock_flags),
         .bin_done           (link_done),
