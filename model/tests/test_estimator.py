@@ -204,3 +204,25 @@ def test_gain_holds_on_slowly_turning_sequences(prb_count, group, number, shift)
     # slowly turning references on which a nearest-neighbour gain misreads the offset
     for offset in (-2000, 2000):
         assert abs(reading_hz(prb_count, group, number, shift, offset) - offset) < 0.15 * 2000
+
+
+def test_branch_right_for_a_slowly_turning_four_prb_reference():
+    # 4 PRBs of group 0, v = 0, n_cs = 0 at +1.75 kHz: with a gain of
+    # 1 - |a|^2 the reading came out at 0.58 kHz and took the branch 2 kHz off
+    from dfcmodel.studies import discriminator_sweep as sweep
+
+    first, count = 10, 4
+    reference = estimator.build_reference(first, count, 0, 0, 0, None)
+    sequence = scenario.dmrs_sequence(count, 0, 0, 0, None)
+    offsets = (-1750, 1750, -2000, 2000)
+    real, imag, cases = sweep.received_bins(sequence, first, offsets, (0.0,))
+    for i, (offset, _) in enumerate(cases):
+        result = estimator.estimate(real[i], imag[i], reference)
+        reading = loop.discriminator_reading(result.numerator, result.denominator)
+        assert not sweep.branch_is_wrong(reading, offset), (offset, reading / 65536 * 2000)
+
+
+def test_branch_check_fails_on_a_gain_of_one_minus_a_squared():
+    from dfcmodel.studies import discriminator_sweep as sweep
+
+    assert sweep.branch_is_wrong(int(0.575 / 2 * 65536), 1750)
