@@ -26,35 +26,39 @@ Ordinary operation
        and reads a false 936 Hz.
      - Serious
      - Per-PRB sums, paired only over PRBs held in both DMRS.
-     - Model study of a moved user with a timing offset (not yet run). RTL
-       case not yet written.
+     - Model run ``doppler_moved``, loss at most 0.05 dB (run record *User
+       moved between subframes*). The same case was not run on the RTL.
    * - O2
      - Discriminator bias from the DMRS self terms. 3 PRBs, group 0, shift 7,
        0.26 µs reads 1,463 Hz at a true 0 Hz.
      - Serious
      - Subtract the known self term per PRB before forming the ratio.
-     - Model sweep over every group, shift and timing error (not yet run).
+     - Model sweep over every group, shift and timing error (run record
+       *Discriminator sweep*). No wrong branch up to ±0.375 µs; 48 wrong
+       readings at ±0.5 µs from 8 references remain (known issue).
    * - O3
      - Tables switched at the input boundary while the mapper runs two
        symbols late, so symbols 12 and 13 get the next subframe's PRBs.
      - Serious
      - Every symbol carries a tag with its allocation slot.
-     - Top-level case ``alloc_change``, checked at symbols 12, 13 and 0 (not
-       yet run).
+     - Top-level case ``alloc_change`` passes bit for bit in CI. Link unit
+       fault "slot in force at the input" is caught.
    * - O4
      - Untracked neighbours assumed at 0 Hz cost 2.9 dB when they share the
        tracked user's Doppler.
      - Serious
      - Register-set offset for untracked traffic (UNTRACKED_OFFSET), and
        scenarios with same-Doppler, 0 Hz and opposite neighbours.
-     - Model SNR table over those scenarios (not yet run).
+     - Model SNR table (run record *SNR loss after lock*): same Doppler and
+       0 Hz met in every row, opposite offset missed in 6 of 15.
    * - O5
      - A phase-continuous half-subcarrier shift puts symbols about ±193° off
        the DMRS on the uncorrected path.
      - Serious
      - The half-shift ramp restarts with every body (specification, *NCO and
        derotator*).
-     - Model and top-level case ``untracked_only`` (not yet run).
+     - Top-level case ``untracked_only`` passes in CI. Model study
+       *Untracked users only*.
 
 Limits, errors and mode changes
 -------------------------------
@@ -74,14 +78,15 @@ Limits, errors and mode changes
      - Serious
      - NCO, FFT and estimator restart at every body sample 0. Cut-short
        symbols are flagged invalid.
-     - FFT unit testbench with a symbol cut short. Top-level case with the
-       radio stopped mid-symbol (not yet written).
+     - FFT unit testbench with a symbol cut short. Top-level case
+       ``tb_stop_mid_symbol`` passes in CI.
    * - L2
      - Link hand-over at relock lands inside the free-running invalid symbol.
      - Serious
      - Flywheel timer, and at relock radio symbols are dropped until one fits
        at its fixed delay, with one specified irregular gap.
-     - Link unit testbench with relock at several phases (not yet run).
+     - Link unit testbench with relock at several phases. Top-level cases
+       ``tb_relock_accepted`` and ``tb_relock_dropped`` pass in CI.
    * - L3
      - A late commit deferred to the following boundary is torn by the next
        subframe's writes.
@@ -89,20 +94,23 @@ Limits, errors and mode changes
      - A late commit is refused whole, with status, interrupt and stale
        flags.
      - Register unit testbench with commits one clock before, at and after
-       the cutoff (not yet run).
+       the cutoff. Top-level case ``tb_commit_cutoff`` (96 clocks either
+       side, the closest that the pins allow).
    * - L4
      - A locked user that skips one subframe reads its 1.5 ms DMRS spacing as
        0.5 ms and takes a 380 Hz error.
      - Serious
      - The real DMRS spacing is used, and a coast past the bound clears lock.
-     - Model study of coasting for one and several subframes (not yet run).
+     - Model run ``doppler_coast`` met (run record *Coasting*). Loop unit
+       testbench coasts of 1, 2 and 4 subframes.
    * - L5
      - Toggle handshakes replay a stale transfer after a one-sided reset, and
        an SCK-clocked reset loses the first two bits.
      - Serious
      - Receivers load their last-seen state from the far toggle at reset
        release, and the SPI logic resets asynchronously.
-     - Per-domain reset cases in the unit testbenches (not yet run).
+     - Per-domain reset cases in every unit testbench, and the top-level
+       ``tb_reset_*`` cases in CI.
 
 Budgets
 -------
@@ -122,12 +130,13 @@ Budgets
      - Serious
      - The forwarded clock enters on the upper-left PLL input pair A4/A5,
        which doubles it.
-     - Pin check against the device database (not yet run).
+     - ``make pins``, in CI.
    * - B2
      - Cleanup sized to the link rate gives at most 7 taps and loses 1.44 dB.
      - Serious
      - Cleanup works only near edges, in place, in its own window.
-     - Model SNR table for the opposite-offset scenario (not yet run).
+     - Model SNR table for the opposite-offset scenario: 9 of 15 rows met,
+       worst 0.83 dB (known issue).
    * - B3
      - Relock can put two symbols on the link at once.
      - Serious
@@ -138,13 +147,14 @@ Budgets
        coefficient memory.
      - Minor
      - Cleanup 3 × 4 added, 167 of 208.
-     - Utilisation of the first full place and route (not yet run).
+     - Full place and route: 148 of 208 block RAMs with the cleanup in the
+       top level (*Third full place and route*).
    * - B5
      - The FIFO crossing moves the port latency by one local clock.
      - Minor
      - Latency fixed in local clocks from E(s), ±1 clock at the ports.
-     - Top-level testbench assertion on both measures with a drifting radio
-       clock (not yet written).
+     - Top-level case ``tb_latency_drift`` checks both measures, range 1.80
+       clocks at the pins.
 
 Second reading of the plan
 --------------------------
@@ -164,14 +174,14 @@ Second reading of the plan
      - Serious
      - A fixed cleanup window, E(s) + 8,960 to 10,879, ahead of the link
        start at 10,944 (specification, *Latency and link schedule*).
-     - Cleanup sizing for the worst edges in the window (not yet done).
+     - Cleanup unit testbench, last write at window clock 1,695 of 1,918.
    * - R2
      - CS_N high cleared the held SPI word and its toggle before the local
        domain had taken them, so a write could arrive cleared or twice.
      - Serious
      - CS_N high clears only the bit counter and shift state.
      - Register unit testbench with the shortest CS_N hold at every clock
-       phase (not yet run).
+       phase.
    * - R3
      - A refused late commit left users tracking DMRS with a wrong
        descriptor, and the next subframe was derotated wrongly but not
@@ -179,27 +189,30 @@ Second reading of the plan
      - Serious
      - Every user coasts through a stale subframe, and its DMRS sums are
        never used as a reference.
-     - Model test of the stale-subframe rule (not yet written).
+     - Model test ``test_stale_subframe_coasts_and_keeps_its_reference``.
+       Loop unit testbench stale subframe.
    * - R4
      - The symbol at which a loop update took effect depended on clock phase
        and load, so the output could not match the model.
      - Serious
      - Every update is in force at exactly s + 3, from entries tagged by
        symbol number.
-     - NCO unit testbench for the entry rule. Loop engine timing not built.
+     - NCO unit testbench for the entry rule. Loop unit testbench deadline
+       check, and top-level case ``doppler_lock_3prb`` bit for bit with the
+       loop engine closing the loop.
    * - R5
      - The shadow bank could be overwritten between an on-time commit and
        the copy at the boundary.
      - Serious
      - The commit copies the shadow into a pending bank at once, and names
        its target subframe.
-     - Register unit testbench, commit then immediate rewrite (not yet run).
+     - Register unit testbench, commit then immediate rewrite.
    * - R6
      - For slowly turning base sequences the discriminator reads about 0.8
        times the offset, so +2 kHz locks 2 kHz off.
      - Serious
      - Divide by the discriminator's gain from the known reference.
-     - Model sweep with ±2 kHz offsets (not yet run).
+     - Model sweep with ±2 kHz offsets (run record *Discriminator sweep*).
 
 Review of the changes
 ---------------------
@@ -224,7 +237,8 @@ same way, by a reader who had only the requirements and the change.
      - Per PRB, compute the discriminator's exact first-order response G_p
        to the known reference and use the sum of D_p over the sum of G_p,
        refusing a decision when the sum of G_p is small.
-     - Model test of this case and the sweep (not yet written).
+     - Model test ``test_branch_right_for_a_slowly_turning_four_prb_reference``
+       and the sweep.
    * - V2
      - A reset of the local domain alone left the SPI write toggle's edge
        detector cleared, so the last write was replayed, and reads during
@@ -233,8 +247,8 @@ same way, by a reader who had only the requirements and the change.
      - The receiver's last-seen state follows the synchronized toggle in
        reset, writes during reset are dropped the same way every time, and
        reads during reset return a fixed value.
-     - Register unit testbench, local reset with the toggle at 0 and at 1
-       (not yet run).
+     - Register unit testbench, local and external reset alone in
+       mid-transfer.
    * - V3
      - A radio loss in the body of s + 1 leaves most bins of s unwritten,
        and a relock can land inside a running slot.
@@ -242,16 +256,15 @@ same way, by a reader who had only the requirements and the change.
      - Already handled by the link scheduler. A symbol is valid only with
        all three FFT units done by E(s) + 8,960, a flywheel keeps the
        cadence, and relock waits for a radio symbol that fits.
-     - Link unit testbench with loss and relock at several phases (not yet
-       run).
+     - Link unit testbench with loss and relock at several phases.
    * - V4
      - A coasting engine that writes no entries leaves the next subframe
        derotated with entries 1 ms old, off by π at 1.5 kHz.
      - Serious
      - A coasting user's entries are still written on time, carried forward
        from its frequency and rate (specification, *Allocation*).
-     - Model test of a stale subframe followed by a valid one (not yet
-       written).
+     - Model test ``test_stale_subframe_coasts_and_keeps_its_reference``
+       and the loop unit testbench stale subframe.
    * - V5
      - The window and link start hold for normal CP only. With extended CP
        the window would read bins that s has not written yet.
@@ -267,8 +280,8 @@ same way, by a reader who had only the requirements and the change.
      - Minor
      - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
        the input side bounded by 26 clocks, leaving 149 clocks.
-     - FFT unit testbench bound check. Top-level latency check (not yet
-       written).
+     - FFT unit testbench bound check (last write by E(s) + 8,942). Top-level
+       latency check in every case.
 
 Review of the later changes
 ---------------------------
