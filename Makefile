@@ -19,6 +19,7 @@ ci:
 	    model-test "$(MAKE) --no-print-directory model-test" \
 	    tables "$(PYTHON) model/gen_tables.py --check && $(PYTHON) -m dfcmodel.fixed.cleanup --check" \
 	    pins "$(MAKE) --no-print-directory pins" \
+	    docs "$(PYTHON) scripts/check_docs.py" \
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
 	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \

@@ -230,7 +230,8 @@ same way, by a reader who had only the requirements and the change.
      - Fix
      - Test or run
    * - V1
-     - Dividing by 1 - |a|² does not correct the gain for small allocations.
+     - Dividing by 1 - a², with a the magnitude of the mean self term, does
+       not correct the gain for small allocations.
        4 PRBs, group 0, shift 0, +1.75 kHz reads 0.58 kHz and takes the
        branch 2 kHz off. The gain spans 0.33 to 1.61 over groups and shifts.
      - Serious

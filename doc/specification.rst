@@ -322,14 +322,14 @@ The baseband link starts every symbol a fixed number of clocks after its local
 symbol event. All times are from E(s), in local clocks, and are at the data
 inputs of the output DDR cells.
 
-=====================================  ==========
-Event                                  Clock
-=====================================  ==========
-last bin of *s* written, at the latest 8,959
-cleanup window                         8,961 to 10,879
-first header group on the link         10,944
-last RE group on the link              17,351
-=====================================  ==========
+=======================================  ===============
+Event                                    Clock
+=======================================  ===============
+last bin of *s* written, at the latest   8,959
+cleanup window                           8,961 to 10,879
+first header group on the link           10,944
+last RE group on the link                17,351
+=======================================  ===============
 
 The link scheduler signals the window at E(s) + 8,960 and the signal crosses
 the die on a register, so the window opens at E(s) + 8,961, two clocks after
