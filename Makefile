@@ -95,3 +95,5 @@ bitstream:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim
+
+include flow/release.mk

@@ -7,7 +7,7 @@ RUN    := cd $(ROOT) && $(PYTHON) scripts/run_case.py
 SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_latency_drift tb_stop_mid_symbol tb_relock_accepted tb_relock_dropped \
          tb_framing_stall tb_commit_cutoff tb_reset_external tb_reset_spi \
-         tb_reset_local tb_reset_loop tb_reset_radio
+         tb_reset_local tb_reset_loop tb_reset_radio doppler_lock_3prb
 LOOPBACK := smoke drift_errors tb_latency_drift
 
 .PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant

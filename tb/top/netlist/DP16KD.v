@@ -67,11 +67,11 @@ module DP16KD #(
     timeunit 1ns;
     timeprecision 1ps;
 
-    // The array holds 1,024 words of 18 bits in INITVAL order, 20 bits a word
-    // with the top two unused. A 9-bit entry is one half of a word. Entries of
-    // 1, 2 and 4 bits fill bits 0 to 7 and then 9 to 16, leaving out the two
-    // ninth bits, which is where the Yosys mapping puts them in INITVAL. An
-    // entry of 36 bits is two words, bits 17:0 in the even one.
+    // The array holds the 1,024 words of INITVAL, where each 18-bit word takes
+    // 20 bits with the top two unused. A 9-bit entry is one half of a word.
+    // Entries of 1, 2 and 4 bits fill bits 0 to 7 and then 9 to 16, leaving out
+    // the two ninth bits, which is where the Yosys mapping puts them in
+    // INITVAL. An entry of 36 bits is two words, bits 17:0 in the even one.
     localparam [64*320-1:0] INIT = {
         INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
         INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,

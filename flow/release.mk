@@ -1,0 +1,75 @@
+# Release run, every sign-off check in order
+
+RELEASE := $(BUILD)/release
+PNR_SEED1 := $(BUILD)/pnr/seed1
+
+.PHONY: release release-timing release-netlist release-bitstream release-summary
+
+# Every step runs even after a failure, and the target fails if any step did.
+release: SHELL := /bin/bash
+release: .SHELLFLAGS := -o pipefail -c
+release:
+	rm -rf $(RELEASE)/logs $(RELEASE)/steps.txt $(RELEASE)/timing*.txt $(RELEASE)/summary.txt
+	mkdir -p $(RELEASE)
+	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
+	    ci "$(MAKE) --no-print-directory ci" \
+	    pnr-seeds "$(MAKE) --no-print-directory pnr-seeds" \
+	    timing "$(MAKE) --no-print-directory release-timing" \
+	    cdc "$(MAKE) --no-print-directory cdc" \
+	    coverage "$(PYTHON) scripts/coverage.py" \
+	    netlist "$(MAKE) --no-print-directory release-netlist" \
+	    fourstate "$(MAKE) --no-print-directory -C tb/top fourstate" \
+	    bitstream "$(MAKE) --no-print-directory release-bitstream" \
+	    floorplan "$(MAKE) --no-print-directory floorplan" \
+	    | tee $(RELEASE)/steps.txt; \
+	status=$$?; \
+	$(MAKE) --no-print-directory release-summary; \
+	exit $$status
+
+# Committed seed and at least one other, all four reported. A failed nextpnr
+# leaves the report of an earlier run in place, so a report older than the
+# synthesized JSON counts as failed.
+release-timing:
+	mkdir -p $(RELEASE)
+	@met=""; \
+	for seed in $(SEEDS); do \
+	    report=$(BUILD)/pnr/seed$$seed/report.json; \
+	    echo "--- seed $$seed"; \
+	    if [ ! $$report -nt $(BUILD)/synth/$(TOP).json ]; then echo "$$report is missing or stale"; \
+	    elif $(PYTHON) scripts/check_timing.py $$report --summary $(RELEASE)/timing_seed$$seed.txt; then \
+	        met="$$met $$seed"; fi; \
+	done; \
+	echo "seeds that meet timing:$${met:- none}" | tee $(RELEASE)/timing.txt; \
+	case " $$met " in *" 1 "*) ;; *) echo "release-timing: the committed seed 1 fails"; exit 1;; esac; \
+	if [ $$(echo $$met | wc -w) -lt 2 ]; then echo "release-timing: no other seed meets timing"; exit 1; fi
+
+release-netlist:
+	$(MAKE) --no-print-directory -C tb/top/netlist/check
+	$(PYTHON) scripts/netlist_sim.py tests/cases/smoke.yaml
+
+# A config older than the netlist is left from an earlier place and route.
+release-bitstream:
+	rm -f $(PNR_SEED1)/$(TOP).bit
+	test $(PNR_SEED1)/$(TOP).config -nt $(BUILD)/synth/$(TOP).json
+	grep -q '^\.device LFE5U-85F$$' $(PNR_SEED1)/$(TOP).config
+	$(MAKE) --no-print-directory bitstream
+	test -s $(PNR_SEED1)/$(TOP).bit
+	@echo "bitstream: $(PNR_SEED1)/$(TOP).bit, $$(stat -c %s $(PNR_SEED1)/$(TOP).bit) bytes"
+
+release-summary:
+	@{ \
+	echo "catawba-dfc release run"; \
+	if git rev-parse HEAD > /dev/null 2>&1; then \
+	    echo "commit $$(git rev-parse HEAD), $$(git status --porcelain | wc -l) uncommitted paths"; \
+	else echo "commit unknown, not a git checkout"; fi; \
+	echo; \
+	grep -E '^[a-z0-9-]+ +(pass|FAIL) +[0-9]+ s$$|^checks:' $(RELEASE)/steps.txt || echo "steps: no result"; \
+	echo; \
+	cat $(RELEASE)/timing.txt 2>/dev/null || echo "timing: no result"; \
+	grep -h -E '^(total|cases:|coverage:)' $(RELEASE)/logs/coverage.log 2>/dev/null || echo "coverage: no result"; \
+	grep -h -E '^(cells:|symbols:|errors:|netlist_sim:)' $(RELEASE)/logs/netlist.log 2>/dev/null \
+	    || echo "netlist: no result"; \
+	grep -h -E '^(symbols:|run_case:.*(passes|FAILS))' $(RELEASE)/logs/fourstate.log 2>/dev/null \
+	    || echo "fourstate: no result"; \
+	grep -h '^bitstream:' $(RELEASE)/logs/bitstream.log 2>/dev/null || echo "bitstream: no result"; \
+	} | tee $(RELEASE)/summary.txt
