@@ -19,6 +19,7 @@ under it.
 |---|---|---|---|---|---|
 | 1 | RTL and model of commit 72c0275, with `dfc_top_tb.sv`, `run_case.py`, `tb/top/Makefile` and the top Makefile uncommitted | 1,640 | 1,600 | 97.6 | fails, `cdc_toggle_send.sv` never elaborated |
 | 2 | commit 279158d, estimators and loop engine in the top level | 3,318 | 2,764 | 83.3 | fails, below 90 % |
+| 3 | commit ed00bd7, with the loop-schedule case `doppler_lock_3prb` in the short list | 3,328 | 3,189 | 95.8 | passes |
 
 All 17 short cases passed in both runs. In run 1 the lines met the
 requirement's 90 %, but `rtl/cdc_toggle_send.sv` was listed while only the
@@ -114,3 +115,12 @@ coverage point, which means statements in procedural blocks and functions but
 not continuous assignments, and a line is hit if any instance of its module
 hit it. Run 2 took 34 s to build and 4 minutes for the 17 cases on three
 cores.
+
+## Run 3
+
+Run 2 showed that the loop engine was never exercised, because every short
+case used the host schedule. Commit ed00bd7 put `doppler_lock_3prb`, a 3-PRB
+user acquiring and locking over 12 subframes with the loop schedule, into the
+short list. With it, 18 of 18 cases passed and merged, and the total rose to
+95.8 % (`python3 scripts/coverage.py --jobs 4`). The unhit lines are listed in
+`build/release/coverage/unhit.txt` by the same run.
