@@ -79,7 +79,8 @@ module dmrs_complex_multiply #(
     logic [TAG_BITS-1:0] tag_3;
 
     always_ff @(posedge clk) begin
-        product_held <= product;
+        for (int i = 0; i < 4; i++)
+            product_held[i] <= product[i];
         power_3      <= power_2;
         tag_3        <= tag_2;
     end

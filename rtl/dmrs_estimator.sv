@@ -191,10 +191,14 @@ module dmrs_estimator #(
             assign user_sequence[p]  = 1'b0;
             assign user_shift[p]     = '0;
             assign user_codes[p]     = '0;
-            assign lookup_tracked[p] = 1'b0;
-            assign lookup_new[p]     = 1'b0;
-            assign lookup_first[p]   = '0;
-            assign lookup_count[p]   = '0;
+            // a procedural driver, as for the path that exists, because
+            // Icarus refuses a continuous one on part of the same vector
+            always_ff @(posedge local_clk) begin
+                lookup_tracked[p] <= 1'b0;
+                lookup_new[p]     <= 1'b0;
+                lookup_first[p]   <= '0;
+                lookup_count[p]   <= '0;
+            end
         end
     end
 
@@ -659,7 +663,10 @@ module dmrs_estimator #(
 
                 FINISH_CHOOSE: begin
                     finish_issue <= finish_run;
-                    finish_state <= finish_run ? FINISH_RUN : FINISH_STORE;
+                    if (finish_run)
+                        finish_state <= FINISH_RUN;
+                    else
+                        finish_state <= FINISH_STORE;
                 end
 
                 FINISH_RUN: begin
@@ -681,7 +688,10 @@ module dmrs_estimator #(
 
                 FINISH_STORE: begin
                     finish_path  <= 1'b1;
-                    finish_state <= finish_path ? FINISH_WRITE : FINISH_PATH;
+                    if (finish_path)
+                        finish_state <= FINISH_WRITE;
+                    else
+                        finish_state <= FINISH_PATH;
                 end
 
                 FINISH_WRITE:

@@ -582,7 +582,10 @@ module dmrs_reference (
                         clear_we    <= 1'b1;
                         clear_entry <= {first, 1'b0};
                         clear_left  <= {count, 1'b0} - 8'd1;
-                        state       <= path_zc ? LENGTH : PRIME;
+                        if (path_zc)
+                            state <= LENGTH;
+                        else
+                            state <= PRIME;
                     end
                 end
 

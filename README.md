@@ -52,16 +52,20 @@ and run that made it.
 
 | Item | State | Source |
 |---|---|---|
+| CI | 18 of 18 checks pass from a fresh clone in about 10 minutes | runs/ci/01-fresh-clone.md, commit 496e1ea |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, commit 524d7bd |
-| NCO, FFT, receiver, link, registers, loop engine | each bit-exact against the model in its unit testbench | `make ci` unit checks |
-| DMRS estimator RTL | being written, not in the top level | |
-| Cleanup RTL | in the top level, bit-exact in its unit testbench, 130 to 136 MHz out of context against 163 | runs/ooc/cleanup.md |
-| Top-level testbench | drives and decodes the pins against the model | tb/top |
-| Full place and route | seed 2 met every clock (local 132.66 MHz) before the cleanup joined, seed 1 failed | runs/pnr/02-broadcast-stages.md, commit c0bf94f |
-| SNR after lock, lone user and same-Doppler cell | met, worst loss 0.02 dB | runs/model/snr_loss.md |
-| SNR, neighbours at 0 Hz | met, worst 0.10 dB | runs/model/snr_loss.md |
+| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model | `make ci` |
+| Top-level testbench | 18 short cases bit-exact at the pins, including radio loss and relock, commit cutoff, each reset, drifting clock and a 3-PRB user locking with the loop engine closing the loop | `make -C tb/top short`, commit ed00bd7 |
+| Latency | exactly 10,944 local clocks from E(s) to the first header group in every case; at the pins within a 1.80-clock range with a drifting radio clock; last RE at 141,290.6 ns of the 142,692.1 ns bound | top-level testbench |
+| Line coverage of the top-level testbench | 95.8 % of 3,328 RTL lines | runs/release/01-line-coverage.md, commit ed00bd7 |
+| Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact | runs/release/02-netlist-smoke.md, commit 279158d |
+| Timing, full device | PNR_STATUS | PNR_SOURCE |
+| Out of context at about 163 MHz | met by the NCO, FFT (seeds 1 and 2; seed 3 at 158.5), receiver, link, registers, estimator and cleanup; loop engine 99 to 102 MHz against 82 | runs/ooc/ |
+| SNR after lock, lone user and same-Doppler cell | met in every row, worst loss 0.02 dB | runs/model/snr_loss.md |
+| SNR, neighbours at 0 Hz | met in every row, worst 0.10 dB | runs/model/snr_loss.md |
 | SNR, neighbours at the opposite offset | missed in 6 of 15 rows, worst 0.83 dB | runs/model/snr_loss.md |
 | Lock within ten subframes, 3 PRBs and more | met, 2.4 to 2.9 subframes, except the worst discriminator reference | runs/model/lock_time.md |
+| Discriminator branch | no wrong branch up to ±0.375 µs of timing error; 48 of 3.2 million readings wrong at ±0.5 µs | runs/model/discriminator_sweep.md |
 
 ## Known issues
 
