@@ -74,7 +74,8 @@ and run that made it.
    Each cleanup edge is estimated from its own neighbour run, so the other
    side's leakage corrupts it, and runs beyond the adjacent one are not
    cleaned (runs/model/cleanup_design.md). Five one-PRB users next to each
-   other lose 1.16 dB with an ideal loop.
+   other lose 1.16 dB with an ideal loop. One design attempt was made, so the
+   three-attempt rule has not been reached.
 2. The discriminator picks a wrong 2 kHz branch for 8 references (6 PRBs,
    groups 2 and 27, v = 1) at timing errors of ±0.5 µs, because chirp-like
    sequences turn a timing error into a bias of about 1.25 kHz. Such a user
@@ -82,16 +83,26 @@ and run that made it.
 3. Lock is promised from 3 PRBs. One- and two-PRB allocations use base
    sequences from the standard's tables, which the project does not hold, so
    they were run on random phase codes only.
-4. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
+4. Full-device timing is not closed on the committed seed; see the status
+   table and runs/pnr/. The whole design fills 80 % of the flip-flops, and
+   nextpnr's default router took more than 20 minutes per seed.
+5. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
    delays with assumed clock-to-out, skew and hold figures
-   (flow/timing.yaml).
-5. The I/O timing budgets of both LVDS links and SPI rest on assumed figures,
+   (flow/timing.yaml). Its `set_false_path` has no effect, so crossings are
+   checked structurally on the netlist (`make cdc`) and by routed delay and
+   Gray pointer skew from the report.
+6. The I/O timing budgets of both LVDS links and SPI rest on assumed figures,
    marked as such in doc/pins_and_clocks.rst.
-6. A reset of the local domain alone cannot be reached from the pins, since
+7. A reset of the local domain alone cannot be reached from the pins, since
    stopping the reference also restarts the radio edge clock.
-7. Area above the requirements' estimates: loop engine 5,104 LUT4 (3,500),
-   register block 2,626 (2,000), FFT 6,371 (5,500), cleanup about 5,000
-   (2,500) and 5 block RAMs (4) per unit.
-8. Extended cyclic prefix is not in this release; CONTROL refuses it.
-9. Planted fault F01 is equivalent and stays listed
-   (tests/cases/planted_faults.yaml).
+8. Area above the requirements' estimates, from the out-of-context runs:
+   FFT 6,371 LUT4 (5,500) and 42 block RAMs (38), estimator about 4,400
+   (2,800), loop engine 5,104 (3,500), cleanup about 5,100 (2,500) and
+   5 block RAMs (4), register block 2,626 (2,000).
+9. The four-state Icarus run covers the smoke case only.
+10. Extended cyclic prefix is not in this release; CONTROL refuses it. The
+    window and link-start constants hold for normal CP only.
+11. Planted fault F01 is equivalent and stays listed
+    (tests/cases/planted_faults.yaml).
+12. A single bit error in a marker's subframe number takes the receiver out
+    of frame for up to a subframe and resets the loops.
