@@ -52,13 +52,14 @@ and run that made it.
 
 | Item | State | Source |
 |---|---|---|
-| CI | 18 of 18 checks pass from a fresh clone in about 10 minutes | runs/ci/01-fresh-clone.md, commit 496e1ea |
+| CI | 18 of 18 checks pass from a fresh clone in about 10 minutes | runs/ci/01-fresh-clone.md, commits 496e1ea and d016772 |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, commit 524d7bd |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model | `make ci` |
 | Top-level testbench | 18 short cases bit-exact at the pins, including radio loss and relock, commit cutoff, each reset, drifting clock and a 3-PRB user locking with the loop engine closing the loop | `make -C tb/top short`, commit ed00bd7 |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group in every case; at the pins within a 1.80-clock range with a drifting radio clock; last RE at 141,290.6 ns of the 142,692.1 ns bound | top-level testbench |
 | Line coverage of the top-level testbench | 95.8 % of 3,328 RTL lines | runs/release/01-line-coverage.md, commit ed00bd7 |
 | Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact | runs/release/02-netlist-smoke.md, commit 279158d |
+| Four-state run (Icarus) | smoke case bit-exact, no unknown control output after reset | runs/release/04-four-state.md, commit 149cad5 |
 | Timing, full device | not closed. Seed 2 of the second run met every clock (local 132.66 MHz) before the cleanup, estimators and loop engine joined; with the cleanup, local_clk reached 110 to 118 MHz against 122.94; the whole design (75 % of the logic cells, 80 % of the flip-flops) was still routing after 30 minutes on all four seeds | runs/pnr/02 to 05 |
 | Out of context at about 163 MHz | met by the NCO, FFT (seeds 1 and 2; seed 3 at 158.5), receiver, link, registers, estimator and cleanup; loop engine 99 to 102 MHz against 82 | runs/ooc/ |
 | SNR after lock, lone user and same-Doppler cell | met in every row, worst loss 0.02 dB | runs/model/snr_loss.md |
@@ -102,7 +103,8 @@ and run that made it.
    FFT 6,371 LUT4 (5,500) and 42 block RAMs (38), estimator about 4,400
    (2,800), loop engine 5,104 (3,500), cleanup about 5,100 (2,500) and
    5 block RAMs (4), register block 2,626 (2,000).
-9. The four-state Icarus run covers the smoke case only.
+9. The four-state Icarus run covers the smoke case only, and takes 20
+   minutes.
 10. Extended cyclic prefix is not in this release; CONTROL refuses it. The
     window and link-start constants hold for normal CP only.
 11. Planted fault F01 is equivalent and stays listed

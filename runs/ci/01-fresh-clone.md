@@ -37,3 +37,7 @@ an empty build folder, which 596ec79 fixed.
 
 The top-level short list then had 17 cases; the loop-schedule lock case
 joined it afterwards, in ed00bd7, so this run did not include it.
+
+The same run on commit d016772, with the lock case in the short list and the
+estimator changed for Icarus, also closed with `checks: 18 passed, 0 failed`
+(top-short 284 s, synth-pack 332 s).
