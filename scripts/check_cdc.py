@@ -96,11 +96,19 @@ def main():
             return "unknown"
         return domain
 
+    memo = {}
+
     def sources(bit, seen):
         """Clocked sources of a net bit, with whether logic lies in between."""
         if not isinstance(bit, int) or bit in seen:
             return []
+        if bit in memo:
+            return memo[bit]
         seen.add(bit)
+        memo[bit] = found_sources(bit, seen)
+        return memo[bit]
+
+    def found_sources(bit, seen):
         if bit not in drivers:
             problems.append(f"net {net_names.get(bit, [bit])[0]} has no driver")
             return []
@@ -114,13 +122,13 @@ def main():
         if kind in CLOCK_GENERATORS:
             return []
         if kind in COMBINATIONAL or kind == "MULT18X18D" or kind == "ALU54B":
-            found = []
+            found = set()
             for in_port, bits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(in_port) == "input":
                     for in_bit in bits:
                         for domain, name, _ in sources(in_bit, seen):
-                            found.append((domain, name, True))
-            return found
+                            found.add((domain, name, True))
+            return sorted(found)
         problems.append(f"unknown cell type {kind} ({cell_name})")
         return []
 
@@ -155,7 +163,7 @@ def main():
                 continue
             if rule["kind"] == "synchronizer" and (through_logic or port not in ("DI", "M")):
                 continue
-            if rule["kind"] == "reset" and port != "LSR":
+            if rule["kind"] == "reset" and port not in ("LSR", "RST"):
                 continue
             if not any(fnmatch.fnmatch(sink_name, p) for p in rule.get("sink", ["*"])):
                 continue
