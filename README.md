@@ -57,10 +57,11 @@ and run that made it.
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model | `make ci` |
 | Top-level testbench | 18 short cases bit-exact at the pins, including radio loss and relock, commit cutoff, each reset, drifting clock and a 3-PRB user locking with the loop engine closing the loop | `make -C tb/top short`, commit ed00bd7 |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group in every case; at the pins within a 1.80-clock range with a drifting radio clock; last RE at 141,290.6 ns of the 142,692.1 ns bound | top-level testbench |
+| Clock crossings | all 1,343 crossing bits of the synthesized netlist match a rule of the crossing list | runs/release/05-crossings.md, commit 88933de |
 | Line coverage of the top-level testbench | 95.8 % of 3,328 RTL lines | runs/release/01-line-coverage.md, commit ed00bd7 |
 | Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact | runs/release/02-netlist-smoke.md, commit 279158d |
 | Four-state run (Icarus) | smoke case bit-exact, no unknown control output after reset | runs/release/04-four-state.md, commit 149cad5 |
-| Timing, full device | not closed. Seed 2 of the second run met every clock (local 132.66 MHz) before the cleanup, estimators and loop engine joined; with the cleanup, local_clk reached 110 to 118 MHz against 122.94; the whole design (75 % of the logic cells, 80 % of the flip-flops) was still routing after 30 minutes on all four seeds | runs/pnr/02 to 05 |
+| Timing, full device | not closed. Seed 2 of the second run met every clock (local 132.66 MHz) before the cleanup, estimators and loop engine joined; with the cleanup, local_clk reached 110 to 118 MHz against 122.94; the whole design (75 % of the logic cells, 80 % of the flip-flops) did not finish routing on any of four seeds after 80 minutes | runs/pnr/02 to 05 |
 | Out of context at about 163 MHz | met by the NCO, FFT (seeds 1 and 2; seed 3 at 158.5), receiver, link, registers, estimator and cleanup; loop engine 99 to 102 MHz against 82 | runs/ooc/ |
 | SNR after lock, lone user and same-Doppler cell | met in every row, worst loss 0.02 dB | runs/model/snr_loss.md |
 | SNR, neighbours at 0 Hz | met in every row, worst 0.10 dB | runs/model/snr_loss.md |
@@ -86,8 +87,9 @@ and run that made it.
    they were run on random phase codes only.
 4. Full-device timing is not closed; see the status table and runs/pnr/.
    The whole design uses 62,855 logic cells against the requirements'
-   44,900 LUTs and fills 80 % of the flip-flops, and nextpnr's default
-   router had not finished any seed after 30 minutes. The next step is area:
+   44,900 LUTs and fills 80 % of the flip-flops, and nextpnr had not
+   finished routing any seed after 80 minutes; the bitstream and the
+   placement picture therefore come from no run of the whole design. The next step is area:
    the FFT delay lines that sit in flip-flops, the cleanup's wide sums and
    the estimator's reference builder are the largest items.
 5. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net

@@ -27,4 +27,15 @@ wires. A fifth run on seed 1 with the congestion-driven router
 (`--router router2`) was started beside them to find out whether it
 converges faster.
 
-The figures of this run are added below as the seeds finish.
+After 80 minutes of routing no seed had finished. The default router's count
+of arcs still to route stood at 113,016 (seed 1), 242,059 (seed 2), 60,194
+(seed 3) and 95,920 (seed 4) of 290,095, and seed 3's count had not moved in
+the last 40 minutes. The congestion-driven router on seed 1 went from 4,563
+overused wires at its 14th iteration to 24,952 at its 35th, so it diverged.
+Its pre-routing estimate put local_clk at 62 MHz. The runs were stopped with
+the session, so this run has no routed figure, and no placement picture was
+drawn from it.
+
+The cause is area, not a single path: the design needs about 40 % fewer
+logic cells and a good share fewer flip-flops before the placer can leave
+the router room. This is the first item of the known issues.
