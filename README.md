@@ -88,8 +88,9 @@ and run that made it.
 4. Full-device timing is not closed; see the status table and runs/pnr/.
    The whole design uses 62,855 logic cells against the requirements'
    44,900 LUTs and fills 80 % of the flip-flops, and nextpnr had not
-   finished routing any seed after 80 minutes; the bitstream and the
-   placement picture therefore come from no run of the whole design. The next step is area:
+   finished routing any seed after 80 minutes; the placement picture
+   (runs/pnr/placement.png) is of the fourth run, without the estimators and
+   the loop engine, and no bitstream of the whole design has been packed. The next step is area:
    the FFT delay lines that sit in flip-flops, the cleanup's wide sums and
    the estimator's reference builder are the largest items.
 5. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net

@@ -44,3 +44,9 @@ region to rows 0 to 45 around the radio pins (rows 11 to 20).
 The crossing check on seed 3 found six clock pairs with worst routed delays
 from 1.19 to 6.41 ns against 8.13 ns, Gray pointer skews of 0.63 and 0.45 ns
 against 1.2 ns, and hold bounds of at least 0.51 ns.
+
+runs/pnr/placement.png is drawn from seed 3 of this run with
+`python3 scripts/placement_png.py build/pnr/seed3/routed.json runs/pnr/placement.png`.
+It shows the receiver at the left edge and the link at the right, as the
+floorplan asks, and the three path units interleaved over the whole die,
+which is what the bands of the first floorplan tried and failed to prevent.
