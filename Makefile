@@ -11,7 +11,7 @@ MODELS  := $(wildcard tb/models/*.v)
 LPF     := constraints/dfc_top.lpf
 DEVICE  := --85k --package CABGA381 --speed 8
 
-.PHONY: ci model-test pins lint unit sim synth pack pnr pnr-seeds cdc floorplan bitstream release clean
+.PHONY: ci model-test pins lint unit sim synth pack pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
 
 # test command of the README
 ci:
@@ -61,21 +61,33 @@ pack: synth
 	    --pack-only --log $(BUILD)/synth/pack.log
 
 # full place and route, one folder per seed; seed 1 is the committed seed
-SEED ?= 1
-PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+SEED      ?= 1
+PLACER    ?= static
+FLOORPLAN ?= bands
+PNR_DIR    = $(BUILD)/pnr/seed$(SEED)
+PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/$(TOP).config
+PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
+
+# nextpnr exits with an error when a clock misses, after writing its outputs,
+# so the exit code is kept for the record and the report is judged by
+# check_timing.py. A crashed or stopped run writes no report, and the stage
+# clears the old outputs first, so it never leaves an earlier report behind.
+PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+        --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) \
+        --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
+        --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q; \
+        echo $$? > $(PNR_DIR)/nextpnr.exit
 
 pnr: synth
 	mkdir -p $(PNR_DIR)
-	$(PYTHON) scripts/stage.py --stamp $(PNR_DIR)/stamp \
-	    --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py \
-	    --outputs $(PNR_DIR)/report.json \
-	    --run "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
-	        --pre-place flow/floorplan.py \
-	        --placer static --seed $(SEED) --report $(PNR_DIR)/report.json \
-	        --detailed-timing-report --write $(PNR_DIR)/routed.json \
-	        --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q \
-	        || echo 'nextpnr exited with an error, see $(PNR_DIR)/nextpnr.log'"
+	$(PYTHON) scripts/stage.py --stamp $(PNR_DIR)/stamp --inputs $(PNR_INPUTS) \
+	    --clear $(PNR_OUTPUTS) $(PNR_DIR)/nextpnr.exit --outputs $(PNR_OUTPUTS) --run "$(PNR_COMMAND)"
 	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json --summary $(PNR_DIR)/timing.txt
+
+# fails unless the seed's report was made from the current netlist, constraints and command
+pnr-current:
+	$(PYTHON) scripts/stage.py --check --stamp $(PNR_DIR)/stamp --inputs $(PNR_INPUTS) \
+	    --outputs $(PNR_OUTPUTS) --run "$(PNR_COMMAND)"
 
 pnr-seeds: synth
 	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4

@@ -1,28 +1,45 @@
-# Floorplan for nextpnr-ecp5 (run with --pre-place): the receiver at the left
-# edge beside its pins and the link, with its copy of the sample stream
-# stage, at the right edge beside its pins. Bands
-# of columns for the three paths were tried as well, but the static placer's
-# strict legaliser had not finished after 30 minutes with them, so the paths
-# are left to the placer.
+# Floorplan for nextpnr-ecp5, run with --pre-place.
+#
+# The receiver sits at the left edge beside its pins and the link, with its
+# copy of the sample stream stage, at the right edge beside its pins. Each path
+# group (its NCO, FFT, cleanup and estimator) gets a horizontal band across the
+# die, so its samples enter from the receiver on the left and its bins leave
+# towards the link on the right. The bands follow the block RAM rows (y 22, 46,
+# 70, 82) and multiplier rows (y 10, 34, 58). Only logic cells are held to the
+# bands, because a path needs 55 block RAMs and the upper two bands have 52
+# each; block RAMs and multipliers are left to the placer, which puts them
+# next to their logic. FLOORPLAN=edges keeps only the receiver and link
+# regions.
+import os
 
-# the radio pins sit in rows 11 to 20 of the left edge and the baseband pins
-# in rows 14 to 35 of the right edge
+variant = os.environ.get("FLOORPLAN", "bands")
+
 regions = {
     "receiver": (0, 0, 26, 45),
     "link": (96, 4, 125, 60),
 }
-for name, (x0, y0, x1, y1) in regions.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
-
 prefixes = [
     ("u_rx.", "receiver"),
     ("u_link.", "link"),
     ("link_stage_", "link"),
 ]
+if variant == "bands":
+    regions.update({
+        "path0": (0, 0, 126, 27),
+        "path1": (0, 28, 126, 52),
+        "path2": (0, 53, 126, 95),
+    })
+    prefixes += [(f"g_path[{p}].", f"path{p}") for p in range(3)]
+elif variant != "edges":
+    raise RuntimeError(f"floorplan: unknown variant {variant}")
+
+for name, (x0, y0, x1, y1) in regions.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE")
 counts = {name: 0 for name in regions}
 for name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL", "ECLKSYNCB",
-                     "CLKDIVF", "TRELLIS_ECLKBUF", "DELAYG"):
+    if cell.type not in logic_types:
         continue
     for prefix, region in prefixes:
         if name.startswith(prefix):
@@ -30,6 +47,7 @@ for name, cell in ctx.cells:
             counts[region] += 1
             break
 
+print(f"floorplan: variant {variant}")
 for region, count in counts.items():
     print(f"floorplan: {count} cells in {region}")
     if count == 0:

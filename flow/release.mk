@@ -26,16 +26,16 @@ release:
 	$(MAKE) --no-print-directory release-summary; \
 	exit $$status
 
-# Committed seed and at least one other, all four reported. A failed nextpnr
-# leaves the report of an earlier run in place, so a report older than the
-# synthesized JSON counts as failed.
+# Committed seed and at least one other, all four reported. A report counts
+# only if its stamp matches the digest of the current netlist, constraints
+# and command, so a stale or failed run's report is never judged.
 release-timing:
 	mkdir -p $(RELEASE)
 	@met=""; \
 	for seed in $(SEEDS); do \
 	    report=$(BUILD)/pnr/seed$$seed/report.json; \
 	    echo "--- seed $$seed"; \
-	    if [ ! $$report -nt $(BUILD)/synth/$(TOP).json ]; then echo "$$report is missing or stale"; \
+	    if ! $(MAKE) --no-print-directory -s pnr-current SEED=$$seed; then echo "seed $$seed: no current report"; \
 	    elif $(PYTHON) scripts/check_timing.py $$report --summary $(RELEASE)/timing_seed$$seed.txt; then \
 	        met="$$met $$seed"; fi; \
 	done; \
@@ -47,10 +47,10 @@ release-netlist:
 	$(MAKE) --no-print-directory -C tb/top/netlist/check
 	$(PYTHON) scripts/netlist_sim.py tests/cases/smoke.yaml
 
-# A config older than the netlist is left from an earlier place and route.
+# The config must come from the current place and route of seed 1.
 release-bitstream:
 	rm -f $(PNR_SEED1)/$(TOP).bit
-	test $(PNR_SEED1)/$(TOP).config -nt $(BUILD)/synth/$(TOP).json
+	$(MAKE) --no-print-directory pnr-current SEED=1
 	grep -q '^\.device LFE5U-85F$$' $(PNR_SEED1)/$(TOP).config
 	$(MAKE) --no-print-directory bitstream
 	test -s $(PNR_SEED1)/$(TOP).bit

@@ -29,6 +29,10 @@ def main():
     parser.add_argument("--inputs", nargs="+", required=True, help="input files or globs")
     parser.add_argument("--outputs", nargs="*", default=[], help="files the stage must leave")
     parser.add_argument("--run", dest="command", required=True, help="shell command of the stage")
+    parser.add_argument("--clear", nargs="*", default=[],
+                        help="files removed before the command runs, so a failed run leaves none of them")
+    parser.add_argument("--check", action="store_true",
+                        help="only say whether the outputs were made from the current inputs")
     args = parser.parse_args()
 
     paths = []
@@ -47,8 +51,18 @@ def main():
                 print(f"stage: {args.stamp} up to date")
                 return 0
 
-    if os.path.exists(args.stamp):
-        os.remove(args.stamp)
+    if args.check:
+        if not outputs_present:
+            print(f"stage: {args.stamp}: outputs missing")
+        elif not os.path.exists(args.stamp):
+            print(f"stage: {args.stamp}: no stamp, so the outputs come from a failed or stopped run")
+        else:
+            print(f"stage: {args.stamp}: stale, the outputs were made from other inputs")
+        return 1
+
+    for path in [args.stamp] + args.clear:
+        if os.path.exists(path):
+            os.remove(path)
     code = subprocess.call(args.command, shell=True)
     if code != 0:
         return code
