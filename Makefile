@@ -11,7 +11,7 @@ MODELS  := $(wildcard tb/models/*.v)
 LPF     := constraints/dfc_top.lpf
 DEVICE  := --85k --package CABGA381 --speed 8
 
-.PHONY: ci model-test pins lint unit sim synth pack pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
+.PHONY: ci model-test pins lint unit sim full synth pack pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
 
 # test command of the README
 ci:
@@ -104,6 +104,10 @@ floorplan:
 
 bitstream:
 	ecppack --compress $(BUILD)/pnr/seed1/$(TOP).config $(BUILD)/pnr/seed1/$(TOP).bit
+
+# full-length cases at the pins, outside CI
+full:
+	$(MAKE) --no-print-directory -C tb/top -j6 full
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim

@@ -27,7 +27,9 @@ Ordinary operation
      - Serious
      - Per-PRB sums, paired only over PRBs held in both DMRS.
      - Model run ``doppler_moved``, loss at most 0.05 dB (run record *User
-       moved between subframes*). The same case was not run on the RTL.
+       moved between subframes*). Top-level case ``tb_user_moved`` in CI,
+       with a 0.4 µs timing error and moves onto partly and wholly new PRBs,
+       bit for bit with the loop engine closing the loop.
    * - O2
      - Discriminator bias from the DMRS self terms. 3 PRBs, group 0, shift 7,
        0.26 µs reads 1,463 Hz at a true 0 Hz.
@@ -35,14 +37,19 @@ Ordinary operation
      - Subtract the known self term per PRB before forming the ratio.
      - Model sweep over every group, shift and timing error (run record
        *Discriminator sweep*). No wrong branch up to ±0.375 µs; 48 wrong
-       readings at ±0.5 µs from 8 references remain (known issue).
+       readings at ±0.5 µs from 8 references remain (known issue). In the
+       RTL, the estimator unit testbench (``make -C tb/unit/estimator``)
+       matches the model's numerator and denominator bit for bit, and
+       top-level case ``doppler_lock_3prb`` is the failing case itself and
+       locks bit for bit in CI.
    * - O3
      - Tables switched at the input boundary while the mapper runs two
        symbols late, so symbols 12 and 13 get the next subframe's PRBs.
      - Serious
      - Every symbol carries a tag with its allocation slot.
      - Top-level case ``alloc_change`` passes bit for bit in CI. Link unit
-       fault "slot in force at the input" is caught.
+       fault ``input_slot``, the slot in force at the input, is caught
+       (``make -C tb/unit/link faults``).
    * - O4
      - Untracked neighbours assumed at 0 Hz cost 2.9 dB when they share the
        tracked user's Doppler.
@@ -50,7 +57,9 @@ Ordinary operation
      - Register-set offset for untracked traffic (UNTRACKED_OFFSET), and
        scenarios with same-Doppler, 0 Hz and opposite neighbours.
      - Model SNR table (run record *SNR loss after lock*): same Doppler and
-       0 Hz met in every row, opposite offset missed in 6 of 15.
+       0 Hz met in every row, opposite offset missed in 6 of 15. Top-level
+       case ``full_load`` in CI, with UNTRACKED_OFFSET at 1,800 Hz and
+       same-Doppler, 0 Hz and opposite neighbours, bit for bit.
    * - O5
      - A phase-continuous half-subcarrier shift puts symbols about ±193° off
        the DMRS on the uncorrected path.
@@ -78,15 +87,17 @@ Limits, errors and mode changes
      - Serious
      - NCO, FFT and estimator restart at every body sample 0. Cut-short
        symbols are flagged invalid.
-     - FFT unit testbench with a symbol cut short. Top-level case
-       ``tb_stop_mid_symbol`` passes in CI.
+     - FFT unit testbench case ``short``, with symbols cut short. Top-level
+       case ``tb_stop_mid_symbol`` passes in CI, and ``full_radio_loss``
+       stops the radio in a body at full load (``make -C tb/top full``).
    * - L2
      - Link hand-over at relock lands inside the free-running invalid symbol.
      - Serious
      - Flywheel timer, and at relock radio symbols are dropped until one fits
        at its fixed delay, with one specified irregular gap.
-     - Link unit testbench with relock at several phases. Top-level cases
-       ``tb_relock_accepted`` and ``tb_relock_dropped`` pass in CI.
+     - Link unit testbench case ``relock``, at 16 distances from the last
+       flywheel event. Top-level cases ``tb_relock_accepted`` and
+       ``tb_relock_dropped`` pass in CI.
    * - L3
      - A late commit deferred to the following boundary is torn by the next
        subframe's writes.
@@ -102,7 +113,9 @@ Limits, errors and mode changes
      - Serious
      - The real DMRS spacing is used, and a coast past the bound clears lock.
      - Model run ``doppler_coast`` met (run record *Coasting*). Loop unit
-       testbench coasts of 1, 2 and 4 subframes.
+       testbench (``make -C tb/unit/loop``) coasts of 1, 2 and 4 subframes.
+       The same model case ``doppler_coast`` passes bit for bit at the top
+       level in ``make -C tb/top full``.
    * - L5
      - Toggle handshakes replay a stale transfer after a one-sided reset, and
        an SCK-clocked reset loses the first two bits.
@@ -136,7 +149,9 @@ Budgets
      - Serious
      - Cleanup works only near edges, in place, in its own window.
      - Model SNR table for the opposite-offset scenario: 9 of 15 rows met,
-       worst 0.83 dB (known issue).
+       worst 0.83 dB (known issue). The RTL's cleanup is checked bit for bit
+       by its unit testbench (``make -C tb/unit/cleanup test``) and by
+       top-level case ``full_load`` with opposite-offset neighbours.
    * - B3
      - Relock can put two symbols on the link at once.
      - Serious
@@ -174,7 +189,8 @@ Second reading of the plan
      - Serious
      - A fixed cleanup window, E(s) + 8,960 to 10,879, ahead of the link
        start at 10,944 (specification, *Latency and link schedule*).
-     - Cleanup unit testbench, last write at window clock 1,695 of 1,918.
+     - Cleanup unit testbench (``make -C tb/unit/cleanup test``), last write
+       at window clock 1,695 of 1,918.
    * - R2
      - CS_N high cleared the held SPI word and its toggle before the local
        domain had taken them, so a write could arrive cleared or twice.
@@ -199,7 +215,10 @@ Second reading of the plan
        symbol number.
      - NCO unit testbench for the entry rule. Loop unit testbench deadline
        check, and top-level case ``doppler_lock_3prb`` bit for bit with the
-       loop engine closing the loop.
+       loop engine closing the loop. Full-length case ``full_five_users``
+       (``make -C tb/top full``) checks at the NCO schedule port that every
+       update of all five users is first in force at s + 3, with the REs bit
+       for bit at the pins.
    * - R5
      - The shadow bank could be overwritten between an on-time commit and
        the copy at the boundary.
@@ -213,6 +232,9 @@ Second reading of the plan
      - Serious
      - Divide by the discriminator's gain from the known reference.
      - Model sweep with ±2 kHz offsets (run record *Discriminator sweep*).
+       Estimator unit testbench bit for bit with the model, and full-length
+       case ``full_five_users`` locks users at +2 kHz and -2 kHz
+       (``make -C tb/top full``).
 
 Review of the changes
 ---------------------
@@ -239,7 +261,8 @@ same way, by a reader who had only the requirements and the change.
        to the known reference and use the sum of D_p over the sum of G_p,
        refusing a decision when the sum of G_p is small.
      - Model test ``test_branch_right_for_a_slowly_turning_four_prb_reference``
-       and the sweep.
+       and the sweep. The estimator unit testbench runs ``estimator_mix``,
+       which holds this 4-PRB reference, bit for bit with the model.
    * - V2
      - A reset of the local domain alone left the SPI write toggle's edge
        detector cleared, so the last write was replayed, and reads during
@@ -257,7 +280,7 @@ same way, by a reader who had only the requirements and the change.
      - Already handled by the link scheduler. A symbol is valid only with
        all three FFT units done by E(s) + 8,960, a flywheel keeps the
        cadence, and relock waits for a radio symbol that fits.
-     - Link unit testbench with loss and relock at several phases.
+     - Link unit testbench cases ``loss`` and ``relock``.
    * - V4
      - A coasting engine that writes no entries leaves the next subframe
        derotated with entries 1 ms old, off by π at 1.5 kHz.
@@ -281,8 +304,8 @@ same way, by a reader who had only the requirements and the change.
      - Minor
      - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
        the input side bounded by 26 clocks, leaving 149 clocks.
-     - FFT unit testbench bound check (last write by E(s) + 8,942). Top-level
-       latency check in every case.
+     - FFT unit testbench bound check (last write by E(s) + 8,942, ``make -C
+       tb/unit/fft test``). Top-level latency check in every case.
 
 Review of the later changes
 ---------------------------
@@ -307,8 +330,9 @@ in the same way.
      - Already handled. The flywheel stops at the relock event, so a
        flywheel event on that clock or later is never sent (*Baseband link
        scheduler*, *Relock*).
-     - Link unit testbench cases with the radio returning one clock before,
-       on and after a flywheel event, all sending the same symbols
+     - Link unit testbench cases ``return_before``, ``return_at`` and
+       ``return_after``, with the radio returning one clock before, on and
+       after a flywheel event, all sending the same symbols
        (``make -C tb/unit/link``).
    * - W2
      - A dropped relock event followed by a flywheel event and the next
@@ -317,7 +341,7 @@ in the same way.
      - Already handled. The flywheel stops at the first radio event after
        frame is regained, and in wait mode its events are counted but never
        sent.
-     - Link unit testbench relock case at d = 64 and 6,407.
+     - Link unit testbench case ``relock`` at d = 64 and 6,407.
    * - W3
      - The port latency argument added a 2 to 3 clock synchronizer, a phase
        of up to one clock and the backlog, which gives 2.82 clocks, not 2.
@@ -333,11 +357,12 @@ in the same way.
      - Minor
      - Drift arithmetic added. A slow radio after an outage of more than
        about 5 ms is dropped once, costing one invalid symbol.
-     - None beyond the link unit testbench.
+     - None beyond the link unit testbench. An outage of 5 ms with a slow
+       radio is longer than any top-level case.
    * - W5
      - A single bit error in the subframe number of a marker takes the
        receiver out of frame for up to a subframe and resets the loops.
      - Minor
      - None in this release. At a bit error rate of 1e-12 this happens
        about once in 2.5e8 s.
-     - None.
+     - None, as the release has no fix for it.

@@ -13,6 +13,7 @@ release:
 	mkdir -p $(RELEASE)
 	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
 	    ci "$(MAKE) --no-print-directory ci" \
+	    full "$(MAKE) --no-print-directory full" \
 	    pnr-seeds "$(MAKE) --no-print-directory pnr-seeds" \
 	    timing "$(MAKE) --no-print-directory release-timing" \
 	    cdc "$(MAKE) --no-print-directory cdc" \

@@ -16,6 +16,8 @@ import time
 
 import yaml
 
+import trace_checks
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build")
 TESTBENCH = os.path.join(ROOT, "tb", "top", "dfc_top_tb.sv")
@@ -36,10 +38,36 @@ PLANT_MESSAGES = {
     ("design", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
     ("loopback", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
     ("design", "latency"): ("local clocks after a symbol event",),
+    ("design", "bound"): ("after its last input sample, over",),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
     ("loopback", "unknown"): ("unknown output: ", "unknown level on the baseband lanes", f"symbol {PLANT_SYMBOL} ("),
 }
 UNEXPLAINED_OK = ("further errors are counted",)
+
+# A latency bound below the 17,362 to 17,364 clocks measured to the last RE, for --plant bound
+BOUND_PLANT = 17300
+
+# Signals of the full-length trace, read only with +trace=FILE
+TRACE_PROBES = {
+    "DFC_TRACE": "1",
+    "DFC_RADIO_CLK": "u_dfc.radio_sclk",
+    "DFC_FIFO_WRITE": "u_dfc.u_rx.fifo_write",
+    "DFC_FIFO_OVERFLOW": "u_dfc.u_rx.write_overflow",
+    "DFC_FIFO_LEVEL": "u_dfc.fifo_level",
+    "DFC_SMP_VALID": "u_dfc.smp_valid",
+    "DFC_SMP_INDEX": "u_dfc.smp_index",
+    "DFC_SMP_SYMBOL": "u_dfc.smp_symbol",
+    "DFC_SMP_SUBFRAME": "u_dfc.smp_subframe",
+    "DFC_BODY_VALID": "u_dfc.bcast_valid",
+    "DFC_BODY_INDEX": "u_dfc.bcast_index",
+    "DFC_BODY_SYMBOL": "u_dfc.bcast_symbol",
+    "DFC_BODY_SUBFRAME": "u_dfc.bcast_subframe",
+    "DFC_SCHED_WE": "u_dfc.sched_we",
+    "DFC_SCHED_PATH": "u_dfc.sched_path",
+    "DFC_SCHED_SYMBOL": "u_dfc.sched_symbol",
+    "DFC_SCHED_DATA": "u_dfc.sched_data",
+}
+TRACE_PLANTS = trace_checks.CHECKS
 
 
 def digest(paths, extra):
@@ -91,7 +119,7 @@ def vectors(case_path, name):
     sources = glob.glob(os.path.join(ROOT, "model", "dfcmodel", "**", "*.py"), recursive=True)
     value = digest(sources + [case_path], "vectors")
     stamp = os.path.join(BUILD, "tb", "stamps", f"vectors_{name}")
-    files = [os.path.join(output, f) for f in ("radio.txt", "spi.txt", "expect.txt", "summary.json")]
+    files = [os.path.join(output, f) for f in ("radio.txt", "spi.txt", "expect.txt", "schedule.txt", "summary.json")]
     with locked(stamp + ".lock"):
         if up_to_date(stamp, value, files):
             print(f"vectors: {os.path.relpath(output, ROOT)} up to date")
@@ -156,7 +184,7 @@ def build(simulator, dut, listing):
     else:
         sources, options = design_sources(listing)
         sources = sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
-        defines = dict(PROBES)
+        defines = dict(PROBES, **TRACE_PROBES)
     sources = [TESTBENCH] + sources
     missing = [p for p in sources if not os.path.exists(p)]
     if missing:
@@ -229,9 +257,9 @@ def main(argv=None):
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
-    parser.add_argument("--plant", choices=("re", "latency", "unknown"),
-                        help="plant a wrong RE, a wrong latency or an unknown baseband group, and pass only if "
-                             "the testbench fails on it")
+    parser.add_argument("--plant", choices=("re", "latency", "bound", "unknown") + TRACE_PLANTS,
+                        help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group "
+                             "or a wrong expectation of one full-length check, and pass only if that check fails")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the testbench, such as report_limit=200")
@@ -240,11 +268,16 @@ def main(argv=None):
     args = parser.parse_args(argv)
     if args.plant == "unknown" and (args.dut, args.simulator) != ("loopback", "icarus"):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
+    if args.plant in TRACE_PLANTS + ("bound",) and args.dut != "design":
+        parser.error(f"--plant {args.plant} needs the design")
 
     case_path = os.path.abspath(args.case)
     with open(case_path) as handle:
         case = yaml.safe_load(handle)
     name = os.path.splitext(os.path.basename(case_path))[0]
+    full_length = case.get("full_length")
+    if args.plant in TRACE_PLANTS and not full_length:
+        parser.error(f"--plant {args.plant} needs a case with a full_length section")
     folder = vectors(case_path, name)
     with open(os.path.join(folder, "summary.json")) as handle:
         summary = json.load(handle)
@@ -285,6 +318,12 @@ def main(argv=None):
         plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")
     if args.dut == "design" and args.plant == "latency":
         plusargs.append("+slot_delay=10945")
+    if args.dut == "design" and args.plant == "bound":
+        plusargs.append(f"+latency_bound={BOUND_PLANT}")
+    trace = None
+    if args.dut == "design" and full_length:
+        trace = os.path.join(runs, tag + ".trace")
+        plusargs.append(f"+trace={os.path.relpath(trace, ROOT)}")
 
     plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
@@ -310,6 +349,24 @@ def main(argv=None):
         passed = subprocess.call([sys.executable, os.path.join(ROOT, "tb", "top", "loopback.py"), "check-radio",
                                   folder, work], cwd=ROOT, env=model_env()) == 0
 
+    # full-length checks on the trace, each one a reason to fail
+    trace_failed = []
+    if trace is not None:
+        if not passed or not os.path.exists(trace):
+            print("run_case: full-length checks not run, the testbench failed or left no trace")
+            trace_failed.append("all")
+        else:
+            for check, figures, failures in trace_checks.run(trace, folder, full_length, args.plant):
+                for line in figures:
+                    print(f"{check}: {line}")
+                for line in failures[:8]:
+                    print(f"ERROR {check}: {line}")
+                if len(failures) > 8:
+                    print(f"ERROR {check}: {len(failures) - 8} more")
+                if failures:
+                    trace_failed.append(check)
+            print(f"full-length checks: {', '.join(trace_failed) + ' FAIL' if trace_failed else 'all pass'}")
+
     summary_lines = [line for line in text.splitlines()
                      if line.startswith(("ERROR", "symbols:", "errors:", "port latency", "internal latency",
                                          "link_start", "PASS", "FAIL", "radio:", "spi:", "status:", "reset:",
@@ -319,6 +376,13 @@ def main(argv=None):
     print(f"run_case: {tag} on {args.simulator} build {build_name}, exit {code}, {seconds:.0f} s, "
           f"log {os.path.relpath(log, ROOT)}")
 
+    if args.plant in TRACE_PLANTS:
+        caught = passed and trace_failed == [args.plant]
+        if not caught:
+            print(f"run_case: the planted {args.plant} expectation should fail that check alone, on a run that "
+                  f"otherwise passes")
+        print(f"run_case: planted {args.plant} fault {'caught' if caught else 'NOT caught'}")
+        return 0 if caught else 1
     if args.plant:
         wanted = PLANT_MESSAGES[(args.dut, args.plant)]
         reported = [line for line in text.splitlines() if line.startswith("ERROR")]
@@ -329,7 +393,7 @@ def main(argv=None):
             print(f"run_case: not explained by the planted fault: {line}")
         counts = re.search(r"^errors: (\d+) header words, (\d+) REs, (\d+) in all", text, re.M)
         header_errors, re_errors = (int(counts.group(1)), int(counts.group(2))) if counts else (-1, -1)
-        wanted_re_errors = 0 if args.plant == "latency" else 1
+        wanted_re_errors = 1 if args.plant == "re" else 0
         counted = header_errors == 0 and re_errors == wanted_re_errors
         if not counted:
             print(f"run_case: the planted fault should give no header errors and {wanted_re_errors} RE errors")
@@ -339,6 +403,7 @@ def main(argv=None):
             caught = False
         print(f"run_case: planted {args.plant} fault {'caught' if caught else 'NOT caught'}")
         return 0 if caught else 1
+    passed = passed and not trace_failed
     print(f"run_case: {tag} {'passes' if passed else 'FAILS'}")
     return 0 if passed else 1
 

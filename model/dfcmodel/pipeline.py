@@ -74,6 +74,8 @@ class Result:
     framing_errors: int
     notes: list
     resets: list = dataclasses.field(default_factory=list)
+    updates: list = dataclasses.field(default_factory=list)
+    bodies: list = dataclasses.field(default_factory=list)
 
     @property
     def radio_losses(self):
@@ -390,6 +392,7 @@ def run(scenario, loop=None, cleanup=None):
 
     # datapath, symbol by symbol with the loop and a subframe at a time without it
     live = np.zeros((PATHS, SYMBOLS, 3), dtype=np.int64)
+    updates = []
     chunk = SYMBOLS if table is not None else 1
     computed = {}
     for start in range(0, len(records), chunk):
@@ -416,6 +419,8 @@ def run(scenario, loop=None, cleanup=None):
                 for path, symbol, entry in loop.symbol(tag, allocation, bins_real[i], bins_imag[i], entries[i]):
                     if path < schedule.TRACKED_PATHS:
                         live[path, symbol] = entry
+                        updates.append((record["subframe"], record["symbol"], record["subframe_index"], path,
+                                        symbol, entry))
             cleaned_real, cleaned_imag = cleanup(tag, allocation, bins_real[i], bins_imag[i], entries[i],
                                                  offsets[start + i])
             owner = mapper.owners([t["tracked"] for t in allocation], [t["first_prb"] for t in allocation],
@@ -439,4 +444,4 @@ def run(scenario, loop=None, cleanup=None):
                                   record["last_line"], record["subframe_index"], slot, stale, lock, entries,
                                   allocation, offset))
     return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
-                  notes, resets)
+                  notes, resets, updates, [(r["subframe"], r["symbol"]) for r in records])

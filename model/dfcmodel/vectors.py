@@ -51,6 +51,14 @@ def write_expect(path, header, symbols):
             handle.write("\n")
 
 
+def write_schedule(path, header, updates):
+    with open(path, "w") as handle:
+        handle.write(header)
+        for subframe, dmrs_symbol, subframe_index, user, symbol, (phase, frequency, rate) in updates:
+            data = (int(rate) << 72) | (int(frequency) << 32) | int(phase)
+            handle.write(f"U {subframe} {dmrs_symbol} {subframe_index} {user} {symbol} {data:022x}\n")
+
+
 def build(case_path, output):
     case = scen.load_case(case_path)
     result = pipeline.run(scen.generate(case))
@@ -61,6 +69,7 @@ def build(case_path, output):
     write_radio(os.path.join(output, "radio.txt"), header, result.stream)
     write_spi(os.path.join(output, "spi.txt"), header, result.program)
     write_expect(os.path.join(output, "expect.txt"), header, symbols)
+    write_schedule(os.path.join(output, "schedule.txt"), header, result.updates)
 
     radio = [s for s in symbols if s.kind == "radio"]
     summary = {
@@ -81,6 +90,8 @@ def build(case_path, output):
             "radio_losses": result.radio_losses,
         },
         "resets": [{"line": line, "domain": domain} for line, domain in result.resets],
+        "bodies": [[subframe, symbol] for subframe, symbol in result.bodies],
+        "schedule_updates": len(result.updates) // 7,
         "model": result.notes,
     }
     with open(os.path.join(output, "summary.json"), "w") as handle:
@@ -94,7 +105,8 @@ def main(argv=None):
     parser.add_argument("case")
     parser.add_argument("output")
     args = parser.parse_args(argv)
-    print(json.dumps(build(args.case, args.output)))
+    summary = build(args.case, args.output)
+    print(json.dumps({key: value for key, value in summary.items() if key != "bodies"}))
     return 0
 
 

@@ -7,10 +7,10 @@ RUN    := cd $(ROOT) && $(PYTHON) scripts/run_case.py
 SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_latency_drift tb_stop_mid_symbol tb_relock_accepted tb_relock_dropped \
          tb_framing_stall tb_commit_cutoff tb_reset_external tb_reset_spi \
-         tb_reset_local tb_reset_loop tb_reset_radio doppler_lock_3prb
+         tb_reset_local tb_reset_loop tb_reset_radio doppler_lock_3prb tb_user_moved
 LOOPBACK := smoke drift_errors tb_latency_drift
 
-.PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant
+.PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant full full-cases full-plants
 
 short: $(addprefix short-,$(SHORT))
 
@@ -36,3 +36,20 @@ fourstate-smoke:
 
 fourstate-plant:
 	$(RUN) tests/cases/smoke.yaml --dut loopback --simulator icarus --plant unknown
+
+# full-length cases at the pins, outside CI, and a wrong expectation planted in
+# each of their checks
+FULL := full_five_users full_radio_loss doppler_coast
+FULL_PLANTS := radio bodies baseband dmrs lock bound
+
+full: full-cases full-plants
+
+full-cases: $(addprefix full-,$(FULL))
+
+full-plants: $(addprefix full-plant-,$(FULL_PLANTS))
+
+full-plant-%:
+	$(RUN) tests/cases/full_five_users.yaml --plant $*
+
+full-%:
+	$(RUN) tests/cases/$*.yaml

@@ -23,7 +23,6 @@ module dfc_top_tb;
     localparam integer SLOT_GROUPS = 6408;
     localparam integer HEADER_GROUPS = 8;
     localparam integer RE_WORDS = 2400;
-    localparam integer LATENCY_BOUND = 17534;
     localparam integer OUTPUT_DELAY_LIMIT = 8;
     localparam integer GAP_LIMIT = 15244;
     localparam integer RING = 65536;
@@ -82,6 +81,7 @@ module dfc_top_tb;
     string spi_path;
     string expect_path;
     integer slot_delay;
+    integer latency_bound;
     integer report_limit;
     real radio_phase_ns;
     real reset_release_ns;
@@ -98,6 +98,14 @@ module dfc_top_tb;
     real spi_hold_ns;
     real spi_idle_ns;
     real drain_ns;
+
+`ifdef DFC_TRACE
+    integer trace = 0;
+    integer radio_edges = 0;
+    real radio_edge_time = 0.0;
+    integer fifo_writes = 0;
+    integer fifo_overflows = 0;
+`endif
 
     integer errors = 0;
     integer reported = 0;
@@ -200,6 +208,9 @@ module dfc_top_tb;
 
     task automatic radio_stream;
         integer handle, count, line, mark, number, stopped, bad_left, value;
+`ifdef DFC_TRACE
+        integer trace_countdown = -1;
+`endif
         string text;
         string keyword;
         reg [15:0] i0, q0, i1, q1;
@@ -239,6 +250,18 @@ module dfc_top_tb;
                     group3 = number[3:0];
                 end
                 wait_until(now);
+`ifdef DFC_TRACE
+                // The counts are taken in the CP of symbol 0, 80 lines after the
+                // marker, because the last body sample before the marker is
+                // written to the FIFO a few radio clocks after it.
+                if (mark != 0)
+                    trace_countdown = 80;
+                if (trace != 0 && trace_countdown == 0)
+                    $fdisplay(trace, "M %0.3f %0d %0d %0.3f %0d %0d", now, line, radio_edges, radio_edge_time,
+                              fifo_writes, fifo_overflows);
+                if (trace_countdown >= 0)
+                    trace_countdown = trace_countdown - 1;
+`endif
                 line_time[line % RING] = now;
                 line_last_bit[line % RING] = now + 3.75 * period;
                 radio_line = line;
@@ -254,6 +277,10 @@ module dfc_top_tb;
             void'($sscanf(text, "%s", keyword));
             if (keyword == "STOP" && $sscanf(text, "STOP %d", value) == 1 && value > 0) begin
                 wait_until(now);
+`ifdef DFC_TRACE
+                if (trace != 0)
+                    $fdisplay(trace, "X %0.3f %0d %0d", now, line, value);
+`endif
                 radio_clk = 1'b0;
                 radio_data = 4'b0;
                 radio_frame = 1'b0;
@@ -495,6 +522,83 @@ module dfc_top_tb;
         end
     end
 
+`ifdef DFC_TRACE
+    // Trace for the full-length checks
+    // Sample stream, symbol events and schedule writes in local clocks, FIFO
+    // writes and overflows in radio clocks. run_case.py reads it back.
+
+    integer trace_clock = 0;
+    integer samples_taken = 0;
+    integer fifo_level_max = 0;
+    integer run_length = 0;
+    integer run_symbol = 0;
+    integer run_subframe = 0;
+
+    always @(posedge `DFC_RADIO_CLK) begin : radio_trace
+        radio_edges = radio_edges + 1;
+        radio_edge_time = $realtime;
+        if (`DFC_FIFO_WRITE === 1'b1)
+            fifo_writes = fifo_writes + 1;
+        if (`DFC_FIFO_OVERFLOW === 1'b1)
+            fifo_overflows = fifo_overflows + 1;
+    end
+
+    always @(posedge `DFC_LOCAL_CLK) begin : local_trace
+        trace_clock = trace_clock + 1;
+        if (trace != 0) begin
+            if (`DFC_FIFO_LEVEL > fifo_level_max)
+                fifo_level_max = `DFC_FIFO_LEVEL;
+
+            // whole bodies, index 0 to 2047 in order
+            if (`DFC_SMP_VALID === 1'b1) begin
+                samples_taken = samples_taken + 1;
+                if (`DFC_SMP_INDEX == 11'd0) begin
+                    if (run_length > 0)
+                        $fdisplay(trace, "P %0d %0d %0d %0d", trace_clock, run_subframe, run_symbol, run_length);
+                    run_length = 1;
+                    run_symbol = `DFC_SMP_SYMBOL;
+                    run_subframe = `DFC_SMP_SUBFRAME;
+                end else if (run_length > 0 && `DFC_SMP_INDEX == run_length && `DFC_SMP_SYMBOL == run_symbol &&
+                             `DFC_SMP_SUBFRAME == run_subframe) begin
+                    run_length = run_length + 1;
+                    if (run_length == 2048) begin
+                        $fdisplay(trace, "S %0d %0d %0d", trace_clock, run_subframe, run_symbol);
+                        run_length = 0;
+                    end
+                end else begin
+                    $fdisplay(trace, "P %0d %0d %0d %0d", trace_clock, run_subframe, run_symbol, run_length);
+                    run_length = 0;
+                end
+            end
+
+            if (`DFC_BODY_VALID === 1'b1 && `DFC_BODY_INDEX == 11'd0)
+                $fdisplay(trace, "B %0d %0d %0d", trace_clock, `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL);
+            if (`DFC_SYMBOL_EVENT === 1'b1)
+                $fdisplay(trace, "E %0d %0d %0d", trace_clock, `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL);
+            if (`DFC_SCHED_WE === 1'b1)
+                $fdisplay(trace, "W %0d %0d %0d %022h", trace_clock, `DFC_SCHED_PATH, `DFC_SCHED_SYMBOL,
+                          `DFC_SCHED_DATA);
+        end
+    end
+
+    task automatic open_trace;
+        string path;
+        if ($value$plusargs("trace=%s", path)) begin
+            trace = $fopen(path, "w");
+            if (trace == 0)
+                $fatal(1, "cannot open %0s", path);
+        end
+    endtask
+
+    task automatic close_trace;
+        if (trace != 0) begin
+            $fdisplay(trace, "F %0d %0d %0d %0d %0d %0d", fifo_level_max, samples_taken, fifo_writes,
+                      fifo_overflows, radio_edges, run_length);
+            $fclose(trace);
+        end
+    endtask
+`endif
+
     // Baseband link decoder
 
     integer expect_handle = 0;
@@ -512,6 +616,7 @@ module dfc_top_tb;
 
     logic in_symbol = 1'b0;
     logic comparing = 1'b0;
+    real symbol_start_time;
     integer group_index;
     integer symbol_res_wrong;
     reg [95:0] block;
@@ -553,6 +658,7 @@ module dfc_top_tb;
         integer slot;
         real port, output_delay;
         in_symbol = 1'b1;
+        symbol_start_time = when;
         group_index = 0;
         symbol_res_wrong = 0;
         comparing = decoded_symbols < listed_symbols && read_expected_symbol();
@@ -638,9 +744,9 @@ module dfc_top_tb;
                 finish = when - line_last_bit[expected_line % RING];
                 if (finish > end_max)
                     end_max = finish;
-                if (finish > LATENCY_BOUND * LOCAL_NS)
+                if (finish > latency_bound * LOCAL_NS)
                     fail($sformatf("symbol %0d: last RE group ends %0.1f ns after its last input sample, over %0.1f ns",
-                                   decoded_symbols, finish, LATENCY_BOUND * LOCAL_NS));
+                                   decoded_symbols, finish, latency_bound * LOCAL_NS));
             end
             decoded_symbols = decoded_symbols + 1;
         end
@@ -670,6 +776,11 @@ module dfc_top_tb;
                 compare_word(3 * (group_index / 8), block[95:64]);
                 compare_word(3 * (group_index / 8) + 1, block[63:32]);
                 compare_word(3 * (group_index / 8) + 2, block[31:0]);
+`ifdef DFC_TRACE
+                if (trace != 0 && group_index == 7)
+                    $fdisplay(trace, "H %0.3f %08h %0d %0d", symbol_start_time, block[95:64], decoded_symbols,
+                              comparing);
+`endif
             end
             group_index = group_index + 1;
             if (group_index == SLOT_GROUPS)
@@ -750,6 +861,8 @@ module dfc_top_tb;
             report_limit = 12;
         if (!$value$plusargs("slot_delay=%d", slot_delay))
             slot_delay = 10944;
+        if (!$value$plusargs("latency_bound=%d", latency_bound))
+            latency_bound = 17534;
         if (!$value$plusargs("radio_phase_ns=%f", radio_phase_ns))
             radio_phase_ns = 1.7;
         if (!$value$plusargs("reset_release_ns=%f", reset_release_ns))
@@ -777,6 +890,9 @@ module dfc_top_tb;
             spi_hold_ns < spi_period_ns / 2.0 || spi_idle_ns < 40.0)
             $fatal(1, "SPI timing below t_CSS, t_CSH or t_CSW of Interface");
 
+`ifdef DFC_TRACE
+        open_trace();
+`endif
         started = 1'b1;
         fork
             // reset_n falls after time zero so that the asynchronous resets of
@@ -798,6 +914,9 @@ module dfc_top_tb;
         while ($realtime < finish_by && !(spi_done && decoded_symbols >= listed_symbols))
             #(1000.0);
         report();
+`ifdef DFC_TRACE
+        close_trace();
+`endif
         if (errors != 0)
             $fatal(1, "FAIL dfc_top_tb: %0d errors", errors);
         $finish;
@@ -820,7 +939,7 @@ module dfc_top_tb;
         if (timed_symbols > 0)
             $display("port latency over %0d radio symbols: %0.3f to %0.3f ns (%0.3f to %0.3f local clocks), last RE by %0.3f ns of %0.3f",
                      timed_symbols, port_min, port_max, port_min / LOCAL_NS, port_max / LOCAL_NS, end_max,
-                     LATENCY_BOUND * LOCAL_NS);
+                     latency_bound * LOCAL_NS);
         $display("internal latency: %0d of %0d compared symbols with header group 0 at E(s) + %0d, %0d symbol events, %0d link starts",
                  exact_symbols, decoded_symbols, slot_delay, events_seen, starts_seen);
         if (starts_taken > 0)

@@ -1,0 +1,314 @@
+"""Full-length checks on the top-level testbench's trace: link rates, whole bodies, DMRS updates and lock."""
+
+import json
+import os
+
+RADIO_CLOCK_HZ = 122.88e6
+RADIO_BITS_PER_CLOCK = 16
+BODY = 2048
+SUBFRAME_SYMBOLS = 14
+SUBFRAME_BODY_SAMPLES = SUBFRAME_SYMBOLS * BODY
+RE_BITS = 2400 * 32
+BASEBAND_BITS_PER_SECOND = RE_BITS * SUBFRAME_SYMBOLS * 1000
+FIFO_DEPTH = 512
+LOCAL_NS = 1000.0 / 122.88
+
+# The radio clock may wander by 100 ppm, and the measures are good to a few ppm.
+RATE_TOLERANCE = 150e-6
+
+# symbol periods of 8,768 and 8,832 clocks, stretched by the drift
+PERIODS = (8768, 8832)
+PERIOD_SLACK = 4
+
+UPDATE_ENTRIES = 7
+FIRST_USE = 3
+
+CHECKS = ("radio", "bodies", "baseband", "dmrs", "lock")
+
+
+class Trace:
+    def __init__(self, path):
+        self.markers, self.stops, self.headers = [], [], []
+        self.bodies, self.partial, self.body_starts, self.events, self.writes = [], [], [], [], []
+        self.final = None
+        with open(path) as handle:
+            for line in handle:
+                field = line.split()
+                if not field:
+                    continue
+                kind, rest = field[0], field[1:]
+                if kind == "M":
+                    self.markers.append((float(rest[0]), int(rest[1]), int(rest[2]), float(rest[3]), int(rest[4]),
+                                         int(rest[5])))
+                elif kind == "X":
+                    self.stops.append((float(rest[0]), int(rest[1]), int(rest[2])))
+                elif kind == "H":
+                    self.headers.append((float(rest[0]), int(rest[1], 16), int(rest[2]), int(rest[3])))
+                elif kind == "S":
+                    self.bodies.append(tuple(int(v) for v in rest))
+                elif kind == "P":
+                    self.partial.append(tuple(int(v) for v in rest))
+                elif kind == "B":
+                    self.body_starts.append(tuple(int(v) for v in rest))
+                elif kind == "E":
+                    self.events.append(tuple(int(v) for v in rest))
+                elif kind == "W":
+                    self.writes.append((int(rest[0]), int(rest[1]), int(rest[2]), int(rest[3], 16)))
+                elif kind == "F":
+                    self.final = {"level_max": int(rest[0]), "taken": int(rest[1]), "writes": int(rest[2]),
+                                  "overflows": int(rest[3]), "edges": int(rest[4]), "open": int(rest[5])}
+
+
+def radio(trace, summary, plant):
+    """Radio link at full rate in the measured clock, every body sample written, no overflow."""
+    figures, failures = [], []
+    nominal = RADIO_CLOCK_HZ * (0.999 if plant == "radio" else 1.0)
+    per_subframe = SUBFRAME_BODY_SAMPLES + (1 if plant == "radio" else 0)
+    rates, written = [], []
+    stopped_lines = [line for _, line, _ in trace.stops]
+    for first, second in zip(trace.markers, trace.markers[1:]):
+        if any(first[1] <= line < second[1] for line in stopped_lines):
+            continue
+        clock = (second[2] - first[2]) / ((second[3] - first[3]) * 1e-9)
+        rates.append(clock)
+        written.append(second[4] - first[4])
+        if abs(clock / nominal - 1) > RATE_TOLERANCE:
+            failures.append(f"radio clock {clock / 1e6:.6f} MHz between the markers at lines {first[1]} and "
+                            f"{second[1]}, more than {RATE_TOLERANCE * 1e6:.0f} ppm from {nominal / 1e6:.4f} MHz")
+        if second[4] - first[4] != per_subframe:
+            failures.append(f"{second[4] - first[4]} FIFO writes between the markers at lines {first[1]} and "
+                            f"{second[1]}, not {per_subframe}")
+    if not rates:
+        failures.append("no two subframe markers without a stop between them, so the radio rate was not measured")
+    else:
+        figures.append(f"radio clock over {len(rates)} subframes: {min(rates) / 1e6:.6f} to {max(rates) / 1e6:.6f} MHz, "
+                       f"link {RADIO_BITS_PER_CLOCK * min(rates) / 1e9:.6f} to "
+                       f"{RADIO_BITS_PER_CLOCK * max(rates) / 1e9:.6f} Gb/s")
+        figures.append(f"FIFO writes per measured subframe: {min(written)} to {max(written)}")
+    final = trace.final
+    if final is None:
+        failures.append("the trace has no final counts")
+        return figures, failures
+    if final["overflows"]:
+        failures.append(f"{final['overflows']} FIFO overflows")
+    if final["level_max"] >= FIFO_DEPTH:
+        failures.append(f"FIFO level reached {final['level_max']}")
+    figures.append(f"FIFO: {final['writes']} writes, {final['overflows']} overflows, largest level "
+                   f"{final['level_max']} of {FIFO_DEPTH}")
+    return figures, failures
+
+
+def bodies(trace, summary, plant):
+    """Every body that the model takes in reaches the local stream whole and in order."""
+    figures, failures = [], []
+    expected = [tuple(b) for b in summary["bodies"]]
+    if plant == "bodies":
+        expected = expected[:40] + expected[41:]
+    seen = [(subframe, symbol) for _, subframe, symbol in trace.bodies]
+    # the testbench stops once the last listed symbol is out, so later bodies may be missing
+    if seen[:len(expected)] != expected[:len(seen)] or len(seen) < len(expected) - 3:
+        mismatch = next((i for i, (a, b) in enumerate(zip(seen, expected)) if a != b), min(len(seen), len(expected)))
+        failures.append(f"whole bodies differ from the model at body {mismatch}: "
+                        f"{seen[mismatch:mismatch + 2]} against {expected[mismatch:mismatch + 2]}")
+    allowed = summary["status"]["radio_losses"]
+    if len(trace.partial) > allowed:
+        failures.append(f"{len(trace.partial)} bodies cut short with {allowed} radio losses: {trace.partial[:3]}")
+    if trace.final is None:
+        failures.append("the trace has no final counts")
+        return figures, failures
+    # the body in progress when the run ends counts as well
+    whole = BODY * len(seen) + sum(p[3] for p in trace.partial) + trace.final["open"]
+    if trace.final["taken"] != whole:
+        failures.append(f"{trace.final['taken']} samples on the local stream, but the bodies hold {whole}")
+    figures.append(f"bodies: {len(seen)} whole ({BODY * len(seen)} samples), {len(expected)} from the model, "
+                   f"{len(trace.partial)} cut short {[p[3] for p in trace.partial]}")
+    return figures, failures
+
+
+def baseband(trace, summary, plant):
+    """Link rate over whole subframes of evenly spaced headers."""
+    figures, failures = [], []
+    nominal = BASEBAND_BITS_PER_SECOND * (0.999 if plant == "baseband" else 1.0)
+    times = [t for t, _, _, comparing in trace.headers if comparing]
+    segments, begin = [], 0
+    for i in range(1, len(times) + 1):
+        even = i < len(times) and any(abs((times[i] - times[i - 1]) / LOCAL_NS - p) <= PERIOD_SLACK
+                                      for p in PERIODS)
+        if not even:
+            segments.append((begin, i - 1))
+            begin = i
+    measured = []
+    for first, last in segments:
+        count = (last - first) // SUBFRAME_SYMBOLS * SUBFRAME_SYMBOLS
+        if count == 0:
+            continue
+        rate = count * RE_BITS / ((times[first + count] - times[first]) * 1e-9)
+        measured.append((count // SUBFRAME_SYMBOLS, rate))
+        if abs(rate / nominal - 1) > RATE_TOLERANCE:
+            failures.append(f"baseband link {rate / 1e6:.4f} Mb/s over {count} symbols from header {first}, more "
+                            f"than {RATE_TOLERANCE * 1e6:.0f} ppm from {nominal / 1e6:.4f} Mb/s")
+    if not measured:
+        failures.append("no whole subframe of evenly spaced headers, so the baseband rate was not measured")
+    for subframes, rate in measured:
+        figures.append(f"baseband link over {subframes} subframes: {rate / 1e6:.4f} Mb/s of REs "
+                       f"({RE_BITS // 32} REs per symbol)")
+    return figures, failures
+
+
+def schedule_updates(path, plant=None):
+    updates = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            field = line.split()
+            if not field or field[0] != "U":
+                continue
+            subframe, dmrs, index, user, symbol = (int(v) for v in field[1:6])
+            data = int(field[6], 16) ^ (1 if plant == "dmrs" and number == 100 else 0)
+            updates.setdefault((index, dmrs, user), []).append((symbol, data, subframe))
+    return updates
+
+
+def dmrs(trace, summary, plant, vectors):
+    """Every update from DMRS symbol s equal to the model's and first in force at s + 3."""
+    figures, failures = [], []
+    first_use = FIRST_USE - 1 if plant == "dmrs" else FIRST_USE
+    model = schedule_updates(os.path.join(vectors, "schedule.txt"), plant)
+    if not model:
+        failures.append("the model wrote no schedule update, so the check cannot run")
+        return figures, failures
+
+    # bursts of seven writes for one path
+    bursts = []
+    for clock, path, symbol, data in trace.writes:
+        last = bursts[-1] if bursts else None
+        if last and last["path"] == path and len(last["writes"]) < UPDATE_ENTRIES and \
+                symbol == (last["writes"][-1][1] + 1) % SUBFRAME_SYMBOLS:
+            last["writes"].append((clock, symbol, data))
+        else:
+            bursts.append({"path": path, "writes": [(clock, symbol, data)]})
+
+    starts = trace.body_starts
+    per_path = {}
+    for burst in bursts:
+        per_path.setdefault(burst["path"], []).append(burst)
+    ordered = {}
+    for (index, dmrs_symbol, user), entries in sorted(model.items()):
+        ordered.setdefault(user, []).append((index, dmrs_symbol, entries))
+
+    checked = entries_checked = 0
+    margins, mismatches = [], []
+    for user in sorted(set(ordered) | set(per_path)):
+        expected = ordered.get(user, [])
+        found = per_path.get(user, [])
+        for k in range(max(len(expected), len(found))):
+            if k >= len(found):
+                index, dmrs_symbol, _ = expected[k]
+                failures.append(f"user {user}: no schedule writes for the DMRS of symbol {dmrs_symbol} in "
+                                f"subframe index {index}")
+                continue
+            burst = found[k]
+            first_clock, first_symbol, _ = burst["writes"][0]
+            if k >= len(expected):
+                failures.append(f"user {user}: schedule writes at clock {first_clock} that the model does not make")
+                continue
+            index, dmrs_symbol, entries = expected[k]
+            if len(burst["writes"]) != UPDATE_ENTRIES or first_symbol != (dmrs_symbol + FIRST_USE) % SUBFRAME_SYMBOLS:
+                failures.append(f"user {user}: update {k} writes symbols {[w[1] for w in burst['writes']]}")
+                continue
+            event = [e for e in trace.events if e[0] < first_clock and e[2] == dmrs_symbol]
+            if not event or event[-1][1] != entries[0][2]:
+                failures.append(f"user {user}: update {k} at clock {first_clock} follows no symbol event of "
+                                f"DMRS symbol {dmrs_symbol} in subframe {entries[0][2]}")
+                continue
+            event_clock = event[-1][0]
+            for (clock, symbol, data), (model_symbol, model_data, _) in zip(burst["writes"], entries):
+                if symbol != model_symbol or data != model_data:
+                    mismatches.append(f"user {user}: entry for symbol {symbol} after DMRS {dmrs_symbol} of subframe "
+                                    f"index {index} is {data:022x}, the model's is {model_data:022x}")
+
+            # in force: the entry each body start reads, up to the seventh symbol
+            for offset in range(first_use, FIRST_USE + UPDATE_ENTRIES):
+                symbol = (dmrs_symbol + offset) % SUBFRAME_SYMBOLS
+                body = [b for b in starts if b[0] > event_clock and b[2] == symbol]
+                if not body:
+                    break
+                body_clock = body[0][0]
+                if body_clock - event_clock > offset * max(PERIODS) + PERIOD_SLACK * offset + 1000:
+                    break
+                writes = [w for w in trace.writes if w[0] < body_clock and w[1] == user and w[2] == symbol]
+                wanted = entries[offset - FIRST_USE] if offset >= FIRST_USE else None
+                if wanted is None or not writes or writes[-1][3] != wanted[1] or writes[-1][0] < first_clock:
+                    failures.append(f"user {user}: the update from DMRS symbol {dmrs_symbol} of subframe index "
+                                    f"{index} is not in force at symbol {symbol} (body start at clock {body_clock})")
+                    break
+                entries_checked += 1
+                if offset == FIRST_USE:
+                    margins.append(body_clock - burst["writes"][-1][0])
+            checked += 1
+    if margins:
+        figures.append(f"DMRS updates: {checked} of {sum(len(v) for v in ordered.values())} checked, "
+                       f"{entries_checked} entries in force at s + 3 to s + 9, last write {min(margins)} to "
+                       f"{max(margins)} clocks ({min(margins) * LOCAL_NS / 1000:.1f} to "
+                       f"{max(margins) * LOCAL_NS / 1000:.1f} us) before body sample 0 of s + 3")
+    else:
+        failures.append("no update was seen in force, so the check did not run")
+    return figures, mismatches + failures
+
+
+def lock(trace, summary, plant, settings):
+    """Lock flags of every listed user up within the deadline after allocation and after each relock."""
+    figures, failures = [], []
+    paths = settings.get("lock_paths", [])
+    deadline = int(settings.get("lock_subframes", 10)) * SUBFRAME_SYMBOLS
+    if plant == "lock":
+        deadline = 2 * SUBFRAME_SYMBOLS
+    headers = [(word >> 15 & 1, word >> 8 & 0x1F, word >> 20 & 0xF, word >> 16 & 0xF)
+               for _, word, _, comparing in trace.headers if comparing]
+    if not paths or not headers:
+        failures.append("no users or no headers for the lock check")
+        return figures, failures
+
+    # windows from allocation or relock to the next invalid symbol
+    windows, begin = [], 0
+    for i in range(1, len(headers) + 1):
+        if i == len(headers) or (not headers[i][0] and headers[i - 1][0]):
+            windows.append((begin, i))
+        if i < len(headers) and headers[i][0] and not headers[i - 1][0]:
+            begin = i
+    for begin, end in windows:
+        limit = min(begin + deadline, end)
+        times = []
+        for user in paths:
+            locked_from = None
+            for i in range(begin, end):
+                valid, flags = headers[i][:2]
+                if valid and flags >> user & 1:
+                    if locked_from is None:
+                        locked_from = i
+                elif valid:
+                    locked_from = None
+            if locked_from is None or locked_from >= limit:
+                failures.append(f"user {user} not locked by header {limit} of the window from header {begin} "
+                                f"(subframe {headers[begin][2]} symbol {headers[begin][3]}) to {end}")
+            else:
+                times.append((user, (locked_from - begin) / SUBFRAME_SYMBOLS))
+        if times:
+            figures.append(f"lock from header {begin} (subframe {headers[begin][2]} symbol {headers[begin][3]}): "
+                           + ", ".join(f"user {u} after {t:.2f}" for u, t in times) + " subframes, held to header "
+                           f"{end - 1}, deadline {deadline // SUBFRAME_SYMBOLS} subframes")
+    return figures, failures
+
+
+def run(trace_path, vectors, settings, plant=None):
+    """(check, figures, failures) for every check, failures empty where it passed."""
+    with open(os.path.join(vectors, "summary.json")) as handle:
+        summary = json.load(handle)
+    trace = Trace(trace_path)
+    results = [("radio",) + radio(trace, summary, plant), ("bodies",) + bodies(trace, summary, plant),
+               ("baseband",) + baseband(trace, summary, plant)]
+    if "schedule: loop engine" in summary.get("model", []):
+        results.append(("dmrs",) + dmrs(trace, summary, plant, vectors))
+    else:
+        results.append(("dmrs", [], ["the case has no loop schedule, so no DMRS update can be checked"]))
+    results.append(("lock",) + lock(trace, summary, plant, settings))
+    return results

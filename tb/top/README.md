@@ -83,9 +83,10 @@ and not by a `RESET` line.
 ## Short cases
 
 Every case of the table runs through `scripts/run_case.py` on the design of
-`flow/rtl_files.f` with `make -C tb/top -j5 short`, which took 2 minutes
-53 seconds on a shared machine, vector writing and the build included. The
-time column is the simulation alone. The model writes vectors for every case.
+`flow/rtl_files.f` with `make -C tb/top -j5 short`, which took 4 minutes
+18 seconds on a shared machine for the 19 cases, vector writing included and
+the build already done. The time column is the simulation alone, and the last
+two rows come from that run. The model writes vectors for every case.
 
 | Case | Covers | Result | Time (s) |
 |---|---|---|---|
@@ -106,6 +107,8 @@ time column is the simulation alone. The model writes vectors for every case.
 | tb_reset_loop | loop reset in mid-traffic | passes | 28 |
 | tb_reset_spi | SPI frame cut by CS_N in mid-traffic | passes | 28 |
 | tb_reset_radio | radio PLL unlocked for 40 sample times in mid-traffic | passes | 25 |
+| doppler_lock_3prb | 3-PRB user locking at 2 kHz and 5 kHz/s with the loop engine closing the loop | passes | 111 |
+| tb_user_moved | locked user with a 0.4 µs timing error moved onto partly and wholly new PRBs, loop engine schedule | passes | 69 |
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
@@ -115,6 +118,40 @@ and the SPI and FIFO crossings each add a clock of uncertainty, so from the
 pins it cannot hit one exact clock. The cases one clock before, at and after
 the cutoff need a testbench that sees both the capture clock and the cutoff
 clock, which is the register block's unit testbench.
+
+## Full-length cases
+
+`make -C tb/top -j6 full` (or `make full` from the top) runs the cases below
+outside CI. For a case with a `full_length` section, `run_case.py` asks the
+testbench for a trace of the run (`+trace=FILE`), which
+`scripts/trace_checks.py` reads back after the testbench has passed, and each
+check of the second table fails the run. The trace uses the signals of
+`TRACE_PROBES` in `scripts/run_case.py`, so a design that lacks one of them
+fails to build.
+
+| Case | Contents | Time (s) |
+|---|---|---|
+| full_five_users | 12 subframes, every PRB in use, five tracked users allocated from subframe 0 at -2 to +2 kHz and up to ±5 kHz/s, untracked traffic at 1.8, 0 and -1.8 kHz, radio clock wandering over ±100 ppm, loop engine schedule | 123 |
+| full_radio_loss | the same cell for 18 subframes, radio stopped in the body of symbol 5 of subframe 4 for 3,072 sample times | 183 |
+| doppler_coast | 24 subframes, a locked user at 1.8 kHz and 5 kHz/s without allocation for 1, 2 and 4 subframes and with a stale subframe, bit for bit only | 232 |
+
+The times are the simulation alone, each case running by itself.
+
+| Check | Rule |
+|---|---|
+| radio | between two subframe markers with no stop between them, the design's radio clock within 150 ppm of 122.88 MHz and exactly 28,672 FIFO writes, no FIFO overflow in the whole run |
+| bodies | the whole bodies on the local stream (`smp_index` 0 to 2,047 in order) are the model's, in order, a body is cut short only where the radio was lost, and the samples on the stream add up |
+| baseband | over whole subframes of evenly spaced headers, 2,400 REs of 32 bits per header at 1,075.2 Mb/s within 150 ppm |
+| dmrs | every update of `schedule.txt`, the model's seven entries per user and DMRS symbol s, is written at the NCO schedule port (`sched_we`) after E(s), equals the model's entries, and is the entry that the body start of s + 3 to s + 9 reads |
+| lock | the lock flags of every user in `lock_paths` set in every valid header from at most `lock_subframes` subframes after allocation or relock to the next invalid header |
+
+The latency checks of *Checks* apply to these cases as to every other.
+`make -C tb/top full` also plants one wrong expectation in each check on
+`full_five_users` and passes only if that check alone fails
+(`--plant radio`, `bodies`, `baseband`, `dmrs`, `lock`), and a latency bound of
+17,300 clocks, below the measured 17,363 (`--plant bound`). The plants
+expect a radio clock 0.1 % slow, one body fewer, a link rate 0.1 % slow, an
+update in force at s + 2, and lock within two subframes.
 
 ## Unknown levels
 
