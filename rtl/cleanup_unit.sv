@@ -1,11 +1,10 @@
 // Inter-carrier cleanup beside one FFT unit.
 //
 // During a symbol's body we look its allocation up and build the edge table of
-// the unit's two paths. While the FFT writes the symbol's bins, the tap bins
-// of every edge are summed into four weighted moments, and in the cleanup
-// window the covered REs are corrected in place through port B. The edge
-// table is copied for the summing and once per bank for the window, and the
-// moments are kept per bank.
+// the unit's two paths into that symbol's bank of the edge store. While the
+// FFT writes the symbol's bins, the tap bins of every edge are summed into
+// four weighted moments, and in the cleanup window the covered REs are
+// corrected in place through port B. Edge store and moments are kept per bank.
 module cleanup_unit #(
     parameter int UNIT = 0,
     parameter TAPS_TABLE = "rtl/gen/cleanup_taps.hex",
@@ -73,32 +72,71 @@ module cleanup_unit #(
 
     // A symbol's bins start with its DC bin (k = 600, stream 0), which the FFT
     // sends with the symbol's own last samples, ahead of the next body. We
-    // switch the summing bank and copy the edge table on that bin, because a
-    // switch at the next body sample 0 would add the DC bins to the previous
-    // symbol's moments. The window takes its bank's copy at cln_start.
-    logic frame_start, clear, summing_bank;
-    cleanup_edge_t [3:0] edge_table, summing_edges, window_edges;
-    cleanup_edge_t [1:0][3:0] bank_edges;
+    // switch the summing bank on that bin, because a switch at the next body
+    // sample 0 would add the DC bins to the previous symbol's moments. The
+    // edge lookup of that bin already takes the new bank.
+    logic frame_start, clear, summing_bank, lookup_bank;
 
     assign frame_start = bin_valid && bin_k == 11'd600 && bin_stream == 2'd0;
+    assign lookup_bank = frame_start ? !symbol_bank : summing_bank;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
             clear <= 1'b0;
             summing_bank <= 1'b0;
-            summing_edges <= '0;
-            bank_edges <= '0;
         end else begin
             clear <= frame_start;
-            if (frame_start) begin
+            if (frame_start)
                 summing_bank <= !symbol_bank;
-                summing_edges <= edge_table;
-                bank_edges[!symbol_bank] <= edge_table;
-            end
         end
     end
 
-    assign window_edges = bank_edges[cln_bank[UNIT]];
+    // Edge store. The builder writes a symbol's bank during its body, after
+    // the summing of the symbol two before has left it, and the valid bits
+    // are flip-flops, so a reset empties every bank. The window's part of the
+    // table is kept in three slots, because the window of a symbol still runs
+    // when the builder writes the same bank for the symbol two after it. A
+    // bank points to slot 3, which stays empty, until its first build.
+    logic entry_write, build_bank;
+    logic [1:0] entry_edge, build_slot, next_slot;
+    logic [1:0][1:0] bank_slot;
+    cleanup_edge_t entry;
+    logic [7:0] store_valid;
+
+    (* ram_style = "distributed" *)
+    logic [18:0] lower_store [4];
+    (* ram_style = "distributed" *)
+    logic [18:0] upper_store [4];
+    (* ram_style = "distributed" *)
+    logic [$bits(cleanup_edge_t)-1:0] window_store [16];
+
+    initial
+        for (int i = 0; i < 16; i++)
+            window_store[i] = '0;
+
+    assign next_slot = build_slot == 2'd2 ? 2'd0 : build_slot + 2'd1;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            build_slot <= 2'd2;
+            bank_slot <= {2'd3, 2'd3};
+        end else if (capture) begin
+            build_slot <= next_slot;
+            bank_slot[!symbol_bank] <= next_slot;
+        end
+        if (capture)
+            build_bank <= !symbol_bank;
+        if (rst)
+            store_valid <= '0;
+        else if (entry_write)
+            store_valid[{build_bank, entry_edge}] <= entry.valid;
+        if (entry_write && !entry_edge[0])
+            lower_store[{build_bank, entry_edge[1]}] <= {entry.boundary, entry.width};
+        if (entry_write && entry_edge[0])
+            upper_store[{build_bank, entry_edge[1]}] <= {entry.boundary, entry.width};
+        if (entry_write)
+            window_store[{build_slot, entry_edge}] <= entry;
+    end
 
     cleanup_edges #(
         .UNIT(UNIT)
@@ -111,11 +149,30 @@ module cleanup_unit #(
         .alloc_prb_count(alloc_prb_count),
         .path_freq(path_freq),
         .untracked_offset(untracked_offset),
-        .edge_table(edge_table)
+        .entry_write(entry_write),
+        .entry_edge(entry_edge),
+        .entry(entry)
     );
 
+    // edges of the path of the bin on the bus
+    cleanup_edge_t bin_lower, bin_upper;
+    logic [1:0] lookup_address;
+    logic [18:0] lower_word, upper_word;
+
+    assign lookup_address = {lookup_bank, bin_stream[1]};
+    assign lower_word = lower_store[lookup_address];
+    assign upper_word = upper_store[lookup_address];
+    assign bin_lower = {store_valid[{lookup_address, 1'b0}], lower_word[18:8], lower_word[7:0], 24'd0};
+    assign bin_upper = {store_valid[{lookup_address, 1'b1}], upper_word[18:8], upper_word[7:0], 24'd0};
+
+    // edges of the window
+    logic [3:0] window_address;
+    cleanup_edge_t window_entry;
+
+    assign window_entry = window_store[window_address];
+
     // moments
-    logic read_bank;
+    logic read_enable, read_bank;
     logic [3:0] read_index;
     logic [3:0][35:0] read_moment;
 
@@ -126,12 +183,14 @@ module cleanup_unit #(
         .rst(rst),
         .clear(clear),
         .bank(summing_bank),
-        .edges(summing_edges),
         .bin_valid(bin_valid),
         .bin_stream(bin_stream),
         .bin_k(bin_k),
         .bin_re(bin_re),
         .bin_im(bin_im),
+        .bin_lower(bin_lower),
+        .bin_upper(bin_upper),
+        .read_enable(read_enable),
         .read_bank(read_bank),
         .read_index(read_index),
         .read_moment(read_moment)
@@ -146,7 +205,10 @@ module cleanup_unit #(
         .rst(rst),
         .start(cln_start && cln_ok[UNIT]),
         .bank(cln_bank[UNIT]),
-        .edge_table(window_edges),
+        .slot(bank_slot[cln_bank[UNIT]]),
+        .edge_address(window_address),
+        .edge_entry(window_entry),
+        .read_enable(read_enable),
         .read_bank(read_bank),
         .read_index(read_index),
         .read_moment(read_moment),

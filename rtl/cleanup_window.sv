@@ -1,6 +1,6 @@
 // Cleanup window of one unit: core, components and the span pass on port B.
 //
-// At cln_start we copy the bank's edge table and then run three steps on
+// At cln_start we take the edge slot of the bank and run three steps on
 // four shared multipliers. The core step interpolates the 16 core words of
 // every edge in offset, the component step turns the moments into H, and the
 // span pass reads every covered RE, subtracts the leakage of each edge that
@@ -16,8 +16,11 @@ module cleanup_window #(
 
     input  logic                                 start,
     input  logic                                 bank,
-    input  cleanup_pkg::cleanup_edge_t [3:0]     edge_table,
+    input  logic [1:0]                           slot,
+    output logic [3:0]                           edge_address,
+    input  cleanup_pkg::cleanup_edge_t           edge_entry,
 
+    output logic                                 read_enable,
     output logic                                 read_bank,
     output logic [3:0]                           read_index,
     input  logic [3:0][35:0]                     read_moment,
@@ -38,12 +41,18 @@ module cleanup_window #(
     step_t step;
     logic [6:0] count;
     logic active;
-    cleanup_edge_t edges [4];
     logic window_bank;
 
-    // Edges are read through these selects, because Icarus cannot take a
-    // field of an array element under a variable index.
-    cleanup_edge_t lower_edge, upper_edge, core_edge;
+    // The edge read is registered, so its address runs a clock ahead: the
+    // next element's edge in the core step, and in the setup the lower edge
+    // on its first clock and the upper one on its second.
+    logic [1:0] window_slot, read_edge;
+    cleanup_edge_t edge_read;
+
+    assign edge_address = {step == IDLE ? slot : window_slot, read_edge};
+
+    always_ff @(posedge clk)
+        edge_read <= edge_entry;
 
     // Span pass state. The RE at k is in the lower span (lower_hit), the
     // upper span (upper_hit) or both, and the depths follow k in both edges.
@@ -51,6 +60,7 @@ module cleanup_window #(
     // second, so no comparison feeds the RE step directly.
     logic [1:0] pass;
     logic phase, second;
+    logic [1:0] setup_step;
     logic [10:0] k, k_next;
     logic lower_on, upper_on, lower_hit, upper_hit;
     logic [10:0] lower_boundary, lower_last, upper_boundary, upper_first;
@@ -63,8 +73,20 @@ module cleanup_window #(
     assign use_upper = second || !lower_hit;
     assign re_done = second || !(lower_hit && upper_hit);
     assign pass_done = !next_lower && !next_jump && !next_upper;
-    assign lower_edge = edges[{pass[1], 1'b0}];
-    assign upper_edge = edges[{pass[1], 1'b1}];
+
+    // first word of a bank and stream in the bin buffer, 1,200 words a stream
+    function automatic logic [13:0] stream_base(input logic [2:0] stream);
+        case (stream)
+            3'd0: return 14'd0;
+            3'd1: return 14'd1200;
+            3'd2: return 14'd2400;
+            3'd3: return 14'd3600;
+            3'd4: return 14'd4800;
+            3'd5: return 14'd6000;
+            3'd6: return 14'd7200;
+            default: return 14'd8400;
+        endcase
+    endfunction
 
     // pipeline occupancy, for the drain and cln_busy
     logic [6:0] core_stage, component_stage, span_stage;
@@ -82,8 +104,7 @@ module cleanup_window #(
                         active <= 1'b1;
                         count <= '0;
                         window_bank <= bank;
-                        for (int e = 0; e < 4; e++)
-                            edges[e] <= edge_table[e];
+                        window_slot <= slot;
                     end
 
                 CORE: begin
@@ -100,22 +121,26 @@ module cleanup_window #(
                         step <= SETUP;
                         pass <= 2'd0;
                         phase <= 1'b0;
+                        setup_step <= 2'd0;
                     end
                 end
 
+                // Lower edge, upper edge, then the first RE of the pass. The
+                // step takes four clocks, an even number, so that the reads of
+                // the pass keep clear of the writes still due from the last.
                 SETUP: begin
-                    phase <= !phase;
-                    if (!phase) begin
-                        lower_on <= lower_edge.valid && lower_edge.span != 7'd0;
-                        upper_on <= upper_edge.valid && upper_edge.span != 7'd0;
-                        lower_boundary <= lower_edge.boundary;
-                        lower_last <= lower_edge.boundary + 11'(lower_edge.span) - 11'd1;
-                        upper_boundary <= upper_edge.boundary;
-                        upper_first <= upper_edge.boundary - 11'(upper_edge.span) + 11'd1;
-                        upper_top <= 11'(upper_edge.span) - 11'd1;
-                        base <= (window_bank ? 14'd4800 : 14'd0) + (14'(pass) <<< 10) + (14'(pass) <<< 7)
-                                + (14'(pass) <<< 5) + (14'(pass) <<< 4);
-                    end else begin
+                    setup_step <= setup_step + 2'd1;
+                    if (setup_step == 2'd1) begin
+                        lower_on <= edge_read.valid && edge_read.span != 7'd0;
+                        lower_boundary <= edge_read.boundary;
+                        lower_last <= edge_read.boundary + 11'(edge_read.span) - 11'd1;
+                        base <= stream_base({window_bank, pass});
+                    end else if (setup_step == 2'd2) begin
+                        upper_on <= edge_read.valid && edge_read.span != 7'd0;
+                        upper_boundary <= edge_read.boundary;
+                        upper_first <= edge_read.boundary - 11'(edge_read.span) + 11'd1;
+                        upper_top <= 11'(edge_read.span) - 11'd1;
+                    end else if (setup_step == 2'd3) begin
                         second <= 1'b0;
                         k <= lower_on ? lower_boundary : upper_first;
                         lower_hit <= lower_on;
@@ -202,12 +227,12 @@ module cleanup_window #(
     // behind their outputs does not fit the period. We give every block RAM
     // its own memory, loaded with the whole image and read with fixed upper
     // address bits, so its data is registered before the select. Synthesis
-    // keeps only the 1,024 words that each memory can reach.
+    // keeps only the 1,024 words that each memory can reach. A block that
+    // does not hold the word has its output reset, so the select is an OR.
     logic [11:0] core_address, core_address_high;
-    logic [1:0] core_select_low, core_select_high, core_select_low_q, core_select_high_q;
     logic signed [17:0] core_low_q, core_high_q;
 
-    assign core_address_high = core_address + 12'd16;
+    assign core_address_high = {edge_read.core_row + 8'd1, core_address[3:0]};
 
     for (genvar b = 0; b < 3; b++) begin : core_block
         (* ram_style = "block" *)
@@ -217,24 +242,21 @@ module cleanup_window #(
         initial $readmemh(CORE_TABLE, core_rom);
 
         always_ff @(posedge clk) begin
-            low <= core_rom[{2'(b), core_address[9:0]}];
-            high <= core_rom[{2'(b), core_address_high[9:0]}];
+            if (core_address[11:10] != 2'(b))
+                low <= '0;
+            else
+                low <= core_rom[{2'(b), core_address[9:0]}];
+            if (core_address_high[11:10] != 2'(b))
+                high <= '0;
+            else
+                high <= core_rom[{2'(b), core_address_high[9:0]}];
             low_q <= low;
             high_q <= high;
         end
     end
 
-    always_ff @(posedge clk) begin
-        core_select_low <= core_address[11:10];
-        core_select_high <= core_address_high[11:10];
-        core_select_low_q <= core_select_low;
-        core_select_high_q <= core_select_high;
-    end
-
-    assign core_low_q = core_select_low_q == 2'd0 ? core_block[0].low_q
-                      : core_select_low_q == 2'd1 ? core_block[1].low_q : core_block[2].low_q;
-    assign core_high_q = core_select_high_q == 2'd0 ? core_block[0].high_q
-                       : core_select_high_q == 2'd1 ? core_block[1].high_q : core_block[2].high_q;
+    assign core_low_q = core_block[0].low_q | core_block[1].low_q | core_block[2].low_q;
+    assign core_high_q = core_block[0].high_q | core_block[1].high_q | core_block[2].high_q;
 
     // issue signals of each step
     logic core_issue, component_issue, span_issue;
@@ -242,15 +264,24 @@ module cleanup_window #(
     logic [6:0] depth;
 
     assign element = count[5:0];
+    assign read_edge = step == SETUP ? {pass[1], setup_step[0]} : step == CORE ? 2'(count[5:4] + 2'(count[3:0] == 4'd15)) : 2'd0;
     assign core_issue = step == CORE && count < 7'd64;
     assign component_issue = step == COMPONENTS && count < 7'd64;
     assign span_issue = step == SPAN;
 
     // element {edge, p, q} of the core, element {edge, antenna, p, half} of H
-    assign core_edge = edges[element[5:4]];
-    assign core_address = core_edge.core_base + 12'(element[3:0]);
+    assign core_address = {edge_read.core_row, element[3:0]};
     assign read_bank = window_bank;
-    assign read_index = {element[5:3], element[0]};
+
+    // The moment read goes out a clock after the issue, so that G reaches the
+    // operands without a register of its own.
+    always_ff @(posedge clk) begin
+        if (rst)
+            read_enable <= 1'b0;
+        else
+            read_enable <= component_issue;
+        read_index <= {element[5:3], element[0]};
+    end
 
     assign depth = 7'(use_upper ? upper_depth : lower_depth);
     assign span_address_a = phase ? 9'd192 + 9'(depth) : 9'(depth);
@@ -263,7 +294,7 @@ module cleanup_window #(
     logic [3:0] span_h_index, span_h_index_q;
     logic span_first [1:5];
     logic span_last [1:7];
-    logic [13:0] span_address [1:7];
+    logic [13:0] span_address;
     logic span_read [1:4];
 
     always_ff @(posedge clk) begin
@@ -285,24 +316,22 @@ module cleanup_window #(
             span_read[4] <= span_read[3];
         end
         core_element[1] <= element;
-        core_fraction <= core_edge.fraction;
+        core_fraction <= edge_read.fraction;
         core_fraction_q <= core_fraction;
         component_element[1] <= element;
         span_h_index <= {pass[1], use_upper, pass[0], phase};
         span_h_index_q <= span_h_index;
         span_first[1] <= !phase && !second;
         span_last[1] <= phase && re_done;
-        span_address[1] <= base + 14'(k);
+        span_address <= base + 14'(k);
         for (int s = 2; s <= 5; s++)
             core_element[s] <= core_element[s-1];
         for (int s = 2; s <= 7; s++)
             component_element[s] <= component_element[s-1];
         for (int s = 2; s <= 5; s++)
             span_first[s] <= span_first[s-1];
-        for (int s = 2; s <= 7; s++) begin
+        for (int s = 2; s <= 7; s++)
             span_last[s] <= span_last[s-1];
-            span_address[s] <= span_address[s-1];
-        end
     end
 
     // core memories, one per q parity, word {edge, p, q[1]}
@@ -326,12 +355,13 @@ module cleanup_window #(
     // Moments to G. The moment sums already hold the rounding constant.
     logic signed [17:0] moment_g [4];
 
-    always_ff @(posedge clk)
-        for (int i = 0; i < 4; i++)
-            moment_g[i] <= saturate(39'($signed(read_moment[i])) >>> 11);
+    for (genvar i = 0; i < 4; i++) begin : moment_to_g
+        assign moment_g[i] = saturate(39'($signed(read_moment[i])) >>> 11);
+    end
 
-    // shared multipliers
-    logic signed [17:0] operand_a [4];
+    // Shared multipliers. Multipliers i and i + 2 take the same operand A,
+    // and the core step uses products 0 and 1 only.
+    logic signed [17:0] operand_a [2];
     logic signed [17:0] operand_b [4];
     logic signed [35:0] product [4];
     logic [4:0] core_word;
@@ -349,22 +379,16 @@ module cleanup_window #(
             operand_b[0] <= moment_g[0];
             operand_a[1] <= core_odd[core_word];
             operand_b[1] <= moment_g[2];
-            operand_a[2] <= core_even[core_word];
-            operand_b[2] <= moment_g[1];
-            operand_a[3] <= core_odd[core_word];
-            operand_b[3] <= moment_g[3];
         end else begin
             operand_a[0] <= span_a_q;
             operand_b[0] <= h_even_re[span_h_index_q];
             operand_a[1] <= span_b_q;
             operand_b[1] <= h_odd_re[span_h_index_q];
-            operand_a[2] <= span_a_q;
-            operand_b[2] <= h_even_im[span_h_index_q];
-            operand_a[3] <= span_b_q;
-            operand_b[3] <= h_odd_im[span_h_index_q];
         end
+        operand_b[2] <= component_stage[2] ? moment_g[1] : h_even_im[span_h_index_q];
+        operand_b[3] <= component_stage[2] ? moment_g[3] : h_odd_im[span_h_index_q];
         for (int i = 0; i < 4; i++)
-            product[i] <= operand_a[i] * operand_b[i];
+            product[i] <= operand_a[i % 2] * operand_b[i];
     end
 
     // core interpolation
@@ -384,57 +408,71 @@ module cleanup_window #(
         end
     end
 
-    // Components. The rounding constant goes into the first half's sum, to
-    // keep an adder off the path into the component memories.
+    // Pair sums of the products and their running sum, shared by the
+    // component step and the span pass. A component sum covers the two halves
+    // of an element and starts at 2^15, the rounding constant of H. A leakage
+    // sum covers one RE and starts at 2^17, the rounding constant of L, and
+    // stays well inside 38 bits.
     logic signed [36:0] pair_re, pair_im;
-    logic signed [37:0] held_re, held_im, total_re, total_im;
+    logic signed [37:0] sum_re, sum_im, sum_origin;
+    logic sum_start;
+
+    assign sum_start = component_stage[5] ? !component_element[6][0] : span_first[5];
+    assign sum_origin = component_stage[5] ? 38'sd32768 : 38'sd131072;
 
     always_ff @(posedge clk) begin
         pair_re <= 37'(product[0]) + 37'(product[1]);
         pair_im <= 37'(product[2]) + 37'(product[3]);
-        if (component_stage[5]) begin
-            held_re <= 38'(pair_re) + 38'sd32768;
-            held_im <= 38'(pair_im) + 38'sd32768;
-            total_re <= held_re + 38'(pair_re);
-            total_im <= held_im + 38'(pair_im);
-        end
-        if (component_stage[6] && component_element[7][0]) begin
-            if (component_element[7][1]) begin
-                h_odd_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_re >>> 16));
-                h_odd_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_im >>> 16));
-            end else begin
-                h_even_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_re >>> 16));
-                h_even_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(total_im >>> 16));
-            end
+        if (component_stage[5] || span_stage[4]) begin
+            sum_re <= (sum_start ? sum_origin : sum_re) + 38'(pair_re);
+            sum_im <= (sum_start ? sum_origin : sum_im) + 38'(pair_im);
         end
     end
 
+    // components
+    always_ff @(posedge clk)
+        if (component_stage[6] && component_element[7][0]) begin
+            if (component_element[7][1]) begin
+                h_odd_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_re >>> 16));
+                h_odd_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_im >>> 16));
+            end else begin
+                h_even_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_re >>> 16));
+                h_even_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_im >>> 16));
+            end
+        end
+
     // span pass: leakage, read data and write back
-    logic signed [37:0] leak_re, leak_im;
     logic signed [20:0] loss_re, loss_im;
     logic [35:0] read_queue [4];
     logic [1:0] queue_write, queue_read;
+    logic [2:0] address_write, address_read;
+
+    // Write addresses wait in a queue of their own from the read on, since
+    // every RE is read and written once and in order.
+    logic [13:0] address_queue [8];
     logic signed [17:0] old_re, old_im;
 
     assign old_re = read_queue[queue_read][35:18];
     assign old_im = read_queue[queue_read][17:0];
 
     always_ff @(posedge clk) begin
-        if (span_stage[4]) begin
-            leak_re <= (span_first[5] ? 38'sd0 : leak_re) + 38'(pair_re);
-            leak_im <= (span_first[5] ? 38'sd0 : leak_im) + 38'(pair_im);
-        end
-        loss_re <= 21'((39'(leak_re) + 39'sd131072) >>> 18);
-        loss_im <= 21'((39'(leak_im) + 39'sd131072) >>> 18);
+        loss_re <= 21'(sum_re >>> 18);
+        loss_im <= 21'(sum_im >>> 18);
 
         if (span_read[4])
             read_queue[queue_write] <= bufb_rdata;
+        if (span_read[1])
+            address_queue[address_write] <= span_address;
         if (rst || step == IDLE) begin
             queue_write <= '0;
             queue_read <= '0;
+            address_write <= '0;
+            address_read <= '0;
         end else begin
             queue_write <= queue_write + 2'(span_read[4]);
             queue_read <= queue_read + 2'(span_stage[6] && span_last[7]);
+            address_write <= address_write + 3'(span_read[1]);
+            address_read <= address_read + 3'(span_stage[6] && span_last[7]);
         end
     end
 
@@ -448,10 +486,10 @@ module cleanup_window #(
             cln_busy <= active;
         end
         if (span_stage[6] && span_last[7]) begin
-            bufb_addr <= span_address[7];
+            bufb_addr <= address_queue[address_read];
             bufb_wdata <= {saturate(39'(22'(old_re) - 22'(loss_re))), saturate(39'(22'(old_im) - 22'(loss_im)))};
         end else if (span_read[1]) begin
-            bufb_addr <= span_address[1];
+            bufb_addr <= span_address;
         end
     end
 

@@ -265,13 +265,16 @@ Step                                     Worst case            Clocks
 core interpolation, 16 per edge          4 edges               0 to 31
 moments final                                                  by 32
 H, 32 products per edge and antenna      8 edge-antennas       32 to 95
-span pass: read, sum, subtract, write    1,536 clocks          96 to 1,631
-pipeline drain, last write                                     by 1,663
-margin to the end of the window                                256
+span pass: read, sum, subtract, write    1,536 clocks          from 96
+last write, worst testbench symbol       ``untracked_worst``   1,703
+margin to the end of the window                                215
 =======================================  ====================  ============
 
 The span pass goes path by path of the unit, antenna 0 then antenna 1, and
-through each user's covered REs in increasing subcarrier order. Each RE is
+through each user's covered REs in increasing subcarrier order. Each
+user-antenna pass starts with four setup clocks (lower edge, upper edge, first
+RE), an even number so that its reads keep clear of the writes still due from
+the pass before. Each RE is
 read once from port B, gets the leakage of every edge that covers it, and is
 written once. One RE-edge pair takes four products of two parts, which is two
 clocks on four multipliers, and one RE takes a read and a write, which is two

@@ -120,3 +120,84 @@ The multipliers match the estimate. The block RAMs are the five that the cleanup
 - The logs contain no hold analysis, so hold is left to the top-level runs.
 - Out of context, no path from or to the unit's ports is timed. The bin bus, port B, the allocation lookup and `cln_bank` are timed only at the top level.
 - The split core table relies on Yosys trimming each memory to the words it can reach. The block RAM count and the decoded INITVAL words of unit 0 show that it did, but no check in the flow watches for it.
+
+## Area reduction
+
+At commit 3a71de3 a unit synthesized on its own to 4,327 LUT4 and 3,746 flip-flops (unit 0), against 2,500 LUTs in the requirements' table. Most of that was implementation overhead. The edge table was held in flip-flops six times over (the builder's result registers, `edge_table`, the summing copy, two bank copies and the window's copy), the builder repeated its finishing arithmetic for each of the four edges and tested all five users on every PRB, and several pipelines carried values that a memory already held. We removed that overhead and kept the ports, the fixed latency, the cleanup window, the block RAMs and the multipliers. Every output is bit for bit what it was.
+
+The changes, by submodule:
+
+- Edge builder. We build the four edges one after another on one datapath. For each edge a walk starts at the PRB beyond the edge and tests the users one at a time until it finds the owner, and it stops after 17 PRBs, because any run of 17 or more gives the same class and width. The untracked frequency is formed by shift and add, one multiplier bit a clock, in 18 bits. The builder needs at most 1,137 clocks after the capture.
+- Edge store. The builder writes every entry into LUT RAM, once for the tap match (per bank, lower and upper edges apart) and once for the window. The window's part is kept in three slots, because the window of symbol s still runs when the builder writes the bank of symbol s + 2. The valid bits of the tap match are flip-flops that a reset clears, and a bank points to slot 3, which stays empty, until its first build. The tap match now tests the bin's distance from the boundary against the width, so the entry no longer holds the two tap limits.
+- Moments. The summing and the window share one read port per moment memory and the register behind it. The window reads from clock 70 of its window on, after the last tap bin of its symbol and the DC bins of the next symbol, and a simulation check stops the run if a window read ever meets a tap bin. An empty word now reads as 1,024, which gives G = 0 as zero did. The filled bit is looked up a clock earlier, so the start value comes from the synchronous set and reset of the sum register. The bin's parts are read from the queue a second time as multiplier operands instead of passing through three registers, the queue is written straight from the match, and the floored products go into the sums without a register of their own.
+- Window. The component sums and the leakage sums share one accumulator, which starts at the rounding constant of H or of L, so the rounding adders of L are gone. Multipliers i and i + 2 share operand A. A core block RAM that does not hold the word resets its output, so the select of the three blocks is an OR. Write addresses of the span pass wait in a LUT-RAM queue from the read on instead of a seven-stage delay line, and G goes into the operands without a register of its own, with the moment read a clock later. The setup of a pass reads its two edges on separate clocks and takes four clocks, an even number, so that the reads of the pass keep clear of the writes still due from the pass before.
+
+The four-clock setup moves the last write of the worst symbol (`untracked_worst`) from window clock 1,695 to 1,703 of 1,919, as the unit testbench's window check reports:
+
+```
+symbol 4 unit 0: 768 writes, last at window clock 1703 of 1919
+```
+
+The first place and route of the new builder reached 140.61 MHz. Its worst path ran from the candidate user through the owner compare, the end-of-walk decision and the next state into the reset of `finish_step`. We split the walk into registered steps (select the candidate's range, test it, pick the owner, decide), since the builder has clocks to spare. Three more paths then came up one after another. They were the frequency select and rounding in front of `minuend` (153.33 MHz), the select of the candidate's first PRB and count in front of the range test (146.61 MHz), and the edge store read that fed the core address and the new output reset of the core block RAMs (148.99 MHz). The frequency is now selected a clock before it is rounded, the candidate's range is registered before the test, and the window registers its edge read, with the address running a clock ahead. These runs were made on the working copy with the options of the `ooc` target, and the first one through the target with `RTL=` and `BUILD=`.
+
+The final runs report
+
+```
+Info: Max frequency for clock 'local_clk': 170.27 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock 'local_clk': 169.78 MHz (PASS at 163.00 MHz)
+```
+
+for unit 0 on seeds 1 and 2. On all four final runs the worst path goes from a multiplier operand through the MULT18X18D into its product register (3.46 ns of logic).
+
+### Commands
+
+The flat counts come from Yosys alone, with the synthesis commands of the `ooc` target, and
+
+```
+python3 scripts/utilisation.py <unit json> --top cleanup_unit --depth 1
+```
+
+The place and route runs of the new sources were made with
+
+```
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=1
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=2
+make -C tb/unit/cleanup ooc UNIT=2 OOC_SEED=1
+make -C tb/unit/cleanup ooc UNIT=2 OOC_SEED=2
+```
+
+and those of commit 3a71de3 with the same target, that commit's five sources in `RTL=` and a separate `BUILD=` folder. The unit testbench was run with `make -C tb/unit/cleanup test`, `make -C tb/unit/cleanup test SEED=2`, `make -C tb/unit/cleanup selftest` and `make -C tb/unit/cleanup lint`.
+
+### Results
+
+LUT4 columns are the flat count of `scripts/utilisation.py`, which counts a CCU2C and a DPR16X4 as two LUT4 each. The nextpnr column is its "Total LUT4s" line. Fmax is after routing, from the `ooc` target. The rows of commit 3a71de3 were run again and repeat the figures of the "current" rows above.
+
+| Sources | Unit | LUT4 logic | LUT4 carry | LUT4 RAM | LUT4 total | Flip-flops | DP16KD | MULT18X18D | nextpnr LUT4s | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| commit 3a71de3 | 0 | 2,407 | 1,538 | 382 | 4,327 | 3,746 | 5 | 8 | 5,091 | 166.47 MHz | 163.29 MHz |
+| commit 3a71de3 | 2 | 1,996 | 1,324 | 382 | 3,702 | 3,168 | 5 | 8 | 4,466 | 167.50 MHz | 168.75 MHz |
+| area reduction | 0 | 1,373 | 750 | 316 | 2,439 | 2,056 | 5 | 8 | 3,071 | 170.27 MHz | 169.78 MHz |
+| area reduction | 2 | 1,386 | 750 | 316 | 2,452 | 2,056 | 5 | 8 | 3,084 | 168.52 MHz | 171.35 MHz |
+
+By submodule, for unit 0 (the edge store is counted with the top level):
+
+| Group | LUT4 before | LUT4 after | Flip-flops before | Flip-flops after |
+|---|---|---|---|---|
+| window | 1,626 | 1,201 | 1,402 | 999 |
+| edges | 1,486 | 473 | 993 | 396 |
+| moments | 1,166 | 598 | 960 | 636 |
+| top level | 49 | 167 | 391 | 25 |
+
+The unit testbench passes bit for bit on the vectors of seeds 1 and 2, `selftest` catches both planted errors, and `make lint` is clean. A full `verilator --lint-only -Wall` on the five sources gives five unused-signal warnings, against seven at commit 3a71de3, and no other kind. The testbench also passes in Icarus (`iverilog -g2012`, four-state). The new read check of the moment memories was seen to stop the run on a copy of the window whose core step had been cut to two clocks:
+
+```
+%Error: cleanup_moments.sv:257: Assertion failed in cleanup_tb.unit[0].dut.moments: cleanup_moments: window read meets a tap bin
+```
+
+### Not checked
+
+- Unit 1 was not run, as before. Hold is left to the top-level runs.
+- The whole design was neither synthesized nor simulated with these sources, so the top-level testbench, the netlist smoke test and the four-state run of the whole design are still to be run.
+- The shared moment read port relies on the fixed timing of the window against the bin bus. If a window read ever met a tap bin, summing would win and the window would get a wrong moment. Only the simulation check watches for this.
+- The builder now writes a symbol's edge table into its bank during the body, where the old unit copied it at the DC bin. The two give the same table whenever the builds and the DC bins alternate, which is every case of the unit testbench. A reset or a lost symbol between a build and its DC bin was not simulated.
+- The LUT4 figure of unit 2 is 48 under the requirements' 2,500, and Yosys and ABC move it by a few tens from one small source change to the next.
