@@ -64,7 +64,8 @@ pack: synth
 SEED      ?= 1
 PLACER    ?= static
 FLOORPLAN ?= bands
-PNR_DIR    = $(BUILD)/pnr/seed$(SEED)
+PNR_DIR   ?= $(BUILD)/pnr/seed$(SEED)
+PNR_OPTIONS ?=
 PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/$(TOP).config
 PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
 
@@ -73,7 +74,7 @@ PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
 # check_timing.py. A crashed or stopped run writes no report, and the stage
 # clears the old outputs first, so it never leaves an earlier report behind.
 PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
-        --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) \
+        --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) $(PNR_OPTIONS) \
         --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
         --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q; \
         echo $$? > $(PNR_DIR)/nextpnr.exit

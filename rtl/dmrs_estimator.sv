@@ -61,11 +61,10 @@ module dmrs_estimator #(
         return tag[3:0] == 4'd3 || tag[3:0] == 4'd10;
     endfunction
 
-    // bin bus input register
-    logic               in_valid, in_done, in_done_ok;
-    logic [1:0]         in_stream;
-    logic [10:0]        in_k, in_tag, in_done_tag;
-    logic signed [17:0] in_re, in_im;
+    // bin bus input register, the values aside
+    logic        in_valid, in_done, in_done_ok;
+    logic [1:0]  in_stream;
+    logic [10:0] in_k, in_tag, in_done_tag;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -77,8 +76,6 @@ module dmrs_estimator #(
         end
         in_stream   <= bin_stream;
         in_k        <= bin_k;
-        in_re       <= bin_re;
-        in_im       <= bin_im;
         in_tag      <= bin_tag;
         in_done_ok  <= bin_done_ok;
         in_done_tag <= bin_done_tag;
@@ -126,6 +123,12 @@ module dmrs_estimator #(
     logic       trigger_slot_second;
     logic [10:0] trigger_tag;
 
+    // A done lookup waits while the builder copies the phase codes, so the
+    // lookup port keeps the trigger's slot.
+    logic       builder_copying, lookup_hold;
+
+    assign lookup_hold = trigger_lookup_1 || trigger_lookup_2 || builder_copying;
+
     always_ff @(posedge local_clk) begin
         if (rst) begin
             alloc_slot       <= '0;
@@ -155,10 +158,8 @@ module dmrs_estimator #(
     logic [1:0][4:0]  user_group;
     logic [1:0]       user_sequence;
     logic [1:0][3:0]  user_shift;
-    logic [1:0][47:0] user_codes;
+    logic [1:0][1:0][47:0] user_codes;
 
-    logic [1:0][6:0]  lookup_first, lookup_count;
-    logic [1:0]       lookup_tracked, lookup_new;
 
     for (genvar p = 0; p < 2; p++) begin : g_user
         if (p < PATHS) begin : g_present
@@ -174,14 +175,15 @@ module dmrs_estimator #(
             assign user_group[p]    = alloc_group[USER][trigger_slot_second];
             assign user_sequence[p] = alloc_sequence[USER][trigger_slot_second];
             assign user_shift[p]    = alloc_cyclic_shift[USER][trigger_slot_second];
-            assign user_codes[p]    = alloc_phases[USER][trigger_slot_second];
+            assign user_codes[p]    = alloc_phases[USER];
 
+            // The done lookup is part of the finish pass, so the held words
+            // can take it directly.
             always_ff @(posedge local_clk)
                 if (done_lookup_2) begin
-                    lookup_tracked[p] <= alloc_tracked[USER];
-                    lookup_new[p]     <= alloc_new[USER];
-                    lookup_first[p]   <= alloc_first_prb[USER];
-                    lookup_count[p]   <= alloc_prb_count[USER];
+                    mb_user_flags[p] <= {alloc_tracked[USER], alloc_new[USER]};
+                    mb_first_prb[p]  <= alloc_first_prb[USER];
+                    mb_prb_count[p]  <= alloc_prb_count[USER];
                 end
         end else begin : g_absent
             assign user_active[p]    = 1'b0;
@@ -194,10 +196,9 @@ module dmrs_estimator #(
             // a procedural driver, as for the path that exists, because
             // Icarus refuses a continuous one on part of the same vector
             always_ff @(posedge local_clk) begin
-                lookup_tracked[p] <= 1'b0;
-                lookup_new[p]     <= 1'b0;
-                lookup_first[p]   <= '0;
-                lookup_count[p]   <= '0;
+                mb_user_flags[p] <= '0;
+                mb_first_prb[p]  <= '0;
+                mb_prb_count[p]  <= '0;
             end
         end
     end
@@ -211,8 +212,7 @@ module dmrs_estimator #(
     logic        finish_busy;
 
     logic [1:0]       collect_active;
-    logic [1:0][10:0] collect_start, collect_end;
-    logic [1:0][6:0]  collect_first, collect_count;
+    logic [1:0][6:0]  collect_first, collect_count, collect_last;
     logic [1:0]       held_active;
     logic [1:0][6:0]  held_first, held_count;
 
@@ -242,11 +242,8 @@ module dmrs_estimator #(
                 collect_active <= held_active;
                 collect_first  <= held_first;
                 collect_count  <= held_count;
-                for (int p = 0; p < 2; p++) begin
-                    collect_start[p] <= {held_first[p], 3'b000} + {1'b0, held_first[p], 2'b00};
-                    collect_end[p]   <= {held_first[p], 3'b000} + {1'b0, held_first[p], 2'b00}
-                                        + {held_count[p], 3'b000} + {1'b0, held_count[p], 2'b00};
-                end
+                for (int p = 0; p < 2; p++)
+                    collect_last[p] <= held_first[p] + held_count[p] - 7'd1;
             end else if (builder_done)
                 armed <= 1'b1;
             else if (finish_release)
@@ -260,6 +257,9 @@ module dmrs_estimator #(
     logic [15:0]        cm_tag;
     logic               cm_out_valid;
     logic [15:0]        cm_out_tag;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [15:0]        cm_middle_tag;
+    // verilator lint_on UNUSEDSIGNAL
     logic signed [36:0] cm_out_re, cm_out_im;
 
     logic               builder_cm_valid;
@@ -286,9 +286,11 @@ module dmrs_estimator #(
         .group(user_group),
         .sequence_number(user_sequence),
         .cyclic_shift(user_shift),
+        .slot_second(trigger_slot_second),
         .phase_codes(user_codes),
         .start(builder_start),
         .busy(builder_busy),
+        .copying(builder_copying),
         .done(builder_done),
         .held_active(held_active),
         .held_first(held_first),
@@ -313,109 +315,118 @@ module dmrs_estimator #(
     );
 
     // owned bins
+    // Ownership is decided on the PRB, after k / 12, with short compares.
     // Path 0 wins a subcarrier that both allocations claim, so no more than
     // two streams of a four-stream group are ever queued.
-    // The range compares are registered before the ownership decision.
     logic               compare_valid, compare_antenna, compare_path;
-    logic               compare_tag;
-    logic [1:0]         above_start, below_end, at_start, at_last;
+    logic               compare_tag, compare_band;
     logic [10:0]        compare_k;
-    logic signed [17:0] compare_re, compare_im;
+    logic [15:0]        compare_upper, compare_lower;
 
+    // k / 12 as (k / 4) * 171 / 512, exact below 1,200, over two clocks
     always_ff @(posedge local_clk) begin
         if (rst)
             compare_valid <= 1'b0;
         else
             compare_valid <= in_valid && armed;
         compare_tag     <= in_tag == armed_tag;
+        compare_band    <= in_k < 11'd1200;
         compare_antenna <= in_stream[0];
         compare_path    <= in_stream[1];
         compare_k       <= in_k;
-        compare_re      <= in_re;
-        compare_im      <= in_im;
-        for (int p = 0; p < 2; p++) begin
-            above_start[p] <= collect_active[p] && in_k >= collect_start[p];
-            below_end[p]   <= in_k < collect_end[p];
-            at_start[p]    <= in_k == collect_start[p];
-            at_last[p]     <= in_k == collect_end[p] - 11'd1;
-        end
+        compare_upper   <= {in_k[10:2], 7'd0} + {2'd0, in_k[10:2], 5'd0};
+        compare_lower   <= {4'd0, in_k[10:2], 3'd0} + {6'd0, in_k[10:2], 1'b0} + {7'd0, in_k[10:2]};
     end
 
-    logic       collect_bin;
-    logic [1:0] in_range;
-    logic       owned, left_edge, right_edge;
+    // With k / 4 = 3 q + r, the low nine bits of the product are q + 171 r,
+    // which gives r, so the first and last subcarrier of a PRB are known
+    // without a remainder.
+    logic        collect_bin, take;
+    logic [10:0] take_k;
+    logic [6:0]  take_prb;
+    logic        take_antenna, take_path, take_first, take_last;
+    logic [15:0] compare_product;
 
-    assign collect_bin = compare_valid && compare_tag;
-
-    always_comb begin
-        for (int p = 0; p < 2; p++)
-            in_range[p] = above_start[p] && below_end[p];
-        owned      = compare_path ? in_range[1] && !in_range[0] : in_range[0];
-        left_edge  = at_start[compare_path];
-        right_edge = at_last[compare_path];
-    end
-
-    // k / 12 as (k / 4) * 171 / 512, exact below 1,200, over two clocks
-    logic               take;
-    logic [10:0]        take_k;
-    logic               take_antenna, take_left, take_right;
-    logic [15:0]        take_upper, take_lower;
-    logic signed [17:0] take_re, take_im;
+    assign collect_bin     = compare_valid && compare_tag;
+    assign compare_product = compare_upper + compare_lower;
 
     always_ff @(posedge local_clk) begin
         if (rst)
             take <= 1'b0;
         else
-            take <= collect_bin && owned;
+            take <= collect_bin && compare_band;
         take_k       <= compare_k;
+        take_prb     <= compare_product[15:9];
         take_antenna <= compare_antenna;
-        take_left    <= left_edge;
-        take_right   <= right_edge;
-        take_upper   <= {compare_k[10:2], 7'd0} + {2'd0, compare_k[10:2], 5'd0};
-        take_lower   <= {4'd0, compare_k[10:2], 3'd0} + {6'd0, compare_k[10:2], 1'b0}
-                        + {7'd0, compare_k[10:2]};
-        take_re      <= compare_re;
-        take_im      <= compare_im;
+        take_path    <= compare_path;
+        take_first   <= compare_k[1:0] == 2'd0 && compare_product[8:0] < 9'd171;
+        take_last    <= compare_k[1:0] == 2'd3 && compare_product[8:0] >= 9'd342;
     end
 
-    logic               push;
-    logic [10:0]        push_k, push_below, push_above;
-    logic [7:0]         push_entry;
-    logic               push_left, push_right;
-    logic signed [17:0] push_re, push_im;
-    logic [15:0]        take_product;
+    logic [1:0] in_range;
+    logic       owned;
 
-    assign take_product = take_upper + take_lower;
+    always_comb begin
+        for (int p = 0; p < 2; p++)
+            in_range[p] = collect_active[p] && take_prb >= collect_first[p] && take_prb <= collect_last[p];
+        owned = take_path ? in_range[1] && !in_range[0] : in_range[0];
+    end
+
+    logic        push;
+    logic [10:0] push_k, push_below, push_above;
+    logic [7:0]  push_entry;
+    logic        push_left, push_right;
 
     always_ff @(posedge local_clk) begin
         if (rst)
             push <= 1'b0;
         else
-            push <= take;
+            push <= take && owned;
         push_k     <= take_k;
         push_below <= take_k - 11'd1;
         push_above <= take_k + 11'd1;
-        push_entry <= {take_product[15:9], take_antenna};
-        push_left  <= take_left;
-        push_right <= take_right;
-        push_re    <= take_re;
-        push_im    <= take_im;
+        push_entry <= {take_prb, take_antenna};
+        push_left  <= take_first && take_prb == collect_first[take_path];
+        push_right <= take_last && take_prb == collect_last[take_path];
     end
 
+    // bin values
+    // Every bin value is written from the bus to a LUT RAM ring and read back
+    // four clocks later, when its ownership is known, instead of passing four
+    // register stages.
+    logic [35:0] bin_ring [16];
+    logic [3:0]  ring_index;
+    logic [35:0] push_value;
+
+    always_ff @(posedge local_clk)
+        if (rst)
+            ring_index <= '0;
+        else
+            ring_index <= ring_index + 4'd1;
+
+    always_ff @(posedge local_clk)
+        bin_ring[ring_index] <= {bin_re, bin_im};
+
+    assign push_value = bin_ring[ring_index - 4'd4];
+
     // bin queue
-    localparam int QUEUE_WORD = 3 * 11 + 8 + 2 + 36;
+    // The bin values sit in a queue of their own with eight places, read
+    // two clocks after the pop. A place is reused five pushes after its pop
+    // at the earliest, because at most four bins wait.
+    localparam int QUEUE_WORD = 3 * 11 + 8 + 2;
 
     logic [QUEUE_WORD-1:0] queue [4];
-    logic [2:0]            queue_write, queue_read;
+    logic [35:0]           queue_values [8];
+    logic [2:0]            queue_write, queue_read, serve_place;
     logic                  queue_empty, pop;
     logic [10:0]           head_k, head_below, head_above;
     logic [7:0]            head_entry;
     logic                  head_left, head_right;
-    logic signed [17:0]    head_re, head_im;
+    logic [35:0]           serve_value;
 
     assign queue_empty = queue_write == queue_read;
-    assign {head_k, head_below, head_above, head_entry, head_left, head_right, head_re, head_im}
-        = queue[queue_read[1:0]];
+    assign {head_k, head_below, head_above, head_entry, head_left, head_right} = queue[queue_read[1:0]];
+    assign serve_value = queue_values[serve_place];
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -427,9 +438,10 @@ module dmrs_estimator #(
             if (pop)
                 queue_read <= queue_read + 3'd1;
         end
-        if (push)
-            queue[queue_write[1:0]] <= {push_k, push_below, push_above, push_entry, push_left, push_right,
-                                        push_re, push_im};
+        if (push) begin
+            queue[queue_write[1:0]]   <= {push_k, push_below, push_above, push_entry, push_left, push_right};
+            queue_values[queue_write] <= push_value;
+        end
     end
 
     // One bin takes two clocks: X(k) and X(k+1) are read together, then
@@ -437,9 +449,8 @@ module dmrs_estimator #(
     // the multiplier, which takes them a clock apart.
     logic               serve_1, serve_2, serve_3, serve_4, serve_5, serve_6, serve_7;
     logic [10:0]        serve_below;
-    logic [7:0]         entry_1, entry_2, entry_3, entry_4, entry_5, entry_6, entry_7;
+    logic [7:0]         entry_1, entry_2;
     logic [1:0]         edge_1, edge_2, edge_3;
-    logic signed [17:0] y_re_1, y_im_1, y_re_2, y_im_2;
     logic [15:0]        x_here, x_right, x_left;
     logic signed [17:0] collect_a_re, collect_a_im, collect_b_re, collect_b_im;
 
@@ -478,18 +489,11 @@ module dmrs_estimator #(
         serve_below <= head_below;
         entry_1     <= head_entry;
         edge_1      <= {head_left, head_right};
-        y_re_1      <= head_re;
-        y_im_1      <= head_im;
         entry_2     <= entry_1;
         edge_2      <= edge_1;
-        y_re_2      <= y_re_1;
-        y_im_2      <= y_im_1;
-        entry_3     <= entry_2;
+        if (pop)
+            serve_place <= queue_read;
         edge_3      <= edge_2;
-        entry_4     <= entry_3;
-        entry_5     <= entry_4;
-        entry_6     <= entry_5;
-        entry_7     <= entry_6;
         if (serve_1) begin
             x_here  <= ram_a_read_data[15:0];
             x_right <= ram_b_read_data[15:0];
@@ -500,8 +504,8 @@ module dmrs_estimator #(
         // Y X* operands for the clock after serve_2, then Y dX* with X zero
         // beyond the user's own allocation, and zero otherwise
         if (serve_2) begin
-            collect_a_re <= y_re_2;
-            collect_a_im <= y_im_2;
+            collect_a_re <= signed'(serve_value[35:18]);
+            collect_a_im <= signed'(serve_value[17:0]);
             collect_b_re <= 18'(signed'(x_here[15:8]));
             collect_b_im <= 18'(signed'(x_here[7:0]));
         end else if (serve_3) begin
@@ -549,12 +553,17 @@ module dmrs_estimator #(
     assign collect_result = cm_out_valid && cm_out_tag[15:14] == SOURCE_COLLECT;
     assign collect_d      = cm_out_tag[8];
 
+    // Every sum starts at 2^11 rather than zero, so its rounding to Z and D
+    // is a plain shift. The offset wraps with the sum exactly as the rounding
+    // would.
+    localparam logic [61:0] SUM_START = {31'd2048, 31'd2048};
+
     always_comb begin
         z_we         = builder_clear_we || (collect_result && !collect_d);
         d_we         = builder_clear_we || (collect_result && collect_d);
         write_entry  = builder_clear_we ? builder_clear_entry : cm_out_tag[7:0];
-        z_write_data = '0;
-        d_write_data = '0;
+        z_write_data = SUM_START;
+        d_write_data = SUM_START;
         if (!builder_clear_we) begin
             z_write_data = {31'(z_held[61:31] + cm_out_re[30:0]), 31'(z_held[30:0] + cm_out_im[30:0])};
             d_write_data = {31'(d_held[61:31] + cm_out_re[30:0]), 31'(d_held[30:0] + cm_out_im[30:0])};
@@ -589,6 +598,8 @@ module dmrs_estimator #(
     logic        lookup_ready;
     logic        finish_path;
     logic [6:0]  finish_prb, finish_left;
+    logic        finish_reading;
+    logic        finish_result, result_antenna;
     logic [10:0] finish_coefficient;
     logic        finish_antenna;
     logic        finish_issue, finish_run;
@@ -599,7 +610,7 @@ module dmrs_estimator #(
     logic        finish_clear, finish_store, finish_write, finish_toggle;
 
     assign finish_busy         = finish_state != FINISH_IDLE || done_pending || done_event;
-    assign done_lookup_request = finish_state == FINISH_IDLE && done_pending;
+    assign done_lookup_request = finish_state == FINISH_IDLE && done_pending && !lookup_hold;
     assign finish_release      = finish_toggle && finish_referenced;
 
     always_ff @(posedge local_clk) begin
@@ -621,9 +632,10 @@ module dmrs_estimator #(
     always_ff @(posedge local_clk) begin
         if (rst) begin
             finish_state <= FINISH_IDLE;
-            finish_issue <= 1'b0;
-            done_pending <= 1'b0;
-            lookup_ready <= 1'b0;
+            finish_issue   <= 1'b0;
+            finish_reading <= 1'b0;
+            done_pending   <= 1'b0;
+            lookup_ready   <= 1'b0;
         end else begin
             if (done_event) begin
                 done_pending <= 1'b1;
@@ -633,9 +645,14 @@ module dmrs_estimator #(
             if (done_lookup_2)
                 lookup_ready <= 1'b1;
 
+            // The coefficients are read as the PRB's products come out, and
+            // the address steps after the second antenna.
+            if (finish_result && result_antenna)
+                finish_coefficient <= finish_coefficient + 11'd2;
+
             case (finish_state)
                 FINISH_IDLE:
-                    if (done_pending && !trigger_event) begin
+                    if (done_pending && !trigger_event && !lookup_hold) begin
                         done_pending      <= done_event;
                         finish_tag        <= pending_tag;
                         finish_ok         <= pending_ok;
@@ -655,6 +672,7 @@ module dmrs_estimator #(
                 FINISH_PATH: begin
                     finish_run         <= finish_referenced && collect_active[finish_path];
                     finish_prb         <= collect_first[finish_path];
+                    finish_reading     <= 1'b1;
                     finish_coefficient <= COEFFICIENT_BASE + {3'd0, collect_first[finish_path], 1'b0};
                     finish_left        <= collect_count[finish_path];
                     finish_antenna     <= 1'b0;
@@ -673,7 +691,6 @@ module dmrs_estimator #(
                     finish_antenna <= !finish_antenna;
                     if (finish_antenna) begin
                         finish_prb         <= finish_prb + 7'd1;
-                        finish_coefficient <= finish_coefficient + 11'd2;
                         finish_left        <= finish_left - 7'd1;
                         if (finish_left == 7'd1) begin
                             finish_issue <= 1'b0;
@@ -687,7 +704,8 @@ module dmrs_estimator #(
                         finish_state <= FINISH_STORE;
 
                 FINISH_STORE: begin
-                    finish_path  <= 1'b1;
+                    finish_reading <= 1'b0;
+                    finish_path    <= 1'b1;
                     if (finish_path)
                         finish_state <= FINISH_WRITE;
                     else
@@ -704,26 +722,19 @@ module dmrs_estimator #(
     end
 
     // finish pipeline: read, round, then c and m on the shared multiplier
-    logic               finish_1, finish_2, finish_3, finish_4;
-    logic [7:0]         finish_entry_1, finish_entry_2, finish_entry_3, finish_entry_4;
-    logic               finish_antenna_1, finish_antenna_2, finish_antenna_3, finish_antenna_4;
-    logic signed [18:0] z_round_re, z_round_im, d_round_re, d_round_im;
-    logic [11:0]        sigma_2;
-    logic [15:0]        gamma_2;
-    logic [27:0]        coefficient_3, coefficient_4, coefficient_5, coefficient_6, coefficient_7;
-    logic [27:0]        coefficient_8, coefficient_9;
+    logic               finish_1, finish_2;
+    logic [7:0]         finish_entry_1, finish_entry_2;
     logic signed [17:0] z_hat_re, z_hat_im, d_hat_re, d_hat_im;
 
-    // (v + 2^11) >> 12 as (v >> 12) plus bit 11
+    // (v + 2^11) >> 12, with the 2^11 already in the sum
     function automatic logic signed [18:0] round_sum(input logic [30:0] sum);
-        return 19'(signed'(sum[30:12])) + 19'(sum[11]);
+        return signed'(sum[30:12]);
     endfunction
 
+    // a 19-bit value is out of range exactly when its top two bits differ
     function automatic logic signed [17:0] saturate(input logic signed [18:0] value);
-        if (value > 19'sd131071)
-            return 18'sd131071;
-        if (value < -19'sd131072)
-            return -18'sd131072;
+        if (value[18] != value[17])
+            return value[18] ? -18'sd131072 : 18'sd131071;
         return 18'(value);
     endfunction
 
@@ -731,45 +742,24 @@ module dmrs_estimator #(
         if (rst) begin
             finish_1 <= 1'b0;
             finish_2 <= 1'b0;
-            finish_3 <= 1'b0;
-            finish_4 <= 1'b0;
         end else begin
             finish_1 <= finish_issue;
             finish_2 <= finish_1;
-            finish_3 <= finish_2;
-            finish_4 <= finish_3;
         end
-        finish_entry_1   <= {finish_prb, finish_antenna};
-        finish_antenna_1 <= finish_antenna;
-        finish_entry_2   <= finish_entry_1;
-        finish_antenna_2 <= finish_antenna_1;
-        finish_entry_3   <= finish_entry_2;
-        finish_antenna_3 <= finish_antenna_2;
-        finish_entry_4   <= finish_entry_3;
-        finish_antenna_4 <= finish_antenna_3;
-        sigma_2          <= ram_a_read_data[11:0];
-        gamma_2          <= ram_b_read_data[15:0];
-        coefficient_3    <= {sigma_2, gamma_2};
-        coefficient_4    <= coefficient_3;
-        coefficient_5    <= coefficient_4;
-        coefficient_6    <= coefficient_5;
-        coefficient_7    <= coefficient_6;
-        coefficient_8    <= coefficient_7;
-        coefficient_9    <= coefficient_8;
+        finish_entry_1 <= {finish_prb, finish_antenna};
+        finish_entry_2 <= finish_entry_1;
+    end
 
-        // rounded in one clock, saturated and gated in the next
-        z_round_re       <= round_sum(z_held[61:31]);
-        z_round_im       <= round_sum(z_held[30:0]);
-        d_round_re       <= round_sum(d_held[61:31]);
-        d_round_im       <= round_sum(d_held[30:0]);
-        z_hat_re         <= finish_3 ? 18'(z_round_re) : '0;
-        z_hat_im         <= finish_3 ? 18'(z_round_im) : '0;
-        d_hat_re         <= finish_3 ? saturate(d_round_re) : '0;
-        d_hat_im         <= finish_3 ? saturate(d_round_im) : '0;
+    // The rounding is a plain shift, so Z and D go to the shared multiplier
+    // straight from the held sums, gated.
+    always_comb begin
+        z_hat_re = finish_2 ? 18'(round_sum(z_held[61:31])) : '0;
+        z_hat_im = finish_2 ? 18'(round_sum(z_held[30:0])) : '0;
+        d_hat_re = finish_2 ? saturate(round_sum(d_held[61:31])) : '0;
+        d_hat_im = finish_2 ? saturate(round_sum(d_held[30:0])) : '0;
     end
 
     // c and m to the path's sums, one PRB every two clocks
-    logic               finish_result, result_antenna;
     logic signed [35:0] c_value;
     logic [35:0]        m_value, m_first;
     logic signed [44:0] c_sum;
@@ -781,8 +771,7 @@ module dmrs_estimator #(
 
     logic               hold_valid, hold_second;
     logic [35:0]        hold_power;
-    logic signed [11:0] hold_sigma;
-    logic signed [15:0] hold_gamma;
+    logic signed [15:0] coefficient;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -798,24 +787,23 @@ module dmrs_estimator #(
             c_sum <= c_sum + 45'(c_value);
         if (finish_result && !result_antenna)
             m_first <= m_value;
-        if (finish_result && result_antenna) begin
+        if (finish_result && result_antenna)
             hold_power <= m_first + m_value;
-            hold_sigma <= coefficient_9[27:16];
-            hold_gamma <= coefficient_9[15:0];
-        end
+
+        // The coefficient address moves on after the second antenna's result,
+        // so the RAM still shows this PRB's gamma a clock later.
+        if (finish_result && result_antenna)
+            coefficient <= 16'(signed'(ram_a_read_data[11:0]));
+        else if (hold_valid)
+            coefficient <= ram_b_read_data[15:0];
     end
 
     // sigma and gamma times the PRB power on two multipliers
-    logic               entry_valid, entry_gamma;
-    logic [17:0]        entry_low, entry_high;
-    logic signed [15:0] entry_coefficient;
     logic               scale_valid, scale_gamma;
     logic [17:0]        scale_low, scale_high;
     logic signed [15:0] scale_coefficient, scale_copy;
     logic signed [34:0] product_low, product_high;
     logic               product_valid, product_gamma;
-    logic signed [34:0] low_held, high_held;
-    logic               held_valid, held_gamma;
     logic signed [52:0] part;
     logic               part_valid, part_gamma;
     logic signed [54:0] sigma_sum;
@@ -823,43 +811,31 @@ module dmrs_estimator #(
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
-            entry_valid   <= 1'b0;
             scale_valid   <= 1'b0;
             product_valid <= 1'b0;
-            held_valid    <= 1'b0;
             part_valid    <= 1'b0;
         end else begin
-            entry_valid   <= hold_valid || hold_second;
-            scale_valid   <= entry_valid;
+            scale_valid   <= hold_valid || hold_second;
             product_valid <= scale_valid;
-            held_valid    <= product_valid;
-            part_valid    <= held_valid;
+            part_valid    <= product_valid;
         end
-        // operands pass two registers, the second one next to the multipliers
-        entry_low         <= hold_power[17:0];
-        entry_high        <= hold_power[35:18];
-        entry_gamma       <= hold_second;
-        entry_coefficient <= hold_second ? hold_gamma : 16'(hold_sigma);
-        scale_low         <= entry_low;
-        scale_high        <= entry_high;
-        scale_gamma       <= entry_gamma;
-        scale_coefficient <= entry_coefficient;
+        scale_low         <= hold_power[17:0];
+        scale_high        <= hold_power[35:18];
+        scale_gamma       <= hold_second;
+        scale_coefficient <= coefficient;
 
         // a second copy of the coefficient for the second multiplier, kept
         // apart from the first by its enable
-        if (entry_valid)
-            scale_copy <= entry_coefficient;
+        if (hold_valid || hold_second)
+            scale_copy <= coefficient;
 
         product_low   <= $signed({1'b0, scale_low}) * scale_coefficient;
         product_high  <= $signed({1'b0, scale_high}) * scale_copy;
         product_gamma <= scale_gamma;
-        low_held      <= product_low;
-        high_held     <= product_high;
-        held_gamma    <= product_gamma;
 
         // the low 18 bits of the low product pass straight through
-        part       <= {35'(high_held) + 35'(low_held >>> 18), low_held[17:0]};
-        part_gamma <= held_gamma;
+        part       <= {35'(product_high) + 35'(product_low >>> 18), product_low[17:0]};
+        part_gamma <= product_gamma;
 
         if (finish_clear) begin
             sigma_sum <= '0;
@@ -877,15 +853,15 @@ module dmrs_estimator #(
     // Nothing enters the pipeline while the sequencer waits, so a clock-old
     // check is enough.
     always_ff @(posedge local_clk)
-        pipeline_idle <= !finish_issue && !finish_1 && !finish_2 && !finish_3 && !finish_4 && !finish_result
-                         && !hold_valid && !hold_second && !entry_valid && !scale_valid && !product_valid
-                         && !held_valid && !part_valid && finish_in_flight == '0;
+        pipeline_idle <= !finish_issue && !finish_1 && !finish_2 && !finish_result
+                         && !hold_valid && !hold_second && !scale_valid && !product_valid && !part_valid
+                         && finish_in_flight == '0;
 
     always_ff @(posedge local_clk) begin
         if (rst)
             finish_in_flight <= '0;
         else
-            finish_in_flight <= finish_in_flight + 3'(finish_4) - 3'(finish_result);
+            finish_in_flight <= finish_in_flight + 3'(finish_2) - 3'(finish_result);
     end
 
     // shared multiplier
@@ -895,13 +871,13 @@ module dmrs_estimator #(
 
     always_ff @(posedge local_clk) begin
         collect_tag     <= serve_2 ? {SOURCE_COLLECT, 6'd0, entry_2}
-                           : serve_3 ? {SOURCE_COLLECT, 5'd0, 1'b1, entry_3} : '0;
-        finish_tag_word <= finish_3 ? {SOURCE_FINISH, 13'd0, finish_antenna_3} : '0;
+                           : serve_3 ? {collect_tag[15:9], 1'b1, collect_tag[7:0]} : '0;
+        finish_tag_word <= finish_1 ? {SOURCE_FINISH, 13'd0, finish_entry_1[0]} : '0;
     end
 
     always_comb begin
-        cm_valid = builder_cm_valid || serve_3 || serve_4 || finish_4;
-        cm_power = finish_4;
+        cm_valid = builder_cm_valid || serve_3 || serve_4 || finish_2;
+        cm_power = finish_2;
         cm_a_re  = builder_a_re | collect_a_re | d_hat_re;
         cm_a_im  = builder_a_im | collect_a_im | d_hat_im;
         cm_b_re  = builder_b_re | collect_b_re | z_hat_re;
@@ -921,6 +897,7 @@ module dmrs_estimator #(
         .b_re(cm_b_re),
         .b_im(cm_b_im),
         .in_tag(cm_tag),
+        .middle_tag(cm_middle_tag),
         .out_valid(cm_out_valid),
         .out_tag(cm_out_tag),
         .out_re(cm_out_re),
@@ -934,9 +911,9 @@ module dmrs_estimator #(
         ram_a_address    = builder_write_address;
         ram_b_address    = builder_read_address;
         if (!builder_busy) begin
-            if (finish_issue) begin
+            if (finish_reading) begin
                 ram_a_address = finish_coefficient;
-                ram_b_address = finish_coefficient + 11'd1;
+                ram_b_address = {finish_coefficient[10:1], 1'b1};
             end else begin
                 ram_a_address = serve_1 ? serve_below : head_k;
                 ram_b_address = head_above;
@@ -955,9 +932,11 @@ module dmrs_estimator #(
     );
 
     // accumulator read addresses
+    // The multiplier's middle tag is the entry of the Z or D product that
+    // reaches the sums two clocks later.
     always_comb begin
-        z_read_entry = finish_issue ? {finish_prb, finish_antenna} : entry_6;
-        d_read_entry = finish_issue ? {finish_prb, finish_antenna} : entry_7;
+        z_read_entry = finish_issue ? {finish_prb, finish_antenna} : cm_middle_tag[7:0];
+        d_read_entry = z_read_entry;
     end
 
     // loop-clock RAM of the rounded Z
@@ -965,8 +944,8 @@ module dmrs_estimator #(
     logic [35:0] z_hat_words [256];
 
     always_ff @(posedge local_clk)
-        if (finish_4)
-            z_hat_words[finish_entry_4] <= {z_hat_re, z_hat_im};
+        if (finish_2)
+            z_hat_words[finish_entry_2] <= {z_hat_re, z_hat_im};
 
     always_ff @(posedge loop_clk)
         mb_rd_data <= z_hat_words[mb_rd_addr];
@@ -982,17 +961,8 @@ module dmrs_estimator #(
         if (!rst && finish_store) begin
             mb_num[finish_path] <= (56'(c_sum) <<< 12) - 56'(sigma_sum);
             mb_den[finish_path] <= gamma_sum;
-            if (!finish_referenced || !collect_active[finish_path]) begin
-                mb_num[finish_path] <= '0;
-                mb_den[finish_path] <= '0;
-            end
         end
         if (!rst && finish_write) begin
-            for (int p = 0; p < 2; p++) begin
-                mb_first_prb[p]  <= lookup_first[p];
-                mb_prb_count[p]  <= lookup_count[p];
-                mb_user_flags[p] <= {lookup_tracked[p], lookup_new[p]};
-            end
             mb_tag <= finish_tag;
             mb_ok  <= finish_ok && finish_referenced;
         end

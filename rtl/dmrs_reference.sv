@@ -1,11 +1,12 @@
 // DMRS reference builder of one estimator.
 //
-// For each active path in turn we step through the user's subcarriers, four
+// For each active path in turn we step through the user's subcarriers, six
 // clocks per element. The phase word comes from the Zadoff-Chu recurrence or
 // the descriptor's phase codes, X is looked up in the RAM's quarter table and
 // written back at its subcarrier, and the shared multiplier forms X dX*, L X*
 // and L dX* of the element five steps behind. At the end of each PRB one
-// serial multiplier forms G and a second scales S and G into sigma and gamma.
+// serial multiplier forms G and then scales S and G into sigma and gamma, in
+// the 72 clocks until the next PRB closes.
 module dmrs_reference (
     input  logic                     clk,
     input  logic                     rst,
@@ -17,10 +18,12 @@ module dmrs_reference (
     input  logic [1:0][4:0]          group,
     input  logic [1:0]               sequence_number,
     input  logic [1:0][3:0]          cyclic_shift,
-    input  logic [1:0][47:0]         phase_codes,
+    input  logic                     slot_second,
+    input  logic [1:0][1:0][47:0]    phase_codes,
 
     input  logic                     start,
     output logic                     busy,
+    output logic                     copying,
     output logic                     done,
     output logic [1:0]               held_active,
     output logic [1:0][6:0]          held_first,
@@ -71,7 +74,6 @@ module dmrs_reference (
     logic [1:0][4:0]  held_group;
     logic [1:0]       held_sequence;
     logic [1:0][3:0]  held_shift;
-    logic [1:0][47:0] held_codes;
 
     always_ff @(posedge clk)
         if (capture) begin
@@ -81,8 +83,35 @@ module dmrs_reference (
             held_group    <= group;
             held_sequence <= sequence_number;
             held_shift    <= cyclic_shift;
-            held_codes    <= phase_codes;
         end
+
+    // phase codes
+    // The codes of both paths are copied into a LUT RAM four bits a clock
+    // over the twelve clocks after the capture, which keeps the slot and
+    // group select four bits wide. The lookup must hold its slot meanwhile.
+    logic [7:0] code_words [16];
+    logic [3:0] copy_group;
+    logic       copy_slot;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            copying <= 1'b0;
+        else if (capture)
+            copying <= 1'b1;
+        else if (copy_group == 4'd11)
+            copying <= 1'b0;
+
+        if (capture) begin
+            copy_group <= '0;
+            copy_slot  <= slot_second;
+        end else if (copying)
+            copy_group <= copy_group + 4'd1;
+    end
+
+    always_ff @(posedge clk)
+        if (copying)
+            code_words[copy_group] <= {phase_codes[1][copy_slot][{copy_group, 2'b00} +: 4],
+                                       phase_codes[0][copy_slot][{copy_group, 2'b00} +: 4]};
 
     logic [1:0] path;
     logic       path_bit;
@@ -112,8 +141,8 @@ module dmrs_reference (
     // The phase is kept both as a count and one-hot, and elements and
     // stepping mirror the ELEMENTS and ELEMENTS or DRAIN states, to keep the
     // wide enables shallow.
-    logic [1:0]  phase;
-    logic [3:0]  ring;
+    logic [2:0]  phase;
+    logic [5:0]  ring;
     logic        elements, stepping;
     logic [10:0] step;
     logic [10:0] next_step;
@@ -125,14 +154,16 @@ module dmrs_reference (
     // serial arithmetic
     logic               setup_go, root_go, quotient_go;
     logic               multiply_start, multiply_done, multiply_busy;
-    logic signed [25:0] multiply_a;
+    logic               multiply_accumulate, multiply_negate;
+    logic               multiply_sigma, multiply_gamma;
+    logic signed [47:0] multiply_start_high;
+    logic signed [45:0] multiply_a;
     logic signed [21:0] multiply_b;
-    logic signed [47:0] multiply_product;
+    logic signed [67:0] multiply_product;
 
-    logic               scale_start, scale_done, scale_busy;
-    logic signed [45:0] scale_a;
-    logic signed [25:0] scale_b;
-    logic signed [71:0] scale_product;
+    // sigma and gamma start from half their last weight, so the products
+    // come out rounded
+    assign multiply_start_high = multiply_sigma ? 48'sd1 <<< 29 : multiply_gamma ? 48'sd1 <<< 39 : '0;
 
     logic               divide_start, divide_done, divide_busy;
     logic signed [23:0] divide_dividend;
@@ -141,31 +172,20 @@ module dmrs_reference (
     logic [11:0]        divide_remainder;
 
     dmrs_serial_multiply #(
-        .A_BITS(26),
+        .A_BITS(46),
         .B_BITS(22)
     ) multiplier (
         .clk(clk),
         .rst(rst),
         .start(multiply_start),
+        .accumulate(multiply_accumulate),
+        .negate(multiply_negate),
+        .start_high(multiply_start_high),
         .a(multiply_a),
         .b(multiply_b),
         .busy(multiply_busy),
         .done(multiply_done),
         .product(multiply_product)
-    );
-
-    dmrs_serial_multiply #(
-        .A_BITS(46),
-        .B_BITS(26)
-    ) scaler (
-        .clk(clk),
-        .rst(rst),
-        .start(scale_start),
-        .a(scale_a),
-        .b(scale_b),
-        .busy(scale_busy),
-        .done(scale_done),
-        .product(scale_product)
     );
 
     dmrs_divider #(
@@ -200,7 +220,9 @@ module dmrs_reference (
     logic [9:0]  residue_quotient, step_quotient;
     logic [11:0] residue_remainder, step_remainder;
     logic [10:0] index_m;
-    logic [47:0] codes;
+    logic [4:0]  code_index;
+    logic [7:0]  code_word;
+    logic [1:0]  code;
     logic [3:0]  shift_residue, shift_step;
     logic [4:0]  next_residue;
     logic [9:0]  next_phase, phase_word;
@@ -224,8 +246,16 @@ module dmrs_reference (
             default: cyclic_term <= 10'd939;
         endcase
 
+    // The phase code of the next element, zero past the last one, is
+    // registered, because the select sits ahead of the phase adder. It is
+    // used at PRIME and at phase 3, two clocks or more after the index moves.
+    assign code_word = code_words[code_index[4:1]];
+
+    always_ff @(posedge clk)
+        code <= code_index >= 5'd24 ? 2'd0 : code_word[{path_bit, code_index[0], 1'b0} +: 2];
+
     always_comb begin
-        next_phase   = (zc_mode ? residue_quotient : {codes[1:0], 8'd0} + 10'd640) + cyclic_term;
+        next_phase   = (zc_mode ? residue_quotient : {code, 8'd0} + 10'd640) + cyclic_term;
         next_residue = {1'b0, shift_residue} + {1'b0, shift_step};
     end
 
@@ -239,7 +269,11 @@ module dmrs_reference (
     assign step_carry    = step_sum >= {1'b0, length_twice};
 
     // quarter table lookup
+    // The pair is read in the idle phases ahead of the element and rotated
+    // into a register at phase 1, to keep the negations out of the RAM write
+    // path. A path therefore starts at phase 4.
     logic [13:0]       pair_held;
+    logic [15:0]       rotated_held;
     logic [15:0]       staged_x;
     logic [9:0]        staged_power;
     logic              staged_valid;
@@ -273,156 +307,170 @@ module dmrs_reference (
     assign delta_im = 9'(window_im[4]) - 9'(window_im[2]);
 
     // per-PRB sums from the products
-    // products come in through a register with their kind decoded
+    // S, Q and Lambda of the PRB being built and of the one before sit in a
+    // LUT RAM, {re, im} at bank and kind, with one adder pair. The first
+    // product of each kind in a PRB is written without the old sum.
     logic               result_self, result_leak, result_gain, result_close;
-    logic signed [25:0] result_re_held;
-    logic signed [24:0] result_im_held;
+    logic signed [25:0] result_re_low;
+    logic signed [24:0] result_im_low;
     logic [9:0]         result_power;
     logic [17:0]        energy;
-    logic signed [20:0] self_re, self_im;
-    logic signed [24:0] cross_re, cross_im;
-    logic signed [25:0] gain_sum;
     logic [6:0]         closed_prbs;
     logic [2:0]         in_flight;
 
-    always_ff @(posedge clk) begin
-        result_self    <= result_valid && stepping && result_tag[11:10] == KIND_SELF;
-        result_leak    <= result_valid && stepping && result_tag[11:10] == KIND_LEAK;
-        result_gain    <= result_valid && stepping && result_tag[11:10] == KIND_GAIN && !result_tag[12];
-        result_close   <= result_valid && stepping && result_tag[11:10] == KIND_GAIN && result_tag[12];
-        result_re_held <= 26'(result_re);
-        result_im_held <= 25'(result_im);
-        result_power   <= result_tag[9:0];
+    always_comb begin
+        result_self    = result_valid && stepping && result_tag[11:10] == KIND_SELF;
+        result_leak    = result_valid && stepping && result_tag[11:10] == KIND_LEAK;
+        result_gain    = result_valid && stepping && result_tag[11:10] == KIND_GAIN && !result_tag[12];
+        result_close   = result_valid && stepping && result_tag[11:10] == KIND_GAIN && result_tag[12];
+        result_re_low = 26'(result_re);
+        result_im_low = 25'(result_im);
+        result_power   = result_tag[9:0];
     end
 
-    logic               captured;
-    logic [17:0]        captured_energy;
-    logic signed [20:0] captured_self_re, captured_self_im;
-    logic signed [24:0] captured_cross_re, captured_cross_im;
-    logic signed [25:0] captured_gain;
-    logic [6:0]         captured_prb;
+    logic [50:0] sums [8];
+    logic        bank, product_bank;
+    logic [3:1]  fresh;
+    logic [2:0]  sum_address, operand_address;
+    logic [50:0] sum_word, operand_word;
+    logic        sum_we;
+    logic [50:0] sum_write_data;
+
+    assign sum_we       = result_self || result_leak || result_gain || result_close;
+    assign sum_address  = {bank, result_tag[11:10]};
+    assign sum_word     = sums[sum_address];
+    assign operand_word = sums[operand_address];
+
+    always_comb begin
+        sum_write_data = {result_re_low, result_im_low};
+        if (!fresh[result_tag[11:10]])
+            sum_write_data = {26'(sum_word[50:25] + result_re_low), 25'(sum_word[24:0] + result_im_low)};
+    end
+
+    always_ff @(posedge clk)
+        if (sum_we)
+            sums[sum_address] <= sum_write_data;
+
+    // A PRB's sums are handed over a clock after its last product, because
+    // the next PRB's first product comes three clocks after it.
+    logic       closing, captured;
+    logic [6:0] captured_prb;
 
     always_ff @(posedge clk) begin
         captured <= 1'b0;
+        closing  <= result_close;
         if (state == PATH) begin
             energy      <= '0;
-            self_re     <= '0;
-            self_im     <= '0;
-            cross_re    <= '0;
-            cross_im    <= '0;
-            gain_sum    <= '0;
+            bank        <= 1'b0;
+            fresh       <= '1;
             closed_prbs <= '0;
         end else begin
-            if (result_self) begin
-                energy  <= energy + POWER_FLOOR + 18'(result_power);
-                self_re <= self_re + 21'(result_re_held);
-                self_im <= self_im + 21'(result_im_held);
-            end
-            if (result_leak) begin
-                cross_re <= cross_re + 25'(result_re_held);
-                cross_im <= cross_im + 25'(result_im_held);
-            end
-            if (result_gain)
-                gain_sum <= gain_sum + result_re_held;
-            if (result_close) begin
-                captured          <= 1'b1;
-                captured_energy   <= energy;
-                captured_self_re  <= self_re;
-                captured_self_im  <= self_im;
-                captured_cross_re <= cross_re;
-                captured_cross_im <= cross_im;
-                captured_gain     <= gain_sum + result_re_held;
-                captured_prb      <= first + closed_prbs;
-                closed_prbs       <= closed_prbs + 7'd1;
-                energy            <= '0;
-                self_re           <= '0;
-                self_im           <= '0;
-                cross_re          <= '0;
-                cross_im          <= '0;
-                gain_sum          <= '0;
+            if (result_self)
+                energy <= energy + POWER_FLOOR + 18'(result_power);
+            if (sum_we)
+                fresh[result_tag[11:10]] <= 1'b0;
+            if (closing) begin
+                captured     <= 1'b1;
+                captured_prb <= first + closed_prbs;
+                closed_prbs  <= closed_prbs + 7'd1;
+                energy       <= '0;
+                bank         <= !bank;
+                product_bank <= bank;
+                fresh        <= '1;
             end
         end
     end
 
-    // G = e Lambda - Re(S Q), three products on the first multiplier
-    logic [1:0]         product_index;
-    logic               product_active;
-    logic signed [47:0] gain_total;
+    // G = e Lambda - Re(S Q) in three products that accumulate in the
+    // multiplier, then gamma and sigma, all on the one multiplier
+    // Products 1 and 2 take their operands from two words of the LUT RAM,
+    // so their b is loaded a clock after a.
+    logic [2:0]         product_index;
+    logic               product_active, operand_second;
     logic [6:0]         product_prb;
+    logic signed [25:0] operand_re;
+    logic signed [24:0] operand_im;
+    logic               sigma_ready, gamma_ready;
+    logic signed [27:0] gamma_rounded;
+    logic               gamma_high, gamma_low;
 
-    // sigma and gamma, scaled on the second multiplier, gamma first
-    logic               sigma_request, gamma_request, scale_gamma;
-    logic               scale_grant, scale_grant_gamma;
-    logic signed [20:0] sigma_source;
-    logic [6:0]         sigma_prb, gamma_prb, scale_prb;
-    logic signed [32:0] gamma_rounded;
-    logic               gamma_rounded_valid;
+    assign operand_re = operand_word[50:25];
+    assign operand_im = operand_word[24:0];
 
     always_ff @(posedge clk) begin
-        multiply_start <= 1'b0;
-        scale_start    <= 1'b0;
+        multiply_start      <= 1'b0;
+        multiply_accumulate <= 1'b0;
+        multiply_negate     <= 1'b0;
+        multiply_sigma      <= 1'b0;
+        multiply_gamma      <= 1'b0;
+        sigma_ready         <= 1'b0;
+        gamma_ready         <= 1'b0;
         if (rst || start) begin
             product_active <= 1'b0;
-            sigma_request  <= 1'b0;
-            gamma_request  <= 1'b0;
+            operand_second <= 1'b0;
         end else begin
             // operands are loaded with the start, so the multiplier sees registers
             if (setup_go) begin
                 multiply_start <= 1'b1;
-                multiply_a     <= 26'(length_twice);
+                multiply_a     <= 46'(length_twice);
                 multiply_b     <= 22'({1'b0, held_group[path_bit]} + 6'd1);
             end
 
+            // The first product's operands are taken straight from the sums.
+            // The multiplier has been idle for a few clocks by then.
+            if (result_close)
+                operand_address <= {bank, KIND_GAIN};
+            if (closing) begin
+                multiply_a <= 46'(operand_re);
+                multiply_b <= 22'(energy);
+            end
+
             if (captured) begin
-                product_active <= 1'b1;
-                product_index  <= 2'd0;
-                product_prb    <= captured_prb;
-                gain_total     <= '0;
-                multiply_start <= 1'b1;
-                multiply_a     <= captured_gain;
-                multiply_b     <= 22'(captured_energy);
-                sigma_request  <= 1'b1;
-                sigma_source   <= captured_self_re;
-                sigma_prb      <= captured_prb;
+                product_active  <= 1'b1;
+                product_index   <= 3'd0;
+                product_prb     <= captured_prb;
+                multiply_start  <= 1'b1;
+                operand_address <= {product_bank, KIND_LEAK};
+            end else if (operand_second) begin
+                operand_second      <= 1'b0;
+                multiply_start      <= 1'b1;
+                multiply_accumulate <= 1'b1;
+                multiply_negate     <= product_index == 3'd1;
+                multiply_b          <= product_index == 3'd1 ? 22'(signed'(operand_re[20:0]))
+                                                                 : 22'(signed'(operand_im[20:0]));
+                operand_address     <= {product_bank, product_index == 3'd1 ? KIND_LEAK : KIND_SELF};
             end else if (product_active && multiply_done) begin
-                gain_total <= product_index == 2'd1 ? gain_total - multiply_product
-                                                    : gain_total + multiply_product;
-                if (product_index == 2'd2) begin
-                    product_active <= 1'b0;
-                    gamma_request  <= 1'b1;
-                    gamma_prb      <= product_prb;
-                end else begin
-                    product_index  <= product_index + 2'd1;
-                    multiply_start <= 1'b1;
-                    multiply_a     <= product_index == 2'd0 ? 26'(captured_cross_re) : 26'(captured_cross_im);
-                    multiply_b     <= product_index == 2'd0 ? 22'(captured_self_re) : 22'(captured_self_im);
-                end
+                product_index <= product_index + 3'd1;
+                case (product_index)
+                    3'd0: begin
+                        operand_second  <= 1'b1;
+                        multiply_a      <= 46'(signed'(operand_re[24:0]));
+                        operand_address <= {product_bank, KIND_SELF};
+                    end
+                    3'd1: begin
+                        operand_second  <= 1'b1;
+                        multiply_a      <= 46'(operand_im);
+                        operand_address <= {product_bank, KIND_SELF};
+                    end
+                    3'd2: begin
+                        multiply_start <= 1'b1;
+                        multiply_gamma <= 1'b1;
+                        multiply_a     <= 46'(multiply_product);
+                        multiply_b     <= 22'(GAMMA_SCALE);
+                    end
+                    3'd3: begin
+                        gamma_ready    <= 1'b1;
+                        multiply_start <= 1'b1;
+                        multiply_sigma <= 1'b1;
+                        multiply_a     <= 46'(SIGMA_SCALE);
+                        multiply_b     <= 22'(signed'(operand_re[20:0]));
+                    end
+                    default: begin
+                        sigma_ready    <= 1'b1;
+                        product_active <= 1'b0;
+                    end
+                endcase
             end
-
-            if (scale_grant) begin
-                scale_start <= 1'b1;
-                if (scale_grant_gamma)
-                    gamma_request <= 1'b0;
-                else
-                    sigma_request <= 1'b0;
-            end
-        end
-    end
-
-    // The grant is registered, so the wide operand registers load on a plain
-    // enable.
-    always_ff @(posedge clk) begin
-        if (rst || start)
-            scale_grant <= 1'b0;
-        else
-            scale_grant <= !scale_grant && !scale_busy && !scale_start && !scale_done
-                           && (gamma_request || sigma_request);
-        scale_grant_gamma <= gamma_request;
-        if (scale_grant) begin
-            scale_gamma <= scale_grant_gamma;
-            scale_prb   <= scale_grant_gamma ? gamma_prb : sigma_prb;
-            scale_a     <= scale_grant_gamma ? 46'(gain_total) : 46'(sigma_source);
-            scale_b     <= scale_grant_gamma ? GAMMA_SCALE : SIGMA_SCALE;
         end
     end
 
@@ -444,30 +492,30 @@ module dmrs_reference (
     logic [10:0]        sigma_address, gamma_address;
     logic signed [15:0] sigma_value, gamma_value;
 
+    always_comb begin
+        gamma_rounded = multiply_product[67:40];
+        gamma_high    = gamma_rounded > 28'sd32767;
+        gamma_low     = gamma_rounded < -28'sd32768;
+    end
+
     always_ff @(posedge clk) begin
         if (rst || start) begin
-            sigma_pending       <= 1'b0;
-            gamma_pending       <= 1'b0;
-            gamma_rounded_valid <= 1'b0;
+            sigma_pending <= 1'b0;
+            gamma_pending <= 1'b0;
         end else begin
-            if (scale_done && !scale_gamma) begin
+            if (sigma_ready) begin
                 sigma_pending <= 1'b1;
-                sigma_value   <= 16'(scale_product[45:30]) + 16'(scale_product[29]);
-                sigma_address <= COEFFICIENT_BASE + {3'd0, scale_prb, 1'b0};
+                sigma_value   <= multiply_product[45:30];
+                sigma_address <= COEFFICIENT_BASE + {3'd0, product_prb, 1'b0};
             end else if (stepping && ring[0])
                 sigma_pending <= 1'b0;
 
-            // gamma is rounded, then saturated a clock later
-            gamma_rounded_valid <= scale_done && scale_gamma;
-            if (scale_done && scale_gamma) begin
-                gamma_rounded <= 33'(signed'(scale_product[71:40])) + 33'(scale_product[39]);
-                gamma_address <= COEFFICIENT_BASE + {3'd0, scale_prb, 1'b1};
-            end
-            if (gamma_rounded_valid) begin
+            if (gamma_ready) begin
                 gamma_pending <= 1'b1;
-                if (gamma_rounded > 33'sd32767)
+                gamma_address <= COEFFICIENT_BASE + {3'd0, product_prb, 1'b1};
+                if (gamma_high)
                     gamma_value <= 16'sd32767;
-                else if (gamma_rounded < -33'sd32768)
+                else if (gamma_low)
                     gamma_value <= -16'sd32768;
                 else
                     gamma_value <= 16'(gamma_rounded);
@@ -483,17 +531,17 @@ module dmrs_reference (
         ram_we <= 1'b0;
         if (stepping)
             case (phase)
-                2'd3: begin
+                3'd3: begin
                     ram_we            <= elements && generating;
                     ram_write_address <= element_address;
-                    ram_write_data    <= {2'b00, rotated_re, rotated_im};
+                    ram_write_data    <= {2'b00, rotated_held};
                 end
-                2'd0: begin
+                3'd0: begin
                     ram_we            <= sigma_pending;
                     ram_write_address <= sigma_address;
                     ram_write_data    <= 18'(sigma_value);
                 end
-                2'd1: begin
+                3'd1: begin
                     ram_we            <= gamma_pending;
                     ram_write_address <= gamma_address;
                     ram_write_data    <= 18'(gamma_value);
@@ -507,7 +555,7 @@ module dmrs_reference (
     always_ff @(posedge clk) begin
         if (state == PATH)
             ram_read_address <= LENGTH_BASE + {4'd0, count};
-        else if (elements && ring[0])
+        else if (elements && ring[4])
             ram_read_address <= {PAIR_PAGE, phase_word[7:0]};
         else if (elements && ring[1])
             ram_read_address <= {POWER_PAGE, phase_word[7:0]};
@@ -522,9 +570,8 @@ module dmrs_reference (
 
     always_ff @(posedge clk)
         quiet <= state == DRAIN && in_flight == '0 && !result_self && !result_leak && !result_gain
-                 && !result_close && !captured && !product_active && !gamma_request
-                 && !sigma_request && !scale_grant && !scale_busy && !scale_start && !scale_done
-                 && !gamma_rounded_valid && !sigma_pending
+                 && !result_close && !closing && !captured && !product_active && !sigma_ready && !gamma_ready
+                 && !sigma_pending
                  && !gamma_pending && !clear_we;
 
     // sequencer
@@ -625,8 +672,8 @@ module dmrs_reference (
                     end
 
                 PRIME: begin
-                    phase    <= 2'd0;
-                    ring     <= 4'b0001;
+                    phase    <= 3'd4;
+                    ring     <= 6'b010000;
                     step     <= '0;
                     elements <= 1'b1;
                     stepping <= 1'b1;
@@ -634,8 +681,8 @@ module dmrs_reference (
                 end
 
                 ELEMENTS: begin
-                    phase <= phase + 2'd1;
-                    ring  <= {ring[2:0], ring[3]};
+                    phase <= ring[5] ? 3'd0 : phase + 3'd1;
+                    ring  <= {ring[4:0], ring[5]};
                     if (ring[3]) begin
                         step <= next_step;
                         if (last_step) begin
@@ -646,8 +693,8 @@ module dmrs_reference (
                 end
 
                 DRAIN: begin
-                    phase <= phase + 2'd1;
-                    ring  <= {ring[2:0], ring[3]};
+                    phase <= ring[5] ? 3'd0 : phase + 3'd1;
+                    ring  <= {ring[4:0], ring[5]};
                     if (quiet) begin
                         stepping <= 1'b0;
                         state    <= NEXT_PATH;
@@ -680,9 +727,9 @@ module dmrs_reference (
             staged_valid   <= 1'b0;
             issue_position <= '0;
             shift_residue  <= '0;
+            code_index     <= '0;
             shift_step     <= held_shift[path_bit] >= 4'd12 ? held_shift[path_bit] - 4'd12
                                                             : held_shift[path_bit];
-            codes          <= held_codes[path_bit];
             zc_mode        <= zadoff_chu;
         end
 
@@ -716,8 +763,9 @@ module dmrs_reference (
 
         if (elements) begin
             case (phase)
-                2'd0: begin
-                    codes         <= {2'b00, codes[47:2]};
+                3'd0: begin
+                    pair_held     <= ram_read_data[13:0];
+                    code_index    <= code_index + 5'd1;
                     shift_residue <= next_residue >= 5'd12 ? 4'(next_residue - 5'd12) : next_residue[3:0];
                     delta_held_re <= delta_re;
                     delta_held_im <= delta_im;
@@ -728,18 +776,17 @@ module dmrs_reference (
                     outer_held_re <= 10'(window_re[6]) - 10'(window_re[0]);
                     outer_held_im <= 10'(window_im[6]) - 10'(window_im[0]);
                 end
-                2'd1: begin
+                3'd1: begin
                     leak_held_re <= (13'(delta_held_re) <<< 2) + (13'(delta_held_re) <<< 1)
                                     + 13'(far_held_re) + (13'(outer_held_re) <<< 1);
                     leak_held_im <= (13'(delta_held_im) <<< 2) + (13'(delta_held_im) <<< 1)
                                     + 13'(far_held_im) + (13'(outer_held_im) <<< 1);
+                    rotated_held <= {rotated_re, rotated_im};
                 end
-                2'd2:
-                    pair_held <= ram_read_data[13:0];
-                2'd3: begin
+                3'd3: begin
                     phase_word      <= next_phase;
                     element_address <= element_address + 11'd1;
-                    staged_x        <= generating ? {rotated_re, rotated_im} : 16'd0;
+                    staged_x        <= generating ? rotated_held : 16'd0;
                     staged_power    <= ram_read_data[9:0];
                     staged_valid    <= generating;
                     for (int i = 0; i < 6; i++) begin
@@ -767,22 +814,22 @@ module dmrs_reference (
     // Operands and tag are zero between products, because the shared
     // multiplier ORs its three sources together.
     always_ff @(posedge clk) begin
-        cm_valid <= elements && issuing && !ring[1];
-        if (!(elements && issuing) || ring[1]) begin
+        cm_valid <= elements && issuing && (ring[0] || ring[2] || ring[3]);
+        if (!(elements && issuing && (ring[0] || ring[2] || ring[3]))) begin
             cm_tag  <= '0;
             cm_a_re <= '0;
             cm_a_im <= '0;
             cm_b_re <= '0;
             cm_b_im <= '0;
         end else case (phase)
-            2'd0: begin
+            3'd0: begin
                 cm_tag  <= {1'b0, KIND_SELF, window_power[0]};
                 cm_a_re <= 18'(window_re[3]);
                 cm_a_im <= 18'(window_im[3]);
                 cm_b_re <= 18'(delta_re);
                 cm_b_im <= 18'(delta_im);
             end
-            2'd2: begin
+            3'd2: begin
                 cm_tag  <= {1'b0, KIND_LEAK, 10'd0};
                 cm_a_re <= 18'(leak_held_re);
                 cm_a_im <= 18'(leak_held_im);

@@ -715,13 +715,17 @@ bin bus, as after a stream that restarts in the middle of a subframe, or when
 a local reset came in between. The loop engine learns from ``mb_ok`` = 0 and
 the tag that the symbol passed.
 
-The build takes 4 (12 *n* + 5) clocks for a user of *n* PRBs and about 140
-more for its setup and the last PRB's coefficients. With 100 PRBs we measured
-4,958 clocks. The first bins of two successive symbols are one short-CP
+The build takes 6 (12 *n* + 5) clocks for a user of *n* PRBs and about 150
+more for its setup and the last PRB's coefficients, because one serial
+multiplier forms all five products of a PRB. With 100 PRBs we measured
+7,383 clocks. The first bins of two successive symbols are one short-CP
 period apart, 8,768 clocks or 8,767 with the radio 100 ppm fast, so the
-reference is ready 3,804 clocks before the DMRS symbol's first bin. A trigger
+build must finish within 8,375 clocks (8,767 less the 384 of *Deadline* and a
+guard of 8), and the reference is ready at least 1,379 clocks before the DMRS
+symbol's first bin. The unit testbench stops on a build that runs past 8,375
+clocks or is still running when its DMRS symbol's first bin arrives. A trigger
 that comes while a finish pass runs waits for it, because the build rewrites
-what the pass reads. The mailbox toggles at most 244 clocks after the DMRS
+what the pass reads. The mailbox toggles at most 238 clocks after the DMRS
 symbol's last bin (100 PRBs), inside the estimator's 384 of *Deadline*.
 
 The three estimators see the same bin bus timing, so they present the same

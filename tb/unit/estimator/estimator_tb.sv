@@ -288,10 +288,16 @@ module estimator_tb #(
     end
 
     // build time, its margin to the DMRS symbol's first bin, and structural checks
+    // First bins of successive symbols can be 8,767 clocks apart (radio 100 ppm
+    // fast), and a finish pass can hold a build's start back by up to the
+    // 384 clocks of its own deadline, with a few more for the lookup.
+    localparam longint BUILD_ALLOWANCE = 8767 - 384 - 8;
+
     longint build_start = 0, worst_build = 0, build_end = 0;
     longint least_margin = 1 << 30;
     int queue_peak = 0;
     logic [10:0] previous_tag = '1;
+    logic building = 1'b0;
 
     always @(posedge local_clk)
         if (!rst && bin_valid && bin_tag != previous_tag) begin
@@ -299,28 +305,36 @@ module estimator_tb #(
             if ((bin_tag[3:0] == 4'd3 || bin_tag[3:0] == 4'd10) && dut.armed && dut.armed_tag == bin_tag
                 && cycle - build_end < least_margin)
                 least_margin <= cycle - build_end;
+            if ((bin_tag[3:0] == 4'd3 || bin_tag[3:0] == 4'd10) && building && dut.armed_tag == bin_tag)
+                fail($sformatf("reference of tag %0d still building at its first bin", bin_tag));
         end
 
     always @(posedge local_clk) begin
-        if (!rst) begin
-            if (dut.builder_start)
+        if (rst)
+            building <= 1'b0;
+        else begin
+            if (dut.builder_start) begin
                 build_start <= cycle;
+                building    <= 1'b1;
+            end
             if (dut.builder_done) begin
                 build_end <= cycle;
+                building  <= 1'b0;
                 if (cycle - build_start > worst_build)
                     worst_build <= cycle - build_start;
+                if (cycle - build_start > BUILD_ALLOWANCE)
+                    fail($sformatf("build of %0d clocks, allowance %0d", cycle - build_start, BUILD_ALLOWANCE));
             end
             if (int'(3'(dut.queue_write - dut.queue_read)) > queue_peak)
                 queue_peak <= int'(3'(dut.queue_write - dut.queue_read));
             if (3'(dut.queue_write - dut.queue_read) > 3'd4)
                 fail("bin queue overflow");
-            if (int'(dut.builder_cm_valid) + int'(dut.serve_3 || dut.serve_4) + int'(dut.finish_4) > 1)
+            if (int'(dut.builder_cm_valid) + int'(dut.serve_3 || dut.serve_4) + int'(dut.finish_2) > 1)
                 fail("two users of the shared multiplier in one clock");
-            if (dut.builder.captured && (dut.builder.product_active || dut.builder.sigma_request))
-                fail("PRB sums captured before the previous PRB's products and sigma were taken");
-            if (dut.builder.product_active && dut.builder.multiply_done && dut.builder.product_index == 2'd2
-                && dut.builder.gamma_request)
-                fail("G ready before the previous gamma scaling started");
+            if (dut.builder.captured && dut.builder.product_active)
+                fail("PRB sums captured before the previous PRB's products, sigma and gamma were taken");
+            if (dut.builder.multiply_start && dut.builder.multiply_busy)
+                fail("serial multiplier started while busy");
         end
     end
 
@@ -430,8 +444,8 @@ module estimator_tb #(
             fail($sformatf("%0d mailboxes, expected %0d", mailboxes, expected_mailboxes));
         $display("unit %0d: %0d frames, %0d local resets, %0d mailboxes, %0d Z words checked", UNIT,
                  frames_driven, resets, mailboxes, words_checked);
-        $display("unit %0d: longest build %0d clocks, least margin to the DMRS symbol's first bin %0d clocks",
-                 UNIT, worst_build, least_margin);
+        $display("unit %0d: longest build %0d clocks (allowance %0d), least margin to the DMRS symbol's first bin %0d clocks",
+                 UNIT, worst_build, BUILD_ALLOWANCE, least_margin);
         $display("unit %0d: latest mailbox %0d clocks after the last bin (limit %0d), bin queue peak %0d",
                  UNIT, worst_latency, deadline, queue_peak);
         if (errors != 0)

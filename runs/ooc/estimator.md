@@ -108,3 +108,86 @@ The unit uses the requirements' seven block RAMs and six multipliers: two DP16KD
 - The logs contain no hold analysis, so hold is left to the top-level runs.
 - Out of context no path from or to a port is timed. `loop_clk` has no interior paths, because its only logic is the read port of the Ẑ RAM, whose address and data are ports. The crossing from the held mailbox words and the toggle into the loop engine is timed only at the top level.
 - Unit 0 and unit 2 were run on four seeds, unit 1 on two.
+
+## Area rework
+
+Each estimator synthesized to 4,331 LUT4 and 4,755 flip-flops at commit 3a71de3, against the requirements' 2,800 LUTs. We took out implementation overhead without changing the unit's ports, memories or its mailbox deadline. Every mailbox stays bit-exact, and all three units pass their testbench.
+
+| Version | Unit | LUT4 logic | LUT4 carry | LUT4 RAM | LUT4 total | Flip-flops | DP16KD | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| commit 3a71de3 | 0 | 2,581 | 1,710 | 40 | 4,331 | 4,755 | 7 | 6 | 172.00 MHz | 171.20 MHz |
+| reworked | 0 | 2,289 | 1,282 | 126 | 3,697 | 3,038 | 7 | 6 | 166.28 MHz | 165.26 MHz |
+| commit 3a71de3 | 1 | 2,582 | 1,710 | 40 | 4,332 | 4,755 | 7 | 6 | 169.43 MHz | 174.28 MHz |
+| reworked | 1 | 2,282 | 1,282 | 126 | 3,690 | 3,038 | 7 | 6 | 167.17 MHz | 168.46 MHz |
+| commit 3a71de3 | 2 | 2,414 | 1,646 | 40 | 4,100 | 4,614 | 7 | 6 | 168.32 MHz | 163.37 MHz |
+| reworked | 2 | 2,136 | 1,248 | 126 | 3,510 | 2,975 | 7 | 6 | 166.61 MHz | 164.58 MHz |
+
+The counts are the flat count of `scripts/utilisation.py` on the unit's own netlist. The Fmax figures of commit 3a71de3 are those of the timing table above. By part of unit 0:
+
+| Part | LUT4 before | LUT4 after | Flip-flops before | Flip-flops after |
+|---|---|---|---|---|
+| reference builder with its multipliers and divider | 2,454 | 2,077 | 1,912 | 1,146 |
+| bin path, accumulators, finish pass and mailbox | 1,599 | 1,286 | 2,185 | 1,364 |
+| shared complex multiplier | 278 | 334 | 658 | 528 |
+
+### Cause and fix
+
+Most of the flip-flops were delay lines and second copies. The finish pass carried the PRB's sigma and gamma through seven stages of 28 bits, the bin values passed four registers before the queue and two after it, the PRB entry went down a seven-stage chain next to the multiplier's own tag, and the builder kept every per-PRB sum twice. We now read sigma and gamma from the reference RAM as the PRB's products come out, write each bin value into a 16-place LUT RAM ring straight from the bus and read it back when its ownership is known, keep the queued values in a LUT RAM of their own, and take the read entry of the Z and D sums from the multiplier's middle tag. The multiplier's tags wait in a LUT RAM ring too. Its input stage went, because every source is already a register, so it takes four clocks instead of five.
+
+The builder had two serial multipliers for one PRB's five products. The element rate is now six clocks instead of four, which gives one multiplier 72 clocks per PRB. The three products of G accumulate inside the multiplier, the middle one negated, so the 48-bit G register went. Gamma and sigma start from half their last weight and come out rounded. The sums S, Q and Lambda sit in an eight-word LUT RAM in two banks, so the sums of the closed PRB need no copy. The phase codes are copied into a LUT RAM four bits a clock after the lookup, and a done lookup waits for those twelve clocks so the slot does not move. The Z and D sums now start at 2^11, which makes their rounding a plain shift, and the offset wraps with the sum exactly as the rounding did.
+
+A few registers were plain logic that the schedule made unnecessary: the zero override of an unused path's mailbox words (its sums are already cleared), the lookup copy of the flags and ranges (the done lookup is part of the finish pass), and the rounding and saturation stages of gamma and Z. Ownership of a bin is decided on its PRB with 7-bit compares instead of four 11-bit compares per path.
+
+A build of 100 PRBs now takes 7,383 clocks instead of 4,958, 6 (12 n + 5) clocks for n PRBs plus about 150 for the setup. First bins of successive symbols come 8,767 clocks apart with the radio 100 ppm fast, and a finish pass can hold a build's start back by at most 384 clocks, which leaves 8,375 clocks. The testbench now fails when a build takes longer than that, and when a DMRS symbol's first bin arrives while its reference is still being built. A third new check fails when the builder's serial multiplier is started while it runs, in place of the check on the two multipliers' hand-over. All three were seen to fail on a bad copy of the builder, the first two on one slowed by 2,000 clocks per path:
+
+```
+FAIL at cycle 245724: reference of tag 803 still building at its first bin
+FAIL at cycle 248433: build of 11471 clocks, allowance 8375
+FAIL at cycle 17934: serial multiplier started while busy
+```
+
+Five intermediate versions failed timing, each on one path that the rework had made longer. Without the second product register after the MULT18X18D, the shared multiplier reached 153.49 MHz. The sigma and gamma multipliers fed from a coefficient mux reached 161.58 MHz, so a coefficient register now takes sigma and then gamma from the RAM. The phase code select ahead of the phase adder reached 147.34 MHz and is registered. Loading the first product's operands from the combinational PRB close reached 148.21 MHz, so the close is registered first. The table rotation ahead of the X write reached 160.05 MHz, so the pair is read in the idle phases and the rotation is registered at phase 1. The critical path is again the multiplier itself, from `build/estimator/ooc_unit0/nextpnr_seed1.log`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source multiplier.right[2]_TRELLIS_FF_Q_5.Q
+Info:    routing  1.46  1.86 Net multiplier.right[2][5] (60,37) -> (63,34)
+Info:      logic  3.07  4.93 Source multiplier.left[2]_MULT18X18D_A9.P34
+Info:    routing  1.09  6.01 Net multiplier.left[2]_MULT18X18D_A9_P9[34] (63,34) -> (63,31)
+Info: Max frequency for clock 'local_clk': 166.28 MHz (PASS at 163.03 MHz)
+```
+
+### Commands
+
+The figures come from the working tree on top of commit 3a71de3, with the same tools, made by
+
+```
+make -C tb/unit/estimator test
+make -C tb/unit/estimator selftest
+make -C tb/unit/estimator lint
+make -C tb/unit/estimator ooc UNIT=0 OOC_SEED=1
+OUT=build/estimator/ooc_b_unit0 UNIT=0 SEED=2 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_unit1 UNIT=1 SEED=1 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_b_unit1 UNIT=1 SEED=2 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_unit2 UNIT=2 SEED=1 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_b_unit2 UNIT=2 SEED=2 sh tb/unit/estimator/ooc.sh
+python3 scripts/utilisation.py build/estimator/ooc_unit0/dmrs_estimator.json --top dmrs_estimator --depth 2
+```
+
+Units 1 and 2 and commit 3a71de3 were counted with the Yosys command of `tb/unit/estimator/ooc.sh` and the same script.
+
+| Check | Result |
+|---|---|
+| `make -C tb/unit/estimator test` | all three units PASS, 25 mailboxes each |
+| longest build, least margin to the DMRS symbol's first bin | 7,383 clocks (allowance 8,375), 1,379 clocks |
+| latest mailbox after the last bin | 238 clocks (limit 384), bin queue peak 2 |
+| `make -C tb/unit/estimator selftest` | all five planted errors caught |
+| `verilator --lint-only -Wall` | no new warning kind against commit 3a71de3 |
+
+### Not met and not checked
+
+- The requirements' 2,800 LUTs is not met, with 3,697 LUT4 on unit 0, and the flip-flops are 3,038 against about 2,500.
+- Timing slack at 163 MHz is between 0.06 and 0.20 ns over the six runs, against 0.01 to 0.40 ns before.
+- The section Estimator mailbox of the Doppler specification still gives the old build time, 4 (12 n + 5) clocks and 4,958 clocks for 100 PRBs, and a toggle at most 244 clocks after the last bin.
+- No unit testbench case puts a DMRS symbol's `bin_done` within the twelve clocks of a phase code copy, so the delayed done lookup runs but is not aimed at.
+- The bin values now go from the bus straight into LUT RAM, without the input register. That path is timed only at the top level, which was not rerun, nor was the four-state run.
+- Hold was not analysed, and seeds 3 and 4 were not run.
