@@ -304,8 +304,9 @@ same way, by a reader who had only the requirements and the change.
      - Minor
      - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
        the input side bounded by 26 clocks, leaving 149 clocks.
-     - FFT unit testbench bound check (last write by E(s) + 8,942, ``make -C
-       tb/unit/fft test``). Top-level latency check in every case.
+     - FFT unit testbench bound check (last write by E(s) + 8,913 since the
+       area rework, ``make -C tb/unit/fft test``). Top-level latency check in
+       every case.
 
 Review of the later changes
 ---------------------------
@@ -366,3 +367,65 @@ in the same way.
      - None in this release. At a bit error rate of 1e-12 this happens
        about once in 2.5e8 s.
      - None, as the release has no fix for it.
+
+Review of the area changes
+--------------------------
+
+The area work changed two things that reach beyond one unit's
+implementation: the FFT's pipeline latency and memory use (P rows), and a
+proposed read of the estimators' mailbox words straight across the clock
+crossing (Q rows). Each proposal was reviewed before its RTL by a reader who
+had no part in it and had only the requirements and the proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The early twiddle fetch assumed every second butterfly hands its
+       twiddle the word three clocks ahead, but with one-clock LUT-RAM reads
+       stages 8 and 10 are only two clocks ahead. With one word per clock,
+       word n would be multiplied by the twiddle of word n - 1.
+     - Moderate
+     - A per-pair lead (three clocks behind the LUT-RAM stages, four
+       elsewhere), and a simulation assertion that each twiddle's fetched
+       position equals the position of the word it multiplies.
+     - FFT unit testbench, every case with back-to-back words, the position
+       assertion seen to fire on a planted wrong lead (runs/ooc/fft.md).
+   * - P2
+     - A side pipe kept in LUT RAM is not cleared by reset. After a
+       one-clock reset in mid-traffic two stale words with the push flag set
+       would leave the butterfly, and power-up contents are unknown in a
+       four-state run.
+     - Moderate
+     - The side pipe stays in flip-flops; the change was not made.
+     - FFT unit testbench case ``midreset`` (two one-clock resets with every
+       pipeline register holding a word).
+   * - P3
+     - A 16-deep LUT-RAM side pipe costs about three times the LUTs the
+       proposal stated (a DPR16X4 takes three slices).
+     - Moderate
+     - Not made, as P2.
+     - None needed.
+   * - P4
+     - The flip-flop saving of the LUT-RAM side pipe was counted twice in
+       stages 8 and 10.
+     - Minor
+     - Not made, as P2.
+     - None needed.
+   * - Q1
+     - Reading the estimators' mailbox words straight from the local domain
+       during a loop round. After a local reset between the three units'
+       finish toggles, a round can start with tags (k, k, k + 1), and the
+       other two units rewrite their words 250 and 1,500 loop clocks into it,
+       so the round reads words while they change.
+     - Serious
+     - Not made. The loop engine keeps its own copies of the mailbox words,
+       loaded on the synchronized toggle.
+     - None needed. The loop unit testbench's reset cases still run on the
+       copies.

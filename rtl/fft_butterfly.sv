@@ -4,8 +4,10 @@
 // of any length between words are harmless. In the first half of each block the
 // stage stores its input and passes on the word stored DEPTH words earlier; in
 // the second half it forms the butterfly with that word, passes on the sum and
-// stores the difference. A frame mark entering with position 0 leaves with the
-// output word of position 0, DEPTH words later, unless a new mark overtakes it.
+// stores the difference. A first flag entering with a word leaves with the
+// output word of position 0, DEPTH words later, unless a new first overtakes
+// it. Every stage counts the positions of its own input words from the first
+// flag, so no position travels with the data.
 module fft_butterfly #(
     parameter int DEPTH = 4096,
     parameter bit FULL = 1'b0,
@@ -16,24 +18,29 @@ module fft_butterfly #(
 
     input  logic               in_valid,
     input  logic               in_first,
-    input  logic [11:0]        in_mark,
     input  logic               in_push,
-    input  logic [12:0]        in_position,
     input  logic signed [18:0] in_re,
     input  logic signed [18:0] in_im,
 
+    output logic               ahead_valid,
+    output logic               ahead_first,
+
     output logic               out_valid,
     output logic               out_first,
-    output logic [11:0]        out_mark,
     output logic               out_push,
-    output logic [12:0]        out_position,
     output logic signed [18:0] out_re,
     output logic signed [18:0] out_im
 );
 
     localparam int HALF_BIT = $clog2(DEPTH);
     localparam int QUARTER_BIT = TWIST ? HALF_BIT + 1 : HALF_BIT;
-    localparam int STEPS = TWIST ? 3 : 2;
+    localparam int POSITION_BITS = QUARTER_BIT + 1;
+
+    // A delay line of up to 32 words sits in LUT RAM, which is read in one
+    // clock instead of two.
+    localparam bit LUT_RAM = DEPTH <= 32;
+    localparam int STEPS = (TWIST ? 3 : 2) - (LUT_RAM ? 1 : 0);
+    localparam int WRAP_STEP = TWIST ? STEPS - 2 : STEPS - 1;
 
     // The delay line keeps 18 bits per part. A halving difference lies in
     // -131071 to +131072 and is stored wrapped, so a stored -131072 is read
@@ -48,6 +55,33 @@ module fft_butterfly #(
         return 19'(signed'(stored));
     endfunction
 
+    // Slots follow a shift register sequence through all 2 ** HALF_BIT
+    // values instead of a binary count, which needs no carry chain. The taps
+    // are those of a maximal sequence, and the term for the low bits being
+    // zero adds the all-zero state to it. Read and write slots run through
+    // the same sequence from the same start.
+    function automatic logic [11:0] taps(input int bits);
+        case (bits)
+            2: return 12'b000000000011;
+            3: return 12'b000000000101;
+            4: return 12'b000000001001;
+            5: return 12'b000000010010;
+            6: return 12'b000000100001;
+            7: return 12'b000001000001;
+            8: return 12'b000011000011;
+            9: return 12'b000100001000;
+            10: return 12'b001000000100;
+            11: return 12'b010000000010;
+            default: return 12'b100010000011;
+        endcase
+    endfunction
+
+    localparam logic [HALF_BIT-1:0] SLOT_TAPS = HALF_BIT'(taps(HALF_BIT));
+
+    function automatic logic [HALF_BIT-1:0] next_slot(input logic [HALF_BIT-1:0] current);
+        return {current[HALF_BIT-2:0], ^(current & SLOT_TAPS) ^ (current[HALF_BIT-2:0] == '0)};
+    endfunction
+
     // An 18-bit overflow shows as unequal bits 19 to 17, which keeps the
     // check off the carry chain.
     function automatic logic signed [18:0] saturate(input logic signed [19:0] value);
@@ -56,73 +90,92 @@ module fft_butterfly #(
         return value[19] ? -19'sd131072 : 19'sd131071;
     endfunction
 
-    // arrival: mark, position, twist
-    logic second_half, last_quarter, emit;
-    logic pending;
-    logic [11:0] pending_mark;
-    logic [12:0] position_count;
+    // arrival: position, first flag, twist
+    // Only the low bits of the position are kept. A pending first is emitted
+    // once, at the first word whose position reaches DEPTH, so the count
+    // never has to tell DEPTH from DEPTH + 2 ** POSITION_BITS.
+    logic [POSITION_BITS-1:0] position, next_position;
+    logic second_half, last_quarter, emit, emit_next;
+    logic pending, pending_next;
     logic [HALF_BIT-1:0] slot;
     logic signed [18:0] twisted_re, twisted_im;
 
-    assign second_half = in_position[HALF_BIT];
-    assign last_quarter = TWIST && second_half && in_position[QUARTER_BIT];
-    assign emit = pending && in_position == 13'(DEPTH);
+    assign position = in_first ? '0 : next_position;
+    assign second_half = position[HALF_BIT];
+    assign last_quarter = TWIST && second_half && position[QUARTER_BIT];
+    assign emit = !in_first && emit_next;
+    assign pending_next = in_first || (pending && !emit);
 
     assign twisted_re = last_quarter ? in_im : in_re;
     assign twisted_im = last_quarter ? saturate(-20'(in_re)) : in_im;
 
+    // The word leaves STEPS + 1 clocks after arrival, and the twiddle behind
+    // the stage fetches its factor from these strobes in the meantime.
+    assign ahead_valid = in_valid;
+    assign ahead_first = in_valid && emit;
+
     // side band from arrival to the butterfly
-    localparam int SIDE_WIDTH = 1 + 1 + 1 + 1 + 12 + 13 + HALF_BIT + 19 + 19;
+    localparam int SIDE_WIDTH = 1 + 1 + 1 + 1 + 19 + 19;
 
     logic [STEPS-1:0] valid_pipe;
     logic [SIDE_WIDTH-1:0] side_pipe [STEPS];
 
+    // emit_next says that the next word emits unless it is a first, which
+    // keeps the position compare off the path to the twiddle.
     always_ff @(posedge clk) begin
         if (rst) begin
             valid_pipe <= '0;
             pending <= 1'b0;
-            position_count <= '0;
+            emit_next <= 1'b0;
+            next_position <= POSITION_BITS'(1);
             slot <= '0;
         end else begin
-            valid_pipe <= {valid_pipe[STEPS-2:0], in_valid};
+            valid_pipe <= STEPS'({valid_pipe, in_valid});
             if (in_valid) begin
-                slot <= slot + 1'b1;
-                position_count <= emit ? 13'd0 : position_count + 13'd1;
-                if (in_first)
-                    pending <= 1'b1;
-                else if (emit)
-                    pending <= 1'b0;
+                slot <= next_slot(slot);
+                next_position <= position + 1'b1;
+                pending <= pending_next;
+                emit_next <= pending_next && position == POSITION_BITS'(DEPTH - 1);
             end
         end
-        if (in_valid && in_first)
-            pending_mark <= in_mark;
         side_pipe[0] <= {in_valid && emit, in_push, second_half, second_half ? last_quarter : !FULL,
-                         pending_mark, emit ? 13'd0 : position_count + 13'd1, slot, twisted_re, twisted_im};
+                         twisted_re, twisted_im};
         for (int i = 1; i < STEPS; i++)
             side_pipe[i] <= side_pipe[i-1];
     end
 
     // delay line, read ahead of the butterfly
-    // A slot is written one clock after the butterfly and read again DEPTH
-    // words later, so one address never sees a read and a write on one clock.
+    // A slot is written by the butterfly and read again DEPTH words later,
+    // at least two clocks after the write, so one address never sees a read
+    // and a write on one clock. Every word is written once, in arrival order,
+    // so a count of writes gives the slot that was read for it.
     (* no_rw_check *)
     logic [35:0] delay_line [DEPTH];
-    logic [35:0] read_word, head_word;
+    logic [35:0] head_word;
     logic write_enable;
     logic [HALF_BIT-1:0] write_slot;
     logic [35:0] write_word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         if (write_enable)
             delay_line[write_slot] <= write_word;
-        read_word <= delay_line[slot];
-        head_word <= read_word;
+
+    if (LUT_RAM) begin : lut_read
+        always_ff @(posedge clk)
+            head_word <= delay_line[slot];
+    end else begin : block_read
+        logic [35:0] read_word;
+
+        always_ff @(posedge clk) begin
+            read_word <= delay_line[slot];
+            head_word <= read_word;
+        end
     end
 
     logic wrapped_head;
     logic signed [18:0] head_re, head_im, operand_re, operand_im;
 
-    assign wrapped_head = side_pipe[1][SIDE_WIDTH-4];
+    assign wrapped_head = side_pipe[WRAP_STEP][SIDE_WIDTH-4];
 
     // In the twist stages a restored +131072 can meet the adders, so it gets a
     // clock of its own. Elsewhere only a passed-on difference is restored,
@@ -144,14 +197,11 @@ module fft_butterfly #(
 
     // butterfly
     logic valid_now, first_now, push_now, second_half_now;
-    logic [11:0] mark_now;
-    logic [12:0] position_now;
-    logic [HALF_BIT-1:0] slot_now;
     logic signed [18:0] re_now, im_now;
 
     assign valid_now = valid_pipe[STEPS-1];
     assign {first_now, push_now, second_half_now} = side_pipe[STEPS-1][SIDE_WIDTH-1:SIDE_WIDTH-3];
-    assign {mark_now, position_now, slot_now, re_now, im_now} = side_pipe[STEPS-1][SIDE_WIDTH-5:0];
+    assign {re_now, im_now} = side_pipe[STEPS-1][37:0];
 
     logic signed [19:0] sum_re, sum_im, difference_re, difference_im;
     logic signed [18:0] top_re, top_im;
@@ -176,22 +226,22 @@ module fft_butterfly #(
         assign bottom_im = 19'((difference_im + 20'sd1) >>> 1);
     end
 
+    assign write_enable = valid_now;
+    assign write_word = second_half_now ? {bottom_re[17:0], bottom_im[17:0]} : {re_now[17:0], im_now[17:0]};
+
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
-            write_enable <= 1'b0;
+            write_slot <= '0;
         end else begin
             out_valid <= valid_now;
-            write_enable <= valid_now;
+            if (write_enable)
+                write_slot <= next_slot(write_slot);
         end
         out_first <= first_now;
-        out_mark <= mark_now;
         out_push <= push_now;
-        out_position <= position_now;
         out_re <= second_half_now ? top_re : head_re;
         out_im <= second_half_now ? top_im : head_im;
-        write_slot <= slot_now;
-        write_word <= second_half_now ? {bottom_re[17:0], bottom_im[17:0]} : {re_now[17:0], im_now[17:0]};
     end
 
 endmodule

@@ -3,30 +3,32 @@
 // The word at position (L/2)k1 + (L/4)k2 + n3 of a block of length L is
 // multiplied by W_2048^e with e = n3 (k1 + 2 k2) 2048/L. The table holds only
 // the first quadrant of e at this pair's step, and the quadrant is applied as
-// an exact swap and negation. The complex product takes three multipliers, and
-// an operand wider than 18 bits is split into an 18-bit high part for the
-// multiplier and one or two low bits added in logic, so every product is exact.
+// an exact swap and negation. The butterfly in front gives each word's arrival
+// LEAD clocks before the word itself, so the factor is fetched by the time the
+// word comes. The complex product takes three multipliers, and an operand
+// wider than 18 bits is split into an 18-bit high part for the multiplier and
+// one or two low bits added in logic, so every product is exact.
 module fft_twiddle #(
     parameter int LENGTH = 2048,
     parameter int IN_WIDTH = 18,
+    parameter int LEAD = 4,
     parameter TABLE = "rtl/gen/fft_twiddle_1.hex"
 ) (
     input  logic               clk,
     input  logic               rst,
 
+    input  logic               ahead_valid,
+    input  logic               ahead_first,
+
     input  logic               in_valid,
     input  logic               in_first,
-    input  logic [11:0]        in_mark,
     input  logic               in_push,
-    input  logic [12:0]        in_position,
     input  logic signed [18:0] in_re,
     input  logic signed [18:0] in_im,
 
     output logic               out_valid,
     output logic               out_first,
-    output logic [11:0]        out_mark,
     output logic               out_push,
-    output logic [12:0]        out_position,
     output logic signed [18:0] out_re,
     output logic signed [18:0] out_im
 );
@@ -34,7 +36,18 @@ module fft_twiddle #(
     localparam int LOG_LENGTH = $clog2(LENGTH);
     localparam int ENTRIES = LENGTH / 4;
     localparam int INDEX_BITS = LOG_LENGTH - 2;
-    localparam int LATENCY = 11;
+    localparam int LATENCY = 6;
+
+    // After the exponent register a table small enough for LUTs takes a
+    // clock to read, and a block RAM table one more for its slow data output.
+    // The quadrant takes the last clock.
+    localparam bit LOGIC_TABLE = ENTRIES <= 64;
+    localparam int FACTOR_CLOCKS = LOGIC_TABLE ? 3 : 4;
+    localparam int STROBE_DELAY = LEAD - FACTOR_CLOCKS;
+
+    if (STROBE_DELAY < 0) begin : lead_check
+        $error("fft_twiddle needs a lead of at least %0d clocks", FACTOR_CLOCKS);
+    end
 
     // low parts of the split operands
     localparam int DATA_LOW = IN_WIDTH - 18;
@@ -49,44 +62,66 @@ module fft_twiddle #(
         return result;
     endfunction
 
-    function automatic logic signed [18:0] saturate(input logic signed [25:0] value);
-        if (value[25:17] == '0 || value[25:17] == '1)
+    function automatic logic signed [18:0] saturate(input logic signed [22:0] value);
+        if (value[22:17] == '0 || value[22:17] == '1)
             return 19'(value);
-        return value[25] ? -19'sd131072 : 19'sd131071;
+        return value[22] ? -19'sd131072 : 19'sd131071;
     endfunction
 
     // side band
     logic [LATENCY-1:0] valid_pipe, first_pipe, push_pipe;
-    logic [11:0] mark_pipe [LATENCY];
-    logic [12:0] position_pipe [LATENCY];
 
     always_ff @(posedge clk) begin
         if (rst)
             valid_pipe <= '0;
         else
-            valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
-        first_pipe <= {first_pipe[LATENCY-2:0], in_first};
-        push_pipe <= {push_pipe[LATENCY-2:0], in_push};
-        mark_pipe[0] <= in_mark;
-        position_pipe[0] <= in_position;
-        for (int i = 1; i < LATENCY; i++) begin
-            mark_pipe[i] <= mark_pipe[i-1];
-            position_pipe[i] <= position_pipe[i-1];
-        end
+            valid_pipe <= LATENCY'({valid_pipe, in_valid});
+        first_pipe <= LATENCY'({first_pipe, in_first});
+        push_pipe <= LATENCY'({push_pipe, in_push});
     end
 
     assign out_valid = valid_pipe[LATENCY-1];
     assign out_first = first_pipe[LATENCY-1];
     assign out_push = push_pipe[LATENCY-1];
-    assign out_mark = mark_pipe[LATENCY-1];
-    assign out_position = position_pipe[LATENCY-1];
+
+    // arrival strobes, held back by whatever the lead leaves over
+    logic fetch_valid, fetch_first;
+
+    if (STROBE_DELAY > 0) begin : strobe_delay
+        logic [STROBE_DELAY-1:0] valid_delay, first_delay;
+
+        always_ff @(posedge clk) begin
+            if (rst)
+                valid_delay <= '0;
+            else
+                valid_delay <= STROBE_DELAY'({valid_delay, ahead_valid});
+            first_delay <= STROBE_DELAY'({first_delay, ahead_first});
+        end
+
+        assign fetch_valid = valid_delay[STROBE_DELAY-1];
+        assign fetch_first = first_delay[STROBE_DELAY-1];
+    end else begin : no_strobe_delay
+        assign fetch_valid = ahead_valid;
+        assign fetch_first = ahead_first;
+    end
+
+    // position of the coming word in its frame
+    logic [LOG_LENGTH+1:0] position, next_position;
+
+    assign position = fetch_first ? '0 : next_position;
+
+    always_ff @(posedge clk)
+        if (rst)
+            next_position <= (LOG_LENGTH+2)'(1);
+        else if (fetch_valid)
+            next_position <= position + 1'b1;
 
     // exponent n3 (k1 + 2 k2) in units of the step
     logic [LOG_LENGTH-1:0] block_position;
     logic [INDEX_BITS-1:0] n3;
     logic [LOG_LENGTH-1:0] n3_wide, exponent;
 
-    assign block_position = in_position[LOG_LENGTH+1:2];
+    assign block_position = position[LOG_LENGTH+1:2];
     assign n3 = block_position[INDEX_BITS-1:0];
     assign n3_wide = LOG_LENGTH'(n3);
 
@@ -98,137 +133,169 @@ module fft_twiddle #(
                     : k == 2'd2 ? n3_wide << 1
                     : n3_wide + (n3_wide << 1);
 
-    logic [INDEX_BITS-1:0] index_1;
-    logic [1:0] quadrant_1, quadrant_2, quadrant_3;
+    logic [LOG_LENGTH-1:0] exponent_1;
 
-    always_ff @(posedge clk) begin
-        index_1 <= exponent[INDEX_BITS-1:0];
-        quadrant_1 <= exponent[LOG_LENGTH-1:INDEX_BITS];
-        quadrant_2 <= quadrant_1;
-        quadrant_3 <= quadrant_2;
-    end
+    always_ff @(posedge clk)
+        exponent_1 <= exponent;
 
-    // first-quadrant table
+    // first-quadrant table, then W times (-j)^q
     logic [35:0] table_rom [ENTRIES];
     initial $readmemh(TABLE, table_rom);
 
-    logic [35:0] table_word_2, table_word_3;
-
-    always_ff @(posedge clk) begin
-        table_word_2 <= table_rom[index_1];
-        table_word_3 <= table_word_2;
-    end
-
-    // quadrant, W times (-j)^q
-    logic signed [17:0] table_re, table_im;
-    logic signed [17:0] w_re_4, w_im_4;
-
-    assign table_re = table_word_3[35:18];
-    assign table_im = table_word_3[17:0];
-
-    always_ff @(posedge clk) begin
-        case (quadrant_3)
-            2'd0: begin w_re_4 <= table_re;  w_im_4 <= table_im;  end
-            2'd1: begin w_re_4 <= table_im;  w_im_4 <= -table_re; end
-            2'd2: begin w_re_4 <= -table_re; w_im_4 <= -table_im; end
-            default: begin w_re_4 <= -table_im; w_im_4 <= table_re; end
+    function automatic logic [35:0] turn(input logic [35:0] word, input logic [1:0] quadrant);
+        logic signed [17:0] table_re, table_im;
+        table_re = word[35:18];
+        table_im = word[17:0];
+        case (quadrant)
+            2'd0: return {table_re, table_im};
+            2'd1: return {table_im, -table_re};
+            2'd2: return {-table_re, -table_im};
+            default: return {-table_im, table_re};
         endcase
-    end
+    endfunction
 
-    // data waits for its twiddle
-    logic signed [18:0] data_re [4];
-    logic signed [18:0] data_im [4];
+    logic [INDEX_BITS-1:0] index;
+    logic [1:0] quadrant;
+    logic signed [17:0] w_re, w_im;
 
-    always_ff @(posedge clk) begin
-        data_re[0] <= in_re;
-        data_im[0] <= in_im;
-        for (int i = 1; i < 4; i++) begin
-            data_re[i] <= data_re[i-1];
-            data_im[i] <= data_im[i-1];
+    assign index = exponent_1[INDEX_BITS-1:0];
+    assign quadrant = exponent_1[LOG_LENGTH-1:INDEX_BITS];
+
+    // The table word is registered straight from the read, because Yosys
+    // would otherwise move the exponent register behind the table logic.
+    logic [35:0] table_word;
+    logic [1:0] table_quadrant;
+
+    if (LOGIC_TABLE) begin : logic_table
+        always_ff @(posedge clk) begin
+            table_word <= table_rom[index];
+            table_quadrant <= quadrant;
+        end
+    end else begin : block_table
+        logic [35:0] read_word;
+        logic [1:0] read_quadrant;
+
+        always_ff @(posedge clk) begin
+            read_word <= table_rom[index];
+            read_quadrant <= quadrant;
+            table_word <= read_word;
+            table_quadrant <= read_quadrant;
         end
     end
+
+    always_ff @(posedge clk)
+        {w_re, w_im} <= turn(table_word, table_quadrant);
 
     // pre-adders, Gauss form
     // The k1 correction is a multiple of w_r plus the rounding half LSB, and
     // all four are ready before the product, so k1 and k2 stay two-operand sums.
-    logic signed [17:0] w_re_5, w_sum_5, w_difference_5;
-    logic signed [21:0] rounded_5 [4];
-    logic signed [IN_WIDTH:0] sample_sum_5;
-    logic signed [IN_WIDTH-1:0] x_re_5, x_im_5;
+    logic signed [17:0] w_re_1, w_sum_1, w_difference_1;
+    logic signed [21:0] rounded_1 [4];
+    logic signed [IN_WIDTH:0] sample_sum_1;
+    logic signed [IN_WIDTH-1:0] x_re_1, x_im_1;
 
     always_ff @(posedge clk) begin
-        w_re_5 <= w_re_4;
-        w_sum_5 <= w_re_4 + w_im_4;
-        w_difference_5 <= w_im_4 - w_re_4;
-        rounded_5[0] <= 22'sd32768;
-        rounded_5[1] <= 22'(w_re_4) + 22'sd32768;
-        rounded_5[2] <= (22'(w_re_4) <<< 1) + 22'sd32768;
-        rounded_5[3] <= 22'(w_re_4) + (22'(w_re_4) <<< 1) + 22'sd32768;
-        sample_sum_5 <= (IN_WIDTH+1)'(data_re[3]) + (IN_WIDTH+1)'(data_im[3]);
-        x_re_5 <= data_re[3][IN_WIDTH-1:0];
-        x_im_5 <= data_im[3][IN_WIDTH-1:0];
+        w_re_1 <= w_re;
+        w_sum_1 <= w_re + w_im;
+        w_difference_1 <= w_im - w_re;
+        rounded_1[0] <= 22'sd32768;
+        rounded_1[1] <= 22'(w_re) + 22'sd32768;
+        rounded_1[2] <= (22'(w_re) <<< 1) + 22'sd32768;
+        rounded_1[3] <= 22'(w_re) + (22'(w_re) <<< 1) + 22'sd32768;
+        sample_sum_1 <= (IN_WIDTH+1)'(in_re) + (IN_WIDTH+1)'(in_im);
+        x_re_1 <= in_re[IN_WIDTH-1:0];
+        x_im_1 <= in_im[IN_WIDTH-1:0];
     end
 
     // Multiplier operands and products get registers of their own, which
     // nextpnr places next to the MULT18X18D; a register shared with other
-    // logic ends up far away and costs about 1.5 ns of routing each side.
-    logic signed [17:0] sum_high_6, re_high_6, im_high_6;
-    logic signed [17:0] w_re_6, w_sum_6, w_difference_6;
-    logic signed [21:0] common_low_6, re_low_6, im_low_6;
+    // logic or fed by an adder ends up far away and costs about 1.5 ns of
+    // routing each side.
+    logic signed [17:0] sum_high_2, re_high_2, im_high_2;
+    logic signed [17:0] w_re_2, w_sum_2, w_difference_2;
+    logic signed [21:0] common_low_2, re_low_2, im_low_2;
     logic [1:0] sum_low, re_low, im_low;
 
-    assign sum_low = 2'(sample_sum_5) & 2'((1 << SUM_LOW) - 1);
-    assign re_low = 2'(x_re_5) & 2'((1 << DATA_LOW) - 1);
-    assign im_low = 2'(x_im_5) & 2'((1 << DATA_LOW) - 1);
+    assign sum_low = 2'(sample_sum_1) & 2'((1 << SUM_LOW) - 1);
+    assign re_low = 2'(x_re_1) & 2'((1 << DATA_LOW) - 1);
+    assign im_low = 2'(x_im_1) & 2'((1 << DATA_LOW) - 1);
 
     always_ff @(posedge clk) begin
-        sum_high_6 <= 18'(sample_sum_5 >>> SUM_LOW);
-        re_high_6 <= 18'(x_re_5 >>> DATA_LOW);
-        im_high_6 <= 18'(x_im_5 >>> DATA_LOW);
-        w_re_6 <= w_re_5;
-        w_sum_6 <= w_sum_5;
-        w_difference_6 <= w_difference_5;
-        common_low_6 <= rounded_5[sum_low];
-        re_low_6 <= low_product(re_low, w_difference_5);
-        im_low_6 <= low_product(im_low, w_sum_5);
+        sum_high_2 <= 18'(sample_sum_1 >>> SUM_LOW);
+        re_high_2 <= 18'(x_re_1 >>> DATA_LOW);
+        im_high_2 <= 18'(x_im_1 >>> DATA_LOW);
+        w_re_2 <= w_re_1;
+        w_sum_2 <= w_sum_1;
+        w_difference_2 <= w_difference_1;
+        common_low_2 <= rounded_1[sum_low];
+        re_low_2 <= low_product(re_low, w_difference_1);
+        im_low_2 <= low_product(im_low, w_sum_1);
     end
 
     // three products
-    logic signed [35:0] common_7, re_part_7, im_part_7, common_8, re_part_8, im_part_8;
-    logic signed [21:0] common_low_7, re_low_7, im_low_7, common_low_8, re_low_8, im_low_8;
+    logic signed [35:0] common_3, re_part_3, im_part_3;
+    logic signed [21:0] common_low_3, re_low_3, im_low_3;
 
     always_ff @(posedge clk) begin
-        common_7 <= sum_high_6 * w_re_6;
-        re_part_7 <= re_high_6 * w_difference_6;
-        im_part_7 <= im_high_6 * w_sum_6;
-        common_8 <= common_7;
-        re_part_8 <= re_part_7;
-        im_part_8 <= im_part_7;
-        common_low_7 <= common_low_6;
-        re_low_7 <= re_low_6;
-        im_low_7 <= im_low_6;
-        common_low_8 <= common_low_7;
-        re_low_8 <= re_low_7;
-        im_low_8 <= im_low_7;
+        common_3 <= sum_high_2 * w_re_2;
+        re_part_3 <= re_high_2 * w_difference_2;
+        im_part_3 <= im_high_2 * w_sum_2;
+        common_low_3 <= common_low_2;
+        re_low_3 <= re_low_2;
+        im_low_3 <= im_low_2;
     end
 
     // k1 = w_r (x_r + x_i), k2 = x_r (w_i - w_r), k3 = x_i (w_r + w_i)
-    logic signed [39:0] k1_9, k2_9, k3_9;
+    // With 18-bit operands a product is at most 2 ** 34 in size, so k1 with
+    // its shift of up to two bits needs 38 bits and k1 - k3 needs 39.
+    logic signed [37:0] k1_4, k2_4, k3_4;
 
     always_ff @(posedge clk) begin
-        k1_9 <= (40'(common_8) <<< SUM_LOW) + 40'(common_low_8);
-        k2_9 <= (40'(re_part_8) <<< DATA_LOW) + 40'(re_low_8);
-        k3_9 <= (40'(im_part_8) <<< DATA_LOW) + 40'(im_low_8);
+        k1_4 <= (38'(common_3) <<< SUM_LOW) + 38'(common_low_3);
+        k2_4 <= (38'(re_part_3) <<< DATA_LOW) + 38'(re_low_3);
+        k3_4 <= (38'(im_part_3) <<< DATA_LOW) + 38'(im_low_3);
     end
 
     // rounding and saturation
-    logic signed [25:0] re_10, im_10;
+    logic signed [22:0] re_5, im_5;
 
     always_ff @(posedge clk) begin
-        re_10 <= 26'((42'(k1_9) - 42'(k3_9)) >>> 16);
-        im_10 <= 26'((42'(k1_9) + 42'(k2_9)) >>> 16);
-        out_re <= saturate(re_10);
-        out_im <= saturate(im_10);
+        re_5 <= 23'((39'(k1_4) - 39'(k3_4)) >>> 16);
+        im_5 <= 23'((39'(k1_4) + 39'(k2_4)) >>> 16);
+        out_re <= saturate(re_5);
+        out_im <= saturate(im_5);
     end
+
+`ifndef SYNTHESIS
+    // The position fetched ahead must be the one the word has on arrival.
+    logic [FACTOR_CLOCKS-1:0] lead_valid;
+    logic [LOG_LENGTH+1:0] lead_position [FACTOR_CLOCKS];
+    logic [LOG_LENGTH+1:0] arrival_position, next_arrival_position;
+
+    assign arrival_position = in_first ? '0 : next_arrival_position;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lead_valid <= '0;
+            next_arrival_position <= (LOG_LENGTH+2)'(1);
+        end else begin
+            lead_valid <= FACTOR_CLOCKS'({lead_valid, fetch_valid});
+            if (in_valid)
+                next_arrival_position <= arrival_position + 1'b1;
+        end
+        lead_position[0] <= position;
+        for (int i = 1; i < FACTOR_CLOCKS; i++)
+            lead_position[i] <= lead_position[i-1];
+    end
+
+    always @(posedge clk)
+        if (!rst) begin
+            assert (lead_valid[FACTOR_CLOCKS-1] == in_valid)
+                else $error("%m: word arrived out of step with its lead");
+            assert (!in_valid || lead_position[FACTOR_CLOCKS-1] == arrival_position)
+                else $error("%m: factor fetched for position %0d, word has %0d",
+                            lead_position[FACTOR_CLOCKS-1], arrival_position);
+        end
+`endif
 
 endmodule

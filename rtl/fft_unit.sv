@@ -3,7 +3,7 @@
 // Eleven radix-2 delay feedback stages, with a twiddle multiplier after every
 // second one, follow the model's order of operations, and the bins leave in
 // bit-reversed order as the next symbol's samples push them out. Every sample
-// with index 0 restarts the frame count and sends a frame mark along with the
+// with index 0 restarts the frame count and sends a first flag along with the
 // data, so a symbol cut short never shifts the next one. Used bins go out on
 // the bin bus and into the ping-pong buffer. bin_done_ok is set only for a
 // symbol whose own 2,048 samples and its pusher's first 2,047 samples arrived
@@ -91,13 +91,12 @@ module fft_unit #(
 
     logic node_valid [NODES];
     logic node_first [NODES];
-    logic [11:0] node_mark [NODES];
     logic node_push [NODES];
-    logic [12:0] node_position [NODES];
     logic signed [18:0] node_re [NODES];
     logic signed [18:0] node_im [NODES];
 
     logic push_now;
+    logic [11:0] start_mark;
 
     assign push_now = word_position == PUSH_POSITION && good_now && previous_complete;
 
@@ -107,16 +106,22 @@ module fft_unit #(
         else
             node_valid[0] <= in_valid;
         node_first[0] <= start;
-        node_mark[0] <= {next_bank, in_tag};
         node_push[0] <= in_valid && push_now;
-        node_position[0] <= word_position;
         node_re[0] <= 19'(in_re);
         node_im[0] <= 19'(in_im);
+        if (start)
+            start_mark <= {next_bank, in_tag};
     end
 
     // butterfly and twiddle stages
     for (genvar p = 0; p < 5; p++) begin : pair
         localparam int LENGTH = 2048 >> (2 * p);
+
+        // Only stage 1 and the second butterflies have takers for their
+        // arrival strobes.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [1:0] ahead_valid, ahead_first;
+        /* verilator lint_on UNUSEDSIGNAL */
 
         fft_butterfly #(
             .DEPTH(2 * LENGTH),
@@ -127,16 +132,14 @@ module fft_unit #(
             .rst(rst),
             .in_valid(node_valid[3*p]),
             .in_first(node_first[3*p]),
-            .in_mark(node_mark[3*p]),
             .in_push(node_push[3*p]),
-            .in_position(node_position[3*p]),
             .in_re(node_re[3*p]),
             .in_im(node_im[3*p]),
+            .ahead_valid(ahead_valid[0]),
+            .ahead_first(ahead_first[0]),
             .out_valid(node_valid[3*p+1]),
             .out_first(node_first[3*p+1]),
-            .out_mark(node_mark[3*p+1]),
             .out_push(node_push[3*p+1]),
-            .out_position(node_position[3*p+1]),
             .out_re(node_re[3*p+1]),
             .out_im(node_im[3*p+1])
         );
@@ -151,44 +154,48 @@ module fft_unit #(
             .rst(rst),
             .in_valid(node_valid[3*p+1]),
             .in_first(node_first[3*p+1]),
-            .in_mark(node_mark[3*p+1]),
             .in_push(node_push[3*p+1]),
-            .in_position(node_position[3*p+1]),
             .in_re(node_re[3*p+1]),
             .in_im(node_im[3*p+1]),
+            .ahead_valid(ahead_valid[1]),
+            .ahead_first(ahead_first[1]),
             .out_valid(node_valid[3*p+2]),
             .out_first(node_first[3*p+2]),
-            .out_mark(node_mark[3*p+2]),
             .out_push(node_push[3*p+2]),
-            .out_position(node_position[3*p+2]),
             .out_re(node_re[3*p+2]),
             .out_im(node_im[3*p+2])
         );
 
         // After a halving second butterfly (pairs 4 and 5) a part can reach +131072.
+        // The lead is the second butterfly's latency, one clock less where its
+        // delay line is in LUT RAM.
         fft_twiddle #(
             .LENGTH(LENGTH),
             .IN_WIDTH(p < 3 ? 18 : 19),
+            .LEAD(LENGTH <= 32 ? 3 : 4),
             .TABLE({TWIDDLE_DIR, "/fft_twiddle_", 8'(8'd49 + p), ".hex"})
         ) twiddle (
             .clk(local_clk),
             .rst(rst),
+            .ahead_valid(ahead_valid[1]),
+            .ahead_first(ahead_first[1]),
             .in_valid(node_valid[3*p+2]),
             .in_first(node_first[3*p+2]),
-            .in_mark(node_mark[3*p+2]),
             .in_push(node_push[3*p+2]),
-            .in_position(node_position[3*p+2]),
             .in_re(node_re[3*p+2]),
             .in_im(node_im[3*p+2]),
             .out_valid(node_valid[3*p+3]),
             .out_first(node_first[3*p+3]),
-            .out_mark(node_mark[3*p+3]),
             .out_push(node_push[3*p+3]),
-            .out_position(node_position[3*p+3]),
             .out_re(node_re[3*p+3]),
             .out_im(node_im[3*p+3])
         );
     end
+
+    // no twiddle behind stage 11
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic last_ahead_valid, last_ahead_first;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     fft_butterfly #(
         .DEPTH(4),
@@ -199,26 +206,82 @@ module fft_unit #(
         .rst(rst),
         .in_valid(node_valid[15]),
         .in_first(node_first[15]),
-        .in_mark(node_mark[15]),
         .in_push(node_push[15]),
-        .in_position(node_position[15]),
         .in_re(node_re[15]),
         .in_im(node_im[15]),
+        .ahead_valid(last_ahead_valid),
+        .ahead_first(last_ahead_first),
         .out_valid(node_valid[16]),
         .out_first(node_first[16]),
-        .out_mark(node_mark[16]),
         .out_push(node_push[16]),
-        .out_position(node_position[16]),
         .out_re(node_re[16]),
         .out_im(node_im[16])
     );
+
+    // frame marks
+    // A first flag that leaves stage 1 reaches the output, because later
+    // stages see first flags at least 4,097 words apart and none of them is
+    // overtaken. The mark of every such flag waits here. Stages 2 to 11 hold
+    // 4,092 words, and a flag's word needs well under a hundred clocks of
+    // pipeline beyond that, so the next flag may leave stage 1 before it
+    // arrives but never the one after. Two entries are enough.
+    (* ram_style = "logic" *)
+    logic [11:0] marks [2];
+    logic mark_write, mark_read;
+    logic [11:0] node_mark;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            mark_write <= 1'b0;
+            mark_read <= 1'b0;
+        end else begin
+            if (pair[0].ahead_first[0])
+                mark_write <= !mark_write;
+            if (node_valid[16] && node_first[16])
+                mark_read <= !mark_read;
+        end
+        if (pair[0].ahead_first[0])
+            marks[mark_write] <= start_mark;
+    end
+
+    assign node_mark = marks[mark_read];
+
+`ifndef SYNTHESIS
+    int marks_waiting;
+
+    always_ff @(posedge local_clk)
+        if (rst)
+            marks_waiting <= 0;
+        else
+            marks_waiting <= marks_waiting + int'(pair[0].ahead_first[0])
+                             - int'(node_valid[16] && node_first[16]);
+
+    always @(posedge local_clk)
+        if (!rst) begin
+            assert (marks_waiting < 2 || !pair[0].ahead_first[0])
+                else $error("%m: a third frame mark entered the pipeline");
+            assert (marks_waiting > 0 || !(node_valid[16] && node_first[16]))
+                else $error("%m: a first flag left the pipeline without its mark");
+        end
+`endif
+
+    // output position, counted like every stage counts its input
+    logic [12:0] out_position, next_out_position;
+
+    assign out_position = node_first[16] ? 13'd0 : next_out_position;
+
+    always_ff @(posedge local_clk)
+        if (rst)
+            next_out_position <= 13'd1;
+        else if (node_valid[16])
+            next_out_position <= out_position + 13'd1;
 
     // bin number and subcarrier
     logic [10:0] sample, bin;
     logic [10:0] subcarrier;
     logic used;
 
-    assign sample = node_position[16][12:2];
+    assign sample = out_position[12:2];
     for (genvar i = 0; i < 11; i++) begin : reverse
         assign bin[i] = sample[10-i];
     end
@@ -240,20 +303,23 @@ module fft_unit #(
 
     assign frame_word = node_valid[16] && (node_first[16] || frame_active);
     assign last_word = node_valid[16] && !node_first[16] && frame_active
-                       && node_position[16] == LAST_POSITION;
+                       && out_position == LAST_POSITION;
     assign cut_word = node_valid[16] && node_first[16] && frame_active;
 
     logic bin_valid_1, done_1, done_ok_1;
     logic [1:0] stream_1;
     logic [10:0] subcarrier_1;
     logic signed [17:0] re_1, im_1;
-    logic [11:0] mark_1, done_mark_1;
+    logic [11:0] done_mark_1;
 
     always_ff @(posedge local_clk) begin
+        // done_ok_1 and done_mark_1 are held from the word that ends a frame
+        // until bin_done, and the next frame end is thousands of words away.
         if (rst) begin
             frame_active <= 1'b0;
             bin_valid_1 <= 1'b0;
             done_1 <= 1'b0;
+            done_ok_1 <= 1'b0;
         end else begin
             if (node_valid[16] && node_first[16])
                 frame_active <= 1'b1;
@@ -261,13 +327,14 @@ module fft_unit #(
                 frame_active <= 1'b0;
             bin_valid_1 <= frame_word && used;
             done_1 <= last_word || cut_word;
+            if (last_word || cut_word)
+                done_ok_1 <= last_word && node_push[16];
         end
         if (node_valid[16] && node_first[16])
-            frame_mark <= node_mark[16];
-        done_ok_1 <= last_word && node_push[16];
-        done_mark_1 <= frame_mark;
-        mark_1 <= node_first[16] ? node_mark[16] : frame_mark;
-        stream_1 <= node_position[16][1:0];
+            frame_mark <= node_mark;
+        if (last_word || cut_word)
+            done_mark_1 <= frame_mark;
+        stream_1 <= out_position[1:0];
         subcarrier_1 <= subcarrier;
         re_1 <= saturate(node_re[16]);
         im_1 <= saturate(node_im[16]);
@@ -276,13 +343,12 @@ module fft_unit #(
     // bin bus and port A
     logic write_enable;
     logic [13:0] write_address, base_address;
-    logic done_2, done_ok_2;
-    logic [11:0] done_mark_2;
+    logic done_2;
 
     // 4800 bank + 1200 stream, with 1200 = 1024 + 128 + 32 + 16
     logic [13:0] block;
 
-    assign block = 14'({mark_1[11], stream_1});
+    assign block = 14'({frame_mark[11], stream_1});
     assign base_address = (block << 10) + (block << 7) + (block << 5) + (block << 4);
 
     always_ff @(posedge local_clk) begin
@@ -301,13 +367,11 @@ module fft_unit #(
         bin_k <= subcarrier_1;
         bin_re <= re_1;
         bin_im <= im_1;
-        bin_tag <= mark_1[10:0];
+        bin_tag <= frame_mark[10:0];
         write_address <= base_address + 14'(subcarrier_1);
-        done_ok_2 <= done_ok_1;
-        done_mark_2 <= done_mark_1;
-        bin_done_ok <= done_ok_2;
-        bin_done_tag <= done_mark_2[10:0];
-        buf_bank_of_done <= done_mark_2[11];
+        bin_done_ok <= done_ok_1;
+        bin_done_tag <= done_mark_1[10:0];
+        buf_bank_of_done <= done_mark_1[11];
     end
 
     fft_bin_buffer bin_buffer (

@@ -11,7 +11,7 @@ RTL := $(ROOT)/rtl/fft_unit.sv $(ROOT)/rtl/fft_butterfly.sv $(ROOT)/rtl/fft_twid
 MODEL := make_vectors.py $(ROOT)/model/dfcmodel/fixed/fft.py $(ROOT)/model/dfcmodel/fixed/tables.py \
          $(ROOT)/model/dfcmodel/fixed/arith.py $(ROOT)/model/dfcmodel/fixed/nco.py
 SIM := $(BUILD)/obj/Vfft_tb
-CASES := realistic fullscale tones wrap restart
+CASES := realistic fullscale tones wrap restart midreset
 
 TABLES := $(ROOT)/rtl/gen
 TABLE_FILES := $(foreach p,1 2 3 4 5,$(TABLES)/fft_twiddle_$(p).hex)

@@ -17,7 +17,7 @@ BIN_DEADLINE = 8960
 BODY_CLOCKS = 4 * N
 LIMIT = 131071
 
-CASES = ("realistic", "fullscale", "tones", "wrap", "restart", "short")
+CASES = ("realistic", "fullscale", "tones", "wrap", "restart", "short", "midreset")
 MUTATIONS = ("flip_bin", "wrong_ok", "wrong_bank", "tight_deadline")
 
 
@@ -181,6 +181,21 @@ def build_case(name, rng):
         ]
     if name == "short":
         return cadence(rng, [uniform_frame(rng) for _ in range(3)], skips=False)
+    if name == "midreset":
+        # one-clock resets right behind a sample, with every pipeline stage full
+        frames = [uniform_frame(rng) for _ in range(8)]
+        return [
+            Symbol(frames[0]),
+            Symbol(frames[1]),
+            Symbol(frames[2], indices=range(1300), cp=0),   # bins of frames[1] on the bus
+            ("reset", 1),
+            Symbol(frames[3]),
+            Symbol(frames[4], gaps=random_gaps(rng, N)),
+            Symbol(frames[5], indices=range(1500), cp=0),   # bins of frames[4] on the bus
+            ("reset", 1),
+            Symbol(frames[6]),
+            Symbol(frames[7]),
+        ]
     raise SystemExit(f"unknown case {name}")
 
 

@@ -111,3 +111,135 @@ OOC_SEED=3` exits non-zero because nextpnr fails the target.
 The nextpnr log has no hold figures, so hold was not checked.
 
 The RTL measured here is the one committed with this record.
+
+## Area reduction
+
+The unit held 11,112 flip-flops, the largest share of the design's total, and
+most of them carried nothing the unit needed. Every
+butterfly and twiddle passed the 12-bit frame mark, the 13-bit frame position
+and the delay-line slot through each of its pipeline registers, and each
+twiddle kept its data waiting four clocks for the factor and its products for
+two. We changed the following, all bit-exact against the model.
+
+- Positions are counted in every stage from the valid and first flags, the
+  way the stage in front counted them, so no position travels with the data.
+- The frame mark no longer enters the pipeline. A first flag that leaves
+  stage 1 always reaches the output, so its mark waits in a two-entry queue
+  at the top level and is taken when the flag arrives there.
+- The delay line is written straight from the butterfly, without a write
+  register, and the write slot comes from a count of writes. Read and write
+  slots step through a 2 ** n-state shift-register sequence instead of a
+  binary count, which removed 144 carry LUTs for 25 logic LUTs.
+- Each second butterfly gives its twiddle the arrival of every word, four
+  clocks ahead (three where its delay line is in LUT RAM), and the twiddle
+  fetches the factor in that time, so the data no longer waits for it.
+- The products are registered once instead of twice, and the k sums are
+  kept at 38 bits, the width that 18-bit operands need.
+- Delay lines of 32 words or less (stages 8 to 11, LUT RAM) are read in one
+  clock instead of two.
+- bin_done_ok and the done tag are held from the frame's last word instead
+  of being piped, and the bin tag and bank come from the held frame mark.
+
+Merging the pre-adder and operand registers of the twiddles was tried as
+well. It gave 5,494 flip-flops, but the operand registers were then fed by
+adders and nextpnr placed them up to 23 rows from the multipliers. Seeds 3
+and 4 failed at 154.97 and 149.77 MHz on `pair[4].twiddle.w_difference_1`
+into the MULT18X18D (2.13 ns and 1.96 ns of routing before the multiplier),
+so the operand registers are copies of registers again, as before.
+
+The FFT latency dropped by 29 clocks. bin_done now comes 69 clocks after the
+pushing word (sample 2,046, stream 3) instead of 98, and the latest last-bin
+write in the testbench is 8,913 clocks after E(s) instead of 8,942, against
+the bound of 8,960. The DC bins of a symbol are therefore written 29 clocks
+earlier into the bank that the link reads for the symbol two before, which
+leaves about 254 clocks between the link's last read and that write (283
+before).
+
+| Netlist | LUT4 logic | LUT4 carry | LUT4 RAM | LUT4 total | Flip-flops | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (commit 3a71de3) | 3,611 | 2,490 | 90 | 6,191 | 11,112 | 42 | 15 | 170.74 MHz | 168.35 MHz |
+| after (working tree) | 3,657 | 2,424 | 90 | 6,171 | 6,138 | 42 | 15 | 162.76 MHz (fails) | 165.73 MHz |
+
+The counts are `python3 scripts/utilisation.py <netlist> --top fft_unit
+--depth 2` on the netlist that `make -C tb/unit/fft ooc` writes, which counts
+a DPR16X4 as two LUT4. nextpnr counts the same netlists as 6,857 and 6,825
+TRELLIS_COMB with 45 TRELLIS_RAMW, and its own LUT4 total (180 RAM LUTs and
+90 RAMW LUTs included) is 6,371 before and 6,351 after. Per stage, a twiddle
+now holds 669 to 769 flip-flops (1,231 to 1,404 before) and a butterfly 131 to
+280 (324 to 467 before).
+
+```
+make -C tb/unit/fft ooc OOC_SEED=1
+make -C tb/unit/fft ooc OOC_SEED=2
+make -C tb/unit/fft ooc OOC_SEED=3
+make -C tb/unit/fft ooc OOC_SEED=4
+python3 scripts/utilisation.py build/fft/ooc/seed1/fft_unit.json --top fft_unit --depth 2
+make -C tb/unit/fft test selftest icarus lint
+```
+
+The "before" row comes from the same yosys and nextpnr commands as ooc.sh,
+run on the sources of commit 3a71de3 with seeds 1 and 2.
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 162.76 (fails) | bin buffer port B, DP16KD data out to `bufb_rdata`, 6.14 ns |
+| 2 | 165.73 | `pair[3].twiddle.im_high_2` through the MULT18X18D to `im_part_3`, 6.03 ns |
+| 3 | 162.76 (fails) | bin buffer port B, 6.14 ns |
+| 4 | 170.74 | `pair[1].twiddle.re_high_2` through the MULT18X18D, 5.86 ns |
+
+Seeds 1 and 3 fail on the bin buffer read, the lasting limit described
+above, by 0.01 ns. On seed 1 it has 1.58 ns of routing from
+`bin_buffer.high_words` at (84,70) to the select at (84,48):
+
+```
+Info:   clk-to-q  4.26  4.26 Source bin_buffer.high_words.0.2.DOB3
+Info:    routing  1.58  5.85 Net bin_buffer.high_word[21] (84,70) -> (84,48)
+Info:      logic  0.18  6.03 Source bin_buffer.slice[1].read_bits_LUT4_B_Z_LUT4_Z_17.F
+Info:    routing  0.12  6.14 Net bin_buffer.slice[1].read_bits_LUT4_B_Z[21] (84,48) -> (84,48)
+Info: Max frequency for clock 'local_clk': 162.76 MHz (FAIL at 163.03 MHz)
+```
+
+The path and the buffer are unchanged, and a smaller unit only moved the
+placement. The same path failed seed 1 or 2 in four of the intermediate
+netlists, and the 2:1 select behind the eight stage-1 delay-line block RAMs
+failed one seed of another at 6.28 ns the same way. Neither can lose its
+select without a 43rd block RAM or a third clock of port B latency.
+
+### Checks
+
+`make -C tb/unit/fft test` passes all six cases, including `midreset`, which
+is new: two one-clock resets right behind a sample while every pipeline
+register holds a word. `selftest` catches all four planted errors, but note
+that `tight_deadline` now wins by 13 clocks (8,913 against 8,900) instead of
+42. The Icarus run of the short case passes, and `make lint` gives no
+warning.
+
+In simulation each twiddle asserts that the word it receives has the
+position for which it fetched the factor, and the top level asserts that no
+third mark enters the queue and no first flag leaves without one. Each
+assertion was seen to fire on a planted error (a lead of 4 clocks for pair 3,
+a position counter that restarted at 1, a queue count that counted double),
+and the `midreset` case fails when a butterfly's valid pipe is not reset.
+
+Every port was also compared clock by clock with the unit of commit 3a71de3,
+using a copy of the testbench that printed each bin bus word, each bin_done
+and port B's data on every clock (kept in the build folder, not in the
+repository). In all seven cases the bin bus and bin_done are the same, 29
+clocks earlier, and port B is left to the testbench's own read-back of every
+finished bank. The only difference is in `midreset`, where the reset cuts
+the bins of the two incomplete symbols 29 clocks later in their output, so
+34 more of their bins appear (tags 1 and 4, both reported invalid).
+
+### Not done or not met
+
+- LUT4 is 6,171 against the requirements' 5,500 per FFT. Flip-flops came
+  down to 6,138, and the 5,494 of the merged-register netlist did not meet
+  timing. Most of what remains sits in the twiddles' pre-adder, operand,
+  product and k-sum registers.
+- Seed 1 misses 163 MHz by 0.01 ns on the bin buffer read, as described,
+  and so does seed 3. `make -C tb/unit/fft ooc OOC_SEED=1` and `OOC_SEED=3`
+  exit non-zero. Seeds 2 and 4 meet the target.
+- The products are registered once now, so the product register sits
+  between the multiplier and the k adder, and the multiplier paths come to
+  5.9 to 6.0 ns on the seeds that pass. They have little margin left.
+- Hold was not checked, as before.
