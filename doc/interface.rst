@@ -376,7 +376,8 @@ combinational from the sample stream in that clock, so the cutoff decision
 reaches symbol 0 of its own subframe.
 
 Three lookup ports (mapper, cleanup and estimator) each take a slot number
-and give every user's fields of that slot one clock later, from a register. A
+and give every user's fields of that slot one clock later, read from LUT RAM
+at a registered slot address. A
 slot that no commit has written since the last local reset reads as all
 zero, that is every user untracked. A slot that comes into force at a cutoff
 can be looked up from the clock after the cutoff.

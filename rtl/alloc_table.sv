@@ -232,47 +232,54 @@ module alloc_table (
     // stream out of the slot RAM's write address. The shadow cannot change in
     // that clock, because the commit itself was the register write, and a
     // slot that comes into force is first read one clock later still.
-    (* ram_style = "distributed" *) logic [5*BASIC_BITS-1:0] basic_table [4];
-    (* ram_style = "distributed" *) logic [10*DMRS_BITS-1:0] dmrs_table [4];
+    // Row 4 is never written and reads as zero.
+    localparam logic [2:0] ZERO_ROW = 3'd4;
+
+    (* ram_style = "distributed" *) logic [5*BASIC_BITS-1:0] basic_table [8];
+    (* ram_style = "distributed" *) logic [10*DMRS_BITS-1:0] dmrs_table [8];
     logic       copy_pending;
     logic [1:0] copy_slot;
+
+    initial begin
+        for (int row = 0; row < 8; row++) begin
+            basic_table[row] = '0;
+            dmrs_table[row]  = '0;
+        end
+    end
 
     always_ff @(posedge local_clk) begin
         copy_pending <= accept && !rst;
         copy_slot    <= pending_slot;
         if (copy_pending) begin
-            basic_table[copy_slot] <= shadow_basic;
-            dmrs_table[copy_slot]  <= shadow_dmrs;
+            basic_table[{1'b0, copy_slot}] <= shadow_basic;
+            dmrs_table[{1'b0, copy_slot}]  <= shadow_dmrs;
         end
     end
 
     // lookup ports
-    // A slot that no commit has written since the reset reads as zero, so
-    // every user is untracked.
+    // Only the row is registered, and the tables are read straight into the
+    // outputs. A slot that no commit has written since the reset reads the
+    // zero row, so every user is untracked.
+    logic [2:0] mapper_row;
+    logic [2:0] cleanup_row;
+    logic [2:0] estimator_row;
+
+    always_ff @(posedge local_clk) begin
+        mapper_row    <= (rst || !loaded[mapper_alloc_slot]) ? ZERO_ROW : {1'b0, mapper_alloc_slot};
+        cleanup_row   <= (rst || !loaded[cleanup_alloc_slot]) ? ZERO_ROW : {1'b0, cleanup_alloc_slot};
+        estimator_row <= (rst || !loaded[estimator_alloc_slot]) ? ZERO_ROW
+                                                                : {1'b0, estimator_alloc_slot};
+    end
+
     logic [5*BASIC_BITS-1:0]  mapper_word;
     logic [5*BASIC_BITS-1:0]  cleanup_word;
     logic [5*BASIC_BITS-1:0]  estimator_word;
     logic [10*DMRS_BITS-1:0]  estimator_dmrs;
 
-    always_ff @(posedge local_clk) begin
-        if (rst || !loaded[mapper_alloc_slot])
-            mapper_word <= '0;
-        else
-            mapper_word <= basic_table[mapper_alloc_slot];
-
-        if (rst || !loaded[cleanup_alloc_slot])
-            cleanup_word <= '0;
-        else
-            cleanup_word <= basic_table[cleanup_alloc_slot];
-
-        if (rst || !loaded[estimator_alloc_slot]) begin
-            estimator_word <= '0;
-            estimator_dmrs <= '0;
-        end else begin
-            estimator_word <= basic_table[estimator_alloc_slot];
-            estimator_dmrs <= dmrs_table[estimator_alloc_slot];
-        end
-    end
+    assign mapper_word    = basic_table[mapper_row];
+    assign cleanup_word   = basic_table[cleanup_row];
+    assign estimator_word = basic_table[estimator_row];
+    assign estimator_dmrs = dmrs_table[estimator_row];
 
     for (genvar u = 0; u < 5; u++) begin : g_unpack
         assign {mapper_alloc_tracked[u], mapper_alloc_new[u],

@@ -31,7 +31,7 @@ module loop_cordic (
         endcase
     endfunction
 
-    typedef enum logic [2:0] {IDLE, NORMALISE, FOLD, SHIFT, ROTATE} step_t;
+    typedef enum logic [2:0] {IDLE, NORMALISE, FOLD, LOAD, ROTATE} step_t;
     step_t step;
 
     // x and y hold the full inputs while they are normalised and only their
@@ -39,14 +39,13 @@ module loop_cordic (
     logic signed [43:0] x, y;
     logic x_lost, y_lost;
     logic [15:0] z;
-    logic [3:0] i;
-    logic signed [24:0] y_shifted;
+    logic [3:0] i, shift_count;
+    logic signed [24:0] x_shifted, y_shifted;
 
-    logic signed [24:0] x_low, y_low, shifted;
+    logic signed [24:0] x_low, y_low;
 
     assign x_low = x[24:0];
     assign y_low = y[24:0];
-    assign shifted = ((step == SHIFT) ? y_low : x_low) >>> i;
 
     // |v| >= 2^22 of the value before the right shifts so far, where lost
     // tells -2^22 exactly from a value just below it
@@ -68,7 +67,7 @@ module loop_cordic (
 
     wire signed [24:0] x_sum = (fold ? 25'sd0 : x_low) + ((fold ? x_low : y_shifted) ^ {25{x_invert}})
                                + 25'(x_invert);
-    wire signed [24:0] y_sum = (fold ? 25'sd0 : y_low) + ((fold ? y_low : shifted) ^ {25{y_invert}})
+    wire signed [24:0] y_sum = (fold ? 25'sd0 : y_low) + ((fold ? y_low : x_shifted) ^ {25{y_invert}})
                                + 25'(y_invert);
 
     assign busy = step != IDLE;
@@ -110,22 +109,30 @@ module loop_cordic (
                     z <= 16'h0000;
                 end
                 i <= 4'd0;
-                step <= SHIFT;
+                step <= LOAD;
             end
 
-            // One shifter serves both parts, so each rotation takes two clocks.
-            SHIFT: begin
-                y_shifted <= shifted;
+            // Both parts shift one bit per clock, so rotation i takes i + 2
+            // clocks and needs no barrel shifter.
+            LOAD: begin
+                x_shifted <= x_low;
+                y_shifted <= y_low;
+                shift_count <= i;
                 step <= ROTATE;
             end
 
-            ROTATE: begin
-                x[24:0] <= x_sum;
-                y[24:0] <= y_sum;
-                z <= z + (arctangent(i) ^ {16{down}}) + 16'(down);
-                i <= i + 4'd1;
-                step <= step_t'((i == 4'd15) ? IDLE : SHIFT);
-            end
+            ROTATE:
+                if (shift_count != 4'd0) begin
+                    x_shifted <= x_shifted >>> 1;
+                    y_shifted <= y_shifted >>> 1;
+                    shift_count <= shift_count - 4'd1;
+                end else begin
+                    x[24:0] <= x_sum;
+                    y[24:0] <= y_sum;
+                    z <= z + (arctangent(i) ^ {16{down}}) + 16'(down);
+                    i <= i + 4'd1;
+                    step <= step_t'((i == 4'd15) ? IDLE : LOAD);
+                end
 
             default:
                 step <= IDLE;

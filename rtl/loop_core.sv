@@ -3,7 +3,7 @@
 // Each user's state is read from block RAM, propagated over the 0.5 ms
 // interval, measured when its mailbox allows it, filtered and written back,
 // and its seven schedule entries go into the schedule buffer before the
-// buffer is handed to the local side. All products go through one serial
+// buffer is handed to the local side. All products go through one digit-serial
 // multiplier, the discriminator through one serial divider and the pair angle
 // through one CORDIC, so the engine stays small and no step is long.
 module loop_core (
@@ -36,7 +36,8 @@ module loop_core (
     input  logic               send_busy
 );
 
-    localparam logic signed [61:0] RANGE_LIMIT = 62'sd295548725546188;
+    // ±1.05 turn is 2^48 + RANGE_FRACTION
+    localparam logic [47:0] RANGE_FRACTION = 48'd14073748835532;
     localparam logic [26:0] K1 = 27'd1118481;
     localparam logic [26:0] K2 = 27'd9321;
     localparam logic [26:0] INTERVAL = 27'd15360;
@@ -46,15 +47,17 @@ module loop_core (
     localparam logic [26:0] CENTRE_RAMP = 27'd523776;
     localparam logic [26:0] FIRST_OFFSET = 27'd5552;
 
+    // The steps that issue a product are numbered 32 to 45, so their
+    // operands are selected by the low four bits alone.
     typedef enum logic [5:0] {
-        IDLE, CLEAR, LOAD, BEGIN_USER,
-        ADVANCE_PHASE, ADVANCE_RATE, ADVANCE_FREQUENCY, ADVANCE_END,
-        PASS, DRAIN, READING, AVERAGE, PAIR_CHECK,
+        IDLE, CLEAR, LOAD, BEGIN_USER, ADVANCE_END,
+        PASS, DRAIN, AVERAGE, PAIR_CHECK,
         ANGLE, RESIDUAL, PREDICTION, BRANCH, BRANCH_CLAMP, GAIN,
-        FREQUENCY_GAIN, FREQUENCY_GAP, RATE_STEP, RATE_END, WATCH, LOCK,
-        REFERENCE, TABLE_LONG, TABLE_SHORT, TABLE_CENTRE, TABLE_START,
-        ENTRY_LIMIT, ENTRY_PHASE, ENTRY_THETA, ENTRY_CENTRE, ENTRY_NEXT, ENTRY_END,
-        STORE, SEND, NEXT_USER
+        WATCH, LOCK, REFERENCE, ENTRY_LIMIT, CENTRE_END, ENTRY_THETA, ENTRY_NEXT, ENTRY_END,
+        STORE, SEND, NEXT_USER,
+        ADVANCE_PHASE = 6'd32, ADVANCE_RATE, ADVANCE_FREQUENCY, READING,
+        FREQUENCY_GAIN, FREQUENCY_GAP, RATE_STEP, RATE_END,
+        TABLE_START, CENTRE_PHASE, CENTRE_RATE, ENTRY_PHASE, ENTRY_RAMP, ENTRY_CENTRE
     } step_t;
     step_t step;
 
@@ -77,11 +80,17 @@ module loop_core (
     logic [6:0]         reference_first;
     logic [6:0]         reference_count;
 
-    logic [345:0] state_bits, state_loaded;
+    // The state moves through the RAM port as a chain of ten 36-bit words,
+    // shifted one word per clock. The fields that survive a new user's reset
+    // fill words 0 to 3 and the loop fields words 4 to 9, with spare bits in
+    // between, so each word takes one of the two reset masks whole.
+    logic [5:0]   record_spare;
+    logic [7:0]   loop_spare;
+    logic [359:0] state_chain;
 
-    assign state_bits = {frequency, rate, theta, predicted, phase_next, frequency_next, phase_ref, gap,
-                         average, locked, count, miss, reference_valid, record_valid, average_valid,
-                         reference_first, reference_count};
+    assign state_chain = {frequency, rate, predicted, phase_ref, gap, average, locked, count, miss,
+                          reference_valid, average_valid, reference_first, reference_count, loop_spare,
+                          theta, phase_next, frequency_next, record_valid, record_spare};
 
     // Users whose bit is clear read as all zero, so a reset needs no RAM sweep.
     logic [4:0] user_valid;
@@ -90,11 +99,11 @@ module loop_core (
     (* ram_style = "block" *)
     logic [35:0] state_ram [128];
     logic [3:0]  word;
-    logic [35:0] state_read_data, state_write_data;
+    logic [35:0] state_read_data;
 
     always_ff @(posedge clk) begin
         if (step == STORE)
-            state_ram[{user, word}] <= state_write_data;
+            state_ram[{user, word}] <= state_chain[35:0];
         state_read_data <= state_ram[{user, word}];
     end
 
@@ -104,42 +113,17 @@ module loop_core (
     wire keep_record = user_valid[user] && user_tracked;
     wire keep_loop = keep_record && !(round_symbol == 4'd3 && user_new && !round_stale);
 
-    logic [345:0] keep;
-    logic [35:0]  loaded_word;
-
-    assign keep = {{56{keep_loop}}, {48{keep_record}}, {58{keep_loop}}, {89{keep_record}},
-                   {79{keep_loop}}, keep_record, {15{keep_loop}}};
+    // word w - 1 arrives while word is w
+    logic [35:0] chain_in;
 
     always_comb begin
-        state_loaded = state_bits;
-        state_write_data = state_bits[35:0];
-        loaded_word = state_read_data;
-        case (word)
-            4'd1: state_loaded[35:0] = loaded_word & keep[35:0];
-            4'd2: state_loaded[71:36] = loaded_word & keep[71:36];
-            4'd3: state_loaded[107:72] = loaded_word & keep[107:72];
-            4'd4: state_loaded[143:108] = loaded_word & keep[143:108];
-            4'd5: state_loaded[179:144] = loaded_word & keep[179:144];
-            4'd6: state_loaded[215:180] = loaded_word & keep[215:180];
-            4'd7: state_loaded[251:216] = loaded_word & keep[251:216];
-            4'd8: state_loaded[287:252] = loaded_word & keep[287:252];
-            4'd9: state_loaded[323:288] = loaded_word & keep[323:288];
-            4'd10: state_loaded[345:324] = loaded_word[21:0] & keep[345:324];
-            default: ;
-        endcase
-        case (word)
-            4'd1: state_write_data = state_bits[71:36];
-            4'd2: state_write_data = state_bits[107:72];
-            4'd3: state_write_data = state_bits[143:108];
-            4'd4: state_write_data = state_bits[179:144];
-            4'd5: state_write_data = state_bits[215:180];
-            4'd6: state_write_data = state_bits[251:216];
-            4'd7: state_write_data = state_bits[287:252];
-            4'd8: state_write_data = state_bits[323:288];
-            4'd9: state_write_data = {14'd0, state_bits[345:324]};
-            default: ;
-        endcase
+        if (step == STORE)
+            chain_in = state_chain[35:0];
+        else
+            chain_in = state_read_data & {36{(word <= 4'd4) ? keep_record : keep_loop}};
     end
+
+    wire chain_shift = (step == LOAD && word != 4'd0) || step == STORE;
 
     // reference RAM, Z of each user's reference DMRS by absolute PRB
     (* ram_style = "block" *)
@@ -157,7 +141,7 @@ module loop_core (
         endcase
 
     // shared units
-    logic               multiply_start;
+    logic               multiply_start, multiply_accumulate;
     logic signed [63:0] multiply_addend, multiply_multiplicand;
     logic [26:0]        multiply_multiplier;
     logic               multiply_busy;
@@ -167,6 +151,7 @@ module loop_core (
         .clk         (clk),
         .rst         (rst),
         .start       (multiply_start),
+        .accumulate  (multiply_accumulate),
         .addend      (multiply_addend),
         .multiplicand(multiply_multiplicand),
         .multiplier  (multiply_multiplier),
@@ -247,8 +232,6 @@ module loop_core (
     logic signed [59:0] advance;
     logic signed [13:0] nearest, low_branch, high_branch, branch;
     logic signed [35:0] error_32;
-    logic signed [37:0] ramp_long, ramp_short;
-    logic signed [35:0] ramp_centre;
     logic signed [40:0] ramp_frequency;
     logic signed [39:0] entry_frequency;
     logic [2:0]         entry;
@@ -259,83 +242,88 @@ module loop_core (
 
     // products, issued when the multiplier is free
     always_comb begin
-        multiply_start = 1'b0;
+        case (step)
+            ADVANCE_PHASE, FREQUENCY_GAIN, CENTRE_PHASE, ENTRY_PHASE, ENTRY_RAMP:
+                multiply_start = 1'b1;
+            ADVANCE_RATE, ADVANCE_FREQUENCY, FREQUENCY_GAP, RATE_STEP, RATE_END,
+            TABLE_START, CENTRE_RATE:
+                multiply_start = !multiply_busy;
+            READING:
+                multiply_start = reading_valid;
+            ENTRY_CENTRE:
+                multiply_start = !multiply_busy && entry != 3'd6;
+            default:
+                multiply_start = 1'b0;
+        endcase
+    end
+
+    // ADVANCE_RATE, CENTRE_RATE and ENTRY_RAMP add to the product before them.
+    assign multiply_accumulate = step == ADVANCE_RATE || step == CENTRE_RATE || step == ENTRY_RAMP;
+
+    always_comb begin
         multiply_addend = '0;
         multiply_multiplicand = 64'(rate);
         multiply_multiplier = '0;
-        case (step)
-            ADVANCE_PHASE: begin
-                multiply_start = 1'b1;
+        case (step[3:0])
+            ADVANCE_PHASE[3:0]: begin
                 multiply_addend = 64'(predicted);
                 multiply_multiplicand = 64'(frequency);
                 multiply_multiplier = INTERVAL;
             end
-            ADVANCE_RATE: begin
-                multiply_start = !multiply_busy;
-                multiply_addend = product;
+            ADVANCE_RATE[3:0]:
                 multiply_multiplier = INTERVAL_RAMP;
+            // F and its update are formed 2^12 up, so that both write F from
+            // the product shifted down by 12
+            ADVANCE_FREQUENCY[3:0]: begin
+                multiply_addend = 64'(frequency) <<< 12;
+                multiply_multiplier = INTERVAL << 12;
             end
-            ADVANCE_FREQUENCY: begin
-                multiply_start = !multiply_busy;
-                multiply_addend = 64'(frequency);
-                multiply_multiplier = INTERVAL;
-            end
-            READING: begin
-                multiply_start = reading_valid;
+            READING[3:0]: begin
                 multiply_addend = {32'(reading), 32'h8000_0000};
                 multiply_multiplicand = 64'(frequency_next);
                 multiply_multiplier = INTERVAL;
             end
-            FREQUENCY_GAIN: begin
-                multiply_start = 1'b1;
+            FREQUENCY_GAIN[3:0]: begin
                 multiply_addend = 64'sd1 <<< 19;
                 multiply_multiplicand = 64'(error_32);
                 multiply_multiplier = locked ? K1 : K1 << 2;
             end
-            FREQUENCY_GAP: begin
-                multiply_start = !multiply_busy;
-                multiply_addend = 64'sd1 <<< 11;
+            FREQUENCY_GAP[3:0]: begin
+                multiply_addend = (64'(frequency) <<< 12) | (64'sd1 <<< 11);
                 multiply_multiplicand = product >>> 20;
                 multiply_multiplier = gap_reciprocal(gap);
             end
-            RATE_STEP: begin
-                multiply_start = !multiply_busy;
+            RATE_STEP[3:0]: begin
                 multiply_addend = 64'sd1 <<< 29;
                 multiply_multiplicand = 64'(error_32);
                 multiply_multiplier = rate_update ? K2 : 27'd0;
             end
-            RATE_END: begin
-                multiply_start = !multiply_busy;
+            RATE_END[3:0]: begin
                 multiply_multiplicand = 64'(average);
                 multiply_multiplier = 27'(gap);
             end
-            TABLE_LONG: begin
-                multiply_start = !multiply_busy;
-                multiply_multiplier = LONG_RAMP;
+            CENTRE_PHASE[3:0]: begin
+                multiply_addend = {16'd0, theta[47:16], 16'd0};
+                multiply_multiplicand = 64'(entry_frequency);
+                multiply_multiplier = 27'd1024;
             end
-            TABLE_SHORT: begin
-                multiply_start = !multiply_busy;
-                multiply_multiplier = SHORT_RAMP;
-            end
-            TABLE_CENTRE: begin
-                multiply_start = !multiply_busy;
+            CENTRE_RATE[3:0]:
                 multiply_multiplier = CENTRE_RAMP;
+            // F_t is formed 2^12 up as well, to share the addend of F
+            TABLE_START[3:0]: begin
+                multiply_addend = 64'(frequency) <<< 12;
+                multiply_multiplier = FIRST_OFFSET << 12;
             end
-            TABLE_START: begin
-                multiply_start = !multiply_busy;
-                multiply_addend = 64'(frequency);
-                multiply_multiplier = FIRST_OFFSET;
-            end
-            ENTRY_PHASE: begin
-                multiply_start = 1'b1;
+            ENTRY_PHASE[3:0]: begin
                 multiply_addend = 64'(theta);
                 multiply_multiplicand = 64'(entry_frequency);
                 multiply_multiplier = body_length;
             end
-            ENTRY_CENTRE: begin
-                multiply_start = entry != 3'd6;
-                multiply_addend = 64'(ramp_frequency);
-                multiply_multiplier = body_length;
+            ENTRY_RAMP[3:0]:
+                multiply_multiplier = (entry == 3'd0) ? LONG_RAMP : SHORT_RAMP;
+            ENTRY_CENTRE[3:0]: begin
+                multiply_addend = 64'(ramp_frequency) <<< 12;
+                multiply_multiplier = body_length << 12;
             end
             default: ;
         endcase
@@ -400,22 +388,46 @@ module loop_core (
 
     // branch arithmetic
     wire signed [61:0] advance_wide = 62'(advance);
-    wire signed [61:0] nearest_wide = ((62'(average) + 62'sd32768) <<< 32) - advance_wide;
-    wire signed [61:0] low_wide = RANGE_LIMIT + advance_wide;
-    wire signed [61:0] high_wide = RANGE_LIMIT - advance_wide;
+
+    // Both X 2^32 - advance differences only subtract above bit 32. The low
+    // bits are zero minus advance, so they borrow whenever those are not zero,
+    // and the borrow enters through an extra bit below the subtraction.
+    wire        advance_borrow = advance[31:0] != '0;
+    wire [30:0] advance_high = {30'(advance_wide >>> 32), advance_borrow};
+    wire [29:0] average_offset = 30'(average) + 30'd32768;
+    wire [30:0] nearest_high = {average_offset, 1'b0} - advance_high;
+
+    // With advance = A 2^48 + a, the bounds are -(1 + A + [a >= 2^48 - RANGE_FRACTION])
+    // and 1 - A - [a > RANGE_FRACTION]. The two compares against constants
+    // are plain logic, not carry chains.
+    function automatic logic above_constant(input logic [47:0] value, input logic [47:0] limit);
+        logic above;
+        above = 1'b0;
+        for (int b = 0; b < 48; b++)
+            above = limit[b] ? (value[b] && above) : (value[b] || above);
+        return above;
+    endfunction
+
+    wire [13:0] advance_top_inverted = ~14'(advance >>> 48);
+    wire        low_carry = above_constant(advance[47:0], 48'(-RANGE_FRACTION) - 48'd1);
+    wire        high_borrow = above_constant(advance[47:0], RANGE_FRACTION);
     wire signed [13:0] nearest_above_low = (nearest > low_branch) ? nearest : low_branch;
 
     // A g 2^32 - (Π + w) against ±0.75 turn
-    wire signed [61:0] watch_difference = 62'(product <<< 32) - advance_wide;
-    wire watch_high = !watch_difference[61]
-                      && (watch_difference[60:48] != '0 || (&watch_difference[47:46] && watch_difference[45:0] != '0));
-    wire watch_low = watch_difference[61] && (watch_difference[60:48] != '1 || watch_difference[47:46] == 2'b00);
+    wire [30:0] watch_difference = {product[29:0], 1'b0} - advance_high;
+    wire [29:0] watch_high_bits = 30'(watch_difference >> 1);
+    wire watch_high = !watch_high_bits[29]
+                      && (watch_high_bits[28:16] != '0
+                          || (&watch_high_bits[15:14] && (watch_high_bits[13:0] != '0 || advance_borrow)));
+    wire watch_low = watch_high_bits[29] && (watch_high_bits[28:16] != '1 || watch_high_bits[15:14] == 2'b00);
 
-    // e32 = sat(round(e / 2^16)) with e = w + b 2^48, whose low 48 bits are w
-    wire signed [32:0] residual_rounded = 33'((49'(residual) + 49'sd32768) >>> 16);
-    wire signed [45:0] error_wide = 46'(residual_rounded) + (46'(branch) <<< 32);
-
-    wire signed [40:0] frequency_step = 41'(frequency) + 41'(product >>> 12);
+    // e32 = sat(round(e / 2^16)) with e = w + b 2^48, whose low 48 bits are w.
+    // floor((w + 2^15) / 2^16) is floor((floor(w / 2^15) + 1) / 2), and the
+    // branch only adds to the bits above 32.
+    wire signed [33:0] residual_step = 34'(residual >>> 15) + 34'sd1;
+    wire signed [32:0] residual_rounded = 33'(residual_step >>> 1);
+    wire        [13:0] error_top = {14{residual_rounded[32]}} + branch;
+    wire signed [45:0] error_wide = {error_top, residual_rounded[31:0]};
 
     wire signed [24:0] average_step = 25'(product >>> 32) - 25'(average) + 25'sd2;
     wire signed [24:0] average_next = 25'(average) + (average_step >>> 2);
@@ -444,16 +456,13 @@ module loop_core (
 
             LOAD: begin
                 word <= word + 4'd1;
-                {frequency, rate, theta, predicted, phase_next, frequency_next, phase_ref, gap, average, locked,
-                 count, miss, reference_valid, record_valid, average_valid, reference_first,
-                 reference_count} <= state_loaded;
                 if (word == 4'd10)
                     step <= BEGIN_USER;
             end
 
             BEGIN_USER: begin
                 measure <= record_valid && user_tracked && user_ok && !round_stale && user_prb_count != 7'd0;
-                step <= step_t'(user_tracked ? ADVANCE_PHASE : TABLE_LONG);
+                step <= step_t'(user_tracked ? ADVANCE_PHASE : TABLE_START);
             end
 
             // Π += F T + R T (T - 1) / 2, F += R T
@@ -472,7 +481,7 @@ module loop_core (
 
             ADVANCE_END:
                 if (!multiply_busy) begin
-                    frequency <= saturate_40(product);
+                    frequency <= saturate_40(product >>> 12);
                     gap <= (gap == 4'd15) ? 4'd15 : gap + 4'd1;
                     if (gap >= 4'd8 && locked) begin
                         locked <= 1'b0;
@@ -486,7 +495,7 @@ module loop_core (
                         divide_start <= 1'b1;
                         step <= PASS;
                     end else begin
-                        step <= TABLE_LONG;
+                        step <= TABLE_START;
                     end
                 end
 
@@ -539,9 +548,9 @@ module loop_core (
 
             // branch nearest to the discriminator average, within ±1.05 turn
             BRANCH: begin
-                nearest <= 14'(nearest_wide >>> 48);
-                low_branch <= -14'(low_wide >>> 48);
-                high_branch <= 14'(high_wide >>> 48);
+                nearest <= 14'(nearest_high >> 17);
+                low_branch <= advance_top_inverted - 14'(low_carry);
+                high_branch <= advance_top_inverted + {12'd0, !high_borrow, high_borrow};
                 step <= BRANCH_CLAMP;
             end
 
@@ -570,7 +579,7 @@ module loop_core (
 
             RATE_STEP:
                 if (!multiply_busy) begin
-                    frequency <= saturate_40(64'(frequency_step));
+                    frequency <= saturate_40(product >>> 12);
                     step <= RATE_END;
                 end
 
@@ -620,29 +629,12 @@ module loop_core (
                 phase_ref <= phase_next;
                 predicted <= '0;
                 gap <= 4'd0;
-                step <= TABLE_LONG;
+                step <= TABLE_START;
             end
 
-            // R L (L - 1) / 2 for both body lengths, R 1024 * 1023 / 2 and F + R Δ
-            TABLE_LONG:
-                if (!multiply_busy)
-                    step <= TABLE_SHORT;
-
-            TABLE_SHORT:
-                if (!multiply_busy) begin
-                    ramp_long <= 38'(product);
-                    step <= TABLE_CENTRE;
-                end
-
-            TABLE_CENTRE:
-                if (!multiply_busy) begin
-                    ramp_short <= 38'(product);
-                    step <= TABLE_START;
-                end
-
+            // F + R Δ
             TABLE_START:
                 if (!multiply_busy) begin
-                    ramp_centre <= 36'(product);
                     entry <= 3'd0;
                     step <= ENTRY_LIMIT;
                 end
@@ -650,8 +642,23 @@ module loop_core (
             // F_t = sat(F + R Δ_t)
             ENTRY_LIMIT:
                 if (!multiply_busy) begin
-                    ramp_frequency <= 41'(product);
-                    entry_frequency <= saturate_40(product);
+                    ramp_frequency <= 41'(product >>> 12);
+                    entry_frequency <= saturate_40(product >>> 12);
+                    step <= step_t'((entry == 3'd4) ? CENTRE_PHASE : ENTRY_PHASE);
+                end
+
+            // Φ_next = Θ with its low 16 bits clear + F_t 1024 + R 1024 * 1023 / 2
+            // from the entry of s + 7
+            CENTRE_PHASE:
+                step <= CENTRE_RATE;
+
+            CENTRE_RATE:
+                if (!multiply_busy)
+                    step <= CENTRE_END;
+
+            CENTRE_END:
+                if (!multiply_busy) begin
+                    phase_next <= product[47:0];
                     step <= ENTRY_PHASE;
                 end
 
@@ -673,19 +680,22 @@ module loop_core (
                     entry_word <= 2'd2;
                     entry_data <= {16'd0, rate, entry_frequency[39:36]};
                 end else if (!multiply_busy) begin
-                    step <= ENTRY_CENTRE;
+                    step <= ENTRY_RAMP;
                 end
             end
 
-            // Φ_next and F_next from the entry of s + 7
-            ENTRY_CENTRE: begin
-                if (entry == 3'd4) begin
-                    phase_next <= {theta[47:16], 16'd0} + (48'(entry_frequency) <<< 10) + 48'(ramp_centre);
-                    frequency_next <= 41'(entry_frequency) + (41'(rate) <<< 10);
+            // R L_t (L_t - 1) / 2 added to the product
+            ENTRY_RAMP:
+                step <= ENTRY_CENTRE;
+
+            // F_next from the entry of s + 7
+            ENTRY_CENTRE:
+                if (!multiply_busy) begin
+                    if (entry == 3'd4)
+                        frequency_next <= 41'(entry_frequency) + (41'(rate) <<< 10);
+                    theta <= 48'(product);
+                    step <= ENTRY_NEXT;
                 end
-                theta <= 48'(product) + 48'((entry == 3'd0) ? ramp_long : ramp_short);
-                step <= ENTRY_NEXT;
-            end
 
             ENTRY_NEXT: begin
                 entry <= entry + 3'd1;
@@ -726,6 +736,11 @@ module loop_core (
             default:
                 step <= IDLE;
         endcase
+
+        if (chain_shift)
+            {frequency, rate, predicted, phase_ref, gap, average, locked, count, miss, reference_valid,
+             average_valid, reference_first, reference_count, loop_spare, theta, phase_next, frequency_next,
+             record_valid, record_spare} <= {chain_in, state_chain[359:36]};
 
         if (rst) begin
             step <= IDLE;

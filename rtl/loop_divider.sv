@@ -22,18 +22,18 @@ module loop_divider (
     logic [17:0] quotient;
     logic [4:0] count;
 
-    logic [55:0] magnitude;
     logic [30:0] difference;
-
-    assign magnitude = top[55] ? 56'(-top) : 56'(top);
     assign difference = {remainder, low_bits[17]} - {1'b0, bottom[29:0]};
     assign busy = step != IDLE;
 
     always_ff @(posedge clk) begin
         case (step)
+            // A negative numerator is held as its ones' complement, which
+            // commutes with the floor shifts and is one below the magnitude.
             IDLE:
                 if (start) begin
-                    top <= numerator;
+                    top <= numerator ^ {56{numerator[55]}};
+                    negative <= numerator[55];
                     bottom <= 58'(denominator);
                     valid <= 1'b0;
                     step <= step_t'((!denominator[57] && denominator != '0) ? NORMALISE : IDLE);
@@ -49,10 +49,10 @@ module loop_divider (
                     step <= MAGNITUDE;
                 end
 
-            // 491,520 |top| = (15 |top|) << 15
+            // 491,520 |top| = (15 |top|) << 15, and 15 (top + 1) is
+            // 16 top + 15 - top
             MAGNITUDE: begin
-                negative <= top[55];
-                scaled <= ({4'd0, magnitude} << 4) - {4'd0, magnitude};
+                scaled <= {top, {4{negative}}} - {4'd0, top};
                 step <= CHECK;
             end
 

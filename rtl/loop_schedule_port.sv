@@ -142,10 +142,19 @@ module loop_schedule_port #(
     assign loop_sched_we = entry_ready && !host_schedule && !discard;
 
     // lock flags of every user and symbol, written a clock after the entry
-    logic [13:0] lock_table [5];
+    // The flags of one symbol form a row of LUT RAM. A clear only marks the
+    // rows empty, and the first write to an empty row clears its other users.
+    logic [4:0]  lock_table [16];
+    logic [13:0] lock_row_valid;
     logic        lock_write, lock_clear;
     logic [2:0]  lock_path;
     logic [3:0]  lock_symbol;
+    logic [4:0]  lock_row;
+
+    always_comb begin
+        lock_row = lock_row_valid[lock_symbol] ? lock_table[lock_symbol] : 5'd0;
+        lock_row[lock_path] = held_lock;
+    end
 
     always_ff @(posedge local_clk) begin
         lock_write <= loop_sched_we;
@@ -153,10 +162,10 @@ module loop_schedule_port #(
         lock_symbol <= loop_sched_symbol;
         lock_clear <= discard || host_schedule;
         if (lock_clear) begin
-            for (int u = 0; u < 5; u++)
-                lock_table[u] <= '0;
+            lock_row_valid <= '0;
         end else if (lock_write) begin
-            lock_table[lock_path][lock_symbol] <= held_lock;
+            lock_table[lock_symbol] <= lock_row;
+            lock_row_valid[lock_symbol] <= 1'b1;
         end
     end
 
@@ -217,8 +226,7 @@ module loop_schedule_port #(
         if (body_start) begin
             late_schedule <= late;
             late_schedule_pulse <= late;
-            for (int u = 0; u < 5; u++)
-                lock_flags[u] <= lock_table[u][smp_symbol];
+            lock_flags <= lock_row_valid[smp_symbol] ? lock_table[smp_symbol] : 5'd0;
         end
         if (rst) begin
             late_schedule <= 1'b0;

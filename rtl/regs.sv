@@ -134,7 +134,9 @@ module regs #(
 
     // write capture
     // The held word has been stable since the toggle flipped, which is at
-    // least two synchronizer clocks before write_seen.
+    // least two synchronizer clocks before write_seen. The captured words
+    // serve every later stage of the write, because the next write comes at
+    // least 240 clocks later.
     logic        write_strobe;
     logic [14:0] write_address_q;
     logic [31:0] write_data_q;
@@ -175,8 +177,6 @@ module regs #(
     endfunction
 
     // write decode
-    logic [8:0]  write_address_d;
-    logic [31:0] write_data_d;
     logic        decoded_control;
     logic        decoded_irq_status;
     logic        decoded_irq_enable;
@@ -184,8 +184,6 @@ module regs #(
     logic        decoded_untracked;
     logic        decoded_shadow;
     logic        decoded_schedule;
-    logic [8:0]  ram_write_address;
-    logic [31:0] ram_write_data;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -205,10 +203,6 @@ module regs #(
             decoded_shadow     <= write_strobe && shadow_address(write_address_q);
             decoded_schedule   <= write_strobe && schedule_address(write_address_q);
         end
-        write_address_d   <= write_address_q[8:0];
-        write_data_d      <= write_data_q;
-        ram_write_address <= ram_address(write_address_q);
-        ram_write_data    <= write_data_q & write_mask(write_address_q);
     end
 
     // A write is applied only if rst stays low from the clock its toggle
@@ -233,7 +227,7 @@ module regs #(
     logic       clear_counters;
     logic [2:0] loop_reset_count;
 
-    assign clear_counters = write_control && write_data_d[3];
+    assign clear_counters = write_control && write_data_q[3];
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -243,12 +237,12 @@ module regs #(
             host_loop_reset  <= 1'b0;
         end else begin
             if (write_control)
-                host_schedule <= write_data_d[0];
+                host_schedule <= write_data_q[0];
             if (write_untracked)
-                untracked_offset <= write_data_d[15:0];
+                untracked_offset <= write_data_q[15:0];
 
             // Four local clocks cover at least two loop clocks.
-            if (write_control && write_data_d[1])
+            if (write_control && write_data_q[1])
                 loop_reset_count <= 3'd4;
             else if (loop_reset_count != 3'd0)
                 loop_reset_count <= loop_reset_count - 3'd1;
@@ -278,11 +272,11 @@ module regs #(
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
         .shadow_we                    (write_shadow),
-        .shadow_user                  (write_address_d[6:4]),
-        .shadow_word                  (write_address_d[2:0]),
-        .shadow_data                  (write_data_d),
+        .shadow_user                  (write_address_q[6:4]),
+        .shadow_word                  (write_address_q[2:0]),
+        .shadow_data                  (write_data_q),
         .commit_we                    (write_commit),
-        .commit_subframe              (write_data_d[3:0]),
+        .commit_subframe              (write_data_q[3:0]),
         .commit_accepted              (commit_accepted),
         .commit_refused               (commit_refused),
         .subframe_start               (subframe_start),
@@ -334,10 +328,10 @@ module regs #(
             irq_n      <= 1'b1;
         end else begin
             radio_ok_q <= radio_ok;
-            irq_status <= (irq_status & ~(write_irq_status ? write_data_d[7:0] : 8'h00)) |
+            irq_status <= (irq_status & ~(write_irq_status ? write_data_q[7:0] : 8'h00)) |
                           irq_events;
             if (write_irq_enable)
-                irq_enable <= write_data_d[7:0];
+                irq_enable <= write_data_q[7:0];
             irq_n <= !(|(irq_status & irq_enable));
         end
     end
@@ -400,7 +394,7 @@ module regs #(
 
     always_ff @(posedge local_clk) begin
         if (ram_write)
-            table_ram[ram_write_address] <= ram_write_data;
+            table_ram[ram_address(write_address_q)] <= write_data_q & write_mask(write_address_q);
         ram_q <= table_ram[ram_read_address];
 
         // The block RAM output is slow without its own register.
@@ -416,12 +410,8 @@ module regs #(
     logic        schedule_read;
     logic [1:0]  schedule_read_q;
     logic [1:0]  schedule_word_q [2];
-    logic [31:0] schedule_word0;
-    logic [31:0] schedule_word1;
     logic        schedule_send;
-    logic [87:0] schedule_entry;
-    logic [2:0]  schedule_entry_path;
-    logic [3:0]  schedule_entry_symbol;
+    logic        schedule_gather;
     logic        resend_valid;
     logic [2:0]  resend_path;
     logic [3:0]  resend_symbol;
@@ -500,28 +490,18 @@ module regs #(
             if (schedule_read)
                 schedule_word <= schedule_word + 2'd1;
 
-            // collect words, send, step
-            if (schedule_read_q[1] && schedule_busy) begin
-                case (schedule_word_q[1])
-                    2'd0: schedule_word0 <= ram_data;
-                    2'd1: schedule_word1 <= ram_data;
-                    default: begin
-                        schedule_send         <= 1'b1;
-                        schedule_entry        <= {ram_data[31:16], ram_data[7:0], schedule_word1,
-                                                  schedule_word0};
-                        schedule_entry_path   <= schedule_path;
-                        schedule_entry_symbol <= schedule_symbol;
-                        schedule_word         <= 2'd0;
-                        if (schedule_all && schedule_symbol != 4'd13) begin
-                            schedule_symbol <= schedule_symbol + 4'd1;
-                        end else if (schedule_all && schedule_path != 3'd4) begin
-                            schedule_path   <= schedule_path + 3'd1;
-                            schedule_symbol <= 4'd0;
-                        end else begin
-                            schedule_busy <= 1'b0;
-                        end
-                    end
-                endcase
+            // send after the last word, step
+            if (schedule_gather && schedule_word_q[1] >= 2'd2) begin
+                schedule_send <= 1'b1;
+                schedule_word <= 2'd0;
+                if (schedule_all && schedule_symbol != 4'd13) begin
+                    schedule_symbol <= schedule_symbol + 4'd1;
+                end else if (schedule_all && schedule_path != 3'd4) begin
+                    schedule_path   <= schedule_path + 3'd1;
+                    schedule_symbol <= 4'd0;
+                end else begin
+                    schedule_busy <= 1'b0;
+                end
             end
 
             // single entry after a write of word 2
@@ -533,10 +513,10 @@ module regs #(
                 schedule_word   <= 2'd0;
                 resend_valid    <= 1'b0;
             end
-            if (write_schedule && host_schedule && write_address_d[1:0] == 2'd2) begin
+            if (write_schedule && host_schedule && write_address_q[1:0] == 2'd2) begin
                 resend_valid  <= 1'b1;
-                resend_path   <= write_address_d[8:6];
-                resend_symbol <= write_address_d[5:2];
+                resend_path   <= write_address_q[8:6];
+                resend_symbol <= write_address_q[5:2];
             end
 
             // whole table when host mode is switched on
@@ -544,7 +524,7 @@ module regs #(
                 schedule_busy <= 1'b0;
                 resend_valid  <= 1'b0;
             end
-            if (write_control && write_data_d[0] && !host_schedule) begin
+            if (write_control && write_data_q[0] && !host_schedule) begin
                 schedule_busy   <= 1'b1;
                 schedule_all    <= 1'b1;
                 schedule_path   <= '0;
@@ -556,7 +536,11 @@ module regs #(
 
     // schedule port
     // The loop engine's entries pass with one clock of delay while host mode
-    // is off and are dropped while it is on.
+    // is off and are dropped while it is on. A host entry is gathered into
+    // sched_data word by word as the RAM gives it, which only happens between
+    // two sched_we pulses, so it is complete a clock before its sched_we.
+    assign schedule_gather = !rst && schedule_read_q[1] && schedule_busy;
+
     always_ff @(posedge local_clk) begin
         if (rst) begin
             sched_we <= 1'b0;
@@ -565,14 +549,20 @@ module regs #(
         end else begin
             sched_we <= loop_sched_we;
         end
-        if (host_schedule) begin
-            sched_path   <= schedule_entry_path;
-            sched_symbol <= schedule_entry_symbol;
-            sched_data   <= schedule_entry;
-        end else begin
+        if (!host_schedule) begin
             sched_path   <= loop_sched_path;
             sched_symbol <= loop_sched_symbol;
             sched_data   <= loop_sched_data;
+        end else if (schedule_gather) begin
+            case (schedule_word_q[1])
+                2'd0: sched_data[31:0] <= ram_data;
+                2'd1: sched_data[63:32] <= ram_data;
+                default: begin
+                    sched_path         <= schedule_path;
+                    sched_symbol       <= schedule_symbol;
+                    sched_data[87:64]  <= {ram_data[31:16], ram_data[7:0]};
+                end
+            endcase
         end
     end
 

@@ -471,7 +471,8 @@ Loop engine interfaces and resets
 The engine (``loop_engine``) is a loop-domain core, ``loop_core``, between
 the three estimator mailboxes and a local-domain port, ``loop_schedule_port``,
 that feeds the NCO schedule through the register block. The core updates the
-users one after the other with one serial multiplier, one serial divider and
+users one after the other with one multiplier (two MULT18X18D that take an
+operand 17 bits at a time, five clocks a product), one serial divider and
 one CORDIC. A user's state takes ten 36-bit words of a state RAM, the Ẑ of
 its reference DMRS sits in a reference RAM at word 200 *u* + 2 PRB +
 antenna, and a dual-clock schedule buffer carries its entries to the local

@@ -66,3 +66,42 @@ After run 5 the overlap check was found to map two user pairs onto one flag bit,
 The outputs `smp_tag_slot` and `smp_tag_stale` are combinational from the sample stream, and out of context nextpnr does not time paths from ports, so that path is only timed once the receiver drives it at the top level. The routed delays of the crossings were read from this report, not from the project's crossing check. No I/O timing was done here.
 
 The RTL measured here is the one committed in 4207c61, which also added this record.
+
+# Lookup ports from LUT RAM
+
+The block held 2,633 flip-flops, of which 820 were the output registers of the three lookup ports and 660 the shadow bank. The runs below were made on uncommitted changes on top of 3a71de3 with the same tools and commands as above.
+
+## Cause and fix
+
+Each lookup port read the slot tables into a register of every user's fields, 80 bits for the mapper and the cleanup and 660 bits for the estimator. The ports now register only the row they read, and the LUT RAM drives the outputs. The timing at the ports is unchanged, because the row follows the slot a clock later just as the data register did. A slot that no commit has written since the reset selects row 4, which is never written and reads as zero. A copy into the slot being looked up now shows a clock earlier than before, but that slot is the pending bank, which no consumer looks up until it comes into force.
+
+Two pipeline copies of each register write (`write_address_d`, `write_data_d`) and the registered RAM write address and data were dropped. The captured write words stay put until the next write, at least 240 local clocks later, so every later stage reads them directly. A host schedule entry is now gathered into `sched_data` word by word instead of through two staging words and an 88-bit entry register. The words arrive between two `sched_we` pulses, so the entry is complete a clock before it is sent.
+
+The shadow bank stays in flip-flops. A commit captured one clock before the cutoff must leave the whole bank readable from the clock after the cutoff, as the interface specification (Allocation timing) states, so it has to be copied in one clock, and a LUT RAM copy would need a fourth full-width read port.
+
+## Results
+
+Flat count of `build/regs/ooc/regs.json` with `scripts/utilisation.py --top regs --depth 2`, and nextpnr on seeds 1 and 2 at 163 MHz `local_clk` and 25 MHz `spi_sck`. The "before" row is the same synthesis of 3a71de3 and the seed runs recorded above.
+
+| | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | `local_clk` seed 1 / 2 | `spi_sck` seed 1 / 2 |
+|---|---|---|---|---|---|---|---|
+| before | 892 | 504 | 410 | 2,633 | 1 | 186.32 / 181.52 MHz | 146.41 / 139.28 MHz |
+| after | 883 | 504 | 410 | 1,590 | 1 | 184.54 / 185.63 MHz | 148.77 / 151.93 MHz |
+
+The LUT4 total is 1,797 (1,806 before) against the requirements' 2,000, and no MULT18X18D is used. `make -C tb/unit/regs all` passes, with the SPI and commit timing cases unchanged and all five planted faults caught. A fault planted by hand in the new gathering of host schedule entries (word 0 inverted) was caught by the table load check.
+
+```
+Info: Max frequency for clock   'spi_sck': 148.77 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock 'local_clk': 184.54 MHz (PASS at 163.03 MHz)
+Info: Max delay posedge local_clk -> negedge spi_sck  : 1.59 ns
+Info: Max delay posedge spi_sck   -> posedge local_clk: 1.16 ns
+Info:      Total DFFs:      1590/83640     1%
+```
+
+In a synthesis of the whole design with these changes (`make cdc`), `u_regs` counts 1,737 LUT4 and 1,551 flip-flops, against 1,680 and 2,584 for the same synthesis (`flow/synth.tcl`) of 3a71de3, and the structural crossing check passes. The LUT4 figure there rose by 57, although the block alone lost 9. The count names a LUT after the net it drives, and the lookup outputs now come straight from the LUT RAM, so some logic of the consumers is likely counted here. This was not traced further.
+
+The worst `local_clk` path on seed 1 is the read select, from `read_address_q` into `register_q`, 5.42 ns.
+
+## Not checked
+
+The lookup outputs now leave the block through the LUT RAM read, so their delay to each consumer is only timed at the top level. The interface specification (Allocation timing) still says the ports give the fields from a register. The 288 flip-flops of the nine 32-bit counters were left as they are, because a counter may count on every clock and the testbench checks a read against that.
