@@ -104,9 +104,12 @@ Limits, errors and mode changes
      - Serious
      - A late commit is refused whole, with status, interrupt and stale
        flags.
-     - Register unit testbench with commits one clock before, at and after
-       the cutoff. Top-level case ``tb_commit_cutoff`` (96 clocks either
-       side, the closest that the pins allow).
+     - Register unit testbench (``make -C tb/unit/regs``), commit cutoff
+       sweep with captures one clock before, at and after the cutoff, and
+       its planted fault that accepts a commit at the cutoff is caught.
+       Top-level cases ``tb_commit_cutoff`` (96 clocks either side, the
+       closest that the pins allow) and ``late_commit`` pass in CI, with the
+       refused subframes stale and bit for bit.
    * - L4
      - A locked user that skips one subframe reads its 1.5 ms DMRS spacing as
        0.5 ms and takes a 380 Hz error.
@@ -122,8 +125,17 @@ Limits, errors and mode changes
      - Serious
      - Receivers load their last-seen state from the far toggle at reset
        release, and the SPI logic resets asynchronously.
-     - Per-domain reset cases in every unit testbench, and the top-level
-       ``tb_reset_*`` cases in CI.
+     - Clocking unit testbench ``cdc_tb`` (``make -C tb/unit/clocking
+       cdc``), with sender and receiver resets in mid-traffic at several
+       phases and a transfer in the first clock after each, and its planted
+       receiver that clears its last-seen state in reset is caught
+       (``faults``). Loop unit testbench, with loop and local resets during
+       a round and mailbox toggles from one loop clock before to two after
+       the loop reset ends. Register unit testbench, with a local reset alone
+       during a write and a read, and an external reset in mid-write followed
+       by a read in the first SCK cycle. The top-level ``tb_reset_*`` cases
+       pass in CI. The cleanup unit testbench has no reset in mid-traffic,
+       as that unit has no handshake across clocks.
 
 Budgets
 -------
@@ -143,7 +155,11 @@ Budgets
      - Serious
      - The forwarded clock enters on the upper-left PLL input pair A4/A5,
        which doubles it.
-     - ``make pins``, in CI.
+     - ``make pins`` in CI, which checks that the forwarded clock is on the
+       upper-left PLL's input pin, and ``make -C tb/unit/clocking pnr``
+       outside CI, which places and routes the real clocking on the
+       committed pins with ``radio_clk`` on the PLL's dedicated input and
+       every clock met.
    * - B2
      - Cleanup sized to the link rate gives at most 7 taps and loses 1.44 dB.
      - Serious
@@ -162,8 +178,9 @@ Budgets
        coefficient memory.
      - Minor
      - Cleanup 3 × 4 added, 167 of 208.
-     - Full place and route: 148 of 208 block RAMs with the cleanup in the
-       top level (*Third full place and route*).
+     - Synthesis of the whole design (``make synth``, commit 633c440)
+       gives 173 DP16KD of 208, the figure of *Fifth full place and route*
+       and *Utilisation by unit*. A budget, so no testbench.
    * - B5
      - The FIFO crossing moves the port latency by one local clock.
      - Minor
@@ -196,8 +213,10 @@ Second reading of the plan
        domain had taken them, so a write could arrive cleared or twice.
      - Serious
      - CS_N high clears only the bit counter and shift state.
-     - Register unit testbench with the shortest CS_N hold at every clock
-       phase.
+     - Register unit testbench (``make -C tb/unit/regs``), 88 back-to-back
+       writes with the shortest CS_N timing, ending in every eighth of the
+       local clock period, each arriving exactly once. Its planted fault in
+       which CS_N clears the held word is caught.
    * - R3
      - A refused late commit left users tracking DMRS with a wrong
        descriptor, and the next subframe was derotated wrongly but not
@@ -206,7 +225,11 @@ Second reading of the plan
      - Every user coasts through a stale subframe, and its DMRS sums are
        never used as a reference.
      - Model test ``test_stale_subframe_coasts_and_keeps_its_reference``.
-       Loop unit testbench stale subframe.
+       Loop unit testbench (``make -C tb/unit/loop``), a stale subframe fed
+       with sums that must not be used, every entry then and after it bit
+       for bit with the model. Full-length case ``doppler_coast``
+       (``make -C tb/top full``) runs a stale subframe after a late commit
+       with the loop engine closing the loop, bit for bit at the pins.
    * - R4
      - The symbol at which a loop update took effect depended on clock phase
        and load, so the output could not match the model.
@@ -225,7 +248,9 @@ Second reading of the plan
      - Serious
      - The commit copies the shadow into a pending bank at once, and names
        its target subframe.
-     - Register unit testbench, commit then immediate rewrite.
+     - Register unit testbench (``make -C tb/unit/regs``), a commit with
+       the whole shadow rewritten at once after it, and the boundary taking
+       the committed contents.
    * - R6
      - For slowly turning base sequences the discriminator reads about 0.8
        times the offset, so +2 kHz locks 2 kHz off.
@@ -271,8 +296,10 @@ same way, by a reader who had only the requirements and the change.
      - The receiver's last-seen state follows the synchronized toggle in
        reset, writes during reset are dropped the same way every time, and
        reads during reset return a fixed value.
-     - Register unit testbench, local and external reset alone in
-       mid-transfer.
+     - Register unit testbench (``make -C tb/unit/regs``), local and
+       external reset alone in mid-transfer. A write reaching the local side
+       during the local reset is dropped and one after it is applied once,
+       swept across the release, and a read during the reset returns zero.
    * - V3
      - A radio loss in the body of s + 1 leaves most bins of s unwritten,
        and a relock can land inside a running slot.
@@ -287,8 +314,10 @@ same way, by a reader who had only the requirements and the change.
      - Serious
      - A coasting user's entries are still written on time, carried forward
        from its frequency and rate (specification, *Allocation*).
-     - Model test ``test_stale_subframe_coasts_and_keeps_its_reference``
-       and the loop unit testbench stale subframe.
+     - Model test ``test_stale_subframe_coasts_and_keeps_its_reference``.
+       Loop unit testbench (``make -C tb/unit/loop``), whose stale subframe
+       has all 35 entries of each round written bit for bit and before the
+       deadline. Full-length case ``doppler_coast`` as in R3.
    * - V5
      - The window and link start hold for normal CP only. With extended CP
        the window would read bins that s has not written yet.
@@ -296,7 +325,9 @@ same way, by a reader who had only the requirements and the change.
      - Per-CP-mode constants (window 10,368 to 12,287, link 12,352) when
        extended CP is added. Extended CP is not in this release, and
        CONTROL refuses it.
-     - None in this release.
+     - None for the failing case, as extended CP is not in this release.
+       The register unit testbench writes CONTROL with the extended-CP bit
+       set and reads it back as 0.
    * - V6
      - The last-bin bound of 8,960 did not allow for 100 ppm drift and shared
        a clock with the window start, and the latency budget left out the

@@ -8,7 +8,8 @@
 # 70, 82) and multiplier rows (y 10, 34, 58). Only logic cells are held to the
 # bands, because a path needs 55 block RAMs and the upper two bands have 52
 # each; block RAMs and multipliers are left to the placer, which puts them
-# next to their logic. FLOORPLAN=edges keeps only the receiver and link
+# next to their logic. FLOORPLAN=overlap gives each band room in its
+# neighbours' rows, and FLOORPLAN=edges keeps only the receiver and link
 # regions.
 import os
 
@@ -28,6 +29,13 @@ if variant == "bands":
         "path0": (0, 0, 126, 27),
         "path1": (0, 28, 126, 52),
         "path2": (0, 53, 126, 95),
+    })
+    prefixes += [(f"g_path[{p}].", f"path{p}") for p in range(3)]
+elif variant == "overlap":
+    regions.update({
+        "path0": (0, 0, 126, 40),
+        "path1": (0, 22, 126, 72),
+        "path2": (0, 52, 126, 95),
     })
     prefixes += [(f"g_path[{p}].", f"path{p}") for p in range(3)]
 elif variant != "edges":

@@ -180,16 +180,11 @@ came. Verilator is a two-state simulator, so these checks only act in Icarus.
 minutes, and plants an unknown group in the loopback playback (see below),
 which must be caught.
 
-On the current design the smoke run fails with 10 errors, all in the first SPI
-frame after power-up, while every header and RE equals the model and the
-status counters match. `spi_miso` is X from 8.335 µs, in every turnaround
-cycle of that first ID read, and the read returns `xx000000`. The frame state
-of `spi_slave` (bit counter, shift registers, read flag) is reset by
-`spi_cs_n | external_reset`, which is high from time zero because CS_N idles
-high. It sees no edge before the first frame ends, and the flops have no
-power-up value in the RTL, so the first frame runs on unknown state. This
-stays a failure of the four-state run until the RTL gives those flops a
-defined start.
+The SPI slave's frame flops (bit counter, shift registers, read flag) are
+reset by `spi_cs_n | external_reset`, which is high from time zero because
+CS_N idles high, so a simulator sees no edge on it before the first frame
+ends. They carry a power-up value in the RTL, so the first ID read after
+power-up is defined (runs/release/04-four-state.md).
 
 One baseband group is unknown at 4.677 µs, before the window. The output
 cells leave their reset and load the link's shift register on the same local
