@@ -17,7 +17,7 @@ DEVICE  := --85k --package CABGA381 --speed 8
 ci:
 	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/checks \
 	    model-test "$(MAKE) --no-print-directory model-test" \
-	    tables "$(PYTHON) model/gen_tables.py --check && $(PYTHON) -m dfcmodel.fixed.cleanup --check" \
+	    tables "$(PYTHON) model/gen_tables.py --check && $(PYTHON) -m dfcmodel.fixed.cleanup --check && $(PYTHON) -m dfcmodel.fixed.cleanup --check --output rtl/gen" \
 	    pins "$(MAKE) --no-print-directory pins" \
 	    docs "$(PYTHON) scripts/check_docs.py" \
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \

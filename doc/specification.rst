@@ -104,13 +104,28 @@ radio loss. While out of frame it writes nothing into the FIFO.
 Local sample stream
 -------------------
 
-The receiver writes only body samples into a dual-clock FIFO. Each FIFO word
-holds the sample (I and Q of both antennas, 64 bits), the body sample index
-*n* (0 to 2,047), the symbol number and the subframe number. The local side
-reads a sample as soon as the FIFO shows one, but never less than four clocks
-after the previous read, and broadcasts it to the three NCO units. A
-free-running four-clock read cadence would be simpler, but it would move
-E(s) by up to three clocks against the radio's timing.
+The receiver writes the last 64 samples of every cyclic prefix and then the
+body samples into a dual-clock FIFO. Each FIFO word holds the sample (I and Q
+of both antennas, 64 bits), a prefix bit, the sample index *n*, the symbol
+number and the subframe number. Body samples have *n* = 0 to 2,047. Prefix
+samples -64 to -1 carry the prefix bit, *n* = 1,984 to 2,047 and the symbol
+and subframe of the body that follows, so prefix sample -64 (*n* = 1,984 with
+the prefix bit) marks the start of a symbol's prefix and body sample 0 still
+marks the start of its body. The local side reads a sample as soon as the
+FIFO shows one, but never less than four clocks after the previous read, and
+broadcasts it to the three NCO units. A free-running four-clock read cadence
+would be simpler, but it would move E(s) by up to three clocks against the
+radio's timing.
+
+Only the NCO units take the prefix samples. The allocation table, the loop
+engine, the estimators, the cleanup units and the link see the body alone,
+on the clocks at which a receiver without the window would deliver it. The
+prefix takes 256 of the 576 clocks (640 for a long CP) that a symbol period
+leaves beyond its body. With the radio 100 ppm fast the reader falls at most
+0.85 clocks behind over the 2,112 samples from prefix sample -64 to body
+sample 2,047, and the idle rest of the next CP clears that. The body samples
+and E(s) therefore keep their timing, within the clock of FIFO jitter that
+the latency rules already allow.
 
 The receiver sits at the left edge of the die and the NCO units and the link
 are spread across it, so the stream passes two register stages after the
@@ -154,14 +169,24 @@ NCO and derotator
 
 Each path has a Doppler phase accumulator *D* of 48 bits (turns, modulo 2^48),
 a frequency *F* of 48 bits (turns per sample, two's complement) and a rate *R*
-(turns per sample squared, units of 2^-48). At body sample 0 of every symbol
-the path loads its schedule entry for that symbol (see *NCO schedule*):
+(turns per sample squared, units of 2^-48). A tracked path (0 to 4) loads its
+schedule entry for a symbol (see *NCO schedule*) at prefix sample -64 of that
+symbol, stepped back by 64 samples:
 
 .. math::
 
-   D_0 = P \cdot 2^{16}, \quad F_0 = F_{sched}, \quad R = R_{sched}
+   D_{-64} = (P \cdot 2^{16} - 64 F_{sched} + 2{,}080 R_{sched}) \bmod 2^{48}, \quad
+   F_{-64} = F_{sched} - 64 R_{sched}, \quad R = R_{sched}
 
-and for *n* = 0 to 2,047
+After the 64 prefix samples this gives exactly
+
+.. math::
+
+   D_0 = P \cdot 2^{16}, \quad F_0 = F_{sched}
+
+which is what a path loads at body sample 0 when it has no whole prefix (see
+*Receive window*). Path 5 has no prefix samples and a zero entry. For
+*n* = -64 to 2,047 (0 to 2,047 on path 5)
 
 .. math::
 
@@ -169,8 +194,9 @@ and for *n* = 0 to 2,047
    D_{n+1} = (D_n + F_n) \bmod 2^{48}, \quad F_{n+1} = F_n + R
 
 The term *n* is the LTE half-subcarrier shift of 7.5 kHz, which is exactly
-1/4,096 turn per sample. It restarts at zero with every body, while *D* keeps
-the Doppler phase. Both antennas of a path use the same *k_n*.
+1/4,096 turn per sample. It restarts at zero with every body and runs from
+-64 in the prefix, while *D* keeps the Doppler phase. Both antennas of a path
+use the same *k_n*.
 
 Sine and cosine come from a quarter-wave table of 1,024 entries, offset by
 half a table step so that the truncation of *D* carries no mean phase error:
@@ -204,6 +230,42 @@ the same result. The output is about twice the input and never exceeds
 ±92,682, so it needs no saturation.
 
 
+Receive window
+--------------
+
+On the tracked paths the NCO keeps the 64 derotated prefix samples of each
+stream in a block RAM and folds them onto body samples 1,984 to 2,047 before
+the FFT, with the weights ρ and the rounding of *Inter-carrier cleanup*,
+section *Receive window*:
+
+.. math::
+
+   y'(1{,}984 + i) = \mathrm{sat}_{18}\big(y + \lfloor (\mathrm{sat}_{18}(p - y)\, \rho[i] + 2^{16}) / 2^{17} \rfloor\big)
+
+Only body samples leave the NCO, in the stream format above. Path 5 passes
+through the same pipeline stages with the fold off, so the four streams of
+unit 2 keep their clock slots.
+
+A body is folded only when the NCO saw its whole prefix: prefix sample -64,
+then the 64 prefix samples in order, then body sample 0 of the same symbol,
+with no reset in between. Otherwise the path loads its entry at body sample 0
+as above and the body passes unfolded, so a stale or partial prefix never
+reaches a body. The model has no such case, because the stream only ever
+restarts at prefix sample -64 (the FIFO starts on it after every reset) and
+every symbol the model lists after a loss or reset comes from a relock at a
+subframe marker, 96 sample times before prefix sample -64 of symbol 0.
+
+The saturation of *p* - *y* never acts while every radio sample has a complex
+magnitude of at most 32,767. The derotated parts then stay within ±65,534,
+because the largest table phasor has a magnitude of 131,071.66, and their
+difference fits 18 bits. Samples beyond that radius reach ±92,682 after
+derotation, and there the saturation can act. For example, *p* = 92,682 and
+*y* = -92,682 at *i* = 63 give 38,369 instead of about 92,670. At the design
+level of 4,096 LSB RMS per part, a sample beyond radius 32,768 has a
+probability of 1.3 × 10^-14, and the RTL saturates exactly as the model does,
+so the two agree bit for bit in every case.
+
+
 NCO schedule
 ------------
 
@@ -222,12 +284,15 @@ R      16     rate, turns per sample² × 2^48, two's complement,
 One frequency LSB is 30.72 MHz / 2^48 = 1.09 × 10^-7 Hz and one rate LSB is
 (30.72 MHz)² / 2^48 = 3.353 Hz/s, so ±2 kHz needs 35 bits of *F* and
 5 kHz/s is 1,491 LSB of *R*. Path 5 always reads a zero entry, and writes
-to it are ignored. A symbol number's entry is read once, on the clock of body
-sample 0 of that symbol. A write on an earlier clock is used, and a write on
-that same clock is not used until the entry is next read, so a write never
-changes a symbol in progress. The whole tag is also latched at body sample 0.
-Stream 0 of a sample leaves the NCO exactly 10 clocks after the sample is
-read from the FIFO, so the last stream of a symbol leaves at E(s) + 13.
+to it are ignored. A symbol number's entry is read once, on the clock of
+prefix sample -64 of that symbol (the take-up), or on the clock of its body
+sample 0 when the body has no whole prefix. A write on an earlier clock is
+used, and a write on that same clock is not used until the entry is next
+read, so a write never changes a symbol in progress, prefix included. The
+whole tag is latched at body sample 0. Stream 0 of a sample leaves the NCO
+exactly 16 clocks after the sample enters it, 6 more than without the
+window (2 for the stepped-back load and 4 for the fold), so the last stream of
+a symbol leaves at E(s) + 19.
 
 The loop engine writes the entries of a user after each of that user's DMRS
 updates. The update from DMRS symbol *s* is in force from symbol *s* + 3
@@ -295,7 +360,10 @@ symbol's body enters, apart from its four DC bins (bin 0, pipeline position
 long-CP period of 8,832 clocks stretched by 100 ppm, plus one clock of
 synchronizer jitter), so the path from the FIFO read of a sample through the
 NCO and FFT to the bin buffer write must take at most 125 clocks for the last
-bin of *s* to be written by E(s) + 8,959. The pipeline restarts its frame count at every
+bin of *s* to be written by E(s) + 8,959. The receive window's 6 NCO clocks
+count in these 125. The FFT unit testbench (``make -C tb/unit/fft test`` on
+the FFT of commit c9b3226) reports the latest last-bin write at E(s) + 8,942
+for a 10-clock NCO, so with the window it comes at E(s) + 8,948. The pipeline restarts its frame count at every
 symbol start, so a symbol that was cut short never shifts the next one. Its
 bins, and those of the symbol that it was pushing out, are marked invalid.
 

@@ -1,14 +1,19 @@
 // Tap moments of every edge, summed from the bin bus while the FFT writes a symbol.
 //
 // A bin that falls in a tap range of its path is queued. Every two clocks one
-// queued bin is taken, and its two parts are multiplied by the near weights
-// q = 0, 1 on the first clock and by q = 2 and the far weight on the second.
-// The floored products are added into the moment memories of the bin's bank.
+// queued bin is taken and turned by the receive window's phase at its index
+// 65 k mod 4096, on two multipliers with the sine table's words. Its turned
+// parts are then multiplied by the near weights q = 0, 1 on one clock and by
+// q = 2 and the far weight on the next, and the floored products are added
+// into the moment memories of the bin's bank.
 module cleanup_moments #(
     parameter TAPS_TABLE = "rtl/gen/cleanup_taps.hex"
 ) (
     input  logic                                 clk,
     input  logic                                 rst,
+
+    output logic [9:0]                           sine_address,
+    input  logic [17:0]                          sine_data,
 
     input  logic                                 clear,
     input  logic                                 bank,
@@ -55,6 +60,7 @@ module cleanup_moments #(
     logic [1:0] match_stream;
     logic [7:0] m_lower, m_upper, far_lower, far_upper;
     logic signed [17:0] match_re, match_im;
+    logic [11:0] match_index;
     logic [11:0] distance_lower, distance_upper;
     logic [8:0] rest_lower, rest_upper;
 
@@ -78,22 +84,26 @@ module cleanup_moments #(
         match_stream <= in_stream;
         match_re <= in_re;
         match_im <= in_im;
+        match_index <= turn_index(in_k);
     end
 
-    // Eight-entry queue, written straight from the match. The bin's parts
-    // are kept apart from its control word and read again as the multiplier
-    // operands, three clocks after the pop. The parts memory has 16 words, so
-    // a popped entry is not written again for at least eight more pushes.
+    // Eight-entry queue, written straight from the match. The sine address,
+    // the parts and the control word of a bin sit in three memories, each read
+    // with its own pointer when its stage needs it, up to six clocks after the
+    // pop. The memories have 16 words, so a popped entry is not written again
+    // for at least eight more pops.
     localparam int CONTROL = 1 + 2 + 1 + 8 + 8;
 
     logic push, pop;
     logic [CONTROL-1:0] push_control;
     logic [CONTROL-1:0] queue_control [16];
-    logic [35:0] queue_parts [16];
-    logic [3:0] write_pointer, read_pointer;
+    logic [37:0] queue_parts [16];
+    logic [9:0] queue_index [16];
+    logic [3:0] write_pointer, read_pointer, turn_pointer, moment_pointer;
     logic [3:0] fill;
 
     logic issue_valid, issue_half;
+    logic [6:0] turn_stage;
 
     assign push = match_valid && (hit_lower || hit_upper);
     assign push_control = {match_bank, match_stream[1], hit_upper, match_stream[0], hit_upper ? m_upper : m_lower,
@@ -103,15 +113,20 @@ module cleanup_moments #(
     always_ff @(posedge clk) begin
         if (push) begin
             queue_control[write_pointer] <= push_control;
-            queue_parts[write_pointer] <= {match_re, match_im};
+            queue_parts[write_pointer] <= {match_index[11:10], match_re, match_im};
+            queue_index[write_pointer] <= match_index[9:0];
         end
         if (rst) begin
             write_pointer <= '0;
             read_pointer <= '0;
+            turn_pointer <= '0;
+            moment_pointer <= '0;
             fill <= '0;
         end else begin
             write_pointer <= write_pointer + 4'(push);
             read_pointer <= read_pointer + 4'(pop);
+            turn_pointer <= turn_pointer + 4'(turn_stage[3]);
+            moment_pointer <= moment_pointer + 4'(turn_stage[4]);
             fill <= fill + 4'(push) - 4'(pop);
         end
     end
@@ -122,28 +137,89 @@ module cleanup_moments #(
             $error("cleanup_moments: tap queue overflow");
 `endif
 
-    // issue, two clocks per bin
-    logic issue_bank, issue_antenna;
-    logic [1:0] issue_edge;
-    logic [7:0] issue_m, issue_far;
-    logic [3:0] issue_pointer;
+    // Turn issue, two clocks per bin. The sine table is read at the sine's
+    // magnitude on the first clock and at the cosine's on the second.
+    logic [9:0] issue_index;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             issue_valid <= 1'b0;
             issue_half <= 1'b0;
-        end else if (pop) begin
-            issue_valid <= 1'b1;
-            issue_half <= 1'b0;
-        end else if (issue_valid && !issue_half) begin
-            issue_half <= 1'b1;
+            turn_stage <= '0;
         end else begin
-            issue_valid <= 1'b0;
+            if (pop) begin
+                issue_valid <= 1'b1;
+                issue_half <= 1'b0;
+            end else if (issue_valid && !issue_half) begin
+                issue_half <= 1'b1;
+            end else begin
+                issue_valid <= 1'b0;
+            end
+            turn_stage <= {turn_stage[5:0], issue_valid && !issue_half};
         end
-        if (pop) begin
-            {issue_bank, issue_edge, issue_antenna, issue_m, issue_far} <= queue_control[read_pointer];
-            issue_pointer <= read_pointer;
+        if (pop)
+            issue_index <= queue_index[read_pointer];
+    end
+
+    assign sine_address = issue_half ? ~issue_index : issue_index;
+
+    // Turn. The table words are registered once more in the fabric, as for
+    // every block RAM here. On the first clock the multipliers form re c and
+    // im s, on the second im c and re (-s).
+    logic [17:0] sine_q, sine_hold;
+    logic [37:0] turn_parts;
+    logic [1:0] quadrant;
+    logic signed [17:0] turn_re, turn_im;
+    logic signed [17:0] data_x, data_y, coefficient_x, coefficient_y;
+    logic signed [35:0] turn_product_x, turn_product_y;
+    logic signed [19:0] turn_sum;
+    logic signed [17:0] turned_re, turned_im;
+
+    assign turn_parts = queue_parts[turn_pointer];
+    assign quadrant = turn_parts[37:36];
+    assign turn_re = turn_parts[35:18];
+    assign turn_im = turn_parts[17:0];
+
+    always_ff @(posedge clk) begin
+        sine_q <= sine_data;
+        if (turn_stage[1])
+            sine_hold <= sine_q;
+
+        data_x <= turn_stage[2] ? turn_re : turn_im;
+        data_y <= turn_stage[2] ? turn_im : turn_re;
+        if (turn_stage[2])
+            coefficient_x <= signed_word(sine_q, quadrant[1] ^ quadrant[0]);
+        coefficient_y <= signed_word(sine_hold, quadrant[1] ^ !turn_stage[2]);
+
+        turn_product_x <= data_x * coefficient_x;
+        turn_product_y <= data_y * coefficient_y;
+        turn_sum <= 20'((turn_product_x + turn_product_y) >>> 16);
+        if (turn_stage[5])
+            turned_re <= turn_round(turn_sum);
+        if (turn_stage[6])
+            turned_im <= turn_round(turn_sum);
+    end
+
+    // moment issue, two clocks per bin, six clocks behind the turn issue
+    logic moment_valid, moment_half;
+    logic issue_bank, issue_antenna;
+    logic [1:0] issue_edge;
+    logic [7:0] issue_m, issue_far;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            moment_valid <= 1'b0;
+            moment_half <= 1'b0;
+        end else if (turn_stage[4]) begin
+            moment_valid <= 1'b1;
+            moment_half <= 1'b0;
+        end else if (moment_valid && !moment_half) begin
+            moment_half <= 1'b1;
+        end else begin
+            moment_valid <= 1'b0;
         end
+        if (turn_stage[4])
+            {issue_bank, issue_edge, issue_antenna, issue_m, issue_far} <= queue_control[moment_pointer];
     end
 
     // tap weights
@@ -154,8 +230,8 @@ module cleanup_moments #(
 
     initial $readmemh(TAPS_TABLE, taps);
 
-    assign address_a = 10'(issue_m) + (issue_half ? 10'd383 : 10'h3FF);
-    assign address_b = 10'(issue_half ? issue_far : issue_m) + (issue_half ? 10'd576 : 10'd191);
+    assign address_a = 10'(issue_m) + (moment_half ? 10'd383 : 10'h3FF);
+    assign address_b = 10'(moment_half ? issue_far : issue_m) + (moment_half ? 10'd576 : 10'd191);
 
     // Block RAM data is registered once more before the multipliers, because
     // the read without the output register takes 4.3 ns of the 6.1 ns period.
@@ -168,10 +244,10 @@ module cleanup_moments #(
         weight_b_q <= weight_b;
     end
 
-    // operands, products, read and write of the moment memories
+    // Operands, products, read and write of the moment memories. The turned
+    // parts of a bin are taken on its first moment clock and held for both.
     logic [3:0] stage_valid;
     logic [4:0] stage_index [4];
-    logic [3:0] stage_pointer [2];
     logic signed [17:0] operand_weight_a, operand_weight_b, operand_re, operand_im;
     logic signed [35:0] product [4];
     logic signed [27:0] term [4];
@@ -180,16 +256,17 @@ module cleanup_moments #(
         if (rst)
             stage_valid <= '0;
         else
-            stage_valid <= {stage_valid[2:0], issue_valid};
-        stage_index[0] <= {issue_bank, issue_edge, issue_antenna, issue_half};
+            stage_valid <= {stage_valid[2:0], moment_valid};
+        stage_index[0] <= {issue_bank, issue_edge, issue_antenna, moment_half};
         for (int s = 1; s < 4; s++)
             stage_index[s] <= stage_index[s-1];
-        stage_pointer[0] <= issue_pointer;
-        stage_pointer[1] <= stage_pointer[0];
 
         operand_weight_a <= weight_a_q;
         operand_weight_b <= weight_b_q;
-        {operand_re, operand_im} <= queue_parts[stage_pointer[1]];
+        if (stage_valid[1] && !stage_index[1][0]) begin
+            operand_re <= turned_re;
+            operand_im <= turned_im;
+        end
 
         product[0] <= operand_weight_a * operand_re;
         product[1] <= operand_weight_a * operand_im;
@@ -252,9 +329,24 @@ module cleanup_moments #(
     end
 
 `ifndef SYNTHESIS
-    always_ff @(posedge clk)
+    // tap bins of each bank between the match and their last moment write
+    int pending [2];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pending[0] <= 0;
+            pending[1] <= 0;
+        end else begin
+            for (int b = 0; b < 2; b++)
+                pending[b] <= pending[b] + int'(push && match_bank == 1'(b))
+                              - int'(stage_valid[3] && stage_index[3][0] && stage_index[3][4] == 1'(b));
+        end
         if (!rst && read_pending && stage_valid[2])
             $error("cleanup_moments: window read meets a tap bin");
+        if (!rst && read_pending && pending[read_address[4]] != 0)
+            $error("cleanup_moments: window reads bank %0d with %0d tap bins still to sum", read_address[4],
+                   pending[read_address[4]]);
+    end
 `endif
 
     for (genvar i = 0; i < 4; i++) begin : moment

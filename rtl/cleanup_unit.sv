@@ -2,14 +2,16 @@
 //
 // During a symbol's body we look its allocation up and build the edge table of
 // the unit's two paths into that symbol's bank of the edge store. While the
-// FFT writes the symbol's bins, the tap bins of every edge are summed into
-// four weighted moments, and in the cleanup window the covered REs are
-// corrected in place through port B. Edge store and moments are kept per bank.
+// FFT writes the symbol's bins, the tap bins of every edge are turned and
+// summed into four weighted moments, and in the cleanup window the covered REs
+// are corrected in place through port B, with the leakage turned back. Edge
+// store and moments are kept per bank.
 module cleanup_unit #(
     parameter int UNIT = 0,
     parameter TAPS_TABLE = "rtl/gen/cleanup_taps.hex",
     parameter SPAN_TABLE = "rtl/gen/cleanup_span.hex",
-    parameter CORE_TABLE = "rtl/gen/cleanup_core.hex"
+    parameter CORE_TABLE = "rtl/gen/cleanup_core.hex",
+    parameter SINE_TABLE = "rtl/gen/nco_sine.hex"
 ) (
     input  logic                local_clk,
     input  logic                rst,
@@ -51,14 +53,17 @@ module cleanup_unit #(
     logic [4:0] capture_count;
 
     assign sample_zero = smp_valid && smp_index == 11'd0;
-    assign capture = capture_count == 5'd1;
 
+    // The capture clock is the one where the count would read 1. It comes
+    // from a register, because it fans out across the edge builder.
     always_ff @(posedge local_clk) begin
         if (rst) begin
             symbol_bank <= 1'b0;
             capture_count <= '0;
+            capture <= 1'b0;
             alloc_slot <= '0;
         end else begin
+            capture <= !sample_zero && capture_count == 5'd2;
             if (sample_zero) begin
                 symbol_bank <= !symbol_bank;
                 alloc_slot <= smp_tag_slot;
@@ -171,6 +176,20 @@ module cleanup_unit #(
 
     assign window_entry = window_store[window_address];
 
+    // Quarter-wave sine table of the NCO, one block RAM with a read port for
+    // the turn of the taps and one for the turn of the leakage
+    (* ram_style = "block" *)
+    logic [17:0] sine_rom [1024];
+    logic [9:0] tap_sine_address, span_sine_address;
+    logic [17:0] tap_sine, span_sine;
+
+    initial $readmemh(SINE_TABLE, sine_rom);
+
+    always_ff @(posedge local_clk) begin
+        tap_sine <= sine_rom[tap_sine_address];
+        span_sine <= sine_rom[span_sine_address];
+    end
+
     // moments
     logic read_enable, read_bank;
     logic [3:0] read_index;
@@ -181,6 +200,8 @@ module cleanup_unit #(
     ) moments (
         .clk(local_clk),
         .rst(rst),
+        .sine_address(tap_sine_address),
+        .sine_data(tap_sine),
         .clear(clear),
         .bank(summing_bank),
         .bin_valid(bin_valid),
@@ -212,6 +233,8 @@ module cleanup_unit #(
         .read_bank(read_bank),
         .read_index(read_index),
         .read_moment(read_moment),
+        .sine_address(span_sine_address),
+        .sine_data(span_sine),
         .bufb_addr(bufb_addr),
         .bufb_we(bufb_we),
         .bufb_wdata(bufb_wdata),

@@ -3,10 +3,11 @@
 // At cln_start we take the edge slot of the bank and run three steps on
 // four shared multipliers. The core step interpolates the 16 core words of
 // every edge in offset, the component step turns the moments into H, and the
-// span pass reads every covered RE, subtracts the leakage of each edge that
-// covers it and writes it back. The span pass works in ticks of two clocks,
-// one RE-edge pair per tick, and port B reads and writes land on alternate
-// clocks, so they never meet.
+// span pass reads every covered RE, sums the leakage of each edge that covers
+// it, turns the sum back on two more multipliers, subtracts it and writes the
+// RE back. The span pass works in ticks of two clocks, one RE-edge pair per
+// tick, and port B reads and writes land on alternate clocks, so they never
+// meet.
 module cleanup_window #(
     parameter SPAN_TABLE = "rtl/gen/cleanup_span.hex",
     parameter CORE_TABLE = "rtl/gen/cleanup_core.hex"
@@ -24,6 +25,9 @@ module cleanup_window #(
     output logic                                 read_bank,
     output logic [3:0]                           read_index,
     input  logic [3:0][35:0]                     read_moment,
+
+    output logic [9:0]                           sine_address,
+    input  logic [17:0]                          sine_data,
 
     output logic [13:0]                          bufb_addr,
     output logic                                 bufb_we,
@@ -89,7 +93,8 @@ module cleanup_window #(
     endfunction
 
     // pipeline occupancy, for the drain and cln_busy
-    logic [6:0] core_stage, component_stage, span_stage;
+    logic [6:0] core_stage, component_stage;
+    logic [10:0] span_stage;
 
     // sequencer
     always_ff @(posedge clk) begin
@@ -293,7 +298,7 @@ module cleanup_window #(
     logic [5:0] component_element [1:7];
     logic [3:0] span_h_index, span_h_index_q;
     logic span_first [1:5];
-    logic span_last [1:7];
+    logic span_last [1:11];
     logic [13:0] span_address;
     logic span_read [1:4];
 
@@ -302,18 +307,15 @@ module cleanup_window #(
             core_stage <= '0;
             component_stage <= '0;
             span_stage <= '0;
-            span_read[1] <= 1'b0;
-            span_read[2] <= 1'b0;
-            span_read[3] <= 1'b0;
-            span_read[4] <= 1'b0;
+            for (int s = 1; s <= 4; s++)
+                span_read[s] <= 1'b0;
         end else begin
             core_stage <= {core_stage[5:0], core_issue};
             component_stage <= {component_stage[5:0], component_issue};
-            span_stage <= {span_stage[5:0], span_issue};
+            span_stage <= {span_stage[9:0], span_issue};
             span_read[1] <= span_issue && !phase && !second;
-            span_read[2] <= span_read[1];
-            span_read[3] <= span_read[2];
-            span_read[4] <= span_read[3];
+            for (int s = 2; s <= 4; s++)
+                span_read[s] <= span_read[s-1];
         end
         core_element[1] <= element;
         core_fraction <= edge_read.fraction;
@@ -330,7 +332,7 @@ module cleanup_window #(
             component_element[s] <= component_element[s-1];
         for (int s = 2; s <= 5; s++)
             span_first[s] <= span_first[s-1];
-        for (int s = 2; s <= 7; s++)
+        for (int s = 2; s <= 11; s++)
             span_last[s] <= span_last[s-1];
     end
 
@@ -410,7 +412,7 @@ module cleanup_window #(
 
     // Pair sums of the products and their running sum, shared by the
     // component step and the span pass. A component sum covers the two halves
-    // of an element and starts at 2^15, the rounding constant of H. A leakage
+    // of an element and starts at 2^12, the rounding constant of H. A leakage
     // sum covers one RE and starts at 2^17, the rounding constant of L, and
     // stays well inside 38 bits.
     logic signed [36:0] pair_re, pair_im;
@@ -418,7 +420,7 @@ module cleanup_window #(
     logic sum_start;
 
     assign sum_start = component_stage[5] ? !component_element[6][0] : span_first[5];
-    assign sum_origin = component_stage[5] ? 38'sd32768 : 38'sd131072;
+    assign sum_origin = component_stage[5] ? 38'sd4096 : 38'sd131072;
 
     always_ff @(posedge clk) begin
         pair_re <= 37'(product[0]) + 37'(product[1]);
@@ -433,32 +435,76 @@ module cleanup_window #(
     always_ff @(posedge clk)
         if (component_stage[6] && component_element[7][0]) begin
             if (component_element[7][1]) begin
-                h_odd_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_re >>> 16));
-                h_odd_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_im >>> 16));
+                h_odd_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_re >>> 13));
+                h_odd_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_im >>> 13));
             end else begin
-                h_even_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_re >>> 16));
-                h_even_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_im >>> 16));
+                h_even_re[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_re >>> 13));
+                h_even_im[{component_element[7][5:3], component_element[7][2]}] <= saturate(39'(sum_im >>> 13));
             end
         end
 
-    // span pass: leakage, read data and write back
-    logic signed [20:0] loss_re, loss_im;
-    logic [35:0] read_queue [4];
-    logic [1:0] queue_write, queue_read;
-    logic [2:0] address_write, address_read;
+    // Turn back. The sine address of an RE is taken on the last clock of its
+    // last tick, and the table is read three and four clocks later, so that
+    // the words arrive with the RE's leakage sum. The multipliers form re c
+    // and im (-s) on the first clock and im c and re s on the second, where
+    // the two parts of the saturated sum swap places.
+    logic [11:0] index_taken, index_delayed, index_read;
+    logic [1:0] quadrant_q, quadrant;
+    logic [17:0] sine_q, sine_hold;
+    logic signed [17:0] data_x, data_y, coefficient_x, coefficient_y;
+    logic signed [35:0] turn_product_x, turn_product_y;
+    logic signed [19:0] turn_sum;
+    logic signed [17:0] loss_re, loss_im;
 
-    // Write addresses wait in a queue of their own from the read on, since
-    // every RE is read and written once and in order.
-    logic [13:0] address_queue [8];
+    assign sine_address = span_last[4] ? ~index_read[9:0] : index_read[9:0];
+
+    always_ff @(posedge clk) begin
+        if (span_issue && phase && re_done)
+            index_taken <= turn_index(k);
+        index_delayed <= index_taken;
+        index_read <= index_delayed;
+        quadrant_q <= index_read[11:10];
+
+        sine_q <= sine_data;
+        if (span_last[5]) begin
+            sine_hold <= sine_q;
+            quadrant <= quadrant_q;
+        end
+
+        if (span_last[6]) begin
+            data_x <= saturate(39'(sum_re >>> 18));
+            data_y <= saturate(39'(sum_im >>> 18));
+            coefficient_x <= signed_word(sine_q, quadrant[1] ^ quadrant[0]);
+        end else begin
+            data_x <= data_y;
+            data_y <= data_x;
+        end
+        coefficient_y <= signed_word(sine_hold, quadrant[1] ^ span_last[6]);
+
+        turn_product_x <= data_x * coefficient_x;
+        turn_product_y <= data_y * coefficient_y;
+        turn_sum <= 20'((turn_product_x + turn_product_y) >>> 16);
+        if (span_last[9])
+            loss_re <= turn_round(turn_sum);
+        if (span_last[10])
+            loss_im <= turn_round(turn_sum);
+    end
+
+    // Read data and write addresses wait in queues from the read on, since
+    // every RE is read and written once and in order. Up to six REs are
+    // between their read and their write.
+    logic [35:0] read_queue [16];
+    logic [13:0] address_queue [16];
+    logic [3:0] queue_write, queue_read, address_write, address_read;
     logic signed [17:0] old_re, old_im;
+    logic write_re, write_back;
 
     assign old_re = read_queue[queue_read][35:18];
     assign old_im = read_queue[queue_read][17:0];
+    assign write_re = span_stage[9] && span_last[10];
+    assign write_back = span_stage[10] && span_last[11];
 
     always_ff @(posedge clk) begin
-        loss_re <= 21'(sum_re >>> 18);
-        loss_im <= 21'(sum_im >>> 18);
-
         if (span_read[4])
             read_queue[queue_write] <= bufb_rdata;
         if (span_read[1])
@@ -469,25 +515,28 @@ module cleanup_window #(
             address_write <= '0;
             address_read <= '0;
         end else begin
-            queue_write <= queue_write + 2'(span_read[4]);
-            queue_read <= queue_read + 2'(span_stage[6] && span_last[7]);
-            address_write <= address_write + 3'(span_read[1]);
-            address_read <= address_read + 3'(span_stage[6] && span_last[7]);
+            queue_write <= queue_write + 4'(span_read[4]);
+            queue_read <= queue_read + 4'(write_back);
+            address_write <= address_write + 4'(span_read[1]);
+            address_read <= address_read + 4'(write_back);
         end
     end
 
-    // port B
+    // Port B. A read reaches the port on the first clock of a tick and a
+    // write on the second, so they never meet.
     always_ff @(posedge clk) begin
         if (rst) begin
             bufb_we <= 1'b0;
             cln_busy <= 1'b0;
         end else begin
-            bufb_we <= span_stage[6] && span_last[7];
+            bufb_we <= write_back;
             cln_busy <= active;
         end
-        if (span_stage[6] && span_last[7]) begin
+        if (write_re)
+            bufb_wdata[35:18] <= saturate(39'(19'(old_re) - 19'(loss_re)));
+        if (write_back) begin
             bufb_addr <= address_queue[address_read];
-            bufb_wdata <= {saturate(39'(22'(old_re) - 22'(loss_re))), saturate(39'(22'(old_im) - 22'(loss_im)))};
+            bufb_wdata[17:0] <= saturate(39'(19'(old_im) - 19'(loss_im)));
         end else if (span_read[1]) begin
             bufb_addr <= span_address;
         end

@@ -53,6 +53,7 @@ module dfc_top (
 
     // Radio link receiver
 
+    logic        rx_valid, rx_prefix;
     logic        smp_valid;
     logic [63:0] smp_data;
     logic [10:0] smp_index;
@@ -74,8 +75,9 @@ module dfc_top (
         .local_clk           (local_clk),
         .local_rst           (local_rst),
         .radio_reset_request (radio_reset_request),
-        .smp_valid           (smp_valid),
+        .smp_valid           (rx_valid),
         .smp_data            (smp_data),
+        .smp_prefix          (rx_prefix),
         .smp_index           (smp_index),
         .smp_symbol          (smp_symbol),
         .smp_subframe        (smp_subframe),
@@ -87,6 +89,10 @@ module dfc_top (
         .radio_pll_lock_sync (radio_pll_lock_sync)
     );
 
+    // Only the NCO units see the CP tail. Every other consumer gets the body
+    // alone, on the same clocks as before.
+    assign smp_valid = rx_valid && !rx_prefix;
+
     // Sample stream broadcast
     // The receiver sits on the left edge and the NCOs and link spread across
     // the die, so the stream gets two register stages: the first feeds the
@@ -94,6 +100,7 @@ module dfc_top (
     // consumer. E(s) is taken at the second stage, and radio_ok travels with
     // the link's copy of it.
 
+    logic        stage_sample_valid, bcast_sample_valid, stage_prefix, bcast_prefix;
     logic        stage_valid, bcast_valid;
     logic [63:0] stage_data, bcast_data;
     logic [10:0] stage_index, bcast_index;
@@ -104,14 +111,20 @@ module dfc_top (
 
     always_ff @(posedge local_clk) begin
         if (local_rst) begin
-            stage_valid    <= 1'b0;
-            bcast_valid    <= 1'b0;
-            stage_radio_ok <= 1'b0;
+            stage_sample_valid <= 1'b0;
+            bcast_sample_valid <= 1'b0;
+            stage_valid        <= 1'b0;
+            bcast_valid        <= 1'b0;
+            stage_radio_ok     <= 1'b0;
         end else begin
-            stage_valid    <= smp_valid;
-            bcast_valid    <= stage_valid;
-            stage_radio_ok <= radio_ok;
+            stage_sample_valid <= rx_valid;
+            bcast_sample_valid <= stage_sample_valid;
+            stage_valid        <= smp_valid;
+            bcast_valid        <= stage_valid;
+            stage_radio_ok     <= radio_ok;
         end
+        stage_prefix    <= rx_prefix;
+        bcast_prefix    <= stage_prefix;
         stage_data      <= smp_data;
         stage_index     <= smp_index;
         stage_symbol    <= smp_symbol;
@@ -151,6 +164,13 @@ module dfc_top (
     // The testbench measures the fixed latency from this event
     logic symbol_event;
     assign symbol_event = bcast_valid && bcast_index == 11'd2047;
+
+    // The NCO units take up their schedule entries here, at prefix sample -64.
+    // Only the full-length trace reads it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic schedule_take_up;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign schedule_take_up = bcast_sample_valid && bcast_prefix && bcast_index == 11'd1984;
 
     // Registers, allocation and schedule
 
@@ -322,8 +342,9 @@ module dfc_top (
         nco_unit #(.UNIT(unit)) u_nco (
             .local_clk     (local_clk),
             .rst           (local_rst),
-            .smp_valid     (bcast_valid),
+            .smp_valid     (bcast_sample_valid),
             .smp_data      (bcast_data),
+            .smp_prefix    (bcast_prefix),
             .smp_index     (bcast_index),
             .smp_symbol    (bcast_symbol),
             .smp_subframe  (bcast_subframe),

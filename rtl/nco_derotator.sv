@@ -19,7 +19,8 @@ module nco_derotator #(
     output logic                  out_valid,
     output logic signed [17:0]    out_re,
     output logic signed [17:0]    out_im,
-    output logic [INFO_WIDTH-1:0] out_info
+    output logic [INFO_WIDTH-1:0] out_info,
+    output logic [INFO_WIDTH-1:0] early_info
 );
 
     localparam int STAGES = 7;
@@ -40,6 +41,9 @@ module nco_derotator #(
 
     assign out_valid = valid_pipe[STAGES-1];
     assign out_info = info_pipe[STAGES-1];
+
+    // one clock ahead of out_info
+    assign early_info = info_pipe[STAGES-2];
 
     // quarter-wave table
     (* ram_style = "block" *)

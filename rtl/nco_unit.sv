@@ -1,19 +1,25 @@
-// Phase-ramp NCO and derotator for the two paths of one unit.
+// Phase-ramp NCO, derotator and receive window for the two paths of one unit.
 //
-// At body sample 0 each path loads its schedule entry, and from then on it
-// steps a second-order phase accumulator once per sample. The 48-bit adds are
-// split into 24-bit halves on the second and third clock after the sample,
-// which only works because samples are at least four clocks apart. Each sample
-// then goes through the shared derotator four times, once per stream.
+// Each tracked path loads its schedule entry at prefix sample -64, stepped
+// back to D_-64, and from then on steps a second-order phase accumulator once
+// per sample. The 48-bit adds are split into 24-bit halves, which only works
+// because samples are at least four clocks apart. Each sample goes through the
+// shared derotator four times, once per stream. The derotated prefix is kept
+// in a block RAM and folded onto body samples 1,984 to 2,047 with the sin^2
+// ramp, and only body samples leave the unit. A body whose 64 prefix samples
+// did not all come in since the prefix start loads its entry at body sample 0
+// and is passed unfolded.
 module nco_unit #(
     parameter int UNIT = 0,
-    parameter SINE_TABLE = "rtl/gen/nco_sine.hex"
+    parameter SINE_TABLE = "rtl/gen/nco_sine.hex",
+    parameter RAMP_TABLE = "rtl/gen/window_ramp.hex"
 ) (
     input  logic               local_clk,
     input  logic               rst,
 
     input  logic               smp_valid,
     input  logic [63:0]        smp_data,
+    input  logic               smp_prefix,
     input  logic [10:0]        smp_index,
     input  logic [3:0]         smp_symbol,
     input  logic [3:0]         smp_subframe,
@@ -35,30 +41,89 @@ module nco_unit #(
     output logic [1:0][39:0]   path_freq
 );
 
-    // sample capture
-    logic valid_1, valid_2, valid_3, load_1;
-    logic [63:0] sample_1;
-    logic [10:0] index_1;
+    // prefix bookkeeping
+    wire prefix_start = smp_valid && smp_prefix && smp_index == 11'd1984;
+    wire body_zero = smp_valid && !smp_prefix && smp_index == 11'd0;
+
+    logic prefix_run;
+    logic [6:0] prefix_next;
+    logic [3:0] prefix_symbol;
+    logic window_on;
+
+    wire prefix_whole = prefix_run && prefix_next == 7'd64 && smp_symbol == prefix_symbol;
+    wire take_entry = prefix_start || (body_zero && !prefix_whole);
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            prefix_run <= 1'b0;
+            prefix_next <= '0;
+            window_on <= 1'b0;
+        end else if (prefix_start) begin
+            prefix_run <= 1'b1;
+            prefix_next <= 7'd1;
+            prefix_symbol <= smp_symbol;
+        end else if (smp_valid && smp_prefix) begin
+            if (prefix_next != 7'd64 && smp_index[5:0] == prefix_next[5:0])
+                prefix_next <= prefix_next + 7'd1;
+            else
+                prefix_run <= 1'b0;
+        end else if (smp_valid) begin
+            if (smp_index == 11'd0)
+                window_on <= prefix_whole;
+            prefix_run <= 1'b0;
+        end
+    end
+
+    // input delay, two clocks for the prefix start values
+    logic valid_a, valid_b, valid_1, valid_2, valid_3;
+    logic load_a, load_b, load_1;
+    logic start_a, start_b, start_1;
+    logic [63:0] sample_a, sample_b, sample_1;
+    logic [11:0] term_a, term_b, term_1;
+    logic window_a, window_b, window_1;
     logic [10:0] tag;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
+            valid_a <= 1'b0;
+            valid_b <= 1'b0;
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
+            load_a <= 1'b0;
+            load_b <= 1'b0;
             load_1 <= 1'b0;
             tag <= '0;
         end else begin
-            valid_1 <= smp_valid;
+            valid_a <= smp_valid;
+            valid_b <= valid_a;
+            valid_1 <= valid_b;
             valid_2 <= valid_1;
             valid_3 <= valid_2;
-            load_1 <= smp_valid && smp_index == 11'd0;
-            if (smp_valid && smp_index == 11'd0)
+            load_a <= take_entry;
+            load_b <= load_a;
+            load_1 <= load_b;
+            if (body_zero)
                 tag <= {smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
         end
+        // The prefix bit on top of the index makes the term n modulo 4096.
         if (smp_valid) begin
-            sample_1 <= smp_data;
-            index_1 <= smp_index;
+            start_a <= prefix_start;
+            sample_a <= smp_data;
+            term_a <= {smp_prefix, smp_index};
+            window_a <= body_zero ? prefix_whole : window_on;
+        end
+        if (valid_a) begin
+            start_b <= start_a;
+            sample_b <= sample_a;
+            term_b <= term_a;
+            window_b <= window_a;
+        end
+        if (valid_b) begin
+            start_1 <= start_b;
+            sample_1 <= sample_b;
+            term_1 <= term_b;
+            window_1 <= window_b;
         end
     end
 
@@ -78,13 +143,39 @@ module nco_unit #(
             logic [87:0] schedule [0:15];
             logic [87:0] entry;
 
-            // A write on the clock of body sample 0 lands after the read, and
+            // A write on the clock of the take-up lands after the read, and
             // counts only from the next use of that entry.
             always_ff @(posedge local_clk) begin
                 if (sched_we && !rst && sched_path == 3'(PATH))
                     schedule[sched_symbol] <= sched_data;
-                if (smp_valid && smp_index == 11'd0)
+                if (take_entry)
                     entry <= schedule[smp_symbol];
+            end
+
+            logic [31:0] entry_phase;
+            logic [39:0] entry_frequency;
+            logic [15:0] entry_rate;
+
+            assign entry_phase = entry[31:0];
+            assign entry_frequency = entry[71:32];
+            assign entry_rate = entry[87:72];
+
+            // D_-64 = P 2^16 - 64 F + 2080 R and F_-64 = F - 64 R, in halves
+            logic [27:0] rate_term;
+            logic [23:0] shift_low, start_low, start_high, step_low, step_high;
+            logic shift_borrow, start_carry, step_borrow;
+
+            always_ff @(posedge local_clk) begin
+                rate_term <= {{1{entry_rate[15]}}, entry_rate, 11'h000} + {{7{entry_rate[15]}}, entry_rate, 5'h00};
+                {shift_borrow, shift_low} <= {1'b0, entry_phase[7:0], 16'h0000} - {1'b0, entry_frequency[17:0], 6'h00};
+                {step_borrow, step_low} <= {1'b0, entry_frequency[23:0]}
+                                           - {1'b0, {2{entry_rate[15]}}, entry_rate, 6'h00};
+
+                start_high <= entry_phase[31:8] - {{2{entry_frequency[39]}}, entry_frequency[39:18]}
+                              - 24'(shift_borrow);
+                {start_carry, start_low} <= {1'b0, shift_low} + {1'b0, rate_term[23:0]};
+                step_high <= {{8{entry_frequency[39]}}, entry_frequency[39:24]} - {24{entry_rate[15]}}
+                             - 24'(step_borrow);
             end
 
             logic [47:0] doppler, frequency;
@@ -102,10 +193,14 @@ module nco_unit #(
                     rate <= '0;
                     doppler_carry <= 1'b0;
                     frequency_carry <= 1'b0;
+                end else if (load_1 && start_1) begin
+                    doppler <= {start_high + {{20{rate_term[27]}}, rate_term[27:24]} + 24'(start_carry), start_low};
+                    frequency <= {step_high, step_low};
+                    rate <= entry_rate;
                 end else if (load_1) begin
                     doppler <= {entry[31:0], 16'h0000};
-                    frequency <= {{8{entry[71]}}, entry[71:32]};
-                    rate <= entry[87:72];
+                    frequency <= {{8{entry_frequency[39]}}, entry_frequency};
+                    rate <= entry_rate;
                 end else if (valid_2) begin
                     {doppler_carry, doppler[23:0]} <= {1'b0, doppler[23:0]} + {1'b0, frequency[23:0]};
                     {frequency_carry, frequency[23:0]} <= {1'b0, frequency[23:0]} + {1'b0, rate_wide[23:0]};
@@ -116,7 +211,7 @@ module nco_unit #(
             end
 
             assign doppler_top[p] = doppler[47:36];
-            assign path_freq[p] = entry[71:32];
+            assign path_freq[p] = entry_frequency;
         end
     end
 
@@ -124,6 +219,7 @@ module nco_unit #(
     logic [11:0] burst_phase [2];
     logic [63:0] burst_sample;
     logic [10:0] burst_index, burst_tag;
+    logic burst_prefix, burst_window;
     logic burst_active;
     logic [1:0] burst_stream;
 
@@ -139,10 +235,12 @@ module nco_unit #(
             burst_stream <= burst_stream + 2'd1;
         end
         if (valid_2) begin
-            burst_phase[0] <= doppler_top[0] + {1'b0, index_1};
-            burst_phase[1] <= doppler_top[1] + {1'b0, index_1};
+            burst_phase[0] <= doppler_top[0] + term_1;
+            burst_phase[1] <= doppler_top[1] + term_1;
             burst_sample <= sample_1;
-            burst_index <= index_1;
+            burst_index <= term_1[10:0];
+            burst_prefix <= term_1[11];
+            burst_window <= window_1;
             burst_tag <= tag;
         end
     end
@@ -155,9 +253,20 @@ module nco_unit #(
     assign x_re = burst_stream[0] ? burst_sample[31:16] : burst_sample[63:48];
     assign x_im = burst_stream[0] ? burst_sample[15:0] : burst_sample[47:32];
 
+    logic rotated_valid, rotated_prefix, rotated_window;
+    logic [1:0] rotated_stream;
+    logic [10:0] rotated_index, rotated_tag;
+    logic signed [17:0] rotated_re, rotated_im;
+    logic [1:0] early_stream;
+    logic [5:0] early_offset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0] early_block;
+    logic [12:0] early_rest;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     nco_derotator #(
         .SINE_TABLE(SINE_TABLE),
-        .INFO_WIDTH(24)
+        .INFO_WIDTH(26)
     ) derotator (
         .clk(local_clk),
         .rst(rst),
@@ -165,11 +274,114 @@ module nco_unit #(
         .in_phase(phase),
         .in_re(x_re),
         .in_im(x_im),
-        .in_info({burst_stream, burst_index, burst_tag}),
-        .out_valid(st_valid),
-        .out_re(st_re),
-        .out_im(st_im),
-        .out_info({st_stream, st_index, st_tag})
+        .in_info({burst_stream, burst_index, burst_tag, burst_prefix, burst_window}),
+        .out_valid(rotated_valid),
+        .out_re(rotated_re),
+        .out_im(rotated_im),
+        .out_info({rotated_stream, rotated_index, rotated_tag, rotated_prefix, rotated_window}),
+        .early_info({early_stream, early_block, early_offset, early_rest})
     );
+
+    // Receive window. Path 5 of unit 2 goes through the same stages with the
+    // fold off, so that the four streams keep their clock slots.
+    wire tracked = !(UNIT == 2 && rotated_stream[1]);
+
+    (* ram_style = "block" *)
+    logic [35:0] prefix_store [0:255];
+    logic [35:0] stored, stored_1;
+    logic [16:0] ramp_table [0:63];
+    initial $readmemh(RAMP_TABLE, ramp_table);
+
+    // The block RAM output is slow, so the read starts a clock ahead of the
+    // sample and its word is registered once. A prefix write and a tail read
+    // of one address are at least 64 samples apart.
+    always_ff @(posedge local_clk) begin
+        if (rotated_valid && rotated_prefix && tracked)
+            prefix_store[{rotated_stream, rotated_index[5:0]}] <= {rotated_re, rotated_im};
+        stored <= prefix_store[{early_stream, early_offset}];
+        stored_1 <= stored;
+    end
+
+    logic valid_f1, valid_f2, valid_f3;
+    logic fold_f1, fold_f2, fold_f3;
+    logic [1:0] stream_f1, stream_f2, stream_f3;
+    logic [10:0] index_f1, index_f2, index_f3, tag_f1, tag_f2, tag_f3;
+    logic signed [17:0] y_re_f1, y_im_f1, y_re_f2, y_im_f2, y_re_f3, y_im_f3;
+    logic [16:0] weight_f1;
+
+    // One weight register per multiplier, kept apart so that each can be
+    // placed next to its MULT18X18D. Merged, the pair missed 163 MHz on some
+    // seeds.
+    (* keep *) logic [16:0] weight_re_f2;
+    (* keep *) logic [16:0] weight_im_f2;
+    logic signed [17:0] difference_re, difference_im;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] product_re, product_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function automatic logic signed [17:0] saturate(input logic signed [19:0] value);
+        if (value > 20'sd131071)
+            return 18'sd131071;
+        if (value < -20'sd131072)
+            return -18'sd131072;
+        return value[17:0];
+    endfunction
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            valid_f1 <= 1'b0;
+            valid_f2 <= 1'b0;
+            valid_f3 <= 1'b0;
+            st_valid <= 1'b0;
+        end else begin
+            valid_f1 <= rotated_valid && !rotated_prefix;
+            valid_f2 <= valid_f1;
+            valid_f3 <= valid_f2;
+            st_valid <= valid_f3;
+        end
+
+        // prefix word and weight
+        fold_f1 <= rotated_window && tracked && rotated_index[10:6] == 5'b11111;
+        stream_f1 <= rotated_stream;
+        index_f1 <= rotated_index;
+        tag_f1 <= rotated_tag;
+        y_re_f1 <= rotated_re;
+        y_im_f1 <= rotated_im;
+        weight_f1 <= ramp_table[rotated_index[5:0]];
+
+        // sat18(p - y)
+        fold_f2 <= fold_f1;
+        stream_f2 <= stream_f1;
+        index_f2 <= index_f1;
+        tag_f2 <= tag_f1;
+        y_re_f2 <= y_re_f1;
+        y_im_f2 <= y_im_f1;
+        weight_re_f2 <= weight_f1;
+        weight_im_f2 <= weight_f1;
+        difference_re <= saturate(20'(signed'(stored_1[35:18])) - 20'(y_re_f1));
+        difference_im <= saturate(20'(signed'(stored_1[17:0])) - 20'(y_im_f1));
+
+        // weighted difference
+        fold_f3 <= fold_f2;
+        stream_f3 <= stream_f2;
+        index_f3 <= index_f2;
+        tag_f3 <= tag_f2;
+        y_re_f3 <= y_re_f2;
+        y_im_f3 <= y_im_f2;
+        product_re <= difference_re * signed'({1'b0, weight_re_f2});
+        product_im <= difference_im * signed'({1'b0, weight_im_f2});
+
+        // y + round(product / 2^17), saturated
+        st_stream <= stream_f3;
+        st_index <= index_f3;
+        st_tag <= tag_f3;
+        if (fold_f3) begin
+            st_re <= saturate(20'(y_re_f3) + 20'(signed'(product_re[35:17])) + 20'(product_re[16]));
+            st_im <= saturate(20'(y_im_f3) + 20'(signed'(product_im[35:17])) + 20'(product_im[16]));
+        end else begin
+            st_re <= y_re_f3;
+            st_im <= y_im_f3;
+        end
+    end
 
 endmodule

@@ -1,9 +1,9 @@
 // Radio link receiver. Five IDDRX2F cells on the radio edge clock give 4 bits
 // per lane and radio clock, the deframer aligns and tracks them and writes
-// body samples into a dual-clock FIFO, and the local side reads each sample
-// out as soon as it shows, at least four clocks apart. The loss monitor
-// watches the radio from the local domain and resets the radio side and the
-// FIFO when it goes away.
+// the last 64 CP samples and the body of each symbol into a dual-clock FIFO,
+// and the local side reads each sample out as soon as it shows, at least four
+// clocks apart. The loss monitor watches the radio from the local domain and
+// resets the radio side and the FIFO when it goes away.
 module radio_rx #(
     // DELAYG taps for data lanes 3 to 0, 7 bits each, lane 0 in bits 6:0
     parameter logic [27:0] DATA_DELAY  = '0,
@@ -23,6 +23,7 @@ module radio_rx #(
 
     output logic        smp_valid,
     output logic [63:0] smp_data,
+    output logic        smp_prefix,
     output logic [10:0] smp_index,
     output logic [3:0]  smp_symbol,
     output logic [3:0]  smp_subframe,
@@ -88,7 +89,7 @@ module radio_rx #(
 
   // Deframer
   logic        write_valid;
-  logic [82:0] write_word;
+  logic [83:0] write_word;
   logic        write_overflow;
   logic        radio_in_frame;
   logic        error_toggle;
@@ -119,7 +120,7 @@ module radio_rx #(
   // verilator lint_on SYNCASYNCNET
   logic        write_rst;
   logic        read_valid;
-  logic [82:0] read_word;
+  logic [83:0] read_word;
 
   wire fifo_write = write_valid && !radio_rst;
 
@@ -129,11 +130,13 @@ module radio_rx #(
       .rst (write_rst)
   );
 
+  // The FIFO starts at a prefix sample -64, so the first symbol after a reset
+  // comes with its whole CP tail.
   rx_fifo fifo (
       .write_clk     (radio_sclk),
       .write_rst     (write_rst),
       .write_valid   (fifo_write),
-      .write_first   (write_word[18:8] == 11'd0),
+      .write_first   (write_word[19] && write_word[18:8] == 11'd1984),
       .write_word    (write_word),
       .write_overflow(write_overflow),
       .read_clk      (local_clk),
@@ -145,7 +148,8 @@ module radio_rx #(
   );
 
   assign smp_valid    = read_valid;
-  assign smp_data     = read_word[82:19];
+  assign smp_data     = read_word[83:20];
+  assign smp_prefix   = read_word[19];
   assign smp_index    = read_word[18:8];
   assign smp_symbol   = read_word[7:4];
   assign smp_subframe = read_word[3:0];

@@ -4,6 +4,8 @@
 // number from clock 3 of the marker. In frame it counts CP and body samples,
 // symbols and subframes itself, checks every frame lane group against that
 // count and writes each body sample with its index n, symbol and subframe.
+// The last 64 CP samples are written ahead of the body with the prefix bit
+// set and n = 1984 to 2047, the positions of the body samples they repeat.
 // Four bad sample times in a subframe, a misplaced or misnumbered marker or a
 // FIFO overflow take it out of frame.
 module rx_deframer #(
@@ -18,7 +20,7 @@ module rx_deframer #(
 
     output logic        alignwd,
     output logic        write_valid,
-    output logic [82:0] write_word,
+    output logic [83:0] write_word,
     output logic        in_frame,
     output logic        error_toggle
 );
@@ -47,6 +49,8 @@ module rx_deframer #(
   logic [47:0] sample_head;
   logic        subframe_start;
   logic        cp_last;
+  logic        cp_tail;
+  logic [10:0] cp_offset;
   logic        body_last;
   logic [3:0]  group_expected;
 
@@ -76,6 +80,8 @@ module rx_deframer #(
   always_ff @(posedge clk) begin
     subframe_start <= !body && position == 11'd0 && symbol == 4'd0;
     cp_last        <= position == (long_cp ? 11'd159 : 11'd143);
+    cp_tail        <= position >= (long_cp ? 11'd96 : 11'd80);
+    cp_offset      <= long_cp ? 11'd1888 : 11'd1904;
     body_last      <= position == 11'd2047;
 
     case (phase)
@@ -100,7 +106,7 @@ module rx_deframer #(
     alignwd     <= 1'b0;
     write_valid <= 1'b0;
     error_event <= 1'b0;
-    write_word  <= {sample_head, data_word, position, symbol, subframe};
+    write_word  <= {sample_head, data_word, !body, body ? position : position + cp_offset, symbol, subframe};
 
     if (state != HUNT)
       search_count <= '0;
@@ -167,7 +173,7 @@ module rx_deframer #(
             state    <= HUNT;
             in_frame <= 1'b0;
           end else begin
-            write_valid <= body;
+            write_valid <= body || cp_tail;
           end
         end
 

@@ -4,7 +4,7 @@
 // pointer shows one, but never sooner than four clocks after the last.
 module rx_fifo #(
     parameter int ADDR_BITS = 9,
-    parameter int WIDTH     = 83
+    parameter int WIDTH     = 84
 ) (
     input  logic               write_clk,
     input  logic               write_rst,

@@ -6,8 +6,9 @@ import os
 RADIO_CLOCK_HZ = 122.88e6
 RADIO_BITS_PER_CLOCK = 16
 BODY = 2048
+PREFIX = 64
 SUBFRAME_SYMBOLS = 14
-SUBFRAME_BODY_SAMPLES = SUBFRAME_SYMBOLS * BODY
+SUBFRAME_WRITES = SUBFRAME_SYMBOLS * (PREFIX + BODY)
 RE_BITS = 2400 * 32
 BASEBAND_BITS_PER_SECOND = RE_BITS * SUBFRAME_SYMBOLS * 1000
 FIFO_DEPTH = 512
@@ -60,10 +61,10 @@ class Trace:
 
 
 def radio(trace, summary, plant):
-    """Radio link at full rate in the measured clock, every body sample written, no overflow."""
+    """Radio link at full rate in the measured clock, every body and CP tail sample written, no overflow."""
     figures, failures = [], []
     nominal = RADIO_CLOCK_HZ * (0.999 if plant == "radio" else 1.0)
-    per_subframe = SUBFRAME_BODY_SAMPLES + (1 if plant == "radio" else 0)
+    per_subframe = SUBFRAME_WRITES + (1 if plant == "radio" else 0)
     rates, written = [], []
     stopped_lines = [line for _, line, _ in trace.stops]
     for first, second in zip(trace.markers, trace.markers[1:]):
@@ -169,7 +170,11 @@ def schedule_updates(path, plant=None):
 
 
 def dmrs(trace, summary, plant, vectors):
-    """Every update from DMRS symbol s equal to the model's and first in force at s + 3."""
+    """Every update from DMRS symbol s equal to the model's and first in force at s + 3.
+
+    An entry is in force for a symbol when it was written before the NCO units
+    take it up at prefix sample -64 of that symbol (B lines of the trace).
+    """
     figures, failures = [], []
     first_use = FIRST_USE - 1 if plant == "dmrs" else FIRST_USE
     model = schedule_updates(os.path.join(vectors, "schedule.txt"), plant)
@@ -226,7 +231,7 @@ def dmrs(trace, summary, plant, vectors):
                     mismatches.append(f"user {user}: entry for symbol {symbol} after DMRS {dmrs_symbol} of subframe "
                                     f"index {index} is {data:022x}, the model's is {model_data:022x}")
 
-            # in force: the entry each body start reads, up to the seventh symbol
+            # in force: the entry each take-up reads, up to the seventh symbol
             for offset in range(first_use, FIRST_USE + UPDATE_ENTRIES):
                 symbol = (dmrs_symbol + offset) % SUBFRAME_SYMBOLS
                 body = [b for b in starts if b[0] > event_clock and b[2] == symbol]
@@ -239,7 +244,7 @@ def dmrs(trace, summary, plant, vectors):
                 wanted = entries[offset - FIRST_USE] if offset >= FIRST_USE else None
                 if wanted is None or not writes or writes[-1][3] != wanted[1] or writes[-1][0] < first_clock:
                     failures.append(f"user {user}: the update from DMRS symbol {dmrs_symbol} of subframe index "
-                                    f"{index} is not in force at symbol {symbol} (body start at clock {body_clock})")
+                                    f"{index} is not in force at symbol {symbol} (take-up at clock {body_clock})")
                     break
                 entries_checked += 1
                 if offset == FIRST_USE:
@@ -249,7 +254,7 @@ def dmrs(trace, summary, plant, vectors):
         figures.append(f"DMRS updates: {checked} of {sum(len(v) for v in ordered.values())} checked, "
                        f"{entries_checked} entries in force at s + 3 to s + 9, last write {min(margins)} to "
                        f"{max(margins)} clocks ({min(margins) * LOCAL_NS / 1000:.1f} to "
-                       f"{max(margins) * LOCAL_NS / 1000:.1f} us) before body sample 0 of s + 3")
+                       f"{max(margins) * LOCAL_NS / 1000:.1f} us) before prefix sample -64 of s + 3")
     else:
         failures.append("no update was seen in force, so the check did not run")
     return figures, mismatches + failures

@@ -4,34 +4,103 @@ Inter-carrier cleanup
 After derotation a tracked user's own REs sit exactly on the bins of its
 path, but a neighbouring allocation with another Doppler does not. In the
 user's path that neighbour is shifted by a fraction ε of a subcarrier, and
-every one of its REs leaks into the user's bins with the weight
-sin(πε) / (2048 sin(π(d + ε)/2048)), roughly ε/d at a distance of *d*
-subcarriers. The tail falls off slowly. A 4-PRB user at +2 kHz between
-neighbours at -2 kHz (ε = -0.27) loses 3.6 dB at 20 dB SNR, and the leakage
-reaches every one of its 48 REs (run record *SNR loss with and without the
-cleanup*).
+with the plain FFT window every one of its REs leaks into the user's bins
+with the weight sin(πε) / (2048 sin(π(d + ε)/2048)), roughly ε/d at a
+distance of *d* subcarriers. That tail falls off slowly. A 4-PRB user at
++2 kHz between neighbours at -2 kHz (ε = -0.27) loses 3.6 dB at 20 dB SNR,
+and the leakage reaches every one of its 48 REs (run record *SNR loss with
+and without the cleanup*).
 
-The cleanup estimates that leakage from the neighbour's own bins in the same
-path and subtracts it from the user's REs, in place in the bin buffer. The
-estimate has to use the whole neighbouring allocation, not only its nearest
-bins, because those bins carry the neighbour's own inter-carrier
-interference, which is as strong as the leakage itself. At ε = -0.27 a
-least-squares filter over all the bins of a 96-bin neighbour removes 18 dB of
-the leakage, while the best filter on its nearest 48 bins removes only
-5.2 dB (run record *Cleanup design*).
+The cleanup has two parts. The receive window folds the last 64 samples of
+each cyclic prefix onto the end of the body before the FFT, on every tracked
+path. A user's own signal is cyclic over the prefix, so it comes through
+unchanged, but a shifted neighbour now leaks with a kernel that falls off as
+1/d³ beyond a few tens of subcarriers (at d = 100 the weight drops from
+2.4 × 10⁻³ to 5.7 × 10⁻⁵). The edge estimate then removes what is left near
+each edge. It estimates the leakage from the neighbour's own bins in the same
+path and subtracts it from the user's REs, in place in the bin buffer.
 
-We make this affordable by factoring the filter. For each edge the cleanup
-forms four weighted sums of the neighbour's bins (the moments), while the FFT
-writes them. A sum does not care about order, so the bit-reversed write order
-costs nothing and the tap bins never have to be read back. In its window
-the cleanup turns the four moments into four leakage components with a 4 × 4
-core matrix, chosen by the width of the neighbour's run and the relative
-offset, and then forms the leakage at each of the user's edge REs as a
-weighted sum of the four components. This is exact arithmetic in integers,
-and the model module ``dfcmodel.fixed.cleanup`` is the reference for every
-bit. Its function ``clean`` takes a symbol's bins with the allocation of its
-tag, the schedule entries that the NCO used for it and the UNTRACKED_OFFSET
-value. Floor division is written ⌊·⌋ and rounds towards minus infinity.
+The receive window is what makes a per-edge estimate good enough. With the
+plain FFT window, the taps of one edge also carry the leakage of the user's
+other neighbour and of runs further off, and a filter that knows only its own
+run turns them into errors. For the 3-PRB user of the opposite-offset cell
+that was 0.2 to 0.3 dB of its 0.5 to 0.8 dB loss, and runs further off added
+another 0.2 to 0.3 dB (run record *Parts of the SNR loss left by the
+cleanup*). With the receive window both parts fall below 0.01 dB, and the
+worst row of every scenario is under 0.4 dB (run records *SNR loss after lock*
+and *SNR loss with and without the cleanup*).
+
+We make the edge estimate affordable by factoring its filter. For each edge
+the cleanup forms four weighted sums of the neighbour's bins (the moments),
+while the FFT writes them. A sum does not care about order, so the
+bit-reversed write order costs nothing and the tap bins never have to be read
+back. In its window the cleanup turns the four moments into four leakage
+components with a 4 × 4 core matrix, chosen by the width of the neighbour's
+run and the relative offset, and then forms the leakage at each of the user's
+edge REs as a weighted sum of the four components. The weights are real, so
+the receive window's kernel is taken without its linear phase, and the tap
+bins are turned by that phase before the moments and the leakage is turned
+back before it is subtracted. This is exact arithmetic in integers, and the
+model modules ``dfcmodel.fixed.window`` and ``dfcmodel.fixed.cleanup`` are the
+reference for every bit. The function ``clean`` takes a symbol's bins with the
+allocation of its tag, the schedule entries that the NCO used for it and the
+UNTRACKED_OFFSET value. Floor division is written ⌊·⌋ and rounds towards minus
+infinity.
+
+
+Receive window
+--------------
+
+For every tracked path (0 to 4) and antenna, the NCO derotates the last 64
+samples of the cyclic prefix (prefix samples *n* = -64 to -1) as well as the
+body (*n* = 0 to 2,047), and the derotated prefix sample *p*(*i*) at
+*n* = -64 + *i* is folded onto body sample *y*(1,984 + *i*) for each part:
+
+.. math::
+
+   y'(1{,}984 + i) = \mathrm{sat}_{18}\big(y + \lfloor (\mathrm{sat}_{18}(p - y)\, \rho[i] + 2^{16}) / 2^{17} \rfloor\big)
+
+The other 1,984 body samples pass unchanged, and the FFT takes the folded
+body as before. The weights rise as sin²:
+
+.. math::
+
+   \rho[i] = \lfloor 2^{17} \sin^2(\pi (i + 0.5) / 128) + 0.5 \rfloor, \qquad i = 0 \text{ to } 63
+
+so ρ[0] = 20 and ρ[63] = 131,052, and ρ[*i*] + ρ[63 - *i*] is within one LSB
+of 2^17. The prefix sample has weight ρ[*i*] and the body sample 2^17 - ρ[*i*],
+which sum to exactly one, so a block whose prefix equals its body tail is
+returned bit for bit. The 64 words fit a distributed ROM. Path 5 is not
+windowed, because its traffic is not cleaned and its output must stay the
+plain FFT of the samples.
+
+The prefix samples use the same schedule entry as the body. Their phase
+index continues the body's closed form to negative *n*,
+
+.. math::
+
+   D_n = (P\, 2^{16} + n F + R\, n (n - 1) / 2) \bmod 2^{48}, \qquad
+   k_n = (\lfloor D_n / 2^{36} \rfloor + n) \bmod 4096
+
+with F and R signed, so the half-subcarrier term also runs on from *n* = -64.
+An NCO that steps its accumulators loads ``D_-64 = P 2^16 - 64 F + 2,080 R`` and
+the step F - 64 R at prefix sample -64, which is 256 local clocks before body
+sample 0. The entry of a symbol must therefore be in place that much earlier
+than for the plain FFT window, which takes 256 of the 504 clocks of margin in
+the loop engine's deadline budget (*Doppler estimation and loop engine*,
+section *Deadline*).
+
+The receiver must deliver the last 64 prefix samples of every symbol to the
+NCO units, ahead of the body and with the body's symbol-start mark still on
+body sample 0. They cost 256 of the 576 local clocks of slack per symbol that
+the FIFO has against the radio (CP of 144 samples, four clocks per sample),
+which leaves 320 clocks to absorb radio clock wander. The fold sits before
+the FFT input and adds its pipeline stages to the fixed latency.
+
+Folding the prefix is lossless only where the prefix is free of the previous
+symbol. The first 80 samples of a 144-sample prefix (2.6 µs) remain for the
+channel's delay spread plus the user's timing error. The model's channels are
+cyclic within each symbol and do not test this margin.
 
 
 Edges
@@ -121,8 +190,23 @@ the lower edge ε = +1,092.
 Arithmetic
 ----------
 
-**Moments.** For each edge and antenna, over the tap bins *y*(*m*) (18-bit
-parts of the bin bus):
+**Turned taps.** Every bin *b* of a tracked path's stream at subcarrier *k* is
+turned by the receive window's linear phase as it passes on the bin bus, with
+the NCO's quarter-wave sine table at the index *j* = 65 *k* mod 4096 (sine s_j
+and cosine c_j of 2π(*j* + 0.5)/4096, 18 bits, amplitude 131,071):
+
+.. math::
+
+   \tilde b_{re} = \mathrm{sat}_{18} \lfloor (b_{re}\, c_j + b_{im}\, s_j + 2^{16}) / 2^{17} \rfloor, \qquad
+   \tilde b_{im} = \mathrm{sat}_{18} \lfloor (b_{im}\, c_j - b_{re}\, s_j + 2^{16}) / 2^{17} \rfloor
+
+Only tap bins need it, because only they enter the moments. The step 65 is
+2 × 32 + 1. The folded window covers samples -64 to 2,047, so its centre
+(sample 991.5) lies 32 samples earlier than that of the plain window (sample
+1,023.5). That shift turns bin *k* by 64 *k* / 4096 of a turn, on top of the
+*k* / 4096 that the plain window already gives.
+
+**Moments.** For each edge and antenna, over the turned tap bins *y*(*m*):
 
 .. math::
 
@@ -150,18 +234,31 @@ antennas, so the core is formed once per edge.
 
 .. math::
 
-   H_p = \mathrm{sat}_{18} \lfloor (\textstyle\sum_q C_{pq}\, G_q + 2^{15}) / 2^{16} \rfloor
+   H_p = \mathrm{sat}_{18} \lfloor (\textstyle\sum_q C_{pq}\, G_q + 2^{12}) / 2^{13} \rfloor
 
-**Leakage and cleaned RE.** For each RE of a span, with the span weights
-A_p[*t*] at its depth in each edge that covers it:
+**Leakage and cleaned RE.** For each RE of a span at subcarrier *k*, with the
+span weights A_p[*t*] at its depth in each edge that covers it, the turned
+leakage is
 
 .. math::
 
-   L = \lfloor (\textstyle\sum_{edges} \sum_{p} A_p[t]\, H_p + 2^{17}) / 2^{18} \rfloor,
-   \qquad v' = \mathrm{sat}_{18}(v - L)
+   \tilde L = \mathrm{sat}_{18} \lfloor (\textstyle\sum_{edges} \sum_{p} A_p[t]\, H_p + 2^{17}) / 2^{18} \rfloor
 
-where *v* is the bin in the buffer. An RE covered by both edges of a narrow
-user gets one rounding over the eight products.
+and it is turned back with the same table index *j* = 65 *k* mod 4096 before
+it is subtracted from the bin *v* in the buffer:
+
+.. math::
+
+   L_{re} = \mathrm{sat}_{18} \lfloor (\tilde L_{re}\, c_j - \tilde L_{im}\, s_j + 2^{16}) / 2^{17} \rfloor, \qquad
+   L_{im} = \mathrm{sat}_{18} \lfloor (\tilde L_{im}\, c_j + \tilde L_{re}\, s_j + 2^{16}) / 2^{17} \rfloor
+
+.. math::
+
+   v' = \mathrm{sat}_{18}(v - L)
+
+An RE covered by both edges of a narrow user gets one rounding over the
+eight products and one turn. The half-index offset of the table turns the
+taps by -π/4096 and the leakage back by the same angle, so it cancels.
 
 ==========================  ==========  ======================================
 Quantity                    Bits        Note
@@ -170,32 +267,40 @@ e_p, e_5                    16 signed   2^-12 subcarrier
 ε after the clamp           12 signed   ±1,280
 level *i*, fraction *f*     4 signed,   -5 to 4, 0 to 256
                             9
+sine table s_j, c_j         18 signed   amplitude 131,071
+turned tap bin parts        18 signed   rounded, saturated
 tap weights N_q, R          18 signed   ROM
 product after ⌊/2^8⌋        27 signed
 S_q parts                   36 signed   exact sum of up to 192 products
 G_q parts                   18 signed   rounded, saturated
 table words T, core C       18 signed   C lies between two table words
+core step T_c,i+1 - T_c,i   18 signed   checked by the generator
 H_p parts                   18 signed   rounded, saturated
 span weights A_p            18 signed   ROM
 leakage sum                 38 signed   up to 8 products
-L parts                     21 signed
+turned leakage L̃ parts      18 signed   rounded, saturated
+L parts                     18 signed   turned back, rounded, saturated
 cleaned RE parts            18 signed   saturated
 ==========================  ==========  ======================================
 
-The moment shift keeps G clear of saturation up to neighbour bins of 18,900
-LSB RMS per part (a lone 1-PRB user at the design level) at five standard
-deviations, and H keeps the same margin. At the design level of a full cell
-the rounding of G and H adds less than 1 LSB RMS to the cleaned RE.
+With white tap bins of 18,900 LSB RMS per part (a lone 1-PRB user at the
+design level), G reaches 19,600 LSB RMS in the worst run class and H 17,700
+in the worst class and level, so both stay clear of saturation at five
+standard deviations. In the model's test of the integer chain against the
+same factored filter in floating point, all the roundings together add less
+than 0.5 LSB RMS to the cleaned RE.
 
 
 Coefficient tables
 ------------------
 
 The tables are written by ``python3 -m dfcmodel.fixed.cleanup --write`` into
-``rtl/gen/``, and ``--check`` fails if a committed image differs from what
-the generator writes. The model reads the committed images, so the model
-and the RTL always use the same words. Each image is one 18-bit two's
-complement word per line after two ``//`` comment lines.
+``model/dfcmodel/fixed/images/``, and ``--check`` fails if a committed image
+differs from what the generator writes. The model reads the committed
+images. The RTL reads its copies in ``rtl/gen/``, which must be written by the
+same command with ``--output rtl/gen`` so that both use the same words. Each
+image is one 18-bit two's complement word per line after two ``//`` comment
+lines.
 
 =====================  =====  ==============================================
 Image                  Words  Address
@@ -209,24 +314,31 @@ Image                  Words  Address
 
 The generator designs them in floating point. For every run class and every
 nonzero level it solves the least-squares filter from the tap bins to the
-leakage at each depth of the span, with the leakage weights of a flat
-channel, white neighbour data and noise 20 dB below the neighbour's REs (the
-specification's input SNR). Class 16 is designed for a run of 600
-subcarriers seen through its nearest 192. The near weights are the three
-leading right singular vectors of all these filters stacked, the far weight
-is the leading one of the same filters reversed, and the span weights are the
-four leading left singular vectors of the filters projected onto the tap
-weights. The core of a class and level is that projection in the span basis,
-and level 0 is all zero. Each weight vector is scaled to a largest word of
-131,071 and the core by 2^53 over the two scales. The generator stops if any
-value sits within 10^-6 of a rounding edge, because such an image could then
-differ between platforms.
+leakage at each depth of the span, with the leakage weights of a flat channel
+seen through the receive window, white neighbour data and noise 20 dB below
+the neighbour's REs (the specification's input SNR). The leakage weight of a
+source at distance *d* + ε is the receive window's kernel with its linear
+phase e^(jπ(d + ε)(2048 - 65)/2048) taken out and the sign (-1)^d kept, which
+for the plain FFT window would be exactly sin(πε) / (2048 sin(π(d + ε)/2048)).
+Class 16 is designed for a run of 600 subcarriers seen through its nearest
+192. The near weights are the three leading right singular vectors of all
+these filters stacked, the far weight is the leading one of the same filters
+reversed, and the span weights are the four leading left singular vectors of
+the filters projected onto the tap weights. The core of a class and level is
+that projection in the span basis, and level 0 is all zero. Each weight vector
+is scaled to a largest word of 131,071 and the core by 2^50 over the two
+scales, which puts the largest core word at 77,074 (class 0) and those of the
+other classes under 25,500. The generator stops if any value sits within 10^-6
+of a rounding edge, because such an image could then differ between platforms.
+It also stops if any word, or the difference of a core word between two
+adjacent levels, lies beyond ±131,071, so that both fit one 18-bit multiplier
+operand. The largest difference in the current images is 42,773.
 
-The linear phase of the Dirichlet kernel, e^(-jπd/2048), is left out, so
-all weights are real and every product is an 18 × 18 real multiply of one
-part of a bin. Over the 192 taps and 96 depths this costs up to 2.6 dB of
-the suppression, on long runs whose neighbour is shifted towards the user
-(run record *Cleanup design*).
+All weights are real, and every product is an 18 × 18 real multiply of one
+part of a bin. The linear phase that the weights leave out is 65/4096 of a
+turn per subcarrier with the receive window, a full turn over 63 subcarriers,
+so it cannot be ignored as the plain design did with its 1/4096. The turn of
+the taps and of the leakage puts it back.
 
 
 Timing and order
@@ -245,13 +357,15 @@ can be summed while the window of the previous one runs. A symbol's first
 bins on the bus are its four DC bins (subcarrier 600, pipeline position 0),
 which leave with the symbol's own last samples, ahead of the CP gap. The
 summing bank therefore switches at the DC bin of stream 0, not at the next
-body's sample 0. Four multipliers
-handle one tap bin every two clocks. Bins come at one per clock, but the
+body's sample 0. A tap bin is first turned (four products on two
+multipliers over two clocks), and four more multipliers then form its moment
+products in the next two clocks, so the unit takes one tap bin every two
+clocks. Bins come at one per clock, but the
 bit-reversed order spreads any run of subcarriers evenly over the symbol.
 With two 192-bin tap ranges in all four streams, placed anywhere in steps of
 one PRB for the first and three PRBs for the second, the queue of waiting
 tap bins never exceeds 4 in the model's test. An 8-entry queue is enough,
-and the moments are final within 32 clocks of the last bin.
+and the moments are final within 36 clocks of the last bin.
 
 **Window.** Everything below is in local clocks from ``cln_start`` as the
 unit sees it, E(s) + 8,961 after the register that carries it across the die,
@@ -263,12 +377,23 @@ bank from its body sample 0.
 Step                                     Worst case            Clocks
 =======================================  ====================  ============
 core interpolation, 16 per edge          4 edges               0 to 31
-moments final                                                  by 32
-H, 32 products per edge and antenna      8 edge-antennas       32 to 95
-span pass: read, sum, subtract, write    1,536 clocks          from 96
-last write, worst testbench symbol       ``untracked_worst``   1,703
-margin to the end of the window                                215
+moments final                                                  by 36
+H, 32 products per edge and antenna      8 edge-antennas       36 to 99
+span pass: read, sum, turn, subtract,    1,536 clocks          from 100
+write
+last write, worst case                   model accounting      1,671
+margin to the end of the window                                247
+last write, worst case in the RTL        unit testbench        1,707
+margin of the RTL                                              211
 =======================================  ====================  ============
+
+The RTL runs the core and component steps one after the other on the four
+multipliers that the span pass uses, so its span pass starts at about clock
+144 instead of 100. With the four setup clocks of each user-antenna pass, its
+last write comes 36 clocks later than in the model's accounting. The RTL row
+is the worst symbol of the unit testbench's window check (``untracked_worst``,
+two 20-PRB users in unit 0), measured with ``make -C tb/unit/cleanup test`` on
+the working tree on top of commit c9b3226.
 
 The span pass goes path by path of the unit, antenna 0 then antenna 1, and
 through each user's covered REs in increasing subcarrier order. Each
@@ -277,14 +402,15 @@ RE), an even number so that its reads keep clear of the writes still due from
 the pass before. Each RE is
 read once from port B, gets the leakage of every edge that covers it, and is
 written once. One RE-edge pair takes four products of two parts, which is two
-clocks on four multipliers, and one RE takes a read and a write, which is two
-port clocks. A user-antenna pass therefore takes two clocks per RE-edge pair,
-and a user of 8 PRBs or more with neighbours on both sides has 192 pairs per
-antenna. Two such users in a unit give 4 × 192 × 2 = 1,536 clocks, the worst
-case. Five one-PRB users in PRBs 0 to 4 with untracked traffic above them
-give every user 24 RE-edge pairs per antenna, so the busiest unit needs
-2 × 2 × 24 × 2 = 192 clocks. Many small edges are cheap, and only wide users
-fill the window.
+clocks on four multipliers, the turn of the summed leakage takes four products
+on two further multipliers once per RE, and one RE takes a read and a write,
+which is two port clocks. The turn adds four clocks to the drain. A
+user-antenna pass therefore takes two clocks per RE-edge pair, and a user of 8
+PRBs or more with neighbours on both sides has 192 pairs per antenna. Two such
+users in a unit give 4 × 192 × 2 = 1,536 clocks, the worst case. Five one-PRB
+users in PRBs 0 to 4 with untracked traffic above them give every user 24
+RE-edge pairs per antenna, so the busiest unit needs 2 × 2 × 24 × 2 = 192
+clocks. Many small edges are cheap, and only wide users fill the window.
 
 No RE is read after it has been written in the same symbol, so the port has
 no read-after-write hazard. The taps come from the bin bus, never from the
@@ -343,18 +469,27 @@ Resources
 ========================  ============  ======================================
 Item                      Per unit      Note
 ========================  ============  ======================================
-multipliers               8             4 for the moments, 4 in the window
-block RAM                 5             taps 1 (768 × 18), span 1 (384 × 18),
-                                        core 3 (2,992 × 18)
+multipliers               12            6 for the turn and moments of the
+                                        taps, 6 for the span pass and its turn
+block RAM                 6             taps 1 (768 × 18), span 1 (384 × 18),
+                                        core 3 (2,992 × 18), sine table 1
+                                        (1,024 × 18, one port for the taps,
+                                        one for the span pass)
 moment accumulators       2 banks ×     distributed RAM, 36 bits per part
                           4 streams ×
                           2 edges × 4
 ========================  ============  ======================================
 
-The requirements' table estimated 8 multipliers and 4 block RAMs per unit.
-The multipliers match. The block RAM is one more per unit, 170 of 208 for the
-device. The core table is the largest part, and the interpolation in ε is
-what keeps it at 11 levels.
+The receive window adds to each NCO unit 2 multipliers (one product per part
+of a folded sample, which come at most one per clock), one block RAM for the
+derotated prefix samples of its four streams (64 × 4 × 36 bits) and the
+64-word weight ROM in distributed memory.
+
+The requirements' table estimated 8 multipliers and 4 block RAMs per cleanup
+unit. With the receive window and the turn the design needs 12 and 6 there and
+2 and 1 more in each NCO unit, which gives 123 of 156 multipliers and 176 of
+208 block RAMs for the device. The core table is the largest part, and the
+interpolation in ε is what keeps it at 11 levels.
 
 
 Performance
@@ -378,48 +513,51 @@ alternating ±2 kHz in PRBs 0 to 4 (``cleanup_five_1prb``).
 Scene                       Loss without    Loss with       Bar 0.5 dB
                             cleanup (dB)    cleanup (dB)
 ==========================  ==============  ==============  ==============
-``cleanup_opposite_4prb``   3.60            0.25            met
-``cleanup_adjacent``        2.06            0.33            met
-``cleanup_five_1prb``       6.60            1.16            missed
-``perf_lone``               0.00            0.01            15 of 15 met
-``perf_full_same``          0.01            0.01            15 of 15 met
-``perf_full_zero``          1.73            0.08            15 of 15 met
-``perf_full_opposite``      4.25            0.78            9 of 15 met
+``cleanup_opposite_4prb``   3.62            0.04            met
+``cleanup_adjacent``        2.08            0.02            met
+``cleanup_five_1prb``       6.67            0.39            met
+``perf_lone``               0.02            0.01            15 of 15 met
+``perf_full_same``          0.05            0.01            15 of 15 met
+``perf_full_zero``          1.78            0.02            15 of 15 met
+``perf_full_opposite``      4.30            0.06            15 of 15 met
 ==========================  ==============  ==============  ==============
 
-The six rows of ``perf_full_opposite`` that miss are the 3-PRB user at ±2 kHz,
-4 kHz from its neighbours, with losses of 0.56 to 0.78 dB. In those rows it
-is the only user over the bar, and every row at ±1 kHz is under 0.1 dB.
-The lone user, whose edges are cleaned against empty untracked PRBs at the
-full relative offset, loses 0.01 dB, so an unused untracked region costs
-nothing measurable.
+"Without cleanup" is the chain with neither the receive window nor the edge
+estimate. The worst row of ``perf_full_opposite`` is the 3-PRB user at
+-2 kHz, and what it keeps is the noise of the tap bins. With the loop engine
+in place of the host schedule the same scenarios give at most 0.07 dB (run
+record *SNR loss after lock*). The first version of this cleanup, without
+the receive window, missed six rows of ``perf_full_opposite`` (0.78 dB) and
+``cleanup_five_1prb`` (1.16 dB) on the same runs.
 
 
 Limits
 ------
 
-Two effects cause the misses, and both grow as the user narrows.
+The tightest case is the five 1-PRB users, where the worst user keeps
+0.39 dB. Of that, 0.20 dB is the noise of the tap bins carried into the
+user by the estimate, 0.16 dB the leakage of runs beyond the adjacent ones
+and 0.10 dB the other neighbour's leakage in the taps (run record *Parts of
+the SNR loss left by the cleanup*). With runs only 12 subcarriers wide, the
+receive window's short kernel still reaches across them. A receive window of 96
+samples would bring it to 0.25 dB, at the cost of the prefix margin below
+(run record *Third cleanup attempt*).
 
-Each edge is estimated from its own run only. With neighbours on both sides,
-the taps of one edge also carry the other neighbour's leakage through the
-user, and the per-edge filter cannot tell it from its own neighbour. For a
-3-PRB user between runs of 96 and 108 REs at ε = -0.27 this leaves 0.42 dB,
-where one least-squares filter over both runs would leave 0.10 dB (run record
-*Cleanup design*). Such a joint filter needs a core per user width and per
-pair of offsets, which the table cannot hold.
+The fold is lossless only while the last 64 samples of each prefix are free
+of the previous symbol. That leaves the first 80 prefix samples (2.6 µs) for
+the channel's delay spread plus the user's timing error. The model's
+channels are cyclic within each symbol, so no figure here tests that margin,
+and a channel with a longer delay spread will lose SNR in the fold.
 
-Only the adjacent run is cleaned. Allocations beyond it still leak. With the
-three untracked allocations that are not adjacent to the 3-PRB user turned
-off, its loss at +2 kHz drops from 0.76 to 0.44 dB. With 1-PRB neighbours the
-next allocation is only 12 subcarriers further. The five 1-PRB users keep
-0.98 dB with the untracked traffic turned off, because each of them has a
-tracked user at the adjacent users' offset two PRBs away, on top of the
-0.46 dB that a 1-PRB user between 1-PRB runs keeps from the first effect
-(run records *SNR loss with and without the cleanup* and *Cleanup design*).
+Each edge is still estimated from its own run only. With the receive window,
+the flat-channel model puts the per-edge tables within 0.1 dB of one joint
+filter over both runs (0.09 against 0.07 dB for a 3-PRB user between runs of
+96 and 108 subcarriers at ε = -0.267), and a run of 600 subcarriers seen
+through its nearest 192 loses 17.8 dB of its leakage, where the plain FFT
+window managed 6.1 dB (run record *Cleanup design*). An allocation that puts a
+run of a very different offset within a few subcarriers of a narrow user's
+other edge has not been run through the chain.
 
-Runs wider than 16 PRBs are seen through their nearest 192 bins, which
-removes only 6 dB on the side where the neighbour is shifted towards the
-user. In the scenarios the wide untracked runs carry traffic only near the
-user, but a tracked user in a cell full of untracked traffic at the opposite
-offset would meet this limit.
-
+Path 5 is not windowed and not cleaned, so untracked users keep the plain
+window's leakage from tracked users and from each other. The specification's
+bar does not cover them.

@@ -400,9 +400,14 @@ across symbol 6 and the long CP of symbol 7.
 Deadline
 --------
 
-The entries from DMRS symbol *s* must be in the NCO schedule before body
-sample 0 of *s* + 3 is read, which is 18,112 local clocks after E(*s*). The
-budget for five users updating together, in local clocks after E(*s*), is:
+The entries from DMRS symbol *s* must be in the NCO schedule before the NCO
+units take up the entry of *s* + 3. The tracked paths take it up at prefix
+sample -64 of *s* + 3, because the receive window derotates the last 64 CP
+samples with the body's entry. That clock is two symbol periods and a CP
+after E(*s*), less the 64 prefix samples, 2 × 8,768 + 576 - 256 = 17,856
+local clocks after E(*s*). An entry written on an earlier clock is in force
+for *s* + 3, prefix and body. The budget for five users updating together,
+in local clocks after E(*s*), is:
 
 =============================================  ==============  ===========
 Step                                           Local clocks    Ends by
@@ -413,8 +418,13 @@ PRB-antenna pairs per unit), mailbox written
 crossing to the loop clock                     8               9,352
 loop engine, five users                        8,192           17,544
 crossing back and 35 schedule writes           64              17,608
-margin for clock wander and FIFO jitter        504             18,112
+margin for clock wander and FIFO jitter        248             17,856
 =============================================  ==============  ===========
+
+The margin is in local clocks. The prefix takes 256 local clocks of it
+(128 loop clocks), and the 248 that remain still cover the FIFO crossing's
+jitter of one clock and the wander of the radio clock, at most 2 clocks over
+the three symbol periods.
 
 The loop engine therefore gets 4,096 loop clocks from the mailbox toggle to
 its last schedule write, for all five users. A user costs at most 512 loop
@@ -574,6 +584,12 @@ had not reached the NCO units on a clock before its body sample 0.
 ``late_schedule`` is set at body sample 0 of a late symbol and cleared at the
 next body sample 0, so the link captures it at E(*t*), and
 ``late_schedule_pulse`` is high for one clock.
+
+The NCO units take up the entry 256 clocks earlier, at prefix sample -64.
+An update whose last entry reaches them in the 256 clocks before body
+sample 0 is therefore derotated with the old entry but not flagged late, and
+the symbol's lock flags already show the new state. The deadline above keeps
+every on-time update out of that interval.
 
 For example, if the three mailboxes of DMRS 10 come 18,000 local clocks after
 E(10), the five users' entries reach the NCO units after body sample 0 of

@@ -68,9 +68,9 @@ Scenario (case)         Tracked users                                    Untrack
 
 In the full-cell scenarios five untracked allocations fill the PRBs between
 the tracked users, so every tracked user has an untracked neighbour on at
-least one side. The inter-carrier cleanup is not yet part of the chain (the
-model runs it as the identity), so the neighbour scenarios include the
-leakage between users that the cleanup is meant to remove.
+least one side. The chain includes the inter-carrier cleanup (the receive
+window of the tracked paths and the edge estimate), and the neighbour
+scenarios are the cases it is measured against.
 
 Further cases check single behaviours:
 
@@ -116,21 +116,27 @@ of each scenario over the 15 offset and rate pairs:
 ======================  ============  ===============  ==========================
 Scenario                Rows met      Worst loss (dB)  Worst case
 ======================  ============  ===============  ==========================
-``perf_lone``           15 of 15      0.01             lone user
+``perf_lone``           15 of 15      0.02             lone user
 ``perf_full_same``      15 of 15      0.02             second user, 0 Hz, 5 kHz/s
-``perf_full_zero``      7 of 15       1.77             3-PRB user, 2 kHz, 5 kHz/s
-``perf_full_opposite``  3 of 15       4.48             3-PRB user, -2 kHz,
-                                                       -5 kHz/s
+``perf_full_zero``      15 of 15      0.02             3-PRB user, -2 kHz, 0 Hz/s
+``perf_full_opposite``  15 of 15      0.07             3-PRB user, -2 kHz, 0 Hz/s
 ======================  ============  ===============  ==========================
 
 Every tracked user was locked on the right branch through the window in
 every row. The lone user and the same-Doppler cell show the loop's own loss,
-at most 0.02 dB. The rows with neighbours at 0 Hz or at the opposite offset
-miss the bar because the cleanup is not yet in the chain. The neighbours'
-leakage lands on the tracked users' edge REs and hurts the 3-PRB user most,
-since it has a neighbour on each side. The loss is about 0.5 dB at a 1 kHz
-offset between neighbours, 1.8 dB at 2 kHz and 4.5 dB at 4 kHz. These rows
-stay in the table until the cleanup is designed against them.
+at most 0.02 dB. Without the cleanup the rows with neighbours at 0 Hz or at
+the opposite offset lose up to 1.77 and 4.48 dB, most of it on the 3-PRB
+user, which has a neighbour on each side. The first version of the cleanup,
+which had no receive window, still missed six rows of ``perf_full_opposite``
+(0.83 dB), because the slow tail of the plain FFT window let the other
+neighbour and runs further off corrupt each edge's estimate. The receive
+window removes that tail, and the worst row is now 0.07 dB (*Inter-carrier
+cleanup*, sections *Receive window* and *Performance*). The lock time and
+the discriminator sweep below were recorded before the receive window was
+added. The lock runs at 20 dB were repeated with the window (command
+``cd model && python3 -m dfcmodel.studies.lock_time --snr 20 --no-record``)
+and gave the same times and the same misses, so the record was kept. The
+sweep uses a floating-point FFT without the window and was not run again.
 
 **Lock time** (run record *Lock time*, command
 ``cd model && python3 -m dfcmodel.studies.lock_time --snr 20,10``). Eight

@@ -5,9 +5,11 @@ The receiver turns the five radio lanes into the local sample stream. Each
 lane goes through a DELAYG and an IDDRX2F on the 245.76 MHz radio edge clock,
 which gives one 4-bit group per lane and radio clock. The deframer in the
 radio domain aligns the groups, finds the sample times and subframes on the
-frame lane, drops the cyclic prefix and writes every body sample into a
-dual-clock FIFO. The local side reads the samples out as they arrive and
-drives the sample stream to the three NCO units. A monitor in the local
+frame lane, drops all but the last 64 samples of each cyclic prefix and
+writes those and every body sample into a dual-clock FIFO. The local side
+reads the samples out as they arrive and drives the sample stream to the
+three NCO units, which use the 64 prefix samples for the receive window.
+Every other consumer sees the body alone. A monitor in the local
 domain watches the radio PLL, the radio clock and the deframer, and when the
 radio goes away it resets the radio side and empties the FIFO, then brings
 the stream back by itself once the radio returns.
@@ -21,7 +23,7 @@ those sections leave open.
 Module              Contents
 ==================  =================================================================
 ``radio_rx``        DELAYG and IDDRX2F per lane, clock activity divider, top of the unit
-``rx_deframer``     bit slip, acquisition, frame tracking, CP removal (radio domain)
+``rx_deframer``     bit slip, acquisition, frame tracking, CP trimming (radio domain)
 ``rx_fifo``         dual-clock FIFO in three DP16KD, Gray pointers, read spacing
 ``rx_monitor``      radio loss detection, radio reset request, FIFO hold-off (local)
 ==================  =================================================================
@@ -43,9 +45,10 @@ Port                       Dir  Domain  Function
 ``local_clk``              in   local   122.88 MHz
 ``local_rst``              in   local   local domain reset
 ``radio_reset_request``    out  local   level, asks for a radio domain reset
-``smp_valid``              out  local   one clock per body sample, at least 4 apart
+``smp_valid``              out  local   one clock per sample, at least 4 apart
 ``smp_data[63:0]``         out  local   I ant0, Q ant0, I ant1, Q ant1, I ant0 on top
-``smp_index[10:0]``        out  local   body sample index n
+``smp_prefix``             out  local   1 for the 64 prefix samples ahead of a body
+``smp_index[10:0]``        out  local   body sample index n, 1,984 to 2,047 in the prefix
 ``smp_symbol[3:0]``        out  local   symbol 0 to 13
 ``smp_subframe[3:0]``      out  local   subframe 0 to 9
 ``radio_ok``               out  local   in frame, radio clock clean and FIFO running
@@ -61,6 +64,9 @@ allocation table watches the stream and drives them itself, valid on the
 clock where ``smp_valid`` is 1 and ``smp_index`` is 0, and held for the
 symbol. The receiver's stream has no output register beyond the FIFO's own,
 so the allocation table sees a sample on the same clock as the NCO units.
+The top level masks ``smp_valid`` with ``smp_prefix`` for the allocation
+table, the loop engine, the estimators, the cleanup units and the link, so
+their stream and E(s) are those of a receiver without the window.
 
 The DELAYG settings are the parameters ``DATA_DELAY`` (7 bits per data lane,
 lane 0 in bits 6:0) and ``FRAME_DELAY``. How they are chosen is in *Pins,
@@ -152,40 +158,55 @@ framing error, while ``0110`` in the middle of a symbol, or a marker that
 reads 5 where the count says 0, is a marker fault.
 
 The deframer also leaves frame when the FIFO is full at a write (see below).
-Every body sample is written with its index *n*, symbol and subframe. A
-sample time that ends the receiver's time in frame is not written, and out of
-frame nothing is written.
+Every body sample is written with its index *n*, symbol and subframe. The
+last 64 CP samples of each symbol come first, with the prefix bit set, the
+symbol and subframe of the body that follows and *n* = 1,984 to 2,047, which
+is the body position they repeat. CP sample 96 of a long CP (80 of a short
+one) is therefore written as prefix sample -64 with *n* = 1,984. A sample
+time that ends the receiver's time in frame is not written, and out of frame
+nothing is written.
 
 
 Sample FIFO
 -----------
 
-A FIFO word is 83 bits:
+A FIFO word is 84 bits:
 
 =========  ======================================
 Bits       Field
 =========  ======================================
-82:19      sample, as ``smp_data``
-18:8       body sample index *n*
+83:20      sample, as ``smp_data``
+19         prefix, as ``smp_prefix``
+18:8       sample index *n*
 7:4        symbol
 3:0        subframe
 =========  ======================================
 
 The FIFO is 512 words deep in three DP16KD in their 512 × 36 mode, one fewer
 than the requirements allow the unit. We derive the depth as follows. The
-writer adds one word every 4 radio clocks during a body and nothing during a
-CP, and the reader takes one word every 4 local clocks at most. With the radio
-100 ppm fast, a body of 2,048 samples brings 2,048 × 10⁻⁴ = 0.2 words more
-than the reader can take in the same time, and the next CP (at least 144
-sample times) clears them. A word is on the stream at most 4.82 local clocks
-after it was written, so the FIFO never holds more than 2 words in normal
-operation. The 83-bit word needs three DP16KD whatever the depth up to 512,
-so we take the full 512, and the margin is 510 words. The FIFO fills only if the radio runs
-more than 7 % fast, since a backlog of 2,048 δ / (1 + δ) words per body
-outgrows the 144 / (1 + δ) that a CP drains once δ exceeds 144 / 2,048.
+writer adds one word every 4 radio clocks from prefix sample -64 to the end
+of the body, a run of 2,112 words, and nothing in the first 80 (short CP) or
+96 (long CP) sample times of the next CP. The reader takes one word every
+4 local clocks at most. With the radio 100 ppm fast, a run brings
+2,112 × 10⁻⁴ = 0.21 words more than the reader can take in the same time,
+and the idle part of the next CP clears them. A word is on the stream at most
+4.85 local clocks after it was written, so the FIFO never holds more than
+2 words in normal operation. The 84-bit word needs three DP16KD whatever the
+depth up to 512, so we take the full 512, and the margin is 510 words. The
+FIFO fills only if the radio runs more than 3.8 % fast, since a backlog of
+2,112 δ / (1 + δ) words per run outgrows the 80 / (1 + δ) that the idle part
+of a short CP drains once δ exceeds 80 / 2,112.
+
+The reader keeps the local stream's timing. A body sample is read within a
+clock of when it would be read without the prefix, because the reader is
+never more than 0.85 clocks behind the writer, so E(s) keeps its bound below
+and every fixed latency still counts from it. The prefix uses 256 of the 576 clocks
+(640 for a long CP) that a symbol period leaves beyond its 2,048 body
+samples, so 320 clocks (384) of idle stream remain per symbol.
 
 After a reset of its write side, the FIFO accepts a word only from the next
-word with *n* = 0 on, so the reader never gets the tail of a symbol. A write
+prefix sample -64 on, so the reader never gets the tail of a symbol and
+every body comes with its whole prefix. A write
 that finds the FIFO full is dropped, and the deframer leaves frame, which the
 monitor handles as a radio loss.
 
@@ -194,7 +215,7 @@ one, but never sooner than four local clocks after the previous read.
 ``smp_valid`` follows two clocks after the read. The time from the radio
 clock edge that writes a word to the clock where its ``smp_valid`` is 1 is
 3 to 4 local clocks, depending on the phase of the two clocks, plus up to
-0.82 clocks of backlog at the end of a body with the radio 100 ppm fast.
+0.85 clocks of backlog at the end of a body with the radio 100 ppm fast.
 Two consecutive symbol events E(s) and E(s + 1) are therefore within 2 clocks
 of the symbol period in local clocks (8,768 or 8,832 by the symbol number of
 s + 1).
@@ -251,8 +272,8 @@ The hold-off starts after the reset request, so the FIFO is held for at least
 Relock needs no host action. After the radio returns, it takes the radio
 PLL's lock time, the edge clock start-up of *Pins, banks and clocks*, the
 hold-off, at most three slips of 24 radio clocks each, 64 sample times and
-at most one subframe for the next marker. The stream then restarts at body
-sample 0 of symbol 0 of that subframe, and ``radio_ok`` rises when the
+at most one subframe for the next marker. The stream then restarts at prefix
+sample -64 of symbol 0 of that subframe, and ``radio_ok`` rises when the
 synchronized ``in_frame`` does.
 
 
@@ -272,7 +293,7 @@ Reset alone         Effect in the receiver
                     reset, and the FIFO is held, which resets the write side
                     too. No radio reset is requested and the deframer stays
                     in frame. After the hold-off the stream restarts at the
-                    next body sample 0, and no loss is reported.
+                    next prefix sample -64, and no loss is reported.
 ==================  ===========================================================
 
 No port takes a transfer while the logic behind it is in reset. The FIFO write
@@ -320,10 +341,11 @@ bit, MSB first, edge aligned with a forwarded clock whose frequency follows a
 ``dfc_clocking`` and the primitive models, with a 30.72 MHz reference for the
 local PLL. Sample values are a hash of a running sample count, so every body
 sample is distinct, and every sample on the stream is checked against what
-was sent: data, *n*, symbol and subframe, in order. A gap in the stream is
-allowed once per event, must resume at *n* = 0 of symbol 0 (of any symbol
-after a local reset), and must not pass over such a sample that was sent
-after the receiver should have been ready again.
+was sent: data, prefix bit, *n*, symbol and subframe, in order, with the
+last 64 CP samples of every symbol ahead of its body. A gap in the stream is
+allowed once per event, must resume at prefix sample -64 of symbol 0 (of any
+symbol after a local reset), and must not pass over such a sample that was
+sent after the receiver should have been ready again.
 
 The testbench also checks the spacing of samples and of symbol events, the
 latency from a sample's last bit at the pins to its ``smp_valid`` against the
@@ -365,13 +387,13 @@ length of symbol 0, the lane order in the data word, the subframe number at
 entry), and each must make the short run fail. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
-These figures come from ``make -C tb/unit/rx full`` (log in
-``build/rx/full.log``):
+These figures come from ``make -C tb/unit/rx full`` on the working tree with
+the receive window (log in ``build/rx/full.log``):
 
 ====================================================  ==================
 Measure                                               Result
 ====================================================  ==================
-samples checked                                       168,633
+samples checked, prefix samples included              174,198
 losses, gaps, hold-off releases                       6, 8, 8
 framing error pulses                                  12
 ``radio_ok`` after PLL lock fell                      3.27 clocks

@@ -8,7 +8,7 @@ import numpy as np
 from . import host
 from . import scenario as scen
 from .fixed import cleanup as cleanup_model
-from .fixed import fft, link, mapper, nco, receiver, schedule
+from .fixed import fft, link, mapper, nco, receiver, schedule, window
 from .fixed.receiver import Ambiguous, SUBFRAMES, SYMBOLS
 
 PATHS = 6
@@ -38,8 +38,9 @@ RESET_GUARD = 64
 OFFSET_CAPTURE_CLOCKS = 16
 
 # The loop engine works on a DMRS symbol from its E(s) until the entries for
-# s + 3 are read, two symbol periods and a CP later.
-LOOP_BUSY = 2 * 8768 + 576
+# s + 3 are read, two symbol periods and a CP later, less the 64 prefix
+# samples that the receive window derotates ahead of the body.
+LOOP_BUSY = 2 * 8768 + 576 - 4 * window.LENGTH
 LOOP_GUARD = 64
 
 
@@ -237,13 +238,33 @@ def untracked_offsets(stream, records, program):
     return values
 
 
-def _datapath(records, entries):
-    """Used bins (n, 6, 2, 1200) of n symbols, entries (n, 6, 3) per symbol and path."""
+def _datapath(records, entries, samples):
+    """Used bins (n, 6, 2, 1200) of n symbols, entries (n, 6, 3) per symbol and path.
+
+    The tracked paths fold the last 64 samples of each cyclic prefix onto the
+    end of the body. The untracked path keeps the plain FFT window, and so do
+    all paths when a study passes no samples.
+    """
     count = len(records)
     index = schedule.phase_indices_closed(entries)[:, :, None, :]
     real = np.stack([r["real"] for r in records])[:, None]
     imag = np.stack([r["imag"] for r in records])[:, None]
     y_real, y_imag = nco.derotate(real, imag, index)
+    if samples is None:
+        return _bins(y_real, y_imag, count)
+
+    # prefix tail of the tracked paths
+    prefix = np.stack([samples[r["first_line"] - window.LENGTH:r["first_line"]] for r in records]).astype(np.int64)
+    prefix_index = window.prefix_indices(entries[:, :schedule.TRACKED_PATHS])[:, :, None, :]
+    p_real, p_imag = nco.derotate(prefix[:, None, :, 0::2].transpose(0, 1, 3, 2),
+                                  prefix[:, None, :, 1::2].transpose(0, 1, 3, 2), prefix_index)
+    tracked = slice(0, schedule.TRACKED_PATHS)
+    y_real[:, tracked] = window.fold(y_real[:, tracked], p_real)
+    y_imag[:, tracked] = window.fold(y_imag[:, tracked], p_imag)
+    return _bins(y_real, y_imag, count)
+
+
+def _bins(y_real, y_imag, count):
     bins_real, bins_imag = fft.fft2048(y_real.reshape(-1, fft.N), y_imag.reshape(-1, fft.N))
     shape = (count, PATHS, 2, mapper.USED)
     return (bins_real[:, scen.BIN_OF_SUBCARRIER].reshape(shape),
@@ -346,15 +367,16 @@ def loop_reset_points(stream, records, program):
     return points
 
 
-def run(scenario, loop=None, cleanup=None):
+def run(scenario, loop=None, cleanup=None, receive_window=True):
     """Run the scenario and return the link symbols in order.
 
     With a host schedule the NCO entries come from the case's true offsets and
     rates. With a loop schedule, loop is an object with symbol(tag, allocation,
     bins_real, bins_imag, entries) returning schedule writes, lock_flags(tag)
     and reset(). The cleanup is always dfcmodel.fixed.cleanup.clean. A study
-    may pass another callable with the same arguments as cleanup, to measure
-    the chain without it, and the notes then say so.
+    may pass another callable with the same arguments as cleanup, and turn the
+    receive window off, to measure the chain without them, and the notes then
+    say so.
     """
     case = scenario.case
     notes = []
@@ -366,6 +388,8 @@ def run(scenario, loop=None, cleanup=None):
         notes.append("cleanup: model")
     else:
         notes.append("cleanup: replaced by the caller")
+    if not receive_window:
+        notes.append("receive window: off")
 
     table, stream, program = prepare(scenario)
     if case.schedule == "loop":
@@ -407,7 +431,7 @@ def run(scenario, loop=None, cleanup=None):
                 if start and record["span"] != records[start - 1]["span"] or start in loop_resets:
                     loop.reset()
                 entries[i] = live[:, record["symbol"]]
-        bins_real, bins_imag = _datapath(group, entries)
+        bins_real, bins_imag = _datapath(group, entries, stream.samples if receive_window else None)
 
         for i, record in enumerate(group):
             slot, stale, allocation = tags[start + i]

@@ -6,12 +6,12 @@ import sys
 import numpy as np
 import pytest
 
-from dfcmodel.fixed import cleanup, fft, schedule
+from dfcmodel.fixed import cleanup, fft, schedule, window
 
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 ENV = dict(os.environ, PYTHONPATH=str(MODEL), OPENBLAS_NUM_THREADS="1")
 N = 2048
-CHECKSUM = (77, 30629)
+CHECKSUM = (-6704, 5285)
 
 
 def generator(*args):
@@ -34,14 +34,13 @@ def entries(hz):
 
 
 def leaking_bins(regions, offset, rng, scale=2670.0):
-    """Noise-free bins of one stream: white REs on the given PRB ranges, shifted by offset subcarriers."""
+    """Noise-free bins of one windowed stream: white REs on the given PRB ranges, shifted by offset subcarriers."""
     k = np.arange(1200)
     bins = np.zeros(1200, dtype=complex)
     for first, last in regions:
         sources = np.arange(12 * first, 12 * last)
         data = (rng.normal(size=sources.size) + 1j * rng.normal(size=sources.size)) * scale / np.sqrt(2)
-        x = sources[None, :] - k[:, None] + offset
-        bins += (np.exp(1j * np.pi * x * (N - 1) / N) * np.sin(np.pi * x) / (N * np.sin(np.pi * x / N))) @ data
+        bins += window.kernel(sources[None, :] - k[:, None] + offset) @ data
     real = np.zeros((6, 2, 1200), dtype=np.int64)
     imag = np.zeros((6, 2, 1200), dtype=np.int64)
     real[0, 0] = np.round(bins.real)
@@ -75,6 +74,20 @@ def test_images_decode_to_the_design():
     assert near.shape == (192, 3) and far.shape == (192,) and span.shape == (96, 4)
     assert core.shape == (17, 11, 4, 4) and not core[:, 5].any()
     assert max(np.abs(near).max(), np.abs(far).max(), np.abs(span).max(), np.abs(core).max()) < 1 << 17
+
+
+def test_width_check_stops_a_wide_level_step():
+    near, far, span, core = cleanup.tables()
+    taps = np.column_stack([near, far])
+    cleanup.check_widths(taps, span, core)
+    wide = core.copy()
+    wide[0, 6, 0, 0], wide[0, 7, 0, 0] = -60000, 77074
+    with pytest.raises(OverflowError, match="adjacent levels"):
+        cleanup.check_widths(taps, span, wide)
+    span = span.copy()
+    span[0, 0] = -131072
+    with pytest.raises(OverflowError, match="span words"):
+        cleanup.check_widths(taps, span, core)
 
 
 # edges and offsets
@@ -131,7 +144,7 @@ def test_zero_offset_leaves_bins_alone():
 
 # arithmetic
 
-@pytest.mark.parametrize("offset_hz, bound_db", [(-4000, 12), (-2000, 17), (2000, 17), (4000, 12)])
+@pytest.mark.parametrize("offset_hz, bound_db", [(-4000, 22), (-2000, 22), (2000, 22), (4000, 22)])
 def test_leakage_from_both_neighbours_is_suppressed(offset_hz, bound_db):
     # a 4-PRB user between 8-PRB runs, bounded by tracked users at the user's own frequency
     rng = np.random.default_rng(5)
@@ -151,19 +164,21 @@ def test_integer_chain_matches_the_factored_filter():
     users = allocation({0: (48, 4)})
     frequency = entries({0: 2000})
     near, far, span, _ = cleanup.tables()
+    turn = np.exp(-2j * np.pi * (65 * np.arange(1200) + 0.5) / 4096)
     errors = []
     for _ in range(6):
         real, imag = leaking_bins([(0, 48), (52, 100)], -4000 / 15000, rng)
         cleaned_real, cleaned_imag = cleanup.clean(None, users, real, imag, frequency, -2000)
+        turned = (real[0, 0] + 1j * imag[0, 0]) * turn
         exact = np.zeros(1200, dtype=complex)
         for edge in cleanup.edges(users, cleanup.offsets(frequency, -2000)):
             k = cleanup.tap_subcarriers(edge)
             weights = np.column_stack([near[:k.size], far[k.size - 1::-1]]).astype(float)
-            moments = weights.T @ (real[0, 0, k] + 1j * imag[0, 0, k]) / 2.0 ** 19
-            components = cleanup.core(edge).astype(float) @ moments / 2.0 ** 16
+            moments = weights.T @ turned[k] / 2.0 ** 19
+            components = cleanup.core(edge).astype(float) @ moments / 2.0 ** 13
             depth = np.arange(min(cleanup.SPAN, edge.span))
             span_k = edge.boundary - depth if edge.side == cleanup.UPPER else edge.boundary + depth
-            exact[span_k] += span[depth].astype(float) @ components / 2.0 ** 18
+            exact[span_k] += span[depth].astype(float) @ components / 2.0 ** 18 / turn[span_k]
         taken = (real[0, 0] - cleaned_real[0, 0]) + 1j * (imag[0, 0] - cleaned_imag[0, 0])
         errors.append((taken - exact)[576:624])
     errors = np.concatenate(errors)
@@ -223,7 +238,8 @@ def test_window_worst_case_fits():
     small = cleanup.offsets(entries({p: 2000 * (-1) ** p for p in range(5)}), 0)
     five = cleanup.edges(allocation({p: (p, 1) for p in range(5)}), small)
     assert max(window_clocks([e for e in five if e.path // 2 == unit]) for unit in range(3)) == 192
-    assert 32 + 64 + window_clocks(wide) + 32 <= 1920
+    # moments final by 36, H in 64 clocks, the span pass, then 32 clocks of drain and 4 of the turn
+    assert 36 + 64 + window_clocks(wide) + 32 + 4 == 1672 <= 1918
 
 
 def test_regression_vector():
@@ -233,8 +249,8 @@ def test_regression_vector():
     users = allocation({0: (48, 4), 1: (32, 8), 3: (60, 12)})
     cleaned_real, cleaned_imag = cleanup.clean(None, users, real, imag, entries({0: 0, 1: 0, 3: 0}), -4000)
     k = [576, 577, 590, 599, 600, 610, 622, 623]
-    assert list(cleaned_real[0, 0, k]) == [-71, -12, 5, -2, -3, -6, 25, -4]
-    assert list(cleaned_imag[0, 0, k]) == [120, 10, 5, 12, 13, 20, 81, 76]
+    assert list(cleaned_real[0, 0, k]) == [3, 10, -8, -5, -3, -6, 8, -7]
+    assert list(cleaned_imag[0, 0, k]) == [-33, -17, 4, 3, 3, 5, 6, 2]
     weights = np.arange(1, 49)
     assert int(weights @ cleaned_real[0, 0, 576:624]) == CHECKSUM[0]
     assert int(weights @ cleaned_imag[0, 0, 576:624]) == CHECKSUM[1]

@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from dfcmodel import host, pipeline, reference, scenario, snr
-from dfcmodel.fixed import cleanup, fft, mapper, nco, receiver
+from dfcmodel.fixed import cleanup, fft, mapper, nco, receiver, window
 from dfcmodel.scenario import BIN_OF_SUBCARRIER
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
@@ -24,16 +24,36 @@ def bypass(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz):
     return bins_real, bins_imag
 
 
+def stepped_indices(entry, first):
+    """Phase indices from sample first to 2047, stepping accumulators loaded at sample first."""
+    phase = (int(entry[0]) & 0xFFFFFFFF) << 16
+    frequency = nco.sign_extend(int(entry[1]), 40)
+    rate = nco.sign_extend(int(entry[2]), 16)
+    mask = (1 << 48) - 1
+    phase = (phase + first * frequency + rate * first * (first - 1) // 2) & mask
+    frequency = (frequency + first * rate) & mask
+    result = []
+    for n in range(first, 2048):
+        result.append(((phase >> 36) + n) & 4095)
+        phase = (phase + frequency) & mask
+        frequency = (frequency + rate) & mask
+    return np.array(result)
+
+
 def loop_nco_bins(samples, item):
-    """Bins (6, 2, 1200) of one link symbol, with the sample-by-sample NCO and one FFT per stream."""
-    first = item.last_line - 2047
+    """Bins (6, 2, 1200) of one link symbol, with the sample-by-sample NCO, the fold and one FFT per stream."""
+    first = item.last_line - 2047 - window.LENGTH
     block = samples[first:item.last_line + 1].astype(np.int64)
     real, imag = np.zeros((6, 2, 1200), dtype=np.int64), np.zeros((6, 2, 1200), dtype=np.int64)
     for path in range(6):
-        index = nco.phase_indices(*[int(v) for v in item.entries[path]])
+        index = stepped_indices(item.entries[path], -window.LENGTH)
         for antenna in range(2):
             y_real, y_imag = nco.derotate(block[:, 2 * antenna], block[:, 2 * antenna + 1], index)
-            out_real, out_imag = fft.fft2048(y_real, y_imag)
+            body_real, body_imag = y_real[window.LENGTH:], y_imag[window.LENGTH:]
+            if path < 5:
+                body_real = window.fold(body_real, y_real[:window.LENGTH])
+                body_imag = window.fold(body_imag, y_imag[:window.LENGTH])
+            out_real, out_imag = fft.fft2048(body_real, body_imag)
             real[path, antenna] = out_real[0, BIN_OF_SUBCARRIER]
             imag[path, antenna] = out_imag[0, BIN_OF_SUBCARRIER]
     return real, imag
@@ -59,9 +79,9 @@ def test_vectorised_chain_matches_loop_nco(smoke):
 
 
 def test_fixed_chain_close_to_float(smoke):
-    # the float chain has no cleanup, so the fixed chain runs without it here
+    # the float chain has no receive window and no cleanup, so the fixed chain runs without them here
     signal, _ = smoke
-    received = pipeline.run(signal, cleanup=bypass).grid()
+    received = pipeline.run(signal, cleanup=bypass, receive_window=False).grid()
     for user in signal.users:
         fixed = snr.user_snr(received, user)
         exact = snr.user_snr(reference.user_grid(signal, user), user)

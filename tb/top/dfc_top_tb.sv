@@ -571,7 +571,8 @@ module dfc_top_tb;
                 end
             end
 
-            if (`DFC_BODY_VALID === 1'b1 && `DFC_BODY_INDEX == 11'd0)
+            // the schedule take-up at prefix sample -64
+            if (`DFC_TAKE_UP === 1'b1)
                 $fdisplay(trace, "B %0d %0d %0d", trace_clock, `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL);
             if (`DFC_SYMBOL_EVENT === 1'b1)
                 $fdisplay(trace, "E %0d %0d %0d", trace_clock, `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL);

@@ -14,8 +14,10 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np  # noqa: E402
 
+from . import window  # noqa: E402
 from .arith import sat  # noqa: E402
 from .mapper import PRBS, TRACKED_PATHS, UNTRACKED_PATH, owners  # noqa: E402
+from .nco import sin_cos  # noqa: E402
 
 # geometry
 SPAN = 96
@@ -34,9 +36,15 @@ UNTRACKED_SCALE = 17896
 # fixed-point shifts and ROM word width
 PRODUCT_SHIFT = 8
 MOMENT_SHIFT = 11
-SUM_SHIFT = 16
+SUM_SHIFT = 13
 LEAK_SHIFT = 18
+ROTATION_SHIFT = 17
 WORD = 18
+
+# The receive window centres the leakage kernel 32.5 samples before the body's
+# centre, which turns bin k by 65 k / 4096 of a turn. The taps are turned back
+# before the real weights and the leakage is turned forward again.
+ROTATION_STEP = window.LENGTH + 1
 
 # table design: noise of the neighbour bins against their RE power (20 dB),
 # and the run width that stands for every run wider than the taps
@@ -44,7 +52,7 @@ DESIGN_NOISE = 0.01
 WIDE_RUN = 600
 FFT_SIZE = 2048
 
-IMAGE_DIR = pathlib.Path(__file__).resolve().parents[3] / "rtl" / "gen"
+IMAGE_DIR = pathlib.Path(__file__).resolve().parent / "images"
 IMAGES = ("cleanup_taps.hex", "cleanup_span.hex", "cleanup_core.hex")
 LOWER, UPPER = 0, 1
 
@@ -101,8 +109,24 @@ def tap_subcarriers(edge):
     return edge.boundary + m if edge.side == UPPER else edge.boundary - m
 
 
+def rotation_index(k):
+    return (ROTATION_STEP * np.asarray(k, dtype=np.int64)) & 4095
+
+
+def rotate(real, imag, k, forward):
+    """Bins at subcarriers k turned by -(65 k + 0.5) / 4096 of a turn, or back with forward false."""
+    sine, cosine = sin_cos(rotation_index(k))
+    real = np.asarray(real, dtype=np.int64)
+    imag = np.asarray(imag, dtype=np.int64)
+    if not forward:
+        sine = -sine
+    half = 1 << (ROTATION_SHIFT - 1)
+    return (sat((real * cosine + imag * sine + half) >> ROTATION_SHIFT, WORD),
+            sat((imag * cosine - real * sine + half) >> ROTATION_SHIFT, WORD))
+
+
 def moments(edge, real, imag):
-    """Four 18-bit complex moments of one antenna's tap bins."""
+    """Four 18-bit complex moments of one antenna's tap bins; real and imag are the turned bins."""
     near, far, _, _ = tables()
     k = tap_subcarriers(edge)
     width = len(k)
@@ -148,21 +172,24 @@ def clean(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz):
     real = np.array(bins_real, dtype=np.int64)
     imag = np.array(bins_imag, dtype=np.int64)
     plan = edges(allocation, offsets(entries, untracked_offset_hz))
+    subcarriers = np.arange(real.shape[-1])
     for path in sorted({edge.path for edge in plan}):
         for antenna in range(2):
+            turned_real, turned_imag = rotate(bins_real[path, antenna], bins_imag[path, antenna], subcarriers, True)
             total_real = np.zeros(real.shape[-1], dtype=np.int64)
             total_imag = np.zeros(real.shape[-1], dtype=np.int64)
             touched = np.zeros(real.shape[-1], dtype=bool)
             for edge in (e for e in plan if e.path == path):
-                g_real, g_imag = moments(edge, bins_real[path, antenna], bins_imag[path, antenna])
+                g_real, g_imag = moments(edge, turned_real, turned_imag)
                 k, leak_real, leak_imag = span_terms(edge, g_real, g_imag)
                 total_real[k] += leak_real
                 total_imag[k] += leak_imag
                 touched[k] = True
-            real[path, antenna, touched] = sat(real[path, antenna, touched]
-                                               - round_shift(total_real[touched], LEAK_SHIFT), WORD)
-            imag[path, antenna, touched] = sat(imag[path, antenna, touched]
-                                               - round_shift(total_imag[touched], LEAK_SHIFT), WORD)
+            k = subcarriers[touched]
+            leak_real, leak_imag = rotate(sat(round_shift(total_real[k], LEAK_SHIFT), WORD),
+                                          sat(round_shift(total_imag[k], LEAK_SHIFT), WORD), k, False)
+            real[path, antenna, k] = sat(real[path, antenna, k] - leak_real, WORD)
+            imag[path, antenna, k] = sat(imag[path, antenna, k] - leak_imag, WORD)
     return real, imag
 
 
@@ -195,9 +222,16 @@ def tables(directory=None):
 # table design, run only by the generator
 
 def _leak(offset, sources, positions):
-    """Weight of a neighbour RE at each source position in the bin at each position, flat channel."""
-    x = sources[None, :] - positions[:, None] + offset
-    return np.sin(np.pi * offset) / (FFT_SIZE * np.sin(np.pi * x / FFT_SIZE))
+    """Weight of a neighbour RE at each source position in the bin at each position, flat channel.
+
+    This is the receive window's kernel without its linear phase, which the
+    rotation of the taps and of the leakage puts back. Every other subcarrier
+    keeps its sign, as in the Dirichlet kernel sin(pi e) / (2048 sin(pi x / 2048)).
+    """
+    distance = sources[None, :] - positions[:, None]
+    x = distance + offset
+    turn = np.exp(-1j * np.pi * x * (FFT_SIZE - window.LENGTH - 1) / FFT_SIZE)
+    return (1 - 2 * (distance % 2)) * np.real(window.kernel(x) * turn)
 
 
 def _kernel(offset, run, taps):
@@ -253,6 +287,18 @@ def _scale(vectors):
     return (2 ** (WORD - 1) - 1) / np.max(np.abs(vectors), axis=0)
 
 
+def check_widths(taps, span_words, core_words):
+    """Stop if a word, or the difference of a core word between adjacent levels, exceeds +-(2^17 - 1)."""
+    limit = 2 ** (WORD - 1) - 1
+    for name, values in (("tap", taps), ("span", span_words), ("core", core_words)):
+        largest = int(np.max(np.abs(values)))
+        if largest > limit:
+            raise OverflowError(f"{name} words reach {largest}, beyond {WORD} bits")
+    step = int(np.max(np.abs(np.diff(core_words, axis=1))))
+    if step > limit:
+        raise OverflowError(f"core words of adjacent levels differ by {step}, beyond {WORD} bits")
+
+
 def integer_tables():
     """ROM words (near, far, span, core) from the float design."""
     near, far, span, cores = design()
@@ -266,8 +312,7 @@ def integer_tables():
         if np.min(distance) < 1e-6:
             raise ArithmeticError("a table value sits on a rounding edge, so the image would depend on the platform")
     taps, span_words, core_words = (np.floor(v + 0.5).astype(np.int64) for v in words)
-    if np.max(np.abs(core_words)) >= 2 ** (WORD - 1):
-        raise OverflowError(f"core words reach {np.max(np.abs(core_words))}, beyond {WORD} bits")
+    check_widths(taps, span_words, core_words)
     return taps[:, :NEAR_MOMENTS], taps[:, NEAR_MOMENTS], span_words, core_words
 
 

@@ -18,10 +18,6 @@ NOISE = cleanup.DESIGN_NOISE
 N = cleanup.FFT_SIZE
 
 
-def dirichlet(x):
-    return np.exp(1j * np.pi * x * (N - 1) / N) * np.sin(np.pi * x) / (N * np.sin(np.pi * x / N))
-
-
 def one_side(offset, run, depth):
     """Real leakage weights from the run to its first taps and to the span (upper edge)."""
     sources = np.arange(1, run + 1)
@@ -60,14 +56,7 @@ def suppression(offset, run, design):
     short = residual(lmmse(short_taps, to_span), short_taps, to_span)
     weights = factored(near, far, span, cores, offset, run)
     real = residual(weights, to_taps, to_span)
-
-    # the same filter on bins that keep the kernel's linear phase
-    sources = np.arange(1, run + 1)
-    taps = np.arange(1, to_taps.shape[0] + 1)
-    phase_taps = dirichlet(sources[None, :] - taps[:, None] + offset)
-    phase_span = dirichlet(sources[None, :] + np.arange(cleanup.SPAN)[:, None] + offset)
-    phased = residual(weights, phase_taps, phase_span)
-    return [10 * np.log10(base / value) for value in (full, short, real, phased)]
+    return [10 * np.log10(base / value) for value in (full, short, real)]
 
 
 def two_sided(users, runs, offset, design):
@@ -107,7 +96,7 @@ def main():
             values = suppression(offset, run, design)
             rows.append((f"{offset:+.3f}", run) + tuple(common.fmt(v, 1) for v in values))
     single = common.table(["ε (subcarrier)", "run (REs)", "all run bins (dB)", f"nearest {NEAREST} bins (dB)",
-                           "tables (dB)", "tables, bins with phase (dB)"], rows)
+                           "tables (dB)"], rows)
 
     pairs = []
     for users, runs in ((12, (12, 12)), (36, (96, 108)), (48, (96, 96)), (144, (96, 144))):
@@ -124,16 +113,16 @@ def main():
 
     text = f"""
 The leakage model is the flat-channel one of the table design: white
-neighbour data of unit power on every RE of the run, leakage weight
-sin(πε) / (2048 sin(π(d + ε)/2048)), and noise {NOISE} (20 dB) on every tap
-bin. Suppression is the leakage energy over the 96-RE span of one upper edge
+neighbour data of unit power on every RE of the run, the leakage weight of
+the receive window's kernel without its linear phase, and noise {NOISE}
+(20 dB) on every tap bin. Suppression is the leakage energy over the 96-RE span of one upper edge
 before and after the filter, in expectation. The columns compare the
 least-squares filter over every bin of the run, the least-squares filter on
-the nearest {NEAREST} bins, the committed tables (four moments, interpolated
-core, four span weights) in floating point, and the tables applied to bins
-that keep the Dirichlet kernel's linear phase e^(-jπd/2048), which the
-tables leave out. Runs of more than 192 REs are seen through their nearest
-192.
+the nearest {NEAREST} bins, and the committed tables (four moments,
+interpolated core, four span weights) in floating point. The turn of the taps
+and of the leakage puts the linear phase back exactly in floating point, so
+it needs no column of its own. Runs of more than 192 REs are seen through
+their nearest 192.
 
 {single}
 

@@ -22,18 +22,7 @@ SUBFRAMES = 10
 BAR_DB = 0.5
 
 
-def with_cleanup(generated, untracked_offset_hz):
-    """Cleanup callable for the pipeline, with the host schedule's entries of each symbol."""
-    table = pipeline.host_table(generated)
-
-    def apply(tag, allocation, bins_real, bins_imag):
-        entries = np.zeros((pipeline.PATHS, 3), dtype=np.int64)
-        entries[:table.shape[1]] = table[min(tag["subframe_index"], table.shape[0] - 1), :, tag["symbol"]]
-        return cleanup.clean(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz)
-    return apply
-
-
-def identity(tag, allocation, bins_real, bins_imag):
+def identity(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz):
     return bins_real, bins_imag
 
 
@@ -58,8 +47,9 @@ def full_cell(name, offset, rate):
                           untracked_offset_hz=register)
 
 
-def tracked_snrs(generated, apply):
-    grid = pipeline.run(generated, cleanup=apply).grid()
+def tracked_snrs(generated, cleaned):
+    """SNR of every tracked user with the receive window and cleanup, or with neither."""
+    grid = pipeline.run(generated, cleanup=None if cleaned else identity, receive_window=cleaned).grid()
     return {s.user.name: snr.user_snr(grid, s) for s in generated.users if s.user.tracked}
 
 
@@ -79,10 +69,10 @@ def run_one(item):
     name, offset, rate = item
     case = build(name, offset, rate)
     quiet = common.variant(case, untracked_offset_hz=0)
-    reference = tracked_snrs(scenario.generate(quiet, doppler=False), identity)
+    reference = tracked_snrs(scenario.generate(quiet, doppler=False), True)
     generated = scenario.generate(case)
-    without = tracked_snrs(generated, identity)
-    cleaned = tracked_snrs(generated, with_cleanup(generated, case.untracked_offset_hz))
+    without = tracked_snrs(generated, False)
+    cleaned = tracked_snrs(generated, True)
     return name, offset, rate, case.untracked_offset_hz, reference, without, cleaned
 
 
@@ -95,12 +85,13 @@ def worst(reference, values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--no-record", action="store_true")
+    parser.add_argument("--workers", type=int)
     args = parser.parse_args()
 
     items = [(name, None, None) for name in SINGLE_CASES + tuple(SILENCED)]
     items += [(name, f, r) for name, f, r in itertools.product(("perf_lone",) + FULL_CELLS, OFFSETS_HZ,
                                                                RATES_HZ_PER_S)]
-    results = common.parallel_map(run_one, items)
+    results = common.parallel_map(run_one, items, args.workers)
 
     single, grid_rows = [], []
     summary = {}
@@ -137,10 +128,11 @@ def main():
         return
 
     text = f"""
-Each row runs a scene with Doppler through the fixed-point chain twice, with
-the cleanup as the identity and with the cleanup model, and compares every
-tracked user's SNR with the same scene without Doppler (same data, channel
-and noise draws, UNTRACKED_OFFSET 0, where the cleanup does nothing). The
+Each row runs a scene with Doppler through the fixed-point chain twice, once
+with neither the receive window nor the cleanup and once with both, and
+compares every tracked user's SNR with the same scene without Doppler (same
+data, channel and noise draws, UNTRACKED_OFFSET 0, window and cleanup on,
+where the cleanup does nothing and the window passes the users unchanged). The
 NCO entries are the host schedule's entries for the true offsets and rates,
 an ideal loop, so the cleanup is judged alone. The SNR is the
 specification's measure over all {SUBFRAMES} subframes at 20 dB per RE, and
@@ -154,13 +146,13 @@ Single cases:
 
 {single_table}
 
-The two rows marked silenced repeat a miss with the untracked allocations
-that are not adjacent to its worst user turned down by 200 dB, with
-everything else unchanged. What they gain is the part of the loss that comes
-from allocations beyond the adjacent run, which the cleanup does not
-address. The rest of the loss of a narrow user between two runs at 4 kHz
-comes from each edge's taps carrying the other neighbour's leakage (run
-record *Cleanup design*).
+The two rows marked silenced repeat the two scenes that missed with the
+plain window, with the untracked allocations that are not adjacent to the
+worst user turned down by 200 dB and everything else unchanged. With the
+plain window they gained 0.18 and 0.32 dB from it. With the receive window
+the allocations beyond the adjacent run hardly reach the user or the taps,
+so silencing them gains little (run record *Parts of the SNR loss left by
+the cleanup*).
 
 Full cells and the lone user, worst row of each over the 15 offset and rate
 pairs:

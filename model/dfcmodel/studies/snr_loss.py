@@ -55,7 +55,7 @@ def run_one(item):
     case = scene(name, offset, rate, doppler)
     generated = scenario.generate(case, doppler=doppler)
     engine = loop.LoopEngine(case)
-    result = pipeline.run(generated, loop=engine, cleanup=None if cleaned else bypass)
+    result = pipeline.run(generated, loop=engine, cleanup=None if cleaned else bypass, receive_window=cleaned)
     snrs = common.user_snrs(result, generated, WINDOW)
     locked = {}
     for user in case.users:
@@ -80,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--scenarios", default=",".join(SCENARIOS))
     parser.add_argument("--no-record", action="store_true")
+    parser.add_argument("--workers", type=int)
     args = parser.parse_args()
     names = args.scenarios.split(",")
 
@@ -87,7 +88,7 @@ def main():
     items = [(name, 0, 0, False, cleaned) for name in names for cleaned in (True, False)]
     items += [(name, f, r, True, cleaned) for name, f, r in itertools.product(names, OFFSETS_HZ, RATES_HZ_PER_S)
               for cleaned in (True, False)]
-    results = {key: (register, snrs, locked) for key, register, snrs, locked in common.parallel_map(run_one, items)}
+    results = {key: (register, snrs, locked) for key, register, snrs, locked in common.parallel_map(run_one, items, args.workers)}
 
     # rows, judged on the run with the cleanup
     rows = []
@@ -149,9 +150,9 @@ without Doppler writes 0, because every user of that scene is at 0 Hz.
 ``perf_lone`` has no untracked users and also writes 0, so its edges are
 cleaned against empty PRBs.
 
-Every scene was also run with the cleanup bypassed, with and without
-Doppler, through a study hook of the pipeline. That column repeats the
-figures of this record from before the cleanup was in the chain.
+Every scene was also run with the receive window and the cleanup bypassed,
+with and without Doppler, through study hooks of the pipeline. That column
+repeats the figures of this record from before the cleanup was in the chain.
 
 {summary}
 
@@ -159,26 +160,20 @@ Rows that miss the 0.5 dB bar:
 
 {listing}
 
-Every miss is the 3-PRB user ``narrow`` at ±2 kHz, 4 kHz away from the
-untracked runs on both of its sides (8 PRBs below, 9 PRBs above). The loop
-adds little. Every user was locked on the right branch in every row, and
-the cleanup alone, with the host schedule at the true offsets, leaves 0.56
-to 0.78 dB on the same rows (run record *SNR loss with and without the
-cleanup*). Two limits of the cleanup account for it. Each edge is estimated
-from its own run, so the taps of one edge also carry the other neighbour's
-leakage through the narrow user, and allocations beyond the adjacent run are
-not cleaned at all. With the untracked allocations that do not touch the
-narrow user silenced, its loss at +2 kHz drops from 0.76 to 0.44 dB in that
-record. Both limits are described in *Inter-carrier cleanup*, section
-*Limits*. A joint filter over both runs would need a core per user width and
-per pair of offsets, which the cleanup's table cannot hold, so these rows
-stay missed.
+The cleanup here is the one of *Inter-carrier cleanup*: the receive window
+that folds the last 64 prefix samples onto the end of the body on every
+tracked path, and the per-edge estimate with its taps and leakage turned by
+the window's linear phase. The window makes the leakage of a shifted
+neighbour fall off as 1/d³, so the taps of an edge no longer carry the other
+neighbour's leakage through a narrow user or that of runs further off, which
+were the causes of the misses of the plain window (run record *Parts of the
+SNR loss left by the cleanup*). The loop's part of the loss stays within a
+few hundredths of a dB, as the same scenes on the host schedule show (run
+record *SNR loss with and without the cleanup*).
 
-With the cleanup, the cell with neighbours at 0 Hz meets the bar in every
-row. The lone user, whose edges are cleaned against empty PRBs, stays within
-a few hundredths of a dB of its figure with the cleanup bypassed. The figures
-come from the model alone, with one seed per scenario and the register held
-for the whole run.
+With the cleanup bypassed the figures are those of the chain with neither
+the window nor the cleanup. The figures come from the model alone, with one
+seed per scenario and the register held for the whole run.
 
 Every row:
 

@@ -9,7 +9,7 @@ export OPENBLAS_NUM_THREADS := 1
 
 RTL       := $(addprefix $(ROOT)/rtl/,cleanup_pkg.sv cleanup_edges.sv cleanup_moments.sv cleanup_window.sv \
                  cleanup_unit.sv)
-TABLES    := $(addprefix $(ROOT)/rtl/gen/,cleanup_taps.hex cleanup_span.hex cleanup_core.hex)
+TABLES    := $(addprefix $(ROOT)/rtl/gen/,cleanup_taps.hex cleanup_span.hex cleanup_core.hex nco_sine.hex)
 SIM       := $(BUILD)/obj/Vcleanup_tb
 VECTORS   := $(BUILD)/vectors_seed$(SEED)
 GENERATOR := make_vectors.py $(ROOT)/model/dfcmodel/fixed/cleanup.py $(ROOT)/model/dfcmodel/fixed/fft.py $(TABLES)

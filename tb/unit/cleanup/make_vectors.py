@@ -19,17 +19,20 @@ RE_LEVEL = 334.0
 MUTATIONS = ("flip_word", "untracked_offset")
 
 
-def case(name, users, untracked_hz, ok=0b111, raw_frequency=None, full_scale=False):
+def case(name, users, untracked_hz, ok=0b111, raw_frequency=None, full_scale=False, aligned=False):
     """users maps path to (first PRB, PRB count, Hz, tracked)."""
     return dict(name=name, users=users, untracked_hz=untracked_hz, ok=ok,
-                raw_frequency=raw_frequency or {}, full_scale=full_scale)
+                raw_frequency=raw_frequency or {}, full_scale=full_scale, aligned=aligned)
 
 
 # The fifth symbol fills unit 0 with two 20-PRB users with neighbours on both
 # sides, which is the longest span pass. In wide_taps every edge of unit 0 has
 # 192 tap bins in all four streams, to load the tap queue. The last symbol has
 # the allocation of the smoke case, where the DC bin (k = 600) is a tap of the
-# upper edge of path 1.
+# upper edge of path 1. In leak_saturation the one-PRB user of path 0 has
+# neighbours at the clamped offset on both sides, and its tap bins are set to
+# push its leakage as far as they can. H saturates in path 1 and the turned-back
+# leakage in path 0, but the leakage sum itself stays below 131,071.
 CASES = [
     case("opposite_4prb", {0: (48, 4, 2000, True), 2: (10, 8, 1000, True), 4: (80, 6, -1500, True)}, -2000),
     case("adjacent", {0: (40, 6, 2000, True), 1: (46, 6, -2000, True), 2: (52, 8, 500, True),
@@ -49,6 +52,9 @@ CASES = [
     case("full_scale", {0: (5, 30, 2000, True), 1: (40, 2, -2000, True), 2: (60, 9, 1900, True),
                         3: (70, 1, -1900, True), 4: (90, 5, 2000, False)}, -2000, full_scale=True),
     case("dc_tap", {0: (10, 10, 1000, True), 1: (40, 4, -2000, True)}, 0),
+    case("leak_saturation", {0: (65, 1, 0, True), 1: (66, 1, 0, True), 2: (50, 15, 0, True),
+                             3: (10, 1, 2000, True)}, -2000, full_scale=True, aligned=True,
+         raw_frequency={1: -1300 << 25, 2: 1300 << 25}),
 ]
 
 
@@ -109,6 +115,45 @@ def fft_bins(spec, rng):
     return real, imag
 
 
+def aligned_taps(spec, real, imag):
+    """Bins of path 0 whose turned taps drive the leakage at its user's lowest RE upwards.
+
+    Both parts of a tap bin are +-131,071 after the turn, with the same sign.
+    We start from the signs of the least-squares taps for the best signs of
+    the four moments and flip single taps while that raises the edge's term
+    at the RE.
+    """
+    plan = cleanup.edges(allocation(spec["users"]), cleanup.offsets(entries(spec), spec["untracked_hz"]))
+    near, far, span, _ = cleanup.tables()
+    signs = 131071 * np.array([[1 - 2 * (pattern >> q & 1) for q in range(4)] for pattern in range(16)])
+    for edge in (e for e in plan if e.path == 0):
+        depth = 0 if edge.side == cleanup.LOWER else min(edge.span, cleanup.SPAN) - 1
+        core = cleanup.core(edge)
+        k = cleanup.tap_subcarriers(edge)
+        weights = np.column_stack([near[:len(k)], far[len(k) - 1::-1]])
+
+        def term(taps):
+            moments = sat(cleanup.round_shift(np.sum((weights * taps[:, None]) >> cleanup.PRODUCT_SHIFT, axis=0),
+                                              cleanup.MOMENT_SHIFT), 18)
+            return sat(cleanup.round_shift(core @ moments, cleanup.SUM_SHIFT), 18) @ span[depth]
+
+        best = signs[np.argmax(sat(cleanup.round_shift(signs @ core.T, cleanup.SUM_SHIFT), 18) @ span[depth])]
+        direction = weights @ np.linalg.solve(weights.T.astype(float) @ weights, best)
+        target = np.where(direction >= 0, 131071, -131071)
+        value, improved = term(target), True
+        while improved:
+            improved = False
+            for m in range(len(k)):
+                target[m] = -target[m]
+                if term(target) > value:
+                    value, improved = term(target), True
+                else:
+                    target[m] = -target[m]
+        for antenna in range(2):
+            real[0, antenna, k], imag[0, antenna, k] = cleanup.rotate(target, target, k, False)
+    return real, imag
+
+
 def words(real, imag):
     """36-bit words in testbench order: unit, stream (path of the unit, antenna), subcarrier."""
     result = []
@@ -135,6 +180,8 @@ def main(argv=None):
         if spec["full_scale"]:
             real = rng.integers(-(1 << 17), 1 << 17, (6, 2, USED))
             imag = rng.integers(-(1 << 17), 1 << 17, (6, 2, USED))
+            if spec["aligned"]:
+                real, imag = aligned_taps(spec, real, imag)
         else:
             real, imag = fft_bins(spec, rng)
         table = allocation(spec["users"])

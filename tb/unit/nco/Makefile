@@ -10,7 +10,9 @@ RTL        := $(ROOT)/rtl/nco_unit.sv $(ROOT)/rtl/nco_derotator.sv
 SIM        := $(BUILD)/obj/Vnco_tb
 VECTORS    := $(BUILD)/vectors_seed$(SEED)
 SINE_TABLE := $(ROOT)/rtl/gen/nco_sine.hex
-GENERATOR  := make_vectors.py $(ROOT)/model/dfcmodel/fixed/nco.py $(ROOT)/model/dfcmodel/fixed/tables.py
+RAMP_TABLE := $(ROOT)/rtl/gen/window_ramp.hex
+GENERATOR  := make_vectors.py $(ROOT)/model/dfcmodel/fixed/nco.py $(ROOT)/model/dfcmodel/fixed/tables.py \
+              $(ROOT)/model/dfcmodel/fixed/window.py
 
 .PHONY: test icarus selftest lint ooc clean
 
@@ -20,21 +22,21 @@ test: $(SIM) $(VECTORS)/stimulus.txt
 $(VECTORS)/stimulus.txt: $(GENERATOR)
 	$(PYTHON) make_vectors.py --seed $(SEED) --out $(VECTORS)
 
-$(SIM): nco_tb.sv $(RTL) $(SINE_TABLE)
+$(SIM): nco_tb.sv $(RTL) $(SINE_TABLE) $(RAMP_TABLE)
 	mkdir -p $(BUILD)/obj
 	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL \
-	    --top-module nco_tb -GSINE_TABLE='"$(SINE_TABLE)"' \
+	    --top-module nco_tb -GSINE_TABLE='"$(SINE_TABLE)"' -GRAMP_TABLE='"$(RAMP_TABLE)"' \
 	    --Mdir $(BUILD)/obj -j 2 nco_tb.sv $(RTL)
 
 # the same vectors in a four-state simulator
-icarus: $(VECTORS)/stimulus.txt $(SINE_TABLE)
+icarus: $(VECTORS)/stimulus.txt $(SINE_TABLE) $(RAMP_TABLE)
 	mkdir -p $(BUILD)/icarus
-	iverilog -g2012 -s nco_tb -Pnco_tb.SINE_TABLE='"$(SINE_TABLE)"' \
+	iverilog -g2012 -s nco_tb -Pnco_tb.SINE_TABLE='"$(SINE_TABLE)"' -Pnco_tb.RAMP_TABLE='"$(RAMP_TABLE)"' \
 	    -o $(BUILD)/icarus/nco_tb nco_tb.sv $(RTL)
 	vvp -n $(BUILD)/icarus/nco_tb +vectors=$(VECTORS)
 
 # every planted error in the vectors must make the testbench fail
-MUTATIONS := flip_output same_clock_write_used write_reloads_symbol
+MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without_prefix
 
 selftest: $(SIM)
 	@for mutation in $(MUTATIONS); do \
@@ -47,14 +49,14 @@ selftest: $(SIM)
 	done
 
 lint:
-	verilator --lint-only -Wall --top-module nco_unit -GSINE_TABLE='"$(SINE_TABLE)"' $(RTL)
+	verilator --lint-only -Wall --top-module nco_unit -GSINE_TABLE='"$(SINE_TABLE)"' -GRAMP_TABLE='"$(RAMP_TABLE)"' $(RTL)
 
 # out-of-context place and route of one unit at 163 MHz
 UNIT ?= 0
 OOC_SEED ?= 1
 OOC := $(BUILD)/ooc_unit$(UNIT)
 
-ooc: $(SINE_TABLE)
+ooc: $(SINE_TABLE) $(RAMP_TABLE)
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
 	    -p 'read_slang --top nco_unit -G UNIT=$(UNIT) $(RTL)' \

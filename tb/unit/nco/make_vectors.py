@@ -8,13 +8,14 @@ import sys
 
 import numpy as np
 
-from dfcmodel.fixed import nco
+from dfcmodel.fixed import nco, window
 
 UNITS = 3
 PATHS = 6
 SYMBOLS = 14
 UNCORRECTED_PATH = 5
-MUTATIONS = ("flip_output", "same_clock_write_used", "write_reloads_symbol")
+PREFIX_FIRST = nco.BODY - window.LENGTH
+MUTATIONS = ("flip_output", "same_clock_write_used", "write_reloads_symbol", "fold_without_prefix")
 
 
 def pack_entry(start_phase, frequency, rate):
@@ -85,14 +86,34 @@ class Scenario:
         while self.pending_writes:
             self.clock()
 
-    def body(self, symbol, subframe, slot, stale, first=0, last=2047, gap=None,
-             hooks=None, tag_noise=True):
-        """Samples first..last of one body; hooks maps an index to a callable run before it."""
+    def prefix(self, symbol, first=0, last=63, gap=None, hooks=None):
+        """Prefix samples -64 + first to -64 + last, sent as n = 1984 + i with the prefix bit."""
         hooks = hooks or {}
+        for i in range(first, last + 1):
+            if i in hooks:
+                hooks[i]()
+            fields = {"prefix": 1, "index": PREFIX_FIRST + i, "symbol": symbol, "subframe": self.rng.randint(0, 9),
+                      "slot": self.rng.randint(0, 3), "stale": self.rng.randint(0, 1), "data": self.random_sample()}
+            # only the start carries the symbol that the NCO reads
+            if i != 0:
+                fields["symbol"] = self.rng.randint(0, 13)
+            self.clock(sample=fields)
+            spacing = self.random_gap() if gap is None else gap
+            self.idle(spacing - 1)
+
+    def body(self, symbol, subframe, slot, stale, first=0, last=2047, gap=None,
+             hooks=None, tag_noise=True, prefix=None):
+        """Samples first..last of one body, after the whole prefix when first is 0;
+        hooks maps an index to a callable run before it."""
+        hooks = hooks or {}
+        if prefix is None:
+            prefix = first == 0
+        if prefix:
+            self.prefix(symbol, gap=gap)
         for index in range(first, last + 1):
             if index in hooks:
                 hooks[index]()
-            fields = {"index": index, "symbol": symbol, "subframe": subframe, "slot": slot,
+            fields = {"prefix": 0, "index": index, "symbol": symbol, "subframe": subframe, "slot": slot,
                       "stale": stale, "data": self.random_sample()}
             # The tag is taken at body sample 0 only, so the other samples carry noise.
             if tag_noise and index != 0:
@@ -106,10 +127,11 @@ class Scenario:
 def build_scenario(seed):
     rng = random.Random(seed)
     scenario = Scenario(rng)
+    cp_gap = 576 - 4 * window.LENGTH - 4
 
     # reset, with a write and a sample that must be refused
     for cycle in range(6):
-        sample = {"index": 0, "symbol": 2, "subframe": 0, "slot": 0, "stale": 0,
+        sample = {"prefix": 0, "index": 0, "symbol": 2, "subframe": 0, "slot": 0, "stale": 0,
                   "data": scenario.random_sample()} if cycle == 2 else None
         write = (0, 2, scenario.random_entry()) if cycle == 3 else None
         scenario.clock(rst=1, sample=sample, write=write)
@@ -121,57 +143,93 @@ def build_scenario(seed):
     scenario.write(6, 3)
     scenario.write(7, 4)
 
-    # samples before the first body sample 0 use the zero state
+    # samples before the first take-up use the zero state
+    scenario.prefix(11, first=40)
     scenario.body(12, 9, 1, 0, first=2000, last=2047)
     scenario.flush_writes()
     scenario.idle(20)
 
-    # full bodies at the minimum spacing and with random gaps
+    # full symbols at the minimum spacing and with random gaps
     scenario.body(13, 9, 1, 0, gap=4)
-    scenario.idle(576 - 4)
+    scenario.idle(cp_gap)
     scenario.body(0, 0, 2, 1)
-    scenario.idle(640 - 4)
+    scenario.idle(cp_gap + 64)
 
-    # schedule writes during a body, including the entry in progress
+    # schedule writes during the prefix and the body, including the entry in
+    # progress, which keeps the entry taken up at the prefix start
     def overwrite_current():
         for path in range(PATHS):
             scenario.write(path, 1)
             scenario.write(path, 5)
-    scenario.body(1, 0, 2, 1, hooks={300: overwrite_current})
+    scenario.prefix(1, hooks={10: overwrite_current})
+    scenario.body(1, 0, 2, 1, hooks={300: overwrite_current}, prefix=False)
 
-    # a body cut short, and the next body sample 0 at the minimum spacing
+    # a body cut short, and the next prefix start at the minimum spacing
     scenario.body(2, 0, 2, 1, last=1234, gap=4)
     scenario.body(3, 0, 3, 0, hooks={5: lambda: [scenario.write(p, 3) for p in range(PATHS)]})
-    scenario.idle(576 - 4)
+    scenario.idle(cp_gap)
 
-    # a write on the clock of body sample 0 counts for the next use only
+    # a write on the clock of the take-up counts for the next use only
     same_clock = {path: scenario.random_entry() for path in range(PATHS)}
     one_before = {path: scenario.random_entry() for path in range(PATHS)}
     scenario.idle(100)
     for path in range(PATHS):
         scenario.clock(write=(path, 4, one_before[path]))
-    scenario.clock(sample={"index": 0, "symbol": 4, "subframe": 0, "slot": 3, "stale": 0,
+    scenario.clock(sample={"prefix": 1, "index": PREFIX_FIRST, "symbol": 4, "subframe": 0, "slot": 3, "stale": 0,
                            "data": scenario.random_sample()}, write=(0, 4, same_clock[0]))
     scenario.idle(3)
-    scenario.body(4, 0, 3, 0, first=1, last=600)
+    scenario.prefix(4, first=1)
+    scenario.body(4, 0, 3, 0, last=600, prefix=False)
     for path in range(2):
         scenario.clock(write=(1 + 2 * path, 6, one_before[1 + 2 * path]))
-    scenario.clock(sample={"index": 0, "symbol": 6, "subframe": 0, "slot": 3, "stale": 0,
+    scenario.clock(sample={"prefix": 1, "index": PREFIX_FIRST, "symbol": 6, "subframe": 0, "slot": 3, "stale": 0,
                            "data": scenario.random_sample()}, write=(1, 6, same_clock[1]))
     scenario.idle(3)
     for path in (2, 4):
         scenario.write(path, 6, same_clock[path])
-    scenario.body(6, 0, 3, 0, first=1)
-    scenario.idle(576 - 4)
+    scenario.prefix(6, first=1)
+    scenario.body(6, 0, 3, 0, prefix=False)
+    scenario.idle(cp_gap)
 
-    # symbol 4 again, now with the entry written on the clock of its first load
+    # symbol 4 again, now with the entry written on the clock of its first take-up
     scenario.body(4, 1, 0, 0, last=900)
-    scenario.idle(576 - 4)
+    scenario.idle(cp_gap)
+
+    # a body without a prefix takes its entry at body sample 0 and is not
+    # folded, and so is a write on that clock
+    scenario.clock(sample={"prefix": 0, "index": 0, "symbol": 9, "subframe": 1, "slot": 1, "stale": 0,
+                           "data": scenario.random_sample()}, write=(2, 9, same_clock[2]))
+    scenario.idle(3)
+    scenario.body(9, 1, 1, 0, first=1)
+    scenario.idle(cp_gap)
+
+    # an incomplete prefix, a write to its entry, then its body: unfolded, with the new entry
+    scenario.prefix(10, last=39)
+    for path in range(PATHS):
+        scenario.write(path, 10)
+    scenario.flush_writes()
+    scenario.body(10, 1, 1, 0, prefix=False)
+    scenario.idle(cp_gap)
+
+    # a prefix cut by a radio loss, then a whole symbol after relock
+    scenario.prefix(11, last=29)
+    scenario.idle(3000)
+    scenario.body(0, 2, 2, 0)
+    scenario.idle(cp_gap)
+
+    # a prefix that misses one sample, and a prefix of another symbol
+    scenario.prefix(1, last=30)
+    scenario.prefix(1, first=32)
+    scenario.body(1, 2, 2, 0, prefix=False)
+    scenario.idle(cp_gap)
+    scenario.prefix(3)
+    scenario.body(2, 2, 2, 0, prefix=False)
+    scenario.idle(cp_gap)
 
     # a reset in mid-traffic, a sample in the first clock after it, then the rest of the body
     scenario.body(5, 1, 0, 0, last=999)
     scenario.clock(rst=1, write=(0, 7, scenario.random_entry()))
-    scenario.clock(sample={"index": 1000, "symbol": 5, "subframe": 1, "slot": 0, "stale": 0,
+    scenario.clock(sample={"prefix": 0, "index": 1000, "symbol": 5, "subframe": 1, "slot": 0, "stale": 0,
                            "data": scenario.random_sample()})
     scenario.idle(3)
     scenario.body(5, 1, 0, 0, first=1001, last=1400)
@@ -181,35 +239,63 @@ def build_scenario(seed):
     scenario.clock(write=(2, 7, scenario.random_entry()))
     scenario.idle(3)
     scenario.body(5, 1, 0, 0, first=1401, last=2047)
-    scenario.idle(576 - 4)
+    scenario.idle(cp_gap)
 
-    # a few more bodies with writes between them
-    for symbol, subframe in ((7, 1), (8, 1), (13, 1)):
+    # a reset in the middle of a prefix: the body is not folded with the stale store
+    scenario.prefix(7, last=19)
+    scenario.clock(rst=1)
+    scenario.clock(rst=1)
+    scenario.prefix(7, first=20)
+    scenario.body(7, 2, 1, 1, prefix=False)
+    scenario.idle(cp_gap)
+
+    # a few more symbols with writes between them
+    for symbol, subframe in ((8, 2), (9, 2), (13, 2)):
         for path in range(PATHS):
             scenario.write(path, (symbol + 1) % SYMBOLS)
         scenario.write(rng.randint(0, 5), 14)
         scenario.write(rng.randint(0, 5), 15)
         scenario.body(symbol, subframe, rng.randint(0, 3), rng.randint(0, 1))
         scenario.flush_writes()
-        scenario.idle(576 - 4)
+        scenario.idle(cp_gap)
 
     scenario.flush_writes()
     scenario.idle(40)
     return scenario.clocks
 
 
+def fold_one(y, p, i):
+    """One body tail sample 1984 + i folded with prefix sample -64 + i, by the model's fold."""
+    body = np.zeros(nco.BODY, dtype=np.int64)
+    prefix = np.zeros(window.LENGTH, dtype=np.int64)
+    body[PREFIX_FIRST + i] = y
+    prefix[i] = p
+    return int(window.fold(body, prefix)[PREFIX_FIRST + i])
+
+
 def reference(clocks, mutation=None):
-    """Expected stream bus output of every unit, from the model's NCO."""
+    """Expected stream bus output of every unit, from the model's NCO and receive window."""
     table = {}
     written = set()
-    zero = nco.phase_indices(0, 0, 0)
-    state = [{"phase": zero, "position": None} for _ in range(PATHS)]
+    state = [None] * PATHS
+    run = {"on": False, "next": 0, "symbol": None, "words": {}}
+    window_on = False
+    store = {(path, antenna): [None] * window.LENGTH for path in range(PATHS) for antenna in range(2)}
+    folded = 0
     tag = 0
     expected = [[] for _ in range(UNITS)]
 
+    def entry_word(path, symbol):
+        key = (path, symbol)
+        if key not in written:
+            raise SystemExit(f"scenario reads entry {key} before writing it")
+        return table[key]
+
     for cycle, line in enumerate(clocks):
         if line["rst"]:
-            state = [{"phase": zero, "position": None} for _ in range(PATHS)]
+            state = [None] * PATHS
+            run = {"on": False, "next": 0, "symbol": None, "words": {}}
+            window_on = False
             tag = 0
             continue
         write = line["write"]
@@ -219,37 +305,76 @@ def reference(clocks, mutation=None):
             written.add(write[:2])
 
         if sample:
-            index = sample["index"]
-            if index == 0:
+            index, prefix = sample["index"], sample["prefix"]
+            n = index - nco.BODY if prefix else index
+            if prefix and index == PREFIX_FIRST:
+                run = {"on": True, "next": 1, "symbol": sample["symbol"], "words": {}}
+                for path in range(UNCORRECTED_PATH):
+                    word = entry_word(path, sample["symbol"])
+                    run["words"][path] = word
+                    entry = np.array(unpack_entry(word), dtype=np.int64)
+                    state[path] = {"phase": np.concatenate([window.prefix_indices(entry),
+                                                            nco.phase_indices(*unpack_entry(word))]),
+                                   "first": -window.LENGTH, "position": 0}
+            elif prefix:
+                if run["on"] and run["next"] != window.LENGTH and index % window.LENGTH == run["next"]:
+                    run["next"] += 1
+                else:
+                    run["on"] = False
+            elif index == 0:
                 tag = (sample["stale"] << 10) | (sample["slot"] << 8) | (sample["subframe"] << 4) \
                     | sample["symbol"]
-                for path in range(PATHS):
-                    key = (path, sample["symbol"])
-                    if path == UNCORRECTED_PATH:
-                        word = 0
-                    elif key in written:
-                        word = table[key]
-                    else:
-                        raise SystemExit(f"scenario reads entry {key} before writing it")
-                    state[path] = {"phase": nco.phase_indices(*unpack_entry(word)), "position": 0}
+                window_on = run["on"] and run["next"] == window.LENGTH and run["symbol"] == sample["symbol"]
+                whole = window_on
+                if mutation == "fold_without_prefix":
+                    window_on = all(None not in values for key, values in store.items() if key[0] != UNCORRECTED_PATH)
+                for path in range(UNCORRECTED_PATH):
+                    word = run["words"][path] if whole else entry_word(path, sample["symbol"])
+                    state[path] = {"phase": nco.phase_indices(*unpack_entry(word)), "first": 0, "position": 0}
+            if not prefix:
+                run["on"] = False
+
             phases = []
             for path in range(PATHS):
-                if state[path]["position"] is None:
-                    phases.append(int(zero[index]))
+                current = state[path]
+                if current is None:
+                    phases.append(n & 4095)
+                    continue
+                position = current["position"]
+                if current["first"] + position != n:
+                    if not prefix:
+                        raise SystemExit(f"cycle {cycle}: n {n} after {position} steps")
+                    phases.append(None)
                 else:
-                    position = state[path]["position"]
-                    if position != index:
-                        raise SystemExit(f"cycle {cycle}: index {index} after {position} steps")
-                    phases.append(int(state[path]["phase"][position]))
-                    state[path]["position"] += 1
+                    phases.append(int(current["phase"][position]))
+                current["position"] += 1
+
             parts = [(sample["data"] >> shift) & 0xFFFF for shift in (48, 32, 16, 0)]
             parts = [part - 0x10000 if part & 0x8000 else part for part in parts]
             for unit in range(UNITS):
                 for stream in range(4):
                     path = 2 * unit + stream // 2
-                    x_real, x_imag = parts[2 * (stream % 2)], parts[2 * (stream % 2) + 1]
+                    antenna = stream % 2
+                    x_real, x_imag = parts[2 * antenna], parts[2 * antenna + 1]
+                    if prefix:
+                        if path != UNCORRECTED_PATH and unit == path // 2:
+                            value = None
+                            if phases[path] is not None:
+                                y_real, y_imag = nco.derotate([x_real], [x_imag], [phases[path]])
+                                value = (int(y_real[0]), int(y_imag[0]))
+                            store[(path, antenna)][index - PREFIX_FIRST] = value
+                        continue
                     y_real, y_imag = nco.derotate([x_real], [x_imag], [phases[path]])
-                    expected[unit].append((cycle, stream, index, tag, int(y_real[0]), int(y_imag[0])))
+                    y_real, y_imag = int(y_real[0]), int(y_imag[0])
+                    if window_on and path != UNCORRECTED_PATH and index >= PREFIX_FIRST:
+                        i = index - PREFIX_FIRST
+                        stored = store[(path, antenna)][i]
+                        if stored is None:
+                            raise SystemExit(f"cycle {cycle}: fold with a prefix sample of unknown phase")
+                        y_real = fold_one(y_real, stored[0], i)
+                        y_imag = fold_one(y_imag, stored[1], i)
+                        folded += 1
+                    expected[unit].append((cycle, stream, index, tag, y_real, y_imag))
 
         if write and mutation != "same_clock_write_used" and write[0] < UNCORRECTED_PATH:
             table[write[:2]] = write[2]
@@ -257,20 +382,23 @@ def reference(clocks, mutation=None):
             if mutation == "write_reloads_symbol" and sample is None:
                 for path in range(PATHS):
                     current = state[path]
-                    if path == write[0] and current["position"] is not None and write[1] == tag & 15:
+                    if path == write[0] and current is not None and current["first"] == 0 \
+                            and write[1] == tag & 15:
                         fresh = nco.phase_indices(*unpack_entry(write[2]))
                         current["phase"] = np.concatenate([current["phase"][:current["position"]],
                                                            fresh[current["position"]:]])
-    return expected
+    if not folded:
+        raise SystemExit("no body sample was folded")
+    return expected, folded
 
 
 def write_stimulus(path, clocks):
     with open(path, "w") as handle:
         for line in clocks:
-            sample = line["sample"] or {"index": 0, "symbol": 0, "subframe": 0, "slot": 0,
+            sample = line["sample"] or {"prefix": 0, "index": 0, "symbol": 0, "subframe": 0, "slot": 0,
                                         "stale": 0, "data": 0}
             write = line["write"]
-            handle.write(f"{line['rst']:x} {int(line['sample'] is not None):x} {sample['index']:x} "
+            handle.write(f"{line['rst']:x} {int(line['sample'] is not None):x} {sample['prefix']:x} {sample['index']:x} "
                          f"{sample['symbol']:x} {sample['subframe']:x} {sample['slot']:x} "
                          f"{sample['stale']:x} {sample['data']:016x} ")
             if write:
@@ -293,7 +421,7 @@ def main():
     args = parser.parse_args()
 
     clocks = build_scenario(args.seed)
-    expected = reference(clocks, None if args.mutation == "flip_output" else args.mutation)
+    expected, folded = reference(clocks, None if args.mutation == "flip_output" else args.mutation)
     if args.mutation == "flip_output":
         cycle, stream, index, tag, y_real, y_imag = expected[1][5000]
         expected[1][5000] = (cycle, stream, index, tag, y_real ^ 1, y_imag)
@@ -304,7 +432,7 @@ def main():
         write_expected(os.path.join(args.out, f"expect_unit{unit}.txt"), expected[unit])
     samples = sum(1 for line in clocks if line["sample"] and not line["rst"])
     print(f"{args.out}: {len(clocks)} clocks, {samples} samples, "
-          f"{sum(len(e) for e in expected)} expected outputs")
+          f"{sum(len(e) for e in expected)} expected outputs, {folded} of them folded")
     return 0
 
 

@@ -4,9 +4,10 @@
 module nco_tb;
 
     parameter SINE_TABLE = "build/nco/quarter_sine.hex";
+    parameter RAMP_TABLE = "rtl/gen/window_ramp.hex";
 
     // clocks from smp_valid to the stream 0 output of the same sample
-    localparam int LATENCY = 10;
+    localparam int LATENCY = 16;
     localparam int UNITS = 3;
     localparam int MAX_CLOCKS = 1 << 20;
     localparam int MAX_OUTPUTS = 1 << 19;
@@ -19,6 +20,7 @@ module nco_tb;
     logic        rst = 1'b1;
     logic        smp_valid = 1'b0;
     logic [63:0] smp_data = '0;
+    logic        smp_prefix = 1'b0;
     logic [10:0] smp_index = '0;
     logic [3:0]  smp_symbol = '0;
     logic [3:0]  smp_subframe = '0;
@@ -39,12 +41,14 @@ module nco_tb;
     for (genvar u = 0; u < UNITS; u++) begin : unit
         nco_unit #(
             .UNIT(u),
-            .SINE_TABLE(SINE_TABLE)
+            .SINE_TABLE(SINE_TABLE),
+            .RAMP_TABLE(RAMP_TABLE)
         ) dut (
             .local_clk(local_clk),
             .rst(rst),
             .smp_valid(smp_valid),
             .smp_data(smp_data),
+            .smp_prefix(smp_prefix),
             .smp_index(smp_index),
             .smp_symbol(smp_symbol),
             .smp_subframe(smp_subframe),
@@ -59,7 +63,8 @@ module nco_tb;
             .st_index(st_index[u]),
             .st_re(st_re[u]),
             .st_im(st_im[u]),
-            .st_tag(st_tag[u])
+            .st_tag(st_tag[u]),
+            .path_freq()
         );
     end
 
@@ -168,7 +173,7 @@ module nco_tb;
     endtask
 
     // follow which entries are in use, to find writes to the symbol in progress
-    task automatic track_schedule(input bit line_rst, input bit valid, input int index,
+    task automatic track_schedule(input bit line_rst, input bit valid, input bit prefix, input int index,
                                   input int symbol, input bit we, input int path,
                                   input int write_symbol, input int line);
         for (int u = 0; u < UNITS; u++) begin
@@ -177,7 +182,7 @@ module nco_tb;
                     in_progress[u][p] = 1'b0;
                     overwritten[u][p] = 1'b0;
                 end else begin
-                    if (valid && index == 0) begin
+                    if (valid && index == (prefix ? 1984 : 0)) begin
                         in_progress[u][p] = 1'b1;
                         progress_symbol[u][p] = symbol;
                         overwritten[u][p] = 1'b0;
@@ -193,7 +198,7 @@ module nco_tb;
 
     initial begin
         int fd, fields;
-        bit line_rst, valid, stale, we;
+        bit line_rst, valid, prefix, stale, we;
         bit [10:0] index;
         bit [3:0] symbol, subframe, path, write_symbol;
         bit [1:0] slot;
@@ -211,14 +216,15 @@ module nco_tb;
             for (int u = 0; u < UNITS; u++) check_unit(u);
 
             if ($feof(fd)) break;
-            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h\n", line_rst, valid, index,
+            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", line_rst, valid, prefix, index,
                              symbol, subframe, slot, stale, data, we, path, write_symbol, write_data);
             if (fields == -1) break;
-            if (fields != 12) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
+            if (fields != 13) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
             if (cycle >= MAX_CLOCKS) $fatal(1, "stimulus longer than %0d clocks", MAX_CLOCKS);
 
             rst = line_rst;
             smp_valid = valid;
+            smp_prefix = prefix;
             smp_index = index;
             smp_symbol = symbol;
             smp_subframe = subframe;
@@ -234,7 +240,7 @@ module nco_tb;
                 if (cycle - last_sample < 4) $fatal(1, "stimulus line %0d: samples closer than four clocks", cycle + 1);
                 last_sample = cycle;
             end
-            track_schedule(line_rst, valid, int'(index), int'(symbol), we, int'(path),
+            track_schedule(line_rst, valid, prefix, int'(index), int'(symbol), we, int'(path),
                            int'(write_symbol), cycle);
             cycle++;
         end

@@ -25,6 +25,7 @@ module radio_rx_tb;
     longint      sent_ps;
     logic [3:0]  subframe;
     logic [3:0]  symbol;
+    logic        prefix;
     logic [10:0] index;
     logic [63:0] data;
   } entry_t;
@@ -106,6 +107,7 @@ module radio_rx_tb;
   // Device under test
   logic        smp_valid;
   logic [63:0] smp_data;
+  logic        smp_prefix;
   logic [10:0] smp_index;
   logic [3:0]  smp_symbol;
   logic [3:0]  smp_subframe;
@@ -129,6 +131,7 @@ module radio_rx_tb;
       .radio_reset_request(radio_reset_request),
       .smp_valid          (smp_valid),
       .smp_data           (smp_data),
+      .smp_prefix         (smp_prefix),
       .smp_index          (smp_index),
       .smp_symbol         (smp_symbol),
       .smp_subframe       (smp_subframe),
@@ -212,13 +215,18 @@ module radio_rx_tb;
     word = source_sample[63 - 16 * source_clock -: 16];
 
     if (source_clock == 3) begin
+      // CP tail as n 1984 to 2047 with the prefix bit, then the body
+      cp_length = (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
       if (source_body)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
-                            4'(source_subframe), 4'(source_symbol), 11'(source_position),
+                            4'(source_subframe), 4'(source_symbol), 1'b0, 11'(source_position),
                             source_sample});
+      else if (source_position >= cp_length - 64)
+        expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
+                            4'(source_subframe), 4'(source_symbol), 1'b1,
+                            11'(source_position + 2048 - cp_length), source_sample});
 
       // Advance
-      cp_length = (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
       source_serial++;
       if (!source_body) begin
         source_position++;
@@ -319,11 +327,12 @@ module radio_rx_tb;
     missed  = 0;
     while (expected.size() > 0 && !found) begin
       entry = entry_t'(expected.pop_front());
-      if (entry.subframe == smp_subframe && entry.symbol == smp_symbol && entry.index == smp_index) begin
+      if (entry.subframe == smp_subframe && entry.symbol == smp_symbol && entry.prefix == smp_prefix &&
+          entry.index == smp_index) begin
         found = 1'b1;
       end else begin
         skipped++;
-        if (entry.index == 0 && real'(entry.sent_ps) / 1000.0 > ready_time &&
+        if (entry.prefix && entry.index == 11'd1984 && real'(entry.sent_ps) / 1000.0 > ready_time &&
             (!resume_subframe || entry.symbol == 0))
           missed++;
       end
@@ -342,11 +351,11 @@ module radio_rx_tb;
       if (!gap_allowed)
         fail($sformatf("%0d samples lost before subframe %0d symbol %0d n %0d",
                        skipped, smp_subframe, smp_symbol, smp_index));
-      if (smp_index != 0)
-        fail($sformatf("stream resumed at n %0d", smp_index));
+      if (!smp_prefix || smp_index != 11'd1984)
+        fail($sformatf("stream resumed at n %0d, prefix %0d", smp_index, smp_prefix));
       if (missed > 0)
         fail($sformatf("%0d chances to resume were missed", missed));
-      $display("gap %0d: %0d samples dropped after n %0d, resumed at subframe %0d symbol %0d n 0",
+      $display("gap %0d: %0d samples dropped after n %0d, resumed at subframe %0d symbol %0d n -64",
                gaps, skipped, last_index, smp_subframe, smp_symbol);
       gap_allowed = 1'b0;
       gaps++;
@@ -363,7 +372,7 @@ module radio_rx_tb;
 
     // Symbol events of consecutive symbols are a symbol period apart, give or
     // take the drift and one clock of synchronizer jitter.
-    if (smp_index == 11'd2047) begin
+    if (!smp_prefix && smp_index == 11'd2047) begin
       if (skipped == 0 && event_clock >= 0 && smp_symbol == (event_symbol + 1) % 14) begin
         event_spacing = local_clocks - event_clock;
         period_clocks = (smp_symbol == 0 || smp_symbol == 7) ? 8832 : 8768;
@@ -610,8 +619,8 @@ module radio_rx_tb;
     // Start-up and first lock, at the subframe 4 marker
     wait_radio_ok(1.0e6, "start-up");
     wait (samples_checked > 0);
-    if (!(smp_subframe == 4 && smp_symbol == 0 && smp_index == 0))
-      fail("first sample is not subframe 4 symbol 0 n 0");
+    if (!(smp_subframe == 4 && smp_symbol == 0 && smp_prefix && smp_index == 11'd1984))
+      fail("first sample is not subframe 4 symbol 0 n -64");
     $display("locked at %.1f us with skew %0d after %0d slips", $realtime / 1000.0, skew, slips);
 
     if (short_run) begin

@@ -201,3 +201,77 @@ The unit testbench passes bit for bit on the vectors of seeds 1 and 2, `selftest
 - The shared moment read port relies on the fixed timing of the window against the bin bus. If a window read ever met a tap bin, summing would win and the window would get a wrong moment. Only the simulation check watches for this.
 - The builder now writes a symbol's edge table into its bank during the body, where the old unit copied it at the DC bin. The two give the same table whenever the builds and the DC bins alternate, which is every case of the unit testbench. A reset or a lost symbol between a build and its DC bin was not simulated.
 - The LUT4 figure of unit 2 is 48 under the requirements' 2,500, and Yosys and ABC move it by a few tens from one small source change to the next.
+
+## Turned taps
+
+The model now turns every tap bin of a tracked path by the receive window's linear phase before its moments, with the NCO's quarter-wave sine table at j = 65 k mod 4096, and it turns the saturated leakage sum back with the same index before the subtraction. H is rounded at bit 13 instead of 16, and the core, span and tap images are new. We added this to the unit with the four multipliers and the block RAM that the specification's resource table allows for it, and left the structure of the area reduction as it was.
+
+The moments engine turns a queued bin on two new multipliers during the two clocks after its pop. The sine table (one DP16KD in the unit, read by the taps on one port and by the span pass on the other) is read first at the sine's magnitude and then at the cosine's, so no select sits behind it, and the quadrant's signs are applied in front of the multiplier operands. The moment issue now follows the turn issue six clocks later and reads the bin's control word again from the queue with its own pointer. In the window, each RE's saturated leakage sum is turned back on two more multipliers and then subtracted, and its write comes four clocks later than before. The bits above bit 15 of each turn sum are registered, and the rounding adds 1 to those 20 bits and halves them, which gives the model's rounding at bit 17.
+
+The read check of the area reduction stays. A second simulation check in `cleanup_moments` counts the tap bins of each bank between the match and their last moment write, and stops the run if the window reads a bank while that count is not zero. It was seen to stop a copy of the sources whose core step had been cut to two clocks and whose first check had been taken out:
+
+```
+%Error: cleanup_moments.sv:345: Assertion failed in cleanup_tb.unit[1].dut.moments: cleanup_moments: window reads bank 0 with 1 tap bins still to sum
+```
+
+The first place and route of the new sources failed on unit 0 with seed 1. Its path started at `capture_count`, went through the decode of the capture clock in the unit and then 2.23 ns of routing into the edge builder, which the added logic had pushed further away:
+
+```
+Info:    routing  2.23  3.47 Net edges.capture_LUT4_Z_D[2] (54,15) -> (33,4)
+Info: 1.58 ns logic, 5.41 ns routing
+ERROR: Max frequency for clock 'local_clk': 142.94 MHz (FAIL at 163.00 MHz)
+```
+
+The capture clock now comes from a register that is set when the count reads 2 and no body sample 0 arrives, which is the same clock as before. After that change all four runs pass. Their worst paths go from a multiplier operand through the MULT18X18D into its product register (3.46 ns of logic), three of them in the window's shared multipliers and one (unit 0, seed 2) in the new turn multiplier of the window.
+
+```
+Info: Max frequency for clock 'local_clk': 171.44 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock 'local_clk': 165.51 MHz (PASS at 163.00 MHz)
+```
+
+The unit testbench has a new symbol, `leak_saturation`. A one-PRB user in path 0 has neighbours at the clamped offset on both sides, and the tap bins of its two edges are chosen by a search over full-scale sign patterns to push its leakage as far as they can. The component H saturates there (path 1), and so does the turned-back leakage of path 0, which the older symbols never reached. The worst last write moves from window clock 1,703 to 1,707 of 1,919:
+
+```
+symbol 4 unit 0: 768 writes, last at window clock 1707 of 1919
+```
+
+### Commands
+
+Tools were Yosys 0.69 and nextpnr-0.11.1. The images were written with `cd model && python3 -m dfcmodel.fixed.cleanup --write --output ../rtl/gen` and checked with `python3 model/gen_tables.py --check`, `python3 -m dfcmodel.fixed.cleanup --check` and the same with `--output ../rtl/gen` (from `model/`). The rest was run as
+
+```
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=1
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=2
+make -C tb/unit/cleanup ooc UNIT=2 OOC_SEED=1
+make -C tb/unit/cleanup ooc UNIT=2 OOC_SEED=2
+python3 scripts/utilisation.py build/cleanup2/ooc_unit0_seed1/cleanup_unit.json --top cleanup_unit --depth 1
+python3 scripts/utilisation.py build/cleanup2/ooc_unit2_seed1/cleanup_unit.json --top cleanup_unit --depth 1
+make -C tb/unit/cleanup test
+make -C tb/unit/cleanup test SEED=2
+make -C tb/unit/cleanup selftest
+make -C tb/unit/cleanup lint
+```
+
+on the working tree on top of commit c9b3226. The sources of commit c9b3226 were also simulated against the new vectors, with `RTL=` and `BUILD=` pointing at copies, and failed as they should, with 5,357 words different from the model over the ten symbols of that run.
+
+### Results
+
+LUT4 columns are the flat count of `scripts/utilisation.py`, and the "area reduction" rows are those of the section above.
+
+| Sources | Unit | LUT4 logic | LUT4 carry | LUT4 RAM | LUT4 total | Flip-flops | DP16KD | MULT18X18D | nextpnr LUT4s | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| area reduction | 0 | 1,373 | 750 | 316 | 2,439 | 2,056 | 5 | 8 | 3,071 | 170.27 MHz | 169.78 MHz |
+| area reduction | 2 | 1,386 | 750 | 316 | 2,452 | 2,056 | 5 | 8 | 3,084 | 168.52 MHz | 171.35 MHz |
+| turned taps | 0 | 1,674 | 942 | 324 | 2,940 | 2,566 | 6 | 12 | 3,588 | 171.44 MHz | 165.51 MHz |
+| turned taps | 2 | 1,673 | 942 | 324 | 2,939 | 2,566 | 6 | 12 | 3,587 | 170.44 MHz | 165.89 MHz |
+
+By submodule, for unit 0, the window grows by 253 LUT4 and 248 flip-flops and the moments by 218 LUT4 and 261 flip-flops. Each side has two 18-bit sign changes of the table words, a 36-bit sum of the turn products, the 20-bit rounding adder with its saturation, the swap of the operand parts and about 250 flip-flops of operands, products and table words. The unit is now 440 LUT4 over the requirements' estimate of 2,500 LUTs for a cleanup unit, as its 12 multipliers and 6 block RAMs are over the estimate of 8 and 4.
+
+The unit testbench passes bit for bit on the vectors of seeds 1 and 2 (11 symbols each), `selftest` catches both planted errors, and `make lint` is clean. A full `verilator --lint-only -Wall` on the five sources gives the same five unused-signal warnings as before.
+
+### Not checked
+
+- The saturation of the leakage sum L̃ itself is not reached by any symbol. A search over full-scale tap patterns for the one-PRB user of `leak_saturation` got to about 128,000 of 131,071 with the current images. A copy of the window without that saturation still passes the testbench, so the line is not covered.
+- Unit 1 was not run, and hold is left to the top-level runs.
+- The whole design was neither synthesized nor simulated with these sources, so the top-level testbench, the netlist smoke test and the four-state run are still to be run.
+- Out of context, no path from or to the unit's ports is timed.

@@ -77,3 +77,36 @@ Units 0 and 1 are 41 and 50 LUT4s over the requirements' estimate, while they us
 - Unit 0 was run on two seeds, units 1 and 2 on one seed each.
 
 The RTL measured here is the one committed in 07117c3, which also added this record.
+
+## Receive window
+
+The NCO unit now derotates the last 64 CP samples as well, keeps them in a block RAM per unit (256 × 36 bits, one DP16KD) and folds them onto body samples 1,984 to 2,047 with two more multipliers. A tracked path loads the stepped-back start D_-64 = P 2^16 - 64 F + 2,080 R and F - 64 R at prefix sample -64, which two clocks of 24-bit half adds compute from the entry. The unit's latency grows from 10 to 16 clocks.
+
+The first run of the new unit failed at 111.10 MHz (unit 0, seed 1). The worst path ran from the prefix store's DP16KD output (4.10 ns clock to output) through the 20-bit subtraction and the saturation into `difference_re`:
+
+```
+Info:   clk-to-q  4.10  4.10 Source prefix_store.0.0.DOA1
+Info: 5.99 ns logic, 3.02 ns routing
+ERROR: Max frequency for clock 'local_clk': 111.10 MHz (FAIL at 163.00 MHz)
+```
+
+We now read the store a clock ahead of the sample, with the address from the derotator's side-band one stage before its output, and register the RAM word once before the subtraction, so the latency did not grow. That run met 163 MHz on seeds 1, 3 and 4 of unit 0 (174.98, 171.03 and 177.56 MHz) but missed it on seed 2 at 159.80 MHz, from `weight_f2` through a MULT18X18D into `product_im` (3.46 ns logic, 2.80 ns routing). The one weight register fed both fold multipliers. It is now two registers with a `keep` attribute, because Yosys merges plain duplicates again, and each can sit next to its own multiplier. The final figures are in the table.
+
+Commands, on the working tree with the window ("after") and on an export of commit c9b3226 ("before"):
+
+```
+make -C tb/unit/nco ooc UNIT=0 OOC_SEED=1     # also OOC_SEED=2, 3 and UNIT=2
+python3 scripts/utilisation.py build/nco/ooc_unit0/nco_unit.json --top nco_unit --depth 1
+```
+
+| RTL | Unit | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | MULT18X18D | Fmax seed 1 / 2 / 3 |
+|---|---|---|---|---|---|---|---|---|
+| before (c9b3226) | 0 | 368 | 418 | 88 | 1,234 | 1 | 3 | 172.65 / 180.18 / not run |
+| after (receive window) | 0 | 1,050 | 830 | 88 | 2,077 | 2 | 5 | 171.12 / 168.75 / 174.19 |
+| after (receive window) | 2 | 801 | 576 | 44 | 1,734 | 2 | 5 | 172.15 / 159.64 (fails) / 170.27 |
+
+The LUT4 columns are the flat count of `scripts/utilisation.py` (a CCU2C and a DPR16X4 count as two LUT4 each). nextpnr's "Total LUT4s" is 2,144 for unit 0 and 1,509 for unit 2, against 1,050 and 733 before. Fmax is after routing. Unit 2 misses 163 MHz on seed 2 on the derotator's own path from `sample_sum_4` through a MULT18X18D into `real_part_5` (3.46 ns logic, 2.80 ns routing), which the window did not change. Every run has at least 1.8 ns of slack at the top level's 8.14 ns.
+
+Of the roughly 1,090 added LUT4 of unit 0, about 310 per path are the stepped-back start values and the three-way load of the accumulators, and about 470 are the fold (two 20-bit subtractions and saturations, two 20-bit rounding adds and saturations, the 64-word ramp ROM and the prefix bookkeeping). The unit is now about twice the requirements' estimate of 1,000 LUT4.
+
+Not checked: hold, the ports (out of context), unit 1, and seed 4 of the final RTL. The MULT18X18D input and output registers are still unused, because Yosys does not pack them. Instantiating the cells with their registers would take the multiplier paths off the critical list.

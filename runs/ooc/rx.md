@@ -75,3 +75,22 @@ From `build/rx/ooc/yosys.log` and `nextpnr_seed1.log`:
 The capture cells, the radio PLL and the edge clock network are not in this run. The crossings were not checked against a routed-delay script here, only read from nextpnr's "Max delay" lines. These runs say nothing about placement next to the left-side I/O in the full design.
 
 The RTL measured here is the one committed in ff3f67b, which also added this record.
+
+## Receive window: CP tail in the FIFO
+
+The receiver now writes the last 64 CP samples of every symbol into the FIFO ahead of the body, with a prefix bit and *n* = 1,984 to 2,047, and the FIFO starts after a reset at prefix sample -64. The FIFO word grows from 83 to 84 bits, which still fits the three DP16KD. The deframer gains a registered CP-tail flag and the 11-bit add that turns the CP position into *n*. Both seeds meet 163 MHz on both clocks with about the same margin as before, and the worst local path is still the DP16KD read data into `read_word`.
+
+The runs used the same `ooc` target as above, on the working tree with the window ("after") and on an export of commit c9b3226 ("before"):
+
+```
+make -C tb/unit/rx ooc OOC_SEED=1
+make -C tb/unit/rx ooc OOC_SEED=2
+python3 scripts/utilisation.py build/rx/ooc/radio_rx.json --top radio_rx --depth 1
+```
+
+| RTL | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | MULT18X18D | `local_clk` seed 1 / 2 | `radio_sclk` seed 1 / 2 |
+|---|---|---|---|---|---|---|---|---|
+| before (c9b3226) | 229 | 74 | 0 | 378 | 3 | 0 | 195.31 / 196.97 MHz | 200.16 / 182.75 MHz |
+| after (receive window) | 243 | 88 | 0 | 382 | 3 | 0 | 195.20 / 194.97 MHz | 212.09 / 198.85 MHz |
+
+The LUT4 columns are the flat count of `scripts/utilisation.py`, which counts a CCU2C as two LUT4. Fmax is nextpnr's figure after routing. Seeds 3 and 4 were not run for either version.
