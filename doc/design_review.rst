@@ -460,3 +460,75 @@ had no part in it and had only the requirements and the proposal.
        loaded on the synchronized toggle.
      - None needed. The loop unit testbench's reset cases still run on the
        copies.
+
+Review of the receive window
+----------------------------
+
+The receive window and the turned cleanup taps (*Inter-carrier cleanup*,
+sections *Receive window* and *Turned taps*) were reviewed before their RTL
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Nothing marked prefix sample -64, so the NCO had to count from the
+       previous body. A radio loss at body sample 1,000, a loss after 30 of
+       64 prefix samples, or a local reset released in the prefix would fold
+       stale or shifted samples into a symbol that can go out valid.
+     - Serious
+     - The receiver flags prefix sample -64 and the tag travels with it. The
+       NCO loads its entry there and folds only when it saw all 64 prefix
+       samples of the same symbol with no reset between, otherwise it passes
+       the body unfolded. The model needs no change, because it never lists a
+       symbol whose prefix was not taken in whole.
+     - NCO unit testbench cases for an incomplete prefix, a loss in the
+       prefix then relock, a missing sample, a symbol mismatch and a reset
+       in the prefix, and its planted fault ``fold_without_prefix``
+       (``make -C tb/unit/nco test selftest``). Receiver testbench check that
+       every resume starts at prefix sample -64. Top-level
+       ``tb_stop_mid_symbol``, ``tb_reset_*`` and ``full_radio_loss``. No
+       top-level case stops the radio at prefix samples -64, -33 and -1.
+   * - S2
+     - The schedule mailbox was still taken up at body sample 0, so an entry
+       written 300 clocks before body 0 of s + 3 would miss that symbol's
+       load at prefix sample -64.
+     - Moderate
+     - The take-up moves to the prefix-start flag. The deadline is 17,856
+       local clocks after E(s), 248 clocks inside the old margin.
+     - ``make full``: its trace check reads the entries at the take-up point
+       and its planted s + 2 fault is caught. No case holds the last write
+       back to the deadline.
+   * - S3
+     - In NCO unit 2, path 5 skipping the fold's pipeline clocks would put
+       two streams on one FFT clock.
+     - Minor
+     - Path 5 goes through the same stages with the fold off.
+     - NCO unit testbench, unit 2 streams 2 and 3 at fixed latency with plain
+       derotation; top-level ``untracked_only`` and ``full_load``.
+   * - S4
+     - ``sat18(p - y)`` clips when the derotated parts exceed ±65,535.
+     - Minor
+     - The bound is stated in the specification: radio samples of complex
+       magnitude up to 32,767 keep the parts within ±65,534, so the
+       saturation never acts. Beyond that the RTL saturates exactly as the
+       model does.
+     - NCO unit testbench, bit-exact against the model's saturation.
+   * - S5
+     - The difference of adjacent core-table levels could need 19 bits.
+     - Minor
+     - The RTL interpolates as T_(i+1) f - T_i f, so the difference is never
+       an operand. The image generator stops on any word or adjacent-level
+       difference beyond ±131,071 (largest today 42,773).
+     - Model test ``test_width_check_stops_a_wide_level_step``.
+   * - S6
+     - The step 65 was explained as a window centred 32.5 samples earlier.
+     - Minor
+     - The explanation now says 32 samples (65 = 2 × 32 + 1).
+     - None needed.

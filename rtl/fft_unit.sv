@@ -42,16 +42,21 @@ module fft_unit #(
     localparam logic [12:0] PUSH_POSITION = 13'd8187;
 
     // input register
-    logic in_valid;
+    logic in_valid, in_start;
     logic [1:0] in_stream;
     logic [10:0] in_index, in_tag;
     logic signed [17:0] in_re, in_im;
 
+    // The frame start is decoded ahead of the register, because the whole
+    // frame check and the push decision follow it in one clock.
     always_ff @(posedge local_clk) begin
-        if (rst)
+        if (rst) begin
             in_valid <= 1'b0;
-        else
+            in_start <= 1'b0;
+        end else begin
             in_valid <= st_valid;
+            in_start <= st_valid && st_index == 11'd0 && st_stream == 2'd0;
+        end
         in_stream <= st_stream;
         in_index <= st_index;
         in_tag <= st_tag;
@@ -60,23 +65,31 @@ module fft_unit #(
     end
 
     // frame count and completeness
-    logic start, match, good_now;
-    logic [12:0] word_position, last_position;
+    // The position after the last word and its push test are kept in
+    // registers, so no adder or wide compare sits between the input
+    // register and the push decision.
+    logic start, match, good_now, next_is_push;
+    logic [12:0] word_position, last_position, next_position, following_position;
     logic frame_good, previous_complete, next_bank;
 
-    assign start = in_valid && in_index == 11'd0 && in_stream == 2'd0;
-    assign word_position = start ? 13'd0 : last_position + 13'd1;
-    assign match = {in_index, in_stream} == word_position;
+    assign start = in_start;
+    assign word_position = start ? 13'd0 : next_position;
+    assign match = start || {in_index, in_stream} == next_position;
     assign good_now = (start || frame_good) && match;
+    assign following_position = start ? 13'd1 : next_position + 13'd1;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
             last_position <= '0;
+            next_position <= 13'd1;
+            next_is_push <= 1'b0;
             frame_good <= 1'b0;
             previous_complete <= 1'b0;
             next_bank <= 1'b0;
         end else if (in_valid) begin
             last_position <= word_position;
+            next_position <= following_position;
+            next_is_push <= following_position == PUSH_POSITION;
             frame_good <= good_now;
             if (start) begin
                 previous_complete <= frame_good && last_position == LAST_POSITION;
@@ -98,7 +111,7 @@ module fft_unit #(
     logic push_now;
     logic [11:0] start_mark;
 
-    assign push_now = word_position == PUSH_POSITION && good_now && previous_complete;
+    assign push_now = !start && next_is_push && good_now && previous_complete;
 
     always_ff @(posedge local_clk) begin
         if (rst)

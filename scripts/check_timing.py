@@ -76,6 +76,7 @@ def main():
     skew = max([rules["assumed"]["clock_skew_ns"]] + skew_seen)
     hold_worst = {}
     crossings = {}
+    assertions = {}
     for net in report["detailed_net_timings"]:
         source = clock_name(net.get("event"))
         if source is None:
@@ -91,6 +92,11 @@ def main():
                 slack = clock_to_out + low - skew - hold
                 if sink_domain not in hold_worst or slack < hold_worst[sink_domain][0]:
                     hold_worst[sink_domain] = (slack, net["net"], end["cell"])
+            elif any(fnmatch.fnmatch(net["net"], rule["nets"]) and end.get("port") == rule["port"]
+                     for rule in rules.get("reset_assertions", [])):
+                key = (source_domain, sink_domain)
+                if key not in assertions or high > assertions[key][0]:
+                    assertions[key] = (high, net["net"], end["cell"])
             else:
                 key = (source_domain, sink_domain)
                 if key not in crossings or high > crossings[key][0]:
@@ -117,6 +123,13 @@ def main():
             failures.append(f"crossing {source_domain} -> {sink_domain} is not in the crossing list ({net} -> {cell})")
         elif delay > bound:
             failures.append(f"crossing {source_domain} -> {sink_domain}: {delay:.3f} ns > {bound} ns ({net} -> {cell})")
+
+    reset_bound = min([rule["max_ns"] for rule in rules.get("reset_assertions", [])], default=0.0)
+    for (source_domain, sink_domain), (delay, net, cell) in sorted(assertions.items(), key=str):
+        lines.append(f"reset {source_domain}->{sink_domain:8s} {delay:23.3f}  {reset_bound:10.3f}  {net} -> {cell}")
+        if delay > reset_bound:
+            failures.append(f"reset assertion {source_domain} -> {sink_domain}: {delay:.3f} ns > {reset_bound} ns "
+                            f"({net} -> {cell})")
 
     # skew within a bus whose bits cross together, such as a Gray pointer
     for group in rules.get("skew_groups", []):
