@@ -63,7 +63,7 @@ pack: synth
 # full place and route, one folder per seed; seed 1 is the committed seed
 SEED      ?= 1
 PLACER    ?= static
-FLOORPLAN ?= bands
+FLOORPLAN ?= edges
 PNR_DIR   ?= $(BUILD)/pnr/seed$(SEED)
 PNR_OPTIONS ?=
 PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/$(TOP).config

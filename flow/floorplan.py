@@ -1,19 +1,17 @@
 # Floorplan for nextpnr-ecp5, run with --pre-place.
 #
 # The receiver sits at the left edge beside its pins and the link, with its
-# copy of the sample stream stage, at the right edge beside its pins. Each path
-# group (its NCO, FFT, cleanup and estimator) gets a horizontal band across the
-# die, so its samples enter from the receiver on the left and its bins leave
-# towards the link on the right. The bands follow the block RAM rows (y 22, 46,
-# 70, 82) and multiplier rows (y 10, 34, 58). Only logic cells are held to the
-# bands, because a path needs 55 block RAMs and the upper two bands have 52
-# each; block RAMs and multipliers are left to the placer, which puts them
-# next to their logic. FLOORPLAN=overlap gives each band room in its
-# neighbours' rows, and FLOORPLAN=edges keeps only the receiver and link
-# regions.
+# copy of the sample stream stage, at the right edge beside its pins. Only
+# logic cells are held to the regions, and the path groups are left to the
+# placer. FLOORPLAN=bands gives each path group (its NCO, FFT, cleanup and
+# estimator) a horizontal band across the die along the block RAM rows
+# (y 22, 46, 70, 82) and multiplier rows (y 10, 34, 58), and
+# FLOORPLAN=overlap lets the bands share rows. Neither got through the
+# placers' legalisers (runs/pnr/06-area-and-floorplan.md), so both stay
+# only for those experiments.
 import os
 
-variant = os.environ.get("FLOORPLAN", "bands")
+variant = os.environ.get("FLOORPLAN", "edges")
 
 regions = {
     "receiver": (0, 0, 26, 45),

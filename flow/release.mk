@@ -6,26 +6,37 @@ PNR_SEED1 := $(BUILD)/pnr/seed1
 .PHONY: release release-timing release-netlist release-bitstream release-summary
 
 # Every step runs even after a failure, and the target fails if any step did.
+# Synthesis runs first and alone, because several steps read its netlist and
+# two makes must never write it together. The independent steps then run
+# side by side, and the steps that read the routed seeds come last.
 release: SHELL := /bin/bash
 release: .SHELLFLAGS := -o pipefail -c
 release:
-	rm -rf $(RELEASE)/logs $(RELEASE)/steps.txt $(RELEASE)/timing*.txt $(RELEASE)/summary.txt
+	rm -rf $(RELEASE)/logs $(RELEASE)/steps*.txt $(RELEASE)/timing*.txt $(RELEASE)/summary.txt
 	mkdir -p $(RELEASE)
 	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
+	    synth "$(MAKE) --no-print-directory synth" \
+	    | tee $(RELEASE)/steps_synth.txt; \
+	first=$$?; \
+	$(PYTHON) scripts/run_checks.py --jobs 4 --logs $(RELEASE)/logs \
 	    ci "$(MAKE) --no-print-directory ci" \
 	    full "$(MAKE) --no-print-directory full" \
 	    pnr-seeds "$(MAKE) --no-print-directory pnr-seeds" \
-	    timing "$(MAKE) --no-print-directory release-timing" \
 	    cdc "$(MAKE) --no-print-directory cdc" \
 	    coverage "$(PYTHON) scripts/coverage.py" \
 	    netlist "$(MAKE) --no-print-directory release-netlist" \
 	    fourstate "$(MAKE) --no-print-directory -C tb/top fourstate" \
+	    | tee $(RELEASE)/steps_checks.txt; \
+	second=$$?; \
+	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
+	    timing "$(MAKE) --no-print-directory release-timing" \
 	    bitstream "$(MAKE) --no-print-directory release-bitstream" \
 	    floorplan "$(MAKE) --no-print-directory floorplan" \
-	    | tee $(RELEASE)/steps.txt; \
-	status=$$?; \
+	    | tee $(RELEASE)/steps_routed.txt; \
+	third=$$?; \
+	cat $(RELEASE)/steps_synth.txt $(RELEASE)/steps_checks.txt $(RELEASE)/steps_routed.txt > $(RELEASE)/steps.txt; \
 	$(MAKE) --no-print-directory release-summary; \
-	exit $$status
+	[ $$first -eq 0 ] && [ $$second -eq 0 ] && [ $$third -eq 0 ]
 
 # Committed seed and at least one other, all four reported. A report counts
 # only if its stamp matches the digest of the current netlist, constraints

@@ -95,9 +95,9 @@ module dfc_top (
 
     // Sample stream broadcast
     // The receiver sits on the left edge and the NCOs and link spread across
-    // the die, so the stream gets two register stages: the first feeds the
-    // allocation table, the second carries the stream with its tag to every
-    // consumer. E(s) is taken at the second stage, and radio_ok travels with
+    // the die, so the stream gets two register stages: the first (and the
+    // register block's copy of it) feeds the allocation table, the second
+    // carries the stream with its tag to every consumer. E(s) is taken at the second stage, and radio_ok travels with
     // the link's copy of it.
 
     logic        stage_sample_valid, bcast_sample_valid, stage_prefix, bcast_prefix;
@@ -135,6 +135,23 @@ module dfc_top (
         bcast_subframe  <= stage_subframe;
         bcast_tag_slot  <= smp_tag_slot;
         bcast_tag_stale <= smp_tag_stale;
+    end
+
+    // The register block gets its own copy of the first stage, so that its
+    // cutoff logic can sit beside it. The copy holds the same values on the
+    // same clocks as the shared stage, so it must not be merged with it.
+    (* keep *) logic        regs_stage_valid;
+    (* keep *) logic [10:0] regs_stage_index;
+    (* keep *) logic [3:0]  regs_stage_symbol, regs_stage_subframe;
+
+    always_ff @(posedge local_clk) begin
+        if (local_rst)
+            regs_stage_valid <= 1'b0;
+        else
+            regs_stage_valid <= smp_valid;
+        regs_stage_index    <= smp_index;
+        regs_stage_symbol   <= smp_symbol;
+        regs_stage_subframe <= smp_subframe;
     end
 
     // The link gets its own copy of the second stage, which the floorplan
@@ -213,10 +230,10 @@ module dfc_top (
         .external_reset               (~reset_n),
         .local_clk                    (local_clk),
         .rst                          (local_rst),
-        .smp_valid                    (stage_valid),
-        .smp_index                    (stage_index),
-        .smp_symbol                   (stage_symbol),
-        .smp_subframe                 (stage_subframe),
+        .smp_valid                    (regs_stage_valid),
+        .smp_index                    (regs_stage_index),
+        .smp_symbol                   (regs_stage_symbol),
+        .smp_subframe                 (regs_stage_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
         .radio_ok                     (radio_ok),
