@@ -532,3 +532,72 @@ in the same way.
      - Minor
      - The explanation now says 32 samples (65 = 2 × 32 + 1).
      - None needed.
+
+Review of the timing-slope discriminator
+----------------------------------------
+
+The removal of the timing slope before the 2 kHz branch choice
+(*Doppler estimation and loop engine*) was reviewed before its RTL in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The slope sum P was 43 bits a part. At 100 PRBs on both antennas its
+       198 terms reach 6.8 × 10^12, above 2^42, so P would wrap and its angle
+       jump by about π.
+     - Moderate
+     - 44-bit parts in the finish pass, the mailbox word and the loop
+       engine, with the bound stated in the specification.
+     - Estimator and loop unit testbenches compare P exactly in every
+       mailbox and reading. No directed case drives P to its bound.
+   * - T2
+     - The slope angle was taken from any nonzero P. A faded half of a 1-PRB
+       user, or a notch between PRBs, gives a slope of many microseconds
+       and moves the reading by up to 20 kHz.
+     - Serious
+     - From 2 PRBs the correction angle is limited to ±3,706 (0.6 µs) in
+       the model, the RTL and the specification. A limit on 1-PRB users
+       raised their worst error from 755 Hz to 4,279 Hz, so they have none,
+       and the energy gate on P is not made.
+     - Model test ``test_timing_slope_and_correction_arithmetic``; loop unit
+       testbench directed round with a 143° slope on 8 PRBs. A 1-PRB user
+       with a faded half still misreads (a directed round reads about
+       -1.8 kHz for a user near 270 Hz), which is listed in the known issues.
+   * - T3
+     - A local reset could tear the 720 held bits of the new mailbox words
+       while the loop engine copies them.
+     - Minor
+     - The held words are never reset and are written only before the
+       toggle. They have their own rule in the crossing list.
+     - Estimator unit testbench resets 0 to 4 loop clocks after each of the
+       first five toggles and requires the held words unchanged; the check
+       fails on a copy that clears them on reset. ``make cdc``.
+   * - T4
+     - P could pair the last PRB of one user with the first PRB of the
+       next.
+     - Minor
+     - P pairs a PRB only with the previous PRB of the same path and
+       antenna, and a path's first PRB adds no term.
+     - Estimator unit testbench, adjacent users of ``estimator_mix``.
+   * - T5
+     - K was declared 24 bits, and K = 2^23 - 1 would wrap κ.
+     - Minor
+     - No phase code reaches that value: K stays within ±4,300,560 and κ within ±80,899,
+       stated in the specification and asserted by the model.
+     - Model tests ``test_skew_and_kappa_fit_their_widths_for_any_phase_code``
+       and ``test_skew_check_fails_on_a_tight_limit``.
+   * - T6
+     - A stale partial Z^U after a cut DMRS symbol would corrupt the next
+       1-PRB slope.
+     - Minor
+     - Z^U is cleared with Z every time the reference is built.
+     - Estimator unit testbench cut symbol on a 1-PRB user, which is
+       followed by a 100-PRB reading, not a 1-PRB one.

@@ -345,6 +345,8 @@ module dfc_top (
     logic [2:0][35:0]       mb_rd_data;
     logic [2:0][1:0][55:0]  unit_num;
     logic [2:0][1:0][57:0]  unit_den;
+    logic [2:0][1:0][57:0]  unit_timing;
+    logic [2:0][1:0][87:0]  unit_slope;
     logic [2:0][1:0][6:0]   unit_first_prb, unit_prb_count;
     logic [2:0][1:0][1:0]   unit_user_flags;
     logic [2:0][10:0]       mb_tag;
@@ -459,6 +461,8 @@ module dfc_top (
             .mb_rd_data         (mb_rd_data[unit]),
             .mb_num             (unit_num[unit]),
             .mb_den             (unit_den[unit]),
+            .mb_timing          (unit_timing[unit]),
+            .mb_slope           (unit_slope[unit]),
             .mb_first_prb       (unit_first_prb[unit]),
             .mb_prb_count       (unit_prb_count[unit]),
             .mb_user_flags      (unit_user_flags[unit]),
@@ -485,6 +489,8 @@ module dfc_top (
         .mb_ok               (mb_ok),
         .mb_num              ({unit_num[2][0], unit_num[1], unit_num[0]}),
         .mb_den              ({unit_den[2][0], unit_den[1], unit_den[0]}),
+        .mb_timing           ({unit_timing[2][0], unit_timing[1], unit_timing[0]}),
+        .mb_slope            ({unit_slope[2][0], unit_slope[1], unit_slope[0]}),
         .mb_first_prb        ({unit_first_prb[2][0], unit_first_prb[1], unit_first_prb[0]}),
         .mb_prb_count        ({unit_prb_count[2][0], unit_prb_count[1], unit_prb_count[0]}),
         .mb_user_flags       ({unit_user_flags[2][0], unit_user_flags[1], unit_user_flags[0]}),

@@ -4,8 +4,9 @@
 // slot's descriptors and build the reference of each tracked user of the
 // unit. While the DMRS symbol's bins go by, each owned bin is queued and
 // multiplied by X* and dX* into its PRB and antenna sums. After bin_done the
-// sums are rounded, written to the loop-clock RAM and reduced to the two
-// discriminator sums of each path, and the mailbox toggle flips.
+// sums are rounded, written to the loop-clock RAM and reduced to the
+// discriminator, timing and slope sums of each path, and the mailbox toggle
+// flips.
 module dmrs_estimator #(
     parameter int UNIT = 0
 ) (
@@ -37,6 +38,8 @@ module dmrs_estimator #(
     output logic [35:0]              mb_rd_data,
     output logic [1:0][55:0]         mb_num,
     output logic [1:0][57:0]         mb_den,
+    output logic [1:0][57:0]         mb_timing,
+    output logic [1:0][87:0]         mb_slope,
     output logic [1:0][6:0]          mb_first_prb,
     output logic [1:0][6:0]          mb_prb_count,
     output logic [1:0][1:0]          mb_user_flags,
@@ -213,6 +216,7 @@ module dmrs_estimator #(
 
     logic [1:0]       collect_active;
     logic [1:0][6:0]  collect_first, collect_count, collect_last;
+    logic [1:0]       collect_single;
     logic [1:0]       held_active;
     logic [1:0][6:0]  held_first, held_count;
 
@@ -242,8 +246,10 @@ module dmrs_estimator #(
                 collect_active <= held_active;
                 collect_first  <= held_first;
                 collect_count  <= held_count;
-                for (int p = 0; p < 2; p++)
-                    collect_last[p] <= held_first[p] + held_count[p] - 7'd1;
+                for (int p = 0; p < 2; p++) begin
+                    collect_last[p]   <= held_first[p] + held_count[p] - 7'd1;
+                    collect_single[p] <= held_count[p] == 7'd1;
+                end
             end else if (builder_done)
                 armed <= 1'b1;
             else if (finish_release)
@@ -274,7 +280,10 @@ module dmrs_estimator #(
     logic [10:0]        builder_write_address, builder_read_address;
     logic [17:0]        builder_write_data;
     logic               builder_clear_we;
-    logic [7:0]         builder_clear_entry;
+    logic [8:0]         builder_clear_entry;
+    logic               builder_tau_we;
+    logic [6:0]         builder_tau_prb;
+    logic signed [15:0] builder_tau_value;
 
     dmrs_reference builder (
         .clk(local_clk),
@@ -302,6 +311,9 @@ module dmrs_estimator #(
         .ram_read_data(ram_b_read_data),
         .clear_we(builder_clear_we),
         .clear_entry(builder_clear_entry),
+        .tau_we(builder_tau_we),
+        .tau_prb(builder_tau_prb),
+        .tau_value(builder_tau_value),
         .cm_valid(builder_cm_valid),
         .cm_a_re(builder_a_re),
         .cm_a_im(builder_a_im),
@@ -344,7 +356,7 @@ module dmrs_estimator #(
     logic        collect_bin, take;
     logic [10:0] take_k;
     logic [6:0]  take_prb;
-    logic        take_antenna, take_path, take_first, take_last;
+    logic        take_antenna, take_path, take_first, take_last, take_upper;
     logic [15:0] compare_product;
 
     assign collect_bin     = compare_valid && compare_tag;
@@ -361,6 +373,7 @@ module dmrs_estimator #(
         take_path    <= compare_path;
         take_first   <= compare_k[1:0] == 2'd0 && compare_product[8:0] < 9'd171;
         take_last    <= compare_k[1:0] == 2'd3 && compare_product[8:0] >= 9'd342;
+        take_upper   <= compare_product[8:0] >= 9'd342 || (compare_product[8:0] >= 9'd171 && compare_k[1]);
     end
 
     logic [1:0] in_range;
@@ -375,6 +388,7 @@ module dmrs_estimator #(
     logic        push;
     logic [10:0] push_k, push_below, push_above;
     logic [7:0]  push_entry;
+    logic        push_half;
     logic        push_left, push_right;
 
     always_ff @(posedge local_clk) begin
@@ -386,6 +400,7 @@ module dmrs_estimator #(
         push_below <= take_k - 11'd1;
         push_above <= take_k + 11'd1;
         push_entry <= {take_prb, take_antenna};
+        push_half  <= collect_single[take_path] && take_upper;
         push_left  <= take_first && take_prb == collect_first[take_path];
         push_right <= take_last && take_prb == collect_last[take_path];
     end
@@ -413,7 +428,7 @@ module dmrs_estimator #(
     // The bin values sit in a queue of their own with eight places, read
     // two clocks after the pop. A place is reused five pushes after its pop
     // at the earliest, because at most four bins wait.
-    localparam int QUEUE_WORD = 3 * 11 + 8 + 2;
+    localparam int QUEUE_WORD = 3 * 11 + 8 + 3;
 
     logic [QUEUE_WORD-1:0] queue [4];
     logic [35:0]           queue_values [8];
@@ -421,11 +436,12 @@ module dmrs_estimator #(
     logic                  queue_empty, pop;
     logic [10:0]           head_k, head_below, head_above;
     logic [7:0]            head_entry;
+    logic                  head_half;
     logic                  head_left, head_right;
     logic [35:0]           serve_value;
 
     assign queue_empty = queue_write == queue_read;
-    assign {head_k, head_below, head_above, head_entry, head_left, head_right} = queue[queue_read[1:0]];
+    assign {head_k, head_below, head_above, head_entry, head_half, head_left, head_right} = queue[queue_read[1:0]];
     assign serve_value = queue_values[serve_place];
 
     always_ff @(posedge local_clk) begin
@@ -439,7 +455,8 @@ module dmrs_estimator #(
                 queue_read <= queue_read + 3'd1;
         end
         if (push) begin
-            queue[queue_write[1:0]]   <= {push_k, push_below, push_above, push_entry, push_left, push_right};
+            queue[queue_write[1:0]]   <= {push_k, push_below, push_above, push_entry, push_half, push_left,
+                                          push_right};
             queue_values[queue_write] <= push_value;
         end
     end
@@ -450,6 +467,7 @@ module dmrs_estimator #(
     logic               serve_1, serve_2, serve_3, serve_4, serve_5, serve_6, serve_7;
     logic [10:0]        serve_below;
     logic [7:0]         entry_1, entry_2;
+    logic               half_1, half_2;
     logic [1:0]         edge_1, edge_2, edge_3;
     logic [15:0]        x_here, x_right, x_left;
     logic signed [17:0] collect_a_re, collect_a_im, collect_b_re, collect_b_im;
@@ -488,8 +506,10 @@ module dmrs_estimator #(
         end
         serve_below <= head_below;
         entry_1     <= head_entry;
+        half_1      <= head_half;
         edge_1      <= {head_left, head_right};
         entry_2     <= entry_1;
+        half_2      <= half_1;
         edge_2      <= edge_1;
         if (pop)
             serve_place <= queue_read;
@@ -522,36 +542,39 @@ module dmrs_estimator #(
     // accumulator RAMs, {re, im} of Z and of D per PRB and antenna
     // An entry is read two clocks before its update is written, and the next
     // bin of the same PRB and antenna comes at least four clocks later, so a
-    // read never meets a write of its own address.
+    // read never meets a write of its own address. The upper halves hold tau
+    // of each PRB (Z) and the upper half sums Z^U of a single PRB (D), which
+    // take the Y X* product in the clock that the D product leaves free.
     (* no_rw_check *)
-    logic [61:0] z_sums [256];
+    logic [61:0] z_sums [512];
     (* no_rw_check *)
-    logic [61:0] d_sums [256];
+    logic [61:0] d_sums [512];
     logic        z_we, d_we;
-    logic [7:0]  write_entry, z_read_entry, d_read_entry;
+    logic [8:0]  z_write_entry, d_write_entry, z_read_entry, d_read_entry;
     logic [61:0] z_write_data, d_write_data, z_read_data, d_read_data;
     logic [61:0] z_held, d_held;
 
     always_ff @(posedge local_clk) begin
         if (z_we)
-            z_sums[write_entry] <= z_write_data;
+            z_sums[z_write_entry] <= z_write_data;
         z_read_data <= z_sums[z_read_entry];
         z_held      <= z_read_data;
     end
 
     always_ff @(posedge local_clk) begin
         if (d_we)
-            d_sums[write_entry] <= d_write_data;
+            d_sums[d_write_entry] <= d_write_data;
         d_read_data <= d_sums[d_read_entry];
         d_held      <= d_read_data;
     end
 
     // read-modify-write from the products
-    logic       collect_result, collect_d;
+    logic       collect_result, collect_d, collect_half;
     logic [4:0] collect_in_flight;
 
     assign collect_result = cm_out_valid && cm_out_tag[15:14] == SOURCE_COLLECT;
     assign collect_d      = cm_out_tag[8];
+    assign collect_half   = cm_out_tag[11];
 
     // Every sum starts at 2^11 rather than zero, so its rounding to Z and D
     // is a plain shift. The offset wraps with the sum exactly as the rounding
@@ -559,14 +582,21 @@ module dmrs_estimator #(
     localparam logic [61:0] SUM_START = {31'd2048, 31'd2048};
 
     always_comb begin
-        z_we         = builder_clear_we || (collect_result && !collect_d);
-        d_we         = builder_clear_we || (collect_result && collect_d);
-        write_entry  = builder_clear_we ? builder_clear_entry : cm_out_tag[7:0];
-        z_write_data = SUM_START;
-        d_write_data = SUM_START;
-        if (!builder_clear_we) begin
-            z_write_data = {31'(z_held[61:31] + cm_out_re[30:0]), 31'(z_held[30:0] + cm_out_im[30:0])};
-            d_write_data = {31'(d_held[61:31] + cm_out_re[30:0]), 31'(d_held[30:0] + cm_out_im[30:0])};
+        z_we          = builder_clear_we || builder_tau_we || (collect_result && !collect_d);
+        d_we          = builder_clear_we || (collect_result && (collect_d || collect_half));
+        z_write_entry = {1'b0, cm_out_tag[7:0]};
+        d_write_entry = {!collect_d, cm_out_tag[7:0]};
+        z_write_data  = {31'(z_held[61:31] + cm_out_re[30:0]), 31'(z_held[30:0] + cm_out_im[30:0])};
+        d_write_data  = {31'(d_held[61:31] + cm_out_re[30:0]), 31'(d_held[30:0] + cm_out_im[30:0])};
+        if (builder_tau_we) begin
+            z_write_entry = {1'b1, builder_tau_prb, 1'b0};
+            z_write_data  = 62'(builder_tau_value);
+        end
+        if (builder_clear_we) begin
+            z_write_entry = builder_clear_entry;
+            d_write_entry = builder_clear_entry;
+            z_write_data  = SUM_START;
+            d_write_data  = SUM_START;
         end
     end
 
@@ -585,11 +615,17 @@ module dmrs_estimator #(
 
     // finish sequencer
     // The paths are finished one after the other on one set of sums, and the
-    // pipeline drains between them.
+    // pipeline drains between them. A PRB takes three clocks: the Z and D of
+    // each antenna, then its tau. A single PRB reads Z and Z^U of each antenna
+    // once more for its halves.
     typedef enum logic [3:0] {
         FINISH_IDLE, FINISH_WAIT, FINISH_PATH, FINISH_CHOOSE, FINISH_RUN, FINISH_DRAIN, FINISH_STORE,
         FINISH_WRITE, FINISH_TOGGLE
     } finish_state_t;
+
+    localparam logic [1:0] READ_ENTRY = 2'd0;
+    localparam logic [1:0] READ_TAU   = 2'd1;
+    localparam logic [1:0] READ_HALF  = 2'd2;
 
     finish_state_t finish_state;
 
@@ -599,9 +635,10 @@ module dmrs_estimator #(
     logic        finish_path;
     logic [6:0]  finish_prb, finish_left;
     logic        finish_reading;
-    logic        finish_result, result_antenna;
+    logic        finish_result, slope_result, result_antenna;
     logic [10:0] finish_coefficient;
-    logic        finish_antenna;
+    logic [1:0]  finish_read;
+    logic        finish_antenna, finish_first, finish_single;
     logic        finish_issue, finish_run;
     logic        pipeline_idle;
 
@@ -675,7 +712,10 @@ module dmrs_estimator #(
                     finish_reading     <= 1'b1;
                     finish_coefficient <= COEFFICIENT_BASE + {3'd0, collect_first[finish_path], 1'b0};
                     finish_left        <= collect_count[finish_path];
+                    finish_single      <= collect_single[finish_path];
+                    finish_read        <= READ_ENTRY;
                     finish_antenna     <= 1'b0;
+                    finish_first       <= 1'b1;
                     finish_state       <= FINISH_CHOOSE;
                 end
 
@@ -687,17 +727,34 @@ module dmrs_estimator #(
                         finish_state <= FINISH_STORE;
                 end
 
-                FINISH_RUN: begin
-                    finish_antenna <= !finish_antenna;
-                    if (finish_antenna) begin
-                        finish_prb         <= finish_prb + 7'd1;
-                        finish_left        <= finish_left - 7'd1;
-                        if (finish_left == 7'd1) begin
-                            finish_issue <= 1'b0;
-                            finish_state <= FINISH_DRAIN;
+                FINISH_RUN:
+                    case (finish_read)
+                        READ_ENTRY: begin
+                            finish_antenna <= !finish_antenna;
+                            if (finish_antenna)
+                                finish_read <= READ_TAU;
                         end
-                    end
-                end
+                        READ_TAU: begin
+                            finish_read  <= READ_ENTRY;
+                            finish_left  <= finish_left - 7'd1;
+                            finish_first <= 1'b0;
+                            if (finish_left != 7'd1)
+                                finish_prb <= finish_prb + 7'd1;
+                            else if (finish_single)
+                                finish_read <= READ_HALF;
+                            else begin
+                                finish_issue <= 1'b0;
+                                finish_state <= FINISH_DRAIN;
+                            end
+                        end
+                        default: begin
+                            finish_antenna <= 1'b1;
+                            if (finish_antenna) begin
+                                finish_issue <= 1'b0;
+                                finish_state <= FINISH_DRAIN;
+                            end
+                        end
+                    endcase
 
                 FINISH_DRAIN:
                     if (pipeline_idle)
@@ -723,7 +780,10 @@ module dmrs_estimator #(
 
     // finish pipeline: read, round, then c and m on the shared multiplier
     logic               finish_1, finish_2;
-    logic [7:0]         finish_entry_1, finish_entry_2;
+    logic [1:0]         read_1, read_2;
+    logic               first_1, first_2, first_3;
+    logic [7:0]         finish_entry_1, finish_entry_2, finish_entry_3;
+    logic               entry_read, entry_ready, tau_ready, half_ready;
     logic signed [17:0] z_hat_re, z_hat_im, d_hat_re, d_hat_im;
 
     // (v + 2^11) >> 12, with the 2^11 already in the sum
@@ -746,40 +806,76 @@ module dmrs_estimator #(
             finish_1 <= finish_issue;
             finish_2 <= finish_1;
         end
+        read_1         <= finish_read;
+        read_2         <= read_1;
+        first_1        <= finish_first;
+        first_2        <= first_1;
+        first_3        <= first_2;
         finish_entry_1 <= {finish_prb, finish_antenna};
         finish_entry_2 <= finish_entry_1;
+        finish_entry_3 <= finish_entry_2;
     end
 
-    // The rounding is a plain shift, so Z and D go to the shared multiplier
-    // straight from the held sums, gated.
-    always_comb begin
-        z_hat_re = finish_2 ? 18'(round_sum(z_held[61:31])) : '0;
-        z_hat_im = finish_2 ? 18'(round_sum(z_held[30:0])) : '0;
-        d_hat_re = finish_2 ? saturate(round_sum(d_held[61:31])) : '0;
-        d_hat_im = finish_2 ? saturate(round_sum(d_held[30:0])) : '0;
+    assign entry_read  = finish_2 && read_2 == READ_ENTRY;
+    assign tau_ready   = finish_2 && read_2 == READ_TAU;
+    assign half_ready  = finish_2 && read_2 == READ_HALF;
+
+    // D̂ and Ẑ, or antenna 0's slope pair, go to the shared multiplier from
+    // one set of registers, zero between products, so that every source of
+    // the multiplier is a register and its operand registers stay next to it.
+    logic               slope_next;
+    logic signed [17:0] current_re [2];
+    logic signed [17:0] current_im [2];
+    logic signed [17:0] previous_re [2];
+    logic signed [17:0] previous_im [2];
+
+    always_ff @(posedge local_clk) begin
+        if (rst)
+            entry_ready <= 1'b0;
+        else
+            entry_ready <= entry_read;
+        z_hat_re <= '0;
+        z_hat_im <= '0;
+        d_hat_re <= '0;
+        d_hat_im <= '0;
+        if (entry_read) begin
+            z_hat_re <= 18'(round_sum(z_held[61:31]));
+            z_hat_im <= 18'(round_sum(z_held[30:0]));
+            d_hat_re <= saturate(round_sum(d_held[61:31]));
+            d_hat_im <= saturate(round_sum(d_held[30:0]));
+        end else if (slope_next) begin
+            z_hat_re <= previous_re[0];
+            z_hat_im <= previous_im[0];
+            d_hat_re <= current_re[0];
+            d_hat_im <= current_im[0];
+        end
     end
 
-    // c and m to the path's sums, one PRB every two clocks
+    // c and m to the path's sums, one PRB every three clocks
     logic signed [35:0] c_value;
     logic [35:0]        m_value, m_first;
     logic signed [44:0] c_sum;
 
-    assign finish_result  = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH;
+    assign finish_result  = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH && !cm_out_tag[1];
+    assign slope_result   = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH && cm_out_tag[1];
     assign result_antenna = cm_out_tag[0];
     assign c_value        = 36'(cm_out_re);
     assign m_value        = 36'(cm_out_im);
 
-    logic               hold_valid, hold_second;
+    logic               hold_valid, hold_second, hold_third;
     logic [35:0]        hold_power;
-    logic signed [15:0] coefficient;
+    logic signed [15:0] coefficient, tau_stage, tau_read, tau_held;
+    logic               tau_3;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
             hold_valid  <= 1'b0;
             hold_second <= 1'b0;
+            hold_third  <= 1'b0;
         end else begin
             hold_valid  <= finish_result && result_antenna;
             hold_second <= hold_valid;
+            hold_third  <= hold_second;
         end
         if (finish_clear)
             c_sum <= '0;
@@ -790,6 +886,15 @@ module dmrs_estimator #(
         if (finish_result && result_antenna)
             hold_power <= m_first + m_value;
 
+        // tau is read two clocks after the PRB's Z, and the next PRB's tau
+        // comes before this one is used, so it is held once more
+        tau_stage <= z_held[15:0];
+        tau_3     <= tau_ready;
+        if (tau_3)
+            tau_read <= tau_stage;
+        if (finish_result && result_antenna)
+            tau_held <= tau_read;
+
         // The coefficient address moves on after the second antenna's result,
         // so the RAM still shows this PRB's gamma a clock later.
         if (finish_result && result_antenna)
@@ -798,16 +903,22 @@ module dmrs_estimator #(
             coefficient <= ram_b_read_data[15:0];
     end
 
-    // sigma and gamma times the PRB power on two multipliers
-    logic               scale_valid, scale_gamma;
-    logic [17:0]        scale_low, scale_high;
-    logic signed [15:0] scale_coefficient, scale_copy;
-    logic signed [34:0] product_low, product_high;
-    logic               product_valid, product_gamma;
+    // sigma, gamma and tau times the PRB power on two multipliers
+    localparam logic [1:0] SCALE_SIGMA  = 2'd0;
+    localparam logic [1:0] SCALE_GAMMA  = 2'd1;
+    localparam logic [1:0] SCALE_TIMING = 2'd2;
+
+    logic               scale_valid, factor_valid;
+    logic [1:0]         scale_kind, factor_kind, product_kind, part_kind;
+    logic [17:0]        scale_low, scale_high, factor_low, factor_high;
+    logic signed [15:0] scale_coefficient, scale_copy, factor_coefficient, factor_copy;
+    logic signed [34:0] product_low, product_high, product_low_held, product_high_held;
+    logic               product_valid, held_valid;
+    logic [1:0]         held_kind;
     logic signed [52:0] part;
-    logic               part_valid, part_gamma;
+    logic               part_valid;
     logic signed [54:0] sigma_sum;
-    logic signed [57:0] gamma_sum;
+    logic signed [57:0] gamma_sum, timing_sum;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -815,69 +926,192 @@ module dmrs_estimator #(
             product_valid <= 1'b0;
             part_valid    <= 1'b0;
         end else begin
-            scale_valid   <= hold_valid || hold_second;
-            product_valid <= scale_valid;
-            part_valid    <= product_valid;
+            scale_valid   <= hold_valid || hold_second || hold_third;
+            factor_valid  <= scale_valid;
+            product_valid <= factor_valid;
+            held_valid    <= product_valid;
+            part_valid    <= held_valid;
         end
         scale_low         <= hold_power[17:0];
         scale_high        <= hold_power[35:18];
-        scale_gamma       <= hold_second;
-        scale_coefficient <= coefficient;
+        scale_kind        <= hold_second ? SCALE_GAMMA : hold_third ? SCALE_TIMING : SCALE_SIGMA;
+        // tau joins here rather than at the coefficient, which already sits
+        // behind the RAM's slow output
+        scale_coefficient <= hold_third ? tau_held : coefficient;
 
         // a second copy of the coefficient for the second multiplier, kept
         // apart from the first by its enable
-        if (hold_valid || hold_second)
-            scale_copy <= coefficient;
+        if (hold_valid || hold_second || hold_third)
+            scale_copy <= hold_third ? tau_held : coefficient;
 
-        product_low   <= $signed({1'b0, scale_low}) * scale_coefficient;
-        product_high  <= $signed({1'b0, scale_high}) * scale_copy;
-        product_gamma <= scale_gamma;
+        // The operands are registered once more next to the multipliers, so
+        // that the coefficient mux does not pull them away.
+        factor_low         <= scale_low;
+        factor_high        <= scale_high;
+        factor_coefficient <= scale_coefficient;
+        factor_kind        <= scale_kind;
+        if (scale_valid)
+            factor_copy <= scale_copy;
+
+        product_low  <= $signed({1'b0, factor_low}) * factor_coefficient;
+        product_high <= $signed({1'b0, factor_high}) * factor_copy;
+        product_kind <= factor_kind;
+
+        // the products are registered once more, as in the shared multiplier
+        product_low_held  <= product_low;
+        product_high_held <= product_high;
+        held_kind         <= product_kind;
 
         // the low 18 bits of the low product pass straight through
-        part       <= {35'(product_high) + 35'(product_low >>> 18), product_low[17:0]};
-        part_gamma <= product_gamma;
+        part      <= {35'(product_high_held) + 35'(product_low_held >>> 18), product_low_held[17:0]};
+        part_kind <= held_kind;
 
         if (finish_clear) begin
-            sigma_sum <= '0;
-            gamma_sum <= '0;
-        end else if (part_valid) begin
-            if (part_gamma)
-                gamma_sum <= gamma_sum + 58'(part);
-            else
-                sigma_sum <= sigma_sum + 55'(part);
+            sigma_sum  <= '0;
+            gamma_sum  <= '0;
+            timing_sum <= '0;
+        end else if (part_valid)
+            case (part_kind)
+                SCALE_SIGMA: sigma_sum  <= sigma_sum + 55'(part);
+                SCALE_GAMMA: gamma_sum  <= gamma_sum + 58'(part);
+                default:     timing_sum <= timing_sum + 58'(part);
+            endcase
+    end
+
+    // slope pairs
+    // Each antenna keeps its current and previous rounded Z, which a single
+    // PRB loads from its half sums instead. After the second antenna of
+    // every PRB but a path's first, antenna 0's pair goes to the shared
+    // multiplier in the clock that the PRB leaves free, and antenna 1's pair
+    // to two multipliers of its own over the next two clocks.
+    logic               half_3, half_antenna;
+    logic [30:11]       lower_re, lower_im;
+    logic signed [17:0] upper_re, upper_im;
+    logic               slope_go;
+
+    // Z^L = Z - Z^U is exact, and both sums carry the 2^11, so the lower
+    // half is rounded with its bit 11 a clock later.
+    always_ff @(posedge local_clk) begin
+        if (rst)
+            half_3 <= 1'b0;
+        else
+            half_3 <= half_ready;
+        half_antenna <= finish_entry_2[0];
+        lower_re     <= 20'(31'(z_held[61:31] - d_held[61:31]) >> 11);
+        lower_im     <= 20'(31'(z_held[30:0] - d_held[30:0]) >> 11);
+        upper_re     <= 18'(round_sum(d_held[61:31]));
+        upper_im     <= 18'(round_sum(d_held[30:0]));
+    end
+
+    assign slope_next = (entry_ready && finish_entry_3[0] && !first_3) || (half_3 && half_antenna);
+
+    always_ff @(posedge local_clk) begin
+        if (rst)
+            slope_go <= 1'b0;
+        else
+            slope_go <= slope_next;
+
+        if (entry_ready) begin
+            previous_re[finish_entry_3[0]] <= current_re[finish_entry_3[0]];
+            previous_im[finish_entry_3[0]] <= current_im[finish_entry_3[0]];
+            current_re[finish_entry_3[0]]  <= z_hat_re;
+            current_im[finish_entry_3[0]]  <= z_hat_im;
+        end
+        if (half_3) begin
+            previous_re[half_antenna] <= 18'(signed'(lower_re[30:12]) + 19'(lower_re[11]));
+            previous_im[half_antenna] <= 18'(signed'(lower_im[30:12]) + 19'(lower_im[11]));
+            current_re[half_antenna]  <= upper_re;
+            current_im[half_antenna]  <= upper_im;
         end
     end
+
+    logic               pair_load_re, pair_load_im;
+    logic signed [17:0] pair_left_x, pair_right_x, pair_left_y, pair_right_y;
+    logic signed [35:0] pair_product_x, pair_product_y, pair_held_x, pair_held_y;
+    logic signed [36:0] pair_sum;
+    logic [3:0]         pair_re_stage, pair_im_stage;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            pair_load_re  <= 1'b0;
+            pair_load_im  <= 1'b0;
+            pair_re_stage <= '0;
+            pair_im_stage <= '0;
+        end else begin
+            pair_load_re  <= slope_go;
+            pair_load_im  <= pair_load_re;
+            pair_re_stage <= {pair_re_stage[2:0], pair_load_re};
+            pair_im_stage <= {pair_im_stage[2:0], pair_load_im};
+        end
+
+        // Re at the first clock, Im at the second
+        if (pair_load_re || pair_load_im) begin
+            pair_left_x  <= pair_load_re ? current_re[1] : current_im[1];
+            pair_left_y  <= pair_load_re ? current_im[1] : current_re[1];
+            pair_right_x <= previous_re[1];
+            pair_right_y <= previous_im[1];
+        end
+        pair_product_x <= pair_left_x * pair_right_x;
+        pair_product_y <= pair_left_y * pair_right_y;
+        pair_held_x    <= pair_product_x;
+        pair_held_y    <= pair_product_y;
+        pair_sum       <= pair_im_stage[2] ? 37'(pair_held_x) - 37'(pair_held_y)
+                                           : 37'(pair_held_x) + 37'(pair_held_y);
+    end
+
+    logic signed [43:0] slope_re_sum, slope_im_sum;
+
+    always_ff @(posedge local_clk)
+        if (finish_clear) begin
+            slope_re_sum <= '0;
+            slope_im_sum <= '0;
+        end else if (slope_result) begin
+            slope_re_sum <= slope_re_sum + 44'(cm_out_re);
+            slope_im_sum <= slope_im_sum + 44'(cm_out_im);
+        end else begin
+            if (pair_re_stage[3])
+                slope_re_sum <= slope_re_sum + 44'(pair_sum);
+            if (pair_im_stage[3])
+                slope_im_sum <= slope_im_sum + 44'(pair_sum);
+        end
 
     logic [2:0] finish_in_flight;
 
     // Nothing enters the pipeline while the sequencer waits, so a clock-old
     // check is enough.
     always_ff @(posedge local_clk)
-        pipeline_idle <= !finish_issue && !finish_1 && !finish_2 && !finish_result
-                         && !hold_valid && !hold_second && !scale_valid && !product_valid && !part_valid
-                         && finish_in_flight == '0;
+        pipeline_idle <= !finish_issue && !finish_1 && !finish_2 && !entry_ready && !half_3 && !finish_result
+                         && !slope_result
+                         && !slope_go
+                         && !hold_valid && !hold_second && !hold_third && !scale_valid && !factor_valid
+                         && !product_valid && !held_valid
+                         && !part_valid && !pair_load_re && !pair_load_im && pair_re_stage == '0
+                         && pair_im_stage == '0 && finish_in_flight == '0;
 
     always_ff @(posedge local_clk) begin
         if (rst)
             finish_in_flight <= '0;
         else
-            finish_in_flight <= finish_in_flight + 3'(finish_2) - 3'(finish_result);
+            finish_in_flight <= finish_in_flight + 3'(entry_ready) + 3'(slope_go) - 3'(finish_result)
+                                - 3'(slope_result);
     end
 
     // shared multiplier
     // At most one source issues in a clock and the others hold zero, so the
     // operands are ORed rather than selected.
-    logic [15:0] collect_tag, finish_tag_word;
+    logic [15:0]        collect_tag, finish_tag_word;
 
     always_ff @(posedge local_clk) begin
-        collect_tag     <= serve_2 ? {SOURCE_COLLECT, 6'd0, entry_2}
-                           : serve_3 ? {collect_tag[15:9], 1'b1, collect_tag[7:0]} : '0;
-        finish_tag_word <= finish_1 ? {SOURCE_FINISH, 13'd0, finish_entry_1[0]} : '0;
+        collect_tag     <= serve_2 ? {SOURCE_COLLECT, 2'd0, half_2, 3'd0, entry_2}
+                           : serve_3 ? {collect_tag[15:12], 3'd0, 1'b1, collect_tag[7:0]} : '0;
+        finish_tag_word <= entry_read ? {SOURCE_FINISH, 13'd0, finish_entry_2[0]}
+                           : slope_next ? {SOURCE_FINISH, 12'd0, 2'b10} : '0;
     end
 
+
     always_comb begin
-        cm_valid = builder_cm_valid || serve_3 || serve_4 || finish_2;
-        cm_power = finish_2;
+        cm_valid = builder_cm_valid || serve_3 || serve_4 || entry_ready || slope_go;
+        cm_power = entry_ready;
         cm_a_re  = builder_a_re | collect_a_re | d_hat_re;
         cm_a_im  = builder_a_im | collect_a_im | d_hat_im;
         cm_b_re  = builder_b_re | collect_b_re | z_hat_re;
@@ -934,9 +1168,16 @@ module dmrs_estimator #(
     // accumulator read addresses
     // The multiplier's middle tag is the entry of the Z or D product that
     // reaches the sums two clocks later.
+    // Tag bit 11 marks the Y X* product of a single PRB's upper half, which
+    // reads Z^U in the D RAM. Builder tags may set it too, and the reads that
+    // it moves during a build are never used.
     always_comb begin
-        z_read_entry = finish_issue ? {finish_prb, finish_antenna} : cm_middle_tag[7:0];
-        d_read_entry = z_read_entry;
+        z_read_entry = {1'b0, cm_middle_tag[7:0]};
+        d_read_entry = {cm_middle_tag[11], cm_middle_tag[7:0]};
+        if (finish_issue) begin
+            z_read_entry = {finish_read == READ_TAU, finish_prb, finish_antenna};
+            d_read_entry = {finish_read == READ_HALF, finish_prb, finish_antenna};
+        end
     end
 
     // loop-clock RAM of the rounded Z
@@ -944,8 +1185,8 @@ module dmrs_estimator #(
     logic [35:0] z_hat_words [256];
 
     always_ff @(posedge local_clk)
-        if (finish_2)
-            z_hat_words[finish_entry_2] <= {z_hat_re, z_hat_im};
+        if (entry_ready)
+            z_hat_words[finish_entry_3] <= {z_hat_re, z_hat_im};
 
     always_ff @(posedge loop_clk)
         mb_rd_data <= z_hat_words[mb_rd_addr];
@@ -959,8 +1200,10 @@ module dmrs_estimator #(
 
     always_ff @(posedge local_clk) begin
         if (!rst && finish_store) begin
-            mb_num[finish_path] <= (56'(c_sum) <<< 12) - 56'(sigma_sum);
-            mb_den[finish_path] <= gamma_sum;
+            mb_num[finish_path]    <= (56'(c_sum) <<< 12) - 56'(sigma_sum);
+            mb_den[finish_path]    <= gamma_sum;
+            mb_timing[finish_path] <= timing_sum;
+            mb_slope[finish_path]  <= {slope_re_sum, slope_im_sum};
         end
         if (!rst && finish_write) begin
             mb_tag <= finish_tag;

@@ -6,7 +6,9 @@
 // written back at its subcarrier, and the shared multiplier forms X dX*, L X*
 // and L dX* of the element five steps behind. At the end of each PRB one
 // serial multiplier forms G and then scales S and G into sigma and gamma, in
-// the 72 clocks until the next PRB closes.
+// the 72 clocks until the next PRB closes. A second, smaller one scales the
+// PRB's timing slope response W into tau, and for a single PRB also forms
+// kappa and kappa tau, which reduce its gamma.
 module dmrs_reference (
     input  logic                     clk,
     input  logic                     rst,
@@ -36,7 +38,11 @@ module dmrs_reference (
     input  logic [17:0]              ram_read_data,
 
     output logic                     clear_we,
-    output logic [7:0]               clear_entry,
+    output logic [8:0]               clear_entry,
+
+    output logic                     tau_we,
+    output logic [6:0]               tau_prb,
+    output logic signed [15:0]       tau_value,
 
     output logic                     cm_valid,
     output logic signed [17:0]       cm_a_re,
@@ -58,6 +64,8 @@ module dmrs_reference (
 
     localparam logic [25:0] SIGMA_SCALE = 26'd22723286;
     localparam logic [25:0] GAMMA_SCALE = 26'd20037;
+    localparam logic [21:0] KAPPA_SCALE = 22'd315601;
+
 
     localparam logic [1:0] KIND_SELF = 2'd1;
     localparam logic [1:0] KIND_LEAK = 2'd2;
@@ -115,7 +123,8 @@ module dmrs_reference (
 
     logic [1:0] path;
     logic       path_bit;
-    logic       path_last, path_taken, path_zc;
+    logic       path_last, path_taken, path_zc, path_single;
+    logic [5:0] group_next;
     logic [6:0] first, count;
     logic       zadoff_chu;
 
@@ -381,6 +390,126 @@ module dmrs_reference (
         end
     end
 
+    // timing slope response and half skew
+    // W = sum (2i - 11) Im(X dX*) is kept as the running sum A of the
+    // imaginary parts and the sum R of A ahead of each element, so that
+    // W = 11 A - 2 R needs no weights. W fits 23 bits, so R is only kept
+    // modulo 2^22. K is Im(L X*) over the upper half less the lower half.
+    logic signed [20:0] ramp_sum;
+    logic signed [21:0] ramp_total;
+    logic signed [22:0] slope_response, response_held;
+    logic signed [23:0] skew, skew_held;
+    logic [3:0]         leak_position;
+
+    assign slope_response = (23'(ramp_sum) <<< 3) + (23'(ramp_sum) <<< 1) + 23'(ramp_sum)
+                            - (23'(ramp_total) <<< 1);
+
+    always_ff @(posedge clk) begin
+        if (state == PATH || result_close) begin
+            ramp_sum      <= '0;
+            ramp_total    <= '0;
+            skew          <= '0;
+            leak_position <= '0;
+        end else begin
+            if (result_self) begin
+                ramp_sum   <= ramp_sum + 21'(signed'(result_im[17:0]));
+                ramp_total <= ramp_total + 22'(ramp_sum);
+            end
+            if (result_leak) begin
+                leak_position <= leak_position + 4'd1;
+                skew          <= leak_position >= 4'd6 ? skew + 24'(result_im) : skew - 24'(result_im);
+            end
+        end
+        if (result_close)
+            skew_held <= skew;
+
+        // W is registered on its own, so tau starts a clock after the close
+        response_held <= slope_response;
+    end
+
+    // tau = (W 22,723,286 + 2^30) >> 31 on a multiplier of its own, started
+    // after the close and done long before the next one. A single PRB goes on
+    // with kappa = -((K 315,601 + 2^23) >> 24) and kappa tau, both done some
+    // ten clocks before its gamma.
+    logic               tau_start, tau_done, tau_active, tau_pending, tau_negate;
+    logic [1:0]         tau_step;
+    logic signed [29:0] tau_a;
+    logic signed [25:0] tau_b;
+    logic signed [31:0] tau_start_high;
+    // verilator lint_off UNUSEDSIGNAL
+    logic               tau_busy;
+    logic signed [55:0] tau_product;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [6:0]         tau_prb_next;
+
+    dmrs_serial_multiply #(
+        .A_BITS(30),
+        .B_BITS(26)
+    ) tau_multiplier (
+        .clk(clk),
+        .rst(rst),
+        .start(tau_start),
+        .accumulate(1'b0),
+        .negate(tau_negate),
+        .start_high(tau_start_high),
+        .a(tau_a),
+        .b(tau_b),
+        .busy(tau_busy),
+        .done(tau_done),
+        .product(tau_product)
+    );
+
+    // tau waits for the clear of the path's entries, which shares the port
+    always_ff @(posedge clk) begin
+        tau_start <= 1'b0;
+        tau_we    <= 1'b0;
+        if (rst || start) begin
+            tau_active  <= 1'b0;
+            tau_pending <= 1'b0;
+        end else begin
+            if (result_close)
+                tau_active <= 1'b1;
+            if (closing) begin
+                tau_start      <= 1'b1;
+                tau_step       <= 2'd0;
+                tau_negate     <= 1'b0;
+                tau_start_high <= 32'sd1 <<< 30;
+                tau_a          <= 30'(response_held);
+                tau_b          <= 26'(SIGMA_SCALE);
+                tau_prb_next   <= first + closed_prbs;
+            end
+
+            if (tau_done) begin
+                tau_step <= tau_step + 2'd1;
+                case (tau_step)
+                    2'd0: begin
+                        tau_active     <= path_single;
+                        tau_pending    <= 1'b1;
+                        tau_value      <= tau_product[46:31];
+                        tau_prb        <= tau_prb_next;
+                        tau_start      <= path_single;
+                        tau_start_high <= 32'sd1 <<< 23;
+                        tau_a          <= 30'(skew_held);
+                        tau_b          <= 26'(KAPPA_SCALE);
+                    end
+                    // kappa goes straight back in, its sign taken by the negate
+                    2'd1: begin
+                        tau_start      <= 1'b1;
+                        tau_negate     <= 1'b1;
+                        tau_start_high <= 32'sd1 <<< 15;
+                        tau_a          <= 30'(signed'(tau_product[41:24]));
+                        tau_b          <= 26'(tau_value);
+                    end
+                    default:
+                        tau_active <= 1'b0;
+                endcase
+            end else if (tau_pending && !clear_we) begin
+                tau_pending <= 1'b0;
+                tau_we      <= 1'b1;
+            end
+        end
+    end
+
     // G = e Lambda - Re(S Q) in three products that accumulate in the
     // multiplier, then gamma and sigma, all on the one multiplier
     // Products 1 and 2 take their operands from two words of the LUT RAM,
@@ -390,7 +519,8 @@ module dmrs_reference (
     logic [6:0]         product_prb;
     logic signed [25:0] operand_re;
     logic signed [24:0] operand_im;
-    logic               sigma_ready, gamma_ready;
+    logic               sigma_ready, gamma_ready, adjust_ready;
+
     logic signed [27:0] gamma_rounded;
     logic               gamma_high, gamma_low;
 
@@ -413,7 +543,7 @@ module dmrs_reference (
             if (setup_go) begin
                 multiply_start <= 1'b1;
                 multiply_a     <= 46'(length_twice);
-                multiply_b     <= 22'({1'b0, held_group[path_bit]} + 6'd1);
+                multiply_b     <= 22'(group_next);
             end
 
             // The first product's operands are taken straight from the sums.
@@ -465,6 +595,7 @@ module dmrs_reference (
                         multiply_a     <= 46'(SIGMA_SCALE);
                         multiply_b     <= 22'(signed'(operand_re[20:0]));
                     end
+
                     default: begin
                         sigma_ready    <= 1'b1;
                         product_active <= 1'b0;
@@ -492,6 +623,10 @@ module dmrs_reference (
     logic [10:0]        sigma_address, gamma_address;
     logic signed [15:0] sigma_value, gamma_value;
 
+    logic signed [18:0] gamma_adjusted;
+
+    assign gamma_adjusted = 19'(gamma_value) - 19'(signed'(tau_product[33:16]));
+
     always_comb begin
         gamma_rounded = multiply_product[67:40];
         gamma_high    = gamma_rounded > 28'sd32767;
@@ -499,6 +634,7 @@ module dmrs_reference (
     end
 
     always_ff @(posedge clk) begin
+        adjust_ready <= gamma_ready && path_single;
         if (rst || start) begin
             sigma_pending <= 1'b0;
             gamma_pending <= 1'b0;
@@ -510,8 +646,9 @@ module dmrs_reference (
             end else if (stepping && ring[0])
                 sigma_pending <= 1'b0;
 
+            // a single PRB's gamma is written once kappa tau is taken off
             if (gamma_ready) begin
-                gamma_pending <= 1'b1;
+                gamma_pending <= !path_single;
                 gamma_address <= COEFFICIENT_BASE + {3'd0, product_prb, 1'b1};
                 if (gamma_high)
                     gamma_value <= 16'sd32767;
@@ -519,6 +656,12 @@ module dmrs_reference (
                     gamma_value <= -16'sd32768;
                 else
                     gamma_value <= 16'(gamma_rounded);
+            end else if (adjust_ready) begin
+                gamma_pending <= 1'b1;
+                if (gamma_adjusted[18:15] != {4{gamma_adjusted[18]}})
+                    gamma_value <= gamma_adjusted[18] ? -16'sd32768 : 16'sd32767;
+                else
+                    gamma_value <= 16'(gamma_adjusted);
             end else if (stepping && ring[1])
                 gamma_pending <= 1'b0;
         end
@@ -561,8 +704,10 @@ module dmrs_reference (
             ram_read_address <= {POWER_PAGE, phase_word[7:0]};
     end
 
-    // accumulator entries of the path are cleared while it is built
+    // accumulator entries of the path, and the Z^U entries of a single PRB,
+    // are cleared while it is built
     logic [7:0] clear_left;
+    logic       clear_halves;
 
     // Nothing starts new work once all of these are idle, so the check can
     // be a clock old.
@@ -571,8 +716,8 @@ module dmrs_reference (
     always_ff @(posedge clk)
         quiet <= state == DRAIN && in_flight == '0 && !result_self && !result_leak && !result_gain
                  && !result_close && !closing && !captured && !product_active && !sigma_ready && !gamma_ready
-                 && !sigma_pending
-                 && !gamma_pending && !clear_we;
+                 && !adjust_ready && !sigma_pending && !gamma_pending && !clear_we && !tau_active && !tau_pending
+                 && !tau_we;
 
     // sequencer
     always_ff @(posedge clk) begin
@@ -589,18 +734,23 @@ module dmrs_reference (
             elements <= 1'b0;
             stepping <= 1'b0;
         end else if (start) begin
-            elements   <= 1'b0;
-            stepping   <= 1'b0;
-            state      <= FLUSH;
-            delay      <= 8'b1000_0000;
-            clear_we   <= 1'b0;
+            elements     <= 1'b0;
+            stepping     <= 1'b0;
+            state        <= FLUSH;
+            delay        <= 8'b1000_0000;
+            clear_we     <= 1'b0;
+            clear_halves <= 1'b0;
             path       <= 2'd0;
         end else begin
             if (clear_we) begin
-                clear_entry <= clear_entry + 8'd1;
+                clear_entry <= clear_entry + 9'd1;
                 clear_left  <= clear_left - 8'd1;
-                if (clear_left == 8'd0)
-                    clear_we <= 1'b0;
+                if (clear_left == 8'd0) begin
+                    clear_we     <= clear_halves;
+                    clear_halves <= 1'b0;
+                    clear_entry  <= {1'b1, first, 1'b0};
+                    clear_left   <= 8'd1;
+                end
             end
 
             case (state)
@@ -616,6 +766,8 @@ module dmrs_reference (
                     path_last   <= path == 2'd2;
                     path_taken  <= path != 2'd2 && held_active[path_bit];
                     path_zc     <= zadoff_chu;
+                    path_single <= count == 7'd1;
+                    group_next  <= {1'b0, held_group[path_bit]} + 6'd1;
                     state       <= PATH_TAKE;
                 end
 
@@ -626,8 +778,9 @@ module dmrs_reference (
                     else if (!path_taken)
                         state <= NEXT_PATH;
                     else begin
-                        clear_we    <= 1'b1;
-                        clear_entry <= {first, 1'b0};
+                        clear_we     <= 1'b1;
+                        clear_halves <= path_single;
+                        clear_entry  <= {1'b0, first, 1'b0};
                         clear_left  <= {count, 1'b0} - 8'd1;
                         if (path_zc)
                             state <= LENGTH;

@@ -112,8 +112,8 @@ module loop_cordic (
                 step <= LOAD;
             end
 
-            // Both parts shift one bit per clock, so rotation i takes i + 2
-            // clocks and needs no barrel shifter.
+            // Both parts shift one bit per clock, so rotation i takes i clocks
+            // (two for the first) and needs no barrel shifter.
             LOAD: begin
                 x_shifted <= x_low;
                 y_shifted <= y_low;
@@ -131,7 +131,13 @@ module loop_cordic (
                     y[24:0] <= y_sum;
                     z <= z + (arctangent(i) ^ {16{down}}) + 16'(down);
                     i <= i + 4'd1;
-                    step <= step_t'((i == 4'd15) ? IDLE : LOAD);
+
+                    // the next rotation starts from the new values one bit down
+                    x_shifted <= x_sum >>> 1;
+                    y_shifted <= y_sum >>> 1;
+                    shift_count <= i;
+                    if (i == 4'd15)
+                        step <= IDLE;
                 end
 
             default:

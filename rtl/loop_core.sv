@@ -4,8 +4,9 @@
 // interval, measured when its mailbox allows it, filtered and written back,
 // and its seven schedule entries go into the schedule buffer before the
 // buffer is handed to the local side. All products go through one digit-serial
-// multiplier, the discriminator through one serial divider and the pair angle
-// through one CORDIC, so the engine stays small and no step is long.
+// multiplier, the discriminator through one serial divider and both angles
+// (the timing slope and the pair) through one CORDIC, so the engine stays
+// small and no step is long.
 module loop_core (
     input  logic               clk,
     input  logic               rst,
@@ -24,6 +25,9 @@ module loop_core (
     input  logic [6:0]         user_prb_count,
     input  logic signed [55:0] user_numerator,
     input  logic signed [57:0] user_denominator,
+    input  logic signed [57:0] user_timing,
+    input  logic signed [43:0] user_slope_real,
+    input  logic signed [43:0] user_slope_imag,
 
     output logic [7:0]         z_address,
     input  logic [35:0]        z_data,
@@ -46,18 +50,24 @@ module loop_core (
     localparam logic [26:0] SHORT_RAMP = 27'd2401336;
     localparam logic [26:0] CENTRE_RAMP = 27'd523776;
     localparam logic [26:0] FIRST_OFFSET = 27'd5552;
+    // 2^16 x 2 pi / 12 and 2^16 x 2 pi / 6
+    localparam logic [26:0] SLOPE_SCALE = 27'd34315;
+    localparam logic [26:0] HALF_SLOPE_SCALE = 27'd68629;
+    // |ϑ| limit from two PRBs, 0.6 µs of timing error
+    localparam logic [15:0] SLOPE_LIMIT = 16'd3706;
 
-    // The steps that issue a product are numbered 32 to 45, so their
+    // The steps that issue a product are numbered 32 to 47, so their
     // operands are selected by the low four bits alone.
     typedef enum logic [5:0] {
         IDLE, CLEAR, LOAD, BEGIN_USER, ADVANCE_END,
-        PASS, DRAIN, AVERAGE, PAIR_CHECK,
+        PASS, DRAIN, CORRECT, DIVIDE_WAIT, AVERAGE, PAIR_CHECK,
         ANGLE, RESIDUAL, PREDICTION, BRANCH, BRANCH_CLAMP, GAIN,
         WATCH, LOCK, REFERENCE, ENTRY_LIMIT, CENTRE_END, ENTRY_THETA, ENTRY_NEXT, ENTRY_END,
         STORE, SEND, NEXT_USER,
         ADVANCE_PHASE = 6'd32, ADVANCE_RATE, ADVANCE_FREQUENCY, READING,
         FREQUENCY_GAIN, FREQUENCY_GAP, RATE_STEP, RATE_END,
-        TABLE_START, CENTRE_PHASE, CENTRE_RATE, ENTRY_PHASE, ENTRY_RAMP, ENTRY_CENTRE
+        TABLE_START, CENTRE_PHASE, CENTRE_RATE, ENTRY_PHASE, ENTRY_RAMP, ENTRY_CENTRE,
+        SLOPE_SCALING, SLOPE_PRODUCT
     } step_t;
     step_t step;
 
@@ -162,15 +172,25 @@ module loop_core (
     logic               divide_start, divide_busy, reading_valid;
     logic signed [18:0] reading;
 
+    logic               divide_normalised, divide_correct;
+    logic               slope_present, slope_negative, pair_started;
+    logic signed [39:0] timing_shifted;
+
     loop_divider divider (
-        .clk        (clk),
-        .rst        (rst),
-        .start      (divide_start),
-        .numerator  (user_numerator),
-        .denominator(user_denominator),
-        .busy       (divide_busy),
-        .valid      (reading_valid),
-        .reading    (reading)
+        .clk             (clk),
+        .rst             (rst),
+        .start           (divide_start),
+        .numerator       (user_numerator),
+        .denominator     (user_denominator),
+        .timing          (user_timing),
+        .normalised      (divide_normalised),
+        .timing_shifted  (timing_shifted),
+        .correct         (divide_correct),
+        .correct_subtract(slope_negative),
+        .correction      (41'(product >>> 16)),
+        .busy            (divide_busy),
+        .valid           (reading_valid),
+        .reading         (reading)
     );
 
     logic               cordic_start, cordic_busy;
@@ -238,6 +258,14 @@ module loop_core (
     logic [1:0]         entry_word;
 
     wire [26:0] body_length = (entry == 3'd0) ? 27'd2208 : 27'd2192;
+
+    // signed angle of P, zero when P is zero
+    wire        pair_nonzero = pair_real != '0 || pair_imag != '0;
+    wire        slope_sign = slope_present && psi[15];
+    wire [15:0] psi_magnitude = slope_present ? (psi[15] ? -psi : psi) : 16'd0;
+    wire [15:0] slope_magnitude = (product[31:16] > SLOPE_LIMIT && user_prb_count != 7'd1) ? SLOPE_LIMIT
+                                  : product[31:16];
+
     wire        rate_update = locked && gap == 4'd1;
 
     // products, issued when the multiplier is free
@@ -250,6 +278,10 @@ module loop_core (
                 multiply_start = !multiply_busy;
             READING:
                 multiply_start = reading_valid;
+            SLOPE_SCALING:
+                multiply_start = !cordic_busy;
+            SLOPE_PRODUCT:
+                multiply_start = !multiply_busy && divide_normalised;
             ENTRY_CENTRE:
                 multiply_start = !multiply_busy && entry != 3'd6;
             default:
@@ -325,6 +357,20 @@ module loop_core (
                 multiply_addend = 64'(ramp_frequency) <<< 12;
                 multiply_multiplier = body_length << 12;
             end
+            // |ϑ| = floor((|ψ_P| K + 2^15 - [ψ_P < 0]) / 2^16), which is
+            // floor((ψ_P K + 2^15) / 2^16) with its sign taken off
+            SLOPE_SCALING[3:0]: begin
+                multiply_addend = {48'd0, !slope_sign, {15{slope_sign}}};
+                multiply_multiplicand = 64'(psi_magnitude);
+                multiply_multiplier = (user_prb_count == 7'd1) ? HALF_SLOPE_SCALE : SLOPE_SCALE;
+            end
+            // |ϑ| sat40(T >> s), rounded the same way, and the divider
+            // subtracts it for a negative ϑ
+            SLOPE_PRODUCT[3:0]: begin
+                multiply_addend = {48'd0, !slope_negative, {15{slope_negative}}};
+                multiply_multiplicand = 64'(timing_shifted);
+                multiply_multiplier = 27'(slope_magnitude);
+            end
             default: ;
         endcase
     end
@@ -372,7 +418,12 @@ module loop_core (
         term_real <= 37'(product_rr) + 37'(product_ii);
         term_imag <= 37'(product_ir) - 37'(product_ri);
 
-        if (step == ADVANCE_END) begin
+        // P goes through the pair registers to the CORDIC, which takes it
+        // before the pass clears them.
+        if (step == BEGIN_USER) begin
+            pair_real <= user_slope_real;
+            pair_imag <= user_slope_imag;
+        end else if (step == ADVANCE_END) begin
             pair_real <= '0;
             pair_imag <= '0;
             overlap_seen <= 1'b0;
@@ -434,6 +485,7 @@ module loop_core (
 
     always_ff @(posedge clk) begin
         divide_start <= 1'b0;
+        divide_correct <= 1'b0;
         cordic_start <= 1'b0;
         entry_write <= 1'b0;
         send <= 1'b0;
@@ -465,9 +517,12 @@ module loop_core (
                 step <= step_t'(user_tracked ? ADVANCE_PHASE : TABLE_START);
             end
 
-            // Π += F T + R T (T - 1) / 2, F += R T
-            ADVANCE_PHASE:
+            // Π += F T + R T (T - 1) / 2, F += R T, and the angle of P
+            ADVANCE_PHASE: begin
+                slope_present <= pair_nonzero;
+                cordic_start <= measure && pair_nonzero;
                 step <= ADVANCE_RATE;
+            end
 
             ADVANCE_RATE:
                 if (!multiply_busy)
@@ -507,7 +562,33 @@ module loop_core (
             end
 
             DRAIN:
-                if (pipe_valid == '0 && !divide_busy && !divide_start)
+                if (pipe_valid == '0)
+                    step <= SLOPE_SCALING;
+
+            // ϑ from the angle of P, and the pair angle starts on the CORDIC
+            SLOPE_SCALING:
+                if (!cordic_busy) begin
+                    slope_negative <= slope_sign;
+                    cordic_start <= overlap_seen && pair_nonzero;
+                    pair_started <= overlap_seen && pair_nonzero;
+                    step <= SLOPE_PRODUCT;
+                end
+
+            // N' = (N >> s) + round(ϑ sat40(T >> s) / 2^16) into the divider
+            SLOPE_PRODUCT:
+                if (!multiply_busy && divide_normalised)
+                    step <= CORRECT;
+                else if (!multiply_busy && !divide_busy)
+                    step <= DIVIDE_WAIT;
+
+            CORRECT:
+                if (!multiply_busy) begin
+                    divide_correct <= 1'b1;
+                    step <= DIVIDE_WAIT;
+                end
+
+            DIVIDE_WAIT:
+                if (!divide_busy && !divide_correct)
                     step <= READING;
 
             // discriminator average, A += round((a - A) / 4)
@@ -522,12 +603,7 @@ module loop_core (
                 end
 
             PAIR_CHECK:
-                if (overlap_seen && (pair_real != '0 || pair_imag != '0)) begin
-                    cordic_start <= 1'b1;
-                    step <= ANGLE;
-                end else begin
-                    step <= REFERENCE;
-                end
+                step <= step_t'(pair_started ? ANGLE : REFERENCE);
 
             // w = wrap(Φ(t) - Φ_ref - Π + ψ 2^32)
             ANGLE: begin
@@ -747,6 +823,7 @@ module loop_core (
             user <= 3'd0;
             user_valid <= '0;
             divide_start <= 1'b0;
+            divide_correct <= 1'b0;
             cordic_start <= 1'b0;
             entry_write <= 1'b0;
             send <= 1'b0;

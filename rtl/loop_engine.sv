@@ -19,6 +19,8 @@ module loop_engine #(
     input  logic [2:0]        mb_ok,
     input  logic [4:0][55:0]  mb_num,
     input  logic [4:0][57:0]  mb_den,
+    input  logic [4:0][57:0]  mb_timing,
+    input  logic [4:0][87:0]  mb_slope,
     input  logic [4:0][6:0]   mb_first_prb,
     input  logic [4:0][6:0]   mb_prb_count,
     input  logic [4:0][1:0]   mb_user_flags,
@@ -48,6 +50,8 @@ module loop_engine #(
     logic [2:0]        held_ok;
     logic [4:0][55:0]  held_num;
     logic [4:0][57:0]  held_den;
+    logic [4:0][57:0]  held_timing;
+    logic [4:0][87:0]  held_slope;
     logic [4:0][6:0]   held_first_prb;
     logic [4:0][6:0]   held_prb_count;
     logic [4:0][1:0]   held_user_flags;
@@ -79,6 +83,8 @@ module loop_engine #(
             if (arrival[p / 2]) begin
                 held_num[p] <= mb_num[p];
                 held_den[p] <= mb_den[p];
+                held_timing[p] <= mb_timing[p];
+                held_slope[p] <= mb_slope[p];
                 held_first_prb[p] <= mb_first_prb[p];
                 held_prb_count[p] <= mb_prb_count[p];
                 held_user_flags[p] <= mb_user_flags[p];
@@ -120,9 +126,11 @@ module loop_engine #(
     wire  [1:0] user_unit = 2'(user >> 1);
 
     logic [1:0]  user_flags;
+    logic [87:0] user_slope;
     logic [35:0] z_data;
 
     assign user_flags = held_user_flags[user];
+    assign user_slope = held_slope[user];
     assign z_data = mb_rd_data[user_unit];
 
     logic [7:0] z_address;
@@ -149,6 +157,9 @@ module loop_engine #(
         .user_prb_count  (held_prb_count[user]),
         .user_numerator  (held_num[user]),
         .user_denominator(held_den[user]),
+        .user_timing     (held_timing[user]),
+        .user_slope_real (user_slope[87:44]),
+        .user_slope_imag (user_slope[43:0]),
         .z_address       (z_address),
         .z_data          (z_data),
         .entry_write     (entry_write),

@@ -73,6 +73,12 @@ bin bus) of that PRB:
 
    Z_j = \sum Y \, X^*, \qquad D_j = \sum Y \, \Delta X^*
 
+For a user of a single PRB the estimator also keeps, per antenna, the sum
+over the upper half of the PRB, Z^U = Σ Y X* over *i* = 6 to 11. It uses the
+same products as *Z* and needs only a second accumulator, which is cleared
+with *Z* whenever the reference is built, so a DMRS symbol that was cut short
+leaves nothing in it.
+
 *D* is the difference R- - R+ of the two leakage correlations
 R+ = Σ Y X*(i-1) and R- = Σ Y X*(i+1). The discriminator only ever uses that
 difference, so we accumulate it directly and need two complex products per
@@ -87,6 +93,9 @@ loop engine:
 
    \hat Z = \lfloor (Z + 2^{11}) / 2^{12} \rfloor, \qquad
    \hat D = \mathrm{sat}_{18} \lfloor (D + 2^{11}) / 2^{12} \rfloor
+
+and a single PRB also gets Ẑ^U and Ẑ^L from Z^U and Z - Z^U with the same
+rounding as Ẑ.
 
 Each part of *Z* is at most 12 × 2 × 131,072 × 127 = 399,507,456 in
 magnitude, so Ẑ fits 18 bits without saturation. *D* can reach twice that, but
@@ -131,16 +140,63 @@ discriminator sweep in *Doppler performance* finds γ_j between -565 and
 12,417 over every ZC reference of 3 to 100 PRBs, and the saturation only
 guards the 1- and 2-PRB phase codes, which cannot all be tried.
 
+The build also gives each PRB its response to a timing slope,
+
+.. math::
+
+   W_j = \mathrm{Im} \sum_{i=0}^{11} (2i - 11)\, X \, \Delta X^*, \qquad
+   \tau_j = (W_j \cdot 22{,}723{,}286 + 2^{30}) \gg 31
+
+with *i* the subcarrier within the PRB, so τ_j is about 2^11 W_j / E_0.
+The weight 2i - 11 is odd and at most 11, so it is a small shift-and-add.
+\|W_j\| is at most 72 × 128 × 255 = 2,350,080, so τ_j fits 16 bits signed
+without saturation.
+
+A single PRB (*n* = 1) measures its slope between its own two halves, which a
+frequency offset also turns, so its gain is reduced by that share:
+
+.. math::
+
+   K = \mathrm{Im} \sum_{i=6}^{11} L\, X^* - \mathrm{Im} \sum_{i=0}^{5} L\, X^*, \qquad
+   \kappa = -\left((K \cdot 315{,}601 + 2^{23}) \gg 24\right)
+
+   \gamma_0 \leftarrow \mathrm{sat}_{16}\left(\gamma_0 - ((\kappa\, \tau_0 + 2^{15}) \gg 16)\right)
+
+The constant is 2^40/(18 E_0) rounded, so κ is 2^16 times the slope, in
+radians per subcarrier, that a unit ε puts between the halves. The
+imaginary parts of L X* are already formed for G_j, and only their sum is
+split in two. \|L\| is at most 22 \|X\|, and \|X\|² is at most 16,290 in the
+quarter table, so for any phase code \|K\| ≤ 12 × 22 × 16,290 = 4,300,560
+and \|κ\| ≤ 80,899. K fits its 24 bits and κ its 18 bits, and the model
+asserts both bounds.
+
 After the symbol, for each PRB and antenna, with c = Re(D̂ Ẑ*) and
 m = \|Ẑ\|²:
 
 .. math::
 
    \mathcal{N} = \sum_{j,\,a} \left(2^{12}\, c - \sigma_j\, m\right), \qquad
-   \mathcal{M} = \sum_{j,\,a} \gamma_j\, m
+   \mathcal{M} = \sum_{j,\,a} \gamma_j\, m, \qquad
+   \mathcal{T} = \sum_{j,\,a} \tau_j\, m
 
-and 𝒩/𝓜 is ε. The estimator hands the loop engine, per user and DMRS symbol,
-the PRB range, Ẑ for every PRB and antenna, 𝒩 and 𝓜.
+and the slope sum *P* over antennas, from the PRBs in order or from the two
+halves of a single PRB:
+
+.. math::
+
+   P = \sum_a \sum_{j=1}^{n-1} \hat Z_j \hat Z_{j-1}^* \quad (n \ge 2), \qquad
+   P = \sum_a \hat Z^U (\hat Z^L)^* \quad (n = 1)
+
+Here *j* counts the PRBs of the user's own allocation. A PRB is paired only
+with the previous PRB of the same user and antenna, and a user's first PRB
+adds no term, even when another user of the unit holds the PRB below it.
+Each part of a term is at most 2 × 97,536², so the 198 terms of a 100-PRB
+user stay below 3.77 × 10^12, which is inside 2^42. The parts are carried in
+44 bits, one more than this bound needs.
+
+On a flat channel without timing error 𝒩/𝓜 is ε. The estimator hands the
+loop engine, per user and DMRS symbol, the PRB range, Ẑ for every PRB and
+antenna, 𝒩, 𝓜, 𝓣 and *P*.
 
 We need the gain because it varies a lot between sequences. In groups whose
 base sequence turns slowly (groups 0 and 29 on any allocation, and others on
@@ -152,13 +208,25 @@ on the branch 2 kHz away. The nearest-neighbour estimate 2(1 - \|a\|²), with
 *a* the mean of X(i) X*(i-1), reads the same offset as 2,950 Hz on 25 PRBs
 and 750 Hz on 4 PRBs. With γ the reading is 1,990 Hz and 2,060 Hz. Over
 every ZC reference of 3 to 100 PRBs at zero timing, the sweep reads ±2 kHz
-as 0.81 to 1.12 times the offset.
+as 0.81 to 1.14 times the offset.
 
-The error that is left comes from timing. A timing error turns the channel
-phase across a PRB, which the flat self term does not follow, and on
-chirp-like sequences the remaining slope reads as a frequency offset. The
-discriminator sweep in *Doppler performance* bounds it over every group,
-cyclic shift and timing error.
+A timing error turns the channel phase by θ = 2π × 15 kHz × τ per
+subcarrier, 0.047 rad at 0.5 µs. The flat self term does not follow that
+slope, so each PRB adds θ 2^11 W_j / e_j per unit of m to 𝒩, and 𝒩
+becomes ε𝓜 + θ𝓣. On chirp-like sequences this term is large.
+On 6 PRBs of group 2 with v = 1 it is about 1.25 kHz at 0.5 µs, more than
+the 1 kHz of room that the branch choice has. Within a PRB the leakage of a
+frequency offset on such a sequence also looks like a phase slope, so the
+slope cannot be told from ε there. Across PRBs it can. On a ZC sequence the
+phase pattern of an offset is a sawtooth with no mean slope, so the phase of
+*P* gives -12θ (-6θ between the halves of one PRB) and the engine subtracts
+θ𝓣 (Step 2 below). Between the halves of a single PRB an offset adds κε to
+the measured slope, and the reduced γ_0 above takes that out of the gain, so
+the corrected numerator is ε(𝓜 - κ𝓣) = ε𝓜 with the new γ_0.
+
+The discriminator sweep in *Doppler performance* checks the result over
+every group, cyclic shift and timing error. The error that is left is
+mostly the gain error of γ.
 
 
 Loop engine
@@ -211,8 +279,34 @@ interval, with or without a measurement:
    \quad gap \leftarrow \min(gap + 1, 15)
 
 **Step 2, discriminator reading.** If the user has a measurement and 𝓜 > 0,
-the engine normalises with *s* = max(0, bitlength(𝓜) - 30),
-𝒩' = 𝒩 >> *s*, 𝓜' = 𝓜 >> *s*, and divides once:
+the engine first takes the timing slope from *P*. When *P* is not zero, ψ_P
+is its angle from the CORDIC below, taken as a signed value (ψ_P - 2^16 when
+ψ_P ≥ 2^15), and
+
+.. math::
+
+   \vartheta = \lfloor (\psi_P K_n + 2^{15}) / 2^{16} \rfloor
+
+with K_n = 34,315 for two PRBs or more and 68,629 for one PRB, which are
+2^16 × 2π/12 and 2^16 × 2π/6 rounded. ϑ is -θ in radians per subcarrier
+× 2^16. From two PRBs it is then limited to ±3,706, which is 0.6 µs of
+timing error, so that a few LSB of noise in *P* cannot move the reading by
+more than a real timing error would. A single PRB is not limited, because a
+frequency offset also turns its two halves and its reduced γ_0 relies on the
+whole slope. When *P* is zero, ϑ = 0. The engine then normalises with
+*s* = max(0, bitlength(𝓜) - 30), corrects and divides once:
+
+.. math::
+
+   \mathcal{N}' = (\mathcal{N} \gg s) + \lfloor (\vartheta \cdot
+   \mathrm{sat}_{40}(\mathcal{T} \gg s) + 2^{15}) / 2^{16} \rfloor, \qquad
+   \mathcal{M}' = \mathcal{M} \gg s
+
+The product is formed exactly on the serial multiplier with \|ϑ\| as the
+multiplier and the sign applied to the product, so it needs 56 bits. The
+saturation of 𝓣 >> *s* only guards a denominator that nearly cancels, and
+the discriminator sweep finds 𝓣 >> *s* within 33 bits with its sign.
+Then
 
 .. math::
 
@@ -325,9 +419,11 @@ a row the user is locked. A pair that disagrees sets the count back to 0.
 **Watching.** A locked user keeps reading the discriminator. A pair where
 A × g × 2^32 differs from the measured advance Π + w by more than 0.75 turn
 (3 × 2^46, 1.5 kHz over one interval) counts as a miss, and four misses in a
-row unlock the user. The threshold is wider than half a branch because a
-timing error of 0.5 µs can bias the discriminator of some sequences by more
-than half a turn, while a true wrong branch reads a whole turn off.
+row unlock the user. A true wrong branch reads a whole turn off. The
+threshold was set wider than half a branch when the discriminator still
+carried the timing bias. With the slope taken out, the bias of a locked
+user's reading is at most 70 Hz in the discriminator sweep, and the wide
+threshold now only leaves room for noise on small allocations.
 
 **Coasting.** A user with no measurement at a DMRS symbol coasts. It still
 propagates and writes its schedule, because the entries carry absolute phases
@@ -432,8 +528,15 @@ clocks plus one clock per PRB and antenna that it pairs (the PRB count of its
 reference, times two). In the worst allocation, five users covering the
 cell's 100 PRBs, that is 5 × 512 + 200 = 2,760 clocks, inside the 4,096. The
 512 clocks cover the state read and write, the CORDIC, the division, the
-filter and the seven entries. The two paths of a unit share the 100 PRBs, so
-no estimator has more than 200 PRB-antenna sums to finish.
+filter and the seven entries. The timing slope of Step 2 adds a second
+CORDIC run and two products per measured user. The slope angle runs while
+the user's state is propagated and its PRBs are swept, and the divider
+finishes during the pair angle. With the CORDIC at 122 clocks plus its
+normalisation per angle, the loop engine testbench measures 476 loop
+clocks for its longest user (8 PRBs) and 2,345 of the 4,096 for its
+longest round. The user closest to its limit has one PRB and takes 475
+clocks, 39 inside its 514. The two paths of a unit share the 100 PRBs, so no estimator has
+more than 200 PRB-antenna sums to finish.
 
 
 Widths
@@ -452,15 +555,25 @@ S_j parts                             21 signed   reference build only
 Q_j parts                             25 signed   reference build only
 G_j                                   45 signed   reference build only
 products for σ_j and γ_j              42, 61      signed, reference build only
-Z parts                               30 signed   exact sum of 12
+W_j                                   23 signed   reference build only
+K                                     24 signed   reference build, one PRB only
+κ                                     18 signed   reference build, one PRB only
+Z, Z^U parts                          30 signed   exact sum of 12 or 6
 D parts                               31 signed   exact sum of 12
-Ẑ, D̂ parts                            18 signed   rounded, D̂ saturated
+Ẑ, Ẑ^U, Ẑ^L, D̂ parts                  18 signed   rounded, D̂ saturated
 σ_j                                   12 signed
 γ_j                                   16 signed   saturated
+τ_j                                   16 signed
 c                                     36 signed
 m                                     35
 𝒩                                     56 signed   sum of up to 200 terms
 𝓜                                     58 signed   sum of up to 200 terms
+𝓣                                     58 signed   sum of up to 200 terms
+P parts                               44 signed   sum of up to 198 terms
+ϑ                                     17 signed   radians per subcarrier × 2^16
+sat_40(𝓣 >> s)                        40 signed
+ϑ sat_40(𝓣 >> s)                      56 signed
+𝒩'                                    57 signed
 C parts                               43 signed   sum of up to 200 terms
 CORDIC x, y                           25 signed   after scaling to 23
 CORDIC z, ψ                           16          turns × 2^16
@@ -504,6 +617,8 @@ Port                        Dir  Clock  Meaning
 ``mb_ok[2:0]``              in   held   the DMRS symbol was complete and referenced
 ``mb_num[4:0]``             in   held   𝒩 of paths 0 to 4, 56 bits
 ``mb_den[4:0]``             in   held   𝓜 of paths 0 to 4, 58 bits
+``mb_timing[4:0]``          in   held   𝓣 of paths 0 to 4, 58 bits
+``mb_slope[4:0]``           in   held   *P* of paths 0 to 4, {re, im} of 44 bits
 ``mb_first_prb[4:0]``       in   held   first PRB of each path, 7 bits
 ``mb_prb_count[4:0]``       in   held   PRB count of each path, 7 bits
 ``mb_user_flags[4:0]``      in   held   {tracked, new} of each path
@@ -630,14 +745,15 @@ Tests
 ~~~~~
 
 ``make -C tb/unit/loop`` runs two Verilator testbenches. The first gives the
-divider and the CORDIC 4,013 and 3,983 edge and random cases and compares
-them with ``dfcmodel.fixed.loop``. The second drives the whole engine for 48
+divider with its timing slope correction and the CORDIC 4,025 and 3,984 edge
+and random cases and compares them with ``dfcmodel.fixed.loop``. The second drives the whole engine for 48
 subframes with a loop clock that runs 2 ps per period slow against half the
 local clock, so their phase walks through every value. Its mailboxes come
 from the model's estimator on bins that the model's NCO and FFT make from
 the DMRS symbols of five users, each derotated with the entries that the
-model engine wrote. A script compares every schedule entry, lock flag and
-late flag with the model, and checks the deadline and the cycle budget.
+model engine wrote. A script compares every schedule entry, discriminator
+reading, lock flag and late flag with the model, and checks the deadline and
+the cycle budget.
 
 =============================================  ============================================
 Case                                           Checked
@@ -656,20 +772,25 @@ loop reset ending as the mailboxes arrive      toggles changing from one clock b
                                                two after the end of the reset
 late mailboxes of DMRS 10                      symbol 13 late, one pulse
 five users of 20 PRBs each                     deadline and cycle budget
+timing errors of -0.26 to 0.2 µs on 1 to 25    discriminator reading with the timing slope
+PRBs                                           taken out
+*P* replaced on 8 PRBs and on one PRB with a    ϑ limited from two PRBs, not on one
+faded lower half
 =============================================  ============================================
 
 =======================================================  ===========================
 Result of ``make -C tb/unit/loop``                       Value
 =======================================================  ===========================
-schedule entries compared                                3,003
+schedule entries compared                                2,996
 symbols compared (lock and late flags)                   664
-longest round, last toggle to last buffer write          2,092 of 4,096 loop clocks
-longest user                                             432 loop clocks (25 PRBs)
-least time from the last entry to body sample 0 of s+3   4,509 local clocks
+longest round, last toggle to last buffer write          2,345 of 4,096 loop clocks
+longest user                                             476 loop clocks (8 PRBs)
+least time from the last entry to body sample 0 of s+3   3,998 local clocks
+discriminator readings compared                          290
 mailboxes taken in the first clock after a loop reset    4
 =======================================================  ===========================
 
-``make -C tb/unit/loop selftest`` plants four errors in the expected results
+``make -C tb/unit/loop selftest`` plants five errors in the expected results
 and two in the arithmetic cases, and the check fails on each.
 
 
@@ -698,6 +819,8 @@ Port                         Dir  Clock  Meaning
                                          was built for exactly that tag
 ``mb_num[p]``                out  held   𝒩 of path *p* = 0, 1, 56 bits signed
 ``mb_den[p]``                out  held   𝓜 of path *p*, 58 bits signed
+``mb_timing[p]``             out  held   𝓣 of path *p*, 58 bits signed
+``mb_slope[p]``              out  held   *P* of path *p* as {re[43:0], im[43:0]}
 ``mb_first_prb[p]``          out  held   first PRB of the user, 7 bits
 ``mb_prb_count[p]``          out  held   PRB count of the user, 7 bits
 ``mb_user_flags[p]``         out  held   {tracked, new} of the user
@@ -742,8 +865,26 @@ guard of 8), and the reference is ready at least 1,379 clocks before the DMRS
 symbol's first bin. The unit testbench stops on a build that runs past 8,375
 clocks or is still running when its DMRS symbol's first bin arrives. A trigger
 that comes while a finish pass runs waits for it, because the build rewrites
-what the pass reads. The mailbox toggles at most 238 clocks after the DMRS
-symbol's last bin (100 PRBs), inside the estimator's 384 of *Deadline*.
+what the pass reads.
+
+The timing slope adds no clock to the build. We keep W_j as two running sums
+of Im(X ΔX*), their sum A and the sum R of A ahead of each element, so that
+W_j = 11 A - 2 R needs no weights. A second, smaller serial multiplier forms
+τ_j while the next PRB is built, and τ_j is written to the upper half of the
+Z sum RAM. For a single PRB the second multiplier goes on with κ and κ τ_0,
+which are ready some ten clocks before γ_0, and γ_0 is written once it is
+reduced. The bins of the upper half of a single PRB also add their Y X*
+product to Z^U, which is kept in the upper half of the D sum RAM and updated
+in the clock that the D product leaves free. The finish pass forms Z - Z^U
+exactly and rounds it to Ẑ^L.
+
+The finish pass takes three clocks per PRB: Z and D of antenna 0, of antenna
+1, then τ_j. The pair Ẑ_j Ẑ*_{j-1} of antenna 0 goes to the shared complex
+multiplier in the third clock, and that of antenna 1 to two multipliers of
+its own over two clocks, so each estimator has eight MULT18X18D. σ_j m,
+γ_j m and τ_j m share the two scaling multipliers. The mailbox toggles at
+most 341 clocks after the DMRS symbol's last bin (100 PRBs), inside the
+estimator's 384 of *Deadline*, and a 100-PRB build still takes 7,383 clocks.
 
 The three estimators see the same bin bus timing, so they present the same
 slot on the same clocks and one lookup port can serve all three, driven from
@@ -761,8 +902,8 @@ clock of 61.3 MHz that drifts against the local clock.
 =========================================  ==================================================
 Case                                       Checked
 =========================================  ==================================================
-1, 2, 3, 4, 6, 10, 25, 27, 30, 50 and      Ẑ of every PRB and antenna, 𝒩, 𝓜, flags, first
-100 PRBs, two users per unit, 25 of the    PRB, PRB count, tag and ``mb_ok``
+1, 2, 3, 4, 6, 10, 25, 27, 30, 50 and      Ẑ of every PRB and antenna, 𝒩, 𝓜, 𝓣, *P*,
+100 PRBs, two users per unit, 25 of the    flags, first PRB, PRB count, tag and ``mb_ok``
 30 groups, both sequence numbers, cyclic
 shifts 0 to 11, untracked traffic on
 path 5
@@ -776,9 +917,12 @@ extreme bins of -131,072 and 131,071,      D̂ saturation at both ends and the w
 lined up with dX on a phase-code user      D, c and m
 allocation pair that fills the bin queue   queue depth 2 of 4, no overflow
 deepest
+two users of one unit on adjacent PRBs     *P* of each user from its own PRBs only
+local reset 0 to 4 loop clocks after each  held words unchanged through the reset and
+of the first five toggles                  equal to the model's when read
 =========================================  ==================================================
 
 ``make -C tb/unit/estimator`` runs the three units and ``make -C
-tb/unit/estimator selftest`` plants five errors in the expected mailboxes
-(one Ẑ bit, 𝒩, a user flag, a missing mailbox and a deadline of 100 clocks),
-and the check fails on each.
+tb/unit/estimator selftest`` plants seven errors in the expected mailboxes
+(one Ẑ bit, 𝒩, 𝓣, *P* of a single PRB, a user flag, a missing mailbox and a
+deadline of 100 clocks), and the check fails on each.

@@ -8,9 +8,8 @@ and once with the same data, channels and noise but no Doppler. The SNR of
 each tracked user in the two runs is compared, and the difference is the
 Doppler loss. The method itself is in *Doppler estimation and loop engine*.
 
-The operating point, the scenarios and the smallest promised allocation below
-were fixed before the figures were recorded and are not changed to meet a
-bar. One change came from a trial run: the lone user first had a selective
+The operating point and the scenarios below were fixed before the figures
+were recorded and are not changed to meet a bar. One change came from a trial run: the lone user first had a selective
 channel, which put its own SNR 2.7 dB below the input SNR and would have
 hidden part of any loss, so it was given a flat channel. A scenario that
 misses a bar stays in the tables with its figure and cause.
@@ -40,12 +39,14 @@ the rate moves it from there (at +2 kHz and +5 kHz/s the user reaches
 2.1 kHz by the end). Offsets are -2, -1, 0, 1 and 2 kHz and rates -5, 0 and
 5 kHz/s, 15 pairs per scenario.
 
-**Smallest allocation for lock.** Lock within ten subframes is promised for
-allocations of 3 PRBs and more, at the input SNR above and for timing errors
-up to ±0.5 µs. One- and two-PRB allocations use base sequences from the
-standard's tables, which the project does not hold, so the discriminator
-cannot be checked over every one of them. They are run on random phase codes
-for information only.
+**Allocation width.** Lock within ten subframes is required for every
+allocation width from 1 PRB, at both SNRs of the lock runs (20 and 10 dB)
+and for timing errors up to ±0.5 µs. One- and two-PRB allocations use base
+sequences from the standard's tables. The baseband writes their QPSK phases
+into the descriptor, and the project holds no copy of the tables, so the
+model runs these widths on random phase codes, a fresh pair of slots for
+every run. A width or condition that misses the bar is listed as a miss with
+its figure and cause.
 
 
 Scenarios
@@ -79,7 +80,7 @@ Case                      Behaviour
 ========================  ===================================================
 ``doppler_lock_3prb``     lock time of the smallest promised allocation
 ``doppler_lock_worst``    lock time of the reference with the largest
-                          discriminator bias in the sweep, at -0.5 µs
+                          timing bias of the plain discriminator, at -0.5 µs
 ``doppler_moved``         user moved between subframes with a 0.4 µs timing
                           error, 1.8 kHz and 5 kHz/s
 ``doppler_coast``         no allocation for one, two and four subframes and
@@ -141,22 +142,21 @@ sweep uses a floating-point FFT without the window and was not run again.
 **Lock time** (run record *Lock time*, command
 ``cd model && python3 -m dfcmodel.studies.lock_time --snr 20,10``). Eight
 seeds for each of the 15 offset and rate pairs, on the 3-PRB case, the lone
-10-PRB user and the worst reference of the discriminator sweep:
+10-PRB user and the worst reference of the plain discriminator:
 
 ======================  ========  ============================  ==============
 Case                    SNR (dB)  Lock time (subframes)         Bar
 ======================  ========  ============================  ==============
 ``doppler_lock_3prb``   20        2.4 to 2.9, no wrong branch   met, 15 of 15
 ``perf_lone``           20        2.4 to 2.9, no wrong branch   met, 15 of 15
-``doppler_lock_worst``  20        2.4 to 2.9 at +1 and +2 kHz,  missed, 9 of 15
-                                  2 kHz off at -2 to 0 kHz
+``doppler_lock_worst``  20        2.4 to 2.9, no wrong branch   met, 15 of 15
 ======================  ========  ============================  ==============
 
-The worst reference (6 PRBs, group 2, v = 1, n_cs 0, timing error -0.5 µs)
-locks on the neighbouring branch in every seed at offsets of -2, -1 and
-0 kHz, which is the discriminator sweep's open case seen through the whole
-loop. The same runs at 10 dB, for information, give the same times and the
-same misses.
+The worst reference of the plain discriminator (6 PRBs, group 2, v = 1,
+n_cs 0, timing error -0.5 µs) locked on the neighbouring branch in every
+seed at offsets of -2, -1 and 0 kHz before the timing slope was taken out
+of the discriminator. It now locks on the right branch in every run. The
+same runs at 10 dB give the same times, with no miss.
 
 The lock time is set by the method rather than by noise. The first DMRS
 after the start has no valid phase record, the second becomes the
@@ -165,39 +165,56 @@ agreeing pairs follow, and the flag appears three symbols after the lock
 decision. An offset under 1 kHz needs no branch step and locks half a
 subframe sooner.
 
+**Lock time of 1 and 2 PRBs** (run record *Lock time of 1- and 2-PRB
+allocations*, command ``cd model && python3 -m dfcmodel.studies.lock_small``).
+The user of ``doppler_lock_3prb`` is given 1 or 2 PRBs with random phase
+codes, a fresh pair of slots for each run, at timing errors of -0.5, 0 and
++0.5 µs. Each row is the 15 offset and rate pairs with 8 seeds, 360 runs:
+
+====  ========  ==================  =================  ===============
+PRBs  SNR (dB)  Median (subframes)  Worst (subframes)  Bar
+====  ========  ==================  =================  ===============
+1     20        2.9                 2.9                met, 360 of 360
+1     10        2.9                 4.4                met, 360 of 360
+2     20        2.9                 2.9                met, 360 of 360
+2     10        2.9                 3.9                met, 360 of 360
+====  ========  ==================  =================  ===============
+
+No run locked on a wrong branch. Before the timing slope was taken out of
+the discriminator, the same runs gave four misses, all on 1 PRB at +0.5 µs
+(two at each SNR), each locked 2 kHz off. These figures are for the codes
+that were drawn (360 pairs per width), not for every sequence of the
+standard's tables.
+
 **Discriminator sweep** (run record *Discriminator sweep*, command
 ``cd model && python3 -m dfcmodel.studies.discriminator_sweep``). Noise-free
-readings of every ZC reference of 3 to 100 PRBs, every cyclic shift, offsets
-of -2 to 2 kHz and timing errors from -0.5 to 0.5 µs:
+readings of every ZC reference of 3 to 100 PRBs, every cyclic shift, 600
+random phase-code sequences each for 1 and 2 PRBs, offsets of -2 to 2 kHz
+and timing errors from -0.5 to 0.5 µs:
 
-===========  ==============  ============  ================  ==============
-PRBs         Gain at τ = 0   Largest bias  Wrong branches,   Wrong branches,
-                             at 0 Hz       \|τ\| ≤ 0.375 µs  \|τ\| ≤ 0.5 µs
-===========  ==============  ============  ================  ==============
-3 to 5       0.92 to 1.11    871 Hz        0                 0
-6 to 12      0.81 to 1.12    1,265 Hz      0                 48 of 226,800
-13 to 25     0.86 to 1.11    590 Hz        0                 0
-26 to 100    0.95 to 1.05    113 Hz        0                 0
-1 and 2      0.83 to 1.31    1,780 Hz      36 of 54,000      227 of 54,000
-===========  ==============  ============  ================  ==============
+===========  ==============  ============  ==============  ===================
+PRBs         Gain at τ = 0   Largest bias  Largest error   Wrong branches,
+                             at 0 Hz       at ±2 kHz       \|τ\| ≤ 0.5 µs
+===========  ==============  ============  ==============  ===================
+1 and 2      0.81 to 1.31    70 Hz         755 Hz          0 of 54,000
+3 to 5       0.95 to 1.14    50 Hz         382 Hz          0 of 48,600
+6 to 12      0.82 to 1.12    34 Hz         385 Hz          0 of 226,800
+13 to 25     0.86 to 1.10    18 Hz         358 Hz          0 of 421,200
+26 to 100    0.95 to 1.05    13 Hz         170 Hz          0 of 2,430,000
+===========  ==============  ============  ==============  ===================
 
 The gain is the reading divided by the offset at ±2 kHz and zero timing.
 
-The 48 wrong branches all come from eight references on 6 PRBs with v = 1
-(group 2 with n_cs 0, 1, 6 and 7, group 27 with n_cs 0, 5, 6 and 11), at a
-timing error of ±0.5 µs, and at every offset. Their bias of about 1.25 kHz
-is more than the 1 kHz of room that the branch choice has, so an unlocked
-user with one of these references and that timing error can lock 2 kHz off.
-They miss the target of no wrong branch up to ±0.5 µs, and the record lists
-them. Their cause is the timing bias described in *Doppler estimation and
-loop engine*: on chirp-like sequences a slope of the channel phase across a
-PRB reads as a frequency offset. Up to ±0.375 µs no ZC reference picks a
-wrong branch, and a locked user's watcher is never pushed off a correct
-branch by timing alone, because from 3 PRBs the bias stays under its
-threshold of 1.5 kHz. The 1- and 2-PRB rows use random phase codes and are
-not part of the lock promise. There the bias reaches 1,780 Hz, above the
-watch threshold, so a 1- or 2-PRB user with a large timing error can also
-lose a correct lock.
+No reading picks a wrong branch, so the target of no wrong branch up to
+±0.5 µs is met. Before the timing slope was taken out of the discriminator
+(run record *Discriminator, second attempt*), 48 readings from eight 6-PRB
+references (group 2 with n_cs 0, 1, 6 and 7, group 27 with n_cs 0, 5, 6 and
+11, all v = 1) and 227 readings of the phase codes picked a wrong branch,
+all at timing errors of 0.375 µs or more, with a bias of up to 1,265 Hz from
+3 PRBs and 1,780 Hz on the phase codes. The bias at 0 Hz is what a locked user's
+watcher sees, and it is now at most 70 Hz. What is left at ±2 kHz is mostly
+the gain error of γ. The split of the errors of the plain discriminator into
+their causes is in the run record *Discriminator causes*.
 
 **Moved user and coasting** (run records *User moved between subframes* and
 *Coasting at 1.8 kHz and 5 kHz/s*, commands
@@ -222,8 +239,10 @@ What these figures do not cover
 The sweep uses a floating-point FFT of a noise-free DMRS on a flat channel,
 so it bounds the bias of the method but says nothing about frequency-selective
 channels, which the SNR and lock runs cover only through the few users that
-have them. Apart from the worst reference of the sweep, the lock runs use
-one timing error (0.26 µs). Radio loss is checked by a model test on
+have them. Apart from the worst reference of the sweep and the 1- and 2-PRB
+runs (-0.5, 0 and +0.5 µs), the lock runs use one timing error (0.26 µs).
+The 1- and 2-PRB runs try 360 random code pairs per width, with one user on
+a flat channel. Radio loss is checked by a model test on
 ``doppler_radio_loss``: the user is locked in subframes 3 and 4, loses lock
 with the radio in subframe 4, and is locked again from subframe 8 at the
 right frequency, with no register access. Per-domain resets and host

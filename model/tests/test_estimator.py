@@ -226,3 +226,112 @@ def test_branch_check_fails_on_a_gain_of_one_minus_a_squared():
     from dfcmodel.studies import discriminator_sweep as sweep
 
     assert sweep.branch_is_wrong(int(0.575 / 2 * 65536), 1750)
+
+
+def corrected_hz(reference, real, imag, corrected=True):
+    result = estimator.estimate(real, imag, reference)
+    slope = loop.timing_slope(result) if corrected else 0
+    return loop.discriminator_reading(result.numerator, result.denominator, slope, result.timing) / 65536 * 2000
+
+
+# the references whose timing bias took the branch 2 kHz off
+CHIRP_LIKE = [(6, 2, 1, 0), (6, 2, 1, 7), (6, 27, 1, 5), (6, 27, 1, 11)]
+
+
+@pytest.mark.parametrize("prb_count,group,number,shift", CHIRP_LIKE)
+def test_timing_slope_removed_on_chirp_like_references(prb_count, group, number, shift):
+    from dfcmodel.studies import discriminator_sweep as sweep
+
+    reference = estimator.build_reference(47, prb_count, group, number, shift)
+    sequence = scenario.dmrs_sequence(prb_count, group, number, shift)
+    real, imag, cases = sweep.received_bins(sequence, 47, (-2000, 0, 2000), (-0.5, 0.5))
+    for i, (offset, timing) in enumerate(cases):
+        assert abs(corrected_hz(reference, real[i], imag[i]) - offset) < 500, (offset, timing)
+
+
+def test_timing_check_fails_without_the_slope():
+    from dfcmodel.studies import discriminator_sweep as sweep
+
+    prb_count, group, number, shift = CHIRP_LIKE[0]
+    reference = estimator.build_reference(47, prb_count, group, number, shift)
+    sequence = scenario.dmrs_sequence(prb_count, group, number, shift)
+    real, imag, _ = sweep.received_bins(sequence, 47, (0,), (-0.5,))
+    assert abs(corrected_hz(reference, real[0], imag[0], corrected=False)) > 1000
+
+
+def single_prb_errors(half_slope_gain, corrected, count=40):
+    from dfcmodel.studies import discriminator_sweep as sweep
+
+    rng = np.random.default_rng(31)
+    errors = []
+    for _ in range(count):
+        codes = rng.integers(0, 4, 12)
+        shift = int(rng.integers(12))
+        reference = estimator.build_reference(47, 1, 0, 0, shift, codes, half_slope_gain)
+        sequence = scenario.dmrs_sequence(1, 0, 0, shift, codes)
+        real, imag, cases = sweep.received_bins(sequence, 47, (-2000, 0, 2000), (-0.5, 0.5))
+        errors += [corrected_hz(reference, real[i], imag[i], corrected) - offset
+                   for i, (offset, _) in enumerate(cases)]
+    return np.abs(errors)
+
+
+def test_single_prb_takes_the_slope_from_its_halves():
+    assert np.max(single_prb_errors(True, True)) < 900
+
+
+def test_single_prb_check_fails_on_the_plain_discriminator():
+    assert np.max(single_prb_errors(False, False)) > 1000
+
+
+def test_timing_coefficient_and_slope_sum():
+    rng = np.random.default_rng(12)
+    reference = estimator.build_reference(30, 5, 9, 0, 4)
+    x = reference.x_real + 1j * reference.x_imag
+    dx = reference.dx_real + 1j * reference.dx_imag
+    weight = np.tile(2 * np.arange(12) - 11, 5)
+    ideal = 2 ** 11 * np.imag((weight * x * np.conj(dx)).reshape(5, 12).sum(1)) / estimator.NOMINAL_ENERGY
+    assert np.max(np.abs(reference.tau - ideal)) <= 1
+
+    real, imag = noisy_bins(rng, 30, 5)
+    result = estimator.estimate(real, imag, reference)
+    z = result.z_real + 1j * result.z_imag.astype(float)
+    slope = np.sum(z[:, 1:] * np.conj(z[:, :-1]))
+    assert (result.slope_real, result.slope_imag) == (round(slope.real), round(slope.imag))
+    m = result.z_real.astype(np.int64) ** 2 + result.z_imag.astype(np.int64) ** 2
+    assert result.timing == int(np.sum(reference.tau[None, :] * m))
+
+
+def test_single_prb_slope_is_between_its_halves():
+    rng = np.random.default_rng(13)
+    codes = rng.integers(0, 4, 12)
+    reference = estimator.build_reference(30, 1, 0, 0, 3, codes)
+    real, imag = noisy_bins(rng, 30, 1)
+    result = estimator.estimate(real, imag, reference)
+    yr, yi = real[:, 360:372], imag[:, 360:372]
+    xr, xi = reference.x_real, reference.x_imag
+
+    def rounded(part):
+        zr = (yr[:, part] * xr[part] + yi[:, part] * xi[part]).sum(1)
+        zi = (yi[:, part] * xr[part] - yr[:, part] * xi[part]).sum(1)
+        return ((zr + 2048) >> 12) + 1j * ((zi + 2048) >> 12)
+
+    slope = np.sum(rounded(slice(6, 12)) * np.conj(rounded(slice(0, 6))))
+    assert (result.slope_real, result.slope_imag) == (int(slope.real), int(slope.imag))
+
+
+def test_skew_and_kappa_fit_their_widths_for_any_phase_code():
+    assert estimator.SKEW_LIMIT == 4300560
+    assert (estimator.SKEW_LIMIT * estimator.KAPPA_SCALE + (1 << 23)) >> 24 < 1 << 17
+    rng = np.random.default_rng(23)
+    codes = [rng.integers(0, 4, 12) for _ in range(4000)]
+    codes += [np.array([0, 2] * 6), np.array([0, 0, 2, 2] * 3), np.array([0, 1, 2, 3] * 3),
+              np.array([0] * 6 + [2] * 6), np.array([0, 1] * 3 + [2, 3] * 3)]
+    for code in codes:
+        for shift in range(0, 12, 5):
+            estimator.build_reference(0, 1, 0, shift=shift, phases=code)
+
+
+def test_skew_check_fails_on_a_tight_limit(monkeypatch):
+    monkeypatch.setattr(estimator, "SKEW_LIMIT", 1000)
+    with pytest.raises(AssertionError):
+        estimator.build_reference(0, 1, 0, shift=5, phases=np.array([2, 0, 2, 3, 1, 3, 2, 1, 0, 3, 2, 1]))

@@ -259,6 +259,22 @@ def test_pipeline_locks_a_three_prb_user():
     assert abs(error) < 50
 
 
+def test_pipeline_locks_the_worst_timing_reference():
+    # 6 PRBs, group 2, v = 1 at -0.5 us: without the timing slope it locked 2 kHz off
+    case = common.load("doppler_lock_worst")
+    case = common.variant(case, subframes=6, users={2: {"doppler_hz": -1000.0}})
+    result, engine, _ = common.run_case(case)
+    assert common.lock_flags(result, 2).get(5)
+    assert abs(common.loop_frequency_hz(engine, 2) - common.true_frequency_hz(case, 2, 5)) < 50
+
+
+def test_pipeline_locks_a_single_prb_user_with_a_timing_error():
+    from dfcmodel.studies import lock_small
+
+    prb_count, _, _, _, _, _, time, error, wrong = lock_small.run_one((1, 1000, 0, 0.5, 2002, 20.0))
+    assert not wrong and time <= 10, (time, error)
+
+
 def test_pipeline_relocks_after_radio_loss():
     case = common.load("doppler_radio_loss")
     result, engine, _ = common.run_case(case)
@@ -268,3 +284,35 @@ def test_pipeline_relocks_after_radio_loss():
     assert not any(flags[j] for j in (5, 6, 7))
     assert flags[8] and flags[9]
     assert abs(common.loop_frequency_hz(engine, 0) - 1000) < 20
+
+
+def test_timing_slope_and_correction_arithmetic():
+    # a slope of -90 degrees between neighbouring PRBs is a timing slope of
+    # pi/24 rad per subcarrier, or pi/12 between the halves of one PRB
+    # pi/24 rad per subcarrier, beyond the 0.6 us limit of two PRBs and
+    # more, or pi/12 between the halves of one PRB, which is not limited
+    neighbours = estimator.DmrsResult(10, 4, None, None, 0, 0, 0, 0, -(1 << 30))
+    halves = estimator.DmrsResult(10, 1, None, None, 0, 0, 0, 0, -(1 << 30))
+    assert loop.timing_slope(neighbours) == -loop.SLOPE_LIMIT
+    assert loop.timing_slope(halves) == -17157
+    assert (-16384 * loop.SLOPE_SCALE + (1 << 15)) >> 16 == -8579
+    assert abs(-8579 / 65536 + np.pi / 24) < 1e-4
+    assert abs(loop.SLOPE_LIMIT / 65536 - 2 * np.pi * 15e3 * 0.6e-6) < 1e-4
+    assert loop.timing_slope(estimator.DmrsResult(10, 4, None, None, 0, 0, 0, 0, 0)) == 0
+
+    # within the limit: a slope of -1,000 and +300 in 2^-16 turns
+    for prb_count, scale in ((4, loop.SLOPE_SCALE), (1, loop.HALF_SLOPE_SCALE)):
+        for imag in (-(1 << 24), (1 << 22) + 5):
+            result = estimator.DmrsResult(10, prb_count, None, None, 0, 0, 0, 1 << 28, imag)
+            angle = loop.cordic_angle(1 << 28, imag)
+            angle -= (angle >> 15) << 16
+            expected = (angle * scale + (1 << 15)) >> 16
+            assert abs(expected) < loop.SLOPE_LIMIT
+            assert loop.timing_slope(result) == expected
+
+    # the correction is added after the normalisation shift (11 here) and rounded
+    denominator = 1 << 40
+    assert loop.discriminator_reading(1 << 38, denominator, -8579, 1 << 42) == \
+        (15 << 15) * ((1 << 27) + ((-8579 * (1 << 31) + (1 << 15)) >> 16)) // (1 << 29)
+    assert loop.discriminator_reading(1 << 38, denominator, 3, 1 << 60) == \
+        (15 << 15) * ((1 << 27) + ((3 * ((1 << 39) - 1) + (1 << 15)) >> 16)) // (1 << 29)

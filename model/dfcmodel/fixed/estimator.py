@@ -14,6 +14,10 @@ SIGMA_BITS = 12
 # 2^42 / E0 and 2^52 / (6 E0^2), so sigma and gamma need no divider
 SIGMA_SCALE = 22723286
 GAMMA_SCALE = 20037
+
+# 2^40 / (18 E0), for the slope that a frequency offset puts between the two
+# halves of a single PRB
+KAPPA_SCALE = 315601
 PRBS = 100
 
 
@@ -47,6 +51,10 @@ def cosine_table():
 
 
 _COSINE, _SINE = cosine_table()
+
+# |L| is at most 22 |X| and |X|^2 at most 16,290 in the table, so for any phase
+# code |K| stays within 12 x 22 x 16,290 = 4,300,560 and kappa within 18 bits
+SKEW_LIMIT = 12 * 22 * int(np.max(_COSINE.astype(np.int64) ** 2 + _SINE.astype(np.int64) ** 2))
 
 
 def phase_words(prb_count, group, number, shift, phases=None):
@@ -92,13 +100,14 @@ class Reference:
     dx_imag: np.ndarray
     sigma: np.ndarray
     gamma: np.ndarray
+    tau: np.ndarray
 
     @property
     def subcarriers(self):
         return slice(12 * self.first_prb, 12 * (self.first_prb + self.prb_count))
 
 
-def build_reference(first_prb, prb_count, group, number=0, shift=0, phases=None):
+def build_reference(first_prb, prb_count, group, number=0, shift=0, phases=None, half_slope_gain=True):
     word = phase_words(prb_count, group, number, shift, phases)
     xr, xi = _COSINE[word], _SINE[word]
 
@@ -123,7 +132,21 @@ def build_reference(first_prb, prb_count, group, number=0, shift=0, phases=None)
 
     sigma = (s_real * SIGMA_SCALE + (1 << 29)) >> 30
     gamma = np.clip((gain * GAMMA_SCALE + (1 << 39)) >> 40, -(1 << 15), (1 << 15) - 1)
-    return Reference(first_prb, prb_count, xr, xi, dxr, dxi, sigma, gamma)
+
+    # response to a timing slope
+    weight = np.tile(2 * np.arange(12, dtype=np.int64) - 11, prb_count)
+    slope = _sum_prb(weight * (xi * dxr - xr * dxi))
+    tau = (slope * SIGMA_SCALE + (1 << 30)) >> 31
+
+    # A single PRB takes its timing slope from its own two halves, which a
+    # frequency offset also turns, so that share is taken out of its gain.
+    if prb_count == 1 and half_slope_gain:
+        leak_imag = li * xr - lr * xi
+        skew = int(leak_imag[6:].sum() - leak_imag[:6].sum())
+        kappa = -((skew * KAPPA_SCALE + (1 << 23)) >> 24)
+        assert abs(skew) <= SKEW_LIMIT and -(1 << 17) <= kappa < (1 << 17), (skew, kappa)
+        gamma = np.clip(gamma - ((kappa * tau + (1 << 15)) >> 16), -(1 << 15), (1 << 15) - 1)
+    return Reference(first_prb, prb_count, xr, xi, dxr, dxi, sigma, gamma, tau)
 
 
 def reference_for(allocation_entry, symbol):
@@ -151,6 +174,17 @@ def accumulate(bins_real, bins_imag, reference):
     return correlate(reference.x_real, reference.x_imag), correlate(reference.dx_real, reference.dx_imag)
 
 
+def upper_half(bins_real, bins_imag, reference):
+    """Exact Z over subcarriers 6 to 11 of each PRB, (2, PRBs) real and imaginary."""
+    span = reference.subcarriers
+    count = reference.prb_count
+    yr = np.asarray(bins_real, dtype=np.int64)[:, span].reshape(2, count, 12)[:, :, 6:]
+    yi = np.asarray(bins_imag, dtype=np.int64)[:, span].reshape(2, count, 12)[:, :, 6:]
+    xr = reference.x_real.reshape(count, 12)[None, :, 6:]
+    xi = reference.x_imag.reshape(count, 12)[None, :, 6:]
+    return (yr * xr + yi * xi).sum(axis=2), (yi * xr - yr * xi).sum(axis=2)
+
+
 def store(value):
     """Round a 30- or 31-bit sum to the 18-bit word kept for the loop engine."""
     rounded = (np.asarray(value, dtype=np.int64) + (1 << (STORE_SHIFT - 1))) >> STORE_SHIFT
@@ -165,6 +199,9 @@ class DmrsResult:
     z_imag: np.ndarray
     numerator: int
     denominator: int
+    timing: int = 0
+    slope_real: int = 0
+    slope_imag: int = 0
 
 
 def discriminator_sums(zr, zi, dr, di, reference):
@@ -172,12 +209,26 @@ def discriminator_sums(zr, zi, dr, di, reference):
     m = zr * zr + zi * zi
     numerator = int(np.sum((c << SIGMA_BITS) - reference.sigma[None, :] * m))
     denominator = int(np.sum(reference.gamma[None, :] * m))
-    return numerator, denominator
+    timing = int(np.sum(reference.tau[None, :] * m))
+    return numerator, denominator, timing
+
+
+def slope_sum(ar, ai, br, bi):
+    """Sum of a b* over antennas and PRBs."""
+    return int(np.sum(ar * br + ai * bi)), int(np.sum(ai * br - ar * bi))
 
 
 def estimate(bins_real, bins_imag, reference):
     """Everything the loop engine receives for one user and DMRS symbol."""
     (z_real, z_imag), (d_real, d_imag) = accumulate(bins_real, bins_imag, reference)
     zr, zi, dr, di = store(z_real), store(z_imag), store(d_real), store(d_imag)
-    numerator, denominator = discriminator_sums(zr, zi, dr, di, reference)
-    return DmrsResult(reference.first_prb, reference.prb_count, zr, zi, numerator, denominator)
+    numerator, denominator, timing = discriminator_sums(zr, zi, dr, di, reference)
+
+    # channel phase slope, across neighbouring PRBs or between the halves of one
+    if reference.prb_count == 1:
+        upper_real, upper_imag = upper_half(bins_real, bins_imag, reference)
+        slope = slope_sum(store(upper_real), store(upper_imag), store(z_real - upper_real),
+                          store(z_imag - upper_imag))
+    else:
+        slope = slope_sum(zr[:, 1:], zi[:, 1:], zr[:, :-1], zi[:, :-1])
+    return DmrsResult(reference.first_prb, reference.prb_count, zr, zi, numerator, denominator, timing, *slope)

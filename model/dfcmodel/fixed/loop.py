@@ -34,6 +34,17 @@ WATCH_LIMIT = 3 * TURN // 4
 DISCRIMINATOR_SCALE = 15 << 15
 DISCRIMINATOR_LIMIT = (1 << 18) - 1
 
+# 2^16 x 2 pi / 12 and 2^16 x 2 pi / 6, from a slope angle to radians per subcarrier
+SLOPE_SCALE = 34315
+HALF_SLOPE_SCALE = 68629
+TIMING_BITS = 40
+
+# From two PRBs, |ϑ| is held to 0.6 us of timing error, 2^16 x 2 pi x 15 kHz
+# x 0.6 us, so a weak or incoherent P cannot move the reading by more than a
+# real slope would. A single PRB is not limited, because a frequency offset
+# also turns its halves and its reduced gain relies on the whole slope.
+SLOPE_LIMIT = 3706
+
 CORDIC_STEPS = 16
 CORDIC_INPUT_BITS = 22
 ATAN = [math.floor(65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5) for i in range(CORDIC_STEPS)]
@@ -67,15 +78,31 @@ def cordic_angle(x, y):
     return z & 0xFFFF
 
 
-def discriminator_reading(numerator, denominator):
-    """Residual in turns x 2^16 per 0.5 ms from the estimator's sums, None without signal."""
+def discriminator_reading(numerator, denominator, slope=0, timing=0):
+    """Residual in turns x 2^16 per 0.5 ms from the estimator's sums, None without signal.
+
+    slope and timing take the bias of a timing error out of the numerator
+    after it has been normalised with the denominator.
+    """
     if denominator <= 0:
         return None
     shift = max(0, denominator.bit_length() - 30)
-    top = numerator >> shift
+    top = (numerator >> shift) + ((slope * saturate(timing >> shift, TIMING_BITS) + (1 << 15)) >> 16)
     bottom = denominator >> shift
     quotient = min(DISCRIMINATOR_SCALE * abs(top) // bottom, DISCRIMINATOR_LIMIT)
     return -quotient if top < 0 else quotient
+
+
+def timing_slope(result):
+    """Channel phase slope of the DMRS, negated, in radians per subcarrier x 2^16."""
+    if result.slope_real == 0 and result.slope_imag == 0:
+        return 0
+    angle = cordic_angle(result.slope_real, result.slope_imag)
+    angle -= (angle >> 15) << 16
+    if result.prb_count == 1:
+        return (angle * HALF_SLOPE_SCALE + (1 << 15)) >> 16
+    slope = (angle * SLOPE_SCALE + (1 << 15)) >> 16
+    return max(-SLOPE_LIMIT, min(SLOPE_LIMIT, slope))
 
 
 def samples_between(start_symbol, end_symbol):
@@ -210,7 +237,8 @@ class LoopEngine:
         frequency_now = user.frequency_next
 
         # discriminator reading
-        reading = discriminator_reading(result.numerator, result.denominator)
+        reading = discriminator_reading(result.numerator, result.denominator, timing_slope(result),
+                                       result.timing)
         measurement.reading = reading
         if reading is not None:
             absolute = ((frequency_now * INTERVAL + (1 << 31)) >> 32) + reading

@@ -78,7 +78,7 @@ def true_frequency_hz(case, path, subframe_index, symbol=10):
 
 
 def parallel_map(function, items, workers=None):
-    workers = workers or min(15, os.cpu_count() or 1)
+    workers = workers or int(os.environ.get("DFC_WORKERS", 0)) or min(15, os.cpu_count() or 1)
     with concurrent.futures.ProcessPoolExecutor(max_workers=workers) as pool:
         return list(pool.map(function, items))
 

@@ -51,12 +51,17 @@ def sweep_sequence(item):
     sequence = scenario.dmrs_sequence(prb_count, group, number, shift, codes)
     real, imag, cases = received_bins(sequence, first, OFFSETS_HZ, TIMING_US)
     rows = []
+    timing_bits = 0
     for i, (offset, tau) in enumerate(cases):
         result = estimator.estimate(real[i], imag[i], reference)
-        reading = loop.discriminator_reading(result.numerator, result.denominator)
+        shift = max(0, result.denominator.bit_length() - 30)
+        timing_bits = max(timing_bits, (result.timing >> shift).bit_length() + 1)
+        reading = loop.discriminator_reading(result.numerator, result.denominator, loop.timing_slope(result),
+                                             result.timing)
         hz = reading / 65536 * 2000
         rows.append((offset, tau, hz - offset, branch_is_wrong(reading, offset)))
-    coefficients = (int(reference.gamma.min()), int(reference.gamma.max()), int(np.abs(reference.sigma).max()))
+    coefficients = (int(reference.gamma.min()), int(reference.gamma.max()), int(np.abs(reference.sigma).max()),
+                    int(np.abs(reference.tau).max()), timing_bits)
     return prb_count, group, number, shift, rows, coefficients
 
 
@@ -162,8 +167,11 @@ def main():
                    for sh in range(12)]
     slope = min(common.parallel_map(slope_free_gain, slope_items), key=lambda x: x[4])
     zc = [r[5] for r in results if r[0] >= 3]
+    every = [r[5] for r in results]
     coefficient_line = (f"Over the ZC references, γ_j lies between {min(c[0] for c in zc)} and "
-                        f"{max(c[1] for c in zc)} and |σ_j| is at most {max(c[2] for c in zc)}.")
+                        f"{max(c[1] for c in zc)} and |σ_j| is at most {max(c[2] for c in zc)}. Over every "
+                        f"reference |τ_j| is at most {max(c[3] for c in every)}, and 𝓣 >> s needs at most "
+                        f"{max(c[4] for c in every)} bits with its sign.")
     summary = common.table(["PRBs", "sequences", "gain at τ = 0", "max bias at 0 Hz (Hz)",
                             "max error at ±2 kHz (Hz)",
                             "wrong, |τ| ≤ 0.25 µs", "wrong, |τ| ≤ 0.375 µs", "wrong, |τ| ≤ 0.5 µs",
@@ -192,26 +200,26 @@ def main():
         outcome = (f"From 3 PRBs, {len(promised)} readings pick a wrong branch. They come from "
                    f"{len(references)} references ({named}), at timing errors of "
                    f"{' and '.join(f'{t} µs' for t in timings)} and offsets of "
-                   f"{', '.join(str(f) for f in offsets)} Hz. Their bias is larger than the 1 kHz of room "
-                   f"that the branch choice has at any offset. This misses the target of no wrong branch up "
-                   f"to ±0.5 µs, and the sweep stays in the project with these cases open. The 1- and 2-PRB "
-                   f"phase codes, for which lock is not promised, pick {len(small)} wrong branches.")
+                   f"{', '.join(str(f) for f in offsets)} Hz. This misses the target of no wrong branch up "
+                   f"to ±0.5 µs, and the sweep stays in the project with these cases open.")
     else:
         outcome = "From 3 PRBs no reading picks a wrong branch."
+    outcome += (f" The 1- and 2-PRB phase codes pick {len(small)} wrong branches."
+                if small else " Nor does any reading of the 1- and 2-PRB phase codes.")
     watch = (f"The bias at 0 Hz is what a locked user's watcher sees. From 3 PRBs it is at most "
              f"{bias_promised:.0f} Hz and {watcher} the watch threshold of 1.5 kHz. On the 1- and 2-PRB "
              f"phase codes it reaches {bias_small:.0f} Hz.")
-    cause = ("Cause. On chirp-like sequences a timing error turns the channel phase across each PRB, and "
-             "the leakage of a frequency offset looks the same in the interior of the allocation. The self "
-             "term that is subtracted per PRB is the flat-channel one, so the slope is left over and reads "
-             "as an offset. The branch choice has 1 kHz of room at any offset, and gain error and timing "
-             "bias together exceed it in the cases listed. A discriminator that also removes a slope within "
-             "each PRB has no timing bias, but on some sequences it keeps almost no response to frequency: "
-             f"over every ZC reference of 3 to 25 PRBs its exact gain falls to {slope[4]:.3f} per RE "
-             f"({slope[0]} PRBs, group {slope[1]}, v = {slope[2]}, n_cs = {slope[3]}), against about 2 for a "
-             "random-like sequence, and a gain that small cannot be predicted from near neighbours. It was "
-             "therefore not taken.")
-    outcome, watch, cause = (textwrap.fill(x, 76) for x in (outcome, watch, cause))
+    cause = ("Method. On chirp-like sequences a timing error turns the channel phase across each PRB, and "
+             "within a PRB the leakage of a frequency offset looks much the same, so the flat self term "
+             "leaves the slope over and it reads as an offset. The engine measures the slope from the "
+             "phase of Ẑ between neighbouring PRBs (between the two halves of a single PRB) and takes "
+             "its known share, 𝓣 times the slope, out of the numerator. A discriminator that instead "
+             "removes a slope within each PRB has no timing bias either, but on some sequences it keeps "
+             "almost no response to frequency: over every ZC reference of 3 to 25 PRBs its exact gain "
+             f"falls to {slope[4]:.3f} per RE ({slope[0]} PRBs, group {slope[1]}, v = {slope[2]}, "
+             f"n_cs = {slope[3]}), against about 2 for a random-like sequence.")
+    outcome, watch, cause, coefficient_line = (textwrap.fill(x, 76)
+                                               for x in (outcome, watch, cause, coefficient_line))
     text = f"""
 Every ZC reference of 3 to 100 PRBs (30 groups, both base sequence numbers
 from 6 PRBs, 12 cyclic shifts) and {RANDOM_SEQUENCES} random phase-code
@@ -228,6 +236,7 @@ that is one or more turns (2 kHz) away from the true offset.
 
 The gain column is the reading divided by the offset at ±2 kHz and zero
 timing, so it shows how well γ predicts each reference's true gain.
+
 {coefficient_line}
 
 {outcome}
@@ -235,6 +244,10 @@ timing, so it shows how well γ predicts each reference's true gain.
 {watch}
 
 {cause}
+
+The gain error of γ is most of what is left at ±2 kHz. On 1 and 2 PRBs,
+for example, a gain of 1.307 alone misreads 2 kHz by 614 Hz of the largest
+error of 755 Hz.
 
 Wrong branches from 3 PRBs:
 

@@ -2,6 +2,7 @@
 
 import argparse
 import itertools
+import textwrap
 
 import numpy as np
 
@@ -82,6 +83,15 @@ def main():
     if args.no_record:
         return
 
+    worst_missed = any(x[0] == "doppler_lock_worst" for x in misses)
+    worst_note = ("A final error of about ±2,000 Hz is a lock on the neighbouring branch. The case "
+                  "``doppler_lock_worst`` carries the reference with the largest timing bias of the plain "
+                  "discriminator (6 PRBs, group 2, v = 1, n_cs 0) at a timing error of -0.5 µs, "
+                  + ("and it misses at the offsets where the bias points towards the wrong branch."
+                     if worst_missed else
+                     "where the plain discriminator locked 2 kHz off at -2 to 0 kHz. With the timing slope "
+                     "taken out it locks on the right branch in every run."))
+    worst_note = textwrap.fill(worst_note, 76)
     text = f"""
 Lock time is counted from the first symbol of the allocation (subframe 0,
 symbol 0) to the first link header from which the user's lock flag stays set
@@ -96,11 +106,7 @@ estimator and loop engine.
 
 {"Rows with runs that missed:" + chr(10) + chr(10) + listing if misses else "No run missed the bar."}
 
-A final error of about ±2,000 Hz is a lock on the neighbouring branch. The
-case ``doppler_lock_worst`` carries the reference with the largest
-discriminator bias of the discriminator sweep at a timing error of -0.5 µs,
-where the bias is larger than the 1 kHz that the branch choice can absorb,
-so it misses at the offsets where the bias points towards the wrong branch.
+{worst_note}
 """
     common.write_record("lock_time", "Lock time", text)
 

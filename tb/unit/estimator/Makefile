@@ -35,7 +35,7 @@ $(addprefix unit,$(UNITS)): unit%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/unit%/ex
 	grep -v "^- " $(BUILD)/unit$*/sim.log; echo "unit $*: exit $$status"; exit $$status
 
 # every planted error must make the testbench fail
-MUTATIONS := flip_z flip_numerator wrong_flags tight_deadline missing_mailbox
+MUTATIONS := flip_z flip_numerator flip_timing flip_slope wrong_flags tight_deadline missing_mailbox
 
 selftest: $(BUILD)/obj0/Vestimator_tb
 	@for mutation in $(MUTATIONS); do \

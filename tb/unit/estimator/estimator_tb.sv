@@ -33,6 +33,8 @@ module estimator_tb #(
     logic [35:0]      mb_rd_data;
     logic [1:0][55:0] mb_num;
     logic [1:0][57:0] mb_den;
+    logic [1:0][57:0] mb_timing;
+    logic [1:0][87:0] mb_slope;
     logic [1:0][6:0]  mb_first_prb, mb_prb_count;
     logic [1:0][1:0]  mb_user_flags;
     logic [10:0]      mb_tag;
@@ -66,6 +68,8 @@ module estimator_tb #(
         .mb_rd_data(mb_rd_data),
         .mb_num(mb_num),
         .mb_den(mb_den),
+        .mb_timing(mb_timing),
+        .mb_slope(mb_slope),
         .mb_first_prb(mb_first_prb),
         .mb_prb_count(mb_prb_count),
         .mb_user_flags(mb_user_flags),
@@ -329,13 +333,51 @@ module estimator_tb #(
                 queue_peak <= int'(3'(dut.queue_write - dut.queue_read));
             if (3'(dut.queue_write - dut.queue_read) > 3'd4)
                 fail("bin queue overflow");
-            if (int'(dut.builder_cm_valid) + int'(dut.serve_3 || dut.serve_4) + int'(dut.finish_2) > 1)
+            if (int'(dut.builder_cm_valid) + int'(dut.serve_3 || dut.serve_4) + int'(dut.entry_ready)
+                + int'(dut.slope_go) > 1)
                 fail("two users of the shared multiplier in one clock");
             if (dut.builder.captured && dut.builder.product_active)
                 fail("PRB sums captured before the previous PRB's products, sigma and gamma were taken");
             if (dut.builder.multiply_start && dut.builder.multiply_busy)
                 fail("serial multiplier started while busy");
+            if (dut.builder.tau_start && dut.builder.tau_busy)
+                fail("tau multiplier started while busy");
+            if (dut.builder.tau_done && dut.builder.tau_pending)
+                fail("tau done while the previous tau still waits for the RAM");
+            if (dut.builder.gamma_ready && dut.builder.path_single && dut.builder.tau_active)
+                fail("gamma of a single PRB ready before kappa tau");
         end
+    end
+
+    // A local reset 0 to 4 loop clocks after each of the first five toggles
+    // must leave the held words of that mailbox as they were.
+    int toggle_resets = 0;
+
+    initial begin
+        wait (!rst);
+        while (toggle_resets < 5) begin
+            @(mb_toggle);
+            repeat (toggle_resets) @(posedge loop_clk);
+            @(negedge local_clk);
+            rst = 1'b1;
+            repeat (3) @(negedge local_clk);
+            rst = 1'b0;
+            toggle_resets++;
+        end
+    end
+
+    logic [1:0][55:0] last_num;
+    logic [1:0][57:0] last_den, last_timing;
+    logic [1:0][87:0] last_slope;
+
+    always @(posedge local_clk) begin
+        if (rst && cycle > 30 && (mb_num != last_num || mb_den != last_den || mb_timing != last_timing
+                                  || mb_slope != last_slope))
+            fail("held mailbox words changed during a local reset");
+        last_num    <= mb_num;
+        last_den    <= mb_den;
+        last_timing <= mb_timing;
+        last_slope  <= mb_slope;
     end
 
     // mailbox checker on the loop clock
@@ -356,8 +398,8 @@ module estimator_tb #(
 
     task automatic check_mailbox();
         int tag, ok, complete, local_path, flags, first, count, words, address, re, im;
-        string numerator_text, denominator_text;
-        longint numerator, denominator, latency;
+        string numerator_text, denominator_text, timing_text, slope_re_text, slope_im_text;
+        longint numerator, denominator, timing, slope_re, slope_im, latency;
         logic [35:0] word;
         string line;
 
@@ -381,8 +423,9 @@ module estimator_tb #(
 
         for (int p = 0; p < 2; p++) begin
             if ($fgets(line, expect_file) == 0
-                || $sscanf(line, "P %d %d %d %d %s %s %d", local_path, flags, first, count,
-                           numerator_text, denominator_text, words) != 7)
+                || $sscanf(line, "P %d %d %d %d %s %s %s %s %s %d", local_path, flags, first, count,
+                           numerator_text, denominator_text, timing_text, slope_re_text, slope_im_text,
+                           words) != 10)
                 $fatal(1, "bad path line in expect.txt: %s", line);
             if (int'(mb_user_flags[p]) != flags || int'(mb_first_prb[p]) != first
                 || int'(mb_prb_count[p]) != count)
@@ -398,6 +441,17 @@ module estimator_tb #(
                 if (longint'(signed'(mb_den[p])) != denominator)
                     fail($sformatf("mailbox %0d tag %0d path %0d: denominator %0d, expected %0d",
                                    mailboxes, tag, p, signed'(mb_den[p]), denominator));
+                void'($sscanf(timing_text, "%d", timing));
+                void'($sscanf(slope_re_text, "%d", slope_re));
+                void'($sscanf(slope_im_text, "%d", slope_im));
+                if (longint'(signed'(mb_timing[p])) != timing)
+                    fail($sformatf("mailbox %0d tag %0d path %0d: timing %0d, expected %0d",
+                                   mailboxes, tag, p, signed'(mb_timing[p]), timing));
+                if (longint'(signed'(mb_slope[p][87:44])) != slope_re
+                    || longint'(signed'(mb_slope[p][43:0])) != slope_im)
+                    fail($sformatf("mailbox %0d tag %0d path %0d: slope (%0d, %0d), expected (%0d, %0d)",
+                                   mailboxes, tag, p, signed'(mb_slope[p][87:44]), signed'(mb_slope[p][43:0]),
+                                   slope_re, slope_im));
             end
             for (int w = 0; w < words; w++) begin
                 if ($fgets(line, expect_file) == 0 || $sscanf(line, "Z %d %d %d", address, re, im) != 3)
@@ -442,8 +496,8 @@ module estimator_tb #(
         repeat (4000) @(negedge local_clk);
         if (mailboxes != expected_mailboxes)
             fail($sformatf("%0d mailboxes, expected %0d", mailboxes, expected_mailboxes));
-        $display("unit %0d: %0d frames, %0d local resets, %0d mailboxes, %0d Z words checked", UNIT,
-                 frames_driven, resets, mailboxes, words_checked);
+        $display("unit %0d: %0d frames, %0d local resets, %0d after a toggle, %0d mailboxes, %0d Z words checked",
+                 UNIT, frames_driven, resets, toggle_resets, mailboxes, words_checked);
         $display("unit %0d: longest build %0d clocks (allowance %0d), least margin to the DMRS symbol's first bin %0d clocks",
                  UNIT, worst_build, BUILD_ALLOWANCE, least_margin);
         $display("unit %0d: latest mailbox %0d clocks after the last bin (limit %0d), bin queue peak %0d",

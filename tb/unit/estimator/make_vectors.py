@@ -19,7 +19,8 @@ DMRS_SYMBOLS = (3, 10)
 DEADLINE = 384
 LEAD_CLOCKS = 200
 
-MUTATIONS = ("flip_z", "flip_numerator", "wrong_flags", "tight_deadline", "missing_mailbox")
+MUTATIONS = ("flip_z", "flip_numerator", "flip_timing", "flip_slope", "wrong_flags", "tight_deadline",
+             "missing_mailbox")
 
 
 # bins seen by each path
@@ -147,11 +148,11 @@ def expected_mailbox(unit, tag, symbol, complete, referenced, table, real, imag,
     for local in range(2):
         path = 2 * unit + local
         if path == UNTRACKED:
-            lines.append(f"P {local} 0 0 0 0 0 0")
+            lines.append(f"P {local} 0 0 0 0 0 0 0 0 0")
             continue
         entry = table[path]
         flags = (int(entry["tracked"]) << 1) | int(entry["new"])
-        numerator = denominator = 0
+        numerator = denominator = timing = slope_real = slope_imag = 0
         words = []
         if referenced and complete:
             reference = estimator.reference_for(entry, symbol)
@@ -162,14 +163,16 @@ def expected_mailbox(unit, tag, symbol, complete, referenced, table, real, imag,
                 saturated[0] += int(np.sum((rounded > LIMIT) | (rounded < -LIMIT - 1)))
                 result = estimator.estimate(real[path], imag[path], reference)
                 numerator, denominator = result.numerator, result.denominator
+                timing, slope_real, slope_imag = result.timing, result.slope_real, result.slope_imag
                 for j in range(result.prb_count):
                     for antenna in range(2):
                         address = 2 * (result.first_prb + j) + antenna
                         z = (int(result.z_real[antenna, j]), int(result.z_imag[antenna, j]))
                         words.append(f"Z {address} {z[0]} {z[1]}")
         checked = "-" if referenced and not complete else ""
+        sums = [numerator, denominator, timing, slope_real, slope_imag]
         lines.append(f"P {local} {flags} {entry['first_prb']} {entry['prb_count']} "
-                     f"{checked or numerator} {checked or denominator} {len(words)}")
+                     + " ".join(checked or str(value) for value in sums) + f" {len(words)}")
         lines += words
     return lines
 
@@ -186,8 +189,13 @@ def mutate(mutation, expect, settings):
         fields = line.split()
         if mutation == "flip_z" and fields[0] == "Z":
             fields[2] = str(int(fields[2]) ^ 1)
-        elif mutation == "flip_numerator" and fields[0] == "P" and fields[7] != "0" and fields[5] != "-":
+        elif mutation == "flip_numerator" and fields[0] == "P" and fields[10] != "0" and fields[5] != "-":
             fields[5] = str(int(fields[5]) + 1)
+        elif mutation == "flip_timing" and fields[0] == "P" and fields[10] != "0" and fields[7] != "-":
+            fields[7] = str(int(fields[7]) ^ 1)
+        elif mutation == "flip_slope" and fields[0] == "P" and fields[4] == "1" and fields[10] != "0" \
+                and fields[9] != "-":
+            fields[9] = str(int(fields[9]) - 1)
         elif mutation == "wrong_flags" and fields[0] == "P" and fields[2] != "0":
             fields[2] = str(int(fields[2]) ^ 1)
         else:

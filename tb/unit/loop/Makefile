@@ -20,7 +20,7 @@ test: arith $(SIM) $(VECTORS)/stimulus.txt
 	$(SIM) +vectors=$(VECTORS)
 	$(PYTHON) check_trace.py $(VECTORS)
 
-# division and CORDIC alone, on edge and random cases
+# division with the timing slope correction, and CORDIC, on edge and random cases
 ARITH_SIM := $(BUILD)/arith/Varith_tb
 
 arith: $(ARITH_SIM)
@@ -28,11 +28,11 @@ arith: $(ARITH_SIM)
 	$(ARITH_SIM) +vectors=$(BUILD)/arith_seed$(SEED) | tee $(BUILD)/arith_seed$(SEED)/sim.log
 	grep -q "^PASS" $(BUILD)/arith_seed$(SEED)/sim.log
 
-$(ARITH_SIM): arith_tb.sv $(ROOT)/rtl/loop_divider.sv $(ROOT)/rtl/loop_cordic.sv
+$(ARITH_SIM): arith_tb.sv $(ROOT)/rtl/loop_divider.sv $(ROOT)/rtl/loop_cordic.sv $(ROOT)/rtl/loop_multiply.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT \
 	    --top-module arith_tb --Mdir $(BUILD)/arith -j 2 arith_tb.sv $(ROOT)/rtl/loop_divider.sv \
-	    $(ROOT)/rtl/loop_cordic.sv
+	    $(ROOT)/rtl/loop_cordic.sv $(ROOT)/rtl/loop_multiply.sv
 
 $(VECTORS)/stimulus.txt: $(GENERATOR)
 	$(PYTHON) make_vectors.py --seed $(SEED) --out $(VECTORS)
@@ -43,7 +43,7 @@ $(SIM): loop_tb.sv $(RTL) $(ROOT)/rtl/reset_sync.sv
 	    --top-module loop_tb --Mdir $(BUILD)/obj -j 2 loop_tb.sv $(RTL) $(ROOT)/rtl/reset_sync.sv
 
 # every planted error in the expected results must make the check fail
-MUTATIONS := flip_entry flip_lock miss_late tight_budget
+MUTATIONS := flip_entry flip_lock miss_late tight_budget flip_slope_reading
 
 selftest: $(SIM) $(ARITH_SIM) $(VECTORS)/stimulus.txt
 	@for mutation in $(MUTATIONS); do \

@@ -12,18 +12,45 @@ module arith_tb;
     logic               divide_start = 1'b0;
     logic signed [55:0] numerator;
     logic signed [57:0] denominator;
+    logic signed [57:0] timing;
+    logic               normalised, correct = 1'b0, negative;
+    logic signed [39:0] timing_shifted;
     logic               divide_busy, reading_valid;
     logic signed [18:0] reading;
 
     loop_divider divider (
-        .clk        (clk),
-        .rst        (rst),
-        .start      (divide_start),
-        .numerator  (numerator),
-        .denominator(denominator),
-        .busy       (divide_busy),
-        .valid      (reading_valid),
-        .reading    (reading)
+        .clk             (clk),
+        .rst             (rst),
+        .start           (divide_start),
+        .numerator       (numerator),
+        .denominator     (denominator),
+        .timing          (timing),
+        .normalised      (normalised),
+        .timing_shifted  (timing_shifted),
+        .correct         (correct),
+        .correct_subtract(negative),
+        .correction      (41'(product >>> 16)),
+        .busy            (divide_busy),
+        .valid           (reading_valid),
+        .reading         (reading)
+    );
+
+    // the slope product as the core forms it, |ϑ| sat40(T >> s) + 2^15 - [ϑ < 0]
+    logic               multiply_start = 1'b0;
+    logic [15:0]        slope_magnitude;
+    logic               multiply_busy;
+    logic signed [63:0] product;
+
+    loop_multiply multiply (
+        .clk         (clk),
+        .rst         (rst),
+        .start       (multiply_start),
+        .accumulate  (1'b0),
+        .addend      ({48'd0, !negative, {15{negative}}}),
+        .multiplicand(64'(timing_shifted)),
+        .multiplier  (27'(slope_magnitude)),
+        .busy        (multiply_busy),
+        .result      (product)
     );
 
     logic               cordic_start = 1'b0;
@@ -44,7 +71,8 @@ module arith_tb;
     initial begin
         string vectors, line;
         int file, count, errors, divisions, angles, most_clocks, clocks;
-        logic [63:0] first, second;
+        logic [63:0] first, second, third;
+        int slope;
         logic [31:0] valid, expected;
         byte kind;
 
@@ -68,12 +96,29 @@ module arith_tb;
             kind = line[0];
             clocks = 0;
             if (kind == "d") begin
-                count = $sscanf(line, "d %h %h %d %h", first, second, valid, expected);
+                count = $sscanf(line, "d %h %h %h %d %d %h", first, second, third, slope, valid, expected);
                 numerator = first[55:0];
                 denominator = second[57:0];
+                timing = third[57:0];
+                negative = slope < 0;
+                slope_magnitude = 16'(negative ? -slope : slope);
                 divide_start = 1'b1;
                 @(negedge clk);
                 divide_start = 1'b0;
+                while (divide_busy && !normalised) begin
+                    @(negedge clk);
+                    clocks++;
+                end
+                if (normalised) begin
+                    multiply_start = 1'b1;
+                    @(negedge clk);
+                    multiply_start = 1'b0;
+                    while (multiply_busy)
+                        @(negedge clk);
+                    correct = 1'b1;
+                    @(negedge clk);
+                    correct = 1'b0;
+                end
                 while (divide_busy) begin
                     @(negedge clk);
                     clocks++;
@@ -81,8 +126,9 @@ module arith_tb;
                 if (reading_valid != valid[0] || (valid[0] && reading != expected[18:0])) begin
                     errors++;
                     if (errors <= 10)
-                        $display("FAIL: division %h / %h gave %0d %h, expected %0d %h", numerator, denominator,
-                                 reading_valid, reading, valid[0], expected[18:0]);
+                        $display("FAIL: division %h / %h with T %h and slope %0d gave %0d %h, expected %0d %h",
+                                 numerator, denominator, timing, slope, reading_valid, reading, valid[0],
+                                 expected[18:0]);
                 end
                 divisions++;
             end else if (kind == "c") begin

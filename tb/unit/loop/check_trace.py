@@ -14,7 +14,7 @@ class Trace:
     def __init__(self, path):
         self.bodies, self.ends, self.pulses, self.writes = [], [], [], []
         self.toggles, self.starts, self.clears, self.sends, self.lasts = [], [], [], [], []
-        self.releases, self.faults = [], []
+        self.releases, self.faults, self.readings = [], [], []
         self.done = False
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
@@ -40,6 +40,9 @@ class Trace:
                     self.sends.append((int(values[0]), int(values[1])))
                 elif kind == "X":
                     self.lasts.append(int(values[0]))
+                elif kind == "Q":
+                    clock, user, valid, reading = (int(v) for v in values)
+                    self.readings.append((clock, user, reading if valid else None))
                 elif kind == "L":
                     self.releases.append((int(values[0]), int(values[1])))
                 elif kind == "Z":
@@ -170,7 +173,7 @@ def main():
     started = [record for record in rounds if record["mode"] in ("normal", "late", "cut")]
     if len(started) != len(trace.starts):
         errors.append(f"{len(trace.starts)} rounds started for {len(started)} expected")
-    costs = []
+    costs, cost_rounds = [], []
     for clock, user in trace.sends:
         index = max((i for i, s in enumerate(trace.starts) if s <= clock), default=None)
         if index is None or index >= len(started):
@@ -182,11 +185,29 @@ def main():
             previous = max((c for c, u in trace.sends if u == user - 1 and c <= clock), default=None)
         cost = clock - previous
         costs.append((cost, user))
+        cost_rounds.append(index)
         allowed = USER_CLOCKS + 2 * started[index]["counts"][user]
         if cost > allowed:
             errors.append(f"user {user} took {cost} loop clocks in subframe {started[index]['index']}, "
                           f"more than {allowed}")
     worst_user = max(costs) if costs else (0, 0)
+
+    # discriminator readings of the measured users, round by round; a cut
+    # round may stop early
+    reading_count = 0
+    for index, start in enumerate(trace.starts[:len(started)]):
+        end = trace.starts[index + 1] if index + 1 < len(trace.starts) else None
+        got = [[user, reading] for clock, user, reading in trace.readings
+               if clock >= start and (end is None or clock < end)]
+        want = started[index]["readings"]
+        if started[index]["mode"] == "cut":
+            want = want[:len(got)]
+        if got != want:
+            errors.append(f"subframe {started[index]['index']} symbol {started[index]['symbol']}: readings {got}, "
+                          f"expected {want}")
+        reading_count += sum(1 for _, reading in got if reading is not None)
+    if reading_count == 0:
+        errors.append("no discriminator reading was checked")
 
     # every host-mode round is a clear, and a mailbox met the first cycle after a loop reset
     drops = sum(1 for record in rounds if record["mode"] == "drop")
@@ -205,6 +226,10 @@ def main():
               f"min {min(spans)} (budget {budget})")
     if slack:
         print(f"check_trace: local clocks from the last NCO write to body sample 0 of s + 3: min {min(slack)}")
+    print(f"check_trace: {reading_count} discriminator readings matched")
+    margin = min((USER_CLOCKS + 2 * started[i]["counts"][u] - c for (c, u), i in zip(costs, cost_rounds)),
+                 default=None)
+    print(f"check_trace: least margin of one user against its limit: {margin} loop clocks")
     print(f"check_trace: most loop clocks for one user: {worst_user[0]} (user {worst_user[1]}), "
           f"{first_cycle} mailbox arrivals in the first clock after a loop reset")
     if errors:

@@ -35,6 +35,8 @@ module loop_tb;
     logic [2:0]        mb_ok = '0;
     logic [4:0][55:0]  mb_num = '0;
     logic [4:0][57:0]  mb_den = '0;
+    logic [4:0][57:0]  mb_timing = '0;
+    logic [4:0][87:0]  mb_slope = '0;
     logic [4:0][6:0]   mb_first_prb = '0;
     logic [4:0][6:0]   mb_prb_count = '0;
     logic [4:0][1:0]   mb_user_flags = '0;
@@ -70,6 +72,8 @@ module loop_tb;
         .mb_ok              (mb_ok),
         .mb_num             (mb_num),
         .mb_den             (mb_den),
+        .mb_timing          (mb_timing),
+        .mb_slope           (mb_slope),
         .mb_first_prb       (mb_first_prb),
         .mb_prb_count       (mb_prb_count),
         .mb_user_flags      (mb_user_flags),
@@ -143,6 +147,8 @@ module loop_tb;
             $fdisplay(trace, "U %0d %0d", loop_cycle, dut.user);
         if (dut.entry_write && dut.entry_address == {3'd4, 3'd6, 2'd2})
             $fdisplay(trace, "X %0d", loop_cycle);
+        if (dut.core.step == dut.core.READING && !loop_rst)
+            $fdisplay(trace, "Q %0d %0d %0d %0d", loop_cycle, dut.user, dut.core.reading_valid, dut.core.reading);
         if (loop_rst_before && !loop_rst)
             $fdisplay(trace, "L %0d %0d", loop_cycle, |dut.arrival);
         if (loop_rst_before && dut.transfer_toggle != transfer_toggle_before)
@@ -155,6 +161,8 @@ module loop_tb;
     int           stage_delay [3];
     logic [55:0]  stage_num [5];
     logic [57:0]  stage_den [5];
+    logic [57:0]  stage_timing [5];
+    logic [87:0]  stage_slope [5];
     logic [6:0]   stage_first [5];
     logic [6:0]   stage_count [5];
     logic [1:0]   stage_flags [5];
@@ -174,6 +182,8 @@ module loop_tb;
         for (int p = 2 * unit; p < 2 * unit + 2 && p < 5; p++) begin
             mb_num[p] = stage_num[p];
             mb_den[p] = stage_den[p];
+            mb_timing[p] = stage_timing[p];
+            mb_slope[p] = stage_slope[p];
             mb_first_prb[p] = stage_first[p];
             mb_prb_count[p] = stage_count[p];
             mb_user_flags[p] = stage_flags[p];
@@ -242,7 +252,7 @@ module loop_tb;
     initial begin
         int file, count, subframe, symbol, unit, path, address, kind, offset, duration, flags, first;
         int ok, delay, level, idle_symbols;
-        logic [63:0] number, denominator;
+        logic [63:0] number, denominator, timing, slope_real, slope_imag;
         logic [35:0] word;
         logic [10:0] tag;
         int event_kind [4], event_offset [4], event_duration [4];
@@ -275,9 +285,12 @@ module loop_tb;
             if (keyword == "symbol") begin
                 count = $sscanf(line, "symbol %d %d", subframe, symbol);
             end else if (keyword == "path") begin
-                count = $sscanf(line, "path %d %h %h %d %d %d", path, number, denominator, first, duration, flags);
+                count = $sscanf(line, "path %d %h %h %d %d %d %h %h %h", path, number, denominator, first, duration,
+                                flags, timing, slope_real, slope_imag);
                 stage_num[path] = number[55:0];
                 stage_den[path] = denominator[57:0];
+                stage_timing[path] = timing[57:0];
+                stage_slope[path] = {slope_real[43:0], slope_imag[43:0]};
                 stage_first[path] = 7'(first);
                 stage_count[path] = 7'(duration);
                 stage_flags[path] = 2'(flags);

@@ -2,6 +2,7 @@
 """Mailbox stimulus and expected schedule of the loop engine testbench, from the model."""
 
 import argparse
+import dataclasses
 import json
 import math
 import os
@@ -27,7 +28,7 @@ LATE_DELAY = 18000
 SWEEP_OFFSET = 9000
 HOST_OFFSET = 100
 
-MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget")
+MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading")
 
 
 class User:
@@ -88,6 +89,10 @@ class Plan:
         # unit's synchronized toggle changes
         self.sweep = {35: (-1, -1, -1), 36: (0, 0, 0), 37: (-1, 0, 1), 38: (1, 1, 1), 39: (0, 1, 2),
                       40: (2, 0, -1)}
+        # P replaced by a slope far beyond any timing error: on 8 PRBs, where
+        # ϑ is limited, and on the halves of one PRB with the lower half
+        # faded, where it is not
+        self.slope_override = {(13, 3): {0: (-(1 << 30), 3 << 28)}, (16, 10): {4: (-5000, 0)}}
 
     def table(self, j):
         if j >= 41:
@@ -185,6 +190,7 @@ class Generator:
             flags = (int(bool(entry["tracked"])) << 1) | int(bool(entry["new"]))
             if result is not None:
                 numerator, denominator = result.numerator, result.denominator
+                timing, slope_real, slope_imag = result.timing, result.slope_real, result.slope_imag
                 for a in range(2):
                     for k in range(result.prb_count):
                         word = ((int(result.z_real[a, k]) & 0x3FFFF) << 18) | (int(result.z_imag[a, k]) & 0x3FFFF)
@@ -193,18 +199,31 @@ class Generator:
                 # sums that the engine must not use
                 numerator = self.junk.randrange(-(1 << 40), 1 << 40)
                 denominator = self.junk.randrange(1, 1 << 44)
+                timing = self.junk.randrange(-(1 << 57), 1 << 57)
+                slope_real = self.junk.randrange(-(1 << 43), 1 << 43)
+                slope_imag = self.junk.randrange(-(1 << 43), 1 << 43)
             lines.append(f"path {u} {numerator & ((1 << 56) - 1):014x} {denominator & ((1 << 58) - 1):015x} "
-                         f"{entry['first_prb']} {entry['prb_count']} {flags}")
+                         f"{entry['first_prb']} {entry['prb_count']} {flags} {timing & ((1 << 58) - 1):015x} "
+                         f"{slope_real & ((1 << 44) - 1):011x} {slope_imag & ((1 << 44) - 1):011x}")
         for unit in range(UNITS):
             lines.append(f"mailbox {unit} {delay + UNIT_SKEW[unit] if delay >= 0 else -1} {tag:03x} {int(ok)}")
             lines += [f"z {unit} {address} {zram[unit][address]:09x}" for address in range(200)]
         return lines
 
-    def round_record(self, j, s, mode, writes, table):
+    def update(self, tag, table, results):
+        """Model update, keeping the discriminator reading of every user that is measured."""
+        measured = [bool(table[u]["tracked"]) and results[u] is not None and not tag["stale"]
+                    and self.engine.users[u].record_valid for u in range(USERS)]
+        writes = self.engine.update(tag, table, results)
+        self.readings = [[u, self.engine.last[u].reading] for u in range(USERS) if measured[u]]
+        return writes
+
+    def round_record(self, j, s, mode, writes, table, readings=()):
         self.expected["rounds"].append({
             "subframe": j % 10, "index": j, "symbol": s, "mode": mode,
             "counts": [entry["prb_count"] if entry["tracked"] else 0 for entry in table],
-            "writes": [[p, t, f"{entry_word(e):022x}"] for p, t, e in writes]})
+            "writes": [[p, t, f"{entry_word(e):022x}"] for p, t, e in writes],
+            "readings": list(readings)})
 
     def run(self):
         plan = self.plan
@@ -240,6 +259,10 @@ class Generator:
         plan = self.plan
         ok = (j, s) not in plan.cut_short
         results = self.dmrs_results(j, s, table, stale)
+        for u, (real, imag) in plan.slope_override.get((j, s), {}).items():
+            results[u] = dataclasses.replace(results[u], slope_real=real, slope_imag=imag)
+            limited = abs(loop.timing_slope(results[u])) == loop.SLOPE_LIMIT
+            assert limited == (results[u].prb_count > 1), (j, s, u)
         delay = LATE_DELAY if (j, s) == plan.late else MAILBOX_DELAY
         if j in plan.sweep and s == 3:
             delay = -1
@@ -260,15 +283,16 @@ class Generator:
             shifts = plan.sweep[j]
             self.lines.append(f"reset 2 {SWEEP_OFFSET} 4 {shifts[0]} {shifts[1]} {shifts[2]}")
             if min(shifts) >= 0:
-                self.round_record(j, s, "normal", self.engine.update(tag_of(j, s, stale), table, results), table)
+                writes = self.update(tag_of(j, s, stale), table, results)
+                self.round_record(j, s, "normal", writes, table, self.readings)
             else:
                 self.round_record(j, s, "skip", [], table)
             return
 
         before = self.engine.lock_record.copy()
-        writes = self.engine.update(tag_of(j, s, stale), table, results)
+        writes = self.update(tag_of(j, s, stale), table, results)
         if (j, s) == plan.late:
-            self.round_record(j, s, "late", writes, table)
+            self.round_record(j, s, "late", writes, table, self.readings)
             t = (s + 3) % SYMBOLS
             lock = 0
             for u in range(USERS):
@@ -276,9 +300,9 @@ class Generator:
                     lock |= 1 << u
             self.late_lock = ((j + (s + 3) // SYMBOLS, t), lock)
         elif (j, s) == plan.reset_mid[:2] or (j, s) == plan.local_reset_mid[:2]:
-            self.round_record(j, s, "cut", writes, table)
+            self.round_record(j, s, "cut", writes, table, self.readings)
         else:
-            self.round_record(j, s, "normal", writes, table)
+            self.round_record(j, s, "normal", writes, table, self.readings)
         for path, symbol, entry in writes:
             self.live[path, symbol] = entry
 
@@ -330,6 +354,12 @@ def mutate(expected, mutation):
                 return
     if mutation == "tight_budget":
         expected["budget"] = 1000
+    if mutation == "flip_slope_reading":
+        for record in expected["rounds"]:
+            readings = [r for r in record["readings"] if r[1]] if record["mode"] == "normal" else []
+            if readings:
+                readings[0][1] ^= 1
+                return
 
 
 def main():

@@ -2,7 +2,7 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.lock_time --snr 20,10`
 
-Revision: 8ca39c4 with uncommitted model or case files
+Revision: a9df343 with uncommitted model or case files
 
 Lock time is counted from the first symbol of the allocation (subframe 0,
 symbol 0) to the first link header from which the user's lock flag stays set
@@ -75,30 +75,30 @@ estimator and loop engine.
 | perf_lone          | 10       | 2000        | -5000       | 2.9                | 2.9               | 0            | met    |
 | perf_lone          | 10       | 2000        | 0           | 2.9                | 2.9               | 0            | met    |
 | perf_lone          | 10       | 2000        | 5000        | 2.9                | 2.9               | 0            | met    |
-| doppler_lock_worst | 20       | -2000       | -5000       | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | -2000       | 0           | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | -2000       | 5000        | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | -1000       | -5000       | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | -1000       | 0           | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | -1000       | 5000        | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | 0           | -5000       | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | 0           | 0           | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 20       | 0           | 5000        | inf                | inf               | 8            | missed |
+| doppler_lock_worst | 20       | -2000       | -5000       | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 20       | -2000       | 0           | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 20       | -2000       | 5000        | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 20       | -1000       | -5000       | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 20       | -1000       | 0           | 2.7                | 2.9               | 0            | met    |
+| doppler_lock_worst | 20       | -1000       | 5000        | 2.4                | 2.4               | 0            | met    |
+| doppler_lock_worst | 20       | 0           | -5000       | 2.4                | 2.4               | 0            | met    |
+| doppler_lock_worst | 20       | 0           | 0           | 2.4                | 2.4               | 0            | met    |
+| doppler_lock_worst | 20       | 0           | 5000        | 2.4                | 2.4               | 0            | met    |
 | doppler_lock_worst | 20       | 1000        | -5000       | 2.4                | 2.4               | 0            | met    |
 | doppler_lock_worst | 20       | 1000        | 0           | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 20       | 1000        | 5000        | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 20       | 2000        | -5000       | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 20       | 2000        | 0           | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 20       | 2000        | 5000        | 2.9                | 2.9               | 0            | met    |
-| doppler_lock_worst | 10       | -2000       | -5000       | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | -2000       | 0           | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | -2000       | 5000        | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | -1000       | -5000       | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | -1000       | 0           | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | -1000       | 5000        | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | 0           | -5000       | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | 0           | 0           | inf                | inf               | 8            | missed |
-| doppler_lock_worst | 10       | 0           | 5000        | inf                | inf               | 8            | missed |
+| doppler_lock_worst | 10       | -2000       | -5000       | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | -2000       | 0           | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | -2000       | 5000        | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | -1000       | -5000       | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | -1000       | 0           | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | -1000       | 5000        | 2.4                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | 0           | -5000       | 2.4                | 2.4               | 0            | met    |
+| doppler_lock_worst | 10       | 0           | 0           | 2.4                | 2.4               | 0            | met    |
+| doppler_lock_worst | 10       | 0           | 5000        | 2.4                | 2.4               | 0            | met    |
 | doppler_lock_worst | 10       | 1000        | -5000       | 2.4                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | 1000        | 0           | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | 1000        | 5000        | 2.9                | 2.9               | 0            | met    |
@@ -106,31 +106,11 @@ estimator and loop engine.
 | doppler_lock_worst | 10       | 2000        | 0           | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | 2000        | 5000        | 2.9                | 2.9               | 0            | met    |
 
-Rows with runs that missed:
-
-| case               | SNR (dB) | offset (Hz) | rate (Hz/s) | seeds missed | final error (Hz) |
-|--------------------|----------|-------------|-------------|--------------|------------------|
-| doppler_lock_worst | 20       | -2000       | -5000       | 8            | 2000 to 2001     |
-| doppler_lock_worst | 20       | -2000       | 0           | 8            | 1999 to 2001     |
-| doppler_lock_worst | 20       | -2000       | 5000        | 8            | 1998 to 2000     |
-| doppler_lock_worst | 20       | -1000       | -5000       | 8            | 2000 to 2002     |
-| doppler_lock_worst | 20       | -1000       | 0           | 8            | 2000 to 2000     |
-| doppler_lock_worst | 20       | -1000       | 5000        | 8            | 1998 to 1999     |
-| doppler_lock_worst | 20       | 0           | -5000       | 8            | 1999 to 2001     |
-| doppler_lock_worst | 20       | 0           | 0           | 8            | 1999 to 2001     |
-| doppler_lock_worst | 20       | 0           | 5000        | 8            | 1998 to 1999     |
-| doppler_lock_worst | 10       | -2000       | -5000       | 8            | 1997 to 2004     |
-| doppler_lock_worst | 10       | -2000       | 0           | 8            | 1997 to 2002     |
-| doppler_lock_worst | 10       | -2000       | 5000        | 8            | 1995 to 2002     |
-| doppler_lock_worst | 10       | -1000       | -5000       | 8            | 1998 to 2004     |
-| doppler_lock_worst | 10       | -1000       | 0           | 8            | 1998 to 2001     |
-| doppler_lock_worst | 10       | -1000       | 5000        | 8            | 1994 to 2000     |
-| doppler_lock_worst | 10       | 0           | -5000       | 8            | 1996 to 2002     |
-| doppler_lock_worst | 10       | 0           | 0           | 8            | 1996 to 2003     |
-| doppler_lock_worst | 10       | 0           | 5000        | 8            | 1996 to 2000     |
+No run missed the bar.
 
 A final error of about ±2,000 Hz is a lock on the neighbouring branch. The
-case ``doppler_lock_worst`` carries the reference with the largest
-discriminator bias of the discriminator sweep at a timing error of -0.5 µs,
-where the bias is larger than the 1 kHz that the branch choice can absorb,
-so it misses at the offsets where the bias points towards the wrong branch.
+case ``doppler_lock_worst`` carries the reference with the largest timing
+bias of the plain discriminator (6 PRBs, group 2, v = 1, n_cs 0) at a timing
+error of -0.5 µs, where the plain discriminator locked 2 kHz off at -2 to 0
+kHz. With the timing slope taken out it locks on the right branch in every
+run.

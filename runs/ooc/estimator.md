@@ -191,3 +191,83 @@ Units 1 and 2 and commit 3a71de3 were counted with the Yosys command of `tb/unit
 - No unit testbench case puts a DMRS symbol's `bin_done` within the twelve clocks of a phase code copy, so the delayed done lookup runs but is not aimed at.
 - The bin values now go from the bus straight into LUT RAM, without the input register. That path is timed only at the top level, which was not rerun, nor was the four-state run.
 - Hold was not analysed, and seeds 3 and 4 were not run.
+
+## Timing slope
+
+The discriminator now takes the timing slope out of its numerator (specification, *Doppler estimation*, *Discriminator sums*), so each estimator also delivers 𝓣 and the slope sum *P* of every path in two new held words, `mb_timing` (58 bits) and `mb_slope` (2 × 44 bits). The build forms W_j, τ_j and, for a single PRB, K, κ and the reduced γ_0. The collection keeps Z^U of a single PRB, and the finish pass forms τ_j m and the pairs Ẑ_j Ẑ*_{j-1} (or Ẑ^U Ẑ^L* for one PRB). All three units are bit-exact against the model, including 𝓣 and *P*, and the build and the finish pass stay inside their allowances. Seed 2 misses 163 MHz by 0.06 MHz.
+
+| Version | Unit | LUT4 logic | LUT4 carry | LUT4 RAM | LUT4 total | Flip-flops | DP16KD | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| commit 078b8c0 (area rework) | 0 | 2,289 | 1,282 | 126 | 3,697 | 3,038 | 7 | 6 | 166.28 MHz | 165.26 MHz |
+| timing slope | 0 | 3,139 | 1,890 | 128 | 5,157 | 4,574 | 7 | 8 | 167.56 MHz | 162.97 MHz (fails) |
+
+By part of unit 0, from `scripts/utilisation.py --depth 1`:
+
+| Part | LUT4 before | LUT4 after | Flip-flops before | Flip-flops after |
+|---|---|---|---|---|
+| reference builder with its multipliers and divider | 2,077 | 2,687 | 1,146 | 1,466 |
+| bin path, accumulators, finish pass and mailbox | 1,286 | 2,157 | 1,364 | 2,579 |
+| shared complex multiplier | 334 | 313 | 528 | 529 |
+
+| Check | Before | After |
+|---|---|---|
+| longest build, 100 PRBs (allowance 8,375) | 7,383 clocks | 7,383 clocks |
+| latest mailbox after the last bin (limit 384) | 238 clocks | 341 clocks (units 0 and 1), 339 (unit 2) |
+| planted errors caught by `selftest` | 5 of 5 | 7 of 7 |
+
+### Cause and fix
+
+The proposal put τ_j on the builder's serial multiplier and estimated a 6,200-clock build, but that multiplier already spends about 67 of the 72 clocks of a PRB on G, γ and σ, and one more clock per element would have made a 100-PRB build 8,585 clocks, past the 8,375. We keep W_j as two running sums instead, A of Im(X ΔX*) and R of A ahead of each element, so W_j = 11 A - 2 R needs no weights, and a second serial multiplier (30 × 26 bits) forms τ_j in the PRB that follows. For a single PRB the same multiplier goes on with κ and κ τ_0, which are done some ten clocks before γ_0. The build time is unchanged. τ_j is written to the unused upper half of the Z sum RAM, and Z^U to the upper half of the D sum RAM, from the Y X* product in the clock that the D product leaves free, so no block RAM was added.
+
+The finish pass was the harder part. Per PRB it now needs 22 multiplier passes (c and m of two antennas, two pairs, and σ m, γ m and τ m at two passes each), which six multipliers cannot do in the 384 clocks. It takes three clocks per PRB: antenna 0's pair uses the shared complex multiplier in the third clock, antenna 1's pair two multipliers of its own, and the three coefficient products share the two scaling multipliers. A 100-PRB user's mailbox now toggles 341 clocks after the last bin. The unit has eight MULT18X18D instead of six.
+
+Eleven earlier versions were placed and routed on the way, and all but one missed 163 MHz on a seed, each on a path that the change had lengthened or on the routing around a multiplier. The one that met it still carried *P* in 43 bits, before the loop engine took 44. Each row was run on the RTL as it stood, with the commands below.
+
+| Version | Seed 1 | Seed 2 | Worst paths |
+|---|---|---|---|
+| first version | 155.18 MHz | not kept | reference RAM output through the three-way coefficient mux |
+| τ enters at the scaling stage | 144.34 MHz | 160.28 MHz | κ negated ahead of the builder's operand mux, scaling multiplier input routing |
+| κ sign through the multiplier's negate | 160.28 MHz | 149.45 MHz | multiplier middle tag through the half-sum address decode |
+| Z^U at the PRB's own upper entry, Z^L as Z - Z^U | 161.55 MHz | 167.28 MHz | group + 1 ahead of the builder's operand mux |
+| group + 1 registered | 165.10 MHz | 162.42 MHz | product index through the operand mux with κ and K |
+| κ and κ τ_0 moved to the τ multiplier | 155.79 MHz | 155.09 MHz | shared multiplier input routing, W into the τ operand |
+| W registered | 153.82 MHz | 148.37 MHz | routing into and out of the MULT18X18D |
+| pair operands registered, scaling operands registered once more | 167.34 MHz | 168.27 MHz | shared multiplier input routing |
+| *P* parts widened to 44 bits, as the loop engine takes them | 165.54 MHz | 162.60 MHz | scaling multiplier output routing |
+| scaling products registered once more | 160.00 MHz | 159.49 MHz | shared multiplier input routing |
+| Ẑ and D̂ registered ahead of the shared multiplier | 167.90 MHz | 162.89 MHz | shared multiplier input routing |
+| Ẑ, D̂ and antenna 0's pair in one register set | 167.56 MHz | 162.97 MHz | Booth digit of the builder's multiplier |
+
+The last row is the RTL as it stands. Its worst path on seed 2, from `build/estimator/ooc_disc_unit0_s2/nextpnr_seed2.log`, is the Booth step of the builder's serial multiplier, which the change did not touch and which lost 0.2 ns to placement:
+
+```
+Info:   clk-to-q  0.40  0.40 Source builder.multiplier.two_TRELLIS_FF_Q.Q
+Info:    routing  1.02  1.41 Net builder.multiply_gamma_LUT4_D_Z_LUT4_D_Z_CCU2C_S0_B0_LUT4_Z_D[1] (56,53) -> (55,54)
+Info: Max frequency for clock 'local_clk': 162.97 MHz (FAIL at 163.03 MHz)
+```
+
+### Commands
+
+The figures come from the working tree on top of commit 633c440, with Yosys 0.69 and nextpnr-0.11.1:
+
+```
+make -C tb/unit/estimator test
+make -C tb/unit/estimator selftest
+make -C tb/unit/estimator lint
+verilator --lint-only -Wall --top-module dmrs_estimator -GUNIT=0 rtl/dmrs_*.sv
+verilator --lint-only -Wall --top-module dmrs_estimator -GUNIT=2 rtl/dmrs_*.sv
+OUT=build/estimator/ooc_disc_unit0_s1 UNIT=0 SEED=1 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_disc_unit0_s2 UNIT=0 SEED=2 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_disc_unit0_s3 UNIT=0 SEED=3 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_disc_unit0_s4 UNIT=0 SEED=4 sh tb/unit/estimator/ooc.sh
+python3 scripts/utilisation.py build/estimator/ooc_disc_unit0_s1/dmrs_estimator.json --top dmrs_estimator --depth 1
+```
+
+The plain `-Wall` lint gives the same eleven UNUSEDSIGNAL warnings per unit as commit 633c440 and no other.
+
+### Not met and not checked
+
+- 163 MHz on seed 2 is missed by 0.06 MHz (162.97 MHz). Seed 1 meets it at 167.56 MHz. Seeds 3 and 4 of the same netlist, run afterwards in their own folders, reached 164.15 MHz and 160.36 MHz (seed 4 on the input routing of antenna 1's pair multiplier), so two of the four seeds miss.
+- The unit grew by 1,460 LUT4 and 1,536 flip-flops, and it uses eight multipliers against the requirements' six per estimator (111 in the design against the table's 105, of the device's 156). About 900 of the flip-flops are the new held words, the pair pipeline and the three new sums. We have not tried to cut the rest.
+- Unit 2 was placed and routed once, on seed 1 with an earlier version (43-bit *P*), and reached 161.34 MHz on the input of antenna 1's pair multiplier. Units 1 and 2 were not placed and routed with the final RTL. Hold was not analysed.
+- The crossing check was run by hand on a whole-design netlist synthesized before the last timing fixes and before *P* was widened: the new rule of `flow/crossings.yaml` takes the 720 bits of `mb_timing` and `mb_slope`, and without it the check fails on them. The routed delay of those words was not measured, because the top level was not placed and routed.

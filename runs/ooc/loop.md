@@ -187,3 +187,96 @@ cd tb/unit/loop && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-cont
 - Dropping the engine's copies of the mailbox words would save 650 flip-flops. It was rejected, because a unit that is stale when a round starts can finish its next DMRS during the round, and the round would then read a word while it changes.
 - The flip-flop count is almost unchanged (3,018 to 3,012). The digit-serial multiplier and the shifting CORDIC add flip-flops that the removed registers give back.
 - As before, nextpnr gave no hold analysis, ports and the crossings were not timed, and only seeds 1 and 2 were run.
+
+# Timing slope in the discriminator
+
+The engine now takes the timing slope out of the discriminator before the divide, as Step 2 of *Loop engine* in the Doppler specification describes. Two new held words per path come from the estimators, 𝓣 (58 bits) and *P* (two 44-bit parts), and are copied on the synchronized toggle like the others. The runs below were made on uncommitted changes on top of 633c440 with the same tools, on the working tree that also carries the estimator's side of the change.
+
+## Design
+
+*P* is loaded into the pair registers when a user starts, so the CORDIC and the existing zero test serve it without a second input select. The slope angle runs while the user's state is propagated and its PRBs are swept, and the divider normalises 𝒩, 𝓜 and 𝓣 together and then waits. ϑ and the product |ϑ| sat40(𝓣 >> s) go through the serial multiplier with the sign of ϑ folded into the rounding constant, and the divider adds or subtracts the rounded product before it takes the magnitude. The pair angle then runs on the CORDIC while the divider finishes, so the division is off the critical path of a user.
+
+The first version kept the CORDIC as it was, at i + 2 clocks per rotation. The testbench then failed its per-user limit, 15 clocks over on the worst user:
+
+```
+check_trace: least margin of one user against its limit: -15 loop clocks
+FAIL: user 0 took 529 loop clocks in subframe 1, more than 528
+```
+
+Each rotation now loads the next one's shift registers from its own sums shifted by one, which saves the load clock and one shift. An angle takes 122 clocks plus the normalisation instead of 152, and at most 146 in the arithmetic testbench. This cost 73 LUT4.
+
+The design review of the change found that *P* needs 44-bit parts, not 43 (two 18 × 18 products per term), and that a weak or incoherent *P* could give the largest ϑ. The engine takes 44-bit parts. The review proposed to limit |ϑ| to 3,706 (0.6 µs of timing error). In the model that limit broke the single PRB, whose ϑ also carries the slope that the offset puts between its halves, and which its reduced γ₀ relies on. A discriminator sweep of 1 to 12 PRBs (`cd model && python3 -m dfcmodel.studies.discriminator_sweep --sizes 1-12 --no-record` on the working tree) gave:
+
+| Limit on ϑ | 1 to 2 PRBs, max error at ±2 kHz | 3 to 5 PRBs | 6 to 12 PRBs | wrong branches |
+|---|---|---|---|---|
+| none (the Discriminator sweep record) | 755 Hz | 382 Hz | 385 Hz | 0 |
+| ±3,706 on every user | 4,279 Hz | 382 Hz | 385 Hz | 0 |
+| ±3,706 from two PRBs | 755 Hz | 382 Hz | 385 Hz | 0 |
+
+The same sweep of 13 to 100 PRBs with the final rule (`--sizes 13-100`) gives the recorded figures in every column, 358, 170 and 158 Hz at ±2 kHz and no wrong branch. The limit therefore applies from two PRBs only, in the model and in the RTL. The single PRB with a faded half, and the gate on the energy of *P* that the review also asked for, are left open, because the gate needs a new estimator word and a threshold set from a noisy sweep.
+
+## Results
+
+Flat count with `scripts/utilisation.py --top loop_engine --depth 2`. The "before" row is the same synthesis of 633c440 (re-run, 4,141 LUT4 as in the section above) and that section's nextpnr figures.
+
+| | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | MULT18X18D | LUT4 total | `loop_clk` seed 1 / 2 | `local_clk` seed 1 / 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 3,225 | 908 | 8 | 3,012 | 4 | 6 | 4,141 | 110.79 / 110.66 MHz | 185.80 / 187.06 MHz |
+| after | 4,177 | 1,054 | 8 | 3,807 | 4 | 6 | 5,239 | 110.13 / 108.35 MHz | 194.86 / 183.05 MHz |
+| target | | | | | 4 | 6 | 3,500 | 82 MHz | 163 MHz |
+
+| Group | LUT4 before | LUT4 after |
+|---|---|---|
+| core datapath, state machine and the select of the new words | 1,660 | 2,617 |
+| multiplier with its operand selects | 733 | 862 |
+| divider | 779 | 835 |
+| CORDIC | 505 | 578 |
+| everything else | 464 | 347 |
+
+The groups follow the names Yosys gives the LUTs, so only the totals compare exactly. The flip-flops grow by 795, of which 730 are the copies of the new words and 61 the shifted 𝓣 in the divider. Most of the 1,098 new LUT4 are selects: the five-way select of 𝓣 and *P* (144 bits), and the two new multiplicand sources (sat40(𝓣 >> s) and |ψ_P|) in front of the multiplier. The adder of the correction is 57 bits.
+
+| Testbench figure | before | after |
+|---|---|---|
+| longest round, last toggle to last entry | 2,200 | 2,345 of 4,096 loop clocks |
+| longest user | 454 (user 2) | 476 (user 0, 8 PRBs) loop clocks |
+| least margin of a user against 512 + 2 per PRB | | 39 loop clocks (user 4, 1 PRB, 475 clocks) |
+| discriminator readings compared with the model | 0 | 290 |
+
+The "before" testbench figures are the committed RTL on the model vectors before the two directed slopes below were added. It passed because the old check never looked at the readings and no branch choice changed. The check now compares every reading, and a flipped bit in one expected reading fails it. Two rounds now carry a replaced *P*, a slope of about 143° on 8 PRBs and a faded lower half on one PRB, so the limit on ϑ is exercised. With the limit raised to 65,535 in the RTL the test fails on the first of them:
+
+```
+FAIL: subframe 13 symbol 3: readings [[0, -2552], [1, -3048], [2, 1110], [3, 3753], [4, 5484]], expected [[0, -2679], [1, -3048], [2, 1110], [3, 3753], [4, 5484]]
+```
+
+```
+Info: Max frequency for clock 'local_clk': 194.86 MHz (PASS at 163.03 MHz)
+Info: Max frequency for clock  'loop_clk': 110.13 MHz (PASS at 82.00 MHz)
+Info:     Total LUT4s:      5255/83640     6%
+Info:      Total DFFs:      3807/83640     4%
+```
+
+The worst `loop_clk` path is the rounding of the residual into `error_32` on seed 1 (9.08 ns) and the reference RAM address from `user` on seed 2 (9.23 ns, 2.74 ns logic and 6.49 ns routing), as before the change.
+
+## Commands
+
+```
+make -C tb/unit/loop test
+make -C tb/unit/loop test SEED=2
+make -C tb/unit/loop selftest
+make -C tb/unit/loop lint
+make -C tb/unit/loop ooc OOC_SEED=1
+cd tb/unit/loop && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --pre-pack ooc_clocks.py --seed 2 --json ../../../build/loop/ooc/loop_engine.json \
+    --report ../../../build/loop/ooc/report_seed2.json --log ../../../build/loop/ooc/nextpnr_seed2.log -q
+python3 scripts/utilisation.py build/loop/ooc/loop_engine.json --top loop_engine --depth 2
+cd model && python3 -m pytest -q tests/test_loop.py -k timing_slope
+```
+
+The "before" synthesis ran the `ooc` target's Yosys command on the files of 633c440 (`git show HEAD:rtl/<file>`) in `build/loop/head`.
+
+## What failed or was not done
+
+- The engine is now 1,739 LUT4 over the requirements' 3,500, against 641 before. The selects of the new words were not reduced.
+- The energy gate on *P* from the design review is not done, so a single PRB with a faded half still misreads badly. The directed round at subframe 16 reads -59,081 (about -1.8 kHz) for a user near 270 Hz. The lock-time studies and a noisy discriminator sweep were not run with the limit on ϑ.
+- The estimator must carry *P* as 44-bit parts for `mb_slope` to line up in `dfc_top`, and the top-level testbench, `make cdc` and the whole-design synthesis were not run here.
+- As before, nextpnr gave no hold analysis, ports and crossings were not timed, and only seeds 1 and 2 were run.
