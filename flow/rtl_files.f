@@ -11,6 +11,7 @@ rtl/spi_slave.sv
 rtl/regs_counter.sv
 rtl/alloc_table.sv
 rtl/regs.sv
+rtl/dsp_multiply.sv
 rtl/nco_derotator.sv
 rtl/nco_unit.sv
 rtl/fft_butterfly.sv

@@ -207,12 +207,9 @@ module fft_twiddle #(
         x_im_1 <= in_im[IN_WIDTH-1:0];
     end
 
-    // Multiplier operands and products get registers of their own, which
-    // nextpnr places next to the MULT18X18D; a register shared with other
-    // logic or fed by an adder ends up far away and costs about 1.5 ns of
-    // routing each side.
-    logic signed [17:0] sum_high_2, re_high_2, im_high_2;
-    logic signed [17:0] w_re_2, w_sum_2, w_difference_2;
+    // The operand and product registers are those inside the MULT18X18D,
+    // because in the fabric nextpnr placed them up to 3.6 ns of routing away
+    // on either side of the multiplier.
     logic signed [21:0] common_low_2, re_low_2, im_low_2;
     logic [1:0] sum_low, re_low, im_low;
 
@@ -221,12 +218,6 @@ module fft_twiddle #(
     assign im_low = 2'(x_im_1) & 2'((1 << DATA_LOW) - 1);
 
     always_ff @(posedge clk) begin
-        sum_high_2 <= 18'(sample_sum_1 >>> SUM_LOW);
-        re_high_2 <= 18'(x_re_1 >>> DATA_LOW);
-        im_high_2 <= 18'(x_im_1 >>> DATA_LOW);
-        w_re_2 <= w_re_1;
-        w_sum_2 <= w_sum_1;
-        w_difference_2 <= w_difference_1;
         common_low_2 <= rounded_1[sum_low];
         re_low_2 <= low_product(re_low, w_difference_1);
         im_low_2 <= low_product(im_low, w_sum_1);
@@ -236,10 +227,28 @@ module fft_twiddle #(
     logic signed [35:0] common_3, re_part_3, im_part_3;
     logic signed [21:0] common_low_3, re_low_3, im_low_3;
 
+    dsp_multiply common_product (
+        .clk,
+        .a(18'(sample_sum_1 >>> SUM_LOW)),
+        .b(w_re_1),
+        .p(common_3)
+    );
+
+    dsp_multiply re_product (
+        .clk,
+        .a(18'(x_re_1 >>> DATA_LOW)),
+        .b(w_difference_1),
+        .p(re_part_3)
+    );
+
+    dsp_multiply im_product (
+        .clk,
+        .a(18'(x_im_1 >>> DATA_LOW)),
+        .b(w_sum_1),
+        .p(im_part_3)
+    );
+
     always_ff @(posedge clk) begin
-        common_3 <= sum_high_2 * w_re_2;
-        re_part_3 <= re_high_2 * w_difference_2;
-        im_part_3 <= im_high_2 * w_sum_2;
         common_low_3 <= common_low_2;
         re_low_3 <= re_low_2;
         im_low_3 <= im_low_2;

@@ -54,12 +54,29 @@ module MULT18X18D #(
     timeunit 1ns;
     timeprecision 1ps;
 
-    // The Yosys mapping leaves every register out and ties SOURCEA and
-    // SOURCEB low, so only that combinational multiplier is modelled.
+    // Input A and B and output registers on CLK0, CE0 and RST0 are
+    // modelled, which covers the bare multiplier of the Yosys mapping and the
+    // registered one of rtl/dsp_multiply.sv. The C input, pipeline and shift
+    // paths are not, and stop the run.
+    localparam bit INPUT_A = REG_INPUTA_CLK == "CLK0";
+    localparam bit INPUT_B = REG_INPUTB_CLK == "CLK0";
+    localparam bit OUTPUT = REG_OUTPUT_CLK == "CLK0";
+
+    function automatic bit unsupported(input string clock, input string enable, input string reset);
+        if (clock == "NONE")
+            return 1'b0;
+        return clock != "CLK0" || enable != "CE0" || reset != "RST0";
+    endfunction
+
     initial begin
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-            REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE")
-            $fatal(1, "MULT18X18D model: registered configurations are not modelled");
+        if (unsupported(REG_INPUTA_CLK, REG_INPUTA_CE, REG_INPUTA_RST) ||
+            unsupported(REG_INPUTB_CLK, REG_INPUTB_CE, REG_INPUTB_RST) ||
+            unsupported(REG_OUTPUT_CLK, REG_OUTPUT_CE, REG_OUTPUT_RST))
+            $fatal(1, "MULT18X18D model: only registers on CLK0, CE0 and RST0 are modelled");
+        if (REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE")
+            $fatal(1, "MULT18X18D model: the C input and pipeline registers are not modelled");
+        if ((INPUT_A || INPUT_B || OUTPUT) && (RESETMODE != "SYNC" || HIGHSPEED_CLK != "NONE"))
+            $fatal(1, "MULT18X18D model: only a synchronous reset on the normal clock is modelled");
         if (MULT_BYPASS != "DISABLED")
             $fatal(1, "MULT18X18D model: MULT_BYPASS %0s is not modelled", MULT_BYPASS);
         #1;
@@ -70,12 +87,42 @@ module MULT18X18D #(
     always @(posedge SOURCEA or posedge SOURCEB)
         $fatal(1, "MULT18X18D model: the shift inputs are not modelled");
 
-    wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-    wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+    // The sign controls have registers of their own in the device, so a
+    // registered multiplier must keep them constant.
+    always @(SIGNEDA or SIGNEDB)
+        if ($time > 0 && (INPUT_A || INPUT_B || OUTPUT))
+            $fatal(1, "MULT18X18D model: SIGNEDA and SIGNEDB must be constant in a registered multiplier");
+
+    wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+    wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+    // registers start cleared, as after configuration
+    reg [17:0] a_register = 18'd0;
+    reg [17:0] b_register = 18'd0;
+    reg [35:0] product_register = 36'd0;
+    reg sign_register = 1'b0;
+
+    wire [17:0] a = INPUT_A ? a_register : a_in;
+    wire [17:0] b = INPUT_B ? b_register : b_in;
     wire [35:0] product = $signed({SIGNEDA & a[17], a}) * $signed({SIGNEDB & b[17], b});
+    wire sign = (SIGNEDA & a[17]) ^ (SIGNEDB & b[17]);
+
+    always @(posedge CLK0)
+        if (RST0) begin
+            a_register <= 18'd0;
+            b_register <= 18'd0;
+            product_register <= 36'd0;
+            sign_register <= 1'b0;
+        end else if (CE0) begin
+            a_register <= a_in;
+            b_register <= b_in;
+            product_register <= product;
+            sign_register <= sign;
+        end
 
     assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
-            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
+            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} =
+        OUTPUT ? product_register : product;
     assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4,
             ROA3, ROA2, ROA1, ROA0} = a;
     assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4,
@@ -87,7 +134,7 @@ module MULT18X18D #(
             SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = 18'd0;
     assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6,
             SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = 18'd0;
-    assign SIGNEDP = (SIGNEDA & a[17]) ^ (SIGNEDB & b[17]);
+    assign SIGNEDP = OUTPUT ? sign_register : sign;
 endmodule
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */

@@ -7,7 +7,7 @@ SEED   ?= 1
 export PYTHONPATH := $(ROOT)/model
 
 RTL := $(ROOT)/rtl/fft_unit.sv $(ROOT)/rtl/fft_butterfly.sv $(ROOT)/rtl/fft_twiddle.sv \
-       $(ROOT)/rtl/fft_bin_buffer.sv
+       $(ROOT)/rtl/fft_bin_buffer.sv $(ROOT)/rtl/dsp_multiply.sv
 MODEL := make_vectors.py $(ROOT)/model/dfcmodel/fixed/fft.py $(ROOT)/model/dfcmodel/fixed/tables.py \
          $(ROOT)/model/dfcmodel/fixed/arith.py $(ROOT)/model/dfcmodel/fixed/nco.py
 SIM := $(BUILD)/obj/Vfft_tb

@@ -23,7 +23,8 @@ module cell_check_design (
     output logic [35:0] table_wide,
     output logic [35:0] product_signed,
     output logic [35:0] product_unsigned,
-    output logic [27:0] product_mixed
+    output logic [27:0] product_mixed,
+    output logic [35:0] product_registered
 );
 
     // Read before write on port A, read only on port B
@@ -108,4 +109,12 @@ module cell_check_design (
         product_unsigned <= data_a[35:18] * data_b[35:18];
         product_mixed <= 28'($signed(data_a[27:16]) * $signed(data_b[33:18]));
     end
+
+    // operand and product registers inside the multiplier
+    dsp_multiply registered_product (
+        .clk,
+        .a(data_a[35:18]),
+        .b(data_b[17:0]),
+        .p(product_registered)
+    );
 endmodule

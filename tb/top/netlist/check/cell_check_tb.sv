@@ -31,6 +31,7 @@ module cell_check_tb;
         logic [35:0] product_signed;
         logic [35:0] product_unsigned;
         logic [27:0] product_mixed;
+        logic [35:0] product_registered;
     } outputs_t;
 
     outputs_t reference, netlist;
@@ -43,7 +44,7 @@ module cell_check_tb;
         .table_byte(reference.table_byte),
         .table_half(reference.table_half), .table_wide(reference.table_wide),
         .product_signed(reference.product_signed), .product_unsigned(reference.product_unsigned),
-        .product_mixed(reference.product_mixed)
+        .product_mixed(reference.product_mixed), .product_registered(reference.product_registered)
     );
 
     cell_check_netlist u_netlist (
@@ -54,8 +55,82 @@ module cell_check_tb;
         .table_byte(netlist.table_byte),
         .table_half(netlist.table_half), .table_wide(netlist.table_wide),
         .product_signed(netlist.product_signed), .product_unsigned(netlist.product_unsigned),
-        .product_mixed(netlist.product_mixed)
+        .product_mixed(netlist.product_mixed), .product_registered(netlist.product_registered)
     );
+
+    // Multiplier model alone, A signed and B unsigned, with enable and reset
+
+    logic enable = 1'b1;
+    logic reset = 1'b0;
+    logic [35:0] registered, combinational;
+
+    MULT18X18D #(
+        .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0")
+    ) u_registered (
+        .A17(data_a[17]), .A16(data_a[16]), .A15(data_a[15]), .A14(data_a[14]), .A13(data_a[13]),
+        .A12(data_a[12]), .A11(data_a[11]), .A10(data_a[10]), .A9(data_a[9]), .A8(data_a[8]),
+        .A7(data_a[7]), .A6(data_a[6]), .A5(data_a[5]), .A4(data_a[4]), .A3(data_a[3]), .A2(data_a[2]),
+        .A1(data_a[1]), .A0(data_a[0]), .B17(data_b[17]), .B16(data_b[16]), .B15(data_b[15]),
+        .B14(data_b[14]), .B13(data_b[13]), .B12(data_b[12]), .B11(data_b[11]), .B10(data_b[10]),
+        .B9(data_b[9]), .B8(data_b[8]), .B7(data_b[7]), .B6(data_b[6]), .B5(data_b[5]), .B4(data_b[4]),
+        .B3(data_b[3]), .B2(data_b[2]), .B1(data_b[1]), .B0(data_b[0]), .P35(registered[35]),
+        .P34(registered[34]), .P33(registered[33]), .P32(registered[32]), .P31(registered[31]),
+        .P30(registered[30]), .P29(registered[29]), .P28(registered[28]), .P27(registered[27]),
+        .P26(registered[26]), .P25(registered[25]), .P24(registered[24]), .P23(registered[23]),
+        .P22(registered[22]), .P21(registered[21]), .P20(registered[20]), .P19(registered[19]),
+        .P18(registered[18]), .P17(registered[17]), .P16(registered[16]), .P15(registered[15]),
+        .P14(registered[14]), .P13(registered[13]), .P12(registered[12]), .P11(registered[11]),
+        .P10(registered[10]), .P9(registered[9]), .P8(registered[8]), .P7(registered[7]),
+        .P6(registered[6]), .P5(registered[5]), .P4(registered[4]), .P3(registered[3]), .P2(registered[2]),
+        .P1(registered[1]), .P0(registered[0]),
+        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0),
+        .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0),
+        .C0(1'b0), .SIGNEDA(1'b1), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(enable), .RST0(reset)
+    );
+
+    MULT18X18D #(
+        .REG_INPUTA_CLK("NONE"), .REG_INPUTB_CLK("NONE"), .REG_OUTPUT_CLK("NONE")
+    ) u_combinational (
+        .A17(data_a[17]), .A16(data_a[16]), .A15(data_a[15]), .A14(data_a[14]), .A13(data_a[13]),
+        .A12(data_a[12]), .A11(data_a[11]), .A10(data_a[10]), .A9(data_a[9]), .A8(data_a[8]),
+        .A7(data_a[7]), .A6(data_a[6]), .A5(data_a[5]), .A4(data_a[4]), .A3(data_a[3]), .A2(data_a[2]),
+        .A1(data_a[1]), .A0(data_a[0]), .B17(data_b[17]), .B16(data_b[16]), .B15(data_b[15]),
+        .B14(data_b[14]), .B13(data_b[13]), .B12(data_b[12]), .B11(data_b[11]), .B10(data_b[10]),
+        .B9(data_b[9]), .B8(data_b[8]), .B7(data_b[7]), .B6(data_b[6]), .B5(data_b[5]), .B4(data_b[4]),
+        .B3(data_b[3]), .B2(data_b[2]), .B1(data_b[1]), .B0(data_b[0]), .P35(combinational[35]),
+        .P34(combinational[34]), .P33(combinational[33]), .P32(combinational[32]), .P31(combinational[31]),
+        .P30(combinational[30]), .P29(combinational[29]), .P28(combinational[28]), .P27(combinational[27]),
+        .P26(combinational[26]), .P25(combinational[25]), .P24(combinational[24]), .P23(combinational[23]),
+        .P22(combinational[22]), .P21(combinational[21]), .P20(combinational[20]), .P19(combinational[19]),
+        .P18(combinational[18]), .P17(combinational[17]), .P16(combinational[16]), .P15(combinational[15]),
+        .P14(combinational[14]), .P13(combinational[13]), .P12(combinational[12]), .P11(combinational[11]),
+        .P10(combinational[10]), .P9(combinational[9]), .P8(combinational[8]), .P7(combinational[7]),
+        .P6(combinational[6]), .P5(combinational[5]), .P4(combinational[4]), .P3(combinational[3]),
+        .P2(combinational[2]), .P1(combinational[1]), .P0(combinational[0]),
+        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0),
+        .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0),
+        .C0(1'b0), .SIGNEDA(1'b1), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(enable), .RST0(reset)
+    );
+
+    logic [17:0] a_1 = 18'd0;
+    logic [17:0] b_1 = 18'd0;
+    logic [35:0] registered_expected = 36'd0;
+    logic [35:0] combinational_expected;
+
+    assign combinational_expected = 36'($signed(data_a[17:0]) * $signed({1'b0, data_b[17:0]}));
+
+    always @(posedge clk)
+        if (reset) begin
+            a_1 <= 18'd0;
+            b_1 <= 18'd0;
+            registered_expected <= 36'd0;
+        end else if (enable) begin
+            a_1 <= data_a[17:0];
+            b_1 <= data_b[17:0];
+            registered_expected <= 36'($signed(a_1) * $signed({1'b0, b_1}));
+        end
 
     // Stimulus
     // Half of the addresses come from a pool of 64 so that reads often find
@@ -66,12 +141,19 @@ module cell_check_tb;
     endfunction
 
     integer errors = 0;
+    integer model_errors = 0;
     integer cycle;
 
     initial begin
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
             #5 clk = 1'b1;
             #1;
+            if (registered !== registered_expected || combinational !== combinational_expected) begin
+                model_errors = model_errors + 1;
+                if (model_errors <= 10)
+                    $display("ERROR cycle %0d: MULT18X18D registered %h, expected %h, combinational %h, expected %h",
+                             cycle, registered, registered_expected, combinational, combinational_expected);
+            end
             if (cycle > 1 && netlist !== reference) begin
                 errors = errors + 1;
                 if (errors <= 10)
@@ -87,9 +169,12 @@ module cell_check_tb;
                 address_b[0] = ~address_b[0];
             data_a = {$urandom, $urandom};
             data_b = {$urandom, $urandom};
+            enable = ($urandom % 8) != 0;
+            reset = ($urandom % 64) == 0;
         end
         $display("cells: %0d cycles compared, %0d with a difference", CYCLES - 2, errors);
-        if (errors != 0)
+        $display("MULT18X18D model: %0d cycles compared, %0d with a difference", CYCLES, model_errors);
+        if (errors != 0 || model_errors != 0)
             $fatal(1, "FAIL cell_check_tb");
         $display("PASS cell_check_tb");
         $finish;

@@ -243,3 +243,101 @@ the bins of the two incomplete symbols 29 clocks later in their output, so
   between the multiplier and the k adder, and the multiplier paths come to
   5.9 to 6.0 ns on the seeds that pass. They have little margin left.
 - Hold was not checked, as before.
+
+## Multiplier registers inside the MULT18X18D
+
+Yosys maps a product onto the bare MULT18X18D, so the twiddle's operand and
+product registers were fabric flip-flops. In the whole design nextpnr left
+them up to 3.6 ns of routing from the multiplier on each side, and with the
+3.07 ns through the block that path limited `local_clk` on two of four seeds.
+Out of context the same path was the worst one of seed 2 before the change:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pair[3].twiddle.w_difference_2_TRELLIS_FF_Q_4.Q
+Info:    routing  1.19  1.59 Net pair[3].twiddle.w_difference_2[4] (53,63) -> (53,58)
+Info:      logic  3.07  4.65 Source pair[3].twiddle.re_high_2_MULT18X18D_A9.P34
+Info:    routing  1.22  5.88 Net pair[3].twiddle.re_high_2_MULT18X18D_A9_P9[34] (53,58) -> (53,63)
+Info:      setup  0.00  5.88 Source pair[3].twiddle.re_part_3_TRELLIS_FF_Q_34.M
+```
+
+`rtl/dsp_multiply.sv` now instantiates the MULT18X18D with its A, B and
+output registers on CLK0 (CE0 high, RST0 low, pipeline and C registers off,
+both operands signed), and the twiddle uses it for its three products in
+place of the `*_2` operand and `*_3` product registers. The latency is
+unchanged, so the unit stays bit-exact. Outside synthesis the wrapper is the
+same two registers in plain SystemVerilog. Every MULT18X18D of the unit (15)
+is now registered, and the unit has 1,066 fewer flip-flops.
+
+nextpnr gives a registered MULT18X18D a clock-to-output at P and a setup
+time at A and B, so the multiplier no longer sits inside a path. A small
+design of one wrapper between shift registers, placed and routed on the
+device against 400 MHz, shows the difference. With the wrapper the worst
+path starts at the block:
+
+```
+Info:   clk-to-q  0.58  0.58 Source multiplier.multiplier.P34
+Info:    routing  1.19  1.77 Net p[34] (4,10) -> (4,9)
+```
+
+and with the product written as `*` between fabric registers it runs
+through it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source a_1_TRELLIS_FF_Q_1.Q
+Info:    routing  1.01  1.40 Net a_1[17] (4,9) -> (4,10)
+Info:      logic  3.07  4.47 Source b_1_MULT18X18D_B9.P35
+Info:    routing  1.00  5.47 Net b_1_MULT18X18D_B9_P9[35] (4,10) -> (3,9)
+```
+
+The registered design packed with `ecppack`, and its configuration holds
+`MULT18_0.REG_INPUTA_CLK CLK0` and the other register settings. That design
+and its LPF were kept in the build folder only.
+
+| Netlist | Flip-flops | LUT4 | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| before (commit 333e1e7) | 6,153 | 6,393 | 15 | 156.81 MHz (fails) | 170.18 MHz |
+| after (working tree) | 5,087 | 6,391 | 15 | 178.89 MHz | 165.51 MHz |
+
+The counts are nextpnr's "Total DFFs" and "Total LUT4s". After the change
+neither seed has a multiplier on its worst path. Seed 1 is limited by a
+stage 1 delay-line read (DP16KD data out through one LUT, 5.59 ns) and seed 2
+by the bin buffer read (6.04 ns), the lasting limit described above. In the
+detailed report of seed 1 the longest route into a multiplier input is
+1.82 ns (`pair[0].twiddle.x_re_1` to `re_product` A4) and the longest out of
+a P output is 1.94 ns (`pair[1].twiddle.im_product` P11 to `k3_4`), each now
+with a clock of its own.
+
+```
+make -C tb/unit/fft ooc OOC_SEED=1
+make -C tb/unit/fft ooc OOC_SEED=2
+make -C tb/unit/fft test selftest lint
+make -C tb/top/netlist/check
+```
+
+The "before" row is `tb/unit/fft/ooc.sh` run on the sources of commit
+333e1e7 with seeds 1 and 2. The detailed figures come from the same nextpnr
+command on the seed 1 netlist with `--detailed-timing-report` added, which
+gave the same 178.89 MHz. `ooc.sh` now reads the Yosys cell library with the
+design, as `flow/synth.tcl` does, so the MULT18X18D keeps its parameters.
+
+### Checks
+
+`make -C tb/unit/fft test` passes all six cases and `selftest` catches all
+four planted errors. The netlist model `tb/top/netlist/MULT18X18D.v` now
+models the A, B and output registers with CLK0, CE0 and RST0, and still stops
+on the C and pipeline registers, on other clocks, enables or resets, and on
+an asynchronous reset. `make -C tb/top/netlist/check` runs the wrapper
+through Yosys against its behavioural form, and drives a registered and a
+bare model directly with random enables and resets against a reference in
+the testbench. Both pass for 200,000 cycles, and a copy of the model whose
+output register was bypassed failed both from cycle 2.
+
+### Not done or not met
+
+- Seed 2 is slower than before (165.51 against 170.18 MHz) on the bin buffer
+  read, a path the change does not touch. It still meets the target.
+- Seeds 3 and 4 and the whole design were not run with the new twiddle, so
+  the effect on the routed top level is not yet known.
+- The netlist smoke test (`python3 scripts/netlist_sim.py
+  tests/cases/smoke.yaml`) was not run.
+- Hold was not checked, as before.

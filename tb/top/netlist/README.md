@@ -31,11 +31,13 @@ would clash with ours, and `NO_INCLUDES` keeps the FD1P3 and I/O wrapper
 cells out of `common_sim.vh`. `cells_bb.v` holds only blackboxes and is not
 needed.
 
-The two models cover the configurations that the Yosys ECP5 mapping
-produces and stop the run with `$fatal` on anything else, such as registered
-outputs, chip-select decoding or a registered multiplier. In the block RAM an
-entry of 1, 2 or 4 bits skips bits 8 and 17 of each 18-bit word, which is
-where the mapping places it in INITVAL. The wrapper forms `symbol_event`
+The two models cover the configurations that the Yosys ECP5 mapping and
+`rtl/dsp_multiply.sv` produce and stop the run with `$fatal` on anything
+else, such as registered block RAM outputs, chip-select decoding, or the C
+input and pipeline registers of the multiplier. The multiplier's A, B and
+output registers are modelled on CLK0 with CE0 and a synchronous RST0, and
+start cleared. In the block RAM an entry of 1, 2 or 4 bits skips bits 8 and
+17 of each 18-bit word, which is where the mapping places it in INITVAL. The wrapper forms `symbol_event`
 again from `bcast_valid` and `bcast_index`, because synthesis removes the
 unread original, and `netlist_sim.py` stops if the RTL has changed that
 assignment.
@@ -44,9 +46,11 @@ assignment.
 
 `check/` holds a small behavioural design with the same configurations
 (RAMs of 2, 9, 18 and 36 bits with byte enables and read before write, ROMs
-of 2, 9, 18 and 36 bits, and signed and unsigned multipliers). Its Makefile
-synthesizes it with `synth_ecp5` and runs it against its own netlist for
-200,000 random cycles.
+of 2, 9, 18 and 36 bits, signed and unsigned multipliers, and one
+`dsp_multiply`). Its Makefile synthesizes it with `synth_ecp5` and runs it
+against its own netlist for 200,000 random cycles. The testbench also drives
+a registered and a bare MULT18X18D model directly, with random clock enables
+and resets, against its own reference.
 
     make -C tb/top/netlist/check
     make -C tb/top/netlist/check MODELS=/path/to/other/models
