@@ -2,7 +2,9 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.cleanup_snr --workers 2`
 
-Revision: a9df343 with uncommitted model or case files
+Revision: c95545a, with no uncommitted changes
+
+The run used 2 worker processes and took 2 min 55 s of wall time.
 
 Each row runs a scene with Doppler through the fixed-point chain twice, once
 with neither the receive window nor the cleanup and once with both, and
@@ -46,7 +48,13 @@ pairs:
 | perf_full_zero     | 15 of 15 | 1.78                            | 0.02                         | narrow, -2000 Hz, -5000 Hz/s |
 | perf_full_opposite | 15 of 15 | 4.30                            | 0.06                         | narrow, -2000 Hz, -5000 Hz/s |
 
-Against the previous version of this record, with the plain window and the
+This run is on the final model, with the timing slope in the discriminator.
+Every figure of every table is the same as that of the previous version of
+this record, which was run on the window and cleanup before the timing slope.
+The NCO entries here come from the host schedule, so the loop engine's branch
+choice does not enter these figures.
+
+Against the record before the receive window, with the plain window and the
 first cleanup (commit a9df343), worst loss with the cleanup:
 
 | scene                 | first cleanup (dB) | rows met | window and cleanup (dB) | rows met |
@@ -59,11 +67,10 @@ first cleanup (commit a9df343), worst loss with the cleanup:
 | perf_full_zero        | 0.08               | 15 of 15 | 0.02                    | 15 of 15 |
 | perf_full_opposite    | 0.78               | 9 of 15  | 0.06                    | 15 of 15 |
 
-The losses without the cleanup are a few hundredths of a dB higher than
-before because the reference run now has the receive window, whose fold
-averages the noise of 64 prefix samples into the end of the body. The
-cleanup's RTL has not been changed to the window yet, so these figures are
-the model's alone.
+The losses without the cleanup are a few hundredths of a dB higher than with
+the plain window because the reference run has the receive window, whose
+fold averages the noise of 64 prefix samples into the end of the body. These
+figures are the model's alone.
 
 Every row:
 

@@ -2,7 +2,10 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.discriminator_sweep`
 
-Revision: a9df343 with uncommitted model or case files
+Revision: c95545a, with no uncommitted changes
+
+The run set `DFC_WORKERS=2` (two worker processes) and took 16 min 21 s of
+wall time.
 
 Every ZC reference of 3 to 100 PRBs (30 groups, both base sequence numbers
 from 6 PRBs, 12 cyclic shifts) and 600 random phase-code
@@ -33,6 +36,10 @@ Over the ZC references, γ_j lies between -565 and 12417 and |σ_j| is at most
 
 From 3 PRBs no reading picks a wrong branch. Nor does any reading of the 1-
 and 2-PRB phase codes.
+
+Every figure of this record is the same as that of its previous version,
+which was run before the model was committed (a9df343 with uncommitted model
+files).
 
 The bias at 0 Hz is what a locked user's watcher sees. From 3 PRBs it is at
 most 50 Hz and stays under the watch threshold of 1.5 kHz. On the 1- and

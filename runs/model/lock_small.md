@@ -2,7 +2,10 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.lock_small`
 
-Revision: a9df343 with uncommitted model or case files
+Revision: c95545a, with no uncommitted changes
+
+The run set `DFC_WORKERS=2` (two worker processes) and took 16 min 36 s of
+wall time.
 
 Each run takes the case ``doppler_lock_3prb`` and gives its user a 1- or
 2-PRB allocation at PRB 60, with 12 random QPSK phase codes per PRB in the
@@ -32,13 +35,19 @@ pipeline runs the fixed-point receiver, NCO, FFT, estimator and loop engine.
 
 No run missed the bar.
 
+Every figure of the table above is the same as that of the previous version
+of this record, which was run before the model was committed (a9df343 with
+uncommitted model files).
+
 ## Before the timing slope
 
 The same study was run on the model as committed at a9df343 (plain
 discriminator, no timing slope), with this study file copied into that
 tree: `cd model && DFC_WORKERS=2 python3 -m dfcmodel.studies.lock_small --no-record`.
 The run above used `DFC_WORKERS=2` as well, which sets only the number of
-worker processes. Both runs draw the same phase codes, noise and data.
+worker processes. Both runs draw the same phase codes, noise and data. This
+comparison was not run again, and its figures are those of the previous
+version of this record.
 
 | PRBs | SNR (dB) | τ (µs) | runs | median (subframes) | worst (subframes) | wrong branch | runs over 10 | bar 10 |
 |------|----------|--------|------|--------------------|-------------------|--------------|--------------|--------|

@@ -2,7 +2,10 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.lock_time --snr 20,10`
 
-Revision: a9df343 with uncommitted model or case files
+Revision: c95545a, with no uncommitted changes
+
+The run set `DFC_WORKERS=2` (two worker processes) and took 11 min 2 s of
+wall time.
 
 Lock time is counted from the first symbol of the allocation (subframe 0,
 symbol 0) to the first link header from which the user's lock flag stays set
@@ -25,7 +28,7 @@ estimator and loop engine.
 | doppler_lock_3prb  | 20       | 0           | 0           | 2.4                | 2.4               | 0            | met    |
 | doppler_lock_3prb  | 20       | 0           | 5000        | 2.4                | 2.4               | 0            | met    |
 | doppler_lock_3prb  | 20       | 1000        | -5000       | 2.4                | 2.9               | 0            | met    |
-| doppler_lock_3prb  | 20       | 1000        | 0           | 2.7                | 2.9               | 0            | met    |
+| doppler_lock_3prb  | 20       | 1000        | 0           | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_3prb  | 20       | 1000        | 5000        | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_3prb  | 20       | 2000        | -5000       | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_3prb  | 20       | 2000        | 0           | 2.9                | 2.9               | 0            | met    |
@@ -64,7 +67,7 @@ estimator and loop engine.
 | perf_lone          | 10       | -2000       | 0           | 2.9                | 2.9               | 0            | met    |
 | perf_lone          | 10       | -2000       | 5000        | 2.9                | 2.9               | 0            | met    |
 | perf_lone          | 10       | -1000       | -5000       | 2.9                | 2.9               | 0            | met    |
-| perf_lone          | 10       | -1000       | 0           | 2.4                | 2.9               | 0            | met    |
+| perf_lone          | 10       | -1000       | 0           | 2.7                | 2.9               | 0            | met    |
 | perf_lone          | 10       | -1000       | 5000        | 2.4                | 2.9               | 0            | met    |
 | perf_lone          | 10       | 0           | -5000       | 2.4                | 2.4               | 0            | met    |
 | perf_lone          | 10       | 0           | 0           | 2.4                | 2.4               | 0            | met    |
@@ -94,7 +97,7 @@ estimator and loop engine.
 | doppler_lock_worst | 10       | -2000       | 0           | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | -2000       | 5000        | 2.9                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | -1000       | -5000       | 2.9                | 2.9               | 0            | met    |
-| doppler_lock_worst | 10       | -1000       | 0           | 2.9                | 2.9               | 0            | met    |
+| doppler_lock_worst | 10       | -1000       | 0           | 2.7                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | -1000       | 5000        | 2.4                | 2.9               | 0            | met    |
 | doppler_lock_worst | 10       | 0           | -5000       | 2.4                | 2.4               | 0            | met    |
 | doppler_lock_worst | 10       | 0           | 0           | 2.4                | 2.4               | 0            | met    |
@@ -107,6 +110,15 @@ estimator and loop engine.
 | doppler_lock_worst | 10       | 2000        | 5000        | 2.9                | 2.9               | 0            | met    |
 
 No run missed the bar.
+
+Against the previous version of this record, which was run before the model
+was committed, every worst time, wrong-branch count and verdict is the same.
+Three medians moved by more than their rounding, which means that one or more
+of the eight seeds locked one DMRS interval earlier or later:
+``doppler_lock_3prb`` at 20 dB, 1000 Hz and 0 Hz/s is 2.9 subframes (was
+2.7), ``perf_lone`` at 10 dB, -1000 Hz and 0 Hz/s is 2.7 (was 2.4), and
+``doppler_lock_worst`` at 10 dB, -1000 Hz and 0 Hz/s is 2.7 (was 2.9). We
+have not traced which difference between the two model states moved them.
 
 A final error of about ±2,000 Hz is a lock on the neighbouring branch. The
 case ``doppler_lock_worst`` carries the reference with the largest timing

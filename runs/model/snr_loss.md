@@ -2,7 +2,9 @@
 
 Command: `cd model && python3 -m dfcmodel.studies.snr_loss --workers 2`
 
-Revision: a9df343 with uncommitted model or case files
+Revision: c95545a, with no uncommitted changes
+
+The run used 2 worker processes and took 3 min 37 s of wall time.
 
 Each row runs the scene with Doppler through the fixed-point receiver, NCO,
 FFT, estimator, loop engine, inter-carrier cleanup and mapper, and compares
@@ -48,7 +50,13 @@ SNR loss left by the cleanup*). The loop's part of the loss stays within a
 few hundredths of a dB, as the same scenes on the host schedule show (run
 record *SNR loss with and without the cleanup*).
 
-Against the previous version of this record, with the plain window and the
+This run is on the final model, with the timing slope taken out of the
+discriminator before the branch choice. Every figure of every table is the
+same as that of the previous version of this record, which was run on the
+window and cleanup with the plain discriminator. In both runs every tracked
+user locks on the right branch in every row.
+
+Against the record before the receive window, with the plain window and the
 first cleanup (commit a9df343):
 
 | scenario           | rows met, first cleanup | worst loss, first cleanup (dB) | rows met, window and cleanup | worst loss, window and cleanup (dB) |
@@ -58,15 +66,13 @@ first cleanup (commit a9df343):
 | perf_full_zero     | 15 of 15                | 0.10                           | 15 of 15                     | 0.02                                |
 | perf_full_opposite | 9 of 15                 | 0.83                           | 15 of 15                     | 0.07                                |
 
-The SNR without Doppler is 0.04 dB higher than before (20.07 against
-20.03 dB for the lone user), because the fold averages the noise of 64
-prefix samples into the end of the body. Both runs of a row get it, so it
+The SNR without Doppler is 0.04 dB higher than with the plain window (20.07
+against 20.03 dB for the lone user), because the fold averages the noise of
+64 prefix samples into the end of the body. Both runs of a row get it, so it
 does not enter the loss. With the cleanup bypassed the figures are those of
 the chain with neither the window nor the cleanup. The figures come from the
 model alone, with one seed per scenario and the register held for the whole
-run. The lock-time runs at 20 dB gave the same times and misses with the
-window (`cd model && python3 -m dfcmodel.studies.lock_time --snr 20
---no-record`), and the discriminator sweep was not run again.
+run.
 
 Every row:
 
