@@ -71,9 +71,12 @@ PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
 
 # nextpnr exits with an error when a clock misses, after writing its outputs,
 # so the exit code is kept for the record and the report is judged by
-# check_timing.py. A crashed or stopped run writes no report, and the stage
-# clears the old outputs first, so it never leaves an earlier report behind.
-PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+# check_timing.py. A crashed, stopped or timed-out run writes no report, and
+# the stage clears the old outputs first, so it never leaves an earlier
+# report behind. A seed whose router has not finished after PNR_TIMEOUT
+# seconds is stopped and counts as failed.
+PNR_TIMEOUT ?= 3300
+PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
         --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) $(PNR_OPTIONS) \
         --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
         --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q; \

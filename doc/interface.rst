@@ -349,7 +349,8 @@ The rules of *Uplink Doppler compensator specification*, section *Allocation*,
 apply with these definitions. A commit is captured in the clock in which its
 write reaches the local domain (see *Writes*). The cutoff of subframe *n* is
 the clock in which body sample 0 of symbol 0 of subframe *n* is presented on
-the sample stream (``smp_valid`` high, ``smp_index`` 0, ``smp_symbol`` 0). The
+the sample stream, which ``dfc_top`` decodes a clock ahead and gives the
+register block as ``smp_boundary``. The
 next subframe in a given clock is the one after the subframe of the last
 cutoff, counting the cutoff in that same clock. A commit naming subframe *n*
 is accepted only if *n* is the next subframe and the commit is captured
@@ -429,8 +430,8 @@ spi_sck, spi_cs_n, spi_mosi           in   SPI pins
 spi_miso, spi_miso_enable             out  MISO and its output enable (CS_N low)
 external_reset                        in   reset_n inverted, asynchronous
 local_clk, rst                        in   local clock and its synchronous reset
-smp_valid, smp_index                  in   sample stream
-smp_symbol, smp_subframe              in   sample stream
+smp_boundary                          in   body sample 0 of symbol 0 on the sample stream
+smp_subframe                          in   subframe number of the sample stream
 smp_tag_slot, smp_tag_stale           out  tag fields, combinational, see *Allocation timing*
 radio_ok, in_frame                    in   receiver status levels
 radio_pll_lock_sync                   in   radio PLL lock, synchronized

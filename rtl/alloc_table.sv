@@ -10,9 +10,7 @@ module alloc_table (
     input  logic                  local_clk,
     input  logic                  rst,
 
-    input  logic                  smp_valid,
-    input  logic [10:0]           smp_index,
-    input  logic [3:0]            smp_symbol,
+    input  logic                  smp_boundary,
     input  logic [3:0]            smp_subframe,
     output logic [1:0]            smp_tag_slot,
     output logic                  smp_tag_stale,
@@ -155,7 +153,7 @@ module alloc_table (
     logic       pending_overlap;
     logic [3:0] loaded;
 
-    assign boundary = smp_valid && smp_index == 11'd0 && smp_symbol == 4'd0;
+    assign boundary = smp_boundary;
     assign take     = boundary && pending_valid && pending_subframe == smp_subframe;
 
     assign boundary_next = (smp_subframe >= 4'd9) ? 4'd0 : smp_subframe + 4'd1;

@@ -170,7 +170,7 @@ module cleanup_moments #(
     logic [37:0] turn_parts;
     logic [1:0] quadrant;
     logic signed [17:0] turn_re, turn_im;
-    logic signed [17:0] data_x, data_y, coefficient_x, coefficient_y;
+    logic signed [17:0] coefficient_x, coefficient_x_next;
     logic signed [35:0] turn_product_x, turn_product_y;
     logic signed [19:0] turn_sum;
     logic signed [17:0] turned_re, turned_im;
@@ -180,19 +180,30 @@ module cleanup_moments #(
     assign turn_re = turn_parts[35:18];
     assign turn_im = turn_parts[17:0];
 
+    // The operand and product registers are those inside the MULT18X18D. The
+    // held coefficient keeps a fabric copy, which the multiplier reloads.
+    assign coefficient_x_next = turn_stage[2] ? signed_word(sine_q, quadrant[1] ^ quadrant[0]) : coefficient_x;
+
+    dsp_multiply turn_multiplier_x (
+        .clk,
+        .a(turn_stage[2] ? turn_re : turn_im),
+        .b(coefficient_x_next),
+        .p(turn_product_x)
+    );
+
+    dsp_multiply turn_multiplier_y (
+        .clk,
+        .a(turn_stage[2] ? turn_im : turn_re),
+        .b(signed_word(sine_hold, quadrant[1] ^ !turn_stage[2])),
+        .p(turn_product_y)
+    );
+
     always_ff @(posedge clk) begin
         sine_q <= sine_data;
         if (turn_stage[1])
             sine_hold <= sine_q;
 
-        data_x <= turn_stage[2] ? turn_re : turn_im;
-        data_y <= turn_stage[2] ? turn_im : turn_re;
-        if (turn_stage[2])
-            coefficient_x <= signed_word(sine_q, quadrant[1] ^ quadrant[0]);
-        coefficient_y <= signed_word(sine_hold, quadrant[1] ^ !turn_stage[2]);
-
-        turn_product_x <= data_x * coefficient_x;
-        turn_product_y <= data_y * coefficient_y;
+        coefficient_x <= coefficient_x_next;
         turn_sum <= 20'((turn_product_x + turn_product_y) >>> 16);
         if (turn_stage[5])
             turned_re <= turn_round(turn_sum);
@@ -248,9 +259,20 @@ module cleanup_moments #(
     // parts of a bin are taken on its first moment clock and held for both.
     logic [3:0] stage_valid;
     logic [4:0] stage_index [4];
-    logic signed [17:0] operand_weight_a, operand_weight_b, operand_re, operand_im;
+    logic signed [17:0] operand_re, operand_im, operand_re_next, operand_im_next;
     logic signed [35:0] product [4];
     logic signed [27:0] term [4];
+
+    // Each multiplier keeps its own copy of the weight and the turned part
+    // in its operand registers. The parts are held in the fabric as well for
+    // the second moment clock of a bin.
+    assign operand_re_next = stage_valid[1] && !stage_index[1][0] ? turned_re : operand_re;
+    assign operand_im_next = stage_valid[1] && !stage_index[1][0] ? turned_im : operand_im;
+
+    dsp_multiply weight_a_re (.clk, .a(weight_a_q), .b(operand_re_next), .p(product[0]));
+    dsp_multiply weight_a_im (.clk, .a(weight_a_q), .b(operand_im_next), .p(product[1]));
+    dsp_multiply weight_b_re (.clk, .a(weight_b_q), .b(operand_re_next), .p(product[2]));
+    dsp_multiply weight_b_im (.clk, .a(weight_b_q), .b(operand_im_next), .p(product[3]));
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -261,17 +283,8 @@ module cleanup_moments #(
         for (int s = 1; s < 4; s++)
             stage_index[s] <= stage_index[s-1];
 
-        operand_weight_a <= weight_a_q;
-        operand_weight_b <= weight_b_q;
-        if (stage_valid[1] && !stage_index[1][0]) begin
-            operand_re <= turned_re;
-            operand_im <= turned_im;
-        end
-
-        product[0] <= operand_weight_a * operand_re;
-        product[1] <= operand_weight_a * operand_im;
-        product[2] <= operand_weight_b * operand_re;
-        product[3] <= operand_weight_b * operand_im;
+        operand_re <= operand_re_next;
+        operand_im <= operand_im_next;
     end
 
     for (genvar i = 0; i < 4; i++) begin : product_floor

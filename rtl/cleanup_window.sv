@@ -362,7 +362,9 @@ module cleanup_window #(
     end
 
     // Shared multipliers. Multipliers i and i + 2 take the same operand A,
-    // and the core step uses products 0 and 1 only.
+    // and the core step uses products 0 and 1 only. The operand and product
+    // registers are those inside the MULT18X18D, so each multiplier holds
+    // its own copy of A.
     logic signed [17:0] operand_a [2];
     logic signed [17:0] operand_b [4];
     logic signed [35:0] product [4];
@@ -370,27 +372,34 @@ module cleanup_window #(
 
     assign core_word = {component_element[3][5:4], component_element[3][2:0]};
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (core_stage[1]) begin
-            operand_a[0] <= core_high_q;
-            operand_b[0] <= {9'd0, core_fraction_q};
-            operand_a[1] <= core_low_q;
-            operand_b[1] <= {9'd0, core_fraction_q};
+            operand_a[0] = core_high_q;
+            operand_b[0] = {9'd0, core_fraction_q};
+            operand_a[1] = core_low_q;
+            operand_b[1] = {9'd0, core_fraction_q};
         end else if (component_stage[2]) begin
-            operand_a[0] <= core_even[core_word];
-            operand_b[0] <= moment_g[0];
-            operand_a[1] <= core_odd[core_word];
-            operand_b[1] <= moment_g[2];
+            operand_a[0] = core_even[core_word];
+            operand_b[0] = moment_g[0];
+            operand_a[1] = core_odd[core_word];
+            operand_b[1] = moment_g[2];
         end else begin
-            operand_a[0] <= span_a_q;
-            operand_b[0] <= h_even_re[span_h_index_q];
-            operand_a[1] <= span_b_q;
-            operand_b[1] <= h_odd_re[span_h_index_q];
+            operand_a[0] = span_a_q;
+            operand_b[0] = h_even_re[span_h_index_q];
+            operand_a[1] = span_b_q;
+            operand_b[1] = h_odd_re[span_h_index_q];
         end
-        operand_b[2] <= component_stage[2] ? moment_g[1] : h_even_im[span_h_index_q];
-        operand_b[3] <= component_stage[2] ? moment_g[3] : h_odd_im[span_h_index_q];
-        for (int i = 0; i < 4; i++)
-            product[i] <= operand_a[i % 2] * operand_b[i];
+        operand_b[2] = component_stage[2] ? moment_g[1] : h_even_im[span_h_index_q];
+        operand_b[3] = component_stage[2] ? moment_g[3] : h_odd_im[span_h_index_q];
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : shared
+        dsp_multiply multiplier (
+            .clk,
+            .a(operand_a[i % 2]),
+            .b(operand_b[i]),
+            .p(product[i])
+        );
     end
 
     // core interpolation
@@ -451,12 +460,34 @@ module cleanup_window #(
     logic [11:0] index_taken, index_delayed, index_read;
     logic [1:0] quadrant_q, quadrant;
     logic [17:0] sine_q, sine_hold;
-    logic signed [17:0] data_x, data_y, coefficient_x, coefficient_y;
+    logic signed [17:0] data_x, data_y, coefficient_x;
+    logic signed [17:0] data_x_next, data_y_next, coefficient_x_next, coefficient_y_next;
     logic signed [35:0] turn_product_x, turn_product_y;
     logic signed [19:0] turn_sum;
     logic signed [17:0] loss_re, loss_im;
 
     assign sine_address = span_last[4] ? ~index_read[9:0] : index_read[9:0];
+
+    // The multipliers take the next operands into their own registers. The
+    // fabric copies stay for the swap and the held coefficient.
+    assign data_x_next = span_last[6] ? saturate(39'(sum_re >>> 18)) : data_y;
+    assign data_y_next = span_last[6] ? saturate(39'(sum_im >>> 18)) : data_x;
+    assign coefficient_x_next = span_last[6] ? signed_word(sine_q, quadrant[1] ^ quadrant[0]) : coefficient_x;
+    assign coefficient_y_next = signed_word(sine_hold, quadrant[1] ^ span_last[6]);
+
+    dsp_multiply turn_multiplier_x (
+        .clk,
+        .a(data_x_next),
+        .b(coefficient_x_next),
+        .p(turn_product_x)
+    );
+
+    dsp_multiply turn_multiplier_y (
+        .clk,
+        .a(data_y_next),
+        .b(coefficient_y_next),
+        .p(turn_product_y)
+    );
 
     always_ff @(posedge clk) begin
         if (span_issue && phase && re_done)
@@ -471,18 +502,10 @@ module cleanup_window #(
             quadrant <= quadrant_q;
         end
 
-        if (span_last[6]) begin
-            data_x <= saturate(39'(sum_re >>> 18));
-            data_y <= saturate(39'(sum_im >>> 18));
-            coefficient_x <= signed_word(sine_q, quadrant[1] ^ quadrant[0]);
-        end else begin
-            data_x <= data_y;
-            data_y <= data_x;
-        end
-        coefficient_y <= signed_word(sine_hold, quadrant[1] ^ span_last[6]);
+        data_x <= data_x_next;
+        data_y <= data_y_next;
+        coefficient_x <= coefficient_x_next;
 
-        turn_product_x <= data_x * coefficient_x;
-        turn_product_y <= data_y * coefficient_y;
         turn_sum <= 20'((turn_product_x + turn_product_y) >>> 16);
         if (span_last[9])
             loss_re <= turn_round(turn_sum);

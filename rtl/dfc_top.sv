@@ -138,19 +138,18 @@ module dfc_top (
     end
 
     // The register block gets its own copy of the first stage, so that its
-    // cutoff logic can sit beside it. The copy holds the same values on the
-    // same clocks as the shared stage, so it must not be merged with it.
-    (* keep *) logic        regs_stage_valid;
-    (* keep *) logic [10:0] regs_stage_index;
-    (* keep *) logic [3:0]  regs_stage_symbol, regs_stage_subframe;
+    // cutoff logic can sit beside it, and the subframe boundary (body sample
+    // 0 of symbol 0) is decoded ahead of that register. The copy holds the
+    // same values on the same clocks as the shared stage, so it must not be
+    // merged with it.
+    (* keep *) logic       regs_stage_boundary;
+    (* keep *) logic [3:0] regs_stage_subframe;
 
     always_ff @(posedge local_clk) begin
         if (local_rst)
-            regs_stage_valid <= 1'b0;
+            regs_stage_boundary <= 1'b0;
         else
-            regs_stage_valid <= smp_valid;
-        regs_stage_index    <= smp_index;
-        regs_stage_symbol   <= smp_symbol;
+            regs_stage_boundary <= smp_valid && smp_index == 11'd0 && smp_symbol == 4'd0;
         regs_stage_subframe <= smp_subframe;
     end
 
@@ -230,9 +229,7 @@ module dfc_top (
         .external_reset               (~reset_n),
         .local_clk                    (local_clk),
         .rst                          (local_rst),
-        .smp_valid                    (regs_stage_valid),
-        .smp_index                    (regs_stage_index),
-        .smp_symbol                   (regs_stage_symbol),
+        .smp_boundary                 (regs_stage_boundary),
         .smp_subframe                 (regs_stage_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),

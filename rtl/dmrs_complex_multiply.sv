@@ -27,22 +27,17 @@ module dmrs_complex_multiply #(
     logic signed [17:0] right [4];
     logic               valid_1, power_1;
 
-    // The second pair loads only with a valid operation. Otherwise synthesis
-    // merges right[2] with right[0] and right[3] with right[1], and one
-    // register cannot sit next to two multipliers.
-    always_ff @(posedge clk) begin
-        left[0]  <= a_re;
-        right[0] <= b_re;
-        left[1]  <= a_im;
-        right[1] <= b_im;
-        left[2]  <= in_power ? b_re : a_im;
-        left[3]  <= in_power ? b_im : a_re;
-        if (in_valid) begin
-            right[2] <= b_re;
-            right[3] <= b_im;
-        end
+    assign left[0]  = a_re;
+    assign right[0] = b_re;
+    assign left[1]  = a_im;
+    assign right[1] = b_im;
+    assign left[2]  = in_power ? b_re : a_im;
+    assign left[3]  = in_power ? b_im : a_re;
+    assign right[2] = b_re;
+    assign right[3] = b_im;
+
+    always_ff @(posedge clk)
         power_1 <= in_power;
-    end
 
     // tags
     // The tag waits in a LUT RAM ring, read two clocks on for the middle tag
@@ -62,14 +57,23 @@ module dmrs_complex_multiply #(
     assign middle_tag = tag_ring[tag_index - 4'd2];
 
     // products
+    // The operand and product registers are those inside the MULT18X18D, and
+    // every multiplier keeps its own copy of b. Outputs without out_valid
+    // carry whatever the operands held.
     logic signed [35:0] product [4];
     logic               valid_2, power_2;
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++)
-            product[i] <= left[i] * right[i];
-        power_2 <= power_1;
+    for (genvar i = 0; i < 4; i++) begin : product_cell
+        dsp_multiply multiplier (
+            .clk,
+            .a(left[i]),
+            .b(right[i]),
+            .p(product[i])
+        );
     end
+
+    always_ff @(posedge clk)
+        power_2 <= power_1;
 
     // Each product is registered once more, so the register next to the
     // multiplier and the sum can be placed apart.

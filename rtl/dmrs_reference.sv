@@ -116,10 +116,17 @@ module dmrs_reference (
             copy_group <= copy_group + 4'd1;
     end
 
+    // The slot is picked before the part select, which Icarus cannot take
+    // on a variable array index.
+    logic [47:0] copy_codes_0, copy_codes_1;
+
+    assign copy_codes_0 = copy_slot ? phase_codes[0][1] : phase_codes[0][0];
+    assign copy_codes_1 = copy_slot ? phase_codes[1][1] : phase_codes[1][0];
+
     always_ff @(posedge clk)
         if (copying)
-            code_words[copy_group] <= {phase_codes[1][copy_slot][{copy_group, 2'b00} +: 4],
-                                       phase_codes[0][copy_slot][{copy_group, 2'b00} +: 4]};
+            code_words[copy_group] <= {copy_codes_1[{copy_group, 2'b00} +: 4],
+                                       copy_codes_0[{copy_group, 2'b00} +: 4]};
 
     logic [1:0] path;
     logic       path_bit;

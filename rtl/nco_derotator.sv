@@ -95,28 +95,40 @@ module nco_derotator #(
         cosine_3 <= cosine_2;
     end
 
-    // pre-adders
-    logic signed [16:0] fold_re_4;
-    logic signed [17:0] sine_4, cosine_4;
-    logic signed [17:0] table_difference_4, sample_sum_4, sample_difference_4;
+    // Pre-adders. The operand and product registers are those inside the
+    // MULT18X18D, because fabric registers were placed up to 3 ns of routing
+    // away on either side of the multiplier.
+    logic signed [17:0] table_difference_3, sample_sum_3, sample_difference_3;
 
-    always_ff @(posedge clk) begin
-        fold_re_4 <= fold_re_3;
-        sine_4 <= sine_3;
-        cosine_4 <= cosine_3;
-        table_difference_4 <= cosine_3 - sine_3;
-        sample_sum_4 <= 18'(fold_re_3) + 18'(fold_im_3);
-        sample_difference_4 <= 18'(fold_im_3) - 18'(fold_re_3);
-    end
+    assign table_difference_3 = cosine_3 - sine_3;
+    assign sample_sum_3 = 18'(fold_re_3) + 18'(fold_im_3);
+    assign sample_difference_3 = 18'(fold_im_3) - 18'(fold_re_3);
 
     // three products
-    logic signed [33:0] common_5, real_part_5, imag_part_5;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] common_5, real_part_5, imag_part_5;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
-        common_5 <= fold_re_4 * table_difference_4;
-        real_part_5 <= sine_4 * sample_sum_4;
-        imag_part_5 <= cosine_4 * sample_difference_4;
-    end
+    dsp_multiply common_product (
+        .clk,
+        .a(18'(fold_re_3)),
+        .b(table_difference_3),
+        .p(common_5)
+    );
+
+    dsp_multiply real_product (
+        .clk,
+        .a(sine_3),
+        .b(sample_sum_3),
+        .p(real_part_5)
+    );
+
+    dsp_multiply imag_product (
+        .clk,
+        .a(cosine_3),
+        .b(sample_difference_3),
+        .p(imag_part_5)
+    );
 
     // Products and sums are kept to 34 bits. A product is at most
     // 131071 * 65536 and a sum at most 46341 * 131072 in magnitude, both below 2^33.
@@ -125,8 +137,8 @@ module nco_derotator #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
-        sum_re_6 <= common_5 + real_part_5;
-        sum_im_6 <= common_5 + imag_part_5;
+        sum_re_6 <= common_5[33:0] + real_part_5[33:0];
+        sum_im_6 <= common_5[33:0] + imag_part_5[33:0];
     end
 
     // round half up to 18 bits

@@ -309,23 +309,38 @@ module nco_unit #(
     logic signed [17:0] y_re_f1, y_im_f1, y_re_f2, y_im_f2, y_re_f3, y_im_f3;
     logic [16:0] weight_f1;
 
-    // One weight register per multiplier, kept apart so that each can be
-    // placed next to its MULT18X18D. Merged, the pair missed 163 MHz on some
-    // seeds.
-    (* keep *) logic [16:0] weight_re_f2;
-    (* keep *) logic [16:0] weight_im_f2;
     logic signed [17:0] difference_re, difference_im;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product_re, product_im;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Saturation looks at the top three bits only, because comparators
+    // after the subtraction did not fit ahead of the multiplier registers.
     function automatic logic signed [17:0] saturate(input logic signed [19:0] value);
-        if (value > 20'sd131071)
-            return 18'sd131071;
-        if (value < -20'sd131072)
-            return -18'sd131072;
-        return value[17:0];
+        if (value[19:17] == '0 || value[19:17] == '1)
+            return value[17:0];
+        return value[19] ? -18'sd131072 : 18'sd131071;
     endfunction
+
+    assign difference_re = saturate(20'(signed'(stored_1[35:18])) - 20'(y_re_f1));
+    assign difference_im = saturate(20'(signed'(stored_1[17:0])) - 20'(y_im_f1));
+
+    // Each multiplier registers its own copy of the weight and its product,
+    // so that both sit inside the MULT18X18D. A weight register shared by
+    // the pair missed 163 MHz on some seeds.
+    dsp_multiply fold_product_re (
+        .clk(local_clk),
+        .a(difference_re),
+        .b(signed'({1'b0, weight_f1})),
+        .p(product_re)
+    );
+
+    dsp_multiply fold_product_im (
+        .clk(local_clk),
+        .a(difference_im),
+        .b(signed'({1'b0, weight_f1})),
+        .p(product_im)
+    );
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -349,17 +364,13 @@ module nco_unit #(
         y_im_f1 <= rotated_im;
         weight_f1 <= ramp_table[rotated_index[5:0]];
 
-        // sat18(p - y)
+        // sat18(p - y), in the multipliers
         fold_f2 <= fold_f1;
         stream_f2 <= stream_f1;
         index_f2 <= index_f1;
         tag_f2 <= tag_f1;
         y_re_f2 <= y_re_f1;
         y_im_f2 <= y_im_f1;
-        weight_re_f2 <= weight_f1;
-        weight_im_f2 <= weight_f1;
-        difference_re <= saturate(20'(signed'(stored_1[35:18])) - 20'(y_re_f1));
-        difference_im <= saturate(20'(signed'(stored_1[17:0])) - 20'(y_im_f1));
 
         // weighted difference
         fold_f3 <= fold_f2;
@@ -368,8 +379,6 @@ module nco_unit #(
         tag_f3 <= tag_f2;
         y_re_f3 <= y_re_f2;
         y_im_f3 <= y_im_f2;
-        product_re <= difference_re * signed'({1'b0, weight_re_f2});
-        product_im <= difference_im * signed'({1'b0, weight_im_f2});
 
         // y + round(product / 2^17), saturated
         st_stream <= stream_f3;

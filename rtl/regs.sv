@@ -19,9 +19,7 @@ module regs #(
     input  logic                  local_clk,
     input  logic                  rst,
 
-    input  logic                  smp_valid,
-    input  logic [10:0]           smp_index,
-    input  logic [3:0]            smp_symbol,
+    input  logic                  smp_boundary,
     input  logic [3:0]            smp_subframe,
     output logic [1:0]            smp_tag_slot,
     output logic                  smp_tag_stale,
@@ -265,9 +263,7 @@ module regs #(
     alloc_table alloc (
         .local_clk                    (local_clk),
         .rst                          (rst),
-        .smp_valid                    (smp_valid),
-        .smp_index                    (smp_index),
-        .smp_symbol                   (smp_symbol),
+        .smp_boundary                 (smp_boundary),
         .smp_subframe                 (smp_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),

@@ -7,8 +7,8 @@ SEED   ?= 1
 export PYTHONPATH := $(ROOT)/model
 export OPENBLAS_NUM_THREADS := 1
 
-RTL       := $(addprefix $(ROOT)/rtl/,cleanup_pkg.sv cleanup_edges.sv cleanup_moments.sv cleanup_window.sv \
-                 cleanup_unit.sv)
+RTL       := $(addprefix $(ROOT)/rtl/,cleanup_pkg.sv dsp_multiply.sv cleanup_edges.sv cleanup_moments.sv \
+                 cleanup_window.sv cleanup_unit.sv)
 TABLES    := $(addprefix $(ROOT)/rtl/gen/,cleanup_taps.hex cleanup_span.hex cleanup_core.hex nco_sine.hex)
 SIM       := $(BUILD)/obj/Vcleanup_tb
 VECTORS   := $(BUILD)/vectors_seed$(SEED)
@@ -51,10 +51,13 @@ OOC_SEED ?= 1
 PLACER ?= heap
 OOC := $(BUILD)/ooc_unit$(UNIT)_seed$(OOC_SEED)
 
+# the cell library is read with the design to keep the MULT18X18D parameters
+CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
 ooc: $(TABLES)
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
-	    -p 'read_slang --top cleanup_unit -G UNIT=$(UNIT) $(RTL)' \
+	    -p 'read_slang -D SYNTHESIS --top cleanup_unit -G UNIT=$(UNIT) $(RTL) $(CELLS)' \
 	    -p 'synth_ecp5 -nowidelut -top cleanup_unit' -p 'tee -o $(OOC)/utilisation.txt stat -width' \
 	    -p 'write_json $(OOC)/cleanup_unit.json'
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer $(PLACER) \

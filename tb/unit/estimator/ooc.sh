@@ -7,10 +7,14 @@ SEED=${SEED:-1}
 OUT=${OUT:-build/estimator/ooc_unit$UNIT}
 mkdir -p "$OUT"
 
+# the cell library is read with the design to keep the MULT18X18D parameters
+CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
+
 yosys -q -l "$OUT/yosys.log" -p "
-    read_slang -G UNIT=$UNIT --top dmrs_estimator \
+    read_slang -D SYNTHESIS -G UNIT=$UNIT --top dmrs_estimator \
         rtl/dmrs_estimator.sv rtl/dmrs_reference.sv rtl/dmrs_reference_ram.sv \
-        rtl/dmrs_complex_multiply.sv rtl/dmrs_divider.sv rtl/dmrs_serial_multiply.sv
+        rtl/dmrs_complex_multiply.sv rtl/dmrs_divider.sv rtl/dmrs_serial_multiply.sv \
+        rtl/dsp_multiply.sv $CELLS
     synth_ecp5 -nowidelut -top dmrs_estimator -json $OUT/dmrs_estimator.json
     tee -o $OUT/utilisation.txt stat -width"
 

@@ -6,7 +6,7 @@ PYTHON ?= python3
 SEED   ?= 1
 export PYTHONPATH := $(ROOT)/model
 
-RTL        := $(ROOT)/rtl/nco_unit.sv $(ROOT)/rtl/nco_derotator.sv
+RTL        := $(ROOT)/rtl/nco_unit.sv $(ROOT)/rtl/nco_derotator.sv $(ROOT)/rtl/dsp_multiply.sv
 SIM        := $(BUILD)/obj/Vnco_tb
 VECTORS    := $(BUILD)/vectors_seed$(SEED)
 SINE_TABLE := $(ROOT)/rtl/gen/nco_sine.hex
@@ -56,10 +56,13 @@ UNIT ?= 0
 OOC_SEED ?= 1
 OOC := $(BUILD)/ooc_unit$(UNIT)
 
+# the cell library is read with the design to keep the MULT18X18D parameters
+CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
 ooc: $(SINE_TABLE) $(RAMP_TABLE)
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
-	    -p 'read_slang --top nco_unit -G UNIT=$(UNIT) $(RTL)' \
+	    -p 'read_slang -D SYNTHESIS --top nco_unit -G UNIT=$(UNIT) $(RTL) $(CELLS)' \
 	    -p 'synth_ecp5 -nowidelut -top nco_unit' -p 'stat -width' -p 'write_json $(OOC)/nco_unit.json'
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	    --freq 163 --seed $(OOC_SEED) --json $(OOC)/nco_unit.json \

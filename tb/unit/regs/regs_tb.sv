@@ -90,8 +90,12 @@ module regs_tb;
     logic [10:0] smp_index    = '0;
     logic [3:0]  smp_symbol   = '0;
     logic [3:0]  smp_subframe = '0;
+    logic        smp_boundary;
     logic [1:0]  smp_tag_slot;
     logic        smp_tag_stale;
+
+    // dfc_top decodes the boundary ahead of the register block's stage
+    assign smp_boundary = smp_valid && smp_index == 11'd0 && smp_symbol == 4'd0;
 
     logic        radio_ok            = 1'b0;
     logic        in_frame            = 1'b0;
@@ -140,9 +144,7 @@ module regs_tb;
         .external_reset               (external_reset),
         .local_clk                    (local_clk),
         .rst                          (rst),
-        .smp_valid                    (smp_valid),
-        .smp_index                    (smp_index),
-        .smp_symbol                   (smp_symbol),
+        .smp_boundary                 (smp_boundary),
         .smp_subframe                 (smp_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),

@@ -275,3 +275,46 @@ The unit testbench passes bit for bit on the vectors of seeds 1 and 2 (11 symbol
 - Unit 1 was not run, and hold is left to the top-level runs.
 - The whole design was neither synthesized nor simulated with these sources, so the top-level testbench, the netlist smoke test and the four-state run are still to be run.
 - Out of context, no path from or to the unit's ports is timed.
+
+## Multiplier registers inside the MULT18X18D
+
+Both seeds of the turned-taps sources were limited by a multiplier between fabric registers, with 3.47 ns of logic and 2.4 to 2.6 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source window.operand_a[0]_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.83 Source window.product[2]_TRELLIS_FF_Q_6.M
+```
+
+```
+Info:   clk-to-q  0.40  0.40 Source window.coefficient_x_TRELLIS_FF_Q_16.Q
+Info:      setup  0.00  6.04 Source window.turn_product_x_TRELLIS_FF_Q_23.M
+```
+
+All twelve multipliers of the unit now go through `rtl/dsp_multiply.sv`, which keeps the operand and product registers inside the MULT18X18D, with the same latency:
+
+| Multipliers | Change |
+|---|---|
+| window `product[0..3]` | The operand select is combinational and feeds the multiplier inputs. Products 0 and 2, and 1 and 3, each load their own copy of operand A. |
+| window `turn_product_x`, `turn_product_y` | The multipliers load the next values of `data_x`, `data_y` and the coefficients. `data_x`, `data_y` and `coefficient_x` stay in the fabric, because the swap and the held coefficient read them. `coefficient_y` is gone. |
+| moments `turn_product_x`, `turn_product_y` | As in the window. `data_x`, `data_y` and `coefficient_y` are gone, and `coefficient_x` stays as the held copy. |
+| moments `product[0..3]` | The weights go straight in. The turned parts have an enable, so the multipliers load `operand_re_next` (the new part on the first moment clock of a bin, the held fabric copy on the second). |
+
+The enabled operands are held by feeding the fabric copy back through the select, so the wrapper needed no clock enable. In every run the worst path is now the sine ROM's DP16KD output into `window.sine_q` (4.26 ns clock to output), and no multiplier is on it.
+
+| Sources | Unit | Flip-flops | LUT4 | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| before (commit c95545a) | 0 | 2,566 | 3,588 | 12 | 171.44 MHz | 165.51 MHz |
+| after (working tree) | 0 | 1,950 | 3,682 | 12 | 172.50 MHz | 168.18 MHz |
+| before (commit c95545a) | 2 | 2,566 | 3,587 | 12 | 170.44 MHz | 165.89 MHz |
+| after (working tree) | 2 | 1,950 | 3,674 | 12 | 172.09 MHz | 172.53 MHz |
+
+Flip-flops and LUT4 are nextpnr's "Total DFFs" and "Total LUT4s", and the "before" rows are the same target run on an export of commit c95545a. The unit lost 616 flip-flops and gained 87 to 94 LUT4, mostly the selects that now sit in front of the multiplier inputs and the held copies that feed back through them. The `ooc` target now passes `-D SYNTHESIS` and reads the Yosys cell library, as `flow/synth.tcl` does, so the simulation checks of `cleanup_moments` are left out of these netlists as they are out of the whole design.
+
+```
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=1   # also seed 2 and unit 2
+make -C tb/unit/cleanup test selftest lint
+```
+
+The unit testbench passes bit for bit (11 symbols, every word of three bin buffers), `selftest` catches both planted errors, and `lint` is clean.
+
+The 19 short cases of the top-level testbench (`make -C tb/top short`) pass on these sources, and so does the smoke case on the synthesized netlist (`python3 scripts/netlist_sim.py tests/cases/smoke.yaml`), in which 108 of the 126 MULT18X18D are registered. Not checked: hold, unit 1, seeds 3 and 4 out of context, test seed 2 of the unit testbench, and the routed whole design.

@@ -271,3 +271,30 @@ The plain `-Wall` lint gives the same eleven UNUSEDSIGNAL warnings per unit as c
 - The unit grew by 1,460 LUT4 and 1,536 flip-flops, and it uses eight multipliers against the requirements' six per estimator (111 in the design against the table's 105, of the device's 156). About 900 of the flip-flops are the new held words, the pair pipeline and the three new sums. We have not tried to cut the rest.
 - Unit 2 was placed and routed once, on seed 1 with an earlier version (43-bit *P*), and reached 161.34 MHz on the input of antenna 1's pair multiplier. Units 1 and 2 were not placed and routed with the final RTL. Hold was not analysed.
 - The crossing check was run by hand on a whole-design netlist synthesized before the last timing fixes and before *P* was widened: the new rule of `flow/crossings.yaml` takes the 720 bits of `mb_timing` and `mb_slope`, and without it the check fails on them. The routed delay of those words was not measured, because the top level was not placed and routed.
+
+## Multiplier registers inside the MULT18X18D
+
+The four multipliers of `dmrs_complex_multiply` now go through `rtl/dsp_multiply.sv`, which keeps their operand and product registers inside the MULT18X18D. Seed 3 of commit c95545a had one of them on its worst path (3.47 ns of logic, 2.63 ns of routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source multiplier.right[3]_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.09 Source multiplier.product[3]_TRELLIS_FF_Q_12.M
+```
+
+`right[2]` and `right[3]` loaded only with a valid operation, which kept synthesis from merging them with `right[0]` and `right[1]`. Every multiplier now loads its own copy of b, so that enable has no purpose and is gone. Outputs with `out_valid` set are unchanged, because the operands of a valid operation are loaded in the same clock as before. Outputs without `out_valid` can now differ, and the estimator reads none of them. The latency is unchanged and `product_held` stays.
+
+| Sources | Flip-flops | LUT4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| before (commit c95545a) | 4,574 | 5,413 | 167.56 MHz | 162.97 MHz (fails) | 164.15 MHz | 160.36 MHz (fails) |
+| after (working tree) | 4,286 | 5,433 | 168.38 MHz | 163.27 MHz | 166.17 MHz | 167.34 MHz |
+
+All runs are unit 0, with eight MULT18X18D, and the counts are nextpnr's "Total DFFs" and "Total LUT4s". All four seeds now meet 163 MHz, seed 2 by 0.24 MHz. After the change no worst path touches the complex multiplier. Seeds 1 and 3 end on the scaling products of `dmrs_estimator` (`factor_copy` to `product_high`, `factor_low` to `product_low`, each 3.47 ns of logic through a fabric-registered MULT18X18D), and seeds 2 and 4 on the reference builder's serial multiplier (4.65 and 3.16 ns of routing). The same change would help the scaling and pair multipliers of `dmrs_estimator`, which were not changed here.
+
+```
+OUT=build/estimator/ooc_unit0_after_seed1 UNIT=0 SEED=1 sh tb/unit/estimator/ooc.sh   # also seeds 2 to 4
+make -C tb/unit/estimator test selftest lint
+```
+
+The "before" row is `ooc.sh` run on an export of commit c95545a. `ooc.sh` now passes `-D SYNTHESIS` and reads the Yosys cell library with the design. The testbench passes on all three units, `selftest` catches all seven planted errors, and `lint` is clean for units 0 and 2.
+
+The 19 short cases of the top-level testbench (`make -C tb/top short`) pass on these sources, and so does the smoke case on the synthesized netlist (`python3 scripts/netlist_sim.py tests/cases/smoke.yaml`), in which 108 of the 126 MULT18X18D are registered. Not checked: hold, units 1 and 2 out of context, and the routed whole design.

@@ -110,3 +110,41 @@ The LUT4 columns are the flat count of `scripts/utilisation.py` (a CCU2C and a D
 Of the roughly 1,090 added LUT4 of unit 0, about 310 per path are the stepped-back start values and the three-way load of the accumulators, and about 470 are the fold (two 20-bit subtractions and saturations, two 20-bit rounding adds and saturations, the 64-word ramp ROM and the prefix bookkeeping). The unit is now about twice the requirements' estimate of 1,000 LUT4.
 
 Not checked: hold, the ports (out of context), unit 1, and seed 4 of the final RTL. The MULT18X18D input and output registers are still unused, because Yosys does not pack them. Instantiating the cells with their registers would take the multiplier paths off the critical list.
+
+## Multiplier registers inside the MULT18X18D
+
+Every worst path of the unit so far ran from a fabric register through a MULT18X18D into another fabric register, with the 3.07 ns of the multiplier between two stretches of routing. Unit 2 missed 163 MHz on seed 2 that way:
+
+```
+Info:   clk-to-q  0.40  0.40 Source derotator.sample_sum_4_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.26 Source derotator.real_part_5_TRELLIS_FF_Q_22.M
+```
+
+(3.47 ns of logic and 2.80 ns of routing). The three derotator products and the two fold products now go through `rtl/dsp_multiply.sv`, which keeps the operand and product registers inside the MULT18X18D. The pre-adders of the derotator (`table_difference`, `sample_sum`, `sample_difference`) and the fold's saturated difference feed the multiplier inputs directly, so the latency is unchanged. The two fold multipliers take `weight_f1` into their own B registers, which replaces the pair of `keep` weight registers. None of the removed operand registers was read anywhere else.
+
+The first run of this change failed at 146.95 MHz (seed 1) and 151.63 MHz (seed 2) on the fold difference. The 20-bit subtraction, two comparators as carry chains and the saturation select now sat in front of the A register, 6.80 ns in all:
+
+```
+Info:   clk-to-q  0.40  0.40 Source stored_1_TRELLIS_FF_Q_24.Q
+Info:      setup  0.04  6.80 Source fold_product_im.multiplier.A12
+```
+
+The saturation now tests only the three top bits of the difference, as the cleanup does, which gives the same result without the comparators. After that every run met the target, and in all four the worst path is the prefix store's DP16KD output into `stored_1` (4.26 ns clock to output), with no multiplier on it.
+
+| Sources | Unit | Flip-flops | LUT4 | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| before (commit c95545a) | 0 | 2,077 | 2,144 | 5 | 171.12 MHz | 168.75 MHz |
+| after (working tree) | 0 | 1,778 | 2,083 | 5 | 180.12 MHz | 184.54 MHz |
+| before (commit c95545a) | 2 | 1,734 | 1,509 | 5 | 172.15 MHz | 159.64 MHz (fails) |
+| after (working tree) | 2 | 1,435 | 1,441 | 5 | 183.05 MHz | 184.09 MHz |
+
+Flip-flops and LUT4 are nextpnr's "Total DFFs" and "Total LUT4s". Every MULT18X18D in the JSON has `REG_INPUTA_CLK` and `REG_OUTPUT_CLK` set to `CLK0`. The "before" rows are the same target run on an export of commit c95545a. The `ooc` target now passes `-D SYNTHESIS` and reads the Yosys cell library, as `flow/synth.tcl` does, and `OOC=` on the command line gave each run its own folder.
+
+```
+make -C tb/unit/nco ooc UNIT=0 OOC_SEED=1 OOC=$PWD/build/nco/ooc_unit0_after_seed1   # also seed 2 and unit 2
+make -C tb/unit/nco test selftest icarus lint
+```
+
+The unit testbench passes bit for bit (402,012 outputs, 0 errors) in Verilator and in Icarus, `selftest` catches all four planted errors, and `lint` is clean.
+
+The 19 short cases of the top-level testbench (`make -C tb/top short`) pass on these sources, and so does the smoke case on the synthesized netlist (`python3 scripts/netlist_sim.py tests/cases/smoke.yaml`), in which 108 of the 126 MULT18X18D are registered. Not checked: hold, unit 1, seeds 3 and 4 out of context, and the routed whole design.
