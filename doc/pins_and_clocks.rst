@@ -269,6 +269,15 @@ Toggle handshakes follow three rules:
   the mailbox on the cycle of ``pulse`` frees the sender, and a dropped
   transfer frees it too.
 
+The routed delay of every crossing net must stay below 8.13 ns, the local
+clock's period. The asynchronous set of a reset synchronizer is the one
+exception. It sets the chain without a clock, and only the chain's release is
+synchronous, so its routed delay is bounded by one loop clock (16.27 ns). When
+the start-up sequencer drops ``ready`` it stops the edge clock on the same
+loop clock and restarts it no sooner than 27 loop clocks later, so the chain
+is set long before the domain clocks again. ``scripts/check_timing.py``
+reports these nets as reset assertions.
+
 For example, if the loop engine is reset while a schedule request toggle
 sits at 1, its ``seen`` follows to 1 during the reset, no ``pulse`` comes when
 the reset ends, and the sender sees ``seen`` equal to its toggle and is free

@@ -392,7 +392,7 @@ def main(argv=None):
             print(f"run_case: not explained by the planted fault: {line}")
         counts = re.search(r"^errors: (\d+) header words, (\d+) REs, (\d+) in all", text, re.M)
         header_errors, re_errors = (int(counts.group(1)), int(counts.group(2))) if counts else (-1, -1)
-        wanted_re_errors = 1 if args.plant == "re" else 0
+        wanted_re_errors = 0 if args.plant == "latency" else 1
         counted = header_errors == 0 and re_errors == wanted_re_errors
         if not counted:
             print(f"run_case: the planted fault should give no header errors and {wanted_re_errors} RE errors")
