@@ -80,7 +80,7 @@ PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVIC
         --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) $(PNR_OPTIONS) \
         --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
         --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q; \
-        echo $$? > $(PNR_DIR)/nextpnr.exit
+        echo \$$? > $(PNR_DIR)/nextpnr.exit
 
 pnr: synth
 	mkdir -p $(PNR_DIR)

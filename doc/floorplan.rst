@@ -51,7 +51,25 @@ leaves are what limits local_clk.
 Utilisation
 -----------
 
-The release run's synthesis gives utilisation by unit with
-``python3 scripts/utilisation.py build/synth/dfc_top.json --depth 2``. The
-figures of each run are in its record in ``runs/``, and the README names the
-run that the current figures come from.
+The synthesized netlist of the release run (commit c198510, run record
+*Utilisation by unit of the release netlist*) has these figures per instance,
+counted with ``python3 scripts/utilisation.py build/synth/dfc_top.json
+--depth 2``. A CCU2C counts as two LUT4s and a DPR16X4 as two.
+
+==============================  =====  ============  ============  ======  ==========
+Unit                            Count  LUT4          Flip-flops    DP16KD  MULT18X18D
+==============================  =====  ============  ============  ======  ==========
+Receiver                        1      344           379           3       0
+NCO with receive window         3      1,191-1,866   1,183-1,353   2       5
+FFT with bin buffer             3      6,204-6,215   5,065-5,085   42      15
+Cleanup                         3      3,002-3,017   1,933-1,936   6       12
+DMRS estimator                  3      4,985-5,049   3,960-4,286   7       8
+Loop engine                     1      5,245         3,807         4       6
+Mapper and link                 1      935           718           0       0
+Registers and tables            1      2,127         1,551         1       0
+Whole design                           56,308        44,050        179     126
+==============================  =====  ============  ============  ======  ==========
+
+nextpnr packs this into 65,129 of the device's 83,640 logic cells (77 %) and
+44,050 of its flip-flops (52 %), with 179 of 208 block RAMs and 126 of 156
+multipliers (release run, seed 1).

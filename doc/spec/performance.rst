@@ -132,12 +132,10 @@ which had no receive window, still missed six rows of ``perf_full_opposite``
 (0.83 dB), because the slow tail of the plain FFT window let the other
 neighbour and runs further off corrupt each edge's estimate. The receive
 window removes that tail, and the worst row is now 0.07 dB (*Inter-carrier
-cleanup*, sections *Receive window* and *Performance*). The lock time and
-the discriminator sweep below were recorded before the receive window was
-added. The lock runs at 20 dB were repeated with the window (command
-``cd model && python3 -m dfcmodel.studies.lock_time --snr 20 --no-record``)
-and gave the same times and the same misses, so the record was kept. The
-sweep uses a floating-point FFT without the window and was not run again.
+cleanup*, sections *Receive window* and *Performance*). The SNR, lock and
+discriminator tables were all run again on the model with the receive
+window and the timing-slope discriminator (commit c95545a). The sweep takes
+its readings from a floating-point FFT without the window.
 
 **Lock time** (run record *Lock time*, command
 ``cd model && python3 -m dfcmodel.studies.lock_time --snr 20,10``). Eight
