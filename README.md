@@ -56,7 +56,7 @@ of commit c198510 with an empty build folder (runs/release/07-release.md).
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 285 s on 15 cores | release run, commit c198510 |
+| CI (`make ci`) | 18 of 18 checks pass, 285 s on 15 cores; from a fresh clone with an empty HOME in about 7 minutes | release run, commit c198510; runs/ci/02-fresh-clone.md, commit 7339c4f |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model | `make ci`, release run |
 | Top-level testbench | 19 short cases bit-exact at the pins, including radio loss and relock, commit cutoff, each reset, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
