@@ -36,8 +36,9 @@ Ordinary operation
      - Serious
      - Subtract the known self term per PRB before forming the ratio.
      - Model sweep over every group, shift and timing error (run record
-       *Discriminator sweep*). No wrong branch up to ±0.375 µs; 48 wrong
-       readings at ±0.5 µs from 8 references remain (known issue). In the
+       *Discriminator sweep*, commit c95545a): no wrong branch in 3,180,600
+       readings up to ±0.5 µs, after the timing slope is taken out before
+       the branch choice (rows T1 to T6). In the
        RTL, the estimator unit testbench (``make -C tb/unit/estimator``)
        matches the model's numerator and denominator bit for bit, and
        top-level case ``doppler_lock_3prb`` is the failing case itself and
@@ -56,8 +57,9 @@ Ordinary operation
      - Serious
      - Register-set offset for untracked traffic (UNTRACKED_OFFSET), and
        scenarios with same-Doppler, 0 Hz and opposite neighbours.
-     - Model SNR table (run record *SNR loss after lock*): same Doppler and
-       0 Hz met in every row, opposite offset missed in 6 of 15. Top-level
+     - Model SNR table (run record *SNR loss after lock*, commit c95545a):
+       met in all 60 rows with same-Doppler, 0 Hz and opposite neighbours,
+       worst loss 0.07 dB, after the receive window of rows S1 to S6. Top-level
        case ``full_load`` in CI, with UNTRACKED_OFFSET at 1,800 Hz and
        same-Doppler, 0 Hz and opposite neighbours, bit for bit.
    * - O5
@@ -164,8 +166,9 @@ Budgets
      - Cleanup sized to the link rate gives at most 7 taps and loses 1.44 dB.
      - Serious
      - Cleanup works only near edges, in place, in its own window.
-     - Model SNR table for the opposite-offset scenario: 9 of 15 rows met,
-       worst 0.83 dB (known issue). The RTL's cleanup is checked bit for bit
+     - Model SNR table for the opposite-offset scenario (run record *SNR
+       loss after lock*, commit c95545a): every row met with the receive
+       window of rows S1 to S6, worst 0.07 dB. The RTL's cleanup is checked bit for bit
        by its unit testbench (``make -C tb/unit/cleanup test``) and by
        top-level case ``full_load`` with opposite-offset neighbours.
    * - B3
