@@ -198,8 +198,9 @@ Bit    Name             Access  Function
 
 LOOP_RESET raises ``host_loop_reset`` for four local clocks, which covers two
 loop clocks, and the loop domain's reset synchronizer asserts at once. Every
-user's loop state is cleared (*Doppler estimation and loop engine*, section
-*Reset*).
+user's loop state is cleared, and the loop engine's entries in the NCO units
+read zero from the next take-up (*Doppler estimation and loop engine*,
+section *Resets*).
 
 STATUS
 ~~~~~~
@@ -234,8 +235,8 @@ Bit    Name             Set by
 1      RADIO_LOST       radio loss
 2      RADIO_READY      RADIO_OK rising
 3      FRAMING_ERROR    a framing error on the radio link
-4      LATE_SCHEDULE    a symbol derotated with an entry that the loop
-                        engine had not written in time
+4      LATE_SCHEDULE    a symbol whose update from the loop engine reached
+                        the NCO units after the symbol's deadline
 5      ALLOC_ERROR      an allocation with two tracked users on one PRB came
                         into force
 6      SUBFRAME_START   body sample 0 of symbol 0 of any subframe
@@ -259,7 +260,7 @@ Address  Name                Counts                                     At limit
 0x0011   RADIO_LOSSES        radio losses                               stops
 0x0012   COMMITS_ACCEPTED    commits accepted                           stops
 0x0013   COMMITS_REFUSED     commits refused                            stops
-0x0014   LATE_SCHEDULES      symbols derotated with a late entry        stops
+0x0014   LATE_SCHEDULES      symbols flagged late                       stops
 0x0015   FIFO_MAX_LEVEL      highest receiver FIFO level (10 bits)      holds
 0x0016   SYMBOLS_SENT        symbol headers sent on the baseband link   wraps
 0x0017   SYMBOLS_INVALID     of those, headers with valid = 0           wraps
@@ -337,9 +338,9 @@ entry goes to the NCO units only in host mode:
 
 While HOST_SCHEDULE is set the loop engine's entries are dropped. Clearing it
 stops the sequencer, and the entries in the NCO units stay until the loop
-engine writes them again. The NCO units take each entry at body sample 0 of its
-symbol (specification, *NCO schedule*), so an entry sent during the symbol it
-names takes effect 14 symbols later.
+engine writes them again. The tracked paths take each entry at prefix sample
+-64 of its symbol (*Doppler estimation and loop engine*, section *Deadline*),
+so an entry sent after that clock takes effect 14 symbols later.
 
 
 Allocation timing

@@ -302,9 +302,11 @@ once, so an entry written after symbol *s* is read at the next body start of
 that symbol number. ``lock_flags(tag)`` is called before the symbol's own
 bins are passed and gives the five lock flags that the link captures at E(s)
 of the symbol. ``reset()`` is called before the first symbol after a radio
-loss or an external or local reset, and at a loop reset (see *Resets*). The
-live schedule is kept through every reset, because the NCO keeps its entries
-until the engine writes them again. If the case asks for the loop and the
+loss or an external or local reset, and at a loop reset (see *Resets*). Each
+of these resets also returns the live schedule of paths 0 to 4 to zero, as
+the NCO units do with the loop's entries, from the first symbol taken up
+after it. The writes of a DMRS symbol whose round a reset can cut are marked
+in ``schedule.txt``. If the case asks for the loop and the
 module is missing, the run stops with an error.
 
 **Inter-carrier cleanup.** The cleanup is part of the datapath and runs on
@@ -403,7 +405,9 @@ symbol 0 of subframe 2.
 The loop reset acts when its write reaches the local domain. With the host
 schedule it changes nothing on the link, since the engine's entries are
 dropped and the lock flags are zero. With the loop schedule ``reset()`` is
-called before the first symbol whose E(s) comes after it. An SPI frame cut by
+called before the first symbol whose E(s) comes after it, and the live
+schedule is zeroed before the first symbol whose take-up comes after it. An
+SPI frame cut by
 CS_N changes nothing at all.
 
 The radio domain's own reset request comes from the receiver on every loss,
@@ -461,9 +465,11 @@ relock distance        d = E(r) - V_last, from the nominal clocks, is
                        when the events after an outage move by ±2 clocks
 reset                  an external or local reset comes within 64 clocks of a
                        slot, from its start to its last group
-loop reset             with the loop schedule, a loop reset comes from E(s) of
-                       a DMRS symbol to 64 clocks after body sample 0 of
-                       s + 3 (E(s) + 18,112), or within 64 clocks of any E(s)
+loop reset             with the loop schedule, a loop reset comes within 64
+                       clocks of any E(s) or take-up (prefix sample -64), or
+                       from E(s) of a DMRS symbol to 64 clocks after its
+                       mailbox's latest arrival (E(s) + 9,416), and a radio
+                       loss or clearing reset comes in that mailbox range
 =====================  =======================================================
 
 The relock distance rule is the one of *Baseband link scheduler*, section
@@ -697,8 +703,8 @@ relock distance              d of 60, 68, 6,404 and 6,412 modelled with the
 resets                       after an external or local reset the link resumes
                              at the relock with the counters restarted, a loop
                              or SPI frame reset leaves every symbol unchanged,
-                             and a reset in a slot or a loop reset during DMRS
-                             work is refused
+                             and a reset in a slot or a loop reset near a
+                             take-up, an E(s) or a DMRS mailbox is refused
 commits                      every commit of the program copies the allocation
                              of the subframe it names
 ===========================  ===================================================

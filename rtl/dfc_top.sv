@@ -205,6 +205,7 @@ module dfc_top (
     logic [2:0]  sched_path;
     logic [3:0]  sched_symbol;
     logic [87:0] sched_data;
+    logic        schedule_clear;
 
     logic [1:0]       mapper_alloc_slot;
     logic [4:0]       mapper_alloc_tracked, mapper_alloc_new;
@@ -370,6 +371,7 @@ module dfc_top (
             .sched_path    (sched_path),
             .sched_symbol  (sched_symbol),
             .sched_data    (sched_data),
+            .sched_clear   (schedule_clear),
             .st_valid      (st_valid[unit]),
             .st_stream     (st_stream[unit]),
             .st_index      (st_index[unit]),
@@ -495,6 +497,8 @@ module dfc_top (
         .mb_rd_data          (mb_rd_data),
         .host_schedule       (host_schedule),
         .loop_reset_request  (link_loop_reset_request | host_loop_reset),
+        .smp_sample_valid    (bcast_sample_valid),
+        .smp_prefix          (bcast_prefix),
         .smp_valid           (bcast_valid),
         .smp_index           (bcast_index),
         .smp_symbol          (bcast_symbol),
@@ -503,6 +507,7 @@ module dfc_top (
         .loop_sched_path     (loop_sched_path),
         .loop_sched_symbol   (loop_sched_symbol),
         .loop_sched_data     (loop_sched_data),
+        .schedule_clear      (schedule_clear),
         .lock_flags          (lock_flags),
         .late_schedule       (late_schedule),
         .late_schedule_pulse (late_schedule_pulse)

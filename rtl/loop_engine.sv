@@ -4,7 +4,7 @@
 // three have arrived with the same tag, the core updates the five users in
 // turn on the loop clock and passes each user's seven entries through a
 // dual-clock buffer to the local side, which writes them into the NCO
-// schedule and keeps the lock flags.
+// schedule, keeps the lock flags and clears the loop's entries at a reset.
 module loop_engine #(
     parameter int PORT_DELAY = 1
 ) (
@@ -30,6 +30,8 @@ module loop_engine #(
     // local domain
     input  logic              host_schedule,
     input  logic              loop_reset_request,
+    input  logic              smp_sample_valid,
+    input  logic              smp_prefix,
     input  logic              smp_valid,
     input  logic [10:0]       smp_index,
     input  logic [3:0]        smp_symbol,
@@ -38,6 +40,7 @@ module loop_engine #(
     output logic [2:0]        loop_sched_path,
     output logic [3:0]        loop_sched_symbol,
     output logic [87:0]       loop_sched_data,
+    output logic              schedule_clear,
     output logic [4:0]        lock_flags,
     output logic              late_schedule,
     output logic              late_schedule_pulse
@@ -214,6 +217,8 @@ module loop_engine #(
         .rst                 (local_rst),
         .host_schedule       (host_schedule),
         .loop_reset_request  (loop_reset_request),
+        .smp_sample_valid    (smp_sample_valid),
+        .smp_prefix          (smp_prefix),
         .smp_valid           (smp_valid),
         .smp_index           (smp_index),
         .smp_symbol          (smp_symbol),
@@ -229,6 +234,7 @@ module loop_engine #(
         .loop_sched_path     (loop_sched_path),
         .loop_sched_symbol   (loop_sched_symbol),
         .loop_sched_data     (loop_sched_data),
+        .schedule_clear      (schedule_clear),
         .lock_flags          (lock_flags),
         .late_schedule       (late_schedule),
         .late_schedule_pulse (late_schedule_pulse)

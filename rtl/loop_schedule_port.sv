@@ -2,9 +2,10 @@
 //
 // Each transfer from the loop domain carries one user's seven entries in the
 // schedule buffer. We copy them into the NCO schedule port, keep the lock flag
-// of every user and symbol, put the column of a symbol on lock_flags at its
-// body sample 0, and flag a symbol whose entries from the last DMRS had not all
-// reached the NCO units by then.
+// of every user and symbol, put the column of a symbol on lock_flags when the
+// NCO units take up its entry, and flag a symbol whose entries from the last
+// DMRS had not all reached the NCO units by then. A loop reset clears the
+// loop's entries in the NCO units, so a round that it cuts leaves nothing.
 module loop_schedule_port #(
     parameter int PORT_DELAY = 1
 ) (
@@ -14,6 +15,8 @@ module loop_schedule_port #(
     input  logic        host_schedule,
     input  logic        loop_reset_request,
 
+    input  logic        smp_sample_valid,
+    input  logic        smp_prefix,
     input  logic        smp_valid,
     input  logic [10:0] smp_index,
     input  logic [3:0]  smp_symbol,
@@ -32,6 +35,7 @@ module loop_schedule_port #(
     output logic [2:0]  loop_sched_path,
     output logic [3:0]  loop_sched_symbol,
     output logic [87:0] loop_sched_data,
+    output logic        schedule_clear,
 
     output logic [4:0]  lock_flags,
     output logic        late_schedule,
@@ -54,6 +58,18 @@ module loop_schedule_port #(
     end
 
     assign discard = rst || loop_reset_request || discard_late;
+
+    // The local reset clears CONTROL, so the schedule mode is kept from before
+    // it. Entries that the host wrote survive every reset.
+    // verilator lint_off PROCASSINIT
+    logic host_mode_held = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always_ff @(posedge local_clk) begin
+        if (!rst)
+            host_mode_held <= host_schedule;
+        schedule_clear <= (loop_reset_request && !host_schedule) || (rst && !host_mode_held);
+    end
 
     // transfer receiver
     logic pulse, seen;
@@ -141,25 +157,50 @@ module loop_schedule_port #(
 
     assign loop_sched_we = entry_ready && !host_schedule && !discard;
 
-    // lock flags of every user and symbol, written a clock after the entry
+    // lock flags of every user and symbol
     // The flags of one symbol form a row of LUT RAM. A clear only marks the
     // rows empty, and the first write to an empty row clears its other users.
     logic [4:0]  lock_table [16];
     logic [13:0] lock_row_valid;
-    logic        lock_write, lock_clear;
+    logic        lock_write, lock_clear, lock_value;
     logic [2:0]  lock_path;
     logic [3:0]  lock_symbol;
     logic [4:0]  lock_row;
 
     always_comb begin
         lock_row = lock_row_valid[lock_symbol] ? lock_table[lock_symbol] : 5'd0;
-        lock_row[lock_path] = held_lock;
+        lock_row[lock_path] = lock_value;
     end
 
+    // The bit is written when its entry reaches the NCO units, so that a
+    // take-up sees either both or neither.
+    logic       write_delay [PORT_DELAY];
+    logic [2:0] path_delay [PORT_DELAY];
+    logic [3:0] symbol_delay [PORT_DELAY];
+    logic       lock_delay [PORT_DELAY];
+
     always_ff @(posedge local_clk) begin
-        lock_write <= loop_sched_we;
-        lock_path <= loop_sched_path;
-        lock_symbol <= loop_sched_symbol;
+        write_delay[0] <= loop_sched_we;
+        path_delay[0] <= loop_sched_path;
+        symbol_delay[0] <= loop_sched_symbol;
+        lock_delay[0] <= held_lock;
+        for (int d = 1; d < PORT_DELAY; d++) begin
+            write_delay[d] <= write_delay[d - 1];
+            path_delay[d] <= path_delay[d - 1];
+            symbol_delay[d] <= symbol_delay[d - 1];
+            lock_delay[d] <= lock_delay[d - 1];
+        end
+        if (discard)
+            for (int d = 0; d < PORT_DELAY; d++)
+                write_delay[d] <= 1'b0;
+    end
+
+    assign lock_write = write_delay[PORT_DELAY - 1];
+    assign lock_path = path_delay[PORT_DELAY - 1];
+    assign lock_symbol = symbol_delay[PORT_DELAY - 1];
+    assign lock_value = lock_delay[PORT_DELAY - 1];
+
+    always_ff @(posedge local_clk) begin
         lock_clear <= discard || host_schedule;
         if (lock_clear) begin
             lock_row_valid <= '0;
@@ -169,14 +210,42 @@ module loop_schedule_port #(
         end
     end
 
+    // take-up of each symbol's entry, by the same rule as the NCO units
+    wire prefix_start = smp_sample_valid && smp_prefix && smp_index == 11'd1984;
+    wire body_zero = smp_sample_valid && !smp_prefix && smp_index == 11'd0;
+
+    logic       prefix_run;
+    logic [6:0] prefix_next;
+    logic [3:0] prefix_symbol;
+
+    wire prefix_whole = prefix_run && prefix_next == 7'd64 && smp_symbol == prefix_symbol;
+    wire take_up = prefix_start || (body_zero && !prefix_whole);
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            prefix_run <= 1'b0;
+            prefix_next <= '0;
+        end else if (prefix_start) begin
+            prefix_run <= 1'b1;
+            prefix_next <= 7'd1;
+            prefix_symbol <= smp_symbol;
+        end else if (smp_sample_valid && smp_prefix) begin
+            if (prefix_next != 7'd64 && smp_index[5:0] == prefix_next[5:0])
+                prefix_next <= prefix_next + 7'd1;
+            else
+                prefix_run <= 1'b0;
+        end else if (smp_sample_valid) begin
+            prefix_run <= 1'b0;
+        end
+    end
+
     // expected updates, one slot for each DMRS symbol of the subframe
-    wire body_start = smp_valid && smp_index == 11'd0;
     wire dmrs_end = smp_valid && smp_index == 11'd2047 && (smp_symbol == 4'd3 || smp_symbol == 4'd10);
 
     logic [1:0]       expect_valid;
     logic [1:0][3:0]  expect_subframe;
     logic [1:0][4:0]  delivered;
-    logic [1:0]       complete [PORT_DELAY + 1];
+    logic [1:0]       complete [PORT_DELAY];
 
     // A DMRS symbol that ends in host schedule mode expects no update.
     always_ff @(posedge local_clk) begin
@@ -197,16 +266,16 @@ module loop_schedule_port #(
         end
     end
 
-    // An entry written on clock k reaches the NCO units PORT_DELAY clocks
-    // later and is only used from the clock after that, so the check looks
-    // at completion PORT_DELAY clocks late.
+    // The last entry written on clock k sets delivered on k + 1 and reaches
+    // the NCO units on k + PORT_DELAY, which is on time for a take-up on
+    // k + PORT_DELAY + 1 or later. complete shows it from that clock on.
     always_ff @(posedge local_clk) begin
         complete[0] <= {&delivered[1], &delivered[0]};
-        for (int d = 1; d <= PORT_DELAY; d++)
+        for (int d = 1; d < PORT_DELAY; d++)
             complete[d] <= complete[d - 1];
     end
 
-    // late check and lock flags at body sample 0
+    // late check and lock flags at the take-up
     logic       check_slot;
     logic [3:0] wanted_subframe;
 
@@ -219,19 +288,20 @@ module loop_schedule_port #(
     end
 
     wire late = expect_valid[check_slot] && expect_subframe[check_slot] == wanted_subframe
-                && !complete[PORT_DELAY][check_slot] && !host_schedule && !discard;
+                && !complete[PORT_DELAY - 1][check_slot] && !host_schedule && !discard;
 
     always_ff @(posedge local_clk) begin
         late_schedule_pulse <= 1'b0;
-        if (body_start) begin
+        if (take_up) begin
             late_schedule <= late;
             late_schedule_pulse <= late;
             lock_flags <= lock_row_valid[smp_symbol] ? lock_table[smp_symbol] : 5'd0;
         end
+        if (discard)
+            lock_flags <= '0;
         if (rst) begin
             late_schedule <= 1'b0;
             late_schedule_pulse <= 1'b0;
-            lock_flags <= '0;
         end
     end
 

@@ -30,6 +30,7 @@ module nco_unit #(
     input  logic [2:0]         sched_path,
     input  logic [3:0]         sched_symbol,
     input  logic [87:0]        sched_data,
+    input  logic               sched_clear,
 
     output logic               st_valid,
     output logic [1:0]         st_stream,
@@ -144,12 +145,20 @@ module nco_unit #(
             logic [87:0] entry;
 
             // A write on the clock of the take-up lands after the read, and
-            // counts only from the next use of that entry.
+            // counts only from the next use of that entry. A clear marks every
+            // entry zero until it is written again, because the LUT RAM
+            // cannot be swept in one clock.
+            logic [15:0] written;
+
             always_ff @(posedge local_clk) begin
                 if (sched_we && !rst && sched_path == 3'(PATH))
                     schedule[sched_symbol] <= sched_data;
+                if (sched_clear)
+                    written <= '0;
+                else if (sched_we && !rst && sched_path == 3'(PATH))
+                    written[sched_symbol] <= 1'b1;
                 if (take_entry)
-                    entry <= schedule[smp_symbol];
+                    entry <= written[smp_symbol] ? schedule[smp_symbol] : '0;
             end
 
             logic [31:0] entry_phase;

@@ -156,108 +156,129 @@ def baseband(trace, summary, plant):
     return figures, failures
 
 
-def schedule_updates(path, plant=None):
-    updates = {}
+def schedule_rounds(path, plant=None):
+    """The model's rounds in order, each with its DMRS, its writes and whether a loop reset may cut it."""
+    rounds = []
     with open(path) as handle:
         for number, line in enumerate(handle):
             field = line.split()
             if not field or field[0] != "U":
                 continue
-            subframe, dmrs, index, user, symbol = (int(v) for v in field[1:6])
+            subframe, dmrs_symbol, index, user, symbol = (int(v) for v in field[1:6])
             data = int(field[6], 16) ^ (1 if plant == "dmrs" and number == 100 else 0)
-            updates.setdefault((index, dmrs, user), []).append((symbol, data, subframe))
-    return updates
+            cut = len(field) > 7 and field[7] == "1"
+            if not rounds or (rounds[-1]["index"], rounds[-1]["dmrs"]) != (index, dmrs_symbol):
+                rounds.append({"index": index, "subframe": subframe, "dmrs": dmrs_symbol, "cut": cut, "writes": []})
+            rounds[-1]["writes"].append((user, symbol, data))
+    return rounds
 
 
 def dmrs(trace, summary, plant, vectors):
     """Every update from DMRS symbol s equal to the model's and first in force at s + 3.
 
-    An entry is in force for a symbol when it was written before the NCO units
-    take it up at prefix sample -64 of that symbol (B lines of the trace).
+    The writes between the E(s) of one DMRS symbol and the next belong to the
+    round of s. A round that a loop reset may cut can stop after any of its
+    writes, and every other round must make all of them. An entry is in force
+    for a symbol when it was written before the NCO units take it up at
+    prefix sample -64 of that symbol (B lines of the trace).
     """
     figures, failures = [], []
     first_use = FIRST_USE - 1 if plant == "dmrs" else FIRST_USE
-    model = schedule_updates(os.path.join(vectors, "schedule.txt"), plant)
-    if not model:
+    rounds = schedule_rounds(os.path.join(vectors, "schedule.txt"), plant)
+    if not rounds:
         failures.append("the model wrote no schedule update, so the check cannot run")
         return figures, failures
 
-    # bursts of seven writes for one path
-    bursts = []
-    for clock, path, symbol, data in trace.writes:
-        last = bursts[-1] if bursts else None
-        if last and last["path"] == path and len(last["writes"]) < UPDATE_ENTRIES and \
-                symbol == (last["writes"][-1][1] + 1) % SUBFRAME_SYMBOLS:
-            last["writes"].append((clock, symbol, data))
-        else:
-            bursts.append({"path": path, "writes": [(clock, symbol, data)]})
+    # each round to the E(s) of its DMRS symbol, in order
+    events = [e for e in trace.events if e[2] in (3, 10)]
+    position = 0
+    for number, record in enumerate(rounds):
+        while position < len(events) and (events[position][1], events[position][2]) != (record["subframe"],
+                                                                                         record["dmrs"]):
+            position += 1
+        if position == len(events):
+            failures.append(f"no symbol event for the DMRS of symbol {record['dmrs']} in subframe index "
+                            f"{record['index']} or any round after it")
+            rounds = rounds[:number]
+            break
+        record["event"] = events[position][0]
+        record["until"] = events[position + 1][0] if position + 1 < len(events) else None
+        position += 1
+
+    # writes of each round, and the ones that belong to none
+    mismatches = []
+    assigned = 0
+    for record in rounds:
+        record["found"] = [w for w in trace.writes
+                           if w[0] > record["event"] and (record["until"] is None or w[0] < record["until"])]
+        assigned += len(record["found"])
+    stray = len(trace.writes) - assigned
+    if stray:
+        first = next(w for w in trace.writes if not any(w in r["found"] for r in rounds))
+        failures.append(f"{stray} schedule writes that follow no round of the model, the first at clock {first[0]}")
 
     starts = trace.body_starts
-    per_path = {}
-    for burst in bursts:
-        per_path.setdefault(burst["path"], []).append(burst)
-    ordered = {}
-    for (index, dmrs_symbol, user), entries in sorted(model.items()):
-        ordered.setdefault(user, []).append((index, dmrs_symbol, entries))
-
     checked = entries_checked = 0
-    margins, mismatches = [], []
-    for user in sorted(set(ordered) | set(per_path)):
-        expected = ordered.get(user, [])
-        found = per_path.get(user, [])
-        for k in range(max(len(expected), len(found))):
-            if k >= len(found):
-                index, dmrs_symbol, _ = expected[k]
-                failures.append(f"user {user}: no schedule writes for the DMRS of symbol {dmrs_symbol} in "
-                                f"subframe index {index}")
-                continue
-            burst = found[k]
-            first_clock, first_symbol, _ = burst["writes"][0]
-            if k >= len(expected):
-                failures.append(f"user {user}: schedule writes at clock {first_clock} that the model does not make")
-                continue
-            index, dmrs_symbol, entries = expected[k]
-            if len(burst["writes"]) != UPDATE_ENTRIES or first_symbol != (dmrs_symbol + FIRST_USE) % SUBFRAME_SYMBOLS:
-                failures.append(f"user {user}: update {k} writes symbols {[w[1] for w in burst['writes']]}")
-                continue
-            event = [e for e in trace.events if e[0] < first_clock and e[2] == dmrs_symbol]
-            if not event or event[-1][1] != entries[0][2]:
-                failures.append(f"user {user}: update {k} at clock {first_clock} follows no symbol event of "
-                                f"DMRS symbol {dmrs_symbol} in subframe {entries[0][2]}")
-                continue
-            event_clock = event[-1][0]
-            for (clock, symbol, data), (model_symbol, model_data, _) in zip(burst["writes"], entries):
-                if symbol != model_symbol or data != model_data:
-                    mismatches.append(f"user {user}: entry for symbol {symbol} after DMRS {dmrs_symbol} of subframe "
-                                    f"index {index} is {data:022x}, the model's is {model_data:022x}")
+    cut_lengths, margins = [], []
+    for record in rounds:
+        wanted = record["writes"]
+        got = [(path, symbol, data) for _, path, symbol, data in record["found"]]
+        name = f"DMRS symbol {record['dmrs']} of subframe index {record['index']}"
+        if record["cut"]:
+            cut_lengths.append(len(got))
+            if got != wanted[:len(got)]:
+                k = next(i for i, (a, b) in enumerate(zip(got, wanted)) if a != b) if len(got) <= len(wanted) \
+                    else len(wanted)
+                mismatches.append(f"{name}, cut by a loop reset: write {k} is {_write_text(got, k)}, the model's "
+                                  f"is {_write_text(wanted, k)}")
+            continue
+        if got != wanted:
+            k = next((i for i, (a, b) in enumerate(zip(got, wanted)) if a != b), min(len(got), len(wanted)))
+            mismatches.append(f"{name}: {len(got)} writes for the model's {len(wanted)}, first difference at "
+                              f"write {k}: {_write_text(got, k)} against {_write_text(wanted, k)}")
+            continue
+        checked += 1
 
-            # in force: the entry each take-up reads, up to the seventh symbol
+        # in force: the entry each take-up reads, up to the seventh symbol
+        for user in sorted({w[0] for w in wanted}):
+            entries = [(symbol, data) for u, symbol, data in wanted if u == user]
+            writes_of_user = [w for w in record["found"] if w[1] == user]
+            first_clock, last_clock = writes_of_user[0][0], writes_of_user[-1][0]
             for offset in range(first_use, FIRST_USE + UPDATE_ENTRIES):
-                symbol = (dmrs_symbol + offset) % SUBFRAME_SYMBOLS
-                body = [b for b in starts if b[0] > event_clock and b[2] == symbol]
+                symbol = (record["dmrs"] + offset) % SUBFRAME_SYMBOLS
+                body = [b for b in starts if b[0] > record["event"] and b[2] == symbol]
                 if not body:
                     break
                 body_clock = body[0][0]
-                if body_clock - event_clock > offset * max(PERIODS) + PERIOD_SLACK * offset + 1000:
+                if body_clock - record["event"] > offset * max(PERIODS) + PERIOD_SLACK * offset + 1000:
                     break
                 writes = [w for w in trace.writes if w[0] < body_clock and w[1] == user and w[2] == symbol]
-                wanted = entries[offset - FIRST_USE] if offset >= FIRST_USE else None
-                if wanted is None or not writes or writes[-1][3] != wanted[1] or writes[-1][0] < first_clock:
-                    failures.append(f"user {user}: the update from DMRS symbol {dmrs_symbol} of subframe index "
-                                    f"{index} is not in force at symbol {symbol} (take-up at clock {body_clock})")
+                entry = entries[offset - FIRST_USE] if offset >= FIRST_USE else None
+                if entry is None or not writes or writes[-1][3] != entry[1] or writes[-1][0] < first_clock:
+                    failures.append(f"user {user}: the update from {name} is not in force at symbol {symbol} "
+                                    f"(take-up at clock {body_clock})")
                     break
                 entries_checked += 1
                 if offset == FIRST_USE:
-                    margins.append(body_clock - burst["writes"][-1][0])
-            checked += 1
+                    margins.append(body_clock - last_clock)
     if margins:
-        figures.append(f"DMRS updates: {checked} of {sum(len(v) for v in ordered.values())} checked, "
-                       f"{entries_checked} entries in force at s + 3 to s + 9, last write {min(margins)} to "
-                       f"{max(margins)} clocks ({min(margins) * LOCAL_NS / 1000:.1f} to "
-                       f"{max(margins) * LOCAL_NS / 1000:.1f} us) before prefix sample -64 of s + 3")
+        figures.append(f"DMRS updates: {checked} of {len(rounds)} rounds equal to the model's, {entries_checked} "
+                       f"entries in force at s + 3 to s + 9, last write {min(margins)} to {max(margins)} clocks "
+                       f"({min(margins) * LOCAL_NS / 1000:.1f} to {max(margins) * LOCAL_NS / 1000:.1f} us) before "
+                       f"prefix sample -64 of s + 3")
+        if cut_lengths:
+            figures.append(f"rounds that a loop reset may cut: {len(cut_lengths)}, with {cut_lengths} of 35 writes "
+                           f"made, each a prefix of the model's")
     else:
         failures.append("no update was seen in force, so the check did not run")
     return figures, mismatches + failures
+
+
+def _write_text(writes, k):
+    if k >= len(writes):
+        return "none"
+    user, symbol, data = writes[k]
+    return f"user {user} symbol {symbol} {data:022x}"
 
 
 def lock(trace, summary, plant, settings):

@@ -458,10 +458,10 @@ record no longer describes the NCO, so clearing the bit resets every user in
 the same way.
 
 **Lock flags.** The engine sends each user's lock state with its entries,
-and the local side puts it on ``lock_flags`` at body sample 0 of *s* + 3,
-when the first new entry is loaded. The header of symbol *t*, which captures
-``lock_flags`` at E(*t*), therefore shows the state that was written with
-the entry that *t* was derotated with.
+and the local side puts it on ``lock_flags`` when the NCO units take up the
+entry of *s* + 3 (*Lock flags and late schedule*). The header of symbol *t*,
+which captures ``lock_flags`` at E(*t*), therefore shows the state that was
+written with the entry that *t* was derotated with.
 
 
 NCO schedule
@@ -501,9 +501,22 @@ units take up the entry of *s* + 3. The tracked paths take it up at prefix
 sample -64 of *s* + 3, because the receive window derotates the last 64 CP
 samples with the body's entry. That clock is two symbol periods and a CP
 after E(*s*), less the 64 prefix samples, 2 × 8,768 + 576 - 256 = 17,856
-local clocks after E(*s*). An entry written on an earlier clock is in force
-for *s* + 3, prefix and body. The budget for five users updating together,
-in local clocks after E(*s*), is:
+local clocks after E(*s*).
+
+The take-up of symbol *t* is the local clock *c* on which prefix sample -64
+of *t* is on the sample stream of the NCO units (``smp_prefix`` set and
+``smp_index`` = 1,984). When the 64 prefix samples of *t* did not all come in,
+as after a reset released inside the prefix, the take-up is the clock of body
+sample 0 instead. On clock *c* the NCO units read the entry of *t*, and a
+write to the table on the same clock lands after the read. An entry is
+therefore in force for *t*, prefix and body, when it reaches the NCO units
+(``sched_we`` high) on clock *c* - 1 or earlier, and clock *c* - 1 is the
+deadline of the update. The entry reaches the NCO units ``PORT_DELAY`` = 1
+clock after the loop engine puts it on ``loop_sched_we``, so the last on-time
+``loop_sched_we`` is on clock *c* - 2.
+
+The budget for five users updating together, in local clocks after E(*s*),
+is:
 
 =============================================  ==============  ===========
 Step                                           Local clocks    Ends by
@@ -628,14 +641,18 @@ Port                        Dir  Clock  Meaning
 ``loop_reset_request``      in   local  the request that drives the loop reset
                                         synchronizer (``host_loop_reset`` or the
                                         link's request)
-``smp_valid``, ``smp_*``    in   local  sample stream, for body sample 0 and E(s)
+``smp_sample_valid``        in   local  sample stream with its prefix samples, as
+                                        the NCO units see it, for the take-up
+``smp_prefix``              in   local  the sample is one of the 64 prefix samples
+``smp_valid``, ``smp_*``    in   local  body samples, for E(s)
 ``loop_sched_we``           out  local  one schedule entry, to the register block
 ``loop_sched_path[2:0]``    out  local  user 0 to 4
 ``loop_sched_symbol[3:0]``  out  local  symbol number
 ``loop_sched_data[87:0]``   out  local  {R, F, P}
+``schedule_clear``          out  local  every loop entry in the NCO units reads
+                                        zero from the next clock on
 ``lock_flags[4:0]``         out  local  lock flags of users 4 to 0
-``late_schedule``           out  local  the symbol that began at the last body
-                                        sample 0 is late
+``late_schedule``           out  local  the symbol taken up last is late
 ``late_schedule_pulse``     out  local  one clock per late symbol
 ==========================  ===  =====  ===============================================
 
@@ -685,38 +702,54 @@ later, which the local side knows as ``PORT_DELAY`` = 1.
 Lock flags and late schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The local side keeps a lock bit per user and symbol number, written a clock
-after each entry. At body sample 0 of symbol *t* it puts the bits of *t* on
-``lock_flags``, which is the state written with the entry that *t* is
-derotated with.
+The local side sets the lock flags and the late flag of symbol *t* at its
+take-up, the clock *c* of *Deadline* on which the NCO units read the entry of
+*t*. It keeps a lock bit per user and symbol number, written ``PORT_DELAY``
+clocks after the entry's ``loop_sched_we``, on the clock on which the entry
+reaches the NCO units. On clock *c* it loads the bits of *t* into
+``lock_flags``, which shows them from clock *c* + 1. A bit therefore counts
+for *t* exactly when its entry does, and the flags show the state written
+with the entries that *t* is derotated with.
 
 At E(*s*) of a DMRS symbol the local side expects the update from *s* for
 all five users, unless host schedule mode is set. Symbols 6 to 12 belong to
 DMRS 3 of the same subframe, symbol 13 to DMRS 10 of the same subframe, and
 symbols 0 to 5 to DMRS 10 of the subframe before. A symbol is late when the
-update of its DMRS was expected and the last entry of one of the five users
-had not reached the NCO units on a clock before its body sample 0.
-``late_schedule`` is set at body sample 0 of a late symbol and cleared at the
-next body sample 0, so the link captures it at E(*t*), and
-``late_schedule_pulse`` is high for one clock.
+update of its DMRS was expected and the last entry of at least one of the
+five users had not reached the NCO units by the deadline, clock *c* - 1.
+An update whose last ``loop_sched_we`` is on clock *c* - 2 is on time, and
+one whose last ``loop_sched_we`` is on clock *c* - 1 is late. ``late_schedule``
+is set on clock *c* + 1 for a late symbol and cleared on clock *c* + 1 of the
+next take-up that is not late, so the link captures it at E(*t*).
+``late_schedule_pulse`` is high on clock *c* + 1 of a late symbol only.
 
-The NCO units take up the entry 256 clocks earlier, at prefix sample -64.
-An update whose last entry reaches them in the 256 clocks before body
-sample 0 is therefore derotated with the old entry but not flagged late, and
-the symbol's lock flags already show the new state. The deadline above keeps
-every on-time update out of that interval.
+A late symbol is derotated with whichever entries had reached the NCO units
+by the deadline, and its lock flags are the ones written with them. Each user
+writes its seven entries three clocks apart, with the entry of *s* + 3 first
+and the last one 18 clocks later. An update whose last entry misses the
+deadline by 1 to 18 clocks is therefore flagged late while *s* + 3 already
+runs on the new entries of every user.
 
 For example, if the three mailboxes of DMRS 10 come 18,000 local clocks after
-E(10), the five users' entries reach the NCO units after body sample 0 of
-symbol 13 but well before that of symbol 0 of the next subframe. Symbol 13 is
-then late and keeps the entry and the lock flags of the subframe before, and
-symbol 0 is not late.
+E(10), the five users' entries reach the NCO units after the take-up of
+symbol 13, 17,856 clocks after E(10), but well before that of symbol 0 of the
+next subframe. Symbol 13 is then late and keeps the entry and the lock flags
+of the subframe before, and symbol 0 is not late.
 
 Resets
 ~~~~~~
 
 A loop reset comes alone from CONTROL.LOOP_RESET and on radio loss, and the
-local reset always takes the loop domain with it.
+local reset always takes the loop domain with it. A reset can meet a round at
+any clock, and by then the round has handed over the entries of some users
+and not of others. So that this never shows at the pins, every loop reset
+returns all loop entries in the NCO units to zero, the reset state of a
+tracked path. The entries that a cut round wrote before the reset are
+cleared with the rest, and the ones it would have written after it are never
+sent. What a symbol is derotated with then depends only on whether its
+take-up comes before or after the clear, as for any other schedule write.
+The first round after the reset writes zero entries as well (below), so the
+tracked paths run uncorrected until the loops measure again.
 
 ====================  =============================================  ==========================================
 Event                 Loop domain                                    Local side
@@ -724,22 +757,45 @@ Event                 Loop domain                                    Local side
 loop reset            every user's valid bit and every arrival is    a transfer that arrives while
                       cleared, so the next round starts from the     ``loop_reset_request`` is high or within
                       reset state without a phase record. No buffer  15 local clocks after it is dropped, a
-                      write and no transfer leave the core.          copy in progress stops, and the lock bits
-                                                                     and the expected updates are cleared
-local reset           as the loop reset                              all of the above, and ``loop_sched_we``,
-                                                                     ``lock_flags`` and ``late_schedule`` are
-                                                                     low
+                      write and no transfer leave the core.          copy in progress stops, the lock bits,
+                                                                     ``lock_flags`` and the expected updates
+                                                                     are cleared, and ``schedule_clear``
+                                                                     clears the loop entries
+local reset           as the loop reset                              all of the above, and ``loop_sched_we``
+                                                                     and ``late_schedule`` are low
 host schedule mode    a round that starts while the synchronized     entries are dropped, the lock bits are
                       bit is set returns every user to its reset     held clear, no update is expected and no
                       state and writes nothing                       symbol is late
 ====================  =============================================  ==========================================
 
+``schedule_clear`` is high on the clock after each clock on which
+``loop_reset_request`` is high outside host schedule mode, or the local reset
+is high in loop mode. In each NCO unit it clears a written bit per tracked
+path and symbol, and the take-up reads zero for an entry whose bit is clear,
+so the clear acts on one clock and needs no sweep of the LUT RAM. A take-up
+on the first clock of ``schedule_clear`` still reads the old entry, and every
+later one reads zero until the entry is written again. Loop writes are held
+off for the 15 clocks after the request, so none can overtake the clear.
+Host schedule mode blocks the clear, so the entries that the host writes in
+that mode survive every reset. Because the local reset clears CONTROL, the
+local side keeps the mode from before the reset for that decision.
+
 A mailbox whose synchronized toggle changes on the clock on which the loop
 reset ends is taken in the first clock out of reset. One that changes a clock
-earlier is dropped, and its round waits for the next DMRS symbol. The entries
-already in the NCO units stay until the engine writes them again. The first
+earlier is dropped, and its round waits for the next DMRS symbol. The first
 round after a reset writes every entry with P, F and R zero, because Θ, F and
 R start at zero, and measures nothing, because the phase record is cleared.
+
+In the model, a loop reset zeroes the tracked entries from the first symbol
+whose take-up comes after it, and resets the engine and the lock flags from
+the first symbol whose E(*s*) comes after it. The model writes a DMRS round
+whole, so it marks the round that a reset can cut, from E(*s*) to the take-up
+of *s* + 3, and the full-length trace check accepts any first part of that
+round's writes, in order, while every other round must match in full. A case
+is refused where the outcome depends on clocks that the model does not fix:
+a CONTROL.LOOP_RESET within 64 clocks of a take-up or an E(*s*), and any loop
+reset from E(*s*) of a DMRS symbol to 64 clocks after the latest arrival of
+its mailbox (E(*s*) + 9,352).
 
 Tests
 ~~~~~
@@ -751,9 +807,20 @@ subframes with a loop clock that runs 2 ps per period slow against half the
 local clock, so their phase walks through every value. Its mailboxes come
 from the model's estimator on bins that the model's NCO and FFT make from
 the DMRS symbols of five users, each derotated with the entries that the
-model engine wrote. A script compares every schedule entry, discriminator
-reading, lock flag and late flag with the model, and checks the deadline and
-the cycle budget.
+model engine wrote. The sample stream carries the 64 prefix samples of
+every symbol, and the testbench keeps the NCO units' table of loop entries
+with its written bits. A script compares every schedule entry, the five
+entries read at every take-up, every discriminator reading, lock flag and
+late flag with the model, and checks the deadline and the cycle budget.
+
+To place an update against its deadline, ``make_vectors.py`` takes
+``Plan.arrivals``, which maps a DMRS symbol (subframe, symbol) to an offset
+*m* of -18 to 18 clocks. That round's mailboxes come 13,800 clocks after
+E(*s*), and the testbench holds the prefix of *s* + 3 until the last entry of
+user 4 is on its way, then starts it so that the entry reaches the NCO units
+*m* clocks after the deadline. From *m* = 1 the symbol is expected late with
+the new entries and lock flags. The trace shows each placement in an ``N``
+line.
 
 =============================================  ============================================
 Case                                           Checked
@@ -767,7 +834,8 @@ step of 2 kHz on a locked user                 misses and unlock
 user moved by one PRB and by more              partial overlap, no pair
 host schedule mode for five DMRS symbols       no entry, lock flags clear, nothing late
 radio loss with the stream stopped             reset request of 16 local clocks
-loop reset and local reset during a round      only the entries written before the reset
+loop reset and local reset during a round      the writes made before the reset, zero
+                                               entries from the next take-up
 loop reset ending as the mailboxes arrive      toggles changing from one clock before to
                                                two after the end of the reset
 late mailboxes of DMRS 10                      symbol 13 late, one pulse
@@ -785,13 +853,15 @@ schedule entries compared                                2,996
 symbols compared (lock and late flags)                   664
 longest round, last toggle to last buffer write          2,345 of 4,096 loop clocks
 longest user                                             476 loop clocks (8 PRBs)
-least time from the last entry to body sample 0 of s+3   3,998 local clocks
+least time from the last entry to the take-up of s+3     3,742 local clocks
+take-ups compared (five entries each)                    664
 discriminator readings compared                          290
 mailboxes taken in the first clock after a loop reset    4
 =======================================================  ===========================
 
-``make -C tb/unit/loop selftest`` plants five errors in the expected results
-and two in the arithmetic cases, and the check fails on each.
+``make -C tb/unit/loop selftest`` plants six errors in the expected results,
+one of them an entry of a cut round still taken up after the reset, and two
+in the arithmetic cases, and the check fails on each.
 
 
 Estimator mailbox

@@ -39,8 +39,10 @@ OFFSET_CAPTURE_CLOCKS = 16
 
 # The loop engine works on a DMRS symbol from its E(s) until the entries for
 # s + 3 are read, two symbol periods and a CP later, less the 64 prefix
-# samples that the receive window derotates ahead of the body.
+# samples that the receive window derotates ahead of the body. Its mailbox
+# reaches the loop domain at most MAILBOX_LATEST clocks after E(s).
 LOOP_BUSY = 2 * 8768 + 576 - 4 * window.LENGTH
+MAILBOX_LATEST = 9352
 LOOP_GUARD = 64
 
 
@@ -342,29 +344,81 @@ def link_slots(stream, reception, resets=()):
     return nominal
 
 
-def loop_reset_points(stream, records, program):
-    """Index of the first record after each loop reset, refused where the engine may be mid-update.
+def _take_up_clock(stream, record):
+    """Clock of prefix sample -64 of a record, where the NCO units take up its entry."""
+    return stream.clock[record["first_line"] - window.LENGTH]
 
-    CONTROL.LOOP_RESET acts when its write reaches the local domain. The
-    engine is busy with a DMRS symbol from its E(s) until the entries of
-    s + 3 are read, and every E(s) captures the lock flags.
+
+def _loop_reset_clocks(stream, reception, program):
+    """Local clock of every loop reset: host loop resets, clearing resets and radio losses (latest and earliest)."""
+    clocks = []
+    for access in program:
+        if access.kind != "RESET":
+            continue
+        clock = stream.clock[access.sample]
+        if access.data == "loop":
+            clock += host.WRITE_EFFECT_CLOCKS
+        elif access.data not in host.CLEARING_RESETS:
+            continue
+        clocks.append((clock, clock))
+    for outage in reception.outages:
+        if outage["kind"] != "reset":
+            loss = _loss_clock(stream, outage)
+            clocks.append((loss + LOSS_OFFSETS[0], loss + LOSS_OFFSETS[1]))
+    return clocks
+
+
+def loop_reset_points(stream, records, program):
+    """Where each host loop reset takes effect, refused where the clock it meets matters.
+
+    CONTROL.LOOP_RESET acts when its write reaches the local domain. It resets
+    the engine and clears the lock flags for the first record whose E(s) comes
+    after it, and clears the loop's NCO entries for the first record whose
+    take-up comes after it. A reset near an E(s) or a take-up, or between a
+    DMRS symbol's E(s) and its mailbox, is refused. A reset during a round
+    cuts it, which the entry clear makes invisible at the pins. Returns
+    (engine index, entry index) per reset.
     """
     points = []
     for access in program:
         if access.kind != "RESET" or access.data != "loop":
             continue
         clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
-        index = len(records)
+        engine = entry = len(records)
         for i, record in enumerate(records):
             event = stream.clock[record["last_line"]]
-            busy = LOOP_BUSY if record["symbol"] in receiver.DMRS_SYMBOLS else 0
-            if event - LOOP_GUARD <= clock <= event + busy + LOOP_GUARD:
-                raise Ambiguous(f"loop reset at clock {clock:.0f} meets the loop engine's work on symbol "
+            take_up = _take_up_clock(stream, record)
+            mailbox = MAILBOX_LATEST if record["symbol"] in receiver.DMRS_SYMBOLS else 0
+            if event - LOOP_GUARD <= clock <= event + mailbox + LOOP_GUARD:
+                raise Ambiguous(f"loop reset at clock {clock:.0f} meets E(s) or the mailbox of symbol "
+                                f"{record['symbol']} of subframe {record['subframe']}")
+            if abs(clock - take_up) <= LOOP_GUARD:
+                raise Ambiguous(f"loop reset at clock {clock:.0f} meets the take-up of symbol "
                                 f"{record['symbol']} of subframe {record['subframe']}")
             if event > clock:
-                index = min(index, i)
-        points.append(index)
+                engine = min(engine, i)
+            if take_up > clock:
+                entry = min(entry, i)
+        points.append((engine, entry))
     return points
+
+
+def cut_rounds(stream, records, reception, program):
+    """Indices of the DMRS records whose round a loop reset may cut, refused where it may meet the mailbox."""
+    resets = _loop_reset_clocks(stream, reception, program)
+    cut = set()
+    for i, record in enumerate(records):
+        if record["symbol"] not in receiver.DMRS_SYMBOLS:
+            continue
+        event = stream.clock[record["last_line"]]
+        for earliest, latest in resets:
+            if latest < event - LOOP_GUARD or earliest > event + LOOP_BUSY + LOOP_GUARD:
+                continue
+            if earliest <= event + MAILBOX_LATEST + LOOP_GUARD:
+                raise Ambiguous(f"a loop reset at clock {earliest:.0f} to {latest:.0f} meets the mailbox of "
+                                f"symbol {record['symbol']} of subframe {record['subframe']}")
+            cut.add(i)
+    return cut
 
 
 def run(scenario, loop=None, cleanup=None, receive_window=True):
@@ -411,6 +465,9 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
     offsets = untracked_offsets(stream, records, program)
     slots = link_slots(stream, reception, resets)
     loop_resets = loop_reset_points(stream, records, program) if loop is not None else []
+    engine_resets = {engine for engine, _ in loop_resets}
+    entry_clears = {entry for _, entry in loop_resets}
+    cut = cut_rounds(stream, records, reception, program) if loop is not None else set()
     cleared = max((line for line, domain in resets if domain in host.CLEARING_RESETS), default=-1)
     framing_errors = sum(line > cleared for line in reception.errors)
 
@@ -427,9 +484,13 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                 index = min(record["subframe_index"], table.shape[0] - 1)
                 entries[i, :schedule.TRACKED_PATHS] = table[index, :, record["symbol"]]
             else:
-                # the NCO keeps its entries through a loop reset until the engine writes them again
-                if start and record["span"] != records[start - 1]["span"] or start in loop_resets:
+                # A loop reset clears the loop's NCO entries, so a round that it cuts leaves none.
+                # Every record of a new span is taken up after the reset that began it.
+                new_span = start and record["span"] != records[start - 1]["span"]
+                if new_span or start in engine_resets:
                     loop.reset()
+                if new_span or start in entry_clears:
+                    live[:schedule.TRACKED_PATHS] = 0
                 entries[i] = live[:, record["symbol"]]
         bins_real, bins_imag = _datapath(group, entries, stream.samples if receive_window else None)
 
@@ -444,7 +505,7 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                     if path < schedule.TRACKED_PATHS:
                         live[path, symbol] = entry
                         updates.append((record["subframe"], record["symbol"], record["subframe_index"], path,
-                                        symbol, entry))
+                                        symbol, entry, start + i in cut))
             cleaned_real, cleaned_imag = cleanup(tag, allocation, bins_real[i], bins_imag[i], entries[i],
                                                  offsets[start + i])
             owner = mapper.owners([t["tracked"] for t in allocation], [t["first_prb"] for t in allocation],

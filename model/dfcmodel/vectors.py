@@ -54,9 +54,9 @@ def write_expect(path, header, symbols):
 def write_schedule(path, header, updates):
     with open(path, "w") as handle:
         handle.write(header)
-        for subframe, dmrs_symbol, subframe_index, user, symbol, (phase, frequency, rate) in updates:
+        for subframe, dmrs_symbol, subframe_index, user, symbol, (phase, frequency, rate), cut in updates:
             data = (int(rate) << 72) | (int(frequency) << 32) | int(phase)
-            handle.write(f"U {subframe} {dmrs_symbol} {subframe_index} {user} {symbol} {data:022x}\n")
+            handle.write(f"U {subframe} {dmrs_symbol} {subframe_index} {user} {symbol} {data:022x} {int(cut)}\n")
 
 
 def build(case_path, output):

@@ -314,15 +314,43 @@ class OneWriteLoop(CountingLoop):
         return []
 
 
-def test_nco_entries_survive_a_radio_loss():
+class DmrsLoop(CountingLoop):
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        super().symbol(tag, allocation, bins_real, bins_imag, entries)
+        if tag["symbol"] in (3, 10):
+            return [(0, (tag["symbol"] + k) % 14, (1, 1, 0)) for k in range(3, 10)]
+        return []
+
+
+def test_radio_loss_clears_the_loop_entries():
     case = load("radio_loss")
     case.schedule = "loop"
     engine = OneWriteLoop()
     result = pipeline.run(scenario.generate(case), loop=engine)
     assert len(engine.resets) == 1
-    relocked = [s for s in result.case_symbols() if s.kind == "radio" and s.subframe_index == 2]
+    radio = [s for s in result.case_symbols() if s.kind == "radio"]
+    assert list(radio[1].entries[0]) == [1 << 20, 1 << 30, 0]
+    relocked = [s for s in radio if s.subframe_index == 2]
     assert len(relocked) == 14
-    assert all(list(s.entries[0]) == [1 << 20, 1 << 30, 0] for s in relocked)
+    assert all(not s.entries[:5].any() for s in relocked)
+
+
+def test_loop_reset_during_a_round_clears_the_entries_from_the_next_take_up():
+    # at body sample 1,000 of symbol 5 the round of DMRS symbol 3 may be running
+    case = with_reset("tb_reset_spi", "loop", scenario._event_sample({"subframe": 1, "symbol": 5,
+                                                                      "body_sample": 1000}))
+    case.schedule = "loop"
+    engine = OneWriteLoop()
+    result = pipeline.run(scenario.generate(case), loop=engine)
+    assert [engine.seen[i] for i in engine.resets] == [(1, 5)]
+    radio = {(s.subframe_index, s.symbol): s for s in result.case_symbols() if s.kind == "radio"}
+    assert list(radio[(1, 5)].entries[0]) == [1 << 20, 1 << 30, 0]
+    assert not radio[(1, 6)].entries[:5].any()
+
+    # the model marks the round of DMRS symbol 3 as one that the reset may cut
+    result = pipeline.run(scenario.generate(case), loop=DmrsLoop())
+    assert {(u[2], u[1]) for u in result.updates if u[-1]} == {(1, 3)}
+    assert {(u[2], u[1]) for u in result.updates if not u[-1]} == {(0, 3), (0, 10), (1, 10), (2, 3), (2, 10)}
 
 
 def test_loss_just_after_a_cutoff_is_refused():

@@ -14,7 +14,7 @@ class Trace:
     def __init__(self, path):
         self.bodies, self.ends, self.pulses, self.writes = [], [], [], []
         self.toggles, self.starts, self.clears, self.sends, self.lasts = [], [], [], [], []
-        self.releases, self.faults, self.readings = [], [], []
+        self.releases, self.faults, self.readings, self.take_ups, self.placed = [], [], [], [], []
         self.done = False
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
@@ -47,6 +47,11 @@ class Trace:
                     self.releases.append((int(values[0]), int(values[1])))
                 elif kind == "Z":
                     self.faults.append(line.strip())
+                elif kind == "K":
+                    self.take_ups.append((int(values[0]), int(values[1]), int(values[2]),
+                                          [int(v, 16) for v in values[3:8]]))
+                elif kind == "N":
+                    self.placed.append(tuple(int(v) for v in values))
                 elif kind in ("R", "H"):
                     pass
                 elif kind == "D":
@@ -133,11 +138,23 @@ def main():
     if trace.pulses != late_bodies:
         errors.append(f"late_schedule_pulse at clocks {trace.pulses}, expected {late_bodies}")
 
+    # the loop entries that the NCO units take up, cleared by every reset
+    if len(trace.take_ups) != len(symbols):
+        errors.append(f"{len(trace.take_ups)} take-ups for {len(symbols)} symbols")
+    entries_checked = 0
+    for record, (clock, subframe, symbol, entries) in zip(symbols, trace.take_ups):
+        wanted = [int(word, 16) for word in record["entries"]]
+        for user in range(5):
+            if entries[user] != wanted[user]:
+                errors.append(f"subframe {record['index']} symbol {symbol}: user {user} takes up "
+                              f"{entries[user]:022x} at clock {clock}, expected {wanted[user]:022x}")
+        entries_checked += sum(1 for word in wanted if word)
+
     # every schedule entry against the model
     rounds = expected["rounds"]
     last_clock, delivered = match_writes(rounds, trace.writes, errors)
 
-    # deadline, the last entry of a normal round before body sample 0 of s + 3
+    # deadline, the last entry of a normal round at the NCO units before the take-up of s + 3
     dmrs_positions = [i for i, record in enumerate(symbols) if record["symbol"] in DMRS]
     if len(dmrs_positions) != len(rounds):
         errors.append(f"{len(dmrs_positions)} DMRS symbols for {len(rounds)} rounds")
@@ -151,7 +168,7 @@ def main():
         slack.append(body - last_clock[r])
         if last_clock[r] >= body:
             errors.append(f"subframe {rounds[r]['index']} symbol {rounds[r]['symbol']}: last entry at clock "
-                          f"{last_clock[r]}, body sample 0 of s + 3 at {body}")
+                          f"{last_clock[r]}, take-up of s + 3 at {body}")
 
     # cycle budget from the last mailbox toggle to the last buffer write
     budget = expected["budget"]
@@ -225,7 +242,11 @@ def main():
         print(f"check_trace: loop clocks from the last mailbox toggle to the last entry: max {max(spans)}, "
               f"min {min(spans)} (budget {budget})")
     if slack:
-        print(f"check_trace: local clocks from the last NCO write to body sample 0 of s + 3: min {min(slack)}")
+        print(f"check_trace: local clocks from the last NCO write to the take-up of s + 3: min {min(slack)}")
+    print(f"check_trace: {len(trace.take_ups)} take-ups compared, {entries_checked} of their loop entries not zero")
+    for clock, arrival, offset in trace.placed:
+        print(f"check_trace: an update placed {offset:+d} clocks from its deadline, last entry at clock {arrival}, "
+              f"take-up at {clock}")
     print(f"check_trace: {reading_count} discriminator readings matched")
     margin = min((USER_CLOCKS + 2 * started[i]["counts"][u] - c for (c, u), i in zip(costs, cost_rounds)),
                  default=None)

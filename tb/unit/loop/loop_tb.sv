@@ -51,6 +51,8 @@ module loop_tb;
 
     // local side
     logic        host_schedule = 1'b0;
+    logic        smp_sample_valid = 1'b0;
+    logic        smp_prefix = 1'b0;
     logic        smp_valid = 1'b0;
     logic [10:0] smp_index = '0;
     logic [3:0]  smp_symbol = '0;
@@ -59,6 +61,7 @@ module loop_tb;
     logic [2:0]  loop_sched_path;
     logic [3:0]  loop_sched_symbol;
     logic [87:0] loop_sched_data;
+    logic        schedule_clear;
     logic [4:0]  lock_flags;
     logic        late_schedule, late_schedule_pulse;
 
@@ -81,6 +84,8 @@ module loop_tb;
         .mb_rd_data         (mb_rd_data),
         .host_schedule      (host_schedule),
         .loop_reset_request (loop_reset_request),
+        .smp_sample_valid   (smp_sample_valid),
+        .smp_prefix         (smp_prefix),
         .smp_valid          (smp_valid),
         .smp_index          (smp_index),
         .smp_symbol         (smp_symbol),
@@ -89,6 +94,7 @@ module loop_tb;
         .loop_sched_path    (loop_sched_path),
         .loop_sched_symbol  (loop_sched_symbol),
         .loop_sched_data    (loop_sched_data),
+        .schedule_clear     (schedule_clear),
         .lock_flags         (lock_flags),
         .late_schedule      (late_schedule),
         .late_schedule_pulse(late_schedule_pulse)
@@ -107,6 +113,33 @@ module loop_tb;
         sched_data <= loop_sched_data;
     end
 
+    // The NCO units' view of the loop entries: a write lands after a take-up
+    // on the same clock, and a clear marks every entry zero.
+    logic [87:0] nco_table [5][16];
+    logic [15:0] nco_written [5];
+
+    initial
+        for (int p = 0; p < 5; p++)
+            nco_written[p] = '0;
+
+    wire take_up = smp_sample_valid && smp_prefix && smp_index == 11'd1984;
+
+    always @(posedge local_clk) begin
+        if (take_up) begin
+            $fwrite(trace, "K %0d %0d %0d", local_cycle, smp_subframe, smp_symbol);
+            for (int p = 0; p < 5; p++)
+                $fwrite(trace, " %022h", nco_written[p][smp_symbol] ? nco_table[p][smp_symbol] : 88'd0);
+            $fwrite(trace, "\n");
+        end
+        if (schedule_clear)
+            for (int p = 0; p < 5; p++)
+                nco_written[p] <= '0;
+        else if (sched_we)
+            nco_written[sched_path][sched_symbol] <= 1'b1;
+        if (sched_we)
+            nco_table[sched_path][sched_symbol] <= sched_data;
+    end
+
     // clock counters
     longint local_cycle = 0;
     longint loop_cycle = 0;
@@ -119,7 +152,7 @@ module loop_tb;
 
     // local-side recording
     always @(posedge local_clk) begin
-        if (smp_valid && smp_index == 11'd0)
+        if (take_up)
             $fdisplay(trace, "B %0d %0d %0d", local_cycle, smp_subframe, smp_symbol);
         if (smp_valid && smp_index == 11'd2047)
             $fdisplay(trace, "E %0d %0d %0d %0d %0d", local_cycle, smp_subframe, smp_symbol, lock_flags,
@@ -233,20 +266,58 @@ module loop_tb;
         $fdisplay(trace, "H %0d %0d", local_cycle, level);
     endtask
 
-    // one symbol, CP gap and 2,048 body samples four clocks apart
+    // Placing an update's arrival: with arrive_offset set, the prefix of
+    // symbol s + 3 waits until the last entry of user 4 from DMRS s is known
+    // to reach the NCO units on clock a, and prefix sample -64 then comes on
+    // clock a + 1 - arrive_offset. The deadline is clock c - 1 for a take-up
+    // on clock c, so the offset is the arrival's distance past the deadline.
+    int          arrive_offset;
+    logic        arrive_armed = 1'b0;
+    logic [3:0]  arrive_symbol;
+    longint      arrive_clock = -1;
+
+    // user 4 writes its seven entries three clocks apart, the first for s + 3
+    always @(posedge local_clk)
+        if (arrive_armed && arrive_clock < 0 && loop_sched_we && loop_sched_path == 3'd4
+            && loop_sched_symbol == arrive_symbol)
+            arrive_clock <= local_cycle + 19;
+
+    // one symbol, CP gap, the 64 prefix samples and 2,048 body samples four clocks apart
+    task automatic present(input int subframe, input int symbol, input int index, input logic prefix);
+        smp_sample_valid = 1'b1;
+        smp_prefix = prefix;
+        smp_valid = !prefix;
+        smp_index = 11'(index);
+        smp_symbol = 4'(symbol);
+        smp_subframe = 4'(subframe);
+        @(negedge local_clk);
+        smp_sample_valid = 1'b0;
+        smp_valid = 1'b0;
+        smp_prefix = 1'b0;
+        repeat (3) @(negedge local_clk);
+    endtask
+
     task automatic run_symbol(input int subframe, input int symbol);
         int cp;
+        longint take_up_clock;
         cp = (symbol == 0 || symbol == 7) ? 160 : 144;
-        repeat (4 * cp) @(negedge local_clk);
-        for (int n = 0; n < 2048; n++) begin
-            smp_valid = 1'b1;
-            smp_index = 11'(n);
-            smp_symbol = 4'(symbol);
-            smp_subframe = 4'(subframe);
-            @(negedge local_clk);
-            smp_valid = 1'b0;
-            repeat (3) @(negedge local_clk);
+        repeat (4 * (cp - 64)) @(negedge local_clk);
+        if (arrive_armed && 4'(symbol) == arrive_symbol) begin
+            while (arrive_clock < 0)
+                @(negedge local_clk);
+            take_up_clock = arrive_clock + 1 - longint'(arrive_offset);
+            if (take_up_clock < local_cycle)
+                $fdisplay(trace, "Z %0d arrive: the update ended %0d clocks too early to place", local_cycle,
+                          local_cycle - take_up_clock);
+            while (local_cycle < take_up_clock)
+                @(negedge local_clk);
+            $fdisplay(trace, "N %0d %0d %0d", local_cycle, arrive_clock, arrive_offset);
+            arrive_armed = 1'b0;
         end
+        for (int n = 0; n < 64; n++)
+            present(subframe, symbol, 1984 + n, 1'b1);
+        for (int n = 0; n < 2048; n++)
+            present(subframe, symbol, n, 1'b0);
     endtask
 
     initial begin
@@ -313,6 +384,11 @@ module loop_tb;
             end else if (keyword == "host") begin
                 count = $sscanf(line, "host %d %d", host_level, host_offset);
                 host_change = 1'b1;
+            end else if (keyword == "arrive") begin
+                count = $sscanf(line, "arrive %d", arrive_offset);
+                arrive_symbol = 4'((symbol + 3) % 14);
+                arrive_clock = -1;
+                arrive_armed = 1'b1;
             end else if (keyword == "stop") begin
                 count = $sscanf(line, "stop %d", idle_symbols);
             end else if (keyword == "go") begin

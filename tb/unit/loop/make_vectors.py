@@ -25,10 +25,13 @@ SAMPLE_RATE = 30.72e6
 MAILBOX_DELAY = 9344
 UNIT_SKEW = (0, 3, 7)
 LATE_DELAY = 18000
+# mailbox of a round whose arrival the testbench places, so that user 4
+# finishes after the nominal take-up of s + 3 and the prefix can wait for it
+ARRIVE_DELAY = 13800
 SWEEP_OFFSET = 9000
 HOST_OFFSET = 100
 
-MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading")
+MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading", "keep_cut_entry")
 
 
 class User:
@@ -85,6 +88,10 @@ class Plan:
         self.reset_mid = (29, 3, MAILBOX_DELAY + 1500)
         self.local_reset_mid = (31, 10, MAILBOX_DELAY + 2500)
         self.late = (33, 10)
+        # (subframe, DMRS symbol): clocks by which the last entry of the
+        # update reaches the NCO units after the deadline of s + 3, which is
+        # late from 1 on
+        self.arrivals = {}
         # loop edge, relative to the release of a loop reset, on which each
         # unit's synchronized toggle changes
         self.sweep = {35: (-1, -1, -1), 36: (0, 0, 0), 37: (-1, 0, 1), 38: (1, 1, 1), 39: (0, 1, 2),
@@ -139,6 +146,8 @@ class Generator:
         self.late_lock = None
         self.host = False
         self.deferred_reset = None
+        self.deferred_clear = None
+        self.pending = None
 
     # bins of one DMRS symbol on every path, through the model's NCO and FFT
     def dmrs_results(self, j, s, table, stale):
@@ -235,19 +244,25 @@ class Generator:
                     break
                 tag = {"subframe": j % 10, "symbol": s, "slot": 0, "stale": stale, "subframe_index": j}
 
-                # A loop reset request during a round clears the lock flags
-                # from the next body sample 0 on, and a local reset at once.
-                if self.deferred_reset == (j, s, True):
+                # A reset during a round clears the lock flags at once and the
+                # loop's NCO entries from the next take-up on.
+                if self.deferred_clear == (j, s):
+                    self.live[:] = 0
+                if self.deferred_reset == (j, s):
                     self.engine.reset()
                 lock = self.engine.lock_flags(tag)
                 late = 0
                 if self.late_lock is not None and self.late_lock[0] == (j, s):
-                    lock, late = self.late_lock[1], 1
+                    lock = lock if self.late_lock[1] is None else self.late_lock[1]
+                    late = 1
                 self.lines.append(f"symbol {j % 10} {s}")
-                self.expected["symbols"].append({"index": j, "subframe": j % 10, "symbol": s, "lock": lock,
-                                                 "late": late})
-                if self.deferred_reset == (j, s, False):
-                    self.engine.reset()
+                self.expected["symbols"].append({
+                    "index": j, "subframe": j % 10, "symbol": s, "lock": lock, "late": late,
+                    "entries": [f"{entry_word([int(v) for v in self.live[u, s]]):022x}" for u in range(USERS)]})
+                if self.pending is not None and self.pending[0] == (j, s):
+                    for path, symbol, entry in self.pending[1]:
+                        self.live[path, symbol] = entry
+                    self.pending = None
 
                 if s in DMRS:
                     self.dmrs(j, s, table, stale)
@@ -264,6 +279,9 @@ class Generator:
             limited = abs(loop.timing_slope(results[u])) == loop.SLOPE_LIMIT
             assert limited == (results[u].prb_count > 1), (j, s, u)
         delay = LATE_DELAY if (j, s) == plan.late else MAILBOX_DELAY
+        arrival = plan.arrivals.get((j, s))
+        if arrival is not None:
+            delay = ARRIVE_DELAY
         if j in plan.sweep and s == 3:
             delay = -1
         self.lines += self.mailbox_lines(j, s, table, stale, ok, results, delay)
@@ -282,6 +300,7 @@ class Generator:
             self.engine.reset()
             shifts = plan.sweep[j]
             self.lines.append(f"reset 2 {SWEEP_OFFSET} 4 {shifts[0]} {shifts[1]} {shifts[2]}")
+            self.deferred_clear = (j, s + 2)
             if min(shifts) >= 0:
                 writes = self.update(tag_of(j, s, stale), table, results)
                 self.round_record(j, s, "normal", writes, table, self.readings)
@@ -291,27 +310,43 @@ class Generator:
 
         before = self.engine.lock_record.copy()
         writes = self.update(tag_of(j, s, stale), table, results)
+        t = (s + 3) % SYMBOLS
+        writes_now = writes
         if (j, s) == plan.late:
+            # every entry comes in after the take-up of s + 3, which keeps its old entry and lock flags
             self.round_record(j, s, "late", writes, table, self.readings)
-            t = (s + 3) % SYMBOLS
             lock = 0
             for u in range(USERS):
                 if before[u, t]:
                     lock |= 1 << u
             self.late_lock = ((j + (s + 3) // SYMBOLS, t), lock)
+            self.pending = ((j + (s + 3) // SYMBOLS, t), [w for w in writes if w[1] == t])
+            writes_now = [w for w in writes if w[1] != t]
+        elif arrival is not None and arrival >= 1:
+            # Only the last entries miss the take-up. The entry of s + 3 of
+            # user 4 comes 18 clocks before the last one, so up to 18 clocks
+            # late it and every lock bit of s + 3 are still in time.
+            assert arrival <= 18, (j, s, arrival)
+            self.round_record(j, s, "late", writes, table, self.readings)
+            self.late_lock = ((j + (s + 3) // SYMBOLS, t), None)
         elif (j, s) == plan.reset_mid[:2] or (j, s) == plan.local_reset_mid[:2]:
             self.round_record(j, s, "cut", writes, table, self.readings)
         else:
             self.round_record(j, s, "normal", writes, table, self.readings)
-        for path, symbol, entry in writes:
+        for path, symbol, entry in writes_now:
             self.live[path, symbol] = entry
+        if arrival is not None:
+            self.lines.append(f"arrive {arrival}")
 
+        # Both resets come after the take-up of s + 2 and before its E(s).
         if (j, s) == plan.reset_mid[:2]:
             self.lines.append(f"reset 0 {plan.reset_mid[2]} 4")
-            self.deferred_reset = (j, s + 2, False)
+            self.deferred_reset = (j, s + 2)
+            self.deferred_clear = (j, s + 3)
         if (j, s) == plan.local_reset_mid[:2]:
             self.lines.append(f"reset 1 {plan.local_reset_mid[2]} 8")
-            self.deferred_reset = (j, s + 2, True)
+            self.deferred_reset = (j, s + 2)
+            self.deferred_clear = ((j + (s + 3) // SYMBOLS), (s + 3) % SYMBOLS)
 
     def events(self, j, s):
         plan = self.plan
@@ -326,9 +361,11 @@ class Generator:
             self.lines.append(f"reset 0 {HOST_OFFSET} 16")
             self.lines.append(f"stop {plan.radio_loss[2]}")
             self.engine.reset()
+            self.live[:] = 0
         if (j in plan.sweep or j + 1 in plan.sweep) and s == 5:
             self.lines.append(f"reset 0 {HOST_OFFSET} 4")
             self.engine.reset()
+            self.live[:] = 0
 
 
 def tag_of(j, s, stale):
@@ -351,6 +388,14 @@ def mutate(expected, mutation):
         for record in expected["symbols"]:
             if record["late"]:
                 record["late"] = 0
+                return
+    if mutation == "keep_cut_entry":
+        # an entry of the round that the loop reset cut, still taken up after the reset
+        cut = next(record for record in expected["rounds"] if record["mode"] == "cut")
+        path, symbol, word = cut["writes"][0]
+        for record in expected["symbols"]:
+            if (record["index"], record["symbol"]) == (cut["index"], symbol):
+                record["entries"][path] = word
                 return
     if mutation == "tight_budget":
         expected["budget"] = 1000

@@ -58,6 +58,7 @@ module nco_tb;
             .sched_path(sched_path),
             .sched_symbol(sched_symbol),
             .sched_data(sched_data),
+            .sched_clear(1'b0),
             .st_valid(st_valid[u]),
             .st_stream(st_stream[u]),
             .st_index(st_index[u]),

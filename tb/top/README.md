@@ -142,7 +142,7 @@ The times are the simulation alone, each case running by itself.
 | radio | between two subframe markers with no stop between them, the design's radio clock within 150 ppm of 122.88 MHz and exactly 29,568 FIFO writes (14 CP tails of 64 and 14 bodies), no FIFO overflow in the whole run |
 | bodies | the whole bodies on the local stream (`smp_index` 0 to 2,047 in order) are the model's, in order, a body is cut short only where the radio was lost, and the samples on the stream add up |
 | baseband | over whole subframes of evenly spaced headers, 2,400 REs of 32 bits per header at 1,075.2 Mb/s within 150 ppm |
-| dmrs | every update of `schedule.txt`, the model's seven entries per user and DMRS symbol s, is written at the NCO schedule port (`sched_we`) after E(s), equals the model's entries, and is the entry that the take-up at prefix sample -64 of s + 3 to s + 9 reads (`schedule_take_up`) |
+| dmrs | the writes at the NCO schedule port (`sched_we`) between E(s) of one DMRS symbol and the next equal the model's 35 writes of that round in order, and each update is the entry that the take-up at prefix sample -64 of s + 3 to s + 9 reads (`schedule_take_up`). A round that `schedule.txt` marks as one a loop reset can cut may stop after any of its writes |
 | lock | the lock flags of every user in `lock_paths` set in every valid header from at most `lock_subframes` subframes after allocation or relock to the next invalid header |
 
 The latency checks of *Checks* apply to these cases as to every other.
