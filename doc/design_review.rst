@@ -398,9 +398,12 @@ in the same way.
      - A single bit error in the subframe number of a marker takes the
        receiver out of frame for up to a subframe and resets the loops.
      - Minor
-     - None in this release. At a bit error rate of 1e-12 this happens
-       about once in 2.5e8 s.
-     - None, as the release has no fix for it.
+     - A wrong number at a marker in its place is now a framing error. The
+       receiver stays in frame on its own count and symbol 0 of that
+       subframe is sent with valid = 0. A wrong number at two markers in a
+       row is still a marker fault.
+     - Receiver unit testbench, full run (two wrong numbers in a row), and
+       the model's receiver and link scheduler tests.
 
 Review of the area changes
 --------------------------

@@ -187,10 +187,14 @@ PRBs. Two users may not share a PRB unless ``options.allow_overlap`` is set.
 An event or fixed host access has ``at``, either a sample index of the case
 (0 is the first sample of the first subframe) or
 ``{subframe, symbol, body_sample}``. Events are ``{at, stop: n}``,
-``{at, bad: n}`` and ``{at, ppm: x}``. A stop may add ``drop: m``, the number
-of scenario samples lost while the radio is away (n by default), so that the
-radio comes back n - m sample times late against its old time line, or early
-when m is larger. Host accesses are ``{at, write: [address, data]}``,
+``{at, bad: n}``, ``{at, ppm: x}`` and ``{at: {subframe: j}, number: x}``. A
+stop may add ``drop: m``, the number of scenario samples lost while the radio
+is away (n by default), so that the radio comes back n - m sample times late
+against its old time line, or early when m is larger. A number event puts x
+(0 to 15) in clock 3 of the marker that starts case subframe j instead of its
+subframe number. Its clock 2 and the numbers of the other markers stay as
+they are, so two number events on consecutive subframes give two wrong
+numbers in a row. Host accesses are ``{at, write: [address, data]}``,
 ``{at, read: [address, expect]}`` and ``{at, reset: domain}`` with domain
 ``external``, ``local``, ``loop`` or ``spi``. A case has no reset of the radio
 domain, because a stop or a framing loss resets it.
@@ -265,12 +269,14 @@ number wins an overlap, and a PRB claimed by no tracked user belongs to path
 marker, and the receiver goes into frame at the first marker that follows 64
 legal sample times, whatever its subframe, taking the number from it. In
 frame it expects every marker exactly one subframe after the previous one
-with the next number. A marker that is missing, misplaced or wrongly numbered
-is a marker fault and takes it out of frame at once. Any other wrong group
-makes its sample time a framing error (``BAD`` lines are of this kind). The
-count restarts at the first sample of each counted subframe, and the fourth
-error in one subframe takes the receiver out of frame. A marker fault counts
-as a framing error too, and a stop also ends the frame. The sample time that
+with the next number. A marker that is missing or misplaced is a marker
+fault and takes it out of frame at once. Any other wrong group makes its
+sample time a framing error (``BAD`` lines are of this kind). The count
+restarts at the first sample of each counted subframe, and the fourth error
+in one subframe takes the receiver out of frame. A marker in its place with a
+wrong number is a framing error that marks symbol 0 of the counted subframe
+invalid, and the second such marker in a row is a marker fault. A marker
+fault counts as a framing error too, and a stop also ends the frame. The sample time that
 ends the frame is not written, and nothing is written out of frame.
 
 After a stop, a loss or an external or local reset the receiver relocks at
@@ -279,7 +285,8 @@ example, the ``radio_loss`` case stops the radio in symbol 5 of subframe 1,
 the link sends flywheel symbols 5 to 13, and symbol 0 of subframe 2 is the
 first valid symbol after the loss. The local clock of every line follows the
 ``PPM`` and ``STOP`` events, and E(s) is taken as the clock of the line of
-body sample 2,047. A symbol's bins count as complete for the valid flag when
+body sample 2,047. A symbol marked invalid by the receiver is sent with
+valid = 0. A symbol's bins count as complete for the valid flag when
 the next symbol's body arrives without a loss in between, because that body
 pushes them out of the FFT.
 
@@ -570,8 +577,9 @@ of each file is a comment naming the generator and the case.
 them. A sample line is ``I0 Q0 I1 Q1 M``, each word four hexadecimal digits
 of a 16-bit two's complement value, and M is 0 for a normal sample, 1 for the
 first sample of a subframe and 2 for the first sample of subframe 0. A marker
-line (M of 1 or 2) has a sixth field, the subframe number 0 to 9 that clock 3
-of the frame lane carries, for example ``0000 0000 0000 0000 1 3``. The
+line (M of 1 or 2) has a sixth field, the group 0 to 15 that clock 3 of the
+frame lane carries, which is the subframe number unless a number event
+changed it, for example ``0000 0000 0000 0000 1 3``. The
 testbench sends the words on the data lanes and the frame lane groups of the
 specification's radio link frame that belong to M and the number. Sample
 lines are numbered from 0 in file order, counting neither comments nor event
@@ -697,6 +705,8 @@ link scheduler               the clock numbers of the link specification's
 receiver framing             in frame at the first marker of any subframe after
                              64 legal sample times and not after 63, the error
                              count restarting at a marker, marker faults,
+                             one wrong subframe number marking symbol 0
+                             invalid and two in a row a marker fault,
                              relock at the next marker, the relock range
 relock distance              d of 60, 68, 6,404 and 6,412 modelled with the
                              right outcome, 64 and 6,408 refused

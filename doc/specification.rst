@@ -97,8 +97,11 @@ from that marker, so relock never waits for subframe 0. From that marker on it
 counts subframes, symbols and CP lengths itself and checks that every later
 marker arrives exactly 30,720 sample times after the previous one with the
 next subframe number. It leaves frame after 4 framing errors within one
-subframe, after a marker at the wrong place or with the wrong number, or on
-radio loss. While out of frame it writes nothing into the FIFO.
+subframe, after a marker at the wrong place, after wrong subframe numbers at
+two markers in a row, or on radio loss. A wrong number at one marker counts
+as a framing error. The receiver then keeps its own count, and symbol 0 of
+that subframe is sent with valid = 0. While out of frame it writes nothing
+into the FIFO.
 
 
 Local sample stream
@@ -107,7 +110,8 @@ Local sample stream
 The receiver writes the last 64 samples of every cyclic prefix and then the
 body samples into a dual-clock FIFO. Each FIFO word holds the sample (I and Q
 of both antennas, 64 bits), a prefix bit, the sample index *n*, the symbol
-number and the subframe number. Body samples have *n* = 0 to 2,047. Prefix
+number, the subframe number and an invalid bit, which the link turns into
+valid = 0. Body samples have *n* = 0 to 2,047. Prefix
 samples -64 to -1 carry the prefix bit, *n* = 1,984 to 2,047 and the symbol
 and subframe of the body that follows, so prefix sample -64 (*n* = 1,984 with
 the prefix bit) marks the start of a symbol's prefix and body sample 0 still

@@ -53,7 +53,7 @@ module dfc_top (
 
     // Radio link receiver
 
-    logic        rx_valid, rx_prefix;
+    logic        rx_valid, rx_prefix, rx_invalid;
     logic        smp_valid;
     logic [63:0] smp_data;
     logic [10:0] smp_index;
@@ -81,6 +81,7 @@ module dfc_top (
         .smp_index           (smp_index),
         .smp_symbol          (smp_symbol),
         .smp_subframe        (smp_subframe),
+        .smp_invalid         (rx_invalid),
         .radio_ok            (radio_ok),
         .radio_lost_pulse    (radio_lost_pulse),
         .framing_error_pulse (framing_error_pulse),
@@ -108,6 +109,7 @@ module dfc_top (
     logic [1:0]  bcast_tag_slot;
     logic        bcast_tag_stale;
     logic        stage_radio_ok;
+    logic        stage_invalid;
 
     always_ff @(posedge local_clk) begin
         if (local_rst) begin
@@ -129,6 +131,7 @@ module dfc_top (
         stage_index     <= smp_index;
         stage_symbol    <= smp_symbol;
         stage_subframe  <= smp_subframe;
+        stage_invalid   <= rx_invalid;
         bcast_data      <= stage_data;
         bcast_index     <= stage_index;
         bcast_symbol    <= stage_symbol;
@@ -161,6 +164,7 @@ module dfc_top (
     logic [3:0]  link_stage_symbol, link_stage_subframe;
     logic [1:0]  link_stage_tag_slot;
     logic        link_stage_tag_stale;
+    logic        link_stage_invalid;
 
     always_ff @(posedge local_clk) begin
         if (local_rst) begin
@@ -175,6 +179,7 @@ module dfc_top (
         link_stage_subframe  <= stage_subframe;
         link_stage_tag_slot  <= smp_tag_slot;
         link_stage_tag_stale <= smp_tag_stale;
+        link_stage_invalid   <= stage_invalid;
     end
 
     // The testbench measures the fixed latency from this event
@@ -526,6 +531,7 @@ module dfc_top (
         .smp_subframe       (link_stage_subframe),
         .smp_tag_slot       (link_stage_tag_slot),
         .smp_tag_stale      (link_stage_tag_stale),
+        .smp_invalid        (link_stage_invalid),
         .radio_ok           (link_stage_radio_ok),
         .late_schedule      (late_schedule),
         .lock_flags         (lock_flags),

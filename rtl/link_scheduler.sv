@@ -23,6 +23,7 @@ module link_scheduler #(
     input  logic [3:0]            smp_subframe,
     input  logic [1:0]            smp_tag_slot,
     input  logic                  smp_tag_stale,
+    input  logic                  smp_invalid,
     input  logic                  radio_ok,
     input  logic                  late_schedule,
     input  logic [4:0]            lock_flags,
@@ -84,6 +85,7 @@ module link_scheduler #(
   // fall on the input clocks.
   logic        event_q;
   logic [10:0] event_tag;
+  logic        event_invalid;
   logic        event_late;
   logic [4:0]  event_lock;
   logic [3:0]  event_next_symbol;
@@ -93,6 +95,7 @@ module link_scheduler #(
   always_ff @(posedge clk) begin
     event_q <= !rst && smp_valid && smp_index == 11'd2047 && radio_ok;
     event_tag <= {smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
+    event_invalid <= smp_invalid;
     event_late <= late_schedule;
     event_lock <= lock_flags;
     event_next_symbol <= symbol_after(smp_symbol);
@@ -106,6 +109,7 @@ module link_scheduler #(
   logic [AGE_BITS-1:0]       age [2];
   logic [10:0]               tag [2];
   logic [1:0]                late;
+  logic [1:0]                invalid;
   logic [4:0]                lock [2];
   logic [2:0]                done_ok [2];
   logic [2:0]                bank [2];
@@ -202,6 +206,7 @@ module link_scheduler #(
         age[entry] <= create_age;
         radio_lost[entry] <= !ok_q;
         late[entry] <= event_late;
+        invalid[entry] <= event_invalid;
         lock[entry] <= event_lock;
         if (event_q) begin
           tag[entry] <= event_tag;
@@ -316,7 +321,8 @@ module link_scheduler #(
   logic [6:0]  load_flags;
   always_ff @(posedge clk) begin
     load <= !rst && |at_prepare;
-    load_radio <= is_radio[prepare_entry] && &done_ok[prepare_entry] && !radio_lost[prepare_entry] && ok_q;
+    load_radio <= is_radio[prepare_entry] && &done_ok[prepare_entry] && !radio_lost[prepare_entry] &&
+                  !invalid[prepare_entry] && ok_q;
     load_numbers <= tag[prepare_entry][7:0];
     load_flags <= {tag[prepare_entry][10], late[prepare_entry], lock[prepare_entry]};
   end

@@ -27,6 +27,7 @@ module radio_rx #(
     output logic [10:0] smp_index,
     output logic [3:0]  smp_symbol,
     output logic [3:0]  smp_subframe,
+    output logic        smp_invalid,
 
     output logic        radio_ok,
     output logic        radio_lost_pulse,
@@ -89,7 +90,7 @@ module radio_rx #(
 
   // Deframer
   logic        write_valid;
-  logic [83:0] write_word;
+  logic [84:0] write_word;
   logic        write_overflow;
   logic        radio_in_frame;
   logic        error_toggle;
@@ -120,7 +121,7 @@ module radio_rx #(
   // verilator lint_on SYNCASYNCNET
   logic        write_rst;
   logic        read_valid;
-  logic [83:0] read_word;
+  logic [84:0] read_word;
 
   wire fifo_write = write_valid && !radio_rst;
 
@@ -132,7 +133,7 @@ module radio_rx #(
 
   // The FIFO starts at a prefix sample -64, so the first symbol after a reset
   // comes with its whole CP tail.
-  rx_fifo fifo (
+  rx_fifo #(.WIDTH(85)) fifo (
       .write_clk     (radio_sclk),
       .write_rst     (write_rst),
       .write_valid   (fifo_write),
@@ -153,6 +154,7 @@ module radio_rx #(
   assign smp_index    = read_word[18:8];
   assign smp_symbol   = read_word[7:4];
   assign smp_subframe = read_word[3:0];
+  assign smp_invalid  = read_word[84];
 
   // Loss monitor
   rx_monitor monitor (

@@ -6,8 +6,9 @@
 // count and writes each body sample with its index n, symbol and subframe.
 // The last 64 CP samples are written ahead of the body with the prefix bit
 // set and n = 1984 to 2047, the positions of the body samples they repeat.
-// Four bad sample times in a subframe, a misplaced or misnumbered marker or a
-// FIFO overflow take it out of frame.
+// Four bad sample times in a subframe, a misplaced marker, a wrong subframe
+// number at two markers in a row or a FIFO overflow take it out of frame. A
+// wrong number at one marker only marks every word of that symbol 0 invalid.
 module rx_deframer #(
     parameter int SETTLE_CLOCKS = 16
 ) (
@@ -20,7 +21,7 @@ module rx_deframer #(
 
     output logic        alignwd,
     output logic        write_valid,
-    output logic [83:0] write_word,
+    output logic [84:0] write_word,
     output logic        in_frame,
     output logic        error_toggle
 );
@@ -45,6 +46,7 @@ module rx_deframer #(
   logic [3:0]  symbol;
   logic [3:0]  subframe;
   logic [2:0]  error_count;
+  logic        number_wrong;
   logic        error_event;
   logic [47:0] sample_head;
   logic        subframe_start;
@@ -93,11 +95,13 @@ module rx_deframer #(
   end
 
   // A marker where none belongs, none where one does, or a wrong subframe
-  // number is a marker fault. Other wrong groups are framing errors.
+  // number after a wrong one at the last marker is a marker fault. Other
+  // wrong groups are framing errors.
   wire group_wrong  = frame_group != group_expected;
+  wire number_check = phase == 2'd3 && subframe_start;
   wire marker_fault = group_wrong &&
                       ((phase == 2'd2 && (group_zero || group_mark)) ||
-                       (phase == 2'd3 && subframe_start && group_number));
+                       (number_check && number_wrong));
   wire sample_error = sample_bad || group_wrong;
   wire fourth_error = !subframe_start && error_count == 3'd3 && sample_error;
 
@@ -106,7 +110,8 @@ module rx_deframer #(
     alignwd     <= 1'b0;
     write_valid <= 1'b0;
     error_event <= 1'b0;
-    write_word  <= {sample_head, data_word, !body, body ? position : position + cp_offset, symbol, subframe};
+    write_word  <= {number_wrong && symbol == 4'd0, sample_head, data_word, !body,
+                    body ? position : position + cp_offset, symbol, subframe};
 
     if (state != HUNT)
       search_count <= '0;
@@ -152,6 +157,7 @@ module rx_deframer #(
           subframe    <= frame_group;
           error_count <= '0;
           sample_bad  <= 1'b0;
+          number_wrong <= 1'b0;
         end else if (phase == 2'd3 && legal_count != 7'd64) begin
           legal_count <= legal_count + 7'd1;
         end
@@ -161,6 +167,8 @@ module rx_deframer #(
         phase <= phase + 2'd1;
         if (group_wrong)
           sample_bad <= 1'b1;
+        if (number_check)
+          number_wrong <= group_wrong;
 
         if (marker_fault || write_overflow) begin
           state       <= HUNT;
@@ -214,6 +222,7 @@ module rx_deframer #(
       symbol       <= '0;
       subframe     <= '0;
       error_count  <= '0;
+      number_wrong <= 1'b0;
       in_frame     <= 1'b0;
       alignwd      <= 1'b0;
       write_valid  <= 1'b0;

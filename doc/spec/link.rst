@@ -64,11 +64,19 @@ valid = 0 otherwise:
    ``bin_done_ok`` = 1 and ``bin_done_tag`` equal to the symbol's tag arrived
    on a clock from E(s) + 1 to E(s) + 8,960.
 #. ``radio_ok`` was 1 on every clock from E(s) to E(s) + 10,943.
+#. ``smp_invalid`` was 0 on the clock of E(s).
 
 The bank that the mapper reads for unit *u* is that unit's
 ``buf_bank_of_done`` on the last matching pulse. A symbol with valid = 0 is
 sent with every RE word zero, and its header has stale, late and lock flags
 zero. Every flywheel symbol has valid = 0.
+
+Rule 3 passes on the receiver's verdict on symbol 0 after a marker with a
+wrong subframe number (see *Radio link receiver*, section *Frame tracking*).
+The receiver sets ``smp_invalid`` on every sample of that symbol, so the link
+takes it at E(s) with the header fields and keeps it in the symbol's entry.
+The symbol keeps its slot and its cleanup start, and only its header and REs
+change.
 
 Rule 1 needs each FFT unit's ``bin_done`` at the link's input by E(s) + 8,960.
 The radio's clock offset moves E(s + 1) - E(s) by up to 5 clocks, so the
@@ -337,6 +345,7 @@ Port                       Dir     Function
 ``smp_subframe[3:0]``      in
 ``smp_tag_slot[1:0]``      in
 ``smp_tag_stale``          in
+``smp_invalid``            in      receiver's invalid flag of the symbol
 ``radio_ok``               in      receiver in frame and radio clock running
 ``late_schedule``          in      late schedule flag of the symbol, at E(s)
 ``lock_flags[4:0]``        in      lock flags of users 4 to 0, at E(s)

@@ -51,6 +51,7 @@ Port                       Dir  Domain  Function
 ``smp_index[10:0]``        out  local   body sample index n, 1,984 to 2,047 in the prefix
 ``smp_symbol[3:0]``        out  local   symbol 0 to 13
 ``smp_subframe[3:0]``      out  local   subframe 0 to 9
+``smp_invalid``            out  local   1 for every sample of a symbol that the link must send invalid
 ``radio_ok``               out  local   in frame, radio clock clean and FIFO running
 ``radio_lost_pulse``       out  local   one clock when ``radio_ok`` falls
 ``framing_error_pulse``    out  local   one clock per framing error in frame
@@ -144,9 +145,9 @@ Clock c  First sample of a subframe                    Any other sample
 A group that differs from the expected one is handled in one of two ways.
 
 * A marker fault is ``0000``, ``1001`` or ``0110`` in clock 2 where the count
-  expects another of these three, or a number from 0 to 9 in clock 3 of a
-  subframe's first sample that is not the counted subframe. It takes the
-  receiver out of frame at once.
+  expects another of these three, or a wrong subframe number at the second of
+  two markers in a row (see below). It takes the receiver out of frame at
+  once.
 * Every other wrong group is a framing error. A sample time with one or more
   wrong groups counts as one framing error. The count restarts at the first
   sample of each counted subframe, and the fourth framing error within one
@@ -154,8 +155,35 @@ A group that differs from the expected one is handled in one of two ways.
 
 A marker fault also counts as one framing error on ``framing_error_pulse``.
 For example, a bit error that turns the marker ``1001`` into ``1000`` is a
-framing error, while ``0110`` in the middle of a symbol, or a marker that
-reads 5 where the count says 0, is a marker fault.
+framing error, while ``0110`` in the middle of a symbol is a marker fault.
+
+A marker in its place whose clock 3 holds any group other than the counted
+subframe number is most likely a bit error, since a marker in the wrong place
+would take at least two. The receiver counts that sample time as a framing
+error, the first of the new subframe, and stays in frame. It keeps its own
+subframe number and leaves the loops alone, but it writes every word of that
+subframe's symbol 0, the 64 prefix words and the body, with the invalid bit
+set, so the link sends the symbol with valid = 0. Clock 3 is checked whatever
+clock 2 held, unless clock 2 was already a marker fault. If the marker of the
+next counted subframe has a wrong number as well, that is a marker fault. A
+marker with the right number ends the run, and so does the marker at which
+the receiver goes into frame.
+
+We leave frame at the second wrong number in a row. Bit errors alone give a
+wrong number at a marker with a probability of about 4p at a bit error rate
+p, so at 10\ :sup:`-12` two in a row come about once in 10\ :sup:`19` s. A
+radio that has really renumbered its subframes on the old timing repeats the
+wrong number at every marker, and the second one catches it 1 ms after the
+first, the earliest point at which it can be told from a single bit error.
+Waiting for a third would only send another subframe under the receiver's
+numbers. In that one subframe symbols 1 to 13 still go out valid with the
+receiver's subframe number.
+
+For example, with the count at subframe 3, a marker ``0110`` that carries 7
+(``0111``) in clock 3 gives one framing error, symbol 0 of subframe 3 goes
+out invalid and symbols 1 to 13 of subframe 3 go out as usual. If the marker
+of subframe 4 then carries 4, nothing more happens, and if it carries 8 or
+any other wrong group the receiver leaves frame there.
 
 The deframer also leaves frame when the FIFO is full at a write (see below).
 Every body sample is written with its index *n*, symbol and subframe. The
@@ -170,11 +198,12 @@ nothing is written.
 Sample FIFO
 -----------
 
-A FIFO word is 84 bits:
+A FIFO word is 85 bits:
 
 =========  ======================================
 Bits       Field
 =========  ======================================
+84         invalid, as ``smp_invalid``
 83:20      sample, as ``smp_data``
 19         prefix, as ``smp_prefix``
 18:8       sample index *n*
@@ -191,7 +220,7 @@ of the body, a run of 2,112 words, and nothing in the first 80 (short CP) or
 2,112 × 10⁻⁴ = 0.21 words more than the reader can take in the same time,
 and the idle part of the next CP clears them. A word is on the stream at most
 4.85 local clocks after it was written, so the FIFO never holds more than
-2 words in normal operation. The 84-bit word needs three DP16KD whatever the
+2 words in normal operation. The 85-bit word needs three DP16KD whatever the
 depth up to 512, so we take the full 512, and the margin is 510 words. The
 FIFO fills only if the radio runs more than 3.8 % fast, since a backlog of
 2,112 δ / (1 + δ) words per run outgrows the 80 / (1 + δ) that the idle part
@@ -341,8 +370,8 @@ bit, MSB first, edge aligned with a forwarded clock whose frequency follows a
 ``dfc_clocking`` and the primitive models, with a 30.72 MHz reference for the
 local PLL. Sample values are a hash of a running sample count, so every body
 sample is distinct, and every sample on the stream is checked against what
-was sent: data, prefix bit, *n*, symbol and subframe, in order, with the
-last 64 CP samples of every symbol ahead of its body. A gap in the stream is
+was sent: data, prefix bit, *n*, symbol, subframe and invalid bit, in order,
+with the last 64 CP samples of every symbol ahead of its body. A gap in the stream is
 allowed once per event, must resume at prefix sample -64 of symbol 0 (of any
 symbol after a local reset), and must not pass over such a sample that was
 sent after the receiver should have been ready again.
@@ -370,7 +399,9 @@ The full run goes through these events in order, in mid-traffic:
 #. radio clock stopped mid-symbol for 30 µs and restarted at another frame
    position with another lane skew,
 #. a marker at the wrong place,
-#. a marker with the wrong subframe number,
+#. wrong subframe numbers at the markers of two subframes in a row, where
+   the first marks symbol 0 invalid and the second takes the receiver out of
+   frame,
 #. the radio edge clock stopped with the PLL still locked,
 #. radio domain reset alone,
 #. four framing errors in one subframe.
@@ -387,28 +418,31 @@ length of symbol 0, the lane order in the data word, the subframe number at
 entry), and each must make the short run fail. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
-These figures come from ``make -C tb/unit/rx full`` on the working tree with
-the receive window (log in ``build/rx/full.log``):
+These figures come from ``make -C tb/unit/rx full`` on a working tree based
+on commit 81c83ee with the subframe number rule above (log in
+``build/rx/full.log``):
 
 ====================================================  ==================
 Measure                                               Result
 ====================================================  ==================
-samples checked, prefix samples included              174,198
+samples checked, prefix samples included              203,766
+of those, with the invalid bit                        2,112
 losses, gaps, hold-off releases                       6, 8, 8
-framing error pulses                                  12
+framing error pulses                                  13
 ``radio_ok`` after PLL lock fell                      3.27 clocks
-``radio_ok`` after the last radio clock edge          17.72 clocks
-``radio_ok`` after the deframer left frame            2.07 to 2.52 clocks
-last bit at the pins to ``smp_valid``                 6.38 to 8.46 clocks
-FIFO write to ``smp_valid``                           3.00 to 4.69 clocks
+``radio_ok`` after the last radio clock edge          17.18 clocks
+``radio_ok`` after the deframer left frame            2.35 to 2.92 clocks
+last bit at the pins to ``smp_valid``                 6.38 to 8.62 clocks
+FIFO write to ``smp_valid``                           3.00 to 4.74 clocks
 largest FIFO level                                    1
 E(s + 1) - E(s) minus the symbol period               -1 to 1 clocks
 largest radio clock offset over 16,384 edges          99.9 ppm
 ====================================================  ==================
 
-Line coverage from Verilator's ``--coverage-line`` over the six runs reaches
-every one of the 205 points in ``radio_rx``, ``rx_deframer``, ``rx_fifo``
-and ``rx_monitor``. That build is not a make target.
+Line coverage from Verilator 5.046's ``--coverage-line`` over the six runs,
+merged with ``verilator_coverage``, reaches every one of the 119 line and
+branch points in ``radio_rx``, ``rx_deframer``, ``rx_fifo`` and
+``rx_monitor`` on the same working tree. That build is not a make target.
 
 Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
 capture phase, the slip of real silicon, the IDDRX2F's real latency and the

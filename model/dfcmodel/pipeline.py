@@ -136,6 +136,8 @@ def prepare(scenario):
             else event.value
         events.append((event.sample, event.kind, value))
     numbers = receiver.marker_numbers(scenario.marks, case.first_subframe)
+    for event in case.numbers:
+        numbers[event.sample] = event.value
     stream = receiver.build_stream(scenario.samples, scenario.marks, numbers, lead, events)
     program = host.place(setup + host.program(case, table, stream), host.SETUP_START)
     return table, stream, program
@@ -303,7 +305,8 @@ def _slots(stream, records, outages, resets, offset, jitter, guard):
         complete = following is not None and following["span"] == record["span"]
         shift = jitter if record["span"] else 0
         events.append({"clock": stream.clock[record["last_line"]] + shift, "symbol": record["symbol"],
-                       "subframe": record["subframe"], "complete": complete, "index": index})
+                       "subframe": record["subframe"], "complete": complete, "invalid": record["invalid"],
+                       "index": index})
     changes = _radio_ok(stream, outages, offset)
     bounds = [stream.clock[line] for line, domain in resets if domain in host.CLEARING_RESETS]
     bounds.append(stream.clock[-1] + receiver.LOCAL_CLOCKS_PER_SAMPLE)

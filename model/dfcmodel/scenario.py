@@ -134,6 +134,7 @@ class Case:
     late_commits: list
     host: list
     options: dict
+    numbers: list = dataclasses.field(default_factory=list)
 
 
 def _default_dmrs(user_index, prb_count, seed):
@@ -188,6 +189,20 @@ def _event_sample(at):
     return subframe * SUBFRAME_SAMPLES + int(BODY_START[symbol]) + offset
 
 
+def _number_event(entry, subframes):
+    """A marker that carries another group in clock 3 than its subframe number."""
+    at = entry["at"]
+    if isinstance(at, dict) and set(at) != {"subframe"}:
+        raise CaseError(f"a number event is at the marker of a subframe, {{subframe: j}}: {entry}")
+    sample = _event_sample(at) - int(BODY_START[0]) if isinstance(at, dict) else int(at)
+    value = int(entry["number"])
+    if len(entry) != 2 or sample % SUBFRAME_SAMPLES or not 0 <= sample < subframes * SUBFRAME_SAMPLES:
+        raise CaseError(f"a number event is at the first sample of a case subframe and has no other field: {entry}")
+    if not 0 <= value <= 15:
+        raise CaseError(f"clock 3 carries 0 to 15: {entry}")
+    return Event(sample, "number", value)
+
+
 def parse_case(text):
     raw = yaml.safe_load(text)
     subframes = int(raw["subframes"])
@@ -215,18 +230,24 @@ def parse_case(text):
     if len(tracked) != len(set(tracked)):
         raise CaseError("two tracked users on one path")
     events = []
+    numbers = []
     for entry in raw.get("events", []):
         if "reset" in entry:
             raise CaseError("a reset is a host access, and the radio reset comes from a stop or a framing loss")
+        if "number" in entry:
+            numbers.append(_number_event(entry, subframes))
+            continue
         kinds = [k for k in ("stop", "bad", "ppm") if k in entry]
         if len(kinds) != 1:
-            raise CaseError(f"event needs exactly one of stop, bad, ppm: {entry}")
+            raise CaseError(f"event needs exactly one of stop, bad, ppm, number: {entry}")
         event = Event(_event_sample(entry["at"]), kinds[0], entry[kinds[0]])
         if "drop" in entry:
             if event.kind != "stop" or int(entry["drop"]) < 0:
                 raise CaseError(f"drop belongs to a stop and is not negative: {entry}")
             event.drop = int(entry["drop"])
         events.append(event)
+    if len({e.sample for e in numbers}) != len(numbers):
+        raise CaseError("two number events at one marker")
     host = []
     for entry in raw.get("host", []):
         if "reset" in entry and entry["reset"] not in RESET_DOMAINS:
@@ -238,7 +259,7 @@ def parse_case(text):
                 untracked_offset_hz=int(raw.get("untracked_offset_hz", 0)), users=users,
                 events=sorted(events, key=lambda e: e.sample),
                 late_commits=sorted(int(j) for j in raw.get("late_commits", [])), host=host,
-                options=dict(raw.get("options", {})))
+                options=dict(raw.get("options", {})), numbers=sorted(numbers, key=lambda e: e.sample))
     if case.schedule not in ("host", "loop"):
         raise CaseError(f"schedule {case.schedule}")
     if any(not 1 <= j < subframes for j in case.late_commits):

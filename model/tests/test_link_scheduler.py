@@ -133,3 +133,10 @@ def test_relock_near_a_boundary_is_refused():
 def test_only_a_flywheel_symbol_is_replaced():
     assert link.relock_outcome(10, "flywheel", guard=0) == "replace"
     assert link.relock_outcome(10, "radio", guard=0) == "drop"
+
+
+def test_flagged_symbol_is_invalid():
+    flagged = dict(radio(108_768, 6), invalid=True)
+    slots = link.schedule_slots([radio(100_000, 5), flagged, radio(117_536, 7)], link.RadioOk(), END)
+    assert starts(slots) == [(110_944, "radio", 5, True), (119_712, "radio", 6, False),
+                             (128_480, "radio", 7, True)]

@@ -129,13 +129,26 @@ def test_marker_fault_leaves_frame_at_once():
     misplaced = marker_stream(2, extra=3000)
     misplaced.marks[LEAD + 9000] = MARK_SUBFRAME
     misplaced.numbers[LEAD + 9000] = 1
-    wrong_number = marker_stream(2, extra=3000)
-    wrong_number.numbers[LEAD + FRAME] = 5
-    for radio, line in ((misplaced, LEAD + 9000), (wrong_number, LEAD + FRAME)):
+    twice = marker_stream(3, extra=3000)
+    twice.numbers[LEAD + FRAME] = 5
+    twice.numbers[LEAD + 2 * FRAME] = 5
+    for radio, line in ((misplaced, LEAD + 9000), (twice, LEAD + 2 * FRAME)):
         reception = receiver.receive(radio)
         assert [(o["kind"], o["line"]) for o in reception.outages] == [("marker", line)]
-        assert reception.errors == [line]
+        assert reception.errors[-1] == line
         assert all(r["last_line"] < line for r in reception.records if r["span"] == 0)
+
+
+def test_one_wrong_number_marks_symbol_0_invalid():
+    # 5 and 12 in clock 3 where the count says 1, then the right number again
+    for number in (5, 12):
+        radio = marker_stream(3, extra=3000)
+        radio.numbers[LEAD + FRAME] = number
+        reception = receiver.receive(radio)
+        assert reception.outages == [] and reception.errors == [LEAD + FRAME]
+        invalid = [(r["subframe"], r["symbol"]) for r in reception.records if r["invalid"]]
+        assert invalid == [(1, 0)]
+        assert [r["subframe"] for r in reception.records if r["symbol"] == 0] == [0, 1, 2, 3]
 
 
 def test_reset_takes_the_receiver_out_of_frame():

@@ -89,3 +89,14 @@ def test_stop_drop_and_reset_entries():
     assert case.host[0]["reset"] == "spi" and case.host[0]["sample"] == 5000
     with pytest.raises(scenario.CaseError):
         scenario.parse_case(LONE + "host:\n  - {at: 5000, reset: radio}\n")
+
+
+def test_number_events():
+    case = scenario.parse_case(LONE + "events:\n  - {at: {subframe: 1}, number: 12}\n")
+    assert [(e.sample, e.kind, e.value) for e in case.numbers] == [(SUBFRAME_SAMPLES, "number", 12)]
+    assert case.events == []
+    for wrong in ("{at: {subframe: 1, symbol: 0}, number: 3}", "{at: 100, number: 3}",
+                  "{at: {subframe: 2}, number: 3}", "{at: {subframe: 1}, number: 16}",
+                  "{at: {subframe: 1}, number: 3, bad: 1}"):
+        with pytest.raises(scenario.CaseError):
+            scenario.parse_case(LONE + f"events:\n  - {wrong}\n")

@@ -244,8 +244,8 @@ module dfc_top_tb;
                 if (mark != 0) begin
                     if (!numbered)
                         $fatal(1, "radio.txt line %0d: marker without its subframe number", line);
-                    if (number < 0 || number > 9 || (mark == 2) != (number == 0))
-                        $fatal(1, "radio.txt line %0d: marker %0d with subframe number %0d", line, mark, number);
+                    if (number < 0 || number > 15)
+                        $fatal(1, "radio.txt line %0d: marker %0d with clock 3 group %0d", line, mark, number);
                     group2 = (mark == 2) ? 4'b1001 : 4'b0110;
                     group3 = number[3:0];
                 end

@@ -127,8 +127,9 @@ def relock_outcome(distance, last_kind, guard=RELOCK_GUARD):
 def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
     """Slots of the baseband link from radio events and radio_ok, up to clock end.
 
-    events are dicts with clock (E(s)), symbol, subframe and complete (the
-    symbol's bins were done and whole by E(s) + 8,960), in time order.
+    events are dicts with clock (E(s)), symbol, subframe, complete (the
+    symbol's bins were done and whole by E(s) + 8,960) and invalid (the
+    receiver flagged the symbol), in time order.
     Returns one dict per slot with start, kind (radio or flywheel), symbol,
     subframe, valid and the radio event. guard = 0 gives the clock-exact
     rules without refusals.
@@ -176,7 +177,8 @@ def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
 
         if radio_ok.level(clock) != 1:
             continue
-        valid = bool(event["complete"]) and radio_ok.held(clock, clock + SLOT_DELAY - 1)
+        valid = bool(event["complete"]) and not event.get("invalid") and \
+            radio_ok.held(clock, clock + SLOT_DELAY - 1)
         if mode in ("flywheel", "wait"):
             outcome = relock_outcome(clock - last_slot_event, slots[-1]["kind"], guard)
             if outcome == "drop":

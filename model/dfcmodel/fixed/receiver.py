@@ -29,6 +29,8 @@ FRAME_GROUPS = {
 IN_FRAME_RUN = 64
 LOCAL_CLOCKS_PER_SAMPLE = 4
 LOSS_ERRORS = 4
+# wrong subframe numbers at consecutive markers that take the receiver out of frame
+NUMBER_ERRORS = 2
 
 # Timing of loss and relock that the model cannot pin to a clock. A case is
 # refused when its outcome would depend on where inside these ranges the RTL
@@ -156,8 +158,9 @@ def build_stream(samples, marks, numbers, lead_in, events=()):
 class Reception:
     """What the receiver writes and reports for one stream.
 
-    records are the bodies written, outages dicts with the line, kind (stop,
-    framing, marker or reset) and relock line, errors the lines of every
+    records are the bodies written, each invalid when its symbol 0 follows a
+    marker with a wrong subframe number, outages dicts with the line, kind
+    (stop, framing, marker or reset) and relock line, errors the lines of every
     framing error counted in frame, and boundaries (line, subframe) for every
     body sample 0 of symbol 0 written.
     """
@@ -175,8 +178,10 @@ def receive(stream, resets=()):
     or a reset it must also have waited RELOCK_READY_SAMPLES, and a marker
     that it could take before then is refused. In frame it leaves at once on
     a marker fault, and at the fourth framing error within one counted
-    subframe. resets are lines at which the radio domain is reset by an
-    external or local reset.
+    subframe. A marker in its place with a wrong subframe number is a framing
+    error that marks symbol 0 invalid, and a marker fault when the markers
+    before it were wrong too, NUMBER_ERRORS in a row. resets are lines at
+    which the radio domain is reset by an external or local reset.
     """
     marks, numbers, legal = stream.marks, stream.numbers, stream.legal
     stops = {line for line, text in stream.events if text.startswith("STOP")}
@@ -185,7 +190,7 @@ def receive(stream, resets=()):
     records, outages, error_lines, boundaries = [], [], [], []
     in_frame = False
     restart = run = 0
-    errors = position = subframe = 0
+    errors = position = subframe = misnumbered = 0
 
     for line in range(len(marks)):
         if line in stops:
@@ -203,8 +208,11 @@ def receive(stream, resets=()):
                 errors = 0
             mark, number = int(marks[line]), int(numbers[line])
             expected = MARK_NONE if position else (MARK_RADIO_FRAME if subframe == 0 else MARK_SUBFRAME)
-            fault = mark != expected or (expected != MARK_NONE and number != subframe)
-            if fault or not legal[line]:
+            fault = mark != expected
+            if position == 0:
+                misnumbered = misnumbered + 1 if number != subframe else 0
+                fault = fault or misnumbered == NUMBER_ERRORS
+            if fault or not legal[line] or (position == 0 and misnumbered):
                 error_lines.append(line)
                 errors += 1
                 if fault or errors == LOSS_ERRORS:
@@ -221,7 +229,7 @@ def receive(stream, resets=()):
                 block = stream.samples[first:line + 1].astype(np.int64)
                 records.append({"subframe": subframe, "symbol": symbol, "first_line": first, "last_line": line,
                                 "real": block[:, 0::2].T.copy(), "imag": block[:, 1::2].T.copy(),
-                                "span": len(outages)})
+                                "span": len(outages), "invalid": symbol == 0 and misnumbered > 0})
             position += 1
             if position == SUBFRAME_SAMPLES:
                 position = 0
@@ -239,7 +247,7 @@ def receive(stream, resets=()):
                 raise Ambiguous(f"subframe marker at line {line} is {waited} sample times after the radio "
                                 f"restarted, inside the relock range {IN_FRAME_RUN} to {RELOCK_READY_SAMPLES}")
             in_frame = True
-            position, subframe, errors = 1, number, 0
+            position, subframe, errors, misnumbered = 1, number, 0, 0
             if outages:
                 outages[-1]["relock"] = line
             continue

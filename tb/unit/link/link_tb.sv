@@ -25,6 +25,7 @@ module link_tb;
   logic [3:0]            smp_subframe = '0;
   logic [1:0]            smp_tag_slot = '0;
   logic                  smp_tag_stale = 1'b0;
+  logic                  smp_invalid = 1'b0;
   logic                  radio_ok = 1'b0;
   logic                  late_schedule = 1'b0;
   logic [4:0]            lock_flags = '0;

@@ -23,6 +23,7 @@ module radio_rx_tb;
 
   typedef struct packed {
     longint      sent_ps;
+    logic        invalid;
     logic [3:0]  subframe;
     logic [3:0]  symbol;
     logic        prefix;
@@ -111,6 +112,7 @@ module radio_rx_tb;
   logic [10:0] smp_index;
   logic [3:0]  smp_symbol;
   logic [3:0]  smp_subframe;
+  logic        smp_invalid;
   logic        radio_ok;
   logic        radio_lost_pulse;
   logic        framing_error_pulse;
@@ -135,6 +137,7 @@ module radio_rx_tb;
       .smp_index          (smp_index),
       .smp_symbol         (smp_symbol),
       .smp_subframe       (smp_subframe),
+      .smp_invalid        (smp_invalid),
       .radio_ok           (radio_ok),
       .radio_lost_pulse   (radio_lost_pulse),
       .framing_error_pulse(framing_error_pulse),
@@ -157,8 +160,11 @@ module radio_rx_tb;
   bit          jump_request;
   int          jump_subframe;
   int          jump_symbol;
-  bit          renumber_request;
-  int          renumber_subframe;
+  int          misnumber_markers;
+  int          misnumber_value;
+  bit          misnumbered;
+  bit          misnumbered_last;
+  bit          source_invalid;
   int          corrupt_requests;
   int          corruptions_sent;
   logic [4:0]  bit_queue [$];
@@ -193,18 +199,25 @@ module radio_rx_tb;
         source_place(jump_subframe, jump_symbol);
         jump_request = 1'b0;
       end
-      if (renumber_request && !source_body && source_position == 0 && source_symbol == 0) begin
-        source_subframe  = renumber_subframe;
-        renumber_request = 1'b0;
-      end
       source_sample = sample_value(source_serial);
     end
 
+    // The next misnumber_markers markers carry misnumber_value in clock 3.
+    // Symbol 0 after the first of a run is expected invalid, and the second
+    // of a run takes the receiver out of frame.
     marker = !source_body && source_position == 0 && source_symbol == 0;
+    if (marker && source_clock == 0) begin
+      misnumbered      = misnumber_markers > 0 && misnumber_value != source_subframe;
+      source_invalid   = misnumbered && !misnumbered_last;
+      misnumbered_last = misnumbered;
+      if (misnumber_markers > 0)
+        misnumber_markers--;
+    end
+
     case (source_clock)
       0:       frame_group = 4'b1111;
       2:       frame_group = !marker ? 4'b0000 : source_subframe == 0 ? 4'b1001 : 4'b0110;
-      3:       frame_group = marker ? 4'(source_subframe) : 4'b0000;
+      3:       frame_group = !marker ? 4'b0000 : misnumbered ? 4'(misnumber_value) : 4'(source_subframe);
       default: frame_group = 4'b0000;
     endcase
     if (source_clock == 1 && corrupt_requests > 0) begin
@@ -219,10 +232,12 @@ module radio_rx_tb;
       cp_length = (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
       if (source_body)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
+                            source_invalid && source_symbol == 0,
                             4'(source_subframe), 4'(source_symbol), 1'b0, 11'(source_position),
                             source_sample});
       else if (source_position >= cp_length - 64)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
+                            source_invalid && source_symbol == 0,
                             4'(source_subframe), 4'(source_symbol), 1'b1,
                             11'(source_position + 2048 - cp_length), source_sample});
 
@@ -302,6 +317,7 @@ module radio_rx_tb;
   int     lost_pulses;
   int     error_pulses;
   int     samples_checked;
+  int     invalid_samples;
   longint last_valid_clock;
   longint local_clocks;
   real    latency_min = 1.0e9;
@@ -346,6 +362,11 @@ module radio_rx_tb;
     if (entry.data != smp_data)
       fail($sformatf("data of subframe %0d symbol %0d n %0d is %h, sent %h",
                      smp_subframe, smp_symbol, smp_index, smp_data, entry.data));
+    if (entry.invalid != smp_invalid)
+      fail($sformatf("subframe %0d symbol %0d n %0d has invalid = %0d", smp_subframe, smp_symbol, smp_index,
+                     smp_invalid));
+    if (smp_invalid)
+      invalid_samples++;
 
     if (skipped > 0) begin
       if (!gap_allowed)
@@ -693,22 +714,27 @@ module radio_rx_tb;
       if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 1)
         fail("misplaced marker not handled as one loss, one error and one gap");
 
-      // Wrong subframe number: the marker after subframe 9 says 5
+      // Wrong subframe number: the markers of subframes 0 and 1 say 5. The
+      // first only marks symbol 0 invalid, the second is a marker fault.
       lost_before = lost_pulses;
       errors_before = error_pulses;
-      renumber_subframe = 5;
-      renumber_request  = 1'b1;
-      wait (!renumber_request);
+      misnumber_value   = 5;
+      misnumber_markers = 2;
+      wait_source(0, 1, 0);
+      if (lost_pulses != lost_before || error_pulses != errors_before + 1 || invalid_samples != 2112)
+        fail($sformatf("one wrong subframe number gave %0d loss and %0d error pulses, %0d invalid samples",
+                       lost_pulses - lost_before, error_pulses - errors_before, invalid_samples));
+      wait (misnumber_markers == 0);
       wait_loss("wrong subframe number");
       check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "wrong subframe number");
       expect_gap(1'b1, $realtime + RELOCK_NS);
       wait_radio_ok(2.0e6, "wrong subframe number");
-      wait_source(6, 1, 0);
-      if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 1)
-        fail("wrong subframe number not handled as one loss, one error and one gap");
+      wait_source(2, 1, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 2)
+        fail("two wrong subframe numbers not handled as one loss, two errors and one gap");
 
       // Edge clock stopped with the PLL still locked
-      wait_source(6, 5, 1500);
+      wait_source(2, 5, 1500);
       lost_before = lost_pulses;
       force clocks.radio_stop = 1'b1;
       wait_loss("edge clock stop");
@@ -719,12 +745,12 @@ module radio_rx_tb;
       release clocks.radio_stop;
       expect_gap(1'b1, $realtime + RELOCK_NS);
       wait_radio_ok(2.0e6, "edge clock stop");
-      wait_source(7, 1, 0);
+      wait_source(3, 1, 0);
       if (gap_allowed || lost_pulses != lost_before + 1)
         fail("edge clock stop not handled as one loss and one gap");
 
       // Radio-domain reset alone, mid-symbol, with the radio running on
-      wait_source(7, 3, 800);
+      wait_source(3, 3, 800);
       lost_before = lost_pulses;
       @(posedge radio_sclk) radio_reset_inject = 1'b1;
       repeat (8) @(posedge radio_sclk);
@@ -733,7 +759,7 @@ module radio_rx_tb;
       check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "radio reset");
       expect_gap(1'b1, $realtime + RELOCK_NS);
       wait_radio_ok(2.0e6, "radio reset");
-      wait_source(8, 1, 0);
+      wait_source(4, 1, 0);
       if (gap_allowed || lost_pulses != lost_before + 1)
         fail("radio reset not handled as one loss and one gap");
 
@@ -741,7 +767,7 @@ module radio_rx_tb;
       lost_before = lost_pulses;
       errors_before = error_pulses;
       for (int symbol = 5; symbol <= 8; symbol++) begin
-        wait_source(8, symbol, 300);
+        wait_source(4, symbol, 300);
         if (!radio_ok)
           fail("receiver left frame before the fourth error");
         corrupt_requests = 1;
@@ -750,7 +776,7 @@ module radio_rx_tb;
       check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, "fourth framing error");
       expect_gap(1'b1, $realtime + RELOCK_NS);
       wait_radio_ok(2.0e6, "framing errors");
-      wait_source(9, 2, 0);
+      wait_source(5, 2, 0);
       if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 4)
         fail("four framing errors not handled as four errors, one loss and one gap");
     end
@@ -758,6 +784,7 @@ module radio_rx_tb;
     // Summary
     $display("samples checked %0d, gaps %0d, loss pulses %0d, framing error pulses %0d, hold-off releases %0d",
              samples_checked, gaps, lost_pulses, error_pulses, hold_releases);
+    $display("samples with the invalid bit %0d", invalid_samples);
     $display("sample latency %.1f to %.1f ns (%.2f to %.2f local clocks)",
              latency_min, latency_max, latency_min / LOCAL_PERIOD, latency_max / LOCAL_PERIOD);
     $display("FIFO crossing %.2f to %.2f local clocks, largest level %0d", crossing_min, crossing_max,

@@ -94,3 +94,22 @@ python3 scripts/utilisation.py build/rx/ooc/radio_rx.json --top radio_rx --depth
 | after (receive window) | 243 | 88 | 0 | 382 | 3 | 0 | 195.20 / 194.97 MHz | 212.09 / 198.85 MHz |
 
 The LUT4 columns are the flat count of `scripts/utilisation.py`, which counts a CCU2C as two LUT4. Fmax is nextpnr's figure after routing. Seeds 3 and 4 were not run for either version.
+
+## Wrong subframe number at one marker
+
+A wrong subframe number at a marker in its place no longer takes the receiver out of frame. The deframer keeps one flag for a wrong number at the last marker, and a second wrong number in a row is a marker fault. The FIFO word grows from 84 to 85 bits with an invalid bit, set on every word of symbol 0 after a wrong number, which still fits the three DP16KD. Both seeds still meet 163 MHz on both clocks. The radio clock lost about 16 MHz of margin on seed 2. Its worst path there is not in the deframer but runs from the synchronized read pointer through the full check and `accept` into the write address of a DP16KD (`fifo.read_gray_sync[6]` to `fifo.memory.0.2.ADA1`, 1.50 ns logic, 3.98 ns routing), so the loss looks like placement variation from the wider RAM word rather than the new flag.
+
+The runs used the same `ooc` target on the working tree with the change ("after") and on an export of commit 81c83ee ("before"), both with Yosys 0.69 and nextpnr-0.11.1:
+
+```
+make -C tb/unit/rx ooc OOC_SEED=1
+make -C tb/unit/rx ooc OOC_SEED=2
+python3 scripts/utilisation.py build/rx/ooc/radio_rx.json --top radio_rx --depth 1
+```
+
+| RTL | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | MULT18X18D | `local_clk` seed 1 / 2 | `radio_sclk` seed 1 / 2 |
+|---|---|---|---|---|---|---|---|---|
+| before (81c83ee) | 243 | 88 | 0 | 382 | 3 | 0 | 195.20 / 194.97 MHz | 212.09 / 198.85 MHz |
+| after (number rule) | 249 | 88 | 0 | 385 | 3 | 0 | 197.01 / 190.15 MHz | 202.92 / 182.52 MHz |
+
+The "before" row repeats the receive window's figures exactly. Seeds 3 and 4 were not run.
