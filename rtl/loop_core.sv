@@ -268,6 +268,28 @@ module loop_core (
 
     wire        rate_update = locked && gap == 4'd1;
 
+    // weak slope gate of a single PRB
+    // |P| is taken as the larger part plus half the smaller, and E is the
+    // power of the PRB's own Z, summed in two extra pass clocks. Only a
+    // single PRB is gated, and its P fits 38 bits, so the top bits are unused.
+    wire               single_prb = user_prb_count == 7'd1;
+    wire signed [37:0] half_slope_real = user_slope_real[37:0];
+    wire signed [37:0] half_slope_imag = user_slope_imag[37:0];
+    logic [36:0]       slope_abs_real, slope_abs_imag;
+    logic [37:0]       slope_size;
+    logic [36:0]       power;
+    logic [39:0]       power_seven;
+    logic              slope_weak;
+    wire               reading_taken = reading_valid && !slope_weak;
+
+    always_ff @(posedge clk) begin
+        slope_abs_real <= 37'(half_slope_real[37] ? -half_slope_real : half_slope_real);
+        slope_abs_imag <= 37'(half_slope_imag[37] ? -half_slope_imag : half_slope_imag);
+        slope_size <= (slope_abs_real > slope_abs_imag) ? 38'(slope_abs_real) + 38'(slope_abs_imag >> 1)
+                                                        : 38'(slope_abs_imag) + 38'(slope_abs_real >> 1);
+        power_seven <= (40'(power) << 3) - 40'(power);
+    end
+
     // products, issued when the multiplier is free
     always_comb begin
         case (step)
@@ -277,7 +299,7 @@ module loop_core (
             TABLE_START, CENTRE_RATE:
                 multiply_start = !multiply_busy;
             READING:
-                multiply_start = reading_valid;
+                multiply_start = reading_taken;
             SLOPE_SCALING:
                 multiply_start = !cordic_busy;
             SLOPE_PRODUCT:
@@ -378,21 +400,26 @@ module loop_core (
     // DMRS pass pipeline
     logic [7:0]         pass_index, pass_last;
     logic [7:0]         pass_address;
-    logic [3:0]         pipe_valid, pipe_overlap;
+    logic [3:0]         pipe_valid, pipe_overlap, pipe_power;
     logic [7:0]         pipe_address [2];
     logic signed [17:0] new_real, new_imag, old_real, old_imag;
     logic signed [35:0] product_rr, product_ii, product_ir, product_ri;
     logic signed [36:0] term_real, term_imag;
 
-    assign pass_address = {user_first_prb, 1'b0} + pass_index;
+    // A single PRB reads its two words twice, the second time for its power.
+    // The flag is registered to keep the user select out of the address.
+    logic      pass_single;
+    wire       pass_power = pass_single && pass_index[1];
+
+    assign pass_address = {user_first_prb, 1'b0} + (pass_power ? {7'd0, pass_index[0]} : pass_index);
     assign z_address = pass_address;
 
     wire [6:0] pass_prb = pass_address[7:1];
-    wire       pass_in_reference = pair_enable && pass_prb >= reference_first
+    wire       pass_in_reference = pair_enable && !pass_power && pass_prb >= reference_first
                                    && {1'b0, pass_prb} < {1'b0, reference_first} + {1'b0, reference_count};
 
     always_ff @(posedge clk) begin
-        if (pipe_valid[1])
+        if (pipe_valid[1] && !pipe_power[1])
             reference_ram[reference_base + {2'd0, pipe_address[1]}] <= {new_real, new_imag};
         reference_read_data <= reference_ram[reference_base + {2'd0, pass_address}];
     end
@@ -400,14 +427,15 @@ module loop_core (
     always_ff @(posedge clk) begin
         pipe_valid <= {pipe_valid[2:0], step == PASS};
         pipe_overlap <= {pipe_overlap[2:0], pass_in_reference};
+        pipe_power <= {pipe_power[2:0], step == PASS && pass_power};
         pipe_address[0] <= pass_address;
         pipe_address[1] <= pipe_address[0];
 
         // Z of this DMRS and of the reference
         new_real <= z_data[35:18];
         new_imag <= z_data[17:0];
-        old_real <= reference_read_data[35:18];
-        old_imag <= reference_read_data[17:0];
+        old_real <= pipe_power[0] ? z_data[35:18] : reference_read_data[35:18];
+        old_imag <= pipe_power[0] ? z_data[17:0] : reference_read_data[17:0];
 
         // Z[n] conj(Z[n-1])
         product_rr <= new_real * old_real;
@@ -427,6 +455,9 @@ module loop_core (
             pair_real <= '0;
             pair_imag <= '0;
             overlap_seen <= 1'b0;
+            power <= '0;
+        end else if (pipe_valid[3] && pipe_power[3]) begin
+            power <= power + 37'(term_real);
         end else if (pipe_valid[3] && pipe_overlap[3]) begin
             pair_real <= pair_real + 44'(term_real);
             pair_imag <= pair_imag + 44'(term_imag);
@@ -545,7 +576,8 @@ module loop_core (
                     end
                     pair_enable <= reference_valid && gap <= 4'd7 && (locked || gap == 4'd0);
                     pass_index <= 8'd0;
-                    pass_last <= {user_prb_count, 1'b0} - 8'd1;
+                    pass_single <= single_prb;
+                    pass_last <= single_prb ? 8'd3 : {user_prb_count, 1'b0} - 8'd1;
                     if (measure) begin
                         divide_start <= 1'b1;
                         step <= PASS;
@@ -569,6 +601,8 @@ module loop_core (
             SLOPE_SCALING:
                 if (!cordic_busy) begin
                     slope_negative <= slope_sign;
+                    // a single PRB gives no reading when 32 |P| < 7 E
+                    slope_weak <= single_prb && {slope_size, 5'd0} < 43'(power_seven);
                     cordic_start <= overlap_seen && pair_nonzero;
                     pair_started <= overlap_seen && pair_nonzero;
                     step <= SLOPE_PRODUCT;
@@ -593,7 +627,7 @@ module loop_core (
 
             // discriminator average, A += round((a - A) / 4)
             READING:
-                step <= step_t'(reading_valid ? AVERAGE : PAIR_CHECK);
+                step <= step_t'(reading_taken ? AVERAGE : PAIR_CHECK);
 
             AVERAGE:
                 if (!multiply_busy) begin

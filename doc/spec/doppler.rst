@@ -224,6 +224,26 @@ phase pattern of an offset is a sawtooth with no mean slope, so the phase of
 the measured slope, and the reduced γ_0 above takes that out of the gain, so
 the corrected numerator is ε(𝓜 - κ𝓣) = ε𝓜 with the new γ_0.
 
+A single PRB whose halves differ strongly in energy (a faded half) breaks
+this. The phase of *P* then comes from the noise on the weak half, and the
+slope taken from it can be many microseconds. Setting ϑ to zero does not
+help, because the reduced γ_0 relies on the slope, so the engine drops the
+reading of such a PRB altogether (Step 2). We gate on the ratio of \|P\| to
+the power E of the PRB. Equal halves give \|P\| = E/4, and noise-free halves
+in phase give 7E/32 when they are 6.4 dB apart, which is where the gate
+closes. \|P\| is taken as the larger part plus half the smaller, which is
+never below \|P\| and at most 12 % above it, so no square root is needed.
+For example, a 1-PRB user near lock with E = 1,988,813 and *P* = (-5,000, 0)
+would read about -1.7 kHz with the slope taken out, and gives no reading
+with the gate. Over 600 random codes with one half of the PRB 12 dB or
+more down, the gate takes the wrong branches of single readings from
+143,649 to 1,200 of 450,000, and all but 24 of those are at 10 dB SNR. On a
+flat PRB it drops none of 90,000 readings down to 10 dB SNR (run record
+*Discriminator on a single PRB with a faded half*, command
+``cd model && python3 -m dfcmodel.studies.discriminator_faded``). With the halves 6 to
+9 dB apart, readings still pick wrong branches, because the flat self term
+and γ_0 assume a flat channel across the PRB, which no gate on *P* can see.
+
 The discriminator sweep in *Doppler performance* checks the result over
 every group, cyclic shift and timing error. The error that is left is
 mostly the gain error of γ.
@@ -322,6 +342,18 @@ which is averaged:
    A \leftarrow A + \lfloor (a - A + 2)/4 \rfloor
 
 (A is set to *a* on its first reading.)
+
+A single PRB gives no reading when one of its halves is too weak for the
+slope between them. With E = Σ_a \|Ẑ_a\|² over the PRB's own Ẑ of both
+antennas, and \|P\|~ = max(\|Re P\|, \|Im P\|) + ⌊min(\|Re P\|, \|Im P\|) / 2⌋,
+the reading is dropped when
+
+.. math::
+
+   32\, |P|_\sim < 7\, E
+
+and A is left as it is, as for 𝓜 ≤ 0. The pair of Step 3 is formed as
+usual. From two PRBs the gate does not apply.
 
 **Step 3, fine measurement.** A pair is formed when a reference is stored,
 the phase record is valid, the gap is 1 (or at most 8 while locked), and the
@@ -583,6 +615,8 @@ m                                     35
 𝓜                                     58 signed   sum of up to 200 terms
 𝓣                                     58 signed   sum of up to 200 terms
 P parts                               44 signed   sum of up to 198 terms
+\|P\|~                                38          single PRB gate, P within ±2^36
+E                                     37          single PRB gate
 ϑ                                     17 signed   radians per subcarrier × 2^16
 sat_40(𝓣 >> s)                        40 signed
 ϑ sat_40(𝓣 >> s)                      56 signed
@@ -671,7 +705,9 @@ user is tracked with at least one PRB and its phase record is valid. The core
 then sweeps the PRBs of the user's DMRS, one PRB and antenna per clock, while
 the divider works on 𝒩 and 𝓜. Each Ẑ is read from the mailbox, multiplied
 with the reference Ẑ of the same PRB and antenna where the reference holds
-that PRB, and written into the reference RAM in place of the old one. Note
+that PRB, and written into the reference RAM in place of the old one. A
+single PRB has its two words read a second time, and the same four products
+then sum E for the gate of Step 2. Note
 that the sweep counts the PRBs of the new DMRS rather than those of the
 reference, because it stores the new Ẑ as it goes. In the worst allocation
 both counts are 100 PRBs, so the budget of *Deadline* holds as it stands. A
@@ -842,8 +878,11 @@ late mailboxes of DMRS 10                      symbol 13 late, one pulse
 five users of 20 PRBs each                     deadline and cycle budget
 timing errors of -0.26 to 0.2 µs on 1 to 25    discriminator reading with the timing slope
 PRBs                                           taken out
-*P* replaced on 8 PRBs and on one PRB with a    ϑ limited from two PRBs, not on one
-faded lower half
+*P* replaced on 8 PRBs and on one PRB with a    ϑ limited from two PRBs, no reading from
+faded lower half                               the single PRB
+one PRB with its lower half 30 dB down, and     no reading where the weak slope gate
+*P* one LSB inside and exactly on the edge of   closes, a reading on its edge
+the weak slope gate
 =============================================  ============================================
 
 =======================================================  ===========================
@@ -855,14 +894,9 @@ longest round, last toggle to last buffer write          2,345 of 4,096 loop clo
 longest user                                             476 loop clocks (8 PRBs)
 least time from the last entry to the take-up of s+3     3,742 local clocks
 take-ups compared (five entries each)                    664
-discriminator readings compared                          290
+discriminator readings compared                          287
 mailboxes taken in the first clock after a loop reset    4
 =======================================================  ===========================
-
-``make -C tb/unit/loop selftest`` plants six errors in the expected results,
-one of them an entry of a cut round still taken up after the reset, and two
-in the arithmetic cases, and the check fails on each.
-
 
 Estimator mailbox
 -----------------

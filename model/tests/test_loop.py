@@ -1,8 +1,10 @@
+import dataclasses
 import math
 
 import numpy as np
 import pytest
 
+from dfcmodel import scenario
 from dfcmodel.fixed import estimator, loop
 from dfcmodel.studies import common
 
@@ -316,3 +318,82 @@ def test_timing_slope_and_correction_arithmetic():
         (15 << 15) * ((1 << 27) + ((-8579 * (1 << 31) + (1 << 15)) >> 16)) // (1 << 29)
     assert loop.discriminator_reading(1 << 38, denominator, 3, 1 << 60) == \
         (15 << 15) * ((1 << 27) + ((3 * ((1 << 39) - 1) + (1 << 15)) >> 16)) // (1 << 29)
+
+
+def single_prb_result(z, slope):
+    z = np.array(z, dtype=np.int64).reshape(2, 1, 2)
+    return estimator.DmrsResult(96, 1, z[:, :, 0], z[:, :, 1], 0, 1, 0, *slope)
+
+
+def test_weak_slope_gate_edge():
+    z = [(1000, -301), (-77, 455)]
+    power = 1000 ** 2 + 301 ** 2 + 77 ** 2 + 455 ** 2
+    edge = -(-loop.WEAK_SLOPE_POWER * power // loop.WEAK_SLOPE_SCALE)
+    for slope, weak in (((-(edge - 250), 501), False), ((-(edge - 251), 501), True),
+                        ((501, edge - 250), False), ((-501, -(edge - 251)), True)):
+        result = single_prb_result(z, slope)
+        assert loop.slope_is_weak(result) == weak, slope
+        assert (loop.reading_of(result) is None) == weak
+    assert loop.slope_size(single_prb_result(z, (3, -7))) == 8
+    # two PRBs and more are never gated
+    wide = estimator.DmrsResult(10, 2, np.ones((2, 2), np.int64), np.ones((2, 2), np.int64), 0, 1, 0, 0, 0)
+    assert not loop.slope_is_weak(wide)
+
+
+def directed_faded_round():
+    """The 1-PRB user of the loop engine testbench near lock, with P replaced by a weak one."""
+    import random
+
+    from dfcmodel.studies import discriminator_sweep as sweep
+
+    rng = random.Random(8)
+    codes = [rng.randrange(4) for _ in range(12)]
+    reference = estimator.build_reference(96, 1, 0, 0, 9, codes)
+    sequence = scenario.dmrs_sequence(1, 0, 0, 9, codes)
+    real, imag, _ = sweep.received_bins(sequence, 96, (0,), (-0.1,))
+    result = estimator.estimate(real[0], imag[0], reference)
+    return dataclasses.replace(result, slope_real=-5000, slope_imag=0)
+
+
+def test_faded_half_gives_no_reading():
+    result = directed_faded_round()
+    ungated = loop.discriminator_reading(result.numerator, result.denominator, loop.timing_slope(result),
+                                         result.timing) / 65536 * 2000
+    assert ungated < -1500
+    assert loop.slope_is_weak(result) and loop.reading_of(result) is None
+
+    # the engine keeps its average
+    engine = loop.LoopEngine()
+    user = loop.UserState(average=1234, average_valid=True, record_valid=True)
+    measurement = loop.Measurement()
+    engine._measure(user, result, measurement)
+    assert measurement.reading is None and user.average == 1234
+
+
+def test_faded_half_check_fails_without_the_gate(monkeypatch):
+    monkeypatch.setattr(loop, "slope_is_weak", lambda result: False)
+    engine = loop.LoopEngine()
+    user = loop.UserState(average=1234, average_valid=True, record_valid=True)
+    engine._measure(user, directed_faded_round(), loop.Measurement())
+    assert user.average < 1234 - 10000
+
+
+def test_faded_half_closes_the_gate_and_a_flat_prb_does_not():
+    from dfcmodel.studies import discriminator_faded as faded
+
+    rng = np.random.default_rng(44)
+    for index in range(16):
+        codes = rng.integers(0, 4, 12)
+        shift = index % 12
+        reference = estimator.build_reference(faded.FIRST_PRB, 1, 0, 0, shift, codes)
+        sequence = scenario.dmrs_sequence(1, 0, 0, shift, codes)
+        for half, gain, weak in (("lower", 0.0, True), ("upper", 10 ** (-30 / 20), True),
+                                 ("lower", 10 ** (-15 / 20), True), ("upper", 1.0, False)):
+            bins, cases = faded.received_bins(sequence, faded.FIRST_PRB, (-2000, 0, 2000), (-0.5, 0.5), half, gain)
+            if not weak:
+                sigma = 2675.0 / np.sqrt(2 * 10)
+                bins = bins + rng.normal(0, sigma, bins.shape) + 1j * rng.normal(0, sigma, bins.shape)
+            real, imag = faded.quantise(bins)
+            for i, case in enumerate(cases):
+                result = estimator.estimate(real[i], imag[i], reference)
+                assert loop.slope_is_weak(result) == weak, (index, half, gain, case)

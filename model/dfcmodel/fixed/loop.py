@@ -45,6 +45,13 @@ TIMING_BITS = 40
 # also turns its halves and its reduced gain relies on the whole slope.
 SLOPE_LIMIT = 3706
 
+# A single PRB gives no reading when 32 |P| < 7 E, with |P| taken as max + min / 2
+# of its parts and E the power of its own Z over both antennas. Equal halves
+# give |P| = E / 4, and noise-free halves in phase close the gate from 6.4 dB
+# apart, where |P| / E = 7 / 32.
+WEAK_SLOPE_SCALE = 32
+WEAK_SLOPE_POWER = 7
+
 CORDIC_STEPS = 16
 CORDIC_INPUT_BITS = 22
 ATAN = [math.floor(65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5) for i in range(CORDIC_STEPS)]
@@ -103,6 +110,31 @@ def timing_slope(result):
         return (angle * HALF_SLOPE_SCALE + (1 << 15)) >> 16
     slope = (angle * SLOPE_SCALE + (1 << 15)) >> 16
     return max(-SLOPE_LIMIT, min(SLOPE_LIMIT, slope))
+
+
+def slope_size(result):
+    """|P| as the larger part plus half the smaller, never below |P| and at most 12 % above it."""
+    real, imag = abs(result.slope_real), abs(result.slope_imag)
+    return max(real, imag) + (min(real, imag) >> 1)
+
+
+def slope_is_weak(result):
+    """True when a single PRB's halves are too unequal for its slope, so it gives no reading.
+
+    Its reduced gain relies on the slope between the halves, so a reading
+    without a slope would be as wrong as one with a slope from noise.
+    """
+    if result.prb_count != 1:
+        return False
+    power = int(np.sum(result.z_real.astype(np.int64) ** 2 + result.z_imag.astype(np.int64) ** 2))
+    return WEAK_SLOPE_SCALE * slope_size(result) < WEAK_SLOPE_POWER * power
+
+
+def reading_of(result):
+    """Discriminator reading of an estimator result as the engine takes it, None when it gives none."""
+    if slope_is_weak(result):
+        return None
+    return discriminator_reading(result.numerator, result.denominator, timing_slope(result), result.timing)
 
 
 def samples_between(start_symbol, end_symbol):
@@ -237,8 +269,7 @@ class LoopEngine:
         frequency_now = user.frequency_next
 
         # discriminator reading
-        reading = discriminator_reading(result.numerator, result.denominator, timing_slope(result),
-                                       result.timing)
+        reading = reading_of(result)
         measurement.reading = reading
         if reading is not None:
             absolute = ((frequency_now * INTERVAL + (1 << 31)) >> 32) + reading

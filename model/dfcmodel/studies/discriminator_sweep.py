@@ -52,16 +52,19 @@ def sweep_sequence(item):
     real, imag, cases = received_bins(sequence, first, OFFSETS_HZ, TIMING_US)
     rows = []
     timing_bits = 0
+    dropped = 0
     for i, (offset, tau) in enumerate(cases):
         result = estimator.estimate(real[i], imag[i], reference)
         shift = max(0, result.denominator.bit_length() - 30)
         timing_bits = max(timing_bits, (result.timing >> shift).bit_length() + 1)
-        reading = loop.discriminator_reading(result.numerator, result.denominator, loop.timing_slope(result),
-                                             result.timing)
+        reading = loop.reading_of(result)
+        if reading is None:
+            dropped += 1
+            continue
         hz = reading / 65536 * 2000
         rows.append((offset, tau, hz - offset, branch_is_wrong(reading, offset)))
     coefficients = (int(reference.gamma.min()), int(reference.gamma.max()), int(np.abs(reference.sigma).max()),
-                    int(np.abs(reference.tau).max()), timing_bits)
+                    int(np.abs(reference.tau).max()), timing_bits, dropped)
     return prb_count, group, number, shift, rows, coefficients
 
 
@@ -187,6 +190,10 @@ def main():
     gains = common.table(["PRBs", "group", "gain 2 assumed (Hz)", "2(1 - |a|²) (Hz)", "γ (Hz)"],
                          gain_comparison())
     print(gains)
+    dropped = sum(r[5][5] for r in results)
+    dropped_line = (f"The weak slope gate of a single PRB drops {dropped} readings, which the table leaves out."
+                    if dropped else "The weak slope gate of a single PRB drops no reading.")
+    print(dropped_line)
     if args.no_record:
         return
 
@@ -238,6 +245,8 @@ The gain column is the reading divided by the offset at ±2 kHz and zero
 timing, so it shows how well γ predicts each reference's true gain.
 
 {coefficient_line}
+
+{dropped_line}
 
 {outcome}
 

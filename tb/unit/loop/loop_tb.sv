@@ -181,7 +181,7 @@ module loop_tb;
         if (dut.entry_write && dut.entry_address == {3'd4, 3'd6, 2'd2})
             $fdisplay(trace, "X %0d", loop_cycle);
         if (dut.core.step == dut.core.READING && !loop_rst)
-            $fdisplay(trace, "Q %0d %0d %0d %0d", loop_cycle, dut.user, dut.core.reading_valid, dut.core.reading);
+            $fdisplay(trace, "Q %0d %0d %0d %0d", loop_cycle, dut.user, dut.core.reading_taken, dut.core.reading);
         if (loop_rst_before && !loop_rst)
             $fdisplay(trace, "L %0d %0d", loop_cycle, |dut.arrival);
         if (loop_rst_before && dut.transfer_toggle != transfer_toggle_before)

@@ -31,7 +31,7 @@ ARRIVE_DELAY = 13800
 SWEEP_OFFSET = 9000
 HOST_OFFSET = 100
 
-MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading", "keep_cut_entry")
+MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading", "keep_cut_entry", "open_gate")
 
 
 class User:
@@ -97,9 +97,13 @@ class Plan:
         self.sweep = {35: (-1, -1, -1), 36: (0, 0, 0), 37: (-1, 0, 1), 38: (1, 1, 1), 39: (0, 1, 2),
                       40: (2, 0, -1)}
         # P replaced by a slope far beyond any timing error: on 8 PRBs, where
-        # ϑ is limited, and on the halves of one PRB with the lower half
-        # faded, where it is not
+        # ϑ is limited, and on the halves of one PRB, weak as from a faded
+        # lower half, where the weak slope gate drops the reading
         self.slope_override = {(13, 3): {0: (-(1 << 30), 3 << 28)}, (16, 10): {4: (-5000, 0)}}
+        # the lower half of user 4's single PRB 30 dB down, and P of that
+        # user set one LSB inside and exactly on the edge of the weak slope gate
+        self.faded = {(17, 3): (4, 10 ** (-30 / 20))}
+        self.gate_edge = {(16, 3): (4, False), (17, 10): (4, True)}
 
     def table(self, j):
         if j >= 41:
@@ -122,7 +126,7 @@ class Plan:
             row.append(allocation(95, 2, 0, 1, seed=j))
         elif j < 16:
             row.append(allocation(95, 2, 0, 1, seed=7))
-        elif j < 18:
+        elif j < 19:
             row.append(allocation(96, 1, 0, 3, seed=8))
         else:
             row.append(allocation(90, 3, 23, 4))
@@ -165,6 +169,10 @@ class Generator:
             span = slice(12 * entry["first_prb"], 12 * (entry["first_prb"] + entry["prb_count"]))
             grid[:, span] = amplitude * user.response[:, span] * scenario.dmrs_sequence(
                 entry["prb_count"], dmrs.group, dmrs.number, dmrs.shift, dmrs.phases)
+            fade = self.plan.faded.get((j, s))
+            if fade is not None and fade[0] == u:
+                lower = span.start + np.flatnonzero(np.arange(span.stop - span.start) % 12 < 6)
+                grid[:, lower] *= fade[1]
             bins = np.zeros((2, loop.BODY), dtype=complex)
             bins[:, scenario.BIN_OF_SUBCARRIER] = grid
             body = np.fft.ifft(bins, axis=-1) * loop.BODY * np.exp(1j * np.pi * n / loop.BODY)
@@ -278,6 +286,16 @@ class Generator:
             results[u] = dataclasses.replace(results[u], slope_real=real, slope_imag=imag)
             limited = abs(loop.timing_slope(results[u])) == loop.SLOPE_LIMIT
             assert limited == (results[u].prb_count > 1), (j, s, u)
+        if (j, s) in plan.faded:
+            assert loop.slope_is_weak(results[plan.faded[(j, s)][0]]), (j, s)
+        if (j, s) in plan.gate_edge:
+            u, open_gate = plan.gate_edge[(j, s)]
+            power = int(np.sum(results[u].z_real ** 2 + results[u].z_imag ** 2))
+            edge = -(-loop.WEAK_SLOPE_POWER * power // loop.WEAK_SLOPE_SCALE) - (0 if open_gate else 1)
+            results[u] = dataclasses.replace(results[u], slope_real=-(edge - 250), slope_imag=501)
+            assert loop.slope_size(results[u]) == edge and loop.slope_is_weak(results[u]) != open_gate, (j, s)
+        if (j, s) == (16, 10):
+            assert loop.slope_is_weak(results[4])
         delay = LATE_DELAY if (j, s) == plan.late else MAILBOX_DELAY
         arrival = plan.arrivals.get((j, s))
         if arrival is not None:
@@ -405,6 +423,13 @@ def mutate(expected, mutation):
             if readings:
                 readings[0][1] ^= 1
                 return
+    if mutation == "open_gate":
+        for record in expected["rounds"]:
+            if record["index"] == 16 and record["symbol"] == 10:
+                for reading in record["readings"]:
+                    if reading[0] == 4:
+                        reading[1] = 0
+                        return
 
 
 def main():
