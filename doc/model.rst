@@ -382,9 +382,10 @@ Domain        Applied by the testbench as            Access after it        Bus 
 
 The testbench gives up reading ID after 40 µs, which sets the 1,400.
 
-A local reset alone cannot be reached from the pins. When ``ref_clk`` stops,
-the local PLL drops lock, and that resets the edge clock start-up sequencer,
-which restarts the radio edge clock too. The radio domain and the bit slip of
+A local reset never comes alone. Whether ``ref_clk`` stops or the local PLL
+loses lock with its reference running (case ``tb_reset_local_pll``), the
+lock loss resets the edge clock start-up sequencer, which runs on the loop
+clock and restarts the radio edge clock too. The radio domain and the bit slip of
 its IDDRX2F cells are therefore reset along with the local and loop domains,
 as by the external reset, and the model gives both lines this outcome:
 

@@ -35,7 +35,8 @@ def build(listing, jobs):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--coverage-line", "-j", str(jobs), "--Mdir", folder, "--top-module", "dfc_top_tb",
                "-o", "dfc_top_tb"]
-    command += [f"+define+{k}={v}" for k, v in run_case.PROBES.items()] + options
+    probes = dict(run_case.PROBES, **run_case.RESET_PROBES)
+    command += [f"+define+{k}={v}" for k, v in probes.items()] + options
     command += [os.path.relpath(p, ROOT) for p in sources]
 
     value = run_case.digest(sources, " ".join(command))

@@ -30,6 +30,19 @@ PROBES = {
     "DFC_LINK_START": "u_dfc.link_start",
 }
 
+# Local PLL and resets, for a local reset made by a lock loss
+RESET_PROBES = {
+    "DFC_LOCAL_PLL": "u_dfc.u_clocking.local_pll",
+    "DFC_LOCAL_RST": "u_dfc.local_rst",
+    "DFC_RADIO_RST": "u_dfc.radio_rst",
+    "DFC_LOOP_RST": "u_dfc.loop_rst",
+    "DFC_READ_SEEN": "u_dfc.u_regs.read_seen",
+    "DFC_READ_TOGGLE": "u_dfc.u_regs.read_toggle",
+}
+
+# Settings of the testbench that a case may give in its testbench section
+TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns")
+
 # A planted fault is caught when the run fails and every error it reports is
 # one that the fault explains, so a run that fails for another reason does not count.
 PLANT_SYMBOL = 5
@@ -39,6 +52,7 @@ PLANT_MESSAGES = {
     ("loopback", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
     ("design", "latency"): ("local clocks after a symbol event",),
     ("design", "bound"): ("after its last input sample, over",),
+    ("design", "reset"): ("after local_rst fell",),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
     ("loopback", "unknown"): ("unknown output: ", "unknown level on the baseband lanes", f"symbol {PLANT_SYMBOL} ("),
 }
@@ -183,7 +197,7 @@ def build(simulator, dut, listing):
     else:
         sources, options = design_sources(listing)
         sources = sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
-        defines = dict(PROBES, **TRACE_PROBES)
+        defines = dict(PROBES, **TRACE_PROBES, **RESET_PROBES)
     sources = [TESTBENCH] + sources
     missing = [p for p in sources if not os.path.exists(p)]
     if missing:
@@ -256,9 +270,10 @@ def main(argv=None):
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
-    parser.add_argument("--plant", choices=("re", "latency", "bound", "unknown") + TRACE_PLANTS,
-                        help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group "
-                             "or a wrong expectation of one full-length check, and pass only if that check fails")
+    parser.add_argument("--plant", choices=("re", "latency", "bound", "unknown", "reset") + TRACE_PLANTS,
+                        help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group, "
+                             "the second clock after a lock loss for the first access, or a wrong expectation of "
+                             "one full-length check, and pass only if that check fails")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the testbench, such as report_limit=200")
@@ -267,7 +282,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     if args.plant == "unknown" and (args.dut, args.simulator) != ("loopback", "icarus"):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
-    if args.plant in TRACE_PLANTS + ("bound",) and args.dut != "design":
+    if args.plant in TRACE_PLANTS + ("bound", "reset") and args.dut != "design":
         parser.error(f"--plant {args.plant} needs the design")
 
     case_path = os.path.abspath(args.case)
@@ -275,6 +290,12 @@ def main(argv=None):
         case = yaml.safe_load(handle)
     name = os.path.splitext(os.path.basename(case_path))[0]
     full_length = case.get("full_length")
+    settings = case.get("testbench", {})
+    unknown = sorted(set(settings) - set(TESTBENCH_SETTINGS))
+    if unknown:
+        parser.error(f"testbench section: no setting {', '.join(unknown)}")
+    if settings and args.dut != "design":
+        parser.error("the testbench section needs the design")
     if args.plant in TRACE_PLANTS and not full_length:
         parser.error(f"--plant {args.plant} needs a case with a full_length section")
     folder = vectors(case_path, name)
@@ -319,11 +340,16 @@ def main(argv=None):
         plusargs.append("+slot_delay=10945")
     if args.dut == "design" and args.plant == "bound":
         plusargs.append(f"+latency_bound={BOUND_PLANT}")
+    if args.dut == "design" and args.plant == "reset":
+        if "lock_loss_ns" not in settings:
+            parser.error("--plant reset needs a case with a lock loss")
+        plusargs.append("+first_cycle=2")
     trace = None
     if args.dut == "design" and full_length:
         trace = os.path.join(runs, tag + ".trace")
         plusargs.append(f"+trace={os.path.relpath(trace, ROOT)}")
 
+    plusargs += [f"+{key}={value}" for key, value in settings.items()]
     plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
     start = time.monotonic()
@@ -392,7 +418,7 @@ def main(argv=None):
             print(f"run_case: not explained by the planted fault: {line}")
         counts = re.search(r"^errors: (\d+) header words, (\d+) REs, (\d+) in all", text, re.M)
         header_errors, re_errors = (int(counts.group(1)), int(counts.group(2))) if counts else (-1, -1)
-        wanted_re_errors = 0 if args.plant == "latency" else 1
+        wanted_re_errors = 0 if args.plant in ("latency", "reset") else 1
         counted = header_errors == 0 and re_errors == wanted_re_errors
         if not counted:
             print(f"run_case: the planted fault should give no header errors and {wanted_re_errors} RE errors")

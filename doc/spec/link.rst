@@ -322,8 +322,10 @@ radio event after the reset ends, which may come on the first clock after it,
 and that slot starts at its event + 10,944. The symbol is valid only if its
 bins were complete by the valid rule, which usually fails because the FFT
 units were reset too. A cleanup start that falls before the reset is still
-sent. ``bb_clk`` keeps running through a local reset because its DDR cell is
-driven by a constant pattern and reset only by ``ddr_rst``.
+sent. ``bb_clk`` keeps running through a reset of the link logic because its DDR
+cell is driven by a constant pattern and reset only by ``ddr_rst``. A local
+PLL lock loss stops it with the edge clock, and it restarts before the
+local reset ends (*Resets*).
 
 Ports
 -----

@@ -4,24 +4,33 @@ Resets
 Every clock domain has its own reset, and one external reset, ``reset_n``,
 drives them all. The synchronizers, what asserts each reset and the order in
 which they release are in *Pins, banks and clocks*, section *Resets*. This
-document says what each reset does when it comes alone, and what happens to a
-transfer that meets it.
+document says what each reset does, alone where it can come alone, and what
+happens to a transfer that meets it.
 
 ====================  ==================================  ============================================
-Reset                 Comes alone when                    Scope
+Reset                 Comes from                          Scope
 ====================  ==================================  ============================================
 ``reset_n`` low       the board resets the design         everything, including the SPI slave
 local reset           the local PLL loses lock            register block, allocation table, local side
                                                           of the receiver, NCO, FFT, estimator,
-                                                          cleanup, mapper and link, and the loop domain
-loop reset            CONTROL.LOOP_RESET, radio loss      loop engine
-radio reset           radio loss, radio PLL unlocked      capture, deframer, FIFO write side
+                                                          cleanup, mapper and link
+loop reset            CONTROL.LOOP_RESET, radio loss,     loop engine
+                      local reset
+radio reset           radio loss, radio PLL unlocked,     capture, deframer, FIFO write side
+                      local PLL unlocked
 CS_N high             every end of an SPI frame           bit counter and shift registers of the SPI
                                                           slave
 ====================  ==================================  ============================================
 
-The loop domain is held in reset whenever the local domain is, so a local
-reset is never alone for the loop engine. The other resets can come alone.
+The loop, radio and SPI frame resets can come alone. The local reset never
+does. The loop domain is held in reset whenever the local domain is, and the
+start-up sequencer that restarts the radio edge clock runs on ``loop_clk``,
+which comes from the local PLL. A loss of local PLL lock therefore takes the
+radio domain through reset as well (*Pins, banks and clocks*, section *Edge
+clocks and start-up*). Only the SPI slave runs on. We keep it that way on
+purpose, because an unlocked PLL gives no promise about ``loop_clk``, and a
+sequencer clocked by it must not be trusted to hold the radio edge clock
+running.
 
 
 External reset
@@ -41,11 +50,12 @@ So after a reset the host reads ID until it returns 0xCA7ADFC0 and only then
 writes anything.
 
 
-Local reset alone
------------------
+Local reset
+-----------
 
-A local reset comes alone when the local PLL loses lock. In the register
-block it does the following.
+Apart from ``reset_n``, the local reset comes only from the local PLL losing
+lock, whether the reference stops or the loop is disturbed with the reference
+present. In the register block it does the following.
 
 * Every register and counter returns to its reset value. IRQ_STATUS is cleared
   and ``irq_n`` goes high. HOST_SCHEDULE is cleared, so the loop engine's
@@ -66,10 +76,84 @@ whose load edge meets the start of the reset returns, in each bit, either the
 value or zero.
 
 Outside the register block, the receiver holds its FIFO empty until the radio
-clock has run cleanly again, so the sample stream pauses and restarts at a body
-sample 0. The link stops at once and sends nothing until the first radio
-symbol after the reset (*Baseband link scheduler*, section *Local reset*). The
-loop engine is reset with the local domain and loses every user's state.
+clock has run cleanly again, so the sample stream stops and restarts at body
+sample 0 of symbol 0 of the subframe at which the receiver relocks. The link
+stops at once and sends nothing until the first radio symbol after the reset
+(*Baseband link scheduler*, section *Local reset*). The loop engine is reset
+with the local domain and loses every user's state.
+
+Other domains
+~~~~~~~~~~~~~
+
+While the local domain is in reset the other domains do the following.
+
+======  ==========================================================================
+Domain  During a local PLL lock loss
+======  ==========================================================================
+radio   ``radio_rst`` is asserted on the first loop clock after LOCK falls, when
+        the sequencer drops ``ready``, and the radio edge clock is stopped on the
+        same clock. Both edge clocks restart together, so ``radio_rst`` is
+        released within one clock of ``local_rst``. The deframer then hunts
+        again and needs 64 legal sample times before a marker, so a marker that
+        arrives as the reset ends is not taken. The receiver goes in frame at
+        the next marker and the link resumes with symbol 0 of that subframe.
+loop    ``loop_rst`` is asserted with ``local_rst``. It is held after the local
+        reset ends, because the link asks for a loop reset while ``radio_ok``
+        is 0 and for 16 local clocks after it returns, which is at the relock.
+SPI     The slave is not reset and finishes any frame in progress. A request
+        that leaves the synchronizer while ``local_rst`` is high is dropped or
+        read as zero as above. From the first local clock after the release a
+        request is served.
+======  ==========================================================================
+
+Time in reset
+~~~~~~~~~~~~~
+
+``local_rst`` is asserted without a clock when LOCK falls. When LOCK rises
+again the sequencer's own reset is released on the third loop clock, the
+five steps of nine loop clocks follow, ``ready`` rises on loop clock 48, and
+``local_rst`` falls on the third local clock after that. With up to one loop
+clock and one local clock of phase, the release comes 781 to 806 ns
+(47 x 16.276 + 2 x 8.138 to 48 x 16.276 + 3 x 8.138) after LOCK rises. A
+loss of reference adds the PLL's lock time before that.
+
+At the pins the local edge clock is stopped on the first loop clock after
+LOCK falls, and ``local_ddr_rst`` is asserted, so ``bb_clk`` stops with it.
+It runs through a reset of the link logic alone, but a lock loss is never
+that.
+The sequencer starts the edge clock again on loop clock 39 after LOCK rises,
+and ``bb_clk`` runs with idle lanes from there. The lanes stay ``0000`` until
+the first header after the relock. Symbols that were waiting for their slot
+are never sent.
+
+The table below is from the top-level case ``tb_reset_local_pll``, in which
+LOCK is low for 132 ns, 28 sample times before the marker of subframe 2, with
+``ref_clk`` running. Times are from the start of the lock loss, and LOCK falls
+0.1 ns later in the PLL model. Every row that has a rule is checked by the
+testbench and fails the run when broken.
+
+==========================================  ==========  ===============================================
+Event                                       Time (ns)   Rule checked
+==========================================  ==========  ===============================================
+``local_rst`` rises                         0.1         within 1 ns of LOCK falling
+``loop_rst`` rises                          0.1         within 1 ns of ``local_rst``
+last ``bb_clk`` edge                        4.5         within one loop clock of LOCK falling
+``radio_rst`` rises                         6.6         within one loop clock of LOCK falling
+LOCK rises                                  132.1
+``bb_clk`` runs again                       761.4       after LOCK rises, before ``local_rst`` falls
+read request toggles in the SPI slave       910.0
+``radio_rst`` falls                         920.6       within one local clock of ``local_rst``
+``local_rst`` falls                         922.1       781 to 806 ns after LOCK rises (790.0)
+marker of subframe 2, clock 2 at the pins   927.7       within the first local clock after
+                                                        ``local_rst`` falls
+ID read taken by the register block         930.2       on cycle 1, the first clock with ``local_rst``
+                                                        low, and the read returns 0xCA7ADFC0
+``loop_rst`` falls                          1,001,162   after ``local_rst``, at the relock
+==========================================  ==========  ===============================================
+
+The link then carries symbols 0 to 13 of subframe 3 bit for bit as the model
+gives them, and symbols 12 and 13 of subframe 1 and all of subframe 2 are
+missing, as in the model.
 
 
 Loop reset alone
@@ -153,3 +237,30 @@ stream stopped and restarted               mid-subframe, at another subframe: th
                                            bank for the wrong subframe is dropped, and the
                                            next commit is accepted
 =========================================  ==================================================
+
+The top-level testbench resets each domain in mid-traffic with an access
+right after it (``make -C tb/top short``). The cases below check the link bit
+for bit against the model at the pins, and the status counters at the end.
+
+==========================  =============================================================
+Case                        Reset
+==========================  =============================================================
+``tb_reset_external``       ``reset_n`` low for 500 ns
+``tb_reset_local``          ``ref_clk`` stopped for 2 µs, so the local PLL drops lock
+``tb_reset_local_pll``      local PLL LOCK low for 132 ns with ``ref_clk`` running, with
+                            the checks of *Time in reset*
+``tb_reset_loop``           CONTROL.LOOP_RESET
+``tb_reset_radio``          radio clock stopped for 40 sample times
+``tb_reset_spi``            an SPI write cut short by CS_N
+==========================  =============================================================
+
+The figures of *Time in reset* come from
+``python3 scripts/run_case.py tests/cases/tb_reset_local_pll.yaml`` in
+Verilator 5.046 on commit 81c83ee with this case, its testbench settings and
+the lock loss of the PLL model added. ``--plant reset`` expects the first
+access and the marker in the second clock after the reset, and the run then
+fails on exactly those two checks. The case also passes in Icarus 13
+(``--simulator icarus``, 25 minutes, outside CI) with the same times, and no
+output has an unknown level after the lock loss. In every local reset case the radio domain
+is reset too, so the local reset alone is not tested, for the reason given at
+the top of this document.

@@ -186,10 +186,22 @@ module EHXPLLL #(
         end
     end
 
+    // Lock loss on demand
+    // A testbench calls drop_lock hierarchically to hold LOCK low for a given
+    // time while CLKI stays. The outputs run on at their nominal frequency,
+    // which silicon does not promise while it is unlocked.
+    reg lock_dropped = 1'b0;
+
+    task drop_lock(input real length_ns);
+        lock_dropped = 1'b1;
+        #(length_ns);
+        lock_dropped = 1'b0;
+    endtask
+
     // LOCK moves 100 ps after the CLKI edge that decides it, so that it never
     // lands on an output edge and every simulator samples it alike.
     wire active = running && !input_missing && !held;
-    assign #0.1 LOCK = locked && active;
+    assign #0.1 LOCK = locked && active && !lock_dropped;
     assign INTLOCK = LOCK;
     assign REFCLK = CLKI;
 

@@ -7,7 +7,8 @@ RUN    := cd $(ROOT) && $(PYTHON) scripts/run_case.py
 SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_latency_drift tb_stop_mid_symbol tb_relock_accepted tb_relock_dropped \
          tb_framing_stall tb_commit_cutoff tb_reset_external tb_reset_spi \
-         tb_reset_local tb_reset_loop tb_reset_radio doppler_lock_3prb tb_user_moved
+         tb_reset_local tb_reset_local_pll tb_reset_loop tb_reset_radio doppler_lock_3prb \
+         tb_user_moved
 LOOPBACK := smoke drift_errors tb_latency_drift
 
 .PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant full full-cases full-plants
@@ -28,6 +29,7 @@ loopback-%:
 plants:
 	$(RUN) tests/cases/smoke.yaml --plant re
 	$(RUN) tests/cases/smoke.yaml --plant latency
+	$(RUN) tests/cases/tb_reset_local_pll.yaml --plant reset
 
 fourstate: fourstate-smoke fourstate-plant
 

@@ -87,6 +87,9 @@ module dfc_top_tb;
     real reset_release_ns;
     real reset_width_ns;
     real ref_stop_ns;
+    real lock_loss_ns;
+    real first_access_ns;
+    integer first_cycle;
     logic status_check;
     integer radio_lines;
     integer expected_accepted;
@@ -120,6 +123,29 @@ module dfc_top_tb;
     real miso_known_from = -1.0;
     integer unknown_groups = 0;
     real last_unknown_group = -1.0;
+
+    // Local PLL lock loss
+    // With +lock_loss_ns the local reset comes from the local PLL dropping
+    // LOCK for that time while ref_clk runs on. The first access is an ID
+    // read that starts first_access_ns after LOCK falls, so that its request
+    // reaches the register block in the first local clock after local_rst
+    // falls, and the first radio marker after the loss must reach the pins in
+    // that same clock.
+    real lock_loss_start = -1.0;
+    real local_rst_rise = -1.0;
+    real local_rst_fall = -1.0;
+    real radio_rst_rise = -1.0;
+    real radio_rst_fall = -1.0;
+    real loop_rst_rise = -1.0;
+    real loop_rst_fall = -1.0;
+    real bb_clk_last = -1.0;
+    real bb_clk_stop = -1.0;
+    real bb_clk_restart = -1.0;
+    real marker_after_loss = -1.0;
+    logic first_read_pending = 1'b0;
+    integer first_read_cycle = -1;
+    real first_request = -1.0;
+    integer cycles_after_release = 0;
 
     function automatic logic after(input real from);
         after = from >= 0.0 && $realtime >= from;
@@ -262,6 +288,9 @@ module dfc_top_tb;
                 if (trace_countdown >= 0)
                     trace_countdown = trace_countdown - 1;
 `endif
+                // the marker group is clock 2 of the line
+                if (mark != 0 && lock_loss_start >= 0.0 && marker_after_loss < 0.0)
+                    marker_after_loss = now + 2.0 * period;
                 line_time[line % RING] = now;
                 line_last_bit[line % RING] = now + 3.75 * period;
                 radio_line = line;
@@ -473,6 +502,8 @@ module dfc_top_tb;
             untracked_offset = 32'd0;
             control = 32'd0;
             wait_for_local("after the external reset");
+        end else if (domain == "local" && lock_loss_ns > 0.0) begin
+            local_lock_loss();
         end else if (domain == "local") begin
             ref_stop_from = $realtime;
             ref_stop_to = $realtime + ref_stop_ns;
@@ -493,6 +524,131 @@ module dfc_top_tb;
                    domain);
         end
     endtask
+
+
+    // Local PLL lock loss
+
+`ifdef DFC_LOCAL_PLL
+    task automatic local_lock_loss;
+        reg [31:0] value;
+        lock_loss_start = $realtime;
+        known_from = -1.0;
+        fork
+            `DFC_LOCAL_PLL.drop_lock(lock_loss_ns);
+        join_none
+        wait_until(lock_loss_start + first_access_ns);
+        first_read_pending = 1'b1;
+        fork
+            begin
+                @(`DFC_READ_TOGGLE);
+                first_request = $realtime;
+            end
+        join_none
+        spi_frame(1'b1, ID_ADDRESS, 32'd0, 0, value);
+        first_read_pending = 1'b0;
+        known_from = lock_loss_start + lock_loss_ns + KNOWN_AFTER_NS;
+        untracked_offset = 32'd0;
+        control = 32'd0;
+        if (value !== ID_VALUE)
+            fail_always($sformatf("first access after the local PLL lock loss: ID read gave %08h", value));
+        else
+            $display("reset: local PLL lock loss, ID read at %0.3f us", $realtime / 1000.0);
+    endtask
+
+    always @(posedge `DFC_LOCAL_RST)
+        if (lock_loss_start >= 0.0 && local_rst_rise < 0.0)
+            local_rst_rise = $realtime;
+    always @(negedge `DFC_LOCAL_RST)
+        if (local_rst_rise >= 0.0 && local_rst_fall < 0.0)
+            local_rst_fall = $realtime;
+    always @(posedge `DFC_RADIO_RST)
+        if (lock_loss_start >= 0.0 && radio_rst_rise < 0.0)
+            radio_rst_rise = $realtime;
+    always @(negedge `DFC_RADIO_RST)
+        if (radio_rst_rise >= 0.0 && radio_rst_fall < 0.0)
+            radio_rst_fall = $realtime;
+    always @(posedge `DFC_LOOP_RST)
+        if (lock_loss_start >= 0.0 && loop_rst_rise < 0.0)
+            loop_rst_rise = $realtime;
+    always @(negedge `DFC_LOOP_RST)
+        if (loop_rst_rise >= 0.0 && loop_rst_fall < 0.0)
+            loop_rst_fall = $realtime;
+
+    // Half a clock after each rising edge, away from the edge, so the flops
+    // have settled. Cycle 1 is the first clock edge with local_rst low.
+    always @(negedge `DFC_LOCAL_CLK) begin : cycle_count
+        if (local_rst_fall >= 0.0 && `DFC_LOCAL_RST === 1'b0)
+            cycles_after_release = cycles_after_release + 1;
+        if (first_read_pending && first_read_cycle < 0 && `DFC_READ_SEEN === 1'b1)
+            first_read_cycle = cycles_after_release;
+    end
+
+    always @(posedge bb_clk) begin : link_clock
+        if (lock_loss_start >= 0.0 && bb_clk_stop < 0.0 && bb_clk_last >= 0.0 &&
+            $realtime - bb_clk_last > 2.0 * LOCAL_NS)
+            bb_clk_stop = bb_clk_last;
+        if (bb_clk_stop >= 0.0 && bb_clk_restart < 0.0)
+            bb_clk_restart = $realtime;
+        bb_clk_last = $realtime;
+    end
+
+    // The start-up sequence raises ready on the 48th loop clock after LOCK
+    // rises, and local_rst falls on the third local clock after that.
+    localparam real LOOP_NS = 1000.0 / 61.44;
+    localparam real RELEASE_MIN_NS = 47.0 * LOOP_NS + 2.0 * LOCAL_NS;
+    localparam real RELEASE_MAX_NS = 48.0 * LOOP_NS + 3.0 * LOCAL_NS;
+
+    task automatic check_lock_loss;
+        real lock_back, release_delay, marker_offset;
+        if (lock_loss_start < 0.0) begin
+            fail_always("the case asks for a local PLL lock loss and none was made");
+            return;
+        end
+        lock_back = lock_loss_start + lock_loss_ns;
+        release_delay = local_rst_fall - lock_back;
+        marker_offset = marker_after_loss - local_rst_fall;
+        $display("reset: LOCK low at %0.3f us for %0.1f ns, the times below in ns from LOCK falling",
+                 lock_loss_start / 1000.0, lock_loss_ns);
+        $display("reset: local_rst %0.3f to %0.3f, %0.3f after LOCK rises", local_rst_rise - lock_loss_start,
+                 local_rst_fall - lock_loss_start, release_delay);
+        $display("reset: radio_rst %0.3f to %0.3f, loop_rst %0.3f to %0.3f", radio_rst_rise - lock_loss_start,
+                 radio_rst_fall - lock_loss_start, loop_rst_rise - lock_loss_start, loop_rst_fall - lock_loss_start);
+        $display("reset: last bb_clk edge %0.3f, next %0.3f", bb_clk_stop - lock_loss_start,
+                 bb_clk_restart - lock_loss_start);
+        $display("reset: first read request toggles at %0.3f and reaches the registers in cycle %0d after local_rst falls",
+                 first_request - lock_loss_start, first_read_cycle);
+        $display("reset: first marker group at %0.3f, %0.3f after local_rst and %0.3f after radio_rst falls",
+                 marker_after_loss - lock_loss_start, marker_offset, marker_after_loss - radio_rst_fall);
+        if (local_rst_rise < 0.0 || local_rst_rise - lock_loss_start > 1.0)
+            fail_always("local_rst not asserted within 1 ns of LOCK falling");
+        if (local_rst_fall < 0.0 || release_delay < RELEASE_MIN_NS || release_delay > RELEASE_MAX_NS)
+            fail_always($sformatf("local_rst released %0.1f ns after LOCK rose, outside %0.1f to %0.1f ns",
+                                  release_delay, RELEASE_MIN_NS, RELEASE_MAX_NS));
+        if (loop_rst_rise < 0.0 || loop_rst_rise > local_rst_rise + 1.0 || loop_rst_fall < local_rst_fall)
+            fail_always("loop_rst does not cover the local reset");
+        if (radio_rst_rise < 0.0 || radio_rst_rise - lock_loss_start > LOOP_NS + 1.0 ||
+            radio_rst_fall < 0.0 || radio_rst_fall - local_rst_fall >= LOCAL_NS ||
+            local_rst_fall - radio_rst_fall >= LOCAL_NS)
+            fail_always("radio_rst not asserted within a loop clock of LOCK falling or not released within a clock of local_rst");
+        if (bb_clk_stop < 0.0 || bb_clk_stop - lock_loss_start > LOOP_NS + 1.0 || bb_clk_restart < lock_back ||
+            bb_clk_restart > local_rst_fall)
+            fail_always("bb_clk does not stop within a loop clock of LOCK falling and restart before local_rst falls");
+        if (first_read_cycle != first_cycle)
+            fail_always($sformatf("the first read reached the registers in cycle %0d after local_rst fell, not %0d",
+                                  first_read_cycle, first_cycle));
+        if (marker_after_loss < 0.0 || marker_offset < (first_cycle - 1) * LOCAL_NS ||
+            marker_offset >= first_cycle * LOCAL_NS)
+            fail_always($sformatf("the first marker after the lock loss reached the pins %0.3f ns after local_rst fell, not in cycle %0d",
+                                  marker_offset, first_cycle));
+    endtask
+`else
+    task automatic local_lock_loss;
+        $fatal(1, "+lock_loss_ns needs DFC_LOCAL_PLL and the reset probes, which only the RTL build defines");
+    endtask
+
+    task automatic check_lock_loss;
+    endtask
+`endif
 
     // Internal latency, E(s) to header group 0 at the output cells
 
@@ -874,6 +1030,12 @@ module dfc_top_tb;
             reset_width_ns = 500.0;
         if (!$value$plusargs("ref_stop_ns=%f", ref_stop_ns))
             ref_stop_ns = 2000.0;
+        if (!$value$plusargs("lock_loss_ns=%f", lock_loss_ns))
+            lock_loss_ns = 0.0;
+        if (!$value$plusargs("first_access_ns=%f", first_access_ns))
+            first_access_ns = 0.0;
+        if (!$value$plusargs("first_cycle=%d", first_cycle))
+            first_cycle = 1;
         if (!$value$plusargs("spi_period_ns=%f", spi_period_ns))
             spi_period_ns = 40.0;
         if (spi_period_ns < 40.0)
@@ -924,6 +1086,8 @@ module dfc_top_tb;
     end
 
     task automatic report;
+        if (lock_loss_ns > 0.0)
+            check_lock_loss();
         if (!spi_done)
             fail_always($sformatf("SPI program stopped after %0d accesses", spi_accesses));
         if (decoded_symbols < listed_symbols)

@@ -74,11 +74,38 @@ takes the bus for up to 40 µs, so the host program must leave room for it.
 |---|---|---|
 | `external` | `reset_n` low for 500 ns | ID read t_CSS after `reset_n` rises, zero or 0xCA7ADFC0, then ID until it answers |
 | `local` | `ref_clk` stopped for 2 µs, so the local PLL drops lock | ID read as the clock restarts, then ID until it answers |
+| `local` with `lock_loss_ns` | LOCK of the local PLL model held low for `lock_loss_ns` with `ref_clk` running | one ID read `first_access_ns` after LOCK falls, which must return ID |
 | `loop` | write of CONTROL with LOOP_RESET added to the host-schedule bit | read of CONTROL, LOOP_RESET reads 0 |
 | `spi` | write of UNTRACKED_OFFSET ended by CS_N after 24 cycles | read of UNTRACKED_OFFSET 40 ns later, unchanged |
 
 The radio reset comes alone on a radio loss, so it is made by a `STOP` event
 and not by a `RESET` line.
+
+A case can give a `testbench` section, whose settings `run_case.py` passes
+as plusargs of the same name. It accepts `lock_loss_ns`, `first_access_ns` and
+`radio_phase_ns` (the start of radio line 0, 1.7 ns unless given), and the
+model ignores the section.
+
+### Local PLL lock loss
+
+The EHXPLLL model has a task `drop_lock(length_ns)`, which holds LOCK low for
+that time while its outputs run on. The testbench calls it through
+`u_dfc.u_clocking.local_pll` when a `RESET local` line comes and
+`lock_loss_ns` is set. The two timings of `tb_reset_local_pll` were set by
+running it, so that the ID read's request and the marker of subframe 2 both
+land in the first local clock after `local_rst` falls. A change of the
+start-up sequence or of the synchronizers moves them, and the checks below
+then fail rather than pass on another clock. The probes are `local_rst`,
+`radio_rst`, `loop_rst` and `read_seen` and `read_toggle` of `u_regs`, set
+in `RESET_PROBES` of `scripts/run_case.py`.
+
+| Check | Rule |
+|---|---|
+| assertion | `local_rst` within 1 ns of LOCK falling and `loop_rst` within 1 ns of it, `radio_rst` and the last `bb_clk` edge within one loop clock |
+| release | `local_rst` falls 781 to 806 ns after LOCK rises (*Resets*, section *Time in reset*), `radio_rst` within one local clock of it, `loop_rst` later |
+| link clock | `bb_clk` runs again after LOCK rises and before `local_rst` falls |
+| first access | the ID read's `read_seen` comes in cycle 1, the first local clock with `local_rst` low, and the read returns 0xCA7ADFC0 |
+| first marker | clock 2 of the first marker after LOCK falls reaches the pins within the first local clock after `local_rst` falls |
 
 ## Short cases
 
@@ -86,7 +113,10 @@ Every case of the table runs through `scripts/run_case.py` on the design of
 `flow/rtl_files.f` with `make -C tb/top -j5 short`, which took 4 minutes
 18 seconds on a shared machine for the 19 cases, vector writing included and
 the build already done. The time column is the simulation alone, and the last
-two rows come from that run. The model writes vectors for every case.
+two rows come from that run. `tb_reset_local_pll` came later. Its time is
+from `make -C tb/top -k -j2 short` on two cores, which passed all 20 cases in
+6 minutes 48 seconds, the build included. The model writes vectors for every
+case.
 
 | Case | Covers | Result | Time (s) |
 |---|---|---|---|
@@ -104,6 +134,7 @@ two rows come from that run. The model writes vectors for every case.
 | tb_commit_cutoff | commits just before, at and after the cutoff | passes | 38 |
 | tb_reset_external | external reset in mid-traffic | passes | 30 |
 | tb_reset_local | local reset in mid-traffic | passes | 27 |
+| tb_reset_local_pll | local PLL unlocked for 132 ns with the reference running, first access and marker in the first clock after the reset | passes | 34 |
 | tb_reset_loop | loop reset in mid-traffic | passes | 28 |
 | tb_reset_spi | SPI frame cut by CS_N in mid-traffic | passes | 28 |
 | tb_reset_radio | radio PLL unlocked for 40 sample times in mid-traffic | passes | 25 |
@@ -202,8 +233,10 @@ encoder, given the subframe number of every marker, with the frame lane of the
 specification and with `spi.txt`. `make -C tb/top selftest` runs it and shows
 the testbench failing on a flipped RE bit and on a symbol sent three clocks
 late (`--plant re`, `--plant latency`). On the design, `--plant re` flips one
-bit of RE 1,000 of symbol 5 in a copy of `expect.txt`, and `--plant latency`
-expects 10,945 clocks instead of 10,944 (`make -C tb/top plants`). A planted
+bit of RE 1,000 of symbol 5 in a copy of `expect.txt`, `--plant latency`
+expects 10,945 clocks instead of 10,944, and `--plant reset` expects the
+first access and the marker of `tb_reset_local_pll` in the second clock after
+the local reset (`make -C tb/top plants`). A planted
 run passes only if the testbench fails and every error that it reports is one
 the fault explains, so a design that fails for some other reason never counts
 as a caught fault. `--plant unknown` sends the first group of RE 999 of
