@@ -26,7 +26,7 @@ ci:
 	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
 	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test" \
 	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx" \
-	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop" \
+	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop test selftest" \
 	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest" \
 	    unit-estimator "$(MAKE) --no-print-directory -C tb/unit/estimator" \
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4" \

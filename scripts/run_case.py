@@ -264,6 +264,66 @@ def plant_expect(source, folder):
     return target
 
 
+def late_expect(source, folder, subframe, symbol):
+    """Copy of expect.txt with the late flag set in the first header of one symbol."""
+    os.makedirs(folder, exist_ok=True)
+    target = os.path.join(folder, "expect.txt")
+    done = False
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            if line.startswith("H ") and not done:
+                field = line.split()
+                word = int(field[1], 16)
+                if ((word >> 20) & 0xF, (word >> 16) & 0xF) == (subframe, symbol):
+                    field[1] = f"{word | 1 << 13:0{len(field[1])}x}"
+                    line = " ".join(field) + "\n"
+                    done = True
+            out.write(line)
+    if not done:
+        raise SystemExit(f"run_case: no header of subframe {subframe} symbol {symbol} to mark late")
+    return target
+
+
+def hold_placement(trace_path, hold):
+    """Clocks from the deadline of s + 3 to the last entry of the held round at the NCO units."""
+    events, take_ups, writes = [], [], []
+    with open(trace_path) as handle:
+        for line in handle:
+            field = line.split()
+            if field and field[0] in ("E", "B"):
+                (events if field[0] == "E" else take_ups).append(tuple(int(v) for v in field[1:4]))
+            elif field and field[0] == "W":
+                writes.append((int(field[1]), int(field[2]), int(field[3])))
+    subframe, dmrs = int(hold["subframe"]), int(hold["dmrs"])
+    start = next((clock for clock, f, t in events if (f, t) == (subframe, dmrs)), None)
+    if start is None:
+        return None, f"no symbol event of DMRS {dmrs} in subframe {subframe}"
+    take_up = next((clock for clock, f, t in take_ups if clock > start and t == dmrs + 3), None)
+    last = [clock for clock, path, symbol in writes
+            if start < clock <= (take_up or 0) + 64 and path == 4 and symbol == (dmrs + 9) % 14]
+    if take_up is None or not last:
+        return None, "the held round has no take-up of s + 3 or no last entry of user 4"
+    return last[-1] - (take_up - 1), f"last entry of user 4 at clock {last[-1]}, take-up of s + 3 at {take_up}"
+
+
+def cut_rounds(trace_path, vectors):
+    """Writes made and due in every round that the model marks as one a loop reset may cut."""
+    trace = trace_checks.Trace(trace_path)
+    events = [(clock, subframe, symbol) for clock, subframe, symbol in trace.events if symbol in (3, 10)]
+    result = []
+    for record in trace_checks.schedule_rounds(os.path.join(vectors, "schedule.txt")):
+        if not record["cut"]:
+            continue
+        start = next((i for i, e in enumerate(events) if e[1:] == (record["subframe"], record["dmrs"])), None)
+        if start is None:
+            result.append((record, 0))
+            continue
+        until = events[start + 1][0] if start + 1 < len(events) else None
+        made = [w for w in trace.writes if w[0] > events[start][0] and (until is None or w[0] < until)]
+        result.append((record, len(made)))
+    return result
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", help="tests/cases/NAME.yaml")
@@ -344,6 +404,19 @@ def main(argv=None):
         if "lock_loss_ns" not in settings:
             parser.error("--plant reset needs a case with a lock loss")
         plusargs.append("+first_cycle=2")
+
+    # A held transfer one clock or more past the deadline makes s + 3 late
+    # with the model's entries and lock flags, so only its late flag changes.
+    hold = case.get("hold_transfer")
+    if hold is not None and args.dut == "design":
+        if not full_length:
+            raise SystemExit("run_case: hold_transfer needs a full_length section for its trace")
+        plusargs += [f"+hold_subframe={int(hold['subframe'])}", f"+hold_dmrs={int(hold['dmrs'])}",
+                     f"+hold_offset={int(hold['offset'])}"]
+        if int(hold["offset"]) >= 1:
+            target = late_expect(os.path.join(folder, "expect.txt"), os.path.join(runs, tag),
+                                 int(hold["subframe"]), int(hold["dmrs"]) + 3)
+            plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")
     trace = None
     if args.dut == "design" and full_length:
         trace = os.path.join(runs, tag + ".trace")
@@ -381,7 +454,16 @@ def main(argv=None):
             print("run_case: full-length checks not run, the testbench failed or left no trace")
             trace_failed.append("all")
         else:
+            # A short case may name the checks that its length allows, and the
+            # others are reported as not run.
+            selected = full_length.get("checks", TRACE_PLANTS)
+            unknown = [check for check in selected if check not in TRACE_PLANTS]
+            if unknown:
+                raise SystemExit(f"run_case: no full-length check called {', '.join(unknown)}")
             for check, figures, failures in trace_checks.run(trace, folder, full_length, args.plant):
+                if check not in selected:
+                    print(f"{check}: not run, the case leaves it out")
+                    continue
                 for line in figures:
                     print(f"{check}: {line}")
                 for line in failures[:8]:
@@ -390,6 +472,23 @@ def main(argv=None):
                     print(f"ERROR {check}: {len(failures) - 8} more")
                 if failures:
                     trace_failed.append(check)
+            # A case that is about a cut round must show one, with some of its
+            # writes made and some not.
+            wanted_cuts = full_length.get("cut_rounds")
+            if wanted_cuts is not None:
+                cuts = cut_rounds(trace, folder)
+                for record, made in cuts:
+                    print(f"cut: DMRS symbol {record['dmrs']} of subframe index {record['index']} made {made} of "
+                          f"{len(record['writes'])} writes before the loop reset")
+                if len(cuts) != int(wanted_cuts) or any(not 0 < made < len(r["writes"]) for r, made in cuts):
+                    print(f"ERROR cut: {int(wanted_cuts)} rounds cut part way expected")
+                    trace_failed.append("cut")
+            if hold is not None:
+                offset, text = hold_placement(trace, hold)
+                print(f"hold: {text}, {offset if offset is not None else 'no'} clocks past the deadline, "
+                      f"placed at {int(hold['offset'])}")
+                if offset != int(hold["offset"]):
+                    trace_failed.append("hold")
             print(f"full-length checks: {', '.join(trace_failed) + ' FAIL' if trace_failed else 'all pass'}")
 
     summary_lines = [line for line in text.splitlines()

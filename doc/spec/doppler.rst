@@ -898,6 +898,12 @@ discriminator readings compared                          287
 mailboxes taken in the first clock after a loop reset    4
 =======================================================  ===========================
 
+``make -C tb/unit/loop selftest`` plants twelve errors in the expected
+results, among them an entry of a cut round still taken up after the reset,
+a reading where the weak slope gate closes, and each of the three placed
+updates flagged or entered the other way, and two in the arithmetic cases.
+The check fails on each.
+
 Estimator mailbox
 -----------------
 

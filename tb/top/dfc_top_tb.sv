@@ -754,6 +754,51 @@ module dfc_top_tb;
             $fclose(trace);
         end
     endtask
+
+    // Loop-to-local transfer hold
+    // With +hold_subframe, +hold_dmrs and +hold_offset, the transfer of user 4
+    // from that DMRS round waits at the schedule port's synchronizer, and is
+    // let go so that its last entry reaches the NCO units hold_offset clocks
+    // after the deadline of s + 3, the clock before its take-up. That take-up
+    // is predicted as the one of s + 2 plus a symbol period, which holds while
+    // the radio clock keeps its phase to the local clock, so run_case.py
+    // measures the placement again in the trace.
+    localparam integer HOLD_TO_LAST = 25;
+    integer hold_subframe = -1;
+    integer hold_dmrs = 0;
+    integer hold_offset = 0;
+    integer hold_release = -1;
+    logic hold_active = 1'b0;
+    logic hold_done = 1'b0;
+    logic hold_value;
+
+    // Between the edges the take-up shows the one that the next rising edge,
+    // clock trace_clock + 1, takes. The synchronizer output is let go in the
+    // same half clock, and the last entry reaches the NCO units HOLD_TO_LAST
+    // clocks later.
+    always @(negedge `DFC_LOCAL_CLK) begin : transfer_hold
+        if (hold_subframe >= 0 && hold_release < 0 && `DFC_TAKE_UP === 1'b1
+            && `DFC_BODY_SUBFRAME == hold_subframe && `DFC_BODY_SYMBOL == hold_dmrs + 2)
+            hold_release = trace_clock + 1 + 4 * (2048 + 144) - 1 + hold_offset - HOLD_TO_LAST;
+        if (hold_subframe >= 0 && !hold_active && !hold_done && u_dfc.u_loop.transfer_user == 3'd4
+            && u_dfc.u_loop.transfer_tag == {4'(hold_subframe), 4'(hold_dmrs)}
+            && u_dfc.u_loop.schedule_port.transfer_sync.toggle_level.cdc_chain[0]
+               != u_dfc.u_loop.schedule_port.transfer_sync.synced) begin
+            hold_value = u_dfc.u_loop.schedule_port.transfer_sync.synced;
+            force u_dfc.u_loop.schedule_port.transfer_sync.synced = hold_value;
+            hold_active = 1'b1;
+            if (hold_release >= 0 && trace_clock >= hold_release)
+                fail($sformatf("transfer hold: user 4 came at local clock %0d, after the release at %0d",
+                               trace_clock, hold_release));
+        end
+        if (hold_active && hold_release >= 0 && trace_clock >= hold_release) begin
+            release u_dfc.u_loop.schedule_port.transfer_sync.synced;
+            hold_active = 1'b0;
+            hold_done = 1'b1;
+            $display("transfer hold: user 4 of DMRS %0d in subframe %0d let go at local clock %0d", hold_dmrs,
+                     hold_subframe, trace_clock);
+        end
+    end
 `endif
 
     // Baseband link decoder
@@ -1055,6 +1100,9 @@ module dfc_top_tb;
 
 `ifdef DFC_TRACE
         open_trace();
+        if ($value$plusargs("hold_subframe=%d", hold_subframe) && !($value$plusargs("hold_dmrs=%d", hold_dmrs)
+            && $value$plusargs("hold_offset=%d", hold_offset) && (hold_dmrs == 3 || hold_dmrs == 10)))
+            $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 and +hold_offset");
 `endif
         started = 1'b1;
         fork
@@ -1076,6 +1124,10 @@ module dfc_top_tb;
         finish_by = $realtime + drain_ns;
         while ($realtime < finish_by && !(spi_done && decoded_symbols >= listed_symbols))
             #(1000.0);
+`ifdef DFC_TRACE
+        if (hold_subframe >= 0 && !hold_done)
+            fail_always("transfer hold: user 4 of the held round was never let go");
+`endif
         report();
 `ifdef DFC_TRACE
         close_trace();

@@ -43,7 +43,9 @@ $(SIM): loop_tb.sv $(RTL) $(ROOT)/rtl/reset_sync.sv
 	    --top-module loop_tb --Mdir $(BUILD)/obj -j 2 loop_tb.sv $(RTL) $(ROOT)/rtl/reset_sync.sv
 
 # every planted error in the expected results must make the check fail
-MUTATIONS := flip_entry flip_lock miss_late tight_budget flip_slope_reading keep_cut_entry open_gate
+MUTATIONS := flip_entry flip_lock miss_late tight_budget flip_slope_reading keep_cut_entry \
+             late_before_deadline late_at_deadline on_time_after_deadline old_entries_at_deadline \
+             old_entries_after_deadline open_gate
 
 selftest: $(SIM) $(ARITH_SIM) $(VECTORS)/stimulus.txt
 	@for mutation in $(MUTATIONS); do \

@@ -158,17 +158,32 @@ def main():
     dmrs_positions = [i for i, record in enumerate(symbols) if record["symbol"] in DMRS]
     if len(dmrs_positions) != len(rounds):
         errors.append(f"{len(dmrs_positions)} DMRS symbols for {len(rounds)} rounds")
-    slack = []
+    slack, placements = [], []
     for r, position in enumerate(dmrs_positions):
-        if rounds[r]["mode"] != "normal" or position + 3 >= len(trace.bodies):
+        if position + 3 >= len(trace.bodies) or r not in last_clock:
             continue
         body = trace.bodies[position + 3][0]
-        if r not in last_clock:
+
+        # An update placed against its deadline must end exactly where the
+        # plan put it, counted from the writes and the take-up themselves.
+        if "arrival" in rounds[r]:
+            offset = last_clock[r] - (body - 1)
+            placements.append((rounds[r]["arrival"], offset, last_clock[r], body))
+            if offset != rounds[r]["arrival"]:
+                errors.append(f"subframe {rounds[r]['index']} symbol {rounds[r]['symbol']}: last entry {offset:+d} "
+                              f"clocks from the deadline, placed at {rounds[r]['arrival']:+d}")
+        if rounds[r]["mode"] != "normal":
             continue
-        slack.append(body - last_clock[r])
+        if "arrival" not in rounds[r]:
+            slack.append(body - last_clock[r])
         if last_clock[r] >= body:
             errors.append(f"subframe {rounds[r]['index']} symbol {rounds[r]['symbol']}: last entry at clock "
                           f"{last_clock[r]}, take-up of s + 3 at {body}")
+
+    wanted_placements = sum(1 for record in rounds if "arrival" in record)
+    if len(placements) != wanted_placements or len(trace.placed) != wanted_placements:
+        errors.append(f"{len(placements)} updates measured against their deadline and {len(trace.placed)} placed by "
+                      f"the testbench, for {wanted_placements} in the plan")
 
     # cycle budget from the last mailbox toggle to the last buffer write
     budget = expected["budget"]
@@ -242,11 +257,12 @@ def main():
         print(f"check_trace: loop clocks from the last mailbox toggle to the last entry: max {max(spans)}, "
               f"min {min(spans)} (budget {budget})")
     if slack:
-        print(f"check_trace: local clocks from the last NCO write to the take-up of s + 3: min {min(slack)}")
+        print(f"check_trace: local clocks from the last NCO write to the take-up of s + 3: min {min(slack)}, "
+              f"rounds placed against the deadline left out")
+    for arrival, offset, last, body in placements:
+        print(f"check_trace: an update placed {arrival:+d} clocks from its deadline reached the NCO units at clock "
+              f"{last}, {offset:+d} from the deadline of the take-up at {body}")
     print(f"check_trace: {len(trace.take_ups)} take-ups compared, {entries_checked} of their loop entries not zero")
-    for clock, arrival, offset in trace.placed:
-        print(f"check_trace: an update placed {offset:+d} clocks from its deadline, last entry at clock {arrival}, "
-              f"take-up at {clock}")
     print(f"check_trace: {reading_count} discriminator readings matched")
     margin = min((USER_CLOCKS + 2 * started[i]["counts"][u] - c for (c, u), i in zip(costs, cost_rounds)),
                  default=None)

@@ -31,7 +31,9 @@ ARRIVE_DELAY = 13800
 SWEEP_OFFSET = 9000
 HOST_OFFSET = 100
 
-MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading", "keep_cut_entry", "open_gate")
+MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading", "keep_cut_entry",
+             "late_before_deadline", "late_at_deadline", "on_time_after_deadline", "old_entries_at_deadline",
+             "old_entries_after_deadline", "open_gate")
 
 
 class User:
@@ -90,8 +92,9 @@ class Plan:
         self.late = (33, 10)
         # (subframe, DMRS symbol): clocks by which the last entry of the
         # update reaches the NCO units after the deadline of s + 3, which is
-        # late from 1 on
-        self.arrivals = {}
+        # late from 1 on. Each of these rounds changes a lock flag of s + 3, so
+        # old and new lock flags differ as well as the entries.
+        self.arrivals = {(42, 10): -1, (43, 3): 0, (43, 10): 1}
         # loop edge, relative to the release of a loop reset, on which each
         # unit's synchronized toggle changes
         self.sweep = {35: (-1, -1, -1), 36: (0, 0, 0), 37: (-1, 0, 1), 38: (1, 1, 1), 39: (0, 1, 2),
@@ -242,6 +245,14 @@ class Generator:
             "writes": [[p, t, f"{entry_word(e):022x}"] for p, t, e in writes],
             "readings": list(readings)})
 
+    def placement_record(self, j, s, arrival, before):
+        """Offset of a placed update, with the entries and lock flags of s + 3 that it replaces."""
+        t = (s + 3) % SYMBOLS
+        self.expected["rounds"][-1].update({
+            "arrival": arrival, "take_up": [j + (s + 3) // SYMBOLS, t],
+            "old_lock": sum(1 << u for u in range(USERS) if before[u, t]),
+            "old_entries": [f"{entry_word([int(v) for v in self.live[u, t]]):022x}" for u in range(USERS)]})
+
     def run(self):
         plan = self.plan
         for j in range(plan.subframes):
@@ -351,6 +362,8 @@ class Generator:
             self.round_record(j, s, "cut", writes, table, self.readings)
         else:
             self.round_record(j, s, "normal", writes, table, self.readings)
+        if arrival is not None:
+            self.placement_record(j, s, arrival, before)
         for path, symbol, entry in writes_now:
             self.live[path, symbol] = entry
         if arrival is not None:
@@ -415,6 +428,25 @@ def mutate(expected, mutation):
             if (record["index"], record["symbol"]) == (cut["index"], symbol):
                 record["entries"][path] = word
                 return
+    # the symbols after the updates placed one clock before, at and one clock past the deadline
+    placed = {record["arrival"]: record for record in expected["rounds"] if "arrival" in record}
+    if mutation == "late_before_deadline":
+        record = placed[-1]
+    elif mutation in ("late_at_deadline", "old_entries_at_deadline"):
+        record = placed[0]
+    elif mutation in ("on_time_after_deadline", "old_entries_after_deadline"):
+        record = placed[1]
+    else:
+        record = None
+    if record is not None:
+        target = next(symbol for symbol in expected["symbols"]
+                      if [symbol["index"], symbol["symbol"]] == record["take_up"])
+        if mutation.startswith("old_entries"):
+            target["entries"] = list(record["old_entries"])
+            target["lock"] = record["old_lock"]
+        else:
+            target["late"] ^= 1
+        return
     if mutation == "tight_budget":
         expected["budget"] = 1000
     if mutation == "flip_slope_reading":

@@ -115,8 +115,20 @@ Every case of the table runs through `scripts/run_case.py` on the design of
 the build already done. The time column is the simulation alone, and the last
 two rows come from that run. `tb_reset_local_pll` came later. Its time is
 from `make -C tb/top -k -j2 short` on two cores, which passed all 20 cases in
-6 minutes 48 seconds, the build included. The model writes vectors for every
-case.
+6 minutes 48 seconds, the build included, and the last four rows from a run
+of all 23 cases on two cores (9 minutes 31 seconds). The model writes
+vectors for every case.
+
+The two deadline cases hold user 4's transfer at the schedule port's
+synchronizer output (`hold_transfer` in the case, plusargs `+hold_subframe`,
+`+hold_dmrs` and `+hold_offset`) so that its last entry reaches the NCO
+units the stated number of clocks after the deadline, and `run_case.py`
+measures the placement in the trace. The model does not time the loop
+engine, so for an offset of 1 or more `run_case.py` sets the late bit of
+symbol s + 3 in a copy of the expected headers by the rule of *Doppler
+estimation and loop engine*, section *Lock flags and late schedule*. Both
+cases run at 0 ppm, because the testbench predicts the take-up of s + 3 as
+that of s + 2 plus 8,768 clocks.
 
 | Case | Covers | Result | Time (s) |
 |---|---|---|---|
@@ -140,6 +152,10 @@ case.
 | tb_reset_radio | radio PLL unlocked for 40 sample times in mid-traffic | passes | 25 |
 | doppler_lock_3prb | 3-PRB user locking at 2 kHz and 5 kHz/s with the loop engine closing the loop | passes | 111 |
 | tb_user_moved | locked user with a 0.4 µs timing error moved onto partly and wholly new PRBs, loop engine schedule | passes | 69 |
+| tb_stop_in_prefix | radio stopped at prefix samples -64, -33 and -1 of three symbols, relock after each | passes | 26 |
+| tb_radio_loss_round | five tracked users of 20 PRBs, radio lost while the loop engine works through the round of DMRS 3, cut round checked in the trace | passes | 25 |
+| tb_deadline_on_time | user 4's last schedule write held to the last on-time clock of its deadline (`hold_transfer`, offset 0) | passes | 24 |
+| tb_deadline_late | the same write one clock later, symbol s + 3 flagged late | passes | 21 |
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
