@@ -404,6 +404,21 @@ in the same way.
        row is still a marker fault.
      - Receiver unit testbench, full run (two wrong numbers in a row), and
        the model's receiver and link scheduler tests.
+   * - W6
+     - A radio loss at local clock 553,646 of ``full_radio_loss`` cut the
+       loop round of subframe 4, symbol 3 after user 3, so user 4's entries
+       were never written while users 0 to 3 had new ones in force. Which
+       users were updated depended on the clock at which the reset met the
+       round, and a host loop reset without radio loss would show it at the
+       pins.
+     - Moderate
+     - Every loop reset returns the loop's entries in the NCO units to zero
+       from the next take-up (``schedule_clear``), so a cut round leaves
+       nothing in force. The model clears the same entries and marks the
+       rounds a reset may cut.
+     - ``full_radio_loss`` in ``make full`` (one cut round with 28 of 35
+       writes), short case ``tb_radio_loss_round`` (cut after 14 of 35), the
+       loop unit testbench's cut rounds and its planted ``keep_cut_entry``.
 
 Review of the area changes
 --------------------------
@@ -499,8 +514,9 @@ in the same way.
        in the prefix, and its planted fault ``fold_without_prefix``
        (``make -C tb/unit/nco test selftest``). Receiver testbench check that
        every resume starts at prefix sample -64. Top-level
-       ``tb_stop_mid_symbol``, ``tb_reset_*`` and ``full_radio_loss``. No
-       top-level case stops the radio at prefix samples -64, -33 and -1.
+       ``tb_stop_mid_symbol``, ``tb_reset_*`` and ``full_radio_loss``, and
+       ``tb_stop_in_prefix``, which stops the radio at prefix samples -64,
+       -33 and -1 and relocks bit for bit after each.
    * - S2
      - The schedule mailbox was still taken up at body sample 0, so an entry
        written 300 clocks before body 0 of s + 3 would miss that symbol's
@@ -509,8 +525,11 @@ in the same way.
      - The take-up moves to the prefix-start flag. The deadline is 17,856
        local clocks after E(s), 248 clocks inside the old margin.
      - ``make full``: its trace check reads the entries at the take-up point
-       and its planted s + 2 fault is caught. No case holds the last write
-       back to the deadline.
+       and its planted s + 2 fault is caught. The late check and the lock
+       flags were later moved to the same clock as the take-up. The loop
+       unit testbench places updates -1, 0 and +1 clocks from the deadline,
+       and top-level cases ``tb_deadline_on_time`` and ``tb_deadline_late``
+       hold the last write to the deadline and one clock after it.
    * - S3
      - In NCO unit 2, path 5 skipping the fold's pipeline clocks would put
        two streams on one FFT clock.
@@ -571,12 +590,15 @@ same way.
      - Serious
      - From 2 PRBs the correction angle is limited to ±3,706 (0.6 µs) in
        the model, the RTL and the specification. A limit on 1-PRB users
-       raised their worst error from 755 Hz to 4,279 Hz, so they have none,
-       and the energy gate on P is not made.
+       raised their worst error from 755 Hz to 4,279 Hz, so they have none.
+       For one PRB the reading is dropped when 32 ``|P|~`` < 7 E, with E the
+       power of the PRB's own Ẑ.
      - Model test ``test_timing_slope_and_correction_arithmetic``; loop unit
-       testbench directed round with a 143° slope on 8 PRBs. A 1-PRB user
-       with a faded half still misreads (a directed round reads about
-       -1.8 kHz for a user near 270 Hz), which is listed in the known issues.
+       testbench directed round with a 143° slope on 8 PRBs, and the
+       directed 1-PRB round that read about -1.8 kHz, which now gives no
+       reading. Model sweep *Discriminator on a single PRB with a faded half*: wrong branches
+       fall from 165,101 to 14,921 of 810,000 readings, and halves 3 to 9 dB
+       apart still misread, which is listed in the known issues.
    * - T3
      - A local reset could tear the 720 held bits of the new mailbox words
        while the loop engine copies them.
