@@ -46,7 +46,7 @@ subcarriers is *M* random constellation points with unit mean power, taken
 through an *M*-point DFT scaled by 1/√M.
 
 **DMRS.** For 3 PRBs and more the base sequence is the Zadoff-Chu sequence of
-3GPP TS 36.211, section 5.5.1. N_ZC is the largest prime below M_sc = 12 × PRB
+the E-UTRA physical channels and modulation specification, section 5.5.1. N_ZC is the largest prime below M_sc = 12 × PRB
 count, the root is
 
 .. math::
@@ -78,6 +78,18 @@ has a few taps (3 by default) over a short spread (0.3 µs by default) with an
 exponential profile, normalised to unit power per antenna. A timing offset τ
 of up to ±0.5 µs multiplies RE *k* by exp(-j 2π f_k τ). Both act in the
 frequency domain, so they stay inside the CP.
+
+A linear channel is a tapped delay line on the continuous sample stream,
+with the case's delays in whole samples and powers in dB, a random phase per
+tap and antenna, and unit power per antenna. The timing offset moves every
+tap, so it must also be a whole number of samples (a multiple of
+1/30.72 µs). The end of each symbol then runs into the prefix and body of the
+next one, as on air. A user with a negative offset arrives early, and the
+start of the next symbol's prefix falls into the end of its body. The user's
+reference REs (*s* of *Floating-point reference and SNR*) carry the response
+of the same taps applied cyclically, so whatever the stream adds beyond that
+counts as error. With ``cyclic: true`` the taps act in the frequency domain
+like the other channels, which gives the same user without the interference.
 
 **Doppler.** A user with offset *f* and rate *r* gets the phase ramp
 exp(j 2π (f t + r t²/2)) on every time-domain sample, CP included, with
@@ -170,7 +182,8 @@ Key                Default   Meaning
 ``timing_us``      0         timing offset, at most ±0.5 µs
 ``power_db``       0         RE power against the nominal RE power
 ``modulation``     qpsk      ``qpsk`` or ``16qam``
-``channel``        flat      ``flat`` or ``{type: selective, taps, spread_us}``
+``channel``        flat      ``flat``, ``{type: selective, taps, spread_us}``
+                             or ``{type: linear, delays, powers_db, cyclic}``
 ``allocation``               one entry for every subframe, or a list with one
                              entry (or ``null``) per subframe
 =================  ========  ==================================================

@@ -250,6 +250,16 @@ Only body samples leave the NCO, in the stream format above. Path 5 passes
 through the same pipeline stages with the fold off, so the four streams of
 unit 2 keep their clock slots.
 
+The fold length is a constant per prefix mode, 64 samples for normal CP
+(``FOLD_NORMAL_CP`` in ``dfc_pkg``). The receiver's prefix tail, the
+take-up at prefix sample -64 and the NCO's prefix count use it. The
+stepped-back load, the prefix offsets and the 256-word store are built for
+64, and the NCO stops elaboration with ``$fatal`` if the constant differs
+(Verilator reports it as a USERFATAL warning). The fold leaves
+80 samples of the prefix free, and the delay spread and timing error that
+the design supports together are given in *Doppler performance*, section
+*Delay spread and timing*.
+
 A body is folded only when the NCO saw its whole prefix: prefix sample -64,
 then the 64 prefix samples in order, then body sample 0 of the same symbol,
 with no reset in between. Otherwise the path loads its entry at body sample 0

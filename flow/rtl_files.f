@@ -1,3 +1,4 @@
+rtl/dfc_pkg.sv
 rtl/reset_sync.sv
 rtl/sync_level.sv
 rtl/toggle_sync.sv

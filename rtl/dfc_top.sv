@@ -191,7 +191,7 @@ module dfc_top (
     /* verilator lint_off UNUSEDSIGNAL */
     logic schedule_take_up;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign schedule_take_up = bcast_sample_valid && bcast_prefix && bcast_index == 11'd1984;
+    assign schedule_take_up = bcast_sample_valid && bcast_prefix && bcast_index == dfc_pkg::FOLD_FIRST_NORMAL_CP;
 
     // Registers, allocation and schedule
 

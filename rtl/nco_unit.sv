@@ -42,8 +42,16 @@ module nco_unit #(
     output logic [1:0][39:0]   path_freq
 );
 
+    import dfc_pkg::*;
+
+    // The stepped-back load, the 6-bit prefix offsets and the 256-word store
+    // are built for a fold of 64.
+    if (FOLD_NORMAL_CP != 64) begin : fold_check
+        $fatal(1, "nco_unit folds exactly 64 prefix samples");
+    end
+
     // prefix bookkeeping
-    wire prefix_start = smp_valid && smp_prefix && smp_index == 11'd1984;
+    wire prefix_start = smp_valid && smp_prefix && smp_index == FOLD_FIRST_NORMAL_CP;
     wire body_zero = smp_valid && !smp_prefix && smp_index == 11'd0;
 
     logic prefix_run;
@@ -51,7 +59,7 @@ module nco_unit #(
     logic [3:0] prefix_symbol;
     logic window_on;
 
-    wire prefix_whole = prefix_run && prefix_next == 7'd64 && smp_symbol == prefix_symbol;
+    wire prefix_whole = prefix_run && prefix_next == 7'(FOLD_NORMAL_CP) && smp_symbol == prefix_symbol;
     wire take_entry = prefix_start || (body_zero && !prefix_whole);
 
     always_ff @(posedge local_clk) begin
@@ -64,7 +72,7 @@ module nco_unit #(
             prefix_next <= 7'd1;
             prefix_symbol <= smp_symbol;
         end else if (smp_valid && smp_prefix) begin
-            if (prefix_next != 7'd64 && smp_index[5:0] == prefix_next[5:0])
+            if (prefix_next != 7'(FOLD_NORMAL_CP) && smp_index[5:0] == prefix_next[5:0])
                 prefix_next <= prefix_next + 7'd1;
             else
                 prefix_run <= 1'b0;

@@ -137,7 +137,7 @@ module radio_rx #(
       .write_clk     (radio_sclk),
       .write_rst     (write_rst),
       .write_valid   (fifo_write),
-      .write_first   (write_word[19] && write_word[18:8] == 11'd1984),
+      .write_first   (write_word[19] && write_word[18:8] == dfc_pkg::FOLD_FIRST_NORMAL_CP),
       .write_word    (write_word),
       .write_overflow(write_overflow),
       .read_clk      (local_clk),

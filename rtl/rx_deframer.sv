@@ -82,7 +82,8 @@ module rx_deframer #(
   always_ff @(posedge clk) begin
     subframe_start <= !body && position == 11'd0 && symbol == 4'd0;
     cp_last        <= position == (long_cp ? 11'd159 : 11'd143);
-    cp_tail        <= position >= (long_cp ? 11'd96 : 11'd80);
+    cp_tail        <= position >= (long_cp ? 11'(160 - dfc_pkg::FOLD_NORMAL_CP)
+                                           : 11'(144 - dfc_pkg::FOLD_NORMAL_CP));
     cp_offset      <= long_cp ? 11'd1888 : 11'd1904;
     body_last      <= position == 11'd2047;
 

@@ -97,10 +97,15 @@ the FIFO has against the radio (CP of 144 samples, four clocks per sample),
 which leaves 320 clocks to absorb radio clock wander. The fold sits before
 the FFT input and adds its pipeline stages to the fixed latency.
 
-Folding the prefix is lossless only where the prefix is free of the previous
-symbol. The first 80 samples of a 144-sample prefix (2.6 µs) remain for the
-channel's delay spread plus the user's timing error. The model's channels are
-cyclic within each symbol and do not test this margin.
+The fold is 64 samples for normal CP (``FOLD_NORMAL_CP`` in the RTL's
+``dfc_pkg`` and in ``dfcmodel.fixed.window``). It is lossless only where the
+folded samples are free of the previous symbol, so the first 80 samples of
+a 144-sample prefix (2.6 µs) remain for the channel's delay spread plus the
+user's late timing error. Because ρ is tiny at the start of the ramp, a
+last arrival of up to 96 samples (3.1 µs) and an early timing error of up to
+0.5 µs still cost at most 0.01 dB. These figures and the runs on linear
+channels behind them are in *Doppler performance*, section *Delay spread and
+timing*.
 
 
 Edges
@@ -543,11 +548,11 @@ receive window's short kernel still reaches across them. A receive window of 96
 samples would bring it to 0.25 dB, at the cost of the prefix margin below
 (run record *Third cleanup attempt*).
 
-The fold is lossless only while the last 64 samples of each prefix are free
-of the previous symbol. That leaves the first 80 prefix samples (2.6 µs) for
-the channel's delay spread plus the user's timing error. The model's
-channels are cyclic within each symbol, so no figure here tests that margin,
-and a channel with a longer delay spread will lose SNR in the fold.
+The figures of this section come from channels that are cyclic within each
+symbol, so they do not see the prefix margin. On linear channels the fold
+costs at most 0.08 dB up to a last arrival of 111 samples (3.6 µs), and
+0.26 to 1.94 dB at 120 to 135 samples (*Doppler performance*, section
+*Delay spread and timing*).
 
 Each edge is still estimated from its own run only. With the receive window,
 the flat-channel model puts the per-edge tables within 0.1 dB of one joint

@@ -231,13 +231,105 @@ and every untracked user's SNR equals that of a floating-point FFT of the
 same samples.
 
 
+Delay spread and timing
+-----------------------
+
+The receive window folds prefix samples -64 to -1 onto the end of the body,
+so the previous symbol must have died away by prefix sample -64. With the
+144-sample prefix of normal CP that leaves 80 samples (2.6 µs) for the
+channel's delay spread and the user's late timing error together. We call the
+largest tap delay plus the user's timing error the last arrival. Past 80
+samples the previous symbol reaches the folded samples, but the sin² weights
+of the first ones are tiny (the first 16 carry 0.8 of one sample between
+them), so the cost grows slowly. An early user moves the start of the next
+symbol into the end of its body, where the fold's weights are just as small.
+
+The design supports a last arrival of up to 96 samples (3.1 µs) and an early
+timing error of up to 0.5 µs. An example is a maximum excess delay of
+80 samples (2.6 µs) with a timing error of ±0.5 µs, or 96 samples with
+none. In that range the fold costs at most 0.01 dB, and every row in which
+the loop holds the right branch meets the 0.5 dB bar. An echo as strong as
+the first path limits the branch choice separately (see below). The NCO, the
+receiver and the cleanup's tables fix the fold at 64 samples for normal CP.
+
+The figures come from the run record *Delay spread and timing margin of the
+receive window* (command ``cd model && python3 -m
+dfcmodel.studies.delay_spread --workers 3 --results
+../build/delay_spread.json``). It runs ``perf_lone`` and
+``perf_full_opposite`` on linear channels, which delay the continuous sample
+stream so that each symbol runs into the next (*Bit-exact model*, section
+*Scenarios*). Every user gets the same taps with its own phases. The two-tap
+channels have a tap at the frame and one at the largest delay, 6 dB down or
+as strong as the first. EVA and ETU are the profiles of the E-UTRA base
+station radio transmission and reception specification, annex B.2, on the sample grid with fixed tap powers. The radio's frame marker
+is moved against the channel by -15, 0 and 15 samples (±0.49 µs) for the
+lone user, and the full cell keeps its users' own timing errors, which run
+from -12 to 15 samples. The fold cost is the user's SNR with the same taps
+applied cyclically less its SNR on the linear channel, both without Doppler.
+Each
+condition then runs the 15 offset and rate pairs of *SNR loss after lock*,
+and the loss is against the same user and linear channel without Doppler.
+
+======================  =====  ========  ==========  ========  ============
+Channel                 Scene  Last      Fold cost   Rows met  Worst loss
+                               arrival   (dB)                  (dB)
+======================  =====  ========  ==========  ========  ============
+two taps, -6 dB (80)    lone   95        0.00        15 of 15  0.01
+two taps, -6 dB (96)    lone   111       0.07        15 of 15  0.02
+two taps, -6 dB (120)   lone   120       0.26        15 of 15  0.02
+two taps, -6 dB (120)   lone   135       0.88        15 of 15  0.04
+two taps, 0 dB (64)     lone   79        0.00        15 of 15  0.01
+two taps, 0 dB (80)     lone   80        n/a         0 of 15   wrong branch
+two taps, 0 dB (120)    lone   120       0.61        9 of 15   0.01
+EVA (77)                lone   92        0.00        15 of 15  0.01
+ETU (154)               lone   154       0.37        15 of 15  0.02
+two taps, -6 dB (96)    full   111       0.08        15 of 15  0.08
+two taps, -6 dB (120)   full   135       0.94        14 of 15  0.57
+======================  =====  ========  ==========  ========  ============
+
+The largest delay (in brackets) and the last arrival are in samples, the
+latter for the user that loses most to the fold, and the worst loss is over
+the rows in which the loop holds the right branch in both runs. At -15 samples of timing every channel up to a last arrival of
+105 samples costs the fold at most 0.08 dB, while the plain FFT window reads
+1.8 to 3.0 dB below the clean fold on the same users. Path 5 keeps the plain
+window, so untracked users that arrive early lose that much, which the
+specification's bar does not cover.
+
+Beyond the supported range the fold starts to cost. In the full cell with
+the second tap at 120 samples, the 3-PRB user (last arrival 123 samples)
+misses the bar in one row, with 0.57 dB at -2 kHz and -5 kHz/s on top of a
+fold cost of 0.39 dB. The lone user on equal taps loses 0.61 dB to the fold
+at 120 samples and 1.94 dB at 135, in the runs with and without Doppler
+alike, so the bar does not see it. A fold of 48 samples would move the
+margin to 96 samples at the cost of more leakage in the cleanup's tightest
+case (five 1-PRB users, 0.39 dB now). Taking the whole window 16 samples
+earlier would trade early margin for late and change the cleanup's linear
+phase and tables. Neither was run.
+
+Equal echoes are a separate miss. With two equal taps 80 or 96 samples apart
+the loop settles 2 kHz off even without Doppler, and at 120 samples 6 of the
+15 rows with Doppler do. The taps applied cyclically fail in the same way, so
+the receive window is not the cause. The echo puts a null every 21 to 26
+subcarriers, and the discriminator reads the channel's change across each
+PRB as leakage. Without Doppler its first two readings are -3.4 and
++2.4 kHz at 80 samples and -2.6 and +2.1 kHz at 96, against -0.08 and
++0.06 kHz at 40 samples. The phase of *P* gives a delay of at most 0.36 µs
+there, where the pair's group delay is 1.30 and 1.56 µs, so the
+timing-slope correction does not remove the bias, most likely because the
+channel's sign flips at every null. A fix belongs to the discriminator (*Doppler estimation and loop engine*) and
+would have to take the channel's change within a PRB out of the self term.
+It has not been designed.
+
+
 What these figures do not cover
 -------------------------------
 
 The sweep uses a floating-point FFT of a noise-free DMRS on a flat channel,
 so it bounds the bias of the method but says nothing about frequency-selective
 channels, which the SNR and lock runs cover only through the few users that
-have them. Apart from the worst reference of the sweep and the 1- and 2-PRB
+have them and the delay spread runs. The delay spread runs use one seed per
+scenario and static taps, so one draw of tap phases per user, and they
+measure lock only through the bar's condition, not its time. Apart from the worst reference of the sweep and the 1- and 2-PRB
 runs (-0.5, 0 and +0.5 µs), the lock runs use one timing error (0.26 µs).
 The 1- and 2-PRB runs try 360 random code pairs per width, with one user on
 a flat channel. Radio loss is checked by a model test on

@@ -219,6 +219,8 @@ def parse_case(text):
             raise CaseError(f"path {path}")
         channel = entry.get("channel", "flat")
         channel = {"type": channel} if isinstance(channel, str) else dict(channel)
+        if _is_linear(channel):
+            whole_samples(np.asarray(channel.get("delays", [0]), dtype=np.float64) + timing * SAMPLE_RATE * 1e-6)
         users.append(User(name=str(entry.get("name", f"user{index}")), path=path,
                           doppler_hz=float(entry.get("doppler_hz", 0.0)),
                           rate_hz_per_s=float(entry.get("rate_hz_per_s", 0.0)),
@@ -322,12 +324,72 @@ def _constellation(rng, modulation, count):
     return rng.choice(levels, count) + 1j * rng.choice(levels, count)
 
 
+def delay_line(rng, channel):
+    """Gains (2, taps) and delays in samples of a linear channel, unit power per antenna.
+
+    The taps keep the powers of the case and get random phases, so a profile
+    puts exactly its own share of energy past the end of the prefix.
+    """
+    delays = np.asarray(channel.get("delays", [0]), dtype=np.float64)
+    powers = np.asarray(channel.get("powers_db", [0.0] * len(delays)), dtype=np.float64)
+    if delays.ndim != 1 or len(delays) == 0 or powers.shape != delays.shape:
+        raise CaseError("a linear channel needs one power for each of its delays")
+    if np.any(delays < 0):
+        raise CaseError("linear channel delays are samples from the first tap, not negative")
+    whole_samples(delays)
+    phase = rng.uniform(0, 2 * np.pi, (2, len(delays)))
+    gains = np.exp(1j * phase) * np.sqrt(10 ** (powers / 10))
+    gains /= np.sqrt(np.sum(np.abs(gains) ** 2, axis=1, keepdims=True))
+    return gains, delays
+
+
+def delay_response(gains, delays):
+    """Response over the used subcarriers of taps that all fit inside the prefix."""
+    turns = SUBCARRIER_HZ[None, :] * delays[:, None] / SAMPLE_RATE
+    return gains @ np.exp(-2j * np.pi * turns)
+
+
+def whole_samples(delays):
+    """Delays in whole samples, refused when one is a fraction."""
+    steps = np.round(np.asarray(delays, dtype=np.float64)).astype(np.int64)
+    if np.any(np.abs(steps - delays) > 1e-6):
+        raise CaseError("a linear channel moves by whole samples, so its delays and the user's timing "
+                        "must be multiples of 1/30.72 us")
+    return steps
+
+
+def apply_delay_line(signal, gains, delays):
+    """Signal (length,) through the taps, per antenna, as one continuous stream.
+
+    Each delay shifts the whole stream, so the end of one symbol runs into the
+    prefix and body of the next. A negative delay (a user early against the
+    frame) takes samples from later in the stream, and the end is filled with
+    zeros.
+    """
+    length = signal.shape[-1]
+    result = np.zeros((gains.shape[0], length), dtype=complex)
+    for tap, step in enumerate(whole_samples(delays)):
+        shifted = np.zeros(length, dtype=complex)
+        if step >= 0:
+            shifted[step:] = signal[:length - step]
+        else:
+            shifted[:step] = signal[-step:]
+        result += gains[:, tap, None] * shifted[None, :]
+    return result
+
+
 def channel_response(rng, channel):
-    """Per-antenna frequency response over the used subcarriers, unit power."""
+    """Per-antenna frequency response over the used subcarriers, unit power.
+
+    A linear channel returns the response of its taps as if they were cyclic,
+    which is what the body sees while every tap fits inside the prefix.
+    """
     kind = channel.get("type", "flat")
     if kind == "flat":
         phase = rng.uniform(0, 2 * np.pi, 2)
         return np.exp(1j * phase)[:, None] * np.ones(USED)
+    if kind == "linear":
+        return delay_response(*delay_line(rng, channel))
     if kind == "selective":
         taps = int(channel.get("taps", 3))
         spread = float(channel.get("spread_us", 0.3)) * 1e-6
@@ -394,6 +456,10 @@ def doppler_phase(doppler_hz, rate_hz_per_s, sample):
     return doppler_hz * t + 0.5 * rate_hz_per_s * t * t
 
 
+def _is_linear(channel):
+    return channel.get("type", "flat") == "linear" and not channel.get("cyclic", False)
+
+
 def generate(case, doppler=True, half_shift_restart=True):
     subframes = case.subframes + 1
     length = case.subframes * SUBFRAME_SAMPLES + TAIL_SAMPLES
@@ -406,7 +472,13 @@ def generate(case, doppler=True, half_shift_restart=True):
         response = response * np.exp(-2j * np.pi * SUBCARRIER_HZ * user.timing_us * 1e-6)
         amplitude = math.sqrt(NOMINAL_RE_POWER * 10 ** (user.power_db / 10))
         received = amplitude * response[:, None, None, :] * transmitted[None]
-        time = synthesize(received, half_shift_restart)
+        if _is_linear(user.channel):
+            # same draw as channel_response, so received stays the cyclic reference
+            gains, delays = delay_line(_rng(case.seed, index, 1), user.channel)
+            time = apply_delay_line(synthesize(amplitude * transmitted, half_shift_restart), gains,
+                                    delays + user.timing_us * 1e-6 * SAMPLE_RATE)
+        else:
+            time = synthesize(received, half_shift_restart)
         if doppler and (user.doppler_hz or user.rate_hz_per_s):
             turns = doppler_phase(user.doppler_hz, user.rate_hz_per_s, absolute)
             time = time * np.exp(2j * np.pi * np.mod(turns, 1.0))

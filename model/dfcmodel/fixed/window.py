@@ -7,7 +7,9 @@ import numpy as np
 from .arith import sat
 from .nco import BODY, MASK48
 
-LENGTH = 64
+# prefix samples folded onto the body, per prefix mode
+FOLD_NORMAL_CP = 64
+LENGTH = FOLD_NORMAL_CP
 WEIGHT_BITS = 17
 SAMPLE_BITS = 18
 

@@ -6,7 +6,7 @@ PYTHON ?= python3
 SEED   ?= 1
 export PYTHONPATH := $(ROOT)/model
 
-RTL        := $(ROOT)/rtl/nco_unit.sv $(ROOT)/rtl/nco_derotator.sv $(ROOT)/rtl/dsp_multiply.sv
+RTL        := $(ROOT)/rtl/dfc_pkg.sv $(ROOT)/rtl/nco_unit.sv $(ROOT)/rtl/nco_derotator.sv $(ROOT)/rtl/dsp_multiply.sv
 SIM        := $(BUILD)/obj/Vnco_tb
 VECTORS    := $(BUILD)/vectors_seed$(SEED)
 SINE_TABLE := $(ROOT)/rtl/gen/nco_sine.hex

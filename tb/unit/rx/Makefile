@@ -3,7 +3,7 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/rx
 
-RX_RTL := $(addprefix $(ROOT)/rtl/,radio_rx.sv rx_deframer.sv rx_fifo.sv rx_monitor.sv \
+RX_RTL := $(addprefix $(ROOT)/rtl/,dfc_pkg.sv radio_rx.sv rx_deframer.sv rx_fifo.sv rx_monitor.sv \
             sync_level.sv toggle_sync.sv reset_sync.sv)
 RTL    := $(RX_RTL) $(ROOT)/rtl/dfc_clocking.sv
 MODELS := $(wildcard $(ROOT)/tb/models/*.v)
