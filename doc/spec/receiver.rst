@@ -388,6 +388,7 @@ Run                             Case
 short, skews 0 to 3             lock from each lane skew, which takes 3, 2, 1 and 0 slips
 overflow                        radio 30 % fast, FIFO fills, one loss, every sample before it right
 full, skew 1                    the events below, about 10 ms of radio time
+numbers, skew 2                 subframe-number errors and marker faults, about 25 ms
 ==============================  ================================================================
 
 The full run goes through these events in order, in mid-traffic:
@@ -409,13 +410,30 @@ The full run goes through these events in order, in mid-traffic:
 Each loss must give one ``radio_lost_pulse``, stay within its detection bound
 and relock at the next marker.
 
-``make -C tb/unit/rx`` runs the short, overflow and full runs in Verilator
-and takes about 80 s. ``make -C tb/unit/rx icarus`` runs the short run with
+The numbers run first locks at a subframe 9 marker and then sends, in order:
+a wrong number at a ``1001`` marker; wrong, right and wrong numbers at three
+markers in a row; a wrong clock-2 group and a wrong number at one marker,
+which count once; wrong numbers at two markers in a row; a ``0110`` marker in
+a body, ``1001`` where ``0110`` belongs and a missing marker, each of which
+takes the receiver out of frame in that sample time; a wrong number followed
+by three framing errors in the same subframe, where the receiver leaves frame
+at the third; a wrong number, a loss and a wrong number after the relock,
+which is a single error again; and a wrong number inside the hold-off of a
+local reset. Each event checks the error pulses, losses, exits from frame,
+gaps and every sample's invalid bit and subframe number.
+
+``make -C tb/unit/rx`` runs the short, overflow, full and numbers runs in Verilator
+and takes about 6 minutes on a loaded machine. ``make -C tb/unit/rx icarus`` runs the short run with
 skew 2 in Icarus, and ``make -C tb/unit/rx icarus-full`` the full run, which
 takes about 6 minutes and gives the same figures as Verilator.
 ``make -C tb/unit/rx faults`` plants three faults in copies of the RTL (the CP
 length of symbol 0, the lane order in the data word, the subframe number at
-entry), and each must make the short run fail. ``make -C tb/unit/rx lint``
+entry), and each must make the short run fail, and three more (a second wrong
+number that is no fault, the invalid bit tied to 0, the number memory kept at
+entry into frame) that must make the numbers run fail.
+``make -C tb/unit/rx selftest`` flips ten expectations of the numbers run one
+at a time and requires each run's first failure to come from the flipped
+check. The short, overflow, full and numbers runs form the default target. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
 These figures come from ``make -C tb/unit/rx full`` on a working tree based

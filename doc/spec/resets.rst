@@ -175,7 +175,7 @@ A radio loss resets the radio domain, holds the receiver FIFO empty and cuts
 short the symbol in progress. The local domain sees the sample stream stop.
 STATUS.RADIO_OK falls, RADIO_LOST is set in IRQ_STATUS and RADIO_LOSSES
 counts. When the radio returns and the receiver is in frame again, the stream
-restarts at body sample 0 of symbol 0 of whatever subframe comes first.
+restarts at prefix sample -64 of symbol 0 of whatever subframe comes first.
 
 A pending commit survives the loss. At the first cutoff after the stream
 restarts it comes into force if it names that subframe and is dropped

@@ -14,9 +14,9 @@ SIM             := $(BUILD)/obj/radio_rx_tb
 SKEWS           := 0 1 2 3
 FULL_SKEW       ?= 1
 
-.PHONY: test short overflow full icarus icarus-full faults lint ooc clean
+.PHONY: test short overflow full numbers selftest icarus icarus-full faults lint ooc clean
 
-test: short overflow full
+test: short overflow full numbers
 
 $(SIM): $(TB) $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
@@ -45,6 +45,47 @@ full: $(SIM)
 	grep -vE "^- " $(BUILD)/full.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/full.log
 
+# Wrong subframe numbers and misplaced markers, about 25 ms of radio time
+numbers: $(SIM)
+	$(SIM) +skew=2 +numbers > $(BUILD)/numbers.log 2>&1 || (tail -30 $(BUILD)/numbers.log; false)
+	grep -vE "^(- |hold-off)" $(BUILD)/numbers.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/numbers.log
+
+# Each flipped expectation must make the numbers run fail in its own check.
+FLIP_invalid     := has invalid = 1
+FLIP_number      := was never sent
+FLIP_pulse       := one wrong number: 1 error pulses
+FLIP_again       := wrong, right and wrong numbers: 2 error pulses
+FLIP_loss        := two wrong numbers in a row: 2 error pulses
+FLIP_at_once     := last sample before the gap
+FLIP_once        := bad clock 2 and wrong number at one marker: 1 error pulses
+FLIP_first_error := wrong number and three framing errors: 4 error pulses
+FLIP_entry       := wrong numbers before and after a relock: 3 error pulses
+FLIP_holdoff     := run of wrong numbers ended in the hold-off
+FLIPS            := invalid number pulse again loss at_once once first_error entry holdoff
+
+selftest: $(SIM)
+	@for flip in $(FLIPS); do \
+	    case $$flip in \
+	        invalid) wanted="$(FLIP_invalid)" ;; \
+	        number) wanted="$(FLIP_number)" ;; \
+	        pulse) wanted="$(FLIP_pulse)" ;; \
+	        again) wanted="$(FLIP_again)" ;; \
+	        loss) wanted="$(FLIP_loss)" ;; \
+	        at_once) wanted="$(FLIP_at_once)" ;; \
+	        once) wanted="$(FLIP_once)" ;; \
+	        first_error) wanted="$(FLIP_first_error)" ;; \
+	        entry) wanted="$(FLIP_entry)" ;; \
+	        holdoff) wanted="$(FLIP_holdoff)" ;; \
+	    esac; \
+	    log=$(BUILD)/flip_$$flip.log; \
+	    if $(SIM) +skew=2 +numbers +flip=$$flip > $$log 2>&1; then \
+	        echo "flip $$flip: numbers run passed, flip missed"; exit 1; fi; \
+	    grep -m 1 "^FAIL" $$log | grep -qF "$$wanted" || \
+	        { echo "flip $$flip: first FAIL is not the flipped check: $$(grep -m 1 '^FAIL' $$log)"; exit 1; }; \
+	    echo "flip $$flip caught: $$(grep -m 1 '^FAIL' $$log)"; \
+	done
+
 # Four-state run of the start-up and first lock
 icarus: $(TB) $(RTL) $(MODELS)
 	mkdir -p $(BUILD)/icarus
@@ -63,18 +104,26 @@ icarus-full: $(TB) $(RTL) $(MODELS)
 	grep -vE "^hold-off" $(BUILD)/icarus/full.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/full.log
 
-# Each planted fault must make the short run fail.
+# Each planted fault must make the short run fail, or the numbers run for
+# the subframe number rule.
 FAULT_cp_length   := s/symbol == 4'd0 || symbol == 4'd7/symbol == 4'd7/
 FAULT_lane_order  := s/lane_group\[0\], lane_group\[1\]/lane_group[1], lane_group[0]/
 FAULT_entry       := s/subframe    <= frame_group;/subframe    <= frame_group + 4'd1;/
-FAULTS            := cp_length lane_order entry
+FAULT_number_run  := s/(number_check \&\& number_wrong)/(1'b0)/
+FAULT_invalid_bit := s/write_word  <= {number_wrong \&\& symbol == 4'd0,/write_word  <= {1'b0,/
+FAULT_entry_run   := s/^          number_wrong <= 1'b0;/          number_wrong <= number_wrong;/
+FAULTS            := cp_length lane_order entry number_run invalid_bit entry_run
 
 faults: $(TB) $(RTL) $(MODELS)
 	@for fault in $(FAULTS); do \
+	    run=+short; \
 	    case $$fault in \
 	        cp_length) edit="$(FAULT_cp_length)"; file=rx_deframer.sv ;; \
 	        lane_order) edit="$(FAULT_lane_order)"; file=radio_rx.sv ;; \
 	        entry) edit="$(FAULT_entry)"; file=rx_deframer.sv ;; \
+	        number_run) edit="$(FAULT_number_run)"; file=rx_deframer.sv; run=+numbers ;; \
+	        invalid_bit) edit="$(FAULT_invalid_bit)"; file=rx_deframer.sv; run=+numbers ;; \
+	        entry_run) edit="$(FAULT_entry_run)"; file=rx_deframer.sv; run=+numbers ;; \
 	    esac; \
 	    dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	    sed "$$edit" $(ROOT)/rtl/$$file > $$dir/$$file; \
@@ -82,7 +131,7 @@ faults: $(TB) $(RTL) $(MODELS)
 	    sources="$$dir/$$file $(filter-out %/$$file,$(RTL))"; \
 	    verilator $(VERILATOR_FLAGS) --Mdir $$dir/obj --top-module radio_rx_tb -o radio_rx_tb \
 	        $(TB) $$sources $(MODELS) > $$dir/build.log 2>&1 || { echo "fault $$fault: build failed"; exit 1; }; \
-	    if $$dir/obj/radio_rx_tb +skew=0 +short > $$dir/sim.log 2>&1; then \
+	    if $$dir/obj/radio_rx_tb +skew=0 $$run > $$dir/sim.log 2>&1; then \
 	        echo "fault $$fault: testbench passed, fault missed"; exit 1; fi; \
 	    grep -q "^FAIL" $$dir/sim.log || { echo "fault $$fault: no FAIL line"; exit 1; }; \
 	    echo "fault $$fault caught: $$(grep -m 1 '^FAIL' $$dir/sim.log)"; \

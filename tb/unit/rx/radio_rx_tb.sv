@@ -31,11 +31,14 @@ module radio_rx_tb;
     logic [63:0] data;
   } entry_t;
 
-  int errors = 0;
+  int    errors = 0;
+  string flip;
 
   task automatic fail(input string message);
     errors++;
     $display("FAIL %.3f us: %s", $realtime / 1000.0, message);
+    if (flip != "")
+      $fatal(1, "FAIL radio_rx_tb: stopped at the first error with flip=%0s", flip);
     if (errors > 20)
       $fatal(1, "FAIL radio_rx_tb: too many errors");
   endtask
@@ -44,6 +47,7 @@ module radio_rx_tb;
   int  skew;
   bit  short_run;
   bit  overflow_run;
+  bit  numbers_run;
   real rate_scale;
   real drift_phase;
 
@@ -55,6 +59,12 @@ module radio_rx_tb;
     // The overflow run sends 30 % fast, which the read side cannot follow.
     overflow_run = $test$plusargs("overflow");
     rate_scale = overflow_run ? 1.3 : 1.0;
+
+    // The numbers run goes through the subframe number rule, and flip=NAME
+    // inverts one of its expectations, so that run must fail.
+    numbers_run = $test$plusargs("numbers");
+    if (!$value$plusargs("flip=%s", flip))
+      flip = "";
     drift_phase = 2.0 * PI * skew / 4.0;
   end
 
@@ -165,6 +175,15 @@ module radio_rx_tb;
   bit          misnumbered;
   bit          misnumbered_last;
   bit          source_invalid;
+  bit          single_wrong;
+  int          clock2_markers;
+  logic [3:0]  clock2_value;
+  int          stray_requests;
+  logic [3:0]  stray_number;
+  bit          clock2_override;
+  bit          stray;
+  longint      fault_serial;
+  real         fault_time;
   int          corrupt_requests;
   int          corruptions_sent;
   logic [4:0]  bit_queue [$];
@@ -192,6 +211,7 @@ module radio_rx_tb;
   // One radio clock of frame lane group and data word
   task automatic source_groups(output logic [3:0] frame_group, output logic [15:0] word);
     int cp_length;
+    int expected_subframe;
     bit marker;
 
     if (source_clock == 0) begin
@@ -208,16 +228,39 @@ module radio_rx_tb;
     marker = !source_body && source_position == 0 && source_symbol == 0;
     if (marker && source_clock == 0) begin
       misnumbered      = misnumber_markers > 0 && misnumber_value != source_subframe;
-      source_invalid   = misnumbered && !misnumbered_last;
+      single_wrong     = misnumbered && !misnumbered_last;
+      source_invalid   = single_wrong && flip != "invalid";
       misnumbered_last = misnumbered;
       if (misnumber_markers > 0)
         misnumber_markers--;
+      if (misnumbered && !single_wrong) begin
+        fault_serial = source_serial;
+        fault_time   = $realtime;
+      end
+    end
+
+    // The next clock2_markers markers carry clock2_value in clock 2 (0000
+    // drops the marker and its number), and the next stray_requests other
+    // sample times a marker 0110 with stray_number.
+    if (source_clock == 0) begin
+      clock2_override = marker && clock2_markers > 0;
+      stray           = !marker && stray_requests > 0;
+      if (clock2_override)
+        clock2_markers--;
+      if (stray)
+        stray_requests--;
+      if (clock2_override || stray) begin
+        fault_serial = source_serial;
+        fault_time   = $realtime;
+      end
     end
 
     case (source_clock)
       0:       frame_group = 4'b1111;
-      2:       frame_group = !marker ? 4'b0000 : source_subframe == 0 ? 4'b1001 : 4'b0110;
-      3:       frame_group = !marker ? 4'b0000 : misnumbered ? 4'(misnumber_value) : 4'(source_subframe);
+      2:       frame_group = stray ? 4'b0110 : !marker ? 4'b0000 : clock2_override ? clock2_value :
+                             source_subframe == 0 ? 4'b1001 : 4'b0110;
+      3:       frame_group = stray ? stray_number : !marker || clock2_override && clock2_value == 4'b0000 ?
+                             4'b0000 : misnumbered ? 4'(misnumber_value) : 4'(source_subframe);
       default: frame_group = 4'b0000;
     endcase
     if (source_clock == 1 && corrupt_requests > 0) begin
@@ -230,15 +273,17 @@ module radio_rx_tb;
     if (source_clock == 3) begin
       // CP tail as n 1984 to 2047 with the prefix bit, then the body
       cp_length = (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
+      expected_subframe = (flip == "number" && single_wrong) ?
+                          misnumber_value : source_subframe;
       if (source_body)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
                             source_invalid && source_symbol == 0,
-                            4'(source_subframe), 4'(source_symbol), 1'b0, 11'(source_position),
+                            4'(expected_subframe), 4'(source_symbol), 1'b0, 11'(source_position),
                             source_sample});
       else if (source_position >= cp_length - 64)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
                             source_invalid && source_symbol == 0,
-                            4'(source_subframe), 4'(source_symbol), 1'b1,
+                            4'(expected_subframe), 4'(source_symbol), 1'b1,
                             11'(source_position + 2048 - cp_length), source_sample});
 
       // Advance
@@ -323,6 +368,8 @@ module radio_rx_tb;
   real    latency_min = 1.0e9;
   real    latency_max = 0.0;
   int     last_index;
+  logic [63:0] last_data;
+  logic [63:0] data_before_gap;
   int     slips;
   longint event_clock = -1;
   int     event_symbol;
@@ -378,6 +425,7 @@ module radio_rx_tb;
         fail($sformatf("%0d chances to resume were missed", missed));
       $display("gap %0d: %0d samples dropped after n %0d, resumed at subframe %0d symbol %0d n -64",
                gaps, skipped, last_index, smp_subframe, smp_symbol);
+      data_before_gap = last_data;
       gap_allowed = 1'b0;
       gaps++;
     end
@@ -411,6 +459,7 @@ module radio_rx_tb;
       event_clock = -1;
 
     last_index = smp_index;
+    last_data  = smp_data;
     samples_checked++;
   endtask
 
@@ -557,7 +606,14 @@ module radio_rx_tb;
 
   always @(posedge radio_sclk) last_sclk_edge = $realtime;
   always @(negedge radio_pll_lock) lock_fall_time = $realtime;
-  always @(negedge dut.radio_in_frame) frame_fall_time = $realtime;
+  int  frame_falls;
+  bit  held_at_fall;
+
+  always @(negedge dut.radio_in_frame) begin
+    frame_fall_time = $realtime;
+    held_at_fall    = dut.fifo_hold;
+    frame_falls++;
+  end
   always @(negedge radio_ok) ok_fall_time = $realtime;
 
   task automatic wait_radio_ok(input real limit_ns, input string what);
@@ -616,12 +672,62 @@ module radio_rx_tb;
 
   int lost_before;
   int errors_before;
+  int invalid_before;
+  int falls_before;
+  int gaps_before;
+  int lock_subframe;
+
+  task automatic mark_counts();
+    lost_before    = lost_pulses;
+    errors_before  = error_pulses;
+    invalid_before = invalid_samples;
+    falls_before   = frame_falls;
+    gaps_before    = gaps;
+  endtask
+
+  // Pulses, losses, invalid samples and exits from frame since mark_counts
+  task automatic check_counts(input string what, input int want_errors, input int want_losses,
+                              input int want_invalid);
+    int errors_seen, losses_seen, invalid_seen, falls_seen, gaps_seen;
+    errors_seen  = error_pulses - errors_before;
+    losses_seen  = lost_pulses - lost_before;
+    invalid_seen = invalid_samples - invalid_before;
+    falls_seen   = frame_falls - falls_before;
+    gaps_seen    = gaps - gaps_before;
+    $display("%s: %0d error pulses, %0d losses, %0d invalid samples", what, errors_seen, losses_seen,
+             invalid_seen);
+    if (errors_seen != want_errors || losses_seen != want_losses || invalid_seen != want_invalid ||
+        falls_seen != want_losses || gaps_seen != want_losses || gap_allowed)
+      fail($sformatf("%s: %0d error pulses, %0d losses, %0d invalid samples, %0d exits from frame, %0d gaps, expected %0d, %0d, %0d, %0d and %0d",
+                     what, errors_seen, losses_seen, invalid_seen, falls_seen, gaps_seen, want_errors,
+                     want_losses, want_invalid, want_losses, want_losses));
+  endtask
+
+  // A marker fault ends the frame in the sample time that carries it, so the
+  // last sample on the stream before the gap is the one sent just before.
+  task automatic check_last_written(input string what);
+    logic [63:0] wanted;
+    wanted = sample_value(flip == "at_once" ? fault_serial : fault_serial - 1);
+    $display("%s: in_frame fell %.2f radio clocks after the faulty sample time started at the pins", what,
+             (frame_fall_time - fault_time) / RADIO_PERIOD);
+    if (data_before_gap != wanted)
+      fail($sformatf("%s: last sample before the gap is %h, expected %h", what, data_before_gap, wanted));
+  endtask
+
+  task automatic relock(input string what, input int subframe);
+    wait_loss(what);
+    check_detection(frame_fall_time, FRAME_LOSS_CLOCKS, what);
+    expect_gap(1'b1, $realtime + RELOCK_NS);
+    wait_radio_ok(2.0e6, what);
+    wait_source(subframe, 2, 0);
+  endtask
 
   // Scenario
   initial begin
     source_skew = skew;
     source_serial = 64'd1000 * skew;
-    source_place(3, 12);
+    lock_subframe = numbers_run ? 9 : 4;
+    source_place(lock_subframe == 0 ? 9 : lock_subframe - 1, 12);
     expect_gap(1'b1, RELOCK_NS);
     last_valid_clock = -100;
 
@@ -630,18 +736,18 @@ module radio_rx_tb;
 
     // A bad group while acquiring restarts the acquisition, which still
     // finishes long before the first marker.
-    if (!short_run && !overflow_run) begin
+    if (!short_run && !overflow_run && !numbers_run) begin
       #60000;
       if (dut.radio_in_frame || restarts != 0)
         fail("receiver not acquiring at 60 us");
       corrupt_requests = 1;
     end
 
-    // Start-up and first lock, at the subframe 4 marker
+    // Start-up and first lock, at the first marker
     wait_radio_ok(1.0e6, "start-up");
     wait (samples_checked > 0);
-    if (!(smp_subframe == 4 && smp_symbol == 0 && smp_prefix && smp_index == 11'd1984))
-      fail("first sample is not subframe 4 symbol 0 n -64");
+    if (!(smp_subframe == lock_subframe && smp_symbol == 0 && smp_prefix && smp_index == 11'd1984))
+      fail($sformatf("first sample is not subframe %0d symbol 0 n -64", lock_subframe));
     $display("locked at %.1f us with skew %0d after %0d slips", $realtime / 1000.0, skew, slips);
 
     if (short_run) begin
@@ -655,6 +761,131 @@ module radio_rx_tb;
         fail("overflow not reported as one radio loss");
       $display("overflow: loss at %.1f us, largest FIFO level %0d", $realtime / 1000.0, level_max);
       #20000;
+    end else if (numbers_run) begin
+      // One wrong number, 7 at the marker of subframe 0 (1001)
+      mark_counts();
+      misnumber_value   = 7;
+      misnumber_markers = 1;
+      wait_source(0, 2, 0);
+      check_counts("one wrong number", flip == "pulse" ? 0 : 1, 0, 2112);
+
+      // Wrong, right and wrong again, with 15 at subframe 2 and 12 at
+      // subframe 4. 15 runs into the 1111 of the next clock 0.
+      wait_source(1, 1, 0);
+      mark_counts();
+      misnumber_value   = 15;
+      misnumber_markers = 1;
+      wait_source(3, 1, 0);
+      misnumber_value   = 12;
+      misnumber_markers = 1;
+      wait_source(4, 2, 0);
+      check_counts("wrong, right and wrong numbers", 2, flip == "again" ? 1 : 0, 4224);
+
+      // 0100 in clock 2 and 3 in clock 3 of one marker, one framing error
+      wait_source(5, 1, 0);
+      mark_counts();
+      clock2_value      = 4'b0100;
+      clock2_markers    = 1;
+      misnumber_value   = 3;
+      misnumber_markers = 1;
+      wait_source(6, 2, 0);
+      check_counts("bad clock 2 and wrong number at one marker", flip == "once" ? 2 : 1, 0, 2112);
+
+      // Wrong numbers at two markers in a row, as from a radio that counts
+      // one ahead: 9 at subframe 8 and 0 at subframe 9
+      wait_source(7, 1, 0);
+      mark_counts();
+      misnumber_value   = 9;
+      misnumber_markers = 1;
+      wait_source(8, 1, 0);
+      misnumber_value   = 0;
+      misnumber_markers = 1;
+      wait_source(8, 13, 2000);
+      relock("two wrong numbers in a row", 0);
+      check_counts("two wrong numbers in a row", 2, flip == "loss" ? 0 : 1, 2112);
+      check_last_written("two wrong numbers in a row");
+
+      // Marker 0110 in the body of symbol 6
+      wait_source(0, 6, 1000);
+      mark_counts();
+      stray_number   = 4'd6;
+      stray_requests = 1;
+      relock("marker in a body", 1);
+      check_counts("marker in a body", 1, 1, 0);
+      check_last_written("marker in a body");
+
+      // 1001 at the marker of subframe 2
+      wait_source(1, 13, 2000);
+      mark_counts();
+      clock2_value   = 4'b1001;
+      clock2_markers = 1;
+      relock("1001 at the marker of subframe 2", 3);
+      check_counts("1001 at the marker of subframe 2", 1, 1, 0);
+      check_last_written("1001 at the marker of subframe 2");
+
+      // No marker at the start of subframe 4
+      wait_source(3, 13, 2000);
+      mark_counts();
+      clock2_value   = 4'b0000;
+      clock2_markers = 1;
+      relock("no marker at subframe 4", 5);
+      check_counts("no marker at subframe 4", 1, 1, 0);
+      check_last_written("no marker at subframe 4");
+
+      // A wrong number is the first framing error of its subframe, so three
+      // more in that subframe take the receiver out of frame.
+      mark_counts();
+      misnumber_value   = 11;
+      misnumber_markers = 1;
+      for (int symbol = 3; symbol <= 7; symbol += 2) begin
+        wait_source(6, symbol, 300);
+        if (!radio_ok)
+          fail("receiver left frame before the fourth error");
+        corrupt_requests = 1;
+      end
+      relock("wrong number and three framing errors", 7);
+      check_counts("wrong number and three framing errors", 4, flip == "first_error" ? 0 : 1, 2112);
+
+      // Entry into frame ends a run of wrong numbers, so a wrong number at
+      // the marker after the relock marker is a single one.
+      mark_counts();
+      misnumber_value   = 5;
+      misnumber_markers = 1;
+      wait_source(8, 6, 1000);
+      stray_number   = 4'd8;
+      stray_requests = 1;
+      relock("wrong number, then a marker in a body", 9);
+      misnumber_value   = 2;
+      misnumber_markers = 1;
+      wait_source(0, 2, 0);
+      check_counts("wrong numbers before and after a relock", 3, flip == "entry" ? 2 : 1, 4224);
+
+      // The second wrong number of a run comes in the hold-off after a local
+      // reset, where leaving frame is no radio loss and no radio reset
+      // follows. Only the entry at the next marker then ends the run.
+      wait_source(1, 1, 0);
+      mark_counts();
+      misnumber_value   = 4;
+      misnumber_markers = 1;
+      wait_source(2, 13, 1900);
+      @(negedge local_clk) local_reset_inject = 1'b1;
+      repeat (8) @(negedge local_clk);
+      local_reset_inject = 1'b0;
+      misnumber_value   = 6;
+      misnumber_markers = 1;
+      wait_source(3, 1, 0);
+      expect_gap(1'b1, $realtime);
+      wait_source(4, 1, 0);
+      misnumber_value   = 0;
+      misnumber_markers = 1;
+      wait_source(5, 2, 0);
+      $display("run ended in the hold-off: %0d error pulses, %0d losses, %0d exits from frame, %0d invalid samples",
+               error_pulses - errors_before, lost_pulses - lost_before, frame_falls - falls_before,
+               invalid_samples - invalid_before);
+      if (error_pulses - errors_before != 3 || lost_pulses - lost_before != (flip == "holdoff" ? 1 : 0) ||
+          frame_falls - falls_before != 1 || !held_at_fall || gaps - gaps_before != 1 || gap_allowed ||
+          invalid_samples - invalid_before != 4224)
+        fail("run of wrong numbers ended in the hold-off: expected 3 error pulses, no loss, one exit from frame, one gap and 4224 invalid samples");
     end else begin
       if (restarts != 1)
         fail($sformatf("%0d acquisition restarts after one bad group", restarts));

@@ -55,9 +55,9 @@ periods before it, with every `STOP n` adding n nominal sample times.
 The clock rises with the first bit of every group and all lanes change at the
 same instant, so there is no lane skew. At a marker line, clock 2 of the frame
 lane carries `1001` or `0110` by the line's M field and clock 3 carries the
-subframe number of its sixth field. A marker line without that field, a number
-on a line that is no marker, and a number that does not fit the marker (0 for
-M = 2, 1 to 9 for M = 1) stop the run.
+subframe number of its sixth field, 0 to 15, so a case can send a wrong
+number. A marker line without that field, or a number on a line that is no
+marker, stops the run.
 
 `reset_n` is high at time zero, falls at 10 ns and rises at 1 µs. The fall
 gives the asynchronous resets of the design an edge, which a four-state
@@ -156,6 +156,8 @@ that of s + 2 plus 8,768 clocks.
 | tb_radio_loss_round | five tracked users of 20 PRBs, radio lost while the loop engine works through the round of DMRS 3, cut round checked in the trace | passes | 25 |
 | tb_deadline_on_time | user 4's last schedule write held to the last on-time clock of its deadline (`hold_transfer`, offset 0) | passes | 24 |
 | tb_deadline_late | the same write one clock later, symbol s + 3 flagged late | passes | 21 |
+| tb_wrong_number | marker of subframe 4 carries 7 with two locked users, one invalid symbol, FRAMING_ERRORS 1, loops kept | passes | 32 |
+| tb_wrong_number_apart | wrong numbers at subframes 0 and 2, two invalid symbols, no loss | passes | 45 |
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
