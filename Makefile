@@ -67,7 +67,7 @@ FLOORPLAN ?= edges
 PNR_DIR   ?= $(BUILD)/pnr/seed$(SEED)
 PNR_OPTIONS ?=
 PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/$(TOP).config
-PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
+PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py flow/regions.py
 
 # nextpnr exits with an error when a clock misses, after writing its outputs,
 # so the exit code is kept for the record and the report is judged by
@@ -104,7 +104,7 @@ cdc: synth
 
 floorplan:
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json runs/pnr/placement.png \
-	    --title "dfc_top on LFE5U-85F-8, seed 1"
+	    --floorplan $(FLOORPLAN) --title "dfc_top on LFE5U-85F-8, seed 1, floorplan $(FLOORPLAN)"
 
 bitstream:
 	ecppack --compress $(BUILD)/pnr/seed1/$(TOP).config $(BUILD)/pnr/seed1/$(TOP).bit

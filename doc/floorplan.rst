@@ -17,9 +17,12 @@ its own, and the link at the right edge reads the three bin buffers.
 Regions
 -------
 
-``flow/floorplan.py`` runs before placement (``--pre-place``) and holds the
-logic cells of two units to rectangles. Block RAMs and multipliers are left to
-the placer, which puts them next to their logic.
+``flow/floorplan.py`` runs before placement (``--pre-place``) and holds every
+cell of a unit to its region, block RAMs and multipliers included. The
+rectangles and the unit that each one takes are kept in ``flow/regions.py``,
+which the placement picture reads as well. The ``FLOORPLAN`` variable of the
+Makefile selects the layout. The default, ``edges``, holds only the two units
+at the pins and leaves the path groups to the placer:
 
 ===========  ==================  ==========================================
 Region       Columns, rows       Cells
@@ -33,20 +36,136 @@ The link has its own copy of the second stream stage so that the stage can
 sit in the link's region, and the register block has its own copy of the
 first stage so that the cutoff logic can sit beside it. Both copies hold the
 same values on the same clocks as the shared stage and are kept apart in
-synthesis.
+synthesis. Without regions the placer spreads each path group over much of
+the die, as the first picture below shows, and the long nets this leaves are
+what limits local_clk (run record *Long-net map of the release run*).
 
-The path groups are not held to regions. We tried one horizontal band per
-path group along the block RAM and multiplier rows, with and without overlap
-between the bands. The static placer's legaliser did not finish with either,
-and the heap placer could not place every carry cell in the bands (run record
-*Sixth place and route*). Without bands the placer spreads each path group
-over much of the die, as the picture below shows, and the long nets this
-leaves are what limits local_clk.
+Assigning cells
+~~~~~~~~~~~~~~~
+
+A cell belongs to the unit named by its hierarchy prefix (``g_path[1].u_fft``,
+``u_regs``). Two things break a plain prefix rule, and both kept the earlier
+band layouts from legalising:
+
+- The packer adds cells of its own, named ``$nextpnr_CCU2C_*``, at the ends of
+  carry chains. In the netlist of commit c198510 there are 3,980 of them, and
+  under a prefix rule they stay free while the rest of their chain is held,
+  so 993 carry chains (29,736 cells) were split between a region and the
+  open die. No legal place exists for such a chain, so the static placer's
+  legaliser never finishes and the heap placer gives up on a carry cell.
+- Yosys names a cell after one of its nets, which can belong to another
+  unit. 55 LUT-RAM groups of the allocation tables have their read registers
+  named after the estimators that they feed.
+
+The script therefore joins the cells that the packer keeps together (a carry
+chain through FCI and FCO, a LUT-RAM and its write-port slice, an FF fed from
+its LUT over DI) and sends each group to the unit that most of its named
+cells belong to. A group with no named cell follows the cells that it
+connects to, over nets of up to 16 loads, when they all lie in one region.
+What is left (the clocking block and a few top-level registers, about 150
+cells in the slab layout) is placed freely.
+
+Capacity
+~~~~~~~~
+
+The script counts the bels of each type inside each region from the chip
+database (``ctx.getBels``) and checks every set of regions: the cells of its
+members, with a tenth added for growth, must fit the bels of the set's union.
+Checking sets and not only regions is what makes nested and overlapping
+regions safe. A LUT-RAM write slice takes the two LUTs beside it. The script
+raises an exception if a region gets no cells or a set is over capacity, so
+``make pnr`` stops before placement.
+
+Column slabs
+~~~~~~~~~~~~
+
+``FLOORPLAN=slabs`` gives each path group a column slab the full height of
+the die, so that it has its own third of every block RAM row and every
+multiplier row and never reaches into another group's memories. The receiver
+sits inside the left slab beside its pins and the link inside the right slab
+beside its own. The loop engine takes the middle rows of the centre slab, the
+place nearest to all three estimators and NCOs, and the register block
+straddles the two left slabs above the SPI pins (x 4 to 6 on the bottom edge).
+
+==========  ====================  ==========================================
+Region      Columns, rows         Cells
+==========  ====================  ==========================================
+path0       0 to 40, 0 to 94      ``g_path[0]`` (NCO, FFT, cleanup, estimator)
+path1       41 to 86, 0 to 94     ``g_path[1]``
+path2       87 to 125, 0 to 94    ``g_path[2]``
+receiver    0 to 11, 2 to 30      ``u_rx``
+link        110 to 125, 4 to 45   ``u_link`` and ``link_stage_*``
+loop        41 to 86, 30 to 70    ``u_loop``
+registers   20 to 60, 60 to 94    ``u_regs`` and ``regs_stage_*``
+==========  ====================  ==========================================
+
+The slab borders are set by the memories. The left slab needs 17 block RAM
+columns for the 66 DP16KD of its group and the receiver with growth, so it
+ends at column 40, and the right slab needs 16 for its 63, so it starts at
+column 87. The centre slab takes the rest and, with it, the loop engine. On
+the netlist of commit c198510 the script gives these figures (cells with a
+tenth of growth, of the bels in the union of the regions; LUT4 counts
+TRELLIS_COMB sites):
+
+====================================  ======================  ======================  ============  ============
+Regions                               LUT4                    FF                      DP16KD        MULT18X18D
+====================================  ======================  ======================  ============  ============
+path0 with receiver                   21,663 of 26,520 (82%)  14,361 of 26,520        66 of 68      44 of 51
+path1 with loop                       27,074 of 31,280 (87%)  17,784 of 31,280        68 of 76      51 of 57
+path2 with link                       21,450 of 25,840 (83%)  14,275 of 25,840        63 of 64      44 of 48
+registers                             3,858 of 10,496         1,963 of 10,496         2 of 36       0
+path0, path1 and their nested         52,594 of 57,800 (91%)  34,107 of 57,800        135 of 144    95 of 108
+whole die                             74,044 of 83,640 (89%)  48,382 of 83,640        197 of 208    139 of 156
+====================================  ======================  ======================  ============  ============
+
+A path group uses 57 DP16KD and 40 MULT18X18D today. The right slab's block
+RAMs (63 of 64 with growth) and the two left slabs' logic (91 % with growth,
+83 % today) are the tightest sets.
+
+The slabs legalise on every seed, but the design does not route on them yet
+(run record *Regions for the path groups*). The loop engine, held inside the
+centre slab, receives the estimates of all three groups, and router2 finds
+63 % of the overused wires inside the loop region. Spreading the loop region
+over the middle rows of all three slabs (``slabs_wide``, x 21 to 106, y 40 to
+70) brought the wirelength back near that of the release seeds, but the
+loop engine still leads the congestion. Every route from the
+receiver to the right slab and from the link to the left slab now crosses
+the die, and so do the registers that synthesis shares between the groups'
+NCOs. The slabs become the default once they route.
+
+Layouts tried
+~~~~~~~~~~~~~
+
+============  ==============================================  ================================================
+Variant       Layout                                          Result
+============  ==============================================  ================================================
+edges         receiver and link regions                       routes, local_clk 103.36 to 104.92 MHz, seed 3
+                                                              not routed in 3,300 s (release run)
+bands         one horizontal band per path group              strict legaliser not finished (static placer),
+                                                              no place for a carry cell (heap placer), run
+                                                              record *Sixth place and route*; the capacity
+                                                              check now stops it (63 DP16KD in a band of 52)
+overlap       bands sharing rows                              strict legaliser not finished; the capacity
+                                                              check now stops it
+slabs         column slabs, every unit held, clusters whole   legalises on seeds 1 to 4; router1 still had
+                                                              182,828 and 225,202 of 280,000 arcs to route
+                                                              on seeds 3 and 1 at the 3,300 s limit
+slabs_free    slabs, cells shared between groups left free    placer estimate unchanged (53.64 MHz), router1
+                                                              as slow as on slabs
+slabs_wide    slabs, loop region across the middle rows of    legalises; wirelength back near the release
+              all three slabs                                 seeds; router1 slower than without regions,
+                                                              router2 congests at the loop engine again
+============  ==============================================  ================================================
+
+The band layouts ran with the earlier script, which held only logic cells by
+name prefix.
 
 .. figure:: ../runs/pnr/placement.png
 
-   Placement of the routed whole design on seed 1, coloured by unit. The
-   figure is drawn by ``make floorplan`` from the routed netlist.
+   Placement of the routed whole design on seed 1 with the ``edges`` layout,
+   coloured by unit, with the regions outlined (release run of commit
+   c198510). The figure is drawn by ``make floorplan`` from the routed
+   netlist.
 
 Utilisation
 -----------

@@ -1,60 +1,191 @@
-# Floorplan for nextpnr-ecp5, run with --pre-place.
-#
-# The receiver sits at the left edge beside its pins and the link, with its
-# copy of the sample stream stage, at the right edge beside its pins. Only
-# logic cells are held to the regions, and the path groups are left to the
-# placer. FLOORPLAN=bands gives each path group (its NCO, FFT, cleanup and
-# estimator) a horizontal band across the die along the block RAM rows
-# (y 22, 46, 70, 82) and multiplier rows (y 10, 34, 58), and
-# FLOORPLAN=overlap lets the bands share rows. Neither got through the
-# placers' legalisers (runs/pnr/06-area-and-floorplan.md), so both stay
-# only for those experiments.
+# Floorplan for nextpnr-ecp5, run with --pre-place
+import collections
 import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from regions import GROWTH, VARIANTS, region_of, unit_of  # noqa: E402
 
 variant = os.environ.get("FLOORPLAN", "edges")
-
-regions = {
-    "receiver": (0, 0, 26, 45),
-    "link": (96, 4, 125, 60),
-}
-prefixes = [
-    ("u_rx.", "receiver"),
-    ("u_link.", "link"),
-    ("link_stage_", "link"),
-]
-if variant == "bands":
-    regions.update({
-        "path0": (0, 0, 126, 27),
-        "path1": (0, 28, 126, 52),
-        "path2": (0, 53, 126, 95),
-    })
-    prefixes += [(f"g_path[{p}].", f"path{p}") for p in range(3)]
-elif variant == "overlap":
-    regions.update({
-        "path0": (0, 0, 126, 40),
-        "path1": (0, 22, 126, 72),
-        "path2": (0, 52, 126, 95),
-    })
-    prefixes += [(f"g_path[{p}].", f"path{p}") for p in range(3)]
-elif variant != "edges":
+if variant not in VARIANTS:
     raise RuntimeError(f"floorplan: unknown variant {variant}")
-
+regions = VARIANTS[variant]["regions"]
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE")
-counts = {name: 0 for name in regions}
-for name, cell in ctx.cells:
-    if cell.type not in logic_types:
-        continue
-    for prefix, region in prefixes:
-        if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
-            break
+# capacity from the chip database
+held = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+sites = collections.defaultdict(collections.Counter)
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in held:
+        location = ctx.getBelLocation(bel)
+        sites[kind][(location.x, location.y)] += 1
 
+
+def inside(region, x, y):
+    x0, y0, x1, y1 = regions[region]
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+def capacity(names):
+    total = collections.Counter()
+    for kind, counts in sites.items():
+        for (x, y), count in counts.items():
+            for region in names:
+                if inside(region, x, y):
+                    total[kind] += count
+                    break
+    return total
+
+
+# Cells that the packer keeps together (a carry chain, a LUT-RAM with its
+# write-port slice, an FF fed from its LUT in the same slice) must share one
+# region, or the legaliser never finds a place for the cluster. The carry
+# feed-in cells that the packer adds are named $nextpnr_CCU2C_* and carry no
+# unit prefix, so a prefix rule alone splits the chain.
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+parent = {name: name for name in cells}
+
+
+def root(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+cluster_ports = {
+    "FCI": ("FCO",),
+    "DI": ("F", "OFX"),
+    "WD": ("WDO0", "WDO1", "WDO2", "WDO3"),
+    "WAD0": ("WADO0",), "WAD1": ("WADO1",), "WAD2": ("WADO2",), "WAD3": ("WADO3",),
+    "WRE": ("WREO",), "WCK": ("WCKO",),
+}
+for name, cell in cells.items():
+    if cell.type not in held[:3]:
+        continue
+    for port, info in cell.ports:
+        if info.net is None or port not in cluster_ports:
+            continue
+        driver = info.net.driver
+        if driver.cell is None or driver.cell.name.startswith("$PACKER_"):
+            continue
+        if driver.port in cluster_ports[port] and driver.cell.type in held[:3]:
+            parent[root(name)] = root(driver.cell.name)
+
+members = collections.defaultdict(list)
+for name in cells:
+    members[root(name)].append(name)
+
+# A cluster goes to the unit of most of its named cells
+unit = {}
+for group, names in members.items():
+    votes = collections.Counter()
+    for name in names:
+        own = unit_of(name)
+        if own != "top":
+            votes[own] += 1
+    chosen = min(votes, key=lambda own: (-votes[own], own)) if votes else "top"
+    for name in names:
+        unit[name] = chosen
+
+# A cluster without a unit follows its neighbours when they all sit in one
+# region. Clocks, resets and other wide nets are not followed.
+assigned = {}
+for name in cells:
+    if cells[name].type in held:
+        assigned[name] = region_of(unit[name], variant)
+for group, names in members.items():
+    if unit[group] != "top" or cells[group].type not in held:
+        continue
+    around = set()
+    for name in names:
+        for port, info in cells[name].ports:
+            net = info.net
+            if net is None or len(net.users) > 16:
+                continue
+            others = [net.driver.cell]
+            for user in net.users:
+                others.append(user.cell)
+            for other in others:
+                if other is not None and other.name in assigned and unit[other.name] != "top":
+                    around.add(assigned[other.name])
+    if len(around) == 1:
+        region = around.pop()
+        for name in names:
+            assigned[name] = region
+
+# Synthesis merges identical registers of the three path groups (the NCO
+# pipelines, the FFT input tag), so a cell named for one group can feed the
+# others. In variants that ask for it such cells go to the placer, which can
+# put them between the groups instead of at the edge of one.
+shared = 0
+if VARIANTS[variant].get("free_shared"):
+    for group, names in members.items():
+        own = re.match(r"g_path\[(\d+)\]", unit[group])
+        if not own:
+            continue
+        reach = set()
+        for name in names:
+            for port, info in cells[name].ports:
+                net = info.net
+                if net is None or net.driver.cell is None or net.driver.cell.name != name:
+                    continue
+                for user in net.users:
+                    other = re.match(r"g_path\[(\d+)\]", unit.get(user.cell.name, ""))
+                    if other and other.group(1) != own.group(1):
+                        reach.add(other.group(1))
+        if reach:
+            for name in names:
+                assigned[name] = None
+                shared += 1
+    print(f"floorplan: {shared} cells that feed another path group left to the placer")
+
+# hold every cell to its region and count the use per region
+use = {region: collections.Counter() for region in regions}
+units = {region: set() for region in regions}
+for name, region in assigned.items():
+    if region is None:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    use[region][cells[name].type] += 1
+    units[region].add(unit[name])
+
+# Every set of regions must hold the cells of its members, with a tenth of
+# growth, in the bels of its union. Checking every set, not only each region,
+# is what makes nested and overlapping regions safe. A LUT-RAM slice takes
+# the two LUTs beside it.
 print(f"floorplan: variant {variant}")
-for region, count in counts.items():
-    print(f"floorplan: {count} cells in {region}")
-    if count == 0:
-        raise RuntimeError(f"floorplan region {region} got no cells")
+failures = []
+for region, (x0, y0, x1, y1) in regions.items():
+    have = capacity([region])
+    line = [f"{kind} {use[region][kind]}/{have[kind]}" for kind in held]
+    print(f"floorplan: {region} ({x0},{y0})-({x1},{y1}): {', '.join(line)}; units {', '.join(sorted(units[region]))}")
+    if sum(use[region].values()) == 0:
+        failures.append(f"region {region} got no cells")
+
+names = list(regions)
+for mask in range(1, 1 << len(names)):
+    chosen = [names[index] for index in range(len(names)) if mask >> index & 1]
+    need = collections.Counter()
+    for region in chosen:
+        need.update(use[region])
+    need["TRELLIS_COMB"] += 2 * need["TRELLIS_RAMW"]
+    have = capacity(chosen)
+    for kind in held:
+        grown = -(-need[kind] * GROWTH[0] // GROWTH[1])
+        if grown > have[kind]:
+            failures.append(f"{' + '.join(chosen)}: {kind} {need[kind]}, {grown} with growth, > {have[kind]}")
+
+free = collections.Counter()
+for name, region in assigned.items():
+    if region is None:
+        free[unit[name]] += 1
+print(f"floorplan: left to the placer {sum(free.values())} cells: "
+      + ", ".join(f"{own} {count}" for own, count in free.most_common(8)))
+if failures:
+    raise RuntimeError("floorplan: " + "; ".join(failures))
