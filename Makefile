@@ -11,7 +11,7 @@ MODELS  := $(wildcard tb/models/*.v)
 LPF     := constraints/dfc_top.lpf
 DEVICE  := --85k --package CABGA381 --speed 8
 
-.PHONY: ci model-test pins lint unit sim full synth pack pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
+.PHONY: ci model-test pins lint unit sim full synth pack copies pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
 
 # test command of the README
 ci:
@@ -33,7 +33,7 @@ ci:
 	    top-short "$(MAKE) --no-print-directory -C tb/top -k -j4 short" \
 	    top-selftest "$(MAKE) --no-print-directory -C tb/top -k selftest plants" \
 	    lint "$(MAKE) --no-print-directory lint" \
-	    synth-pack "$(MAKE) --no-print-directory pack"
+	    synth-pack "$(MAKE) --no-print-directory pack copies"
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q
@@ -52,7 +52,7 @@ lint:
 synth:
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) scripts/stage.py --stamp $(BUILD)/synth/stamp \
-	    --inputs $(RTL) flow/synth.tcl flow/rtl_files.f 'rtl/gen/*.hex' \
+	    --inputs $(RTL) flow/synth.tcl flow/rtl_files.f flow/trellis_ff.v 'rtl/gen/*.hex' \
 	    --outputs $(BUILD)/synth/$(TOP).json \
 	    --run "yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl"
 
@@ -98,6 +98,10 @@ pnr-seeds: synth
 
 pnr-seed-%:
 	-$(MAKE) --no-print-directory pnr SEED=$*
+
+# every per-region register copy kept apart, with its loads in its own unit
+copies: synth
+	$(PYTHON) scripts/check_copies.py $(BUILD)/synth/$(TOP).json --report $(BUILD)/synth/copies.txt
 
 cdc: synth
 	$(PYTHON) scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --report $(BUILD)/synth/crossings.txt

@@ -402,8 +402,14 @@ in the same way.
        receiver stays in frame on its own count and symbol 0 of that
        subframe is sent with valid = 0. A wrong number at two markers in a
        row is still a marker fault.
-     - Receiver unit testbench, full run (two wrong numbers in a row), and
-       the model's receiver and link scheduler tests.
+     - Receiver unit testbench, full run (two wrong numbers in a row) and
+       numbers run (single, repeated and wrong-clock-2 numbers, misplaced
+       and missing markers), the model's receiver and link scheduler tests,
+       and top-level ``tb_wrong_number``, ``tb_wrong_number_apart`` and
+       ``tb_marker_misplaced`` in CI. Two wrong numbers in a row and a
+       ``1001`` marker where ``0110`` belongs have no top-level case,
+       because their loss falls one sample time after the last body sample
+       of symbol 13, which the model refuses as ambiguous.
    * - W6
      - A radio loss at local clock 553,646 of ``full_radio_loss`` cut the
        loop round of subframe 4, symbol 3 after user 3, so user 4's entries
@@ -629,3 +635,119 @@ same way.
      - Z^U is cleared with Z every time the reference is built.
      - Estimator unit testbench cut symbol on a 1-PRB user, which is
        followed by a 100-PRB reading, not a 1-PRB one.
+
+Review of the register copies
+-----------------------------
+
+Full-device timing was limited by registers that drove several units across
+the die. The change gives each unit its own registered copy of the local
+reset, each region its own copy of the second stream stage and of the
+allocation tag, and each reader of an allocation lookup a registered copy of
+its fields, with every copy instantiated so that synthesis cannot merge it
+(doc/pins_and_clocks.rst, *Register copies*). The reset tree, the stage
+copies and the lookup latency were reviewed before their RTL (rows C1 to
+C3). The schedule port copies, the shadow write registers and the tag formed
+beside each copy came from the first routed run of the change and were
+reviewed after their RTL (rows C4 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The reset copies sampled the asynchronous assertion of the root reset
+       through D. A cause 0.2 ns before an edge could be caught by one copy
+       on that edge and by another a clock later, so the path groups' stream
+       copies would be cleared while the link's copy still loaded a sample.
+     - Moderate
+     - A synchronous assertion was tried and failed the clocking testbench,
+       because every cause of the local reset also stops the local clock
+       within a clock. Every copy is set asynchronously by the root and
+       takes the root as D, so entry needs no clock and no copy can go
+       metastable, and release comes on the same edge for every copy.
+     - ``make copies`` (``scripts/check_copies.py``) requires every reset
+       copy to share one D net and one set net, and its test
+       ``test_copies_of_different_sources_fail`` shows it failing otherwise.
+       ``make -C tb/unit/clocking``.
+   * - C2
+     - The DMRS margin quoted for the extra lookup clock (about 75 µs) could
+       not be reproduced. From the last sample of *s* to the take-up of
+       *s* + 3 there are 17,280 clocks, of which the FFT output pass takes
+       8,192, so at most 9,088 clocks (74.0 µs) remain before the cleanup,
+       estimator, loop engine and crossings.
+     - Minor
+     - Restated with its derivation. The extra clock moves the estimator's
+       mailbox by one local clock, far inside the budget of *Doppler
+       estimation and loop engine*, section *Deadline*.
+     - Estimator unit testbench (latest mailbox 341 clocks after the last
+       bin), loop unit testbench budget check, ``make full``.
+   * - C3
+     - Dropping datapath resets rested on the unit testbenches only.
+     - Minor
+     - No reset was dropped: the local-domain registers that keep a reset
+       are valid flags, state, pointers, counters, slot registers and the
+       values the specification gives after a reset, and the datapath
+       registers had none.
+     - Top-level reset cases ``tb_reset_*`` in CI, each reset alone in
+       mid-traffic with an access in the first cycle after it, and the
+       four-state run of the release.
+   * - C4
+     - The allocation tag was to be formed beside each second-stage copy
+       from the register block's table state. With the state taken straight
+       from the register block, the route would end in the tag logic and
+       the reader's lookup, so the path would grow instead of shrink.
+     - Moderate
+     - As built, each region registers its own copy of the 8-bit table
+       state (``tag_copy``, ``link_tag_copy``), so the route ends at a
+       register and the tag logic and lookup stay inside the region. The
+       copy is taken on the clock on which the register block forms the
+       tag, so the value and clock are unchanged.
+     - ``make copies`` requires every tag-state copy. Top-level
+       ``alloc_change`` and ``tb_commit_cutoff`` bit for bit in CI, and the
+       register block's unit testbench for the commit one clock before, at
+       and after the cutoff.
+   * - C5
+     - The path group's register delays the loop's schedule clear as well as
+       the entries. If the schedule port still counted the clear and the
+       entries as arriving one clock after it issues them, a clear two clocks
+       before a take-up would zero the lock flags of a symbol still
+       derotated with its old entry.
+     - Moderate
+     - The schedule port works with ``PORT_DELAY`` = 2 for entries, lock
+       bits and the late check, the clear passes the same register as the
+       entries, and the last on-time ``loop_sched_we`` is on clock *c* - 3.
+       The model refuses a loop reset within 64 clocks of a take-up, so no
+       case depends on the clock of the clear inside that window.
+     - Loop unit testbench with both register stages modelled: updates
+       placed -1, 0 and +1 clocks from the deadline, cut rounds and the
+       planted ``keep_cut_entry``. Top-level ``tb_deadline_on_time`` and
+       ``tb_deadline_late`` with the trace taken at the path group's
+       register, and ``tb_radio_loss_round``.
+   * - C6
+     - Registering the shadow table's write enable and data lands a host
+       write one clock later. Were the target slot picked before the
+       register, a write at a subframe boundary could land in the slot
+       that had just come into force.
+     - Minor
+     - Not a fault of this design: host writes go only to the shadow, never
+       to a slot in force, and a commit copies the shadow into a slot at
+       least 240 clocks after the last write.
+     - Register block unit testbench, top-level ``alloc_change`` and
+       ``tb_commit_cutoff``.
+   * - C7
+     - A copy built as a TRELLIS_FF with default parameters would ignore a
+       clock enable or take another reset value than the register it
+       stands for.
+     - Minor
+     - ``copy_register`` sets every parameter (CEMUX, SRMODE, REGSET, GSR)
+       and has no clock enable, so it is only used for registers that load
+       on every clock. Its reset sets INIT, which is also its power-up
+       value.
+     - Unit testbenches of every unit with copies, and the top-level short
+       cases, bit for bit. ``make copies`` checks that each copy exists and
+       reaches only its own units.

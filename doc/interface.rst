@@ -96,7 +96,9 @@ A write flips a toggle, which the local domain takes through a two-flop
 synchronized toggle changes, at most three local clocks (24.4 ns) after edge
 48, and the write is applied two clocks after that, at most five local clocks
 (40.7 ns) after edge 48. We call that last clock the clock in which the write
-reaches the local domain. The held word must not change before it has been
+reaches the local domain. A write to the shadow allocation bank lands in the
+table's shadow one clock later still, which no access can observe because
+the next write reaches the local domain at least 100 ns later. The held word must not change before it has been
 captured, so two writes must complete at least 100 ns apart. Every frame
 sequence within the timing above meets this with room to spare, because edge 48
 of one write and edge 48 of the next are at least t_CSH + t_CSW + t_CSS + 47
@@ -375,7 +377,12 @@ accepted commit was captured. The tag of every symbol carries the slot and
 stale flag in ``smp_tag_slot`` and ``smp_tag_stale``. They are valid in the
 clock of body sample 0 and held until the next body sample 0, and they are
 combinational from the sample stream in that clock, so the cutoff decision
-reaches symbol 0 of its own subframe.
+reaches symbol 0 of its own subframe. Every copy of the second stream stage
+in ``dfc_top`` forms the tag again (``alloc_tag``) from its own sample and a
+registered copy of ``tag_state``, so that no decode sits in front of the long
+nets to the other regions. The copy sees the state of the clock in which the
+register block forms the tag, and the result is the same tag on the same
+clock.
 
 Three lookup ports (mapper, cleanup and estimator) each take a slot number
 and give every user's fields of that slot one clock later, read from LUT RAM
@@ -383,6 +390,15 @@ at a registered slot address. A
 slot that no commit has written since the last local reset reads as all
 zero, that is every user untracked. A slot that comes into force at a cutoff
 can be looked up from the clock after the cutoff.
+
+The readers sit in other regions of the die, so ``dfc_top`` registers each
+lookup port once more beside its reader: one register for the mapper, and one
+for the cleanup and one for the estimator of every path group, the last
+holding only the group's own users. Each reader therefore sees the fields two
+clocks after it presents the slot. For example, the mapper presents the slot
+of a symbol in the clock of its fetch and takes the fields three clocks after
+it, while the estimator takes them on the third clock after its trigger or
+done event.
 
 
 Requests that meet
@@ -434,6 +450,8 @@ local_clk, rst                        in   local clock and its synchronous reset
 smp_boundary                          in   body sample 0 of symbol 0 on the sample stream
 smp_subframe                          in   subframe number of the sample stream
 smp_tag_slot, smp_tag_stale           out  tag fields, combinational, see *Allocation timing*
+tag_state[7:0]                        out  pending valid, pending subframe, slot and stale flag in
+                                           force, from which a copy forms the same tag
 radio_ok, in_frame                    in   receiver status levels
 radio_pll_lock_sync                   in   radio PLL lock, synchronized
 radio_lost_pulse                      in   one clock per radio loss

@@ -164,7 +164,8 @@ Key                       Default   Meaning
 ``users``                           list of users
 ``late_commits``          []        subframe indices (1 and up) whose commit is
                                     sent after the cut-off
-``events``                []        radio events (STOP, BAD, PPM)
+``events``                []        radio events (STOP, BAD, PPM) and
+                                    changed markers
 ``host``                  []        extra host accesses and resets at fixed
                                     times
 ``options``               {}        ``allow_overlap``, ``lead_in``
@@ -200,14 +201,34 @@ PRBs. Two users may not share a PRB unless ``options.allow_overlap`` is set.
 An event or fixed host access has ``at``, either a sample index of the case
 (0 is the first sample of the first subframe) or
 ``{subframe, symbol, body_sample}``. Events are ``{at, stop: n}``,
-``{at, bad: n}``, ``{at, ppm: x}`` and ``{at: {subframe: j}, number: x}``. A
-stop may add ``drop: m``, the number of scenario samples lost while the radio
-is away (n by default), so that the radio comes back n - m sample times late
-against its old time line, or early when m is larger. A number event puts x
+``{at, bad: n}``, ``{at, ppm: x}``, ``{at: {subframe: j}, number: x}`` and
+``{at, marker: kind}``. A stop may add ``drop: m``, the number of scenario
+samples lost while the radio is away (n by default), so that the radio comes
+back n - m sample times late against its old time line, or early when m is
+larger. A number event puts x
 (0 to 15) in clock 3 of the marker that starts case subframe j instead of its
 subframe number. Its clock 2 and the numbers of the other markers stay as
 they are, so two number events on consecutive subframes give two wrong
-numbers in a row. Host accesses are ``{at, write: [address, data]}``,
+numbers in a row.
+
+A marker event puts a marker in the wrong place. ``marker: stray`` sends
+``0110`` in clock 2 of a sample time that is not the first of a subframe,
+such as one in the middle of a symbol, with ``number`` (1 to 9, 1 by default)
+in clock 3. ``{at: {subframe: j}, marker: wrong_type}`` sends the other
+marker at the start of case subframe j, which is ``1001`` with ``0000`` in
+clock 3 where ``0110`` belongs, or ``0110`` with ``number`` where ``1001``
+belongs. The markers are numbered before the marker events are placed, so a
+stray marker does not move the numbers of the markers after it. In frame
+either event is a marker fault, and the receiver leaves frame at that sample
+time and relocks at a later marker as after a stop. A stray marker must come
+more than 16 sample times after the end of a body or body sample 0 of
+symbol 0, and at least 2,048 before the marker at which the receiver should
+relock, or the case is refused (see *Timing that the model leaves open*). A
+wrong_type marker in frame is always refused under the first of these rules,
+because the loss falls on the sample time right after the last body sample
+of symbol 13, so only the receiver model can use it.
+
+Host accesses are ``{at, write: [address, data]}``,
 ``{at, read: [address, expect]}`` and ``{at, reset: domain}`` with domain
 ``external``, ``local``, ``loop`` or ``spi``. A case has no reset of the radio
 domain, because a stop or a framing loss resets it.
@@ -590,9 +611,11 @@ of each file is a comment naming the generator and the case.
 **radio.txt** has one line per radio sample time and event lines between
 them. A sample line is ``I0 Q0 I1 Q1 M``, each word four hexadecimal digits
 of a 16-bit two's complement value, and M is 0 for a normal sample, 1 for the
-first sample of a subframe and 2 for the first sample of subframe 0. A marker
+marker ``0110`` and 2 for the marker ``1001``. These fall on the first
+sample of a subframe and of subframe 0 unless a marker event moved them. A marker
 line (M of 1 or 2) has a sixth field, the group 0 to 15 that clock 3 of the
 frame lane carries, which is the subframe number unless a number event
+or marker event
 changed it, for example ``0000 0000 0000 0000 1 3``. The
 testbench sends the words on the data lanes and the frame lane groups of the
 specification's radio link frame that belong to M and the number. Sample
@@ -722,6 +745,11 @@ receiver framing             in frame at the first marker of any subframe after
                              one wrong subframe number marking symbol 0
                              invalid and two in a row a marker fault,
                              relock at the next marker, the relock range
+marker events                a stray marker in a body takes the receiver out
+                             of frame at its sample time, leaves the later
+                             markers' numbers alone and clears the lock flags
+                             and loop entries up to the relock, and a
+                             wrong_type marker in frame is refused
 relock distance              d of 60, 68, 6,404 and 6,412 modelled with the
                              right outcome, 64 and 6,408 refused
 resets                       after an external or local reset the link resumes

@@ -201,6 +201,35 @@ sequencer    loop_clk    reset_n low, local PLL unlocked                        
 SPI logic    none        spi_cs_n high, reset_n low (asynchronous, in the SPI block)         with the pin
 ===========  ==========  ==================================================================  ==============================
 
+``local_rst`` itself drives no unit. Every unit of the local domain takes it
+through a register of its own, a ``copy_register`` in ``dfc_top``, so each
+copy can be placed in the unit's region and no reset net has to cross the die.
+The copies power up asserted, and each one asserts and releases exactly one
+local clock after ``local_rst``, all on the same clock, so the units leave
+reset together, as before.
+
+=====================================  =====================================================
+Copy                                   Units it resets
+=====================================  =====================================================
+``receiver_rst``                       receiver (FIFO read side, loss monitor), first stream stage
+``regs_rst``                           register block, allocation table, its stream stage copy
+``link_rst``                           mapper and link, the link's stream stage copy, the
+                                       cleanup start and FFT completion registers
+``loop_local_rst``                     local side of the loop engine, its stream stage copy
+``g_path[p].nco_rst``                  NCO of path group p, the group's stream stage and schedule copies
+``g_path[p].fft_rst``                  FFT of path group p
+``g_path[p].cleanup_rst``              cleanup of path group p
+``g_path[p].estimator_rst``            estimator of path group p
+=====================================  =====================================================
+
+The root ``local_rst`` still asserts ``loop_rst`` asynchronously.
+``loop_rst`` feeds the loop engine alone, so it needs no copy. Synthesis would
+merge registers that have the same input, so each copy is a ``TRELLIS_FF`` of
+its own (see *Register copies*), and ``make copies`` checks the netlist for
+every one of them. Registers that only carry data take no reset. Valid flags,
+state machines, counters and the other registers whose value after a reset
+the specification gives keep theirs.
+
 The radio PLL's ``LOCK`` is exported as ``radio_pll_lock`` without a
 synchronizer, as the radio clock loss indicator. A radio loss therefore
 asserts ``radio_rst`` straight away even though ``radio_sclk`` has stopped,
@@ -222,12 +251,50 @@ local_rst released        4,854.3
 loop_rst released         4,899.1
 ========================  =========
 
+The unit copies of ``local_rst`` are not in that testbench. They release one
+local clock after ``local_rst``, at 4,862.4 ns in the same run.
+
 The same run stops the radio clock and sees ``radio_pll_lock`` fall after
 39.8 ns and ``radio_ddr_rst`` rise after 76.7 ns, with the local and loop
 domains running on. After the clock restarts, lock returns after 4,018 ns and
 ``radio_rst`` is released 4,788 ns after the restart. A radio reset request
 and a loop reset pulse each reset their own domain alone.
 
+
+Register copies
+---------------
+
+A signal that units in several regions read gets one register per region,
+so that every long net starts at a register and ends at one, and no decode is
+shared across the die. Yosys merges flip-flops that have the same inputs,
+whatever their ``keep`` attributes, so each copy is a ``copy_register``. In
+synthesis (``SYNTHESIS`` defined) it places every bit as a ``TRELLIS_FF`` of
+its own, a cell that ``opt_merge`` never compares, with the parameters of
+Yosys' own mapping. Simulation uses a plain register. ``flow/trellis_ff.v``
+declares the cell's ports, because the installed ``cells_bb.v`` leaves it out.
+The netlist simulation models it with the installed ``common_sim.vh``, as it
+does every other ``TRELLIS_FF``.
+
+=====================================  ========================================  ==================================
+Signal                                 Copies                                    Latency
+=====================================  ========================================  ==================================
+``local_rst``                          one per unit (see *Resets*)               one clock on release
+first stream stage                     register block (boundary decoded ahead)   unchanged, stage 1
+second stream stage                    each path group, loop engine, link        unchanged, stage 2, E(s)
+allocation table state for the tag     each path group and the link, which       unchanged, the tag is formed
+                                       form the tag beside their stage copy      beside each copy
+allocation lookup ports                mapper, and each path group's cleanup     readers see two clocks
+                                       and estimator                             instead of one
+NCO schedule write port                each path group                           one clock more to the NCO
+link read address of port B            each FFT unit                             unchanged
+=====================================  ========================================  ==================================
+
+``make copies`` runs ``scripts/check_copies.py`` on the synthesized netlist.
+It reads the list of copies from ``flow/copies.yaml`` and fails unless every
+bit of every copy is a ``TRELLIS_FF`` of its own, every clocked cell that a
+bit reaches through logic lies in the units listed for that copy, and the
+local reset copies share one D and one set net. The check runs in CI with
+the pack and in the release.
 
 Clock crossings
 ---------------

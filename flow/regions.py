@@ -5,10 +5,21 @@ import re
 # Every other cell without a hierarchy prefix counts as "top".
 TOP_LEVEL_UNITS = [
     ("link_stage_", "u_link"),
+    ("link_tag", "u_link"),
+    ("link_reset", "u_link"),
+    ("mapper_lookup", "u_link"),
     ("regs_stage_", "u_regs"),
+    ("regs_reset", "u_regs"),
+    ("loop_stage_", "u_loop"),
+    ("loop_reset", "u_loop"),
+    ("receiver_reset", "u_rx"),
 ]
 
 UNIT_PATTERN = re.compile(r"^((?:g_\w+\[\d+\]\.)*u_\w+)\.")
+
+# Copies that a path group's generate block holds outside its units (stage,
+# reset, schedule and lookup copies) count as the group's own "top".
+GROUP_PATTERN = re.compile(r"^(g_path\[\d+\])\.")
 
 
 def unit_of(name):
@@ -18,6 +29,9 @@ def unit_of(name):
     for prefix, unit in TOP_LEVEL_UNITS:
         if name.startswith(prefix):
             return unit
+    match = GROUP_PATTERN.match(name)
+    if match:
+        return match.group(1) + ".top"
     return "top"
 
 

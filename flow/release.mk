@@ -23,6 +23,7 @@ release:
 	    full "$(MAKE) --no-print-directory full" \
 	    pnr-seeds "$(MAKE) --no-print-directory pnr-seeds" \
 	    cdc "$(MAKE) --no-print-directory cdc" \
+	    copies "$(MAKE) --no-print-directory copies" \
 	    coverage "$(PYTHON) scripts/coverage.py" \
 	    netlist "$(MAKE) --no-print-directory release-netlist" \
 	    fourstate "$(MAKE) --no-print-directory -C tb/top fourstate" \

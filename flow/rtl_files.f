@@ -3,6 +3,7 @@ rtl/reset_sync.sv
 rtl/sync_level.sv
 rtl/toggle_sync.sv
 rtl/cdc_toggle_send.sv
+rtl/copy_register.sv
 rtl/dfc_clocking.sv
 rtl/rx_deframer.sv
 rtl/rx_fifo.sv
@@ -10,6 +11,7 @@ rtl/rx_monitor.sv
 rtl/radio_rx.sv
 rtl/spi_slave.sv
 rtl/regs_counter.sv
+rtl/alloc_tag.sv
 rtl/alloc_table.sv
 rtl/regs.sv
 rtl/dsp_multiply.sv

@@ -4,7 +4,7 @@ yosys -import
 # the primitives' parameters are lost with read_verilog -lib, so the cell
 # library is read with the design, in place
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang -D SYNTHESIS --top dfc_top -f flow/rtl_files.f $cells
+read_slang -D SYNTHESIS --top dfc_top -f flow/rtl_files.f flow/trellis_ff.v $cells
 hierarchy -check -top dfc_top
 
 synth_ecp5 -nowidelut -top dfc_top

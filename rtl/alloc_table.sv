@@ -14,6 +14,7 @@ module alloc_table (
     input  logic [3:0]            smp_subframe,
     output logic [1:0]            smp_tag_slot,
     output logic                  smp_tag_stale,
+    output logic [7:0]            tag_state,
 
     input  logic                  shadow_we,
     input  logic [2:0]            shadow_user,
@@ -69,34 +70,41 @@ module alloc_table (
     logic [4:0][1:0][3:0]  shadow_shift = '0;
     logic [4:0][1:0][47:0] shadow_phases = '0;
 
-    // The shadow is memory, not state, so no reset clears it.
+    // The shadow is memory, not state, so no reset clears it. The word
+    // enables are decoded into registers and the write lands a clock later,
+    // which is safe because register writes arrive at least 240 clocks apart.
+    logic [31:0] shadow_write_data;
+
+    always_ff @(posedge local_clk)
+        shadow_write_data <= shadow_data;
+
     for (genvar u = 0; u < 5; u++) begin : g_shadow
         logic [6:0] word_write;
 
-        always_comb
+        always_ff @(posedge local_clk)
             for (int w = 0; w < 7; w++)
-                word_write[w] = shadow_we && shadow_user == 3'(u) && shadow_word == 3'(w);
+                word_write[w] <= shadow_we && shadow_user == 3'(u) && shadow_word == 3'(w);
 
         always_ff @(posedge local_clk) begin
             if (word_write[0]) begin
-                shadow_tracked[u] <= shadow_data[0];
-                shadow_new[u]     <= shadow_data[1];
-                shadow_first[u]   <= shadow_data[14:8];
-                shadow_count[u]   <= shadow_data[22:16];
+                shadow_tracked[u] <= shadow_write_data[0];
+                shadow_new[u]     <= shadow_write_data[1];
+                shadow_first[u]   <= shadow_write_data[14:8];
+                shadow_count[u]   <= shadow_write_data[22:16];
             end
         end
 
         for (genvar d = 0; d < 2; d++) begin : g_dmrs
             always_ff @(posedge local_clk) begin
                 if (word_write[1 + d]) begin
-                    shadow_group[u][d]    <= shadow_data[4:0];
-                    shadow_sequence[u][d] <= shadow_data[5];
-                    shadow_shift[u][d]    <= shadow_data[11:8];
+                    shadow_group[u][d]    <= shadow_write_data[4:0];
+                    shadow_sequence[u][d] <= shadow_write_data[5];
+                    shadow_shift[u][d]    <= shadow_write_data[11:8];
                 end
                 if (word_write[3 + 2*d])
-                    shadow_phases[u][d][31:0] <= shadow_data;
+                    shadow_phases[u][d][31:0] <= shadow_write_data;
                 if (word_write[4 + 2*d])
-                    shadow_phases[u][d][47:32] <= shadow_data[15:0];
+                    shadow_phases[u][d][47:32] <= shadow_write_data[15:0];
             end
         end
     end
@@ -115,7 +123,7 @@ module alloc_table (
     end
 
     // overlap of tracked users
-    // Three register stages after a shadow write. Register writes arrive at
+    // Four register stages after a shadow write. Register writes arrive at
     // least 240 clocks apart, so the flag has settled before any commit.
     logic [4:0][7:0] shadow_end;
     logic [4:0]      shadow_active;
@@ -154,7 +162,19 @@ module alloc_table (
     logic [3:0] loaded;
 
     assign boundary = smp_boundary;
-    assign take     = boundary && pending_valid && pending_subframe == smp_subframe;
+
+    // The second-stage copies of the stream form the same tag from a copy of
+    // tag_state, so both use alloc_tag.
+    assign tag_state = {pending_valid, pending_subframe, slot_in_force, stale_in_force};
+
+    alloc_tag tag (
+        .boundary (boundary),
+        .subframe (smp_subframe),
+        .state    (tag_state),
+        .take     (take),
+        .tag_slot (smp_tag_slot),
+        .tag_stale(smp_tag_stale)
+    );
 
     assign boundary_next = (smp_subframe >= 4'd9) ? 4'd0 : smp_subframe + 4'd1;
     assign held_next     = (current_subframe >= 4'd9) ? 4'd0 : current_subframe + 4'd1;
@@ -219,11 +239,6 @@ module alloc_table (
         end
     end
 
-    // tag
-    // The slot that comes into force at a boundary is tagged in that same
-    // clock, so these outputs are combinational from the sample stream.
-    assign smp_tag_slot  = take ? slot_in_force + 2'd1 : slot_in_force;
-    assign smp_tag_stale = boundary ? !take : stale_in_force;
 
     // table slots
     // The copy is written one clock after the commit, to keep the sample

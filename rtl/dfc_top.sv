@@ -51,6 +51,23 @@ module dfc_top (
         .loop_rst            (loop_rst)
     );
 
+    // Local reset copies
+    // Every unit takes local_rst through its own register, so the copy can be
+    // placed in the unit's region and no reset net crosses the die. A copy
+    // asserts with local_rst, without a clock, because every cause of a local
+    // reset also stops local_clk. All copies release on the same clock, one
+    // after local_rst. The path groups make theirs in g_path.
+    logic receiver_rst, regs_rst, link_rst, loop_local_rst;
+
+    copy_register #(.INIT(1'b1), .ASYNC(1'b1)) receiver_reset (
+        .clk(local_clk), .rst(local_rst), .d(local_rst), .q(receiver_rst));
+    copy_register #(.INIT(1'b1), .ASYNC(1'b1)) regs_reset (
+        .clk(local_clk), .rst(local_rst), .d(local_rst), .q(regs_rst));
+    copy_register #(.INIT(1'b1), .ASYNC(1'b1)) link_reset (
+        .clk(local_clk), .rst(local_rst), .d(local_rst), .q(link_rst));
+    copy_register #(.INIT(1'b1), .ASYNC(1'b1)) loop_reset (
+        .clk(local_clk), .rst(local_rst), .d(local_rst), .q(loop_local_rst));
+
     // Radio link receiver
 
     logic        rx_valid, rx_prefix, rx_invalid;
@@ -58,8 +75,14 @@ module dfc_top (
     logic [63:0] smp_data;
     logic [10:0] smp_index;
     logic [3:0]  smp_symbol, smp_subframe;
+
+    // The register block's own tag is left to its testbench. The stream
+    // copies form theirs from tag_state.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0]  smp_tag_slot;
     logic        smp_tag_stale;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]  tag_state;
     logic        radio_ok, radio_lost_pulse, framing_error_pulse, in_frame;
     logic        radio_pll_lock_sync;
     logic [9:0]  fifo_level;
@@ -73,7 +96,7 @@ module dfc_top (
         .radio_data          (radio_data),
         .radio_frame         (radio_frame),
         .local_clk           (local_clk),
-        .local_rst           (local_rst),
+        .local_rst           (receiver_rst),
         .radio_reset_request (radio_reset_request),
         .smp_valid           (rx_valid),
         .smp_data            (smp_data),
@@ -95,70 +118,62 @@ module dfc_top (
     assign smp_valid = rx_valid && !rx_prefix;
 
     // Sample stream broadcast
-    // The receiver sits on the left edge and the NCOs and link spread across
-    // the die, so the stream gets two register stages: the first (and the
-    // register block's copy of it) feeds the allocation table, the second
-    // carries the stream with its tag to every consumer. E(s) is taken at the second stage, and radio_ok travels with
-    // the link's copy of it.
+    // The receiver sits on the left edge and the consumers spread across the
+    // die, so the stream passes two register stages. The first sits by the
+    // receiver, and the register block has its own copy of it with the
+    // subframe boundary (body sample 0 of symbol 0) decoded ahead. The second
+    // stage has one copy per region: each path group, the loop engine and the
+    // link. Every copy holds the same values on the same clock, and E(s) is
+    // taken at the second stage.
 
-    logic        stage_sample_valid, bcast_sample_valid, stage_prefix, bcast_prefix;
-    logic        stage_valid, bcast_valid;
-    logic [63:0] stage_data, bcast_data;
-    logic [10:0] stage_index, bcast_index;
-    logic [3:0]  stage_symbol, stage_subframe, bcast_symbol, bcast_subframe;
-    logic [1:0]  bcast_tag_slot;
-    logic        bcast_tag_stale;
-    logic        stage_radio_ok;
-    logic        stage_invalid;
+    logic        stage_sample_valid, stage_prefix, stage_valid, stage_radio_ok, stage_invalid;
+    logic [63:0] stage_data;
+    logic [10:0] stage_index;
+    logic [3:0]  stage_symbol, stage_subframe;
 
     always_ff @(posedge local_clk) begin
-        if (local_rst) begin
+        if (receiver_rst) begin
             stage_sample_valid <= 1'b0;
-            bcast_sample_valid <= 1'b0;
             stage_valid        <= 1'b0;
-            bcast_valid        <= 1'b0;
             stage_radio_ok     <= 1'b0;
         end else begin
             stage_sample_valid <= rx_valid;
-            bcast_sample_valid <= stage_sample_valid;
             stage_valid        <= smp_valid;
-            bcast_valid        <= stage_valid;
             stage_radio_ok     <= radio_ok;
         end
-        stage_prefix    <= rx_prefix;
-        bcast_prefix    <= stage_prefix;
-        stage_data      <= smp_data;
-        stage_index     <= smp_index;
-        stage_symbol    <= smp_symbol;
-        stage_subframe  <= smp_subframe;
-        stage_invalid   <= rx_invalid;
-        bcast_data      <= stage_data;
-        bcast_index     <= stage_index;
-        bcast_symbol    <= stage_symbol;
-        bcast_subframe  <= stage_subframe;
-        bcast_tag_slot  <= smp_tag_slot;
-        bcast_tag_stale <= smp_tag_stale;
+        stage_prefix   <= rx_prefix;
+        stage_data     <= smp_data;
+        stage_index    <= smp_index;
+        stage_symbol   <= smp_symbol;
+        stage_subframe <= smp_subframe;
+        stage_invalid  <= rx_invalid;
     end
 
-    // The register block gets its own copy of the first stage, so that its
-    // cutoff logic can sit beside it, and the subframe boundary (body sample
-    // 0 of symbol 0) is decoded ahead of that register. The copy holds the
-    // same values on the same clocks as the shared stage, so it must not be
-    // merged with it.
-    (* keep *) logic       regs_stage_boundary;
-    (* keep *) logic [3:0] regs_stage_subframe;
+    // The tag is formed from the register block's copy in the same clock, so
+    // that copy stays one stage ahead of the others.
+    logic       regs_stage_boundary;
+    logic [3:0] regs_stage_subframe;
 
-    always_ff @(posedge local_clk) begin
-        if (local_rst)
-            regs_stage_boundary <= 1'b0;
-        else
-            regs_stage_boundary <= smp_valid && smp_index == 11'd0 && smp_symbol == 4'd0;
-        regs_stage_subframe <= smp_subframe;
-    end
+    copy_register regs_stage_control (
+        .clk(local_clk), .rst(regs_rst),
+        .d(smp_valid && smp_index == 11'd0 && smp_symbol == 4'd0), .q(regs_stage_boundary));
+    copy_register #(.WIDTH(4)) regs_stage_fields (
+        .clk(local_clk), .rst(1'b0), .d(smp_subframe), .q(regs_stage_subframe));
 
-    // The link gets its own copy of the second stage, which the floorplan
-    // keeps in the link's region at the right edge. A shared stage sits
-    // near the NCOs in the middle and leaves 3.7 ns of routing to the link.
+    // loop engine copy, which also gives E(s)
+    logic        bcast_valid, bcast_sample_valid, bcast_prefix;
+    logic [10:0] bcast_index;
+    logic [3:0]  bcast_symbol, bcast_subframe;
+
+    copy_register #(.WIDTH(2)) loop_stage_control (
+        .clk(local_clk), .rst(loop_local_rst),
+        .d({stage_valid, stage_sample_valid}), .q({bcast_valid, bcast_sample_valid}));
+    copy_register #(.WIDTH(20)) loop_stage_fields (
+        .clk(local_clk), .rst(1'b0),
+        .d({stage_prefix, stage_index, stage_symbol, stage_subframe}),
+        .q({bcast_prefix, bcast_index, bcast_symbol, bcast_subframe}));
+
+    // link copy, with radio_ok
     logic        link_stage_valid, link_stage_radio_ok;
     logic [10:0] link_stage_index;
     logic [3:0]  link_stage_symbol, link_stage_subframe;
@@ -166,21 +181,38 @@ module dfc_top (
     logic        link_stage_tag_stale;
     logic        link_stage_invalid;
 
-    always_ff @(posedge local_clk) begin
-        if (local_rst) begin
-            link_stage_valid    <= 1'b0;
-            link_stage_radio_ok <= 1'b0;
-        end else begin
-            link_stage_valid    <= stage_valid;
-            link_stage_radio_ok <= stage_radio_ok;
-        end
-        link_stage_index     <= stage_index;
-        link_stage_symbol    <= stage_symbol;
-        link_stage_subframe  <= stage_subframe;
-        link_stage_tag_slot  <= smp_tag_slot;
-        link_stage_tag_stale <= smp_tag_stale;
-        link_stage_invalid   <= stage_invalid;
-    end
+    copy_register #(.WIDTH(2)) link_stage_control (
+        .clk(local_clk), .rst(link_rst),
+        .d({stage_valid, stage_radio_ok}), .q({link_stage_valid, link_stage_radio_ok}));
+    copy_register #(.WIDTH(20)) link_stage_fields (
+        .clk(local_clk), .rst(1'b0),
+        .d({stage_invalid, stage_index, stage_symbol, stage_subframe}),
+        .q({link_stage_invalid, link_stage_index, link_stage_symbol, link_stage_subframe}));
+
+    // The tag is formed again beside each second-stage copy, from a copy of
+    // the table's state taken on the clock in which the register block forms
+    // it, so it comes out on the same clock as before without a long net
+    // behind the decode.
+    logic [7:0] link_tag_state;
+
+    copy_register #(.WIDTH(8)) link_tag_copy (
+        .clk(local_clk), .rst(1'b0), .d(tag_state), .q(link_tag_state));
+
+    alloc_tag link_tag (
+        .boundary (link_stage_valid && link_stage_index == 11'd0 && link_stage_symbol == 4'd0),
+        .subframe (link_stage_subframe),
+        .state    (link_tag_state),
+        .take     (),
+        .tag_slot (link_stage_tag_slot),
+        .tag_stale(link_stage_tag_stale));
+
+    // path group copies, one per NCO and its cleanup
+    logic [2:0]       path_sample_valid, path_valid, path_prefix;
+    logic [2:0][63:0] path_data;
+    logic [2:0][10:0] path_index;
+    logic [2:0][3:0]  path_symbol, path_subframe;
+    logic [2:0][1:0]  path_tag_slot;
+    logic [2:0]       path_tag_stale;
 
     // The testbench measures the fixed latency from this event
     logic symbol_event;
@@ -191,7 +223,7 @@ module dfc_top (
     /* verilator lint_off UNUSEDSIGNAL */
     logic schedule_take_up;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign schedule_take_up = bcast_sample_valid && bcast_prefix && bcast_index == dfc_pkg::FOLD_FIRST_NORMAL_CP;
+    assign schedule_take_up = path_sample_valid[0] && path_prefix[0] && path_index[0] == dfc_pkg::FOLD_FIRST_NORMAL_CP;
 
     // Registers, allocation and schedule
 
@@ -212,19 +244,21 @@ module dfc_top (
     logic [87:0] sched_data;
     logic        schedule_clear;
 
-    logic [1:0]       mapper_alloc_slot;
-    logic [4:0]       mapper_alloc_tracked, mapper_alloc_new;
-    logic [4:0][6:0]  mapper_alloc_first_prb, mapper_alloc_prb_count;
-    logic [1:0]       cleanup_alloc_slot;
-    logic [4:0]       cleanup_alloc_tracked, cleanup_alloc_new;
-    logic [4:0][6:0]  cleanup_alloc_first_prb, cleanup_alloc_prb_count;
-    logic [1:0]       estimator_alloc_slot;
-    logic [4:0]       estimator_alloc_tracked, estimator_alloc_new;
-    logic [4:0][6:0]  estimator_alloc_first_prb, estimator_alloc_prb_count;
-    logic [4:0][1:0][4:0]  estimator_alloc_group;
-    logic [4:0][1:0]       estimator_alloc_sequence;
-    logic [4:0][1:0][3:0]  estimator_alloc_cyclic_shift;
-    logic [4:0][1:0][47:0] estimator_alloc_phases;
+    // The table's lookup ports are read from LUT RAM straight into their
+    // outputs, and each reader registers them in its own region (below).
+    logic [1:0]            mapper_alloc_slot;
+    logic [4:0]            mapper_table_tracked, mapper_table_new;
+    logic [4:0][6:0]       mapper_table_first_prb, mapper_table_prb_count;
+    logic [1:0]            cleanup_alloc_slot;
+    logic [4:0]            cleanup_table_tracked, cleanup_table_new;
+    logic [4:0][6:0]       cleanup_table_first_prb, cleanup_table_prb_count;
+    logic [1:0]            estimator_alloc_slot;
+    logic [4:0]            estimator_table_tracked, estimator_table_new;
+    logic [4:0][6:0]       estimator_table_first_prb, estimator_table_prb_count;
+    logic [4:0][1:0][4:0]  estimator_table_group;
+    logic [4:0][1:0]       estimator_table_sequence;
+    logic [4:0][1:0][3:0]  estimator_table_cyclic_shift;
+    logic [4:0][1:0][47:0] estimator_table_phases;
 
     regs u_regs (
         .spi_sck                      (spi_sck),
@@ -234,11 +268,12 @@ module dfc_top (
         .spi_miso_enable              (spi_miso_enable),
         .external_reset               (~reset_n),
         .local_clk                    (local_clk),
-        .rst                          (local_rst),
+        .rst                          (regs_rst),
         .smp_boundary                 (regs_stage_boundary),
         .smp_subframe                 (regs_stage_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
+        .tag_state                    (tag_state),
         .radio_ok                     (radio_ok),
         .in_frame                     (in_frame),
         .radio_pll_lock_sync          (radio_pll_lock_sync),
@@ -262,24 +297,24 @@ module dfc_top (
         .sched_symbol                 (sched_symbol),
         .sched_data                   (sched_data),
         .mapper_alloc_slot            (mapper_alloc_slot),
-        .mapper_alloc_tracked         (mapper_alloc_tracked),
-        .mapper_alloc_new             (mapper_alloc_new),
-        .mapper_alloc_first_prb       (mapper_alloc_first_prb),
-        .mapper_alloc_prb_count       (mapper_alloc_prb_count),
+        .mapper_alloc_tracked         (mapper_table_tracked),
+        .mapper_alloc_new             (mapper_table_new),
+        .mapper_alloc_first_prb       (mapper_table_first_prb),
+        .mapper_alloc_prb_count       (mapper_table_prb_count),
         .cleanup_alloc_slot           (cleanup_alloc_slot),
-        .cleanup_alloc_tracked        (cleanup_alloc_tracked),
-        .cleanup_alloc_new            (cleanup_alloc_new),
-        .cleanup_alloc_first_prb      (cleanup_alloc_first_prb),
-        .cleanup_alloc_prb_count      (cleanup_alloc_prb_count),
+        .cleanup_alloc_tracked        (cleanup_table_tracked),
+        .cleanup_alloc_new            (cleanup_table_new),
+        .cleanup_alloc_first_prb      (cleanup_table_first_prb),
+        .cleanup_alloc_prb_count      (cleanup_table_prb_count),
         .estimator_alloc_slot         (estimator_alloc_slot),
-        .estimator_alloc_tracked      (estimator_alloc_tracked),
-        .estimator_alloc_new          (estimator_alloc_new),
-        .estimator_alloc_first_prb    (estimator_alloc_first_prb),
-        .estimator_alloc_prb_count    (estimator_alloc_prb_count),
-        .estimator_alloc_group        (estimator_alloc_group),
-        .estimator_alloc_sequence     (estimator_alloc_sequence),
-        .estimator_alloc_cyclic_shift (estimator_alloc_cyclic_shift),
-        .estimator_alloc_phases       (estimator_alloc_phases)
+        .estimator_alloc_tracked      (estimator_table_tracked),
+        .estimator_alloc_new          (estimator_table_new),
+        .estimator_alloc_first_prb    (estimator_table_first_prb),
+        .estimator_alloc_prb_count    (estimator_table_prb_count),
+        .estimator_alloc_group        (estimator_table_group),
+        .estimator_alloc_sequence     (estimator_table_sequence),
+        .estimator_alloc_cyclic_shift (estimator_table_cyclic_shift),
+        .estimator_alloc_phases       (estimator_table_phases)
     );
 
     assign spi_miso = spi_miso_enable ? spi_miso_out : 1'bz;
@@ -326,7 +361,7 @@ module dfc_top (
     // The window then opens at E(s) + 8,961 and the link sees each FFT done
     // one clock late, both well inside their margins.
     always_ff @(posedge local_clk) begin
-        if (local_rst) begin
+        if (link_rst) begin
             cleanup_start <= 1'b0;
             link_done     <= '0;
         end else begin
@@ -361,22 +396,113 @@ module dfc_top (
     assign estimator_alloc_slot = estimator_slot[0];
 
     for (genvar unit = 0; unit < 3; unit++) begin : g_path
+        // reset copies of the group's units
+        logic nco_rst, fft_rst, cleanup_rst, estimator_rst;
+
+        copy_register #(.INIT(1'b1), .ASYNC(1'b1)) nco_reset (
+            .clk(local_clk), .rst(local_rst), .d(local_rst), .q(nco_rst));
+        copy_register #(.INIT(1'b1), .ASYNC(1'b1)) fft_reset (
+            .clk(local_clk), .rst(local_rst), .d(local_rst), .q(fft_rst));
+        copy_register #(.INIT(1'b1), .ASYNC(1'b1)) cleanup_reset (
+            .clk(local_clk), .rst(local_rst), .d(local_rst), .q(cleanup_rst));
+        copy_register #(.INIT(1'b1), .ASYNC(1'b1)) estimator_reset (
+            .clk(local_clk), .rst(local_rst), .d(local_rst), .q(estimator_rst));
+
+        // second stream stage
+        copy_register #(.WIDTH(2)) stage_control (
+            .clk(local_clk), .rst(nco_rst),
+            .d({stage_sample_valid, stage_valid}), .q({path_sample_valid[unit], path_valid[unit]}));
+        copy_register #(.WIDTH(84)) stage_fields (
+            .clk(local_clk), .rst(1'b0),
+            .d({stage_prefix, stage_data, stage_index, stage_symbol, stage_subframe}),
+            .q({path_prefix[unit], path_data[unit], path_index[unit], path_symbol[unit],
+                path_subframe[unit]}));
+
+        logic [7:0] path_tag_state;
+
+        copy_register #(.WIDTH(8)) tag_copy (
+            .clk(local_clk), .rst(1'b0), .d(tag_state), .q(path_tag_state));
+
+        alloc_tag tag (
+            .boundary (path_valid[unit] && path_index[unit] == 11'd0 && path_symbol[unit] == 4'd0),
+            .subframe (path_subframe[unit]),
+            .state    (path_tag_state),
+            .take     (),
+            .tag_slot (path_tag_slot[unit]),
+            .tag_stale(path_tag_stale[unit]));
+
+        // The schedule write port and the loop's clear are registered once
+        // more in the group's region, so an entry reaches the NCO a clock
+        // after sched_we.
+        logic        path_sched_we, path_sched_clear;
+        logic [2:0]  path_sched_path;
+        logic [3:0]  path_sched_symbol;
+        logic [87:0] path_sched_data;
+
+        copy_register #(.WIDTH(2)) schedule_control (
+            .clk(local_clk), .rst(nco_rst),
+            .d({sched_we, schedule_clear}), .q({path_sched_we, path_sched_clear}));
+        copy_register #(.WIDTH(95)) schedule_fields (
+            .clk(local_clk), .rst(1'b0),
+            .d({sched_path, sched_symbol, sched_data}),
+            .q({path_sched_path, path_sched_symbol, path_sched_data}));
+
+        // allocation lookups, registered in the group's region
+        logic [4:0]            cleanup_tracked;
+        logic [4:0][6:0]       cleanup_first_prb, cleanup_prb_count;
+        logic [4:0]            estimator_tracked, estimator_new;
+        logic [4:0][6:0]       estimator_first_prb, estimator_prb_count;
+        logic [4:0][1:0][4:0]  estimator_group;
+        logic [4:0][1:0]       estimator_sequence;
+        logic [4:0][1:0][3:0]  estimator_cyclic_shift;
+        logic [4:0][1:0][47:0] estimator_phases;
+
+        copy_register #(.WIDTH(75)) cleanup_lookup (
+            .clk(local_clk), .rst(1'b0),
+            .d({cleanup_table_tracked, cleanup_table_first_prb, cleanup_table_prb_count}),
+            .q({cleanup_tracked, cleanup_first_prb, cleanup_prb_count}));
+
+        // The estimator reads only the users of its own group.
+        for (genvar user = 0; user < 5; user++) begin : g_user
+            if (user / 2 == unit) begin : g_own
+                copy_register #(.WIDTH(132)) estimator_lookup (
+                    .clk(local_clk), .rst(1'b0),
+                    .d({estimator_table_tracked[user], estimator_table_new[user],
+                        estimator_table_first_prb[user], estimator_table_prb_count[user],
+                        estimator_table_group[user], estimator_table_sequence[user],
+                        estimator_table_cyclic_shift[user], estimator_table_phases[user]}),
+                    .q({estimator_tracked[user], estimator_new[user],
+                        estimator_first_prb[user], estimator_prb_count[user],
+                        estimator_group[user], estimator_sequence[user],
+                        estimator_cyclic_shift[user], estimator_phases[user]}));
+            end else begin : g_other
+                assign estimator_tracked[user]      = 1'b0;
+                assign estimator_new[user]          = 1'b0;
+                assign estimator_first_prb[user]    = '0;
+                assign estimator_prb_count[user]    = '0;
+                assign estimator_group[user]        = '0;
+                assign estimator_sequence[user]     = '0;
+                assign estimator_cyclic_shift[user] = '0;
+                assign estimator_phases[user]       = '0;
+            end
+        end
+
         nco_unit #(.UNIT(unit)) u_nco (
             .local_clk     (local_clk),
-            .rst           (local_rst),
-            .smp_valid     (bcast_sample_valid),
-            .smp_data      (bcast_data),
-            .smp_prefix    (bcast_prefix),
-            .smp_index     (bcast_index),
-            .smp_symbol    (bcast_symbol),
-            .smp_subframe  (bcast_subframe),
-            .smp_tag_slot  (bcast_tag_slot),
-            .smp_tag_stale (bcast_tag_stale),
-            .sched_we      (sched_we),
-            .sched_path    (sched_path),
-            .sched_symbol  (sched_symbol),
-            .sched_data    (sched_data),
-            .sched_clear   (schedule_clear),
+            .rst           (nco_rst),
+            .smp_valid     (path_sample_valid[unit]),
+            .smp_data      (path_data[unit]),
+            .smp_prefix    (path_prefix[unit]),
+            .smp_index     (path_index[unit]),
+            .smp_symbol    (path_symbol[unit]),
+            .smp_subframe  (path_subframe[unit]),
+            .smp_tag_slot  (path_tag_slot[unit]),
+            .smp_tag_stale (path_tag_stale[unit]),
+            .sched_we      (path_sched_we),
+            .sched_path    (path_sched_path),
+            .sched_symbol  (path_sched_symbol),
+            .sched_data    (path_sched_data),
+            .sched_clear   (path_sched_clear),
             .st_valid      (st_valid[unit]),
             .st_stream     (st_stream[unit]),
             .st_index      (st_index[unit]),
@@ -388,7 +514,7 @@ module dfc_top (
 
         fft_unit u_fft (
             .local_clk        (local_clk),
-            .rst              (local_rst),
+            .rst              (fft_rst),
             .st_valid         (st_valid[unit]),
             .st_stream        (st_stream[unit]),
             .st_index         (st_index[unit]),
@@ -413,10 +539,10 @@ module dfc_top (
 
         cleanup_unit #(.UNIT(unit)) u_cleanup (
             .local_clk        (local_clk),
-            .rst              (local_rst),
-            .smp_valid        (bcast_valid),
-            .smp_index        (bcast_index),
-            .smp_tag_slot     (bcast_tag_slot),
+            .rst              (cleanup_rst),
+            .smp_valid        (path_valid[unit]),
+            .smp_index        (path_index[unit]),
+            .smp_tag_slot     (path_tag_slot[unit]),
             .path_freq        (path_freq),
             .untracked_offset (untracked_offset),
             .bin_valid        (bin_valid[unit]),
@@ -425,9 +551,9 @@ module dfc_top (
             .bin_re           (bin_re[unit]),
             .bin_im           (bin_im[unit]),
             .alloc_slot       (cleanup_slot[unit]),
-            .alloc_tracked    (cleanup_alloc_tracked),
-            .alloc_first_prb  (cleanup_alloc_first_prb),
-            .alloc_prb_count  (cleanup_alloc_prb_count),
+            .alloc_tracked    (cleanup_tracked),
+            .alloc_first_prb  (cleanup_first_prb),
+            .alloc_prb_count  (cleanup_prb_count),
             .cln_start        (cleanup_start),
             .cln_tag          (cleanup_tag),
             .cln_bank         (cleanup_bank),
@@ -441,7 +567,7 @@ module dfc_top (
 
         dmrs_estimator #(.UNIT(unit)) u_estimator (
             .local_clk          (local_clk),
-            .rst                (local_rst),
+            .rst                (estimator_rst),
             .bin_valid          (bin_valid[unit]),
             .bin_stream         (bin_stream[unit]),
             .bin_k              (bin_k[unit]),
@@ -452,14 +578,14 @@ module dfc_top (
             .bin_done_ok        (bin_done_ok[unit]),
             .bin_done_tag       (bin_done_tag[unit]),
             .alloc_slot         (estimator_slot[unit]),
-            .alloc_tracked      (estimator_alloc_tracked),
-            .alloc_new          (estimator_alloc_new),
-            .alloc_first_prb    (estimator_alloc_first_prb),
-            .alloc_prb_count    (estimator_alloc_prb_count),
-            .alloc_group        (estimator_alloc_group),
-            .alloc_sequence     (estimator_alloc_sequence),
-            .alloc_cyclic_shift (estimator_alloc_cyclic_shift),
-            .alloc_phases       (estimator_alloc_phases),
+            .alloc_tracked      (estimator_tracked),
+            .alloc_new          (estimator_new),
+            .alloc_first_prb    (estimator_first_prb),
+            .alloc_prb_count    (estimator_prb_count),
+            .alloc_group        (estimator_group),
+            .alloc_sequence     (estimator_sequence),
+            .alloc_cyclic_shift (estimator_cyclic_shift),
+            .alloc_phases       (estimator_phases),
             .loop_clk           (loop_clk),
             .mb_rd_addr         (mb_rd_addr[unit]),
             .mb_rd_data         (mb_rd_data[unit]),
@@ -487,7 +613,7 @@ module dfc_top (
         .loop_clk            (loop_clk),
         .loop_rst            (loop_rst),
         .local_clk           (local_clk),
-        .local_rst           (local_rst),
+        .local_rst           (loop_local_rst),
         .mb_toggle           (mb_toggle),
         .mb_tag              (mb_tag),
         .mb_ok               (mb_ok),
@@ -520,10 +646,18 @@ module dfc_top (
 
     // Mapper and baseband link
 
+    logic [4:0]      mapper_alloc_tracked;
+    logic [4:0][6:0] mapper_alloc_first_prb, mapper_alloc_prb_count;
+
+    copy_register #(.WIDTH(75)) mapper_lookup (
+        .clk(local_clk), .rst(1'b0),
+        .d({mapper_table_tracked, mapper_table_first_prb, mapper_table_prb_count}),
+        .q({mapper_alloc_tracked, mapper_alloc_first_prb, mapper_alloc_prb_count}));
+
     mapper_link u_link (
         .local_clk          (local_clk),
         .local_eclk         (local_eclk),
-        .rst                (local_rst),
+        .rst                (link_rst),
         .ddr_rst            (local_ddr_rst),
         .smp_valid          (link_stage_valid),
         .smp_index          (link_stage_index),

@@ -120,8 +120,8 @@ module dmrs_estimator #(
     logic [10:0] finish_tag;
     logic        finish_release;
 
-    logic       trigger_lookup_1, trigger_lookup_2;
-    logic       done_lookup_1, done_lookup_2;
+    logic       trigger_lookup_1, trigger_lookup_2, trigger_lookup_3;
+    logic       done_lookup_1, done_lookup_2, done_lookup_3;
     logic       done_lookup_request;
     logic       trigger_slot_second;
     logic [10:0] trigger_tag;
@@ -130,20 +130,24 @@ module dmrs_estimator #(
     // lookup port keeps the trigger's slot.
     logic       builder_copying, lookup_hold;
 
-    assign lookup_hold = trigger_lookup_1 || trigger_lookup_2 || builder_copying;
+    assign lookup_hold = trigger_lookup_1 || trigger_lookup_2 || trigger_lookup_3 || builder_copying;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
             alloc_slot       <= '0;
             trigger_lookup_1 <= 1'b0;
             trigger_lookup_2 <= 1'b0;
+            trigger_lookup_3 <= 1'b0;
             done_lookup_1    <= 1'b0;
             done_lookup_2    <= 1'b0;
+            done_lookup_3    <= 1'b0;
         end else begin
             trigger_lookup_1 <= trigger_event;
             trigger_lookup_2 <= trigger_lookup_1;
+            trigger_lookup_3 <= trigger_lookup_2;
             done_lookup_1    <= done_lookup_request && !trigger_event;
             done_lookup_2    <= done_lookup_1;
+            done_lookup_3    <= done_lookup_2;
             if (trigger_event)
                 alloc_slot <= event_tag[9:8];
             else if (done_lookup_request)
@@ -183,7 +187,7 @@ module dmrs_estimator #(
             // The done lookup is part of the finish pass, so the held words
             // can take it directly.
             always_ff @(posedge local_clk)
-                if (done_lookup_2) begin
+                if (done_lookup_3) begin
                     mb_user_flags[p] <= {alloc_tracked[USER], alloc_new[USER]};
                     mb_first_prb[p]  <= alloc_first_prb[USER];
                     mb_prb_count[p]  <= alloc_prb_count[USER];
@@ -227,6 +231,7 @@ module dmrs_estimator #(
             builder_start <= 1'b0;
         else
             builder_start <= trigger_pending && !builder_start && !trigger_lookup_1 && !trigger_lookup_2
+                             && !trigger_lookup_3
                              && !finish_busy && !trigger_event;
 
     always_ff @(posedge local_clk) begin
@@ -288,7 +293,7 @@ module dmrs_estimator #(
     dmrs_reference builder (
         .clk(local_clk),
         .rst(rst),
-        .capture(trigger_lookup_2),
+        .capture(trigger_lookup_3),
         .path_active(user_active),
         .first_prb(user_first),
         .prb_count(user_count),
@@ -679,7 +684,7 @@ module dmrs_estimator #(
                 pending_tag  <= event_done_tag;
                 pending_ok   <= event_done_ok;
             end
-            if (done_lookup_2)
+            if (done_lookup_3)
                 lookup_ready <= 1'b1;
 
             // The coefficients are read as the PRB's products come out, and

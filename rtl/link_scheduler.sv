@@ -332,13 +332,16 @@ module link_scheduler #(
                                     {8'hC5, load_numbers, 16'h0000};
 
   // loop reset request, held 16 clocks past the loss
+  // The request leaves from a register, set exactly when loop_hold is not
+  // zero, because it crosses the die to the loop engine.
   logic [4:0] loop_hold;
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (rst || !radio_ok)
       loop_hold <= 5'd16;
     else if (loop_hold != '0)
       loop_hold <= loop_hold - 1'b1;
-  assign loop_reset_request = loop_hold != '0;
+    loop_reset_request <= rst || !radio_ok || loop_hold > 5'd1;
+  end
 
   // simulation checks
 `ifndef SYNTHESIS

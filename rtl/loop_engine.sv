@@ -6,7 +6,7 @@
 // dual-clock buffer to the local side, which writes them into the NCO
 // schedule, keeps the lock flags and clears the loop's entries at a reset.
 module loop_engine #(
-    parameter int PORT_DELAY = 1
+    parameter int PORT_DELAY = 2
 ) (
     input  logic              loop_clk,
     input  logic              loop_rst,

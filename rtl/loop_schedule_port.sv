@@ -7,7 +7,7 @@
 // DMRS had not all reached the NCO units by then. A loop reset clears the
 // loop's entries in the NCO units, so a round that it cuts leaves nothing.
 module loop_schedule_port #(
-    parameter int PORT_DELAY = 1
+    parameter int PORT_DELAY = 2
 ) (
     input  logic        local_clk,
     input  logic        rst,

@@ -109,7 +109,7 @@ module mapper_link #(
         alloc_slot <= fetch_slot;
         symbol_bank <= fetch_bank;
       end
-      if (fetch_delay[1]) begin
+      if (fetch_delay[2]) begin
         tracked <= alloc_tracked;
         first_prb <= alloc_first_prb;
         for (int user = 0; user < 5; user++)
@@ -188,7 +188,7 @@ module mapper_link #(
       unit <= next_path[2:1];
       base <= next_base;
       next_prb <= 7'd1;
-    end else if (fetch_delay[1]) begin
+    end else if (fetch_delay[2]) begin
       next_prb <= 7'd0;
     end else if (issue) begin
       antenna <= !antenna;
@@ -208,7 +208,7 @@ module mapper_link #(
   end
 
   // port B address, two clocks of buffer latency, input and selection registers
-  logic [13:0] read_addr;
+  logic [13:0] read_addr_next;
   logic [2:0]  read_en;
   logic [3:0][1:0] read_unit;
   logic [4:0][1:0] read_word;
@@ -226,15 +226,22 @@ module mapper_link #(
         read_en[unit] <= 1'b1;
       read_pending <= {read_pending[3:0], issue};
     end
-    read_addr <= base + (antenna ? 14'd1200 : 14'd0) + {3'b000, subcarrier};
     read_unit <= {read_unit[2:0], unit};
     read_word <= {read_word[3:0], word_in_block};
     rdata <= bufb_rdata;
     selected <= rdata[read_unit[3]];
   end
 
+  // Each FFT unit's buffer gets its own address register, which the placer
+  // can pull towards that buffer.
+  assign read_addr_next = base + (antenna ? 14'd1200 : 14'd0) + {3'b000, subcarrier};
+
+  for (genvar unit_index = 0; unit_index < 3; unit_index++) begin : g_read
+    copy_register #(.WIDTH(14)) read_address (
+        .clk(local_clk), .rst(1'b0), .d(read_addr_next), .q(bufb_addr[unit_index]));
+  end
+
   assign bufb_en = read_en;
-  assign bufb_addr = {3{read_addr}};
 
   // rounding to 16 bits
   // floor((v + 1) / 2) is v / 2 rounded down plus the bit shifted out. The

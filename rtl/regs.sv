@@ -23,6 +23,7 @@ module regs #(
     input  logic [3:0]            smp_subframe,
     output logic [1:0]            smp_tag_slot,
     output logic                  smp_tag_stale,
+    output logic [7:0]            tag_state,
 
     input  logic                  radio_ok,
     input  logic                  in_frame,
@@ -267,6 +268,7 @@ module regs #(
         .smp_subframe                 (smp_subframe),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
+        .tag_state                    (tag_state),
         .shadow_we                    (write_shadow),
         .shadow_user                  (write_address_q[6:4]),
         .shadow_word                  (write_address_q[2:0]),

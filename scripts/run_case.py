@@ -34,6 +34,7 @@ PROBES = {
 RESET_PROBES = {
     "DFC_LOCAL_PLL": "u_dfc.u_clocking.local_pll",
     "DFC_LOCAL_RST": "u_dfc.local_rst",
+    "DFC_REGS_RST": "u_dfc.regs_rst",
     "DFC_RADIO_RST": "u_dfc.radio_rst",
     "DFC_LOOP_RST": "u_dfc.loop_rst",
     "DFC_READ_SEEN": "u_dfc.u_regs.read_seen",
@@ -75,10 +76,10 @@ TRACE_PROBES = {
     "DFC_BODY_SYMBOL": "u_dfc.bcast_symbol",
     "DFC_BODY_SUBFRAME": "u_dfc.bcast_subframe",
     "DFC_TAKE_UP": "u_dfc.schedule_take_up",
-    "DFC_SCHED_WE": "u_dfc.sched_we",
-    "DFC_SCHED_PATH": "u_dfc.sched_path",
-    "DFC_SCHED_SYMBOL": "u_dfc.sched_symbol",
-    "DFC_SCHED_DATA": "u_dfc.sched_data",
+    "DFC_SCHED_WE": "u_dfc.g_path[0].path_sched_we",
+    "DFC_SCHED_PATH": "u_dfc.g_path[0].path_sched_path",
+    "DFC_SCHED_SYMBOL": "u_dfc.g_path[0].path_sched_symbol",
+    "DFC_SCHED_DATA": "u_dfc.g_path[0].path_sched_data",
 }
 TRACE_PLANTS = trace_checks.CHECKS
 

@@ -443,7 +443,7 @@ Port                        Dir     Function
                                     its NCO loaded at the last body sample 0
 ``untracked_offset[15:0]``  in      UNTRACKED_OFFSET
 ``bin_valid``, ``bin_*``    in      bin bus of the unit's FFT
-``alloc_slot[1:0]``         out     allocation lookup, answered one clock
+``alloc_slot[1:0]``         out     allocation lookup, answered two clocks
                                     later
 ``alloc_tracked[4:0]``      in
 ``alloc_first_prb[4:0]``    in      7 bits per user

@@ -543,9 +543,9 @@ sample 0 instead. On clock *c* the NCO units read the entry of *t*, and a
 write to the table on the same clock lands after the read. An entry is
 therefore in force for *t*, prefix and body, when it reaches the NCO units
 (``sched_we`` high) on clock *c* - 1 or earlier, and clock *c* - 1 is the
-deadline of the update. The entry reaches the NCO units ``PORT_DELAY`` = 1
-clock after the loop engine puts it on ``loop_sched_we``, so the last on-time
-``loop_sched_we`` is on clock *c* - 2.
+deadline of the update. The entry reaches the NCO units ``PORT_DELAY`` = 2
+clocks after the loop engine puts it on ``loop_sched_we``, so the last on-time
+``loop_sched_we`` is on clock *c* - 3.
 
 The budget for five users updating together, in local clocks after E(*s*),
 is:
@@ -732,8 +732,11 @@ Word  Bits   Content
 
 The local side copies the seven entries to ``loop_sched_*`` in symbol order,
 one entry every three local clocks, and acknowledges the transfer only after
-the last one. The register block passes each entry to the NCO units one clock
-later, which the local side knows as ``PORT_DELAY`` = 1.
+the last one. The register block passes each entry on one clock later, and
+each path group registers it once more in its own region, so it reaches the
+NCO units two clocks later, which the local side knows as ``PORT_DELAY`` = 2.
+The loop's clear (``schedule_clear``) passes the path group's register with
+it.
 
 Lock flags and late schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,6 +878,8 @@ loop reset and local reset during a round      the writes made before the reset,
 loop reset ending as the mailboxes arrive      toggles changing from one clock before to
                                                two after the end of the reset
 late mailboxes of DMRS 10                      symbol 13 late, one pulse
+updates placed -1, 0 and +1 clocks from the    new entries and lock flags at s+3 in all
+deadline (five users of 20 PRBs)               three, late flag and one pulse only at +1
 five users of 20 PRBs each                     deadline and cycle budget
 timing errors of -0.26 to 0.2 µs on 1 to 25    discriminator reading with the timing slope
 PRBs                                           taken out

@@ -141,13 +141,15 @@ last ``bb_clk`` edge                        4.5         within one loop clock of
 ``radio_rst`` rises                         6.6         within one loop clock of LOCK falling
 LOCK rises                                  132.1
 ``bb_clk`` runs again                       761.4       after LOCK rises, before ``local_rst`` falls
-read request toggles in the SPI slave       910.0
+read request toggles in the SPI slave       918.1
 ``radio_rst`` falls                         920.6       within one local clock of ``local_rst``
 ``local_rst`` falls                         922.1       781 to 806 ns after LOCK rises (790.0)
 marker of subframe 2, clock 2 at the pins   927.7       within the first local clock after
                                                         ``local_rst`` falls
-ID read taken by the register block         930.2       on cycle 1, the first clock with ``local_rst``
-                                                        low, and the read returns 0xCA7ADFC0
+register block's copy of the reset falls    930.2       one local clock after ``local_rst``
+ID read taken by the register block         938.4       on cycle 1, the first clock with the
+                                                        register block's copy low, and the read
+                                                        returns 0xCA7ADFC0
 ``loop_rst`` falls                          1,001,162   after ``local_rst``, at the relock
 ==========================================  ==========  ===============================================
 
@@ -257,10 +259,13 @@ Case                        Reset
 The figures of *Time in reset* come from
 ``python3 scripts/run_case.py tests/cases/tb_reset_local_pll.yaml`` in
 Verilator 5.046 on commit 81c83ee with this case, its testbench settings and
-the lock loss of the PLL model added. ``--plant reset`` expects the first
+the lock loss of the PLL model added, and were taken again when each unit
+got its own copy of the local reset (the read request and the register
+block's rows moved by one local clock, the other rows did not change).
+``--plant reset`` expects the first
 access and the marker in the second clock after the reset, and the run then
 fails on exactly those two checks. The case also passes in Icarus 13
-(``--simulator icarus``, 25 minutes, outside CI) with the same times, and no
+(``--simulator icarus``, 25 minutes, outside CI, before the reset copies) with the same times, and no
 output has an unknown level after the lock loss. In every local reset case the radio domain
 is reset too, so the local reset alone is not tested, for the reason given at
 the top of this document.

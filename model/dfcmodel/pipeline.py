@@ -138,7 +138,12 @@ def prepare(scenario):
     numbers = receiver.marker_numbers(scenario.marks, case.first_subframe)
     for event in case.numbers:
         numbers[event.sample] = event.value
-    stream = receiver.build_stream(scenario.samples, scenario.marks, numbers, lead, events)
+
+    # after the count, so that a stray marker does not renumber the later ones
+    marks = scenario.marks.copy()
+    for event in case.markers:
+        marks[event.sample], numbers[event.sample] = event.value
+    stream = receiver.build_stream(scenario.samples, marks, numbers, lead, events)
     program = host.place(setup + host.program(case, table, stream), host.SETUP_START)
     return table, stream, program
 

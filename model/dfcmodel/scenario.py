@@ -135,6 +135,7 @@ class Case:
     host: list
     options: dict
     numbers: list = dataclasses.field(default_factory=list)
+    markers: list = dataclasses.field(default_factory=list)
 
 
 def _default_dmrs(user_index, prb_count, seed):
@@ -203,6 +204,42 @@ def _number_event(entry, subframes):
     return Event(sample, "number", value)
 
 
+def _marker_event(entry, subframes, first_subframe):
+    """A marker group in clock 2 of a sample time where the count expects another."""
+    kind = entry["marker"]
+    if set(entry) - {"at", "marker", "number"}:
+        raise CaseError(f"a marker event has at, marker and an optional number: {entry}")
+    at = entry["at"]
+    if kind == "stray":
+        sample = _event_sample(at)
+        if sample % SUBFRAME_SAMPLES == 0:
+            raise CaseError(f"a stray marker is away from the first sample of a subframe: {entry}")
+        mark = MARK_SUBFRAME
+    elif kind == "wrong_type":
+        if isinstance(at, dict) and set(at) != {"subframe"}:
+            raise CaseError(f"a wrong_type marker is at the marker of a subframe, {{subframe: j}}: {entry}")
+        sample = _event_sample(at) - int(BODY_START[0]) if isinstance(at, dict) else int(at)
+        if sample % SUBFRAME_SAMPLES:
+            raise CaseError(f"a wrong_type marker is at the first sample of a subframe: {entry}")
+        number = (first_subframe + sample // SUBFRAME_SAMPLES) % SUBFRAMES
+        mark = MARK_SUBFRAME if number == 0 else MARK_RADIO_FRAME
+    else:
+        raise CaseError(f"marker is stray or wrong_type: {entry}")
+    if not 0 <= sample < subframes * SUBFRAME_SAMPLES:
+        raise CaseError(f"a marker event lies in the case's subframes: {entry}")
+
+    # keep clock 3 legal for the group, so the fault comes from clock 2 alone
+    if mark == MARK_RADIO_FRAME:
+        if int(entry.get("number", 0)):
+            raise CaseError(f"1001 carries 0000 in clock 3: {entry}")
+        value = 0
+    else:
+        value = int(entry.get("number", 1))
+        if not 1 <= value <= 9:
+            raise CaseError(f"0110 carries 1 to 9 in clock 3: {entry}")
+    return Event(sample, "marker", (mark, value))
+
+
 def parse_case(text):
     raw = yaml.safe_load(text)
     subframes = int(raw["subframes"])
@@ -233,15 +270,19 @@ def parse_case(text):
         raise CaseError("two tracked users on one path")
     events = []
     numbers = []
+    markers = []
     for entry in raw.get("events", []):
         if "reset" in entry:
             raise CaseError("a reset is a host access, and the radio reset comes from a stop or a framing loss")
+        if "marker" in entry:
+            markers.append(_marker_event(entry, subframes, int(raw.get("first_subframe", 0))))
+            continue
         if "number" in entry:
             numbers.append(_number_event(entry, subframes))
             continue
         kinds = [k for k in ("stop", "bad", "ppm") if k in entry]
         if len(kinds) != 1:
-            raise CaseError(f"event needs exactly one of stop, bad, ppm, number: {entry}")
+            raise CaseError(f"event needs exactly one of stop, bad, ppm, number, marker: {entry}")
         event = Event(_event_sample(entry["at"]), kinds[0], entry[kinds[0]])
         if "drop" in entry:
             if event.kind != "stop" or int(entry["drop"]) < 0:
@@ -250,6 +291,13 @@ def parse_case(text):
         events.append(event)
     if len({e.sample for e in numbers}) != len(numbers):
         raise CaseError("two number events at one marker")
+    if len({e.sample for e in numbers + markers}) != len(numbers) + len(markers):
+        raise CaseError("two marker or number events at one sample time")
+    for stop in (e for e in events if e.kind == "stop"):
+        drop = stop.drop if stop.drop is not None else int(stop.value)
+        if any(stop.sample <= e.sample < stop.sample + drop for e in numbers + markers):
+            raise CaseError(f"a marker or number event at sample {stop.sample} to {stop.sample + drop - 1}, "
+                            "which a stop drops")
     host = []
     for entry in raw.get("host", []):
         if "reset" in entry and entry["reset"] not in RESET_DOMAINS:
@@ -261,7 +309,8 @@ def parse_case(text):
                 untracked_offset_hz=int(raw.get("untracked_offset_hz", 0)), users=users,
                 events=sorted(events, key=lambda e: e.sample),
                 late_commits=sorted(int(j) for j in raw.get("late_commits", [])), host=host,
-                options=dict(raw.get("options", {})), numbers=sorted(numbers, key=lambda e: e.sample))
+                options=dict(raw.get("options", {})), numbers=sorted(numbers, key=lambda e: e.sample),
+                markers=sorted(markers, key=lambda e: e.sample))
     if case.schedule not in ("host", "loop"):
         raise CaseError(f"schedule {case.schedule}")
     if any(not 1 <= j < subframes for j in case.late_commits):

@@ -206,6 +206,53 @@ def test_relock_within_two_clocks_of_a_boundary_is_refused(late):
         late_relock(late)
 
 
+@pytest.fixture(scope="module")
+def misplaced():
+    return pipeline.run(scenario.generate(load("tb_marker_misplaced")))
+
+
+def test_stray_marker_takes_the_receiver_out_of_frame(misplaced):
+    stream = misplaced.stream
+    [stray] = misplaced.scenario.case.markers
+    [outage] = misplaced.outages
+    assert outage["kind"] == "marker" and stream.source[outage["line"]] == stray.sample
+    assert (misplaced.framing_errors, misplaced.radio_losses) == (1, 1)
+
+    # the stray is not counted, so the relock marker and every later one keep their numbers
+    lines = [line for line in np.flatnonzero(stream.marks) if line != outage["line"]]
+    assert [int(stream.numbers[line]) for line in lines] == list(range(len(lines)))
+    assert stream.source[outage["relock"]] == 4 * receiver.SUBFRAME_SAMPLES and stream.numbers[outage["relock"]] == 4
+
+    symbols = misplaced.case_symbols()
+    kinds = [s.kind for s in symbols]
+    first_flywheel = kinds.index("flywheel")
+    relock = kinds.index("radio", first_flywheel)
+    assert (symbols[first_flywheel].subframe, symbols[first_flywheel].symbol) == (3, 5)
+    assert symbols[first_flywheel - 2].valid and symbols[first_flywheel - 2].lock == 0b01001
+    assert not symbols[first_flywheel - 1].valid
+    assert relock - first_flywheel == 9 and (symbols[relock].subframe, symbols[relock].symbol) == (4, 0)
+
+    # loops reset at the loss, then locked again
+    assert symbols[relock].valid and symbols[relock].lock == 0 and not symbols[relock].entries[:5].any()
+    assert symbols[-1].lock == 0b01001
+
+
+def test_wrong_marker_type_is_refused_next_to_symbol_13():
+    case = load("tb_marker_misplaced")
+    case.markers = scenario.parse_case(
+        "name: x\nsubframes: 7\nevents:\n  - {at: {subframe: 3}, marker: wrong_type}\n").markers
+    signal = scenario.generate(case)
+    _, stream, _ = pipeline.prepare(signal)
+    [outage] = receiver.receive(stream).outages
+    assert outage["kind"] == "marker" and stream.marks[outage["line"]] == receiver.MARK_RADIO_FRAME
+    assert stream.source[outage["line"]] == 3 * receiver.SUBFRAME_SAMPLES
+    assert stream.source[outage["relock"]] == 4 * receiver.SUBFRAME_SAMPLES
+
+    # the loss lands on the sample time after the last body sample of symbol 13
+    with pytest.raises(receiver.Ambiguous):
+        pipeline.run(signal)
+
+
 def test_commits_copy_the_shadow_as_written():
     for name in ("full_load", "alloc_change", "late_commit"):
         case = load(name)

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from dfcmodel import reference, scenario
-from dfcmodel.fixed.receiver import SUBFRAME_SAMPLES
+from dfcmodel.fixed.receiver import BODY_START, MARK_RADIO_FRAME, MARK_SUBFRAME, SUBFRAME_SAMPLES
 
 FULL_CELL = """
 name: full
@@ -100,3 +100,27 @@ def test_number_events():
                   "{at: {subframe: 1}, number: 3, bad: 1}"):
         with pytest.raises(scenario.CaseError):
             scenario.parse_case(LONE + f"events:\n  - {wrong}\n")
+
+
+def test_marker_events():
+    case = scenario.parse_case(LONE + "events:\n  - {at: {subframe: 1, symbol: 5, body_sample: 100}, marker: stray, "
+                                      "number: 3}\n")
+    assert [(e.sample, e.kind, e.value) for e in case.markers] == \
+        [(SUBFRAME_SAMPLES + BODY_START[5] + 100, "marker", (MARK_SUBFRAME, 3))]
+    assert case.events == [] and case.numbers == []
+    case = scenario.parse_case(LONE + "events:\n  - {at: {subframe: 1}, marker: wrong_type}\n")
+    assert [(e.sample, e.value) for e in case.markers] == [(SUBFRAME_SAMPLES, (MARK_RADIO_FRAME, 0))]
+    case = scenario.parse_case("first_subframe: 9\n" + LONE + "events:\n  - {at: 30720, marker: wrong_type}\n")
+    assert [(e.sample, e.value) for e in case.markers] == [(SUBFRAME_SAMPLES, (MARK_SUBFRAME, 1))]
+    for wrong in ("{at: 30720, marker: stray}", "{at: 61441, marker: stray}", "{at: 100, marker: stray, number: 0}",
+                  "{at: 100, marker: stray, number: 10}", "{at: 100, marker: wrong_type}",
+                  "{at: {subframe: 1, symbol: 2}, marker: wrong_type}", "{at: {subframe: 1}, marker: wrong_type, number: 3}",
+                  "{at: 100, marker: sideways}", "{at: 100, marker: stray, bad: 1}"):
+        with pytest.raises(scenario.CaseError):
+            scenario.parse_case(LONE + f"events:\n  - {wrong}\n")
+    with pytest.raises(scenario.CaseError):
+        scenario.parse_case(LONE + "events:\n  - {at: {subframe: 1}, number: 3}\n  - {at: 30720, marker: wrong_type}\n")
+    with pytest.raises(scenario.CaseError):
+        scenario.parse_case(LONE + "events:\n  - {at: 1000, stop: 50}\n  - {at: 1049, marker: stray}\n")
+    case = scenario.parse_case(LONE + "events:\n  - {at: 1000, stop: 50}\n  - {at: 1050, marker: stray}\n")
+    assert [e.sample for e in case.markers] == [1050]

@@ -575,9 +575,10 @@ module dfc_top_tb;
             loop_rst_fall = $realtime;
 
     // Half a clock after each rising edge, away from the edge, so the flops
-    // have settled. Cycle 1 is the first clock edge with local_rst low.
+    // have settled. Cycle 1 is the first clock edge with the register
+    // block's copy of local_rst low, one clock after the root reset.
     always @(negedge `DFC_LOCAL_CLK) begin : cycle_count
-        if (local_rst_fall >= 0.0 && `DFC_LOCAL_RST === 1'b0)
+        if (local_rst_fall >= 0.0 && `DFC_REGS_RST === 1'b0)
             cycles_after_release = cycles_after_release + 1;
         if (first_read_pending && first_read_cycle < 0 && `DFC_READ_SEEN === 1'b1)
             first_read_cycle = cycles_after_release;
@@ -615,7 +616,7 @@ module dfc_top_tb;
                  radio_rst_fall - lock_loss_start, loop_rst_rise - lock_loss_start, loop_rst_fall - lock_loss_start);
         $display("reset: last bb_clk edge %0.3f, next %0.3f", bb_clk_stop - lock_loss_start,
                  bb_clk_restart - lock_loss_start);
-        $display("reset: first read request toggles at %0.3f and reaches the registers in cycle %0d after local_rst falls",
+        $display("reset: first read request toggles at %0.3f and reaches the registers in cycle %0d after their reset falls",
                  first_request - lock_loss_start, first_read_cycle);
         $display("reset: first marker group at %0.3f, %0.3f after local_rst and %0.3f after radio_rst falls",
                  marker_after_loss - lock_loss_start, marker_offset, marker_after_loss - radio_rst_fall);
@@ -634,7 +635,7 @@ module dfc_top_tb;
             bb_clk_restart > local_rst_fall)
             fail_always("bb_clk does not stop within a loop clock of LOCK falling and restart before local_rst falls");
         if (first_read_cycle != first_cycle)
-            fail_always($sformatf("the first read reached the registers in cycle %0d after local_rst fell, not %0d",
+            fail_always($sformatf("the first read reached the registers in cycle %0d after their reset fell, not %0d",
                                   first_read_cycle, first_cycle));
         if (marker_after_loss < 0.0 || marker_offset < (first_cycle - 1) * LOCAL_NS ||
             marker_offset >= first_cycle * LOCAL_NS)
@@ -763,7 +764,7 @@ module dfc_top_tb;
     // is predicted as the one of s + 2 plus a symbol period, which holds while
     // the radio clock keeps its phase to the local clock, so run_case.py
     // measures the placement again in the trace.
-    localparam integer HOLD_TO_LAST = 25;
+    localparam integer HOLD_TO_LAST = 26;
     integer hold_subframe = -1;
     integer hold_dmrs = 0;
     integer hold_offset = 0;

@@ -121,13 +121,14 @@ module cleanup_tb;
         end
 
     // Allocation table, one read port shared by the three units. Slot s mod 4
-    // is written 100 clocks before the body of symbol s.
+    // is written 100 clocks before the body of symbol s. The port answers two
+    // clocks after the slot, as in the design.
     logic [1:0] alloc_slot [3];
     logic [4:0] table_tracked [4];
     logic [4:0][6:0] table_first [4];
     logic [4:0][6:0] table_count [4];
-    logic [4:0] alloc_tracked;
-    logic [4:0][6:0] alloc_first_prb, alloc_prb_count;
+    logic [4:0] lookup_tracked, alloc_tracked;
+    logic [4:0][6:0] lookup_first_prb, lookup_prb_count, alloc_first_prb, alloc_prb_count;
 
     always_ff @(posedge clk) begin
         if (symbol + 1 < symbols && offset == PERIOD - 100) begin
@@ -140,9 +141,12 @@ module cleanup_tb;
             table_first[slot[0]] <= first[0];
             table_count[slot[0]] <= count[0];
         end
-        alloc_tracked <= table_tracked[alloc_slot[0]];
-        alloc_first_prb <= table_first[alloc_slot[0]];
-        alloc_prb_count <= table_count[alloc_slot[0]];
+        lookup_tracked <= table_tracked[alloc_slot[0]];
+        lookup_first_prb <= table_first[alloc_slot[0]];
+        lookup_prb_count <= table_count[alloc_slot[0]];
+        alloc_tracked <= lookup_tracked;
+        alloc_first_prb <= lookup_first_prb;
+        alloc_prb_count <= lookup_prb_count;
     end
 
     // link scheduler signals

@@ -100,26 +100,46 @@ module estimator_tb #(
     logic [4:0][1:0][3:0]  slot_shift [4];
     logic [4:0][1:0][47:0] slot_phases [4];
 
+    // The design's lookup port reads the table at a registered slot and
+    // registers the result once more in the reader's region, two clocks in all.
+    logic [4:0]            table_tracked, table_new;
+    logic [4:0][6:0]       table_first_prb, table_prb_count;
+    logic [4:0][1:0][4:0]  table_group;
+    logic [4:0][1:0]       table_sequence;
+    logic [4:0][1:0][3:0]  table_cyclic_shift;
+    logic [4:0][1:0][47:0] table_phases;
+
     always @(posedge local_clk) begin
         if (rst || !slot_loaded[alloc_slot]) begin
-            alloc_tracked      <= '0;
-            alloc_new          <= '0;
-            alloc_first_prb    <= '0;
-            alloc_prb_count    <= '0;
-            alloc_group        <= '0;
-            alloc_sequence     <= '0;
-            alloc_cyclic_shift <= '0;
-            alloc_phases       <= '0;
+            table_tracked      <= '0;
+            table_new          <= '0;
+            table_first_prb    <= '0;
+            table_prb_count    <= '0;
+            table_group        <= '0;
+            table_sequence     <= '0;
+            table_cyclic_shift <= '0;
+            table_phases       <= '0;
         end else begin
-            alloc_tracked      <= slot_tracked[alloc_slot];
-            alloc_new          <= slot_new[alloc_slot];
-            alloc_first_prb    <= slot_first[alloc_slot];
-            alloc_prb_count    <= slot_count[alloc_slot];
-            alloc_group        <= slot_group[alloc_slot];
-            alloc_sequence     <= slot_sequence[alloc_slot];
-            alloc_cyclic_shift <= slot_shift[alloc_slot];
-            alloc_phases       <= slot_phases[alloc_slot];
+            table_tracked      <= slot_tracked[alloc_slot];
+            table_new          <= slot_new[alloc_slot];
+            table_first_prb    <= slot_first[alloc_slot];
+            table_prb_count    <= slot_count[alloc_slot];
+            table_group        <= slot_group[alloc_slot];
+            table_sequence     <= slot_sequence[alloc_slot];
+            table_cyclic_shift <= slot_shift[alloc_slot];
+            table_phases       <= slot_phases[alloc_slot];
         end
+    end
+
+    always @(posedge local_clk) begin
+        alloc_tracked      <= table_tracked;
+        alloc_new          <= table_new;
+        alloc_first_prb    <= table_first_prb;
+        alloc_prb_count    <= table_prb_count;
+        alloc_group        <= table_group;
+        alloc_sequence     <= table_sequence;
+        alloc_cyclic_shift <= table_cyclic_shift;
+        alloc_phases       <= table_phases;
     end
 
     function automatic int bit_reverse(input int value);

@@ -8,7 +8,7 @@ RETURNS := return_before return_at return_after
 CASES   := cadence loss relock reset $(RETURNS)
 export PYTHONPATH := $(ROOT)/model:$(CURDIR)
 
-RTL     := $(ROOT)/rtl/mapper_link.sv $(ROOT)/rtl/link_scheduler.sv
+RTL     := $(ROOT)/rtl/mapper_link.sv $(ROOT)/rtl/link_scheduler.sv $(ROOT)/rtl/copy_register.sv
 MODELS  := $(ROOT)/tb/models/ODDRX2F.v
 SIM     := $(BUILD)/obj/Vlink_tb
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-DECLFILENAME \
@@ -78,7 +78,7 @@ CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 ooc:
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
-	    -p 'read_slang -D SYNTHESIS --empty-blackboxes --top mapper_link $(CELLS) $(RTL)' \
+	    -p 'read_slang -D SYNTHESIS --empty-blackboxes --top mapper_link $(CELLS) flow/trellis_ff.v $(RTL)' \
 	    -p 'synth_ecp5 -nowidelut -top mapper_link' -p 'stat -width' \
 	    -p 'delete t:ODDRX2F' -p 'write_json $(OOC)/mapper_link.json'
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \

@@ -37,9 +37,9 @@ module link_tb;
   logic [2:0]            bufb_en;
   logic [2:0][35:0]      bufb_rdata = '0;
   logic [1:0]            alloc_slot;
-  logic [4:0]            alloc_tracked = '0;
-  logic [4:0][6:0]       alloc_first_prb = '0;
-  logic [4:0][6:0]       alloc_prb_count = '0;
+  logic [4:0]            alloc_tracked = '0, lookup_tracked = '0;
+  logic [4:0][6:0]       alloc_first_prb = '0, lookup_first_prb = '0;
+  logic [4:0][6:0]       alloc_prb_count = '0, lookup_prb_count = '0;
   logic                  cln_start;
   logic [10:0]           cln_tag;
   logic [2:0]            cln_bank;
@@ -442,10 +442,13 @@ module link_tb;
         buffer_addr[unit] = bufb_addr[unit];
       end
 
-      // allocation lookup, registered
-      alloc_tracked <= table_tracked[alloc_slot];
-      alloc_first_prb <= table_first[alloc_slot];
-      alloc_prb_count <= table_count[alloc_slot];
+      // allocation lookup, two registers as in the design
+      lookup_tracked <= table_tracked[alloc_slot];
+      lookup_first_prb <= table_first[alloc_slot];
+      lookup_prb_count <= table_count[alloc_slot];
+      alloc_tracked <= lookup_tracked;
+      alloc_first_prb <= lookup_first_prb;
+      alloc_prb_count <= lookup_prb_count;
 
       smp_valid <= 1'b0;
       bin_done <= '0;

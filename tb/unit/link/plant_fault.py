@@ -7,7 +7,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 RTL = os.path.join(HERE, "..", "..", "..", "rtl")
-FILES = ("mapper_link.sv", "link_scheduler.sv")
+FILES = ("mapper_link.sv", "link_scheduler.sv", "copy_register.sv")
 
 
 def faults():

@@ -100,17 +100,28 @@ module loop_tb;
         .late_schedule_pulse(late_schedule_pulse)
     );
 
-    // the register block's one-clock stage into the NCO units
+    // the register block's stage and the path group's stage into the NCO
+    // units, two clocks in all like PORT_DELAY
+    logic        regs_sched_we = 1'b0;
+    logic [2:0]  regs_sched_path;
+    logic [3:0]  regs_sched_symbol;
+    logic [87:0] regs_sched_data;
     logic        sched_we = 1'b0;
+    logic        sched_clear = 1'b0;
     logic [2:0]  sched_path;
     logic [3:0]  sched_symbol;
     logic [87:0] sched_data;
 
     always_ff @(posedge local_clk) begin
-        sched_we <= loop_sched_we && !local_rst;
-        sched_path <= loop_sched_path;
-        sched_symbol <= loop_sched_symbol;
-        sched_data <= loop_sched_data;
+        regs_sched_we <= loop_sched_we && !local_rst;
+        regs_sched_path <= loop_sched_path;
+        regs_sched_symbol <= loop_sched_symbol;
+        regs_sched_data <= loop_sched_data;
+        sched_we <= regs_sched_we && !local_rst;
+        sched_clear <= schedule_clear && !local_rst;
+        sched_path <= regs_sched_path;
+        sched_symbol <= regs_sched_symbol;
+        sched_data <= regs_sched_data;
     end
 
     // The NCO units' view of the loop entries: a write lands after a take-up
@@ -131,7 +142,7 @@ module loop_tb;
                 $fwrite(trace, " %022h", nco_written[p][smp_symbol] ? nco_table[p][smp_symbol] : 88'd0);
             $fwrite(trace, "\n");
         end
-        if (schedule_clear)
+        if (sched_clear)
             for (int p = 0; p < 5; p++)
                 nco_written[p] <= '0;
         else if (sched_we)
@@ -161,7 +172,7 @@ module loop_tb;
             $fdisplay(trace, "P %0d", local_cycle);
         if (sched_we)
             $fdisplay(trace, "W %0d %0d %0d %022h", local_cycle, sched_path, sched_symbol, sched_data);
-        if (local_rst && (loop_sched_we || sched_we))
+        if (local_rst && (loop_sched_we || regs_sched_we || sched_we))
             $fdisplay(trace, "Z %0d schedule write in local reset", local_cycle);
     end
 
@@ -280,7 +291,7 @@ module loop_tb;
     always @(posedge local_clk)
         if (arrive_armed && arrive_clock < 0 && loop_sched_we && loop_sched_path == 3'd4
             && loop_sched_symbol == arrive_symbol)
-            arrive_clock <= local_cycle + 19;
+            arrive_clock <= local_cycle + 20;
 
     // one symbol, CP gap, the 64 prefix samples and 2,048 body samples four clocks apart
     task automatic present(input int subframe, input int symbol, input int index, input logic prefix);

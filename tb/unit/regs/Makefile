@@ -3,7 +3,7 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/regs/tb
 CELLS := $(addprefix $(ROOT)/rtl/,toggle_sync.sv sync_level.sv reset_sync.sv)
-RTL   := $(addprefix $(ROOT)/rtl/,regs.sv spi_slave.sv alloc_table.sv regs_counter.sv) $(CELLS)
+RTL   := $(addprefix $(ROOT)/rtl/,regs.sv spi_slave.sv alloc_tag.sv alloc_table.sv regs_counter.sv) $(CELLS)
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
 .PHONY: all run faults clean

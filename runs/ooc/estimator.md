@@ -298,3 +298,24 @@ make -C tb/unit/estimator test selftest lint
 The "before" row is `ooc.sh` run on an export of commit c95545a. `ooc.sh` now passes `-D SYNTHESIS` and reads the Yosys cell library with the design. The testbench passes on all three units, `selftest` catches all seven planted errors, and `lint` is clean for units 0 and 2.
 
 The 19 short cases of the top-level testbench (`make -C tb/top short`) pass on these sources, and so does the smoke case on the synthesized netlist (`python3 scripts/netlist_sim.py tests/cases/smoke.yaml`), in which 108 of the 126 MULT18X18D are registered. Not checked: hold, units 1 and 2 out of context, and the routed whole design.
+
+## Two-clock allocation lookup
+
+The top level now registers the allocation lookup once more in each path group's region, so the estimator gets its fields two clocks after it presents the slot instead of one. The estimator waits one clock more for both lookups (`trigger_lookup_3` and `done_lookup_3`, which also hold off the builder start and the done lookup), and the unit testbench models the port with two registers. The runs were made on base commit 81c83ee plus the working tree:
+
+```
+make -C tb/unit/estimator ooc UNIT=0 OOC_SEED=1
+OUT=build/estimator/ooc_b_unit0 UNIT=0 SEED=2 sh tb/unit/estimator/ooc.sh
+```
+
+| Unit, seed | Before (previous section) | After | Worst path after |
+|---|---|---|---|
+| 0, 1 | 168.38 MHz | 168.52 MHz | `builder.captured` through the builder's sum selects |
+| 0, 2 | 163.27 MHz | 165.81 MHz | `builder.multiply_a` through the gamma carry chain |
+
+```
+Info: Max frequency for clock 'local_clk': 168.52 MHz (PASS at 163.03 MHz)
+Info: Max frequency for clock 'local_clk': 165.81 MHz (PASS at 163.03 MHz)
+```
+
+Both runs have 5,413 LUT4, 4,288 flip-flops (two more than before, the new lookup stages), 7 DP16KD and 8 MULT18X18D. Neither worst path touches the lookup stages, and out of context the lookup fields are ports, so the path that this change is for, from the table's LUT RAM into the builder's code words, is timed only at the top level. `make -C tb/unit/estimator` passes on all three units, with the latest mailbox still 341 clocks after the last bin. Units 1 and 2 were not placed and routed for this change.

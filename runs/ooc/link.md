@@ -118,3 +118,28 @@ Seeds 3 and 4 were not run for this change. The utilisation and timing sections 
 Hold time is not reported by nextpnr for these runs. The paths from the lane registers into the `ODDRX2F` cells and from the cells to the pins are not timed here, since the cells were removed, and nor are the paths from the input ports and to the combinational outputs (`cln_start`, `cln_tag`, `cln_bank`, `cln_ok`). All of these are timed only in the top-level run.
 
 The first rows were measured on the RTL committed in 16fd26f, and the relock replacement rows on the RTL committed in 63ba60c.
+
+## Per-unit read address and two-clock allocation lookup
+
+The long-net map of the release run showed the port B read address, one register in the link driving the buffers of all three FFT units through the top level's port B select, with about 835 connections longer than 2 ns and the worst at 6.7 to 7.5 ns. Each FFT unit's buffer now has its own copy of `read_addr`, a `copy_register` that synthesis keeps apart, so the placer can pull each copy towards its buffer. The read timing is unchanged. The top level also registers the allocation lookup once more beside the link, so the mapper takes the fields three clocks after the fetch instead of two, and clears `next_prb` on that clock. `next_path` and `next_base` then settle by fetch + 4 and fetch + 5, and the walk still starts at fetch + 6.
+
+The runs were made on base commit 81c83ee plus the working tree. The `ooc` target now reads `flow/trellis_ff.v` and `rtl/copy_register.sv`.
+
+```
+make -C tb/unit/link ooc OOC_SEED=1
+make -C tb/unit/link ooc OOC_SEED=2
+```
+
+| Seed | Before (previous section) | After | Slack at 163 MHz after | Worst path after |
+|---|---|---|---|---|
+| 1 | 187.58 MHz | 168.46 MHz | 0.19 ns | `read_clock` through `issue` to the `subcarrier_in_prb` clock enable |
+| 2 | 176.55 MHz | 185.74 MHz | 0.51 ns | `scheduler.fly_left` to the `last_entry` clock enable |
+
+```
+Info: Max frequency for clock 'local_clk': 168.46 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock 'local_clk': 185.74 MHz (PASS at 163.00 MHz)
+```
+
+Both runs have 1,098 LUT4 and 749 flip-flops (721 before, 28 for the two further address copies). Seed 1's worst path is the one the earlier seed 1 run ended on, with 4.08 ns of its 5.94 ns in routing, and does not pass through the changed logic. `make -C tb/unit/link test` and `make -C tb/unit/link faults` pass. Seeds 3 and 4 were not run.
+
+After these runs the loop reset request was made a register, set exactly when `loop_hold` is not zero, because the routed whole design had it on its worst path (runs/pnr/08-register-copies.md). `make -C tb/unit/link test` passes with it, and the unit was not placed and routed again.

@@ -105,3 +105,21 @@ The worst `local_clk` path on seed 1 is the read select, from `read_address_q` i
 ## Not checked
 
 The lookup outputs now leave the block through the LUT RAM read, so their delay to each consumer is only timed at the top level. The interface specification (Allocation timing) still says the ports give the fields from a register. The 288 flip-flops of the nine 32-bit counters were left as they are, because a counter may count on every clock and the testbench checks a read against that.
+
+## Shadow write enables registered
+
+The long-net map of the release run (commit c198510) showed the shadow bank's word enables, decoded from the captured write, reaching their 10 to 16 flip-flops after 8.7 to 9.0 ns. The enables and the write data are now registered, and a shadow write lands one clock later. Writes reach the local domain at least 240 clocks apart, so nothing can observe the extra clock. The lookup ports themselves are unchanged, and `dfc_top` now registers each of them beside its reader.
+
+The runs were made on base commit 81c83ee plus the working tree, with the commands of the first section (seeds 1 and 2).
+
+| | Flip-flops | LUT4 | `local_clk` seed 1 / 2 | `spi_sck` seed 1 / 2 |
+|---|---|---|---|---|
+| before (recorded above) | 1,590 | | 184.54 / 185.63 MHz | 148.77 / 151.93 MHz |
+| after | 1,655 | 2,624 | 180.60 / 185.84 MHz | 144.01 / 140.73 MHz |
+
+```
+Info: Max frequency for clock   'spi_sck': 144.01 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock 'local_clk': 180.60 MHz (PASS at 163.03 MHz)
+```
+
+The RTL adds 35 word enables and a 32-bit data register, and the count rose by 65. Where the other two went was not traced. The worst `local_clk` path on seed 1 is still the read select from `read_address_q`. `make -C tb/unit/regs` passes with its five planted faults caught. The block later gained the `tag_state` output, which only brings existing registers out, and was not placed and routed again. Its table now uses `rtl/alloc_tag.sv`, which the Yosys command above must then read as well.

@@ -116,8 +116,11 @@ the build already done. The time column is the simulation alone, and the last
 two rows come from that run. `tb_reset_local_pll` came later. Its time is
 from `make -C tb/top -k -j2 short` on two cores, which passed all 20 cases in
 6 minutes 48 seconds, the build included, and the last four rows from a run
-of all 23 cases on two cores (9 minutes 31 seconds). The model writes
-vectors for every case.
+of all 23 cases on two cores (9 minutes 31 seconds). The
+`tb_marker_misplaced` row is from `make -C tb/top -k short` under
+`taskset -c 12,13`, which passed all 27 cases in 15 minutes on two cores
+with the build already done and the model tests sharing the cores for the
+first 3 minutes. The model writes vectors for every case.
 
 The two deadline cases hold user 4's transfer at the schedule port's
 synchronizer output (`hold_transfer` in the case, plusargs `+hold_subframe`,
@@ -158,6 +161,7 @@ that of s + 2 plus 8,768 clocks.
 | tb_deadline_late | the same write one clock later, symbol s + 3 flagged late | passes | 21 |
 | tb_wrong_number | marker of subframe 4 carries 7 with two locked users, one invalid symbol, FRAMING_ERRORS 1, loops kept | passes | 32 |
 | tb_wrong_number_apart | wrong numbers at subframes 0 and 2, two invalid symbols, no loss | passes | 45 |
+| tb_marker_misplaced | marker `0110` in the body of symbol 5 of subframe 3 with two locked users, loss at that sample time, flywheel symbols 5 to 13, lock flags cleared, relock at subframe 4 and both users locked again by subframe 6 | passes | 46 |
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
