@@ -142,4 +142,4 @@ Info: Max frequency for clock 'local_clk': 185.74 MHz (PASS at 163.00 MHz)
 
 Both runs have 1,098 LUT4 and 749 flip-flops (721 before, 28 for the two further address copies). Seed 1's worst path is the one the earlier seed 1 run ended on, with 4.08 ns of its 5.94 ns in routing, and does not pass through the changed logic. `make -C tb/unit/link test` and `make -C tb/unit/link faults` pass. Seeds 3 and 4 were not run.
 
-After these runs the loop reset request was made a register, set exactly when `loop_hold` is not zero, because the routed whole design had it on its worst path (runs/pnr/08-register-copies.md). `make -C tb/unit/link test` passes with it, and the unit was not placed and routed again.
+After these runs the loop reset request was made a register, set exactly when `loop_hold` is not zero, because the routed whole design had it on its worst path (runs/pnr/10-register-copies.md). `make -C tb/unit/link test` passes with it, and the unit was not placed and routed again.

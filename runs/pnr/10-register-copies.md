@@ -1,4 +1,4 @@
-# Eighth place and route: register copies per region
+# Tenth place and route: register copies per region
 
 The release run of commit c198510 failed local_clk on every routed seed
 (103.36, 104.92 and 104.31 MHz), and each worst path was a net that one
