@@ -175,7 +175,7 @@ PRBs  SNR (dB)  Median (subframes)  Worst (subframes)  Bar
 1     20        2.9                 2.9                met, 360 of 360
 1     10        2.9                 4.4                met, 360 of 360
 2     20        2.9                 2.9                met, 360 of 360
-2     10        2.9                 3.9                met, 360 of 360
+2     10        2.9                 2.9                met, 360 of 360
 ====  ========  ==================  =================  ===============
 
 No run locked on a wrong branch. Before the timing slope was taken out of
