@@ -53,7 +53,7 @@ PLANT_MESSAGES = {
     ("loopback", "re"): (f"symbol {PLANT_SYMBOL} (", f" RE {PLANT_RE}: "),
     ("design", "latency"): ("local clocks after a symbol event",),
     ("design", "bound"): ("after its last input sample, over",),
-    ("design", "reset"): ("after local_rst fell",),
+    ("design", "reset"): ("after local_rst fell", "after their reset fell"),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
     ("loopback", "unknown"): ("unknown output: ", "unknown level on the baseband lanes", f"symbol {PLANT_SYMBOL} ("),
 }
@@ -518,7 +518,7 @@ def main(argv=None):
             print(f"run_case: not explained by the planted fault: {line}")
         counts = re.search(r"^errors: (\d+) header words, (\d+) REs, (\d+) in all", text, re.M)
         header_errors, re_errors = (int(counts.group(1)), int(counts.group(2))) if counts else (-1, -1)
-        wanted_re_errors = 0 if args.plant in ("latency", "reset") else 1
+        wanted_re_errors = 1 if args.plant in ("re", "unknown") else 0
         counted = header_errors == 0 and re_errors == wanted_re_errors
         if not counted:
             print(f"run_case: the planted fault should give no header errors and {wanted_re_errors} RE errors")

@@ -148,3 +148,22 @@ make -C tb/unit/nco test selftest icarus lint
 The unit testbench passes bit for bit (402,012 outputs, 0 errors) in Verilator and in Icarus, `selftest` catches all four planted errors, and `lint` is clean.
 
 The 19 short cases of the top-level testbench (`make -C tb/top short`) pass on these sources, and so does the smoke case on the synthesized netlist (`python3 scripts/netlist_sim.py tests/cases/smoke.yaml`), in which 108 of the 126 MULT18X18D are registered. Not checked: hold, unit 1, seeds 3 and 4 out of context, and the routed whole design.
+
+## Schedule clear, fold constant and take-up (commit 009ddd5)
+
+The NCO unit gained the loop's schedule clear (one written bit per tracked
+path and symbol, read as zero when clear) and takes its fold length from
+`dfc_pkg`. Unit 0 was run again out of context on the sources of commit
+009ddd5:
+
+| Unit | Seed | LUT4 | Flip-flops | local_clk, routed |
+|---|---|---|---|---|
+| 0 | 1 | 2,133 | 1,810 | 183.62 MHz |
+| 0 | 2 | 2,133 | 1,810 | 172.77 MHz |
+
+```
+make -C tb/unit/nco ooc UNIT=0 OOC_SEED=1
+make -C tb/unit/nco ooc UNIT=0 OOC_SEED=2
+```
+
+Both seeds meet 163 MHz. Units 1 and 2 were not run again.
