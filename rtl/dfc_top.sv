@@ -349,28 +349,25 @@ module dfc_top (
     logic [2:0]             port_b_we;
     logic [2:0][35:0]       port_b_wdata;
 
-    logic        cln_start, cleanup_start;
-    logic [10:0] cln_tag, cleanup_tag;
-    logic [2:0]  cln_bank, cln_ok, cleanup_bank, cleanup_ok;
+    logic        cln_start;
+    logic [2:0]  cln_bank, cln_ok;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [10:0] cln_tag;
+    // verilator lint_on UNUSEDSIGNAL
 
     logic [2:0]       link_done, link_done_ok, link_bank_of_done;
     logic [2:0][10:0] link_done_tag;
 
     // The link sits at the right edge and the paths across the middle, so
-    // the completion flags and the cleanup start each cross on a register.
-    // The window then opens at E(s) + 8,961 and the link sees each FFT done
-    // one clock late, both well inside their margins.
+    // the completion flags and the cleanup start each cross on a register,
+    // the cleanup start on a copy in each path group. The window then opens
+    // at E(s) + 8,961 and the link sees each FFT done one clock late, both
+    // well inside their margins.
     always_ff @(posedge local_clk) begin
-        if (link_rst) begin
-            cleanup_start <= 1'b0;
-            link_done     <= '0;
-        end else begin
-            cleanup_start <= cln_start;
-            link_done     <= bin_done;
-        end
-        cleanup_tag       <= cln_tag;
-        cleanup_bank      <= cln_bank;
-        cleanup_ok        <= cln_ok;
+        if (link_rst)
+            link_done <= '0;
+        else
+            link_done <= bin_done;
         link_done_ok      <= bin_done_ok;
         link_done_tag     <= bin_done_tag;
         link_bank_of_done <= buf_bank_of_done;
@@ -537,6 +534,16 @@ module dfc_top (
             .bufb_rdata       (bufb_rdata[unit])
         );
 
+        // cleanup start, with the bank and flag of this unit only
+        logic       path_cleanup_start, path_cleanup_bank, path_cleanup_ok;
+
+        copy_register cleanup_control (
+            .clk(local_clk), .rst(cleanup_rst), .d(cln_start), .q(path_cleanup_start));
+        copy_register #(.WIDTH(2)) cleanup_fields (
+            .clk(local_clk), .rst(1'b0),
+            .d({cln_bank[unit], cln_ok[unit]}), .q({path_cleanup_bank, path_cleanup_ok}));
+
+        // The unit reads no tag and only its own bit of the bank and the flag.
         cleanup_unit #(.UNIT(unit)) u_cleanup (
             .local_clk        (local_clk),
             .rst              (cleanup_rst),
@@ -554,10 +561,10 @@ module dfc_top (
             .alloc_tracked    (cleanup_tracked),
             .alloc_first_prb  (cleanup_first_prb),
             .alloc_prb_count  (cleanup_prb_count),
-            .cln_start        (cleanup_start),
-            .cln_tag          (cleanup_tag),
-            .cln_bank         (cleanup_bank),
-            .cln_ok           (cleanup_ok),
+            .cln_start        (path_cleanup_start),
+            .cln_tag          ('0),
+            .cln_bank         (3'(path_cleanup_bank) << unit),
+            .cln_ok           (3'(path_cleanup_ok) << unit),
             .bufb_addr        (cleanup_addr[unit]),
             .bufb_we          (cleanup_we[unit]),
             .bufb_wdata       (cleanup_wdata[unit]),

@@ -915,9 +915,12 @@ module dmrs_estimator #(
 
     logic               scale_valid, factor_valid;
     logic [1:0]         scale_kind, factor_kind, product_kind, part_kind;
-    logic [17:0]        scale_low, scale_high, factor_low, factor_high;
-    logic signed [15:0] scale_coefficient, scale_copy, factor_coefficient, factor_copy;
-    logic signed [34:0] product_low, product_high, product_low_held, product_high_held;
+    logic [17:0]        scale_low, scale_high;
+    logic signed [15:0] scale_coefficient, scale_copy;
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [35:0] product_low, product_high;
+    // verilator lint_on UNUSEDSIGNAL
+    logic signed [34:0] product_low_held, product_high_held;
     logic               product_valid, held_valid;
     logic [1:0]         held_kind;
     logic signed [52:0] part;
@@ -949,22 +952,13 @@ module dmrs_estimator #(
         if (hold_valid || hold_second || hold_third)
             scale_copy <= hold_third ? tau_held : coefficient;
 
-        // The operands are registered once more next to the multipliers, so
-        // that the coefficient mux does not pull them away.
-        factor_low         <= scale_low;
-        factor_high        <= scale_high;
-        factor_coefficient <= scale_coefficient;
-        factor_kind        <= scale_kind;
-        if (scale_valid)
-            factor_copy <= scale_copy;
-
-        product_low  <= $signed({1'b0, factor_low}) * factor_coefficient;
-        product_high <= $signed({1'b0, factor_high}) * factor_copy;
+        // the multipliers' own operand and product registers in between
+        factor_kind  <= scale_kind;
         product_kind <= factor_kind;
 
         // the products are registered once more, as in the shared multiplier
-        product_low_held  <= product_low;
-        product_high_held <= product_high;
+        product_low_held  <= 35'(product_low);
+        product_high_held <= 35'(product_high);
         held_kind         <= product_kind;
 
         // the low 18 bits of the low product pass straight through
@@ -982,6 +976,14 @@ module dmrs_estimator #(
                 default:     timing_sum <= timing_sum + 58'(part);
             endcase
     end
+
+    // The power halves are unsigned. Each multiplier loads its operands every
+    // clock, which gives the same products on the valid clocks as the enabled
+    // copy of the coefficient did.
+    dsp_multiply #(.A_SIGNED(1'b0)) scale_multiplier_low (
+        .clk(local_clk), .a(scale_low), .b(18'(scale_coefficient)), .p(product_low));
+    dsp_multiply #(.A_SIGNED(1'b0)) scale_multiplier_high (
+        .clk(local_clk), .a(scale_high), .b(18'(scale_copy)), .p(product_high));
 
     // slope pairs
     // Each antenna keeps its current and previous rounded Z, which a single
@@ -1031,7 +1033,7 @@ module dmrs_estimator #(
     end
 
     logic               pair_load_re, pair_load_im;
-    logic signed [17:0] pair_left_x, pair_right_x, pair_left_y, pair_right_y;
+    logic signed [17:0] pair_left_x, pair_left_y;
     logic signed [35:0] pair_product_x, pair_product_y, pair_held_x, pair_held_y;
     logic signed [36:0] pair_sum;
     logic [3:0]         pair_re_stage, pair_im_stage;
@@ -1049,20 +1051,22 @@ module dmrs_estimator #(
             pair_im_stage <= {pair_im_stage[2:0], pair_load_im};
         end
 
-        // Re at the first clock, Im at the second
-        if (pair_load_re || pair_load_im) begin
-            pair_left_x  <= pair_load_re ? current_re[1] : current_im[1];
-            pair_left_y  <= pair_load_re ? current_im[1] : current_re[1];
-            pair_right_x <= previous_re[1];
-            pair_right_y <= previous_im[1];
-        end
-        pair_product_x <= pair_left_x * pair_right_x;
-        pair_product_y <= pair_left_y * pair_right_y;
         pair_held_x    <= pair_product_x;
         pair_held_y    <= pair_product_y;
         pair_sum       <= pair_im_stage[2] ? 37'(pair_held_x) - 37'(pair_held_y)
                                            : 37'(pair_held_x) + 37'(pair_held_y);
     end
+
+    // Re at the first clock, Im at the second. The operands go straight into
+    // the multipliers' own registers, which load every clock, and only the
+    // products of those two clocks are summed.
+    assign pair_left_x = pair_load_re ? current_re[1] : current_im[1];
+    assign pair_left_y = pair_load_re ? current_im[1] : current_re[1];
+
+    dsp_multiply pair_multiplier_x (
+        .clk(local_clk), .a(pair_left_x), .b(previous_re[1]), .p(pair_product_x));
+    dsp_multiply pair_multiplier_y (
+        .clk(local_clk), .a(pair_left_y), .b(previous_im[1]), .p(pair_product_y));
 
     logic signed [43:0] slope_re_sum, slope_im_sum;
 

@@ -1,7 +1,9 @@
-// Signed 18 x 18 multiplier with its operand and product registers inside the MULT18X18D
-module dsp_multiply (
+// 18 x 18 multiplier with its operand and product registers inside the MULT18X18D
+module dsp_multiply #(
+    parameter bit A_SIGNED = 1'b1
+) (
     input  logic               clk,
-    input  logic signed [17:0] a,
+    input  logic        [17:0] a,
     input  logic signed [17:0] b,
     output logic signed [35:0] p
 );
@@ -38,7 +40,7 @@ module dsp_multiply (
         .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
         .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
         .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
-        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .SIGNEDA(A_SIGNED), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
         .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
         .CLK1(), .CLK2(), .CLK3(), .CE1(), .CE2(), .CE3(), .RST1(), .RST2(), .RST3(),
         .SRIA17(), .SRIA16(), .SRIA15(), .SRIA14(), .SRIA13(), .SRIA12(), .SRIA11(), .SRIA10(), .SRIA9(),
@@ -53,12 +55,14 @@ module dsp_multiply (
         .P5(p[5]), .P4(p[4]), .P3(p[3]), .P2(p[2]), .P1(p[1]), .P0(p[0])
     );
 `else
-    logic signed [17:0] a_1, b_1;
+    logic        [17:0] a_1;
+    logic signed [17:0] b_1;
 
+    // a unsigned unless A_SIGNED
     always_ff @(posedge clk) begin
         a_1 <= a;
         b_1 <= b;
-        p <= a_1 * b_1;
+        p <= 36'($signed({A_SIGNED & a_1[17], a_1}) * b_1);
     end
 `endif
 

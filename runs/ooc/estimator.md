@@ -319,3 +319,44 @@ Info: Max frequency for clock 'local_clk': 165.81 MHz (PASS at 163.03 MHz)
 ```
 
 Both runs have 5,413 LUT4, 4,288 flip-flops (two more than before, the new lookup stages), 7 DP16KD and 8 MULT18X18D. Neither worst path touches the lookup stages, and out of context the lookup fields are ports, so the path that this change is for, from the table's LUT RAM into the builder's code words, is timed only at the top level. `make -C tb/unit/estimator` passes on all three units, with the latest mailbox still 341 clocks after the last bin. Units 1 and 2 were not placed and routed for this change.
+
+## Pair and scaling multipliers inside the MULT18X18D
+
+The two pair multipliers and the two scaling multipliers of `dmrs_estimator` now go through `rtl/dsp_multiply.sv` as well, so all eight multipliers of the unit keep their operand and product registers inside the MULT18X18D. In the whole design at commit f3b060b these four were the unit's only fabric-registered multipliers, and seed 1 of the routed top level had its worst path on one of them (`pair_left_x` to `pair_product_x`, 4.09 ns of routing into the block and 3.07 ns through it).
+
+The operands now enter the multipliers' own registers from where the fabric registers took them, so the latency is unchanged and no mailbox moves. The pair operand select goes straight into the A input, and the scaling multipliers take `scale_low`, `scale_high`, `scale_coefficient` and `scale_copy`. The power halves are unsigned, so `dsp_multiply` got an `A_SIGNED` parameter that ties SIGNEDA low, which is how Yosys had mapped these two products before. The internal registers load every clock, while `pair_left_x`, `pair_right_x` and `factor_copy` had loaded only with their operation. Only the products of those clocks are summed, so every mailbox is unchanged. `product_held` stays in the fabric.
+
+The runs were made on base commit f3b060b plus the working tree:
+
+```
+OUT=build/estimator/ooc_unit0_s1 UNIT=0 SEED=1 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_unit0_s2 UNIT=0 SEED=2 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_unit1_s1 UNIT=1 SEED=1 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_unit1_s2 UNIT=1 SEED=2 sh tb/unit/estimator/ooc.sh
+OUT=build/estimator/ooc_unit2_s1 UNIT=2 SEED=1 sh tb/unit/estimator/ooc.sh
+make -C tb/unit/estimator
+make -C tb/unit/estimator selftest
+```
+
+| Unit 0 | LUT4 | Flip-flops | Registered MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| before (previous section) | 5,413 | 4,288 | 4 of 8 | 168.52 MHz | 165.81 MHz |
+| after | 5,421 | 4,006 | 8 of 8 | 166.14 MHz | 171.79 MHz |
+
+| Unit, seed | LUT4 | Flip-flops | Fmax | Worst path |
+|---|---|---|---|---|
+| 1, 1, before (commit f3b060b) | 5,441 | 4,288 | 167.70 MHz | `builder.multiply_a` to `builder.multiplier.high` |
+| 1, 1, after | 5,409 | 4,006 | 162.76 MHz (fails) | `builder.multiplier.high` to `builder.gamma_value` |
+| 1, 2, after | 5,409 | 4,006 | 163.08 MHz | `builder.tau_step` to `builder.tau_a` |
+| 2, 1, after | 5,268 | 3,942 | 166.92 MHz | `builder.length_twice` to `builder.residue_quotient` |
+
+The unit 1 "before" run is `ooc.sh` on an export of commit f3b060b, written to `build/estimator/ooc_base_unit1_s1`.
+
+```
+Info: Max frequency for clock 'local_clk': 166.14 MHz (PASS at 163.03 MHz)
+Info: Max frequency for clock 'local_clk': 171.79 MHz (PASS at 163.03 MHz)
+```
+
+The 282 flip-flops that went are the fabric operand and product registers of the four multipliers. On both seeds of unit 0 the worst path is now the reference builder's serial multiplier, from `builder.multiply_a` through the gamma carry chain to `builder.multiplier.high`, which this change did not touch. No worst path of the five runs after the change passes through a MULT18X18D. Unit 1 misses 163 MHz by 0.27 MHz on seed 1, where commit f3b060b reached 167.70 MHz, and meets it by 0.05 MHz on seed 2. Both of its worst paths lie in the reference builder (the gamma rounding with 3.91 ns of routing, and the tau step with 4.66 ns), which the change did not touch, so we take the loss for placement that moved with the netlist. It stands as a miss. The unit testbench passes on all three units, with the longest build at 7,383 clocks and the latest mailbox still 341 clocks after the last bin (339 on unit 2), against the limit of 384, and `selftest` catches all seven planted errors.
+
+Not checked: seed 2 of unit 2, seeds 3 and 4, the top-level place and route, and hold. The unit testbench runs the behavioural branch of `dsp_multiply`, so the MULT18X18D instances themselves, with SIGNEDA tied low on the scaling pair, are exercised only by the netlist simulation of the top level, which was started on this netlist and stopped unfinished in its C++ build.
