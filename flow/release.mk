@@ -1,4 +1,5 @@
-# Release run, every sign-off check in order
+# Release run, every sign-off check in order. It installs the Python packages
+# that the model tests use, as .ci/run does, so a new machine needs nothing else.
 
 RELEASE := $(BUILD)/release
 PNR_SEED1 := $(BUILD)/pnr/seed1
@@ -14,6 +15,7 @@ release: .SHELLFLAGS := -o pipefail -c
 release:
 	rm -rf $(RELEASE)/logs $(RELEASE)/steps*.txt $(RELEASE)/timing*.txt $(RELEASE)/summary.txt
 	mkdir -p $(RELEASE)
+	$(PYTHON) -m pip install -q --disable-pip-version-check pytest numpy pyyaml
 	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
 	    synth "$(MAKE) --no-print-directory synth" \
 	    | tee $(RELEASE)/steps_synth.txt; \

@@ -544,6 +544,7 @@ module dfc_top (
             .d({cln_bank[unit], cln_ok[unit]}), .q({path_cleanup_bank, path_cleanup_ok}));
 
         // The unit reads no tag and only its own bit of the bank and the flag.
+        localparam logic [2:0] UNIT_BIT = 3'b001 << unit;
         cleanup_unit #(.UNIT(unit)) u_cleanup (
             .local_clk        (local_clk),
             .rst              (cleanup_rst),
@@ -563,8 +564,8 @@ module dfc_top (
             .alloc_prb_count  (cleanup_prb_count),
             .cln_start        (path_cleanup_start),
             .cln_tag          ('0),
-            .cln_bank         (3'(path_cleanup_bank) << unit),
-            .cln_ok           (3'(path_cleanup_ok) << unit),
+            .cln_bank         (path_cleanup_bank ? UNIT_BIT : 3'b000),
+            .cln_ok           (path_cleanup_ok ? UNIT_BIT : 3'b000),
             .bufb_addr        (cleanup_addr[unit]),
             .bufb_we          (cleanup_we[unit]),
             .bufb_wdata       (cleanup_wdata[unit]),

@@ -31,8 +31,16 @@ CLOCKED = {
 }
 
 
-def port_side(cell_type, port):
-    if cell_type == "DP16KD":
+def port_side(cell, port):
+    """Clock side of a port. A DP16KD read 36 bits wide is the pseudo-dual-port
+    mode, which writes on A with DIA and DIB and reads on B, both DOA and DOB
+    carrying its read word on the B clock."""
+    if cell["type"] == "DP16KD":
+        if int(str(cell["parameters"].get("DATA_WIDTH_B", "0")), 2) == 36:
+            if port.startswith(("DOA", "DOB")):
+                return "B"
+            if port.startswith(("DIA", "DIB")):
+                return "A"
         if port.startswith(("DOA", "DIA", "ADA", "CEA", "OCEA", "WEA", "CSA", "RSTA", "CLKA")):
             return "A"
         return "B"
@@ -86,7 +94,7 @@ def main():
     def clock_domain(cell_name, port):
         cell = module["cells"][cell_name]
         clocks = CLOCKED[cell["type"]]
-        clock_port = clocks.get(port_side(cell["type"], port), clocks.get(""))
+        clock_port = clocks.get(port_side(cell, port), clocks.get(""))
         bits = cell["connections"].get(clock_port, [])
         if not bits or not isinstance(bits[0], int):
             return "constant"
@@ -148,7 +156,7 @@ def main():
 
     for cell_name, cell in module["cells"].items():
         if cell["type"] == "DP16KD":
-            side_a, side_b = clock_domain(cell_name, "DOA0"), clock_domain(cell_name, "DOB0")
+            side_a, side_b = clock_domain(cell_name, "CLKA"), clock_domain(cell_name, "CLKB")
             if side_a != side_b and "constant" not in (side_a, side_b):
                 crossings.append((side_a, side_b, cell_name, cell_name, "RAM", False))
 
