@@ -1,5 +1,6 @@
 # Release run, every sign-off check in order. It installs the Python packages
-# that the model tests use, as .ci/run does, so a new machine needs nothing else.
+# that the model tests and the placement picture use, so a new machine needs
+# nothing else.
 
 RELEASE := $(BUILD)/release
 PNR_SEED1 := $(BUILD)/pnr/seed1
@@ -15,7 +16,7 @@ release: .SHELLFLAGS := -o pipefail -c
 release:
 	rm -rf $(RELEASE)/logs $(RELEASE)/steps*.txt $(RELEASE)/timing*.txt $(RELEASE)/summary.txt
 	mkdir -p $(RELEASE)
-	$(PYTHON) -m pip install -q --disable-pip-version-check pytest numpy pyyaml
+	$(PYTHON) -m pip install -q --disable-pip-version-check pytest numpy pyyaml matplotlib
 	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
 	    synth "$(MAKE) --no-print-directory synth" \
 	    | tee $(RELEASE)/steps_synth.txt; \

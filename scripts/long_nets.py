@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Long local-clock connections and failing paths of a routed nextpnr report, by driver and unit pair."""
+"""Late local-clock connections and failing paths of a routed nextpnr report, by driver and unit pair.
+
+The delay that nextpnr gives for each endpoint in detailed_net_timings is the
+arrival time at that sink, from the launching clock edge through every cell
+and net before it, not the routing delay of the last net. A connection is
+listed when it arrives after the threshold; the routing delay of each hop is
+given only for the failing paths, from critical_paths.
+"""
 
 import argparse
 import collections
@@ -99,7 +106,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="nextpnr --report JSON, with --detailed-timing-report")
     parser.add_argument("--clock", default="local_clk")
-    parser.add_argument("--threshold", type=float, default=2.0, help="routing delay in ns")
+    parser.add_argument("--threshold", type=float, default=2.0, help="arrival time at the sink in ns")
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--groups", type=int, default=25, help="rows of each group table")
     args = parser.parse_args()
@@ -116,7 +123,7 @@ def main():
 
             out.append(f"## {path}")
             out.append("")
-            out.append(f"{len(nets)} {args.clock} connections over {args.threshold} ns, "
+            out.append(f"{len(nets)} {args.clock} connections arriving after {args.threshold} ns, "
                        f"{paths} failing paths ({len(hops)} routing hops) against {period:.3f} ns")
             out.append("")
 
@@ -127,34 +134,34 @@ def main():
                 by_pair[line["pair"]].append(line)
 
             rows = sorted(by_group.items(), key=lambda item: (-len(item[1]), item[0]))[:args.groups]
-            out += table(f"Connections over {args.threshold} ns by driver net ({len(by_group)} groups)",
+            out += table(f"Connections arriving after {args.threshold} ns by driver net ({len(by_group)} groups)",
                          [(f"`{group}`", len(lines), f"{max(line['delay'] for line in lines):.2f}",
                            ", ".join(sorted({line['pair'] for line in lines}))[:120])
                           for group, lines in rows],
-                         ["driver net", "connections", "worst ns", "unit pairs"])
+                         ["driver net", "connections", "latest arrival ns", "unit pairs"])
             between = collections.defaultdict(list)
             for line in nets:
                 if unit_of(line["net"]) != unit_of(line["sink"]):
                     between[line["group"]].append(line)
             rows = sorted(between.items(), key=lambda item: (-len(item[1]), item[0]))[:args.groups]
-            out += table(f"Connections over {args.threshold} ns between units by driver net "
+            out += table(f"Connections arriving after {args.threshold} ns between units by driver net "
                          f"({sum(len(lines) for lines in between.values())} connections, {len(between)} groups)",
                          [(f"`{group}`", len(lines), f"{max(line['delay'] for line in lines):.2f}",
                            len({unit_of(line['sink']) for line in lines}))
                           for group, lines in rows],
-                         ["driver net", "connections", "worst ns", "sink units"])
+                         ["driver net", "connections", "latest arrival ns", "sink units"])
             rows = sorted(by_pair.items(), key=lambda item: (-len(item[1]), item[0]))[:args.groups]
-            out += table(f"Connections over {args.threshold} ns by unit pair ({len(by_pair)} pairs)",
+            out += table(f"Connections arriving after {args.threshold} ns by unit pair ({len(by_pair)} pairs)",
                          [(pair, len(lines), f"{max(line['delay'] for line in lines):.2f}",
                            len({line['group'] for line in lines}))
                           for pair, lines in rows],
-                         ["driver unit -> sink unit", "connections", "worst ns", "driver nets"])
+                         ["driver unit -> sink unit", "connections", "latest arrival ns", "driver nets"])
 
             worst = sorted(nets + hops, key=lambda line: -line["delay"])[:args.worst]
             out += table(f"Worst {len(worst)} lines",
                          [(f"{line['delay']:.2f}", line["kind"], f"`{line['net']}`",
                            f"`{line['sink']}`.{line['port']}", line["pair"]) for line in worst],
-                         ["ns", "from", "driver net", "sink", "units"])
+                         ["ns (arrival for a net, routing for a path hop)", "from", "driver net", "sink", "units"])
             if hops:
                 out += table("Routing hops of the failing paths",
                              [(f"{line['delay']:.2f}", f"`{line['net']}`", f"`{line['sink']}`.{line['port']}",

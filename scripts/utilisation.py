@@ -50,12 +50,32 @@ def unit_key(name, depth):
     return ".".join(parts[:depth])
 
 
+# --units: the units of the specification; g_path[i] holds path group i
+UNIT_NAMES = {"u_nco": "NCO", "u_fft": "FFT", "u_cleanup": "cleanup", "u_estimator": "estimator"}
+WHOLE_UNITS = {"u_rx": "receiver", "u_loop": "loop engine", "u_link": "mapper and link", "u_regs": "registers"}
+
+
+def spec_unit(name):
+    """Unit of the specification that a cell belongs to, or the register copies and top level."""
+    if name.startswith("$"):
+        return "copies and top level"
+    parts = split_path(name)[:-1]
+    if parts and parts[0] in WHOLE_UNITS:
+        return WHOLE_UNITS[parts[0]]
+    match = re.fullmatch(r"g_path\[(\d+)\]", parts[0]) if parts else None
+    if match and len(parts) > 1 and parts[1] in UNIT_NAMES:
+        return f"{UNIT_NAMES[parts[1]]} {match.group(1)}"
+    return "copies and top level"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="synthesized JSON")
     parser.add_argument("--top", default="dfc_top")
     parser.add_argument("--depth", type=int, default=2, help="path parts that name a group")
     parser.add_argument("--under", help="only cells under this instance path")
+    parser.add_argument("--units", action="store_true",
+                        help="group by the specification's units; register copies and glue in one row")
     args = parser.parse_args()
 
     netlist = json.load(open(args.netlist))
@@ -75,7 +95,7 @@ def main():
             continue
         # a CCU2C holds two LUT4s and a DPR16X4 takes two LUT4s of its slice
         weight = 2 if kind in ("carry", "lutram") else 1
-        counts[unit_key(name, args.depth)][kind] += weight
+        counts[spec_unit(name) if args.units else unit_key(name, args.depth)][kind] += weight
 
     total = collections.Counter()
     print("| group | " + " | ".join(HEADINGS) + " | LUT4 total |")

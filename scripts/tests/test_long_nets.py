@@ -59,7 +59,7 @@ def test_small_report_is_mapped(tmp_path):
     path.write_text(json.dumps(report()))
     result = run(path)
     assert result.returncode == 0, result.stderr
-    assert "4 local_clk connections over 2.0 ns, 1 failing paths (2 routing hops)" in result.stdout
+    assert "4 local_clk connections arriving after 2.0 ns, 1 failing paths (2 routing hops)" in result.stdout
     assert "| `local_rst` | 2 | 6.20 | top -> g_path[1].u_estimator, top -> g_path[2].u_fft |" in result.stdout
     assert "| u_link -> g_path[0].u_nco | 1 | 3.00 | 1 |" in result.stdout
     assert "u_loop" not in result.stdout

@@ -13,6 +13,19 @@ python3 scripts/long_nets.py build/pnr/seed4/report.json > seed4.md
 The netlist of that run is byte for byte the one that `make synth` writes
 at commit 81c83ee, so the map holds for the current RTL as well.
 
+**Correction, added after the release run of commit d4f4a57.** The delay
+that nextpnr writes for each endpoint in `detailed_net_timings` is the
+arrival time at that sink from the launching clock edge, not the routing
+delay of the last net: on seed 1 of that run the last hop of the failing
+path, `path_tag_slot[4]` into the NCO's tag register, has 0.12 ns of routing
+in `critical_paths` and 8.20 ns in `detailed_net_timings`, the arrival time
+of the whole path. The counts and "worst ns" columns below are therefore
+connections that arrive after 2 ns and their latest arrival. The driver
+nets and unit pairs they name are still the ends of late paths, and the
+routing hops of the failing paths come from `critical_paths` and are
+routing delays. `scripts/long_nets.py` now labels its columns as arrival
+times.
+
 The script lists every local_clk connection whose routed delay exceeds 2 ns
 and every routing hop of a local path in `critical_paths` that misses
 8.134 ns. Each connection is grouped by its driver net (bit indices folded
