@@ -177,8 +177,15 @@ module alloc_table (
     );
 
     assign boundary_next = (smp_subframe >= 4'd9) ? 4'd0 : smp_subframe + 4'd1;
-    assign held_next     = (current_subframe >= 4'd9) ? 4'd0 : current_subframe + 4'd1;
+    // held_next is the subframe after current_subframe, kept in a register of
+    // its own so that the commit decision does not wait for the increment.
     assign next_subframe = boundary ? boundary_next : held_next;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge local_clk)
+        if (!rst && held_next != ((current_subframe >= 4'd9) ? 4'd0 : current_subframe + 4'd1))
+            $error("alloc_table: held_next %0d is not the subframe after %0d", held_next, current_subframe);
+`endif
 
     // Until the first boundary after a reset the next subframe is unknown, so
     // any subframe number 0 to 9 is accepted and the boundary sorts it out.
@@ -202,12 +209,14 @@ module alloc_table (
             slot_in_force    <= '0;
             stale_in_force   <= 1'b1;
             current_subframe <= '0;
+            held_next        <= 4'd1;
             subframe_known   <= 1'b0;
             loaded           <= '0;
         end else begin
             if (boundary) begin
                 pending_valid    <= 1'b0;
                 current_subframe <= smp_subframe;
+                held_next        <= boundary_next;
                 subframe_known   <= 1'b1;
                 stale_in_force   <= !take;
                 if (take)

@@ -130,6 +130,8 @@ module dfc_top (
     logic [63:0] stage_data;
     logic [10:0] stage_index;
     logic [3:0]  stage_symbol, stage_subframe;
+    // index decodes, a stage ahead of the units that act on them
+    logic        stage_zero, stage_fold_first;
 
     always_ff @(posedge local_clk) begin
         if (receiver_rst) begin
@@ -144,6 +146,8 @@ module dfc_top (
         stage_prefix   <= rx_prefix;
         stage_data     <= smp_data;
         stage_index    <= smp_index;
+        stage_zero     <= smp_index == 11'd0;
+        stage_fold_first <= smp_index == dfc_pkg::FOLD_FIRST_NORMAL_CP;
         stage_symbol   <= smp_symbol;
         stage_subframe <= smp_subframe;
         stage_invalid  <= rx_invalid;
@@ -176,6 +180,7 @@ module dfc_top (
     // link copy, with radio_ok
     logic        link_stage_valid, link_stage_radio_ok;
     logic [10:0] link_stage_index;
+    logic        link_stage_zero;
     logic [3:0]  link_stage_symbol, link_stage_subframe;
     logic [1:0]  link_stage_tag_slot;
     logic        link_stage_tag_stale;
@@ -184,10 +189,11 @@ module dfc_top (
     copy_register #(.WIDTH(2)) link_stage_control (
         .clk(local_clk), .rst(link_rst),
         .d({stage_valid, stage_radio_ok}), .q({link_stage_valid, link_stage_radio_ok}));
-    copy_register #(.WIDTH(20)) link_stage_fields (
+    copy_register #(.WIDTH(21)) link_stage_fields (
         .clk(local_clk), .rst(1'b0),
-        .d({stage_invalid, stage_index, stage_symbol, stage_subframe}),
-        .q({link_stage_invalid, link_stage_index, link_stage_symbol, link_stage_subframe}));
+        .d({stage_invalid, stage_index, stage_zero, stage_symbol, stage_subframe}),
+        .q({link_stage_invalid, link_stage_index, link_stage_zero, link_stage_symbol,
+            link_stage_subframe}));
 
     // The tag is formed again beside each second-stage copy, from a copy of
     // the table's state taken on the clock in which the register block forms
@@ -199,7 +205,7 @@ module dfc_top (
         .clk(local_clk), .rst(1'b0), .d(tag_state), .q(link_tag_state));
 
     alloc_tag link_tag (
-        .boundary (link_stage_valid && link_stage_index == 11'd0 && link_stage_symbol == 4'd0),
+        .boundary (link_stage_valid && link_stage_zero && link_stage_symbol == 4'd0),
         .subframe (link_stage_subframe),
         .state    (link_tag_state),
         .take     (),
@@ -210,6 +216,7 @@ module dfc_top (
     logic [2:0]       path_sample_valid, path_valid, path_prefix;
     logic [2:0][63:0] path_data;
     logic [2:0][10:0] path_index;
+    logic [2:0]       path_zero, path_fold_first;
     logic [2:0][3:0]  path_symbol, path_subframe;
     logic [2:0][1:0]  path_tag_slot;
     logic [2:0]       path_tag_stale;
@@ -409,11 +416,12 @@ module dfc_top (
         copy_register #(.WIDTH(2)) stage_control (
             .clk(local_clk), .rst(nco_rst),
             .d({stage_sample_valid, stage_valid}), .q({path_sample_valid[unit], path_valid[unit]}));
-        copy_register #(.WIDTH(84)) stage_fields (
+        copy_register #(.WIDTH(86)) stage_fields (
             .clk(local_clk), .rst(1'b0),
-            .d({stage_prefix, stage_data, stage_index, stage_symbol, stage_subframe}),
-            .q({path_prefix[unit], path_data[unit], path_index[unit], path_symbol[unit],
-                path_subframe[unit]}));
+            .d({stage_prefix, stage_data, stage_index, stage_zero, stage_fold_first, stage_symbol,
+                stage_subframe}),
+            .q({path_prefix[unit], path_data[unit], path_index[unit], path_zero[unit],
+                path_fold_first[unit], path_symbol[unit], path_subframe[unit]}));
 
         logic [7:0] path_tag_state;
 
@@ -421,7 +429,7 @@ module dfc_top (
             .clk(local_clk), .rst(1'b0), .d(tag_state), .q(path_tag_state));
 
         alloc_tag tag (
-            .boundary (path_valid[unit] && path_index[unit] == 11'd0 && path_symbol[unit] == 4'd0),
+            .boundary (path_valid[unit] && path_zero[unit] && path_symbol[unit] == 4'd0),
             .subframe (path_subframe[unit]),
             .state    (path_tag_state),
             .take     (),
@@ -491,6 +499,8 @@ module dfc_top (
             .smp_data      (path_data[unit]),
             .smp_prefix    (path_prefix[unit]),
             .smp_index     (path_index[unit]),
+            .smp_zero      (path_zero[unit]),
+            .smp_fold_first(path_fold_first[unit]),
             .smp_symbol    (path_symbol[unit]),
             .smp_subframe  (path_subframe[unit]),
             .smp_tag_slot  (path_tag_slot[unit]),

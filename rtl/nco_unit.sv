@@ -8,7 +8,9 @@
 // in a block RAM and folded onto body samples 1,984 to 2,047 with the sin^2
 // ramp, and only body samples leave the unit. A body whose 64 prefix samples
 // did not all come in since the prefix start loads its entry at body sample 0
-// and is passed unfolded.
+// and is passed unfolded. smp_zero and smp_fold_first are smp_index == 0 and
+// smp_index == FOLD_FIRST_NORMAL_CP, decoded a stage ahead so that the take-up
+// and the tag capture start from a register.
 module nco_unit #(
     parameter int UNIT = 0,
     parameter SINE_TABLE = "rtl/gen/nco_sine.hex",
@@ -21,6 +23,8 @@ module nco_unit #(
     input  logic [63:0]        smp_data,
     input  logic               smp_prefix,
     input  logic [10:0]        smp_index,
+    input  logic               smp_zero,
+    input  logic               smp_fold_first,
     input  logic [3:0]         smp_symbol,
     input  logic [3:0]         smp_subframe,
     input  logic [1:0]         smp_tag_slot,
@@ -51,33 +55,50 @@ module nco_unit #(
     end
 
     // prefix bookkeeping
-    wire prefix_start = smp_valid && smp_prefix && smp_index == FOLD_FIRST_NORMAL_CP;
-    wire body_zero = smp_valid && !smp_prefix && smp_index == 11'd0;
+    wire prefix_start = smp_valid && smp_prefix && smp_fold_first;
+    wire body_zero = smp_valid && !smp_prefix && smp_zero;
+
 
     logic prefix_run;
     logic [6:0] prefix_next;
+    logic prefix_full;   // prefix_next == FOLD_NORMAL_CP, kept in a register of its own
     logic [3:0] prefix_symbol;
     logic window_on;
 
-    wire prefix_whole = prefix_run && prefix_next == 7'(FOLD_NORMAL_CP) && smp_symbol == prefix_symbol;
+    wire prefix_whole = prefix_run && prefix_full && smp_symbol == prefix_symbol;
     wire take_entry = prefix_start || (body_zero && !prefix_whole);
+
+`ifndef SYNTHESIS
+    // The decoded flags must match the index on every valid sample.
+    always_ff @(posedge local_clk)
+        if (!rst && smp_valid && (smp_zero != (smp_index == 11'd0) ||
+                                  smp_fold_first != (smp_index == FOLD_FIRST_NORMAL_CP)))
+            $error("nco_unit %0d: index flags %b%b disagree with index %0d", UNIT, smp_zero,
+                   smp_fold_first, smp_index);
+    always_ff @(posedge local_clk)
+        if (!rst && prefix_full != (prefix_next == 7'(FOLD_NORMAL_CP)))
+            $error("nco_unit %0d: prefix_full %b with prefix_next %0d", UNIT, prefix_full, prefix_next);
+`endif
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
             prefix_run <= 1'b0;
             prefix_next <= '0;
+            prefix_full <= 1'b0;
             window_on <= 1'b0;
         end else if (prefix_start) begin
             prefix_run <= 1'b1;
             prefix_next <= 7'd1;
+            prefix_full <= 1'b0;
             prefix_symbol <= smp_symbol;
         end else if (smp_valid && smp_prefix) begin
-            if (prefix_next != 7'(FOLD_NORMAL_CP) && smp_index[5:0] == prefix_next[5:0])
+            if (!prefix_full && smp_index[5:0] == prefix_next[5:0]) begin
                 prefix_next <= prefix_next + 7'd1;
-            else
+                prefix_full <= prefix_next == 7'(FOLD_NORMAL_CP - 1);
+            end else
                 prefix_run <= 1'b0;
         end else if (smp_valid) begin
-            if (smp_index == 11'd0)
+            if (smp_zero)
                 window_on <= prefix_whole;
             prefix_run <= 1'b0;
         end

@@ -50,6 +50,8 @@ module nco_tb;
             .smp_data(smp_data),
             .smp_prefix(smp_prefix),
             .smp_index(smp_index),
+            .smp_zero(smp_index == 11'd0),
+            .smp_fold_first(smp_index == dfc_pkg::FOLD_FIRST_NORMAL_CP),
             .smp_symbol(smp_symbol),
             .smp_subframe(smp_subframe),
             .smp_tag_slot(smp_tag_slot),
