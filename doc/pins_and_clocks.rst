@@ -281,6 +281,8 @@ Signal                                 Copies                                   
 ``local_rst``                          one per unit (see *Resets*)               one clock on release
 first stream stage                     register block (boundary decoded ahead)   unchanged, stage 1
 second stream stage                    each path group, loop engine, link        unchanged, stage 2, E(s)
+index decodes (index 0, prefix -64)    decoded in the first stage, carried by    unchanged, same clock as the
+                                       each path group's and the link's copy     index they decode
 allocation table state for the tag     each path group and the link, which       unchanged, the tag is formed
                                        form the tag beside their stage copy      beside each copy
 allocation lookup ports                mapper, and each path group's cleanup     readers see two clocks
