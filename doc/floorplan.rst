@@ -143,7 +143,9 @@ edges         receiver and link regions                       routes, local_clk 
                                                               not routed in 3,300 s (release run of
                                                               c198510); with the register copies, all four
                                                               seeds route, local_clk 113.16 to 121.89 MHz
-                                                              (release run of d4f4a57)
+                                                              (release run of d4f4a57); 118.57 to 120.19
+                                                              MHz on seeds 1, 3 and 4, seed 2 not routed
+                                                              in 3,300 s (release run of 9bbfecd)
 bands         one horizontal band per path group              strict legaliser not finished (static placer),
                                                               no place for a carry cell (heap placer), run
                                                               record *Sixth place and route*; the capacity
@@ -167,33 +169,33 @@ name prefix.
 
    Placement of the routed whole design on seed 1 with the ``edges`` layout,
    coloured by unit, with the regions outlined (release run of commit
-   d4f4a57). The figure is drawn by ``make floorplan`` from the routed
+   9bbfecd, release 1.0). The figure is drawn by ``make floorplan`` from the routed
    netlist.
 
 Utilisation
 -----------
 
-The synthesized netlist of the release run (commit d4f4a57, run record
-*Utilisation by unit of the release 1.0 netlist*) has these figures per unit,
-counted with ``python3 scripts/utilisation.py build/synth/dfc_top.json
---units``. A CCU2C counts as two LUT4s and a DPR16X4 as two. They are the
-reference for the next release.
+The synthesized netlist of the release run of commit 9bbfecd, release 1.0
+(run record *Utilisation by unit of the release 1.0 netlist*), has these
+figures per unit, counted with ``python3 scripts/utilisation.py
+build/synth/dfc_top.json --units``. A CCU2C counts as two LUT4s and a
+DPR16X4 as two. They are the reference for the next release.
 
 ==============================  =====  ============  ============  ======  ==========
 Unit                            Count  LUT4          Flip-flops    DP16KD  MULT18X18D
 ==============================  =====  ============  ============  ======  ==========
 Receiver                        1      351           381           3       0
-NCO with receive window         3      1,386-1,966   1,451-1,810   2       5
-FFT with bin buffer             3      6,182-6,208   5,087         42      15
-Cleanup                         3      2,972-2,989   1,933-1,935   6       12
-DMRS estimator                  3      5,044-5,232   3,680-4,006   7       8
-Loop engine                     1      5,815         4,027         4       6
-Mapper and link                 1      982           750           0       0
-Registers and tables            1      1,686         1,616         1       0
-Register copies and top level          239           1,788         0       0
-Whole design                           57,393        46,385        179     126
+NCO with receive window         3      1,385-1,954   1,452-1,811   2       5
+FFT with bin buffer             3      6,180-6,209   5,087         42      15
+Cleanup                         3      2,983-3,010   1,933-1,935   6       12
+DMRS estimator                  3      5,015-5,230   3,680-4,006   7       8
+Loop engine                     1      5,805         4,027         4       6
+Mapper and link                 1      959           750           0       0
+Registers and tables            1      1,669         1,620         1       0
+Register copies and top level          246           1,797         0       0
+Whole design                           57,339        46,401        179     126
 ==============================  =====  ============  ============  ======  ==========
 
-nextpnr packs this into 66,252 of the device's 83,640 logic cells (79 %) and
-46,385 of its flip-flops (55 %), with 179 of 208 block RAMs and 126 of 156
-multipliers (release run of commit d4f4a57, seed 1).
+nextpnr packs this into 66,196 of the device's 83,640 logic cells (79 %) and
+46,401 of its flip-flops (55 %), with 179 of 208 block RAMs and 126 of 156
+multipliers (release run of commit 9bbfecd, seed 1).

@@ -51,97 +51,111 @@ step from synthesis to the bitstream.
 ## Status
 
 This section says what is met and what is open, each figure with the commit
-and run that made it. The release run is `make release` on a clean checkout
-of commit c198510 with an empty build folder (runs/release/07-release.md).
+and run that made it. Release 1.0 is commit 9bbfecd. Its release run is
+`make release` on a clean checkout of that commit with an empty build
+folder (runs/release/09-release.md); the figures below come from that run
+unless another source is named.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 285 s on 15 cores; from a fresh clone with an empty HOME in about 7 minutes | release run, commit c198510; runs/ci/02-fresh-clone.md, commit 7339c4f |
+| CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores | release run, commit 9bbfecd; from a fresh clone with an empty HOME: runs/ci/03-fresh-clone.md |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
-| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model | `make ci`, release run |
-| Top-level testbench | 19 short cases bit-exact at the pins, including radio loss and relock, commit cutoff, each reset, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
-| Full-length runs at the pins | `full_five_users` (five users locking together over 12 subframes) and `doppler_coast` pass every check, with the radio link at 1.966 Gb/s, the baseband link at 1,075.2 Mb/s, every DMRS update in force at s + 3 and lock after 2.43 to 2.93 subframes; `full_radio_loss` is bit-exact but fails its DMRS trace check (known issue 3) | runs/release/07-release.md |
+| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught | `make ci`, release run |
+| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
+| Full-length runs at the pins | `full_five_users`, `full_radio_loss` and `doppler_coast` pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
-| Clock crossings | every crossing bit of the synthesized netlist matches a rule of the crossing list | `make cdc`, release run |
-| Line coverage of the top-level testbench | 95.5 % of 3,772 RTL lines, 19 cases | `scripts/coverage.py`, release run |
-| Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact | release run |
-| Four-state run (Icarus) | smoke case bit-exact, no unknown control output after reset; its planted-unknown check failed on a counting rule of the case runner, restored in de5c081 | release run |
-| Timing, full device | not met: local_clk 103.36, 104.92 and 104.31 MHz on seeds 1, 2 and 4 against 122.94, seed 3 not routed within 3,300 s; loop, radio and spi met on every routed seed; hold bound, crossing delays and Gray pointer skew within their bounds | runs/release/07-release.md, runs/pnr/06 and 07 |
-| Bitstream | seed 1 packs, 1,754,649 bytes (not committed) | release run |
-| Utilisation | 56,308 LUT4 (requirements 44,900 LUTs), 44,050 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105) | runs/synth/02-utilisation-release.md, commit c198510 |
-| SNR after lock, every scenario of the SNR table | met in all 60 rows, worst loss 0.07 dB (3-PRB user between opposite-offset runs) | runs/model/snr_loss.md, commit c95545a |
-| SNR with an ideal loop, single cases | met, worst 0.39 dB (five adjacent one-PRB users) | runs/model/cleanup_snr.md, commit c95545a |
-| Lock within ten subframes, 3 PRBs and more | met in all 720 runs, worst 2.9 subframes | runs/model/lock_time.md, commit c95545a |
-| Lock within ten subframes, 1 and 2 PRBs | met in all 1,440 runs, worst 4.4 subframes at 10 dB | runs/model/lock_small.md, commit c95545a |
-| Discriminator branch | no wrong branch in 3,180,600 readings up to ±0.5 µs of timing error | runs/model/discriminator_sweep.md, commit c95545a |
+| Clock crossings | all 1,798 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
+| Register copies | 56 copies, each a cell of its own reaching only its units | `make copies`, release run |
+| Line coverage of the top-level testbench | 95.5 % of 3,808 RTL lines, 27 cases | `scripts/coverage.py`, release run |
+| Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact, 199,998 cycles of the cell check without a difference | release run |
+| Four-state run (Icarus) | smoke case bit-exact, no unknown level inside the check window, planted unknown RE caught | release run |
+| Timing, full device | **not met**: local_clk 118.57, 120.19 and 119.57 MHz on seeds 1, 3 and 4 against 122.94 MHz, seed 2 not routed within 3,300 s; radio, loop and spi met on every routed seed; hold bound, crossing delays, reset assertions and Gray pointer skew within their bounds | runs/release/09-release.md, runs/pnr/12-release-seeds.md |
+| Bitstream | seed 1 packs, 1,772,851 bytes (not committed) | release run |
+| Utilisation | 57,339 LUT4 (requirements 44,900 LUTs), 46,401 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105) | runs/synth/03-utilisation-release.md, commit 9bbfecd |
+| SNR after lock, every scenario of the SNR table | met in all 60 rows, worst loss 0.07 dB (3-PRB user between opposite-offset runs) | runs/model/snr_loss.md, commits c95545a and 9bbfecd |
+| SNR with an ideal loop, single cases | met, worst 0.39 dB (five adjacent one-PRB users) | runs/model/cleanup_snr.md, commits c95545a and 9bbfecd |
+| Lock within ten subframes, 3 PRBs and more | met in all 720 runs, worst 2.9 subframes | runs/model/lock_time.md, commits c95545a and 9bbfecd |
+| Lock within ten subframes, 1 and 2 PRBs | met in all 1,440 runs, worst 4.4 subframes at 10 dB | runs/model/lock_small.md, commits c95545a and 9bbfecd |
+| Discriminator branch | no wrong branch in 3,180,600 readings up to ±0.5 µs of timing error on flat PRBs | runs/model/discriminator_sweep.md, commits c95545a and 9bbfecd |
+| Delay spread | a last arrival (largest delay plus late timing) of up to 96 samples (3.1 µs) and an early timing error of up to 0.5 µs meet the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md, doc/spec/performance.rst |
 
 ## Known issues
 
-1. Full-device timing is not closed. In the release run local_clk reaches
-   103.36 to 104.92 MHz on three seeds against 122.94 MHz, and seed 3 did
-   not finish routing in 3,300 s (runs/release/07-release.md). The worst
-   paths are nets that one register drives across the die into several
-   units: the local reset, the allocation table's LUT-RAM lookups and the
-   second stream stage, whose link copy synthesis merged with the shared
-   stage. The area work (runs/pnr/06) made the design routable, and keeping
-   the multipliers' registers inside the MULT18X18D and decoding the FFT
-   frame start and the subframe boundary early took the paths of the
-   earlier runs away (runs/pnr/07). The next steps are per-unit copies of
-   the stream stage and the local reset that synthesis cannot merge, and an
-   output register on the allocation lookups. Region constraints for the
-   path groups did not get through either placer's legaliser, so the path
-   groups are unconstrained (doc/floorplan.rst).
-2. Area is above the requirements' estimates: 56,308 LUT4 against 44,900
+1. Full-device timing is not closed. In the release run of release 1.0
+   local_clk reaches 118.57, 120.19 and 119.57 MHz on seeds 1, 3 and 4
+   against 122.94 MHz, and seed 2 did not finish routing in 3,300 s
+   (runs/release/09-release.md). The best seed of any release run is seed
+   1 of commit d4f4a57 at 121.89 MHz (runs/release/08-release.md). Every
+   worst path of release 1.0 lies inside a DMRS estimator: its reset copy
+   feeding the reference builder's start and state logic, its finish state
+   machine's enable, and the operand select in front of its shared complex
+   multiplier (runs/pnr/12-release-seeds.md). The estimator alone reaches
+   162.76 MHz out of context on unit 1, seed 1, short of the 163 MHz that
+   leaves a third in hand (runs/ooc/estimator.md). A further attempt would
+   give the builder and the finish machine their own reset copies acting on
+   the LSR pin only, register the multiplier's operand select a clock ahead,
+   take the finish machine's enable from one-clock state flags, and
+   register the register block's commit request before its subframe
+   compare, whose `accept` is the next endpoint. Where the router stalls on
+   seed 2 was not traced. Region constraints for the path groups legalise
+   but do not route (doc/floorplan.rst), so the path groups are placed
+   freely.
+2. Area is above the requirements' estimates: 57,339 LUT4 against 44,900
    LUTs, 179 block RAMs against 149 and 126 multipliers against 105
-   (runs/synth/02-utilisation-release.md). The estimator (about 5,000 LUT4
-   each against 2,800), the loop engine (5,245 against 3,500), the cleanup
-   (3,000 against 2,500), the NCO with its receive window (up to 1,866
-   against 1,000) and the FFT (6,210 against 5,500) are over. The receive
-   window and the timing-slope discriminator, which the SNR and branch bars
-   needed, added about 6,600 LUT4 after the area work had taken out 7,400.
-3. In `make full`, the case `full_radio_loss` is bit-exact at the pins, but
-   its DMRS trace check fails. The model lists user 4's schedule writes from
-   the DMRS symbol (subframe 4, symbol 3) that comes just before the radio
-   loss, and the RTL never makes them. Judging by the write times in the
-   trace (not followed in a waveform), the loop engine's round, up to 2,345
-   loop clocks since the timing-slope change, reaches user 4 only after the
-   radio loss has reset the loops. Those entries are never used, so every RE and
-   header still matches, but the model's list of writes is wrong for a round
-   that a loop reset cuts short, and the check then counts the later writes
-   one update off.
-4. A 1-PRB user whose two halves differ strongly (a faded half) can still
-   read a wrong timing slope, because the energy gate on the slope sum that
-   review row T2 proposed is not made. A directed loop-engine round reads
-   about -1.8 kHz for a user near 270 Hz.
-5. The receive window folds the last 64 cyclic-prefix samples, which leaves
-   80 samples (2.6 µs) of the prefix for delay spread and timing error. The
-   model's channels are cyclic within each symbol and do not test this.
-6. No top-level case stops the radio at prefix samples -64, -33 and -1, or
-   holds the loop engine's last write back to its deadline (review rows S1
-   and S2); the NCO unit testbench and `make full` cover those rules.
-7. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
-   delays with assumed clock-to-out, skew and hold figures
-   (flow/timing.yaml). Its `set_false_path` has no effect, so crossings are
-   checked structurally on the netlist (`make cdc`) and by routed delay and
-   Gray pointer skew from the report.
-8. The I/O timing budgets of both LVDS links and SPI rest on assumed figures,
-   marked as such in doc/pins_and_clocks.rst.
-9. A reset of the local domain alone cannot be reached from the pins, since
-   stopping the reference also restarts the radio edge clock.
-10. The four-state Icarus run covers the smoke case only.
-11. Extended cyclic prefix is not in this release; CONTROL refuses it. The
-    window and link-start constants hold for normal CP only.
-12. Planted fault F01 is equivalent and stays listed
+   (runs/synth/03-utilisation-release.md). The estimator (5,015 to 5,230
+   LUT4 each against 2,800), the loop engine (5,805 against 3,500), the
+   cleanup (about 3,000 against 2,500), the NCO with its receive window (up
+   to 1,954 against 1,000) and the FFT (about 6,200 against 5,500) are
+   over.
+3. A 1-PRB user whose halves differ strongly can still read a wrong
+   branch. The energy gate on the slope sum takes the wrong branches of the
+   faded-half sweep from 165,101 to 14,921 of 810,000 readings, and the
+   worst reading after the gate is 10 kHz off, with one half missing at 10
+   dB SNR (runs/model/discriminator_faded.md).
+4. Delay spread beyond the window's margin: two equally strong taps 80
+   samples apart make the loop pick a wrong branch in all 15 rows, and at
+   120 samples 9 of 15 rows meet the bar; the full cell with a 6 dB second
+   tap at 120 samples meets 14 of 15 (doc/spec/performance.rst, *Delay
+   spread and timing*).
+5. Wrong subframe numbers at two markers in a row (which take the receiver
+   out of frame) and a `1001` marker where `0110` belongs have receiver unit
+   cases (`make -C tb/unit/rx numbers`) but no top-level case.
+6. The model refuses a host loop reset that takes effect within 64 local
+   clocks of a symbol event E(s) or of an NCO take-up, or between a DMRS
+   symbol's E(s) and its mailbox at E(s) + 9,352, where the clock that the
+   reset meets decides the outcome; no case places a reset there, so the
+   RTL's behaviour at those instants is not compared with the model.
+7. At the top level, the late flag of a header in the deadline cases is set
+   in the expected data by the case runner's rule (`late_expect` in
+   scripts/run_case.py), not by the model.
+8. The NCO unit testbench never drives `sched_clear`; the loop's clear of
+   the NCO entries is checked at the top level only.
+9. The receiver's `selftest` target (flipped expectations of the numbers
+   run) is not in CI.
+10. Six multipliers of the loop engine are not registered inside their
+    MULT18X18D; the loop clock meets its target with margin on every seed.
+11. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
+    delays with assumed clock-to-out, skew and hold figures
+    (flow/timing.yaml). Its `set_false_path` has no effect, so crossings are
+    checked structurally on the netlist (`make cdc`) and by routed delay and
+    Gray pointer skew from the report.
+12. The crossing check reads a DP16KD with a 36-bit port B as pseudo-dual
+    port (outputs on the read clock, inputs on the write clock); a
+    true-dual-port use of such a block would need its own rule.
+13. The I/O timing budgets of both LVDS links and SPI rest on assumed
+    figures, marked as such in doc/pins_and_clocks.rst.
+14. The four-state Icarus run covers the smoke case only.
+15. Extended cyclic prefix is not in this release; CONTROL refuses it. The
+    fold length is a constant per prefix mode, and the window and
+    link-start constants hold for normal CP only.
+16. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
-13. A single bit error in a marker's subframe number takes the receiver out
-    of frame for up to a subframe and resets the loops.
-14. No test vector saturates the cleanup's leakage sum itself (the largest
+17. No test vector saturates the cleanup's leakage sum itself (the largest
     reaches about 128,000 of 131,071); the H and turn-back saturations are
     covered.
-15. Each SNR figure comes from one seed per scenario, and the 1- and 2-PRB
+18. Each SNR figure comes from one seed per scenario, and the 1- and 2-PRB
     lock figures from random QPSK phase codes on a flat channel, since the
     project holds no copy of the standard's tables.
-16. The schedule port still takes its late check and lock flags at body
-    sample 0, while the NCO takes up its entry at prefix sample -64. An
-    update that lands in the 256 clocks between them is applied a symbol
-    later but not flagged late (*Doppler estimation and loop engine*).
+19. Until the release run of d4f4a57 the long-net map read nextpnr's
+    per-endpoint delay as routing delay; it is the arrival time at the sink
+    (runs/pnr/08-long-net-map.md carries the correction).

@@ -136,3 +136,10 @@ Every row:
 | perf_full_opposite | 2000        | -5000       | -1975                 | narrow             | 4.23              | narrow          | 0.05           | met        |
 | perf_full_opposite | 2000        | 0           | -2000                 | narrow             | 4.28              | narrow          | 0.05           | met        |
 | perf_full_opposite | 2000        | 5000        | -2025                 | narrow             | 4.30              | narrow          | 0.05           | met        |
+
+## Run again on the release commit
+
+The same command ran on a clean clone of commit 9bbfecd, the model with the
+loop reset, deadline and faded-half changes, in 2 min 39 s of wall time on a
+machine that was also running the release run. Every line of every table
+it wrote is the same as above; only the revision line differed.

@@ -81,3 +81,10 @@ n_cs = 0):
 | 50   | 29    | 774                 | 2787             | 2027   |
 | 100  | 0     | 777                 | 2774             | 1996   |
 | 100  | 29    | 780                 | 2783             | 2001   |
+
+## Run again on the release commit
+
+The same command ran on a clean clone of commit 9bbfecd, the model with the
+loop reset, deadline and faded-half changes, in 14 min 53 s of wall time on a
+machine that was also running the release run. Every line of every table
+it wrote is the same as above; only the revision line differed. It also reports that the weak slope gate of a single PRB drops no reading in this sweep.

@@ -89,3 +89,10 @@ errors of -0.5, 0 and +0.5 µs only (the timing bias is linear in τ, so the
 ends are the worst case for it). The slower runs at 10 dB were not traced.
 Their extra 0.5 to 1.5 subframes are one to three DMRS intervals, which
 fits pairs that disagree under noise and restart the count of three.
+
+## Run again on the release commit
+
+The same command ran on a clean clone of commit 9bbfecd, the model with the
+loop reset, deadline and faded-half changes, in 3 min 7 s of wall time on a
+machine that was also running the release run. Every line of every table
+it wrote is the same as above; only the revision line differed.

@@ -126,3 +126,10 @@ bias of the plain discriminator (6 PRBs, group 2, v = 1, n_cs 0) at a timing
 error of -0.5 µs, where the plain discriminator locked 2 kHz off at -2 to 0
 kHz. With the timing slope taken out it locks on the right branch in every
 run.
+
+## Run again on the release commit
+
+The same command ran on a clean clone of commit 9bbfecd, the model with the
+loop reset, deadline and faded-half changes, in 2 min 6 s of wall time on a
+machine that was also running the release run. Every line of every table
+it wrote is the same as above; only the revision line differed.

@@ -138,3 +138,10 @@ Every row:
 | perf_full_opposite | 2000        | -5000       | -1925                 | 19.98                    | 19.94                 | 0.05            | narrow | 4.05                      | yes        | met        |
 | perf_full_opposite | 2000        | 0           | -2000                 | 19.98                    | 19.95                 | 0.03            | narrow | 4.19                      | yes        | met        |
 | perf_full_opposite | 2000        | 5000        | -2075                 | 19.98                    | 19.92                 | 0.06            | narrow | 4.41                      | yes        | met        |
+
+## Run again on the release commit
+
+The same command ran on a clean clone of commit 9bbfecd, the model with the
+loop reset, deadline and faded-half changes, in 5 min 12 s of wall time on a
+machine that was also running the release run. Every line of every table
+it wrote is the same as above; only the revision line differed.

@@ -45,7 +45,7 @@ runs/pnr/placement.png from seed 1; that picture is the one committed.
 | copies | every register copy of flow/copies.yaml is a cell of its own and reaches only its units |
 | coverage | 95.5 % of 3,796 RTL lines over 27 cases, threshold 90 % |
 | netlist | the smoke case passes on the synthesized netlist (28 of 28 symbols bit-exact), and the cell check compares 199,998 cycles with no difference |
-| fourstate | the smoke case passes in Icarus four-state (28 of 28 symbols bit-exact, no unknown level outside the reset window), and the planted unknown RE is caught |
+| fourstate | the smoke case passes in Icarus four-state (28 of 28 symbols bit-exact; one baseband group has unknown levels at 4.677 µs, before the check window that opens a set time after reset_n rises, and none inside it), and the planted unknown RE is caught |
 | timing | no seed meets local_clk |
 | bitstream | seed 1 packs to a 1,771,230-byte bitstream (not committed) |
 | floorplan | failed for a missing Python package, see above |
