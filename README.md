@@ -58,7 +58,7 @@ unless another source is named.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores | release run, commit 9bbfecd; from a fresh clone with an empty HOME: runs/ci/03-fresh-clone.md |
+| CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores in the release run; 289 s from a fresh clone with an empty HOME | release run, commit 9bbfecd; runs/ci/03-fresh-clone.md, commit d44024f |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught | `make ci`, release run |
 | Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
