@@ -11,6 +11,8 @@ module dmrs_complex_multiply #(
     input  logic signed [17:0]         a_im,
     input  logic signed [17:0]         b_re,
     input  logic signed [17:0]         b_im,
+    input  logic signed [17:0]         left_2,
+    input  logic signed [17:0]         left_3,
     input  logic [TAG_BITS-1:0]        in_tag,
 
     output logic [TAG_BITS-1:0]        middle_tag,
@@ -22,7 +24,9 @@ module dmrs_complex_multiply #(
 );
     // operands
     // In power mode the second pair of multipliers squares b, so out_im is
-    // |b|^2 while out_re is still Re(a b*).
+    // |b|^2 while out_re is still Re(a b*). The caller gives their left
+    // operands, b in power mode and a otherwise, already selected from its
+    // registers, so that no select sits in front of the multipliers.
     logic signed [17:0] left [4];
     logic signed [17:0] right [4];
     logic               valid_1, power_1;
@@ -31,8 +35,8 @@ module dmrs_complex_multiply #(
     assign right[0] = b_re;
     assign left[1]  = a_im;
     assign right[1] = b_im;
-    assign left[2]  = in_power ? b_re : a_im;
-    assign left[3]  = in_power ? b_im : a_re;
+    assign left[2]  = left_2;
+    assign left[3]  = left_3;
     assign right[2] = b_re;
     assign right[3] = b_im;
 

@@ -64,6 +64,19 @@ module dmrs_estimator #(
         return tag[3:0] == 4'd3 || tag[3:0] == 4'd10;
     endfunction
 
+    // builder and finish resets
+    // The reference builder and the finish sequencer each take rst through a
+    // register of their own, so the reset reaches their state on short nets.
+    // The copies assert with rst and release a clock after it. Neither part
+    // can see work in that clock, because a build needs trigger_pending and a
+    // finish needs done_event, and both come later.
+    logic builder_rst, finish_rst;
+
+    copy_register #(.INIT(1'b1), .ASYNC(1'b1)) builder_reset (
+        .clk(local_clk), .rst(rst), .d(rst), .q(builder_rst));
+    copy_register #(.INIT(1'b1), .ASYNC(1'b1)) finish_reset (
+        .clk(local_clk), .rst(rst), .d(rst), .q(finish_rst));
+
     // bin bus input register, the values aside
     logic        in_valid, in_done, in_done_ok;
     logic [1:0]  in_stream;
@@ -264,7 +277,7 @@ module dmrs_estimator #(
 
     // shared multiplier and RAM ports, driven below
     logic               cm_valid, cm_power;
-    logic signed [17:0] cm_a_re, cm_a_im, cm_b_re, cm_b_im;
+    logic signed [17:0] cm_a_re, cm_a_im, cm_b_re, cm_b_im, cm_left_2, cm_left_3;
     logic [15:0]        cm_tag;
     logic               cm_out_valid;
     logic [15:0]        cm_out_tag;
@@ -292,7 +305,7 @@ module dmrs_estimator #(
 
     dmrs_reference builder (
         .clk(local_clk),
-        .rst(rst),
+        .rst(builder_rst),
         .capture(trigger_lookup_3),
         .path_active(user_active),
         .first_prb(user_first),
@@ -623,16 +636,23 @@ module dmrs_estimator #(
     // pipeline drains between them. A PRB takes three clocks: the Z and D of
     // each antenna, then its tau. A single PRB reads Z and Z^U of each antenna
     // once more for its halves.
-    typedef enum logic [3:0] {
-        FINISH_IDLE, FINISH_WAIT, FINISH_PATH, FINISH_CHOOSE, FINISH_RUN, FINISH_DRAIN, FINISH_STORE,
-        FINISH_WRITE, FINISH_TOGGLE
-    } finish_state_t;
+    // The state is one-hot, one register a state, so that every register's
+    // enable is decoded from a few flags next to it.
+    localparam int FINISH_IDLE   = 0;
+    localparam int FINISH_WAIT   = 1;
+    localparam int FINISH_PATH   = 2;
+    localparam int FINISH_CHOOSE = 3;
+    localparam int FINISH_RUN    = 4;
+    localparam int FINISH_DRAIN  = 5;
+    localparam int FINISH_STORE  = 6;
+    localparam int FINISH_WRITE  = 7;
+    localparam int FINISH_TOGGLE = 8;
 
     localparam logic [1:0] READ_ENTRY = 2'd0;
     localparam logic [1:0] READ_TAU   = 2'd1;
     localparam logic [1:0] READ_HALF  = 2'd2;
 
-    finish_state_t finish_state;
+    logic [8:0]  finish_at;
 
     logic        pending_ok;
     logic        finish_ok, finish_referenced;
@@ -651,29 +671,37 @@ module dmrs_estimator #(
     // no state decode is shared across the unit
     logic        finish_clear, finish_store, finish_write, finish_toggle;
 
-    assign finish_busy         = finish_state != FINISH_IDLE || done_pending || done_event;
-    assign done_lookup_request = finish_state == FINISH_IDLE && done_pending && !lookup_hold;
+    // steps of the state machine
+    logic        finish_take, finish_wait_done, finish_run_done, finish_drain_done;
+
+    assign finish_busy         = !finish_at[FINISH_IDLE] || done_pending || done_event;
+    assign done_lookup_request = finish_at[FINISH_IDLE] && done_pending && !lookup_hold;
     assign finish_release      = finish_toggle && finish_referenced;
 
+    assign finish_take       = finish_at[FINISH_IDLE] && done_pending && !trigger_event && !lookup_hold;
+    assign finish_wait_done  = finish_at[FINISH_WAIT] && lookup_ready && collect_idle;
+    assign finish_drain_done = finish_at[FINISH_DRAIN] && pipeline_idle;
+    assign finish_run_done   = finish_at[FINISH_RUN] && (finish_read == READ_TAU ? finish_left == 7'd1
+                                                         && !finish_single
+                                                         : finish_read != READ_ENTRY && finish_antenna);
+
     always_ff @(posedge local_clk) begin
-        if (rst) begin
+        if (finish_rst) begin
             finish_clear  <= 1'b0;
             finish_store  <= 1'b0;
             finish_write  <= 1'b0;
             finish_toggle <= 1'b0;
         end else begin
-            finish_clear  <= (finish_state == FINISH_WAIT && lookup_ready && collect_idle)
-                             || (finish_state == FINISH_STORE && !finish_path);
-            finish_store  <= finish_state == FINISH_CHOOSE && !finish_run
-                             || finish_state == FINISH_DRAIN && pipeline_idle;
-            finish_write  <= finish_state == FINISH_STORE && finish_path;
-            finish_toggle <= finish_state == FINISH_WRITE;
+            finish_clear  <= finish_wait_done || (finish_at[FINISH_STORE] && !finish_path);
+            finish_store  <= finish_at[FINISH_CHOOSE] && !finish_run || finish_drain_done;
+            finish_write  <= finish_at[FINISH_STORE] && finish_path;
+            finish_toggle <= finish_at[FINISH_WRITE];
         end
     end
 
     always_ff @(posedge local_clk) begin
-        if (rst) begin
-            finish_state <= FINISH_IDLE;
+        if (finish_rst) begin
+            finish_at      <= 9'(1) << FINISH_IDLE;
             finish_issue   <= 1'b0;
             finish_reading <= 1'b0;
             done_pending   <= 1'b0;
@@ -692,94 +720,72 @@ module dmrs_estimator #(
             if (finish_result && result_antenna)
                 finish_coefficient <= finish_coefficient + 11'd2;
 
-            case (finish_state)
-                FINISH_IDLE:
-                    if (done_pending && !trigger_event && !lookup_hold) begin
-                        done_pending      <= done_event;
-                        finish_tag        <= pending_tag;
-                        finish_ok         <= pending_ok;
-                        finish_referenced <= armed && pending_tag == armed_tag;
-                        lookup_ready      <= 1'b0;
-                        finish_state      <= FINISH_WAIT;
+            // state
+            finish_at[FINISH_IDLE]   <= finish_at[FINISH_IDLE] && !finish_take || finish_at[FINISH_TOGGLE];
+            finish_at[FINISH_WAIT]   <= finish_take || finish_at[FINISH_WAIT] && !finish_wait_done;
+            finish_at[FINISH_PATH]   <= finish_wait_done || finish_at[FINISH_STORE] && !finish_path;
+            finish_at[FINISH_CHOOSE] <= finish_at[FINISH_PATH];
+            finish_at[FINISH_RUN]    <= finish_at[FINISH_CHOOSE] && finish_run
+                                        || finish_at[FINISH_RUN] && !finish_run_done;
+            finish_at[FINISH_DRAIN]  <= finish_run_done || finish_at[FINISH_DRAIN] && !pipeline_idle;
+            finish_at[FINISH_STORE]  <= finish_at[FINISH_CHOOSE] && !finish_run || finish_drain_done;
+            finish_at[FINISH_WRITE]  <= finish_at[FINISH_STORE] && finish_path;
+            finish_at[FINISH_TOGGLE] <= finish_at[FINISH_WRITE];
+
+            if (finish_take) begin
+                done_pending      <= done_event;
+                finish_tag        <= pending_tag;
+                finish_ok         <= pending_ok;
+                finish_referenced <= armed && pending_tag == armed_tag;
+                lookup_ready      <= 1'b0;
+            end
+
+            if (finish_wait_done)
+                finish_path <= 1'b0;
+
+            // the path's figures are loaded here and the choice is made
+            // from a register in the next clock
+            if (finish_at[FINISH_PATH]) begin
+                finish_run         <= finish_referenced && collect_active[finish_path];
+                finish_prb         <= collect_first[finish_path];
+                finish_reading     <= 1'b1;
+                finish_coefficient <= COEFFICIENT_BASE + {3'd0, collect_first[finish_path], 1'b0};
+                finish_left        <= collect_count[finish_path];
+                finish_single      <= collect_single[finish_path];
+                finish_read        <= READ_ENTRY;
+                finish_antenna     <= 1'b0;
+                finish_first       <= 1'b1;
+            end
+
+            if (finish_at[FINISH_CHOOSE])
+                finish_issue <= finish_run;
+
+            if (finish_at[FINISH_RUN])
+                case (finish_read)
+                    READ_ENTRY: begin
+                        finish_antenna <= !finish_antenna;
+                        if (finish_antenna)
+                            finish_read <= READ_TAU;
                     end
-
-                FINISH_WAIT:
-                    if (lookup_ready && collect_idle) begin
-                        finish_path  <= 1'b0;
-                        finish_state <= FINISH_PATH;
+                    READ_TAU: begin
+                        finish_read  <= READ_ENTRY;
+                        finish_left  <= finish_left - 7'd1;
+                        finish_first <= 1'b0;
+                        if (finish_left != 7'd1)
+                            finish_prb <= finish_prb + 7'd1;
+                        else if (finish_single)
+                            finish_read <= READ_HALF;
                     end
+                    default:
+                        finish_antenna <= 1'b1;
+                endcase
+            if (finish_run_done)
+                finish_issue <= 1'b0;
 
-                // the path's figures are loaded here and the choice is made
-                // from a register in the next clock
-                FINISH_PATH: begin
-                    finish_run         <= finish_referenced && collect_active[finish_path];
-                    finish_prb         <= collect_first[finish_path];
-                    finish_reading     <= 1'b1;
-                    finish_coefficient <= COEFFICIENT_BASE + {3'd0, collect_first[finish_path], 1'b0};
-                    finish_left        <= collect_count[finish_path];
-                    finish_single      <= collect_single[finish_path];
-                    finish_read        <= READ_ENTRY;
-                    finish_antenna     <= 1'b0;
-                    finish_first       <= 1'b1;
-                    finish_state       <= FINISH_CHOOSE;
-                end
-
-                FINISH_CHOOSE: begin
-                    finish_issue <= finish_run;
-                    if (finish_run)
-                        finish_state <= FINISH_RUN;
-                    else
-                        finish_state <= FINISH_STORE;
-                end
-
-                FINISH_RUN:
-                    case (finish_read)
-                        READ_ENTRY: begin
-                            finish_antenna <= !finish_antenna;
-                            if (finish_antenna)
-                                finish_read <= READ_TAU;
-                        end
-                        READ_TAU: begin
-                            finish_read  <= READ_ENTRY;
-                            finish_left  <= finish_left - 7'd1;
-                            finish_first <= 1'b0;
-                            if (finish_left != 7'd1)
-                                finish_prb <= finish_prb + 7'd1;
-                            else if (finish_single)
-                                finish_read <= READ_HALF;
-                            else begin
-                                finish_issue <= 1'b0;
-                                finish_state <= FINISH_DRAIN;
-                            end
-                        end
-                        default: begin
-                            finish_antenna <= 1'b1;
-                            if (finish_antenna) begin
-                                finish_issue <= 1'b0;
-                                finish_state <= FINISH_DRAIN;
-                            end
-                        end
-                    endcase
-
-                FINISH_DRAIN:
-                    if (pipeline_idle)
-                        finish_state <= FINISH_STORE;
-
-                FINISH_STORE: begin
-                    finish_reading <= 1'b0;
-                    finish_path    <= 1'b1;
-                    if (finish_path)
-                        finish_state <= FINISH_WRITE;
-                    else
-                        finish_state <= FINISH_PATH;
-                end
-
-                FINISH_WRITE:
-                    finish_state <= FINISH_TOGGLE;
-
-                default:
-                    finish_state <= FINISH_IDLE;
-            endcase
+            if (finish_at[FINISH_STORE]) begin
+                finish_reading <= 1'b0;
+                finish_path    <= 1'b1;
+            end
         end
     end
 
@@ -790,6 +796,7 @@ module dmrs_estimator #(
     logic [7:0]         finish_entry_1, finish_entry_2, finish_entry_3;
     logic               entry_read, entry_ready, tau_ready, half_ready;
     logic signed [17:0] z_hat_re, z_hat_im, d_hat_re, d_hat_im;
+    logic signed [17:0] finish_left_2, finish_left_3;
 
     // (v + 2^11) >> 12, with the 2^11 already in the sum
     function automatic logic signed [18:0] round_sum(input logic [30:0] sum);
@@ -839,20 +846,26 @@ module dmrs_estimator #(
             entry_ready <= 1'b0;
         else
             entry_ready <= entry_read;
-        z_hat_re <= '0;
-        z_hat_im <= '0;
-        d_hat_re <= '0;
-        d_hat_im <= '0;
+        z_hat_re      <= '0;
+        z_hat_im      <= '0;
+        d_hat_re      <= '0;
+        d_hat_im      <= '0;
+        finish_left_2 <= '0;
+        finish_left_3 <= '0;
         if (entry_read) begin
-            z_hat_re <= 18'(round_sum(z_held[61:31]));
-            z_hat_im <= 18'(round_sum(z_held[30:0]));
-            d_hat_re <= saturate(round_sum(d_held[61:31]));
-            d_hat_im <= saturate(round_sum(d_held[30:0]));
+            z_hat_re      <= 18'(round_sum(z_held[61:31]));
+            z_hat_im      <= 18'(round_sum(z_held[30:0]));
+            d_hat_re      <= saturate(round_sum(d_held[61:31]));
+            d_hat_im      <= saturate(round_sum(d_held[30:0]));
+            finish_left_2 <= 18'(round_sum(z_held[61:31]));
+            finish_left_3 <= 18'(round_sum(z_held[30:0]));
         end else if (slope_next) begin
-            z_hat_re <= previous_re[0];
-            z_hat_im <= previous_im[0];
-            d_hat_re <= current_re[0];
-            d_hat_im <= current_im[0];
+            z_hat_re      <= previous_re[0];
+            z_hat_im      <= previous_im[0];
+            d_hat_re      <= current_re[0];
+            d_hat_im      <= current_im[0];
+            finish_left_2 <= current_im[0];
+            finish_left_3 <= current_re[0];
         end
     end
 
@@ -1119,13 +1132,15 @@ module dmrs_estimator #(
 
 
     always_comb begin
-        cm_valid = builder_cm_valid || serve_3 || serve_4 || entry_ready || slope_go;
-        cm_power = entry_ready;
-        cm_a_re  = builder_a_re | collect_a_re | d_hat_re;
-        cm_a_im  = builder_a_im | collect_a_im | d_hat_im;
-        cm_b_re  = builder_b_re | collect_b_re | z_hat_re;
-        cm_b_im  = builder_b_im | collect_b_im | z_hat_im;
-        cm_tag   = {builder_cm_valid ? SOURCE_BUILD : 2'd0, 1'b0, builder_cm_tag} | collect_tag | finish_tag_word;
+        cm_valid  = builder_cm_valid || serve_3 || serve_4 || entry_ready || slope_go;
+        cm_power  = entry_ready;
+        cm_a_re   = builder_a_re | collect_a_re | d_hat_re;
+        cm_a_im   = builder_a_im | collect_a_im | d_hat_im;
+        cm_b_re   = builder_b_re | collect_b_re | z_hat_re;
+        cm_b_im   = builder_b_im | collect_b_im | z_hat_im;
+        cm_left_2 = builder_a_im | collect_a_im | finish_left_2;
+        cm_left_3 = builder_a_re | collect_a_re | finish_left_3;
+        cm_tag    = {builder_cm_valid ? SOURCE_BUILD : 2'd0, 1'b0, builder_cm_tag} | collect_tag | finish_tag_word;
     end
 
     dmrs_complex_multiply #(
@@ -1139,6 +1154,8 @@ module dmrs_estimator #(
         .a_im(cm_a_im),
         .b_re(cm_b_re),
         .b_im(cm_b_im),
+        .left_2(cm_left_2),
+        .left_3(cm_left_3),
         .in_tag(cm_tag),
         .middle_tag(cm_middle_tag),
         .out_valid(cm_out_valid),
@@ -1223,5 +1240,18 @@ module dmrs_estimator #(
     end
 
     assign mb_toggle = toggle_flop;
+
+`ifndef SYNTHESIS
+    // The builder and the finish sequencer leave reset a clock after rst and
+    // must have nothing to act on in that clock.
+    always_ff @(posedge local_clk) begin
+        if (builder_rst && !rst && (builder_start || trigger_lookup_3 || cm_out_valid))
+            $error("dmrs_estimator %0d: builder input in its reset copy's last clock", UNIT);
+        if (finish_rst && !rst && (done_event || done_lookup_3 || cm_out_valid))
+            $error("dmrs_estimator %0d: finish input in its reset copy's last clock", UNIT);
+        if (cm_power && (builder_a_re | builder_a_im | collect_a_re | collect_a_im) != '0)
+            $error("dmrs_estimator %0d: another source holds an operand in power mode", UNIT);
+    end
+`endif
 
 endmodule

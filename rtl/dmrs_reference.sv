@@ -634,11 +634,24 @@ module dmrs_reference (
 
     assign gamma_adjusted = 19'(gamma_value) - 19'(signed'(tau_product[33:16]));
 
-    always_comb begin
-        gamma_rounded = multiply_product[67:40];
-        gamma_high    = gamma_rounded > 28'sd32767;
-        gamma_low     = gamma_rounded < -28'sd32768;
+    // The product is final from the clock of multiply_done, a clock before
+    // gamma_ready, so its range checks are registered on the way.
+    assign gamma_rounded = multiply_product[67:40];
+
+    always_ff @(posedge clk) begin
+        gamma_high <= gamma_rounded > 28'sd32767;
+        gamma_low  <= gamma_rounded < -28'sd32768;
     end
+
+`ifndef SYNTHESIS
+    logic signed [27:0] gamma_rounded_last;
+
+    always_ff @(posedge clk) begin
+        gamma_rounded_last <= gamma_rounded;
+        if (!rst && gamma_ready && gamma_rounded != gamma_rounded_last)
+            $error("dmrs_reference: product changed between multiply_done and gamma_ready");
+    end
+`endif
 
     always_ff @(posedge clk) begin
         adjust_ready <= gamma_ready && path_single;

@@ -8,7 +8,7 @@ export PYTHONPATH := $(ROOT)/model
 
 RTL := $(ROOT)/rtl/dmrs_estimator.sv $(ROOT)/rtl/dmrs_reference.sv $(ROOT)/rtl/dmrs_reference_ram.sv \
        $(ROOT)/rtl/dmrs_complex_multiply.sv $(ROOT)/rtl/dmrs_divider.sv $(ROOT)/rtl/dmrs_serial_multiply.sv \
-       $(ROOT)/rtl/dsp_multiply.sv
+       $(ROOT)/rtl/dsp_multiply.sv $(ROOT)/rtl/copy_register.sv
 MODEL := make_vectors.py $(CASE) $(wildcard $(ROOT)/model/dfcmodel/*.py $(ROOT)/model/dfcmodel/fixed/*.py)
 UNITS := 0 1 2
 

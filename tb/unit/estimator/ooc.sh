@@ -14,7 +14,7 @@ yosys -q -l "$OUT/yosys.log" -p "
     read_slang -D SYNTHESIS -G UNIT=$UNIT --top dmrs_estimator \
         rtl/dmrs_estimator.sv rtl/dmrs_reference.sv rtl/dmrs_reference_ram.sv \
         rtl/dmrs_complex_multiply.sv rtl/dmrs_divider.sv rtl/dmrs_serial_multiply.sv \
-        rtl/dsp_multiply.sv $CELLS
+        rtl/dsp_multiply.sv rtl/copy_register.sv flow/trellis_ff.v $CELLS
     synth_ecp5 -nowidelut -top dmrs_estimator -json $OUT/dmrs_estimator.json
     tee -o $OUT/utilisation.txt stat -width"
 
