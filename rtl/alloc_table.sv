@@ -78,12 +78,17 @@ module alloc_table (
     always_ff @(posedge local_clk)
         shadow_write_data <= shadow_data;
 
+    // The user and word come from the captured address, which is steady a
+    // clock before shadow_we, so their decode is registered on its own.
     for (genvar u = 0; u < 5; u++) begin : g_shadow
+        logic [6:0] word_select;
         logic [6:0] word_write;
 
         always_ff @(posedge local_clk)
-            for (int w = 0; w < 7; w++)
-                word_write[w] <= shadow_we && shadow_user == 3'(u) && shadow_word == 3'(w);
+            for (int w = 0; w < 7; w++) begin
+                word_select[w] <= shadow_user == 3'(u) && shadow_word == 3'(w);
+                word_write[w]  <= shadow_we && word_select[w];
+            end
 
         always_ff @(posedge local_clk) begin
             if (word_write[0]) begin
@@ -155,11 +160,12 @@ module alloc_table (
     logic       subframe_known;
     logic [3:0] boundary_next;
     logic [3:0] held_next;
-    logic [3:0] next_subframe;
     logic       accept;
     logic [1:0] pending_slot;
     logic       pending_overlap;
     logic [3:0] loaded;
+    logic       copy_pending;
+    logic [1:0] copy_slot;
 
     assign boundary = smp_boundary;
 
@@ -176,24 +182,58 @@ module alloc_table (
         .tag_stale(smp_tag_stale)
     );
 
-    assign boundary_next = (smp_subframe >= 4'd9) ? 4'd0 : smp_subframe + 4'd1;
     // held_next is the subframe after current_subframe, kept in a register of
     // its own so that the commit decision does not wait for the increment.
-    assign next_subframe = boundary ? boundary_next : held_next;
+    assign boundary_next = (smp_subframe >= 4'd9) ? 4'd0 : smp_subframe + 4'd1;
+
+    // The commit's subframe number is steady a clock before commit_we, so its
+    // range check and the subframe before it are registered ahead. At a
+    // boundary the commit is then compared with the stream's own subframe
+    // rather than with the one after it.
+    logic       commit_in_range;
+    logic       commit_first;
+    logic [3:0] commit_previous;
+    logic       boundary_match;
+    logic       held_match;
+    logic [3:0] commit_subframe_last;
+
+    always_ff @(posedge local_clk) begin
+        commit_in_range      <= commit_subframe <= 4'd9;
+        commit_first         <= commit_subframe == 4'd0;
+        commit_previous      <= commit_subframe - 4'd1;
+        commit_subframe_last <= commit_subframe;
+    end
+
+    assign boundary_match = commit_first ? smp_subframe >= 4'd9 : smp_subframe == commit_previous;
+    assign held_match     = commit_subframe == held_next;
 
 `ifndef SYNTHESIS
-    always_ff @(posedge local_clk)
+    logic [2:0] shadow_user_last, shadow_word_last;
+
+    always_ff @(posedge local_clk) begin
+        shadow_user_last <= shadow_user;
+        shadow_word_last <= shadow_word;
+    end
+
+    always_ff @(posedge local_clk) begin
         if (!rst && held_next != ((current_subframe >= 4'd9) ? 4'd0 : current_subframe + 4'd1))
             $error("alloc_table: held_next %0d is not the subframe after %0d", held_next, current_subframe);
+        if (commit_we && commit_subframe != commit_subframe_last)
+            $error("alloc_table: commit subframe %0d changed in the clock of the commit", commit_subframe);
+        if (shadow_we && (shadow_user != shadow_user_last || shadow_word != shadow_word_last))
+            $error("alloc_table: shadow address changed in the clock of the write");
+    end
 `endif
 
     // Until the first boundary after a reset the next subframe is unknown, so
     // any subframe number 0 to 9 is accepted and the boundary sorts it out.
     always_comb begin
         accept = 1'b0;
-        if (commit_we && commit_subframe <= 4'd9) begin
-            if (boundary || subframe_known)
-                accept = commit_subframe == next_subframe;
+        if (commit_we && commit_in_range) begin
+            if (boundary)
+                accept = boundary_match;
+            else if (subframe_known)
+                accept = held_match;
             else
                 accept = 1'b1;
         end
@@ -226,8 +266,9 @@ module alloc_table (
                 pending_valid        <= 1'b1;
                 pending_subframe     <= commit_subframe;
                 pending_overlap      <= shadow_overlap;
-                loaded[pending_slot] <= 1'b1;
             end
+            if (copy_pending)
+                loaded[copy_slot] <= 1'b1;
         end
     end
 
@@ -253,14 +294,14 @@ module alloc_table (
     // The copy is written one clock after the commit, to keep the sample
     // stream out of the slot RAM's write address. The shadow cannot change in
     // that clock, because the commit itself was the register write, and a
-    // slot that comes into force is first read one clock later still.
+    // slot that comes into force is first read one clock later still. The
+    // slot's loaded flag is set with the copy, off the commit decision's
+    // path, and the lookups see it from the clock after the commit as before.
     // Row 4 is never written and reads as zero.
     localparam logic [2:0] ZERO_ROW = 3'd4;
 
     (* ram_style = "distributed" *) logic [5*BASIC_BITS-1:0] basic_table [8];
     (* ram_style = "distributed" *) logic [10*DMRS_BITS-1:0] dmrs_table [8];
-    logic       copy_pending;
-    logic [1:0] copy_slot;
 
     initial begin
         for (int row = 0; row < 8; row++) begin
@@ -285,11 +326,14 @@ module alloc_table (
     logic [2:0] mapper_row;
     logic [2:0] cleanup_row;
     logic [2:0] estimator_row;
+    logic [3:0] loaded_now;
+
+    assign loaded_now = loaded | (copy_pending ? 4'b0001 << copy_slot : 4'b0000);
 
     always_ff @(posedge local_clk) begin
-        mapper_row    <= (rst || !loaded[mapper_alloc_slot]) ? ZERO_ROW : {1'b0, mapper_alloc_slot};
-        cleanup_row   <= (rst || !loaded[cleanup_alloc_slot]) ? ZERO_ROW : {1'b0, cleanup_alloc_slot};
-        estimator_row <= (rst || !loaded[estimator_alloc_slot]) ? ZERO_ROW
+        mapper_row    <= (rst || !loaded_now[mapper_alloc_slot]) ? ZERO_ROW : {1'b0, mapper_alloc_slot};
+        cleanup_row   <= (rst || !loaded_now[cleanup_alloc_slot]) ? ZERO_ROW : {1'b0, cleanup_alloc_slot};
+        estimator_row <= (rst || !loaded_now[estimator_alloc_slot]) ? ZERO_ROW
                                                                 : {1'b0, estimator_alloc_slot};
     end
 

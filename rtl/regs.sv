@@ -423,25 +423,53 @@ module regs #(
     logic [31:0] register_value;
     logic [31:0] register_q;
 
+    // The address is decoded into one select a register as it is taken, so
+    // the value is formed a clock later from selects alone.
+    localparam int READ_ID               = 0;
+    localparam int READ_VERSION          = 1;
+    localparam int READ_CONTROL          = 2;
+    localparam int READ_STATUS           = 3;
+    localparam int READ_IRQ_STATUS       = 4;
+    localparam int READ_IRQ_ENABLE       = 5;
+    localparam int READ_UNTRACKED_OFFSET = 6;
+    localparam int READ_NAMED            = 7;
+
+    logic [READ_NAMED-1:0] read_named;
+    logic [COUNTERS-1:0]   read_counter;
+    logic [31:0]           named_values [READ_NAMED];
+
+    assign named_values[READ_ID]               = ID;
+    assign named_values[READ_VERSION]          = VERSION;
+    assign named_values[READ_CONTROL]          = {31'd0, host_schedule};
+    assign named_values[READ_STATUS]           = {11'd0, lock_flags, current_subframe,
+                                                  schedule_busy, stale_in_force,
+                                                  slot_in_force,
+                                                  pending_valid ? pending_subframe : 4'd0,
+                                                  pending_valid, radio_pll_lock_sync,
+                                                  in_frame, radio_ok};
+    assign named_values[READ_IRQ_STATUS]       = {24'd0, irq_status};
+    assign named_values[READ_IRQ_ENABLE]       = {24'd0, irq_enable};
+    assign named_values[READ_UNTRACKED_OFFSET] = {16'd0, untracked_offset};
+
+    always_ff @(posedge local_clk)
+        if (read_seen) begin
+            read_named[READ_ID]               <= request_address == ADDR_ID;
+            read_named[READ_VERSION]          <= request_address == ADDR_VERSION;
+            read_named[READ_CONTROL]          <= request_address == ADDR_CONTROL;
+            read_named[READ_STATUS]           <= request_address == ADDR_STATUS;
+            read_named[READ_IRQ_STATUS]       <= request_address == ADDR_IRQ_STATUS;
+            read_named[READ_IRQ_ENABLE]       <= request_address == ADDR_IRQ_ENABLE;
+            read_named[READ_UNTRACKED_OFFSET] <= request_address == ADDR_UNTRACKED_OFFSET;
+            for (int i = 0; i < COUNTERS; i++)
+                read_counter[i] <= request_address == 15'h0010 + 15'(i);
+        end
+
     always_comb begin
         register_value = '0;
-        case (read_address_q)
-            ADDR_ID:               register_value = ID;
-            ADDR_VERSION:          register_value = VERSION;
-            ADDR_CONTROL:          register_value = {31'd0, host_schedule};
-            ADDR_STATUS:           register_value = {11'd0, lock_flags, current_subframe,
-                                                     schedule_busy, stale_in_force,
-                                                     slot_in_force,
-                                                     pending_valid ? pending_subframe : 4'd0,
-                                                     pending_valid, radio_pll_lock_sync,
-                                                     in_frame, radio_ok};
-            ADDR_IRQ_STATUS:       register_value = {24'd0, irq_status};
-            ADDR_IRQ_ENABLE:       register_value = {24'd0, irq_enable};
-            ADDR_UNTRACKED_OFFSET: register_value = {16'd0, untracked_offset};
-            default:
-                if (read_address_q[14:4] == 11'h001 && read_address_q[3:0] < 4'(COUNTERS))
-                    register_value = counter_values[read_address_q[3:0]];
-        endcase
+        for (int i = 0; i < READ_NAMED; i++)
+            register_value |= read_named[i] ? named_values[i] : '0;
+        for (int i = 0; i < COUNTERS; i++)
+            register_value |= read_counter[i] ? counter_values[i] : '0;
     end
 
     always_ff @(posedge local_clk) begin

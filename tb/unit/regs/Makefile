@@ -29,7 +29,7 @@ faults: $(BUILD)/fault_cutoff.log $(BUILD)/fault_cs_reset.log $(BUILD)/fault_ear
 # a commit captured at the cutoff clock is accepted
 $(BUILD)/fault_cutoff.log: regs_tb.sv $(RTL)
 	mkdir -p $(BUILD)/fault_cutoff
-	sed 's/accept = commit_subframe == next_subframe;/accept = commit_subframe == held_next;/' \
+	sed 's/accept = boundary_match;/accept = held_match;/' \
 	    $(ROOT)/rtl/alloc_table.sv > $(BUILD)/fault_cutoff/alloc_table.sv
 	! cmp -s $(ROOT)/rtl/alloc_table.sv $(BUILD)/fault_cutoff/alloc_table.sv
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_cutoff/obj --top-module regs_tb -o regs_tb \
@@ -83,3 +83,9 @@ $(BUILD)/fault_fast_sck.log: $(BUILD)/obj/regs_tb
 
 clean:
 	rm -rf $(BUILD)
+
+# out of context on one seed, local_clk at 163 MHz
+OOC_SEED ?= 1
+
+ooc:
+	cd $(ROOT) \&\& SEED=$(OOC_SEED) sh tb/unit/regs/ooc.sh
