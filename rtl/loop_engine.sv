@@ -129,12 +129,38 @@ module loop_engine #(
     wire  [1:0] user_unit = 2'(user >> 1);
 
     logic [1:0]  user_flags;
-    logic [87:0] user_slope;
     logic [35:0] z_data;
 
     assign user_flags = held_user_flags[user];
-    assign user_slope = held_slope[user];
     assign z_data = mb_rd_data[user_unit];
+
+    // wide mailbox words of the current user
+    // Each unit first picks its own path's words into registers, and the
+    // unit's pick is registered again here. That halves the wires that meet
+    // at the core and keeps them off the core's paths. The words are first
+    // read at BEGIN_USER, eleven clocks after the user or the mailbox last
+    // changed, so the two clocks of delay are never seen.
+    logic [2:0][55:0]  unit_num;
+    logic [2:0][57:0]  unit_den;
+    logic [2:0][57:0]  unit_timing;
+    logic [2:0][87:0]  unit_slope;
+    logic [55:0]       user_num;
+    logic [57:0]       user_den;
+    logic [57:0]       user_timing;
+    logic [87:0]       user_slope;
+
+    always_ff @(posedge loop_clk) begin
+        for (int u = 0; u < 3; u++) begin
+            unit_num[u]    <= held_num[u == 2 ? 4 : 2 * u + int'(user[0])];
+            unit_den[u]    <= held_den[u == 2 ? 4 : 2 * u + int'(user[0])];
+            unit_timing[u] <= held_timing[u == 2 ? 4 : 2 * u + int'(user[0])];
+            unit_slope[u]  <= held_slope[u == 2 ? 4 : 2 * u + int'(user[0])];
+        end
+        user_num    <= unit_num[user_unit];
+        user_den    <= unit_den[user_unit];
+        user_timing <= unit_timing[user_unit];
+        user_slope  <= unit_slope[user_unit];
+    end
 
     logic [7:0] z_address;
 
@@ -158,9 +184,9 @@ module loop_engine #(
         .user_new        (user_flags[0]),
         .user_first_prb  (held_first_prb[user]),
         .user_prb_count  (held_prb_count[user]),
-        .user_numerator  (held_num[user]),
-        .user_denominator(held_den[user]),
-        .user_timing     (held_timing[user]),
+        .user_numerator  (user_num),
+        .user_denominator(user_den),
+        .user_timing     (user_timing),
         .user_slope_real (user_slope[87:44]),
         .user_slope_imag (user_slope[43:0]),
         .z_address       (z_address),
@@ -239,5 +265,15 @@ module loop_engine #(
         .late_schedule       (late_schedule),
         .late_schedule_pulse (late_schedule_pulse)
     );
+
+`ifndef SYNTHESIS
+    // Past LOAD (steps 0 to 2 are IDLE, CLEAR and LOAD) the core must see the
+    // current user's mailbox words.
+    always_ff @(posedge loop_clk)
+        if (!loop_rst && core.step > 6'd2
+            && {user_num, user_den, user_timing, user_slope}
+               != {held_num[user], held_den[user], held_timing[user], held_slope[user]})
+            $error("loop_engine: mailbox words of user %0d not yet through their registers", user);
+`endif
 
 endmodule
