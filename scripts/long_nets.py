@@ -96,6 +96,45 @@ def failing_paths(report, path, clock):
     return lines, paths, period
 
 
+# Setup times that nextpnr-ecp5 gave at the end of its critical paths. Ports
+# of other cells (block RAM, distributed RAM writes) are taken as 0, so their
+# slack is shown a little high.
+SETUP_NS = {"LSR": 0.287}
+MULTIPLIER_SETUP_NS = 0.042
+MULTIPLIER_PORT = re.compile(r"^(A|B|C)\d+$|^SIGNED[AB]$")
+
+
+def setup_of(port):
+    if port in SETUP_NS:
+        return SETUP_NS[port]
+    if MULTIPLIER_PORT.match(port):
+        return MULTIPLIER_SETUP_NS
+    return 0.0
+
+
+def register_of(cell):
+    name = re.sub(r"\[\d+\]", "[*]", cell)
+    name = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", name)
+    return re.sub(r"_\d+$", "", name)
+
+
+def near_endpoints(report, path, clock, period, margin):
+    lines = []
+    for index, net in enumerate(report["detailed_net_timings"]):
+        try:
+            source = clock_of(net["event"])
+            for end in net["endpoints"]:
+                sink = clock_of(end["event"])
+                if source is None or sink is None or clock not in source or clock not in sink:
+                    continue
+                slack = period - float(end["delay"][1]) - setup_of(end["port"])
+                if slack < margin:
+                    lines.append({"slack": slack, "net": net["net"], "sink": end["cell"], "port": end["port"]})
+        except (KeyError, TypeError, ValueError, IndexError) as error:
+            raise ReportError(f"{path}: detailed_net_timings entry {index} not parsed ({error!r})")
+    return lines
+
+
 def table(title, rows, header):
     out = [title, "", "| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
     out += ["| " + " | ".join(str(cell) for cell in row) + " |" for row in rows]
@@ -109,7 +148,12 @@ def main():
     parser.add_argument("--threshold", type=float, default=2.0, help="arrival time at the sink in ns")
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--groups", type=int, default=25, help="rows of each group table")
+    parser.add_argument("--endpoints", type=float, metavar="MARGIN",
+                        help="list every endpoint with less slack than MARGIN ns, by unit and register, "
+                             "over all the reports, instead of the connection tables")
     args = parser.parse_args()
+    if args.endpoints is not None:
+        return endpoint_tables(args)
 
     out = []
     try:
@@ -171,6 +215,37 @@ def main():
         print(f"long_nets: {error}", file=sys.stderr)
         return 1
 
+    print("\n".join(out))
+    return 0
+
+
+def endpoint_tables(args):
+    seen = collections.defaultdict(dict)
+    try:
+        for path in args.reports:
+            report = load(path)
+            period = failing_paths(report, path, args.clock)[2]
+            for line in near_endpoints(report, path, args.clock, period, args.endpoints):
+                key = (unit_of(line["sink"]), register_of(line["sink"]), line["port"])
+                worst = seen[key].get(path)
+                if worst is None or line["slack"] < worst:
+                    seen[key][path] = line["slack"]
+    except ReportError as error:
+        print(f"long_nets: {error}", file=sys.stderr)
+        return 1
+
+    out = [f"{args.clock} endpoints with less than {args.endpoints} ns of slack against {period:.3f} ns", ""]
+    names = [os.path.basename(os.path.dirname(os.path.abspath(path))) or path for path in args.reports]
+    units = collections.defaultdict(list)
+    for key, slacks in seen.items():
+        units[key[0]].append((key, slacks))
+    for unit in sorted(units, key=lambda unit: min(min(s.values()) for _, s in units[unit])):
+        rows = sorted(units[unit], key=lambda item: min(item[1].values()))
+        out += table(f"### {unit} ({len(rows)} registers and ports)",
+                     [(f"`{key[1]}`", key[2]) + tuple(f"{slacks[path]:.2f}" if path in slacks else ""
+                                                      for path in args.reports)
+                      for key, slacks in rows],
+                     ["register", "port"] + [f"slack {name} ns" for name in names])
     print("\n".join(out))
     return 0
 
