@@ -222,6 +222,14 @@ Copy                                   Units it resets
 ``g_path[p].estimator_rst``            estimator of path group p
 =====================================  =====================================================
 
+Inside each estimator the reference builder and the finish sequencer take
+``estimator_rst`` through two more copies (``builder_rst`` and
+``finish_rst``), so the reset reaches their state registers on short nets.
+These assert with ``estimator_rst`` and release one local clock after it.
+Neither part can have work in that clock, because a build waits for a
+trigger and a finish for a done event, and a simulation assertion in the
+estimator checks it in every testbench that contains the unit.
+
 The root ``local_rst`` still asserts ``loop_rst`` asynchronously.
 ``loop_rst`` feeds the loop engine alone, so it needs no copy. Synthesis would
 merge registers that have the same input, so each copy is a ``TRELLIS_FF`` of
@@ -279,6 +287,8 @@ does every other ``TRELLIS_FF``.
 Signal                                 Copies                                    Latency
 =====================================  ========================================  ==================================
 ``local_rst``                          one per unit (see *Resets*)               one clock on release
+``estimator_rst``                      builder and finish sequencer of each      one clock more on release
+                                       estimator
 first stream stage                     register block (boundary decoded ahead)   unchanged, stage 1
 second stream stage                    each path group, loop engine, link        unchanged, stage 2, E(s)
 index decodes (index 0, prefix -64)    decoded in the first stage, carried by    unchanged, same clock as the
