@@ -425,6 +425,10 @@ in the same way.
      - ``full_radio_loss`` in ``make full`` (one cut round with 28 of 35
        writes), short case ``tb_radio_loss_round`` (cut after 14 of 35), the
        loop unit testbench's cut rounds and its planted ``keep_cut_entry``.
+       The NCO unit testbench drives ``sched_clear`` one clock before, on and
+       after a take-up, around writes and in a reset, with four planted
+       wrong expectations of the clear (``make -C tb/unit/nco test
+       selftest``).
 
 Review of the area changes
 --------------------------
@@ -535,7 +539,8 @@ in the same way.
        flags were later moved to the same clock as the take-up. The loop
        unit testbench places updates -1, 0 and +1 clocks from the deadline,
        and top-level cases ``tb_deadline_on_time`` and ``tb_deadline_late``
-       hold the last write to the deadline and one clock after it.
+       hold the last write to the deadline and one clock after it, with the
+       late flag from the model.
    * - S3
      - In NCO unit 2, path 5 skipping the fold's pipeline clocks would put
        two streams on one FFT clock.

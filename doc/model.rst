@@ -26,7 +26,8 @@ Module                     Content
 ``vectors``                vector files for the top-level testbench
 ``fixed.receiver``         frame timing, radio link lanes, CP removal
 ``fixed.schedule``         host-written NCO schedule, closed-form phase
-``fixed.nco``              phase accumulator and derotator
+``fixed.nco``              phase accumulator, derotator, and the NCO units'
+                           schedule table clock by clock
 ``fixed.fft``              2048-point FFT
 ``fixed.cleanup``          inter-carrier cleanup and the generator of its ROM
                            images
@@ -169,6 +170,10 @@ Key                       Default   Meaning
 ``host``                  []        extra host accesses and resets at fixed
                                     times
 ``options``               {}        ``allow_overlap``, ``lead_in``
+``hold_transfer``         none      ``{subframe, dmrs, offset}``: the last entry
+                                    of user 4 from that DMRS round reaches the
+                                    NCO units ``offset`` clocks after the
+                                    deadline of *s* + 3, loop schedule only
 ========================  ========  ===========================================
 
 User keys:
@@ -329,6 +334,21 @@ numbers, valid, stale, the late-schedule flag and the lock flags. A symbol
 sent with valid = 0 has every RE word zero and stale, late and lock flags
 zero. In host-schedule mode the late-schedule flag and the lock flags are
 zero in every header.
+
+**Late flag.** The model takes every loop round as on time, as the
+specification's deadline budget has it, except the transfer that the case
+holds with ``hold_transfer``, which the top-level testbench holds at the
+schedule port in the same way. Its last entry reaches the NCO units on clock
+*c* - 1 + ``offset``, where *c* is the take-up of *s* + 3 (the clock of
+prefix sample -64), and entry *k* of *s* + 3 to *s* + 9 comes
+3 (6 - *k*) clocks before it. ``pipeline.in_force(arrival, take_up)`` is the
+rule of *Doppler estimation and loop engine*, section *Lock flags and late
+schedule*: an entry counts for a take-up on clock *c* when it arrives on
+*c* - 1 (``pipeline.deadline``) or earlier. Each symbol of the held round
+whose take-up comes before the last entry counts is late, and its header
+carries the late bit. An entry that misses its own take-up leaves the entry
+and the lock bit of user 4 written before it, which the model allows for
+*s* + 3 only. A hold on a round that a loop reset may meet is refused.
 
 **Loop engine interface.** With ``schedule: loop`` the pipeline loads
 ``dfcmodel.fixed.loop`` and builds ``LoopEngine(case)``. It calls
@@ -759,4 +779,15 @@ resets                       after an external or local reset the link resumes
                              take-up, an E(s) or a DMRS mailbox is refused
 commits                      every commit of the program copies the allocation
                              of the subframe it names
+late flag of a held          an entry in force up to the clock before the
+transfer                     take-up; the held round's s + 3 late only from one
+                             clock after the deadline (-1, 0, +1 and +18), with
+                             the new entries and lock flags; the old entry of
+                             user 4 from +19; s + 4 late as well when the last
+                             entry misses its take-up; holds that the model
+                             cannot place refused
+NCO schedule table           a clear one clock before a take-up reads zero, one
+                             on its clock comes after the read, a write on the
+                             clock of a clear is cleared, a reset drops a write
+                             but not a clear
 ===========================  ===================================================

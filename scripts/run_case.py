@@ -265,26 +265,6 @@ def plant_expect(source, folder):
     return target
 
 
-def late_expect(source, folder, subframe, symbol):
-    """Copy of expect.txt with the late flag set in the first header of one symbol."""
-    os.makedirs(folder, exist_ok=True)
-    target = os.path.join(folder, "expect.txt")
-    done = False
-    with open(source) as handle, open(target, "w") as out:
-        for line in handle:
-            if line.startswith("H ") and not done:
-                field = line.split()
-                word = int(field[1], 16)
-                if ((word >> 20) & 0xF, (word >> 16) & 0xF) == (subframe, symbol):
-                    field[1] = f"{word | 1 << 13:0{len(field[1])}x}"
-                    line = " ".join(field) + "\n"
-                    done = True
-            out.write(line)
-    if not done:
-        raise SystemExit(f"run_case: no header of subframe {subframe} symbol {symbol} to mark late")
-    return target
-
-
 def hold_placement(trace_path, hold):
     """Clocks from the deadline of s + 3 to the last entry of the held round at the NCO units."""
     events, take_ups, writes = [], [], []
@@ -406,18 +386,14 @@ def main(argv=None):
             parser.error("--plant reset needs a case with a lock loss")
         plusargs.append("+first_cycle=2")
 
-    # A held transfer one clock or more past the deadline makes s + 3 late
-    # with the model's entries and lock flags, so only its late flag changes.
+    # The model reads the same hold from the case and writes the late flags
+    # into expect.txt, so the testbench only has to hold the transfer.
     hold = case.get("hold_transfer")
     if hold is not None and args.dut == "design":
         if not full_length:
             raise SystemExit("run_case: hold_transfer needs a full_length section for its trace")
         plusargs += [f"+hold_subframe={int(hold['subframe'])}", f"+hold_dmrs={int(hold['dmrs'])}",
                      f"+hold_offset={int(hold['offset'])}"]
-        if int(hold["offset"]) >= 1:
-            target = late_expect(os.path.join(folder, "expect.txt"), os.path.join(runs, tag),
-                                 int(hold["subframe"]), int(hold["dmrs"]) + 3)
-            plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")
     trace = None
     if args.dut == "design" and full_length:
         trace = os.path.join(runs, tag + ".trace")

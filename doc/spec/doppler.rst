@@ -756,8 +756,13 @@ DMRS 3 of the same subframe, symbol 13 to DMRS 10 of the same subframe, and
 symbols 0 to 5 to DMRS 10 of the subframe before. A symbol is late when the
 update of its DMRS was expected and the last entry of at least one of the
 five users had not reached the NCO units by the deadline, clock *c* - 1.
-An update whose last ``loop_sched_we`` is on clock *c* - 2 is on time, and
-one whose last ``loop_sched_we`` is on clock *c* - 1 is late. ``late_schedule``
+The clock that counts is the one on which that entry is on ``sched_we`` at
+the NCO units, and *c* is the take-up of the symbol itself, so each of
+*s* + 3 to *s* + 9 is checked against its own deadline. An update whose last
+entry reaches the NCO units on clock *c* - 1 is on time, and one whose last
+entry reaches them on clock *c* is late. With ``PORT_DELAY`` = 2, an update
+whose last ``loop_sched_we`` is on clock *c* - 3 is on time, and one whose
+last ``loop_sched_we`` is on clock *c* - 2 is late. ``late_schedule``
 is set on clock *c* + 1 for a late symbol and cleared on clock *c* + 1 of the
 next take-up that is not late, so the link captures it at E(*t*).
 ``late_schedule_pulse`` is high on clock *c* + 1 of a late symbol only.
@@ -774,6 +779,20 @@ E(10), the five users' entries reach the NCO units after the take-up of
 symbol 13, 17,856 clocks after E(10), but well before that of symbol 0 of the
 next subframe. Symbol 13 is then late and keeps the entry and the lock flags
 of the subframe before, and symbol 0 is not late.
+
+The model does not time the loop engine, and takes every round as on time,
+as the budget of *Deadline* has it, except the transfer that a case holds.
+The case key ``hold_transfer: {subframe, dmrs, offset}`` names the round of
+DMRS symbol ``dmrs`` in subframe number ``subframe`` and places the last
+entry of user 4 on clock *c* - 1 + ``offset`` at the NCO units, *c* being
+the take-up of *s* + 3, with the entries before it three clocks apart, as
+the top-level testbench holds that transfer. The model then applies the
+rules above to that placement: each of *s* + 3 to *s* + 9 is late when the
+last entry comes after the clock before its own take-up, and an entry that
+comes after the take-up of its own symbol leaves the entry and the lock bit
+written before it. It refuses a placement in which an entry other than the
+one of *s* + 3 misses its take-up, and any loop reset from 64 clocks before
+E(*s*) to 64 clocks after the last entry.
 
 Resets
 ~~~~~~
@@ -813,8 +832,10 @@ is high in loop mode. In each NCO unit it clears a written bit per tracked
 path and symbol, and the take-up reads zero for an entry whose bit is clear,
 so the clear acts on one clock and needs no sweep of the LUT RAM. A take-up
 on the first clock of ``schedule_clear`` still reads the old entry, and every
-later one reads zero until the entry is written again. Loop writes are held
-off for the 15 clocks after the request, so none can overtake the clear.
+later one reads zero until the entry is written again. A write that reaches
+an NCO unit on a clock of ``sched_clear`` is cleared with the rest, and its
+entry reads zero until it is written again. Loop writes are held off for the
+15 clocks after the request, so none can overtake the clear or meet it.
 Host schedule mode blocks the clear, so the entries that the host writes in
 that mode survive every reset. Because the local reset clears CONTROL, the
 local side keeps the mode from before the reset for that decision.
@@ -908,6 +929,33 @@ results, among them an entry of a cut round still taken up after the reset,
 a reading where the weak slope gate closes, and each of the three placed
 updates flagged or entered the other way, and two in the arithmetic cases.
 The check fails on each.
+
+The NCO units' side of the clear is checked in ``make -C tb/unit/nco test``,
+which drives ``sched_clear`` clock by clock and compares every output of the
+three units bit for bit with vectors that ``make_vectors.py`` builds from the
+model's schedule table (``dfcmodel.fixed.nco.ScheduleTable``):
+
+=============================================  ============================================
+Case                                           Checked
+=============================================  ============================================
+clear one clock before a take-up               every tracked entry read as zero
+clear on the clock of a take-up                the old entries, and zero at the next
+                                               take-up of that symbol
+clear one clock after a take-up                the symbol in progress keeps its entries,
+                                               prefix and body; zero at its next take-up
+writes one clock before, on and after a        only the write after the clear counts, an
+clear                                          entry not written since reads zero
+clear of four clocks, take-up on its second    zero, and a write after the clear counts
+clock                                          again
+clear on the clock of body sample 0 of a       the old entries (take-up at body sample 0)
+body without prefix
+clear during a reset, with a write in it       the write is dropped, the clear acts
+=============================================  ============================================
+
+``make -C tb/unit/nco selftest`` plants, besides its four older errors, a
+clear that the expectation ignores, a take-up on the clock of the clear that
+reads zero, a write on the clock of the clear that counts, and a clear that
+changes the symbol in progress. The testbench fails on each.
 
 Estimator mailbox
 -----------------

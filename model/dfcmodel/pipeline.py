@@ -45,6 +45,16 @@ LOOP_BUSY = 2 * 8768 + 576 - 4 * window.LENGTH
 MAILBOX_LATEST = 9352
 LOOP_GUARD = 64
 
+# The local side copies a user's seven entries of a round to the schedule
+# port one every ENTRY_CLOCKS local clocks, the entry of s + 3 first. A case
+# may hold the transfer of user HOLD_USER from one round (hold_transfer), so
+# that its last entry reaches the NCO units a given number of clocks after
+# the deadline of s + 3. The model does not time the other transfers: the
+# deadline budget puts them before it.
+HOLD_USER = 4
+ENTRY_CLOCKS = 3
+ENTRIES = 7
+
 
 @dataclasses.dataclass
 class LinkSymbol:
@@ -59,6 +69,7 @@ class LinkSymbol:
     slot: int = 0
     stale: bool = False
     lock: int = 0
+    late: bool = False
     entries: np.ndarray = None
     allocation: list = None
     untracked_offset: int = 0
@@ -357,6 +368,56 @@ def _take_up_clock(stream, record):
     return stream.clock[record["first_line"] - window.LENGTH]
 
 
+def deadline(take_up):
+    """Last clock on which an entry reaches the NCO units in time for a take-up on clock take_up.
+
+    On the clock of the take-up the NCO units read the entry, and a write on
+    that clock lands after the read.
+    """
+    return take_up - 1
+
+
+def in_force(arrival, take_up):
+    """An entry that reaches the NCO units on clock arrival counts for a take-up on clock take_up."""
+    return arrival <= deadline(take_up)
+
+
+def held_transfer(stream, records, hold, reset_clocks=()):
+    """Where the held transfer's entries reach the NCO units.
+
+    hold is the case's hold_transfer: the last entry of user HOLD_USER from
+    DMRS symbol dmrs of subframe number subframe (its first occurrence)
+    reaches the NCO units on clock c - 1 + offset, c being the take-up of
+    s + 3, and the entries before it ENTRY_CLOCKS apart. Returns the DMRS
+    record index and {record index of s + 3 + k: clock of entry k}. Refused
+    where the round has no whole run of s + 3 to s + 9, where a loop reset
+    may meet it, or where an entry other than the one of s + 3 misses its
+    take-up, since the model keeps only that one back.
+    """
+    dmrs = next((i for i, r in enumerate(records)
+                 if (r["subframe"], r["symbol"]) == (hold["subframe"], hold["dmrs"])), None)
+    if dmrs is None:
+        raise scen.CaseError(f"hold_transfer: no DMRS symbol {hold['dmrs']} in subframe {hold['subframe']}")
+    targets = list(range(dmrs + 3, dmrs + 3 + ENTRIES))
+    if targets[-1] >= len(records) or any(records[i]["span"] != records[dmrs]["span"]
+                                          or records[i]["symbol"] != (hold["dmrs"] + i - dmrs) % SYMBOLS
+                                          for i in targets):
+        raise scen.CaseError("hold_transfer: the held round is not followed by symbols s + 3 to s + 9")
+    # the placement as the testbench makes and measures it: offset clocks
+    # after the clock before the take-up of s + 3
+    last = _take_up_clock(stream, records[targets[0]]) - 1 + hold["offset"]
+    arrivals = {i: last - ENTRY_CLOCKS * (ENTRIES - 1 - k) for k, i in enumerate(targets)}
+    event = stream.clock[records[dmrs]["last_line"]]
+    for earliest, latest in reset_clocks:
+        if latest >= event - LOOP_GUARD and earliest <= last + LOOP_GUARD:
+            raise Ambiguous(f"a loop reset at clock {earliest:.0f} to {latest:.0f} meets the held round")
+    for i in targets[1:]:
+        if not in_force(arrivals[i], _take_up_clock(stream, records[i])):
+            raise Ambiguous(f"hold_transfer: the entry of symbol {records[i]['symbol']} reaches the NCO units "
+                            "after its take-up, and the model keeps back only the entry of s + 3")
+    return dmrs, arrivals
+
+
 def _loop_reset_clocks(stream, reception, program):
     """Local clock of every loop reset: host loop resets, clearing resets and radio losses (latest and earliest)."""
     clocks = []
@@ -476,6 +537,13 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
     engine_resets = {engine for engine, _ in loop_resets}
     entry_clears = {entry for _, entry in loop_resets}
     cut = cut_rounds(stream, records, reception, program) if loop is not None else set()
+    held, arrivals = None, {}
+    if case.hold is not None:
+        if loop is None:
+            raise scen.CaseError("hold_transfer needs the loop schedule")
+        held, arrivals = held_transfer(stream, records, case.hold, _loop_reset_clocks(stream, reception, program))
+    late = {}
+    kept_back = None
     cleared = max((line for line, domain in resets if domain in host.CLEARING_RESETS), default=-1)
     framing_errors = sum(line > cleared for line in reception.errors)
 
@@ -500,6 +568,14 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                 if new_span or start in entry_clears:
                     live[:schedule.TRACKED_PATHS] = 0
                 entries[i] = live[:, record["symbol"]]
+                # A symbol is late when the last entry of its round reaches the
+                # NCO units after the deadline of its own take-up. A held entry
+                # that misses its take-up leaves the one written before it.
+                if start + i in arrivals:
+                    take_up = _take_up_clock(stream, record)
+                    late[start + i] = not in_force(max(arrivals.values()), take_up)
+                    if not in_force(arrivals[start + i], take_up):
+                        entries[i, HOLD_USER] = kept_back[0]
         bins_real, bins_imag = _datapath(group, entries, stream.samples if receive_window else None)
 
         for i, record in enumerate(group):
@@ -509,6 +585,12 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
             lock = 0
             if loop is not None:
                 lock = loop.lock_flags(tag)
+                if start + i in arrivals and not in_force(arrivals[start + i], _take_up_clock(stream, record)):
+                    lock = (lock & ~(1 << HOLD_USER)) | kept_back[1]
+                if start + i == held:
+                    first = (record["symbol"] + 3) % SYMBOLS
+                    kept_back = (live[HOLD_USER, first].copy(), loop.lock_flags({**tag, "symbol": first})
+                                 & 1 << HOLD_USER)
                 for path, symbol, entry in loop.symbol(tag, allocation, bins_real[i], bins_imag[i], entries[i]):
                     if path < schedule.TRACKED_PATHS:
                         live[path, symbol] = entry
@@ -519,7 +601,8 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
             owner = mapper.owners([t["tracked"] for t in allocation], [t["first_prb"] for t in allocation],
                                   [t["prb_count"] for t in allocation])
             words = mapper.re_words(*mapper.select(cleaned_real, cleaned_imag, owner))
-            computed[start + i] = (slot, stale, lock, words, entries[i], allocation, offsets[start + i])
+            computed[start + i] = (slot, stale, lock, late.get(start + i, False), words, entries[i], allocation,
+                                   offsets[start + i])
 
     # link symbols in slot order
     zero = np.zeros(link.RE_WORDS, dtype=np.uint32)
@@ -530,11 +613,11 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                                       zero))
             continue
         record = records[index]
-        slot, stale, lock, words, entries, allocation, offset = computed[index]
-        header = link.header_words(subframe, symbol, True, stale, False, lock) if valid else \
+        slot, stale, lock, late_flag, words, entries, allocation, offset = computed[index]
+        header = link.header_words(subframe, symbol, True, stale, late_flag, lock) if valid else \
             link.header_words(subframe, symbol, False)
         symbols.append(LinkSymbol(kind, subframe, symbol, valid, header, words if valid else zero,
-                                  record["last_line"], record["subframe_index"], slot, stale, lock, entries,
-                                  allocation, offset))
+                                  record["last_line"], record["subframe_index"], slot, stale, lock, late_flag,
+                                  entries, allocation, offset))
     return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
                   notes, resets, updates, [(r["subframe"], r["symbol"]) for r in records])

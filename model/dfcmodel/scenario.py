@@ -136,6 +136,7 @@ class Case:
     options: dict
     numbers: list = dataclasses.field(default_factory=list)
     markers: list = dataclasses.field(default_factory=list)
+    hold: dict = None
 
 
 def _default_dmrs(user_index, prb_count, seed):
@@ -313,10 +314,28 @@ def parse_case(text):
                 markers=sorted(markers, key=lambda e: e.sample))
     if case.schedule not in ("host", "loop"):
         raise CaseError(f"schedule {case.schedule}")
+    if "hold_transfer" in raw:
+        case.hold = _hold(raw["hold_transfer"], case)
     if any(not 1 <= j < subframes for j in case.late_commits):
         raise CaseError("late commits are for subframe indices 1 and up")
     _check_overlap(case)
     return case
+
+
+def _hold(entry, case):
+    """The transfer of user 4 from one DMRS round, held at the schedule port.
+
+    Its last entry reaches the NCO units offset clocks after the deadline of
+    s + 3, the clock before that symbol's take-up.
+    """
+    if not isinstance(entry, dict) or set(entry) != {"subframe", "dmrs", "offset"}:
+        raise CaseError(f"hold_transfer has subframe, dmrs and offset: {entry}")
+    hold = {key: int(value) for key, value in entry.items()}
+    if not 0 <= hold["subframe"] < SUBFRAMES or hold["dmrs"] not in (3, 10):
+        raise CaseError(f"hold_transfer names a subframe 0 to 9 and DMRS symbol 3 or 10: {entry}")
+    if case.schedule != "loop":
+        raise CaseError("hold_transfer holds a transfer of the loop engine and needs schedule: loop")
+    return hold
 
 
 def load_case(path):

@@ -87,3 +87,44 @@ def test_entry_words_and_packing():
 def test_rate_outside_field_is_refused():
     with pytest.raises(ValueError):
         schedule.entry_for(0.0, 200_000.0, 0)
+
+
+def filled_table(symbol, word=0x1234):
+    table = nco.ScheduleTable()
+    for path in range(8):
+        table.clock(write=(path, symbol, word + path))
+    return table
+
+
+def test_schedule_clear_one_clock_before_a_take_up_reads_zero():
+    table = filled_table(6)
+    assert [table.read(p, 6) for p in range(6)] == [0x1234, 0x1235, 0x1236, 0x1237, 0x1238, 0]
+    table.clock(clear=True)
+    assert [table.read(p, 6) for p in range(6)] == [0] * 6
+
+
+def test_schedule_clear_on_the_clock_of_a_take_up_comes_after_the_read():
+    table = filled_table(6)
+    assert table.read(3, 6) == 0x1237     # the take-up on the clock of the clear
+    table.clock(clear=True)
+    assert table.read(3, 6) == 0          # one clock later
+    table.clock()
+    assert table.read(3, 6) == 0          # and until the entry is written again
+    table.clock(write=(3, 6, 0x99))
+    assert table.read(3, 6) == 0x99 and table.read(2, 6) == 0
+
+
+def test_schedule_write_on_the_clock_of_a_clear_is_cleared_with_it():
+    table = filled_table(6)
+    table.clock(write=(1, 7, 0x55), clear=True)
+    assert table.read(1, 7) == 0
+    table.clock(write=(1, 7, 0x56))
+    assert table.read(1, 7) == 0x56
+
+
+def test_schedule_reset_drops_a_write_but_not_a_clear():
+    table = filled_table(6)
+    table.clock(write=(0, 8, 0x77), rst=True)
+    assert table.read(0, 8) == 0 and table.read(0, 6) == 0x1234
+    table.clock(clear=True, rst=True)
+    assert table.read(0, 6) == 0

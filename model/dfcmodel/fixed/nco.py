@@ -46,3 +46,36 @@ def derotate(x_real, x_imag, index):
     y_real = (x_real * cosine + x_imag * sine + (1 << 15)) >> 16
     y_imag = (x_imag * cosine - x_real * sine + (1 << 15)) >> 16
     return y_real, y_imag
+
+
+TRACKED_PATHS = 5
+
+
+class ScheduleTable:
+    """The schedule entries of the tracked paths in the NCO units, clock by clock.
+
+    Each entry has a written bit, and a take-up reads zero where it is clear.
+    On one clock a take-up reads first, then a write lands and sets its bit,
+    then a clear (``sched_clear``) clears every bit, the one written on the
+    same clock included. A take-up on the clock of a clear therefore reads the
+    old entry, and one on a later clock reads zero until its entry is written
+    again. A write during a reset is dropped, a clear is not. Path 5 and path
+    numbers 6 and 7 keep no entry.
+    """
+
+    def __init__(self):
+        self.words = {}
+        self.written = set()
+
+    def read(self, path, symbol):
+        """Entry word {R, F, P} that a take-up on this clock reads."""
+        key = (path, symbol)
+        return self.words[key] if key in self.written else 0
+
+    def clock(self, write=None, clear=False, rst=False):
+        """End of one clock: write is (path, symbol, word) or None."""
+        if write is not None and not rst and write[0] < TRACKED_PATHS:
+            self.words[write[:2]] = write[2]
+            self.written.add(write[:2])
+        if clear:
+            self.written.clear()

@@ -36,7 +36,8 @@ icarus: $(VECTORS)/stimulus.txt $(SINE_TABLE) $(RAMP_TABLE)
 	vvp -n $(BUILD)/icarus/nco_tb +vectors=$(VECTORS)
 
 # every planted error in the vectors must make the testbench fail
-MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without_prefix
+MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without_prefix \
+             clear_ignored clear_at_take_up_used write_with_clear_kept clear_changes_symbol
 
 selftest: $(SIM)
 	@for mutation in $(MUTATIONS); do \

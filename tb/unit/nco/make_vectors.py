@@ -15,7 +15,9 @@ PATHS = 6
 SYMBOLS = 14
 UNCORRECTED_PATH = 5
 PREFIX_FIRST = nco.BODY - window.LENGTH
-MUTATIONS = ("flip_output", "same_clock_write_used", "write_reloads_symbol", "fold_without_prefix")
+SHORT_BODY = 399
+MUTATIONS = ("flip_output", "same_clock_write_used", "write_reloads_symbol", "fold_without_prefix",
+             "clear_ignored", "clear_at_take_up_used", "write_with_clear_kept", "clear_changes_symbol")
 
 
 def pack_entry(start_phase, frequency, rate):
@@ -73,10 +75,10 @@ class Scenario:
     def write(self, path, symbol, data=None):
         self.pending_writes.append((path, symbol, self.random_entry() if data is None else data))
 
-    def clock(self, rst=0, sample=None, write=None):
+    def clock(self, rst=0, sample=None, write=None, clear=0):
         if write is None and self.pending_writes:
             write = self.pending_writes.pop(0)
-        self.clocks.append({"rst": rst, "sample": sample, "write": write})
+        self.clocks.append({"rst": rst, "sample": sample, "write": write, "clear": clear})
 
     def idle(self, count):
         for _ in range(count):
@@ -85,6 +87,12 @@ class Scenario:
     def flush_writes(self):
         while self.pending_writes:
             self.clock()
+
+    def prefix_start(self, symbol, clear=0, write=None):
+        """Prefix sample -64 alone, the take-up, with a clear or a write on its clock."""
+        self.clock(sample={"prefix": 1, "index": PREFIX_FIRST, "symbol": symbol, "subframe": self.rng.randint(0, 9),
+                           "slot": self.rng.randint(0, 3), "stale": self.rng.randint(0, 1),
+                           "data": self.random_sample()}, clear=clear, write=write)
 
     def prefix(self, symbol, first=0, last=63, gap=None, hooks=None):
         """Prefix samples -64 + first to -64 + last, sent as n = 1984 + i with the prefix bit."""
@@ -259,9 +267,101 @@ def build_scenario(seed):
         scenario.flush_writes()
         scenario.idle(cp_gap)
 
+    clear_cases(scenario, cp_gap)
     scenario.flush_writes()
     scenario.idle(40)
     return scenario.clocks
+
+
+def clear_cases(scenario, cp_gap):
+    """The loop's clear (sched_clear) before, at and after take-ups, with writes and in a reset.
+
+    Only the symbol whose clear comes while it runs needs its whole body for
+    the fold, so the others stop after SHORT_BODY samples.
+    """
+    rng = scenario.rng
+    short = SHORT_BODY
+
+    def write_all(symbol):
+        for path in range(PATHS):
+            scenario.write(path, symbol)
+        scenario.flush_writes()
+        scenario.idle(20)
+
+    def rest_of(symbol, subframe):
+        """The prefix after its start, and the start of the body."""
+        scenario.idle(3)
+        scenario.prefix(symbol, first=1)
+        scenario.body(symbol, subframe, rng.randint(0, 3), rng.randint(0, 1), last=short, prefix=False)
+        scenario.idle(cp_gap)
+
+    # one clock before the take-up: zero entries
+    write_all(8)
+    scenario.clock(clear=1)
+    scenario.prefix_start(8)
+    rest_of(8, 3)
+
+    # on the clock of the take-up: the old entries, and zero at the next take-up
+    write_all(9)
+    scenario.prefix_start(9, clear=1)
+    rest_of(9, 3)
+    scenario.prefix_start(9)
+    rest_of(9, 4)
+
+    # one clock after the take-up: the symbol in progress keeps its entries
+    write_all(10)
+    scenario.prefix_start(10)
+    scenario.clock(clear=1)
+    scenario.idle(2)
+    scenario.prefix(10, first=1)
+    scenario.body(10, 4, 1, 0, prefix=False)
+    scenario.idle(cp_gap)
+    scenario.body(10, 5, 2, 0, last=short)
+    scenario.idle(cp_gap)
+
+    # writes one clock before, on and after the clock of a clear: only the one
+    # after it counts, and an entry not written since reads zero
+    entries = {path: scenario.random_entry() for path in range(PATHS)}
+    scenario.idle(20)
+    scenario.clock(write=(0, 11, entries[0]))
+    scenario.clock(write=(1, 11, entries[1]), clear=1)
+    scenario.clock(write=(2, 11, entries[2]))
+    scenario.clock(write=(3, 11, entries[3]))
+    scenario.idle(20)
+    scenario.body(11, 5, 2, 1, last=short)
+    scenario.idle(cp_gap)
+
+    # a clear of four clocks, as a loop reset request gives: a take-up on its
+    # second clock reads zero, a write after it counts again
+    write_all(12)
+    scenario.clock(clear=1)
+    scenario.prefix_start(12, clear=1)
+    scenario.clock(clear=1)
+    scenario.clock(clear=1)
+    scenario.idle(1)
+    scenario.prefix(12, first=1)
+    scenario.body(12, 5, 3, 0, last=short, prefix=False)
+    scenario.idle(cp_gap)
+    write_all(12)
+    scenario.body(12, 6, 3, 0, last=short)
+    scenario.idle(cp_gap)
+
+    # body sample 0 without a prefix takes up its entry, and a clear on that clock comes after it
+    write_all(13)
+    scenario.clock(sample={"prefix": 0, "index": 0, "symbol": 13, "subframe": 6, "slot": 0, "stale": 0,
+                           "data": scenario.random_sample()}, clear=1)
+    scenario.idle(3)
+    scenario.body(13, 6, 0, 0, first=1, last=short)
+    scenario.idle(cp_gap)
+
+    # a clear during a reset, as the local reset gives, with a write that the reset drops
+    write_all(0)
+    scenario.clock(rst=1, clear=1, write=(4, 0, scenario.random_entry()))
+    scenario.clock(rst=1)
+    scenario.clock(write=(3, 0, entries[3]))
+    scenario.idle(20)
+    scenario.body(0, 7, 0, 0, last=short)
+    scenario.idle(cp_gap)
 
 
 def fold_one(y, p, i):
@@ -275,7 +375,7 @@ def fold_one(y, p, i):
 
 def reference(clocks, mutation=None):
     """Expected stream bus output of every unit, from the model's NCO and receive window."""
-    table = {}
+    schedule = nco.ScheduleTable()
     written = set()
     state = [None] * PATHS
     run = {"on": False, "next": 0, "symbol": None, "words": {}}
@@ -285,24 +385,32 @@ def reference(clocks, mutation=None):
     tag = 0
     expected = [[] for _ in range(UNITS)]
 
+    # The written bits have no reset, so every entry is written once before it is read.
     def entry_word(path, symbol):
         key = (path, symbol)
         if key not in written:
             raise SystemExit(f"scenario reads entry {key} before writing it")
-        return table[key]
+        return schedule.read(path, symbol)
 
     for cycle, line in enumerate(clocks):
+        write = line["write"]
+        clear = line["clear"] and mutation != "clear_ignored"
         if line["rst"]:
             state = [None] * PATHS
             run = {"on": False, "next": 0, "symbol": None, "words": {}}
             window_on = False
             tag = 0
+            schedule.clock(write, clear, rst=True)
             continue
-        write = line["write"]
         sample = line["sample"]
-        if write and mutation == "same_clock_write_used" and write[0] < UNCORRECTED_PATH:
-            table[write[:2]] = write[2]
+        if write and write[0] < UNCORRECTED_PATH:
             written.add(write[:2])
+        if write and mutation == "same_clock_write_used":
+            schedule.clock(write)
+            write = None
+        if clear and mutation == "clear_at_take_up_used":
+            schedule.clock(clear=True)
+            clear = False
 
         if sample:
             index, prefix = sample["index"], sample["prefix"]
@@ -376,9 +484,21 @@ def reference(clocks, mutation=None):
                         folded += 1
                     expected[unit].append((cycle, stream, index, tag, y_real, y_imag))
 
-        if write and mutation != "same_clock_write_used" and write[0] < UNCORRECTED_PATH:
-            table[write[:2]] = write[2]
-            written.add(write[:2])
+        if mutation == "write_with_clear_kept" and clear:
+            schedule.clock(clear=True)
+            clear = False
+        if mutation == "clear_changes_symbol" and clear:
+            run["words"] = {path: 0 for path in run["words"]}
+            for path in range(UNCORRECTED_PATH):
+                current = state[path]
+                if current is not None:
+                    zero = nco.phase_indices(0, 0, 0)
+                    if current["first"] < 0:
+                        zero = np.concatenate([window.prefix_indices(np.zeros(3, dtype=np.int64)), zero])
+                    current["phase"] = np.concatenate([current["phase"][:current["position"]],
+                                                       zero[current["position"]:]])
+        schedule.clock(write, clear)
+        if write and write[0] < UNCORRECTED_PATH:
             if mutation == "write_reloads_symbol" and sample is None:
                 for path in range(PATHS):
                     current = state[path]
@@ -402,9 +522,10 @@ def write_stimulus(path, clocks):
                          f"{sample['symbol']:x} {sample['subframe']:x} {sample['slot']:x} "
                          f"{sample['stale']:x} {sample['data']:016x} ")
             if write:
-                handle.write(f"1 {write[0]:x} {write[1]:x} {write[2]:022x}\n")
+                handle.write(f"1 {write[0]:x} {write[1]:x} {write[2]:022x} ")
             else:
-                handle.write(f"0 0 0 {0:022x}\n")
+                handle.write(f"0 0 0 {0:022x} ")
+            handle.write(f"{line['clear']:x}\n")
 
 
 def write_expected(path, entries):
@@ -431,7 +552,8 @@ def main():
     for unit in range(UNITS):
         write_expected(os.path.join(args.out, f"expect_unit{unit}.txt"), expected[unit])
     samples = sum(1 for line in clocks if line["sample"] and not line["rst"])
-    print(f"{args.out}: {len(clocks)} clocks, {samples} samples, "
+    clears = sum(1 for line in clocks if line["clear"])
+    print(f"{args.out}: {len(clocks)} clocks, {samples} samples, {clears} clocks of sched_clear, "
           f"{sum(len(e) for e in expected)} expected outputs, {folded} of them folded")
     return 0
 

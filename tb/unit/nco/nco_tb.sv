@@ -30,6 +30,7 @@ module nco_tb;
     logic [2:0]  sched_path = '0;
     logic [3:0]  sched_symbol = '0;
     logic [87:0] sched_data = '0;
+    logic        sched_clear = 1'b0;
 
     logic               st_valid [UNITS];
     logic [1:0]         st_stream [UNITS];
@@ -60,7 +61,7 @@ module nco_tb;
             .sched_path(sched_path),
             .sched_symbol(sched_symbol),
             .sched_data(sched_data),
-            .sched_clear(1'b0),
+            .sched_clear(sched_clear),
             .st_valid(st_valid[u]),
             .st_stream(st_stream[u]),
             .st_index(st_index[u]),
@@ -91,6 +92,7 @@ module nco_tb;
     int compared = 0;
     int overwrite_compared = 0;
     int dropped = 0;
+    int clears = 0;
     int last_reset = -1;
     int last_sample = -4;
     int cycle = 0;
@@ -201,7 +203,7 @@ module nco_tb;
 
     initial begin
         int fd, fields;
-        bit line_rst, valid, prefix, stale, we;
+        bit line_rst, valid, prefix, stale, we, clear;
         bit [10:0] index;
         bit [3:0] symbol, subframe, path, write_symbol;
         bit [1:0] slot;
@@ -219,10 +221,10 @@ module nco_tb;
             for (int u = 0; u < UNITS; u++) check_unit(u);
 
             if ($feof(fd)) break;
-            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", line_rst, valid, prefix, index,
-                             symbol, subframe, slot, stale, data, we, path, write_symbol, write_data);
+            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", line_rst, valid, prefix, index,
+                             symbol, subframe, slot, stale, data, we, path, write_symbol, write_data, clear);
             if (fields == -1) break;
-            if (fields != 13) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
+            if (fields != 14) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
             if (cycle >= MAX_CLOCKS) $fatal(1, "stimulus longer than %0d clocks", MAX_CLOCKS);
 
             rst = line_rst;
@@ -238,6 +240,8 @@ module nco_tb;
             sched_path = path[2:0];
             sched_symbol = write_symbol;
             sched_data = write_data;
+            sched_clear = clear;
+            if (clear) clears++;
             if (line_rst) last_reset = cycle;
             if (valid) begin
                 if (cycle - last_sample < 4) $fatal(1, "stimulus line %0d: samples closer than four clocks", cycle + 1);
@@ -252,6 +256,7 @@ module nco_tb;
         // drain
         smp_valid = 1'b0;
         sched_we = 1'b0;
+        sched_clear = 1'b0;
         repeat (LATENCY + 8) begin
             @(negedge local_clk);
             for (int u = 0; u < UNITS; u++) check_unit(u);
@@ -272,9 +277,13 @@ module nco_tb;
             $display("no sample was dropped by a reset");
             errors++;
         end
+        if (clears == 0) begin
+            $display("no clock of sched_clear in the stimulus");
+            errors++;
+        end
 
-        $display("nco_tb: %0d clocks, %0d outputs compared, %0d after a write to their own entry, %0d dropped by reset, %0d errors",
-                 cycle, compared, overwrite_compared, dropped, errors);
+        $display("nco_tb: %0d clocks, %0d outputs compared, %0d after a write to their own entry, %0d dropped by reset, %0d clocks of sched_clear, %0d errors",
+                 cycle, compared, overwrite_compared, dropped, clears, errors);
         if (errors != 0) $fatal(1, "nco_tb: FAIL");
         $display("nco_tb: PASS");
         $finish;

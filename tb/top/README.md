@@ -126,12 +126,13 @@ The two deadline cases hold user 4's transfer at the schedule port's
 synchronizer output (`hold_transfer` in the case, plusargs `+hold_subframe`,
 `+hold_dmrs` and `+hold_offset`) so that its last entry reaches the NCO
 units the stated number of clocks after the deadline, and `run_case.py`
-measures the placement in the trace. The model does not time the loop
-engine, so for an offset of 1 or more `run_case.py` sets the late bit of
-symbol s + 3 in a copy of the expected headers by the rule of *Doppler
-estimation and loop engine*, section *Lock flags and late schedule*. Both
-cases run at 0 ppm, because the testbench predicts the take-up of s + 3 as
-that of s + 2 plus 8,768 clocks.
+measures the placement in the trace. The model reads the same
+`hold_transfer` from the case and decides the late flag of every header from
+that placement by the rule of *Doppler estimation and loop engine*, section
+*Lock flags and late schedule* (doc/model.rst, *Late flag*), so `expect.txt`
+already carries it and `run_case.py` only passes the hold to the testbench.
+Both cases run at 0 ppm, because the testbench predicts the take-up of s + 3
+as that of s + 2 plus 8,768 clocks.
 
 | Case | Covers | Result | Time (s) |
 |---|---|---|---|
