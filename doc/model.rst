@@ -224,9 +224,10 @@ time and relocks at a later marker as after a stop. A stray marker must come
 more than 16 sample times after the end of a body or body sample 0 of
 symbol 0, and at least 2,048 before the marker at which the receiver should
 relock, or the case is refused (see *Timing that the model leaves open*). A
-wrong_type marker in frame is always refused under the first of these rules,
-because the loss falls on the sample time right after the last body sample
-of symbol 13, so only the receiver model can use it.
+wrong_type marker, and the second of two wrong numbers in a row, take the
+receiver out of frame at the sample time right after body sample 2,047 of
+symbol 13. The model takes that loss under the rule for a marker fault at a
+subframe marker below.
 
 Host accesses are ``{at, write: [address, data]}``,
 ``{at, read: [address, expect]}`` and ``{at, reset: domain}`` with domain
@@ -492,7 +493,7 @@ where the RTL falls inside them:
 Rule                   Refused when
 =====================  =======================================================
 capture                a body starts or ends 16 sample times or less before a
-                       loss
+                       loss, except a marker fault at a subframe marker
 relock                 a marker that the receiver could take comes 64 to 2,047
                        sample times after a stop, a loss or an external or
                        local reset, or the lead-in is shorter than 2,048
@@ -501,7 +502,8 @@ untracked offset       an UNTRACKED_OFFSET write counts less than 64 clocks
                        from the nominal capture of any symbol
 loss                   the link's slots change when the fall of ``radio_ok``
                        moves from 28 clocks before to 22 clocks after the end
-                       of the last sample time
+                       of the last sample time, where an invalid slot counts
+                       by its subframe and symbol numbers alone
 relock distance        d = E(r) - V_last, from the nominal clocks, is
                        62 ≤ d < 66 or 6,406 ≤ d < 6,410, or the slots change
                        when the events after an outage move by ±2 clocks
@@ -523,6 +525,21 @@ on a flywheel event, with d near 0 or near a whole symbol period, and is
 modelled. For example, ``radio_loss`` without its drift and with the radio
 back 15, 16 and 17 sample times late gives d = 60, 64 and 68. The first
 replaces the flywheel symbol, the second is refused and the third is dropped.
+
+A marker fault at a subframe marker (a wrong_type marker, or the second
+wrong number in a row) ends the frame in the sample time right after body
+sample 2,047 of symbol 13. The deframer finds it in clock 2 or 3 of that
+sample time, one to one and a half local clocks after it wrote the last
+sample, and the two cross to the local side through synchronizers of the
+same length. Whether symbol 13 gets its E(s) with ``radio_ok`` still 1, or
+loses it to the fall and gets a flywheel event instead, depends on the
+clock phases. Either way its slot is invalid with the same numbers, so the
+model runs the loss rule above with invalid slots compared by their numbers,
+and lists such a slot as a flywheel slot. The testbench then compares its
+header and REs but does not time it. In ``tb_wrong_number_twice``, for
+example, symbol 13 of subframe 3 is a radio slot at the latest fall of
+``radio_ok`` and a flywheel slot at the earliest. A loss one sample time
+after any other body is still refused under the capture rule.
 
 The reset rule is there because the testbench cannot check a symbol that a
 reset cuts off. The link is idle for 2,360 clocks between slots, from

@@ -334,22 +334,47 @@ def _slots(stream, records, outages, resets, offset, jitter, guard):
     return result
 
 
+def _at_pins(slots):
+    """Slots as the pins show them. An invalid slot carries its numbers alone, whatever its kind."""
+    return [slot if slot[3] else (None, slot[1], slot[2], False, None) for slot in slots]
+
+
 def link_slots(stream, reception, resets=()):
-    """Slots at nominal timing, refused when the edges of the allowed timing give other slots."""
+    """Slots at nominal timing, refused when the edges of the allowed timing give other slots.
+
+    A marker fault at a subframe marker ends the frame one sample time after
+    body sample 2,047 of symbol 13, so that symbol's event may come ahead of
+    the fall of radio_ok or be lost to it, and a flywheel event then takes its
+    place. Both give an invalid slot with the same numbers. The case is taken
+    when the slots agree at the pins, and the slot is listed as a flywheel
+    slot, which the testbench does not time.
+    """
     ends = [r["last_line"] for r in reception.records] + [line for line, _ in reception.boundaries]
+    subframe_ends = {r["last_line"] for r in reception.records if r["symbol"] == SYMBOLS - 1}
     for outage in reception.outages:
         if outage["kind"] == "reset":
             continue
         for line in ends:
-            if 0 < outage["line"] - line <= receiver.CAPTURE_GUARD_SAMPLES:
-                raise Ambiguous(f"a symbol body starts or ends {outage['line'] - line} sample times before "
+            distance = outage["line"] - line
+            if outage["kind"] == "marker" and distance == 1 and line in subframe_ends:
+                continue
+            if 0 < distance <= receiver.CAPTURE_GUARD_SAMPLES:
+                raise Ambiguous(f"a symbol body starts or ends {distance} sample times before "
                                 f"the radio is lost at line {outage['line']}")
     nominal = _slots(stream, reception.records, reception.outages, resets, 0, 0, link.RELOCK_GUARD)
+    either = set()
     for offset in (LOSS_OFFSETS[0], 0, LOSS_OFFSETS[1]):
         for jitter in (-JITTER, 0, JITTER):
-            if _slots(stream, reception.records, reception.outages, resets, offset, jitter, 0) != nominal:
+            edge = _slots(stream, reception.records, reception.outages, resets, offset, jitter, 0)
+            if _at_pins(edge) != _at_pins(nominal):
                 raise Ambiguous("the link's slots depend on where loss detection and relock fall")
-    return nominal
+            either.update(i for i, (ours, theirs) in enumerate(zip(edge, nominal)) if ours != theirs)
+    return [("flywheel", *slot[1:4], None) if i in either else slot for i, slot in enumerate(nominal)]
+
+
+def _at_pins(slots):
+    """Slots as the pins show them. An invalid slot carries its numbers alone, radio or flywheel."""
+    return [slot if slot[3] else (None, *slot[1:4], None) for slot in slots]
 
 
 def _take_up_clock(stream, record):

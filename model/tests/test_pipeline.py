@@ -237,7 +237,7 @@ def test_stray_marker_takes_the_receiver_out_of_frame(misplaced):
     assert symbols[-1].lock == 0b01001
 
 
-def test_wrong_marker_type_is_refused_next_to_symbol_13():
+def test_wrong_marker_type_next_to_symbol_13_is_taken():
     case = load("tb_marker_misplaced")
     case.markers = scenario.parse_case(
         "name: x\nsubframes: 7\nevents:\n  - {at: {subframe: 3}, marker: wrong_type}\n").markers
@@ -249,8 +249,59 @@ def test_wrong_marker_type_is_refused_next_to_symbol_13():
     assert stream.source[outage["relock"]] == 4 * receiver.SUBFRAME_SAMPLES
 
     # the loss lands on the sample time after the last body sample of symbol 13
+    symbols = {(s.subframe, s.symbol): s for s in pipeline.run(signal).case_symbols()}
+    assert symbols[2, 12].kind == "radio" and not symbols[2, 12].valid
+    assert symbols[2, 13].kind == "flywheel" and symbols[2, 13].last_line is None
+    assert all(symbols[3, t].kind == "flywheel" for t in range(14))
+    assert symbols[4, 0].kind == "radio" and symbols[4, 0].valid
+
+
+def test_stray_marker_just_after_a_body_is_refused():
+    # CP sample 0 of symbol 6 follows body sample 2,047 of symbol 5
+    case = load("tb_marker_misplaced")
+    case.markers = scenario.parse_case(
+        "name: x\nsubframes: 7\nevents:\n  - {at: {subframe: 3, symbol: 6, body_sample: -144}, marker: stray}\n"
+    ).markers
     with pytest.raises(receiver.Ambiguous):
-        pipeline.run(signal)
+        pipeline.run(scenario.generate(case))
+
+
+@pytest.fixture(scope="module")
+def twice():
+    return pipeline.run(scenario.generate(load("tb_wrong_number_twice")))
+
+
+def test_second_wrong_number_in_a_row_takes_the_receiver_out_of_frame(twice):
+    stream = twice.stream
+    first, second = twice.scenario.case.numbers
+    [outage] = twice.outages
+    assert outage["kind"] == "marker" and stream.source[outage["line"]] == second.sample
+    assert [int(stream.numbers[stream.line_of(e.sample)]) for e in (first, second)] == [7, 8]
+    assert (twice.framing_errors, twice.radio_losses) == (2, 1)
+    assert stream.source[outage["relock"]] == 5 * receiver.SUBFRAME_SAMPLES
+    assert stream.numbers[outage["relock"]] == 5
+
+    # symbol 0 of subframe 3 invalid, then the loss at the marker of subframe 4
+    symbols = {(s.subframe, s.symbol): s for s in twice.case_symbols()}
+    assert len(symbols) == 9 * 14
+    assert symbols[3, 0].kind == "radio" and not symbols[3, 0].valid
+    assert all(symbols[3, t].valid and symbols[3, t].lock == 0b01001 for t in range(1, 12))
+    assert symbols[3, 12].kind == "radio" and not symbols[3, 12].valid
+    assert all(symbols[4, t].kind == "flywheel" for t in range(14))
+
+    # symbol 13 gets its event ahead of the fall of radio_ok at the latest fall and loses it at the earliest
+    reception = receiver.receive(stream)
+    kinds = []
+    for offset in pipeline.LOSS_OFFSETS:
+        slots = pipeline._slots(stream, reception.records, reception.outages, [], offset, 0, 0)
+        kinds.append(next(slot[0] for slot in slots if slot[1:3] == (13, 3)))
+    assert kinds == ["flywheel", "radio"]
+    assert symbols[3, 13].kind == "flywheel" and symbols[3, 13].last_line is None and not symbols[3, 13].valid
+
+    # loops reset at the loss, then locked again
+    relock = symbols[5, 0]
+    assert relock.kind == "radio" and relock.valid and relock.lock == 0 and not relock.entries[:5].any()
+    assert symbols[8, 13].lock == 0b01001
 
 
 def test_commits_copy_the_shadow_as_written():
