@@ -405,11 +405,10 @@ in the same way.
      - Receiver unit testbench, full run (two wrong numbers in a row) and
        numbers run (single, repeated and wrong-clock-2 numbers, misplaced
        and missing markers), the model's receiver and link scheduler tests,
-       and top-level ``tb_wrong_number``, ``tb_wrong_number_apart`` and
-       ``tb_marker_misplaced`` in CI. Two wrong numbers in a row and a
-       ``1001`` marker where ``0110`` belongs have no top-level case,
-       because their loss falls one sample time after the last body sample
-       of symbol 13, which the model refuses as ambiguous.
+       and top-level ``tb_wrong_number``, ``tb_wrong_number_apart``,
+       ``tb_marker_misplaced``, ``tb_wrong_number_twice`` (two wrong numbers
+       in a row, relock and lock again) and ``tb_marker_wrong_type``
+       (``1001`` where ``0110`` belongs) in CI.
    * - W6
      - A radio loss at local clock 553,646 of ``full_radio_loss`` cut the
        loop round of subframe 4, symbol 3 after user 3, so user 4's entries

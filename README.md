@@ -117,9 +117,12 @@ unless another source is named.
    120 samples 9 of 15 rows meet the bar; the full cell with a 6 dB second
    tap at 120 samples meets 14 of 15 (doc/spec/performance.rst, *Delay
    spread and timing*).
-5. Wrong subframe numbers at two markers in a row (which take the receiver
-   out of frame) and a `1001` marker where `0110` belongs have receiver unit
-   cases (`make -C tb/unit/rx numbers`) but no top-level case.
+5. A marker fault at a subframe marker (`tb_wrong_number_twice`,
+   `tb_marker_wrong_type`) ends the frame one sample time after body sample
+   2,047 of symbol 13, where the clock phases decide whether the link takes
+   that symbol's E(s) before `radio_ok` falls. Both outcomes send the same
+   invalid symbol, so the model lists it as a flywheel symbol, and its
+   latency at the pins and inside is not checked.
 6. The model refuses a host loop reset that takes effect within 64 local
    clocks of a symbol event E(s) or of an NCO take-up, or between a DMRS
    symbol's E(s) and its mailbox at E(s) + 9,352, where the clock that the

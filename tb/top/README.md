@@ -120,7 +120,9 @@ of all 23 cases on two cores (9 minutes 31 seconds). The
 `tb_marker_misplaced` row is from `make -C tb/top -k short` under
 `taskset -c 12,13`, which passed all 27 cases in 15 minutes on two cores
 with the build already done and the model tests sharing the cores for the
-first 3 minutes. The model writes vectors for every case.
+first 3 minutes. The last two rows are from single runs of
+`scripts/run_case.py` on four cores shared with other runs. The model writes
+vectors for every case.
 
 The two deadline cases hold user 4's transfer at the schedule port's
 synchronizer output (`hold_transfer` in the case, plusargs `+hold_subframe`,
@@ -162,9 +164,19 @@ that of s + 2 plus 8,768 clocks.
 | tb_wrong_number | marker of subframe 4 carries 7 with two locked users, one invalid symbol, FRAMING_ERRORS 1, loops kept | passes | 32 |
 | tb_wrong_number_apart | wrong numbers at subframes 0 and 2, two invalid symbols, no loss | passes | 45 |
 | tb_marker_misplaced | marker `0110` in the body of symbol 5 of subframe 3 with two locked users, loss at that sample time, flywheel symbols 5 to 13, lock flags cleared, relock at subframe 4 and both users locked again by subframe 6 | passes | 46 |
+| tb_wrong_number_twice | markers of subframes 3 and 4 carry 7 and 8 with two locked users, symbol 0 of subframe 3 invalid, loss at the second marker, subframe 4 flywheel, relock at subframe 5 and both users locked again in subframe 8, FRAMING_ERRORS 2 | passes | 55 |
+| tb_marker_wrong_type | `1001` with `0000` at the marker of subframe 9 where `0110` belongs, loss at that sample time, subframe 9 flywheel, relock at the `1001` marker of subframe 0 | passes | 42 |
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
+
+In the last two cases the receiver leaves frame in the sample time after body
+sample 2,047 of symbol 13. Depending on the clock phases, that symbol's E(s)
+comes while `radio_ok` is still 1 or is lost to its fall, so the link sends
+it as an invalid radio symbol or as a flywheel symbol with the same header.
+The model lists it as a flywheel symbol (*Bit-exact model*, section *Timing
+that the model leaves open*), so its header and REs are compared but its
+latency is not measured.
 
 The cut-off case places a commit to within a sample time (four local clocks)
 and the SPI and FIFO crossings each add a clock of uncertainty, so from the
