@@ -25,7 +25,7 @@ ci:
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
 	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
 	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test" \
-	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx" \
+	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx -k -j4 --output-sync=target test selftest" \
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop test selftest" \
 	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest" \
 	    unit-estimator "$(MAKE) --no-print-directory -C tb/unit/estimator" \

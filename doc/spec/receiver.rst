@@ -431,9 +431,14 @@ length of symbol 0, the lane order in the data word, the subframe number at
 entry), and each must make the short run fail, and three more (a second wrong
 number that is no fault, the invalid bit tied to 0, the number memory kept at
 entry into frame) that must make the numbers run fail.
-``make -C tb/unit/rx selftest`` flips ten expectations of the numbers run one
-at a time and requires each run's first failure to come from the flipped
-check. The short, overflow, full and numbers runs form the default target. ``make -C tb/unit/rx lint``
+``make -C tb/unit/rx selftest`` flips ten expectations of the numbers run, one
+per run, and requires each run's first failure to come from the flipped
+check. Each flip is a target of its own (``flip-pulse``, for example), so
+``make -j4`` runs them side by side. The short, overflow, full and numbers
+runs form the default target. CI runs the default target and ``selftest``
+together with ``-j4``, which took 4 minutes 5 seconds on four shared cores
+(13 minutes of processor time), against 8 minutes 12 seconds for
+``selftest`` alone on one core. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
 These figures come from ``make -C tb/unit/rx full`` on a working tree based

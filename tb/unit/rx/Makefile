@@ -52,6 +52,7 @@ numbers: $(SIM)
 	grep -q "^PASS radio_rx_tb" $(BUILD)/numbers.log
 
 # Each flipped expectation must make the numbers run fail in its own check.
+# The flips are targets of their own, so that make -j runs them side by side.
 FLIP_invalid     := has invalid = 1
 FLIP_number      := was never sent
 FLIP_pulse       := one wrong number: 1 error pulses
@@ -63,28 +64,20 @@ FLIP_first_error := wrong number and three framing errors: 4 error pulses
 FLIP_entry       := wrong numbers before and after a relock: 3 error pulses
 FLIP_holdoff     := run of wrong numbers ended in the hold-off
 FLIPS            := invalid number pulse again loss at_once once first_error entry holdoff
+FLIP_TARGETS     := $(addprefix flip-,$(FLIPS))
 
-selftest: $(SIM)
-	@for flip in $(FLIPS); do \
-	    case $$flip in \
-	        invalid) wanted="$(FLIP_invalid)" ;; \
-	        number) wanted="$(FLIP_number)" ;; \
-	        pulse) wanted="$(FLIP_pulse)" ;; \
-	        again) wanted="$(FLIP_again)" ;; \
-	        loss) wanted="$(FLIP_loss)" ;; \
-	        at_once) wanted="$(FLIP_at_once)" ;; \
-	        once) wanted="$(FLIP_once)" ;; \
-	        first_error) wanted="$(FLIP_first_error)" ;; \
-	        entry) wanted="$(FLIP_entry)" ;; \
-	        holdoff) wanted="$(FLIP_holdoff)" ;; \
-	    esac; \
-	    log=$(BUILD)/flip_$$flip.log; \
-	    if $(SIM) +skew=2 +numbers +flip=$$flip > $$log 2>&1; then \
-	        echo "flip $$flip: numbers run passed, flip missed"; exit 1; fi; \
+.PHONY: $(FLIP_TARGETS)
+
+selftest: $(FLIP_TARGETS)
+
+$(FLIP_TARGETS): flip-%: $(SIM)
+	@log=$(BUILD)/flip_$*.log; wanted="$(FLIP_$*)"; \
+	    if [ -z "$$wanted" ]; then echo "flip $*: no expected message"; exit 1; fi; \
+	    if $(SIM) +skew=2 +numbers +flip=$* > $$log 2>&1; then \
+	        echo "flip $*: numbers run passed, flip missed"; exit 1; fi; \
 	    grep -m 1 "^FAIL" $$log | grep -qF "$$wanted" || \
-	        { echo "flip $$flip: first FAIL is not the flipped check: $$(grep -m 1 '^FAIL' $$log)"; exit 1; }; \
-	    echo "flip $$flip caught: $$(grep -m 1 '^FAIL' $$log)"; \
-	done
+	        { echo "flip $*: first FAIL is not the flipped check: $$(grep -m 1 '^FAIL' $$log)"; exit 1; }; \
+	    echo "flip $* caught: $$(grep -m 1 '^FAIL' $$log)"
 
 # Four-state run of the start-up and first lock
 icarus: $(TB) $(RTL) $(MODELS)

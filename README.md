@@ -133,32 +133,30 @@ unless another source is named.
    scripts/run_case.py), not by the model.
 8. The NCO unit testbench never drives `sched_clear`; the loop's clear of
    the NCO entries is checked at the top level only.
-9. The receiver's `selftest` target (flipped expectations of the numbers
-   run) is not in CI.
-10. Six multipliers of the loop engine are not registered inside their
-    MULT18X18D; the loop clock meets its target with margin on every seed.
-11. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
+9. Six multipliers of the loop engine are not registered inside their
+   MULT18X18D; the loop clock meets its target with margin on every seed.
+10. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
     delays with assumed clock-to-out, skew and hold figures
     (flow/timing.yaml). Its `set_false_path` has no effect, so crossings are
     checked structurally on the netlist (`make cdc`) and by routed delay and
     Gray pointer skew from the report.
-12. The crossing check reads a DP16KD with a 36-bit port B as pseudo-dual
+11. The crossing check reads a DP16KD with a 36-bit port B as pseudo-dual
     port (outputs on the read clock, inputs on the write clock); a
     true-dual-port use of such a block would need its own rule.
-13. The I/O timing budgets of both LVDS links and SPI rest on assumed
+12. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
-14. The four-state Icarus run covers the smoke case only.
-15. Extended cyclic prefix is not in this release; CONTROL refuses it. The
+13. The four-state Icarus run covers the smoke case only.
+14. Extended cyclic prefix is not in this release; CONTROL refuses it. The
     fold length is a constant per prefix mode, and the window and
     link-start constants hold for normal CP only.
-16. Planted fault F01 is equivalent and stays listed
+15. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
-17. No test vector saturates the cleanup's leakage sum itself (the largest
+16. No test vector saturates the cleanup's leakage sum itself (the largest
     reaches about 128,000 of 131,071); the H and turn-back saturations are
     covered.
-18. Each SNR figure comes from one seed per scenario, and the 1- and 2-PRB
+17. Each SNR figure comes from one seed per scenario, and the 1- and 2-PRB
     lock figures from random QPSK phase codes on a flat channel, since the
     project holds no copy of the standard's tables.
-19. Until the release run of d4f4a57 the long-net map read nextpnr's
+18. Until the release run of d4f4a57 the long-net map read nextpnr's
     per-endpoint delay as routing delay; it is the arrival time at the sink
     (runs/pnr/08-long-net-map.md carries the correction).
