@@ -334,11 +334,6 @@ def _slots(stream, records, outages, resets, offset, jitter, guard):
     return result
 
 
-def _at_pins(slots):
-    """Slots as the pins show them. An invalid slot carries its numbers alone, whatever its kind."""
-    return [slot if slot[3] else (None, slot[1], slot[2], False, None) for slot in slots]
-
-
 def link_slots(stream, reception, resets=()):
     """Slots at nominal timing, refused when the edges of the allowed timing give other slots.
 
