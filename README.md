@@ -60,8 +60,8 @@ unless another source is named.
 |---|---|---|
 | CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores in the release run; 289 s from a fresh clone with an empty HOME | release run, commit 9bbfecd; runs/ci/03-fresh-clone.md, commit d44024f |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
-| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught | `make ci`, release run |
-| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
+| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught; the receiver's ten flipped expectations caught in CI since commit 7090d2c | `make ci`, release run; runs/ci/04-marker-faults.md |
+| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed; since then 29, adding two wrong subframe numbers in a row and a `1001` marker where `0110` belongs, each with its relock | `make -C tb/top short`, release run; `make ci` of commit 0b4c0d0 (runs/ci/04-marker-faults.md) |
 | Full-length runs at the pins | `full_five_users`, `full_radio_loss` and `doppler_coast` pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
 | Clock crossings | all 1,798 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
