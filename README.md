@@ -60,8 +60,8 @@ unless another source is named.
 |---|---|---|
 | CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores in the release run; 289 s from a fresh clone with an empty HOME | release run, commit 9bbfecd; runs/ci/03-fresh-clone.md, commit d44024f |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
-| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught | `make ci`, release run |
-| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
+| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught; the receiver's ten flipped expectations caught in CI since commit 7090d2c | `make ci`, release run; runs/ci/04-marker-faults.md |
+| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed; since then 29, adding two wrong subframe numbers in a row and a `1001` marker where `0110` belongs, each with its relock | `make -C tb/top short`, release run; `make ci` of commit 0b4c0d0 (runs/ci/04-marker-faults.md) |
 | Full-length runs at the pins | `full_five_users`, `full_radio_loss` and `doppler_coast` pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
 | Clock crossings | all 1,798 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
@@ -117,40 +117,41 @@ unless another source is named.
    120 samples 9 of 15 rows meet the bar; the full cell with a 6 dB second
    tap at 120 samples meets 14 of 15 (doc/spec/performance.rst, *Delay
    spread and timing*).
-5. Wrong subframe numbers at two markers in a row (which take the receiver
-   out of frame) and a `1001` marker where `0110` belongs have receiver unit
-   cases (`make -C tb/unit/rx numbers`) but no top-level case.
+5. A marker fault at a subframe marker (`tb_wrong_number_twice`,
+   `tb_marker_wrong_type`) ends the frame one sample time after body sample
+   2,047 of symbol 13, where the clock phases decide whether the link takes
+   that symbol's E(s) before `radio_ok` falls. Both outcomes send the same
+   invalid symbol, so the model lists it as a flywheel symbol, and its
+   latency at the pins and inside is not checked.
 6. The model refuses a host loop reset that takes effect within 64 local
    clocks of a symbol event E(s) or of an NCO take-up, or between a DMRS
    symbol's E(s) and its mailbox at E(s) + 9,352, where the clock that the
    reset meets decides the outcome; no case places a reset there, so the
    RTL's behaviour at those instants is not compared with the model.
-7. The receiver's `selftest` target (flipped expectations of the numbers
-   run) is not in CI.
-8. Six multipliers of the loop engine are not registered inside their
+7. Six multipliers of the loop engine are not registered inside their
    MULT18X18D; the loop clock meets its target with margin on every seed.
-9. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
+8. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
    delays with assumed clock-to-out, skew and hold figures
    (flow/timing.yaml). Its `set_false_path` has no effect, so crossings are
    checked structurally on the netlist (`make cdc`) and by routed delay and
    Gray pointer skew from the report.
-10. The crossing check reads a DP16KD with a 36-bit port B as pseudo-dual
-    port (outputs on the read clock, inputs on the write clock); a
-    true-dual-port use of such a block would need its own rule.
-11. The I/O timing budgets of both LVDS links and SPI rest on assumed
+9. The crossing check reads a DP16KD with a 36-bit port B as pseudo-dual
+   port (outputs on the read clock, inputs on the write clock); a
+   true-dual-port use of such a block would need its own rule.
+10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
-12. The four-state Icarus run covers the smoke case only.
-13. Extended cyclic prefix is not in this release; CONTROL refuses it. The
+11. The four-state Icarus run covers the smoke case only.
+12. Extended cyclic prefix is not in this release; CONTROL refuses it. The
     fold length is a constant per prefix mode, and the window and
     link-start constants hold for normal CP only.
-14. Planted fault F01 is equivalent and stays listed
+13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
-15. No test vector saturates the cleanup's leakage sum itself (the largest
+14. No test vector saturates the cleanup's leakage sum itself (the largest
     reaches about 128,000 of 131,071); the H and turn-back saturations are
     covered.
-16. Each SNR figure comes from one seed per scenario, and the 1- and 2-PRB
+15. Each SNR figure comes from one seed per scenario, and the 1- and 2-PRB
     lock figures from random QPSK phase codes on a flat channel, since the
     project holds no copy of the standard's tables.
-17. Until the release run of d4f4a57 the long-net map read nextpnr's
+16. Until the release run of d4f4a57 the long-net map read nextpnr's
     per-endpoint delay as routing delay; it is the arrival time at the sink
     (runs/pnr/08-long-net-map.md carries the correction).
