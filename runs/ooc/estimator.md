@@ -360,3 +360,54 @@ Info: Max frequency for clock 'local_clk': 171.79 MHz (PASS at 163.03 MHz)
 The 282 flip-flops that went are the fabric operand and product registers of the four multipliers. On both seeds of unit 0 the worst path is now the reference builder's serial multiplier, from `builder.multiply_a` through the gamma carry chain to `builder.multiplier.high`, which this change did not touch. No worst path of the five runs after the change passes through a MULT18X18D. Unit 1 misses 163 MHz by 0.27 MHz on seed 1, where commit f3b060b reached 167.70 MHz, and meets it by 0.05 MHz on seed 2. Both of its worst paths lie in the reference builder (the gamma rounding with 3.91 ns of routing, and the tau step with 4.66 ns), which the change did not touch, so we take the loss for placement that moved with the netlist. It stands as a miss. The unit testbench passes on all three units, with the longest build at 7,383 clocks and the latest mailbox still 341 clocks after the last bin (339 on unit 2), against the limit of 384, and `selftest` catches all seven planted errors.
 
 Not checked: seed 2 of unit 2, seeds 3 and 4, the top-level place and route, and hold. The unit testbench runs the behavioural branch of `dsp_multiply`, so the MULT18X18D instances themselves, with SIGNEDA tied low on the scaling pair, are exercised only by the netlist simulation of the top level, which was started on this netlist and stopped unfinished in its C++ build.
+
+## Builder and finish resets
+
+In the release run of 9bbfecd every failing local path lay inside an
+estimator (runs/pnr/12-release-seeds.md): the estimator's reset copy driving
+3.72 ns of routing into the builder's start logic, the finish state machine's
+enable decoded from its 4-bit state through `pipeline_idle`, and the
+power-mode select in front of the shared multiplier's second pair. We gave
+the builder and the finish sequencer their own reset copies inside the unit,
+made the finish state one-hot, and formed the second pair's left operands in
+the finish pipeline's registers, so only the OR of the idle-zero sources sits
+in front of the MULT18X18D. A first version failed on unit 1, at 152.16 and
+160.67 MHz on seeds 1 and 2, in the builder: the gamma range checks ran
+from the serial multiplier's product through a carry chain into
+`gamma_value`. They are now registered from the product in the clock of
+`multiply_done`, which an assertion shows to be the value that `gamma_ready`
+uses.
+
+| Unit | Seed | Fmax after routing | Slack at 163 MHz | Worst path |
+|---|---|---|---|---|
+| 0 | 1 | 166.58 MHz | 0.13 ns | `builder.multiply_a` to `builder.multiplier.high` |
+| 0 | 2 | 170.42 MHz | 0.27 ns | `builder.multiplier.two` to `builder.multiplier.high` |
+| 1 | 1 | 166.75 MHz | 0.14 ns | `finish_left` to `finish_issue` |
+| 1 | 2 | 171.32 MHz | 0.30 ns | `builder.multiply_a` to `builder.multiplier.high` |
+| 2 | 1 | 165.34 MHz | 0.09 ns | `builder.tau_multiplier.done` to `builder.tau_a` |
+| 2 | 2 | 173.79 MHz | 0.38 ns | `builder.clear_left` to `builder.clear_entry` |
+
+Before, unit 1 on seed 1 reached 162.76 MHz. Every run now meets 163 MHz,
+and none of the three top-level paths leads. Unit 0 takes 5,430 LUT4 and
+4,047 flip-flops on seed 1 (nextpnr's count), unit 2 5,271 and 3,983.
+
+The runs were made on commit a55d44d with
+
+```
+OUT=build/estimator/ooc_r11b_u$UNIT's$SEED UNIT=$UNIT SEED=$SEED sh tb/unit/estimator/ooc.sh
+```
+
+for units 0 to 2 and seeds 1 and 2, six side by side. All three unit
+testbenches pass bit for bit, with the same build, margin and mailbox figures
+as before (longest build 7,383 clocks, latest mailbox 341 clocks after the
+last bin on units 0 and 1 and 339 on unit 2).
+
+Each new assertion was seen failing on a planted copy of the RTL in the unit
+testbench (unit 0): the builder's or the finish sequencer's copy held 4,000
+or 30,000 clocks after `rst` (`builder input in its reset copy's last
+clock`, `finish input in its reset copy's last clock`), a collection operand
+that keeps its value between products (`another source holds an operand in
+power mode`), and `multiply_done` a clock early in the serial multiplier
+(`product changed between multiply_done and gamma_ready`).
+
+Hold, ports and `loop_clk` are unchecked out of context, as before.

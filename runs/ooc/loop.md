@@ -280,3 +280,29 @@ The "before" synthesis ran the `ooc` target's Yosys command on the files of 633c
 - The energy gate on *P* from the design review is not done, so a single PRB with a faded half still misreads badly. The directed round at subframe 16 reads -59,081 (about -1.8 kHz) for a user near 270 Hz. The lock-time studies and a noisy discriminator sweep were not run with the limit on ϑ.
 - The estimator must carry *P* as 44-bit parts for `mb_slope` to line up in `dfc_top`, and the top-level testbench, `make cdc` and the whole-design synthesis were not run here.
 - As before, nextpnr gave no hold analysis, ports and crossings were not timed, and only seeds 1 and 2 were run.
+
+## Mailbox words picked per unit
+
+Seed 2 of the release run of 9bbfecd stalled in the router. A run of the
+same netlist and placement with router2's congestion maps (runs/pnr/13-fixed-list.md)
+put the overuse where the estimators' mailbox buses meet the loop engine,
+led by `held_num`, `held_den`, `unit_num` and `unit_den`. The core read the
+wide words of the current user through one 5:1 select of the five held sets,
+so 1,300 wires met there. Each unit now picks its own path's words into a
+register, and the unit's pick is registered again beside the core, which
+halves the wires that meet and takes them off the core's paths. The core
+first reads the words at BEGIN_USER, eleven loop clocks after the user or the
+mailbox last changed, so the two clocks are not seen, and an assertion checks
+the words past LOAD. It was seen failing on a planted copy that picks the
+unit of twenty clocks before (`mailbox words of user 2 not yet through their
+registers`).
+
+| Seed | loop_clk | local_clk |
+|---|---|---|
+| 1 | 112.96 MHz | 181.75 MHz |
+| 2 | 114.42 MHz | 195.66 MHz |
+
+Commit 7ec1681 (6,049 LUT4 and 5,067 flip-flops in nextpnr's count),
+`make -C tb/unit/loop ooc OOC_SEED=1` and the seed 2
+command above. `make -C tb/unit/loop test selftest` passes bit for bit with
+every planted error caught. Hold and ports are unchecked, as before.

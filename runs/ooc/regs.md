@@ -123,3 +123,32 @@ Info: Max frequency for clock 'local_clk': 180.60 MHz (PASS at 163.03 MHz)
 ```
 
 The RTL adds 35 word enables and a 32-bit data register, and the count rose by 65. Where the other two went was not traced. The worst `local_clk` path on seed 1 is still the read select from `read_address_q`. `make -C tb/unit/regs` passes with its five planted faults caught. The block later gained the `tag_state` output, which only brings existing registers out, and was not placed and routed again. Its table now uses `rtl/alloc_tag.sv`, which the Yosys command above must then read as well.
+
+## Commit decision and read select
+
+The next local endpoints after the estimators in the release run of 9bbfecd
+were the allocation table's `loaded` enable, `commit_refused`,
+`commit_accepted`, the pending registers and the register block's
+`register_q` (runs/pnr/13-fixed-list.md). The commit's subframe number is
+steady a clock before `commit_we`, so its range check, the subframe before
+it and its zero flag are registered, and at a boundary the commit is compared
+with the stream's subframe rather than with its increment. Enumerating all
+256 pairs of commit and stream subframe gives the old decision for each. The
+`loaded` flag is set with the table copy, and the lookups read
+`loaded_now`, the flag ORed with the copy in flight, which equals the old
+flag on every clock. The shadow word enables and the read selects are
+decoded as the address is captured.
+
+| Seed | Fmax, 9bbfecd record | Fmax, commit 1e72365 | spi_sck |
+|---|---|---|---|
+| 1 | 185.94 MHz | 187.23 MHz | 145.48 MHz |
+| 2 | 183.05 MHz | 185.80 MHz | 134.37 MHz |
+
+The runs were made with `OUT=build/regs/ooc_r11_s$SEED SEED=$SEED sh
+tb/unit/regs/ooc.sh` (2,640 LUT4 and 1,717 flip-flops in nextpnr's count).
+`make -C tb/unit/regs` passes with its five faults caught. The cutoff fault
+now rewrites the new boundary compare (`accept = boundary_match` to `accept =
+held_match`), the same fault on the moved line. The two stability assertions
+were seen failing on planted copies of `regs.sv` that capture the write data
+or the write address a clock late (`commit subframe 15 changed in the clock
+of the commit`, `shadow address changed in the clock of the write`).
