@@ -45,6 +45,20 @@ LOOP_BUSY = 2 * 8768 + 576 - 4 * window.LENGTH
 MAILBOX_LATEST = 9352
 LOOP_GUARD = 64
 
+# A loop reset acts on clock r, the first local clock whose edge samples
+# host_loop_reset high. The header of t shows cleared lock flags from
+# r <= E(t) - LOCK_CLEAR_LEAD, the take-up of t reads zero entries from
+# r <= take-up - ENTRY_CLEAR_LEAD, and the round of a DMRS symbol starts from
+# the reset state from r <= A - ROUND_RESET_LEAD, A being the first clock on
+# which one of its three mailboxes shows in the loop engine. A reset placed
+# at such an anchor is exact, and a host write, whose clock the model knows
+# only to LOOP_GUARD, is refused near one. The first mailbox arrives
+# MAILBOX_EARLIEST clocks after E(s) or later.
+LOCK_CLEAR_LEAD = 1
+ENTRY_CLEAR_LEAD = 3
+ROUND_RESET_LEAD = 9
+MAILBOX_EARLIEST = 8864
+
 
 @dataclasses.dataclass
 class LinkSymbol:
@@ -358,17 +372,12 @@ def _take_up_clock(stream, record):
 
 
 def _loop_reset_clocks(stream, reception, program):
-    """Local clock of every loop reset: host loop resets, clearing resets and radio losses (latest and earliest)."""
+    """Local clock of every clearing reset and radio loss (earliest and latest)."""
     clocks = []
     for access in program:
-        if access.kind != "RESET":
-            continue
-        clock = stream.clock[access.sample]
-        if access.data == "loop":
-            clock += host.WRITE_EFFECT_CLOCKS
-        elif access.data not in host.CLEARING_RESETS:
-            continue
-        clocks.append((clock, clock))
+        if access.kind == "RESET" and access.data in host.CLEARING_RESETS:
+            clock = stream.clock[access.sample]
+            clocks.append((clock, clock))
     for outage in reception.outages:
         if outage["kind"] != "reset":
             loss = _loss_clock(stream, outage)
@@ -376,43 +385,125 @@ def _loop_reset_clocks(stream, reception, program):
     return clocks
 
 
-def loop_reset_points(stream, records, program):
-    """Where each host loop reset takes effect, refused where the clock it meets matters.
+@dataclasses.dataclass
+class LoopResetPoint:
+    """Where one loop reset meets the records.
 
-    CONTROL.LOOP_RESET acts when its write reaches the local domain. It resets
-    the engine and clears the lock flags for the first record whose E(s) comes
-    after it, and clears the loop's NCO entries for the first record whose
-    take-up comes after it. A reset near an E(s) or a take-up, or between a
-    DMRS symbol's E(s) and its mailbox, is refused. A reset during a round
-    cuts it, which the entry clear makes invisible at the pins. Returns
-    (engine index, entry index) per reset.
+    lock is the first record whose header shows the flags cleared, engine the
+    first record whose round (or symbol) the engine meets in the reset state,
+    entries the range of records from which the take-ups may read zero (the
+    model zeroes at the last and refuses the case if the entries in between
+    are not zero already), and cut the DMRS record whose round the reset may
+    cut, if any.
     """
-    points = []
+    lock: int
+    engine: int
+    entries: tuple
+    cut: int = None
+
+
+def _placed_anchor(stream, records, placed):
+    index = next((i for i, r in enumerate(records)
+                  if (r["subframe_index"], r["symbol"]) == (placed.subframe, placed.symbol)), None)
+    if index is None:
+        raise scen.CaseError(f"no symbol {placed.symbol} in subframe {placed.subframe} for a placed loop reset")
+    if placed.anchor == "mailbox" and placed.symbol not in receiver.DMRS_SYMBOLS:
+        raise scen.CaseError("a placed loop reset at a mailbox names a DMRS symbol")
+    return index
+
+
+def _placed_position(stream, record, placed):
+    """Earliest and latest clock of a placed reset in the model's timing."""
+    if placed.anchor == "event":
+        clock = stream.clock[record["last_line"]]
+        return clock + placed.offset, clock + placed.offset
+    if placed.anchor == "take_up":
+        clock = _take_up_clock(stream, record)
+        return clock + placed.offset, clock + placed.offset
+    event = stream.clock[record["last_line"]]
+    return event + MAILBOX_EARLIEST + placed.offset, event + MAILBOX_LATEST + placed.offset
+
+
+def _before(position, clock, lead, guard, what):
+    """True when a reset at position acts before the event at clock, refused within guard."""
+    earliest, latest = position
+    if latest <= clock - lead - guard:
+        return True
+    if earliest > clock - lead + guard:
+        return False
+    raise receiver.Ambiguous(f"loop reset at clock {earliest:.0f} to {latest:.0f} meets {what}")
+
+
+def loop_reset_points(stream, records, program, placed=()):
+    """Where each host loop reset and each placed loop reset takes effect.
+
+    A host reset acts WRITE_EFFECT_CLOCKS after its frame starts, a clock the
+    model knows to LOOP_GUARD, and a placed reset on an exact clock from its
+    anchor. Against every event, E(t) for the lock flags, the take-up for the
+    entries and the first mailbox arrival for a DMRS round, the rule of the
+    LEAD constants decides, and a reset whose side of an event the model does
+    not know is refused. The anchor of a placed reset is decided by its
+    offset alone.
+    """
+    resets = []
     for access in program:
-        if access.kind != "RESET" or access.data != "loop":
-            continue
-        clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
-        engine = entry = len(records)
+        if access.kind == "RESET" and access.data == "loop":
+            clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
+            resets.append(((clock, clock), None, None))
+    for item in placed:
+        index = _placed_anchor(stream, records, item)
+        resets.append((_placed_position(stream, records[index], item), index, item))
+
+    points = []
+    for position, anchor, item in resets:
+        def decide(i, kind, clock, lead, guard, what):
+            if anchor == i and item.anchor == kind:
+                return item.offset <= -lead
+            return _before(position, clock, lead, guard, what)
+
+        lock = engine = len(records)
+        first_entry = last_entry = len(records)
+        cut = None
         for i, record in enumerate(records):
+            name = f"symbol {record['symbol']} of subframe {record['subframe']}"
             event = stream.clock[record["last_line"]]
-            take_up = _take_up_clock(stream, record)
-            mailbox = MAILBOX_LATEST if record["symbol"] in receiver.DMRS_SYMBOLS else 0
-            if event - LOOP_GUARD <= clock <= event + mailbox + LOOP_GUARD:
-                raise Ambiguous(f"loop reset at clock {clock:.0f} meets E(s) or the mailbox of symbol "
-                                f"{record['symbol']} of subframe {record['subframe']}")
-            if abs(clock - take_up) <= LOOP_GUARD:
-                raise Ambiguous(f"loop reset at clock {clock:.0f} meets the take-up of symbol "
-                                f"{record['symbol']} of subframe {record['subframe']}")
-            if event > clock:
+            if decide(i, "event", event, LOCK_CLEAR_LEAD, LOOP_GUARD, f"E(s) of {name}"):
+                lock = min(lock, i)
+            if record["symbol"] in receiver.DMRS_SYMBOLS:
+                if anchor == i and item.anchor == "mailbox":
+                    first = item.offset <= -ROUND_RESET_LEAD
+                else:
+                    first = _before(position, event + MAILBOX_EARLIEST, ROUND_RESET_LEAD, LOOP_GUARD,
+                                    f"the first mailbox of {name}") if position[0] < event + MAILBOX_EARLIEST \
+                        else _before(position, event + MAILBOX_LATEST, ROUND_RESET_LEAD, LOOP_GUARD,
+                                     f"the mailboxes of {name}")
+                if first:
+                    engine = min(engine, i)
+                elif position[0] < event + LOOP_BUSY + LOOP_GUARD:
+                    cut = i
+            elif decide(i, "event", event, LOCK_CLEAR_LEAD, LOOP_GUARD, f"E(s) of {name}"):
                 engine = min(engine, i)
-            if take_up > clock:
-                entry = min(entry, i)
-        points.append((engine, entry))
+
+            # A placed reset at a mailbox may come before or after the take-up
+            # of s + 2, which the model cannot tell, so both are kept.
+            take_up = _take_up_clock(stream, record)
+            if anchor is not None and item.anchor == "mailbox" and anchor < i and \
+                    position[0] - LOOP_GUARD <= take_up - ENTRY_CLEAR_LEAD <= position[1] + LOOP_GUARD:
+                first_entry = min(first_entry, i)
+                continue
+            if decide(i, "take_up", take_up, ENTRY_CLEAR_LEAD, LOOP_GUARD, f"the take-up of {name}"):
+                first_entry = min(first_entry, i)
+                last_entry = min(last_entry, i)
+        points.append(LoopResetPoint(lock, engine, (first_entry, last_entry), cut))
     return points
 
 
 def cut_rounds(stream, records, reception, program):
-    """Indices of the DMRS records whose round a loop reset may cut, refused where it may meet the mailbox."""
+    """Indices of the DMRS records whose round a radio loss or a clearing reset may cut.
+
+    Such a reset is refused where it may meet the mailbox, and the host loop
+    resets are left to loop_reset_points.
+    """
     resets = _loop_reset_clocks(stream, reception, program)
     cut = set()
     for i, record in enumerate(records):
@@ -472,10 +563,14 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
     tags, accepted, refused = allocation_tags(stream, reception, program)
     offsets = untracked_offsets(stream, records, program)
     slots = link_slots(stream, reception, resets)
-    loop_resets = loop_reset_points(stream, records, program) if loop is not None else []
-    engine_resets = {engine for engine, _ in loop_resets}
-    entry_clears = {entry for _, entry in loop_resets}
+    loop_resets = loop_reset_points(stream, records, program, case.loop_resets) if loop is not None else []
+    lock_clears = {p.lock for p in loop_resets if p.lock <= p.engine}
+    round_resets = {p.engine: p.lock for p in loop_resets if p.engine < p.lock}
+    kept_locks = {}
+    entry_clears = {p.entries[1] for p in loop_resets}
+    entry_open = {i: p for p in loop_resets for i in range(*p.entries)}
     cut = cut_rounds(stream, records, reception, program) if loop is not None else set()
+    cut |= {p.cut for p in loop_resets if p.cut is not None}
     cleared = max((line for line, domain in resets if domain in host.CLEARING_RESETS), default=-1)
     framing_errors = sum(line > cleared for line in reception.errors)
 
@@ -495,10 +590,14 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                 # A loop reset clears the loop's NCO entries, so a round that it cuts leaves none.
                 # Every record of a new span is taken up after the reset that began it.
                 new_span = start and record["span"] != records[start - 1]["span"]
-                if new_span or start in engine_resets:
+                if new_span or start in lock_clears:
                     loop.reset()
                 if new_span or start in entry_clears:
                     live[:schedule.TRACKED_PATHS] = 0
+                if start in entry_open and live[:schedule.TRACKED_PATHS, record["symbol"]].any():
+                    raise Ambiguous(f"a loop reset placed at a mailbox may come before or after the take-up of "
+                                    f"symbol {record['symbol']} of subframe {record['subframe']}, whose entries "
+                                    "are not zero")
                 entries[i] = live[:, record["symbol"]]
         bins_real, bins_imag = _datapath(group, entries, stream.samples if receive_window else None)
 
@@ -508,7 +607,15 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                    "subframe_index": record["subframe_index"]}
             lock = 0
             if loop is not None:
-                lock = loop.lock_flags(tag)
+                lock = kept_locks.pop(start + i, None)
+                if lock is None:
+                    lock = loop.lock_flags(tag)
+
+                # A reset between E(s) and the round of s leaves the headers up to its own clock alone.
+                if start + i in round_resets:
+                    kept_locks = {j: loop.lock_flags({"symbol": records[j]["symbol"]})
+                                  for j in range(start + i + 1, round_resets[start + i])}
+                    loop.reset()
                 for path, symbol, entry in loop.symbol(tag, allocation, bins_real[i], bins_imag[i], entries[i]):
                     if path < schedule.TRACKED_PATHS:
                         live[path, symbol] = entry

@@ -136,6 +136,32 @@ class Case:
     options: dict
     numbers: list = dataclasses.field(default_factory=list)
     markers: list = dataclasses.field(default_factory=list)
+    loop_resets: list = dataclasses.field(default_factory=list)
+
+
+@dataclasses.dataclass
+class PlacedReset:
+    """CONTROL.LOOP_RESET in effect offset clocks from an anchor of one symbol, placed by the testbench."""
+    anchor: str
+    subframe: int
+    symbol: int
+    offset: int
+
+
+PLACED_ANCHORS = ("event", "take_up", "mailbox")
+PLACED_LIMIT = 4
+
+
+def _placed_reset(entry, subframes):
+    if set(entry) != {"anchor", "subframe", "symbol", "offset"} or entry["anchor"] not in PLACED_ANCHORS:
+        raise CaseError(f"a placed loop reset has anchor ({', '.join(PLACED_ANCHORS)}), subframe, symbol and "
+                        f"offset: {entry}")
+    placed = PlacedReset(str(entry["anchor"]), int(entry["subframe"]), int(entry["symbol"]), int(entry["offset"]))
+    if not 0 <= placed.subframe < subframes or not 0 <= placed.symbol < SYMBOLS:
+        raise CaseError(f"a placed loop reset names a symbol of the case: {entry}")
+    if placed.anchor == "mailbox" and placed.symbol not in (3, 10):
+        raise CaseError(f"a placed loop reset at a mailbox names DMRS symbol 3 or 10: {entry}")
+    return placed
 
 
 def _default_dmrs(user_index, prb_count, seed):
@@ -310,7 +336,12 @@ def parse_case(text):
                 events=sorted(events, key=lambda e: e.sample),
                 late_commits=sorted(int(j) for j in raw.get("late_commits", [])), host=host,
                 options=dict(raw.get("options", {})), numbers=sorted(numbers, key=lambda e: e.sample),
-                markers=sorted(markers, key=lambda e: e.sample))
+                markers=sorted(markers, key=lambda e: e.sample),
+                loop_resets=[_placed_reset(entry, subframes) for entry in raw.get("loop_resets", [])])
+    if len(case.loop_resets) > PLACED_LIMIT:
+        raise CaseError(f"at most {PLACED_LIMIT} placed loop resets")
+    if case.loop_resets and case.schedule != "loop":
+        raise CaseError("placed loop resets need the loop schedule")
     if case.schedule not in ("host", "loop"):
         raise CaseError(f"schedule {case.schedule}")
     if any(not 1 <= j < subframes for j in case.late_commits):

@@ -346,11 +346,12 @@ def test_loop_reset_reaches_the_engine_between_symbols():
     pipeline.run(scenario.generate(case), loop=engine)
     assert [engine.seen[i] for i in engine.resets] == [(1, 8)]
 
-    # at body sample 200 of symbol 4 the engine is still working on DMRS symbol 3
+    # at body sample 200 of symbol 4 the mailboxes of DMRS symbol 3 have not come, so its round meets the reset
     case = with_reset("tb_reset_spi", "loop")
     case.schedule = "loop"
-    with pytest.raises(receiver.Ambiguous):
-        pipeline.run(scenario.generate(case), loop=CountingLoop())
+    engine = CountingLoop()
+    pipeline.run(scenario.generate(case), loop=engine)
+    assert [engine.seen[i] for i in engine.resets] == [(1, 3)]
 
 
 class OneWriteLoop(CountingLoop):
@@ -464,3 +465,54 @@ def test_clearing_reset_restores_the_last_untracked_offset():
     offsets = {(s.subframe, s.symbol): s.untracked_offset for s in result.case_symbols()}
     assert offsets[(0, 9)] == -2000 and offsets[(0, 10)] == offsets[(1, 1)] == -1500
     assert offsets[(2, 0)] == -1500
+
+
+class LockedLoop(CountingLoop):
+    def lock_flags(self, tag):
+        return 0 if self.resets else 1
+
+
+class AllWriteLoop(CountingLoop):
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        super().symbol(tag, allocation, bins_real, bins_imag, entries)
+        if len(self.seen) == 1:
+            return [(0, t, (1 << 20, 1 << 30, 0)) for t in range(14)]
+        return []
+
+
+def placed_case(anchor, subframe, symbol, offset):
+    case = load("tb_loop_reset_mailbox_9")
+    case.loop_resets = [scenario.PlacedReset(anchor, subframe, symbol, offset)]
+    return scenario.generate(case)
+
+
+@pytest.mark.parametrize("offset, cleared", [(-2, True), (-1, True), (0, False)])
+def test_placed_reset_at_an_event_clears_the_flags_from_the_clock_before(offset, cleared):
+    result = pipeline.run(placed_case("event", 1, 5, offset), loop=LockedLoop())
+    radio = {(s.subframe_index, s.symbol): s for s in result.case_symbols() if s.kind == "radio"}
+    assert radio[(1, 4)].lock == 1
+    assert radio[(1, 5)].lock == (0 if cleared else 1)
+    assert radio[(1, 6)].lock == 0
+
+
+@pytest.mark.parametrize("offset, cleared", [(-4, True), (-3, True), (-2, False)])
+def test_placed_reset_at_a_take_up_clears_its_entry_from_three_clocks_before(offset, cleared):
+    result = pipeline.run(placed_case("take_up", 1, 5, offset), loop=AllWriteLoop())
+    radio = {(s.subframe_index, s.symbol): s for s in result.case_symbols() if s.kind == "radio"}
+    assert radio[(1, 4)].entries[0].any()
+    assert radio[(1, 5)].entries[0].any() != cleared
+    assert not radio[(1, 6)].entries[:5].any()
+
+
+class LaterDmrsLoop(DmrsLoop):
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        writes = super().symbol(tag, allocation, bins_real, bins_imag, entries)
+        return writes if len(self.seen) > 14 else []
+
+
+@pytest.mark.parametrize("offset, first", [(-10, True), (-9, True), (-8, False)])
+def test_placed_reset_at_a_mailbox_meets_the_round_in_the_reset_state_up_to_nine_clocks_before(offset, first):
+    engine = LaterDmrsLoop()
+    result = pipeline.run(placed_case("mailbox", 1, 3, offset), loop=engine)
+    assert [engine.seen[i] for i in engine.resets] == [(1, 3) if first else (1, 5)]
+    assert {(u[2], u[1]) for u in result.updates if u[-1]} == (set() if first else {(1, 3)})
