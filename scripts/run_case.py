@@ -80,6 +80,9 @@ TRACE_PROBES = {
     "DFC_SCHED_PATH": "u_dfc.g_path[0].path_sched_path",
     "DFC_SCHED_SYMBOL": "u_dfc.g_path[0].path_sched_symbol",
     "DFC_SCHED_DATA": "u_dfc.g_path[0].path_sched_data",
+    "DFC_HOST_LOOP_RESET": "u_dfc.host_loop_reset",
+    "DFC_MAILBOX_NEW": "{" + ",".join(f"u_dfc.u_loop.unit[{u}].mailbox_sync.synced^u_dfc.u_loop.unit[{u}].mailbox_sync.seen"
+                                      for u in (2, 1, 0)) + "}",
 }
 TRACE_PLANTS = trace_checks.CHECKS
 
@@ -307,6 +310,37 @@ def hold_placement(trace_path, hold):
     return last[-1] - (take_up - 1), f"last entry of user 4 at clock {last[-1]}, take-up of s + 3 at {take_up}"
 
 
+PLACED_KINDS = {"event": 0, "take_up": 1, "mailbox": 2}
+
+
+def placed_resets(trace_path, placed, first_subframe):
+    """Clocks from each placed loop reset's anchor to its request in the trace, and what was found."""
+    lines = {"E": [], "B": [], "A": [], "R": []}
+    with open(trace_path) as handle:
+        for line in handle:
+            field = line.split()
+            if field and field[0] in lines:
+                lines[field[0]].append(tuple(int(v) for v in field[1:]))
+    requests = [clock for clock, in lines["R"]]
+    results = []
+    for entry in placed:
+        number = (first_subframe + int(entry["subframe"])) % 10
+        wanted = (number, int(entry["symbol"]))
+        kind = entry["anchor"]
+        marks = lines["B"] if kind == "take_up" else lines["E"]
+        anchor = next((clock for clock, subframe, symbol in marks if (subframe, symbol) == wanted), None)
+        if anchor is not None and kind == "mailbox":
+            anchor = next((clock for clock, _ in lines["A"] if clock > anchor), None)
+        if anchor is None:
+            results.append((entry, None, f"no {kind} anchor of subframe {number} symbol {wanted[1]}"))
+            continue
+        near = min(requests, key=lambda clock: abs(clock - anchor), default=None)
+        offset = None if near is None else near - anchor
+        results.append((entry, offset, f"{kind} of subframe {number} symbol {wanted[1]} at clock {anchor}, "
+                                       f"request at {near}"))
+    return results, len(requests)
+
+
 def cut_rounds(trace_path, vectors):
     """Writes made and due in every round that the model marks as one a loop reset may cut."""
     trace = trace_checks.Trace(trace_path)
@@ -418,6 +452,15 @@ def main(argv=None):
             target = late_expect(os.path.join(folder, "expect.txt"), os.path.join(runs, tag),
                                  int(hold["subframe"]), int(hold["dmrs"]) + 3)
             plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")
+    # Placed loop resets are forced at their clock and measured again in the trace.
+    placed = case.get("loop_resets", [])
+    if placed and args.dut == "design":
+        if not full_length:
+            raise SystemExit("run_case: loop_resets needs a full_length section for its trace")
+        for index, entry in enumerate(placed):
+            plusargs.append(f"+loop_reset_{index}={PLACED_KINDS[entry['anchor']]},"
+                            f"{(int(case.get('first_subframe', 0)) + int(entry['subframe'])) % 10},"
+                            f"{int(entry['symbol'])},{int(entry['offset'])}")
     trace = None
     if args.dut == "design" and full_length:
         trace = os.path.join(runs, tag + ".trace")
@@ -490,6 +533,14 @@ def main(argv=None):
                       f"placed at {int(hold['offset'])}")
                 if offset != int(hold["offset"]):
                     trace_failed.append("hold")
+            if placed:
+                results, requests = placed_resets(trace, placed, int(case.get("first_subframe", 0)))
+                for entry, offset, text in results:
+                    print(f"placed: {text}, {offset if offset is not None else 'no'} clocks from the anchor, "
+                          f"placed at {int(entry['offset'])}")
+                if requests != len(placed) or any(offset != int(e["offset"]) for e, offset, _ in results):
+                    print(f"ERROR placed: {requests} loop reset requests in the trace for {len(placed)} placed")
+                    trace_failed.append("placed")
             print(f"full-length checks: {', '.join(trace_failed) + ' FAIL' if trace_failed else 'all pass'}")
 
     summary_lines = [line for line in text.splitlines()

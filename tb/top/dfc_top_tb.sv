@@ -685,6 +685,9 @@ module dfc_top_tb;
     // writes and overflows in radio clocks. run_case.py reads it back.
 
     integer trace_clock = 0;
+    logic loop_reset_before = 1'b0;
+    logic [2:0] arrival_before = 3'b0;
+    wire [2:0] mailbox_new = `DFC_MAILBOX_NEW;
     integer samples_taken = 0;
     integer fifo_level_max = 0;
     integer run_length = 0;
@@ -736,7 +739,16 @@ module dfc_top_tb;
             if (`DFC_SCHED_WE === 1'b1)
                 $fdisplay(trace, "W %0d %0d %0d %022h", trace_clock, `DFC_SCHED_PATH, `DFC_SCHED_SYMBOL,
                           `DFC_SCHED_DATA);
+
+            // loop reset requests and mailbox arrivals in the loop engine
+            if (`DFC_HOST_LOOP_RESET === 1'b1 && !loop_reset_before)
+                $fdisplay(trace, "R %0d", trace_clock);
+            for (int unit = 0; unit < 3; unit++)
+                if (mailbox_new[unit] === 1'b1 && !arrival_before[unit])
+                    $fdisplay(trace, "A %0d %0d", trace_clock, unit);
         end
+        loop_reset_before = `DFC_HOST_LOOP_RESET === 1'b1;
+        arrival_before = mailbox_new;
     end
 
     task automatic open_trace;
@@ -798,6 +810,113 @@ module dfc_top_tb;
             hold_done = 1'b1;
             $display("transfer hold: user 4 of DMRS %0d in subframe %0d let go at local clock %0d", hold_dmrs,
                      hold_subframe, trace_clock);
+        end
+    end
+
+    // Placed loop resets
+    // +loop_reset_N=KIND,SUBFRAME,SYMBOL,OFFSET (N = 0 to 3) raises
+    // host_loop_reset for four clocks from the clock OFFSET after an anchor of
+    // that symbol: its E(s) (KIND 0), its take-up (1), or the first mailbox
+    // arrival of its DMRS round in the loop engine (2). An SPI write cannot
+    // hit one clock, because the SPI and FIFO crossings each move by a clock,
+    // so the register's output is forced instead. The anchor is predicted at
+    // 0 ppm, E(s) and the take-up from the symbol before plus a symbol period,
+    // the arrival from E(s) plus the gap seen at the DMRS symbol before, and
+    // run_case.py measures every placement again in the trace.
+    localparam integer PLACED_LIMIT = 4;
+    integer placed_count = 0;
+    integer placed_kind [PLACED_LIMIT];
+    integer placed_subframe [PLACED_LIMIT];
+    integer placed_symbol [PLACED_LIMIT];
+    integer placed_offset [PLACED_LIMIT];
+    integer placed_clock [PLACED_LIMIT];
+    integer placed_state [PLACED_LIMIT];
+    integer last_event_clock = -1;
+    integer last_event_subframe = -1;
+    integer last_event_symbol = -1;
+    integer last_take_up_clock = -1;
+    integer last_take_up_subframe = -1;
+    integer last_take_up_symbol = -1;
+    integer dmrs_event_clock = -1;
+    integer arrival_gap = -1;
+    logic arrival_open = 1'b0;
+
+    function automatic integer symbol_clocks(input integer symbol);
+        return 4 * (2048 + ((symbol == 0 || symbol == 7) ? 160 : 144));
+    endfunction
+
+    function automatic logic follows(input integer subframe, input integer symbol, input integer before_subframe,
+                                     input integer before_symbol);
+        if (symbol == 0)
+            return before_symbol == 13 && before_subframe == (subframe + 9) % 10;
+        return before_symbol == symbol - 1 && before_subframe == subframe;
+    endfunction
+
+    task automatic read_placements;
+        string text;
+        integer i, kind, subframe, symbol, offset;
+        for (i = 0; i < PLACED_LIMIT; i = i + 1)
+            if ($value$plusargs($sformatf("loop_reset_%0d=%%s", i), text)) begin
+                if ($sscanf(text, "%d,%d,%d,%d", kind, subframe, symbol, offset) != 4 || kind < 0 || kind > 2
+                    || (kind == 2 && symbol != 3 && symbol != 10))
+                    $fatal(1, "+loop_reset_%0d=%0s is not KIND,SUBFRAME,SYMBOL,OFFSET", i, text);
+                placed_kind[placed_count] = kind;
+                placed_subframe[placed_count] = subframe;
+                placed_symbol[placed_count] = symbol;
+                placed_offset[placed_count] = offset;
+                placed_clock[placed_count] = -1;
+                placed_state[placed_count] = 0;
+                placed_count = placed_count + 1;
+            end
+    endtask
+
+    // Between the edges the trace shows clock trace_clock, and the force
+    // made here is what the edge of trace_clock + 1 samples.
+    always @(negedge `DFC_LOCAL_CLK) begin : placed_reset
+        integer i;
+        if (`DFC_SYMBOL_EVENT === 1'b1) begin
+            for (i = 0; i < placed_count; i = i + 1) begin
+                if (placed_state[i] == 0 && placed_kind[i] == 0
+                    && follows(placed_subframe[i], placed_symbol[i], `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL))
+                    placed_clock[i] = trace_clock + 1 + symbol_clocks(placed_symbol[i]) + placed_offset[i];
+                if (placed_state[i] == 0 && placed_kind[i] == 2 && `DFC_BODY_SUBFRAME == placed_subframe[i]
+                    && `DFC_BODY_SYMBOL == placed_symbol[i]) begin
+                    if (arrival_gap < 0)
+                        fail_always("placed loop reset: no mailbox arrival seen before the anchor's DMRS symbol");
+                    placed_clock[i] = trace_clock + 1 + arrival_gap + placed_offset[i];
+                end
+            end
+            if (`DFC_BODY_SYMBOL == 3 || `DFC_BODY_SYMBOL == 10) begin
+                dmrs_event_clock = trace_clock + 1;
+                arrival_open = 1'b1;
+            end
+        end
+        if (arrival_open && mailbox_new != 3'b0) begin
+            arrival_gap = trace_clock + 1 - dmrs_event_clock;
+            arrival_open = 1'b0;
+        end
+        if (`DFC_TAKE_UP === 1'b1)
+            for (i = 0; i < placed_count; i = i + 1)
+                if (placed_state[i] == 0 && placed_kind[i] == 1
+                    && follows(placed_subframe[i], placed_symbol[i], `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL))
+                    placed_clock[i] = trace_clock + 1 + symbol_clocks(placed_symbol[i]) + placed_offset[i];
+
+        for (i = 0; i < placed_count; i = i + 1) begin
+            if (placed_state[i] == 0 && placed_clock[i] >= 0 && trace_clock + 1 == placed_clock[i]) begin
+                force `DFC_HOST_LOOP_RESET = 1'b1;
+                placed_state[i] = 1;
+                $display("placed loop reset %0d: host_loop_reset from local clock %0d", i, placed_clock[i]);
+            end else if (placed_state[i] == 1 && trace_clock + 1 == placed_clock[i] + 4) begin
+                force `DFC_HOST_LOOP_RESET = 1'b0;
+                placed_state[i] = 2;
+            end else if (placed_state[i] == 2 && trace_clock + 1 == placed_clock[i] + 8) begin
+                release `DFC_HOST_LOOP_RESET;
+                placed_state[i] = 3;
+            end else if (placed_state[i] == 0 && placed_clock[i] >= 0 && trace_clock + 1 > placed_clock[i]) begin
+                fail_always($sformatf("placed loop reset %0d: clock %0d had passed when it was predicted", i,
+                                      placed_clock[i]));
+                placed_state[i] = 3;
+            end
         end
     end
 `endif
@@ -1104,6 +1223,7 @@ module dfc_top_tb;
         if ($value$plusargs("hold_subframe=%d", hold_subframe) && !($value$plusargs("hold_dmrs=%d", hold_dmrs)
             && $value$plusargs("hold_offset=%d", hold_offset) && (hold_dmrs == 3 || hold_dmrs == 10)))
             $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 and +hold_offset");
+        read_placements();
 `endif
         started = 1'b1;
         fork
@@ -1128,6 +1248,9 @@ module dfc_top_tb;
 `ifdef DFC_TRACE
         if (hold_subframe >= 0 && !hold_done)
             fail_always("transfer hold: user 4 of the held round was never let go");
+        for (int i = 0; i < placed_count; i = i + 1)
+            if (placed_state[i] != 3)
+                fail_always($sformatf("placed loop reset %0d: its anchor never came", i));
 `endif
         report();
 `ifdef DFC_TRACE
