@@ -9,7 +9,7 @@ SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_framing_stall tb_commit_cutoff tb_reset_external tb_reset_spi \
          tb_reset_local tb_reset_local_pll tb_reset_loop tb_reset_radio doppler_lock_3prb \
          tb_user_moved tb_stop_in_prefix tb_radio_loss_round tb_deadline_on_time tb_deadline_late \
-         tb_wrong_number tb_wrong_number_apart tb_marker_misplaced
+         tb_wrong_number tb_wrong_number_apart tb_marker_misplaced tb_loop_reset_mailbox_9
 LOOPBACK := smoke drift_errors tb_latency_drift
 
 .PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant full full-cases full-plants
@@ -42,7 +42,8 @@ fourstate-plant:
 
 # full-length cases at the pins, outside CI, and a wrong expectation planted in
 # each of their checks
-FULL := full_five_users full_radio_loss doppler_coast
+FULL := full_five_users full_radio_loss doppler_coast tb_loop_reset_event tb_loop_reset_take_up \
+        tb_loop_reset_mailbox_10 tb_loop_reset_mailbox_8
 FULL_PLANTS := radio bodies baseband dmrs lock bound
 
 full: full-cases full-plants
