@@ -201,8 +201,12 @@ Bit    Name             Access  Function
 LOOP_RESET raises ``host_loop_reset`` for four local clocks, which covers two
 loop clocks, and the loop domain's reset synchronizer asserts at once. Every
 user's loop state is cleared, and the loop engine's entries in the NCO units
-read zero from the next take-up (*Doppler estimation and loop engine*,
-section *Resets*).
+read zero from the next take-up. With *r* the first local clock that samples
+``host_loop_reset`` high, the header of symbol *t* shows cleared lock flags
+when *r* ≤ E(*t*) - 1, symbol *t* is derotated with zero loop entries when
+*r* ≤ *c* - 3 for its take-up *c*, and a DMRS round runs from the reset state
+when *r* ≤ *A* - 9 for its first mailbox arrival *A*, and is cut or lost
+otherwise (*Doppler estimation and loop engine*, section *Resets*).
 
 STATUS
 ~~~~~~

@@ -825,16 +825,56 @@ earlier is dropped, and its round waits for the next DMRS symbol. The first
 round after a reset writes every entry with P, F and R zero, because Θ, F and
 R start at zero, and measures nothing, because the phase record is cleared.
 
-In the model, a loop reset zeroes the tracked entries from the first symbol
-whose take-up comes after it, and resets the engine and the lock flags from
-the first symbol whose E(*s*) comes after it. The model writes a DMRS round
-whole, so it marks the round that a reset can cut, from E(*s*) to the take-up
-of *s* + 3, and the full-length trace check accepts any first part of that
-round's writes, in order, while every other round must match in full. A case
-is refused where the outcome depends on clocks that the model does not fix:
-a CONTROL.LOOP_RESET within 64 clocks of a take-up or an E(*s*), and any loop
-reset from E(*s*) of a DMRS symbol to 64 clocks after the latest arrival of
-its mailbox (E(*s*) + 9,352).
+Where a loop reset meets a symbol, one clock decides. We count from clock
+*r*, the first local clock whose edge samples ``host_loop_reset`` (or the
+link's request) high. Three events of a symbol can lie near *r*.
+
+==========================  ===========================  =====================================================
+Event                       The reset acts on it when    Outcome
+==========================  ===========================  =====================================================
+E(*t*), header capture      *r* ≤ E(*t*) - 1             header of *t* shows the lock flags cleared,
+                                                         otherwise the flags of its take-up
+take-up *c* of *t*          *r* ≤ *c* - 3                *t* is derotated with zero loop entries, otherwise
+                                                         with its old entry and zero entries from *t* + 1
+first mailbox arrival *A*   *r* ≤ *A* - 9                the round of DMRS *s* runs whole from the reset
+of DMRS *s*                                              state, writes zero entries and leaves a valid phase
+                                                         record, otherwise it is cut or never starts
+==========================  ===========================  =====================================================
+
+The flags clear on the clock after *r*, and the link registers them at
+E(*t*). ``schedule_clear`` rises on the clock after *r*, the path group's
+register adds one, and the written bits clear on clock *r* + 2, which a
+take-up on that clock does not yet see. *A* is the first local clock on which
+one of the three units' synchronized toggles differs from its ``seen`` in the
+loop engine. A reset on *A* - 8 or later ends after that unit has arrived (or
+clears its arrival), so either the round is cut or the units that came
+after the reset wait for the next DMRS. At the pins both are the same: every
+entry of the round reads zero, its lock bits are gone, and the next round
+starts without a phase record, so the loop measures one DMRS later than after
+a reset on *A* - 9. In the top-level cases the first arrival came 8,871 local
+clocks after E(*s*) from a unit without a tracked user and 8,946 from a unit
+with 20 PRBs, so it always follows E(*s* + 1) and can lie on either side of
+the take-up of *s* + 2. The thresholds of the last two rows were measured in
+the top-level testbench, because a reading of the RTL gave *A* - 11 for the
+round and the case one clock later failed. Symbols are never half
+corrected, since every take-up reads either the old entry or zero, the
+latency does not move, and the loop relocks from the next rounds.
+
+The model writes a DMRS round whole at E(*s*), and it places each of the
+three clears by the table: the lock flags from the first symbol whose E(*t*)
+the reset acts on, the engine before the first round that meets it (for a
+DMRS symbol whose round runs from the reset state this is after the symbol's
+own header), and the entries from the first take-up it acts on. A round that
+the reset cuts is marked, and the full-length trace check accepts any first
+part of that round's writes, in order, while every other round must match in
+full. A reset placed by a case at an offset from one of these events is
+decided by that offset. A CONTROL.LOOP_RESET written over SPI takes effect
+235 to 239 clocks after its frame starts, and E(*s*) lies 4 to 28 clocks
+after the start of its sample line, so the model refuses such a write within
+64 clocks of an E(*t*) or a take-up, and from E(*s*) + 8,864 - 73 to
+E(*s*) + 9,352 + 55, where the first arrival may lie. A reset placed at a
+mailbox may come on either side of the take-up of *s* + 2, which the model
+accepts only when the loop entries of that symbol are zero.
 
 Tests
 ~~~~~
@@ -902,6 +942,25 @@ take-ups compared (five entries each)                    664
 discriminator readings compared                          287
 mailboxes taken in the first clock after a loop reset    4
 =======================================================  ===========================
+
+The top-level cases below place CONTROL.LOOP_RESET on an exact clock
+(``loop_resets``) and compare the link with the model bit for bit, with the
+DMRS trace check. ``tb_loop_reset_mailbox_9`` runs in ``make -C tb/top
+short``, the others in ``make full``.
+
+=============================  =================================================  ===========================
+Case                           Resets                                             Outcome at the pins
+=============================  =================================================  ===========================
+``tb_loop_reset_event``        E(8) - 2, E(8) - 1 and E(8) of subframes 2, 5      flags of symbol 8 cleared,
+                               and 8, user locked each time                       cleared, kept
+``tb_loop_reset_take_up``      take-up - 4, - 3 and - 2 of symbols 9, 2 and 9     entry of the symbol zero,
+                               of subframes 1, 3 and 4                            zero, old
+``tb_loop_reset_mailbox_10``   first arrival of DMRS 3 of subframe 1, - 10        round from the reset state
+``tb_loop_reset_mailbox_9``    the same, - 9                                      round from the reset state
+``tb_loop_reset_mailbox_8``    the same, - 8                                      round lost, entries of
+                                                                                  subframe 2 symbols 6 to 12
+                                                                                  stay zero
+=============================  =================================================  ===========================
 
 ``make -C tb/unit/loop selftest`` plants twelve errors in the expected
 results, among them an entry of a cut round still taken up after the reset,

@@ -164,10 +164,14 @@ Loop reset alone
 The loop reset is requested by CONTROL.LOOP_RESET, which raises
 ``host_loop_reset`` for four local clocks, and by the link on radio loss. It
 clears the state of every user (*Doppler estimation and loop engine*, section
-*Reset*). The register block is not affected. The schedule entries already
-in the NCO units stay until they are written again, and a transfer from the
-loop engine that is in flight when the reset comes is dropped by the toggle
-rules of *Pins, banks and clocks*, section *Clock crossings*.
+*Reset*). The register block is not affected. The loop's entries in the NCO
+units read zero from the first take-up on which the reset acts, and a
+transfer from the loop engine that is in flight when the reset comes is
+dropped by the toggle rules of *Pins, banks and clocks*, section *Clock
+crossings*. Which symbol's lock flags and entries are cleared, and whether
+the round of a DMRS symbol runs from the reset state, is decided by the clock
+of the request against E(*t*), the take-up and the first mailbox arrival, as
+in *Doppler estimation and loop engine*, section *Resets*.
 
 
 Radio reset alone
@@ -244,17 +248,19 @@ The top-level testbench resets each domain in mid-traffic with an access
 right after it (``make -C tb/top short``). The cases below check the link bit
 for bit against the model at the pins, and the status counters at the end.
 
-==========================  =============================================================
-Case                        Reset
-==========================  =============================================================
-``tb_reset_external``       ``reset_n`` low for 500 ns
-``tb_reset_local``          ``ref_clk`` stopped for 2 µs, so the local PLL drops lock
-``tb_reset_local_pll``      local PLL LOCK low for 132 ns with ``ref_clk`` running, with
-                            the checks of *Time in reset*
-``tb_reset_loop``           CONTROL.LOOP_RESET
-``tb_reset_radio``          radio clock stopped for 40 sample times
-``tb_reset_spi``            an SPI write cut short by CS_N
-==========================  =============================================================
+============================  =============================================================
+Case                          Reset
+============================  =============================================================
+``tb_reset_external``         ``reset_n`` low for 500 ns
+``tb_reset_local``            ``ref_clk`` stopped for 2 µs, so the local PLL drops lock
+``tb_reset_local_pll``        local PLL LOCK low for 132 ns with ``ref_clk`` running, with
+                              the checks of *Time in reset*
+``tb_reset_loop``             CONTROL.LOOP_RESET
+``tb_loop_reset_mailbox_9``   CONTROL.LOOP_RESET placed nine clocks before the first mailbox
+                              arrival of a DMRS symbol
+``tb_reset_radio``            radio clock stopped for 40 sample times
+``tb_reset_spi``              an SPI write cut short by CS_N
+============================  =============================================================
 
 The figures of *Time in reset* come from
 ``python3 scripts/run_case.py tests/cases/tb_reset_local_pll.yaml`` in

@@ -61,7 +61,7 @@ unless another source is named.
 | CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores in the release run; 289 s from a fresh clone with an empty HOME | release run, commit 9bbfecd; runs/ci/03-fresh-clone.md, commit d44024f |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught | `make ci`, release run |
-| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
+| Top-level testbench | 28 short cases bit-exact at the pins (27 in the release run, with a loop reset placed at a mailbox arrival added since), among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
 | Full-length runs at the pins | `full_five_users`, `full_radio_loss` and `doppler_coast` pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
 | Clock crossings | all 1,798 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
@@ -120,11 +120,15 @@ unless another source is named.
 5. Wrong subframe numbers at two markers in a row (which take the receiver
    out of frame) and a `1001` marker where `0110` belongs have receiver unit
    cases (`make -C tb/unit/rx numbers`) but no top-level case.
-6. The model refuses a host loop reset that takes effect within 64 local
-   clocks of a symbol event E(s) or of an NCO take-up, or between a DMRS
-   symbol's E(s) and its mailbox at E(s) + 9,352, where the clock that the
-   reset meets decides the outcome; no case places a reset there, so the
-   RTL's behaviour at those instants is not compared with the model.
+6. The model knows the clock of a CONTROL.LOOP_RESET written over SPI only
+   to within the SPI and FIFO crossings, so it still refuses such a write
+   within 64 local clocks of an E(s) or a take-up, and from 8,791 to 9,407
+   clocks after E(s) of a DMRS symbol, where its first mailbox may arrive. A
+   reset placed on an exact clock (`loop_resets`) is modelled at every clock,
+   and the cases around each deciding clock pass at the pins. The first
+   arrival is not computed by the model, so a reset placed at a mailbox is
+   accepted only where the entries of the take-up of s + 2 are zero, and the
+   earliest arrival (8,871 clocks after E(s)) is a measured figure.
 7. At the top level, the late flag of a header in the deadline cases is set
    in the expected data by the case runner's rule (`late_expect` in
    scripts/run_case.py), not by the model.

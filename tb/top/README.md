@@ -162,6 +162,40 @@ that of s + 2 plus 8,768 clocks.
 | tb_wrong_number | marker of subframe 4 carries 7 with two locked users, one invalid symbol, FRAMING_ERRORS 1, loops kept | passes | 32 |
 | tb_wrong_number_apart | wrong numbers at subframes 0 and 2, two invalid symbols, no loss | passes | 45 |
 | tb_marker_misplaced | marker `0110` in the body of symbol 5 of subframe 3 with two locked users, loss at that sample time, flywheel symbols 5 to 13, lock flags cleared, relock at subframe 4 and both users locked again by subframe 6 | passes | 46 |
+| tb_loop_reset_mailbox_9 | loop reset placed nine clocks before the first mailbox arrival of DMRS 3 (`loop_resets`), the round runs from the reset state | passes | 23 |
+
+### Placed loop resets
+
+A case's `loop_resets` list (at most four) places CONTROL.LOOP_RESET on an
+exact local clock, which an SPI write cannot do because the SPI and FIFO
+crossings each move it by a clock. Each entry names an anchor of one symbol
+(`event` for E(s), `take_up`, or `mailbox` for the first clock on which one
+of the loop engine's three mailbox synchronizers shows a new toggle) and an
+offset. `run_case.py` passes them as `+loop_reset_N`, and the testbench
+forces `host_loop_reset` high for four clocks from the anchor's clock plus
+the offset. E(s) and the take-up are predicted from the symbol before plus a
+symbol period, and the arrival from E(s) plus the gap seen at the DMRS symbol
+before, so the cases run at 0 ppm. The trace gets an `R` line for every
+request and an `A` line for every arrival, and `run_case.py` fails the run
+unless every request lies exactly at its offset. The model applies the same
+offsets (*Doppler estimation and loop engine*, section *Resets*). A case with
+`loop_resets` needs a `full_length` section for its trace.
+
+| Case | Resets | Time (s) |
+|---|---|---|
+| tb_loop_reset_event | E(8) - 2, - 1 and 0 in subframes 2, 5 and 8, user locked each time | 56 |
+| tb_loop_reset_take_up | take-up - 4, - 3 and - 2 of symbols 9, 2 and 9 in subframes 1, 3 and 4 | 38 |
+| tb_loop_reset_mailbox_10 | first arrival of DMRS 3 of subframe 1, - 10 | 23 |
+| tb_loop_reset_mailbox_9 | the same, - 9, in the short set | 23 |
+| tb_loop_reset_mailbox_8 | the same, - 8 | 23 |
+
+All five pass. Together they take about three minutes, so only
+`tb_loop_reset_mailbox_9` is in the short set and the rest run in `make
+full`. A first version of the model decided the round at *A* - 11, taken
+from a reading of the synchronizers, and `tb_loop_reset_mailbox_10` failed
+against it at subframe 2 symbols 6 to 12 (624 REs wrong per symbol), which
+shows that the cases see the outcome of that clock. A sweep of - 9 to - 6
+then gave the threshold of - 9.
 
 A case whose vectors the model refuses fails in `run_case.py`, and so does a
 case whose expected list stops before the end of its last subframe.
@@ -187,6 +221,7 @@ fails to build.
 | full_five_users | 12 subframes, every PRB in use, five tracked users allocated from subframe 0 at -2 to +2 kHz and up to ±5 kHz/s, untracked traffic at 1.8, 0 and -1.8 kHz, radio clock wandering over ±100 ppm, loop engine schedule | 123 |
 | full_radio_loss | the same cell for 18 subframes, radio stopped in the body of symbol 5 of subframe 4 for 3,072 sample times | 183 |
 | doppler_coast | 24 subframes, a locked user at 1.8 kHz and 5 kHz/s without allocation for 1, 2 and 4 subframes and with a stale subframe, bit for bit only | 232 |
+| tb_loop_reset_event, tb_loop_reset_take_up, tb_loop_reset_mailbox_10, tb_loop_reset_mailbox_8 | placed loop resets, see *Placed loop resets* | 56, 38, 23, 23 |
 
 The times are the simulation alone, each case running by itself.
 
