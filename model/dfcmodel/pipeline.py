@@ -59,6 +59,16 @@ ENTRY_CLEAR_LEAD = 3
 ROUND_RESET_LEAD = 9
 MAILBOX_EARLIEST = 8864
 
+# The local side copies a user's seven entries of a round to the schedule
+# port one every ENTRY_CLOCKS local clocks, the entry of s + 3 first. A case
+# may hold the transfer of user HOLD_USER from one round (hold_transfer), so
+# that its last entry reaches the NCO units a given number of clocks after
+# the deadline of s + 3. The model does not time the other transfers: the
+# deadline budget puts them before it.
+HOLD_USER = 4
+ENTRY_CLOCKS = 3
+ENTRIES = 7
+
 
 @dataclasses.dataclass
 class LinkSymbol:
@@ -73,6 +83,7 @@ class LinkSymbol:
     slot: int = 0
     stale: bool = False
     lock: int = 0
+    late: bool = False
     entries: np.ndarray = None
     allocation: list = None
     untracked_offset: int = 0
@@ -371,6 +382,63 @@ def _take_up_clock(stream, record):
     return stream.clock[record["first_line"] - window.LENGTH]
 
 
+def deadline(take_up):
+    """Last clock on which an entry reaches the NCO units in time for a take-up on clock take_up.
+
+    On the clock of the take-up the NCO units read the entry, and a write on
+    that clock lands after the read.
+    """
+    return take_up - 1
+
+
+def in_force(arrival, take_up):
+    """An entry that reaches the NCO units on clock arrival counts for a take-up on clock take_up."""
+    return arrival <= deadline(take_up)
+
+
+def held_transfer(stream, records, hold, reset_clocks=()):
+    """Where the held transfer's entries reach the NCO units.
+
+    hold is the case's hold_transfer: the last entry of user HOLD_USER from
+    DMRS symbol dmrs of subframe number subframe (its first occurrence)
+    reaches the NCO units on clock c - 1 + offset, c being the take-up of
+    s + 3, and the entries before it ENTRY_CLOCKS apart. Returns the DMRS
+    record index and {record index of s + 3 + k: clock of entry k}. Refused
+    where the round has no whole run of s + 3 to s + 9, where a loop reset of
+    reset_clocks (earliest and latest clock) may meet it, or where an entry
+    other than the one of s + 3 misses its take-up, since the model keeps only
+    that one back.
+    """
+    dmrs = next((i for i, r in enumerate(records)
+                 if (r["subframe"], r["symbol"]) == (hold["subframe"], hold["dmrs"])), None)
+    if dmrs is None:
+        raise scen.CaseError(f"hold_transfer: no DMRS symbol {hold['dmrs']} in subframe {hold['subframe']}")
+    targets = list(range(dmrs + 3, dmrs + 3 + ENTRIES))
+    if targets[-1] >= len(records) or any(records[i]["span"] != records[dmrs]["span"]
+                                          or records[i]["symbol"] != (hold["dmrs"] + i - dmrs) % SYMBOLS
+                                          for i in targets):
+        raise scen.CaseError("hold_transfer: the held round is not followed by symbols s + 3 to s + 9")
+    # the placement as the testbench makes and measures it: offset clocks
+    # after the clock before the take-up of s + 3
+    last = _take_up_clock(stream, records[targets[0]]) - 1 + hold["offset"]
+    arrivals = {i: last - ENTRY_CLOCKS * (ENTRIES - 1 - k) for k, i in enumerate(targets)}
+    # A loop reset clears the expected updates and drops a transfer in
+    # flight, which the model does not time, so any reset near the held round
+    # is refused, whether placed on an exact clock or not.
+    event = stream.clock[records[dmrs]["last_line"]]
+    for earliest, latest in reset_clocks:
+        if latest >= event - LOOP_GUARD and earliest <= last + LOOP_GUARD:
+            raise Ambiguous(f"hold_transfer: a loop reset at clock {earliest:.0f} to {latest:.0f} lies within "
+                            f"{LOOP_GUARD} clocks of the held round of DMRS symbol {hold['dmrs']} of subframe "
+                            f"{hold['subframe']} (E(s) at clock {event:.0f}, last entry at {last:.0f}), where the "
+                            "model does not decide the late flags")
+    for i in targets[1:]:
+        if not in_force(arrivals[i], _take_up_clock(stream, records[i])):
+            raise Ambiguous(f"hold_transfer: the entry of symbol {records[i]['symbol']} reaches the NCO units "
+                            "after its take-up, and the model keeps back only the entry of s + 3")
+    return dmrs, arrivals
+
+
 def _loop_reset_clocks(stream, reception, program):
     """Local clock of every clearing reset and radio loss (earliest and latest)."""
     clocks = []
@@ -434,6 +502,23 @@ def _before(position, clock, lead, guard, what):
     raise receiver.Ambiguous(f"loop reset at clock {earliest:.0f} to {latest:.0f} meets {what}")
 
 
+def loop_reset_positions(stream, records, program, placed=()):
+    """Earliest and latest clock, anchor record and entry of every host loop reset and placed loop reset.
+
+    A host reset acts WRITE_EFFECT_CLOCKS after its frame starts, and its
+    anchor and entry are None.
+    """
+    resets = []
+    for access in program:
+        if access.kind == "RESET" and access.data == "loop":
+            clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
+            resets.append(((clock, clock), None, None))
+    for item in placed:
+        index = _placed_anchor(stream, records, item)
+        resets.append((_placed_position(stream, records[index], item), index, item))
+    return resets
+
+
 def loop_reset_points(stream, records, program, placed=()):
     """Where each host loop reset and each placed loop reset takes effect.
 
@@ -445,17 +530,8 @@ def loop_reset_points(stream, records, program, placed=()):
     not know is refused. The anchor of a placed reset is decided by its
     offset alone.
     """
-    resets = []
-    for access in program:
-        if access.kind == "RESET" and access.data == "loop":
-            clock = stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS
-            resets.append(((clock, clock), None, None))
-    for item in placed:
-        index = _placed_anchor(stream, records, item)
-        resets.append((_placed_position(stream, records[index], item), index, item))
-
     points = []
-    for position, anchor, item in resets:
+    for position, anchor, item in loop_reset_positions(stream, records, program, placed):
         def decide(i, kind, clock, lead, guard, what):
             if anchor == i and item.anchor == kind:
                 return item.offset <= -lead
@@ -571,6 +647,15 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
     entry_open = {i: p for p in loop_resets for i in range(*p.entries)}
     cut = cut_rounds(stream, records, reception, program) if loop is not None else set()
     cut |= {p.cut for p in loop_resets if p.cut is not None}
+    held, arrivals = None, {}
+    if case.hold is not None:
+        if loop is None:
+            raise scen.CaseError("hold_transfer needs the loop schedule")
+        reset_clocks = _loop_reset_clocks(stream, reception, program) + \
+            [position for position, _, _ in loop_reset_positions(stream, records, program, case.loop_resets)]
+        held, arrivals = held_transfer(stream, records, case.hold, reset_clocks)
+    late = {}
+    kept_back = None
     cleared = max((line for line, domain in resets if domain in host.CLEARING_RESETS), default=-1)
     framing_errors = sum(line > cleared for line in reception.errors)
 
@@ -599,6 +684,14 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                                     f"symbol {record['symbol']} of subframe {record['subframe']}, whose entries "
                                     "are not zero")
                 entries[i] = live[:, record["symbol"]]
+                # A symbol is late when the last entry of its round reaches the
+                # NCO units after the deadline of its own take-up. A held entry
+                # that misses its take-up leaves the one written before it.
+                if start + i in arrivals:
+                    take_up = _take_up_clock(stream, record)
+                    late[start + i] = not in_force(max(arrivals.values()), take_up)
+                    if not in_force(arrivals[start + i], take_up):
+                        entries[i, HOLD_USER] = kept_back[0]
         bins_real, bins_imag = _datapath(group, entries, stream.samples if receive_window else None)
 
         for i, record in enumerate(group):
@@ -610,12 +703,18 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                 lock = kept_locks.pop(start + i, None)
                 if lock is None:
                     lock = loop.lock_flags(tag)
+                if start + i in arrivals and not in_force(arrivals[start + i], _take_up_clock(stream, record)):
+                    lock = (lock & ~(1 << HOLD_USER)) | kept_back[1]
 
                 # A reset between E(s) and the round of s leaves the headers up to its own clock alone.
                 if start + i in round_resets:
                     kept_locks = {j: loop.lock_flags({"symbol": records[j]["symbol"]})
                                   for j in range(start + i + 1, round_resets[start + i])}
                     loop.reset()
+                if start + i == held:
+                    first = (record["symbol"] + 3) % SYMBOLS
+                    kept_back = (live[HOLD_USER, first].copy(), loop.lock_flags({**tag, "symbol": first})
+                                 & 1 << HOLD_USER)
                 for path, symbol, entry in loop.symbol(tag, allocation, bins_real[i], bins_imag[i], entries[i]):
                     if path < schedule.TRACKED_PATHS:
                         live[path, symbol] = entry
@@ -626,7 +725,8 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
             owner = mapper.owners([t["tracked"] for t in allocation], [t["first_prb"] for t in allocation],
                                   [t["prb_count"] for t in allocation])
             words = mapper.re_words(*mapper.select(cleaned_real, cleaned_imag, owner))
-            computed[start + i] = (slot, stale, lock, words, entries[i], allocation, offsets[start + i])
+            computed[start + i] = (slot, stale, lock, late.get(start + i, False), words, entries[i], allocation,
+                                   offsets[start + i])
 
     # link symbols in slot order
     zero = np.zeros(link.RE_WORDS, dtype=np.uint32)
@@ -637,11 +737,11 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                                       zero))
             continue
         record = records[index]
-        slot, stale, lock, words, entries, allocation, offset = computed[index]
-        header = link.header_words(subframe, symbol, True, stale, False, lock) if valid else \
+        slot, stale, lock, late_flag, words, entries, allocation, offset = computed[index]
+        header = link.header_words(subframe, symbol, True, stale, late_flag, lock) if valid else \
             link.header_words(subframe, symbol, False)
         symbols.append(LinkSymbol(kind, subframe, symbol, valid, header, words if valid else zero,
-                                  record["last_line"], record["subframe_index"], slot, stale, lock, entries,
-                                  allocation, offset))
+                                  record["last_line"], record["subframe_index"], slot, stale, lock, late_flag,
+                                  entries, allocation, offset))
     return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
                   notes, resets, updates, [(r["subframe"], r["symbol"]) for r in records])
