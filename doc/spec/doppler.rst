@@ -891,14 +891,18 @@ own header), and the entries from the first take-up it acts on. A round that
 the reset cuts is marked, and the full-length trace check accepts any first
 part of that round's writes, in order, while every other round must match in
 full. A reset placed by a case at an offset from one of these events is
-decided by that offset, except near a held transfer (section *Lock flags
-and late schedule*). A CONTROL.LOOP_RESET written over SPI takes effect
-235 to 239 clocks after its frame starts, and E(*s*) lies 4 to 28 clocks
-after the start of its sample line, so the model refuses such a write within
-64 clocks of an E(*t*) or a take-up, and from E(*s*) + 8,864 - 73 to
-E(*s*) + 9,352 + 55, where the first arrival may lie. A reset placed at a
-mailbox may come on either side of the take-up of *s* + 2, which the model
-accepts only when the loop entries of that symbol are zero.
+decided by that offset against that event, except near a held transfer
+(section *Lock flags and late schedule*). Against every other event it is
+refused where the model does not know its side, as a write over SPI is.
+
+A CONTROL.LOOP_RESET written over SPI takes effect 235 to 239 clocks after
+its frame starts, and E(*s*) lies 4 to 28 clocks after the start of its
+sample line, so the model refuses such a write within 64 clocks of an
+E(*t*) or a take-up, and from E(*s*) + 8,864 - 73 to E(*s*) + 9,352 + 55,
+where the first arrival may lie. The same range refuses a reset placed at
+the take-up of *s* + 2, which lies about 9,090 clocks after E(*s*). A reset
+placed at a mailbox may come on either side of the take-up of *s* + 2, which
+the model accepts only when the loop entries of that symbol are zero.
 
 Tests
 ~~~~~

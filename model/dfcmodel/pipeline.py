@@ -492,12 +492,16 @@ def _placed_position(stream, record, placed):
     return event + MAILBOX_EARLIEST + placed.offset, event + MAILBOX_LATEST + placed.offset
 
 
-def _before(position, clock, lead, guard, what):
-    """True when a reset at position acts before the event at clock, refused within guard."""
+def _before(position, clock, lead, guard, what, clock_latest=None):
+    """True when a reset at position acts before the event at clock, refused within guard.
+
+    An event known only to lie from clock to clock_latest is met by any reset
+    in that range as well.
+    """
     earliest, latest = position
     if latest <= clock - lead - guard:
         return True
-    if earliest > clock - lead + guard:
+    if earliest > (clock if clock_latest is None else clock_latest) - lead + guard:
         return False
     raise receiver.Ambiguous(f"loop reset at clock {earliest:.0f} to {latest:.0f} meets {what}")
 
@@ -550,9 +554,7 @@ def loop_reset_points(stream, records, program, placed=()):
                     first = item.offset <= -ROUND_RESET_LEAD
                 else:
                     first = _before(position, event + MAILBOX_EARLIEST, ROUND_RESET_LEAD, LOOP_GUARD,
-                                    f"the first mailbox of {name}") if position[0] < event + MAILBOX_EARLIEST \
-                        else _before(position, event + MAILBOX_LATEST, ROUND_RESET_LEAD, LOOP_GUARD,
-                                     f"the mailboxes of {name}")
+                                    f"the first mailbox of {name}", event + MAILBOX_LATEST)
                 if first:
                     engine = min(engine, i)
                 elif position[0] < event + LOOP_BUSY + LOOP_GUARD:

@@ -497,11 +497,18 @@ def test_placed_reset_at_an_event_clears_the_flags_from_the_clock_before(offset,
 
 @pytest.mark.parametrize("offset, cleared", [(-4, True), (-3, True), (-2, False)])
 def test_placed_reset_at_a_take_up_clears_its_entry_from_three_clocks_before(offset, cleared):
-    result = pipeline.run(placed_case("take_up", 1, 5, offset), loop=AllWriteLoop())
+    result = pipeline.run(placed_case("take_up", 1, 6, offset), loop=AllWriteLoop())
     radio = {(s.subframe_index, s.symbol): s for s in result.case_symbols() if s.kind == "radio"}
-    assert radio[(1, 4)].entries[0].any()
-    assert radio[(1, 5)].entries[0].any() != cleared
-    assert not radio[(1, 6)].entries[:5].any()
+    assert radio[(1, 5)].entries[0].any()
+    assert radio[(1, 6)].entries[0].any() != cleared
+    assert not radio[(1, 7)].entries[:5].any()
+
+
+@pytest.mark.parametrize("offset", [-4, -3, -2])
+def test_placed_reset_at_the_take_up_of_s2_meets_the_first_mailbox(offset):
+    # the take-up of symbol 5 lies 9,092 clocks after E(3), where the first mailbox of DMRS 3 may arrive
+    with pytest.raises(receiver.Ambiguous, match="first mailbox of symbol 3"):
+        pipeline.run(placed_case("take_up", 1, 5, offset), loop=AllWriteLoop())
 
 
 class LaterDmrsLoop(DmrsLoop):
@@ -516,3 +523,18 @@ def test_placed_reset_at_a_mailbox_meets_the_round_in_the_reset_state_up_to_nine
     result = pipeline.run(placed_case("mailbox", 1, 3, offset), loop=engine)
     assert [engine.seen[i] for i in engine.resets] == [(1, 3) if first else (1, 5)]
     assert {(u[2], u[1]) for u in result.updates if u[-1]} == (set() if first else {(1, 3)})
+
+
+@pytest.mark.parametrize("body_sample, first", [(1900, True), (2040, None)])
+def test_spi_loop_reset_where_the_first_mailbox_may_arrive_is_refused(body_sample, first):
+    # E(3) + 8,420 is before every first arrival, E(3) + 8,980 after the earliest one (E(3) + 8,864)
+    case = with_reset("tb_reset_spi", "loop",
+                      at=scenario._event_sample({"subframe": 1, "symbol": 4, "body_sample": body_sample}))
+    case.schedule = "loop"
+    engine = CountingLoop()
+    if first is None:
+        with pytest.raises(receiver.Ambiguous, match="first mailbox"):
+            pipeline.run(scenario.generate(case), loop=engine)
+    else:
+        pipeline.run(scenario.generate(case), loop=engine)
+        assert [engine.seen[i] for i in engine.resets] == [(1, 3)]

@@ -124,11 +124,13 @@ unless another source is named.
    to within the SPI and FIFO crossings, so it still refuses such a write
    within 64 local clocks of an E(s) or a take-up, and from 8,791 to 9,407
    clocks after E(s) of a DMRS symbol, where its first mailbox may arrive. A
-   reset placed on an exact clock (`loop_resets`) is modelled at every clock,
-   and the cases around each deciding clock pass at the pins. The first
-   arrival is not computed by the model, so a reset placed at a mailbox is
-   accepted only where the entries of the take-up of s + 2 are zero, and the
-   earliest arrival (8,871 clocks after E(s)) is a measured figure. Any
+   reset placed on an exact clock (`loop_resets`) is modelled at every clock
+   against its own anchor, and the cases around each deciding clock pass at
+   the pins. The first arrival is not computed by the model, so a reset
+   placed at a mailbox is accepted only where the entries of the take-up of
+   s + 2 are zero, a reset placed at another anchor in that mailbox range
+   (such as the take-up of s + 2) is refused, and the earliest arrival (8,871
+   clocks after E(s)) is a measured figure. Any
    loop reset, placed or written, from 64 clocks before E(s) of a held round
    (`hold_transfer`) to 64 clocks after its last entry is refused, because
    the reset clears the expected updates and drops the transfer in flight on
