@@ -515,8 +515,12 @@ def main(argv=None):
                 for entry, offset, text in results:
                     print(f"placed: {text}, {offset if offset is not None else 'no'} clocks from the anchor, "
                           f"placed at {int(entry['offset'])}")
-                if requests != len(placed) or any(offset != int(e["offset"]) for e, offset, _ in results):
+                missed = [text for entry, offset, text in results if offset != int(entry["offset"])]
+                for text in missed:
+                    print(f"ERROR placed: {text}, not at its offset")
+                if requests != len(placed):
                     print(f"ERROR placed: {requests} loop reset requests in the trace for {len(placed)} placed")
+                if missed or requests != len(placed):
                     trace_failed.append("placed")
             print(f"full-length checks: {', '.join(trace_failed) + ' FAIL' if trace_failed else 'all pass'}")
 

@@ -184,6 +184,16 @@ every loop reset, placed or not, within 64 clocks of a round that the case
 holds with `hold_transfer`. A case with `loop_resets` needs a `full_length`
 section for its trace.
 
+Each of these checks was run once on a bad input, built from
+`tb_loop_reset_mailbox_9` outside `tests/cases`, and failed:
+
+| Bad input | Result |
+|---|---|
+| four resets at E(s) - 200 with the radio at +100 ppm | every request at -199, `placed FAIL` |
+| `--plusarg loop_reset_1=0,2,13,0` added | 2 requests in the trace for 1 placed, `placed FAIL` |
+| `--plusarg loop_reset_1=0,7,5,0` (no subframe 7 in the case) | testbench error "its anchor never came" |
+| `--plusarg loop_reset_1=0,2,5,-9000` | testbench error "clock 303076 had passed when it was predicted" |
+
 | Case | Resets | Time (s) |
 |---|---|---|
 | tb_loop_reset_event | E(8) - 2, - 1 and 0 in subframes 2, 5 and 8, user locked each time | 56 |
