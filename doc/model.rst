@@ -174,6 +174,12 @@ Key                       Default   Meaning
                                     of user 4 from that DMRS round reaches the
                                     NCO units ``offset`` clocks after the
                                     deadline of *s* + 3, loop schedule only
+``loop_resets``           []        up to four ``{anchor, subframe, symbol,
+                                    offset}``: CONTROL.LOOP_RESET in effect
+                                    ``offset`` clocks from E(s) (``event``),
+                                    the take-up (``take_up``) or the first
+                                    mailbox arrival (``mailbox``) of that
+                                    symbol, loop schedule only
 ========================  ========  ===========================================
 
 User keys:
@@ -349,7 +355,9 @@ schedule*: an entry counts for a take-up on clock *c* when it arrives on
 whose take-up comes before the last entry counts is late, and its header
 carries the late bit. An entry that misses its own take-up leaves the entry
 and the lock bit of user 4 written before it, which the model allows for
-*s* + 3 only. A hold on a round that a loop reset may meet is refused.
+*s* + 3 only. A hold is refused when any loop reset, including one placed
+with ``loop_resets``, or a radio loss comes from 64 clocks before E(*s*) of
+the held round to 64 clocks after its last entry.
 
 **Loop engine interface.** With ``schedule: loop`` the pipeline loads
 ``dfcmodel.fixed.loop`` and builds ``LoopEngine(case)``. It calls
@@ -465,13 +473,14 @@ body sample 200 of symbol 4 of subframe 1. Symbols 0 and 1 of subframe 1 are
 already on the link, symbols 2 to 13 are lost, and the link goes on with
 symbol 0 of subframe 2.
 
-The loop reset acts when its write reaches the local domain. With the host
-schedule it changes nothing on the link, since the engine's entries are
-dropped and the lock flags are zero. With the loop schedule ``reset()`` is
-called before the first symbol whose E(s) comes after it, and the live
-schedule is zeroed before the first symbol whose take-up comes after it. An
-SPI frame cut by
-CS_N changes nothing at all.
+The loop reset acts when its write reaches the local domain, or on the
+clock that ``loop_resets`` gives. With the host schedule it changes nothing
+on the link, since the engine's entries are dropped and the lock flags are
+zero. With the loop schedule the model clears the lock flags, resets the
+engine and zeroes the live schedule by the clock rule of *Doppler estimation
+and loop engine*, section *Resets* (``LOCK_CLEAR_LEAD``,
+``ENTRY_CLEAR_LEAD`` and ``ROUND_RESET_LEAD`` in ``pipeline``). An SPI frame
+cut by CS_N changes nothing at all.
 
 The radio domain's own reset request comes from the receiver on every loss,
 so a stop or a ``BAD`` burst of four is the way to it.
@@ -529,11 +538,20 @@ relock distance        d = E(r) - V_last, from the nominal clocks, is
                        when the events after an outage move by ±2 clocks
 reset                  an external or local reset comes within 64 clocks of a
                        slot, from its start to its last group
-loop reset             with the loop schedule, a loop reset comes within 64
+loop reset over SPI    with the loop schedule, the reset comes within 64
                        clocks of any E(s) or take-up (prefix sample -64), or
-                       from E(s) of a DMRS symbol to 64 clocks after its
-                       mailbox's latest arrival (E(s) + 9,416), and a radio
-                       loss or clearing reset comes in that mailbox range
+                       from E(s) + 8,791 to E(s) + 9,407 of a DMRS symbol,
+                       where its first mailbox may arrive
+placed loop reset      a reset placed at a mailbox may come on either side of
+                       the take-up of s + 2 while that symbol's entries are
+                       not zero, or a reset placed at another anchor falls
+                       in a rule of the row above
+loss in a round        a radio loss or clearing reset comes from E(s) of a
+                       DMRS symbol to 64 clocks after its mailbox's latest
+                       arrival (E(s) + 9,416)
+held round             any loop reset or radio loss comes from 64 clocks
+                       before E(s) of the round that ``hold_transfer`` holds
+                       to 64 clocks after its last entry
 =====================  =======================================================
 
 The relock distance rule is the one of *Baseband link scheduler*, section
@@ -792,8 +810,10 @@ relock distance              d of 60, 68, 6,404 and 6,412 modelled with the
 resets                       after an external or local reset the link resumes
                              at the relock with the counters restarted, a loop
                              or SPI frame reset leaves every symbol unchanged,
-                             and a reset in a slot or a loop reset near a
-                             take-up, an E(s) or a DMRS mailbox is refused
+                             and a reset in a slot or an SPI loop reset near
+                             a take-up, an E(s) or a DMRS mailbox is
+                             refused; a placed loop reset one clock before,
+                             on and after each deciding clock is decided
 commits                      every commit of the program copies the allocation
                              of the subframe it names
 late flag of a held          an entry in force up to the clock before the
@@ -802,7 +822,8 @@ transfer                     take-up; the held round's s + 3 late only from one
                              the new entries and lock flags; the old entry of
                              user 4 from +19; s + 4 late as well when the last
                              entry misses its take-up; holds that the model
-                             cannot place refused
+                             cannot place, and a placed or SPI loop reset
+                             near the held round, refused
 NCO schedule table           a clear one clock before a take-up reads zero, one
                              on its clock comes after the read, a write on the
                              clock of a clear is cleared, a reset drops a write

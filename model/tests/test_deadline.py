@@ -94,3 +94,38 @@ def test_hold_needs_the_loop_schedule_and_its_round():
     with pytest.raises(scenario.CaseError):
         pipeline.run(scenario.generate(scenario.parse_case(text.replace("subframe: 1, dmrs", "subframe: 2, dmrs"))))
     assert scenario.parse_case(text).hold == {"subframe": 1, "dmrs": 10, "offset": 1}
+
+
+def with_resets(offset, placed=(), host=()):
+    case = deadline_case(offset)
+    case.loop_resets = [scenario.PlacedReset(*entry) for entry in placed]
+    case.host = [{"at": at, "sample": scenario._event_sample(at), "reset": "loop"} for at in host]
+    return pipeline.run(scenario.generate(case))
+
+
+@pytest.mark.parametrize("placed, refused", [
+    (("event", 1, 10, -65), False),
+    (("event", 1, 10, -64), True),
+    (("mailbox", 1, 10, -9), True),
+    (("take_up", 1, 13, 64), True),
+    (("take_up", 1, 13, 65), False),
+])
+def test_placed_reset_near_the_held_round_is_refused(placed, refused):
+    # the last entry of the held round reaches the NCO units on the take-up of s + 3
+    if refused:
+        with pytest.raises(receiver.Ambiguous, match="held round"):
+            with_resets(1, [placed])
+    else:
+        result = by_symbol(with_resets(1, [placed]))
+        assert [key for key, symbol in result.items() if symbol.late] == [TARGET]
+
+
+def test_host_loop_reset_in_the_held_round_is_refused():
+    with pytest.raises(receiver.Ambiguous, match="held round"):
+        with_resets(1, host=[{"subframe": 1, "symbol": 11, "body_sample": 200}])
+
+
+def test_placed_reset_before_the_held_round_is_decided_with_its_late_flag(unheld):
+    result = by_symbol(with_resets(1, [("take_up", 1, 7, -3)]))
+    assert unheld[(1, 7)].entries[:5].any() and not result[(1, 7)].entries[:5].any()
+    assert [key for key, symbol in result.items() if symbol.late] == [TARGET]

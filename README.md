@@ -61,7 +61,7 @@ unless another source is named.
 | CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores in the release run; 289 s from a fresh clone with an empty HOME | release run, commit 9bbfecd; runs/ci/03-fresh-clone.md, commit d44024f |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught; the receiver's ten flipped expectations caught in CI since commit 7090d2c | `make ci`, release run; runs/ci/04-marker-faults.md |
-| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed; since then 29, adding two wrong subframe numbers in a row and a `1001` marker where `0110` belongs, each with its relock | `make -C tb/top short`, release run; `make ci` of commit 0b4c0d0 (runs/ci/04-marker-faults.md) |
+| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed; since then 30, adding two wrong subframe numbers in a row, a `1001` marker where `0110` belongs, and a loop reset placed nine clocks before a mailbox arrival | `make -C tb/top short`, release run; `make ci` of commit 0b4c0d0 (runs/ci/04-marker-faults.md) |
 | Full-length runs at the pins | `full_five_users`, `full_radio_loss` and `doppler_coast` pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
 | Clock crossings | all 1,798 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
@@ -123,11 +123,21 @@ unless another source is named.
    that symbol's E(s) before `radio_ok` falls. Both outcomes send the same
    invalid symbol, so the model lists it as a flywheel symbol, and its
    latency at the pins and inside is not checked.
-6. The model refuses a host loop reset that takes effect within 64 local
-   clocks of a symbol event E(s) or of an NCO take-up, or between a DMRS
-   symbol's E(s) and its mailbox at E(s) + 9,352, where the clock that the
-   reset meets decides the outcome; no case places a reset there, so the
-   RTL's behaviour at those instants is not compared with the model.
+6. The model knows the clock of a CONTROL.LOOP_RESET written over SPI only
+   to within the SPI and FIFO crossings, so it still refuses such a write
+   within 64 local clocks of an E(s) or a take-up, and from 8,791 to 9,407
+   clocks after E(s) of a DMRS symbol, where its first mailbox may arrive. A
+   reset placed on an exact clock (`loop_resets`) is modelled at every clock
+   against its own anchor, and the cases around each deciding clock pass at
+   the pins. The first arrival is not computed by the model, so a reset
+   placed at a mailbox is accepted only where the entries of the take-up of
+   s + 2 are zero, a reset placed at another anchor in that mailbox range
+   (such as the take-up of s + 2) is refused, and the earliest arrival (8,871
+   clocks after E(s)) is a measured figure. Any
+   loop reset, placed or written, from 64 clocks before E(s) of a held round
+   (`hold_transfer`) to 64 clocks after its last entry is refused, because
+   the reset clears the expected updates and drops the transfer in flight on
+   clocks that the model does not time.
 7. Six multipliers of the loop engine are not registered inside their
    MULT18X18D; the loop clock meets its target with margin on every seed.
 8. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
