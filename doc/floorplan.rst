@@ -145,7 +145,10 @@ edges         receiver and link regions                       routes, local_clk 
                                                               seeds route, local_clk 113.16 to 121.89 MHz
                                                               (release run of d4f4a57); 118.57 to 120.19
                                                               MHz on seeds 1, 3 and 4, seed 2 not routed
-                                                              in 3,300 s (release run of 9bbfecd)
+                                                              in 3,300 s (release run of 9bbfecd); with the
+                                                              loop engine's per-unit mailbox registers,
+                                                              127.91 to 132.91 MHz on all four seeds
+                                                              (``make pnr-seeds`` of aa78f40)
 bands         one horizontal band per path group              strict legaliser not finished (static placer),
                                                               no place for a carry cell (heap placer), run
                                                               record *Sixth place and route*; the capacity
@@ -168,9 +171,9 @@ name prefix.
 .. figure:: ../runs/pnr/placement.png
 
    Placement of the routed whole design on seed 1 with the ``edges`` layout,
-   coloured by unit, with the regions outlined (release run of commit
-   9bbfecd, release 1.0). The figure is drawn by ``make floorplan`` from the routed
-   netlist.
+   coloured by unit, with the regions outlined (``make pnr-seeds`` of commit
+   aa78f40, run record *Thirteenth place and route*). The figure is drawn by
+   ``make floorplan`` from the routed netlist.
 
 Utilisation
 -----------

@@ -69,7 +69,7 @@ unless another source is named.
 | Line coverage of the top-level testbench | 95.5 % of 3,808 RTL lines, 27 cases | `scripts/coverage.py`, release run |
 | Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact, 199,998 cycles of the cell check without a difference | release run |
 | Four-state run (Icarus) | smoke case bit-exact, no unknown level inside the check window, planted unknown RE caught | release run |
-| Timing, full device | **not met**: local_clk 118.57, 120.19 and 119.57 MHz on seeds 1, 3 and 4 against 122.94 MHz, seed 2 not routed within 3,300 s; radio, loop and spi met on every routed seed; hold bound, crossing delays, reset assertions and Gray pointer skew within their bounds | runs/release/09-release.md, runs/pnr/12-release-seeds.md |
+| Timing, full device | release 1.0: **not met**, local_clk 118.57, 120.19 and 119.57 MHz on seeds 1, 3 and 4 against 122.94 MHz, seed 2 not routed within 3,300 s. Since then met on all four seeds: local_clk 130.31, 132.91, 127.91 and 130.94 MHz, every other clock met, hold bound, crossing delays, reset assertions and Gray pointer skew within their bounds | runs/release/09-release.md, runs/pnr/12-release-seeds.md; `make pnr-seeds` of commit aa78f40, runs/pnr/13-closure-seeds.md |
 | Bitstream | seed 1 packs, 1,772,851 bytes (not committed) | release run |
 | Utilisation | 57,339 LUT4 (requirements 44,900 LUTs), 46,401 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105) | runs/synth/03-utilisation-release.md, commit 9bbfecd |
 | SNR after lock, every scenario of the SNR table | met in all 60 rows, worst loss 0.07 dB (3-PRB user between opposite-offset runs) | runs/model/snr_loss.md, commits c95545a and 9bbfecd |
@@ -81,25 +81,12 @@ unless another source is named.
 
 ## Known issues
 
-1. Full-device timing is not closed. In the release run of release 1.0
-   local_clk reaches 118.57, 120.19 and 119.57 MHz on seeds 1, 3 and 4
-   against 122.94 MHz, and seed 2 did not finish routing in 3,300 s
-   (runs/release/09-release.md). The best seed of any release run is seed
-   1 of commit d4f4a57 at 121.89 MHz (runs/release/08-release.md). Every
-   worst path of release 1.0 lies inside a DMRS estimator: its reset copy
-   feeding the reference builder's start and state logic, its finish state
-   machine's enable, and the operand select in front of its shared complex
-   multiplier (runs/pnr/12-release-seeds.md). The estimator alone reaches
-   162.76 MHz out of context on unit 1, seed 1, short of the 163 MHz that
-   leaves a third in hand (runs/ooc/estimator.md). A further attempt would
-   give the builder and the finish machine their own reset copies acting on
-   the LSR pin only, register the multiplier's operand select a clock ahead,
-   take the finish machine's enable from one-clock state flags, and
-   register the register block's commit request before its subframe
-   compare, whose `accept` is the next endpoint. Where the router stalls on
-   seed 2 was not traced. Region constraints for the path groups legalise
-   but do not route (doc/floorplan.rst), so the path groups are placed
-   freely.
+1. Release 1.0 does not meet local_clk (runs/release/09-release.md). The
+   estimator, register block and loop engine changes since then meet every
+   clock on all four seeds of `make pnr-seeds` (runs/pnr/13-closure-seeds.md),
+   with the worst local path at 7.82 ns of 8.13 ns. The link scheduler, NCO,
+   FFT and cleanup endpoints that had 0.22 to 0.58 ns of slack in release 1.0
+   were left as they were.
 2. Area is above the requirements' estimates: 57,339 LUT4 against 44,900
    LUTs, 179 block RAMs against 149 and 126 multipliers against 105
    (runs/synth/03-utilisation-release.md). The estimator (5,015 to 5,230
