@@ -170,7 +170,7 @@ to 7. A write to a read-only register is ignored.
 Register           Address    Reset value
 =================  =========  ===========
 ID                 0x0000     0xCA7ADFC0
-VERSION            0x0001     0x00010000
+VERSION            0x0001     0x00010001
 CONTROL            0x0002     0x00000000
 STATUS             0x0003     0x00000400
 IRQ_STATUS         0x0004     0x00000000
