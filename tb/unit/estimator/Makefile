@@ -49,9 +49,13 @@ selftest: $(BUILD)/obj0/Vestimator_tb
 	    echo "selftest: $$mutation caught"; \
 	done
 
+# The builder and finish reset copies assert from rst asynchronously and
+# release on the clock, while the other registers take rst on the clock.
+LINT := verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module dmrs_estimator
+
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module dmrs_estimator -GUNIT=0 $(RTL)
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module dmrs_estimator -GUNIT=2 $(RTL)
+	$(LINT) -GUNIT=0 $(RTL)
+	$(LINT) -GUNIT=2 $(RTL)
 
 # out-of-context place and route of one unit, local_clk at 163 MHz and loop_clk at 82 MHz
 UNIT ?= 0
