@@ -148,7 +148,9 @@ edges         receiver and link regions                       routes, local_clk 
                                                               in 3,300 s (release run of 9bbfecd); with the
                                                               loop engine's per-unit mailbox registers,
                                                               127.91 to 132.91 MHz on all four seeds
-                                                              (``make pnr-seeds`` of aa78f40)
+                                                              (``make pnr-seeds`` of aa78f40); 126.89,
+                                                              129.89, 125.91 and 116.41 MHz on seeds 1
+                                                              to 4 (release run of 1642a71, release 1.1)
 bands         one horizontal band per path group              strict legaliser not finished (static placer),
                                                               no place for a carry cell (heap placer), run
                                                               record *Sixth place and route*; the capacity
@@ -171,34 +173,36 @@ name prefix.
 .. figure:: ../runs/pnr/placement.png
 
    Placement of the routed whole design on seed 1 with the ``edges`` layout,
-   coloured by unit, with the regions outlined (``make pnr-seeds`` of commit
-   aa78f40, run record *Thirteenth place and route*). The figure is drawn by
-   ``make floorplan`` from the routed netlist.
+   coloured by unit, with the regions outlined (release run of commit
+   1642a71, release 1.1). The figure is drawn by ``make floorplan`` from the
+   routed netlist.
 
 Utilisation
 -----------
 
-The synthesized netlist of the release run of commit 9bbfecd, release 1.0
-(run record *Utilisation by unit of the release 1.0 netlist*), has these
+The synthesized netlist of the release run of commit 1642a71, release 1.1
+(run record *Utilisation by unit of the release 1.1 netlist*), has these
 figures per unit, counted with ``python3 scripts/utilisation.py
 build/synth/dfc_top.json --units``. A CCU2C counts as two LUT4s and a
-DPR16X4 as two. They are the reference for the next release.
+DPR16X4 as two. They are the reference for the next release, and
+``runs/synth/units-release-1.1.yaml`` holds them per unit for
+``scripts/check_growth.py``.
 
 ==============================  =====  ============  ============  ======  ==========
 Unit                            Count  LUT4          Flip-flops    DP16KD  MULT18X18D
 ==============================  =====  ============  ============  ======  ==========
-Receiver                        1      351           381           3       0
-NCO with receive window         3      1,385-1,954   1,452-1,811   2       5
-FFT with bin buffer             3      6,180-6,209   5,087         42      15
-Cleanup                         3      2,983-3,010   1,933-1,935   6       12
-DMRS estimator                  3      5,015-5,230   3,680-4,006   7       8
-Loop engine                     1      5,805         4,027         4       6
-Mapper and link                 1      959           750           0       0
-Registers and tables            1      1,669         1,620         1       0
-Register copies and top level          246           1,797         0       0
-Whole design                           57,339        46,401        179     126
+Receiver                        1      352           381           3       0
+NCO with receive window         3      1,377-1,956   1,452-1,811   2       5
+FFT with bin buffer             3      6,178-6,213   5,087         42      15
+Cleanup                         3      2,976-2,996   1,933-1,935   6       12
+DMRS estimator                  3      5,047-5,232   3,721-4,047   7       8
+Loop engine                     1      6,059         5,067         4       6
+Mapper and link                 1      967           750           0       0
+Registers and tables            1      1,708         1,678         1       0
+Register copies and top level          266           1,797         0       0
+Whole design                           57,689        47,622        179     126
 ==============================  =====  ============  ============  ======  ==========
 
-nextpnr packs this into 66,196 of the device's 83,640 logic cells (79 %) and
-46,401 of its flip-flops (55 %), with 179 of 208 block RAMs and 126 of 156
-multipliers (release run of commit 9bbfecd, seed 1).
+nextpnr packs this into 66,536 of the device's 83,640 logic cells (79 %) and
+47,622 of its flip-flops (56 %), with 179 of 208 block RAMs and 126 of 156
+multipliers (release run of commit 1642a71, seed 1).

@@ -51,27 +51,28 @@ step from synthesis to the bitstream.
 ## Status
 
 This section says what is met and what is open, each figure with the commit
-and run that made it. Release 1.0 is commit 9bbfecd. Its release run is
+and run that made it. Release 1.1 is commit 1642a71. Its release run is
 `make release` on a clean checkout of that commit with an empty build
-folder (runs/release/09-release.md); the figures below come from that run
-unless another source is named.
+folder (runs/release/10-release.md); the figures below come from that run
+unless another source is named. Release 1.0 is commit 9bbfecd
+(runs/release/09-release.md), which misses local_clk.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 380 s on 15 cores in the release run; 289 s from a fresh clone with an empty HOME | release run, commit 9bbfecd; runs/ci/03-fresh-clone.md, commit d44024f |
+| CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; 289 s from a fresh clone with an empty HOME on commit d44024f | release run, commit 1642a71; runs/ci/03-fresh-clone.md |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
-| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught; the receiver's ten flipped expectations caught in CI since commit 7090d2c | `make ci`, release run; runs/ci/04-marker-faults.md |
-| Top-level testbench | 27 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers and a misplaced marker, each reset and a local PLL lock loss in mid-traffic, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed; since then 30, adding two wrong subframe numbers in a row, a `1001` marker where `0110` belongs, and a loop reset placed nine clocks before a mailbox arrival | `make -C tb/top short`, release run; `make ci` of commit 0b4c0d0 (runs/ci/04-marker-faults.md) |
-| Full-length runs at the pins | `full_five_users`, `full_radio_loss` and `doppler_coast` pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
+| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught, and the receiver's ten flipped expectations caught | `make ci`, release run |
+| Top-level testbench | 30 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers at one marker and at two in a row, a misplaced marker and a `1001` marker where `0110` belongs, each reset and a local PLL lock loss in mid-traffic, a loop reset placed nine clocks before a mailbox arrival, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
+| Full-length runs at the pins | `full_five_users`, `full_radio_loss`, `doppler_coast` and four loop resets placed one clock before, at and after E(s), a take-up and a mailbox arrival pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
 | Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
-| Clock crossings | all 1,798 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
-| Register copies | 56 copies, each a cell of its own reaching only its units | `make copies`, release run |
-| Line coverage of the top-level testbench | 95.5 % of 3,808 RTL lines, 27 cases | `scripts/coverage.py`, release run |
+| Clock crossings | all 2,053 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
+| Register copies | 62 copies, each a cell of its own reaching only its units | `make copies`, release run |
+| Line coverage of the top-level testbench | 95.7 % of 3,830 RTL lines, 30 cases | `scripts/coverage.py`, release run |
 | Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact, 199,998 cycles of the cell check without a difference | release run |
 | Four-state run (Icarus) | smoke case bit-exact, no unknown level inside the check window, planted unknown RE caught | release run |
-| Timing, full device | release 1.0: **not met**, local_clk 118.57, 120.19 and 119.57 MHz on seeds 1, 3 and 4 against 122.94 MHz, seed 2 not routed within 3,300 s. Since then met on all four seeds: local_clk 130.31, 132.91, 127.91 and 130.94 MHz, every other clock met, hold bound, crossing delays, reset assertions and Gray pointer skew within their bounds | runs/release/09-release.md, runs/pnr/12-release-seeds.md; `make pnr-seeds` of commit aa78f40, runs/pnr/13-closure-seeds.md |
-| Bitstream | seed 1 packs, 1,772,851 bytes (not committed) | release run |
-| Utilisation | 57,339 LUT4 (requirements 44,900 LUTs), 46,401 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105) | runs/synth/03-utilisation-release.md, commit 9bbfecd |
+| Timing, full device | met on the committed seed 1 and on seeds 2 and 3: local_clk 126.89, 129.89 and 125.91 MHz against 122.94 MHz, every other clock met; seed 4 misses local_clk at 116.41 MHz on the NCO's fold path. Hold bound, crossing delays, reset assertions and Gray pointer skew within their bounds on every seed | runs/release/10-release.md; runs/pnr/13-closure-seeds.md for the fixes |
+| Bitstream | seed 1 packs, 1,778,011 bytes (not committed) | release run |
+| Utilisation | 57,689 LUT4 (requirements 44,900 LUTs), 47,622 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105); per-unit tables of releases 1.0 and 1.1 in runs/synth/units-release-1.0.yaml and units-release-1.1.yaml, the second the reference for the next release's growth limit (`scripts/check_growth.py`) | runs/synth/04-utilisation-release.md, commit 1642a71 |
 | SNR after lock, every scenario of the SNR table | met in all 60 rows, worst loss 0.07 dB (3-PRB user between opposite-offset runs) | runs/model/snr_loss.md, commits c95545a and 9bbfecd |
 | SNR with an ideal loop, single cases | met, worst 0.39 dB (five adjacent one-PRB users) | runs/model/cleanup_snr.md, commits c95545a and 9bbfecd |
 | Lock within ten subframes, 3 PRBs and more | met in all 720 runs, worst 2.9 subframes | runs/model/lock_time.md, commits c95545a and 9bbfecd |
@@ -81,18 +82,21 @@ unless another source is named.
 
 ## Known issues
 
-1. Release 1.0 does not meet local_clk (runs/release/09-release.md). The
-   estimator, register block and loop engine changes since then meet every
-   clock on all four seeds of `make pnr-seeds` (runs/pnr/13-closure-seeds.md),
-   with the worst local path at 7.82 ns of 8.13 ns. The link scheduler, NCO,
-   FFT and cleanup endpoints that had 0.22 to 0.58 ns of slack in release 1.0
-   were left as they were.
-2. Area is above the requirements' estimates: 57,339 LUT4 against 44,900
+1. Seed 4 of the release 1.1 run misses local_clk at 116.41 MHz, by
+   0.45 ns on NCO 1's fold path, where the difference of the stored prefix
+   sample and the body sample feeds the fold multiplier's input without a
+   register and the multiplier was placed far from its logic. The committed
+   seed and two others meet, which is the release bar
+   (runs/release/10-release.md). Release 1.0 misses local_clk on every seed
+   (runs/release/09-release.md). The link scheduler, NCO, FFT and cleanup
+   endpoints that had 0.22 to 0.58 ns of slack in release 1.0 were left as
+   they were.
+2. Area is above the requirements' estimates: 57,689 LUT4 against 44,900
    LUTs, 179 block RAMs against 149 and 126 multipliers against 105
-   (runs/synth/03-utilisation-release.md). The estimator (5,015 to 5,230
-   LUT4 each against 2,800), the loop engine (5,805 against 3,500), the
+   (runs/synth/04-utilisation-release.md). The estimator (5,047 to 5,232
+   LUT4 each against 2,800), the loop engine (6,059 against 3,500), the
    cleanup (about 3,000 against 2,500), the NCO with its receive window (up
-   to 1,954 against 1,000) and the FFT (about 6,200 against 5,500) are
+   to 1,956 against 1,000) and the FFT (about 6,200 against 5,500) are
    over.
 3. A 1-PRB user whose halves differ strongly can still read a wrong
    branch. The energy gate on the slope sum takes the wrong branches of the
@@ -152,3 +156,16 @@ unless another source is named.
 16. Until the release run of d4f4a57 the long-net map read nextpnr's
     per-endpoint delay as routing delay; it is the arrival time at the sink
     (runs/pnr/08-long-net-map.md carries the correction).
+17. `make -C tb/unit/nco icarus` does not build: Icarus rejects the port
+    connection at line 55 of tb/unit/nco/nco_tb.sv. The NCO's Verilator runs
+    in CI are not affected.
+18. No top-level case reads the LATE_SCHEDULES counter, so its count at the
+    pins is not compared with the model.
+19. In one top-level run of a case written for the next release, a STATUS
+    read issued right after a local reset caused by stopping `ref_clk`
+    returned 0xCA7ADFC0 (the ID word), where the specification says a read
+    around a local reset returns zero. The cause was not found. The case now
+    waits for the register block's reset to fall before it reads. The
+    existing `tb_reset_local` waits for an ID read, which can be answered
+    before LOCK falls, so it can end its wait before the reset has taken
+    effect and would not see this.
