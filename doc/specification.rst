@@ -2,7 +2,8 @@ Uplink Doppler compensator specification
 =========================================
 
 The compensator sits between the radio unit and the baseband of a two-antenna
-LTE 20 MHz uplink cell (30.72 Msps, 2048-point FFT, 15 kHz subcarriers). Each
+LTE 20 MHz uplink cell (30.72 Msps, 2048-point FFT, 15 kHz subcarriers), with
+normal or extended cyclic prefix selected per cell by register. Each
 of five tracked users gets its own copy of the time-domain stream, derotated by
 that user's Doppler phase ramp and transformed by its own FFT path. A sixth
 path is left uncorrected and serves every other user. The mapper picks every
@@ -22,24 +23,49 @@ the clock plan are in *Pins, banks and clocks*.
 Frame timing
 ------------
 
-We use normal cyclic prefix. A subframe holds 14 symbols of 2,048 body
-samples. Symbols 0 and 7 have a 160-sample CP and the others 144, so a
-subframe is 30,720 samples (1 ms). Symbols are numbered 0 to 13 within a
-subframe and subframes 0 to 9 within a radio frame. DMRS symbols are 3 and 10.
+A cell runs either normal or extended cyclic prefix (CP), chosen by
+CONTROL.EXTENDED_CP and changed only at a subframe boundary (see *Prefix mode
+change*). Every symbol has 2,048 body samples in both modes.
+
+With normal CP a subframe holds 14 symbols. Symbols 0 and 7 have a
+160-sample CP and the others 144, so a subframe is 30,720 samples (1 ms).
+Symbols are numbered 0 to 13 within a subframe and subframes 0 to 9 within a
+radio frame. DMRS symbols are 3 and 10.
+
+With extended CP a subframe holds 12 symbols, each with a 512-sample CP, so a
+subframe is again 12 × 2,560 = 30,720 samples. Symbols are numbered 0 to 11,
+subframes 0 to 9 as before, and DMRS symbols are 2 and 8, symbol 2 of each
+slot.
 
 The local datapath clock is 122.88 MHz, four clocks per sample. All local
 durations below are in local clocks.
 
-============================  ==============  =============
-Quantity                      Samples         Local clocks
-============================  ==============  =============
-body                          2,048           8,192
-CP, symbols 0 and 7           160             640
-CP, other symbols             144             576
-symbol period, short CP       2,192           8,768
-symbol period, long CP        2,208           8,832
-subframe                      30,720          122,880
-============================  ==============  =============
+============================  ======================  ======================
+Quantity                      Normal CP               Extended CP
+============================  ======================  ======================
+symbols per subframe          14                      12
+body, samples                 2,048                   2,048
+body, local clocks            8,192                   8,192
+CP, samples                   160 (symbols 0, 7),     512
+                              144 (others)
+CP, local clocks              640, 576                2,048
+symbol period, samples        2,208, 2,192            2,560
+symbol period, local clocks   8,832, 8,768            10,240
+slot, samples                 15,360                  15,360
+DMRS symbols                  3, 10                   2, 8
+DMRS centres, samples         7,760, 23,120           6,656, 22,016
+DMRS centre to centre         15,360                  15,360
+subframe, samples             30,720                  30,720
+subframe, local clocks        122,880                 122,880
+============================  ======================  ======================
+
+In extended CP symbol *t* starts at sample 2,560 *t*, so the centre of
+symbol 2 lies at 5,120 + 512 + 1,024 = 6,656. Within a mode, successive DMRS
+centres are one slot apart. Across a change they are
+not: from DMRS 10 of a normal subframe to DMRS 2 of the extended subframe
+after it there are 30,720 - 23,120 + 6,656 = 14,256 samples, and from DMRS 8
+of an extended subframe to DMRS 3 of a normal one 30,720 - 22,016 + 7,760 =
+16,464.
 
 The radio clock may differ from the local clock by up to ±100 ppm and may
 wander within that range. Over one body this moves the local timing of a
@@ -84,7 +110,11 @@ Clock c  Frame lane group
 =======  ======================================================
 
 The first sample of a subframe is the first CP sample of its symbol 0. The
-group ``1111`` gives both the bit alignment within a group and the word
+frame lane is the same in both prefix modes. It marks subframes only, which
+are 30,720 samples long in either mode, and it carries no prefix mode, so a
+radio unit needs no notion of the prefix. The receiver counts symbols and CP
+lengths in the mode that the register block has fixed for each subframe (see
+*Prefix mode change*). The group ``1111`` gives both the bit alignment within a group and the word
 alignment within a sample time. Away from the subframe markers no other legal
 group contains a run of four ones. At a marker the subframe number in clock 3
 can run into the next ``1111``, but only for that one sample time, so a
@@ -110,8 +140,8 @@ Local sample stream
 The receiver writes the last 64 samples of every cyclic prefix and then the
 body samples into a dual-clock FIFO. Each FIFO word holds the sample (I and Q
 of both antennas, 64 bits), a prefix bit, the sample index *n*, the symbol
-number, the subframe number and an invalid bit, which the link turns into
-valid = 0. Body samples have *n* = 0 to 2,047. Prefix
+number, the subframe number, a prefix mode bit and an invalid bit, which the
+link turns into valid = 0. Body samples have *n* = 0 to 2,047. Prefix
 samples -64 to -1 carry the prefix bit, *n* = 1,984 to 2,047 and the symbol
 and subframe of the body that follows, so prefix sample -64 (*n* = 1,984 with
 the prefix bit) marks the start of a symbol's prefix and body sample 0 still
@@ -131,6 +161,24 @@ sample 2,047, and the idle rest of the next CP clears that. The body samples
 and E(s) therefore keep their timing, within the clock of FIFO jitter that
 the latency rules already allow.
 
+CP removal is the same in both modes apart from the samples dropped ahead of
+the prefix tail:
+
+==================================  ====================  ====================
+Quantity                            Normal CP             Extended CP
+==================================  ====================  ====================
+CP samples dropped                  96 (symbols 0, 7),    448
+                                    80 (others)
+prefix sample -64, as CP sample     96, 80                448
+samples written per symbol          2,112                 2,112
+idle sample times after a body      96, 80                448
+stream clocks per CP, prefix        256 of 640, 576       256 of 2,048
+idle stream clocks per CP           384, 320              1,792
+==================================  ====================  ====================
+
+The idle figures belong to the CP of the next symbol, so a symbol followed by
+symbol 0 or 7 of a normal subframe sees 384 idle clocks.
+
 The receiver sits at the left edge of the die and the NCO units and the link
 are spread across it, so the stream passes two register stages after the
 FIFO read. The allocation table watches the first stage and the NCO units,
@@ -144,12 +192,16 @@ its tag:
 ============  =====  =================================================
 Field         Bits   Meaning
 ============  =====  =================================================
-symbol        4      0 to 13
+symbol        4      0 to 13, or 0 to 11 in extended CP
 subframe      4      0 to 9
 slot          2      allocation table slot in force (see *Allocation*)
 stale         1      the subframe runs on an allocation not committed
                      for it
+extended      1      the subframe runs extended CP
 ============  =====  =================================================
+
+The prefix mode comes with every sample from the receiver, so each unit
+takes the mode of a symbol from its tag and never from a register.
 
 Inside an NCO, FFT, estimator and cleanup unit the four streams are
 interleaved clock by clock. A sample enters as four consecutive valid clocks,
@@ -202,6 +254,14 @@ The term *n* is the LTE half-subcarrier shift of 7.5 kHz, which is exactly
 -64 in the prefix, while *D* keeps the Doppler phase. Both antennas of a path
 use the same *k_n*.
 
+The NCO works the same way in both prefix modes, because it only ever sees
+the last 64 samples of a prefix. The ramp counts from prefix sample -64,
+which is CP sample 96 or 80 in normal CP and CP sample 448 in extended CP,
+and the phase at body sample 0 is *P* · 2^16 in both. The CP samples before
+the tail never reach the NCO, and the loop engine carries the Doppler phase
+across the whole CP in its schedule (*Doppler estimation and loop engine*,
+section *NCO schedule*).
+
 Sine and cosine come from a quarter-wave table of 1,024 entries, offset by
 half a table step so that the truncation of *D* carries no mean phase error:
 
@@ -251,7 +311,8 @@ through the same pipeline stages with the fold off, so the four streams of
 unit 2 keep their clock slots.
 
 The fold length is a constant per prefix mode, 64 samples for normal CP
-(``FOLD_NORMAL_CP`` in ``dfc_pkg``). The receiver's prefix tail, the
+(``FOLD_NORMAL_CP`` in ``dfc_pkg``) and 64 samples for extended CP as well.
+The receiver's prefix tail, the
 take-up at prefix sample -64 and the NCO's prefix count use it. The
 stepped-back load, the prefix offsets and the 256-word store are built for
 64, and the NCO stops elaboration with ``$fatal`` if the constant differs
@@ -259,6 +320,31 @@ stepped-back load, the prefix offsets and the 256-word store are built for
 80 samples of the prefix free, and the delay spread and timing error that
 the design supports together are given in *Doppler performance*, section
 *Delay spread and timing*.
+
+Extended CP folds the same 64 samples onto the same 64 body samples. We keep
+the fold length because the cleanup's tables, the weights ρ and the turn of
+its taps are all designed for a window over samples -64 to 2,047, and a
+second fold length would need a second set of tables in every cleanup unit
+and a larger prefix store in every NCO. With one fold the NCO, the FFT and
+the cleanup do the same arithmetic in both modes. The 512-sample prefix then
+leaves 448 samples (14.6 µs) free ahead of the folded ones, against 80
+(2.6 µs) for a short normal CP.
+
+============================  ======================  ======================
+Quantity                      Normal CP               Extended CP
+============================  ======================  ======================
+fold length                   64                      64
+folded CP samples             96 to 159, 80 to 143    448 to 511
+body samples folded onto      1,984 to 2,047          1,984 to 2,047
+prefix left free              96, 80 samples          448 samples
+supported last arrival        96 samples (3.1 µs)     464 samples (15.1 µs)
+supported early timing error  0.5 µs                  0.5 µs
+============================  ======================  ======================
+
+The normal-CP limits come from runs on linear channels. The extended-CP
+limit of 464 samples applies the same reasoning to the longer free part (the
+first 16 weights carry 0.8 of one sample between them), and the early limit
+does not depend on the prefix at all. Neither extended figure has been run.
 
 A body is folded only when the NCO saw its whole prefix: prefix sample -64,
 then the 64 prefix samples in order, then body sample 0 of the same symbol,
@@ -283,7 +369,9 @@ so the two agree bit for bit in every case.
 NCO schedule
 ------------
 
-The schedule holds one entry per path and symbol number (0 to 13):
+The schedule holds one entry per path and symbol number (0 to 13), and in
+extended CP the entries of symbols 12 and 13 are never taken up. An entry
+holds:
 
 =====  =====  ===================================================
 Field  Bits   Meaning
@@ -310,8 +398,11 @@ a symbol leaves at E(s) + 19.
 
 The loop engine writes the entries of a user after each of that user's DMRS
 updates. The update from DMRS symbol *s* is in force from symbol *s* + 3
-exactly, for every load and clock phase, and the entries for *s* + 3 to
-*s* + 9 are written together. While the host schedule bit of CONTROL is set,
+exactly, for every load and clock phase, and the entries from *s* + 3 up to
+the symbol before the next update takes over are written together. That is
+*s* + 3 to *s* + 9 in normal CP and *s* + 3 to *s* + 8 in extended CP (DMRS 2
+writes symbols 5 to 10, DMRS 8 writes symbol 11 and symbols 0 to 4 of the
+next subframe). While the host schedule bit of CONTROL is set,
 the loop engine's writes are dropped and the host writes the entries through
 the register bus instead.
 
@@ -381,6 +472,26 @@ for a 10-clock NCO, so with the window it comes at E(s) + 8,948. The pipeline re
 symbol start, so a symbol that was cut short never shifts the next one. Its
 bins, and those of the symbol that it was pushing out, are marked invalid.
 
+In extended CP the next symbol's body ends 10,240 clocks after E(s), so the
+same 125 clocks put the last bin of *s* later. What counts is the prefix mode
+of *s* + 1, because its body pushes the bins of *s* out:
+
+====================================  ===================  ===================
+Quantity                              *s* + 1 normal CP    *s* + 1 extended CP
+====================================  ===================  ===================
+E(s + 1) - E(s), nominal              8,768 or 8,832       10,240
+100 ppm of that period                0.88                 1.02
+E(s + 1) - E(s), at most              8,834                10,243
+last bin of *s* written, at the       8,959                10,368
+latest (E(s + 1) + 125)
+====================================  ===================  ===================
+
+Both bounds add one clock of synchronizer jitter to the stretched period and
+round up, 8,833.88 to 8,834 and 10,242.02 to 10,243. Each FFT unit takes
+4 × 2,048 = 8,192 stream samples per symbol, one per clock, which fills
+8,192 of 8,768 clocks (93 %) of a short normal period and 8,192 of 10,240
+(80 %) of an extended one, so the three units keep up in both modes.
+
 
 Bin buffer
 ----------
@@ -401,22 +512,28 @@ Latency and link schedule
 -------------------------
 
 The baseband link starts every symbol a fixed number of clocks after its local
-symbol event. All times are from E(s), in local clocks, and are at the data
+symbol event, and that number depends only on the prefix mode in the
+symbol's tag. All times are from E(s), in local clocks, and are at the data
 inputs of the output DDR cells.
 
-=======================================  ===============
-Event                                    Clock
-=======================================  ===============
-last bin of *s* written, at the latest   8,959
-cleanup window                           8,961 to 10,879
-first header group on the link           10,944
-last RE group on the link                17,351
-=======================================  ===============
+=======================================  ================  ================
+Event                                    Normal CP         Extended CP
+=======================================  ================  ================
+last bin of *s* written, at the latest   8,959             10,368
+window signal from the link scheduler    8,960             10,369
+cleanup window                           8,961 to 10,879   10,370 to 12,288
+first header group on the link           10,944            12,353
+last RE group on the link                17,351            18,760
+=======================================  ================  ================
 
-The link scheduler signals the window at E(s) + 8,960 and the signal crosses
-the die on a register, so the window opens at E(s) + 8,961, two clocks after
-the last possible bin write, and port B never reads a word on the clock that
-port A writes it.
+Every extended figure is the normal one plus 1,409 clocks, the difference
+between the two bounds on E(s + 1) - E(s) (10,243 - 8,834, see *FFT*). The
+window keeps its 1,919 clocks and the link its 64 idle clocks after the
+window, so the cleanup and the mapper do the same work in the same order in
+both modes. The link scheduler signals the window and the signal crosses
+the die on a register, so the window opens two clocks after the last
+possible bin write, and port B never reads a word on the clock that port A
+writes it.
 
 The requirements bound the time from a symbol's last input sample to its last
 output element by two symbol periods, 2 × 2,192 samples = 142.71 µs =
@@ -425,7 +542,22 @@ front of E(s) lie the input cells, the 16-bit lane word of four radio clocks,
 the deframer, the FIFO's pointer synchronizer, at most one sample of backlog and
 the two broadcast stages, which we bound by 26 clocks. Behind 17,351 lie the
 output cells, fewer than 8 clocks. The total is at most 17,385 clocks, so 149
-clocks (1.2 µs) of margin remain.
+clocks (1.2 µs) of margin remain. In extended CP two symbol periods are
+2 × 2,560 samples = 166.67 µs, and the same input and output sides give:
+
+==================================  ======================  ======================
+Quantity                            Normal CP               Extended CP
+==================================  ======================  ======================
+two symbol periods                  2 × 2,192 samples,      2 × 2,560 samples,
+                                    142.71 µs               166.67 µs
+bound, nominal                      17,536                  20,480
+bound, radio 100 ppm fast           17,534                  20,477
+input side, at most                 26                      26
+last RE group on the link           17,351                  18,760
+output cells, fewer than            8                       8
+total, at most                      17,385                  18,794
+margin                              149 (1.2 µs)            1,683 (13.7 µs)
+==================================  ======================  ======================
 
 The latency is fixed in local clocks from E(s). Seen at the ports it moves by
 the FIFO crossing. A write pointer change that arrives just before a local
@@ -443,6 +575,17 @@ Bank use never overlaps. Symbol *s* + 1 is first written into the other bank
 about 9,344 clocks after E(s), and symbol *s* + 2, which reuses the bank of
 *s*, is first written at least 18,112 clocks after E(s), after the link has
 read *s*.
+In extended CP *s* + 1 is first written about 12,288 clocks after E(s)
+(10,240 + 2,048) and *s* + 2 at least 22,528 clocks after it, while the link
+reads *s* until E(s) + 18,747.
+
+Port B is shared in time. The link reads *s* on slot clocks 0 to 6,394, up
+to E(s) + 17,338 in normal CP and E(s) + 18,747 in extended CP, and the
+window of *s* + 1 opens at least 8,766 + 8,961 = 17,727 or
+10,238 + 10,370 = 20,608 clocks after E(s), the periods taken 2 clocks
+short for jitter. That leaves 389 and 1,861 clocks between the two users of
+the port. These figures hold while both symbols are in one mode. A change of
+mode breaks two of them, which *Prefix mode change* deals with.
 
 
 Baseband link frame
@@ -472,15 +615,35 @@ Word      Bits    Field
 ========  ======  ===========================================================
 0         31:24   sync, ``0xC5``
 0         23:20   subframe, 0 to 9
-0         19:16   symbol, 0 to 13
+0         19:16   symbol, 0 to 13 (0 to 11 in extended CP)
 0         15      valid
 0         14      stale
 0         13      late schedule, the symbol was derotated with an entry that
                   the loop engine had not written in time
 0         12:8    lock flags, users 4 to 0
-0         7:0     zero
+0         7       extended CP, the symbol's subframe runs extended CP
+0         6:0     zero
 1, 2      31:0    zero
 ========  ======  ===========================================================
+
+A symbol takes one slot of 8 + 6,400 = 6,408 clocks in both modes. The slot
+fits inside the shortest symbol period with room to spare, and the frame per
+subframe is:
+
+===============================  ======================  ======================
+Quantity                         Normal CP               Extended CP
+===============================  ======================  ======================
+symbols per subframe             14                      12
+link clocks per subframe         89,712 of 122,880       76,896 of 122,880
+                                 (73.0 %)                (62.6 %)
+shortest symbol period           8,766                   10,238
+idle clocks between slots,       2,358                   3,830
+at least
+RE rate                          1,075.2 Mb/s            921.6 Mb/s
+===============================  ======================  ======================
+
+The shortest periods are the nominal ones less 2 clocks of jitter. The RE
+rate is 2,400 words of 32 bits per symbol, 14 or 12 symbols per millisecond.
 
 
 Allocation
@@ -514,3 +677,171 @@ coasts. The loop engine makes no loop or discriminator update, but it still
 writes every schedule entry on time, carried forward from the user's
 frequency and rate, and the DMRS sums of that subframe are never used as the
 reference of a later phase difference.
+
+
+Prefix mode change
+------------------
+
+The host selects the prefix mode with CONTROL.EXTENDED_CP. At every cutoff,
+the clock t0 of *Allocation* at which body sample 0 of symbol 0 of a
+subframe leaves the first register stage after the FIFO, the register block
+copies the bit into the mode of the next subframe (STATUS.NEXT_EXTENDED). The
+copy at t0 takes CONTROL as it stood on the clock before. A write that
+reaches the local domain before the cutoff of subframe *n* is therefore in
+force from subframe *n* + 1, and one that reaches it on that cutoff clock or
+later waits for the next cutoff and is in force from *n* + 2. Only the value
+at a cutoff counts, so a write that is undone before the next cutoff changes
+nothing.
+
+For example, with subframe 3 running, a write of EXTENDED_CP = 1 that
+reaches the local domain one clock before the cutoff of subframe 4 is copied
+at that cutoff. Subframe 4 still runs normal CP, its symbol 13 is sent with
+valid = 0, and subframe 5 runs extended CP. STATUS.NEXT_EXTENDED reads 1 from
+the cutoff of subframe 4 and STATUS.EXTENDED_CP from the cutoff of
+subframe 5. The same write one clock later is copied at the cutoff of
+subframe 5, and subframe 6 is the first in extended CP.
+
+We fix the mode a whole subframe ahead because two units need it before the
+subframe starts. The loop engine writes the schedule entries of the first
+symbols of subframe *n* + 1 after the last DMRS of subframe *n*, and the
+receiver marks the last symbol of *n* invalid before its prefix when
+*n* + 1 changes mode (see below).
+
+While the receiver is out of frame (STATUS.RADIO_OK = 0) there is no cutoff,
+and the mode of the next subframe follows CONTROL.EXTENDED_CP on every clock,
+so the receiver relocks in the mode that CONTROL holds.
+
+Radio side
+~~~~~~~~~~
+
+The receiver follows the register, not the link. A two-flop level
+synchronizer carries the mode of the next subframe into the radio domain.
+The deframer takes it on the first CP sample of the last symbol of every
+subframe, as the mode of the subframe that follows, and at the marker at
+which it goes in frame, as the mode of that subframe. In frame the level was
+copied at the cutoff of the subframe in progress, at least 27,600 sample
+times before the deframer takes it, and changes next at the following
+cutoff, at least 2,192 + 160 = 2,352 sample times after, so the deframer
+always takes a settled value. It writes the mode into every FIFO word, and
+every unit after the FIFO takes it from the symbol's tag, so the design
+never holds two views of one subframe's mode.
+
+The frame lane carries no mode, so the register cannot disagree with the
+link. It can disagree with the prefix that the cell's users really send,
+when CONTROL does not match the cell's configuration at the baseband. The
+framing then stays legal and the design cannot see the fault. Every symbol
+is cut at the wrong place and the DMRS are taken from the wrong symbols, but
+the baseband sees the mode of every symbol in its header (word 0, bit 7)
+and can compare it with its own.
+
+Symbols around a change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each symbol keeps the fixed latency of its own mode, so the header of every
+symbol starts exactly 10,944 or 12,353 clocks after its E(s). The last
+symbol before a change, symbol 13 of a normal subframe or symbol 11 of an
+extended one, is sent with valid = 0. The receiver sets the invalid bit on
+every one of its words, prefix words included, and the link sends it with
+every RE zero under its valid rule 3. Every other symbol is sent as in a
+subframe without a change.
+
+The last symbol *s* of the old mode cannot be sent valid, for a reason that
+depends on the direction of the change:
+
+* Normal to extended. The body of extended symbol 0 pushes the bins of *s*
+  out, so they are written by E(s) + 10,368 only, while the normal window of
+  *s* opens at E(s) + 8,961. Sending *s* at the extended delay instead would
+  put its last RE group at E(s) + 18,760 and its total latency at 18,794
+  clocks, beyond the normal bound of 17,534.
+* Extended to normal. The link would read *s* until E(s) + 18,747. The
+  window of normal symbol 0 opens on the same port B at
+  E(s) + 8,832 + 8,961 = 17,793, and normal symbol 1, which uses the bank of
+  *s*, is written from about E(s) + 8,832 + 8,768 + 576 = 18,176. Both fall
+  inside the reads of *s*.
+
+With *s* invalid the link never reads its bank, so neither conflict arises.
+The cleanup window of *s* opens only when its bins came on time, which
+happens in the second case, and it then works on a bank that nothing reads
+afterwards. The symbols before *s* keep clear of the new mode. In the first
+case the link reads normal symbol 12 until E(s) + 8,570, and extended
+symbol 0 first writes that bank at E(s) + 12,288. In the second case the
+link reads extended symbol 10 until E(s) + 8,507, and the DC bins of normal
+symbol 0 reach that bank at E(s) + 8,832 at the earliest.
+
+=====================================  ======================  ======================
+From E(s) of the last old symbol *s*   Normal to extended      Extended to normal
+=====================================  ======================  ======================
+*s*                                    symbol 13, valid = 0    symbol 11, valid = 0
+E of new symbol 0                      10,240                  8,832
+header of *s*                          10,944                  12,353
+last group of *s*                      17,351                  18,760
+header of new symbol 0                 22,593                  19,776
+idle lane clocks between the slots     5,241                   1,015
+header to header                       11,649                  7,423
+=====================================  ======================  ======================
+
+The two slots never overlap, and the header to header gap is the one
+irregular gap of a change. It is the symbol period plus the difference of
+the two delays, 10,240 + 1,409 or 8,832 - 1,409.
+
+Units across a change
+~~~~~~~~~~~~~~~~~~~~~
+
+======================  ======================================================
+Unit                    Across a change of mode
+======================  ======================================================
+receiver                counts the CP lengths and symbols of the new mode from
+                        the marker of the new subframe. The frame lane is the
+                        same in both modes and markers stay 30,720 samples
+                        apart, so a change gives no framing error and no loss
+NCO, FFT, cleanup       no change, each symbol is folded, transformed and
+                        cleaned the same way in both modes
+estimator               takes its trigger symbol (the one before a DMRS) and
+                        its DMRS from the mode in the tag
+loop engine             keeps every user's state and lock. The round of the
+                        last DMRS of a subframe writes the next subframe's
+                        first entries for the new mode. The first DMRS of the
+                        new mode is not paired across the change and becomes
+                        the reference
+allocation              unchanged. Shadow, pending bank, commit by target
+                        subframe and cutoff work as before, and a commit for
+                        the first subframe of the new mode comes into force at
+                        its cutoff
+link                    stays in radio mode, gives each symbol the delay of its
+                        own mode, and sends the last symbol of the old mode
+                        with valid = 0
+======================  ======================================================
+
+The loop engine's side is in *Doppler estimation and loop engine*, sections
+*Loop engine* and *NCO schedule*. A locked user loses one fine measurement
+at a change and keeps its lock, as it would over a one-interval coast.
+
+Resets and the mode
+~~~~~~~~~~~~~~~~~~~
+
+CONTROL.EXTENDED_CP is cleared by ``reset_n`` only. A local reset leaves it
+as it was, so that the receiver relocks in the cell's mode after a local PLL
+lock loss without a host write.
+
+==========================  ========================================  ===================================
+Reset                       A CONTROL write during it                 Mode afterwards
+==========================  ========================================  ===================================
+``reset_n``                 lost with its frame                       normal CP until the host writes
+                                                                      EXTENDED_CP
+local reset                 dropped, nothing replayed                 as before the reset, the receiver
+                                                                      relocks in it
+radio reset or radio loss   applied, the next subframe's mode         the mode that CONTROL holds at the
+                            follows it                                relock marker
+loop reset                  applied as usual                          unchanged
+SPI frame cut short         no effect                                 unchanged
+==========================  ========================================  ===================================
+
+At the relock marker the deframer takes the synchronized level whatever
+clock the host's write reached the local domain on. A write that reaches the
+local domain within 8 local clocks of the marker's first bit at the radio
+pins can be taken either way, and that subframe then runs in either mode,
+with every unit following the mode that the receiver wrote. A test case
+must not place a write there.
+
+No testbench case and no model study named in these documents runs extended
+CP or a change of mode.
