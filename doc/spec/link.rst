@@ -20,6 +20,21 @@ and output cells*). The cleanup window E + 8,960 to E + 10,879 belongs to the
 cleanup, and the link exports its start for every radio symbol that it gives
 a slot.
 
+These are the figures of a normal-CP symbol. An extended-CP symbol has the
+same slot 1,409 clocks later, and the link takes the set of the prefix mode
+in the symbol's tag (*Uplink Doppler compensator specification*, section
+*Latency and link schedule*). We write L for the delay of a symbol's slot.
+
+=====================================  ==================  ==================
+From the symbol's event E              Normal CP           Extended CP
+=====================================  ==================  ==================
+``cln_start``                          8,960               10,369
+cleanup window                         8,960 to 10,879     10,369 to 12,288
+slot start L, header group 0           10,944              12,353
+last RE group, L + 6,407               17,351              18,760
+last port B read, L + 6,394            17,338              18,747
+=====================================  ==================  ==================
+
 As an example, take symbol 5 of subframe 2 with E(s) at clock 100,000 and
 symbol 6 at clock 108,768:
 
@@ -33,6 +48,10 @@ header group 0 of symbol 5 on the link     110,944
 last RE group of symbol 5                  117,351
 header group 0 of symbol 6 on the link     119,712
 =========================================  ===============================
+
+In an extended-CP subframe the same symbol 5 at 100,000 has symbol 6 at
+110,240, ``cln_start`` at 110,369, its header at 112,353, its last RE group
+at 118,760 and the header of symbol 6 at 122,593.
 
 Consecutive radio events are at least 8,192 clocks apart, because the FIFO is
 read at most once every four clocks, so two radio slots never overlap. Between
@@ -49,10 +68,12 @@ symbol        ``smp_symbol``
 stale         ``smp_tag_stale``
 late          ``late_schedule``
 lock flags    ``lock_flags[4:0]``
+extended CP   ``smp_extended``
 ============  ============================================
 
 The allocation slot ``smp_tag_slot`` is captured with them, and the tag of the
-symbol is {stale, slot, subframe, symbol} as on the bin bus.
+symbol is {extended, stale, slot, subframe, symbol} as on the bin bus. The
+prefix mode of the tag chooses the symbol's delay L.
 
 Valid flag
 ----------
@@ -62,8 +83,8 @@ valid = 0 otherwise:
 
 #. From each of the three FFT units, a ``bin_done`` pulse with
    ``bin_done_ok`` = 1 and ``bin_done_tag`` equal to the symbol's tag arrived
-   on a clock from E(s) + 1 to E(s) + 8,960.
-#. ``radio_ok`` was 1 on every clock from E(s) to E(s) + 10,943.
+   on a clock from E(s) + 1 to E(s) + 8,960 (E(s) + 10,369 in extended CP).
+#. ``radio_ok`` was 1 on every clock from E(s) to E(s) + L - 1.
 #. ``smp_invalid`` was 0 on the clock of E(s).
 
 The bank that the mapper reads for unit *u* is that unit's
@@ -81,7 +102,11 @@ change.
 Rule 1 needs each FFT unit's ``bin_done`` at the link's input by E(s) + 8,960.
 The radio's clock offset moves E(s + 1) - E(s) by up to 5 clocks, so the
 FFT's own delay from E(s + 1) to ``bin_done`` must be at most 8,960 - 8,837 =
-123 clocks when symbol s + 1 has a long CP.
+123 clocks when symbol s + 1 has a long CP. In extended CP it may be
+10,369 - 10,245 = 124 clocks. The last normal symbol before an extended
+subframe fails rule 1, because the extended body that pushes its bins out
+ends 10,240 clocks after its E(s), and the receiver marks it invalid in
+any case (rule 3).
 
 The link relies on the FFT units never writing the bins of a symbol that was
 cut short. Such a symbol shares its bank with the symbol two before it, which
@@ -129,13 +154,20 @@ clocks otherwise. Flywheel symbol *j* has symbol number s_last + j mod 14, and
 its subframe number counts on by one, mod 10, every time the symbol number
 passes 13. Each V_j gets its slot at V_j + 10,944 like a radio event.
 
+The flywheel keeps the prefix mode of s_last for as long as it runs. When
+s_last is an extended-CP symbol, P(t) is 10,240 clocks for every symbol,
+symbol numbers count mod 12 and the subframe counts on after symbol 11, each
+V_j gets its slot at V_j + 12,353, and every flywheel header carries the
+extended-CP bit.
+
 The receiver may report the loss late, after V_1. Events that are already due
 are then taken one per clock, starting on the first clock t_f where
 ``radio_ok`` is 0, and an event taken on clock *c* is sent only if
-c < V_j + 10,880. The radio stops less than one symbol period after E_last,
+c < V_j + L - 64, that is V_j + 10,880 (V_j + 12,289 in extended CP). The
+radio stops less than one symbol period after E_last,
 since otherwise another event would have come, so t_f - V_1 is at most the
 detection time plus 5 clocks. V_1 is therefore sent unless detection takes
-more than 10,875 clocks.
+more than 10,875 clocks (12,284 in extended CP).
 
 Continuing the example, let ``radio_ok`` be 0 first at clock 112,000:
 
@@ -155,11 +187,11 @@ Because the flywheel continues the cadence exactly, the gap from the last
 radio slot to the first flywheel slot is one symbol period, as at any other
 symbol. This gives the requirements' bound in a form that can be checked: the
 first header that starts after t_f has valid = 0, and it starts at most one
-symbol period later (8,832 clocks plus the radio event jitter of at most
-5 clocks). Two cases have no slot before them at a regular spacing, the first
-symbol after a local reset and the first symbol after a relock. If the loss
-falls between the event and the slot of such a symbol, its header starts up to
-10,944 clocks after t_f, still with valid = 0.
+symbol period later (8,832 clocks, or 10,240 in extended CP, plus the radio
+event jitter of at most 5 clocks). Two cases have no slot before them at a
+regular spacing, the first symbol after a local reset and the first symbol
+after a relock. If the loss falls between the event and the slot of such a
+symbol, its header starts up to L clocks after t_f, still with valid = 0.
 
 Loop reset request
 ------------------
@@ -184,17 +216,25 @@ d                       Outcome
 ======================  ===========================================================
 0 to 63                 Replaced, if V_last is a flywheel event. The slot of V_last
                         is cancelled and symbol *r* is accepted in its place.
-64 to 6,407             Dropped. The mode becomes wait.
-6,408 or more           Accepted.
+64 to d_A - 1           Dropped. The mode becomes wait.
+d_A or more             Accepted.
 ======================  ===========================================================
 
-An accepted or replacing symbol *r* gets its slot at E(r) + 10,944, and from
+Here d_A = 6,408 + L(V_last) - L(r), the distance at which the slot of *r*
+starts on the clock after the last group of the slot of V_last. With both in
+one prefix mode d_A is 6,408. When the radio returns in another mode than
+the flywheel's, which only happens when CONTROL.EXTENDED_CP changed during
+the loss, d_A is 7,817 for an extended V_last and a normal *r*, and 4,999
+for a normal V_last and an extended *r*.
+
+An accepted or replacing symbol *r* gets its slot at E(r) + L(r), and from
 then on the cadence and the fixed latency are the radio's again. Back in radio
 mode the flywheel takes no further event, so a flywheel event due just after
 E(r) never appears. The limit of 6,408 means that an accepted slot starts no
 earlier than the clock after the last group of the slot before it. A dropped
 relock event is followed by a radio event at least 8,192 clocks later, whose d
-is then at least 8,256, so at most one radio symbol is dropped. When V_last is
+is then at least 8,256, above every d_A, so at most one radio symbol is
+dropped. When V_last is
 a radio event, d is at least 8,192 like the spacing of any two radio events,
 so only a flywheel symbol is ever replaced.
 
@@ -223,7 +263,11 @@ E_last, at least 8,768 clocks before V_last, so
    E(r) + 10{,}944 - (V_{prev} + 17{,}351) \ge 8{,}768 + 10{,}944 - 17{,}351 = 2{,}361
 
 and the new slot starts at least 2,361 clocks after the last group of the slot
-before it.
+before it. The flywheel runs in one mode, so V_last - V_prev is at least its
+shortest period, and the same sum gives 10,240 + 12,353 - 18,760 = 3,833 for
+an extended flywheel and relock, 10,240 + 10,944 - 18,760 = 2,424 for an
+extended flywheel and a normal relock, and 8,768 + 12,353 - 17,351 = 3,770
+for a normal flywheel and an extended relock.
 
 The hand-over leaves exactly one irregular gap, between the header sent last
 before the relock and the header of the first relocked symbol:
@@ -238,7 +282,11 @@ relock event dropped            D + d, D + 64 to D + 6,407 clocks
 
 Here P is the flywheel period that ended at V_last, and D is the spacing of
 the two radio events, 8,768 or 8,832 clocks with at most 5 clocks of jitter.
-The gap is therefore always between 6,408 and 15,244 clocks. Every other gap
+The gap is therefore always between 6,408 and 15,244 clocks. In extended CP
+P and D are 10,240 clocks, so a replaced relock gives 10,240 to 10,303, an
+accepted one 6,408 to 10,240 and a dropped one up to 10,245 + 6,407 =
+16,652 clocks. When the two modes differ each gap moves by L(r) - L(V_last),
+and it is still at least 6,408 clocks by the choice of d_A. Every other gap
 is a radio or flywheel symbol period. The first relocked symbol is sent with
 valid = 1 when its bins are complete, and from it on every symbol starts
 exactly 10,944 clocks after its event.
@@ -319,7 +367,7 @@ low on the clock before its start, so a reset on clock S - 1 cancels the slot
 that would start at S, while a reset on clock S lets one header group out.
 Radio events on a reset clock are ignored. No header is sent until the first
 radio event after the reset ends, which may come on the first clock after it,
-and that slot starts at its event + 10,944. The symbol is valid only if its
+and that slot starts at its event + L. The symbol is valid only if its
 bins were complete by the valid rule, which usually fails because the FFT
 units were reset too. A cleanup start that falls before the reset is still
 sent. ``bb_clk`` keeps running through a reset of the link logic because its DDR
@@ -348,12 +396,13 @@ Port                       Dir     Function
 ``smp_tag_slot[1:0]``      in
 ``smp_tag_stale``          in
 ``smp_invalid``            in      receiver's invalid flag of the symbol
+``smp_extended``           in      prefix mode of the symbol's subframe
 ``radio_ok``               in      receiver in frame and radio clock running
 ``late_schedule``          in      late schedule flag of the symbol, at E(s)
 ``lock_flags[4:0]``        in      lock flags of users 4 to 0, at E(s)
 ``bin_done[2:0]``          in      per unit, bin bus
 ``bin_done_ok[2:0]``       in
-``bin_done_tag[2:0]``      in      11 bits per unit
+``bin_done_tag[2:0]``      in      12 bits per unit
 ``buf_bank_of_done[2:0]``  in
 ``bufb_addr[2:0]``         out     14 bits per unit, port B word address
 ``bufb_en[2:0]``           out     the link drives port B of this unit
@@ -362,9 +411,9 @@ Port                       Dir     Function
 ``alloc_tracked[4:0]``     in
 ``alloc_first_prb[4:0]``   in      7 bits per user
 ``alloc_prb_count[4:0]``   in      7 bits per user
-``cln_start``              out     pulse at E(s) + 8,960 of every accepted
-                                   radio symbol
-``cln_tag[10:0]``          out     its tag
+``cln_start``              out     pulse at E(s) + 8,960 (10,369 in extended
+                                   CP) of every accepted radio symbol
+``cln_tag[11:0]``          out     its tag
 ``cln_bank[2:0]``          out     its bank per unit, 0 if no pulse arrived
 ``cln_ok[2:0]``            out     per unit, an on-time ``bin_done`` with
                                    ``bin_done_ok`` has arrived, counting a

@@ -49,9 +49,11 @@ Port                       Dir  Domain  Function
 ``smp_data[63:0]``         out  local   I ant0, Q ant0, I ant1, Q ant1, I ant0 on top
 ``smp_prefix``             out  local   1 for the 64 prefix samples ahead of a body
 ``smp_index[10:0]``        out  local   body sample index n, 1,984 to 2,047 in the prefix
-``smp_symbol[3:0]``        out  local   symbol 0 to 13
+``smp_symbol[3:0]``        out  local   symbol 0 to 13, or 0 to 11 in extended CP
 ``smp_subframe[3:0]``      out  local   subframe 0 to 9
 ``smp_invalid``            out  local   1 for every sample of a symbol that the link must send invalid
+``smp_extended``           out  local   1 for every sample of an extended-CP subframe
+``next_extended``          in   local   prefix mode of the next subframe, from the register block
 ``radio_ok``               out  local   in frame, radio clock clean and FIFO running
 ``radio_lost_pulse``       out  local   one clock when ``radio_ok`` falls
 ``framing_error_pulse``    out  local   one clock per framing error in frame
@@ -130,8 +132,11 @@ Frame tracking
 --------------
 
 In frame the deframer counts CP and body samples, symbols and subframes
-itself, with 160 CP samples for symbols 0 and 7 and 144 for the others, and
-expects these groups:
+itself, in the prefix mode of the subframe (see *Prefix mode* below). In
+normal CP symbols 0 and 7 have 160 CP samples and the others 144, and a
+subframe has 14 symbols. In extended CP each of its 12 symbols has 512 CP
+samples. The frame lane is the same in both modes, and the deframer expects
+these groups:
 
 =======  ============================================  ====================
 Clock c  First sample of a subframe                    Any other sample
@@ -176,8 +181,8 @@ radio that has really renumbered its subframes on the old timing repeats the
 wrong number at every marker, and the second one catches it 1 ms after the
 first, the earliest point at which it can be told from a single bit error.
 Waiting for a third would only send another subframe under the receiver's
-numbers. In that one subframe symbols 1 to 13 still go out valid with the
-receiver's subframe number.
+numbers. In that one subframe symbols 1 to 13 (1 to 11 in extended CP) still
+go out valid with the receiver's subframe number.
 
 For example, with the count at subframe 3, a marker ``0110`` that carries 7
 (``0111``) in clock 3 gives one framing error, symbol 0 of subframe 3 goes
@@ -190,7 +195,34 @@ Every body sample is written with its index *n*, symbol and subframe. The
 last 64 CP samples of each symbol come first, with the prefix bit set, the
 symbol and subframe of the body that follows and *n* = 1,984 to 2,047, which
 is the body position they repeat. CP sample 96 of a long CP (80 of a short
-one) is therefore written as prefix sample -64 with *n* = 1,984. A sample
+one, 448 of an extended one) is therefore written as prefix sample -64 with
+*n* = 1,984.
+
+Prefix mode
+~~~~~~~~~~~
+
+The deframer takes the prefix mode from the register block, through a
+two-flop ``sync_level`` on ``next_extended``, never from the link. It takes
+the level on the first CP sample of the last symbol of each subframe
+(symbol 13 or 11) as the mode of the next subframe, and at the marker at
+which it goes in frame as the mode of that subframe. The register block only
+changes ``next_extended`` at a cutoff or while the receiver is out of frame,
+so in frame the level has been settled for at least 27,600 sample times when
+it is taken (*Uplink Doppler compensator specification*, section *Prefix
+mode change*).
+
+The mode goes into every FIFO word of the subframe, prefix words included.
+When the next subframe's mode differs from the current one, the deframer
+also sets the invalid bit on every word of the current subframe's last
+symbol, so the link sends it with valid = 0. Out of frame the level is not
+used, and a change of mode never counts as a framing error, because the
+markers keep coming 30,720 samples apart.
+
+For example, in a normal subframe 4 whose successor runs extended CP, the
+deframer takes the mode at CP sample 0 of symbol 13, writes symbol 13's 64
+prefix words and 2,048 body words invalid, expects the marker of subframe 5
+30,720 samples after that of subframe 4, and then drops CP samples 0 to 447
+of each of the 12 symbols of subframe 5. A sample
 time that ends the receiver's time in frame is not written, and out of frame
 nothing is written.
 
@@ -198,11 +230,12 @@ nothing is written.
 Sample FIFO
 -----------
 
-A FIFO word is 85 bits:
+A FIFO word is 86 bits:
 
 =========  ======================================
 Bits       Field
 =========  ======================================
+85         prefix mode, as ``smp_extended``
 84         invalid, as ``smp_invalid``
 83:20      sample, as ``smp_data``
 19         prefix, as ``smp_prefix``
@@ -212,7 +245,8 @@ Bits       Field
 =========  ======================================
 
 The FIFO is 512 words deep in three DP16KD in their 512 × 36 mode, one fewer
-than the requirements allow the unit. We derive the depth as follows. The
+than the requirements allow the unit. The three blocks hold 108 bits, so the
+mode bit costs no block. We derive the depth as follows. The
 writer adds one word every 4 radio clocks from prefix sample -64 to the end
 of the body, a run of 2,112 words, and nothing in the first 80 (short CP) or
 96 (long CP) sample times of the next CP. The reader takes one word every
@@ -224,14 +258,17 @@ and the idle part of the next CP clears them. A word is on the stream at most
 depth up to 512, so we take the full 512, and the margin is 510 words. The
 FIFO fills only if the radio runs more than 3.8 % fast, since a backlog of
 2,112 δ / (1 + δ) words per run outgrows the 80 / (1 + δ) that the idle part
-of a short CP drains once δ exceeds 80 / 2,112.
+of a short CP drains once δ exceeds 80 / 2,112. In extended CP the idle part
+is 448 sample times, so the same argument needs the radio 21 % fast
+(448 / 2,112) before the FIFO fills.
 
 The reader keeps the local stream's timing. A body sample is read within a
 clock of when it would be read without the prefix, because the reader is
 never more than 0.85 clocks behind the writer, so E(s) keeps its bound below
 and every fixed latency still counts from it. The prefix uses 256 of the 576 clocks
-(640 for a long CP) that a symbol period leaves beyond its 2,048 body
-samples, so 320 clocks (384) of idle stream remain per symbol.
+(640 for a long CP, 2,048 for an extended CP) that a symbol period leaves
+beyond its 2,048 body samples, so 320 clocks (384, 1,792) of idle stream
+remain per symbol.
 
 After a reset of its write side, the FIFO accepts a word only from the next
 prefix sample -64 on, so the reader never gets the tail of a symbol and
@@ -247,7 +284,8 @@ clock edge that writes a word to the clock where its ``smp_valid`` is 1 is
 0.85 clocks of backlog at the end of a body with the radio 100 ppm fast.
 Two consecutive symbol events E(s) and E(s + 1) are therefore within 2 clocks
 of the symbol period in local clocks (8,768 or 8,832 by the symbol number of
-s + 1).
+s + 1). When *s* + 1 is an extended-CP symbol the period is 10,240 clocks, and
+100 ppm of it is 1.02 clocks, so the two events are within 3 clocks of it.
 
 Each pointer crosses in Gray code through a two-flop ``sync_level``, driven
 straight from a flop. The read side's view of the write pointer jumps when
@@ -315,7 +353,9 @@ Reset alone         Effect in the receiver
 ``radio_rst``       The deframer goes back to the hunt and drops frame, so the
                     monitor sees a loss and handles it as above. FIFO writes
                     are blocked while it is 1. The write pointer, the error
-                    toggle and the clock divider keep their values.
+                    toggle and the clock divider keep their values. The
+                    mode synchronizer has no reset, and the deframer takes
+                    its level again at the marker of the relock.
 ``radio_ddr_rst``   The IDDRX2F cells clear their data and their slip count.
                     It comes with ``radio_rst`` from the edge clock start-up.
 ``local_rst``       The read side, the status outputs and the monitor are
@@ -461,6 +501,9 @@ Line coverage from Verilator 5.046's ``--coverage-line`` over the six runs,
 merged with ``verilator_coverage``, reaches every one of the 119 line and
 branch points in ``radio_rx``, ``rx_deframer``, ``rx_fifo`` and
 ``rx_monitor`` on the same working tree. That build is not a make target.
+
+Every run above uses normal CP. No run covers extended CP or a change of
+mode.
 
 Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
 capture phase, the slip of real silicon, the IDDRX2F's real latency and the
