@@ -2,14 +2,15 @@ Doppler estimation and loop engine
 ==================================
 
 Each tracked user's residual Doppler is measured on the DMRS symbols (3 and
-10) of that user's own path, after its NCO has already removed the loop's
+10, or 2 and 8 in extended CP) of that user's own path, after its NCO has already removed the loop's
 current estimate. The DMRS estimator correlates the bins of a DMRS symbol with
 the known reference and keeps two sums per PRB and antenna: the channel
 estimate *Z* and a leakage sum *D*. The loop engine pairs the *Z* of two
 successive DMRS over the PRBs held in both, which gives a fine phase
 measurement that is ambiguous in steps of 2 kHz, and uses *D* to tell those
 branches apart. A second-order loop filter then updates the user's frequency
-and rate, and the engine writes the NCO schedule of the next seven symbols.
+and rate, and the engine writes the NCO schedule of the next seven symbols
+(six in extended CP).
 
 Everything below is integer arithmetic. The model module
 ``dfcmodel.fixed.estimator`` computes the estimator exactly as written here and
@@ -24,7 +25,8 @@ DMRS reference
 For a user with first PRB *p0* and *n* PRBs (*M* = 12 *n* subcarriers), the
 reference element *i* = 0 to *M* - 1 belongs to subcarrier *k* = 12 *p0* + *i*.
 Its phase is a 10-bit word φ(*i*) in units of 1/1,024 turn, built from the
-descriptor of the slot (slot 0 for symbol 3, slot 1 for symbol 10).
+descriptor of the slot (slot 0 for the first DMRS of a subframe, symbol 3 or
+2, and slot 1 for the second, symbol 10 or 8).
 
 For 3 PRBs and more the base sequence is the Zadoff-Chu sequence. N is the
 largest prime below *M*, which the RTL reads from a 98-entry table indexed by
@@ -253,7 +255,8 @@ Loop engine
 -----------
 
 The engine runs on the 61.44 MHz loop clock and processes the five users one
-after the other at every DMRS symbol (3 and 10 of every subframe), whether or
+after the other at every DMRS symbol (3 and 10 of every normal-CP subframe,
+2 and 8 of every extended-CP one), whether or
 not a user has a measurement. Its state per user is held in block RAM.
 
 ==============  ======  =====================================================
@@ -287,8 +290,13 @@ the engine wrote for *t*:
 
    \Phi(t) = (P_t \cdot 2^{16} + 1024\, F_t + 523{,}776\, R_t) \bmod 2^{48}
 
-The centres of two successive DMRS are always 15,360 samples (0.5 ms) apart.
-Call this interval *T*.
+Within one prefix mode the centres of two successive DMRS are 15,360 samples
+(0.5 ms) apart in both modes. Call this interval *T*. Across a change of mode
+the interval is *T_c* = 14,256 samples from normal to extended CP and 16,464
+from extended to normal CP (*Uplink Doppler compensator specification*,
+section *Frame timing*). The engine knows the mode of each DMRS from its
+symbol number, because 2 and 8 never carry DMRS in normal CP nor 3 and 10 in
+extended CP.
 
 **Step 1, propagation.** At every DMRS symbol the state moves on by one
 interval, with or without a measurement:
@@ -297,6 +305,16 @@ interval, with or without a measurement:
 
    \Pi \leftarrow \Pi + F T + R\, T (T-1)/2, \quad F \leftarrow F + R T,
    \quad gap \leftarrow \min(gap + 1, 15)
+
+At the first DMRS of a new prefix mode *T_c* takes the place of *T* here, so
+F reaches the centre of that DMRS exactly. The same round also drops the
+stored reference of every user before Step 3 (its valid flag is cleared), so
+no pair ever spans a change of mode. The DMRS becomes the reference of every
+user measured on it, and a user with no measurement there takes its next
+measured DMRS as the reference. F, R, A, the lock state and the counters
+are kept, and a locked user misses one fine measurement as it would over a
+one-interval coast. Π is never used across the change, because it only
+enters a pair.
 
 **Step 2, discriminator reading.** If the user has a measurement and 𝓜 > 0,
 the engine first takes the timing slope from *P*. When *P* is not zero, ψ_P
@@ -477,8 +495,8 @@ reference. An unlocked user only pairs across a gap of one interval,
 because its branch comes from the discriminator, which knows nothing finer
 than 2 kHz.
 
-**Reset.** A user is reset at symbol 3 of a subframe whose allocation marks it
-as new (not in a stale subframe), whenever it is not tracked, on radio loss
+**Reset.** A user is reset at the first DMRS of a subframe (symbol 3, or 2
+in extended CP) whose allocation marks it as new (not in a stale subframe), whenever it is not tracked, on radio loss
 and by the loop engine's own reset. A reset clears F, R, Π, A, the lock state,
 the counters and the stored reference. The Doppler phase Θ and the phase
 record are kept on a new-user reset, because they describe what the NCO is
@@ -501,10 +519,27 @@ NCO schedule
 
 After its update at DMRS symbol *s*, the engine writes the entries for symbols
 *s* + 3 to *s* + 9 (symbol numbers modulo 14, the last ones in the next
-subframe). Let Δ_t be the number of samples from the centre of *s* (body
-sample 1,024) to body sample 0 of symbol *t*, and L_t the number from body
-sample 0 of *t* to body sample 0 of *t* + 1 (2,192, or 2,208 when *t* + 1 is
-symbol 0 or 7). Starting from the stored Θ, for each *t* in turn:
+subframe). In general it writes from *s* + 3 up to the symbol before the
+next DMRS + 3, where the next round takes over:
+
+===========================  ==========================================  =======
+DMRS *s* and next subframe   Entries                                     Count
+===========================  ==========================================  =======
+3, normal CP                 6 to 12                                     7
+10, next normal              13, then 0 to 5 of the next subframe        7
+2, extended CP               5 to 10                                     6
+8, next extended             11, then 0 to 4 of the next subframe        6
+10, next extended            13, then extended 0 to 4                    6
+8, next normal               11, then normal 0 to 5                      7
+===========================  ==========================================  =======
+
+The mode of the next subframe comes with the mailbox of the subframe's last
+DMRS (``mb_next_extended``, see *Estimator mailbox*). Let Δ_t be the number
+of samples from the centre of *s* (body sample 1,024) to body sample 0 of
+symbol *t*, and L_t the number from body sample 0 of *t* to body sample 0 of
+*t* + 1, which is 2,048 plus the CP of *t* + 1 (2,192, or 2,208 when *t* + 1
+is symbol 0 or 7 of a normal subframe, and 2,560 when it is an extended
+symbol). Starting from the stored Θ, for each *t* in turn:
 
 .. math::
 
@@ -516,13 +551,24 @@ The NCO then reaches exactly the Doppler phase of the continuous ramp at the
 start of every body, carried across the CP, apart from the 16 bits that P
 drops. Θ ends at body sample 0 of *s* + 10, which is where the next update
 starts, and the engine keeps Φ_next = Φ(*s* + 7) from the entry it has just
-written. A user that is not tracked gets zero entries.
+written. In general Θ ends at body sample 0 of the next round's first symbol
+and Φ_next is Φ of the next DMRS, which is always among the entries just
+written (*s* + 6 in extended CP). A user that is not tracked gets zero
+entries.
 
 As an example, take a locked user at 1,000 Hz with no rate, so
 F = 1,000/30.72 × 10^6 × 2^48 = 9,162,596,898. At DMRS symbol 3 the entry for
 symbol 6 has Δ_6 = 13,312 - 7,760 = 5,552 samples and F_6 = F, and P_7 is
 P_6 plus F × 2,208 / 2^16 modulo 2^32, which is a phase step of 0.0719 turn
 across symbol 6 and the long CP of symbol 7.
+
+In extended CP the same user at DMRS 2 (centre at sample 6,656) writes the
+entry of symbol 5 with Δ_5 = 13,312 - 6,656 = 6,656 samples, and every
+step from one entry to the next is F × 2,560 / 2^16, 0.0833 turn. When the
+next subframe changes mode, the round of DMRS 10 of a normal subframe
+reaches extended symbol 0 of the next one with Δ = 30,720 + 512 - 23,120 =
+8,112 samples, and L_13 = 2,560 because the CP that follows symbol 13 is
+extended.
 
 
 Deadline
@@ -533,7 +579,10 @@ units take up the entry of *s* + 3. The tracked paths take it up at prefix
 sample -64 of *s* + 3, because the receive window derotates the last 64 CP
 samples with the body's entry. That clock is two symbol periods and a CP
 after E(*s*), less the 64 prefix samples, 2 × 8,768 + 576 - 256 = 17,856
-local clocks after E(*s*).
+local clocks after E(*s*). In extended CP it is
+2 × 10,240 + 2,048 - 256 = 22,272 local clocks. Symbol *s* + 3 always lies
+in the subframe of *s* (6 or 13 in normal CP, 5 or 11 in extended CP), so
+the deadline of a round is always that of its own mode, also at a change.
 
 The take-up of symbol *t* is the local clock *c* on which prefix sample -64
 of *t* is on the sample stream of the NCO units (``smp_prefix`` set and
@@ -566,6 +615,25 @@ The margin is in local clocks. The prefix takes 256 local clocks of it
 (128 loop clocks), and the 248 that remain still cover the FIFO crossing's
 jitter of one clock and the wander of the radio clock, at most 2 clocks over
 the three symbol periods.
+
+In extended CP every step keeps its length and only the start and the end
+move:
+
+=============================================  ==============  ===========
+Step, extended CP                              Local clocks    Ends by
+=============================================  ==============  ===========
+last bin of *s* written (specification)        10,369          10,369
+estimator finishes its sums, mailbox written   384             10,753
+crossing to the loop clock                     8               10,761
+loop engine, five users                        8,192           18,953
+crossing back and 30 schedule writes           64              19,017
+margin for clock wander and FIFO jitter        3,255           22,272
+=============================================  ==============  ===========
+
+The extended margin is large because the take-up comes 4,416 clocks later
+(two periods and a CP, each 1,472 clocks longer), and the later last bin
+takes back only 1,409 of them. The wander of the radio clock over three extended periods is at most
+3.1 clocks.
 
 The loop engine therefore gets 4,096 loop clocks from the mailbox toggle to
 its last schedule write, for all five users. A user costs at most 512 loop
@@ -660,7 +728,8 @@ unit's toggle to the next DMRS symbol. Path 5 has no estimator words, so unit
 Port                        Dir  Clock  Meaning
 ==========================  ===  =====  ===============================================
 ``mb_toggle[2:0]``          in   local  mailbox toggle of each unit
-``mb_tag[2:0]``             in   held   {stale, slot, subframe, symbol} of the DMRS
+``mb_tag[2:0]``             in   held   {extended, stale, slot, subframe, symbol} of the DMRS
+``mb_next_extended[2:0]``   in   held   prefix mode of the subframe after the DMRS
 ``mb_ok[2:0]``              in   held   the DMRS symbol was complete and referenced
 ``mb_num[4:0]``             in   held   𝒩 of paths 0 to 4, 56 bits
 ``mb_den[4:0]``             in   held   𝓜 of paths 0 to 4, 58 bits
@@ -717,7 +786,8 @@ and a round is timed from the last of the three toggles.
 Schedule hand-over
 ~~~~~~~~~~~~~~~~~~
 
-The core writes the entries of user *u* for symbols *s* + 3 to *s* + 9 into
+The core writes the entries of user *u* for symbols *s* + 3 to *s* + 9 (six
+or seven entries, as in *NCO schedule*) into
 the schedule buffer, three words for the *k*-th entry at address {*u*, *k*,
 word}. It then sends a transfer through ``cdc_toggle_send`` that carries the
 user, the subframe and symbol of the DMRS and the user's lock flag.
@@ -730,7 +800,7 @@ Word  Bits   Content
 2     19:0   R, F bits 39 to 36
 ====  =====  ==================
 
-The local side copies the seven entries to ``loop_sched_*`` in symbol order,
+The local side copies the six or seven entries to ``loop_sched_*`` in symbol order,
 one entry every three local clocks, and acknowledges the transfer only after
 the last one. The register block passes each entry on one clock later, and
 each path group registers it once more in its own region, so it reaches the
@@ -753,7 +823,11 @@ with the entries that *t* is derotated with.
 At E(*s*) of a DMRS symbol the local side expects the update from *s* for
 all five users, unless host schedule mode is set. Symbols 6 to 12 belong to
 DMRS 3 of the same subframe, symbol 13 to DMRS 10 of the same subframe, and
-symbols 0 to 5 to DMRS 10 of the subframe before. A symbol is late when the
+symbols 0 to 5 to DMRS 10 of the subframe before. In extended CP symbols 5
+to 10 belong to DMRS 2, symbol 11 to DMRS 8 of the same subframe, and symbols
+0 to 4 to DMRS 8 of the subframe before. In a subframe after a change the
+symbols before its first DMRS + 3 belong to the last DMRS of the subframe
+before, whatever its mode. A symbol is late when the
 update of its DMRS was expected and the last entry of at least one of the
 five users had not reached the NCO units by the deadline, clock *c* - 1.
 The clock that counts is the one on which that entry is on ``sched_we`` at
@@ -770,8 +844,9 @@ next take-up that is not late, so the link captures it at E(*t*).
 A late symbol is derotated with whichever entries had reached the NCO units
 by the deadline, and its lock flags are the ones written with them. Each user
 writes its seven entries three clocks apart, with the entry of *s* + 3 first
-and the last one 18 clocks later. An update whose last entry misses the
-deadline by 1 to 18 clocks is therefore flagged late while *s* + 3 already
+and the last one 18 clocks later (six entries and 15 clocks when the round
+writes six). An update whose last entry misses the
+deadline by 1 to 18 clocks (1 to 15) is therefore flagged late while *s* + 3 already
 runs on the new entries of every user.
 
 For example, if the three mailboxes of DMRS 10 come 18,000 local clocks after
@@ -855,12 +930,13 @@ round's writes, in order, while every other round must match in full. A case
 is refused where the outcome depends on clocks that the model does not fix:
 a CONTROL.LOOP_RESET within 64 clocks of a take-up or an E(*s*), and any loop
 reset from E(*s*) of a DMRS symbol to 64 clocks after the latest arrival of
-its mailbox (E(*s*) + 9,352).
+its mailbox (E(*s*) + 9,352, or E(*s*) + 10,761 in extended CP).
 
 Tests
 ~~~~~
 
-``make -C tb/unit/loop`` runs two Verilator testbenches. The first gives the
+``make -C tb/unit/loop`` runs two Verilator testbenches, both in normal CP.
+The first gives the
 divider with its timing slope correction and the CORDIC 4,025 and 3,984 edge
 and random cases and compares them with ``dfcmodel.fixed.loop``. The second drives the whole engine for 48
 subframes with a loop clock that runs 2 ps per period slow against half the
@@ -963,7 +1039,7 @@ Estimator mailbox
 Each FFT unit has one estimator, ``dmrs_estimator`` with parameter ``UNIT``,
 for paths 2 ``UNIT`` and 2 ``UNIT`` + 1. Unit 2 serves path 4 only, and its
 second set of path words reads zero. When the first bin of symbol 2 or 9
-appears on the bin bus, the estimator looks up the slot in that bin's tag and
+(1 or 7 in an extended-CP tag) appears on the bin bus, the estimator looks up the slot in that bin's tag and
 builds the reference of the DMRS symbol that follows, for every active user
 of the unit. A user is active when it is tracked, holds at least one PRB and
 its allocation ends at PRB 99 or below. While the DMRS symbol's bins go by,
@@ -977,7 +1053,11 @@ Port                         Dir  Clock  Meaning
 ===========================  ===  =====  ==================================================
 ``alloc_slot[1:0]``          out  local  slot presented to the estimator lookup port
 ``mb_toggle``                out  local  flips once per DMRS symbol that reached ``bin_done``
-``mb_tag[10:0]``             out  held   tag of that symbol, {stale, slot, subframe, symbol}
+``mb_tag[11:0]``             out  held   tag of that symbol, {extended, stale, slot, subframe,
+                                         symbol}
+``mb_next_extended``         out  held   prefix mode of the subframe after the DMRS symbol's own,
+                                         from ``next_extended`` of the register block at
+                                         ``bin_done``
 ``mb_ok``                    out  held   ``bin_done_ok`` of the symbol, and its reference
                                          was built for exactly that tag
 ``mb_num[p]``                out  held   𝒩 of path *p* = 0, 1, 56 bits signed
@@ -1029,6 +1109,13 @@ symbol's first bin. The unit testbench stops on a build that runs past 8,375
 clocks or is still running when its DMRS symbol's first bin arrives. A trigger
 that comes while a finish pass runs waits for it, because the build rewrites
 what the pass reads.
+
+In extended CP the first bins of successive symbols are 10,240 clocks apart,
+or 10,238 with the radio 100 ppm fast, so the build must finish within
+10,238 - 384 - 8 = 9,846 clocks, and a 100-PRB build has 2,463 clocks in
+hand. The trigger symbol and its DMRS symbol always lie in one subframe (2
+and 3, 9 and 10, 1 and 2, 7 and 8), so a change of mode never falls between
+them. The estimator takes both from the prefix mode in the tag.
 
 The timing slope adds no clock to the build. We keep W_j as two running sums
 of Im(X ΔX*), their sum A and the sum R of A ahead of each element, so that
@@ -1085,7 +1172,7 @@ local reset 0 to 4 loop clocks after each  held words unchanged through the rese
 of the first five toggles                  equal to the model's when read
 =========================================  ==================================================
 
-``make -C tb/unit/estimator`` runs the three units and ``make -C
+Every case runs normal CP. ``make -C tb/unit/estimator`` runs the three units and ``make -C
 tb/unit/estimator selftest`` plants seven errors in the expected mailboxes
 (one Ẑ bit, 𝒩, 𝓣, *P* of a single PRB, a user flag, a missing mailbox and a
 deadline of 100 clocks), and the check fails on each.
