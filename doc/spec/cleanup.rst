@@ -94,7 +94,8 @@ The receiver must deliver the last 64 prefix samples of every symbol to the
 NCO units, ahead of the body and with the body's symbol-start mark still on
 body sample 0. They cost 256 of the 576 local clocks of slack per symbol that
 the FIFO has against the radio (CP of 144 samples, four clocks per sample),
-which leaves 320 clocks to absorb radio clock wander. The fold sits before
+which leaves 320 clocks to absorb radio clock wander. An extended CP of 512
+samples leaves 1,792 of its 2,048 clocks. The fold sits before
 the FFT input and adds its pipeline stages to the fixed latency.
 
 The fold is 64 samples for normal CP (``FOLD_NORMAL_CP`` in the RTL's
@@ -106,6 +107,17 @@ last arrival of up to 96 samples (3.1 µs) and an early timing error of up to
 0.5 µs still cost at most 0.01 dB. These figures and the runs on linear
 channels behind them are in *Doppler performance*, section *Delay spread and
 timing*.
+
+Extended CP folds the same 64 samples, CP samples 448 to 511, and leaves the
+first 448 samples of its 512 (14.6 µs) for delay spread and late timing.
+None of the cleanup's tables depends on the prefix. The weights ρ, the tap
+turn with its step 65 and the taps, span and core images are all set by the
+fold length and by the window's place against the body (samples -64 to
+2,047), which are the same in both modes. A longer fold in extended CP would
+need a second set of images in every cleanup unit and a second ρ, and the
+cleanup's figures in this document would no longer carry over. Its
+arithmetic is therefore the same in both modes, and only its window moves
+(below).
 
 
 Edges
@@ -375,8 +387,9 @@ and the moments are final within 36 clocks of the last bin.
 **Window.** Everything below is in local clocks from ``cln_start`` as the
 unit sees it, E(s) + 8,961 after the register that carries it across the die,
 and the last write must be done by E(s) + 10,879, clock 1,918 of the
-window. The frequencies e_p and e_5 of the symbol are held per
-bank from its body sample 0.
+window. In extended CP the window is E(s) + 10,370 to E(s) + 12,288, again
+clocks 0 to 1,918, so the steps below hold for both modes. The frequencies
+e_p and e_5 of the symbol are held per bank from its body sample 0.
 
 =======================================  ====================  ============
 Step                                     Worst case            Clocks
@@ -423,7 +436,8 @@ buffer, so a cleaned RE is never used as a tap. A tap bin can still lie in
 the span of another user's edge in that user's own path, but that is a
 different stream and a different word. The read data comes two clocks after
 the address, as on every port B access. The unit leaves port B to the link
-after the window, and the link reads from E(s) + 10,944. A symbol without an
+after the window, and the link reads from E(s) + 10,944 (E(s) + 12,353 in
+extended CP). A symbol without an
 on-time complete ``bin_done`` (``cln_ok`` low) is sent with every RE zero, so
 its window may be skipped.
 

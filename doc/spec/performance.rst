@@ -250,7 +250,15 @@ timing error of up to 0.5 µs. An example is a maximum excess delay of
 none. In that range the fold costs at most 0.01 dB, and every row in which
 the loop holds the right branch meets the 0.5 dB bar. An echo as strong as
 the first path limits the branch choice separately (see below). The NCO, the
-receiver and the cleanup's tables fix the fold at 64 samples for normal CP.
+receiver and the cleanup's tables fix the fold at 64 samples for normal CP,
+and extended CP uses the same fold.
+
+With the 512-sample prefix of extended CP the fold leaves 448 samples
+(14.6 µs) free, and the same small weights stretch that to a last arrival of
+about 464 samples (15.1 µs). The early limit of 0.5 µs does not depend on the
+prefix. No run of this section uses extended CP, so these two figures rest
+on the reasoning above and not on a run, and the equal-echo miss below has
+not been tried at extended-CP delays either.
 
 The figures come from the run record *Delay spread and timing margin of the
 receive window* (command ``cd model && python3 -m
@@ -337,5 +345,7 @@ a flat channel. Radio loss is checked by a model test on
 with the radio in subframe 4, and is locked again from subframe 8 at the
 right frequency, with no register access. Per-domain resets and host
 schedule mode are specified for the loop engine but were not run through the
-pipeline, which does not model per-domain resets yet. The deadline of the
+pipeline, which does not model per-domain resets yet. Every scenario runs
+normal CP, so no figure of this document covers extended CP or a change of
+prefix mode. The deadline of the
 engine is a budget for the RTL and is not checked by the model.
