@@ -182,7 +182,9 @@ counters           0x0010     0x00000000
 
 VERSION holds the major release number in bits 31:16 and the minor number in
 bits 15:0. STATUS resets to 0x00000400 because a subframe with no allocation
-committed for it counts as stale.
+committed for it counts as stale. After a local reset STATUS.NEXT_EXTENDED
+shows the kept CONTROL.EXTENDED_CP, so STATUS then reads 0x00400400 in an
+extended-CP cell.
 
 CONTROL
 ~~~~~~~
@@ -193,10 +195,16 @@ Bit    Name             Access  Function
 0      HOST_SCHEDULE    RW      the host writes the NCO schedule and the loop
                                 engine's entries are dropped
 1      LOOP_RESET       W       writing 1 resets the loop engine, reads 0
-2      EXTENDED_CP      RO      reserved for extended cyclic prefix, reads 0
-                                and ignores writes in this release
+2      EXTENDED_CP      RW      1 selects extended cyclic prefix from the
+                                subframe after the next cutoff, 0 normal
+                                cyclic prefix (see *Prefix mode timing*)
 3      CLEAR_COUNTERS   W       writing 1 clears every counter, reads 0
 =====  ===============  ======  ==============================================
+
+Every write of CONTROL sets HOST_SCHEDULE and EXTENDED_CP from its data, so
+a host that pulses LOOP_RESET or CLEAR_COUNTERS writes the other two bits
+with the values they hold. EXTENDED_CP is cleared by ``reset_n`` and kept
+through a local reset (see *Resets*).
 
 LOOP_RESET raises ``host_loop_reset`` for four local clocks, which covers two
 loop clocks, and the loop domain's reset synchronizer asserts at once. Every
@@ -220,6 +228,8 @@ Bits   Name               Meaning
 11     SCHEDULE_BUSY      the host schedule sequencer is sending entries
 15:12  SUBFRAME           subframe of the last body sample 0 of symbol 0
 20:16  LOCK               lock flags of users 4 to 0
+21     EXTENDED_CP        the subframe of SUBFRAME runs extended CP
+22     NEXT_EXTENDED      extended CP is fixed for the next subframe
 =====  =================  ====================================================
 
 Interrupt
@@ -342,7 +352,10 @@ While HOST_SCHEDULE is set the loop engine's entries are dropped. Clearing it
 stops the sequencer, and the entries in the NCO units stay until the loop
 engine writes them again. The tracked paths take each entry at prefix sample
 -64 of its symbol (*Doppler estimation and loop engine*, section *Deadline*),
-so an entry sent after that clock takes effect 14 symbols later.
+so an entry sent after that clock takes effect one subframe later (14
+symbols, or 12 in extended CP). In extended CP the entries of symbols 12 and
+13 are stored and sent but never taken up, and the host computes the entries
+of symbols 0 to 11 for the extended symbol lengths.
 
 
 Allocation timing
@@ -401,6 +414,31 @@ it, while the estimator takes them on the third clock after its trigger or
 done event.
 
 
+Prefix mode timing
+------------------
+
+The prefix mode follows the rules of *Uplink Doppler compensator
+specification*, section *Prefix mode change*, with the cutoff defined as in
+*Allocation timing*. At the cutoff of subframe *n* the register block copies
+CONTROL.EXTENDED_CP as it stood on the clock before into NEXT_EXTENDED, the
+mode of subframe *n* + 1, and drives it to the receiver and the estimators
+as ``next_extended``. A write that reaches the local domain before the
+cutoff of *n* is in force from *n* + 1, and one that reaches it on the cutoff
+clock or later is in force from *n* + 2. While STATUS.RADIO_OK is 0,
+NEXT_EXTENDED follows CONTROL.EXTENDED_CP on every clock.
+
+For example, with subframe 7 running, EXTENDED_CP written to 1 so that the
+write reaches the local domain 20 µs before the cutoff of subframe 8 gives
+NEXT_EXTENDED = 1 from that cutoff, SUBFRAME_START for subframe 8 in normal
+CP with its symbol 13 sent invalid, and EXTENDED_CP = 1 in STATUS from the
+cutoff of subframe 9, the first extended subframe. A host that waits for the
+SUBFRAME_START of subframe 8 before writing gets subframe 10 instead.
+
+The allocation is independent of the mode. A commit for the first subframe
+of the new mode is on time by the same rule as any other, and it may be
+written before or after the mode.
+
+
 Requests that meet
 ------------------
 
@@ -413,6 +451,18 @@ shadow write and commit                     They reach the local domain one at a
 commit and cutoff in the same clock         The commit is refused for the subframe that starts
                                             and can only be accepted for the one after it.
 two on-time commits for one subframe        The second replaces the first whole.
+EXTENDED_CP write and cutoff in the same    The cutoff copies the bit as it was before the write,
+clock                                       and the write is copied at the next cutoff.
+two EXTENDED_CP writes before one cutoff    The cutoff copies the later one. A mode written and
+                                            written back before a cutoff changes nothing.
+EXTENDED_CP write and the relock marker     Out of frame the receiver takes the mode at the marker
+                                            through its synchronizer. A write within 8 local clocks
+                                            of the marker's first bit at the pins can be taken
+                                            either way, and every unit follows the mode that the
+                                            receiver took.
+EXTENDED_CP write during a local reset      Dropped like any write, and the bit keeps its value.
+commit and mode change for one subframe     Independent. The subframe runs the committed
+                                            allocation in the new mode.
 accepted commit, then a refused one         The refused commit changes nothing, so the accepted
                                             one stays pending.
 counter read and event in one clock         The read shows the count before the event.
@@ -449,6 +499,7 @@ external_reset                        in   reset_n inverted, asynchronous
 local_clk, rst                        in   local clock and its synchronous reset
 smp_boundary                          in   body sample 0 of symbol 0 on the sample stream
 smp_subframe                          in   subframe number of the sample stream
+smp_extended                          in   prefix mode of the sample stream, for STATUS.EXTENDED_CP
 smp_tag_slot, smp_tag_stale           out  tag fields, combinational, see *Allocation timing*
 tag_state[7:0]                        out  pending valid, pending subframe, slot and stale flag in
                                            force, from which a copy forms the same tag
@@ -461,6 +512,7 @@ lock_flags[4:0]                       in   lock flags of users 4 to 0
 late_schedule_pulse                   in   one clock per symbol derotated with a late entry
 link_start, link_start_valid          in   one clock per header sent, with its valid flag
 host_schedule                         out  CONTROL.HOST_SCHEDULE
+next_extended                         out  STATUS.NEXT_EXTENDED, to the receiver and the estimators
 host_loop_reset                       out  loop engine reset request, four clocks long
 untracked_offset[15:0]                out  UNTRACKED_OFFSET
 irq_n                                 out  interrupt, active low

@@ -41,7 +41,9 @@ address, held write data and both request toggles. Every other domain is held
 in reset through its synchronizer until ``reset_n`` is high and its PLL has
 locked. The register block then shows the reset values of *Interface*, section
 *Register map*, with one exception. The shadow allocation and the host
-schedule words are memory, and they keep what they held.
+schedule words are memory, and they keep what they held. CONTROL.EXTENDED_CP
+is 0 after ``reset_n``, so the receiver locks in normal CP until the host
+sets the bit.
 
 The SPI slave accepts a frame whose first rising edge of SCK comes t_CSS
 (20 ns) after ``reset_n`` rises. The local domain is released later, after the
@@ -60,6 +62,10 @@ present. In the register block it does the following.
 * Every register and counter returns to its reset value. IRQ_STATUS is cleared
   and ``irq_n`` goes high. HOST_SCHEDULE is cleared, so the loop engine's
   schedule entries pass again.
+* CONTROL.EXTENDED_CP is the one exception and keeps its value, because the
+  prefix mode belongs to the cell. The receiver relocks in that mode without
+  a host write, and STATUS.NEXT_EXTENDED shows it from the first clock after
+  the reset.
 * A pending commit is dropped. Every table slot reads as empty, so lookups
   give every user untracked, and symbols are tagged with slot 0 and stale until
   the first on-time commit after the reset.
@@ -177,7 +183,11 @@ A radio loss resets the radio domain, holds the receiver FIFO empty and cuts
 short the symbol in progress. The local domain sees the sample stream stop.
 STATUS.RADIO_OK falls, RADIO_LOST is set in IRQ_STATUS and RADIO_LOSSES
 counts. When the radio returns and the receiver is in frame again, the stream
-restarts at prefix sample -64 of symbol 0 of whatever subframe comes first.
+restarts at prefix sample -64 of symbol 0 of whatever subframe comes first,
+in the prefix mode that CONTROL.EXTENDED_CP holds at that marker. A mode
+fixed at a cutoff before the loss is replaced by CONTROL's bit while the
+receiver is out of frame (*Uplink Doppler compensator specification*,
+section *Prefix mode change*).
 
 A pending commit survives the loss. At the first cutoff after the stream
 restarts it comes into force if it names that subframe and is dropped
@@ -208,6 +218,9 @@ sample stream into the tables   no samples arrive, the FIFO is held empty
 NCO schedule port               ``sched_we`` stays low during a local reset
 allocation lookups              return zero during a local reset and until a commit
 loop engine to local mailbox    dropped by the receiving ``toggle_sync``
+prefix mode into the radio      the deframer takes the level only in frame and at
+domain                          the marker at which it goes in frame, never in
+                                ``radio_rst``
 ==============================  ==========================================================
 
 
