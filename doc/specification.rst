@@ -756,8 +756,8 @@ depends on the direction of the change:
 * Extended to normal. The link would read *s* until E(s) + 18,747. The
   window of normal symbol 0 opens on the same port B at
   E(s) + 8,832 + 8,961 = 17,793, and normal symbol 1, which uses the bank of
-  *s*, is written from about E(s) + 8,832 + 8,768 + 576 = 18,176. Both fall
-  inside the reads of *s*.
+  *s*, is written from about E(s) + 8,832 + 8,768 = 17,600 (its DC bins) and
+  in bulk from E(s) + 18,176. Both fall inside the reads of *s*.
 
 With *s* invalid the link never reads its bank, so neither conflict arises.
 The cleanup window of *s* opens only when its bins came on time, which

@@ -254,7 +254,7 @@ event comes more than 63 clocks after the flywheel event and is dropped. That
 costs one more invalid symbol and keeps the symbol numbering.
 
 A replaced slot never overlaps the slot before it. The replaced slot itself
-has not started, because it would start at V_last + 10,944 and E(r) is less
+has not started, because it would start at V_last + L(V_last) and E(r) is less
 than V_last + 64. The event before V_last, V_prev, is a flywheel event or
 E_last, at least 8,768 clocks before V_last, so
 
@@ -289,7 +289,7 @@ accepted one 6,408 to 10,240 and a dropped one up to 10,245 + 6,407 =
 and it is still at least 6,408 clocks by the choice of d_A. Every other gap
 is a radio or flywheel symbol period. The first relocked symbol is sent with
 valid = 1 when its bins are complete, and from it on every symbol starts
-exactly 10,944 clocks after its event.
+exactly L clocks after its event.
 
 Seen from the radio pins, d is uncertain by ±2 clocks, because E_last, from
 which the flywheel counts, and E(r) each carry the ±1 clock of the FIFO

@@ -96,7 +96,7 @@ Lock as measured
 A user counts as locked in a symbol when its lock flag is set in that
 symbol's link header. The lock time is counted from the first symbol of the
 allocation to the first header from which the flag stays set to the end of
-the run, in subframes of 14 symbols. A run whose loop frequency ends more
+the run, in subframes of 14 symbols (12 in extended CP). A run whose loop frequency ends more
 than 200 Hz from the true offset has locked on a wrong branch and counts as
 a miss, whatever its flag says. The lock, unlock and coast rules themselves
 are those of *Doppler estimation and loop engine*.
