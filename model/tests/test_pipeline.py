@@ -237,7 +237,7 @@ def test_stray_marker_takes_the_receiver_out_of_frame(misplaced):
     assert symbols[-1].lock == 0b01001
 
 
-def test_wrong_marker_type_is_refused_next_to_symbol_13():
+def test_wrong_marker_type_next_to_symbol_13_is_taken():
     case = load("tb_marker_misplaced")
     case.markers = scenario.parse_case(
         "name: x\nsubframes: 7\nevents:\n  - {at: {subframe: 3}, marker: wrong_type}\n").markers
@@ -249,8 +249,59 @@ def test_wrong_marker_type_is_refused_next_to_symbol_13():
     assert stream.source[outage["relock"]] == 4 * receiver.SUBFRAME_SAMPLES
 
     # the loss lands on the sample time after the last body sample of symbol 13
+    symbols = {(s.subframe, s.symbol): s for s in pipeline.run(signal).case_symbols()}
+    assert symbols[2, 12].kind == "radio" and not symbols[2, 12].valid
+    assert symbols[2, 13].kind == "flywheel" and symbols[2, 13].last_line is None
+    assert all(symbols[3, t].kind == "flywheel" for t in range(14))
+    assert symbols[4, 0].kind == "radio" and symbols[4, 0].valid
+
+
+def test_stray_marker_just_after_a_body_is_refused():
+    # CP sample 0 of symbol 6 follows body sample 2,047 of symbol 5
+    case = load("tb_marker_misplaced")
+    case.markers = scenario.parse_case(
+        "name: x\nsubframes: 7\nevents:\n  - {at: {subframe: 3, symbol: 6, body_sample: -144}, marker: stray}\n"
+    ).markers
     with pytest.raises(receiver.Ambiguous):
-        pipeline.run(signal)
+        pipeline.run(scenario.generate(case))
+
+
+@pytest.fixture(scope="module")
+def twice():
+    return pipeline.run(scenario.generate(load("tb_wrong_number_twice")))
+
+
+def test_second_wrong_number_in_a_row_takes_the_receiver_out_of_frame(twice):
+    stream = twice.stream
+    first, second = twice.scenario.case.numbers
+    [outage] = twice.outages
+    assert outage["kind"] == "marker" and stream.source[outage["line"]] == second.sample
+    assert [int(stream.numbers[stream.line_of(e.sample)]) for e in (first, second)] == [7, 8]
+    assert (twice.framing_errors, twice.radio_losses) == (2, 1)
+    assert stream.source[outage["relock"]] == 5 * receiver.SUBFRAME_SAMPLES
+    assert stream.numbers[outage["relock"]] == 5
+
+    # symbol 0 of subframe 3 invalid, then the loss at the marker of subframe 4
+    symbols = {(s.subframe, s.symbol): s for s in twice.case_symbols()}
+    assert len(symbols) == 9 * 14
+    assert symbols[3, 0].kind == "radio" and not symbols[3, 0].valid
+    assert all(symbols[3, t].valid and symbols[3, t].lock == 0b01001 for t in range(1, 12))
+    assert symbols[3, 12].kind == "radio" and not symbols[3, 12].valid
+    assert all(symbols[4, t].kind == "flywheel" for t in range(14))
+
+    # symbol 13 gets its event ahead of the fall of radio_ok at the latest fall and loses it at the earliest
+    reception = receiver.receive(stream)
+    kinds = []
+    for offset in pipeline.LOSS_OFFSETS:
+        slots = pipeline._slots(stream, reception.records, reception.outages, [], offset, 0, 0)
+        kinds.append(next(slot[0] for slot in slots if slot[1:3] == (13, 3)))
+    assert kinds == ["flywheel", "radio"]
+    assert symbols[3, 13].kind == "flywheel" and symbols[3, 13].last_line is None and not symbols[3, 13].valid
+
+    # loops reset at the loss, then locked again
+    relock = symbols[5, 0]
+    assert relock.kind == "radio" and relock.valid and relock.lock == 0 and not relock.entries[:5].any()
+    assert symbols[8, 13].lock == 0b01001
 
 
 def test_commits_copy_the_shadow_as_written():
@@ -346,11 +397,12 @@ def test_loop_reset_reaches_the_engine_between_symbols():
     pipeline.run(scenario.generate(case), loop=engine)
     assert [engine.seen[i] for i in engine.resets] == [(1, 8)]
 
-    # at body sample 200 of symbol 4 the engine is still working on DMRS symbol 3
+    # at body sample 200 of symbol 4 the mailboxes of DMRS symbol 3 have not come, so its round meets the reset
     case = with_reset("tb_reset_spi", "loop")
     case.schedule = "loop"
-    with pytest.raises(receiver.Ambiguous):
-        pipeline.run(scenario.generate(case), loop=CountingLoop())
+    engine = CountingLoop()
+    pipeline.run(scenario.generate(case), loop=engine)
+    assert [engine.seen[i] for i in engine.resets] == [(1, 3)]
 
 
 class OneWriteLoop(CountingLoop):
@@ -464,3 +516,76 @@ def test_clearing_reset_restores_the_last_untracked_offset():
     offsets = {(s.subframe, s.symbol): s.untracked_offset for s in result.case_symbols()}
     assert offsets[(0, 9)] == -2000 and offsets[(0, 10)] == offsets[(1, 1)] == -1500
     assert offsets[(2, 0)] == -1500
+
+
+class LockedLoop(CountingLoop):
+    def lock_flags(self, tag):
+        return 0 if self.resets else 1
+
+
+class AllWriteLoop(CountingLoop):
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        super().symbol(tag, allocation, bins_real, bins_imag, entries)
+        if len(self.seen) == 1:
+            return [(0, t, (1 << 20, 1 << 30, 0)) for t in range(14)]
+        return []
+
+
+def placed_case(anchor, subframe, symbol, offset):
+    case = load("tb_loop_reset_mailbox_9")
+    case.loop_resets = [scenario.PlacedReset(anchor, subframe, symbol, offset)]
+    return scenario.generate(case)
+
+
+@pytest.mark.parametrize("offset, cleared", [(-2, True), (-1, True), (0, False)])
+def test_placed_reset_at_an_event_clears_the_flags_from_the_clock_before(offset, cleared):
+    result = pipeline.run(placed_case("event", 1, 5, offset), loop=LockedLoop())
+    radio = {(s.subframe_index, s.symbol): s for s in result.case_symbols() if s.kind == "radio"}
+    assert radio[(1, 4)].lock == 1
+    assert radio[(1, 5)].lock == (0 if cleared else 1)
+    assert radio[(1, 6)].lock == 0
+
+
+@pytest.mark.parametrize("offset, cleared", [(-4, True), (-3, True), (-2, False)])
+def test_placed_reset_at_a_take_up_clears_its_entry_from_three_clocks_before(offset, cleared):
+    result = pipeline.run(placed_case("take_up", 1, 6, offset), loop=AllWriteLoop())
+    radio = {(s.subframe_index, s.symbol): s for s in result.case_symbols() if s.kind == "radio"}
+    assert radio[(1, 5)].entries[0].any()
+    assert radio[(1, 6)].entries[0].any() != cleared
+    assert not radio[(1, 7)].entries[:5].any()
+
+
+@pytest.mark.parametrize("offset", [-4, -3, -2])
+def test_placed_reset_at_the_take_up_of_s2_meets_the_first_mailbox(offset):
+    # the take-up of symbol 5 lies 9,092 clocks after E(3), where the first mailbox of DMRS 3 may arrive
+    with pytest.raises(receiver.Ambiguous, match="first mailbox of symbol 3"):
+        pipeline.run(placed_case("take_up", 1, 5, offset), loop=AllWriteLoop())
+
+
+class LaterDmrsLoop(DmrsLoop):
+    def symbol(self, tag, allocation, bins_real, bins_imag, entries):
+        writes = super().symbol(tag, allocation, bins_real, bins_imag, entries)
+        return writes if len(self.seen) > 14 else []
+
+
+@pytest.mark.parametrize("offset, first", [(-10, True), (-9, True), (-8, False)])
+def test_placed_reset_at_a_mailbox_meets_the_round_in_the_reset_state_up_to_nine_clocks_before(offset, first):
+    engine = LaterDmrsLoop()
+    result = pipeline.run(placed_case("mailbox", 1, 3, offset), loop=engine)
+    assert [engine.seen[i] for i in engine.resets] == [(1, 3) if first else (1, 5)]
+    assert {(u[2], u[1]) for u in result.updates if u[-1]} == (set() if first else {(1, 3)})
+
+
+@pytest.mark.parametrize("body_sample, first", [(1900, True), (2040, None)])
+def test_spi_loop_reset_where_the_first_mailbox_may_arrive_is_refused(body_sample, first):
+    # E(3) + 8,420 is before every first arrival, E(3) + 8,980 after the earliest one (E(3) + 8,864)
+    case = with_reset("tb_reset_spi", "loop",
+                      at=scenario._event_sample({"subframe": 1, "symbol": 4, "body_sample": body_sample}))
+    case.schedule = "loop"
+    engine = CountingLoop()
+    if first is None:
+        with pytest.raises(receiver.Ambiguous, match="first mailbox"):
+            pipeline.run(scenario.generate(case), loop=engine)
+    else:
+        pipeline.run(scenario.generate(case), loop=engine)
+        assert [engine.seen[i] for i in engine.resets] == [(1, 3)]
