@@ -40,9 +40,11 @@ Module                     Content
 Scenarios
 ---------
 
-A scenario is a 20 MHz normal-CP uplink at 30.72 Msps on two antennas. Every
+A scenario is a 20 MHz uplink at 30.72 Msps on two antennas, in normal or
+extended cyclic prefix subframe by subframe (see *Prefix modes* below). Every
 user sends PUSCH with DFT-precoded QPSK or 16QAM data on 12 symbols per
-subframe and DMRS on symbols 3 and 10. Each data symbol of a user with *M*
+normal-CP subframe with DMRS on symbols 3 and 10, and on 10 symbols per
+extended-CP subframe with DMRS on symbols 2 and 8. Each data symbol of a user with *M*
 subcarriers is *M* random constellation points with unit mean power, taken
 through an *M*-point DFT scaled by 1/√M.
 
@@ -118,7 +120,8 @@ channel and noise sample, which the SNR comparison relies on.
 user, with their own Doppler, and never appear in the registers.
 
 **Tail.** After the case's last subframe the stream carries three more symbols
-(6,592 samples) of the next subframe, with the last allocation continued.
+(6,592 samples, or 7,680 when that subframe runs extended CP) of the next
+subframe, with the last allocation continued.
 Their bodies push the last case symbol out of the FFT and keep the radio
 running while the link sends it. Their own link symbols are not listed in the
 expected output.
@@ -180,6 +183,12 @@ Key                       Default   Meaning
                                     the take-up (``take_up``) or the first
                                     mailbox arrival (``mailbox``) of that
                                     symbol, loop schedule only
+``extended_cp``           false     prefix mode of the cell from subframe 0,
+                                    CONTROL.EXTENDED_CP as the setup writes it
+``mode_changes``          []        writes of CONTROL.EXTENDED_CP, each
+                                    ``{at, extended}`` (over SPI) or
+                                    ``{cutoff, offset, extended}`` (placed on
+                                    an exact clock), see *Prefix modes*
 ========================  ========  ===========================================
 
 User keys:
@@ -245,6 +254,59 @@ Host accesses are ``{at, write: [address, data]}``,
 ``external``, ``local``, ``loop`` or ``spi``. A case has no reset of the radio
 domain, because a stop or a framing loss resets it.
 
+
+Prefix modes
+~~~~~~~~~~~~
+
+The key ``extended_cp`` sets CONTROL.EXTENDED_CP in the setup, so the
+receiver locks in that mode at its first marker, and ``mode_changes`` lists
+later writes of the bit. The host writes CONTROL whole, with the host-schedule
+bit of the case beside EXTENDED_CP, and a case without either key writes
+CONTROL as it always did.
+
+=========================================  =====================================================
+Mode change                                Meaning
+=========================================  =====================================================
+``{at, extended}``                         the host writes CONTROL in an SPI frame that starts
+                                           at ``at`` (a sample or ``{subframe, symbol,
+                                           body_sample}``), as a fixed access in ``spi.txt``;
+                                           the write counts 240 local clocks later
+``{cutoff: j, offset: c, extended}``       the write reaches the local domain exactly ``c``
+                                           clocks (at most ±64) from the cutoff of case
+                                           subframe ``j``, the clock at which body sample 0 of
+                                           its symbol 0 leaves the first register stage; a
+                                           testbench places it there as it places
+                                           ``loop_resets``, and it is not in ``spi.txt``
+=========================================  =====================================================
+
+At every cutoff the mode of the next subframe is the bit as it stood on the
+clock before, so a write that reaches the local domain on the cutoff clock
+of subframe *n* - 1 or later is in force from *n* + 1: ``{cutoff: 3, offset:
+-1}`` makes subframe 4 the first in the new mode, and offsets 0 and 1 make it
+subframe 5. An ``at`` of ``{subframe, symbol, body_sample}`` is placed in
+that subframe's own mode, so symbols 12 and 13 do not exist in an
+extended-CP subframe. Fixed host writes of CONTROL in ``host`` act on the
+mode in the same way, and ``reset_n`` clears the bit while a local reset
+keeps it. After an external reset the host writes it again before the
+relock marker, and the receiver relocks in the mode that CONTROL holds at
+that marker. ``Case.modes`` gives the mode of every case subframe and of the
+tail, and the signal follows it, so the users send the prefix that the
+register gives.
+
+The model then follows the specification's section *Prefix mode change*:
+the receiver counts 12 symbols of 512 + 2,048 samples in an extended
+subframe and drops CP samples 0 to 447, writes the last symbol of a subframe
+before a change with the invalid bit, and gives every record ``extended``
+and ``next_extended``; the loop engine gets both in its tag, writes six
+entries per round in extended CP (seven after the last DMRS of an extended
+subframe that a normal one follows), propagates across a change by
+14,256 or 16,464 samples and pairs no DMRS across it; the link gives each
+symbol the delay of its own mode (10,944 or 12,353 clocks), sets header bit
+7 on every symbol of an extended subframe, flywheel and invalid symbols
+included, and runs the flywheel in the mode of the last radio symbol. The
+SNR measure fits its two gains per slot over symbols 0 to 5 and 6 to 11 of
+an extended subframe, and ``Result.grid`` leaves rows 12 and 13 of such a
+subframe empty.
 
 Fixed-point pipeline
 --------------------
@@ -540,7 +602,8 @@ reset                  an external or local reset comes within 64 clocks of a
                        slot, from its start to its last group
 loop reset over SPI    with the loop schedule, the reset comes within 64
                        clocks of any E(s) or take-up (prefix sample -64), or
-                       from E(s) + 8,791 to E(s) + 9,407 of a DMRS symbol,
+                       from E(s) + 8,791 to E(s) + 9,407 of a DMRS symbol
+                       (E(s) + 10,263 to E(s) + 10,816 in extended CP),
                        where its first mailbox may arrive
 placed loop reset      a reset placed at a mailbox may come on either side of
                        the take-up of s + 2 while that symbol's entries are
@@ -548,10 +611,16 @@ placed loop reset      a reset placed at a mailbox may come on either side of
                        in a rule of the row above
 loss in a round        a radio loss or clearing reset comes from E(s) of a
                        DMRS symbol to 64 clocks after its mailbox's latest
-                       arrival (E(s) + 9,416)
+                       arrival (E(s) + 9,416, or E(s) + 10,825 in extended
+                       CP)
 held round             any loop reset or radio loss comes from 64 clocks
                        before E(s) of the round that ``hold_transfer`` holds
                        to 64 clocks after its last entry
+mode write             a write of CONTROL.EXTENDED_CP over SPI that changes
+                       the bit counts less than 64 clocks from a cutoff, or
+                       from the marker at which the receiver goes in frame,
+                       or a placed write names a subframe whose cutoff the
+                       receiver never reaches in frame
 =====================  =======================================================
 
 The relock distance rule is the one of *Baseband link scheduler*, section
@@ -828,4 +897,27 @@ NCO schedule table           a clear one clock before a take-up reads zero, one
                              on its clock comes after the read, a write on the
                              clock of a clear is cleared, a reset drops a write
                              but not a clear
+extended CP, units           frame of 12 symbols, CP samples 0 to 447 dropped
+                             and 448 to 511 written as the prefix tail, the mode
+                             taken at the lock marker and at each cutoff, a
+                             write 63 clocks from a cutoff refused and 64 taken,
+                             512-sample prefixes and DMRS 2 and 8 in the signal,
+                             host entries within 1.5/4,096 turn, the six-entry
+                             round and the round before a change with Δ and L
+                             of the specification's examples, propagation by
+                             14,256 samples and the reference dropped at a
+                             change, header bit 7, link delay 12,353, flywheel
+                             of 12 symbols of 10,240 clocks, relock from d_A of
+                             7,817, 4,999 and 6,408, SNR slots of 6 symbols
+extended CP, pipeline        (``ext_five_users``, ``ext_radio_loss``,
+                             ``ext_mode_change``) every symbol's slot at the
+                             delay of its own mode and the two irregular gaps
+                             of 11,649 and 7,423 clocks; every DMRS round of
+                             five users in force at s + 3, 22,276 clocks after
+                             E(s); radio loss flagged on the next header within
+                             10,245 clocks and relock; both changes with
+                             traffic, the last old symbol invalid, no pair
+                             across a change and lock kept; placed writes -2,
+                             -1, 0 and +1 clocks from a cutoff; the mode
+                             restored before the relock after reset_n
 ===========================  ===================================================

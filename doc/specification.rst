@@ -843,5 +843,5 @@ pins can be taken either way, and that subframe then runs in either mode,
 with every unit following the mode that the receiver wrote. A test case
 must not place a write there.
 
-No testbench case and no model study named in these documents runs extended
-CP or a change of mode.
+No testbench case runs extended CP or a change of mode. The model runs both
+in its tests (*Bit-exact model*, section *Prefix modes*).

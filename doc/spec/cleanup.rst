@@ -86,7 +86,7 @@ with F and R signed, so the half-subcarrier term also runs on from *n* = -64.
 An NCO that steps its accumulators loads ``D_-64 = P 2^16 - 64 F + 2,080 R`` and
 the step F - 64 R at prefix sample -64, which is 256 local clocks before body
 sample 0. The entry of a symbol must therefore be in place that much earlier
-than for the plain FFT window, which takes 256 of the 504 clocks of margin in
+than for the plain FFT window, which takes 256 of the 507 clocks of margin in
 the loop engine's deadline budget (*Doppler estimation and loop engine*,
 section *Deadline*).
 

@@ -577,10 +577,15 @@ Deadline
 The entries from DMRS symbol *s* must be in the NCO schedule before the NCO
 units take up the entry of *s* + 3. The tracked paths take it up at prefix
 sample -64 of *s* + 3, because the receive window derotates the last 64 CP
-samples with the body's entry. That clock is two symbol periods and a CP
-after E(*s*), less the 64 prefix samples, 2 × 8,768 + 576 - 256 = 17,856
-local clocks after E(*s*). In extended CP it is
-2 × 10,240 + 2,048 - 256 = 22,272 local clocks. Symbol *s* + 3 always lies
+samples with the body's entry. E(*s* + 2) comes two symbol periods after
+E(*s*), on body sample 2,047 of *s* + 2. CP sample 0 of *s* + 3 follows one
+sample time later, and prefix sample -64 is CP sample CP - 64 of *s* + 3, so
+the take-up comes CP - 64 + 1 sample times after E(*s* + 2), 2 × 8,768 +
+4 × (144 - 64 + 1) = 17,860 local clocks after E(*s*). In extended CP it is
+2 × 10,240 + 4 × (512 - 64 + 1) = 22,276 local clocks. (Earlier versions gave
+17,856 and 22,272, two periods and a CP less 256 clocks, which ends on
+prefix sample -65. The model measures 17,860 and 22,276 on its streams.)
+Symbol *s* + 3 always lies
 in the subframe of *s* (6 or 13 in normal CP, 5 or 11 in extended CP), so
 the deadline of a round is always that of its own mode, also at a change.
 
@@ -608,11 +613,12 @@ PRB-antenna pairs per unit), mailbox written
 crossing to the loop clock                     8               9,352
 loop engine, five users                        8,192           17,544
 crossing back and 35 schedule writes           64              17,608
-margin for clock wander and FIFO jitter        248             17,856
+margin for clock wander and FIFO jitter        251             17,859
 =============================================  ==============  ===========
 
-The margin is in local clocks. The prefix takes 256 local clocks of it
-(128 loop clocks), and the 248 that remain still cover the FIFO crossing's
+The budget ends on the deadline, clock *c* - 1 of the take-up at
+E(*s*) + 17,860. The margin is in local clocks. The prefix takes 256 local
+clocks of it (128 loop clocks), and the 251 that remain still cover the FIFO crossing's
 jitter of one clock and the wander of the radio clock, at most 2 clocks over
 the three symbol periods.
 
@@ -627,10 +633,11 @@ estimator finishes its sums, mailbox written   384             10,753
 crossing to the loop clock                     8               10,761
 loop engine, five users                        8,192           18,953
 crossing back and 30 schedule writes           64              19,017
-margin for clock wander and FIFO jitter        3,255           22,272
+margin for clock wander and FIFO jitter        3,258           22,275
 =============================================  ==============  ===========
 
-The extended margin is large because the take-up comes 4,416 clocks later
+The budget ends on the deadline, the clock before the take-up at
+E(*s*) + 22,276. The extended margin is large because the take-up comes 4,416 clocks later
 (two periods and a CP, each 1,472 clocks longer), and the later last bin
 takes back only 1,409 of them. The wander of the radio clock over three extended periods is at most
 3.1 clocks.
@@ -851,7 +858,7 @@ runs on the new entries of every user.
 
 For example, if the three mailboxes of DMRS 10 come 18,000 local clocks after
 E(10), the five users' entries reach the NCO units after the take-up of
-symbol 13, 17,856 clocks after E(10), but well before that of symbol 0 of the
+symbol 13, 17,860 clocks after E(10), but well before that of symbol 0 of the
 next subframe. Symbol 13 is then late and keeps the entry and the lock flags
 of the subframe before, and symbol 0 is not late.
 
@@ -974,11 +981,16 @@ A CONTROL.LOOP_RESET written over SPI takes effect 235 to 239 clocks after
 its frame starts, and E(*s*) lies 4 to 28 clocks after the start of its
 sample line, so the model refuses such a write within 64 clocks of an
 E(*t*) or a take-up, and from E(*s*) + 8,864 - 73 to E(*s*) + 9,352 + 55,
-where the first arrival may lie. In extended CP the range ends at
-E(*s*) + 10,761 + 55, the latest arrival of that mode. The same range refuses a reset placed at
-the take-up of *s* + 2, which lies about 9,090 clocks after E(*s*). A reset
-placed at a mailbox may come on either side of the take-up of *s* + 2, which
-the model accepts only when the loop entries of that symbol are zero.
+where the first arrival may lie. In extended CP the range runs from
+E(*s*) + 10,336 - 73 to E(*s*) + 10,761 + 55: the latest arrival moves by the
+1,409 clocks of the later last bin, and the earliest, which follows E(*s* + 1)
+by 96 clocks as in normal CP, by the 1,472 clocks of the longer period. The
+same range refuses a reset placed at the take-up of *s* + 2, which lies
+about 9,090 clocks after E(*s*) in normal CP. A reset placed at a mailbox may
+come on either side of the take-up of *s* + 2 in normal CP, which the model
+accepts only when the loop entries of that symbol are zero. In extended CP
+that take-up comes 10,240 + 1,796 = 12,036 clocks after E(*s*), after every
+first arrival, so a reset placed near a mailbox always comes before it.
 
 Tests
 ~~~~~

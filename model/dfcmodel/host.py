@@ -4,12 +4,13 @@ import dataclasses
 
 from . import scenario as scen
 from .fixed import schedule
-from .fixed.receiver import BODY_START, RELOCK_READY_SAMPLES, SUBFRAME_SAMPLES, SUBFRAMES, SYMBOLS
+from .fixed.receiver import RELOCK_READY_SAMPLES, SUBFRAME_SAMPLES, SUBFRAMES, SYMBOLS, frame
 
 # register map
 ID_ADDRESS, ID_VALUE = 0x0000, 0xCA7ADFC0
 CONTROL = 0x0002
 CONTROL_HOST_SCHEDULE = 0x1
+CONTROL_EXTENDED_CP = 0x4
 COMMIT = 0x0006
 UNTRACKED_OFFSET = 0x0007
 SHADOW_BASE = 0x0100
@@ -110,11 +111,28 @@ def schedule_paths(case):
     return sorted(u.path for u in case.users if u.tracked) if case.schedule == "host" else []
 
 
+def control_word(case, extended):
+    """CONTROL as the host writes it: the host-schedule bit of the case and EXTENDED_CP."""
+    return (CONTROL_HOST_SCHEDULE if case.schedule == "host" else 0) | (CONTROL_EXTENDED_CP if extended else 0)
+
+
+def mode_before(case, sample):
+    """EXTENDED_CP as the host last wrote it before a scenario sample, from the case's mode changes."""
+    value, last = bool(case.extended_cp), -1
+    modes = case.modes
+    for change in case.mode_changes:
+        when = change.sample if not change.placed else \
+            change.subframe * SUBFRAME_SAMPLES + int(frame(modes[change.subframe]).body_start[0])
+        if when < sample and when >= last:
+            value, last = bool(change.extended), when
+    return value
+
+
 def setup(case, host_table):
     """Accesses of the lead-in, one slot each from SETUP_START."""
     accesses = [Access(0, 0, "R", ID_ADDRESS, ID_VALUE)]
-    if case.schedule == "host":
-        accesses.append(Access(0, 0, "W", CONTROL, CONTROL_HOST_SCHEDULE))
+    if case.schedule == "host" or case.extended_cp:
+        accesses.append(Access(0, 0, "W", CONTROL, control_word(case, case.extended_cp)))
     accesses.append(Access(0, 0, "W", UNTRACKED_OFFSET, case.untracked_offset_hz & 0xFFFF))
     for path in schedule_paths(case):
         for symbol in range(SYMBOLS):
@@ -141,8 +159,13 @@ def program(case, host_table, stream):
     def line(sample):
         return stream.line_of(sample)
 
+    modes = case.modes
+
     def body(index, symbol):
-        return line(index * SUBFRAME_SAMPLES + int(BODY_START[symbol]))
+        layout = frame(modes[index])
+        # an entry of symbol 12 or 13 of an extended-CP subframe is never taken up there
+        position = layout.body_start[symbol] if symbol < layout.symbols else layout.body_start[0]
+        return line(index * SUBFRAME_SAMPLES + int(position))
 
     shadow = [allocation_words(e) for e in scen.register_allocation(case, 0)]
     for j in range(1, case.subframes):
@@ -172,6 +195,12 @@ def program(case, host_table, stream):
                 for word in range(3):
                     if old[word] != new[word] or word == 2:
                         accesses.append(Access(release, due, "W", schedule_address(path, symbol, word), new[word]))
+
+    # CONTROL.EXTENDED_CP written over SPI at the times the case gives
+    for change in case.mode_changes:
+        if not change.placed:
+            sample = line(change.sample)
+            accesses.append(Access(sample, sample, "W", CONTROL, control_word(case, change.extended), fixed=True))
 
     for entry in case.host:
         sample = line(entry["sample"])
@@ -212,7 +241,8 @@ def _restore(case, stream, accesses, line, free):
     """Writes that bring the registers back after a reset that cleared them.
 
     The shadow allocation and the stored schedule words survive, so the host
-    sets CONTROL and UNTRACKED_OFFSET again and commits the subframe at which
+    sets CONTROL (with EXTENDED_CP in an extended-CP cell, before the relock
+    marker) and UNTRACKED_OFFSET again and commits the subframe at which
     the receiver relocks. UNTRACKED_OFFSET gets the last value that the host
     wrote before the reset. A commit for that subframe that would otherwise go
     out before the reset is held back until after it.
@@ -220,10 +250,16 @@ def _restore(case, stream, accesses, line, free):
     index = relock_subframe(case, stream, line)
     if index is None or index >= case.subframes:
         return []
-    deadline = stream.line_of(index * SUBFRAME_SAMPLES + int(BODY_START[0])) - GUARD - ACCESS
+    modes = case.modes
+    deadline = stream.line_of(index * SUBFRAME_SAMPLES + int(frame(modes[index]).body_start[0])) - GUARD - ACCESS
     restored = []
-    if case.schedule == "host":
-        restored.append(Access(free, deadline, "W", CONTROL, CONTROL_HOST_SCHEDULE))
+    # reset_n clears EXTENDED_CP and a local reset keeps it, and the receiver
+    # relocks in the mode that CONTROL holds at the marker
+    extended = mode_before(case, stream.source[line])
+    if case.schedule == "host" or extended:
+        before_marker = stream.line_of(index * SUBFRAME_SAMPLES) - GUARD - ACCESS
+        restored.append(Access(free, before_marker if extended else deadline, "W", CONTROL,
+                               control_word(case, extended)))
     offset = untracked_offset_before(case, stream, line)
     if offset:
         restored.append(Access(free, deadline, "W", UNTRACKED_OFFSET, offset))

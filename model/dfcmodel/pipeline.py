@@ -9,6 +9,7 @@ from . import host
 from . import scenario as scen
 from .fixed import cleanup as cleanup_model
 from .fixed import fft, link, mapper, nco, receiver, schedule, window
+from .fixed import loop as loop_model
 from .fixed.receiver import Ambiguous, SUBFRAMES, SYMBOLS
 
 PATHS = 6
@@ -38,10 +39,11 @@ RESET_GUARD = 64
 OFFSET_CAPTURE_CLOCKS = 16
 
 # The loop engine works on a DMRS symbol from its E(s) until the entries for
-# s + 3 are read, two symbol periods and a CP later, less the 64 prefix
-# samples that the receive window derotates ahead of the body. Its mailbox
-# reaches the loop domain at most MAILBOX_LATEST clocks after E(s).
-LOOP_BUSY = 2 * 8768 + 576 - 4 * window.LENGTH
+# s + 3 are read at prefix sample -64 of s + 3, which follows body sample
+# 2,047 of s + 2 by CP - 64 + 1 sample times: two short periods and 81 sample
+# times, 17,860 clocks after E(s). Its mailbox reaches the loop domain at most
+# MAILBOX_LATEST clocks after E(s).
+LOOP_BUSY = 2 * 8768 + 4 * (144 - window.LENGTH + 1)
 MAILBOX_LATEST = 9352
 LOOP_GUARD = 64
 
@@ -58,6 +60,31 @@ LOCK_CLEAR_LEAD = 1
 ENTRY_CLEAR_LEAD = 3
 ROUND_RESET_LEAD = 9
 MAILBOX_EARLIEST = 8864
+
+# The same figures in extended CP. The take-up of s + 3 comes two periods of
+# 10,240 clocks and 449 sample times after E(s), 22,276 clocks. The latest
+# mailbox is 1,409 clocks later than in normal CP (the last bin at
+# E(s) + 10,369), and the earliest 1,472 later, since it follows E(s + 1),
+# one period after E(s), by the same 96 clocks.
+EXTENDED_LOOP_BUSY = 2 * 10240 + 4 * (512 - window.LENGTH + 1)
+EXTENDED_MAILBOX_LATEST = 10761
+EXTENDED_MAILBOX_EARLIEST = MAILBOX_EARLIEST + 10240 - 8768
+
+
+def loop_busy(record):
+    return EXTENDED_LOOP_BUSY if record.get("extended") else LOOP_BUSY
+
+
+def mailbox_range(record):
+    """Earliest and latest first mailbox arrival of a DMRS record, in clocks after its E(s)."""
+    if record.get("extended"):
+        return EXTENDED_MAILBOX_EARLIEST, EXTENDED_MAILBOX_LATEST
+    return MAILBOX_EARLIEST, MAILBOX_LATEST
+
+
+def is_dmrs(record):
+    """The record is a DMRS symbol of its own prefix mode."""
+    return record["symbol"] in receiver.frame(record.get("extended", False)).dmrs
 
 # The local side copies a user's seven entries of a round to the schedule
 # port one every ENTRY_CLOCKS local clocks, the entry of s + 3 first. A case
@@ -87,6 +114,7 @@ class LinkSymbol:
     entries: np.ndarray = None
     allocation: list = None
     untracked_offset: int = 0
+    extended: bool = False
 
 
 @dataclasses.dataclass
@@ -146,7 +174,27 @@ def host_table(scenario):
     case = scenario.case
     paths = {u.path: (u.doppler_hz if scenario.doppler else 0.0, u.rate_hz_per_s if scenario.doppler else 0.0)
              for u in case.users if u.tracked}
-    return schedule.host_schedule(paths, case.subframes + 1)
+    return schedule.host_schedule(paths, case.subframes + 1, case.modes)
+
+
+def mode_control(case, stream, program):
+    """CONTROL.EXTENDED_CP as the register block holds it, from the host program and the placed mode changes.
+
+    An SPI write counts WRITE_EFFECT_CLOCKS after its frame starts, reset_n
+    clears the bit, and a local reset keeps it.
+    """
+    writes = []
+    for access in program:
+        if access.kind == "W" and access.address == host.CONTROL:
+            writes.append((stream.clock[access.sample] + host.WRITE_EFFECT_CLOCKS,
+                           bool(access.data & host.CONTROL_EXTENDED_CP)))
+        elif access.kind == "RESET" and access.data == "external":
+            writes.append((stream.clock[access.sample], False))
+    placed = {}
+    for change in case.mode_changes:
+        if change.placed:
+            placed.setdefault(change.subframe, []).append((change.offset, change.extended))
+    return receiver.ModeControl(writes, placed)
 
 
 def prepare(scenario):
@@ -336,7 +384,7 @@ def _slots(stream, records, outages, resets, offset, jitter, guard):
         shift = jitter if record["span"] else 0
         events.append({"clock": stream.clock[record["last_line"]] + shift, "symbol": record["symbol"],
                        "subframe": record["subframe"], "complete": complete, "invalid": record["invalid"],
-                       "index": index})
+                       "index": index, "extended": record.get("extended", False)})
     changes = _radio_ok(stream, outages, offset)
     bounds = [stream.clock[line] for line, domain in resets if domain in host.CLEARING_RESETS]
     bounds.append(stream.clock[-1] + receiver.LOCAL_CLOCKS_PER_SAMPLE)
@@ -354,7 +402,7 @@ def _slots(stream, records, outages, resets, offset, jitter, guard):
                 raise Ambiguous(f"a reset at clock {bound:.0f} lands in or near the slot that starts at "
                                 f"{slot['start']:.0f}")
             result.append((slot["kind"], slot["symbol"], slot["subframe"], slot["valid"],
-                           slot["event"]["index"] if slot["event"] else None))
+                           slot["event"]["index"] if slot["event"] else None, slot.get("extended", False)))
         begin = bound
     return result
 
@@ -370,7 +418,8 @@ def link_slots(stream, reception, resets=()):
     slot, which the testbench does not time.
     """
     ends = [r["last_line"] for r in reception.records] + [line for line, _ in reception.boundaries]
-    subframe_ends = {r["last_line"] for r in reception.records if r["symbol"] == SYMBOLS - 1}
+    subframe_ends = {r["last_line"] for r in reception.records
+                     if r["symbol"] == receiver.frame(r.get("extended", False)).last}
     for outage in reception.outages:
         if outage["kind"] == "reset":
             continue
@@ -389,12 +438,12 @@ def link_slots(stream, reception, resets=()):
             if _at_pins(edge) != _at_pins(nominal):
                 raise Ambiguous("the link's slots depend on where loss detection and relock fall")
             either.update(i for i, (ours, theirs) in enumerate(zip(edge, nominal)) if ours != theirs)
-    return [("flywheel", *slot[1:4], None) if i in either else slot for i, slot in enumerate(nominal)]
+    return [("flywheel", *slot[1:4], None, slot[5]) if i in either else slot for i, slot in enumerate(nominal)]
 
 
 def _at_pins(slots):
-    """Slots as the pins show them. An invalid slot carries its numbers alone, radio or flywheel."""
-    return [slot if slot[3] else (None, *slot[1:4], None) for slot in slots]
+    """Slots as the pins show them. An invalid slot carries its numbers and mode alone, radio or flywheel."""
+    return [slot if slot[3] else (None, *slot[1:4], None, slot[5]) for slot in slots]
 
 
 def _take_up_clock(stream, record):
@@ -433,15 +482,20 @@ def held_transfer(stream, records, hold, reset_clocks=()):
                  if (r["subframe"], r["symbol"]) == (hold["subframe"], hold["dmrs"])), None)
     if dmrs is None:
         raise scen.CaseError(f"hold_transfer: no DMRS symbol {hold['dmrs']} in subframe {hold['subframe']}")
-    targets = list(range(dmrs + 3, dmrs + 3 + ENTRIES))
+    if not is_dmrs(records[dmrs]):
+        raise scen.CaseError(f"hold_transfer: symbol {hold['dmrs']} is no DMRS symbol in its subframe's mode")
+    numbers = [t for _, t in loop_model.round_targets(hold["dmrs"], records[dmrs].get("extended", False),
+                                                      records[dmrs].get("next_extended", False))]
+    count = len(numbers)
+    targets = list(range(dmrs + 3, dmrs + 3 + count))
     if targets[-1] >= len(records) or any(records[i]["span"] != records[dmrs]["span"]
-                                          or records[i]["symbol"] != (hold["dmrs"] + i - dmrs) % SYMBOLS
-                                          for i in targets):
-        raise scen.CaseError("hold_transfer: the held round is not followed by symbols s + 3 to s + 9")
+                                          or records[i]["symbol"] != number
+                                          for i, number in zip(targets, numbers)):
+        raise scen.CaseError("hold_transfer: the held round is not followed by the symbols of its entries")
     # the placement as the testbench makes and measures it: offset clocks
     # after the clock before the take-up of s + 3
     last = _take_up_clock(stream, records[targets[0]]) - 1 + hold["offset"]
-    arrivals = {i: last - ENTRY_CLOCKS * (ENTRIES - 1 - k) for k, i in enumerate(targets)}
+    arrivals = {i: last - ENTRY_CLOCKS * (count - 1 - k) for k, i in enumerate(targets)}
     # A loop reset clears the expected updates and drops a transfer in
     # flight, which the model does not time, so any reset near the held round
     # is refused, whether placed on an exact clock or not.
@@ -495,7 +549,7 @@ def _placed_anchor(stream, records, placed):
                   if (r["subframe_index"], r["symbol"]) == (placed.subframe, placed.symbol)), None)
     if index is None:
         raise scen.CaseError(f"no symbol {placed.symbol} in subframe {placed.subframe} for a placed loop reset")
-    if placed.anchor == "mailbox" and placed.symbol not in receiver.DMRS_SYMBOLS:
+    if placed.anchor == "mailbox" and not is_dmrs(records[index]):
         raise scen.CaseError("a placed loop reset at a mailbox names a DMRS symbol")
     return index
 
@@ -509,7 +563,8 @@ def _placed_position(stream, record, placed):
         clock = _take_up_clock(stream, record)
         return clock + placed.offset, clock + placed.offset
     event = stream.clock[record["last_line"]]
-    return event + MAILBOX_EARLIEST + placed.offset, event + MAILBOX_LATEST + placed.offset
+    earliest, latest = mailbox_range(record)
+    return event + earliest + placed.offset, event + latest + placed.offset
 
 
 def _before(position, clock, lead, guard, what, clock_latest=None):
@@ -569,15 +624,16 @@ def loop_reset_points(stream, records, program, placed=()):
             event = stream.clock[record["last_line"]]
             if decide(i, "event", event, LOCK_CLEAR_LEAD, LOOP_GUARD, f"E(s) of {name}"):
                 lock = min(lock, i)
-            if record["symbol"] in receiver.DMRS_SYMBOLS:
+            if is_dmrs(record):
+                earliest, latest = mailbox_range(record)
                 if anchor == i and item.anchor == "mailbox":
                     first = item.offset <= -ROUND_RESET_LEAD
                 else:
-                    first = _before(position, event + MAILBOX_EARLIEST, ROUND_RESET_LEAD, LOOP_GUARD,
-                                    f"the first mailbox of {name}", event + MAILBOX_LATEST)
+                    first = _before(position, event + earliest, ROUND_RESET_LEAD, LOOP_GUARD,
+                                    f"the first mailbox of {name}", event + latest)
                 if first:
                     engine = min(engine, i)
-                elif position[0] < event + LOOP_BUSY + LOOP_GUARD:
+                elif position[0] < event + loop_busy(record) + LOOP_GUARD:
                     cut = i
             elif decide(i, "event", event, LOCK_CLEAR_LEAD, LOOP_GUARD, f"E(s) of {name}"):
                 engine = min(engine, i)
@@ -605,13 +661,13 @@ def cut_rounds(stream, records, reception, program):
     resets = _loop_reset_clocks(stream, reception, program)
     cut = set()
     for i, record in enumerate(records):
-        if record["symbol"] not in receiver.DMRS_SYMBOLS:
+        if not is_dmrs(record):
             continue
         event = stream.clock[record["last_line"]]
         for earliest, latest in resets:
-            if latest < event - LOOP_GUARD or earliest > event + LOOP_BUSY + LOOP_GUARD:
+            if latest < event - LOOP_GUARD or earliest > event + loop_busy(record) + LOOP_GUARD:
                 continue
-            if earliest <= event + MAILBOX_LATEST + LOOP_GUARD:
+            if earliest <= event + mailbox_range(record)[1] + LOOP_GUARD:
                 raise Ambiguous(f"a loop reset at clock {earliest:.0f} to {latest:.0f} meets the mailbox of "
                                 f"symbol {record['symbol']} of subframe {record['subframe']}")
             cut.add(i)
@@ -655,7 +711,8 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
         notes.append("schedule: host")
 
     resets = resets_of(program)
-    reception = receiver.receive(stream, [line for line, domain in resets if domain in host.CLEARING_RESETS])
+    reception = receiver.receive(stream, [line for line, domain in resets if domain in host.CLEARING_RESETS],
+                                 mode_control(case, stream, program))
     records = reception.records
     _subframe_indices(stream, records)
     tags, accepted, refused = allocation_tags(stream, reception, program)
@@ -719,7 +776,8 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
         for i, record in enumerate(group):
             slot, stale, allocation = tags[start + i]
             tag = {"subframe": record["subframe"], "symbol": record["symbol"], "slot": slot, "stale": stale,
-                   "subframe_index": record["subframe_index"]}
+                   "subframe_index": record["subframe_index"], "extended": record["extended"],
+                   "next_extended": record["next_extended"]}
             lock = 0
             if loop is not None:
                 lock = kept_locks.pop(start + i, None)
@@ -734,7 +792,7 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                                   for j in range(start + i + 1, round_resets[start + i])}
                     loop.reset()
                 if start + i == held:
-                    first = (record["symbol"] + 3) % SYMBOLS
+                    first = record["symbol"] + 3
                     kept_back = (live[HOLD_USER, first].copy(), loop.lock_flags({**tag, "symbol": first})
                                  & 1 << HOLD_USER)
                 for path, symbol, entry in loop.symbol(tag, allocation, bins_real[i], bins_imag[i], entries[i]):
@@ -753,17 +811,18 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
     # link symbols in slot order
     zero = np.zeros(link.RE_WORDS, dtype=np.uint32)
     symbols = []
-    for kind, symbol, subframe, valid, index in slots:
+    for kind, symbol, subframe, valid, index, extended in slots:
         if kind == "flywheel":
-            symbols.append(LinkSymbol(kind, subframe, symbol, False, link.header_words(subframe, symbol, False),
-                                      zero))
+            symbols.append(LinkSymbol(kind, subframe, symbol, False,
+                                      link.header_words(subframe, symbol, False, extended=extended), zero,
+                                      extended=extended))
             continue
         record = records[index]
         slot, stale, lock, late_flag, words, entries, allocation, offset = computed[index]
-        header = link.header_words(subframe, symbol, True, stale, late_flag, lock) if valid else \
-            link.header_words(subframe, symbol, False)
+        header = link.header_words(subframe, symbol, True, stale, late_flag, lock, extended) if valid else \
+            link.header_words(subframe, symbol, False, extended=extended)
         symbols.append(LinkSymbol(kind, subframe, symbol, valid, header, words if valid else zero,
                                   record["last_line"], record["subframe_index"], slot, stale, lock, late_flag,
-                                  entries, allocation, offset))
+                                  entries, allocation, offset, extended))
     return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
                   notes, resets, updates, [(r["subframe"], r["symbol"]) for r in records])

@@ -2,17 +2,26 @@
 
 import numpy as np
 
-from .fixed.receiver import BODY, BODY_START, SUBFRAME_SAMPLES
+from .fixed.receiver import BODY, BODY_START, SUBFRAME_SAMPLES, frame
 from .scenario import BIN_OF_SUBCARRIER, doppler_phase
 
 # fixed-point bins per RE unit: FFT gain 2048 / 256 and the derotator's 131071 / 65536
 FIXED_BIN_SCALE = BODY / 256 * 131071 / 65536
 
 
-def grid(samples, subframes, doppler_hz=0.0, rate_hz_per_s=0.0):
-    """REs (2, subframes, 14, 1200) from samples (2, n) complex, t = 0 at sample 0."""
+def grid(samples, subframes, doppler_hz=0.0, rate_hz_per_s=0.0, modes=None):
+    """REs (2, subframes, 14, 1200) from samples (2, n) complex, t = 0 at sample 0.
+
+    A subframe in extended CP (modes) fills rows 0 to 11, and rows 12 and 13
+    repeat its last body.
+    """
     samples = np.asarray(samples)
-    start = (np.arange(subframes)[:, None] * SUBFRAME_SAMPLES + BODY_START[None, :])
+    starts = np.tile(BODY_START, (subframes, 1))
+    for j in range(subframes):
+        if modes is not None and modes[j]:
+            layout = frame(True)
+            starts[j] = np.concatenate([layout.body_start, layout.body_start[-1:].repeat(2)])
+    start = np.arange(subframes)[:, None] * SUBFRAME_SAMPLES + starts
     index = start[..., None] + np.arange(BODY)
     bodies = samples[:, index]
     n = np.arange(BODY)
@@ -34,5 +43,5 @@ def user_grid(scenario, user_signal, derotate=True):
     """Reference REs of one user: derotated by its true Doppler, or not at all."""
     user = user_signal.user
     offset, rate = (user.doppler_hz, user.rate_hz_per_s) if derotate and scenario.doppler else (0.0, 0.0)
-    return grid(radio_samples(scenario), scenario.case.subframes, offset, rate)
+    return grid(radio_samples(scenario), scenario.case.subframes, offset, rate, scenario.modes)
 

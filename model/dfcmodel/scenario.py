@@ -7,8 +7,8 @@ import numpy as np
 import yaml
 
 from .fixed.receiver import (BODY, BODY_START, CP, DMRS_SYMBOLS, MARK_NONE, MARK_RADIO_FRAME,
-                             MARK_SUBFRAME, SAMPLE_RATE, SUBFRAME_SAMPLES, SUBFRAMES, SYMBOLS,
-                             SYMBOL_START)
+                             MARK_SUBFRAME, PLACED_MODE_LIMIT, SAMPLE_RATE, SUBFRAME_SAMPLES, SUBFRAMES,
+                             SYMBOLS, SYMBOL_START, frame)
 
 SUBCARRIER_SPACING = 15e3
 USED = 1200
@@ -22,8 +22,14 @@ MAX_TIMING_US = 0.5
 RESET_DOMAINS = ("external", "local", "loop", "spi")
 
 # three extra symbols are sent after the last subframe so that the FFT pushes
-# out symbol 13 and the link finishes sending it
+# out symbol 13 and the link finishes sending it (7,680 samples when the
+# subframe after the case runs extended CP)
 TAIL_SAMPLES = int(SYMBOL_START[3])
+TAIL_SYMBOLS = 3
+
+# A CONTROL write over SPI reaches the local domain 240 local clocks (60
+# sample times) after its frame starts, as in the host program.
+WRITE_EFFECT_SAMPLES = 60
 
 SUBCARRIER_HZ = (np.arange(USED) - USED // 2 + 0.5) * SUBCARRIER_SPACING
 BIN_OF_SUBCARRIER = (np.arange(USED) - USED // 2) % BODY
@@ -138,6 +144,67 @@ class Case:
     markers: list = dataclasses.field(default_factory=list)
     loop_resets: list = dataclasses.field(default_factory=list)
     hold: dict = None
+    extended_cp: bool = False
+    mode_changes: list = dataclasses.field(default_factory=list)
+
+    @property
+    def modes(self):
+        """Prefix mode (True for extended CP) of every case subframe and of the tail subframe after them."""
+        return subframe_modes(self)
+
+
+@dataclasses.dataclass
+class ModeChange:
+    """A write of CONTROL.EXTENDED_CP.
+
+    Either the host writes it over SPI in a frame that starts at scenario
+    sample ``sample``, or a testbench places it so that it reaches the local
+    domain ``offset`` clocks from the cutoff (body sample 0 of symbol 0) of
+    case subframe ``subframe``.
+    """
+    extended: bool
+    sample: int = None
+    subframe: int = None
+    offset: int = None
+    at: object = None
+
+    @property
+    def placed(self):
+        return self.subframe is not None
+
+
+def cutoff_sample(index, extended):
+    """Scenario sample of body sample 0 of symbol 0 of a case subframe."""
+    return index * SUBFRAME_SAMPLES + int(frame(extended).body_start[0])
+
+
+def subframe_modes(case):
+    """Prefix mode of case subframes 0 to case.subframes (the tail) from extended_cp and the mode changes.
+
+    Subframe 0 runs the case's initial mode. At each cutoff the mode of the
+    next subframe is CONTROL.EXTENDED_CP as it stood just before: an SPI write
+    counts WRITE_EFFECT_SAMPLES after its frame starts, and a placed write
+    before the cutoff of its subframe when its offset is negative.
+    """
+    modes = [bool(case.extended_cp)] * (case.subframes + 1)
+    for index in range(case.subframes):
+        cutoff = cutoff_sample(index, modes[index])
+        value, last = bool(case.extended_cp), -np.inf
+        for change in case.mode_changes:
+            if change.placed:
+                if change.subframe > index or (change.subframe == index and change.offset >= 0):
+                    continue
+                when = cutoff_sample(change.subframe, modes[change.subframe]) + change.offset / 4
+            else:
+                if change.sample is None:
+                    continue
+                when = change.sample + WRITE_EFFECT_SAMPLES
+                if when >= cutoff:
+                    continue
+            if when >= last:
+                value, last = bool(change.extended), when
+        modes[index + 1] = value
+    return modes
 
 
 @dataclasses.dataclass
@@ -153,15 +220,19 @@ PLACED_ANCHORS = ("event", "take_up", "mailbox")
 PLACED_LIMIT = 4
 
 
-def _placed_reset(entry, subframes):
+def _placed_reset(entry, subframes, modes=None):
     if set(entry) != {"anchor", "subframe", "symbol", "offset"} or entry["anchor"] not in PLACED_ANCHORS:
         raise CaseError(f"a placed loop reset has anchor ({', '.join(PLACED_ANCHORS)}), subframe, symbol and "
                         f"offset: {entry}")
     placed = PlacedReset(str(entry["anchor"]), int(entry["subframe"]), int(entry["symbol"]), int(entry["offset"]))
-    if not 0 <= placed.subframe < subframes or not 0 <= placed.symbol < SYMBOLS:
+    if not 0 <= placed.subframe < subframes:
         raise CaseError(f"a placed loop reset names a symbol of the case: {entry}")
-    if placed.anchor == "mailbox" and placed.symbol not in (3, 10):
-        raise CaseError(f"a placed loop reset at a mailbox names DMRS symbol 3 or 10: {entry}")
+    layout = frame(bool(modes[placed.subframe]) if modes is not None else False)
+    if not 0 <= placed.symbol < layout.symbols:
+        raise CaseError(f"a placed loop reset names a symbol of the case: {entry}")
+    if placed.anchor == "mailbox" and placed.symbol not in layout.dmrs:
+        raise CaseError(f"a placed loop reset at a mailbox names DMRS symbol {layout.dmrs[0]} or "
+                        f"{layout.dmrs[1]}: {entry}")
     return placed
 
 
@@ -208,13 +279,52 @@ def _allocations(entry, subframes, user_index, seed):
     return result
 
 
-def _event_sample(at):
+def _event_sample(at, modes=None):
+    """Scenario sample of an event's at: a sample, or {subframe, symbol, body_sample} in the subframe's mode."""
     if isinstance(at, int):
         return at
     subframe = int(at.get("subframe", 0))
     symbol = int(at.get("symbol", 0))
     offset = int(at.get("body_sample", 0))
-    return subframe * SUBFRAME_SAMPLES + int(BODY_START[symbol]) + offset
+    extended = bool(modes[subframe]) if modes is not None and 0 <= subframe < len(modes) else False
+    layout = frame(extended)
+    if not 0 <= symbol < layout.symbols:
+        raise CaseError(f"symbol {symbol} of a subframe with {layout.symbols} symbols: {at}")
+    return subframe * SUBFRAME_SAMPLES + int(layout.body_start[symbol]) + offset
+
+
+def _mode_change(entry, subframes):
+    if not isinstance(entry, dict) or "extended" not in entry:
+        raise CaseError(f"a mode change has extended and either at or cutoff and offset: {entry}")
+    fields = set(entry) - {"extended"}
+    extended = bool(entry["extended"])
+    if fields == {"at"}:
+        return ModeChange(extended, at=entry["at"])
+    if fields == {"cutoff", "offset"}:
+        index, offset = int(entry["cutoff"]), int(entry["offset"])
+        if not 0 <= index < subframes or abs(offset) > PLACED_MODE_LIMIT:
+            raise CaseError(f"a placed mode change names a case subframe and an offset of at most "
+                            f"{PLACED_MODE_LIMIT} clocks from its cutoff: {entry}")
+        return ModeChange(extended, subframe=index, offset=offset)
+    raise CaseError(f"a mode change has extended and either at or cutoff and offset: {entry}")
+
+
+def _resolve_mode_changes(case):
+    """Samples of the SPI mode changes, each in the mode of its own subframe."""
+    for _ in range(case.subframes + 2):
+        modes = case.modes
+        changed = False
+        for change in case.mode_changes:
+            if change.at is None:
+                continue
+            sample = _event_sample(change.at, modes)
+            changed |= sample != change.sample
+            change.sample = sample
+        if not changed:
+            break
+    for change in case.mode_changes:
+        if not change.placed and not 0 <= change.sample < case.subframes * SUBFRAME_SAMPLES:
+            raise CaseError(f"a mode change lies in the case's subframes: {change.at}")
 
 
 def _number_event(entry, subframes):
@@ -222,7 +332,7 @@ def _number_event(entry, subframes):
     at = entry["at"]
     if isinstance(at, dict) and set(at) != {"subframe"}:
         raise CaseError(f"a number event is at the marker of a subframe, {{subframe: j}}: {entry}")
-    sample = _event_sample(at) - int(BODY_START[0]) if isinstance(at, dict) else int(at)
+    sample = int(at["subframe"]) * SUBFRAME_SAMPLES if isinstance(at, dict) else int(at)
     value = int(entry["number"])
     if len(entry) != 2 or sample % SUBFRAME_SAMPLES or not 0 <= sample < subframes * SUBFRAME_SAMPLES:
         raise CaseError(f"a number event is at the first sample of a case subframe and has no other field: {entry}")
@@ -231,21 +341,21 @@ def _number_event(entry, subframes):
     return Event(sample, "number", value)
 
 
-def _marker_event(entry, subframes, first_subframe):
+def _marker_event(entry, subframes, first_subframe, modes=None):
     """A marker group in clock 2 of a sample time where the count expects another."""
     kind = entry["marker"]
     if set(entry) - {"at", "marker", "number"}:
         raise CaseError(f"a marker event has at, marker and an optional number: {entry}")
     at = entry["at"]
     if kind == "stray":
-        sample = _event_sample(at)
+        sample = _event_sample(at, modes)
         if sample % SUBFRAME_SAMPLES == 0:
             raise CaseError(f"a stray marker is away from the first sample of a subframe: {entry}")
         mark = MARK_SUBFRAME
     elif kind == "wrong_type":
         if isinstance(at, dict) and set(at) != {"subframe"}:
             raise CaseError(f"a wrong_type marker is at the marker of a subframe, {{subframe: j}}: {entry}")
-        sample = _event_sample(at) - int(BODY_START[0]) if isinstance(at, dict) else int(at)
+        sample = int(at["subframe"]) * SUBFRAME_SAMPLES if isinstance(at, dict) else int(at)
         if sample % SUBFRAME_SAMPLES:
             raise CaseError(f"a wrong_type marker is at the first sample of a subframe: {entry}")
         number = (first_subframe + sample // SUBFRAME_SAMPLES) % SUBFRAMES
@@ -298,11 +408,18 @@ def parse_case(text):
     events = []
     numbers = []
     markers = []
+    # the prefix mode of every subframe first, since the events are placed in it
+    modal = Case(name="", seed=0, subframes=subframes, first_subframe=0, snr_db=None, schedule="host",
+                 untracked_offset_hz=0, users=[], events=[], late_commits=[], host=[], options={},
+                 extended_cp=bool(raw.get("extended_cp", False)),
+                 mode_changes=[_mode_change(entry, subframes) for entry in raw.get("mode_changes", [])])
+    _resolve_mode_changes(modal)
+    modes = modal.modes
     for entry in raw.get("events", []):
         if "reset" in entry:
             raise CaseError("a reset is a host access, and the radio reset comes from a stop or a framing loss")
         if "marker" in entry:
-            markers.append(_marker_event(entry, subframes, int(raw.get("first_subframe", 0))))
+            markers.append(_marker_event(entry, subframes, int(raw.get("first_subframe", 0)), modes))
             continue
         if "number" in entry:
             numbers.append(_number_event(entry, subframes))
@@ -310,7 +427,7 @@ def parse_case(text):
         kinds = [k for k in ("stop", "bad", "ppm") if k in entry]
         if len(kinds) != 1:
             raise CaseError(f"event needs exactly one of stop, bad, ppm, number, marker: {entry}")
-        event = Event(_event_sample(entry["at"]), kinds[0], entry[kinds[0]])
+        event = Event(_event_sample(entry["at"], modes), kinds[0], entry[kinds[0]])
         if "drop" in entry:
             if event.kind != "stop" or int(entry["drop"]) < 0:
                 raise CaseError(f"drop belongs to a stop and is not negative: {entry}")
@@ -329,7 +446,7 @@ def parse_case(text):
     for entry in raw.get("host", []):
         if "reset" in entry and entry["reset"] not in RESET_DOMAINS:
             raise CaseError(f"reset of {entry['reset']}: the host can reset {', '.join(RESET_DOMAINS)}")
-        host.append(dict(entry, sample=_event_sample(entry["at"])))
+        host.append(dict(entry, sample=_event_sample(entry["at"], modes)))
     case = Case(name=str(raw["name"]), seed=int(raw.get("seed", 1)), subframes=subframes,
                 first_subframe=int(raw.get("first_subframe", 0)), snr_db=raw.get("snr_db"),
                 schedule=str(raw.get("schedule", "host")),
@@ -338,7 +455,8 @@ def parse_case(text):
                 late_commits=sorted(int(j) for j in raw.get("late_commits", [])), host=host,
                 options=dict(raw.get("options", {})), numbers=sorted(numbers, key=lambda e: e.sample),
                 markers=sorted(markers, key=lambda e: e.sample),
-                loop_resets=[_placed_reset(entry, subframes) for entry in raw.get("loop_resets", [])])
+                loop_resets=[_placed_reset(entry, subframes, modes) for entry in raw.get("loop_resets", [])],
+                extended_cp=modal.extended_cp, mode_changes=modal.mode_changes)
     if len(case.loop_resets) > PLACED_LIMIT:
         raise CaseError(f"at most {PLACED_LIMIT} placed loop resets")
     if case.loop_resets and case.schedule != "loop":
@@ -362,8 +480,9 @@ def _hold(entry, case):
     if not isinstance(entry, dict) or set(entry) != {"subframe", "dmrs", "offset"}:
         raise CaseError(f"hold_transfer has subframe, dmrs and offset: {entry}")
     hold = {key: int(value) for key, value in entry.items()}
-    if not 0 <= hold["subframe"] < SUBFRAMES or hold["dmrs"] not in (3, 10):
-        raise CaseError(f"hold_transfer names a subframe 0 to 9 and DMRS symbol 3 or 10: {entry}")
+    if not 0 <= hold["subframe"] < SUBFRAMES or hold["dmrs"] not in (2, 3, 8, 10):
+        raise CaseError(f"hold_transfer names a subframe 0 to 9 and DMRS symbol 3 or 10 (2 or 8 in extended "
+                        f"CP): {entry}")
     if case.schedule != "loop":
         raise CaseError("hold_transfer holds a transfer of the loop engine and needs schedule: loop")
     return hold
@@ -398,6 +517,7 @@ class UserSignal:
     received: np.ndarray
     data_mask: np.ndarray
     dmrs_mask: np.ndarray
+    extended: np.ndarray = None
 
 
 @dataclasses.dataclass
@@ -409,6 +529,7 @@ class Scenario:
     subframe_numbers: list
     users: list
     doppler: bool
+    modes: list = None
 
 
 def _rng(seed, *key):
@@ -502,8 +623,12 @@ def channel_response(rng, channel):
     raise CaseError(f"channel type {kind}")
 
 
-def _user_grid(case, user, index, subframes):
-    """Transmitted REs of one user over all subframes, DFT-precoded data and DMRS."""
+def _user_grid(case, user, index, subframes, modes=None):
+    """Transmitted REs of one user over all subframes, DFT-precoded data and DMRS.
+
+    A subframe in extended CP fills symbols 0 to 11 and leaves rows 12 and 13
+    empty, with its DMRS in symbols 2 and 8.
+    """
     rng = _rng(case.seed, index, 0)
     grid = np.zeros((subframes, SYMBOLS, USED), dtype=complex)
     data_mask = np.zeros(grid.shape, dtype=bool)
@@ -514,9 +639,10 @@ def _user_grid(case, user, index, subframes):
             continue
         span = slice(12 * alloc.first_prb, 12 * (alloc.first_prb + alloc.prb_count))
         width = 12 * alloc.prb_count
-        for symbol in range(SYMBOLS):
-            if symbol in DMRS_SYMBOLS:
-                dmrs = alloc.dmrs[DMRS_SYMBOLS.index(symbol)]
+        layout = frame(bool(modes[j]) if modes is not None else False)
+        for symbol in range(layout.symbols):
+            if symbol in layout.dmrs:
+                dmrs = alloc.dmrs[layout.dmrs.index(symbol)]
                 grid[j, symbol, span] = dmrs_sequence(alloc.prb_count, dmrs.group, dmrs.number,
                                                       dmrs.shift, dmrs.phases)
                 dmrs_mask[j, symbol, span] = True
@@ -527,23 +653,34 @@ def _user_grid(case, user, index, subframes):
     return grid, data_mask, dmrs_mask
 
 
-def _sample_map():
-    symbol = np.repeat(np.arange(SYMBOLS), CP + BODY)
-    n = np.arange(SUBFRAME_SAMPLES) - BODY_START[symbol]
+def _sample_map(extended=False):
+    layout = frame(extended)
+    symbol = np.repeat(np.arange(layout.symbols), layout.cp + BODY)
+    n = np.arange(SUBFRAME_SAMPLES) - layout.body_start[symbol]
     return symbol, n
 
 
-def synthesize(grid, half_shift_restart=True, first_sample=0):
-    """Time signal of REs (..., subframes, 14, 1200), CP included, t = 0 at each body start."""
+def synthesize(grid, half_shift_restart=True, first_sample=0, modes=None):
+    """Time signal of REs (..., subframes, 14, 1200), CP included, t = 0 at each body start.
+
+    modes gives the prefix mode of each subframe (normal CP when None). An
+    extended-CP subframe sends rows 0 to 11 with 512-sample prefixes.
+    """
     bins = np.zeros(grid.shape[:-1] + (BODY,), dtype=complex)
     bins[..., BIN_OF_SUBCARRIER] = grid
     body = np.fft.ifft(bins, axis=-1) * BODY
-    symbol, n = _sample_map()
-    signal = body[..., symbol, n % BODY]
+    subframes = grid.shape[-3]
+    if modes is not None and any(modes[:subframes]):
+        maps = [_sample_map(bool(modes[j])) for j in range(subframes)]
+        symbol = np.stack([m[0] for m in maps])
+        n = np.stack([m[1] for m in maps])
+        signal = body[..., np.arange(subframes)[:, None], symbol, n % BODY]
+    else:
+        symbol, n = _sample_map()
+        signal = body[..., symbol, n % BODY]
     if half_shift_restart:
         signal = signal * np.exp(1j * np.pi * n / BODY)
     else:
-        subframes = grid.shape[-3]
         absolute = first_sample + np.arange(subframes)[:, None] * SUBFRAME_SAMPLES + np.arange(SUBFRAME_SAMPLES)
         signal = signal * np.exp(1j * np.pi * absolute / BODY)
     return signal.reshape(grid.shape[:-3] + (-1,))
@@ -559,14 +696,20 @@ def _is_linear(channel):
     return channel.get("type", "flat") == "linear" and not channel.get("cyclic", False)
 
 
+def tail_samples(extended):
+    """Samples of the three symbols sent after the case's last subframe, in the tail subframe's mode."""
+    return int(frame(extended).symbol_start[TAIL_SYMBOLS])
+
+
 def generate(case, doppler=True, half_shift_restart=True):
     subframes = case.subframes + 1
-    length = case.subframes * SUBFRAME_SAMPLES + TAIL_SAMPLES
+    modes = case.modes
+    length = case.subframes * SUBFRAME_SAMPLES + tail_samples(modes[-1])
     absolute = np.arange(subframes * SUBFRAME_SAMPLES)
     analog = np.zeros((2, subframes * SUBFRAME_SAMPLES), dtype=complex)
     signals = []
     for index, user in enumerate(case.users):
-        transmitted, data_mask, dmrs_mask = _user_grid(case, user, index, subframes)
+        transmitted, data_mask, dmrs_mask = _user_grid(case, user, index, subframes, modes)
         response = channel_response(_rng(case.seed, index, 1), user.channel)
         response = response * np.exp(-2j * np.pi * SUBCARRIER_HZ * user.timing_us * 1e-6)
         amplitude = math.sqrt(NOMINAL_RE_POWER * 10 ** (user.power_db / 10))
@@ -574,16 +717,17 @@ def generate(case, doppler=True, half_shift_restart=True):
         if _is_linear(user.channel):
             # same draw as channel_response, so received stays the cyclic reference
             gains, delays = delay_line(_rng(case.seed, index, 1), user.channel)
-            time = apply_delay_line(synthesize(amplitude * transmitted, half_shift_restart), gains,
+            time = apply_delay_line(synthesize(amplitude * transmitted, half_shift_restart, modes=modes), gains,
                                     delays + user.timing_us * 1e-6 * SAMPLE_RATE)
         else:
-            time = synthesize(received, half_shift_restart)
+            time = synthesize(received, half_shift_restart, modes=modes)
         if doppler and (user.doppler_hz or user.rate_hz_per_s):
             turns = doppler_phase(user.doppler_hz, user.rate_hz_per_s, absolute)
             time = time * np.exp(2j * np.pi * np.mod(turns, 1.0))
         analog += time
         signals.append(UserSignal(user, transmitted[:case.subframes], received[:, :case.subframes],
-                                  data_mask[:case.subframes], dmrs_mask[:case.subframes]))
+                                  data_mask[:case.subframes], dmrs_mask[:case.subframes],
+                                  np.array(modes[:case.subframes], dtype=bool)))
 
     if case.snr_db is not None:
         rng = _rng(case.seed, 1000)
@@ -601,7 +745,7 @@ def generate(case, doppler=True, half_shift_restart=True):
     for j, number in enumerate(numbers):
         if j * SUBFRAME_SAMPLES < length:
             marks[j * SUBFRAME_SAMPLES] = MARK_RADIO_FRAME if number == 0 else MARK_SUBFRAME
-    return Scenario(case, samples, marks, analog, numbers, signals, doppler)
+    return Scenario(case, samples, marks, analog, numbers, signals, doppler, modes)
 
 
 # register view of the allocation

@@ -59,6 +59,11 @@ def write_schedule(path, header, updates):
             handle.write(f"U {subframe} {dmrs_symbol} {subframe_index} {user} {symbol} {data:022x} {int(cut)}\n")
 
 
+def schedule_updates(updates):
+    """User updates in the schedule trace, one per user and DMRS round, whether it writes seven entries or six."""
+    return len({(subframe_index, dmrs_symbol, user) for _, dmrs_symbol, subframe_index, user, *_ in updates})
+
+
 def build(case_path, output):
     case = scen.load_case(case_path)
     result = pipeline.run(scen.generate(case))
@@ -91,7 +96,7 @@ def build(case_path, output):
         },
         "resets": [{"line": line, "domain": domain} for line, domain in result.resets],
         "bodies": [[subframe, symbol] for subframe, symbol in result.bodies],
-        "schedule_updates": len(result.updates) // 7,
+        "schedule_updates": schedule_updates(result.updates),
         "model": result.notes,
     }
     with open(os.path.join(output, "summary.json"), "w") as handle:

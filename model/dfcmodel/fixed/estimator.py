@@ -150,11 +150,15 @@ def build_reference(first_prb, prb_count, group, number=0, shift=0, phases=None,
 
 
 def reference_for(allocation_entry, symbol):
-    """Reference of one user's allocation for DMRS symbol 3 or 10, None without an allocation."""
+    """Reference of one user's allocation for DMRS symbol 3 or 10 (2 or 8 in extended CP), None without one.
+
+    The first DMRS of a subframe (3, or 2 in extended CP) takes the
+    descriptor of slot 0 and the second (10 or 8) that of slot 1.
+    """
     count = allocation_entry.get("prb_count", 0)
     if not allocation_entry.get("tracked") or not count or allocation_entry.get("dmrs") is None:
         return None
-    dmrs = allocation_entry["dmrs"][0 if symbol == 3 else 1]
+    dmrs = allocation_entry["dmrs"][0 if symbol in (2, 3) else 1]
     return build_reference(allocation_entry["first_prb"], count, dmrs.group, dmrs.number, dmrs.shift,
                            dmrs.phases)
 

@@ -11,10 +11,12 @@ HEADER_GROUPS = 8
 SYMBOL_GROUPS = (HEADER_WORDS + RE_WORDS) * 32 // 12
 
 
-def header_words(subframe, symbol, valid, stale=False, late=False, lock=0):
+def header_words(subframe, symbol, valid, stale=False, late=False, lock=0, extended=False):
+    """Header words 0 to 2. Bit 7 of word 0 is the prefix mode of the symbol's subframe, kept when invalid."""
     word = (SYNC << 24) | ((subframe & 0xF) << 20) | ((symbol & 0xF) << 16)
     word |= (int(bool(valid)) << 15) | (int(bool(stale)) << 14) | (int(bool(late)) << 13)
     word |= (lock & 0x1F) << 8
+    word |= int(bool(extended)) << 7
     return [word, 0, 0]
 
 
@@ -22,6 +24,11 @@ def parse_header(word):
     return {"sync": word >> 24, "subframe": (word >> 20) & 0xF, "symbol": (word >> 16) & 0xF,
             "valid": (word >> 15) & 1, "stale": (word >> 14) & 1, "late": (word >> 13) & 1,
             "lock": (word >> 8) & 0x1F}
+
+
+def header_extended(word):
+    """Bit 7 of header word 0, the prefix mode of the symbol's subframe."""
+    return (word >> 7) & 1
 
 
 def symbol_groups(header, res):
@@ -76,13 +83,37 @@ SLOT_CLOCKS = 6408
 REPLACE_CLOCKS = 64
 LATE_TAKE_LIMIT = 10880
 
+# An extended-CP symbol has the same slot 1,409 clocks later, the difference
+# of the two bounds on E(s + 1) - E(s) (10,243 - 8,834).
+EXTENDED_DELAY = 1409
+EXTENDED_SLOT_DELAY = SLOT_DELAY + EXTENDED_DELAY
+EXTENDED_PERIOD = 10240
+EXTENDED_SYMBOLS = 12
+
+
+def slot_delay(extended):
+    """L, the clocks from a symbol's event to header group 0 of its slot, by its prefix mode."""
+    return EXTENDED_SLOT_DELAY if extended else SLOT_DELAY
+
+
+def late_take_limit(extended):
+    """A late-taken flywheel event is sent only before its event plus this, L - 64."""
+    return slot_delay(extended) - REPLACE_CLOCKS
+
+
+def accept_distance(last_extended, extended):
+    """d_A: the relock distance from which a relock event is accepted after the slot event V_last."""
+    return SLOT_CLOCKS + slot_delay(last_extended) - slot_delay(extended)
+
 # The pipeline knows E(s) and the flywheel reference to one clock each, so a
 # relock distance within two clocks of a rule boundary is refused.
 RELOCK_GUARD = 2
 
 
-def symbol_period(symbol):
+def symbol_period(symbol, extended=False):
     """Local clocks from E(s) of the previous symbol to E(s) of this symbol number."""
+    if extended:
+        return EXTENDED_PERIOD
     return 8832 if symbol % 14 in (0, 7) else 8768
 
 
@@ -113,26 +144,29 @@ class RadioOk:
         return result
 
 
-def relock_outcome(distance, last_kind, guard=RELOCK_GUARD):
-    """replace, accept or drop for a relock event distance clocks after V_last."""
-    for boundary in (REPLACE_CLOCKS, SLOT_CLOCKS):
+def relock_outcome(distance, last_kind, guard=RELOCK_GUARD, accept=SLOT_CLOCKS):
+    """replace, accept or drop for a relock event distance clocks after V_last, accepted from accept (d_A)."""
+    for boundary in (REPLACE_CLOCKS, accept):
         if boundary - guard <= distance < boundary + guard:
             raise Ambiguous(f"relock event {distance} clocks after the last slot event, "
                             f"within {guard} clocks of the {boundary} boundary")
     if last_kind == "flywheel" and 0 <= distance < REPLACE_CLOCKS:
         return "replace"
-    return "accept" if distance >= SLOT_CLOCKS else "drop"
+    return "accept" if distance >= accept else "drop"
 
 
 def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
     """Slots of the baseband link from radio events and radio_ok, up to clock end.
 
     events are dicts with clock (E(s)), symbol, subframe, complete (the
-    symbol's bins were done and whole by E(s) + 8,960) and invalid (the
-    receiver flagged the symbol), in time order.
+    symbol's bins were done and whole by E(s) + 8,960, or 10,369 in extended
+    CP), invalid (the receiver flagged the symbol) and extended (the prefix
+    mode of its tag, normal when missing), in time order.
     Returns one dict per slot with start, kind (radio or flywheel), symbol,
-    subframe, valid and the radio event. guard = 0 gives the clock-exact
-    rules without refusals.
+    subframe, valid, extended and the radio event. guard = 0 gives the
+    clock-exact rules without refusals. Each slot starts L clocks after its
+    event, L by its own mode, and the flywheel keeps the mode of the last
+    radio event.
     """
     items = [(e["clock"], 1, e) for e in events] + [(t, 0, None) for t in radio_ok.falls()]
     items.sort(key=lambda item: (item[0], item[1]))
@@ -142,23 +176,25 @@ def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
     reference = None
     flywheel = None
 
-    def send(clock, kind, symbol, subframe, valid, event=None):
-        slots.append({"start": clock + SLOT_DELAY, "kind": kind, "symbol": symbol, "subframe": subframe,
-                      "valid": valid, "event": event, "clock": clock})
+    def send(clock, kind, symbol, subframe, valid, extended, event=None):
+        slots.append({"start": clock + slot_delay(extended), "kind": kind, "symbol": symbol, "subframe": subframe,
+                      "valid": valid, "event": event, "clock": clock, "extended": extended})
 
     def run_flywheel(until, send_events):
         # flywheel events strictly before the clock 'until'
         nonlocal last_slot_event
+        extended = flywheel["extended"]
+        count = EXTENDED_SYMBOLS if extended else 14
         while flywheel["next"] < until:
-            symbol = (flywheel["symbol"] + 1) % 14
+            symbol = (flywheel["symbol"] + 1) % count
             subframe = (flywheel["subframe"] + (symbol == 0)) % 10
             clock = flywheel["next"]
             taken = max(clock, flywheel["taken_from"])
             flywheel["taken_from"] = taken + 1
-            if send_events and taken < clock + LATE_TAKE_LIMIT:
-                send(clock, "flywheel", symbol, subframe, False)
+            if send_events and taken < clock + late_take_limit(extended):
+                send(clock, "flywheel", symbol, subframe, False, extended)
                 last_slot_event = clock
-            flywheel.update(symbol=symbol, subframe=subframe, next=clock + symbol_period(symbol + 1))
+            flywheel.update(symbol=symbol, subframe=subframe, next=clock + symbol_period(symbol + 1, extended))
 
     for clock, kind, event in items:
         if mode in ("flywheel", "wait"):
@@ -166,9 +202,9 @@ def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
         if kind == 0:
             if mode in ("radio", "wait") and reference is not None:
                 if mode == "radio":
-                    e_last, s_last, sf_last = reference
-                    flywheel = {"symbol": s_last, "subframe": sf_last, "taken_from": clock,
-                                "next": e_last + symbol_period(s_last + 1)}
+                    e_last, s_last, sf_last, x_last = reference
+                    flywheel = {"symbol": s_last, "subframe": sf_last, "taken_from": clock, "extended": x_last,
+                                "next": e_last + symbol_period(s_last + 1, x_last)}
                 else:
                     flywheel["taken_from"] = clock
                 mode = "flywheel"
@@ -177,19 +213,21 @@ def schedule_slots(events, radio_ok, end, guard=RELOCK_GUARD):
 
         if radio_ok.level(clock) != 1:
             continue
+        extended = bool(event.get("extended", False))
         valid = bool(event["complete"]) and not event.get("invalid") and \
-            radio_ok.held(clock, clock + SLOT_DELAY - 1)
+            radio_ok.held(clock, clock + slot_delay(extended) - 1)
         if mode in ("flywheel", "wait"):
-            outcome = relock_outcome(clock - last_slot_event, slots[-1]["kind"], guard)
+            accept = accept_distance(slots[-1]["extended"], extended)
+            outcome = relock_outcome(clock - last_slot_event, slots[-1]["kind"], guard, accept)
             if outcome == "drop":
                 mode = "wait"
                 continue
             if outcome == "replace":
                 slots.pop()
         mode = "radio"
-        send(clock, "radio", event["symbol"], event["subframe"], valid, event)
+        send(clock, "radio", event["symbol"], event["subframe"], valid, extended, event)
         last_slot_event = clock
-        reference = (clock, event["symbol"], event["subframe"])
+        reference = (clock, event["symbol"], event["subframe"], extended)
 
     if mode in ("flywheel", "wait"):
         run_flywheel(end, mode == "flywheel")

@@ -6,6 +6,7 @@ import math
 import numpy as np
 
 from . import estimator
+from .receiver import frame
 
 USERS = 5
 SYMBOLS = 14
@@ -144,6 +145,36 @@ def samples_between(start_symbol, end_symbol):
     return (sub_end - sub_start) * SUBFRAME + BODY_START[sym_end] - BODY_START[sym_start]
 
 
+def round_targets(symbol, extended=False, next_extended=None):
+    """Symbols whose entries the round of DMRS symbol writes, as (subframe offset, symbol number).
+
+    From s + 3 up to the symbol before the next DMRS + 3: 6 to 12 after DMRS 3
+    and 5 to 10 after DMRS 2 of extended CP, and after the last DMRS of a
+    subframe its last symbol and the first symbols of the next subframe, up to
+    symbol 5 when that one runs normal CP and symbol 4 when it runs extended
+    CP. next_extended is the mode of the next subframe (the round's own when
+    None).
+    """
+    layout = frame(extended)
+    following = frame(extended if next_extended is None else next_extended)
+    if symbol == layout.dmrs[0]:
+        return [(0, t) for t in range(symbol + 3, layout.dmrs[1] + 3)]
+    return [(0, t) for t in range(symbol + 3, layout.symbols)] + \
+        [(1, t) for t in range(following.dmrs[0] + 3)]
+
+
+def dmrs_interval(previous_extended, extended):
+    """Samples between the centres of two successive DMRS, the last of one subframe and the first of the next.
+
+    Within a mode this is INTERVAL. Across a change it is 14,256 samples from
+    normal to extended CP and 16,464 from extended to normal CP.
+    """
+    if previous_extended is None or previous_extended == extended:
+        return INTERVAL
+    before, after = frame(previous_extended), frame(extended)
+    return SUBFRAME - int(before.body_start[before.dmrs[1]]) + int(after.body_start[after.dmrs[0]])
+
+
 def centre_phase(entry):
     phase, frequency, rate = entry
     return ((phase << 16) + CENTRE * frequency + rate * (CENTRE * (CENTRE - 1) // 2)) & MASK48
@@ -198,11 +229,13 @@ class LoopEngine:
         self.lock_record = np.zeros((USERS, SYMBOLS), dtype=bool)
         self.last = [Measurement() for _ in range(USERS)]
         self.history = []
+        self.previous_extended = None
 
     def reset(self):
         for user in self.users:
             user.reset(keep_record=False)
         self.lock_record[:] = False
+        self.previous_extended = None
 
     def lock_flags(self, tag):
         bits = 0
@@ -218,7 +251,7 @@ class LoopEngine:
         engine keeps its own record of what it wrote, as the RTL does.
         """
         symbol = tag["symbol"]
-        if symbol not in DMRS:
+        if symbol not in frame(tag.get("extended", False)).dmrs:
             return []
         results = []
         for u in range(USERS):
@@ -232,8 +265,21 @@ class LoopEngine:
         return self.update(tag, allocation, results)
 
     def update(self, tag, allocation, results):
-        """Process one DMRS symbol for all users from the estimator results (None where there are none)."""
+        """Process one DMRS symbol for all users from the estimator results (None where there are none).
+
+        The tag's extended gives the mode of the DMRS symbol and next_extended
+        that of the subframe after it. At the first DMRS of a new mode the
+        state moves on by the interval across the change, and every stored
+        reference is dropped, so no pair spans the change.
+        """
         symbol = tag["symbol"]
+        extended = bool(tag.get("extended", False))
+        next_extended = tag.get("next_extended")
+        next_extended = extended if next_extended is None else bool(next_extended)
+        layout = frame(extended)
+        interval = dmrs_interval(self.previous_extended, extended)
+        change = interval != INTERVAL
+        self.previous_extended = extended
         writes = []
         self.last = []
         for u in range(USERS):
@@ -242,16 +288,18 @@ class LoopEngine:
             measurement = Measurement()
             if not entry.get("tracked"):
                 user.reset(keep_record=True)
-                writes += self._write(u, symbol, zero=True)
+                writes += self._write(u, symbol, True, extended, next_extended)
                 self.last.append(measurement)
                 continue
-            if symbol == 3 and entry.get("new") and not tag["stale"]:
+            if symbol == layout.dmrs[0] and entry.get("new") and not tag["stale"]:
                 user.reset(keep_record=True)
 
-            # propagation
-            user.predicted += user.frequency * INTERVAL + user.rate * (INTERVAL * (INTERVAL - 1) // 2)
-            user.frequency = saturate(user.frequency + user.rate * INTERVAL, 40)
+            # propagation, across the change of mode at its first DMRS
+            user.predicted += user.frequency * interval + user.rate * (interval * (interval - 1) // 2)
+            user.frequency = saturate(user.frequency + user.rate * interval, 40)
             user.gap = min(user.gap + 1, GAP_LIMIT)
+            if change:
+                user.reference = None
             if user.gap > COAST_BOUND and user.locked:
                 user.locked, user.count, user.miss = False, 0, 0
 
@@ -259,7 +307,7 @@ class LoopEngine:
             if result is not None and not tag["stale"] and user.record_valid:
                 self._measure(user, result, measurement)
             self.last.append(measurement)
-            writes += self._write(u, symbol)
+            writes += self._write(u, symbol, False, extended, next_extended)
         self.history.append((dict(tag), [dataclasses.replace(m) for m in self.last],
                              [(s.frequency, s.rate, s.locked) for s in self.users]))
         return writes
@@ -350,22 +398,32 @@ class LoopEngine:
         high = (RANGE_LIMIT - advance) // TURN
         return min(max(nearest, low), high)
 
-    def _write(self, u, symbol, zero=False):
+    def _write(self, u, symbol, zero=False, extended=False, next_extended=None):
+        """Entries of user u after the round of DMRS symbol, in the modes of its subframe and the next one."""
         user = self.users[u]
         writes = []
-        centre = BODY_START[symbol] + CENTRE
+        layouts = (frame(extended), frame(extended if next_extended is None else next_extended))
+
+        def body(k, t):
+            # body sample 0 of symbol t in the subframe k after the round's own
+            if t == layouts[k].symbols:
+                k, t = k + 1, 0
+            return k * SUBFRAME + int(layouts[min(k, 1)].body_start[t])
+
+        targets = round_targets(symbol, extended, next_extended)
+        following = layouts[0].dmrs[1] if symbol == layouts[0].dmrs[0] else layouts[1].dmrs[0]
+        centre = body(0, symbol) + CENTRE
         theta = user.theta
-        for t in range(symbol + 3, symbol + 10):
-            number = t % SYMBOLS
+        for k, number in targets:
             if zero:
                 entry = (0, 0, 0)
             else:
-                delta = samples_between(symbol, t) - CENTRE
+                delta = body(k, number) - centre
                 frequency = saturate(user.frequency + user.rate * delta, 40)
                 entry = ((theta >> 16) & MASK32, frequency, user.rate)
-                length = samples_between(t, t + 1)
+                length = body(k, number + 1) - body(k, number)
                 theta = (theta + frequency * length + user.rate * (length * (length - 1) // 2)) & MASK48
-            if t == symbol + 7:
+            if number == following and (k == 1) == (symbol != layouts[0].dmrs[0]):
                 user.phase_next = centre_phase(entry)
                 user.frequency_next = entry[1] + CENTRE * entry[2]
             self.lock_record[u, number] = user.locked and not zero

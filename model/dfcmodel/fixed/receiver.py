@@ -14,6 +14,46 @@ SYMBOL_START = np.concatenate([[0], np.cumsum(CP + BODY)[:-1]])
 BODY_START = SYMBOL_START + CP
 SUBFRAME_SAMPLES = int(np.sum(CP + BODY))
 
+# extended cyclic prefix: 12 symbols of 512 + 2,048 samples, DMRS in symbol 2 of each slot
+EXTENDED_SYMBOLS = 12
+EXTENDED_DMRS_SYMBOLS = (2, 8)
+EXTENDED_CP = np.full(EXTENDED_SYMBOLS, 512)
+
+
+@dataclasses.dataclass(frozen=True)
+class Frame:
+    """Symbol layout of a subframe in one prefix mode, in samples from its first CP sample."""
+    extended: bool
+    symbols: int
+    cp: np.ndarray
+    symbol_start: np.ndarray
+    body_start: np.ndarray
+    dmrs: tuple
+
+    @property
+    def last(self):
+        return self.symbols - 1
+
+    def slot_of(self, symbol):
+        """Slot 0 or 1 of a symbol number: symbols 0 to 6 (0 to 5 in extended CP) are slot 0."""
+        return int(symbol >= self.symbols // 2)
+
+
+def _frame(extended, cp, dmrs):
+    cp = np.asarray(cp)
+    start = np.concatenate([[0], np.cumsum(cp + BODY)[:-1]])
+    assert int(np.sum(cp + BODY)) == SUBFRAME_SAMPLES
+    return Frame(extended, len(cp), cp, start, start + cp, dmrs)
+
+
+NORMAL = _frame(False, CP, DMRS_SYMBOLS)
+EXTENDED = _frame(True, EXTENDED_CP, EXTENDED_DMRS_SYMBOLS)
+
+
+def frame(extended):
+    """Symbol layout of a subframe in normal (False) or extended (True) CP."""
+    return EXTENDED if extended else NORMAL
+
 # sample-time markers on the frame lane
 MARK_NONE = 0
 MARK_SUBFRAME = 1
@@ -154,23 +194,87 @@ def build_stream(samples, marks, numbers, lead_in, events=()):
     return stream
 
 
+# A CONTROL.EXTENDED_CP write over SPI reaches the local domain 235 to 239
+# clocks after its frame starts and a cutoff or relock marker comes 4 to 28
+# clocks after its line starts, so a write that the model places within
+# MODE_GUARD clocks of one is refused, as a commit is near a cutoff.
+MODE_GUARD = 64
+# a write placed on an exact clock lies at most this far from its cutoff
+PLACED_MODE_LIMIT = 64
+
+
+class ModeControl:
+    """CONTROL.EXTENDED_CP over the local clock, as the register block holds it.
+
+    writes are (clock, extended) of writes whose clock the model knows only to
+    MODE_GUARD (SPI writes, and the clearing of the bit by reset_n). placed
+    maps a case subframe index to [(offset, extended)], writes that reach the
+    local domain exactly offset clocks from the cutoff of that subframe (body
+    sample 0 of its symbol 0), as a testbench places them. Only the value on
+    the clock before a cutoff, and out of frame at the relock marker, counts.
+    """
+
+    def __init__(self, writes=(), placed=None, initial=False):
+        self.writes = [(float(clock), bool(value), False) for clock, value in writes]
+        self.placed = {int(j): list(items) for j, items in (placed or {}).items()}
+        for items in self.placed.values():
+            for offset, _ in items:
+                if abs(int(offset)) > PLACED_MODE_LIMIT:
+                    raise ValueError(f"a placed mode write lies at most {PLACED_MODE_LIMIT} clocks from its cutoff")
+        self.initial = bool(initial)
+        self.applied = set()
+
+    def place(self, index, clock):
+        """The cutoff of case subframe index falls on clock: its placed writes get their clocks."""
+        for offset, value in self.placed.get(index, []):
+            self.writes.append((clock + int(offset), bool(value), True))
+        if index in self.placed:
+            self.applied.add(index)
+
+    def before(self, clock, what):
+        """CONTROL.EXTENDED_CP as it stood on the clock before clock.
+
+        A write counts when it reaches the local domain on clock - 1 or
+        earlier. A write known only to MODE_GUARD that comes that close is
+        refused when it changes the bit.
+        """
+        value = self.initial
+        for when, extended, exact in sorted(self.writes, key=lambda write: write[0]):
+            if not exact and abs(when - clock) < MODE_GUARD and extended != value:
+                raise Ambiguous(f"a CONTROL.EXTENDED_CP write at clock {when:.0f} is {when - clock:+.0f} clocks "
+                                f"from {what}")
+            if when > clock - 1:
+                if when >= clock + MODE_GUARD:
+                    break
+                continue
+            value = extended
+        return value
+
+    def unplaced(self):
+        return sorted(set(self.placed) - self.applied)
+
+
 @dataclasses.dataclass
 class Reception:
     """What the receiver writes and reports for one stream.
 
     records are the bodies written, each invalid when its symbol 0 follows a
-    marker with a wrong subframe number, outages dicts with the line, kind
-    (stop, framing, marker or reset) and relock line, errors the lines of every
-    framing error counted in frame, and boundaries (line, subframe) for every
-    body sample 0 of symbol 0 written.
+    marker with a wrong subframe number or it is the last symbol before a
+    change of prefix mode, with its mode (extended) and that of the subframe
+    after it (next_extended). outages are dicts with the line, kind (stop,
+    framing, marker or reset) and relock line, errors the lines of every
+    framing error counted in frame, boundaries (line, subframe) for every
+    body sample 0 of symbol 0 written (the cutoffs), and modes (line,
+    subframe, extended, next_extended) at each of them.
     """
     records: list
     outages: list
     errors: list
     boundaries: list
+    modes: list = dataclasses.field(default_factory=list)
 
 
-def receive(stream, resets=()):
+def receive(stream, resets=(), control=None):
     """Bodies of every symbol that the receiver writes, with its frame rules.
 
     The receiver goes into frame at any subframe marker that follows 64 legal
@@ -182,15 +286,25 @@ def receive(stream, resets=()):
     error that marks symbol 0 invalid, and a marker fault when the markers
     before it were wrong too, NUMBER_ERRORS in a row. resets are lines at
     which the radio domain is reset by an external or local reset.
+
+    control is the ModeControl of CONTROL.EXTENDED_CP (normal CP throughout
+    when None). The receiver counts each subframe in its prefix mode: the
+    mode of the subframe at which it goes in frame is CONTROL at that marker,
+    and at every cutoff the register block fixes the mode of the next
+    subframe from CONTROL on the clock before. The last symbol before a
+    change is written invalid.
     """
+    control = control or ModeControl()
     marks, numbers, legal = stream.marks, stream.numbers, stream.legal
     stops = {line for line, text in stream.events if text.startswith("STOP")}
     resets = set(resets)
-    body_end = {int(BODY_START[t]) + BODY - 1: t for t in range(SYMBOLS)}
-    records, outages, error_lines, boundaries = [], [], [], []
+    body_end = {layout.extended: {int(layout.body_start[t]) + BODY - 1: t for t in range(layout.symbols)}
+                for layout in (NORMAL, EXTENDED)}
+    records, outages, error_lines, boundaries, modes = [], [], [], [], []
     in_frame = False
     restart = run = 0
     errors = position = subframe = misnumbered = 0
+    layout, next_extended = NORMAL, None
 
     for line in range(len(marks)):
         if line in stops:
@@ -221,19 +335,27 @@ def receive(stream, resets=()):
                     restart, run = line, 0
                     continue
 
-            if position == BODY_START[0]:
+            if position == layout.body_start[0]:
+                # the cutoff: the register block fixes the mode of the next subframe
+                index = int(stream.source[line]) // SUBFRAME_SAMPLES
+                control.place(index, stream.clock[line])
+                next_extended = control.before(stream.clock[line], f"the cutoff of subframe {subframe}")
                 boundaries.append((line, subframe))
-            symbol = body_end.get(position)
+                modes.append((line, subframe, layout.extended, next_extended))
+            symbol = body_end[layout.extended].get(position)
             if symbol is not None:
                 first = line - BODY + 1
                 block = stream.samples[first:line + 1].astype(np.int64)
+                change = symbol == layout.last and next_extended != layout.extended
                 records.append({"subframe": subframe, "symbol": symbol, "first_line": first, "last_line": line,
                                 "real": block[:, 0::2].T.copy(), "imag": block[:, 1::2].T.copy(),
-                                "span": len(outages), "invalid": symbol == 0 and misnumbered > 0})
+                                "span": len(outages), "invalid": (symbol == 0 and misnumbered > 0) or change,
+                                "extended": layout.extended, "next_extended": next_extended})
             position += 1
             if position == SUBFRAME_SAMPLES:
                 position = 0
                 subframe = (subframe + 1) % SUBFRAMES
+                layout = frame(next_extended)
             continue
 
         # hunt
@@ -248,8 +370,14 @@ def receive(stream, resets=()):
                                 f"restarted, inside the relock range {IN_FRAME_RUN} to {RELOCK_READY_SAMPLES}")
             in_frame = True
             position, subframe, errors, misnumbered = 1, number, 0, 0
+            # out of frame the mode of the next subframe follows CONTROL, and the deframer takes it here
+            layout = frame(control.before(stream.clock[line], f"the marker at line {line}"))
+            next_extended = None
             if outages:
                 outages[-1]["relock"] = line
             continue
         run += 1
-    return Reception(records, outages, error_lines, boundaries)
+    if control.unplaced():
+        raise Ambiguous(f"placed mode writes at the cutoffs of case subframes {control.unplaced()}, which the "
+                        "receiver never reaches in frame")
+    return Reception(records, outages, error_lines, boundaries, modes)

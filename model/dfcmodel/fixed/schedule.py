@@ -3,7 +3,7 @@
 import numpy as np
 
 from .nco import BODY, MASK48
-from .receiver import BODY_START, SAMPLE_RATE, SUBFRAME_SAMPLES, SYMBOLS
+from .receiver import BODY_START, SAMPLE_RATE, SUBFRAME_SAMPLES, SYMBOLS, frame
 
 TRACKED_PATHS = 5
 F_BITS, R_BITS = 40, 16
@@ -58,17 +58,25 @@ def phase_indices_closed(entries):
     return ((doppler >> 36) + n) & 4095
 
 
-def host_schedule(users, subframes):
+def host_schedule(users, subframes, modes=None):
     """Entries in force per subframe index, path and symbol number.
 
     users maps a tracked path to (offset Hz, rate Hz/s). Every other path gets
-    the zero entry. Returns an int64 array (subframes, 5, 14, 3).
+    the zero entry. modes gives the prefix mode of each subframe: an
+    extended-CP subframe has entries for its symbols 0 to 11 at their own body
+    starts and keeps the entries of symbols 12 and 13 from the subframe before
+    (zero in the first), since they are never taken up. Returns an int64
+    array (subframes, 5, 14, 3).
     """
     table = np.zeros((subframes, TRACKED_PATHS, SYMBOLS, 3), dtype=np.int64)
     for path, (offset, rate) in users.items():
         for j in range(subframes):
+            layout = frame(bool(modes[j]) if modes is not None else False)
             for symbol in range(SYMBOLS):
-                body = j * SUBFRAME_SAMPLES + int(BODY_START[symbol])
+                if symbol >= layout.symbols:
+                    table[j, path, symbol] = table[j - 1, path, symbol] if j else 0
+                    continue
+                body = j * SUBFRAME_SAMPLES + int(layout.body_start[symbol])
                 table[j, path, symbol] = entry_for(offset, rate, body)
     return table
 

@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 from .. import pipeline, scenario, snr
-from ..fixed import loop
+from ..fixed import loop, receiver
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 CASES = ROOT / "tests" / "cases"
@@ -57,7 +57,7 @@ def user_snrs(result, generated, subframes):
 
 
 def lock_flags(result, path):
-    """Per subframe index, True when the user's lock flag is set in all 14 headers."""
+    """Per subframe index, True when the user's lock flag is set in all its headers (14, or 12 in extended CP)."""
     flags = {}
     for item in result.symbols:
         if item.kind == "radio" and item.valid and item.subframe_index is not None:
@@ -71,9 +71,12 @@ def loop_frequency_hz(engine, path):
     return frequency / 2 ** 48 * SAMPLE_RATE
 
 
-def true_frequency_hz(case, path, subframe_index, symbol=10):
+def true_frequency_hz(case, path, subframe_index, symbol=None):
+    """The user's true Doppler at the centre of a symbol, the last DMRS of the subframe by default."""
     user = next(u for u in case.users if u.path == path)
-    t = (subframe_index * 30720 + loop.BODY_START[symbol] + loop.CENTRE) / SAMPLE_RATE
+    layout = receiver.frame(case.modes[subframe_index])
+    symbol = layout.dmrs[1] if symbol is None else symbol
+    t = (subframe_index * 30720 + int(layout.body_start[symbol]) + loop.CENTRE) / SAMPLE_RATE
     return user.doppler_hz + user.rate_hz_per_s * t
 
 
