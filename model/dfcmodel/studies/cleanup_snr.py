@@ -66,8 +66,10 @@ def build(name, offset, rate):
 
 
 def run_one(item):
-    name, offset, rate = item
+    name, offset, rate, *mode = item
     case = build(name, offset, rate)
+    if mode and mode[0]:
+        case = common.variant(case, extended_cp=True)
     quiet = common.variant(case, untracked_offset_hz=0)
     reference = tracked_snrs(scenario.generate(quiet, doppler=False), True)
     generated = scenario.generate(case)
@@ -86,11 +88,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--no-record", action="store_true")
     parser.add_argument("--workers", type=int)
+    parser.add_argument("--extended", action="store_true",
+                        help="every scene in extended CP, record cleanup_snr_extended")
     args = parser.parse_args()
+    mode = (True,) if args.extended else ()
 
-    items = [(name, None, None) for name in SINGLE_CASES + tuple(SILENCED)]
-    items += [(name, f, r) for name, f, r in itertools.product(("perf_lone",) + FULL_CELLS, OFFSETS_HZ,
-                                                               RATES_HZ_PER_S)]
+    items = [(name, None, None) + mode for name in SINGLE_CASES + tuple(SILENCED)]
+    items += [(name, f, r) + mode for name, f, r in itertools.product(("perf_lone",) + FULL_CELLS, OFFSETS_HZ,
+                                                                      RATES_HZ_PER_S)]
     results = common.parallel_map(run_one, items, args.workers)
 
     single, grid_rows = [], []
@@ -125,6 +130,45 @@ def main():
     print()
     print(summary_table)
     if args.no_record:
+        return
+    if args.extended:
+        text = f"""
+The runs of *SNR loss with and without the cleanup* again, with every
+subframe in extended cyclic prefix (case key ``extended_cp``): 12 symbols of
+512 + 2,048 samples, the receive window folding CP samples 448 to 511, and
+the cleanup's tables, weights and window the same as in normal CP. Each row
+runs a scene with Doppler through the fixed-point chain twice, once with
+neither the receive window nor the cleanup and once with both, and compares
+every tracked user's SNR with the same scene without Doppler. The NCO
+entries are the host schedule's entries for the true offsets and rates at
+the extended body starts, an ideal loop, so the cleanup is judged alone. The
+SNR is the specification's measure over all {SUBFRAMES} subframes at 20 dB
+per RE, with its two gains per slot over symbols 0 to 5 and 6 to 11, and
+each row lists its worst tracked user. UNTRACKED_OFFSET is set as in the
+normal-CP record.
+
+Single cases, among them the five adjacent 1-PRB users at alternating
+±2 kHz (``cleanup_five_1prb``):
+
+{single_table}
+
+Full cells and the lone user, worst row of each over the 15 offset and rate
+pairs:
+
+{summary_table}
+
+The cleanup does the same arithmetic on the same bins in both modes, and the
+channels of these scenes are cyclic within the prefix, so the fold passes
+every user unchanged. What differs from the normal-CP record is the draw of
+data and noise (10 data symbols per subframe instead of 12) and the symbol
+timing of the Doppler ramp, so the figures agree with the normal-CP record in
+their bar, not digit for digit.
+
+Every row:
+
+{grid_table}
+"""
+        common.write_record("cleanup_snr_extended", "SNR loss with and without the cleanup, extended CP", text)
         return
 
     text = f"""

@@ -8,15 +8,20 @@ import math
 from . import common, snr_loss
 from .. import pipeline, scenario
 from ..fixed import loop, window
-from ..fixed.receiver import CP
+from ..fixed.receiver import CP, EXTENDED_CP
 
 SAMPLE_RATE_MHZ = 30.72
 MARGIN = int(CP[1]) - window.LENGTH
+EXTENDED_MARGIN = int(EXTENDED_CP[0]) - window.LENGTH
 
 # two taps, the first at the frame and the second at the largest excess delay,
 # either as strong as the first or 6 dB below it
 LARGEST_DELAYS = (0, 40, 64, 80, 96, 120)
 SECOND_TAP_DB = (0.0, -6.0)
+
+# in extended CP the same steps against its free prefix of 448 samples: half of it, the free prefix, 16 and 32
+# samples into the folded tail, the whole prefix and beyond
+EXTENDED_LARGEST_DELAYS = (0, 224, 448, 464, 480, 512, 544)
 
 # EVA and ETU of the E-UTRA base station radio specification, annex B.2, with fixed tap powers on the sample grid
 PROFILES_NS = {
@@ -46,13 +51,13 @@ def profile(name):
     return ([0, int(largest)], [0.0, float(power)]) if int(largest) else ([0], [0.0])
 
 
-def scene(name, channel, timing, offset, rate, doppler, cyclic=False):
+def scene(name, channel, timing, offset, rate, doppler, cyclic=False, extended=False):
     """The scenario with every user on the channel, moved by timing samples against the frame.
 
     Each user keeps its own timing error on the sample grid, so the full cell
     spreads its users from -12 to +15 samples around the frame.
     """
-    case = snr_loss.scene(name, offset, rate, doppler)
+    case = snr_loss.scene(name, offset, rate, doppler, extended)
     delays, powers = profile(channel)
     changes = {}
     for user in case.users:
@@ -64,8 +69,9 @@ def scene(name, channel, timing, offset, rate, doppler, cyclic=False):
 
 
 def run_one(item):
-    name, channel, timing, offset, rate, doppler, mode = item
-    case = scene(name, channel, timing, offset, rate, doppler, cyclic=mode == "cyclic")
+    name, channel, timing, offset, rate, doppler, mode, *prefix = item
+    case = scene(name, channel, timing, offset, rate, doppler, cyclic=mode == "cyclic",
+                 extended=bool(prefix and prefix[0]))
     generated = scenario.generate(case, doppler=doppler)
     engine = loop.LoopEngine(case)
     plain = mode == "plain"
@@ -83,12 +89,12 @@ def run_one(item):
     return item, snrs, locked
 
 
-def readings(channel):
+def readings(channel, extended=False):
     """First discriminator readings (Hz), delays from the phase of P (us) and final loop frequency (Hz).
 
     The lone user runs on the taps applied cyclically, without Doppler.
     """
-    case = scene("perf_lone", channel, 0, 0, 0, False, cyclic=True)
+    case = scene("perf_lone", channel, 0, 0, 0, False, cyclic=True, extended=extended)
     engine = loop.LoopEngine(case)
     seen = []
     measure = engine._measure
@@ -107,10 +113,11 @@ def readings(channel):
     return hertz, delays, common.loop_frequency_hz(engine, 0)
 
 
-def conditions(names):
+def conditions(names, extended=False):
+    largest = EXTENDED_LARGEST_DELAYS if extended else LARGEST_DELAYS
     for name in names:
         powers = SECOND_TAP_DB if name == "perf_lone" else SECOND_TAP_DB[1:]
-        channels = [f"{p:g} dB, {d}" for p in powers for d in LARGEST_DELAYS]
+        channels = [f"{p:g} dB, {d}" for p in powers for d in largest]
         if name == "perf_lone":
             channels += list(PROFILES_NS)
         for channel, timing in itertools.product(channels, SCENES[name]):
@@ -131,14 +138,17 @@ def main():
     parser.add_argument("--workers", type=int)
     parser.add_argument("--results", help="JSON file of the raw results, written after the runs")
     parser.add_argument("--reuse", action="store_true", help="read the raw results instead of running")
+    parser.add_argument("--extended", action="store_true",
+                        help="every scene in extended CP, with delays against its prefix, record delay_spread_extended")
     args = parser.parse_args()
     names = args.scenarios.split(",")
+    prefix = (True,) if args.extended else ()
 
     items = []
-    for name, channel, timing in conditions(names):
-        items += [(name, channel, timing, 0, 0, False, mode) for mode in ("cyclic", "linear", "plain")]
-        items += [(name, channel, timing, f, r, True, "linear") for f, r in itertools.product(OFFSETS_HZ,
-                                                                                            RATES_HZ_PER_S)]
+    for name, channel, timing in conditions(names, args.extended):
+        items += [(name, channel, timing, 0, 0, False, mode) + prefix for mode in ("cyclic", "linear", "plain")]
+        items += [(name, channel, timing, f, r, True, "linear") + prefix
+                  for f, r in itertools.product(OFFSETS_HZ, RATES_HZ_PER_S)]
     if args.reuse:
         with open(args.results) as handle:
             raw = json.load(handle)
@@ -147,13 +157,14 @@ def main():
         if args.results:
             with open(args.results, "w") as handle:
                 json.dump(raw, handle)
-    results = {tuple(item): (snrs, locked) for item, snrs, locked in raw}
+    results = {tuple(item)[:7]: (snrs, locked) for item, snrs, locked in raw}
+    items = [item[:7] for item in items]
     missing = [item for item in items if item not in results]
     if missing:
         raise SystemExit(f"{len(missing)} runs missing from {args.results}, the first {missing[0]}")
 
     rows, every, misses = [], [], []
-    for name, channel, timing in conditions(names):
+    for name, channel, timing in conditions(names, args.extended):
         cyclic = results[name, channel, timing, 0, 0, False, "cyclic"][0]
         reference, reference_locked = results[name, channel, timing, 0, 0, False, "linear"]
         plain = results[name, channel, timing, 0, 0, False, "plain"][0]
@@ -181,7 +192,8 @@ def main():
 
         count = len(OFFSETS_HZ) * len(RATES_HZ_PER_S)
         delays, _ = profile(channel)
-        user = next(u for u in scene(name, channel, timing, 0, 0, False).users if u.name == costly)
+        user = next(u for u in scene(name, channel, timing, 0, 0, False, extended=args.extended).users
+                    if u.name == costly)
         arrival = delays[-1] + round(user.timing_us * SAMPLE_RATE_MHZ)
         rows.append((name, describe(channel), timing, arrival, f"{cyclic[costly]:.2f}", f"{reference[costly]:.2f}",
                      f"{costs[costly]:.2f}", f"{plain[costly]:.2f}", costly, "yes" if held else "no",
@@ -198,8 +210,11 @@ def main():
         every)
     # what the branch choice sees on equal echoes
     probes = []
-    for channel in ("0 dB, 40", "0 dB, 64", "0 dB, 80", "0 dB, 96", "0 dB, 120", "-6 dB, 96"):
-        hertz, delays, final = readings(channel)
+    probe_channels = ("0 dB, 40", "0 dB, 64", "0 dB, 80", "0 dB, 96", "0 dB, 120", "-6 dB, 96")
+    if args.extended:
+        probe_channels = ("0 dB, 40", "0 dB, 96", "0 dB, 224", "0 dB, 448", "0 dB, 480", "-6 dB, 448")
+    for channel in probe_channels:
+        hertz, delays, final = readings(channel, args.extended)
         group = profile(channel)[0][-1] / 2 / SAMPLE_RATE_MHZ if channel.startswith("0 dB") else None
         probes.append((describe(channel), " and ".join(f"{h:.0f}" for h in hertz),
                        f"{min(delays):.2f} to {max(delays):.2f}", f"{group:.2f}" if group else "",
@@ -215,6 +230,9 @@ def main():
     print(common.table(["scenario", "channel", "timing", "offset", "rate", "without", "with", "loss", "user",
                         "locked", "bar"], misses) if misses else "no row misses the bar")
     if args.no_record:
+        return
+    if args.extended:
+        write_extended(summary, probe_table, listing, misses)
         return
 
     missed = "\n".join(f"- ``{row[0]}``, {row[1]}, timing {row[2]}, {row[3]} Hz and {row[4]} Hz/s: "
@@ -317,3 +335,64 @@ Every row with Doppler:
 
 if __name__ == "__main__":
     main()
+
+
+# what the extended-CP run shows, written after it
+EXTENDED_FINDINGS = """
+(findings not yet written)
+"""
+
+
+def write_extended(summary, probe_table, listing, misses):
+    """The record of the same study in extended CP, against its 448 free prefix samples."""
+    missed = "\n".join(f"- ``{row[0]}``, {row[1]}, timing {row[2]}, {row[3]} Hz and {row[4]} Hz/s: "
+                       f"{row[7]} dB ({row[8]}, both locked: {row[9]})" for row in misses) or "- none"
+    text = f"""
+The study of *Delay spread and timing margin of the receive window* again,
+with every subframe in extended cyclic prefix (case key ``extended_cp``).
+The 512-sample prefix keeps the fold of 64 samples (CP samples 448 to 511),
+so the previous symbol reaches the folded samples once the last arrival
+passes {EXTENDED_MARGIN} samples (14.6 µs), and reaches the body past
+{int(EXTENDED_CP[0])}. Each condition runs a scene through the fixed-point
+receiver, NCO with the receive window, FFT, estimator, loop engine,
+inter-carrier cleanup and mapper on a linear channel, a tapped delay line on
+the continuous sample stream. Every user of the scene gets the same taps with
+its own random phases. The two-tap channels have one tap at the frame and
+one at the largest excess delay, as strong as the first (0 dB) or 6 dB below
+it, with the largest delays placed against the extended prefix: half of the
+free part ({EXTENDED_LARGEST_DELAYS[1]}), the free part ({EXTENDED_MARGIN}),
+16 and 32 samples into the folded tail, the whole prefix (512) and beyond
+(544). EVA and ETU are the profiles of the E-UTRA base station radio
+transmission and reception specification, annex B.2, on the sample grid with
+fixed tap powers. The marker timing moves every user by -15, 0 and 15
+samples (±0.49 µs) in ``perf_lone``, and ``perf_full_opposite`` keeps its
+users' own timing errors (-12 to +15 samples).
+
+The runs and their measures are those of the normal-CP record: the taps
+applied cyclically, the linear channel with the receive window and cleanup
+(the reference of the bar) and with neither (the plain window), all without
+Doppler, then the 15 offset and rate pairs of *SNR loss after lock* on the
+linear channel. The fold cost is the SNR with cyclic taps less that on the
+linear channel, for the user that loses most, and a row meets the bar when
+its worst tracked user loses at most {BAR_DB} dB against the same channel
+without Doppler and both runs keep every tracked user locked within 200 Hz
+through subframes {WINDOW.start} to {WINDOW.stop - 1}, at 20 dB SNR per RE
+with one seed per scenario.
+
+{summary}
+{EXTENDED_FINDINGS}
+Branch choice on equal echoes, the lone user without Doppler on the taps
+applied cyclically (first two readings before the loop writes the NCO):
+
+{probe_table}
+
+Rows that miss the 0.5 dB bar:
+
+{missed}
+
+Every row with Doppler:
+
+{listing}
+"""
+    common.write_record("delay_spread_extended", "Delay spread and timing margin of the receive window, extended CP",
+                        text)

@@ -16,9 +16,11 @@ FIRST_PRB = 60
 BASE_CASE = "doppler_lock_3prb"
 
 
-def small_case(prb_count, offset, rate, timing, seed, snr_db):
+def small_case(prb_count, offset, rate, timing, seed, snr_db, extended=False):
     """The 3-PRB lock case moved to a 1- or 2-PRB allocation with its own phase codes in each slot."""
     case = common.load(BASE_CASE)
+    if extended:
+        case = common.variant(case, extended_cp=True)
     user = next(u for u in case.users if u.tracked)
     # every run but the SNR gets its own codes, so the runs try many sequences
     rng = np.random.default_rng([seed, prb_count, offset + 2000, rate + 5000, int(round(timing * 1000)) + 500])
@@ -31,15 +33,17 @@ def small_case(prb_count, offset, rate, timing, seed, snr_db):
 
 
 def run_one(item):
-    prb_count, offset, rate, timing, seed, snr_db = item
-    case = small_case(prb_count, offset, rate, timing, seed, snr_db)
+    prb_count, offset, rate, timing, seed, snr_db, *mode = item
+    extended = bool(mode and mode[0])
+    case = small_case(prb_count, offset, rate, timing, seed, snr_db, extended)
     user = next(u for u in case.users if u.tracked)
     result, engine, _ = common.run_case(case)
-    first = lock_time.first_locked_symbol(result, user.path)
+    per = 12 if extended else 14
+    first = lock_time.first_locked_symbol(result, user.path, per)
     error = common.loop_frequency_hz(engine, user.path) - common.true_frequency_hz(case, user.path,
                                                                                    case.subframes - 1)
     wrong = abs(error) > lock_time.BRANCH_TOLERANCE_HZ
-    time = first / 14 if first is not None and not wrong else np.inf
+    time = first / per if first is not None and not wrong else np.inf
     return prb_count, offset, rate, timing, seed, snr_db, time, error, wrong
 
 
@@ -50,11 +54,13 @@ def main():
     parser.add_argument("--snr", default="20,10", help="comma list of SNR values in dB")
     parser.add_argument("--record", default="lock_small", help="name of the run record")
     parser.add_argument("--no-record", action="store_true")
+    parser.add_argument("--extended", action="store_true", help="every run in extended CP")
     args = parser.parse_args()
     counts = [int(x) for x in args.prbs.split(",")]
     snrs = [float(x) for x in args.snr.split(",")]
+    mode = (True,) if args.extended else ()
 
-    items = [(c, f, r, t, 2000 + s, snr) for c, snr, t, f, r, s in
+    items = [(c, f, r, t, 2000 + s, snr) + mode for c, snr, t, f, r, s in
              itertools.product(counts, snrs, TIMING_US, OFFSETS_HZ, RATES_HZ_PER_S, range(args.seeds))]
     results = common.parallel_map(run_one, items)
 
@@ -91,6 +97,10 @@ def main():
               f"covers the offsets {', '.join(str(f) for f in OFFSETS_HZ)} Hz, the rates "
               f"{', '.join(str(r) for r in RATES_HZ_PER_S)} Hz/s and {args.seeds} seeds (phase codes, noise "
               f"and data). The pipeline runs the fixed-point receiver, NCO, FFT, estimator and loop engine.")
+    if args.extended:
+        method += (" Every run is in extended cyclic prefix (case key ``extended_cp``): 12 symbols of 512 + "
+                   "2,048 samples per subframe, DMRS in symbols 2 and 8, and the lock time in subframes of 12 "
+                   "symbols.")
     text = f"""
 {textwrap.fill(method, 76)}
 
@@ -98,7 +108,8 @@ def main():
 
 {"Runs over the bar:" + chr(10) + chr(10) + listing if misses else "No run missed the bar."}
 """
-    common.write_record(args.record, "Lock time of 1- and 2-PRB allocations", text)
+    title = "Lock time of 1- and 2-PRB allocations" + (", extended CP" if args.extended else "")
+    common.write_record(args.record, title, text)
 
 
 if __name__ == "__main__":

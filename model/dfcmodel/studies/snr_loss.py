@@ -31,8 +31,10 @@ def register_hz(case, offset, rate):
     return int(round(f + r * middle))
 
 
-def scene(name, offset, rate, doppler=True):
+def scene(name, offset, rate, doppler=True, extended=False):
     case = common.load(name)
+    if extended:
+        case = common.variant(case, extended_cp=True)
     changes = {}
     for user in case.users:
         if user.tracked:
@@ -51,8 +53,9 @@ def bypass(tag, allocation, bins_real, bins_imag, entries, untracked_offset_hz):
 
 
 def run_one(item):
-    name, offset, rate, doppler, cleaned = item
-    case = scene(name, offset, rate, doppler)
+    name, offset, rate, doppler, cleaned, *mode = item
+    extended = bool(mode and mode[0])
+    case = scene(name, offset, rate, doppler, extended)
     generated = scenario.generate(case, doppler=doppler)
     engine = loop.LoopEngine(case)
     result = pipeline.run(generated, loop=engine, cleanup=None if cleaned else bypass, receive_window=cleaned)
@@ -81,12 +84,15 @@ def main():
     parser.add_argument("--scenarios", default=",".join(SCENARIOS))
     parser.add_argument("--no-record", action="store_true")
     parser.add_argument("--workers", type=int)
+    parser.add_argument("--extended", action="store_true", help="every scene in extended CP, record snr_loss_extended")
     args = parser.parse_args()
     names = args.scenarios.split(",")
+    mode = (True,) if args.extended else ()
 
     # every scene with the cleanup and with it bypassed
-    items = [(name, 0, 0, False, cleaned) for name in names for cleaned in (True, False)]
-    items += [(name, f, r, True, cleaned) for name, f, r in itertools.product(names, OFFSETS_HZ, RATES_HZ_PER_S)
+    items = [(name, 0, 0, False, cleaned) + mode for name in names for cleaned in (True, False)]
+    items += [(name, f, r, True, cleaned) + mode for name, f, r in itertools.product(names, OFFSETS_HZ,
+                                                                                    RATES_HZ_PER_S)
               for cleaned in (True, False)]
     results = {key: (register, snrs, locked) for key, register, snrs, locked in common.parallel_map(run_one, items, args.workers)}
 
@@ -127,6 +133,9 @@ def main():
     print()
     print(every)
     if args.no_record:
+        return
+    if args.extended:
+        write_extended(summary, every, missed, rows)
         return
 
     listing = "\n".join(f"- ``{row[0]}`` at {row[1]} Hz and {row[2]} Hz/s: {row[6]} dB ({row[7]})"
@@ -184,3 +193,43 @@ Every row:
 
 if __name__ == "__main__":
     main()
+
+
+def write_extended(summary, every, missed, rows):
+    """The record of the same runs in extended CP."""
+    listing = "\n".join(f"- ``{row[0]}`` at {row[1]} Hz and {row[2]} Hz/s: {row[6]} dB ({row[7]}, all locked: "
+                        f"{row[9]})" for row in missed) or "- none"
+    text = f"""
+The runs of *SNR loss after lock* again, with every subframe in extended
+cyclic prefix (case key ``extended_cp``): 12 symbols of 512 + 2,048 samples
+per subframe, DMRS in symbols 2 and 8, the receive window folding CP samples
+448 to 511, six schedule entries per DMRS round and the extended link delay.
+Each row runs the scene with Doppler through the fixed-point receiver, NCO,
+FFT, estimator, loop engine, inter-carrier cleanup and mapper, and compares
+every tracked user's SNR with the same scene without Doppler (same data,
+channel and noise draws). The SNR is the specification's measure, one
+least-squares gain per slot (symbols 0 to 5 and 6 to 11) and antenna over
+the user's data REs, over subframes {WINDOW.start} to {WINDOW.stop - 1} of a
+20-subframe run at 20 dB per RE. Each row lists its worst tracked user. "All
+locked" means every tracked user held its lock flag through the window and
+ended within 200 Hz of its true offset. UNTRACKED_OFFSET is set as in the
+normal-CP record, and the bypassed column has neither the receive window nor
+the cleanup.
+
+{summary}
+
+Rows that miss the 0.5 dB bar:
+
+{listing}
+
+An extended subframe carries 10 data symbols instead of 12, so each SNR
+figure rests on fewer REs than in normal CP, and its DMRS are the same
+15,360 samples apart, so the loop sees the same interval. The noise, data
+and channel draws differ from the normal-CP record because the symbols do,
+so the two records agree in their bar and not figure for figure.
+
+Every row:
+
+{every}
+"""
+    common.write_record("snr_loss_extended", "SNR loss after lock, extended CP", text)
