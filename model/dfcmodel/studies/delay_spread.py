@@ -333,10 +333,6 @@ Every row with Doppler:
     common.write_record("delay_spread", "Delay spread and timing margin of the receive window", text)
 
 
-if __name__ == "__main__":
-    main()
-
-
 # what the extended-CP run shows, written after it
 EXTENDED_FINDINGS = """
 (findings not yet written)
@@ -396,3 +392,7 @@ Every row with Doppler:
 """
     common.write_record("delay_spread_extended", "Delay spread and timing margin of the receive window, extended CP",
                         text)
+
+
+if __name__ == "__main__":
+    main()

@@ -191,10 +191,6 @@ Every row:
     common.write_record("snr_loss", "SNR loss after lock", text)
 
 
-if __name__ == "__main__":
-    main()
-
-
 def write_extended(summary, every, missed, rows):
     """The record of the same runs in extended CP."""
     listing = "\n".join(f"- ``{row[0]}`` at {row[1]} Hz and {row[2]} Hz/s: {row[6]} dB ({row[7]}, all locked: "
@@ -233,3 +229,7 @@ Every row:
 {every}
 """
     common.write_record("snr_loss_extended", "SNR loss after lock, extended CP", text)
+
+
+if __name__ == "__main__":
+    main()

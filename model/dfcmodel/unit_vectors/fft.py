@@ -1,0 +1,69 @@
+"""FFT unit vectors in extended CP.
+
+Every symbol follows the extended cadence, a body of 8,192 clocks and a CP of
+2,048 clocks, so the next body pushes a symbol's bins out 10,240 clocks
+after its E(s). The bins must be written by E(s) + 10,369, the deadline of
+rule 1 of the link in extended CP, and every tag carries the extended bit
+(bit 11) of the specification's 12-bit tag.
+"""
+
+import argparse
+
+import numpy as np
+
+from ..fixed import link, receiver
+from . import EXTENDED_TAG, tb_generator, write_mode
+
+CASES = ("realistic", "tones", "wrap", "short")
+CP = int(receiver.EXTENDED_CP[0])
+# bin_done must reach the link by E(s) + 10,369 (cln_start of an extended symbol)
+DEADLINE = link.EXTENDED_SLOT_DELAY - 1984
+
+
+def cadence(tb, rng, symbols, skips=True):
+    items = []
+    for frame in symbols:
+        gaps = [0] * tb.N
+        if skips:
+            gaps[int(rng.integers(0, tb.N - 1))] = 4
+        items.append(tb.Symbol(frame, gaps=gaps, cp=CP, timed=True))
+    return items
+
+
+def build_case(tb, name, rng):
+    if name == "realistic":
+        return cadence(tb, rng, [tb.gaussian_frame(rng) for _ in range(12)])
+    if name == "tones":
+        bin_sets = ([0, 1, 599, 1448], [2047, 1447, 600, 1024], [3, 333, 1500, 2000], [599, 17, 1700, 5])
+        return cadence(tb, rng, [tb.tone_frame(rng, bins) for bins in bin_sets] + [tb.gaussian_frame(rng)])
+    if name == "wrap":
+        period_sets = ([512, 1024, 128, 2048], [32, 8, 64, 16], [4, 2, 256, 32], [8, 128, 2, 512])
+        return cadence(tb, rng, [tb.square_frame(rng, periods) for periods in period_sets] + [tb.gaussian_frame(rng)])
+    if name == "short":
+        return cadence(tb, rng, [tb.uniform_frame(rng) for _ in range(3)], skips=False)
+    raise SystemExit(f"unknown case {name}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m dfcmodel.unit_vectors fft --extended")
+    parser.add_argument("--case", choices=CASES, required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    assert DEADLINE == 10369
+    tb = tb_generator("fft")
+    plain = tb.expectations
+
+    def expectations(items):
+        symbols, results = plain(items)
+        for result in results:
+            result["tag"] |= EXTENDED_TAG
+        return symbols, results
+
+    # the generator's own writer, with the extended deadline and tags
+    tb.expectations = expectations
+    tb.BIN_DEADLINE = DEADLINE
+    rng = np.random.default_rng([args.seed, 100 + CASES.index(args.case)])
+    tb.write_case(args.case, build_case(tb, args.case, rng), args.out)
+    write_mode(args.out, ["extended 1", f"cp {CP}", f"deadline {DEADLINE}"])
+    return 0
