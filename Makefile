@@ -11,7 +11,7 @@ MODELS  := $(wildcard tb/models/*.v)
 LPF     := constraints/dfc_top.lpf
 DEVICE  := --85k --package CABGA381 --speed 8
 
-.PHONY: ci model-test pins lint unit sim full synth pack copies pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
+.PHONY: ci model-test pins lint unit sim full synth pack copies pnr pnr-current pnr-seeds cdc floorplan bitstream release clean vectors-extended
 
 # test command of the README
 ci:
@@ -119,5 +119,18 @@ full:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim
+
+# the unit testbenches' vectors in extended CP, in their own formats (doc/model.rst, section Vector files)
+EXTENDED_VECTORS := $(BUILD)/vectors_extended
+vectors-extended:
+	$(PYTHON) -m dfcmodel.unit_vectors nco --extended --out $(EXTENDED_VECTORS)/nco
+	for case in realistic tones wrap short; do \
+	    $(PYTHON) -m dfcmodel.unit_vectors fft --extended --case $$case --out $(EXTENDED_VECTORS)/fft/$$case || exit 1; done
+	for unit in 0 1 2; do \
+	    $(PYTHON) -m dfcmodel.unit_vectors estimator --extended --unit $$unit --out $(EXTENDED_VECTORS)/estimator/unit$$unit || exit 1; done
+	$(PYTHON) -m dfcmodel.unit_vectors cleanup --extended --out $(EXTENDED_VECTORS)/cleanup
+	$(PYTHON) -m dfcmodel.unit_vectors loop --extended --out $(EXTENDED_VECTORS)/loop
+	for case in cadence loss relock reset return_before return_at return_after; do \
+	    $(PYTHON) -m dfcmodel.unit_vectors link --extended $$case $(EXTENDED_VECTORS)/link/$$case > /dev/null || exit 1; done
 
 include flow/release.mk

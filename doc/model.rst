@@ -808,6 +808,62 @@ and the model notes (schedule source, cleanup). The status counts start from
 the last external or local reset, since such a reset clears the counters.
 
 
+Unit vectors in extended CP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbenches make their vectors with their own generators,
+``tb/unit/UNIT/make_vectors.py``, in normal CP. ``python3 -m
+dfcmodel.unit_vectors UNIT [--extended] ARGUMENTS`` loads that generator
+unchanged. Without ``--extended`` it runs it with the same arguments and
+writes the same files, and with ``--extended`` it writes the unit's vectors in
+extended CP in the same formats, reusing the generator's scenario, reference
+and writers with the extended figures in place of the normal ones. Run from
+the repository root with ``PYTHONPATH=model``; ``make vectors-extended``
+writes every unit's extended vectors into ``build/vectors_extended``:
+
+=============  ==============================  ===================================================
+Unit           Arguments                       In extended CP
+=============  ==============================  ===================================================
+``nco``        ``--out``, ``--seed``           two whole subframes of 12 symbols at the extended
+                                               cadence (1,788 idle clocks after a body), then the
+                                               edge cases on symbols 0 to 11: write on a take-up,
+                                               body without prefix, short prefix, reset in a
+                                               prefix, clear before, on and after a take-up;
+                                               entries 12 and 13 written and never taken up
+``fft``        ``--case`` (realistic, tones,   symbols 8,192 + 2,048 clocks apart, ``DEADLINE
+               wrap, short), ``--out``,        10369``, tags with bit 11
+               ``--seed``
+``estimator``  ``--unit``, ``--out``,          ``tests/cases/estimator_mix_extended.yaml`` (or
+               ``--case``                      another extended case): frames on the extended
+                                               grid, references on symbols 1 and 7, mailboxes of
+                                               DMRS 2 and 8, tags with bit 11
+``cleanup``    ``--out``, ``--seed``           the generator's 11 symbols, whose bins stand for
+                                               either mode, and 5 symbols from the extended chain
+                                               of ``ext_five_users`` and ``ext_mode_change`` (bins
+                                               folded from CP samples 448 to 511, the loop's
+                                               entries); the window is E(s) + 10,370 to 12,288
+``loop``       ``--out``, ``--seed``           the generator's plan on DMRS 2 and 8, six entries a
+                                               round, mailboxes at E(s) + 10,753 (late ones at
+                                               22,400, placed ones at 18,216), mailbox tags with
+                                               bit 11; the reset-release sweep is left to normal CP
+``link``       case, folder, ``--seed``        the generator's cases with CP 512, period 10,240,
+                                               12 symbols, slots at E(s) + 12,353, bin_done by
+                                               E(s) + 10,369, flywheel events sent up to V +
+                                               12,289, header bit 7 and tags with bit 11; the
+                                               summary compares the slots with
+                                               ``dfcmodel.fixed.link.schedule_slots`` in extended
+                                               CP
+=============  ==============================  ===================================================
+
+Every extended folder also holds ``prefix_mode.txt``, a comment line and
+``extended 1`` followed by the unit's extended figures (CP, cadence, delays),
+because the stimulus formats of the NCO, loop and link testbenches have no
+field for the prefix mode. A tag in the files is the specification's 12-bit
+tag {extended, stale, slot, subframe, symbol}, with bit 11 set. The
+testbenches of this release read 11-bit tags and time their streams in
+normal CP, and the RTL has no extended CP yet, so these vectors are for the
+testbenches that will test it; they change no file under ``tb/``.
+
 ROM images
 ----------
 
@@ -920,4 +976,9 @@ extended CP, pipeline        (``ext_five_users``, ``ext_radio_loss``,
                              across a change and lock kept; placed writes -2,
                              -1, 0 and +1 clocks from a cutoff; the mode
                              restored before the relock after reset_n
+unit vectors                 without ``--extended`` the same files as the
+                             testbench generators; with it, the extended
+                             deadline, cadence, tags, six-entry rounds and
+                             symbols 0 to 11, and link slots equal to the
+                             model's extended scheduler
 ===========================  ===================================================
