@@ -246,7 +246,7 @@ symbol 0, and at least 2,048 before the marker at which the receiver should
 relock, or the case is refused (see *Timing that the model leaves open*). A
 wrong_type marker, and the second of two wrong numbers in a row, take the
 receiver out of frame at the sample time right after body sample 2,047 of
-symbol 13. The model takes that loss under the rule for a marker fault at a
+symbol 13 (symbol 11 in extended CP). The model takes that loss under the rule for a marker fault at a
 subframe marker below.
 
 Host accesses are ``{at, write: [address, data]}``,
@@ -409,8 +409,9 @@ specification's deadline budget has it, except the transfer that the case
 holds with ``hold_transfer``, which the top-level testbench holds at the
 schedule port in the same way. Its last entry reaches the NCO units on clock
 *c* - 1 + ``offset``, where *c* is the take-up of *s* + 3 (the clock of
-prefix sample -64), and entry *k* of *s* + 3 to *s* + 9 comes
-3 (6 - *k*) clocks before it. ``pipeline.in_force(arrival, take_up)`` is the
+prefix sample -64), and entry *k* of the *n* entries of the round (seven,
+or six, see *NCO schedule* in *Doppler estimation and loop engine*) comes
+3 (*n* - 1 - *k*) clocks before it. ``pipeline.in_force(arrival, take_up)`` is the
 rule of *Doppler estimation and loop engine*, section *Lock flags and late
 schedule*: an entry counts for a take-up on clock *c* when it arrives on
 *c* - 1 (``pipeline.deadline``) or earlier. Each symbol of the held round
@@ -527,7 +528,8 @@ as by the external reset, and the model gives both lines this outcome:
 
 After the bus time the host program writes CONTROL again with the
 host-schedule bit in a host-schedule case, which sends the 70 stored entries
-to the NCO, and UNTRACKED_OFFSET with the last value written before the
+to the NCO, and with EXTENDED_CP in an extended-CP cell, placed before the
+relock marker, and UNTRACKED_OFFSET with the last value written before the
 reset, unless that value is zero. The commit for the subframe at which the
 receiver relocks is held back until after the bus time, so that subframe is
 not stale. In ``tb_reset_external`` the reset falls at
@@ -635,7 +637,7 @@ replaces the flywheel symbol, the second is refused and the third is dropped.
 
 A marker fault at a subframe marker (a wrong_type marker, or the second
 wrong number in a row) ends the frame in the sample time right after body
-sample 2,047 of symbol 13. The deframer finds it in clock 2 or 3 of that
+sample 2,047 of symbol 13 (11 in extended CP). The deframer finds it in clock 2 or 3 of that
 sample time, one to one and a half local clocks after it wrote the last
 sample, and the two cross to the local side through synchronizers of the
 same length. Whether symbol 13 gets its E(s) with ``radio_ok`` still 1, or

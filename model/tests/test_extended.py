@@ -529,3 +529,21 @@ def test_external_reset_restores_the_mode_before_the_relock():
     assert all(s.extended for s in result.case_symbols())
     numbers = [(s.subframe, s.symbol) for s in result.case_symbols()]
     assert numbers[12:16] == [(1, 0), (1, 1), (1, 2), (2, 0)]
+
+
+@pytest.mark.parametrize("offset, late, old", [(-1, False, False), (0, False, False), (1, True, False),
+                                               (15, True, False), (16, True, True)])
+def test_held_extended_round_is_late_from_one_clock_after_the_deadline(offset, late, old, five):
+    # six entries three clocks apart: the entry of s + 3 comes 15 clocks before the last one
+    case, plain_result, _, _ = five
+    held = copy.deepcopy(case)
+    held.hold = {"subframe": 3, "dmrs": 8, "offset": offset}
+    result = pipeline.run(scenario.generate(held), loop=loop.LoopEngine(held))
+    plain = {(s.subframe_index, s.symbol): s for s in plain_result.case_symbols()}
+    ours = {(s.subframe_index, s.symbol): s for s in result.case_symbols()}
+    assert [key for key, item in ours.items() if item.late] == ([(3, 11)] if late else [])
+    target = ours[(3, 11)]
+    assert link.parse_header(target.header[0])["late"] == int(late)
+    kept = np.array_equal(target.entries[pipeline.HOLD_USER], plain[(2, 11)].entries[pipeline.HOLD_USER])
+    assert kept == old
+    assert np.array_equal(target.entries[:pipeline.HOLD_USER], plain[(3, 11)].entries[:pipeline.HOLD_USER])
