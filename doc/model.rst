@@ -534,8 +534,9 @@ loss                   the link's slots change when the fall of ``radio_ok``
                        of the last sample time, where an invalid slot counts
                        by its subframe and symbol numbers alone
 relock distance        d = E(r) - V_last, from the nominal clocks, is
-                       62 ≤ d < 66 or 6,406 ≤ d < 6,410, or the slots change
-                       when the events after an outage move by ±2 clocks
+                       62 ≤ d < 66 or d_A - 2 ≤ d < d_A + 2, or the slots
+                       change when the events after an outage move by
+                       ±2 clocks
 reset                  an external or local reset comes within 64 clocks of a
                        slot, from its start to its last group
 loop reset over SPI    with the loop schedule, the reset comes within 64
@@ -557,10 +558,16 @@ held round             any loop reset or radio loss comes from 64 clocks
 The relock distance rule is the one of *Baseband link scheduler*, section
 *Relock*. E_last, from which the flywheel counts, and E(r) each carry the
 ±1 clock of the FIFO crossing, so a relock within 2 clocks of the 64 or
-6,408 limit can go either way. A whole d from 62 to 65 or 6,406 to 6,409 is
-refused. A radio that comes back on its old timing after a clean stop lands
-on a flywheel event, with d near 0 or near a whole symbol period, and is
-modelled. For example, ``radio_loss`` without its drift and with the radio
+d_A limit can go either way. A whole d from 62 to 65 or from d_A - 2 to
+d_A + 1 is refused. d_A is 6,408 when V_last and *r* are in one prefix mode,
+so the second window is 6,406 to 6,409. It is 4,997 to 5,000 for a normal
+V_last and an extended *r* (d_A = 4,999), and 7,815 to 7,818 for an extended
+V_last and a normal *r* (d_A = 7,817). V_last and *r* are in different
+modes whenever the flywheel's mode differs from the mode fixed for the
+relock subframe, including a loss after the cutoff that fixed a change and
+before the first symbol of the new mode. A radio that comes back on its old
+timing after a clean stop lands on a flywheel event, with d near 0 or near a
+whole symbol period, and is modelled. For example, ``radio_loss`` without its drift and with the radio
 back 15, 16 and 17 sample times late gives d = 60, 64 and 68. The first
 replaces the flywheel symbol, the second is refused and the third is dropped.
 

@@ -487,7 +487,13 @@ latest (E(s + 1) + 125)
 ====================================  ===================  ===================
 
 Both bounds add one clock of synchronizer jitter to the stretched period and
-round up, 8,833.88 to 8,834 and 10,242.02 to 10,243. Each FFT unit takes
+round up, 8,833.88 to 8,834 and 10,242.02 to 10,243. Counted in whole
+clocks, two extended events lie 10,238 to 10,242 clocks apart
+(10,240 × (1 ± 10⁻⁴) ± 1 = 10,237.98 to 10,242.02), ±2 clocks as in normal
+CP. The budgets take 10,243 as the longest spacing, one clock loose like
+8,834, and 10,238 as the shortest, in *Latency and link schedule*, *Baseband
+link frame* and the estimator's build (*Doppler estimation and loop
+engine*). Each FFT unit takes
 4 × 2,048 = 8,192 stream samples per symbol, one per clock, which fills
 8,192 of 8,768 clocks (93 %) of a short normal period and 8,192 of 10,240
 (80 %) of an extended one, so the three units keep up in both modes.
@@ -571,13 +577,18 @@ From a body sample's last bit at the radio pins to its symbol's first header
 bit at the baseband pins the delay therefore stays within a range of
 1.97 clocks, ±1 local clock about its centre.
 
-Bank use never overlaps. Symbol *s* + 1 is first written into the other bank
-about 9,344 clocks after E(s), and symbol *s* + 2, which reuses the bank of
-*s*, is first written at least 18,112 clocks after E(s), after the link has
-read *s*.
-In extended CP *s* + 1 is first written about 12,288 clocks after E(s)
-(10,240 + 2,048) and *s* + 2 at least 22,528 clocks after it, while the link
-reads *s* until E(s) + 18,747.
+Bank use never overlaps. A symbol writes its four DC bins, which leave with
+its own last samples, at its E plus the pipeline of at most 125 clocks (see
+*FFT*), and its other bins while the next body enters. So symbol *s* + 1
+first writes the other bank at E(s + 1) plus the pipeline. Its bulk starts
+one CP of *s* + 2 after E(s + 1), at about E(s + 1) + 576 (9,344 clocks
+after E(s)) in normal CP and E(s + 1) + 2,048 (12,288 clocks after E(s)) in
+extended CP. Symbol *s* + 2, which reuses the bank of *s*, writes its DC
+bins no earlier than E(s + 2), at least 2 × 8,766 = 17,532 clocks after
+E(s) in normal CP and 2 × 10,238 = 20,476 in extended CP, and its bulk from
+about 18,112 and 22,528 clocks after E(s). The link reads *s*
+until E(s) + 17,338 and E(s) + 18,747, at least 194 and 1,729 clocks before
+the first of these writes.
 
 Port B is shared in time. The link reads *s* on slot clocks 0 to 6,394, up
 to E(s) + 17,338 in normal CP and E(s) + 18,747 in extended CP, and the
@@ -636,14 +647,26 @@ Quantity                         Normal CP               Extended CP
 symbols per subframe             14                      12
 link clocks per subframe         89,712 of 122,880       76,896 of 122,880
                                  (73.0 %)                (62.6 %)
-shortest symbol period           8,766                   10,238
-idle clocks between slots,       2,358                   3,830
-at least
+shortest symbol period,          8,766                   10,238
+within one mode
+idle clocks between slots        2,358                   3,830
+within one mode, at least
 RE rate                          1,075.2 Mb/s            921.6 Mb/s
 ===============================  ======================  ======================
 
 The shortest periods are the nominal ones less 2 clocks of jitter. The RE
 rate is 2,400 words of 32 bits per symbol, 14 or 12 symbols per millisecond.
+
+The table holds for two symbols of one mode. At a change of mode the last
+symbol of the old mode and symbol 0 of the new one are spaced by the symbol
+period plus the difference of the two delays (see *Prefix mode change*).
+From extended to normal CP that is 8,832 + 10,944 - 12,353 = 7,423 clocks
+from header to header and 7,423 - 6,408 = 1,015 idle clocks, fewer than the
+table's figures. From normal to extended CP it is
+10,240 + 12,353 - 10,944 = 11,649 clocks and 5,241 idle clocks. These are
+nominal figures, and 2 clocks of jitter shorten them as in the table, so a
+baseband must accept 7,421 clocks from header to header and 1,013 idle
+clocks once at every change to normal CP.
 
 
 Allocation
@@ -764,7 +787,8 @@ The cleanup window of *s* opens only when its bins came on time, which
 happens in the second case, and it then works on a bank that nothing reads
 afterwards. The symbols before *s* keep clear of the new mode. In the first
 case the link reads normal symbol 12 until E(s) + 8,570, and extended
-symbol 0 first writes that bank at E(s) + 12,288. In the second case the
+symbol 0 first writes that bank with its DC bins at E(s) + 10,240 plus the
+pipeline, and in bulk from E(s) + 12,288. In the second case the
 link reads extended symbol 10 until E(s) + 8,507, and the DC bins of normal
 symbol 0 reach that bank at E(s) + 8,832 at the earliest.
 
@@ -783,6 +807,23 @@ header to header                       11,649                  7,423
 The two slots never overlap, and the header to header gap is the one
 irregular gap of a change. It is the symbol period plus the difference of
 the two delays, 10,240 + 1,409 or 8,832 - 1,409.
+
+The long gap from normal to extended CP is an exception to the bound on a
+radio loss (*Baseband link scheduler*, section *Radio loss and flywheel*).
+A loss first seen at t_f, from the clock of the header of *s* at
+E(s) + 10,944 to E(s) + 12,347, has no header after it until that of
+extended symbol 0 at E(s) + 22,593, up to 22,593 - 10,944 = 11,649 clocks
+(94.8 µs) after t_f, plus the radio event jitter of at most 5 clocks,
+against 10,245 clocks for one extended period with that jitter. Read as
+time, the requirement that symbols are flagged invalid within one symbol is
+therefore not met in this window of 1,404 clocks (11.4 µs) at every
+normal-to-extended change. The header of extended symbol 0 has valid = 0,
+every symbol keeps the fixed latency of its mode, and no symbol goes out
+valid after the loss. Flushing the FFT on the idle stream clocks of the
+extended prefix would remove the window, since the bins of a symbol would no
+longer wait for the body of the extended symbol after it and the extended
+delay would come down by up to 1,409 clocks. It has not been done, because
+it changes the FFT schedule and every extended constant.
 
 Units across a change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -844,4 +885,35 @@ with every unit following the mode that the receiver wrote. A test case
 must not place a write there.
 
 No testbench case and no model study named in these documents runs extended
-CP or a change of mode.
+CP or a change of mode yet, so release 2.0 has none of the proof that
+closed the normal-CP release. Each part will come from the following runs,
+none of which exists yet.
+
+==================================  ==============================================
+Proof                               Source
+==================================  ==============================================
+SNR and lock bars in extended CP    model runs ``snr_loss`` and ``lock_time`` in
+                                    extended CP, the four scenarios with their
+                                    15 offset and rate pairs
+delay spread in extended CP         model run ``delay_spread`` with last arrivals
+                                    of 448 and 464 samples
+bit-exact output in extended CP     unit testbenches against the extended model:
+and across a change                 receiver (an extended run and both directions
+                                    of a change), estimator (extended tags and
+                                    trigger symbols 1 and 7), loop engine (T_c
+                                    and six-entry rounds), link (L from the tag,
+                                    the flywheel in extended CP, relock in mixed
+                                    modes at d_A)
+mode timing at the pins             top-level cases with a change each way and
+                                    the write one clock before, on and after the
+                                    cutoff, a write in the first cycle after each
+                                    reset, a loss in the subframe before a fixed
+                                    change, and a loss inside the window of
+                                    *Symbols around a change*
+line coverage                       the coverage run merged over all of the
+                                    above
+==================================  ==============================================
+
+The model is being extended to extended CP and to a change of mode (deframer,
+schedule lengths, T_c and link delay). The RTL and the testbench cases are
+not written yet.

@@ -914,8 +914,9 @@ an NCO unit on a clock of ``sched_clear`` is cleared with the rest, and its
 entry reads zero until it is written again. Loop writes are held off for the
 15 clocks after the request, so none can overtake the clear or meet it.
 Host schedule mode blocks the clear, so the entries that the host writes in
-that mode survive every reset. Because the local reset clears CONTROL, the
-local side keeps the mode from before the reset for that decision.
+that mode survive every reset. Because the local reset clears
+CONTROL.HOST_SCHEDULE, the local side keeps the mode from before the reset
+for that decision.
 
 A mailbox whose synchronized toggle changes on the clock on which the loop
 reset ends is taken in the first clock out of reset. One that changes a clock

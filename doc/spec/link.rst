@@ -193,6 +193,34 @@ regular spacing, the first symbol after a local reset and the first symbol
 after a relock. If the loss falls between the event and the slot of such a
 symbol, its header starts up to L clocks after t_f, still with valid = 0.
 
+A change from normal to extended CP is the third exception, and unlike the
+other two it lies in ordinary operation. The header of extended symbol 0
+starts 11,649 clocks after the header of normal symbol 13, one extended
+period of 10,240 plus the 1,409 clocks by which the extended delay exceeds
+the normal one, and no header starts between them (*Uplink Doppler
+compensator specification*, section *Symbols around a change*). Take E(13)
+as clock 0. The header of symbol 13 starts at 10,944, E(0) of the extended
+subframe comes at 10,240, and the header of extended symbol 0 starts at
+10,240 + 12,353 = 22,593. For a loss with t_f on the clock of the header of
+symbol 13, the first header that starts after t_f is that of extended
+symbol 0, 22,593 - 10,944 = 11,649 clocks (94.8 µs) later. At such a
+change the checkable bound is therefore 11,649 clocks after t_f plus the
+radio event jitter of at most 5 clocks. The header of extended symbol 0
+still has valid = 0 by rule 2, and every symbol keeps the fixed latency of
+its mode, so no symbol goes out valid after the loss. But every t_f from
+10,944 to 12,347 puts that header more than 10,245 clocks (one extended
+period and the jitter) after t_f, a window of 1,404 clocks (11.4 µs). Read
+as time, the requirement that symbols are flagged invalid within one symbol
+is therefore not met in that window at each normal-to-extended change. A
+change from extended to normal CP has no such window, because its
+header-to-header gap of 7,423 clocks is shorter than either period.
+
+The window would close if the FFT were flushed on the idle stream clocks of
+the extended prefix, so that the bins of a symbol *s* followed by an
+extended symbol no longer wait for the body of *s* + 1 and the extended
+delay comes down by up to 1,409 clocks. That changes the FFT schedule and
+every extended constant, and it has not been done.
+
 Loop reset request
 ------------------
 
@@ -222,10 +250,17 @@ d_A or more             Accepted.
 
 Here d_A = 6,408 + L(V_last) - L(r), the distance at which the slot of *r*
 starts on the clock after the last group of the slot of V_last. With both in
-one prefix mode d_A is 6,408. When the radio returns in another mode than
-the flywheel's, which only happens when CONTROL.EXTENDED_CP changed during
-the loss, d_A is 7,817 for an extended V_last and a normal *r*, and 4,999
-for a normal V_last and an extended *r*.
+one prefix mode d_A is 6,408. The radio returns in another mode than the
+flywheel's whenever the flywheel's mode, that of s_last, differs from the
+mode fixed for the relock subframe, which is the mode that
+CONTROL.EXTENDED_CP holds at the relock marker. A write during the loss does
+that, and so does a loss after the cutoff that fixed a change and before the
+first radio event of the new mode, without any write. For example, with
+EXTENDED_CP written to 1 before the cutoff of subframe 4 and the radio lost
+after E(8) of subframe 4 and before E(0) of subframe 5, the flywheel runs
+normal CP from the last accepted symbol and the receiver relocks in extended
+CP. d_A is then 7,817 for an extended V_last and a normal *r*, and 4,999 for
+a normal V_last and an extended *r*.
 
 An accepted or replacing symbol *r* gets its slot at E(r) + L(r), and from
 then on the cadence and the fixed latency are the radio's again. Back in radio
@@ -293,8 +328,11 @@ exactly L clocks after its event.
 
 Seen from the radio pins, d is uncertain by ±2 clocks, because E_last, from
 which the flywheel counts, and E(r) each carry the ±1 clock of the FIFO
-crossing. A relock with d from 62 to 65 or from 6,406 to 6,409 can therefore
-go either way for the same radio input, and the model refuses such a case.
+crossing. A relock with d from 62 to 65 or from d_A - 2 to d_A + 1 can
+therefore go either way for the same radio input, and the model refuses such
+a case. The second window is 6,406 to 6,409 with V_last and *r* in one
+prefix mode, 4,997 to 5,000 for a normal V_last and an extended *r*, and
+7,815 to 7,818 for an extended V_last and a normal *r*.
 
 Three examples follow on from the flywheel table, whose events continue with
 V = 187,808 for symbol 1 (slot 198,752 to 205,159), V = 196,576 for symbol 2

@@ -258,7 +258,9 @@ With the 512-sample prefix of extended CP the fold leaves 448 samples
 about 464 samples (15.1 µs). The early limit of 0.5 µs does not depend on the
 prefix. No run of this section uses extended CP, so these two figures rest
 on the reasoning above and not on a run, and the equal-echo miss below has
-not been tried at extended-CP delays either.
+not been tried at extended-CP delays either. They will come from
+``delay_spread`` run in extended CP with last arrivals of 448 and 464
+samples, once the model runs extended CP.
 
 The figures come from the run record *Delay spread and timing margin of the
 receive window* (command ``cd model && python3 -m
@@ -347,5 +349,8 @@ right frequency, with no register access. Per-domain resets and host
 schedule mode are specified for the loop engine but were not run through the
 pipeline, which does not model per-domain resets yet. Every scenario runs
 normal CP, so no figure of this document covers extended CP or a change of
-prefix mode. The deadline of the
-engine is a budget for the RTL and is not checked by the model.
+prefix mode. Those figures will come from ``snr_loss`` and ``lock_time`` run
+in extended CP on the four scenarios, and from the runs listed in *Uplink
+Doppler compensator specification*, section *Prefix mode change*. The
+deadline of the engine is a budget for the RTL and is not checked by the
+model.

@@ -254,7 +254,7 @@ of the body, a run of 2,112 words, and nothing in the first 80 (short CP) or
 2,112 × 10⁻⁴ = 0.21 words more than the reader can take in the same time,
 and the idle part of the next CP clears them. A word is on the stream at most
 4.85 local clocks after it was written, so the FIFO never holds more than
-2 words in normal operation. The 85-bit word needs three DP16KD whatever the
+2 words in normal operation. The 86-bit word needs three DP16KD whatever the
 depth up to 512, so we take the full 512, and the margin is 510 words. The
 FIFO fills only if the radio runs more than 3.8 % fast, since a backlog of
 2,112 δ / (1 + δ) words per run outgrows the 80 / (1 + δ) that the idle part
@@ -285,7 +285,9 @@ clock edge that writes a word to the clock where its ``smp_valid`` is 1 is
 Two consecutive symbol events E(s) and E(s + 1) are therefore within 2 clocks
 of the symbol period in local clocks (8,768 or 8,832 by the symbol number of
 s + 1). When *s* + 1 is an extended-CP symbol the period is 10,240 clocks, and
-100 ppm of it is 1.02 clocks, so the two events are within 3 clocks of it.
+100 ppm of it is 1.02 clocks, so the two events are again within 2 clocks of
+it, 10,238 to 10,242 clocks apart (*Uplink Doppler compensator
+specification*, section *FFT*).
 
 Each pointer crosses in Gray code through a two-flop ``sync_level``, driven
 straight from a flop. The read side's view of the write pointer jumps when
@@ -508,7 +510,9 @@ branch points in ``radio_rx``, ``rx_deframer``, ``rx_fifo`` and
 ``rx_monitor`` on the same working tree. That build is not a make target.
 
 Every run above uses normal CP. No run covers extended CP or a change of
-mode.
+mode yet. An extended run and a change in each direction are to be added to
+this testbench (*Uplink Doppler compensator specification*, section *Prefix
+mode change*).
 
 Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
 capture phase, the slip of real silicon, the IDDRX2F's real latency and the
