@@ -325,12 +325,21 @@ same way, by a reader who had only the requirements and the change.
      - The window and link start hold for normal CP only. With extended CP
        the window would read bins that s has not written yet.
      - Serious for extended CP
-     - Per-CP-mode constants (window 10,368 to 12,287, link 12,352) when
-       extended CP is added. Extended CP is not in this release, and
-       CONTROL refuses it.
-     - None for the failing case, as extended CP is not in this release.
-       The register unit testbench writes CONTROL with the extended-CP bit
-       set and reads it back as 0.
+     - Per-CP-mode constants, now in the specification (*Latency and link
+       schedule*). In extended CP the last bin is written by E(s) + 10,368,
+       the window signal comes at 10,369, the window runs from 10,370 to
+       12,288 and the link starts at 12,353, each the normal figure plus
+       1,409 clocks (10,243 - 8,834). The figures first given here (window
+       10,368 to 12,287, link 12,352) were one clock early against that
+       derivation, and the window would have opened on the clock of the
+       last possible bin write. Release 1.x refuses extended CP in CONTROL.
+     - Release 1.x: the register unit testbench writes CONTROL with the
+       extended-CP bit set and reads it back as 0. Release 2.0, none written
+       yet: the FFT unit testbench's bound check in extended CP (last bin
+       by E(s) + 10,368), the cleanup unit testbench with the extended
+       window, the link unit testbench with L from the tag, and the
+       top-level latency check of 12,353 clocks in every extended case
+       (row X3).
    * - V6
      - The last-bin bound of 8,960 did not allow for 100 ppm drift and shared
        a clock with the window start, and the latency budget left out the
@@ -755,3 +764,183 @@ reviewed after their RTL (rows C4 onwards).
      - Unit testbenches of every unit with copies, and the top-level short
        cases, bit for bit. ``make copies`` checks that each copy exists and
        reaches only its own units.
+
+Review of extended cyclic prefix
+--------------------------------
+
+The extended-cyclic-prefix change of release 2.0 (the extended frame, CP
+removal, fold, FFT, latency and link constants per mode, and the prefix mode
+change with its registers and resets) was reviewed before its RTL by a
+reader who had no part in it and had only the requirements and the change.
+The reader recomputed the frame, latency, deadline, estimator, link frame,
+change, relock and deframer figures and found them right, so only the
+faults are listed. Times are in local clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - Normal subframe 4, extended subframe 5, E(13) of subframe 4 at
+       clock 0. The header of symbol 13 starts at 10,944 and that of
+       extended symbol 0 at 10,240 + 12,353 = 22,593, with none between.
+       A radio loss first seen at t_f = 10,945 gets its first header
+       11,648 clocks (94.8 µs) later, and one at t_f = 10,944 gets it
+       11,649 clocks later, against the stated bound of one symbol period,
+       10,240 + 5 = 10,245 clocks. Every t_f from 10,944 to 12,347 breaks
+       the bound, 1,404 clocks (11.4 µs) at every normal-to-extended
+       change, which is ordinary operation.
+     - Serious
+     - The design stays. Every symbol keeps the fixed latency of its mode
+       and no symbol goes out valid after the loss, but read as time the
+       requirement's "flagged invalid within one symbol" is not met in that
+       window. *Baseband link scheduler*, section *Radio loss and
+       flywheel*, and the specification's *Symbols around a change* state
+       it as an exception with its bound, 11,649 clocks after t_f plus
+       5 clocks of jitter, and its arithmetic. Flushing the FFT on the idle
+       stream clocks of the extended prefix would remove it, since the bins
+       of *s* would no longer wait for the body of *s* + 1 and the extended
+       delay would come down by up to 1,409 clocks. That changes the FFT
+       schedule and every extended constant, and it was not made. The
+       targets are unchanged.
+     - Not written yet. A top-level case with a change at subframe 5 and
+       the radio clock stopped so that t_f falls at E(13) + 10,944 ± 2,
+       checking valid = 0 and the header of extended symbol 0 at
+       E(0) + 12,353, within 11,649 + 5 clocks of t_f. Link unit testbench
+       cases with t_f on the header clock of symbol 13 and at
+       E(13) + 12,347.
+   * - X2
+     - A normal flywheel and an extended relock have d_A = 4,999, but the
+       refused window stayed at 6,406 to 6,409. A model that refuses only
+       those accepts a case with d = 4,998, while the RTL accepts it (first
+       relocked slot at about V_last + 17,352) or drops it (next radio event
+       at about V_last + 15,238, slot at V_last + 27,591) with the FIFO
+       phase, so the top-level comparison fails at random. The text also
+       said that the modes differ only after a write during the loss. With
+       EXTENDED_CP written before the cutoff of subframe 4 and the radio
+       lost after E(8) of subframe 4, the flywheel runs normal CP and the
+       relock is extended, with no write.
+     - Moderate
+     - The refused window is d_A - 2 to d_A + 1 for every pair of modes,
+       6,406 to 6,409 in one mode, 4,997 to 5,000 for a normal flywheel
+       and an extended relock, and 7,815 to 7,818 for the reverse
+       (*Baseband link scheduler*, section *Relock*, and the model's
+       refusals in *Bit-exact model*). The modes differ whenever the
+       flywheel's mode differs from the mode fixed for the relock
+       subframe, including a loss after the cutoff that fixed a change.
+     - Not written yet. Link unit testbench cases with a normal flywheel
+       and an extended relock at d = 4,996, 4,999 and 5,001, and the
+       mirror at 7,814, 7,817 and 7,819. A top-level case with the radio
+       lost in the subframe before a fixed change and no write during the
+       loss. The model refuses the mixed windows with its extended-CP
+       link.
+   * - X3
+     - Milestone two must be closed with the same proof as milestone one,
+       but no model run, unit testbench case or top-level case ran
+       extended CP or a change of mode. The 0.5 dB SNR bar and the
+       ten-subframe lock bar in extended CP, the bit-exact comparison at
+       the pins, the 448- and 464-sample delay-spread figures and every new
+       branch of the RTL (12-symbol count, 448-sample drop, invalid
+       marking at a change, L from the tag, trigger symbols 1 and 7, T_c,
+       six-entry rounds, ``mb_next_extended``, mixed-mode d_A) had no case,
+       which also works against the 90 % line coverage bar.
+     - Serious
+     - No change to the design. The specification names where each proof
+       will come from (*Prefix mode change*, last table), and so do
+       *Radio link receiver* and *Doppler performance*. The model is being
+       extended to extended CP and a change of mode (deframer, schedule
+       lengths, T_c, link delay), and the runs and cases in the last
+       column follow it and the RTL.
+     - None exists yet. Model runs ``snr_loss`` and ``lock_time`` in
+       extended CP for the four scenarios and 15 pairs, and
+       ``delay_spread`` with last arrivals of 448 and 464 samples. Unit
+       testbenches of the receiver (an extended run and both directions of
+       a change), estimator (extended tags), loop engine (T_c and six-entry
+       rounds) and link (L per tag, row X2). Top-level cases with a change
+       each way and the write one clock before, on and after the cutoff, a
+       write in the first cycle after each reset, and rows X1 and X2. The
+       coverage run merged over all of them. The RTL is not written yet.
+   * - X4
+     - *Radio link receiver* gave consecutive extended events as within
+       3 clocks of 10,240, a shortest spacing of 10,237, while the latency,
+       link frame and estimator budgets take 10,238 (20,608, 3,830 and
+       9,846). 10,240 × (1 ± 10⁻⁴) ± 1 = 10,237.98 to 10,242.02, so
+       10,238 to 10,242 in whole clocks. No budget fails by the clock.
+     - Minor
+     - The specification's *FFT* section states once that the spacing lies
+       within 10,238 to 10,242 clocks and that the budgets take 10,238 and
+       10,243, the latter the bound rounded up as 8,834 is for normal CP.
+       The receiver now says within 2 clocks. No budget constant changed.
+     - Not written yet. A receiver unit testbench check of E(s + 1) - E(s)
+       in extended CP at ±100 ppm against 10,238 to 10,242. The normal-CP
+       runs measure -1 to 1 clocks about the period.
+   * - X5
+     - The link frame table gave the idle clocks between slots as at
+       least 2,358 and 3,830, but a change from extended to normal CP
+       gives 8,832 + 10,944 - 12,353 = 7,423 clocks from header to header
+       and 19,776 - 18,760 - 1 = 1,015 idle clocks. A baseband sized from
+       the table sees a shorter gap at every such change.
+     - Minor
+     - The table's shortest period and idle figures are limited to symbols
+       within one mode, and *Baseband link frame* gives the gaps at a
+       change, 7,423 and 1,015 clocks from extended to normal and 11,649
+       and 5,241 from normal to extended. These are nominal, and with
+       2 clocks of jitter a baseband must accept 7,421 and 1,013.
+     - Not written yet. The top-level change cases of row X3 check the
+       header-to-header and idle counts at a change each way.
+   * - X6
+     - *Sample FIFO* gives an 86-bit word in its table and called it 85-bit
+       below. Three DP16KD hold 108 bits, so the conclusion stood.
+     - Minor
+     - 86-bit.
+     - None beyond the receiver's lint and unit runs.
+   * - X7
+     - *Interface* gave STATUS after a local reset in an extended-CP cell as
+       0x00400400. RADIO_PLL_LOCK shows the synchronized level of the radio
+       PLL from the first clock after the reset, and that PLL stays locked
+       through a local PLL loss, so STATUS reads
+       0x00400400 + 0x4 = 0x00400404. *Doppler estimation and loop engine*
+       still said that the local reset clears CONTROL, which no longer
+       holds for EXTENDED_CP.
+     - Minor
+     - STATUS after a local reset with the radio PLL locked is 0x00400404
+       in an extended-CP cell and 0x00000404 in a normal one. The loop
+       engine's text says the local reset clears CONTROL.HOST_SCHEDULE.
+     - Not written yet. ``tb_reset_local`` and ``tb_reset_local_pll`` in
+       an extended-CP cell, reading STATUS in the first cycle after the
+       reset.
+   * - X8
+     - VERSION still reset to 0x00010000, a release 1 value, in the release
+       that makes CONTROL.EXTENDED_CP a working bit. A host could tell the
+       images apart only by writing bit 2 and reading it back, which on a
+       2.0 image schedules a change of mode.
+     - Minor
+     - VERSION resets to 0x00020000 in release 2.0, the first in which
+       EXTENDED_CP works (*Interface*, *Register map*). Release 1.1 reads
+       0x00010001 and release 1.0 0x00010000.
+     - Not written yet for release 2.0. The register unit testbench's
+       VERSION read checks 0x00020000 with the release 2.0 RTL.
+   * - X9
+     - The latency section gave the first write of *s* + 1 in extended CP
+       as about 12,288 clocks after E(s) (10,240 + 2,048), and *Symbols
+       around a change* gave extended symbol 0 as first writing its bank
+       at E(s) + 12,288. The four DC bins of *s* + 1 leave with its own
+       last samples, at E(s + 1) plus the pipeline, about
+       10,240 + 116 = 10,356. A bank-use assertion written from the text
+       would fire about 1,930 clocks early. Nothing overlaps, since both
+       times come after the reads they must follow.
+     - Minor
+     - Both places give the first write as the DC bins at E(s + 1) plus
+       the pipeline, at most 125 clocks (*FFT*), and the bulk from
+       E(s + 1) + 2,048 in extended CP (E(s + 1) + 576 in normal CP). The
+       same holds for *s* + 2, whose DC bins reach the bank of *s* no
+       earlier than E(s) + 17,532 or 20,476, at least 194 and 1,729 clocks
+       after the link's last read of *s*.
+     - Not written yet. A bank-use assertion in the top-level testbench
+       for both modes and a change, with the DC bins at E plus the
+       pipeline.
