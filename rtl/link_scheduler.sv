@@ -1,13 +1,15 @@
 // Every radio event (body sample 2047 with radio_ok) opens an entry that ages
 // one per clock and hands its symbol to the mapper at a fixed age, so each
-// slot of the baseband link starts exactly LINK_DELAY clocks after its event.
-// When radio_ok falls, a flywheel timer keeps making events with the symbol
-// periods of the frame timing. At relock a radio symbol is taken if its slot
-// clears the last slot handed out, or in place of a flywheel symbol whose event
-// came less than REPLACE_CLOCKS earlier. Two entries are enough because events
-// are at least 8,192 clocks apart and an entry lives LINK_DELAY clocks.
+// slot of the baseband link starts exactly LINK_DELAY clocks after its event,
+// or LINK_DELAY + EXTENDED_DELAY when the tag says extended CP. When radio_ok
+// falls, a flywheel timer keeps making events with the symbol periods of the
+// last radio symbol's prefix mode. At relock a radio symbol is taken if its
+// slot clears the last slot handed out, or in place of a flywheel symbol whose
+// event came less than REPLACE_CLOCKS earlier. Two entries are enough because
+// events are at least 8,192 clocks apart and an entry lives 12,353 at most.
 module link_scheduler #(
     parameter int LINK_DELAY = 10944,
+    parameter int EXTENDED_DELAY = 1409,
     parameter int DONE_LIMIT = 8960,
     parameter int SEND_LIMIT = 10880,
     parameter int SLOT_CLOCKS = 6408,
@@ -24,17 +26,18 @@ module link_scheduler #(
     input  logic [1:0]            smp_tag_slot,
     input  logic                  smp_tag_stale,
     input  logic                  smp_invalid,
+    input  logic                  smp_extended,
     input  logic                  radio_ok,
     input  logic                  late_schedule,
     input  logic [4:0]            lock_flags,
 
     input  logic [2:0]            bin_done,
     input  logic [2:0]            bin_done_ok,
-    input  logic [2:0][10:0]      bin_done_tag,
+    input  logic [2:0][11:0]      bin_done_tag,
     input  logic [2:0]            buf_bank_of_done,
 
     output logic                  cln_start,
-    output logic [10:0]           cln_tag,
+    output logic [11:0]           cln_tag,
     output logic [2:0]            cln_bank,
     output logic [2:0]            cln_ok,
 
@@ -49,11 +52,17 @@ module link_scheduler #(
     output logic                  loop_reset_request
 );
 
-  localparam int FETCH_AGE = LINK_DELAY - FETCH_LEAD;
-  localparam int LOAD_AGE = LINK_DELAY - 1;
-  localparam int AGE_BITS = $clog2(LINK_DELAY + 1);
+  // A normal-CP entry starts EXTENDED_DELAY clocks older than an extended
+  // one, so the age limits below are the extended figures and serve both.
+  localparam int CLEANUP_AGE = DONE_LIMIT + EXTENDED_DELAY;
+  localparam int FETCH_AGE = LINK_DELAY + EXTENDED_DELAY - FETCH_LEAD;
+  localparam int LOAD_AGE = LINK_DELAY + EXTENDED_DELAY - 1;
+  localparam int AGE_BITS = $clog2(LINK_DELAY + EXTENDED_DELAY + 1);
+  localparam int EXTENDED_PERIOD = 10240;
+  localparam int ACCEPT_SHORT = SLOT_CLOCKS - EXTENDED_DELAY;
+  localparam int ACCEPT_LONG = SLOT_CLOCKS + EXTENDED_DELAY;
   localparam int LEFT_BITS = 21;
-  localparam int SINCE_BITS = $clog2(SLOT_CLOCKS) + 1;
+  localparam int SINCE_BITS = $clog2(ACCEPT_LONG) + 1;
   localparam int SINCE_TOP = (1 << SINCE_BITS) - 1;
   localparam logic [SINCE_BITS-1:0] SINCE_MAX = '1;
   localparam logic signed [LEFT_BITS-1:0] LEFT_MIN = {1'b1, {(LEFT_BITS - 1) {1'b0}}};
@@ -65,18 +74,29 @@ module link_scheduler #(
     WAIT
   } mode_t;
 
-  function automatic logic [3:0] symbol_after(input logic [3:0] symbol);
-    return (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
+  function automatic logic [3:0] last_symbol(input logic extended);
+    return extended ? 4'd11 : 4'd13;
   endfunction
 
-  function automatic logic [3:0] subframe_after(input logic [3:0] symbol, input logic [3:0] subframe);
-    if (symbol != 4'd13)
+  function automatic logic [3:0] symbol_after(input logic [3:0] symbol, input logic extended);
+    return (symbol == last_symbol(extended)) ? 4'd0 : symbol + 4'd1;
+  endfunction
+
+  function automatic logic [3:0] subframe_after(input logic [3:0] symbol, input logic [3:0] subframe,
+                                                input logic extended);
+    if (symbol != last_symbol(extended))
       return subframe;
     return (subframe == 4'd9) ? 4'd0 : subframe + 4'd1;
   endfunction
 
-  function automatic logic signed [LEFT_BITS-1:0] period(input logic [3:0] symbol);
+  function automatic logic signed [LEFT_BITS-1:0] period(input logic [3:0] symbol, input logic extended);
+    if (extended)
+      return LEFT_BITS'(EXTENDED_PERIOD);
     return (symbol == 4'd0 || symbol == 4'd7) ? LEFT_BITS'(8832) : LEFT_BITS'(8768);
+  endfunction
+
+  function automatic logic [AGE_BITS-1:0] start_age(input logic extended);
+    return extended ? AGE_BITS'(2) : AGE_BITS'(2 + EXTENDED_DELAY);
   endfunction
 
   // radio events and radio_ok, registered
@@ -84,30 +104,33 @@ module link_scheduler #(
   // concerns, and the ages and distances are counted so that the slots still
   // fall on the input clocks.
   logic        event_q;
-  logic [10:0] event_tag;
+  logic [11:0] event_tag;
   logic        event_invalid;
   logic        event_late;
   logic [4:0]  event_lock;
   logic [3:0]  event_next_symbol;
   logic [3:0]  event_next_subframe;
   logic        ok_q;
+  logic        event_extended;
 
   always_ff @(posedge clk) begin
     event_q <= !rst && smp_valid && smp_index == 11'd2047 && radio_ok;
-    event_tag <= {smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
+    event_tag <= {smp_extended, smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
     event_invalid <= smp_invalid;
     event_late <= late_schedule;
     event_lock <= lock_flags;
-    event_next_symbol <= symbol_after(smp_symbol);
-    event_next_subframe <= subframe_after(smp_symbol, smp_subframe);
+    event_next_symbol <= symbol_after(smp_symbol, smp_extended);
+    event_next_subframe <= subframe_after(smp_symbol, smp_subframe, smp_extended);
     ok_q <= radio_ok;
   end
+
+  assign event_extended = event_tag[11];
 
   // entries
   logic [1:0]                busy;
   logic [1:0]                is_radio;
   logic [AGE_BITS-1:0]       age [2];
-  logic [10:0]               tag [2];
+  logic [11:0]               tag [2];
   logic [1:0]                late;
   logic [1:0]                invalid;
   logic [4:0]                lock [2];
@@ -116,25 +139,34 @@ module link_scheduler #(
   logic [1:0]                radio_lost;
 
   // flywheel: clocks from the input clock under decision to the next event
+  // fly_extended is the prefix mode of the last radio symbol taken, which the
+  // flywheel keeps, and so also the mode of the last slot handed out.
   mode_t                     mode;
   logic signed [LEFT_BITS-1:0] fly_left;
   logic [3:0]                fly_symbol;
   logic [3:0]                fly_subframe;
+  logic                      fly_extended;
   logic [SINCE_BITS-1:0]     since_last;
 
   logic fly_due;
   logic fly_in_time;
   logic fly_active;
   assign fly_due = fly_left <= 0;
-  assign fly_in_time = fly_left > -LEFT_BITS'(SEND_LIMIT);
+  assign fly_in_time = fly_extended ? fly_left > -LEFT_BITS'(SEND_LIMIT + EXTENDED_DELAY) :
+                                      fly_left > -LEFT_BITS'(SEND_LIMIT);
   assign fly_active = (mode == FLYWHEEL) || ((mode == RADIO || mode == WAIT) && !ok_q);
 
   // relock tests against the last slot handed out, kept as flags equal to
-  // since_last >= SLOT_CLOCKS and, for a flywheel slot, since_last < REPLACE_CLOCKS
+  // since_last >= d_A for a normal and for an extended relock symbol and, for
+  // a flywheel slot, since_last < REPLACE_CLOCKS
+  logic clear_normal;
+  logic clear_extended;
   logic slot_clear;
   logic replace_window;
   logic last_flywheel;
   logic last_entry;
+
+  assign slot_clear = event_extended ? clear_extended : clear_normal;
 
   logic take_radio;
   logic replace;
@@ -168,7 +200,7 @@ module link_scheduler #(
   logic free_slot;
   logic [1:0] loading;
   assign create = (take_radio && !replace) || take_flywheel;
-  assign create_age = event_q ? AGE_BITS'(2) : AGE_BITS'(2 - fly_left);
+  assign create_age = event_q ? start_age(event_extended) : start_age(fly_extended) - AGE_BITS'(fly_left);
   assign free_slot = busy[0];
   assign loading[0] = !busy[0] || (replace && !last_entry);
   assign loading[1] = !busy[1] || (replace && last_entry);
@@ -181,7 +213,7 @@ module link_scheduler #(
       for (int unit = 0; unit < 3; unit++)
         done_match[entry][unit] = busy[entry] && is_radio[entry] && bin_done[unit] &&
                                   bin_done_ok[unit] && bin_done_tag[unit] == tag[entry] &&
-                                  age[entry] <= AGE_BITS'(DONE_LIMIT);
+                                  age[entry] <= AGE_BITS'(CLEANUP_AGE);
     for (int unit = 0; unit < 3; unit++)
       done_at_create[unit] = bin_done[unit] && bin_done_ok[unit] && bin_done_tag[unit] == event_tag;
   end
@@ -214,7 +246,7 @@ module link_scheduler #(
           for (int unit = 0; unit < 3; unit++)
             bank[entry][unit] <= done_at_create[unit] && buf_bank_of_done[unit];
         end else begin
-          tag[entry] <= {3'b000, fly_subframe, fly_symbol};
+          tag[entry] <= {fly_extended, 3'b000, fly_subframe, fly_symbol};
           done_ok[entry] <= '0;
           bank[entry] <= '0;
         end
@@ -241,26 +273,31 @@ module link_scheduler #(
       mode <= IDLE;
       fly_left <= '0;
       since_last <= SINCE_MAX;
-      slot_clear <= 1'b1;
+      clear_normal <= 1'b1;
+      clear_extended <= 1'b1;
       replace_window <= 1'b0;
       last_flywheel <= 1'b0;
       fly_symbol <= '0;
       fly_subframe <= '0;
+      fly_extended <= 1'b0;
     end else begin
       if (fly_left != LEFT_MIN)
         fly_left <= fly_left - 1'b1;
       if (since_last != SINCE_MAX)
         since_last <= since_last + 1'b1;
-      slot_clear <= since_last >= SINCE_BITS'(SLOT_CLOCKS);
+      clear_normal <= since_last >= SINCE_BITS'(fly_extended ? ACCEPT_LONG : SLOT_CLOCKS);
+      clear_extended <= since_last >= SINCE_BITS'(fly_extended ? SLOT_CLOCKS : ACCEPT_SHORT);
       replace_window <= last_flywheel && since_last < SINCE_BITS'(REPLACE_CLOCKS);
 
       if (take_radio) begin
         mode <= RADIO;
-        fly_left <= period(event_next_symbol) - 1'b1;
+        fly_left <= period(event_next_symbol, event_extended) - 1'b1;
         fly_symbol <= event_next_symbol;
         fly_subframe <= event_next_subframe;
+        fly_extended <= event_extended;
         since_last <= SINCE_BITS'(2);
-        slot_clear <= 1'b0;
+        clear_normal <= 1'b0;
+        clear_extended <= 1'b0;
         replace_window <= 1'b0;
         last_flywheel <= 1'b0;
       end else begin
@@ -269,13 +306,14 @@ module link_scheduler #(
         else if (fly_active && mode != IDLE)
           mode <= FLYWHEEL;
         if (advance_flywheel) begin
-          fly_left <= fly_left + period(symbol_after(fly_symbol)) - 1'b1;
-          fly_symbol <= symbol_after(fly_symbol);
-          fly_subframe <= subframe_after(fly_symbol, fly_subframe);
+          fly_left <= fly_left + period(symbol_after(fly_symbol, fly_extended), fly_extended) - 1'b1;
+          fly_symbol <= symbol_after(fly_symbol, fly_extended);
+          fly_subframe <= subframe_after(fly_symbol, fly_subframe, fly_extended);
         end
         if (take_flywheel) begin
           since_last <= (fly_left <= LEFT_BITS'(2 - SINCE_TOP)) ? SINCE_MAX : SINCE_BITS'(2 - fly_left);
-          slot_clear <= fly_left < LEFT_BITS'(2 - SLOT_CLOCKS);
+          clear_normal <= fly_left < LEFT_BITS'(2 - (fly_extended ? ACCEPT_LONG : SLOT_CLOCKS));
+          clear_extended <= fly_left < LEFT_BITS'(2 - (fly_extended ? SLOT_CLOCKS : ACCEPT_SHORT));
           replace_window <= fly_left > LEFT_BITS'(1 - REPLACE_CLOCKS);
           last_flywheel <= 1'b1;
         end
@@ -289,7 +327,7 @@ module link_scheduler #(
   logic [1:0] at_prepare;
   always_comb
     for (int entry = 0; entry < 2; entry++) begin
-      at_cleanup[entry] = busy[entry] && is_radio[entry] && age[entry] == AGE_BITS'(DONE_LIMIT);
+      at_cleanup[entry] = busy[entry] && is_radio[entry] && age[entry] == AGE_BITS'(CLEANUP_AGE);
       at_fetch[entry] = busy[entry] && age[entry] == AGE_BITS'(FETCH_AGE);
       at_prepare[entry] = busy[entry] && age[entry] == AGE_BITS'(LOAD_AGE - 1);
     end
@@ -319,17 +357,20 @@ module link_scheduler #(
   logic        load_radio;
   logic [7:0]  load_numbers;
   logic [6:0]  load_flags;
+  logic        load_extended;
   always_ff @(posedge clk) begin
     load <= !rst && |at_prepare;
     load_radio <= is_radio[prepare_entry] && &done_ok[prepare_entry] && !radio_lost[prepare_entry] &&
                   !invalid[prepare_entry] && ok_q;
     load_numbers <= tag[prepare_entry][7:0];
     load_flags <= {tag[prepare_entry][10], late[prepare_entry], lock[prepare_entry]};
+    load_extended <= tag[prepare_entry][11];
   end
 
+  // the extended-CP bit stays in the header of an invalid symbol
   assign load_valid = load_radio && ok_q && radio_ok;
-  assign load_header = load_valid ? {8'hC5, load_numbers, 1'b1, load_flags, 8'h00} :
-                                    {8'hC5, load_numbers, 16'h0000};
+  assign load_header = load_valid ? {8'hC5, load_numbers, 1'b1, load_flags, load_extended, 7'd0} :
+                                    {8'hC5, load_numbers, 8'h00, load_extended, 7'd0};
 
   // loop reset request, held 16 clocks past the loss
   // The request leaves from a register, set exactly when loop_hold is not

@@ -18,13 +18,14 @@ module mapper_link #(
     input  logic [1:0]            smp_tag_slot,
     input  logic                  smp_tag_stale,
     input  logic                  smp_invalid,
+    input  logic                  smp_extended,
     input  logic                  radio_ok,
     input  logic                  late_schedule,
     input  logic [4:0]            lock_flags,
 
     input  logic [2:0]            bin_done,
     input  logic [2:0]            bin_done_ok,
-    input  logic [2:0][10:0]      bin_done_tag,
+    input  logic [2:0][11:0]      bin_done_tag,
     input  logic [2:0]            buf_bank_of_done,
 
     output logic [2:0][13:0]      bufb_addr,
@@ -37,7 +38,7 @@ module mapper_link #(
     input  logic [4:0][6:0]       alloc_prb_count,
 
     output logic                  cln_start,
-    output logic [10:0]           cln_tag,
+    output logic [11:0]           cln_tag,
     output logic [2:0]            cln_bank,
     output logic [2:0]            cln_ok,
 
@@ -73,6 +74,7 @@ module mapper_link #(
       .smp_tag_slot      (smp_tag_slot),
       .smp_tag_stale     (smp_tag_stale),
       .smp_invalid       (smp_invalid),
+      .smp_extended      (smp_extended),
       .radio_ok          (radio_ok),
       .late_schedule     (late_schedule),
       .lock_flags        (lock_flags),

@@ -5,7 +5,9 @@ BUILD   := $(ROOT)/build/link
 PYTHON  ?= python3
 SEED    ?= 1
 RETURNS := return_before return_at return_after
-CASES   := cadence loss relock reset $(RETURNS)
+CASES   := cadence loss relock reset $(RETURNS) change change_loss mixed
+# the same scenarios in extended CP, written by the model's vector builder
+EXTENDED := $(addprefix extended_,cadence loss relock reset $(RETURNS))
 export PYTHONPATH := $(ROOT)/model:$(CURDIR)
 
 RTL     := $(ROOT)/rtl/mapper_link.sv $(ROOT)/rtl/link_scheduler.sv $(ROOT)/rtl/copy_register.sv
@@ -18,7 +20,8 @@ GENERATOR := make_vectors.py link_reference.py $(ROOT)/model/dfcmodel/fixed/link
 
 .PHONY: test icarus lint faults ooc clean
 
-test: $(foreach case,$(CASES),$(BUILD)/runs/$(case).log) $(BUILD)/runs/return.log
+test: $(foreach case,$(CASES) $(EXTENDED),$(BUILD)/runs/$(case).log) $(BUILD)/runs/return.log \
+      $(BUILD)/runs/extended_return.log
 
 $(SIM): link_tb.sv $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
@@ -27,6 +30,9 @@ $(SIM): link_tb.sv $(RTL) $(MODELS)
 
 $(BUILD)/vectors/%/slots.txt: $(GENERATOR)
 	$(PYTHON) make_vectors.py $* $(BUILD)/vectors/$* --seed $(SEED)
+
+$(BUILD)/vectors/extended_%/slots.txt: $(GENERATOR) $(wildcard $(ROOT)/model/dfcmodel/unit_vectors/*.py)
+	$(PYTHON) -m dfcmodel.unit_vectors link --extended $* $(BUILD)/vectors/extended_$* --seed $(SEED)
 
 $(BUILD)/runs/%.log: $(SIM) $(BUILD)/vectors/%/slots.txt
 	mkdir -p $(BUILD)/runs
@@ -39,6 +45,11 @@ $(BUILD)/runs/%.log: $(SIM) $(BUILD)/vectors/%/slots.txt
 # the three returns on the old timing must put the same symbols on the link
 $(BUILD)/runs/return.log: compare_records.py $(foreach case,$(RETURNS),$(BUILD)/runs/$(case).log)
 	$(PYTHON) compare_records.py $(foreach case,$(RETURNS),$(BUILD)/runs/$(case).record) > $@.tmp || (cat $@.tmp; false)
+	mv $@.tmp $@
+	cat $@
+
+$(BUILD)/runs/extended_return.log: compare_records.py $(foreach case,$(RETURNS),$(BUILD)/runs/extended_$(case).log)
+	$(PYTHON) compare_records.py $(foreach case,$(RETURNS),$(BUILD)/runs/extended_$(case).record) > $@.tmp || (cat $@.tmp; false)
 	mv $@.tmp $@
 	cat $@
 
@@ -59,7 +70,7 @@ FAULTS := $(shell sed -n 's/^\([a-z_]*\) |.*/\1/p' faults.txt)
 faults: $(foreach fault,$(FAULTS),$(BUILD)/faults/$(fault).log)
 
 $(BUILD)/faults/%.log: link_tb.sv $(RTL) $(MODELS) plant_fault.py faults.txt \
-                       $(foreach case,$(CASES),$(BUILD)/vectors/$(case)/slots.txt)
+                       $(foreach case,$(CASES) $(EXTENDED),$(BUILD)/vectors/$(case)/slots.txt)
 	mkdir -p $(BUILD)/faults/$*
 	$(PYTHON) plant_fault.py $* $(BUILD)/faults/$*/rtl > $(BUILD)/faults/$*/case
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/faults/$*/obj --top-module link_tb -o Vlink_tb \

@@ -14,6 +14,9 @@ DONE_LIMIT = 8960
 SEND_LIMIT = 10880
 LOOKUP_LEAD = 9
 LAST_READ = 6394
+EXTENDED_DELAY = 1409
+EXTENDED_PERIOD = 10240
+EXTENDED_SYMBOLS = 12
 
 SPECIAL = [65533, 65534, 65535, 65536, 65537, -65535, -65536, -65537,
            -65538, 131071, -131072, -1, 0, 1, 2, -2]
@@ -28,6 +31,40 @@ def next_numbers(symbol, subframe):
     if symbol == 13:
         return 0, (subframe + 1) % 10
     return symbol + 1, subframe
+
+
+# Each figure of extended CP is taken from its normal one through these
+# helpers, so that dfcmodel.unit_vectors can set the module constants to
+# extended values and run every symbol as normal.
+
+def symbol_period(symbol, extended):
+    return EXTENDED_PERIOD if extended else period(symbol)
+
+
+def following(symbol, subframe, extended):
+    """Symbol and subframe numbers after these, in the given prefix mode."""
+    if not extended:
+        return next_numbers(symbol, subframe)
+    if symbol == EXTENDED_SYMBOLS - 1:
+        return 0, (subframe + 1) % 10
+    return symbol + 1, subframe
+
+
+def link_delay(extended):
+    return LINK_DELAY + (EXTENDED_DELAY if extended else 0)
+
+
+def done_limit(extended):
+    return DONE_LIMIT + (EXTENDED_DELAY if extended else 0)
+
+
+def send_limit(extended):
+    return SEND_LIMIT + (EXTENDED_DELAY if extended else 0)
+
+
+def accept_distance(last_extended, extended):
+    """d_A, the relock distance from which a radio symbol is accepted after the last slot's event."""
+    return SLOT_CLOCKS + link_delay(last_extended) - link_delay(extended)
 
 
 # bin buffer contents
@@ -103,8 +140,10 @@ def schedule(radio_events, radio_ok, resets, horizon):
     A slot that a local reset removed before its start is kept with the clock of
     that reset as "cancelled", because its cleanup start may still have been sent.
 
-    radio_events: dicts with E, symbol, subframe, slot, stale, late, lock, sorted by E.
-    radio_ok: Level. resets: sorted (first, last) clock ranges of the local reset.
+    radio_events: dicts with E, symbol, subframe, slot, stale, late, lock and
+    optionally extended, sorted by E. The flywheel keeps the prefix mode of the
+    last radio symbol taken. radio_ok: Level. resets: sorted (first, last)
+    clock ranges of the local reset.
     """
     def in_reset(clock):
         return any(first <= clock <= last for first, last in resets)
@@ -113,18 +152,19 @@ def schedule(radio_events, radio_ok, resets, horizon):
     mode = "idle"
     reference = None
     last_commit = None
+    last_extended = False
     catch_from = None
     last_taken = None
     now = 0
     radio_index = 0
     reset_index = 0
 
-    def create(event, kind, symbol, subframe, created, fields=None):
-        alive = [slot for slot in slots if slot["created"] <= created <= slot["event"] + LINK_DELAY - 1
+    def create(event, kind, symbol, subframe, created, extended, fields=None):
+        alive = [slot for slot in slots if slot["created"] <= created <= slot["start"] - 1
                  and "cancelled" not in slot]
         assert len(alive) < 2, f"third pending symbol at clock {created}"
-        slot = {"event": event, "start": event + LINK_DELAY, "kind": kind, "symbol": symbol,
-                "subframe": subframe, "created": created, "cut": SLOT_CLOCKS}
+        slot = {"event": event, "start": event + link_delay(extended), "kind": kind, "symbol": symbol,
+                "subframe": subframe, "created": created, "cut": SLOT_CLOCKS, "extended": extended}
         slot.update(fields or {})
         slots.append(slot)
 
@@ -149,8 +189,8 @@ def schedule(radio_events, radio_ok, resets, horizon):
         fly_clock = None
         fly_event = None
         if mode in ("flywheel", "wait"):
-            symbol, subframe = next_numbers(reference[1], reference[2])
-            fly_event = reference[0] + period(symbol)
+            symbol, subframe = following(reference[1], reference[2], reference[3])
+            fly_event = reference[0] + symbol_period(symbol, reference[3])
             if mode == "flywheel":
                 fly_clock = max(fly_event, catch_from, last_taken + 1 if last_taken is not None else 0)
             else:
@@ -177,25 +217,28 @@ def schedule(radio_events, radio_ok, resets, horizon):
             continue
 
         if radio_clock == clock:
-            accept = mode in ("idle", "radio") or clock - last_commit >= SLOT_CLOCKS
+            extended = bool(radio.get("extended", False))
+            accept = (mode in ("idle", "radio")
+                      or clock - last_commit >= accept_distance(last_extended, extended))
             replace = (mode in ("flywheel", "wait") and slots[-1]["kind"] == "flywheel"
                        and clock - last_commit < REPLACE_CLOCKS)
             if mode in ("flywheel", "wait"):
-                radio["relock"] = (clock - last_commit, "replaced" if replace else accept)
+                radio["relock"] = (clock - last_commit, "replaced" if replace else accept, last_extended, extended)
             if replace:
                 slots.pop()
             if accept or replace:
-                create(clock, "radio", radio["symbol"], radio["subframe"], clock, {
+                create(clock, "radio", radio["symbol"], radio["subframe"], clock, extended, {
                     "slot": radio["slot"], "stale": radio["stale"], "late": radio["late"],
-                    "lock": radio["lock"]})
+                    "lock": radio["lock"], "invalid": bool(radio.get("invalid", False))})
                 mode = "radio"
-                reference = (clock, radio["symbol"], radio["subframe"])
+                reference = (clock, radio["symbol"], radio["subframe"], extended)
                 last_commit = clock
+                last_extended = extended
             else:
                 radio["dropped"] = True
                 if fly_event is not None and fly_event <= clock:
-                    symbol, subframe = next_numbers(reference[1], reference[2])
-                    reference = (fly_event, symbol, subframe)
+                    symbol, subframe = following(reference[1], reference[2], reference[3])
+                    reference = (fly_event, symbol, subframe, reference[3])
                 mode = "wait"
             radio_index += 1
             now = clock
@@ -209,13 +252,14 @@ def schedule(radio_events, radio_ok, resets, horizon):
             continue
 
         if fly_clock == clock:
-            symbol, subframe = next_numbers(reference[1], reference[2])
+            extended = reference[3]
+            symbol, subframe = following(reference[1], reference[2], extended)
             if mode == "flywheel":
-                if clock - fly_event < SEND_LIMIT:
-                    create(fly_event, "flywheel", symbol, subframe, clock)
+                if clock - fly_event < send_limit(extended):
+                    create(fly_event, "flywheel", symbol, subframe, clock, extended)
                     last_commit = fly_event
                 last_taken = clock
-            reference = (fly_event, symbol, subframe)
+            reference = (fly_event, symbol, subframe, extended)
             now = clock
             continue
 
@@ -235,16 +279,18 @@ def resolve(slots, radio_ok, resets, dones):
         if slot["kind"] != "radio":
             continue
         event = slot["event"]
+        extended = slot["extended"]
         tag = (slot["stale"] << 10) | (slot["slot"] << 8) | (slot["subframe"] << 4) | slot["symbol"]
+        tag |= int(extended) << 11
         slot["tag"] = tag
         done = [False, False, False]
         for clock, unit, good, done_tag, bank in dones:
-            if event + 1 <= clock <= event + DONE_LIMIT and good and done_tag == tag:
+            if event + 1 <= clock <= event + done_limit(extended) and good and done_tag == tag:
                 done[unit] = True
                 slot["banks"][unit] = bank
-        kept = radio_ok.constant(1, event, event + LINK_DELAY - 1)
-        slot["valid"] = all(done) and kept
-        cleanup = event + DONE_LIMIT
+        kept = radio_ok.constant(1, event, event + link_delay(extended) - 1)
+        slot["valid"] = all(done) and kept and not slot["invalid"]
+        cleanup = event + done_limit(extended)
         if not any(event < first <= cleanup for first, _ in resets):
             cleanups.append({"clock": cleanup, "tag": tag, "bank": list(slot["banks"]), "ok": list(done)})
     return cleanups
@@ -253,8 +299,8 @@ def resolve(slots, radio_ok, resets, dones):
 def header(slot):
     if slot["valid"]:
         return link_frame.header_words(slot["subframe"], slot["symbol"], True, slot["stale"],
-                                       slot["late"], slot["lock"])[0]
-    return link_frame.header_words(slot["subframe"], slot["symbol"], False)[0]
+                                       slot["late"], slot["lock"], slot["extended"])[0]
+    return link_frame.header_words(slot["subframe"], slot["symbol"], False, extended=slot["extended"])[0]
 
 
 def re_words(slot, allocation, seeds):

@@ -26,12 +26,13 @@ module link_tb;
   logic [1:0]            smp_tag_slot = '0;
   logic                  smp_tag_stale = 1'b0;
   logic                  smp_invalid = 1'b0;
+  logic                  smp_extended = 1'b0;
   logic                  radio_ok = 1'b0;
   logic                  late_schedule = 1'b0;
   logic [4:0]            lock_flags = '0;
   logic [2:0]            bin_done = '0;
   logic [2:0]            bin_done_ok = '0;
-  logic [2:0][10:0]      bin_done_tag = '0;
+  logic [2:0][11:0]      bin_done_tag = '0;
   logic [2:0]            buf_bank_of_done = '0;
   logic [2:0][13:0]      bufb_addr;
   logic [2:0]            bufb_en;
@@ -41,7 +42,7 @@ module link_tb;
   logic [4:0][6:0]       alloc_first_prb = '0, lookup_first_prb = '0;
   logic [4:0][6:0]       alloc_prb_count = '0, lookup_prb_count = '0;
   logic                  cln_start;
-  logic [10:0]           cln_tag;
+  logic [11:0]           cln_tag;
   logic [2:0]            cln_bank;
   logic [2:0]            cln_ok;
   logic                  link_start;
@@ -191,6 +192,21 @@ module link_tb;
   logic  applied_ok = 1'b0;
   logic [15:0] loss_history = '1;
 
+  // Vectors whose stimulus carries no MODE lines name their prefix mode in
+  // prefix_mode.txt, if they have one.
+  task automatic read_prefix_mode();
+    int fd;
+    int value;
+    string line;
+    fd = $fopen({folder, "/prefix_mode.txt"}, "r");
+    if (fd == 0)
+      return;
+    while ($fgets(line, fd) != 0)
+      if ($sscanf(line, "extended %d", value) == 1)
+        smp_extended = 1'(value);
+    $fclose(fd);
+  endtask
+
   task automatic read_event();
     if ($fscanf(fd_stimulus, "%d %s", next_clock, next_kind) != 2)
       $fatal(1, "stimulus ends without END");
@@ -217,6 +233,12 @@ module link_tb;
         void'($fscanf(fd_stimulus, "%d", a));
         rst <= 1'(a);
         applied_rst = 1'(a);
+      end else if (next_kind == "MODE") begin
+        void'($fscanf(fd_stimulus, "%d", a));
+        smp_extended <= 1'(a);
+      end else if (next_kind == "INV") begin
+        void'($fscanf(fd_stimulus, "%d", a));
+        smp_invalid <= 1'(a);
       end else if (next_kind == "LATE") begin
         void'($fscanf(fd_stimulus, "%d", a));
         late_schedule <= 1'(a);
@@ -230,7 +252,7 @@ module link_tb;
         void'($fscanf(fd_stimulus, "%d %d %d %d %d", a, b, c, d, f));
         bin_done[a] <= 1'b1;
         bin_done_ok[a] <= 1'(b);
-        bin_done_tag[a] <= 11'(c);
+        bin_done_tag[a] <= 12'(c);
         buf_bank_of_done[a] <= 1'(d);
         seed[a][d] = 32'(f);
         writing[a][d] = 1'b0;
@@ -316,7 +338,7 @@ module link_tb;
       if (cleanup_index >= cleanup_clock.size() || cleanup_clock[cleanup_index] != clock)
         fail($sformatf("clock %0d: unexpected cln_start", clock));
       else begin
-        if (cln_tag != 11'(cleanup_tag[cleanup_index]) || cln_bank != 3'(cleanup_bank[cleanup_index]) ||
+        if (cln_tag != 12'(cleanup_tag[cleanup_index]) || cln_bank != 3'(cleanup_bank[cleanup_index]) ||
             cln_ok != 3'(cleanup_ok[cleanup_index]))
           fail($sformatf("clock %0d: cln tag %h bank %b ok %b, expected %h %b %b", clock, cln_tag,
                          cln_bank, cln_ok, cleanup_tag[cleanup_index], 3'(cleanup_bank[cleanup_index]),
@@ -407,6 +429,7 @@ module link_tb;
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) $fatal(1, "no +vectors=folder");
     load_expected();
+    read_prefix_mode();
     for (int unit = 0; unit < 3; unit++)
       for (int bank = 0; bank < 2; bank++) begin
         seed[unit][bank] = '0;

@@ -12,7 +12,8 @@ import numpy as np
 import link_reference as ref
 from dfcmodel.fixed import link as link_frame
 
-CASES = ("cadence", "loss", "relock", "reset", "return_before", "return_at", "return_after")
+CASES = ("cadence", "loss", "relock", "reset", "return_before", "return_at", "return_after",
+         "change", "change_loss", "mixed")
 
 
 class Radio:
@@ -30,18 +31,24 @@ class Radio:
     def grid(self, clocks):
         return clocks + (self.phase - clocks) % 4
 
-    def segment(self, start, symbol, subframe, count, stop=None, deliver_until=None):
+    def segment(self, start, symbol, subframe, count, stop=None, deliver_until=None, modes=(False,)):
         """Symbols of one radio stream from the CP start of its first symbol.
 
         stop: radio clock where the radio stops sending, deliver_until: last clock
         at which the FIFO is still read (the receiver resets it on loss).
+        modes: extended CP or not for each subframe of the segment, the last
+        one repeated. The receiver marks the last symbol before a change invalid.
         """
         symbols = []
         clock = float(start)
         last_read = -10
+        subframes = 0
         for _ in range(count):
+            extended = modes[min(subframes, len(modes) - 1)]
             step = 4.0 * (1.0 + 1e-6 * self.ppm(clock))
             cp = 160 if symbol in (0, 7) else 144
+            if extended:
+                cp = 512
             clock += cp * step
             writes = clock + step * np.arange(2048)
             clock += 2048 * step
@@ -52,7 +59,11 @@ class Radio:
             delivered = written.copy()
             if deliver_until is not None:
                 delivered &= reads <= deliver_until
-            entry = {"symbol": symbol, "subframe": subframe}
+            entry = {"symbol": symbol, "subframe": subframe, "extended": extended}
+            if ref.following(symbol, subframe, extended)[0] == 0:
+                subframes += 1
+                if modes[min(subframes, len(modes) - 1)] != extended:
+                    entry["invalid"] = True
             if delivered[0]:
                 entry["index0"] = int(reads[0])
             if delivered[1024]:
@@ -64,14 +75,14 @@ class Radio:
             last_read = int(reads[-1])
             if not delivered.all():
                 break
-            symbol, subframe = ref.next_numbers(symbol, subframe)
+            symbol, subframe = ref.following(symbol, subframe, extended)
         return symbols
 
-    def start_for_event(self, event, symbol, subframe):
+    def start_for_event(self, event, symbol, subframe, modes=(False,)):
         """Segment start at which the first body sample 2047 is read exactly at event."""
         start = 0
         for _ in range(6):
-            found = self.segment(start, symbol, subframe, 1)[0]["E"]
+            found = self.segment(start, symbol, subframe, 1, modes=modes)[0]["E"]
             if found == event:
                 return start
             start += event - found
@@ -88,6 +99,7 @@ class Case:
         self.levels = []
         self.end = 0
         self.flags_mid_body = False
+        self.loss_bound = None
 
     # scenario steps
 
@@ -146,8 +158,16 @@ class Case:
         for clock, value in zip(lock.clocks, lock.values):
             events.append((clock, "LOCK", value))
 
-        # sample stream, with a mid-body sample between the two marks
+        # sample stream, with a mid-body sample between the two marks, and the
+        # prefix mode and invalid flag as levels that change at body sample 0
+        extended, invalid = False, False
         for entry in self.symbols:
+            if entry.get("extended", False) != extended:
+                extended = not extended
+                events.append((entry["index0"], "MODE", int(extended)))
+            if entry.get("invalid", False) != invalid:
+                invalid = not invalid
+                events.append((entry["index0"], "INV", int(invalid)))
             for key, index in (("index0", 0), ("middle", 1024), ("E", 2047)):
                 if key in entry:
                     events.append((entry[key], "SMP", index, entry["symbol"], entry["subframe"],
@@ -168,8 +188,10 @@ class Case:
                 continue
             pusher = self.symbols[position + 1] if position + 1 < len(self.symbols) else None
             complete = (pusher is not None and "E" in pusher and pusher["index0"] > entry["E"]
-                        and pusher["index0"] - entry["E"] < 1000)
+                        and pusher["index0"] - entry["E"] < 1000 + 2048 * pusher.get("extended", False))
             tag = (entry["stale"] << 10) | (entry["slot"] << 8) | (entry["subframe"] << 4) | entry["symbol"]
+            tag |= int(entry.get("extended", False)) << 11
+            limit = ref.done_limit(entry.get("extended", False))
             for unit in range(3):
                 if complete:
                     clock = pusher["E"] + rng.randint(20, 118)
@@ -180,9 +202,9 @@ class Case:
                     elif position % 17 == 11 and unit == 1:
                         fault = 0.005
                     if fault < 0.01:
-                        clock = entry["E"] + ref.DONE_LIMIT + 1
+                        clock = entry["E"] + limit + 1
                     elif fault < 0.02:
-                        clock = entry["E"] + ref.DONE_LIMIT
+                        clock = entry["E"] + limit
                     elif fault < 0.03:
                         good = 0
                     elif fault < 0.04:
@@ -227,8 +249,13 @@ class Case:
             if "E" in entry:
                 radio_events.append({"E": entry["E"], "symbol": entry["symbol"], "subframe": entry["subframe"],
                                      "slot": entry["slot"], "stale": entry["stale"],
-                                     "late": late.at(entry["E"]), "lock": lock.at(entry["E"])})
-        slots = ref.schedule(radio_events, radio_ok, self.resets, self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS)
+                                     "late": late.at(entry["E"]), "lock": lock.at(entry["E"]),
+                                     "extended": entry.get("extended", False),
+                                     "invalid": entry.get("invalid", False)})
+        self.horizon = self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS
+        if any(entry["extended"] for entry in radio_events):
+            self.horizon -= ref.EXTENDED_DELAY
+        slots = ref.schedule(radio_events, radio_ok, self.resets, self.horizon)
         done_list = [(clock, unit, good, done_tag, bank) for clock, unit, good, done_tag, bank, _ in dones]
         cleanups = ref.resolve(slots, radio_ok, self.resets, done_list)
         slots = ref.sent(slots)
@@ -255,7 +282,7 @@ class Case:
             reset_between = any(before["start"] <= first <= after["event"] for first, _ in self.resets)
             if before["kind"] == "flywheel" and after["kind"] == "radio" and not reset_between:
                 gap = after["start"] - before["start"]
-                assert 6408 <= gap <= 15244, f"{self.name}: relock gap {gap} at {after['start']}"
+                assert 6408 <= gap <= 15244 + 1408 * after["extended"], f"{self.name}: relock gap {gap} at {after['start']}"
 
         # every loss is flagged on the next header
         self.loss_delays = []
@@ -267,6 +294,8 @@ class Case:
                     assert not following[0]["valid"], f"{self.name}: valid header after the loss at {clock}"
                     self.loss_delays.append(following[0]["start"] - clock)
             previous = value
+        if self.loss_bound is not None:
+            assert max(self.loss_delays) <= self.loss_bound, f"{self.name}: loss flagged {max(self.loss_delays)} clocks late"
 
         self.events = sorted(events, key=lambda event: (event[0], event[1] != "RST"))
         self.dones = dones
@@ -301,17 +330,20 @@ class Case:
         events = []
         for event in self.radio_events:
             tag = (event["stale"] << 10) | (event["slot"] << 8) | (event["subframe"] << 4) | event["symbol"]
-            done = [any(event["E"] + 1 <= clock <= event["E"] + ref.DONE_LIMIT and good and done_tag == tag
+            tag |= int(event["extended"]) << 11
+            limit = ref.done_limit(event["extended"])
+            done = [any(event["E"] + 1 <= clock <= event["E"] + limit and good and done_tag == tag
                         and done_unit == unit for clock, done_unit, good, done_tag, _, _ in self.dones)
                     for unit in range(3)]
             events.append({"clock": event["E"], "symbol": event["symbol"], "subframe": event["subframe"],
+                           "invalid": event["invalid"], "fields": event, "extended": event["extended"],
                            "complete": all(done)})
         radio_ok = link_frame.RadioOk([change for change in self.ok_changes if change[0] > 0])
-        theirs = link_frame.schedule_slots(events, radio_ok, self.end - ref.LINK_DELAY - ref.SLOT_CLOCKS, guard=0)
-        ours = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]))
+        theirs = link_frame.schedule_slots(events, radio_ok, self.horizon, guard=0)
+        ours = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]), slot["header"])
                 for slot in self.slots]
-        theirs = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]))
-                  for slot in theirs]
+        theirs = [(slot["start"], slot["kind"], slot["symbol"], slot["subframe"], bool(slot["valid"]),
+                   model_header(slot)) for slot in theirs]
         return ours == theirs
 
     # files
@@ -362,8 +394,18 @@ class Case:
             handle.write(f"header to header gaps: {sorted(set(int(gap) for gap in gaps))}\n")
             relocks = [event["relock"] for event in self.radio_events if "relock" in event]
             marks = {True: "+", False: "-", "replaced": "*"}
+            pairs = {(False, True): " (normal to extended)", (True, False): " (extended to normal)"}
             handle.write("relock tests (E - V_last, + accepted, * replaced, - dropped): "
-                         + " ".join(f"{distance}{marks[outcome]}" for distance, outcome in relocks) + "\n")
+                         + " ".join(f"{distance}{marks[outcome]}{pairs.get((last, new), '')}"
+                                    for distance, outcome, last, new in relocks) + "\n")
+            changes = {}
+            for before, after in zip(self.slots, self.slots[1:]):
+                if (before["kind"] == after["kind"] == "radio" and before["extended"] != after["extended"]
+                        and after["event"] - before["event"] < 10300):
+                    key = "normal to extended" if after["extended"] else "extended to normal"
+                    changes.setdefault(key, set()).add(after["start"] - before["start"])
+            for key in sorted(changes):
+                handle.write(f"header to header at a change, {key}: {sorted(changes[key])}\n")
             spacing = np.diff([event["E"] for event in self.radio_events])
             spacing = spacing[spacing < 9000]
             if len(spacing):
@@ -376,6 +418,15 @@ class Case:
                 handle.write("dfcmodel link scheduler: not compared, the case has a local reset\n")
             else:
                 handle.write(f"dfcmodel link scheduler: {'same slots' if agreement else 'DIFFERENT slots'}\n")
+
+
+def model_header(slot):
+    """Header word 0 of a slot of dfcmodel's link scheduler, its flags taken from the radio event."""
+    if not slot["valid"]:
+        return link_frame.header_words(slot["subframe"], slot["symbol"], False, extended=slot["extended"])[0]
+    fields = slot["event"]["fields"]
+    return link_frame.header_words(slot["subframe"], slot["symbol"], True, fields["stale"], fields["late"],
+                                   fields["lock"], slot["extended"])[0]
 
 
 # scenarios
@@ -541,6 +592,92 @@ def reset(seed):
     return case
 
 
+def change(seed):
+    """Changes of prefix mode each way in radio mode, after runs of one and of two subframes."""
+    case = Case("change", seed)
+    radio = Radio(case.rng, phase=2)
+    case.ok(200, 1)
+    modes = (False, False, True, True, False, True, False, False)
+    case.add(radio.segment(600, 11, 3, 3 + 14 + 12 + 12 + 14 + 12 + 14 + 6, modes=modes))
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def change_loss(seed):
+    """Radio losses in the long gap after a change to extended CP, each followed by a relock.
+
+    The loss is first seen on the header clock of normal symbol 13 and at
+    E(13) + 12,347, the two ends of the window in which the next header comes
+    more than one extended period later. The radio returns in normal CP the
+    first time and in extended CP the second.
+    """
+    case = Case("change_loss", seed)
+    rng = case.rng
+    radio = Radio(rng, phase=0)
+    case.ok(100, 1)
+    case.loss_bound = 11649 + 5
+    clock = 400
+    symbol, subframe = 9, 2
+    for offset in (ref.LINK_DELAY, 12347):
+        modes = (False, True)
+        events = [entry for entry in radio.segment(clock, symbol, subframe, 30, modes=modes) if "E" in entry]
+        last_normal = [entry for entry in events if not entry["extended"]][-1]
+        first_extended = [entry for entry in events if entry["extended"]][0]
+        fall = last_normal["E"] + offset
+        case.add(radio.segment(clock, symbol, subframe, 30, stop=first_extended["E"] + 10, deliver_until=fall,
+                               modes=modes))
+        case.ok(fall, 0)
+        rise = fall + rng.randint(20000, 40000)
+        case.ok(rise, 1)
+        clock = rise + rng.randint(100, 3000)
+        symbol, subframe = 0, rng.randrange(10)
+
+    case.add(radio.segment(clock, symbol, subframe, 14, modes=(True,)))
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
+def mixed(seed):
+    """Relocks in the other prefix mode than the flywheel's, around d_A and in the replacement window.
+
+    Every relock changes the mode, so the pairs alternate between a normal
+    flywheel with an extended relock (d_A = 4,999) and the reverse (7,817).
+    """
+    case = Case("mixed", seed)
+    rng = case.rng
+    radio = Radio(rng, phase=3)
+    case.ok(100, 1)
+    extended = False
+    segment = case.add(radio.segment(400, 2, 5, 5))
+    offsets = [-3, -3, -1, -1, 0, 0, 2, 2]
+    distances = [("accept", offset) for offset in offsets] + [("fixed", 20), ("fixed", 20), ("fixed", 64),
+                                                                 ("fixed", 64), ("fixed", 63), ("fixed", 63)]
+    for kind, value in distances:
+        last = [entry for entry in segment if "E" in entry][-1]
+        fall = last["E"] + rng.randint(800, 2000)
+        case.ok(fall, 0)
+
+        # flywheel events from the last radio event, in its mode
+        fly_symbol, fly_subframe = last["symbol"], last["subframe"]
+        fly_event = last["E"]
+        for _ in range(rng.randint(3, 5)):
+            fly_symbol, fly_subframe = ref.following(fly_symbol, fly_subframe, extended)
+            fly_event += ref.symbol_period(fly_symbol, extended)
+        distance = ref.accept_distance(extended, not extended) + value if kind == "accept" else value
+        target = fly_event + distance
+        case.ok(target - rng.randint(3000, 6000), 1)
+
+        extended = not extended
+        radio = Radio(rng, phase=target % 4)
+        subframe = rng.randrange(10)
+        modes = (extended,)
+        start = radio.start_for_event(target, 0, subframe, modes)
+        segment = case.add(radio.segment(start, 0, subframe, rng.randint(4, 7), modes=modes))
+
+    case.end = case.symbols[-1]["E"] + 20000
+    return case
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=CASES)
@@ -549,7 +686,8 @@ def main(argv):
     arguments = parser.parse_args(argv)
     makers = {"cadence": cadence, "loss": loss, "relock": relock, "reset": reset,
               "return_before": lambda seed: returning(seed, -1), "return_at": lambda seed: returning(seed, 0),
-              "return_after": lambda seed: returning(seed, 1)}
+              "return_after": lambda seed: returning(seed, 1), "change": change, "change_loss": change_loss,
+              "mixed": mixed}
     case = makers[arguments.case](arguments.seed)
     case.build()
     case.write(arguments.folder)
