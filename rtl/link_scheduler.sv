@@ -89,10 +89,13 @@ module link_scheduler #(
     return (subframe == 4'd9) ? 4'd0 : subframe + 4'd1;
   endfunction
 
-  function automatic logic signed [LEFT_BITS-1:0] period(input logic [3:0] symbol, input logic extended);
+  // The symbol period less one, because fly_left also counts down on the
+  // clock that adds it. Written with the one taken off each constant, as a
+  // subtraction after the choice costs a 21-bit chain.
+  function automatic logic signed [LEFT_BITS-1:0] period_step(input logic [3:0] symbol, input logic extended);
     if (extended)
-      return LEFT_BITS'(EXTENDED_PERIOD);
-    return (symbol == 4'd0 || symbol == 4'd7) ? LEFT_BITS'(8832) : LEFT_BITS'(8768);
+      return LEFT_BITS'(EXTENDED_PERIOD - 1);
+    return (symbol == 4'd0 || symbol == 4'd7) ? LEFT_BITS'(8832 - 1) : LEFT_BITS'(8768 - 1);
   endfunction
 
   function automatic logic [AGE_BITS-1:0] start_age(input logic extended);
@@ -152,21 +155,30 @@ module link_scheduler #(
   logic fly_in_time;
   logic fly_active;
   assign fly_due = fly_left <= 0;
-  assign fly_in_time = fly_extended ? fly_left > -LEFT_BITS'(SEND_LIMIT + EXTENDED_DELAY) :
-                                      fly_left > -LEFT_BITS'(SEND_LIMIT);
+  assign fly_in_time = fly_left > (fly_extended ? -LEFT_BITS'(SEND_LIMIT + EXTENDED_DELAY) :
+                                                  -LEFT_BITS'(SEND_LIMIT));
   assign fly_active = (mode == FLYWHEEL) || ((mode == RADIO || mode == WAIT) && !ok_q);
 
   // relock tests against the last slot handed out, kept as flags equal to
-  // since_last >= d_A for a normal and for an extended relock symbol and, for
-  // a flywheel slot, since_last < REPLACE_CLOCKS
-  logic clear_normal;
-  logic clear_extended;
+  // since_last >= d_A and, for a flywheel slot, since_last < REPLACE_CLOCKS
+  // d_A is chosen on the input clock from the mode of the last slot and that
+  // of the sample, which is the event's own mode when the flag is used.
   logic slot_clear;
   logic replace_window;
   logic last_flywheel;
   logic last_entry;
 
-  assign slot_clear = event_extended ? clear_extended : clear_normal;
+  logic [SINCE_BITS-1:0] accept;
+  logic signed [LEFT_BITS-1:0] accept_left;
+  always_comb begin
+    if (smp_extended == fly_extended)
+      accept = SINCE_BITS'(SLOT_CLOCKS);
+    else if (smp_extended)
+      accept = SINCE_BITS'(ACCEPT_SHORT);
+    else
+      accept = SINCE_BITS'(ACCEPT_LONG);
+    accept_left = LEFT_BITS'(2) - LEFT_BITS'(accept);
+  end
 
   logic take_radio;
   logic replace;
@@ -273,8 +285,7 @@ module link_scheduler #(
       mode <= IDLE;
       fly_left <= '0;
       since_last <= SINCE_MAX;
-      clear_normal <= 1'b1;
-      clear_extended <= 1'b1;
+      slot_clear <= 1'b1;
       replace_window <= 1'b0;
       last_flywheel <= 1'b0;
       fly_symbol <= '0;
@@ -285,19 +296,17 @@ module link_scheduler #(
         fly_left <= fly_left - 1'b1;
       if (since_last != SINCE_MAX)
         since_last <= since_last + 1'b1;
-      clear_normal <= since_last >= SINCE_BITS'(fly_extended ? ACCEPT_LONG : SLOT_CLOCKS);
-      clear_extended <= since_last >= SINCE_BITS'(fly_extended ? SLOT_CLOCKS : ACCEPT_SHORT);
+      slot_clear <= since_last >= accept;
       replace_window <= last_flywheel && since_last < SINCE_BITS'(REPLACE_CLOCKS);
 
       if (take_radio) begin
         mode <= RADIO;
-        fly_left <= period(event_next_symbol, event_extended) - 1'b1;
+        fly_left <= period_step(event_next_symbol, event_extended);
         fly_symbol <= event_next_symbol;
         fly_subframe <= event_next_subframe;
         fly_extended <= event_extended;
         since_last <= SINCE_BITS'(2);
-        clear_normal <= 1'b0;
-        clear_extended <= 1'b0;
+        slot_clear <= 1'b0;
         replace_window <= 1'b0;
         last_flywheel <= 1'b0;
       end else begin
@@ -306,14 +315,13 @@ module link_scheduler #(
         else if (fly_active && mode != IDLE)
           mode <= FLYWHEEL;
         if (advance_flywheel) begin
-          fly_left <= fly_left + period(symbol_after(fly_symbol, fly_extended), fly_extended) - 1'b1;
+          fly_left <= fly_left + period_step(symbol_after(fly_symbol, fly_extended), fly_extended);
           fly_symbol <= symbol_after(fly_symbol, fly_extended);
           fly_subframe <= subframe_after(fly_symbol, fly_subframe, fly_extended);
         end
         if (take_flywheel) begin
           since_last <= (fly_left <= LEFT_BITS'(2 - SINCE_TOP)) ? SINCE_MAX : SINCE_BITS'(2 - fly_left);
-          clear_normal <= fly_left < LEFT_BITS'(2 - (fly_extended ? ACCEPT_LONG : SLOT_CLOCKS));
-          clear_extended <= fly_left < LEFT_BITS'(2 - (fly_extended ? SLOT_CLOCKS : ACCEPT_SHORT));
+          slot_clear <= fly_left < accept_left;
           replace_window <= fly_left > LEFT_BITS'(1 - REPLACE_CLOCKS);
           last_flywheel <= 1'b1;
         end
