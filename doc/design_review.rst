@@ -334,12 +334,14 @@ same way, by a reader who had only the requirements and the change.
        derivation, and the window would have opened on the clock of the
        last possible bin write. Release 1.x refuses extended CP in CONTROL.
      - Release 1.x: the register unit testbench writes CONTROL with the
-       extended-CP bit set and reads it back as 0. Release 2.0, none written
+       extended-CP bit set and reads it back as 0. Release 2.0: the link
+       unit testbench takes L, the cleanup start and the valid window from
+       the tag in cases ``extended_cadence`` to ``extended_return_after``,
+       ``change`` and ``mixed`` (``make -C tb/unit/link``). Not written
        yet: the FFT unit testbench's bound check in extended CP (last bin
        by E(s) + 10,368), the cleanup unit testbench with the extended
-       window, the link unit testbench with L from the tag, and the
-       top-level latency check of 12,353 clocks in every extended case
-       (row X3).
+       window, and the top-level latency check of 12,353 clocks in every
+       extended case (row X3).
    * - V6
      - The last-bin bound of 8,960 did not allow for 100 ppm drift and shared
        a clock with the window start, and the latency budget left out the
@@ -808,12 +810,13 @@ faults are listed. Times are in local clocks.
        delay would come down by up to 1,409 clocks. That changes the FFT
        schedule and every extended constant, and it was not made. The
        targets are unchanged.
-     - Not written yet. A top-level case with a change at subframe 5 and
-       the radio clock stopped so that t_f falls at E(13) + 10,944 ± 2,
-       checking valid = 0 and the header of extended symbol 0 at
-       E(0) + 12,353, within 11,649 + 5 clocks of t_f. Link unit testbench
-       cases with t_f on the header clock of symbol 13 and at
-       E(13) + 12,347.
+     - Link unit testbench case ``change_loss``, with t_f on the header
+       clock of symbol 13 and at E(13) + 12,347. With seed 1 the next
+       header comes 11,649 and 10,246 clocks after t_f with valid = 0, and
+       the case's generator fails if one comes later than 11,649 + 5. Not written
+       yet: a top-level case with a change at subframe 5 and the radio
+       clock stopped so that t_f falls at E(13) + 10,944 ± 2, checking
+       valid = 0 and the header of extended symbol 0 at E(0) + 12,353.
    * - X2
      - A normal flywheel and an extended relock have d_A = 4,999, but the
        refused window stayed at 6,406 to 6,409. A model that refuses only
@@ -833,12 +836,14 @@ faults are listed. Times are in local clocks.
        refusals in *Bit-exact model*). The modes differ whenever the
        flywheel's mode differs from the mode fixed for the relock
        subframe, including a loss after the cutoff that fixed a change.
-     - Not written yet. Link unit testbench cases with a normal flywheel
-       and an extended relock at d = 4,996, 4,999 and 5,001, and the
-       mirror at 7,814, 7,817 and 7,819. A top-level case with the radio
-       lost in the subframe before a fixed change and no write during the
-       loss. The model refuses the mixed windows with its extended-CP
-       link.
+     - Link unit testbench case ``mixed``, a normal flywheel and an
+       extended relock at d = 4,996, 4,998, 4,999 and 5,001, the mirror at
+       7,814, 7,816, 7,817 and 7,819, and replacements at d = 20 and 63
+       each way. The unit runs the clock-exact rule, so d_A is accepted and
+       d_A - 1 dropped, as in the model without its refusals. The model
+       refuses the mixed windows with its extended-CP link. Not written
+       yet: a top-level case with the radio lost in the subframe before a
+       fixed change and no write during the loss.
    * - X3
      - Milestone two must be closed with the same proof as milestone one,
        but no model run, unit testbench case or top-level case ran

@@ -11,6 +11,7 @@ import numpy as np
 
 import link_reference as ref
 from dfcmodel.fixed import link as link_frame
+from dfcmodel.fixed.receiver import Ambiguous
 
 CASES = ("cadence", "loss", "relock", "reset", "return_before", "return_at", "return_after",
          "change", "change_loss", "mixed")
@@ -398,6 +399,14 @@ class Case:
             handle.write("relock tests (E - V_last, + accepted, * replaced, - dropped): "
                          + " ".join(f"{distance}{marks[outcome]}{pairs.get((last, new), '')}"
                                     for distance, outcome, last, new in relocks) + "\n")
+            refused = []
+            for distance, outcome, last, new in relocks:
+                try:
+                    link_frame.relock_outcome(distance, "radio", accept=link_frame.accept_distance(last, new))
+                except Ambiguous:
+                    refused.append(str(distance))
+            if refused:
+                handle.write(f"relock tests that dfcmodel refuses with its guard: {' '.join(refused)}\n")
             changes = {}
             for before, after in zip(self.slots, self.slots[1:]):
                 if (before["kind"] == after["kind"] == "radio" and before["extended"] != after["extended"]
