@@ -143,3 +143,42 @@ Info: Max frequency for clock 'local_clk': 185.74 MHz (PASS at 163.00 MHz)
 Both runs have 1,098 LUT4 and 749 flip-flops (721 before, 28 for the two further address copies). Seed 1's worst path is the one the earlier seed 1 run ended on, with 4.08 ns of its 5.94 ns in routing, and does not pass through the changed logic. `make -C tb/unit/link test` and `make -C tb/unit/link faults` pass. Seeds 3 and 4 were not run.
 
 After these runs the loop reset request was made a register, set exactly when `loop_hold` is not zero, because the routed whole design had it on its worst path (runs/pnr/10-register-copies.md). `make -C tb/unit/link test` passes with it, and the unit was not placed and routed again.
+
+## Extended cyclic prefix
+
+The scheduler now takes each symbol's delay, cleanup start, valid window, flywheel period and numbering, relock distance d_A and header bit 7 from the prefix mode in its tag (`smp_extended`). A normal-CP entry starts its age 1,409 clocks higher than an extended one, so the age decode stays one set of compares. The flywheel keeps the mode of the last radio symbol, which is also the mode of the last slot handed out, so d_A needs only that bit and the mode of the sample on the relock clock.
+
+The first version (5991d03) missed on seed 2 at 160.82 MHz, with 173.19 MHz on seed 1. Its worst path started at `fly_left` and ran through the carry chains of the flywheel tests, which had grown to two relock flags, each with its own 14-bit and 21-bit compare, and two late-take compares. It also grew the unit by 131 LUT4 (nextpnr count), above a tenth. We now keep one relock flag whose d_A is chosen on the input clock from `fly_extended` and `smp_extended`, make one late-take compare against a limit chosen by mode, and write the period step as constants with the one already taken off, because a subtraction after the choice cost a 21-bit chain. That brought the growth to 66 LUT4, and both seeds pass.
+
+| Seed | Before (25dc49a) | After (dd4d444) | Slack at 163 MHz after | Worst path after |
+|---|---|---|---|---|
+| 1 | 173.79 MHz | 177.56 MHz | 0.50 ns | `scheduler.fly_extended` through the late-take compare and `take_flywheel` to `slot_clear` |
+| 2 | 183.12 MHz | 187.37 MHz | 0.80 ns | `next_prb` to `next_path` (owner lookup, unchanged) |
+
+```
+Info: Max frequency for clock 'local_clk': 177.56 MHz (PASS at 163.00 MHz)
+Info: 1.97 ns logic, 3.67 ns routing
+Info: Max frequency for clock 'local_clk': 187.37 MHz (PASS at 163.00 MHz)
+Info: 2.20 ns logic, 3.14 ns routing
+```
+
+The before figures were run again on the base commit with the same tools, since the last runs above predate the registered loop reset request. Seed 1's worst path before ran from `next_prb` to `next_path` and seed 2's from `scheduler.busy` to the `alloc_slot` clock enable.
+
+| Resource (unit's own synthesis) | Before (25dc49a) | After (dd4d444) | Change |
+|---|---|---|---|
+| LUT4, nextpnr total (carries as two) | 1,107 | 1,173 | +66 (+6.0 %) |
+| Yosys LUT4 and CCU2C | 701 and 203 | 725 and 224 | |
+| TRELLIS_FF | 753 | 758 | +5 (+0.7 %) |
+| DP16KD | 0 | 0 | |
+| MULT18X18D | 0 | 0 | |
+
+In the whole design before the change (`scripts/utilisation.py --units` on `make synth` of 25dc49a) the mapper and link hold 576 LUT4 of logic, 400 of carry (976 in all), 750 flip-flops and no DP16KD or MULT18X18D. That count is lower than the unit's own synthesis because the whole design is optimised across the unit's ports before cells are counted by instance name, so the growth is judged on the unit's own synthesis, before and after with the same command.
+
+The runs used the `ooc` target with the build folder moved, one folder per seed:
+
+```
+make -C tb/unit/link ooc BUILD=$PWD/build/link_ooc/seed1 OOC_SEED=1
+make -C tb/unit/link ooc BUILD=$PWD/build/link_ooc/seed2 OOC_SEED=2
+```
+
+and the before runs the same target in a checkout of 25dc49a. `make -C tb/unit/link` (the seven normal-CP cases, `change`, `change_loss` and `mixed`, the seven cases again in extended CP from `dfcmodel.unit_vectors link --extended`, and both return comparisons) and `make -C tb/unit/link faults` (22 plants) pass on dd4d444, and so does `make -C tb/unit/link icarus`. Seeds 3 and 4 were not run. The whole design was not placed and routed, because `dfc_top` does not drive `smp_extended` or the 12-bit tags yet.
