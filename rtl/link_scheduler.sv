@@ -6,7 +6,8 @@
 // last radio symbol's prefix mode. At relock a radio symbol is taken if its
 // slot clears the last slot handed out, or in place of a flywheel symbol whose
 // event came less than REPLACE_CLOCKS earlier. Two entries are enough because
-// events are at least 8,192 clocks apart and an entry lives 12,353 at most.
+// events are at least 8,192 clocks apart and an entry lives fewer than 12,353
+// clocks.
 module link_scheduler #(
     parameter int LINK_DELAY = 10944,
     parameter int EXTENDED_DELAY = 1409,
