@@ -285,6 +285,14 @@ class Case:
                 gap = after["start"] - before["start"]
                 assert 6408 <= gap <= 15244 + 1408 * after["extended"], f"{self.name}: relock gap {gap} at {after['start']}"
 
+        # gaps at a change of mode in radio mode, nominal 7,423 and 11,649
+        for before, after in zip(slots, slots[1:]):
+            if (before["kind"] == after["kind"] == "radio" and before["extended"] != after["extended"]
+                    and after["event"] - before["event"] < 10300):
+                nominal = 7423 if before["extended"] else 11649
+                gap = after["start"] - before["start"]
+                assert abs(gap - nominal) <= 2, f"{self.name}: gap {gap} at a change at {after['start']}"
+
         # every loss is flagged on the next header
         self.loss_delays = []
         previous = 0
