@@ -181,4 +181,4 @@ make -C tb/unit/link ooc BUILD=$PWD/build/link_ooc/seed1 OOC_SEED=1
 make -C tb/unit/link ooc BUILD=$PWD/build/link_ooc/seed2 OOC_SEED=2
 ```
 
-and the before runs the same target in a checkout of 25dc49a. `make -C tb/unit/link` (the seven normal-CP cases, `change`, `change_loss` and `mixed`, the seven cases again in extended CP from `dfcmodel.unit_vectors link --extended`, and both return comparisons) and `make -C tb/unit/link faults` (22 plants) pass on dd4d444, and so does `make -C tb/unit/link icarus`. Seeds 3 and 4 were not run. The whole design was not placed and routed, because `dfc_top` does not drive `smp_extended` or the 12-bit tags yet.
+and the before runs the same target in a checkout of 25dc49a. `make -C tb/unit/link` (the seven normal-CP cases, `change`, `change_loss` and `mixed`, the seven cases again in extended CP from `dfcmodel.unit_vectors link --extended`, and both return comparisons) and `make -C tb/unit/link faults` (22 plants) pass on dd4d444, and so does `make -C tb/unit/link icarus`. Seeds 3 and 4 were not run. The whole design was not placed and routed, because `dfc_top` does not drive `smp_extended` or the 12-bit tags yet. The new path from the `smp_extended` input through the choice of d_A into `slot_clear` starts at a port, so like the other input paths it is timed only in the top-level run.
