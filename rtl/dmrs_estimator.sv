@@ -2,7 +2,7 @@
 //
 // When the symbol before a DMRS symbol starts on the bin bus, we look up the
 // slot's descriptors and build the reference of each tracked user of the
-// unit. While the DMRS symbol's bins go by, each owned bin is queued and
+// unit. The DMRS symbols are 3 and 10, or 2 and 8 in a tag of extended CP. While the DMRS symbol's bins go by, each owned bin is queued and
 // multiplied by X* and dX* into its PRB and antenna sums. After bin_done the
 // sums are rounded, written to the loop-clock RAM and reduced to the
 // discriminator, timing and slope sums of each path, and the mailbox toggle
@@ -18,10 +18,11 @@ module dmrs_estimator #(
     input  logic [10:0]              bin_k,
     input  logic signed [17:0]       bin_re,
     input  logic signed [17:0]       bin_im,
-    input  logic [10:0]              bin_tag,
+    input  logic [11:0]              bin_tag,
     input  logic                     bin_done,
     input  logic                     bin_done_ok,
-    input  logic [10:0]              bin_done_tag,
+    input  logic [11:0]              bin_done_tag,
+    input  logic                     next_extended,
 
     output logic [1:0]               alloc_slot,
     input  logic [4:0]               alloc_tracked,
@@ -43,7 +44,8 @@ module dmrs_estimator #(
     output logic [1:0][6:0]          mb_first_prb,
     output logic [1:0][6:0]          mb_prb_count,
     output logic [1:0][1:0]          mb_user_flags,
-    output logic [10:0]              mb_tag,
+    output logic [11:0]              mb_tag,
+    output logic                     mb_next_extended,
     output logic                     mb_ok,
     output logic                     mb_toggle
 );
@@ -56,12 +58,13 @@ module dmrs_estimator #(
 
     localparam logic [10:0] COEFFICIENT_BASE = 11'd1200;
 
-    function automatic logic trigger_symbol(input logic [10:0] tag);
-        return tag[3:0] == 4'd2 || tag[3:0] == 4'd9;
+    // tag {extended, stale, slot, subframe, symbol}
+    function automatic logic trigger_symbol(input logic [11:0] tag);
+        return tag[11] ? tag[3:0] == 4'd1 || tag[3:0] == 4'd7 : tag[3:0] == 4'd2 || tag[3:0] == 4'd9;
     endfunction
 
-    function automatic logic dmrs_symbol(input logic [10:0] tag);
-        return tag[3:0] == 4'd3 || tag[3:0] == 4'd10;
+    function automatic logic dmrs_symbol(input logic [11:0] tag);
+        return tag[11] ? tag[3:0] == 4'd2 || tag[3:0] == 4'd8 : tag[3:0] == 4'd3 || tag[3:0] == 4'd10;
     endfunction
 
     // builder and finish resets
@@ -78,9 +81,10 @@ module dmrs_estimator #(
         .clk(local_clk), .rst(rst), .d(rst), .q(finish_rst));
 
     // bin bus input register, the values aside
-    logic        in_valid, in_done, in_done_ok;
+    logic        in_valid, in_done, in_done_ok, in_next_extended;
     logic [1:0]  in_stream;
-    logic [10:0] in_k, in_tag, in_done_tag;
+    logic [10:0] in_k;
+    logic [11:0] in_tag, in_done_tag;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -95,14 +99,15 @@ module dmrs_estimator #(
         in_tag      <= bin_tag;
         in_done_ok  <= bin_done_ok;
         in_done_tag <= bin_done_tag;
+        in_next_extended <= next_extended;
     end
 
     // frame events
     logic        have_tag;
-    logic [10:0] last_tag;
+    logic [11:0] last_tag;
     logic        new_frame, trigger_event, done_event;
-    logic [10:0] event_tag, event_done_tag;
-    logic        event_done_ok;
+    logic [11:0] event_tag, event_done_tag;
+    logic        event_done_ok, event_next_extended;
 
     assign new_frame = in_valid && (!have_tag || in_tag != last_tag);
 
@@ -122,6 +127,7 @@ module dmrs_estimator #(
         event_tag      <= in_tag;
         event_done_tag <= in_done_tag;
         event_done_ok  <= in_done_ok;
+        event_next_extended <= in_next_extended;
     end
 
     // allocation lookups
@@ -129,15 +135,16 @@ module dmrs_estimator #(
     // lookup the flags and ranges for the mailbox. Both follow bus events
     // only, so the three units present the same slot on the same clocks.
     logic        done_pending;
-    logic [10:0] pending_tag;
-    logic [10:0] finish_tag;
+    logic [11:0] pending_tag;
+    logic [11:0] finish_tag;
+    logic        pending_next_extended, finish_next_extended;
     logic        finish_release;
 
     logic       trigger_lookup_1, trigger_lookup_2, trigger_lookup_3;
     logic       done_lookup_1, done_lookup_2, done_lookup_3;
     logic       done_lookup_request;
     logic       trigger_slot_second;
-    logic [10:0] trigger_tag;
+    logic [11:0] trigger_tag;
 
     // A done lookup waits while the builder copies the phase codes, so the
     // lookup port keeps the trigger's slot.
@@ -168,7 +175,7 @@ module dmrs_estimator #(
         end
         if (trigger_event) begin
             trigger_tag         <= event_tag;
-            trigger_slot_second <= event_tag[3:0] == 4'd9;
+            trigger_slot_second <= event_tag[3:0] == (event_tag[11] ? 4'd7 : 4'd9);
         end
     end
 
@@ -228,7 +235,7 @@ module dmrs_estimator #(
     // rewrites the reference that the finish pass reads.
     logic        trigger_pending, builder_start, builder_busy, builder_done;
     logic        armed;
-    logic [10:0] armed_tag;
+    logic [11:0] armed_tag;
     logic        finish_busy;
 
     logic [1:0]       collect_active;
@@ -260,7 +267,7 @@ module dmrs_estimator #(
 
             if (builder_start) begin
                 armed          <= 1'b0;
-                armed_tag      <= {trigger_tag[10:4], trigger_tag[3:0] + 4'd1};
+                armed_tag      <= {trigger_tag[11:4], trigger_tag[3:0] + 4'd1};
                 collect_active <= held_active;
                 collect_first  <= held_first;
                 collect_count  <= held_count;
@@ -711,6 +718,7 @@ module dmrs_estimator #(
                 done_pending <= 1'b1;
                 pending_tag  <= event_done_tag;
                 pending_ok   <= event_done_ok;
+                pending_next_extended <= event_next_extended;
             end
             if (done_lookup_3)
                 lookup_ready <= 1'b1;
@@ -736,6 +744,7 @@ module dmrs_estimator #(
                 done_pending      <= done_event;
                 finish_tag        <= pending_tag;
                 finish_ok         <= pending_ok;
+                finish_next_extended <= pending_next_extended;
                 finish_referenced <= armed && pending_tag == armed_tag;
                 lookup_ready      <= 1'b0;
             end
@@ -1233,6 +1242,7 @@ module dmrs_estimator #(
         end
         if (!rst && finish_write) begin
             mb_tag <= finish_tag;
+            mb_next_extended <= finish_next_extended;
             mb_ok  <= finish_ok && finish_referenced;
         end
         if (!rst && finish_toggle)

@@ -9,21 +9,34 @@ export PYTHONPATH := $(ROOT)/model
 RTL := $(ROOT)/rtl/dmrs_estimator.sv $(ROOT)/rtl/dmrs_reference.sv $(ROOT)/rtl/dmrs_reference_ram.sv \
        $(ROOT)/rtl/dmrs_complex_multiply.sv $(ROOT)/rtl/dmrs_divider.sv $(ROOT)/rtl/dmrs_serial_multiply.sv \
        $(ROOT)/rtl/dsp_multiply.sv $(ROOT)/rtl/copy_register.sv
-MODEL := make_vectors.py $(CASE) $(wildcard $(ROOT)/model/dfcmodel/*.py $(ROOT)/model/dfcmodel/fixed/*.py)
+MODEL := make_vectors.py $(wildcard $(ROOT)/model/dfcmodel/*.py $(ROOT)/model/dfcmodel/fixed/*.py)
 UNITS := 0 1 2
 
-.PHONY: test $(addprefix unit,$(UNITS)) selftest lint ooc clean
+# extended CP throughout, and changes of mode each way
+EXTENDED_CASE := $(ROOT)/tests/cases/estimator_mix_extended.yaml
+CHANGE_CASE   := $(ROOT)/tests/cases/estimator_mix_change.yaml
+
+.PHONY: test $(addprefix unit,$(UNITS)) $(addprefix extended,$(UNITS)) $(addprefix change,$(UNITS)) \
+        selftest lint ooc clean
 
 test:
 	@failed=""; \
 	for unit in $(UNITS); do \
-	    $(MAKE) --no-print-directory unit$$unit || failed="$$failed $$unit"; \
+	    for run in unit extended change; do \
+	        $(MAKE) --no-print-directory $$run$$unit || failed="$$failed $$run$$unit"; \
+	    done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed units:$$failed"; exit 1; fi; \
-	echo "all units passed"
+	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi; \
+	echo "all units passed in both modes"
 
-$(BUILD)/unit%/expect.txt: $(MODEL)
+$(BUILD)/unit%/expect.txt: $(MODEL) $(CASE)
 	$(PYTHON) make_vectors.py --case $(CASE) --unit $* --out $(dir $@)
+
+$(BUILD)/extended/unit%/expect.txt: $(MODEL) $(EXTENDED_CASE)
+	$(PYTHON) make_vectors.py --case $(EXTENDED_CASE) --unit $* --out $(dir $@)
+
+$(BUILD)/change/unit%/expect.txt: $(MODEL) $(CHANGE_CASE)
+	$(PYTHON) make_vectors.py --case $(CHANGE_CASE) --unit $* --out $(dir $@)
 
 $(BUILD)/obj%/Vestimator_tb: estimator_tb.sv $(RTL)
 	mkdir -p $(BUILD)/obj$*
@@ -35,8 +48,19 @@ $(addprefix unit,$(UNITS)): unit%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/unit%/ex
 	@$(BUILD)/obj$*/Vestimator_tb +vectors=$(BUILD)/unit$* > $(BUILD)/unit$*/sim.log 2>&1; status=$$?; \
 	grep -v "^- " $(BUILD)/unit$*/sim.log; echo "unit $*: exit $$status"; exit $$status
 
+$(addprefix extended,$(UNITS)): extended%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/extended/unit%/expect.txt
+	@$(BUILD)/obj$*/Vestimator_tb +vectors=$(BUILD)/extended/unit$* > $(BUILD)/extended/unit$*/sim.log 2>&1; \
+	status=$$?; grep -v "^- " $(BUILD)/extended/unit$*/sim.log; echo "unit $* in extended CP: exit $$status"; \
+	exit $$status
+
+$(addprefix change,$(UNITS)): change%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/change/unit%/expect.txt
+	@$(BUILD)/obj$*/Vestimator_tb +vectors=$(BUILD)/change/unit$* > $(BUILD)/change/unit$*/sim.log 2>&1; \
+	status=$$?; grep -v "^- " $(BUILD)/change/unit$*/sim.log; echo "unit $* across mode changes: exit $$status"; \
+	exit $$status
+
 # every planted error must make the testbench fail
 MUTATIONS := flip_z flip_numerator flip_timing flip_slope wrong_flags tight_deadline missing_mailbox
+CHANGE_MUTATIONS := wrong_next_mode flip_extended_z extended_tag
 
 selftest: $(BUILD)/obj0/Vestimator_tb
 	@for mutation in $(MUTATIONS); do \
@@ -47,6 +71,16 @@ selftest: $(BUILD)/obj0/Vestimator_tb
 	    fi; \
 	    grep -m 2 "FAIL" $$out/sim.log; \
 	    echo "selftest: $$mutation caught"; \
+	done
+	@for mutation in $(CHANGE_MUTATIONS); do \
+	    out=$(BUILD)/bad/change_$$mutation; \
+	    $(PYTHON) make_vectors.py --case $(CHANGE_CASE) --unit 0 --mutation $$mutation --out $$out > /dev/null \
+	        || exit 1; \
+	    if $(BUILD)/obj0/Vestimator_tb +vectors=$$out > $$out/sim.log 2>&1; then \
+	        echo "selftest: $$mutation across mode changes passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 2 "FAIL" $$out/sim.log; \
+	    echo "selftest: $$mutation across mode changes caught"; \
 	done
 
 lint:

@@ -17,9 +17,10 @@ module estimator_tb #(
     logic [1:0]         bin_stream = '0;
     logic [10:0]        bin_k = '0;
     logic signed [17:0] bin_re = '0, bin_im = '0;
-    logic [10:0]        bin_tag = '0;
+    logic [11:0]        bin_tag = '0;
     logic               bin_done = 1'b0, bin_done_ok = 1'b0;
-    logic [10:0]        bin_done_tag = '0;
+    logic [11:0]        bin_done_tag = '0;
+    logic               next_extended = 1'b0;
 
     logic [1:0]            alloc_slot;
     logic [4:0]            alloc_tracked, alloc_new;
@@ -37,8 +38,8 @@ module estimator_tb #(
     logic [1:0][87:0] mb_slope;
     logic [1:0][6:0]  mb_first_prb, mb_prb_count;
     logic [1:0][1:0]  mb_user_flags;
-    logic [10:0]      mb_tag;
-    logic             mb_ok, mb_toggle;
+    logic [11:0]      mb_tag;
+    logic             mb_next_extended, mb_ok, mb_toggle;
 
     dmrs_estimator #(
         .UNIT(UNIT)
@@ -54,6 +55,7 @@ module estimator_tb #(
         .bin_done(bin_done),
         .bin_done_ok(bin_done_ok),
         .bin_done_tag(bin_done_tag),
+        .next_extended(next_extended),
         .alloc_slot(alloc_slot),
         .alloc_tracked(alloc_tracked),
         .alloc_new(alloc_new),
@@ -74,6 +76,7 @@ module estimator_tb #(
         .mb_prb_count(mb_prb_count),
         .mb_user_flags(mb_user_flags),
         .mb_tag(mb_tag),
+        .mb_next_extended(mb_next_extended),
         .mb_ok(mb_ok),
         .mb_toggle(mb_toggle)
     );
@@ -142,6 +145,11 @@ module estimator_tb #(
         alloc_phases       <= table_phases;
     end
 
+    // DMRS symbols 3 and 10, or 2 and 8 in a tag of extended CP
+    function automatic logic dmrs_tag(input logic [11:0] tag);
+        return tag[11] ? tag[3:0] == 4'd2 || tag[3:0] == 4'd8 : tag[3:0] == 4'd3 || tag[3:0] == 4'd10;
+    endfunction
+
     function automatic int bit_reverse(input int value);
         int result = 0;
         for (int i = 0; i < 11; i++)
@@ -200,7 +208,7 @@ module estimator_tb #(
         if (done_waiting) begin
             bin_done = 1'b1;
             bin_done_ok = done_waiting_ok;
-            bin_done_tag = 11'(done_waiting_tag);
+            bin_done_tag = 12'(done_waiting_tag);
             done_waiting = 1'b0;
         end
         @(negedge local_clk);
@@ -214,16 +222,17 @@ module estimator_tb #(
         bin_valid = k < 1200;
         bin_stream = 2'(position);
         bin_k = 11'(k);
-        bin_tag = 11'(tag);
+        bin_tag = 12'(tag);
         bin_re = k < 1200 ? 18'(frame_re[position % 4][k]) : '0;
         bin_im = k < 1200 ? 18'(frame_im[position % 4][k]) : '0;
     endtask
 
     // A frame's four DC bins go out first, then the CP of the next symbol,
     // then positions 4 to 8,191. A frame cut short is closed one clock after
-    // the next frame's first word.
+    // the next frame's first word. The register block's next_extended follows
+    // the frame's subframe, as it has been copied at that subframe's cutoff.
     task automatic drive_frames();
-        int file, tag, reached, lead, cp, stall, re, im, gap;
+        int file, tag, reached, lead, cp, stall, re, im, gap, fields, next_mode;
         string line;
         bit cut_pending = 1'b0;
         int cut_tag = 0;
@@ -252,8 +261,11 @@ module estimator_tb #(
                 continue;
             end
 
-            if ($sscanf(line, "FRAME %d %d %d %d %d", tag, reached, lead, cp, stall) != 5)
+            fields = $sscanf(line, "FRAME %d %d %d %d %d %d", tag, reached, lead, cp, stall, next_mode);
+            if (fields != 5 && fields != 6)
                 $fatal(1, "bad line in frames.txt: %s", line);
+            if (fields == 5)
+                next_mode = (tag >> 11) & 1;
             for (int s = 0; s < 4; s++)
                 for (int k = 0; k < 1200; k++) begin
                     if ($fscanf(file, "%d %d\n", re, im) != 2)
@@ -263,6 +275,7 @@ module estimator_tb #(
                 end
 
             repeat (lead) bus_clock();
+            next_extended = next_mode[0];
             for (int position = 0; position < 4; position++) begin
                 drive_position(tag, position);
                 if (cut_pending && position == 1) begin
@@ -303,7 +316,7 @@ module estimator_tb #(
     logic   toggle_seen_local = 1'b0;
 
     always @(posedge local_clk) begin
-        if (bin_valid && (bin_tag[3:0] == 4'd3 || bin_tag[3:0] == 4'd10))
+        if (bin_valid && dmrs_tag(bin_tag))
             last_dmrs_bin <= cycle;
         if (mb_toggle != toggle_seen_local) begin
             toggle_seen_local <= mb_toggle;
@@ -314,22 +327,22 @@ module estimator_tb #(
     // build time, its margin to the DMRS symbol's first bin, and structural checks
     // First bins of successive symbols can be 8,767 clocks apart (radio 100 ppm
     // fast), and a finish pass can hold a build's start back by up to the
-    // 384 clocks of its own deadline, with a few more for the lookup.
+    // 384 clocks of its own deadline, with a few more for the lookup. Extended
+    // CP allows 9,846 clocks, and its builds are held to the normal figure.
     localparam longint BUILD_ALLOWANCE = 8767 - 384 - 8;
 
     longint build_start = 0, worst_build = 0, build_end = 0;
     longint least_margin = 1 << 30;
     int queue_peak = 0;
-    logic [10:0] previous_tag = '1;
+    logic [11:0] previous_tag = '1;
     logic building = 1'b0;
 
     always @(posedge local_clk)
         if (!rst && bin_valid && bin_tag != previous_tag) begin
             previous_tag <= bin_tag;
-            if ((bin_tag[3:0] == 4'd3 || bin_tag[3:0] == 4'd10) && dut.armed && dut.armed_tag == bin_tag
-                && cycle - build_end < least_margin)
+            if (dmrs_tag(bin_tag) && dut.armed && dut.armed_tag == bin_tag && cycle - build_end < least_margin)
                 least_margin <= cycle - build_end;
-            if ((bin_tag[3:0] == 4'd3 || bin_tag[3:0] == 4'd10) && building && dut.armed_tag == bin_tag)
+            if (dmrs_tag(bin_tag) && building && dut.armed_tag == bin_tag)
                 fail($sformatf("reference of tag %0d still building at its first bin", bin_tag));
         end
 
@@ -417,7 +430,7 @@ module estimator_tb #(
     endtask
 
     task automatic check_mailbox();
-        int tag, ok, complete, local_path, flags, first, count, words, address, re, im;
+        int tag, ok, complete, next_mode, local_path, flags, first, count, words, address, re, im;
         string numerator_text, denominator_text, timing_text, slope_re_text, slope_im_text;
         longint numerator, denominator, timing, slope_re, slope_im, latency;
         logic [35:0] word;
@@ -425,12 +438,15 @@ module estimator_tb #(
 
         mailboxes++;
         latency = latencies.size() > 0 ? latencies.pop_front() : -1;
-        if ($fgets(line, expect_file) == 0 || $sscanf(line, "M %d %d %d", tag, ok, complete) != 3) begin
+        if ($fgets(line, expect_file) == 0 || $sscanf(line, "M %d %d %d %d", tag, ok, complete, next_mode) != 4) begin
             fail($sformatf("mailbox %0d (tag %0d) not expected", mailboxes, mb_tag));
             return;
         end
         if (int'(mb_tag) != tag)
             fail($sformatf("mailbox %0d: tag %0d, expected %0d", mailboxes, mb_tag, tag));
+        if (int'(mb_next_extended) != next_mode)
+            fail($sformatf("mailbox %0d tag %0d: next_extended %0d, expected %0d", mailboxes, tag,
+                           mb_next_extended, next_mode));
         if (int'(mb_ok) != ok)
             fail($sformatf("mailbox %0d tag %0d: ok %0d, expected %0d", mailboxes, tag, mb_ok, ok));
         if (complete != 0) begin

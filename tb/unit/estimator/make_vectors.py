@@ -8,19 +8,18 @@ import numpy as np
 
 from dfcmodel import scenario as scen
 from dfcmodel.fixed import estimator, fft, nco, schedule
-from dfcmodel.fixed.receiver import BODY, BODY_START, CP, SUBFRAME_SAMPLES, SUBFRAMES, SYMBOLS
+from dfcmodel.fixed.receiver import BODY, SUBFRAME_SAMPLES, SUBFRAMES, frame
 
 USED = 1200
 PATHS = 6
 UNTRACKED = 5
 SLOTS = 4
 LIMIT = 131071
-DMRS_SYMBOLS = (3, 10)
 DEADLINE = 384
 LEAD_CLOCKS = 200
 
 MUTATIONS = ("flip_z", "flip_numerator", "flip_timing", "flip_slope", "wrong_flags", "tight_deadline",
-             "missing_mailbox")
+             "missing_mailbox", "wrong_next_mode", "flip_extended_z", "extended_tag")
 
 
 # bins seen by each path
@@ -34,9 +33,9 @@ def path_entries(case, error_hz):
     return entries
 
 
-def frame_bins(scenario, entries, paths, subframe, symbol):
+def frame_bins(scenario, entries, paths, subframe, symbol, extended=False):
     """Used bins (6 paths, 2 antennas, 1200) of one symbol for the given paths, real and imaginary."""
-    start = subframe * SUBFRAME_SAMPLES + int(BODY_START[symbol])
+    start = subframe * SUBFRAME_SAMPLES + int(frame(extended).body_start[symbol])
     body = scenario.samples[start:start + BODY].astype(np.int64)
     real = np.zeros((PATHS, 2, USED), dtype=np.int64)
     imag = np.zeros((PATHS, 2, USED), dtype=np.int64)
@@ -77,10 +76,12 @@ def frame_plan(case):
     """(subframe, symbol, position reached, idle clocks before, CP clocks, reset clocks) of every frame.
 
     A frame's four DC bins leave with its own last samples, right after the
-    previous frame's last bins, and the rest follow the next symbol's CP. A
-    cut frame is closed by the next frame's first word. A frame ended by a
-    local reset is never closed, because the FFT unit is reset with it.
+    previous frame's last bins, and the rest follow the next symbol's CP, in
+    that symbol's own prefix mode. A cut frame is closed by the next frame's
+    first word. A frame ended by a local reset is never closed, because the
+    FFT unit is reset with it.
     """
+    modes = case.modes
     events = {}
     for kind in ("cuts", "resets"):
         for item in case.options.get(kind, []):
@@ -89,7 +90,11 @@ def frame_plan(case):
     subframe, symbol = 0, 0
     lead = LEAD_CLOCKS
     while subframe < case.subframes:
-        cp = 4 * int(CP[(symbol + 1) % SYMBOLS])
+        layout = frame(modes[subframe])
+        if symbol + 1 < layout.symbols:
+            cp = 4 * int(layout.cp[symbol + 1])
+        else:
+            cp = 4 * int(frame(modes[subframe + 1]).cp[0])
         event = events.pop((subframe, symbol), None)
         reset = event.get("clocks", 0) if event else 0
         plan.append((subframe, symbol, event["position"] if event else 4 * BODY, lead, cp, reset))
@@ -99,7 +104,7 @@ def frame_plan(case):
             lead = event.get("gap", 0)
         else:
             symbol += 1
-            if symbol == SYMBOLS:
+            if symbol == layout.symbols:
                 subframe, symbol = subframe + 1, 0
     return plan
 
@@ -118,7 +123,7 @@ def slot_plan(case):
 def tag_of(case, slots, subframe, symbol):
     slot, stale, _ = slots[subframe]
     number = (case.first_subframe + subframe) % SUBFRAMES
-    return (int(stale) << 10) | (slot << 8) | (number << 4) | symbol
+    return (int(case.modes[subframe]) << 11) | (int(stale) << 10) | (slot << 8) | (number << 4) | symbol
 
 
 def phase_word(dmrs, prb_count):
@@ -143,8 +148,11 @@ def slot_lines(slot, table):
 
 # expected mailboxes
 
-def expected_mailbox(unit, tag, symbol, complete, referenced, table, real, imag, saturated):
-    lines = [f"M {tag} {int(complete and referenced)} {int(complete)}"]
+def expected_mailbox(unit, tag, symbol, complete, referenced, table, real, imag, saturated, next_extended=None):
+    """M tag ok complete next_extended, then each path, with the next subframe's mode as the tag's own unless given."""
+    if next_extended is None:
+        next_extended = bool(tag >> 11 & 1)
+    lines = [f"M {tag} {int(complete and referenced)} {int(complete)} {int(next_extended)}"]
     for local in range(2):
         path = 2 * unit + local
         if path == UNTRACKED:
@@ -185,9 +193,18 @@ def mutate(mutation, expect, settings):
         first = next(i for i, line in enumerate(expect) if line.startswith("M "))
         last = next((i for i in range(first + 1, len(expect)) if expect[i].startswith("M ")), len(expect))
         return expect[:first] + expect[last:]
+    extended = False
     for i, line in enumerate(expect):
         fields = line.split()
-        if mutation == "flip_z" and fields[0] == "Z":
+        if fields[0] == "M":
+            extended = bool(int(fields[1]) >> 11 & 1)
+        if mutation == "wrong_next_mode" and fields[0] == "M" and int(fields[4]) != extended:
+            fields[4] = str(int(extended))
+        elif mutation == "extended_tag" and fields[0] == "M" and extended:
+            fields[1] = str(int(fields[1]) ^ (1 << 11))
+        elif mutation == "flip_extended_z" and fields[0] == "Z" and extended:
+            fields[2] = str(int(fields[2]) ^ 1)
+        elif mutation == "flip_z" and fields[0] == "Z":
             fields[2] = str(int(fields[2]) ^ 1)
         elif mutation == "flip_numerator" and fields[0] == "P" and fields[10] != "0" and fields[5] != "-":
             fields[5] = str(int(fields[5]) + 1)
@@ -214,6 +231,7 @@ def main():
     args = parser.parse_args()
 
     case = scen.load_case(args.case)
+    modes = case.modes
     scenario = scen.generate(case)
     entries = path_entries(case, float(case.options.get("derotation_error_hz", 0.0)))
     slots = slot_plan(case)
@@ -233,19 +251,20 @@ def main():
             written.add(subframe)
             if not stale:
                 frames += slot_lines(slot, table)
-        real, imag = frame_bins(scenario, entries, (2 * args.unit, 2 * args.unit + 1), subframe, symbol)
+        extended = modes[subframe]
+        real, imag = frame_bins(scenario, entries, (2 * args.unit, 2 * args.unit + 1), subframe, symbol, extended)
         if (subframe, symbol) in fullscale:
             real, imag = extreme_bins(rng, table, symbol, (2 * args.unit, 2 * args.unit + 1), real.shape)
         tag = tag_of(case, slots, subframe, symbol)
-        frames.append(f"FRAME {tag} {reached} {lead} {cp} {int(subframe in stalls)}")
+        frames.append(f"FRAME {tag} {reached} {lead} {cp} {int(subframe in stalls)} {int(modes[subframe + 1])}")
         for path, antenna in streams:
             frames += [f"{r} {i}" for r, i in zip(real[path, antenna], imag[path, antenna])]
         if reset:
             frames.append(f"RESET {reset}")
-        elif symbol in DMRS_SYMBOLS:
+        elif symbol in frame(extended).dmrs:
             referenced = previous == (subframe, symbol - 1)
             expect += expected_mailbox(args.unit, tag, symbol, reached == 4 * BODY, referenced, table, real, imag,
-                                       saturated)
+                                       saturated, modes[subframe + 1])
         previous = (subframe, symbol) if not reset else None
     frames.append("END")
 
