@@ -1,9 +1,10 @@
 // Loop engine datapath, which updates the five users one after the other at each DMRS symbol.
 //
 // Each user's state is read from block RAM, propagated over the 0.5 ms
-// interval, measured when its mailbox allows it, filtered and written back,
-// and its seven schedule entries go into the schedule buffer before the
-// buffer is handed to the local side. All products go through one digit-serial
+// interval (or the interval across a change of prefix mode), measured when
+// its mailbox allows it, filtered and written back, and its seven or six
+// schedule entries go into the schedule buffer before the buffer is handed to
+// the local side. All products go through one digit-serial
 // multiplier, the discriminator through one serial divider and both angles
 // (the timing slope and the pair) through one CORDIC, so the engine stays
 // small and no step is long.
@@ -18,6 +19,8 @@ module loop_core (
     output logic [2:0]         user,
     input  logic [3:0]         round_symbol,
     input  logic               round_stale,
+    input  logic               round_extended,
+    input  logic               round_next_extended,
     input  logic               user_ok,
     input  logic               user_tracked,
     input  logic               user_new,
@@ -37,6 +40,7 @@ module loop_core (
     output logic [35:0]        entry_data,
     output logic               send,
     output logic               send_lock,
+    output logic               send_six_entries,
     input  logic               send_busy
 );
 
@@ -45,11 +49,21 @@ module loop_core (
     localparam logic [26:0] K1 = 27'd1118481;
     localparam logic [26:0] K2 = 27'd9321;
     localparam logic [26:0] INTERVAL = 27'd15360;
-    localparam logic [26:0] INTERVAL_RAMP = 27'd117957120;
     localparam logic [26:0] LONG_RAMP = 27'd2436528;
     localparam logic [26:0] SHORT_RAMP = 27'd2401336;
+    localparam logic [26:0] EXTENDED_RAMP = 27'd3275520;
     localparam logic [26:0] CENTRE_RAMP = 27'd523776;
     localparam logic [26:0] FIRST_OFFSET = 27'd5552;
+    localparam logic [26:0] EXTENDED_FIRST_OFFSET = 27'd6656;
+
+    // DMRS intervals within a mode and across a change each way. The ramp
+    // T (T - 1) / 2 across a change to normal CP needs 28 bits, so the ramps
+    // are halved and the rate goes in doubled.
+    localparam logic [26:0] CHANGE_TO_EXTENDED = 27'd14256;
+    localparam logic [26:0] CHANGE_TO_NORMAL = 27'd16464;
+    localparam logic [26:0] INTERVAL_HALF_RAMP = 27'd58978560;
+    localparam logic [26:0] TO_EXTENDED_HALF_RAMP = 27'd50804820;
+    localparam logic [26:0] TO_NORMAL_HALF_RAMP = 27'd67761708;
     // 2^16 x 2 pi / 12 and 2^16 x 2 pi / 6
     localparam logic [26:0] SLOPE_SCALE = 27'd34315;
     localparam logic [26:0] HALF_SLOPE_SCALE = 27'd68629;
@@ -105,6 +119,17 @@ module loop_core (
     // Users whose bit is clear read as all zero, so a reset needs no RAM sweep.
     logic [4:0] user_valid;
 
+    // prefix mode of the round, the one before it and of the entries written
+    logic        mode_known, previous_extended, mode_change, first_dmrs, target_extended;
+    logic [26:0] interval, interval_half_ramp;
+    logic [2:0]  last_entry, centre_entry;
+
+    // The entries after the last DMRS of a subframe run to the next
+    // subframe's first DMRS + 3, in that subframe's mode.
+    wire round_first  = round_symbol == (round_extended ? 4'd2 : 4'd3);
+    wire round_change = mode_known && previous_extended != round_extended;
+    wire round_target = round_first ? round_extended : round_next_extended;
+
     // state RAM, ten words per user
     (* ram_style = "block" *)
     logic [35:0] state_ram [128];
@@ -121,7 +146,7 @@ module loop_core (
     // untracked user clear everything, and a new user everything but the
     // record of what the NCO does.
     wire keep_record = user_valid[user] && user_tracked;
-    wire keep_loop = keep_record && !(round_symbol == 4'd3 && user_new && !round_stale);
+    wire keep_loop = keep_record && !(first_dmrs && user_new && !round_stale);
 
     // word w - 1 arrives while word is w
     logic [35:0] chain_in;
@@ -257,7 +282,7 @@ module loop_core (
     logic [2:0]         entry;
     logic [1:0]         entry_word;
 
-    wire [26:0] body_length = (entry == 3'd0) ? 27'd2208 : 27'd2192;
+    wire [26:0] body_length = target_extended ? 27'd2560 : (entry == 3'd0) ? 27'd2208 : 27'd2192;
 
     // signed angle of P, zero when P is zero
     wire        pair_nonzero = pair_real != '0 || pair_imag != '0;
@@ -305,7 +330,7 @@ module loop_core (
             SLOPE_PRODUCT:
                 multiply_start = !multiply_busy && divide_normalised;
             ENTRY_CENTRE:
-                multiply_start = !multiply_busy && entry != 3'd6;
+                multiply_start = !multiply_busy && entry != last_entry;
             default:
                 multiply_start = 1'b0;
         endcase
@@ -322,15 +347,17 @@ module loop_core (
             ADVANCE_PHASE[3:0]: begin
                 multiply_addend = 64'(predicted);
                 multiply_multiplicand = 64'(frequency);
-                multiply_multiplier = INTERVAL;
+                multiply_multiplier = interval;
             end
-            ADVANCE_RATE[3:0]:
-                multiply_multiplier = INTERVAL_RAMP;
+            ADVANCE_RATE[3:0]: begin
+                multiply_multiplicand = 64'(rate) <<< 1;
+                multiply_multiplier = interval_half_ramp;
+            end
             // F and its update are formed 2^12 up, so that both write F from
             // the product shifted down by 12
             ADVANCE_FREQUENCY[3:0]: begin
                 multiply_addend = 64'(frequency) <<< 12;
-                multiply_multiplier = INTERVAL << 12;
+                multiply_multiplier = interval << 12;
             end
             READING[3:0]: begin
                 multiply_addend = {32'(reading), 32'h8000_0000};
@@ -366,7 +393,7 @@ module loop_core (
             // F_t is formed 2^12 up as well, to share the addend of F
             TABLE_START[3:0]: begin
                 multiply_addend = 64'(frequency) <<< 12;
-                multiply_multiplier = FIRST_OFFSET << 12;
+                multiply_multiplier = (round_extended ? EXTENDED_FIRST_OFFSET : FIRST_OFFSET) << 12;
             end
             ENTRY_PHASE[3:0]: begin
                 multiply_addend = 64'(theta);
@@ -374,7 +401,7 @@ module loop_core (
                 multiply_multiplier = body_length;
             end
             ENTRY_RAMP[3:0]:
-                multiply_multiplier = (entry == 3'd0) ? LONG_RAMP : SHORT_RAMP;
+                multiply_multiplier = target_extended ? EXTENDED_RAMP : (entry == 3'd0) ? LONG_RAMP : SHORT_RAMP;
             ENTRY_CENTRE[3:0]: begin
                 multiply_addend = 64'(ramp_frequency) <<< 12;
                 multiply_multiplier = body_length << 12;
@@ -529,11 +556,24 @@ module loop_core (
                     step <= CLEAR;
                 else if (start)
                     step <= LOAD;
+                if (start) begin
+                    mode_change <= round_change;
+                    mode_known <= 1'b1;
+                    previous_extended <= round_extended;
+                    first_dmrs <= round_first;
+                    target_extended <= round_target;
+                    last_entry <= round_target ? 3'd5 : 3'd6;
+                    centre_entry <= round_target ? 3'd3 : 3'd4;
+                    interval <= !round_change ? INTERVAL : round_extended ? CHANGE_TO_EXTENDED : CHANGE_TO_NORMAL;
+                    interval_half_ramp <= !round_change ? INTERVAL_HALF_RAMP
+                                          : round_extended ? TO_EXTENDED_HALF_RAMP : TO_NORMAL_HALF_RAMP;
+                end
             end
 
             // every user back to its reset state
             CLEAR: begin
                 user_valid <= '0;
+                mode_known <= 1'b0;
                 step <= IDLE;
             end
 
@@ -574,7 +614,10 @@ module loop_core (
                         count <= 2'd0;
                         miss <= 3'd0;
                     end
-                    pair_enable <= reference_valid && gap <= 4'd7 && (locked || gap == 4'd0);
+                    // The first DMRS of a new mode drops every stored reference.
+                    pair_enable <= reference_valid && !mode_change && gap <= 4'd7 && (locked || gap == 4'd0);
+                    if (mode_change)
+                        reference_valid <= 1'b0;
                     pass_index <= 8'd0;
                     pass_single <= single_prb;
                     pass_last <= single_prb ? 8'd3 : {user_prb_count, 1'b0} - 8'd1;
@@ -754,11 +797,11 @@ module loop_core (
                 if (!multiply_busy) begin
                     ramp_frequency <= 41'(product >>> 12);
                     entry_frequency <= saturate_40(product >>> 12);
-                    step <= step_t'((entry == 3'd4) ? CENTRE_PHASE : ENTRY_PHASE);
+                    step <= step_t'((entry == centre_entry) ? CENTRE_PHASE : ENTRY_PHASE);
                 end
 
             // Φ_next = Θ with its low 16 bits clear + F_t 1024 + R 1024 * 1023 / 2
-            // from the entry of s + 7
+            // from the entry of the next DMRS
             CENTRE_PHASE:
                 step <= CENTRE_RATE;
 
@@ -798,10 +841,10 @@ module loop_core (
             ENTRY_RAMP:
                 step <= ENTRY_CENTRE;
 
-            // F_next from the entry of s + 7
+            // F_next from the entry of the next DMRS
             ENTRY_CENTRE:
                 if (!multiply_busy) begin
-                    if (entry == 3'd4)
+                    if (entry == centre_entry)
                         frequency_next <= 41'(entry_frequency) + (41'(rate) <<< 10);
                     theta <= 48'(product);
                     step <= ENTRY_NEXT;
@@ -809,7 +852,7 @@ module loop_core (
 
             ENTRY_NEXT: begin
                 entry <= entry + 3'd1;
-                step <= step_t'((entry == 3'd6) ? ENTRY_END : ENTRY_LIMIT);
+                step <= step_t'((entry == last_entry) ? ENTRY_END : ENTRY_LIMIT);
             end
 
             ENTRY_END: begin
@@ -856,6 +899,7 @@ module loop_core (
             step <= IDLE;
             user <= 3'd0;
             user_valid <= '0;
+            mode_known <= 1'b0;
             divide_start <= 1'b0;
             divide_correct <= 1'b0;
             cordic_start <= 1'b0;
@@ -865,5 +909,6 @@ module loop_core (
     end
 
     assign busy = step != IDLE;
+    assign send_six_entries = target_extended;
 
 endmodule

@@ -2,7 +2,7 @@
 //
 // The three estimators each hand over a DMRS mailbox with a toggle. When all
 // three have arrived with the same tag, the core updates the five users in
-// turn on the loop clock and passes each user's seven entries through a
+// turn on the loop clock and passes each user's seven or six entries through a
 // dual-clock buffer to the local side, which writes them into the NCO
 // schedule, keeps the lock flags and clears the loop's entries at a reset.
 module loop_engine #(
@@ -15,7 +15,8 @@ module loop_engine #(
 
     // estimator mailboxes, unit u carries paths 2u and 2u + 1 (not path 5)
     input  logic [2:0]        mb_toggle,
-    input  logic [2:0][10:0]  mb_tag,
+    input  logic [2:0][11:0]  mb_tag,
+    input  logic [2:0]        mb_next_extended,
     input  logic [2:0]        mb_ok,
     input  logic [4:0][55:0]  mb_num,
     input  logic [4:0][57:0]  mb_den,
@@ -36,6 +37,7 @@ module loop_engine #(
     input  logic [10:0]       smp_index,
     input  logic [3:0]        smp_symbol,
     input  logic [3:0]        smp_subframe,
+    input  logic              smp_extended,
     output logic              loop_sched_we,
     output logic [2:0]        loop_sched_path,
     output logic [3:0]        loop_sched_symbol,
@@ -49,7 +51,8 @@ module loop_engine #(
     // mailbox arrivals and held words
     logic [2:0]        arrival;
     logic [2:0]        arrived;
-    logic [2:0][10:0]  held_tag;
+    logic [2:0][11:0]  held_tag;
+    logic [2:0]        held_next_extended;
     logic [2:0]        held_ok;
     logic [4:0][55:0]  held_num;
     logic [4:0][57:0]  held_den;
@@ -77,6 +80,7 @@ module loop_engine #(
         always_ff @(posedge loop_clk)
             if (arrival[u]) begin
                 held_tag[u] <= mb_tag[u];
+                held_next_extended[u] <= mb_next_extended[u];
                 held_ok[u] <= mb_ok[u];
             end
     end
@@ -103,11 +107,13 @@ module loop_engine #(
         .synced(host_mode)
     );
 
-    // A round starts once all three units have arrived with the same tag. A
-    // unit whose transfer was dropped in a reset leaves the others waiting,
-    // and they are replaced by the next DMRS.
+    // A round starts once all three units have arrived with the same tag and
+    // next mode. A unit whose transfer was dropped in a reset leaves the
+    // others waiting, and they are replaced by the next DMRS.
     logic core_busy, round_start, round_clear;
-    wire  round_ready = &arrived && held_tag[0] == held_tag[1] && held_tag[1] == held_tag[2] && !core_busy
+    wire  round_ready = &arrived && held_tag[0] == held_tag[1] && held_tag[1] == held_tag[2]
+                        && held_next_extended[0] == held_next_extended[1]
+                        && held_next_extended[1] == held_next_extended[2] && !core_busy
                         && !round_start && !round_clear;
 
     always_ff @(posedge loop_clk) begin
@@ -166,7 +172,7 @@ module loop_engine #(
 
     assign mb_rd_addr = {3{z_address}};
 
-    logic        entry_write, send, send_lock, send_busy;
+    logic        entry_write, send, send_lock, send_six_entries, send_busy;
     logic [7:0]  entry_address;
     logic [35:0] entry_data;
 
@@ -179,6 +185,8 @@ module loop_engine #(
         .user            (user),
         .round_symbol    (held_tag[0][3:0]),
         .round_stale     (held_tag[0][10]),
+        .round_extended  (held_tag[0][11]),
+        .round_next_extended(held_next_extended[0]),
         .user_ok         (held_ok[user_unit]),
         .user_tracked    (user_flags[1]),
         .user_new        (user_flags[0]),
@@ -196,6 +204,7 @@ module loop_engine #(
         .entry_data      (entry_data),
         .send            (send),
         .send_lock       (send_lock),
+        .send_six_entries(send_six_entries),
         .send_busy       (send_busy)
     );
 
@@ -217,7 +226,7 @@ module loop_engine #(
     // it, and never reset.
     logic [2:0] transfer_user;
     logic [7:0] transfer_tag;
-    logic       transfer_lock;
+    logic       transfer_lock, transfer_six_entries;
     logic       transfer_toggle, transfer_acknowledge;
 
     always_ff @(posedge loop_clk)
@@ -225,6 +234,7 @@ module loop_engine #(
             transfer_user <= user;
             transfer_tag <= held_tag[0][7:0];
             transfer_lock <= send_lock;
+            transfer_six_entries <= send_six_entries;
         end
 
     cdc_toggle_send transfer_send (
@@ -249,11 +259,13 @@ module loop_engine #(
         .smp_index           (smp_index),
         .smp_symbol          (smp_symbol),
         .smp_subframe        (smp_subframe),
+        .smp_extended        (smp_extended),
         .transfer_toggle     (transfer_toggle),
         .transfer_acknowledge(transfer_acknowledge),
         .transfer_user       (transfer_user),
         .transfer_tag        (transfer_tag),
         .transfer_lock       (transfer_lock),
+        .transfer_six_entries(transfer_six_entries),
         .buffer_address      (buffer_address),
         .buffer_data         (buffer_data),
         .loop_sched_we       (loop_sched_we),

@@ -1,7 +1,7 @@
 // Local side of the loop engine's schedule mailbox.
 //
-// Each transfer from the loop domain carries one user's seven entries in the
-// schedule buffer. We copy them into the NCO schedule port, keep the lock flag
+// Each transfer from the loop domain carries one user's seven or six entries
+// in the schedule buffer. We copy them into the NCO schedule port, keep the lock flag
 // of every user and symbol, put the column of a symbol on lock_flags when the
 // NCO units take up its entry, and flag a symbol whose entries from the last
 // DMRS had not all reached the NCO units by then. A loop reset clears the
@@ -21,12 +21,14 @@ module loop_schedule_port #(
     input  logic [10:0] smp_index,
     input  logic [3:0]  smp_symbol,
     input  logic [3:0]  smp_subframe,
+    input  logic        smp_extended,
 
     input  logic        transfer_toggle,
     output logic        transfer_acknowledge,
     input  logic [2:0]  transfer_user,
     input  logic [7:0]  transfer_tag,
     input  logic        transfer_lock,
+    input  logic        transfer_six_entries,
 
     output logic [7:0]  buffer_address,
     input  logic [35:0] buffer_data,
@@ -88,6 +90,7 @@ module loop_schedule_port #(
     logic [1:0] word, data_word;
     logic [7:0] held_tag;
     logic       held_lock;
+    logic [2:0] last_entry;
     logic [31:0] phase;
     logic [35:0] frequency_low;
 
@@ -99,13 +102,18 @@ module loop_schedule_port #(
         if (discard || (!copying && !pulse))
             transfer_acknowledge <= seen;
 
+    // The round of a subframe's first DMRS writes s + 3 onwards in its own
+    // subframe. That of the second DMRS writes the subframe's last symbol and
+    // then symbols 0 onwards of the next subframe, whatever the two modes.
     wire [3:0] dmrs_symbol = held_tag[3:0];
+    wire       second_dmrs = dmrs_symbol == 4'd10 || dmrs_symbol == 4'd8;
     wire [3:0] first_symbol = dmrs_symbol + 4'd3;
 
-    function automatic logic [3:0] symbol_after(input logic [3:0] first, input logic [2:0] k);
-        logic [4:0] t;
-        t = {1'b0, first} + {2'd0, k};
-        return (t >= 5'd14) ? 4'(t - 5'd14) : t[3:0];
+    function automatic logic [3:0] symbol_after(input logic [3:0] first, input logic second,
+                                                input logic [2:0] k);
+        if (!second)
+            return first + {1'b0, k};
+        return (k == 3'd0) ? first : {1'b0, k - 3'd1};
     endfunction
 
     always_ff @(posedge local_clk) begin
@@ -120,13 +128,14 @@ module loop_schedule_port #(
             held_user <= transfer_user;
             held_tag <= transfer_tag;
             held_lock <= transfer_lock;
+            last_entry <= transfer_six_entries ? 3'd5 : 3'd6;
             entry <= 3'd0;
             word <= 2'd0;
         end else if (copying) begin
             if (word == 2'd2) begin
                 word <= 2'd0;
                 entry <= entry + 3'd1;
-                if (entry == 3'd6)
+                if (entry == last_entry)
                     copying <= 1'b0;
             end else begin
                 word <= word + 2'd1;
@@ -140,9 +149,9 @@ module loop_schedule_port #(
                 default: begin
                     loop_sched_data <= {buffer_data[19:4], buffer_data[3:0], frequency_low, phase};
                     loop_sched_path <= held_user;
-                    loop_sched_symbol <= symbol_after(first_symbol, data_entry);
+                    loop_sched_symbol <= symbol_after(first_symbol, second_dmrs, data_entry);
                     entry_ready <= 1'b1;
-                    entry_last <= data_entry == 3'd6;
+                    entry_last <= data_entry == last_entry;
                 end
             endcase
         end
@@ -239,25 +248,28 @@ module loop_schedule_port #(
         end
     end
 
-    // expected updates, one slot for each DMRS symbol of the subframe
-    wire dmrs_end = smp_valid && smp_index == 11'd2047 && (smp_symbol == 4'd3 || smp_symbol == 4'd10);
+    // expected updates, one slot for the first and one for the second DMRS
+    // symbol of a subframe, in either mode
+    wire smp_first_dmrs = smp_symbol == (smp_extended ? 4'd2 : 4'd3);
+    wire smp_second_dmrs = smp_symbol == (smp_extended ? 4'd8 : 4'd10);
+    wire dmrs_end = smp_valid && smp_index == 11'd2047 && (smp_first_dmrs || smp_second_dmrs);
 
     logic [1:0]       expect_valid;
-    logic [1:0][3:0]  expect_subframe;
+    logic [1:0][7:0]  expect_tag;
     logic [1:0][4:0]  delivered;
     logic [1:0]       complete [PORT_DELAY];
 
     // A DMRS symbol that ends in host schedule mode expects no update.
     always_ff @(posedge local_clk) begin
         if (dmrs_end && !host_schedule) begin
-            expect_valid[smp_symbol == 4'd10] <= 1'b1;
-            expect_subframe[smp_symbol == 4'd10] <= smp_subframe;
-            delivered[smp_symbol == 4'd10] <= '0;
+            expect_valid[smp_second_dmrs] <= 1'b1;
+            expect_tag[smp_second_dmrs] <= {smp_subframe, smp_symbol};
+            delivered[smp_second_dmrs] <= '0;
         end
         if (entry_last && !host_schedule) begin
-            if (expect_valid[0] && held_tag == {expect_subframe[0], 4'd3})
+            if (expect_valid[0] && held_tag == expect_tag[0])
                 delivered[0][loop_sched_path] <= 1'b1;
-            if (expect_valid[1] && held_tag == {expect_subframe[1], 4'd10})
+            if (expect_valid[1] && held_tag == expect_tag[1])
                 delivered[1][loop_sched_path] <= 1'b1;
         end
         if (discard) begin
@@ -276,18 +288,23 @@ module loop_schedule_port #(
     end
 
     // late check and lock flags at the take-up
+    // Symbols 6 to 12 (5 to 10 in extended CP) belong to the first DMRS of
+    // their subframe, the last symbol to the second, and the symbols before
+    // the first round's to the second DMRS of the subframe before.
     logic       check_slot;
     logic [3:0] wanted_subframe;
+    wire  [3:0] round_begin = smp_extended ? 4'd5 : 4'd6;
+    wire  [3:0] round_end = smp_extended ? 4'd10 : 4'd12;
 
     always_comb begin
-        check_slot = !(smp_symbol >= 4'd6 && smp_symbol <= 4'd12);
-        if (smp_symbol <= 4'd5)
+        check_slot = !(smp_symbol >= round_begin && smp_symbol <= round_end);
+        if (smp_symbol < round_begin)
             wanted_subframe = (smp_subframe == 4'd0) ? 4'd9 : smp_subframe - 4'd1;
         else
             wanted_subframe = smp_subframe;
     end
 
-    wire late = expect_valid[check_slot] && expect_subframe[check_slot] == wanted_subframe
+    wire late = expect_valid[check_slot] && expect_tag[check_slot][7:4] == wanted_subframe
                 && !complete[PORT_DELAY - 1][check_slot] && !host_schedule && !discard;
 
     always_ff @(posedge local_clk) begin

@@ -13,12 +13,36 @@ SIM       := $(BUILD)/obj/Vloop_tb
 VECTORS   := $(BUILD)/vectors_seed$(SEED)
 GENERATOR := make_vectors.py $(ROOT)/model/dfcmodel/fixed/loop.py $(ROOT)/model/dfcmodel/fixed/estimator.py
 
-.PHONY: test arith selftest lint ooc clean
+.PHONY: test test-normal test-change test-extended arith selftest lint ooc clean
 
-test: arith $(SIM) $(VECTORS)/stimulus.txt
+test: arith test-normal test-change test-extended
+
+test-normal: $(SIM) $(VECTORS)/stimulus.txt
 	rm -f $(VECTORS)/trace.txt
 	$(SIM) +vectors=$(VECTORS)
 	$(PYTHON) check_trace.py $(VECTORS)
+
+# changes of prefix mode each way and five users in extended CP
+CHANGE := $(BUILD)/change_seed$(SEED)
+
+test-change: $(SIM) $(CHANGE)/stimulus.txt
+	rm -f $(CHANGE)/trace.txt
+	$(SIM) +vectors=$(CHANGE)
+	$(PYTHON) check_trace.py $(CHANGE)
+
+$(CHANGE)/stimulus.txt: $(GENERATOR)
+	$(PYTHON) make_vectors.py --seed $(SEED) --plan change --out $(CHANGE)
+
+# the model's extended-CP run of this testbench's plan
+EXTENDED := $(BUILD)/extended_seed$(SEED)
+
+test-extended: $(SIM) $(EXTENDED)/stimulus.txt
+	rm -f $(EXTENDED)/trace.txt
+	$(SIM) +vectors=$(EXTENDED)
+	$(PYTHON) check_trace.py $(EXTENDED)
+
+$(EXTENDED)/stimulus.txt: $(GENERATOR) $(ROOT)/model/dfcmodel/unit_vectors/loop.py
+	cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors loop --extended --seed $(SEED) --out $(EXTENDED)
 
 # division with the timing slope correction, and CORDIC, on edge and random cases
 ARITH_SIM := $(BUILD)/arith/Varith_tb
@@ -46,8 +70,11 @@ $(SIM): loop_tb.sv $(RTL) $(ROOT)/rtl/reset_sync.sv
 MUTATIONS := flip_entry flip_lock miss_late tight_budget flip_slope_reading keep_cut_entry \
              late_before_deadline late_at_deadline on_time_after_deadline old_entries_at_deadline \
              old_entries_after_deadline open_gate
+# the same on the changes of prefix mode, with the extended late and placed rounds
+CHANGE_MUTATIONS := change_entry seventh_entry plain_interval flip_lock miss_late late_before_deadline \
+                    late_at_deadline on_time_after_deadline old_entries_after_deadline
 
-selftest: $(SIM) $(ARITH_SIM) $(VECTORS)/stimulus.txt
+selftest: $(SIM) $(ARITH_SIM) $(VECTORS)/stimulus.txt $(CHANGE)/stimulus.txt
 	@for mutation in $(MUTATIONS); do \
 	    mkdir -p $(BUILD)/bad_$$mutation; \
 	    $(PYTHON) make_vectors.py --seed $(SEED) --mutation $$mutation --out $(BUILD)/bad_$$mutation || exit 1; \
@@ -57,6 +84,16 @@ selftest: $(SIM) $(ARITH_SIM) $(VECTORS)/stimulus.txt
 	    fi; \
 	    grep -m 2 "^FAIL" $(BUILD)/bad_$$mutation/check.log || { echo "selftest: $$mutation crashed the check"; exit 1; }; \
 	    echo "selftest: $$mutation caught"; \
+	done
+	@for mutation in $(CHANGE_MUTATIONS); do \
+	    out=$(BUILD)/bad_change_$$mutation; mkdir -p $$out; \
+	    $(PYTHON) make_vectors.py --seed $(SEED) --plan change --mutation $$mutation --out $$out || exit 1; \
+	    cp $(CHANGE)/trace.txt $$out/trace.txt || exit 1; \
+	    if $(PYTHON) check_trace.py $$out > $$out/check.log 2>&1; then \
+	        echo "selftest: $$mutation on the mode changes passed, the check missed it"; exit 1; \
+	    fi; \
+	    grep -m 2 "^FAIL" $$out/check.log || { echo "selftest: $$mutation crashed the check"; exit 1; }; \
+	    echo "selftest: $$mutation on the mode changes caught"; \
 	done
 	@for mutation in flip_reading flip_angle; do \
 	    $(PYTHON) make_arith.py --seed $(SEED) --mutation $$mutation --out $(BUILD)/bad_$$mutation || exit 1; \

@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-DMRS = (3, 10)
+DMRS = {False: (3, 10), True: (2, 8)}
 USER_CLOCKS = 512
 
 
@@ -155,10 +155,16 @@ def main():
     last_clock, delivered = match_writes(rounds, trace.writes, errors)
 
     # deadline, the last entry of a normal round at the NCO units before the take-up of s + 3
-    dmrs_positions = [i for i, record in enumerate(symbols) if record["symbol"] in DMRS]
+    dmrs_positions = [i for i, record in enumerate(symbols) if record["symbol"] in DMRS[record.get("extended", False)]]
     if len(dmrs_positions) != len(rounds):
         errors.append(f"{len(dmrs_positions)} DMRS symbols for {len(rounds)} rounds")
     slack, placements = [], []
+    # take-up of s + 3 counted from E(s), 17,860 or 22,276 clocks when the stream is not held
+    spans_from_end = {False: set(), True: set()}
+    for position in dmrs_positions:
+        if position + 3 < min(len(trace.bodies), len(trace.ends)):
+            spans_from_end[symbols[position].get("extended", False)].add(trace.bodies[position + 3][0]
+                                                                          - trace.ends[position][0])
     for r, position in enumerate(dmrs_positions):
         if position + 3 >= len(trace.bodies) or r not in last_clock:
             continue
@@ -175,7 +181,7 @@ def main():
         if rounds[r]["mode"] != "normal":
             continue
         if "arrival" not in rounds[r]:
-            slack.append(body - last_clock[r])
+            slack.append((body - last_clock[r], symbols[position].get("extended", False)))
         if last_clock[r] >= body:
             errors.append(f"subframe {rounds[r]['index']} symbol {rounds[r]['symbol']}: last entry at clock "
                           f"{last_clock[r]}, take-up of s + 3 at {body}")
@@ -246,7 +252,7 @@ def main():
     if len(trace.clears) != drops:
         errors.append(f"{len(trace.clears)} clear rounds for {drops} rounds in host schedule mode")
     first_cycle = sum(1 for _, arrival in trace.releases if arrival)
-    if first_cycle == 0:
+    if first_cycle == 0 and expected.get("first_cycle", True):
         errors.append("no mailbox arrived in the first loop clock after a reset")
 
     cut = [delivered.get(r, 0) for r, record in enumerate(rounds) if record["mode"] == "cut"]
@@ -256,9 +262,16 @@ def main():
     if spans:
         print(f"check_trace: loop clocks from the last mailbox toggle to the last entry: max {max(spans)}, "
               f"min {min(spans)} (budget {budget})")
-    if slack:
-        print(f"check_trace: local clocks from the last NCO write to the take-up of s + 3: min {min(slack)}, "
-              f"rounds placed against the deadline left out")
+    for extended in (False, True):
+        margins = [margin for margin, mode in slack if mode == extended]
+        if margins:
+            print(f"check_trace: local clocks from the last NCO write to the take-up of s + 3 in "
+                  f"{'extended' if extended else 'normal'} CP: min {min(margins)} over {len(margins)} rounds, "
+                  f"rounds placed against the deadline left out")
+    for extended in (False, True):
+        if spans_from_end[extended]:
+            print(f"check_trace: take-up of s + 3 after E(s) in {'extended' if extended else 'normal'} CP: "
+                  f"{min(spans_from_end[extended])} to {max(spans_from_end[extended])} local clocks")
     for arrival, offset, last, body in placements:
         print(f"check_trace: an update placed {arrival:+d} clocks from its deadline reached the NCO units at clock "
               f"{last}, {offset:+d} from the deadline of the take-up at {body}")

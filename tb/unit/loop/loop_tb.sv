@@ -31,7 +31,8 @@ module loop_tb;
 
     // estimator mailboxes
     logic [2:0]        mb_toggle = '0;
-    logic [2:0][10:0]  mb_tag = '0;
+    logic [2:0][11:0]  mb_tag = '0;
+    logic [2:0]        mb_next_extended = '0;
     logic [2:0]        mb_ok = '0;
     logic [4:0][55:0]  mb_num = '0;
     logic [4:0][57:0]  mb_den = '0;
@@ -57,6 +58,7 @@ module loop_tb;
     logic [10:0] smp_index = '0;
     logic [3:0]  smp_symbol = '0;
     logic [3:0]  smp_subframe = '0;
+    logic        smp_extended = 1'b0;
     logic        loop_sched_we;
     logic [2:0]  loop_sched_path;
     logic [3:0]  loop_sched_symbol;
@@ -72,6 +74,7 @@ module loop_tb;
         .local_rst          (local_rst),
         .mb_toggle          (mb_toggle),
         .mb_tag             (mb_tag),
+        .mb_next_extended   (mb_next_extended),
         .mb_ok              (mb_ok),
         .mb_num             (mb_num),
         .mb_den             (mb_den),
@@ -90,6 +93,7 @@ module loop_tb;
         .smp_index          (smp_index),
         .smp_symbol         (smp_symbol),
         .smp_subframe       (smp_subframe),
+        .smp_extended       (smp_extended),
         .loop_sched_we      (loop_sched_we),
         .loop_sched_path    (loop_sched_path),
         .loop_sched_symbol  (loop_sched_symbol),
@@ -189,7 +193,7 @@ module loop_tb;
             $fdisplay(trace, "C %0d", loop_cycle);
         if (dut.send && !loop_rst)
             $fdisplay(trace, "U %0d %0d", loop_cycle, dut.user);
-        if (dut.entry_write && dut.entry_address == {3'd4, 3'd6, 2'd2})
+        if (dut.entry_write && dut.entry_address == {3'd4, dut.core.last_entry, 2'd2})
             $fdisplay(trace, "X %0d", loop_cycle);
         if (dut.core.step == dut.core.READING && !loop_rst)
             $fdisplay(trace, "Q %0d %0d %0d %0d", loop_cycle, dut.user, dut.core.reading_taken, dut.core.reading);
@@ -200,7 +204,8 @@ module loop_tb;
     end
 
     // mailbox staging from the vector file
-    logic [10:0]  stage_tag [3];
+    logic [11:0]  stage_tag [3];
+    logic         stage_next_extended [3];
     logic         stage_ok [3];
     int           stage_delay [3];
     logic [55:0]  stage_num [5];
@@ -222,6 +227,7 @@ module loop_tb;
 
     task automatic hand_over(input int unit);
         mb_tag[unit] = stage_tag[unit];
+        mb_next_extended[unit] = stage_next_extended[unit];
         mb_ok[unit] = stage_ok[unit];
         for (int p = 2 * unit; p < 2 * unit + 2 && p < 5; p++) begin
             mb_num[p] = stage_num[p];
@@ -283,24 +289,27 @@ module loop_tb;
     // clock a + 1 - arrive_offset. The deadline is clock c - 1 for a take-up
     // on clock c, so the offset is the arrival's distance past the deadline.
     int          arrive_offset;
+    int          arrive_entries;
     logic        arrive_armed = 1'b0;
     logic [3:0]  arrive_symbol;
     longint      arrive_clock = -1;
 
-    // user 4 writes its seven entries three clocks apart, the first for s + 3
+    // user 4 writes its seven or six entries three clocks apart, the first for s + 3
     always @(posedge local_clk)
         if (arrive_armed && arrive_clock < 0 && loop_sched_we && loop_sched_path == 3'd4
             && loop_sched_symbol == arrive_symbol)
-            arrive_clock <= local_cycle + 20;
+            arrive_clock <= local_cycle + 3 * (arrive_entries - 1) + 2;
 
     // one symbol, CP gap, the 64 prefix samples and 2,048 body samples four clocks apart
-    task automatic present(input int subframe, input int symbol, input int index, input logic prefix);
+    task automatic present(input int subframe, input int symbol, input logic extended, input int index,
+                           input logic prefix);
         smp_sample_valid = 1'b1;
         smp_prefix = prefix;
         smp_valid = !prefix;
         smp_index = 11'(index);
         smp_symbol = 4'(symbol);
         smp_subframe = 4'(subframe);
+        smp_extended = extended;
         @(negedge local_clk);
         smp_sample_valid = 1'b0;
         smp_valid = 1'b0;
@@ -308,10 +317,10 @@ module loop_tb;
         repeat (3) @(negedge local_clk);
     endtask
 
-    task automatic run_symbol(input int subframe, input int symbol);
+    task automatic run_symbol(input int subframe, input int symbol, input logic extended);
         int cp;
         longint take_up_clock;
-        cp = (symbol == 0 || symbol == 7) ? 160 : 144;
+        cp = extended ? 512 : (symbol == 0 || symbol == 7) ? 160 : 144;
         repeat (4 * (cp - 64)) @(negedge local_clk);
         if (arrive_armed && 4'(symbol) == arrive_symbol) begin
             while (arrive_clock < 0)
@@ -326,17 +335,18 @@ module loop_tb;
             arrive_armed = 1'b0;
         end
         for (int n = 0; n < 64; n++)
-            present(subframe, symbol, 1984 + n, 1'b1);
+            present(subframe, symbol, extended, 1984 + n, 1'b1);
         for (int n = 0; n < 2048; n++)
-            present(subframe, symbol, n, 1'b0);
+            present(subframe, symbol, extended, n, 1'b0);
     endtask
 
     initial begin
         int file, count, subframe, symbol, unit, path, address, kind, offset, duration, flags, first;
-        int ok, delay, level, idle_symbols;
+        int ok, delay, level, idle_symbols, next_extended, mode, fields;
         logic [63:0] number, denominator, timing, slope_real, slope_imag;
         logic [35:0] word;
-        logic [10:0] tag;
+        logic [11:0] tag;
+        logic extended, default_extended;
         int event_kind [4], event_offset [4], event_duration [4];
         int shifts [3];
         int events, host_level, host_offset;
@@ -347,6 +357,18 @@ module loop_tb;
             $display("FAIL: no +vectors");
             $finish;
         end
+        // Vectors of one mode throughout may name it in prefix_mode.txt
+        // instead of on every symbol line.
+        default_extended = 1'b0;
+        file = $fopen({vectors, "/prefix_mode.txt"}, "r");
+        if (file != 0) begin
+            while ($fgets(line, file) > 0)
+                if ($sscanf(line, "extended %d", mode) == 1)
+                    default_extended = mode[0];
+            $fclose(file);
+        end
+        extended = default_extended;
+
         file = $fopen({vectors, "/stimulus.txt"}, "r");
         trace = $fopen({vectors, "/trace.txt"}, "w");
         if (file == 0 || trace == 0) begin
@@ -365,7 +387,8 @@ module loop_tb;
         while ($fgets(line, file) > 0) begin
             count = $sscanf(line, "%s", keyword);
             if (keyword == "symbol") begin
-                count = $sscanf(line, "symbol %d %d", subframe, symbol);
+                count = $sscanf(line, "symbol %d %d %d", subframe, symbol, mode);
+                extended = count == 3 ? mode[0] : default_extended;
             end else if (keyword == "path") begin
                 count = $sscanf(line, "path %d %h %h %d %d %d %h %h %h", path, number, denominator, first, duration,
                                 flags, timing, slope_real, slope_imag);
@@ -377,8 +400,9 @@ module loop_tb;
                 stage_count[path] = 7'(duration);
                 stage_flags[path] = 2'(flags);
             end else if (keyword == "mailbox") begin
-                count = $sscanf(line, "mailbox %d %d %h %d", unit, delay, tag, ok);
+                count = $sscanf(line, "mailbox %d %d %h %d %d", unit, delay, tag, ok, next_extended);
                 stage_tag[unit] = tag;
+                stage_next_extended[unit] = count == 5 ? next_extended[0] : tag[11];
                 stage_ok[unit] = ok[0];
                 stage_delay[unit] = delay;
                 dmrs = 1'b1;
@@ -396,14 +420,16 @@ module loop_tb;
                 count = $sscanf(line, "host %d %d", host_level, host_offset);
                 host_change = 1'b1;
             end else if (keyword == "arrive") begin
-                count = $sscanf(line, "arrive %d", arrive_offset);
-                arrive_symbol = 4'((symbol + 3) % 14);
+                count = $sscanf(line, "arrive %d %d", arrive_offset, arrive_entries);
+                if (count != 2)
+                    arrive_entries = extended ? 6 : 7;
+                arrive_symbol = 4'(symbol + 3);
                 arrive_clock = -1;
                 arrive_armed = 1'b1;
             end else if (keyword == "stop") begin
                 count = $sscanf(line, "stop %d", idle_symbols);
             end else if (keyword == "go") begin
-                run_symbol(subframe, symbol);
+                run_symbol(subframe, symbol, extended);
 
                 // E(s) has just been presented
                 if (dmrs)
@@ -425,7 +451,7 @@ module loop_tb;
                         set_host(host_level, host_offset);
                     join_none
                 if (idle_symbols != 0)
-                    repeat (idle_symbols * 8768) @(negedge local_clk);
+                    repeat (idle_symbols * (extended ? 10240 : 8768)) @(negedge local_clk);
                 dmrs = 1'b0;
                 events = 0;
                 host_change = 1'b0;

@@ -12,6 +12,7 @@ import numpy as np
 
 from dfcmodel import scenario
 from dfcmodel.fixed import estimator, fft, loop, nco, schedule
+from dfcmodel.fixed.receiver import frame
 
 UNITS = 3
 USERS = 5
@@ -31,9 +32,14 @@ ARRIVE_DELAY = 13800
 SWEEP_OFFSET = 9000
 HOST_OFFSET = 100
 
+# the same three delays in extended CP, from E(s) of the extended deadline
+# table: the latest mailbox, one after the take-up of s + 3 at 22,276, and
+# the placed round 4,416 clocks later as its take-up
+EXTENDED_DELAYS = (10369 + 384, 22400, ARRIVE_DELAY + 4416)
+
 MUTATIONS = ("flip_entry", "flip_lock", "miss_late", "tight_budget", "flip_slope_reading", "keep_cut_entry",
              "late_before_deadline", "late_at_deadline", "on_time_after_deadline", "old_entries_at_deadline",
-             "old_entries_after_deadline", "open_gate")
+             "old_entries_after_deadline", "open_gate", "change_entry", "seventh_entry", "plain_interval")
 
 
 class User:
@@ -70,6 +76,10 @@ def idle(tracked=True):
 
 class Plan:
     """Subframe allocations and events of the testbench run."""
+
+    # prefix mode of every subframe and of the one after the last, None for
+    # the module's own mode throughout
+    modes = None
 
     def __init__(self):
         self.subframes = 48
@@ -136,6 +146,50 @@ class Plan:
         return row
 
 
+class ChangePlan(Plan):
+    """Changes of prefix mode each way, with five users updating together in extended CP.
+
+    Subframes 4, 14 and 17 are the first in extended CP and 10 and 16 the
+    first in normal CP. The radio is lost in subframe 15, so the change
+    into subframe 16 follows a reset and steps over the plain interval. From
+    subframe 17 five users of 20 PRBs update together in extended CP, with a
+    late round and three rounds placed against their deadline.
+    """
+
+    def __init__(self):
+        super().__init__()
+        self.subframes = 24
+        self.modes = [4 <= j < 10 or 14 <= j < 16 or j >= 17 for j in range(self.subframes + 1)]
+        self.users = [
+            User("u0", 1950.0, -5000.0, -0.26, 21),
+            User("u1", -2000.0, 5000.0, 0.2, 22),
+            User("u2", 1200.0, 0.0, 0.0, 23),
+            User("u3", -600.0, 3000.0, 0.1, 24),
+            User("u4", 300.0, -2000.0, -0.1, 25),
+        ]
+        self.tables = [self.table(j) for j in range(self.subframes)]
+        self.stale = {7}
+        self.cut_short = {(10, 3)}
+        self.host_on = self.host_off = (-1, -1)
+        self.radio_loss = (15, 5, 4)
+        self.reset_mid = self.local_reset_mid = (-1, -1, 0)
+        self.late = (19, 8)
+        self.arrivals = {(20, 8): -1, (21, 2): 0, (21, 8): 1}
+        self.sweep = {}
+        self.slope_override = {}
+        self.faded = {}
+        self.gate_edge = {}
+
+    def table(self, j):
+        if j >= 17:
+            return [allocation(20 * u, 20, 5 * u + 1, u) for u in range(USERS)]
+        return [allocation(10, 8, 3, 2), allocation(30, 4, 7, 5), allocation(50, 25, 11, 0),
+                allocation(80, 3, 17, 9), allocation(90, 3, 23, 4)]
+
+
+PLANS = {"normal": Plan, "change": ChangePlan}
+
+
 def entry_word(entry):
     phase, frequency, rate = entry
     return (rate << 72) | (frequency << 32) | phase
@@ -156,9 +210,31 @@ class Generator:
         self.deferred_clear = None
         self.pending = None
 
+    # prefix mode of subframe j, with the module's symbols and DMRS unless the plan sets modes
+    def extended(self, j):
+        return self.plan.modes is not None and self.plan.modes[j]
+
+    def symbols(self, j):
+        return frame(self.extended(j)).symbols if self.plan.modes is not None else SYMBOLS
+
+    def dmrs_symbols(self, j):
+        return tuple(frame(self.extended(j)).dmrs) if self.plan.modes is not None else DMRS
+
+    def delays(self, j):
+        if self.extended(j):
+            return EXTENDED_DELAYS
+        return MAILBOX_DELAY, LATE_DELAY, ARRIVE_DELAY
+
+    def tag(self, j, s, stale):
+        tag = tag_of(j, s, stale)
+        if self.plan.modes is not None:
+            tag.update(extended=self.plan.modes[j], next_extended=self.plan.modes[j + 1])
+        return tag
+
     # bins of one DMRS symbol on every path, through the model's NCO and FFT
     def dmrs_results(self, j, s, table, stale):
-        absolute = j * SUBFRAME + loop.BODY_START[s] + np.arange(loop.BODY)
+        body_start = int(frame(self.extended(j)).body_start[s]) if self.plan.modes is not None else loop.BODY_START[s]
+        absolute = j * SUBFRAME + body_start + np.arange(loop.BODY)
         n = np.arange(loop.BODY)
         amplitude = math.sqrt(scenario.NOMINAL_RE_POWER)
         signal = np.zeros((2, loop.BODY), dtype=complex)
@@ -167,7 +243,7 @@ class Generator:
             entry = transmitted[u]
             if not entry["tracked"] or not entry["prb_count"]:
                 continue
-            dmrs = entry["dmrs"][DMRS.index(s)]
+            dmrs = entry["dmrs"][self.dmrs_symbols(j).index(s)]
             grid = np.zeros((2, scenario.USED), dtype=complex)
             span = slice(12 * entry["first_prb"], 12 * (entry["first_prb"] + entry["prb_count"]))
             grid[:, span] = amplitude * user.response[:, span] * scenario.dmrs_sequence(
@@ -201,7 +277,8 @@ class Generator:
         return results
 
     def mailbox_lines(self, j, s, table, stale, ok, results, delay):
-        tag = (int(stale) << 10) | ((j % 10) << 4) | s
+        tag = (int(self.extended(j)) << 11) | (int(stale) << 10) | ((j % 10) << 4) | s
+        next_mode = f" {int(self.plan.modes[j + 1])}" if self.plan.modes is not None else ""
         lines = []
         zram = [[self.junk.getrandbits(36) for _ in range(256)] for _ in range(UNITS)]
         for u in range(USERS):
@@ -226,7 +303,8 @@ class Generator:
                          f"{entry['first_prb']} {entry['prb_count']} {flags} {timing & ((1 << 58) - 1):015x} "
                          f"{slope_real & ((1 << 44) - 1):011x} {slope_imag & ((1 << 44) - 1):011x}")
         for unit in range(UNITS):
-            lines.append(f"mailbox {unit} {delay + UNIT_SKEW[unit] if delay >= 0 else -1} {tag:03x} {int(ok)}")
+            lines.append(f"mailbox {unit} {delay + UNIT_SKEW[unit] if delay >= 0 else -1} {tag:03x} {int(ok)}"
+                         + next_mode)
             lines += [f"z {unit} {address} {zram[unit][address]:09x}" for address in range(200)]
         return lines
 
@@ -240,7 +318,7 @@ class Generator:
 
     def round_record(self, j, s, mode, writes, table, readings=()):
         self.expected["rounds"].append({
-            "subframe": j % 10, "index": j, "symbol": s, "mode": mode,
+            "subframe": j % 10, "index": j, "symbol": s, "mode": mode, "extended": self.extended(j),
             "counts": [entry["prb_count"] if entry["tracked"] else 0 for entry in table],
             "writes": [[p, t, f"{entry_word(e):022x}"] for p, t, e in writes],
             "readings": list(readings)})
@@ -258,10 +336,10 @@ class Generator:
         for j in range(plan.subframes):
             stale = j in plan.stale
             table = plan.tables[j - 1] if stale else plan.tables[j]
-            for s in range(SYMBOLS):
+            for s in range(self.symbols(j)):
                 if (j, s) > plan.radio_loss[:2] and j == plan.radio_loss[0]:
                     break
-                tag = {"subframe": j % 10, "symbol": s, "slot": 0, "stale": stale, "subframe_index": j}
+                tag = self.tag(j, s, stale)
 
                 # A reset during a round clears the lock flags at once and the
                 # loop's NCO entries from the next take-up on.
@@ -274,20 +352,24 @@ class Generator:
                 if self.late_lock is not None and self.late_lock[0] == (j, s):
                     lock = lock if self.late_lock[1] is None else self.late_lock[1]
                     late = 1
-                self.lines.append(f"symbol {j % 10} {s}")
+                mode = f" {int(self.extended(j))}" if plan.modes is not None else ""
+                self.lines.append(f"symbol {j % 10} {s}{mode}")
                 self.expected["symbols"].append({
-                    "index": j, "subframe": j % 10, "symbol": s, "lock": lock, "late": late,
+                    "index": j, "subframe": j % 10, "symbol": s, "extended": bool(tag.get("extended", False)),
+                    "lock": lock, "late": late,
                     "entries": [f"{entry_word([int(v) for v in self.live[u, s]]):022x}" for u in range(USERS)]})
                 if self.pending is not None and self.pending[0] == (j, s):
                     for path, symbol, entry in self.pending[1]:
                         self.live[path, symbol] = entry
                     self.pending = None
 
-                if s in DMRS:
+                if s in self.dmrs_symbols(j):
                     self.dmrs(j, s, table, stale)
                 self.events(j, s)
                 self.lines.append("go")
         self.lines.append("end")
+        # a mailbox on the first loop clock after a reset, from the sweep
+        self.expected["first_cycle"] = bool(plan.sweep)
 
     def dmrs(self, j, s, table, stale):
         plan = self.plan
@@ -305,12 +387,13 @@ class Generator:
             edge = -(-loop.WEAK_SLOPE_POWER * power // loop.WEAK_SLOPE_SCALE) - (0 if open_gate else 1)
             results[u] = dataclasses.replace(results[u], slope_real=-(edge - 250), slope_imag=501)
             assert loop.slope_size(results[u]) == edge and loop.slope_is_weak(results[u]) != open_gate, (j, s)
-        if (j, s) == (16, 10):
+        if (j, s) == (16, 10) and (j, s) in plan.slope_override:
             assert loop.slope_is_weak(results[4])
-        delay = LATE_DELAY if (j, s) == plan.late else MAILBOX_DELAY
+        mailbox_delay, late_delay, arrive_delay = self.delays(j)
+        delay = late_delay if (j, s) == plan.late else mailbox_delay
         arrival = plan.arrivals.get((j, s))
         if arrival is not None:
-            delay = ARRIVE_DELAY
+            delay = arrive_delay
         if j in plan.sweep and s == 3:
             delay = -1
         self.lines += self.mailbox_lines(j, s, table, stale, ok, results, delay)
@@ -331,14 +414,14 @@ class Generator:
             self.lines.append(f"reset 2 {SWEEP_OFFSET} 4 {shifts[0]} {shifts[1]} {shifts[2]}")
             self.deferred_clear = (j, s + 2)
             if min(shifts) >= 0:
-                writes = self.update(tag_of(j, s, stale), table, results)
+                writes = self.update(self.tag(j, s, stale), table, results)
                 self.round_record(j, s, "normal", writes, table, self.readings)
             else:
                 self.round_record(j, s, "skip", [], table)
             return
 
         before = self.engine.lock_record.copy()
-        writes = self.update(tag_of(j, s, stale), table, results)
+        writes = self.update(self.tag(j, s, stale), table, results)
         t = (s + 3) % SYMBOLS
         writes_now = writes
         if (j, s) == plan.late:
@@ -367,7 +450,8 @@ class Generator:
         for path, symbol, entry in writes_now:
             self.live[path, symbol] = entry
         if arrival is not None:
-            self.lines.append(f"arrive {arrival}")
+            entries = f" {len(writes) // USERS}" if plan.modes is not None else ""
+            self.lines.append(f"arrive {arrival}{entries}")
 
         # Both resets come after the take-up of s + 2 and before its E(s).
         if (j, s) == plan.reset_mid[:2]:
@@ -455,6 +539,20 @@ def mutate(expected, mutation):
             if readings:
                 readings[0][1] ^= 1
                 return
+    if mutation == "change_entry":
+        # the first entry of the round at the first DMRS of a new mode
+        for previous, record in zip(expected["rounds"], expected["rounds"][1:]):
+            if record["extended"] != previous["extended"] and record["mode"] == "normal" and record["writes"]:
+                path, symbol, word = record["writes"][0]
+                record["writes"][0] = [path, symbol, f"{int(word, 16) ^ (1 << 33):022x}"]
+                return
+    if mutation == "seventh_entry":
+        # a seventh entry for the round that must write six, before a change to extended CP
+        for record in expected["rounds"]:
+            if not record["extended"] and record["symbol"] == 10 and len(record["writes"]) == 6 * USERS:
+                path, _, word = record["writes"][-1]
+                record["writes"].append([path, 5, word])
+                return
     if mutation == "open_gate":
         for record in expected["rounds"]:
             if record["index"] == 16 and record["symbol"] == 10:
@@ -469,9 +567,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mutation", choices=MUTATIONS)
+    parser.add_argument("--plan", choices=sorted(PLANS), default="normal")
     args = parser.parse_args()
 
-    generator = Generator(Plan(), args.seed)
+    # the model as if the interval across a change were the plain one
+    if args.mutation == "plain_interval":
+        loop.dmrs_interval = lambda previous, extended: loop.INTERVAL
+
+    generator = Generator(PLANS[args.plan](), args.seed)
     generator.run()
     expected = generator.expected
     expected["budget"] = 4096
