@@ -314,7 +314,10 @@ user measured on it, and a user with no measurement there takes its next
 measured DMRS as the reference. F, R, A, the lock state and the counters
 are kept, and a locked user misses one fine measurement as it would over a
 one-interval coast. Π is never used across the change, because it only
-enters a pair.
+enters a pair. The engine tells a change from the mode of its own last round.
+A loop reset and a round in host schedule mode clear that record, so the
+first round after them steps over *T*, which changes nothing because every
+user then starts from its reset state with R = 0.
 
 **Step 2, discriminator reading.** If the user has a measurement and 𝓜 > 0,
 the engine first takes the timing slope from *P*. When *P* is not zero, ψ_P
@@ -755,6 +758,8 @@ Port                        Dir  Clock  Meaning
                                         the NCO units see it, for the take-up
 ``smp_prefix``              in   local  the sample is one of the 64 prefix samples
 ``smp_valid``, ``smp_*``    in   local  body samples, for E(s)
+``smp_extended``            in   local  prefix mode of the sample stream, for the DMRS
+                                        symbols at E(s) and the symbols at a take-up
 ``loop_sched_we``           out  local  one schedule entry, to the register block
 ``loop_sched_path[2:0]``    out  local  user 0 to 4
 ``loop_sched_symbol[3:0]``  out  local  symbol number
@@ -771,7 +776,8 @@ Rounds
 
 Each unit's toggle passes a ``toggle_sync`` on the loop clock, and on its
 pulse the engine copies that unit's held words into registers. A round starts
-when all three units have arrived since the last round with equal tags, and
+when all three units have arrived since the last round with equal tags and
+equal ``mb_next_extended``, and
 it updates users 0 to 4 in that order. A unit whose toggle was dropped in a
 reset leaves the other two waiting until the next DMRS symbol replaces them,
 so a round never mixes two symbols.
@@ -797,7 +803,8 @@ The core writes the entries of user *u* for symbols *s* + 3 to *s* + 9 (six
 or seven entries, as in *NCO schedule*) into
 the schedule buffer, three words for the *k*-th entry at address {*u*, *k*,
 word}. It then sends a transfer through ``cdc_toggle_send`` that carries the
-user, the subframe and symbol of the DMRS and the user's lock flag.
+user, the subframe and symbol of the DMRS, the user's lock flag and whether
+the round writes six entries.
 
 ====  =====  ==================
 Word  Bits   Content
@@ -996,11 +1003,15 @@ first arrival, so a reset placed near a mailbox always comes before it.
 Tests
 ~~~~~
 
-``make -C tb/unit/loop`` runs two Verilator testbenches, both in normal CP.
-The first gives the
+``make -C tb/unit/loop`` runs two Verilator testbenches. The first gives the
 divider with its timing slope correction and the CORDIC 4,025 and 3,984 edge
-and random cases and compares them with ``dfcmodel.fixed.loop``. The second drives the whole engine for 48
-subframes with a loop clock that runs 2 ps per period slow against half the
+and random cases and compares them with ``dfcmodel.fixed.loop``. The second
+drives the whole engine with three sets of vectors: the 48 subframes of the
+normal-CP plan below (``make test-normal``), the same plan in extended CP as
+the model writes it (``make test-extended``, from ``python3 -m
+dfcmodel.unit_vectors loop --extended``), and a plan of 24 subframes with
+changes of prefix mode each way (``make test-change``, ``make_vectors.py
+--plan change``). Each runs with a loop clock that runs 2 ps per period slow against half the
 local clock, so their phase walks through every value. Its mailboxes come
 from the model's estimator on bins that the model's NCO and FFT make from
 the DMRS symbols of five users, each derotated with the entries that the
@@ -1048,18 +1059,43 @@ one PRB with its lower half 30 dB down, and     no reading where the weak slope 
 the weak slope gate
 =============================================  ============================================
 
-=======================================================  ===========================
-Result of ``make -C tb/unit/loop``                       Value
-=======================================================  ===========================
-schedule entries compared                                2,996
-symbols compared (lock and late flags)                   664
-longest round, last toggle to last buffer write          2,345 of 4,096 loop clocks
-longest user                                             476 loop clocks (8 PRBs)
-least time from the last entry to the take-up of s+3     3,742 local clocks
-take-ups compared (five entries each)                    664
-discriminator readings compared                          287
-mailboxes taken in the first clock after a loop reset    4
-=======================================================  ===========================
+The extended-CP run moves these events to DMRS 2 and 8 and leaves out the
+sweep of toggles around the end of a loop reset, which does not depend on the
+mode. Its mailboxes come at E(*s*) + 10,753, the latest clock of the extended
+deadline table. The plan with changes adds the cases below. Its subframes 4,
+14 and 17 are the first in extended CP and 10 and 16 the first in normal CP.
+
+=============================================  ============================================
+Case of the plan with changes                  Checked
+=============================================  ============================================
+five locked users through a change each way    entries stepped over 14,256 and 16,464
+(subframes 4 and 10)                           samples, six entries after DMRS 10 and
+                                               seven after DMRS 8, no pair at the first
+                                               DMRS of the new mode, lock kept
+stale extended subframe, DMRS 3 cut short      no update, no reference, a reference
+right after the change back                    again from DMRS 10
+radio loss in extended subframe 15, normal     the plain interval, because the reset
+subframe 16 after it                           clears the engine's record of the mode
+five users of 20 PRBs in extended CP from      deadline of *s* + 3 at E(*s*) + 22,276 and
+subframe 17                                    cycle budget
+late mailboxes of DMRS 8, updates placed -1,   symbol 11 late with its old entries and
+0 and +1 clocks from the deadline              lock flags, late flag only at +1
+=============================================  ============================================
+
+=======================================================  ==============  ==============  ==============
+Result of ``make -C tb/unit/loop``                       Normal CP       Extended CP     Changes
+=======================================================  ==============  ==============  ==============
+schedule entries compared                                2,996           2,658           1,490
+symbols compared (lock and late flags)                   664             570             300
+longest round, last toggle to last buffer write          2,345           2,245           2,321
+(loop clocks, of 4,096)
+longest user (loop clocks)                               476             456             473
+least time from the last entry to the take-up of s+3,    3,742           6,952           3,790 and
+normal and extended rounds (local clocks)                                                6,797
+take-ups compared (five entries each)                    664             570             300
+discriminator readings compared                          287             352             210
+mailboxes taken in the first clock after a loop reset    4               none            none
+=======================================================  ==============  ==============  ==============
 
 The top-level cases below place CONTROL.LOOP_RESET on an exact clock
 (``loop_resets``) and compare the link with the model bit for bit, with the
@@ -1084,7 +1120,10 @@ Case                           Resets                                           
 results, among them an entry of a cut round still taken up after the reset,
 a reading where the weak slope gate closes, and each of the three placed
 updates flagged or entered the other way, and two in the arithmetic cases.
-The check fails on each.
+On the plan with changes it plants nine more: a flipped bit in the first
+entry after a change, a seventh entry for a round that writes six, the
+expectation of a model that steps over the plain interval at a change, and
+six of the older errors on the extended rounds. The check fails on each.
 
 The NCO units' side of the clear is checked in ``make -C tb/unit/nco test``,
 which drives ``sched_clear`` clock by clock and compares every output of the
@@ -1131,6 +1170,10 @@ formed, the held words below are written, and ``mb_toggle`` flips.
 ===========================  ===  =====  ==================================================
 Port                         Dir  Clock  Meaning
 ===========================  ===  =====  ==================================================
+``bin_tag[11:0]``,           in   local  tags of the bin bus, {extended, stale, slot,
+``bin_done_tag[11:0]``                   subframe, symbol}
+``next_extended``            in   local  STATUS.NEXT_EXTENDED of the register block, taken
+                                         with ``bin_done``
 ``alloc_slot[1:0]``          out  local  slot presented to the estimator lookup port
 ``mb_toggle``                out  local  flips once per DMRS symbol that reached ``bin_done``
 ``mb_tag[11:0]``             out  held   tag of that symbol, {extended, stale, slot, subframe,
@@ -1252,7 +1295,31 @@ local reset 0 to 4 loop clocks after each  held words unchanged through the rese
 of the first five toggles                  equal to the model's when read
 =========================================  ==================================================
 
-Every case runs normal CP. ``make -C tb/unit/estimator`` runs the three units and ``make -C
+``make -C tb/unit/estimator`` runs each of the three units on this case,
+on the same case in extended CP (``tests/cases/estimator_mix_extended.yaml``,
+its events moved to symbols 1, 2 and 8) and on
+``tests/cases/estimator_mix_change.yaml``, whose subframes 3 to 5 run
+extended CP between normal ones. There each frame keeps the CP of its own
+mode, trigger symbols 1 and 2 follow a change, and the mailboxes of DMRS 10
+of subframe 2 and DMRS 8 of subframe 5 carry the other mode in
+``mb_next_extended``, which the testbench checks on every mailbox. The build
+is held to the normal-CP allowance of 8,375 clocks in both modes.
+
+==========================================  ==============  ==============  ==============
+Unit 0                                      Normal CP       Extended CP     Changes
+==========================================  ==============  ==============  ==============
+mailboxes, Ẑ words checked                  25, 1,578       25, 1,578       18, 966
+longest build                               7,383 clocks    7,383 clocks    7,383 clocks
+least margin to the DMRS symbol's first     1,378 clocks    2,850 clocks    1,378 clocks
+bin
+latest mailbox after the last bin           341 clocks      341 clocks      339 clocks
+==========================================  ==============  ==============  ==============
+
+Units 1 and 2 give the same build and mailbox figures in both modes (339
+clocks on unit 2), and smaller ones on the case with changes. ``make -C
 tb/unit/estimator selftest`` plants seven errors in the expected mailboxes
-(one Ẑ bit, 𝒩, 𝓣, *P* of a single PRB, a user flag, a missing mailbox and a
-deadline of 100 clocks), and the check fails on each.
+of the normal case (one Ẑ bit, 𝒩, 𝓣, *P* of a single PRB, a user flag, a
+missing mailbox and a deadline of 100 clocks) and three in those of the case
+with changes (the other ``mb_next_extended`` at a change, one Ẑ bit of an
+extended mailbox and an extended tag read as normal), and the check fails
+on each.
