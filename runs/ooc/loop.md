@@ -306,3 +306,59 @@ Commit 7ec1681 (6,049 LUT4 and 5,067 flip-flops in nextpnr's count),
 `make -C tb/unit/loop ooc OOC_SEED=1` and the seed 2
 command above. `make -C tb/unit/loop test selftest` passes bit for bit with
 every planted error caught. Hold and ports are unchecked, as before.
+
+## Extended cyclic prefix
+
+The engine now follows the prefix mode of each round (*Doppler estimation and
+loop engine*, sections *Loop engine*, *NCO schedule* and *Lock flags and late
+schedule*). The core keeps the mode of its last round and, at the first DMRS
+of a new mode, propagates over 14,256 or 16,464 samples and drops every
+stored reference. It writes six entries when the entries run into an
+extended subframe and seven otherwise, with the first offset, the body
+lengths and the entry of the next DMRS taken from the two modes. The ramp
+T (T - 1) / 2 of the change to normal CP is 135,523,416, which does not fit
+the multiplier's 27-bit word, so all three ramps are halved and the rate goes
+in doubled. The transfer to the local side carries one more bit, whether the
+round writes six entries. The local side decodes the DMRS symbols at E(s) and
+the owner of each symbol at a take-up from `smp_extended`, and numbers the
+entries of a subframe's last round as its last symbol and then 0 onwards,
+which holds for every pair of modes.
+
+The runs were made on commit bb99833 with Yosys 0.69 and nextpnr 0.11.1,
+seed 2 on the netlist of seed 1. The "before" row is the same synthesis of
+25dc49a (the `ooc` target's Yosys command on an export of that commit).
+
+| | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | MULT18X18D | LUT4 total | `loop_clk` seed 1 / 2 | `local_clk` seed 1 / 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (25dc49a) | 4,655 | 1,370 | 8 | 5,067 | 4 | 6 | 6,033 | 112.96 / 114.42 MHz | 181.75 / 195.66 MHz |
+| after (bb99833) | 4,776 | 1,364 | 8 | 5,096 | 4 | 6 | 6,148 | 111.82 / 115.33 MHz | 187.83 / 182.02 MHz |
+
+The counts are the flat count of `scripts/utilisation.py --top loop_engine`.
+The engine grows by 115 LUT4 (1.9 %) and 29 flip-flops. The Fmax figures
+before are those of the previous section. Both clocks pass on both seeds, and
+the worst paths are the ones of the earlier runs: the reference RAM address
+from `core.user` (seed 1) and the residual's rounding into `core.error_32`
+(seed 2) on `loop_clk`, and the schedule buffer's read port on `local_clk`.
+
+```
+Info: Max frequency for clock 'local_clk': 187.83 MHz (PASS at 163.03 MHz)
+Info: Max frequency for clock  'loop_clk': 111.82 MHz (PASS at 82.00 MHz)
+Info: Max frequency for clock 'local_clk': 182.02 MHz (PASS at 163.03 MHz)
+Info: Max frequency for clock  'loop_clk': 115.33 MHz (PASS at 82.00 MHz)
+```
+
+```
+make -C tb/unit/loop ooc OOC_SEED=1
+cd tb/unit/loop && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --pre-pack ooc_clocks.py --seed 2 --json ../../../build/loop/ooc/loop_engine.json \
+    --report ../../../build/loop/ooc/report_seed2.json --log ../../../build/loop/ooc/nextpnr_seed2.log -q
+python3 scripts/utilisation.py build/loop/ooc/loop_engine.json --top loop_engine --depth 0
+make -C tb/unit/loop test selftest
+```
+
+`make -C tb/unit/loop test` passes the normal-CP plan with the same figures
+as before, the model's extended-CP plan and the plan with changes of mode,
+and `selftest` catches all 23 planted errors. Not checked: hold, ports and
+crossings out of context, as before, and the engine in the top level, whose
+wiring of `mb_next_extended`, `smp_extended` and the 12-bit tags is not in
+this commit.
