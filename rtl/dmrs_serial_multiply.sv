@@ -32,29 +32,33 @@ module dmrs_serial_multiply #(
 
     assign multiplicand = SUM_BITS'(a);
 
-    // Booth digit of the next step, decoded a clock ahead from the multiplier
-    // bits that the shift brings down, its sign already flipped for negate
-    logic one, two, negative;
+    // Booth digit of a step, from the multiplier bits that the shift brings
+    // down, its sign flipped for negate
     logic negate_held;
 
     function automatic logic [2:0] digit(input logic upper, input logic lower, input logic below);
         return {lower ^ below, (upper && !lower && !below) || (!upper && lower && below), upper};
     endfunction
 
-    // A negative digit adds the inverted multiple with a carry in. The carry
-    // goes in through an extra low bit, so each step stays one carry chain.
-    logic signed [SUM_BITS-1:0] multiple, addend;
+    // The addend of each step is formed a clock ahead from the held a and the
+    // next digit, so a step runs from a register straight into the carry
+    // chain. A negative digit adds the inverted multiple with a carry in,
+    // which goes in through an extra low bit.
+    function automatic logic [SUM_BITS:0] step_addend(input logic signed [SUM_BITS-1:0] value,
+                                                      input logic [2:0] d);
+        logic signed [SUM_BITS-1:0] multiple;
+        multiple = d[1] ? value <<< 1 : value;
+        return (d[2] || d[1]) ? {multiple ^ {SUM_BITS{d[0]}}, d[0]} : '0;
+    endfunction
+
+    logic [SUM_BITS:0]          addend;
     // verilator lint_off UNUSEDSIGNAL
     logic [SUM_BITS:0]          extended;
     // verilator lint_on UNUSEDSIGNAL
     logic signed [SUM_BITS-1:0] sum;
-    logic                       carry_in;
 
     always_comb begin
-        multiple = two ? multiplicand <<< 1 : multiplicand;
-        addend   = (one || two) ? multiple ^ {SUM_BITS{negative}} : '0;
-        carry_in = (one || two) && negative;
-        extended = {SUM_BITS'(high), 1'b1} + {addend, carry_in};
+        extended = {SUM_BITS'(high), 1'b1} + addend;
         sum      = extended[SUM_BITS:1];
     end
 
@@ -76,12 +80,12 @@ module dmrs_serial_multiply #(
             high                  <= accumulate ? HIGH_BITS'({high, low}) : start_high;
             negate_held           <= negate;
             low                   <= b;
-            {one, two, negative}  <= digit(b[1], b[0], 1'b0) ^ {2'b00, negate};
+            addend                <= step_addend(multiplicand, digit(b[1], b[0], 1'b0) ^ {2'b00, negate});
             count                 <= COUNT_BITS'(STEPS);
         end else if (running) begin
             high                  <= HIGH_BITS'(sum >>> 2);
             low                   <= {sum[1:0], low[B_BITS-1:2]};
-            {one, two, negative}  <= digit(low[3], low[2], low[1]) ^ {2'b00, negate_held};
+            addend                <= step_addend(multiplicand, digit(low[3], low[2], low[1]) ^ {2'b00, negate_held});
             count                 <= count - COUNT_BITS'(1);
         end
     end

@@ -411,3 +411,84 @@ power mode`), and `multiply_done` a clock early in the serial multiplier
 (`product changed between multiply_done and gamma_ready`).
 
 Hold, ports and `loop_clk` are unchecked out of context, as before.
+
+## Extended cyclic prefix
+
+The estimator now takes its trigger and DMRS symbols from the prefix mode in
+each symbol's tag (2 and 9 with DMRS 3 and 10, or 1 and 7 with DMRS 2 and 8
+in extended CP), carries the 12-bit tags through, and hands the mode of the
+next subframe to the loop engine as `mb_next_extended`, sampled from
+`next_extended` with `bin_done` and held with the tag. The bin path, the
+builder, the finish pass and their registers are unchanged, and so are the
+build time and the mailbox latency.
+
+The first netlist (commit 7318abc) met 163 MHz on five of the six runs and
+missed it on unit 1, seed 2, at 159.29 MHz. Its worst path was the one that
+seeds 2 and 4 of unit 0 had shown after the multiplier change: from
+`builder.multiply_a` through the select of the Booth multiple and the 49-bit
+carry chain of the builder's serial multiplier into
+`builder.multiplier.high`, with 3.52 ns of routing. The same unit and seed
+on the base commit 25dc49a, run again, reached 171.32 MHz, so the change
+moved the placement rather than lengthened a path. We now form each step's
+addend a clock ahead from the held multiplicand and the next Booth digit, in
+place of the registered digit, so a step runs from a register straight into
+the carry chain. The product, the step count and the build time are
+unchanged. This costs about 180 LUT4 and 74 flip-flops over the two serial
+multipliers of the builder.
+
+| Unit, seed | Base 25dc49a | Commit 7318abc | With the registered addend | Worst path with the registered addend |
+|---|---|---|---|---|
+| 0, 1 | 166.58 MHz | 166.58 MHz | 173.58 MHz | `reference.words` read port to `builder.pair_held` |
+| 0, 2 | 170.42 MHz | 173.22 MHz | 164.72 MHz | `reference.words` read port to `coefficient` |
+| 1, 1 | 166.75 MHz | 168.18 MHz | 171.41 MHz | `collect_half` to the write data of `builder.sums` |
+| 1, 2 | 171.32 MHz | 159.29 MHz (fails) | 176.06 MHz | `reference.words` read port to `coefficient` |
+| 2, 1 | 165.34 MHz | 172.12 MHz | 172.21 MHz | `collect_half` to the write data of `builder.sums` |
+| 2, 2 | 173.79 MHz | 170.47 MHz | 174.09 MHz | `reference.words` read port to `coefficient` |
+
+The base figures of units 0 and 2 are those of the section *Builder and
+finish resets*, whose RTL is that of 25dc49a. Unit 1 on the base was placed
+and routed again here and gave the recorded figures. With the registered
+addend no worst path passes through a serial multiplier. The tightest run,
+unit 0 on seed 2, ends on the reference RAM's read port, which has no output
+register:
+
+```
+Info:   clk-to-q  4.44  4.44 Source reference.words.0.0.DOB2
+Info: 4.44 ns logic, 1.63 ns routing
+Info: Max frequency for clock 'local_clk': 164.72 MHz (PASS at 163.03 MHz)
+```
+
+| Unit | | LUT4 logic | LUT4 carry | LUT4 RAM | LUT4 total | Flip-flops | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| 0 | before (25dc49a) | 3,182 | 1,864 | 128 | 5,174 | 4,047 | 7 | 8 |
+| 0 | after | 3,375 | 1,864 | 128 | 5,367 | 4,136 | 7 | 8 |
+| 2 | before (25dc49a) | 3,057 | 1,830 | 128 | 5,015 | 3,983 | 7 | 8 |
+| 2 | after | 3,242 | 1,830 | 128 | 5,200 | 4,072 | 7 | 8 |
+
+The counts are the flat count of `scripts/utilisation.py --top
+dmrs_estimator` on the unit's own netlist, the "before" rows from the
+`ooc.sh` Yosys command on an export of 25dc49a. Unit 1 is unit 0's netlist
+with 15 LUT4 fewer. Each unit grows by 3.7 % in LUT4 and 2.2 % in
+flip-flops, of which the extended-CP change itself is 7 LUT4 and 15
+flip-flops (commit 7318abc). nextpnr counts 5,623 LUT4 and 4,136 flip-flops
+for unit 0.
+
+The runs were made from the repository root on commit 7318abc and on the
+commit that carries this record, with Yosys 0.69 and nextpnr 0.11.1, four at
+a time:
+
+```
+OUT=build/estimator/ooc_x_u$UNIT's$SEED UNIT=$UNIT SEED=$SEED sh tb/unit/estimator/ooc.sh   # 7318abc
+OUT=build/estimator/ooc_y_u$UNIT's$SEED UNIT=$UNIT SEED=$SEED sh tb/unit/estimator/ooc.sh   # registered addend
+make -C tb/unit/estimator test selftest
+```
+
+for units 0 to 2 and seeds 1 and 2, and for unit 1, seed 3 of 7318abc
+(167.36 MHz). `make -C tb/unit/estimator test` passes all three units on the
+normal-CP case, the extended-CP case and the case with changes of mode, with
+the longest build still 7,383 clocks and the latest mailbox 341 clocks after
+the last bin. `selftest` catches all ten planted errors. `make -C
+tb/unit/estimator lint` stops on the SYNCASYNCNET warning of `rst`, which
+the base commit gives as well. Not checked: hold, ports and `loop_clk` out
+of context, and the units in the top level, whose wiring of `next_extended`,
+`mb_next_extended` and the 12-bit tags is not in this commit.
