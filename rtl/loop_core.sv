@@ -4,10 +4,10 @@
 // interval (or the interval across a change of prefix mode), measured when
 // its mailbox allows it, filtered and written back, and its seven or six
 // schedule entries go into the schedule buffer before the buffer is handed to
-// the local side. All products go through one digit-serial
-// multiplier, the discriminator through one serial divider and both angles
-// (the timing slope and the pair) through one CORDIC, so the engine stays
-// small and no step is long.
+// the local side. All products go through one digit-serial multiplier, the
+// discriminator through one serial divider and both angles (the timing slope
+// and the pair) through one CORDIC, so the engine stays small and no step is
+// long.
 module loop_core (
     input  logic               clk,
     input  logic               rst,
