@@ -271,7 +271,8 @@ def main():
     for extended in (False, True):
         if spans_from_end[extended]:
             print(f"check_trace: take-up of s + 3 after E(s) in {'extended' if extended else 'normal'} CP: "
-                  f"{min(spans_from_end[extended])} to {max(spans_from_end[extended])} local clocks")
+                  f"{min(spans_from_end[extended])} local clocks, more where the prefix was held or the "
+                  f"stream stopped")
     for arrival, offset, last, body in placements:
         print(f"check_trace: an update placed {arrival:+d} clocks from its deadline reached the NCO units at clock "
               f"{last}, {offset:+d} from the deadline of the take-up at {body}")
