@@ -835,10 +835,12 @@ Unit           Arguments                       In extended CP
 =============  ==============================  ===================================================
 ``nco``        ``--out``, ``--seed``           two whole subframes of 12 symbols at the extended
                                                cadence (1,788 idle clocks after a body), then the
-                                               edge cases on symbols 0 to 11: write on a take-up,
+                                               edge cases on symbols 0 to 11: writes to the entry
+                                               in progress, reset in a body, write on a take-up,
                                                body without prefix, short prefix, reset in a
-                                               prefix, clear before, on and after a take-up;
-                                               entries 12 and 13 written and never taken up
+                                               prefix, clear before, on and after a take-up,
+                                               writes around a clear; entries 12 and 13 written
+                                               and never taken up
 ``fft``        ``--case`` (realistic, tones,   symbols 8,192 + 2,048 clocks apart, ``DEADLINE
                wrap, short), ``--out``,        10369``, tags with bit 11
                ``--seed``
@@ -868,10 +870,18 @@ Every extended folder also holds ``prefix_mode.txt``, a comment line and
 ``extended 1`` followed by the unit's extended figures (CP, cadence, delays),
 because the stimulus formats of the NCO, loop and link testbenches have no
 field for the prefix mode. A tag in the files is the specification's 12-bit
-tag {extended, stale, slot, subframe, symbol}, with bit 11 set. The
-testbenches of this release read 11-bit tags and time their streams in
-normal CP, and the RTL has no extended CP yet, so these vectors are for the
-testbenches that will test it; they change no file under ``tb/``.
+tag {extended, stale, slot, subframe, symbol}, with bit 11 set.
+
+The NCO, FFT and cleanup testbenches run these vectors with ``make extended``
+in their folders, and ``make extended-selftest`` plants the generator's own
+errors into the extended vectors (``--mutation``, with the generator's names)
+and passes only if each is caught. The NCO's stimulus and expected tags stay
+at 11 bits, since its format has no mode field. The FFT testbench drives and
+expects 12-bit tags, and counts a tag that comes back without bit 11 apart
+from the other errors, so its selftest counts a plant as caught only when
+another error is reported. The cleanup testbench takes its period, window
+and header delay from ``prefix_mode.txt``. The estimator, loop and link
+testbenches still read 11-bit tags and time their streams in normal CP.
 
 ROM images
 ----------

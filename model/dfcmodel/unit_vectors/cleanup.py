@@ -23,6 +23,7 @@ from . import ROOT, tb_generator, write_mode
 CHAIN_SYMBOLS = (("ext_five_users", 5, 0), ("ext_five_users", 5, 8), ("ext_five_users", 11, 11),
                  ("ext_mode_change", 4, 0), ("ext_mode_change", 6, 10))
 MAX_SYMBOLS = 16
+MUTATIONS = ("flip_word", "untracked_offset")
 
 
 def chain_symbols(wanted):
@@ -49,6 +50,9 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m dfcmodel.unit_vectors cleanup --extended")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--mutation", choices=MUTATIONS,
+                        help="a planted error for the testbench's selftest: a flipped bit in a symbol of the "
+                             "extended chain, or the generator's wrong UNTRACKED_OFFSET in its symbol 0")
     args = parser.parse_args(argv)
     tb = tb_generator("cleanup")
     rng = np.random.default_rng(args.seed)
@@ -77,7 +81,8 @@ def main(argv=None):
             real, imag = tb.fft_bins(spec, rng)
         table = tb.allocation(spec["users"])
         frequency = tb.entries(spec)
-        clean_real, clean_imag = cleanup.clean(None, table, real, imag, frequency, spec["untracked_hz"])
+        model_offset = spec["untracked_hz"] + (100 if args.mutation == "untracked_offset" and index == 0 else 0)
+        clean_real, clean_imag = cleanup.clean(None, table, real, imag, frequency, model_offset)
         for unit in range(tb.UNITS):
             if not spec["ok"] >> unit & 1:
                 clean_real[2 * unit:2 * unit + 2] = real[2 * unit:2 * unit + 2]
@@ -87,6 +92,9 @@ def main(argv=None):
     # symbols of the extended-CP chain
     for offset, item in enumerate(chain_symbols(CHAIN_SYMBOLS)):
         allocation, real, imag, entries, untracked, clean_real, clean_imag = item
+        if args.mutation == "flip_word" and offset == 0:
+            clean_real = clean_real.copy()
+            clean_real[0, 1, 12 * allocation[0]["first_prb"] + 5] ^= 1
         add(len(tb.CASES) + offset, 0b111, untracked, allocation, entries, real, imag, clean_real, clean_imag)
     assert len(symbol_lines) <= MAX_SYMBOLS
 

@@ -49,9 +49,12 @@ def main(argv=None):
     parser.add_argument("--case", choices=CASES, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mutation", help="one of the generator's planted errors, for the testbench's selftest")
     args = parser.parse_args(argv)
     assert DEADLINE == 10369
     tb = tb_generator("fft")
+    if args.mutation is not None and args.mutation not in tb.MUTATIONS:
+        parser.error(f"no mutation {args.mutation}, the generator has {', '.join(tb.MUTATIONS)}")
     plain = tb.expectations
 
     def expectations(items):
@@ -64,6 +67,6 @@ def main(argv=None):
     tb.expectations = expectations
     tb.BIN_DEADLINE = DEADLINE
     rng = np.random.default_rng([args.seed, 100 + CASES.index(args.case)])
-    tb.write_case(args.case, build_case(tb, args.case, rng), args.out)
+    tb.write_case(args.case, build_case(tb, args.case, rng), args.out, args.mutation)
     write_mode(args.out, ["extended 1", f"cp {CP}", f"deadline {DEADLINE}"])
     return 0

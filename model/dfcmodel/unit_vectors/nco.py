@@ -47,10 +47,28 @@ def build_scenario(tb, seed):
             scenario.flush_writes()
             scenario.idle(CP_GAP)
 
+    # writes to the entry in progress, in its prefix and its body, keep the entry taken up
+    def overwrite_current():
+        for path in range(tb.PATHS):
+            scenario.write(path, 11)
+    scenario.prefix(11, hooks={10: overwrite_current})
+    scenario.body(11, 1, 2, 0, hooks={300: overwrite_current}, prefix=False)
+    scenario.flush_writes()
+    scenario.idle(CP_GAP)
+
+    # a reset in a body drops the samples in flight, and a sample follows in the first clock after it
+    scenario.body(1, 2, 1, 0, last=999)
+    scenario.clock(rst=1, write=(0, 2, scenario.random_entry()))
+    scenario.clock(sample={"prefix": 0, "index": 1000, "symbol": 1, "subframe": 2, "slot": 1, "stale": 0,
+                           "data": scenario.random_sample()})
+    scenario.idle(3)
+    scenario.body(1, 2, 1, 0, first=1001)
+    scenario.idle(CP_GAP)
+
     # a write on the clock of a take-up counts from the next use only
     same_clock = {path: scenario.random_entry() for path in range(tb.PATHS)}
     for path in range(tb.PATHS):
-        scenario.clock(write=(path, 4, same_clock[path] ^ 1))
+        scenario.clock(write=(path, 4, scenario.random_entry()))
     scenario.clock(sample={"prefix": 1, "index": tb.PREFIX_FIRST, "symbol": 4, "subframe": 2, "slot": 1,
                            "stale": 0, "data": scenario.random_sample()}, write=(0, 4, same_clock[0]))
     scenario.idle(3)
@@ -106,6 +124,17 @@ def build_scenario(tb, seed):
     scenario.body(10, 2, 2, 0, prefix=False)
     scenario.idle(CP_GAP)
 
+    # writes one clock before, on and after a clear: only the one after it counts
+    entries = {path: scenario.random_entry() for path in range(tb.PATHS)}
+    scenario.idle(20)
+    scenario.clock(write=(0, 3, entries[0]))
+    scenario.clock(write=(1, 3, entries[1]), clear=1)
+    scenario.clock(write=(2, 3, entries[2]))
+    scenario.clock(write=(3, 3, entries[3]))
+    scenario.idle(20)
+    scenario.body(3, 2, 2, 1, last=tb.SHORT_BODY)
+    scenario.idle(CP_GAP)
+
     # symbol 11 and symbol 0 of the next subframe after the clear: 11 reads zero until written
     scenario.body(11, 2, 2, 0, last=tb.SHORT_BODY)
     scenario.idle(CP_GAP)
@@ -120,10 +149,16 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m dfcmodel.unit_vectors nco --extended")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="vector folder")
+    parser.add_argument("--mutation", help="one of the generator's planted errors, for the testbench's selftest")
     args = parser.parse_args(argv)
     tb = tb_generator("nco")
+    if args.mutation is not None and args.mutation not in tb.MUTATIONS:
+        parser.error(f"no mutation {args.mutation}, the generator has {', '.join(tb.MUTATIONS)}")
     clocks = build_scenario(tb, args.seed)
-    expected, folded = tb.reference(clocks)
+    expected, folded = tb.reference(clocks, None if args.mutation == "flip_output" else args.mutation)
+    if args.mutation == "flip_output":
+        cycle, stream, index, tag, y_real, y_imag = expected[1][5000]
+        expected[1][5000] = (cycle, stream, index, tag, y_real ^ 1, y_imag)
     os.makedirs(args.out, exist_ok=True)
     tb.write_stimulus(os.path.join(args.out, "stimulus.txt"), clocks)
     for unit in range(tb.UNITS):

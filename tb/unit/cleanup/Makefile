@@ -14,7 +14,7 @@ SIM       := $(BUILD)/obj/Vcleanup_tb
 VECTORS   := $(BUILD)/vectors_seed$(SEED)
 GENERATOR := make_vectors.py $(ROOT)/model/dfcmodel/fixed/cleanup.py $(ROOT)/model/dfcmodel/fixed/fft.py $(TABLES)
 
-.PHONY: test selftest lint ooc clean
+.PHONY: test selftest extended extended-selftest lint ooc clean
 
 test: $(SIM) $(VECTORS)/symbols.txt
 	cd $(ROOT) && $(SIM) +vectors=$(VECTORS)
@@ -40,6 +40,29 @@ selftest: $(SIM)
 	    fi; \
 	    grep -m 3 "FAIL" $(BUILD)/bad_$$mutation/sim.log; \
 	    echo "selftest: $$mutation caught"; \
+	done
+
+# extended CP, the vectors of dfcmodel.unit_vectors with the extended window
+EXTENDED := $(BUILD)/extended_seed$(SEED)
+EXTENDED_GENERATOR := $(GENERATOR) $(ROOT)/model/dfcmodel/unit_vectors/cleanup.py \
+                      $(ROOT)/model/dfcmodel/unit_vectors/__init__.py
+
+extended: $(SIM) $(EXTENDED)/symbols.txt
+	cd $(ROOT) && $(SIM) +vectors=$(EXTENDED)
+
+$(EXTENDED)/symbols.txt: $(EXTENDED_GENERATOR)
+	cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors cleanup --extended --seed $(SEED) --out $(EXTENDED)
+
+extended-selftest: $(SIM)
+	@for mutation in $(MUTATIONS); do \
+	    out=$(BUILD)/extended_bad_$$mutation; \
+	    (cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors cleanup --extended --seed $(SEED) --mutation $$mutation \
+	        --out $$out) > /dev/null || exit 1; \
+	    if (cd $(ROOT) && $(SIM) +vectors=$$out) > $$out/sim.log 2>&1; then \
+	        echo "extended selftest: $$mutation passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 3 "FAIL" $$out/sim.log; \
+	    echo "extended selftest: $$mutation caught"; \
 	done
 
 lint:

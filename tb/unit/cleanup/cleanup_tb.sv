@@ -1,14 +1,26 @@
 // Cleanup unit testbench: three units and their bin buffers against the model's cleaned bins
 module cleanup_tb;
 
-    localparam int PERIOD = 8768;
     localparam int FIRST_ZERO = 1000;
-    localparam int BIN_DELAY = 192;
-    localparam int WINDOW_START = 8188 + 8960;
+    localparam int LAST_SAMPLE = 8188;
     localparam int WINDOW_LAST = 1919;
-    localparam int CHECK_START = 8188 + 10944;
     localparam int MAX_SYMBOLS = 16;
     localparam int WORDS = 3 * 4 * 1200;
+
+    // Symbol period, cln_start and first header group after E(s), by prefix
+    // mode. Bins reach the buffer so that the last one is written on the clock
+    // before cln_start, as the FFT writes them at the latest.
+    localparam int NORMAL_PERIOD = 8768;
+    localparam int NORMAL_CLN_DELAY = 8960;
+    localparam int NORMAL_HEADER_DELAY = 10944;
+    localparam int EXTENDED_PERIOD = 10240;
+    localparam int EXTENDED_CLN_DELAY = 10369;
+    localparam int EXTENDED_HEADER_DELAY = 12353;
+
+    int PERIOD = NORMAL_PERIOD;
+    int BIN_DELAY = NORMAL_CLN_DELAY - NORMAL_PERIOD;
+    int WINDOW_START = LAST_SAMPLE + NORMAL_CLN_DELAY;
+    int CHECK_START = LAST_SAMPLE + NORMAL_HEADER_DELAY;
 
     // clock and reset
     logic clk = 1'b0;
@@ -36,6 +48,39 @@ module cleanup_tb;
     logic [35:0] bins_in [MAX_SYMBOLS * WORDS];
     logic [35:0] bins_out [MAX_SYMBOLS * WORDS];
 
+    // prefix_mode.txt, written beside extended vectors only
+    task automatic read_prefix_mode;
+        int file, extended, first, last;
+        string line, key;
+        extended = 0;
+        file = $fopen({directory, "/prefix_mode.txt"}, "r");
+        if (file == 0)
+            return;
+        while ($fgets(line, file) != 0) begin
+            if (line.len() < 2 || line[0] == "#")
+                continue;
+            void'($sscanf(line, "%s", key));
+            if (key == "extended" && $sscanf(line, "extended %d", extended) == 1) begin
+                if (extended != 0) begin
+                    PERIOD = EXTENDED_PERIOD;
+                    BIN_DELAY = EXTENDED_CLN_DELAY - EXTENDED_PERIOD;
+                    WINDOW_START = LAST_SAMPLE + EXTENDED_CLN_DELAY;
+                    CHECK_START = LAST_SAMPLE + EXTENDED_HEADER_DELAY;
+                end
+            end else if (key == "window" && $sscanf(line, "window %d %d", first, last) == 2) begin
+                if (first != WINDOW_START - LAST_SAMPLE + 1 || last != WINDOW_START - LAST_SAMPLE + WINDOW_LAST)
+                    $fatal(1, "FAIL: prefix_mode.txt gives the window as E(s) + %0d to %0d, the testbench opens it at %0d",
+                           first, last, WINDOW_START - LAST_SAMPLE + 1);
+            end else if (key != "chain_symbols") begin
+                $fatal(1, "FAIL: prefix_mode.txt: cannot read %s", line);
+            end
+        end
+        $fclose(file);
+        $display("prefix mode: %0s CP, period %0d, cln_start at E(s) + %0d, header at E(s) + %0d",
+                 extended != 0 ? "extended" : "normal", PERIOD, WINDOW_START - LAST_SAMPLE,
+                 CHECK_START - LAST_SAMPLE);
+    endtask
+
     initial begin
         int file, fields;
         int value [23];
@@ -43,6 +88,7 @@ module cleanup_tb;
 
         if (!$value$plusargs("vectors=%s", directory))
             $fatal(1, "FAIL: no +vectors=");
+        read_prefix_mode();
         file = $fopen({directory, "/symbols.txt"}, "r");
         if (file == 0)
             $fatal(1, "FAIL: cannot open %s/symbols.txt", directory);
@@ -87,7 +133,7 @@ module cleanup_tb;
         bin_time = 0;
         if (rel - BIN_DELAY >= 0) begin
             bin_time = (rel - BIN_DELAY) % PERIOD;
-            if (bin_time < 8188) begin
+            if (bin_time < LAST_SAMPLE) begin
                 bin_symbol = (rel - BIN_DELAY) / PERIOD - 1;
                 bin_position = bin_time + 4;
             end else if (bin_time < 8192) begin

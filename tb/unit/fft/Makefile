@@ -17,7 +17,7 @@ TABLES := $(ROOT)/rtl/gen
 TABLE_FILES := $(foreach p,1 2 3 4 5,$(TABLES)/fft_twiddle_$(p).hex)
 TABLE_CHECK := $(BUILD)/tables_checked
 
-.PHONY: test $(CASES) selftest icarus lint ooc clean
+.PHONY: test $(CASES) selftest extended extended-selftest icarus lint ooc clean
 
 test:
 	@failed=""; \
@@ -60,6 +60,41 @@ selftest: $(SIM)
 	    fi; \
 	    grep -m 2 "FAIL" $$out/sim.log; \
 	    echo "selftest: $$mutation caught"; \
+	done
+
+# extended CP, the vectors of dfcmodel.unit_vectors with 12-bit tags and the extended deadline
+EXTENDED_CASES := realistic tones wrap short
+EXTENDED_MODEL := $(MODEL) $(ROOT)/model/dfcmodel/unit_vectors/fft.py $(ROOT)/model/dfcmodel/unit_vectors/__init__.py
+
+extended:
+	@failed=""; \
+	for case in $(EXTENDED_CASES); do \
+	    $(MAKE) --no-print-directory extended-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "extended failed:$$failed"; exit 1; fi; \
+	echo "all extended cases passed"
+
+$(BUILD)/extended/%/expect.txt: $(EXTENDED_MODEL)
+	cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors fft --extended --case $* --seed $(SEED) --out $(dir $@)
+
+.PRECIOUS: $(BUILD)/extended/%/expect.txt
+
+extended-%: $(SIM) $(BUILD)/extended/%/expect.txt
+	@$(SIM) +vectors=$(BUILD)/extended/$* > $(BUILD)/extended/$*/sim.log 2>&1; status=$$?; \
+	grep -v "^- " $(BUILD)/extended/$*/sim.log; echo "extended $*: exit $$status"; exit $$status
+
+# A planted error counts as caught only when the testbench reports it
+# among the errors other than a tag without its extended bit.
+extended-selftest: $(SIM)
+	@for mutation in $(MUTATIONS); do \
+	    out=$(BUILD)/extended_bad/$$mutation; \
+	    (cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors fft --extended --case short --seed $(SEED) \
+	        --mutation $$mutation --out $$out) > /dev/null || exit 1; \
+	    if $(SIM) +vectors=$$out > $$out/sim.log 2>&1 || grep -q "^errors: 0," $$out/sim.log; then \
+	        echo "extended selftest: $$mutation not reported, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 2 -v "extended bit" $$out/sim.log | grep "FAIL"; \
+	    echo "extended selftest: $$mutation caught"; \
 	done
 
 # short case in Icarus

@@ -7,6 +7,8 @@ module fft_tb #(
 
     localparam int MAX_SYMBOLS = 64;
     localparam int WORDS = 4800;
+    localparam int TAGS = 4096;
+    localparam logic [11:0] EXTENDED_TAG = 12'h800;
 
     logic local_clk = 1'b0;
     logic rst = 1'b1;
@@ -17,11 +19,12 @@ module fft_tb #(
     logic [1:0] st_stream = '0;
     logic [10:0] st_index = '0;
     logic signed [17:0] st_re = '0, st_im = '0;
-    logic [10:0] st_tag = '0;
+    logic [11:0] st_tag = '0;
 
     logic bin_valid, bin_done, bin_done_ok, buf_bank_of_done;
     logic [1:0] bin_stream;
-    logic [10:0] bin_k, bin_tag, bin_done_tag;
+    logic [10:0] bin_k;
+    logic [11:0] bin_tag, bin_done_tag;
     logic signed [17:0] bin_re, bin_im;
 
     logic [13:0] bufb_addr = '0;
@@ -70,11 +73,25 @@ module fft_tb #(
     bit expected_timed [MAX_SYMBOLS];
     int expected_re [MAX_SYMBOLS][WORDS];
     int expected_im [MAX_SYMBOLS][WORDS];
-    int symbol_of_tag [2048];
+    int symbol_of_tag [TAGS];
 
     string vectors;
     int errors = 0;
     int wide_mismatches = 0;
+
+    // A tag that comes back without the extended bit is counted apart, and
+    // its bins are still compared, so that a run tells the arithmetic from the tag.
+    int lost_extended = 0;
+
+    function automatic int symbol_of(input logic [11:0] tag);
+        if (symbol_of_tag[tag] < 0 && !tag[11] && symbol_of_tag[tag | EXTENDED_TAG] >= 0) begin
+            lost_extended++;
+            if (lost_extended <= 3)
+                $display("FAIL at cycle %0d: tag %03h without its extended bit", cycle, tag);
+            return symbol_of_tag[tag | EXTENDED_TAG];
+        end
+        return symbol_of_tag[tag];
+    endfunction
 
     task automatic fail(input string message);
         errors++;
@@ -92,7 +109,7 @@ module fft_tb #(
         count += $fscanf(file, "SYMBOLS %d\n", symbols);
         if (count != 3 || symbols > MAX_SYMBOLS)
             $fatal(1, "bad header in expect.txt");
-        for (int t = 0; t < 2048; t++)
+        for (int t = 0; t < TAGS; t++)
             symbol_of_tag[t] = -1;
         for (int s = 0; s < symbols; s++) begin
             if ($fscanf(file, "S %d %d %d %d\n", tag, bank, ok, timed) != 4)
@@ -163,7 +180,7 @@ module fft_tb #(
                 st_valid = 1'b1;
                 st_stream = 2'(s);
                 st_index = 11'(index);
-                st_tag = 11'(tag);
+                st_tag = 12'(tag);
                 st_re = 18'(sample[2*s]);
                 st_im = 18'(sample[2*s+1]);
                 if (symbol_of_tag[tag] >= 0) begin
@@ -184,7 +201,7 @@ module fft_tb #(
     always @(posedge local_clk) begin
         if (!rst && bin_valid) begin
             int s, w;
-            s = symbol_of_tag[bin_tag];
+            s = symbol_of(bin_tag);
             w = int'(bin_stream) * 1200 + int'(bin_k);
             if (s < 0)
                 fail($sformatf("bin with unknown tag %0d", bin_tag));
@@ -206,7 +223,7 @@ module fft_tb #(
         end
         if (!rst && bin_done) begin
             int s;
-            s = symbol_of_tag[bin_done_tag];
+            s = symbol_of(bin_done_tag);
             if (s < 0)
                 fail($sformatf("bin_done with unknown tag %0d", bin_done_tag));
             else begin
@@ -328,6 +345,10 @@ module fft_tb #(
                      push_latency_min, push_latency_max);
         if (wide_mismatches > 0)
             $display("%0d mismatches are model bins beyond 18 bits", wide_mismatches);
+        $display("fft_unit carries %0d tag bits", $bits(dut.bin_tag));
+        $display("errors: %0d, and %0d bins and done reports without the extended bit of their tag", errors,
+                 lost_extended);
+        errors += lost_extended;
         if (errors > 0)
             $fatal(1, "FAIL: %0d errors", errors);
         $display("PASS");

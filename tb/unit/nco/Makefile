@@ -14,7 +14,7 @@ RAMP_TABLE := $(ROOT)/rtl/gen/window_ramp.hex
 GENERATOR  := make_vectors.py $(ROOT)/model/dfcmodel/fixed/nco.py $(ROOT)/model/dfcmodel/fixed/tables.py \
               $(ROOT)/model/dfcmodel/fixed/window.py
 
-.PHONY: test icarus selftest lint ooc clean
+.PHONY: test icarus selftest extended extended-selftest lint ooc clean
 
 test: $(SIM) $(VECTORS)/stimulus.txt
 	$(SIM) +vectors=$(VECTORS)
@@ -47,6 +47,28 @@ selftest: $(SIM)
 	    fi; \
 	    grep -m 3 -E "unit [0-9]|FAIL" $(BUILD)/bad_$$mutation/sim.log; \
 	    echo "selftest: $$mutation caught"; \
+	done
+
+# extended CP, the vectors of dfcmodel.unit_vectors on the same testbench
+EXTENDED   := $(BUILD)/extended_seed$(SEED)
+EXTENDED_GENERATOR := $(GENERATOR) $(ROOT)/model/dfcmodel/unit_vectors/nco.py $(ROOT)/model/dfcmodel/unit_vectors/__init__.py
+
+extended: $(SIM) $(EXTENDED)/stimulus.txt
+	$(SIM) +vectors=$(EXTENDED)
+
+$(EXTENDED)/stimulus.txt: $(EXTENDED_GENERATOR)
+	cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors nco --extended --seed $(SEED) --out $(EXTENDED)
+
+extended-selftest: $(SIM)
+	@for mutation in $(MUTATIONS); do \
+	    out=$(BUILD)/extended_bad_$$mutation; \
+	    (cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors nco --extended --seed $(SEED) --mutation $$mutation \
+	        --out $$out) > /dev/null || exit 1; \
+	    if $(SIM) +vectors=$$out > $$out/sim.log 2>&1; then \
+	        echo "extended selftest: $$mutation passed, the testbench missed it"; exit 1; \
+	    fi; \
+	    grep -m 3 -E "unit [0-9]|FAIL" $$out/sim.log; \
+	    echo "extended selftest: $$mutation caught"; \
 	done
 
 lint:
