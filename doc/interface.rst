@@ -432,10 +432,12 @@ specification*, section *Prefix mode change*, with the cutoff defined as in
 *Allocation timing*. At the cutoff of subframe *n* the register block copies
 CONTROL.EXTENDED_CP as it stood on the clock before into NEXT_EXTENDED, the
 mode of subframe *n* + 1, and drives it to the receiver and the estimators
-as ``next_extended``. A write that reaches the local domain before the
-cutoff of *n* is in force from *n* + 1, and one that reaches it on the cutoff
-clock or later is in force from *n* + 2. While STATUS.RADIO_OK is 0,
-NEXT_EXTENDED follows CONTROL.EXTENDED_CP on every clock.
+as ``next_extended``. A write reaches the local domain on the clock whose
+rising edge loads it into CONTROL, which is the clock on which the register
+block's CONTROL write strobe is high. A write that reaches the local domain
+before the cutoff of *n* is in force from *n* + 1, and one that reaches it on
+the cutoff clock or later is in force from *n* + 2. While STATUS.RADIO_OK is
+0, NEXT_EXTENDED follows CONTROL.EXTENDED_CP on every clock.
 
 For example, with subframe 7 running, EXTENDED_CP written to 1 so that the
 write reaches the local domain 20 µs before the cutoff of subframe 8 gives

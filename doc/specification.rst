@@ -835,8 +835,11 @@ receiver                counts the CP lengths and symbols of the new mode from
                         the marker of the new subframe. The frame lane is the
                         same in both modes and markers stay 30,720 samples
                         apart, so a change gives no framing error and no loss
-NCO, FFT, cleanup       no change, each symbol is folded, transformed and
-                        cleaned the same way in both modes
+NCO, FFT, cleanup       the same arithmetic, each symbol is folded,
+                        transformed and cleaned the same way in both modes.
+                        The NCO latches the 12-bit tag with its extended bit
+                        at body sample 0, and the FFT passes it on to the bin
+                        bus and ``bin_done_tag``, which the link compares
 estimator               takes its trigger symbol (the one before a DMRS) and
                         its DMRS from the mode in the tag
 loop engine             keeps every user's state and lock. The round of the

@@ -41,8 +41,20 @@ RESET_PROBES = {
     "DFC_READ_TOGGLE": "u_dfc.u_regs.read_toggle",
 }
 
+# Register block write strobe and data, and the cutoff, for forced CONTROL writes
+MODE_PROBES = {
+    "DFC_REGS_WRITE": "u_dfc.u_regs.write_control",
+    "DFC_REGS_WRITE_DATA": "u_dfc.u_regs.write_data_q",
+    "DFC_CUTOFF": "u_dfc.regs_stage_boundary",
+    "DFC_CUTOFF_SUBFRAME": "u_dfc.regs_stage_subframe",
+}
+
 # Settings of the testbench that a case may give in its testbench section
-TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns")
+TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns", "first_write_control")
+
+# CONTROL as the host writes it
+CONTROL_HOST_SCHEDULE = 0x1
+CONTROL_EXTENDED_CP = 0x4
 
 # A planted fault is caught when the run fails and every error it reports is
 # one that the fault explains, so a run that fails for another reason does not count.
@@ -55,6 +67,8 @@ PLANT_MESSAGES = {
     ("design", "bound"): ("after its last input sample, over",),
     ("design", "reset"): ("after local_rst fell", "after their reset fell"),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
+    ("loopback", "latency_extended"): ("header group 0 is not 12353 local clocks", "port latency moves",
+                                       "at a change of prefix mode"),
     ("loopback", "unknown"): ("unknown output: ", "unknown level on the baseband lanes", f"symbol {PLANT_SYMBOL} ("),
 }
 UNEXPLAINED_OK = ("further errors are counted",)
@@ -162,7 +176,7 @@ def vectors(case_path, name):
 
 
 def last_listed(expect):
-    """Subframe and symbol of the last header in expect.txt."""
+    """Subframe, symbol and prefix mode of the last header in expect.txt."""
     last = None
     with open(expect) as handle:
         for line in handle:
@@ -171,7 +185,7 @@ def last_listed(expect):
     if last is None:
         raise SystemExit("run_case: expect.txt lists no symbol")
     word = int(last.split()[1], 16)
-    return (word >> 20) & 0xF, (word >> 16) & 0xF
+    return (word >> 20) & 0xF, (word >> 16) & 0xF, bool(word >> 7 & 1)
 
 
 def design_sources(listing):
@@ -201,7 +215,7 @@ def build(simulator, dut, listing):
     else:
         sources, options = design_sources(listing)
         sources = sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
-        defines = dict(PROBES, **TRACE_PROBES, **RESET_PROBES)
+        defines = dict(PROBES, **TRACE_PROBES, **RESET_PROBES, **MODE_PROBES)
     sources = [TESTBENCH] + sources
     missing = [p for p in sources if not os.path.exists(p)]
     if missing:
@@ -321,6 +335,31 @@ def placed_resets(trace_path, placed, first_subframe):
     return results, len(requests)
 
 
+def placed_mode_writes(trace_path, placed, first_subframe, control):
+    """Clocks from each placed mode write's cutoff to the forced write with its value in the trace."""
+    cutoffs, writes = [], []
+    with open(trace_path) as handle:
+        for line in handle:
+            field = line.split()
+            if field and field[0] == "C":
+                cutoffs.append((int(field[1]), int(field[2])))
+            elif field and field[0] == "K":
+                writes.append((int(field[1]), int(field[2], 16)))
+    results = []
+    for entry in placed:
+        number = (first_subframe + int(entry["cutoff"])) % 10
+        value = control | (CONTROL_EXTENDED_CP if entry["extended"] else 0)
+        cutoff = next((clock for clock, subframe in cutoffs if subframe == number), None)
+        if cutoff is None:
+            results.append((entry, None, f"no cutoff of subframe {number}"))
+            continue
+        near = [clock for clock, data in writes if data == value and abs(clock - cutoff) <= 64]
+        offset = near[0] - cutoff if len(near) == 1 else None
+        results.append((entry, offset, f"cutoff of subframe {number} at clock {cutoff}, {len(near)} writes of "
+                                       f"{value:08x} within 64 clocks of it"))
+    return results
+
+
 def cut_rounds(trace_path, vectors):
     """Writes made and due in every round that the model marks as one a loop reset may cut."""
     trace = trace_checks.Trace(trace_path)
@@ -345,7 +384,8 @@ def main(argv=None):
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
-    parser.add_argument("--plant", choices=("re", "latency", "bound", "unknown", "reset") + TRACE_PLANTS,
+    parser.add_argument("--plant", choices=("re", "latency", "latency_extended", "bound", "unknown", "reset",
+                                            "placed_mode") + TRACE_PLANTS,
                         help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group, "
                              "the second clock after a lock loss for the first access, or a wrong expectation of "
                              "one full-length check, and pass only if that check fails")
@@ -357,7 +397,9 @@ def main(argv=None):
     args = parser.parse_args(argv)
     if args.plant == "unknown" and (args.dut, args.simulator) != ("loopback", "icarus"):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
-    if args.plant in TRACE_PLANTS + ("bound", "reset") and args.dut != "design":
+    if args.plant == "latency_extended" and args.dut != "loopback":
+        parser.error("--plant latency_extended needs --dut loopback, which sends an extended symbol a clock late")
+    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode") and args.dut != "design":
         parser.error(f"--plant {args.plant} needs the design")
 
     case_path = os.path.abspath(args.case)
@@ -371,17 +413,20 @@ def main(argv=None):
         parser.error(f"testbench section: no setting {', '.join(unknown)}")
     if settings and args.dut != "design":
         parser.error("the testbench section needs the design")
+    if args.plant == "placed_mode" and not any("cutoff" in c for c in case.get("mode_changes", [])):
+        parser.error("--plant placed_mode needs a case with a placed mode write")
     if args.plant in TRACE_PLANTS and not full_length:
         parser.error(f"--plant {args.plant} needs a case with a full_length section")
     folder = vectors(case_path, name)
     with open(os.path.join(folder, "summary.json")) as handle:
         summary = json.load(handle)
     # A list that stops early would let everything after it pass unchecked.
-    subframe, symbol = last_listed(os.path.join(folder, "expect.txt"))
+    subframe, symbol, extended = last_listed(os.path.join(folder, "expect.txt"))
     final = (int(case.get("first_subframe", 0)) + int(case["subframes"]) - 1) % 10
-    if (subframe, symbol) != (final, 13):
-        print(f"run_case: expect.txt ends at subframe {subframe} symbol {symbol}, not at symbol 13 of the "
-              f"case's last subframe {final}")
+    last_symbol = 11 if extended else 13
+    if (subframe, symbol) != (final, last_symbol):
+        print(f"run_case: expect.txt ends at subframe {subframe} symbol {symbol}, not at symbol {last_symbol} of "
+              f"the case's last subframe {final} ({'extended' if extended else 'normal'} CP)")
         print(f"run_case: {name} FAILS")
         return 1
     binary = build(args.simulator, args.dut, os.path.abspath(args.rtl_list))
@@ -438,12 +483,26 @@ def main(argv=None):
             plusargs.append(f"+loop_reset_{index}={PLACED_KINDS[entry['anchor']]},"
                             f"{(int(case.get('first_subframe', 0)) + int(entry['subframe'])) % 10},"
                             f"{int(entry['symbol'])},{int(entry['offset'])}")
+    # Placed mode writes are forced at their clock and measured again in the trace.
+    placed_modes = [c for c in case.get("mode_changes", []) if "cutoff" in c]
+    if placed_modes and args.dut == "design":
+        if not full_length:
+            raise SystemExit("run_case: a placed mode write needs a full_length section for its trace")
+        control = CONTROL_HOST_SCHEDULE if case.get("schedule", "host") == "host" else 0
+        for index, entry in enumerate(placed_modes):
+            # the plant places the write a clock late and leaves the expected offset as it was
+            offset = int(entry["offset"]) + (1 if args.plant == "placed_mode" and index == 0 else 0)
+            value = control | (CONTROL_EXTENDED_CP if entry["extended"] else 0)
+            plusargs.append(f"+mode_write_{index}="
+                            f"{(int(case.get('first_subframe', 0)) + int(entry['cutoff'])) % 10},{offset},{value:x}")
     trace = None
     if args.dut == "design" and full_length:
         trace = os.path.join(runs, tag + ".trace")
         plusargs.append(f"+trace={os.path.relpath(trace, ROOT)}")
 
-    plusargs += [f"+{key}={value}" for key, value in settings.items()]
+    plusargs += [f"+{key}={value}" for key, value in settings.items() if key != "first_write_control"]
+    if settings.get("first_write_control"):
+        plusargs.append("+first_write_control")
     plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
     start = time.monotonic()
@@ -510,6 +569,16 @@ def main(argv=None):
                       f"placed at {int(hold['offset'])}")
                 if offset != int(hold["offset"]):
                     trace_failed.append("hold")
+            if placed_modes:
+                control = CONTROL_HOST_SCHEDULE if case.get("schedule", "host") == "host" else 0
+                for entry, offset, text in placed_mode_writes(trace, placed_modes, int(case.get("first_subframe", 0)),
+                                                              control):
+                    print(f"placed mode: {text}, {offset if offset is not None else 'no'} clocks from the cutoff, "
+                          f"placed at {int(entry['offset'])}")
+                    if offset != int(entry["offset"]):
+                        print(f"ERROR placed mode: {text}, not at its offset")
+                        if "placed_mode" not in trace_failed:
+                            trace_failed.append("placed_mode")
             if placed:
                 results, requests = placed_resets(trace, placed, int(case.get("first_subframe", 0)))
                 for entry, offset, text in results:
@@ -533,7 +602,7 @@ def main(argv=None):
     print(f"run_case: {tag} on {args.simulator} build {build_name}, exit {code}, {seconds:.0f} s, "
           f"log {os.path.relpath(log, ROOT)}")
 
-    if args.plant in TRACE_PLANTS:
+    if args.plant in TRACE_PLANTS + ("placed_mode",):
         caught = passed and trace_failed == [args.plant]
         if not caught:
             print(f"run_case: the planted {args.plant} expectation should fail that check alone, on a run that "

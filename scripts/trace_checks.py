@@ -8,21 +8,20 @@ RADIO_BITS_PER_CLOCK = 16
 BODY = 2048
 PREFIX = 64
 SUBFRAME_SYMBOLS = 14
-SUBFRAME_WRITES = SUBFRAME_SYMBOLS * (PREFIX + BODY)
+EXTENDED_SYMBOLS = 12
 RE_BITS = 2400 * 32
-BASEBAND_BITS_PER_SECOND = RE_BITS * SUBFRAME_SYMBOLS * 1000
 FIFO_DEPTH = 512
 LOCAL_NS = 1000.0 / 122.88
 
 # The radio clock may wander by 100 ppm, and the measures are good to a few ppm.
 RATE_TOLERANCE = 150e-6
 
-# symbol periods of 8,768 and 8,832 clocks, stretched by the drift
-PERIODS = (8768, 8832)
+# symbol periods of 8,768 and 8,832 clocks, 10,240 in extended CP, stretched by the drift
+PERIODS = (8768, 8832, 10240)
 PERIOD_SLACK = 4
 
-UPDATE_ENTRIES = 7
 FIRST_USE = 3
+DMRS = {False: (3, 10), True: (2, 8)}
 
 CHECKS = ("radio", "bodies", "baseband", "dmrs", "lock")
 
@@ -40,7 +39,7 @@ class Trace:
                 kind, rest = field[0], field[1:]
                 if kind == "M":
                     self.markers.append((float(rest[0]), int(rest[1]), int(rest[2]), float(rest[3]), int(rest[4]),
-                                         int(rest[5])))
+                                         int(rest[5]), int(rest[6]) if len(rest) > 6 else None))
                 elif kind == "X":
                     self.stops.append((float(rest[0]), int(rest[1]), int(rest[2])))
                 elif kind == "H":
@@ -60,16 +59,53 @@ class Trace:
                                   "overflows": int(rest[3]), "edges": int(rest[4]), "open": int(rest[5])}
 
 
-def radio(trace, summary, plant):
+def symbols_per_subframe(extended):
+    return EXTENDED_SYMBOLS if extended else SUBFRAME_SYMBOLS
+
+
+class Modes:
+    """Prefix mode by subframe number, taken in time order from the headers of expect.txt.
+
+    A case can hold a subframe number more than once, so the items of a trace
+    are looked up in their own order, each from where the one before was found.
+    """
+
+    def __init__(self, vectors):
+        self.sequence = []
+        path = os.path.join(vectors, "expect.txt")
+        if os.path.exists(path):
+            with open(path) as handle:
+                for line in handle:
+                    if line.startswith("H "):
+                        word = int(line.split()[1], 16)
+                        entry = (word >> 20 & 0xF, bool(word >> 7 & 1))
+                        if not self.sequence or self.sequence[-1] != entry:
+                            self.sequence.append(entry)
+
+    def walker(self):
+        position = [0]
+
+        def mode_of(subframe):
+            for index in range(position[0], len(self.sequence)):
+                if self.sequence[index][0] == subframe:
+                    position[0] = index
+                    return self.sequence[index][1]
+            return self.sequence[-1][1] if self.sequence else False
+        return mode_of
+
+
+def radio(trace, summary, plant, modes):
     """Radio link at full rate in the measured clock, every body and CP tail sample written, no overflow."""
     figures, failures = [], []
     nominal = RADIO_CLOCK_HZ * (0.999 if plant == "radio" else 1.0)
-    per_subframe = SUBFRAME_WRITES + (1 if plant == "radio" else 0)
+    mode_of = modes.walker()
     rates, written = [], []
     stopped_lines = [line for _, line, _ in trace.stops]
     for first, second in zip(trace.markers, trace.markers[1:]):
+        extended = mode_of(first[6]) if first[6] is not None else False
         if any(first[1] <= line < second[1] for line in stopped_lines):
             continue
+        per_subframe = symbols_per_subframe(extended) * (PREFIX + BODY) + (1 if plant == "radio" else 0)
         clock = (second[2] - first[2]) / ((second[3] - first[3]) * 1e-9)
         rates.append(clock)
         written.append(second[4] - first[4])
@@ -85,7 +121,8 @@ def radio(trace, summary, plant):
         figures.append(f"radio clock over {len(rates)} subframes: {min(rates) / 1e6:.6f} to {max(rates) / 1e6:.6f} MHz, "
                        f"link {RADIO_BITS_PER_CLOCK * min(rates) / 1e9:.6f} to "
                        f"{RADIO_BITS_PER_CLOCK * max(rates) / 1e9:.6f} Gb/s")
-        figures.append(f"FIFO writes per measured subframe: {min(written)} to {max(written)}")
+        figures.append(f"FIFO writes per measured subframe: {min(written)} to {max(written)} "
+                       f"({', '.join(sorted({str(w) for w in written}))})")
     final = trace.final
     if final is None:
         failures.append("the trace has no final counts")
@@ -127,32 +164,36 @@ def bodies(trace, summary, plant):
 
 
 def baseband(trace, summary, plant):
-    """Link rate over whole subframes of evenly spaced headers."""
+    """Link rate over whole subframes of evenly spaced headers in one prefix mode."""
     figures, failures = [], []
-    nominal = BASEBAND_BITS_PER_SECOND * (0.999 if plant == "baseband" else 1.0)
-    times = [t for t, _, _, comparing in trace.headers if comparing]
+    scale = 0.999 if plant == "baseband" else 1.0
+    headers = [(t, bool(word >> 7 & 1)) for t, word, _, comparing in trace.headers if comparing]
+    times = [t for t, _ in headers]
     segments, begin = [], 0
     for i in range(1, len(times) + 1):
-        even = i < len(times) and any(abs((times[i] - times[i - 1]) / LOCAL_NS - p) <= PERIOD_SLACK
-                                      for p in PERIODS)
+        even = i < len(times) and headers[i][1] == headers[i - 1][1] and \
+            any(abs((times[i] - times[i - 1]) / LOCAL_NS - p) <= PERIOD_SLACK for p in PERIODS)
         if not even:
             segments.append((begin, i - 1))
             begin = i
     measured = []
     for first, last in segments:
-        count = (last - first) // SUBFRAME_SYMBOLS * SUBFRAME_SYMBOLS
+        extended = headers[first][1]
+        symbols = symbols_per_subframe(extended)
+        nominal = RE_BITS * symbols * 1000 * scale
+        count = (last - first) // symbols * symbols
         if count == 0:
             continue
         rate = count * RE_BITS / ((times[first + count] - times[first]) * 1e-9)
-        measured.append((count // SUBFRAME_SYMBOLS, rate))
+        measured.append((count // symbols, rate, extended))
         if abs(rate / nominal - 1) > RATE_TOLERANCE:
             failures.append(f"baseband link {rate / 1e6:.4f} Mb/s over {count} symbols from header {first}, more "
                             f"than {RATE_TOLERANCE * 1e6:.0f} ppm from {nominal / 1e6:.4f} Mb/s")
     if not measured:
         failures.append("no whole subframe of evenly spaced headers, so the baseband rate was not measured")
-    for subframes, rate in measured:
-        figures.append(f"baseband link over {subframes} subframes: {rate / 1e6:.4f} Mb/s of REs "
-                       f"({RE_BITS // 32} REs per symbol)")
+    for subframes, rate, extended in measured:
+        figures.append(f"baseband link over {subframes} {'extended' if extended else 'normal'} subframes: "
+                       f"{rate / 1e6:.4f} Mb/s of REs ({RE_BITS // 32} REs per symbol)")
     return figures, failures
 
 
@@ -173,7 +214,7 @@ def schedule_rounds(path, plant=None):
     return rounds
 
 
-def dmrs(trace, summary, plant, vectors):
+def dmrs(trace, summary, plant, vectors, modes):
     """Every update from DMRS symbol s equal to the model's and first in force at s + 3.
 
     The writes between the E(s) of one DMRS symbol and the next belong to the
@@ -190,7 +231,8 @@ def dmrs(trace, summary, plant, vectors):
         return figures, failures
 
     # each round to the E(s) of its DMRS symbol, in order
-    events = [e for e in trace.events if e[2] in (3, 10)]
+    mode_of = modes.walker()
+    events = [e for e in trace.events if e[2] in DMRS[mode_of(e[1])]]
     position = 0
     for number, record in enumerate(rounds):
         while position < len(events) and (events[position][1], events[position][2]) != (record["subframe"],
@@ -239,22 +281,23 @@ def dmrs(trace, summary, plant, vectors):
             continue
         checked += 1
 
-        # in force: the entry each take-up reads, up to the seventh symbol
+        # in force: the entry that each take-up after E(s) reads, s + 1 first,
+        # for as many symbols as the model's round writes (six or seven)
+        takes = [b for b in starts if b[0] > record["event"]]
         for user in sorted({w[0] for w in wanted}):
             entries = [(symbol, data) for u, symbol, data in wanted if u == user]
             writes_of_user = [w for w in record["found"] if w[1] == user]
             first_clock, last_clock = writes_of_user[0][0], writes_of_user[-1][0]
-            for offset in range(first_use, FIRST_USE + UPDATE_ENTRIES):
-                symbol = (record["dmrs"] + offset) % SUBFRAME_SYMBOLS
-                body = [b for b in starts if b[0] > record["event"] and b[2] == symbol]
-                if not body:
+            for offset in range(first_use, FIRST_USE + len(entries)):
+                if offset > len(takes):
                     break
-                body_clock = body[0][0]
+                body_clock, _, symbol = takes[offset - 1]
                 if body_clock - record["event"] > offset * max(PERIODS) + PERIOD_SLACK * offset + 1000:
                     break
                 writes = [w for w in trace.writes if w[0] < body_clock and w[1] == user and w[2] == symbol]
                 entry = entries[offset - FIRST_USE] if offset >= FIRST_USE else None
-                if entry is None or not writes or writes[-1][3] != entry[1] or writes[-1][0] < first_clock:
+                if entry is None or entry[0] != symbol or not writes or writes[-1][3] != entry[1] \
+                        or writes[-1][0] < first_clock:
                     failures.append(f"user {user}: the update from {name} is not in force at symbol {symbol} "
                                     f"(take-up at clock {body_clock})")
                     break
@@ -263,11 +306,11 @@ def dmrs(trace, summary, plant, vectors):
                     margins.append(body_clock - last_clock)
     if margins:
         figures.append(f"DMRS updates: {checked} of {len(rounds)} rounds equal to the model's, {entries_checked} "
-                       f"entries in force at s + 3 to s + 9, last write {min(margins)} to {max(margins)} clocks "
+                       f"entries in force from s + 3 on, last write {min(margins)} to {max(margins)} clocks "
                        f"({min(margins) * LOCAL_NS / 1000:.1f} to {max(margins) * LOCAL_NS / 1000:.1f} us) before "
                        f"prefix sample -64 of s + 3")
         if cut_lengths:
-            figures.append(f"rounds that a loop reset may cut: {len(cut_lengths)}, with {cut_lengths} of 35 writes "
+            figures.append(f"rounds that a loop reset may cut: {len(cut_lengths)}, with {cut_lengths} writes "
                            f"made, each a prefix of the model's")
     else:
         failures.append("no update was seen in force, so the check did not run")
@@ -285,10 +328,8 @@ def lock(trace, summary, plant, settings):
     """Lock flags of every listed user up within the deadline after allocation and after each relock."""
     figures, failures = [], []
     paths = settings.get("lock_paths", [])
-    deadline = int(settings.get("lock_subframes", 10)) * SUBFRAME_SYMBOLS
-    if plant == "lock":
-        deadline = 2 * SUBFRAME_SYMBOLS
-    headers = [(word >> 15 & 1, word >> 8 & 0x1F, word >> 20 & 0xF, word >> 16 & 0xF)
+    subframes = 2 if plant == "lock" else int(settings.get("lock_subframes", 10))
+    headers = [(word >> 15 & 1, word >> 8 & 0x1F, word >> 20 & 0xF, word >> 16 & 0xF, bool(word >> 7 & 1))
                for _, word, _, comparing in trace.headers if comparing]
     if not paths or not headers:
         failures.append("no users or no headers for the lock check")
@@ -302,6 +343,8 @@ def lock(trace, summary, plant, settings):
         if i < len(headers) and headers[i][0] and not headers[i - 1][0]:
             begin = i
     for begin, end in windows:
+        symbols = symbols_per_subframe(headers[begin][4])
+        deadline = subframes * symbols
         limit = min(begin + deadline, end)
         times = []
         for user in paths:
@@ -317,11 +360,11 @@ def lock(trace, summary, plant, settings):
                 failures.append(f"user {user} not locked by header {limit} of the window from header {begin} "
                                 f"(subframe {headers[begin][2]} symbol {headers[begin][3]}) to {end}")
             else:
-                times.append((user, (locked_from - begin) / SUBFRAME_SYMBOLS))
+                times.append((user, (locked_from - begin) / symbols))
         if times:
             figures.append(f"lock from header {begin} (subframe {headers[begin][2]} symbol {headers[begin][3]}): "
                            + ", ".join(f"user {u} after {t:.2f}" for u, t in times) + " subframes, held to header "
-                           f"{end - 1}, deadline {deadline // SUBFRAME_SYMBOLS} subframes")
+                           f"{end - 1}, deadline {subframes} subframes of {symbols} symbols")
     return figures, failures
 
 
@@ -330,10 +373,11 @@ def run(trace_path, vectors, settings, plant=None):
     with open(os.path.join(vectors, "summary.json")) as handle:
         summary = json.load(handle)
     trace = Trace(trace_path)
-    results = [("radio",) + radio(trace, summary, plant), ("bodies",) + bodies(trace, summary, plant),
+    modes = Modes(vectors)
+    results = [("radio",) + radio(trace, summary, plant, modes), ("bodies",) + bodies(trace, summary, plant),
                ("baseband",) + baseband(trace, summary, plant)]
     if "schedule: loop engine" in summary.get("model", []):
-        results.append(("dmrs",) + dmrs(trace, summary, plant, vectors))
+        results.append(("dmrs",) + dmrs(trace, summary, plant, vectors, modes))
     else:
         results.append(("dmrs", [], ["the case has no loop schedule, so no DMRS update can be checked"]))
     results.append(("lock",) + lock(trace, summary, plant, settings))

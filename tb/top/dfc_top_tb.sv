@@ -24,18 +24,23 @@ module dfc_top_tb;
     localparam integer HEADER_GROUPS = 8;
     localparam integer RE_WORDS = 2400;
     localparam integer OUTPUT_DELAY_LIMIT = 8;
-    localparam integer GAP_LIMIT = 15244;
     localparam integer RING = 65536;
     localparam integer EVENT_RING = 16;
     localparam [31:0] ID_VALUE = 32'hCA7ADFC0;
     localparam [14:0] ID_ADDRESS = 15'h0000;
     localparam [14:0] CONTROL = 15'h0002;
+    localparam [14:0] STATUS = 15'h0003;
     localparam [14:0] UNTRACKED_OFFSET = 15'h0007;
     localparam [14:0] FRAMING_ERRORS = 15'h0010;
     localparam [14:0] RADIO_LOSSES = 15'h0011;
     localparam [14:0] COMMITS_ACCEPTED = 15'h0012;
     localparam [14:0] COMMITS_REFUSED = 15'h0013;
+    localparam [31:0] HOST_SCHEDULE = 32'h1;
     localparam [31:0] LOOP_RESET = 32'h2;
+    localparam [31:0] EXTENDED_CP = 32'h4;
+    // STATUS out of frame after a local reset, radio PLL locked, with NEXT_EXTENDED
+    localparam [31:0] STATUS_AFTER_LOCAL = 32'h0000_0404;
+    localparam [31:0] NEXT_EXTENDED = 32'h0040_0000;
     localparam real RESTART_LIMIT_NS = 40000.0;
     localparam integer STATUS_LEAD = 400;
     localparam real KNOWN_AFTER_NS = 10000.0;
@@ -81,7 +86,11 @@ module dfc_top_tb;
     string spi_path;
     string expect_path;
     integer slot_delay;
+    integer slot_delay_extended;
     integer latency_bound;
+    integer latency_bound_extended;
+    integer gap_limit;
+    integer gap_limit_extended;
     integer report_limit;
     real radio_phase_ns;
     real reset_release_ns;
@@ -236,6 +245,7 @@ module dfc_top_tb;
         integer handle, count, line, mark, number, stopped, bad_left, value;
 `ifdef DFC_TRACE
         integer trace_countdown = -1;
+        integer marker_number = 0;
 `endif
         string text;
         string keyword;
@@ -280,11 +290,13 @@ module dfc_top_tb;
                 // The counts are taken in the CP of symbol 0, 80 lines after the
                 // marker, because the last body sample before the marker is
                 // written to the FIFO a few radio clocks after it.
-                if (mark != 0)
+                if (mark != 0) begin
                     trace_countdown = 80;
+                    marker_number = number;
+                end
                 if (trace != 0 && trace_countdown == 0)
-                    $fdisplay(trace, "M %0.3f %0d %0d %0.3f %0d %0d", now, line, radio_edges, radio_edge_time,
-                              fifo_writes, fifo_overflows);
+                    $fdisplay(trace, "M %0.3f %0d %0d %0.3f %0d %0d %0d", now, line, radio_edges, radio_edge_time,
+                              fifo_writes, fifo_overflows, marker_number);
                 if (trace_countdown >= 0)
                     trace_countdown = trace_countdown - 1;
 `endif
@@ -429,8 +441,10 @@ module dfc_top_tb;
                 spi_frame(1'b0, address[14:0], data, 0, dummy);
                 if (address[14:0] == UNTRACKED_OFFSET)
                     untracked_offset = {16'd0, data[15:0]};
-                if (address[14:0] == CONTROL)
-                    control = {31'd0, data[0]};
+                if (address[14:0] == CONTROL) begin
+                    control = data & (HOST_SCHEDULE | EXTENDED_CP);
+                    restore_control = control;
+                end
             end else if (kind == "R") begin
                 if (field == "-") begin
                     if ($sscanf(text, "AT %d R %h", at, address) != 2)
@@ -458,6 +472,8 @@ module dfc_top_tb;
             spi_read_check(COMMITS_REFUSED, expected_refused, 1'b1, "COMMITS_REFUSED");
             spi_read_check(FRAMING_ERRORS, expected_framing, 1'b1, "FRAMING_ERRORS");
             spi_read_check(RADIO_LOSSES, expected_losses, 1'b1, "RADIO_LOSSES");
+            if (first_write_control)
+                spi_read_check(CONTROL, control, 1'b1, "CONTROL at the end");
             if (radio_done)
                 fail_always("status reads ran past the end of the radio stream");
             $display("status: counters read at %0.3f us", $realtime / 1000.0);
@@ -490,7 +506,10 @@ module dfc_top_tb;
 
     task automatic domain_reset(input string domain);
         reg [31:0] dummy;
+        integer falls_before;
         reset_since_header = 1'b1;
+        restore_control = control;
+        falls_before = regs_rst_falls;
         if (domain == "external") begin
             known_from = -1.0;
             miso_known_from = -1.0;
@@ -502,8 +521,11 @@ module dfc_top_tb;
             untracked_offset = 32'd0;
             control = 32'd0;
             wait_for_local("after the external reset");
+            first_write_check("external");
         end else if (domain == "local" && lock_loss_ns > 0.0) begin
             local_lock_loss();
+            status_after_local(falls_before);
+            first_write_check("local");
         end else if (domain == "local") begin
             ref_stop_from = $realtime;
             ref_stop_to = $realtime + ref_stop_ns;
@@ -511,13 +533,17 @@ module dfc_top_tb;
             #(ref_stop_ns);
             known_from = ref_stop_to + KNOWN_AFTER_NS;
             untracked_offset = 32'd0;
-            control = 32'd0;
+            control = control & EXTENDED_CP;
             wait_for_local("after the local reset");
+            status_after_local(falls_before);
+            first_write_check("local");
         end else if (domain == "loop") begin
             spi_frame(1'b0, CONTROL, control | LOOP_RESET, 0, dummy);
             spi_read_check(CONTROL, control, 1'b1, "first access after the loop reset");
         end else if (domain == "spi") begin
             spi_frame(1'b0, UNTRACKED_OFFSET, ~untracked_offset, 24, dummy);
+            if (first_write_control)
+                spi_frame(1'b0, CONTROL, control, 0, dummy);
             spi_read_check(UNTRACKED_OFFSET, untracked_offset, 1'b1, "first access after an SPI frame reset");
         end else begin
             $fatal(1, "no %0s reset can be requested from spi.txt, the radio reset comes from a STOP event",
@@ -525,6 +551,113 @@ module dfc_top_tb;
         end
     endtask
 
+
+    // STATUS after a local reset in an extended-CP cell, read once the
+    // register block's reset has ended, while the receiver is still out of
+    // frame. ID can answer before a ref_clk stop has taken LOCK down, so the
+    // read waits for regs_rst to fall.
+    task automatic status_after_local(input integer falls_before);
+        if ((control & EXTENDED_CP) == 0)
+            return;
+        wait (regs_rst_falls > falls_before);
+        spi_read_check(STATUS, STATUS_AFTER_LOCAL | NEXT_EXTENDED, 1'b1, "STATUS after the local reset");
+    endtask
+
+    // The CONTROL write that the register block got in its first clock after
+    // its own reset, read back over SPI. After a loop or radio reset the read
+    // at the end of the run checks it, because the bus time of a loop reset
+    // has no room for another frame.
+    task automatic first_write_check(input string domain);
+        if (!first_write_control)
+            return;
+        wait (first_writes_done > first_writes_checked);
+        first_writes_checked = first_writes_done;
+        if (domain == "external" || domain == "local")
+            control = restore_control;
+        spi_read_check(CONTROL, control, 1'b1, {"CONTROL written in the first clock after the ", domain, " reset"});
+    endtask
+
+    // Forced CONTROL writes
+    // With +first_write_control, on the first local clock after regs_rst,
+    // loop_rst or radio_rst falls, the register block's CONTROL write strobe
+    // is forced for one clock with the value the host holds, as if an SPI
+    // write reached it on that clock, which the SPI crossing cannot place.
+    // Placed mode writes (+mode_write_N) use the same force.
+    logic first_write_control = 1'b0;
+    reg [31:0] restore_control = 32'd0;
+    integer first_writes_done = 0;
+    integer first_writes_checked = 0;
+    localparam integer FORCED_LIMIT = 8;
+    integer forced_count = 0;
+    integer forced_clock [FORCED_LIMIT];
+    reg [31:0] forced_value [FORCED_LIMIT];
+    logic forced_first [FORCED_LIMIT];
+    integer forced_state [FORCED_LIMIT];
+    logic regs_rst_before = 1'b1;
+    logic loop_rst_before = 1'b1;
+    logic radio_rst_before = 1'b1;
+    logic resets_released = 1'b0;
+    integer regs_rst_falls = 0;
+    reg [31:0] forced_data = 32'd0;
+
+    task automatic schedule_write(input integer clock, input [31:0] value, input logic first, input string what);
+        if (forced_count == FORCED_LIMIT)
+            $fatal(1, "more than %0d forced CONTROL writes", FORCED_LIMIT);
+        forced_clock[forced_count] = clock;
+        forced_value[forced_count] = value;
+        forced_first[forced_count] = first;
+        forced_state[forced_count] = 0;
+        forced_count = forced_count + 1;
+        $display("forced write: CONTROL = %08h due at local clock %0d, %0s", value, clock, what);
+    endtask
+
+`ifdef DFC_REGS_WRITE
+    // Between the edges local_count shows the edge just taken, and a force
+    // made here is what edge local_count + 1 samples.
+    always @(negedge `DFC_LOCAL_CLK) begin : forced_write
+        integer i;
+        if (first_write_control && resets_released) begin
+            if (regs_rst_before && `DFC_REGS_RST === 1'b0)
+                schedule_write(local_count + 1, restore_control, 1'b1, "first clock after regs_rst");
+            if (loop_rst_before && `DFC_LOOP_RST === 1'b0)
+                schedule_write(local_count + 1, restore_control, 1'b1, "first clock after loop_rst");
+            if (radio_rst_before && `DFC_RADIO_RST === 1'b0)
+                schedule_write(local_count + 1, restore_control, 1'b1, "first clock after radio_rst");
+        end
+        if (regs_rst_before && `DFC_REGS_RST === 1'b0)
+            regs_rst_falls = regs_rst_falls + 1;
+        if (`DFC_REGS_RST === 1'b0 && `DFC_LOOP_RST === 1'b0 && `DFC_RADIO_RST === 1'b0)
+            resets_released = 1'b1;
+        regs_rst_before = `DFC_REGS_RST === 1'b1;
+        loop_rst_before = `DFC_LOOP_RST === 1'b1;
+        radio_rst_before = `DFC_RADIO_RST === 1'b1;
+
+        for (i = 0; i < forced_count; i = i + 1) begin
+            if (forced_state[i] == 0 && local_count + 1 == forced_clock[i]) begin
+                // A force follows its expression, so the value is held in a
+                // variable that no later iteration changes.
+                forced_data = forced_value[i];
+                force `DFC_REGS_WRITE = 1'b1;
+                force `DFC_REGS_WRITE_DATA = forced_data;
+                forced_state[i] = 1;
+            end else if (forced_state[i] == 1 && local_count == forced_clock[i]) begin
+                release `DFC_REGS_WRITE;
+                release `DFC_REGS_WRITE_DATA;
+                forced_state[i] = 2;
+                if (forced_first[i])
+                    first_writes_done = first_writes_done + 1;
+            end else if (forced_state[i] == 0 && local_count + 1 > forced_clock[i]) begin
+                fail_always($sformatf("forced CONTROL write %0d: clock %0d had passed when it was predicted", i,
+                                      forced_clock[i]));
+                forced_state[i] = 2;
+            end
+        end
+    end
+`else
+    initial
+        if ($test$plusargs("first_write_control") || $test$plusargs("mode_write_0"))
+            $fatal(1, "forced CONTROL writes need the register probes, which only the RTL build defines");
+`endif
 
     // Local PLL lock loss
 
@@ -548,7 +681,7 @@ module dfc_top_tb;
         first_read_pending = 1'b0;
         known_from = lock_loss_start + lock_loss_ns + KNOWN_AFTER_NS;
         untracked_offset = 32'd0;
-        control = 32'd0;
+        control = control & EXTENDED_CP;
         if (value !== ID_VALUE)
             fail_always($sformatf("first access after the local PLL lock loss: ID read gave %08h", value));
         else
@@ -657,12 +790,13 @@ module dfc_top_tb;
     integer event_clock [0:EVENT_RING-1];
     integer events_seen = 0;
     integer start_event [0:EVENT_RING-1];
+    integer start_event_extended [0:EVENT_RING-1];
     real start_time [0:EVENT_RING-1];
     integer starts_seen = 0;
     integer starts_taken = 0;
 
     always @(posedge `DFC_LOCAL_CLK) begin : internal_measure
-        integer i, found;
+        integer i, found, found_extended;
         local_count = local_count + 1;
         if (`DFC_SYMBOL_EVENT === 1'b1) begin
             event_clock[events_seen % EVENT_RING] = local_count;
@@ -670,10 +804,15 @@ module dfc_top_tb;
         end
         if (`DFC_LINK_START === 1'b1) begin
             found = -1;
-            for (i = 0; i < EVENT_RING && i < events_seen; i = i + 1)
+            found_extended = -1;
+            for (i = 0; i < EVENT_RING && i < events_seen; i = i + 1) begin
                 if (event_clock[i] == local_count - slot_delay)
                     found = event_clock[i];
+                if (event_clock[i] == local_count - slot_delay_extended)
+                    found_extended = event_clock[i];
+            end
             start_event[starts_seen % EVENT_RING] = found;
+            start_event_extended[starts_seen % EVENT_RING] = found_extended;
             start_time[starts_seen % EVENT_RING] = $realtime;
             starts_seen = starts_seen + 1;
         end
@@ -739,6 +878,14 @@ module dfc_top_tb;
             if (`DFC_SCHED_WE === 1'b1)
                 $fdisplay(trace, "W %0d %0d %0d %022h", trace_clock, `DFC_SCHED_PATH, `DFC_SCHED_SYMBOL,
                           `DFC_SCHED_DATA);
+
+`ifdef DFC_CUTOFF
+            // cutoffs and forced CONTROL writes
+            if (`DFC_CUTOFF === 1'b1)
+                $fdisplay(trace, "C %0d %0d", trace_clock, `DFC_CUTOFF_SUBFRAME);
+            if (`DFC_REGS_WRITE === 1'b1)
+                $fdisplay(trace, "K %0d %08h", trace_clock, `DFC_REGS_WRITE_DATA);
+`endif
 
             // loop reset requests and mailbox arrivals in the loop engine
             if (`DFC_HOST_LOOP_RESET === 1'b1 && !loop_reset_before)
@@ -921,6 +1068,52 @@ module dfc_top_tb;
     end
 `endif
 
+    // Placed mode writes
+    // +mode_write_N=SUBFRAME,OFFSET,VALUE (N = 0 to 3) forces the CONTROL
+    // write strobe with VALUE on the clock OFFSET from the cutoff of the
+    // subframe numbered SUBFRAME, the clock on which body sample 0 of its
+    // symbol 0 leaves the first register stage. The cutoff is predicted at
+    // 0 ppm from the one before plus a subframe of 122,880 clocks, and
+    // run_case.py measures every placement again in the trace.
+    localparam integer MODE_WRITE_LIMIT = 4;
+    localparam integer SUBFRAME_CLOCKS = 122880;
+    integer mode_write_count = 0;
+    integer mode_write_subframe [MODE_WRITE_LIMIT];
+    integer mode_write_offset [MODE_WRITE_LIMIT];
+    reg [31:0] mode_write_value [MODE_WRITE_LIMIT];
+    logic mode_write_due [MODE_WRITE_LIMIT];
+
+    task automatic read_mode_writes;
+        string text;
+        integer i, subframe, offset;
+        reg [31:0] value;
+        for (i = 0; i < MODE_WRITE_LIMIT; i = i + 1)
+            if ($value$plusargs($sformatf("mode_write_%0d=%%s", i), text)) begin
+                if ($sscanf(text, "%d,%d,%h", subframe, offset, value) != 3 || subframe < 0 || subframe > 9
+                    || offset < -64 || offset > 64)
+                    $fatal(1, "+mode_write_%0d=%0s is not SUBFRAME,OFFSET,VALUE", i, text);
+                mode_write_subframe[mode_write_count] = subframe;
+                mode_write_offset[mode_write_count] = offset;
+                mode_write_value[mode_write_count] = value;
+                mode_write_due[mode_write_count] = 1'b0;
+                mode_write_count = mode_write_count + 1;
+            end
+    endtask
+
+`ifdef DFC_CUTOFF
+    always @(negedge `DFC_LOCAL_CLK) begin : placed_mode_write
+        integer i;
+        if (`DFC_CUTOFF === 1'b1)
+            for (i = 0; i < mode_write_count; i = i + 1)
+                if (!mode_write_due[i] && `DFC_CUTOFF_SUBFRAME == (mode_write_subframe[i] + 9) % 10) begin
+                    schedule_write(local_count + 1 + SUBFRAME_CLOCKS + mode_write_offset[i], mode_write_value[i],
+                                   1'b0, $sformatf("%0d clocks from the cutoff of subframe %0d",
+                                                   mode_write_offset[i], mode_write_subframe[i]));
+                    mode_write_due[i] = 1'b1;
+                end
+    end
+`endif
+
     // Baseband link decoder
 
     integer expect_handle = 0;
@@ -929,7 +1122,7 @@ module dfc_top_tb;
     integer ignored_symbols = 0;
     integer header_errors = 0;
     integer re_errors = 0;
-    integer timed_symbols = 0;
+    integer timed_symbols [2] = '{0, 0};
     integer exact_symbols = 0;
     integer listed_symbols;
     reg [31:0] expected_header [0:2];
@@ -942,9 +1135,21 @@ module dfc_top_tb;
     integer group_index;
     integer symbol_res_wrong;
     reg [95:0] block;
-    real port_min = 1.0e30;
-    real port_max = -1.0e30;
-    real end_max = -1.0e30;
+    real port_min [2] = '{1.0e30, 1.0e30};
+    real port_max [2] = '{-1.0e30, -1.0e30};
+    real end_max [2] = '{-1.0e30, -1.0e30};
+    logic last_extended = 1'b0;
+    logic last_listed_radio = 1'b0;
+    integer mode_gaps = 0;
+
+    // Header to header at a change of prefix mode, the symbol period of the
+    // new mode plus the change of delay, 10,240 + 1,409 or 8,832 - 1,409
+    // clocks, within the two clocks of event jitter and the port's crossing.
+    localparam real CHANGE_GAP_SLACK = 3.0;
+
+    function automatic integer change_gap(input logic to_extended);
+        return to_extended ? 10240 + (slot_delay_extended - slot_delay) : 8832 - (slot_delay_extended - slot_delay);
+    endfunction
     real output_min = 1.0e30;
     real output_max = -1.0e30;
 
@@ -977,8 +1182,8 @@ module dfc_top_tb;
     endfunction
 
     task automatic start_symbol(input real when);
-        integer slot;
-        real port, output_delay;
+        integer slot, delay, mode, limit;
+        real port, output_delay, gap;
         in_symbol = 1'b1;
         symbol_start_time = when;
         group_index = 0;
@@ -1000,35 +1205,52 @@ module dfc_top_tb;
                 output_max = output_delay;
             if (output_delay < 0.0 || output_delay > OUTPUT_DELAY_LIMIT * LOCAL_NS)
                 fail($sformatf("symbol %0d: %0.2f ns from link_start to the pins", decoded_symbols, output_delay));
-            if (expected_line >= 0 && start_event[slot] < 0)
+            delay = expected_header[0][7] ? slot_delay_extended : slot_delay;
+            if (expected_line >= 0 && (expected_header[0][7] ? start_event_extended[slot] : start_event[slot]) < 0)
                 fail($sformatf("symbol %0d: header group 0 is not %0d local clocks after a symbol event",
-                               decoded_symbols, slot_delay));
+                               decoded_symbols, delay));
             else if (expected_line >= 0)
                 exact_symbols = exact_symbols + 1;
         end
 
-        // header to header, at most the relock gap unless a reset came between
+        // header to header, at most the relock gap unless a reset came between,
+        // and at a change of prefix mode the symbol period plus the change of delay
         if (comparing && last_header >= 0.0 && !reset_since_header) begin
-            if (when - last_header < (SLOT_GROUPS - 0.5) * LOCAL_NS ||
-                when - last_header > (GAP_LIMIT + 0.5) * LOCAL_NS)
-                fail($sformatf("symbol %0d: %0.1f local clocks from the header before", decoded_symbols,
-                               (when - last_header) / LOCAL_NS));
+            gap = (when - last_header) / LOCAL_NS;
+            limit = expected_header[0][7] ? gap_limit_extended : gap_limit;
+            if (gap < SLOT_GROUPS - 0.5 || gap > limit + 0.5)
+                fail($sformatf("symbol %0d: %0.1f local clocks from the header before", decoded_symbols, gap));
+            if (expected_header[0][7] != last_extended && last_listed_radio && expected_line >= 0) begin
+                mode_gaps = mode_gaps + 1;
+                $display("mode change: %0.1f local clocks from the last %0s header to the first %0s one",
+                         gap, last_extended ? "extended" : "normal", expected_header[0][7] ? "extended" : "normal");
+                if (gap < change_gap(expected_header[0][7]) - CHANGE_GAP_SLACK ||
+                    gap > change_gap(expected_header[0][7]) + CHANGE_GAP_SLACK)
+                    fail($sformatf("symbol %0d: %0.1f local clocks from the header before at a change of prefix mode, not %0d",
+                                   decoded_symbols, gap, change_gap(expected_header[0][7])));
+            end
         end
         if (comparing) begin
             last_header = when;
+            last_extended = expected_header[0][7];
+            last_listed_radio = expected_line >= 0;
             reset_since_header = 1'b0;
         end
 
-        // port latency from the radio sample behind E(s)
+        // port latency from the radio sample behind E(s), per prefix mode
         if (comparing && expected_line >= 0) begin
-            if (expected_line > radio_line || radio_line - expected_line >= RING)
-                $fatal(1, "symbol %0d: radio line %0d has no recorded time", decoded_symbols, expected_line);
+            if (expected_line > radio_line || radio_line - expected_line >= RING) begin
+                fail($sformatf("symbol %0d: on the pins before its radio line %0d was sent, or long after",
+                               decoded_symbols, expected_line));
+                return;
+            end
             port = when - line_last_bit[expected_line % RING];
-            if (port < port_min)
-                port_min = port;
-            if (port > port_max)
-                port_max = port;
-            timed_symbols = timed_symbols + 1;
+            mode = expected_header[0][7];
+            if (port < port_min[mode])
+                port_min[mode] = port;
+            if (port > port_max[mode])
+                port_max[mode] = port;
+            timed_symbols[mode] = timed_symbols[mode] + 1;
         end
     endtask
 
@@ -1059,16 +1281,18 @@ module dfc_top_tb;
 
     task automatic end_symbol(input real when);
         real finish;
+        integer bound;
         if (comparing) begin
             if (symbol_res_wrong > 3)
                 fail($sformatf("symbol %0d: %0d REs wrong in all", decoded_symbols, symbol_res_wrong));
             if (expected_line >= 0) begin
                 finish = when - line_last_bit[expected_line % RING];
-                if (finish > end_max)
-                    end_max = finish;
-                if (finish > latency_bound * LOCAL_NS)
+                bound = expected_header[0][7] ? latency_bound_extended : latency_bound;
+                if (finish > end_max[expected_header[0][7]])
+                    end_max[expected_header[0][7]] = finish;
+                if (finish > bound * LOCAL_NS)
                     fail($sformatf("symbol %0d: last RE group ends %0.1f ns after its last input sample, over %0.1f ns",
-                                   decoded_symbols, finish, latency_bound * LOCAL_NS));
+                                   decoded_symbols, finish, bound * LOCAL_NS));
             end
             decoded_symbols = decoded_symbols + 1;
         end
@@ -1185,6 +1409,14 @@ module dfc_top_tb;
             slot_delay = 10944;
         if (!$value$plusargs("latency_bound=%d", latency_bound))
             latency_bound = 17534;
+        if (!$value$plusargs("slot_delay_extended=%d", slot_delay_extended))
+            slot_delay_extended = 12353;
+        if (!$value$plusargs("latency_bound_extended=%d", latency_bound_extended))
+            latency_bound_extended = 20477;
+        if (!$value$plusargs("gap_limit=%d", gap_limit))
+            gap_limit = 15244;
+        if (!$value$plusargs("gap_limit_extended=%d", gap_limit_extended))
+            gap_limit_extended = 16652;
         if (!$value$plusargs("radio_phase_ns=%f", radio_phase_ns))
             radio_phase_ns = 1.7;
         if (!$value$plusargs("reset_release_ns=%f", reset_release_ns))
@@ -1225,6 +1457,8 @@ module dfc_top_tb;
             $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 and +hold_offset");
         read_placements();
 `endif
+        read_mode_writes();
+        first_write_control = $test$plusargs("first_write_control");
         started = 1'b1;
         fork
             // reset_n falls after time zero so that the asynchronous resets of
@@ -1271,18 +1505,26 @@ module dfc_top_tb;
                            listed_symbols));
         else if (read_expected_symbol())
             fail_always($sformatf("expect.txt lists more than %0d symbols", listed_symbols));
-        if (timed_symbols > 0 && port_max - port_min > 2.0 * LOCAL_NS)
-            fail_always($sformatf("port latency moves by %0.2f ns, more than two local clocks", port_max - port_min));
+        for (int mode = 0; mode < 2; mode++)
+            if (timed_symbols[mode] > 0 && port_max[mode] - port_min[mode] > 2.0 * LOCAL_NS)
+                fail_always($sformatf("port latency moves by %0.2f ns in %0s CP, more than two local clocks",
+                                      port_max[mode] - port_min[mode], mode ? "extended" : "normal"));
 
         $display("symbols: %0d of %0d compared, %0d after the list ignored", decoded_symbols, listed_symbols,
                  ignored_symbols);
         $display("errors: %0d header words, %0d REs, %0d in all", header_errors, re_errors, errors);
-        if (timed_symbols > 0)
+        if (timed_symbols[0] > 0)
             $display("port latency over %0d radio symbols: %0.3f to %0.3f ns (%0.3f to %0.3f local clocks), last RE by %0.3f ns of %0.3f",
-                     timed_symbols, port_min, port_max, port_min / LOCAL_NS, port_max / LOCAL_NS, end_max,
-                     latency_bound * LOCAL_NS);
-        $display("internal latency: %0d of %0d compared symbols with header group 0 at E(s) + %0d, %0d symbol events, %0d link starts",
-                 exact_symbols, decoded_symbols, slot_delay, events_seen, starts_seen);
+                     timed_symbols[0], port_min[0], port_max[0], port_min[0] / LOCAL_NS, port_max[0] / LOCAL_NS,
+                     end_max[0], latency_bound * LOCAL_NS);
+        if (timed_symbols[1] > 0)
+            $display("port latency over %0d extended radio symbols: %0.3f to %0.3f ns (%0.3f to %0.3f local clocks), last RE by %0.3f ns of %0.3f",
+                     timed_symbols[1], port_min[1], port_max[1], port_min[1] / LOCAL_NS, port_max[1] / LOCAL_NS,
+                     end_max[1], latency_bound_extended * LOCAL_NS);
+        if (mode_gaps > 0)
+            $display("mode change: %0d header gaps at a change of prefix mode", mode_gaps);
+        $display("internal latency: %0d of %0d compared symbols with header group 0 at E(s) + %0d or %0d in extended CP, %0d symbol events, %0d link starts",
+                 exact_symbols, decoded_symbols, slot_delay, slot_delay_extended, events_seen, starts_seen);
         if (starts_taken > 0)
             $display("link_start to pins: %0.3f to %0.3f ns", output_min, output_max);
         if (unknown_groups > 0)

@@ -52,17 +52,23 @@ def prepare(case_path, vectors, output, radio_phase_ns, plant):
 
     starts, events = [], []
     previous = None
+    planted = False
     for number, (header, words, origin) in enumerate(symbols):
+        extended = link.header_extended(header[0])
         if origin is not None:
             time_ns = radio_phase_ns + stream.clock[origin] * LOCAL_NS + SAMPLE_NS
             event = loopback_clock(time_ns) + EVENT_DELAY
             events.append(event)
         else:
-            event = previous + link.symbol_period(link.parse_header(header[0])["symbol"])
+            event = previous + link.symbol_period(link.parse_header(header[0])["symbol"], extended)
         previous = event
-        start = event + link.SLOT_DELAY
+        start = event + link.slot_delay(extended)
         if plant == "latency" and number == PLANT_SYMBOL:
             start += PLANT_CLOCKS
+        # the first extended radio symbol sent late, for the per-mode latency checks
+        if plant == "latency_extended" and extended and origin is not None and not planted:
+            start += PLANT_CLOCKS
+            planted = True
         if plant == "re" and number == PLANT_SYMBOL:
             words = words.copy()
             words[PLANT_RE] ^= 1
@@ -184,7 +190,7 @@ def main(argv=None):
     make.add_argument("vectors")
     make.add_argument("output")
     make.add_argument("--radio-phase-ns", type=float, default=1.7)
-    make.add_argument("--plant", choices=("re", "latency", "unknown"))
+    make.add_argument("--plant", choices=("re", "latency", "latency_extended", "unknown"))
     check = commands.add_parser("check-radio")
     check.add_argument("vectors")
     check.add_argument("output")
