@@ -808,12 +808,12 @@ faults are listed. Times are in local clocks.
        delay would come down by up to 1,409 clocks. That changes the FFT
        schedule and every extended constant, and it was not made. The
        targets are unchanged.
-     - Not written yet. A top-level case with a change at subframe 5 and
-       the radio clock stopped so that t_f falls at E(13) + 10,944 ± 2,
-       checking valid = 0 and the header of extended symbol 0 at
-       E(0) + 12,353, within 11,649 + 5 clocks of t_f. Link unit testbench
-       cases with t_f on the header clock of symbol 13 and at
-       E(13) + 12,347.
+     - Top-level case ``tb_ext_loss_in_change``, a change at subframe 2
+       and the radio stopped about 11,600 clocks after E(13) of subframe 1,
+       so that extended symbol 0 goes out invalid at E(0) + 12,353. It fails
+       on the RTL of this branch, which has no extended CP. Link unit
+       testbench cases with t_f on the header clock of symbol 13 and at
+       E(13) + 12,347 are not written yet.
    * - X2
      - A normal flywheel and an extended relock have d_A = 4,999, but the
        refused window stayed at 6,406 to 6,409. A model that refuses only
@@ -833,12 +833,13 @@ faults are listed. Times are in local clocks.
        refusals in *Bit-exact model*). The modes differ whenever the
        flywheel's mode differs from the mode fixed for the relock
        subframe, including a loss after the cutoff that fixed a change.
-     - Not written yet. Link unit testbench cases with a normal flywheel
-       and an extended relock at d = 4,996, 4,999 and 5,001, and the
-       mirror at 7,814, 7,817 and 7,819. A top-level case with the radio
-       lost in the subframe before a fixed change and no write during the
-       loss. The model refuses the mixed windows with its extended-CP
-       link.
+     - Top-level case ``tb_ext_loss_before_change``, the radio lost in
+       symbol 9 of the subframe before a fixed change with no write during
+       the loss, which fails on the RTL of this branch. Link unit testbench
+       cases with a normal flywheel and an extended relock at d = 4,996,
+       4,999 and 5,001, and the mirror at 7,814, 7,817 and 7,819, are not
+       written yet. The model refuses the mixed windows with its
+       extended-CP link.
    * - X3
      - Milestone two must be closed with the same proof as milestone one,
        but no model run, unit testbench case or top-level case ran
@@ -865,6 +866,11 @@ faults are listed. Times are in local clocks.
        each way and the write one clock before, on and after the cutoff, a
        write in the first cycle after each reset, and rows X1 and X2. The
        coverage run merged over all of them. The RTL is not written yet.
+       The top-level cases are written (``make -C tb/top extended`` and
+       ``full-extended``) and fail on the RTL of this branch. The NCO and
+       cleanup unit testbenches are bit-exact in extended CP, and the FFT's
+       bins are, with its tag losing the extended bit (``make extended`` in
+       each folder).
    * - X4
      - *Radio link receiver* gave consecutive extended events as within
        3 clocks of 10,240, a shortest spacing of 10,237, while the latency,
@@ -891,8 +897,10 @@ faults are listed. Times are in local clocks.
        change, 7,423 and 1,015 clocks from extended to normal and 11,649
        and 5,241 from normal to extended. These are nominal, and with
        2 clocks of jitter a baseband must accept 7,421 and 1,013.
-     - Not written yet. The top-level change cases of row X3 check the
-       header-to-header and idle counts at a change each way.
+     - The top-level testbench checks the header-to-header gap at every
+       change, 11,649 and 7,423 clocks within ±3 (``tb_ext_mode_change`` and
+       the ``tb_ext_cutoff`` cases). They pass on the testbench's loopback
+       and fail on the RTL of this branch.
    * - X6
      - *Sample FIFO* gives an 86-bit word in its table and called it 85-bit
        below. Three DP16KD hold 108 bits, so the conclusion stood.
@@ -911,9 +919,9 @@ faults are listed. Times are in local clocks.
      - STATUS after a local reset with the radio PLL locked is 0x00400404
        in an extended-CP cell and 0x00000404 in a normal one. The loop
        engine's text says the local reset clears CONTROL.HOST_SCHEDULE.
-     - Not written yet. ``tb_reset_local`` and ``tb_reset_local_pll`` in
-       an extended-CP cell, reading STATUS in the first cycle after the
-       reset.
+     - ``tb_ext_reset_local`` and ``tb_ext_reset_local_pll`` read STATUS
+       once the register block's reset has fallen and expect 0x00400404.
+       Both fail on the RTL of this branch, which reads 0x00000404.
    * - X8
      - VERSION still reset to 0x00010000, a release 1 value, in the release
        that makes CONTROL.EXTENDED_CP a working bit. A host could tell the

@@ -11,19 +11,32 @@ SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_user_moved tb_stop_in_prefix tb_radio_loss_round tb_deadline_on_time tb_deadline_late \
          tb_wrong_number tb_wrong_number_apart tb_marker_misplaced tb_wrong_number_twice \
          tb_marker_wrong_type tb_loop_reset_mailbox_9
-LOOPBACK := smoke drift_errors tb_latency_drift
+LOOPBACK := smoke drift_errors tb_latency_drift tb_ext_smoke tb_ext_mode_change
 
-.PHONY: short selftest plants fourstate fourstate-smoke fourstate-plant full full-cases full-plants
+# extended CP, not in short or full until the RTL runs it
+EXTENDED := tb_ext_smoke tb_ext_five_users tb_ext_radio_loss tb_ext_mode_change tb_ext_cutoff_before \
+            tb_ext_cutoff_at tb_ext_cutoff_after tb_ext_reset_external tb_ext_reset_local \
+            tb_ext_reset_local_pll tb_ext_reset_spi tb_ext_reset_loop tb_ext_reset_radio \
+            tb_ext_loss_before_change tb_ext_loss_in_change
+FULL_EXTENDED := full_ext_five_users full_ext_radio_loss
+
+.PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-plant full full-cases \
+        full-plants
 
 short: $(addprefix short-,$(SHORT))
 
 short-%:
 	$(RUN) tests/cases/$*.yaml
 
+extended: $(addprefix short-,$(EXTENDED))
+
+full-extended: $(addprefix full-,$(FULL_EXTENDED))
+
 # the testbench against the model's own link encoders, and its planted faults
 selftest: $(addprefix loopback-,$(LOOPBACK))
 	$(RUN) tests/cases/smoke.yaml --dut loopback --plant re
 	$(RUN) tests/cases/smoke.yaml --dut loopback --plant latency
+	$(RUN) tests/cases/tb_ext_mode_change.yaml --dut loopback --plant latency_extended
 
 loopback-%:
 	$(RUN) tests/cases/$*.yaml --dut loopback
@@ -32,6 +45,7 @@ plants:
 	$(RUN) tests/cases/smoke.yaml --plant re
 	$(RUN) tests/cases/smoke.yaml --plant latency
 	$(RUN) tests/cases/tb_reset_local_pll.yaml --plant reset
+	$(RUN) tests/cases/tb_mode_write_normal.yaml --plant placed_mode
 
 fourstate: fourstate-smoke fourstate-plant
 

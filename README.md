@@ -153,7 +153,15 @@ unless another source is named.
 11. The four-state Icarus run covers the smoke case only.
 12. Extended cyclic prefix is not in this release; CONTROL refuses it. The
     fold length is a constant per prefix mode, and the window and
-    link-start constants hold for normal CP only.
+    link-start constants hold for normal CP only. The 15 short and 2
+    full-length extended-CP cases of the top-level testbench (`make -C
+    tb/top extended` and `full-extended`) fail on this RTL for that reason
+    (tb/top/README.md, *Extended CP*). The FFT unit testbench's extended run
+    (`make -C tb/unit/fft extended`) fails because `fft_unit` carries an
+    11-bit tag and drops the extended bit that the link compares, while every
+    bin is bit-exact. The NCO and cleanup units are bit-exact in extended CP
+    (`make extended` in their folders), but the NCO's tag is 11 bits too and
+    it has no input for the mode.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest

@@ -30,14 +30,16 @@ with `-j`.
 | Check | Rule |
 |---|---|
 | headers and REs | every word of every listed symbol equal to `expect.txt`, in order |
-| symbol count | every listed symbol seen, the list must reach symbol 13 of the case's last subframe, later symbols ignored |
+| symbol count | every listed symbol seen, the list must reach the last symbol (13, or 11 in extended CP) of the case's last subframe, later symbols ignored |
 | frame lane | `1111` in the 8 header clocks, `0000` in the other 6,400, all lanes `0000` between symbols |
-| header spacing | 6,408 to 15,244 local clocks from one header to the next, unless a reset came between |
-| latency at the ports | from the last bit of body sample 2,047 on the radio pins to the first bit of the header on the baseband pins, equal for every radio symbol within ±1 local clock (a range of at most 2 clocks) |
-| latency bound | end of the last RE group at most 17,534 local clocks (142.692 µs, two symbol periods with the radio 100 ppm fast) after that last bit |
-| latency inside | `link_start` exactly 10,944 local clocks after a `symbol_event`, for every radio symbol |
+| header spacing | 6,408 to 15,244 local clocks from one header to the next (16,652 when the later header is extended), unless a reset came between |
+| change of mode | between the last radio symbol of one prefix mode and the first of the other, 11,649 local clocks from header to header to extended CP and 7,423 to normal CP, within ±3 |
+| latency at the ports | from the last bit of body sample 2,047 on the radio pins to the first bit of the header on the baseband pins, equal for every radio symbol of one prefix mode within ±1 local clock (a range of at most 2 clocks) |
+| latency bound | end of the last RE group at most 17,534 local clocks (142.692 µs, two symbol periods with the radio 100 ppm fast) after that last bit, 20,477 (166.64 µs) for a symbol of an extended-CP subframe |
+| latency inside | `link_start` exactly 10,944 local clocks after a `symbol_event`, or 12,353 when the header has its extended bit, for every radio symbol |
 | output cells | first header group on the pins at most 8 local clocks after `link_start` |
 | SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround |
+| CONTROL and STATUS | CONTROL equal to what the host last wrote after a loop reset and after a forced write, STATUS 0x00400404 after a local reset in an extended-CP cell (see *Extended CP*) |
 | status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS and RADIO_LOSSES equal to `summary.json`, read 400 sample times before the radio stream ends |
 | unknown levels | as in *Unknown levels* below |
 
@@ -75,16 +77,21 @@ takes the bus for up to 40 µs, so the host program must leave room for it.
 | `external` | `reset_n` low for 500 ns | ID read t_CSS after `reset_n` rises, zero or 0xCA7ADFC0, then ID until it answers |
 | `local` | `ref_clk` stopped for 2 µs, so the local PLL drops lock | ID read as the clock restarts, then ID until it answers |
 | `local` with `lock_loss_ns` | LOCK of the local PLL model held low for `lock_loss_ns` with `ref_clk` running | one ID read `first_access_ns` after LOCK falls, which must return ID |
-| `loop` | write of CONTROL with LOOP_RESET added to the host-schedule bit | read of CONTROL, LOOP_RESET reads 0 |
+| `loop` | write of CONTROL with LOOP_RESET added to HOST_SCHEDULE and EXTENDED_CP | read of CONTROL, LOOP_RESET reads 0 |
 | `spi` | write of UNTRACKED_OFFSET ended by CS_N after 24 cycles | read of UNTRACKED_OFFSET 40 ns later, unchanged |
 
 The radio reset comes alone on a radio loss, so it is made by a `STOP` event
 and not by a `RESET` line.
 
+The testbench keeps HOST_SCHEDULE and EXTENDED_CP as the host last wrote
+them, for the loop reset's write and the reads of CONTROL. `reset_n` clears
+both, and a local reset clears HOST_SCHEDULE and keeps EXTENDED_CP
+(*Prefix mode change*, section *Resets and the mode*).
+
 A case can give a `testbench` section, whose settings `run_case.py` passes
-as plusargs of the same name. It accepts `lock_loss_ns`, `first_access_ns` and
-`radio_phase_ns` (the start of radio line 0, 1.7 ns unless given), and the
-model ignores the section.
+as plusargs of the same name. It accepts `lock_loss_ns`, `first_access_ns`,
+`radio_phase_ns` (the start of radio line 0, 1.7 ns unless given) and
+`first_write_control` (see *Extended CP*), and the model ignores the section.
 
 ### Local PLL lock loss
 
@@ -252,11 +259,19 @@ The times are the simulation alone, each case running by itself.
 
 | Check | Rule |
 |---|---|
-| radio | between two subframe markers with no stop between them, the design's radio clock within 150 ppm of 122.88 MHz and exactly 29,568 FIFO writes (14 CP tails of 64 and 14 bodies), no FIFO overflow in the whole run |
+| radio | between two subframe markers with no stop between them, the design's radio clock within 150 ppm of 122.88 MHz and exactly 29,568 FIFO writes (14 CP tails of 64 and 14 bodies), 25,344 in an extended-CP subframe, no FIFO overflow in the whole run |
 | bodies | the whole bodies on the local stream (`smp_index` 0 to 2,047 in order) are the model's, in order, a body is cut short only where the radio was lost, and the samples on the stream add up |
-| baseband | over whole subframes of evenly spaced headers, 2,400 REs of 32 bits per header at 1,075.2 Mb/s within 150 ppm |
-| dmrs | the writes at the NCO schedule port (`sched_we`) between E(s) of one DMRS symbol and the next equal the model's 35 writes of that round in order, and each update is the entry that the take-up at prefix sample -64 of s + 3 to s + 9 reads (`schedule_take_up`). A round that `schedule.txt` marks as one a loop reset can cut may stop after any of its writes |
-| lock | the lock flags of every user in `lock_paths` set in every valid header from at most `lock_subframes` subframes after allocation or relock to the next invalid header |
+| baseband | over whole subframes of evenly spaced headers in one prefix mode, 2,400 REs of 32 bits per header at 1,075.2 Mb/s (921.6 Mb/s in extended CP) within 150 ppm |
+| dmrs | the writes at the NCO schedule port (`sched_we`) between E(s) of one DMRS symbol (3 and 10, or 2 and 8 in extended CP) and the next equal the model's writes of that round in order (seven entries a user, six in extended CP, seven after the last DMRS of an extended subframe that a normal one follows), and each update is the entry that the take-up at prefix sample -64 of s + 3 and of every later symbol that the round writes reads (`schedule_take_up`). A round that `schedule.txt` marks as one a loop reset can cut may stop after any of its writes |
+| lock | the lock flags of every user in `lock_paths` set in every valid header from at most `lock_subframes` subframes (of 14 headers, or 12 when the window starts in extended CP) after allocation or relock to the next invalid header |
+
+The prefix mode of each marker and symbol event is taken, in time order,
+from the headers of `expect.txt`, and the marker lines of the trace carry
+their subframe number for it. `python3 -m pytest scripts/tests` runs these
+checks on small made-up extended-CP traces, which pass, and on bad ones
+(normal write counts and symbol period, a wrong entry of a six-entry round,
+a round on the normal DMRS symbols, lock counted in 14-symbol subframes and
+each planted expectation), which fail.
 
 The latency checks of *Checks* apply to these cases as to every other.
 `make -C tb/top full` also plants one wrong expectation in each check on
@@ -265,6 +280,109 @@ The latency checks of *Checks* apply to these cases as to every other.
 17,300 clocks, below the measured 17,363 (`--plant bound`). The plants
 expect a radio clock 0.1 % slow, one body fewer, a link rate 0.1 % slow, an
 update in force at s + 2, and lock within two subframes.
+
+## Extended CP
+
+The cases of this section run an extended-CP cell or change the prefix mode
+between subframes. `make -C tb/top extended` runs the short ones and `make
+-C tb/top full-extended` the full-length ones. Neither list is in `short` or
+`full` yet, because the RTL of this branch does not run extended CP, and
+every case below fails on it.
+
+### Forced CONTROL writes
+
+An SPI write reaches the local domain only to within a clock or two, so two
+kinds of CONTROL write are forced at the register block instead, as
+`loop_resets` are. The testbench raises the block's CONTROL write strobe
+(`write_control`) with the data (`write_data_q`) for exactly one clock, and
+that clock's edge loads the value into CONTROL. The probes are in
+`MODE_PROBES` of `scripts/run_case.py`, with the cutoff
+(`regs_stage_boundary` and `regs_stage_subframe`), and a design that lacks
+one of them fails to build.
+
+A placed mode write, `{cutoff: j, offset: c, extended}` in `mode_changes`,
+goes to the testbench as `+mode_write_N=SUBFRAME,OFFSET,VALUE`, with VALUE
+the whole CONTROL word that the host would write. The cutoff of subframe j is
+predicted from the one before plus 122,880 clocks, so these cases run at
+0 ppm. The trace gets a `C` line for every cutoff and a `K` line for every
+CONTROL write, and `run_case.py` fails the run unless exactly one write of
+that value lies within 64 clocks of the cutoff and it lies exactly at the
+offset. A placed write needs a `full_length` section for its trace.
+
+With `first_write_control: true` in the `testbench` section, the register
+block gets a forced CONTROL write in the first local clock after `regs_rst`,
+`loop_rst` or `radio_rst` falls, with the value the host held before the
+reset, which is what the host program writes back after it. After an
+external or local reset the next access reads CONTROL back, after an SPI
+frame reset the first frame writes CONTROL, and every such case reads
+CONTROL once more at the end with the status counters. After a local reset
+in an extended-CP cell the testbench reads STATUS as soon as `regs_rst` has
+fallen and expects 0x00400404 (*Interface*, section *Register map*). It
+waits for the fall because after a `ref_clk` stop ID can answer before LOCK
+has gone down.
+
+### Cases
+
+All cases of the table were run with `make -C tb/top -k -j4 extended` and
+`make -C tb/top -j2 full-extended` on the RTL of this branch. The model
+writes vectors for every one of them. The time column is the simulation
+alone.
+
+| Case | Covers | Result on this branch | Time (s) |
+|---|---|---|---|
+| tb_ext_smoke | smoke in an extended-CP cell, 2 subframes | fails from symbol 0, header c5008000 for c5008080, 24 headers and 57,596 REs wrong | 16 |
+| tb_ext_five_users | five tracked users of 20 PRBs on the loop schedule, every round of DMRS 2 and 8 in force at s + 3 (`dmrs` check) | fails from symbol 0, 36 headers and 86,400 REs wrong, trace checks not run | 20 |
+| tb_ext_radio_loss | radio stopped in symbol 4 of subframe 1 for 3,072 sample times at +100 ppm, extended flywheel, relock at subframe 2 | fails from symbol 0, 36 headers and 71,996 REs wrong | 20 |
+| tb_ext_mode_change | EXTENDED_CP written in subframes 0 and 2, subframes 2 and 3 extended, loop schedule with three users | symbols 0 to 26 bit-exact, fails from symbol 13 of subframe 1, sent valid where the model has it invalid, 39 headers and 93,600 REs wrong | 34 |
+| tb_ext_cutoff_before | write placed one clock before the cutoff of subframe 1, subframe 2 extended | symbols 0 to 26 bit-exact, fails from symbol 13 of subframe 1, 25 headers and 59,996 REs wrong | 31 |
+| tb_ext_cutoff_at | write placed on the cutoff clock, subframe 3 extended | symbols 0 to 40 bit-exact, fails from symbol 13 of subframe 2, 13 headers and 31,197 REs wrong | 34 |
+| tb_ext_cutoff_after | write placed one clock after the cutoff, subframe 3 extended | as `tb_ext_cutoff_at` | 36 |
+| tb_ext_reset_external | external reset in the idle link time, CONTROL written in the first clock after `regs_rst`, relock in extended CP | fails from symbol 0, CONTROL reads 0 for 4 after the forced write and at the end | 25 |
+| tb_ext_reset_local | local reset by a `ref_clk` stop, EXTENDED_CP kept, STATUS read | fails from symbol 0, STATUS reads 0x00000404 for 0x00400404, CONTROL reads 0 | 23 |
+| tb_ext_reset_local_pll | local PLL lock loss, ID read and marker in cycle 1, STATUS read | fails from symbol 0, the cycle-1 read and marker still pass, STATUS and CONTROL as above | 27 |
+| tb_ext_reset_spi | SPI frame cut, CONTROL written in the next frame | fails from symbol 0, CONTROL reads 0 at the end | 22 |
+| tb_ext_reset_loop | loop reset whose write carries EXTENDED_CP, CONTROL written after `loop_rst` | fails from symbol 0, CONTROL reads 0 after the reset and at the end | 25 |
+| tb_ext_reset_radio | radio stopped for 40 sample times, CONTROL written after `radio_rst` | fails from symbol 0, CONTROL reads 0 at the end | 26 |
+| tb_ext_loss_before_change | radio lost in symbol 9 of subframe 1 after the cutoff that fixed the change, normal flywheel, extended relock with d_A = 4,999 (review row X2) | symbols 0 to 27 bit-exact through the loss, fails from symbol 0 of subframe 2, where the model has a normal flywheel symbol and the RTL relocks in normal CP | 32 |
+| tb_ext_loss_in_change | radio stopped about 11,600 clocks after E(13) of subframe 1, inside the window of review row X1, extended symbol 0 invalid at E(0) + 12,353 | symbols 0 to 26 bit-exact, fails from symbol 13 of subframe 1, 25 headers and 31,198 REs wrong | 32 |
+| full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | fails from symbol 0, 144 headers and 345,599 REs wrong, trace checks not run | 83 |
+| full_ext_radio_loss | `full_radio_loss` in extended CP, 18 subframes, radio stopped in symbol 5 of subframe 4 for 3,072 sample times, relock and lock again | fails from symbol 0, 216 headers and 518,400 REs wrong, trace checks not run | 126 |
+
+Every failure has the same cause. The RTL of this branch has no extended CP,
+so it ignores CONTROL.EXTENDED_CP: CONTROL reads back without bit 2, STATUS
+has no NEXT_EXTENDED, the receiver cuts every subframe as 14 normal-CP
+symbols, every header lacks its extended bit (word 0, bit 7) and goes out
+10,944 clocks after its E(s) instead of 12,353, and no symbol before a
+change is sent invalid. In the cases that start in normal CP the symbols
+before the first change compare bit for bit, and the first difference is the
+last symbol of the old mode, which the RTL sends valid.
+
+### Checks seen failing
+
+Each check that this section added was run once on a bad input and failed,
+and the loopback (see *Own checks and other simulators*) passes
+`tb_ext_smoke` and `tb_ext_mode_change` with every check on, the two changes
+at 11,649.0 and 7,423.0 clocks.
+
+| Check | Bad input | Result |
+|---|---|---|
+| latency inside, extended | loopback `tb_ext_mode_change --plant latency_extended`, the first extended radio symbol 3 clocks late | "header group 0 is not 12353 local clocks", change gap 11,652, port latency moving by 24.41 ns in extended CP; planted fault caught (`make selftest`) |
+| change of mode | loopback `tb_ext_mode_change` with `--plusarg slot_delay_extended=12349` | "11649.0 local clocks from the header before at a change of prefix mode, not 11645" |
+| latency bound, extended | loopback `tb_ext_smoke` with `--plusarg latency_bound_extended=18700` | "last RE group ends 152718.9 ns after its last input sample, over 152181.0 ns" |
+| header spacing, extended | loopback `tb_ext_smoke` with `--plusarg gap_limit_extended=10000` | "10240.0 local clocks from the header before" |
+| symbol count | `tb_ext_smoke` with its last symbol cut from `expect.txt` | "expect.txt ends at subframe 1 symbol 10, not at symbol 11 of the case's last subframe 1 (extended CP)" |
+| placed mode write | `tb_mode_write_normal --plant placed_mode`, the write forced a clock late | "0 clocks from the cutoff, placed at -1", planted fault caught (`make plants`) |
+| CONTROL and STATUS reads | the extended reset cases on the RTL of this branch | "read 0002 gave 00000000, expected 00000004", "read 0003 gave 00000404, expected 00400404" |
+| full-length checks per mode | `scripts/tests/test_trace_checks.py` | the good made-up trace passes and every bad one fails |
+
+The forced writes were also seen working on a design that passes: copies of
+`tb_reset_external`, `tb_reset_local`, `tb_reset_loop` and `tb_reset_radio`
+with `first_write_control`, built outside `tests/cases`, pass with CONTROL
+read back as 0x1, and `tb_mode_write_normal` places its write exactly one
+clock before the cutoff (`C 150927 1`, `K 150926 00000001` in the trace).
+Not checked: the time from the fall of `radio_ok` to the next header in
+`tb_ext_loss_in_change` (review row X1 bounds it by 11,649 + 5 clocks),
+which needs a probe of `radio_ok` in the trace.
 
 ## Unknown levels
 
