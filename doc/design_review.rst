@@ -876,9 +876,11 @@ faults are listed. Times are in local clocks.
        within 10,238 to 10,242 clocks and that the budgets take 10,238 and
        10,243, the latter the bound rounded up as 8,834 is for normal CP.
        The receiver now says within 2 clocks. No budget constant changed.
-     - Not written yet. A receiver unit testbench check of E(s + 1) - E(s)
-       in extended CP at ±100 ppm against 10,238 to 10,242. The normal-CP
-       runs measure -1 to 1 clocks about the period.
+     - The receiver unit testbench checks E(s + 1) - E(s) against the
+       period of *s* + 1 within ±2 clocks at ±100 ppm. Its extended and
+       change runs measure 10,239 to 10,241 clocks between extended events
+       (*Radio link receiver*, section *Verification*), and the normal-CP
+       runs -1 to 1 clocks about the period.
    * - X5
      - The link frame table gave the idle clocks between slots as at
        least 2,358 and 3,830, but a change from extended to normal CP

@@ -1,9 +1,10 @@
 // Radio link receiver. Five IDDRX2F cells on the radio edge clock give 4 bits
 // per lane and radio clock, the deframer aligns and tracks them and writes
 // the last 64 CP samples and the body of each symbol into a dual-clock FIFO,
-// and the local side reads each sample out as soon as it shows, at least four
-// clocks apart. The loss monitor watches the radio from the local domain and
-// resets the radio side and the FIFO when it goes away.
+// with the prefix mode that the register block fixed for the subframe. The
+// local side reads each sample out as soon as it shows, at least four clocks
+// apart. The loss monitor watches the radio from the local domain and resets
+// the radio side and the FIFO when it goes away.
 module radio_rx #(
     // DELAYG taps for data lanes 3 to 0, 7 bits each, lane 0 in bits 6:0
     parameter logic [27:0] DATA_DELAY  = '0,
@@ -28,6 +29,8 @@ module radio_rx #(
     output logic [3:0]  smp_symbol,
     output logic [3:0]  smp_subframe,
     output logic        smp_invalid,
+    output logic        smp_extended,
+    input  logic        next_extended,
 
     output logic        radio_ok,
     output logic        radio_lost_pulse,
@@ -88,9 +91,20 @@ module radio_rx #(
   always_ff @(posedge radio_sclk)
     clock_divider <= clock_divider + 3'd1;
 
+  // Prefix mode of the next subframe
+  // In frame the level changes only at a cutoff, thousands of sample times
+  // away from the clocks at which the deframer takes it.
+  logic next_extended_sync;
+
+  sync_level mode_sync (
+      .clk   (radio_sclk),
+      .level (next_extended),
+      .synced(next_extended_sync)
+  );
+
   // Deframer
   logic        write_valid;
-  logic [84:0] write_word;
+  logic [85:0] write_word;
   logic        write_overflow;
   logic        radio_in_frame;
   logic        error_toggle;
@@ -101,6 +115,7 @@ module radio_rx #(
       .frame_group   (frame_group),
       .data_word     (data_word),
       .write_overflow(write_overflow),
+      .next_extended (next_extended_sync),
       .alignwd       (alignwd),
       .write_valid   (write_valid),
       .write_word    (write_word),
@@ -121,7 +136,7 @@ module radio_rx #(
   // verilator lint_on SYNCASYNCNET
   logic        write_rst;
   logic        read_valid;
-  logic [84:0] read_word;
+  logic [85:0] read_word;
 
   wire fifo_write = write_valid && !radio_rst;
 
@@ -133,7 +148,7 @@ module radio_rx #(
 
   // The FIFO starts at a prefix sample -64, so the first symbol after a reset
   // comes with its whole CP tail.
-  rx_fifo #(.WIDTH(85)) fifo (
+  rx_fifo #(.WIDTH(86)) fifo (
       .write_clk     (radio_sclk),
       .write_rst     (write_rst),
       .write_valid   (fifo_write),
@@ -155,6 +170,7 @@ module radio_rx #(
   assign smp_symbol   = read_word[7:4];
   assign smp_subframe = read_word[3:0];
   assign smp_invalid  = read_word[84];
+  assign smp_extended = read_word[85];
 
   // Loss monitor
   rx_monitor monitor (

@@ -2,13 +2,15 @@
 // shows 1111, which marks clock 0 of a sample time, and goes into frame at
 // the first subframe marker after 64 legal sample times, taking the subframe
 // number from clock 3 of the marker. In frame it counts CP and body samples,
-// symbols and subframes itself, checks every frame lane group against that
-// count and writes each body sample with its index n, symbol and subframe.
+// symbols and subframes itself, in the prefix mode that the register block
+// fixed for each subframe, checks every frame lane group against that count
+// and writes each body sample with its index n, symbol, subframe and mode.
 // The last 64 CP samples are written ahead of the body with the prefix bit
 // set and n = 1984 to 2047, the positions of the body samples they repeat.
 // Four bad sample times in a subframe, a misplaced marker, a wrong subframe
 // number at two markers in a row or a FIFO overflow take it out of frame. A
-// wrong number at one marker only marks every word of that symbol 0 invalid.
+// wrong number at one marker only marks every word of that symbol 0 invalid,
+// and so does a change of mode for every word of the last symbol before it.
 module rx_deframer #(
     parameter int SETTLE_CLOCKS = 16
 ) (
@@ -18,10 +20,11 @@ module rx_deframer #(
     input  logic [3:0]  frame_group,
     input  logic [15:0] data_word,
     input  logic        write_overflow,
+    input  logic        next_extended,
 
     output logic        alignwd,
     output logic        write_valid,
-    output logic [84:0] write_word,
+    output logic [85:0] write_word,
     output logic        in_frame,
     output logic        error_toggle
 );
@@ -55,6 +58,10 @@ module rx_deframer #(
   logic [10:0] cp_offset;
   logic        body_last;
   logic [3:0]  group_expected;
+  logic        extended;
+  logic        extended_next;
+  logic        symbol_last;
+  logic        mode_change;
 
   // Group checks while acquiring
   wire group_start  = frame_group == GROUP_START;
@@ -76,16 +83,24 @@ module rx_deframer #(
   // The position flags and the expected group are registered. The counts
   // only move at clock 3 and the flags are first needed for clock 2, so the
   // extra clock costs nothing.
-  wire       long_cp      = symbol == 4'd0 || symbol == 4'd7;
-  wire [3:0] marker_group = subframe == 4'd0 ? MARK_FIRST : MARK_OTHER;
+  wire        long_cp      = symbol == 4'd0 || symbol == 4'd7;
+  wire [3:0]  marker_group = subframe == 4'd0 ? MARK_FIRST : MARK_OTHER;
+  wire [10:0] cp_length    = extended ? 11'd512 : long_cp ? 11'd160 : 11'd144;
+  wire [10:0] fold         = extended ? 11'(dfc_pkg::FOLD_EXTENDED_CP) : 11'(dfc_pkg::FOLD_NORMAL_CP);
+
+  // The FIFO starts and the NCO takes up its entry at n = 2048 - fold in
+  // either mode, so both folds must be equal.
+  if (dfc_pkg::FOLD_EXTENDED_CP != dfc_pkg::FOLD_NORMAL_CP) begin : fold_check
+    $fatal(1, "rx_deframer: the extended-CP fold must equal the normal-CP fold");
+  end
 
   always_ff @(posedge clk) begin
     subframe_start <= !body && position == 11'd0 && symbol == 4'd0;
-    cp_last        <= position == (long_cp ? 11'd159 : 11'd143);
-    cp_tail        <= position >= (long_cp ? 11'(160 - dfc_pkg::FOLD_NORMAL_CP)
-                                           : 11'(144 - dfc_pkg::FOLD_NORMAL_CP));
-    cp_offset      <= long_cp ? 11'd1888 : 11'd1904;
+    cp_last        <= position == cp_length - 11'd1;
+    cp_tail        <= position >= cp_length - fold;
+    cp_offset      <= extended ? 11'd1536 : long_cp ? 11'd1888 : 11'd1904;
     body_last      <= position == 11'd2047;
+    symbol_last    <= symbol == (extended ? 4'd11 : 4'd13);
 
     case (phase)
       2'd0:    group_expected <= GROUP_ZERO;
@@ -111,8 +126,9 @@ module rx_deframer #(
     alignwd     <= 1'b0;
     write_valid <= 1'b0;
     error_event <= 1'b0;
-    write_word  <= {number_wrong && symbol == 4'd0, sample_head, data_word, !body,
-                    body ? position : position + cp_offset, symbol, subframe};
+    write_word  <= {extended, number_wrong && symbol == 4'd0 || mode_change && symbol_last,
+                    sample_head, data_word, !body, body ? position : position + cp_offset,
+                    symbol, subframe};
 
     if (state != HUNT)
       search_count <= '0;
@@ -156,6 +172,8 @@ module rx_deframer #(
           position    <= 11'd1;
           symbol      <= '0;
           subframe    <= frame_group;
+          extended    <= next_extended;
+          mode_change <= 1'b0;
           error_count <= '0;
           sample_bad  <= 1'b0;
           number_wrong <= 1'b0;
@@ -186,6 +204,13 @@ module rx_deframer #(
           end
         end
 
+        // The register block fixed the next subframe's mode long before the
+        // last symbol starts, so the synchronized level is settled here.
+        if (phase == 2'd3 && !body && position == 11'd0 && symbol_last) begin
+          extended_next <= next_extended;
+          mode_change   <= next_extended != extended;
+        end
+
         // Advance CP, body and symbol counts, which mean nothing once out of
         // frame
         if (phase == 2'd3) begin
@@ -197,9 +222,11 @@ module rx_deframer #(
             position <= position + 11'd1;
             if (body_last) begin
               body <= 1'b0;
-              if (symbol == 4'd13) begin
-                symbol   <= '0;
-                subframe <= subframe == 4'd9 ? 4'd0 : subframe + 4'd1;
+              if (symbol_last) begin
+                symbol      <= '0;
+                subframe    <= subframe == 4'd9 ? 4'd0 : subframe + 4'd1;
+                extended    <= extended_next;
+                mode_change <= 1'b0;
               end else begin
                 symbol <= symbol + 4'd1;
               end
@@ -224,6 +251,9 @@ module rx_deframer #(
       subframe     <= '0;
       error_count  <= '0;
       number_wrong <= 1'b0;
+      extended     <= 1'b0;
+      extended_next <= 1'b0;
+      mode_change  <= 1'b0;
       in_frame     <= 1'b0;
       alignwd      <= 1'b0;
       write_valid  <= 1'b0;

@@ -412,8 +412,14 @@ bit, MSB first, edge aligned with a forwarded clock whose frequency follows a
 ``dfc_clocking`` and the primitive models, with a 30.72 MHz reference for the
 local PLL. Sample values are a hash of a running sample count, so every body
 sample is distinct, and every sample on the stream is checked against what
-was sent: data, prefix bit, *n*, symbol, subframe and invalid bit, in order,
-with the last 64 CP samples of every symbol ahead of its body. A gap in the stream is
+was sent: data, prefix bit, *n*, symbol, subframe, invalid bit and prefix
+mode, in order, with the last 64 CP samples of every symbol ahead of its body.
+The testbench stands in for the register block on ``next_extended``. A write
+of CONTROL.EXTENDED_CP is a change of a testbench level, which the cutoff on
+the stream copies and which the level follows while ``radio_ok`` is 0 or the
+local side is in reset. The source sends each subframe in the mode that the
+register side fixed for it, and a source that restarts sends the mode that
+the written bit holds. A gap in the stream is
 allowed once per event, must resume at prefix sample -64 of symbol 0 (of any
 symbol after a local reset), and must not pass over such a sample that was
 sent after the receiver should have been ready again.
@@ -431,6 +437,10 @@ short, skews 0 to 3             lock from each lane skew, which takes 3, 2, 1 an
 overflow                        radio 30 % fast, FIFO fills, one loss, every sample before it right
 full, skew 1                    the events below, about 10 ms of radio time
 numbers, skew 2                 subframe-number errors and marker faults, about 25 ms
+extended, skew 3                extended CP throughout, lock, local reset, radio stop and four
+                                framing errors, about 10 ms
+change, skew 0                  changes of mode each way in frame and around radio losses,
+                                about 12 ms
 ==============================  ================================================================
 
 The full run goes through these events in order, in mid-traffic:
@@ -464,20 +474,53 @@ which is a single error again; and a wrong number inside the hold-off of a
 local reset. Each event checks the error pulses, losses, exits from frame,
 gaps and every sample's invalid bit and subframe number.
 
-``make -C tb/unit/rx`` runs the short, overflow, full and numbers runs in Verilator
-and takes about 6 minutes on a loaded machine. ``make -C tb/unit/rx icarus`` runs the short run with
+The extended run locks at a subframe 4 marker in extended CP, runs to
+subframe 8, resets the local side alone in symbol 3 of subframe 8, stops the
+radio clock in symbol 9 and restarts it at another frame position with
+another lane skew, which must relock in extended CP at the marker of
+subframe 2, and then sends four framing errors in subframe 3. Every sample
+must carry the mode bit, no sample may be invalid, and two symbol events in
+extended CP must lie within 2 clocks of 10,240 clocks apart.
+
+The change run locks in normal CP at a subframe 4 marker and then goes
+through these events:
+
+#. EXTENDED_CP written in symbol 3 of subframe 5. Subframes 5 and 6 run
+   normal CP, the 2,112 words of symbol 13 of subframe 6 are invalid, and
+   subframe 7 runs extended CP.
+#. The bit written to 0 and back to 1 within subframe 7, which changes
+   nothing.
+#. The bit written to 0 in symbol 4 of subframe 9, after its cutoff.
+   Subframe 0 still runs extended CP with its symbol 11 invalid, and
+   subframe 1 runs normal CP.
+#. The bit written to 1 in subframe 1 and the radio stopped in symbol 8 of
+   subframe 2, after the cutoff that fixed the change. The receiver relocks
+   in extended CP at the marker of subframe 6.
+#. The radio stopped in subframe 7 and the bit written to 0 while it is
+   stopped. The receiver relocks in normal CP at the marker of subframe 0.
+
+Each event checks the invalid words, losses, gaps and the mode of every
+subframe on the stream.
+
+``make -C tb/unit/rx`` runs the short, overflow, full, numbers, extended and
+change runs in Verilator. ``make -C tb/unit/rx icarus`` runs the short run with
 skew 2 in Icarus, and ``make -C tb/unit/rx icarus-full`` the full run, which
 takes about 6 minutes and gives the same figures as Verilator.
 ``make -C tb/unit/rx faults`` plants three faults in copies of the RTL (the CP
 length of symbol 0, the lane order in the data word, the subframe number at
-entry), and each must make the short run fail, and three more (a second wrong
-number that is no fault, the invalid bit tied to 0, the number memory kept at
-entry into frame) that must make the numbers run fail.
+entry), and each must make the short run fail, three more (a second wrong
+number that is no fault, the invalid bit of a wrong number tied to 0, the
+number memory kept at entry into frame) that must make the numbers run fail,
+three in extended CP (a 448-sample CP, prefix sample -64 written with
+*n* = 1,985, the mode at entry into frame tied to normal CP) that must make
+the extended run fail, and two at a change (the invalid bit of the last
+symbol tied to 0, the mode never changed in frame) that must make the change
+run fail.
 ``make -C tb/unit/rx selftest`` flips ten expectations of the numbers run, one
 per run, and requires each run's first failure to come from the flipped
 check. Each flip is a target of its own (``flip-pulse``, for example), so
 ``make -j4`` runs them side by side. The short, overflow, full and numbers
-runs form the default target. CI runs the default target and ``selftest``
+runs form the default target, with the extended and change runs. CI runs the default target and ``selftest``
 together with ``-j4``, which took 4 minutes 5 seconds on four shared cores
 (13 minutes of processor time), against 8 minutes 12 seconds for
 ``selftest`` alone on one core. ``make -C tb/unit/rx lint``
@@ -509,10 +552,37 @@ merged with ``verilator_coverage``, reaches every one of the 119 line and
 branch points in ``radio_rx``, ``rx_deframer``, ``rx_fifo`` and
 ``rx_monitor`` on the same working tree. That build is not a make target.
 
-Every run above uses normal CP. No run covers extended CP or a change of
-mode yet. An extended run and a change in each direction are to be added to
-this testbench (*Uplink Doppler compensator specification*, section *Prefix
-mode change*).
+The change run also logs its radio timeline, its CONTROL writes and every
+body on the stream, and ``tb/unit/rx/model_check.py`` runs the model's
+receiver (``dfcmodel.fixed.receiver.receive``) on the same timeline and
+writes, and requires the same bodies with the same subframe, symbol, mode and
+invalid bit. ``make -C tb/unit/rx model-flip``, part of ``selftest``, clears
+one invalid bit in a copy of the log and requires the comparison to fail.
+
+These figures come from ``make -C tb/unit/rx extended change model-flip`` on
+a working tree based on commit e5d3797 with the extended-CP receiver (logs in
+``build/rx/extended.log`` and ``build/rx/change.log``):
+
+========================================  ===================  ===================
+Measure                                   Extended run         Change run
+========================================  ===================  ===================
+samples checked, prefix samples included  192,330              304,204
+of those, in extended CP                  192,330              134,120
+of those, with the invalid bit            0                    4,224
+losses, gaps, hold-off releases           2, 4, 4              2, 3, 3
+framing error pulses                      4                    0
+E(s + 1) - E(s) between extended symbols  10,239 to 10,241     10,239 to 10,241
+last bit at the pins to ``smp_valid``     6.13 to 8.00 clocks  6.38 to 8.54 clocks
+FIFO write to ``smp_valid``               3.00 to 4.63 clocks  3.00 to 4.66 clocks
+largest FIFO level                        1                    1
+bodies compared with the model            not compared         143, no difference
+========================================  ===================  ===================
+
+The two changes of the change run give 2 × 2,112 invalid words, the last
+symbol of subframe 6 (normal CP) and of subframe 0 (extended CP). The
+events of extended symbols lie within 1 clock of 10,240, inside the 10,238
+to 10,242 that the specification allows. Line coverage was not measured for
+the new runs.
 
 Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
 capture phase, the slip of real silicon, the IDDRX2F's real latency and the

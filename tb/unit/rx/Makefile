@@ -14,9 +14,9 @@ SIM             := $(BUILD)/obj/radio_rx_tb
 SKEWS           := 0 1 2 3
 FULL_SKEW       ?= 1
 
-.PHONY: test short overflow full numbers selftest icarus icarus-full faults lint ooc clean
+.PHONY: test short overflow full numbers extended change model-flip selftest icarus icarus-full faults lint ooc clean
 
-test: short overflow full numbers
+test: short overflow full numbers extended change
 
 $(SIM): $(TB) $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
@@ -51,6 +51,31 @@ numbers: $(SIM)
 	grep -vE "^(- |hold-off)" $(BUILD)/numbers.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/numbers.log
 
+# Extended CP throughout, with a local reset, a radio stop and four framing
+# errors, and a change of mode each way, around a loss and with a write in one
+extended: $(SIM)
+	$(SIM) +skew=3 +extended > $(BUILD)/extended.log 2>&1 || (tail -30 $(BUILD)/extended.log; false)
+	grep -vE "^(- |hold-off)" $(BUILD)/extended.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/extended.log
+
+# The change run's bodies are also compared with the model's receiver, and
+# the comparison must fail on a copy of the log with one invalid bit cleared.
+PYTHON ?= python3
+MODEL_CHECK := PYTHONPATH=$(ROOT)/model $(PYTHON) model_check.py
+
+change: $(SIM)
+	$(SIM) +skew=0 +change > $(BUILD)/change.log 2>&1 || (tail -30 $(BUILD)/change.log; false)
+	grep -vE "^(- |hold-off)" $(BUILD)/change.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/change.log
+	$(MODEL_CHECK) $(BUILD)/change.log
+
+model-flip: change
+	sed '0,/^\(- model body [0-9]* [0-9]* [0-9]* [01]\) 1$$/s//\1 0/' $(BUILD)/change.log > $(BUILD)/change_flipped.log
+	! cmp -s $(BUILD)/change.log $(BUILD)/change_flipped.log
+	if $(MODEL_CHECK) $(BUILD)/change_flipped.log > $(BUILD)/model_flip.log; then \
+	    echo "model check passed a flipped invalid bit"; exit 1; fi
+	grep -m 1 "^FAIL" $(BUILD)/model_flip.log
+
 # Each flipped expectation must make the numbers run fail in its own check.
 # The flips are targets of their own, so that make -j runs them side by side.
 FLIP_invalid     := has invalid = 1
@@ -68,7 +93,7 @@ FLIP_TARGETS     := $(addprefix flip-,$(FLIPS))
 
 .PHONY: $(FLIP_TARGETS)
 
-selftest: $(FLIP_TARGETS)
+selftest: $(FLIP_TARGETS) model-flip
 
 $(FLIP_TARGETS): flip-%: $(SIM)
 	@log=$(BUILD)/flip_$*.log; wanted="$(FLIP_$*)"; \
@@ -97,15 +122,21 @@ icarus-full: $(TB) $(RTL) $(MODELS)
 	grep -vE "^hold-off" $(BUILD)/icarus/full.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/full.log
 
-# Each planted fault must make the short run fail, or the numbers run for
-# the subframe number rule.
+# Each planted fault must make the short run fail, the numbers run for the
+# subframe number rule, or the extended or change run for the prefix mode.
 FAULT_cp_length   := s/symbol == 4'd0 || symbol == 4'd7/symbol == 4'd7/
 FAULT_lane_order  := s/lane_group\[0\], lane_group\[1\]/lane_group[1], lane_group[0]/
 FAULT_entry       := s/subframe    <= frame_group;/subframe    <= frame_group + 4'd1;/
 FAULT_number_run  := s/(number_check \&\& number_wrong)/(1'b0)/
-FAULT_invalid_bit := s/write_word  <= {number_wrong \&\& symbol == 4'd0,/write_word  <= {1'b0,/
+FAULT_invalid_bit := s/{extended, number_wrong \&\& symbol == 4'd0 ||/{extended, 1'b0 ||/
 FAULT_entry_run   := s/^          number_wrong <= 1'b0;/          number_wrong <= number_wrong;/
-FAULTS            := cp_length lane_order entry number_run invalid_bit entry_run
+FAULT_extended_cp := s/extended ? 11'd512 : long_cp/extended ? 11'd448 : long_cp/
+FAULT_prefix_index := s/extended ? 11'd1536 :/extended ? 11'd1537 :/
+FAULT_relock_mode := s/extended    <= next_extended;/extended    <= 1'b0;/
+FAULT_change_invalid := s/mode_change \&\& symbol_last/1'b0 \&\& symbol_last/
+FAULT_mode_held   := s/extended    <= extended_next;/extended    <= extended;/
+FAULTS            := cp_length lane_order entry number_run invalid_bit entry_run \
+                     extended_cp prefix_index relock_mode change_invalid mode_held
 
 faults: $(TB) $(RTL) $(MODELS)
 	@for fault in $(FAULTS); do \
@@ -117,6 +148,11 @@ faults: $(TB) $(RTL) $(MODELS)
 	        number_run) edit="$(FAULT_number_run)"; file=rx_deframer.sv; run=+numbers ;; \
 	        invalid_bit) edit="$(FAULT_invalid_bit)"; file=rx_deframer.sv; run=+numbers ;; \
 	        entry_run) edit="$(FAULT_entry_run)"; file=rx_deframer.sv; run=+numbers ;; \
+	        extended_cp) edit="$(FAULT_extended_cp)"; file=rx_deframer.sv; run=+extended ;; \
+	        prefix_index) edit="$(FAULT_prefix_index)"; file=rx_deframer.sv; run=+extended ;; \
+	        relock_mode) edit="$(FAULT_relock_mode)"; file=rx_deframer.sv; run=+extended ;; \
+	        change_invalid) edit="$(FAULT_change_invalid)"; file=rx_deframer.sv; run=+change ;; \
+	        mode_held) edit="$(FAULT_mode_held)"; file=rx_deframer.sv; run=+change ;; \
 	    esac; \
 	    dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	    sed "$$edit" $(ROOT)/rtl/$$file > $$dir/$$file; \

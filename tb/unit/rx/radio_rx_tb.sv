@@ -23,6 +23,8 @@ module radio_rx_tb;
 
   typedef struct packed {
     longint      sent_ps;
+    longint      serial;
+    logic        extended;
     logic        invalid;
     logic [3:0]  subframe;
     logic [3:0]  symbol;
@@ -48,6 +50,8 @@ module radio_rx_tb;
   bit  short_run;
   bit  overflow_run;
   bit  numbers_run;
+  bit  extended_run;
+  bit  change_run;
   real rate_scale;
   real drift_phase;
 
@@ -63,6 +67,11 @@ module radio_rx_tb;
     // The numbers run goes through the subframe number rule, and flip=NAME
     // inverts one of its expectations, so that run must fail.
     numbers_run = $test$plusargs("numbers");
+
+    // The extended run locks and relocks in extended CP, and the change run
+    // goes from normal to extended CP and back, in frame and across a loss.
+    extended_run = $test$plusargs("extended");
+    change_run   = $test$plusargs("change");
     if (!$value$plusargs("flip=%s", flip))
       flip = "";
     drift_phase = 2.0 * PI * skew / 4.0;
@@ -115,6 +124,17 @@ module radio_rx_tb;
 
   wire rx_local_rst = local_rst || local_reset_inject;
 
+  // Register block side of the prefix mode. control_extended stands for
+  // CONTROL.EXTENDED_CP. The cutoff copies it, and out of frame or in a
+  // local reset the mode of the next subframe follows it.
+  logic control_extended = 1'b0;
+  logic next_extended    = 1'b0;
+  wire  cutoff;
+
+  always @(posedge local_clk)
+    if (rx_local_rst || !radio_ok || cutoff)
+      next_extended <= control_extended;
+
   // Device under test
   logic        smp_valid;
   logic [63:0] smp_data;
@@ -123,6 +143,7 @@ module radio_rx_tb;
   logic [3:0]  smp_symbol;
   logic [3:0]  smp_subframe;
   logic        smp_invalid;
+  logic        smp_extended;
   logic        radio_ok;
   logic        radio_lost_pulse;
   logic        framing_error_pulse;
@@ -148,6 +169,8 @@ module radio_rx_tb;
       .smp_symbol         (smp_symbol),
       .smp_subframe       (smp_subframe),
       .smp_invalid        (smp_invalid),
+      .smp_extended       (smp_extended),
+      .next_extended      (next_extended),
       .radio_ok           (radio_ok),
       .radio_lost_pulse   (radio_lost_pulse),
       .framing_error_pulse(framing_error_pulse),
@@ -156,12 +179,17 @@ module radio_rx_tb;
       .radio_pll_lock_sync(radio_pll_lock_sync)
   );
 
+  assign cutoff = smp_valid && !smp_prefix && smp_index == 11'd0 && smp_symbol == 4'd0;
+
   // Radio source
   int          source_subframe;
   int          source_symbol;
   int          source_position;
   bit          source_body;
   int          source_clock;
+  bit          source_extended;
+  bit          source_next_extended;
+  bit          source_change;
   longint      source_serial;
   logic [63:0] source_sample;
   bit          source_on;
@@ -200,19 +228,38 @@ module radio_rx_tb;
     return z ^ (z >> 31);
   endfunction
 
+  // A radio that starts afresh sends the prefix that CONTROL holds, and
+  // from then on the prefix that the register block fixed for each subframe,
+  // so that the cell and the register agree.
   task automatic source_place(input int subframe, input int symbol);
-    source_subframe = subframe;
-    source_symbol   = symbol;
-    source_position = 0;
-    source_body     = 1'b0;
-    source_clock    = 0;
+    source_subframe      = subframe;
+    source_extended      = control_extended;
+    source_next_extended = control_extended;
+    source_change        = 1'b0;
+    source_symbol        = source_extended && symbol > 11 ? 11 : symbol;
+    source_position      = 0;
+    source_body          = 1'b0;
+    source_clock         = 0;
+    if (change_run)
+      $display("- model place %0d %0d %0d %0d", source_serial, subframe, source_symbol, source_extended);
   endtask
+
+  function automatic int last_symbol(input bit extended);
+    return extended ? 11 : 13;
+  endfunction
+
+  // The change run logs the source's timeline, every CONTROL write and every
+  // body on the stream for model_check.py.
+  always @(control_extended)
+    if (change_run)
+      $display("- model write %0d %0d", source_serial, control_extended);
 
   // One radio clock of frame lane group and data word
   task automatic source_groups(output logic [3:0] frame_group, output logic [15:0] word);
     int cp_length;
     int expected_subframe;
     bit marker;
+    bit invalid;
 
     if (source_clock == 0) begin
       if (jump_request) begin
@@ -220,6 +267,13 @@ module radio_rx_tb;
         jump_request = 1'b0;
       end
       source_sample = sample_value(source_serial);
+
+      // The next subframe's mode, taken where the deframer takes it
+      // Out of frame the level follows CONTROL, also before the local clock runs.
+      if (!source_body && source_position == 0 && source_symbol == last_symbol(source_extended)) begin
+        source_next_extended = radio_ok ? next_extended : control_extended;
+        source_change        = source_next_extended != source_extended;
+      end
     end
 
     // The next misnumber_markers markers carry misnumber_value in clock 3.
@@ -272,17 +326,19 @@ module radio_rx_tb;
 
     if (source_clock == 3) begin
       // CP tail as n 1984 to 2047 with the prefix bit, then the body
-      cp_length = (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
+      cp_length = source_extended ? 512 : (source_symbol == 0 || source_symbol == 7) ? 160 : 144;
       expected_subframe = (flip == "number" && single_wrong) ?
                           misnumber_value : source_subframe;
+      invalid = source_invalid && source_symbol == 0 ||
+                source_change && source_symbol == last_symbol(source_extended);
       if (source_body)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
-                            source_invalid && source_symbol == 0,
+                            source_serial, source_extended, invalid,
                             4'(expected_subframe), 4'(source_symbol), 1'b0, 11'(source_position),
                             source_sample});
       else if (source_position >= cp_length - 64)
         expected.push_back({longint'(($realtime + (3 + source_skew) * period / 4.0) * 1000.0),
-                            source_invalid && source_symbol == 0,
+                            source_serial, source_extended, invalid,
                             4'(expected_subframe), 4'(source_symbol), 1'b1,
                             11'(source_position + 2048 - cp_length), source_sample});
 
@@ -300,9 +356,11 @@ module radio_rx_tb;
           source_body     = 1'b0;
           source_position = 0;
           source_symbol++;
-          if (source_symbol == 14) begin
+          if (source_symbol > last_symbol(source_extended)) begin
             source_symbol   = 0;
             source_subframe = (source_subframe + 1) % 10;
+            source_extended = source_next_extended;
+            source_change   = 1'b0;
           end
         end
       end
@@ -328,6 +386,8 @@ module radio_rx_tb;
       end
 
       if (source_clock == 0 && stop_request) begin
+        if (change_run)
+          $display("- model stop %0d", source_serial);
         source_on    = 1'b0;
         stop_request = 1'b0;
       end else begin
@@ -363,6 +423,7 @@ module radio_rx_tb;
   int     error_pulses;
   int     samples_checked;
   int     invalid_samples;
+  int     extended_samples;
   longint last_valid_clock;
   longint local_clocks;
   real    latency_min = 1.0e9;
@@ -373,10 +434,14 @@ module radio_rx_tb;
   int     slips;
   longint event_clock = -1;
   int     event_symbol;
+  bit     event_extended;
   longint event_spacing;
   int     period_clocks;
   longint spacing_min = 100;
   longint spacing_max = -100;
+  longint extended_spacing_min = 100000;
+  longint extended_spacing_max = -100000;
+  int     extended_events;
 
   task automatic check_sample();
     entry_t entry;
@@ -412,8 +477,13 @@ module radio_rx_tb;
     if (entry.invalid != smp_invalid)
       fail($sformatf("subframe %0d symbol %0d n %0d has invalid = %0d", smp_subframe, smp_symbol, smp_index,
                      smp_invalid));
+    if (entry.extended != smp_extended)
+      fail($sformatf("subframe %0d symbol %0d n %0d has extended = %0d", smp_subframe, smp_symbol, smp_index,
+                     smp_extended));
     if (smp_invalid)
       invalid_samples++;
+    if (smp_extended)
+      extended_samples++;
 
     if (skipped > 0) begin
       if (!gap_allowed)
@@ -441,10 +511,19 @@ module radio_rx_tb;
 
     // Symbol events of consecutive symbols are a symbol period apart, give or
     // take the drift and one clock of synchronizer jitter.
+    // The period is that of symbol s + 1, whose CP lies between the two.
     if (!smp_prefix && smp_index == 11'd2047) begin
-      if (skipped == 0 && event_clock >= 0 && smp_symbol == (event_symbol + 1) % 14) begin
+      if (skipped == 0 && event_clock >= 0 &&
+          smp_symbol == (event_symbol == last_symbol(event_extended) ? 0 : event_symbol + 1)) begin
         event_spacing = local_clocks - event_clock;
-        period_clocks = (smp_symbol == 0 || smp_symbol == 7) ? 8832 : 8768;
+        period_clocks = smp_extended ? 10240 : (smp_symbol == 0 || smp_symbol == 7) ? 8832 : 8768;
+        if (smp_extended) begin
+          extended_events++;
+          if (event_spacing < extended_spacing_min)
+            extended_spacing_min = event_spacing;
+          if (event_spacing > extended_spacing_max)
+            extended_spacing_max = event_spacing;
+        end
         if (event_spacing > period_clocks + 2 || event_spacing < period_clocks - 2)
           fail($sformatf("symbol events %0d clocks apart", event_spacing));
         if (event_spacing - period_clocks < spacing_min)
@@ -452,8 +531,12 @@ module radio_rx_tb;
         if (event_spacing - period_clocks > spacing_max)
           spacing_max = event_spacing - period_clocks;
       end
-      event_clock  = local_clocks;
-      event_symbol = smp_symbol;
+      event_clock    = local_clocks;
+      event_symbol   = smp_symbol;
+      event_extended = smp_extended;
+      if (change_run)
+        $display("- model body %0d %0d %0d %0d %0d", entry.serial - 2047, smp_subframe, smp_symbol,
+                 smp_extended, smp_invalid);
     end
     if (skipped > 0)
       event_clock = -1;
@@ -670,6 +753,21 @@ module radio_rx_tb;
     tracking_last = dut.deframer.state == 2'd2;
   end
 
+  // Prefix mode of each subframe, from its first sample on the stream
+  bit subframe_mode_seen [10];
+
+  always @(posedge local_clk)
+    if (smp_valid && smp_symbol == 4'd0 && smp_prefix && smp_index == 11'd1984)
+      subframe_mode_seen[smp_subframe] = smp_extended;
+
+  // Modes of count subframes from first on, bit 0 the first
+  task automatic check_modes(input string what, input int first, input int count, input logic [2:0] want);
+    for (int k = 0; k < count; k++)
+      if (subframe_mode_seen[(first + k) % 10] != want[k])
+        fail($sformatf("%s: subframe %0d ran %s CP", what, (first + k) % 10,
+                       subframe_mode_seen[(first + k) % 10] ? "extended" : "normal"));
+  endtask
+
   int lost_before;
   int errors_before;
   int invalid_before;
@@ -727,6 +825,7 @@ module radio_rx_tb;
     source_skew = skew;
     source_serial = 64'd1000 * skew;
     lock_subframe = numbers_run ? 9 : 4;
+    control_extended = extended_run;
     source_place(lock_subframe == 0 ? 9 : lock_subframe - 1, 12);
     expect_gap(1'b1, RELOCK_NS);
     last_valid_clock = -100;
@@ -736,7 +835,7 @@ module radio_rx_tb;
 
     // A bad group while acquiring restarts the acquisition, which still
     // finishes long before the first marker.
-    if (!short_run && !overflow_run && !numbers_run) begin
+    if (!short_run && !overflow_run && !numbers_run && !extended_run && !change_run) begin
       #60000;
       if (dut.radio_in_frame || restarts != 0)
         fail("receiver not acquiring at 60 us");
@@ -745,7 +844,14 @@ module radio_rx_tb;
 
     // Start-up and first lock, at the first marker
     wait_radio_ok(1.0e6, "start-up");
-    wait (samples_checked > 0);
+    // The stream words stay on the outputs for four clocks, so polling on
+    // the clock still sees the first sample.
+    for (int waited = 0; waited < 250000 && samples_checked == 0; waited++)
+      @(posedge local_clk);
+    if (samples_checked == 0) begin
+      fail("no sample on the stream 2 ms after radio_ok rose");
+      $fatal(1, "FAIL radio_rx_tb: stopped without a stream");
+    end
     if (!(smp_subframe == lock_subframe && smp_symbol == 0 && smp_prefix && smp_index == 11'd1984))
       fail($sformatf("first sample is not subframe %0d symbol 0 n -64", lock_subframe));
     $display("locked at %.1f us with skew %0d after %0d slips", $realtime / 1000.0, skew, slips);
@@ -886,6 +992,130 @@ module radio_rx_tb;
           frame_falls - falls_before != 1 || !held_at_fall || gaps - gaps_before != 1 || gap_allowed ||
           invalid_samples - invalid_before != 4224)
         fail("run of wrong numbers ended in the hold-off: expected 3 error pulses, no loss, one exit from frame, one gap and 4224 invalid samples");
+    end else if (extended_run) begin
+      // Subframes 4 to 7 in extended CP, 12 symbols of 512 + 2,048 samples
+      wait_source(7, 11, 1000);
+      if (extended_samples == 0 || invalid_samples != 0)
+        fail($sformatf("extended run: %0d extended and %0d invalid samples", extended_samples,
+                       invalid_samples));
+
+      // Local reset alone, mid-symbol, with CONTROL kept
+      wait_source(8, 3, 700);
+      expect_gap(1'b0, $realtime + 10000.0);
+      @(negedge local_clk) local_reset_inject = 1'b1;
+      repeat (8) @(negedge local_clk);
+      local_reset_inject = 1'b0;
+      wait_radio_ok(20000.0, "local reset");
+      wait_source(8, 6, 0);
+      if (gap_allowed)
+        fail("stream did not resume after the local reset");
+
+      // Radio stop in an extended subframe, restart at another frame position
+      // with another lane skew, relock in extended CP
+      wait_source(8, 9, 1000);
+      lost_before = lost_pulses;
+      stop_request = 1'b1;
+      wait (!source_on);
+      wait_loss("radio stop");
+      #30000;
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      source_skew = (skew + 1) % 4;
+      source_place(1, 10);
+      source_on = 1'b1;
+      wait_radio_ok(1.0e6, "radio restart");
+      wait_source(3, 2, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1)
+        fail("radio stop not handled as one loss and one gap");
+      if (!subframe_mode_seen[2])
+        fail("relock not in extended CP");
+
+      // Four framing errors in one extended subframe
+      lost_before = lost_pulses;
+      errors_before = error_pulses;
+      for (int symbol = 5; symbol <= 8; symbol++) begin
+        wait_source(3, symbol, 300);
+        if (!radio_ok)
+          fail("receiver left frame before the fourth error");
+        corrupt_requests = 1;
+      end
+      wait_loss("fourth framing error");
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      wait_radio_ok(2.0e6, "framing errors");
+      wait_source(5, 2, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1 || error_pulses != errors_before + 4)
+        fail("four framing errors not handled as four errors, one loss and one gap");
+      if (invalid_samples != 0 || extended_events == 0)
+        fail($sformatf("extended run: %0d invalid samples, %0d extended symbol events", invalid_samples,
+                       extended_events));
+    end else if (change_run) begin
+      // Normal to extended. CONTROL written in subframe 5 is copied at the
+      // cutoff of subframe 6, so its symbol 13 goes out invalid and subframe
+      // 7 is the first in extended CP.
+      wait_source(5, 3, 0);
+      mark_counts();
+      control_extended = 1'b1;
+      wait_source(7, 2, 0);
+      check_counts("normal to extended", 0, 0, 2112);
+      check_modes("normal to extended", 5, 3, 3'b100);
+
+      // Written back and forth before one cutoff, no change
+      wait_source(7, 4, 0);
+      mark_counts();
+      control_extended = 1'b0;
+      wait_source(7, 6, 0);
+      control_extended = 1'b1;
+      wait_source(9, 2, 0);
+      check_counts("mode written and written back", 0, 0, 0);
+      check_modes("mode written and written back", 7, 3, 3'b111);
+
+      // Extended to normal. Written in subframe 9, after its cutoff, the bit
+      // is copied at the cutoff of subframe 0, so symbol 11 of subframe 0
+      // goes out invalid and subframe 1 is the first in normal CP.
+      wait_source(9, 4, 0);
+      mark_counts();
+      control_extended = 1'b0;
+      wait_source(1, 2, 0);
+      check_counts("extended to normal", 0, 0, 2112);
+      check_modes("extended to normal", 9, 3, 3'b011);
+
+      // A change fixed at the cutoff of subframe 2, then the radio stops in
+      // subframe 2. Out of frame the next mode follows CONTROL, so the
+      // receiver relocks in extended CP.
+      wait_source(1, 5, 0);
+      control_extended = 1'b1;
+      wait_source(2, 8, 1000);
+      lost_before = lost_pulses;
+      invalid_before = invalid_samples;
+      stop_request = 1'b1;
+      wait (!source_on);
+      wait_loss("radio stop before a change");
+      #30000;
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      source_place(5, 10);
+      source_on = 1'b1;
+      wait_radio_ok(1.0e6, "radio restart");
+      wait_source(7, 2, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1 || invalid_samples != invalid_before)
+        fail("radio stop before a change not handled as one loss, one gap and no invalid sample");
+      check_modes("relock after a fixed change", 6, 2, 3'b011);
+
+      // CONTROL written while the radio is stopped, relock in normal CP
+      wait_source(7, 3, 1000);
+      lost_before = lost_pulses;
+      stop_request = 1'b1;
+      wait (!source_on);
+      wait_loss("radio stop");
+      #10000;
+      control_extended = 1'b0;
+      #20000;
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      source_place(9, 12);
+      source_on = 1'b1;
+      wait_radio_ok(1.0e6, "radio restart");
+      wait_source(1, 2, 0);
+      if (gap_allowed || lost_pulses != lost_before + 1)
+        fail("radio stop with a write not handled as one loss and one gap");
+      check_modes("relock after a write in the loss", 0, 2, 3'b000);
     end else begin
       if (restarts != 1)
         fail($sformatf("%0d acquisition restarts after one bad group", restarts));
@@ -1015,7 +1245,10 @@ module radio_rx_tb;
     // Summary
     $display("samples checked %0d, gaps %0d, loss pulses %0d, framing error pulses %0d, hold-off releases %0d",
              samples_checked, gaps, lost_pulses, error_pulses, hold_releases);
-    $display("samples with the invalid bit %0d", invalid_samples);
+    $display("samples with the invalid bit %0d, in extended CP %0d", invalid_samples, extended_samples);
+    if (extended_events > 0)
+      $display("extended symbol events %0d, %0d to %0d local clocks apart", extended_events,
+               extended_spacing_min, extended_spacing_max);
     $display("sample latency %.1f to %.1f ns (%.2f to %.2f local clocks)",
              latency_min, latency_max, latency_min / LOCAL_PERIOD, latency_max / LOCAL_PERIOD);
     $display("FIFO crossing %.2f to %.2f local clocks, largest level %0d", crossing_min, crossing_max,
