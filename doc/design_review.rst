@@ -913,9 +913,12 @@ faults are listed. Times are in local clocks.
      - STATUS after a local reset with the radio PLL locked is 0x00400404
        in an extended-CP cell and 0x00000404 in a normal one. The loop
        engine's text says the local reset clears CONTROL.HOST_SCHEDULE.
-     - Not written yet. ``tb_reset_local`` and ``tb_reset_local_pll`` in
-       an extended-CP cell, reading STATUS in the first cycle after the
-       reset.
+     - The register unit testbench reads STATUS as 0x00400404 and
+       0x00000404 after a local reset with EXTENDED_CP set and clear, and
+       checks ``next_extended`` in the first clock after the reset
+       (``make -C tb/unit/regs``). Not written yet: ``tb_reset_local`` and
+       ``tb_reset_local_pll`` in an extended-CP cell, reading STATUS in the
+       first cycle after the reset.
    * - X8
      - VERSION still reset to 0x00010000, a release 1 value, in the release
        that makes CONTROL.EXTENDED_CP a working bit. A host could tell the

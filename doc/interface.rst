@@ -448,6 +448,13 @@ The allocation is independent of the mode. A commit for the first subframe
 of the new mode is on time by the same rule as any other, and it may be
 written before or after the mode.
 
+``make -C tb/unit/regs`` sweeps a CONTROL write across the cutoff clock in 35
+trials, in which the write reached the local domain one clock before the
+cutoff 3 times, on it 6 times and one clock after it 5 times, and checks
+NEXT_EXTENDED and STATUS after each cutoff against the rule above. It also
+checks the level following CONTROL out of frame, a bit written and written
+back before one cutoff, and a commit and a change of mode for one subframe.
+
 
 Requests that meet
 ------------------

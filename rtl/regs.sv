@@ -21,6 +21,7 @@ module regs #(
 
     input  logic                  smp_boundary,
     input  logic [3:0]            smp_subframe,
+    input  logic                  smp_extended,
     output logic [1:0]            smp_tag_slot,
     output logic                  smp_tag_stale,
     output logic [7:0]            tag_state,
@@ -37,6 +38,7 @@ module regs #(
     input  logic                  link_start_valid,
 
     output logic                  host_schedule,
+    output logic                  next_extended,
     output logic                  host_loop_reset,
     output logic [15:0]           untracked_offset,
     output logic                  irq_n,
@@ -249,6 +251,31 @@ module regs #(
         end
     end
 
+    // prefix mode
+    // EXTENDED_CP belongs to the cell, so only reset_n clears it and a local
+    // reset keeps it. The clear is asynchronous. The local domain stays in
+    // reset for several clocks after reset_n rises, so no write can reach
+    // the flop while it is released.
+    logic control_extended;
+    logic current_extended;
+
+    always_ff @(posedge local_clk or posedge external_reset)
+        if (external_reset)
+            control_extended <= 1'b0;
+        else if (write_control)
+            control_extended <= write_data_q[2];
+
+    // The cutoff copies the bit as it stood on the clock before. Out of frame
+    // the next mode follows the bit, so the receiver relocks in it.
+    always_ff @(posedge local_clk) begin
+        if (rst || !radio_ok || smp_boundary)
+            next_extended <= control_extended;
+        if (rst)
+            current_extended <= 1'b0;
+        else if (smp_boundary)
+            current_extended <= smp_extended;
+    end
+
     // allocation
     logic       commit_accepted;
     logic       commit_refused;
@@ -440,8 +467,9 @@ module regs #(
 
     assign named_values[READ_ID]               = ID;
     assign named_values[READ_VERSION]          = VERSION;
-    assign named_values[READ_CONTROL]          = {31'd0, host_schedule};
-    assign named_values[READ_STATUS]           = {11'd0, lock_flags, current_subframe,
+    assign named_values[READ_CONTROL]          = {29'd0, control_extended, 1'b0, host_schedule};
+    assign named_values[READ_STATUS]           = {9'd0, next_extended, current_extended,
+                                                  lock_flags, current_subframe,
                                                   schedule_busy, stale_in_force,
                                                   slot_in_force,
                                                   pending_valid ? pending_subframe : 4'd0,

@@ -255,6 +255,15 @@ local reset with a commit pending          with the stream running, the pending 
 stream stopped and restarted               mid-subframe, at another subframe: the pending
                                            bank for the wrong subframe is dropped, and the
                                            next commit is accepted
+local reset with EXTENDED_CP set and       the bit is kept, ``next_extended`` shows it in the
+clear                                      first clock after the reset, STATUS reads
+                                           0x00400404 and 0x00000404
+``reset_n`` with EXTENDED_CP set           the bit, NEXT_EXTENDED and ``next_extended`` are 0
+EXTENDED_CP release sweeps, 42 writes      around the end of a local reset alone and of one
+each                                       held on after ``reset_n``: a write seen in reset
+                                           is dropped and the bit keeps its value, one seen
+                                           after it is applied, and both the last reset
+                                           clock and the first clock after it occur
 =========================================  ==================================================
 
 The top-level testbench resets each domain in mid-traffic with an access

@@ -24,7 +24,30 @@ $(BUILD)/regs_tb.log: $(BUILD)/obj/regs_tb
 # Each fault is planted in a copy of one file. The run must fail, with the
 # message that names the broken rule.
 faults: $(BUILD)/fault_cutoff.log $(BUILD)/fault_cs_reset.log $(BUILD)/fault_early_load.log \
-        $(BUILD)/fault_fast_sck.log $(BUILD)/fault_pair.log
+        $(BUILD)/fault_fast_sck.log $(BUILD)/fault_pair.log $(BUILD)/fault_mode_cutoff.log \
+        $(BUILD)/fault_mode_reset.log $(BUILD)/fault_mode_follow.log
+
+# Prefix mode faults, each in a copy of regs.sv
+FAULT_mode_cutoff := -e 's/next_extended <= control_extended;/next_extended <= write_control ? write_data_q[2] : control_extended;/'
+FAULT_mode_reset  := -e 's/else if (write_control)$$/else if (write_control || rst)/' \
+                     -e 's/control_extended <= write_data_q\[2\];/control_extended <= write_data_q[2] \&\& !rst;/'
+FAULT_mode_follow := -e 's/if (rst || !radio_ok || smp_boundary)/if (rst || smp_boundary)/'
+# the cutoff copies a CONTROL write of its own clock
+WANT_mode_cutoff  := NEXT_EXTENDED at offset 0
+# a local reset clears EXTENDED_CP
+WANT_mode_reset   := in the first clock after a local reset
+# out of frame the next mode stays put
+WANT_mode_follow  := NEXT_EXTENDED out of frame
+
+$(BUILD)/fault_mode_%.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_mode_$*
+	sed $(FAULT_mode_$*) $(ROOT)/rtl/regs.sv > $(BUILD)/fault_mode_$*/regs.sv
+	! cmp -s $(ROOT)/rtl/regs.sv $(BUILD)/fault_mode_$*/regs.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_mode_$*/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/regs.sv,$(RTL)) $(BUILD)/fault_mode_$*/regs.sv
+	! $(BUILD)/fault_mode_$*/obj/regs_tb > $@.tmp
+	grep -m 1 'ERROR' $@.tmp | grep -qF '$(WANT_mode_$*)'
+	mv $@.tmp $@
 
 # a commit captured at the cutoff clock is accepted
 $(BUILD)/fault_cutoff.log: regs_tb.sv $(RTL)

@@ -90,6 +90,7 @@ module regs_tb;
     logic [10:0] smp_index    = '0;
     logic [3:0]  smp_symbol   = '0;
     logic [3:0]  smp_subframe = '0;
+    logic        smp_extended = 1'b0;
     logic        smp_boundary;
     logic [1:0]  smp_tag_slot;
     logic        smp_tag_stale;
@@ -115,6 +116,7 @@ module regs_tb;
     logic [87:0] loop_sched_data   = '0;
 
     logic        host_schedule;
+    logic        next_extended;
     logic        host_loop_reset;
     logic [15:0] untracked_offset;
     logic        irq_n;
@@ -146,6 +148,7 @@ module regs_tb;
         .rst                          (rst),
         .smp_boundary                 (smp_boundary),
         .smp_subframe                 (smp_subframe),
+        .smp_extended                 (smp_extended),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
         .radio_ok                     (radio_ok),
@@ -159,6 +162,7 @@ module regs_tb;
         .link_start            (link_start),
         .link_start_valid            (link_start_valid),
         .host_schedule                (host_schedule),
+        .next_extended                (next_extended),
         .host_loop_reset           (host_loop_reset),
         .untracked_offset             (untracked_offset),
         .irq_n                        (irq_n),
@@ -226,6 +230,7 @@ module regs_tb;
     logic [31:0] write_log_data [$];
     longint      write_log_cycle [$];
     longint      commit_cycle = -1;
+    longint      control_cycle = -1;
     longint      boundary_cycle = -1;
     longint      rst_fall_cycle = -1;
     longint      synced_change_cycle = -1;
@@ -256,6 +261,8 @@ module regs_tb;
         captured_data    <= dut.write_data_q;
         if (dut.write_commit)
             commit_cycle <= cycle;
+        if (dut.write_control)
+            control_cycle <= cycle;
         if (dut.alloc.boundary)
             boundary_cycle <= cycle;
         if (last_rst && !rst)
@@ -401,6 +408,9 @@ module regs_tb;
     // sample stream
 
     int       symbol_gap = 6;
+    // The receiver takes the next subframe's mode at the start of the last
+    // symbol, and marks every sample of the following subframe with it.
+    logic       stream_next_extended = 1'b0;
     logic [1:0] tag_slot_seen [14];
     logic       tag_stale_seen [14];
 
@@ -434,19 +444,23 @@ module regs_tb;
 
     // Symbol 0 body sample 0 is presented in cycle `at` when at >= 0.
     task automatic stream_subframe(input logic [3:0] subframe, input longint at);
+        smp_extended = stream_next_extended;
         if (at >= 0) begin
             if (cycle >= at)
                 fail("boundary cycle already passed");
             while (cycle != at - 1)
                 @(negedge local_clk);
         end
-        for (int s = 0; s < 14; s++)
+        for (int s = 0; s < (smp_extended ? 12 : 14); s++) begin
+            if (s == (smp_extended ? 11 : 13))
+                stream_next_extended = next_extended;
             stream_symbol(4'(s), subframe);
+        end
     endtask
 
     task automatic expect_subframe_tags(input logic [1:0] slot, input logic stale,
                                         input string what);
-        for (int s = 0; s < 14; s++)
+        for (int s = 0; s < (smp_extended ? 12 : 14); s++)
             if (tag_slot_seen[s] !== slot || tag_stale_seen[s] !== stale)
                 fail($sformatf("%s: symbol %0d tagged slot %0d stale %0d, expected %0d %0d",
                                what, s, tag_slot_seen[s], tag_stale_seen[s], slot, stale));
@@ -592,10 +606,12 @@ module regs_tb;
         spi_write(COMMIT, 32'h0000_000F);
         check_read(COMMIT, 32'd0, "COMMIT");
 
-        // CONTROL, the extended-CP bit is reserved and the pulses read zero
+        // CONTROL, the reserved and pulse bits read zero
         spi_write(CONTROL, 32'hFFFF_FFF4);
-        check_read(CONTROL, 32'd0, "CONTROL with reserved and pulse bits");
+        check_read(CONTROL, 32'h0000_0004, "CONTROL with reserved and pulse bits");
         expect_equal(host_schedule, 1'b0, "host_schedule");
+        spi_write(CONTROL, 32'h0000_0000);
+        check_read(CONTROL, 32'd0, "CONTROL cleared");
 
         // shadow and schedule masks
         for (int u = 0; u < 5; u++)
@@ -1270,6 +1286,211 @@ module regs_tb;
                    "STATUS after the local reset");
     endtask
 
+    // prefix mode
+
+    task automatic check_mode(input logic control, input logic next, input logic current,
+                              input string what);
+        logic [31:0] value;
+        spi_read(CONTROL, value);
+        expect_equal(value[2], control, {"EXTENDED_CP ", what});
+        spi_read(STATUS, value);
+        expect_equal(value[22], next, {"NEXT_EXTENDED ", what});
+        expect_equal(value[21], current, {"STATUS.EXTENDED_CP ", what});
+        expect_equal(next_extended, next, {"next_extended ", what});
+    endtask
+
+    task automatic write_mode(input logic extended);
+        spi_write(CONTROL, {29'd0, extended, 2'd0});
+    endtask
+
+    // Out of frame the next mode follows CONTROL, in frame only the cutoff
+    // copies it, and the mode of the running subframe comes from the stream.
+    task automatic test_mode_in_frame();
+        $display("case: prefix mode in and out of frame");
+        radio_ok = 1'b0;
+        write_mode(1'b1);
+        check_mode(1'b1, 1'b1, 1'b0, "out of frame");
+        write_mode(1'b0);
+        check_mode(1'b0, 1'b0, 1'b0, "out of frame");
+
+        radio_ok = 1'b1;
+        run_subframe(1'b0, "normal subframe in frame");
+        write_mode(1'b1);
+        check_mode(1'b1, 1'b0, 1'b0, "in frame before the cutoff");
+        run_subframe(1'b0, "last normal subframe");
+        check_mode(1'b1, 1'b1, 1'b0, "after the cutoff");
+        run_subframe(1'b0, "first extended subframe");
+        if (smp_extended !== 1'b1)
+            fail("stream not in extended CP after the cutoff");
+        check_mode(1'b1, 1'b1, 1'b1, "in the first extended subframe");
+
+        // written and written back before one cutoff, then written twice
+        write_mode(1'b0);
+        write_mode(1'b1);
+        run_subframe(1'b0, "extended subframe");
+        check_mode(1'b1, 1'b1, 1'b1, "written and written back");
+        write_mode(1'b0);
+        write_mode(1'b0);
+        run_subframe(1'b0, "last extended subframe");
+        check_mode(1'b0, 1'b0, 1'b1, "after the cutoff back");
+
+        // a commit and a change of mode for one subframe
+        write_mode(1'b1);
+        write_allocation(7);
+        run_subframe(1'b0, "subframe before the commit and the change");
+        spi_write(COMMIT, 32'(stream_next));
+        snapshot_shadow(slot_expected + 2'd1);
+        run_subframe(1'b1, "commit and change for one subframe");
+        if (smp_extended !== 1'b1)
+            fail("committed subframe not in extended CP");
+        check_lookup(slot_expected, "commit and change for one subframe");
+        check_mode(1'b1, 1'b1, 1'b1, "commit and change for one subframe");
+
+        write_mode(1'b0);
+        run_subframe(1'b0, "extended subframe");
+        run_subframe(1'b0, "normal subframe");
+        check_mode(1'b0, 1'b0, 1'b0, "back in normal CP");
+        radio_ok = 1'b0;
+    endtask
+
+    // CONTROL writes swept across the cutoff clock, each setting the mode
+    // that the last cutoff did not fix. A write before the cutoff clock is
+    // copied, one on it or later waits for the next cutoff.
+    task automatic test_mode_cutoff();
+        int covered [3] = '{0, 0, 0};
+        longint boundary_at;
+        realtime edge48;
+        int trials = 0;
+        logic extended;
+        logic [31:0] value;
+        $display("case: prefix mode cutoff sweep");
+        radio_ok = 1'b1;
+        for (int delta = -45000; delta <= 6000; delta += 1500) begin
+            logic [3:0] target;
+            longint offset;
+            trials++;
+            run_subframe(1'b0, "before the mode trial");
+            extended      = !next_extended;
+            target        = stream_next;
+            boundary_at   = cycle + 400;
+            edge48        = cycle_end(boundary_at) + realtime'(delta);
+            control_cycle = -1;
+            fork
+                begin
+                    wait_until(edge48 - write_edge48_delay());
+                    write_mode(extended);
+                end
+                stream_subframe(target, boundary_at);
+            join
+            offset = control_cycle - boundary_cycle;
+            if (offset >= -1 && offset <= 1)
+                covered[offset + 1]++;
+            expect_equal(next_extended, offset < 0 ? extended : !extended,
+                         $sformatf("NEXT_EXTENDED at offset %0d", offset));
+            spi_read(STATUS, value);
+            expect_equal(value[22], next_extended, $sformatf("STATUS.NEXT_EXTENDED at offset %0d", offset));
+            expect_equal(value[21], smp_extended, $sformatf("STATUS.EXTENDED_CP at offset %0d", offset));
+            stream_next = (target == 4'd9) ? 4'd0 : target + 4'd1;
+            run_subframe(1'b0, "after the mode trial");
+            expect_equal(next_extended, extended, $sformatf("NEXT_EXTENDED a cutoff after offset %0d", offset));
+        end
+        $display("mode cutoff offsets covered: -1 x%0d, 0 x%0d, +1 x%0d in %0d trials",
+                 covered[0], covered[1], covered[2], trials);
+        for (int i = 0; i < 3; i++)
+            if (covered[i] == 0)
+                fail($sformatf("mode cutoff offset %0d never occurred", i - 1));
+        write_mode(1'b0);
+        run_subframe(1'b0, "mode sweep end");
+        run_subframe(1'b0, "mode sweep end");
+        radio_ok = 1'b0;
+    endtask
+
+    // EXTENDED_CP survives a local reset and reset_n clears it. STATUS reads
+    // as the register map gives it after a local reset.
+    task automatic test_mode_resets();
+        $display("case: prefix mode through the resets");
+        radio_pll_lock_sync = 1'b1;
+        for (int mode = 1; mode >= 0; mode--) begin
+            write_mode(1'(mode));
+            local_only_reset = 1'b1;
+            #(100000);
+            local_only_reset = 1'b0;
+            wait (rst == 1'b0);
+            #1;
+            if (next_extended !== 1'(mode))
+                fail($sformatf("next_extended %b in the first clock after a local reset, EXTENDED_CP %0d",
+                               next_extended, mode));
+            check_read(CONTROL, mode ? 32'h0000_0004 : 32'd0, "EXTENDED_CP after a local reset");
+            check_read(STATUS, mode ? 32'h0040_0404 : 32'h0000_0404, "STATUS after a local reset");
+        end
+
+        write_mode(1'b1);
+        external_reset_pulse();
+        check_mode(1'b0, 1'b0, 1'b0, "after reset_n");
+        radio_pll_lock_sync = 1'b0;
+    endtask
+
+    // CONTROL writes whose toggle reaches the local side around the end of a
+    // local reset, alone or held on after reset_n as while the local PLL
+    // locks. A write seen in the reset is dropped, one seen after it is
+    // applied, and both the last reset clock and the first clock after it
+    // must occur.
+    task automatic test_mode_release(input logic after_external);
+        realtime edge48;
+        int applied;
+        logic expected_mode = 1'b0;
+        int dropped_last_cycle = 0;
+        int applied_first_cycle = 0;
+        if (after_external)
+            $display("case: prefix mode writes around the end of a reset held on after reset_n");
+        else
+            $display("case: prefix mode writes around the end of a local reset");
+        for (int delta = -40000; delta <= 30000; delta += 1700) begin
+            logic extended = !expected_mode;
+            int count_before = write_log_address.size();
+            local_only_reset = 1'b1;
+            if (after_external) begin
+                external_reset = 1'b1;
+                expected_mode  = 1'b0;
+                extended       = 1'b1;
+            end
+            #(100000);
+            external_reset      = 1'b0;
+            synced_change_cycle = -1;
+            rst_fall_cycle      = -1;
+            edge48              = $realtime + write_edge48_delay();
+            fork
+                write_mode(extended);
+                begin
+                    wait_until(edge48 + realtime'(delta));
+                    local_only_reset = 1'b0;
+                end
+            join
+            wait (rst == 1'b0);
+            local_cycles(4);
+            applied = write_log_address.size() - count_before;
+            if (synced_change_cycle < 0 || rst_fall_cycle < 0) begin
+                fail("mode release sweep lost its probes");
+            end else if (synced_change_in_reset) begin
+                expect_equal(applied, 0, "EXTENDED_CP write seen in reset is dropped");
+                if (synced_change_cycle == rst_fall_cycle - 1)
+                    dropped_last_cycle++;
+            end else begin
+                expect_equal(applied, 1, "EXTENDED_CP write seen after the reset is applied once");
+                if (synced_change_cycle == rst_fall_cycle)
+                    applied_first_cycle++;
+            end
+            if (applied == 1)
+                expected_mode = extended;
+            check_mode(expected_mode, expected_mode, 1'b0, "in the release sweep");
+        end
+        $display("mode release sweep: %0d dropped in the last reset cycle, %0d applied in the first cycle",
+                 dropped_last_cycle, applied_first_cycle);
+        if (dropped_last_cycle == 0 || applied_first_cycle == 0)
+            fail("mode release sweep missed the first or last reset cycle");
+        write_mode(1'b0);
+    endtask
+
 
     initial begin
         if ($value$plusargs("sck_period=%d", sck_period))
@@ -1307,6 +1528,13 @@ module regs_tb;
 
         sck_period = 40200;
         test_write_burst(24);
+
+        sck_period = 40000;
+        test_mode_in_frame();
+        test_mode_cutoff();
+        test_mode_resets();
+        test_mode_release(1'b0);
+        test_mode_release(1'b1);
 
         $display("%0d SPI loads checked against the sampling window", loads);
         $display("write: SCK edge 48 to the end of the applying clock, at most %0t ps",
