@@ -327,6 +327,8 @@ radio_pll_lock to local                two-flop synchronizer                    
 radio and local lock to loop           two-flop synchronizer                        sync_level in dfc_clocking
 local to radio, reset request          asynchronous assert, synchronous release     reset_sync (radio_rst)
 local to radio, static settings        changed only while radio_rst is asserted     none, held static
+local to radio, prefix mode            two-flop synchronizer, level held from one   sync_level (mode_sync in radio_rx)
+                                       cutoff to the next
 local to loop, reset request           asynchronous assert, synchronous release     reset_sync (loop_rst)
 local to loop, DMRS results, alloc.    mailbox with a toggle handshake              cdc_toggle_send, toggle_sync
 loop to local, NCO schedule, offsets   mailbox with a toggle handshake              cdc_toggle_send, toggle_sync
@@ -334,7 +336,15 @@ spi to local, write word               held word with a toggle                  
 local to spi, read data                held through the turnaround cycles           none, see *Interface*
 sequencer to DDR cells and dividers    asynchronous STOP and RST pins               dfc_clocking
 reset_n, spi_cs_n                      asynchronous assert                          reset_sync, SPI block
+reset_n to CONTROL.EXTENDED_CP         asynchronous clear                           regs
 =====================================  ===========================================  ===============================================
+
+``reset_n`` clears CONTROL.EXTENDED_CP without a clock, because a local reset
+must leave the bit alone and only the external reset may clear it. The
+release needs no synchronizer. The local domain stays in reset for at least
+three local clocks after ``reset_n`` rises, and no write reaches the bit
+while it is in reset, so the flop's input equals its output when the clear
+ends.
 
 Toggle handshakes follow three rules:
 

@@ -70,7 +70,7 @@ module dfc_top (
 
     // Radio link receiver
 
-    logic        rx_valid, rx_prefix, rx_invalid;
+    logic        rx_valid, rx_prefix, rx_invalid, rx_extended;
     logic        smp_valid;
     logic [63:0] smp_data;
     logic [10:0] smp_index;
@@ -86,6 +86,7 @@ module dfc_top (
     logic        radio_ok, radio_lost_pulse, framing_error_pulse, in_frame;
     logic        radio_pll_lock_sync;
     logic [9:0]  fifo_level;
+    logic        next_extended;
 
     radio_rx u_rx (
         .radio_sclk          (radio_sclk),
@@ -105,6 +106,8 @@ module dfc_top (
         .smp_symbol          (smp_symbol),
         .smp_subframe        (smp_subframe),
         .smp_invalid         (rx_invalid),
+        .smp_extended        (rx_extended),
+        .next_extended       (next_extended),
         .radio_ok            (radio_ok),
         .radio_lost_pulse    (radio_lost_pulse),
         .framing_error_pulse (framing_error_pulse),
@@ -127,6 +130,7 @@ module dfc_top (
     // taken at the second stage.
 
     logic        stage_sample_valid, stage_prefix, stage_valid, stage_radio_ok, stage_invalid;
+    logic        stage_extended;
     logic [63:0] stage_data;
     logic [10:0] stage_index;
     logic [3:0]  stage_symbol, stage_subframe;
@@ -151,18 +155,20 @@ module dfc_top (
         stage_symbol   <= smp_symbol;
         stage_subframe <= smp_subframe;
         stage_invalid  <= rx_invalid;
+        stage_extended <= rx_extended;
     end
 
     // The tag is formed from the register block's copy in the same clock, so
     // that copy stays one stage ahead of the others.
-    logic       regs_stage_boundary;
+    logic       regs_stage_boundary, regs_stage_extended;
     logic [3:0] regs_stage_subframe;
 
     copy_register regs_stage_control (
         .clk(local_clk), .rst(regs_rst),
         .d(smp_valid && smp_index == 11'd0 && smp_symbol == 4'd0), .q(regs_stage_boundary));
-    copy_register #(.WIDTH(4)) regs_stage_fields (
-        .clk(local_clk), .rst(1'b0), .d(smp_subframe), .q(regs_stage_subframe));
+    copy_register #(.WIDTH(5)) regs_stage_fields (
+        .clk(local_clk), .rst(1'b0), .d({rx_extended, smp_subframe}),
+        .q({regs_stage_extended, regs_stage_subframe}));
 
     // loop engine copy, which also gives E(s)
     logic        bcast_valid, bcast_sample_valid, bcast_prefix;
@@ -184,16 +190,16 @@ module dfc_top (
     logic [3:0]  link_stage_symbol, link_stage_subframe;
     logic [1:0]  link_stage_tag_slot;
     logic        link_stage_tag_stale;
-    logic        link_stage_invalid;
+    logic        link_stage_invalid, link_stage_extended;
 
     copy_register #(.WIDTH(2)) link_stage_control (
         .clk(local_clk), .rst(link_rst),
         .d({stage_valid, stage_radio_ok}), .q({link_stage_valid, link_stage_radio_ok}));
-    copy_register #(.WIDTH(21)) link_stage_fields (
+    copy_register #(.WIDTH(22)) link_stage_fields (
         .clk(local_clk), .rst(1'b0),
-        .d({stage_invalid, stage_index, stage_zero, stage_symbol, stage_subframe}),
-        .q({link_stage_invalid, link_stage_index, link_stage_zero, link_stage_symbol,
-            link_stage_subframe}));
+        .d({stage_extended, stage_invalid, stage_index, stage_zero, stage_symbol, stage_subframe}),
+        .q({link_stage_extended, link_stage_invalid, link_stage_index, link_stage_zero,
+            link_stage_symbol, link_stage_subframe}));
 
     // The tag is formed again beside each second-stage copy, from a copy of
     // the table's state taken on the clock in which the register block forms
@@ -278,6 +284,7 @@ module dfc_top (
         .rst                          (regs_rst),
         .smp_boundary                 (regs_stage_boundary),
         .smp_subframe                 (regs_stage_subframe),
+        .smp_extended                 (regs_stage_extended),
         .smp_tag_slot                 (smp_tag_slot),
         .smp_tag_stale                (smp_tag_stale),
         .tag_state                    (tag_state),
@@ -292,6 +299,7 @@ module dfc_top (
         .link_start                   (link_start),
         .link_start_valid             (link_start_valid),
         .host_schedule                (host_schedule),
+        .next_extended                (next_extended),
         .host_loop_reset              (host_loop_reset),
         .untracked_offset             (untracked_offset),
         .irq_n                        (irq_n),
@@ -392,7 +400,7 @@ module dfc_top (
     logic [2:0][1:0][6:0]   unit_first_prb, unit_prb_count;
     logic [2:0][1:0][1:0]   unit_user_flags;
     logic [2:0][10:0]       mb_tag;
-    logic [2:0]             mb_ok, mb_toggle;
+    logic [2:0]             mb_ok, mb_toggle, mb_next_extended;
 
     // every cleanup unit presents the same slot on the same clock, and so
     // does every estimator
@@ -461,6 +469,13 @@ module dfc_top (
         logic [4:0][1:0]       estimator_sequence;
         logic [4:0][1:0][3:0]  estimator_cyclic_shift;
         logic [4:0][1:0][47:0] estimator_phases;
+
+        // The estimator takes the next subframe's mode at bin_done, thousands
+        // of clocks away from any cutoff, so a copy beside it costs nothing.
+        logic estimator_next_extended;
+
+        copy_register estimator_mode (
+            .clk(local_clk), .rst(1'b0), .d(next_extended), .q(estimator_next_extended));
 
         copy_register #(.WIDTH(75)) cleanup_lookup (
             .clk(local_clk), .rst(1'b0),
@@ -604,6 +619,7 @@ module dfc_top (
             .alloc_sequence     (estimator_sequence),
             .alloc_cyclic_shift (estimator_cyclic_shift),
             .alloc_phases       (estimator_phases),
+            .next_extended      (estimator_next_extended),
             .loop_clk           (loop_clk),
             .mb_rd_addr         (mb_rd_addr[unit]),
             .mb_rd_data         (mb_rd_data[unit]),
@@ -615,6 +631,7 @@ module dfc_top (
             .mb_prb_count       (unit_prb_count[unit]),
             .mb_user_flags      (unit_user_flags[unit]),
             .mb_tag             (mb_tag[unit]),
+            .mb_next_extended   (mb_next_extended[unit]),
             .mb_ok              (mb_ok[unit]),
             .mb_toggle          (mb_toggle[unit])
         );
@@ -634,6 +651,7 @@ module dfc_top (
         .local_rst           (loop_local_rst),
         .mb_toggle           (mb_toggle),
         .mb_tag              (mb_tag),
+        .mb_next_extended    (mb_next_extended),
         .mb_ok               (mb_ok),
         .mb_num              ({unit_num[2][0], unit_num[1], unit_num[0]}),
         .mb_den              ({unit_den[2][0], unit_den[1], unit_den[0]}),
@@ -684,6 +702,7 @@ module dfc_top (
         .smp_tag_slot       (link_stage_tag_slot),
         .smp_tag_stale      (link_stage_tag_stale),
         .smp_invalid        (link_stage_invalid),
+        .smp_extended       (link_stage_extended),
         .radio_ok           (link_stage_radio_ok),
         .late_schedule      (late_schedule),
         .lock_flags         (lock_flags),

@@ -32,6 +32,7 @@ module dmrs_estimator #(
     input  logic [4:0][1:0]          alloc_sequence,
     input  logic [4:0][1:0][3:0]     alloc_cyclic_shift,
     input  logic [4:0][1:0][47:0]    alloc_phases,
+    input  logic                     next_extended,
 
     input  logic                     loop_clk,
     input  logic [7:0]               mb_rd_addr,
@@ -44,9 +45,12 @@ module dmrs_estimator #(
     output logic [1:0][6:0]          mb_prb_count,
     output logic [1:0][1:0]          mb_user_flags,
     output logic [10:0]              mb_tag,
+    output logic                     mb_next_extended,
     output logic                     mb_ok,
     output logic                     mb_toggle
 );
+
+    assign mb_next_extended = 1'b0;
 
     localparam int PATHS = UNIT == 2 ? 1 : 2;
 

@@ -16,6 +16,7 @@ module loop_engine #(
     // estimator mailboxes, unit u carries paths 2u and 2u + 1 (not path 5)
     input  logic [2:0]        mb_toggle,
     input  logic [2:0][10:0]  mb_tag,
+    input  logic [2:0]        mb_next_extended,
     input  logic [2:0]        mb_ok,
     input  logic [4:0][55:0]  mb_num,
     input  logic [4:0][57:0]  mb_den,

@@ -18,6 +18,7 @@ module mapper_link #(
     input  logic [1:0]            smp_tag_slot,
     input  logic                  smp_tag_stale,
     input  logic                  smp_invalid,
+    input  logic                  smp_extended,
     input  logic                  radio_ok,
     input  logic                  late_schedule,
     input  logic [4:0]            lock_flags,

@@ -1132,6 +1132,9 @@ formed, the held words below are written, and ``mb_toggle`` flips.
 Port                         Dir  Clock  Meaning
 ===========================  ===  =====  ==================================================
 ``alloc_slot[1:0]``          out  local  slot presented to the estimator lookup port
+``next_extended``            in   local  prefix mode of the next subframe, the register
+                                         block's ``next_extended`` through one register in
+                                         the path group's region
 ``mb_toggle``                out  local  flips once per DMRS symbol that reached ``bin_done``
 ``mb_tag[11:0]``             out  held   tag of that symbol, {extended, stale, slot, subframe,
                                          symbol}
