@@ -138,9 +138,12 @@ unless another source is named.
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case only.
-12. Extended cyclic prefix is not in this release; CONTROL refuses it. The
-    fold length is a constant per prefix mode, and the window and
-    link-start constants hold for normal CP only.
+12. Extended cyclic prefix is not in this release. CONTROL.EXTENDED_CP is
+    writable, and the receiver and the register block run extended CP and
+    changes of mode in their unit testbenches (doc/spec/receiver.rst,
+    *Verification*), but the link, the estimators, the loop engine and the
+    12-bit tag through the NCO and FFT units do not use the mode yet, so a
+    cell set to extended CP is not sent correctly at the pins.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest

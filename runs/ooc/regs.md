@@ -152,3 +152,27 @@ held_match`), the same fault on the moved line. The two stability assertions
 were seen failing on planted copies of `regs.sv` that capture the write data
 or the write address a clock late (`commit subframe 15 changed in the clock
 of the commit`, `shadow address changed in the clock of the write`).
+
+## Prefix mode
+
+CONTROL.EXTENDED_CP is now a register of its own, cleared asynchronously by `external_reset` and kept through `rst`. `next_extended` copies it at each `smp_boundary` and follows it while `radio_ok` is 0 or `rst` is 1, and a flag for STATUS.EXTENDED_CP takes `smp_extended` at each boundary. CONTROL and STATUS read the two new bits. Both seeds still meet 163 MHz on `local_clk`, and the worst path is the same as on the "before" runs, from the table RAM's read data through the shared read logic into a read select (`table_ram.0.0.DOB8` to `read_counter_TRELLIS_FF_Q_4.DI` on seed 1).
+
+The runs used `tb/unit/regs/ooc.sh` on the RTL of commit a8d7e09 ("after") and on an export of commit e5d3797 ("before"), both with Yosys 0.69 and nextpnr-0.11.1:
+
+```
+OUT=build/regs/ooc_after SEED=1 sh tb/unit/regs/ooc.sh
+OUT=build/regs/ooc_after SEED=2 sh tb/unit/regs/ooc.sh
+python3 scripts/utilisation.py build/regs/ooc_after/regs.json --top regs --depth 1
+```
+
+| RTL | LUT4 total | Flip-flops | DP16KD | MULT18X18D | `local_clk` seed 1 / 2 | `spi_sck` seed 1 / 2 |
+|---|---|---|---|---|---|---|
+| before (e5d3797) | 1,820 | 1,717 | 1 | 0 | 183.39 / 184.40 MHz | 141.92 / 131.58 MHz |
+| after (prefix mode, a8d7e09) | 1,821 | 1,720 | 1 | 0 | 184.40 / 181.52 MHz | 149.75 / 122.88 MHz |
+
+```
+Info: Max frequency for clock 'local_clk': 184.40 MHz (PASS at 163.03 MHz)
+Info: Max frequency for clock 'local_clk': 181.52 MHz (PASS at 163.03 MHz)
+```
+
+nextpnr counts 2,641 LUT4 and 1,720 flip-flops after packing (2,640 and 1,717 before). The "before" runs give 183.39 and 184.40 MHz where the record of commit 1e72365 above gives 187.23 and 185.80 MHz for what should be the same register block, and the difference was not traced. In the synthesis of the whole design (`make synth`, `python3 scripts/utilisation.py build/synth/dfc_top.json --units`) the register block grows from 1,708 to 1,714 LUT4 (+0.4 %) and from 1,678 to 1,681 flip-flops (+0.2 %) against e5d3797, with 1 DP16KD and no MULT18X18D in both. The asynchronous clear from `external_reset` is not timed by nextpnr.

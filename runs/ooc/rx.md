@@ -113,3 +113,29 @@ python3 scripts/utilisation.py build/rx/ooc/radio_rx.json --top radio_rx --depth
 | after (number rule) | 249 | 88 | 0 | 385 | 3 | 0 | 197.01 / 190.15 MHz | 202.92 / 182.52 MHz |
 
 The "before" row repeats the receive window's figures exactly. Seeds 3 and 4 were not run.
+
+## Extended cyclic prefix
+
+The deframer now counts each subframe in the prefix mode that the register block fixed for it: 12 symbols of 512 + 2,048 samples in extended CP, with CP samples 0 to 447 dropped and 448 to 511 written as the prefix tail. The mode comes in on `next_extended` through a two-flop `sync_level` on `radio_sclk`. The deframer adds a mode flag, the next subframe's mode and a change flag, taken at the first CP sample of the last symbol, and a registered last-symbol flag that replaces the compare with 13. The CP length, the tail start and the *n* offset each gain a third value. The FIFO word grows from 85 to 86 bits with the mode, and the three DP16KD hold it. Both seeds meet 163 MHz on both clocks, and the worst paths are those of the earlier sections: the DP16KD read data into `read_word` on `local_clk` and the synchronized read pointer through the full check on `radio_sclk`.
+
+The runs used the `ooc` target on the RTL of commit c41f942 ("after") and on an export of commit e5d3797 ("before"), both with Yosys 0.69 and nextpnr-0.11.1:
+
+```
+make -C tb/unit/rx ooc OOC_SEED=1
+make -C tb/unit/rx ooc OOC_SEED=2
+python3 scripts/utilisation.py build/rx/ooc/radio_rx.json --top radio_rx --depth 1
+```
+
+| RTL | LUT4 logic | LUT4 carry | LUT4 RAM | Flip-flops | DP16KD | MULT18X18D | `local_clk` seed 1 / 2 | `radio_sclk` seed 1 / 2 |
+|---|---|---|---|---|---|---|---|---|
+| before (e5d3797) | 249 | 88 | 0 | 385 | 3 | 0 | 197.01 / 190.15 MHz | 202.92 / 182.52 MHz |
+| after (extended CP, c41f942) | 259 | 88 | 0 | 394 | 3 | 0 | 190.88 / 191.90 MHz | 210.39 / 202.18 MHz |
+
+```
+Info: Max frequency for clock  'local_clk': 190.88 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock 'radio_sclk': 210.39 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock  'local_clk': 191.90 MHz (PASS at 163.00 MHz)
+Info: Max frequency for clock 'radio_sclk': 202.18 MHz (PASS at 163.00 MHz)
+```
+
+The "before" row repeats the figures of the subframe number rule above exactly. The deframer grows from 147 to 160 LUT4s of logic and from 145 to 152 flip-flops, and `mode_sync` adds one flip-flop (Yosys names the second one after the deframer's input). In the synthesis of the whole design (`make synth`, `python3 scripts/utilisation.py build/synth/dfc_top.json --units`) the receiver grows from 352 to 366 LUT4 (+4.0 %) and from 381 to 389 flip-flops (+2.1 %) against e5d3797, with 3 DP16KD and no MULT18X18D in both. Seeds 3 and 4 were not run, and the crossing into `mode_sync` was not bounded by a routed-delay script here.
