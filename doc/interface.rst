@@ -451,7 +451,9 @@ written before or after the mode.
 ``make -C tb/unit/regs`` sweeps a CONTROL write across the cutoff clock in 35
 trials, in which the write reached the local domain one clock before the
 cutoff 3 times, on it 6 times and one clock after it 5 times, and checks
-NEXT_EXTENDED and STATUS after each cutoff against the rule above. It also
+NEXT_EXTENDED and STATUS after each cutoff against the rule above, and
+``tb/unit/regs/model_check.py`` gives each trial's write to the model's
+``ModeControl`` at the same offset and requires the same NEXT_EXTENDED. It also
 checks the level following CONTROL out of frame, a bit written and written
 back before one cutoff, and a commit and a change of mode for one subframe.
 

@@ -523,7 +523,10 @@ check. Each flip is a target of its own (``flip-pulse``, for example), so
 runs form the default target, with the extended and change runs. CI runs the default target and ``selftest``
 together with ``-j4``, which took 4 minutes 5 seconds on four shared cores
 (13 minutes of processor time), against 8 minutes 12 seconds for
-``selftest`` alone on one core. ``make -C tb/unit/rx lint``
+``selftest`` alone on one core. With the extended and change runs and
+``model-flip``, ``make -C tb/unit/rx -k -j2 test selftest`` took 8 minutes
+40 seconds on two shared cores (15 minutes of processor time), and
+``make -C tb/unit/rx faults`` 7 minutes 25 seconds for its eleven faults. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
 These figures come from ``make -C tb/unit/rx full`` on a working tree based

@@ -16,16 +16,29 @@ $(BUILD)/obj/regs_tb: regs_tb.sv $(RTL)
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj --top-module regs_tb -o regs_tb regs_tb.sv $(RTL)
 
+# The mode cutoff sweep is also compared with the model's ModeControl.
+PYTHON ?= python3
+MODEL_CHECK := PYTHONPATH=$(ROOT)/model $(PYTHON) model_check.py
+
 $(BUILD)/regs_tb.log: $(BUILD)/obj/regs_tb
 	$< $(PLUSARGS) > $@.tmp || (cat $@.tmp; false)
 	grep -q '^PASS regs_tb' $@.tmp
+	$(MODEL_CHECK) $@.tmp
 	mv $@.tmp $@
 
 # Each fault is planted in a copy of one file. The run must fail, with the
 # message that names the broken rule.
 faults: $(BUILD)/fault_cutoff.log $(BUILD)/fault_cs_reset.log $(BUILD)/fault_early_load.log \
         $(BUILD)/fault_fast_sck.log $(BUILD)/fault_pair.log $(BUILD)/fault_mode_cutoff.log \
-        $(BUILD)/fault_mode_reset.log $(BUILD)/fault_mode_follow.log
+        $(BUILD)/fault_mode_reset.log $(BUILD)/fault_mode_follow.log $(BUILD)/model_flip.log
+
+# the model comparison must fail on a sweep log with one result flipped
+$(BUILD)/model_flip.log: $(BUILD)/regs_tb.log
+	sed '0,/^\(- model cutoff -\?[0-9]* [01] [01]\) 0$$/s//\1 1/' $< > $(BUILD)/regs_tb_flipped.log
+	! cmp -s $< $(BUILD)/regs_tb_flipped.log
+	! $(MODEL_CHECK) $(BUILD)/regs_tb_flipped.log > $@.tmp
+	grep -m 1 '^FAIL' $@.tmp
+	mv $@.tmp $@
 
 # Prefix mode faults, each in a copy of regs.sv
 FAULT_mode_cutoff := -e 's/next_extended <= control_extended;/next_extended <= write_control ? write_data_q[2] : control_extended;/'

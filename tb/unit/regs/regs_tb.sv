@@ -1387,6 +1387,7 @@ module regs_tb;
                 covered[offset + 1]++;
             expect_equal(next_extended, offset < 0 ? extended : !extended,
                          $sformatf("NEXT_EXTENDED at offset %0d", offset));
+            $display("- model cutoff %0d %0d %0d %0d", offset, !extended, extended, next_extended);
             spi_read(STATUS, value);
             expect_equal(value[22], next_extended, $sformatf("STATUS.NEXT_EXTENDED at offset %0d", offset));
             expect_equal(value[21], smp_extended, $sformatf("STATUS.EXTENDED_CP at offset %0d", offset));
