@@ -889,9 +889,11 @@ faults are listed. Times are in local clocks.
        within 10,238 to 10,242 clocks and that the budgets take 10,238 and
        10,243, the latter the bound rounded up as 8,834 is for normal CP.
        The receiver now says within 2 clocks. No budget constant changed.
-     - Not written yet. A receiver unit testbench check of E(s + 1) - E(s)
-       in extended CP at ±100 ppm against 10,238 to 10,242. The normal-CP
-       runs measure -1 to 1 clocks about the period.
+     - The receiver unit testbench checks E(s + 1) - E(s) against the
+       period of *s* + 1 within ±2 clocks at ±100 ppm. Its extended and
+       change runs measure 10,239 to 10,241 clocks between extended events
+       (*Radio link receiver*, section *Verification*), and the normal-CP
+       runs -1 to 1 clocks about the period.
    * - X5
      - The link frame table gave the idle clocks between slots as at
        least 2,358 and 3,830, but a change from extended to normal CP
@@ -926,9 +928,12 @@ faults are listed. Times are in local clocks.
      - STATUS after a local reset with the radio PLL locked is 0x00400404
        in an extended-CP cell and 0x00000404 in a normal one. The loop
        engine's text says the local reset clears CONTROL.HOST_SCHEDULE.
-     - ``tb_ext_reset_local`` and ``tb_ext_reset_local_pll`` read STATUS
-       once the register block's reset has fallen and expect 0x00400404.
-       Both fail on the RTL of this branch, which reads 0x00000404.
+     - The register unit testbench reads STATUS as 0x00400404 and
+       0x00000404 after a local reset with EXTENDED_CP set and clear, and
+       checks ``next_extended`` in the first clock after the reset
+       (``make -C tb/unit/regs``). ``tb_ext_reset_local`` and
+       ``tb_ext_reset_local_pll`` read STATUS at the pins once the register
+       block's reset has fallen and expect 0x00400404.
    * - X8
      - VERSION still reset to 0x00010000, a release 1 value, in the release
        that makes CONTROL.EXTENDED_CP a working bit. A host could tell the
