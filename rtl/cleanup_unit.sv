@@ -34,7 +34,7 @@ module cleanup_unit #(
     input  logic [4:0][6:0]     alloc_prb_count,
 
     input  logic                cln_start,
-    input  logic [10:0]         cln_tag,
+    input  logic [11:0]         cln_tag,
     input  logic [2:0]          cln_bank,
     input  logic [2:0]          cln_ok,
 

@@ -171,17 +171,17 @@ module dfc_top (
         .q({regs_stage_extended, regs_stage_subframe}));
 
     // loop engine copy, which also gives E(s)
-    logic        bcast_valid, bcast_sample_valid, bcast_prefix;
+    logic        bcast_valid, bcast_sample_valid, bcast_prefix, bcast_extended;
     logic [10:0] bcast_index;
     logic [3:0]  bcast_symbol, bcast_subframe;
 
     copy_register #(.WIDTH(2)) loop_stage_control (
         .clk(local_clk), .rst(loop_local_rst),
         .d({stage_valid, stage_sample_valid}), .q({bcast_valid, bcast_sample_valid}));
-    copy_register #(.WIDTH(20)) loop_stage_fields (
+    copy_register #(.WIDTH(21)) loop_stage_fields (
         .clk(local_clk), .rst(1'b0),
-        .d({stage_prefix, stage_index, stage_symbol, stage_subframe}),
-        .q({bcast_prefix, bcast_index, bcast_symbol, bcast_subframe}));
+        .d({stage_extended, stage_prefix, stage_index, stage_symbol, stage_subframe}),
+        .q({bcast_extended, bcast_prefix, bcast_index, bcast_symbol, bcast_subframe}));
 
     // link copy, with radio_ok
     logic        link_stage_valid, link_stage_radio_ok;
@@ -226,6 +226,7 @@ module dfc_top (
     logic [2:0][3:0]  path_symbol, path_subframe;
     logic [2:0][1:0]  path_tag_slot;
     logic [2:0]       path_tag_stale;
+    logic [2:0]       path_extended;
 
     // The testbench measures the fixed latency from this event
     logic symbol_event;
@@ -340,15 +341,15 @@ module dfc_top (
     logic [2:0][1:0]        st_stream;
     logic [2:0][10:0]       st_index;
     logic [2:0][17:0]       st_re, st_im;
-    logic [2:0][10:0]       st_tag;
+    logic [2:0][11:0]       st_tag;
 
     logic [2:0]             bin_valid;
     logic [2:0][1:0]        bin_stream;
     logic [2:0][10:0]       bin_k;
     logic [2:0][17:0]       bin_re, bin_im;
-    logic [2:0][10:0]       bin_tag;
+    logic [2:0][11:0]       bin_tag;
     logic [2:0]             bin_done, bin_done_ok, buf_bank_of_done;
-    logic [2:0][10:0]       bin_done_tag;
+    logic [2:0][11:0]       bin_done_tag;
 
     logic [2:0][13:0]       bufb_addr;
     logic [2:0]             bufb_en;
@@ -367,11 +368,11 @@ module dfc_top (
     logic        cln_start;
     logic [2:0]  cln_bank, cln_ok;
     // verilator lint_off UNUSEDSIGNAL
-    logic [10:0] cln_tag;
+    logic [11:0] cln_tag;
     // verilator lint_on UNUSEDSIGNAL
 
     logic [2:0]       link_done, link_done_ok, link_bank_of_done;
-    logic [2:0][10:0] link_done_tag;
+    logic [2:0][11:0] link_done_tag;
 
     // The link sits at the right edge and the paths across the middle, so
     // the completion flags and the cleanup start each cross on a register,
@@ -399,7 +400,7 @@ module dfc_top (
     logic [2:0][1:0][87:0]  unit_slope;
     logic [2:0][1:0][6:0]   unit_first_prb, unit_prb_count;
     logic [2:0][1:0][1:0]   unit_user_flags;
-    logic [2:0][10:0]       mb_tag;
+    logic [2:0][11:0]       mb_tag;
     logic [2:0]             mb_ok, mb_toggle, mb_next_extended;
 
     // every cleanup unit presents the same slot on the same clock, and so
@@ -424,12 +425,12 @@ module dfc_top (
         copy_register #(.WIDTH(2)) stage_control (
             .clk(local_clk), .rst(nco_rst),
             .d({stage_sample_valid, stage_valid}), .q({path_sample_valid[unit], path_valid[unit]}));
-        copy_register #(.WIDTH(86)) stage_fields (
+        copy_register #(.WIDTH(87)) stage_fields (
             .clk(local_clk), .rst(1'b0),
-            .d({stage_prefix, stage_data, stage_index, stage_zero, stage_fold_first, stage_symbol,
-                stage_subframe}),
-            .q({path_prefix[unit], path_data[unit], path_index[unit], path_zero[unit],
-                path_fold_first[unit], path_symbol[unit], path_subframe[unit]}));
+            .d({stage_extended, stage_prefix, stage_data, stage_index, stage_zero, stage_fold_first,
+                stage_symbol, stage_subframe}),
+            .q({path_extended[unit], path_prefix[unit], path_data[unit], path_index[unit],
+                path_zero[unit], path_fold_first[unit], path_symbol[unit], path_subframe[unit]}));
 
         logic [7:0] path_tag_state;
 
@@ -520,6 +521,7 @@ module dfc_top (
             .smp_subframe  (path_subframe[unit]),
             .smp_tag_slot  (path_tag_slot[unit]),
             .smp_tag_stale (path_tag_stale[unit]),
+            .smp_extended  (path_extended[unit]),
             .sched_we      (path_sched_we),
             .sched_path    (path_sched_path),
             .sched_symbol  (path_sched_symbol),
@@ -670,6 +672,7 @@ module dfc_top (
         .smp_index           (bcast_index),
         .smp_symbol          (bcast_symbol),
         .smp_subframe        (bcast_subframe),
+        .smp_extended        (bcast_extended),
         .loop_sched_we       (loop_sched_we),
         .loop_sched_path     (loop_sched_path),
         .loop_sched_symbol   (loop_sched_symbol),

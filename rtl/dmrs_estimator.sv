@@ -33,7 +33,6 @@ module dmrs_estimator #(
     input  logic [4:0][1:0]          alloc_sequence,
     input  logic [4:0][1:0][3:0]     alloc_cyclic_shift,
     input  logic [4:0][1:0][47:0]    alloc_phases,
-    input  logic                     next_extended,
 
     input  logic                     loop_clk,
     input  logic [7:0]               mb_rd_addr,

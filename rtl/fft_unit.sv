@@ -19,17 +19,17 @@ module fft_unit #(
     input  logic [10:0]        st_index,
     input  logic signed [17:0] st_re,
     input  logic signed [17:0] st_im,
-    input  logic [10:0]        st_tag,
+    input  logic [11:0]        st_tag,
 
     output logic               bin_valid,
     output logic [1:0]         bin_stream,
     output logic [10:0]        bin_k,
     output logic signed [17:0] bin_re,
     output logic signed [17:0] bin_im,
-    output logic [10:0]        bin_tag,
+    output logic [11:0]        bin_tag,
     output logic               bin_done,
     output logic               bin_done_ok,
-    output logic [10:0]        bin_done_tag,
+    output logic [11:0]        bin_done_tag,
     output logic               buf_bank_of_done,
 
     input  logic [13:0]        bufb_addr,
@@ -44,7 +44,8 @@ module fft_unit #(
     // input register
     logic in_valid, in_start;
     logic [1:0] in_stream;
-    logic [10:0] in_index, in_tag;
+    logic [10:0] in_index;
+    logic [11:0] in_tag;
     logic signed [17:0] in_re, in_im;
 
     // The frame start is decoded ahead of the register, because the whole
@@ -109,7 +110,7 @@ module fft_unit #(
     logic signed [18:0] node_im [NODES];
 
     logic push_now;
-    logic [11:0] start_mark;
+    logic [12:0] start_mark;
 
     assign push_now = !start && next_is_push && good_now && previous_complete;
 
@@ -239,9 +240,9 @@ module fft_unit #(
     // pipeline beyond that, so the next flag may leave stage 1 before it
     // arrives but never the one after. Two entries are enough.
     (* ram_style = "logic" *)
-    logic [11:0] marks [2];
+    logic [12:0] marks [2];
     logic mark_write, mark_read;
-    logic [11:0] node_mark;
+    logic [12:0] node_mark;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -311,7 +312,7 @@ module fft_unit #(
 
     // output frame
     logic frame_active;
-    logic [11:0] frame_mark;
+    logic [12:0] frame_mark;
     logic frame_word, last_word, cut_word;
 
     assign frame_word = node_valid[16] && (node_first[16] || frame_active);
@@ -323,7 +324,7 @@ module fft_unit #(
     logic [1:0] stream_1;
     logic [10:0] subcarrier_1;
     logic signed [17:0] re_1, im_1;
-    logic [11:0] done_mark_1;
+    logic [12:0] done_mark_1;
 
     always_ff @(posedge local_clk) begin
         // done_ok_1 and done_mark_1 are held from the word that ends a frame
@@ -361,7 +362,7 @@ module fft_unit #(
     // 4800 bank + 1200 stream, with 1200 = 1024 + 128 + 32 + 16
     logic [13:0] block;
 
-    assign block = 14'({frame_mark[11], stream_1});
+    assign block = 14'({frame_mark[12], stream_1});
     assign base_address = (block << 10) + (block << 7) + (block << 5) + (block << 4);
 
     always_ff @(posedge local_clk) begin
@@ -380,11 +381,11 @@ module fft_unit #(
         bin_k <= subcarrier_1;
         bin_re <= re_1;
         bin_im <= im_1;
-        bin_tag <= frame_mark[10:0];
+        bin_tag <= frame_mark[11:0];
         write_address <= base_address + 14'(subcarrier_1);
         bin_done_ok <= done_ok_1;
-        bin_done_tag <= done_mark_1[10:0];
-        buf_bank_of_done <= done_mark_1[11];
+        bin_done_tag <= done_mark_1[11:0];
+        buf_bank_of_done <= done_mark_1[12];
     end
 
     fft_bin_buffer bin_buffer (

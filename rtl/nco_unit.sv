@@ -29,6 +29,7 @@ module nco_unit #(
     input  logic [3:0]         smp_subframe,
     input  logic [1:0]         smp_tag_slot,
     input  logic               smp_tag_stale,
+    input  logic               smp_extended,
 
     input  logic               sched_we,
     input  logic [2:0]         sched_path,
@@ -41,7 +42,7 @@ module nco_unit #(
     output logic [10:0]        st_index,
     output logic signed [17:0] st_re,
     output logic signed [17:0] st_im,
-    output logic [10:0]        st_tag,
+    output logic [11:0]        st_tag,
 
     output logic [1:0][39:0]   path_freq
 );
@@ -111,7 +112,7 @@ module nco_unit #(
     logic [63:0] sample_a, sample_b, sample_1;
     logic [11:0] term_a, term_b, term_1;
     logic window_a, window_b, window_1;
-    logic [10:0] tag;
+    logic [11:0] tag;
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -134,7 +135,7 @@ module nco_unit #(
             load_b <= load_a;
             load_1 <= load_b;
             if (body_zero)
-                tag <= {smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
+                tag <= {smp_extended, smp_tag_stale, smp_tag_slot, smp_subframe, smp_symbol};
         end
         // The prefix bit on top of the index makes the term n modulo 4096.
         if (smp_valid) begin
@@ -256,7 +257,8 @@ module nco_unit #(
     // per-sample burst of four streams
     logic [11:0] burst_phase [2];
     logic [63:0] burst_sample;
-    logic [10:0] burst_index, burst_tag;
+    logic [10:0] burst_index;
+    logic [11:0] burst_tag;
     logic burst_prefix, burst_window;
     logic burst_active;
     logic [1:0] burst_stream;
@@ -293,18 +295,19 @@ module nco_unit #(
 
     logic rotated_valid, rotated_prefix, rotated_window;
     logic [1:0] rotated_stream;
-    logic [10:0] rotated_index, rotated_tag;
+    logic [10:0] rotated_index;
+    logic [11:0] rotated_tag;
     logic signed [17:0] rotated_re, rotated_im;
     logic [1:0] early_stream;
     logic [5:0] early_offset;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [4:0] early_block;
-    logic [12:0] early_rest;
+    logic [13:0] early_rest;
     /* verilator lint_on UNUSEDSIGNAL */
 
     nco_derotator #(
         .SINE_TABLE(SINE_TABLE),
-        .INFO_WIDTH(26)
+        .INFO_WIDTH(27)
     ) derotator (
         .clk(local_clk),
         .rst(rst),
@@ -343,7 +346,8 @@ module nco_unit #(
     logic valid_f1, valid_f2, valid_f3;
     logic fold_f1, fold_f2, fold_f3;
     logic [1:0] stream_f1, stream_f2, stream_f3;
-    logic [10:0] index_f1, index_f2, index_f3, tag_f1, tag_f2, tag_f3;
+    logic [10:0] index_f1, index_f2, index_f3;
+    logic [11:0] tag_f1, tag_f2, tag_f3;
     logic signed [17:0] y_re_f1, y_im_f1, y_re_f2, y_im_f2, y_re_f3, y_im_f3;
     logic [16:0] weight_f1;
 
