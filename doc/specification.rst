@@ -353,7 +353,8 @@ as above and the body passes unfolded, so a stale or partial prefix never
 reaches a body. The model has no such case, because the stream only ever
 restarts at prefix sample -64 (the FIFO starts on it after every reset) and
 every symbol the model lists after a loss or reset comes from a relock at a
-subframe marker, 96 sample times before prefix sample -64 of symbol 0.
+subframe marker, 96 sample times before prefix sample -64 of symbol 0 (448 in
+extended CP).
 
 The saturation of *p* - *y* never acts while every radio sample has a complex
 magnitude of at most 32,767. The derotated parts then stay within ±65,534,

@@ -99,7 +99,8 @@ samples leaves 1,792 of its 2,048 clocks. The fold sits before
 the FFT input and adds its pipeline stages to the fixed latency.
 
 The fold is 64 samples for normal CP (``FOLD_NORMAL_CP`` in the RTL's
-``dfc_pkg`` and in ``dfcmodel.fixed.window``). It is lossless only where the
+``dfc_pkg`` and in ``dfcmodel.fixed.window``, where ``FOLD_EXTENDED_CP`` is
+64 as well). It is lossless only where the
 folded samples are free of the previous symbol, so the first 80 samples of
 a 144-sample prefix (2.6 µs) remain for the channel's delay spread plus the
 user's late timing error. Because ρ is tiny at the start of the ramp, a

@@ -547,3 +547,22 @@ def test_held_extended_round_is_late_from_one_clock_after_the_deadline(offset, l
     kept = np.array_equal(target.entries[pipeline.HOLD_USER], plain[(2, 11)].entries[pipeline.HOLD_USER])
     assert kept == old
     assert np.array_equal(target.entries[:pipeline.HOLD_USER], plain[(3, 11)].entries[:pipeline.HOLD_USER])
+
+
+def test_receiver_relocks_in_the_mode_that_control_holds_at_the_marker():
+    # the host writes EXTENDED_CP = 1 while the radio is away; the register follows CONTROL out of frame
+    case = common.variant(load("ext_radio_loss"), extended_cp=False)
+    stop = next(e for e in case.events if e.kind == "stop")
+    case.mode_changes = [scenario.ModeChange(True, sample=stop.sample + stop.value + 100)]
+    result = pipeline.run(scenario.generate(case), loop=loop.LoopEngine(case))
+    symbols = result.case_symbols()
+    relock = next(i for i, s in enumerate(symbols) if s.kind == "radio" and i and symbols[i - 1].kind == "flywheel")
+    flywheel = symbols[relock - 1]
+    # the flywheel runs on in normal CP and sends symbol 0 of subframe 5, whose event comes about 1,408
+    # clocks before the extended relock event, inside 64 to d_A = 4,999, so that relock symbol is dropped
+    # and the next one, 11,648 clocks after the flywheel event, accepted
+    assert not flywheel.extended and (flywheel.subframe, flywheel.symbol) == (5, 0)
+    first = symbols[relock]
+    assert first.extended and (first.subframe, first.symbol) == (5, 1)
+    assert link.header_extended(first.header[0])
+    assert all(s.extended for s in symbols[relock:] if s.subframe_index is not None and s.subframe_index >= 5)

@@ -7,9 +7,12 @@ import numpy as np
 from .arith import sat
 from .nco import BODY, MASK48
 
-# prefix samples folded onto the body, per prefix mode
+# prefix samples folded onto the body, per prefix mode: extended CP folds the
+# same 64 samples (CP samples 448 to 511), so one set of weights and tables serves both
 FOLD_NORMAL_CP = 64
+FOLD_EXTENDED_CP = 64
 LENGTH = FOLD_NORMAL_CP
+assert FOLD_EXTENDED_CP == FOLD_NORMAL_CP
 WEIGHT_BITS = 17
 SAMPLE_BITS = 18
 
