@@ -335,7 +335,42 @@ Every row with Doppler:
 
 # what the extended-CP run shows, written after it
 EXTENDED_FINDINGS = """
-(findings not yet written)
+**Fold.** Up to a last arrival of 464 samples (15.1 µs), the 448 free
+samples and the first 16 folded ones, the fold costs at most 0.01 dB on
+every channel, and 0.02 dB at 465 samples. Past that it grows as the sin²
+weights rise: 0.10 to 0.12 dB with the second tap 6 dB down and 0.26 to
+0.29 dB with equal taps at 479 and 480 samples, 0.58 to 1.36 dB at 495, and
+0.71 to 6.56 dB once the last arrival reaches the end of the prefix (497
+samples and more). EVA and ETU (154 samples) lie well inside the free part and
+cost nothing at any timing. A user 15 samples early costs the fold at most
+0.02 dB wherever its last arrival stays within 465 samples, and the plain
+window reads 1.6 to 2.8 dB below the clean fold on the same users, as in
+normal CP.
+
+**Doppler bar.** Every row of the lone user meets the bar, up to a last
+arrival of 559 samples with a worst loss of 0.08 dB, because the bar
+compares with the same linear channel without Doppler and the fold's cost is
+in both runs. In the full cell every row meets the bar up to a last arrival
+of 495 samples (worst 0.35 dB, the 3-PRB user with the second tap at 480
+samples, at -2 kHz and -5 kHz/s). The one miss is the full cell with the
+second tap at 512 samples (last arrival 527, past the prefix): 0.52 dB at
++2 kHz and +5 kHz/s on a fold cost of 2.41 dB. At 544 samples the same cell
+meets the bar again with 0.28 dB, so past the prefix the loss of one draw
+sits close to the bar either way.
+
+**Equal echoes.** Every equal-echo condition of this run, 224 to 544 samples
+apart, holds the right branch with and without Doppler. The nulls of such an
+echo are 4 to 9 subcarriers apart, so each PRB holds several of them, and
+the first readings stay within ±0.94 kHz (905 and -933 Hz at 448 samples).
+The equal echo of 96 samples, which the normal-CP record misses, reads -2.5
+and +2.0 kHz in extended CP too, and the loop settles 2,004 Hz off without
+Doppler (table below). That miss belongs to the discriminator, not to the
+prefix, and extended CP keeps it.
+
+**Supported range.** Extended CP supports a last arrival of up to 464 samples
+(15.1 µs) and an early timing error of up to 0.5 µs, where the fold costs at
+most 0.01 dB and every row meets the bar, apart from the equal echoes of
+80 to 96 samples that the discriminator misreads in both modes.
 """
 
 
