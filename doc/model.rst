@@ -277,6 +277,8 @@ Mode change                                Meaning
                                            its symbol 0 leaves the first register stage; a
                                            testbench places it there as it places
                                            ``loop_resets``, and it is not in ``spi.txt``
+                                           (the top-level testbench of this release has
+                                           no such placement yet)
 =========================================  =====================================================
 
 At every cutoff the mode of the next subframe is the bit as it stood on the

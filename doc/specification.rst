@@ -341,10 +341,11 @@ supported last arrival        96 samples (3.1 µs)     464 samples (15.1 µs)
 supported early timing error  0.5 µs                  0.5 µs
 ============================  ======================  ======================
 
-The normal-CP limits come from runs on linear channels. The extended-CP
-limit of 464 samples applies the same reasoning to the longer free part (the
-first 16 weights carry 0.8 of one sample between them), and the early limit
-does not depend on the prefix at all. Neither extended figure has been run.
+Both modes' limits come from runs on linear channels (*Doppler
+performance*, section *Delay spread and timing*). In extended CP the fold
+costs at most 0.01 dB up to a last arrival of 464 samples, the free 448 and
+the first 16 folded samples, whose weights carry 0.8 of one sample between
+them, and an early timing error of 0.5 µs costs it no more than in normal CP.
 
 A body is folded only when the NCO saw its whole prefix: prefix sample -64,
 then the 64 prefix samples in order, then body sample 0 of the same symbol,

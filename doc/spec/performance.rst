@@ -52,7 +52,9 @@ its figure and cause.
 Scenarios
 ---------
 
-All scenarios use normal CP, two antennas and the loop schedule.
+All scenarios use normal CP, two antennas and the loop schedule. The
+extended-CP runs of *Results* take the same scenarios with every subframe in
+extended CP (case key ``extended_cp``).
 
 ======================  ===============================================  ====================
 Scenario (case)         Tracked users                                    Untracked neighbours
@@ -230,6 +232,73 @@ schedule the link output is identical, bit for bit, to the host-schedule run,
 and every untracked user's SNR equals that of a floating-point FFT of the
 same samples.
 
+Extended CP
+~~~~~~~~~~~
+
+The studies above were run again with every subframe in extended CP, at
+commit 86a9b01 (SNR after lock and delay spread at commit 35b1947, where
+only the writing of their records had changed). Each has a run record of
+its own with the suffix ``_extended`` and the command with ``--extended``:
+
+==============================  ==========================  ==========================  ===========
+Figure                          Normal CP                   Extended CP                 Bar
+==============================  ==========================  ==========================  ===========
+SNR loss after lock, 60 rows    60 met, worst 0.07 dB       60 met, worst 0.09 dB       met
+                                                            (3-PRB user of
+                                                            ``perf_full_opposite``,
+                                                            -2 kHz, -5 kHz/s)
+ideal loop, five 1-PRB users    0.39 dB                     0.45 dB                     met
+ideal loop, two other single    at most 0.04 dB             at most 0.07 dB             met
+cases
+ideal loop, full cells and      60 met, at most 0.06 dB     60 met, at most 0.08 dB     met
+lone user
+lock time, 3 PRBs, lone user    2.4 to 2.9 subframes        2.4 to 2.9 subframes        met
+and worst reference, 20 and     (720 runs)                  (720 runs), no wrong
+10 dB                                                       branch
+lock time, 1 and 2 PRBs         worst 4.4 subframes         worst 8.9 subframes (1      met
+                                (1,440 runs)                PRB, 10 dB, 0 µs), 1,440
+                                                            runs, no wrong branch
+lock time, every width 1 to     not run                     worst 2.9 subframes, 3,000  met
+100 PRBs                                                    runs, no wrong branch
+discriminator sweep             no wrong branch in          the same tables reading
+                                3,180,600 readings          for reading
+delay spread, last arrival      96 samples (3.1 µs)         464 samples (15.1 µs)
+at which the fold costs at
+most 0.01 dB
+==============================  ==========================  ==========================  ===========
+
+The run records are *SNR loss after lock, extended CP* (``snr_loss``),
+*SNR loss with and without the cleanup, extended CP* (``cleanup_snr``),
+*Lock time, extended CP* (``lock_time --snr 20,10``), *Lock time of 1- and
+2-PRB allocations, extended CP* (``lock_small --record lock_small_extended``),
+*Lock time of every allocation width, extended CP* (``lock_widths``),
+*Discriminator sweep, extended CP* (``discriminator_sweep``) and *Delay
+spread and timing margin of the receive window, extended CP*
+(``delay_spread``), each as ``cd model && python3 -m dfcmodel.studies.NAME
+--extended``.
+
+Every bar is met in extended CP. An extended subframe has 10 data symbols
+instead of 12 and the symbols fall elsewhere on the Doppler ramp, so the data
+and noise draws differ from the normal-CP runs and the figures agree in their
+bar, not digit for digit. The five 1-PRB users keep 0.45 dB of the 0.5 dB bar
+with an ideal loop, 0.06 dB more than in normal CP on the same scene, and
+the worst 1-PRB lock at 10 dB took 8.9 subframes, against 4.4 in normal CP on
+other codes; both are the tightest figures of the extended runs. That run (1
+PRB, 0 Hz, -5 kHz/s, 0 µs, seed 2003) read -2.4 kHz on its first DMRS,
+locked 2 kHz off in subframe 2, was unlocked by the watcher's misses in
+subframe 6 and locked on the right branch in subframe 8. Its lock flag was
+therefore set on the wrong branch for four subframes, which the lock-time
+measure, counted from the header after which the flag stays set, does not
+see. The normal-CP run drew the same phase codes for that run and locked in 2.4
+subframes; the noise and data draws differ between the modes, so this is the
+noise of a single reading on one PRB at 10 dB rather than an effect of the
+prefix. The
+discriminator reads one DMRS body and turns its reading into a branch over
+the 0.5 ms between DMRS, which both modes share, so its sweep is the same in
+both modes. The normal-CP tables of this document were not changed by the
+model's extended CP: the normal runs again give the same tables (run record
+*Normal CP unchanged*).
+
 
 Delay spread and timing
 -----------------------
@@ -254,11 +323,23 @@ receiver and the cleanup's tables fix the fold at 64 samples for normal CP,
 and extended CP uses the same fold.
 
 With the 512-sample prefix of extended CP the fold leaves 448 samples
-(14.6 µs) free, and the same small weights stretch that to a last arrival of
-about 464 samples (15.1 µs). The early limit of 0.5 µs does not depend on the
-prefix. No run of this section uses extended CP, so these two figures rest
-on the reasoning above and not on a run, and the equal-echo miss below has
-not been tried at extended-CP delays either.
+(14.6 µs) free. Extended CP supports a last arrival of up to 464 samples
+(15.1 µs) and an early timing error of up to 0.5 µs, for example a maximum
+excess delay of 448 samples (14.6 µs) with a timing error of ±0.5 µs, or
+464 samples with none (run record *Delay spread and timing margin of the
+receive window, extended CP*, command ``cd model && python3 -m
+dfcmodel.studies.delay_spread --extended``). Up to there the fold costs at most
+0.01 dB on two-tap channels at 224 to 480 samples, EVA and ETU, at marker
+timings of -15, 0 and +15 samples, and every row meets the 0.5 dB bar. At a
+last arrival of 479 and 480 samples the fold costs 0.10 to 0.29 dB, at 495
+samples 0.58 to 1.36 dB, and past the prefix 0.71 to 6.56 dB. The one row
+that misses is the full cell with its second tap 6 dB down at 512 samples
+(last arrival 527, past the prefix): 0.52 dB at +2 kHz and +5 kHz/s on a
+fold cost of 2.41 dB. Equal echoes 224 to 544 samples apart keep the right
+branch in every row, since each PRB then holds several of their nulls, but
+the equal echo of 80 to 96 samples below is misread in extended CP as well
+(the run's probe at 96 samples settles 2,004 Hz off without Doppler), so it
+limits extended CP as it limits normal CP.
 
 The figures come from the run record *Delay spread and timing margin of the
 receive window* (command ``cd model && python3 -m
@@ -345,7 +426,8 @@ a flat channel. Radio loss is checked by a model test on
 with the radio in subframe 4, and is locked again from subframe 8 at the
 right frequency, with no register access. Per-domain resets and host
 schedule mode are specified for the loop engine but were not run through the
-pipeline, which does not model per-domain resets yet. Every scenario runs
-normal CP, so no figure of this document covers extended CP or a change of
-prefix mode. The deadline of the
+pipeline, which does not model per-domain resets yet. The extended-CP
+figures run whole scenarios in extended CP. A change of prefix mode is
+covered by the model's tests (``ext_mode_change``: two changes with five
+locked users that keep their lock), not by a figure of this document. The deadline of the
 engine is a budget for the RTL and is not checked by the model.
