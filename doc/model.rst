@@ -600,7 +600,9 @@ loss                   the link's slots change when the fall of ``radio_ok``
                        of the last sample time, where an invalid slot counts
                        by its subframe and symbol numbers alone
 relock distance        d = E(r) - V_last, from the nominal clocks, is
-                       62 ≤ d < 66 or 6,406 ≤ d < 6,410, or the slots change
+                       62 ≤ d < 66 or d_A - 2 ≤ d < d_A + 2 (d_A is
+                       6,408 in one mode, 7,817 or 4,999 across modes), or
+                       the slots change
                        when the events after an outage move by ±2 clocks
 reset                  an external or local reset comes within 64 clocks of a
                        slot, from its start to its last group
@@ -630,8 +632,8 @@ mode write             a write of CONTROL.EXTENDED_CP over SPI that changes
 The relock distance rule is the one of *Baseband link scheduler*, section
 *Relock*. E_last, from which the flywheel counts, and E(r) each carry the
 ±1 clock of the FIFO crossing, so a relock within 2 clocks of the 64 or
-6,408 limit can go either way. A whole d from 62 to 65 or 6,406 to 6,409 is
-refused. A radio that comes back on its old timing after a clean stop lands
+d_A limit can go either way. A whole d from 62 to 65 or 6,406 to 6,409 (d_A
+- 2 to d_A + 1 when the flywheel and the relock differ in mode) is refused. A radio that comes back on its old timing after a clean stop lands
 on a flywheel event, with d near 0 or near a whole symbol period, and is
 modelled. For example, ``radio_loss`` without its drift and with the radio
 back 15, 16 and 17 sample times late gives d = 60, 64 and 68. The first

@@ -293,8 +293,10 @@ exactly L clocks after its event.
 
 Seen from the radio pins, d is uncertain by ±2 clocks, because E_last, from
 which the flywheel counts, and E(r) each carry the ±1 clock of the FIFO
-crossing. A relock with d from 62 to 65 or from 6,406 to 6,409 can therefore
-go either way for the same radio input, and the model refuses such a case.
+crossing. A relock with d from 62 to 65 or from d_A - 2 to d_A + 1 (6,406 to
+6,409 in one mode, 7,815 to 7,818 and 4,997 to 5,000 across modes) can
+therefore go either way for the same radio input, and the model refuses
+such a case.
 
 Three examples follow on from the flywheel table, whose events continue with
 V = 187,808 for symbol 1 (slot 198,752 to 205,159), V = 196,576 for symbol 2

@@ -119,7 +119,9 @@ unless another source is named.
    samples apart make the loop pick a wrong branch in all 15 rows, and at
    120 samples 9 of 15 rows meet the bar; the full cell with a 6 dB second
    tap at 120 samples meets 14 of 15 (doc/spec/performance.rst, *Delay
-   spread and timing*).
+   spread and timing*). Extended CP misreads the equal echo at 96 samples
+   in the same way, and its full cell with a 6 dB second tap at 512
+   samples, past the prefix, meets 14 of 15 (runs/model/delay_spread_extended.md).
 5. A marker fault at a subframe marker (`tb_wrong_number_twice`,
    `tb_marker_wrong_type`) ends the frame one sample time after body sample
    2,047 of symbol 13, where the clock phases decide whether the link takes
