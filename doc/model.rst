@@ -698,8 +698,9 @@ tied to a radio sample time. The register addresses are those of *Interface*.
 The setup, in the lead-in, is:
 
 #. a read of ID, expecting ``CA7ADFC0``,
-#. CONTROL with the host-schedule bit (bit 0) set, when the case uses the host
-   schedule,
+#. CONTROL with the host-schedule bit (bit 0) set when the case uses the host
+   schedule and EXTENDED_CP (bit 2) when it sets ``extended_cp``, written
+   when either is set,
 #. UNTRACKED_OFFSET,
 #. all 14 schedule entries of every path that carries a tracked user,
 #. all seven shadow words of all five users for the first subframe,
@@ -710,7 +711,12 @@ For every later subframe *j*, the shadow words that change and the commit for
 same point of subframe *j*, with a guard of 256 sample times at both ends.
 Schedule words that change are sent between body sample 0 of their symbol in
 subframe *j* - 1 and in subframe *j*, with the same guard, so a write never
-lands near the body start that reads it. The registers pass an entry to the
+lands near the body start that reads it. Body sample 0 lies where the
+subframe's own prefix mode puts it, and an extended-CP subframe keeps the
+entries of symbols 12 and 13 of the subframe before, which it never takes
+up, so they cause no write; a normal-CP subframe after an extended one
+sends them from body sample 0 of its predecessor's symbol 0. The mode changes
+of the case are fixed accesses at their own times. The registers pass an entry to the
 NCO when its word 2 is written, so a changed entry always ends with a write
 of word 2, even when only words 0 and 1 differ. A late commit is sent 256 sample
 times after the boundary of its subframe.
