@@ -9,6 +9,7 @@ Commands, from a clone of the revision below, five worker processes each:
     cd model && python3 -m dfcmodel.studies.discriminator_sweep --no-record
     cd model && python3 -m dfcmodel.studies.delay_spread --workers 5 --no-record
     PYTHONPATH=model python3 -m dfcmodel.vectors tests/cases/CASE.yaml OUT    (every case but the planted-fault tables)
+    cd tb/unit/UNIT && python3 make_vectors.py ...    (every unit generator with the arguments of its Makefile, seed 1)
 
 Revision: 35b1947, against 6ea404b for the vector files
 
@@ -31,6 +32,7 @@ compared byte for byte.
 | discriminator sweep                     | 22 table lines of runs/model/discriminator_sweep.md | none     |
 | delay spread and timing margin          | 58 table lines and the 109 rows that miss the bar in runs/model/delay_spread.md | none |
 | vector files of 50 cases                | radio.txt, spi.txt, expect.txt, schedule.txt and summary.json | none |
+| unit testbench vectors, at 373e38f      | NCO, 7 FFT cases, 3 estimator units on estimator_mix, cleanup, loop and 7 link cases | none |
 
 The discriminator sweep prints the header of its list of wrong branches from
 3 PRBs, which the record shows as "none", and the delay-spread study prints
