@@ -281,6 +281,20 @@ Mode change                                Meaning
                                            no such placement yet)
 =========================================  =====================================================
 
+For example, a cell that starts in extended CP, goes back to normal CP
+through an SPI write in subframe 2 and to extended CP again through a write
+placed one clock before the cutoff of subframe 6:
+
+.. code-block:: yaml
+
+   extended_cp: true
+   mode_changes:
+     - {at: {subframe: 2, symbol: 5, body_sample: 200}, extended: false}
+     - {cutoff: 6, offset: -1, extended: true}
+
+Subframes 0 to 3 run extended CP, 4 to 6 normal CP and 7 on extended CP, and
+symbol 11 of subframe 3 and symbol 13 of subframe 6 go out invalid.
+
 At every cutoff the mode of the next subframe is the bit as it stood on the
 clock before, so a write that reaches the local domain on the cutoff clock
 of subframe *n* - 1 or later is in force from *n* + 1: ``{cutoff: 3, offset:
