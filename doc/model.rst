@@ -277,7 +277,23 @@ Mode change                                Meaning
                                            its symbol 0 leaves the first register stage; a
                                            testbench places it there as it places
                                            ``loop_resets``, and it is not in ``spi.txt``
+                                           (the top-level testbench of this release has
+                                           no such placement yet)
 =========================================  =====================================================
+
+For example, a cell that starts in extended CP, goes back to normal CP
+through an SPI write in subframe 2 and to extended CP again through a write
+placed one clock before the cutoff of subframe 6:
+
+.. code-block:: yaml
+
+   extended_cp: true
+   mode_changes:
+     - {at: {subframe: 2, symbol: 5, body_sample: 200}, extended: false}
+     - {cutoff: 6, offset: -1, extended: true}
+
+Subframes 0 to 3 run extended CP, 4 to 6 normal CP and 7 on extended CP, and
+symbol 11 of subframe 3 and symbol 13 of subframe 6 go out invalid.
 
 At every cutoff the mode of the next subframe is the bit as it stood on the
 clock before, so a write that reaches the local domain on the cutoff clock
@@ -701,8 +717,9 @@ tied to a radio sample time. The register addresses are those of *Interface*.
 The setup, in the lead-in, is:
 
 #. a read of ID, expecting ``CA7ADFC0``,
-#. CONTROL with the host-schedule bit (bit 0) set, when the case uses the host
-   schedule,
+#. CONTROL with the host-schedule bit (bit 0) set when the case uses the host
+   schedule and EXTENDED_CP (bit 2) when it sets ``extended_cp``, written
+   when either is set,
 #. UNTRACKED_OFFSET,
 #. all 14 schedule entries of every path that carries a tracked user,
 #. all seven shadow words of all five users for the first subframe,
@@ -713,7 +730,12 @@ For every later subframe *j*, the shadow words that change and the commit for
 same point of subframe *j*, with a guard of 256 sample times at both ends.
 Schedule words that change are sent between body sample 0 of their symbol in
 subframe *j* - 1 and in subframe *j*, with the same guard, so a write never
-lands near the body start that reads it. The registers pass an entry to the
+lands near the body start that reads it. Body sample 0 lies where the
+subframe's own prefix mode puts it, and an extended-CP subframe keeps the
+entries of symbols 12 and 13 of the subframe before, which it never takes
+up, so they cause no write; a normal-CP subframe after an extended one
+sends them from body sample 0 of its predecessor's symbol 0. The mode changes
+of the case are fixed accesses at their own times. The registers pass an entry to the
 NCO when its word 2 is written, so a changed entry always ends with a write
 of word 2, even when only words 0 and 1 differ. A late commit is sent 256 sample
 times after the boundary of its subframe.
