@@ -83,6 +83,42 @@ def test_extended_estimator_and_nco_vectors(tmp_path):
     assert {int(f[4]) for f in frames} == {2048} and max(int(f[1]) & 15 for f in frames) == 11
     cli.main(["nco", "--extended", "--out", str(tmp_path / "nco")])
     assert mode(tmp_path / "nco") == "extended 1"
-    symbols = {int(line.split()[4], 16) for line in open(tmp_path / "nco" / "stimulus.txt")
-               if line.split()[1] == "1" and line.split()[2] == "0" and line.split()[3] == "0"}
-    assert symbols == set(range(12))
+    samples = [line.split() for line in open(tmp_path / "nco" / "stimulus.txt") if line.split()[:2] == ["0", "1"]]
+    firsts = [(int(f[8]), int(f[4], 16)) for f in samples if f[2] == "0" and f[3] == "0"]
+    assert {symbol for extended, symbol in firsts if extended} == set(range(12))
+    assert [symbol for extended, symbol in firsts if not extended] == [13, 0, 1]
+    others = {int(f[8]) for f in samples if f[2] == "1" or f[3] != "0"}
+    assert others == {0, 1}
+    tags = [int(line.split()[3], 16) for line in open(tmp_path / "nco" / "expect_unit0.txt")]
+    changes = [tag >> 11 for previous, tag in zip(tags, tags[1:]) if previous >> 11 != tag >> 11]
+    assert tags[0] >> 11 == 0 and tags[-1] >> 11 == 0 and 1 in changes and 0 in changes
+
+
+def nco_tags(tb, clocks, mutation=None):
+    expected, _ = tb.reference(clocks, mutation)
+    return [entry[3] for entry in expected[0] if entry[1] == 0]
+
+
+def test_nco_tag_takes_the_mode_at_body_sample_0():
+    tb = unit_vectors.tb_generator("nco")
+    scenario = tb.Scenario(1)
+    for path in range(tb.PATHS):
+        scenario.write(path, 4)
+        scenario.write(path, 5)
+    scenario.flush_writes()
+    scenario.extended = 1
+    scenario.body(4, 2, 1, 0)
+    scenario.idle(tb.CP_GAP)
+    scenario.extended = 0
+    scenario.body(5, 2, 1, 1, last=3)
+    clocks = scenario.clocks
+    noise = {line["sample"]["extended"] for line in clocks if line["sample"] and line["sample"]["index"] != 0}
+    assert noise == {0, 1}
+
+    tags = nco_tags(tb, clocks)
+    assert tags == [0x924] * 2048 + [0x525] * 4
+    assert nco_tags(tb, clocks, "tag_without_mode") == [0x124] * 2048 + [0x525] * 4
+    assert nco_tags(tb, clocks, "mode_held") == [0x924] * 2048 + [0xD25] * 4
+    start = next(line["sample"] for line in clocks if line["sample"] and line["sample"]["prefix"])
+    assert start["extended"] == 0
+    assert nco_tags(tb, clocks, "mode_at_take_up")[:2048] == [0x124] * 2048

@@ -1,9 +1,10 @@
 """NCO unit vectors in extended CP: 12 symbols per subframe, 512-sample prefixes of which the last 64 come in.
 
-The stream format of the NCO testbench carries no prefix mode, and the NCO
-does the same in both modes, so what changes is the stream: CP gaps of
-2,048 - 256 clocks after each body, symbol numbers 0 to 11, and entries 12
-and 13 written but never taken up.
+The NCO does the same arithmetic in both modes and only passes the mode on
+in bit 11 of its tag, so what changes is the stream: smp_extended set at
+body sample 0, CP gaps of 2,048 - 256 clocks after each body, symbol numbers
+0 to 11, and entries 12 and 13 taken up only by the normal-CP symbol ahead
+of the first change of mode.
 """
 
 import argparse
@@ -18,8 +19,8 @@ CP_GAP = 4 * int(receiver.EXTENDED_CP[0]) - 4 * window.LENGTH - 4
 
 
 def build_scenario(tb, seed):
-    rng = tb.random.Random(seed)
-    scenario = tb.Scenario(rng)
+    scenario = tb.Scenario(seed)
+    rng = scenario.rng
 
     # reset, with a write and a sample that must be refused
     for cycle in range(6):
@@ -34,6 +35,11 @@ def build_scenario(tb, seed):
             scenario.write(path, symbol)
     scenario.flush_writes()
     scenario.idle(20)
+
+    # the last symbol of a normal-CP subframe, then a change to extended CP
+    scenario.body(13, 9, rng.randint(0, 3), 0)
+    scenario.idle(CP_GAP)
+    scenario.extended = 1
 
     # two whole extended subframes at the extended cadence, each entry rewritten
     # ahead of its next use, and entries 12 and 13 rewritten as well
@@ -140,6 +146,17 @@ def build_scenario(tb, seed):
     scenario.idle(CP_GAP)
     write_all(0)
     scenario.body(0, 3, 3, 0)
+    scenario.idle(CP_GAP)
+
+    # the last symbol of an extended subframe, then a change to normal CP
+    write_all(11)
+    write_all(1)
+    scenario.body(11, 3, 3, 1)
+    scenario.idle(tb.CP_GAP)
+    scenario.extended = 0
+    scenario.body(0, 4, 0, 0)
+    scenario.idle(tb.CP_GAP)
+    scenario.body(1, 4, 0, 0, gap=4)
     scenario.flush_writes()
     scenario.idle(40)
     return scenario.clocks
@@ -165,6 +182,7 @@ def main(argv=None):
         tb.write_expected(os.path.join(args.out, f"expect_unit{unit}.txt"), expected[unit])
     write_mode(args.out, ["extended 1", f"cp_gap {CP_GAP}", f"symbols {SYMBOLS}"])
     samples = sum(1 for line in clocks if line["sample"] and not line["rst"])
+    extended = sum(1 for entries in expected for entry in entries if entry[3] >> 11)
     print(f"{args.out}: extended CP, {len(clocks)} clocks, {samples} samples, "
-          f"{sum(len(e) for e in expected)} expected outputs, {folded} of them folded")
+          f"{sum(len(e) for e in expected)} expected outputs, {folded} of them folded, {extended} in extended CP")
     return 0

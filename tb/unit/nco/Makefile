@@ -32,12 +32,13 @@ $(SIM): nco_tb.sv $(RTL) $(SINE_TABLE) $(RAMP_TABLE)
 icarus: $(VECTORS)/stimulus.txt $(SINE_TABLE) $(RAMP_TABLE)
 	mkdir -p $(BUILD)/icarus
 	iverilog -g2012 -s nco_tb -Pnco_tb.SINE_TABLE='"$(SINE_TABLE)"' -Pnco_tb.RAMP_TABLE='"$(RAMP_TABLE)"' \
-	    -o $(BUILD)/icarus/nco_tb nco_tb.sv $(RTL)
+	    -o $(BUILD)/icarus/nco_tb $(RTL) nco_tb.sv
 	vvp -n $(BUILD)/icarus/nco_tb +vectors=$(VECTORS)
 
-# every planted error in the vectors must make the testbench fail
+# every planted error in the vectors must make the testbench report a mismatch
 MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without_prefix \
-             clear_ignored clear_at_take_up_used write_with_clear_kept clear_changes_symbol
+             clear_ignored clear_at_take_up_used write_with_clear_kept clear_changes_symbol \
+             mode_at_take_up
 
 selftest: $(SIM)
 	@for mutation in $(MUTATIONS); do \
@@ -45,6 +46,8 @@ selftest: $(SIM)
 	    if $(SIM) +vectors=$(BUILD)/bad_$$mutation > $(BUILD)/bad_$$mutation/sim.log 2>&1; then \
 	        echo "selftest: $$mutation passed, the testbench missed it"; exit 1; \
 	    fi; \
+	    grep -q "^unit [0-9]" $(BUILD)/bad_$$mutation/sim.log || { \
+	        echo "selftest: $$mutation failed without a mismatch"; tail -n 3 $(BUILD)/bad_$$mutation/sim.log; exit 1; }; \
 	    grep -m 3 -E "unit [0-9]|FAIL" $(BUILD)/bad_$$mutation/sim.log; \
 	    echo "selftest: $$mutation caught"; \
 	done
@@ -59,14 +62,20 @@ extended: $(SIM) $(EXTENDED)/stimulus.txt
 $(EXTENDED)/stimulus.txt: $(EXTENDED_GENERATOR)
 	cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors nco --extended --seed $(SEED) --out $(EXTENDED)
 
+# Normal-CP vectors carry mode 0 at every body sample 0, so a tag that drops
+# the mode or keeps the first one is caught in extended CP only.
+EXTENDED_MUTATIONS := $(MUTATIONS) tag_without_mode mode_held
+
 extended-selftest: $(SIM)
-	@for mutation in $(MUTATIONS); do \
+	@for mutation in $(EXTENDED_MUTATIONS); do \
 	    out=$(BUILD)/extended_bad_$$mutation; \
 	    (cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors nco --extended --seed $(SEED) --mutation $$mutation \
 	        --out $$out) > /dev/null || exit 1; \
 	    if $(SIM) +vectors=$$out > $$out/sim.log 2>&1; then \
 	        echo "extended selftest: $$mutation passed, the testbench missed it"; exit 1; \
 	    fi; \
+	    grep -q "^unit [0-9]" $$out/sim.log || { \
+	        echo "extended selftest: $$mutation failed without a mismatch"; tail -n 3 $$out/sim.log; exit 1; }; \
 	    grep -m 3 -E "unit [0-9]|FAIL" $$out/sim.log; \
 	    echo "extended selftest: $$mutation caught"; \
 	done

@@ -16,8 +16,11 @@ SYMBOLS = 14
 UNCORRECTED_PATH = 5
 PREFIX_FIRST = nco.BODY - window.LENGTH
 SHORT_BODY = 399
+# idle clocks after a body: a CP of 144 samples less the prefix tail and the read spacing
+CP_GAP = 576 - 4 * window.LENGTH - 4
 MUTATIONS = ("flip_output", "same_clock_write_used", "write_reloads_symbol", "fold_without_prefix",
-             "clear_ignored", "clear_at_take_up_used", "write_with_clear_kept", "clear_changes_symbol")
+             "clear_ignored", "clear_at_take_up_used", "write_with_clear_kept", "clear_changes_symbol",
+             "mode_at_take_up", "tag_without_mode", "mode_held")
 
 
 def pack_entry(start_phase, frequency, rate):
@@ -31,8 +34,12 @@ def unpack_entry(word):
 class Scenario:
     """Builds the per-clock stimulus lines."""
 
-    def __init__(self, rng):
-        self.rng = rng
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        # The mode bit's noise has its own generator, so that the other fields
+        # and the gaps come out as they did before the mode was driven.
+        self.noise = random.Random(f"prefix mode {seed}")
+        self.extended = 0
         self.clocks = []
         self.pending_writes = []
 
@@ -75,7 +82,12 @@ class Scenario:
     def write(self, path, symbol, data=None):
         self.pending_writes.append((path, symbol, self.random_entry() if data is None else data))
 
+    def mode_noise(self):
+        return self.noise.randint(0, 1)
+
     def clock(self, rst=0, sample=None, write=None, clear=0):
+        if sample is not None:
+            sample.setdefault("extended", self.extended)
         if write is None and self.pending_writes:
             write = self.pending_writes.pop(0)
         self.clocks.append({"rst": rst, "sample": sample, "write": write, "clear": clear})
@@ -92,7 +104,7 @@ class Scenario:
         """Prefix sample -64 alone, the take-up, with a clear or a write on its clock."""
         self.clock(sample={"prefix": 1, "index": PREFIX_FIRST, "symbol": symbol, "subframe": self.rng.randint(0, 9),
                            "slot": self.rng.randint(0, 3), "stale": self.rng.randint(0, 1),
-                           "data": self.random_sample()}, clear=clear, write=write)
+                           "extended": self.mode_noise(), "data": self.random_sample()}, clear=clear, write=write)
 
     def prefix(self, symbol, first=0, last=63, gap=None, hooks=None):
         """Prefix samples -64 + first to -64 + last, sent as n = 1984 + i with the prefix bit."""
@@ -101,7 +113,8 @@ class Scenario:
             if i in hooks:
                 hooks[i]()
             fields = {"prefix": 1, "index": PREFIX_FIRST + i, "symbol": symbol, "subframe": self.rng.randint(0, 9),
-                      "slot": self.rng.randint(0, 3), "stale": self.rng.randint(0, 1), "data": self.random_sample()}
+                      "slot": self.rng.randint(0, 3), "stale": self.rng.randint(0, 1),
+                      "extended": self.mode_noise(), "data": self.random_sample()}
             # only the start carries the symbol that the NCO reads
             if i != 0:
                 fields["symbol"] = self.rng.randint(0, 13)
@@ -126,16 +139,16 @@ class Scenario:
             # The tag is taken at body sample 0 only, so the other samples carry noise.
             if tag_noise and index != 0:
                 fields.update(symbol=self.rng.randint(0, 13), subframe=self.rng.randint(0, 9),
-                              slot=self.rng.randint(0, 3), stale=self.rng.randint(0, 1))
+                              slot=self.rng.randint(0, 3), stale=self.rng.randint(0, 1),
+                              extended=self.mode_noise())
             self.clock(sample=fields)
             spacing = self.random_gap() if gap is None else gap
             self.idle(spacing - 1)
 
 
 def build_scenario(seed):
-    rng = random.Random(seed)
-    scenario = Scenario(rng)
-    cp_gap = 576 - 4 * window.LENGTH - 4
+    scenario = Scenario(seed)
+    rng = scenario.rng
 
     # reset, with a write and a sample that must be refused
     for cycle in range(6):
@@ -159,9 +172,9 @@ def build_scenario(seed):
 
     # full symbols at the minimum spacing and with random gaps
     scenario.body(13, 9, 1, 0, gap=4)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
     scenario.body(0, 0, 2, 1)
-    scenario.idle(cp_gap + 64)
+    scenario.idle(CP_GAP + 64)
 
     # schedule writes during the prefix and the body, including the entry in
     # progress, which keeps the entry taken up at the prefix start
@@ -175,7 +188,7 @@ def build_scenario(seed):
     # a body cut short, and the next prefix start at the minimum spacing
     scenario.body(2, 0, 2, 1, last=1234, gap=4)
     scenario.body(3, 0, 3, 0, hooks={5: lambda: [scenario.write(p, 3) for p in range(PATHS)]})
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a write on the clock of the take-up counts for the next use only
     same_clock = {path: scenario.random_entry() for path in range(PATHS)}
@@ -197,11 +210,11 @@ def build_scenario(seed):
         scenario.write(path, 6, same_clock[path])
     scenario.prefix(6, first=1)
     scenario.body(6, 0, 3, 0, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # symbol 4 again, now with the entry written on the clock of its first take-up
     scenario.body(4, 1, 0, 0, last=900)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a body without a prefix takes its entry at body sample 0 and is not
     # folded, and so is a write on that clock
@@ -209,7 +222,7 @@ def build_scenario(seed):
                            "data": scenario.random_sample()}, write=(2, 9, same_clock[2]))
     scenario.idle(3)
     scenario.body(9, 1, 1, 0, first=1)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # an incomplete prefix, a write to its entry, then its body: unfolded, with the new entry
     scenario.prefix(10, last=39)
@@ -217,22 +230,22 @@ def build_scenario(seed):
         scenario.write(path, 10)
     scenario.flush_writes()
     scenario.body(10, 1, 1, 0, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a prefix cut by a radio loss, then a whole symbol after relock
     scenario.prefix(11, last=29)
     scenario.idle(3000)
     scenario.body(0, 2, 2, 0)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a prefix that misses one sample, and a prefix of another symbol
     scenario.prefix(1, last=30)
     scenario.prefix(1, first=32)
     scenario.body(1, 2, 2, 0, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
     scenario.prefix(3)
     scenario.body(2, 2, 2, 0, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a reset in mid-traffic, a sample in the first clock after it, then the rest of the body
     scenario.body(5, 1, 0, 0, last=999)
@@ -247,7 +260,7 @@ def build_scenario(seed):
     scenario.clock(write=(2, 7, scenario.random_entry()))
     scenario.idle(3)
     scenario.body(5, 1, 0, 0, first=1401, last=2047)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a reset in the middle of a prefix: the body is not folded with the stale store
     scenario.prefix(7, last=19)
@@ -255,7 +268,7 @@ def build_scenario(seed):
     scenario.clock(rst=1)
     scenario.prefix(7, first=20)
     scenario.body(7, 2, 1, 1, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a few more symbols with writes between them
     for symbol, subframe in ((8, 2), (9, 2), (13, 2)):
@@ -265,15 +278,15 @@ def build_scenario(seed):
         scenario.write(rng.randint(0, 5), 15)
         scenario.body(symbol, subframe, rng.randint(0, 3), rng.randint(0, 1))
         scenario.flush_writes()
-        scenario.idle(cp_gap)
+        scenario.idle(CP_GAP)
 
-    clear_cases(scenario, cp_gap)
+    clear_cases(scenario)
     scenario.flush_writes()
     scenario.idle(40)
     return scenario.clocks
 
 
-def clear_cases(scenario, cp_gap):
+def clear_cases(scenario):
     """The loop's clear (sched_clear) before, at and after take-ups, with writes and in a reset.
 
     Only the symbol whose clear comes while it runs needs its whole body for
@@ -293,7 +306,7 @@ def clear_cases(scenario, cp_gap):
         scenario.idle(3)
         scenario.prefix(symbol, first=1)
         scenario.body(symbol, subframe, rng.randint(0, 3), rng.randint(0, 1), last=short, prefix=False)
-        scenario.idle(cp_gap)
+        scenario.idle(CP_GAP)
 
     # one clock before the take-up: zero entries
     write_all(8)
@@ -315,9 +328,9 @@ def clear_cases(scenario, cp_gap):
     scenario.idle(2)
     scenario.prefix(10, first=1)
     scenario.body(10, 4, 1, 0, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
     scenario.body(10, 5, 2, 0, last=short)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # writes one clock before, on and after the clock of a clear: only the one
     # after it counts, and an entry not written since reads zero
@@ -329,7 +342,7 @@ def clear_cases(scenario, cp_gap):
     scenario.clock(write=(3, 11, entries[3]))
     scenario.idle(20)
     scenario.body(11, 5, 2, 1, last=short)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a clear of four clocks, as a loop reset request gives: a take-up on its
     # second clock reads zero, a write after it counts again
@@ -341,10 +354,10 @@ def clear_cases(scenario, cp_gap):
     scenario.idle(1)
     scenario.prefix(12, first=1)
     scenario.body(12, 5, 3, 0, last=short, prefix=False)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
     write_all(12)
     scenario.body(12, 6, 3, 0, last=short)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # body sample 0 without a prefix takes up its entry, and a clear on that clock comes after it
     write_all(13)
@@ -352,7 +365,7 @@ def clear_cases(scenario, cp_gap):
                            "data": scenario.random_sample()}, clear=1)
     scenario.idle(3)
     scenario.body(13, 6, 0, 0, first=1, last=short)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
     # a clear during a reset, as the local reset gives, with a write that the reset drops
     write_all(0)
@@ -361,7 +374,7 @@ def clear_cases(scenario, cp_gap):
     scenario.clock(write=(3, 0, entries[3]))
     scenario.idle(20)
     scenario.body(0, 7, 0, 0, last=short)
-    scenario.idle(cp_gap)
+    scenario.idle(CP_GAP)
 
 
 def fold_one(y, p, i):
@@ -383,6 +396,7 @@ def reference(clocks, mutation=None):
     store = {(path, antenna): [None] * window.LENGTH for path in range(PATHS) for antenna in range(2)}
     folded = 0
     tag = 0
+    held_mode = None
     expected = [[] for _ in range(UNITS)]
 
     # The written bits have no reset, so every entry is written once before it is read.
@@ -400,6 +414,7 @@ def reference(clocks, mutation=None):
             run = {"on": False, "next": 0, "symbol": None, "words": {}}
             window_on = False
             tag = 0
+            held_mode = None
             schedule.clock(write, clear, rst=True)
             continue
         sample = line["sample"]
@@ -416,7 +431,8 @@ def reference(clocks, mutation=None):
             index, prefix = sample["index"], sample["prefix"]
             n = index - nco.BODY if prefix else index
             if prefix and index == PREFIX_FIRST:
-                run = {"on": True, "next": 1, "symbol": sample["symbol"], "words": {}}
+                run = {"on": True, "next": 1, "symbol": sample["symbol"], "extended": sample["extended"],
+                       "words": {}}
                 for path in range(UNCORRECTED_PATH):
                     word = entry_word(path, sample["symbol"])
                     run["words"][path] = word
@@ -430,10 +446,18 @@ def reference(clocks, mutation=None):
                 else:
                     run["on"] = False
             elif index == 0:
-                tag = (sample["stale"] << 10) | (sample["slot"] << 8) | (sample["subframe"] << 4) \
-                    | sample["symbol"]
                 window_on = run["on"] and run["next"] == window.LENGTH and run["symbol"] == sample["symbol"]
                 whole = window_on
+                extended = sample["extended"]
+                if mutation == "mode_at_take_up" and whole:
+                    extended = run["extended"]
+                if mutation == "mode_held":
+                    held_mode = extended if held_mode is None else held_mode
+                    extended = held_mode
+                if mutation == "tag_without_mode":
+                    extended = 0
+                tag = (extended << 11) | (sample["stale"] << 10) | (sample["slot"] << 8) \
+                    | (sample["subframe"] << 4) | sample["symbol"]
                 if mutation == "fold_without_prefix":
                     window_on = all(None not in values for key, values in store.items() if key[0] != UNCORRECTED_PATH)
                 for path in range(UNCORRECTED_PATH):
@@ -516,11 +540,11 @@ def write_stimulus(path, clocks):
     with open(path, "w") as handle:
         for line in clocks:
             sample = line["sample"] or {"prefix": 0, "index": 0, "symbol": 0, "subframe": 0, "slot": 0,
-                                        "stale": 0, "data": 0}
+                                        "stale": 0, "extended": 0, "data": 0}
             write = line["write"]
             handle.write(f"{line['rst']:x} {int(line['sample'] is not None):x} {sample['prefix']:x} {sample['index']:x} "
                          f"{sample['symbol']:x} {sample['subframe']:x} {sample['slot']:x} "
-                         f"{sample['stale']:x} {sample['data']:016x} ")
+                         f"{sample['stale']:x} {sample['extended']:x} {sample['data']:016x} ")
             if write:
                 handle.write(f"1 {write[0]:x} {write[1]:x} {write[2]:022x} ")
             else:

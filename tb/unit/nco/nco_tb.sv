@@ -26,6 +26,7 @@ module nco_tb;
     logic [3:0]  smp_subframe = '0;
     logic [1:0]  smp_tag_slot = '0;
     logic        smp_tag_stale = 1'b0;
+    logic        smp_extended = 1'b0;
     logic        sched_we = 1'b0;
     logic [2:0]  sched_path = '0;
     logic [3:0]  sched_symbol = '0;
@@ -37,7 +38,7 @@ module nco_tb;
     logic [10:0]        st_index [UNITS];
     logic signed [17:0] st_re [UNITS];
     logic signed [17:0] st_im [UNITS];
-    logic [10:0]        st_tag [UNITS];
+    logic [11:0]        st_tag [UNITS];
 
     for (genvar u = 0; u < UNITS; u++) begin : unit
         nco_unit #(
@@ -57,6 +58,7 @@ module nco_tb;
             .smp_subframe(smp_subframe),
             .smp_tag_slot(smp_tag_slot),
             .smp_tag_stale(smp_tag_stale),
+            .smp_extended(smp_extended),
             .sched_we(sched_we),
             .sched_path(sched_path),
             .sched_symbol(sched_symbol),
@@ -90,6 +92,9 @@ module nco_tb;
 
     int errors = 0;
     int compared = 0;
+    int extended_compared = 0;
+    int mode_changes = 0;
+    int last_mode [UNITS] = '{-1, -1, -1};
     int overwrite_compared = 0;
     int dropped = 0;
     int clears = 0;
@@ -98,26 +103,39 @@ module nco_tb;
     int cycle = 0;
     string vectors;
 
+    // Files are read a line at a time, and a line with a field too many or
+    // too few stops the run, because $fscanf would read on into the next line.
+    function automatic int field_count(input string text);
+        bit in_field = 1'b0;
+        field_count = 0;
+        for (int i = 0; i < text.len(); i++) begin
+            if (text[i] == " " || text[i] == "\t" || text[i] == "\n" || text[i] == "\r")
+                in_field = 1'b0;
+            else if (!in_field) begin
+                in_field = 1'b1;
+                field_count++;
+            end
+        end
+    endfunction
+
     task automatic load_expected(input int u);
         int fd, count, fields;
         int c, s, n, t, re, im;
+        string text;
         fd = $fopen($sformatf("%s/expect_unit%0d.txt", vectors, u), "r");
         if (fd == 0) $fatal(1, "cannot open expected output of unit %0d", u);
         count = 0;
-        while (!$feof(fd)) begin
-            fields = $fscanf(fd, "%d %d %d %h %d %d\n", c, s, n, t, re, im);
-            if (fields == 6) begin
-                if (count >= MAX_OUTPUTS) $fatal(1, "too many expected outputs");
-                expect_cycle[u][count] = c;
-                expect_stream[u][count] = s;
-                expect_index[u][count] = n;
-                expect_tag[u][count] = t;
-                expect_re[u][count] = re;
-                expect_im[u][count] = im;
-                count++;
-            end else if (fields != -1 && fields != 0) begin
-                $fatal(1, "unit %0d expected output line %0d unparsed", u, count + 1);
-            end
+        while ($fgets(text, fd) != 0) begin
+            fields = $sscanf(text, "%d %d %d %h %d %d", c, s, n, t, re, im);
+            if (fields != 6 || field_count(text) != 6) $fatal(1, "unit %0d expected output line %0d unparsed", u, count + 1);
+            if (count >= MAX_OUTPUTS) $fatal(1, "too many expected outputs");
+            expect_cycle[u][count] = c;
+            expect_stream[u][count] = s;
+            expect_index[u][count] = n;
+            expect_tag[u][count] = t;
+            expect_re[u][count] = re;
+            expect_im[u][count] = im;
+            count++;
         end
         $fclose(fd);
         if (count == 0) $fatal(1, "unit %0d has no expected output", u);
@@ -158,9 +176,12 @@ module nco_tb;
         end
 
         match = st_stream[u] == 2'(expect_stream[u][k]) && st_index[u] == 11'(expect_index[u][k])
-                && st_tag[u] == 11'(expect_tag[u][k]) && int'(st_re[u]) == expect_re[u][k]
+                && st_tag[u] == 12'(expect_tag[u][k]) && int'(st_re[u]) == expect_re[u][k]
                 && int'(st_im[u]) == expect_im[u][k];
         compared++;
+        if (expect_tag[u][k][11]) extended_compared++;
+        if (last_mode[u] != -1 && last_mode[u] != int'(expect_tag[u][k][11])) mode_changes++;
+        last_mode[u] = int'(expect_tag[u][k][11]);
         if (!match) begin
             $display("unit %0d cycle %0d: got stream %0d index %0d tag %03x (%0d, %0d), expected stream %0d index %0d tag %03x (%0d, %0d)",
                      u, cycle, st_stream[u], st_index[u], st_tag[u], st_re[u], st_im[u],
@@ -203,12 +224,13 @@ module nco_tb;
 
     initial begin
         int fd, fields;
-        bit line_rst, valid, prefix, stale, we, clear;
+        bit line_rst, valid, prefix, stale, extended, we, clear;
         bit [10:0] index;
         bit [3:0] symbol, subframe, path, write_symbol;
         bit [1:0] slot;
         bit [63:0] data;
         bit [87:0] write_data;
+        string text;
 
         if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors= folder given");
         for (int u = 0; u < UNITS; u++) load_expected(u);
@@ -220,11 +242,11 @@ module nco_tb;
             @(negedge local_clk);
             for (int u = 0; u < UNITS; u++) check_unit(u);
 
-            if ($feof(fd)) break;
-            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", line_rst, valid, prefix, index,
-                             symbol, subframe, slot, stale, data, we, path, write_symbol, write_data, clear);
-            if (fields == -1) break;
-            if (fields != 14) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
+            if ($fgets(text, fd) == 0) break;
+            fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", line_rst, valid, prefix,
+                             index, symbol, subframe, slot, stale, extended, data, we, path, write_symbol,
+                             write_data, clear);
+            if (fields != 15 || field_count(text) != 15) $fatal(1, "stimulus line %0d unparsed", cycle + 1);
             if (cycle >= MAX_CLOCKS) $fatal(1, "stimulus longer than %0d clocks", MAX_CLOCKS);
 
             rst = line_rst;
@@ -235,6 +257,7 @@ module nco_tb;
             smp_subframe = subframe;
             smp_tag_slot = slot;
             smp_tag_stale = stale;
+            smp_extended = extended;
             smp_data = data;
             sched_we = we;
             sched_path = path[2:0];
@@ -284,6 +307,8 @@ module nco_tb;
 
         $display("nco_tb: %0d clocks, %0d outputs compared, %0d after a write to their own entry, %0d dropped by reset, %0d clocks of sched_clear, %0d errors",
                  cycle, compared, overwrite_compared, dropped, clears, errors);
+        $display("nco_tb: %0d outputs with the extended bit in their tag, %0d changes of mode between outputs of a unit",
+                 extended_compared, mode_changes);
         if (errors != 0) $fatal(1, "nco_tb: FAIL");
         $display("nco_tb: PASS");
         $finish;
