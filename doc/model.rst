@@ -833,14 +833,16 @@ writes every unit's extended vectors into ``build/vectors_extended``:
 =============  ==============================  ===================================================
 Unit           Arguments                       In extended CP
 =============  ==============================  ===================================================
-``nco``        ``--out``, ``--seed``           two whole subframes of 12 symbols at the extended
-                                               cadence (1,788 idle clocks after a body), then the
-                                               edge cases on symbols 0 to 11: writes to the entry
-                                               in progress, reset in a body, write on a take-up,
-                                               body without prefix, short prefix, reset in a
-                                               prefix, clear before, on and after a take-up,
-                                               writes around a clear; entries 12 and 13 written
-                                               and never taken up
+``nco``        ``--out``, ``--seed``           a normal-CP symbol 13, then two whole subframes of
+                                               12 symbols at the extended cadence (1,788 idle
+                                               clocks after a body), then the edge cases on
+                                               symbols 0 to 11: writes to the entry in progress,
+                                               reset in a body, write on a take-up, body without
+                                               prefix, short prefix, reset in a prefix, clear
+                                               before, on and after a take-up, writes around a
+                                               clear; at the end a symbol 11 followed by normal-CP
+                                               symbols 0 and 1. Entries 12 and 13 are written and
+                                               never taken up in extended CP
 ``fft``        ``--case`` (realistic, tones,   symbols 8,192 + 2,048 clocks apart, ``DEADLINE
                wrap, short), ``--out``,        10369``, tags with bit 11
                ``--seed``
@@ -868,20 +870,53 @@ Unit           Arguments                       In extended CP
 
 Every extended folder also holds ``prefix_mode.txt``, a comment line and
 ``extended 1`` followed by the unit's extended figures (CP, cadence, delays),
-because the stimulus formats of the NCO, loop and link testbenches have no
-field for the prefix mode. A tag in the files is the specification's 12-bit
-tag {extended, stale, slot, subframe, symbol}, with bit 11 set.
+because the stimulus formats of the loop and link testbenches have no field
+for the prefix mode. A tag in the files is the specification's 12-bit tag
+{extended, stale, slot, subframe, symbol}, with bit 11 set, apart from the
+NCO's normal-CP symbols at a change of mode.
 
 The NCO, FFT and cleanup testbenches run these vectors with ``make extended``
 in their folders, and ``make extended-selftest`` plants the generator's own
 errors into the extended vectors (``--mutation``, with the generator's names)
-and passes only if each is caught. The NCO's stimulus and expected tags stay
-at 11 bits, since its format has no mode field. The FFT testbench drives and
+and passes only if each is caught. The FFT testbench drives and
 expects 12-bit tags, and counts a tag that comes back without bit 11 apart
 from the other errors, so its selftest counts a plant as caught only when
 another error is reported. The cleanup testbench takes its period, window
 and header delay from ``prefix_mode.txt``. The estimator, loop and link
 testbenches still read 11-bit tags and time their streams in normal CP.
+
+NCO vectors
+~~~~~~~~~~~
+
+The NCO testbench reads one stimulus line per clock and one file of
+expected stream bus outputs per unit, in both modes. A stimulus line holds
+the following fields, in hexadecimal and separated by spaces: ``rst``,
+``smp_valid``, ``smp_prefix``, ``smp_index``, ``smp_symbol``,
+``smp_subframe``, ``smp_tag_slot``, ``smp_tag_stale``, ``smp_extended``,
+``smp_data`` (16 digits), ``sched_we``, ``sched_path``, ``sched_symbol``,
+``sched_data`` (22 digits) and ``sched_clear``. An expected line holds the
+stimulus line number of the sample (counted from 0), the stream, the index,
+the 12-bit tag in hexadecimal and the two output parts in decimal. The
+testbench expects that output exactly 16 clocks plus the stream number after
+the sample's line.
+
+The tag is taken at body sample 0 only, so every other sample carries
+random tag fields, the mode bit among them. In the normal-CP vectors every
+body sample 0 has ``smp_extended`` = 0, and in the extended vectors it is 1
+except for the normal-CP symbols at the two changes of mode. The planted
+errors of the mode are listed below. The first is caught in both modes, the
+other two only in extended CP, since they leave normal-CP vectors unchanged.
+A plant counts as caught only when the testbench reports a wrong, missing or
+extra output, not when it stops on a line that it cannot read.
+
+=====================  ========================================================
+Plant                  Expected tag
+=====================  ========================================================
+``mode_at_take_up``    mode from the prefix start of a whole prefix
+``tag_without_mode``   bit 11 always 0
+``mode_held``          mode of the first body sample 0 after a reset, kept
+                       until the next reset
+=====================  ========================================================
 
 ROM images
 ----------
