@@ -124,16 +124,8 @@ module radio_rx_tb;
 
   wire rx_local_rst = local_rst || local_reset_inject;
 
-  // Register block side of the prefix mode. control_extended stands for
-  // CONTROL.EXTENDED_CP. The cutoff copies it, and out of frame or in a
-  // local reset the mode of the next subframe follows it.
   logic control_extended = 1'b0;
   logic next_extended    = 1'b0;
-  wire  cutoff;
-
-  always @(posedge local_clk)
-    if (rx_local_rst || !radio_ok || cutoff)
-      next_extended <= control_extended;
 
   // Device under test
   logic        smp_valid;
@@ -179,7 +171,14 @@ module radio_rx_tb;
       .radio_pll_lock_sync(radio_pll_lock_sync)
   );
 
-  assign cutoff = smp_valid && !smp_prefix && smp_index == 11'd0 && smp_symbol == 4'd0;
+  // Register block side of the prefix mode. control_extended stands for
+  // CONTROL.EXTENDED_CP. The cutoff copies it, and out of frame or in a
+  // local reset the mode of the next subframe follows it.
+  wire cutoff = smp_valid && !smp_prefix && smp_index == 11'd0 && smp_symbol == 4'd0;
+
+  always @(posedge local_clk)
+    if (rx_local_rst || !radio_ok || cutoff)
+      next_extended <= control_extended;
 
   // Radio source
   int          source_subframe;
