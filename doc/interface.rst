@@ -435,7 +435,8 @@ mode of subframe *n* + 1, and drives it to the receiver and the estimators
 as ``next_extended``. A write that reaches the local domain before the
 cutoff of *n* is in force from *n* + 1, and one that reaches it on the cutoff
 clock or later is in force from *n* + 2. While STATUS.RADIO_OK is 0,
-NEXT_EXTENDED follows CONTROL.EXTENDED_CP on every clock.
+NEXT_EXTENDED follows CONTROL.EXTENDED_CP on every clock, one clock behind
+it, and during a local reset it shows the kept bit.
 
 For example, with subframe 7 running, EXTENDED_CP written to 1 so that the
 write reaches the local domain 20 µs before the cutoff of subframe 8 gives
