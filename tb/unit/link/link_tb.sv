@@ -26,6 +26,7 @@ module link_tb;
   logic [1:0]            smp_tag_slot = '0;
   logic                  smp_tag_stale = 1'b0;
   logic                  smp_invalid = 1'b0;
+  logic                  smp_extended = 1'b0;
   logic                  radio_ok = 1'b0;
   logic                  late_schedule = 1'b0;
   logic [4:0]            lock_flags = '0;
