@@ -50,8 +50,6 @@ module dmrs_estimator #(
     output logic                     mb_toggle
 );
 
-    assign mb_next_extended = 1'b0;
-
     localparam int PATHS = UNIT == 2 ? 1 : 2;
 
     localparam logic [1:0] SOURCE_BUILD   = 2'd1;
