@@ -597,8 +597,18 @@ to E(s) + 17,338 in normal CP and E(s) + 18,747 in extended CP, and the
 window of *s* + 1 opens at least 8,766 + 8,961 = 17,727 or
 10,238 + 10,370 = 20,608 clocks after E(s), the periods taken 2 clocks
 short for jitter. That leaves 389 and 1,861 clocks between the two users of
-the port. These figures hold while both symbols are in one mode. A change of
-mode breaks two of them, which *Prefix mode change* deals with.
+the port.
+
+The moment store of each cleanup unit has one read port, which the summing
+of the next symbol's tap bins and the window's moment reads share. The
+window reads the moments of *s* on its clocks 72 to 135, from E(s) + 9,033
+to 9,096 in normal CP and from E(s) + 10,442 to 10,505 in extended CP. That
+is E(s + 1) + 199 to 330 and E(s + 1) + 200 to 267 with the periods of
+above. The DC bins of *s* + 1 are summed by E(s + 1) + 161 (125 clocks of
+pipeline and 36 of summing), and its bulk comes from E(s + 1) + 576 and
+E(s + 1) + 2,048, so the summing never needs the port while the window
+reads. These figures hold while both symbols are in one mode. A change of
+mode breaks three of them, which *Prefix mode change* deals with.
 
 
 Baseband link frame
@@ -785,9 +795,22 @@ depends on the direction of the change:
   in bulk from E(s) + 18,176. Both fall inside the reads of *s*.
 
 With *s* invalid the link never reads its bank, so neither conflict arises.
-The cleanup window of *s* opens only when its bins came on time, which
-happens in the second case, and it then works on a bank that nothing reads
-afterwards. The symbols before *s* keep clear of the new mode. In the first
+
+The link scheduler gives no cleanup start to a symbol that the receiver
+marked invalid, so the window of *s* never runs. In the first case its bins
+come too late for a window anyway. In the second case they come on time,
+but its window would read the moment store from E(s) + 10,442 to 10,505,
+while the tap bins of normal symbol 0 are summed through the same read port
+from about E(s) + 8,832 + 576 = 9,408 on. The summing takes the port when
+the two meet, so only the moments of *s* would be read wrong, and *s* is
+sent with every RE zero. We skip the window anyway. The moment store then
+keeps one rule for every symbol, that a window never reads while a tap bin
+is summed, and its simulation check stops on any exception. A symbol marked
+invalid for another reason (*Radio link receiver*, section *Frame
+tracking*) goes without its window as well, which changes nothing at the
+pins.
+
+The symbols before *s* keep clear of the new mode. In the first
 case the link reads normal symbol 12 until E(s) + 8,570, and extended
 symbol 0 first writes that bank with its DC bins at E(s) + 10,240 plus the
 pipeline, and in bulk from E(s) + 12,288. In the second case the

@@ -331,12 +331,17 @@ module link_scheduler #(
   end
 
   // age decode
+  // A symbol that the receiver marked invalid gets no cleanup window. At a
+  // change from extended to normal CP the window of symbol 11 would read the
+  // moment store while the tap bins of normal symbol 0 are summed through
+  // its one read port.
   logic [1:0] at_cleanup;
   logic [1:0] at_fetch;
   logic [1:0] at_prepare;
   always_comb
     for (int entry = 0; entry < 2; entry++) begin
-      at_cleanup[entry] = busy[entry] && is_radio[entry] && age[entry] == AGE_BITS'(CLEANUP_AGE);
+      at_cleanup[entry] = busy[entry] && is_radio[entry] && !invalid[entry] &&
+                          age[entry] == AGE_BITS'(CLEANUP_AGE);
       at_fetch[entry] = busy[entry] && age[entry] == AGE_BITS'(FETCH_AGE);
       at_prepare[entry] = busy[entry] && age[entry] == AGE_BITS'(LOAD_AGE - 1);
     end

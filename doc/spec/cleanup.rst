@@ -440,7 +440,8 @@ the address, as on every port B access. The unit leaves port B to the link
 after the window, and the link reads from E(s) + 10,944 (E(s) + 12,353 in
 extended CP). A symbol without an
 on-time complete ``bin_done`` (``cln_ok`` low) is sent with every RE zero, so
-its window may be skipped.
+its window may be skipped. A symbol that the receiver marked invalid gets no
+``cln_start`` at all.
 
 
 Ports

@@ -18,7 +18,7 @@ For an event at clock E, the slot starts at clock E + 10,944 with header group
 port B only for a valid symbol, on slot clocks 0 to 6,394 (see *Mapper order
 and output cells*). The cleanup window E + 8,960 to E + 10,879 belongs to the
 cleanup, and the link exports its start for every radio symbol that it gives
-a slot.
+a slot, unless the receiver marked the symbol invalid.
 
 These are the figures of a normal-CP symbol. An extended-CP symbol has the
 same slot 1,409 clocks later, and the link takes the set of the prefix mode
@@ -96,8 +96,9 @@ Rule 3 passes on the receiver's verdict on symbol 0 after a marker with a
 wrong subframe number (see *Radio link receiver*, section *Frame tracking*).
 The receiver sets ``smp_invalid`` on every sample of that symbol, so the link
 takes it at E(s) with the header fields and keeps it in the symbol's entry.
-The symbol keeps its slot and its cleanup start, and only its header and REs
-change.
+The symbol keeps its slot, and only its header and REs change. It gets no
+cleanup start, as no symbol with ``smp_invalid`` set does (*Uplink Doppler
+compensator specification*, section *Symbols around a change*).
 
 Rule 1 needs each FFT unit's ``bin_done`` at the link's input by E(s) + 8,960.
 The radio's clock offset moves E(s + 1) - E(s) by up to 5 clocks, so the
@@ -451,6 +452,7 @@ Port                       Dir     Function
 ``alloc_prb_count[4:0]``   in      7 bits per user
 ``cln_start``              out     pulse at E(s) + 8,960 (10,369 in extended
                                    CP) of every accepted radio symbol
+                                   with ``smp_invalid`` = 0
 ``cln_tag[11:0]``          out     its tag
 ``cln_bank[2:0]``          out     its bank per unit, 0 if no pulse arrived
 ``cln_ok[2:0]``            out     per unit, an on-time ``bin_done`` with

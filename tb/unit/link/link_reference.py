@@ -291,7 +291,7 @@ def resolve(slots, radio_ok, resets, dones):
         kept = radio_ok.constant(1, event, event + link_delay(extended) - 1)
         slot["valid"] = all(done) and kept and not slot["invalid"]
         cleanup = event + done_limit(extended)
-        if not any(event < first <= cleanup for first, _ in resets):
+        if not slot["invalid"] and not any(event < first <= cleanup for first, _ in resets):
             cleanups.append({"clock": cleanup, "tag": tag, "bank": list(slot["banks"]), "ok": list(done)})
     return cleanups
 
