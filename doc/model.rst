@@ -124,7 +124,9 @@ user, with their own Doppler, and never appear in the registers.
 subframe, with the last allocation continued.
 Their bodies push the last case symbol out of the FFT and keep the radio
 running while the link sends it. Their own link symbols are not listed in the
-expected output.
+expected output. In extended CP the tail's symbol 2 is a DMRS symbol, and the
+stream ends with its body, so the testbench never sees its round.
+``schedule.txt`` lists only the rounds of the case's own subframes.
 
 
 Case files

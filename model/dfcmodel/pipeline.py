@@ -150,6 +150,14 @@ class Result:
                     and s.subframe_index < self.scenario.case.subframes), default=-1)
         return self.symbols[:last + 1]
 
+    def case_updates(self):
+        """Schedule writes of the DMRS rounds of the case's own subframes.
+
+        In extended CP the tail's symbol 2 is a DMRS symbol, and its round
+        would come after the last listed symbol, when the stream has ended.
+        """
+        return [update for update in self.updates if update[2] < self.scenario.case.subframes]
+
     def grid(self):
         """Mapper output (2, subframes, 14, 1200) of the valid radio symbols, as complex REs."""
         subframes = self.scenario.case.subframes

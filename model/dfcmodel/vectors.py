@@ -74,7 +74,7 @@ def build(case_path, output):
     write_radio(os.path.join(output, "radio.txt"), header, result.stream)
     write_spi(os.path.join(output, "spi.txt"), header, result.program)
     write_expect(os.path.join(output, "expect.txt"), header, symbols)
-    write_schedule(os.path.join(output, "schedule.txt"), header, result.updates)
+    write_schedule(os.path.join(output, "schedule.txt"), header, result.case_updates())
 
     radio = [s for s in symbols if s.kind == "radio"]
     summary = {
@@ -96,7 +96,7 @@ def build(case_path, output):
         },
         "resets": [{"line": line, "domain": domain} for line, domain in result.resets],
         "bodies": [[subframe, symbol] for subframe, symbol in result.bodies],
-        "schedule_updates": schedule_updates(result.updates),
+        "schedule_updates": schedule_updates(result.case_updates()),
         "model": result.notes,
     }
     with open(os.path.join(output, "summary.json"), "w") as handle:

@@ -177,3 +177,25 @@ def test_untracked_offset_goes_out_on_the_bus(tmp_path):
     at = summary["lead_in"] + receiver.SUBFRAME_SAMPLES + receiver.BODY_START[6] + 200
     assert writes[0][0] < summary["lead_in"] and writes == [(writes[0][0], "0000f830"), (at, "fffffa24")]
     assert "cleanup: model" in summary["model"]
+
+
+def schedule_rounds(path):
+    rounds = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "U" and (int(fields[3]), int(fields[2])) not in rounds:
+                rounds.append((int(fields[3]), int(fields[2])))
+    return rounds
+
+
+@pytest.mark.parametrize("name, dmrs", [("tb_deadline_on_time", (3, 10)), ("tb_ext_five_users", (2, 8))])
+def test_schedule_lists_the_rounds_of_the_case_subframes_only(tmp_path, name, dmrs):
+    # In extended CP the tail's symbol 2 is a DMRS symbol, whose round the
+    # testbench never sees, since the radio stream ends with its body.
+    path = os.path.join(ROOT, "tests", "cases", f"{name}.yaml")
+    summary = vectors.build(path, str(tmp_path))
+    subframes = scenario.load_case(path).subframes
+    rounds = [(j, d) for j in range(subframes) for d in dmrs]
+    assert schedule_rounds(tmp_path / "schedule.txt") == rounds
+    assert summary["schedule_updates"] == schedule.TRACKED_PATHS * len(rounds)
