@@ -603,8 +603,8 @@ The moment store of each cleanup unit has one read port, which the summing
 of the next symbol's tap bins and the window's moment reads share. The
 window reads the moments of *s* on its clocks 72 to 135, from E(s) + 9,033
 to 9,096 in normal CP and from E(s) + 10,442 to 10,505 in extended CP. That
-is E(s + 1) + 199 to 330 and E(s + 1) + 200 to 267 with the periods of
-above. The DC bins of *s* + 1 are summed by E(s + 1) + 161 (125 clocks of
+is E(s + 1) + 199 to 330 and E(s + 1) + 199 to 267, with E(s + 1) - E(s)
+from 8,766 to 8,834 and from 10,238 to 10,243 clocks. The DC bins of *s* + 1 are summed by E(s + 1) + 161 (125 clocks of
 pipeline and 36 of summing), and its bulk comes from E(s + 1) + 576 and
 E(s + 1) + 2,048, so the summing never needs the port while the window
 reads. These figures hold while both symbols are in one mode. A change of
@@ -815,7 +815,10 @@ case the link reads normal symbol 12 until E(s) + 8,570, and extended
 symbol 0 first writes that bank with its DC bins at E(s) + 10,240 plus the
 pipeline, and in bulk from E(s) + 12,288. In the second case the
 link reads extended symbol 10 until E(s) + 8,507, and the DC bins of normal
-symbol 0 reach that bank at E(s) + 8,832 at the earliest.
+symbol 0 reach that bank at E(s) + 8,832 at the earliest. The windows of
+normal symbol 12 and extended symbol 10 are done with the moment store by
+E(s) + 330, and the bulk of *s* starts at E(s) + 2,048 in the first case and
+E(s) + 640 in the second.
 
 =====================================  ======================  ======================
 From E(s) of the last old symbol *s*   Normal to extended      Extended to normal
