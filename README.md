@@ -80,7 +80,7 @@ unless another source is named.
 | Delay spread | a last arrival (largest delay plus late timing) of up to 96 samples (3.1 µs) and an early timing error of up to 0.5 µs meet the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md, doc/spec/performance.rst |
 | Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
 | Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
-| Extended CP in the RTL and testbenches | not implemented; the unit vectors in extended CP come from `make vectors-extended` | doc/model.rst, section *Unit vectors in extended CP* |
+| Extended CP in the RTL and testbenches | the 15 short and 2 full-length extended top-level cases pass bit for bit with their trace checks (lists `extended` and `full-extended`, not yet in `short` or `full`), and the unit vectors in extended CP come from `make vectors-extended` | tb/top/README.md, section *Extended CP*, runs/tb/02-extended-cp-fixes.md, doc/model.rst, section *Unit vectors in extended CP* |
 
 ## Known issues
 
@@ -143,13 +143,10 @@ unless another source is named.
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case only.
-12. Extended cyclic prefix is not complete. CONTROL.EXTENDED_CP is
-    writable, and the receiver, the register block, the link, the estimators
-    and the loop engine run extended CP and changes of mode in their unit
-    testbenches, but the NCO and FFT units carry an 11-bit tag and drop the
-    mode bit, so a cell set to extended CP is not sent correctly at the pins
-    and the extended top-level cases (`make -C tb/top extended` and
-    `full-extended`) fail (tb/top/README.md, *Extended CP*).
+12. Extended cyclic prefix is not closed. Every extended top-level case
+    passes at the pins (tb/top/README.md, *Extended CP*), but those cases
+    are not yet in `short` or `full`, and this README records no line
+    coverage, netlist or place-and-route run of the extended RTL.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest

@@ -286,8 +286,7 @@ update in force at s + 2, and lock within two subframes.
 The cases of this section run an extended-CP cell or change the prefix mode
 between subframes. `make -C tb/top extended` runs the short ones and `make
 -C tb/top full-extended` the full-length ones. Neither list is in `short` or
-`full` yet, because the RTL of this branch does not run extended CP, and
-every case below fails on it.
+`full` yet.
 
 ### Forced CONTROL writes
 
@@ -323,39 +322,37 @@ has gone down.
 
 ### Cases
 
-All cases of the table were run with `make -C tb/top -k -j4 extended` and
-`make -C tb/top -j2 full-extended` on the RTL of this branch. The model
-writes vectors for every one of them. The time column is the simulation
-alone.
+All cases of the table pass with `make -C tb/top -k -j4 extended` (1 minute
+47 seconds for the 15 cases, the build included) and `make -C tb/top -k -j2
+full-extended`, run on four cores of a shared machine at commit ac92bcb.
+The model writes vectors for every one of them. The time column is the simulation alone.
 
-| Case | Covers | Result on this branch | Time (s) |
+| Case | Covers | Result | Time (s) |
 |---|---|---|---|
-| tb_ext_smoke | smoke in an extended-CP cell, 2 subframes | fails from symbol 0, header c5008000 for c5008080, 24 headers and 57,596 REs wrong | 16 |
-| tb_ext_five_users | five tracked users of 20 PRBs on the loop schedule, every round of DMRS 2 and 8 in force at s + 3 (`dmrs` check) | fails from symbol 0, 36 headers and 86,400 REs wrong, trace checks not run | 20 |
-| tb_ext_radio_loss | radio stopped in symbol 4 of subframe 1 for 3,072 sample times at +100 ppm, extended flywheel, relock at subframe 2 | fails from symbol 0, 36 headers and 71,996 REs wrong | 20 |
-| tb_ext_mode_change | EXTENDED_CP written in subframes 0 and 2, subframes 2 and 3 extended, loop schedule with three users | symbols 0 to 26 bit-exact, fails from symbol 13 of subframe 1, sent valid where the model has it invalid, 39 headers and 93,600 REs wrong | 34 |
-| tb_ext_cutoff_before | write placed one clock before the cutoff of subframe 1, subframe 2 extended | symbols 0 to 26 bit-exact, fails from symbol 13 of subframe 1, 25 headers and 59,996 REs wrong | 31 |
-| tb_ext_cutoff_at | write placed on the cutoff clock, subframe 3 extended | symbols 0 to 40 bit-exact, fails from symbol 13 of subframe 2, 13 headers and 31,197 REs wrong | 34 |
-| tb_ext_cutoff_after | write placed one clock after the cutoff, subframe 3 extended | as `tb_ext_cutoff_at` | 36 |
-| tb_ext_reset_external | external reset in the idle link time, CONTROL written in the first clock after `regs_rst`, relock in extended CP | fails from symbol 0, CONTROL reads 0 for 4 after the forced write and at the end | 25 |
-| tb_ext_reset_local | local reset by a `ref_clk` stop, EXTENDED_CP kept, STATUS read | fails from symbol 0, STATUS reads 0x00000404 for 0x00400404, CONTROL reads 0 | 23 |
-| tb_ext_reset_local_pll | local PLL lock loss, ID read and marker in cycle 1, STATUS read | fails from symbol 0, the cycle-1 read and marker still pass, STATUS and CONTROL as above | 27 |
-| tb_ext_reset_spi | SPI frame cut, CONTROL written in the next frame | fails from symbol 0, CONTROL reads 0 at the end | 22 |
-| tb_ext_reset_loop | loop reset whose write carries EXTENDED_CP, CONTROL written after `loop_rst` | fails from symbol 0, CONTROL reads 0 after the reset and at the end | 25 |
-| tb_ext_reset_radio | radio stopped for 40 sample times, CONTROL written after `radio_rst` | fails from symbol 0, CONTROL reads 0 at the end | 26 |
-| tb_ext_loss_before_change | radio lost in symbol 9 of subframe 1 after the cutoff that fixed the change, normal flywheel, extended relock with d_A = 4,999 (review row X2) | symbols 0 to 27 bit-exact through the loss, fails from symbol 0 of subframe 2, where the model has a normal flywheel symbol and the RTL relocks in normal CP | 32 |
-| tb_ext_loss_in_change | radio stopped about 11,600 clocks after E(13) of subframe 1, inside the window of review row X1, extended symbol 0 invalid at E(0) + 12,353 | symbols 0 to 26 bit-exact, fails from symbol 13 of subframe 1, 25 headers and 31,198 REs wrong | 32 |
-| full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | fails from symbol 0, 144 headers and 345,599 REs wrong, trace checks not run | 83 |
-| full_ext_radio_loss | `full_radio_loss` in extended CP, 18 subframes, radio stopped in symbol 5 of subframe 4 for 3,072 sample times, relock and lock again | fails from symbol 0, 216 headers and 518,400 REs wrong, trace checks not run | 126 |
+| tb_ext_smoke | smoke in an extended-CP cell, 2 subframes | passes | 16 |
+| tb_ext_five_users | five tracked users of 20 PRBs on the loop schedule, every round of DMRS 2 and 8 in force at s + 3 (`dmrs` check) | passes, 6 of 6 rounds equal to the model's and 170 entries in force from s + 3 on | 24 |
+| tb_ext_radio_loss | radio stopped in symbol 4 of subframe 1 for 3,072 sample times at +100 ppm, extended flywheel, relock at subframe 2 | passes | 22 |
+| tb_ext_mode_change | EXTENDED_CP written in subframes 0 and 2, subframes 2 and 3 extended, loop schedule with three users | passes, changes at 11,649.0 and 7,423.0 clocks, 10 of 10 rounds and 315 entries in force | 33 |
+| tb_ext_cutoff_before | write placed one clock before the cutoff of subframe 1, subframe 2 extended | passes | 28 |
+| tb_ext_cutoff_at | write placed on the cutoff clock, subframe 3 extended | passes | 28 |
+| tb_ext_cutoff_after | write placed one clock after the cutoff, subframe 3 extended | passes | 28 |
+| tb_ext_reset_external | external reset in the idle link time, CONTROL written in the first clock after `regs_rst`, relock in extended CP | passes | 21 |
+| tb_ext_reset_local | local reset by a `ref_clk` stop, EXTENDED_CP kept, STATUS read | passes | 21 |
+| tb_ext_reset_local_pll | local PLL lock loss, ID read and marker in cycle 1, STATUS read | passes | 25 |
+| tb_ext_reset_spi | SPI frame cut, CONTROL written in the next frame | passes | 19 |
+| tb_ext_reset_loop | loop reset whose write carries EXTENDED_CP, CONTROL written after `loop_rst` | passes | 20 |
+| tb_ext_reset_radio | radio stopped for 40 sample times, CONTROL written after `radio_rst` | passes | 21 |
+| tb_ext_loss_before_change | radio lost in symbol 9 of subframe 1 after the cutoff that fixed the change, normal flywheel, extended relock with d_A = 4,999 (review row X2) | passes | 28 |
+| tb_ext_loss_in_change | radio stopped about 11,600 clocks after E(13) of subframe 1, inside the window of review row X1, extended symbol 0 invalid at E(0) + 12,353 | passes | 28 |
+| full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | passes, 24 of 24 rounds, every user locked after 2.42 to 2.92 subframes | 99 |
+| full_ext_radio_loss | `full_radio_loss` in extended CP, 18 subframes, radio stopped in symbol 5 of subframe 4 for 3,072 sample times, relock and lock again | passes, 35 of 35 rounds, every user locked after 2.42 to 2.92 subframes from the start and from the relock | 134 |
 
-Every failure has the same cause. The RTL of this branch has no extended CP,
-so it ignores CONTROL.EXTENDED_CP: CONTROL reads back without bit 2, STATUS
-has no NEXT_EXTENDED, the receiver cuts every subframe as 14 normal-CP
-symbols, every header lacks its extended bit (word 0, bit 7) and goes out
-10,944 clocks after its E(s) instead of 12,353, and no symbol before a
-change is sent invalid. In the cases that start in normal CP the symbols
-before the first change compare bit for bit, and the first difference is the
-last symbol of the old mode, which the RTL sends valid.
+The first runs, on the RTL of release 1.1, which ignored EXTENDED_CP, failed
+every case from the first extended symbol (runs/tb/01-extended-cp.md). On
+the integrated extended-CP RTL, `tb_ext_mode_change` stopped at the moment
+store's check at the change to normal CP, and `tb_ext_five_users` failed its
+`dmrs` check on a round of the tail, which the model listed. Both causes and
+their fixes are in runs/tb/02-extended-cp-fixes.md.
 
 ### Checks seen failing
 
