@@ -92,7 +92,20 @@ with both.
 | `make -C tb/unit/cleanup test selftest extended extended-selftest` | not run | 11 and 16 symbols bit-exact, 4 of 4 mutations caught |
 | `cd model && python3 -m pytest -q` | not run | 374 passed |
 
-Not run: the four-state Icarus run, the normal full-length list (`make
-full`), line coverage, synthesis and place and route of the changed link
-scheduler, whose cleanup start gains one input, and the link's
-out-of-context run.
+The cleanup start gains one input. Out of context on seed 1
+(`make -C tb/unit/link ooc BUILD=$PWD/build/link_ooc/seed1 OOC_SEED=1`, and
+the same Yosys and nextpnr commands on a copy with the link scheduler of
+146db9e), the unit still meets 163 MHz after routing:
+
+| Mapper and link, seed 1 | Before (146db9e) | After (9f8b6fd) |
+|---|---|---|
+| local_clk after routing | 177.56 MHz | 178.67 MHz |
+| LUT4, nextpnr total | 1,173 | 1,186 |
+| flip-flops | 758 | 758 |
+
+`make -C tb/unit/link lint` gives no warning and `make -C tb/unit/link
+icarus` passes.
+
+Not run: the four-state Icarus run of the whole design, the normal
+full-length list (`make full`), line coverage, other out-of-context seeds,
+and synthesis and place and route of the whole design.
