@@ -80,7 +80,7 @@ unless another source is named.
 | Delay spread | a last arrival (largest delay plus late timing) of up to 96 samples (3.1 µs) and an early timing error of up to 0.5 µs meet the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md, doc/spec/performance.rst |
 | Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
 | Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
-| Extended CP in the RTL and testbenches | the 15 short and 2 full-length extended top-level cases pass bit for bit with their trace checks (lists `extended` and `full-extended`, not yet in `short` or `full`), and the unit vectors in extended CP come from `make vectors-extended` | tb/top/README.md, section *Extended CP*, runs/tb/02-extended-cp-fixes.md, doc/model.rst, section *Unit vectors in extended CP* |
+| Extended CP in the RTL and testbenches | the 15 short and 2 full-length extended top-level cases pass bit for bit with their trace checks (lists `extended` and `full-extended`, not yet in `short` or `full`), and the unit vectors in extended CP come from `make vectors-extended` | tb/top/README.md, section *Extended CP*, runs/tb/03-extended-cp-fixes.md, doc/model.rst, section *Unit vectors in extended CP* |
 
 ## Known issues
 

@@ -352,7 +352,7 @@ every case from the first extended symbol (runs/tb/01-extended-cp.md). On
 the integrated extended-CP RTL, `tb_ext_mode_change` stopped at the moment
 store's check at the change to normal CP, and `tb_ext_five_users` failed its
 `dmrs` check on a round of the tail, which the model listed. Both causes and
-their fixes are in runs/tb/02-extended-cp-fixes.md.
+their fixes are in runs/tb/03-extended-cp-fixes.md.
 
 ### Checks seen failing
 
