@@ -21,13 +21,13 @@ ci:
 	    pins "$(MAKE) --no-print-directory pins" \
 	    docs "$(PYTHON) scripts/check_docs.py" \
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
-	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest extended" \
+	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest extended extended-selftest" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
 	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
-	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test" \
+	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test extended extended-selftest" \
 	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx -k -j4 --output-sync=target test selftest" \
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop test selftest" \
-	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest extended" \
+	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest extended extended-selftest" \
 	    unit-estimator "$(MAKE) --no-print-directory -C tb/unit/estimator" \
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4" \
 	    top-short "$(MAKE) --no-print-directory -C tb/top -k -j4 short" \

@@ -13,7 +13,7 @@ SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_marker_wrong_type tb_loop_reset_mailbox_9
 LOOPBACK := smoke drift_errors tb_latency_drift tb_ext_smoke tb_ext_mode_change
 
-# extended CP, not in short or full until the RTL runs it
+# extended CP, run in short and full beside the normal cases
 EXTENDED := tb_ext_smoke tb_ext_five_users tb_ext_radio_loss tb_ext_mode_change tb_ext_cutoff_before \
             tb_ext_cutoff_at tb_ext_cutoff_after tb_ext_reset_external tb_ext_reset_local \
             tb_ext_reset_local_pll tb_ext_reset_spi tb_ext_reset_loop tb_ext_reset_radio \
@@ -23,7 +23,7 @@ FULL_EXTENDED := full_ext_five_users full_ext_radio_loss
 .PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-plant full full-cases \
         full-plants
 
-short: $(addprefix short-,$(SHORT))
+short: $(addprefix short-,$(SHORT) $(EXTENDED))
 
 short-%:
 	$(RUN) tests/cases/$*.yaml
@@ -63,7 +63,7 @@ FULL_PLANTS := radio bodies baseband dmrs lock bound
 
 full: full-cases full-plants
 
-full-cases: $(addprefix full-,$(FULL))
+full-cases: $(addprefix full-,$(FULL) $(FULL_EXTENDED))
 
 full-plants: $(addprefix full-plant-,$(FULL_PLANTS))
 
