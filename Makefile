@@ -11,7 +11,7 @@ MODELS  := $(wildcard tb/models/*.v)
 LPF     := constraints/dfc_top.lpf
 DEVICE  := --85k --package CABGA381 --speed 8
 
-.PHONY: ci model-test pins lint unit sim full synth pack copies pnr pnr-current pnr-seeds cdc floorplan bitstream release clean
+.PHONY: ci model-test pins lint unit sim full synth pack copies pnr pnr-current pnr-seeds cdc floorplan bitstream release clean vectors-extended
 
 # test command of the README
 ci:
@@ -21,13 +21,13 @@ ci:
 	    pins "$(MAKE) --no-print-directory pins" \
 	    docs "$(PYTHON) scripts/check_docs.py" \
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
-	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest" \
+	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest extended extended-selftest" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
 	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
-	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test" \
+	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test extended extended-selftest" \
 	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx -k -j4 --output-sync=target test selftest" \
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop test selftest" \
-	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest" \
+	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest extended extended-selftest" \
 	    unit-estimator "$(MAKE) --no-print-directory -C tb/unit/estimator" \
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4" \
 	    top-short "$(MAKE) --no-print-directory -C tb/top -k -j4 short" \
@@ -121,5 +121,18 @@ full:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim
+
+# the unit testbenches' vectors in extended CP, in their own formats (doc/model.rst, section Vector files)
+EXTENDED_VECTORS := $(BUILD)/vectors_extended
+vectors-extended:
+	$(PYTHON) -m dfcmodel.unit_vectors nco --extended --out $(EXTENDED_VECTORS)/nco
+	for case in realistic tones wrap short; do \
+	    $(PYTHON) -m dfcmodel.unit_vectors fft --extended --case $$case --out $(EXTENDED_VECTORS)/fft/$$case || exit 1; done
+	for unit in 0 1 2; do \
+	    $(PYTHON) -m dfcmodel.unit_vectors estimator --extended --unit $$unit --out $(EXTENDED_VECTORS)/estimator/unit$$unit || exit 1; done
+	$(PYTHON) -m dfcmodel.unit_vectors cleanup --extended --out $(EXTENDED_VECTORS)/cleanup
+	$(PYTHON) -m dfcmodel.unit_vectors loop --extended --out $(EXTENDED_VECTORS)/loop
+	for case in cadence loss relock reset return_before return_at return_after; do \
+	    $(PYTHON) -m dfcmodel.unit_vectors link --extended $$case $(EXTENDED_VECTORS)/link/$$case > /dev/null || exit 1; done
 
 include flow/release.mk

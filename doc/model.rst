@@ -40,9 +40,11 @@ Module                     Content
 Scenarios
 ---------
 
-A scenario is a 20 MHz normal-CP uplink at 30.72 Msps on two antennas. Every
+A scenario is a 20 MHz uplink at 30.72 Msps on two antennas, in normal or
+extended cyclic prefix subframe by subframe (see *Prefix modes* below). Every
 user sends PUSCH with DFT-precoded QPSK or 16QAM data on 12 symbols per
-subframe and DMRS on symbols 3 and 10. Each data symbol of a user with *M*
+normal-CP subframe with DMRS on symbols 3 and 10, and on 10 symbols per
+extended-CP subframe with DMRS on symbols 2 and 8. Each data symbol of a user with *M*
 subcarriers is *M* random constellation points with unit mean power, taken
 through an *M*-point DFT scaled by 1/√M.
 
@@ -118,10 +120,13 @@ channel and noise sample, which the SNR comparison relies on.
 user, with their own Doppler, and never appear in the registers.
 
 **Tail.** After the case's last subframe the stream carries three more symbols
-(6,592 samples) of the next subframe, with the last allocation continued.
+(6,592 samples, or 7,680 when that subframe runs extended CP) of the next
+subframe, with the last allocation continued.
 Their bodies push the last case symbol out of the FFT and keep the radio
 running while the link sends it. Their own link symbols are not listed in the
-expected output.
+expected output. In extended CP the tail's symbol 2 is a DMRS symbol, and the
+stream ends with its body, so the testbench never sees its round.
+``schedule.txt`` lists only the rounds of the case's own subframes.
 
 
 Case files
@@ -180,6 +185,12 @@ Key                       Default   Meaning
                                     the take-up (``take_up``) or the first
                                     mailbox arrival (``mailbox``) of that
                                     symbol, loop schedule only
+``extended_cp``           false     prefix mode of the cell from subframe 0,
+                                    CONTROL.EXTENDED_CP as the setup writes it
+``mode_changes``          []        writes of CONTROL.EXTENDED_CP, each
+                                    ``{at, extended}`` (over SPI) or
+                                    ``{cutoff, offset, extended}`` (placed on
+                                    an exact clock), see *Prefix modes*
 ========================  ========  ===========================================
 
 User keys:
@@ -237,7 +248,7 @@ symbol 0, and at least 2,048 before the marker at which the receiver should
 relock, or the case is refused (see *Timing that the model leaves open*). A
 wrong_type marker, and the second of two wrong numbers in a row, take the
 receiver out of frame at the sample time right after body sample 2,047 of
-symbol 13. The model takes that loss under the rule for a marker fault at a
+symbol 13 (symbol 11 in extended CP). The model takes that loss under the rule for a marker fault at a
 subframe marker below.
 
 Host accesses are ``{at, write: [address, data]}``,
@@ -245,6 +256,75 @@ Host accesses are ``{at, write: [address, data]}``,
 ``external``, ``local``, ``loop`` or ``spi``. A case has no reset of the radio
 domain, because a stop or a framing loss resets it.
 
+
+Prefix modes
+~~~~~~~~~~~~
+
+The key ``extended_cp`` sets CONTROL.EXTENDED_CP in the setup, so the
+receiver locks in that mode at its first marker, and ``mode_changes`` lists
+later writes of the bit. The host writes CONTROL whole, with the host-schedule
+bit of the case beside EXTENDED_CP, and a case without either key writes
+CONTROL as it always did.
+
+=========================================  =====================================================
+Mode change                                Meaning
+=========================================  =====================================================
+``{at, extended}``                         the host writes CONTROL in an SPI frame that starts
+                                           at ``at`` (a sample or ``{subframe, symbol,
+                                           body_sample}``), as a fixed access in ``spi.txt``;
+                                           the write counts 240 local clocks later
+``{cutoff: j, offset: c, extended}``       the write reaches the local domain exactly ``c``
+                                           clocks (at most ±64) from the cutoff of case
+                                           subframe ``j``, the clock at which body sample 0 of
+                                           its symbol 0 leaves the first register stage; a
+                                           testbench places it there as it places
+                                           ``loop_resets``, and it is not in ``spi.txt``
+                                           (the top-level testbench of this release has
+                                           no such placement yet)
+=========================================  =====================================================
+
+For example, a cell that starts in extended CP, goes back to normal CP
+through an SPI write in subframe 2 and to extended CP again through a write
+placed one clock before the cutoff of subframe 6:
+
+.. code-block:: yaml
+
+   extended_cp: true
+   mode_changes:
+     - {at: {subframe: 2, symbol: 5, body_sample: 200}, extended: false}
+     - {cutoff: 6, offset: -1, extended: true}
+
+Subframes 0 to 3 run extended CP, 4 to 6 normal CP and 7 on extended CP, and
+symbol 11 of subframe 3 and symbol 13 of subframe 6 go out invalid.
+
+At every cutoff the mode of the next subframe is the bit as it stood on the
+clock before, so a write that reaches the local domain on the cutoff clock
+of subframe *n* - 1 or later is in force from *n* + 1: ``{cutoff: 3, offset:
+-1}`` makes subframe 4 the first in the new mode, and offsets 0 and 1 make it
+subframe 5. An ``at`` of ``{subframe, symbol, body_sample}`` is placed in
+that subframe's own mode, so symbols 12 and 13 do not exist in an
+extended-CP subframe. Fixed host writes of CONTROL in ``host`` act on the
+mode in the same way, and ``reset_n`` clears the bit while a local reset
+keeps it. After an external reset the host writes it again before the
+relock marker, and the receiver relocks in the mode that CONTROL holds at
+that marker. ``Case.modes`` gives the mode of every case subframe and of the
+tail, and the signal follows it, so the users send the prefix that the
+register gives.
+
+The model then follows the specification's section *Prefix mode change*:
+the receiver counts 12 symbols of 512 + 2,048 samples in an extended
+subframe and drops CP samples 0 to 447, writes the last symbol of a subframe
+before a change with the invalid bit, and gives every record ``extended``
+and ``next_extended``; the loop engine gets both in its tag, writes six
+entries per round in extended CP (seven after the last DMRS of an extended
+subframe that a normal one follows), propagates across a change by
+14,256 or 16,464 samples and pairs no DMRS across it; the link gives each
+symbol the delay of its own mode (10,944 or 12,353 clocks), sets header bit
+7 on every symbol of an extended subframe, flywheel and invalid symbols
+included, and runs the flywheel in the mode of the last radio symbol. The
+SNR measure fits its two gains per slot over symbols 0 to 5 and 6 to 11 of
+an extended subframe, and ``Result.grid`` leaves rows 12 and 13 of such a
+subframe empty.
 
 Fixed-point pipeline
 --------------------
@@ -347,8 +427,9 @@ specification's deadline budget has it, except the transfer that the case
 holds with ``hold_transfer``, which the top-level testbench holds at the
 schedule port in the same way. Its last entry reaches the NCO units on clock
 *c* - 1 + ``offset``, where *c* is the take-up of *s* + 3 (the clock of
-prefix sample -64), and entry *k* of *s* + 3 to *s* + 9 comes
-3 (6 - *k*) clocks before it. ``pipeline.in_force(arrival, take_up)`` is the
+prefix sample -64), and entry *k* of the *n* entries of the round (seven,
+or six, see *NCO schedule* in *Doppler estimation and loop engine*) comes
+3 (*n* - 1 - *k*) clocks before it. ``pipeline.in_force(arrival, take_up)`` is the
 rule of *Doppler estimation and loop engine*, section *Lock flags and late
 schedule*: an entry counts for a take-up on clock *c* when it arrives on
 *c* - 1 (``pipeline.deadline``) or earlier. Each symbol of the held round
@@ -465,7 +546,8 @@ as by the external reset, and the model gives both lines this outcome:
 
 After the bus time the host program writes CONTROL again with the
 host-schedule bit in a host-schedule case, which sends the 70 stored entries
-to the NCO, and UNTRACKED_OFFSET with the last value written before the
+to the NCO, and with EXTENDED_CP in an extended-CP cell, placed before the
+relock marker, and UNTRACKED_OFFSET with the last value written before the
 reset, unless that value is zero. The commit for the subframe at which the
 receiver relocks is held back until after the bus time, so that subframe is
 not stale. In ``tb_reset_external`` the reset falls at
@@ -534,13 +616,15 @@ loss                   the link's slots change when the fall of ``radio_ok``
                        of the last sample time, where an invalid slot counts
                        by its subframe and symbol numbers alone
 relock distance        d = E(r) - V_last, from the nominal clocks, is
-                       62 ≤ d < 66 or 6,406 ≤ d < 6,410, or the slots change
-                       when the events after an outage move by ±2 clocks
+                       62 ≤ d < 66 or d_A - 2 ≤ d < d_A + 2, or the slots
+                       change when the events after an outage move by
+                       ±2 clocks
 reset                  an external or local reset comes within 64 clocks of a
                        slot, from its start to its last group
 loop reset over SPI    with the loop schedule, the reset comes within 64
                        clocks of any E(s) or take-up (prefix sample -64), or
-                       from E(s) + 8,791 to E(s) + 9,407 of a DMRS symbol,
+                       from E(s) + 8,791 to E(s) + 9,407 of a DMRS symbol
+                       (E(s) + 10,263 to E(s) + 10,816 in extended CP),
                        where its first mailbox may arrive
 placed loop reset      a reset placed at a mailbox may come on either side of
                        the take-up of s + 2 while that symbol's entries are
@@ -548,25 +632,37 @@ placed loop reset      a reset placed at a mailbox may come on either side of
                        in a rule of the row above
 loss in a round        a radio loss or clearing reset comes from E(s) of a
                        DMRS symbol to 64 clocks after its mailbox's latest
-                       arrival (E(s) + 9,416)
+                       arrival (E(s) + 9,416, or E(s) + 10,825 in extended
+                       CP)
 held round             any loop reset or radio loss comes from 64 clocks
                        before E(s) of the round that ``hold_transfer`` holds
                        to 64 clocks after its last entry
+mode write             a write of CONTROL.EXTENDED_CP over SPI that changes
+                       the bit counts less than 64 clocks from a cutoff, or
+                       from the marker at which the receiver goes in frame,
+                       or a placed write names a subframe whose cutoff the
+                       receiver never reaches in frame
 =====================  =======================================================
 
 The relock distance rule is the one of *Baseband link scheduler*, section
 *Relock*. E_last, from which the flywheel counts, and E(r) each carry the
 ±1 clock of the FIFO crossing, so a relock within 2 clocks of the 64 or
-6,408 limit can go either way. A whole d from 62 to 65 or 6,406 to 6,409 is
-refused. A radio that comes back on its old timing after a clean stop lands
-on a flywheel event, with d near 0 or near a whole symbol period, and is
-modelled. For example, ``radio_loss`` without its drift and with the radio
+d_A limit can go either way. A whole d from 62 to 65 or from d_A - 2 to
+d_A + 1 is refused. d_A is 6,408 when V_last and *r* are in one prefix mode,
+so the second window is 6,406 to 6,409. It is 4,997 to 5,000 for a normal
+V_last and an extended *r* (d_A = 4,999), and 7,815 to 7,818 for an extended
+V_last and a normal *r* (d_A = 7,817). V_last and *r* are in different
+modes whenever the flywheel's mode differs from the mode fixed for the
+relock subframe, including a loss after the cutoff that fixed a change and
+before the first symbol of the new mode. A radio that comes back on its old
+timing after a clean stop lands on a flywheel event, with d near 0 or near a
+whole symbol period, and is modelled. For example, ``radio_loss`` without its drift and with the radio
 back 15, 16 and 17 sample times late gives d = 60, 64 and 68. The first
 replaces the flywheel symbol, the second is refused and the third is dropped.
 
 A marker fault at a subframe marker (a wrong_type marker, or the second
 wrong number in a row) ends the frame in the sample time right after body
-sample 2,047 of symbol 13. The deframer finds it in clock 2 or 3 of that
+sample 2,047 of symbol 13 (11 in extended CP). The deframer finds it in clock 2 or 3 of that
 sample time, one to one and a half local clocks after it wrote the last
 sample, and the two cross to the local side through synchronizers of the
 same length. Whether symbol 13 gets its E(s) with ``radio_ok`` still 1, or
@@ -623,8 +719,9 @@ tied to a radio sample time. The register addresses are those of *Interface*.
 The setup, in the lead-in, is:
 
 #. a read of ID, expecting ``CA7ADFC0``,
-#. CONTROL with the host-schedule bit (bit 0) set, when the case uses the host
-   schedule,
+#. CONTROL with the host-schedule bit (bit 0) set when the case uses the host
+   schedule and EXTENDED_CP (bit 2) when it sets ``extended_cp``, written
+   when either is set,
 #. UNTRACKED_OFFSET,
 #. all 14 schedule entries of every path that carries a tracked user,
 #. all seven shadow words of all five users for the first subframe,
@@ -635,7 +732,12 @@ For every later subframe *j*, the shadow words that change and the commit for
 same point of subframe *j*, with a guard of 256 sample times at both ends.
 Schedule words that change are sent between body sample 0 of their symbol in
 subframe *j* - 1 and in subframe *j*, with the same guard, so a write never
-lands near the body start that reads it. The registers pass an entry to the
+lands near the body start that reads it. Body sample 0 lies where the
+subframe's own prefix mode puts it, and an extended-CP subframe keeps the
+entries of symbols 12 and 13 of the subframe before, which it never takes
+up, so they cause no write; a normal-CP subframe after an extended one
+sends them from body sample 0 of its predecessor's symbol 0. The mode changes
+of the case are fixed accesses at their own times. The registers pass an entry to the
 NCO when its word 2 is written, so a changed entry always ends with a write
 of word 2, even when only words 0 and 1 differ. A late commit is sent 256 sample
 times after the boundary of its subframe.
@@ -739,6 +841,107 @@ and the model notes (schedule source, cleanup). The status counts start from
 the last external or local reset, since such a reset clears the counters.
 
 
+Unit vectors in extended CP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbenches make their vectors with their own generators,
+``tb/unit/UNIT/make_vectors.py``, in normal CP. ``python3 -m
+dfcmodel.unit_vectors UNIT [--extended] ARGUMENTS`` loads that generator
+unchanged. Without ``--extended`` it runs it with the same arguments and
+writes the same files, and with ``--extended`` it writes the unit's vectors in
+extended CP in the same formats, reusing the generator's scenario, reference
+and writers with the extended figures in place of the normal ones. Run from
+the repository root with ``PYTHONPATH=model``; ``make vectors-extended``
+writes every unit's extended vectors into ``build/vectors_extended``:
+
+=============  ==============================  ===================================================
+Unit           Arguments                       In extended CP
+=============  ==============================  ===================================================
+``nco``        ``--out``, ``--seed``           a normal-CP symbol 13, then two whole subframes of
+                                               12 symbols at the extended cadence (1,788 idle
+                                               clocks after a body), then the edge cases on
+                                               symbols 0 to 11: writes to the entry in progress,
+                                               reset in a body, write on a take-up, body without
+                                               prefix, short prefix, reset in a prefix, clear
+                                               before, on and after a take-up, writes around a
+                                               clear; at the end a symbol 11 followed by normal-CP
+                                               symbols 0 and 1. Entries 12 and 13 are written and
+                                               never taken up in extended CP
+``fft``        ``--case`` (realistic, tones,   symbols 8,192 + 2,048 clocks apart, ``DEADLINE
+               wrap, short), ``--out``,        10369``, tags with bit 11
+               ``--seed``
+``estimator``  ``--unit``, ``--out``,          ``tests/cases/estimator_mix_extended.yaml`` (or
+               ``--case``                      another extended case): frames on the extended
+                                               grid, references on symbols 1 and 7, mailboxes of
+                                               DMRS 2 and 8, tags with bit 11
+``cleanup``    ``--out``, ``--seed``           the generator's 11 symbols, whose bins stand for
+                                               either mode, and 5 symbols from the extended chain
+                                               of ``ext_five_users`` and ``ext_mode_change`` (bins
+                                               folded from CP samples 448 to 511, the loop's
+                                               entries); the window is E(s) + 10,370 to 12,288
+``loop``       ``--out``, ``--seed``           the generator's plan on DMRS 2 and 8, six entries a
+                                               round, mailboxes at E(s) + 10,753 (late ones at
+                                               22,400, placed ones at 18,216), mailbox tags with
+                                               bit 11; the reset-release sweep is left to normal CP
+``link``       case, folder, ``--seed``        the generator's cases with CP 512, period 10,240,
+                                               12 symbols, slots at E(s) + 12,353, bin_done by
+                                               E(s) + 10,369, flywheel events sent up to V +
+                                               12,289, header bit 7 and tags with bit 11; the
+                                               summary compares the slots with
+                                               ``dfcmodel.fixed.link.schedule_slots`` in extended
+                                               CP
+=============  ==============================  ===================================================
+
+Every extended folder also holds ``prefix_mode.txt``, a comment line and
+``extended 1`` followed by the unit's extended figures (CP, cadence, delays),
+because the stimulus formats of the loop and link testbenches have no field
+for the prefix mode. A tag in the files is the specification's 12-bit tag
+{extended, stale, slot, subframe, symbol}, with bit 11 set, apart from the
+NCO's normal-CP symbols at a change of mode.
+
+The NCO, FFT and cleanup testbenches run these vectors with ``make extended``
+in their folders, and ``make extended-selftest`` plants the generator's own
+errors into the extended vectors (``--mutation``, with the generator's names)
+and passes only if each is caught. The FFT testbench drives and
+expects 12-bit tags, and counts a tag that comes back without bit 11 apart
+from the other errors, so its selftest counts a plant as caught only when
+another error is reported. The cleanup testbench takes its period, window
+and header delay from ``prefix_mode.txt``. The estimator, loop and link
+testbenches still read 11-bit tags and time their streams in normal CP.
+
+NCO vectors
+~~~~~~~~~~~
+
+The NCO testbench reads one stimulus line per clock and one file of
+expected stream bus outputs per unit, in both modes. A stimulus line holds
+the following fields, in hexadecimal and separated by spaces: ``rst``,
+``smp_valid``, ``smp_prefix``, ``smp_index``, ``smp_symbol``,
+``smp_subframe``, ``smp_tag_slot``, ``smp_tag_stale``, ``smp_extended``,
+``smp_data`` (16 digits), ``sched_we``, ``sched_path``, ``sched_symbol``,
+``sched_data`` (22 digits) and ``sched_clear``. An expected line holds the
+stimulus line number of the sample (counted from 0), the stream, the index,
+the 12-bit tag in hexadecimal and the two output parts in decimal. The
+testbench expects that output exactly 16 clocks plus the stream number after
+the sample's line.
+
+The tag is taken at body sample 0 only, so every other sample carries
+random tag fields, the mode bit among them. In the normal-CP vectors every
+body sample 0 has ``smp_extended`` = 0, and in the extended vectors it is 1
+except for the normal-CP symbols at the two changes of mode. The planted
+errors of the mode are listed below. The first is caught in both modes, the
+other two only in extended CP, since they leave normal-CP vectors unchanged.
+A plant counts as caught only when the testbench reports a wrong, missing or
+extra output, not when it stops on a line that it cannot read.
+
+=====================  ========================================================
+Plant                  Expected tag
+=====================  ========================================================
+``mode_at_take_up``    mode from the prefix start of a whole prefix
+``tag_without_mode``   bit 11 always 0
+``mode_held``          mode of the first body sample 0 after a reset, kept
+                       until the next reset
+=====================  ========================================================
+
 ROM images
 ----------
 
@@ -828,4 +1031,32 @@ NCO schedule table           a clear one clock before a take-up reads zero, one
                              on its clock comes after the read, a write on the
                              clock of a clear is cleared, a reset drops a write
                              but not a clear
+extended CP, units           frame of 12 symbols, CP samples 0 to 447 dropped
+                             and 448 to 511 written as the prefix tail, the mode
+                             taken at the lock marker and at each cutoff, a
+                             write 63 clocks from a cutoff refused and 64 taken,
+                             512-sample prefixes and DMRS 2 and 8 in the signal,
+                             host entries within 1.5/4,096 turn, the six-entry
+                             round and the round before a change with Δ and L
+                             of the specification's examples, propagation by
+                             14,256 samples and the reference dropped at a
+                             change, header bit 7, link delay 12,353, flywheel
+                             of 12 symbols of 10,240 clocks, relock from d_A of
+                             7,817, 4,999 and 6,408, SNR slots of 6 symbols
+extended CP, pipeline        (``ext_five_users``, ``ext_radio_loss``,
+                             ``ext_mode_change``) every symbol's slot at the
+                             delay of its own mode and the two irregular gaps
+                             of 11,649 and 7,423 clocks; every DMRS round of
+                             five users in force at s + 3, 22,276 clocks after
+                             E(s); radio loss flagged on the next header within
+                             10,245 clocks and relock; both changes with
+                             traffic, the last old symbol invalid, no pair
+                             across a change and lock kept; placed writes -2,
+                             -1, 0 and +1 clocks from a cutoff; the mode
+                             restored before the relock after reset_n
+unit vectors                 without ``--extended`` the same files as the
+                             testbench generators; with it, the extended
+                             deadline, cadence, tags, six-entry rounds and
+                             symbols 0 to 11, and link slots equal to the
+                             model's extended scheduler
 ===========================  ===================================================

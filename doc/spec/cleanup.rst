@@ -86,7 +86,7 @@ with F and R signed, so the half-subcarrier term also runs on from *n* = -64.
 An NCO that steps its accumulators loads ``D_-64 = P 2^16 - 64 F + 2,080 R`` and
 the step F - 64 R at prefix sample -64, which is 256 local clocks before body
 sample 0. The entry of a symbol must therefore be in place that much earlier
-than for the plain FFT window, which takes 256 of the 504 clocks of margin in
+than for the plain FFT window, which takes 256 of the 507 clocks of margin in
 the loop engine's deadline budget (*Doppler estimation and loop engine*,
 section *Deadline*).
 
@@ -94,11 +94,13 @@ The receiver must deliver the last 64 prefix samples of every symbol to the
 NCO units, ahead of the body and with the body's symbol-start mark still on
 body sample 0. They cost 256 of the 576 local clocks of slack per symbol that
 the FIFO has against the radio (CP of 144 samples, four clocks per sample),
-which leaves 320 clocks to absorb radio clock wander. The fold sits before
+which leaves 320 clocks to absorb radio clock wander. An extended CP of 512
+samples leaves 1,792 of its 2,048 clocks. The fold sits before
 the FFT input and adds its pipeline stages to the fixed latency.
 
 The fold is 64 samples for normal CP (``FOLD_NORMAL_CP`` in the RTL's
-``dfc_pkg`` and in ``dfcmodel.fixed.window``). It is lossless only where the
+``dfc_pkg`` and in ``dfcmodel.fixed.window``, where ``FOLD_EXTENDED_CP`` is
+64 as well). It is lossless only where the
 folded samples are free of the previous symbol, so the first 80 samples of
 a 144-sample prefix (2.6 µs) remain for the channel's delay spread plus the
 user's late timing error. Because ρ is tiny at the start of the ramp, a
@@ -106,6 +108,17 @@ last arrival of up to 96 samples (3.1 µs) and an early timing error of up to
 0.5 µs still cost at most 0.01 dB. These figures and the runs on linear
 channels behind them are in *Doppler performance*, section *Delay spread and
 timing*.
+
+Extended CP folds the same 64 samples, CP samples 448 to 511, and leaves the
+first 448 samples of its 512 (14.6 µs) for delay spread and late timing.
+None of the cleanup's tables depends on the prefix. The weights ρ, the tap
+turn with its step 65 and the taps, span and core images are all set by the
+fold length and by the window's place against the body (samples -64 to
+2,047), which are the same in both modes. A longer fold in extended CP would
+need a second set of images in every cleanup unit and a second ρ, and the
+cleanup's figures in this document would no longer carry over. Its
+arithmetic is therefore the same in both modes, and only its window moves
+(below).
 
 
 Edges
@@ -375,8 +388,9 @@ and the moments are final within 36 clocks of the last bin.
 **Window.** Everything below is in local clocks from ``cln_start`` as the
 unit sees it, E(s) + 8,961 after the register that carries it across the die,
 and the last write must be done by E(s) + 10,879, clock 1,918 of the
-window. The frequencies e_p and e_5 of the symbol are held per
-bank from its body sample 0.
+window. In extended CP the window is E(s) + 10,370 to E(s) + 12,288, again
+clocks 0 to 1,918, so the steps below hold for both modes. The frequencies
+e_p and e_5 of the symbol are held per bank from its body sample 0.
 
 =======================================  ====================  ============
 Step                                     Worst case            Clocks
@@ -423,9 +437,11 @@ buffer, so a cleaned RE is never used as a tap. A tap bin can still lie in
 the span of another user's edge in that user's own path, but that is a
 different stream and a different word. The read data comes two clocks after
 the address, as on every port B access. The unit leaves port B to the link
-after the window, and the link reads from E(s) + 10,944. A symbol without an
+after the window, and the link reads from E(s) + 10,944 (E(s) + 12,353 in
+extended CP). A symbol without an
 on-time complete ``bin_done`` (``cln_ok`` low) is sent with every RE zero, so
-its window may be skipped.
+its window may be skipped. A symbol that the receiver marked invalid gets no
+``cln_start`` at all.
 
 
 Ports

@@ -49,9 +49,11 @@ Port                       Dir  Domain  Function
 ``smp_data[63:0]``         out  local   I ant0, Q ant0, I ant1, Q ant1, I ant0 on top
 ``smp_prefix``             out  local   1 for the 64 prefix samples ahead of a body
 ``smp_index[10:0]``        out  local   body sample index n, 1,984 to 2,047 in the prefix
-``smp_symbol[3:0]``        out  local   symbol 0 to 13
+``smp_symbol[3:0]``        out  local   symbol 0 to 13, or 0 to 11 in extended CP
 ``smp_subframe[3:0]``      out  local   subframe 0 to 9
 ``smp_invalid``            out  local   1 for every sample of a symbol that the link must send invalid
+``smp_extended``           out  local   1 for every sample of an extended-CP subframe
+``next_extended``          in   local   prefix mode of the next subframe, from the register block
 ``radio_ok``               out  local   in frame, radio clock clean and FIFO running
 ``radio_lost_pulse``       out  local   one clock when ``radio_ok`` falls
 ``framing_error_pulse``    out  local   one clock per framing error in frame
@@ -130,8 +132,11 @@ Frame tracking
 --------------
 
 In frame the deframer counts CP and body samples, symbols and subframes
-itself, with 160 CP samples for symbols 0 and 7 and 144 for the others, and
-expects these groups:
+itself, in the prefix mode of the subframe (see *Prefix mode* below). In
+normal CP symbols 0 and 7 have 160 CP samples and the others 144, and a
+subframe has 14 symbols. In extended CP each of its 12 symbols has 512 CP
+samples. The frame lane is the same in both modes, and the deframer expects
+these groups:
 
 =======  ============================================  ====================
 Clock c  First sample of a subframe                    Any other sample
@@ -176,8 +181,8 @@ radio that has really renumbered its subframes on the old timing repeats the
 wrong number at every marker, and the second one catches it 1 ms after the
 first, the earliest point at which it can be told from a single bit error.
 Waiting for a third would only send another subframe under the receiver's
-numbers. In that one subframe symbols 1 to 13 still go out valid with the
-receiver's subframe number.
+numbers. In that one subframe symbols 1 to 13 (1 to 11 in extended CP) still
+go out valid with the receiver's subframe number.
 
 For example, with the count at subframe 3, a marker ``0110`` that carries 7
 (``0111``) in clock 3 gives one framing error, symbol 0 of subframe 3 goes
@@ -190,7 +195,34 @@ Every body sample is written with its index *n*, symbol and subframe. The
 last 64 CP samples of each symbol come first, with the prefix bit set, the
 symbol and subframe of the body that follows and *n* = 1,984 to 2,047, which
 is the body position they repeat. CP sample 96 of a long CP (80 of a short
-one) is therefore written as prefix sample -64 with *n* = 1,984. A sample
+one, 448 of an extended one) is therefore written as prefix sample -64 with
+*n* = 1,984.
+
+Prefix mode
+~~~~~~~~~~~
+
+The deframer takes the prefix mode from the register block, through a
+two-flop ``sync_level`` on ``next_extended``, never from the link. It takes
+the level on the first CP sample of the last symbol of each subframe
+(symbol 13 or 11) as the mode of the next subframe, and at the marker at
+which it goes in frame as the mode of that subframe. The register block only
+changes ``next_extended`` at a cutoff or while the receiver is out of frame,
+so in frame the level has been settled for at least 27,600 sample times when
+it is taken (*Uplink Doppler compensator specification*, section *Prefix
+mode change*).
+
+The mode goes into every FIFO word of the subframe, prefix words included.
+When the next subframe's mode differs from the current one, the deframer
+also sets the invalid bit on every word of the current subframe's last
+symbol, so the link sends it with valid = 0. Out of frame the level is not
+used, and a change of mode never counts as a framing error, because the
+markers keep coming 30,720 samples apart.
+
+For example, in a normal subframe 4 whose successor runs extended CP, the
+deframer takes the mode at CP sample 0 of symbol 13, writes symbol 13's 64
+prefix words and 2,048 body words invalid, expects the marker of subframe 5
+30,720 samples after that of subframe 4, and then drops CP samples 0 to 447
+of each of the 12 symbols of subframe 5. A sample
 time that ends the receiver's time in frame is not written, and out of frame
 nothing is written.
 
@@ -198,11 +230,12 @@ nothing is written.
 Sample FIFO
 -----------
 
-A FIFO word is 85 bits:
+A FIFO word is 86 bits:
 
 =========  ======================================
 Bits       Field
 =========  ======================================
+85         prefix mode, as ``smp_extended``
 84         invalid, as ``smp_invalid``
 83:20      sample, as ``smp_data``
 19         prefix, as ``smp_prefix``
@@ -212,7 +245,8 @@ Bits       Field
 =========  ======================================
 
 The FIFO is 512 words deep in three DP16KD in their 512 × 36 mode, one fewer
-than the requirements allow the unit. We derive the depth as follows. The
+than the requirements allow the unit. The three blocks hold 108 bits, so the
+mode bit costs no block. We derive the depth as follows. The
 writer adds one word every 4 radio clocks from prefix sample -64 to the end
 of the body, a run of 2,112 words, and nothing in the first 80 (short CP) or
 96 (long CP) sample times of the next CP. The reader takes one word every
@@ -220,18 +254,21 @@ of the body, a run of 2,112 words, and nothing in the first 80 (short CP) or
 2,112 × 10⁻⁴ = 0.21 words more than the reader can take in the same time,
 and the idle part of the next CP clears them. A word is on the stream at most
 4.85 local clocks after it was written, so the FIFO never holds more than
-2 words in normal operation. The 85-bit word needs three DP16KD whatever the
+2 words in normal operation. The 86-bit word needs three DP16KD whatever the
 depth up to 512, so we take the full 512, and the margin is 510 words. The
 FIFO fills only if the radio runs more than 3.8 % fast, since a backlog of
 2,112 δ / (1 + δ) words per run outgrows the 80 / (1 + δ) that the idle part
-of a short CP drains once δ exceeds 80 / 2,112.
+of a short CP drains once δ exceeds 80 / 2,112. In extended CP the idle part
+is 448 sample times, so the same argument needs the radio 21 % fast
+(448 / 2,112) before the FIFO fills.
 
 The reader keeps the local stream's timing. A body sample is read within a
 clock of when it would be read without the prefix, because the reader is
 never more than 0.85 clocks behind the writer, so E(s) keeps its bound below
 and every fixed latency still counts from it. The prefix uses 256 of the 576 clocks
-(640 for a long CP) that a symbol period leaves beyond its 2,048 body
-samples, so 320 clocks (384) of idle stream remain per symbol.
+(640 for a long CP, 2,048 for an extended CP) that a symbol period leaves
+beyond its 2,048 body samples, so 320 clocks (384, 1,792) of idle stream
+remain per symbol.
 
 After a reset of its write side, the FIFO accepts a word only from the next
 prefix sample -64 on, so the reader never gets the tail of a symbol and
@@ -247,7 +284,10 @@ clock edge that writes a word to the clock where its ``smp_valid`` is 1 is
 0.85 clocks of backlog at the end of a body with the radio 100 ppm fast.
 Two consecutive symbol events E(s) and E(s + 1) are therefore within 2 clocks
 of the symbol period in local clocks (8,768 or 8,832 by the symbol number of
-s + 1).
+s + 1). When *s* + 1 is an extended-CP symbol the period is 10,240 clocks, and
+100 ppm of it is 1.02 clocks, so the two events are again within 2 clocks of
+it, 10,238 to 10,242 clocks apart (*Uplink Doppler compensator
+specification*, section *FFT*).
 
 Each pointer crosses in Gray code through a two-flop ``sync_level``, driven
 straight from a flop. The read side's view of the write pointer jumps when
@@ -315,7 +355,9 @@ Reset alone         Effect in the receiver
 ``radio_rst``       The deframer goes back to the hunt and drops frame, so the
                     monitor sees a loss and handles it as above. FIFO writes
                     are blocked while it is 1. The write pointer, the error
-                    toggle and the clock divider keep their values.
+                    toggle and the clock divider keep their values. The
+                    mode synchronizer has no reset, and the deframer takes
+                    its level again at the marker of the relock.
 ``radio_ddr_rst``   The IDDRX2F cells clear their data and their slip count.
                     It comes with ``radio_rst`` from the edge clock start-up.
 ``local_rst``       The read side, the status outputs and the monitor are
@@ -370,8 +412,14 @@ bit, MSB first, edge aligned with a forwarded clock whose frequency follows a
 ``dfc_clocking`` and the primitive models, with a 30.72 MHz reference for the
 local PLL. Sample values are a hash of a running sample count, so every body
 sample is distinct, and every sample on the stream is checked against what
-was sent: data, prefix bit, *n*, symbol, subframe and invalid bit, in order,
-with the last 64 CP samples of every symbol ahead of its body. A gap in the stream is
+was sent: data, prefix bit, *n*, symbol, subframe, invalid bit and prefix
+mode, in order, with the last 64 CP samples of every symbol ahead of its body.
+The testbench stands in for the register block on ``next_extended``. A write
+of CONTROL.EXTENDED_CP is a change of a testbench level, which the cutoff on
+the stream copies and which the level follows while ``radio_ok`` is 0 or the
+local side is in reset. The source sends each subframe in the mode that the
+register side fixed for it, and a source that restarts sends the mode that
+the written bit holds. A gap in the stream is
 allowed once per event, must resume at prefix sample -64 of symbol 0 (of any
 symbol after a local reset), and must not pass over such a sample that was
 sent after the receiver should have been ready again.
@@ -389,6 +437,10 @@ short, skews 0 to 3             lock from each lane skew, which takes 3, 2, 1 an
 overflow                        radio 30 % fast, FIFO fills, one loss, every sample before it right
 full, skew 1                    the events below, about 10 ms of radio time
 numbers, skew 2                 subframe-number errors and marker faults, about 25 ms
+extended, skew 3                extended CP throughout, lock, local reset, radio stop and four
+                                framing errors, about 10 ms
+change, skew 0                  changes of mode each way in frame and around radio losses,
+                                about 12 ms
 ==============================  ================================================================
 
 The full run goes through these events in order, in mid-traffic:
@@ -422,23 +474,59 @@ which is a single error again; and a wrong number inside the hold-off of a
 local reset. Each event checks the error pulses, losses, exits from frame,
 gaps and every sample's invalid bit and subframe number.
 
-``make -C tb/unit/rx`` runs the short, overflow, full and numbers runs in Verilator
-and takes about 6 minutes on a loaded machine. ``make -C tb/unit/rx icarus`` runs the short run with
+The extended run locks at a subframe 4 marker in extended CP, runs to
+subframe 8, resets the local side alone in symbol 3 of subframe 8, stops the
+radio clock in symbol 9 and restarts it at another frame position with
+another lane skew, which must relock in extended CP at the marker of
+subframe 2, and then sends four framing errors in subframe 3. Every sample
+must carry the mode bit, no sample may be invalid, and two symbol events in
+extended CP must lie within 2 clocks of 10,240 clocks apart.
+
+The change run locks in normal CP at a subframe 4 marker and then goes
+through these events:
+
+#. EXTENDED_CP written in symbol 3 of subframe 5. Subframes 5 and 6 run
+   normal CP, the 2,112 words of symbol 13 of subframe 6 are invalid, and
+   subframe 7 runs extended CP.
+#. The bit written to 0 and back to 1 within subframe 7, which changes
+   nothing.
+#. The bit written to 0 in symbol 4 of subframe 9, after its cutoff.
+   Subframe 0 still runs extended CP with its symbol 11 invalid, and
+   subframe 1 runs normal CP.
+#. The bit written to 1 in subframe 1 and the radio stopped in symbol 8 of
+   subframe 2, after the cutoff that fixed the change. The receiver relocks
+   in extended CP at the marker of subframe 6.
+#. The radio stopped in subframe 7 and the bit written to 0 while it is
+   stopped. The receiver relocks in normal CP at the marker of subframe 0.
+
+Each event checks the invalid words, losses, gaps and the mode of every
+subframe on the stream.
+
+``make -C tb/unit/rx`` runs the short, overflow, full, numbers, extended and
+change runs in Verilator. ``make -C tb/unit/rx icarus`` runs the short run with
 skew 2 in Icarus, and ``make -C tb/unit/rx icarus-full`` the full run, which
 takes about 6 minutes and gives the same figures as Verilator.
 ``make -C tb/unit/rx faults`` plants three faults in copies of the RTL (the CP
 length of symbol 0, the lane order in the data word, the subframe number at
-entry), and each must make the short run fail, and three more (a second wrong
-number that is no fault, the invalid bit tied to 0, the number memory kept at
-entry into frame) that must make the numbers run fail.
+entry), and each must make the short run fail, three more (a second wrong
+number that is no fault, the invalid bit of a wrong number tied to 0, the
+number memory kept at entry into frame) that must make the numbers run fail,
+three in extended CP (a 448-sample CP, prefix sample -64 written with
+*n* = 1,985, the mode at entry into frame tied to normal CP) that must make
+the extended run fail, and two at a change (the invalid bit of the last
+symbol tied to 0, the mode never changed in frame) that must make the change
+run fail.
 ``make -C tb/unit/rx selftest`` flips ten expectations of the numbers run, one
 per run, and requires each run's first failure to come from the flipped
 check. Each flip is a target of its own (``flip-pulse``, for example), so
 ``make -j4`` runs them side by side. The short, overflow, full and numbers
-runs form the default target. CI runs the default target and ``selftest``
+runs form the default target, with the extended and change runs. CI runs the default target and ``selftest``
 together with ``-j4``, which took 4 minutes 5 seconds on four shared cores
 (13 minutes of processor time), against 8 minutes 12 seconds for
-``selftest`` alone on one core. ``make -C tb/unit/rx lint``
+``selftest`` alone on one core. With the extended and change runs and
+``model-flip``, ``make -C tb/unit/rx -k -j2 test selftest`` took 8 minutes
+40 seconds on two shared cores (15 minutes of processor time), and
+``make -C tb/unit/rx faults`` 7 minutes 25 seconds for its eleven faults. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
 These figures come from ``make -C tb/unit/rx full`` on a working tree based
@@ -466,6 +554,38 @@ Line coverage from Verilator 5.046's ``--coverage-line`` over the six runs,
 merged with ``verilator_coverage``, reaches every one of the 119 line and
 branch points in ``radio_rx``, ``rx_deframer``, ``rx_fifo`` and
 ``rx_monitor`` on the same working tree. That build is not a make target.
+
+The change run also logs its radio timeline, its CONTROL writes and every
+body on the stream, and ``tb/unit/rx/model_check.py`` runs the model's
+receiver (``dfcmodel.fixed.receiver.receive``) on the same timeline and
+writes, and requires the same bodies with the same subframe, symbol, mode and
+invalid bit. ``make -C tb/unit/rx model-flip``, part of ``selftest``, clears
+one invalid bit in a copy of the log and requires the comparison to fail.
+
+These figures come from ``make -C tb/unit/rx extended change model-flip`` on
+a working tree based on commit e5d3797 with the extended-CP receiver (logs in
+``build/rx/extended.log`` and ``build/rx/change.log``):
+
+========================================  ===================  ===================
+Measure                                   Extended run         Change run
+========================================  ===================  ===================
+samples checked, prefix samples included  192,330              304,204
+of those, in extended CP                  192,330              134,120
+of those, with the invalid bit            0                    4,224
+losses, gaps, hold-off releases           2, 4, 4              2, 3, 3
+framing error pulses                      4                    0
+E(s + 1) - E(s) between extended symbols  10,239 to 10,241     10,239 to 10,241
+last bit at the pins to ``smp_valid``     6.13 to 8.00 clocks  6.38 to 8.54 clocks
+FIFO write to ``smp_valid``               3.00 to 4.63 clocks  3.00 to 4.66 clocks
+largest FIFO level                        1                    1
+bodies compared with the model            not compared         143, no difference
+========================================  ===================  ===================
+
+The two changes of the change run give 2 × 2,112 invalid words, the last
+symbol of subframe 6 (normal CP) and of subframe 0 (extended CP). The
+events of extended symbols lie within 1 clock of 10,240, inside the 10,238
+to 10,242 that the specification allows. Line coverage was not measured for
+the new runs.
 
 Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
 capture phase, the slip of real silicon, the IDDRX2F's real latency and the

@@ -79,6 +79,9 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 | Lock within ten subframes, 1 and 2 PRBs | met in all 1,440 runs, worst 4.4 subframes at 10 dB | runs/model/lock_small.md, commits c95545a and 9bbfecd |
 | Discriminator branch | no wrong branch in 3,180,600 readings up to ±0.5 µs of timing error on flat PRBs | runs/model/discriminator_sweep.md, commits c95545a and 9bbfecd |
 | Delay spread | a last arrival (largest delay plus late timing) of up to 96 samples (3.1 µs) and an early timing error of up to 0.5 µs meet the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md, doc/spec/performance.rst |
+| Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
+| Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
+| Extended CP in the RTL and testbenches | the 15 short and 2 full-length extended top-level cases pass bit for bit with their trace checks (lists `extended` and `full-extended`, not yet in `short` or `full`), and the unit vectors in extended CP come from `make vectors-extended` | tb/top/README.md, section *Extended CP*, runs/tb/03-extended-cp-fixes.md, doc/model.rst, section *Unit vectors in extended CP* |
 
 ## Known issues
 
@@ -107,7 +110,9 @@ unless another source is named. Release 1.0 is commit 9bbfecd
    samples apart make the loop pick a wrong branch in all 15 rows, and at
    120 samples 9 of 15 rows meet the bar; the full cell with a 6 dB second
    tap at 120 samples meets 14 of 15 (doc/spec/performance.rst, *Delay
-   spread and timing*).
+   spread and timing*). Extended CP misreads the equal echo at 96 samples
+   in the same way, and its full cell with a 6 dB second tap at 512
+   samples, past the prefix, meets 14 of 15 (runs/model/delay_spread_extended.md).
 5. A marker fault at a subframe marker (`tb_wrong_number_twice`,
    `tb_marker_wrong_type`) ends the frame one sample time after body sample
    2,047 of symbol 13, where the clock phases decide whether the link takes
@@ -142,9 +147,10 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case only.
-12. Extended cyclic prefix is not in this release; CONTROL refuses it. The
-    fold length is a constant per prefix mode, and the window and
-    link-start constants hold for normal CP only.
+12. Extended cyclic prefix is not closed. Every extended top-level case
+    passes at the pins (tb/top/README.md, *Extended CP*), but those cases
+    are not yet in `short` or `full`, and this README records no line
+    coverage, netlist or place-and-route run of the extended RTL.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest
