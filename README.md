@@ -81,7 +81,7 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 | Delay spread | a last arrival (largest delay plus late timing) of up to 96 samples (3.1 µs) and an early timing error of up to 0.5 µs meet the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md, doc/spec/performance.rst |
 | Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
 | Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
-| Extended CP in the RTL and testbenches | the 15 short and 2 full-length extended top-level cases pass bit for bit with their trace checks (lists `extended` and `full-extended`, not yet in `short` or `full`), and the unit vectors in extended CP come from `make vectors-extended` | tb/top/README.md, section *Extended CP*, runs/tb/03-extended-cp-fixes.md, doc/model.rst, section *Unit vectors in extended CP* |
+| Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
 
 ## Known issues
 
@@ -147,10 +147,13 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case only.
-12. Extended cyclic prefix is not closed. Every extended top-level case
-    passes at the pins (tb/top/README.md, *Extended CP*), but those cases
-    are not yet in `short` or `full`, and this README records no line
-    coverage, netlist or place-and-route run of the extended RTL.
+12. Extended cyclic prefix is specified, reviewed (doc/design_review.rst,
+    rows X1 to X9), modelled and built, but it is not released. No release
+    run of the extended RTL exists, so its line coverage, netlist smoke
+    case, four-state run and bitstream are not recorded, and its place and
+    route is the run named in the status table. VERSION still reads
+    0x00010001; the register map gives 0x00020000 for the release that ships
+    extended CP.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest
@@ -162,12 +165,9 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 16. Until the release run of d4f4a57 the long-net map read nextpnr's
     per-endpoint delay as routing delay; it is the arrival time at the sink
     (runs/pnr/08-long-net-map.md carries the correction).
-17. `make -C tb/unit/nco icarus` does not build: Icarus rejects the port
-    connection at line 55 of tb/unit/nco/nco_tb.sv. The NCO's Verilator runs
-    in CI are not affected.
-18. No top-level case reads the LATE_SCHEDULES counter, so its count at the
+17. No top-level case reads the LATE_SCHEDULES counter, so its count at the
     pins is not compared with the model.
-19. In one top-level run of a case written for the next release, a STATUS
+18. In one top-level run of an extended-CP case, a STATUS
     read issued right after a local reset caused by stopping `ref_clk`
     returned 0xCA7ADFC0 (the ID word), where the specification says a read
     around a local reset returns zero. The cause was not found. The case now
@@ -175,3 +175,17 @@ unless another source is named. Release 1.0 is commit 9bbfecd
     existing `tb_reset_local` waits for an ID read, which can be answered
     before LOCK falls, so it can end its wait before the reset has taken
     effect and would not see this.
+19. At a change from normal to extended CP, a radio loss first seen from
+    the header of the last normal symbol to 1,403 clocks after it gets its
+    first header after the loss up to 11,649 clocks (94.8 µs) later, more
+    than one extended symbol period (83.3 µs, 10,245 clocks with jitter).
+    No symbol goes out valid after the loss and every symbol keeps its
+    mode's fixed latency, but read as time the requirements' "flagged
+    invalid within one symbol" is not met in that window. Flushing the FFT
+    on the idle stream clocks of the extended prefix would remove it; it was
+    not done (doc/design_review.rst, row X1).
+20. Review row X9's bank-use assertion in the top-level testbench is not
+    written. The hazard of that kind found at a change of mode (the
+    cleanup's moment store read while the next symbol's tap bins were being
+    added) was caught by the cleanup's own assertion and fixed in the link
+    scheduler (runs/tb/03-extended-cp-fixes.md).

@@ -285,8 +285,8 @@ update in force at s + 2, and lock within two subframes.
 
 The cases of this section run an extended-CP cell or change the prefix mode
 between subframes. `make -C tb/top extended` runs the short ones and `make
--C tb/top full-extended` the full-length ones. Neither list is in `short` or
-`full` yet.
+-C tb/top full-extended` the full-length ones, and `short` and `full` run
+them beside the normal cases.
 
 ### Forced CONTROL writes
 
