@@ -5,6 +5,12 @@
 RELEASE := $(BUILD)/release
 PNR_SEED1 := $(BUILD)/pnr/seed1
 
+# the release whose pins, clock constraints and per-unit utilisation this
+# release keeps to
+BASE_RELEASE := 1642a71
+BASE_UNITS   := runs/synth/units-release-1.1.yaml
+EARLIER_UNITS := runs/synth/units-release-1.0.yaml
+
 .PHONY: release release-timing release-netlist release-bitstream release-summary
 
 # Every step runs even after a failure, and the target fails if any step did.
@@ -29,7 +35,9 @@ release:
 	    copies "$(MAKE) --no-print-directory copies" \
 	    coverage "$(PYTHON) scripts/coverage.py" \
 	    netlist "$(MAKE) --no-print-directory release-netlist" \
-	    fourstate "$(MAKE) --no-print-directory -C tb/top fourstate" \
+	    fourstate "$(MAKE) --no-print-directory -C tb/top -j2 fourstate" \
+	    growth "$(PYTHON) scripts/check_growth.py build/synth/dfc_top.json --reference $(BASE_UNITS) --beside $(EARLIER_UNITS)" \
+	    constraints "git diff --exit-code --stat $(BASE_RELEASE) -- constraints/" \
 	    | tee $(RELEASE)/steps_checks.txt; \
 	second=$$?; \
 	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
@@ -62,6 +70,7 @@ release-timing:
 release-netlist:
 	$(MAKE) --no-print-directory -C tb/top/netlist/check
 	$(PYTHON) scripts/netlist_sim.py tests/cases/smoke.yaml
+	$(PYTHON) scripts/netlist_sim.py tests/cases/tb_ext_smoke.yaml
 
 # The config must come from the current place and route of seed 1.
 release-bitstream:
@@ -88,4 +97,5 @@ release-summary:
 	grep -h -E '^(symbols:|run_case:.*(passes|FAILS))' $(RELEASE)/logs/fourstate.log 2>/dev/null \
 	    || echo "fourstate: no result"; \
 	grep -h '^bitstream:' $(RELEASE)/logs/bitstream.log 2>/dev/null || echo "bitstream: no result"; \
+	grep -h '^check_growth:' $(RELEASE)/logs/growth.log 2>/dev/null || echo "growth: no result"; \
 	} | tee $(RELEASE)/summary.txt

@@ -18,13 +18,16 @@ WORK = os.path.join(ROOT, "build", "release", "coverage")
 
 
 def short_cases(makefile):
-    """The SHORT list of the testbench's makefile, continuation lines joined."""
+    """The SHORT and EXTENDED lists of the testbench's makefile, which its short target runs."""
     with open(makefile) as handle:
         text = handle.read().replace("\\\n", " ")
-    match = re.search(r"^SHORT\s*:?=(.*)$", text, re.M)
-    if not match or not match.group(1).split():
-        raise SystemExit(f"coverage: no SHORT list in {os.path.relpath(makefile, ROOT)}")
-    return match.group(1).split()
+    cases = []
+    for name in ("SHORT", "EXTENDED"):
+        match = re.search(rf"^{name}\s*:?=(.*)$", text, re.M)
+        if not match or not match.group(1).split():
+            raise SystemExit(f"coverage: no {name} list in {os.path.relpath(makefile, ROOT)}")
+        cases += match.group(1).split()
+    return cases
 
 
 def build(listing, jobs):

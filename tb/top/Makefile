@@ -20,8 +20,8 @@ EXTENDED := tb_ext_smoke tb_ext_five_users tb_ext_radio_loss tb_ext_mode_change 
             tb_ext_loss_before_change tb_ext_loss_in_change
 FULL_EXTENDED := full_ext_five_users full_ext_radio_loss
 
-.PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-plant full full-cases \
-        full-plants
+.PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-extended fourstate-plant full \
+        full-cases full-plants
 
 short: $(addprefix short-,$(SHORT) $(EXTENDED))
 
@@ -47,10 +47,13 @@ plants:
 	$(RUN) tests/cases/tb_reset_local_pll.yaml --plant reset
 	$(RUN) tests/cases/tb_mode_write_normal.yaml --plant placed_mode
 
-fourstate: fourstate-smoke fourstate-plant
+fourstate: fourstate-smoke fourstate-extended fourstate-plant
 
 fourstate-smoke:
 	$(RUN) tests/cases/smoke.yaml --simulator icarus
+
+fourstate-extended:
+	$(RUN) tests/cases/tb_ext_smoke.yaml --simulator icarus
 
 fourstate-plant:
 	$(RUN) tests/cases/smoke.yaml --dut loopback --simulator icarus --plant unknown
