@@ -304,7 +304,8 @@ module loop_schedule_port #(
             wanted_subframe = smp_subframe;
     end
 
-    wire late = expect_valid[check_slot] && expect_tag[check_slot][7:4] == wanted_subframe
+    wire [7:0] checked_tag = expect_tag[check_slot];
+    wire late = expect_valid[check_slot] && checked_tag[7:4] == wanted_subframe
                 && !complete[PORT_DELAY - 1][check_slot] && !host_schedule && !discard;
 
     always_ff @(posedge local_clk) begin

@@ -39,7 +39,7 @@ def build(listing, jobs):
                "-Wno-style", "--coverage-line", "-j", str(jobs), "--Mdir", folder, "--top-module", "dfc_top_tb",
                "-o", "dfc_top_tb"]
     # the same probes as run_case's own build, since some cases read the trace
-    probes = dict(run_case.PROBES, **run_case.TRACE_PROBES, **run_case.RESET_PROBES)
+    probes = dict(run_case.PROBES, **run_case.TRACE_PROBES, **run_case.RESET_PROBES, **run_case.MODE_PROBES)
     command += [f"+define+{k}={v}" for k, v in probes.items()] + options
     command += [os.path.relpath(p, ROOT) for p in sources]
 

@@ -399,6 +399,30 @@ module dfc_top_tb;
 `endif
     endtask
 
+    // Forced CONTROL writes
+    // With +first_write_control, on the first local clock after regs_rst,
+    // loop_rst or radio_rst falls, the register block's CONTROL write strobe
+    // is forced for one clock with the value the host holds, as if an SPI
+    // write reached it on that clock, which the SPI crossing cannot place.
+    // Placed mode writes (+mode_write_N) use the same force.
+    logic first_write_control = 1'b0;
+    reg [31:0] restore_control = 32'd0;
+    integer first_writes_done = 0;
+    integer first_writes_checked = 0;
+    localparam integer FORCED_LIMIT = 8;
+    integer forced_count = 0;
+    integer forced_clock [FORCED_LIMIT];
+    reg [31:0] forced_value [FORCED_LIMIT];
+    logic forced_first [FORCED_LIMIT];
+    integer forced_state [FORCED_LIMIT];
+    logic regs_rst_before = 1'b1;
+    logic loop_rst_before = 1'b1;
+    logic radio_rst_before = 1'b1;
+    logic resets_released = 1'b0;
+    integer regs_rst_falls = 0;
+    reg [31:0] forced_data = 32'd0;
+    integer local_count = 0;
+
     task automatic spi_read_check(input [14:0] address, input [31:0] expected, input logic compare,
                                   input string what);
         reg [31:0] value;
@@ -576,29 +600,6 @@ module dfc_top_tb;
             control = restore_control;
         spi_read_check(CONTROL, control, 1'b1, {"CONTROL written in the first clock after the ", domain, " reset"});
     endtask
-
-    // Forced CONTROL writes
-    // With +first_write_control, on the first local clock after regs_rst,
-    // loop_rst or radio_rst falls, the register block's CONTROL write strobe
-    // is forced for one clock with the value the host holds, as if an SPI
-    // write reached it on that clock, which the SPI crossing cannot place.
-    // Placed mode writes (+mode_write_N) use the same force.
-    logic first_write_control = 1'b0;
-    reg [31:0] restore_control = 32'd0;
-    integer first_writes_done = 0;
-    integer first_writes_checked = 0;
-    localparam integer FORCED_LIMIT = 8;
-    integer forced_count = 0;
-    integer forced_clock [FORCED_LIMIT];
-    reg [31:0] forced_value [FORCED_LIMIT];
-    logic forced_first [FORCED_LIMIT];
-    integer forced_state [FORCED_LIMIT];
-    logic regs_rst_before = 1'b1;
-    logic loop_rst_before = 1'b1;
-    logic radio_rst_before = 1'b1;
-    logic resets_released = 1'b0;
-    integer regs_rst_falls = 0;
-    reg [31:0] forced_data = 32'd0;
 
     task automatic schedule_write(input integer clock, input [31:0] value, input logic first, input string what);
         if (forced_count == FORCED_LIMIT)
@@ -786,7 +787,6 @@ module dfc_top_tb;
 
     // Internal latency, E(s) to header group 0 at the output cells
 
-    integer local_count = 0;
     integer event_clock [0:EVENT_RING-1];
     integer events_seen = 0;
     integer start_event [0:EVENT_RING-1];
