@@ -848,7 +848,7 @@ faults are listed. Times are in local clocks.
        ``tb_ext_loss_before_change``, the radio lost in symbol 9 of the
        subframe before a fixed change with no write during the loss.
    * - X3
-     - Milestone two must be closed with the same proof as milestone one,
+     - The extended-CP release must be closed with the same proof as the first,
        but no model run, unit testbench case or top-level case ran
        extended CP or a change of mode. The 0.5 dB SNR bar and the
        ten-subframe lock bar in extended CP, the bit-exact comparison at
