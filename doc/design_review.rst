@@ -859,25 +859,21 @@ faults are listed. Times are in local clocks.
        which also works against the 90 % line coverage bar.
      - Serious
      - No change to the design. The specification names where each proof
-       will come from (*Prefix mode change*, last table), and so do
-       *Radio link receiver* and *Doppler performance*. The model is being
-       extended to extended CP and a change of mode (deframer, schedule
-       lengths, T_c, link delay), and the runs and cases in the last
-       column follow it and the RTL.
-     - None exists yet. Model runs ``snr_loss`` and ``lock_time`` in
-       extended CP for the four scenarios and 15 pairs, and
-       ``delay_spread`` with last arrivals of 448 and 464 samples. Unit
-       testbenches of the receiver (an extended run and both directions of
-       a change), estimator (extended tags), loop engine (T_c and six-entry
-       rounds) and link (L per tag, row X2). Top-level cases with a change
-       each way and the write one clock before, on and after the cutoff, a
-       write in the first cycle after each reset, and rows X1 and X2. The
-       coverage run merged over all of them. The RTL is not written yet.
-       The top-level cases are written (``make -C tb/top extended`` and
-       ``full-extended``) and fail on the RTL of this branch. The NCO and
-       cleanup unit testbenches are bit-exact in extended CP, and the FFT's
-       bins are, with its tag losing the extended bit (``make extended`` in
-       each folder).
+       comes from (*Prefix mode change*, last table), and so do *Radio link
+       receiver* and *Doppler performance*. The model runs extended CP and
+       changes of mode, and the RTL of every unit that the mode touches
+       follows it.
+     - Model runs in extended CP: ``snr_loss`` (60 of 60 rows, worst
+       0.09 dB), ``lock_time`` and the lock sweep over every width, the
+       discriminator sweep, and ``delay_spread`` up to a last arrival of
+       464 samples (run records ending in ``_extended``). Unit testbenches
+       of every unit bit-exact in both modes with planted errors caught in
+       extended CP. 15 short and 2 full-length extended top-level cases,
+       with a change each way, the write one clock before, on and after the
+       cutoff, a write in the first clock after each reset, and rows X1 and
+       X2, all passing in ``make ci`` and ``make full``. Line coverage over
+       the 45 short cases 95.8 %. Not yet: a release run of the extended
+       design.
    * - X4
      - *Radio link receiver* gave consecutive extended events as within
        3 clocks of 10,240, a shortest spacing of 10,237, while the latency,
