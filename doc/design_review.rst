@@ -904,8 +904,7 @@ faults are listed. Times are in local clocks.
        2 clocks of jitter a baseband must accept 7,421 and 1,013.
      - The top-level testbench checks the header-to-header gap at every
        change, 11,649 and 7,423 clocks within ±3 (``tb_ext_mode_change`` and
-       the ``tb_ext_cutoff`` cases). They pass on the testbench's loopback
-       and fail on the RTL of this branch.
+       the ``tb_ext_cutoff`` cases), and they pass on the RTL.
    * - X6
      - *Sample FIFO* gives an 86-bit word in its table and called it 85-bit
        below. Three DP16KD hold 108 bits, so the conclusion stood.

@@ -2,7 +2,7 @@
 
 These runs put the extended-CP vectors of the model through the unit
 testbenches of the NCO, FFT and cleanup and through the top-level testbench,
-on the RTL of this branch, which has no extended CP yet. They were run in
+on the RTL of release 1.1, before it ran extended CP. They were run in
 the working tree of the commits that add the tests, on four cores of a
 shared machine.
 

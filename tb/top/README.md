@@ -369,7 +369,7 @@ at 11,649.0 and 7,423.0 clocks.
 | header spacing, extended | loopback `tb_ext_smoke` with `--plusarg gap_limit_extended=10000` | "10240.0 local clocks from the header before" |
 | symbol count | `tb_ext_smoke` with its last symbol cut from `expect.txt` | "expect.txt ends at subframe 1 symbol 10, not at symbol 11 of the case's last subframe 1 (extended CP)" |
 | placed mode write | `tb_mode_write_normal --plant placed_mode`, the write forced a clock late | "0 clocks from the cutoff, placed at -1", planted fault caught (`make plants`) |
-| CONTROL and STATUS reads | the extended reset cases on the RTL of this branch | "read 0002 gave 00000000, expected 00000004", "read 0003 gave 00000404, expected 00400404" |
+| CONTROL and STATUS reads | the extended reset cases on the RTL before it ran extended CP | "read 0002 gave 00000000, expected 00000004", "read 0003 gave 00000404, expected 00400404" |
 | full-length checks per mode | `scripts/tests/test_trace_checks.py` | the good made-up trace passes and every bad one fails |
 
 The forced writes were also seen working on a design that passes: copies of
