@@ -59,7 +59,7 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; with extended CP, 18 of 18 in 1,128 s from a fresh clone with an empty HOME on a loaded machine | release run, commit 1642a71; runs/ci/05-fresh-clone.md, commit d4bd7d8 |
+| CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; with extended CP, 18 of 18 in 1,043 s from a fresh clone with an empty HOME | release run, commit 1642a71; runs/ci/05-fresh-clone.md, commit ec07cdb |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught, and the receiver's ten flipped expectations caught | `make ci`, release run |
 | Top-level testbench | 30 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers at one marker and at two in a row, a misplaced marker and a `1001` marker where `0110` belongs, each reset and a local PLL lock loss in mid-traffic, a loop reset placed nine clocks before a mailbox arrival, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
@@ -83,7 +83,7 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 | Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
 | Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
 | Extended CP, line coverage, netlist and four-state runs | 95.8 % of 3,901 RTL lines over the 45 short cases; `tb_ext_smoke` passes on the synthesized netlist and in the Icarus four-state run; `make full` passes every normal and extended full-length case | `scripts/coverage.py`, `scripts/netlist_sim.py`, `make -C tb/top fourstate-extended` and `make full` on main at commits d4bd7d8 and 5d4c2ef, outside a release run |
-| Extended CP, timing and area | every clock met on seeds 1, 3 and 4 (local_clk 130.16, 124.29 and 127.76 MHz), hold, crossings, reset assertions and Gray pointer skew within their bounds; every unit within a tenth of release 1.1 (largest +3.5 %) | runs/pnr/14-extended-cp.md, commit 8b30563; `scripts/check_growth.py` on commit d4bd7d8 |
+| Extended CP, timing and area | every clock met on seeds 1, 3 and 4 (local_clk 130.16, 124.29 and 127.76 MHz), hold, crossings, reset assertions and Gray pointer skew within their bounds; seed 2 stopped by the 5,400 s limit while routing; every unit within a tenth of release 1.1 (largest +3.5 %) | runs/pnr/14-extended-cp.md, commit 8b30563; `scripts/check_growth.py` on commit d4bd7d8 |
 
 ## Known issues
 
@@ -153,8 +153,9 @@ unless another source is named. Release 1.0 is commit 9bbfecd
     rows X1 to X9), modelled, built and tested, but it is not released. No
     release run of it exists, so the figures of the extended-CP rows above
     come from single runs outside a release, and seed 2 of its place and
-    route had not finished when they were recorded
-    (runs/pnr/14-extended-cp.md). VERSION still reads 0x00010001; the
+    route stalled in the router and was stopped by the 5,400 s limit with
+    123 overused wires, as seed 2 of release 1.0 did; where its overuse lies
+    was not traced (runs/pnr/14-extended-cp.md). VERSION still reads 0x00010001; the
     register map gives 0x00020000 for the release that ships extended CP.
     The floorplan and pin documents describe the same layout and pins, which
     extended CP does not change, and were not otherwise reworked for it.

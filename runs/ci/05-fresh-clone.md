@@ -1,4 +1,4 @@
-# CI from a fresh clone of commit d4bd7d8
+# CI from fresh clones of commits d4bd7d8 and ec07cdb
 
 The CI entry point was run on a fresh clone of commit d4bd7d8 (release 1.1
 with extended CP merged and its release checks added) in an empty folder,
@@ -47,5 +47,8 @@ about half of it off; that was not done.
 
 Commit 5d4c2ef, which followed, changes the top-level testbench's
 declaration order for Icarus, reads the loop schedule port's late-check tag
-through a wire and adds the mode probes to the coverage build. CI was not
-run again from a fresh clone on it.
+through a wire and adds the mode probes to the coverage build. CI was run
+again the same way on a fresh clone of commit ec07cdb, which holds those
+changes: `checks: 18 passed, 0 failed` in 1,043 s (17 min 23 s), with the NCO
+check at 1,041 s, the model tests at 259 s (375 tests) and the 45 short
+top-level cases at 445 s, on a machine that also ran one nextpnr process.

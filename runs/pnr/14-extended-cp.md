@@ -11,7 +11,7 @@ netlist was not placed.
 | Seed | local_clk (MHz) | loop_clk | radio | spi | Router1 (s) | Worst local path |
 |---|---|---|---|---|---|---|
 | 1 | 130.16 | 100.85 | 150.11 | 136.09 | 2,915 | FFT 2's bin buffer block RAM output into `bufb_rdata` (7.68 ns) |
-| 2 | see below | | | | | |
+| 2 | not routed: stopped by the 5,400 s limit with 123 overused wires | | | | 4,591 at the last report | |
 | 3 | 124.29 | 78.80 | 138.89 | 131.48 | 1,623 | NCO 2's fold multiplier output into `st_im` (8.05 ns) |
 | 4 | 127.76 | 94.19 | 148.28 | 132.38 | 836 | the link scheduler's flywheel mode `fly_extended` into its period count `fly_left` (7.83 ns) |
 
@@ -39,9 +39,13 @@ largest growth +3.5 %, estimator 0's LUT4).
 
 ## Seed 2
 
-Seed 2 was still routing at 3,101 s of Router1 with 399 overused wires and
-126 s per thousand arcs when this record was written; its result is not in
-it.
+Seed 2 placed and then stalled in Router1: 399 overused wires at 3,101 s,
+361 at 3,638 s and 123 at 4,591 s, with 44 to 378 s per thousand arcs, until
+the 5,400 s limit stopped it (exit 124, no report). Seed 2 of release 1.0
+stalled in the same way, and the heatmap of that run put the overuse beside
+the loop engine and the estimators' multiplier rows (runs/pnr/13-closure-seeds.md).
+Where this run's overuse lies was not traced; a router2 run with its
+heatmap on this netlist is the next step.
 
 ## What the new logic adds to the paths
 
