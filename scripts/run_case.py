@@ -564,29 +564,29 @@ def main(argv=None):
                     print(f"ERROR cut: {int(wanted_cuts)} rounds cut part way expected")
                     trace_failed.append("cut")
             if hold is not None:
-                offset, text = hold_placement(trace, hold)
-                print(f"hold: {text}, {offset if offset is not None else 'no'} clocks past the deadline, "
+                offset, found = hold_placement(trace, hold)
+                print(f"hold: {found}, {offset if offset is not None else 'no'} clocks past the deadline, "
                       f"placed at {int(hold['offset'])}")
                 if offset != int(hold["offset"]):
                     trace_failed.append("hold")
             if placed_modes:
                 control = CONTROL_HOST_SCHEDULE if case.get("schedule", "host") == "host" else 0
-                for entry, offset, text in placed_mode_writes(trace, placed_modes, int(case.get("first_subframe", 0)),
-                                                              control):
-                    print(f"placed mode: {text}, {offset if offset is not None else 'no'} clocks from the cutoff, "
+                for entry, offset, found in placed_mode_writes(trace, placed_modes,
+                                                               int(case.get("first_subframe", 0)), control):
+                    print(f"placed mode: {found}, {offset if offset is not None else 'no'} clocks from the cutoff, "
                           f"placed at {int(entry['offset'])}")
                     if offset != int(entry["offset"]):
-                        print(f"ERROR placed mode: {text}, not at its offset")
+                        print(f"ERROR placed mode: {found}, not at its offset")
                         if "placed_mode" not in trace_failed:
                             trace_failed.append("placed_mode")
             if placed:
                 results, requests = placed_resets(trace, placed, int(case.get("first_subframe", 0)))
-                for entry, offset, text in results:
-                    print(f"placed: {text}, {offset if offset is not None else 'no'} clocks from the anchor, "
+                for entry, offset, found in results:
+                    print(f"placed: {found}, {offset if offset is not None else 'no'} clocks from the anchor, "
                           f"placed at {int(entry['offset'])}")
-                missed = [text for entry, offset, text in results if offset != int(entry["offset"])]
-                for text in missed:
-                    print(f"ERROR placed: {text}, not at its offset")
+                missed = [found for entry, offset, found in results if offset != int(entry["offset"])]
+                for found in missed:
+                    print(f"ERROR placed: {found}, not at its offset")
                 if requests != len(placed):
                     print(f"ERROR placed: {requests} loop reset requests in the trace for {len(placed)} placed")
                 if missed or requests != len(placed):
