@@ -132,6 +132,7 @@ class Result:
     resets: list = dataclasses.field(default_factory=list)
     updates: list = dataclasses.field(default_factory=list)
     bodies: list = dataclasses.field(default_factory=list)
+    late_schedules: int = 0
 
     @property
     def radio_losses(self):
@@ -471,6 +472,24 @@ def deadline(take_up):
 def in_force(arrival, take_up):
     """An entry that reaches the NCO units on clock arrival counts for a take-up on clock take_up."""
     return arrival <= deadline(take_up)
+
+
+# The testbench reads the counters from STATUS_LEAD sample times before the
+# end of the radio stream, after the host program. A late take-up from that
+# line on can fall either side of the read of LATE_SCHEDULES, so it is refused.
+STATUS_LEAD = 500
+
+
+def late_schedules(stream, records, late, cleared):
+    """LATE_SCHEDULES as the testbench reads it: one count per late take-up after the line of the last clear."""
+    count = 0
+    for index in sorted(i for i, flag in late.items() if flag):
+        line = records[index]["first_line"] - window.LENGTH
+        if line >= len(stream.samples) - STATUS_LEAD:
+            raise Ambiguous(f"the late symbol {records[index]['symbol']} of subframe {records[index]['subframe']} "
+                            f"is taken up within {STATUS_LEAD} sample times of the end, where the counters are read")
+        count += line > cleared
+    return count
 
 
 def held_transfer(stream, records, hold, reset_clocks=()):
@@ -833,4 +852,5 @@ def run(scenario, loop=None, cleanup=None, receive_window=True):
                                   record["last_line"], record["subframe_index"], slot, stale, lock, late_flag,
                                   entries, allocation, offset, extended))
     return Result(scenario, stream, program, symbols, tags, reception.outages, accepted, refused, framing_errors,
-                  notes, resets, updates, [(r["subframe"], r["symbol"]) for r in records])
+                  notes, resets, updates, [(r["subframe"], r["symbol"]) for r in records],
+                  late_schedules(stream, records, late, cleared))

@@ -93,6 +93,7 @@ def build(case_path, output):
             "commits_refused": result.commits_refused,
             "framing_errors": result.framing_errors,
             "radio_losses": result.radio_losses,
+            "late_schedules": result.late_schedules,
         },
         "resets": [{"line": line, "domain": domain} for line, domain in result.resets],
         "bodies": [[subframe, symbol] for subframe, symbol in result.bodies],

@@ -5,7 +5,7 @@ import os
 import numpy as np
 import pytest
 
-from dfcmodel import pipeline, scenario
+from dfcmodel import pipeline, scenario, vectors
 from dfcmodel.fixed import link, receiver
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
@@ -129,3 +129,39 @@ def test_placed_reset_before_the_held_round_is_decided_with_its_late_flag(unheld
     result = by_symbol(with_resets(1, [("take_up", 1, 7, -3)]))
     assert unheld[(1, 7)].entries[:5].any() and not result[(1, 7)].entries[:5].any()
     assert [key for key, symbol in result.items() if symbol.late] == [TARGET]
+
+
+@pytest.mark.parametrize("offset, count", [(0, 0), (1, 1), (8832 + 15, 2)])
+def test_late_schedules_counts_every_late_take_up(offset, count):
+    result = run(offset)
+    assert sum(s.late for s in result.case_symbols()) == count
+    assert result.late_schedules == count
+
+
+def test_late_schedules_in_the_summary(tmp_path):
+    summary = vectors.build(os.path.join(CASES, "tb_deadline_late.yaml"), str(tmp_path))
+    assert summary["status"]["late_schedules"] == 1
+    on_time = vectors.build(os.path.join(CASES, "tb_deadline_on_time.yaml"), str(tmp_path / "on_time"))
+    assert on_time["status"]["late_schedules"] == 0
+
+
+def test_local_reset_after_the_late_symbol_clears_the_count():
+    case = deadline_case(1)
+    at = {"subframe": 2, "symbol": 6, "body_sample": 200}
+    case.host = [{"at": at, "sample": scenario._event_sample(at), "reset": "local"}]
+    result = pipeline.run(scenario.generate(case))
+    assert [(s.subframe_index, s.symbol) for s in result.case_symbols() if s.late] == [TARGET]
+    assert result.late_schedules == 0
+
+
+def test_late_take_up_where_the_counters_are_read_is_refused(monkeypatch):
+    result = run(1)
+    target = next(s for s in result.case_symbols() if s.late)
+    # body sample 0 comes 2,047 lines before E(s), and the take-up 64 prefix samples before that
+    take_up = target.last_line - 2047 - 64
+    lines = len(result.stream.samples)
+    monkeypatch.setattr(pipeline, "STATUS_LEAD", lines - take_up - 1)
+    assert run(1).late_schedules == 1
+    monkeypatch.setattr(pipeline, "STATUS_LEAD", lines - take_up)
+    with pytest.raises(receiver.Ambiguous, match="counters are read"):
+        run(1)

@@ -542,6 +542,7 @@ def test_held_extended_round_is_late_from_one_clock_after_the_deadline(offset, l
     plain = {(s.subframe_index, s.symbol): s for s in plain_result.case_symbols()}
     ours = {(s.subframe_index, s.symbol): s for s in result.case_symbols()}
     assert [key for key, item in ours.items() if item.late] == ([(3, 11)] if late else [])
+    assert result.late_schedules == int(late)
     target = ours[(3, 11)]
     assert link.parse_header(target.header[0])["late"] == int(late)
     kept = np.array_equal(target.entries[pipeline.HOLD_USER], plain[(2, 11)].entries[pipeline.HOLD_USER])

@@ -159,7 +159,7 @@ def test_reset_line_and_counters(tmp_path):
     resets = [fields for fields in lines if fields[2] == "RESET"]
     assert resets == [["AT", str(summary["resets"][0]["line"]), "RESET", "external"]]
     assert summary["status"] == {"commits_accepted": 1, "commits_refused": 0, "framing_errors": 0,
-                                 "radio_losses": 0}
+                                 "radio_losses": 0, "late_schedules": 0}
     assert summary["symbols"] == summary["valid"] == 30
 
 
