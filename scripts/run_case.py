@@ -66,6 +66,7 @@ PLANT_MESSAGES = {
     ("design", "latency"): ("local clocks after a symbol event",),
     ("design", "bound"): ("after its last input sample, over",),
     ("design", "reset"): ("after local_rst fell", "after their reset fell"),
+    ("design", "late_count"): ("LATE_SCHEDULES: read 0014 gave",),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
     ("loopback", "latency_extended"): ("header group 0 is not 12353 local clocks", "port latency moves",
                                        "at a change of prefix mode"),
@@ -385,10 +386,11 @@ def main(argv=None):
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
     parser.add_argument("--plant", choices=("re", "latency", "latency_extended", "bound", "unknown", "reset",
-                                            "placed_mode") + TRACE_PLANTS,
+                                            "placed_mode", "late_count") + TRACE_PLANTS,
                         help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group, "
-                             "the second clock after a lock loss for the first access, or a wrong expectation of "
-                             "one full-length check, and pass only if that check fails")
+                             "the second clock after a lock loss for the first access, one late schedule fewer "
+                             "than the model counts, or a wrong expectation of one full-length check, and pass "
+                             "only if that check fails")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the testbench, such as report_limit=200")
@@ -399,7 +401,7 @@ def main(argv=None):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
     if args.plant == "latency_extended" and args.dut != "loopback":
         parser.error("--plant latency_extended needs --dut loopback, which sends an extended symbol a clock late")
-    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode") and args.dut != "design":
+    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode", "late_count") and args.dut != "design":
         parser.error(f"--plant {args.plant} needs the design")
 
     case_path = os.path.abspath(args.case)
@@ -449,10 +451,15 @@ def main(argv=None):
         plusargs.append(f"+loopback={os.path.relpath(work, ROOT)}")
     else:
         status = summary["status"]
+        late = status["late_schedules"]
+        if args.plant == "late_count":
+            if late == 0:
+                parser.error("--plant late_count needs a case with a late schedule")
+            late -= 1
         plusargs += [f"+commits_accepted={status['commits_accepted']}",
                      f"+commits_refused={status['commits_refused']}",
                      f"+framing_errors={status['framing_errors']}", f"+radio_losses={status['radio_losses']}",
-                     f"+radio_lines={summary['radio_lines']}"]
+                     f"+late_schedules={late}", f"+radio_lines={summary['radio_lines']}"]
     if args.dut == "design" and args.plant == "re":
         target = plant_expect(os.path.join(folder, "expect.txt"), os.path.join(runs, tag))
         plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")

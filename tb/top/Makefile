@@ -46,6 +46,7 @@ plants:
 	$(RUN) tests/cases/smoke.yaml --plant latency
 	$(RUN) tests/cases/tb_reset_local_pll.yaml --plant reset
 	$(RUN) tests/cases/tb_mode_write_normal.yaml --plant placed_mode
+	$(RUN) tests/cases/tb_deadline_late.yaml --plant late_count
 
 fourstate: fourstate-smoke fourstate-extended fourstate-plant
 

@@ -35,6 +35,7 @@ module dfc_top_tb;
     localparam [14:0] RADIO_LOSSES = 15'h0011;
     localparam [14:0] COMMITS_ACCEPTED = 15'h0012;
     localparam [14:0] COMMITS_REFUSED = 15'h0013;
+    localparam [14:0] LATE_SCHEDULES = 15'h0014;
     localparam [31:0] HOST_SCHEDULE = 32'h1;
     localparam [31:0] LOOP_RESET = 32'h2;
     localparam [31:0] EXTENDED_CP = 32'h4;
@@ -42,7 +43,9 @@ module dfc_top_tb;
     localparam [31:0] STATUS_AFTER_LOCAL = 32'h0000_0404;
     localparam [31:0] NEXT_EXTENDED = 32'h0040_0000;
     localparam real RESTART_LIMIT_NS = 40000.0;
-    localparam integer STATUS_LEAD = 400;
+    // The counter reads start this many sample times before the radio stream
+    // ends, room for six reads of about 71 sample times each.
+    localparam integer STATUS_LEAD = 500;
     localparam real KNOWN_AFTER_NS = 10000.0;
     localparam real POWER_ON_NS = 10.0;
     localparam real T_CSS_NS = 20.0;
@@ -105,6 +108,7 @@ module dfc_top_tb;
     integer expected_refused;
     integer expected_framing;
     integer expected_losses;
+    integer expected_late;
     real spi_period_ns;
     real spi_lead_ns;
     real spi_hold_ns;
@@ -496,6 +500,7 @@ module dfc_top_tb;
             spi_read_check(COMMITS_REFUSED, expected_refused, 1'b1, "COMMITS_REFUSED");
             spi_read_check(FRAMING_ERRORS, expected_framing, 1'b1, "FRAMING_ERRORS");
             spi_read_check(RADIO_LOSSES, expected_losses, 1'b1, "RADIO_LOSSES");
+            spi_read_check(LATE_SCHEDULES, expected_late, 1'b1, "LATE_SCHEDULES");
             if (first_write_control)
                 spi_read_check(CONTROL, control, 1'b1, "CONTROL at the end");
             if (radio_done)
@@ -1401,8 +1406,10 @@ module dfc_top_tb;
         if (status_check && !($value$plusargs("commits_refused=%d", expected_refused) &&
                               $value$plusargs("framing_errors=%d", expected_framing) &&
                               $value$plusargs("radio_losses=%d", expected_losses) &&
+                              $value$plusargs("late_schedules=%d", expected_late) &&
                               $value$plusargs("radio_lines=%d", radio_lines)))
-            $fatal(1, "+commits_accepted needs +commits_refused, +framing_errors, +radio_losses and +radio_lines");
+            $fatal(1, {"+commits_accepted needs +commits_refused, +framing_errors, +radio_losses, ",
+                       "+late_schedules and +radio_lines"});
         if (!$value$plusargs("report_limit=%d", report_limit))
             report_limit = 12;
         if (!$value$plusargs("slot_delay=%d", slot_delay))
