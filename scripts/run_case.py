@@ -298,8 +298,9 @@ def hold_placement(trace_path, hold):
     if start is None:
         return None, f"no symbol event of DMRS {dmrs} in subframe {subframe}"
     take_up = next((clock for clock, f, t in take_ups if clock > start and t == dmrs + 3), None)
-    last = [clock for clock, path, symbol in writes
-            if start < clock <= (take_up or 0) + 64 and path == 4 and symbol == (dmrs + 9) % 14]
+    # The round's last entry is the last write of user 4 before the take-up,
+    # whether the round writes six entries or seven.
+    last = [clock for clock, path, _ in writes if start < clock <= (take_up or 0) + 64 and path == 4]
     if take_up is None or not last:
         return None, "the held round has no take-up of s + 3 or no last entry of user 4"
     return last[-1] - (take_up - 1), f"last entry of user 4 at clock {last[-1]}, take-up of s + 3 at {take_up}"

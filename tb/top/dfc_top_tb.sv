@@ -927,24 +927,28 @@ module dfc_top_tb;
     // after the deadline of s + 3, the clock before its take-up. That take-up
     // is predicted as the one of s + 2 plus a symbol period, which holds while
     // the radio clock keeps its phase to the local clock, so run_case.py
-    // measures the placement again in the trace.
-    localparam integer HOLD_TO_LAST = 26;
+    // measures the placement again in the trace. DMRS 2 and 8 are rounds of
+    // an extended-CP subframe.
+    localparam integer HOLD_TO_FIRST = 8;
+    localparam integer ENTRY_CLOCKS = 3;
     integer hold_subframe = -1;
     integer hold_dmrs = 0;
     integer hold_offset = 0;
-    integer hold_release = -1;
+    integer hold_last = -1;
+    integer hold_span = 0;
     logic hold_active = 1'b0;
     logic hold_done = 1'b0;
     logic hold_value;
 
     // Between the edges the take-up shows the one that the next rising edge,
     // clock trace_clock + 1, takes. The synchronizer output is let go in the
-    // same half clock, and the last entry reaches the NCO units HOLD_TO_LAST
-    // clocks later.
+    // same half clock, the first entry reaches the NCO units HOLD_TO_FIRST
+    // clocks later and the last one, of six or seven, ENTRY_CLOCKS apart.
     always @(negedge `DFC_LOCAL_CLK) begin : transfer_hold
-        if (hold_subframe >= 0 && hold_release < 0 && `DFC_TAKE_UP === 1'b1
+        if (hold_subframe >= 0 && hold_last < 0 && `DFC_TAKE_UP === 1'b1
             && `DFC_BODY_SUBFRAME == hold_subframe && `DFC_BODY_SYMBOL == hold_dmrs + 2)
-            hold_release = trace_clock + 1 + 4 * (2048 + 144) - 1 + hold_offset - HOLD_TO_LAST;
+            hold_last = trace_clock + 1 + 4 * (2048 + (hold_dmrs == 2 || hold_dmrs == 8 ? 512 : 144)) - 1
+                        + hold_offset;
         if (hold_subframe >= 0 && !hold_active && !hold_done && u_dfc.u_loop.transfer_user == 3'd4
             && u_dfc.u_loop.transfer_tag == {4'(hold_subframe), 4'(hold_dmrs)}
             && u_dfc.u_loop.schedule_port.transfer_sync.toggle_level.cdc_chain[0]
@@ -952,11 +956,12 @@ module dfc_top_tb;
             hold_value = u_dfc.u_loop.schedule_port.transfer_sync.synced;
             force u_dfc.u_loop.schedule_port.transfer_sync.synced = hold_value;
             hold_active = 1'b1;
-            if (hold_release >= 0 && trace_clock >= hold_release)
+            hold_span = HOLD_TO_FIRST + ENTRY_CLOCKS * (u_dfc.u_loop.transfer_six_entries ? 5 : 6);
+            if (hold_last >= 0 && trace_clock >= hold_last - hold_span)
                 fail($sformatf("transfer hold: user 4 came at local clock %0d, after the release at %0d",
-                               trace_clock, hold_release));
+                               trace_clock, hold_last - hold_span));
         end
-        if (hold_active && hold_release >= 0 && trace_clock >= hold_release) begin
+        if (hold_active && hold_last >= 0 && trace_clock >= hold_last - hold_span) begin
             release u_dfc.u_loop.schedule_port.transfer_sync.synced;
             hold_active = 1'b0;
             hold_done = 1'b1;
@@ -1460,8 +1465,9 @@ module dfc_top_tb;
 `ifdef DFC_TRACE
         open_trace();
         if ($value$plusargs("hold_subframe=%d", hold_subframe) && !($value$plusargs("hold_dmrs=%d", hold_dmrs)
-            && $value$plusargs("hold_offset=%d", hold_offset) && (hold_dmrs == 3 || hold_dmrs == 10)))
-            $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 and +hold_offset");
+            && $value$plusargs("hold_offset=%d", hold_offset)
+            && (hold_dmrs == 2 || hold_dmrs == 3 || hold_dmrs == 8 || hold_dmrs == 10)))
+            $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 (2 or 8 in extended CP) and +hold_offset");
         read_placements();
 `endif
         read_mode_writes();
