@@ -291,6 +291,12 @@ Address  Name                Counts                                     At limit
 0x0019   STALE_SUBFRAMES     subframes that started stale               stops
 =======  ==================  =========================================  ========
 
+LATE_SCHEDULES counts on the clock after the take-up of every symbol that is
+late by the rule of *Doppler estimation and loop engine*, section *Lock flags
+and late schedule*, the same event that sets IRQ_STATUS.LATE_SCHEDULE. It
+counts at the take-up and not at the header, so a late symbol counts even when
+it is later sent invalid, and nothing counts in host schedule mode.
+
 A read takes all 32 bits of a counter in one local clock. An event in that
 same clock is counted but shows only in the next read. A clear in the same
 clock as an event wins, so the counter reads zero afterwards.

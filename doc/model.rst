@@ -836,9 +836,14 @@ last radio symbol of the case's own subframes.
 are valid, invalid, flywheel and valid but stale, the lead-in, the number of
 sample lines, the sample time of the first symbol's E(s), the number of host
 accesses, the expected status counts (commits accepted and refused, framing
-errors counted in frame, radio losses), the resets with their sample times
-and the model notes (schedule source, cleanup). The status counts start from
-the last external or local reset, since such a reset clears the counters.
+errors counted in frame, radio losses, late schedules), the resets with their
+sample times and the model notes (schedule source, cleanup). The status counts
+start from the last external or local reset, since such a reset clears the
+counters. The late schedules are the symbols that the model finds late (see
+*Late flag*), one count for each take-up, whether or not the symbol is later
+sent valid. The testbench reads the counters from ``pipeline.STATUS_LEAD`` =
+500 sample times before the end of the radio stream, so a late take-up in
+that stretch could fall on either side of the read and is refused.
 
 
 Unit vectors in extended CP

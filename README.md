@@ -82,6 +82,7 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 | Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
 | Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
 | Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
+| Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in all 46 short cases, LATE_SCHEDULES 1 in `tb_deadline_late` and `tb_ext_deadline_late` and 0 in the others; one late schedule fewer planted and caught | `make -C tb/top -k -j3 short` and `make -C tb/top -k selftest plants` at commit 0b130de, outside a release run |
 | Extended CP, line coverage, netlist and four-state runs | 95.8 % of 3,901 RTL lines over the 45 short cases; `tb_ext_smoke` passes on the synthesized netlist and in the Icarus four-state run; `make full` passes every normal and extended full-length case | `scripts/coverage.py`, `scripts/netlist_sim.py`, `make -C tb/top fourstate-extended` and `make full` on main at commits d4bd7d8 and 5d4c2ef, outside a release run |
 | Extended CP, timing and area | every clock met on seeds 1, 3 and 4 (local_clk 130.16, 124.29 and 127.76 MHz), hold, crossings, reset assertions and Gray pointer skew within their bounds; seed 2 stopped by the 5,400 s limit while routing; every unit within a tenth of release 1.1 (largest +3.5 %) | runs/pnr/14-extended-cp.md, commit 8b30563; `scripts/check_growth.py` on commit d4bd7d8 |
 
@@ -170,8 +171,14 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 16. Until the release run of d4f4a57 the long-net map read nextpnr's
     per-endpoint delay as routing delay; it is the arrival time at the sink
     (runs/pnr/08-long-net-map.md carries the correction).
-17. No top-level case reads the LATE_SCHEDULES counter, so its count at the
-    pins is not compared with the model.
+17. Every short top-level case compares LATE_SCHEDULES with the model. The
+    full-length cases read it as well but have not been run since. Only a
+    held transfer (`hold_transfer`) makes a symbol late, so the cases at the
+    pins count at most one late symbol (`tb_deadline_late` and
+    `tb_ext_deadline_late`), and a count of two or more is checked in the
+    model tests alone. No case makes a late symbol that is then sent invalid,
+    and no case reads IRQ_STATUS, so its LATE_SCHEDULE bit is not compared
+    at the pins.
 18. In one top-level run of an extended-CP case, a STATUS
     read issued right after a local reset caused by stopping `ref_clk`
     returned 0xCA7ADFC0 (the ID word), where the specification says a read

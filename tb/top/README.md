@@ -40,7 +40,7 @@ with `-j`.
 | output cells | first header group on the pins at most 8 local clocks after `link_start` |
 | SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround |
 | CONTROL and STATUS | CONTROL equal to what the host last wrote after a loop reset and after a forced write, STATUS 0x00400404 after a local reset in an extended-CP cell (see *Extended CP*) |
-| status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS and RADIO_LOSSES equal to `summary.json`, read 400 sample times before the radio stream ends |
+| status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS, RADIO_LOSSES and LATE_SCHEDULES equal to `summary.json`, read from 500 sample times before the radio stream ends |
 | unknown levels | as in *Unknown levels* below |
 
 The internal measure uses three signals inside `dfc_top`, set in
@@ -140,8 +140,14 @@ measures the placement in the trace. The model reads the same
 that placement by the rule of *Doppler estimation and loop engine*, section
 *Lock flags and late schedule* (doc/model.rst, *Late flag*), so `expect.txt`
 already carries it and `run_case.py` only passes the hold to the testbench.
-Both cases run at 0 ppm, because the testbench predicts the take-up of s + 3
-as that of s + 2 plus 8,768 clocks.
+The model also counts the late symbols for LATE_SCHEDULES, one per late
+take-up, which every case reads with the other counters. It is 1 in
+`tb_deadline_late` and `tb_ext_deadline_late` and 0 in every other short
+case. The cases run at 0 ppm, because the testbench predicts the take-up of
+s + 3 as that of s + 2 plus one symbol period (8,768 clocks, or 10,240 for
+the rounds of DMRS 2 and 8 in extended CP). The release of the hold allows
+for six or seven entries by the transfer's own six-entry bit, and the trace
+measures where the last entry of user 4 landed in either case.
 
 | Case | Covers | Result | Time (s) |
 |---|---|---|---|
@@ -168,7 +174,7 @@ as that of s + 2 plus 8,768 clocks.
 | tb_stop_in_prefix | radio stopped at prefix samples -64, -33 and -1 of three symbols, relock after each | passes | 26 |
 | tb_radio_loss_round | five tracked users of 20 PRBs, radio lost while the loop engine works through the round of DMRS 3, cut round checked in the trace | passes | 25 |
 | tb_deadline_on_time | user 4's last schedule write held to the last on-time clock of its deadline (`hold_transfer`, offset 0) | passes | 24 |
-| tb_deadline_late | the same write one clock later, symbol s + 3 flagged late | passes | 21 |
+| tb_deadline_late | the same write one clock later, symbol s + 3 flagged late | passes, LATE_SCHEDULES 1 | 21 |
 | tb_wrong_number | marker of subframe 4 carries 7 with two locked users, one invalid symbol, FRAMING_ERRORS 1, loops kept | passes | 32 |
 | tb_wrong_number_apart | wrong numbers at subframes 0 and 2, two invalid symbols, no loss | passes | 45 |
 | tb_marker_misplaced | marker `0110` in the body of symbol 5 of subframe 3 with two locked users, loss at that sample time, flywheel symbols 5 to 13, lock flags cleared, relock at subframe 4 and both users locked again by subframe 6 | passes | 46 |
@@ -325,6 +331,10 @@ has gone down.
 All cases of the table pass with `make -C tb/top -k -j4 extended` (1 minute
 47 seconds for the 15 cases, the build included) and `make -C tb/top -k -j2
 full-extended`, run on four cores of a shared machine at commit ac92bcb.
+`tb_ext_deadline_late` came later. Its time is from a single run of
+`scripts/run_case.py`, and it passed again in `make -C tb/top -k -j3 short`
+at commit 0b130de, with all 46 short cases (13 minutes 14 seconds on three
+cores, the build already done).
 The model writes vectors for every one of them. The time column is the simulation alone.
 
 | Case | Covers | Result | Time (s) |
@@ -344,6 +354,7 @@ The model writes vectors for every one of them. The time column is the simulatio
 | tb_ext_reset_radio | radio stopped for 40 sample times, CONTROL written after `radio_rst` | passes | 21 |
 | tb_ext_loss_before_change | radio lost in symbol 9 of subframe 1 after the cutoff that fixed the change, normal flywheel, extended relock with d_A = 4,999 (review row X2) | passes | 28 |
 | tb_ext_loss_in_change | radio stopped about 11,600 clocks after E(13) of subframe 1, inside the window of review row X1, extended symbol 0 invalid at E(0) + 12,353 | passes | 28 |
+| tb_ext_deadline_late | user 4's last entry of DMRS 2 in subframe 1 held one clock past the deadline of symbol 5 (six entries), symbol 5 flagged late | passes, LATE_SCHEDULES 1 | 28 |
 | full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | passes, 24 of 24 rounds, every user locked after 2.42 to 2.92 subframes | 99 |
 | full_ext_radio_loss | `full_radio_loss` in extended CP, 18 subframes, radio stopped in symbol 5 of subframe 4 for 3,072 sample times, relock and lock again | passes, 35 of 35 rounds, every user locked after 2.42 to 2.92 subframes from the start and from the relock | 134 |
 
@@ -431,7 +442,10 @@ specification and with `spi.txt`. `make -C tb/top selftest` runs it and shows
 the testbench failing on a flipped RE bit and on a symbol sent three clocks
 late (`--plant re`, `--plant latency`). On the design, `--plant re` flips one
 bit of RE 1,000 of symbol 5 in a copy of `expect.txt`, `--plant latency`
-expects 10,945 clocks instead of 10,944, and `--plant reset` expects the
+expects 10,945 clocks instead of 10,944, `--plant late_count` expects one
+late schedule fewer than the model counts on `tb_deadline_late` (the run
+reports "LATE_SCHEDULES: read 0014 gave 00000001, expected 00000000"), and
+`--plant reset` expects the
 first access and the marker of `tb_reset_local_pll` in the second clock after
 the local reset (`make -C tb/top plants`). A planted
 run passes only if the testbench fails and every error that it reports is one
