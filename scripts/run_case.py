@@ -66,6 +66,7 @@ PLANT_MESSAGES = {
     ("design", "latency"): ("local clocks after a symbol event",),
     ("design", "bound"): ("after its last input sample, over",),
     ("design", "reset"): ("after local_rst fell", "after their reset fell"),
+    ("design", "late_count"): ("LATE_SCHEDULES: read 0014 gave",),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
     ("loopback", "latency_extended"): ("header group 0 is not 12353 local clocks", "port latency moves",
                                        "at a change of prefix mode"),
@@ -297,8 +298,9 @@ def hold_placement(trace_path, hold):
     if start is None:
         return None, f"no symbol event of DMRS {dmrs} in subframe {subframe}"
     take_up = next((clock for clock, f, t in take_ups if clock > start and t == dmrs + 3), None)
-    last = [clock for clock, path, symbol in writes
-            if start < clock <= (take_up or 0) + 64 and path == 4 and symbol == (dmrs + 9) % 14]
+    # The round's last entry is the last write of user 4 before the take-up,
+    # whether the round writes six entries or seven.
+    last = [clock for clock, path, _ in writes if start < clock <= (take_up or 0) + 64 and path == 4]
     if take_up is None or not last:
         return None, "the held round has no take-up of s + 3 or no last entry of user 4"
     return last[-1] - (take_up - 1), f"last entry of user 4 at clock {last[-1]}, take-up of s + 3 at {take_up}"
@@ -385,10 +387,11 @@ def main(argv=None):
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
     parser.add_argument("--plant", choices=("re", "latency", "latency_extended", "bound", "unknown", "reset",
-                                            "placed_mode") + TRACE_PLANTS,
+                                            "placed_mode", "late_count") + TRACE_PLANTS,
                         help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group, "
-                             "the second clock after a lock loss for the first access, or a wrong expectation of "
-                             "one full-length check, and pass only if that check fails")
+                             "the second clock after a lock loss for the first access, one late schedule fewer "
+                             "than the model counts, or a wrong expectation of one full-length check, and pass "
+                             "only if that check fails")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the testbench, such as report_limit=200")
@@ -399,7 +402,7 @@ def main(argv=None):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
     if args.plant == "latency_extended" and args.dut != "loopback":
         parser.error("--plant latency_extended needs --dut loopback, which sends an extended symbol a clock late")
-    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode") and args.dut != "design":
+    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode", "late_count") and args.dut != "design":
         parser.error(f"--plant {args.plant} needs the design")
 
     case_path = os.path.abspath(args.case)
@@ -449,10 +452,15 @@ def main(argv=None):
         plusargs.append(f"+loopback={os.path.relpath(work, ROOT)}")
     else:
         status = summary["status"]
+        late = status["late_schedules"]
+        if args.plant == "late_count":
+            if late == 0:
+                parser.error("--plant late_count needs a case with a late schedule")
+            late -= 1
         plusargs += [f"+commits_accepted={status['commits_accepted']}",
                      f"+commits_refused={status['commits_refused']}",
                      f"+framing_errors={status['framing_errors']}", f"+radio_losses={status['radio_losses']}",
-                     f"+radio_lines={summary['radio_lines']}"]
+                     f"+late_schedules={late}", f"+radio_lines={summary['radio_lines']}"]
     if args.dut == "design" and args.plant == "re":
         target = plant_expect(os.path.join(folder, "expect.txt"), os.path.join(runs, tag))
         plusargs.append(f"+expect={os.path.relpath(target, ROOT)}")
@@ -564,29 +572,29 @@ def main(argv=None):
                     print(f"ERROR cut: {int(wanted_cuts)} rounds cut part way expected")
                     trace_failed.append("cut")
             if hold is not None:
-                offset, text = hold_placement(trace, hold)
-                print(f"hold: {text}, {offset if offset is not None else 'no'} clocks past the deadline, "
+                offset, found = hold_placement(trace, hold)
+                print(f"hold: {found}, {offset if offset is not None else 'no'} clocks past the deadline, "
                       f"placed at {int(hold['offset'])}")
                 if offset != int(hold["offset"]):
                     trace_failed.append("hold")
             if placed_modes:
                 control = CONTROL_HOST_SCHEDULE if case.get("schedule", "host") == "host" else 0
-                for entry, offset, text in placed_mode_writes(trace, placed_modes, int(case.get("first_subframe", 0)),
-                                                              control):
-                    print(f"placed mode: {text}, {offset if offset is not None else 'no'} clocks from the cutoff, "
+                for entry, offset, found in placed_mode_writes(trace, placed_modes,
+                                                               int(case.get("first_subframe", 0)), control):
+                    print(f"placed mode: {found}, {offset if offset is not None else 'no'} clocks from the cutoff, "
                           f"placed at {int(entry['offset'])}")
                     if offset != int(entry["offset"]):
-                        print(f"ERROR placed mode: {text}, not at its offset")
+                        print(f"ERROR placed mode: {found}, not at its offset")
                         if "placed_mode" not in trace_failed:
                             trace_failed.append("placed_mode")
             if placed:
                 results, requests = placed_resets(trace, placed, int(case.get("first_subframe", 0)))
-                for entry, offset, text in results:
-                    print(f"placed: {text}, {offset if offset is not None else 'no'} clocks from the anchor, "
+                for entry, offset, found in results:
+                    print(f"placed: {found}, {offset if offset is not None else 'no'} clocks from the anchor, "
                           f"placed at {int(entry['offset'])}")
-                missed = [text for entry, offset, text in results if offset != int(entry["offset"])]
-                for text in missed:
-                    print(f"ERROR placed: {text}, not at its offset")
+                missed = [found for entry, offset, found in results if offset != int(entry["offset"])]
+                for found in missed:
+                    print(f"ERROR placed: {found}, not at its offset")
                 if requests != len(placed):
                     print(f"ERROR placed: {requests} loop reset requests in the trace for {len(placed)} placed")
                 if missed or requests != len(placed):

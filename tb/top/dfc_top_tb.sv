@@ -35,6 +35,7 @@ module dfc_top_tb;
     localparam [14:0] RADIO_LOSSES = 15'h0011;
     localparam [14:0] COMMITS_ACCEPTED = 15'h0012;
     localparam [14:0] COMMITS_REFUSED = 15'h0013;
+    localparam [14:0] LATE_SCHEDULES = 15'h0014;
     localparam [31:0] HOST_SCHEDULE = 32'h1;
     localparam [31:0] LOOP_RESET = 32'h2;
     localparam [31:0] EXTENDED_CP = 32'h4;
@@ -42,7 +43,9 @@ module dfc_top_tb;
     localparam [31:0] STATUS_AFTER_LOCAL = 32'h0000_0404;
     localparam [31:0] NEXT_EXTENDED = 32'h0040_0000;
     localparam real RESTART_LIMIT_NS = 40000.0;
-    localparam integer STATUS_LEAD = 400;
+    // The counter reads start this many sample times before the radio stream
+    // ends, room for six reads of about 71 sample times each.
+    localparam integer STATUS_LEAD = 500;
     localparam real KNOWN_AFTER_NS = 10000.0;
     localparam real POWER_ON_NS = 10.0;
     localparam real T_CSS_NS = 20.0;
@@ -105,6 +108,7 @@ module dfc_top_tb;
     integer expected_refused;
     integer expected_framing;
     integer expected_losses;
+    integer expected_late;
     real spi_period_ns;
     real spi_lead_ns;
     real spi_hold_ns;
@@ -496,6 +500,7 @@ module dfc_top_tb;
             spi_read_check(COMMITS_REFUSED, expected_refused, 1'b1, "COMMITS_REFUSED");
             spi_read_check(FRAMING_ERRORS, expected_framing, 1'b1, "FRAMING_ERRORS");
             spi_read_check(RADIO_LOSSES, expected_losses, 1'b1, "RADIO_LOSSES");
+            spi_read_check(LATE_SCHEDULES, expected_late, 1'b1, "LATE_SCHEDULES");
             if (first_write_control)
                 spi_read_check(CONTROL, control, 1'b1, "CONTROL at the end");
             if (radio_done)
@@ -922,24 +927,28 @@ module dfc_top_tb;
     // after the deadline of s + 3, the clock before its take-up. That take-up
     // is predicted as the one of s + 2 plus a symbol period, which holds while
     // the radio clock keeps its phase to the local clock, so run_case.py
-    // measures the placement again in the trace.
-    localparam integer HOLD_TO_LAST = 26;
+    // measures the placement again in the trace. DMRS 2 and 8 are rounds of
+    // an extended-CP subframe.
+    localparam integer HOLD_TO_FIRST = 8;
+    localparam integer ENTRY_CLOCKS = 3;
     integer hold_subframe = -1;
     integer hold_dmrs = 0;
     integer hold_offset = 0;
-    integer hold_release = -1;
+    integer hold_last = -1;
+    integer hold_span = 0;
     logic hold_active = 1'b0;
     logic hold_done = 1'b0;
     logic hold_value;
 
     // Between the edges the take-up shows the one that the next rising edge,
     // clock trace_clock + 1, takes. The synchronizer output is let go in the
-    // same half clock, and the last entry reaches the NCO units HOLD_TO_LAST
-    // clocks later.
+    // same half clock, the first entry reaches the NCO units HOLD_TO_FIRST
+    // clocks later and the last one, of six or seven, ENTRY_CLOCKS apart.
     always @(negedge `DFC_LOCAL_CLK) begin : transfer_hold
-        if (hold_subframe >= 0 && hold_release < 0 && `DFC_TAKE_UP === 1'b1
+        if (hold_subframe >= 0 && hold_last < 0 && `DFC_TAKE_UP === 1'b1
             && `DFC_BODY_SUBFRAME == hold_subframe && `DFC_BODY_SYMBOL == hold_dmrs + 2)
-            hold_release = trace_clock + 1 + 4 * (2048 + 144) - 1 + hold_offset - HOLD_TO_LAST;
+            hold_last = trace_clock + 1 + 4 * (2048 + (hold_dmrs == 2 || hold_dmrs == 8 ? 512 : 144)) - 1
+                        + hold_offset;
         if (hold_subframe >= 0 && !hold_active && !hold_done && u_dfc.u_loop.transfer_user == 3'd4
             && u_dfc.u_loop.transfer_tag == {4'(hold_subframe), 4'(hold_dmrs)}
             && u_dfc.u_loop.schedule_port.transfer_sync.toggle_level.cdc_chain[0]
@@ -947,11 +956,12 @@ module dfc_top_tb;
             hold_value = u_dfc.u_loop.schedule_port.transfer_sync.synced;
             force u_dfc.u_loop.schedule_port.transfer_sync.synced = hold_value;
             hold_active = 1'b1;
-            if (hold_release >= 0 && trace_clock >= hold_release)
+            hold_span = HOLD_TO_FIRST + ENTRY_CLOCKS * (u_dfc.u_loop.transfer_six_entries ? 5 : 6);
+            if (hold_last >= 0 && trace_clock >= hold_last - hold_span)
                 fail($sformatf("transfer hold: user 4 came at local clock %0d, after the release at %0d",
-                               trace_clock, hold_release));
+                               trace_clock, hold_last - hold_span));
         end
-        if (hold_active && hold_release >= 0 && trace_clock >= hold_release) begin
+        if (hold_active && hold_last >= 0 && trace_clock >= hold_last - hold_span) begin
             release u_dfc.u_loop.schedule_port.transfer_sync.synced;
             hold_active = 1'b0;
             hold_done = 1'b1;
@@ -1401,8 +1411,10 @@ module dfc_top_tb;
         if (status_check && !($value$plusargs("commits_refused=%d", expected_refused) &&
                               $value$plusargs("framing_errors=%d", expected_framing) &&
                               $value$plusargs("radio_losses=%d", expected_losses) &&
+                              $value$plusargs("late_schedules=%d", expected_late) &&
                               $value$plusargs("radio_lines=%d", radio_lines)))
-            $fatal(1, "+commits_accepted needs +commits_refused, +framing_errors, +radio_losses and +radio_lines");
+            $fatal(1, {"+commits_accepted needs +commits_refused, +framing_errors, +radio_losses, ",
+                       "+late_schedules and +radio_lines"});
         if (!$value$plusargs("report_limit=%d", report_limit))
             report_limit = 12;
         if (!$value$plusargs("slot_delay=%d", slot_delay))
@@ -1453,8 +1465,9 @@ module dfc_top_tb;
 `ifdef DFC_TRACE
         open_trace();
         if ($value$plusargs("hold_subframe=%d", hold_subframe) && !($value$plusargs("hold_dmrs=%d", hold_dmrs)
-            && $value$plusargs("hold_offset=%d", hold_offset) && (hold_dmrs == 3 || hold_dmrs == 10)))
-            $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 and +hold_offset");
+            && $value$plusargs("hold_offset=%d", hold_offset)
+            && (hold_dmrs == 2 || hold_dmrs == 3 || hold_dmrs == 8 || hold_dmrs == 10)))
+            $fatal(1, "+hold_subframe needs +hold_dmrs of 3 or 10 (2 or 8 in extended CP) and +hold_offset");
         read_placements();
 `endif
         read_mode_writes();
