@@ -21,7 +21,7 @@ ci:
 	    pins "$(MAKE) --no-print-directory pins" \
 	    docs "$(PYTHON) scripts/check_docs.py" \
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
-	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco test selftest extended extended-selftest" \
+	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco check" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
 	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
 	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test extended extended-selftest" \

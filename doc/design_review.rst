@@ -349,9 +349,9 @@ same way, by a reader who had only the requirements and the change.
      - Minor
      - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
        the input side bounded by 26 clocks, leaving 149 clocks.
-     - FFT unit testbench bound check (last write by E(s) + 8,919 since the
-       area rework and the 16-clock NCO of the receive window, ``make -C tb/unit/fft test``). Top-level latency check in
-       every case.
+     - FFT unit testbench bound check (last write by E(s) + 8,920 with the
+       17-clock NCO that registers the fold difference,
+       ``make -C tb/unit/fft test``). Top-level latency check in every case.
 
 Review of the later changes
 ---------------------------

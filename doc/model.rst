@@ -921,7 +921,7 @@ the following fields, in hexadecimal and separated by spaces: ``rst``,
 ``sched_data`` (22 digits) and ``sched_clear``. An expected line holds the
 stimulus line number of the sample (counted from 0), the stream, the index,
 the 12-bit tag in hexadecimal and the two output parts in decimal. The
-testbench expects that output exactly 16 clocks plus the stream number after
+testbench expects that output exactly 17 clocks plus the stream number after
 the sample's line.
 
 The tag is taken at body sample 0 only, so every other sample carries

@@ -394,9 +394,9 @@ sample 0 when the body has no whole prefix. A write on an earlier clock is
 used, and a write on that same clock is not used until the entry is next
 read, so a write never changes a symbol in progress, prefix included. The
 whole tag is latched at body sample 0. Stream 0 of a sample leaves the NCO
-exactly 16 clocks after the sample enters it, 6 more than without the
-window (2 for the stepped-back load and 4 for the fold), so the last stream of
-a symbol leaves at E(s) + 19.
+exactly 17 clocks after the sample enters it, 7 more than without the
+window (2 for the stepped-back load and 5 for the fold), so the last stream of
+a symbol leaves at E(s) + 20.
 
 The loop engine writes the entries of a user after each of that user's DMRS
 updates. The update from DMRS symbol *s* is in force from symbol *s* + 3
@@ -467,10 +467,10 @@ symbol's body enters, apart from its four DC bins (bin 0, pipeline position
 long-CP period of 8,832 clocks stretched by 100 ppm, plus one clock of
 synchronizer jitter), so the path from the FIFO read of a sample through the
 NCO and FFT to the bin buffer write must take at most 125 clocks for the last
-bin of *s* to be written by E(s) + 8,959. The receive window's 6 NCO clocks
-count in these 125. The FFT unit testbench (``make -C tb/unit/fft test`` on
-the FFT of commit c9b3226) reports the latest last-bin write at E(s) + 8,942
-for a 10-clock NCO, so with the window it comes at E(s) + 8,948. The pipeline restarts its frame count at every
+bin of *s* to be written by E(s) + 8,959. The receive window's 7 NCO clocks
+count in these 125. With the 17-clock NCO the FFT unit testbench
+(``make -C tb/unit/fft test extended``) reports the latest last-bin write at
+E(s) + 8,920, and at E(s) + 10,328 in extended CP against 10,368. The pipeline restarts its frame count at every
 symbol start, so a symbol that was cut short never shifts the next one. Its
 bins, and those of the symbol that it was pushing out, are marked invalid.
 

@@ -343,15 +343,15 @@ module nco_unit #(
         stored_1 <= stored;
     end
 
-    logic valid_f1, valid_f2, valid_f3;
-    logic fold_f1, fold_f2, fold_f3;
-    logic [1:0] stream_f1, stream_f2, stream_f3;
-    logic [10:0] index_f1, index_f2, index_f3;
-    logic [11:0] tag_f1, tag_f2, tag_f3;
-    logic signed [17:0] y_re_f1, y_im_f1, y_re_f2, y_im_f2, y_re_f3, y_im_f3;
-    logic [16:0] weight_f1;
+    logic valid_f1, valid_f2, valid_f3, valid_f4;
+    logic fold_f1, fold_f2, fold_f3, fold_f4;
+    logic [1:0] stream_f1, stream_f2, stream_f3, stream_f4;
+    logic [10:0] index_f1, index_f2, index_f3, index_f4;
+    logic [11:0] tag_f1, tag_f2, tag_f3, tag_f4;
+    logic signed [17:0] y_re_f1, y_im_f1, y_re_f2, y_im_f2, y_re_f3, y_im_f3, y_re_f4, y_im_f4;
+    logic [16:0] weight_f2;
 
-    logic signed [17:0] difference_re, difference_im;
+    logic signed [17:0] difference_re_f2, difference_im_f2;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product_re, product_im;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -364,23 +364,22 @@ module nco_unit #(
         return value[19] ? -18'sd131072 : 18'sd131071;
     endfunction
 
-    assign difference_re = saturate(20'(signed'(stored_1[35:18])) - 20'(y_re_f1));
-    assign difference_im = saturate(20'(signed'(stored_1[17:0])) - 20'(y_im_f1));
-
-    // Each multiplier registers its own copy of the weight and its product,
-    // so that both sit inside the MULT18X18D. A weight register shared by
-    // the pair missed 163 MHz on some seeds.
+    // Each multiplier registers its own copies of the difference and the
+    // weight, and its product, so that they sit inside the MULT18X18D. A
+    // weight register shared by the pair missed 163 MHz on some seeds, and
+    // the difference is registered in the fabric first because the
+    // subtraction in front of a far multiplier missed on a full device.
     dsp_multiply fold_product_re (
         .clk(local_clk),
-        .a(difference_re),
-        .b(signed'({1'b0, weight_f1})),
+        .a(difference_re_f2),
+        .b(signed'({1'b0, weight_f2})),
         .p(product_re)
     );
 
     dsp_multiply fold_product_im (
         .clk(local_clk),
-        .a(difference_im),
-        .b(signed'({1'b0, weight_f1})),
+        .a(difference_im_f2),
+        .b(signed'({1'b0, weight_f2})),
         .p(product_im)
     );
 
@@ -389,32 +388,36 @@ module nco_unit #(
             valid_f1 <= 1'b0;
             valid_f2 <= 1'b0;
             valid_f3 <= 1'b0;
+            valid_f4 <= 1'b0;
             st_valid <= 1'b0;
         end else begin
             valid_f1 <= rotated_valid && !rotated_prefix;
             valid_f2 <= valid_f1;
             valid_f3 <= valid_f2;
-            st_valid <= valid_f3;
+            valid_f4 <= valid_f3;
+            st_valid <= valid_f4;
         end
 
-        // prefix word and weight
+        // prefix word
         fold_f1 <= rotated_window && tracked && rotated_index[10:6] == 5'b11111;
         stream_f1 <= rotated_stream;
         index_f1 <= rotated_index;
         tag_f1 <= rotated_tag;
         y_re_f1 <= rotated_re;
         y_im_f1 <= rotated_im;
-        weight_f1 <= ramp_table[rotated_index[5:0]];
 
-        // sat18(p - y), in the multipliers
+        // sat18(p - y) and weight
         fold_f2 <= fold_f1;
         stream_f2 <= stream_f1;
         index_f2 <= index_f1;
         tag_f2 <= tag_f1;
         y_re_f2 <= y_re_f1;
         y_im_f2 <= y_im_f1;
+        difference_re_f2 <= saturate(20'(signed'(stored_1[35:18])) - 20'(y_re_f1));
+        difference_im_f2 <= saturate(20'(signed'(stored_1[17:0])) - 20'(y_im_f1));
+        weight_f2 <= ramp_table[index_f1[5:0]];
 
-        // weighted difference
+        // in the multipliers
         fold_f3 <= fold_f2;
         stream_f3 <= stream_f2;
         index_f3 <= index_f2;
@@ -422,16 +425,24 @@ module nco_unit #(
         y_re_f3 <= y_re_f2;
         y_im_f3 <= y_im_f2;
 
+        // weighted difference
+        fold_f4 <= fold_f3;
+        stream_f4 <= stream_f3;
+        index_f4 <= index_f3;
+        tag_f4 <= tag_f3;
+        y_re_f4 <= y_re_f3;
+        y_im_f4 <= y_im_f3;
+
         // y + round(product / 2^17), saturated
-        st_stream <= stream_f3;
-        st_index <= index_f3;
-        st_tag <= tag_f3;
-        if (fold_f3) begin
-            st_re <= saturate(20'(y_re_f3) + 20'(signed'(product_re[35:17])) + 20'(product_re[16]));
-            st_im <= saturate(20'(y_im_f3) + 20'(signed'(product_im[35:17])) + 20'(product_im[16]));
+        st_stream <= stream_f4;
+        st_index <= index_f4;
+        st_tag <= tag_f4;
+        if (fold_f4) begin
+            st_re <= saturate(20'(y_re_f4) + 20'(signed'(product_re[35:17])) + 20'(product_re[16]));
+            st_im <= saturate(20'(y_im_f4) + 20'(signed'(product_im[35:17])) + 20'(product_im[16]));
         end else begin
-            st_re <= y_re_f3;
-            st_im <= y_im_f3;
+            st_re <= y_re_f4;
+            st_im <= y_im_f4;
         end
     end
 

@@ -12,7 +12,7 @@ from dfcmodel.fixed.tables import twiddles
 
 N = fft.N
 USED = 1200
-NCO_LATENCY = 16
+NCO_LATENCY = 17
 BIN_DEADLINE = 8960
 BODY_CLOCKS = 4 * N
 LIMIT = 131071

@@ -14,7 +14,7 @@ RAMP_TABLE := $(ROOT)/rtl/gen/window_ramp.hex
 GENERATOR  := make_vectors.py $(ROOT)/model/dfcmodel/fixed/nco.py $(ROOT)/model/dfcmodel/fixed/tables.py \
               $(ROOT)/model/dfcmodel/fixed/window.py
 
-.PHONY: test icarus selftest extended extended-selftest lint ooc clean
+.PHONY: test icarus selftest extended extended-selftest check lint ooc clean
 
 test: $(SIM) $(VECTORS)/stimulus.txt
 	$(SIM) +vectors=$(VECTORS)
@@ -40,17 +40,17 @@ MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without
              clear_ignored clear_at_take_up_used write_with_clear_kept clear_changes_symbol \
              mode_at_take_up
 
-selftest: $(SIM)
-	@for mutation in $(MUTATIONS); do \
-	    $(PYTHON) make_vectors.py --seed $(SEED) --mutation $$mutation --out $(BUILD)/bad_$$mutation || exit 1; \
-	    if $(SIM) +vectors=$(BUILD)/bad_$$mutation > $(BUILD)/bad_$$mutation/sim.log 2>&1; then \
-	        echo "selftest: $$mutation passed, the testbench missed it"; exit 1; \
-	    fi; \
-	    grep -q "^unit [0-9]" $(BUILD)/bad_$$mutation/sim.log || { \
-	        echo "selftest: $$mutation failed without a mismatch"; tail -n 3 $(BUILD)/bad_$$mutation/sim.log; exit 1; }; \
-	    grep -m 3 -E "unit [0-9]|FAIL" $(BUILD)/bad_$$mutation/sim.log; \
-	    echo "selftest: $$mutation caught"; \
-	done
+selftest: $(addprefix selftest-,$(MUTATIONS))
+
+selftest-%: $(SIM)
+	@$(PYTHON) make_vectors.py --seed $(SEED) --mutation $* --out $(BUILD)/bad_$*
+	@if $(SIM) +vectors=$(BUILD)/bad_$* > $(BUILD)/bad_$*/sim.log 2>&1; then \
+	    echo "selftest: $* passed, the testbench missed it"; exit 1; \
+	fi; \
+	grep -q "^unit [0-9]" $(BUILD)/bad_$*/sim.log || { \
+	    echo "selftest: $* failed without a mismatch"; tail -n 3 $(BUILD)/bad_$*/sim.log; exit 1; }; \
+	grep -m 3 -E "unit [0-9]|FAIL" $(BUILD)/bad_$*/sim.log; \
+	echo "selftest: $* caught"
 
 # extended CP, the vectors of dfcmodel.unit_vectors on the same testbench
 EXTENDED   := $(BUILD)/extended_seed$(SEED)
@@ -66,19 +66,26 @@ $(EXTENDED)/stimulus.txt: $(EXTENDED_GENERATOR)
 # the mode or keeps the first one is caught in extended CP only.
 EXTENDED_MUTATIONS := $(MUTATIONS) tag_without_mode mode_held
 
-extended-selftest: $(SIM)
-	@for mutation in $(EXTENDED_MUTATIONS); do \
-	    out=$(BUILD)/extended_bad_$$mutation; \
-	    (cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors nco --extended --seed $(SEED) --mutation $$mutation \
-	        --out $$out) > /dev/null || exit 1; \
-	    if $(SIM) +vectors=$$out > $$out/sim.log 2>&1; then \
-	        echo "extended selftest: $$mutation passed, the testbench missed it"; exit 1; \
-	    fi; \
-	    grep -q "^unit [0-9]" $$out/sim.log || { \
-	        echo "extended selftest: $$mutation failed without a mismatch"; tail -n 3 $$out/sim.log; exit 1; }; \
-	    grep -m 3 -E "unit [0-9]|FAIL" $$out/sim.log; \
-	    echo "extended selftest: $$mutation caught"; \
-	done
+extended-selftest: $(addprefix extended-selftest-,$(EXTENDED_MUTATIONS))
+
+extended-selftest-%: $(SIM)
+	@out=$(BUILD)/extended_bad_$*; \
+	(cd $(ROOT) && $(PYTHON) -m dfcmodel.unit_vectors nco --extended --seed $(SEED) --mutation $* \
+	    --out $$out) > /dev/null || exit 1; \
+	if $(SIM) +vectors=$$out > $$out/sim.log 2>&1; then \
+	    echo "extended selftest: $* passed, the testbench missed it"; exit 1; \
+	fi; \
+	grep -q "^unit [0-9]" $$out/sim.log || { \
+	    echo "extended selftest: $* failed without a mismatch"; tail -n 3 $$out/sim.log; exit 1; }; \
+	grep -m 3 -E "unit [0-9]|FAIL" $$out/sim.log; \
+	echo "extended selftest: $* caught"
+
+# Every run of both modes, side by side once the simulator is built, so that
+# no two jobs build it together.
+JOBS ?= 6
+check:
+	$(MAKE) --no-print-directory $(SIM)
+	$(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=target test extended selftest extended-selftest
 
 lint:
 	verilator --lint-only -Wall --top-module nco_unit -GSINE_TABLE='"$(SINE_TABLE)"' -GRAMP_TABLE='"$(RAMP_TABLE)"' $(RTL)

@@ -7,7 +7,7 @@ module nco_tb;
     parameter RAMP_TABLE = "rtl/gen/window_ramp.hex";
 
     // clocks from smp_valid to the stream 0 output of the same sample
-    localparam int LATENCY = 16;
+    localparam int LATENCY = 17;
     localparam int UNITS = 3;
     localparam int MAX_CLOCKS = 1 << 20;
     localparam int MAX_OUTPUTS = 1 << 19;
