@@ -938,8 +938,9 @@ faults are listed. Times are in local clocks.
      - VERSION resets to 0x00020000 in release 2.0, the first in which
        EXTENDED_CP works (*Interface*, *Register map*). Release 1.1 reads
        0x00010001 and release 1.0 0x00010000.
-     - Not written yet for release 2.0. The register unit testbench's
-       VERSION read checks 0x00020000 with the release 2.0 RTL.
+     - The register block resets VERSION to 0x00020000, and the register
+       unit testbench's VERSION read checks that value
+       (``make -C tb/unit/regs`` passes on commit fd7554c).
    * - X9
      - The latency section gave the first write of *s* + 1 in extended CP
        as about 12,288 clocks after E(s) (10,240 + 2,048), and *Symbols
