@@ -349,9 +349,9 @@ same way, by a reader who had only the requirements and the change.
      - Minor
      - Last bin by E(s) + 8,959 with the pipeline bounded at 125 clocks, and
        the input side bounded by 26 clocks, leaving 149 clocks.
-     - FFT unit testbench bound check (last write by E(s) + 8,919 since the
-       area rework and the 16-clock NCO of the receive window, ``make -C tb/unit/fft test``). Top-level latency check in
-       every case.
+     - FFT unit testbench bound check (last write by E(s) + 8,920 with the
+       17-clock NCO that registers the fold difference,
+       ``make -C tb/unit/fft test``). Top-level latency check in every case.
 
 Review of the later changes
 ---------------------------
@@ -938,8 +938,9 @@ faults are listed. Times are in local clocks.
      - VERSION resets to 0x00020000 in release 2.0, the first in which
        EXTENDED_CP works (*Interface*, *Register map*). Release 1.1 reads
        0x00010001 and release 1.0 0x00010000.
-     - Not written yet for release 2.0. The register unit testbench's
-       VERSION read checks 0x00020000 with the release 2.0 RTL.
+     - The register block resets VERSION to 0x00020000, and the register
+       unit testbench's VERSION read checks that value
+       (``make -C tb/unit/regs`` passes on commit fd7554c).
    * - X9
      - The latency section gave the first write of *s* + 1 in extended CP
        as about 12,288 clocks after E(s) (10,240 + 2,048), and *Symbols
