@@ -74,10 +74,11 @@ PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py flow/regions.p
 # check_timing.py. A crashed, stopped or timed-out run writes no report, and
 # the stage clears the old outputs first, so it never leaves an earlier
 # report behind. A seed whose router has not finished after PNR_TIMEOUT
-# seconds is stopped and counts as failed. Seed 1 of commit aa78f40 took
-# about 2,590 s beside the CI run alone, and the release run places the seeds
-# beside every other check, so the limit leaves room for that load.
-PNR_TIMEOUT ?= 5400
+# seconds is stopped and counts as failed. Seed 2 of commit 0860dca routed
+# in 2,684 s of Router1 beside two test runs, and the same seed was stopped
+# at 5,400 s with 123 overused wires when it ran beside CI and coverage, so
+# the limit leaves room for that load.
+PNR_TIMEOUT ?= 7200
 PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
         --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) $(PNR_OPTIONS) \
         --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \

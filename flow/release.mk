@@ -16,7 +16,10 @@ EARLIER_UNITS := runs/synth/units-release-1.0.yaml
 # Every step runs even after a failure, and the target fails if any step did.
 # Synthesis runs first and alone, because several steps read its netlist and
 # two makes must never write it together. The independent steps then run
-# side by side, and the steps that read the routed seeds come last.
+# side by side, and the steps that read the routed seeds come last. The
+# simulation steps run at a lower priority, so that each nextpnr process
+# keeps a core against its time limit.
+LOW := nice -n 10
 release: SHELL := /bin/bash
 release: .SHELLFLAGS := -o pipefail -c
 release:
@@ -28,14 +31,14 @@ release:
 	    | tee $(RELEASE)/steps_synth.txt; \
 	first=$$?; \
 	$(PYTHON) scripts/run_checks.py --jobs 4 --logs $(RELEASE)/logs \
-	    ci "$(MAKE) --no-print-directory ci" \
-	    full "$(MAKE) --no-print-directory full" \
+	    ci "$(LOW) $(MAKE) --no-print-directory ci" \
+	    full "$(LOW) $(MAKE) --no-print-directory full" \
 	    pnr-seeds "$(MAKE) --no-print-directory pnr-seeds" \
 	    cdc "$(MAKE) --no-print-directory cdc" \
 	    copies "$(MAKE) --no-print-directory copies" \
-	    coverage "$(PYTHON) scripts/coverage.py" \
-	    netlist "$(MAKE) --no-print-directory release-netlist" \
-	    fourstate "$(MAKE) --no-print-directory -C tb/top -j2 fourstate" \
+	    coverage "$(LOW) $(PYTHON) scripts/coverage.py" \
+	    netlist "$(LOW) $(MAKE) --no-print-directory release-netlist" \
+	    fourstate "$(LOW) $(MAKE) --no-print-directory -C tb/top -j2 fourstate" \
 	    growth "$(PYTHON) scripts/check_growth.py build/synth/dfc_top.json --reference $(BASE_UNITS) --beside $(EARLIER_UNITS)" \
 	    constraints "git diff --exit-code --stat $(BASE_RELEASE) -- constraints/" \
 	    | tee $(RELEASE)/steps_checks.txt; \
