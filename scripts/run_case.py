@@ -49,6 +49,24 @@ MODE_PROBES = {
     "DFC_CUTOFF_SUBFRAME": "u_dfc.regs_stage_subframe",
 }
 
+def each_unit(path):
+    return "{" + ",".join(f"u_dfc.g_path[{unit}].{path}" for unit in (2, 1, 0)) + "}"
+
+
+# Bin buffer ports of the three FFT units and the symbol's mode, for the bank-use check
+BANK_PROBES = {
+    "DFC_BANK_WRITE": each_unit("u_fft.bin_buffer.write_enable"),
+    "DFC_BANK_WRITE_ADDRESS": each_unit("u_fft.bin_buffer.write_address"),
+    "DFC_BANK_WRITE_TAG": each_unit("u_fft.bin_tag"),
+    "DFC_WINDOW_START": each_unit("u_cleanup.window.start"),
+    "DFC_WINDOW_BANK": each_unit("u_cleanup.window.bank"),
+    "DFC_CLEANUP_WRITE": "u_dfc.port_b_we",
+    "DFC_CLEANUP_ADDRESS": "u_dfc.port_b_addr",
+    "DFC_LINK_READ": "u_dfc.bufb_en",
+    "DFC_LINK_ADDRESS": "u_dfc.bufb_addr",
+    "DFC_BODY_EXTENDED": "u_dfc.bcast_extended",
+}
+
 # Settings of the testbench that a case may give in its testbench section
 TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns", "first_write_control")
 
@@ -215,7 +233,7 @@ def build(simulator, dut, listing):
     else:
         sources, options = design_sources(listing)
         sources = sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
-        defines = dict(PROBES, **TRACE_PROBES, **RESET_PROBES, **MODE_PROBES)
+        defines = dict(PROBES, **TRACE_PROBES, **RESET_PROBES, **MODE_PROBES, **BANK_PROBES)
     sources = [TESTBENCH] + sources
     missing = [p for p in sources if not os.path.exists(p)]
     if missing:
@@ -596,7 +614,7 @@ def main(argv=None):
     summary_lines = [line for line in text.splitlines()
                      if line.startswith(("ERROR", "symbols:", "errors:", "port latency", "internal latency",
                                          "link_start", "PASS", "FAIL", "radio:", "spi:", "status:", "reset:",
-                                         "unknown levels"))]
+                                         "unknown levels", "bank use"))]
     print("\n".join(summary_lines[:40]))
     build_name = os.path.relpath(binary, os.path.join(BUILD, "tb")).split(os.sep)[1]
     print(f"run_case: {tag} on {args.simulator} build {build_name}, exit {code}, {seconds:.0f} s, "

@@ -818,6 +818,260 @@ module dfc_top_tb;
         end
     end
 
+`ifdef DFC_BANK_WRITE
+    // Bin buffer bank use
+    // Port B holds symbol s in its bank from the start of its cleanup window
+    // to the link's last read of s, which the specification puts at
+    // E(s) + 17,338 (18,747 in extended CP). A port A write to that bank in
+    // between is an error. The window start, the writes and the reads are the
+    // design's own, and a link read or cleanup write-back outside the span
+    // also fails, so the reads bound the modelled end as well.
+    localparam integer BANK_WORDS = 4800;
+    localparam integer BANK_EVENTS = 8;
+    localparam integer BANK_SLOTS = 6;
+
+    // Margins at a change of mode, from the link's last read of s to the
+    // first write of s + 2, with s + 1 the invalid last symbol of the old mode.
+    localparam integer MARGIN_TO_EXTENDED = 1670;
+    localparam integer MARGIN_TO_NORMAL = 325;
+
+    wire [2:0] bank_write = `DFC_BANK_WRITE;
+    wire [41:0] bank_write_address = `DFC_BANK_WRITE_ADDRESS;
+    wire [35:0] bank_write_tag = `DFC_BANK_WRITE_TAG;
+    wire [2:0] window_start = `DFC_WINDOW_START;
+    wire [2:0] window_bank = `DFC_WINDOW_BANK;
+    wire [2:0] cleanup_write = `DFC_CLEANUP_WRITE;
+    wire [41:0] cleanup_address = `DFC_CLEANUP_ADDRESS;
+    wire [2:0] link_read = `DFC_LINK_READ;
+    wire [41:0] link_address = `DFC_LINK_ADDRESS;
+
+    integer bank_read_end [2];
+    integer margin_floor [4];
+    integer handover_floor [2];
+    integer bank_clock = 0;
+    integer bank_event_clock [BANK_EVENTS];
+    reg [8:0] bank_event_key [BANK_EVENTS];
+    integer bank_events = 0;
+
+    // per unit and bank, at 2 unit + bank
+    reg [8:0] bank_owner [BANK_SLOTS];
+    logic bank_owned [BANK_SLOTS];
+    reg [8:0] held_key [BANK_SLOTS];
+    integer held_event [BANK_SLOTS];
+    integer held_from [BANK_SLOTS];
+    integer held_until [BANK_SLOTS];
+    integer held_last_read [BANK_SLOTS];
+    logic held_measured [BANK_SLOTS];
+
+    // margins by {mode of s, mode of s + 2}
+    integer margin_min [4] = '{-1, -1, -1, -1};
+    integer margin_count [4] = '{0, 0, 0, 0};
+    integer margin_unit [4];
+    reg [8:0] margin_key [4];
+    integer window_min [2] = '{-1, -1};
+    integer window_max [2] = '{-1, -1};
+    integer read_max [2] = '{-1, -1};
+    integer windows_seen = 0;
+    integer bank_writes_seen = 0;
+    integer link_reads_seen = 0;
+    integer cleanup_writes_seen = 0;
+    integer bank_errors [2] = '{0, 0};
+
+    // port B hand-over, from the link's last read of s to the window of s + 1
+    integer unit_last_read [3] = '{-1, -1, -1};
+    logic unit_read_extended [3];
+    integer handover_min [4] = '{-1, -1, -1, -1};
+    integer handover_count [4] = '{0, 0, 0, 0};
+
+    function automatic string symbol_text(input [8:0] key);
+        if (key[8])
+            return $sformatf("subframe %0d symbol %0d extended", key[7:4], key[3:0]);
+        return $sformatf("subframe %0d symbol %0d", key[7:4], key[3:0]);
+    endfunction
+
+    function automatic string margin_text(input integer kind);
+        case (kind)
+            0: return "normal";
+            1: return "normal to extended";
+            2: return "extended to normal";
+            default: return "extended";
+        endcase
+    endfunction
+
+    task automatic read_bank_settings;
+        if (!$value$plusargs("bank_read_end=%d", bank_read_end[0]))
+            bank_read_end[0] = 17338;
+        if (!$value$plusargs("bank_read_end_extended=%d", bank_read_end[1]))
+            bank_read_end[1] = 18747;
+        if (!$value$plusargs("bank_margin=%d", margin_floor[0]))
+            margin_floor[0] = 194;
+        if (!$value$plusargs("bank_margin_extended=%d", margin_floor[3]))
+            margin_floor[3] = 1729;
+        if (!$value$plusargs("port_b_margin=%d", handover_floor[0]))
+            handover_floor[0] = 389;
+        if (!$value$plusargs("port_b_margin_extended=%d", handover_floor[1]))
+            handover_floor[1] = 1861;
+        margin_floor[1] = MARGIN_TO_EXTENDED;
+        margin_floor[2] = MARGIN_TO_NORMAL;
+    endtask
+
+    task automatic port_b_use(input integer unit, input [13:0] address, input string who);
+        integer slot;
+        slot = 2 * unit + (address >= BANK_WORDS);
+        if (held_until[slot] < 0 || bank_clock < held_from[slot] || bank_clock > held_until[slot]) begin
+            fail($sformatf("bank use: unit %0d %0s of bank %0d (word %0d) outside the port B span of any symbol",
+                           unit, who, address >= BANK_WORDS, address));
+            return;
+        end
+        if (who == "link read") begin
+            held_last_read[slot] = bank_clock;
+            unit_last_read[unit] = bank_clock;
+            unit_read_extended[unit] = held_key[slot][8];
+            if (bank_clock - held_event[slot] > read_max[held_key[slot][8]])
+                read_max[held_key[slot][8]] = bank_clock - held_event[slot];
+        end
+    endtask
+
+    always @(posedge `DFC_LOCAL_CLK) begin : bank_use
+        integer unit, slot, i, found, margin, kind;
+        reg [8:0] key;
+        bank_clock = bank_clock + 1;
+        if (`DFC_LOCAL_RST === 1'b1) begin
+            for (slot = 0; slot < BANK_SLOTS; slot = slot + 1) begin
+                bank_owned[slot] = 1'b0;
+                held_until[slot] = -1;
+            end
+            for (unit = 0; unit < 3; unit = unit + 1)
+                unit_last_read[unit] = -1;
+        end else begin
+            if (`DFC_SYMBOL_EVENT === 1'b1) begin
+                bank_event_clock[bank_events % BANK_EVENTS] = bank_clock;
+                bank_event_key[bank_events % BANK_EVENTS] = {`DFC_BODY_EXTENDED, `DFC_BODY_SUBFRAME, `DFC_BODY_SYMBOL};
+                bank_events = bank_events + 1;
+            end
+
+            for (unit = 0; unit < 3; unit = unit + 1) begin
+                // window start, from here the bank's symbol belongs to port B
+                if (window_start[unit] === 1'b1) begin
+                    slot = 2 * unit + window_bank[unit];
+                    key = bank_owner[slot];
+                    found = -1;
+                    for (i = 0; i < BANK_EVENTS && i < bank_events; i = i + 1)
+                        if (bank_event_key[i] == key && bank_event_clock[i] > found)
+                            found = bank_event_clock[i];
+                    if (!bank_owned[slot] || found < 0) begin
+                        fail($sformatf("bank use: unit %0d starts a window on bank %0d, which holds no symbol with an event",
+                                       unit, window_bank[unit]));
+                        held_until[slot] = -1;
+                    end else begin
+                        held_key[slot] = key;
+                        held_event[slot] = found;
+                        held_from[slot] = bank_clock;
+                        held_until[slot] = found + bank_read_end[key[8]];
+                        held_last_read[slot] = -1;
+                        held_measured[slot] = 1'b0;
+                        windows_seen = windows_seen + 1;
+                        if (unit_last_read[unit] >= 0) begin
+                            margin = bank_clock - unit_last_read[unit];
+                            kind = 2 * unit_read_extended[unit] + key[8];
+                            handover_count[kind] = handover_count[kind] + 1;
+                            if (handover_min[kind] < 0 || margin < handover_min[kind])
+                                handover_min[kind] = margin;
+                            // the specification gives no hand-over figure at a change
+                            if ((kind == 0 || kind == 3) && margin < handover_floor[key[8]]) begin
+                                bank_errors[key[8]] = bank_errors[key[8]] + 1;
+                                fail($sformatf("bank use: unit %0d opens the window of %0s %0d clocks after its last link read, not at least %0d",
+                                               unit, symbol_text(key), margin, handover_floor[key[8]]));
+                            end
+                            unit_last_read[unit] = -1;
+                        end
+                        if (window_min[key[8]] < 0 || bank_clock - found < window_min[key[8]])
+                            window_min[key[8]] = bank_clock - found;
+                        if (bank_clock - found > window_max[key[8]])
+                            window_max[key[8]] = bank_clock - found;
+                    end
+                end
+
+                if (cleanup_write[unit] === 1'b1) begin
+                    cleanup_writes_seen = cleanup_writes_seen + 1;
+                    port_b_use(unit, cleanup_address[14 * unit +: 14], "cleanup write-back");
+                end
+                if (link_read[unit] === 1'b1) begin
+                    link_reads_seen = link_reads_seen + 1;
+                    port_b_use(unit, link_address[14 * unit +: 14], "link read");
+                end
+            end
+
+            // port A
+            for (unit = 0; unit < 3; unit = unit + 1)
+                if (bank_write[unit] === 1'b1) begin
+                    slot = 2 * unit + (bank_write_address[14 * unit +: 14] >= BANK_WORDS);
+                    key = {bank_write_tag[12 * unit + 11], bank_write_tag[12 * unit +: 8]};
+                    bank_writes_seen = bank_writes_seen + 1;
+                    if (held_until[slot] >= 0 && bank_clock <= held_until[slot]) begin
+                        bank_errors[held_key[slot][8]] = bank_errors[held_key[slot][8]] + 1;
+                        fail($sformatf("bank use: unit %0d port A writes bank %0d for %0s at E(s) + %0d of %0s, which port B holds until E(s) + %0d",
+                                       unit, slot % 2, symbol_text(key), bank_clock - held_event[slot],
+                                       symbol_text(held_key[slot]), held_until[slot] - held_event[slot]));
+                    end else if (held_until[slot] >= 0 && held_last_read[slot] >= 0 && !held_measured[slot]) begin
+                        margin = bank_clock - held_last_read[slot];
+                        kind = 2 * held_key[slot][8] + key[8];
+                        held_measured[slot] = 1'b1;
+                        margin_count[kind] = margin_count[kind] + 1;
+                        if (margin_min[kind] < 0 || margin < margin_min[kind]) begin
+                            margin_min[kind] = margin;
+                            margin_unit[kind] = unit;
+                            margin_key[kind] = held_key[slot];
+                        end
+                        if (margin < margin_floor[kind]) begin
+                            bank_errors[held_key[slot][8]] = bank_errors[held_key[slot][8]] + 1;
+                            fail($sformatf("bank use: unit %0d bank %0d first written by %0s %0d clocks after the last link read of %0s, not at least %0d (%0s)",
+                                           unit, slot % 2, symbol_text(key), margin, symbol_text(held_key[slot]),
+                                           margin_floor[kind], margin_text(kind)));
+                        end
+                    end
+                    bank_owner[slot] = key;
+                    bank_owned[slot] = 1'b1;
+                end
+        end
+    end
+
+    task automatic report_bank_use;
+        if (windows_seen == 0) begin
+            fail_always("bank use: no cleanup window seen, so the bank-use check did not run");
+            return;
+        end
+        $display("bank use: %0d windows, %0d port A writes, %0d cleanup write-backs and %0d link reads checked",
+                 windows_seen, bank_writes_seen, cleanup_writes_seen, link_reads_seen);
+        for (int mode = 0; mode < 2; mode++)
+            if (window_min[mode] >= 0)
+                $display("bank use: %0s CP, windows open at E(s) + %0d to %0d, last link read at E(s) + %0d, bank held to E(s) + %0d",
+                         mode ? "extended" : "normal", window_min[mode], window_max[mode], read_max[mode],
+                         bank_read_end[mode]);
+        for (int kind = 0; kind < 4; kind++)
+            if (margin_count[kind] > 0)
+                $display("bank use: smallest margin %0s %0d clocks over %0d, at least %0d, unit %0d after %0s",
+                         margin_text(kind), margin_min[kind], margin_count[kind], margin_floor[kind],
+                         margin_unit[kind], symbol_text(margin_key[kind]));
+        for (int kind = 0; kind < 4; kind++)
+            if (handover_count[kind] > 0 && (kind == 0 || kind == 3))
+                $display("bank use: smallest port B hand-over %0s %0d clocks over %0d, at least %0d",
+                         margin_text(kind), handover_min[kind], handover_count[kind], handover_floor[kind / 3]);
+            else if (handover_count[kind] > 0)
+                $display("bank use: smallest port B hand-over %0s %0d clocks over %0d", margin_text(kind),
+                         handover_min[kind], handover_count[kind]);
+        if (bank_errors[0] + bank_errors[1] > 0)
+            $display("bank use: %0d errors on symbols of normal CP and %0d on symbols of extended CP",
+                     bank_errors[0], bank_errors[1]);
+    endtask
+`else
+    task automatic read_bank_settings;
+    endtask
+
+    task automatic report_bank_use;
+    endtask
+`endif
+
 `ifdef DFC_TRACE
     // Trace for the full-length checks
     // Sample stream, symbol events and schedule writes in local clocks, FIFO
@@ -1458,6 +1712,7 @@ module dfc_top_tb;
         read_placements();
 `endif
         read_mode_writes();
+        read_bank_settings();
         first_write_control = $test$plusargs("first_write_control");
         started = 1'b1;
         fork
@@ -1498,6 +1753,7 @@ module dfc_top_tb;
     task automatic report;
         if (lock_loss_ns > 0.0)
             check_lock_loss();
+        report_bank_use();
         if (!spi_done)
             fail_always($sformatf("SPI program stopped after %0d accesses", spi_accesses));
         if (decoded_symbols < listed_symbols)
