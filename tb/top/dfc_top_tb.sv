@@ -898,21 +898,17 @@ module dfc_top_tb;
         endcase
     endfunction
 
+    // Icarus takes no array element as the target of $value$plusargs.
     task automatic read_bank_settings;
-        if (!$value$plusargs("bank_read_end=%d", bank_read_end[0]))
-            bank_read_end[0] = 17338;
-        if (!$value$plusargs("bank_read_end_extended=%d", bank_read_end[1]))
-            bank_read_end[1] = 18747;
-        if (!$value$plusargs("bank_margin=%d", margin_floor[0]))
-            margin_floor[0] = 194;
-        if (!$value$plusargs("bank_margin_extended=%d", margin_floor[3]))
-            margin_floor[3] = 1729;
-        if (!$value$plusargs("port_b_margin=%d", handover_floor[0]))
-            handover_floor[0] = 389;
-        if (!$value$plusargs("port_b_margin_extended=%d", handover_floor[1]))
-            handover_floor[1] = 1861;
+        integer value;
+        bank_read_end[0] = $value$plusargs("bank_read_end=%d", value) ? value : 17338;
+        bank_read_end[1] = $value$plusargs("bank_read_end_extended=%d", value) ? value : 18747;
+        margin_floor[0] = $value$plusargs("bank_margin=%d", value) ? value : 194;
         margin_floor[1] = MARGIN_TO_EXTENDED;
         margin_floor[2] = MARGIN_TO_NORMAL;
+        margin_floor[3] = $value$plusargs("bank_margin_extended=%d", value) ? value : 1729;
+        handover_floor[0] = $value$plusargs("port_b_margin=%d", value) ? value : 389;
+        handover_floor[1] = $value$plusargs("port_b_margin_extended=%d", value) ? value : 1861;
     endtask
 
     task automatic port_b_use(input integer unit, input [13:0] address, input string who);
