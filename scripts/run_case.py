@@ -84,6 +84,8 @@ PLANT_MESSAGES = {
     ("design", "latency"): ("local clocks after a symbol event",),
     ("design", "bound"): ("after its last input sample, over",),
     ("design", "reset"): ("after local_rst fell", "after their reset fell"),
+    ("design", "bank"): ("bank use: ",),
+    ("design", "bank_margin"): ("bank use: ",),
     ("loopback", "latency"): (f"symbol {PLANT_SYMBOL}: header group 0 is not", "port latency moves"),
     ("loopback", "latency_extended"): ("header group 0 is not 12353 local clocks", "port latency moves",
                                        "at a change of prefix mode"),
@@ -93,6 +95,14 @@ UNEXPLAINED_OK = ("further errors are counted",)
 
 # A latency bound below the 17,362 to 17,364 clocks measured to the last RE, for --plant bound
 BOUND_PLANT = 17300
+
+# The link's last read of s taken 2,000 clocks later than E(s) + 17,338 and
+# 18,747, past the first writes of s + 2 in both modes, for --plant bank, and
+# margins above the 282 and 1,817 clocks to s + 2 and the 391 and 1,863 clocks
+# to the window of s + 1 measured at 0 ppm, for --plant bank_margin
+BANK_PLANT = ("+bank_read_end=19338", "+bank_read_end_extended=20747")
+BANK_MARGIN_PLANT = ("+bank_margin=300", "+bank_margin_extended=1900", "+port_b_margin=400",
+                     "+port_b_margin_extended=1900")
 
 # Signals of the full-length trace, read only with +trace=FILE
 TRACE_PROBES = {
@@ -403,10 +413,11 @@ def main(argv=None):
     parser.add_argument("--dut", choices=("design", "loopback"), default="design",
                         help="loopback replays the model's link encoding instead of the RTL")
     parser.add_argument("--plant", choices=("re", "latency", "latency_extended", "bound", "unknown", "reset",
-                                            "placed_mode") + TRACE_PLANTS,
+                                            "placed_mode", "bank", "bank_margin") + TRACE_PLANTS,
                         help="plant a wrong RE, a wrong latency, a tight latency bound, an unknown baseband group, "
-                             "the second clock after a lock loss for the first access, or a wrong expectation of "
-                             "one full-length check, and pass only if that check fails")
+                             "the second clock after a lock loss for the first access, a late end of the link's "
+                             "bank reads or a high bank margin, or a wrong expectation of one full-length check, "
+                             "and pass only if that check fails")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the testbench, such as report_limit=200")
@@ -417,7 +428,7 @@ def main(argv=None):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
     if args.plant == "latency_extended" and args.dut != "loopback":
         parser.error("--plant latency_extended needs --dut loopback, which sends an extended symbol a clock late")
-    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode") and args.dut != "design":
+    if args.plant in TRACE_PLANTS + ("bound", "reset", "placed_mode", "bank", "bank_margin") and args.dut != "design":
         parser.error(f"--plant {args.plant} needs the design")
 
     case_path = os.path.abspath(args.case)
@@ -478,6 +489,10 @@ def main(argv=None):
         plusargs.append("+slot_delay=10945")
     if args.dut == "design" and args.plant == "bound":
         plusargs.append(f"+latency_bound={BOUND_PLANT}")
+    if args.dut == "design" and args.plant == "bank":
+        plusargs += list(BANK_PLANT)
+    if args.dut == "design" and args.plant == "bank_margin":
+        plusargs += list(BANK_MARGIN_PLANT)
     if args.dut == "design" and args.plant == "reset":
         if "lock_loss_ns" not in settings:
             parser.error("--plant reset needs a case with a lock loss")

@@ -46,6 +46,8 @@ plants:
 	$(RUN) tests/cases/smoke.yaml --plant latency
 	$(RUN) tests/cases/tb_reset_local_pll.yaml --plant reset
 	$(RUN) tests/cases/tb_mode_write_normal.yaml --plant placed_mode
+	$(RUN) tests/cases/tb_ext_mode_change.yaml --plant bank
+	$(RUN) tests/cases/tb_ext_mode_change.yaml --plant bank_margin
 
 fourstate: fourstate-smoke fourstate-extended fourstate-plant
 
