@@ -41,6 +41,7 @@ with `-j`.
 | SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround |
 | CONTROL and STATUS | CONTROL equal to what the host last wrote after a loop reset and after a forced write, STATUS 0x00400404 after a local reset in an extended-CP cell (see *Extended CP*) |
 | status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS and RADIO_LOSSES equal to `summary.json`, read 400 sample times before the radio stream ends |
+| bank use | no port A write to a bin buffer bank while port B holds its symbol, and the margins of *Bank use* below |
 | unknown levels | as in *Unknown levels* below |
 
 The internal measure uses three signals inside `dfc_top`, set in
@@ -49,6 +50,74 @@ E(s)) and `u_dfc.link_start` (one clock when header group 0 is at the data
 inputs of the output cells). Both pulses are sampled on the rising edge of
 `local_clk`, so the delay between them is exact in local clocks. A build fails
 if the design lacks them.
+
+### Bank use
+
+Each FFT unit writes symbol s into the bank of its ping-pong bin buffer that
+the parity of s selects, and port B reads it back, first in the cleanup
+window and then for the link. The testbench follows both banks of all three
+units on every rising edge of `local_clk` from the design's own signals:
+
+| Use | Signals |
+|---|---|
+| port A write | `write_enable` and `write_address` of `u_fft.bin_buffer`, with the tag `bin_tag` of the FFT unit |
+| window start | `start` and `bank` of `u_cleanup.window` |
+| cleanup write-back | `port_b_we` and `port_b_addr` |
+| link read | `bufb_en` and `bufb_addr` of the mapper |
+
+They are set in `BANK_PROBES` of `scripts/run_case.py`, so a design that
+lacks one fails to build. The symbol of a bank is the one whose tag its last
+port A write carried, and E(s) is that symbol's `symbol_event`.
+
+Port B holds the bank of s from the clock on which a window starts on it to
+E(s) + 17,338, or E(s) + 18,747 in extended CP, the link's last read in
+*Latency and link schedule*. A port A write to that bank in this span is an
+error, logged with its time, unit, bank, the symbol written and the symbol
+held. A link read or cleanup write-back outside the span of its bank's
+symbol is an error as well, so a link that read later than the modelled end
+would fail instead of hiding a late write. A local reset clears what the
+check holds, because the bank state of the design restarts with it.
+
+Two margins are measured on every unit, and each must reach the figure of
+the specification (*Latency and link schedule*):
+
+| Margin | From | To | Normal CP | Extended CP |
+|---|---|---|---|---|
+| bank | the link's last read of s from its bank | the next port A write to that bank, by s + 2 | 194 | 1,729 |
+| port B hand-over | the link's last read on the unit | the next window start on the unit, of s + 1 | 389 | 1,861 |
+
+At a change of mode the last symbol of the old mode has no window, so the
+bank margin runs from the symbol before it to the first symbol of the new
+mode. *Symbols around a change* has the link's last read of normal symbol 12
+at E(s) + 8,570 and the first write of extended symbol 0 at E(s) + 10,240
+plus the pipeline, and the last read of extended symbol 10 at E(s) + 8,507
+and the first write of normal symbol 0 at E(s) + 8,832 plus the pipeline, so
+the bank margin must be at least 1,670 clocks from normal to extended and
+325 from extended to normal. The pipeline from E to the first port A write,
+84 clocks at 0 ppm (runs/tb/04-bank-use.md), covers the event jitter of up
+to 4 clocks over the two periods. The hand-over at a change is logged
+without a limit, because the specification gives none.
+
+The log gives the span, the smallest of each margin and the symbol after
+which it came, here from `tb_ext_mode_change`:
+
+```
+bank use: 195 windows, 979041 port A writes, 31200 cleanup write-backs and 156000 link reads checked
+bank use: normal CP, windows open at E(s) + 8961 to 8961, last link read at E(s) + 17338, bank held to E(s) + 17338
+bank use: extended CP, windows open at E(s) + 10370 to 10370, last link read at E(s) + 18747, bank held to E(s) + 18747
+bank use: smallest margin normal 282 clocks over 120, at least 194, unit 2 after subframe 0 symbol 0
+bank use: smallest margin normal to extended 1754 clocks over 3, at least 1670, unit 2 after subframe 1 symbol 12
+bank use: smallest margin extended to normal 409 clocks over 3, at least 325, unit 2 after subframe 3 symbol 10 extended
+bank use: smallest margin extended 1817 clocks over 66, at least 1729, unit 2 after subframe 2 symbol 0 extended
+bank use: smallest port B hand-over normal 391 clocks over 120, at least 389
+bank use: smallest port B hand-over normal to extended 12040 clocks over 3
+bank use: smallest port B hand-over extended to normal 9286 clocks over 3
+bank use: smallest port B hand-over extended 1863 clocks over 66, at least 1861
+```
+
+A run with no window at all fails, since it would have checked nothing. The
+results over the short and full-length cases are in
+runs/tb/04-bank-use.md.
 
 ## Stimulus
 
@@ -433,7 +502,11 @@ late (`--plant re`, `--plant latency`). On the design, `--plant re` flips one
 bit of RE 1,000 of symbol 5 in a copy of `expect.txt`, `--plant latency`
 expects 10,945 clocks instead of 10,944, and `--plant reset` expects the
 first access and the marker of `tb_reset_local_pll` in the second clock after
-the local reset (`make -C tb/top plants`). A planted
+the local reset (`make -C tb/top plants`). On `tb_ext_mode_change`, `--plant
+bank` takes the link's last read 2,000 clocks late in both modes
+(E(s) + 19,338 and 20,747), past the first writes of s + 2, and `--plant
+bank_margin` asks for bank margins of 300 and 1,900 clocks and hand-overs of
+400 and 1,900, above those measured. A planted
 run passes only if the testbench fails and every error that it reports is one
 the fault explains, so a design that fails for some other reason never counts
 as a caught fault. `--plant unknown` sends the first group of RE 999 of
