@@ -956,6 +956,20 @@ faults are listed. Times are in local clocks.
        same holds for *s* + 2, whose DC bins reach the bank of *s* no
        earlier than E(s) + 17,532 or 20,476, at least 194 and 1,729 clocks
        after the link's last read of *s*.
-     - Not written yet. A bank-use assertion in the top-level testbench
-       for both modes and a change, with the DC bins at E plus the
-       pipeline.
+     - The top-level testbench checks bank use in every case. Port B holds
+       the bank of *s* from the start of its window to the link's last read
+       at E(s) + 17,338 or 18,747, and a port A write to it in between
+       fails, as does a link read or write-back outside that span. The
+       first write of *s* + 2 must come at least 194 and 1,729 clocks after
+       that read, and 1,670 and 325 at a change to extended and to normal
+       CP, and the next window on the unit at least 389 and 1,861 clocks
+       after it. Over the 45 short cases, ``full_five_users`` and
+       ``full_ext_five_users`` every window opened at exactly E(s) + 8,961
+       or 10,370 and the last read came at E(s) + 17,338 or 18,747. The
+       smallest margins to *s* + 2 were 280 and 1,814 clocks, 1,754 from
+       normal to extended and 409 from extended to normal
+       (``tb_ext_mode_change``), and at 0 ppm the first write of *s* + 2
+       came 84 clocks after E(s + 2). ``--plant bank`` (the span held
+       2,000 clocks longer) and ``--plant bank_margin`` are caught in
+       ``make -C tb/top plants`` (runs/tb/04-bank-use.md). A change of
+       mode runs at 0 ppm only.

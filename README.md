@@ -189,8 +189,14 @@ unless another source is named. Release 1.0 is commit 9bbfecd
     invalid within one symbol" is not met in that window. Flushing the FFT
     on the idle stream clocks of the extended prefix would remove it; it was
     not done (doc/design_review.rst, row X1).
-20. Review row X9's bank-use assertion in the top-level testbench is not
-    written. The hazard of that kind found at a change of mode (the
-    cleanup's moment store read while the next symbol's tap bins were being
-    added) was caught by the cleanup's own assertion and fixed in the link
-    scheduler (runs/tb/03-extended-cp-fixes.md).
+20. The bank-use check of review row X9 runs in every top-level case, but
+    every case with a change of prefix mode runs at 0 ppm, so the margins
+    at a change (1,754 clocks from normal to extended and 409 from extended
+    to normal, runs/tb/04-bank-use.md) were not measured with the radio
+    clock wandering. The specification gives no port B hand-over margin at
+    a change, and the bank margins there (1,670 and 325 clocks) are derived
+    in the testbench notes from *Symbols around a change*. A hazard of that
+    kind at a change (the cleanup's moment store read while the next
+    symbol's tap bins were being added) was caught by the cleanup's own
+    assertion and fixed in the link scheduler
+    (runs/tb/03-extended-cp-fixes.md).
