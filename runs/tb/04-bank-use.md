@@ -53,6 +53,7 @@ each one into a plain variable first (f2a3ee9).
 | `make -C tb/top full-full_ext_five_users` | 06fdc92 | passes, 113 s of simulation |
 | `make -C tb/top fourstate-extended` | 821b0ce | Icarus error above |
 | `make -C tb/top fourstate-extended` | 06fdc92 | passes, 1,340 s, the same bank-use figures as Verilator |
+| `make -C tb/top fourstate-smoke fourstate-plant` | bf2a9a3 | smoke passes in 923 s with the bank-use figures of Verilator, planted unknown group caught |
 
 The Verilator build reports the same 11 `ZERODLY` warnings of the testbench's
 waits as before the check, and no new one. The Icarus build adds no message
