@@ -501,14 +501,10 @@ module regs #(
     end
 
     always_ff @(posedge local_clk) begin
-        if (rst) begin
+        if (rst)
             read_stage <= '0;
-            read_hold  <= '0;
-        end else begin
+        else
             read_stage <= {read_stage[3:1], read_seen};
-            if (read_stage[4])
-                read_hold <= read_from_ram ? ram_data : register_q;
-        end
         if (read_seen)
             read_address_q <= request_address;
         if (read_stage[1]) begin
@@ -517,6 +513,15 @@ module regs #(
             register_q       <= register_value;
         end
     end
+
+    // read_hold is cleared without a clock. A PLL lock loss stops local_clk
+    // as rst rises, and the SPI slave, which runs on, would otherwise load
+    // the last word read before the reset.
+    always_ff @(posedge local_clk or posedge rst)
+        if (rst)
+            read_hold <= '0;
+        else if (read_stage[4])
+            read_hold <= read_from_ram ? ram_data : register_q;
 
     // host schedule sequencer
     // Sends entry (path, symbol) to the NCO units from words 0 to 2 in the

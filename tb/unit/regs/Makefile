@@ -30,7 +30,8 @@ $(BUILD)/regs_tb.log: $(BUILD)/obj/regs_tb
 # message that names the broken rule.
 faults: $(BUILD)/fault_cutoff.log $(BUILD)/fault_cs_reset.log $(BUILD)/fault_early_load.log \
         $(BUILD)/fault_fast_sck.log $(BUILD)/fault_pair.log $(BUILD)/fault_mode_cutoff.log \
-        $(BUILD)/fault_mode_reset.log $(BUILD)/fault_mode_follow.log $(BUILD)/model_flip.log
+        $(BUILD)/fault_mode_reset.log $(BUILD)/fault_mode_follow.log $(BUILD)/fault_hold_clear.log \
+        $(BUILD)/model_flip.log
 
 # the model comparison must fail on a sweep log with one result flipped
 $(BUILD)/model_flip.log: $(BUILD)/regs_tb.log
@@ -60,6 +61,18 @@ $(BUILD)/fault_mode_%.log: regs_tb.sv $(RTL)
 	    regs_tb.sv $(filter-out %/regs.sv,$(RTL)) $(BUILD)/fault_mode_$*/regs.sv
 	! $(BUILD)/fault_mode_$*/obj/regs_tb > $@.tmp
 	grep -m 1 'ERROR' $@.tmp | grep -qF '$(WANT_mode_$*)'
+	mv $@.tmp $@
+
+# read_hold cleared only on a clock edge, which a stopped local_clk never gives
+$(BUILD)/fault_hold_clear.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_hold_clear
+	sed 's/always_ff @(posedge local_clk or posedge rst)$$/always_ff @(posedge local_clk)/' \
+	    $(ROOT)/rtl/regs.sv > $(BUILD)/fault_hold_clear/regs.sv
+	! cmp -s $(ROOT)/rtl/regs.sv $(BUILD)/fault_hold_clear/regs.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_hold_clear/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/regs.sv,$(RTL)) $(BUILD)/fault_hold_clear/regs.sv
+	! $(BUILD)/fault_hold_clear/obj/regs_tb > $@.tmp
+	grep -m 1 'ERROR' $@.tmp | grep -qF 'and the clock stopped gave'
 	mv $@.tmp $@
 
 # a commit captured at the cutoff clock is accepted

@@ -58,12 +58,24 @@ module regs_tb;
     endfunction
 
     // clock and resets
-    logic local_clk = 1'b0;
-    always #(LOCAL_HALF) local_clk = ~local_clk;
+    // local_clk can be stopped low, as the edge clock is when a PLL loses
+    // lock. The cycle count runs on, so cycle_end holds after a stop.
+    logic clock_source = 1'b0;
+    logic clock_stop = 1'b0;
+    logic clock_stopped = 1'b0;
+    logic local_clk;
+
+    always #(LOCAL_HALF) clock_source = ~clock_source;
+
+    always @(clock_source or clock_stop)
+        if (!clock_source)
+            clock_stopped = clock_stop;
+
+    assign local_clk = clock_source && !clock_stopped;
 
     // cycle n ends at the posedge at LOCAL_HALF + n * LOCAL_PERIOD
     longint cycle = 0;
-    always @(posedge local_clk) cycle <= cycle + 1;
+    always @(posedge clock_source) cycle <= cycle + 1;
 
     function automatic realtime cycle_end(longint n);
         return realtime'(LOCAL_HALF) + realtime'(n) * realtime'(LOCAL_PERIOD);
@@ -333,7 +345,8 @@ module regs_tb;
     always @(negedge spi_sck) begin
         if (!spi_cs_n && dut.spi.read_frame && dut.spi.bit_count == 6'd24) begin
             load_at = $realtime;
-            loads++;
+            if (window_check)
+                loads++;
             if (window_check && $realtime - hold_changed_at < least_load_margin)
                 least_load_margin = $realtime - hold_changed_at;
             if (window_check && $realtime - hold_changed_at < WINDOW_BEFORE)
@@ -1267,6 +1280,48 @@ module regs_tb;
             fail("release sweep missed the first or last reset cycle");
     endtask
 
+    // Local reset with local_clk stopped as the reset rises, which is what a
+    // ref_clk stop gives. read_hold still holds the last word read, and every
+    // read whose load edge comes in the reset must return zero all the same.
+    task automatic test_local_reset_clock_stopped();
+        logic [31:0] value;
+        int stopped_loads = 0;
+        $display("case: local reset with the local clock stopped");
+
+        spi_write(UNTRACKED_OFFSET, 32'h0000_5A5A);
+        window_check = 1'b0;
+        for (int delay = -40000; delay <= 200000; delay += 40000) begin
+            check_read(UNTRACKED_OFFSET, 32'h0000_5A5A, "read before the reset with the clock stopped");
+            fork
+                spi_read(ID_ADDRESS, value);
+                begin
+                    #(t_css + 15 * sck_period + delay);
+                    clock_stop       = 1'b1;
+                    local_only_reset = 1'b1;
+                end
+            join
+            if (value !== 32'd0)
+                fail($sformatf("read with the reset %0d ps after SCK edge 16 and the clock stopped gave 0x%08h",
+                               delay, value));
+            stopped_loads++;
+
+            spi_read(STATUS, value);
+            if (value !== 32'd0)
+                fail($sformatf("read in the reset with the clock stopped gave 0x%08h", value));
+            stopped_loads++;
+
+            clock_stop = 1'b0;
+            #(100000);
+            local_only_reset = 1'b0;
+            wait (rst == 1'b0);
+            local_cycles(2);
+            check_read(ID_ADDRESS, 32'hCA7A_DFC0, "ID after the reset with the clock stopped");
+            spi_write(UNTRACKED_OFFSET, 32'h0000_5A5A);
+        end
+        window_check = 1'b1;
+        $display("clock stopped: %0d loads in the reset", stopped_loads);
+    endtask
+
     // local reset with a commit pending and the stream running
     task automatic test_local_reset_stream();
         $display("case: local reset with a commit pending");
@@ -1536,6 +1591,7 @@ module regs_tb;
         test_mode_resets();
         test_mode_release(1'b0);
         test_mode_release(1'b1);
+        test_local_reset_clock_stopped();
 
         $display("%0d SPI loads checked against the sampling window", loads);
         $display("write: SCK edge 48 to the end of the applying clock, at most %0t ps",
