@@ -50,7 +50,8 @@ MODE_PROBES = {
 }
 
 # Settings of the testbench that a case may give in its testbench section
-TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns", "first_write_control")
+TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns", "first_write_control",
+                      "reset_reads_ns")
 
 # CONTROL as the host writes it
 CONTROL_HOST_SCHEDULE = 0x1
@@ -500,9 +501,12 @@ def main(argv=None):
         trace = os.path.join(runs, tag + ".trace")
         plusargs.append(f"+trace={os.path.relpath(trace, ROOT)}")
 
-    plusargs += [f"+{key}={value}" for key, value in settings.items() if key != "first_write_control"]
+    plusargs += [f"+{key}={value}" for key, value in settings.items()
+                 if key not in ("first_write_control", "reset_reads_ns")]
     if settings.get("first_write_control"):
         plusargs.append("+first_write_control")
+    plusargs += [f"+reset_read_{index}={float(offset)}"
+                 for index, offset in enumerate(settings.get("reset_reads_ns", []))]
     plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
     start = time.monotonic()

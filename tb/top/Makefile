@@ -17,7 +17,7 @@ LOOPBACK := smoke drift_errors tb_latency_drift tb_ext_smoke tb_ext_mode_change
 EXTENDED := tb_ext_smoke tb_ext_five_users tb_ext_radio_loss tb_ext_mode_change tb_ext_cutoff_before \
             tb_ext_cutoff_at tb_ext_cutoff_after tb_ext_reset_external tb_ext_reset_local \
             tb_ext_reset_local_pll tb_ext_reset_spi tb_ext_reset_loop tb_ext_reset_radio \
-            tb_ext_loss_before_change tb_ext_loss_in_change
+            tb_ext_loss_before_change tb_ext_loss_in_change tb_ext_reset_local_reads
 FULL_EXTENDED := full_ext_five_users full_ext_radio_loss
 
 .PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-extended fourstate-plant full \

@@ -354,6 +354,27 @@ module dfc_top_tb;
     reg [31:0] control = 32'd0;
     logic after_reset = 1'b0;
 
+    // Reads in the register block's reset
+    // A read whose load edge (the SCK fall after rising edge 24) comes while
+    // regs_rst is high must return zero. Within one local clock of the rise
+    // each bit may give its value or zero, so such a load is not compared.
+    real regs_rst_rise = 0.0;
+    real request_edge = -1.0;
+    real load_edge = -1.0;
+
+`ifdef DFC_REGS_RST
+    always @(posedge `DFC_REGS_RST)
+        regs_rst_rise = $realtime;
+
+    function automatic logic in_register_reset;
+        in_register_reset = `DFC_REGS_RST === 1'b1 && $realtime - regs_rst_rise >= LOCAL_NS;
+    endfunction
+`else
+    function automatic logic in_register_reset;
+        in_register_reset = 1'b0;
+    endfunction
+`endif
+
     task automatic spi_bit(input logic value, output logic miso);
         spi_mosi = value;
         #(spi_period_ns / 2.0);
@@ -370,21 +391,32 @@ module dfc_top_tb;
                              input integer abort_after, output [31:0] read_data);
         integer cycle, cycles;
         logic miso;
+        logic load_in_reset;
         reg [55:0] frame;
         frame = read ? {1'b1, address, 40'd0} : {1'b0, address, data, 8'd0};
         cycles = read ? 56 : 48;
         read_data = 32'd0;
+        load_in_reset = 1'b0;
         spi_cs_n = 1'b0;
         spi_mosi = frame[55];
         if (spi_lead_ns > spi_period_ns / 2.0)
             #(spi_lead_ns - spi_period_ns / 2.0);
         for (cycle = 1; cycle <= cycles && (abort_after == 0 || cycle <= abort_after); cycle = cycle + 1) begin
             spi_bit(frame[56 - cycle], miso);
+            if (cycle == 16)
+                request_edge = $realtime - spi_period_ns / 2.0;
+            if (read && cycle == 24) begin
+                load_edge = $realtime;
+                load_in_reset = in_register_reset();
+            end
             if (read && cycle >= 17 && cycle <= 24 && miso !== 1'b0)
                 fail($sformatf("SPI read of %04h: MISO %b in turnaround cycle %0d", address, miso, cycle));
             if (read && cycle >= 25)
                 read_data = {read_data[30:0], miso};
         end
+        if (load_in_reset && read_data !== 32'd0)
+            fail_always($sformatf("SPI read of %04h loaded %0.3f ns after regs_rst rose, read %08h, expected zero",
+                                  address, load_edge - regs_rst_rise, read_data));
         if (spi_hold_ns > spi_period_ns / 2.0)
             #(spi_hold_ns - spi_period_ns / 2.0);
         spi_cs_n = 1'b1;
@@ -419,7 +451,6 @@ module dfc_top_tb;
     logic loop_rst_before = 1'b1;
     logic radio_rst_before = 1'b1;
     logic resets_released = 1'b0;
-    integer regs_rst_falls = 0;
     reg [31:0] forced_data = 32'd0;
     integer local_count = 0;
 
@@ -530,10 +561,8 @@ module dfc_top_tb;
 
     task automatic domain_reset(input string domain);
         reg [31:0] dummy;
-        integer falls_before;
         reset_since_header = 1'b1;
         restore_control = control;
-        falls_before = regs_rst_falls;
         if (domain == "external") begin
             known_from = -1.0;
             miso_known_from = -1.0;
@@ -548,18 +577,24 @@ module dfc_top_tb;
             first_write_check("external");
         end else if (domain == "local" && lock_loss_ns > 0.0) begin
             local_lock_loss();
-            status_after_local(falls_before);
+            status_after_local();
             first_write_check("local");
         end else if (domain == "local") begin
+            // A placed read before the stop delays the stop.
             ref_stop_from = $realtime;
-            ref_stop_to = $realtime + ref_stop_ns;
+            if (local_stops < placed_read_count && placed_read_ns[local_stops] < 0.0)
+                ref_stop_from = $realtime - placed_read_ns[local_stops];
+            ref_stop_to = ref_stop_from + ref_stop_ns;
             known_from = -1.0;
-            #(ref_stop_ns);
+            if (local_stops < placed_read_count)
+                placed_read(ref_stop_from + placed_read_ns[local_stops]);
+            local_stops = local_stops + 1;
+            wait_until(ref_stop_to);
             known_from = ref_stop_to + KNOWN_AFTER_NS;
             untracked_offset = 32'd0;
             control = control & EXTENDED_CP;
             wait_for_local("after the local reset");
-            status_after_local(falls_before);
+            status_after_local();
             first_write_check("local");
         end else if (domain == "loop") begin
             spi_frame(1'b0, CONTROL, control | LOOP_RESET, 0, dummy);
@@ -576,15 +611,47 @@ module dfc_top_tb;
     endtask
 
 
-    // STATUS after a local reset in an extended-CP cell, read once the
-    // register block's reset has ended, while the receiver is still out of
-    // frame. ID can answer before a ref_clk stop has taken LOCK down, so the
-    // read waits for regs_rst to fall.
-    task automatic status_after_local(input integer falls_before);
+    // STATUS after a local reset in an extended-CP cell, read as soon as ID
+    // answers, while the receiver is still out of frame
+    task automatic status_after_local;
         if ((control & EXTENDED_CP) == 0)
             return;
-        wait (regs_rst_falls > falls_before);
         spi_read_check(STATUS, STATUS_AFTER_LOCAL | NEXT_EXTENDED, 1'b1, "STATUS after the local reset");
+    endtask
+
+    // Placed STATUS reads
+    // +reset_read_N=OFFSET starts a STATUS read OFFSET ns after ref_clk stops
+    // for the local reset N of the case (N = 0 to 7), without waiting for the
+    // local domain. A read in the register block's reset is checked by
+    // spi_frame, and every read is reported with its edges against regs_rst.
+    localparam integer PLACED_READ_LIMIT = 8;
+    real placed_read_ns [PLACED_READ_LIMIT];
+    integer placed_read_count = 0;
+    integer local_stops = 0;
+
+    task automatic read_placed_reads;
+        string text;
+        integer i;
+        real offset;
+        for (i = 0; i < PLACED_READ_LIMIT; i = i + 1)
+            if ($value$plusargs($sformatf("reset_read_%0d=%%s", i), text)) begin
+                if (i != placed_read_count || $sscanf(text, "%f", offset) != 1 || offset < -2000.0 ||
+                    offset > 10000.0)
+                    $fatal(1, "+reset_read_%0d=%0s is not an offset from -2000 to 10000 ns in order", i, text);
+                placed_read_ns[i] = offset;
+                placed_read_count = placed_read_count + 1;
+            end
+    endtask
+
+    task automatic placed_read(input real at);
+        reg [31:0] value;
+        real start;
+        wait_until(at);
+        start = $realtime;
+        spi_frame(1'b1, STATUS, 32'd0, 0, value);
+        $display("reset: STATUS read %0d from %0.3f ns after the ref_clk stop, request %0.3f ns and load %0.3f ns (%0.2f local clocks) from regs_rst rising, read %08h",
+                 local_stops, start - ref_stop_from, request_edge - regs_rst_rise, load_edge - regs_rst_rise,
+                 (load_edge - regs_rst_rise) / LOCAL_NS, value);
     endtask
 
     // The CONTROL write that the register block got in its first clock after
@@ -625,8 +692,6 @@ module dfc_top_tb;
             if (radio_rst_before && `DFC_RADIO_RST === 1'b0)
                 schedule_write(local_count + 1, restore_control, 1'b1, "first clock after radio_rst");
         end
-        if (regs_rst_before && `DFC_REGS_RST === 1'b0)
-            regs_rst_falls = regs_rst_falls + 1;
         if (`DFC_REGS_RST === 1'b0 && `DFC_LOOP_RST === 1'b0 && `DFC_RADIO_RST === 1'b0)
             resets_released = 1'b1;
         regs_rst_before = `DFC_REGS_RST === 1'b1;
@@ -1458,6 +1523,7 @@ module dfc_top_tb;
         read_placements();
 `endif
         read_mode_writes();
+        read_placed_reads();
         first_write_control = $test$plusargs("first_write_control");
         started = 1'b1;
         fork
