@@ -131,9 +131,11 @@ edge comes 340 ns after edge 16, so ``read_hold`` has been stable for at least
 
 The testbench checks at every load edge that ``read_hold`` has not changed in
 the 200 ns before it and does not change in the 40 ns after it. In
-``make -C tb/unit/regs`` 305 loads were checked, and the least time from a
+``make -C tb/unit/regs`` 529 loads were checked, and the least time from a
 change of ``read_hold`` to a load edge was 283 ns. The one exception to the
-rule is a local reset, which clears ``read_hold`` (see *Resets*).
+rule is a local reset, which clears ``read_hold`` as it asserts, without a
+clock, because every cause of a local reset stops ``local_clk`` as well (see
+*Resets*).
 
 A read returns the register as it was in one local clock, the clock after the
 request leaves the synchronizer. All 32 bits come from that clock, so a counter
@@ -518,7 +520,7 @@ Port                                  Dir  Function
 spi_sck, spi_cs_n, spi_mosi           in   SPI pins
 spi_miso, spi_miso_enable             out  MISO and its output enable (CS_N low)
 external_reset                        in   reset_n inverted, asynchronous
-local_clk, rst                        in   local clock and its synchronous reset
+local_clk, rst                        in   local clock and its reset, asserted without a clock
 smp_boundary                          in   body sample 0 of symbol 0 on the sample stream
 smp_subframe                          in   subframe number of the sample stream
 smp_extended                          in   prefix mode of the sample stream, for STATUS.EXTENDED_CP

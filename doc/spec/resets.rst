@@ -70,16 +70,33 @@ present. In the register block it does the following.
   give every user untracked, and symbols are tagged with slot 0 and stale until
   the first on-time commit after the reset.
 * The shadow allocation and the host schedule words keep their contents.
-* ``read_hold`` is cleared to zero.
+* ``read_hold`` is cleared to zero as the reset asserts, without a clock
+  edge. Every cause of a local reset stops ``local_clk`` as well, and the SPI
+  slave goes on loading ``read_hold`` at every read.
 
 The SPI slave runs on its own clock and is not reset. A write is applied only
 if the local reset is low from the clock in which its toggle leaves the
 synchronizer to the clock in which it is applied, two clocks later. Any other
 write is dropped, and none is replayed when the reset ends, because the
-receiving ``toggle_sync`` follows the far toggle while it is in reset. A read
-whose request leaves the synchronizer during the reset returns zero. A read
-whose load edge meets the start of the reset returns, in each bit, either the
-value or zero.
+receiving ``toggle_sync`` follows the far toggle while it is in reset. What a
+read returns depends on where its edges fall against the reset, with the load
+edge being the falling edge of SCK after rising edge 24.
+
+=============================================================  ===================================
+Read                                                           Returns
+=============================================================  ===================================
+load edge before the reset asserts                             the register
+load edge as the reset asserts                                 in each bit the register or zero
+load edge during the reset, whether or not the request was     zero
+answered before it and whether or not ``local_clk`` runs
+request leaving the synchronizer during the reset, load edge   zero
+after it
+request leaving the synchronizer after the reset               the register
+=============================================================  ===================================
+
+The top-level testbench takes a load edge as meeting the start of the reset
+when it comes less than one local clock after ``regs_rst`` rises, and requires
+zero from every later load edge until ``regs_rst`` falls.
 
 Outside the register block, the receiver holds its FIFO empty until the radio
 clock has run cleanly again, so the sample stream stops and restarts at body
@@ -106,10 +123,9 @@ radio   ``radio_rst`` is asserted on the first loop clock after LOCK falls, when
 loop    ``loop_rst`` is asserted with ``local_rst``. It is held after the local
         reset ends, because the link asks for a loop reset while ``radio_ok``
         is 0 and for 16 local clocks after it returns, which is at the relock.
-SPI     The slave is not reset and finishes any frame in progress. A request
-        that leaves the synchronizer while ``local_rst`` is high is dropped or
-        read as zero as above. From the first local clock after the release a
-        request is served.
+SPI     The slave is not reset and finishes any frame in progress. A read
+        returns zero or its register as above. From the first local clock
+        after the release a request is served.
 ======  ==========================================================================
 
 Time in reset
@@ -245,6 +261,10 @@ local reset as a write reaches it          the write is dropped, a register is c
                                            shadow word keeps its old value
 local reset across a read request          the read returns zero
 local reset near a load edge, 4 offsets    each bit returns its value or zero
+local reset with ``local_clk`` stopped,    with another word in ``read_hold``, the reset and
+7 offsets                                  the clock stop come 40 ns before to 200 ns after
+                                           SCK edge 16 of an ID read: that read and one made
+                                           wholly in the reset return zero
 release sweep, 42 writes                   writes around the end of a local reset: one seen
                                            in reset is dropped, one seen after it is applied
                                            exactly once, and both the last reset clock and
@@ -277,6 +297,9 @@ Case                          Reset
 ``tb_reset_local``            ``ref_clk`` stopped for 2 µs, so the local PLL drops lock
 ``tb_reset_local_pll``        local PLL LOCK low for 132 ns with ``ref_clk`` running, with
                               the checks of *Time in reset*
+``tb_ext_reset_local_reads``  ``ref_clk`` stopped seven times in an extended-CP cell, with a
+                              STATUS read placed around each stop (*Top-level testbench*,
+                              section *Reads in a local reset*)
 ``tb_reset_loop``             CONTROL.LOOP_RESET
 ``tb_loop_reset_mailbox_9``   CONTROL.LOOP_RESET placed nine clocks before the first mailbox
                               arrival of a DMRS symbol
