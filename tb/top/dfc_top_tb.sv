@@ -362,6 +362,12 @@ module dfc_top_tb;
     real request_edge = -1.0;
     real load_edge = -1.0;
 
+    // STATUS reads placed in local resets, see placed_read
+    localparam integer PLACED_READ_LIMIT = 8;
+    real placed_read_ns [PLACED_READ_LIMIT];
+    integer placed_read_count = 0;
+    integer local_stops = 0;
+
 `ifdef DFC_REGS_RST
     always @(posedge `DFC_REGS_RST)
         regs_rst_rise = $realtime;
@@ -624,11 +630,6 @@ module dfc_top_tb;
     // for the local reset N of the case (N = 0 to 7), without waiting for the
     // local domain. A read in the register block's reset is checked by
     // spi_frame, and every read is reported with its edges against regs_rst.
-    localparam integer PLACED_READ_LIMIT = 8;
-    real placed_read_ns [PLACED_READ_LIMIT];
-    integer placed_read_count = 0;
-    integer local_stops = 0;
-
     task automatic read_placed_reads;
         string text;
         integer i;
