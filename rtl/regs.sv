@@ -93,7 +93,10 @@ module regs #(
     logic [31:0] write_data;
     logic        write_toggle;
     logic        read_toggle;
-    logic [31:0] read_hold;
+
+    // Synthesis drops this name once the flops have an asynchronous clear,
+    // and the crossing list finds the read word by it.
+    (* keep *) logic [31:0] read_hold;
 
     spi_slave spi (
         .spi_sck         (spi_sck),
