@@ -39,6 +39,7 @@ with `-j`.
 | latency inside | `link_start` exactly 10,944 local clocks after a `symbol_event`, or 12,353 when the header has its extended bit, for every radio symbol |
 | output cells | first header group on the pins at most 8 local clocks after `link_start` |
 | SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround |
+| reads in a local reset | zero from every read whose load edge (the SCK fall after rising edge 24) comes while `regs_rst` is high, from one local clock after it rises (*Resets*, section *Local reset*) |
 | CONTROL and STATUS | CONTROL equal to what the host last wrote after a loop reset and after a forced write, STATUS 0x00400404 after a local reset in an extended-CP cell (see *Extended CP*) |
 | status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS and RADIO_LOSSES equal to `summary.json`, read 400 sample times before the radio stream ends |
 | unknown levels | as in *Unknown levels* below |
@@ -74,8 +75,8 @@ takes the bus for up to 40 µs, so the host program must leave room for it.
 
 | Domain | Applied as | First access |
 |---|---|---|
-| `external` | `reset_n` low for 500 ns | ID read t_CSS after `reset_n` rises, zero or 0xCA7ADFC0, then ID until it answers |
-| `local` | `ref_clk` stopped for 2 µs, so the local PLL drops lock | ID read as the clock restarts, then ID until it answers |
+| `external` | `reset_n` low for 500 ns | ID read t_CSS after `reset_n` rises, then ID until it answers |
+| `local` | `ref_clk` stopped for 2 µs, so the local PLL drops lock | ID read as the clock restarts, then ID until it answers, with a STATUS read placed before it by `reset_reads_ns` |
 | `local` with `lock_loss_ns` | LOCK of the local PLL model held low for `lock_loss_ns` with `ref_clk` running | one ID read `first_access_ns` after LOCK falls, which must return ID |
 | `loop` | write of CONTROL with LOOP_RESET added to HOST_SCHEDULE and EXTENDED_CP | read of CONTROL, LOOP_RESET reads 0 |
 | `spi` | write of UNTRACKED_OFFSET ended by CS_N after 24 cycles | read of UNTRACKED_OFFSET 40 ns later, unchanged |
@@ -90,8 +91,9 @@ both, and a local reset clears HOST_SCHEDULE and keeps EXTENDED_CP
 
 A case can give a `testbench` section, whose settings `run_case.py` passes
 as plusargs of the same name. It accepts `lock_loss_ns`, `first_access_ns`,
-`radio_phase_ns` (the start of radio line 0, 1.7 ns unless given) and
-`first_write_control` (see *Extended CP*), and the model ignores the section.
+`radio_phase_ns` (the start of radio line 0, 1.7 ns unless given),
+`reset_reads_ns` (see *Reads in a local reset*) and `first_write_control`
+(see *Extended CP*), and the model ignores the section.
 
 ### Local PLL lock loss
 
@@ -113,6 +115,46 @@ in `RESET_PROBES` of `scripts/run_case.py`.
 | link clock | `bb_clk` runs again after LOCK rises and before `local_rst` falls |
 | first access | the ID read's `read_seen` comes in cycle 1, the first local clock with `local_rst` low, and the read returns 0xCA7ADFC0 |
 | first marker | clock 2 of the first marker after LOCK falls reaches the pins within the first local clock after `local_rst` falls |
+
+### Reads in a local reset
+
+Every read of every case is checked against `regs_rst` (probe in
+`RESET_PROBES`), and one whose load edge comes while the register block is
+in reset must return zero. A load edge less than one local clock after the
+rise may give each bit its value or zero, so it is not compared. The
+loopback has no `regs_rst`, and there the check is off.
+
+`reset_reads_ns` places a STATUS read in each local reset made by a
+`ref_clk` stop, one offset per `RESET local` line in order, up to eight.
+The read starts that many ns after the stop, and the testbench does not
+wait for the local domain first. A negative offset starts the read before
+the stop and delays the stop by as much. The testbench then goes on as after
+any local reset. It prints every placed read with its request edge (SCK
+rising edge 16) and load edge against the rise of `regs_rst`. The PLL model
+drops LOCK once four reference periods have passed without an edge, and in
+`tb_ext_reset_local_reads` the rise came 107 to 136 ns after the stop.
+
+`tb_ext_reset_local_reads` stops `ref_clk` at body sample 1,800 of symbol 4
+of subframes 1 to 7 of an extended-CP cell, where the link is between slots.
+The offsets were chosen by running it, and the table gives what each read
+returned on the register block of commit 0860dca and with `read_hold`
+cleared without a clock. Offset 4,280 ns is where the STATUS read of an
+extended-CP case once came, right after an ID read that had answered inside
+the reset.
+
+| Read | Offset (ns) | Request from the rise (ns) | Load edge from the rise (local clocks) | 0860dca | Cleared without a clock |
+|---|---|---|---|---|---|
+| 0 | -853 | -362.4 | -2.75 | 0x00601207, before the reset | 0x00601207, before the reset |
+| 1 | -835 | -329.9 | 1.25 | 0x00602107, answered before the reset | 0 |
+| 2 | -800 | -297.3 | 5.25 | 0x00603107, answered before the reset | 0 |
+| 3 | -560 | -69.4 | 33.25 | 0x00604107, answered before the reset | 0 |
+| 4 | -525 | -36.9 | 37.25 | 0x00400404, left by the read before | 0 |
+| 5 | -485 | 28.2 | 45.25 | 0x00400404, left by the read before | 0 |
+| 6 | 4,280 | 4,764.0 | 627.18 | 0x00400404, left by the read before | 0 |
+
+On 0860dca the case fails on reads 1 to 6 and on the first two ID reads
+after each of the first six stops, which return the word left in
+`read_hold` (runs/tb/04-reads-in-local-reset.md).
 
 ## Short cases
 
@@ -315,17 +357,18 @@ reset, which is what the host program writes back after it. After an
 external or local reset the next access reads CONTROL back, after an SPI
 frame reset the first frame writes CONTROL, and every such case reads
 CONTROL once more at the end with the status counters. After a local reset
-in an extended-CP cell the testbench reads STATUS as soon as `regs_rst` has
-fallen and expects 0x00400404 (*Interface*, section *Register map*). It
-waits for the fall because after a `ref_clk` stop ID can answer before LOCK
-has gone down.
+in an extended-CP cell the testbench reads STATUS right after ID answers and
+expects 0x00400404 (*Interface*, section *Register map*).
 
 ### Cases
 
 All cases of the table pass with `make -C tb/top -k -j4 extended` (1 minute
 47 seconds for the 15 cases, the build included) and `make -C tb/top -k -j2
 full-extended`, run on four cores of a shared machine at commit ac92bcb.
-The model writes vectors for every one of them. The time column is the simulation alone.
+`tb_ext_reset_local_reads` came later, and its row is from `make -C tb/top
+-k -j3 short` at commit 057c033, which passed all 46 short cases in 10
+minutes 41 seconds on three cores, the build included. The model writes
+vectors for every one of them. The time column is the simulation alone.
 
 | Case | Covers | Result | Time (s) |
 |---|---|---|---|
@@ -344,6 +387,7 @@ The model writes vectors for every one of them. The time column is the simulatio
 | tb_ext_reset_radio | radio stopped for 40 sample times, CONTROL written after `radio_rst` | passes | 21 |
 | tb_ext_loss_before_change | radio lost in symbol 9 of subframe 1 after the cutoff that fixed the change, normal flywheel, extended relock with d_A = 4,999 (review row X2) | passes | 28 |
 | tb_ext_loss_in_change | radio stopped about 11,600 clocks after E(13) of subframe 1, inside the window of review row X1, extended symbol 0 invalid at E(0) + 12,353 | passes | 28 |
+| tb_ext_reset_local_reads | seven `ref_clk` stops, a STATUS read placed around each (see *Reads in a local reset*) | passes, every read in the reset zero | 54 |
 | full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | passes, 24 of 24 rounds, every user locked after 2.42 to 2.92 subframes | 99 |
 | full_ext_radio_loss | `full_radio_loss` in extended CP, 18 subframes, radio stopped in symbol 5 of subframe 4 for 3,072 sample times, relock and lock again | passes, 35 of 35 rounds, every user locked after 2.42 to 2.92 subframes from the start and from the relock | 134 |
 
@@ -370,6 +414,7 @@ at 11,649.0 and 7,423.0 clocks.
 | symbol count | `tb_ext_smoke` with its last symbol cut from `expect.txt` | "expect.txt ends at subframe 1 symbol 10, not at symbol 11 of the case's last subframe 1 (extended CP)" |
 | placed mode write | `tb_mode_write_normal --plant placed_mode`, the write forced a clock late | "0 clocks from the cutoff, placed at -1", planted fault caught (`make plants`) |
 | CONTROL and STATUS reads | the extended reset cases on the RTL before it ran extended CP | "read 0002 gave 00000000, expected 00000004", "read 0003 gave 00000404, expected 00400404" |
+| STATUS right after ID, reads in a local reset | `tb_ext_reset_local` on the register block of commit 0860dca, whose `read_hold` kept the last word read while `local_clk` was stopped | "SPI read of 0003 loaded 5103.944 ns after regs_rst rose, read ca7adfc0, expected zero", "STATUS after the local reset: read 0003 gave ca7adfc0, expected 00400404" (runs/tb/04-reads-in-local-reset.md) |
 | full-length checks per mode | `scripts/tests/test_trace_checks.py` | the good made-up trace passes and every bad one fails |
 
 The forced writes were also seen working on a design that passes: copies of
