@@ -172,14 +172,16 @@ unless another source is named. Release 1.0 is commit 9bbfecd
     (runs/pnr/08-long-net-map.md carries the correction).
 17. No top-level case reads the LATE_SCHEDULES counter, so its count at the
     pins is not compared with the model.
-18. In one top-level run of an extended-CP case, a STATUS
-    read issued right after a local reset caused by stopping `ref_clk`
-    returned 0xCA7ADFC0 (the ID word), where the specification says a read
-    around a local reset returns zero. The cause was not found. The case now
-    waits for the register block's reset to fall before it reads. The
-    existing `tb_reset_local` waits for an ID read, which can be answered
-    before LOCK falls, so it can end its wait before the reset has taken
-    effect and would not see this.
+18. `irq_n` is cleared by the local reset only on a clock edge, and every
+    cause of a local reset stops `local_clk`. After a `ref_clk` stop it
+    keeps its level until the PLL has relocked and the edge clock runs
+    again (6.6 µs after the testbench's 2 µs stop), where *Resets*, section
+    *Local reset*, has it go high with the reset. A unit testbench run with
+    a case added outside the repository showed it, and no committed test
+    checks it. `read_hold` had the same fault, so reads in such a reset
+    returned the last word read before it (0xCA7ADFC0 in
+    `tb_ext_reset_local`). It is now cleared without a clock
+    (runs/tb/04-reads-in-local-reset.md).
 19. At a change from normal to extended CP, a radio loss first seen from
     the header of the last normal symbol to 1,403 clocks after it gets its
     first header after the loss up to 11,649 clocks (94.8 µs) later, more
