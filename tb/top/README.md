@@ -366,7 +366,7 @@ All cases of the table pass with `make -C tb/top -k -j4 extended` (1 minute
 47 seconds for the 15 cases, the build included) and `make -C tb/top -k -j2
 full-extended`, run on four cores of a shared machine at commit ac92bcb.
 `tb_ext_reset_local_reads` came later, and its row is from `make -C tb/top
--k -j3 short` at commit 057c033, which passed all 46 short cases in 10
+-k -j3 short` at commit 81ba564, which passed all 46 short cases in 10
 minutes 41 seconds on three cores, the build included. The model writes
 vectors for every one of them. The time column is the simulation alone.
 
