@@ -250,7 +250,8 @@ Interrupt
 IRQ_STATUS and IRQ_ENABLE share the bit layout below. An event sets its bit in
 IRQ_STATUS whether or not it is enabled, and writing 1 to a bit clears it.
 ``irq_n`` is low while any bit is set in both registers. It comes from a
-register and follows IRQ_STATUS by one local clock.
+register and follows IRQ_STATUS by one local clock. A local reset sets it
+high as the reset asserts, also when the reset stops ``local_clk``.
 
 =====  ===============  ======================================================
 Bit    Name             Set by

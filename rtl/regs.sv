@@ -353,16 +353,22 @@ module regs #(
             radio_ok_q <= 1'b0;
             irq_status <= '0;
             irq_enable <= '0;
-            irq_n      <= 1'b1;
         end else begin
             radio_ok_q <= radio_ok;
             irq_status <= (irq_status & ~(write_irq_status ? write_data_q[7:0] : 8'h00)) |
                           irq_events;
             if (write_irq_enable)
                 irq_enable <= write_data_q[7:0];
-            irq_n <= !(|(irq_status & irq_enable));
         end
     end
+
+    // irq_n is set without a clock, because the local clock stops when the
+    // PLL loses lock and the pin must go high with the reset all the same.
+    always_ff @(posedge local_clk or posedge rst)
+        if (rst)
+            irq_n <= 1'b1;
+        else
+            irq_n <= !(|(irq_status & irq_enable));
 
     // counters
     // Counter addresses 0x10 to 0x19 in order, with the FIFO maximum level at

@@ -31,6 +31,7 @@ $(BUILD)/regs_tb.log: $(BUILD)/obj/regs_tb
 faults: $(BUILD)/fault_cutoff.log $(BUILD)/fault_cs_reset.log $(BUILD)/fault_early_load.log \
         $(BUILD)/fault_fast_sck.log $(BUILD)/fault_pair.log $(BUILD)/fault_mode_cutoff.log \
         $(BUILD)/fault_mode_reset.log $(BUILD)/fault_mode_follow.log $(BUILD)/fault_hold_clear.log \
+        $(BUILD)/fault_irq_set.log \
         $(BUILD)/model_flip.log
 
 # the model comparison must fail on a sweep log with one result flipped
@@ -66,13 +67,25 @@ $(BUILD)/fault_mode_%.log: regs_tb.sv $(RTL)
 # read_hold cleared only on a clock edge, which a stopped local_clk never gives
 $(BUILD)/fault_hold_clear.log: regs_tb.sv $(RTL)
 	mkdir -p $(BUILD)/fault_hold_clear
-	sed 's/always_ff @(posedge local_clk or posedge rst)$$/always_ff @(posedge local_clk)/' \
+	sed '/read_hold is cleared without a clock/,/read_hold <= / s/always_ff @(posedge local_clk or posedge rst)$$/always_ff @(posedge local_clk)/' \
 	    $(ROOT)/rtl/regs.sv > $(BUILD)/fault_hold_clear/regs.sv
 	! cmp -s $(ROOT)/rtl/regs.sv $(BUILD)/fault_hold_clear/regs.sv
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_hold_clear/obj --top-module regs_tb -o regs_tb \
 	    regs_tb.sv $(filter-out %/regs.sv,$(RTL)) $(BUILD)/fault_hold_clear/regs.sv
 	! $(BUILD)/fault_hold_clear/obj/regs_tb > $@.tmp
 	grep -m 1 'ERROR' $@.tmp | grep -qF 'and the clock stopped gave'
+	mv $@.tmp $@
+
+# irq_n set only on a clock edge
+$(BUILD)/fault_irq_set.log: regs_tb.sv $(RTL)
+	mkdir -p $(BUILD)/fault_irq_set
+	sed '/irq_n is set without a clock/,/irq_n <= 1/ s/always_ff @(posedge local_clk or posedge rst)$$/always_ff @(posedge local_clk)/' \
+	    $(ROOT)/rtl/regs.sv > $(BUILD)/fault_irq_set/regs.sv
+	! cmp -s $(ROOT)/rtl/regs.sv $(BUILD)/fault_irq_set/regs.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault_irq_set/obj --top-module regs_tb -o regs_tb \
+	    regs_tb.sv $(filter-out %/regs.sv,$(RTL)) $(BUILD)/fault_irq_set/regs.sv
+	! $(BUILD)/fault_irq_set/obj/regs_tb > $@.tmp
+	grep -m 1 'ERROR' $@.tmp | grep -qF 'irq_n 0 in the reset with the clock stopped'
 	mv $@.tmp $@
 
 # a commit captured at the cutoff clock is accepted

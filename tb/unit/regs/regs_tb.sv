@@ -1292,6 +1292,10 @@ module regs_tb;
         window_check = 1'b0;
         for (int delay = -40000; delay <= 200000; delay += 40000) begin
             check_read(UNTRACKED_OFFSET, 32'h0000_5A5A, "read before the reset with the clock stopped");
+            spi_write(IRQ_ENABLE, 32'h0000_0008);
+            pulse_input(FRAMING, 1);
+            local_cycles(3);
+            expect_equal(irq_n, 1'b0, "irq_n before the reset with the clock stopped");
             fork
                 spi_read(ID_ADDRESS, value);
                 begin
@@ -1304,6 +1308,8 @@ module regs_tb;
                 fail($sformatf("read with the reset %0d ps after SCK edge 16 and the clock stopped gave 0x%08h",
                                delay, value));
             stopped_loads++;
+            if (irq_n !== 1'b1)
+                fail($sformatf("irq_n %0b in the reset with the clock stopped", irq_n));
 
             spi_read(STATUS, value);
             if (value !== 32'd0)

@@ -179,15 +179,14 @@ unless another source is named. Release 1.0 is commit 9bbfecd
     model tests alone. No case makes a late symbol that is then sent invalid,
     and no case reads IRQ_STATUS, so its LATE_SCHEDULE bit is not compared
     at the pins.
-18. `irq_n` is cleared by the local reset only on a clock edge, and every
-    cause of a local reset stops `local_clk`. After a `ref_clk` stop it
-    keeps its level until the PLL has relocked and the edge clock runs
-    again (6.6 µs after the testbench's 2 µs stop), where *Resets*, section
-    *Local reset*, has it go high with the reset. A unit testbench run with
-    a case added outside the repository showed it, and no committed test
-    checks it. `read_hold` had the same fault, so reads in such a reset
-    returned the last word read before it (0xCA7ADFC0 in
-    `tb_ext_reset_local`). It is now cleared without a clock
+18. The top-level testbench does not look at `irq_n` inside a local reset
+    with the clock stopped. `read_hold` and `irq_n` were cleared and set by
+    the local reset only on a clock edge, which a lock loss stops, so reads
+    in such a reset returned the last word read before it (0xCA7ADFC0 in
+    `tb_ext_reset_local`) and `irq_n` stayed low until the clock ran again.
+    Both now act as the reset asserts, without a clock, and the register
+    unit testbench stops the clock with the reset at seven offsets and
+    checks both, with a planted clocked clear of each caught
     (runs/tb/05-reads-in-local-reset.md).
 19. At a change from normal to extended CP, a radio loss first seen from
     the header of the last normal symbol to 1,403 clocks after it gets its

@@ -136,11 +136,14 @@ which adds only the attribute.
 
 ## Not done
 
-`irq_n` has the same synchronous clear. In a run of the unit testbench
+`irq_n` had the same synchronous clear. In a run of the unit testbench
 with a case added outside the repository, `irq_n` was still low 1 µs into a
 local reset with the clock stopped and went high on the first edge after
 the restart, where *Resets*, section *Local reset*, has it go high with the
-reset. It was left as it is, and no test checks it. The whole design was
+reset. A later commit sets it without a clock as well, and the unit case
+above now pulls `irq_n` low before each stop and checks it high inside the
+reset, with a planted clocked set (`fault_irq_set`) that it catches. The
+whole design was
 synthesized for `make cdc` and `make copies` only. It was not placed and
 routed, and the Icarus build of the top-level testbench was made but not
 run.
