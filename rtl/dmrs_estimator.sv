@@ -246,13 +246,27 @@ module dmrs_estimator #(
 
     // The start is a clock after the decision. A finish that begins in that
     // clock sees armed cleared and leaves the RAMs alone.
+    logic builder_start_next, builder_go;
+    assign builder_start_next = trigger_pending && !builder_start && !trigger_lookup_1 && !trigger_lookup_2
+                                && !trigger_lookup_3 && !finish_busy && !trigger_event;
+
     always_ff @(posedge local_clk)
         if (rst)
             builder_start <= 1'b0;
         else
-            builder_start <= trigger_pending && !builder_start && !trigger_lookup_1 && !trigger_lookup_2
-                             && !trigger_lookup_3
-                             && !finish_busy && !trigger_event;
+            builder_start <= builder_start_next;
+
+    // The builder takes the start from a copy of its own, because the one
+    // register drove both sides of the estimator and its nets missed on a
+    // full device.
+    copy_register builder_start_copy (
+        .clk(local_clk), .rst(rst), .d(builder_start_next), .q(builder_go));
+
+`ifndef SYNTHESIS
+    always_ff @(posedge local_clk)
+        if (!rst && builder_go != builder_start)
+            $error("dmrs_estimator: builder start copy %0b, start %0b", builder_go, builder_start);
+`endif
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -322,7 +336,7 @@ module dmrs_estimator #(
         .cyclic_shift(user_shift),
         .slot_second(trigger_slot_second),
         .phase_codes(user_codes),
-        .start(builder_start),
+        .start(builder_go),
         .busy(builder_busy),
         .copying(builder_copying),
         .done(builder_done),
