@@ -150,17 +150,7 @@ module link_scheduler #(
   logic [3:0]                fly_symbol;
   logic [3:0]                fly_subframe;
   logic                      fly_extended;
-  logic signed [LEFT_BITS-1:0] fly_step;
   logic [SINCE_BITS-1:0]     since_last;
-
-  // fly_step is the period after fly_symbol, set with it a clock ahead, so
-  // that no mode select sits in front of the 21-bit add.
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && fly_step != period_step(symbol_after(fly_symbol, fly_extended), fly_extended))
-      $error("link_scheduler: fly_step %0d does not match symbol %0d, extended %0b",
-             fly_step, fly_symbol, fly_extended);
-`endif
 
   logic fly_due;
   logic fly_in_time;
@@ -302,7 +292,6 @@ module link_scheduler #(
       fly_symbol <= '0;
       fly_subframe <= '0;
       fly_extended <= 1'b0;
-      fly_step <= period_step(4'd1, 1'b0);
     end else begin
       if (fly_left != LEFT_MIN)
         fly_left <= fly_left - 1'b1;
@@ -317,7 +306,6 @@ module link_scheduler #(
         fly_symbol <= event_next_symbol;
         fly_subframe <= event_next_subframe;
         fly_extended <= event_extended;
-        fly_step <= period_step(symbol_after(event_next_symbol, event_extended), event_extended);
         since_last <= SINCE_BITS'(2);
         slot_clear <= 1'b0;
         replace_window <= 1'b0;
@@ -328,8 +316,7 @@ module link_scheduler #(
         else if (fly_active && mode != IDLE)
           mode <= FLYWHEEL;
         if (advance_flywheel) begin
-          fly_left <= fly_left + fly_step;
-          fly_step <= period_step(symbol_after(symbol_after(fly_symbol, fly_extended), fly_extended), fly_extended);
+          fly_left <= fly_left + period_step(symbol_after(fly_symbol, fly_extended), fly_extended);
           fly_symbol <= symbol_after(fly_symbol, fly_extended);
           fly_subframe <= subframe_after(fly_symbol, fly_subframe, fly_extended);
         end
