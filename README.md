@@ -57,6 +57,21 @@ folder (runs/release/10-release.md); the figures below come from that run
 unless another source is named. Release 1.0 is commit 9bbfecd
 (runs/release/09-release.md), which misses local_clk.
 
+Release 2.0, with extended cyclic prefix, is not made. Two release runs of
+the extended design passed every step except timing: commit 01bf790 missed
+local_clk on all four seeds (runs/release/11-release-timing-miss.md), and
+commit 610e97e meets every clock on seeds 3 and 4 (127.91 and 124.70 MHz)
+but misses on the committed seed 1 (113.87 MHz) and seed 2 (120.70 MHz) on
+the output side of the NCO fold multiplier
+(runs/release/12-release-timing-miss.md). In that run of 610e97e, CI passed
+18 of 18 checks, `make full` every normal and extended full-length case,
+line coverage reached 95.8 % of 3,915 lines over 47 short cases, the smoke
+case of each prefix mode passed on the netlist and in the four-state run,
+all 2,063 crossing bits were listed, the 68 register copies passed, no
+unit grew by more than a tenth against release 1.1 (largest NCO 2's
+flip-flops, +7.7 %), the constraints were unchanged since release 1.1 and
+the bitstream packed.
+
 | Item | State | Source |
 |---|---|---|
 | CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; with extended CP, 18 of 18 in 1,043 s from a fresh clone with an empty HOME | release run, commit 1642a71; runs/ci/05-fresh-clone.md, commit ec07cdb |
@@ -84,14 +99,15 @@ unless another source is named. Release 1.0 is commit 9bbfecd
 | Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
 | Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in all 46 short cases, LATE_SCHEDULES 1 in `tb_deadline_late` and `tb_ext_deadline_late` and 0 in the others; one late schedule fewer planted and caught | `make -C tb/top -k -j3 short` and `make -C tb/top -k selftest plants` at commit 0b130de, outside a release run |
 | Extended CP, line coverage, netlist and four-state runs | 95.8 % of 3,901 RTL lines over the 45 short cases; `tb_ext_smoke` passes on the synthesized netlist and in the Icarus four-state run; `make full` passes every normal and extended full-length case | `scripts/coverage.py`, `scripts/netlist_sim.py`, `make -C tb/top fourstate-extended` and `make full` on main at commits d4bd7d8 and 5d4c2ef, outside a release run |
-| Extended CP, timing and area | every clock met on seeds 1, 3 and 4 (local_clk 130.16, 124.29 and 127.76 MHz), hold, crossings, reset assertions and Gray pointer skew within their bounds; seed 2 stopped by the 5,400 s limit while routing; every unit within a tenth of release 1.1 (largest +3.5 %) | runs/pnr/14-extended-cp.md, commit 8b30563; `scripts/check_growth.py` on commit d4bd7d8 |
+| Extended CP, timing and area | not met on the committed seed: local_clk 113.87, 120.70, 127.91 and 124.70 MHz on seeds 1 to 4, every other clock met, hold, crossings, reset assertions and Gray pointer skew within their bounds on every seed; every unit within a tenth of release 1.1 (largest +7.7 %) | runs/release/12-release-timing-miss.md, commit 610e97e; runs/pnr/15-extended-closure.md |
 
 ## Known issues
 
 1. Seed 4 of the release 1.1 run misses local_clk at 116.41 MHz, by
    0.45 ns on NCO 1's fold path, where the difference of the stored prefix
    sample and the body sample feeds the fold multiplier's input without a
-   register and the multiplier was placed far from its logic. The committed
+   register and the multiplier was placed far from its logic (main now
+   registers that difference, runs/pnr/15-extended-closure.md). The committed
    seed and two others meet, which is the release bar
    (runs/release/10-release.md). Release 1.0 misses local_clk on every seed
    (runs/release/09-release.md). The link scheduler, NCO, FFT and cleanup
@@ -149,17 +165,21 @@ unless another source is named. Release 1.0 is commit 9bbfecd
    true-dual-port use of such a block would need its own rule.
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
-11. The four-state Icarus run covers the smoke case only.
-12. Extended cyclic prefix is specified, reviewed (doc/design_review.rst,
-    rows X1 to X9), modelled, built and tested, but it is not released. No
-    release run of it exists, so the figures of the extended-CP rows above
-    come from single runs outside a release, and seed 2 of its place and
-    route stalled in the router and was stopped by the 5,400 s limit with
-    123 overused wires, as seed 2 of release 1.0 did; where its overuse lies
-    was not traced (runs/pnr/14-extended-cp.md). VERSION still reads 0x00010001; the
-    register map gives 0x00020000 for the release that ships extended CP.
-    The floorplan and pin documents describe the same layout and pins, which
-    extended CP does not change, and were not otherwise reworked for it.
+11. The four-state Icarus run covers the smoke case of each prefix mode only.
+12. Extended cyclic prefix is not released, because the committed seed
+    misses local_clk. In the release run of commit 610e97e seeds 1 and 2
+    miss (113.87 and 120.70 MHz) on the NCO fold multiplier's output, whose
+    product register feeds the rounding add and saturation in front of
+    `st_re` and `st_im` over a net of 4.4 to 5.1 ns, while seeds 3 and 4
+    meet (runs/release/12-release-timing-miss.md). A fabric register on the
+    product would cost one NCO clock and take NCO 2 past the growth limit
+    of a tenth in flip-flops; it and a region for each NCO's multipliers
+    were not tried. The run before it, of commit 01bf790, missed on every
+    seed on the estimator's builder start, the link's flywheel enable and
+    the bin buffer read, and the first two were fixed. The bin buffer's port
+    B read (block RAM without its output register, 2:1 select, 8.0 to
+    8.24 ns) comes near the period on several seeds and is left as it is.
+    VERSION reads 0x00020000 on main.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest

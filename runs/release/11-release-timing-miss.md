@@ -76,4 +76,4 @@ Two of the four causes are structure that the next commit changes.
 The bin buffer read (seed 1) is a 2:1 select behind block RAMs without
 their output register and is left as it is, as in runs/pnr/15-extended-closure.md.
 
-The release was run again on commit 610e97e (runs/release/12-release.md).
+The release was run again on commit 610e97e (runs/release/12-release-timing-miss.md).
