@@ -90,3 +90,9 @@ register there would add a clock to port B.
 Line coverage, the netlist and four-state runs, the crossing list, the
 register copies and the bitstream belong to the release run and were not
 run on this netlist.
+
+## Later
+
+`fly_step` was taken out again in commit 610e97e, because its 21 registers
+on the flywheel advance enable led seed 4 of the release run of 01bf790
+(runs/release/11-release-timing-miss.md).
