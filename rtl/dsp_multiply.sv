@@ -1,6 +1,9 @@
-// 18 x 18 multiplier with its operand and product registers inside the MULT18X18D
+// 18 x 18 multiplier with its operand and product registers inside the MULT18X18D.
+// With INPUT_REGISTERS off the operands go straight into the multiplier and
+// only the product is registered in the block, one clock from a and b.
 module dsp_multiply #(
-    parameter bit A_SIGNED = 1'b1
+    parameter bit A_SIGNED = 1'b1,
+    parameter bit INPUT_REGISTERS = 1'b1
 ) (
     input  logic               clk,
     input  logic        [17:0] a,
@@ -12,11 +15,13 @@ module dsp_multiply #(
     // Yosys maps a product only onto the bare multiplier, so the registered
     // block is instantiated here. The shift inputs SRIA and SRIB are left
     // open because nextpnr cannot tie them from the fabric.
+    localparam string INPUT_CLOCK = INPUT_REGISTERS ? "CLK0" : "NONE";
+
     MULT18X18D #(
-        .REG_INPUTA_CLK("CLK0"),
+        .REG_INPUTA_CLK(INPUT_CLOCK),
         .REG_INPUTA_CE("CE0"),
         .REG_INPUTA_RST("RST0"),
-        .REG_INPUTB_CLK("CLK0"),
+        .REG_INPUTB_CLK(INPUT_CLOCK),
         .REG_INPUTB_CE("CE0"),
         .REG_INPUTB_RST("RST0"),
         .REG_INPUTC_CLK("NONE"),
@@ -59,11 +64,18 @@ module dsp_multiply #(
     logic signed [17:0] b_1;
 
     // a unsigned unless A_SIGNED
-    always_ff @(posedge clk) begin
-        a_1 <= a;
-        b_1 <= b;
-        p <= 36'($signed({A_SIGNED & a_1[17], a_1}) * b_1);
+    if (INPUT_REGISTERS) begin : operand_registers
+        always_ff @(posedge clk) begin
+            a_1 <= a;
+            b_1 <= b;
+        end
+    end else begin : operands
+        assign a_1 = a;
+        assign b_1 = b;
     end
+
+    always_ff @(posedge clk)
+        p <= 36'($signed({A_SIGNED & a_1[17], a_1}) * b_1);
 `endif
 
 endmodule

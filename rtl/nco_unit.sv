@@ -346,8 +346,6 @@ module nco_unit #(
     logic valid_f1, valid_f2, valid_f3, valid_f4;
     logic fold_f1, fold_f2, fold_f3, fold_f4;
     logic [1:0] stream_f1, stream_f2, stream_f3, stream_f4;
-    logic [10:0] index_f1, index_f2, index_f3, index_f4;
-    logic [11:0] tag_f1, tag_f2, tag_f3, tag_f4;
     logic signed [17:0] y_re_f1, y_im_f1, y_re_f2, y_im_f2, y_re_f3, y_im_f3, y_re_f4, y_im_f4;
     logic [16:0] weight_f2;
 
@@ -355,6 +353,22 @@ module nco_unit #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product_re, product_im;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [19:0] product_re_f4, product_im_f4;
+
+    // The four streams of a sample share its index and tag, and the next
+    // sample's stream 0 leaves the derotator at least four clocks after this
+    // one's. So the pair is held once per sample, from its stream 0, instead
+    // of riding the five fold stages with every stream: the weight reads it
+    // one to four clocks after stream 0 and the output takes it four clocks
+    // after, both before the next sample's stream 0 can replace it.
+    logic [10:0] sample_index;
+    logic [11:0] sample_tag;
+
+    always_ff @(posedge local_clk)
+        if (rotated_valid && rotated_stream == 2'd0) begin
+            sample_index <= rotated_index;
+            sample_tag <= rotated_tag;
+        end
 
     // Saturation looks at the top three bits only, because comparators
     // after the subtraction did not fit ahead of the multiplier registers.
@@ -364,19 +378,21 @@ module nco_unit #(
         return value[19] ? -18'sd131072 : 18'sd131071;
     endfunction
 
-    // Each multiplier registers its own copies of the difference and the
-    // weight, and its product, so that they sit inside the MULT18X18D. A
-    // weight register shared by the pair missed 163 MHz on some seeds, and
-    // the difference is registered in the fabric first because the
-    // subtraction in front of a far multiplier missed on a full device.
-    dsp_multiply fold_product_re (
+    // The difference and the weight are registered in the fabric and go
+    // straight into the multipliers, whose product register is the only one
+    // in the MULT18X18D. The product's 20 upper bits are registered once more
+    // in the fabric, so that the rounding add and saturation do not sit
+    // behind the net out of the multiplier, which took 4.4 to 5.1 ns on two
+    // seeds of a full device. The subtraction stays in front of a fabric
+    // register because it missed ahead of a far multiplier.
+    dsp_multiply #(.INPUT_REGISTERS(1'b0)) fold_product_re (
         .clk(local_clk),
         .a(difference_re_f2),
         .b(signed'({1'b0, weight_f2})),
         .p(product_re)
     );
 
-    dsp_multiply fold_product_im (
+    dsp_multiply #(.INPUT_REGISTERS(1'b0)) fold_product_im (
         .clk(local_clk),
         .a(difference_im_f2),
         .b(signed'({1'b0, weight_f2})),
@@ -401,49 +417,82 @@ module nco_unit #(
         // prefix word
         fold_f1 <= rotated_window && tracked && rotated_index[10:6] == 5'b11111;
         stream_f1 <= rotated_stream;
-        index_f1 <= rotated_index;
-        tag_f1 <= rotated_tag;
         y_re_f1 <= rotated_re;
         y_im_f1 <= rotated_im;
 
         // sat18(p - y) and weight
         fold_f2 <= fold_f1;
         stream_f2 <= stream_f1;
-        index_f2 <= index_f1;
-        tag_f2 <= tag_f1;
         y_re_f2 <= y_re_f1;
         y_im_f2 <= y_im_f1;
         difference_re_f2 <= saturate(20'(signed'(stored_1[35:18])) - 20'(y_re_f1));
         difference_im_f2 <= saturate(20'(signed'(stored_1[17:0])) - 20'(y_im_f1));
-        weight_f2 <= ramp_table[index_f1[5:0]];
+        weight_f2 <= ramp_table[sample_index[5:0]];
 
-        // in the multipliers
+        // weighted difference, in the multipliers
         fold_f3 <= fold_f2;
         stream_f3 <= stream_f2;
-        index_f3 <= index_f2;
-        tag_f3 <= tag_f2;
         y_re_f3 <= y_re_f2;
         y_im_f3 <= y_im_f2;
 
-        // weighted difference
+        // weighted difference, in the fabric
         fold_f4 <= fold_f3;
         stream_f4 <= stream_f3;
-        index_f4 <= index_f3;
-        tag_f4 <= tag_f3;
         y_re_f4 <= y_re_f3;
         y_im_f4 <= y_im_f3;
+        product_re_f4 <= product_re[35:16];
+        product_im_f4 <= product_im[35:16];
 
         // y + round(product / 2^17), saturated
         st_stream <= stream_f4;
-        st_index <= index_f4;
-        st_tag <= tag_f4;
+        if (valid_f4 && stream_f4 == 2'd0) begin
+            st_index <= sample_index;
+            st_tag <= sample_tag;
+        end
         if (fold_f4) begin
-            st_re <= saturate(20'(y_re_f4) + 20'(signed'(product_re[35:17])) + 20'(product_re[16]));
-            st_im <= saturate(20'(y_im_f4) + 20'(signed'(product_im[35:17])) + 20'(product_im[16]));
+            st_re <= saturate(20'(y_re_f4) + 20'(signed'(product_re_f4[19:1])) + 20'(product_re_f4[0]));
+            st_im <= saturate(20'(y_im_f4) + 20'(signed'(product_im_f4[19:1])) + 20'(product_im_f4[0]));
         end else begin
             st_re <= y_re_f4;
             st_im <= y_im_f4;
         end
     end
+
+`ifndef SYNTHESIS
+    // The held index and tag rest on the sample spacing, so simulation keeps
+    // the per-stream pipeline they replace and compares the two at both
+    // places that read them, and checks the spacing at the input.
+    logic [10:0] check_index_f1, check_index_f2, check_index_f3, check_index_f4, check_st_index;
+    logic [11:0] check_tag_f1, check_tag_f2, check_tag_f3, check_tag_f4, check_st_tag;
+    logic [1:0] since_sample;
+
+    always_ff @(posedge local_clk) begin
+        check_index_f1 <= rotated_index;
+        check_index_f2 <= check_index_f1;
+        check_index_f3 <= check_index_f2;
+        check_index_f4 <= check_index_f3;
+        check_st_index <= check_index_f4;
+        check_tag_f1 <= rotated_tag;
+        check_tag_f2 <= check_tag_f1;
+        check_tag_f3 <= check_tag_f2;
+        check_tag_f4 <= check_tag_f3;
+        check_st_tag <= check_tag_f4;
+        if (rst)
+            since_sample <= 2'd3;
+        else if (smp_valid)
+            since_sample <= 2'd0;
+        else if (since_sample != 2'd3)
+            since_sample <= since_sample + 2'd1;
+        if (!rst && smp_valid && since_sample != 2'd3)
+            $error("nco_unit %0d: samples %0d clocks apart, the unit needs at least four", UNIT,
+                   since_sample + 2'd1);
+        if (!rst && valid_f1 && sample_index != check_index_f1)
+            $error("nco_unit %0d: held index %0d for a stream of index %0d", UNIT, sample_index,
+                   check_index_f1);
+        if (!rst && st_valid && (st_index != check_st_index || st_tag != check_st_tag))
+            $error("nco_unit %0d: held index and tag %0d %h against %0d %h", UNIT, st_index, st_tag,
+                   check_st_index, check_st_tag);
+    end
+`endif
 
 endmodule

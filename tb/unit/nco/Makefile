@@ -40,7 +40,7 @@ MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without
              clear_ignored clear_at_take_up_used write_with_clear_kept clear_changes_symbol \
              mode_at_take_up
 
-selftest: $(addprefix selftest-,$(MUTATIONS))
+selftest: $(addprefix selftest-,$(MUTATIONS)) selftest-spacing selftest-hold
 
 selftest-%: $(SIM)
 	@$(PYTHON) make_vectors.py --seed $(SEED) --mutation $* --out $(BUILD)/bad_$*
@@ -51,6 +51,36 @@ selftest-%: $(SIM)
 	    echo "selftest: $* failed without a mismatch"; tail -n 3 $(BUILD)/bad_$*/sim.log; exit 1; }; \
 	grep -m 3 -E "unit [0-9]|FAIL" $(BUILD)/bad_$*/sim.log; \
 	echo "selftest: $* caught"
+
+# Two samples three clocks apart must stop the run with the unit's spacing
+# check, on which the held index and tag rest.
+selftest-spacing: $(SIM)
+	@$(PYTHON) make_vectors.py --seed $(SEED) --close-samples --out $(BUILD)/bad_spacing > /dev/null
+	@if $(SIM) +vectors=$(BUILD)/bad_spacing +close_samples > $(BUILD)/bad_spacing/sim.log 2>&1; then \
+	    echo "selftest: spacing passed, the spacing check missed it"; exit 1; \
+	fi; \
+	grep -m 1 "clocks apart, the unit needs at least four" $(BUILD)/bad_spacing/sim.log || { \
+	    echo "selftest: spacing failed without the spacing check"; tail -n 3 $(BUILD)/bad_spacing/sim.log; exit 1; }; \
+	echo "selftest: spacing caught"
+
+# The index and tag held from stream 1 instead of stream 0, in a copy of
+# nco_unit.sv, must stop the run with the unit's held-index check.
+selftest-hold: $(VECTORS)/stimulus.txt
+	@mkdir -p $(BUILD)/fault_hold
+	@sed '/^    always_ff @(posedge local_clk)$$/{n;s/rotated_valid \&\& rotated_stream == 2.d0)/rotated_valid \&\& rotated_stream == 2'"'"'d1)/}' \
+	    $(ROOT)/rtl/nco_unit.sv > $(BUILD)/fault_hold/nco_unit.sv
+	@! cmp -s $(ROOT)/rtl/nco_unit.sv $(BUILD)/fault_hold/nco_unit.sv || { \
+	    echo "selftest: hold, the fault was not planted"; exit 1; }
+	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-lint -Wno-style \
+	    --top-module nco_tb -GSINE_TABLE='"$(SINE_TABLE)"' -GRAMP_TABLE='"$(RAMP_TABLE)"' \
+	    --Mdir $(BUILD)/fault_hold/obj -j 2 nco_tb.sv $(filter-out %/nco_unit.sv,$(RTL)) \
+	    $(BUILD)/fault_hold/nco_unit.sv > $(BUILD)/fault_hold/build.log 2>&1
+	@if $(BUILD)/fault_hold/obj/Vnco_tb +vectors=$(VECTORS) > $(BUILD)/fault_hold/sim.log 2>&1; then \
+	    echo "selftest: hold passed, the held-index check missed it"; exit 1; \
+	fi; \
+	grep -m 1 "nco_unit [0-9]: held index" $(BUILD)/fault_hold/sim.log || { \
+	    echo "selftest: hold failed without the held-index check"; tail -n 3 $(BUILD)/fault_hold/sim.log; exit 1; }; \
+	echo "selftest: hold caught"
 
 # extended CP, the vectors of dfcmodel.unit_vectors on the same testbench
 EXTENDED   := $(BUILD)/extended_seed$(SEED)

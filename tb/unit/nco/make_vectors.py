@@ -558,14 +558,31 @@ def write_expected(path, entries):
             handle.write(f"{cycle} {stream} {index} {tag:x} {y_real} {y_imag}\n")
 
 
+def close_two_samples(clocks):
+    """Drop one idle clock between two body samples four clocks apart, half-way through."""
+    for i in range(len(clocks) // 2, len(clocks) - 4):
+        line = clocks[i]
+        if (line["sample"] and not line["rst"] and not line["sample"]["prefix"]
+                and all(clocks[i + k]["sample"] is None for k in (1, 2, 3))
+                and clocks[i + 4]["sample"] is not None):
+            del clocks[i + 3]
+            return
+    raise SystemExit("close_two_samples: no two body samples four clocks apart")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="vector folder")
     parser.add_argument("--mutation", choices=MUTATIONS)
+    parser.add_argument("--close-samples", action="store_true",
+                        help="bring one body sample to three clocks after the one before it, "
+                             "which the unit's spacing check must report")
     args = parser.parse_args()
 
     clocks = build_scenario(args.seed)
+    if args.close_samples:
+        close_two_samples(clocks)
     expected, folded = reference(clocks, None if args.mutation == "flip_output" else args.mutation)
     if args.mutation == "flip_output":
         cycle, stream, index, tag, y_real, y_imag = expected[1][5000]

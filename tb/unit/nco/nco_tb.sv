@@ -267,7 +267,9 @@ module nco_tb;
             if (clear) clears++;
             if (line_rst) last_reset = cycle;
             if (valid) begin
-                if (cycle - last_sample < 4) $fatal(1, "stimulus line %0d: samples closer than four clocks", cycle + 1);
+                // +close_samples lets a planted pair through to the unit's own check
+                if (cycle - last_sample < 4 && !$test$plusargs("close_samples"))
+                    $fatal(1, "stimulus line %0d: samples closer than four clocks", cycle + 1);
                 last_sample = cycle;
             end
             track_schedule(line_rst, valid, prefix, int'(index), int'(symbol), we, int'(path),

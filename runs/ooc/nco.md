@@ -167,3 +167,29 @@ make -C tb/unit/nco ooc UNIT=0 OOC_SEED=2
 ```
 
 Both seeds meet 163 MHz. Units 1 and 2 were not run again.
+
+## Fold product registered in the fabric, index and tag held per sample
+
+The fold multipliers now take the difference and weight registers of the
+fabric straight into the multiplier, with only the product register inside
+the MULT18X18D, and the product's upper 20 bits are registered once more in
+the fabric ahead of the rounding add. The sample's index and tag are held
+once per sample instead of riding the fold stages with every stream. The NCO
+stays 17 clocks long. Run on the working tree of the commit that made the
+change (its parent is f4cbba3):
+
+| Unit | Seed | LUT4 | Flip-flops | local_clk, routed | Worst path |
+|---|---|---|---|---|---|
+| 0 | 1 | 2,140 | 1,901 | 180.05 MHz | prefix store DP16KD output into `stored_1` |
+| 0 | 2 | 2,140 | 1,901 | 181.49 MHz | the same |
+| 2 | 1 | 1,473 | 1,542 | 183.99 MHz | the same |
+| 2 | 2 | 1,473 | 1,542 | 184.60 MHz | the same |
+
+```
+make -C tb/unit/nco ooc UNIT=0 OOC_SEED=1 OOC=$PWD/build/nco/ooc_u0_s1   # and seed 2, and unit 2
+```
+
+Every fold MULT18X18D in the four netlists has `REG_INPUTA_CLK` `NONE` and
+`REG_OUTPUT_CLK` `CLK0`. Against f4cbba3 (synthesis of the whole design,
+`scripts/check_growth.py`) NCO 0 and 1 have 1,901 flip-flops where they had
+1,923 and NCO 2 has 1,542 where it had 1,564. Unit 1 was not run.
