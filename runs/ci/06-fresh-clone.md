@@ -34,6 +34,6 @@ cores that also ran four nextpnr processes at a higher priority.
 | lint | pass | 6 |
 | synth-pack | pass | 318 |
 
-The pip installs of `.ci/run` wrote only below the empty HOME. No apt
+Afterwards the HOME folder held only `.local` and `.rustup`. No apt
 package was missing on this machine, so the apt branch of `.ci/run` did
 not run.
