@@ -156,20 +156,51 @@ module fft_butterfly #(
     logic [HALF_BIT-1:0] write_slot;
     logic [35:0] write_word;
 
-    always_ff @(posedge clk)
-        if (write_enable)
-            delay_line[write_slot] <= write_word;
-
-    if (LUT_RAM) begin : lut_read
-        always_ff @(posedge clk)
+    if (LUT_RAM) begin : lut_line
+        always_ff @(posedge clk) begin
+            if (write_enable)
+                delay_line[write_slot] <= write_word;
             head_word <= delay_line[slot];
-    end else begin : block_read
+        end
+    end else begin : block_line
         logic [35:0] read_word;
+        logic stored_enable;
+        logic [HALF_BIT-1:0] stored_slot;
+        logic [35:0] stored_word;
+
+        // The write to a block RAM is registered in the fabric, which keeps
+        // the butterfly adders off the block RAM inputs. A word's slot is then
+        // written STEPS + 1 clocks after the word arrives and read again at
+        // the earliest DEPTH clocks after it, a margin of DEPTH - STEPS - 1
+        // clocks (61 in stage 7, DEPTH 64).
+        always_ff @(posedge clk) begin
+            stored_enable <= write_enable;
+            stored_slot <= write_slot;
+            stored_word <= write_word;
+            if (stored_enable)
+                delay_line[stored_slot] <= stored_word;
+        end
 
         always_ff @(posedge clk) begin
             read_word <= delay_line[slot];
             head_word <= read_word;
         end
+
+        // The stored write is not reset, so a word caught in the butterfly by
+        // a reset lands in its slot as before. That slot can be slot 0, which
+        // the reset read side reads first, so no word may arrive in the clock
+        // after a reset. Every stage in front clears its valid flag on reset.
+`ifndef SYNTHESIS
+        logic reset_before;
+
+        always_ff @(posedge clk)
+            reset_before <= rst;
+
+        always @(posedge clk)
+            if (!rst)
+                assert (!(reset_before && in_valid))
+                    else $error("%m: word arrived in the clock after a reset");
+`endif
     end
 
     logic wrapped_head;

@@ -17,7 +17,7 @@ TABLES := $(ROOT)/rtl/gen
 TABLE_FILES := $(foreach p,1 2 3 4 5,$(TABLES)/fft_twiddle_$(p).hex)
 TABLE_CHECK := $(BUILD)/tables_checked
 
-.PHONY: test $(CASES) selftest extended extended-selftest icarus lint ooc clean
+.PHONY: test $(CASES) selftest selftest-reset extended extended-selftest icarus lint ooc clean
 
 test:
 	@failed=""; \
@@ -50,7 +50,7 @@ $(SIM): fft_tb.sv $(RTL) $(TABLE_CHECK)
 # every planted error must make the testbench fail
 MUTATIONS := flip_bin wrong_ok wrong_bank tight_deadline
 
-selftest: $(SIM)
+selftest: $(SIM) selftest-reset
 	@for mutation in $(MUTATIONS); do \
 	    out=$(BUILD)/bad/$$mutation; \
 	    case=restart; [ $$mutation = tight_deadline ] && case=realistic; \
@@ -61,6 +61,25 @@ selftest: $(SIM)
 	    grep -m 2 "FAIL" $$out/sim.log; \
 	    echo "selftest: $$mutation caught"; \
 	done
+
+# Butterflies that keep out_valid through a reset, in a copy of
+# fft_butterfly.sv, must stop the midreset case with the check that no word
+# arrives in the clock after a reset.
+selftest-reset: $(BUILD)/cases/midreset/expect.txt $(TABLE_CHECK)
+	@mkdir -p $(BUILD)/fault_reset
+	@sed "/^            out_valid <= 1'b0;$$/d" $(ROOT)/rtl/fft_butterfly.sv > $(BUILD)/fault_reset/fft_butterfly.sv
+	@! cmp -s $(ROOT)/rtl/fft_butterfly.sv $(BUILD)/fault_reset/fft_butterfly.sv || { \
+	    echo "selftest: reset, the fault was not planted"; exit 1; }
+	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
+	    --top-module fft_tb -GTWIDDLE_DIR='"$(TABLES)"' \
+	    --Mdir $(BUILD)/fault_reset/obj -j 2 fft_tb.sv $(filter-out %/fft_butterfly.sv,$(RTL)) \
+	    $(BUILD)/fault_reset/fft_butterfly.sv > $(BUILD)/fault_reset/build.log 2>&1
+	@if $(BUILD)/fault_reset/obj/Vfft_tb +vectors=$(BUILD)/cases/midreset > $(BUILD)/fault_reset/sim.log 2>&1; then \
+	    echo "selftest: reset passed, the arrival check missed it"; exit 1; \
+	fi; \
+	grep -m 1 "word arrived in the clock after a reset" $(BUILD)/fault_reset/sim.log || { \
+	    echo "selftest: reset failed without the arrival check"; tail -n 3 $(BUILD)/fault_reset/sim.log; exit 1; }; \
+	echo "selftest: reset caught"
 
 # extended CP, the vectors of dfcmodel.unit_vectors with 12-bit tags and the extended deadline
 EXTENDED_CASES := realistic tones wrap short
