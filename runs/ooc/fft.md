@@ -341,3 +341,120 @@ output register was bypassed failed both from cycle 2.
 - The netlist smoke test (`python3 scripts/netlist_sim.py
   tests/cases/smoke.yaml`) was not run.
 - Hold was not checked, as before.
+
+## Registered delay-line write
+
+The whole design missed `local_clk` on all four seeds of commit 4124b14
+(113.84, 107.33, 120.89 and 117.80 MHz). On seed 2 the worst path ran from a
+stage 1 head word through the butterfly difference and the write select into
+a delay-line block RAM, and two of its nets crossed most of the die:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_path[2].u_fft.pair[0].first_butterfly.head_word_TRELLIS_FF_Q_1.Q
+Info:    routing  3.25  3.65 Net g_path[2].u_fft.pair[0].first_butterfly.head_word[1] (114,24) -> (37,24)
+Info:      logic  0.29  5.42 Source g_path[2].u_fft.pair[0].first_butterfly.write_word_LUT4_Z_25_D_CCU2C_S1$CCU2_COMB1.F
+Info:      logic  0.18  6.48 Source g_path[2].u_fft.pair[0].first_butterfly.write_word_LUT4_Z_25.F
+Info:    routing  2.65  9.14 Net g_path[2].u_fft.pair[0].first_butterfly.write_word[2] (43,21) -> (96,22)
+Info:      setup  0.18  9.32 Source g_path[2].u_fft.pair[0].first_butterfly.delay_line.0.4.DIA2
+```
+
+The head word register was placed at column 114, the adders at column 37 and
+the block RAM at column 96, so the path crossed the die twice. In the stages
+whose delay line is in block RAM (stages 1 to 7, DEPTH 64 and up) we now
+register the write enable, slot and word in the fabric and write the block
+RAM from those registers one clock later. The adders then end at a fabric
+register, and the register drives the block RAM. With the placement above,
+the two halves would come to about 6.7 ns and 3.2 ns against the 8.14 ns
+period. The LUT-RAM stages are unchanged.
+
+The delay is safe because a slot is read again only DEPTH words after its
+write. A word that arrives on clock t has its slot written at the end of
+clock t + STEPS + 1, and the next read of that slot comes on clock t + DEPTH
+at the earliest, so the margin is DEPTH - STEPS - 1 clocks. That is 61 clocks
+in stage 7 (DEPTH 64, STEPS 2) and 124 in stage 6 (DEPTH 128, STEPS 3).
+
+Reset is the one case that needed care. The stored write is not reset, so a
+word caught in the butterfly by a reset still lands in its slot as before,
+but that slot can be slot 0, which the read side reads right after a reset. A
+word arriving in the first clock after a reset could then read the old
+contents. Every stage in front of a butterfly clears its valid output on
+reset, so this never happens in the unit. Each block-RAM stage asserts it in
+simulation, and `make -C tb/unit/fft selftest` now includes `selftest-reset`,
+which deletes the reset of `out_valid` in a copy of `rtl/fft_butterfly.sv`
+and requires the `midreset` case to stop on that assertion. It does, first in
+`pair[2].second_butterfly`.
+
+The read side was left as it is. A DP16KD without its output register gives
+data 4.26 ns after the clock, and the head word is one register behind it, so
+at 122.88 MHz that leg has about 3.9 ns for routing, or 3.7 ns for the two
+routes around the 2:1 row select in stage 1. A third read clock would change
+the stage latency, and moving the stage 1 row select behind the head word
+would need 36 more registers, so neither was done.
+
+### Result
+
+Before is `tb/unit/fft/ooc.sh` run on the sources of commit 4124b14 (taken
+with `git archive` into the build folder), after is the same script on the
+sources of commit 649a9c0, with `make -C tb/unit/fft ooc OOC_SEED=1` to
+`OOC_SEED=4`.
+
+| Seed | Before (MHz) | Worst path before | After (MHz) | Worst path after |
+|---|---|---|---|---|
+| 1 | 165.15 | stage 1 delay-line read through the row select, 6.05 ns | 172.03 | bin buffer port B, 5.81 ns |
+| 2 | 172.18 | bin buffer port B, 5.81 ns | 165.43 | bin buffer port B, 6.05 ns |
+| 3 | 164.55 | bin buffer port B, 6.08 ns | 175.72 | bin buffer port B, 5.69 ns |
+| 4 | 165.62 | bin buffer port B, 6.04 ns | 174.40 | bin buffer port B, 5.73 ns |
+
+| Netlist | Flip-flops | LUT4 total | LUT4 logic | DP16KD | MULT18X18D | Delay-line data inputs driven by |
+|---|---|---|---|---|---|---|
+| before (commit 4124b14) | 5,095 | 6,364 | 3,670 | 42 | 15 | 288 LUT4 (write select) |
+| after | 5,417 | 6,392 | 3,698 | 42 | 15 | 288 flip-flops |
+
+Flip-flops and LUT4 are nextpnr's "Total DFFs" and "Total LUT4s" on seed 1.
+The write registers add 322 flip-flops (36 data bits, the slot and the enable
+in each of seven stages). Of the 28 more logic LUTs, 24 are in
+`pair[3].twiddle` (`python3 scripts/utilisation.py
+build/fft/ooc/seed1/fft_unit.json --top fft_unit --depth 2`), which the
+change does not touch, so we read them as synthesis noise. The drivers of the
+delay-line block RAM data inputs were counted from the Yosys netlist. The
+fixed path type cannot appear in any report after the change, and the OOC
+critical path was not this path before either, since it only failed on the
+full device.
+
+In the whole design (`make synth` on commit 649a9c0, then `python3
+scripts/utilisation.py build/synth/dfc_top.json --units`) each of FFT 0, 1
+and 2 has 5,417 flip-flops, 42 DP16KD and 15 MULT18X18D, with 6,207, 6,208
+and 6,181 LUT4. `python3 scripts/check_growth.py build/synth/dfc_top.json
+--reference runs/synth/units-release-1.1.yaml` gives +6.5 % flip-flops and
+-0.5 % to +0.5 % LUT4 for the three FFTs against release 1.1, within the
+10 % limit.
+
+### Checks
+
+`make -C tb/unit/fft test extended extended-selftest` passes every case in
+both prefix modes and catches every planted error, and so do `selftest` (with
+`selftest-reset`), `icarus` and `lint`.
+
+We also compared the new butterfly with that of commit 4124b14 clock by
+clock, with both in one testbench (kept in the build folder). Alone, with
+DEPTH 16, 64, 128, 256 and 4096 and random words, gaps, first flags and
+one-clock resets (2,000,000 clocks, 6,689 resets), every valid word and flag
+was the same. The data differed on 189 clocks without a valid word, all of
+them within four clocks after a reset, where a read of slot 0 meets the stored
+write. With words allowed in the clock after a
+reset, 141 valid words differed, which is the case the new assertion stops. A
+copy of the old and new `fft_unit` side by side, over 150 random symbols with
+cut symbols, gaps and resets on four seeds, gave the same value on every port
+on every clock, including port B. A copy writing to the wrong slot failed
+that comparison on every bin.
+
+### Not done or not met
+
+- The whole design was synthesized but not placed and routed with the
+  change, so its effect on the four failing seeds is not known yet.
+- `out_re` and `out_im` of a block-RAM stage can differ from the earlier RTL
+  on a clock without a valid word shortly after a reset, as described. No
+  valid word and no unit port changed in any comparison.
+- `selftest` is not part of `make ci`, so the new planted case runs only
+  with `make -C tb/unit/fft selftest`.
+- Hold was not checked, as before.
