@@ -138,9 +138,7 @@ module cleanup_moments #(
 `endif
 
     // Turn issue, two clocks per bin. The sine table is read at the sine's
-    // magnitude on the first clock and at the cosine's on the second.
-    logic [9:0] issue_index;
-
+    // magnitude on the pop and at the cosine's on the clock after it.
     always_ff @(posedge clk) begin
         if (rst) begin
             issue_valid <= 1'b0;
@@ -157,14 +155,21 @@ module cleanup_moments #(
             end
             turn_stage <= {turn_stage[5:0], issue_valid && !issue_half};
         end
-        if (pop)
-            issue_index <= queue_index[read_pointer];
     end
 
-    assign sine_address = issue_half ? ~issue_index : issue_index;
+    // The sine address register holds the head of the queue before the pop,
+    // so the block RAM is read on the pop itself. Pops are two clocks apart,
+    // so the head is only needed on a clock without one. A bin pushed into an
+    // empty queue bypasses the index memory.
+    logic [9:0] head_index;
 
-    // Turn. The table words are registered once more in the fabric, as for
-    // every block RAM here. On the first clock the multipliers form re c and
+    assign head_index = push && fill == 4'd0 ? match_index[9:0] : queue_index[read_pointer];
+
+    always_ff @(posedge clk)
+        sine_address <= pop ? ~sine_address : head_index;
+
+    // Turn. The table words come through two registers in the unit and are
+    // registered once more here. On the first clock the multipliers form re c and
     // im s, on the second im c and re (-s).
     logic [17:0] sine_q, sine_hold;
     logic [37:0] turn_parts;
@@ -215,7 +220,10 @@ module cleanup_moments #(
     logic moment_valid, moment_half;
     logic issue_bank, issue_antenna;
     logic [1:0] issue_edge;
-    logic [7:0] issue_m, issue_far;
+    logic [7:0] issue_m, issue_far, control_m;
+    logic [9:0] address_a, address_b;
+
+    assign control_m = queue_control[moment_pointer][15:8];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -231,18 +239,25 @@ module cleanup_moments #(
         end
         if (turn_stage[4])
             {issue_bank, issue_edge, issue_antenna, issue_m, issue_far} <= queue_control[moment_pointer];
+
+        // Tap table addresses, registered on the clock before each read. The
+        // first moment clock of a bin reads m - 1 and 191 + m, the second
+        // 383 + m and 576 + far.
+        if (turn_stage[4]) begin
+            address_a <= 10'(control_m) - 10'd1;
+            address_b <= 10'(control_m) + 10'd191;
+        end else begin
+            address_a <= 10'(issue_m) + 10'd383;
+            address_b <= 10'(issue_far) + 10'd576;
+        end
     end
 
     // tap weights
     (* ram_style = "block" *)
     logic [17:0] taps [768];
-    logic [9:0] address_a, address_b;
     logic signed [17:0] weight_a, weight_b;
 
     initial $readmemh(TAPS_TABLE, taps);
-
-    assign address_a = 10'(issue_m) + (moment_half ? 10'd383 : 10'h3FF);
-    assign address_b = 10'(moment_half ? issue_far : issue_m) + (moment_half ? 10'd576 : 10'd191);
 
     // Block RAM data is registered once more before the multipliers, because
     // the read without the output register takes 4.3 ns of the 6.1 ns period.

@@ -177,17 +177,22 @@ module cleanup_unit #(
     assign window_entry = window_store[window_address];
 
     // Quarter-wave sine table of the NCO, one block RAM with a read port for
-    // the turn of the taps and one for the turn of the leakage
+    // the turn of the taps and one for the turn of the leakage. Both words are
+    // registered once more beside the block RAM, because its read without the
+    // output register takes 4.3 ns. The moments and the window address the
+    // table a clock earlier to make up for it.
     (* ram_style = "block" *)
     logic [17:0] sine_rom [1024];
     logic [9:0] tap_sine_address, span_sine_address;
-    logic [17:0] tap_sine, span_sine;
+    logic [17:0] tap_sine_read, span_sine_read, tap_sine, span_sine;
 
     initial $readmemh(SINE_TABLE, sine_rom);
 
     always_ff @(posedge local_clk) begin
-        tap_sine <= sine_rom[tap_sine_address];
-        span_sine <= sine_rom[span_sine_address];
+        tap_sine_read <= sine_rom[tap_sine_address];
+        span_sine_read <= sine_rom[span_sine_address];
+        tap_sine <= tap_sine_read;
+        span_sine <= span_sine_read;
     end
 
     // moments

@@ -289,8 +289,34 @@ module cleanup_window #(
     end
 
     assign depth = 7'(use_upper ? upper_depth : lower_depth);
-    assign span_address_a = phase ? 9'd192 + 9'(depth) : 9'(depth);
-    assign span_address_b = phase ? 9'd288 + 9'(depth) : 9'd96 + 9'(depth);
+
+    // The span table address is registered. We form it from the depth and
+    // phase that the pass will have on the next clock, so the block RAM sees
+    // the same address on the same clock as from a decode of the pass state.
+    logic [6:0] depth_ahead;
+    logic phase_ahead;
+
+    assign phase_ahead = step == SPAN && !phase;
+
+    always_comb begin
+        if (step != SPAN)
+            depth_ahead = lower_on ? 7'd0 : 7'(upper_top);
+        else if (!phase)
+            depth_ahead = depth;
+        else if (!re_done)
+            depth_ahead = 7'(upper_depth);
+        else if (next_jump)
+            depth_ahead = 7'(upper_top);
+        else if (next_lower)
+            depth_ahead = 7'(lower_depth + 11'd1);
+        else
+            depth_ahead = 7'(upper_depth - 11'd1);
+    end
+
+    always_ff @(posedge clk) begin
+        span_address_a <= phase_ahead ? 9'd192 + 9'(depth_ahead) : 9'(depth_ahead);
+        span_address_b <= phase_ahead ? 9'd288 + 9'(depth_ahead) : 9'd96 + 9'(depth_ahead);
+    end
 
     // stage records
     logic [5:0] core_element [1:5];
@@ -452,21 +478,20 @@ module cleanup_window #(
             end
         end
 
-    // Turn back. The sine address of an RE is taken on the last clock of its
-    // last tick, and the table is read three and four clocks later, so that
-    // the words arrive with the RE's leakage sum. The multipliers form re c
-    // and im (-s) on the first clock and im c and re s on the second, where
-    // the two parts of the saturated sum swap places.
-    logic [11:0] index_taken, index_delayed, index_read;
-    logic [1:0] quadrant_q, quadrant;
+    // Turn back. The sine index of an RE is taken on the last clock of its
+    // last tick, and the table is addressed two and three clocks later, so
+    // that the words arrive with the RE's leakage sum after the two registers
+    // of the table. The multipliers form re c and im (-s) on the first clock
+    // and im c and re s on the second, where the two parts of the saturated
+    // sum swap places.
+    logic [11:0] index_taken;
+    logic [1:0] quadrant_taken, quadrant_read, quadrant_q, quadrant;
     logic [17:0] sine_q, sine_hold;
     logic signed [17:0] data_x, data_y, coefficient_x;
     logic signed [17:0] data_x_next, data_y_next, coefficient_x_next, coefficient_y_next;
     logic signed [35:0] turn_product_x, turn_product_y;
     logic signed [19:0] turn_sum;
     logic signed [17:0] loss_re, loss_im;
-
-    assign sine_address = span_last[4] ? ~index_read[9:0] : index_read[9:0];
 
     // The multipliers take the next operands into their own registers. The
     // fabric copies stay for the swap and the held coefficient.
@@ -492,9 +517,10 @@ module cleanup_window #(
     always_ff @(posedge clk) begin
         if (span_issue && phase && re_done)
             index_taken <= turn_index(k);
-        index_delayed <= index_taken;
-        index_read <= index_delayed;
-        quadrant_q <= index_read[11:10];
+        sine_address <= span_last[2] ? ~index_taken[9:0] : index_taken[9:0];
+        quadrant_taken <= index_taken[11:10];
+        quadrant_read <= quadrant_taken;
+        quadrant_q <= quadrant_read;
 
         sine_q <= sine_data;
         if (span_last[5]) begin

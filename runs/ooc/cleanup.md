@@ -318,3 +318,45 @@ make -C tb/unit/cleanup test selftest lint
 The unit testbench passes bit for bit (11 symbols, every word of three bin buffers), `selftest` catches both planted errors, and `lint` is clean.
 
 The 19 short cases of the top-level testbench (`make -C tb/top short`) pass on these sources, and so does the smoke case on the synthesized netlist (`python3 scripts/netlist_sim.py tests/cases/smoke.yaml`), in which 108 of the 126 MULT18X18D are registered. Not checked: hold, unit 1, seeds 3 and 4 out of context, test seed 2 of the unit testbench, and the routed whole design.
+
+## Block RAM addresses and the sine table output
+
+The routed whole design of commit 4124b14 missed local_clk on all four seeds, and two of its failing paths were in the cleanup. On seed 4 the span table address of unit 2 was decoded from the pass state (`use_upper`, `lower_hit`, the depths and `phase`) in front of the block RAM, and the decode sat far from the RAM, with 4.09 ns on one net. On seed 3 the sine table of unit 1 drove `window.sine_q` straight from the DP16KD output (4.26 ns clock to output) over 4.01 ns of routing:
+
+```
+clk-to-q  4.26  4.26 Source g_path[1].u_cleanup.sine_rom.0.0.DOB2
+routing   4.01  8.27 Net span_sine[2] (80,70) -> (105,16)
+```
+
+Out of context the same sine path was already the worst one of unit 0 on both seeds, at 5.74 and 5.81 ns.
+
+We now register the span table addresses. The window works out the depth and phase that the pass will have on the next clock and loads `span_address_a` and `span_address_b` from them, so the block RAM reads the same word on the same clock as before. The sine table words get a second register beside the RAM in `cleanup_unit` (`tap_sine_read`, `span_sine_read`), and both readers address the table a clock earlier to make up for it. In the window the address is registered from `index_taken` two and three clocks after the RE's last tick. In the moments the address register holds the head of the tap queue ahead of the pop, with a bypass for a bin pushed into an empty queue, so the table is read on the pop itself. The tap table addresses of the moments had an adder in front of the RAM and are registered the same way. The unit latency is unchanged, and the worst last write is still at window clock 1,707 of 1,919.
+
+We also tried registering the core row above and the block selects of the core table. That put an 8-bit add behind the edge store read and brought unit 0 down to 149.86 MHz on seed 1, so the core table was left as it was.
+
+| Sources | Unit | Seed | Fmax after routing | Flip-flops | LUT4 | Worst path |
+|---|---|---|---|---|---|---|
+| commit 4124b14 | 0 | 1 | 174.16 MHz | 1,950 | 3,675 | `sine_rom` to `window.sine_q` |
+| commit 4124b14 | 0 | 2 | 172.21 MHz | 1,950 | 3,675 | `sine_rom` to `window.sine_q` |
+| commit 4124b14 | 2 | 1 | 168.75 MHz | 1,950 | 3,674 | `moments.old_sum` to `window` multiplier B input |
+| registered addresses | 0 | 1 | 170.39 MHz | 2,007 | 3,735 | `window.lower_depth` to `window.span_address_b` |
+| registered addresses | 0 | 2 | 180.77 MHz | 2,007 | 3,735 | `sine_rom` to `span_sine` |
+| registered addresses | 2 | 1 | 176.77 MHz | 2,007 | 3,735 | `window.core_element` to `window` multiplier A input |
+| registered addresses | 2 | 2 | 182.92 MHz | 2,007 | 3,735 | `moments.upper` to `moments` tap match |
+
+Flip-flops and LUT4 are nextpnr's "Total DFFs" and "Total LUT4s". The unit grows by 57 flip-flops and 60 LUT4. The "registered addresses" rows are the commit that adds this section, and the "commit 4124b14" rows the same target run on an export of that commit with `RTL=`:
+
+```
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=1 OOC=<folder>   # also seed 2 and unit 2
+make -C tb/unit/cleanup test selftest extended extended-selftest
+make -C tb/unit/cleanup lint
+```
+
+The unit testbench passes bit for bit in both prefix modes, and both planted errors are caught in each. A copy of the moments without the queue bypass fails the testbench (unit 1, symbol 0, k = 120).
+
+### Not checked
+
+- The new register beside the sine table is not constrained to sit next to it. On unit 0, seed 2 it was placed 13 rows away (1.27 ns of routing, still 5.53 ns in all), so on a full device that path can still grow. The DP16KD output register would remove it, and it was not tried.
+- The core table still has the add of the row above and the block compare in front of its block RAMs.
+- Unit 1, seeds 3 and 4 out of context, hold and the routed whole design were not run. The whole design was not synthesized, so its per-unit counts are not measured.
+- Unit 2, seed 2 of commit 4124b14 was not run.
