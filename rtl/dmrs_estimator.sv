@@ -681,7 +681,8 @@ module dmrs_estimator #(
     logic        finish_path;
     logic [6:0]  finish_prb, finish_left;
     logic        finish_reading;
-    logic        finish_result, slope_result, result_antenna;
+    logic        finish_result, antenna_0_result, antenna_1_result, slope_result;
+    logic        coefficient_step;
     logic [10:0] finish_coefficient;
     logic [1:0]  finish_read;
     logic        finish_antenna, finish_first, finish_single;
@@ -739,7 +740,7 @@ module dmrs_estimator #(
 
             // The coefficients are read as the PRB's products come out, and
             // the address steps after the second antenna.
-            if (finish_result && result_antenna)
+            if (coefficient_step)
                 finish_coefficient <= finish_coefficient + 11'd2;
 
             // state
@@ -897,11 +898,8 @@ module dmrs_estimator #(
     logic [35:0]        m_value, m_first;
     logic signed [44:0] c_sum;
 
-    assign finish_result  = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH && !cm_out_tag[1];
-    assign slope_result   = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH && cm_out_tag[1];
-    assign result_antenna = cm_out_tag[0];
-    assign c_value        = 36'(cm_out_re);
-    assign m_value        = 36'(cm_out_im);
+    assign c_value = 36'(cm_out_re);
+    assign m_value = 36'(cm_out_im);
 
     logic               hold_valid, hold_second, hold_third;
     logic [35:0]        hold_power;
@@ -914,7 +912,7 @@ module dmrs_estimator #(
             hold_second <= 1'b0;
             hold_third  <= 1'b0;
         end else begin
-            hold_valid  <= finish_result && result_antenna;
+            hold_valid  <= antenna_1_result;
             hold_second <= hold_valid;
             hold_third  <= hold_second;
         end
@@ -922,9 +920,9 @@ module dmrs_estimator #(
             c_sum <= '0;
         else if (finish_result)
             c_sum <= c_sum + 45'(c_value);
-        if (finish_result && !result_antenna)
+        if (antenna_0_result)
             m_first <= m_value;
-        if (finish_result && result_antenna)
+        if (antenna_1_result)
             hold_power <= m_first + m_value;
 
         // tau is read two clocks after the PRB's Z, and the next PRB's tau
@@ -933,12 +931,12 @@ module dmrs_estimator #(
         tau_3     <= tau_ready;
         if (tau_3)
             tau_read <= tau_stage;
-        if (finish_result && result_antenna)
+        if (antenna_1_result)
             tau_held <= tau_read;
 
         // The coefficient address moves on after the second antenna's result,
         // so the RAM still shows this PRB's gamma a clock later.
-        if (finish_result && result_antenna)
+        if (antenna_1_result)
             coefficient <= 16'(signed'(ram_a_read_data[11:0]));
         else if (hold_valid)
             coefficient <= ram_b_read_data[15:0];
@@ -1153,6 +1151,55 @@ module dmrs_estimator #(
                            : slope_next ? {SOURCE_FINISH, 12'd0, 2'b10} : '0;
     end
 
+    // finish result flags
+    // We flag the finish products as they enter the multiplier and carry the
+    // flags through its four stages, because a decode of cm_out_tag in front
+    // of the sums and the sequencer's enables missed on the full device. The
+    // coefficient step has a copy of its own, since the RAM address it moves
+    // is placed far from the sums.
+    logic [2:0] result_flags_1, result_flags_2, result_flags_3;
+    logic       step_next;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            result_flags_1   <= '0;
+            result_flags_2   <= '0;
+            result_flags_3   <= '0;
+            slope_result     <= 1'b0;
+            antenna_1_result <= 1'b0;
+            antenna_0_result <= 1'b0;
+        end else begin
+            result_flags_1   <= {slope_go && !entry_ready, entry_ready && finish_entry_3[0],
+                                 entry_ready && !finish_entry_3[0]};
+            result_flags_2   <= result_flags_1;
+            result_flags_3   <= result_flags_2;
+            {slope_result, antenna_1_result, antenna_0_result} <= result_flags_3;
+        end
+    end
+
+    assign finish_result = antenna_0_result || antenna_1_result;
+    assign step_next     = result_flags_3[1];
+
+    copy_register coefficient_step_copy (
+        .clk(local_clk), .rst(rst), .d(step_next), .q(coefficient_step));
+
+`ifndef SYNTHESIS
+    logic tag_finish;
+
+    assign tag_finish = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH;
+
+    always_ff @(posedge local_clk)
+        if (!rst) begin
+            if ({slope_result, antenna_1_result, antenna_0_result}
+                    != {tag_finish && cm_out_tag[1], tag_finish && !cm_out_tag[1] && cm_out_tag[0],
+                        tag_finish && !cm_out_tag[1] && !cm_out_tag[0]})
+                $error("dmrs_estimator %0d: result flags %b, multiplier tag %h valid %b", UNIT,
+                       {slope_result, antenna_1_result, antenna_0_result}, cm_out_tag, cm_out_valid);
+            if (coefficient_step != antenna_1_result)
+                $error("dmrs_estimator %0d: coefficient step copy %0b, flag %0b", UNIT, coefficient_step,
+                       antenna_1_result);
+        end
+`endif
 
     always_comb begin
         cm_valid  = builder_cm_valid || serve_3 || serve_4 || entry_ready || slope_go;
