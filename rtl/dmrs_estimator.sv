@@ -147,10 +147,27 @@ module dmrs_estimator #(
     logic [11:0] trigger_tag;
 
     // A done lookup waits while the builder copies the phase codes, so the
-    // lookup port keeps the trigger's slot.
+    // lookup port keeps the trigger's slot. We count the three lookup and
+    // twelve copy clocks from trigger_event instead of decoding the builder's
+    // copying flag, so that the finish sequencer's enables start at a register.
     logic       builder_copying, lookup_hold;
+    logic [3:0] lookup_wait;
 
-    assign lookup_hold = trigger_lookup_1 || trigger_lookup_2 || trigger_lookup_3 || builder_copying;
+    always_ff @(posedge local_clk)
+        if (rst) begin
+            lookup_wait <= '0;
+            lookup_hold <= 1'b0;
+        end else begin
+            lookup_wait <= trigger_event ? 4'd15 : lookup_wait - 4'(lookup_wait != '0);
+            lookup_hold <= trigger_event || lookup_wait > 4'd1;
+        end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge local_clk)
+        if (!rst && lookup_hold != (trigger_lookup_1 || trigger_lookup_2 || trigger_lookup_3 || builder_copying))
+            $error("dmrs_estimator %0d: lookup hold %0b, lookups %b and copy %0b", UNIT, lookup_hold,
+                   {trigger_lookup_1, trigger_lookup_2, trigger_lookup_3}, builder_copying);
+`endif
 
     always_ff @(posedge local_clk) begin
         if (rst) begin

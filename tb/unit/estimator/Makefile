@@ -17,7 +17,7 @@ EXTENDED_CASE := $(ROOT)/tests/cases/estimator_mix_extended.yaml
 CHANGE_CASE   := $(ROOT)/tests/cases/estimator_mix_change.yaml
 
 .PHONY: test $(addprefix unit,$(UNITS)) $(addprefix extended,$(UNITS)) $(addprefix change,$(UNITS)) \
-        selftest selftest-flags lint ooc clean
+        selftest $(addprefix selftest-plant-,$(PLANTS)) lint ooc clean
 
 test:
 	@failed=""; \
@@ -62,7 +62,7 @@ $(addprefix change,$(UNITS)): change%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/chan
 MUTATIONS := flip_z flip_numerator flip_timing flip_slope wrong_flags tight_deadline missing_mailbox
 CHANGE_MUTATIONS := wrong_next_mode flip_extended_z extended_tag
 
-selftest: $(BUILD)/obj0/Vestimator_tb selftest-flags
+selftest: $(BUILD)/obj0/Vestimator_tb $(addprefix selftest-plant-,$(PLANTS))
 	@for mutation in $(MUTATIONS); do \
 	    out=$(BUILD)/bad/$$mutation; \
 	    $(PYTHON) make_vectors.py --case $(CASE) --unit 0 --mutation $$mutation --out $$out > /dev/null || exit 1; \
@@ -83,25 +83,30 @@ selftest: $(BUILD)/obj0/Vestimator_tb selftest-flags
 	    echo "selftest: $$mutation across mode changes caught"; \
 	done
 
-# Result flags a clock early, in a copy of dmrs_estimator.sv, must stop the
-# run with the flag check against the multiplier's output tag.
-FLAG_FAULT := $(BUILD)/fault_flags
+# Planted faults in copies of dmrs_estimator.sv, each of which must stop the
+# run with its own check: the result flags a clock early, and the lookup hold
+# a clock short.
+PLANTS      := flags hold
+PLANT_flags := s/result_flags_3 *<= result_flags_2;/result_flags_3 <= result_flags_1;/
+CHECK_flags := result flags
+PLANT_hold  := s/\(trigger_event ? 4.d1\)5/\14/
+CHECK_hold  := lookup hold
 
-selftest-flags: $(BUILD)/unit0/expect.txt
-	@mkdir -p $(FLAG_FAULT)
-	@sed 's/result_flags_3 *<= result_flags_2;/result_flags_3 <= result_flags_1;/' \
-	    $(ROOT)/rtl/dmrs_estimator.sv > $(FLAG_FAULT)/dmrs_estimator.sv
-	@! cmp -s $(ROOT)/rtl/dmrs_estimator.sv $(FLAG_FAULT)/dmrs_estimator.sv || { \
-	    echo "selftest: flags, the fault was not planted"; exit 1; }
+$(addprefix selftest-plant-,$(PLANTS)): selftest-plant-%: $(BUILD)/unit0/expect.txt
+	@mkdir -p $(BUILD)/fault_$*
+	@sed '$(PLANT_$*)' $(ROOT)/rtl/dmrs_estimator.sv > $(BUILD)/fault_$*/dmrs_estimator.sv
+	@! cmp -s $(ROOT)/rtl/dmrs_estimator.sv $(BUILD)/fault_$*/dmrs_estimator.sv || { \
+	    echo "selftest: $*, the fault was not planted"; exit 1; }
 	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
-	    --top-module estimator_tb -GUNIT=0 --Mdir $(FLAG_FAULT)/obj -j 2 estimator_tb.sv \
-	    $(filter-out %/dmrs_estimator.sv,$(RTL)) $(FLAG_FAULT)/dmrs_estimator.sv > $(FLAG_FAULT)/build.log 2>&1
-	@if $(FLAG_FAULT)/obj/Vestimator_tb +vectors=$(BUILD)/unit0 > $(FLAG_FAULT)/sim.log 2>&1; then \
-	    echo "selftest: flags passed, the result flag check missed it"; exit 1; \
+	    --top-module estimator_tb -GUNIT=0 --Mdir $(BUILD)/fault_$*/obj -j 2 estimator_tb.sv \
+	    $(filter-out %/dmrs_estimator.sv,$(RTL)) $(BUILD)/fault_$*/dmrs_estimator.sv \
+	    > $(BUILD)/fault_$*/build.log 2>&1
+	@if $(BUILD)/fault_$*/obj/Vestimator_tb +vectors=$(BUILD)/unit0 > $(BUILD)/fault_$*/sim.log 2>&1; then \
+	    echo "selftest: $* passed, the $(CHECK_$*) check missed it"; exit 1; \
 	fi; \
-	grep -m 1 "dmrs_estimator 0: result flags" $(FLAG_FAULT)/sim.log || { \
-	    echo "selftest: flags failed without the result flag check"; tail -n 3 $(FLAG_FAULT)/sim.log; exit 1; }; \
-	echo "selftest: flags caught"
+	grep -m 1 "dmrs_estimator 0: $(CHECK_$*)" $(BUILD)/fault_$*/sim.log || { \
+	    echo "selftest: $* failed without the $(CHECK_$*) check"; tail -n 3 $(BUILD)/fault_$*/sim.log; exit 1; }; \
+	echo "selftest: $* caught"
 
 # The builder and finish reset copies assert from rst asynchronously and
 # release on the clock, while the other registers take rst on the clock.
