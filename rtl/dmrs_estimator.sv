@@ -323,6 +323,7 @@ module dmrs_estimator #(
     logic [15:0]        cm_middle_tag;
     // verilator lint_on UNUSEDSIGNAL
     logic signed [36:0] cm_out_re, cm_out_im;
+    logic               build_result;
 
     logic               builder_cm_valid;
     logic signed [17:0] builder_a_re, builder_a_im, builder_b_re, builder_b_im;
@@ -376,7 +377,7 @@ module dmrs_estimator #(
         .cm_b_re(builder_b_re),
         .cm_b_im(builder_b_im),
         .cm_tag(builder_cm_tag),
-        .result_valid(cm_out_valid && cm_out_tag[15:14] == SOURCE_BUILD),
+        .result_valid(build_result),
         .result_re(cm_out_re),
         .result_im(cm_out_im),
         .result_tag(cm_out_tag[12:0])
@@ -628,7 +629,6 @@ module dmrs_estimator #(
     logic       collect_result, collect_d, collect_half;
     logic [4:0] collect_in_flight;
 
-    assign collect_result = cm_out_valid && cm_out_tag[15:14] == SOURCE_COLLECT;
     assign collect_d      = cm_out_tag[8];
     assign collect_half   = cm_out_tag[11];
 
@@ -697,6 +697,7 @@ module dmrs_estimator #(
     logic        lookup_ready;
     logic        finish_path;
     logic [6:0]  finish_prb, finish_left;
+    logic        finish_last;
     logic        finish_reading;
     logic        finish_result, antenna_0_result, antenna_1_result, slope_result;
     logic        coefficient_step;
@@ -720,7 +721,7 @@ module dmrs_estimator #(
     assign finish_take       = finish_at[FINISH_IDLE] && done_pending && !trigger_event && !lookup_hold;
     assign finish_wait_done  = finish_at[FINISH_WAIT] && lookup_ready && collect_idle;
     assign finish_drain_done = finish_at[FINISH_DRAIN] && pipeline_idle;
-    assign finish_run_done   = finish_at[FINISH_RUN] && (finish_read == READ_TAU ? finish_left == 7'd1
+    assign finish_run_done   = finish_at[FINISH_RUN] && (finish_read == READ_TAU ? finish_last
                                                          && !finish_single
                                                          : finish_read != READ_ENTRY && finish_antenna);
 
@@ -792,6 +793,7 @@ module dmrs_estimator #(
                 finish_reading     <= 1'b1;
                 finish_coefficient <= COEFFICIENT_BASE + {3'd0, collect_first[finish_path], 1'b0};
                 finish_left        <= collect_count[finish_path];
+                finish_last        <= collect_count[finish_path] == 7'd1;
                 finish_single      <= collect_single[finish_path];
                 finish_read        <= READ_ENTRY;
                 finish_antenna     <= 1'b0;
@@ -811,8 +813,9 @@ module dmrs_estimator #(
                     READ_TAU: begin
                         finish_read  <= READ_ENTRY;
                         finish_left  <= finish_left - 7'd1;
+                        finish_last  <= finish_left == 7'd2;
                         finish_first <= 1'b0;
-                        if (finish_left != 7'd1)
+                        if (!finish_last)
                             finish_prb <= finish_prb + 7'd1;
                         else if (finish_single)
                             finish_read <= READ_HALF;
@@ -829,6 +832,12 @@ module dmrs_estimator #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge local_clk)
+        if (!finish_rst && finish_at[FINISH_RUN] && finish_last != (finish_left == 7'd1))
+            $error("dmrs_estimator %0d: last PRB flag %0b with %0d PRBs left", UNIT, finish_last, finish_left);
+`endif
 
     // finish pipeline: read, round, then c and m on the shared multiplier
     logic               finish_1, finish_2;
@@ -1168,13 +1177,13 @@ module dmrs_estimator #(
                            : slope_next ? {SOURCE_FINISH, 12'd0, 2'b10} : '0;
     end
 
-    // finish result flags
-    // We flag the finish products as they enter the multiplier and carry the
-    // flags through its four stages, because a decode of cm_out_tag in front
-    // of the sums and the sequencer's enables missed on the full device. The
-    // coefficient step has a copy of its own, since the RAM address it moves
-    // is placed far from the sums.
-    logic [2:0] result_flags_1, result_flags_2, result_flags_3;
+    // result flags
+    // We flag every product by its source as it enters the multiplier and
+    // carry the flags through its four stages, because a decode of cm_out_tag
+    // in front of the enables of the sums, the builder and the finish
+    // sequencer missed on the full device. The coefficient step has a copy of
+    // its own, since the RAM address it moves is placed far from the sums.
+    logic [4:0] result_flags_1, result_flags_2, result_flags_3;
     logic       step_next;
 
     always_ff @(posedge local_clk) begin
@@ -1182,15 +1191,17 @@ module dmrs_estimator #(
             result_flags_1   <= '0;
             result_flags_2   <= '0;
             result_flags_3   <= '0;
+            build_result     <= 1'b0;
+            collect_result   <= 1'b0;
             slope_result     <= 1'b0;
             antenna_1_result <= 1'b0;
             antenna_0_result <= 1'b0;
         end else begin
-            result_flags_1   <= {slope_go && !entry_ready, entry_ready && finish_entry_3[0],
-                                 entry_ready && !finish_entry_3[0]};
+            result_flags_1   <= {builder_cm_valid, serve_3 || serve_4, slope_go && !entry_ready,
+                                 entry_ready && finish_entry_3[0], entry_ready && !finish_entry_3[0]};
             result_flags_2   <= result_flags_1;
             result_flags_3   <= result_flags_2;
-            {slope_result, antenna_1_result, antenna_0_result} <= result_flags_3;
+            {build_result, collect_result, slope_result, antenna_1_result, antenna_0_result} <= result_flags_3;
         end
     end
 
@@ -1207,6 +1218,10 @@ module dmrs_estimator #(
 
     always_ff @(posedge local_clk)
         if (!rst) begin
+            if ({build_result, collect_result} != {cm_out_valid && cm_out_tag[15:14] == SOURCE_BUILD,
+                                                   cm_out_valid && cm_out_tag[15:14] == SOURCE_COLLECT})
+                $error("dmrs_estimator %0d: result flags %b, multiplier tag %h valid %b", UNIT,
+                       {build_result, collect_result}, cm_out_tag, cm_out_valid);
             if ({slope_result, antenna_1_result, antenna_0_result}
                     != {tag_finish && cm_out_tag[1], tag_finish && !cm_out_tag[1] && cm_out_tag[0],
                         tag_finish && !cm_out_tag[1] && !cm_out_tag[0]})

@@ -16,6 +16,20 @@ UNITS := 0 1 2
 EXTENDED_CASE := $(ROOT)/tests/cases/estimator_mix_extended.yaml
 CHANGE_CASE   := $(ROOT)/tests/cases/estimator_mix_change.yaml
 
+# Planted faults in copies of dmrs_estimator.sv, each of which must stop the
+# run with its own check: the result flags a clock early, the coefficient
+# step copy taken from the wrong stage, the lookup hold a clock short and the
+# last PRB flag a PRB early.
+PLANTS      := flags step hold last
+PLANT_flags := s/result_flags_3 *<= result_flags_2;/result_flags_3 <= result_flags_1;/
+CHECK_flags := result flags
+PLANT_step  := s/\.d(step_next)/.d(result_flags_2[1])/
+CHECK_step  := coefficient step copy
+PLANT_hold  := s/\(trigger_event ? 4.d1\)5/\14/
+CHECK_hold  := lookup hold
+PLANT_last  := s/\(finish_last  <= finish_left == 7.d\)2/\13/
+CHECK_last  := last PRB flag
+
 .PHONY: test $(addprefix unit,$(UNITS)) $(addprefix extended,$(UNITS)) $(addprefix change,$(UNITS)) \
         selftest $(addprefix selftest-plant-,$(PLANTS)) lint ooc clean
 
@@ -82,15 +96,6 @@ selftest: $(BUILD)/obj0/Vestimator_tb $(addprefix selftest-plant-,$(PLANTS))
 	    grep -m 2 "FAIL" $$out/sim.log; \
 	    echo "selftest: $$mutation across mode changes caught"; \
 	done
-
-# Planted faults in copies of dmrs_estimator.sv, each of which must stop the
-# run with its own check: the result flags a clock early, and the lookup hold
-# a clock short.
-PLANTS      := flags hold
-PLANT_flags := s/result_flags_3 *<= result_flags_2;/result_flags_3 <= result_flags_1;/
-CHECK_flags := result flags
-PLANT_hold  := s/\(trigger_event ? 4.d1\)5/\14/
-CHECK_hold  := lookup hold
 
 $(addprefix selftest-plant-,$(PLANTS)): selftest-plant-%: $(BUILD)/unit0/expect.txt
 	@mkdir -p $(BUILD)/fault_$*

@@ -492,3 +492,110 @@ tb/unit/estimator lint` stops on the SYNCASYNCNET warning of `rst`, which
 the base commit gives as well. Not checked: hold, ports and `loop_clk` out
 of context, and the units in the top level, whose wiring of `next_extended`,
 `mb_next_extended` and the 12-bit tags is not in this commit.
+
+## Result flags beside the shared multiplier
+
+On seed 1 of the whole-design run of 4124b14, `local_clk` reached only
+113.84 MHz, and the worst path lay in estimator 2. It started at the shared
+multiplier's output tag, decoded `finish_result` and `result_antenna` from
+`cm_out_valid` and `cm_out_tag`, and ended on the finish sequencer's clock
+enables and resets, where synthesis had merged the step of
+`finish_coefficient`. Three nets of 2.19, 1.47 and 1.34 ns crossed the unit:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_path[2].u_estimator.multiplier.out_tag_TRELLIS_FF_Q_11.Q
+Info:    routing  2.19  3.45 Net g_path[2].u_estimator.pipeline_idle_TRELLIS_FF_Q_DI_LUT4_Z_D[0] (63,88) -> (85,73)
+Info:    routing  1.47  5.10 Net g_path[2].u_estimator.finish_result (85,73) -> (62,75)
+Info:    routing  1.34  6.62 Net g_path[2].u_estimator.result_antenna_LUT4_C_1_Z[1] (62,75) -> (57,85)
+Info:      setup  0.29  8.78 Source g_path[2].u_estimator.finish_single_TRELLIS_FF_Q.LSR
+```
+
+We now flag each product by its source (builder, collection, slope, first
+or second antenna of a PRB) as it enters the multiplier, and carry the five
+flags through four registers beside its pipeline. The sums, the builder's
+`result_valid` and the sequencer take their enables straight from a flag
+register. The sequencer's coefficient step is a `copy_register` of its own
+(`coefficient_step_copy`, listed in `flow/copies.yaml`), because the RAM
+address it moves is placed far from the sums. Two more decodes in the
+sequencer were moved into registers. The done lookup's wait for the trigger
+lookups and the builder's phase-code copy is counted from `trigger_event`
+(`lookup_hold`), so `finish_take` no longer reads the builder's `copying`
+flag. The last PRB of a path is flagged when `finish_left` is loaded or
+counted down (`finish_last`), which takes the 7-bit compare out of
+`finish_run_done`. The outputs, their clocks and the unit latency are
+unchanged. Simulation checks compare each new register with the decode it
+replaces.
+
+A version with only the finish flags and `lookup_hold` failed seed 2 at
+162.23 MHz, on the builder's result decode from `cm_out_valid` into the
+reset of `builder.skew`. The builder and collection flags were added for
+that reason.
+
+| Version, unit 2 | Seed 1 | Seed 2 | Flip-flops | LUT4 |
+|---|---|---|---|---|
+| 4124b14 | 174.70 MHz | 173.88 MHz | 4,073 | 5,445 |
+| finish flags (91a2a5c) | 167.48 MHz | 176.58 MHz | 4,086 | 5,468 |
+| and `lookup_hold` (c577592) | 174.00 MHz | 162.23 MHz (fails) | 4,091 | 5,489 |
+| all flags and `finish_last` | 179.08 MHz | 174.46 MHz | 4,094 | 5,457 |
+
+The counts are those of nextpnr. Out of context the old path was not the
+worst one before the change either, so the table shows that nothing got
+worse rather than the gain. The gain is in the logic depth, counted in LUT
+levels from the nearest register on the unit's own netlist:
+
+| Register input | 4124b14 | After |
+|---|---|---|
+| `finish_coefficient` enable | 4, from `cm_out_tag` | 1, from `coefficient_step` |
+| `coefficient` enable | 4, from `cm_out_tag` | 1 |
+| `hold_power` enable | 3, from `cm_out_tag` | 0 |
+| `slope_re_sum` enable | 3, from `cm_out_tag` | 1 |
+| `finish_tag` enable (`finish_take`) | 4, from the trigger lookups | 2, from `lookup_hold` |
+| `finish_issue` reset | 5, from `finish_left` | 4, from `finish_last` |
+| `builder.skew` reset | 4, from `cm_out_valid` | 3, from `cm_out_tag` |
+
+Both final runs end on the reference RAM's read port, which has no output
+register, as before:
+
+```
+Info:   clk-to-q  4.26  4.26 Source reference.words.0.0.DOB1
+Info: 4.44 ns logic, 1.14 ns routing
+Info: Max frequency for clock 'local_clk': 179.08 MHz (PASS at 163.03 MHz)
+```
+
+In the whole-design netlist of `make synth`, every estimator stays well
+within a tenth of release 1.1 (`scripts/check_growth.py`), and `make copies`
+passes with the three new copies.
+
+| Unit | Flip-flops, release 1.1 | Flip-flops, now | LUT4, release 1.1 | LUT4, now |
+|---|---|---|---|---|
+| estimator 0 | 4,047 | 4,158 (+2.7 %) | 5,217 | 5,422 (+3.9 %) |
+| estimator 1 | 4,045 | 4,156 (+2.7 %) | 5,232 | 5,393 (+3.1 %) |
+| estimator 2 | 3,721 | 3,832 (+3.0 %) | 5,047 | 5,198 (+3.0 %) |
+
+These growths include the earlier changes since release 1.1. The whole
+design was not synthesized on 4124b14 here, so the share of this change is
+known only out of context (21 flip-flops and 12 LUT4 for unit 2).
+
+The runs were made from the repository root with Yosys 0.69 and nextpnr
+0.11.1, on 4124b14, on the two commits named above and on the commit that
+carries this record, each version in a folder of its own:
+
+```
+OUT=build/estimator/ooc_u2_s$SEED UNIT=2 SEED=$SEED sh tb/unit/estimator/ooc.sh
+make -C tb/unit/estimator test selftest
+make synth
+python3 scripts/check_growth.py build/synth/dfc_top.json --reference runs/synth/units-release-1.1.yaml --beside runs/synth/units-release-1.0.yaml
+make copies
+```
+
+`test` passes all three units in both prefix modes and across mode changes,
+with the same build, margin and mailbox figures as before. `selftest`
+catches the ten planted errors of the vectors and four planted faults in
+copies of the RTL, each stopped by its own check: the result flags a clock
+early, the coefficient step copy fed from the wrong stage, the lookup hold a
+clock short and the last PRB flag a PRB early. Only unit 2 on seeds 1 and 2
+was placed and routed. Units 0 and 1, hold, ports and `loop_clk` are
+unchecked out of context, and the whole design was not placed and routed
+with this change. The builder still decodes `cm_out_tag` for its result
+handling (three LUT levels into the reset of `builder.skew`), and the
+collection decodes it into the accumulator RAM write enables.
