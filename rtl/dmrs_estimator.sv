@@ -147,10 +147,27 @@ module dmrs_estimator #(
     logic [11:0] trigger_tag;
 
     // A done lookup waits while the builder copies the phase codes, so the
-    // lookup port keeps the trigger's slot.
+    // lookup port keeps the trigger's slot. We count the three lookup and
+    // twelve copy clocks from trigger_event instead of decoding the builder's
+    // copying flag, so that the finish sequencer's enables start at a register.
     logic       builder_copying, lookup_hold;
+    logic [3:0] lookup_wait;
 
-    assign lookup_hold = trigger_lookup_1 || trigger_lookup_2 || trigger_lookup_3 || builder_copying;
+    always_ff @(posedge local_clk)
+        if (rst) begin
+            lookup_wait <= '0;
+            lookup_hold <= 1'b0;
+        end else begin
+            lookup_wait <= trigger_event ? 4'd15 : lookup_wait - 4'(lookup_wait != '0);
+            lookup_hold <= trigger_event || lookup_wait > 4'd1;
+        end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge local_clk)
+        if (!rst && lookup_hold != (trigger_lookup_1 || trigger_lookup_2 || trigger_lookup_3 || builder_copying))
+            $error("dmrs_estimator %0d: lookup hold %0b, lookups %b and copy %0b", UNIT, lookup_hold,
+                   {trigger_lookup_1, trigger_lookup_2, trigger_lookup_3}, builder_copying);
+`endif
 
     always_ff @(posedge local_clk) begin
         if (rst) begin
@@ -306,6 +323,7 @@ module dmrs_estimator #(
     logic [15:0]        cm_middle_tag;
     // verilator lint_on UNUSEDSIGNAL
     logic signed [36:0] cm_out_re, cm_out_im;
+    logic               build_result;
 
     logic               builder_cm_valid;
     logic signed [17:0] builder_a_re, builder_a_im, builder_b_re, builder_b_im;
@@ -359,7 +377,7 @@ module dmrs_estimator #(
         .cm_b_re(builder_b_re),
         .cm_b_im(builder_b_im),
         .cm_tag(builder_cm_tag),
-        .result_valid(cm_out_valid && cm_out_tag[15:14] == SOURCE_BUILD),
+        .result_valid(build_result),
         .result_re(cm_out_re),
         .result_im(cm_out_im),
         .result_tag(cm_out_tag[12:0])
@@ -611,7 +629,6 @@ module dmrs_estimator #(
     logic       collect_result, collect_d, collect_half;
     logic [4:0] collect_in_flight;
 
-    assign collect_result = cm_out_valid && cm_out_tag[15:14] == SOURCE_COLLECT;
     assign collect_d      = cm_out_tag[8];
     assign collect_half   = cm_out_tag[11];
 
@@ -680,8 +697,10 @@ module dmrs_estimator #(
     logic        lookup_ready;
     logic        finish_path;
     logic [6:0]  finish_prb, finish_left;
+    logic        finish_last;
     logic        finish_reading;
-    logic        finish_result, slope_result, result_antenna;
+    logic        finish_result, antenna_0_result, antenna_1_result, slope_result;
+    logic        coefficient_step;
     logic [10:0] finish_coefficient;
     logic [1:0]  finish_read;
     logic        finish_antenna, finish_first, finish_single;
@@ -702,7 +721,7 @@ module dmrs_estimator #(
     assign finish_take       = finish_at[FINISH_IDLE] && done_pending && !trigger_event && !lookup_hold;
     assign finish_wait_done  = finish_at[FINISH_WAIT] && lookup_ready && collect_idle;
     assign finish_drain_done = finish_at[FINISH_DRAIN] && pipeline_idle;
-    assign finish_run_done   = finish_at[FINISH_RUN] && (finish_read == READ_TAU ? finish_left == 7'd1
+    assign finish_run_done   = finish_at[FINISH_RUN] && (finish_read == READ_TAU ? finish_last
                                                          && !finish_single
                                                          : finish_read != READ_ENTRY && finish_antenna);
 
@@ -739,7 +758,7 @@ module dmrs_estimator #(
 
             // The coefficients are read as the PRB's products come out, and
             // the address steps after the second antenna.
-            if (finish_result && result_antenna)
+            if (coefficient_step)
                 finish_coefficient <= finish_coefficient + 11'd2;
 
             // state
@@ -774,6 +793,7 @@ module dmrs_estimator #(
                 finish_reading     <= 1'b1;
                 finish_coefficient <= COEFFICIENT_BASE + {3'd0, collect_first[finish_path], 1'b0};
                 finish_left        <= collect_count[finish_path];
+                finish_last        <= collect_count[finish_path] == 7'd1;
                 finish_single      <= collect_single[finish_path];
                 finish_read        <= READ_ENTRY;
                 finish_antenna     <= 1'b0;
@@ -793,8 +813,9 @@ module dmrs_estimator #(
                     READ_TAU: begin
                         finish_read  <= READ_ENTRY;
                         finish_left  <= finish_left - 7'd1;
+                        finish_last  <= finish_left == 7'd2;
                         finish_first <= 1'b0;
-                        if (finish_left != 7'd1)
+                        if (!finish_last)
                             finish_prb <= finish_prb + 7'd1;
                         else if (finish_single)
                             finish_read <= READ_HALF;
@@ -811,6 +832,12 @@ module dmrs_estimator #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge local_clk)
+        if (!finish_rst && finish_at[FINISH_RUN] && finish_last != (finish_left == 7'd1))
+            $error("dmrs_estimator %0d: last PRB flag %0b with %0d PRBs left", UNIT, finish_last, finish_left);
+`endif
 
     // finish pipeline: read, round, then c and m on the shared multiplier
     logic               finish_1, finish_2;
@@ -897,11 +924,8 @@ module dmrs_estimator #(
     logic [35:0]        m_value, m_first;
     logic signed [44:0] c_sum;
 
-    assign finish_result  = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH && !cm_out_tag[1];
-    assign slope_result   = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH && cm_out_tag[1];
-    assign result_antenna = cm_out_tag[0];
-    assign c_value        = 36'(cm_out_re);
-    assign m_value        = 36'(cm_out_im);
+    assign c_value = 36'(cm_out_re);
+    assign m_value = 36'(cm_out_im);
 
     logic               hold_valid, hold_second, hold_third;
     logic [35:0]        hold_power;
@@ -914,7 +938,7 @@ module dmrs_estimator #(
             hold_second <= 1'b0;
             hold_third  <= 1'b0;
         end else begin
-            hold_valid  <= finish_result && result_antenna;
+            hold_valid  <= antenna_1_result;
             hold_second <= hold_valid;
             hold_third  <= hold_second;
         end
@@ -922,9 +946,9 @@ module dmrs_estimator #(
             c_sum <= '0;
         else if (finish_result)
             c_sum <= c_sum + 45'(c_value);
-        if (finish_result && !result_antenna)
+        if (antenna_0_result)
             m_first <= m_value;
-        if (finish_result && result_antenna)
+        if (antenna_1_result)
             hold_power <= m_first + m_value;
 
         // tau is read two clocks after the PRB's Z, and the next PRB's tau
@@ -933,12 +957,12 @@ module dmrs_estimator #(
         tau_3     <= tau_ready;
         if (tau_3)
             tau_read <= tau_stage;
-        if (finish_result && result_antenna)
+        if (antenna_1_result)
             tau_held <= tau_read;
 
         // The coefficient address moves on after the second antenna's result,
         // so the RAM still shows this PRB's gamma a clock later.
-        if (finish_result && result_antenna)
+        if (antenna_1_result)
             coefficient <= 16'(signed'(ram_a_read_data[11:0]));
         else if (hold_valid)
             coefficient <= ram_b_read_data[15:0];
@@ -1153,6 +1177,61 @@ module dmrs_estimator #(
                            : slope_next ? {SOURCE_FINISH, 12'd0, 2'b10} : '0;
     end
 
+    // result flags
+    // We flag every product by its source as it enters the multiplier and
+    // carry the flags through its four stages, because a decode of cm_out_tag
+    // in front of the enables of the sums, the builder and the finish
+    // sequencer missed on the full device. The coefficient step has a copy of
+    // its own, since the RAM address it moves is placed far from the sums.
+    logic [4:0] result_flags_1, result_flags_2, result_flags_3;
+    logic       step_next;
+
+    always_ff @(posedge local_clk) begin
+        if (rst) begin
+            result_flags_1   <= '0;
+            result_flags_2   <= '0;
+            result_flags_3   <= '0;
+            build_result     <= 1'b0;
+            collect_result   <= 1'b0;
+            slope_result     <= 1'b0;
+            antenna_1_result <= 1'b0;
+            antenna_0_result <= 1'b0;
+        end else begin
+            result_flags_1   <= {builder_cm_valid, serve_3 || serve_4, slope_go && !entry_ready,
+                                 entry_ready && finish_entry_3[0], entry_ready && !finish_entry_3[0]};
+            result_flags_2   <= result_flags_1;
+            result_flags_3   <= result_flags_2;
+            {build_result, collect_result, slope_result, antenna_1_result, antenna_0_result} <= result_flags_3;
+        end
+    end
+
+    assign finish_result = antenna_0_result || antenna_1_result;
+    assign step_next     = result_flags_3[1];
+
+    copy_register coefficient_step_copy (
+        .clk(local_clk), .rst(rst), .d(step_next), .q(coefficient_step));
+
+`ifndef SYNTHESIS
+    logic tag_finish;
+
+    assign tag_finish = cm_out_valid && cm_out_tag[15:14] == SOURCE_FINISH;
+
+    always_ff @(posedge local_clk)
+        if (!rst) begin
+            if ({build_result, collect_result} != {cm_out_valid && cm_out_tag[15:14] == SOURCE_BUILD,
+                                                   cm_out_valid && cm_out_tag[15:14] == SOURCE_COLLECT})
+                $error("dmrs_estimator %0d: result flags %b, multiplier tag %h valid %b", UNIT,
+                       {build_result, collect_result}, cm_out_tag, cm_out_valid);
+            if ({slope_result, antenna_1_result, antenna_0_result}
+                    != {tag_finish && cm_out_tag[1], tag_finish && !cm_out_tag[1] && cm_out_tag[0],
+                        tag_finish && !cm_out_tag[1] && !cm_out_tag[0]})
+                $error("dmrs_estimator %0d: result flags %b, multiplier tag %h valid %b", UNIT,
+                       {slope_result, antenna_1_result, antenna_0_result}, cm_out_tag, cm_out_valid);
+            if (coefficient_step != antenna_1_result)
+                $error("dmrs_estimator %0d: coefficient step copy %0b, flag %0b", UNIT, coefficient_step,
+                       antenna_1_result);
+        end
+`endif
 
     always_comb begin
         cm_valid  = builder_cm_valid || serve_3 || serve_4 || entry_ready || slope_go;

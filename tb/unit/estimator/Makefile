@@ -16,8 +16,22 @@ UNITS := 0 1 2
 EXTENDED_CASE := $(ROOT)/tests/cases/estimator_mix_extended.yaml
 CHANGE_CASE   := $(ROOT)/tests/cases/estimator_mix_change.yaml
 
+# Planted faults in copies of dmrs_estimator.sv, each of which must stop the
+# run with its own check: the result flags a clock early, the coefficient
+# step copy taken from the wrong stage, the lookup hold a clock short and the
+# last PRB flag a PRB early.
+PLANTS      := flags step hold last
+PLANT_flags := s/result_flags_3 *<= result_flags_2;/result_flags_3 <= result_flags_1;/
+CHECK_flags := result flags
+PLANT_step  := s/\.d(step_next)/.d(result_flags_2[1])/
+CHECK_step  := coefficient step copy
+PLANT_hold  := s/\(trigger_event ? 4.d1\)5/\14/
+CHECK_hold  := lookup hold
+PLANT_last  := s/\(finish_last  <= finish_left == 7.d\)2/\13/
+CHECK_last  := last PRB flag
+
 .PHONY: test $(addprefix unit,$(UNITS)) $(addprefix extended,$(UNITS)) $(addprefix change,$(UNITS)) \
-        selftest lint ooc clean
+        selftest $(addprefix selftest-plant-,$(PLANTS)) lint ooc clean
 
 test:
 	@failed=""; \
@@ -62,7 +76,7 @@ $(addprefix change,$(UNITS)): change%: $(BUILD)/obj%/Vestimator_tb $(BUILD)/chan
 MUTATIONS := flip_z flip_numerator flip_timing flip_slope wrong_flags tight_deadline missing_mailbox
 CHANGE_MUTATIONS := wrong_next_mode flip_extended_z extended_tag
 
-selftest: $(BUILD)/obj0/Vestimator_tb
+selftest: $(BUILD)/obj0/Vestimator_tb $(addprefix selftest-plant-,$(PLANTS))
 	@for mutation in $(MUTATIONS); do \
 	    out=$(BUILD)/bad/$$mutation; \
 	    $(PYTHON) make_vectors.py --case $(CASE) --unit 0 --mutation $$mutation --out $$out > /dev/null || exit 1; \
@@ -82,6 +96,22 @@ selftest: $(BUILD)/obj0/Vestimator_tb
 	    grep -m 2 "FAIL" $$out/sim.log; \
 	    echo "selftest: $$mutation across mode changes caught"; \
 	done
+
+$(addprefix selftest-plant-,$(PLANTS)): selftest-plant-%: $(BUILD)/unit0/expect.txt
+	@mkdir -p $(BUILD)/fault_$*
+	@sed '$(PLANT_$*)' $(ROOT)/rtl/dmrs_estimator.sv > $(BUILD)/fault_$*/dmrs_estimator.sv
+	@! cmp -s $(ROOT)/rtl/dmrs_estimator.sv $(BUILD)/fault_$*/dmrs_estimator.sv || { \
+	    echo "selftest: $*, the fault was not planted"; exit 1; }
+	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
+	    --top-module estimator_tb -GUNIT=0 --Mdir $(BUILD)/fault_$*/obj -j 2 estimator_tb.sv \
+	    $(filter-out %/dmrs_estimator.sv,$(RTL)) $(BUILD)/fault_$*/dmrs_estimator.sv \
+	    > $(BUILD)/fault_$*/build.log 2>&1
+	@if $(BUILD)/fault_$*/obj/Vestimator_tb +vectors=$(BUILD)/unit0 > $(BUILD)/fault_$*/sim.log 2>&1; then \
+	    echo "selftest: $* passed, the $(CHECK_$*) check missed it"; exit 1; \
+	fi; \
+	grep -m 1 "dmrs_estimator 0: $(CHECK_$*)" $(BUILD)/fault_$*/sim.log || { \
+	    echo "selftest: $* failed without the $(CHECK_$*) check"; tail -n 3 $(BUILD)/fault_$*/sim.log; exit 1; }; \
+	echo "selftest: $* caught"
 
 # The builder and finish reset copies assert from rst asynchronously and
 # release on the clock, while the other registers take rst on the clock.
