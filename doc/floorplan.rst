@@ -184,22 +184,27 @@ The synthesized netlist of the release run of commit 1642a71, release 1.1
 (run record *Utilisation by unit of the release 1.1 netlist*), has these
 figures per unit, counted with ``python3 scripts/utilisation.py
 build/synth/dfc_top.json --units``. A CCU2C counts as two LUT4s and a
-DPR16X4 as two. They are the reference for the next release, and
+DPR16X4 as two. Yosys names a logic cell after one of its nets, so a unit's
+logic that hangs off a top-level net (an input driven by a register copy,
+say) gets a top-level name. Such a logic cell is counted in the unit that
+all its neighbours on nets of up to 16 loads belong to, and register copies
+stay in the top level. Counted by name alone (``--no-attach``) the top level
+of the same netlist had 266 LUT4. They are the reference for the next release, and
 ``runs/synth/units-release-1.1.yaml`` holds them per unit for
 ``scripts/check_growth.py``.
 
 ==============================  =====  ============  ============  ======  ==========
 Unit                            Count  LUT4          Flip-flops    DP16KD  MULT18X18D
 ==============================  =====  ============  ============  ======  ==========
-Receiver                        1      352           381           3       0
-NCO with receive window         3      1,377-1,956   1,452-1,811   2       5
+Receiver                        1      362           381           3       0
+NCO with receive window         3      1,381-1,960   1,452-1,811   2       5
 FFT with bin buffer             3      6,178-6,213   5,087         42      15
-Cleanup                         3      2,976-2,996   1,933-1,935   6       12
+Cleanup                         3      3,003-3,018   1,933-1,935   6       12
 DMRS estimator                  3      5,047-5,232   3,721-4,047   7       8
 Loop engine                     1      6,059         5,067         4       6
-Mapper and link                 1      967           750           0       0
-Registers and tables            1      1,708         1,678         1       0
-Register copies and top level          266           1,797         0       0
+Mapper and link                 1      1,007         750           0       0
+Registers and tables            1      1,765         1,678         1       0
+Register copies and top level          71            1,797         0       0
 Whole design                           57,689        47,622        179     126
 ==============================  =====  ============  ============  ======  ==========
 

@@ -3,7 +3,10 @@
 
 Cell names keep their instance path (g_path[0].u_fft.pair[1].twiddle...), so
 cells are counted by the leading parts of that path. Yosys names a LUT after
-the net it drives, which puts a few glue LUTs in the unit of their load.
+a net that it connects to, which puts a few glue LUTs in the unit of their
+load, and logic of a unit that hangs off a top-level net (an input driven by
+a register copy, say) in the top level. With --units such a logic cell
+follows its neighbours, see attach_top_logic.
 """
 
 import argparse
@@ -68,6 +71,45 @@ def spec_unit(name):
     return "copies and top level"
 
 
+# Logic cells only; register copies are flip-flops and stay in the top level.
+LOGIC = ("lut", "carry", "lutram")
+TOP = "copies and top level"
+FANOUT_LIMIT = 16
+
+
+def attach_top_logic(cells, units):
+    """Move top-level logic cells whose neighbours all lie in one unit into that unit.
+
+    Neighbours are the cells on the cell's nets of at most FANOUT_LIMIT
+    loads, and top-level cells do not count. Repeated until nothing moves, so
+    a chain of such cells follows the unit at its end.
+    """
+    net_cells = collections.defaultdict(set)
+    for name, cell in cells.items():
+        for bits in cell["connections"].values():
+            for bit in bits:
+                if isinstance(bit, int):
+                    net_cells[bit].add(name)
+    candidates = [name for name, cell in cells.items()
+                  if units[name] == TOP and KINDS.get(cell["type"]) in LOGIC]
+    moved = True
+    while moved:
+        moved = False
+        for name in candidates:
+            if units[name] != TOP:
+                continue
+            around = set()
+            for bits in cells[name]["connections"].values():
+                for bit in bits:
+                    if isinstance(bit, int) and len(net_cells[bit]) <= FANOUT_LIMIT + 1:
+                        around.update(units[other] for other in net_cells[bit] if other != name)
+            around.discard(TOP)
+            if len(around) == 1:
+                units[name] = around.pop()
+                moved = True
+    return units
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="synthesized JSON")
@@ -79,6 +121,8 @@ def main():
     parser.add_argument("--write-yaml", metavar="FILE",
                         help="with --units, also write LUT4, flip-flops, DP16KD and MULT18X18D per unit")
     parser.add_argument("--source", default="", help="line naming the netlist's run, for --write-yaml")
+    parser.add_argument("--no-attach", action="store_true",
+                        help="with --units, count every cell by its name alone, as before the attachment rule")
     args = parser.parse_args()
     if args.write_yaml and not args.units:
         parser.error("--write-yaml needs --units")
@@ -88,6 +132,10 @@ def main():
         print(f"utilisation: module {args.top} not in {args.netlist}")
         return 1
     cells = netlist["modules"][args.top]["cells"]
+
+    units = {name: spec_unit(name) for name in cells} if args.units else {}
+    if args.units and not args.no_attach:
+        attach_top_logic(cells, units)
 
     counts = collections.defaultdict(collections.Counter)
     unknown = collections.Counter()
@@ -100,7 +148,7 @@ def main():
             continue
         # a CCU2C holds two LUT4s and a DPR16X4 takes two LUT4s of its slice
         weight = 2 if kind in ("carry", "lutram") else 1
-        counts[spec_unit(name) if args.units else unit_key(name, args.depth)][kind] += weight
+        counts[units[name] if args.units else unit_key(name, args.depth)][kind] += weight
 
     total = collections.Counter()
     print("| group | " + " | ".join(HEADINGS) + " | LUT4 total |")
