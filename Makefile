@@ -23,8 +23,8 @@ ci:
 	    unit-clocking "$(MAKE) --no-print-directory -C tb/unit/clocking models clocking cdc" \
 	    unit-nco "$(MAKE) --no-print-directory -C tb/unit/nco check" \
 	    unit-regs "$(MAKE) --no-print-directory -C tb/unit/regs" \
-	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link" \
-	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test extended extended-selftest" \
+	    unit-link "$(MAKE) --no-print-directory -C tb/unit/link -j4 test faults" \
+	    unit-fft "$(MAKE) --no-print-directory -C tb/unit/fft test selftest extended extended-selftest" \
 	    unit-rx "$(MAKE) --no-print-directory -C tb/unit/rx -k -j4 --output-sync=target test selftest" \
 	    unit-loop "$(MAKE) --no-print-directory -C tb/unit/loop test selftest" \
 	    unit-cleanup "$(MAKE) --no-print-directory -C tb/unit/cleanup test selftest extended extended-selftest" \

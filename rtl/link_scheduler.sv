@@ -156,9 +156,24 @@ module link_scheduler #(
   logic fly_in_time;
   logic fly_active;
   assign fly_due = fly_left <= 0;
-  assign fly_in_time = fly_left > (fly_extended ? -LEFT_BITS'(SEND_LIMIT + EXTENDED_DELAY) :
-                                                  -LEFT_BITS'(SEND_LIMIT));
   assign fly_active = (mode == FLYWHEEL) || ((mode == RADIO || mode == WAIT) && !ok_q);
+
+  // The send limit is compared a clock ahead, on fly_left - 1, so that the
+  // compare is off the path into the entries. fly_left - 1 is the next value
+  // on every clock but a load or an advance, after which fly_left is a period
+  // ahead and not due, so the flag is never read stale. Simulation checks it
+  // against the direct compare wherever it is read.
+  always_ff @(posedge clk)
+    fly_in_time <= fly_left > (fly_extended ? -LEFT_BITS'(SEND_LIMIT + EXTENDED_DELAY - 1) :
+                                              -LEFT_BITS'(SEND_LIMIT - 1));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && !event_q && mode != IDLE && fly_due && fly_active &&
+        fly_in_time != (fly_left > (fly_extended ? -LEFT_BITS'(SEND_LIMIT + EXTENDED_DELAY) :
+                                                   -LEFT_BITS'(SEND_LIMIT))))
+      $error("link_scheduler: send limit flag %b read stale at fly_left %0d", fly_in_time, fly_left);
+`endif
 
   // relock tests against the last slot handed out, kept as flags equal to
   // since_last >= d_A and, for a flywheel slot, since_last < REPLACE_CLOCKS

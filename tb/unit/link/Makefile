@@ -67,7 +67,7 @@ $(BUILD)/icarus/reset.log: link_tb.sv $(RTL) $(MODELS) $(BUILD)/vectors/reset/sl
 # every planted fault must make its case fail
 FAULTS := $(shell sed -n 's/^\([a-z_]*\) |.*/\1/p' faults.txt)
 
-faults: $(foreach fault,$(FAULTS),$(BUILD)/faults/$(fault).log)
+faults: $(foreach fault,$(FAULTS),$(BUILD)/faults/$(fault).log) $(BUILD)/faults/stale_send_limit.log
 
 $(BUILD)/faults/%.log: link_tb.sv $(RTL) $(MODELS) plant_fault.py faults.txt \
                        $(foreach case,$(CASES) $(EXTENDED),$(BUILD)/vectors/$(case)/slots.txt)
@@ -79,6 +79,20 @@ $(BUILD)/faults/%.log: link_tb.sv $(RTL) $(MODELS) plant_fault.py faults.txt \
 	grep -q 'FAIL link_tb' $@.tmp
 	mv $@.tmp $@
 	echo "fault $* caught: $$(grep -c '^ERROR' $@) errors reported"
+
+# The send limit flag held at zero, in a copy of link_scheduler.sv, must stop
+# the loss case with the scheduler's stale-flag check.
+$(BUILD)/faults/stale_send_limit.log: link_tb.sv $(RTL) $(MODELS) $(BUILD)/vectors/loss/slots.txt
+	mkdir -p $(BUILD)/faults/stale_send_limit/rtl
+	cp $(RTL) $(BUILD)/faults/stale_send_limit/rtl/
+	sed -i 's/^    fly_in_time <= fly_left > (fly_extended ? -LEFT_BITS.(SEND_LIMIT + EXTENDED_DELAY - 1) :$$/    fly_in_time <= 1'"'"'b0 \&\& (fly_extended ? 1'"'"'b0 :/' \
+	    $(BUILD)/faults/stale_send_limit/rtl/link_scheduler.sv
+	! cmp -s $(ROOT)/rtl/link_scheduler.sv $(BUILD)/faults/stale_send_limit/rtl/link_scheduler.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/faults/stale_send_limit/obj --top-module link_tb -o Vlink_tb \
+	    link_tb.sv $(BUILD)/faults/stale_send_limit/rtl/*.sv $(MODELS) > $(BUILD)/faults/stale_send_limit/verilator.log 2>&1
+	! $(BUILD)/faults/stale_send_limit/obj/Vlink_tb +vectors=$(BUILD)/vectors/loss > $@.tmp 2>&1
+	grep -m 1 'send limit flag 0 read stale' $@.tmp
+	mv $@.tmp $@
 
 # Out of context the ODDRX2F cells are removed after synthesis, because
 # nextpnr only packs them next to a top-level pad.
