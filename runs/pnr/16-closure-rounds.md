@@ -19,7 +19,7 @@ did.
 | 2 | 107.33 | FFT 2, first butterfly `head_word` through the difference adder into the delay line's DP16KD data input (9.32 ns, two nets of 3.25 and 2.65 ns) |
 | 3 | 120.89 | cleanup 1, sine table DP16KD output (4.26 ns) into `window.sine_q` over a 4.01 ns net |
 | 4 | 117.80 | cleanup 2, window `lower_hit` decoded into the span table's address (8.49 ns, one net of 4.09 ns) |
-| 5 | 111.81 | estimator 0, `builder_start_copy` into the builder (9.83 ns of routing) |
+| 5 | 111.81 | estimator 0, `builder_start_copy` into the builder (8.95 ns, 8.01 ns of routing, the first net 4.45 ns) |
 | 6 | 120.53 | link scheduler, `fly_extended` through the send limit compare |
 | 7 | 117.76 | NCO 2, `difference_im_f2` into the fold MULT18X18D's A input without its input register (5.46 ns net, 2.63 ns setup) |
 | 8 | 129.63 | met |
