@@ -15,7 +15,7 @@ module dsp_multiply #(
     // Yosys maps a product only onto the bare multiplier, so the registered
     // block is instantiated here. The shift inputs SRIA and SRIB are left
     // open because nextpnr cannot tie them from the fabric.
-    localparam string INPUT_CLOCK = INPUT_REGISTERS ? "CLK0" : "NONE";
+    localparam INPUT_CLOCK = INPUT_REGISTERS ? "CLK0" : "NONE";
 
     MULT18X18D #(
         .REG_INPUTA_CLK(INPUT_CLOCK),

@@ -24,7 +24,8 @@ module cell_check_design (
     output logic [35:0] product_signed,
     output logic [35:0] product_unsigned,
     output logic [27:0] product_mixed,
-    output logic [35:0] product_registered
+    output logic [35:0] product_registered,
+    output logic [35:0] product_output_only
 );
 
     // Read before write on port A, read only on port B
@@ -116,5 +117,13 @@ module cell_check_design (
         .a(data_a[35:18]),
         .b(data_b[17:0]),
         .p(product_registered)
+    );
+
+    // product register only, as in the NCO's fold
+    dsp_multiply #(.INPUT_REGISTERS(1'b0)) output_only_product (
+        .clk,
+        .a(data_b[35:18]),
+        .b(data_a[17:0]),
+        .p(product_output_only)
     );
 endmodule

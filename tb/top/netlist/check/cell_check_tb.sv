@@ -32,6 +32,7 @@ module cell_check_tb;
         logic [35:0] product_unsigned;
         logic [27:0] product_mixed;
         logic [35:0] product_registered;
+        logic [35:0] product_output_only;
     } outputs_t;
 
     outputs_t reference, netlist;
@@ -44,7 +45,8 @@ module cell_check_tb;
         .table_byte(reference.table_byte),
         .table_half(reference.table_half), .table_wide(reference.table_wide),
         .product_signed(reference.product_signed), .product_unsigned(reference.product_unsigned),
-        .product_mixed(reference.product_mixed), .product_registered(reference.product_registered)
+        .product_mixed(reference.product_mixed), .product_registered(reference.product_registered),
+        .product_output_only(reference.product_output_only)
     );
 
     cell_check_netlist u_netlist (
@@ -55,7 +57,8 @@ module cell_check_tb;
         .table_byte(netlist.table_byte),
         .table_half(netlist.table_half), .table_wide(netlist.table_wide),
         .product_signed(netlist.product_signed), .product_unsigned(netlist.product_unsigned),
-        .product_mixed(netlist.product_mixed), .product_registered(netlist.product_registered)
+        .product_mixed(netlist.product_mixed), .product_registered(netlist.product_registered),
+        .product_output_only(netlist.product_output_only)
     );
 
     // Multiplier model alone, A signed and B unsigned, with enable and reset
