@@ -155,7 +155,6 @@ module link_scheduler #(
   logic fly_due;
   logic fly_in_time;
   logic fly_active;
-  assign fly_due = fly_left <= 0;
   assign fly_active = (mode == FLYWHEEL) || ((mode == RADIO || mode == WAIT) && !ok_q);
 
   // The send limit is compared a clock ahead, on fly_left - 1, so that the
@@ -222,6 +221,23 @@ module link_scheduler #(
       take_flywheel = fly_active && fly_in_time;
     end
   end
+
+  // fly_due is registered the same way, and a load or an advance clears it,
+  // because fly_left is then a whole period ahead (period_step is at least
+  // 8,767 clocks and fly_left is never that far behind at an advance).
+  always_ff @(posedge clk)
+    if (rst)
+      fly_due <= 1'b1;
+    else if (take_radio || advance_flywheel)
+      fly_due <= 1'b0;
+    else
+      fly_due <= fly_left <= 1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && fly_due != (fly_left <= 0))
+      $error("link_scheduler: due flag %b at fly_left %0d", fly_due, fly_left);
+`endif
 
   logic create;
   logic [AGE_BITS-1:0] create_age;

@@ -67,7 +67,7 @@ $(BUILD)/icarus/reset.log: link_tb.sv $(RTL) $(MODELS) $(BUILD)/vectors/reset/sl
 # every planted fault must make its case fail
 FAULTS := $(shell sed -n 's/^\([a-z_]*\) |.*/\1/p' faults.txt)
 
-faults: $(foreach fault,$(FAULTS),$(BUILD)/faults/$(fault).log) $(BUILD)/faults/stale_send_limit.log
+faults: $(foreach fault,$(FAULTS),$(BUILD)/faults/$(fault).log) $(BUILD)/faults/stale_send_limit.log $(BUILD)/faults/late_due.log
 
 $(BUILD)/faults/%.log: link_tb.sv $(RTL) $(MODELS) plant_fault.py faults.txt \
                        $(foreach case,$(CASES) $(EXTENDED),$(BUILD)/vectors/$(case)/slots.txt)
@@ -92,6 +92,19 @@ $(BUILD)/faults/stale_send_limit.log: link_tb.sv $(RTL) $(MODELS) $(BUILD)/vecto
 	    link_tb.sv $(BUILD)/faults/stale_send_limit/rtl/*.sv $(MODELS) > $(BUILD)/faults/stale_send_limit/verilator.log 2>&1
 	! $(BUILD)/faults/stale_send_limit/obj/Vlink_tb +vectors=$(BUILD)/vectors/loss > $@.tmp 2>&1
 	grep -m 1 'send limit flag 0 read stale' $@.tmp
+	mv $@.tmp $@
+
+# The due flag set a clock late, in a copy of link_scheduler.sv, must stop
+# the cadence case with the scheduler's due-flag check.
+$(BUILD)/faults/late_due.log: link_tb.sv $(RTL) $(MODELS) $(BUILD)/vectors/cadence/slots.txt
+	mkdir -p $(BUILD)/faults/late_due/rtl
+	cp $(RTL) $(BUILD)/faults/late_due/rtl/
+	sed -i 's/^      fly_due <= fly_left <= 1;$$/      fly_due <= fly_left <= 0;/' $(BUILD)/faults/late_due/rtl/link_scheduler.sv
+	! cmp -s $(ROOT)/rtl/link_scheduler.sv $(BUILD)/faults/late_due/rtl/link_scheduler.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/faults/late_due/obj --top-module link_tb -o Vlink_tb \
+	    link_tb.sv $(BUILD)/faults/late_due/rtl/*.sv $(MODELS) > $(BUILD)/faults/late_due/verilator.log 2>&1
+	! $(BUILD)/faults/late_due/obj/Vlink_tb +vectors=$(BUILD)/vectors/cadence > $@.tmp 2>&1
+	grep -m 1 'due flag 0 at fly_left 0' $@.tmp
 	mv $@.tmp $@
 
 # Out of context the ODDRX2F cells are removed after synthesis, because
