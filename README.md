@@ -57,24 +57,27 @@ folder (runs/release/10-release.md); the figures below come from that run
 unless another source is named. Release 1.0 is commit 9bbfecd
 (runs/release/09-release.md), which misses local_clk.
 
-Release 2.0, with extended cyclic prefix, is not made. Two release runs of
-the extended design passed every step except timing: commit 01bf790 missed
-local_clk on all four seeds (runs/release/11-release-timing-miss.md), and
-commit 610e97e meets every clock on seeds 3 and 4 (127.91 and 124.70 MHz)
-but misses on the committed seed 1 (113.87 MHz) and seed 2 (120.70 MHz) on
-the output side of the NCO fold multiplier
-(runs/release/12-release-timing-miss.md). In that run of 610e97e, CI passed
+Release 2.0, with extended cyclic prefix, is not made. Three release runs
+of the extended design passed every step but timing or one other: commit
+01bf790 missed local_clk on all four seeds
+(runs/release/11-release-timing-miss.md), commit 610e97e met on seeds 3
+and 4 but missed on the committed seed 1 on the NCO fold multiplier
+(runs/release/12-release-timing-miss.md), and commit 6a42285 met on seed 2
+only, with the netlist step stopped by a parse error in the cell check
+(runs/release/13-release-timing-miss.md). In that run of 6a42285, CI passed
 18 of 18 checks, `make full` every normal and extended full-length case,
-line coverage reached 95.8 % of 3,915 lines over 47 short cases, the smoke
-case of each prefix mode passed on the netlist and in the four-state run,
-all 2,063 crossing bits were listed, the 68 register copies passed, no
-unit grew by more than a tenth against release 1.1 (largest NCO 2's
-flip-flops, +7.7 %), the constraints were unchanged since release 1.1 and
-the bitstream packed.
+line coverage reached 95.9 % of 4,003 lines, the smoke case of each prefix
+mode passed in the four-state run, all 2,063 crossing bits were listed,
+the 71 register copies passed, no unit grew by more than a tenth against
+release 1.1, and the constraints were unchanged since release 1.1. Between
+the runs, two closure rounds of eight seeds hardened the paths that led
+(runs/pnr/16-closure-rounds.md). A release run of commit 3e4d6ec, which
+registers the link's flywheel due flag and fixes the cell check, is the
+next step.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; with extended CP, 18 of 18 in 1,043 s from a fresh clone with an empty HOME | release run, commit 1642a71; runs/ci/05-fresh-clone.md, commit ec07cdb |
+| CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; with extended CP, 18 of 18 in 594 s from a fresh clone with an empty HOME | release run, commit 1642a71; runs/ci/06-fresh-clone.md, commit 4124b14 |
 | Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
 | Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught, and the receiver's ten flipped expectations caught | `make ci`, release run |
 | Top-level testbench | 30 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers at one marker and at two in a row, a misplaced marker and a `1001` marker where `0110` belongs, each reset and a local PLL lock loss in mid-traffic, a loop reset placed nine clocks before a mailbox arrival, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
@@ -99,7 +102,7 @@ the bitstream packed.
 | Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
 | Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in all 46 short cases, LATE_SCHEDULES 1 in `tb_deadline_late` and `tb_ext_deadline_late` and 0 in the others; one late schedule fewer planted and caught | `make -C tb/top -k -j3 short` and `make -C tb/top -k selftest plants` at commit 0b130de, outside a release run |
 | Extended CP, line coverage, netlist and four-state runs | 95.8 % of 3,901 RTL lines over the 45 short cases; `tb_ext_smoke` passes on the synthesized netlist and in the Icarus four-state run; `make full` passes every normal and extended full-length case | `scripts/coverage.py`, `scripts/netlist_sim.py`, `make -C tb/top fourstate-extended` and `make full` on main at commits d4bd7d8 and 5d4c2ef, outside a release run |
-| Extended CP, timing and area | not met on the committed seed: local_clk 113.87, 120.70, 127.91 and 124.70 MHz on seeds 1 to 4, every other clock met, hold, crossings, reset assertions and Gray pointer skew within their bounds on every seed; every unit within a tenth of release 1.1 (largest +7.7 %) | runs/release/12-release-timing-miss.md, commit 610e97e; runs/pnr/15-extended-closure.md |
+| Extended CP, timing and area | not met on the committed seed: local_clk 117.84, 124.77, 117.92 and 121.08 MHz on seeds 1 to 4, every other clock met, hold, crossings, reset assertions and Gray pointer skew within their bounds on every seed; every unit within a tenth of release 1.1 (largest FFT flip-flops +6.5 %) | runs/release/13-release-timing-miss.md, commit 6a42285; runs/pnr/16-closure-rounds.md |
 
 ## Known issues
 
@@ -167,19 +170,28 @@ the bitstream packed.
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case of each prefix mode only.
 12. Extended cyclic prefix is not released, because the committed seed
-    misses local_clk. In the release run of commit 610e97e seeds 1 and 2
-    miss (113.87 and 120.70 MHz) on the NCO fold multiplier's output, whose
-    product register feeds the rounding add and saturation in front of
-    `st_re` and `st_im` over a net of 4.4 to 5.1 ns, while seeds 3 and 4
-    meet (runs/release/12-release-timing-miss.md). A fabric register on the
-    product would cost one NCO clock and take NCO 2 past the growth limit
-    of a tenth in flip-flops; it and a region for each NCO's multipliers
-    were not tried. The run before it, of commit 01bf790, missed on every
-    seed on the estimator's builder start, the link's flywheel enable and
-    the bin buffer read, and the first two were fixed. The bin buffer's port
-    B read (block RAM without its output register, 2:1 select, 8.0 to
-    8.24 ns) comes near the period on several seeds and is left as it is.
-    VERSION reads 0x00020000 on main.
+    misses local_clk. The last release run, of commit 6a42285, met on seed
+    2 (124.77 MHz) and missed on seeds 1, 3 and 4 (117.84, 117.92 and
+    121.08 MHz) on the link scheduler's flywheel due flag, which commit
+    3e4d6ec registers (runs/release/13-release-timing-miss.md). Every
+    failing path of the last three release runs and of the two closure
+    rounds is a chain whose nets cross much of the die, because the path
+    groups are not held to regions and a unit's block RAMs and multipliers
+    can sit far from its logic; each fix moves every placement, so the
+    seeds that meet change from run to run (runs/pnr/16-closure-rounds.md).
+    Paths that led a seed and are not changed: the cleanup's `depth_ahead`
+    logic into the span address register (seed 3 of 27daa84), the NCO fold
+    difference into its multiplier's A input (seed 7 of 4124b14) and the
+    estimator's builder start copy into the builder (seed 5 of 4124b14).
+    Paths near the period on the unit's own runs out of context: the bin
+    buffer's port B read and the FFT delay lines' block-RAM reads (4.26 ns
+    clock to output, then a 2:1 select in the first stage), the cleanup's
+    sine word register beside its RAM, which the placer can still put 13
+    rows away, and the estimator builder's decode of the multiplier tag into
+    the reset of `builder.skew` (three levels) and of `finish_single` (three
+    levels). The DP16KD output register (0.72 ns clock to output against
+    4.26 ns) would take the RAM reads off the period, but Yosys does not
+    infer it and no unit uses it. VERSION reads 0x00020000 on main.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest
@@ -228,3 +240,14 @@ the bitstream packed.
     symbol's tap bins were being added) was caught by the cleanup's own
     assertion and fixed in the link scheduler
     (runs/tb/03-extended-cp-fixes.md).
+21. Four registered shortcuts rest on a property of their inputs, each
+    with a simulation check and a planted case that trips it:
+    the NCO holds each sample's index and tag once per sample, which needs
+    samples at least four clocks apart; the FFT's block-RAM stages write the
+    delay line a clock late, which needs no word in the clock after a
+    reset; and the link scheduler registers its send limit and due flags a
+    clock ahead, which needs fly_left a period ahead after every load and
+    advance. After a reset, an FFT stage's data outputs can differ from the
+    earlier RTL on clocks without a valid word (189 clocks in a comparison
+    of 2,000,000, all within four clocks of a reset, runs/ooc/fft.md); valid
+    words and the unit's ports did not differ.
