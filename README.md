@@ -57,23 +57,20 @@ folder (runs/release/10-release.md); the figures below come from that run
 unless another source is named. Release 1.0 is commit 9bbfecd
 (runs/release/09-release.md), which misses local_clk.
 
-Release 2.0, with extended cyclic prefix, is not made. Three release runs
-of the extended design passed every step but timing or one other: commit
-01bf790 missed local_clk on all four seeds
-(runs/release/11-release-timing-miss.md), commit 610e97e met on seeds 3
-and 4 but missed on the committed seed 1 on the NCO fold multiplier
-(runs/release/12-release-timing-miss.md), and commit 6a42285 met on seed 2
-only, with the netlist step stopped by a parse error in the cell check
-(runs/release/13-release-timing-miss.md). In that run of 6a42285, CI passed
-18 of 18 checks, `make full` every normal and extended full-length case,
-line coverage reached 95.9 % of 4,003 lines, the smoke case of each prefix
-mode passed in the four-state run, all 2,063 crossing bits were listed,
-the 71 register copies passed, no unit grew by more than a tenth against
-release 1.1, and the constraints were unchanged since release 1.1. Between
-the runs, two closure rounds of eight seeds hardened the paths that led
-(runs/pnr/16-closure-rounds.md). A release run of commit 3e4d6ec, which
-registers the link's flywheel due flag and fixes the cell check, is the
-next step.
+Release 2.0, with extended cyclic prefix, is not made. Four release runs of
+the extended design passed every step but timing or one other. The last,
+of commit 3e4d6ec (runs/release/14-release-timing-miss.md), passed every
+step except timing: local_clk met on seeds 2 and 4 (131.91 and 128.24 MHz)
+and missed on the committed seed 1 (119.90 MHz) and on seed 3 (109.85 MHz),
+both on the cleanup window's span address. In that run CI passed 18 of 18
+checks, `make full` every normal and extended full-length case, line
+coverage reached 95.9 % of 4,011 lines, the smoke case of each prefix mode
+passed on the synthesized netlist and in the four-state run, all 2,063
+crossing bits were listed, the 71 register copies passed, no unit grew by
+more than a tenth against release 1.1 (largest FFT flip-flops, +6.5 %), the
+constraints were unchanged since release 1.1 and the bitstream packed. The
+earlier runs are runs/release/11-, 12- and 13-release-timing-miss.md, and
+the closure rounds between them runs/pnr/16-closure-rounds.md.
 
 | Item | State | Source |
 |---|---|---|
@@ -102,7 +99,7 @@ next step.
 | Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
 | Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in all 46 short cases, LATE_SCHEDULES 1 in `tb_deadline_late` and `tb_ext_deadline_late` and 0 in the others; one late schedule fewer planted and caught | `make -C tb/top -k -j3 short` and `make -C tb/top -k selftest plants` at commit 0b130de, outside a release run |
 | Extended CP, line coverage, netlist and four-state runs | 95.8 % of 3,901 RTL lines over the 45 short cases; `tb_ext_smoke` passes on the synthesized netlist and in the Icarus four-state run; `make full` passes every normal and extended full-length case | `scripts/coverage.py`, `scripts/netlist_sim.py`, `make -C tb/top fourstate-extended` and `make full` on main at commits d4bd7d8 and 5d4c2ef, outside a release run |
-| Extended CP, timing and area | not met on the committed seed: local_clk 117.84, 124.77, 117.92 and 121.08 MHz on seeds 1 to 4, every other clock met, hold, crossings, reset assertions and Gray pointer skew within their bounds on every seed; every unit within a tenth of release 1.1 (largest FFT flip-flops +6.5 %) | runs/release/13-release-timing-miss.md, commit 6a42285; runs/pnr/16-closure-rounds.md |
+| Extended CP, timing and area | not met on the committed seed: local_clk 119.90, 131.91, 109.85 and 128.24 MHz on seeds 1 to 4, every other clock met, hold, crossings, reset assertions and Gray pointer skew within their bounds on every seed; every unit within a tenth of release 1.1 (largest FFT flip-flops +6.5 %) | runs/release/14-release-timing-miss.md, commit 3e4d6ec; runs/pnr/16-closure-rounds.md |
 
 ## Known issues
 
@@ -170,17 +167,21 @@ next step.
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case of each prefix mode only.
 12. Extended cyclic prefix is not released, because the committed seed
-    misses local_clk. The last release run, of commit 6a42285, met on seed
-    2 (124.77 MHz) and missed on seeds 1, 3 and 4 (117.84, 117.92 and
-    121.08 MHz) on the link scheduler's flywheel due flag, which commit
-    3e4d6ec registers (runs/release/13-release-timing-miss.md). Every
-    failing path of the last three release runs and of the two closure
+    misses local_clk. The last release run, of commit 3e4d6ec, met on seeds
+    2 and 4 (131.91 and 128.24 MHz) and missed on seeds 1 and 3 (119.90 and
+    109.85 MHz) on the cleanup window's span address: since 27daa84 it is
+    formed a clock ahead from the window depth and registered beside the
+    span table, which puts the depth compares and the `depth_ahead` select
+    in front of a register that can be placed 2.5 to 3.5 ns of routing away
+    (runs/release/14-release-timing-miss.md). Taking the depth compares
+    into registers of their own a clock earlier would shorten it; it was
+    not done. Every
+    failing path of the last four release runs and of the two closure
     rounds is a chain whose nets cross much of the die, because the path
     groups are not held to regions and a unit's block RAMs and multipliers
     can sit far from its logic; each fix moves every placement, so the
     seeds that meet change from run to run (runs/pnr/16-closure-rounds.md).
-    Paths that led a seed and are not changed: the cleanup's `depth_ahead`
-    logic into the span address register (seed 3 of 27daa84), the NCO fold
+    Other paths that led a seed and are not changed: the NCO fold
     difference into its multiplier's A input (seed 7 of 4124b14) and the
     estimator's builder start copy into the builder (seed 5 of 4124b14).
     Paths near the period on the unit's own runs out of context: the bin
