@@ -74,6 +74,13 @@ module cleanup_window #(
 
     logic use_upper, re_done, pass_done;
 
+    // k + 1 < upper_first, as one compare against upper_first - 1, which is
+    // -1 for an upper span that starts at bin 0
+    logic signed [11:0] upper_before;
+    logic before_upper;
+
+    assign before_upper = $signed({1'b0, k}) < upper_before;
+
     assign use_upper = second || !lower_hit;
     assign re_done = second || !(lower_hit && upper_hit);
     assign pass_done = !next_lower && !next_jump && !next_upper;
@@ -146,6 +153,7 @@ module cleanup_window #(
                         upper_first <= edge_read.boundary - 11'(edge_read.span) + 11'd1;
                         upper_top <= 11'(edge_read.span) - 11'd1;
                     end else if (setup_step == 2'd3) begin
+                        upper_before <= {1'b0, upper_first} - 12'd1;
                         second <= 1'b0;
                         k <= lower_on ? lower_boundary : upper_first;
                         lower_hit <= lower_on;
@@ -166,9 +174,8 @@ module cleanup_window #(
                     if (!phase) begin
                         k_next <= k + 11'd1;
                         next_lower <= lower_on && k < lower_last;
-                        next_jump <= !(lower_on && k < lower_last) && upper_on
-                                     && {1'b0, k} + 12'd1 < {1'b0, upper_first};
-                        next_upper <= upper_on && {1'b0, k} + 12'd1 >= {1'b0, upper_first} && k < upper_boundary;
+                        next_jump <= !(lower_on && k < lower_last) && upper_on && before_upper;
+                        next_upper <= upper_on && !before_upper && k < upper_boundary;
                     end else if (re_done) begin
                         second <= 1'b0;
                         if (next_jump) begin
@@ -290,33 +297,97 @@ module cleanup_window #(
 
     assign depth = 7'(use_upper ? upper_depth : lower_depth);
 
-    // The span table address is registered. We form it from the depth and
-    // phase that the pass will have on the next clock, so the block RAM sees
-    // the same address on the same clock as from a decode of the pass state.
-    logic [6:0] depth_ahead;
-    logic phase_ahead;
+    // The span table address is registered, and only registers and selects
+    // sit in front of it, because the address register lands beside the span
+    // table, far from the pass state. In a SPAN clock the address is the
+    // decode of the pass state:
+    //     phase 0: {0, 96} + depth        phase 1: {192, 288} + depth
+    // Between the two phases of a tick the depth holds, so the phase-1
+    // address is the phase-0 one plus 192. The phase-0 address of the next
+    // tick is one of four candidates, all registers by the phase-1 clock:
+    // the upper depth (second tick of an RE in both spans), the upper top (a
+    // jump to the upper span), the lower depth plus one and the upper depth
+    // less one. The phase-0 clock registers the choice, from the comparisons
+    // that also give next_lower and next_jump, and the two sums. The setup
+    // loads the first RE's address into the lower candidate.
+    typedef enum logic [1:0] {
+        NEXT_SECOND, NEXT_TOP, NEXT_LOWER, NEXT_UPPER
+    } span_next_t;
 
-    assign phase_ahead = step == SPAN && !phase;
+    span_next_t span_next;
+    logic [6:0] lower_next_a, upper_next_a;
+    logic [7:0] lower_next_b, upper_next_b, upper_depth_b, upper_top_b;
+    logic span_step_up;
+    logic [8:0] span_pick_a, span_pick_b;
+
+    assign span_step_up = step == SPAN && !phase;
+
+    always_ff @(posedge clk) begin
+        if (step == SETUP && setup_step == 2'd2) begin
+            // the upper edge arrives now, and lower_on was set a clock ago
+            span_next <= NEXT_LOWER;
+            lower_next_a <= lower_on ? 7'd0 : edge_read.span - 7'd1;
+            lower_next_b <= lower_on ? 8'd96 : 8'd96 + 8'(edge_read.span - 7'd1);
+            upper_top_b <= 8'd96 + 8'(edge_read.span - 7'd1);
+        end else if (span_step_up) begin
+            if (!re_done)
+                span_next <= NEXT_SECOND;
+            else if (!(lower_on && k < lower_last) && upper_on && before_upper)
+                span_next <= NEXT_TOP;
+            else if (lower_on && k < lower_last)
+                span_next <= NEXT_LOWER;
+            else
+                span_next <= NEXT_UPPER;
+            lower_next_a <= 7'(lower_depth + 11'd1);
+            lower_next_b <= 8'd96 + 8'(7'(lower_depth + 11'd1));
+            upper_next_a <= 7'(upper_depth - 11'd1);
+            upper_next_b <= 8'd96 + 8'(7'(upper_depth - 11'd1));
+            upper_depth_b <= 8'd96 + 8'(upper_depth[6:0]);
+        end
+    end
 
     always_comb begin
-        if (step != SPAN)
-            depth_ahead = lower_on ? 7'd0 : 7'(upper_top);
-        else if (!phase)
-            depth_ahead = depth;
-        else if (!re_done)
-            depth_ahead = 7'(upper_depth);
-        else if (next_jump)
-            depth_ahead = 7'(upper_top);
-        else if (next_lower)
-            depth_ahead = 7'(lower_depth + 11'd1);
-        else
-            depth_ahead = 7'(upper_depth - 11'd1);
+        case (span_next)
+            NEXT_SECOND: begin
+                span_pick_a = 9'(upper_depth[6:0]);
+                span_pick_b = 9'(upper_depth_b);
+            end
+            NEXT_TOP: begin
+                span_pick_a = 9'(upper_top[6:0]);
+                span_pick_b = 9'(upper_top_b);
+            end
+            NEXT_LOWER: begin
+                span_pick_a = 9'(lower_next_a);
+                span_pick_b = 9'(lower_next_b);
+            end
+            default: begin
+                span_pick_a = 9'(upper_next_a);
+                span_pick_b = 9'(upper_next_b);
+            end
+        endcase
     end
 
     always_ff @(posedge clk) begin
-        span_address_a <= phase_ahead ? 9'd192 + 9'(depth_ahead) : 9'(depth_ahead);
-        span_address_b <= phase_ahead ? 9'd288 + 9'(depth_ahead) : 9'd96 + 9'(depth_ahead);
+        if (span_step_up) begin
+            span_address_a <= span_address_a + 9'd192;
+            span_address_b <= span_address_b + 9'd192;
+        end else begin
+            span_address_a <= span_pick_a;
+            span_address_b <= span_pick_b;
+        end
     end
+
+`ifndef SYNTHESIS
+    // The address must be the decode of the pass state in every SPAN clock.
+    always_ff @(posedge clk) begin
+        if (!rst && step == SPAN
+                && (span_address_a != (phase ? 9'd192 : 9'd0) + 9'(depth)
+                    || span_address_b != (phase ? 9'd288 : 9'd96) + 9'(depth)))
+            $error("cleanup_window: span address %0d/%0d, the pass state decodes to %0d/%0d",
+                   span_address_a, span_address_b, (phase ? 9'd192 : 9'd0) + 9'(depth),
+                   (phase ? 9'd288 : 9'd96) + 9'(depth));
+    end
+`endif
 
     // stage records
     logic [5:0] core_element [1:5];

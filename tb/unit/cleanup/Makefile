@@ -14,7 +14,7 @@ SIM       := $(BUILD)/obj/Vcleanup_tb
 VECTORS   := $(BUILD)/vectors_seed$(SEED)
 GENERATOR := make_vectors.py $(ROOT)/model/dfcmodel/fixed/cleanup.py $(ROOT)/model/dfcmodel/fixed/fft.py $(TABLES)
 
-.PHONY: test selftest extended extended-selftest lint ooc clean
+.PHONY: test selftest selftest-address extended extended-selftest lint ooc clean
 
 test: $(SIM) $(VECTORS)/symbols.txt
 	cd $(ROOT) && $(SIM) +vectors=$(VECTORS)
@@ -41,6 +41,27 @@ selftest: $(SIM)
 	    grep -m 3 "FAIL" $(BUILD)/bad_$$mutation/sim.log; \
 	    echo "selftest: $$mutation caught"; \
 	done
+	@$(MAKE) --no-print-directory selftest-address
+
+# The phase-1 span address one word off, in a copy of cleanup_window.sv,
+# must stop the run with the window's span address check.
+selftest-address: $(SIM) $(VECTORS)/symbols.txt
+	@mkdir -p $(BUILD)/fault_address
+	@sed 's/span_address_a <= span_address_a + 9.d192;/span_address_a <= span_address_a + 9'"'"'d193;/' \
+	    $(ROOT)/rtl/cleanup_window.sv > $(BUILD)/fault_address/cleanup_window.sv
+	@! cmp -s $(ROOT)/rtl/cleanup_window.sv $(BUILD)/fault_address/cleanup_window.sv || { \
+	    echo "selftest: address, the fault was not planted"; exit 1; }
+	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-lint -Wno-style \
+	    --top-module cleanup_tb --Mdir $(BUILD)/fault_address/obj -j 2 \
+	    $(filter-out %/cleanup_window.sv,$(RTL)) $(BUILD)/fault_address/cleanup_window.sv \
+	    $(ROOT)/rtl/fft_bin_buffer.sv cleanup_tb.sv > $(BUILD)/fault_address/build.log 2>&1
+	@if (cd $(ROOT) && $(SIM:$(BUILD)/obj/%=$(BUILD)/fault_address/obj/%) +vectors=$(VECTORS)) \
+	        > $(BUILD)/fault_address/sim.log 2>&1; then \
+	    echo "selftest: address passed, the span address check missed it"; exit 1; \
+	fi; \
+	grep -m 1 "cleanup_window: span address" $(BUILD)/fault_address/sim.log || { \
+	    echo "selftest: address failed without the span address check"; tail -n 3 $(BUILD)/fault_address/sim.log; exit 1; }; \
+	echo "selftest: address caught"
 
 # extended CP, the vectors of dfcmodel.unit_vectors with the extended window
 EXTENDED := $(BUILD)/extended_seed$(SEED)

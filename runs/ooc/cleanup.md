@@ -360,3 +360,41 @@ The unit testbench passes bit for bit in both prefix modes, and both planted err
 - The core table still has the add of the row above and the block compare in front of its block RAMs.
 - Unit 1, seeds 3 and 4 out of context, hold and the routed whole design were not run. The whole design was not synthesized, so its per-unit counts are not measured.
 - Unit 2, seed 2 of commit 4124b14 was not run.
+
+## Span address from registers only
+
+The release run of commit 3e4d6ec (runs/release/14-release-timing-miss.md) missed local_clk on seeds 1 and 3, both on the span table address of a cleanup window: the depth compares and the `depth_ahead` select sat in front of `span_address_a/b`, and the placer put that register beside the span table, 2.5 to 3.5 ns of routing away from the pass state.
+
+Only registers and selects now sit in front of the address register. The phase-1 address is the phase-0 one plus 192, since the depth holds between the two clocks of a tick. The phase-0 address of the next tick is one of four registered candidates (the upper depth, the upper top, the lower depth plus one and the upper depth less one, each with its port B value 96 above it), and the phase-0 clock registers which one from the comparisons that also give `next_lower` and `next_jump`. The setup loads the first RE's address as the lower candidate on its third clock. The compare `k + 1 < upper_first` became one compare against `upper_first - 1`, registered in the setup, because with the add in front it led all four runs of an earlier form of this change (5.7 to 6.1 ns from `window.k` to the choice register). The span table reads the same word on the same clock as before.
+
+Simulation checks that in every SPAN clock the address is the decode of the pass state (`phase` 0: 0 and 96 plus the depth, `phase` 1: 192 and 288 plus the depth). `make -C tb/unit/cleanup selftest-address`, which `selftest` runs, builds a copy of the window whose phase-1 address is one word off and needs that check to stop it:
+
+```
+%Error: cleanup_window.sv:386: Assertion failed in cleanup_tb.unit[0].dut.window: cleanup_window: span address 193/288, the pass state decodes to 192/288
+selftest: address caught
+```
+
+| Sources | Unit | Seed | Fmax after routing | Flip-flops | LUT4 | Worst path |
+|---|---|---|---|---|---|---|
+| commit 3e4d6ec (as "registered addresses" above) | 0 | 1 | 170.39 MHz | 2,007 | 3,735 | `window.lower_depth` to `window.span_address_b` |
+| commit 3e4d6ec | 0 | 2 | 180.77 MHz | 2,007 | 3,735 | `sine_rom` to `span_sine` |
+| commit 3e4d6ec | 2 | 1 | 176.77 MHz | 2,007 | 3,735 | `window.core_element` to `window` multiplier A input |
+| commit 3e4d6ec | 2 | 2 | 182.92 MHz | 2,007 | 3,735 | `moments.upper` to `moments` tap match |
+| span address from registers | 0 | 1 | 182.58 MHz | 2,068 | 3,793 | `edges.bit_index` to `edges.scaled` |
+| span address from registers | 0 | 2 | 173.34 MHz | 2,068 | 3,793 | `moments.old_sum` to `window` multiplier B input |
+| span address from registers | 2 | 1 | 175.44 MHz | 2,068 | 3,792 | `moments.old_sum` to `window` multiplier B input |
+| span address from registers | 2 | 2 | 168.41 MHz | 2,068 | 3,792 | `moments.old_sum` to `window` multiplier B input |
+
+The cleanup sources of 3e4d6ec are those of 219594e, so its rows are the "registered addresses" rows above. The "span address from registers" rows are the commit that adds this section. The unit grows by 61 flip-flops and 58 LUT4 out of context. No span address path is among the worst of the four runs.
+
+```
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=1 OOC=<folder>   # also seed 2 and unit 2
+make -C tb/unit/cleanup test selftest extended extended-selftest lint
+```
+
+The unit testbench passes bit for bit in both prefix modes (11 normal and 16 extended symbols), and the planted errors are caught in each.
+
+### Not checked
+
+- Unit 1, seeds 3 and 4 out of context, and hold were not run. The routed whole design is the release run that follows this commit.
+- The old-sum path into the window's multiplier B input, now the worst of three runs, was not changed.
