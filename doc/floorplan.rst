@@ -150,7 +150,10 @@ edges         receiver and link regions                       routes, local_clk 
                                                               127.91 to 132.91 MHz on all four seeds
                                                               (``make pnr-seeds`` of aa78f40); 126.89,
                                                               129.89, 125.91 and 116.41 MHz on seeds 1
-                                                              to 4 (release run of 1642a71, release 1.1)
+                                                              to 4 (release run of 1642a71, release 1.1);
+                                                              with extended CP, 124.94, 126.61, 130.07 and
+                                                              128.27 MHz on seeds 1 to 4 (release run of
+                                                              b278170, release 2.0)
 bands         one horizontal band per path group              strict legaliser not finished (static placer),
                                                               no place for a carry cell (heap placer), run
                                                               record *Sixth place and route*; the capacity
@@ -174,40 +177,47 @@ name prefix.
 
    Placement of the routed whole design on seed 1 with the ``edges`` layout,
    coloured by unit, with the regions outlined (release run of commit
-   1642a71, release 1.1). The figure is drawn by ``make floorplan`` from the
+   b278170, release 2.0). The figure is drawn by ``make floorplan`` from the
    routed netlist.
 
 Utilisation
 -----------
 
-The synthesized netlist of the release run of commit 1642a71, release 1.1
-(run record *Utilisation by unit of the release 1.1 netlist*), has these
-figures per unit, counted with ``python3 scripts/utilisation.py
-build/synth/dfc_top.json --units``. A CCU2C counts as two LUT4s and a
-DPR16X4 as two. Yosys names a logic cell after one of its nets, so a unit's
-logic that hangs off a top-level net (an input driven by a register copy,
-say) gets a top-level name. Such a logic cell is counted in the unit that
-all its neighbours on nets of up to 16 loads belong to, and register copies
-stay in the top level. Counted by name alone (``--no-attach``) the top level
-of the same netlist had 266 LUT4. They are the reference for the next release, and
-``runs/synth/units-release-1.1.yaml`` holds them per unit for
-``scripts/check_growth.py``.
+The synthesized netlist of the release run of commit b278170, release 2.0
+(run record *Release run of commit b278170*), has these figures per unit,
+counted with ``python3 scripts/utilisation.py build/synth/dfc_top.json
+--units``, beside those of release 1.1 (commit 1642a71) counted the same
+way. A CCU2C counts as two LUT4s and a DPR16X4 as two. Yosys names a logic
+cell after one of its nets, so a unit's logic that hangs off a top-level net
+(an input driven by a register copy, say) gets a top-level name. Such a
+logic cell is counted in the unit that all its neighbours on nets of up to
+16 loads belong to, and register copies stay in the top level. Counted by
+name alone (``--no-attach``) the top level of the release 1.1 netlist had
+266 LUT4. ``runs/synth/units-release-2.0.yaml`` and
+``runs/synth/units-release-1.1.yaml`` hold the figures per unit; the release
+1.1 table is the reference of ``scripts/check_growth.py``, which allows no
+unit more than a tenth above it in any resource.
 
-==============================  =====  ============  ============  ======  ==========
-Unit                            Count  LUT4          Flip-flops    DP16KD  MULT18X18D
-==============================  =====  ============  ============  ======  ==========
-Receiver                        1      362           381           3       0
-NCO with receive window         3      1,381-1,960   1,452-1,811   2       5
-FFT with bin buffer             3      6,178-6,213   5,087         42      15
-Cleanup                         3      3,003-3,018   1,933-1,935   6       12
-DMRS estimator                  3      5,047-5,232   3,721-4,047   7       8
-Loop engine                     1      6,059         5,067         4       6
-Mapper and link                 1      1,007         750           0       0
-Registers and tables            1      1,765         1,678         1       0
-Register copies and top level          71            1,797         0       0
-Whole design                           57,689        47,622        179     126
-==============================  =====  ============  ============  ======  ==========
+==============================  =====  ============  ============  ============  ============  ======  ==========
+Unit                            Count  LUT4, 1.1     LUT4, 2.0     Flip-flops,   Flip-flops,   DP16KD  MULT18X18D
+                                                                   1.1           2.0
+==============================  =====  ============  ============  ============  ============  ======  ==========
+Receiver                        1      362           380           381           389           3       0
+NCO with receive window         3      1,381-1,960   1,390-1,959   1,452-1,811   1,542-1,901   2       5
+FFT with bin buffer             3      6,178-6,213   6,213-6,216   5,087         5,417         42      15
+Cleanup                         3      3,003-3,018   3,121-3,137   1,933-1,935   2,051-2,053   6       12
+DMRS estimator                  3      5,047-5,232   5,225-5,407   3,721-4,047   3,832-4,158   7       8
+Loop engine                     1      6,059         6,153         5,067         5,096         4       6
+Mapper and link                 1      1,007         1,092         750           757           0       0
+Registers and tables            1      1,765         1,770         1,678         1,680         1       0
+Register copies and top level          71            59            1,797         1,809         0       0
+Whole design                           57,689        58,808        47,622        49,627        179     126
+==============================  =====  ============  ============  ============  ============  ======  ==========
 
-nextpnr packs this into 66,536 of the device's 83,640 logic cells (79 %) and
-47,622 of its flip-flops (56 %), with 179 of 208 block RAMs and 126 of 156
-multipliers (release run of commit 1642a71, seed 1).
+The block RAM and multiplier counts of every unit are those of release 1.1.
+The largest growth is the FFT's flip-flops, +6.5 % (the growth step of
+the release run).
+
+nextpnr packs this into 67,689 of the device's 83,640 logic cells (80 %) and
+49,627 of its flip-flops (59 %), with 179 of 208 block RAMs and 126 of 156
+multipliers (release run of commit b278170, seed 1).

@@ -51,75 +51,72 @@ step from synthesis to the bitstream.
 ## Status
 
 This section says what is met and what is open, each figure with the commit
-and run that made it. Release 1.1 is commit 1642a71. Its release run is
-`make release` on a clean checkout of that commit with an empty build
-folder (runs/release/10-release.md); the figures below come from that run
-unless another source is named. Release 1.0 is commit 9bbfecd
-(runs/release/09-release.md), which misses local_clk.
-
-Release 2.0, with extended cyclic prefix, is not made. Four release runs of
-the extended design passed every step but timing or one other. The last,
-of commit 3e4d6ec (runs/release/14-release-timing-miss.md), passed every
-step except timing: local_clk met on seeds 2 and 4 (131.91 and 128.24 MHz)
-and missed on the committed seed 1 (119.90 MHz) and on seed 3 (109.85 MHz),
-both on the cleanup window's span address. In that run CI passed 18 of 18
-checks, `make full` every normal and extended full-length case, line
-coverage reached 95.9 % of 4,011 lines, the smoke case of each prefix mode
-passed on the synthesized netlist and in the four-state run, all 2,063
-crossing bits were listed, the 71 register copies passed, no unit grew by
-more than a tenth against release 1.1 (largest FFT flip-flops, +6.5 %), the
-constraints were unchanged since release 1.1 and the bitstream packed. The
-earlier runs are runs/release/11-, 12- and 13-release-timing-miss.md, and
-the closure rounds between them runs/pnr/16-closure-rounds.md.
+and run that made it. Release 2.0, which adds extended cyclic prefix
+selected per cell by CONTROL.EXTENDED_CP, is commit b278170. Its release
+run is `make release` on a clean checkout of that commit with an empty
+build folder (runs/release/15-release.md); the figures below come from that
+run unless another source is named. Release 1.1 is commit 1642a71
+(runs/release/10-release.md) and release 1.0 commit 9bbfecd
+(runs/release/09-release.md), which misses local_clk. The release runs of
+the extended design that missed timing are runs/release/11- to
+14-release-timing-miss.md, and the closure rounds between them
+runs/pnr/16-closure-rounds.md.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass, 1,976 s in the release run beside the other release steps and other work on 15 cores; with extended CP, 18 of 18 in 594 s from a fresh clone with an empty HOME | release run, commit 1642a71; runs/ci/06-fresh-clone.md, commit 4124b14 |
-| Pin and bank plan | frozen, checked against the device database | `make pins`, release run |
-| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model, with planted errors caught, and the receiver's ten flipped expectations caught | `make ci`, release run |
-| Top-level testbench | 30 short cases bit-exact at the pins, among them radio loss and relock, a radio loss while the loop engine works through a round, the radio stopped at prefix samples -64, -33 and -1, the schedule deadline met and missed by one clock, wrong subframe numbers at one marker and at two in a row, a misplaced marker and a `1001` marker where `0110` belongs, each reset and a local PLL lock loss in mid-traffic, a loop reset placed nine clocks before a mailbox arrival, commit cutoff, drifting clock, a user moved between subframes and a 3-PRB user locking with the loop closed | `make -C tb/top short`, release run |
-| Full-length runs at the pins | `full_five_users`, `full_radio_loss`, `doppler_coast` and four loop resets placed one clock before, at and after E(s), a take-up and a mailbox arrival pass every check: radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, every DMRS update in force at s + 3, lock after 2.43 to 2.93 subframes and again after the radio loss | `make full`, release run |
-| Latency | exactly 10,944 local clocks from E(s) to the first header group for every symbol; at the pins 10,953.6 to 10,955.5 local clocks; last RE at 141,304 ns of the 142,692 ns bound | `make full`, release run |
-| Clock crossings | all 2,053 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
-| Register copies | 62 copies, each a cell of its own reaching only its units | `make copies`, release run |
-| Line coverage of the top-level testbench | 95.7 % of 3,830 RTL lines, 30 cases | `scripts/coverage.py`, release run |
-| Smoke case on the synthesized netlist | 28 of 28 symbols bit-exact, 199,998 cycles of the cell check without a difference | release run |
-| Four-state run (Icarus) | smoke case bit-exact, no unknown level inside the check window, planted unknown RE caught | release run |
-| Timing, full device | met on the committed seed 1 and on seeds 2 and 3: local_clk 126.89, 129.89 and 125.91 MHz against 122.94 MHz, every other clock met; seed 4 misses local_clk at 116.41 MHz on the NCO's fold path. Hold bound, crossing delays, reset assertions and Gray pointer skew within their bounds on every seed | runs/release/10-release.md; runs/pnr/13-closure-seeds.md for the fixes |
-| Bitstream | seed 1 packs, 1,778,011 bytes (not committed) | release run |
-| Utilisation | 57,689 LUT4 (requirements 44,900 LUTs), 47,622 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105); per-unit tables of releases 1.0 and 1.1 in runs/synth/units-release-1.0.yaml and units-release-1.1.yaml, the second the reference for the next release's growth limit (`scripts/check_growth.py`) | runs/synth/04-utilisation-release.md, commit 1642a71 |
-| SNR after lock, every scenario of the SNR table | met in all 60 rows, worst loss 0.07 dB (3-PRB user between opposite-offset runs) | runs/model/snr_loss.md, commits c95545a and 9bbfecd |
-| SNR with an ideal loop, single cases | met, worst 0.39 dB (five adjacent one-PRB users) | runs/model/cleanup_snr.md, commits c95545a and 9bbfecd |
-| Lock within ten subframes, 3 PRBs and more | met in all 720 runs, worst 2.9 subframes | runs/model/lock_time.md, commits c95545a and 9bbfecd |
-| Lock within ten subframes, 1 and 2 PRBs | met in all 1,440 runs, worst 4.4 subframes at 10 dB | runs/model/lock_small.md, commits c95545a and 9bbfecd |
-| Discriminator branch | no wrong branch in 3,180,600 readings up to ±0.5 µs of timing error on flat PRBs | runs/model/discriminator_sweep.md, commits c95545a and 9bbfecd |
-| Delay spread | a last arrival (largest delay plus late timing) of up to 96 samples (3.1 µs) and an early timing error of up to 0.5 µs meet the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md, doc/spec/performance.rst |
+| CI (`make ci`) | 18 of 18 checks pass (381 model tests, 47 short top-level cases), 1,003 s in the release run beside the other release steps; 18 of 18 in 594 s from a fresh clone with an empty HOME | release run, commit b278170; runs/ci/06-fresh-clone.md, commit 4124b14 |
+| Pin and bank plan | frozen, checked against the device database; the constraints are those of release 1.1 (`git diff 1642a71 -- constraints/` empty) | `make pins` and the constraints step, release run |
+| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model in both prefix modes, with planted errors caught in each mode, and the receiver's ten flipped expectations caught | `make ci`, release run |
+| Top-level testbench | 47 short cases bit-exact at the pins, 30 in normal CP (radio loss and relock, radio stops in the prefix, deadline met and missed by one clock, marker faults, each reset and a local PLL lock loss in mid-traffic, loop resets at deciding clocks, commit cutoff, drifting clock, a user moved, a 3-PRB user locking) and 17 with extended CP (smoke, five users updating together at s + 3, radio loss and relock, mode changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, losses before and inside a change, a late schedule, reads in a local reset) | `make -C tb/top short` in CI, release run; tb/top/README.md |
+| Full-length runs at the pins | every normal and extended full-length case passes every check, and every planted fault of the checks is caught. Normal CP (`full_five_users`): radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, 24 of 24 DMRS rounds in force at s + 3, lock after 2.43 to 2.93 subframes and again after a radio loss. Extended CP (`full_ext_five_users`, 12 subframes): 24 of 24 rounds in force at s + 3, lock after 2.42 to 2.92 subframes, baseband 921.6 Mb/s of REs; `full_ext_radio_loss` relocks after 2.42 to 2.92 subframes | `make full`, release run |
+| Latency | header group 0 exactly 10,944 local clocks after E(s) in normal CP and 12,353 in extended CP for every compared symbol; at the pins 10,953.6 to 10,955.4 and 12,362.6 to 12,364.5 local clocks; last RE by 141,304 ns of the 142,692 ns bound (normal) and 152,771 ns of 166,642 ns (extended) | `make full`, release run |
+| Clock crossings | all 2,063 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
+| Register copies | 71 copies, each a cell of its own reaching only its units | `make copies`, release run |
+| Line coverage of the top-level testbench | 95.9 % of 4,038 RTL lines, 47 cases | `scripts/coverage.py`, release run |
+| Synthesized netlist | `smoke` (28 of 28 symbols) and `tb_ext_smoke` (24 of 24) bit-exact; 199,998 cycles of the cell check without a difference | release run |
+| Four-state run (Icarus) | `smoke` and `tb_ext_smoke` bit-exact, no unknown level inside the check window, planted unknown RE caught | release run |
+| Timing, full device | met on all four seeds: local_clk 124.94 (committed seed 1), 126.61, 130.07 and 128.27 MHz against 122.94 MHz, every other clock met. Hold bound (worst 0.513 ns), crossing delays (worst 4.510 ns of 8.13), reset assertions (worst 10.967 ns of 16.27) and Gray pointer skew (at most 0.499 ns of 1.2) within their bounds on every seed | runs/release/15-release.md |
+| Bitstream | seed 1 packs, 1,785,757 bytes (not committed); not loaded on a device | release run |
+| Growth against release 1.1 | no unit or resource over a tenth; largest the mapper and link's LUT4 (+8.4 %), the FFT's flip-flops (+6.5 %), NCO 2's flip-flops (+6.2 %) and the cleanup's flip-flops (+6.1 %) | growth step, release run; runs/synth/05-utilisation-release-2.0.md |
+| Utilisation | 58,808 LUT4 (requirements 44,900 LUTs), 49,627 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105); packed into 67,689 of 83,640 logic cells; per-unit tables of releases 1.0, 1.1 and 2.0 in runs/synth/units-release-*.yaml | runs/synth/05-utilisation-release-2.0.md, commit b278170 |
+| SNR after lock, every scenario of the SNR table | met in all 60 rows in normal CP (worst loss 0.07 dB, 3-PRB user between opposite-offset runs) and in extended CP (worst 0.09 dB) | runs/model/snr_loss.md, commits c95545a and 9bbfecd; runs/model/snr_loss_extended.md, commit 30648da |
+| SNR with an ideal loop, single cases | met, worst 0.39 dB in normal CP and 0.45 dB in extended CP (five adjacent one-PRB users) | runs/model/cleanup_snr.md, commits c95545a and 9bbfecd; runs/model/cleanup_snr_extended.md, commit 30648da |
+| Lock within ten subframes | normal CP: met in all 720 runs of 3 PRBs and more (worst 2.9 subframes) and all 1,440 runs of 1 and 2 PRBs (worst 4.4 subframes at 10 dB); extended CP: within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs | runs/model/lock_time.md and lock_small.md, commits c95545a and 9bbfecd; runs/model/lock_time_extended.md, lock_small_extended.md and lock_widths_extended.md, commit 30648da |
+| Discriminator branch | no wrong branch in 3,180,600 readings up to ±0.5 µs of timing error on flat PRBs, in normal CP and in the extended sweep of as many readings | runs/model/discriminator_sweep.md, commits c95545a and 9bbfecd; runs/model/discriminator_sweep_extended.md, commit 30648da |
+| Delay spread | a last arrival of up to 96 samples (3.1 µs) in normal CP and 464 samples (15.1 µs) in extended CP, with an early timing error of up to 0.5 µs, meets the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md; runs/model/delay_spread_extended.md, commit 30648da; doc/spec/performance.rst |
 | Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
-| Extended CP performance | every bar met: SNR after lock 60 of 60 rows (worst 0.09 dB), five 1-PRB users 0.45 dB with an ideal loop, lock within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs, discriminator sweep unchanged, a last arrival of up to 464 samples (15.1 µs) | runs/model/*_extended.md, doc/spec/performance.rst, section *Extended CP* |
-| Extended CP in the RTL and testbenches | every unit that the mode touches bit-exact against the model in both modes in its unit testbench, with planted errors caught in extended CP; 15 short extended top-level cases (smoke, five users updating together at s + 3, radio loss and relock, changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, a loss before and inside a change) in `short` and CI, and 2 full-length extended cases in `make full` | `make ci` of commit 2e4a791 (18 of 18, 1,049 s for its longest check); tb/top/README.md, section *Extended CP*; runs/tb/01-extended-cp.md, 02-nco-mode-tag.md, 03-extended-cp-fixes.md |
-| Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in all 46 short cases, LATE_SCHEDULES 1 in `tb_deadline_late` and `tb_ext_deadline_late` and 0 in the others; one late schedule fewer planted and caught | `make -C tb/top -k -j3 short` and `make -C tb/top -k selftest plants` at commit 0b130de, outside a release run |
-| Extended CP, line coverage, netlist and four-state runs | 95.8 % of 3,901 RTL lines over the 45 short cases; `tb_ext_smoke` passes on the synthesized netlist and in the Icarus four-state run; `make full` passes every normal and extended full-length case | `scripts/coverage.py`, `scripts/netlist_sim.py`, `make -C tb/top fourstate-extended` and `make full` on main at commits d4bd7d8 and 5d4c2ef, outside a release run |
-| Extended CP, timing and area | not met on the committed seed: local_clk 119.90, 131.91, 109.85 and 128.24 MHz on seeds 1 to 4, every other clock met, hold, crossings, reset assertions and Gray pointer skew within their bounds on every seed; every unit within a tenth of release 1.1 (largest FFT flip-flops +6.5 %) | runs/release/14-release-timing-miss.md, commit 3e4d6ec; runs/pnr/16-closure-rounds.md |
+| Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in every short case | `make -C tb/top short`, release run |
+
+Missed targets, each with its best figure and cause (details in the known
+issues):
+
+- Area: 58,808 LUT4 against the requirements' 44,900 LUTs, 179 block RAMs
+  against 149 and 126 multipliers against 105 (known issue 2).
+- Radio loss flagged within one symbol at a change from normal to extended
+  CP: a loss first seen in a window of about 1,400 clocks around the last
+  normal symbol gets its first flagged header up to 94.8 µs later, more
+  than one extended symbol period of 83.3 µs (known issue 19, review row
+  X1). No symbol goes out valid after the loss.
 
 ## Known issues
 
 1. Seed 4 of the release 1.1 run misses local_clk at 116.41 MHz, by
    0.45 ns on NCO 1's fold path, where the difference of the stored prefix
    sample and the body sample feeds the fold multiplier's input without a
-   register and the multiplier was placed far from its logic (main now
+   register and the multiplier was placed far from its logic (release 2.0
    registers that difference, runs/pnr/15-extended-closure.md). The committed
    seed and two others meet, which is the release bar
    (runs/release/10-release.md). Release 1.0 misses local_clk on every seed
    (runs/release/09-release.md). The link scheduler, NCO, FFT and cleanup
    endpoints that had 0.22 to 0.58 ns of slack in release 1.0 were left as
    they were.
-2. Area is above the requirements' estimates: 57,689 LUT4 against 44,900
-   LUTs, 179 block RAMs against 149 and 126 multipliers against 105
-   (runs/synth/04-utilisation-release.md). The estimator (5,047 to 5,232
-   LUT4 each against 2,800), the loop engine (6,059 against 3,500), the
-   cleanup (about 3,000 against 2,500), the NCO with its receive window (up
-   to 1,956 against 1,000) and the FFT (about 6,200 against 5,500) are
-   over.
+2. Area is above the requirements' estimates: 58,808 LUT4 against 44,900
+   LUTs, 179 block RAMs against 149 and 126 multipliers against 105 in
+   release 2.0 (runs/synth/05-utilisation-release-2.0.md; release 1.1 had
+   57,689 LUT4). The estimator (5,225 to 5,407 LUT4 each against 2,800),
+   the loop engine (6,153 against 3,500), the cleanup (3,121 to 3,137
+   against 2,500), the NCO with its receive window (up to 1,959 against
+   1,000) and the FFT (6,213 to 6,216 against 5,500) are over.
 3. A 1-PRB user whose halves differ strongly can still read a wrong
    branch. The energy gate on the slope sum takes the wrong branches of the
    faded-half sweep from 165,101 to 14,921 of 810,000 readings, and the
@@ -166,33 +163,33 @@ the closure rounds between them runs/pnr/16-closure-rounds.md.
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case of each prefix mode only.
-12. Extended cyclic prefix is not released, because the committed seed
-    misses local_clk. The last release run, of commit 3e4d6ec, met on seeds
-    2 and 4 (131.91 and 128.24 MHz) and missed on seeds 1 and 3 (119.90 and
-    109.85 MHz) on the cleanup window's span address: since 27daa84 it is
-    formed a clock ahead from the window depth and registered beside the
-    span table, which puts the depth compares and the `depth_ahead` select
-    in front of a register that can be placed 2.5 to 3.5 ns of routing away
-    (runs/release/14-release-timing-miss.md). Taking the depth compares
-    into registers of their own a clock earlier would shorten it; it was
-    not done. Every
-    failing path of the last four release runs and of the two closure
-    rounds is a chain whose nets cross much of the die, because the path
-    groups are not held to regions and a unit's block RAMs and multipliers
-    can sit far from its logic; each fix moves every placement, so the
-    seeds that meet change from run to run (runs/pnr/16-closure-rounds.md).
-    Other paths that led a seed and are not changed: the NCO fold
-    difference into its multiplier's A input (seed 7 of 4124b14) and the
-    estimator's builder start copy into the builder (seed 5 of 4124b14).
-    Paths near the period on the unit's own runs out of context: the bin
-    buffer's port B read and the FFT delay lines' block-RAM reads (4.26 ns
-    clock to output, then a 2:1 select in the first stage), the cleanup's
-    sine word register beside its RAM, which the placer can still put 13
-    rows away, and the estimator builder's decode of the multiplier tag into
-    the reset of `builder.skew` (three levels) and of `finish_single` (three
-    levels). The DP16KD output register (0.72 ns clock to output against
-    4.26 ns) would take the RAM reads off the period, but Yosys does not
-    infer it and no unit uses it. VERSION reads 0x00020000 on main.
+12. Timing margin of release 2.0 is thin on the committed seed: local_clk
+    meets at 124.94 MHz against 122.94 MHz (0.13 ns) on seed 1, on a
+    register copy of path group 0's stage fields into the reset of NCO 0's
+    corrected schedule entry, 6.24 ns of its 8.00 ns routing; seeds 2 to 4
+    meet at 126.61 to 130.07 MHz (runs/release/15-release.md). Four release
+    runs of the extended design before it missed on the committed seed,
+    each on another path (runs/release/11- to 14-release-timing-miss.md):
+    every failing path of those runs and of the two closure rounds is a
+    chain whose nets cross much of the die, because the path groups are not
+    held to regions and a unit's block RAMs and multipliers can sit far
+    from its logic, so any change to the netlist moves every placement and
+    can move a seed back over the period (runs/pnr/16-closure-rounds.md).
+    Paths that led a seed in those runs and are not changed: the NCO fold
+    difference into its multiplier's A input (seed 7 of 4124b14), the
+    estimator's builder start copy into the builder (seed 5 of 4124b14),
+    and, in the release run, the estimator's `trigger_event` into the
+    enable of `finish_tag` (seeds 3 and 4, 7.69 and 7.80 ns). Paths near
+    the period on the units' own runs out of context: the bin buffer's port
+    B read and the FFT delay lines' block-RAM reads (4.26 ns clock to
+    output, then a 2:1 select in the first stage), the cleanup's sine word
+    register beside its RAM, which the placer can still put 13 rows away,
+    the cleanup moments' old sum into the window's multiplier B input (168.41
+    to 175.44 MHz out of context, runs/ooc/cleanup.md), and the estimator
+    builder's decode of the multiplier tag into the reset of `builder.skew`
+    (three levels) and of `finish_single` (three levels). The DP16KD output
+    register (0.72 ns clock to output against 4.26 ns) would take the RAM
+    reads off the period, but Yosys does not infer it and no unit uses it.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest
