@@ -872,8 +872,11 @@ faults are listed. Times are in local clocks.
        with a change each way, the write one clock before, on and after the
        cutoff, a write in the first clock after each reset, and rows X1 and
        X2, all passing in ``make ci`` and ``make full``. Line coverage over
-       the 45 short cases 95.8 %. Not yet: a release run of the extended
-       design.
+       the 45 short cases 95.8 %. The release run of commit b278170
+       (release 2.0, run record *Release run of commit b278170*) passes
+       every step with 17 short and 2 full-length extended cases, line
+       coverage 95.9 % over 47 short cases, and every clock met on all four
+       seeds.
    * - X4
      - *Radio link receiver* gave consecutive extended events as within
        3 clocks of 10,240, a shortest spacing of 10,237, while the latency,
