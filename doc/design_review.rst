@@ -337,11 +337,15 @@ same way, by a reader who had only the requirements and the change.
        extended-CP bit set and reads it back as 0. Release 2.0: the link
        unit testbench takes L, the cleanup start and the valid window from
        the tag in cases ``extended_cadence`` to ``extended_return_after``,
-       ``change`` and ``mixed`` (``make -C tb/unit/link``). Not written
-       yet: the FFT unit testbench's bound check in extended CP (last bin
-       by E(s) + 10,368), the cleanup unit testbench with the extended
-       window, and the top-level latency check of 12,353 clocks in every
-       extended case (row X3).
+       ``change`` and ``mixed`` (``make -C tb/unit/link``). The FFT unit
+       testbench's extended cases check every symbol's last bin write
+       against the deadline of the model's extended vectors (E(s) +
+       10,369, ``make -C tb/unit/fft extended``; worst 10,328 in the release
+       run of commit b278170), and its ``tight_deadline`` plant is caught in
+       extended CP. The cleanup unit testbench runs the extended window
+       (``make -C tb/unit/cleanup extended``). Every extended top-level
+       case compares the symbols it sends with header group 0 at E(s) +
+       12,353 (row X3; every ``tb_ext_`` case of that release run).
    * - V6
      - The last-bin bound of 8,960 did not allow for 100 ppm drift and shared
        a clock with the window start, and the latency budget left out the
