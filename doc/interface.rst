@@ -17,10 +17,12 @@ true (P) pin, with the complement pin implied by the I/O type.
 Port             Dir    I/O type    Function
 ===============  =====  ==========  =========================================
 radio_clk        in     LVDS 2.5 V  forwarded radio clock, 122.88 MHz
-radio_data[3:0]  in     LVDS 2.5 V  radio data lanes, 491.52 Mb/s
+radio_data[3:0]  in     LVDS 2.5 V  radio data lanes, 491.52 Mb/s, lane *i*
+                                    on ``radio_data[i]``
 radio_frame      in     LVDS 2.5 V  radio frame lane, 491.52 Mb/s
 bb_clk           out    LVDS 2.5 V  forwarded baseband link clock, 122.88 MHz
-bb_data[2:0]     out    LVDS 2.5 V  baseband data lanes, 491.52 Mb/s
+bb_data[2:0]     out    LVDS 2.5 V  baseband data lanes, 491.52 Mb/s, lane *i*
+                                    on ``bb_data[i]``
 bb_frame         out    LVDS 2.5 V  baseband frame lane, 491.52 Mb/s
 ref_clk          in     LVCMOS33    30.72 MHz reference
 reset_n          in     LVCMOS33    external reset, active low
@@ -164,9 +166,9 @@ Word address                Access  Register
 ==========================  ======  ==========================================
 
 Every address not in the table reads as zero and ignores writes. This holds
-for the gaps inside the shadow and schedule ranges too: words 7 to 15 of a
-user, users 5 to 15, word 3 of a schedule entry, symbols 14 and 15 and paths 5
-to 7. A write to a read-only register is ignored.
+for the gaps inside the counter, shadow and schedule ranges too: counter
+addresses 0x001A to 0x001F, words 7 to 15 of a user, users 5 to 15, word 3 of
+a schedule entry, symbols 14 and 15 and paths 5 to 7. A write to a read-only register is ignored.
 
 =================  =========  ===========
 Register           Address    Reset value
@@ -331,6 +333,10 @@ late by the rule of *Doppler estimation and loop engine*, section *Lock flags
 and late schedule*, the same event that sets IRQ_STATUS.LATE_SCHEDULE. It
 counts at the take-up and not at the header, so a late symbol counts even when
 it is later sent invalid, and nothing counts in host schedule mode.
+
+SYMBOLS_SENT and SYMBOLS_INVALID count a symbol on the clock on which its
+header group 0 is at the output DDR cells, E(*s*) + 10,944 (*Latency and link
+schedule*).
 
 A read takes all 32 bits of a counter in one local clock. An event in that
 same clock is counted but shows only in the next read. A clear in the same

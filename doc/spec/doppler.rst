@@ -834,7 +834,9 @@ for *t* exactly when its entry does, and the flags show the state written
 with the entries that *t* is derotated with.
 
 At E(*s*) of a DMRS symbol the local side expects the update from *s* for
-all five users, unless host schedule mode is set. Symbols 6 to 12 belong to
+all five users, unless host schedule mode is set. An update expected at
+E(*s*) stays expected when host schedule mode drops its entries, so a symbol
+of that round taken up after the bit is cleared is late. Symbols 6 to 12 belong to
 DMRS 3 of the same subframe, symbol 13 to DMRS 10 of the same subframe, and
 symbols 0 to 5 to DMRS 10 of the subframe before. In extended CP symbols 5
 to 10 belong to DMRS 2, symbol 11 to DMRS 8 of the same subframe, and symbols
