@@ -66,11 +66,16 @@ plants:
 
 fourstate: fourstate-smoke fourstate-extended fourstate-plant
 
+# Icarus takes about 6,000 s on each smoke case with the DP16KD model
+# (runs/tb/08-block-ram-model-icarus.md), so these two get 3 hours each
+# instead of run_case's one.
+FOURSTATE_TIMEOUT := 10800
+
 fourstate-smoke:
-	$(RUN) tests/cases/smoke.yaml --simulator icarus
+	$(RUN) tests/cases/smoke.yaml --simulator icarus --timeout $(FOURSTATE_TIMEOUT)
 
 fourstate-extended:
-	$(RUN) tests/cases/tb_ext_smoke.yaml --simulator icarus
+	$(RUN) tests/cases/tb_ext_smoke.yaml --simulator icarus --timeout $(FOURSTATE_TIMEOUT)
 
 fourstate-plant:
 	$(RUN) tests/cases/smoke.yaml --dut loopback --simulator icarus --plant unknown
