@@ -45,7 +45,7 @@ module fft_unit #(
     localparam logic [10:0] FLUSH_WORDS = 11'd1536;
 
     // input register
-    logic in_valid, in_start;
+    logic in_valid, in_start, bus_start;
     logic [1:0] in_stream;
     logic [10:0] in_index;
     logic [11:0] in_tag;
@@ -53,13 +53,15 @@ module fft_unit #(
 
     // The frame start is decoded ahead of the register, because the whole
     // frame check and the push decision follow it in one clock.
+    assign bus_start = st_valid && st_index == 11'd0 && st_stream == 2'd0;
+
     always_ff @(posedge local_clk) begin
         if (rst) begin
             in_valid <= 1'b0;
             in_start <= 1'b0;
         end else begin
             in_valid <= st_valid;
-            in_start <= st_valid && st_index == 11'd0 && st_stream == 2'd0;
+            in_start <= bus_start;
         end
         in_stream <= st_stream;
         in_index <= st_index;
@@ -69,28 +71,35 @@ module fft_unit #(
     end
 
     // frame count
-    // The test for the last position is kept in a register, so no adder or
-    // wide compare sits between the input register and the push decision.
-    logic start, match, good_now, last_now;
-    logic [12:0] next_position, following_position;
-    logic frame_good, next_is_last, next_bank;
+    // The count follows the stream bus, a clock ahead of the input register,
+    // so the position compare and the test for the last word can be
+    // registered and the push and completeness logic starts from flip-flops.
+    // bus_position is the position that the word on the bus must have to
+    // continue the frame.
+    logic start, good_now, last_now, in_order;
+    logic [12:0] bus_position;
+    logic frame_good, frame_good_ahead, next_bank;
 
     assign start = in_start;
-    assign match = start || {in_index, in_stream} == next_position;
-    assign good_now = (start || frame_good) && match;
-    assign following_position = start ? 13'd1 : next_position + 13'd1;
-    assign last_now = in_valid && !start && next_is_last && good_now;
+    assign good_now = start || in_order;
+    assign frame_good_ahead = in_valid ? good_now : frame_good;
 
+    // The last word cannot be a start, and it continues the frame only when
+    // both the bus and the count are at LAST_POSITION.
     always_ff @(posedge local_clk) begin
         if (rst) begin
-            next_position <= 13'd1;
-            next_is_last <= 1'b0;
+            bus_position <= 13'd1;
             frame_good <= 1'b0;
+            in_order <= 1'b0;
+            last_now <= 1'b0;
             next_bank <= 1'b0;
-        end else if (in_valid) begin
-            next_position <= following_position;
-            next_is_last <= following_position == LAST_POSITION;
-            frame_good <= good_now;
+        end else begin
+            if (st_valid)
+                bus_position <= bus_start ? 13'd1 : bus_position + 13'd1;
+            frame_good <= frame_good_ahead;
+            in_order <= frame_good_ahead && {st_index, st_stream} == bus_position;
+            last_now <= st_valid && frame_good_ahead && {st_index, st_stream} == LAST_POSITION
+                        && bus_position == LAST_POSITION;
             if (start)
                 next_bank <= !next_bank;
         end
@@ -156,12 +165,14 @@ module fft_unit #(
     assign word_fits = !in_valid || (good_now && start != tail_sampled);
     assign push_now = tail_ok && tail_final && word_fits && !void_now;
 
+    // A fall of radio_ok clears tail_ok with the reset, also on the last
+    // word, so the clock enable needs no term of radio_ok.
     always_ff @(posedge local_clk) begin
-        if (rst) begin
+        if (rst || void_now) begin
             tail_ok <= 1'b0;
         end else if (last_now) begin
-            tail_ok <= frame_live && !void_now;
-        end else if (void_now || (word_now && (tail_final || !word_fits))) begin
+            tail_ok <= frame_live;
+        end else if (word_now && (tail_final || !word_fits)) begin
             tail_ok <= 1'b0;
         end
         if (last_now) begin
@@ -468,6 +479,26 @@ module fft_unit #(
             assert (!(last_now && tail_ok))
                 else $error("%m: a symbol ended while the push of the symbol before it was open");
         end
+
+    // registered compare against the input register
+    // in_order and last_now must equal, on every clock out of reset, the
+    // compare of the input register with a count that follows that register.
+    logic [12:0] next_position;
+    logic reference_in_order, reference_last;
+
+    always_ff @(posedge local_clk)
+        if (rst)
+            next_position <= 13'd1;
+        else if (in_valid)
+            next_position <= start ? 13'd1 : next_position + 13'd1;
+
+    assign reference_in_order = frame_good && {in_index, in_stream} == next_position;
+    assign reference_last = in_valid && !start && next_position == LAST_POSITION && reference_in_order;
+
+    always @(posedge local_clk)
+        if (!rst)
+            assert (in_order == reference_in_order && last_now == reference_last)
+                else $error("%m: the registered position compare differs from that of the input register");
 `endif
 
     // bin bus and port A

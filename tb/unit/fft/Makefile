@@ -21,7 +21,7 @@ TABLES := $(ROOT)/rtl/gen
 TABLE_FILES := $(foreach p,1 2 3 4 5,$(TABLES)/fft_twiddle_$(p).hex)
 TABLE_CHECK := $(BUILD)/tables_checked
 
-.PHONY: test flush $(CASES) selftest selftest-reset selftest-early-read selftest-read-slot plants extended extended-selftest icarus lint ooc clean
+.PHONY: test flush $(CASES) selftest selftest-reset selftest-early-read selftest-read-slot selftest-compare plants extended extended-selftest icarus lint ooc clean
 
 test:
 	@failed=""; \
@@ -62,7 +62,7 @@ $(SIM): fft_tb.sv $(RTL) $(CELLS) $(TABLE_CHECK)
 # every planted error must make the testbench fail
 MUTATIONS := flip_bin wrong_ok wrong_bank tight_deadline
 
-selftest: $(SIM) selftest-reset selftest-early-read selftest-read-slot
+selftest: $(SIM) selftest-reset selftest-early-read selftest-read-slot selftest-compare
 	@for mutation in $(MUTATIONS); do \
 	    out=$(BUILD)/bad/$$mutation; \
 	    case=restart; [ $$mutation = tight_deadline ] && case=realistic; \
@@ -175,6 +175,26 @@ selftest-read-slot: $(BUILD)/cases/realistic/expect.txt $(TABLE_CHECK)
 	grep -m 1 "block RAM read slot" $(BUILD)/fault_read_slot/sim.log || { \
 	    echo "selftest: read slot failed without the read slot check"; tail -n 3 $(BUILD)/fault_read_slot/sim.log; exit 1; }; \
 	echo "selftest: read slot caught"
+
+# A copy of fft_unit.sv whose bus count does not restart at a symbol start
+# must stop the realistic case with the check that the registered compare
+# equals that of the input register.
+selftest-compare: $(BUILD)/cases/realistic/expect.txt $(TABLE_CHECK)
+	@mkdir -p $(BUILD)/fault_compare
+	@sed "s/bus_position <= bus_start ? 13'd1 : bus_position + 13'd1;/bus_position <= bus_position + 13'd1;/" \
+	    $(ROOT)/rtl/fft_unit.sv > $(BUILD)/fault_compare/fft_unit.sv
+	@! cmp -s $(ROOT)/rtl/fft_unit.sv $(BUILD)/fault_compare/fft_unit.sv || { \
+	    echo "selftest: compare, the fault was not planted"; exit 1; }
+	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
+	    --top-module fft_tb -GTWIDDLE_DIR='"$(TABLES)"' \
+	    --Mdir $(BUILD)/fault_compare/obj -j 2 fft_tb.sv $(filter-out %/fft_unit.sv,$(RTL)) \
+	    $(BUILD)/fault_compare/fft_unit.sv $(CELLS) > $(BUILD)/fault_compare/build.log 2>&1
+	@if $(BUILD)/fault_compare/obj/Vfft_tb +vectors=$(BUILD)/cases/realistic > $(BUILD)/fault_compare/sim.log 2>&1; then \
+	    echo "selftest: compare passed, the registered compare check missed it"; exit 1; \
+	fi; \
+	grep -m 1 "registered position compare differs" $(BUILD)/fault_compare/sim.log || { \
+	    echo "selftest: compare failed without the registered compare check"; tail -n 3 $(BUILD)/fault_compare/sim.log; exit 1; }; \
+	echo "selftest: compare caught"
 
 # extended CP, the vectors of dfcmodel.unit_vectors with 12-bit tags and the extended deadline
 EXTENDED_CASES := realistic tones wrap short
