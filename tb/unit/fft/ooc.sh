@@ -19,4 +19,4 @@ yosys -q -l "$OUT/yosys.log" -p "
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
     --json "$OUT/fft_unit.json" --pre-pack tb/unit/fft/ooc_clock.py --seed "$SEED" \
-    --report "$OUT/report.json" --log "$OUT/nextpnr.log"
+    --report "$OUT/report.json" --detailed-timing-report --log "$OUT/nextpnr.log"
