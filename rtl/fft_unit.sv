@@ -71,11 +71,10 @@ module fft_unit #(
     end
 
     // frame count
-    // The count follows the stream bus, a clock ahead of the input register,
-    // so the position compare and the test for the last word can be
-    // registered and the push and completeness logic starts from flip-flops.
-    // bus_position is the position that the word on the bus must have to
-    // continue the frame.
+    // The count runs a clock ahead, on the stream bus, so the position
+    // compare and the last-word test are registered and the push logic
+    // starts from flip-flops. bus_position is the position that the word on
+    // the bus needs to continue the frame.
     logic start, good_now, last_now, in_order;
     logic [12:0] bus_position;
     logic frame_good, frame_good_ahead, next_bank;
