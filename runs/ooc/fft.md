@@ -692,3 +692,147 @@ stage 1's row select inverted differed on 97,383 of 102,298 clocks.
 - Seeds 3 and 4 and hold were not run.
 - The twiddle tables of pairs 1 and 2 still read without the output
   register and now give the worst path of both seeds.
+
+## Position compare registered a clock ahead
+
+On the full device two of the four routed seeds of the edges floorplan
+missed `local_clk` on the completeness logic of the flush (*Eight seeds of
+the edges and slabs floorplans on the flush netlist*, section *Worst paths
+of the edges seeds*). The path ran from `next_position` through the 13-bit
+compare with the input register's `{in_index, in_stream}`, then
+`frame_good`, `good_now` and `last_now`, into the clock enable of `tail_ok`
+or the reset of `tail_sampled`. Out of context the unit met 163 MHz, but the
+same logic was already near the top of the endpoint list, where `flush_on`
+was the second worst endpoint of seed 1 with 1.11 ns of slack.
+
+The count now runs one clock ahead, on the stream bus. `bus_position` is the
+position that the word on the bus needs to continue the frame, and it
+advances on `st_valid` and restarts on a start decoded from the bus, as
+`in_start` already was. Two flags are registered from it for the word that
+enters the input register: `in_order` (the frame is good so far and the word
+is at the expected position) and `last_now` (the word is at position 8,191
+and the count agrees). `good_now` is then `in_start || in_order`, and every
+term of the push and completeness logic comes from a flip-flop. We also
+moved the `radio_ok` fall into the reset of `tail_ok`. A fall clears
+`tail_ok` on every branch before and after, so this only takes its two terms
+out of the clock enable. `next_position` and `next_is_last` are gone, and
+synthesis removes `in_index` and `in_stream`, which only the simulation
+check below still reads.
+
+LUT levels in front of the flush registers, from `python3
+scripts/logic_levels.py <netlist> <register> --top fft_unit` on the seed 1
+netlists of the runs below (pins with no LUT in front are left out):
+
+| Register input | Before | After |
+|---|---|---|
+| `tail_ok` CE | 5 | 2 |
+| `tail_ok` DI | 5 | 1 |
+| `tail_ok` LSR | 0 | 1 (`rst`, `radio_ok`) |
+| `tail_sampled` LSR | 4 | 0 (`last_now`) |
+| push flag into stage 1 (`pair[0].first_butterfly.in_push`) DI | 5 | 2 |
+| `flush_on` DI | 5 | 1 |
+| `tail_left`, `tail_final`, `flush_left`, `flush_final` LSR | 4 | 0 |
+| `frame_good` DI | 4 | 1 |
+| `in_order` DI | | 3 |
+| `last_now` DI, `bus_position` DI | | 4 |
+
+The registered compare itself now has three or four levels in front of
+`in_order`, `last_now` and `bus_position`, from the stream bus ports and
+from `bus_position`, and these paths end at a data input instead of an
+enable or a reset.
+
+### Result
+
+Before is `tb/unit/fft/ooc.sh` on an export of commit 097d5d1 (`git
+archive` into the build folder, with the `--detailed-timing-report` option
+of commit 9f79fe6 added), after is `make -C tb/unit/fft ooc OOC_SEED=1` and
+`OOC_SEED=2` on commit 9f79fe6. Commit 1415042 after it changes a comment
+only. The two seeds ran side by side, with Yosys 0.69 and nextpnr-ecp5
+0.11.1. The before figures are the same as those of the FFT in *Every unit
+out of context, release 2.1 sources*, and a run of the same export without
+the detailed report gave them as well.
+
+| Seed | Before (MHz) | Worst path before | After (MHz) | Worst path after |
+|---|---|---|---|---|
+| 1 | 192.57 | pair 2 twiddle table ROM to `table_word`, 5.19 ns | 189.39 | pair 1 twiddle table ROM to `table_word`, 5.28 ns |
+| 2 | 174.49 | pair 2 `out_valid` through `fetch_first` to the twiddle `exponent`, 5.73 ns | 189.04 | pair 2 twiddle table ROM to `table_word`, 5.29 ns |
+
+```
+Info:   clk-to-q  4.26  4.26 Source pair[1].twiddle.table_rom.0.0.DOB4
+Info:    routing  1.03  5.29 Net pair[1].twiddle.block_table.read_word[22] (73,22) -> (73,25)
+Info:      setup  0.00  5.29 Source pair[1].twiddle.table_word_TRELLIS_FF_Q_22.M
+Info: Max frequency for clock 'local_clk': 189.04 MHz (PASS at 163.03 MHz)
+```
+
+The flush logic left the worst paths. The table below gives its worst
+endpoint on each seed, with its rank among the 1,325 or 1,326 `local_clk`
+endpoints, from `python3 scripts/long_nets.py --endpoints 10` on each
+`report.json`. That script takes the setup time as zero except on LSR, so
+these slacks are a little high.
+
+| Seed | Before: worst flush endpoint, slack, rank | After: worst flush endpoint, slack, rank |
+|---|---|---|
+| 1 | `flush_on` DI, 1.11 ns, 2 (`tail_ok` CE 1.16 ns, 6) | `last_now` DI, 2.86 ns, 186 (`tail_ok` CE 3.00 ns, 193) |
+| 2 | `tail_ok` CE, 1.58 ns, 50 | `last_now` DI, 2.74 ns, 179 (`tail_ok` CE 2.99 ns, 199) |
+
+| Netlist | LUT4 | Flip-flops | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| before (commit 097d5d1) | 6,416 | 5,184 | 42 | 15 |
+| after (commit 9f79fe6) | 6,426 | 5,172 | 42 | 15 |
+
+LUT4 and flip-flops are nextpnr's "Total LUT4s" and "Total DFFs". Both
+seeds are now limited by the twiddle table reads of pairs 1 and 2, which
+still have no output register.
+
+### Checks
+
+`make -C tb/unit/fft test selftest extended extended-selftest plants`, the
+targets that CI runs, passes on commit 1415042, and so do `lint` and
+`icarus` (on commit 9f79fe6). Every case is bit-exact, `bin_done` comes 69
+clocks after the pushing word as before, and all six plants are caught by
+the same checks with the same error counts as on the export of commit
+097d5d1 (for example `no_void`, completeness, 3 errors).
+
+In simulation the unit holds `in_order` and `last_now`, on every clock out
+of reset, to the compare of the input register with a count that follows
+that register, as the unit counted before (`the registered position
+compare differs from that of the input register`). The new
+`selftest-compare`, part of `selftest`, plants a bus count that does not
+restart at a start in a copy of the unit, and that check stops the
+`realistic` case:
+
+```
+[52000] %Error: fft_unit.sv:501: Assertion failed in fft_tb.dut: fft_tb.dut: the registered position compare differs from that of the input register
+selftest: compare caught
+```
+
+We also ran the unit of commit 097d5d1 and the new one side by side in one
+testbench (kept in the build folder), on random traffic with gaps, cut and
+restarted symbols, skipped, repeated and wrong positions, random extended
+tags, flushes run whole and cut by a start, `radio_ok` falls and resets.
+Port B was read at random addresses and never written. Every output port,
+`bufb_rdata` included, and the stage 1 valid, first and push flags,
+`tail_ok`, `flush_on`, `frame_live`, `last_now` and `good_now` were compared
+on every clock.
+
+| Seed | Clocks | Differing clocks | `bin_done` (with ok) | Resets | `radio_ok` falls | Flush clocks |
+|---|---|---|---|---|---|---|
+| 1 | 10,020,021 | 0 | 948 (609) | 6 | 33 | 438,607 |
+| 2 | 10,020,047 | 0 | 949 (587) | 12 | 49 | 395,633 |
+| 3 | 10,020,060 | 0 | 947 (223) | 16 | 118 | 232,490 |
+| 4 | 10,020,035 | 0 | 962 (207) | 9 | 110 | 289,184 |
+
+The planted copy of `selftest-compare` in the same testbench differed from
+the unit of commit 097d5d1 on 1,945,405 of 2,020,010 clocks.
+
+### Not done or not met
+
+- The whole design was not placed and routed with the change, so its effect
+  on the full-device seeds is not known.
+- The paths from the stream bus now have up to four LUT levels (into
+  `bus_position` and `last_now`), where the deepest had three (into
+  `in_start`). Out of context the bus is a set of input ports, so these
+  paths are timed only from the port and not from the NCO's output
+  registers. On the full device they start at the NCO's output registers.
+- Seeds 3 and 4 and hold were not run.
+- The side-by-side testbench is not part of the repository.
