@@ -10,7 +10,9 @@
 // did not all come in since the prefix start loads its entry at body sample 0
 // and is passed unfolded. smp_zero and smp_fold_first are smp_index == 0 and
 // smp_index == FOLD_FIRST_NORMAL_CP, decoded a stage ahead so that the take-up
-// and the tag capture start from a register.
+// and the tag capture start from a register. The take-up decision and the
+// schedule read are registered on the clock of the take-up, and the entry is
+// applied from those registers a clock later.
 module nco_unit #(
     parameter int UNIT = 0,
     parameter SINE_TABLE = "rtl/gen/nco_sine.hex",
@@ -63,11 +65,19 @@ module nco_unit #(
     logic prefix_run;
     logic [6:0] prefix_next;
     logic prefix_full;   // prefix_next == FOLD_NORMAL_CP, kept in a register of its own
+    logic prefix_ready;  // prefix_run && prefix_full
     logic [3:0] prefix_symbol;
     logic window_on;
 
-    wire prefix_whole = prefix_run && prefix_full && smp_symbol == prefix_symbol;
-    wire take_entry = prefix_start || (body_zero && !prefix_whole);
+    wire prefix_whole = prefix_ready && smp_symbol == prefix_symbol;
+    wire take_entry = smp_valid && (smp_prefix ? smp_fold_first : smp_zero && !prefix_whole);
+
+    // The decision is registered without the reset, because the entry's
+    // frequency loads on a take-up in reset as well.
+    logic take_up;
+
+    always_ff @(posedge local_clk)
+        take_up <= take_entry;
 
 `ifndef SYNTHESIS
     // The decoded flags must match the index on every valid sample.
@@ -79,6 +89,33 @@ module nco_unit #(
     always_ff @(posedge local_clk)
         if (!rst && prefix_full != (prefix_next == 7'(FOLD_NORMAL_CP)))
             $error("nco_unit %0d: prefix_full %b with prefix_next %0d", UNIT, prefix_full, prefix_next);
+
+    // The registered take-up must equal, on every clock, the decision as it
+    // was formed before it was registered.
+    wire take_reference = (smp_valid && smp_prefix && smp_fold_first)
+                          || (smp_valid && !smp_prefix && smp_zero
+                              && !(prefix_run && prefix_full && smp_symbol == prefix_symbol));
+    logic take_reference_1;
+    // verilator lint_off PROCASSINIT
+    int take_clocks = 0, take_count = 0;
+    // verilator lint_on PROCASSINIT
+
+    always_ff @(posedge local_clk) begin
+        take_reference_1 <= take_reference;
+        take_clocks <= take_clocks + 1;
+        if (take_reference_1 === 1'b1)
+            take_count <= take_count + 1;
+        if (take_up !== take_reference_1)
+            $error("nco_unit %0d: take-up %b where the combined decision gives %b", UNIT, take_up,
+                   take_reference_1);
+        if (!rst && prefix_ready != (prefix_run && prefix_full))
+            $error("nco_unit %0d: prefix_ready %b with prefix_run %b and prefix_full %b", UNIT,
+                   prefix_ready, prefix_run, prefix_full);
+    end
+
+    final
+        $display("nco_unit %0d: take-up compared on %0d clocks, %0d take-ups", UNIT, take_clocks,
+                 take_count);
 `endif
 
     always_ff @(posedge local_clk) begin
@@ -86,22 +123,28 @@ module nco_unit #(
             prefix_run <= 1'b0;
             prefix_next <= '0;
             prefix_full <= 1'b0;
+            prefix_ready <= 1'b0;
             window_on <= 1'b0;
         end else if (prefix_start) begin
             prefix_run <= 1'b1;
             prefix_next <= 7'd1;
             prefix_full <= 1'b0;
+            prefix_ready <= 1'b0;
             prefix_symbol <= smp_symbol;
         end else if (smp_valid && smp_prefix) begin
             if (!prefix_full && smp_index[5:0] == prefix_next[5:0]) begin
                 prefix_next <= prefix_next + 7'd1;
                 prefix_full <= prefix_next == 7'(FOLD_NORMAL_CP - 1);
-            end else
+                prefix_ready <= prefix_run && prefix_next == 7'(FOLD_NORMAL_CP - 1);
+            end else begin
                 prefix_run <= 1'b0;
+                prefix_ready <= 1'b0;
+            end
         end else if (smp_valid) begin
             if (smp_zero)
                 window_on <= prefix_whole;
             prefix_run <= 1'b0;
+            prefix_ready <= 1'b0;
         end
     end
 
@@ -180,6 +223,16 @@ module nco_unit #(
             // cannot be swept in one clock.
             logic [15:0] written;
 
+            // Every sample reads its symbol's entry into entry, with the
+            // written bit into entry_blank, and a blank entry is cleared on
+            // the next clock. So entry holds the word of the sample's clock
+            // from one clock after it and the zeros from two clocks after,
+            // until the next sample four clocks later. Only a take-up uses
+            // it. Both controls of entry come straight from registers, and
+            // the written lookup ends in a register of its own.
+            logic entry_blank;
+            logic [39:0] taken_frequency;
+
             always_ff @(posedge local_clk) begin
                 if (sched_we && !rst && sched_path == 3'(PATH))
                     schedule[sched_symbol] <= sched_data;
@@ -187,8 +240,15 @@ module nco_unit #(
                     written <= '0;
                 else if (sched_we && !rst && sched_path == 3'(PATH))
                     written[sched_symbol] <= 1'b1;
-                if (take_entry)
-                    entry <= written[smp_symbol] ? schedule[smp_symbol] : '0;
+
+                entry_blank <= smp_valid && !written[smp_symbol];
+                if (entry_blank)
+                    entry <= '0;
+                else if (smp_valid)
+                    entry <= schedule[smp_symbol];
+
+                if (take_up)
+                    taken_frequency <= entry_blank ? '0 : entry[71:32];
             end
 
             logic [31:0] entry_phase;
@@ -199,16 +259,24 @@ module nco_unit #(
             assign entry_frequency = entry[71:32];
             assign entry_rate = entry[87:72];
 
-            // D_-64 = P 2^16 - 64 F + 2080 R and F_-64 = F - 64 R, in halves
+            // D_-64 = P 2^16 - 64 F + 2080 R and F_-64 = F - 64 R, in halves.
+            // The first half runs on the clock after the take-up, before a
+            // blank entry is cleared, so it is cleared by entry_blank itself.
             logic [27:0] rate_term;
             logic [23:0] shift_low, start_low, start_high, step_low, step_high;
             logic shift_borrow, start_carry, step_borrow;
 
             always_ff @(posedge local_clk) begin
-                rate_term <= {{1{entry_rate[15]}}, entry_rate, 11'h000} + {{7{entry_rate[15]}}, entry_rate, 5'h00};
-                {shift_borrow, shift_low} <= {1'b0, entry_phase[7:0], 16'h0000} - {1'b0, entry_frequency[17:0], 6'h00};
-                {step_borrow, step_low} <= {1'b0, entry_frequency[23:0]}
-                                           - {1'b0, {2{entry_rate[15]}}, entry_rate, 6'h00};
+                if (entry_blank) begin
+                    rate_term <= '0;
+                    {shift_borrow, shift_low} <= '0;
+                    {step_borrow, step_low} <= '0;
+                end else begin
+                    rate_term <= {{1{entry_rate[15]}}, entry_rate, 11'h000} + {{7{entry_rate[15]}}, entry_rate, 5'h00};
+                    {shift_borrow, shift_low} <= {1'b0, entry_phase[7:0], 16'h0000} - {1'b0, entry_frequency[17:0], 6'h00};
+                    {step_borrow, step_low} <= {1'b0, entry_frequency[23:0]}
+                                               - {1'b0, {2{entry_rate[15]}}, entry_rate, 6'h00};
+                end
 
                 start_high <= entry_phase[31:8] - {{2{entry_frequency[39]}}, entry_frequency[39:18]}
                               - 24'(shift_borrow);
@@ -250,7 +318,27 @@ module nco_unit #(
             end
 
             assign doppler_top[p] = doppler[47:36];
-            assign path_freq[p] = entry_frequency;
+            assign path_freq[p] = taken_frequency;
+
+`ifndef SYNTHESIS
+            // The entry as it was loaded on the clock of the take-up, before
+            // the decision was registered. The accumulators must load the
+            // same word, and path_freq must follow it one clock later.
+            logic [87:0] reference_entry;
+            logic [39:0] reference_frequency_1;
+
+            always_ff @(posedge local_clk) begin
+                if (take_reference)
+                    reference_entry <= written[smp_symbol] ? schedule[smp_symbol] : '0;
+                reference_frequency_1 <= reference_entry[71:32];
+                if (taken_frequency !== reference_frequency_1)
+                    $error("nco_unit %0d path %0d: path_freq %h where the entry loaded at the take-up gives %h",
+                           UNIT, PATH, taken_frequency, reference_frequency_1);
+                if (load_1 && entry !== reference_entry)
+                    $error("nco_unit %0d path %0d: entry %h at the load where the take-up read %h", UNIT,
+                           PATH, entry, reference_entry);
+            end
+`endif
         end
     end
 

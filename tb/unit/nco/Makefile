@@ -40,7 +40,10 @@ MUTATIONS := flip_output same_clock_write_used write_reloads_symbol fold_without
              clear_ignored clear_at_take_up_used write_with_clear_kept clear_changes_symbol \
              mode_at_take_up
 
-selftest: $(addprefix selftest-,$(MUTATIONS)) selftest-spacing selftest-hold
+# faults planted in copies of the RTL, defined further down
+RTL_FAULTS := take frequency clear ready
+
+selftest: $(addprefix selftest-,$(MUTATIONS) $(RTL_FAULTS)) selftest-spacing selftest-hold
 
 selftest-%: $(SIM)
 	@$(PYTHON) make_vectors.py --seed $(SEED) --mutation $* --out $(BUILD)/bad_$*
@@ -81,6 +84,39 @@ selftest-hold: $(VECTORS)/stimulus.txt
 	grep -m 1 "nco_unit [0-9]: held index" $(BUILD)/fault_hold/sim.log || { \
 	    echo "selftest: hold failed without the held-index check"; tail -n 3 $(BUILD)/fault_hold/sim.log; exit 1; }; \
 	echo "selftest: hold caught"
+
+# Faults planted in copies of nco_unit.sv, each of which the unit's own
+# take-up checks must report with the message given. The text in the second
+# argument, in which \n stands for a line break, must occur exactly once.
+define rtl_fault
+selftest-$(1): $$(VECTORS)/stimulus.txt
+	@mkdir -p $$(BUILD)/fault_$(1)
+	@FROM="$(2)" TO="$(3)" $$(PYTHON) -c 'import os, sys; text = open(sys.argv[1]).read(); \
+	    old, new = (os.environ[name].replace("\\n", "\n") for name in ("FROM", "TO")); \
+	    count = text.count(old); \
+	    sys.exit(f"selftest: $(1), the fault text is found {count} times") if count != 1 else None; \
+	    open(sys.argv[2], "w").write(text.replace(old, new))' \
+	    $$(ROOT)/rtl/nco_unit.sv $$(BUILD)/fault_$(1)/nco_unit.sv
+	@verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-lint -Wno-style \
+	    --top-module nco_tb -GSINE_TABLE='"$$(SINE_TABLE)"' -GRAMP_TABLE='"$$(RAMP_TABLE)"' \
+	    --Mdir $$(BUILD)/fault_$(1)/obj -j 2 nco_tb.sv $$(filter-out %/nco_unit.sv,$$(RTL)) \
+	    $$(BUILD)/fault_$(1)/nco_unit.sv > $$(BUILD)/fault_$(1)/build.log 2>&1
+	@if $$(BUILD)/fault_$(1)/obj/Vnco_tb +vectors=$$(VECTORS) > $$(BUILD)/fault_$(1)/sim.log 2>&1; then \
+	    echo "selftest: $(1) passed, the take-up checks missed it"; exit 1; \
+	fi; \
+	grep -m 1 "$(4)" $$(BUILD)/fault_$(1)/sim.log || { \
+	    echo "selftest: $(1) failed without the expected check"; tail -n 3 $$(BUILD)/fault_$(1)/sim.log; exit 1; }; \
+	echo "selftest: $(1) caught"
+endef
+
+# take-up at every body sample 0
+$(eval $(call rtl_fault,take,smp_zero && !prefix_whole,smp_zero,where the combined decision gives))
+# frequency taken without the written bit
+$(eval $(call rtl_fault,frequency,taken_frequency <= entry_blank,taken_frequency <= !take_up,path_freq [0-9a-f]* where the entry loaded))
+# blank entry left uncleared
+$(eval $(call rtl_fault,clear,entry <= '0;,entry <= entry;,at the load where the take-up read))
+# ready flag kept after a body sample
+$(eval $(call rtl_fault,ready,prefix_run <= 1'b0;\n            prefix_ready <= 1'b0;\n        end\n    end,prefix_run <= 1'b0;\n        end\n    end,with prefix_run))
 
 # extended CP, the vectors of dfcmodel.unit_vectors on the same testbench
 EXTENDED   := $(BUILD)/extended_seed$(SEED)
