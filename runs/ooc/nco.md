@@ -193,3 +193,125 @@ Every fold MULT18X18D in the four netlists has `REG_INPUTA_CLK` `NONE` and
 `REG_OUTPUT_CLK` `CLK0`. Against f4cbba3 (synthesis of the whole design,
 `scripts/check_growth.py`) NCO 0 and 1 have 1,901 flip-flops where they had
 1,923 and NCO 2 has 1,542 where it had 1,564. Unit 1 was not run.
+
+## Take-up registered a clock ahead of the entry (commit 9f2888b)
+
+On seed 1 of the whole design at local_clk (the record *Seventeenth place
+and route: a stage copy for each NCO and cleanup*, section *Result*), the
+worst path ran from path group 0's stage copy through the decision of
+`take_entry`, a 2.15 ns net to the schedule entry registers and the
+`written` lookup into the LSR of `path[0].corrected.entry`, 8.09 ns with
+6.33 ns of routing. Both the load enable and the clear of the entry were
+combinational functions of the sample that had just arrived.
+
+We now read the schedule on every sample instead of only at a take-up. On
+the sample's clock the LUT RAM word goes into `entry` (CE is `smp_valid`)
+and the inverted `written` bit into `entry_blank`, and on the next clock
+`entry_blank` clears a blank word through the LSR. So the read still happens
+on clock *c* of the take-up and a write on that clock still lands after it.
+The decision itself is registered as `take_up` (and as `load_a`, which keeps
+its reset), and it now uses `prefix_ready`, a register that holds
+`prefix_run && prefix_full`. The entry is held from one clock after the
+sample until the next sample four clocks later, which covers the load of
+the accumulators three clocks after the take-up. The first half of the
+stepped-back start runs on the clock after the take-up, before a blank word
+is cleared, so its registers are cleared by `entry_blank` as well.
+`path_freq` now comes from `taken_frequency`, which loads one clock after the
+take-up. It changes on clock *c* + 2 instead of *c* + 1, and the cleanup
+captures it 16 clocks after body sample 0, so 14 clocks of that margin are
+left.
+
+Simulation checks the change on every clock of every unit testbench run. The
+old combinational decision, registered, must equal `take_up`. A model of the
+old entry, loaded on the take-up, must equal `entry` whenever the
+accumulators load and must equal `path_freq` one clock later, and
+`prefix_ready` must equal `prefix_run && prefix_full` outside reset.
+
+| Run | Clocks compared per unit | Take-ups per unit | Errors |
+|---|---|---|---|
+| `test` (normal CP, seed 1) | 412,757 | 34 | 0 |
+| `extended` (extended CP, seed 1) | 650,279 | 43 | 0 |
+
+`selftest` now also plants four faults in copies of `nco_unit.sv`: a take-up
+at every body sample 0, a frequency taken without the written bit, a blank
+word left uncleared and a ready flag kept after a body sample. Each one is
+reported by its own check, for example
+
+```
+nco_unit 2: take-up 1 where the combined decision gives 0
+nco_unit 2 path 4: path_freq 9c3221e044 where the entry loaded at the take-up gives 0000000000
+```
+
+`make -C tb/unit/nco check` passes on commit 9f2888b with 469,782 and
+903,888 outputs compared and every planted error of both modes caught
+(26 of 26). `make -C tb/unit/nco icarus` passes as well, with no message
+from the new checks.
+
+### Logic depth
+
+Out of context the stage copy cannot be placed, so the depth is taken from
+the netlist of the whole design (`make synth`, read with
+`python3 scripts/logic_levels.py build/synth/dfc_top.json PATTERN --top dfc_top`)
+on commit 097d5d1 ("before") and on 9f2888b ("after"), for path group 0.
+
+| Register pin | Before, LUT levels | After, LUT levels | After, driven from |
+|---|---|---|---|
+| `entry` LSR | 5 | 0 | `entry_blank` |
+| `entry` CE | 4 | 0 | `g_path[0].stage_control` |
+| `taken_frequency` CE | | 0 | `take_up` |
+| `taken_frequency` LSR | | 1 | `take_up`, `entry_blank` |
+| `take_up` and `load_a` DI | 4 (`load_a`) | 5 | `g_path[0].stage_fields`, `prefix_ready`, `prefix_symbol` |
+| `entry_blank` DI | | 4 | `g_path[0].stage_fields`, `written` |
+
+Before, the five levels into the LSR started at `stage_fields`, `written`,
+`prefix_run`, `prefix_full` and `prefix_symbol`. The decision still takes
+four to five LUT levels after the change, but it ends in registers of the NCO
+and no longer crosses to the entry. ABC maps it one level deeper than the
+three it needs, because it shares `smp_valid && smp_prefix` with the prefix
+counter. The out-of-context netlists give 4 and 3 levels for the old LSR and
+CE, and 0 and 0 after.
+
+The new CE of `entry` raises the load of `smp_valid` in the unit from 83
+input pins to 261 (out-of-context netlist of unit 0), and `entry_blank`
+drives 156 pins in each path.
+
+### Timing out of context
+
+Unit 0, `make -C tb/unit/nco ooc UNIT=0 OOC_SEED=1` and `OOC_SEED=2`, each
+with its own `OOC=` folder, "before" on an export of commit 097d5d1:
+
+| Sources | Seed | LUT4 | Flip-flops | local_clk, routed | Worst path |
+|---|---|---|---|---|---|
+| before (097d5d1) | 1 | 2,140 | 1,901 | 180.05 MHz | prefix store DP16KD output into `stored_1` |
+| before (097d5d1) | 2 | 2,140 | 1,901 | 181.49 MHz | the same |
+| after (9f2888b) | 1 | 2,142 | 1,985 | 182.25 MHz | the same |
+| after (9f2888b) | 2 | 2,142 | 1,985 | 181.59 MHz | the same |
+
+```
+Info:   clk-to-q  4.26  4.26 Source prefix_store.0.0.DOB10
+Info:      setup  0.00  5.49 Source stored_1_TRELLIS_FF_Q_27.DI
+Info: 4.44 ns logic, 1.04 ns routing
+Info: Max frequency for clock 'local_clk': 182.25 MHz (PASS at 163.00 MHz)
+```
+
+The entry path was not the worst path out of context before the change
+either, so these runs show only that the unit still meets 163 MHz.
+
+In the whole-design netlist NCO 0 and 1 have 1,937 flip-flops (1,901
+before) and NCO 2 has 1,561 (1,542), 7.0 % and 7.5 % over release 1.1.
+Synthesis keeps only the 16 bits of `taken_frequency` that the cleanup
+reads. `scripts/check_growth.py` against release 1.1 fails this netlist on
+the row of copies and top-level logic, with 84 LUT4 against 71 (60
+before). The added cells are named after `cln_ok` (8 to 20) and
+`g_path[0].cleanup_control` (10 to 23), the cleanup start logic, which this
+change does not touch. Yosys maps the whole flat design in one ABC run, so
+we read these cells as moved by the mapping, not as added NCO logic. The
+design as a whole has 130 LUT4 fewer and 91 flip-flops more.
+
+### Not checked
+
+- The whole design was not placed and routed, so whether the 8.09 ns path
+  has gone on the full die is not known.
+- Units 1 and 2 were not run out of context, and hold was not analysed.
+- Icarus prints a failed check with `$error` and goes on, so only the
+  Verilator runs stop on one. The Icarus run printed none.
