@@ -245,7 +245,9 @@ nco_unit 2 path 4: path_freq 9c3221e044 where the entry loaded at the take-up gi
 `make -C tb/unit/nco check` passes on commit 9f2888b with 469,782 and
 903,888 outputs compared and every planted error of both modes caught
 (26 of 26). `make -C tb/unit/nco icarus` passes as well, with no message
-from the new checks.
+from the new checks. The short cases of the top-level testbench
+(`make -C tb/top -k -j3 short`) pass on the same sources, 69 of 69, so the
+later `path_freq` does not change what the cleanup captures in them.
 
 ### Logic depth
 
