@@ -12,7 +12,11 @@ module radio_rx #(
 ) (
     input  logic        radio_sclk,
     input  logic        radio_eclk,
+    // radio_rst clears the deframer's in_frame without a clock and is a
+    // synchronous reset elsewhere, by design.
+    // verilator lint_off SYNCASYNCNET
     input  logic        radio_rst,
+    // verilator lint_on SYNCASYNCNET
     input  logic        radio_ddr_rst,
     input  logic        radio_pll_lock,
     input  logic [3:0]  radio_data,

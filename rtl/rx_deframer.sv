@@ -121,6 +121,10 @@ module rx_deframer #(
   wire sample_error = sample_bad || group_wrong;
   wire fourth_error = !subframe_start && error_count == 3'd3 && sample_error;
 
+  // Entry into frame and exit from it
+  wire frame_entry = phase == 2'd3 && legal_count == 7'd64 && (mark_first || mark_other);
+  wire frame_exit  = marker_fault || write_overflow || phase == 2'd3 && fourth_error;
+
   always_ff @(posedge clk) begin
     sample_head <= {sample_head[31:0], data_word};
     alignwd     <= 1'b0;
@@ -164,10 +168,9 @@ module rx_deframer #(
 
         if (!group_legal) begin
           state <= HUNT;
-        end else if (phase == 2'd3 && legal_count == 7'd64 && (mark_first || mark_other)) begin
+        end else if (frame_entry) begin
           // The marker's sample time ends here, as CP sample 0 of symbol 0.
           state       <= FRAME;
-          in_frame    <= 1'b1;
           body        <= 1'b0;
           position    <= 11'd1;
           symbol      <= '0;
@@ -191,14 +194,12 @@ module rx_deframer #(
 
         if (marker_fault || write_overflow) begin
           state       <= HUNT;
-          in_frame    <= 1'b0;
           error_event <= marker_fault;
         end else if (phase == 2'd3) begin
           error_count <= subframe_start ? {2'd0, sample_error} : error_count + {2'd0, sample_error};
           error_event <= sample_error;
           if (fourth_error) begin
-            state    <= HUNT;
-            in_frame <= 1'b0;
+            state <= HUNT;
           end else begin
             write_valid <= body || cp_tail;
           end
@@ -254,21 +255,37 @@ module rx_deframer #(
       extended     <= 1'b0;
       extended_next <= 1'b0;
       mode_change  <= 1'b0;
-      in_frame     <= 1'b0;
       alignwd      <= 1'b0;
       write_valid  <= 1'b0;
       error_event  <= 1'b0;
     end
   end
 
+  // In frame flag
+  // It is cleared by rst without a clock, because the local side reads it
+  // and a radio loss can stop clk with the flag still set. The power-up value
+  // covers a start with no radio clock, where rst never has an edge.
+  // verilator lint_off PROCASSINIT
+  logic in_frame_flop = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_frame_flop <= 1'b0;
+    else
+      in_frame_flop <= state == TRACK ? group_legal && frame_entry : state == FRAME && !frame_exit;
+
+  assign in_frame = in_frame_flop;
+
   // The toggle has no reset, so that a radio reset never looks like an error
-  // to the local side.
+  // to the local side. It holds in rst instead, so an error_event left set by
+  // a stopped clock is not sent when the clock returns.
   // verilator lint_off PROCASSINIT
   logic toggle = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk)
-    if (error_event)
+    if (error_event && !rst)
       toggle <= ~toggle;
 
   assign error_toggle = toggle;
