@@ -14,9 +14,9 @@ SIM             := $(BUILD)/obj/radio_rx_tb
 SKEWS           := 0 1 2 3
 FULL_SKEW       ?= 1
 
-.PHONY: test short overflow full numbers extended change model-flip selftest icarus icarus-full faults lint ooc clean
+.PHONY: test short overflow full numbers extended change stopped powerup model-flip selftest icarus icarus-full faults lint ooc clean
 
-test: short overflow full numbers extended change
+test: short overflow full numbers extended change stopped powerup
 
 $(SIM): $(TB) $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
@@ -38,6 +38,18 @@ overflow: $(SIM)
 	$(SIM) +skew=0 +overflow > $(BUILD)/overflow.log 2>&1 || (tail -30 $(BUILD)/overflow.log; false)
 	grep -E "^(FAIL|overflow|PASS)" $(BUILD)/overflow.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/overflow.log
+
+# Radio clock stopped in frame and held stopped through reset_n, then restarted
+stopped: $(SIM)
+	$(SIM) +skew=1 +stopped > $(BUILD)/stopped.log 2>&1 || (tail -30 $(BUILD)/stopped.log; false)
+	grep -E "^(FAIL|locked|stopped|PASS)" $(BUILD)/stopped.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/stopped.log
+
+# Power-up with no radio clock
+powerup: $(SIM)
+	$(SIM) +powerup > $(BUILD)/powerup.log 2>&1 || (tail -30 $(BUILD)/powerup.log; false)
+	grep -E "^(FAIL|power-up|PASS)" $(BUILD)/powerup.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/powerup.log
 
 # Every event of the scenario, about 10 ms of radio time
 full: $(SIM)

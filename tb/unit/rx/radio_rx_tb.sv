@@ -15,6 +15,7 @@ module radio_rx_tb;
   localparam int  FRAME_LOSS_CLOCKS = 4;
   localparam int  CLOCK_LOSS_CLOCKS = 22;
   localparam int  LATENCY_CLOCKS    = 24;
+  localparam int  RESET_FRAME_CLOCKS = 3;
 
   // Time from the radio being usable again to the receiver being ready for
   // the next marker, in ns. It covers the PLL model's lock time, the start-up
@@ -52,6 +53,8 @@ module radio_rx_tb;
   bit  numbers_run;
   bit  extended_run;
   bit  change_run;
+  bit  stopped_run;
+  bit  powerup_run;
   real rate_scale;
   real drift_phase;
 
@@ -72,6 +75,11 @@ module radio_rx_tb;
     // goes from normal to extended CP and back, in frame and across a loss.
     extended_run = $test$plusargs("extended");
     change_run   = $test$plusargs("change");
+
+    // The stopped run holds the radio stopped in frame through an external
+    // reset, and the power-up run never starts the radio clock.
+    stopped_run = $test$plusargs("stopped");
+    powerup_run = $test$plusargs("powerup");
     if (!$value$plusargs("flip=%s", flip))
       flip = "";
     drift_phase = 2.0 * PI * skew / 4.0;
@@ -191,27 +199,27 @@ module radio_rx_tb;
   bit          source_change;
   longint      source_serial;
   logic [63:0] source_sample;
-  bit          source_on;
+  bit          source_on = 1'b0;
   int          source_skew;
-  bit          stop_request;
-  bit          jump_request;
+  bit          stop_request = 1'b0;
+  bit          jump_request = 1'b0;
   int          jump_subframe;
   int          jump_symbol;
-  int          misnumber_markers;
+  int          misnumber_markers = 0;
   int          misnumber_value;
   bit          misnumbered;
   bit          misnumbered_last;
   bit          source_invalid;
   bit          single_wrong;
-  int          clock2_markers;
+  int          clock2_markers = 0;
   logic [3:0]  clock2_value;
-  int          stray_requests;
+  int          stray_requests = 0;
   logic [3:0]  stray_number;
   bit          clock2_override;
   bit          stray;
   longint      fault_serial;
   real         fault_time;
-  int          corrupt_requests;
+  int          corrupt_requests = 0;
   int          corruptions_sent;
   logic [4:0]  bit_queue [$];
   real         period;
@@ -420,7 +428,7 @@ module radio_rx_tb;
   int     gaps;
   int     lost_pulses;
   int     error_pulses;
-  int     samples_checked;
+  int     samples_checked = 0;
   int     invalid_samples;
   int     extended_samples;
   longint last_valid_clock;
@@ -547,6 +555,7 @@ module radio_rx_tb;
 
   bit rx_reset_last = 1'b1;
   bit rx_reset_sampled = 1'b1;
+  bit external_reset = 1'b1;
 
   // Icarus 13 gets $isunknown of a concatenation wrong, so the reduction is
   // used instead.
@@ -567,9 +576,14 @@ module radio_rx_tb;
         fail("unknown status right after local reset");
       if (smp_valid || radio_ok || radio_lost_pulse || fifo_level != 0)
         fail("status not cleared right after local reset");
+      if (external_reset && in_frame !== 1'b0)
+        fail("in_frame set right after an external reset");
+      external_reset = 1'b0;
       last_valid_clock = -100;
     end
     rx_reset_last = rx_local_rst;
+    if (!reset_n)
+      external_reset = 1'b1;
 
     if (!rx_local_rst && status_unknown)
       fail($sformatf("unknown status output %b %b %b %b %b %b %b %b", smp_valid, radio_ok,
@@ -592,6 +606,41 @@ module radio_rx_tb;
   always @(posedge radio_sclk)
     if (radio_rst && dut.fifo.accept)
       fail("FIFO write while the radio domain is in reset");
+
+  // A radio reset clears in_frame on the local side within a few local
+  // clocks, whether or not the radio clock runs.
+  int   radio_reset_clocks = 0;
+  bit   frame_reset_failed = 1'b0;
+  real  radio_reset_time;
+  real  local_frame_fall_time;
+
+  always @(posedge radio_rst) radio_reset_time = $realtime;
+  always @(negedge in_frame) local_frame_fall_time = $realtime;
+
+  // One failure per radio reset
+  always @(posedge local_clk) begin
+    radio_reset_clocks = radio_rst ? radio_reset_clocks + 1 : 0;
+    if (!radio_rst)
+      frame_reset_failed = 1'b0;
+    if (radio_reset_clocks >= RESET_FRAME_CLOCKS && in_frame !== 1'b0 && !frame_reset_failed) begin
+      fail($sformatf("in_frame still set %0d local clocks into a radio reset", radio_reset_clocks));
+      frame_reset_failed = 1'b1;
+    end
+  end
+
+  // Outside a reset the deframer's in_frame is its FRAME state, and the
+  // error toggle never moves on an edge in reset.
+  bit   toggle_reset_edge = 1'b1;
+  logic toggle_before;
+
+  always @(posedge radio_sclk) begin
+    if (!radio_rst && dut.deframer.in_frame !== (dut.deframer.state == 2'd3))
+      fail("deframer in_frame differs from its FRAME state");
+    if (toggle_reset_edge && dut.deframer.toggle !== toggle_before)
+      fail("error toggle moved on an edge in radio reset");
+    toggle_reset_edge = radio_rst;
+    toggle_before     = dut.deframer.toggle;
+  end
 
   // First read cycle after the hold-off: both pointers must be back at zero.
   bit hold_last = 1'b1;
@@ -665,9 +714,11 @@ module radio_rx_tb;
     end
   end
 
+  // The local clock stops in a reset, so a window starts again after one.
   always @(posedge local_clk) begin
-    if (local_window_edges == 0) begin
+    if (local_window_edges == 0 || local_rst) begin
       local_window_start = $realtime;
+      local_window_edges = 0;
     end
     local_window_edges++;
     if (local_window_edges == RATE_EDGES + 1) begin
@@ -830,6 +881,24 @@ module radio_rx_tb;
     last_valid_clock = -100;
 
     #200 reset_n = 1'b1;
+
+    // Power-up with no radio clock. The local side leaves reset with the
+    // radio domain still in it and must show no frame, whatever the flops
+    // held at power-up.
+    if (powerup_run) begin
+      #50000;
+      $display("power-up without radio clock: local_rst %b, radio_rst %b, in_frame %b, radio_ok %b",
+               local_rst, radio_rst, in_frame, radio_ok);
+      if (local_rst !== 1'b0 || radio_rst !== 1'b1 || radio_pll_lock !== 1'b0)
+        fail("power-up without radio clock: local side not out of reset or radio side not in reset");
+      if (in_frame !== 1'b0 || radio_ok !== 1'b0 || fifo_level !== '0 || samples_checked != 0)
+        fail("power-up without radio clock: status shows a radio");
+      if (errors != 0)
+        $fatal(1, "FAIL radio_rx_tb: %0d errors", errors);
+      $display("PASS radio_rx_tb power-up");
+      $finish;
+    end
+
     source_on = 1'b1;
 
     // A bad group while acquiring restarts the acquisition, which still
@@ -857,6 +926,48 @@ module radio_rx_tb;
 
     if (short_run) begin
       wait_source(4, 3, 0);
+    end else if (stopped_run) begin
+      // Radio stopped in frame, in the gap between two sample times, and
+      // held stopped through an external reset
+      wait_source(4, 3, 500);
+      stop_request = 1'b1;
+      wait (!source_on);
+      wait_loss("radio stop in frame");
+      wait (radio_rst);
+      #100;
+      $display("stopped: in_frame fell %.2f local clocks after radio_rst rose, %.2f after the last radio clock edge",
+               (local_frame_fall_time - radio_reset_time) / LOCAL_PERIOD,
+               (local_frame_fall_time - last_sclk_edge) / LOCAL_PERIOD);
+      if (in_frame !== 1'b0 || local_frame_fall_time < radio_reset_time ||
+          local_frame_fall_time - radio_reset_time > RESET_FRAME_CLOCKS * LOCAL_PERIOD)
+        fail("stopped: in_frame did not fall within 3 local clocks of radio_rst");
+      #5000;
+      if (in_frame !== 1'b0 || radio_ok !== 1'b0 || radio_rst !== 1'b1)
+        fail($sformatf("stopped: in_frame %b, radio_ok %b, radio_rst %b 5 us into the stop", in_frame, radio_ok,
+                       radio_rst));
+      #40000;
+      if (in_frame !== 1'b0 || radio_ok !== 1'b0 || radio_rst !== 1'b1)
+        fail($sformatf("stopped: in_frame %b, radio_ok %b, radio_rst %b 45 us into the stop", in_frame, radio_ok,
+                       radio_rst));
+
+      // External reset with the radio still stopped
+      reset_n = 1'b0;
+      #500 reset_n = 1'b1;
+      wait (local_rst);
+      wait (!local_rst);
+      #2000;
+      $display("stopped: after reset_n, in_frame %b, radio_ok %b, radio_rst %b", in_frame, radio_ok, radio_rst);
+      if (in_frame !== 1'b0 || radio_ok !== 1'b0 || radio_rst !== 1'b1)
+        fail("stopped: status shows a radio after reset_n with the radio stopped");
+
+      // Restart, which must relock at the next marker
+      expect_gap(1'b1, $realtime + RELOCK_NS);
+      source_place(7, 12);
+      source_on = 1'b1;
+      wait_radio_ok(1.0e6, "radio restart");
+      wait_source(8, 2, 0);
+      if (gap_allowed)
+        fail("stopped: stream did not resume after the restart");
     end else if (overflow_run) begin
       while (radio_ok && $realtime < 2.0e6)
         #100;
