@@ -135,7 +135,8 @@ icarus-full: $(TB) $(RTL) $(MODELS)
 	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/full.log
 
 # Each planted fault must make the short run fail, the numbers run for the
-# subframe number rule, or the extended or change run for the prefix mode.
+# subframe number rule, the extended or change run for the prefix mode, or
+# the stopped run for the clear of in_frame.
 FAULT_cp_length   := s/symbol == 4'd0 || symbol == 4'd7/symbol == 4'd7/
 FAULT_lane_order  := s/lane_group\[0\], lane_group\[1\]/lane_group[1], lane_group[0]/
 FAULT_entry       := s/subframe    <= frame_group;/subframe    <= frame_group + 4'd1;/
@@ -147,8 +148,9 @@ FAULT_prefix_index := s/extended ? 11'd1536 :/extended ? 11'd1537 :/
 FAULT_relock_mode := s/extended    <= next_extended;/extended    <= 1'b0;/
 FAULT_change_invalid := s/mode_change \&\& symbol_last/1'b0 \&\& symbol_last/
 FAULT_mode_held   := s/extended    <= extended_next;/extended    <= extended;/
+FAULT_frame_clear := s/always_ff @(posedge clk or posedge rst)/always_ff @(posedge clk)/
 FAULTS            := cp_length lane_order entry number_run invalid_bit entry_run \
-                     extended_cp prefix_index relock_mode change_invalid mode_held
+                     extended_cp prefix_index relock_mode change_invalid mode_held frame_clear
 
 faults: $(TB) $(RTL) $(MODELS)
 	@for fault in $(FAULTS); do \
@@ -165,6 +167,7 @@ faults: $(TB) $(RTL) $(MODELS)
 	        relock_mode) edit="$(FAULT_relock_mode)"; file=rx_deframer.sv; run=+extended ;; \
 	        change_invalid) edit="$(FAULT_change_invalid)"; file=rx_deframer.sv; run=+change ;; \
 	        mode_held) edit="$(FAULT_mode_held)"; file=rx_deframer.sv; run=+change ;; \
+	        frame_clear) edit="$(FAULT_frame_clear)"; file=rx_deframer.sv; run=+stopped ;; \
 	    esac; \
 	    dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	    sed "$$edit" $(ROOT)/rtl/$$file > $$dir/$$file; \
