@@ -244,6 +244,13 @@ asserts ``radio_rst`` straight away even though ``radio_sclk`` has stopped,
 and the release waits for the clock to return, lock, run the start-up
 sequence and clock the three flops.
 
+The radio domain's other registers take ``radio_rst`` as a synchronous
+reset, so they hold their last value until the clock returns. The one that
+the local side would act on, the deframer's ``in_frame``, is cleared by
+``radio_rst`` without a clock and powers up at 0. Its release is timed as
+an ordinary ``radio_sclk`` path. How each radio-domain register behaves in
+a stopped-clock reset is listed in *Radio link receiver*, section *Resets*.
+
 The release order from ``make -C tb/unit/clocking clocking`` (Icarus and
 Verilator give the same times, in ns, with ``reset_n`` released at 1,000 ns
 and a model lock time of 4 us):
@@ -354,6 +361,10 @@ release needs no synchronizer. The local domain stays in reset for at least
 three local clocks after ``reset_n`` rises, and no write reaches the bit
 while it is in reset, so the flop's input equals its output when the clear
 ends.
+
+A launching flop may have an asynchronous clear from its own domain's
+reset, since the clear is no logic between the flop and the synchronizer.
+The deframer's ``in_frame`` is such a flop.
 
 Toggle handshakes follow three rules:
 

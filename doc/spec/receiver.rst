@@ -352,7 +352,8 @@ Resets
 ==================  ===========================================================
 Reset alone         Effect in the receiver
 ==================  ===========================================================
-``radio_rst``       The deframer goes back to the hunt and drops frame, so the
+``radio_rst``       The deframer drops frame at once, without a clock, and
+                    goes back to the hunt at the next radio clock, so the
                     monitor sees a loss and handles it as above. FIFO writes
                     are blocked while it is 1. The write pointer, the error
                     toggle and the clock divider keep their values. The
@@ -381,6 +382,40 @@ show the synchronized radio levels, since their synchronizers have no reset.
 The radio error toggle and the clock divider have no reset and start from
 their configuration values. A reset that cleared the toggle would look like
 a framing error on the local side.
+
+Radio clock stopped in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A radio loss usually stops ``radio_sclk`` and asserts ``radio_rst`` without
+a clock edge, and the clock may stay stopped for good. A synchronous reset
+then never acts, so every radio-domain register that the local side reads
+must be safe at the value it held on the last edge. We handle them as
+follows.
+
+==========================  =================================  ==============================================
+Register                    Read on the local side by          With ``radio_sclk`` stopped and ``radio_rst`` 1
+==========================  =================================  ==============================================
+deframer ``in_frame``       ``frame_sync``, STATUS.IN_FRAME,   cleared by ``radio_rst`` without a clock, and
+                            ``radio_ok``                       0 at power-up, so the local side shows no
+                                                               frame from the third local clock of the reset
+deframer error toggle       ``error_sync`` (``toggle_sync``)   holds, so no pulse. It is never reset, and it
+                                                               does not move on an edge with ``radio_rst`` at
+                                                               1, so an error event left set by the stopped
+                                                               clock is dropped rather than sent at restart
+clock divider bit 2         ``toggle_level_sync``              holds, which is how the monitor sees the stop.
+                                                               It has no reset on purpose
+FIFO write pointer (Gray)   ``write_pointer_sync``,            holds its last value. The read side ignores it
+                            ``fifo_level``                     while ``fifo_hold`` is 1, and the hold ends
+                                                               only after the radio clock has run cleanly
+                                                               for 1,024 local clocks, by which time the
+                                                               write side's reset has cleared it
+FIFO memory write port      read port of the three DP16KD      no write without a clock, and writes are gated
+                                                               with ``radio_rst`` for the first edges after
+                                                               the restart
+==========================  =================================  ==============================================
+
+``radio_pll_lock`` also crosses, but it is the PLL's own output and no
+register of the radio domain.
 
 
 Status outputs
@@ -441,7 +476,24 @@ extended, skew 3                extended CP throughout, lock, local reset, radio
                                 framing errors, about 10 ms
 change, skew 0                  changes of mode each way in frame and around radio losses,
                                 about 12 ms
+stopped, skew 1                 radio stopped in frame for 45 µs, ``reset_n`` for 500 ns with the
+                                radio still stopped, then restart and relock
+powerup                         ``reset_n`` released with no radio clock at all
 ==============================  ================================================================
+
+Every run also checks that the local ``in_frame`` is 0 from the third local
+clock of a radio reset and in the first clock after a local reset that
+``reset_n`` caused, that the deframer's ``in_frame`` equals its FRAME state
+outside a reset, and that the error toggle never moves on a radio clock edge
+with ``radio_rst`` at 1. The stopped run also reads ``in_frame`` and
+``radio_ok`` 5 µs and 45 µs into the stop and after the reset. With the
+deframer's ``in_frame`` cleared only by the synchronous reset, the stopped
+run fails on the first of these checks. The powerup run starts every flop
+from the simulator's default state, in which the old flag was 0 as well, so
+it passes on either version. Verilator's random and all-ones start states
+(``+verilator+rand+reset``) did not finish within 30 s, where the default
+state takes a few seconds, and the cause was not found, so they are not
+part of the run.
 
 The full run goes through these events in order, in mid-traffic:
 
@@ -502,8 +554,8 @@ through these events:
 Each event checks the invalid words, losses, gaps and the mode of every
 subframe on the stream.
 
-``make -C tb/unit/rx`` runs the short, overflow, full, numbers, extended and
-change runs in Verilator. ``make -C tb/unit/rx icarus`` runs the short run with
+``make -C tb/unit/rx`` runs the short, overflow, full, numbers, extended,
+change, stopped and powerup runs in Verilator. ``make -C tb/unit/rx icarus`` runs the short run with
 skew 2 in Icarus, and ``make -C tb/unit/rx icarus-full`` the full run, which
 takes about 6 minutes and gives the same figures as Verilator.
 ``make -C tb/unit/rx faults`` plants three faults in copies of the RTL (the CP
@@ -515,7 +567,8 @@ three in extended CP (a 448-sample CP, prefix sample -64 written with
 *n* = 1,985, the mode at entry into frame tied to normal CP) that must make
 the extended run fail, and two at a change (the invalid bit of the last
 symbol tied to 0, the mode never changed in frame) that must make the change
-run fail.
+run fail, and one (``in_frame`` cleared only on a clock edge) that must make
+the stopped run fail.
 ``make -C tb/unit/rx selftest`` flips ten expectations of the numbers run, one
 per run, and requires each run's first failure to come from the flipped
 check. Each flip is a target of its own (``flip-pulse``, for example), so
@@ -526,7 +579,7 @@ together with ``-j4``, which took 4 minutes 5 seconds on four shared cores
 ``selftest`` alone on one core. With the extended and change runs and
 ``model-flip``, ``make -C tb/unit/rx -k -j2 test selftest`` took 8 minutes
 40 seconds on two shared cores (15 minutes of processor time), and
-``make -C tb/unit/rx faults`` 7 minutes 25 seconds for its eleven faults. ``make -C tb/unit/rx lint``
+``make -C tb/unit/rx faults`` 7 minutes 25 seconds for its first eleven faults. ``make -C tb/unit/rx lint``
 runs Verilator's lint with every warning on.
 
 These figures come from ``make -C tb/unit/rx full`` on a working tree based
@@ -586,6 +639,22 @@ symbol of subframe 6 (normal CP) and of subframe 0 (extended CP). The
 events of extended symbols lie within 1 clock of 10,240, inside the 10,238
 to 10,242 that the specification allows. Line coverage was not measured for
 the new runs.
+
+The stopped and powerup runs were run with ``make -C tb/unit/rx test selftest``
+on commit 5c8df8d (logs in ``build/rx/stopped.log`` and
+``build/rx/powerup.log``). In the stopped run the local ``in_frame`` fell
+1.12 local clocks after ``radio_rst`` rose and 1.74 local clocks after the
+last radio clock edge, and after ``reset_n`` it read 0 with ``radio_rst``
+still 1. The same testbench against the deframer of commit 097d5d1, whose
+``in_frame`` had only a synchronous reset, failed the stopped run with
+``in_frame`` at 1 5 µs and 45 µs into the stop and after ``reset_n``, and
+failed the full, extended and change runs on the in_frame bound at each of
+their radio stops. The powerup run passed on both.
+
+``make cdc`` on the synthesized netlist of the same RTL still finds 2,063
+crossing bits, all on their rules, and maps the deframer's ``in_frame`` to a
+``TRELLIS_FF`` with ``SRMODE`` ``ASYNC`` whose ``LSR`` is ``radio_rst`` and
+whose Q drives ``frame_sync`` directly. No place and route was run on it.
 
 Not covered: the IDDRX2F, DELAYG and PLL are behavioural models, so the
 capture phase, the slip of real silicon, the IDDRX2F's real latency and the

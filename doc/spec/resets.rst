@@ -202,7 +202,9 @@ Radio reset alone
 A radio loss resets the radio domain, holds the receiver FIFO empty and cuts
 short the symbol in progress. The local domain sees the sample stream stop.
 STATUS.RADIO_OK falls, RADIO_LOST is set in IRQ_STATUS and RADIO_LOSSES
-counts. When the radio returns and the receiver is in frame again, the stream
+counts. STATUS.IN_FRAME is 0 from the third local clock after ``radio_rst``
+asserts, also when the radio clock has stopped, because the deframer's flag
+is cleared without a clock (*Radio link receiver*, section *Resets*). When the radio returns and the receiver is in frame again, the stream
 restarts at prefix sample -64 of symbol 0 of whatever subframe comes first,
 in the prefix mode that CONTROL.EXTENDED_CP holds at that marker. A mode
 fixed at a cutoff before the loss is replaced by CONTROL's bit while the
