@@ -45,11 +45,18 @@ stopped: $(SIM)
 	grep -E "^(FAIL|locked|stopped|PASS)" $(BUILD)/stopped.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/stopped.log
 
-# Power-up with no radio clock
-powerup: $(SIM)
+# Power-up with no radio clock, also in Icarus, where a flop with no
+# power-up value starts unknown
+powerup: $(SIM) $(TB) $(RTL) $(MODELS)
 	$(SIM) +powerup > $(BUILD)/powerup.log 2>&1 || (tail -30 $(BUILD)/powerup.log; false)
 	grep -E "^(FAIL|power-up|PASS)" $(BUILD)/powerup.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/powerup.log
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s radio_rx_tb -o $(BUILD)/icarus/powerup.vvp $(TB) $(RTL) $(MODELS)
+	vvp -n $(BUILD)/icarus/powerup.vvp +powerup > $(BUILD)/icarus/powerup.log 2>&1 || \
+	    (tail -30 $(BUILD)/icarus/powerup.log; false)
+	grep -E "^(FAIL|power-up|PASS)" $(BUILD)/icarus/powerup.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/powerup.log
 
 # Every event of the scenario, about 10 ms of radio time
 full: $(SIM)

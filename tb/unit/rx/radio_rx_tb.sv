@@ -630,7 +630,7 @@ module radio_rx_tb;
 
   // Outside a reset the deframer's in_frame is its FRAME state, and the
   // error toggle never moves on an edge in reset.
-  bit   toggle_reset_edge = 1'b1;
+  bit   toggle_reset_edge = 1'b0;
   logic toggle_before;
 
   always @(posedge radio_sclk) begin
