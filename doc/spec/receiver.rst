@@ -478,7 +478,8 @@ change, skew 0                  changes of mode each way in frame and around rad
                                 about 12 ms
 stopped, skew 1                 radio stopped in frame for 45 µs, ``reset_n`` for 500 ns with the
                                 radio still stopped, then restart and relock
-powerup                         ``reset_n`` released with no radio clock at all
+powerup                         ``reset_n`` released with no radio clock at all, in Verilator and
+                                in Icarus
 ==============================  ================================================================
 
 Every run also checks that the local ``in_frame`` is 0 from the third local
@@ -488,9 +489,10 @@ outside a reset, and that the error toggle never moves on a radio clock edge
 with ``radio_rst`` at 1. The stopped run also reads ``in_frame`` and
 ``radio_ok`` 5 µs and 45 µs into the stop and after the reset. With the
 deframer's ``in_frame`` cleared only by the synchronous reset, the stopped
-run fails on the first of these checks. The powerup run starts every flop
-from the simulator's default state, in which the old flag was 0 as well, so
-it passes on either version. Verilator's random and all-ones start states
+run fails on the first of these checks. In Icarus the powerup run starts a
+flop with no power-up value unknown, so it fails on such a flag, while
+Verilator's default state is 0 and passes either way. Verilator's random and
+all-ones start states
 (``+verilator+rand+reset``) did not finish within 30 s, where the default
 state takes a few seconds, and the cause was not found, so they are not
 part of the run.
@@ -641,7 +643,7 @@ to 10,242 that the specification allows. Line coverage was not measured for
 the new runs.
 
 The stopped and powerup runs were run with ``make -C tb/unit/rx test selftest``
-on commit 5c8df8d (logs in ``build/rx/stopped.log`` and
+on commit 15127ee (logs in ``build/rx/stopped.log`` and
 ``build/rx/powerup.log``). In the stopped run the local ``in_frame`` fell
 1.12 local clocks after ``radio_rst`` rose and 1.74 local clocks after the
 last radio clock edge, and after ``reset_n`` it read 0 with ``radio_rst``
@@ -649,7 +651,9 @@ still 1. The same testbench against the deframer of commit 097d5d1, whose
 ``in_frame`` had only a synchronous reset, failed the stopped run with
 ``in_frame`` at 1 5 µs and 45 µs into the stop and after ``reset_n``, and
 failed the full, extended and change runs on the in_frame bound at each of
-their radio stops. The powerup run passed on both.
+their radio stops. Its powerup run passed in Verilator and failed in Icarus
+with ``in_frame`` unknown after the reset. ``make -C tb/unit/rx icarus`` and
+the stopped run in Icarus pass on the new deframer.
 
 ``make cdc`` on the synthesized netlist of the same RTL still finds 2,063
 crossing bits, all on their rules, and maps the deframer's ``in_frame`` to a
