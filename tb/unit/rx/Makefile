@@ -14,9 +14,9 @@ SIM             := $(BUILD)/obj/radio_rx_tb
 SKEWS           := 0 1 2 3
 FULL_SKEW       ?= 1
 
-.PHONY: test short overflow full numbers extended change model-flip selftest icarus icarus-full faults lint ooc clean
+.PHONY: test short overflow full numbers extended change stopped powerup model-flip selftest icarus icarus-full faults lint ooc clean
 
-test: short overflow full numbers extended change
+test: short overflow full numbers extended change stopped powerup
 
 $(SIM): $(TB) $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
@@ -38,6 +38,25 @@ overflow: $(SIM)
 	$(SIM) +skew=0 +overflow > $(BUILD)/overflow.log 2>&1 || (tail -30 $(BUILD)/overflow.log; false)
 	grep -E "^(FAIL|overflow|PASS)" $(BUILD)/overflow.log
 	grep -q "^PASS radio_rx_tb" $(BUILD)/overflow.log
+
+# Radio clock stopped in frame and held stopped through reset_n, then restarted
+stopped: $(SIM)
+	$(SIM) +skew=1 +stopped > $(BUILD)/stopped.log 2>&1 || (tail -30 $(BUILD)/stopped.log; false)
+	grep -E "^(FAIL|locked|stopped|PASS)" $(BUILD)/stopped.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/stopped.log
+
+# Power-up with no radio clock, also in Icarus, where a flop with no
+# power-up value starts unknown
+powerup: $(SIM) $(TB) $(RTL) $(MODELS)
+	$(SIM) +powerup > $(BUILD)/powerup.log 2>&1 || (tail -30 $(BUILD)/powerup.log; false)
+	grep -E "^(FAIL|power-up|PASS)" $(BUILD)/powerup.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/powerup.log
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s radio_rx_tb -o $(BUILD)/icarus/powerup.vvp $(TB) $(RTL) $(MODELS)
+	vvp -n $(BUILD)/icarus/powerup.vvp +powerup > $(BUILD)/icarus/powerup.log 2>&1 || \
+	    (tail -30 $(BUILD)/icarus/powerup.log; false)
+	grep -E "^(FAIL|power-up|PASS)" $(BUILD)/icarus/powerup.log
+	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/powerup.log
 
 # Every event of the scenario, about 10 ms of radio time
 full: $(SIM)
@@ -123,7 +142,8 @@ icarus-full: $(TB) $(RTL) $(MODELS)
 	grep -q "^PASS radio_rx_tb" $(BUILD)/icarus/full.log
 
 # Each planted fault must make the short run fail, the numbers run for the
-# subframe number rule, or the extended or change run for the prefix mode.
+# subframe number rule, the extended or change run for the prefix mode, or
+# the stopped run for the clear of in_frame.
 FAULT_cp_length   := s/symbol == 4'd0 || symbol == 4'd7/symbol == 4'd7/
 FAULT_lane_order  := s/lane_group\[0\], lane_group\[1\]/lane_group[1], lane_group[0]/
 FAULT_entry       := s/subframe    <= frame_group;/subframe    <= frame_group + 4'd1;/
@@ -135,8 +155,9 @@ FAULT_prefix_index := s/extended ? 11'd1536 :/extended ? 11'd1537 :/
 FAULT_relock_mode := s/extended    <= next_extended;/extended    <= 1'b0;/
 FAULT_change_invalid := s/mode_change \&\& symbol_last/1'b0 \&\& symbol_last/
 FAULT_mode_held   := s/extended    <= extended_next;/extended    <= extended;/
+FAULT_frame_clear := s/always_ff @(posedge clk or posedge rst)/always_ff @(posedge clk)/
 FAULTS            := cp_length lane_order entry number_run invalid_bit entry_run \
-                     extended_cp prefix_index relock_mode change_invalid mode_held
+                     extended_cp prefix_index relock_mode change_invalid mode_held frame_clear
 
 faults: $(TB) $(RTL) $(MODELS)
 	@for fault in $(FAULTS); do \
@@ -153,6 +174,7 @@ faults: $(TB) $(RTL) $(MODELS)
 	        relock_mode) edit="$(FAULT_relock_mode)"; file=rx_deframer.sv; run=+extended ;; \
 	        change_invalid) edit="$(FAULT_change_invalid)"; file=rx_deframer.sv; run=+change ;; \
 	        mode_held) edit="$(FAULT_mode_held)"; file=rx_deframer.sv; run=+change ;; \
+	        frame_clear) edit="$(FAULT_frame_clear)"; file=rx_deframer.sv; run=+stopped ;; \
 	    esac; \
 	    dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	    sed "$$edit" $(ROOT)/rtl/$$file > $$dir/$$file; \
