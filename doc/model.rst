@@ -229,7 +229,12 @@ An event or fixed host access has ``at``, either a sample index of the case
 ``{at, marker: kind}``. A stop may add ``drop: m``, the number of scenario
 samples lost while the radio is away (n by default), so that the radio comes
 back n - m sample times late against its old time line, or early when m is
-larger. A number event puts x
+larger. ``stop: end`` keeps the radio stopped, so ``radio.txt`` ends with
+the sample line before it and the case has neither the rest of its subframes
+nor the tail. The model takes it as a radio loss after that last line, so the
+symbols waiting for their slot are listed with valid = 0 and the list ends
+with the last body before the stop, while RADIO_LOSSES, read before the end,
+does not count it. A number event puts x
 (0 to 15) in clock 3 of the marker that starts case subframe j instead of its
 subframe number. Its clock 2 and the numbers of the other markers stay as
 they are, so two number events on consecutive subframes give two wrong

@@ -145,7 +145,9 @@ class Result:
     def radio_losses(self):
         """Losses counted since the last reset that cleared the counters."""
         cleared = max((line for line, domain in self.resets if domain in host.CLEARING_RESETS), default=-1)
-        return sum(o["kind"] != "reset" and o["line"] > cleared for o in self.outages)
+        # a stop to the end comes after the reads of the counters
+        end = len(self.stream.samples)
+        return sum(o["kind"] != "reset" and cleared < o["line"] < end for o in self.outages)
 
     @property
     def lead_in(self):
@@ -221,8 +223,12 @@ def prepare(scenario):
     lead = host.lead_in(case, setup)
     events = []
     for event in case.events:
-        value = (event.value, event.drop if event.drop is not None else event.value) if event.kind == "stop" \
-            else event.value
+        if event.kind == "stop" and event.value == "end":
+            value = "end"
+        elif event.kind == "stop":
+            value = (event.value, event.drop if event.drop is not None else event.value)
+        else:
+            value = event.value
         events.append((event.sample, event.kind, value))
     numbers = receiver.marker_numbers(scenario.marks, case.first_subframe)
     for event in case.numbers:
@@ -409,7 +415,12 @@ def _slots(stream, records, outages, resets, offset, jitter, guard):
                        "index": index, "extended": record.get("extended", False)})
     changes = _radio_ok(stream, outages, offset)
     bounds = [stream.clock[line] for line, domain in resets if domain in host.CLEARING_RESETS]
-    bounds.append(stream.clock[-1] + receiver.LOCAL_CLOCKS_PER_SAMPLE)
+    end = stream.clock[-1] + receiver.LOCAL_CLOCKS_PER_SAMPLE
+    # A stream that ends in a stop loses the radio there, and the last run
+    # must see the fall of radio_ok at its latest.
+    if outages and outages[-1]["line"] == len(stream.samples):
+        end += LOSS_OFFSETS[1] + 1
+    bounds.append(end)
 
     result = []
     begin = -np.inf

@@ -429,6 +429,13 @@ def parse_case(text):
         if len(kinds) != 1:
             raise CaseError(f"event needs exactly one of stop, bad, ppm, number, marker: {entry}")
         event = Event(_event_sample(entry["at"], modes), kinds[0], entry[kinds[0]])
+        if event.kind == "stop" and event.value == "end":
+            # the radio stays stopped, so the stream ends at this sample
+            if "drop" in entry:
+                raise CaseError(f"a stop to the end drops every later sample and has no drop: {entry}")
+            event.drop = 0
+        elif event.kind == "stop" and (not isinstance(event.value, int) or event.value <= 0):
+            raise CaseError(f"a stop lasts a number of sample times or to the end: {entry}")
         if "drop" in entry:
             if event.kind != "stop" or int(entry["drop"]) < 0:
                 raise CaseError(f"drop belongs to a stop and is not negative: {entry}")
@@ -439,7 +446,8 @@ def parse_case(text):
     if len({e.sample for e in numbers + markers}) != len(numbers) + len(markers):
         raise CaseError("two marker or number events at one sample time")
     for stop in (e for e in events if e.kind == "stop"):
-        drop = stop.drop if stop.drop is not None else int(stop.value)
+        drop = subframes * SUBFRAME_SAMPLES if stop.value == "end" else \
+            stop.drop if stop.drop is not None else int(stop.value)
         if any(stop.sample <= e.sample < stop.sample + drop for e in numbers + markers):
             raise CaseError(f"a marker or number event at sample {stop.sample} to {stop.sample + drop - 1}, "
                             "which a stop drops")

@@ -151,6 +151,15 @@ def test_radio_loss_flywheel_and_relock(loss):
     assert (loss.commits_accepted, loss.commits_refused) == (3, 0)
 
 
+def test_stop_to_the_end_sends_the_waiting_symbols_invalid():
+    result = pipeline.run(scenario.generate(load("tb_stop_in_frame_reset")))
+    symbols = result.case_symbols()
+    assert [(s.subframe, s.symbol, s.valid) for s in symbols] == \
+        [(2, 0, True), (2, 1, True), (2, 2, True), (2, 3, False), (2, 4, False)]
+    # the loss comes after the counters are read
+    assert len(result.outages) == 1 and result.radio_losses == 0
+
+
 def test_relock_on_the_flywheel_cadence_replaces_the_flywheel_symbol():
     case = load("radio_loss")
     case.events = [e for e in case.events if e.kind != "ppm"]

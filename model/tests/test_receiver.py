@@ -100,6 +100,14 @@ def test_stop_with_drop_comes_back_off_its_time_line():
     assert reception.outages[0]["relock"] == radio.line_of(FRAME)
 
 
+def test_stop_to_the_end_ends_the_stream_with_a_loss():
+    radio = marker_stream(2, events=[(5000, "stop", "end")], extra=3000)
+    assert len(radio.source) == LEAD + 5000 and radio.events == [(LEAD + 5000, "STOP end")]
+    reception = receiver.receive(radio)
+    assert [(o["kind"], o["line"], o["relock"]) for o in reception.outages] == [("stop", LEAD + 5000, None)]
+    assert [r["symbol"] for r in reception.records] == [0, 1]
+
+
 def test_marker_in_the_relock_range_is_ambiguous():
     # the radio comes back 1,000 sample times before the next marker
     with pytest.raises(receiver.Ambiguous):

@@ -91,6 +91,14 @@ def test_stop_drop_and_reset_entries():
         scenario.parse_case(LONE + "host:\n  - {at: 5000, reset: radio}\n")
 
 
+def test_stop_to_the_end():
+    case = scenario.parse_case(LONE + "events:\n  - {at: 5000, stop: end}\n")
+    assert (case.events[0].kind, case.events[0].value) == ("stop", "end")
+    for entry in ("{at: 5000, stop: end, drop: 10}", "{at: 5000, stop: 0}", "{at: 5000, stop: later}"):
+        with pytest.raises(scenario.CaseError):
+            scenario.parse_case(LONE + f"events:\n  - {entry}\n")
+
+
 def test_number_events():
     case = scenario.parse_case(LONE + "events:\n  - {at: {subframe: 1}, number: 12}\n")
     assert [(e.sample, e.kind, e.value) for e in case.numbers] == [(SUBFRAME_SAMPLES, "number", 12)]

@@ -159,7 +159,8 @@ def build_stream(samples, marks, numbers, lead_in, events=()):
     events are (scenario sample, kind, value) with kind stop, bad or ppm. The
     value of a stop is n, or (n, drop) when the radio comes back off its old
     time line: the clock and lanes stop for n sample times and the next line
-    carries the scenario sample drop samples on.
+    carries the scenario sample drop samples on. A stop of "end" keeps the
+    radio stopped, so the stream ends before its sample.
     """
     keep = np.ones(len(samples), dtype=bool)
     period = np.full(len(samples), float(LOCAL_CLOCKS_PER_SAMPLE))
@@ -167,7 +168,10 @@ def build_stream(samples, marks, numbers, lead_in, events=()):
     legal = np.ones(len(samples), dtype=bool)
     lines = []
     for sample, kind, value in sorted(events, key=lambda e: e[0]):
-        if kind == "stop":
+        if kind == "stop" and value == "end":
+            keep[sample:] = False
+            lines.append((len(samples), "STOP end"))
+        elif kind == "stop":
             n, drop = value if isinstance(value, tuple) else (value, value)
             n, drop = int(n), int(drop)
             keep[sample:sample + drop] = False
@@ -380,6 +384,9 @@ def receive(stream, resets=(), control=None):
                 outages[-1]["relock"] = line
             continue
         run += 1
+    # a stop to the end is a loss after the last line
+    if len(marks) in stops and in_frame:
+        outages.append({"line": len(marks), "kind": "stop", "relock": None})
     if control.unplaced():
         raise Ambiguous(f"placed mode writes at the cutoffs of case subframes {control.unplaced()}, which the "
                         "receiver never reaches in frame")
