@@ -80,7 +80,9 @@ LOSS_PROBES = {
 
 # Settings of the testbench that a case may give in its testbench section
 TESTBENCH_SETTINGS = ("lock_loss_ns", "first_access_ns", "radio_phase_ns", "first_write_control",
-                      "reset_reads_ns")
+                      "reset_reads_ns", "stop_reads_ns", "stop_status", "stop_reset")
+# settings that do not pass as +key=value
+LISTED_SETTINGS = ("first_write_control", "reset_reads_ns", "stop_reads_ns", "stop_status", "stop_reset")
 
 # CONTROL as the host writes it
 CONTROL_HOST_SCHEDULE = 0x1
@@ -264,6 +266,25 @@ def last_listed(expect):
         raise SystemExit("run_case: expect.txt lists no symbol")
     word = int(last.split()[1], 16)
     return (word >> 20) & 0xF, (word >> 16) & 0xF, bool(word >> 7 & 1)
+
+
+def last_before_end(case):
+    """Subframe number and symbol of the last body before a stop to the end, or None without one.
+
+    The radio stays stopped from that stop, so the list ends with the symbol
+    whose body ended before it.
+    """
+    stops = [e for e in case.get("events", []) if e.get("stop") == "end"]
+    if not stops:
+        return None
+    at = stops[0]["at"]
+    if len(stops) > 1 or not isinstance(at, dict) or not -512 <= int(at.get("body_sample", 0)) < 2048:
+        raise SystemExit("run_case: a case has at most one stop to the end, at {subframe, symbol, body_sample} "
+                         "with body_sample from -512 to 2047")
+    subframe, symbol = int(at.get("subframe", 0)), int(at.get("symbol", 0))
+    if symbol == 0:
+        raise SystemExit("run_case: a stop to the end must lie in symbol 1 or later")
+    return (int(case.get("first_subframe", 0)) + subframe) % 10, symbol - 1
 
 
 def design_sources(listing):
@@ -577,7 +598,13 @@ def main(argv=None):
     subframe, symbol, extended = last_listed(os.path.join(folder, "expect.txt"))
     final = (int(case.get("first_subframe", 0)) + int(case["subframes"]) - 1) % 10
     last_symbol = 11 if extended else 13
-    if (subframe, symbol) != (final, last_symbol):
+    before_end = last_before_end(case)
+    if before_end is not None and (subframe, symbol) != before_end:
+        print(f"run_case: expect.txt ends at subframe {subframe} symbol {symbol}, not at symbol {before_end[1]} of "
+              f"subframe {before_end[0]}, the last body before the radio stops for good")
+        print(f"run_case: {name} FAILS")
+        return 1
+    if before_end is None and (subframe, symbol) != (final, last_symbol):
         print(f"run_case: expect.txt ends at subframe {subframe} symbol {symbol}, not at symbol {last_symbol} of "
               f"the case's last subframe {final} ({'extended' if extended else 'normal'} CP)")
         print(f"run_case: {name} FAILS")
@@ -666,12 +693,23 @@ def main(argv=None):
         trace = os.path.join(runs, tag + ".trace")
         plusargs.append(f"+trace={os.path.relpath(trace, ROOT)}")
 
-    plusargs += [f"+{key}={value}" for key, value in settings.items()
-                 if key not in ("first_write_control", "reset_reads_ns")]
+    plusargs += [f"+{key}={value}" for key, value in settings.items() if key not in LISTED_SETTINGS]
     if settings.get("first_write_control"):
         plusargs.append("+first_write_control")
     plusargs += [f"+reset_read_{index}={float(offset)}"
                  for index, offset in enumerate(settings.get("reset_reads_ns", []))]
+
+    # STATUS reads with the radio stopped for good, and reset_n after them
+    if ("stop_reads_ns" in settings or "stop_reset" in settings) and before_end is None:
+        parser.error("stop_reads_ns and stop_reset need a stop to the end in the events")
+    if "stop_reads_ns" in settings and "stop_status" not in settings:
+        parser.error("stop_reads_ns needs stop_status, the STATUS that the reads expect")
+    plusargs += [f"+stop_read_{index}={float(offset)}"
+                 for index, offset in enumerate(settings.get("stop_reads_ns", []))]
+    if "stop_status" in settings:
+        plusargs.append(f"+stop_status={int(settings['stop_status']) & 0xFFFFFFFF:08x}")
+    if settings.get("stop_reset"):
+        plusargs.append("+stop_reset")
     plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
     start = time.monotonic()

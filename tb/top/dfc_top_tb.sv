@@ -42,6 +42,7 @@ module dfc_top_tb;
     // STATUS out of frame after a local reset, radio PLL locked, with NEXT_EXTENDED
     localparam [31:0] STATUS_AFTER_LOCAL = 32'h0000_0404;
     localparam [31:0] NEXT_EXTENDED = 32'h0040_0000;
+    localparam [31:0] STATUS_RESET = 32'h0000_0400;
     localparam real RESTART_LIMIT_NS = 40000.0;
     // The counter reads start this many sample times before the radio stream
     // ends, room for nine reads of about 71 sample times each.
@@ -223,6 +224,7 @@ module dfc_top_tb;
 
     integer radio_line = -1;
     logic radio_done = 1'b0;
+    real radio_end = -1.0;
     real line_time [0:RING-1];
     real line_last_bit [0:RING-1];
 
@@ -346,6 +348,7 @@ module dfc_top_tb;
         radio_clk = 1'b0;
         radio_data = 4'b0;
         radio_frame = 1'b0;
+        radio_end = $realtime;
         radio_done = 1'b1;
         $display("radio: %0d sample lines sent, %0d sample times stopped, ends at %0.3f us", line, stopped, $realtime / 1000.0);
     endtask
@@ -552,6 +555,7 @@ module dfc_top_tb;
         end else begin
             $display("status: counters not checked");
         end
+        stopped_radio_reads();
         spi_done = 1'b1;
         $display("spi: %0d accesses", spi_accesses);
     endtask
@@ -635,6 +639,103 @@ module dfc_top_tb;
         if ((control & EXTENDED_CP) == 0)
             return;
         spi_read_check(STATUS, STATUS_AFTER_LOCAL | NEXT_EXTENDED, 1'b1, "STATUS after the local reset");
+    endtask
+
+    // Reads with the radio stopped for good
+    // +stop_read_N=OFFSET reads STATUS OFFSET ns after the radio stream ends
+    // and expects +stop_status. With +stop_reset, reset_n is pulsed once the
+    // first symbol after the list, a flywheel symbol, has left the link, and
+    // STATUS must then read its reset value, because the radio PLL cannot
+    // lock without its clock.
+    localparam integer STOP_READ_LIMIT = 4;
+    localparam real STOP_RESET_GAP_NS = 1000.0;
+    localparam real STOP_RESET_LATER_NS = 20000.0;
+    localparam real STOP_LIMIT_NS = 400000.0;
+    real stop_read_ns [STOP_READ_LIMIT];
+    integer stop_read_count = 0;
+    reg [31:0] stop_status = 32'd0;
+    logic stop_reset = 1'b0;
+    integer ignored_ends = 0;
+    reg [31:0] ignored_header = 32'd0;
+
+    task automatic read_stop_settings;
+        string text;
+        integer i;
+        real offset;
+        for (i = 0; i < STOP_READ_LIMIT; i = i + 1)
+            if ($value$plusargs($sformatf("stop_read_%0d=%%s", i), text)) begin
+                if (i != stop_read_count || $sscanf(text, "%f", offset) != 1 || offset < 0.0 ||
+                    offset >= STOP_LIMIT_NS || (i > 0 && offset <= stop_read_ns[i - 1]))
+                    $fatal(1, "+stop_read_%0d=%0s is not a rising offset from 0 to %0.0f ns", i, text,
+                           STOP_LIMIT_NS);
+                stop_read_ns[i] = offset;
+                stop_read_count = stop_read_count + 1;
+            end
+        if (stop_read_count > 0 && !$value$plusargs("stop_status=%h", stop_status))
+            $fatal(1, "+stop_read_N needs +stop_status");
+        stop_reset = $test$plusargs("stop_reset");
+    endtask
+
+    task automatic stopped_radio_reads;
+        integer i, ends_before;
+        reg [31:0] value;
+        if (stop_read_count == 0 && !stop_reset)
+            return;
+        wait (radio_done);
+        ends_before = ignored_ends;
+        $display("stopped radio: stream ended at %0.3f us with the link %0s", radio_end / 1000.0,
+                 in_symbol ? "sending a symbol" : "idle");
+        for (i = 0; i < stop_read_count; i = i + 1) begin
+            if ($realtime > radio_end + stop_read_ns[i])
+                fail_always($sformatf("stopped radio: STATUS read %0d due %0.1f ns after the stop, but the bus was busy until %0.1f ns",
+                                      i, stop_read_ns[i], $realtime - radio_end));
+            wait_until(radio_end + stop_read_ns[i]);
+            spi_frame(1'b1, STATUS, 32'd0, 0, value);
+            $display("stopped radio: STATUS read %0d at %0.3f us after the stop gave %08h", i,
+                     stop_read_ns[i] / 1000.0, value);
+            if (value !== stop_status)
+                fail_always($sformatf("STATUS %0.3f us after the radio stopped: read %04h gave %08h, expected %08h",
+                                      stop_read_ns[i] / 1000.0, STATUS, value, stop_status));
+        end
+        if (!stop_reset)
+            return;
+
+        // first flywheel slot over
+        while (ignored_ends == ends_before && $realtime < radio_end + STOP_LIMIT_NS)
+            #(100.0);
+        if (ignored_ends == ends_before) begin
+            fail_always($sformatf("stopped radio: no link symbol after the list within %0.1f us of the stop",
+                                  STOP_LIMIT_NS / 1000.0));
+            return;
+        end
+        $display("stopped radio: symbol after the list, header %08h (subframe %0d symbol %0d valid %b), ended %0.3f us after the stop",
+                 ignored_header, ignored_header[23:20], ignored_header[19:16], ignored_header[15],
+                 ($realtime - radio_end) / 1000.0);
+
+        wait_until($realtime + STOP_RESET_GAP_NS);
+        $display("stopped radio: reset_n low at %0.3f us after the stop", ($realtime - radio_end) / 1000.0);
+        reset_since_header = 1'b1;
+        known_from = -1.0;
+        miso_known_from = -1.0;
+        reset_n = 1'b0;
+        #(reset_width_ns);
+        reset_n = 1'b1;
+        known_from = $realtime + KNOWN_AFTER_NS;
+        miso_known_from = $realtime + T_CSS_NS;
+        untracked_offset = 32'd0;
+        control = 32'd0;
+        wait_for_local("after reset_n with the radio stopped");
+        spi_frame(1'b1, STATUS, 32'd0, 0, value);
+        $display("stopped radio: STATUS after reset_n gave %08h", value);
+        if (value !== STATUS_RESET)
+            fail_always($sformatf("STATUS right after ID answers: read %04h gave %08h, expected %08h", STATUS, value,
+                                  STATUS_RESET));
+        wait_until($realtime + STOP_RESET_LATER_NS);
+        spi_frame(1'b1, STATUS, 32'd0, 0, value);
+        $display("stopped radio: STATUS %0.1f us later gave %08h", STOP_RESET_LATER_NS / 1000.0, value);
+        if (value !== STATUS_RESET)
+            fail_always($sformatf("STATUS %0.1f us after ID answers: read %04h gave %08h, expected %08h",
+                                  STOP_RESET_LATER_NS / 1000.0, STATUS, value, STATUS_RESET));
     endtask
 
     // Placed STATUS reads
@@ -2119,6 +2220,8 @@ module dfc_top_tb;
                                    decoded_symbols, finish, bound * LOCAL_NS));
             end
             decoded_symbols = decoded_symbols + 1;
+        end else begin
+            ignored_ends = ignored_ends + 1;
         end
         in_symbol = 1'b0;
         comparing = 1'b0;
@@ -2148,6 +2251,8 @@ module dfc_top_tb;
                 compare_word(3 * (group_index / 8) + 2, block[31:0]);
                 if (group_index == 7)
                     loss_header(symbol_start_time, block[95:64]);
+                if (group_index == 7 && !comparing)
+                    ignored_header = block[95:64];
 `ifdef DFC_TRACE
                 if (trace != 0 && group_index == 7)
                     $fdisplay(trace, "H %0.3f %08h %0d %0d", symbol_start_time, block[95:64], decoded_symbols,
@@ -2290,6 +2395,7 @@ module dfc_top_tb;
         read_bank_settings();
         read_loss_settings();
         read_placed_reads();
+        read_stop_settings();
         read_irq_expectation();
         first_write_control = $test$plusargs("first_write_control");
         started = 1'b1;
@@ -2310,6 +2416,8 @@ module dfc_top_tb;
 
         wait (radio_done);
         finish_by = $realtime + drain_ns;
+        if ((stop_reset || stop_read_count > 0) && finish_by < $realtime + STOP_LIMIT_NS + RESTART_LIMIT_NS)
+            finish_by = $realtime + STOP_LIMIT_NS + RESTART_LIMIT_NS;
         while ($realtime < finish_by && !(spi_done && decoded_symbols >= listed_symbols))
             #(1000.0);
 `ifdef DFC_TRACE
