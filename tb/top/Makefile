@@ -11,7 +11,7 @@ SHORT := smoke full_load alloc_change untracked_only drift_errors late_commit \
          tb_user_moved tb_stop_in_prefix tb_radio_loss_round tb_deadline_on_time tb_deadline_late \
          tb_wrong_number tb_wrong_number_apart tb_marker_misplaced tb_wrong_number_twice \
          tb_marker_wrong_type tb_loop_reset_mailbox_9 tb_deadline_late_twice tb_stop_late_in_body \
-         tb_irq_host tb_irq_sources tb_loss_after_dmrs
+         tb_irq_host tb_irq_sources tb_loss_after_dmrs tb_stop_in_frame_reset
 LOOPBACK := smoke drift_errors tb_latency_drift tb_ext_smoke tb_ext_mode_change
 
 # extended CP, run in short and full beside the normal cases
@@ -24,7 +24,8 @@ EXTENDED := tb_ext_smoke tb_ext_five_users tb_ext_radio_loss tb_ext_mode_change 
             tb_ext_loss_before_change_wander tb_ext_loss_to_extended_first tb_ext_loss_to_extended_middle \
             tb_ext_loss_to_extended_last tb_ext_loss_to_normal_first tb_ext_loss_to_normal_middle \
             tb_ext_loss_to_normal_last \
-            tb_ext_irq_host tb_ext_irq_sources tb_ext_loss_after_dmrs tb_ext_loss_before_extended_zero
+            tb_ext_irq_host tb_ext_irq_sources tb_ext_loss_after_dmrs tb_ext_loss_before_extended_zero \
+            tb_ext_stop_in_frame_reset
 FULL_EXTENDED := full_ext_five_users full_ext_radio_loss
 
 .PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-extended fourstate-plant full \
