@@ -30,7 +30,7 @@ with `-j`.
 | Check | Rule |
 |---|---|
 | headers and REs | every word of every listed symbol equal to `expect.txt`, in order |
-| symbol count | every listed symbol seen, the list must reach the last symbol (13, or 11 in extended CP) of the case's last subframe, later symbols ignored |
+| symbol count | every listed symbol seen, the list must reach the last symbol (13, or 11 in extended CP) of the case's last subframe, or the last body before a `stop: end`, later symbols ignored |
 | frame lane | `1111` in the 8 header clocks, `0000` in the other 6,400, all lanes `0000` between symbols |
 | header spacing | 6,408 to 15,244 local clocks from one header to the next (16,652 when the later header is extended), unless a reset came between |
 | change of mode | between the last radio symbol of one prefix mode and the first of the other, the period of the new symbol 0 from header to header, 10,240 local clocks to extended CP and 8,832 to normal CP, within ±3 |
@@ -41,6 +41,7 @@ with `-j`.
 | SPI reads | read data equal to the value in `spi.txt`, MISO low in the turnaround |
 | reads in a local reset | zero from every read whose load edge (the SCK fall after rising edge 24) comes while `regs_rst` is high, from one local clock after it rises (*Resets*, section *Local reset*) |
 | CONTROL and STATUS | CONTROL equal to what the host last wrote after a loop reset and after a forced write, STATUS 0x00400404 after a local reset in an extended-CP cell (see *Extended CP*) |
+| STATUS with the radio stopped | the case's `stop_status` at every read of `stop_reads_ns`, and 0x00000400 after `reset_n` with the radio still stopped (see *Radio stopped for good*) |
 | status counters | COMMITS_ACCEPTED, COMMITS_REFUSED, FRAMING_ERRORS, RADIO_LOSSES and LATE_SCHEDULES equal to `summary.json`, read from 640 sample times before the radio stream ends, after the two interrupt reads |
 | bank use | no port A write to a bin buffer bank while port B holds its symbol, and the margins of *Bank use* below |
 | loss to header | the first header after each fall of `radio_ok` at the link invalid and starting at most one symbol period and 5 clocks after it, see *Radio loss to header* |
@@ -247,8 +248,9 @@ both, and a local reset clears HOST_SCHEDULE and keeps EXTENDED_CP
 A case can give a `testbench` section, whose settings `run_case.py` passes
 as plusargs of the same name. It accepts `lock_loss_ns`, `first_access_ns`,
 `radio_phase_ns` (the start of radio line 0, 1.7 ns unless given),
-`reset_reads_ns` (see *Reads in a local reset*) and `first_write_control`
-(see *Extended CP*), and the model ignores the section.
+`reset_reads_ns` (see *Reads in a local reset*), `first_write_control`
+(see *Extended CP*), and `stop_reads_ns`, `stop_status` and `stop_reset`
+(see *Radio stopped for good*), and the model ignores the section.
 
 ### Local PLL lock loss
 
@@ -310,6 +312,65 @@ the reset.
 On 0860dca the case fails on reads 1 to 6 and on the first two ID reads
 after each of the first six stops, which return the word left in
 `read_hold` (runs/tb/05-reads-in-local-reset.md).
+
+### Radio stopped for good
+
+A radio clock that stops while the receiver is in frame is a radio loss.
+LOCK of the radio PLL falls when its input stops and asserts `radio_rst` at once,
+and the deframer goes back to the hunt and drops frame (*Pins, banks and
+clocks*, section *Resets*, and *Radio link receiver*, section *Resets*). So
+STATUS must show RADIO_OK and IN_FRAME at 0 although `radio_sclk` never
+ticks again, and after `reset_n` it must read its reset value, 0x00000400
+(*Interface*, section *Register map*). RADIO_PLL_LOCK stays 0 because the
+radio PLL cannot lock without its clock. The value is the same in an
+extended-CP cell, because `reset_n` clears EXTENDED_CP.
+
+A case ends the radio with the event `stop: end`. The stream then stops
+before that sample, with the forwarded clock and all five lanes held low, and
+the model lists the symbols up to the last body before the stop (see
+*Bit-exact model*, section *Case files*). The model does not follow STATUS,
+so the case gives the value that its reads expect in `stop_status`, derived
+from the register map. The testbench reads STATUS at each offset of
+`stop_reads_ns` after the last sample time. With `stop_reset` it then waits
+for the end of the first symbol after the list, which is the first flywheel
+symbol, holds `reset_n` low for 500 ns 1 µs later, reads ID until it answers
+and reads STATUS at once and 20 µs later. Every value read is in the log.
+
+In both cases the setup commits subframe 2, the receiver goes in frame at
+its marker and the radio stops in the link's idle gap of that subframe. The
+expected 0x00002100 is SUBFRAME 2 in SLOT 1 with its own commit, no commit
+pending, the loops reset by the loss and every radio bit at 0. In the
+extended-CP cell EXTENDED_CP and NEXT_EXTENDED are added (0x00602100), since
+NEXT_EXTENDED follows CONTROL while RADIO_OK is 0. In extended CP the slot of
+symbol s - 2 starts 704 clocks after E(s - 1), so the idle gap ends in the
+prefix of symbol s, and that stop lies at prefix sample 112 (452 clocks after
+E(4)). The table gives the runs of both cases
+in `make -C tb/top -k -j3 short` at commit 58ff3bf, whose RTL keeps IN_FRAME
+at 1 through the stop and through `reset_n`.
+
+| Case | Stop | Reads 5 and 50 µs after the stop | After `reset_n`, at once and 20 µs later | Result |
+|---|---|---|---|---|
+| tb_stop_in_frame_reset | body sample 300 of symbol 5, radio 100 ppm slow | 0x00002102, expected 0x00002100 | 0x00000402, expected 0x00000400 | fails on IN_FRAME alone |
+| tb_ext_stop_in_frame_reset | prefix sample 112 of symbol 5, radio 100 ppm fast | 0x00602102, expected 0x00602100 | 0x00000402, expected 0x00000400 | fails on IN_FRAME alone |
+
+Every other check of both runs passed, and so did the other 69 cases of that
+run, which took 18 minutes 56 seconds on three cores of a machine loaded by
+other work (load near 19 on 15 cores), the build included. The first flywheel symbol (symbol 5,
+valid 0) ended 198.3 µs after the stop in normal CP and 221.1 µs after it in
+extended CP. The fall of `radio_ok` comes with the end of the radio stream,
+so *Radio loss to header* logs it without measuring it.
+
+The STATUS checks fail on that RTL as the table shows. Two guards were each
+run once on a bad copy of `tb_stop_in_frame_reset` built outside
+`tests/cases`. A stop at body sample -400 of symbol 5, which in normal CP lies
+in the body of symbol 4, fails with "expect.txt ends at subframe 2 symbol 3,
+not at symbol 4 of subframe 2, the last body before the radio stops for good",
+and reads at 5,000 and 5,100 ns fail with "STATUS read 1 due 5100.0 ns after
+the stop, but the bus was busy until 7280.0 ns". The wait for the flywheel
+symbol, which fails when no symbol follows the list within 400 µs of the
+stop, has not been seen failing. No run has yet shown the cases passing,
+since that needs an RTL whose deframer drops frame on `radio_rst` while
+`radio_sclk` is stopped.
 
 ## Short cases
 
@@ -409,6 +470,7 @@ span, so the model refuses such a case.
 | tb_irq_host | host commits subframes 1 and 2 in answer to SUBFRAME_START (see *Interrupt*), with an IRQ_STATUS write placed on the clock of SUBFRAME_START at subframe 1 | passes | 63 |
 | tb_irq_sources | seven interrupt sources, masking, write-1-to-clear and IRQ_STATUS writes placed 1, 2 and 0 clocks after three cutoffs | passes | 74 |
 | tb_loss_after_dmrs | five tracked users of 20 PRBs, radio stopped about 300 clocks after E(3) of subframe 1, before the body of symbol 4 pushes DMRS 3 out of the FFT, relock at subframe 2; the voided round after the relock and the rounds through DMRS 3 of subframe 3 in the trace, none cut | passes, 7 of 7 rounds | 73 |
+| tb_stop_in_frame_reset | radio stopped for good in the link's idle gap of the first subframe, STATUS read twice, then `reset_n` with the radio still stopped and STATUS read twice (see *Radio stopped for good*) | fails, IN_FRAME 1 in all four reads (0x00002102 and 0x00000402) | 6 |
 
 The rows from `tb_deadline_late_twice` on first ran in `make -C tb/top -k
 -j3 short` at commit d218c46 on three cores of a machine whose load stayed
@@ -632,6 +694,7 @@ void itself is left to the FFT unit testbench.
 | full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | passes, 24 of 24 rounds, every user locked after 2.42 to 2.92 subframes | 204 |
 | full_ext_radio_loss | `full_radio_loss` in extended CP, 18 subframes, radio stopped in symbol 5 of subframe 4 for 3,072 sample times, relock and lock again | passes, 35 of 35 rounds, every user locked after 2.42 to 2.92 subframes from the start and from the relock | 278 |
 | tb_ext_loss_after_dmrs | `tb_loss_after_dmrs` in extended CP, radio stopped about 500 clocks after E(2) of subframe 1, inside the FFT's flush after DMRS 2 | passes, 7 of 7 rounds | 61 |
+| tb_ext_stop_in_frame_reset | `tb_stop_in_frame_reset` in extended CP, stop at prefix sample 112 of symbol 5 | fails, IN_FRAME 1 in all four reads (0x00602102 and 0x00000402) | 5 |
 
 The first runs, on the RTL of release 1.1, which ignored EXTENDED_CP, failed
 every case from the first extended symbol (runs/tb/01-extended-cp.md). On
