@@ -250,7 +250,7 @@ module dmrs_reference (
     logic [10:0] index_m;
     logic [4:0]  code_index;
     logic [7:0]  code_word;
-    logic [1:0]  code;
+    logic [1:0]  code_selected, code_fetched, code;
     logic [3:0]  shift_residue, shift_step;
     logic [4:0]  next_residue;
     logic [9:0]  next_phase, phase_word;
@@ -275,12 +275,31 @@ module dmrs_reference (
         endcase
 
     // The phase code of the next element, zero past the last one, is
-    // registered, because the select sits ahead of the phase adder. It is
-    // used at PRIME and at phase 3, two clocks or more after the index moves.
-    assign code_word = code_words[code_index[4:1]];
+    // registered twice: once at the LUT RAM, whose write side sits with the
+    // lookup registers, and again beside the phase adder, because a full
+    // device placed the two ends across the die. It is used at PRIME and at
+    // phase 3. The index is held at zero while no element is generated, and
+    // the path bit moves into the path state, two clocks before PRIME.
+    // Within a step the index moves at the end of phase 0. Both leave the
+    // two clocks that the registers take.
+    assign code_word     = code_words[code_index[4:1]];
+    assign code_selected = code_index >= 5'd24 ? 2'd0 : code_word[{path_bit, code_index[0], 1'b0} +: 2];
 
+    always_ff @(posedge clk) begin
+        if (!elements)
+            code_index <= '0;
+        else if (phase == 3'd0)
+            code_index <= code_index + 5'd1;
+
+        code_fetched <= code_selected;
+        code         <= code_fetched;
+    end
+
+`ifndef SYNTHESIS
     always_ff @(posedge clk)
-        code <= code_index >= 5'd24 ? 2'd0 : code_word[{path_bit, code_index[0], 1'b0} +: 2];
+        if (!rst && (state == PRIME || elements && phase == 3'd3) && code != code_selected)
+            $error("dmrs_reference: phase code %0d, index %0d selects %0d", code, code_index, code_selected);
+`endif
 
     always_comb begin
         next_phase   = (zc_mode ? residue_quotient : {code, 8'd0} + 10'd640) + cyclic_term;
@@ -962,7 +981,6 @@ module dmrs_reference (
             staged_valid   <= 1'b0;
             issue_position <= '0;
             shift_residue  <= '0;
-            code_index     <= '0;
             shift_step     <= held_shift[path_bit] >= 4'd12 ? held_shift[path_bit] - 4'd12
                                                             : held_shift[path_bit];
             zc_mode        <= zadoff_chu;
@@ -1000,7 +1018,6 @@ module dmrs_reference (
             case (phase)
                 3'd0: begin
                     pair_held     <= ram_read_data[13:0];
-                    code_index    <= code_index + 5'd1;
                     shift_residue <= next_residue >= 5'd12 ? 4'(next_residue - 5'd12) : next_residue[3:0];
                     delta_held_re <= delta_re;
                     delta_held_im <= delta_im;

@@ -24,8 +24,10 @@ CHANGE_CASE   := $(ROOT)/tests/cases/estimator_mix_change.yaml
 # on the clock rather than with rst, a close product flagged as a gain product
 # too, the path flag missing after the flush, the single PRB flag loaded
 # after the run instead of before it, the builder's sum read ahead from the
-# other bank and the builder's issue flag missing the third product.
-PLANTS       := flags step hold last trigger window run kind path single sum issue
+# other bank, the builder's issue flag missing the third product and the
+# phase code index cleared only in the path state, as before its second
+# register.
+PLANTS       := flags step hold last trigger window run kind path single sum issue code
 PLANT_flags  := s/result_flags_3 *<= result_flags_2;/result_flags_3 <= result_flags_1;/
 CHECK_flags  := result flags
 PLANT_step   := s/\.d(step_next)/.d(result_flags_2[1])/
@@ -54,6 +56,9 @@ CHECK_sum    := sum read ahead
 PLANT_issue  := s/(ring\[5\] || ring\[1\] || ring\[2\])/(ring[5] || ring[1])/
 FILE_issue   := dmrs_reference.sv
 CHECK_issue  := issue slot
+PLANT_code   := s/if (!elements)$$/if (at_path)/
+FILE_code    := dmrs_reference.sv
+CHECK_code   := phase code
 
 .PHONY: test $(addprefix unit,$(UNITS)) $(addprefix extended,$(UNITS)) $(addprefix change,$(UNITS)) \
         selftest $(addprefix selftest-plant-,$(PLANTS)) lint ooc clean
