@@ -46,13 +46,18 @@ module cleanup_moments #(
             in_valid <= 1'b0;
         else
             in_valid <= bin_valid;
-        in_stream <= bin_stream;
-        in_k <= bin_k;
         in_re <= bin_re;
         in_im <= bin_im;
         lower <= bin_lower;
         upper <= bin_upper;
     end
+
+    // The estimator registers the same stream and index, and synthesis merged
+    // the two units' registers, and the stream's next stage too, into
+    // registers that could not sit near both units. A copy_register keeps
+    // these apart.
+    copy_register #(.WIDTH(13)) bin_copy (
+        .clk(clk), .rst(1'b0), .d({bin_stream, bin_k}), .q({in_stream, in_k}));
 
     // Tap match. A tap bin lies m = 1 to width bins beyond its edge, so m is
     // positive and width - m is not negative.

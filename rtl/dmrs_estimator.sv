@@ -94,13 +94,18 @@ module dmrs_estimator #(
             in_valid <= bin_valid;
             in_done  <= bin_done;
         end
-        in_stream   <= bin_stream;
-        in_k        <= bin_k;
         in_tag      <= bin_tag;
         in_done_ok  <= bin_done_ok;
         in_done_tag <= bin_done_tag;
         in_next_extended <= next_extended;
     end
+
+    // The cleanup registers the same stream and index, and synthesis merged
+    // the two units' registers, and the stream's next stage too, into
+    // registers that could not sit near both units. A copy_register keeps
+    // these apart.
+    copy_register #(.WIDTH(13)) bin_copy (
+        .clk(local_clk), .rst(1'b0), .d({bin_stream, bin_k}), .q({in_stream, in_k}));
 
     // frame events
     logic        have_tag;

@@ -8,7 +8,7 @@ export PYTHONPATH := $(ROOT)/model
 export OPENBLAS_NUM_THREADS := 1
 
 RTL       := $(addprefix $(ROOT)/rtl/,cleanup_pkg.sv gen/nco_sine_init.sv dsp_multiply.sv block_ram.sv \
-                 cleanup_edges.sv cleanup_moments.sv cleanup_window.sv cleanup_unit.sv)
+                 copy_register.sv cleanup_edges.sv cleanup_moments.sv cleanup_window.sv cleanup_unit.sv)
 # the DP16KD that block_ram.sv instantiates
 CELLS_MODEL := $(ROOT)/tb/models/DP16KD.v
 TABLES    := $(addprefix $(ROOT)/rtl/gen/,cleanup_taps.hex cleanup_span.hex cleanup_core.hex nco_sine.hex)
@@ -138,7 +138,7 @@ CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 ooc: $(TABLES)
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log \
-	    -p 'read_slang -D SYNTHESIS --top cleanup_unit -G UNIT=$(UNIT) $(RTL) $(ROOT)/flow/dp16kd_cell.v $(CELLS)' \
+	    -p 'read_slang -D SYNTHESIS --top cleanup_unit -G UNIT=$(UNIT) $(RTL) $(ROOT)/flow/dp16kd_cell.v $(ROOT)/flow/trellis_ff.v $(CELLS)' \
 	    -p 'synth_ecp5 -nowidelut -top cleanup_unit' -p 'tee -o $(OOC)/utilisation.txt stat -width' \
 	    -p 'write_json $(OOC)/cleanup_unit.json'
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer $(PLACER) \
