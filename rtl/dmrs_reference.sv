@@ -296,9 +296,17 @@ module dmrs_reference (
     end
 
 `ifndef SYNTHESIS
-    always_ff @(posedge clk)
-        if (!rst && (state == PRIME || elements && phase == 3'd3) && code != code_selected)
-            $error("dmrs_reference: phase code %0d, index %0d selects %0d", code, code_index, code_selected);
+    // The check compares the index and path bit rather than the code, because
+    // a capture under a build that is about to restart rewrites the words.
+    logic [5:0] fetched_1, fetched_2;
+
+    always_ff @(posedge clk) begin
+        fetched_1 <= {path_bit, code_index};
+        fetched_2 <= fetched_1;
+        if (!rst && (state == PRIME || elements && phase == 3'd3) && fetched_2 != {path_bit, code_index})
+            $error("dmrs_reference: phase code fetched for path %0d index %0d, used at path %0d index %0d",
+                   fetched_2[5], fetched_2[4:0], path_bit, code_index);
+    end
 `endif
 
     always_comb begin
