@@ -52,10 +52,9 @@ module cleanup_moments #(
         upper <= bin_upper;
     end
 
-    // The estimator registers the same stream and index, and synthesis merged
-    // the two units' registers, and the stream's next stage too, into
-    // registers that could not sit near both units. A copy_register keeps
-    // these apart.
+    // The estimator registers the same stream and index. Synthesis merged the
+    // two units' registers, and the stream stage behind them, into registers
+    // that could not sit near both units, so these go through a copy_register.
     copy_register #(.WIDTH(13)) bin_copy (
         .clk(clk), .rst(1'b0), .d({bin_stream, bin_k}), .q({in_stream, in_k}));
 

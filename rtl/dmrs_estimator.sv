@@ -100,10 +100,9 @@ module dmrs_estimator #(
         in_next_extended <= next_extended;
     end
 
-    // The cleanup registers the same stream and index, and synthesis merged
-    // the two units' registers, and the stream's next stage too, into
-    // registers that could not sit near both units. A copy_register keeps
-    // these apart.
+    // The cleanup registers the same stream and index. Synthesis merged the
+    // two units' registers, and the stream stage behind them, into registers
+    // that could not sit near both units, so these go through a copy_register.
     copy_register #(.WIDTH(13)) bin_copy (
         .clk(local_clk), .rst(1'b0), .d({bin_stream, bin_k}), .q({in_stream, in_k}));
 

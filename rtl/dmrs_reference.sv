@@ -275,13 +275,12 @@ module dmrs_reference (
         endcase
 
     // The phase code of the next element, zero past the last one, is
-    // registered twice: once at the LUT RAM, whose write side sits with the
-    // lookup registers, and again beside the phase adder, because a full
-    // device placed the two ends across the die. It is used at PRIME and at
-    // phase 3. The index is held at zero while no element is generated, and
-    // the path bit moves into the path state, two clocks before PRIME.
-    // Within a step the index moves at the end of phase 0. Both leave the
-    // two clocks that the registers take.
+    // registered at the LUT RAM and again beside the phase adder, because the
+    // RAM's write side follows the lookup registers and a full device placed
+    // the two ends across the die. The code is used at PRIME and at phase 3,
+    // and the index and path bit must settle two clocks earlier. The index is
+    // held at zero while no element is generated, the path bit moves into
+    // the path state, and within a step the index moves at the end of phase 0.
     assign code_word     = code_words[code_index[4:1]];
     assign code_selected = code_index >= 5'd24 ? 2'd0 : code_word[{path_bit, code_index[0], 1'b0} +: 2];
 
