@@ -813,3 +813,161 @@ one build of the testbench.
   where it kept its old one, and only the argument that the run state
   reads it after the next load covers that clock.
 - Hold, ports and `loop_clk` are unchecked out of context, as before.
+
+## Phase code stage and bin register copies
+
+Two of the worst paths in the record *Eight seeds of the edges and slabs
+floorplans on the flush netlist* (section *Worst paths of the edges seeds*)
+lay in estimator 0. On seed 1, `builder.code` at (44,19) fed the phase word
+adder at (114,84) over one net of 6.01 ns. On seed 5, the bin index
+register that estimator 0 and cleanup 0 shared, at (82,21), fed the
+cleanup's `distance_upper` compare at (31,11) over 3.13 ns.
+
+### Cause and fix
+
+`code` is the 2-bit phase code of the next element, selected from
+`code_words`, the 16-word LUT RAM that the build fills from the allocation
+lookup. The RAM's write side takes the 192 phase code bits of the path
+group's two `estimator_lookup` copies through the slot and group select, so
+the RAM, and `code` behind its read port, are drawn toward those registers.
+The only load of `code` is one LUT per bit in front of the `next_phase`
+carry chain, and the adder's result `phase_word` addresses the reference
+RAM and drives the quarter-table rotation, so the adder sits with the
+element datapath. Nothing holds the two ends together, and on seed 1 they
+were 70 columns and 65 rows apart.
+
+The code is now registered twice, `code_fetched` at the RAM and `code`
+beside the adder, so the long net runs from register to register. Within a
+step the index moves at the end of phase 0 and the code is used at phase 3,
+which leaves the two clocks. Before PRIME the index used to be cleared in
+the path state, one clock too late for a path of one or two PRBs (PATH,
+PATH_TAKE, PRIME), so it is now held at zero whenever no element is
+generated. The path bit moves into the path state, two clocks before PRIME.
+A simulation check compares the index and path bit at every use with those
+of two clocks earlier, and a new planted fault (`code`, the index cleared
+in the path state again) stops the unit testbench with it. The element
+schedule, the build time and every mailbox are unchanged.
+
+The estimator and `cleanup_moments` both registered `bin_k` and
+`bin_stream` from the same nets, without enable or reset, so Yosys merged
+the two units' registers. The stream stage behind them (`compare_antenna`
+and `compare_path` in the estimator, `match_stream` in the cleanup) then
+had equal inputs and was merged too. Both units now take `{bin_stream,
+bin_k}` through a `copy_register` of their own (`bin_copy`), whose
+TRELLIS_FF cells `opt_merge` does not compare, and the copy list names all
+six, so `make copies` fails if one is merged or reaches the other unit.
+
+### Separate registers in the whole design
+
+Each register output was followed through LUTs and carry cells to the
+clocked cells it reaches, with the search of `check_copies.py`, and a
+register counts when it reaches both the estimator and the cleanup of one
+path group. The FFT's own bin bus outputs (150 bits) reach both in either
+netlist and are left out of the count.
+
+| Check on the `make synth` netlist | 097d5d1 | 6439cb1 |
+|---|---|---|
+| registers of the estimator or cleanup that reach both units | 39, 13 per path group (`in_k`, `compare_antenna`, `compare_path`) | 0 |
+| `bin_copy` flip-flops of path group 0 | none | 13 in `u_estimator`, 13 in `u_cleanup.moments`, 26 distinct cells |
+| `make copies` with the six new entries | 6 failures, no flip-flop of any `bin_copy` | 88 listed, 0 failures |
+
+```
+g_path[0].u_estimator.bin_copy            13 bits  g_path[0].u_estimator. 167
+g_path[0].u_cleanup.moments.bin_copy      13 bits  g_path[0].u_cleanup. 316
+```
+
+The copy check was also seen failing on the new netlist with the
+estimator's copy listed for the cleanup (`reaches
+g_path[0].u_estimator.compare_k_TRELLIS_FF_Q_1, outside
+['g_path[0].u_cleanup.']`).
+
+### Timing out of context
+
+Both units at 163 MHz, unit 0, before and after:
+
+| Unit, seed | 097d5d1 | 6439cb1 | Worst path at 6439cb1 |
+|---|---|---|---|
+| estimator 0, 1 | 176.37 MHz | 168.27 MHz | `reference.words` read port to `coefficient`, 4.44 ns logic, 1.50 ns routing |
+| estimator 0, 2 | 178.79 MHz | 169.58 MHz | `reference.words` read port to `coefficient`, 4.44 ns logic, 1.45 ns routing |
+| cleanup 0, 1 | 180.47 MHz | 182.42 MHz | `window.core_element[0]` to a window multiplier input |
+| cleanup 0, 2 | 177.12 MHz | 183.82 MHz | `edges.neighbour` to the enable of `edges.probe` |
+
+The estimator's worst path is the same on both sides, the reference RAM's
+unregistered read port into `coefficient`, which neither change touches,
+and it lost 0.27 and 0.14 ns of routing to placement. The slack at 163 MHz
+went from 0.46 and 0.54 ns to 0.19 and 0.24 ns. The phase word itself got
+easier: its latest input arrives at 3.74 and 3.96 ns, against 3.96 and
+4.28 ns before, and the new `code_fetched` to `code` net arrives at 1.60
+and 1.12 ns. Before the change, seed 2 of the cleanup ended on the same
+compare as seed 5 of the full device, from `moments.upper` into
+`moments.hit_upper`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source moments.upper_TRELLIS_FF_Q_9.Q
+Info: 1.94 ns logic, 3.70 ns routing
+Info:      setup  0.00  5.65 Source moments.hit_upper_TRELLIS_FF_Q.DI
+```
+
+Out of context neither long net can appear, because each unit is placed
+alone and `code_words` has no lookup registers to follow. What the runs
+show is that both changes meet 163 MHz. The fixes act on the causes: the
+net from the phase code RAM to the adder is now a register-to-register
+hop with the full 8.14 ns period, and each unit's bin register has only its
+own unit's loads, so the placer has no reason to put it between two units.
+
+| Resource | Estimator 0, 097d5d1 | Estimator 0, 6439cb1 | Cleanup 0, 097d5d1 | Cleanup 0, 6439cb1 |
+|---|---|---|---|---|
+| LUT4, out of context | 5,624 | 5,619 | 3,801 | 3,796 |
+| flip-flops, out of context | 4,225 | 4,231 | 2,123 | 2,123 |
+| flip-flops, whole design | 4,225 | 4,231 | 2,108 | 2,123 |
+
+The whole-design counts are those of `scripts/check_growth.py`. The
+estimator gains `code_fetched` and a 4-bit copy of the index that synthesis
+keeps at the LUT RAM's read address. The cleanup now counts the 15
+registers that it shared under the estimator's names before, which takes
+its flip-flops to 9.7 % over release 1.1 (8.9 % before), against the limit
+of a tenth.
+
+### Commands
+
+Tools were Yosys 0.69 and nextpnr 0.11.1. The "before" figures come from
+an export of 097d5d1 run the same way.
+
+```
+OUT=build/estimator/ooc_after_u0s$SEED UNIT=0 SEED=$SEED sh tb/unit/estimator/ooc.sh   # seeds 1 and 2
+make -C tb/unit/cleanup ooc UNIT=0 OOC_SEED=$SEED                                        # seeds 1 and 2
+make -C tb/unit/estimator test selftest lint
+make -C tb/unit/cleanup test selftest extended extended-selftest lint
+make synth copies lint
+python3 scripts/check_growth.py build/synth/dfc_top.json --reference runs/synth/units-release-1.1.yaml \
+    --beside runs/synth/units-release-1.0.yaml
+```
+
+The unit testbench passes all three estimators in normal CP, extended CP
+and across mode changes, with the longest build at 7,383 clocks and the
+latest mailbox 341 clocks after the last bin, as before. `selftest`
+catches all thirteen planted faults in copies of the RTL and the ten
+planted errors of the vectors. The cleanup testbench passes in both prefix
+modes, and its five planted errors and two extended-CP errors are caught.
+`lint` is clean on estimator units 0 and 2 and on the cleanup, and `make
+lint` of the whole design ends without an error and with the same 87
+warnings as 097d5d1. The check of the index and
+path bit came in 2bf50ac, in place of a first version that compared the
+code itself. It is simulation code, so the netlists of 6439cb1 stand for
+2bf50ac. Of the top-level cases, `smoke` passes on 6439cb1, and
+`tb_ext_smoke`, `tb_reset_local`, `tb_radio_loss_round`,
+`doppler_lock_3prb` and `tb_ext_mode_change` pass on 2bf50ac. The other 63
+short cases were not run.
+
+### Not checked
+
+- The whole design was not placed and routed on these sources, so whether
+  seeds 1 and 5 lose their two paths is not known.
+- Estimator units 1 and 2 and cleanup unit 2 were not run out of context.
+  Hold, ports and `loop_clk` are unchecked out of context, as before.
+- The check compares the index and path bit, not the code. A capture
+  under a running build rewrites the code words, and the build is then
+  restarted, so a code changed in that window is not checked. No unit case
+  starts a capture under a running build.
+- The table of register copies in *Pins, banks and clocks* (section
+  *Register copies*) does not list the bin copies yet.
