@@ -959,10 +959,40 @@ code itself. It is simulation code, so the netlists of 6439cb1 stand for
 `doppler_lock_3prb` and `tb_ext_mode_change` pass on 2bf50ac. The other 63
 short cases were not run.
 
+### Whole design, seeds 1 and 5
+
+The netlist of 6439cb1 was placed and routed with `make pnr SEED=1` and
+`make pnr SEED=5` (edges floorplan, static placer), side by side with nice
+5 on a machine loaded to 13 to 26 by other work. Seed 5 meets every clock,
+with `local_clk` at 127.31 MHz against the 122.94 MHz constraint, after
+2,806 s of Router1. Seed 1 was still in Router1 after 2,538 s, with 320
+arcs left and no progress line for eight minutes, and was stopped, so it
+has no report.
+
+Seed 5's worst local path is NCO 0's entry reset (`take_entry`, 7.86 ns),
+not a path of these units. The two paths of this change now read as
+follows:
+
+| Connection on seed 5 of 6439cb1 | Placement | Latest arrival |
+|---|---|---|
+| `code_fetched` to `code` | (55,19) to (57,84) | 4.34 ns |
+| `code` to `phase_word` through the adder | (57,84) to (120,84) | 5.48 ns |
+| `code_fetched` input, from the index through the LUT RAM | at (55,19) | 5.91 ns |
+| estimator 0 `bin_copy` | (101,45), (120,44), (108,41) for bits 0, 10, 12 | |
+| cleanup 0 `bin_copy` into `hit_upper` | (95,32), (97,35), (92,28) into (96,33) | 5.52 ns |
+
+The phase code RAM and the phase adder are again 63 columns and 65 rows
+apart, and the placer split the distance over the two hops, so the net of
+seed 1 is now two register-bounded hops with 2.2 ns of slack or more. The
+cleanup's bin register sits beside its compare. The netlist differs from
+that of the floorplan seeds record by every change since a2c6a0d, so seed 5
+is not a clean before and after of this change alone.
+
 ### Not checked
 
-- The whole design was not placed and routed on these sources, so whether
-  seeds 1 and 5 lose their two paths is not known.
+- Seed 1 of the whole design did not finish routing, so whether its path
+  from `builder.code` is gone is known only from seed 5 and from the
+  structure.
 - Estimator units 1 and 2 and cleanup unit 2 were not run out of context.
   Hold, ports and `loop_clk` are unchecked out of context, as before.
 - The check compares the index and path bit, not the code. A capture
