@@ -981,7 +981,7 @@ follows:
 | estimator 0 `bin_copy` | (101,45), (120,44), (108,41) for bits 0, 10, 12 | |
 | cleanup 0 `bin_copy` into `hit_upper` | (95,32), (97,35), (92,28) into (96,33) | 5.52 ns |
 
-The phase code RAM and the phase adder are again 63 columns and 65 rows
+The phase code RAM and the phase adder are again 65 columns and 65 rows
 apart, and the placer split the distance over the two hops, so the net of
 seed 1 is now two register-bounded hops with 2.2 ns of slack or more. The
 cleanup's bin register sits beside its compare. The netlist differs from
