@@ -226,7 +226,9 @@ module link_scheduler #(
   assign loading[1] = !busy[1] || (replace && last_entry);
 
   // done pulses matched by tag inside the window
-  logic [2:0]      done_match [2];
+  // The match is kept as a net of its own, so that synthesis names the tag
+  // compares after it and not after the cleanup start copies at the top level.
+  (* keep *) logic [2:0] done_match [2];
   logic [2:0]      done_at_create;
   always_comb begin
     for (int entry = 0; entry < 2; entry++)
