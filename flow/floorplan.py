@@ -5,7 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
-from regions import GROWTH, VARIANTS, region_of, unit_of  # noqa: E402
+from miso_placement import hold_miso_flop  # noqa: E402
+from regions import CLUSTER_PORTS, GROWTH, VARIANTS, region_of, unit_of  # noqa: E402
 
 variant = os.environ.get("FLOORPLAN", "edges")
 if variant not in VARIANTS:
@@ -58,23 +59,16 @@ def root(name):
     return name
 
 
-cluster_ports = {
-    "FCI": ("FCO",),
-    "DI": ("F", "OFX"),
-    "WD": ("WDO0", "WDO1", "WDO2", "WDO3"),
-    "WAD0": ("WADO0",), "WAD1": ("WADO1",), "WAD2": ("WADO2",), "WAD3": ("WADO3",),
-    "WRE": ("WREO",), "WCK": ("WCKO",),
-}
 for name, cell in cells.items():
     if cell.type not in held[:3]:
         continue
     for port, info in cell.ports:
-        if info.net is None or port not in cluster_ports:
+        if info.net is None or port not in CLUSTER_PORTS:
             continue
         driver = info.net.driver
         if driver.cell is None or driver.cell.name.startswith("$PACKER_"):
             continue
-        if driver.port in cluster_ports[port] and driver.cell.type in held[:3]:
+        if driver.port in CLUSTER_PORTS[port] and driver.cell.type in held[:3]:
             parent[root(name)] = root(driver.cell.name)
 
 members = collections.defaultdict(list)
@@ -144,6 +138,11 @@ if VARIANTS[variant].get("free_shared"):
                 assigned[name] = None
                 shared += 1
     print(f"floorplan: {shared} cells that feed another path group left to the placer")
+
+# The MISO flop leaves its unit's region for the tile beside its pad,
+# because its route to the pad counts against the SPI host's setup time.
+for name in hold_miso_flop(ctx):
+    assigned.pop(name, None)
 
 # hold every cell to its region and count the use per region
 use = {region: collections.Counter() for region in regions}

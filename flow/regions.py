@@ -35,6 +35,17 @@ def unit_of(name):
     return "top"
 
 
+# Input ports over which the packer keeps a cell with its driver, and the
+# driver's output ports
+CLUSTER_PORTS = {
+    "FCI": ("FCO",),
+    "DI": ("F", "OFX"),
+    "WD": ("WDO0", "WDO1", "WDO2", "WDO3"),
+    "WAD0": ("WADO0",), "WAD1": ("WADO1",), "WAD2": ("WADO2",), "WAD3": ("WADO3",),
+    "WRE": ("WREO",), "WCK": ("WCKO",),
+}
+
+
 # Every unit must fit its region with a tenth more logic and memory.
 GROWTH = (11, 10)
 
