@@ -76,6 +76,32 @@ regions safe. A LUT-RAM write slice takes the two LUTs beside it. The script
 raises an exception if a region gets no cells or a set is over capacity, so
 ``make pnr`` stops before placement.
 
+MISO flop
+~~~~~~~~~
+
+In every variant the flop that drives the ``spi_miso`` pad (``read_shift[31]``
+of the SPI slave, a falling-edge flop of ``spi_sck``) is taken out of its
+unit's region and held in the slice tile nearest the pad. ``spi_miso`` is pin
+T3, whose PIO sits at x 18, y 95 on the bottom edge, so the tile is x 18,
+y 93. The flop goes there together with the LUT in front of it, because the
+packer keeps the two in one slice. Left to the placer, the flop went wherever
+its fan-in pulled it, and in the pin test design the route to the pad took
+6.70 ns (*Pins, banks and clocks*, section *SPI budget*).
+
+``flow/miso_placement.py`` does this and ``flow/floorplan.py`` calls it. It
+finds the flop from the pad, as the driver of the I/O buffer's data input,
+rather than by name, and reads the pad's site from the chip database. It
+stops the run if that input is not driven by the Q of a ``TRELLIS_FF`` whose
+clock comes from the ``spi_sck`` pad, if more cells are packed with the flop
+than the tile holds, or if the pad has no site. The script can also be given
+to nextpnr alone as ``--pre-place``, which is how the pin test design was
+measured.
+
+We did not use the PIO's own output register. nextpnr 0.11.1 packs a
+registered output into the I/O logic but sets its clock select only to the
+true clock, so a falling-edge launch there would need an inverted copy of
+``spi_sck`` on a second global.
+
 Column slabs
 ~~~~~~~~~~~~
 

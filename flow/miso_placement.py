@@ -76,7 +76,10 @@ def hold_miso_flop(ctx, port="spi_miso", clock="spi_sck"):
     source = clock_pad(net_of(flop, "CLK"))
     if source is None or source.name != pad_of(ctx, clock).name:
         raise RuntimeError(f"miso placement: {flop.name} is not clocked from the {clock} pad")
-    edge = "falling" if flop.params["CLKMUX"] == "INV" else "rising"
+    try:
+        edge = "falling" if flop.params["CLKMUX"] == "INV" else "rising"
+    except KeyError:
+        edge = "rising"
 
     # pad site from the chip database
     try:
