@@ -3,9 +3,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from nextpnrpy_ecp5 import STRENGTH_USER  # noqa: E402
 from regions import CLUSTER_PORTS  # noqa: E402
-
-REGION = "miso"
 
 
 def pad_of(ctx, port):
@@ -38,31 +37,6 @@ def clock_pad(net):
     return net.driver.cell
 
 
-def cluster_of(ctx, start):
-    members = {start}
-    pending = [start]
-    while pending:
-        cell = ctx.cells[pending.pop()]
-        for pin, info in cell.ports:
-            net = info.net
-            if net is None:
-                continue
-            links = []
-            if pin in CLUSTER_PORTS and net.driver.cell is not None \
-                    and net.driver.port in CLUSTER_PORTS[pin]:
-                links.append(net.driver.cell)
-            if net.driver.cell is not None and net.driver.cell.name == cell.name:
-                for user in net.users:
-                    if user.port in CLUSTER_PORTS and pin in CLUSTER_PORTS[user.port]:
-                        links.append(user.cell)
-            for other in links:
-                if other.name.startswith("$PACKER_") or other.name in members:
-                    continue
-                members.add(other.name)
-                pending.append(other.name)
-    return sorted(members)
-
-
 def hold_miso_flop(ctx, port="spi_miso", clock="spi_sck"):
     # flop that drives the pad
     pad = pad_of(ctx, port)
@@ -87,41 +61,51 @@ def hold_miso_flop(ctx, port="spi_miso", clock="spi_sck"):
     except KeyError:
         raise RuntimeError(f"miso placement: {pad.name} has no site, the LPF must locate {port}") from None
     pad_location = None
-    tiles = {}
+    tiles = set()
     for bel in ctx.getBels():
         if str(bel) == site:
             pad_location = ctx.getBelLocation(bel)
-        elif ctx.getBelType(bel) in ("TRELLIS_FF", "TRELLIS_COMB"):
+        elif ctx.getBelType(bel) == "TRELLIS_FF":
             location = ctx.getBelLocation(bel)
-            key = (location.x, location.y)
-            tiles.setdefault(key, {"TRELLIS_FF": 0, "TRELLIS_COMB": 0})
-            tiles[key][ctx.getBelType(bel)] += 1
+            tiles.add((location.x, location.y))
     if pad_location is None:
         raise RuntimeError(f"miso placement: site {site} of {pad.name} not found in the chip database")
 
     # nearest slice tile
     x, y = min(tiles, key=lambda tile: (abs(tile[0] - pad_location.x) + abs(tile[1] - pad_location.y), tile))
 
-    # The packer keeps the flop with the LUT in front of it, so the whole
-    # cluster goes to the tile or the legaliser cannot place it.
-    members = cluster_of(ctx, flop.name)
-    counts = {"TRELLIS_FF": 0, "TRELLIS_COMB": 0}
-    for name in members:
-        kind = ctx.cells[name].type
-        if kind not in counts:
-            raise RuntimeError(f"miso placement: {name} ({kind}) is packed with {flop.name}")
-        counts[kind] += 1
-    for kind, count in counts.items():
-        if count > tiles[(x, y)][kind]:
-            raise RuntimeError(f"miso placement: {count} {kind} packed with {flop.name}, "
-                               f"tile ({x},{y}) has {tiles[(x, y)][kind]}")
+    # The packer keeps the flop in one slice with the LUT that feeds its DI,
+    # so the LUT goes to the same slice.
+    lut = None
+    feed = net_of(flop, "DI")
+    if feed is not None and feed.driver.cell is not None and feed.driver.port in CLUSTER_PORTS["DI"]:
+        lut = feed.driver.cell
+        if lut.type != "TRELLIS_COMB" or feed.driver.port != "F":
+            raise RuntimeError(f"miso placement: {flop.name} is fed from {lut.name}.{feed.driver.port}, "
+                               f"which needs more than one slice")
 
-    ctx.createRectangularRegion(REGION, x, y, x, y)
-    for name in members:
-        ctx.constrainCellToRegion(name, REGION)
-    print(f"miso placement: {flop.name} ({edge} edge of {clock}) and {len(members) - 1} packed cells "
-          f"held to tile ({x},{y}), pad {port} at {site}")
-    return members
+    # The cells are bound before placement. A region alone is not enough,
+    # because the static placer's strict legaliser never rips up a packed
+    # LUT and flop pair, so it spins forever once other pairs fill the tile.
+    for slice_name in "ABCD":
+        targets = [(flop, f"X{x}/Y{y}/SLICE{slice_name}.FF0")]
+        if lut is not None:
+            targets.append((lut, f"X{x}/Y{y}/SLICE{slice_name}.K0"))
+        if not all(ctx.checkBelAvail(bel) for cell, bel in targets):
+            continue
+        for cell, bel in targets:
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+        if all(ctx.isBelLocationValid(bel, False) for cell, bel in targets):
+            break
+        for cell, bel in targets:
+            ctx.unbindBel(bel)
+    else:
+        raise RuntimeError(f"miso placement: no slice of tile ({x},{y}) takes {flop.name}")
+
+    for cell, bel in targets:
+        print(f"miso placement: {cell.name} bound to {bel}")
+    print(f"miso placement: {flop.name} launches on the {edge} edge of {clock}, pad {port} at {site}")
+    return [cell.name for cell, bel in targets]
 
 
 if __name__ == "__main__":
