@@ -80,27 +80,30 @@ MISO flop
 ~~~~~~~~~
 
 In every variant the flop that drives the ``spi_miso`` pad (``read_shift[31]``
-of the SPI slave, a falling-edge flop of ``spi_sck``) is taken out of its
-unit's region and held in the slice tile nearest the pad. ``spi_miso`` is pin
-T3, whose PIO sits at x 18, y 95 on the bottom edge, so the tile is x 18,
-y 93. The flop goes there together with the LUT in front of it, because the
-packer keeps the two in one slice. Left to the placer, the flop went wherever
-its fan-in pulled it, and in the pin test design the route to the pad took
+of the SPI slave, a falling-edge flop of ``spi_sck``) is bound before
+placement to a slice of the tile nearest the pad, together with the LUT in
+front of it, which the packer keeps in the same slice. ``spi_miso`` is pin
+T3, whose PIO sits at x 18, y 95 on the bottom edge, so the pair goes to
+slice A of tile x 18, y 93. Left to the placer, the flop went wherever its
+fan-in pulled it, and in the pin test design the route to the pad took
 6.70 ns (*Pins, banks and clocks*, section *SPI budget*).
 
 ``flow/miso_placement.py`` does this and ``flow/floorplan.py`` calls it. It
 finds the flop from the pad, as the driver of the I/O buffer's data input,
 rather than by name, and reads the pad's site from the chip database. It
 stops the run if that input is not driven by the Q of a ``TRELLIS_FF`` whose
-clock comes from the ``spi_sck`` pad, if more cells are packed with the flop
-than the tile holds, or if the pad has no site. The script can also be given
+clock comes from the ``spi_sck`` pad, if the flop is fed by more than one
+LUT, or if no slice of the tile takes the pair. The script can also be given
 to nextpnr alone as ``--pre-place``, which is how the pin test design was
 measured.
 
-We did not use the PIO's own output register. nextpnr 0.11.1 packs a
-registered output into the I/O logic but sets its clock select only to the
-true clock, so a falling-edge launch there would need an inverted copy of
-``spi_sck`` on a second global.
+The pair is bound, not held to a one-tile region. With such a region the
+static placer's strict legaliser had not finished on the whole design after
+13 minutes and was stopped. It never rips up a packed LUT and flop pair, so
+once other pairs have filled the tile the held pair has nowhere to go. We did not use the PIO's own output register either. nextpnr
+0.11.1 packs a registered output into the I/O logic but sets its clock
+select only to the true clock, so a falling-edge launch there would need an
+inverted copy of ``spi_sck`` on a second global.
 
 Column slabs
 ~~~~~~~~~~~~
