@@ -440,25 +440,55 @@ SPI budget
 ~~~~~~~~~~
 
 In mode 0 the compensator launches MISO on the falling edge of ``spi_sck`` and
-the host samples it on the next rising edge, 20 ns later at 25 MHz.
+the host samples it on the next rising edge, 20 ns later at 25 MHz with a
+50 % duty cycle and 18 ns later with a 45 % low phase. The launching flop is
+``read_shift[31]`` of the SPI slave, a fabric flop with an inverted slice
+clock. The floorplan binds it to the slice tile two rows above the
+``spi_miso`` PIO (*Floorplan*, section *MISO flop*).
 
-=============================================================  ======  =====================
-Item                                                           ns      Source
-=============================================================  ======  =====================
-spi_sck pad to the MISO flop through the global buffer         3.0     assumed
-flop clock to output                                           0.4     pin test run
-MISO flop to its pad, flop placed at the I/O cell              1.0     assumed
-LVCMOS33 output buffer, SLEWRATE=FAST, DRIVE=8                 3.0     assumed
-board, SCK out and MISO back                                   2.0     assumed
-host setup                                                     5.0     assumed
-Total                                                          14.4
-Margin at 25 MHz, 50 % duty cycle                              5.6
-Margin with a 45 % low phase                                   3.6
-=============================================================  ======  =====================
+nextpnr times three items of this chain: the fabric route from the
+``spi_sck`` pad to its global buffer (DCCA), the flop's clock to output and
+the route from the flop to the ``spi_miso`` pad. Each has an allotment in the
+table. nextpnr gives the input buffer, the primary clock network behind the
+DCCA and the output buffer no delay, so those remain assumed.
 
-The 1.0 ns from flop to pad holds only if the MISO flop is placed in or next
-to its I/O cell. In the pin test design the flop was placed far away and
-nextpnr reported 6.70 ns of routing to the pad, which would leave no margin.
+The routed figures are the maximum delays of nextpnr's SDF on seed 1 (run
+record *MISO flop at its pad*). The pad-to-DCCA route comes from the whole
+design placed without the binding, and the route to the pad from the pin
+test design with the binding, in the same slice and to the same pad as in
+the whole design. The whole design with the binding has not given its own
+figures yet.
+
+===============================================  ======  ======  ===============
+Item                                             Budget  Routed  Source
+                                                 (ns)    (ns)
+===============================================  ======  ======  ===============
+spi_sck input buffer and primary clock network   2.0             assumed
+spi_sck pad to the DCCA, fabric route            3.6     3.40    whole design
+flop clock to output                             0.4     0.40    whole design
+MISO flop to its pad                             1.0     0.71    pin test design
+LVCMOS33 output buffer, SLEWRATE=FAST, DRIVE=8   3.0             assumed
+board, SCK out and MISO back                     2.0             assumed
+host setup                                       5.0             assumed
+Total                                            17.0    16.51
+Margin at 25 MHz, 50 % duty cycle                3.0     3.49
+Margin with a 45 % low phase                     1.0     1.49
+===============================================  ======  ======  ===============
+
+The routed column takes the assumed items as they are. The pad-to-DCCA
+allotment is the routed 3.40 ns with 0.2 ns for other seeds, and the other
+two allotments are unchanged. The release check bounds the three routed
+items together, read from the SDF of every release seed, by their
+allotment of 5.0 ns.
+
+``spi_sck`` sits on U1, which is not a clock input pin, so it reaches its
+DCCA on the left edge (x 3, y 46) over about 45 rows of general routing.
+That route is the largest routed item. The MISO flop is bound because, left
+to the placer, it sat at x 36, y 29 on seed 1 and its route to the pad took
+5.00 ns (6.70 ns in the pin test design). With that route the total would
+be 20.8 ns, a margin of -0.8 ns at a 50 % duty cycle and -2.8 ns with a 45 %
+low phase.
+
 The read data themselves have the eight turnaround cycles (320 ns at 25 MHz)
 to cross from the local domain, which is ample for a toggle and a register
 read of a few local clocks.
@@ -524,5 +554,11 @@ Not run or not covered:
   PLL jitter and lock time, and the start-up sequence are modelled or assumed.
 * The IDDRX2F model slips one bit per ALIGNWD pulse, as the receiver expects.
   How far the silicon slips per pulse is not confirmed here.
-* The real design's place and route, its crossing delays and its MISO
-  placement are checked by the full-chip flow, not by the pin test design.
+* The pin test design launches MISO from a rising-edge stand-in with no LUT
+  in front of it. The routed figures of *SPI budget* were read by hand from
+  the SDF of seed 1, of the whole design without the MISO binding and of the
+  pin test design with it. Seeds 2 to 4 were not measured. On every full
+  place and route the floorplan script binds the real MISO flop or stops
+  the run, and ``scripts/check_timing.py`` bounds the real design's crossing
+  delays. nextpnr gives the I/O buffers and the primary clock network no
+  delay, so those items of *SPI budget* stay assumed.
