@@ -23,8 +23,9 @@ design the static placer's strict legaliser then ran for 13 minutes without
 output and was stopped (`Info: Strict legalising 61974 cells...` as the
 last line). Its legaliser never rips up a packed LUT and flop pair, so once
 other pairs had filled the tile the held pair had nowhere to go. Binding the
-pair before placement avoids the search, and the run below legalised at
-once (`Strict legalising 61973 cells...`, one pair fewer).
+pair before placement avoids the search, and the run below legalised
+(`Strict legalising 61973 cells...`, one pair fewer, then `HPWL after
+legalise`).
 
 ## Commands
 
@@ -72,9 +73,10 @@ slice A of tile x 18, y 93 and was still in Router1 when this was recorded,
 at 3,045 s with 474 overused arcs (the run without the binding finished
 Router1 in 974 s). Until it finishes, the SPI budget takes its pad-to-DCCA
 figure from the run without the binding and its flop-to-pad figure from
-the pin test design with it. Both runs bind the same DCCA (X3/Y46/LDCC0) and
-the pair sits in the same slice two rows above the same pad, but the routes
-can differ.
+the pin test design with it. The run without the binding and the pin test
+design both put the `spi_sck` DCCA at X3/Y46/LDCC0, and the bound pair sits
+in the same slice two rows above the same pad in both designs, but the
+routes of the whole design with the binding can differ.
 
 In both designs `spi_sck` on U1 (x 6, y 95) reaches the DCCA at X3/Y46/LDCC0
 over about 45 rows of general routing, which is why the pad-to-DCCA item is
