@@ -67,7 +67,7 @@ PLACER    ?= static
 FLOORPLAN ?= edges
 PNR_DIR   ?= $(BUILD)/pnr/seed$(SEED)
 PNR_OPTIONS ?=
-PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/$(TOP).config
+PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/routed.sdf $(PNR_DIR)/$(TOP).config
 PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py flow/regions.py
 
 # nextpnr exits with an error when a clock misses, after writing its outputs,
@@ -83,14 +83,17 @@ PNR_TIMEOUT ?= 7200
 PNR_COMMAND = FLOORPLAN=$(FLOORPLAN) timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
         --pre-place flow/floorplan.py --placer $(PLACER) --seed $(SEED) $(PNR_OPTIONS) \
         --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
-        --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q; \
+        --sdf $(PNR_DIR)/routed.sdf --textcfg $(PNR_DIR)/$(TOP).config --log $(PNR_DIR)/nextpnr.log -q; \
         echo \$$? > $(PNR_DIR)/nextpnr.exit
 
 pnr: synth
 	mkdir -p $(PNR_DIR)
 	$(PYTHON) scripts/stage.py --stamp $(PNR_DIR)/stamp --inputs $(PNR_INPUTS) \
 	    --clear $(PNR_OUTPUTS) $(PNR_DIR)/nextpnr.exit --outputs $(PNR_OUTPUTS) --run "$(PNR_COMMAND)"
-	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json --summary $(PNR_DIR)/timing.txt
+	status=0; \
+	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json --summary $(PNR_DIR)/timing.txt || status=1; \
+	$(PYTHON) scripts/check_paths.py $(PNR_DIR)/routed.sdf --summary $(PNR_DIR)/paths.txt || status=1; \
+	exit $$status
 
 # fails unless the seed's report was made from the current netlist, constraints and command
 pnr-current:

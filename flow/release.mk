@@ -25,7 +25,7 @@ LOW := nice -n 10
 release: SHELL := /bin/bash
 release: .SHELLFLAGS := -o pipefail -c
 release:
-	rm -rf $(RELEASE)/logs $(RELEASE)/steps*.txt $(RELEASE)/timing*.txt $(RELEASE)/summary.txt
+	rm -rf $(RELEASE)/logs $(RELEASE)/steps*.txt $(RELEASE)/timing*.txt $(RELEASE)/paths*.txt $(RELEASE)/summary.txt
 	mkdir -p $(RELEASE)
 	$(PYTHON) -m pip install -q --disable-pip-version-check pytest numpy pyyaml matplotlib
 	$(PYTHON) scripts/run_checks.py --jobs 1 --logs $(RELEASE)/logs \
@@ -57,15 +57,19 @@ release:
 
 # Committed seed and at least one other, all four reported. A report counts
 # only if its stamp matches the digest of the current netlist, constraints
-# and command, so a stale or failed run's report is never judged.
+# and command, so a stale or failed run's report is never judged. A seed
+# meets timing only if its crossing paths and MISO path pass as well.
 release-timing:
 	mkdir -p $(RELEASE)
 	@met=""; \
 	for seed in $(SEEDS); do \
-	    report=$(BUILD)/pnr/seed$$seed/report.json; \
+	    folder=$(BUILD)/pnr/seed$$seed; \
 	    echo "--- seed $$seed"; \
 	    if ! $(MAKE) --no-print-directory -s pnr-current SEED=$$seed; then echo "seed $$seed: no current report"; \
-	    elif $(PYTHON) scripts/check_timing.py $$report --summary $(RELEASE)/timing_seed$$seed.txt; then \
+	    elif status=0; \
+	        $(PYTHON) scripts/check_timing.py $$folder/report.json --summary $(RELEASE)/timing_seed$$seed.txt || status=1; \
+	        $(PYTHON) scripts/check_paths.py $$folder/routed.sdf --summary $(RELEASE)/paths_seed$$seed.txt || status=1; \
+	        [ $$status -eq 0 ]; then \
 	        met="$$met $$seed"; fi; \
 	done; \
 	echo "seeds that meet timing:$${met:- none}" | tee $(RELEASE)/timing.txt; \
