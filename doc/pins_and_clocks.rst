@@ -320,11 +320,16 @@ the pack and in the release.
 Clock crossings
 ---------------
 
-Every crossing is one register hop. The launching flop in one domain drives
-the first synchronizer flop in the other with no logic between them, so the
-routed delay of each crossing is a single net that a script can bound from
-nextpnr's report. The first flop of every synchronizer is element 0 of a
-register named ``cdc_chain``.
+Control crosses between domains through synchronizers, and data words cross
+beside them as held words. A synchronizer's first flop takes a level or a
+toggle straight from a flop of the far domain with no logic in between, and it
+is element 0 of a register named ``cdc_chain``. A held word is loaded on the
+same edge as its toggle or earlier, and it stays put until the receiver has
+captured it a fixed number of its own clocks after the toggle arrives. The
+capture may pass through logic. The read selects of ``regs``, for example,
+decode the held address as they load it, so a held word's routed delay is a
+path rather than a single net. Each kind is bounded separately (see
+*Crossing bounds*).
 
 =====================================  ===========================================  ===============================================
 Crossing                               Method                                       Cell
@@ -341,7 +346,7 @@ local to radio, prefix mode            two-flop synchronizer, level held from on
 local to loop, reset request           asynchronous assert, synchronous release     reset_sync (loop_rst)
 local to loop, DMRS results, alloc.    mailbox with a toggle handshake              cdc_toggle_send, toggle_sync
 loop to local, NCO schedule, offsets   mailbox with a toggle handshake              cdc_toggle_send, toggle_sync
-spi to local, write word               held word with a toggle                      toggle_sync
+spi to local, write word and address   held words with a toggle                     toggle_sync
 local to spi, read data                held through the turnaround cycles           none, see *Interface*
 sequencer to DDR cells and dividers    asynchronous STOP and RST pins               dfc_clocking
 reset_n, spi_cs_n                      asynchronous assert                          reset_sync, SPI block
@@ -367,21 +372,125 @@ Toggle handshakes follow three rules:
   the mailbox on the cycle of ``pulse`` frees the sender, and a dropped
   transfer frees it too.
 
-The routed delay of every crossing net must stay below 8.13 ns, the local
-clock's period. The asynchronous set of a reset synchronizer is the one
-exception. It sets the chain without a clock, and only the chain's release is
-synchronous, so its routed delay is bounded by one loop clock (16.27 ns). When
-the start-up sequencer drops ``ready`` it stops the edge clock on the same
-loop clock and restarts it no sooner than 27 loop clocks later, so the chain
-is set long before the domain clocks again. ``scripts/check_timing.py``
-reports these nets as reset assertions.
-
 For example, if the loop engine is reset while a schedule request toggle
 sits at 1, its ``seen`` follows to 1 during the reset, no ``pulse`` comes when
 the reset ends, and the sender sees ``seen`` equal to its toggle and is free
 again. ``make -C tb/unit/clocking cdc`` runs 194 transfers through resets of
 either side at several phases and checks that each one is delivered once or
 dropped across a receiver reset, never twice.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+``scripts/check_paths.py`` times every crossing of the routed design. nextpnr
+writes an SDF of it (``--sdf``), with the routed delay of every connection and
+the delay of every cell arc, and the script finds the longest path from each
+start point of one domain (a clock-to-output arc) to each clocked pin of
+another. A path's delay is the launching cell's clock-to-output, the routing
+and logic on the way, and the setup of the endpoint. The clocks of the two
+sides have no phase relation, so clock insertion is left out on both sides.
+Instead each bound gives up the skew within the capturing domain, taken as
+0.30 ns (the assumed figure of the hold bound in ``flow/timing.yaml``). Every
+path must match a rule by its source and sink cells, the first rule that
+matches takes it, and a rule that matches no path fails too, so a renamed
+register cannot drop out. The netlist check (``make cdc``) names the same
+groups in ``flow/crossings.yaml``.
+
+=================================  ============  ==========  =====================================================
+Rule                               From, to      Bound (ns)  Derivation
+=================================  ============  ==========  =====================================================
+level and toggle synchronizers,    any           8.13        one local clock, and the path must be a single net
+prefix mode
+reset assertion                    any           16.27       one loop clock, into the set of a ``reset_sync`` chain
+FIFO write reset                   local, radio  8.13        one local clock, single net
+DDR cell resets                    loop, any     8.13        one local clock, single net
+SPI write word and address         spi, local    15.97       two local clocks less the skew
+SPI read word                      local, spi    272.0       the turnaround, worked below
+estimator mailbox words            local, loop   32.25       two loop clocks less the skew
+schedule transfer words            loop, local   15.97       two local clocks less the skew
+=================================  ============  ==========  =====================================================
+
+A reset synchronizer's asynchronous set needs no more than one loop clock.
+It sets the chain without a clock, and only the chain's release is
+synchronous. When the start-up sequencer drops ``ready`` it stops the edge
+clock on the same loop clock and restarts it no sooner than 27 loop clocks
+later, so the chain is set long before the domain clocks again. The rule
+finds the chain by the ``arst`` LUT that drives its set, because synthesis
+names the last flop of a chain after its output (``loop_rst``, for example).
+Two reset crossings come straight from a flop and keep the single-net bound
+of the synchronizers: ``fifo_hold`` of the loss monitor into the set of the
+FIFO's write-side ``reset_sync``, and the sequencer's ``radio_ddr_rst`` and
+``local_ddr_rst`` into the ``LSR`` of every IDDRX2F and ODDRX2F. The sequencer
+changes the DDR resets only while the edge clock is stopped, so 8.13 ns is
+far inside what they need.
+
+The three held-word rules come from ``toggle_sync``. Let E0 be the first edge
+of the receiving clock at which the first synchronizer flop holds the new
+toggle. The second flop takes it at E1, ``pulse`` is high from E1 to E2, and
+the capture registers load at E2, two receiving clocks after E0. The word was
+launched on the toggle's edge or earlier, and E0 cannot come before the
+toggle is launched. Even a metastable first flop only takes the new level at
+an edge up to its hold time (0.23 ns in the timing model) before the toggle
+changes, and the toggle's own clock-to-output is at least 0.33 ns. We do not
+count the toggle's clock-to-output or route beyond that, so the word has at
+least two receiving clocks from launch to capture, less the skew:
+
+* SPI. ``request_address`` and ``read_toggle`` load together on SCK rising
+  edge 16 of a read, and ``write_data`` and ``write_toggle`` on edge 48 of a
+  write. ``regs`` captures them on ``read_seen`` and ``write_seen`` into
+  ``read_address_q``, ``read_named``, ``read_counter``, ``write_address_q`` and
+  ``write_data_q``. The bound is 2 x 8.138 - 0.30 = 15.97 ns.
+* Estimator mailbox. The finish sequence stores the path words in its STORE
+  state and the tag, next mode and result flag in WRITE, and flips the toggle
+  in TOGGLE, so every word is launched at least one local clock before its
+  toggle. The loop engine captures a unit's words into ``held_*`` on
+  ``arrival``. Bits of ``held_tag[0]`` and ``held_next_extended[0]`` carry the
+  names of the core's ports (``round_stale``, ``round_extended``,
+  ``round_next_extended``) after synthesis. The bound is
+  2 x 16.276 - 0.30 = 32.25 ns.
+* Schedule transfer. ``transfer_user``, ``transfer_tag``, ``transfer_lock`` and
+  ``transfer_six_entries`` load on the loop edge that flips
+  ``transfer_toggle``, and the schedule port captures them on ``pulse`` into
+  ``held_user``, ``held_tag``, ``held_lock`` and ``last_entry``. The bound is
+  15.97 ns.
+
+None of these words changes again before its capture. The next SPI write
+comes at least 240 local clocks later, the estimators hold their mailbox
+until the next DMRS symbol, and the loop engine sends no second transfer
+before the schedule port has acknowledged the first.
+
+The SPI read word runs the other way, from ``read_hold`` on the local clock to
+the falling-edge shift register of the SPI slave, through the load
+multiplexer of ``read_shift``. ``read_toggle`` flips on rising edge 16. Its path
+to ``read_sync`` is within the synchronizer bound (8.13 ns), and the first local
+edge that surely takes it follows within one local clock (8.14 ns). That edge
+is E0, the request is captured at E2, ``read_stage`` runs through its four
+stages and ``read_hold`` loads at E6, 48.83 ns after E0. The SPI slave loads
+``read_shift`` on the falling edge after rising edge 24, eight SCK periods and
+one high phase after edge 16. At 25 MHz, with neither phase shorter than
+45 % of the period (18 ns), that is at least 8 x 40 + 18 = 338 ns. The read
+word's path must therefore stay below
+338 - 8.13 - 8.14 - 48.83 - 0.30 - 0.30 = 272.3 ns, where the second 0.30 ns
+is the skew on ``spi_sck`` between the toggle flop and the shift register. We
+use 272.0 ns.
+
+The dual-clock memories (the receiver FIFO, the estimators' rounded-Z memory
+and the schedule buffer) cross inside their DP16KD, and the SDF has no arc
+from one port to the other, so they give no path. Their entries are written
+before the pointer or toggle that announces them. The pointer synchronizers
+are single nets under the first rule, and the spread of the Gray pointer bits
+is bounded by ``scripts/check_timing.py`` (1.2 ns).
+
+The same script times the MISO output. It adds the routed delay from the
+``spi_sck`` pad through its global buffer to the clock pin of the flop that
+drives the ``spi_miso`` pad, that flop's clock-to-output and the route to the
+pad, and checks each part and their sum against the first three rows of the
+SPI budget. It fails if that flop is not a falling-edge flop on ``spi_sck``.
+The allotments are kept once, in ``flow/timing.yaml``.
+
+``scripts/check_timing.py`` still bounds every single crossing net at 8.13 ns
+and every reset assertion net at 16.27 ns from nextpnr's report, which the
+paths above meet as well.
 
 
 I/O timing
@@ -500,8 +609,20 @@ make -C tb/unit/clocking pnr                      pin test design placed and rou
 make -C tb/unit/clocking faults                   all five planted faults are caught
 make -C tb/unit/clocking pll-sites                reference route to LRC and to URC, as above
 python3 scripts/check_pins.py                     plan passes, 18 port bits on 29 pins
-python3 -m pytest -q scripts/tests                16 tests pass
+python3 -m pytest -q scripts/tests                70 tests pass, 14 of them on ``check_paths.py``
+python3 scripts/check_paths.py, seed 1            every crossing rule met on 1,848 paths, MISO path
+                                                  8.80 ns against 4.40 ns, so the check fails
+                                                  (runs/pnr/19-crossing-paths.md)
 ================================================  =====================================================
+
+``check_paths.py`` is tested on the SPI block with a small local side
+(``tests/cases/paths``), placed and routed on the committed pins in a few
+seconds. The tests plant a bound below the routed path, an interconnect
+lengthened in the SDF, a missing rule, a rule that matches nothing, logic in
+front of a single-net rule, an unparsed and a truncated SDF, a missing file,
+an unknown cell type, a combinational loop, a clock from a source that no
+rule names, a MISO flop on the local clock and a MISO route over its
+allotment, and the check must fail on each.
 
 The pin test design (``tb/unit/clocking/pins_top.sv``) has every port of
 ``dfc_top``, the real ``dfc_clocking``, a DELAYG and IDDRX2F per radio lane
@@ -526,3 +647,10 @@ Not run or not covered:
   How far the silicon slips per pulse is not confirmed here.
 * The real design's place and route, its crossing delays and its MISO
   placement are checked by the full-chip flow, not by the pin test design.
+* nextpnr gives the global network from a DCCA to the flops as 0 ns, so the
+  MISO clock figure covers the route from the pad to the DCCA only.
+* Not timed by ``check_paths.py``: the MISO output enable (from ``spi_cs_n``
+  through a LUT), the sequencer's ``STOP`` and ``RST`` pins of ECLKSYNCB and
+  CLKDIVF, which have no check in the SDF, and the PLL ``LOCK`` outputs into
+  their synchronizers, which have no clock-to-output arc. The crossings inside
+  the DP16KD memories give no path either.

@@ -15,7 +15,8 @@ from collections import defaultdict
 
 import yaml
 
-# clock pins by cell type; an arc that leaves one of them is a clock-to-output arc
+# Clock pins by cell type. An arc that leaves one of them is a clock-to-output
+# arc, and any other arc is combinational.
 CLOCK_PINS = {
     "TRELLIS_FF": {"CLK"},
     "TRELLIS_COMB": {"WCK"},
@@ -42,6 +43,7 @@ CLOCK_BUFFERS = {
 }
 
 PAD_SUFFIX = "$tr_io"
+CONSTANTS = ("$PACKER_GND", "$PACKER_VCC")
 
 DELAY = r"\((-?[0-9.]+):(-?[0-9.]+):(-?[0-9.]+)\)"
 INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) " + DELAY + " " + DELAY + r"\)$")
@@ -244,6 +246,8 @@ def trace_clock(design, cell, pin, sources):
         node, net_delay = design.driver[node]
         delay += net_delay
         driver_cell, driver_pin = design.names[node]
+        if driver_cell in CONSTANTS:
+            return "constant", delay, None
         port = port_of(driver_cell, design)
         label = f"port {port}" if port is not None and driver_pin == "O" else f"{driver_cell}/{driver_pin}"
         for domain, patterns in sources.items():
@@ -263,6 +267,11 @@ def trace_clock(design, cell, pin, sources):
 def clock_edge(design, cell, clock):
     edges = {edge for _, edge, pin, _ in design.cells[cell]["checks"] if pin == clock}
     return edges.pop() if len(edges) == 1 else None
+
+
+def driver_of(design, cell, pin):
+    driver = design.driver.get(design.index.get(f"{cell}/{pin}"))
+    return design.names[driver[0]][0] if driver else ""
 
 
 def matches(name, patterns):
@@ -381,7 +390,7 @@ def crossing_paths(design, domain_of_clock, port_sources):
     return list(paths.values())
 
 
-def io_path(design, rule, sources, domain_of_clock):
+def io_path(design, rule, sources):
     """Clock pad to flop, flop clock to output, and flop to output pad."""
     lines, failures = [], []
     name = rule["name"]
@@ -466,6 +475,7 @@ def main():
     # clock domain of every clock pin that has a check or a clock-to-output arc
     domain_of_clock = {}
     clock_problems = set()
+    constant_clocks = 0
     for name, cell in cells.items():
         clocks = {clock for _, _, clock, _ in cell["checks"]}
         clocks |= {a for a, _, _ in cell["arcs"] if a in CLOCK_PINS.get(cell["type"], ())}
@@ -475,6 +485,8 @@ def main():
             domain, _, problem = trace_clock(design, name, clock, sources)
             if problem:
                 clock_problems.add(problem)
+            elif domain == "constant":
+                constant_clocks += 1
             else:
                 domain_of_clock[(name, clock)] = domain
     failures += sorted(clock_problems)[:20]
@@ -495,13 +507,16 @@ def main():
                 continue
             if "pins" in rule and pin not in rule["pins"]:
                 continue
+            if "driver" in rule and not matches(driver_of(design, sink_cell, pin), rule["driver"]):
+                continue
             if matches(source_cell, rule.get("source", ["*"])) and matches(sink_cell, rule.get("sink", ["*"])):
                 by_rule[rule["name"]].append(path)
                 break
         else:
             unmatched.append(path)
 
-    lines = [f"{len(paths)} crossing paths from {len(cells)} cells and {len(nets)} connections",
+    lines = [f"{len(paths)} crossing paths from {len(cells)} cells and {len(nets)} connections, "
+             f"{len(domain_of_clock)} clock pins in a domain, {constant_clocks} tied to a constant",
              "",
              f"{'rule':44s} {'from':>5s} {'to':5s} {'paths':>6s} {'worst ns':>9s} {'bound ns':>9s}  worst source -> sink"]
     for rule in crossing_rules:
@@ -519,16 +534,16 @@ def main():
             if path[5] > bound:
                 failures.append(f"rule '{rule['name']}': {path[5]:.3f} ns > {bound:.3f} ns, "
                                 f"{path[1]} -> {path[3]}/{path[4]}")
-            if rule.get("kind") == "synchronizer" and path[6] > 0:
+            if (rule.get("kind") == "synchronizer" or rule.get("single_net")) and path[6] > 0:
                 failures.append(f"rule '{rule['name']}': {path[1]} -> {path[3]}/{path[4]} passes "
-                                f"{path[6]} logic arcs, a synchronizer input must be one net")
+                                f"{path[6]} logic arcs, but the rule allows a single net only")
     for path in sorted(unmatched, key=lambda path: -path[5]):
         failures.append(f"unlisted crossing {path[0]} -> {path[2]}: {path[1]} -> {path[3]}/{path[4]}, "
                         f"{path[5]:.3f} ns, {path[6]} logic arcs")
 
     lines.append("")
     for rule in rules["io_paths"]:
-        io_lines, io_failures = io_path(design, rule, sources, domain_of_clock)
+        io_lines, io_failures = io_path(design, rule, sources)
         lines += io_lines
         failures += io_failures
 

@@ -118,7 +118,7 @@ def test_rule_without_a_path_fails(tmp_path, routed):
 def test_logic_in_front_of_a_synchronizer_fails(tmp_path, routed):
     result = run(tmp_path, routed, edited(RULES, SPI_words={"kind": "synchronizer"}))
     assert result.returncode == 1
-    assert "a synchronizer input must be one net" in result.stdout
+    assert "but the rule allows a single net only" in result.stdout
 
 
 def test_unparsed_line_fails(tmp_path, routed):
