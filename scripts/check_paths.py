@@ -182,13 +182,11 @@ class Design:
 
         # cell arcs, with clock-to-output arcs kept apart as start points
         self.starts = defaultdict(list)
-        self.clock_to_out = {}
         for name, cell in cells.items():
             clocks = CLOCK_PINS.get(cell["type"], set())
             for from_pin, to_pin, delay in cell["arcs"]:
                 if from_pin in clocks:
                     self.starts[self.node(name, to_pin)].append((name, from_pin, delay))
-                    self.clock_to_out[(name, from_pin, to_pin)] = delay
                 else:
                     self.edges[self.node(name, from_pin)].append((self.node(name, to_pin), delay, 1))
             for pin, _, clock, _ in cell["checks"]:
@@ -337,7 +335,11 @@ def crossing_paths(design, domain_of_clock, port_sources):
 
     paths = {}
     for cell_name, cell in design.cells.items():
+        # one endpoint per pin and clock, with the larger setup of its two edges
+        setups = {}
         for pin, _, clock, setup in cell["checks"]:
+            setups[(pin, clock)] = max(setup, setups.get((pin, clock), 0.0))
+        for (pin, clock), setup in setups.items():
             sink_domain = domain_of_clock.get((cell_name, clock))
             endpoint = design.index.get(f"{cell_name}/{pin}")
             if sink_domain is None or endpoint is None:
