@@ -609,7 +609,7 @@ make -C tb/unit/clocking pnr                      pin test design placed and rou
 make -C tb/unit/clocking faults                   all five planted faults are caught
 make -C tb/unit/clocking pll-sites                reference route to LRC and to URC, as above
 python3 scripts/check_pins.py                     plan passes, 18 port bits on 29 pins
-python3 -m pytest -q scripts/tests                70 tests pass, 14 of them on ``check_paths.py``
+python3 -m pytest -q scripts/tests                71 tests pass, 15 of them on ``check_paths.py``
 python3 scripts/check_paths.py, seed 1            every crossing rule met on 1,848 paths, MISO path
                                                   8.80 ns against 4.40 ns, so the check fails
                                                   (runs/pnr/19-crossing-paths.md)
@@ -619,7 +619,8 @@ python3 scripts/check_paths.py, seed 1            every crossing rule met on 1,8
 (``tests/cases/paths``), placed and routed on the committed pins in a few
 seconds. The tests plant a bound below the routed path, an interconnect
 lengthened in the SDF, a missing rule, a rule that matches nothing, logic in
-front of a single-net rule, an unparsed and a truncated SDF, a missing file,
+front of a single-net rule, a reset pin reached from a port through a driver
+that no rule names, an unparsed and a truncated SDF, a missing file,
 an unknown cell type, a combinational loop, a clock from a source that no
 rule names, a MISO flop on the local clock and a MISO route over its
 allotment, and the check must fail on each.

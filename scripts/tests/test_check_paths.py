@@ -185,3 +185,16 @@ def test_miso_from_a_local_flop_fails(tmp_path, routed):
     result = run(tmp_path, moved)
     assert result.returncode == 1
     assert "FAIL MISO: spi_miso is driven from read_hold_TRELLIS_FF_Q_3 (TRELLIS_FF, clock local)" in result.stdout
+
+
+def test_port_into_reset_pins(tmp_path, routed):
+    rules = yaml.safe_load(yaml.safe_dump(RULES))
+    rules["crossing_paths"].append({"name": "frame reset", "kind": "reset", "source": ["port spi_cs_n", "port reset_n"],
+                                    "pins": ["LSR"], "driver": ["spi.frame_reset*"], "max_ns": 20.0})
+    result = run(tmp_path, routed, rules)
+    assert int(rule_row(result.stdout, "frame reset")[4]) > 0, result.stdout
+    assert "FAIL unlisted crossing pad -> spi: port reset_n" in result.stdout
+
+    rules["crossing_paths"][-1]["driver"] = ["spi.frame_reset*", "spi.external_reset*", "reset_n*"]
+    result = run(tmp_path, routed, rules)
+    assert result.returncode == 0, result.stdout
