@@ -488,9 +488,12 @@ pad, and checks each part and their sum against the first three rows of the
 SPI budget. It fails if that flop is not a falling-edge flop on ``spi_sck``.
 The allotments are kept once, in ``flow/timing.yaml``.
 
-``scripts/check_timing.py`` still bounds every single crossing net at 8.13 ns
-and every reset assertion net at 16.27 ns from nextpnr's report, which the
-paths above meet as well.
+``scripts/check_timing.py`` still reads nextpnr's report, which gives each
+net one launching clock and the arrival at each of its sinks. It bounds that
+arrival at 8.13 ns where the clocks of the net and the sink differ, and at
+16.27 ns on the ``arst`` nets of the reset chains. Note that this is stricter
+than the held-word bounds above, so a held word between 8.13 ns and its own
+bound would still fail that check, where its last net carries the far clock.
 
 
 I/O timing
