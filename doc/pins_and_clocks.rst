@@ -613,9 +613,9 @@ make -C tb/unit/clocking faults                   all five planted faults are ca
 make -C tb/unit/clocking pll-sites                reference route to LRC and to URC, as above
 python3 scripts/check_pins.py                     plan passes, 18 port bits on 29 pins
 python3 -m pytest -q scripts/tests                71 tests pass, 15 of them on ``check_paths.py``
-python3 scripts/check_paths.py, seed 1            every crossing rule met on 1,848 paths, MISO path
-                                                  8.80 ns against 4.40 ns, so the check fails
-                                                  (runs/pnr/19-crossing-paths.md)
+python3 scripts/check_paths.py, seeds 1 and 2     every crossing rule met on 1,848 paths, MISO path
+                                                  8.80 and 8.28 ns against 4.40 ns, so the check
+                                                  fails (runs/pnr/19-crossing-paths.md)
 ================================================  =====================================================
 
 ``check_paths.py`` is tested on the SPI block with a small local side

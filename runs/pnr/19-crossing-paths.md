@@ -82,14 +82,34 @@ The netlist check was rerun with the new crossing list (`python3
 scripts/check_cdc.py build/synth/dfc_top.json`), and its 2,063 crossing bits
 all match a rule, as before.
 
+Seed 2 ran beside seed 1 with the same options (`SEED=2`) and took about
+85 minutes. local_clk reached 127.03 MHz and `check_timing.py` passes. Its crossing
+paths all pass and its MISO path fails on the flop-to-pad route alone.
+
+| Rule | Seed 1 worst (ns) | Seed 2 worst (ns) | Bound (ns) |
+|---|---|---|---|
+| prefix mode into the deframer | 1.399 | 1.111 | 8.13 |
+| level and toggle synchronizers | 2.246 | 2.197 | 8.13 |
+| reset assertion | 4.830 | 4.803 | 16.27 |
+| FIFO write reset | 1.209 | 1.180 | 8.13 |
+| DDR cell resets | 2.006 | 2.363 | 8.13 |
+| SPI write word and address | 4.036 | 4.446 | 15.97 |
+| SPI read word | 1.570 | 1.539 | 272.0 |
+| estimator mailbox words | 2.544 | 2.825 | 32.25 |
+| schedule transfer words | 1.377 | 1.314 | 15.97 |
+| MISO, spi_sck pad to flop | 3.403 | 2.974 | 3.0 |
+| MISO, clock to output | 0.395 | 0.395 | 0.4 |
+| MISO, flop to pad | 5.003 | 4.915 | 1.0 |
+| MISO, total | 8.801 | 8.284 | 4.4 |
+
 ## Not run or not checked
 
-Seed 2 was started beside seed 1 with the same options and had not finished
-when this record was written. `make pnr` and `make release-timing` with the
-new command were not run end to end. The seed 1 run above used
-`PNR_OPTIONS`, so its stamp does not match the new command, and
-`make pnr-current SEED=1` will ask for a new run. The MISO failure is left
+Seeds 3 and 4 were not run. `make pnr` and `make release-timing` with the
+new command were not run end to end. Both runs above used
+`PNR_OPTIONS`, so their stamps do not match the new command, and
+`make pnr-current` will ask for new runs. The MISO failure is left
 to the placement of the MISO flop beside its pad. The route from the
 `spi_sck` pad to its global buffer depends on the DCCA that nextpnr takes
-(2.98 ns in the SPI block routed alone, 3.40 ns here), so its 3.0 ns
+(2.98 ns in the SPI block routed alone, 3.40 ns on seed 1 and 2.97 ns on
+seed 2), so its 3.0 ns
 allotment needs either a placed DCCA or a new figure in the SPI budget.
