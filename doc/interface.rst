@@ -247,6 +247,15 @@ Bits   Name               Meaning
 22     NEXT_EXTENDED      extended CP is fixed for the next subframe
 =====  =================  ====================================================
 
+At a radio loss RADIO_OK and IN_FRAME fall within three local clocks of each
+other, in either order, so a read in those clocks can show IN_FRAME set with
+RADIO_OK clear. When the radio clock stops with its PLL still locked, the
+monitor drops RADIO_OK and asserts the radio reset on one clock, and IN_FRAME
+follows through its synchronizer two or three clocks later. When the PLL
+loses lock, the radio reset clears the deframer at once and IN_FRAME falls
+first. Both stay 0 while the radio clock is stopped, through ``reset_n``
+too.
+
 Interrupt
 ~~~~~~~~~
 

@@ -308,6 +308,8 @@ allocation lookup ports                mapper, and each path group's cleanup    
 NCO schedule write port                each path group                           one clock more to the NCO
 link read address of port B            each FFT unit                             unchanged
 ``radio_ok`` from the first stage      each FFT unit                             stage 2, as the link's copy
+FFT bin stream and index               each estimator and each cleanup           unchanged, the units' own input
+(``bin_copy``)                                                                   register
 =====================================  ========================================  ==================================
 
 A path group's NCO and cleanup each have a second-stage copy of their own.
@@ -316,6 +318,12 @@ run of 2.0 its route into the synchronous reset of NCO 0's schedule entry was
 the worst path of seeds 1 and 2. The cleanup's copy carries only the valid
 flag and the index, and in path group 0 the fields and table state of the tag,
 because only cleanup 0's slot reaches the cleanup lookup port.
+
+The estimator and the cleanup of a path group each register the FFT's bin
+stream and index in a 13-bit ``bin_copy``. Synthesis had merged their two
+input registers and the stream stage behind them, and the merged register
+sat between the units with a 3.13 ns net into the cleanup's boundary
+compare.
 
 ``make copies`` runs ``scripts/check_copies.py`` on the synthesized netlist.
 It reads the list of copies from ``flow/copies.yaml`` and fails unless every
