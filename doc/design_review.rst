@@ -1087,3 +1087,108 @@ refused ranges, and found them right.
      - 8,961 in the link table. 8,960 is the clock of ``cln_start``.
      - None needed.
 
+
+
+Review of the radio stop, MISO and crossing bounds
+--------------------------------------------------
+
+Three changes were reviewed together by a reader who had no part in them
+and had only the requirements and a description of the change: the
+deframer's ``in_frame`` cleared asynchronously by ``radio_rst``, so that
+STATUS.IN_FRAME falls while the radio clock is stopped; the MISO flop bound
+to the slice beside its pad; and ``scripts/check_paths.py``, which bounds
+every crossing path of the routed design, held words through logic
+included, and the MISO chain from the routed SDF. The reader found that
+the asynchronous clear keeps the crossing a single net into its
+synchronizer, that the toggles stay free of replays, that two local clocks
+less setup holds for the SPI words, and that the bound slice routes to the
+pad in 0.71 to 0.80 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - An audit that clears every radio-domain register by itself would
+       clear the FIFO's Gray write pointer too. With the read side at 6
+       and the pointer falling from 6 (Gray 00101) to 0, a local clock
+       between the two falling bits samples 7 or 1, and even the settled
+       value gives a fill of 26, so stale entries would be read.
+     - Moderate
+     - The write pointer and the FIFO write port are not cleared without a
+       clock. They hold while the radio is stopped, the read side ignores
+       them while ``fifo_hold`` is 1, and the hold ends only after 1,024
+       clean local clocks, when the write side's synchronous reset has
+       cleared them (*Radio link receiver*, *Resets*).
+     - Receiver unit testbench, stopped run and edge-clock stop with
+       relock; top-level ``radio_loss``, ``tb_stop_mid_symbol`` and
+       ``tb_stop_late_in_body``, bit-exact after the relock.
+   * - K2
+     - If the radio PLL kept LOCK high with its input clock gone,
+       ``radio_rst`` would only assert through LOCK, IN_FRAME would stay 1
+       and symbols would not be flagged within one symbol.
+     - Moderate
+     - None needed. The loss monitor counts the divided radio clock's
+       toggle and asserts the radio reset request after 16 local clocks
+       without one, whatever LOCK does (*Radio link receiver*).
+     - Receiver unit testbench, the edge clock stopped with the PLL still
+       locked, where every run now checks that the local ``in_frame`` is 0
+       from the third local clock of each radio reset.
+   * - K3
+     - RADIO_OK and IN_FRAME cross through separate synchronizers and can
+       fall up to three local clocks apart, so a STATUS read at a loss can
+       show IN_FRAME 1 with RADIO_OK 0.
+     - Minor
+     - *Interface*, *STATUS*, gives the order as free within three local
+       clocks and says which bit falls first for each kind of loss.
+     - The receiver bound of row K2. A top-level sweep of the stop phase
+       against the local clock was not run.
+   * - K4
+     - The routed MISO chain leaves out the input buffer, the DCCA and the
+       primary clock network, which nextpnr gives no delay, so a chain of
+       4.09 ns passes 4.4 ns while the real delay is larger.
+     - Moderate
+     - *SPI budget* carries 2.0 ns for the input buffer and clock network
+       as an assumed row, and the routed items are bounded by their own
+       allotments (3.6, 0.4 and 1.0 ns) on every release seed.
+     - ``check_paths.py`` self-tests with a MISO route over its allotment
+       and a MISO flop on the local clock; the release seeds.
+   * - K5
+     - Two held-word crossings had no rule: the SPI read word into the
+       shift register at the falling edge after bit 24, and the loop's
+       schedule transfer words taken up two local clocks after their
+       toggle. A check that fails on an unmatched path would fail every
+       run, and a live register on the read path would have no bound.
+     - Moderate
+     - The read word is held in ``read_hold``, loaded after ``read_seen``,
+       and both crossings have rules with their bounds derived in *Clock
+       crossings* (272 ns and 15.97 ns).
+     - ``check_paths.py`` on the whole design, where every rule matches
+       paths and each is within its bound; the self-test of a rule that
+       matches nothing.
+   * - K6
+     - The SDF gives an asynchronous clear a setup check against the
+       flop's clock, so the radio reset request into the radio reset
+       synchronizer looks like a crossing with no rule, and a path from a
+       port into a flop's reset has no class.
+     - Moderate
+     - Reset synchronizer chains are found by the LUT that drives their
+       set and bounded under the reset-assertion rule (16.27 ns). Ports
+       start paths only where a rule names them, and any other path into
+       a reset pin fails as unmatched.
+     - ``check_paths.py`` self-test of a reset pin reached from a port
+       through a driver that no rule names.
+   * - K7
+     - The defect record gave IN_FRAME 1 after power-up in about half of
+       the power-up states, which is a simulation effect. The device loads
+       every flop's initial value at configuration.
+     - Minor
+     - ``in_frame`` has a power-up value of 0 and the asynchronous clear,
+       and the record is read as a simulation result.
+     - Receiver unit testbench ``powerup`` run in Icarus with no radio
+       clock, which failed on the old deframer with ``in_frame`` unknown.
