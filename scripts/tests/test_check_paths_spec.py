@@ -1,6 +1,5 @@
 """check_paths.py against its description in Pins, banks and clocks, on a small routed SPI block."""
 
-import copy
 import fnmatch
 import re
 import subprocess
@@ -20,6 +19,7 @@ VARIANTS = {
     "sync_logic": {"SYNC_LOGIC": 1},
     "miso_rising": {"MISO_RISING": 1},
     "miso_local": {"MISO_LOCAL": 1},
+    "reset_chain": {"RESET_CHAIN": 1},
 }
 MISO_FLOP = "u_regs.spi.miso_q_TRELLIS_FF_Q"
 
@@ -50,7 +50,7 @@ def routed(tmp_path_factory):
     pins = [line for line in (ROOT / "constraints/dfc_top.lpf").read_text().splitlines()
             if any(f'"{port}"' in line for port in PORTS)]
     assert len(pins) == 14, pins
-    with ThreadPoolExecutor(len(VARIANTS)) as pool:
+    with ThreadPoolExecutor(3) as pool:
         jobs = {variant: pool.submit(build, base / variant, parameters, "\n".join(pins) + "\n")
                 for variant, parameters in VARIANTS.items()}
         return {variant: job.result() for variant, job in jobs.items()}
@@ -139,7 +139,8 @@ class Timing:
                             total = arrival + self.setup[(cell, port)]
                             key = (start, cell, port)
                             if key not in found or total > found[key][0]:
-                                found[key] = (total, logic, launch, capture)
+                                driver = self.drivers[(cell, port)][0][0]
+                                found[key] = (total, logic, launch, capture, driver)
                     elif self.types[cell] == "TRELLIS_COMB":
                         for output, arc in self.arcs.get((cell, port), []):
                             pending.append(((cell, output), arrival + arc, logic + 1))
@@ -147,12 +148,14 @@ class Timing:
 
 
 def match(rule, path):
-    (start, sink, port), (_, _, launch, capture) = path
+    (start, sink, port), (_, _, launch, capture, driver) = path
     if rule.get("from", launch) != launch or rule.get("to", capture) != capture:
         return False
     if "source" in rule and not any(fnmatch.fnmatchcase(start, p) for p in rule["source"]):
         return False
     if "sink" in rule and not any(fnmatch.fnmatchcase(sink, p) for p in rule["sink"]):
+        return False
+    if "driver" in rule and not any(fnmatch.fnmatchcase(driver, p) for p in rule["driver"]):
         return False
     return "pins" not in rule or port in rule["pins"]
 
@@ -160,19 +163,19 @@ def match(rule, path):
 def expected(text, rules):
     """Paths, worst delay and worst arc count per rule, each path taken by the first rule that matches."""
     domains = {clock["sources"][0].replace("port ", ""): domain for domain, clock in rules["clocks"].items()}
-    table = {rule["name"]: [0, 0.0, 0] for rule in rules["crossing_paths"]}
+    rows = {rule["name"]: [0, 0.0, 0] for rule in rules["crossing_paths"]}
     orphans = []
     for key, value in Timing(text).crossings(domains).items():
         for rule in rules["crossing_paths"]:
             if match(rule, (key, value)):
-                row = table[rule["name"]]
+                row = rows[rule["name"]]
                 row[0] += 1
                 row[1] = max(row[1], value[0])
                 row[2] = max(row[2], value[1])
                 break
         else:
             orphans.append(key)
-    return table, orphans
+    return rows, orphans
 
 
 def miso_parts(text):
@@ -240,7 +243,7 @@ def spec_rules():
     return rules
 
 
-def rule(rules, title):
+def named_rule(rules, title):
     return next(entry for entry in rules["crossing_paths"] if entry["name"] == title)
 
 
@@ -332,13 +335,13 @@ def test_bound_just_under_the_path_fails_and_just_over_passes(tmp_path, routed, 
     delay = counts[title][1]
 
     rules = spec_rules()
-    rule(rules, title)["max_ns"] = round(delay - 0.005, 3)
+    named_rule(rules, title)["max_ns"] = round(delay - 0.005, 3)
     code, output = run(tmp_path, routed["clean"], rules)
     assert code != 0, output
     assert any(title in line for line in failures(output)), output
 
     rules = spec_rules()
-    rule(rules, title)["max_ns"] = round(delay + 0.005, 3)
+    named_rule(rules, title)["max_ns"] = round(delay + 0.005, 3)
     code, output = run(tmp_path, routed["clean"], rules)
     assert code == 0, output
 
@@ -362,13 +365,14 @@ def test_held_word_lengthened_to_just_under_its_bound_passes(tmp_path, routed):
     timing = Timing(routed["clean"])
     start = "u_regs.spi.write_data_TRELLIS_FF_Q_3"
     sink, wire = timing.wires[(start, "Q")][0]
-    counts, _ = expected(routed["clean"], spec_rules())
-    longest = max(total for (first, _, _), (total, *_) in timing.crossings({"ref_clk": "local", "spi_sck": "spi"}).items()
-                  if first == start)
-    sdf = with_interconnect(routed["clean"], (start, "Q"), sink, wire + 15.96 - longest)
+
+    # After 10 ns more this net carries the worst path, so the second edit lands it exactly.
+    longer = with_interconnect(routed["clean"], (start, "Q"), sink, wire + 10.0)
+    delay = expected(longer, spec_rules())[0]["SPI write word and address"][1]
+    sdf = with_interconnect(routed["clean"], (start, "Q"), sink, wire + 10.0 + 15.965 - delay)
+    assert expected(sdf, spec_rules())[0]["SPI write word and address"][1] == pytest.approx(15.965, abs=0.0015)
+
     code, output = run(tmp_path, sdf)
-    counts, _ = expected(sdf, spec_rules())
-    assert 15.95 < counts["SPI write word and address"][1] < 15.97
     assert code == 0, output
 
 
@@ -404,6 +408,14 @@ def test_first_matching_rule_takes_the_path(tmp_path, routed):
     assert any("SPI write word and address" in line for line in failures(output)), output
 
 
+def test_rule_that_names_other_pins_fails(tmp_path, routed):
+    rules = spec_rules()
+    named_rule(rules, "level and toggle synchronizers")["pins"] = ["LSR"]
+    code, output = run(tmp_path, routed["clean"], rules)
+    assert code != 0, output
+    assert any("cdc_chain" in line for line in failures(output)), output
+
+
 def test_synchronizer_with_logic_in_front_fails(tmp_path, routed):
     rules = spec_rules()
     counts, orphans = expected(routed["sync_logic"], rules)
@@ -421,6 +433,59 @@ def test_clock_from_an_unnamed_source_fails(tmp_path, routed):
     code, output = run(tmp_path, routed["clean"], rules)
     assert code != 0, output
     assert any("spi_sck" in line for line in failures(output)), output
+
+
+# reset chain
+
+def reset_rules():
+    rules = spec_rules()
+    full = yaml.safe_load((ROOT / "flow/timing.yaml").read_text())
+    rules["crossing_paths"].insert(1, named_rule(full, "reset assertion"))
+    return rules
+
+
+def test_reset_chain_set_through_its_lut_passes(tmp_path, routed):
+    rules = reset_rules()
+    counts, orphans = expected(routed["reset_chain"], rules)
+    assert not orphans
+    assert counts["reset assertion"][0] > 0 and counts["reset assertion"][2] >= 1
+    code, output = run(tmp_path, routed["reset_chain"], rules)
+    assert code == 0, output
+    rows = table(output, rules)
+    for title, (paths, delay, _) in counts.items():
+        assert rows[title]["paths"] == paths, (title, output)
+        assert rows[title]["worst"] == pytest.approx(delay, abs=0.0015), (title, output)
+
+
+def test_reset_rule_names_its_driver(tmp_path, routed):
+    rules = reset_rules()
+    named_rule(rules, "reset assertion")["driver"] = ["u_clocking.*_reset.other*"]
+    code, output = run(tmp_path, routed["reset_chain"], rules)
+    assert code != 0, output
+    assert any("reset assertion" in line for line in failures(output)), output
+
+
+def test_reset_chain_without_its_rule_fails(tmp_path, routed):
+    code, output = run(tmp_path, routed["reset_chain"])
+    assert code != 0, output
+    assert any("spi_reset" in line for line in failures(output)), output
+
+
+def test_reset_assertion_over_its_bound_fails(tmp_path, routed):
+    sink = ("u_clocking.g_reset.spi_reset.cdc_chain_TRELLIS_FF_Q", "LSR")
+    source, _ = Timing(routed["reset_chain"]).drivers[sink]
+    sdf = with_interconnect(routed["reset_chain"], source, sink, 16.3)
+    code, output = run(tmp_path, sdf, reset_rules())
+    assert code != 0, output
+    assert any("reset assertion" in line for line in failures(output)), output
+
+
+def test_reset_rule_held_to_a_single_net_fails(tmp_path, routed):
+    rules = reset_rules()
+    named_rule(rules, "reset assertion")["single_net"] = True
+    code, output = run(tmp_path, routed["reset_chain"], rules)
+    assert code != 0, output
+    assert any("reset assertion" in line for line in failures(output)), output
 
 
 # MISO path
@@ -529,6 +594,47 @@ def test_truncated_sdf_fails(tmp_path, routed, fraction):
     assert code != 0, output
 
 
+def test_unknown_cell_type_fails(tmp_path, routed):
+    timing = Timing(routed["clean"])
+    start = "u_regs.spi.write_data_TRELLIS_FF_Q_3"
+    (cell, _), _ = timing.wires[(start, "Q")][0]
+    assert timing.types[cell] == "TRELLIS_COMB"
+    text = routed["clean"].replace(f'(CELLTYPE "TRELLIS_COMB")\n    (INSTANCE {cell})',
+                                   f'(CELLTYPE "TRELLIS_WIDGET")\n    (INSTANCE {cell})')
+    assert text != routed["clean"]
+    code, output = run(tmp_path, text)
+    assert code != 0, output
+
+
+def test_combinational_loop_fails(tmp_path, routed):
+    timing = Timing(routed["clean"])
+    inputs = {}
+    for (cell, port) in timing.arcs:
+        if timing.types[cell] == "TRELLIS_COMB" and (cell, port) in timing.drivers:
+            inputs.setdefault(cell, port)
+
+    # one LUT into another, whose output then replaces the first one's input
+    pairs = [(first, second, timing.arcs[(second, port)][0][0])
+             for (first, _), wires in timing.wires.items() if first in inputs
+             for (second, port), _ in wires if (second, port) in timing.arcs and second in inputs]
+    first, second, back = pairs[0]
+    source, _ = timing.drivers[(first, inputs[first])]
+    lines = routed["clean"].splitlines(keepends=True)
+    tokens = {}
+    for line in lines:
+        found = re.match(r"\s*\(INTERCONNECT (\S+) ", line)
+        if found:
+            tokens[pin(found.group(1))] = found.group(1)
+    for index, line in enumerate(lines):
+        found = re.match(r"(\s*\(INTERCONNECT )(\S+)( (\S+) .*)", line, re.DOTALL)
+        if found and pin(found.group(2)) == source and pin(found.group(4)) == (first, inputs[first]):
+            lines[index] = found.group(1) + tokens[(second, back)] + found.group(3)
+    text = "".join(lines)
+    assert text != routed["clean"]
+    code, output = run(tmp_path, text)
+    assert code != 0, output
+
+
 def test_empty_sdf_fails(tmp_path):
     code, output = run(tmp_path, "")
     assert code != 0, output
@@ -554,8 +660,28 @@ def test_rules_with_an_empty_section_fail(tmp_path, routed):
     assert code != 0, output
 
 
+# A rules entry the script does not read is an unparsed line, so it must
+# fail. The script ignores unknown keys and kinds, which widens the rule or
+# drops its single-net test without a word.
+@pytest.mark.xfail(strict=True, reason="check_paths.py ignores a rule key it does not know")
+def test_rule_with_an_unknown_key_fails(tmp_path, routed):
+    rules = spec_rules()
+    entry = named_rule(rules, "SPI write word and address")
+    entry["sinks"] = entry.pop("sink")
+    code, output = run(tmp_path, routed["clean"], rules)
+    assert code != 0, output
+
+
+@pytest.mark.xfail(strict=True, reason="check_paths.py takes an unknown kind as a held word")
+def test_rule_with_an_unknown_kind_fails(tmp_path, routed):
+    rules = spec_rules()
+    named_rule(rules, "level and toggle synchronizers")["kind"] = "synchroniser"
+    code, output = run(tmp_path, routed["sync_logic"], rules)
+    assert code != 0, output
+
+
 def test_rule_without_a_bound_fails(tmp_path, routed):
     rules = spec_rules()
-    del rule(rules, "SPI read word")["max_ns"]
-    code, output = run(tmp_path, routed["clean"], copy.deepcopy(rules))
+    del named_rule(rules, "SPI read word")["max_ns"]
+    code, output = run(tmp_path, routed["clean"], rules)
     assert code != 0, output

@@ -18,6 +18,50 @@ module toggle_sync (
 
 endmodule
 
+module reset_sync (
+    input  logic clk,
+    input  logic request,
+    input  logic hold,
+    output logic reset
+);
+
+    logic arst;
+    (* keep *) logic [1:0] cdc_chain = '1;
+
+    assign arst = request | hold;
+
+    always_ff @(posedge clk or posedge arst)
+        if (arst) cdc_chain <= '1;
+        else cdc_chain <= {cdc_chain[0], 1'b0};
+
+    assign reset = cdc_chain[1];
+
+endmodule
+
+// The RESET_CHAIN variant adds a reset synchronizer on the SPI clock whose
+// asynchronous set comes from the local side through a LUT.
+module spec_clocking #(
+    parameter bit RESET_CHAIN = 0
+) (
+    input  logic local_clk,
+    input  logic spi_sck,
+    output logic spi_rst
+);
+
+    generate
+        if (RESET_CHAIN) begin : g_reset
+            logic [5:0] count = '0;
+
+            always_ff @(posedge local_clk) count <= count + 6'd1;
+
+            reset_sync spi_reset (.clk(spi_sck), .request(count[5]), .hold(count[4]), .reset(spi_rst));
+        end else begin : g_no_reset
+            assign spi_rst = 0;
+        end
+    endgenerate
+
+endmodule
+
 module spec_spi #(
     parameter bit MISO_RISING = 0,
     parameter bit MISO_LOCAL = 0,
@@ -25,6 +69,7 @@ module spec_spi #(
 ) (
     input  logic       local_clk,
     input  logic       spi_sck,
+    input  logic       spi_rst,
     input  logic       spi_cs_n,
     input  logic       spi_mosi,
     output logic       spi_miso,
@@ -40,7 +85,7 @@ module spec_spi #(
 
     always_ff @(posedge spi_sck) begin
         shift_in <= {shift_in[5:0], spi_mosi};
-        bit_count <= spi_cs_n ? 3'd0 : bit_count + 3'd1;
+        bit_count <= spi_cs_n || spi_rst ? 3'd0 : bit_count + 3'd1;
         if (!spi_cs_n && bit_count == 3'd7) begin
             write_data <= {shift_in, spi_mosi};
             toggle_q <= ~toggle_q;
@@ -87,6 +132,7 @@ module spec_regs #(
 ) (
     input  logic local_clk,
     input  logic spi_sck,
+    input  logic spi_rst,
     input  logic spi_cs_n,
     input  logic spi_mosi,
     output logic spi_miso,
@@ -100,7 +146,7 @@ module spec_regs #(
     logic [7:0] read_hold = '0;
 
     spec_spi #(.MISO_RISING(MISO_RISING), .MISO_LOCAL(MISO_LOCAL), .SYNC_LOGIC(SYNC_LOGIC)) spi (
-        .local_clk, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+        .local_clk, .spi_sck, .spi_rst, .spi_cs_n, .spi_mosi, .spi_miso,
         .read_word(read_hold), .write_data, .write_toggle
     );
 
@@ -119,7 +165,8 @@ endmodule
 module spec_top #(
     parameter bit MISO_RISING = 0,
     parameter bit MISO_LOCAL = 0,
-    parameter bit SYNC_LOGIC = 0
+    parameter bit SYNC_LOGIC = 0,
+    parameter bit RESET_CHAIN = 0
 ) (
     input  logic ref_clk,
     input  logic spi_sck,
@@ -129,8 +176,12 @@ module spec_top #(
     output logic irq_n
 );
 
+    logic spi_rst;
+
+    spec_clocking #(.RESET_CHAIN(RESET_CHAIN)) u_clocking (.local_clk(ref_clk), .spi_sck, .spi_rst);
+
     spec_regs #(.MISO_RISING(MISO_RISING), .MISO_LOCAL(MISO_LOCAL), .SYNC_LOGIC(SYNC_LOGIC)) u_regs (
-        .local_clk(ref_clk), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n
+        .local_clk(ref_clk), .spi_sck, .spi_rst, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n
     );
 
 endmodule
