@@ -488,7 +488,7 @@ stages and ``read_hold`` loads at E6, 48.83 ns after E0. The SPI slave loads
 ``read_shift`` on the falling edge after rising edge 24, eight SCK periods and
 one high phase after edge 16. At 25 MHz, with neither phase shorter than
 45 % of the period (18 ns), that is at least 8 x 40 + 18 = 338 ns. The read
-word's path must therefore stay below
+word's path must therefore be at most
 338 - 8.13 - 8.14 - 48.83 - 0.30 - 0.30 = 272.3 ns, where the second 0.30 ns
 is the skew on ``spi_sck`` between the toggle flop and the shift register. We
 use 272.0 ns.
@@ -503,8 +503,9 @@ is bounded by ``scripts/check_timing.py`` (1.2 ns).
 The same script times the MISO output. It adds the routed delay from the
 ``spi_sck`` pad through its global buffer to the clock pin of the flop that
 drives the ``spi_miso`` pad, that flop's clock-to-output and the route to the
-pad, and checks each part and their sum against the first three rows of the
-SPI budget. It fails if that flop is not a falling-edge flop on ``spi_sck``.
+pad, and checks each part and their sum against the routed rows of the SPI
+budget (rows 2 to 4), whose allotments sum to 5.0 ns. A path equal to its
+bound passes. It fails if that flop is not a falling-edge flop on ``spi_sck``.
 The allotments are kept once, in ``flow/timing.yaml``.
 
 ``scripts/check_timing.py`` still reads nextpnr's report, which gives each
@@ -661,10 +662,10 @@ make -C tb/unit/clocking pnr                      pin test design placed and rou
 make -C tb/unit/clocking faults                   all five planted faults are caught
 make -C tb/unit/clocking pll-sites                reference route to LRC and to URC, as above
 python3 scripts/check_pins.py                     plan passes, 18 port bits on 29 pins
-python3 -m pytest -q scripts/tests                71 tests pass, 15 of them on ``check_paths.py``
+python3 -m pytest -q scripts/tests                115 tests pass, 59 of them on ``check_paths.py``
 python3 scripts/check_paths.py, seeds 1 and 2     every crossing rule met on 1,848 paths, MISO path
-                                                  8.80 and 8.28 ns against 4.40 ns, so the check
-                                                  fails (runs/pnr/20-crossing-paths.md)
+                                                  8.80 and 8.28 ns with the MISO flop unbound,
+                                                  so the check fails (runs/pnr/20-crossing-paths.md)
 ================================================  =====================================================
 
 ``check_paths.py`` is tested on the SPI block with a small local side
@@ -675,7 +676,12 @@ front of a single-net rule, a reset pin reached from a port through a driver
 that no rule names, an unparsed and a truncated SDF, a missing file,
 an unknown cell type, a combinational loop, a clock from a source that no
 rule names, a MISO flop on the local clock and a MISO route over its
-allotment, and the check must fail on each.
+allotment, and the check must fail on each. A second set of tests
+(``tests/cases/paths_spec``), written from this section without the
+script's code, adds the boundaries of each bound, a rule placed behind a
+broader one, a falling-edge check of the MISO flop, and rules files with an
+unknown key or kind, a missing bound or a missing section, which must fail
+too.
 
 The pin test design (``tb/unit/clocking/pins_top.sv``) has every port of
 ``dfc_top``, the real ``dfc_clocking``, a DELAYG and IDDRX2F per radio lane

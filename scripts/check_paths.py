@@ -451,6 +451,45 @@ def io_path(design, rule, sources):
     return lines, failures
 
 
+# A misspelt key would widen a rule or drop its single-net test, so every
+# key and kind must be one the check reads.
+CROSSING_KEYS = {"name", "kind", "from", "to", "source", "sink", "pins", "driver", "single_net", "max_ns"}
+CROSSING_KINDS = {"synchronizer", "held", "reset"}
+IO_KEYS = {"name", "clock_port", "output_port", "edge", "allotment_ns"}
+ALLOTMENTS = {"clock", "clock_to_out", "output"}
+
+
+def rule_problems(rules):
+    problems = []
+    for rule in rules["crossing_paths"]:
+        name = rule.get("name", "<no name>") if isinstance(rule, dict) else repr(rule)
+        if not isinstance(rule, dict):
+            problems.append(f"crossing rule {name} is not a mapping")
+            continue
+        problems += [f"crossing rule '{name}': unknown key '{key}'" for key in sorted(set(rule) - CROSSING_KEYS)]
+        if "name" not in rule:
+            problems.append("crossing rule without a name")
+        if rule.get("kind") not in CROSSING_KINDS:
+            problems.append(f"crossing rule '{name}': kind '{rule.get('kind')}' is not one of "
+                            f"{', '.join(sorted(CROSSING_KINDS))}")
+        if not isinstance(rule.get("max_ns"), (int, float)):
+            problems.append(f"crossing rule '{name}': max_ns missing or not a number")
+    for rule in rules["io_paths"]:
+        name = rule.get("name", "<no name>") if isinstance(rule, dict) else repr(rule)
+        if not isinstance(rule, dict):
+            problems.append(f"I/O rule {name} is not a mapping")
+            continue
+        problems += [f"I/O rule '{name}': unknown key '{key}'" for key in sorted(set(rule) - IO_KEYS)]
+        missing = IO_KEYS - set(rule)
+        if missing:
+            problems.append(f"I/O rule '{name}': missing {', '.join(sorted(missing))}")
+        parts = rule.get("allotment_ns")
+        if not isinstance(parts, dict) or set(parts) != ALLOTMENTS or \
+                not all(isinstance(value, (int, float)) for value in parts.values()):
+            problems.append(f"I/O rule '{name}': allotment_ns must give {', '.join(sorted(ALLOTMENTS))} in ns")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf", help="routed SDF written by nextpnr --sdf")
@@ -469,6 +508,12 @@ def main():
         if not rules.get(section):
             print(f"check_paths: {args.rules} has no {section} section")
             return 1
+
+    problems = rule_problems(rules)
+    if problems:
+        for problem in problems:
+            print(f"check_paths: {args.rules}: {problem}")
+        return 1
 
     design = Design(cells, nets)
     sources = {domain: spec.get("sources", []) for domain, spec in rules["clocks"].items()}

@@ -661,9 +661,7 @@ def test_rules_with_an_empty_section_fail(tmp_path, routed):
 
 
 # A rules entry the script does not read is an unparsed line, so it must
-# fail. The script ignores unknown keys and kinds, which widens the rule or
-# drops its single-net test without a word.
-@pytest.mark.xfail(strict=True, reason="check_paths.py ignores a rule key it does not know")
+# fail, or it would widen the rule or drop its single-net test without a word.
 def test_rule_with_an_unknown_key_fails(tmp_path, routed):
     rules = spec_rules()
     entry = named_rule(rules, "SPI write word and address")
@@ -672,7 +670,6 @@ def test_rule_with_an_unknown_key_fails(tmp_path, routed):
     assert code != 0, output
 
 
-@pytest.mark.xfail(strict=True, reason="check_paths.py takes an unknown kind as a held word")
 def test_rule_with_an_unknown_kind_fails(tmp_path, routed):
     rules = spec_rules()
     named_rule(rules, "level and toggle synchronizers")["kind"] = "synchroniser"
