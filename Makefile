@@ -68,7 +68,7 @@ FLOORPLAN ?= edges
 PNR_DIR   ?= $(BUILD)/pnr/seed$(SEED)
 PNR_OPTIONS ?=
 PNR_OUTPUTS = $(PNR_DIR)/report.json $(PNR_DIR)/routed.json $(PNR_DIR)/routed.sdf $(PNR_DIR)/$(TOP).config
-PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py flow/regions.py
+PNR_INPUTS  = $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py flow/regions.py flow/miso_placement.py
 
 # nextpnr exits with an error when a clock misses, after writing its outputs,
 # so the exit code is kept for the record and the report is judged by
