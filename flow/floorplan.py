@@ -139,8 +139,8 @@ if VARIANTS[variant].get("free_shared"):
                 shared += 1
     print(f"floorplan: {shared} cells that feed another path group left to the placer")
 
-# The MISO flop leaves its unit's region for the tile beside its pad,
-# because its route to the pad counts against the SPI host's setup time.
+# The MISO flop and its LUT are bound beside the pad and leave their unit's
+# region, because their route to the pad counts against the SPI host's setup.
 for name in hold_miso_flop(ctx):
     assigned.pop(name, None)
 
