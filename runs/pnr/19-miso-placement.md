@@ -102,8 +102,10 @@ The first drives MISO from `shift[7] ^ shift[0]`, the second from the
 
 ## Not run or unchecked
 
-- The `slabs` floorplan was run only to the end of its pre-place script,
-  which bound the pair and passed its capacity check. It was not placed.
+- The `slabs` floorplan was run on the whole design only to the end of its
+  pre-place script, at commit be5c91c with a second `--pre-place` script
+  that raises an exception to stop nextpnr. The pair was bound to the same
+  slice and the capacity check passed. It was not placed.
 - Only seed 1 was measured. Seeds 2 to 4 were not run.
 - The register block out of context was not used, because out of context
   its ports have no I/O buffers.
