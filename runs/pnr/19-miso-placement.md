@@ -103,7 +103,7 @@ The first drives MISO from `shift[7] ^ shift[0]`, the second from the
 ## Not run or unchecked
 
 - The `slabs` floorplan was run on the whole design only to the end of its
-  pre-place script, at commit be5c91c with a second `--pre-place` script
+  pre-place script, at commit 9e18ea9 with a second `--pre-place` script
   that raises an exception to stop nextpnr. The pair was bound to the same
   slice and the capacity check passed. It was not placed.
 - Only seed 1 was measured. Seeds 2 to 4 were not run.
