@@ -676,6 +676,9 @@ module dfc_top_tb;
         stop_reset = $test$plusargs("stop_reset");
     endtask
 
+    // set while the link sends a symbol's REs
+    logic in_symbol = 1'b0;
+
     task automatic stopped_radio_reads;
         integer i, ends_before;
         reg [31:0] value;
@@ -2053,7 +2056,6 @@ module dfc_top_tb;
     reg [31:0] expected_re [0:RE_WORDS-1];
     integer expected_line;
 
-    logic in_symbol = 1'b0;
     logic comparing = 1'b0;
     real symbol_start_time;
     integer group_index;

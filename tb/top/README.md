@@ -184,22 +184,28 @@ than measure another clock.
 The cases place t_f at the first, a middle and the last clock of that
 window before a change to extended CP, and at E(11) + 12,353, 13,055 and
 13,756 before a change to normal CP, the same distances from the header of
-extended symbol 11 in release 2.0. The table gives the runs of `make ci` on
-the merge of the flush (commit a2c6a0d and the merges after it, the CI run
-of the README's status), beside the figures of commit d218c46 before it.
-Times at the pins are from t_f and from the last radio sample, at
-122.88 MHz.
+extended symbol 11 in release 2.0. Since the deframer's `in_frame` is
+cleared asynchronously by `radio_rst`, the receiver drops `radio_ok` one
+local clock sooner after a stop, and the six placed cases were placed again
+through the rate of their last segment (and the stop of
+`tb_ext_loss_to_normal_first` one sample later). Their rows give single runs
+of `run_case.py` on the sources of release 2.1; the rows of
+`tb_ext_loss_in_change` and `tb_ext_loss_before_extended_zero` are still
+those of the `make ci` run on the merge of the flush (commit a2c6a0d and
+the merges after it). The last columns give the figures of commit d218c46
+before the flush. Times at the pins are from t_f and from the last radio
+sample, at 122.88 MHz.
 
 | Case | t_f | First header after t_f | At the link (clocks) | At the pins from t_f | From the last radio sample | Before the flush | Bound | Result |
 |---|---|---|---|---|---|---|---|---|
-| tb_ext_loss_to_extended_first | E(13) + 10,944 | extended symbol 0, valid 0 | 10,240 | 83.34 µs | 83.42 µs | 11,649 | 10,245 | passes |
-| tb_ext_loss_to_extended_middle | E(13) + 11,646 | extended symbol 0, valid 0 | 9,537 | 77.61 µs | 77.69 µs | 10,946 | 10,245 | passes |
-| tb_ext_loss_to_extended_last | E(13) + 12,347 | extended symbol 0, valid 0 | 8,837 | 71.92 µs | 71.99 µs | 10,246 | 10,245 | passes |
+| tb_ext_loss_to_extended_first | E(13) + 10,944 | extended symbol 0, valid 0 | 10,241 | 83.34 µs | 83.41 µs | 11,649 | 10,245 | passes |
+| tb_ext_loss_to_extended_middle | E(13) + 11,646 | extended symbol 0, valid 0 | 9,538 | 77.62 µs | 77.69 µs | 10,946 | 10,245 | passes |
+| tb_ext_loss_to_extended_last | E(13) + 12,347 | extended symbol 0, valid 0 | 8,838 | 71.93 µs | 71.99 µs | 10,246 | 10,245 | passes |
 | tb_ext_loss_in_change | E(13) + 11,596 | extended symbol 0, valid 0 | 9,588 | 78.03 µs | 78.11 µs | 10,997 | 10,245 | passes |
 | tb_ext_loss_before_extended_zero | E(13) + 10,136 | normal symbol 13, valid 0 | 808 | 6.58 µs | 6.66 µs | (new) | 8,837 | passes |
-| tb_ext_loss_to_normal_first | E(11) + 12,353 | normal symbol 0, valid 0 | 7,424 | 60.42 µs | 60.50 µs | 7,424 | 8,837 | passes |
-| tb_ext_loss_to_normal_middle | E(11) + 13,055 | normal symbol 0, valid 0 | 6,720 | 54.69 µs | 54.77 µs | 6,720 | 8,837 | passes |
-| tb_ext_loss_to_normal_last | E(11) + 13,756 | normal symbol 0, valid 0 | 6,020 | 48.99 µs | 49.07 µs | 6,020 | 8,837 | passes |
+| tb_ext_loss_to_normal_first | E(11) + 12,353 | normal symbol 0, valid 0 | 7,422 | 60.40 µs | 60.47 µs | 7,424 | 8,837 | passes |
+| tb_ext_loss_to_normal_middle | E(11) + 13,055 | normal symbol 0, valid 0 | 6,721 | 54.70 µs | 54.77 µs | 6,720 | 8,837 | passes |
+| tb_ext_loss_to_normal_last | E(11) + 13,756 | normal symbol 0, valid 0 | 6,021 | 49.00 µs | 49.07 µs | 6,020 | 8,837 | passes |
 
 The other 19 losses measured in the short cases, outside these windows,
 give their first header 335 to 7,969 clocks after t_f with valid = 0,
@@ -683,12 +689,12 @@ void itself is left to the FFT unit testbench.
 | tb_ext_cutoff_at_wander | `tb_ext_cutoff_at` with the radio wandering in the same way | passes, write placed at 0, change at 10,239.0 clocks | 90 |
 | tb_ext_cutoff_after_wander | `tb_ext_cutoff_after` with the radio wandering in the same way | passes, write placed at +1, change at 10,239.0 clocks | 77 |
 | tb_ext_loss_before_change_wander | `tb_ext_loss_before_change` with the radio wandering instead of 100 ppm fast | passes, first header 6,369 clocks after t_f | 74 |
-| tb_ext_loss_to_extended_first | loss with t_f at E(13) + 10,944 before a change to extended CP (see *Radio loss to header*) | passes, 10,240 clocks to the next header (11,649 before the flush) | 87 |
-| tb_ext_loss_to_extended_middle | the same at E(13) + 11,646 | passes, 9,537 clocks (10,946 before the flush) | 82 |
-| tb_ext_loss_to_extended_last | the same at E(13) + 12,347 | passes, 8,837 clocks (10,246 before the flush) | 86 |
-| tb_ext_loss_to_normal_first | loss with t_f at E(11) + 12,353 before a change to normal CP | passes, 7,424 clocks | 85 |
-| tb_ext_loss_to_normal_middle | the same at E(11) + 13,055 | passes, 6,720 clocks | 90 |
-| tb_ext_loss_to_normal_last | the same at E(11) + 13,756 | fails, 6,020 clocks to the next header and within the bound, but 42 REs of subframe 3 symbol 0 differ from the model (see `tb_stop_late_in_body` in *Short cases*) | 86 |
+| tb_ext_loss_to_extended_first | loss with t_f at E(13) + 10,944 before a change to extended CP (see *Radio loss to header*) | passes, 10,241 clocks to the next header (11,649 before the flush) | 87 |
+| tb_ext_loss_to_extended_middle | the same at E(13) + 11,646 | passes, 9,538 clocks (10,946 before the flush) | 82 |
+| tb_ext_loss_to_extended_last | the same at E(13) + 12,347 | passes, 8,838 clocks (10,246 before the flush) | 86 |
+| tb_ext_loss_to_normal_first | loss with t_f at E(11) + 12,353 before a change to normal CP | passes, 7,422 clocks | 85 |
+| tb_ext_loss_to_normal_middle | the same at E(11) + 13,055 | passes, 6,721 clocks | 90 |
+| tb_ext_loss_to_normal_last | the same at E(11) + 13,756 | passes, 6,021 clocks | 86 |
 | tb_ext_irq_host | `tb_irq_host` in extended CP, without the placed write | passes | 64 |
 | tb_ext_irq_sources | `tb_irq_sources` in extended CP | passes | 72 |
 | full_ext_five_users | `ext_five_users` with the lock check, 12 extended subframes, five users from subframe 0 at up to ±2 kHz and ±5 kHz/s, radio over ±100 ppm | passes, 24 of 24 rounds, every user locked after 2.42 to 2.92 subframes | 204 |
