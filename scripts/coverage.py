@@ -30,6 +30,24 @@ def short_cases(makefile):
     return cases
 
 
+def pointless_kind(name, text, sources, counts):
+    """Why a file has no line points: a package, a module of continuous
+    assignments and instances that a covered file instantiates, or a module
+    that was never elaborated."""
+    modules = [m.group(1) for m in (re.match(r"\s*module\s+(\w+)", line) for line in text) if m]
+    if not modules:
+        return "package"
+    code = "\n".join(line.split("//")[0] for line in text)
+    if re.search(r"\b(always|always_ff|always_comb|always_latch|initial|final)\b", code):
+        return "missing"
+    for module in modules:
+        users = [s for s in sources if os.path.relpath(s, ROOT) != name and counts.get(s)
+                 and re.search(rf"^\s*{module}\b", open(s).read(), re.M)]
+        if not users:
+            return "missing"
+    return "wiring"
+
+
 def build(listing, jobs):
     sources, options = run_case.design_sources(listing)
     sources = [run_case.TESTBENCH] + sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
@@ -38,9 +56,9 @@ def build(listing, jobs):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--coverage-line", "-j", str(jobs), "--Mdir", folder, "--top-module", "dfc_top_tb",
                "-o", "dfc_top_tb"]
-    # the same probes as run_case's own build, since some cases read the trace
-    probes = dict(run_case.PROBES, **run_case.TRACE_PROBES, **run_case.RESET_PROBES, **run_case.MODE_PROBES)
-    command += [f"+define+{k}={v}" for k, v in probes.items()] + options
+    # the same probes as run_case's own build, since cases read the trace, the
+    # loss, bank and interrupt probes
+    command += [f"+define+{k}={v}" for k, v in run_case.design_probes().items()] + options
     command += [os.path.relpath(p, ROOT) for p in sources]
 
     value = run_case.digest(sources, " ".join(command))
@@ -148,7 +166,7 @@ def main():
     counts = read_info(info)
 
     sources, _ = run_case.design_sources(listing)
-    rows, missing, packages = [], [], []
+    rows, missing, packages, wiring = [], [], [], []
     unhit_path = os.path.join(WORK, "unhit.txt")
     with open(unhit_path, "w") as unhit:
         for source in sources:
@@ -156,8 +174,8 @@ def main():
             with open(source) as handle:
                 text = handle.read().splitlines()
             if source not in counts or not counts[source]:
-                has_module = any(re.match(r"\s*module\s", line) for line in text)
-                (missing if has_module else packages).append(name)
+                kind = pointless_kind(name, text, sources, counts)
+                {"missing": missing, "package": packages, "wiring": wiring}[kind].append(name)
                 continue
             lines = counts[source]
             misses = sorted(line for line, count in lines.items() if count == 0)
@@ -173,6 +191,8 @@ def main():
         print(f"{name:32s} {lines:6d} {lines_hit:6d} {100.0 * lines_hit / lines:7.1f}%")
     for name in packages:
         print(f"{name:32s} {'-':>6s} {'-':>6s}  no module, nothing to cover")
+    for name in wiring:
+        print(f"{name:32s} {'-':>6s} {'-':>6s}  assignments and instances only, no line points")
     for name in missing:
         print(f"{name:32s} {'-':>6s} {'-':>6s}  no coverage points, never elaborated under the testbench")
     print(f"{'total':32s} {total:6d} {hit:6d} {percent:7.1f}%")

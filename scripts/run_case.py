@@ -308,14 +308,18 @@ def design_sources(listing):
     return files, options
 
 
+def design_probes():
+    """Every probe of the design build, which the coverage build must share."""
+    return dict(PROBES, **TRACE_PROBES, **RESET_PROBES, **MODE_PROBES, **BANK_PROBES, **LOSS_PROBES, **IRQ_PROBES)
+
+
 def build(simulator, dut, listing):
     if dut == "loopback":
         sources, options, defines = [LOOPBACK], [], dict(PROBES, DFC_DUT="link_loopback")
     else:
         sources, options = design_sources(listing)
         sources = sources + sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
-        defines = dict(PROBES, **TRACE_PROBES, **RESET_PROBES, **MODE_PROBES, **BANK_PROBES, **LOSS_PROBES,
-                       **IRQ_PROBES)
+        defines = design_probes()
     sources = [TESTBENCH] + sources
     missing = [p for p in sources if not os.path.exists(p)]
     if missing:
