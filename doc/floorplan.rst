@@ -186,7 +186,11 @@ edges         receiver and link regions                       routes, local_clk 
                                                               116.74, 125.52, 126.34 and 101.43 MHz on
                                                               seeds 1, 3, 5 and 7 of a2c6a0d, seeds 2, 4,
                                                               6 and 8 not routed when recorded
-                                                              (runs/pnr/17-floorplan-seeds.md)
+                                                              (runs/pnr/17-floorplan-seeds.md); with
+                                                              the timing changes of release 2.1,
+                                                              135.56, 127.84, 124.64 and 133.07 MHz on
+                                                              seeds 1 to 4 (release run of 2079304,
+                                                              release 2.1)
 bands         one horizontal band per path group              strict legaliser not finished (static placer),
                                                               no place for a carry cell (heap placer), run
                                                               record *Sixth place and route*; the capacity
@@ -213,14 +217,14 @@ name prefix.
 
    Placement of the routed whole design on seed 1 with the ``edges`` layout,
    coloured by unit, with the regions outlined (release run of commit
-   b278170, release 2.0). The figure is drawn by ``make floorplan`` from the
+   2079304, release 2.1). The figure is drawn by ``make floorplan`` from the
    routed netlist.
 
 Utilisation
 -----------
 
-The synthesized netlist of the release run of commit b278170, release 2.0
-(run record *Release run of commit b278170*), has these figures per unit,
+The synthesized netlist of the release run of commit 2079304, release 2.1
+(run record *Release run of commit 2079304*), has these figures per unit,
 counted with ``python3 scripts/utilisation.py build/synth/dfc_top.json
 --units``, beside those of release 1.1 (commit 1642a71) counted the same
 way. A CCU2C counts as two LUT4s and a DPR16X4 as two. Yosys names a logic
@@ -229,31 +233,33 @@ cell after one of its nets, so a unit's logic that hangs off a top-level net
 logic cell is counted in the unit that all its neighbours on nets of up to
 16 loads belong to, and register copies stay in the top level. Counted by
 name alone (``--no-attach``) the top level of the release 1.1 netlist had
-266 LUT4. ``runs/synth/units-release-2.0.yaml`` and
-``runs/synth/units-release-1.1.yaml`` hold the figures per unit; the release
-1.1 table is the reference of ``scripts/check_growth.py``, which allows no
-unit more than a tenth above it in any resource.
+266 LUT4. ``runs/synth/units-release-2.1.yaml``,
+``runs/synth/units-release-2.0.yaml`` and ``runs/synth/units-release-1.1.yaml``
+hold the figures per unit; the release 1.1 table is the reference of
+``scripts/check_growth.py``, which allows no unit more than a tenth above it
+in any resource.
 
 ==============================  =====  ============  ============  ============  ============  ======  ==========
-Unit                            Count  LUT4, 1.1     LUT4, 2.0     Flip-flops,   Flip-flops,   DP16KD  MULT18X18D
-                                                                   1.1           2.0
+Unit                            Count  LUT4, 1.1     LUT4, 2.1     Flip-flops,   Flip-flops,   DP16KD  MULT18X18D
+                                                                   1.1           2.1
 ==============================  =====  ============  ============  ============  ============  ======  ==========
-Receiver                        1      362           380           381           389           3       0
-NCO with receive window         3      1,381-1,960   1,390-1,959   1,452-1,811   1,542-1,901   2       5
-FFT with bin buffer             3      6,178-6,213   6,213-6,216   5,087         5,417         42      15
-Cleanup                         3      3,003-3,018   3,121-3,137   1,933-1,935   2,051-2,053   6       12
-DMRS estimator                  3      5,047-5,232   5,225-5,407   3,721-4,047   3,832-4,158   7       8
-Loop engine                     1      6,059         6,153         5,067         5,096         4       6
-Mapper and link                 1      1,007         1,092         750           757           0       0
-Registers and tables            1      1,765         1,770         1,678         1,680         1       0
-Register copies and top level          71            59            1,797         1,809         0       0
-Whole design                           57,689        58,808        47,622        49,627        179     126
+Receiver                        1      362           378           381           389           3       0
+NCO with receive window         3      1,381-1,960   1,379-1,965   1,452-1,811   1,561-1,937   2       5
+FFT with bin buffer             3      6,178-6,213   6,186-6,252   5,087         5,172         42      15
+Cleanup                         3      3,003-3,018   3,163-3,187   1,933-1,935   2,121-2,123   6       12
+DMRS estimator                  3      5,047-5,232   5,220-5,425   3,721-4,047   3,905-4,231   7       8
+Loop engine                     1      6,059         6,146         5,067         5,096         4       6
+Mapper and link                 1      1,007         1,052         750           757           0       0
+Registers and tables            1      1,765         1,763         1,678         1,680         1       0
+Register copies and top level          71            57            1,797         1,864         0       0
+Whole design                           57,689        58,900        47,622        49,467        179     126
 ==============================  =====  ============  ============  ============  ============  ======  ==========
 
 The block RAM and multiplier counts of every unit are those of release 1.1.
-The largest growth is the FFT's flip-flops, +6.5 % (the growth step of
+The largest growth is the cleanup's flip-flops, +9.7 %, from the 13-bit
+``bin_copy`` that it no longer shares with the estimator (the growth step of
 the release run).
 
-nextpnr packs this into 67,689 of the device's 83,640 logic cells (80 %) and
-49,627 of its flip-flops (59 %), with 179 of 208 block RAMs and 126 of 156
-multipliers (release run of commit b278170, seed 1).
+nextpnr packs this into 67,803 of the device's 83,640 logic cells (81 %) and
+49,467 of its flip-flops (59 %), with 179 of 208 block RAMs and 126 of 156
+multipliers (release run of commit 2079304, seed 1).

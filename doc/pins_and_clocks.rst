@@ -584,21 +584,20 @@ the route from the flop to the ``spi_miso`` pad. Each has an allotment in the
 table. nextpnr gives the input buffer, the primary clock network behind the
 DCCA and the output buffer no delay, so those remain assumed.
 
-The routed figures are the maximum delays of nextpnr's SDF on seed 1 (run
-record *MISO flop at its pad*). The pad-to-DCCA route comes from the whole
-design placed without the binding, and the route to the pad from the pin
-test design with the binding, in the same slice and to the same pad as in
-the whole design. The whole design with the binding has not given its own
-figures yet.
+The routed figures are the largest of nextpnr's SDF maximum delays over the
+routed seeds of the release run of commit 2079304, read by
+``scripts/check_paths.py``. The pad-to-DCCA route depends on which DCCA site
+a seed takes (2.97 ns on seed 1, 3.40 ns on seed 4), and the bound flop
+routes to its pad in 0.71 ns on every seed.
 
 ===============================================  ======  ======  ===============
 Item                                             Budget  Routed  Source
                                                  (ns)    (ns)
 ===============================================  ======  ======  ===============
 spi_sck input buffer and primary clock network   2.0             assumed
-spi_sck pad to the DCCA, fabric route            3.6     3.40    whole design
-flop clock to output                             0.4     0.40    whole design
-MISO flop to its pad                             1.0     0.71    pin test design
+spi_sck pad to the DCCA, fabric route            3.6     3.40    release run
+flop clock to output                             0.4     0.40    release run
+MISO flop to its pad                             1.0     0.71    release run
 LVCMOS33 output buffer, SLEWRATE=FAST, DRIVE=8   3.0             assumed
 board, SCK out and MISO back                     2.0             assumed
 host setup                                       5.0             assumed
@@ -609,13 +608,13 @@ Margin with a 45 % low phase                     1.0     1.49
 
 The routed column takes the assumed items as they are. The pad-to-DCCA
 allotment is the routed 3.40 ns with 0.2 ns for other seeds, and the other
-two allotments are unchanged. The release check bounds the three routed
-items together, read from the SDF of every release seed, by their
-allotment of 5.0 ns.
+two allotments are unchanged. The release check bounds each routed item by
+its allotment and the three together by 5.0 ns, read from the SDF of every
+release seed.
 
 ``spi_sck`` sits on U1, which is not a clock input pin, so it reaches its
-DCCA on the left edge (x 3, y 46) over about 45 rows of general routing.
-That route is the largest routed item. The MISO flop is bound because, left
+DCCA over general routing (about 45 rows to the left-edge DCCA at x 3, y 46
+on seed 1 of the unbound run). That route is the largest routed item. The MISO flop is bound because, left
 to the placer, it sat at x 36, y 29 on seed 1 and its route to the pad took
 5.00 ns (6.70 ns in the pin test design). With that route the total would
 be 20.8 ns, a margin of -0.8 ns at a 50 % duty cycle and -2.8 ns with a 45 %
@@ -662,10 +661,13 @@ make -C tb/unit/clocking pnr                      pin test design placed and rou
 make -C tb/unit/clocking faults                   all five planted faults are caught
 make -C tb/unit/clocking pll-sites                reference route to LRC and to URC, as above
 python3 scripts/check_pins.py                     plan passes, 18 port bits on 29 pins
-python3 -m pytest -q scripts/tests                115 tests pass, 59 of them on ``check_paths.py``
+python3 -m pytest -q scripts/tests                119 tests pass, 59 of them on ``check_paths.py``
 python3 scripts/check_paths.py, seeds 1 and 2     every crossing rule met on 1,848 paths, MISO path
                                                   8.80 and 8.28 ns with the MISO flop unbound,
                                                   so the check fails (runs/pnr/20-crossing-paths.md)
+make release, commit 2079304, seeds 1 to 4        every crossing rule met on 1,848 paths per seed,
+                                                  MISO chain 4.08 to 4.51 ns of 5.0 ns
+                                                  (runs/release/18-release.md)
 ================================================  =====================================================
 
 ``check_paths.py`` is tested on the SPI block with a small local side

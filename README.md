@@ -40,93 +40,83 @@ reference for every RTL result and every error figure.
     bash .ci/run
 
 installs what the checks use and runs `make ci`, which runs the model tests,
-the table and pin checks, every unit testbench and the planted-fault check,
-side by side, and prints one line per check and a closing count. Full-size
-runs are outside CI: `make full` runs the full-length cases at the pins,
-`make pnr-seeds` places and routes the whole design on four seeds and checks
-each report with `scripts/check_timing.py`, `make cdc` checks every clock
-crossing of the synthesized netlist, and `make release` runs every sign-off
-step from synthesis to the bitstream.
+the table and pin checks (with the self-tests of the routed-path check), every
+unit testbench and the planted-fault check, side by side, and prints one line
+per check and a closing count. Full-size runs are outside CI: `make full`
+runs the full-length cases at the pins, `make pnr-seeds` places and routes the
+whole design on four seeds and checks each report with
+`scripts/check_timing.py` and each routed SDF with `scripts/check_paths.py`,
+`make cdc` checks every clock crossing of the synthesized netlist, and
+`make release` runs every sign-off step from synthesis to the bitstream.
 
 ## Status
 
 This section says what is met and what is open, each figure with the commit
-and run that made it. Release 2.0, which adds extended cyclic prefix
-selected per cell by CONTROL.EXTENDED_CP, is commit b278170. Its release
-run is `make release` on a clean checkout of that commit with an empty
-build folder (runs/release/15-release.md); the figures below come from that
-run unless another source is named. Release 1.1 is commit 1642a71
+and run that made it. Release 2.1 is commit 2079304. It adds the FFT's flush
+after extended-CP symbols, so that both prefix modes share one schedule and a
+radio loss at a change of mode is flagged within one symbol, and it clears
+STATUS.IN_FRAME while the radio clock is stopped, places the MISO flop beside
+its pad and bounds every clock-crossing path of the routed design. Its release
+run is `make release PNR_TIMEOUT=5400` on a clean checkout of that commit with
+an empty build folder (runs/release/18-release.md), and the figures below come
+from that run unless another source is named. The two release runs before it
+failed on steps that the next commit fixed: six placed loss cases and the
+four-state build on commit 433e5b1 (runs/release/16-release-test-miss.md), and
+the coverage script on commit c448cd7 (runs/release/17-release-coverage-miss.md). Release 2.0 is commit b278170
+(runs/release/15-release.md), release 1.1 commit 1642a71
 (runs/release/10-release.md) and release 1.0 commit 9bbfecd
-(runs/release/09-release.md), which misses local_clk. The release runs of
-the extended design that missed timing are runs/release/11- to
-14-release-timing-miss.md, and the closure rounds between them
-runs/pnr/16-closure-rounds.md.
+(runs/release/09-release.md), which misses local_clk.
 
-### Main since release 2.0
-
-Main carries the work for release 2.1, which is not made yet. The FFT now
-flushes 1,536 zero words after every whole extended-CP symbol, so both
-prefix modes share one schedule (header at E(s) + 10,944) and a radio loss
-at a change of mode is flagged within one symbol (review rows X1 and F1 to
-F6). Block-RAM reads go through the DP16KD output register, the paths of
-known issue 12 are registered, the interrupt is compared at the pins, and
-VERSION reads 0x00020001. Figures for main come from the runs named here;
-the release 2.0 table below is unchanged.
+### Release 2.1
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 19 checks passed in one run of 57 minutes under heavy load (model tests 388, all 68 short top-level cases then listed, every unit testbench, planted faults, lint, synthesis, pack and 74 copies). `unit-fft-plants` failed to build its planted copies after the block-RAM merge; with the build fixed all six FFT plants are caught (`make -C tb/unit/fft plants`) | `make ci` on the merges up to commit 8aa6ba7; commit 2912420 |
-| Loss to header at a change | the first header after a loss comes 10,240, 9,537 and 8,837 clocks after t_f at the first, middle and last clock of the former window before extended CP (bound 10,245; 11,649, 10,946 and 10,246 before the flush), 7,424, 6,720 and 6,020 before normal CP (bound 8,837), and 808 clocks for a loss just before extended E(0); `change_loss` in the link unit testbench passes | top-level loss cases and `tb_ext_loss_before_extended_zero`, tb/top/README.md, *Radio loss to header* |
-| Latency | one delay in both modes: header at the pins 10,953.63 to 10,955.46 local clocks after the input sample in both modes, last RE 141,304 ns after it (bounds 142,692 and 166,642 ns); latest last-bin write E(s) + 8,920 normal and 8,792 extended (bounds 8,959 and 8,832) | `full_five_users`, `full_ext_five_users` and `full_ext_radio_loss` on commit a66e083; FFT unit testbench |
-| Full-length runs | `full_five_users`, `full_ext_five_users` and `full_ext_radio_loss` pass (24 of 24, 24 of 24 and 35 of 35 rounds, lock after 2.42 to 2.93 subframes); the other full-length cases were not run on main | `make -C tb/top` full targets on commit a66e083 |
-| Interrupt | `irq_n`, IRQ_STATUS and IRQ_ENABLE equal to the model in every short case, all eight sources raised in each prefix mode, masking, write-1-to-clear, a clear placed on the clock of the same event, the level across every reset, and a host that commits in answer to SUBFRAME_START in each mode | `make -C tb/top short` in the CI run above |
-| Out of context | every unit meets 163 MHz on seeds 1 and 2 | runs/ooc/units-2.1.md |
-| Timing, full device | not met: on the netlist of the merge (commit a2c6a0d), edges seeds 3 and 5 meet every clock (local_clk 125.52 and 126.34 MHz) and the committed seed 1 misses at 116.74 MHz, seed 7 at 101.43 MHz; seeds 2, 4, 6 and 8 had not finished routing when recorded. The slabs floorplan legalised on none of eight seeds, so edges stays | runs/pnr/17-floorplan-seeds.md |
-| Crossings and growth | all 2,063 crossing bits match a rule; no unit over a tenth of release 1.1, largest the cleanup's flip-flops (+8.9 %), the estimators' flip-flops (+4.4 to +4.8 %) and NCO 2's flip-flops (+6.2 %); 58,961 LUT4, 49,349 flip-flops, 179 DP16KD, 126 MULT18X18D | `make cdc` and `scripts/check_growth.py` on the synthesized netlist of commit d67fe32 |
-| Four-state run | fails by time-out after the DP16KD model (both cases pass in about 6,000 s against a 3,600 s limit) | runs/tb/08-block-ram-model-icarus.md |
-| Not run on main | `make release`, line coverage, the netlist smoke case and cell check of the merged design, the bitstream, the full-length cases other than the three above | |
+| CI (`make ci`) | 19 of 19 checks pass in 1,348 s beside the other steps: model tests, tables, pins with 119 script tests (59 on `check_paths.py`), docs, every unit testbench with its planted errors, planted faults, 71 short top-level cases, self-tests, lint, synthesis and pack | release run |
+| Top-level testbench | 71 short cases bit-exact at the pins, among them `tb_stop_in_frame_reset` and `tb_ext_stop_in_frame_reset` (radio stopped for good in frame, STATUS with IN_FRAME 0 at 5 and 50 µs and 0x00000400 after `reset_n` with the radio still stopped), which failed on the earlier deframer with 0x00002102 and 0x00000402 | release run; tb/top/README.md |
+| Full-length runs at the pins | every normal and extended full-length case passes every check, and every planted fault of the checks is caught | `make full`, release run |
+| Loss to header at a change | 10,241, 9,538 and 8,838 clocks from t_f to the first header at the first, middle and last clock of the former window before extended CP (bound 10,245), 7,422, 6,721 and 6,021 before normal CP (bound 8,837) | placed loss cases, tb/top/README.md, *Radio loss to header* |
+| Timing, full device | met on all four seeds: local_clk 135.56 (committed seed 1), 127.84, 124.64 and 133.07 MHz against 122.94 MHz, every other clock met; before the changes of this release the committed seed missed at 116.74 MHz on the flush netlist (runs/pnr/17-floorplan-seeds.md) | runs/release/18-release.md |
+| Clock-crossing paths | every cross-domain path of the routed SDF within its rule on every routed seed (1,848 paths), held words through logic included; worst against its bound the SPI write word and address, 3.88 to 4.95 of 15.97 ns; hold bound worst 0.513 ns, crossing nets at most 4.95 of 8.13 ns, reset assertions at most 10.74 of 16.27 ns, Gray skew at most 0.85 of 1.2 ns | `scripts/check_paths.py` and `scripts/check_timing.py`, release run |
+| MISO clock to pad | 4.08 ns on seeds 1 to 3 and 4.51 ns on seed 4 against 5.0 ns, flop bound beside T3 and 0.71 ns from its pad; SPI budget margin 3.49 ns at 50 % duty and 1.49 ns with a 45 % low phase, with assumed buffer and clock-network figures | doc/pins_and_clocks.rst, *SPI budget*; release run |
+| Clock crossings of the netlist | all 2,063 crossing bits match a rule | `make cdc`, release run |
+| Register copies | 88 copies, each a cell of its own reaching only its units | `make copies`, release run |
+| Line coverage | 96.0 % of 4,176 RTL lines over all 71 short cases, threshold 90 % | `scripts/coverage.py`, release run |
+| Synthesized netlist | `smoke` and `tb_ext_smoke` bit-exact on the netlist; the cell check compares 199,998 cycles, and the MULT18X18D and DP16KD models 200,000 each, with no difference | release run |
+| Four-state run (Icarus) | `smoke` (1,880 s) and `tb_ext_smoke` (1,807 s) pass with no unknown level inside the check window, the planted unknown RE caught | release run |
+| Bitstream | seed 1 packs, 1,800,430 bytes (not committed); not loaded on a device | release run |
+| Growth against release 1.1 | no unit or resource over a tenth; largest the cleanup's flip-flops (+9.7 %) and NCO 2's flip-flops (+7.5 %) | growth step, release run |
+| Utilisation | 58,900 LUT4 (requirements 44,900 LUTs), 49,467 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105); packed into 67,803 of 83,640 logic cells | runs/synth/units-release-2.1.yaml, doc/floorplan.rst |
+| Pins and constraints | the constraints of release 1.1 (`git diff 1642a71 -- constraints/` empty) | release run |
 
-### Release 2.0
+Missed targets, each with its best figure and cause (details in the known
+issues):
+
+- Area: 58,900 LUT4 against the requirements' 44,900 LUTs, 179 block RAMs
+  against 149 and 126 multipliers against 105 (known issue 2).
+- CI time: 1,348 s in the release run beside the other steps, 2,036 s on
+  the landing CI before it, against an aim of twenty minutes (known issue
+  24).
+
+### Earlier releases
+
+Release 2.0 met local_clk on all four seeds (124.94 MHz on the committed
+seed), with 47 short cases in CI, 95.9 % line coverage and a 1,785,757-byte
+bitstream (runs/release/15-release.md). It missed the loss bound at a change
+from normal to extended CP (94.8 µs against one extended symbol, review row
+X1), which release 2.1 meets. The model's figures (SNR after lock, lock time,
+discriminator branch, delay spread) were made on the release 1.0 and 2.0
+models and were not run again on release 2.1. Its changes move when
+extended-CP symbols leave and keep every unit bit-exact clock for clock
+otherwise, so they do not touch the arithmetic that these studies measure:
 
 | Item | State | Source |
 |---|---|---|
-| CI (`make ci`) | 18 of 18 checks pass (381 model tests, 47 short top-level cases), 1,003 s in the release run beside the other release steps; 18 of 18 in 594 s from a fresh clone with an empty HOME | release run, commit b278170; runs/ci/06-fresh-clone.md, commit 4124b14 |
-| Pin and bank plan | frozen, checked against the device database; the constraints are those of release 1.1 (`git diff 1642a71 -- constraints/` empty) | `make pins` and the constraints step, release run |
-| Unit testbenches | receiver, NCO, FFT, estimator, loop engine, cleanup, link and registers each bit-exact against the model in both prefix modes, with planted errors caught in each mode, and the receiver's ten flipped expectations caught | `make ci`, release run |
-| Top-level testbench | 47 short cases bit-exact at the pins, 30 in normal CP (radio loss and relock, radio stops in the prefix, deadline met and missed by one clock, marker faults, each reset and a local PLL lock loss in mid-traffic, loop resets at deciding clocks, commit cutoff, drifting clock, a user moved, a 3-PRB user locking) and 17 with extended CP (smoke, five users updating together at s + 3, radio loss and relock, mode changes each way with traffic, CONTROL writes one clock before, at and after the cutoff, a write in the first clock after each reset, losses before and inside a change, a late schedule, reads in a local reset) | `make -C tb/top short` in CI, release run; tb/top/README.md |
-| Full-length runs at the pins | every normal and extended full-length case passes every check, and every planted fault of the checks is caught. Normal CP (`full_five_users`): radio link 1.966 Gb/s, baseband link 1,075.2 Mb/s, 24 of 24 DMRS rounds in force at s + 3, lock after 2.43 to 2.93 subframes and again after a radio loss. Extended CP (`full_ext_five_users`, 12 subframes): 24 of 24 rounds in force at s + 3, lock after 2.42 to 2.92 subframes, baseband 921.6 Mb/s of REs; `full_ext_radio_loss` relocks after 2.42 to 2.92 subframes | `make full`, release run |
-| Latency | header group 0 exactly 10,944 local clocks after E(s) in normal CP and 12,353 in extended CP for every compared symbol; at the pins 10,953.6 to 10,955.4 and 12,362.6 to 12,364.5 local clocks; last RE by 141,304 ns of the 142,692 ns bound (normal) and 152,771 ns of 166,642 ns (extended) | `make full`, release run |
-| Clock crossings | all 2,063 crossing bits of the synthesized netlist match a rule of the crossing list | `make cdc`, release run |
-| Register copies | 71 copies, each a cell of its own reaching only its units | `make copies`, release run |
-| Line coverage of the top-level testbench | 95.9 % of 4,038 RTL lines, 47 cases | `scripts/coverage.py`, release run |
-| Synthesized netlist | `smoke` (28 of 28 symbols) and `tb_ext_smoke` (24 of 24) bit-exact; 199,998 cycles of the cell check without a difference | release run |
-| Four-state run (Icarus) | `smoke` and `tb_ext_smoke` bit-exact, no unknown level inside the check window, planted unknown RE caught | release run |
-| Timing, full device | met on all four seeds: local_clk 124.94 (committed seed 1), 126.61, 130.07 and 128.27 MHz against 122.94 MHz, every other clock met. Hold bound (worst 0.513 ns), crossing delays (worst 4.510 ns of 8.13), reset assertions (worst 10.967 ns of 16.27) and Gray pointer skew (at most 0.499 ns of 1.2) within their bounds on every seed | runs/release/15-release.md |
-| Bitstream | seed 1 packs, 1,785,757 bytes (not committed); not loaded on a device | release run |
-| Growth against release 1.1 | no unit or resource over a tenth; largest the mapper and link's LUT4 (+8.4 %), the FFT's flip-flops (+6.5 %), NCO 2's flip-flops (+6.2 %) and the cleanup's flip-flops (+6.1 %) | growth step, release run; runs/synth/05-utilisation-release-2.0.md |
-| Utilisation | 58,808 LUT4 (requirements 44,900 LUTs), 49,627 flip-flops, 179 DP16KD (149), 126 MULT18X18D (105); packed into 67,689 of 83,640 logic cells; per-unit tables of releases 1.0, 1.1 and 2.0 in runs/synth/units-release-*.yaml | runs/synth/05-utilisation-release-2.0.md, commit b278170 |
 | SNR after lock, every scenario of the SNR table | met in all 60 rows in normal CP (worst loss 0.07 dB, 3-PRB user between opposite-offset runs) and in extended CP (worst 0.09 dB) | runs/model/snr_loss.md, commits c95545a and 9bbfecd; runs/model/snr_loss_extended.md, commit 30648da |
 | SNR with an ideal loop, single cases | met, worst 0.39 dB in normal CP and 0.45 dB in extended CP (five adjacent one-PRB users) | runs/model/cleanup_snr.md, commits c95545a and 9bbfecd; runs/model/cleanup_snr_extended.md, commit 30648da |
 | Lock within ten subframes | normal CP: met in all 720 runs of 3 PRBs and more (worst 2.9 subframes) and all 1,440 runs of 1 and 2 PRBs (worst 4.4 subframes at 10 dB); extended CP: within 8.9 subframes on 1 and 2 PRBs and 2.9 on every width from 1 to 100 PRBs | runs/model/lock_time.md and lock_small.md, commits c95545a and 9bbfecd; runs/model/lock_time_extended.md, lock_small_extended.md and lock_widths_extended.md, commit 30648da |
 | Discriminator branch | no wrong branch in 3,180,600 readings up to ±0.5 µs of timing error on flat PRBs, in normal CP and in the extended sweep of as many readings | runs/model/discriminator_sweep.md, commits c95545a and 9bbfecd; runs/model/discriminator_sweep_extended.md, commit 30648da |
 | Delay spread | a last arrival of up to 96 samples (3.1 µs) in normal CP and 464 samples (15.1 µs) in extended CP, with an early timing error of up to 0.5 µs, meets the 0.5 dB bar where the loop holds the right branch | runs/model/delay_spread.md; runs/model/delay_spread_extended.md, commit 30648da; doc/spec/performance.rst |
 | Extended CP in the model | every unit and the pipeline, the mode fixed per subframe at each cutoff from CONTROL.EXTENDED_CP, changes in both directions with traffic; normal-CP outputs of all 50 cases bit-identical | model/tests/test_extended.py, doc/model.rst, section *Prefix modes* |
-| Status counters at the pins | FRAMING_ERRORS, RADIO_LOSSES, COMMITS_ACCEPTED, COMMITS_REFUSED and LATE_SCHEDULES equal to the model in every short case | `make -C tb/top short`, release run |
-
-Missed targets, each with its best figure and cause (details in the known
-issues):
-
-- Area: 58,961 LUT4 on main (58,808 in release 2.0) against the
-  requirements' 44,900 LUTs, 179 block RAMs against 149 and 126
-  multipliers against 105 (known issue 2).
-- Timing on main: the committed seed misses local_clk at 116.74 MHz on the
-  netlist of the FFT flush, with seeds 3 and 5 meeting at 125.52 and
-  126.34 MHz (known issue 12). Release 2.0 meets on all four seeds.
-- CI time: likely over the twenty-minute aim with 69 short cases (known
-  issue 24).
-
-Release 2.0 missed the loss bound at a change from normal to extended CP
-(94.8 µs against one extended symbol, review row X1); main meets it.
 
 ## Known issues
 
@@ -140,13 +130,14 @@ Release 2.0 missed the loss bound at a change from normal to extended CP
    (runs/release/09-release.md). The link scheduler, NCO, FFT and cleanup
    endpoints that had 0.22 to 0.58 ns of slack in release 1.0 were left as
    they were.
-2. Area is above the requirements' estimates: 58,808 LUT4 against 44,900
-   LUTs, 179 block RAMs against 149 and 126 multipliers against 105 in
-   release 2.0 (runs/synth/05-utilisation-release-2.0.md; release 1.1 had
-   57,689 LUT4). The estimator (5,225 to 5,407 LUT4 each against 2,800),
-   the loop engine (6,153 against 3,500), the cleanup (3,121 to 3,137
-   against 2,500), the NCO with its receive window (up to 1,959 against
-   1,000) and the FFT (6,213 to 6,216 against 5,500) are over.
+2. Area is above the requirements' estimates: 58,900 LUT4 against 44,900 LUTs,
+   179 block RAMs against 149 and 126 multipliers against 105 in release
+   2.1 (58,808 LUT4 in release 2.0, 57,689 in release 1.1;
+   runs/synth/units-release-2.1.yaml). The estimator (5,220 to 5,425 LUT4
+   each against 2,800), the loop engine (6,146 against 3,500), the cleanup
+   (3,163 to 3,187 against 2,500), the NCO with its receive window (up to
+   1,965 against 1,000) and the FFT (6,186 to 6,252 against 5,500) are
+   over.
 3. A 1-PRB user whose halves differ strongly can still read a wrong
    branch. The energy gate on the slope sum takes the wrong branches of the
    faded-half sweep from 165,101 to 14,921 of 810,000 readings, and the
@@ -185,34 +176,24 @@ Release 2.0 missed the loss bound at a change from normal to extended CP
 8. nextpnr-ecp5 does no hold analysis. Hold is bounded from the routed net
    delays with assumed clock-to-out, skew and hold figures
    (flow/timing.yaml). Its `set_false_path` has no effect, so crossings are
-   checked structurally on the netlist (`make cdc`) and by routed delay and
-   Gray pointer skew from the report.
+   checked structurally on the netlist (`make cdc`), by routed net delay
+   and Gray pointer skew from the report, and path by path from the routed
+   SDF (`scripts/check_paths.py`).
 9. The crossing check reads a DP16KD with a 36-bit port B as pseudo-dual
    port (outputs on the read clock, inputs on the write clock); a
    true-dual-port use of such a block would need its own rule.
 10. The I/O timing budgets of both LVDS links and SPI rest on assumed
     figures, marked as such in doc/pins_and_clocks.rst.
 11. The four-state Icarus run covers the smoke case of each prefix mode only.
-12. Timing on main is not closed. On the netlist of the merge of the FFT
-    flush (commit a2c6a0d) the committed seed 1 misses local_clk at
-    116.74 MHz and seed 7 at 101.43 MHz, while seeds 3 and 5 meet every
-    clock at 125.52 and 126.34 MHz (runs/pnr/17-floorplan-seeds.md). Two of
-    the four routed seeds are led by the flush's completeness logic in the
-    FFT (`next_position` through `frame_good`, `good_now` and `last_now`
-    into `tail_ok` and `tail_sampled`, five to six LUT levels), which met
-    163 MHz out of context but routes across the unit on the full device;
-    registering its position compare a clock ahead is the fix it points
-    to. Seed 1 is led by the estimator builder's `code` register placed
-    across the die from its adder, and seed 5 by a bin-bus `in_k` register
-    that synthesis shares between estimator 0 and cleanup 0. The paths of
-    release 2.0's list were each changed and now meet out of context
-    (runs/ooc/units-2.1.md), but the stage-field copy beside NCO 0 only
-    moved the long net of NCO 0's entry reset inside the NCO (`take_entry`,
-    2.15 ns), where deciding the take-up a clock ahead would be the fix
-    (runs/pnr/18-path-group-stage-copies.md, seeds 1 and 2 of the copy
-    change alone). Release 2.0 met on all four seeds
-    (runs/release/15-release.md). The slabs floorplan with path-group
-    regions did not legalise on any of eight seeds of this netlist.
+12. Router1 of nextpnr-ecp5 takes 1,567 to 4,587 s on the four seeds of the
+    release netlist, and its end phase can sit for many minutes on a few
+    dozen arcs (seed 3 printed no progress from 54 arcs at 2,301 s until it
+    finished at 3,847 s). The same kind of stall was seen on seed 1 of two
+    netlists of this work before their merge and those runs were stopped
+    (runs/pnr/19-miso-placement.md and the estimator's run record). A trial
+    of router2 on seed 1 still had about 12,000 overused wires after 14
+    iterations and was stopped. The release run set the seed limit to 5,400
+    s so that it ended in its session, and every seed finished inside it.
 13. Planted fault F01 is equivalent and stays listed
     (tests/cases/planted_faults.yaml).
 14. No test vector saturates the cleanup's leakage sum itself (the largest
@@ -263,6 +244,13 @@ Release 2.0 missed the loss bound at a change from normal to extended CP
     earlier RTL on clocks without a valid word (189 clocks in a comparison
     of 2,000,000, all within four clocks of a reset, runs/ooc/fft.md); valid
     words and the unit's ports did not differ.
+    The NCO's take-up is registered a clock ahead: every sample now loads its
+    symbol's schedule entry, a blank entry is cleared a clock later, and
+    `path_freq` changes on the second clock after the take-up instead of the
+    first (the cleanup captures it 16 clocks after body sample 0).
+    Simulation checks compare the registered take-up, the loaded entry and
+    `path_freq` with the earlier decision on every clock of every NCO
+    testbench run, with four planted faults (runs/ooc/nco.md).
 21. The FFT's flush stops at any valid word where the specification says a
     symbol start; a simulation check flags a word other than a start inside
     a flush, which the receiver never sends. The exact clock of the void
@@ -280,24 +268,53 @@ Release 2.0 missed the loss bound at a change from normal to extended CP
     163 MHz (runs/ooc/estimator.md). `finish_single` can differ from the
     earlier RTL after a finish reset in the clock of a path load; nothing
     reads it before the next load, and no test places that clock.
+    The builder's phase code is now registered twice between its LUT RAM and
+    the phase adder, and a simulation check compares the index and path bit
+    of each use with those of the fetch two clocks earlier, not the code
+    value itself. A capture that rewrites the code words while a build is
+    about to restart is not exercised by any unit test
+    (runs/ooc/estimator.md). Out of context the estimator's slack at 163 MHz
+    fell to 0.19 and 0.24 ns on a path the change does not touch.
 23. The DP16KD simulation model (tb/models/DP16KD.v) covers only the
     widths, register modes and write modes that the design uses, written
     from the primitive's published description and not compared with a
     vendor model. The Icarus run of the FFT unit's short case takes 53.9 s
     with it against 24.6 s with inferred RAMs.
-24. CI now has 69 short top-level cases (47 in release 2.0), six FFT
-    plant builds and the interrupt plants. Its one run on the merged design
-    took 57 minutes with the machine loaded by sixteen place-and-route runs
-    (load 30 to 60 on 15 cores), and an unloaded run was not measured, so
-    the twenty-minute aim is likely missed.
-25. The four-state Icarus run (`make -C tb/top fourstate`) fails by
-    time-out with the DP16KD model: `smoke` and `tb_ext_smoke` pass in
-    6,054 and 5,836 s on a loaded machine, over `run_case.py`'s limit of
-    3,600 s (runs/tb/08-block-ram-model-icarus.md). The limit was not
-    raised and the model was not made faster, so this release check fails
-    on main.
-26. The bin buffer's `bufb_rdata` now leaves the FFT unit from the 2:1
+24. CI is over its twenty-minute aim: `make ci` took 1,348 s beside the
+    other steps of the release run (1,545 s in the run of c448cd7), and the
+    landing CI of the main before this release 2,036 s. The longest checks
+    are the 71 short top-level cases (1,070 s) and the model tests (665 s).
+    An unloaded run was not measured.
+25. The bin buffer's `bufb_rdata` now leaves the FFT unit from the 2:1
     select behind the DP16KD output registers, not from a flip-flop, and
     its path to the mapper and the cleanup's read queue is not timed out of
     context. The FFT twiddle tables and the cleanup's tap, span and core
     tables still read without the output register.
+26. The SPI budget rests on an assumed 2.0 ns for the `spi_sck` input buffer
+    and primary clock network, which nextpnr gives no delay. `spi_sck` sits
+    on U1, which is not a clock input, so it reaches its DCCA over general
+    routing (2.97 to 3.40 ns by seed). The MISO flop is bound to the slice
+    beside T3 and routes to the pad in 0.71 ns; the release check bounds the
+    routed chain at 5.0 ns (doc/pins_and_clocks.rst, *SPI budget*).
+27. `scripts/check_paths.py` does not time the MISO output enable (from
+    `spi_cs_n` through a LUT), the sequencer's STOP and RST pins of the
+    edge-clock cells, the PLL LOCK outputs into their synchronizers or the
+    crossings inside the DP16KD memories, which give no arc in the SDF.
+    `scripts/check_timing.py` still bounds nextpnr's arrival at the last net
+    of each crossing at 8.13 ns, which for the held words is stricter than
+    their derived bounds (15.97, 32.25 and 272 ns). Rules match on the cell
+    names that synthesis picks, so a rename shows up as an unmatched path or
+    an empty rule, and a held-word rule does not check that the capture
+    enable is the toggle's pulse.
+28. In `tb_stop_in_frame_reset` and `tb_ext_stop_in_frame_reset` the radio
+    never returns, so nothing checks a relock after the `reset_n`, and the
+    model knows nothing after the stream ends, so the STATUS values after
+    the stop come from the documents. No case sweeps the stop against the
+    local clock to time the fall of RADIO_OK against IN_FRAME (review row
+    K3). The deframer's error toggle now only flips outside `radio_rst`, and
+    no test fails without that change. Verilator's random start states make
+    the receiver testbench produce no output, so the power-up state of
+    `in_frame` is covered only by the Icarus run.
+29. The cleanup's flip-flops are 9.7 % over release 1.1, close to the limit of
+    a tenth, because its `bin_copy` holds 13 registers that synthesis had
+    shared with the estimator under the estimator's names.

@@ -106,13 +106,15 @@ The first drives MISO from `shift[7] ^ shift[0]`, the second from the
   pre-place script, at commit 9e18ea9 with a second `--pre-place` script
   that raises an exception to stop nextpnr. The pair was bound to the same
   slice and the capacity check passed. It was not placed.
-- Only seed 1 was measured. Seeds 2 to 4 were not run.
+- Only seed 1 was measured here. The release run of commit 2079304 gives
+  all four seeds with the binding (runs/release/18-release.md): flop to pad
+  0.711 ns on every seed.
 - The register block out of context was not used, because out of context
   its ports have no I/O buffers.
 - `make -C tb/unit/regs` and the top-level SPI cases were not run, because
   the RTL did not change.
 - nextpnr gives the I/O buffers, the DCCA and the primary clock network no
   delay, so the SPI budget keeps them assumed.
-- The Makefile's list of place-and-route inputs does not name
-  `flow/miso_placement.py`, so a change to that file alone does not make
-  `make pnr` run again.
+- The Makefile's list of place-and-route inputs did not name
+  `flow/miso_placement.py` at the time of this record; it does since
+  commit 35ba376.
