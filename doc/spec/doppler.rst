@@ -1152,6 +1152,10 @@ clear during a reset, with a write in it       the write is dropped, the clear a
 clear that the expectation ignores, a take-up on the clock of the clear that
 reads zero, a write on the clock of the clear that counts, and a clear that
 changes the symbol in progress. The testbench fails on each.
+``make -C tb/unit/nco random-init`` runs the vectors of ``test`` after 32
+clocks of reset and 4,000 idle clocks, with every register that has no
+initial value started at random (seeds 1 to 4), and fails on any simulation
+check of the units.
 
 Estimator mailbox
 -----------------

@@ -14,7 +14,7 @@ RAMP_TABLE := $(ROOT)/rtl/gen/window_ramp.hex
 GENERATOR  := make_vectors.py $(ROOT)/model/dfcmodel/fixed/nco.py $(ROOT)/model/dfcmodel/fixed/tables.py \
               $(ROOT)/model/dfcmodel/fixed/window.py
 
-.PHONY: test icarus selftest extended extended-selftest check lint ooc clean
+.PHONY: test icarus selftest extended extended-selftest random-init check lint ooc clean
 
 test: $(SIM) $(VECTORS)/stimulus.txt
 	$(SIM) +vectors=$(VECTORS)
@@ -146,12 +146,50 @@ extended-selftest-%: $(SIM)
 	grep -m 3 -E "unit [0-9]|FAIL" $$out/sim.log; \
 	echo "extended selftest: $* caught"
 
+# random power-up state, one run per seed
+RANDOM_SEEDS   := 1 2 3 4
+RANDOM_RESET   := 32
+RANDOM_IDLE    := 4000
+RANDOM_TIMEOUT := 300
+RANDOM_SIM     := $(BUILD)/random/obj/Vnco_tb
+
+# --x-initial unique is already the default of Verilator 5, and is given so
+# that the random start does not rest on a default.
+$(RANDOM_SIM): nco_tb.sv $(RTL) $(SINE_TABLE) $(RAMP_TABLE)
+	mkdir -p $(BUILD)/random/obj
+	verilator --binary --timing --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL --x-initial unique \
+	    --top-module nco_tb -GSINE_TABLE='"$(SINE_TABLE)"' -GRAMP_TABLE='"$(RAMP_TABLE)"' \
+	    --Mdir $(BUILD)/random/obj -j 2 nco_tb.sv $(RTL)
+
+# A seed fails on an $error of the design, which stops the run, on a
+# mismatch, a crash or a time-out, and when the pass line or the line of the
+# idle clocks is missing. Every seed is run before the target fails.
+random-init: $(RANDOM_SIM) $(VECTORS)/stimulus.txt
+	@failed=""; \
+	for seed in $(RANDOM_SEEDS); do \
+	    log=$(BUILD)/random/seed$$seed.log; \
+	    timeout $(RANDOM_TIMEOUT) $(RANDOM_SIM) +vectors=$(VECTORS) +reset_clocks=$(RANDOM_RESET) \
+	        +idle_clocks=$(RANDOM_IDLE) +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && ! grep -q "%Error" $$log && grep -q "^nco_tb: PASS" $$log \
+	        && grep -q "^nco_tb: $(RANDOM_RESET) clocks of reset and $(RANDOM_IDLE) idle clocks" $$log; then \
+	        echo "random-init: seed $$seed passed"; \
+	        continue; \
+	    fi; \
+	    [ $$status -ne 124 ] || echo "random-init: seed $$seed timed out after $(RANDOM_TIMEOUT) s"; \
+	    echo "random-init: seed $$seed failed with exit status $$status, log in $$log"; \
+	    grep -m 5 -E "%Error|^unit [0-9]|FAIL" $$log; \
+	    failed="$$failed $$seed"; \
+	done; \
+	[ -z "$$failed" ] || { echo "random-init: FAIL on seeds$$failed"; exit 1; }
+
 # Every run of both modes, side by side once the simulator is built, so that
 # no two jobs build it together.
 JOBS ?= 6
 check:
 	$(MAKE) --no-print-directory $(SIM)
-	$(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=target test extended selftest extended-selftest
+	$(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=target test extended selftest extended-selftest \
+	    random-init
 
 lint:
 	verilator --lint-only -Wall --top-module nco_unit -GSINE_TABLE='"$(SINE_TABLE)"' -GRAMP_TABLE='"$(RAMP_TABLE)"' $(RTL)

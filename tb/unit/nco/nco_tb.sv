@@ -101,6 +101,7 @@ module nco_tb;
     int last_reset = -1;
     int last_sample = -4;
     int cycle = 0;
+    int reset_clocks, idle_clocks;
     string vectors;
 
     // Files are read a line at a time, and a line with a field too many or
@@ -236,6 +237,28 @@ module nco_tb;
         for (int u = 0; u < UNITS; u++) load_expected(u);
         fd = $fopen($sformatf("%s/stimulus.txt", vectors), "r");
         if (fd == 0) $fatal(1, "cannot open stimulus");
+
+        // Reset from power-up and idle clocks ahead of the vectors, for runs
+        // that start every register at a random value. These clocks are not
+        // stimulus lines, so cycle stays at 0 for the vectors.
+        if (!$value$plusargs("reset_clocks=%d", reset_clocks)) reset_clocks = 0;
+        if (!$value$plusargs("idle_clocks=%d", idle_clocks)) idle_clocks = 0;
+        if (reset_clocks > 0 || idle_clocks > 0) begin
+            rst = 1'b1;
+            repeat (reset_clocks) @(negedge local_clk);
+            rst = 1'b0;
+            for (int i = 0; i < idle_clocks; i++) begin
+                @(negedge local_clk);
+                for (int u = 0; u < UNITS; u++) begin
+                    if (st_valid[u]) begin
+                        $display("unit %0d idle clock %0d: output with no sample sent", u, i);
+                        errors++;
+                    end
+                end
+            end
+            $display("nco_tb: %0d clocks of reset and %0d idle clocks before the vectors", reset_clocks,
+                     idle_clocks);
+        end
 
         // one stimulus line per clock, driven on the falling edge
         forever begin
