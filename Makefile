@@ -33,6 +33,7 @@ ci:
 	    faults "$(PYTHON) scripts/faults.py check --workdir $(BUILD)/faults --jobs 4" \
 	    top-short "$(MAKE) --no-print-directory -C tb/top -k -j4 short" \
 	    top-selftest "$(MAKE) --no-print-directory -C tb/top -k selftest plants" \
+	    top-random-init "$(MAKE) --no-print-directory -C tb/top -k -j4 random-init" \
 	    lint "$(MAKE) --no-print-directory lint" \
 	    synth-pack "$(MAKE) --no-print-directory pack copies"
 

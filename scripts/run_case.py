@@ -330,7 +330,8 @@ def build(simulator, dut, listing):
     top = os.path.join(BUILD, "tb", f"{simulator}_{dut}")
     if simulator == "verilator":
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "-j", "6", "--Mdir", "obj", "--top-module", "dfc_top_tb", "-o", "dfc_top_tb"]
+                   "-Wno-style", "--x-initial", "unique", "-j", "6", "--Mdir", "obj", "--top-module", "dfc_top_tb",
+                   "-o", "dfc_top_tb"]
         command += [f"+define+{k}={v}" for k, v in defines.items()] + options
         output = os.path.join("obj", "dfc_top_tb")
     else:
@@ -569,9 +570,14 @@ def main(argv=None):
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for the simulation")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the testbench, such as report_limit=200")
+    parser.add_argument("--random-init", type=int, metavar="SEED",
+                        help="start every register that has no initial value at a value drawn from SEED "
+                             "(Verilator only), so that a check which reads a register before it is loaded fires")
     parser.add_argument("--rtl-list", default=os.path.join(ROOT, "flow", "rtl_files.f"),
                         help="file list of the design, flow/rtl_files.f unless given")
     args = parser.parse_args(argv)
+    if args.random_init is not None and (args.simulator, args.dut) != ("verilator", "design"):
+        parser.error("--random-init needs the design in Verilator, whose registers then start at random values")
     if args.plant == "unknown" and (args.dut, args.simulator) != ("loopback", "icarus"):
         parser.error("--plant unknown needs --dut loopback and --simulator icarus, the only four-state playback")
     if args.plant == "latency_extended" and args.dut != "loopback":
@@ -616,6 +622,8 @@ def main(argv=None):
     binary = build(args.simulator, args.dut, os.path.abspath(args.rtl_list))
 
     tag = name + ("" if args.dut == "design" else "_loopback") + (f"_plant_{args.plant}" if args.plant else "")
+    if args.random_init is not None:
+        tag += f"_random_{args.random_init}"
     runs = os.path.join(BUILD, "tb", "runs", args.simulator)
     os.makedirs(runs, exist_ok=True)
     log = os.path.join(runs, tag + ".log")
@@ -715,6 +723,9 @@ def main(argv=None):
     if settings.get("stop_reset"):
         plusargs.append("+stop_reset")
     plusargs += ["+" + p.lstrip("+") for p in args.plusarg]
+    if args.random_init is not None:
+        # the build takes --x-initial unique, whose values these draw
+        plusargs += ["+random_init", "+verilator+rand+reset+2", f"+verilator+seed+{args.random_init}"]
     command = ([binary] if args.simulator == "verilator" else ["vvp", "-n", binary]) + plusargs
     start = time.monotonic()
     try:
@@ -734,11 +745,20 @@ def main(argv=None):
         print(f"run_case: {len(warnings)} simulator warnings at run time")
         passed = False
 
+    # Icarus carries on after a design check's $error, and so does Verilator
+    # past +verilator+error+limit, so a check that fired fails the run here.
+    fired = [line for line in text.splitlines()
+             if ("%Error" in line and not line.endswith("Verilog $stop")) or line.startswith("ERROR: ")]
+    if fired:
+        print("\n".join(fired[:5]))
+        print(f"run_case: {len(fired)} lines from design checks or the simulator's errors")
+        passed = False
+
     # a known miss of the design is the expected outcome of its case
     expected, shown = known_miss(case, text, code) if args.dut == "design" and not args.plant else (None, [])
     for line in shown:
         print(f"known miss: {line}")
-    if expected and not warnings:
+    if expected and not warnings and not fired:
         print(f"run_case: {name} fails on its known miss {case['known_miss']} alone, as expected on this design")
         passed = True
     elif expected is not None and passed:

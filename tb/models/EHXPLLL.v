@@ -231,8 +231,11 @@ module EHXPLLL #(
             real frame_start;
             real target;
 
+            // A wire can start at a random value before its assignment first
+            // runs, so the loop also waits for a measured input period, without
+            // which it would spin at time zero.
             always begin
-                wait (active);
+                wait (active && input_period > 0.0);
                 if (my_generation != generation) begin
                     my_generation = generation;
                     edge_number = 0;

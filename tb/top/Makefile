@@ -28,7 +28,7 @@ EXTENDED := tb_ext_smoke tb_ext_five_users tb_ext_radio_loss tb_ext_mode_change 
             tb_ext_stop_in_frame_reset
 FULL_EXTENDED := full_ext_five_users full_ext_radio_loss
 
-.PHONY: short extended full-extended selftest plants fourstate fourstate-smoke fourstate-extended fourstate-plant full \
+.PHONY: short extended full-extended selftest plants random-init fourstate fourstate-smoke fourstate-extended fourstate-plant full \
         full-cases full-plants
 
 short: $(addprefix short-,$(SHORT) $(EXTENDED))
@@ -64,6 +64,16 @@ plants:
 	$(RUN) tests/cases/tb_irq_host.yaml --plant irq_read
 	$(RUN) tests/cases/tb_irq_host.yaml --plant irq_wait
 	$(RUN) tests/cases/tb_irq_host.yaml --plant irq_placed
+
+# Every register without an initial value starts at a value drawn from the
+# seed, and a design check that fires on any clock fails the run.
+RANDOM_CASES := smoke tb_ext_smoke
+RANDOM_SEEDS := 1 2 3 4
+
+random-init: $(foreach c,$(RANDOM_CASES),$(addprefix random-$(c)-,$(RANDOM_SEEDS)))
+
+random-%:
+	$(RUN) tests/cases/$(word 1,$(subst -, ,$*)).yaml --random-init $(word 2,$(subst -, ,$*))
 
 fourstate: fourstate-smoke fourstate-extended fourstate-plant
 

@@ -135,6 +135,14 @@ module dfc_top_tb;
     // from T_CSS after reset_n rises. A negative time turns the check off.
     real known_from = -1.0;
     real miso_known_from = -1.0;
+
+    // With random initial values (+random_init) the registers that the
+    // testbench probes and the output cells hold any level until the first
+    // reset reaches them. So the trace and the probes' events start with the
+    // first window, and the groups before it count as unknown ones instead of
+    // being decoded.
+    logic random_init = 1'b0;
+    real power_up_known = -1.0;
     integer unknown_groups = 0;
     real last_unknown_group = -1.0;
 
@@ -163,6 +171,10 @@ module dfc_top_tb;
 
     function automatic logic after(input real from);
         after = from >= 0.0 && $realtime >= from;
+    endfunction
+
+    function automatic logic traced();
+        traced = !random_init || after(power_up_known);
     endfunction
 
     // Link errors are listed up to a limit. Register, reset and end-of-run
@@ -980,11 +992,11 @@ module dfc_top_tb;
     always @(posedge `DFC_LOCAL_CLK) begin : internal_measure
         integer i, found, found_extended;
         local_count = local_count + 1;
-        if (`DFC_SYMBOL_EVENT === 1'b1) begin
+        if (`DFC_SYMBOL_EVENT === 1'b1 && traced()) begin
             event_clock[events_seen % EVENT_RING] = local_count;
             events_seen = events_seen + 1;
         end
-        if (`DFC_LINK_START === 1'b1) begin
+        if (`DFC_LINK_START === 1'b1 && traced()) begin
             found = -1;
             found_extended = -1;
             for (i = 0; i < EVENT_RING && i < events_seen; i = i + 1) begin
@@ -1268,15 +1280,15 @@ module dfc_top_tb;
     always @(posedge `DFC_RADIO_CLK) begin : radio_trace
         radio_edges = radio_edges + 1;
         radio_edge_time = $realtime;
-        if (`DFC_FIFO_WRITE === 1'b1)
+        if (`DFC_FIFO_WRITE === 1'b1 && traced())
             fifo_writes = fifo_writes + 1;
-        if (`DFC_FIFO_OVERFLOW === 1'b1)
+        if (`DFC_FIFO_OVERFLOW === 1'b1 && traced())
             fifo_overflows = fifo_overflows + 1;
     end
 
     always @(posedge `DFC_LOCAL_CLK) begin : local_trace
         trace_clock = trace_clock + 1;
-        if (trace != 0) begin
+        if (trace != 0 && traced()) begin
             if (`DFC_FIFO_LEVEL > fifo_level_max)
                 fifo_level_max = `DFC_FIFO_LEVEL;
 
@@ -1619,11 +1631,11 @@ module dfc_top_tb;
             loss_reset_clock = loss_clock;
             loss_relock_clock = loss_clock;
         end
-        if (`DFC_RECEIVER_OK === 1'b0 && receiver_ok_before)
+        if (`DFC_RECEIVER_OK === 1'b0 && receiver_ok_before && traced())
             receiver_fall = loss_clock;
         receiver_ok_before = `DFC_RECEIVER_OK === 1'b1;
 
-        if (`DFC_SYMBOL_EVENT === 1'b1) begin
+        if (`DFC_SYMBOL_EVENT === 1'b1 && traced()) begin
             event_clock_before = event_clock_last;
             event_key_before = event_key_last;
             event_clock_last = loss_clock;
@@ -1632,7 +1644,7 @@ module dfc_top_tb;
 
         if (`DFC_RADIO_OK === 1'b1 && !loss_ok_before)
             loss_relock_clock = loss_clock;
-        if (`DFC_RADIO_OK === 1'b0 && loss_ok_before) begin
+        if (`DFC_RADIO_OK === 1'b0 && loss_ok_before && traced()) begin
             if (losses == LOSS_LIMIT)
                 $fatal(1, "more than %0d radio losses", LOSS_LIMIT);
             loss_fall[losses] = loss_clock;
@@ -1661,7 +1673,7 @@ module dfc_top_tb;
         end
         loss_ok_before = `DFC_RADIO_OK === 1'b1;
 
-        if (`DFC_LINK_START === 1'b1) begin
+        if (`DFC_LINK_START === 1'b1 && traced()) begin
             for (i = 0; i < losses; i = i + 1)
                 if (loss_state[i] == 0 && loss_clock > loss_fall[i] + loss_shift)
                     take_start(i, loss_clock, $realtime);
@@ -2230,6 +2242,11 @@ module dfc_top_tb;
     endtask
 
     task automatic take_group(input real when, input [11:0] data, input [3:0] frame);
+        if (random_init && !after(power_up_known)) begin
+            unknown_groups = unknown_groups + 1;
+            last_unknown_group = when;
+            return;
+        end
         if ((^{data, frame}) === 1'bx && !after(known_from)) begin
             unknown_groups = unknown_groups + 1;
             last_unknown_group = when;
@@ -2400,6 +2417,7 @@ module dfc_top_tb;
         read_stop_settings();
         read_irq_expectation();
         first_write_control = $test$plusargs("first_write_control");
+        random_init = $test$plusargs("random_init");
         started = 1'b1;
         fork
             // reset_n falls after time zero so that the asynchronous resets of
@@ -2410,6 +2428,7 @@ module dfc_top_tb;
                 #(reset_release_ns - POWER_ON_NS);
                 reset_n = 1'b1;
                 known_from = $realtime + KNOWN_AFTER_NS;
+                power_up_known = known_from;
                 miso_known_from = $realtime + T_CSS_NS;
             end
             radio_stream();

@@ -21,7 +21,8 @@ own binary while another run builds changed sources, and the last line of
 every run names it. The log goes to `build/tb/runs/verilator/smoke.log`. The
 design's files come from `flow/rtl_files.f` (`--rtl-list` names another
 list). A run also fails on any simulator warning at run time, because a ROM
-image that cannot be read is only a warning to both simulators.
+image that cannot be read is only a warning to both simulators, and on any
+message of a design check, because Icarus carries on after `$error`.
 `make -C tb/top short` runs the short cases of the table below, side by side
 with `-j`.
 
@@ -894,6 +895,35 @@ cells leave their reset and load the link's shift register on the same local
 clock edge that first applies the synchronous local reset to it, so the first
 group they send has no value. This is during the local reset, and the lanes
 carry `0000` from the next clock.
+
+## Random initial values
+
+The design's own simulation checks (its `ifndef SYNTHESIS` blocks) must hold
+on every clock after reset from any power-up state. `--random-init SEED`
+starts every register that has no initial value at a value drawn from the
+seed: the build takes `--x-initial unique` and the run
+`+verilator+rand+reset+2 +verilator+seed+SEED`, with `+random_init` for the
+testbench. A check that compares registers without reset waits until both
+have been loaded since the last reset. The NCO's `path_freq` check, for
+example, starts two clocks after the first take-up after reset. A check
+without a reset guard of its own skips the clocks of `rst`, which is high
+from time zero because the reset synchronizers and reset copies start at 1.
+
+The probes of the testbench and the output cells also hold any value until
+the first reset reaches them. So in such a run the trace, the probes'
+symbol events, link starts and radio losses, and the decoder start with the
+baseband window of *Unknown levels*, and the groups before it count as
+unknown ones. Every other check runs as in a normal run, and the outputs
+must match the model.
+
+The device starts every flop at its configuration value, and where that value
+decides what the design does rather than what a check sees, simulation starts
+the register there too. The reference builder's `ram_we` is one, because the RAM
+takes its power-up value on the first clock and a 1 there would write a word
+into the estimator's constant tables.
+
+`make -C tb/top random-init` runs `smoke` and `tb_ext_smoke` with seeds 1 to
+4, and CI runs it.
 
 ## Own checks and other simulators
 
