@@ -1399,7 +1399,7 @@ module dmrs_estimator #(
             $error("dmrs_estimator %0d: builder input in its reset copy's last clock", UNIT);
         if (finish_rst && !rst && (done_event || done_lookup_3 || cm_out_valid))
             $error("dmrs_estimator %0d: finish input in its reset copy's last clock", UNIT);
-        if (cm_power && (builder_a_re | builder_a_im | collect_a_re | collect_a_im) != '0)
+        if (!rst && cm_power && (builder_a_re | builder_a_im | collect_a_re | collect_a_im) != '0)
             $error("dmrs_estimator %0d: another source holds an operand in power mode", UNIT);
     end
 `endif

@@ -424,7 +424,7 @@ module dmrs_reference (
                        result_kind[FLAG_SELF] || result_kind[FLAG_GAIN] || result_kind[FLAG_CLOSE]};
 
     always_ff @(posedge clk)
-        if (sum_we && {fresh_held, sum_held} != {fresh[kind_now], sums[{bank, kind_now}]})
+        if (!rst && sum_we && {fresh_held, sum_held} != {fresh[kind_now], sums[{bank, kind_now}]})
             $error("dmrs_reference: sum read ahead %h fresh %0b, sum %h fresh %0b", sum_held, fresh_held,
                    sums[{bank, kind_now}], fresh[kind_now]);
 `endif
@@ -971,7 +971,7 @@ module dmrs_reference (
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-        if (at_path != (state == PATH))
+        if (!rst && at_path != (state == PATH))
             $error("dmrs_reference: path flag %0b in state %s", at_path, state.name());
 `endif
 
@@ -1139,5 +1139,12 @@ module dmrs_reference (
             busy <= 1'b1;
         else if (state == FINISH)
             busy <= 1'b0;
+
+`ifndef SYNTHESIS
+    // The device starts ram_we at 0 from its configuration. The RAM takes its
+    // power-up value on the first clock, before the reset clears it, and a 1
+    // there writes a word of the tables, so simulation starts it at 0 too.
+    initial ram_we = 1'b0;
+`endif
 
 endmodule

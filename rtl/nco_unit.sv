@@ -90,8 +90,8 @@ module nco_unit #(
         if (!rst && prefix_full != (prefix_next == 7'(FOLD_NORMAL_CP)))
             $error("nco_unit %0d: prefix_full %b with prefix_next %0d", UNIT, prefix_full, prefix_next);
 
-    // The registered take-up must equal, on every clock, the decision as it
-    // was formed before it was registered.
+    // The registered take-up must equal the decision formed before it. Both
+    // load on every clock, so they are compared from the second clock on.
     wire take_reference = (smp_valid && smp_prefix && smp_fold_first)
                           || (smp_valid && !smp_prefix && smp_zero
                               && !(prefix_run && prefix_full && smp_symbol == prefix_symbol));
@@ -105,7 +105,7 @@ module nco_unit #(
         take_clocks <= take_clocks + 1;
         if (take_reference_1 === 1'b1)
             take_count <= take_count + 1;
-        if (take_up !== take_reference_1)
+        if (take_clocks != 0 && take_up !== take_reference_1)
             $error("nco_unit %0d: take-up %b where the combined decision gives %b", UNIT, take_up,
                    take_reference_1);
         if (!rst && prefix_ready != (prefix_run && prefix_full))
@@ -114,8 +114,8 @@ module nco_unit #(
     end
 
     final
-        $display("nco_unit %0d: take-up compared on %0d clocks, %0d take-ups", UNIT, take_clocks,
-                 take_count);
+        $display("nco_unit %0d: take-up compared on %0d clocks after the first, %0d take-ups", UNIT,
+                 take_clocks - 1, take_count);
 `endif
 
     always_ff @(posedge local_clk) begin
@@ -321,20 +321,20 @@ module nco_unit #(
             assign path_freq[p] = taken_frequency;
 
 `ifndef SYNTHESIS
-            // The entry as it was loaded on the clock of the take-up, before
-            // the decision was registered. The accumulators must load the
-            // same word, and path_freq must follow it one clock later.
+            // Entry as the take-up read it, compared from the first take-up after reset
             logic [87:0] reference_entry;
             logic [39:0] reference_frequency_1;
-
+            logic reference_loaded, frequency_loaded;
             always_ff @(posedge local_clk) begin
                 if (take_reference)
                     reference_entry <= written[smp_symbol] ? schedule[smp_symbol] : '0;
                 reference_frequency_1 <= reference_entry[71:32];
-                if (taken_frequency !== reference_frequency_1)
+                reference_loaded <= !rst && (reference_loaded || take_reference);
+                frequency_loaded <= reference_loaded;
+                if (!rst && frequency_loaded && taken_frequency !== reference_frequency_1)
                     $error("nco_unit %0d path %0d: path_freq %h where the entry loaded at the take-up gives %h",
                            UNIT, PATH, taken_frequency, reference_frequency_1);
-                if (load_1 && entry !== reference_entry)
+                if (!rst && reference_loaded && load_1 && entry !== reference_entry)
                     $error("nco_unit %0d path %0d: entry %h at the load where the take-up read %h", UNIT,
                            PATH, entry, reference_entry);
             end
