@@ -97,6 +97,24 @@ issues):
   the landing CI before it, against an aim of twenty minutes (known issue
   24).
 
+### Since release 2.1
+
+The design's simulation checks hold on every clock after reset from a random
+power-up state (commit f296132). Every short case passes at seeds 1 to 3 with
+every register that has no initial value started at random, and `smoke` and
+`tb_ext_smoke` at seeds 4 to 8 as well (223 runs). On the RTL of release 2.1
+every such run stopped on a check at the first local clock
+(runs/tb/09-random-init.md). The changes are in simulation-only code, and the
+synthesized netlist is byte-identical to that of release 2.1, so its layout,
+timing sign-off and bitstream stand.
+
+| Item | State | Source |
+|---|---|---|
+| Random power-up state | 223 of 223 runs pass; CI runs `make -C tb/top random-init` (`smoke` and `tb_ext_smoke`, seeds 1 to 4) and `make -C tb/unit/nco random-init` (seeds 1 to 4) | runs/tb/09-random-init.md, tb/top/README.md, *Random initial values* |
+| CI (`make ci`) | 20 of 20 checks pass in 801 s, with the new `top-random-init` step | runs/tb/09-random-init.md |
+| Four-state run (Icarus) | `smoke` passes in 1,559 s with no design-check message | runs/tb/09-random-init.md |
+| Netlist | sha256 `57ca1962…`, the same as release 2.1; the P&R stamps of the release run's four seeds are up to date | `make synth`, `make pnr-current`, runs/tb/09-random-init.md |
+
 ### Earlier releases
 
 Release 2.0 met local_clk on all four seeds (124.94 MHz on the committed
@@ -318,3 +336,21 @@ otherwise, so they do not touch the arithmetic that these studies measure:
 29. The cleanup's flip-flops are 9.7 % over release 1.1, close to the limit of
     a tenth, because its `bin_copy` holds 13 registers that synthesis had
     shared with the estimator under the estimator's names.
+30. From a random power-up state the design's outputs are compared only on
+    the short cases, at seeds 1 to 8 at most. The full-length cases and the
+    netlist were not run from a random state, and Icarus starts every
+    register at X instead.
+31. Simulation starts the reference builder's `ram_we` at 0, the value the
+    device gives it at configuration, because its power-up value reaches the
+    estimator's table RAM on the first clock before the reset clears it. Any
+    other register whose power-up value would reach a memory or an output in
+    the same way is found only where a random-init run happens to draw it.
+32. The NCO's `written` flags have no reset and clear only on a schedule
+    clear, which the loop's schedule gives in reset and the host's does not.
+    In host mode an entry never written since power-up reads the LUT RAM's
+    power-up word, which is 0 on the device and random in a random-init run.
+    No short case differed from the model on it in the random-init runs.
+33. Three simulation checks compare a register with logic that is the same
+    by construction, so they cannot fire: the held subframe of the
+    allocation table, and the estimator's single-PRB flag and coefficient
+    step copy.
