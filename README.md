@@ -112,7 +112,7 @@ timing sign-off and bitstream stand.
 |---|---|---|
 | Random power-up state | 223 of 223 runs pass; CI runs `make -C tb/top random-init` (`smoke` and `tb_ext_smoke`, seeds 1 to 4) and `make -C tb/unit/nco random-init` (seeds 1 to 4) | runs/tb/09-random-init.md, tb/top/README.md, *Random initial values* |
 | CI (`make ci`) | 20 of 20 checks pass in 801 s, with the new `top-random-init` step | runs/tb/09-random-init.md |
-| Four-state run (Icarus) | `smoke` passes in 1,559 s with no design-check message | runs/tb/09-random-init.md |
+| Four-state run (Icarus) | `smoke` (1,559 s) and `tb_ext_smoke` (1,514 s) pass with no design-check message | runs/tb/09-random-init.md |
 | Netlist | sha256 `57ca1962…`, the same as release 2.1; the P&R stamps of the release run's four seeds are up to date | `make synth`, `make pnr-current`, runs/tb/09-random-init.md |
 
 ### Earlier releases

@@ -60,7 +60,7 @@ the same six and no other.
 | every short case (71) with `--random-init` at seeds 1, 2 and 3, and `smoke` and `tb_ext_smoke` at seeds 4 to 8 | 223 of 223 pass, 7,359 s of case time, at most 102 s a run, six side by side |
 | `make synth` | netlist sha256 `57ca1962eb3f3b3972d888578ac97f7bc0f876c86050569ceaa258d56e9a0de6`, byte-identical to that of release 2.1 |
 | `bash .ci/run` with an empty HOME | 20 of 20 checks pass in 801 s beside the four-state run, `top-random-init` 65 s, `unit-nco` 320 s |
-| four-state `smoke` (Icarus) | passes in 1,559 s, 28 of 28 symbols, no design-check message, one unknown baseband group at 4.677 µs before the window as in release 2.1 |
+| four-state `smoke` and `tb_ext_smoke` (Icarus) | pass in 1,559 s and 1,514 s, every symbol compared (28 and 24), no design-check message, one unknown baseband group at 4.677 µs before the window as in release 2.1 |
 | `make pnr-current SEED=1` to `4` with `PNR_TIMEOUT=5400`, against the P&R folders of the release run | every stamp up to date: netlist, constraints, floorplan scripts and command are those of release 2.1 |
 
 The sweep ran on build 07b7f121498f26fc of the design (commit f296132's RTL
